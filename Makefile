@@ -113,6 +113,7 @@ CI_STEPS := lint test synth pack $(if $(wildcard sim/Makefile),sim-short) mutant
 ci: $(CI_STEPS)
 	$(if $(wildcard sim/Makefile),,@echo "ci: no top-level testbench yet, sim-short not run")
 
-RELEASE_RUNS := model cases sim-full sim-icarus coverage sim-netlist mutants
-
-release: ci pnr-seeds $(RELEASE_RUNS)
+# CI runs first, then place and route, the rate runs, coverage, the four-state
+# run, the netlist smoke test and the link models side by side.
+release:
+	bash flow/release.sh

@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Release runs of one clean commit: CI first, then the full-size runs side by side.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/release
+mkdir -p "$out"
+summary=$out/summary.md
+commit=$(git rev-parse --short HEAD)
+
+# CLEAN CHECKOUT
+if [[ -n $(git status --porcelain) ]]; then
+    echo "release: the work tree differs from $commit; a release runs from a clean checkout"
+    git status --porcelain | head -20
+    exit 1
+fi
+
+run_step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    "$@" > "$out/$name.log" 2>&1
+    local status=$?
+    echo "$name $status $(( $(date +%s) - start ))" > "$out/$name.status"
+    return $status
+}
+
+# CI
+run_step ci make -k ci
+
+# FULL-SIZE RUNS
+run_step pnr-seeds make pnr-seeds &
+run_step sim-full bash -c "make cases && make sim-full" &
+run_step coverage make coverage &
+run_step sim-icarus make sim-icarus &
+run_step sim-netlist make sim-netlist &
+run_step model make model &
+wait
+
+# SUMMARY
+steps="ci pnr-seeds sim-full coverage sim-icarus sim-netlist model"
+failed=0
+{
+    echo "# Release runs of $commit"
+    echo
+    echo "\`make release\` on $(date -u +%Y-%m-%d), $(git log -1 --format=%H)."
+    echo
+    echo "| Step | Result | Seconds |"
+    echo "|---|---|---|"
+    for step in $steps; do
+        if [[ ! -f $out/$step.status ]]; then
+            echo "| $step | did not run | - |"
+            failed=1
+            continue
+        fi
+        read -r _ status seconds < "$out/$step.status"
+        if [[ $status -eq 0 ]]; then
+            echo "| $step | pass | $seconds |"
+        else
+            echo "| $step | FAIL (exit $status) | $seconds |"
+            failed=1
+        fi
+    done
+    echo
+    echo '```'
+    grep -h -E "^top:|^mutate:|passed|^ci:" "$out/ci.log" | tail -8
+    grep -h -E "MHz|slack|hold|seed" "$out/pnr-seeds.log" | tail -40
+    grep -h -E "^(pass|FAIL|known)|^top:" "$out/sim-full.log" | tail -12
+    tail -3 "$out/coverage.log"
+    grep -h -E "PASS|FAIL" "$out/sim-icarus.log" | tail -2
+    grep -h -E "^(pass|FAIL)|^top:" "$out/sim-netlist.log" | tail -3
+    tail -10 "$out/model.log"
+    echo '```'
+} > "$summary"
+
+cat "$summary"
+exit $failed
