@@ -39,6 +39,7 @@ Port                     Dir   Width   Domain    Use
 ``slot_busy``            in    24      engine    six bits per engine
 ``done_*``               in    4 x 14  engine    segment ends: valid, slot, bank, tag, result, code
 ``done_ready``           out   4       engine    one per engine
+``control_counters``     out   32      engine    segment error count, the ``SEGMENT_ERRORS`` register
 ======================== ===== ======= ========= ===================================================
 
 Image flow
@@ -143,6 +144,8 @@ Status events and release
 
 One status register serves the opened event at intake, the done event at retire and the aborted events of a memory abort. The done event and the release are offered in the same cycle, and the tag is freed once the release has moved.
 
+``control_counters`` counts the segment ends whose ``done_result`` is 1 (group-end state mismatch) or 2 (decode error). It steps one cycle after the beat that moves such an end, wraps at 2^32 and is cleared by the engine-domain reset only. Ends with result 3 (aborted) are not counted, and neither are image errors, which have no segment ends. The host unit reads it as the ``SEGMENT_ERRORS`` register through its counter snapshot.
+
 Resets
 ~~~~~~
 
@@ -198,6 +201,7 @@ The unit testbench (``make -C sim/control test``) runs every committed case in V
 - segments of each image assigned in table order, with the fields and read request of the table, and the request moving in the same cycle as its assignment;
 - no assignment of a newer image while an older image has one of its first 64 segments waiting in the same engine's other bank;
 - opened before any assignment, exactly one done event per image with the model's mask, and a release only after every segment ended;
+- ``control_counters`` at the end of each run against the ends with result 1 or 2 that the engines gave since the last engine reset, and, in runs without a reset, against the model's count of such segments in the images without an image error;
 - a codestream of under 32 bytes between two good images, whose ``TRUNCATED`` result is given in the cycle that takes its job and must reach its own image, not the one parsed before it;
 - each reset in mid-traffic with busy slots (engine reset also during a table load): the abort request from reset until acknowledged, no request before the acknowledgement, aborted events and an acknowledge only with every slot idle for the memory abort, and correct decoding of the images sent afterward.
 
@@ -213,6 +217,7 @@ during a table load, memory reset, three seeds each
 65,535 segments; exactly 8 MiB, stored as length 0               pass
 24 free slots, no stalls                                         first 24 assignments in 161 cycles
 one alias bit changed in the expected tables                     caught
+result 1 left out of the segment error counter (planted in RTL)  caught (``end_state``)
 ================================================================ =====================================
 
 The engines and the SDRAM side are behavioral models here. The unit has not yet run against the real engine and SDRAM units, and its line coverage has not been measured on its own.
@@ -223,5 +228,5 @@ Changes to the unit interfaces
 - The image release handshake is placed in the ``sdram`` unit, on its read side like every crossing FIFO, and the control unit drives its source side (``release_valid``, ``release_ready``, ``release_base``) in the engine domain.
 - The per-engine assignment fields are one shared bus, and only ``assign_valid`` and ``assign_ready`` are per engine.
 - The image settings word is written at table address 0.
-- ``done_bank``, ``done_tag`` and ``done_result`` are not used, because the unit keeps its own record of each slot's tag and bank and takes the mask bit from ``done_code``.
+- ``done_bank`` and ``done_tag`` are not used, because the unit keeps its own record of each slot's tag and bank and takes the mask bit from ``done_code``. ``done_result`` only feeds the segment error counter.
 - ``assign_valid`` and the slot's ``request_valid`` are withdrawn without a transfer when a memory abort starts, because the request FIFO is being flushed and the assignment could not complete.

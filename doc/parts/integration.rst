@@ -61,7 +61,6 @@ Differences from the unit interfaces
 
 The units' own parts record most of their changes. These are the ones that the core has to bridge:
 
-- The host unit expects ``control_counters`` (segments that ended with an error, the ``SEGMENT_ERRORS`` register), but ``control_unit`` has no such port. The core ties the counter to zero, so ``SEGMENT_ERRORS`` reads 0.
 - ``engine`` has no ``assign_size`` port. The control unit's ``assign_size`` is left unread.
 - ``ring_level`` of every ring goes from the engines to the link framer, which bounds the reads of a frame by it, as the unit interfaces give it. The engine and link parts first left it out, and the core tied it high until the engine brought it out. With the tie a segment's last frame read past the end of its ring.
 - The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset.

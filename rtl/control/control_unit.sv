@@ -67,9 +67,12 @@ module control_unit (
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]      done_bank,              // control keeps its own slot record
     input  logic [3:0][2:0] done_tag,
-    input  logic [3:0][1:0] done_result,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  logic [3:0][3:0] done_code
+    input  logic [3:0][1:0] done_result,
+    input  logic [3:0][3:0] done_code,
+
+    // COUNTERS
+    output logic [31:0] control_counters        // segment ends with result 1 or 2
 );
 
     // ENGINE ABORT HANDSHAKE
@@ -266,6 +269,23 @@ module control_unit (
         .release_valid(release_valid), .release_ready(release_ready), .release_base(release_base));
 
     assign done_ready = engine_reset ? 4'd0 : scheduler_done_ready;
+
+    // SEGMENT ERROR COUNTER
+    logic error_end;
+
+    always_ff @(posedge engine_clock) begin
+        if (engine_reset) begin
+            error_end        <= 1'b0;
+            control_counters <= '0;
+        end else begin
+            error_end <= 1'b0;
+            for (int e = 0; e < 4; e++)
+                if (done_valid[e] && done_ready[e] && (done_result[e] == 2'd1 || done_result[e] == 2'd2))
+                    error_end <= 1'b1;
+            if (error_end)
+                control_counters <= control_counters + 32'd1;
+        end
+    end
 
     // REQUEST PORT
     // The port is held by one source until its beat moves, so neither source

@@ -209,7 +209,8 @@ module decoder_core (
         .assign_valid, .assign_ready, .assign_slot, .assign_bank, .assign_tag, .assign_segment,
         .assign_gx, .assign_gy, .assign_plane, .assign_first_row, .assign_rows, .assign_columns, .assign_size,
         .slot_busy,
-        .done_valid, .done_ready, .done_slot, .done_bank, .done_tag, .done_result, .done_code
+        .done_valid, .done_ready, .done_slot, .done_bank, .done_tag, .done_result, .done_code,
+        .control_counters
     );
 
     // ENGINES
@@ -250,9 +251,6 @@ module decoder_core (
         .tx_word, .tx_framing, .credit_sample,
         .link_state(), .link_trained, .link_epoch(), .link_counters
     );
-
-    // The control unit has no error counter port yet.
-    assign control_counters = '0;
 
     // STATUS LIGHTS
     wire sdram_error  = sdram_event_valid && sdram_event_ready &&

@@ -47,8 +47,12 @@ def simulate(binary, folder, test, seed, stall=20, slow=2):
         handle.write(done.stdout + done.stderr)
     passed = re.search(rf"^PASS {test}$", done.stdout, re.M) is not None
     summary = re.search(r"^assignments .*$", done.stdout, re.M)
+    counted = re.search(r"^segment errors (\d+), model (\d+)$", done.stdout, re.M)
     errors = re.findall(r"^ERROR .*$", done.stdout, re.M)
-    return passed, summary.group(0) if summary else "no summary", errors
+    text = summary.group(0) if summary else "no summary"
+    if counted:
+        text += f", segment errors {counted.group(1)}"
+    return passed, text, errors
 
 
 def masks(folder):

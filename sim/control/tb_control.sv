@@ -72,6 +72,7 @@ module tb_control;
     logic [3:0][2:0] done_tag;
     logic [3:0][1:0] done_result;
     logic [3:0][3:0] done_code;
+    logic [31:0]     control_counters;
 
     control_unit dut (.*);
 
@@ -110,6 +111,9 @@ module tb_control;
     logic [3:0]  segment_columns [MAX_SEGMENTS];
     logic [1:0]  segment_result  [MAX_SEGMENTS];
     logic [3:0]  segment_code    [MAX_SEGMENTS];
+
+    int          model_errors;              // segments of good images with result 1 or 2
+    int          delivered_errors;          // such ends moved since the last engine reset
 
     int          write_count;
     logic [13:0] write_key   [MAX_WRITES];
@@ -171,6 +175,7 @@ module tb_control;
 
         file = $fopen({run_folder, "/segments.txt"}, "r");
         segment_count = 0;
+        model_errors  = 0;
         while ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h", image, index, offset, size, gx, gy,
                        plane, row, rows, columns, result, code) == 12) begin
             if (index == 0)
@@ -185,6 +190,8 @@ module tb_control;
             segment_columns[segment_count] = 4'(columns);
             segment_result[segment_count]  = 2'(result);
             segment_code[segment_count]    = 4'(code);
+            if (image_error[image] == 4'd0 && (result == 1 || result == 2))
+                model_errors++;
             segment_count++;
         end
         $fclose(file);
@@ -415,6 +422,7 @@ module tb_control;
             request_ready <= 1'b0;
             status_ready  <= 1'b0;
             release_ready <= 1'b0;
+            delivered_errors = 0;
         end else begin
             automatic int fired_engine = -1;
 
@@ -468,6 +476,8 @@ module tb_control;
             for (int e = 0; e < 4; e++) begin
                 if (done_valid[e] && done_ready[e]) begin
                     automatic int s = presenting[e];
+                    if (done_result[e] inside {2'd1, 2'd2})
+                        delivered_errors++;
                     slot_phase[e][s] = SLOT_DISCARD;
                     slot_delay[e][s] = $urandom_range(4, 0);
                     ended[slot_image[e][s]]++;
@@ -793,6 +803,15 @@ module tb_control;
                 fail($sformatf("image %0d lost", i));
         end
         repeat (50) @(posedge engine_clock);
+
+        // segment error counter
+        if (control_counters != 32'(delivered_errors))
+            fail($sformatf("segment error counter %0d, ends with result 1 or 2 since reset %0d",
+                           control_counters, delivered_errors));
+        if (test_name == "cases" && control_counters != 32'(model_errors))
+            fail($sformatf("segment error counter %0d, model %0d", control_counters, model_errors));
+        $display("segment errors %0d, model %0d", control_counters, model_errors);
+
         $display("assignments %0d, first 24 in %0d cycles, longest gap %0d, slot occupancy %0.1f%%, table loads %0d, longest %0d cycles",
                  assign_total, fill_cycles, max_gap, 100.0 * busy_slot_cycles / (24.0 * cycle), loads, load_longest);
         for (int i = 0; i < image_count; i++)

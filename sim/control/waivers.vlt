@@ -1,7 +1,6 @@
 `verilator_config
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/control/control_unit.sv" -match "*done_bank*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/control/control_unit.sv" -match "*done_tag*"
-lint_off -rule UNUSEDSIGNAL -file "*/rtl/control/control_unit.sv" -match "*done_result*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/control/control_unit.sv" -match "*_level*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/control/control_unit.sv" -match "*_more*"
 lint_off -rule UNUSEDSIGNAL -file "*/rtl/control/control_unit.sv" -match "*flushing*"
