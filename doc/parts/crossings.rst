@@ -112,8 +112,12 @@ Ring end counts              ``*.crossing[*].end_sync.stage[0]``          engine
 Ring read pointers           ``*.crossing[*].read_sync.stage[0]``         link         engine       Gray code, ``sync_bit``   one engine period; skew under one link period
 Ring flush levels            ``*.flush.*_sync.stage[0]``                  engine, link link, engine level, ``sync_bit``       one destination period
 Ring storage                 block RAM read port                          engine       link         written ahead of pointer  not a timed path
+Link reset into control      ``*.link_reset_sync.stage[0]``               link         engine       level, ``sync_bit``       one engine period
+LUT memory FIFO storage      ``TRELLIS_DPR16X4`` read port                write        read         written ahead of pointer  not a timed path
 ============================ ============================================ ============ ============ ========================= ==============================================
 
-Note that a ``dc_fifo`` with a small ``DEPTH_LOG2`` may be mapped to distributed RAM. Its read then is a timed path from the write clock into ``fetch_data`` and needs a row of its own with a bound of one read period. The fetch FIFOs and rings use block RAM only.
+A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM. The control unit's complete-image FIFO (16 x 64, SDRAM to engine) and acknowledged-segment FIFO (16 x 4, link to engine) are of this kind. nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there, and the out-of-context control run lists only ``stage[0]`` endpoints. Such a word is written at least two read cycles before the pointer that covers it is seen, as in block RAM, and its read is settled long before it is used. The fetch FIFOs and rings use block RAM only.
+
+The control unit also takes the link reset through a ``sync_bit``. The reset first sets a link-domain flop in the unit, so the net into ``stage[0]`` is a plain register output and the reset net itself stays an asynchronous reset only.
 
 The out-of-context run of the engine's I/O block reports the longest crossing into a first synchronizer flop at 1.42 ns, against periods of 5.0 ns (link at 200 MHz) and more.

@@ -24,6 +24,8 @@ table writes                     control      engines      shared bus, ``table_w
 assignments                      control      engines      shared fields, ``assign_valid[e]`` and ``assign_ready[e]``
 slot busy, segment ends          engines      control      ``slot_busy[e]`` and the ``done_*`` stream of engine ``e``
 output rings                     engines      link         ``frame_ready``, ``flushing``, read port of engine ``e``
+acknowledged segments            link         control      ``acked_*`` into the FIFO of ``control_unit``
+link reset                       top level    control      ``link_reset``, synchronized in the control unit
 soft resets                      host         top level    ``soft_reset[0]`` bridge to ``[3]`` link
 link enable                      host         link         bridge-domain level, synchronized in the link
 counters                         control      host         ``control_counters`` through ``counter_snapshot``
@@ -61,6 +63,7 @@ Differences from the unit interfaces
 
 The units' own parts record most of their changes. These are the ones that the core has to bridge:
 
+- ``link_core`` does not give the acknowledged-segment stream yet. The core declares ``acked_valid``, ``acked_ready`` and ``acked_image`` and ties ``acked_valid`` low, so no image of the whole design is ever reported done until the stream is connected. Images then wait in the list, and intake stops once the eight tags are used.
 - ``engine`` has no ``assign_size`` port. The control unit's ``assign_size`` is left unread.
 - ``ring_level`` of every ring goes from the engines to the link framer, which bounds the reads of a frame by it, as the unit interfaces give it. The engine and link parts first left it out, and the core tied it high until the engine brought it out. With the tie a segment's last frame read past the end of its ring.
 - The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset.

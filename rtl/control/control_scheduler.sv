@@ -84,6 +84,11 @@ module control_scheduler (
     input  logic [3:0][2:0] done_slot,
     input  logic [3:0][3:0] done_code,
 
+    // LINK ACKNOWLEDGEMENTS
+    input  logic        acked_valid,
+    input  logic [3:0]  acked_image,
+    input  logic        link_touch,         // link-domain reset seen rising
+
     // STATUS AND RELEASE
     output logic        status_valid,
     input  logic        status_ready,
@@ -123,10 +128,17 @@ module control_scheduler (
     logic [15:0] image_handed   [8];        // segments assigned
     logic [15:0] image_ended    [8];        // segment ends taken
     logic [6:0]  image_staged   [8];        // entries in staging not yet assigned
+    logic [15:0] image_acked    [8];        // acknowledged segment beats
+    logic [7:0]  image_touched;             // in the list at a link-domain reset
     logic [7:0]  has_staged;
 
     logic [2:0]  next_tag;                  // oldest tag when in use
-    logic [3:0]  link_counter;
+
+    // The link image number is not cleared by the engine-domain reset, so a
+    // beat of a frame sent before that reset cannot match an image taken after.
+    /* verilator lint_off PROCASSINIT */
+    logic [3:0]  link_counter = 4'd0;
+    /* verilator lint_on PROCASSINIT */
 
     // BANKS AND SLOTS
     bank_t       bank_state  [4][2];
@@ -155,7 +167,8 @@ module control_scheduler (
                         held[t] = 1'b1;
             finished[t] = image_state[t] == IMAGE_RETIRE
                 || (image_state[t] == IMAGE_READY && !waiting[t]
-                    && image_ended[t] == image_segments[t] && !held[t]);
+                    && image_ended[t] == image_segments[t] && !held[t]
+                    && (image_acked[t] >= image_segments[t] || image_touched[t]));
         end
     end
 
@@ -360,6 +373,7 @@ module control_scheduler (
     logic [15:0] event_mask;
     logic [24:0] event_base;
     logic        event_live;
+    logic        event_touched;
 
     always_ff @(posedge clock) begin
         logic [2:0] event_tag;
@@ -368,6 +382,19 @@ module control_scheduler (
         event_mask <= image_mask[event_tag];
         event_base <= image_base[event_tag];
         event_live <= image_state[event_tag] != IMAGE_FREE;
+        event_touched <= image_touched[event_tag];
+    end
+
+    // ACKNOWLEDGEMENT MATCH
+    // A beat is matched against the list in the cycle after it arrives and
+    // counted a cycle later. Numbers are unique in the list, so at most one
+    // bit is set, and a beat that matches nothing is dropped.
+    logic [7:0] acked_match;
+
+    always_ff @(posedge clock) begin
+        for (int t = 0; t < 8; t++)
+            acked_match[t] <= !reset && acked_valid && image_state[t] != IMAGE_FREE
+                && image_link[t] == acked_image;
     end
 
     // INTAKE
@@ -407,8 +434,10 @@ module control_scheduler (
                 image_handed[t]   <= '0;
                 image_ended[t]    <= '0;
                 image_staged[t]   <= '0;
+                image_acked[t]    <= '0;
                 has_staged[t]     <= 1'b0;
             end
+            image_touched <= '0;
             for (int e = 0; e < 4; e++) begin
                 slot_held[e] <= '0;
                 for (int b = 0; b < 2; b++) begin
@@ -417,7 +446,6 @@ module control_scheduler (
                 end
             end
             next_tag      <= '0;
-            link_counter  <= '0;
             abort_state   <= ABORT_IDLE;
             aborting      <= 1'b0;
             assign_state  <= ASSIGN_PICK;
@@ -439,6 +467,14 @@ module control_scheduler (
             forget_valid <= 1'b0;
             done_engine  <= done_engine + 2'd1;
 
+            // acknowledgements and link resets
+            for (int t = 0; t < 8; t++) begin
+                if (acked_match[t])
+                    image_acked[t] <= image_acked[t] + 16'd1;
+                if (link_touch && image_state[t] != IMAGE_FREE)
+                    image_touched[t] <= 1'b1;
+            end
+
             // intake
             if (intake) begin
                 image_state[next_tag]    <= IMAGE_PARSING;
@@ -450,6 +486,8 @@ module control_scheduler (
                 image_fetched[next_tag]  <= '0;
                 image_handed[next_tag]   <= '0;
                 image_ended[next_tag]    <= '0;
+                image_acked[next_tag]    <= '0;
+                image_touched[next_tag]  <= 1'b0;
                 parse_valid  <= 1'b1;
                 parse_tag    <= next_tag;
                 parse_base   <= held_image[24:0];
@@ -699,7 +737,7 @@ module control_scheduler (
 
                 RETIRE_EVENT: if (!status_valid) begin
                     status_valid  <= 1'b1;
-                    status_data   <= {EVENT_DONE, event_host, event_mask};
+                    status_data   <= {EVENT_DONE, event_host, event_mask | (16'(event_touched) << ABORTED)};
                     release_valid <= 1'b1;
                     release_base  <= event_base;
                     retire_state  <= RETIRE_RELEASE;

@@ -4,6 +4,8 @@ module control_unit (
     input  logic        engine_reset,
     input  logic        sdram_clock,
     input  logic        sdram_reset,
+    input  logic        link_clock,
+    input  logic        link_reset,
 
     // COMPLETE IMAGES (SDRAM DOMAIN)
     input  logic        complete_valid,
@@ -15,6 +17,11 @@ module control_unit (
     output logic        control_write_ready,
     input  logic [35:0] control_write_data,
     output logic [9:0]  control_write_free,
+
+    // ACKNOWLEDGED SEGMENTS (LINK DOMAIN)
+    input  logic        acked_valid,
+    output logic        acked_ready,
+    input  logic [3:0]  acked_image,
 
     // READ REQUESTS
     output logic        request_valid,
@@ -136,6 +143,51 @@ module control_unit (
         .read_valid(word_valid), .read_ready(word_ready),
         .read_data(word_data), .read_more(), .read_level(),
         .read_flushing());
+
+    // The stream is read as soon as a beat arrives, so the FIFO only fills
+    // while a flush holds it.
+    logic       acked_fifo_valid;
+    logic [3:0] acked_fifo_image;
+    logic       beat_valid;
+    logic [3:0] beat_image;
+
+    dc_fifo #(.WIDTH(4), .DEPTH_LOG2(4)) acked_fifo (
+        .write_clock(link_clock), .write_reset(link_reset),
+        .write_valid(acked_valid), .write_ready(acked_ready),
+        .write_data(acked_image), .write_free(), .write_flushing(),
+        .read_clock(engine_clock), .read_reset(engine_reset),
+        .read_valid(acked_fifo_valid), .read_ready(1'b1),
+        .read_data(acked_fifo_image), .read_more(), .read_level(),
+        .read_flushing());
+
+    always_ff @(posedge engine_clock) begin
+        beat_valid <= !engine_reset && acked_fifo_valid;
+        beat_image <= acked_fifo_image;
+    end
+
+    // LINK RESET
+    // The reset is copied into a link-domain flop first, so that the net is
+    // only ever an asynchronous reset. Its rising level marks every image
+    // then in the list.
+    logic link_reset_level;
+    logic link_reset_seen;
+    logic link_reset_was;
+    logic link_touch;
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset)
+            link_reset_level <= 1'b1;
+        else
+            link_reset_level <= 1'b0;
+    end
+
+    sync_bit link_reset_sync (
+        .clock(engine_clock), .data_in(link_reset_level), .data_out(link_reset_seen));
+
+    always_ff @(posedge engine_clock) begin
+        link_reset_was <= link_reset_seen;
+        link_touch     <= !engine_reset && link_reset_seen && !link_reset_was;
+    end
 
     // PARSER
     logic        clear;
@@ -265,6 +317,7 @@ module control_unit (
         .issue_columns(assign_columns), .issue_size(assign_size), .issue_request(issue_request),
         .slot_busy(slot_busy), .done_valid(done_valid), .done_ready(scheduler_done_ready),
         .done_slot(done_slot), .done_code(done_code),
+        .acked_valid(beat_valid), .acked_image(beat_image), .link_touch(link_touch),
         .status_valid(status_valid), .status_ready(status_ready), .status_data(status_data),
         .release_valid(release_valid), .release_ready(release_ready), .release_base(release_base));
 

@@ -197,8 +197,22 @@ module decoder_core (
     logic [3:0][1:0]     done_result;
     logic [3:0][3:0]     done_code;
 
+    // ACKNOWLEDGED SEGMENTS
+    // link_core does not drive the stream yet, so no beat ever arrives and
+    // every image waits for acknowledgement until the link ports are connected.
+    logic                acked_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                acked_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [3:0]          acked_image;
+
+    assign acked_valid = 1'b0;
+    assign acked_image = '0;
+
     control_unit control (
         .engine_clock, .engine_reset(control_reset), .sdram_clock, .sdram_reset(sdram_side_reset),
+        .link_clock, .link_reset,
+        .acked_valid, .acked_ready, .acked_image,
         .complete_valid, .complete_ready, .complete_data,
         .control_write_valid, .control_write_ready, .control_write_data, .control_write_free,
         .request_valid, .request_ready, .request_data,

@@ -13,12 +13,13 @@ read_slang $ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/dc_fifo.sv \
 synth_ecp5 -nowidelut -top control_unit -json $OUT/control_unit.json
 tee -o $OUT/stat.txt stat"
 
-# engine 90 MHz and sdram 100 MHz, each a third above
+# engine 90, sdram 100 and link 150 MHz, each a third above
 cat > "$OUT/clocks.py" <<PY
 ctx.addClock("engine_clock", 120.0)
 ctx.addClock("sdram_clock", 133.33)
+ctx.addClock("link_clock", 200.0)
 PY
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
     --seed "$SEED" --json "$OUT/control_unit.json" --pre-pack "$OUT/clocks.py" \
-    --report "$OUT/report.json" --log "$OUT/pnr.log"
+    --report "$OUT/report.json" --detailed-timing-report --log "$OUT/pnr.log"

@@ -47,11 +47,15 @@ def simulate(binary, folder, test, seed, stall=20, slow=2):
         handle.write(done.stdout + done.stderr)
     passed = re.search(rf"^PASS {test}$", done.stdout, re.M) is not None
     summary = re.search(r"^assignments .*$", done.stdout, re.M)
+    beats = re.search(r"^acknowledgements: (\d+) stray and (\d+) stale beats, (\d+) images with the aborted bit",
+                      done.stdout, re.M)
     counted = re.search(r"^segment errors (\d+), model (\d+)$", done.stdout, re.M)
     errors = re.findall(r"^ERROR .*$", done.stdout, re.M)
     text = summary.group(0) if summary else "no summary"
     if counted:
         text += f", segment errors {counted.group(1)}"
+    if beats:
+        text += f", beats {beats.group(1)} stray {beats.group(2)} stale, {beats.group(3)} aborted bit"
     return passed, text, errors
 
 
@@ -110,7 +114,7 @@ def main():
     if not arguments.only:
         streams = [stream for name in RESET_SEQUENCE for stream in case_streams(arguments.cases, name)]
         folder = prepare(arguments.work, "reset_sequence", streams)
-        for test in ("cases", "engine_reset", "engine_reset_load", "memory_reset"):
+        for test in ("cases", "engine_reset", "engine_reset_load", "memory_reset", "link_reset", "link_pause"):
             for seed in range(1, arguments.seeds + 2):
                 passed, summary, errors = simulate(arguments.binary, folder, test, seed, slow=40)
                 results.append((f"reset_sequence {test} seed {seed}", passed, summary, errors))

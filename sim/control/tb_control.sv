@@ -6,6 +6,7 @@ module tb_control;
     int     seed;
     int     stall_percent;
     int     slow;                       // decode time per segment byte, in quarter cycles
+    int     ack_delay;                  // longest acknowledgement delay, in link cycles
     longint cycle;
 
     localparam int MAX_IMAGES   = 128;
@@ -16,11 +17,14 @@ module tb_control;
     // The two periods share no small multiple, so the crossings see every phase.
     logic engine_clock = 1'b0;
     logic sdram_clock  = 1'b0;
+    logic link_clock   = 1'b0;
     logic engine_reset = 1'b1;
     logic sdram_reset  = 1'b1;
+    logic link_reset   = 1'b1;
 
     always #5.556 engine_clock = ~engine_clock;
     always #5.000 sdram_clock  = ~sdram_clock;
+    always #3.333 link_clock   = ~link_clock;
 
     always @(posedge engine_clock)
         cycle <= cycle + 1;
@@ -73,6 +77,9 @@ module tb_control;
     logic [3:0][1:0] done_result;
     logic [3:0][3:0] done_code;
     logic [31:0]     control_counters;
+    logic            acked_valid;
+    logic            acked_ready;
+    logic [3:0]      acked_image;
 
     control_unit dut (.*);
 
@@ -136,6 +143,14 @@ module tb_control;
     int          intake_count;
     int          aborted_count;
 
+    int          link_number     [MAX_IMAGES];
+    longint      listed_at       [MAX_IMAGES];  // cycle its opened event was first offered
+    longint      done_offered_at [MAX_IMAGES];
+    int          beats_queued    [MAX_IMAGES];
+    int          acked_moved     [MAX_IMAGES];  // its own beats taken by control
+    int          listed_total;                  // images taken since time zero
+    int          touched_count;
+
     initial begin
         int file, image, select, address, count;
         logic [35:0] value;
@@ -155,6 +170,8 @@ module tb_control;
             stall_percent = 20;
         if (!$value$plusargs("slow=%d", slow))
             slow = 2;
+        if (!$value$plusargs("ackdelay=%d", ack_delay))
+            ack_delay = 1500;
         void'($urandom(seed));
 
         file = $fopen({run_folder, "/images.txt"}, "r");
@@ -219,6 +236,11 @@ module tb_control;
             intake[i]     = -1;
             link_seen[i]  = -1;
             first_assign_at[i] = -1;
+            link_number[i]     = -1;
+            listed_at[i]       = -1;
+            done_offered_at[i] = -1;
+            beats_queued[i]    = 0;
+            acked_moved[i]     = 0;
         end
         $display("run %s: %0d images, %0d segments, %0d table writes, seed %0d",
                  test_name, image_count, segment_count, write_count, seed);
@@ -334,6 +356,94 @@ module tb_control;
                 serve_address <= next.address;
                 serve_left    <= int'(next.length);
                 serve_gap     <= $urandom_range(60, 10);
+            end
+        end
+    end
+
+    // LINK SIDE
+    // Last frames are acknowledged in sequence order, so beats leave in the
+    // order they were queued, each no sooner than its due link cycle. Stray
+    // beats carry a number that no image in the list holds.
+    typedef struct {
+        longint     due;
+        int         image;              // -1 for a stray beat
+        logic [3:0] number;
+    } beat_t;
+
+    beat_t  beats [$];
+    longint link_cycle;
+    longint last_due;
+    bit     link_paused;
+    int     beat_image;                 // image of the beat on the port
+    longint stray_next;
+    int     stray_count;
+    int     stale_count;
+
+    function automatic void queue_number(int image, logic [3:0] number, int delay);
+        beat_t beat;
+        beat.due    = (link_cycle + delay > last_due) ? link_cycle + delay : last_due;
+        beat.image  = image;
+        beat.number = number;
+        last_due    = beat.due;
+        beats.push_back(beat);
+    endfunction
+
+    function automatic void queue_beat(int image, int delay);
+        queue_number(image, 4'(link_number[image]), delay);
+        beats_queued[image]++;
+    endfunction
+
+    // A number held by no image in the list nor by the next four to be
+    // taken. Numbers eight away from a listed one come first, because a
+    // match on three bits would take them.
+    function automatic int stray_number();
+        bit taken [16];
+        int preferred [$];
+        int others [$];
+        for (int i = 0; i < image_count; i++)
+            if (listed_at[i] >= 0 && (progress[i] == OPENED || (progress[i] == DONE && !released[i])))
+                taken[link_number[i]] = 1'b1;
+        for (int k = 0; k < 4; k++)
+            taken[(listed_total + k) % 16] = 1'b1;
+        for (int x = 0; x < 16; x++)
+            if (!taken[x]) begin
+                if (taken[(x + 8) % 16])
+                    preferred.push_back(x);
+                else
+                    others.push_back(x);
+            end
+        if (preferred.size() != 0)
+            return preferred[$urandom_range(preferred.size() - 1, 0)];
+        if (others.size() != 0)
+            return others[$urandom_range(others.size() - 1, 0)];
+        return -1;
+    endfunction
+
+    always @(posedge link_clock) begin
+        link_cycle++;
+        if (link_reset) begin
+            acked_valid <= 1'b0;
+            beats.delete();
+            last_due = 0;
+        end else if (acked_valid && acked_ready) begin
+            if (beat_image >= 0)
+                acked_moved[beat_image]++;
+            acked_valid <= 1'b0;
+        end else if (!acked_valid && !link_paused) begin
+            if (beats.size() != 0 && beats[0].due <= link_cycle) begin
+                automatic beat_t beat = beats.pop_front();
+                acked_valid <= 1'b1;
+                acked_image <= beat.number;
+                beat_image  = beat.image;
+            end else if (link_cycle >= stray_next) begin
+                automatic int number = stray_number();
+                stray_next = link_cycle + longint'($urandom_range(4000, 2000));
+                if (number >= 0) begin
+                    acked_valid <= 1'b1;
+                    acked_image <= 4'(number);
+                    beat_image  = -1;
+                    stray_count++;
+                end
             end
         end
     end
@@ -478,6 +588,7 @@ module tb_control;
                     automatic int s = presenting[e];
                     if (done_result[e] inside {2'd1, 2'd2})
                         delivered_errors++;
+                    queue_beat(slot_image[e][s], $urandom_range(ack_delay, 0));
                     slot_phase[e][s] = SLOT_DISCARD;
                     slot_delay[e][s] = $urandom_range(4, 0);
                     ended[slot_image[e][s]]++;
@@ -561,9 +672,9 @@ module tb_control;
         end
         if (link_seen[image] < 0) begin
             link_seen[image] = int'(bank_table[e][assign_bank][{2'd3, 12'd0}][23:20]);
-            if (link_seen[image] != intake[image] % 16)
+            if (link_seen[image] != link_number[image])
                 fail($sformatf("image %0d: link image number %0d, intake order gives %0d",
-                               image, link_seen[image], intake[image] % 16));
+                               image, link_seen[image], link_number[image]));
         end else if (link_seen[image] != int'(bank_table[e][assign_bank][{2'd3, 12'd0}][23:20]))
             fail($sformatf("image %0d: link image numbers differ between banks", image));
 
@@ -597,6 +708,35 @@ module tb_control;
     endtask
 
     // STATUS EVENTS AND RELEASES
+    // An event is offered in the cycle its image is taken or retired, so the
+    // first cycle it is offered stands for that step. The reset is not looked
+    // at here, because an image taken in the cycle before a reset still used
+    // its link image number.
+    longint link_reset_at = -1;
+    int     list_size;
+    int     list_largest;
+
+    always @(posedge engine_clock) begin
+        if (status_valid) begin
+            automatic int image = image_of_host(status_data[31:16]);
+            if (image >= 0 && status_data[35:32] == 4'd4 && listed_at[image] < 0) begin
+                listed_at[image]   = cycle;
+                link_number[image] = listed_total % 16;
+                listed_total++;
+            end
+            if (image >= 0 && status_data[35:32] == 4'd5 && done_offered_at[image] < 0)
+                done_offered_at[image] = cycle;
+        end
+        list_size = 0;
+        for (int i = 0; i < image_count; i++)
+            if (listed_at[i] >= 0 && (progress[i] == OPENED || (progress[i] == DONE && !released[i])))
+                list_size++;
+        if (list_size > list_largest)
+            list_largest = list_size;
+        if (list_size > 8)
+            fail($sformatf("%0d images in the list", list_size));
+    end
+
     always @(posedge engine_clock) begin
         if (!engine_reset && status_valid && status_ready) begin
             automatic int image = image_of_host(status_data[31:16]);
@@ -616,10 +756,25 @@ module tb_control;
                         opened_at[image] = cycle;
                     end
                     4'd5: begin
+                        // The link reset reaches the list a few cycles after
+                        // link_reset_at, so images taken or retired near it may
+                        // go either way.
+                        automatic bit may_touch  = link_reset_at >= 0 && listed_at[image] <= link_reset_at + 8;
+                        automatic bit must_touch = may_touch && listed_at[image] <= link_reset_at
+                            && done_offered_at[image] > link_reset_at + 10;
                         if (progress[image] != OPENED)
                             fail($sformatf("image %0d done in state %s", image, progress[image].name()));
-                        if (payload != image_mask[image])
+                        if ((payload & ~16'h4000) != image_mask[image])
                             fail($sformatf("image %0d: done mask %04x, model %04x", image, payload, image_mask[image]));
+                        if (payload[14] && !may_touch)
+                            fail($sformatf("image %0d done with the aborted bit, but no link reset touched it", image));
+                        if (!payload[14] && must_touch)
+                            fail($sformatf("image %0d was in the list at the link reset, done without the aborted bit", image));
+                        if (payload[14])
+                            touched_count++;
+                        if (!payload[14] && image_error[image] == 4'd0 && acked_moved[image] < image_segments[image])
+                            fail($sformatf("image %0d done after %0d of %0d segment acknowledgements", image,
+                                           acked_moved[image], image_segments[image]));
                         if (ended[image] != image_segments[image] && image_error[image] == 4'd0)
                             fail($sformatf("image %0d done after %0d of %0d segment ends", image, ended[image],
                                            image_segments[image]));
@@ -705,7 +860,17 @@ module tb_control;
         end
     end
 
+    // The link is held still for the whole abort, so images that wait for
+    // acknowledgement must be reported without any beat arriving.
     task automatic memory_reset_pulse();
+        int waiting = 0;
+        for (int i = 0; i < image_count; i++)
+            if (progress[i] == OPENED && image_error[i] == 4'd0 && ended[i] == image_segments[i]
+                && acked_moved[i] < image_segments[i])
+                waiting++;
+        $display("memory reset with %0d images waiting for acknowledgement", waiting);
+        link_paused = 1'b1;
+
         // images in the complete-image FIFO are flushed and never opened
         @(posedge sdram_clock);
         sdram_reset <= 1'b1;
@@ -722,15 +887,54 @@ module tb_control;
         while (memory_ack_sdram[1])
             @(posedge sdram_clock);
         memory_abort_active = 1'b0;
+        link_paused = 1'b0;
     endtask
 
+    // Segments of the images in the list still have frames in the rings and
+    // the replay buffer, whose beats arrive after the reset. They are queued
+    // behind the beats already waiting, as the link sends them first.
     task automatic engine_reset_pulse();
         @(posedge engine_clock);
         #1 engine_reset = 1'b1;
         intake_count = 0;
+        for (int i = 0; i < image_count; i++)
+            if (progress[i] == OPENED)
+                for (int n = beats_queued[i]; n < next_index[i]; n++) begin
+                    queue_beat(i, $urandom_range(4 * ack_delay, 0));
+                    stale_count++;
+                end
         repeat (10) @(posedge engine_clock);
         engine_reset <= 1'b0;
     endtask
+
+    task automatic link_reset_pulse();
+        @(posedge engine_clock);
+        link_reset_at = cycle;
+        @(posedge link_clock);
+        link_reset <= 1'b1;
+        repeat (20) @(posedge link_clock);
+        link_reset <= 1'b0;
+    endtask
+
+    task automatic link_pause(int cycles);
+        link_paused = 1'b1;
+        repeat (cycles) @(posedge engine_clock);
+        link_paused = 1'b0;
+    endtask
+
+    function automatic bit waiting_for_ack();
+        for (int i = 0; i < image_count; i++)
+            if (progress[i] == OPENED && image_error[i] == 4'd0 && ended[i] == image_segments[i]
+                && acked_moved[i] < image_segments[i])
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    initial begin
+        wait (cycle > 4200000);
+        $display("FAIL %s: no progress by cycle %0d", test_name, cycle);
+        $finish;
+    end
 
     // SEQUENCE
     function automatic bit all_settled();
@@ -762,9 +966,14 @@ module tb_control;
         next_send            = 0;
         cycle                = 0;
         errors               = 0;
+        link_cycle           = 0;
+        last_due             = 0;
+        link_paused          = 1'b0;
+        stray_next           = 1000;
         repeat (5) @(posedge engine_clock);
         sdram_reset <= 1'b0;
         engine_reset <= 1'b0;
+        link_reset <= 1'b0;
 
         // the request stays up from reset until the SDRAM side answers
         repeat (2) @(posedge engine_clock);
@@ -776,8 +985,23 @@ module tb_control;
         reset_done = test_name == "cases";
         while (!all_settled() && cycle < limit) begin
             @(posedge engine_clock);
-            if (!reset_done && assign_total >= reset_after && busy_slots() != 0
-                && (test_name != "engine_reset_load" || table_write != 4'd0)) begin
+            if (!reset_done && test_name == "link_reset" && assign_total >= reset_after && waiting_for_ack()) begin
+                $display("link_reset at cycle %0d with %0d busy slots", cycle, busy_slots());
+                link_reset_pulse();
+                reset_done = 1'b1;
+            end
+            if (!reset_done && test_name == "link_pause" && assign_total >= reset_after) begin
+                $display("link_pause at cycle %0d for 150000 cycles", cycle);
+                list_largest = 0;
+                link_pause(150000);
+                if (list_largest < 8)
+                    fail($sformatf("the list held at most %0d images while the link was still", list_largest));
+                reset_done = 1'b1;
+            end
+            if (!reset_done && test_name inside {"engine_reset", "engine_reset_load", "memory_reset"}
+                && assign_total >= reset_after && busy_slots() != 0
+                && (test_name != "engine_reset_load" || table_write != 4'd0)
+                && (test_name != "memory_reset" || waiting_for_ack())) begin
                 $display("%s at cycle %0d with %0d busy slots and table writes %s", test_name, cycle,
                          busy_slots(), table_write != 4'd0 ? "running" : "idle");
                 if (busy_slots() == 0)
@@ -793,6 +1017,8 @@ module tb_control;
             fail("the reset was never applied");
         if (test_name == "memory_reset" && aborted_count == 0)
             fail("memory reset reported no image aborted");
+        if (test_name == "link_reset" && touched_count == 0)
+            fail("link reset gave no image the aborted bit");
 
         if (!all_settled())
             fail("time-out with images unsettled");
@@ -811,6 +1037,8 @@ module tb_control;
         if (test_name == "cases" && control_counters != 32'(model_errors))
             fail($sformatf("segment error counter %0d, model %0d", control_counters, model_errors));
         $display("segment errors %0d, model %0d", control_counters, model_errors);
+        $display("acknowledgements: %0d stray and %0d stale beats, %0d images with the aborted bit, list up to %0d",
+                 stray_count, stale_count, touched_count, list_largest);
 
         $display("assignments %0d, first 24 in %0d cycles, longest gap %0d, slot occupancy %0.1f%%, table loads %0d, longest %0d cycles",
                  assign_total, fill_cycles, max_gap, 100.0 * busy_slot_cycles / (24.0 * cycle), loads, load_longest);
