@@ -221,10 +221,10 @@ Block                             LUT4 sites  FF       Block RAMs  Plan
 ================================= =========== ======== =========== ======
 ``table_builder`` with alias      1,990       669      4           3,000
 ``control_parser``                1,185       706      0           4,000
-``control_scheduler``             3,302       1,850    2
+``control_scheduler``             3,913       2,027    2
 ================================= =========== ======== =========== ======
 
-The parser and scheduler together are about 12% over the plan's 4,000 LUTs. Most of the scheduler's logic is its eight images' 16-bit counters and the 8-to-1 multiplexers that read per-image fields in the pick, refill, build and retire steps. Timing is in the control unit's out-of-context run record.
+The scheduler row is from a58d7f5 (``make synth-units``), with the acknowledgement counts, and the whole unit then takes 7,469 LUT4 sites and 3,863 flip-flops. The parser and scheduler together are about 27% over the plan's 4,000 LUTs. Most of the scheduler's logic is its eight images' 16-bit counters (now four of them) and the 8-to-1 multiplexers that read per-image fields in the pick, refill, build and retire steps. Timing is in the control unit's out-of-context run record.
 
 Verification
 ~~~~~~~~~~~~

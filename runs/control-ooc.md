@@ -1,6 +1,6 @@
 # Out-of-context runs of the control unit
 
-The control unit (`rtl/control/control_unit.sv` with the common `sync_bit` and `dc_fifo`) was placed and routed alone. Each clock is constrained a third above its running frequency: engine 120 MHz (90) and sdram 133.33 MHz (100, the write side of the two crossing FIFOs).
+The control unit (`rtl/control/control_unit.sv` with the common `sync_bit` and `dc_fifo`) was placed and routed alone. Each clock is constrained a third above its running frequency: engine 120 MHz (90) and sdram 133.33 MHz (100, the write side of the two crossing FIFOs). From run 16 the link clock is constrained too, at 200 MHz (150), for the write side of the acknowledged-segment FIFO and the link reset flop.
 
 ```
 SEED=<n> sim/control/ooc_timing.sh build/control/<run>
@@ -73,3 +73,54 @@ Runs 12 to 14. With the intake registered, the last failing paths on some seeds 
 ## Not checked
 
 The placement is out of context: ports have no I/O timing, and the clocks are routed on general routing. The margin on seed 2 is small, so the unit's paths need a look again in the full design. The sdram clock covers only the write sides of the two `dc_fifo` instances. It ran between 113 and 210 MHz over these runs and between 155 and 193 MHz in run 15. Its worst paths in runs 1, 4, 5 and 7 went from the synchronized read pointer through the Gray decode and subtraction to `write_ready` and the block RAM write address, which is the common library's logic.
+
+## Acknowledgement retire and the segment error counter (runs 16 and 17)
+
+The unit gained the acknowledged-segment FIFO (16 x 4, link to engine), the link reset flop and its synchronizer, a 16-bit count of acknowledged segments and a touched flag for each of the eight images, the wider retire condition, and the 32-bit segment error counter. The script now also constrains `link_clock` at 200 MHz and writes nextpnr's detailed timing report, so that `flow/check_crossings.py` can be run on the out-of-context route.
+
+```
+SEED=<n> sim/control/ooc_timing.sh build/ooc/a58d7f5-seed<n>
+python3 flow/check_crossings.py build/ooc/a58d7f5-seed<n>/report.json
+```
+
+| Run | RTL | Seed | engine MHz | sdram MHz | link MHz | Critical path (engine) |
+|---|---|---|---|---|---|---|
+| 16 | e857d55 and working tree | 1 | 126.69 | 128.14 | 266.38 | not kept |
+| 17 | a58d7f5 | 1 | 126.42 | 186.05 | 254.26 | refill tag, section size memory, refill offset |
+| 17 | a58d7f5 | 2 | 130.28 | 185.49 | 261.78 | hybrid-uint configuration check into the table data register |
+| 17 | a58d7f5 | 3 | 127.83 | 157.48 | 265.75 | builder state, configuration check, bit count into the bit buffer |
+
+Run 17 is the committed state. Every clock meets its target on all three seeds, and the engine clock has at least 5.3% margin. No hold violation is reported. None of the three engine paths runs through the new logic, and each is one that run 15 already showed.
+
+Run 16 was made from the working tree before the commit, with the count compared for equality instead of `>=`. Its sdram clock missed 133.33 MHz on the fetch FIFO's read pointer Gray decode, eight LUT levels that zigzag between columns 90 and 94 (5.97 ns of routing in 7.80 ns):
+
+```
+clk-to-q 0.40  fetch_fifo.read_gray_sync.stage[0]
+logic          fetch_fifo.read_pointer_seen DI (from_gray chain)
+ERROR: Max frequency for clock  'sdram_clock': 128.14 MHz (FAIL at 133.33 MHz)
+```
+
+The same chain is the sdram critical path of run 17 seed 3 (157.48 MHz). It is the common library's `dc_fifo` logic, unchanged here, and it moves with the placement of the rest of the unit. We did not change it. The miss of run 16 shows that the sdram margin of this unit can vanish on an unlucky placement.
+
+| | Run 15 (68f86e6) | Run 17 (a58d7f5) |
+|---|---|---|
+| LUT4 from synthesis | 4,821 | 5,151 |
+| CCU2C | 715 | 868 |
+| TRELLIS_DPR16X4 | 97 | 97 |
+| FF | 3,573 | 3,863 |
+| TRELLIS_COMB after packing | 7,307 | 8,023 |
+| DP16KD | 7 | 7 |
+
+The crossing check passes on all three routes of run 17, with 50 endpoints in 16 groups (seed 1):
+
+```
+synchronizer       link           engine            5    0.91    0.20    11.11  acked_fifo.write_gray_sync.stage[0]
+synchronizer       link           engine            1    0.77    0.07    11.11  link_reset_sync.stage[0]
+synchronizer       engine         link              5    0.97    0.26     6.67  acked_fifo.read_gray_sync.stage[0]
+check_crossings: 50 crossing endpoints in 16 groups, 0 problems
+```
+
+Every endpoint in the routed report is a `stage[0]` flop. The write-to-read paths of the two LUT-memory FIFOs do not appear, because nextpnr has no timing arc from a `TRELLIS_DPR16X4` write clock to its read data.
+
+Not checked: the whole design was not synthesized or routed with this change, and its top-level tests were not run, because `link_core` does not drive the acknowledged-segment stream on this branch and no image of the whole design would retire.
+
