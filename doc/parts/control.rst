@@ -151,7 +151,7 @@ An image is reported done only once its tokens are safe at the receiver, because
 
 The beats cross into the engine domain through a 16 x 4 ``dc_fifo`` whose read side is always ready. A beat is registered as it leaves the FIFO, compared with the link image number of every listed image in the next cycle and counted in the cycle after that. At most eight consecutive link image numbers are listed, so a beat matches at most one image. A beat that matches no listed image is dropped.
 
-The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every image then in the list is marked touched. Its frames in the rings and the replay buffer may be lost, so a touched image no longer waits for acknowledgements and retires with bit 14 set once its segments have ended. An image taken after the rise is not touched, because its frames are built after the flush. The link reset is held for at least two link cycles after its cause ends (``reset_sync``), and the copy flop adds one more, so the level lasts at least 20 ns and the engine clock samples it at least once.
+The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every image then in the list is marked touched. Its frames in the rings and the replay buffer may be lost, so a touched image no longer waits for acknowledgements and retires with bit 14 set once its segments have ended. An image taken after the rise is not touched, because its frames are built after the flush. The link reset falls on the second link clock edge after its cause ends (``reset_sync``), and the copy flop falls one link cycle after it. The level therefore lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), so the engine clock always samples it.
 
 A count that reaches the segment count finishes the image, and a larger count does too. With correct acknowledgements the count never passes the segment count, and the comparison with ``>=`` keeps a stray extra beat from holding an image for good.
 
@@ -165,11 +165,18 @@ Note these cases:
 Reuse of a link image number
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A beat of a frame built for image ``A`` could be counted for a later image ``B`` with the same link image number. ``B`` is taken at least 16 intakes after ``A``, because the counter is never cleared, and the image ``C`` taken 8 intakes before ``B`` shares ``B``'s tag. ``B`` can only be taken after ``C`` has left the list. If ``C`` retired on its own acknowledgements, every frame built before ``C``'s last frame was acknowledged before ``C`` retired. A stale beat of ``A`` can therefore reach ``B`` only if a frame of ``A`` was built after the last frame of ``C``, which was taken after ``A`` left the list.
+A beat of a frame built for image ``A`` could be counted for a later image ``B`` with the same link image number. The counter is never cleared, so ``B`` is taken at least 16 intakes after ``A``, and the image ``C`` taken 8 intakes before ``B`` was taken after ``A`` left the list. Without a reset in between, ``C`` shares ``B``'s tag and must retire before ``B`` is taken. If ``C`` retired on its own acknowledgements, every frame built before ``C``'s last frame had been acknowledged, so a stale beat of ``A`` can reach ``B`` only if a frame of ``A`` was built after the last frame of ``C``.
 
-- ``A`` retired normally. All its frames were acknowledged, so no beat of ``A`` is left.
-- ``A`` was cleared by an engine-domain reset. Its frames in the replay buffer were built before the reset. The reset flushes the rings, and the framer builds the abort frames of the flushed rings before any ring frame. ``C`` is taken only after the engine abort handshake, and its first frame exists only after its parse, table load and decode, so every frame of ``A`` is built before any frame of ``C``. Reuse is impossible.
-- ``A`` was reported aborted by an SDRAM-domain reset, or retired touched after a link-domain reset. Its remaining last frames stay in the rings, and the framer serves the rings in turn. A ring holds at most 255 tokens (three frames), so with the link moving they are built within three turns of the 24 rings, 72 frames of at most 32 words or 15.4 us. ``C`` needs an intake, a parse, a table load (308 cycles or 3.4 us for the smallest section in the testbench) and a decode, and after an SDRAM-domain reset the host must first write a new codestream. We have not shown that this always takes longer than the 15.4 us, and if the link is held still across the reset (the host disables it, or training waits for credits) it clearly does not. ``C``'s frames can then be built before ``A``'s, ``C`` retires, ``B`` is taken and a late beat of ``A`` counts for ``B``, which is reported done one acknowledgement early. The case needs at least nine intakes after the reset. It is not bounded and is listed as a weakness. Keeping, per link image number, the count of beats still owed by images that left the list without them, and holding the intake of that number until the count drains, would close it for the SDRAM-domain reset, though not for the link-domain reset, whose lost frames are not counted.
+- ``A`` retired on its own acknowledgements. No frame of ``A`` is left.
+- ``A`` was cleared by an engine-domain reset. Its frames in the replay buffer were built before the reset. The reset flushes the rings, and the framer builds the abort frames of the flushed rings before any ring frame. ``C`` is taken only after the engine abort handshake, and its first frame exists only after its parse, table load and decode, so every frame of ``A`` is built before any frame of ``C``.
+- ``A`` was reported aborted by an SDRAM-domain reset, or retired touched after a link-domain reset. Its remaining last frames stay in the rings, and the framer serves the rings in turn. A ring holds at most 255 tokens (four frames), so with the link moving they are built within four turns of the 24 rings, 96 frames of at most 32 words or 20.5 us. ``C`` needs an intake, a parse, a table load (308 cycles or 3.4 us for the smallest section in the testbench) and a decode, and after an SDRAM-domain reset the host must first write a new codestream. We have not shown that this always takes longer than 20.5 us.
+
+The argument fails in two cases, both with the link held still (the host disables it, or training waits for credits):
+
+- ``A`` left through an SDRAM-domain or link-domain reset as in the last item. ``C``'s frames can be built before ``A``'s once the link moves again, ``C`` retires, ``B`` is taken and a late beat of ``A`` counts for ``B``.
+- Two resets that clear the list (engine or SDRAM domain) come while the link is held, with at least nine intakes after the first. ``C`` is then cleared rather than retired, and ``B`` is taken while ``A``'s frames still wait in the replay buffer.
+
+``B`` is then reported done one acknowledgement early. We have not bounded these cases, and they are listed as a weakness. Keeping, per link image number, the count of beats still owed by images that an SDRAM-domain reset reported aborted, and holding the intake of that number until the count drains, would close the SDRAM-domain case, because there every segment handed out still owes exactly one beat. After an engine-domain or link-domain reset the number of beats still to come is not known.
 
 Status events and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
