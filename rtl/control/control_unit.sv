@@ -144,8 +144,8 @@ module control_unit (
         .read_data(word_data), .read_more(), .read_level(),
         .read_flushing());
 
-    // The stream is read as soon as a beat arrives, so the FIFO only fills
-    // while a flush holds it.
+    // The read side takes a beat in every cycle, so the 16 words only have
+    // to cover the pointer round trip.
     logic       acked_fifo_valid;
     logic [3:0] acked_fifo_image;
     logic       beat_valid;
