@@ -122,5 +122,7 @@ check_crossings: 50 crossing endpoints in 16 groups, 0 problems
 
 Every endpoint in the routed report is a `stage[0]` flop. The write-to-read paths of the two LUT-memory FIFOs do not appear, because nextpnr has no timing arc from a `TRELLIS_DPR16X4` write clock to its read data.
 
-Not checked: the whole design was not synthesized or routed with this change, and its top-level tests were not run, because `link_core` does not drive the acknowledged-segment stream on this branch and no image of the whole design would retire.
+The whole design was synthesized at 96d9178 (`make synth`, 10 min 40 s): 41,974 LUT4 sites, 28,312 flip-flops, 121 DP16KD, and `check_pins` passes on 130 ports. In that netlist `acked_valid` is tied low, so synthesis removes most of the acknowledgement counting, and the figure understates the unit.
+
+Not checked: the whole design was not routed with this change, and its top-level tests were not run, because `link_core` does not drive the acknowledged-segment stream in this tree and no image of the whole design would retire.
 
