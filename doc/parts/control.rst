@@ -151,7 +151,7 @@ An image is reported done only once its tokens are safe at the receiver, because
 
 The beats cross into the engine domain through a 16 x 4 ``dc_fifo`` whose read side is always ready. A beat is registered as it leaves the FIFO, compared with the link image number of every listed image in the next cycle and counted in the cycle after that. At most eight consecutive link image numbers are listed, so a beat matches at most one image. A beat that matches no listed image is dropped.
 
-The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every image then in the list is marked touched. Its frames in the rings and the replay buffer may be lost, so a touched image no longer waits for acknowledgements and retires with bit 14 set once its segments have ended. An image taken after the rise is not touched, because its frames are built after the flush. The link reset falls on the second link clock edge after its cause ends (``reset_sync``), and the copy flop falls one link cycle after it. The level therefore lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), so the engine clock always samples it.
+The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every image then in the list is marked touched. Its frames in the rings and the replay buffer may be lost, so a touched image no longer waits for acknowledgements and retires with bit 14 set once its segments have ended. The mark lands at most five engine cycles after the reset rises. An image taken after that is not touched, because its frames are built after the flush, and an image whose retire sequence has already looked it up keeps its mask, because it had every acknowledgement or an image error. The link reset falls on the second link clock edge after its cause ends (``reset_sync``), and the copy flop falls one link cycle after it. The level therefore lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), so the engine clock always samples it.
 
 A count that reaches the segment count finishes the image, and a larger count does too. With correct acknowledgements the count never passes the segment count, and the comparison with ``>=`` keeps a stray extra beat from holding an image for good.
 
