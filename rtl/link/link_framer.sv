@@ -71,7 +71,7 @@ module link_framer (
     logic [55:0] context_memory [32];
     logic [23:0] open;
     logic [23:0] abort_pending;
-    logic [23:0] later_rings;               // rings after the last one served
+    logic [23:0] later_rings;               // the last ring served and those after it
 
     state_t      state;
     logic [4:0]  ring;
@@ -123,7 +123,10 @@ module link_framer (
     wire        room_now    = built < REPLAY_SLOTS && !(sending && sending_slot == build_seq[3:0]);
     wire        room_after  = built < REPLAY_SLOTS - 8'd1 && !(sending && sending_slot == next_slot);
 
-    // The ring choice takes two registered steps, the first free ring above
+    // The last ring served keeps its turn while it is ready. Rings in step
+    // otherwise reach their short last frames together, and a run of short
+    // frames fills the 16-frame replay window with few tokens.
+    // The ring choice takes two registered steps, the first free ring from
     // the last one served and the first free ring overall, then their index,
     // so it is two cycles behind the rings. The rings only lose entries to
     // the framer's own reads, whose last one is three cycles before SELECT.
@@ -227,6 +230,7 @@ module link_framer (
     wire frame_valid = open_local && !abandoned && (count != 7'd0 || end_seen);
 
     always_comb begin
+        meta_write_data.payload  = payload_words(count);
         meta_write_data.entries  = entries;
         meta_write_data.error    = end_seen ? error : 4'd0;
         meta_write_data.result   = end_seen ? result : 2'd0;
@@ -235,6 +239,7 @@ module link_framer (
         meta_write_data.count    = count;
         meta_write_data.kind     = end_seen ? KIND_LAST : KIND_DATA;
         if (state == ABORT) begin
+            meta_write_data.payload  = '0;
             meta_write_data.entries  = '0;
             meta_write_data.error    = '0;
             meta_write_data.result   = RESULT_ABORTED;
@@ -308,7 +313,7 @@ module link_framer (
                         available      <= ring_level[engine_of(pick)][slot_of(pick)];
                         limit          <= open[pick] ? 5'd28 : 5'd29;
                         open_local     <= open[pick];
-                        later_rings    <= ~(pick_onehot | (pick_onehot - 24'd1));
+                        later_rings    <= ~(pick_onehot - 24'd1);
                         reads          <= '0;
                         started        <= 1'b0;
                         entries        <= '0;

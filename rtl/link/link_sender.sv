@@ -58,6 +58,7 @@ module link_sender (
     // STAGE A: word choice and replay read
     word_kind_t a_kind;
     logic [4:0] a_word;
+    logic       a_final;                    // the tail word of the frame
     logic [3:0] a_slot;
     logic [7:0] a_seq;
     logic [4:0] a_entry;
@@ -109,7 +110,7 @@ module link_sender (
     // the credit limit, so it is never a cycle old.
     logic credit_ok;
 
-    wire frame_end = a_kind != WORD_FRAME || a_word == 5'd31;
+    wire frame_end = a_kind != WORD_FRAME || a_final;
     wire start     = frame_end && state == RUN && enable && !credit_fire && !message_ok && !ack_fire
                      && send_seq != build_seq && credit_ok;
 
@@ -232,6 +233,7 @@ module link_sender (
         if (link_reset) begin
             a_kind      <= WORD_IDLE;
             a_word      <= '0;
+            a_final     <= 1'b0;
             a_slot      <= '0;
             a_seq       <= '0;
             a_entry     <= '0;
@@ -239,10 +241,12 @@ module link_sender (
             train_count <= '0;
         end else if (!frame_end) begin
             a_word  <= a_word + 5'd1;
+            a_final <= a_word == meta.payload;
             a_entry <= a_entry + {4'd0, a_read};
         end else if (start) begin
             a_kind  <= WORD_FRAME;
             a_word  <= '0;
+            a_final <= 1'b0;
             a_entry <= '0;
             a_slot  <= send_seq[3:0];
             a_seq   <= send_seq;
@@ -257,7 +261,8 @@ module link_sender (
                 train_count <= train_count + 11'd1;
             end
         end else begin
-            a_kind <= WORD_IDLE;
+            a_kind  <= WORD_IDLE;
+            a_final <= 1'b0;
             if (state != TRAIN || !enable)
                 train_count <= '0;
         end
@@ -273,6 +278,7 @@ module link_sender (
     // STAGE B: replay data and fields in flight
     word_kind_t  b_kind;
     logic [4:0]  b_word;
+    logic        b_final;
     logic [7:0]  b_seq;
     logic        b_read;
     logic [4:0]  b_entry;
@@ -295,7 +301,7 @@ module link_sender (
 
     wire b_frame   = b_kind == WORD_FRAME;
     wire b_first   = b_frame && b_word == 5'd0;
-    wire b_tail    = b_frame && b_word == 5'd31;
+    wire b_tail    = b_frame && b_final;
     wire b_payload = b_frame && !b_first && !b_tail;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
@@ -320,6 +326,7 @@ module link_sender (
 
     always_ff @(posedge link_clock) begin
         b_word     <= a_word;
+        b_final    <= a_final;
         b_seq      <= a_seq;
         b_entry    <= a_entry;
         b_new      <= a_new;

@@ -28,6 +28,7 @@ package link_types;
     // Header and tail fields of one replay slot; the identity is the start
     // entry's bits 47:0.
     typedef struct packed {
+        logic [4:0]  payload;       // payload words, 0 to 30
         logic [4:0]  entries;       // token entries in the slot, 0 to 28
         logic [3:0]  error;
         logic [1:0]  result;
@@ -36,6 +37,21 @@ package link_types;
         logic [6:0]  count;
         logic [1:0]  kind;
     } frame_meta_t;
+
+    // Payload words of a frame of count tokens, ceil(20 count / 56), as a
+    // table so that synthesis builds no divider.
+    function automatic logic [127:0][4:0] payload_table();
+        logic [127:0][4:0] table_words;
+        for (int count = 0; count < 128; count++)
+            table_words[count] = count > 84 ? 5'd30 : 5'((20 * count + 55) / 56);
+        return table_words;
+    endfunction
+
+    localparam logic [127:0][4:0] PAYLOAD_WORDS = payload_table();
+
+    function automatic logic [4:0] payload_words(input logic [6:0] count);
+        return PAYLOAD_WORDS[count];
+    endfunction
 
     // CHECK CODES
     // The serial forms define the codes. The parallel forms XOR fixed bit

@@ -3,6 +3,7 @@ RTL := ../../rtl/common/sync_bit.sv ../../rtl/link/link_types.sv ../../rtl/link/
        ../../rtl/link/link_sender.sv ../../rtl/link/link_framer.sv ../../rtl/link/link_core.sv
 
 $(BUILD)/Vtb_link: tb_link.sv $(RTL)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -O2 --top-module tb_link \
 	  --Mdir $(BUILD)/obj -o ../Vtb_link $(RTL) tb_link.sv
 

@@ -44,10 +44,14 @@ import sys
 sys.path.insert(0, "../..")
 from model import link
 lines = open(sys.argv[1]).read().split("\n")
-words = [int(w, 16) for w in lines[3].split()]
+number = next(n for n, line in enumerate(lines) if len(line.split()) > 3)
+words = [int(w, 16) for w in lines[number].split()]
 words[2] ^= 1 << 9
-words[31] = (words[31] & ~0xFFFFFFFF) | link.frame_crc(words)
-lines[3] = " ".join("%014x" % w for w in words)
+crc = 0xFFFFFFFF
+for word in words[:-1] + [words[-1] & ~0xFFFFFFFF]:
+    crc = link.crc32_word(crc, word)
+words[-1] = (words[-1] & ~0xFFFFFFFF) | crc
+lines[number] = " ".join("%014x" % w for w in words)
 open(sys.argv[2], "w").write("\n".join(lines))
 PY
 if python3 check_frames.py "$build/basic.segments" "$build/changed.frames" > "$build/changed.log"; then
@@ -63,6 +67,32 @@ if grep -q "tokens differ" "$build/planted.log" && ! grep -q "^PASS" "$build/pla
   echo "planted token: caught"
 else
   echo "planted token: NOT CAUGHT"
+  failed=1
+fi
+
+# A last frame sent one payload word longer than its header says must fail
+# the CRC over the header's length and leave a word past the tail; one word
+# shorter must end before the header's length.
+length_caught() {
+  delta=$1
+  shift
+  "$binary" +seed=1 +plant_length=$delta +cycles=60000 > "$build/length$delta.log" 2>&1
+  for pattern in "$@"; do
+    grep -q "$pattern" "$build/length$delta.log" || return 1
+  done
+  ! grep -q "^PASS" "$build/length$delta.log"
+}
+
+if length_caught 1 "runs past its tail" "CRC of an undamaged frame"; then
+  echo "planted length +1: caught"
+else
+  echo "planted length +1: NOT CAUGHT"
+  failed=1
+fi
+if length_caught -1 "ended after"; then
+  echo "planted length -1: caught"
+else
+  echo "planted length -1: NOT CAUGHT"
   failed=1
 fi
 

@@ -26,6 +26,7 @@ module tb_link;
     string       frame_file    = "";
     string       segment_file  = "";
     int          plant         = 0;          // 1: one ring token differs from the expected one
+    int          plant_length  = 0;          // payload words added to the first last frame with tokens
     int          plant_segment = -1;
 
     // CLOCK AND RESET
@@ -229,20 +230,25 @@ module tb_link;
     localparam int LINE_DELAY = 12;
     logic [55:0] line_word    [LINE_DELAY];
     logic [3:0]  line_framing [LINE_DELAY];
+    bit          line_damaged [LINE_DELAY];
     int          damaged_words = 0;
 
     always @(posedge link_clock) begin
         automatic logic [55:0] word = tx_word;
+        automatic bit          hit  = 0;
         if (frame_errors > 0 && $urandom_range(999999) < frame_errors) begin
             automatic int flip = $urandom_range(55);
             word[flip] ^= 1'b1;
             damaged_words++;
+            hit = 1;
         end
         line_word[0]    <= word;
         line_framing[0] <= tx_framing;
+        line_damaged[0] <= hit;
         for (int i = 1; i < LINE_DELAY; i++) begin
             line_word[i]    <= line_word[i-1];
             line_framing[i] <= line_framing[i-1];
+            line_damaged[i] <= line_damaged[i-1];
         end
     end
 
@@ -253,6 +259,15 @@ module tb_link;
     int          buffered    = 0;
     logic [55:0] collecting[32];
     int          collected   = -1;
+    int          frame_length = 32;          // words, from the header's token count
+    bit          frame_damaged = 0;          // a word of the frame was damaged on the line
+    bit          after_tail  = 0;            // the previous word ended a frame
+    int          length_errors = 0;
+    int          last_reset_cycle = 0;
+
+    always @(posedge link_clock)
+        if (link_reset)
+            last_reset_cycle <= cycle;
     int          accepted    = 0;
     int          dropped     = 0;
     int          adoptions   = 0;
@@ -264,11 +279,15 @@ module tb_link;
     int          finished[int];              // 1 last frame, 2 abort frame
     int          failures    = 0;
 
-    function automatic logic [31:0] frame_crc(logic [55:0] words[32]);
+    function automatic int frame_words(logic [55:0] header);
+        return header[16:10] > 7'd84 ? 32 : int'(payload_words(header[16:10])) + 2;
+    endfunction
+
+    function automatic logic [31:0] frame_crc(logic [55:0] words[32], int length);
         logic [31:0] crc;
         crc = 32'hFFFF_FFFF;
-        for (int i = 0; i < 32; i++)
-            crc = crc32_serial(crc, i == 31 ? {words[i][55:32], 32'd0} : words[i]);
+        for (int i = 0; i < length; i++)
+            crc = crc32_serial(crc, i == length - 1 ? {words[i][55:32], 32'd0} : words[i]);
         return crc;
     endfunction
 
@@ -277,15 +296,18 @@ module tb_link;
         $display("ERROR cycle %0d: %s", cycle, message);
     endtask
 
-    task automatic take_frame(logic [55:0] words[32]);
+    task automatic take_frame(logic [55:0] words[32], int length, bit damaged);
         automatic logic [1:0]  kind     = words[0][1:0];
         automatic logic [7:0]  seq      = words[0][9:2];
         automatic int          count    = int'(words[0][16:10]);
         automatic int          index    = int'(words[0][24:17]);
         automatic int          number   = int'(words[0][44:29]);
-        automatic logic [47:0] identity = {words[31][48:41], words[0][55:52], words[31][40:32], words[0][51:25]};
+        automatic logic [55:0] tail     = words[length - 1];
+        automatic logic [47:0] identity = {tail[48:41], words[0][55:52], tail[40:32], words[0][51:25]};
         automatic logic [1679:0] payload;
-        if (frame_crc(words) != words[31][31:0]) begin
+        if (frame_crc(words, length) != tail[31:0]) begin
+            if (!damaged)
+                fail($sformatf("CRC of an undamaged frame of %0d words differs", length));
             dropped++;
             resend = 1;
             return;
@@ -308,11 +330,8 @@ module tb_link;
         expected = expected + 8'd1;
         resend   = 0;
         if (frames_out != 0)
-            $fdisplay(frames_out, "%014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h",
-                      words[0], words[1], words[2], words[3], words[4], words[5], words[6], words[7],
-                      words[8], words[9], words[10], words[11], words[12], words[13], words[14], words[15],
-                      words[16], words[17], words[18], words[19], words[20], words[21], words[22], words[23],
-                      words[24], words[25], words[26], words[27], words[28], words[29], words[30], words[31]);
+            for (int w = 0; w < length; w++)
+                $fwrite(frames_out, "%014h%s", words[w], w == length - 1 ? "\n" : " ");
 
         // SCOREBOARD
         if (number >= segment_total) begin
@@ -328,7 +347,10 @@ module tb_link;
         if (index != next_index[number])
             fail($sformatf("segment %0d frame index %0d, expected %0d", number, index, next_index[number]));
         next_index[number] = index + 1;
-        for (int w = 0; w < 30; w++)
+        if (length != int'(payload_words(7'(count))) + 2)
+            fail($sformatf("frame of %0d tokens in %0d words", count, length));
+        payload = '0;
+        for (int w = 0; w < length - 2; w++)
             payload[56*w +: 56] = words[1 + w];
         for (int i = 0; i < count; i++) begin
             if (received[number] >= seg_count[number]
@@ -343,13 +365,13 @@ module tb_link;
             if (mismatch[number] || received[number] != seg_count[number])
                 fail($sformatf("segment %0d tokens differ (%0d received, %0d sent)", number,
                                received[number], seg_count[number]));
-            if (words[31][50:49] != seg_result[number] || words[31][54:51] != seg_error[number])
+            if (tail[50:49] != seg_result[number] || tail[54:51] != seg_error[number])
                 fail($sformatf("segment %0d result differs", number));
         end else if (kind == KIND_ABORT) begin
             finished[number] = 2;
             if (!seg_cut[number])
                 fail($sformatf("segment %0d aborted but not cut", number));
-            if (count != 0 || words[31][50:49] != RESULT_ABORTED)
+            if (count != 0 || tail[50:49] != RESULT_ABORTED)
                 fail("malformed abort frame");
         end else if (count != 84) begin
             fail($sformatf("data frame of segment %0d with %0d tokens", number, count));
@@ -373,20 +395,42 @@ module tb_link;
     always @(posedge link_clock) begin
         automatic logic [55:0] word    = line_word[LINE_DELAY-1];
         automatic logic [3:0]  framing = line_framing[LINE_DELAY-1];
+        automatic bit          hit     = line_damaged[LINE_DELAY-1];
+        automatic bit          ended   = after_tail;
+        after_tail = 0;
         if (buffered > 0 && $urandom_range(99) < consume_rate)
             buffered--;
+        // The length comes from the header alone. A body word right after a
+        // tail, or a header inside a frame, means a length that differs from
+        // the header's, unless the header was damaged on the line.
         if (framing === FRAMING_HEADER) begin
+            if (collected > 0 && !frame_damaged) begin
+                length_errors++;
+                fail($sformatf("frame ended after %0d of %0d words", collected, frame_length));
+            end
             collecting[0] = word;
             collected     = 1;
+            frame_length  = frame_words(word);
+            frame_damaged = hit;
         end else if (framing === FRAMING_BODY && collected > 0) begin
             collecting[collected] = word;
             collected++;
-            if (collected == 32) begin
-                take_frame(collecting);
-                collected = -1;
+            frame_damaged |= hit;
+            if (collected == frame_length) begin
+                take_frame(collecting, frame_length, frame_damaged);
+                collected  = -1;
+                after_tail = !frame_damaged;
             end
         end else begin
+            if (framing === FRAMING_BODY && ended) begin
+                length_errors++;
+                fail($sformatf("frame of %0d words runs past its tail", frame_length));
+            end
             if (collected > 0) begin
+                if (!frame_damaged && cycle - last_reset_cycle > LINE_DELAY + 4) begin
+                    length_errors++;
+                    fail($sformatf("frame ended after %0d of %0d words", collected, frame_length));
+                end
                 dropped++;
                 resend = 1;
             end
@@ -494,6 +538,25 @@ module tb_link;
         end
     end
 
+    // PLANTED LENGTH
+    // The replay slot of the first last frame with tokens gets a payload
+    // word count that is off by plant_length, which the receiver must catch.
+    int plant_slot = -1;
+    bit planted    = 0;
+
+    always @(posedge link_clock)
+        if (plant_length != 0 && !planted && dut.meta_write && dut.meta_write_data.kind == KIND_LAST
+            && dut.meta_write_data.count != '0) begin
+            plant_slot = int'(dut.meta_write_slot);
+            planted    = 1;
+        end
+
+    always @(negedge link_clock)
+        if (plant_slot >= 0) begin
+            dut.meta_memory[plant_slot].payload = 5'(int'(dut.meta_memory[plant_slot].payload) + plant_length);
+            plant_slot = -1;
+        end
+
     // STIMULUS
     int first_after_reset = -1;
 
@@ -519,6 +582,7 @@ module tb_link;
         void'($value$plusargs("frames=%s", frame_file));
         void'($value$plusargs("segment_list=%s", segment_file));
         void'($value$plusargs("plant=%d", plant));
+        void'($value$plusargs("plant_length=%d", plant_length));
         void'($urandom(seed));
         frames_out = 0;
         if (frame_file != "")
@@ -646,6 +710,7 @@ module tb_link;
                  link_counters[31:0], link_counters[63:32], link_counters[95:64]);
         $display("cover: update collisions %0d, slot stalls %0d, over-reads %0d, rewinds %0d",
                  update_collisions, slot_stalls, over_reads, rewinds);
+        $display("length errors %0d", length_errors);
         if (frames_out != 0)
             $fclose(frames_out);
         if (failures == 0)

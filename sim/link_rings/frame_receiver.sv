@@ -1,6 +1,7 @@
 // Receiver side of the link for the ring testbench: line, frame checks, receiver rules and credit line.
 module frame_receiver (
     input  logic        link_clock,
+    input  logic        link_reset,
     input  logic [55:0] tx_word,
     input  logic [3:0]  tx_framing,
     output logic        credit_sample
@@ -34,8 +35,9 @@ module frame_receiver (
     // framing code zero, so that it keeps its place among the frames.
     typedef logic [31:0][55:0] frame_t;
 
-    frame_t      accepted_frames [$];
-    logic [7:0]  accepted_kinds  [$];
+    frame_t      accepted_frames  [$];
+    int          accepted_lengths [$];      // words, header to tail
+    logic [7:0]  accepted_kinds   [$];
     int          cycle     = 0;
     int          accepted  = 0;
     int          dropped   = 0;
@@ -44,6 +46,8 @@ module frame_receiver (
     int          messages  = 0;
     int          adoptions = 0;
     int          busy_cycles = 0;       // cycles with a frame word on the line
+    int          length_errors = 0;     // frames whose words differ from the header's length
+    int          crc_errors    = 0;     // undamaged frames with a bad CRC
 
     always @(posedge link_clock)
         cycle <= cycle + 1;
@@ -52,21 +56,26 @@ module frame_receiver (
     localparam int LINE_DELAY = 12;
     logic [55:0] line_word    [LINE_DELAY];
     logic [3:0]  line_framing [LINE_DELAY];
+    bit          line_damaged [LINE_DELAY];
 
     always @(posedge link_clock) begin
         automatic logic [55:0] word = tx_word;
+        automatic bit          hit  = 0;
         if (frame_errors > 0 && $urandom_range(999999) < frame_errors) begin
             automatic int flip = $urandom_range(55);
             word[flip] ^= 1'b1;
             damaged++;
+            hit = 1;
         end
         if (tx_framing == FRAMING_HEADER || tx_framing == FRAMING_BODY)
             busy_cycles++;
         line_word[0]    <= word;
         line_framing[0] <= tx_framing;
+        line_damaged[0] <= hit;
         for (int i = 1; i < LINE_DELAY; i++) begin
             line_word[i]    <= line_word[i-1];
             line_framing[i] <= line_framing[i-1];
+            line_damaged[i] <= line_damaged[i-1];
         end
     end
 
@@ -77,18 +86,39 @@ module frame_receiver (
     int          buffered  = 0;
     frame_t      collecting;
     int          collected = -1;
+    int          frame_length  = 32;
+    bit          frame_damaged = 0;
+    bit          after_tail    = 0;
+    int          last_reset_cycle = 0;
 
-    function automatic logic [31:0] frame_crc(frame_t words);
+    always @(posedge link_clock)
+        if (link_reset)
+            last_reset_cycle <= cycle;
+
+    function automatic int frame_words(logic [55:0] header);
+        return header[16:10] > 7'd84 ? 32 : int'(payload_words(header[16:10])) + 2;
+    endfunction
+
+    function automatic logic [31:0] frame_crc(frame_t words, int length);
         logic [31:0] crc;
         crc = 32'hFFFF_FFFF;
-        for (int i = 0; i < 32; i++)
-            crc = crc32_serial(crc, i == 31 ? {words[i][55:32], 32'd0} : words[i]);
+        for (int i = 0; i < length; i++)
+            crc = crc32_serial(crc, i == length - 1 ? {words[i][55:32], 32'd0} : words[i]);
         return crc;
     endfunction
 
-    task automatic take_frame(frame_t words);
+    task automatic length_error(string message);
+        length_errors++;
+        $display("ERROR link cycle %0d: %s", cycle, message);
+    endtask
+
+    task automatic take_frame(frame_t words, int length, bit hit);
         automatic logic [7:0] seq = words[0][9:2];
-        if (frame_crc(words) != words[31][31:0]) begin
+        if (frame_crc(words, length) != words[length - 1][31:0]) begin
+            if (!hit) begin
+                crc_errors++;
+                $display("ERROR link cycle %0d: CRC of an undamaged frame of %0d words differs", cycle, length);
+            end
             dropped++;
             resend = 1;
             return;
@@ -111,26 +141,44 @@ module frame_receiver (
         expected = expected + 8'd1;
         resend   = 0;
         accepted_frames.push_back(words);
+        accepted_lengths.push_back(length);
         accepted_kinds.push_back(8'(FRAMING_HEADER));
     endtask
 
     always @(posedge link_clock) begin
         automatic logic [55:0] word    = line_word[LINE_DELAY-1];
         automatic logic [3:0]  framing = line_framing[LINE_DELAY-1];
+        automatic bit          hit     = line_damaged[LINE_DELAY-1];
+        automatic bit          ended   = after_tail;
+        automatic bit          quiet   = cycle - last_reset_cycle > LINE_DELAY + 4;
+        after_tail = 0;
         if (buffered > 0 && $urandom_range(99) < consume_rate)
             buffered--;
+        // The length comes from the header alone. A frame cut short or a body
+        // word right after a tail is a length error unless the header was
+        // damaged on the line or a reset cut the frame.
         if (framing === FRAMING_HEADER) begin
+            if (collected > 0 && !frame_damaged)
+                length_error($sformatf("frame ended after %0d of %0d words", collected, frame_length));
             collecting[0] = word;
             collected     = 1;
+            frame_length  = frame_words(word);
+            frame_damaged = hit;
         end else if (framing === FRAMING_BODY && collected > 0) begin
             collecting[collected] = word;
             collected++;
-            if (collected == 32) begin
-                take_frame(collecting);
-                collected = -1;
+            frame_damaged |= hit;
+            if (collected == frame_length) begin
+                take_frame(collecting, frame_length, frame_damaged);
+                collected  = -1;
+                after_tail = !frame_damaged;
             end
         end else begin
+            if (framing === FRAMING_BODY && ended)
+                length_error($sformatf("frame of %0d words runs past its tail", frame_length));
             if (collected > 0) begin
+                if (!frame_damaged && quiet)
+                    length_error($sformatf("frame ended after %0d of %0d words", collected, frame_length));
                 dropped++;
                 resend = 1;
             end
@@ -142,6 +190,7 @@ module frame_receiver (
                 expected = word[39:32];
                 resend   = 0;
                 accepted_frames.push_back('0);
+                accepted_lengths.push_back(0);
                 accepted_kinds.push_back(8'd0);
             end
         end

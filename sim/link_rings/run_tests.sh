@@ -10,7 +10,7 @@ run() {
   shift
   "$binary" "$@" > "$build/$name.log" 2>&1
   if grep -q "^PASS" "$build/$name.log"; then
-    echo "$name: pass ($(grep '^segments' "$build/$name.log" | cut -d';' -f1); $(grep '^rate' "$build/$name.log" | cut -d';' -f1))"
+    echo "$name: pass ($(grep '^segments' "$build/$name.log" | cut -d';' -f1); $(grep '^rate' "$build/$name.log" | cut -d';' -f1); $(grep '^tokens a frame' "$build/$name.log" | cut -d, -f2))"
   else
     echo "$name: FAIL"
     grep -m 5 "ERROR\|FAIL" "$build/$name.log"
@@ -27,6 +27,10 @@ run engine-stalls +seed=6 +stalls=20 +stall_turns=300 +pause=400 +bubbles=40
 run other-clocks +seed=8 +engine_period=11.7391 +link_period=6.50117
 run engine-rate +seed=9 +bubbles=0 +pause=1 +fixed=2000 +segments=4
 run link-rate +seed=10 +bubbles=0 +pause=1 +fixed=2016 +segments=4 +engine_period=5.01
+run sparse-rate +seed=16 +bubbles=0 +pause=1 +fixed=256 +other=168 +segments=16 +engine_period=5.01
+run sparse-256 +seed=17 +bubbles=0 +pause=1 +fixed=256 +segments=16 +engine_period=5.01
+run sparse-168 +seed=18 +bubbles=0 +pause=1 +fixed=168 +segments=16 +engine_period=5.01
+run sparse-engines +seed=19 +bubbles=0 +pause=1 +fixed=256 +other=168 +segments=16
 run engine-reset +seed=12 +engine_reset_at=6000
 run engine-reset-slow +seed=14 +engine_reset_at=9000 +consume=3 +reset_length=40
 run link-reset +seed=13 +link_reset_at=6000
@@ -57,6 +61,23 @@ if grep -q "read of empty ring" "$build/tied.log" && ! grep -q "^PASS" "$build/t
   echo "ring_level tied high: caught ($(grep -c '^ERROR' "$build/tied.log") errors shown, first: $(grep -m1 '^ERROR' "$build/tied.log" | cut -d: -f2-))"
 else
   echo "ring_level tied high: NOT CAUGHT"
+  failed=1
+fi
+
+# A last frame one payload word longer or shorter than its header says.
+"$binary" +seed=1 +plant_length=1 +cycles=40000 > "$build/length1.log" 2>&1
+if grep -q "runs past its tail" "$build/length1.log" && grep -q "CRC of an undamaged frame" "$build/length1.log" \
+    && ! grep -q "^PASS" "$build/length1.log"; then
+  echo "planted length +1: caught"
+else
+  echo "planted length +1: NOT CAUGHT"
+  failed=1
+fi
+"$binary" +seed=1 +plant_length=-1 +cycles=40000 > "$build/length-1.log" 2>&1
+if grep -q "ended after" "$build/length-1.log" && ! grep -q "^PASS" "$build/length-1.log"; then
+  echo "planted length -1: caught"
+else
+  echo "planted length -1: NOT CAUGHT"
   failed=1
 fi
 

@@ -20,6 +20,8 @@ module tb_link_rings;
     string       segment_file = "";
     int          plant        = 0;      // 1: one token written to a ring differs from the list
     int          fixed_count  = -1;     // every segment this long
+    int          other_count  = -1;     // with fixed, every second segment of a slot this long
+    int          plant_length = 0;      // payload words added to the first last frame with tokens
     int          engine_reset_at = -1;  // link cycle of an engine-domain reset
     int          link_reset_at   = -1;  // link cycle of a link-domain reset
     int          reset_length    = 100; // link cycles
@@ -41,6 +43,8 @@ module tb_link_rings;
         void'($value$plusargs("segment_list=%s", segment_file));
         void'($value$plusargs("plant=%d", plant));
         void'($value$plusargs("fixed=%d", fixed_count));
+        void'($value$plusargs("other=%d", other_count));
+        void'($value$plusargs("plant_length=%d", plant_length));
         void'($value$plusargs("engine_reset_at=%d", engine_reset_at));
         void'($value$plusargs("link_reset_at=%d", link_reset_at));
         void'($value$plusargs("reset_length=%d", reset_length));
@@ -92,9 +96,9 @@ module tb_link_rings;
         return {8'(number), 12'(position * 5 + number)};
     endfunction
 
-    function automatic int pick_count();
+    function automatic int pick_count(int position);
         if (fixed_count >= 0)
-            return fixed_count;
+            return other_count >= 0 && position % 2 == 1 ? other_count : fixed_count;
         case ($urandom_range(15))
             0:       return 0;
             1:       return 1;
@@ -265,7 +269,7 @@ module tb_link_rings;
         .link_state, .link_trained, .link_epoch, .link_counters
     );
 
-    frame_receiver receiver (.link_clock, .tx_word, .tx_framing, .credit_sample);
+    frame_receiver receiver (.link_clock, .link_reset, .tx_word, .tx_framing, .credit_sample);
 
     // SCOREBOARD
     int  failures      = 0;
@@ -281,6 +285,7 @@ module tb_link_rings;
     int  short_frames  = 0;
     int  frames_out    = 0;
     longint tokens_received = 0;
+    longint words_received  = 0;
     int  first_frame_cycle = -1;
     int  last_frame_cycle  = 0;
 
@@ -290,20 +295,22 @@ module tb_link_rings;
             $display("ERROR link cycle %0d: %s", link_cycle, message);
     endtask
 
-    task automatic check_frame(logic [31:0][55:0] words);
+    task automatic check_frame(logic [31:0][55:0] words, int length);
         automatic logic [1:0]  kind     = words[0][1:0];
         automatic int          count    = int'(words[0][16:10]);
         automatic int          index    = int'(words[0][24:17]);
         automatic int          number   = int'(words[0][44:29]);
-        automatic logic [47:0] identity = {words[31][48:41], words[0][55:52], words[31][40:32], words[0][51:25]};
+        automatic logic [55:0] tail     = words[length - 1];
+        automatic logic [47:0] identity = {tail[48:41], words[0][55:52], tail[40:32], words[0][51:25]};
         automatic logic [1679:0] payload;
         automatic int          r;
         automatic int          due;
 
         if (frames_out != 0) begin
-            for (int w = 0; w < 32; w++)
-                $fwrite(frames_out, "%014h%s", words[w], w == 31 ? "\n" : " ");
+            for (int w = 0; w < length; w++)
+                $fwrite(frames_out, "%014h%s", words[w], w == length - 1 ? "\n" : " ");
         end
+        words_received += length;
         if (first_frame_cycle < 0)
             first_frame_cycle = link_cycle;
         last_frame_cycle = link_cycle;
@@ -328,7 +335,10 @@ module tb_link_rings;
             fail($sformatf("segment %0d: frame index %0d, expected %0d", number, index, next_index[r]));
         next_index[r] = index + 1;
 
-        for (int w = 0; w < 30; w++)
+        if (length != int'(payload_words(7'(count))) + 2)
+            fail($sformatf("segment %0d: frame of %0d tokens in %0d words", number, count, length));
+        payload = '0;
+        for (int w = 0; w < length - 2; w++)
             payload[56*w +: 56] = words[1 + w];
         for (int i = 0; i < count; i++) begin
             automatic logic [19:0] value = payload[20*i +: 20];
@@ -355,16 +365,16 @@ module tb_link_rings;
                     short_frames++;
                     fail($sformatf("segment %0d: data frame %0d with %0d tokens", number, index, count));
                 end
-                if (words[31][54:49] != '0)
+                if (tail[54:49] != '0)
                     fail($sformatf("segment %0d: result fields in a data frame", number));
             end
             KIND_LAST: begin
                 last_frames++;
                 if (received[r] != seg_count[number])
                     fail($sformatf("segment %0d: %0d tokens received, %0d sent", number, received[r], seg_count[number]));
-                if (words[31][50:49] != seg_result[number] || words[31][54:51] != seg_error[number])
+                if (tail[50:49] != seg_result[number] || tail[54:51] != seg_error[number])
                     fail($sformatf("segment %0d: result %0d code %0d, expected %0d and %0d", number,
-                                   words[31][50:49], words[31][54:51], seg_result[number], seg_error[number]));
+                                   tail[50:49], tail[54:51], seg_result[number], seg_error[number]));
                 if (count > 83)
                     fail($sformatf("segment %0d: last frame with %0d tokens", number, count));
                 finished++;
@@ -375,7 +385,7 @@ module tb_link_rings;
             KIND_ABORT: begin
                 if (!seg_at_risk[number])
                     fail($sformatf("segment %0d: abort frame without a reset", number));
-                if (count != 0 || words[31][50:49] != RESULT_ABORTED || words[31][54:51] != '0)
+                if (count != 0 || tail[50:49] != RESULT_ABORTED || tail[54:51] != '0)
                     fail($sformatf("segment %0d: malformed abort frame", number));
                 aborted++;
                 if (index == 0)
@@ -408,10 +418,11 @@ module tb_link_rings;
 
     always @(posedge link_clock) begin
         while (receiver.accepted_frames.size() > 0) begin
-            automatic logic [31:0][55:0] words = receiver.accepted_frames.pop_front();
-            automatic logic [7:0]        what  = receiver.accepted_kinds.pop_front();
+            automatic logic [31:0][55:0] words  = receiver.accepted_frames.pop_front();
+            automatic int                length = receiver.accepted_lengths.pop_front();
+            automatic logic [7:0]        what   = receiver.accepted_kinds.pop_front();
             if (what != 8'd0)
-                check_frame(words);
+                check_frame(words, length);
             else if (link_reset_at < 0 && receiver.adoptions > 1)
                 fail("epoch adopted again without a link reset");
             else
@@ -447,7 +458,7 @@ module tb_link_rings;
             for (int k = 0; k < segments_each; k++) begin
                 seg_ring[segment_total]     = r;
                 seg_identity[segment_total] = make_identity(segment_total);
-                seg_count[segment_total]    = pick_count();
+                seg_count[segment_total]    = pick_count(k);
                 seg_result[segment_total]   = 2'($urandom_range(2));
                 seg_error[segment_total]    = 4'($urandom);
                 seg_at_risk[segment_total]  = 0;
@@ -514,11 +525,46 @@ module tb_link_rings;
         $finish;
     end
 
+    // PLANTED LENGTH
+    // The replay slot of the first last frame with tokens gets a payload
+    // word count that is off by plant_length, which the receiver must catch.
+    int plant_slot = -1;
+    bit planted    = 0;
+
+    always @(posedge link_clock)
+        if (plant_length != 0 && !planted && dut.meta_write && dut.meta_write_data.kind == KIND_LAST
+            && dut.meta_write_data.count != '0) begin
+            plant_slot = int'(dut.meta_write_slot);
+            planted    = 1;
+        end
+
+    always @(negedge link_clock)
+        if (plant_slot >= 0) begin
+            dut.meta_memory[plant_slot].payload = 5'(int'(dut.meta_memory[plant_slot].payload) + plant_length);
+            plant_slot = -1;
+        end
+
     // COVERAGE OF THE FRAMER
     int over_reads   = 0;
     int rings_chosen = 0;
+    int idle_empty   = 0;               // sender free, replay buffer has nothing to send
+    int idle_credit  = 0;               // sender free, frame waiting for credit
+    int framer_full  = 0;               // framer has a ring but no free replay slot
+    int framer_idle  = 0;               // framer in SELECT with no ring ready
 
     always @(posedge link_clock) begin
+        if (!link_reset && dut.sender.state == 2'd2 && dut.sender.frame_end && first_frame_cycle >= 0) begin
+            if (dut.sender.send_seq == dut.build_seq)
+                idle_empty++;
+            else if (!dut.sender.credit_ok)
+                idle_credit++;
+        end
+        if (!link_reset && dut.framer.state == 3'd0 && first_frame_cycle >= 0) begin
+            if (dut.framer.pick_valid && !dut.framer.room)
+                framer_full++;
+            else if (!dut.framer.pick_valid)
+                framer_idle++;
+        end
         if (!link_reset && dut.framer.state == 3'd1 && dut.framer.r_valid && dut.framer.end_seen)
             over_reads++;
         if (!link_reset && dut.framer.state == 3'd0 && dut.framer.pick_valid && dut.framer.room)
@@ -559,6 +605,9 @@ module tb_link_rings;
             fail($sformatf("%0d reads of empty rings", illegal_reads));
         if (receiver.overruns != 0)
             fail("frames arrived to a full receiver buffer");
+        if (receiver.length_errors != 0 || receiver.crc_errors != 0)
+            fail($sformatf("%0d frame length errors, %0d CRC errors on undamaged frames",
+                           receiver.length_errors, receiver.crc_errors));
         $display("link cycles %0d; frames accepted %0d, dropped %0d, damaged words %0d; credit messages %0d",
                  link_cycle, receiver.accepted, receiver.dropped, receiver.damaged, receiver.messages);
         $display("segments %0d of %0d finished, %0d aborted, %0d cut without a frame; data frames %0d (%0d short), last frames %0d; tokens %0d of %0d",
@@ -567,6 +616,11 @@ module tb_link_rings;
                  busy > 0 ? real'(tokens_received) / busy : 0.0, busy,
                  busy > 0 ? 100.0 * receiver.busy_cycles / busy : 0.0,
                  link_counters[63:32], link_counters[95:64]);
+        $display("tokens a frame word %0.3f (%0d words in accepted frames), %0.1f million tokens a second at 150 MHz",
+                 words_received > 0 ? real'(tokens_received) / words_received : 0.0, words_received,
+                 busy > 0 ? 150.0 * real'(tokens_received) / busy : 0.0);
+        $display("sender free with nothing to send %0d cycles, waiting for credit %0d; framer without a slot %0d, without a ring %0d",
+                 idle_empty, idle_credit, framer_full, framer_idle);
         $display("engine turns lost to ring_room %0d", room_waits);
         $display("cover: reads past an end entry %0d, builds %0d, abort frames at index 0 %0d",
                  over_reads, rings_chosen, early_aborts);
