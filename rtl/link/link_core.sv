@@ -17,6 +17,11 @@ module link_core (
     output logic [3:0]           tx_framing,
     input  logic                 credit_sample,
 
+    // ACKNOWLEDGED SEGMENTS
+    output logic                 acked_valid,
+    output logic [3:0]           acked_image,
+    input  logic                 acked_ready,
+
     // STATUS
     output logic [1:0]           link_state,
     output logic                 link_trained,
@@ -93,6 +98,7 @@ module link_core (
     // FRAMER AND SENDER
     logic       publish;
     logic [7:0] ack_seq;
+    logic [7:0] beat_seq;
     logic [7:0] build_seq;
     logic       sending;
     logic [3:0] sending_slot;
@@ -100,7 +106,7 @@ module link_core (
     link_framer framer (
         .link_clock, .link_reset,
         .frame_ready, .flushing, .ring_level, .read_enable, .read_slot, .read_data,
-        .ack_seq, .build_seq, .sending, .sending_slot,
+        .beat_seq, .build_seq, .sending, .sending_slot,
         .replay_write, .replay_write_address, .replay_write_data,
         .meta_write, .meta_write_slot, .meta_write_data, .publish
     );
@@ -117,5 +123,37 @@ module link_core (
     );
 
     assign link_trained = link_state == 2'd2;
+
+    // ACKNOWLEDGED SEGMENTS
+    // beat_seq follows ack_seq one frame at a time and stops at a last or
+    // abort frame until its beat has moved. The framer counts its replay
+    // window from beat_seq, so a slot is not refilled before its beat leaves.
+    logic [4:0] beat_memory [16];           // beat wanted, link image number
+
+    always_ff @(posedge link_clock)
+        if (meta_write)
+            beat_memory[meta_write_slot] <= {meta_write_data.kind != KIND_DATA, meta_write_data.identity[3:0]};
+
+    wire [4:0] beat_entry = beat_memory[beat_seq[3:0]];
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            beat_seq    <= '0;
+            acked_valid <= 1'b0;
+            acked_image <= '0;
+        end else if (acked_valid) begin
+            if (acked_ready) begin
+                acked_valid <= 1'b0;
+                beat_seq    <= beat_seq + 8'd1;
+            end
+        end else if (beat_seq != ack_seq) begin
+            if (beat_entry[4]) begin
+                acked_valid <= 1'b1;
+                acked_image <= beat_entry[3:0];
+            end else begin
+                beat_seq <= beat_seq + 8'd1;
+            end
+        end
+    end
 
 endmodule

@@ -12,7 +12,7 @@ module link_framer (
     input  logic [3:0][71:0]         read_data,
 
     // REPLAY WINDOW
-    input  logic [7:0]               ack_seq,
+    input  logic [7:0]               beat_seq,           // oldest frame held in the replay buffer
     input  logic [7:0]               build_seq,
     input  logic                     sending,
     input  logic [3:0]               sending_slot,
@@ -118,7 +118,8 @@ module link_framer (
     // the second copy is still going out. The free-slot test is registered.
     // It counts a frame published in the same cycle, and the sender can
     // never start on the slot that the framer fills next, so it never lags.
-    wire [7:0]  built       = build_seq - ack_seq;
+    // The window runs from beat_seq, which is never ahead of ack_seq.
+    wire [7:0]  built       = build_seq - beat_seq;
     wire [3:0]  next_slot   = build_seq[3:0] + 4'd1;
     wire        room_now    = built < REPLAY_SLOTS && !(sending && sending_slot == build_seq[3:0]);
     wire        room_after  = built < REPLAY_SLOTS - 8'd1 && !(sending && sending_slot == next_slot);

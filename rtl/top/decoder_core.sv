@@ -242,14 +242,24 @@ module decoder_core (
 
     // LINK
     logic                link_trained;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                acked_valid;
+    logic [3:0]          acked_image;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic                acked_ready;
 
     link_core link (
         .link_clock, .link_reset, .link_enable,
         .frame_ready, .flushing(ring_flushing), .ring_level,
         .read_enable(ring_read), .read_slot(ring_slot), .read_data(ring_data),
         .tx_word, .tx_framing, .credit_sample,
+        .acked_valid, .acked_image, .acked_ready,
         .link_state(), .link_trained, .link_epoch(), .link_counters
     );
+
+    // The control unit takes the acknowledged-segment stream once it has
+    // the ports; until then every beat is taken and dropped.
+    assign acked_ready = 1'b1;
 
     // The control unit has no error counter port yet.
     assign control_counters = '0;

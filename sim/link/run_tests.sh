@@ -10,7 +10,7 @@ run() {
   shift
   "$binary" "$@" > "$build/$name.log" 2>&1
   if grep -q "^PASS" "$build/$name.log"; then
-    echo "$name: pass ($(grep '^segments' "$build/$name.log" | cut -d';' -f1); $(grep '^cover' "$build/$name.log"))"
+    echo "$name: pass ($(grep '^segments' "$build/$name.log" | cut -d';' -f1); $(grep '^cover' "$build/$name.log"); $(grep '^length' "$build/$name.log" | cut -d';' -f2-))"
   else
     echo "$name: FAIL"
     grep -m 5 "ERROR\|FAIL" "$build/$name.log"
@@ -20,15 +20,17 @@ run() {
 
 run basic +seed=1 +frames=$build/basic.frames +segment_list=$build/basic.segments
 run full-rate +seed=2 +segments=20 +write=100
-run line-errors +seed=3 +segments=20 +frame_errors=300 +credit_errors=100
+run line-errors +seed=3 +segments=20 +frame_errors=300 +credit_errors=100 +acked_rate=50
 run credit-stop +seed=4 +segments=20 +credit_gap_at=6000
 run credit-pause +seed=9 +segments=30 +write=100 +credit_gap_at=5000 +credit_gap=900
-run link-reset +seed=5 +segments=20 +link_reset_at=8000
+run link-reset +seed=5 +segments=20 +link_reset_at=8000 +acked_rate=20
+run beat-stop +seed=10 +segments=20 +write=100 +acked_stop_at=4000 +acked_stop=4000
 run ring-flush +seed=6 +segments=10 +flush_at=3000 +flush_ring=7
 run slow-receiver +seed=7 +segments=10 +consume=1
 run credit-pauses +seed=2 +segments=30 +write=100 +credit_jitter=3 +credit_gap_at=5000 +credit_gap=700 +credit_gap_every=2500
 run slot-reuse +seed=3 +segments=60 +write=100 +burst_every=2500 +burst_length=600 +credit_gap_at=5000 +credit_gap=480 +credit_gap_every=2500 +cycles=600000
-run everything +seed=8 +segments=30 +write=100 +frame_errors=200 +credit_errors=50 +link_reset_at=20000 +flush_at=9000 +flush_ring=13
+run everything +seed=8 +segments=30 +write=100 +frame_errors=200 +credit_errors=50 +link_reset_at=20000 +flush_at=9000 +flush_ring=13 \
+    +acked_rate=40
 
 # The frames of the basic run, bit for bit against the Python model.
 if python3 check_frames.py "$build/basic.segments" "$build/basic.frames"; then
@@ -95,5 +97,18 @@ else
   echo "planted length -1: NOT CAUGHT"
   failed=1
 fi
+
+# Beat faults: a data frame that gives a beat, a last frame that gives none,
+# and a testbench that misses half the acknowledgements.
+for plant in "1:beat of image" "2:never gave a beat" "3:before its acknowledgement"; do
+  number=${plant%%:*}
+  "$binary" +seed=2 +segments=5 +plant_beat=$number > "$build/beat$number.log" 2>&1
+  if grep -q "${plant#*:}" "$build/beat$number.log" && ! grep -q "^PASS" "$build/beat$number.log"; then
+    echo "planted beat fault $number: caught ($(grep -m1 '^ERROR' "$build/beat$number.log" | cut -d: -f2-))"
+  else
+    echo "planted beat fault $number: NOT CAUGHT"
+    failed=1
+  fi
+done
 
 exit $failed

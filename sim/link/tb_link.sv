@@ -27,6 +27,11 @@ module tb_link;
     string       segment_file  = "";
     int          plant         = 0;          // 1: one ring token differs from the expected one
     int          plant_length  = 0;          // payload words added to the first last frame with tokens
+    int          acked_rate    = 100;        // percent of cycles with acked_ready high
+    int          acked_stop_at = -1;         // cycle at which acked_ready goes low
+    int          acked_stop    = 3000;       // for this many cycles
+    int          plant_beat    = 0;          // 1: a data frame wants a beat, 2: a last frame wants none,
+                                             // 3: the testbench misses acknowledgements
     int          plant_segment = -1;
 
     // CLOCK AND RESET
@@ -53,11 +58,15 @@ module tb_link;
     logic                 link_trained;
     logic [7:0]           link_epoch;
     logic [95:0]          link_counters;
+    logic                 acked_valid;
+    logic [3:0]           acked_image;
+    logic                 acked_ready;
 
     link_core dut (
         .link_clock, .link_reset, .link_enable(1'b1),
         .frame_ready, .flushing, .ring_level, .read_enable, .read_slot, .read_data,
         .tx_word, .tx_framing, .credit_sample,
+        .acked_valid, .acked_image, .acked_ready,
         .link_state, .link_trained, .link_epoch, .link_counters
     );
 
@@ -252,6 +261,73 @@ module tb_link;
         end
     end
 
+    // ACKNOWLEDGED SEGMENTS
+    // Every accepted last or abort frame waits here for its beat, which must
+    // come in order and only after a credit message that acknowledges it has
+    // been sent in full. A link reset cuts the frames of the old epoch.
+    logic [7:0]  beat_seqs   [$];
+    logic [3:0]  beat_images [$];
+    bit          beat_acked  [$];
+    bit          beats_cut   = 0;
+    int          beats       = 0;
+    int          beat_errors = 0;
+    int          beat_holds  = 0;             // cycles the framer waits for a beat to move
+
+    task automatic beat_fail(string message);
+        beat_errors++;
+        fail(message);
+    endtask
+
+    always @(posedge link_clock) begin
+        acked_ready <= (acked_stop_at < 0 || cycle < acked_stop_at || cycle >= acked_stop_at + acked_stop)
+                       && $urandom_range(99) < acked_rate;
+        if (link_reset) begin
+            beat_seqs.delete();
+            beat_images.delete();
+            beat_acked.delete();
+            beats_cut = 1;
+        end else if (acked_valid && acked_ready) begin
+            beats++;
+            if (beat_seqs.size() == 0)
+                beat_fail($sformatf("beat of image %0d with no last or abort frame waiting", acked_image));
+            else begin
+                if (!beat_acked[0])
+                    beat_fail($sformatf("beat of frame %0d before its acknowledgement", beat_seqs[0]));
+                if (acked_image != beat_images[0])
+                    beat_fail($sformatf("beat of image %0d, frame %0d is of image %0d", acked_image, beat_seqs[0], beat_images[0]));
+                void'(beat_seqs.pop_front());
+                void'(beat_images.pop_front());
+                void'(beat_acked.pop_front());
+            end
+        end
+        if (!link_reset && 8'(dut.build_seq - dut.beat_seq) == 8'd16 && dut.beat_seq != dut.ack_seq)
+            beat_holds++;
+    end
+
+    // PLANTED BEAT FAULTS
+    int beat_plant_slot = -1;
+    bit beat_planted    = 0;
+
+    always @(posedge link_clock)
+        if (!beat_planted && cycle > 2000 && dut.meta_write
+            && ((plant_beat == 1 && dut.meta_write_data.kind == KIND_DATA)
+                || (plant_beat == 2 && dut.meta_write_data.kind == KIND_LAST))) begin
+            beat_plant_slot = int'(dut.meta_write_slot);
+            beat_planted    = 1;
+        end
+
+    always @(negedge link_clock)
+        if (beat_plant_slot >= 0) begin
+            dut.beat_memory[beat_plant_slot][4] = plant_beat == 1;
+            beat_plant_slot = -1;
+        end
+
+    task automatic acknowledge(logic [7:0] ack);
+        for (int i = 0; i < beat_seqs.size(); i++)
+            if (8'(ack - beat_seqs[i] - 8'd1) < 8'd128)
+                beat_acked[i] = 1;
+    endtask
+
     // RECEIVER MODEL
     int          rx_epoch    = -1;
     logic [7:0]  expected    = '0;
@@ -329,6 +405,11 @@ module tb_link;
         accepted++;
         expected = expected + 8'd1;
         resend   = 0;
+        if (kind != KIND_DATA && !beats_cut) begin
+            beat_seqs.push_back(seq);
+            beat_images.push_back(words[0][28:25]);
+            beat_acked.push_back(0);
+        end
         if (frames_out != 0)
             for (int w = 0; w < length; w++)
                 $fwrite(frames_out, "%014h%s", words[w], w == length - 1 ? "\n" : " ");
@@ -381,6 +462,7 @@ module tb_link;
     // Incomplete segments of the old epoch are ended, as the receiver does.
     task automatic adopt(logic [7:0] epoch, logic [7:0] seq);
         adoptions++;
+        beats_cut = 0;
         rx_epoch = int'(epoch);
         expected = seq;
         resend   = 0;
@@ -457,6 +539,8 @@ module tb_link;
     // A message starts every 46 bit times of three link cycles each: ten
     // groups of a 0 bit and three data bits, then idle.
     logic [39:0] message_bits;
+    logic [7:0]  message_ack;
+    bit          message_current;             // sent in the epoch the receiver holds
     int          message_bit   = -1;
     int          bit_phase     = 0;
     int          period_count  = 0;
@@ -473,6 +557,8 @@ module tb_link;
             automatic logic [29:0] value = {crc8_serial({26'd0, data}, 22), data};
             for (int g = 0; g < 10; g++)
                 message_bits[4*g +: 4] = {value[3*g +: 3], 1'b0};
+            message_ack     = expected;
+            message_current = !beats_cut;
             if (credit_errors > 0 && $urandom_range(999) < credit_errors) begin
                 automatic int flip = $urandom_range(39);
                 message_bits[flip] ^= 1'b1;
@@ -494,8 +580,11 @@ module tb_link;
             if (bit_phase == 3) begin
                 bit_phase = 0;
                 message_bit++;
-                if (message_bit == 40)
+                if (message_bit == 40) begin
                     message_bit = -1;
+                    if (message_current && !beats_cut && !(plant_beat == 3 && messages_sent % 2 == 0))
+                        acknowledge(message_ack);
+                end
             end
         end else begin
             credit_line <= 1'b1;
@@ -519,7 +608,7 @@ module tb_link;
         if (!link_reset) begin
             if (8'(dut.sender.send_seq - dut.ack_seq) > 8'(dut.sender.top_seq - dut.ack_seq))
                 fail("send_seq outside the window");
-            if (8'(dut.build_seq - dut.ack_seq) > 8'd16)
+            if (8'(dut.build_seq - dut.beat_seq) > 8'd16 || 8'(dut.ack_seq - dut.beat_seq) > 8'd16)
                 fail("more than 16 frames in the replay buffer");
             if (dut.replay_write && dut.sending && dut.replay_write_address[8:5] == dut.sending_slot)
                 fail("framer fills the slot being sent");
@@ -583,6 +672,10 @@ module tb_link;
         void'($value$plusargs("segment_list=%s", segment_file));
         void'($value$plusargs("plant=%d", plant));
         void'($value$plusargs("plant_length=%d", plant_length));
+        void'($value$plusargs("acked_rate=%d", acked_rate));
+        void'($value$plusargs("acked_stop_at=%d", acked_stop_at));
+        void'($value$plusargs("acked_stop=%d", acked_stop));
+        void'($value$plusargs("plant_beat=%d", plant_beat));
         void'($urandom(seed));
         frames_out = 0;
         if (frame_file != "")
@@ -671,6 +764,9 @@ module tb_link;
             if (cycle > 1000 && all_done())
                 break;
         end
+        // The last acknowledgements are at most two message periods away.
+        for (int i = 0; i < 2000 && beat_seqs.size() > 0; i++)
+            @(posedge link_clock);
         repeat (50) @(posedge link_clock);
         report();
         $finish;
@@ -702,6 +798,8 @@ module tb_link;
         end
         if (illegal_reads != 0)
             fail("illegal ring reads");
+        if (beat_seqs.size() != 0)
+            beat_fail($sformatf("%0d last or abort frames never gave a beat", beat_seqs.size()));
         $display("cycles %0d, accepted %0d frames, dropped %0d, damaged words %0d, credit messages %0d (%0d damaged)",
                  cycle, accepted, dropped, damaged_words, messages_sent, messages_damaged);
         $display("segments %0d complete, %0d aborted, %0d cut; epoch adoptions %0d; link epoch %0d",
@@ -710,7 +808,8 @@ module tb_link;
                  link_counters[31:0], link_counters[63:32], link_counters[95:64]);
         $display("cover: update collisions %0d, slot stalls %0d, over-reads %0d, rewinds %0d",
                  update_collisions, slot_stalls, over_reads, rewinds);
-        $display("length errors %0d", length_errors);
+        $display("length errors %0d; beats %0d, beat errors %0d, cycles the framer waited for a beat %0d",
+                 length_errors, beats, beat_errors, beat_holds);
         if (frames_out != 0)
             $fclose(frames_out);
         if (failures == 0)

@@ -4,7 +4,10 @@ module frame_receiver (
     input  logic        link_reset,
     input  logic [55:0] tx_word,
     input  logic [3:0]  tx_framing,
-    output logic        credit_sample
+    output logic        credit_sample,
+    input  logic        acked_valid,
+    input  logic [3:0]  acked_image,
+    output logic        acked_ready
 );
 
     import link_types::*;
@@ -18,8 +21,10 @@ module frame_receiver (
     int credit_gap_every = 0;
     int credit_jitter    = 0;           // extra idle bits after a message, 0 to this
     int credit_period    = 138;         // link cycles from one message start to the next
+    int acked_rate       = 70;          // percent of cycles with acked_ready high
 
     initial begin
+        void'($value$plusargs("acked_rate=%d", acked_rate));
         void'($value$plusargs("consume=%d", consume_rate));
         void'($value$plusargs("frame_errors=%d", frame_errors));
         void'($value$plusargs("credit_errors=%d", credit_errors));
@@ -48,6 +53,51 @@ module frame_receiver (
     int          busy_cycles = 0;       // cycles with a frame word on the line
     int          length_errors = 0;     // frames whose words differ from the header's length
     int          crc_errors    = 0;     // undamaged frames with a bad CRC
+    int          beats         = 0;
+    int          beat_errors   = 0;
+
+    // ACKNOWLEDGED SEGMENTS
+    // Every accepted last or abort frame waits here for its beat, which must
+    // come in order and only after a credit message that acknowledges it has
+    // been sent in full. A link reset cuts the frames of the old epoch.
+    logic [7:0]  beat_seqs   [$];
+    logic [3:0]  beat_images [$];
+    bit          beat_acked  [$];
+    bit          beats_cut   = 0;
+
+    task automatic beat_fail(string message);
+        beat_errors++;
+        $display("ERROR link cycle %0d: %s", cycle, message);
+    endtask
+
+    always @(posedge link_clock) begin
+        acked_ready <= $urandom_range(99) < acked_rate;
+        if (link_reset) begin
+            beat_seqs.delete();
+            beat_images.delete();
+            beat_acked.delete();
+            beats_cut = 1;
+        end else if (acked_valid && acked_ready) begin
+            beats++;
+            if (beat_seqs.size() == 0)
+                beat_fail($sformatf("beat of image %0d with no last or abort frame waiting", acked_image));
+            else begin
+                if (!beat_acked[0])
+                    beat_fail($sformatf("beat of frame %0d before its acknowledgement", beat_seqs[0]));
+                if (acked_image != beat_images[0])
+                    beat_fail($sformatf("beat of image %0d, frame %0d is of image %0d", acked_image, beat_seqs[0], beat_images[0]));
+                void'(beat_seqs.pop_front());
+                void'(beat_images.pop_front());
+                void'(beat_acked.pop_front());
+            end
+        end
+    end
+
+    task automatic acknowledge(logic [7:0] ack);
+        for (int i = 0; i < beat_seqs.size(); i++)
+            if (8'(ack - beat_seqs[i] - 8'd1) < 8'd128)
+                beat_acked[i] = 1;
+    endtask
 
     always @(posedge link_clock)
         cycle <= cycle + 1;
@@ -140,6 +190,11 @@ module frame_receiver (
         accepted++;
         expected = expected + 8'd1;
         resend   = 0;
+        if (words[0][1:0] != KIND_DATA && !beats_cut) begin
+            beat_seqs.push_back(seq);
+            beat_images.push_back(words[0][28:25]);
+            beat_acked.push_back(0);
+        end
         accepted_frames.push_back(words);
         accepted_lengths.push_back(length);
         accepted_kinds.push_back(8'(FRAMING_HEADER));
@@ -186,6 +241,7 @@ module frame_receiver (
             if (framing === FRAMING_SYNC && word[23:0] == SYNC_MARKER && word[47:40] == 8'd0
                 && crc8_serial(word[47:0], 48) == word[55:48] && rx_epoch != int'(word[31:24])) begin
                 adoptions++;
+                beats_cut = 0;
                 rx_epoch = int'(word[31:24]);
                 expected = word[39:32];
                 resend   = 0;
@@ -210,6 +266,8 @@ module frame_receiver (
     endfunction
 
     logic [39:0] message_bits;
+    logic [7:0]  message_ack;
+    bit          message_current;
     int          message_bit  = -1;
     int          bit_phase    = 0;
     int          period_count = 0;
@@ -221,6 +279,8 @@ module frame_receiver (
         if (period_count == 0 && rx_epoch >= 0 && !in_credit_gap()) begin
             automatic logic [21:0] data  = {8'(rx_epoch), resend, 5'(16 - buffered), expected};
             automatic logic [29:0] value = {crc8_serial({26'd0, data}, 22), data};
+            message_ack     = expected;
+            message_current = !beats_cut;
             for (int g = 0; g < 10; g++)
                 message_bits[4*g +: 4] = {value[3*g +: 3], 1'b0};
             if (credit_errors > 0 && $urandom_range(999) < credit_errors) begin
@@ -243,8 +303,11 @@ module frame_receiver (
             if (bit_phase == 3) begin
                 bit_phase = 0;
                 message_bit++;
-                if (message_bit == 40)
+                if (message_bit == 40) begin
                     message_bit = -1;
+                    if (message_current && !beats_cut)
+                        acknowledge(message_ack);
+                end
             end
         end else begin
             credit_line <= 1'b1;

@@ -116,7 +116,7 @@ module tb_link_rings;
     function automatic logic [47:0] make_identity(int number);
         logic [47:0] identity;
         identity        = 48'($urandom) << 20;
-        identity[3:0]   = 4'(number / 4096);
+        identity[3:0]   = 4'(number % 13);
         identity[19:4]  = 16'(number);
         return identity;
     endfunction
@@ -261,15 +261,22 @@ module tb_link_rings;
     logic        link_trained;
     logic [7:0]  link_epoch;
     logic [95:0] link_counters;
+    logic        acked_valid;
+    logic [3:0]  acked_image;
+    logic        acked_ready;
 
     link_core dut (
         .link_clock, .link_reset, .link_enable(1'b1),
         .frame_ready, .flushing, .ring_level(level_seen), .read_enable, .read_slot, .read_data,
         .tx_word, .tx_framing, .credit_sample,
+        .acked_valid, .acked_image, .acked_ready,
         .link_state, .link_trained, .link_epoch, .link_counters
     );
 
-    frame_receiver receiver (.link_clock, .link_reset, .tx_word, .tx_framing, .credit_sample);
+    frame_receiver receiver (
+        .link_clock, .link_reset, .tx_word, .tx_framing, .credit_sample,
+        .acked_valid, .acked_image, .acked_ready
+    );
 
     // SCOREBOARD
     int  failures      = 0;
@@ -520,6 +527,9 @@ module tb_link_rings;
             if (link_cycle > limit_cycles || failures > 40 || all_finished())
                 break;
         end
+        // The last acknowledgements are at most two message periods away.
+        for (int i = 0; i < 2000 && receiver.beat_seqs.size() > 0; i++)
+            @(posedge link_clock);
         repeat (200) @(posedge link_clock);
         report();
         $finish;
@@ -605,6 +615,9 @@ module tb_link_rings;
             fail($sformatf("%0d reads of empty rings", illegal_reads));
         if (receiver.overruns != 0)
             fail("frames arrived to a full receiver buffer");
+        if (receiver.beat_errors != 0 || receiver.beat_seqs.size() != 0)
+            fail($sformatf("%0d beat errors, %0d last or abort frames without a beat",
+                           receiver.beat_errors, receiver.beat_seqs.size()));
         if (receiver.length_errors != 0 || receiver.crc_errors != 0)
             fail($sformatf("%0d frame length errors, %0d CRC errors on undamaged frames",
                            receiver.length_errors, receiver.crc_errors));
@@ -622,8 +635,8 @@ module tb_link_rings;
         $display("sender free with nothing to send %0d cycles, waiting for credit %0d; framer without a slot %0d, without a ring %0d",
                  idle_empty, idle_credit, framer_full, framer_idle);
         $display("engine turns lost to ring_room %0d", room_waits);
-        $display("cover: reads past an end entry %0d, builds %0d, abort frames at index 0 %0d",
-                 over_reads, rings_chosen, early_aborts);
+        $display("cover: reads past an end entry %0d, builds %0d, abort frames at index 0 %0d, beats %0d",
+                 over_reads, rings_chosen, early_aborts, receiver.beats);
         if (frames_out != 0)
             $fclose(frames_out);
         if (failures == 0)
