@@ -58,7 +58,8 @@ module link_sender (
     // STAGE A: word choice and replay read
     word_kind_t a_kind;
     logic [4:0] a_word;
-    logic       a_final;                    // the tail word of the frame
+    logic       a_busy;                     // a frame word other than the tail
+    logic       a_read;                     // the word reads a replay entry
     logic [3:0] a_slot;
     logic [7:0] a_seq;
     logic [4:0] a_entry;
@@ -100,7 +101,9 @@ module link_sender (
     wire       advance     = message_ok && m_offset != 8'd0;
     wire       send_behind = (send_seq - ack_seq) < m_offset;
     wire       resend_now  = message_ok && m_resend && !(rewound && rewound_at == m_ack);
-    wire       ack_fire    = ack_expired && !message_ok && state == RUN && ack_seq != top_seq;
+    // ack_expired implies frames outstanding, because the timer restarts
+    // whenever ack_seq meets top_seq; the testbench asserts this.
+    wire       ack_fire    = ack_expired && !message_ok && state == RUN;
     wire       credit_fire = credit_expired && state != TRAIN;
 
     // FRAME START
@@ -108,11 +111,15 @@ module link_sender (
     // timeout, because the start writes send_seq + 1 from the value it read.
     // The credit test is registered from the next values of send_seq and
     // the credit limit, so it is never a cycle old.
+    // The other conditions are registered from the cycle before. They hold
+    // in the start cycle too, because a start is never followed by a start,
+    // a cycle that moves send_seq or leaves RUN clears them, and a frame
+    // published in between only makes a start wait a cycle.
     logic credit_ok;
+    logic start_ready;
 
-    wire frame_end = a_kind != WORD_FRAME || a_final;
-    wire start     = frame_end && state == RUN && enable && !credit_fire && !message_ok && !ack_fire
-                     && send_seq != build_seq && credit_ok;
+    wire frame_end = !a_busy;
+    wire start     = !a_busy && start_ready && credit_ok && !m_valid && !ack_expired && !credit_expired;
 
     logic [7:0] send_next;
     logic [7:0] limit_next;
@@ -165,6 +172,7 @@ module link_sender (
             credit_limit  <= '0;
             limit_valid   <= 1'b0;
             credit_ok     <= 1'b0;
+            start_ready   <= 1'b0;
             rewound       <= 1'b0;
             rewound_at    <= '0;
             ack_timer     <= '0;
@@ -179,6 +187,8 @@ module link_sender (
             credit_limit <= limit_next;
             limit_valid  <= limit_valid_next;
             credit_ok    <= ok_next;
+            start_ready  <= state == RUN && enable && !credit_fire && !message_ok && !ack_fire
+                            && send_seq != build_seq;
 
             if (message_ok) begin
                 ack_seq <= m_ack;
@@ -227,44 +237,49 @@ module link_sender (
     end
 
     // STAGE A
-    wire a_read = a_kind == WORD_FRAME && a_entry < ENTRY_LIMIT && a_word != 5'd14 && a_word != 5'd29;
+    // Entry reads skip words 14 and 29, and the 28 reads end at word 28.
+    // The word and entry counters run without an enable.
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            a_word  <= '0;
+            a_entry <= '0;
+            a_busy  <= 1'b0;
+            a_read  <= 1'b0;
+        end else begin
+            a_word  <= start ? 5'd0 : a_word + 5'd1;
+            a_entry <= start ? 5'd0 : a_entry + {4'd0, a_read};
+            a_busy  <= start || (a_busy && a_word != meta.payload);
+            a_read  <= start || (a_busy && a_word != 5'd13 && a_word < 5'd28);
+        end
+    end
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             a_kind      <= WORD_IDLE;
-            a_word      <= '0;
-            a_final     <= 1'b0;
             a_slot      <= '0;
             a_seq       <= '0;
-            a_entry     <= '0;
             a_new       <= 1'b0;
             train_count <= '0;
-        end else if (!frame_end) begin
-            a_word  <= a_word + 5'd1;
-            a_final <= a_word == meta.payload;
-            a_entry <= a_entry + {4'd0, a_read};
         end else if (start) begin
-            a_kind  <= WORD_FRAME;
-            a_word  <= '0;
-            a_final <= 1'b0;
-            a_entry <= '0;
-            a_slot  <= send_seq[3:0];
-            a_seq   <= send_seq;
-            a_new   <= send_seq == top_seq;
-        end else if (state == TRAIN && enable) begin
-            if (train_count == TRAINING_WORDS) begin
-                a_kind      <= WORD_SYNC;
-                a_seq       <= top_seq;
-                train_count <= '0;
+            a_kind <= WORD_FRAME;
+            a_slot <= send_seq[3:0];
+            a_seq  <= send_seq;
+            a_new  <= send_seq == top_seq;
+        end else if (!a_busy) begin
+            if (state == TRAIN && enable) begin
+                if (train_count == TRAINING_WORDS) begin
+                    a_kind      <= WORD_SYNC;
+                    a_seq       <= top_seq;
+                    train_count <= '0;
+                end else begin
+                    a_kind      <= WORD_TRAIN;
+                    train_count <= train_count + 11'd1;
+                end
             end else begin
-                a_kind      <= WORD_TRAIN;
-                train_count <= train_count + 11'd1;
+                a_kind <= WORD_IDLE;
+                if (state != TRAIN || !enable)
+                    train_count <= '0;
             end
-        end else begin
-            a_kind  <= WORD_IDLE;
-            a_final <= 1'b0;
-            if (state != TRAIN || !enable)
-                train_count <= '0;
         end
     end
 
@@ -326,7 +341,7 @@ module link_sender (
 
     always_ff @(posedge link_clock) begin
         b_word     <= a_word;
-        b_final    <= a_final;
+        b_final    <= !a_busy;
         b_seq      <= a_seq;
         b_entry    <= a_entry;
         b_new      <= a_new;

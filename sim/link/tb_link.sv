@@ -622,6 +622,8 @@ module tb_link;
                 slot_stalls++;
             if (dut.framer.state == 2'd1 && dut.framer.r_valid && dut.framer.end_seen && !dut.framer.abandoned)
                 over_reads++;
+            if (dut.sender.ack_expired && dut.ack_seq == dut.sender.top_seq)
+                fail("acknowledgement timer expired with no frame outstanding");
             if (dut.sender.ack_fire || dut.sender.resend_now)
                 rewinds++;
         end
