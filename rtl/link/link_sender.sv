@@ -73,7 +73,7 @@ module link_sender (
     logic [7:0] m_ack;
     logic [4:0] m_free;
     logic       m_resend;
-    logic [7:0] m_offset;                   // m_ack - ack_seq
+    logic       m_advance;                  // m_ack differs from ack_seq
     logic [7:0] m_limit;                    // m_ack + m_free
 
     wire [7:0] window     = top_seq - ack_seq;
@@ -81,25 +81,28 @@ module link_sender (
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            m_valid  <= 1'b0;
-            m_ack    <= '0;
-            m_free   <= '0;
-            m_limit  <= '0;
-            m_resend <= 1'b0;
-            m_offset <= '0;
+            m_valid   <= 1'b0;
+            m_ack     <= '0;
+            m_free    <= '0;
+            m_limit   <= '0;
+            m_resend  <= 1'b0;
+            m_advance <= 1'b0;
         end else begin
-            m_valid  <= credit_valid && credit_epoch == epoch && ack_offset <= window;
-            m_ack    <= credit_ack;
-            m_free   <= credit_free;
-            m_limit  <= credit_ack + {3'd0, credit_free};
-            m_resend <= credit_resend;
-            m_offset <= ack_offset;
+            m_valid   <= credit_valid && credit_epoch == epoch && ack_offset <= window;
+            m_ack     <= credit_ack;
+            m_free    <= credit_free;
+            m_limit   <= credit_ack + {3'd0, credit_free};
+            m_resend  <= credit_resend;
+            m_advance <= credit_ack != ack_seq;
         end
     end
 
     wire       message_ok  = m_valid && state != TRAIN;
-    wire       advance     = message_ok && m_offset != 8'd0;
-    wire       send_behind = (send_seq - ack_seq) < m_offset;
+    wire       advance     = message_ok && m_advance;
+    // send_seq and m_ack both lie in [ack_seq, top_seq], at most 16 apart,
+    // so the sign of their difference tells which is ahead.
+    wire [7:0] ack_lead    = m_ack - send_seq;
+    wire       send_behind = ack_lead != 8'd0 && !ack_lead[7];
     wire       resend_now  = message_ok && m_resend && !(rewound && rewound_at == m_ack);
     // ack_expired implies frames outstanding, because the timer restarts
     // whenever ack_seq meets top_seq; the testbench asserts this.
@@ -309,7 +312,6 @@ module link_sender (
     logic        c_payload;
     logic [7:0]  c_seq;
     logic        c_read;
-    logic        c_entry_ok;                // the entry belongs to the frame
     logic        c_new;
     frame_meta_t c_meta;
     logic [59:0] c_data;
@@ -347,20 +349,19 @@ module link_sender (
         b_new      <= a_new;
         b_meta     <= meta;
         c_seq      <= b_seq;
-        c_entry_ok <= b_entry < b_meta.entries;
         c_new      <= b_new;
         c_meta     <= b_meta;
         c_data     <= replay_read_data;
     end
 
-    // Entries past the frame's own are stale slot contents and read as zero.
-    // The framer zeroes the unused tokens of a short entry. The insert
-    // position is kept one-hot, in steps of 4 bits from 0 to 52.
+    // Entries past the frame's own are stale slot contents and are not
+    // inserted. The framer zeroes the unused tokens of a short entry. The
+    // insert position is kept one-hot, in steps of 4 bits from 0 to 52, and
+    // is all zero when no entry goes in, so the block RAM data needs no gate.
     logic [111:0] gearbox;
     logic [4:0]   gearbox_fill;             // in units of 4 bits, after this cycle
     logic [13:0]  position;                 // one-hot insert position
 
-    wire [59:0]  entry     = (c_read && c_entry_ok) ? c_data : 60'd0;
     wire [111:0] remaining = c_first ? 112'd0 : c_payload ? {56'd0, gearbox[111:56]} : gearbox;
     logic [111:0] inserted;
 
@@ -368,7 +369,7 @@ module link_sender (
         inserted = '0;
         for (int p = 0; p < 14; p++)
             if (position[p])
-                inserted = inserted | ({52'd0, entry} << (4 * p));
+                inserted = inserted | ({52'd0, c_data} << (4 * p));
     end
 
     wire [4:0] fill_now   = c_first ? 5'd0 : c_payload ? gearbox_fill - 5'd14 : gearbox_fill;
@@ -383,14 +384,15 @@ module link_sender (
         if (link_reset) begin
             gearbox      <= '0;
             gearbox_fill <= '0;
-            position     <= 14'd1;
+            position     <= '0;
         end else begin
             if (c_kind == WORD_FRAME) begin
                 gearbox      <= remaining | inserted;
                 gearbox_fill <= fill_after;
             end
             position <= '0;
-            position[next_fill[3:0]] <= 1'b1;
+            if (b_read && b_entry < b_meta.entries)
+                position[next_fill[3:0]] <= 1'b1;
         end
     end
 

@@ -599,7 +599,12 @@ module tb_link;
     // PIPELINE CHECKS
     // send_seq must stay inside [ack_seq, top_seq], and the framer must never
     // fill the slot that the sender reads.
+    bit entry_inserted = 0;                   // stage C holds an entry of the frame
     int update_collisions = 0;
+
+    always @(posedge link_clock)
+        entry_inserted <= dut.sender.b_entry < dut.sender.b_meta.entries;
+
     int slot_stalls       = 0;
     int over_reads        = 0;
     int rewinds           = 0;
@@ -612,7 +617,7 @@ module tb_link;
                 fail("more than 16 frames in the replay buffer");
             if (dut.replay_write && dut.sending && dut.replay_write_address[8:5] == dut.sending_slot)
                 fail("framer fills the slot being sent");
-            if (dut.sender.c_read && dut.sender.c_entry_ok && dut.sender.position == '0)
+            if (dut.sender.c_read && entry_inserted && dut.sender.position == '0)
                 fail("gearbox insert position past 52 bits");
             if (dut.sender.message_ok && dut.sender.frame_end && dut.sender.state == 2'd2
                 && dut.sender.send_seq != dut.build_seq)
