@@ -177,7 +177,7 @@ When an engine-domain reset flushes a ring while the framer holds an open segmen
 Transmitter pipeline
 ~~~~~~~~~~~~~~~~~~~~
 
-The replay buffer holds a slot's token entries, not its words. Slot ``s`` keeps its entries at addresses ``32 s`` to ``32 s + 27`` of a 512 x 60 block RAM (two DP16KD), with the unused tokens of a short entry set to zero. The header and tail fields of the 16 slots sit in a 16 x 76 distributed RAM beside it, and the identity and next frame index of each ring's open segment in a 32 x 56 distributed RAM.
+The replay buffer holds a slot's token entries, not its words. Slot ``s`` keeps its entries at addresses ``32 s`` to ``32 s + 27`` of a 512 x 60 block RAM (two DP16KD), with the unused tokens of a short entry set to zero. The header and tail fields of the 16 slots, with each frame's payload word count ``P``, sit in a 16 x 81 distributed RAM beside it, and the identity and next frame index of each ring's open segment in a 32 x 56 distributed RAM. A 16 x 5 distributed RAM holds each slot's beat bit (last or abort frame) and link image number for the acknowledged-segment stream.
 
 The framer has four states:
 
@@ -186,11 +186,13 @@ State       Work
 =========== ==============================================================================================
 SELECT      take the ring chosen two cycles earlier if the slot ``build_seq mod 16`` is free; an abort waiting for a flushed ring goes first
 BUILD       read up to 28 token entries (29 with a start entry) and never more than ``ring_level``, one a cycle, and write each token entry to the slot a cycle after it arrives; a short token entry raises the limit by one, so its end entry joins the frame
-PUBLISH     write the header and tail fields, advance ``build_seq``, update the ring's context
+PUBLISH     write the header and tail fields and ``P``, advance ``build_seq``, update the ring's context
 ABORT       read the flushed ring's context (one cycle), then write an abort frame for its open segment and publish it
 =========== ==============================================================================================
 
-The sender runs four stages. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits. Stage B holds the block RAM output and decodes the word's role. Stage C registers the block RAM data, merges entries into the 56-bit words through the gearbox and forms the word. Stage D applies the CRC, and the output register feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's last word in stage A.
+The ring choice is round-robin from the ring served last, so that ring keeps its turn while it is ready, and a build takes the rings in order after it. Rings whose slots run in step reach their segments' ends together. In plain round-robin from the next ring, their short last frames then went out in runs of up to 16, which fill the replay window with few tokens (see the credit budget below).
+
+The sender runs four stages. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, and its tail is word ``P + 1``, where ``P`` comes from the slot's fields. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which stage C drops. Stage B holds the block RAM output and decodes the word's role. Stage C registers the block RAM data, merges entries into the 56-bit words through the gearbox and forms the word. Stage D applies the CRC, and the output register feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's tail in stage A.
 
 These values are read a cycle or two before they are used, and each was checked to stay correct:
 
@@ -198,6 +200,19 @@ These values are read a cycle or two before they are used, and each was checked 
 - The framer's test of a free slot is registered. It counts a frame published in the same cycle, and the sender can never start on the slot that the framer fills next, because that slot lies outside ``[ack_seq, build_seq)``. The pipeline model has the registered test.
 - A credit message is checked against the window, and its credit limit summed, one cycle before it is applied. Only an applied message moves ``ack_seq``, and ``top_seq`` only grows in between. Messages arrive more than 130 cycles apart, so a second one is never checked while the first waits. The pipeline model checks and applies messages this way.
 - The credit test of a frame start is registered from the next values of ``send_seq`` and the credit limit, so it never lags.
+- The other conditions of a frame start (state ``RUN``, link enabled, a frame waiting, no message or timeout applied) are registered from the cycle before. A start is never followed by a start, because a frame has at least two words. A cycle that applies a message or a timeout, or leaves ``RUN``, clears them for the next cycle. A frame published in between only makes the start wait a cycle.
+- Stage A keeps the frame end as a flop (``a_busy``), set from the test ``word == P`` one word early, and decodes the next word's entry read a word early. ``P`` is read from the slot's fields once the frame has started, so a two-word frame still sees it in time.
+- The acknowledgement timeout fires without comparing ``ack_seq`` with ``top_seq``. The timer restarts whenever they meet, so an expired timer always has frames outstanding. The unit testbench asserts this in every cycle.
+
+Acknowledged segments
+~~~~~~~~~~~~~~~~~~~~~
+
+The control unit retires an image only when the receiver holds every segment of it, so the link reports each segment whose last or abort frame the receiver has acknowledged. ``link_core`` keeps a fifth sequence number, ``beat_seq``, which follows ``ack_seq`` one frame a cycle. A data frame is passed over. At a last or abort frame, ``beat_seq`` stops and offers a beat on ``acked_valid`` with the header's link image number (bits 28:25) on ``acked_image``, and it moves on when the beat is taken.
+
+- Beats come in sequence order, one for each last or abort frame, and never before the credit message that acknowledges the frame has been applied.
+- Back-pressure on ``acked_ready`` does not delay ``ack_seq``, the credit limit or any rewind. It holds ``beat_seq``, and the framer counts its replay window from ``beat_seq``, so ``beat_seq <= ack_seq <= send_seq <= top_seq <= build_seq <= beat_seq + 16`` and a slot is not filled again before its beat has moved. A beat held for long stalls the framer.
+- A link-domain reset clears ``beat_seq`` with the other sequence numbers and drops a beat on offer. Frames of the earlier epoch then never give a beat, which is what the control unit expects after a link reset.
+- With ``acked_ready`` high, the first beat of an acknowledgement is offered in the cycle after ``ack_seq`` moves. Each data frame before it in the same acknowledgement costs a cycle, and each earlier beat two.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -246,43 +261,57 @@ Each counterexample is also a case in ``tests/cases/link`` that the Python model
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``make -C sim/link test`` builds ``sim/link/tb_link.sv`` with Verilator and runs it in eleven settings: plain traffic, full ring rate, frame and credit bit errors, a credit stop long enough to retrain, credit pauses that fire the acknowledgement timeout, a link-domain reset in mid-traffic, a ring flush with an open segment, a slow receiver, traffic in bursts with credit pauses that bring the slot stall, and all faults together. The testbench holds 24 ring models that write segments of 0 to 700 tokens, a line model with delay and bit errors, and a receiver model that keeps to the receiver rules above and sends credit messages in the grouped form. It checks every segment's tokens, frame indexes, result and error code, and after the run that every segment either finished or was cut by a flush or reset. It also asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer never holds more than 16 frames, that the framer never fills the slot being sent and that the gearbox insert position stays below 56 bits. A ring read of an empty ring fails the run.
+``make -C sim/link test`` builds ``sim/link/tb_link.sv`` with Verilator and runs it in twelve settings: plain traffic, full ring rate, frame and credit bit errors, a credit stop long enough to retrain, credit pauses that fire the acknowledgement timeout, a link-domain reset in mid-traffic, ``acked_ready`` held low for 4,000 cycles, a ring flush with an open segment, a slow receiver, traffic in bursts with credit pauses that bring the slot stall, and all faults together. The testbench holds 24 ring models that write segments of 0 to 700 tokens, a line model with delay and bit errors, and a receiver model that keeps to the receiver rules above and sends credit messages in the grouped form. It checks every segment's tokens, frame indexes, result and error code, and after the run that every segment either finished or was cut by a flush or reset. It also asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer never holds more than 16 frames counted from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. A ring read of an empty ring fails the run.
 
-The basic run writes its frames and segments to files, and ``sim/link/check_frames.py`` compares every frame bit for bit with the frames that ``model/link.py`` builds from the same segments. A run with one token changed in a ring must fail, and so must the frame check on a frame changed after the run with its CRC made good again; the test script checks both.
+The receiver model takes a frame's length from its header alone. A frame whose CRC over that length fails, a header inside a frame and a body word right after a tail each fail the run, unless a word of the frame was damaged on the line or a reset cut it. Each accepted last or abort frame waits in a queue for its beat, which must come in order, with the frame's image number, and only after a credit message acknowledging the frame has left the receiver in full. A link reset empties the queue, so a beat of an earlier epoch finds no frame or the wrong one. At the end every queued frame must have given its beat. ``acked_ready`` is high in 20% to 100% of cycles depending on the run.
+
+The basic run writes its frames and segments to files, and ``sim/link/check_frames.py`` compares every frame bit for bit with the frames that ``model/link.py`` builds from the same segments. The test script also runs these cases, each of which must fail:
+
+- one token changed in a ring
+- the frame check on a frame changed after the run, with its CRC made good again
+- a last frame sent one payload word longer than its header says, which fails the CRC and leaves a word past the tail
+- a last frame one payload word shorter, which ends before the header's length
+- a data frame marked for a beat in the RTL's beat memory, a last frame unmarked, and a testbench that misses every other acknowledgement
 
 The testbench counts the cycles in which a credit message meets a frame start (599 in the slow-receiver run) and in which the slot stall holds the framer (53 in the slot-reuse run). The stall needs the acknowledgement timer to start off the credit message grid, because with the timer started by a message the next message comes 90 or more cycles after the timeout, so the slot-reuse run sends traffic in bursts that start at random points of the grid. With the stall removed from the RTL that run fails on the per-cycle assertion.
 
-The Python model still ends a data frame after 28 token entries when the last of them is short, so its frames differ from the framer's for segments of 82 or 83 tokens modulo 84, and the bit-for-bit frame check fails on those segments until the model keeps to the 84-token rule of the frame format.
+The Python model still builds every frame with 30 payload words, so the bit-for-bit frame check reads only the full frames and fails on every short one (64 of 79 frames in the basic run) until the model keeps to the frame length rule. The changed-frame case is caught for that reason as well, so it proves nothing until then.
 
 Ring testbench
 ~~~~~~~~~~~~~~
 
 ``make -C sim/link_rings test`` joins the ``output_rings`` of four engines to ``link_core``, so that the framer meets the real ring timing. The engine side is a behavioral loop. Each of the 24 slots has a turn every sixth engine cycle, samples its ``ring_room`` bit in the cycle before, and on its turn writes a start mark, one token or an end mark, all through registered outputs as the loop does. Each slot writes its segments back to back, with random pauses between them, bubbles inside them and, in some runs, stalls of hundreds of turns. Segment lengths are drawn from 0, 1, 82, 83, 84, 85, 168, multiples of 84, one to three tokens short of a multiple and random values up to 700. The engine clock runs near 90 MHz and the link clock near 150 MHz, with periods of 11.1107 ns and 6.66723 ns by default, so the edges drift against each other. The line and receiver model (``frame_receiver``) keeps the receiver rules above and sends grouped credit messages.
 
-Each token carries its segment number in its top eight bits, so a token in the wrong frame names where it came from. For each accepted frame the testbench checks that the segment is the next one due on its ring, that the frame index follows on, that the tokens match, that a data frame holds exactly 84 tokens and no result, that a last frame holds the rest with the segment's result and error code, and that the payload is zero past the last token. Every segment must finish exactly once. A read of a ring whose memory does not yet hold the next entry fails the run.
+Each token carries its segment number in its top eight bits, so a token in the wrong frame names where it came from. For each accepted frame the testbench checks that the segment is the next one due on its ring, that the frame index follows on, that the tokens match, that a data frame holds exactly 84 tokens and no result, that a last frame holds the rest with the segment's result and error code, that the frame has exactly ``ceil(20 n / 56) + 2`` words and that the payload is zero past the last token. Every segment must finish exactly once. A read of a ring whose memory does not yet hold the next entry fails the run. ``frame_receiver`` checks frame lengths and beats as the unit testbench does, with ``acked_ready`` high in 70% of cycles.
 
 The reset runs assert the engine-domain or the link-domain reset once in mid-traffic. The behavioral loop drops a segment that is open when the engine-domain reset comes, as the loop does. Every segment started before the reset, or within 300 link cycles after it ends, may then be cut. Such a segment may end with an abort frame, end at a new epoch, or send no frame at all, and the tokens it does send must still match. Every other segment must arrive whole.
 
 ===================== ============================================================== ====================== ===================
 Run                   Settings                                                       Segments finished      Tokens a link cycle
 ===================== ============================================================== ====================== ===================
-``basic``             four engines, 12 segments a slot                               288                    1.435
+``basic``             four engines, 12 segments a slot                               288                    1.416
 ``one-engine``        one engine, 40 segments a slot                                 240                    0.430
-``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                    1.001
-``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                    1.427
-``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                    1.204
-``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles 288                    0.147
-``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                    1.365
-``engine-rate``       every slot at full rate, 2,000-token segments                  96                     2.407
-``link-rate``         engines at 200 MHz, 2,016-token segments                       96                     2.521
-``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          258, 23 aborted, 7 cut 1.268
-``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        257, 23 aborted, 8 cut 1.276
-``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            256, 32 cut            1.319
-``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          250, 38 cut            1.487
-``everything``        slow receiver, credit pauses, word errors, stalls              384                    0.556
+``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                    0.981
+``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                    1.538
+``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                    1.213
+``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles 288                    0.149
+``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                    1.370
+``engine-rate``       every slot at full rate, 2,000-token segments                  96                     2.410
+``link-rate``         engines at 200 MHz, 2,016-token segments                       96                     2.601
+``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn        384                    2.427
+``sparse-256``        engines at 200 MHz, 256-token segments                         384                    2.457
+``sparse-168``        engines at 200 MHz, 168-token segments                         384                    2.395
+``sparse-engines``    engines near 90 MHz, 256- and 168-token segments in turn       384                    2.358
+``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          264, 12 aborted, 12 cut 1.251
+``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        259, 23 aborted, 6 cut 1.270
+``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            264, 24 cut            1.344
+``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          266, 22 cut            1.549
+``everything``        slow receiver, credit pauses, word errors, stalls              384                    0.538
 ===================== ============================================================== ====================== ===================
 
-The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.407 tokens a link cycle (361 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in every cycle and the link carries 24 full frames and one empty last frame of each segment, 2.521 tokens a cycle. The script also checks that two bad inputs are caught: a token changed on its way into a ring, and ``ring_level`` tied to its maximum, which reads an empty ring in its first 200 link cycles.
+The figures are from 6ed4b35. The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.410 tokens a link cycle (361.5 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.601 tokens a cycle (390.2 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 364.1 (mixed), 368.5 (256 tokens) and 359.3 (168 tokens) million tokens a second, at 95%, 96% and 94% of the line. The rest of the line is lost to the replay window, as the credit budget below explains. With the engines near 90 MHz the mixed run carries 353.7 million, about what the engines make after the start and end marks. The script also checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (which reads an empty ring in its first 200 link cycles), and a last frame one payload word longer or shorter than its header says.
+
+The ring testbench's frame check against the Python model fails for the same reason as the unit testbench's (236 of 311 frames in the basic run are short).
 
 Before the framer took the end entry after a short 28th token entry, the basic run sent 41 data frames of 82 or 83 tokens with ``ring_level`` connected. With ``ring_level`` tied to its maximum the same run also read empty rings, sent frames of earlier segments again, sent short data frames that mixed segments and left segments unsent.
 
@@ -350,6 +379,9 @@ Port                Width      Direction Meaning
 ``tx_word``         56         out       to ``link_phy``
 ``tx_framing``      4          out       to ``link_phy``
 ``credit_sample``   1          in        from ``link_phy``
+``acked_valid``     1          out       a last or abort frame has been acknowledged; registered
+``acked_image``     4          out       its link image number, header bits 28:25; registered
+``acked_ready``     1          in        the beat is taken; may be held low at any beat
 ``link_state``      2          out       0 training, 1 waiting for a credit message, 2 running
 ``link_trained``    1          out       ``link_state`` is 2
 ``link_epoch``      8          out
@@ -378,8 +410,10 @@ Port                Width      Direction Meaning
 Budgets
 ~~~~~~~
 
-Rate. Fourteen pairs at 600 Mb/s give 8.4 Gb/s, and 340 million tokens a second of 20 bits are 6.8 Gb/s (81%). A frame carries 84 tokens in 32 words, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at 340 million. The framer builds a full frame in 32 cycles (one to choose the ring, 28 reads, two for the last entry to arrive and one to publish), or 33 when the frame begins with a start entry, which matches the link. A segment's last frame is partly filled. When the 28th token entry of a frame is short, which makes it the segment's last, the framer waits for its kind and then reads the end entry. That costs three cycles once in the segment.
+Rate. Fourteen pairs at 600 Mb/s give 8.4 Gb/s, and 340 million tokens a second of 20 bits are 6.8 Gb/s (81%). A full frame carries 84 tokens in 32 words, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at 340 million. A last frame of ``n`` tokens has ``ceil(20 n / 56) + 2`` words. A 256-token segment (frames of 84, 84, 84 and 4 tokens) therefore takes 100 words, 2.56 tokens a word or 384 million tokens a second, and a 168-token segment (84, 84 and 0) takes 66 words, 2.545 tokens a word or 382 million. With whole last frames they took 128 and 96 words, which capped them at 300 and 262.5 million. The framer builds a full frame in 32 cycles (one to choose the ring, 28 reads, two for the last entry to arrive and one to publish), or 33 when the frame begins with a start entry, which matches the link. When the 28th token entry of a frame is short, which makes it the segment's last, the framer waits for its kind and then reads the end entry. That costs three cycles once in the segment.
 
-Credit loop. From the end of a frame at the transmitter to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message itself (40 bits at 50 Mb/s, 0.8 us) and decoding (0.05 us), about 2.0 us. A frame lasts 32 / 150 MHz = 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight. The receiver's 16 frames (16 x 32 / 150 MHz = 3.4 us of link time) and the 16 replay slots both cover this.
+Credit loop. From the end of a frame at the transmitter to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message itself (40 bits at 50 Mb/s, 0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 32 / 150 MHz = 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight. The receiver's 16 frames (16 x 32 / 150 MHz = 3.4 us of link time) and the 16 replay slots both cover this.
+
+Short frames count as whole frames against both windows, so the window limits the rate when frames are short. A replay slot is taken when the framer starts a build and freed by the acknowledgement. In the ring testbench a frame's acknowledgement comes with the second message after it arrives, because the frames that one acknowledgement releases are built and sent just after the next message has started. The slot is then held for about two message periods, 276 link cycles, and 16 slots allow one frame every 17 cycles. At 340 million tokens a second (2.27 tokens a cycle) the frames must carry 2.27 x 17 = 39 tokens on average over any 16 in a row. Segments of 256 and 168 tokens average 64 and 56 tokens a frame, which is enough on average, but 24 slots in step reach their segments' ends together. With plain round-robin the framer then built runs of 16 last frames of 4 tokens, waited for a free slot in 2,042 of 18,237 cycles, and the link carried 334.8 million tokens a second. The ring served last now keeps its turn while it is ready, so a ring's frames go out in a row and its last frames fall among full frames. The same run then carries 364.1 million (``runs/link-short-frames.md``). The windows themselves are the specification's and stay at 16 frames.
 
 Skew. The receiver's deskew range is assumed to be plus or minus 500 ps per pair against the forwarded clock, 1,000 ps in all. The board is assumed to add up to 400 ps of pair-to-pair skew and the receiver's inputs 200 ps, which leaves 400 ps for the FPGA. Of this we give 300 ps to routing: the routed delay from the ECLKSYNCB output to each of the 16 output pads must lie within a 300 ps window. The remaining 100 ps covers the output buffers.
