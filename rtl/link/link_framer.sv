@@ -72,6 +72,7 @@ module link_framer (
     logic [23:0] open;
     logic [23:0] abort_pending;
     logic [23:0] later_rings;               // the last ring served and those after it
+    logic [23:0] ring_bit;                  // the ring of the build, one-hot
 
     state_t      state;
     logic [4:0]  ring;
@@ -94,6 +95,7 @@ module link_framer (
     logic [47:0] start_identity;
     logic [4:0]  entries;
     logic [6:0]  count;
+    logic        has_tokens;                // count is not zero
     logic        end_seen;
     logic        stray_end;
     logic        abandoned;
@@ -228,7 +230,7 @@ module link_framer (
     end
 
     // PUBLICATION
-    wire frame_valid = open_local && !abandoned && (count != 7'd0 || end_seen);
+    wire frame_valid = open_local && !abandoned && (has_tokens || end_seen);
 
     always_comb begin
         meta_write_data.payload  = payload_words(count);
@@ -271,6 +273,7 @@ module link_framer (
             open           <= '0;
             abort_pending  <= '0;
             later_rings    <= '0;
+            ring_bit       <= '0;
             ring           <= '0;
             engine         <= '0;
             slot           <= '0;
@@ -285,6 +288,7 @@ module link_framer (
             start_identity <= '0;
             entries        <= '0;
             count          <= '0;
+            has_tokens     <= 1'b0;
             end_seen       <= 1'b0;
             stray_end      <= 1'b0;
             abandoned      <= 1'b0;
@@ -315,10 +319,12 @@ module link_framer (
                         limit          <= open[pick] ? 5'd28 : 5'd29;
                         open_local     <= open[pick];
                         later_rings    <= ~(pick_onehot - 24'd1);
+                        ring_bit       <= pick_onehot;
                         reads          <= '0;
                         started        <= 1'b0;
                         entries        <= '0;
                         count          <= '0;
+                        has_tokens     <= 1'b0;
                         end_seen       <= 1'b0;
                         stray_end      <= 1'b0;
                         abandoned      <= 1'b0;
@@ -331,7 +337,7 @@ module link_framer (
                 BUILD: begin
                     if (issue)
                         reads <= reads + 5'd1;
-                    if (flushing_rings[ring])
+                    if ((flushing_rings & ring_bit) != '0)
                         abandoned <= 1'b1;
 
                     if (take_next) begin
@@ -344,8 +350,9 @@ module link_framer (
                         start_identity <= r_data[47:0];
                     end
                     if (take_tokens) begin
-                        entries <= entries + 5'd1;
-                        count   <= count + {5'd0, token_count};
+                        entries    <= entries + 5'd1;
+                        count      <= count + {5'd0, token_count};
+                        has_tokens <= 1'b1;
                     end
                     // A short token entry is the segment's last, so its end
                     // entry is read into the same frame, which keeps every

@@ -59,6 +59,7 @@ module link_sender (
     word_kind_t a_kind;
     logic [4:0] a_word;
     logic       a_busy;                     // a frame word other than the tail
+    logic       a_first;                    // the header word
     logic       a_read;                     // the word reads a replay entry
     logic [3:0] a_slot;
     logic [7:0] a_seq;
@@ -247,8 +248,10 @@ module link_sender (
             a_word  <= '0;
             a_entry <= '0;
             a_busy  <= 1'b0;
+            a_first <= 1'b0;
             a_read  <= 1'b0;
         end else begin
+            a_first <= start;
             a_word  <= start ? 5'd0 : a_word + 5'd1;
             a_entry <= start ? 5'd0 : a_entry + {4'd0, a_read};
             a_busy  <= start || (a_busy && a_word != meta.payload);
@@ -295,8 +298,9 @@ module link_sender (
 
     // STAGE B: replay data and fields in flight
     word_kind_t  b_kind;
-    logic [4:0]  b_word;
-    logic        b_final;
+    logic        b_first;
+    logic        b_tail;
+    logic        b_payload;
     logic [7:0]  b_seq;
     logic        b_read;
     logic [4:0]  b_entry;
@@ -316,14 +320,14 @@ module link_sender (
     frame_meta_t c_meta;
     logic [59:0] c_data;
 
-    wire b_frame   = b_kind == WORD_FRAME;
-    wire b_first   = b_frame && b_word == 5'd0;
-    wire b_tail    = b_frame && b_final;
-    wire b_payload = b_frame && !b_first && !b_tail;
+    wire a_frame = a_kind == WORD_FRAME;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             b_kind    <= WORD_IDLE;
+            b_first   <= 1'b0;
+            b_tail    <= 1'b0;
+            b_payload <= 1'b0;
             c_kind    <= WORD_IDLE;
             b_read    <= 1'b0;
             c_read    <= 1'b0;
@@ -332,6 +336,9 @@ module link_sender (
             c_payload <= 1'b0;
         end else begin
             b_kind    <= a_kind;
+            b_first   <= a_first;
+            b_tail    <= a_frame && !a_busy;
+            b_payload <= a_frame && a_busy && !a_first;
             c_kind    <= b_kind;
             b_read    <= a_read;
             c_read    <= b_read;
@@ -342,8 +349,6 @@ module link_sender (
     end
 
     always_ff @(posedge link_clock) begin
-        b_word     <= a_word;
-        b_final    <= !a_busy;
         b_seq      <= a_seq;
         b_entry    <= a_entry;
         b_new      <= a_new;
@@ -374,10 +379,26 @@ module link_sender (
 
     wire [4:0] fill_now   = c_first ? 5'd0 : c_payload ? gearbox_fill - 5'd14 : gearbox_fill;
     wire [4:0] fill_after = fill_now + (c_read ? 5'd15 : 5'd0);
+
+    // The next insert position takes the three steps of this cycle and the
+    // next as one constant, so it has a single adder.
+    logic [4:0] fill_step;
+
+    always_comb begin
+        case ({c_read, c_payload, b_payload})
+            3'b001, 3'b010: fill_step = 5'd18;      // -14
+            3'b011:         fill_step = 5'd4;       // -28
+            3'b100:         fill_step = 5'd15;
+            3'b101, 3'b110: fill_step = 5'd1;
+            3'b111:         fill_step = 5'd19;      // -13
+            default:        fill_step = 5'd0;
+        endcase
+    end
+
     // An entry is inserted at 13 at most (52 bits), so bit 4 only matters in
     // cycles without a read; the testbench checks this.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [4:0] next_fill  = b_first ? 5'd0 : b_payload ? fill_after - 5'd14 : fill_after;
+    wire [4:0] next_fill  = b_first ? 5'd0 : (c_first ? 5'd0 : gearbox_fill) + fill_step;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge link_clock or posedge link_reset) begin
