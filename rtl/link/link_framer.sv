@@ -78,9 +78,8 @@ module link_framer (
     logic [4:0]  ring;
     logic [1:0]  engine;
     logic [2:0]  slot;
-    logic [6:0]  available;
-    logic [4:0]  reads;
-    logic [4:0]  limit;
+    logic [6:0]  level_left;                // reads left before the ring's level
+    logic [4:0]  limit_left;                // reads left before the frame's limit
     logic        q_valid;
     logic        r_valid;
     // The block RAM output arrives late in the cycle, so each engine's entry
@@ -193,7 +192,7 @@ module link_framer (
     // it; it is the next segment's start entry and goes to the context.
     wire [1:0] r_kind  = r_data[71:70];
     wire       stopped = end_seen || stray_end || abandoned || (r_valid && r_kind == ENTRY_END);
-    wire       more    = {2'd0, reads} < {2'd0, limit} && {2'd0, reads} < available && !stopped;
+    wire       more    = limit_left != '0 && level_left != '0 && !stopped;
     wire       issue   = state == BUILD && more;
 
     always_comb begin
@@ -277,9 +276,8 @@ module link_framer (
             ring           <= '0;
             engine         <= '0;
             slot           <= '0;
-            available      <= '0;
-            reads          <= '0;
-            limit          <= '0;
+            level_left     <= '0;
+            limit_left     <= '0;
             q_valid        <= 1'b0;
             r_valid        <= 1'b0;
             r_entries      <= '0;
@@ -315,12 +313,11 @@ module link_framer (
                         ring           <= pick;
                         engine         <= engine_of(pick);
                         slot           <= slot_of(pick);
-                        available      <= ring_level[engine_of(pick)][slot_of(pick)];
-                        limit          <= open[pick] ? 5'd28 : 5'd29;
+                        level_left     <= ring_level[engine_of(pick)][slot_of(pick)];
+                        limit_left     <= open[pick] ? 5'd28 : 5'd29;
                         open_local     <= open[pick];
                         later_rings    <= ~(pick_onehot - 24'd1);
                         ring_bit       <= pick_onehot;
-                        reads          <= '0;
                         started        <= 1'b0;
                         entries        <= '0;
                         count          <= '0;
@@ -336,7 +333,7 @@ module link_framer (
 
                 BUILD: begin
                     if (issue)
-                        reads <= reads + 5'd1;
+                        level_left <= level_left - 7'd1;
                     if ((flushing_rings & ring_bit) != '0)
                         abandoned <= 1'b1;
 
@@ -358,8 +355,10 @@ module link_framer (
                     // entry is read into the same frame, which keeps every
                     // data frame at 84 tokens. The build waits a cycle for
                     // the raised limit when the short entry was the last read.
-                    if (short_entry)
-                        limit <= limit + 5'd1;
+                    if (short_entry && !issue)
+                        limit_left <= limit_left + 5'd1;
+                    else if (issue && !short_entry)
+                        limit_left <= limit_left - 5'd1;
                     if (take_end) begin
                         end_seen  <= open_local;
                         stray_end <= !open_local;

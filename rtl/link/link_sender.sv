@@ -72,10 +72,9 @@ module link_sender (
     // meanwhile, so the check still holds when the message is applied.
     logic       m_valid;
     logic [7:0] m_ack;
-    logic [4:0] m_free;
     logic       m_resend;
     logic       m_advance;                  // m_ack differs from ack_seq
-    logic [7:0] m_limit;                    // m_ack + m_free
+    logic [7:0] m_limit;                    // acknowledgement plus free frames
 
     wire [7:0] window     = top_seq - ack_seq;
     wire [7:0] ack_offset = credit_ack - ack_seq;
@@ -84,14 +83,12 @@ module link_sender (
         if (link_reset) begin
             m_valid   <= 1'b0;
             m_ack     <= '0;
-            m_free    <= '0;
             m_limit   <= '0;
             m_resend  <= 1'b0;
             m_advance <= 1'b0;
         end else begin
             m_valid   <= credit_valid && credit_epoch == epoch && ack_offset <= window;
             m_ack     <= credit_ack;
-            m_free    <= credit_free;
             m_limit   <= credit_ack + {3'd0, credit_free};
             m_resend  <= credit_resend;
             m_advance <= credit_ack != ack_seq;
@@ -113,29 +110,21 @@ module link_sender (
     // FRAME START
     // No frame starts in a cycle that writes send_seq from a message or the
     // timeout, because the start writes send_seq + 1 from the value it read.
-    // The credit test is registered from the next values of send_seq and
-    // the credit limit, so it is never a cycle old.
-    // The other conditions are registered from the cycle before. They hold
-    // in the start cycle too, because a start is never followed by a start,
-    // a cycle that moves send_seq or leaves RUN clears them, and a frame
+    // The conditions that need arithmetic, the credit test among them, are
+    // registered from the cycle before. They hold in the start cycle too,
+    // because a start is never followed by a start, a cycle that moves
+    // send_seq or the credit limit or leaves RUN clears them, and a frame
     // published in between only makes a start wait a cycle.
-    logic credit_ok;
     logic start_ready;
 
     wire frame_end = !a_busy;
-    wire start     = !a_busy && start_ready && credit_ok && !m_valid && !ack_expired && !credit_expired;
+    wire start     = !a_busy && start_ready && !m_valid && !ack_expired && !credit_expired;
 
     logic [7:0] send_next;
-    logic [7:0] limit_next;
-    logic       limit_valid_next;
 
     always_comb begin
-        send_next        = send_seq;
-        limit_next       = credit_limit;
-        limit_valid_next = limit_valid;
+        send_next = send_seq;
         if (message_ok) begin
-            limit_next       = m_limit;
-            limit_valid_next = 1'b1;
             if (state == WAIT || send_behind || resend_now)
                 send_next = m_ack;
         end else if (ack_fire) begin
@@ -145,25 +134,9 @@ module link_sender (
         end
     end
 
-    // Each case of the next credit room is formed from flops, and the case
-    // is chosen last. A room r is usable when r - 1 is below 16.
-    /* verilator lint_off UNUSEDSIGNAL */
-    function automatic logic usable(input logic [7:0] spare);
-        return spare[7:4] == 4'd0;
-    endfunction
-
-    wire [7:0] spare_now   = credit_limit + ~send_seq;           // room - 1
-    wire [7:0] spare_fire  = credit_limit + ~ack_seq;
-    wire [7:0] spare_stay  = m_limit + ~send_seq;
-    wire [7:0] spare_moved = {3'd0, m_free} - 8'd1;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire       moved       = state == WAIT || send_behind || resend_now;
-    wire       ok_message  = moved ? usable(spare_moved) : usable(spare_stay);
-    wire       ok_next     = message_ok ? ok_message
-                           : !limit_valid ? 1'b0
-                           : ack_fire ? usable(spare_fire)
-                           : start ? spare_now != 8'd0 && (usable(spare_now) || spare_now == 8'd16)
-                           : usable(spare_now);
+    // The credit room is credit_limit - send_seq, usable from 1 to 16.
+    wire [7:0] spare = credit_limit + ~send_seq;                 // room - 1
+    wire       room  = limit_valid && spare[7:4] == 4'd0;
 
     // SEQUENCE STATE
     always_ff @(posedge link_clock or posedge link_reset) begin
@@ -175,7 +148,6 @@ module link_sender (
             build_seq     <= '0;
             credit_limit  <= '0;
             limit_valid   <= 1'b0;
-            credit_ok     <= 1'b0;
             start_ready   <= 1'b0;
             rewound       <= 1'b0;
             rewound_at    <= '0;
@@ -187,12 +159,14 @@ module link_sender (
             if (publish)
                 build_seq <= build_seq + 8'd1;
 
-            send_seq     <= send_next;
-            credit_limit <= limit_next;
-            limit_valid  <= limit_valid_next;
-            credit_ok    <= ok_next;
-            start_ready  <= state == RUN && enable && !credit_fire && !message_ok && !ack_fire
-                            && send_seq != build_seq;
+            send_seq    <= send_next;
+            start_ready <= state == RUN && enable && !credit_fire && !message_ok && !ack_fire
+                           && send_seq != build_seq && room;
+
+            if (message_ok) begin
+                credit_limit <= m_limit;
+                limit_valid  <= 1'b1;
+            end
 
             if (message_ok) begin
                 ack_seq <= m_ack;

@@ -566,7 +566,7 @@ module tb_link_rings;
         if (!link_reset && dut.sender.state == 2'd2 && dut.sender.frame_end && first_frame_cycle >= 0) begin
             if (dut.sender.send_seq == dut.build_seq)
                 idle_empty++;
-            else if (!dut.sender.credit_ok)
+            else if (!dut.sender.room)
                 idle_credit++;
         end
         if (!link_reset && dut.framer.state == 3'd0 && first_frame_cycle >= 0) begin
