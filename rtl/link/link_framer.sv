@@ -55,14 +55,16 @@ module link_framer (
     endfunction
 
     // RING VIEW
-    logic [23:0] ready_rings;
-    logic [23:0] flushing_rings;
+    logic [23:0]      ready_rings;
+    logic [23:0]      flushing_rings;
+    logic [23:0][6:0] ring_levels;
 
     always_comb begin
         for (int e = 0; e < 4; e++)
             for (int s = 0; s < 6; s++) begin
                 ready_rings[6*e + s]    = frame_ready[e][s];
                 flushing_rings[6*e + s] = flushing[e][s];
+                ring_levels[6*e + s]    = ring_level[e][s];
             end
     end
 
@@ -72,7 +74,8 @@ module link_framer (
     logic [23:0] open;
     logic [23:0] abort_pending;
     logic [23:0] later_rings;               // the last ring served and those after it
-    logic [23:0] ring_bit;                  // the ring of the build, one-hot
+    logic [23:0] ring_bit;                  // the ring of the build or abort, one-hot
+    logic        build_first;               // first cycle of a build
 
     state_t      state;
     logic [4:0]  ring;
@@ -160,28 +163,45 @@ module link_framer (
 
     wire [23:0] chosen = upper_any ? first_upper : first_any;
 
-    logic       room;
-    logic       abort_waiting;
-    logic [4:0] abort_ring;
-    logic       pick_valid;
-    logic [4:0] pick;
+    // The chosen ring's level is taken with the choice, a cycle before
+    // SELECT. It already counts every read of the previous build, and a
+    // ring's level only grows otherwise, so it is never above the truth.
+    logic [6:0] chosen_level;
+
+    always_comb begin
+        chosen_level = '0;
+        for (int r = 0; r < 24; r++)
+            chosen_level = chosen_level | (chosen[r] ? ring_levels[r] : 7'd0);
+    end
+
+    logic        room;
+    logic        abort_waiting;
+    logic [4:0]  abort_ring;
+    logic [23:0] abort_onehot;
+    logic        pick_valid;
+    logic [4:0]  pick;
     logic [23:0] pick_onehot;
+    logic [6:0]  pick_level;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             room          <= 1'b0;
             abort_waiting <= 1'b0;
             abort_ring    <= '0;
+            abort_onehot  <= '0;
             pick_valid    <= 1'b0;
             pick          <= '0;
             pick_onehot   <= '0;
+            pick_level    <= '0;
         end else begin
             room          <= publish ? room_after : room_now;
             abort_waiting <= abort_any;
             abort_ring    <= index_of(first_abort);
+            abort_onehot  <= first_abort;
             pick_valid    <= first_any != '0;
             pick          <= index_of(chosen);
             pick_onehot   <= chosen;
+            pick_level    <= chosen_level;
         end
     end
 
@@ -229,32 +249,46 @@ module link_framer (
     end
 
     // PUBLICATION
+    // The slot's fields are written a cycle after PUBLISH. The sender reads
+    // them no sooner than two cycles after build_seq moves past the slot.
     wire frame_valid = open_local && !abandoned && (has_tokens || end_seen);
 
+    frame_meta_t meta_next;
+
     always_comb begin
-        meta_write_data.payload  = payload_words(count);
-        meta_write_data.entries  = entries;
-        meta_write_data.error    = end_seen ? error : 4'd0;
-        meta_write_data.result   = end_seen ? result : 2'd0;
-        meta_write_data.identity = frame_identity;
-        meta_write_data.index    = frame_index;
-        meta_write_data.count    = count;
-        meta_write_data.kind     = end_seen ? KIND_LAST : KIND_DATA;
+        meta_next.payload  = payload_words(count);
+        meta_next.entries  = entries;
+        meta_next.error    = end_seen ? error : 4'd0;
+        meta_next.result   = end_seen ? result : 2'd0;
+        meta_next.identity = frame_identity;
+        meta_next.index    = frame_index;
+        meta_next.count    = count;
+        meta_next.kind     = end_seen ? KIND_LAST : KIND_DATA;
         if (state == ABORT) begin
-            meta_write_data.payload  = '0;
-            meta_write_data.entries  = '0;
-            meta_write_data.error    = '0;
-            meta_write_data.result   = RESULT_ABORTED;
-            meta_write_data.identity = context_seen[55:8];
-            meta_write_data.index    = context_seen[7:0];
-            meta_write_data.count    = '0;
-            meta_write_data.kind     = KIND_ABORT;
+            meta_next.payload  = '0;
+            meta_next.entries  = '0;
+            meta_next.error    = '0;
+            meta_next.result   = RESULT_ABORTED;
+            meta_next.identity = context_seen[55:8];
+            meta_next.index    = context_seen[7:0];
+            meta_next.count    = '0;
+            meta_next.kind     = KIND_ABORT;
         end
     end
 
-    assign meta_write      = (state == PUBLISH && frame_valid) || state == ABORT;
-    assign meta_write_slot = build_seq[3:0];
-    assign publish         = meta_write;
+    assign publish = (state == PUBLISH && frame_valid) || state == ABORT;
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            meta_write      <= 1'b0;
+            meta_write_slot <= '0;
+            meta_write_data <= '0;
+        end else begin
+            meta_write      <= publish;
+            meta_write_slot <= build_seq[3:0];
+            meta_write_data <= meta_next;
+        end
+    end
 
     always_ff @(posedge link_clock) begin
         if (state == PUBLISH && !abandoned) begin
@@ -273,6 +307,7 @@ module link_framer (
             abort_pending  <= '0;
             later_rings    <= '0;
             ring_bit       <= '0;
+            build_first    <= 1'b0;
             ring           <= '0;
             engine         <= '0;
             slot           <= '0;
@@ -301,21 +336,25 @@ module link_framer (
             r_entries     <= read_data;
 
             case (state)
+                // The ring's open bit is read through the one-hot ring in the
+                // cycle after SELECT, and a start entry raises the read limit
+                // by one when it arrives, so SELECT needs no 24-way choice.
                 SELECT: begin
                     if (abort_waiting) begin
-                        ring <= abort_ring;
-                        if (!open[abort_ring])
-                            abort_pending[abort_ring] <= 1'b0;
-                        else if (room)
-                            state <= ABORT_READ;
+                        if (room) begin
+                            state    <= ABORT_READ;
+                            ring     <= abort_ring;
+                            ring_bit <= abort_onehot;
+                        end
                     end else if (pick_valid && room) begin
                         state          <= BUILD;
                         ring           <= pick;
                         engine         <= engine_of(pick);
                         slot           <= slot_of(pick);
-                        level_left     <= ring_level[engine_of(pick)][slot_of(pick)];
-                        limit_left     <= open[pick] ? 5'd28 : 5'd29;
-                        open_local     <= open[pick];
+                        level_left     <= pick_level;
+                        limit_left     <= ENTRY_LIMIT;
+                        open_local     <= 1'b0;
+                        build_first    <= 1'b1;
                         later_rings    <= ~(pick_onehot - 24'd1);
                         ring_bit       <= pick_onehot;
                         started        <= 1'b0;
@@ -332,6 +371,9 @@ module link_framer (
                 end
 
                 BUILD: begin
+                    build_first <= 1'b0;
+                    if (build_first)
+                        open_local <= (open & ring_bit) != '0;
                     if (issue)
                         level_left <= level_left - 7'd1;
                     if ((flushing_rings & ring_bit) != '0)
@@ -355,9 +397,9 @@ module link_framer (
                     // entry is read into the same frame, which keeps every
                     // data frame at 84 tokens. The build waits a cycle for
                     // the raised limit when the short entry was the last read.
-                    if (short_entry && !issue)
+                    if ((short_entry || take_start) && !issue)
                         limit_left <= limit_left + 5'd1;
-                    else if (issue && !short_entry)
+                    else if (issue && !short_entry && !take_start)
                         limit_left <= limit_left - 5'd1;
                     if (take_end) begin
                         end_seen  <= open_local;
@@ -380,9 +422,15 @@ module link_framer (
                     state <= SELECT;
                 end
 
-                // The context is read through its register in this cycle.
+                // The context is read through its register in this cycle. A
+                // ring with no open segment needs no abort frame.
                 ABORT_READ: begin
-                    state <= ABORT;
+                    if ((open & ring_bit) != '0) begin
+                        state <= ABORT;
+                    end else begin
+                        abort_pending <= (abort_pending | flushing_rings) & ~ring_bit;
+                        state         <= SELECT;
+                    end
                 end
 
                 ABORT: begin

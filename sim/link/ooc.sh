@@ -19,4 +19,4 @@ PY
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
     --seed "$SEED" --json "$OUT/link_core.json" --pre-pack "$OUT/clocks.py" \
-    --report "$OUT/report.json" --log "$OUT/pnr.log"
+    --report "$OUT/report.json" --detailed-timing-report --log "$OUT/pnr.log"
