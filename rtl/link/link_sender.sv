@@ -54,6 +54,7 @@ module link_sender (
     logic [10:0] credit_timer;
     logic       credit_expired;
     logic [10:0] train_count;
+    logic        train_full;                // train_count has reached TRAINING_WORDS
 
     // STAGE A: word choice and replay read
     word_kind_t a_kind;
@@ -208,7 +209,7 @@ module link_sender (
 
             if (credit_fire || (!enable && state != TRAIN)) begin
                 state <= TRAIN;
-            end else if (state == TRAIN && frame_end && enable && train_count == TRAINING_WORDS) begin
+            end else if (state == TRAIN && frame_end && enable && train_full) begin
                 state <= WAIT;
             end
         end
@@ -240,6 +241,7 @@ module link_sender (
             a_seq       <= '0;
             a_new       <= 1'b0;
             train_count <= '0;
+            train_full  <= 1'b0;
         end else if (start) begin
             a_kind <= WORD_FRAME;
             a_slot <= send_seq[3:0];
@@ -247,18 +249,22 @@ module link_sender (
             a_new  <= send_seq == top_seq;
         end else if (!a_busy) begin
             if (state == TRAIN && enable) begin
-                if (train_count == TRAINING_WORDS) begin
+                if (train_full) begin
                     a_kind      <= WORD_SYNC;
                     a_seq       <= top_seq;
                     train_count <= '0;
+                    train_full  <= 1'b0;
                 end else begin
                     a_kind      <= WORD_TRAIN;
                     train_count <= train_count + 11'd1;
+                    train_full  <= train_count == TRAINING_WORDS - 11'd1;
                 end
             end else begin
                 a_kind <= WORD_IDLE;
-                if (state != TRAIN || !enable)
+                if (state != TRAIN || !enable) begin
                     train_count <= '0;
+                    train_full  <= 1'b0;
+                end
             end
         end
     end
@@ -337,8 +343,12 @@ module link_sender (
     // inserted. The framer zeroes the unused tokens of a short entry. The
     // insert position is kept one-hot, in steps of 4 bits from 0 to 52, and
     // is all zero when no entry goes in, so the block RAM data needs no gate.
+    // A read adds 15 steps and a payload word takes 14, so modulo 14 the
+    // fill only moves by one for each read, and the position is a rotation.
+    // Reads skip words 14 and 29, which keeps the true fill below 14 at
+    // every insert; the testbench checks this against its own fill count.
     logic [111:0] gearbox;
-    logic [4:0]   gearbox_fill;             // in units of 4 bits, after this cycle
+    logic [13:0]  fill_onehot;              // fill modulo 14, one-hot
     logic [13:0]  position;                 // one-hot insert position
 
     wire [111:0] remaining = c_first ? 112'd0 : c_payload ? {56'd0, gearbox[111:56]} : gearbox;
@@ -351,43 +361,19 @@ module link_sender (
                 inserted = inserted | ({52'd0, c_data} << (4 * p));
     end
 
-    wire [4:0] fill_now   = c_first ? 5'd0 : c_payload ? gearbox_fill - 5'd14 : gearbox_fill;
-    wire [4:0] fill_after = fill_now + (c_read ? 5'd15 : 5'd0);
-
-    // The next insert position takes the three steps of this cycle and the
-    // next as one constant, so it has a single adder.
-    logic [4:0] fill_step;
-
-    always_comb begin
-        case ({c_read, c_payload, b_payload})
-            3'b001, 3'b010: fill_step = 5'd18;      // -14
-            3'b011:         fill_step = 5'd4;       // -28
-            3'b100:         fill_step = 5'd15;
-            3'b101, 3'b110: fill_step = 5'd1;
-            3'b111:         fill_step = 5'd19;      // -13
-            default:        fill_step = 5'd0;
-        endcase
-    end
-
-    // An entry is inserted at 13 at most (52 bits), so bit 4 only matters in
-    // cycles without a read; the testbench checks this.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [4:0] next_fill  = b_first ? 5'd0 : (c_first ? 5'd0 : gearbox_fill) + fill_step;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [13:0] fill_base = c_first ? 14'd1 : fill_onehot;
+    wire [13:0] fill_next = b_first ? 14'd1 : c_read ? {fill_base[12:0], fill_base[13]} : fill_base;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            gearbox      <= '0;
-            gearbox_fill <= '0;
-            position     <= '0;
+            gearbox     <= '0;
+            fill_onehot <= 14'd1;
+            position    <= '0;
         end else begin
-            if (c_kind == WORD_FRAME) begin
-                gearbox      <= remaining | inserted;
-                gearbox_fill <= fill_after;
-            end
-            position <= '0;
-            if (b_read && b_entry < b_meta.entries)
-                position[next_fill[3:0]] <= 1'b1;
+            if (c_kind == WORD_FRAME)
+                gearbox <= remaining | inserted;
+            fill_onehot <= fill_next;
+            position    <= b_read && b_entry < b_meta.entries ? fill_next : '0;
         end
     end
 
@@ -425,6 +411,7 @@ module link_sender (
     // The word is registered before the CRC so that the CRC tree starts
     // from flops; the tail takes the CRC of its own cycle.
     logic [55:0] d_word;
+    logic [31:0] d_data_crc;                // the word's share of the CRC
     logic [3:0]  d_framing;
     logic        d_first;
     logic        d_tail;
@@ -432,12 +419,14 @@ module link_sender (
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             d_word      <= '0;
+            d_data_crc  <= '0;
             d_framing   <= FRAMING_IDLE;
             d_first     <= 1'b0;
             d_tail      <= 1'b0;
             tokens_sent <= '0;
         end else begin
-            d_word    <= word;
+            d_word     <= word;
+            d_data_crc <= crc32_data(word);
             d_framing <= framing;
             d_first   <= c_kind == WORD_FRAME && c_first;
             d_tail    <= c_kind == WORD_FRAME && c_tail;
@@ -446,7 +435,9 @@ module link_sender (
         end
     end
 
-    wire [31:0] crc_next = crc32_word(d_first ? 32'hFFFF_FFFF : crc, d_word);
+    localparam logic [31:0] CRC_START = crc32_state(32'hFFFF_FFFF);
+
+    wire [31:0] crc_next = (d_first ? CRC_START : crc32_state(crc)) ^ d_data_crc;
 
     // OUTPUT REGISTER
     always_ff @(posedge link_clock or posedge link_reset) begin

@@ -113,6 +113,16 @@ package link_types;
         return result;
     endfunction
 
+    // The CRC is linear, so the data's share and the register's share can
+    // be formed apart and XORed.
+    function automatic logic [31:0] crc32_data(input logic [55:0] data);
+        return crc32_word(32'd0, data);
+    endfunction
+
+    function automatic logic [31:0] crc32_state(input logic [31:0] crc);
+        return crc32_word(crc, 56'd0);
+    endfunction
+
     function automatic logic [7:0] crc8_48(input logic [47:0] data);
         logic [7:0] result;
         for (int i = 0; i < 8; i++)

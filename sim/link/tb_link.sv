@@ -600,10 +600,22 @@ module tb_link;
     // send_seq must stay inside [ack_seq, top_seq], and the framer must never
     // fill the slot that the sender reads.
     bit entry_inserted = 0;                   // stage C holds an entry of the frame
+    int gearbox_fill   = 0;                   // gearbox bits after stage C, in 4-bit steps
     int update_collisions = 0;
 
     always @(posedge link_clock)
         entry_inserted <= dut.sender.b_entry < dut.sender.b_meta.entries;
+
+    int gearbox_fill_now;
+
+    always_comb
+        gearbox_fill_now = dut.sender.c_first ? 0 : dut.sender.c_payload ? gearbox_fill - 14 : gearbox_fill;
+
+    always @(posedge link_clock)
+        if (link_reset)
+            gearbox_fill <= 0;
+        else if (dut.sender.c_kind == 2'd3)
+            gearbox_fill <= gearbox_fill_now + (dut.sender.c_read ? 15 : 0);
 
     int slot_stalls       = 0;
     int over_reads        = 0;
@@ -617,8 +629,12 @@ module tb_link;
                 fail("more than 16 frames in the replay buffer");
             if (dut.replay_write && dut.sending && dut.replay_write_address[8:5] == dut.sending_slot)
                 fail("framer fills the slot being sent");
-            if (dut.sender.c_read && entry_inserted && dut.sender.position == '0)
-                fail("gearbox insert position past 52 bits");
+            if (dut.sender.c_kind == 2'd3 && dut.sender.c_read && entry_inserted) begin
+                if (gearbox_fill_now > 13)
+                    fail("gearbox insert position past 52 bits");
+                else if (dut.sender.position != 14'(1 << gearbox_fill_now))
+                    fail("gearbox insert position differs from the fill");
+            end
             if (dut.sender.message_ok && dut.sender.frame_end && dut.sender.state == 2'd2
                 && dut.sender.send_seq != dut.build_seq)
                 update_collisions++;
