@@ -407,11 +407,8 @@ module link_sender (
         endcase
     end
 
-    // STAGE D: CRC
-    // The word is registered before the CRC so that the CRC tree starts
-    // from flops; the tail takes the CRC of its own cycle.
+    // STAGE D: word
     logic [55:0] d_word;
-    logic [31:0] d_data_crc;                // the word's share of the CRC
     logic [3:0]  d_framing;
     logic        d_first;
     logic        d_tail;
@@ -419,14 +416,12 @@ module link_sender (
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             d_word      <= '0;
-            d_data_crc  <= '0;
             d_framing   <= FRAMING_IDLE;
             d_first     <= 1'b0;
             d_tail      <= 1'b0;
             tokens_sent <= '0;
         end else begin
-            d_word     <= word;
-            d_data_crc <= crc32_data(word);
+            d_word    <= word;
             d_framing <= framing;
             d_first   <= c_kind == WORD_FRAME && c_first;
             d_tail    <= c_kind == WORD_FRAME && c_tail;
@@ -435,9 +430,35 @@ module link_sender (
         end
     end
 
+    // STAGE E: CRC
+    // The word's share of the CRC is formed from the stage D register, so
+    // the CRC register's loop holds only its own share and one XOR. The
+    // tail takes the CRC of its own cycle.
+    logic [55:0] e_word;
+    logic [31:0] e_data_crc;
+    logic [3:0]  e_framing;
+    logic        e_first;
+    logic        e_tail;
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            e_word     <= '0;
+            e_data_crc <= '0;
+            e_framing  <= FRAMING_IDLE;
+            e_first    <= 1'b0;
+            e_tail     <= 1'b0;
+        end else begin
+            e_word     <= d_word;
+            e_data_crc <= crc32_data(d_word);
+            e_framing  <= d_framing;
+            e_first    <= d_first;
+            e_tail     <= d_tail;
+        end
+    end
+
     localparam logic [31:0] CRC_START = crc32_state(32'hFFFF_FFFF);
 
-    wire [31:0] crc_next = (d_first ? CRC_START : crc32_state(crc)) ^ d_data_crc;
+    wire [31:0] crc_next = (e_first ? CRC_START : crc32_state(crc)) ^ e_data_crc;
 
     // OUTPUT REGISTER
     always_ff @(posedge link_clock or posedge link_reset) begin
@@ -447,8 +468,8 @@ module link_sender (
             tx_framing <= FRAMING_IDLE;
         end else begin
             crc        <= crc_next;
-            tx_framing <= d_framing;
-            tx_word    <= d_tail ? {d_word[55:32], crc_next} : d_word;
+            tx_framing <= e_framing;
+            tx_word    <= e_tail ? {e_word[55:32], crc_next} : e_word;
         end
     end
 
