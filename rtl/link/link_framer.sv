@@ -74,6 +74,7 @@ module link_framer (
     logic [23:0] open;
     logic [23:0] abort_pending;
     logic [23:0] later_rings;               // the last ring served and those after it
+    logic [23:0] later_open;                // later_rings with no abort pending or flush, a cycle old
     logic [23:0] ring_bit;                  // the ring of the build or abort, one-hot
     logic        build_first;               // first cycle of a build
 
@@ -141,18 +142,24 @@ module link_framer (
     logic [23:0] first_abort;
     logic        abort_any;
 
-    wire [23:0] candidates = ready_rings & ~flushing_rings & ~abort_pending;
+    // A ring's frame_ready is low while it flushes and stays low for longer
+    // than a cycle after, so the preferred set may take the abort and
+    // flush bits a cycle late. It is then one LUT from flops, as is the
+    // full set.
+    wire [23:0] candidates = ready_rings & ~abort_pending;
     wire [23:0] aborts     = abort_pending & ~flushing_rings;
-    wire [23:0] upper      = candidates & later_rings;
+    wire [23:0] upper      = ready_rings & later_open;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
+            later_open  <= '0;
             first_upper <= '0;
             first_any   <= '0;
             upper_any   <= 1'b0;
             first_abort <= '0;
             abort_any   <= 1'b0;
         end else begin
+            later_open  <= later_rings & ~abort_pending & ~flushing_rings;
             first_upper <= first_one(upper);
             first_any   <= first_one(candidates);
             upper_any   <= upper != '0;

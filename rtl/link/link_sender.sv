@@ -75,10 +75,13 @@ module link_sender (
     logic [7:0] m_ack;
     logic       m_resend;
     logic       m_advance;                  // m_ack differs from ack_seq
+    logic       m_ahead;                    // m_ack is ahead of send_seq as checked
+    logic       m_rewound;                  // m_ack equals rewound_at as checked
     logic [7:0] m_limit;                    // acknowledgement plus free frames
 
     wire [7:0] window     = top_seq - ack_seq;
     wire [7:0] ack_offset = credit_ack - ack_seq;
+    wire [7:0] send_lead  = credit_ack - send_seq;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
@@ -87,25 +90,38 @@ module link_sender (
             m_limit   <= '0;
             m_resend  <= 1'b0;
             m_advance <= 1'b0;
+            m_ahead   <= 1'b0;
+            m_rewound <= 1'b0;
+
         end else begin
             m_valid   <= credit_valid && credit_epoch == epoch && ack_offset <= window;
             m_ack     <= credit_ack;
             m_limit   <= credit_ack + {3'd0, credit_free};
             m_resend  <= credit_resend;
             m_advance <= credit_ack != ack_seq;
+            m_ahead   <= send_lead != 8'd0 && !send_lead[7];
+            m_rewound <= credit_ack == rewound_at;
+
         end
     end
 
     wire       message_ok  = m_valid && state != TRAIN;
     wire       advance     = message_ok && m_advance;
     // send_seq and m_ack both lie in [ack_seq, top_seq], at most 16 apart,
-    // so the sign of their difference tells which is ahead.
-    wire [7:0] ack_lead    = m_ack - send_seq;
-    wire       send_behind = ack_lead != 8'd0 && !ack_lead[7];
-    wire       resend_now  = message_ok && m_resend && !(rewound && rewound_at == m_ack);
+    // so the sign of their difference tells which is ahead. The tests are
+    // made in the message check stage. The timeout does not fire in that
+    // cycle, so send_seq and rewound_at keep their values, except that a
+    // start can take send_seq up to m_ack, where moving it to m_ack
+    // changes nothing. The testbench compares both tests with the direct
+    // ones at every applied message.
+    wire       send_behind = m_ahead;
+    wire       same_loss   = rewound && m_rewound;
+    wire       resend_now  = message_ok && m_resend && !same_loss;
     // ack_expired implies frames outstanding, because the timer restarts
-    // whenever ack_seq meets top_seq; the testbench asserts this.
-    wire       ack_fire    = ack_expired && !message_ok && state == RUN;
+    // whenever ack_seq meets top_seq; the testbench asserts this. The
+    // timeout waits while a message is checked or applied, and a message
+    // that moves the acknowledgement restarts it instead.
+    wire       ack_fire    = ack_expired && !credit_valid && !message_ok && state == RUN;
     wire       credit_fire = credit_expired && state != TRAIN;
 
     // FRAME START

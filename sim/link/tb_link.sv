@@ -643,6 +643,13 @@ module tb_link;
                 slot_stalls++;
             if (dut.framer.state == 2'd1 && dut.framer.r_valid && dut.framer.end_seen && !dut.framer.abandoned)
                 over_reads++;
+            if (dut.sender.message_ok) begin
+                automatic logic [7:0] lead = 8'(dut.sender.m_ack - dut.sender.send_seq);
+                if (dut.sender.send_behind != (lead != 8'd0 && !lead[7]) && lead != 8'd0)
+                    fail("send_behind from the message check differs from send_seq");
+                if (dut.sender.same_loss != (dut.sender.rewound && dut.sender.rewound_at == dut.sender.m_ack))
+                    fail("repeated resend test from the message check differs");
+            end
             if (dut.sender.ack_expired && dut.ack_seq == dut.sender.top_seq)
                 fail("acknowledgement timer expired with no frame outstanding");
             if (dut.sender.ack_fire || dut.sender.resend_now)
