@@ -179,30 +179,35 @@ Transmitter pipeline
 
 The replay buffer holds a slot's token entries, not its words. Slot ``s`` keeps its entries at addresses ``32 s`` to ``32 s + 27`` of a 512 x 60 block RAM (two DP16KD), with the unused tokens of a short entry set to zero. The header and tail fields of the 16 slots, with each frame's payload word count ``P``, sit in a 16 x 81 distributed RAM beside it, and the identity and next frame index of each ring's open segment in a 32 x 56 distributed RAM. A 16 x 5 distributed RAM holds each slot's beat bit (last or abort frame) and link image number for the acknowledged-segment stream.
 
-The framer has four states:
+The framer has five states:
 
 =========== ==============================================================================================
 State       Work
 =========== ==============================================================================================
-SELECT      take the ring chosen two cycles earlier if the slot ``build_seq mod 16`` is free; an abort waiting for a flushed ring goes first
-BUILD       read up to 28 token entries (29 with a start entry) and never more than ``ring_level``, one a cycle, and write each token entry to the slot a cycle after it arrives; a short token entry raises the limit by one, so its end entry joins the frame
-PUBLISH     write the header and tail fields and ``P``, advance ``build_seq``, update the ring's context
-ABORT       read the flushed ring's context (one cycle), then write an abort frame for its open segment and publish it
+SELECT      take the ring chosen two cycles earlier, with its level, if the slot ``build_seq mod 16`` is free; an abort waiting for a flushed ring goes first
+BUILD       read up to 28 token entries and never more than the ring's level, one a cycle, and write each token entry to the slot a cycle after it arrives; a start entry raises the limit by one, and so does a short token entry, so its end entry joins the frame
+PUBLISH     advance ``build_seq`` and update the ring's context; the header and tail fields and ``P`` are written to the slot in the next cycle
+ABORT_READ  read the flushed ring's context and open bit; a ring with no open segment goes back to SELECT
+ABORT       write an abort frame for the ring's open segment and publish it
 =========== ==============================================================================================
 
 The ring choice is round-robin from the ring served last, so that ring keeps its turn while it is ready, and a build takes the rings in order after it. Rings whose slots run in step reach their segments' ends together. In plain round-robin from the next ring, their short last frames then went out in runs of up to 16, which fill the replay window with few tokens (see the credit budget below).
 
-The sender runs four stages. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, and its tail is word ``P + 1``, where ``P`` comes from the slot's fields. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which stage C drops. Stage B holds the block RAM output and decodes the word's role. Stage C registers the block RAM data, merges entries into the 56-bit words through the gearbox and forms the word. Stage D applies the CRC, and the output register feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's tail in stage A.
+The sender runs five stages and an output register. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, and its tail is word ``P + 1``, where ``P`` comes from the slot's fields. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which are not inserted. Stage B holds the block RAM output and the word's role. Stage C registers the block RAM data, merges entries into the 56-bit words through the gearbox and forms the word. Stage D registers the word. Stage E forms the CRC, and the output register feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's tail in stage A. A word takes six link cycles from stage A to the pads.
 
-These values are read a cycle or two before they are used, and each was checked to stay correct:
+Several decisions use values registered a cycle or more before, and each was checked to stay correct:
 
-- The framer's ring choice is two cycles behind ``frame_ready``. A ring loses entries only to the framer's own reads, and SELECT comes at least three cycles after the last read of a build. ``ring_level`` is taken in SELECT itself.
-- The framer's test of a free slot is registered. It counts a frame published in the same cycle, and the sender can never start on the slot that the framer fills next, because that slot lies outside ``[ack_seq, build_seq)``. The pipeline model has the registered test.
+- The framer's ring choice is two cycles behind ``frame_ready``. A ring loses entries only to the framer's own reads, and SELECT comes at least four cycles after the last read of a build, so the choice counts every read. The chosen ring's level is taken with the choice, a cycle before SELECT. It also counts every read, and a ring's level only grows otherwise, so it may be low but never high.
+- The preferred set of the ring choice (the ring served last and those after it) takes its abort and flush bits a cycle late. A ring's ``frame_ready`` is low while it flushes and for longer than a cycle after, so a flushed ring is never chosen from it.
+- The ring's open bit is read in the first cycle of BUILD, through the one-hot ring. The first entry arrives two cycles after the first read, so every entry finds it.
+- The framer's test of a free slot is registered. It counts a frame published in the same cycle, and the sender can never start on the slot that the framer fills next, because that slot lies outside ``[beat_seq, build_seq)``. The pipeline model has the registered test, with ``ack_seq`` in place of ``beat_seq``.
+- The slot's header and tail fields are written a cycle after PUBLISH. The sender can start the frame no sooner than two cycles after ``build_seq`` passes it and reads the fields a cycle after the start.
 - A credit message is checked against the window, and its credit limit summed, one cycle before it is applied. Only an applied message moves ``ack_seq``, and ``top_seq`` only grows in between. Messages arrive more than 130 cycles apart, so a second one is never checked while the first waits. The pipeline model checks and applies messages this way.
-- The credit test of a frame start is registered from the next values of ``send_seq`` and the credit limit, so it never lags.
-- The other conditions of a frame start (state ``RUN``, link enabled, a frame waiting, no message or timeout applied) are registered from the cycle before. A start is never followed by a start, because a frame has at least two words. A cycle that applies a message or a timeout, or leaves ``RUN``, clears them for the next cycle. A frame published in between only makes the start wait a cycle.
+- The check stage also tests whether the acknowledgement is ahead of ``send_seq`` and whether it equals ``rewound_at``. The acknowledgement timeout does not fire while a message is checked or applied, so neither value moves in between, except that a start can take ``send_seq`` up to the acknowledgement, where moving it there changes nothing. The unit testbench compares both tests with the direct ones at every applied message.
+- The conditions of a frame start that need arithmetic (state ``RUN``, link enabled, a frame waiting, credit room, no message or timeout applied) are registered from the cycle before. A start is never followed by a start, because a frame has at least two words. A cycle that applies a message or a timeout, or leaves ``RUN``, clears them for the next cycle, and only such a cycle or a start changes ``send_seq`` or the credit limit. A frame published in between only makes the start wait a cycle.
 - Stage A keeps the frame end as a flop (``a_busy``), set from the test ``word == P`` one word early, and decodes the next word's entry read a word early. ``P`` is read from the slot's fields once the frame has started, so a two-word frame still sees it in time.
 - The acknowledgement timeout fires without comparing ``ack_seq`` with ``top_seq``. The timer restarts whenever they meet, so an expired timer always has frames outstanding. The unit testbench asserts this in every cycle.
+- The gearbox insert position is a one-hot rotation. A read adds 15 steps of 4 bits and a payload word takes 14, so modulo 14 the fill moves by one for each read. Reads skip words 14 and 29, which keeps the true fill below 14 steps at every insert. The unit testbench keeps the true fill and checks every insert against it.
 
 Acknowledged segments
 ~~~~~~~~~~~~~~~~~~~~~

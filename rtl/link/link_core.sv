@@ -70,20 +70,154 @@ module link_core (
     // REPLAY BUFFER
     // Slot s holds its token entries at 32 s to 32 s + 27; the header and
     // tail fields sit in a small distributed memory beside it.
+    // The two block RAMs are instantiated so that their output registers
+    // (REGMODE_B OUTREG) are used, which synthesis does not infer. Without
+    // them the data leaves the block 4.3 ns after the clock. The read data
+    // is valid two cycles after the address, in simulation as well.
     logic        replay_write;
     logic [8:0]  replay_write_address;
     logic [59:0] replay_write_data;
     logic        replay_read;
     logic [8:0]  replay_read_address;
     logic [59:0] replay_read_data;
+
+`ifdef SYNTHESIS
+    for (genvar half = 0; half < 2; half++) begin : replay_block
+        wire [35:0] write_word = half == 0 ? replay_write_data[35:0] : {12'd0, replay_write_data[59:36]};
+        wire [35:0] read_word;
+
+        DP16KD #(
+            .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+            .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+            .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+            .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+            .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+            .GSR("DISABLED")
+        ) ram (
+            .CLKA(link_clock), .WEA(1'b1), .CEA(replay_write), .OCEA(1'b0), .RSTA(1'b0),
+            .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+            .ADA0(1'b1),
+            .ADA1(1'b1),
+            .ADA2(1'b1),
+            .ADA3(1'b1),
+            .ADA4(1'b0),
+            .ADA5(replay_write_address[0]),
+            .ADA6(replay_write_address[1]),
+            .ADA7(replay_write_address[2]),
+            .ADA8(replay_write_address[3]),
+            .ADA9(replay_write_address[4]),
+            .ADA10(replay_write_address[5]),
+            .ADA11(replay_write_address[6]),
+            .ADA12(replay_write_address[7]),
+            .ADA13(replay_write_address[8]),
+            .DIA0(write_word[0]),
+            .DIA1(write_word[1]),
+            .DIA2(write_word[2]),
+            .DIA3(write_word[3]),
+            .DIA4(write_word[4]),
+            .DIA5(write_word[5]),
+            .DIA6(write_word[6]),
+            .DIA7(write_word[7]),
+            .DIA8(write_word[8]),
+            .DIA9(write_word[9]),
+            .DIA10(write_word[10]),
+            .DIA11(write_word[11]),
+            .DIA12(write_word[12]),
+            .DIA13(write_word[13]),
+            .DIA14(write_word[14]),
+            .DIA15(write_word[15]),
+            .DIA16(write_word[16]),
+            .DIA17(write_word[17]),
+            .DIB0(write_word[18]),
+            .DIB1(write_word[19]),
+            .DIB2(write_word[20]),
+            .DIB3(write_word[21]),
+            .DIB4(write_word[22]),
+            .DIB5(write_word[23]),
+            .DIB6(write_word[24]),
+            .DIB7(write_word[25]),
+            .DIB8(write_word[26]),
+            .DIB9(write_word[27]),
+            .DIB10(write_word[28]),
+            .DIB11(write_word[29]),
+            .DIB12(write_word[30]),
+            .DIB13(write_word[31]),
+            .DIB14(write_word[32]),
+            .DIB15(write_word[33]),
+            .DIB16(write_word[34]),
+            .DIB17(write_word[35]),
+            .CLKB(link_clock), .WEB(1'b0), .CEB(replay_read), .OCEB(1'b1), .RSTB(1'b0),
+            .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+            .ADB0(1'b0),
+            .ADB1(1'b0),
+            .ADB2(1'b0),
+            .ADB3(1'b0),
+            .ADB4(1'b0),
+            .ADB5(replay_read_address[0]),
+            .ADB6(replay_read_address[1]),
+            .ADB7(replay_read_address[2]),
+            .ADB8(replay_read_address[3]),
+            .ADB9(replay_read_address[4]),
+            .ADB10(replay_read_address[5]),
+            .ADB11(replay_read_address[6]),
+            .ADB12(replay_read_address[7]),
+            .ADB13(replay_read_address[8]),
+            .DOA0(read_word[0]),
+            .DOA1(read_word[1]),
+            .DOA2(read_word[2]),
+            .DOA3(read_word[3]),
+            .DOA4(read_word[4]),
+            .DOA5(read_word[5]),
+            .DOA6(read_word[6]),
+            .DOA7(read_word[7]),
+            .DOA8(read_word[8]),
+            .DOA9(read_word[9]),
+            .DOA10(read_word[10]),
+            .DOA11(read_word[11]),
+            .DOA12(read_word[12]),
+            .DOA13(read_word[13]),
+            .DOA14(read_word[14]),
+            .DOA15(read_word[15]),
+            .DOA16(read_word[16]),
+            .DOA17(read_word[17]),
+            .DOB0(read_word[18]),
+            .DOB1(read_word[19]),
+            .DOB2(read_word[20]),
+            .DOB3(read_word[21]),
+            .DOB4(read_word[22]),
+            .DOB5(read_word[23]),
+            .DOB6(read_word[24]),
+            .DOB7(read_word[25]),
+            .DOB8(read_word[26]),
+            .DOB9(read_word[27]),
+            .DOB10(read_word[28]),
+            .DOB11(read_word[29]),
+            .DOB12(read_word[30]),
+            .DOB13(read_word[31]),
+            .DOB14(read_word[32]),
+            .DOB15(read_word[33]),
+            .DOB16(read_word[34]),
+            .DOB17(read_word[35])
+        );
+
+        if (half == 0) begin : low
+            assign replay_read_data[35:0] = read_word;
+        end else begin : high
+            assign replay_read_data[59:36] = read_word[23:0];
+        end
+    end
+`else
     logic [59:0] replay_memory [512];
+    logic [59:0] replay_latch;
 
     always_ff @(posedge link_clock) begin
         if (replay_write)
             replay_memory[replay_write_address] <= replay_write_data;
         if (replay_read)
-            replay_read_data <= replay_memory[replay_read_address];
+            replay_latch <= replay_memory[replay_read_address];
+        replay_read_data <= replay_latch;
     end
+`endif
 
     logic        meta_write;
     logic [3:0]  meta_write_slot;

@@ -22,7 +22,7 @@ module link_sender (
     // REPLAY BUFFER
     output logic                    replay_read,
     output logic [8:0]              replay_read_address,
-    input  logic [59:0]             replay_read_data,   // registered read
+    input  logic [59:0]             replay_read_data,   // two cycles after the address
     output logic [3:0]              meta_slot,
     input  link_types::frame_meta_t meta,               // asynchronous read
 
@@ -314,7 +314,7 @@ module link_sender (
     logic        c_read;
     logic        c_new;
     frame_meta_t c_meta;
-    logic [59:0] c_data;
+    wire  [59:0] c_data = replay_read_data;  // block RAM output register
 
     wire a_frame = a_kind == WORD_FRAME;
 
@@ -352,7 +352,6 @@ module link_sender (
         c_seq      <= b_seq;
         c_new      <= b_new;
         c_meta     <= b_meta;
-        c_data     <= replay_read_data;
     end
 
     // Entries past the frame's own are stale slot contents and are not

@@ -1,12 +1,18 @@
 BUILD ?= ../../build/link/sim
 RTL := ../../rtl/common/sync_bit.sv ../../rtl/link/link_types.sv ../../rtl/link/link_credit_receiver.sv \
        ../../rtl/link/link_sender.sv ../../rtl/link/link_framer.sv ../../rtl/link/link_core.sv
+VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -O2 --top-module tb_link
 
 $(BUILD)/Vtb_link: tb_link.sv $(RTL)
 	mkdir -p $(BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -O2 --top-module tb_link \
-	  --Mdir $(BUILD)/obj -o ../Vtb_link $(RTL) tb_link.sv
+	$(VERILATOR) --Mdir $(BUILD)/obj -o ../Vtb_link $(RTL) tb_link.sv
+
+# The replay block RAMs as synthesis sees them: DP16KD instances with their
+# output registers, on the behavioral cell model.
+$(BUILD)/primitive/Vtb_link: tb_link.sv $(RTL) ../primitives/DP16KD.sv
+	mkdir -p $(BUILD)/primitive
+	$(VERILATOR) -DSYNTHESIS --Mdir $(BUILD)/primitive/obj -o ../Vtb_link ../primitives/DP16KD.sv $(RTL) tb_link.sv
 
 .PHONY: test
-test: $(BUILD)/Vtb_link
+test: $(BUILD)/Vtb_link $(BUILD)/primitive/Vtb_link
 	./run_tests.sh $(BUILD)

@@ -32,6 +32,20 @@ run slot-reuse +seed=3 +segments=60 +write=100 +burst_every=2500 +burst_length=6
 run everything +seed=8 +segments=30 +write=100 +frame_errors=200 +credit_errors=50 +link_reset_at=20000 +flush_at=9000 +flush_ring=13 \
     +acked_rate=40
 
+# The replay block RAMs as DP16KD instances with output registers.
+binary=$build/primitive/Vtb_link
+run primitive-basic +seed=1 +frames=$build/primitive-basic.frames
+run primitive-line-errors +seed=3 +segments=20 +frame_errors=300 +credit_errors=100 +acked_rate=50
+run primitive-everything +seed=8 +segments=30 +write=100 +frame_errors=200 +credit_errors=50 +link_reset_at=20000 \
+    +flush_at=9000 +flush_ring=13 +acked_rate=40
+if cmp -s "$build/basic.frames" "$build/primitive-basic.frames"; then
+  echo "primitive frames: identical to the behavioral run"
+else
+  echo "primitive frames: DIFFER from the behavioral run"
+  failed=1
+fi
+binary=$build/Vtb_link
+
 # The frames of the basic run, bit for bit against the Python model.
 if python3 check_frames.py "$build/basic.segments" "$build/basic.frames"; then
   echo "basic frames: pass"

@@ -200,6 +200,8 @@ module DP16KD #(
 
     // SETTINGS
     integer width;
+    bit     output_register_a;
+    bit     output_register_b;
     bit     clock_a_inverted;
     bit     clock_b_inverted;
     bit     reset_async;
@@ -222,11 +224,9 @@ module DP16KD #(
         if (DATA_WIDTH_A != DATA_WIDTH_B)
             $fatal(1, "DP16KD model: port widths %0d and %0d differ", DATA_WIDTH_A, DATA_WIDTH_B);
         text = REGMODE_A;
-        if (text != "NOREG")
-            $fatal(1, "DP16KD model: output registers are not modelled");
+        output_register_a = text == "OUTREG";
         text = REGMODE_B;
-        if (text != "NOREG")
-            $fatal(1, "DP16KD model: output registers are not modelled");
+        output_register_b = text == "OUTREG";
         text = CLKAMUX;
         clock_a_inverted = text == "INV";
         text = CLKBMUX;
@@ -341,8 +341,6 @@ module DP16KD #(
         write_through_b = write_mode_b == "WRITETHROUGH";
     end
 
-    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = wide_read_mode ? out_wide : out_a;
-    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
 
     // Bit position of a narrow word within the 18-bit words: the data
     // bits of each 9-bit byte come first, its ninth bit is parity.
@@ -439,5 +437,33 @@ module DP16KD #(
             end
         end
     end
+
+    // OUTPUT REGISTERS (REGMODE OUTREG), enabled by OCE; in the 36-bit mode
+    // both halves belong to port B.
+    logic [17:0] held_a = '0;
+    logic [17:0] held_b = '0;
+    logic [17:0] held_wide = '0;
+
+    always @(posedge clock_a or posedge RSTA)
+        if (RSTA)
+            held_a <= '0;
+        else if (OCEA)
+            held_a <= out_a;
+
+    always @(posedge clock_b or posedge RSTB)
+        if (RSTB) begin
+            held_b    <= '0;
+            held_wide <= '0;
+        end else if (OCEB) begin
+            held_b    <= out_b;
+            held_wide <= out_wide;
+        end
+
+    wire [17:0] shown_a    = output_register_a ? held_a : out_a;
+    wire [17:0] shown_b    = output_register_b ? held_b : out_b;
+    wire [17:0] shown_wide = output_register_b ? held_wide : out_wide;
+
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = wide_read_mode ? shown_wide : shown_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = shown_b;
 
 endmodule
