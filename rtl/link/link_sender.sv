@@ -152,7 +152,9 @@ module link_sender (
     end
 
     // The credit room is credit_limit - send_seq, usable from 1 to 16.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0] spare = credit_limit + ~send_seq;                 // room - 1
+    /* verilator lint_on UNUSEDSIGNAL */
     wire       room  = limit_valid && spare[7:4] == 4'd0;
 
     // SEQUENCE STATE
