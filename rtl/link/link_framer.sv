@@ -12,7 +12,7 @@ module link_framer (
     input  logic [3:0][71:0]         read_data,
 
     // REPLAY WINDOW
-    input  logic [7:0]               ack_seq,
+    input  logic [7:0]               beat_seq,           // oldest frame held in the replay buffer
     input  logic [7:0]               build_seq,
     input  logic                     sending,
     input  logic [3:0]               sending_slot,
@@ -55,14 +55,16 @@ module link_framer (
     endfunction
 
     // RING VIEW
-    logic [23:0] ready_rings;
-    logic [23:0] flushing_rings;
+    logic [23:0]      ready_rings;
+    logic [23:0]      flushing_rings;
+    logic [23:0][6:0] ring_levels;
 
     always_comb begin
         for (int e = 0; e < 4; e++)
             for (int s = 0; s < 6; s++) begin
                 ready_rings[6*e + s]    = frame_ready[e][s];
                 flushing_rings[6*e + s] = flushing[e][s];
+                ring_levels[6*e + s]    = ring_level[e][s];
             end
     end
 
@@ -71,15 +73,17 @@ module link_framer (
     logic [55:0] context_memory [32];
     logic [23:0] open;
     logic [23:0] abort_pending;
-    logic [23:0] later_rings;               // rings after the last one served
+    logic [23:0] later_rings;               // the last ring served and those after it
+    logic [23:0] later_open;                // later_rings with no abort pending or flush, a cycle old
+    logic [23:0] ring_bit;                  // the ring of the build or abort, one-hot
+    logic        build_first;               // first cycle of a build
 
     state_t      state;
     logic [4:0]  ring;
     logic [1:0]  engine;
     logic [2:0]  slot;
-    logic [6:0]  available;
-    logic [4:0]  reads;
-    logic [4:0]  limit;
+    logic [6:0]  level_left;                // reads left before the ring's level
+    logic [4:0]  limit_left;                // reads left before the frame's limit
     logic        q_valid;
     logic        r_valid;
     // The block RAM output arrives late in the cycle, so each engine's entry
@@ -94,6 +98,7 @@ module link_framer (
     logic [47:0] start_identity;
     logic [4:0]  entries;
     logic [6:0]  count;
+    logic        has_tokens;                // count is not zero
     logic        end_seen;
     logic        stray_end;
     logic        abandoned;
@@ -118,12 +123,16 @@ module link_framer (
     // the second copy is still going out. The free-slot test is registered.
     // It counts a frame published in the same cycle, and the sender can
     // never start on the slot that the framer fills next, so it never lags.
-    wire [7:0]  built       = build_seq - ack_seq;
+    // The window runs from beat_seq, which is never ahead of ack_seq.
+    wire [7:0]  built       = build_seq - beat_seq;
     wire [3:0]  next_slot   = build_seq[3:0] + 4'd1;
     wire        room_now    = built < REPLAY_SLOTS && !(sending && sending_slot == build_seq[3:0]);
     wire        room_after  = built < REPLAY_SLOTS - 8'd1 && !(sending && sending_slot == next_slot);
 
-    // The ring choice takes two registered steps, the first free ring above
+    // The last ring served keeps its turn while it is ready. Rings in step
+    // otherwise reach their short last frames together, and a run of short
+    // frames fills the 16-frame replay window with few tokens.
+    // The ring choice takes two registered steps, the first free ring from
     // the last one served and the first free ring overall, then their index,
     // so it is two cycles behind the rings. The rings only lose entries to
     // the framer's own reads, whose last one is three cycles before SELECT.
@@ -133,18 +142,24 @@ module link_framer (
     logic [23:0] first_abort;
     logic        abort_any;
 
-    wire [23:0] candidates = ready_rings & ~flushing_rings & ~abort_pending;
+    // A ring's frame_ready is low while it flushes and stays low for longer
+    // than a cycle after, so the preferred set may take the abort and
+    // flush bits a cycle late. It is then one LUT from flops, as is the
+    // full set.
+    wire [23:0] candidates = ready_rings & ~abort_pending;
     wire [23:0] aborts     = abort_pending & ~flushing_rings;
-    wire [23:0] upper      = candidates & later_rings;
+    wire [23:0] upper      = ready_rings & later_open;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
+            later_open  <= '0;
             first_upper <= '0;
             first_any   <= '0;
             upper_any   <= 1'b0;
             first_abort <= '0;
             abort_any   <= 1'b0;
         end else begin
+            later_open  <= later_rings & ~abort_pending & ~flushing_rings;
             first_upper <= first_one(upper);
             first_any   <= first_one(candidates);
             upper_any   <= upper != '0;
@@ -155,28 +170,45 @@ module link_framer (
 
     wire [23:0] chosen = upper_any ? first_upper : first_any;
 
-    logic       room;
-    logic       abort_waiting;
-    logic [4:0] abort_ring;
-    logic       pick_valid;
-    logic [4:0] pick;
+    // The chosen ring's level is taken with the choice, a cycle before
+    // SELECT. It already counts every read of the previous build, and a
+    // ring's level only grows otherwise, so it is never above the truth.
+    logic [6:0] chosen_level;
+
+    always_comb begin
+        chosen_level = '0;
+        for (int r = 0; r < 24; r++)
+            chosen_level = chosen_level | (chosen[r] ? ring_levels[r] : 7'd0);
+    end
+
+    logic        room;
+    logic        abort_waiting;
+    logic [4:0]  abort_ring;
+    logic [23:0] abort_onehot;
+    logic        pick_valid;
+    logic [4:0]  pick;
     logic [23:0] pick_onehot;
+    logic [6:0]  pick_level;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             room          <= 1'b0;
             abort_waiting <= 1'b0;
             abort_ring    <= '0;
+            abort_onehot  <= '0;
             pick_valid    <= 1'b0;
             pick          <= '0;
             pick_onehot   <= '0;
+            pick_level    <= '0;
         end else begin
             room          <= publish ? room_after : room_now;
             abort_waiting <= abort_any;
             abort_ring    <= index_of(first_abort);
+            abort_onehot  <= first_abort;
             pick_valid    <= first_any != '0;
             pick          <= index_of(chosen);
             pick_onehot   <= chosen;
+            pick_level    <= chosen_level;
         end
     end
 
@@ -187,7 +219,7 @@ module link_framer (
     // it; it is the next segment's start entry and goes to the context.
     wire [1:0] r_kind  = r_data[71:70];
     wire       stopped = end_seen || stray_end || abandoned || (r_valid && r_kind == ENTRY_END);
-    wire       more    = {2'd0, reads} < {2'd0, limit} && {2'd0, reads} < available && !stopped;
+    wire       more    = limit_left != '0 && level_left != '0 && !stopped;
     wire       issue   = state == BUILD && more;
 
     always_comb begin
@@ -224,30 +256,46 @@ module link_framer (
     end
 
     // PUBLICATION
-    wire frame_valid = open_local && !abandoned && (count != 7'd0 || end_seen);
+    // The slot's fields are written a cycle after PUBLISH. The sender reads
+    // them no sooner than two cycles after build_seq moves past the slot.
+    wire frame_valid = open_local && !abandoned && (has_tokens || end_seen);
+
+    frame_meta_t meta_next;
 
     always_comb begin
-        meta_write_data.entries  = entries;
-        meta_write_data.error    = end_seen ? error : 4'd0;
-        meta_write_data.result   = end_seen ? result : 2'd0;
-        meta_write_data.identity = frame_identity;
-        meta_write_data.index    = frame_index;
-        meta_write_data.count    = count;
-        meta_write_data.kind     = end_seen ? KIND_LAST : KIND_DATA;
+        meta_next.payload  = payload_words(count);
+        meta_next.entries  = entries;
+        meta_next.error    = end_seen ? error : 4'd0;
+        meta_next.result   = end_seen ? result : 2'd0;
+        meta_next.identity = frame_identity;
+        meta_next.index    = frame_index;
+        meta_next.count    = count;
+        meta_next.kind     = end_seen ? KIND_LAST : KIND_DATA;
         if (state == ABORT) begin
-            meta_write_data.entries  = '0;
-            meta_write_data.error    = '0;
-            meta_write_data.result   = RESULT_ABORTED;
-            meta_write_data.identity = context_seen[55:8];
-            meta_write_data.index    = context_seen[7:0];
-            meta_write_data.count    = '0;
-            meta_write_data.kind     = KIND_ABORT;
+            meta_next.payload  = '0;
+            meta_next.entries  = '0;
+            meta_next.error    = '0;
+            meta_next.result   = RESULT_ABORTED;
+            meta_next.identity = context_seen[55:8];
+            meta_next.index    = context_seen[7:0];
+            meta_next.count    = '0;
+            meta_next.kind     = KIND_ABORT;
         end
     end
 
-    assign meta_write      = (state == PUBLISH && frame_valid) || state == ABORT;
-    assign meta_write_slot = build_seq[3:0];
-    assign publish         = meta_write;
+    assign publish = (state == PUBLISH && frame_valid) || state == ABORT;
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            meta_write      <= 1'b0;
+            meta_write_slot <= '0;
+            meta_write_data <= '0;
+        end else begin
+            meta_write      <= publish;
+            meta_write_slot <= build_seq[3:0];
+            meta_write_data <= meta_next;
+        end
+    end
 
     always_ff @(posedge link_clock) begin
         if (state == PUBLISH && !abandoned) begin
@@ -265,12 +313,13 @@ module link_framer (
             open           <= '0;
             abort_pending  <= '0;
             later_rings    <= '0;
+            ring_bit       <= '0;
+            build_first    <= 1'b0;
             ring           <= '0;
             engine         <= '0;
             slot           <= '0;
-            available      <= '0;
-            reads          <= '0;
-            limit          <= '0;
+            level_left     <= '0;
+            limit_left     <= '0;
             q_valid        <= 1'b0;
             r_valid        <= 1'b0;
             r_entries      <= '0;
@@ -279,6 +328,7 @@ module link_framer (
             start_identity <= '0;
             entries        <= '0;
             count          <= '0;
+            has_tokens     <= 1'b0;
             end_seen       <= 1'b0;
             stray_end      <= 1'b0;
             abandoned      <= 1'b0;
@@ -293,26 +343,31 @@ module link_framer (
             r_entries     <= read_data;
 
             case (state)
+                // The ring's open bit is read through the one-hot ring in the
+                // cycle after SELECT, and a start entry raises the read limit
+                // by one when it arrives, so SELECT needs no 24-way choice.
                 SELECT: begin
                     if (abort_waiting) begin
-                        ring <= abort_ring;
-                        if (!open[abort_ring])
-                            abort_pending[abort_ring] <= 1'b0;
-                        else if (room)
-                            state <= ABORT_READ;
+                        if (room) begin
+                            state    <= ABORT_READ;
+                            ring     <= abort_ring;
+                            ring_bit <= abort_onehot;
+                        end
                     end else if (pick_valid && room) begin
                         state          <= BUILD;
                         ring           <= pick;
                         engine         <= engine_of(pick);
                         slot           <= slot_of(pick);
-                        available      <= ring_level[engine_of(pick)][slot_of(pick)];
-                        limit          <= open[pick] ? 5'd28 : 5'd29;
-                        open_local     <= open[pick];
-                        later_rings    <= ~(pick_onehot | (pick_onehot - 24'd1));
-                        reads          <= '0;
+                        level_left     <= pick_level;
+                        limit_left     <= ENTRY_LIMIT;
+                        open_local     <= 1'b0;
+                        build_first    <= 1'b1;
+                        later_rings    <= ~(pick_onehot - 24'd1);
+                        ring_bit       <= pick_onehot;
                         started        <= 1'b0;
                         entries        <= '0;
                         count          <= '0;
+                        has_tokens     <= 1'b0;
                         end_seen       <= 1'b0;
                         stray_end      <= 1'b0;
                         abandoned      <= 1'b0;
@@ -323,9 +378,12 @@ module link_framer (
                 end
 
                 BUILD: begin
+                    build_first <= 1'b0;
+                    if (build_first)
+                        open_local <= (open & ring_bit) != '0;
                     if (issue)
-                        reads <= reads + 5'd1;
-                    if (flushing_rings[ring])
+                        level_left <= level_left - 7'd1;
+                    if ((flushing_rings & ring_bit) != '0)
                         abandoned <= 1'b1;
 
                     if (take_next) begin
@@ -338,15 +396,18 @@ module link_framer (
                         start_identity <= r_data[47:0];
                     end
                     if (take_tokens) begin
-                        entries <= entries + 5'd1;
-                        count   <= count + {5'd0, token_count};
+                        entries    <= entries + 5'd1;
+                        count      <= count + {5'd0, token_count};
+                        has_tokens <= 1'b1;
                     end
                     // A short token entry is the segment's last, so its end
                     // entry is read into the same frame, which keeps every
                     // data frame at 84 tokens. The build waits a cycle for
                     // the raised limit when the short entry was the last read.
-                    if (short_entry)
-                        limit <= limit + 5'd1;
+                    if ((short_entry || take_start) && !issue)
+                        limit_left <= limit_left + 5'd1;
+                    else if (issue && !short_entry && !take_start)
+                        limit_left <= limit_left - 5'd1;
                     if (take_end) begin
                         end_seen  <= open_local;
                         stray_end <= !open_local;
@@ -368,9 +429,15 @@ module link_framer (
                     state <= SELECT;
                 end
 
-                // The context is read through its register in this cycle.
+                // The context is read through its register in this cycle. A
+                // ring with no open segment needs no abort frame.
                 ABORT_READ: begin
-                    state <= ABORT;
+                    if ((open & ring_bit) != '0) begin
+                        state <= ABORT;
+                    end else begin
+                        abort_pending <= (abort_pending | flushing_rings) & ~ring_bit;
+                        state         <= SELECT;
+                    end
                 end
 
                 ABORT: begin

@@ -198,16 +198,9 @@ module decoder_core (
     logic [3:0][3:0]     done_code;
 
     // ACKNOWLEDGED SEGMENTS
-    // link_core does not drive the stream yet, so no beat ever arrives and
-    // every image waits for acknowledgement until the link ports are connected.
     logic                acked_valid;
-    /* verilator lint_off UNUSEDSIGNAL */
     logic                acked_ready;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0]          acked_image;
-
-    assign acked_valid = 1'b0;
-    assign acked_image = '0;
 
     control_unit control (
         .engine_clock, .engine_reset(control_reset), .sdram_clock, .sdram_reset(sdram_side_reset),
@@ -263,6 +256,7 @@ module decoder_core (
         .frame_ready, .flushing(ring_flushing), .ring_level,
         .read_enable(ring_read), .read_slot(ring_slot), .read_data(ring_data),
         .tx_word, .tx_framing, .credit_sample,
+        .acked_valid, .acked_image, .acked_ready,
         .link_state(), .link_trained, .link_epoch(), .link_counters
     );
 

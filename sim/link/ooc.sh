@@ -7,7 +7,7 @@ SEED=${SEED:-1}
 mkdir -p "$OUT"
 
 yosys -q -l "$OUT/synth.log" -p "
-read_slang $ROOT/rtl/common/sync_bit.sv $ROOT/rtl/link/link_types.sv $ROOT/rtl/link/link_credit_receiver.sv \
+read_slang $ROOT/rtl/link/link_cells.sv $ROOT/rtl/common/sync_bit.sv $ROOT/rtl/link/link_types.sv $ROOT/rtl/link/link_credit_receiver.sv \
     $ROOT/rtl/link/link_sender.sv $ROOT/rtl/link/link_framer.sv $ROOT/rtl/link/link_core.sv --top link_core
 synth_ecp5 -nowidelut -top link_core -json $OUT/link_core.json
 tee -o $OUT/stat.txt stat"
@@ -19,4 +19,4 @@ PY
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
     --seed "$SEED" --json "$OUT/link_core.json" --pre-pack "$OUT/clocks.py" \
-    --report "$OUT/report.json" --log "$OUT/pnr.log"
+    --report "$OUT/report.json" --detailed-timing-report --log "$OUT/pnr.log"

@@ -26,6 +26,12 @@ module tb_link;
     string       frame_file    = "";
     string       segment_file  = "";
     int          plant         = 0;          // 1: one ring token differs from the expected one
+    int          plant_length  = 0;          // payload words added to the first last frame with tokens
+    int          acked_rate    = 100;        // percent of cycles with acked_ready high
+    int          acked_stop_at = -1;         // cycle at which acked_ready goes low
+    int          acked_stop    = 3000;       // for this many cycles
+    int          plant_beat    = 0;          // 1: a data frame wants a beat, 2: a last frame wants none,
+                                             // 3: the testbench misses acknowledgements
     int          plant_segment = -1;
 
     // CLOCK AND RESET
@@ -52,11 +58,15 @@ module tb_link;
     logic                 link_trained;
     logic [7:0]           link_epoch;
     logic [95:0]          link_counters;
+    logic                 acked_valid;
+    logic [3:0]           acked_image;
+    logic                 acked_ready;
 
     link_core dut (
         .link_clock, .link_reset, .link_enable(1'b1),
         .frame_ready, .flushing, .ring_level, .read_enable, .read_slot, .read_data,
         .tx_word, .tx_framing, .credit_sample,
+        .acked_valid, .acked_image, .acked_ready,
         .link_state, .link_trained, .link_epoch, .link_counters
     );
 
@@ -229,22 +239,94 @@ module tb_link;
     localparam int LINE_DELAY = 12;
     logic [55:0] line_word    [LINE_DELAY];
     logic [3:0]  line_framing [LINE_DELAY];
+    bit          line_damaged [LINE_DELAY];
     int          damaged_words = 0;
 
     always @(posedge link_clock) begin
         automatic logic [55:0] word = tx_word;
+        automatic bit          hit  = 0;
         if (frame_errors > 0 && $urandom_range(999999) < frame_errors) begin
             automatic int flip = $urandom_range(55);
             word[flip] ^= 1'b1;
             damaged_words++;
+            hit = 1;
         end
         line_word[0]    <= word;
         line_framing[0] <= tx_framing;
+        line_damaged[0] <= hit;
         for (int i = 1; i < LINE_DELAY; i++) begin
             line_word[i]    <= line_word[i-1];
             line_framing[i] <= line_framing[i-1];
+            line_damaged[i] <= line_damaged[i-1];
         end
     end
+
+    // ACKNOWLEDGED SEGMENTS
+    // Every accepted last or abort frame waits here for its beat, which must
+    // come in order and only after a credit message that acknowledges it has
+    // been sent in full. A link reset cuts the frames of the old epoch.
+    logic [7:0]  beat_seqs   [$];
+    logic [3:0]  beat_images [$];
+    bit          beat_acked  [$];
+    bit          beats_cut   = 0;
+    int          beats       = 0;
+    int          beat_errors = 0;
+    int          beat_holds  = 0;             // cycles the framer waits for a beat to move
+
+    task automatic beat_fail(string message);
+        beat_errors++;
+        fail(message);
+    endtask
+
+    always @(posedge link_clock) begin
+        acked_ready <= (acked_stop_at < 0 || cycle < acked_stop_at || cycle >= acked_stop_at + acked_stop)
+                       && $urandom_range(99) < acked_rate;
+        if (link_reset) begin
+            beat_seqs.delete();
+            beat_images.delete();
+            beat_acked.delete();
+            beats_cut = 1;
+        end else if (acked_valid && acked_ready) begin
+            beats++;
+            if (beat_seqs.size() == 0)
+                beat_fail($sformatf("beat of image %0d with no last or abort frame waiting", acked_image));
+            else begin
+                if (!beat_acked[0])
+                    beat_fail($sformatf("beat of frame %0d before its acknowledgement", beat_seqs[0]));
+                if (acked_image != beat_images[0])
+                    beat_fail($sformatf("beat of image %0d, frame %0d is of image %0d", acked_image, beat_seqs[0], beat_images[0]));
+                void'(beat_seqs.pop_front());
+                void'(beat_images.pop_front());
+                void'(beat_acked.pop_front());
+            end
+        end
+        if (!link_reset && 8'(dut.build_seq - dut.beat_seq) == 8'd16 && dut.beat_seq != dut.ack_seq)
+            beat_holds++;
+    end
+
+    // PLANTED BEAT FAULTS
+    int beat_plant_slot = -1;
+    bit beat_planted    = 0;
+
+    always @(posedge link_clock)
+        if (!beat_planted && cycle > 2000 && dut.meta_write
+            && ((plant_beat == 1 && dut.meta_write_data.kind == KIND_DATA)
+                || (plant_beat == 2 && dut.meta_write_data.kind == KIND_LAST))) begin
+            beat_plant_slot = int'(dut.meta_write_slot);
+            beat_planted    = 1;
+        end
+
+    always @(negedge link_clock)
+        if (beat_plant_slot >= 0) begin
+            dut.beat_memory[beat_plant_slot][4] = plant_beat == 1;
+            beat_plant_slot = -1;
+        end
+
+    task automatic acknowledge(logic [7:0] ack);
+        for (int i = 0; i < beat_seqs.size(); i++)
+            if (8'(ack - beat_seqs[i] - 8'd1) < 8'd128)
+                beat_acked[i] = 1;
+    endtask
 
     // RECEIVER MODEL
     int          rx_epoch    = -1;
@@ -253,6 +335,15 @@ module tb_link;
     int          buffered    = 0;
     logic [55:0] collecting[32];
     int          collected   = -1;
+    int          frame_length = 32;          // words, from the header's token count
+    bit          frame_damaged = 0;          // a word of the frame was damaged on the line
+    bit          after_tail  = 0;            // the previous word ended a frame
+    int          length_errors = 0;
+    int          last_reset_cycle = 0;
+
+    always @(posedge link_clock)
+        if (link_reset)
+            last_reset_cycle <= cycle;
     int          accepted    = 0;
     int          dropped     = 0;
     int          adoptions   = 0;
@@ -264,11 +355,15 @@ module tb_link;
     int          finished[int];              // 1 last frame, 2 abort frame
     int          failures    = 0;
 
-    function automatic logic [31:0] frame_crc(logic [55:0] words[32]);
+    function automatic int frame_words(logic [55:0] header);
+        return header[16:10] > 7'd84 ? 32 : int'(payload_words(header[16:10])) + 2;
+    endfunction
+
+    function automatic logic [31:0] frame_crc(logic [55:0] words[32], int length);
         logic [31:0] crc;
         crc = 32'hFFFF_FFFF;
-        for (int i = 0; i < 32; i++)
-            crc = crc32_serial(crc, i == 31 ? {words[i][55:32], 32'd0} : words[i]);
+        for (int i = 0; i < length; i++)
+            crc = crc32_serial(crc, i == length - 1 ? {words[i][55:32], 32'd0} : words[i]);
         return crc;
     endfunction
 
@@ -277,15 +372,18 @@ module tb_link;
         $display("ERROR cycle %0d: %s", cycle, message);
     endtask
 
-    task automatic take_frame(logic [55:0] words[32]);
+    task automatic take_frame(logic [55:0] words[32], int length, bit damaged);
         automatic logic [1:0]  kind     = words[0][1:0];
         automatic logic [7:0]  seq      = words[0][9:2];
         automatic int          count    = int'(words[0][16:10]);
         automatic int          index    = int'(words[0][24:17]);
         automatic int          number   = int'(words[0][44:29]);
-        automatic logic [47:0] identity = {words[31][48:41], words[0][55:52], words[31][40:32], words[0][51:25]};
+        automatic logic [55:0] tail     = words[length - 1];
+        automatic logic [47:0] identity = {tail[48:41], words[0][55:52], tail[40:32], words[0][51:25]};
         automatic logic [1679:0] payload;
-        if (frame_crc(words) != words[31][31:0]) begin
+        if (frame_crc(words, length) != tail[31:0]) begin
+            if (!damaged)
+                fail($sformatf("CRC of an undamaged frame of %0d words differs", length));
             dropped++;
             resend = 1;
             return;
@@ -307,12 +405,14 @@ module tb_link;
         accepted++;
         expected = expected + 8'd1;
         resend   = 0;
+        if (kind != KIND_DATA && !beats_cut) begin
+            beat_seqs.push_back(seq);
+            beat_images.push_back(words[0][28:25]);
+            beat_acked.push_back(0);
+        end
         if (frames_out != 0)
-            $fdisplay(frames_out, "%014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h %014h",
-                      words[0], words[1], words[2], words[3], words[4], words[5], words[6], words[7],
-                      words[8], words[9], words[10], words[11], words[12], words[13], words[14], words[15],
-                      words[16], words[17], words[18], words[19], words[20], words[21], words[22], words[23],
-                      words[24], words[25], words[26], words[27], words[28], words[29], words[30], words[31]);
+            for (int w = 0; w < length; w++)
+                $fwrite(frames_out, "%014h%s", words[w], w == length - 1 ? "\n" : " ");
 
         // SCOREBOARD
         if (number >= segment_total) begin
@@ -328,7 +428,10 @@ module tb_link;
         if (index != next_index[number])
             fail($sformatf("segment %0d frame index %0d, expected %0d", number, index, next_index[number]));
         next_index[number] = index + 1;
-        for (int w = 0; w < 30; w++)
+        if (length != int'(payload_words(7'(count))) + 2)
+            fail($sformatf("frame of %0d tokens in %0d words", count, length));
+        payload = '0;
+        for (int w = 0; w < length - 2; w++)
             payload[56*w +: 56] = words[1 + w];
         for (int i = 0; i < count; i++) begin
             if (received[number] >= seg_count[number]
@@ -343,13 +446,13 @@ module tb_link;
             if (mismatch[number] || received[number] != seg_count[number])
                 fail($sformatf("segment %0d tokens differ (%0d received, %0d sent)", number,
                                received[number], seg_count[number]));
-            if (words[31][50:49] != seg_result[number] || words[31][54:51] != seg_error[number])
+            if (tail[50:49] != seg_result[number] || tail[54:51] != seg_error[number])
                 fail($sformatf("segment %0d result differs", number));
         end else if (kind == KIND_ABORT) begin
             finished[number] = 2;
             if (!seg_cut[number])
                 fail($sformatf("segment %0d aborted but not cut", number));
-            if (count != 0 || words[31][50:49] != RESULT_ABORTED)
+            if (count != 0 || tail[50:49] != RESULT_ABORTED)
                 fail("malformed abort frame");
         end else if (count != 84) begin
             fail($sformatf("data frame of segment %0d with %0d tokens", number, count));
@@ -359,6 +462,7 @@ module tb_link;
     // Incomplete segments of the old epoch are ended, as the receiver does.
     task automatic adopt(logic [7:0] epoch, logic [7:0] seq);
         adoptions++;
+        beats_cut = 0;
         rx_epoch = int'(epoch);
         expected = seq;
         resend   = 0;
@@ -373,20 +477,42 @@ module tb_link;
     always @(posedge link_clock) begin
         automatic logic [55:0] word    = line_word[LINE_DELAY-1];
         automatic logic [3:0]  framing = line_framing[LINE_DELAY-1];
+        automatic bit          hit     = line_damaged[LINE_DELAY-1];
+        automatic bit          ended   = after_tail;
+        after_tail = 0;
         if (buffered > 0 && $urandom_range(99) < consume_rate)
             buffered--;
+        // The length comes from the header alone. A body word right after a
+        // tail, or a header inside a frame, means a length that differs from
+        // the header's, unless the header was damaged on the line.
         if (framing === FRAMING_HEADER) begin
+            if (collected > 0 && !frame_damaged) begin
+                length_errors++;
+                fail($sformatf("frame ended after %0d of %0d words", collected, frame_length));
+            end
             collecting[0] = word;
             collected     = 1;
+            frame_length  = frame_words(word);
+            frame_damaged = hit;
         end else if (framing === FRAMING_BODY && collected > 0) begin
             collecting[collected] = word;
             collected++;
-            if (collected == 32) begin
-                take_frame(collecting);
-                collected = -1;
+            frame_damaged |= hit;
+            if (collected == frame_length) begin
+                take_frame(collecting, frame_length, frame_damaged);
+                collected  = -1;
+                after_tail = !frame_damaged;
             end
         end else begin
+            if (framing === FRAMING_BODY && ended) begin
+                length_errors++;
+                fail($sformatf("frame of %0d words runs past its tail", frame_length));
+            end
             if (collected > 0) begin
+                if (!frame_damaged && cycle - last_reset_cycle > LINE_DELAY + 4) begin
+                    length_errors++;
+                    fail($sformatf("frame ended after %0d of %0d words", collected, frame_length));
+                end
                 dropped++;
                 resend = 1;
             end
@@ -413,6 +539,8 @@ module tb_link;
     // A message starts every 46 bit times of three link cycles each: ten
     // groups of a 0 bit and three data bits, then idle.
     logic [39:0] message_bits;
+    logic [7:0]  message_ack;
+    bit          message_current;             // sent in the epoch the receiver holds
     int          message_bit   = -1;
     int          bit_phase     = 0;
     int          period_count  = 0;
@@ -429,6 +557,8 @@ module tb_link;
             automatic logic [29:0] value = {crc8_serial({26'd0, data}, 22), data};
             for (int g = 0; g < 10; g++)
                 message_bits[4*g +: 4] = {value[3*g +: 3], 1'b0};
+            message_ack     = expected;
+            message_current = !beats_cut;
             if (credit_errors > 0 && $urandom_range(999) < credit_errors) begin
                 automatic int flip = $urandom_range(39);
                 message_bits[flip] ^= 1'b1;
@@ -450,8 +580,11 @@ module tb_link;
             if (bit_phase == 3) begin
                 bit_phase = 0;
                 message_bit++;
-                if (message_bit == 40)
+                if (message_bit == 40) begin
                     message_bit = -1;
+                    if (message_current && !beats_cut && !(plant_beat == 3 && messages_sent % 2 == 0))
+                        acknowledge(message_ack);
+                end
             end
         end else begin
             credit_line <= 1'b1;
@@ -466,7 +599,24 @@ module tb_link;
     // PIPELINE CHECKS
     // send_seq must stay inside [ack_seq, top_seq], and the framer must never
     // fill the slot that the sender reads.
+    bit entry_inserted = 0;                   // stage C holds an entry of the frame
+    int gearbox_fill   = 0;                   // gearbox bits after stage C, in 4-bit steps
     int update_collisions = 0;
+
+    always @(posedge link_clock)
+        entry_inserted <= dut.sender.b_entry < dut.sender.b_meta.entries;
+
+    int gearbox_fill_now;
+
+    always_comb
+        gearbox_fill_now = dut.sender.c_first ? 0 : dut.sender.c_payload ? gearbox_fill - 14 : gearbox_fill;
+
+    always @(posedge link_clock)
+        if (link_reset)
+            gearbox_fill <= 0;
+        else if (dut.sender.c_kind == 2'd3)
+            gearbox_fill <= gearbox_fill_now + (dut.sender.c_read ? 15 : 0);
+
     int slot_stalls       = 0;
     int over_reads        = 0;
     int rewinds           = 0;
@@ -475,12 +625,16 @@ module tb_link;
         if (!link_reset) begin
             if (8'(dut.sender.send_seq - dut.ack_seq) > 8'(dut.sender.top_seq - dut.ack_seq))
                 fail("send_seq outside the window");
-            if (8'(dut.build_seq - dut.ack_seq) > 8'd16)
+            if (8'(dut.build_seq - dut.beat_seq) > 8'd16 || 8'(dut.ack_seq - dut.beat_seq) > 8'd16)
                 fail("more than 16 frames in the replay buffer");
             if (dut.replay_write && dut.sending && dut.replay_write_address[8:5] == dut.sending_slot)
                 fail("framer fills the slot being sent");
-            if (dut.sender.c_read && dut.sender.c_entry_ok && dut.sender.position == '0)
-                fail("gearbox insert position past 52 bits");
+            if (dut.sender.c_kind == 2'd3 && dut.sender.c_read && entry_inserted) begin
+                if (gearbox_fill_now > 13)
+                    fail("gearbox insert position past 52 bits");
+                else if (dut.sender.position != 14'(1 << gearbox_fill_now))
+                    fail("gearbox insert position differs from the fill");
+            end
             if (dut.sender.message_ok && dut.sender.frame_end && dut.sender.state == 2'd2
                 && dut.sender.send_seq != dut.build_seq)
                 update_collisions++;
@@ -489,10 +643,38 @@ module tb_link;
                 slot_stalls++;
             if (dut.framer.state == 2'd1 && dut.framer.r_valid && dut.framer.end_seen && !dut.framer.abandoned)
                 over_reads++;
+            if (dut.sender.message_ok) begin
+                automatic logic [7:0] lead = 8'(dut.sender.m_ack - dut.sender.send_seq);
+                if (dut.sender.send_behind != (lead != 8'd0 && !lead[7]) && lead != 8'd0)
+                    fail("send_behind from the message check differs from send_seq");
+                if (dut.sender.same_loss != (dut.sender.rewound && dut.sender.rewound_at == dut.sender.m_ack))
+                    fail("repeated resend test from the message check differs");
+            end
+            if (dut.sender.ack_expired && dut.ack_seq == dut.sender.top_seq)
+                fail("acknowledgement timer expired with no frame outstanding");
             if (dut.sender.ack_fire || dut.sender.resend_now)
                 rewinds++;
         end
     end
+
+    // PLANTED LENGTH
+    // The replay slot of the first last frame with tokens gets a payload
+    // word count that is off by plant_length, which the receiver must catch.
+    int plant_slot = -1;
+    bit planted    = 0;
+
+    always @(posedge link_clock)
+        if (plant_length != 0 && !planted && dut.meta_write && dut.meta_write_data.kind == KIND_LAST
+            && dut.meta_write_data.count != '0) begin
+            plant_slot = int'(dut.meta_write_slot);
+            planted    = 1;
+        end
+
+    always @(negedge link_clock)
+        if (plant_slot >= 0) begin
+            dut.meta_memory[plant_slot].payload = 5'(int'(dut.meta_memory[plant_slot].payload) + plant_length);
+            plant_slot = -1;
+        end
 
     // STIMULUS
     int first_after_reset = -1;
@@ -519,6 +701,11 @@ module tb_link;
         void'($value$plusargs("frames=%s", frame_file));
         void'($value$plusargs("segment_list=%s", segment_file));
         void'($value$plusargs("plant=%d", plant));
+        void'($value$plusargs("plant_length=%d", plant_length));
+        void'($value$plusargs("acked_rate=%d", acked_rate));
+        void'($value$plusargs("acked_stop_at=%d", acked_stop_at));
+        void'($value$plusargs("acked_stop=%d", acked_stop));
+        void'($value$plusargs("plant_beat=%d", plant_beat));
         void'($urandom(seed));
         frames_out = 0;
         if (frame_file != "")
@@ -607,6 +794,9 @@ module tb_link;
             if (cycle > 1000 && all_done())
                 break;
         end
+        // The last acknowledgements are at most two message periods away.
+        for (int i = 0; i < 2000 && beat_seqs.size() > 0; i++)
+            @(posedge link_clock);
         repeat (50) @(posedge link_clock);
         report();
         $finish;
@@ -638,6 +828,8 @@ module tb_link;
         end
         if (illegal_reads != 0)
             fail("illegal ring reads");
+        if (beat_seqs.size() != 0)
+            beat_fail($sformatf("%0d last or abort frames never gave a beat", beat_seqs.size()));
         $display("cycles %0d, accepted %0d frames, dropped %0d, damaged words %0d, credit messages %0d (%0d damaged)",
                  cycle, accepted, dropped, damaged_words, messages_sent, messages_damaged);
         $display("segments %0d complete, %0d aborted, %0d cut; epoch adoptions %0d; link epoch %0d",
@@ -646,6 +838,8 @@ module tb_link;
                  link_counters[31:0], link_counters[63:32], link_counters[95:64]);
         $display("cover: update collisions %0d, slot stalls %0d, over-reads %0d, rewinds %0d",
                  update_collisions, slot_stalls, over_reads, rewinds);
+        $display("length errors %0d; beats %0d, beat errors %0d, cycles the framer waited for a beat %0d",
+                 length_errors, beats, beat_errors, beat_holds);
         if (frames_out != 0)
             $fclose(frames_out);
         if (failures == 0)
