@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 # SIZES
 WORD_BITS = 56
 WORD_MASK = (1 << WORD_BITS) - 1
-FRAME_WORDS = 32
+FRAME_WORDS = 32              # longest frame, and a replay slot
 PAYLOAD_WORDS = 30
 TOKENS_PER_FRAME = 84
 TOKEN_BITS = 20
@@ -100,7 +100,7 @@ def crc32_word(crc, word):
 def frame_crc(words):
     crc = 0xFFFFFFFF
     for index, word in enumerate(words):
-        if index == FRAME_WORDS - 1:
+        if index == len(words) - 1:
             word &= ~0xFFFFFFFF
         crc = crc32_word(crc, word)
     return crc
@@ -117,6 +117,20 @@ def crc8(value, count):
 
 
 # FRAMES
+
+def payload_words(count):
+    return (TOKEN_BITS * count + WORD_BITS - 1) // WORD_BITS
+
+
+def frame_length(count):
+    """Words of a frame of ``count`` tokens: header, payload and tail."""
+    return payload_words(count) + 2
+
+
+def segment_words(count):
+    """Link words of a segment of ``count`` tokens, its last frame included."""
+    return (count // TOKENS_PER_FRAME) * FRAME_WORDS + frame_length(count % TOKENS_PER_FRAME)
+
 
 @dataclass(frozen=True)
 class Segment:
@@ -162,7 +176,7 @@ class Frame:
         for i, token in enumerate(self.tokens):
             payload |= (token & 0xFFFFF) << (TOKEN_BITS * i)
         words = [header]
-        words += [payload >> (WORD_BITS * i) & WORD_MASK for i in range(PAYLOAD_WORDS)]
+        words += [payload >> (WORD_BITS * i) & WORD_MASK for i in range(payload_words(len(self.tokens)))]
         tail = (s.gy << 32 | s.plane << 39 | s.rows_minus_one << 41 | s.columns_minus_one << 45
                 | self.result << 49 | self.error << 51)
         words.append(tail)
@@ -171,17 +185,22 @@ class Frame:
 
     @classmethod
     def parse(cls, words):
-        if len(words) != FRAME_WORDS:
-            raise LinkError("frame of %d words" % len(words))
-        if frame_crc(words) != words[-1] & 0xFFFFFFFF:
-            raise LinkError("bad frame CRC")
+        if not words:
+            raise LinkError("frame of 0 words")
         header, tail = words[0], words[-1]
         count = header >> 10 & 0x7F
+        if count > TOKENS_PER_FRAME:
+            raise LinkError("malformed frame header")
+        if len(words) != frame_length(count):
+            raise LinkError("frame of %d words, header gives %d" % (len(words), frame_length(count)))
+        if frame_crc(words) != tail & 0xFFFFFFFF:
+            raise LinkError("bad frame CRC")
         kind = header & 3
-        if count > TOKENS_PER_FRAME or kind == 3 or tail >> 55:
+        if (kind == 3 or tail >> 55 or (kind == KIND_DATA and count != TOKENS_PER_FRAME)
+                or (kind == KIND_ABORT and count != 0)):
             raise LinkError("malformed frame header")
         payload = 0
-        for i in range(PAYLOAD_WORDS):
+        for i in range(len(words) - 2):
             payload |= words[1 + i] << (WORD_BITS * i)
         if payload >> (TOKEN_BITS * count):
             raise LinkError("payload bits past the last token")
@@ -538,37 +557,62 @@ class Receiver:
 
 
 class WordReceiver(Receiver):
-    """Receiver fed word by word with the framing code, as it arrives on the pairs."""
+    """Receiver fed word by word with the framing code, as it arrives on the pairs.
+
+    The header's token count gives the frame length. A frame is taken when the
+    word after its tail is not a body word, so that a frame longer than its
+    header gives is dropped and not stored.
+    """
 
     def __init__(self, **options):
         super().__init__(**options)
         self.collecting = None
+        self.length = 0
+        self.complete = None
         self.bad_frames = 0
+        self.stray_words = 0
+
+    def _bad(self):
+        self.bad_frames += 1
+        self.frame(None)
 
     def word(self, word, framing):
-        if framing == FRAMING_HEADER:
-            self.collecting = [word]
-        elif framing == FRAMING_BODY and self.collecting is not None:
-            self.collecting.append(word)
-            if len(self.collecting) == FRAME_WORDS:
-                words, self.collecting = self.collecting, None
+        stored = False
+        if self.complete is not None:
+            words, self.complete = self.complete, None
+            if framing == FRAMING_BODY:
+                # Body words past the length that the header gives
+                self._bad()
+            else:
                 try:
                     frame = Frame.parse(words)
                 except LinkError:
                     frame = None
                     self.bad_frames += 1
-                return self.frame(frame)
-        elif framing == FRAMING_SYNC:
-            self.collecting = None
-            fields = parse_sync(word)
-            if fields is not None:
-                self.sync(*fields)
+                stored = self.frame(frame)
+
+        if framing == FRAMING_HEADER:
+            if self.collecting is not None:
+                self._bad()
+            count = word >> 10 & 0x7F
+            self.collecting = [word]
+            self.length = frame_length(min(count, TOKENS_PER_FRAME))
+        elif framing == FRAMING_BODY:
+            if self.collecting is None:
+                self.stray_words += 1
+            else:
+                self.collecting.append(word)
+                if len(self.collecting) == self.length:
+                    self.complete, self.collecting = self.collecting, None
         else:
             if self.collecting is not None:
-                self.bad_frames += 1
-                self.frame(None)
+                self._bad()
             self.collecting = None
-        return False
+            if framing == FRAMING_SYNC:
+                fields = parse_sync(word)
+                if fields is not None:
+                    self.sync(*fields)
+        return stored
 
 
 # SCENARIOS

@@ -24,7 +24,17 @@ Bit 0 of every framing code is 1 and bit 3 is 0, so in idle and training the onl
 Frames
 ~~~~~~
 
-A frame is 32 words: a header word, 30 payload words and a tail word. It carries the tokens of exactly one segment. A segment's tokens go out in order, while frames of different segments interleave freely.
+A frame is a header word, ``P`` payload words and a tail word, where ``P = ceil(20 n / 56)`` and ``n`` is the header's token count. It carries the tokens of exactly one segment. A segment's tokens go out in order, while frames of different segments interleave freely. The transmitter may start the next frame in the word after a tail.
+
+===================== ============ ===================================
+Frame                 Tokens       Words
+===================== ============ ===================================
+data (kind 0)         84           32
+last (kind 1)         0 to 83      ``2 + ceil(20 n / 56)``, 2 to 32
+abort (kind 2)        0            2
+===================== ============ ===================================
+
+A last frame of 0 tokens is 2 words, one of 4 tokens is 4 words, and one of 83 tokens is 32 words. Every data frame holds exactly 84 tokens, and the last frame holds the remaining 0 to 83. A segment whose token count is a multiple of 84 therefore ends with a last frame of zero tokens. A segment has at most 16 x 16 x 64 = 16,384 tokens, which is 196 frames, so the 8-bit frame index never wraps. A replay slot holds 32 words, the longest frame, so replay slots, credits and sequence numbers still count frames.
 
 Header word (word 0):
 
@@ -33,7 +43,7 @@ Bits    Width  Field
 ======= ====== ==================================================================
 1:0     2      kind: 0 data, 1 last frame of the segment, 2 abort, 3 reserved
 9:2     8      sequence number
-16:10   7      token count, 0 to 84
+16:10   7      token count ``n``, 0 to 84
 24:17   8      frame index within the segment, from 0
 28:25   4      link image number
 44:29   16     segment index
@@ -41,7 +51,7 @@ Bits    Width  Field
 55:52   4      first block row
 ======= ====== ==================================================================
 
-Tail word (word 31):
+Tail word (word ``P + 1``):
 
 ======= ====== ==================================================================
 Bits    Width  Field
@@ -56,14 +66,22 @@ Bits    Width  Field
 55      1      zero
 ======= ====== ==================================================================
 
-Payload words 1 to 30 hold 1,680 bits. Token ``i`` of the frame (0 to 83) takes payload bits ``20i + 19`` to ``20i``, and payload bit ``p`` is bit ``p mod 56`` of word ``1 + p div 56``. Bits past the last token are zero. Each frame therefore names its segment in full, so the receiver places the tokens without the codestream. Every data frame holds exactly 84 tokens, and the last frame holds the remaining 0 to 83. A segment whose token count is a multiple of 84 therefore ends with a last frame of zero tokens. A segment has at most 16 x 16 x 64 = 16,384 tokens, which is 196 frames, so the 8-bit frame index never wraps.
+Token ``i`` of the frame takes payload bits ``20i + 19`` to ``20i``, and payload bit ``p`` is bit ``p mod 56`` of word ``1 + p div 56``. Bits past the last token in the last payload word are zero. Each frame names its segment in full, so the receiver places the tokens without the codestream.
 
 The result and error code come from the segment's end entry: result 0 OK, 1 group-end state mismatch, 2 decode error, 3 aborted, and the format's error code. An abort frame carries no tokens, result 3 and error code 0. It tells the receiver that the rest of the segment will not come.
+
+The receiver learns a frame's length from its header alone and checks it against the framing codes:
+
+- A header whose token count is above 84, a data frame of other than 84 tokens and an abort frame with tokens are malformed.
+- A frame is dropped like one with a bad CRC when a header, sync or idle word arrives before its tail, or when the word after its tail is a body word.
+- Body words outside a frame are dropped. They follow a header that was lost or whose token count was damaged, and the next good frame is then ahead of the expected number and asks for a resend.
+
+A damaged token count can make the receiver end a frame early or late, but either way the frame fails its CRC or its framing check, and the receiver finds the next frame at its header code.
 
 CRC
 ~~~
 
-The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion. It covers all 32 words in order, each word from bit 0 to bit 55, with the CRC field (tail bits 31:0) taken as zero. The register shifts left, and each data bit is XORed into bit 31 before the feedback. The CRC is formed by the sender as the frame goes out, so a replayed frame carries the same CRC as its first copy. Over the 1,792 bits the polynomial detects every error of up to four bits and every burst of up to 32 bits.
+The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion. It covers every word of the frame in order (the header, the ``P`` payload words and the tail), each word from bit 0 to bit 55, with the CRC field (tail bits 31:0) taken as zero. The register shifts left, and each data bit is XORed into bit 31 before the feedback. The CRC is formed by the sender as the frame goes out, so a replayed frame carries the same CRC as its first copy. Over at most 1,792 bits the polynomial detects every error of up to four bits and every burst of up to 32 bits.
 
 Training and sync word
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -53,20 +53,22 @@ def test_frame_round_trip_and_layout():
     for count in (0, 1, 2, 3, 55, 83, 84):
         segment = random_segment(rng)
         tokens = [rng.getrandbits(20) for _ in range(count)]
-        frame = link.Frame(rng.randrange(3), rng.randrange(256), rng.randrange(256), segment, tokens,
+        kind = link.KIND_DATA if count == 84 else link.KIND_LAST
+        frame = link.Frame(kind, rng.randrange(256), rng.randrange(256), segment, tokens,
                            rng.randrange(4), rng.randrange(16))
         words = frame.words()
-        assert len(words) == 32 and all(0 <= w < 1 << 56 for w in words)
+        payload_words = -(-20 * count // 56)
+        assert len(words) == 2 + payload_words and all(0 <= w < 1 << 56 for w in words)
         parsed = link.Frame.parse(words)
         assert (parsed.kind, parsed.seq, parsed.index, parsed.segment, parsed.tokens, parsed.result,
                 parsed.error) == (frame.kind, frame.seq, frame.index, segment, tokens, frame.result,
                                   frame.error)
-        payload = sum(words[1 + i] << (56 * i) for i in range(30))
+        payload = sum(words[1 + i] << (56 * i) for i in range(payload_words))
         for i, token in enumerate(tokens):
             assert payload >> (20 * i) & 0xFFFFF == token
         assert payload >> (20 * count) == 0
         assert words[0] & 3 == frame.kind and words[0] >> 2 & 0xFF == frame.seq
-        assert words[0] >> 10 & 0x7F == count and words[31] >> 55 == 0
+        assert words[0] >> 10 & 0x7F == count and words[-1] >> 55 == 0
 
 
 def test_frame_header_fields_at_their_bits():
@@ -76,7 +78,43 @@ def test_frame_header_fields_at_their_bits():
     segment = link.Segment(0, 0xFFFF, 0x7F, 0x7F, 3, 0xF, 0xF, 0xF)
     words = link.Frame(1, 0xFF, 0xFF, segment, [], 3, 0xF).words()
     assert words[0] == (1 | 0xFF << 2 | 0xFF << 17 | 0xFFFF << 29 | 0x7F << 45 | 0xF << 52)
-    assert words[31] >> 32 == (0x7F | 3 << 7 | 0xF << 9 | 0xF << 13 | 3 << 17 | 0xF << 19)
+    assert words[1] >> 32 == (0x7F | 3 << 7 | 0xF << 9 | 0xF << 13 | 3 << 17 | 0xF << 19)
+
+
+@pytest.mark.parametrize("kind,count,length", [
+    (link.KIND_DATA, 84, 32), (link.KIND_LAST, 0, 2), (link.KIND_LAST, 1, 3), (link.KIND_LAST, 2, 3),
+    (link.KIND_LAST, 3, 4), (link.KIND_LAST, 4, 4), (link.KIND_LAST, 14, 7), (link.KIND_LAST, 15, 8),
+    (link.KIND_LAST, 83, 32), (link.KIND_ABORT, 0, 2)])
+def test_frame_length_from_token_count(kind, count, length):
+    frame = link.Frame(kind, 1, 0, link.Segment(1, 2, 3, 4, 1, 2, 3, 4), list(range(count)),
+                       3 if kind == link.KIND_ABORT else 0)
+    words = frame.words()
+    assert len(words) == link.frame_length(count) == length
+    assert link.Frame.parse(words).tokens == list(range(count))
+
+
+def test_segment_words():
+    assert [link.segment_words(n) for n in (0, 4, 84, 168, 256)] == [2, 4, 34, 66, 100]
+
+
+def test_parse_rejects_a_length_that_disagrees_with_the_header():
+    frame = link.Frame(link.KIND_LAST, 9, 2, link.Segment(1, 2, 3, 4, 1, 2, 3, 4), [7, 8, 9, 10])
+    words = frame.words()
+    longer = words[:-1] + [0] + words[-1:]
+    longer[-1] = longer[-1] & ~0xFFFFFFFF | link.frame_crc(longer)
+    with pytest.raises(link.LinkError, match="frame of 5 words, header gives 4"):
+        link.Frame.parse(longer)
+    shorter = words[:2] + words[-1:]
+    shorter[-1] = shorter[-1] & ~0xFFFFFFFF | link.frame_crc(shorter)
+    with pytest.raises(link.LinkError, match="frame of 3 words, header gives 4"):
+        link.Frame.parse(shorter)
+
+
+@pytest.mark.parametrize("kind,count", [(link.KIND_DATA, 83), (link.KIND_ABORT, 1), (3, 0)])
+def test_parse_rejects_a_token_count_that_the_kind_forbids(kind, count):
+    words = link.Frame(kind, 0, 0, link.Segment(0, 0, 0, 0, 0, 0, 0, 0), [0] * count).words()
+    with pytest.raises(link.LinkError, match="malformed frame header"):
+        link.Frame.parse(words)
 
 
 def test_frame_crc_detects_errors():
@@ -86,7 +124,7 @@ def test_frame_crc_detects_errors():
     for _ in range(400):
         damaged = list(words)
         for _ in range(rng.randrange(1, 5)):
-            bit = rng.randrange(32 * 56)
+            bit = rng.randrange(len(words) * 56)
             damaged[bit // 56] ^= 1 << (bit % 56)
         if damaged == words:
             continue
@@ -103,9 +141,9 @@ def test_frame_crc_detects_errors():
 def test_frame_crc_covers_tail_fields_but_not_itself():
     frame = link.Frame(1, 1, 1, link.Segment(1, 2, 3, 4, 1, 2, 3, 4), [5], 2, 9)
     words = frame.words()
-    assert link.frame_crc(words) == words[31] & 0xFFFFFFFF
+    assert len(words) == 3 and link.frame_crc(words) == words[2] & 0xFFFFFFFF
     damaged = list(words)
-    damaged[31] ^= 1 << 50
+    damaged[2] ^= 1 << 50
     with pytest.raises(link.LinkError):
         link.Frame.parse(damaged)
 
@@ -320,7 +358,80 @@ def test_word_receiver_takes_frames_from_the_pairs():
             if number == 1 and index == 7:
                 word ^= 1 << 20
             stored += receiver.word(word, framing)
-        receiver.word(link.IDLE_WORD, link.FRAMING_IDLE)
+        stored += receiver.word(link.IDLE_WORD, link.FRAMING_IDLE)
     assert stored == 1 and receiver.bad_frames == 1 and receiver.resend
     credit = receiver.credit()
     assert (credit.ack, credit.free, credit.resend, credit.epoch) == (251, 15, True, 3)
+
+
+def framed(frame):
+    return link.framed_words(frame)
+
+
+def receiver_at(epoch, seq):
+    receiver = link.WordReceiver()
+    receiver.word(link.sync_word(epoch, seq), link.FRAMING_SYNC)
+    return receiver
+
+
+def test_word_receiver_takes_short_frames_back_to_back():
+    receiver = receiver_at(1, 0)
+    segment = link.Segment(1, 5, 0, 0, 0, 0, 15, 15)
+    frames = link.segment_frames(segment, list(range(256))) + link.segment_frames(segment, [])
+    for seq, frame in enumerate(frames):
+        frame.seq = seq
+    words = [word for frame in frames for word in framed(frame)]
+    assert len(words) == 3 * 32 + 4 + 2
+    stored = sum(receiver.word(*word) for word in words)
+    stored += receiver.word(link.IDLE_WORD, link.FRAMING_IDLE)
+    assert stored == 5 and receiver.bad_frames == 0 and not receiver.resend
+    assert [len(f.tokens) for f in receiver.buffer] == [84, 84, 84, 4, 0]
+
+
+def test_word_receiver_drops_a_frame_longer_than_its_header():
+    receiver = receiver_at(1, 0)
+    frame = link.Frame(link.KIND_LAST, 0, 0, link.Segment(1, 5, 0, 0, 0, 0, 15, 15), [1, 2, 3, 4])
+    # The frame goes out as 32 words with its CRC over all of them.
+    words = frame.words()
+    padded = words[:-1] + [0] * (32 - len(words)) + words[-1:]
+    padded[-1] = padded[-1] & ~0xFFFFFFFF | link.frame_crc(padded)
+    for index, word in enumerate(padded):
+        receiver.word(word, link.FRAMING_HEADER if index == 0 else link.FRAMING_BODY)
+    receiver.word(link.IDLE_WORD, link.FRAMING_IDLE)
+    assert not receiver.buffer and receiver.resend and receiver.bad_frames == 1
+    assert receiver.stray_words == 32 - 4
+
+
+def test_word_receiver_drops_a_frame_cut_by_a_header():
+    receiver = receiver_at(1, 0)
+    segment = link.Segment(1, 5, 0, 0, 0, 0, 15, 15)
+    first = link.Frame(link.KIND_DATA, 0, 0, segment, list(range(84)))
+    second = link.Frame(link.KIND_LAST, 1, 1, segment, [5])
+    words = framed(first)[:20] + framed(second)
+    for word in words:
+        receiver.word(*word)
+    receiver.word(link.IDLE_WORD, link.FRAMING_IDLE)
+    # The cut frame is dropped and the next one is ahead of the expected number.
+    assert not receiver.buffer and receiver.resend and receiver.bad_frames == 1
+
+
+def test_word_receiver_recovers_from_a_damaged_token_count():
+    rng = random.Random(9)
+    segment = random_segment(rng)
+    frames = link.segment_frames(segment, [rng.getrandbits(20) for _ in range(200)])
+    for seq, frame in enumerate(frames):
+        frame.seq = seq
+    for bit in range(10, 17):
+        receiver = receiver_at(2, 0)
+        for number, frame in enumerate(frames):
+            for index, (word, framing) in enumerate(framed(frame)):
+                if number == 0 and index == 0:
+                    word ^= 1 << bit
+                receiver.word(word, framing)
+        receiver.word(link.IDLE_WORD, link.FRAMING_IDLE)
+        assert not receiver.buffer and receiver.resend and receiver.bad_frames >= 1, bit
+        for frame in frames:
+            for word in framed(frame):
+                receiver.word(*word)
+        receiver.word(link.IDLE_WORD, link.FRAMING_IDLE)
+        assert [f.index for f in receiver.buffer] == [0, 1, 2], bit
