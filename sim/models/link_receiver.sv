@@ -30,6 +30,7 @@ module link_receiver #(
     longint  frames_dropped;
     longint  frames_corrupted;
     longint  frames_copied;
+    longint  frames_misframed;       // length and framing codes disagree
     longint  syncs_adopted;
     longint  syncs_seen;
     longint  messages_sent;
@@ -51,6 +52,7 @@ module link_receiver #(
         frames_dropped = 0;
         frames_corrupted = 0;
         frames_copied = 0;
+        frames_misframed = 0;
         syncs_adopted = 0;
         syncs_seen = 0;
         messages_sent = 0;
@@ -268,8 +270,12 @@ module link_receiver #(
     endfunction
 
     // WORDS
+    // The header's token count gives the frame length. A complete frame is
+    // taken at the next word, so that a body word after its tail drops it.
     logic [55:0] frame [FRAME_WORDS];
     int          frame_fill;
+    int          frame_words;
+    bit          frame_complete;
     logic [7:0]  expected_seq;
     logic [7:0]  epoch;
     bit          epoch_valid;
@@ -278,12 +284,22 @@ module link_receiver #(
 
     initial begin
         frame_fill = 0;
+        frame_words = 0;
+        frame_complete = 0;
         expected_seq = 0;
         epoch = 8'hFF;
         epoch_valid = 0;
         resend = 0;
         held = 0;
     end
+
+    function automatic void misframed(input string message);
+        fail(message);
+        frames_misframed++;
+        frames_dropped++;
+        if (epoch_valid)
+            resend = 1;
+    endfunction
 
     function automatic void take_word(input longint start);
         logic [55:0] word;
@@ -294,25 +310,36 @@ module link_receiver #(
             framing[b] = lane_bit(14, start + b);
         end
 
+        if (frame_complete) begin
+            frame_complete = 0;
+            if (framing == FRAMING_BODY)
+                misframed($sformatf("body word after the tail of a frame of %0d words", frame_words));
+            else
+                take_frame();
+        end
+
         if (framing == FRAMING_HEADER) begin
+            header_t header;
             if (frame_fill != 0)
-                fail($sformatf("frame header after %0d words of a frame", frame_fill));
+                misframed($sformatf("frame header after %0d of %0d words of a frame", frame_fill, frame_words));
+            header = word;
             frame[0] = word;
             frame_fill = 1;
+            frame_words = frame_length(header.count > FRAME_TOKENS ? FRAME_TOKENS : int'(header.count));
         end else if (framing == FRAMING_BODY) begin
             if (frame_fill == 0)
                 fail("body word outside a frame");
             else begin
                 frame[frame_fill] = word;
                 frame_fill++;
-                if (frame_fill == FRAME_WORDS) begin
+                if (frame_fill == frame_words) begin
                     frame_fill = 0;
-                    take_frame();
+                    frame_complete = 1;
                 end
             end
         end else begin
             if (frame_fill != 0)
-                fail($sformatf("frame cut after %0d words", frame_fill));
+                misframed($sformatf("frame cut after %0d of %0d words", frame_fill, frame_words));
             frame_fill = 0;
             if (framing == FRAMING_SYNC)
                 take_sync(word);
@@ -346,28 +373,33 @@ module link_receiver #(
     function automatic void take_frame();
         header_t header;
         tail_t   tail;
+        bit good;
         if (corrupt_frames > 0) begin
             int w;
             corrupt_frames--;
             frames_corrupted++;
-            w = $urandom_range(FRAME_WORDS - 1);
+            w = $urandom_range(frame_words - 1);
             frame[w][$urandom_range(55)] ^= 1'b1;
         end
         header = frame[0];
-        tail = frame[FRAME_WORDS - 1][55:32];
+        tail = frame[frame_words - 1][55:32];
         if (!epoch_valid) begin
             frames_dropped++;
             return;
         end
+        good = frame[frame_words - 1][31:0] == frame_crc(frame, frame_words);
+        if (good && header.count > FRAME_TOKENS) begin
+            misframed($sformatf("token count %0d", header.count));
+            return;
+        end
         // A good frame up to 128 numbers behind is a copy of a stored one and
         // is dropped without asking for a resend.
-        if (frame[FRAME_WORDS - 1][31:0] == frame_crc(frame) && header.sequence_number != expected_seq
+        if (good && header.sequence_number != expected_seq
                 && 8'(expected_seq - header.sequence_number) <= 8'd128) begin
             frames_copied++;
             return;
         end
-        if (frame[FRAME_WORDS - 1][31:0] != frame_crc(frame) || header.sequence_number != expected_seq
-                || held >= HOLD_FRAMES) begin
+        if (!good || header.sequence_number != expected_seq || held >= HOLD_FRAMES) begin
             frames_dropped++;
             resend = 1;
             return;
@@ -427,7 +459,7 @@ module link_receiver #(
             fail($sformatf("data frame with %0d tokens", header.count));
         for (int t = 0; t < header.count; t++)
             record.tokens.push_back(frame_token(frame, t));
-        for (int b = 20 * header.count; b < 1680; b++)
+        for (int b = 20 * header.count; b < 56 * (frame_words - 2); b++)
             if (frame[1 + b / 56][b % 56])
                 fail("payload bits set past the last token");
         tokens_received += header.count;
@@ -509,6 +541,9 @@ module link_receiver #(
     initial forever begin
         #200ns;
         if (epoch_valid && last_clock_edge > 0 && $realtime - last_clock_edge > 1us) begin
+            if (frame_complete)
+                take_frame();
+            frame_complete = 0;
             epoch_valid = 0;
             clock_losses++;
             frame_fill = 0;
@@ -516,8 +551,8 @@ module link_receiver #(
     end
 
     final
-        $display("link_receiver: %0d tokens, %0d good frames, %0d dropped (%0d corrupted), %0d copies, %0d syncs adopted, %0d credit messages, %0d errors",
-                 tokens_received, frames_good, frames_dropped, frames_corrupted, frames_copied, syncs_adopted,
-                 messages_sent, errors);
+        $display("link_receiver: %0d tokens, %0d good frames, %0d dropped (%0d corrupted, %0d misframed), %0d copies, %0d syncs adopted, %0d credit messages, %0d errors",
+                 tokens_received, frames_good, frames_dropped, frames_corrupted, frames_misframed, frames_copied,
+                 syncs_adopted, messages_sent, errors);
 
 endmodule

@@ -7,8 +7,12 @@ package sim_link;
     localparam logic [3:0]  FRAMING_SYNC   = 4'b0101;
     localparam logic [55:0] TRAINING_WORD  = 56'hAA_AAAA_A555_5555;
     localparam logic [23:0] SYNC_MARKER    = 24'hC5A93E;
-    localparam int          FRAME_WORDS    = 32;
+    localparam int          FRAME_WORDS    = 32;        // longest frame
     localparam int          FRAME_TOKENS   = 84;
+
+    function automatic int frame_length(input int count);
+        return 2 + (20 * count + 55) / 56;
+    endfunction
 
     // CHECKSUMS
     function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [55:0] word);
@@ -22,11 +26,11 @@ package sim_link;
         return crc;
     endfunction
 
-    function automatic logic [31:0] frame_crc(input logic [55:0] words [FRAME_WORDS]);
+    function automatic logic [31:0] frame_crc(input logic [55:0] words [FRAME_WORDS], input int length);
         logic [31:0] crc;
         crc = 32'hFFFF_FFFF;
-        for (int w = 0; w < FRAME_WORDS; w++)
-            crc = crc32_word(crc, w == FRAME_WORDS - 1 ? {words[w][55:32], 32'h0} : words[w]);
+        for (int w = 0; w < length; w++)
+            crc = crc32_word(crc, w == length - 1 ? {words[w][55:32], 32'h0} : words[w]);
         return crc;
     endfunction
 

@@ -101,6 +101,10 @@ module link_selftest;
         wait_idle(200us);
         check("clean run with skew");
 
+        send(5, 0, 84, 0);
+        wait_idle(200us);
+        check("last frames of 0 to 83 tokens");
+
         receiver.corrupt_frames = 3;
         send(3, 0, 8, 200);
         wait_idle(200us);
@@ -120,6 +124,11 @@ module link_selftest;
 
         if (transmitter.retrains == 0) begin
             $display("FAIL credit stop caused no retrain");
+            failures++;
+        end
+        if (receiver.frames_misframed != 0) begin
+            $display("FAIL receiver dropped %0d frames whose length disagrees with the framing",
+                     receiver.frames_misframed);
             failures++;
         end
         if (receiver.errors != 0) begin

@@ -47,6 +47,7 @@ module link_tx_bfm #(
 
     // REPLAY BUFFER AND SEQUENCE STATE
     logic [55:0] replay [16][FRAME_WORDS];
+    int          replay_words [16];
     logic [7:0]  ack_seq = 0;
     logic [7:0]  send_seq = 0;
     logic [7:0]  top_seq = 0;
@@ -62,16 +63,24 @@ module link_tx_bfm #(
         return int'(8'(to - from));
     endfunction
 
+    // A planted fault sends the first last frame of 3 to 82 tokens one word
+    // long (+plant_long) or one payload word short (+plant_short), with a
+    // good CRC over the words sent.
+    bit plant_long = $test$plusargs("plant_long");
+    bit plant_short = $test$plusargs("plant_short");
+
     function automatic void build_frame(input segment_record segment, ref int frame_index);
         logic [55:0] words [FRAME_WORDS];
         header_t header;
         tail_t   tail;
         int      count;
+        int      length;
         bit      last;
         count = segment.tokens.size() - head_position;
         last = count < FRAME_TOKENS;
         if (!last)
             count = FRAME_TOKENS;
+        length = frame_length(count);
         for (int w = 0; w < FRAME_WORDS; w++)
             words[w] = '0;
         for (int t = 0; t < count; t++) begin
@@ -103,10 +112,17 @@ module link_tx_bfm #(
             tail.code = 4'(segment.code);
         end
         words[0] = header;
-        words[FRAME_WORDS - 1] = {tail, 32'h0};
-        words[FRAME_WORDS - 1][31:0] = frame_crc(words);
-        for (int w = 0; w < FRAME_WORDS; w++)
+        if (last && count >= 3 && count < FRAME_TOKENS - 1 && (plant_long || plant_short)) begin
+            length += plant_long ? 1 : -1;
+            $display("link_tx_bfm: planted frame of %0d tokens in %0d words", count, length);
+            plant_long = 0;
+            plant_short = 0;
+        end
+        words[length - 1] = {tail, 32'h0};
+        words[length - 1][31:0] = frame_crc(words, length);
+        for (int w = 0; w < length; w++)
             replay[build_seq % 16][w] = words[w];
+        replay_words[build_seq % 16] = length;
         build_seq++;
         frames_built++;
         frame_index++;
@@ -245,7 +261,7 @@ module link_tx_bfm #(
                         word = replay[sending_seq % 16][word_index];
                         framing = word_index == 0 ? FRAMING_HEADER : FRAMING_BODY;
                         word_index++;
-                        if (word_index == FRAME_WORDS) begin
+                        if (word_index == replay_words[sending_seq % 16]) begin
                             sending = 0;
                             frames_sent++;
                             send_seq = sending_seq + 1;
