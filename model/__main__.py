@@ -65,6 +65,44 @@ def command_tables(arguments):
     return 0
 
 
+def command_case_load(arguments):
+    from .format import decode_header
+    from .link import FRAME_WORDS, TOKENS_PER_FRAME, segment_words
+    link_clock = 150e6
+    with open(os.path.join(arguments.folder, "cases.list")) as handle:
+        listed = [line.split() for line in handle if line.strip()]
+    print("case images tokens tokens_min tokens_max segments clusters_min clusters_max bits_per_token "
+          "words tokens_per_word link_limit_M words_32 tokens_per_word_32 link_limit_32_M")
+    for name in arguments.cases:
+        streams = [entry for entry in listed if entry[0] == name]
+        if not streams:
+            print(f"{name}: not in {arguments.folder}/cases.list", file=sys.stderr)
+            return 1
+        tokens = segments = words = whole_words = size = 0
+        per_image, clusters = [], []
+        for _, _, codestream, token_file, _ in streams:
+            with open(os.path.join(arguments.folder, codestream), "rb") as handle:
+                data = handle.read()
+            size += len(data)
+            clusters.append(decode_header(data)[0].header.clusters)
+            image_tokens = 0
+            with open(os.path.join(arguments.folder, token_file)) as handle:
+                for line in handle:
+                    if line.startswith("segment "):
+                        count = int(line.split()[10], 16)
+                        image_tokens += count
+                        segments += 1
+                        words += segment_words(count)
+                        whole_words += FRAME_WORDS * (count // TOKENS_PER_FRAME + 1)
+            per_image.append(image_tokens)
+            tokens += image_tokens
+        print(f"{name} {len(streams)} {tokens} {min(per_image)} {max(per_image)} {segments} {min(clusters)} "
+              f"{max(clusters)} {8 * size / tokens:.3f} {words} {tokens / words:.3f} "
+              f"{link_clock * tokens / words / 1e6:.1f} {whole_words} {tokens / whole_words:.3f} "
+              f"{link_clock * tokens / whole_words / 1e6:.1f}")
+    return 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -97,6 +135,11 @@ def main(argv=None):
     tables.add_argument("--out", required=True)
     tables.add_argument("--image-number", type=int, default=0)
     tables.set_defaults(run=command_tables)
+
+    load = commands.add_parser("case-load", help="tokens, clusters and link words of generated cases")
+    load.add_argument("folder")
+    load.add_argument("cases", nargs="+")
+    load.set_defaults(run=command_case_load)
 
     arguments = parser.parse_args(argv)
     return arguments.run(arguments)

@@ -26,6 +26,7 @@ class Case:
     seed: int
     parameters: dict = field(default_factory=dict)
     large: bool = False
+    added_after_rtl: bool = False
 
 
 # RAW STREAMS
@@ -563,6 +564,19 @@ def build_rate(seed, width, height, planes, images=1, lz77=False, skewed=False, 
     return streams
 
 
+def build_mixed(seed, width, height, planes, images, dense_share, **profile):
+    dense = BlockProfile(**profile)
+    sparse = BlockProfile(density=0.0)
+    streams = []
+    for index in range(images):
+        def profile_of(plane, gx, gy, index=index):
+            pick = random.Random(f"{seed}:{index}:{plane}:{gx}:{gy}").random()
+            return dense if pick < dense_share else sparse
+        image = synthetic_image(width, height, planes, f"{seed}:{index}", profile_of)
+        streams.append((encode(image, workers=_workers()), None))
+    return streams
+
+
 def build_alternating(seed, sizes, **profile):
     streams = []
     for index, (width, height, planes) in enumerate(sizes):
@@ -649,6 +663,23 @@ def case_set():
     # later cases go last, so the manifest order of the earlier ones holds
     cases.append(Case("short_segments", "segment sizes 0 to 3 that keep every other table rule, "
                       "each followed by a good image", build_short_segments, 215))
+
+    # Rate cases added after the RTL, for the link's short last frames and the table builder.
+    # All-zero planes are 256 tokens, and 168 at a corner group of 12 by 14 blocks.
+    sparse_sizes = [(1376, 1008, 3), (1248, 880, 3)] * 10
+    cases += [
+        Case("rate_sparse", "every plane all-zero blocks, 256 tokens a full group and 168 at "
+             "the corner, added after the RTL", build_alternating, 306,
+             dict(sizes=sparse_sizes, density=0.0), large=True, added_after_rtl=True),
+        Case("rate_mixed", "a quarter of the group planes dense at 2 bits a token, the rest "
+             "all-zero, added after the RTL", build_mixed, 307,
+             dict(width=768, height=512, planes=3, images=5, dense_share=0.25, density=0.58,
+                  decay=0.975, mean=2.0), large=True, added_after_rtl=True),
+        Case("rate_small", "24-group images of sparse planes, about 20,000 tokens each with "
+             "most clusters in use, added after the RTL", build_rate, 308,
+             dict(width=768, height=512, planes=3, images=64, density=0.003, decay=0.8,
+                  mean=4.0), large=True, added_after_rtl=True),
+    ]
     return cases
 
 
@@ -711,6 +742,8 @@ def generate_case(case, out):
         "bits_per_token": round(8 * total_bytes / total_tokens, 3) if total_tokens else None,
         "streams": streams,
     }
+    if case.added_after_rtl:
+        entry["added_after_rtl"] = True
     return entry, time.time() - start
 
 

@@ -54,7 +54,10 @@ FULL_TESTS := rate:+select=rate_even:+cases=build/cases:+min_tokens=340 \
               rate:+select=rate_skewed:+cases=build/cases:+min_tokens=340 \
               rate:+select=rate_lz77:+cases=build/cases:+min_tokens=340 \
               rate:+select=rate_dense:+cases=build/cases:+copies=3:+min_bytes=90 \
-              rate:+select=rate_alternating:+cases=build/cases:+min_bytes=90
+              rate:+select=rate_alternating:+cases=build/cases:+min_bytes=90 \
+              rate:+select=rate_sparse:+cases=build/cases:+min_tokens=340 \
+              rate:+select=rate_mixed:+cases=build/cases:+min_tokens=340 \
+              rate:+select=rate_small:+cases=build/cases:+min_tokens=340
 
 sim-full: $(BUILD)/top/tb_top
 	test -f $(ROOT)/build/cases/cases.list || { echo "sim-full: run make cases first"; false; }

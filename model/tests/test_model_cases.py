@@ -47,3 +47,12 @@ def test_large_cases_listed_with_hashes():
     for entry in large:
         assert entry["location"] == "build/cases"
         assert all(len(stream["sha256"]) == 64 for stream in entry["streams"])
+
+
+def test_cases_added_after_the_rtl_are_marked_and_listed_last():
+    with open(os.path.join(CASES, "manifest.json")) as handle:
+        entries = json.load(handle)["cases"]
+    marked = [index for index, entry in enumerate(entries) if entry.get("added_after_rtl")]
+    assert [entries[index]["name"] for index in marked] == ["rate_sparse", "rate_mixed", "rate_small"]
+    assert marked == list(range(len(entries) - len(marked), len(entries)))
+    assert all(not entries[index]["committed"] for index in marked)
