@@ -14,6 +14,7 @@ Module                    Contents
 ``model/synthetic.py``    seeded coefficient generator, made on demand for large images
 ``model/files.py``        expected-token file and table dump
 ``model/spec.py``         JSON description for ``encode``
+``model/link.py``         link frames and their length, CRC-32 and CRC-8, credit line, framer, transmitter and receiver rules, message-level scenarios
 ========================= ===============================================================
 
 Decoder
@@ -63,6 +64,7 @@ Command                                              Result
 ``python3 -m model gen-cases --out DIR [--large]``   case set, ``manifest.json``, ``cases.list`` and ``README`` in ``DIR``
 ``python3 -m model check-manifest DIR``              recomputes every SHA-256 and exits with 1 on a mismatch or a missing file
 ``python3 -m model tables CODESTREAM --out FILE``    table-port writes of the image's tables
+``python3 -m model case-load DIR CASE...``           tokens, clusters and link words of generated cases
 ==================================================== =========================================================
 
 ``check-manifest`` takes ``--manifest FILE`` to check against another manifest and ``--large`` to include the rate cases. It fails when it checks no file at all. The ``cases`` target of the top-level Makefile runs:
@@ -165,9 +167,15 @@ rate_lz77        2048x2048, 61% of values copied         955,704    4,087,756  1
 rate_dense       2048x2048, 3 planes                     6,818,224  12,327,444 4.425
 rate_alternating 2240x2240 and 792x792, 3 planes, in     18,354,300 33,180,573 4.425
                  the order 8.16, 1.02, 8.16, 1.02 MB
+rate_sparse      20 images of 1376x1008 and 1248x880, 3  83,280     1,164,960  0.572
+                 all-zero planes, added after the RTL
+rate_mixed       5 images of 768x512, 3 planes, a        395,688    1,663,438  1.903
+                 quarter dense, added after the RTL
+rate_small       64 images of 768x512, 3 sparse planes,  149,440    1,268,843  0.942
+                 added after the RTL
 ================ ======================================= ========== ========== ===============
 
-Generation of the whole set with ``--large`` from a clean folder took 3 min 13 s of wall time (437 s of processor time with ``MODEL_WORKERS=4``, peak 1.9 GB in one process) and writes 383 MB, most of it expected-token files. Decoding the 7.96 MB codestream alone takes 26 s in one process (0.58 million tokens a second, including the file) and 15 s with four workers.
+Generation of the original set with ``--large`` from a clean folder took 3 min 13 s of wall time (437 s of processor time with ``MODEL_WORKERS=4``, peak 1.9 GB in one process) and writes 383 MB, most of it expected-token files. Decoding the 7.96 MB codestream alone takes 26 s in one process (0.58 million tokens a second, including the file) and 15 s with four workers. With the three cases added after the RTL, ``make cases`` at f786a56 took 10 min 36 s with ``MODEL_WORKERS=3`` on a machine at a load of about 18, of which ``rate_sparse``, ``rate_mixed`` and ``rate_small`` took 47, 19 and 127 s, and its check passed on 562 files.
 
 Resolutions of the format note
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -38,7 +38,7 @@ Host bridge. The model drives ``rxf_n``, ``txe_n`` and the data pins 4 ns after 
 
 SDRAM. The model checks every command against the bank state and the part's assumed figures, in clock cycles as the SDRAM part gives them: ``tRCD`` 2, ``tRP`` 2, ``tRAS`` 5 (and 100 us at most), ``tRC`` 7, ``tWR`` 2, ``tRFC`` 7, ``tMRD`` 2, a refresh at least every 15.625 us, a WRITE at least ``CL + 2`` cycles after a READ, and the start-up sequence (200 us of NOP with ``cke`` high, PRECHARGE ALL, two or more REFRESH, LOAD MODE with burst length 1 and CAS latency 2 or 3). A READ of a word that was never written since the last initialization fails. When the controller drops ``cke`` (its pads do so in reset) the part stays initialized, as in power-down, but its contents count as lost, and the next PRECHARGE ALL must start a new initialization (without the start-up wait). An open bank stays open through it, and ``tRAS`` keeps running. Read data is valid from ``tAC`` (5.4 ns) after the edge ``CL - 1`` edges after the READ until ``tOH`` (2.5 ns) after the next edge, with 2.6 ns of pad and board delay on the clock and 0.45 ns on the data. Between those windows the pins carry ``0xDEADBEEF``, so a capture in the wrong cycle gives wrong tokens.
 
-Link receiver. Each of the 14 data pairs and the framing pair passes a board skew that the test sets (random within 400 ps either side by default), then a delay line. During training the model measures where each lane switches against the forwarded clock and sets its delay line so that all lanes switch with the clock. It then samples every bit half a bit after the clock edge, finds the word boundary from the framing pair, and takes each lane's bit slip (up to one bit) from the training pattern. After that it checks framing codes, the sync word's marker and CRC-8, each frame's CRC-32 and sequence number, drops copies of stored frames without a resend request, holds up to 16 frames, and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. It forgets its epoch when the forwarded clock stops for more than 1 us. A test can flip one bit in the next frames, drop credit messages, stop them for a time, or slow the rate at which the reconstruction chip frees its frames (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame, so back-pressure comes at random beats). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or the adoption of a new epoch.
+Link receiver. Each of the 14 data pairs and the framing pair passes a board skew that the test sets (random within 400 ps either side by default), then a delay line. During training the model measures where each lane switches against the forwarded clock and sets its delay line so that all lanes switch with the clock. It then samples every bit half a bit after the clock edge, finds the word boundary from the framing pair, and takes each lane's bit slip (up to one bit) from the training pattern. After that it checks framing codes, the sync word's marker and CRC-8, each frame's length against its header's token count, its CRC-32 and sequence number, drops copies of stored frames without a resend request, holds up to 16 frames, and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. It forgets its epoch when the forwarded clock stops for more than 1 us. A test can flip one bit in the next frames, drop credit messages, stop them for a time, or slow the rate at which the reconstruction chip frees its frames (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame, so back-pressure comes at random beats). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or the adoption of a new epoch.
 
 Flash. The model takes commands 0x03, 0x02, 0xD8, 0x06 and 0x05 in mode 0 on the clock that leaves through USRMCLK. A page program takes 20 us and a block erase 100 us, far below a real part's times, to keep runs short. Any program or erase that reaches the flash at an address below 0x400000 counts as a golden-region write and fails the run. So do commands while busy and program or erase without write enable.
 
@@ -100,9 +100,9 @@ Target          Command lines
 ``sim-short``   ``selftest``, then ``verilator --binary --timing -j 4 --timescale 1ps/1ps`` of ``tb_top`` and
                 ``sim/top/run_tests.sh build/sim/top/tb_top build/sim/top/logs sim/top/known_failures.txt``
                 with ``smoke cases flash host_protocol link_errors slots_busy resets ring_full``
-``sim-full``    the rate runs on ``build/cases`` (``make cases`` first): ``rate_even``, ``rate_skewed`` and
-                ``rate_lz77`` at 340 million tokens a second out, ``rate_dense`` three times over and
-                ``rate_alternating`` at 90 MB/s in
+``sim-full``    the rate runs on ``build/cases`` (``make cases`` first): ``rate_even``, ``rate_skewed``,
+                ``rate_lz77``, ``rate_sparse``, ``rate_mixed`` and ``rate_small`` at 340 million tokens a
+                second out, ``rate_dense`` three times over and ``rate_alternating`` at 90 MB/s in
 ``sim-icarus``  ``yosys read_slang ...; proc; opt_clean; write_verilog``, then ``iverilog -g2012`` of
                 ``sim/top/tb_icarus.sv`` and ``vvp``
 ``coverage``    ``tb_top`` built with ``--coverage-line``, the ``sim-short`` tests, ``verilator_coverage
@@ -110,6 +110,33 @@ Target          Command lines
 ``sim-netlist`` ``build/synth/diskos.json`` written as Verilog, built with Yosys's installed
                 ``ecp5/cells_sim.v`` (read in place) and our primitive models, test ``smoke``
 =============== ==============================================================================================
+
+Rate cases added after the RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three rate cases were added to the generated set after the RTL was written, for review rows 21 and 22. The manifest marks their entries ``added_after_rtl`` and lists them after the original set, whose entries did not change. ``make cases`` writes them with the others.
+
+- ``rate_sparse`` holds 20 images of all-zero planes, alternately 1376x1008 and 1248x880 in 3 planes. A full group plane is 256 tokens, the right edge groups 192, the bottom ones 224 and the corner group (12 by 14 blocks) 168.
+- ``rate_mixed`` holds 5 images of 768x512 in 3 planes, where a quarter of the group planes are dense at about 2 bits a token (as ``rate_even``) and the rest all-zero.
+- ``rate_small`` holds 64 images of 768x512 (24 groups) in 3 planes of sparse blocks, about 20,000 tokens and 25 to 36 clusters each.
+
+The figures below are derived from the generated cases by ``python3 -m model case-load build/cases rate_sparse rate_mixed rate_small`` at f786a56. They are not run results. Link words count every frame of every segment under the frame rule of the link section, and the link limit is 150 MHz times the tokens a word. The last two columns give the same with every frame sent as 32 words, as before the frame rule.
+
+=============== ======= ========== ================= ======== ========== ========== ========== ============ ============
+Case            Images  Tokens     Tokens an image   Bits a   Link words Tokens a   Link limit Tokens a     Limit, 32
+                                                     token                word       (M/s)      word, 32     (M/s)
+=============== ======= ========== ================= ======== ========== ========== ========== ============ ============
+``rate_sparse`` 20      1,164,960  51,480 or 65,016  0.572    454,230    2.565      384.7      2.029        304.4
+``rate_mixed``  5       1,663,438  280,318 to        1.903    636,992    2.611      391.7      2.478        371.7
+                                   367,619
+``rate_small``  64      1,268,843  19,509 to 20,172  0.942    492,156    2.578      386.7      2.150        322.6
+=============== ======= ========== ================= ======== ========== ========== ========== ============ ============
+
+A 256-token plane is three data frames and a last frame of 4 tokens, 3 x 32 + 4 = 100 words (2.56 tokens a word), against 128 words before. A 168-token plane is 2 x 32 + 2 = 66 words (2.55 tokens a word), against 96. The 340 million tokens a second need 2.27 tokens a word. The words leave out the framer's own time, which is one select, one read an entry, two cycles for the end entry and one publish a frame, so a 256-token plane takes the framer roughly 104 cycles for its 100 words.
+
+``rate_small`` is limited by the table builder, not the link. At 340 million tokens a second an image of 20,000 tokens lasts 59 us, while the builder takes up to about 71 us for 36 clusters (control part, table builder). This run is expected to miss 340 million tokens a second until the builder is faster.
+
+The full runs were not made. From the rate runs at d1c8a56, which took 52 to 73 s of wall time per million tokens, ``rate_sparse`` should take about 60 to 85 s, ``rate_mixed`` 90 to 120 s and ``rate_small`` 65 to 95 s, besides the build.
 
 With ``+plant`` the testbench changes the first expected token of the first image, and the run must then fail (``smoke +plant`` reports ``basic/0 segment 0: token 0 is 00000, expected 00001``).
 
@@ -131,7 +158,7 @@ Model self-tests
 Each model was checked on its own before the RTL existed.
 
 - ``sdram_selftest`` drives a legal start-up, writes and a read captured at ``CL + 2`` edges, and then one fault at a time (``tRCD`` with an unwritten read, ``tRAS``, READ to a closed bank, ACTIVE to an open bank with ``tRC`` and ``tRP``, a missed refresh), expecting exactly the number of errors each should give.
-- ``link_selftest`` runs a reference transmitter written from the link specification (training, sync, frames, replay, the grouped credit line, acknowledgement and credit time-outs) into the receiver with skews of up to 1.2 ns, frame corruption, dropped credit messages, slow draining and a credit stop that forces a retrain. Every segment must arrive exactly. With ``+plant`` one expected token is changed and the comparison fails.
+- ``link_selftest`` runs a reference transmitter written from the link specification (training, sync, frames of the header's length, replay, the grouped credit line, acknowledgement and credit time-outs) into the receiver with skews of up to 1.2 ns, last frames of 0 to 83 tokens back to back, frame corruption, dropped credit messages, slow draining and a credit stop that forces a retrain. Every segment must arrive exactly. With ``+plant`` one expected token is changed and the comparison fails. With ``+plant_long`` or ``+plant_short`` one last frame is sent a word longer or shorter than its header gives, with a good CRC, and the receiver reports it as misframed.
 - ``flash_selftest`` reads the golden region, erases, programs and reads back the upgrade slot, and expects a golden-region erase to be reported.
 - ``bridge_selftest`` runs the host model against a pin-level card port with random stalls on both flags and checks words in order and register replies.
 
