@@ -18,7 +18,13 @@ model:
 	./run_model.sh toggling-epoch $(MESSAGES) "acknowledgement outside the window" \
 	  's/^  EPOCH_MOD: 4;/  EPOCH_MOD: 2;/'
 	./run_model.sh no-slot-stall $(PIPELINE) "framer fills the slot being sent" \
-	  's/^  SLOT_STALL: true;/  SLOT_STALL: false;/; s/^  LAST_WORD: 3;/  LAST_WORD: 5;/'
+	  's/^  SLOT_STALL: true;/  SLOT_STALL: false;/; s/^  LAST_WORD: 3;/  LAST_WORD: 4;/; s/^  SHORT_LAST_WORD: 1;/  SHORT_LAST_WORD: 2;/'
+	./run_model.sh no-slot-stall-length $(PIPELINE) "frame length disagrees with its header" \
+	  's/^  SLOT_STALL: true;/  SLOT_STALL: false;/; s/^  LAST_WORD: 3;/  LAST_WORD: 6;/'
+	./run_model.sh fixed-length-receiver $(PIPELINE) "frame length disagrees with its header" \
+	  's/rx_last := other_length(w.last);/rx_last := LAST_WORD;/; s/rx_last := w.last;/rx_last := LAST_WORD;/'
+	./run_model.sh damaged-length-reached $(PIPELINE) "misframing reached" \
+	  's/assert rx_misaligned "frame length disagrees with its header";/assert !rx_misaligned "misframing reached";/'
 	./run_model.sh no-update-stall $(PIPELINE) "invariant \"window within the replay buffer\" failed" \
 	  's/^  UPDATE_STALL: true;/  UPDATE_STALL: false;/'
 	./run_model.sh no-timeouts $(MESSAGES) "deadlock" \

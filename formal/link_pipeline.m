@@ -9,9 +9,11 @@ const
   SLOTS: 2;             -- replay slots, 16 in the design
   RX_FRAMES: 2;         -- receiver buffer, 16 in the design
   FRAMES: 3;
-  LAST_WORD: 3;         -- header, two payload words, tail; 31 in the design
+  LAST_WORD: 3;         -- data frame: header, two payload words, tail; 31 in the design
+  SHORT_LAST_WORD: 1;   -- the last frame: header and tail, as 0 tokens in the design
   TRAIN_WORDS: 1;       -- 1,024 in the design
   CREDIT_DEPTH: 2;
+  DAMAGED_WORDS: 1;     -- words damaged on the line in one run; any number in link_messages
 
   -- stalls of the specification, all true in the design
   SLOT_STALL: true;     -- the framer never fills the slot that the sender reads
@@ -31,6 +33,7 @@ type
     kind: word_kind_t;
     seq: seq_t;
     ghost: ghost_t;
+    last: word_index_t;                   -- length from the header's token count
   end;
 
   credit_t: record
@@ -61,6 +64,7 @@ var
   made: count_t;
   payload: array [slot_t] of ghost_t;     -- replay block RAM
   meta: array [slot_t] of ghost_t;        -- header fields, distributed RAM
+  meta_last: array [slot_t] of word_index_t;
 
   -- SENDER
   sending: boolean;
@@ -80,12 +84,16 @@ var
   rx_header: ghost_t;
   rx_payload: ghost_t;
   rx_bad: boolean;
+  rx_word: word_index_t;
+  rx_last: word_index_t;
+  rx_misaligned: boolean;                 -- a damaged header may give a wrong length
 
   credit_count: 0..CREDIT_DEPTH;
   credits: array [0..CREDIT_DEPTH-1] of credit_t;
 
   -- CHECKER
   accepted: array [ghost_t] of boolean;
+  damaged: 0..DAMAGED_WORDS;
 
 function distance(from: seq_t; upto: seq_t): seq_t;
 begin
@@ -102,6 +110,24 @@ begin
   return distance(FIRST_SEQ, s);
 end;
 
+function frame_last(g: ghost_t): word_index_t;
+begin
+  if g = FRAMES - 1 then
+    return SHORT_LAST_WORD;
+  else
+    return LAST_WORD;
+  endif;
+end;
+
+function other_length(last: word_index_t): word_index_t;
+begin
+  if last = LAST_WORD then
+    return SHORT_LAST_WORD;
+  else
+    return LAST_WORD;
+  endif;
+end;
+
 procedure drop_credit();
 begin
   for j := 0 to CREDIT_DEPTH - 2 do
@@ -113,53 +139,91 @@ begin
   credit_count := credit_count - 1;
 end;
 
+procedure end_frame();
+begin
+  rx_in_frame := false;
+  undefine rx_seq;
+  undefine rx_header;
+  undefine rx_payload;
+  undefine rx_bad;
+  undefine rx_word;
+  undefine rx_last;
+end;
+
+-- The receiver sees only the framing codes, which tell a header from a body
+-- word, and counts body words up to the length in the header. A damaged
+-- header carries the other frame length. Words of the PAYLOAD and TAIL kinds
+-- are both body words; their kinds only serve the checks.
 procedure receive(w: word_t; corrupt: boolean);
 begin
   switch w.kind
-  case IDLE:
-  case SYNC:
-    if !corrupt & !rx_valid then
+  case IDLE, SYNC:
+    if rx_in_frame then
+      assert rx_misaligned "frame length disagrees with its header";
+      resend := true;
+      end_frame();
+    endif;
+    rx_misaligned := false;
+    if w.kind = SYNC & !corrupt & !rx_valid then
       rx_valid := true;
       expected := w.seq;
       resend := false;
     endif;
   case HEADER:
     assert rx_valid "frame before the first sync word";
-    assert !rx_in_frame "header inside a frame";
+    if rx_in_frame then
+      assert rx_misaligned "frame length disagrees with its header";
+      resend := true;
+      end_frame();
+    endif;
     rx_in_frame := true;
     rx_seq := w.seq;
     rx_header := w.ghost;
     rx_bad := corrupt;
-  case PAYLOAD:
-    assert rx_in_frame "payload outside a frame";
-    if !isundefined(rx_payload) then
-      assert rx_payload = w.ghost "frame mixes the contents of two frames";
+    rx_word := 0;
+    rx_misaligned := corrupt;
+    if corrupt then
+      rx_last := other_length(w.last);
+    else
+      rx_last := w.last;
     endif;
-    rx_payload := w.ghost;
-    rx_bad := rx_bad | corrupt;
-  case TAIL:
-    assert rx_in_frame "tail outside a frame";
-    if rx_bad | corrupt then
-      resend := true;
-    elsif rx_seq = expected then
-      assert rx_count < RX_FRAMES "frame arrived to a full receiver buffer";
-      assert rx_header = rx_payload "frame mixes the contents of two frames";
-      assert rx_header = ghost_of(rx_seq) "frame content does not match its number";
-      assert !accepted[rx_header] "frame accepted twice";
-      assert forall h: ghost_t do h < rx_header -> accepted[h] endforall "frame skipped";
-      accepted[rx_header] := true;
-      rx_buffer[rx_count] := rx_header;
-      rx_count := rx_count + 1;
-      expected := next(expected);
-      resend := false;
-    elsif distance(rx_seq, expected) > SLOTS then
-      resend := true;
+  case PAYLOAD, TAIL:
+    if !rx_in_frame then
+      assert rx_misaligned "frame length disagrees with its header";
+    else
+      rx_word := rx_word + 1;
+      if (w.kind = TAIL & rx_word < rx_last) | (w.kind = PAYLOAD & rx_word = rx_last) then
+        -- The CRC is checked at the wrong word, so the frame is bad.
+        assert rx_misaligned "frame length disagrees with its header";
+        rx_bad := true;
+      endif;
+      if w.kind = PAYLOAD then
+        if !isundefined(rx_payload) then
+          assert rx_bad | rx_payload = w.ghost "frame mixes the contents of two frames";
+        endif;
+        rx_payload := w.ghost;
+      endif;
+      rx_bad := rx_bad | corrupt;
+      if rx_word = rx_last then
+        if rx_bad then
+          resend := true;
+        elsif rx_seq = expected then
+          assert rx_count < RX_FRAMES "frame arrived to a full receiver buffer";
+          assert isundefined(rx_payload) | rx_header = rx_payload "frame mixes the contents of two frames";
+          assert rx_header = ghost_of(rx_seq) "frame content does not match its number";
+          assert !accepted[rx_header] "frame accepted twice";
+          assert forall h: ghost_t do h < rx_header -> accepted[h] endforall "frame skipped";
+          accepted[rx_header] := true;
+          rx_buffer[rx_count] := rx_header;
+          rx_count := rx_count + 1;
+          expected := next(expected);
+          resend := false;
+        elsif distance(rx_seq, expected) > SLOTS then
+          resend := true;
+        endif;
+        end_frame();
+      endif;
     endif;
-    rx_in_frame := false;
-    undefine rx_seq;
-    undefine rx_header;
-    undefine rx_payload;
-    undefine rx_bad;
   endswitch;
 end;
 
@@ -184,6 +248,7 @@ begin
   made := 0;
   undefine payload;
   undefine meta;
+  undefine meta_last;
 
   sending := false;
   word_index := 0;
@@ -192,6 +257,7 @@ begin
   line.kind := IDLE;
   undefine line.seq;
   undefine line.ghost;
+  undefine line.last;
 
   rx_valid := false;
   undefine expected;
@@ -203,6 +269,9 @@ begin
   undefine rx_header;
   undefine rx_payload;
   undefine rx_bad;
+  undefine rx_word;
+  undefine rx_last;
+  rx_misaligned := false;
 
   credit_count := 0;
   undefine credits;
@@ -210,6 +279,7 @@ begin
   for g: ghost_t do
     accepted[g] := false;
   endfor;
+  damaged := 0;
 end;
 
 ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
@@ -221,7 +291,7 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
     & (credit_event != 0 -> credit_count > 0)
     & (credit_event = 1 -> !staged)
     & (message -> rx_valid)
-    & (corrupt -> line.kind != IDLE)
+    & (corrupt -> line.kind != IDLE & damaged < DAMAGED_WORDS)
     & (ack_timeout -> tx_state = RUN & ack_seq != top_seq)
     & (credit_timeout -> tx_state != TRAIN)
     & (deliver -> rx_count > 0)
@@ -235,10 +305,14 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
       fill_slot: slot_t;
       filling: boolean;
       w: word_t;
+      last: word_index_t;
       room_next: boolean;
       build_next: seq_t;
   begin
     -- RECEIVER
+    if corrupt then
+      damaged := damaged + 1;
+    endif;
     receive(line, corrupt);
     if deliver then
       for i := 0 to RX_FRAMES - 2 do
@@ -315,7 +389,14 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
     endif;
 
     -- SENDER DECISION, reads send_seq and the credit limit
-    frame_end := !sending | word_index = LAST_WORD;
+    -- The frame length is read from the slot's header fields in every word,
+    -- as the sender reads them, so only the slot stall keeps it fixed.
+    frame_end := true;
+    undefine last;
+    if sending then
+      last := meta_last[frame_slot];
+      frame_end := word_index >= last;
+    endif;
     start := frame_end & tx_state = RUN & !credit_timeout
       & send_seq != build_seq & limit_valid
       & distance(send_seq, credit_limit) >= 1
@@ -330,13 +411,15 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
     endif;
 
     -- SENDER OUTPUT
+    undefine w.last;
     if sending then
       w.seq := frame_seq;
       if word_index = 0 then
         w.kind := HEADER;
         w.ghost := meta[frame_slot];
-      elsif word_index < LAST_WORD then
-        assert !(filling & fill_slot = frame_slot) "framer fills the slot being sent";
+        w.last := last;
+      elsif word_index < last then
+        assert !(filling & frame_last(made) > 1 & fill_slot = frame_slot) "framer fills the slot being sent";
         w.kind := PAYLOAD;
         w.ghost := payload[frame_slot];
       else
@@ -372,7 +455,7 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
         top_seq := next(top_seq);
       endif;
       new_send := next(send_seq);
-    elsif sending & word_index = LAST_WORD then
+    elsif frame_end & sending then
       sending := false;
       word_index := 0;
       undefine frame_seq;
@@ -411,11 +494,14 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
       endif;
     case FILL:
       if filling then
-        payload[framer_slot] := made;
+        if frame_last(made) > 1 then
+          payload[framer_slot] := made;
+        endif;
         framer_phase := PUBLISH;
       endif;
     case PUBLISH:
       meta[framer_slot] := made;
+      meta_last[framer_slot] := frame_last(made);
       made := made + 1;
       build_seq := next(build_seq);
       framer_phase := FRAMER_IDLE;
