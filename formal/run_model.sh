@@ -10,6 +10,10 @@ out=${BUILD:-../build/link/formal}
 threads=${THREADS:-4}
 limit=${LIMIT:-300}
 
+# A failing variant runs on one thread, so that its search order, and with it
+# the first error found, is the same in every run.
+[ "$verdict" = pass ] || threads=1
+
 mkdir -p "$out"
 sed -e "$edit" "$model" > "$out/$name.m" || exit 1
 rumur --threads "$threads" "$out/$name.m" -o "$out/$name.c" || exit 1
