@@ -44,7 +44,8 @@ $(BUILD)/top/tb_top: $(RTL) $(TB_SOURCES)
 	$(VERILATOR) --Mdir $(BUILD)/top/obj --top-module tb_top $(PRIMITIVES) $(MODELS) $(RTL) $(TESTBENCH) \
 		-o $@ > $(BUILD)/top/build.log 2>&1 || (grep -A4 %Error $(BUILD)/top/build.log | head -40; false)
 
-SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets ring_full
+SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets ring_full retire_window \
+               sdram_reset_long
 
 sim-short: selftest $(BUILD)/top/tb_top
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/top/logs sim/top/known_failures.txt $(SHORT_TESTS)

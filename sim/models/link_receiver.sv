@@ -21,6 +21,7 @@ module link_receiver #(
     int      corrupt_frames;         // flip one bit in each of the next frames
     int      drop_messages;          // skip the next credit messages
     realtime credit_stop_until;      // send no credit message before this time
+    realtime ack_hold_until;         // repeat the message of the hold's start before this time
     bit      verbose;
 
     // RESULTS
@@ -46,6 +47,7 @@ module link_receiver #(
         corrupt_frames = 0;
         drop_messages = 0;
         credit_stop_until = 0;
+        ack_hold_until = 0;
         verbose = 0;
         tokens_received = 0;
         frames_good = 0;
@@ -505,12 +507,25 @@ module link_receiver #(
 
     // CREDIT MESSAGES
     // Ten groups of a 0 bit and three data bits, one message every 46 bits.
+    // A held acknowledgement repeats the last message before the hold, so
+    // the credit timeout never fires, the credit limit stays put and frames
+    // taken meanwhile wait unacknowledged. A new epoch ends the hold.
+    logic [29:0] held_message;
+    bit          holding = 0;
+
     initial begin
         credit_pad = 1'b1;
         forever begin
             logic [29:0] message;
             bit          send;
             message = credit_message(expected_seq, 5'(HOLD_FRAMES - held), resend, epoch);
+            if ($realtime < ack_hold_until && (!holding || held_message[21:14] == epoch)) begin
+                if (!holding)
+                    held_message = message;
+                holding = 1;
+                message = held_message;
+            end else
+                holding = 0;
             send = $realtime >= credit_stop_until && epoch_valid;
             if (send && drop_messages > 0) begin
                 drop_messages--;

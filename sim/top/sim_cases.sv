@@ -17,6 +17,7 @@ package sim_cases;
         int          turns;
         logic [19:0] tokens [$];
         bit          seen;
+        bit          whole;            // arrived with every token, not aborted
     endclass
 
     class expected_image;
@@ -195,6 +196,7 @@ package sim_cases;
                 image.link_number = record.image;
             end
             segment.seen = 1;
+            segment.whole = !record.aborted && record.result != 3 && record.tokens.size() == segment.tokens.size();
             image.received++;
 
             if (record.aborted || record.result == 3) begin
@@ -235,6 +237,47 @@ package sim_cases;
                 if (!image.segments[s].seen && same_position(image.segments[s], record))
                     return image.segments[s];
             return null;
+        endfunction
+
+        // DONE ENTRIES
+        // A done entry without the aborted bit promises that the receiver
+        // holds every segment of the image whole. Images that the testbench
+        // did not send as expected images are not known here.
+        int done_checked = 0;
+
+        function expected_image find(input logic [15:0] host_number);
+            for (int i = pending.size() - 1; i >= 0; i--)
+                if (16'(pending[i].host_number) == host_number)
+                    return pending[i];
+            return null;
+        endfunction
+
+        function void check_done(input logic [31:0] state, input logic [31:0] mask);
+            expected_image image;
+            int missing;
+            if (state[18:16] != 3'd4 || mask[14])
+                return;
+            image = find(state[15:0]);
+            if (image == null)
+                return;
+            done_checked++;
+            missing = 0;
+            foreach (image.segments[s])
+                if (!image.segments[s].whole)
+                    missing++;
+            if (missing > 0)
+                fail($sformatf("%s: log shows done with mask %04x while %0d of %0d segments are not whole at the receiver",
+                               image.name, mask[15:0], missing, image.segments.size()));
+        endfunction
+
+        function int segment_errors();
+            int count;
+            count = 0;
+            foreach (pending[i])
+                foreach (pending[i].segments[s])
+                    if (pending[i].segments[s].result == 1 || pending[i].segments[s].result == 2)
+                        count++;
+            return count;
         endfunction
 
         function bit complete(input expected_image image);

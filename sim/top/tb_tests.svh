@@ -20,6 +20,8 @@
             "host_protocol":    test_host_protocol();
             "ring_full":        test_ring_full();
             "resets":           test_resets();
+            "retire_window":    test_retire_window();
+            "sdram_reset_long": test_sdram_reset_long();
             "flash":            test_flash();
             "smoke":            test_cases("basic,single_symbol");
             "rate":             test_rate(selection);
@@ -38,7 +40,30 @@
             end
     endtask
 
+    // REGISTER VALUES
+    task automatic expect_register(input logic [11:0] address, input string name, input longint expected);
+        logic [31:0] value;
+        read_register(address, value);
+        if (value != 32'(expected))
+            fail($sformatf("%s reads %0d, expected %0d", name, value, 32'(expected)));
+    endtask
+
+    // The link counters against what the receiver saw. Every new frame is
+    // taken once, and every other frame on the line is a resend that the
+    // receiver dropped or took as a copy. Each training ends in one sync word,
+    // and the first training follows the reset rather than a credit timeout.
+    task automatic expect_link_counters();
+        longint offset;
+        offset = fault == "register" ? 1 : 0;
+        expect_register(TOKENS_SENT, "TOKENS_SENT", receiver.tokens_received + offset);
+        expect_register(FRAMES_RESENT, "FRAMES_RESENT", receiver.frames_dropped + receiver.frames_copied);
+        expect_register(RETRAINS, "RETRAINS", receiver.syncs_seen - 1);
+        $display("tb_top: link counters against %0d tokens, %0d frames resent, %0d retrains", receiver.tokens_received,
+                 receiver.frames_dropped + receiver.frames_copied, receiver.syncs_seen - 1);
+    endtask
+
     task automatic test_cases(input string selection);
+        logic [31:0] value;
         read_case_list(selection);
         host.read_stall_percent = 10;
         host.write_stall_percent = 30;
@@ -47,6 +72,32 @@
         host.wait_sent(5ms);
         wait_images(20ms);
         check_logs();
+
+        // Counters with every image retired and the link quiet
+        #20us;
+        expect_register(SEGMENT_ERRORS, "SEGMENT_ERRORS", board.segment_errors() + (fault == "segment_errors"));
+        expect_register(IMAGES_STARTED, "IMAGES_STARTED", board.pending.size());
+        expect_register(IMAGES_STORED, "IMAGES_STORED", board.pending.size());
+        expect_register(IMAGES_DECODED, "IMAGES_DECODED", board.pending.size());
+        expect_register(IMAGES_REFUSED, "IMAGES_REFUSED", 0);
+        expect_register(IMAGES_ABORTED, "IMAGES_ABORTED", 0);
+        expect_register(BAD_WORDS, "BAD_WORDS", 0);
+        expect_register(PACKET_TIMEOUTS, "PACKET_TIMEOUTS", 0);
+        expect_register(PROTECTED_REFUSED, "PROTECTED_REFUSED", 0);
+        expect_register(FLASH_REFUSED, "FLASH_REFUSED", 0);
+        expect_register(REPLIES_DROPPED, "REPLIES_DROPPED", 0);
+        expect_link_counters();
+        expect_register(NEXT_IMAGE, "NEXT_IMAGE", next_host_number);
+        expect_register(FREE_SPACE, "FREE_SPACE", 32'h0200_0000);
+        expect_register(CONTROL, "CONTROL", LINK_ENABLE);
+        read_register(PORT_STATUS, value);
+        if (value[8:0] != 9'h001)
+            fail($sformatf("PORT_STATUS %08x with the card idle, expected only bit 0", value));
+        read_register(VERSION, value);
+        if (value[23:16] != 8'h00)
+            fail($sformatf("VERSION %08x: the shipping build reads bits 23:16 as zero", value));
+        $display("tb_top: %0d segment errors, %0d tokens sent, %0d done entries checked", board.segment_errors(),
+                 receiver.tokens_received, board.done_checked);
     endtask
 
     // ALL SLOTS BUSY
@@ -93,6 +144,8 @@
         read_register(RETRAINS, value);
         if (value == 0)
             fail("credit stop caused no retrain");
+        #20us;
+        expect_link_counters();
 
         // Link reset alone in mid-traffic; the images then in flight may be cut.
         // The images after it are other cases, so that no segment of theirs
@@ -195,9 +248,18 @@
         send_image(listed[0].codestream, listed[0].tokens, "after bad words", 0, image);
         host.wait_sent();
         wait_images(2ms);
-        read_register(BAD_WORDS, value);
-        if (value < 2)
-            fail($sformatf("BAD_WORDS reads %0d", value));
+        expect_register(BAD_WORDS, "BAD_WORDS", 2);
+
+        // A protected write without the key is refused and changes nothing.
+        host.register_write(CONTROL, 32'h0);
+        read_register(PORT_STATUS, value);
+        if (!value[3])
+            fail($sformatf("PORT_STATUS %08x shows no refused protected write", value));
+        expect_register(PROTECTED_REFUSED, "PROTECTED_REFUSED", 1);
+        expect_register(CONTROL, "CONTROL", LINK_ENABLE);
+        expect_register(PACKET_TIMEOUTS, "PACKET_TIMEOUTS", 1);
+        expect_register(IMAGES_ABORTED, "IMAGES_ABORTED", 3);
+        expect_register(IMAGES_STARTED, "IMAGES_STARTED", next_host_number);
         check_logs();
     endtask
 
@@ -266,23 +328,40 @@
     // cases, so that no segment of the later ones is taken for a cut one.
     listed_t after_reset [$];
 
-    task automatic reset_round(input int bit_index, input realtime delay, input string what);
+    // A round ends only when the log shows its later images done, because
+    // an image retires on the link's acknowledgement, after its last token
+    // has reached the receiver, and the next round's reset must not cut it.
+    task automatic reset_round(input int bit_index, input realtime delay, input string what,
+                               input realtime length = 3us);
         expected_image image;
+        expected_image later [$];
+        expected_image cut [$];
         logic [31:0] value;
-        foreach (listed[i])
+        foreach (listed[i]) begin
             send_image(listed[i].codestream, listed[i].tokens, {listed[i].name, " at ", what}, 1, image);
+            cut.push_back(image);
+        end
         #(delay);
-        domain_reset(bit_index, 3us);
+        domain_reset(bit_index, length);
         do begin
             #10us;
             read_register(PORT_STATUS, value);
         end while (!value[0]);
         #100us;
-        foreach (after_reset[i])
+        foreach (after_reset[i]) begin
             send_image(after_reset[i].codestream, after_reset[i].tokens, {after_reset[i].name, " after ", what}, 0,
                        image);
+            later.push_back(image);
+        end
         host.wait_sent();
         wait_images(10ms);
+        foreach (later[i])
+            check_log(later[i]);
+
+        // Every frame of a cut image has left by now. Its link number is
+        // freed, so that a later image with that number is not taken for it.
+        foreach (cut[i])
+            cut[i].link_number = -2;
     endtask
 
     task automatic test_resets();
@@ -312,6 +391,136 @@
         reset_round(1, 10us, "sdram reset");
         reset_round(3, 20us, "link reset");
         reset_round(0, 1us, "bridge reset");
+        check_logs();
+    endtask
+
+    // An SDRAM reset held ten times past the part's tRAS maximum, which must
+    // find a row open to show anything. It is a test of its own to keep each
+    // run of the short set short.
+    task automatic test_sdram_reset_long();
+        read_case_list("groups_35,all_clusters");
+        after_reset = listed;
+        listed.delete();
+        read_case_list("dense_split,groups_24");
+        start_card();
+        reset_round(1, 10us, "1 ms sdram reset", 1ms);
+        if (rows_open_at_sdram_reset == 0)
+            fail("no SDRAM row was open when the 1 ms reset came");
+        check_logs();
+    endtask
+
+    // RETIRE WINDOW
+    // The receiver holds its acknowledgements while small images decode, so
+    // each image ends its segments in the engines and then waits for the
+    // acknowledgement of its last frames, some of them held at the receiver
+    // and some still in the replay buffer or a ring. A reset of one domain
+    // there must report each such image aborted, and later images decode.
+    function automatic bit aborted_entry(input logic [31:0] state, input logic [31:0] mask);
+        return log_state(state) == STATE_ABORTED || (log_state(state) == STATE_DONE && mask[14]);
+    endfunction
+
+    task automatic retire_window_round(input listed_t window_cases [$], input int bit_index, input string what);
+        expected_image image;
+        expected_image window [$];
+        expected_image later [$];
+        logic [31:0] state;
+        logic [31:0] mask;
+        realtime start;
+        int opened;
+        int whole;
+        bit early;
+
+        if (fault != "no_hold")
+            receiver.ack_hold_until = $realtime + 1s;
+        foreach (window_cases[i]) begin
+            send_image(window_cases[i].codestream, window_cases[i].tokens,
+                       {window_cases[i].name, " in the window of the ", what}, 1, image);
+            window.push_back(image);
+        end
+        host.wait_sent();
+
+        // Every image opened, every slot idle and no image reported
+        start = $realtime;
+        early = 0;
+        do begin
+            #10us;
+            opened = 0;
+            foreach (window[i]) begin
+                read_register(LOG_STATE + 12'(2 * (window[i].host_number % 256)), state);
+                if (log_state(state) == 3)
+                    opened++;
+                else if (log_state(state) >= STATE_DONE) begin
+                    fail($sformatf("%s: log state %0d with its acknowledgements held", window[i].name,
+                                   log_state(state)));
+                    early = 1;
+                end
+            end
+        end while ((opened < window.size() || slots_busy_now != 0) && !early && $realtime - start < 500us);
+        whole = 0;
+        foreach (window[i])
+            whole += board.complete(window[i]);
+        $display("tb_top: %0d of %0d images opened, %0d whole at the receiver, before the %s at %0t", opened,
+                 window.size(), whole, what, $realtime);
+        if (opened < window.size() || slots_busy_now != 0)
+            fail($sformatf("images not in the retire window before the %s", what));
+        if (whole == 0 || whole == window.size())
+            fail($sformatf("%0d of %0d window images whole at the receiver, so one of the two kinds is missing",
+                           whole, window.size()));
+
+        if (fault != "no_reset")
+            domain_reset(bit_index, 3us);
+        do begin
+            #10us;
+            read_register(PORT_STATUS, state);
+        end while (!state[0]);
+        receiver.ack_hold_until = 0;
+
+        foreach (window[i]) begin
+            start = $realtime;
+            do begin
+                read_register(LOG_STATE + 12'(2 * (window[i].host_number % 256)), state);
+                if (log_state(state) >= STATE_DONE || $realtime - start > 500us)
+                    break;
+                #5us;
+            end while (1);
+            read_register(LOG_STATE + 12'(2 * (window[i].host_number % 256)) + 12'd1, mask);
+            $display("tb_top: %s: log state %0d mask %04x, %0d of %0d segments at the receiver", window[i].name,
+                     log_state(state), mask[15:0], window[i].received, window[i].segments.size());
+            if (!aborted_entry(state, mask))
+                fail($sformatf("%s: log state %0d mask %04x, aborted expected", window[i].name, log_state(state),
+                               mask[15:0]));
+        end
+
+        foreach (after_reset[i]) begin
+            send_image(after_reset[i].codestream, after_reset[i].tokens, {after_reset[i].name, " after the ", what},
+                       0, image);
+            later.push_back(image);
+        end
+        host.wait_sent();
+        wait_images(5ms);
+        foreach (later[i])
+            check_log(later[i]);
+
+        // Frames of the window images still held are all out by now, so
+        // their link numbers are free for the next round.
+        foreach (window[i])
+            window[i].link_number = -2;
+    endtask
+
+    task automatic test_retire_window();
+        listed_t window_cases [$];
+        read_case_list("groups_24,basic");
+        after_reset = listed;
+        listed.delete();
+        read_case_list("value_extremes,single_symbol");
+        for (int i = 0; i < 5; i++)
+            window_cases.push_back(listed[i]);
+        window_cases.push_back(listed[listed.size() - 1]);
+        start_card();
+
+        retire_window_round(window_cases, 3, "link reset");
+        retire_window_round(window_cases, 2, "engine reset");
+        retire_window_round(window_cases, 1, "sdram reset");
         check_logs();
     endtask
 

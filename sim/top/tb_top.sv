@@ -6,20 +6,26 @@ module tb_top;
 
     // REGISTERS
     localparam logic [11:0] IDENT            = 12'h000;
+    localparam logic [11:0] VERSION          = 12'h001;
     localparam logic [11:0] CONTROL          = 12'h002;
     localparam logic [11:0] KEY              = 12'h003;
     localparam logic [11:0] PORT_STATUS      = 12'h004;
     localparam logic [11:0] NEXT_IMAGE       = 12'h005;
     localparam logic [11:0] FREE_SPACE       = 12'h006;
     localparam logic [11:0] IMAGES_STARTED   = 12'h010;
+    localparam logic [11:0] IMAGES_STORED    = 12'h011;
     localparam logic [11:0] IMAGES_DECODED   = 12'h012;
     localparam logic [11:0] IMAGES_REFUSED   = 12'h013;
     localparam logic [11:0] IMAGES_ABORTED   = 12'h014;
     localparam logic [11:0] BAD_WORDS        = 12'h015;
     localparam logic [11:0] PACKET_TIMEOUTS  = 12'h016;
+    localparam logic [11:0] PROTECTED_REFUSED = 12'h017;
     localparam logic [11:0] FLASH_REFUSED    = 12'h018;
+    localparam logic [11:0] REPLIES_DROPPED  = 12'h019;
     localparam logic [11:0] TOKENS_SENT      = 12'h020;
+    localparam logic [11:0] FRAMES_RESENT    = 12'h021;
     localparam logic [11:0] RETRAINS         = 12'h022;
+    localparam logic [11:0] SEGMENT_ERRORS   = 12'h023;
     localparam logic [11:0] FLASH_ADDRESS    = 12'h030;
     localparam logic [11:0] FLASH_COMMAND    = 12'h031;
     localparam logic [11:0] FLASH_BUFFER     = 12'h100;
@@ -122,9 +128,23 @@ module tb_top;
     endfunction
 
     // Received segments go to the scoreboard as they arrive.
+    // +fault=unreceived loses the first one, to show the done check failing.
+    string fault;
+    bit    lose_next_segment;
+
+    initial begin
+        if (!$value$plusargs("fault=%s", fault))
+            fault = "";
+        lose_next_segment = fault == "unreceived";
+    end
+
     always @(posedge bridge_clk)
         while (receiver.finished.size() > 0)
-            board.take(receiver.finished.pop_front());
+            if (lose_next_segment) begin
+                void'(receiver.finished.pop_front());
+                lose_next_segment = 0;
+            end else
+                board.take(receiver.finished.pop_front());
 
     // WATCHDOG
     // Work is pending while an image lacks segments or the host has words
@@ -156,15 +176,41 @@ module tb_top;
             fail("SDRAM command while the SDRAM domain is in reset");
 `endif
 
+    // ROWS OPEN THROUGH A RESET
+    // The model checks the tRAS maximum only at a PRECHARGE. This one also
+    // catches a row that stays open past it while the part sees nothing.
+    realtime ras_limit = 100us;
+    int      rows_open_at_sdram_reset = 0;
+
+`ifndef NETLIST
+    initial if (fault == "ras")
+        ras_limit = 2us;
+
+    always @(posedge dut.sdram_reset)
+        rows_open_at_sdram_reset += $countones(memory.bank_open);
+`endif
+
+    realtime ras_reported [4] = '{default: -1};
+
+    always @(posedge sdram_clk)
+        for (int b = 0; b < 4; b++)
+            if (memory.bank_open[b] && $realtime - memory.active_time[b] > ras_limit
+                    && ras_reported[b] != memory.active_time[b]) begin
+                fail($sformatf("bank %0d row open for over %0t", b, ras_limit));
+                ras_reported[b] = memory.active_time[b];
+            end
+
     // SLOT OCCUPANCY
     // The most engine slots that held a segment at once, from the engines'
     // own busy flags, so a test can show that all 24 were in use together.
     int most_slots_busy = 0;
+    int slots_busy_now = 0;
 
 `ifndef NETLIST
     always @(posedge dut.engine_clock) begin
         int busy;
         busy = $countones(dut.core.slot_busy);
+        slots_busy_now = busy;
         if (busy > most_slots_busy)
             most_slots_busy = busy;
     end
@@ -226,8 +272,15 @@ module tb_top;
     end
 
     // REGISTER ACCESS
+    // Every read of a done log entry also reads its mask and puts both to
+    // the scoreboard. The mask is read second, because it can only gain bits.
     task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+        logic [31:0] mask;
         host.register_read(address, value);
+        if (address >= LOG_STATE && address < LOG_STATE + 12'h200 && !address[0] && value[18:16] == 3'd4) begin
+            host.register_read(address + 12'd1, mask);
+            board.check_done(value, mask);
+        end
     endtask
 
     task automatic write_protected(input logic [11:0] address, input logic [31:0] value);
@@ -442,19 +495,19 @@ module tb_top;
         end
         read_register(TOKENS_SENT, value);
         $display("tb_top: TOKENS_SENT %0d", value);
-        // From two images before the first incomplete one, eight images
+        // From two images before the first incomplete one, up to 40 images
         first = board.pending.size();
         foreach (board.pending[i])
             if (!board.complete(board.pending[i]) && i < first)
                 first = i;
         first = first > 2 ? first - 2 : 0;
-        for (int i = first; i < board.pending.size() && i < first + 8; i++) begin
+        for (int i = first; i < board.pending.size() && i < first + 40; i++) begin
             logic [31:0] state;
             read_register(LOG_STATE + 12'(2 * (board.pending[i].host_number % 256)), state);
             read_register(LOG_STATE + 12'(2 * (board.pending[i].host_number % 256)) + 12'd1, value);
-            $display("tb_top: %s: image %0d, log state %0d, flags %b, mask %04x, %0d of %0d segments",
+            $display("tb_top: %s: image %0d, log state %0d, flags %b, mask %04x, %0d of %0d segments, link number %0d",
                      board.pending[i].name, state[15:0], log_state(state), state[21:19], value[15:0],
-                     board.pending[i].received, board.pending[i].segments.size());
+                     board.pending[i].received, board.pending[i].segments.size(), board.pending[i].link_number);
         end
     endtask
 
