@@ -230,36 +230,42 @@ Model              Contents                                                     
                    two resets, each a link-domain reset or a configuration            epoch modulo 4, 2 words and
                                                                                       2 messages in flight
 ``link_pipeline``  one rule firing per link cycle: framer fill and publish with the   2 slots, 2 receiver frames, 3 frames
-                   registered free-slot test, sender with back-to-back frames,        of 4 words, numbers modulo 6 from 4,
-                   messages checked a cycle before they are applied, sequence         1 training word
-                   update, timeouts, word-by-word receiver with damaged words
+                   registered free-slot test, sender with back-to-back frames and     (two data frames of 4 words and a
+                   the frame length read from the slot, messages checked a cycle      last frame of 2), numbers modulo 6
+                   before they are applied, sequence update, timeouts, word-by-word   from 4, 1 training word, 1 damaged
+                   receiver that counts to the header's length, a damaged word        word
 ================== ================================================================== =====================================
 
 The numbers start just below the wrap, so both models cross it. Each keeps the number space larger than the replay window plus the receiver buffer, as 256 is larger than 32 in the design. What the models leave out:
 
 - Time. Timeouts fire at any moment, which covers early ones, and faults are applied as a word or message arrives.
-- In the message model a frame is one message. The framer, gearbox and ring reads are not modelled.
-- The pipeline model has no resets and no epochs, which the message model covers. Its framer fills a frame in one cycle after a ring wait of any length, and its frames are four words long. The slot stall variant needs six-word frames to fail, because the registered free-slot test starts the framer a cycle later than the acknowledgement; with six-word frames the main run also passes, but it takes more than five minutes (815,351 states), so ``make model`` runs four-word frames.
+- In the message model a frame is one message, so the frame length does not enter it. A damaged token count or framing code costs the receiver the frame it hits and at most the one before, which the message model covers by damaging or losing any frame. The framer, gearbox and ring reads are not modelled.
+- The pipeline model has no resets and no epochs, which the message model covers. Its framer fills a frame in one cycle after a ring wait of any length. Its data frames are four words long and its last frame two, the shortest frame (0 tokens). A damaged header carries the other length, and only one word is damaged in a run. With any number of damaged words the main run took 328 s (674,966 states), over the five-minute limit.
+- The slot stall variants need longer frames to fail, because the registered free-slot test starts the framer a cycle later than the acknowledgement and the header fields are written a cycle after the payload. A payload fill of the slot being sent shows with five-word data frames and a three-word last frame. A two-word last frame put into the slot, which changes the length that the sender reads, shows with seven-word data frames.
 - The framer's registered ring choice is not modelled; ring data arrives at any time.
 
-Each variant below changes one rule and must give the error shown. The first four are the rules that the specification settles, the next two the stalls, and the last two show that the deadlock and progress checks do fail.
+Each variant below changes one rule and must give the error shown. The first four are the rules that the specification settles and the next three the stalls. ``fixed-length-receiver`` shows the receiver's frame length rule, ``damaged-length-reached`` that a damaged token count reaches the receiver's misframing paths, and the last two that the deadlock and progress checks do fail.
 
-======================== ================================================ ==========================================
-Variant                  Change                                           Error
-======================== ================================================ ==========================================
-``sync-takes-next``      receiver takes every sync word, number top_seq   frame freed before the receiver accepted it
-``sync-takes-oldest``    receiver takes every sync word, number ack_seq   frame accepted twice
-``no-epoch-echo``        transmitter uses messages of another epoch       acknowledgement outside the window
-``toggling-epoch``       epoch of one bit                                 acknowledgement outside the window
-``no-slot-stall``        framer may fill the slot being sent (6-word      framer fills the slot being sent
-                         frames)
-``no-update-stall``      frame may start while send_seq is written        window invariant
-``no-timeouts``          no acknowledgement or credit timeout             deadlock
-``no-running-timeouts``  no acknowledgement timeout, no retrain while     liveness
-                         running
-======================== ================================================ ==========================================
+============================ ================================================ ==========================================
+Variant                      Change                                           Error
+============================ ================================================ ==========================================
+``sync-takes-next``          receiver takes every sync word, number top_seq   frame freed before the receiver accepted it
+``sync-takes-oldest``        receiver takes every sync word, number ack_seq   frame accepted twice
+``no-epoch-echo``            transmitter uses messages of another epoch       acknowledgement outside the window
+``toggling-epoch``           epoch of one bit                                 acknowledgement outside the window
+``no-slot-stall``            framer may fill the slot being sent (5-word      framer fills the slot being sent
+                             data frames, 3-word last frame)
+``no-slot-stall-length``     the same with 7-word data frames and a 2-word    frame length disagrees with its header
+                             last frame
+``no-update-stall``          frame may start while send_seq is written        window invariant
+``fixed-length-receiver``    receiver takes every frame as a data frame       frame length disagrees with its header
+``damaged-length-reached``   misframing after a damaged header is an error    misframing reached
+``no-timeouts``              no acknowledgement or credit timeout             deadlock
+``no-running-timeouts``      no acknowledgement timeout, no retrain while     liveness
+                             running
+============================ ================================================ ==========================================
 
-Each counterexample is also a case in ``tests/cases/link`` that the Python model runs with the specified rules and with the flawed one.
+Each counterexample is also a case in ``tests/cases/link`` that the Python model runs with the specified rules and with the flawed one. The message-level form of both slot stall variants is ``slot_reused_while_sending``. The frame length rule has no message-level form, and the Python model's word receiver tests take it instead: short frames back to back, and frames that are a word too long, cut short by a header or headed by a damaged token count.
 
 Unit testbench
 ~~~~~~~~~~~~~~
