@@ -72,7 +72,7 @@ The result and error code come from the segment's end entry: result 0 OK, 1 grou
 
 The receiver learns a frame's length from its header alone and checks it against the framing codes:
 
-- A header whose token count is above 84, a data frame of other than 84 tokens and an abort frame with tokens are malformed.
+- A frame whose header gives a token count above 84, a data frame of other than 84 tokens and an abort frame with tokens are malformed and dropped like one with a bad CRC.
 - A frame is dropped like one with a bad CRC when a header, sync or idle word arrives before its tail, or when the word after its tail is a body word.
 - Body words outside a frame are dropped. They follow a header that was lost or whose token count was damaged, and the next good frame is then ahead of the expected number and asks for a resend.
 
