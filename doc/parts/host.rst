@@ -247,6 +247,11 @@ A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which driv
 - Registers return to their reset values and the bridge counters clear. ``NEXT_IMAGE`` and the status log keep their contents.
 - The first packet after the reset is parsed from its header, so a host that was in the middle of a packet sees its remaining words counted as bad words.
 
+SDRAM-domain reset
+~~~~~~~~~~~~~~~~~~
+
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The host may keep it set for any time. The SDRAM unit parks the part within 13 sdram cycles of the reset (every bank closed, then clock enable low), so a long reset does not keep a row open past the part's ``tRAS`` maximum. The part is not refreshed while parked and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. It rises again after the bit is cleared, once the part is initialized again (about 0.7 us) and control has acknowledged the memory abort.
+
 While the SDRAM side is not ready (``PORT_STATUS`` bit 0 low) the port forwards no image words. It aborts the image being received, refuses new images and marks every open log entry aborted, because an SDRAM-domain reset loses the ring and its images. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
 
 Bridge timing budget

@@ -187,15 +187,23 @@ Resets
 
 SDRAM-domain reset. Everything in the unit clears: the ring, its records and the readers' queues. The fetch FIFOs, the image FIFO and the request FIFO flush through their own handshakes. The unit raises ``memory_abort_request`` from the reset until it sees ``memory_abort_ack``, and ``memory_ready`` stays low until then and until initialization is done. Until then it takes no host data and sends no complete image. Control ends the engine slots' segments and reports the images it held as aborted. The host unit marks every open image aborted when it sees ``memory_ready`` fall, because stored images that control had not yet taken are lost too.
 
-Restart of the part. The part is not reset with the unit. While ``sdram_reset`` is high the pad registers hold ``cke`` low, ``cs_n``, ``ras_n``, ``cas_n``, ``we_n`` and ``dqm`` high and the data pins released, so the part sees DESELECT and enters power-down. A row that was open when the reset came stays open (active power-down) and its ``tRAS`` keeps running. The reset is asserted asynchronously at the pads, so a command that was leaving at that moment can reach the part cut short, for example a PRECHARGE that becomes an ACTIVE. After the release the controller runs:
+Parking the part. The part is not reset with the unit. The controller's pin registers have no asynchronous reset and take the domain reset as a synchronous input, and the top level's SDRAM pad registers are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``). While ``sdram_reset`` is high the controller parks the part:
 
-- NOP with ``cke`` high for ``tRAS`` (5 cycles), which exits power-down and covers ``tRAS`` and ``tWR`` of a command issued just before the reset,
+- DESELECT with ``cke`` high for ``tRC`` + 1 cycles (8), which gives the command that was leaving when the reset came its ``tRAS``, ``tWR`` or ``tRFC``, even when the reset's asynchronous edge cut it into another command,
+- PRECHARGE ALL, then DESELECT for ``tRP``,
+- DESELECT with ``cke`` low, so the part sits in precharge power-down with every bank closed for as long as the reset lasts.
+
+Every bank is closed 13 cycles after the reset reaches the unit, whatever holds the reset (the ``CONTROL`` bit or the board reset), so no row can outlive the ``tRAS`` maximum. Before the first initialization the part may still be in its 200 us power-up wait, so the park then skips the PRECHARGE. A lost PLL lock is the one exception. It stops the part's clock as well as the controller's and resets the pad registers at once, so an open row stays open until the lock returns.
+
+Restart of the part. After the release the controller runs:
+
+- NOP with ``cke`` high for ``tRAS`` (5 cycles), which exits power-down and covers ``tRAS`` and ``tWR`` of a command issued just before a reset too short to finish its park,
 - PRECHARGE ALL, which reaches the pins 8 cycles after the release and is the first command the part sees,
 - eight AUTO REFRESH commands and LOAD MODE REGISTER, as at initialization.
 
 Bursts can start about 70 cycles (0.7 us) after the release. The 200 us wait is a power-up requirement, and the part stays powered and initialized through our resets, so we leave it out. A flop without reset (``part_initialized``) is set by the first LOAD MODE REGISTER and cleared only by configuration, and the wait runs only while it is clear. Loading the mode register again is harmless, and it restores the mode if a cut command changed it. After configuration no PRECHARGE comes before the 200 us wait, because the part may have just been powered.
 
-A row therefore stays open for the length of the reset plus about 80 ns. The controller can't shorten a reset, so one held longer than the ``tRAS`` maximum (100 us, assumed) leaves a row open for too long. The ``CONTROL`` register's sdram reset bit must be cleared within about 99 us of being set. The ring is empty after the reset, so the row's contents are not used again. Refresh also stops during the reset, and a lapse of the refresh interval across a reset is allowed for the same reason.
+Refresh stops during the reset, so the contents are lost after a reset longer than the refresh interval. The ring is empty after the reset, so they are not used again.
 
 A model of the part must accept PRECHARGE ALL, AUTO REFRESH and LOAD MODE REGISTER directly after a power-down exit, with no new 200 us wait, because a part that was initialized stays so while ``cke`` is low.
 
@@ -206,7 +214,7 @@ Bridge-domain reset. The image FIFO flushes. The host port's first word after th
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``sim/sdram`` runs the unit in Verilator (``make -C sim/sdram run``) against its own SDRAM model. The model is clocked at the 270 degree phase with 1 ns of pad delay, drives read data ``tAC`` after edge ``k + CL - 1`` and replaces it with junk ``tOH`` after edge ``k + CL``, so a capture on any other edge fails the data check. It flags every violation of the timing figures above, the ``tRAS`` maximum included, a command to a bank in the wrong state, a missed refresh, an access before initialization, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written. The testbench's pin registers reset to the same values as the top level's pad registers. After every sdram-domain reset but the first, it checks that the first command at the pins is PRECHARGE ALL and that it comes at most 8 cycles after the release. The testbench has a host writer in the bridge domain, and a control model in the engine domain that splits each complete image into random segments across the 25 readers, checks every fetch word, and releases images in random order.
+``sim/sdram`` runs the unit in Verilator (``make -C sim/sdram run``) against its own SDRAM model. The model is clocked at the 270 degree phase with 1 ns of pad delay, drives read data ``tAC`` after edge ``k + CL - 1`` and replaces it with junk ``tOH`` after edge ``k + CL``, so a capture on any other edge fails the data check. It flags every violation of the timing figures above, the ``tRAS`` maximum included, a command to a bank in the wrong state, a missed refresh, an access before initialization, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written. The testbench's pin registers reset to the same values as the top level's pad registers, and like them only at the start (the PLL's lock). After every sdram-domain reset but the first, it checks that the first command at the pins is PRECHARGE ALL and that it comes at most 8 cycles after the release. The testbench has a host writer in the bridge domain, and a control model in the engine domain that splits each complete image into random segments across the 25 readers, checks every fetch word, and releases images in random order.
 
 ============ ==========================================================================================================
 Test         Checks
@@ -218,8 +226,11 @@ gather       an image of 25,001 words ends 23 words short of a boundary, the nex
 refuse       64 images held with 0 free bytes shown, then three refused images, the refused words passing at full rate
 engine       engine reset with four images sent and held and one still being written
 memory       SDRAM reset in mid-image; the ring restarts empty and the next image decodes
-open_row     SDRAM reset held for 3 us in the middle of a burst with its row open; the row is closed by the first command
-             after the release and the next image is stored, fetched and released
+open_row     SDRAM reset held for 3 us in the middle of a burst with its row open; the row is closed by the park and the
+             next image is stored, fetched and released
+held_reset   SDRAM reset held for 1 ms from the middle of a write burst; every bank closed and ``cke`` low within 16
+             cycles, ``cke`` still low at the end, the ``tRAS`` maximum never exceeded, and the next image stored, fetched
+             and released
 bridge       bridge reset in mid-image, followed by the port's abort word, which sets the start count to 37
 rate         host streaming while all readers are busy
 refresh      2 MB streamed while all readers are busy, so refreshes come due with a burst running and one granted;
@@ -227,7 +238,7 @@ refresh      2 MB streamed while all readers are busy, so refreshes come due wit
 full         four 8 MiB images fill the ring exactly; the next image is refused without holding the host (``run-full``, outside ``run``)
 ============ ==========================================================================================================
 
-The model also records the longest gap between refreshes. The rate test measured 115.5 MB/s for the writer and 224.9 MB/s for the readers, with 85.1% of cycles carrying data. In the refresh test 401 refreshes came due behind a granted burst, and the longest gap was 1,533 cycles. In the open_row test the row stayed open for at most 336 cycles, 300 of them in reset. With the earlier controller, which waited 200 us before its first PRECHARGE, open_row fails on the ``tRAS`` maximum (bank 0 open for 10,001 cycles) and on the restart check (PRECHARGE ALL 20,003 cycles after the release).
+The model also records the longest gap between refreshes. The rate test measured 116.0 MB/s for the writer and 224.1 MB/s for the readers, with 85.0% of cycles carrying data. In the refresh test 414 refreshes came due behind a granted burst, and the longest gap was 1,533 cycles. In the held_reset test every bank was closed and ``cke`` low 13 cycles after the reset, and the restart's PRECHARGE ALL came 8 cycles after the release. With the controller of commit 144ad5b, whose pads dropped ``cke`` at once and left the open row for the restart to close, held_reset fails on the ``tRAS`` maximum (bank 0 open for 10,001 cycles) and on the park check. An earlier controller, which waited 200 us before its first PRECHARGE after every reset, also failed open_row on the restart check (PRECHARGE ALL 20,003 cycles after the release).
 
 ``make -C sim/sdram planted`` builds the testbench against three wrong controllers and passes only when every run fails: one that captures one cycle late, one with ``tRP`` of one cycle, and one that refreshes every 1,550 cycles (the refresh test fails on the lapse).
 

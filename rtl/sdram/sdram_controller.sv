@@ -58,6 +58,7 @@ module sdram_controller #(
     localparam int TAG_STAGES = CAS_LATENCY + CAPTURE_CYCLES + 1;
 
     // {cs_n, ras_n, cas_n, we_n}
+    localparam logic [3:0] COMMAND_DESELECT  = 4'b1111;
     localparam logic [3:0] COMMAND_NOP       = 4'b0111;
     localparam logic [3:0] COMMAND_ACTIVE    = 4'b0011;
     localparam logic [3:0] COMMAND_READ      = 4'b0101;
@@ -112,6 +113,8 @@ module sdram_controller #(
     wire accept   = state == IDLE && init_done && open_ok && !refresh_due && burst_valid;
     wire issue    = state == ACCESS;
     wire final_word = current_left == 1;
+    wire refresh_go = init_done && open_ok && refresh_due;
+    wire close_go   = wait_timer == 0 && ras_timer == 0;
 
     assign burst_ready = accept;
     assign write_pop   = issue && current_write;
@@ -127,19 +130,7 @@ module sdram_controller #(
             turn_timer    <= '0;
             refresh_count <= '0;
             init_done     <= 1'b0;
-            {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_NOP;
-            sdram_cke     <= 1'b1;
-            sdram_dqm     <= 4'hF;
-            sdram_ba      <= '0;
-            sdram_a       <= '0;
-            sdram_dq_oe   <= 1'b0;
         end else begin
-            // Clock enable is driven every cycle, because a register that only
-            // its reset sets is folded to an unknown constant by synthesis.
-            sdram_cke   <= 1'b1;
-            {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_NOP;
-            sdram_dq_oe <= 1'b0;
-
             if (wait_timer != 0)
                 wait_timer <= wait_timer - 1'b1;
             if (ras_timer != 0)
@@ -170,8 +161,6 @@ module sdram_controller #(
                 end
 
                 INIT_PRECHARGE: begin
-                    {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_PRECHARGE;
-                    sdram_a[10]   <= 1'b1;
                     wait_timer    <= 15'(T_RP - 1);
                     refresh_count <= 4'(INIT_REFRESHES);
                     state         <= INIT_REFRESH;
@@ -182,7 +171,6 @@ module sdram_controller #(
                         if (refresh_count == 0) begin
                             state <= INIT_MODE;
                         end else begin
-                            {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_REFRESH;
                             wait_timer    <= 15'(T_RFC - 1);
                             refresh_count <= refresh_count - 1'b1;
                         end
@@ -190,9 +178,6 @@ module sdram_controller #(
                 end
 
                 INIT_MODE: begin
-                    {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_MODE;
-                    sdram_ba   <= 2'b00;
-                    sdram_a    <= MODE_WORD;
                     wait_timer <= 15'(T_MRD - 1);
                     state      <= IDLE;
                 end
@@ -200,15 +185,10 @@ module sdram_controller #(
                 IDLE: begin
                     if (wait_timer == 0)
                         init_done <= 1'b1;
-                    if (init_done && open_ok && refresh_due) begin
-                        {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_REFRESH;
+                    if (refresh_go) begin
                         wait_timer <= 15'(T_RFC - 1);
                         rc_timer   <= 4'(T_RFC - 1);
                     end else if (accept) begin
-                        {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_ACTIVE;
-                        sdram_ba   <= burst_address[10:9];
-                        sdram_a    <= burst_address[22:11];
-                        sdram_dqm  <= 4'h0;
                         wait_timer <= 15'(T_RCD - 1);
                         ras_timer  <= 4'(T_RAS - 1);
                         rc_timer   <= 4'(T_RC - 1);
@@ -222,10 +202,6 @@ module sdram_controller #(
                 end
 
                 ACCESS: begin
-                    {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <=
-                        current_write ? COMMAND_WRITE : COMMAND_READ;
-                    sdram_a     <= {3'b000, current_address[8:0]};
-                    sdram_dq_oe <= current_write;
                     if (!current_write)
                         turn_timer <= 4'(CAS_LATENCY + 1);
                     if (final_word) begin
@@ -235,9 +211,7 @@ module sdram_controller #(
                 end
 
                 CLOSE: begin
-                    if (wait_timer == 0 && ras_timer == 0) begin
-                        {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_PRECHARGE;
-                        sdram_a[10] <= 1'b1;
+                    if (close_go) begin
                         wait_timer  <= 15'(T_RP - 1);
                         state       <= IDLE;
                     end
@@ -251,6 +225,118 @@ module sdram_controller #(
     always_ff @(posedge clock) begin
         if (state == INIT_MODE)
             part_initialized <= 1'b1;
+    end
+
+    // PIN COMMANDS
+    logic [3:0]  command_next;
+    logic [1:0]  bank_next;
+    logic [11:0] address_next;
+    logic [3:0]  mask_next;
+
+    always_comb begin
+        command_next = COMMAND_NOP;
+        bank_next    = sdram_ba;
+        address_next = sdram_a;
+        mask_next    = sdram_dqm;
+
+        case (state)
+            INIT_PRECHARGE: begin
+                command_next     = COMMAND_PRECHARGE;
+                address_next[10] = 1'b1;
+            end
+
+            INIT_REFRESH:
+                if (wait_timer == 0 && refresh_count != 0)
+                    command_next = COMMAND_REFRESH;
+
+            INIT_MODE: begin
+                command_next = COMMAND_MODE;
+                bank_next    = 2'b00;
+                address_next = MODE_WORD;
+            end
+
+            IDLE:
+                if (refresh_go) begin
+                    command_next = COMMAND_REFRESH;
+                end else if (accept) begin
+                    command_next = COMMAND_ACTIVE;
+                    bank_next    = burst_address[10:9];
+                    address_next = burst_address[22:11];
+                    mask_next    = 4'h0;
+                end
+
+            ACCESS: begin
+                command_next = current_write ? COMMAND_WRITE : COMMAND_READ;
+                address_next = {3'b000, current_address[8:0]};
+            end
+
+            CLOSE:
+                if (close_go) begin
+                    command_next     = COMMAND_PRECHARGE;
+                    address_next[10] = 1'b1;
+                end
+
+            default: ;
+        endcase
+    end
+
+    // PARK DURING RESET
+    // The pin registers take the reset as a synchronous input, so the part is
+    // parked however long the reset lasts: DESELECT, PRECHARGE ALL once the
+    // command cut by the reset has had tRC, tRP, then clock enable low
+    // (precharge power-down). No row can then outlive the tRAS maximum.
+    typedef enum logic [1:0] {
+        PARK_WAIT,
+        PARK_CLOSE,
+        PARKED
+    } park_t;
+
+    /* verilator lint_off PROCASSINIT */
+    park_t      park_step  = PARK_WAIT;
+    logic [3:0] park_timer = 4'(T_RC);
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clock) begin
+        sdram_cke <= 1'b1;
+
+        if (reset) begin
+            sdram_dq_oe <= 1'b0;
+            {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_DESELECT;
+            sdram_dqm <= 4'hF;
+            if (park_timer != 0)
+                park_timer <= park_timer - 1'b1;
+
+            case (park_step)
+                // Before the first initialization the part may be in its
+                // power-up wait, which no PRECHARGE may cut.
+                PARK_WAIT:
+                    if (park_timer == 0) begin
+                        if (part_initialized) begin
+                            {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_PRECHARGE;
+                            sdram_a[10] <= 1'b1;
+                            park_timer  <= 4'(T_RP);
+                            park_step   <= PARK_CLOSE;
+                        end else begin
+                            park_step <= PARKED;
+                        end
+                    end
+
+                PARK_CLOSE:
+                    if (park_timer == 0)
+                        park_step <= PARKED;
+
+                default:
+                    sdram_cke <= 1'b0;
+            endcase
+        end else begin
+            {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command_next;
+            sdram_ba    <= bank_next;
+            sdram_a     <= address_next;
+            sdram_dqm   <= mask_next;
+            sdram_dq_oe <= state == ACCESS && current_write;
+            park_step   <= PARK_WAIT;
+            park_timer  <= 4'(T_RC);
+        end
     end
 
     always_ff @(posedge clock) begin
@@ -287,7 +373,7 @@ module sdram_controller #(
             end else begin
                 refresh_timer <= refresh_timer + 1'b1;
             end
-            if (state == IDLE && init_done && open_ok && refresh_due)
+            if (state == IDLE && refresh_go)
                 refresh_due <= 1'b0;
         end
     end

@@ -17,6 +17,7 @@ module clock_reset (
 
     output logic bridge_reset,
     output logic sdram_reset,
+    output logic sdram_pad_reset,       // SDRAM pad registers, PLL lock only
     output logic engine_reset,
     output logic link_reset,
     output logic gearing_reset,         // link output gearing, released with the edge clock stopped
@@ -181,6 +182,14 @@ module clock_reset (
 
     reset_sync sdram_reset_sync (
         .clock(sdram_clock), .reset_in(board_reset || !sdram_lock || sdram_soft_reset), .reset_out(sdram_reset)
+    );
+
+    // The SDRAM pad registers leave the domain reset to the controller, which
+    // parks the part (every bank closed, clock enable low) while the domain
+    // is held. Only a lost lock, which stops the part's clock as well, drops
+    // the pads at once.
+    reset_sync sdram_pad_reset_sync (
+        .clock(sdram_clock), .reset_in(!sdram_lock), .reset_out(sdram_pad_reset)
     );
 
     reset_sync engine_reset_sync (

@@ -52,6 +52,7 @@ module diskos_top (
     logic       link_clock;
     logic       bridge_reset;
     logic       sdram_reset;
+    logic       sdram_pad_reset;
     logic       engine_reset;
     logic       link_reset;
     logic       gearing_reset;
@@ -64,7 +65,7 @@ module diskos_top (
         .board_clock, .board_reset_n, .bridge_clock(bridge_clk),
         .bridge_soft_reset, .sdram_soft_reset, .engine_soft_reset, .link_soft_reset,
         .engine_clock, .sdram_clock, .sdram_pad_clock, .edge_clock, .link_clock,
-        .bridge_reset, .sdram_reset, .engine_reset, .link_reset, .gearing_reset, .pll_locked()
+        .bridge_reset, .sdram_reset, .sdram_pad_reset, .engine_reset, .link_reset, .gearing_reset, .pll_locked()
     );
 
     // CORE
@@ -132,29 +133,29 @@ module diskos_top (
     // ODDRX1F, so it has the same output path as the registered pins.
     ODDRX1F sdram_clock_out (.SCLK(sdram_pad_clock), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
 
-    pad_output #(.RESET_VALUE(1'b0)) sdram_cke_pad   (.clock(sdram_clock), .reset(sdram_reset), .data(sdram_cke_d),   .pad(sdram_cke));
-    pad_output #(.RESET_VALUE(1'b1)) sdram_cs_n_pad  (.clock(sdram_clock), .reset(sdram_reset), .data(sdram_cs_n_d),  .pad(sdram_cs_n));
-    pad_output #(.RESET_VALUE(1'b1)) sdram_ras_n_pad (.clock(sdram_clock), .reset(sdram_reset), .data(sdram_ras_n_d), .pad(sdram_ras_n));
-    pad_output #(.RESET_VALUE(1'b1)) sdram_cas_n_pad (.clock(sdram_clock), .reset(sdram_reset), .data(sdram_cas_n_d), .pad(sdram_cas_n));
-    pad_output #(.RESET_VALUE(1'b1)) sdram_we_n_pad  (.clock(sdram_clock), .reset(sdram_reset), .data(sdram_we_n_d),  .pad(sdram_we_n));
+    pad_output #(.RESET_VALUE(1'b0)) sdram_cke_pad   (.clock(sdram_clock), .reset(sdram_pad_reset), .data(sdram_cke_d),   .pad(sdram_cke));
+    pad_output #(.RESET_VALUE(1'b1)) sdram_cs_n_pad  (.clock(sdram_clock), .reset(sdram_pad_reset), .data(sdram_cs_n_d),  .pad(sdram_cs_n));
+    pad_output #(.RESET_VALUE(1'b1)) sdram_ras_n_pad (.clock(sdram_clock), .reset(sdram_pad_reset), .data(sdram_ras_n_d), .pad(sdram_ras_n));
+    pad_output #(.RESET_VALUE(1'b1)) sdram_cas_n_pad (.clock(sdram_clock), .reset(sdram_pad_reset), .data(sdram_cas_n_d), .pad(sdram_cas_n));
+    pad_output #(.RESET_VALUE(1'b1)) sdram_we_n_pad  (.clock(sdram_clock), .reset(sdram_pad_reset), .data(sdram_we_n_d),  .pad(sdram_we_n));
 
     for (genvar i = 0; i < 2; i++) begin : sdram_ba_pads
-        pad_output sdram_ba_pad (.clock(sdram_clock), .reset(sdram_reset), .data(sdram_ba_d[i]), .pad(sdram_ba[i]));
+        pad_output sdram_ba_pad (.clock(sdram_clock), .reset(sdram_pad_reset), .data(sdram_ba_d[i]), .pad(sdram_ba[i]));
     end
 
     for (genvar i = 0; i < 12; i++) begin : sdram_a_pads
-        pad_output sdram_a_pad (.clock(sdram_clock), .reset(sdram_reset), .data(sdram_a_d[i]), .pad(sdram_a[i]));
+        pad_output sdram_a_pad (.clock(sdram_clock), .reset(sdram_pad_reset), .data(sdram_a_d[i]), .pad(sdram_a[i]));
     end
 
     for (genvar i = 0; i < 4; i++) begin : sdram_dqm_pads
         pad_output #(.RESET_VALUE(1'b1)) sdram_dqm_pad (
-            .clock(sdram_clock), .reset(sdram_reset), .data(sdram_dqm_d[i]), .pad(sdram_dqm[i])
+            .clock(sdram_clock), .reset(sdram_pad_reset), .data(sdram_dqm_d[i]), .pad(sdram_dqm[i])
         );
     end
 
     for (genvar i = 0; i < 32; i++) begin : sdram_dq_pads
         pad_inout sdram_dq_pad (
-            .clock(sdram_clock), .reset(sdram_reset), .data_out(sdram_dq_out[i]), .drive(sdram_dq_oe),
+            .clock(sdram_clock), .reset(sdram_pad_reset), .data_out(sdram_dq_out[i]), .drive(sdram_dq_oe),
             .data_in(sdram_dq_in[i]), .pad(sdram_dq[i])
         );
     end

@@ -145,9 +145,15 @@ module sdram_unit_tb #(
     logic        model_drives;
     int          model_errors;
 
-    // Reset values as in the top level's pad registers
-    always @(posedge sdram_clock or posedge sdram_reset) begin
-        if (sdram_reset) begin
+    // Reset values as in the top level's pad registers, which only the PLL's
+    // lock resets, so that the controller can park the part during a domain
+    // reset.
+    logic pad_reset = 1'b1;
+
+    initial #101 pad_reset = 1'b0;
+
+    always @(posedge sdram_clock or posedge pad_reset) begin
+        if (pad_reset) begin
             pin_cke    <= 1'b0;
             pin_cs_n   <= 1'b1;
             pin_ras_n  <= 1'b1;
@@ -865,6 +871,58 @@ module sdram_unit_tb #(
             expect_event(host_number - 1, 6, 1, "open_row");
             expect_free_full("open_row");
             $display("%t: open_row done", $time);
+        end
+
+        // SDRAM reset held for 1 ms from the middle of a write burst, ten times
+        // the tRAS maximum. Every bank must be closed and the part in
+        // power-down within PARK_LIMIT cycles of the reset.
+        if (test_name == "all" || test_name == "held_reset") begin
+            localparam int PARK_LIMIT = 16;
+            int  park_cycles;
+            bit  row_open;
+            first = host_number;
+            fork
+                host_image(150000, -1, 0);
+                begin
+                    repeat (20000) @(posedge sdram_clock);
+                    @(posedge sdram_clock iff unit.controller.issue && unit.controller.current_write &&
+                                             unit.controller.current_left > 4);
+                    sdram_reset_in = 1;
+                    @(posedge model_clock);
+                    row_open = 1'b0;
+                    for (int b = 0; b < 4; b++)
+                        row_open |= memory.bank_open[b];
+                    if (!row_open)
+                        fail("held_reset: no row open at the reset");
+                    memory.bank_open_worst = 0;
+                    park_cycles = 0;
+                    while (park_cycles <= PARK_LIMIT &&
+                           (pin_cke || memory.bank_open[0] || memory.bank_open[1] ||
+                            memory.bank_open[2] || memory.bank_open[3])) begin
+                        @(posedge model_clock);
+                        park_cycles++;
+                    end
+                    if (park_cycles > PARK_LIMIT)
+                        fail("held_reset: part not parked with every bank closed");
+                    $display("%t: held_reset: banks closed and clock enable low %0d cycles after the reset",
+                             $time, park_cycles);
+                    #1ms;
+                    if (pin_cke)
+                        fail("held_reset: clock enable high during the reset");
+                    sdram_reset_in = 0;
+                end
+            join
+            control_clear();
+            expected_base = 0;
+            wait (memory_ready);
+            $display("%t: held_reset: PRECHARGE ALL %0d cycles after the release, longest open row %0d cycles",
+                     $time, restart_worst, memory.bank_open_worst);
+            host_image(9000, -1, 1);
+            wait_quiet(2000);
+            expect_event(host_number - 1, 1, 1, "held_reset");
+            expect_event(host_number - 1, 6, 1, "held_reset");
+            expect_free_full("held_reset");
+            $display("%t: held_reset done", $time);
         end
 
         // Bridge reset in the middle of an image: the port's abort word follows

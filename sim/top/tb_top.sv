@@ -151,9 +151,18 @@ module tb_top;
         if (dut.bridge_reset && (!bridge_rd_n || !bridge_wr_n || !bridge_oe_n))
             fail("bridge strobe active while the bridge domain is in reset");
 
-    always @(posedge sdram_clk)
-        if (dut.sdram_reset && !sdram_cs_n)
-            fail("SDRAM command while the SDRAM domain is in reset");
+    // The controller parks the part during its reset, so PRECHARGE ALL may
+    // appear. The commands that were in the controller's and the pads'
+    // registers when the reset came still reach the pins, at the first two
+    // SDRAM clock edges of the reset.
+    int sdram_reset_edges = 0;
+
+    always @(posedge sdram_clk) begin
+        if (dut.sdram_reset && sdram_reset_edges >= 2 && !sdram_cs_n &&
+            !({sdram_ras_n, sdram_cas_n, sdram_we_n} == 3'b010 && sdram_a[10]))
+            fail("SDRAM command other than PRECHARGE ALL while the SDRAM domain is in reset");
+        sdram_reset_edges = dut.sdram_reset ? sdram_reset_edges + 1 : 0;
+    end
 `endif
 
     // SLOT OCCUPANCY
