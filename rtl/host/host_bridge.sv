@@ -102,6 +102,7 @@ module host_bridge (
             bridge_rd_n    <= 1'b1;
             bridge_wr_n    <= 1'b1;
             bridge_siwu_n  <= 1'b1;
+            bridge_data_out <= '0;
         end else begin
             bridge_wr_n   <= 1'b1;
             bridge_siwu_n <= 1'b1;

@@ -82,6 +82,8 @@ module host_flash #(
             phase        <= '0;
             flash_clock  <= 1'b0;
             flash_mosi   <= 1'b0;
+            shift_out    <= '0;
+            shift_in     <= '0;
         end else if (shift_start) begin
             shift_active <= 1'b1;
             shift_left   <= shift_bits;
@@ -181,6 +183,12 @@ module host_flash #(
             timed_out    <= 1'b0;
             engine_write <= 1'b0;
             gap          <= '0;
+            operation    <= '0;
+            address      <= '0;
+            engine_address    <= '0;
+            engine_write_data <= '0;
+            poll_timer   <= '0;
+            word_count   <= '0;
         end else begin
             engine_write <= 1'b0;
             if (gap != 0)

@@ -264,6 +264,10 @@ module host_packet #(
             count_timeout       <= 1'b0;
             count_started       <= 1'b0;
             count_reply_dropped <= 1'b0;
+            register_address    <= '0;
+            register_data       <= '0;
+            start_length        <= '0;
+            read_result         <= '0;
         end else begin
             count_bad_word      <= 1'b0;
             count_timeout       <= 1'b0;

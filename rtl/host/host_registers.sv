@@ -476,6 +476,7 @@ module host_registers #(
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             response_valid <= 1'b0;
+            response_data  <= '0;
             read_pending   <= '0;
             read_plain     <= 1'b0;
         end else begin

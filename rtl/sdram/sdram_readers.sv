@@ -245,6 +245,17 @@ module sdram_readers #(
         end
     end
 
+    // BURSTS IN FLIGHT
+    logic [READERS-1:0] flight_up;
+    logic [READERS-1:0] flight_down;
+
+    always_comb begin
+        for (int r = 0; r < READERS; r++) begin
+            flight_up[r]   = grant_state == UPDATE && !cancel && chosen == 5'(r);
+            flight_down[r] = landing && landing_reader == 5'(r) && in_flight[r] != 0;
+        end
+    end
+
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             grant_state  <= PICK;
@@ -252,6 +263,14 @@ module sdram_readers #(
             mask_above   <= '1;
             since_writer <= '0;
             burst_valid  <= 1'b0;
+            burst_write  <= 1'b0;
+            burst_address <= '0;
+            burst_words  <= '0;
+            burst_reader <= '0;
+            burst_last   <= 1'b0;
+            burst_last_bytes <= '0;
+            grant_onehot <= '0;
+            entry_index  <= '0;
             queue_head   <= '0;
             for (int r = 0; r < READERS; r++) begin
                 queue_count[r] <= '0;
@@ -262,13 +281,9 @@ module sdram_readers #(
                 burst_valid <= 1'b0;
 
             for (int r = 0; r < READERS; r++) begin
-                logic up;
-                logic down;
-                up   = grant_state == UPDATE && !cancel && chosen == 5'(r);
-                down = landing && landing_reader == 5'(r) && in_flight[r] != 0;
-                if (up && !down)
+                if (flight_up[r] && !flight_down[r])
                     in_flight[r] <= in_flight[r] + 1'b1;
-                else if (down && !up)
+                else if (flight_down[r] && !flight_up[r])
                     in_flight[r] <= in_flight[r] - 1'b1;
             end
 

@@ -407,6 +407,22 @@ module sdram_ring (
             gather_level_seen    <= '0;
             gather_room          <= 1'b1;
             popped_before        <= 1'b0;
+            scan                 <= '0;
+            record_next          <= IDLE;
+            record_write_data    <= '0;
+            release_match        <= 1'b0;
+            start_length         <= '0;
+            start_words          <= '0;
+            start_number         <= '0;
+            current_base         <= '0;
+            current_words        <= '0;
+            current_number       <= '0;
+            done_base            <= '0;
+            done_words           <= '0;
+            done_number          <= '0;
+            done_end             <= '0;
+            event_data           <= '0;
+            complete_data        <= '0;
         end else begin
             popped_before <= gather_pop;
             record_write <= 1'b0;
