@@ -109,8 +109,9 @@ Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and
 Address Name                  Access Reset        Fields                                       Source and crossing
 ======= ===================== ====== ============ ============================================ ==================================
 0x000   ``IDENT``             R      0x534E4144   ``DANS``                                     constant
-0x001   ``VERSION``           R      build        15:0 version, 16 upgrade slot build,          constant
-                                                  23:17 zero, 31:24 profile
+0x001   ``VERSION``           R      0x00000100   15:8 major and 7:0 minor release, 16         constant
+                                                  upgrade slot build, 23:17 zero, 31:24
+                                                  profile
 0x002   ``CONTROL``           RW key 0x00000100   0 bridge reset, 1 sdram reset, 2 engine      bridge; reset bits are levels to the
                                                   reset, 3 link reset, 8 link enable           top's reset synchronizers, link
                                                                                                enable is synchronized by the link
@@ -141,6 +142,8 @@ Address Name                  Access Reset        Fields                        
 0x400   ``LOG_STATE``         R      -            256 entries at 0x400 + 2i, see below         bridge, block RAM, from events
 0x401   ``LOG_MASK``          R      -            256 entries at 0x401 + 2i, error mask        bridge, block RAM, from events
 ======= ===================== ====== ============ ============================================ ==================================
+
+``VERSION`` reads ``0x00000100`` in the shipping image: release 1.0 (``0x01`` major, ``0x00`` minor) built for the golden slot with profile 0. An image built for the upgrade slot (parameter ``UPGRADE_SLOT``) sets bit 16.
 
 Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters and clear when that domain resets.
 

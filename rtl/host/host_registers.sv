@@ -1,6 +1,6 @@
 // Register map, key, counters, status log and flash window control of the host port.
 module host_registers #(
-    parameter logic [15:0] DESIGN_VERSION = 16'h0001,
+    parameter logic [15:0] DESIGN_VERSION = 16'h0100,     // release 1.0
     parameter logic        UPGRADE_SLOT   = 1'b0,
     parameter logic [7:0]  PROFILE        = 8'd0
 ) (

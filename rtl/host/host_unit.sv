@@ -2,7 +2,7 @@
 module host_unit #(
     parameter int          TIMEOUT_CYCLES  = 100000,
     parameter int          POLL_LIMIT_LOG2 = 28,
-    parameter logic [15:0] DESIGN_VERSION  = 16'h0001,
+    parameter logic [15:0] DESIGN_VERSION  = 16'h0100,    // release 1.0
     parameter logic        UPGRADE_SLOT    = 1'b0,
     parameter logic [7:0]  PROFILE         = 8'd0
 ) (
