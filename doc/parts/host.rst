@@ -257,26 +257,10 @@ SDRAM-domain reset
 
 While the SDRAM side is not ready (``PORT_STATUS`` bit 0 low) the port forwards no image words. It aborts the image being received, refuses new images and marks every open log entry aborted, because an SDRAM-domain reset loses the ring and its images. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
 
-Bridge timing budget
-~~~~~~~~~~~~~~~~~~~~
+Bridge timing
+~~~~~~~~~~~~~
 
-The bridge clock comes from the bridge's clock pin through a primary clock input. The figures of the bridge and of the board are assumed.
-
-================================================ ========= ========= ============
-Figure                                           Min (ns)  Max (ns)  Source
-================================================ ========= ========= ============
-bridge clock-to-output (data, rxf_n, txe_n)      1.0       7.0       assumed
-bridge input setup / hold                        2.0 / 0.5           assumed
-board delay, clock and each signal               0.3       0.8       assumed
-FPGA output register to pad, primary clock       2.0       5.4       assumed
-FPGA input register with zero-hold input delay,  1.5 / 0.0           assumed
-setup / hold at the pad
-================================================ ========= ========= ============
-
-- Into the card: setup slack is 10 + 0.3 - (7.0 + 0.8) - 1.5 = 1.0 ns, hold slack is 1.0 + 0.3 - 0.8 - 0.0 = 0.5 ns.
-- Out of the card: setup slack is 10 - (0.8 + 5.4 + 0.8) - 2.0 = 1.0 ns, hold slack is 0.3 + 2.0 + 0.3 - 0.5 = 2.1 ns.
-
-The input registers therefore need the I/O input delay that gives zero hold. Without it the clock's insertion delay would eat the hold slack.
+The bridge clock comes from the bridge's clock pin through a primary clock input, and every bridge signal passes an I/O register on that clock. The inputs also pass a DELAYG of 79 taps, which the bridge budget of the pins part derives from the assumed figures of the bridge, the board and the clock network.
 
 Unit testbench
 ~~~~~~~~~~~~~~

@@ -132,15 +132,77 @@ Pins                                             In reset
 ``led``                                          low
 ================================================ =====================
 
-Interface timing
-~~~~~~~~~~~~~~~~
+I/O timing budgets
+~~~~~~~~~~~~~~~~~~
 
-nextpnr times paths between registers only, and the pads are outside its analysis, so each external interface has a budget of its own with its assumed figures marked.
+nextpnr times paths between registers only. It does not analyse a pad, the DELAYG or the global clock network (it gives every global clock net zero delay), so each external interface has a budget of its own. The FPGA's I/O cell and pad delays come from the Trellis timing database of speed grade 8 (``ECP5/timing/speed_8/cells.json``, the ``IOLOGIC`` and ``PIO`` cells), which is the database that nextpnr uses. Every figure of an external part, of the board, of the clock network and of the DELAYG taps is assumed.
 
-- SDRAM. The budget is in the SDRAM part. The top level provides what it assumes: the 270 degree pad clock through an ODDRX1F with ``D0 = 1`` and ``D1 = 0``, and output and input registers on ``sdram_clock`` in the I/O cells of banks 0 and 1.
-- Bridge. The budget is in the host part. It needs zero hold at the input pads, so every bridge input passes a DELAYG of 59 taps before its register. That is the tap count of the ``SCLK_ZEROHOLD`` mode, about 1.5 ns. We write it as a ``USER_DEFINED`` value, because the cell library gives every DELAYG an explicit ``DEL_VALUE`` of 0, which nextpnr would otherwise use in place of the mode's taps.
-- Link. The budgets are in the link part. The routed skew check is described in the flow notes.
-- Flash. The SPI clock is the bridge clock divided by 8 (12.5 MHz, 80 ns). It leaves through USRMCLK from a fabric register, while chip select and data use I/O registers on the bridge clock. The few nanoseconds between the two paths are small against the 40 ns half period.
+============================================= ======== ======== =================================
+FPGA figure                                   Min (ns) Max (ns) Source
+============================================= ======== ======== =================================
+LVCMOS33 input buffer, pad to ``PADDI``       0.921    0.970    database, ``PIO:IOTYPE=LVCMOS33``
+LVCMOS33 output buffer, ``PADDO`` to pad      1.819    2.193    database
+LVCMOS33 output enable, ``PADDT`` to pad      2.113    2.542    database
+input register setup at ``DI``                0.317             database, ``IOLOGIC:MODE=IREG``
+input register hold at ``DI``                 0.258             database
+output register, clock to ``IOLDO``           1.018    1.018    database, ``IOLOGIC:MODE=OREG``
+output enable register, clock to ``IOLTO``    0.763    0.763    database, ``IOLOGIC:MODE=TSREG``
+ODDRX1F, clock to ``IOLDO``                   0.739    0.743    database
+clock pin to its DCCA                         0.25     0.25     nextpnr routing of ``bridge_clk``
+global clock network, DCCA to an I/O register 0.5      1.0      assumed
+skew between two global clocks of one PLL              0.3      assumed
+DELAYG tap                                    0.020    0.030    assumed (25 ps nominal)
+============================================= ======== ======== =================================
+
+The database gives one corner, with min and max a few per cent apart, so the same figures serve setup and hold. The global network maximum is an assumed pin-to-pin clock to output of 5.4 ns for a primary clock, less the database's delays on that path (0.970 + 0.25 + 1.018 + 2.193 ns). nextpnr's routing of ``bridge_clk`` gives 0.25 ns from the pin to its DCCA and 0.0 ns from the DCCA to every register (synthesis run record of 47376b4).
+
+Host bridge
+^^^^^^^^^^^
+
+The bridge drives its clock pin and launches its data on the rising edge. Times are measured from that edge at the bridge's pin, with a 10 ns period.
+
+=================================================== ======== ======== =======
+Bridge and board figure                             Min (ns) Max (ns) Source
+=================================================== ======== ======== =======
+bridge clock to output (data, ``rxf_n``, ``txe_n``) 1.0      7.0      assumed
+bridge input setup                                  2.0               assumed
+bridge input hold                                   0.5               assumed
+board delay, clock or one signal                    0.3      0.8      assumed
+=================================================== ======== ======== =======
+
+The clock reaches the input and output registers ``C`` = 0.3 + 0.921 + 0.25 + 0.5 = 1.971 ns at the earliest and 0.8 + 0.970 + 0.25 + 1.0 = 3.020 ns at the latest.
+
+- Into the card, with an input delay ``D``. Setup slack is 10 + 1.971 - 0.317 - (7.0 + 0.8 + 0.970 + ``D``) = 2.884 - ``D``. Hold slack is 1.0 + 0.3 + 0.921 + ``D`` - 3.020 - 0.258 = ``D`` - 1.057. The delay must therefore lie between 1.057 and 2.884 ns.
+- The setting. ``N`` taps give 0.020 ``N`` to 0.030 ``N`` ns, so both slacks are equal (0.5 ns) at ``N`` = 79, which the top level sets (``BRIDGE_DELAY_TAPS``). The earlier setting, the 59 taps of nextpnr's zero-hold mode, fits as well but leaves 0.12 ns of hold slack. Without a delay the hold slack is -1.06 ns.
+- Out of the card. The data reaches the bridge's pins from 1.971 + 1.018 + 1.819 + 0.3 = 5.108 to 3.020 + 1.018 + 2.193 + 0.8 = 7.031 ns, so setup slack is 10 - 7.031 - 2.0 = 0.97 ns and hold slack is 5.108 - 0.5 = 4.61 ns. The output enable of the data pins reaches the pins by 3.020 + 0.763 + 2.542 + 0.8 = 7.1 ns. The port drives and releases the bus only with ``oe_n`` high and a cycle between directions, so this does not enter a budget.
+
+SDRAM
+^^^^^
+
+The SDRAM clock pin is driven by an ODDRX1F on the PLL output 7.5 ns (270 degrees) behind ``sdram_clock``. Commands, addresses and write data leave output registers on ``sdram_clock``, and read data is taken by input registers on ``sdram_clock`` with no input delay. Times are measured from the launching edge of ``sdram_clock`` at the I/O registers, so the global network delay drops out except for the 0.3 ns skew between the two PLL outputs. The SDRAM's figures are those of the SDRAM part (assumed), and the board adds 0.3 to 0.6 ns to each signal with at most 0.2 ns between two of them (assumed).
+
+- Pins. A command is at its pad from 1.018 + 1.819 = 2.837 to 1.018 + 2.193 = 3.211 ns. The clock edge that samples it is at its pad from 7.5 + 0.739 + 1.819 = 10.058 to 7.5 + 0.743 + 2.193 = 10.436 ns.
+- Commands and write data at the SDRAM. Setup slack is (10.058 - 0.3) - (3.211 + 0.2) - ``tIS`` = 4.85 ns. Hold slack is (10 + 2.837) - (10.436 + 0.3 + 0.2) - ``tIH`` = 1.10 ns.
+- Read capture. The SDRAM samples a READ at edge ``k``, which reaches its pin from 10.058 - 0.3 + 0.3 = 10.058 to 10.436 + 0.3 + 0.6 = 11.336 ns. The word is driven ``tAC`` after edge ``k + CL - 1`` and held ``tOH`` after edge ``k + CL``. At the input register it is therefore valid from 11.336 + 10 (``CL`` - 1) + 5.4 + 0.6 + 0.970 = 38.306 ns to 10.058 + 10 ``CL`` + 2.5 + 0.3 + 0.921 = 43.779 ns at ``CL`` 3. The register samples at 40 ns (``CL + 1`` edges after the launch, ``CAPTURE_CYCLES`` 2), with 1.38 ns of setup slack and 3.52 ns of hold slack.
+- At ``CL`` 2 the 6.0 ns access time leaves 0.78 ns of setup slack and the same hold slack.
+
+The read setup slack is the smallest SDRAM margin. A phase of about 6.0 ns (216 degrees) would balance it at 2.9 ns setup and 2.0 ns hold, with 3.4 and 2.6 ns for the commands. We keep 270 degrees, which every margin above meets, and the unit testbench checks the capture edge against the same access and hold times.
+
+Flash
+^^^^^
+
+The SPI clock is the bridge clock divided by 8 (12.5 MHz) and leaves through USRMCLK from a fabric register. Chip select and data use I/O registers on the bridge clock, so ``flash_mosi`` changes two bridge cycles after its bit starts, while ``flash_clock`` rises five cycles after the bit starts and falls at the start of the next bit. The USRMCLK path is not in the database and is outside nextpnr's analysis, so we assume 0 to 5 ns. The flash needs 2 ns of setup and 3 ns of hold and drives ``flash_miso`` at most 8 ns after the falling clock edge (all assumed).
+
+- ``flash_mosi`` at the flash. Setup slack is 30 - (3.211 + 0.8) + 0.3 - 2 = 24.3 ns, hold slack is 50 - 5 - 0.8 + 2.837 + 0.3 - 3 = 44.3 ns. The bridge clock network delay is common to both paths and drops out.
+- ``flash_miso`` at the FPGA. The input register samples it 70 ns after the falling edge that launched it, so setup slack is 70 - (5 + 0.8 + 8 + 0.8 + 0.970 + 0.317) = 54.1 ns, with the board delay counted once for the clock and once for the data. The next bit comes after the following falling edge, 10 ns after the sample, so hold slack is at least 10 - 0.258 = 9.7 ns.
+
+What nextpnr cannot check
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Every path through a pad, the DELAYG and the USRMCLK, so every figure in this section is computed by hand from the tables above.
+- The global clock networks, which nextpnr models with zero delay. The bridge budget depends on them through ``C``, and the 0.5 to 1.0 ns assumed here is the largest open figure: each 0.1 ns that the network runs later than assumed takes 0.1 ns from the bridge's input hold slack.
+- The DELAYG tap delay and its spread over voltage and temperature. A board measurement of the bridge window (sweeping ``BRIDGE_DELAY_TAPS``) would replace both assumptions, and has not been made.
+- Any corner other than the database's.
 
 Core boundary
 ~~~~~~~~~~~~~

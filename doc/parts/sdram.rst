@@ -88,22 +88,7 @@ We ask the top level for a second PLL output at 100 MHz with a phase of 270 degr
 
 A command that the unit drives in cycle ``n`` reaches the pins in cycle ``n + 1``. The read data of a READ in cycle ``n`` is at ``sdram_dq_in`` in cycle ``n + CL + 2``. The parameter ``CAPTURE_CYCLES`` (default 2) is the part after ``CL``.
 
-=================================================== ========= ========= ============
-Figure                                              Min (ns)  Max (ns)  Source
-=================================================== ========= ========= ============
-FPGA output register to pad, from the clock network 1.5       3.0       assumed
-pad-to-pad skew in one bank                                   0.5       assumed
-board delay, clock or signal                        0.3       0.6       assumed
-board skew between SDRAM signals                              0.2       assumed
-FPGA input register setup / hold                    0.5 / 1.0           assumed
-=================================================== ========= ========= ============
-
-Times below are measured from the launching edge of the sdram clock at the FPGA's clock network, with ``phi`` the phase delay of the SDRAM clock (7.5 ns).
-
-- Commands at the SDRAM. The clock edge arrives ``phi`` after the command leaves, give or take the pad and board skews (0.7 ns). Setup slack is ``phi - 0.7 - tIS = 5.3`` ns, hold slack is ``10 - phi - 0.7 - tIH = 1.0`` ns.
-- Read data at the FPGA. The word of a READ sampled at SDRAM edge ``k`` is driven ``tAC`` after edge ``k + CL - 1`` and held ``tOH`` after edge ``k + CL``. At the FPGA pads it is therefore valid from ``phi + 3.0 + 0.6 + 10 (CL - 1) + tAC + 0.6`` to ``phi + 1.5 + 0.3 + 10 CL + tOH + 0.3`` after the command's launching edge, that is from 37.1 to 42.1 ns at CL 3. The input register samples at 40 ns (``CL + 1`` edges after the launching edge), with 2.4 ns of setup slack and 1.1 ns of hold slack after its own setup and hold.
-
-Any phase from 6.4 ns to 8.5 ns (230 to 306 degrees) meets both budgets with these figures. At CL 2, ``tAC`` of 6.0 ns leaves 1.8 ns of setup slack at the same phase.
+The budget of these paths, with the I/O cell delays of the timing database and the assumed figures of the board, is in the pins part. Every margin is positive at 270 degrees, and the read data's setup at the input registers is the smallest.
 
 Codestream ring
 ~~~~~~~~~~~~~~~

@@ -161,10 +161,10 @@ module diskos_top (
     end
 
     // BRIDGE PADS
-    // Bridge inputs pass the I/O delay before their register, which moves the
-    // hold requirement at the pad to zero. Without it the insertion delay of
-    // the bridge clock would leave no hold margin.
-    localparam int BRIDGE_DELAY_TAPS = 59;
+    // Bridge inputs pass the I/O delay before their register, because the
+    // insertion delay of the bridge clock would otherwise leave no hold margin.
+    // 79 taps centre the input delay in the window of the bridge budget.
+    localparam int BRIDGE_DELAY_TAPS = 79;
 
     for (genvar i = 0; i < 32; i++) begin : bridge_data_pads
         pad_inout #(.DELAY_TAPS(BRIDGE_DELAY_TAPS)) bridge_data_pad (
