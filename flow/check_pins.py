@@ -93,6 +93,46 @@ def ports_from_source(path, top):
     return ports
 
 
+def frozen_pin_errors(path, plan, locations, buffers, bank_of):
+    """Every difference between the frozen pin table and the pin table or the LPF that nextpnr reads."""
+    columns = ["port", "ball", "bank", "io_type", "options"]
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(line for line in handle if not line.startswith("#")))
+    except OSError as error:
+        return [f"cannot read the frozen pinout: {error}"]
+    if not rows or rows[0] != columns:
+        return [f"{path}: columns {rows[0] if rows else []}, expected {columns}"]
+    frozen = {}
+    for row in rows[1:]:
+        if len(row) != len(columns):
+            return [f"{path}: row not understood: {row}"]
+        frozen[row[0]] = dict(zip(columns, row))
+
+    errors = []
+
+    def describe(ball, bank, io_type, options):
+        return " ".join([f"{ball} (bank {bank})", io_type] + sorted(options))
+
+    for port in sorted(set(frozen) | set(plan) | set(locations)):
+        if port not in frozen:
+            errors.append(f"{port} is not in the frozen pinout")
+            continue
+        pin = frozen[port]
+        expected = describe(pin["ball"], pin["bank"], pin["io_type"], pin["options"].split())
+        row = plan.get(port)
+        table = describe(row["ball"], row["bank"], row["io_type"], row["options"].split()) if row else "nothing"
+        if table != expected:
+            errors.append(f"{port}: the pin table gives {table}, the frozen pinout {expected}")
+        settings = dict(buffers.get(port, {}))
+        io_type = settings.pop("IO_TYPE", "none")
+        lpf = (describe(locations[port], bank_of(locations[port]), io_type, [f"{k}={v}" for k, v in settings.items()])
+               if port in locations else "nothing")
+        if lpf != expected:
+            errors.append(f"{port}: the LPF gives {lpf}, the frozen pinout {expected}")
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lpf", type=Path)
@@ -102,6 +142,7 @@ def main():
     parser.add_argument("--top", default="diskos_top")
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
     parser.add_argument("--iodb", type=Path, default=IODB)
+    parser.add_argument("--frozen", type=Path, help="frozen pin table (default: pins.frozen.csv of --constraints)")
     args = parser.parse_args()
 
     errors = []
@@ -218,6 +259,16 @@ def main():
                 errors.append(f"{port}: ball {ball} is not a clock input pin ({function or 'plain I/O'})")
         elif port in ports:
             errors.append(f"{port}: clock port has no ball")
+
+    # FROZEN PINOUT
+    # The pinout froze at release 1.0. A ball move within its bank or a changed buffer setting passes
+    # every check above, so the pin table and the LPF are held to the frozen table as well.
+    def bank_of(ball):
+        site = balls.get(ball)
+        return str(sites[(site["row"], site["col"], site["pio"])]["bank"]) if site else "none"
+
+    errors += frozen_pin_errors(args.frozen or args.constraints / "pins.frozen.csv", plan, locations, buffers,
+                                bank_of)
 
     for error in errors:
         print(f"check_pins: {error}")

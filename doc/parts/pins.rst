@@ -5,6 +5,11 @@ The top level ``diskos_top`` holds the PLLs, the edge clock, the reset of every 
 
 The pin table is ``constraints/pins.csv``. ``flow/make_lpf.py`` writes the LPF from it and from the clock, bank and interface tables beside it, so a pin is changed in the table and never in the LPF. The interface table gives each interface its port prefixes and its standard, and the checker holds every port to it, so a link pair cannot become a single-ended pin through one edit of the pin table.
 
+Frozen pinout
+~~~~~~~~~~~~~
+
+The pinout froze at release 1.0. ``constraints/pins.frozen.csv`` holds every port's ball, bank, standard and buffer settings as they stood then. ``flow/make_lpf.py --freeze`` wrote it from the pin table once, and no make target writes it again. ``flow/check_pins.py`` compares both the pin table and the LPF that nextpnr reads with it on every ``make synth``. A ball moved within its bank, a changed standard or buffer setting, an added or removed port, a hand edit of the LPF and a missing frozen table each fail the check. A move to a free ball of the same bank (``sdram_dq[0]`` from B3 to A14, for example) passes every other pin check, so only this comparison catches it. The flow tests plant a moved ball, a changed slew rate, an edited LPF and a missing table.
+
 Bank plan
 ~~~~~~~~~
 
@@ -23,7 +28,7 @@ Bank Side   VCCIO   Interface                                           Ports Ba
 
 We use 130 ports on 147 balls, because each LVDS pair occupies two. No bank mixes 2.5 V and 3.3 V standards, and the checker fails on any port whose standard does not match its bank's VCCIO. The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``.
 
-The SDRAM takes 56 pins: six control pins (with the clock), two bank pins, 12 address pins, four masks and 32 data pins. The part is 4 banks of 4,096 rows of 512 columns, so its row address needs ``a[11:0]`` only and the board has no ``a[12]`` ball. A 13-row part would need a new pin and an LPF change before the pinout freezes.
+The SDRAM takes 56 pins: six control pins (with the clock), two bank pins, 12 address pins, four masks and 32 data pins. The part is 4 banks of 4,096 rows of 512 columns, so its row address needs ``a[11:0]`` only and the board has no ``a[12]`` ball. A 13-row part would need a new pin, which the frozen pinout does not allow.
 
 Link pairs
 ~~~~~~~~~~

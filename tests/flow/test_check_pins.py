@@ -16,8 +16,10 @@ def check(lpf, constraints=ROOT / "constraints", source=ROOT / "rtl/top/diskos_t
         capture_output=True, text=True)
 
 
-def constraints_with(tmp_path, pins=None, interfaces=None):
-    """A copy of the committed tables with some pin rows or the interface table replaced, and its LPF."""
+def constraints_with(tmp_path, pins=None, interfaces=None, refreeze=False):
+    """A copy of the committed tables with some pin rows or the interface table replaced, and its LPF.
+    With refreeze the copy's frozen pinout is written from its own pin table, so that only the plan
+    checks object to the change."""
     folder = tmp_path / "constraints"
     shutil.copytree(ROOT / "constraints", folder)
     if pins:
@@ -33,6 +35,9 @@ def constraints_with(tmp_path, pins=None, interfaces=None):
     lpf = folder / "diskos.lpf"
     subprocess.run([sys.executable, str(ROOT / "flow/make_lpf.py"), "--constraints", str(folder),
                     "--output", str(lpf)], check=True)
+    if refreeze:
+        subprocess.run([sys.executable, str(ROOT / "flow/make_lpf.py"), "--constraints", str(folder),
+                        "--freeze", str(folder / "pins.frozen.csv")], check=True)
     return folder, lpf
 
 
@@ -61,7 +66,7 @@ def test_bad_lpf_fails_on_every_planted_fault():
 
 
 def test_plan_holds_pin_table_edits_that_suit_their_banks(tmp_path):
-    folder, lpf = constraints_with(tmp_path, pins=CASES / "bad_plan_pins.csv")
+    folder, lpf = constraints_with(tmp_path, pins=CASES / "bad_plan_pins.csv", refreeze=True)
     result = check(lpf, folder)
     assert result.returncode == 1
     assert "5 errors" in result.stdout, result.stdout
@@ -103,3 +108,64 @@ def test_generated_lpf_is_current(tmp_path):
     subprocess.run([sys.executable, str(ROOT / "flow/make_lpf.py"), "--constraints", str(ROOT / "constraints"),
                     "--output", str(output)], check=True)
     assert output.read_text() == (ROOT / "constraints/diskos.lpf").read_text()
+
+
+def pin_row(port):
+    return next(row for row in csv.DictReader(open(ROOT / "constraints/pins.csv")) if row["port"] == port)
+
+
+def pins_file(tmp_path, rows):
+    path = tmp_path / "changed_pins.csv"
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, ["port", "ball", "bank", "io_type", "options"], lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+    return path
+
+
+def test_frozen_pinout_matches_the_pin_table(tmp_path):
+    frozen = tmp_path / "pins.frozen.csv"
+    subprocess.run([sys.executable, str(ROOT / "flow/make_lpf.py"), "--constraints", str(ROOT / "constraints"),
+                    "--freeze", str(frozen)], check=True)
+    assert frozen.read_text() == (ROOT / "constraints/pins.frozen.csv").read_text()
+
+
+def test_frozen_pinout_catches_a_ball_moved_within_its_bank(tmp_path):
+    # A14 is a free plain I/O ball of bank 0, so only the frozen pinout objects.
+    moved = dict(pin_row("sdram_dq[0]"), ball="A14")
+    folder, lpf = constraints_with(tmp_path, pins=pins_file(tmp_path, [moved]))
+    result = check(lpf, folder)
+    assert result.returncode == 1
+    assert "2 errors" in result.stdout, result.stdout
+    assert "sdram_dq[0]: the pin table gives A14 (bank 0) LVCMOS33 SLEWRATE=FAST, the frozen pinout " \
+           "B3 (bank 0) LVCMOS33 SLEWRATE=FAST" in result.stdout
+    assert "sdram_dq[0]: the LPF gives A14 (bank 0)" in result.stdout
+
+
+def test_frozen_pinout_catches_a_changed_buffer_setting(tmp_path):
+    changed = dict(pin_row("sdram_dq[0]"), options="SLEWRATE=SLOW")
+    folder, lpf = constraints_with(tmp_path, pins=pins_file(tmp_path, [changed]))
+    result = check(lpf, folder)
+    assert result.returncode == 1
+    assert "2 errors" in result.stdout, result.stdout
+    assert "the frozen pinout B3 (bank 0) LVCMOS33 SLEWRATE=FAST" in result.stdout
+
+
+def test_frozen_pinout_catches_an_edited_lpf(tmp_path):
+    text = (ROOT / "constraints/diskos.lpf").read_text()
+    text, count = re.subn(r'(LOCATE COMP "sdram_dq\[0\]" SITE )"B3"', r'\1"A14"', text)
+    assert count == 1
+    lpf = tmp_path / "diskos.lpf"
+    lpf.write_text(text)
+    result = check(lpf)
+    assert result.returncode == 1
+    assert "1 errors" in result.stdout, result.stdout
+    assert "sdram_dq[0]: the LPF gives A14 (bank 0)" in result.stdout
+
+
+def test_missing_frozen_pinout_fails(tmp_path):
+    folder, lpf = constraints_with(tmp_path)
+    (folder / "pins.frozen.csv").unlink()
+    result = check(lpf, folder)
+    assert result.returncode == 1
+    assert "cannot read the frozen pinout" in result.stdout
