@@ -62,3 +62,31 @@ Info: Max frequency for clock 'bridge_clock': 143.62 MHz (PASS at 133.33 MHz)
 ```
 
 The critical path (6.96 ns) now runs from the register address through the read selection into the registered read value, which the change did not touch. The bridge clock keeps 7.7% over the target. Seeds 2 and 3 were not rerun, and hold and the I/O paths remain unchecked as above.
+
+## After the register reset values and release 1.0
+
+The host unit's data registers in asynchronous-reset blocks gained reset values (47376b4) and `VERSION` reads 0x0100 (3ba9519). The flow above is now `sim/host/ooc.sh`, which writes `host.sdc` and runs Yosys and nextpnr for one seed. We ran seeds 1 to 3 at bd0f9e0, whose host RTL is that of 3ba9519, and the same script on an export of 144ad5b for comparison.
+
+```
+SEED=N sim/host/ooc.sh build/host/ooc-seedN
+```
+
+| Seed | bridge (133.33), 144ad5b | bridge, bd0f9e0 | sdram (133.33) | engine (120.00) | link (200.00) |
+|---|---|---|---|---|---|
+| 1 | 143.62 MHz | 134.64 MHz | 220.75 MHz | 212.99 MHz | 386.10 MHz |
+| 2 | 139.74 MHz | 142.25 MHz | 205.42 MHz | 227.69 MHz | 359.45 MHz |
+| 3 | 129.25 MHz (fail) | 149.61 MHz | 224.87 MHz | 195.73 MHz | 313.09 MHz |
+
+The other three clocks are those of bd0f9e0. Every clock passes on all three seeds at bd0f9e0, while 144ad5b missed the bridge clock on seed 3 (a carry chain of the packet parser into the image FIFO's write data).
+
+```
+Info: Max frequency for clock 'bridge_clock': 134.64 MHz (PASS at 133.33 MHz)
+Info: Critical path report for clock 'bridge_clock' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source packet.register_address_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_3_Q_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  7.43 Source sdram_event_fifo.read_flush_LUT4_C_Z_LUT4_Z_A_TRELLIS_FF_Q.CE
+Info: 1.65 ns logic, 5.77 ns routing
+```
+
+On seed 1 the path (7.43 ns) runs from the register address through the register-ready and log-idle terms into the event FIFO's read enable. Its eight levels are those of 144ad5b, and 5.77 ns of it is routing, so the seed-to-seed spread of 15 MHz is placement. The worst seed keeps 1.0% over the target, against a failing seed before.
+
+Resources: 1,748 LUT4, 300 CCU2C, 17 TRELLIS_DPR16X4, 2,070 flip-flops and 4 DP16KD (2,592 TRELLIS_COMB after packing), 41 LUT4 more than at 1288a96. Hold and the I/O paths remain unchecked as above.
