@@ -120,7 +120,7 @@ Every SDRAM, bridge and flash signal passes one register in the I/O cell of its 
 
 So a unit output reaches the pin one cycle after it leaves the unit, and a pin reaches the unit one cycle after the edge that samples it. The host and SDRAM parts count their cycles with this stage included.
 
-The I/O registers of a pin share one asynchronous reset, the reset of their domain, except those of the SDRAM pins. These are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller parks the part during an sdram-domain reset and needs the pins for it (the SDRAM part gives the sequence). After the park the SDRAM pins sit at the levels below, with ``sdram_a[10]`` high. In reset the pins are idle:
+The I/O registers of a pin share one asynchronous reset, the reset of their domain, except those of the SDRAM pins. These are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller parks the part during an sdram-domain reset and needs the pins for it (the SDRAM part gives the sequence). After the park the SDRAM pins sit at the levels below. In reset the pins are idle:
 
 ================================================ =====================
 Pins                                             In reset

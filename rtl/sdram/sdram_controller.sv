@@ -302,6 +302,8 @@ module sdram_controller #(
         if (reset) begin
             sdram_dq_oe <= 1'b0;
             {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= COMMAND_DESELECT;
+            sdram_ba  <= '0;
+            sdram_a   <= '0;
             sdram_dqm <= 4'hF;
             if (park_timer != 0)
                 park_timer <= park_timer - 1'b1;
