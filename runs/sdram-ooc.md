@@ -72,3 +72,30 @@ Info: Max delay posedge sdram_clock  -> posedge engine_clock: 1.12 ns
 ```
 
 The critical path (6.80 ns) now runs from the ring's two-word image buffer through the intake test to the engine abort acknowledge register, which the change did not touch. The sdram clock gained 2.7 MHz, within the spread that placement alone gives. Seeds 2 and 3 were not rerun, and hold and the I/O paths remain unchecked as above.
+
+## After the park, the register reset values and the parked address pins
+
+The controller now parks the part during a reset from its own pin registers (e54c42c, ccda18e), and the data registers of `sdram_readers` and `sdram_ring` gained reset values (47376b4). The flow above is now `sim/sdram/ooc.sh`, which writes `sdram.sdc` and runs Yosys and nextpnr for one seed. We ran seeds 1 to 3 at ccda18e, and the same script on an export of 144ad5b for comparison.
+
+```
+SEED=N sim/sdram/ooc.sh build/sdram/final-seedN
+```
+
+| Seed | sdram (133.33), 144ad5b | sdram, ccda18e | bridge (133.33) | engine (120.00) |
+|---|---|---|---|---|
+| 1 | 131.49 MHz (fail) | 151.84 MHz | 206.23 MHz | 260.76 MHz |
+| 2 | 134.14 MHz | 148.19 MHz | 223.11 MHz | 229.57 MHz |
+| 3 | 137.61 MHz | 144.89 MHz | 239.58 MHz | 249.19 MHz |
+
+The bridge and engine columns are those of ccda18e. Every clock passes on all three seeds, with at least 8.7% over the target on the sdram clock. At 144ad5b the same script missed seed 1, so the unit had lost the margin recorded at 1288a96 before these changes. An intermediate run at bd0f9e0, before the address pins were parked, gave 140.29, 150.65 and 134.55 MHz.
+
+```
+Info: Max frequency for clock  'sdram_clock': 151.84 MHz (PASS at 133.33 MHz)
+Info:   clk-to-q  0.40  0.40 Source ring.gather_write_pointer_TRELLIS_FF_Q_7.Q
+Info:      setup  0.00  6.59 Source event_data_TRELLIS_FF_Q_19_DI_LUT4_C_Z_LUT4_D_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1.CE
+Info: 2.09 ns logic, 4.50 ns routing
+```
+
+On seed 1 the critical path (6.59 ns) runs from the gather buffer's write pointer into the enable of the ring's event register. On the slower seeds it runs from the image FIFO's level compare through the ring's buffer pop, as at 144ad5b. Neither touches the controller.
+
+Resources: 2,278 LUT4, 338 CCU2C, 65 TRELLIS_DPR16X4, 2,131 flip-flops and 4 DP16KD (3,544 TRELLIS_COMB after packing), against 2,241 LUT4 and 2,128 flip-flops at 144ad5b. Hold and the I/O paths remain unchecked as above; the I/O budget is in the pins part.
