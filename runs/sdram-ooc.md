@@ -96,6 +96,6 @@ Info:      setup  0.00  6.59 Source event_data_TRELLIS_FF_Q_19_DI_LUT4_C_Z_LUT4_
 Info: 2.09 ns logic, 4.50 ns routing
 ```
 
-On seed 1 the critical path (6.59 ns) runs from the gather buffer's write pointer into the enable of the ring's event register. On the slower seeds it runs from the image FIFO's level compare through the ring's buffer pop, as at 144ad5b. Neither touches the controller.
+On seeds 1 and 3 the critical path (6.59 and 6.90 ns) runs from the gather buffer's write pointer into the enable of the ring's event register, and on seed 2 from the image start length through the start test into the same register. At bd0f9e0 it ran from the image FIFO's level compare through the ring's buffer pop. None of these paths touches the controller, and most of each is routing.
 
 Resources: 2,278 LUT4, 338 CCU2C, 65 TRELLIS_DPR16X4, 2,131 flip-flops and 4 DP16KD (3,544 TRELLIS_COMB after packing), against 2,241 LUT4 and 2,128 flip-flops at 144ad5b. Hold and the I/O paths remain unchecked as above; the I/O budget is in the pins part.
