@@ -92,6 +92,6 @@ Limits of the checks
 
 - nextpnr prints hold figures only for violations. The timing report therefore gives no hold slack, only that no hold violation was reported, and beside it the shortest routed register-to-register arrival of each clock as a proxy.
 - nextpnr models the dedicated edge clock routing with zero delay. The skew check confirms that all 16 pairs sit on one edge clock in one bank, but its delay figures are the model's, not silicon's.
-- The pads are outside nextpnr's timing analysis, so the interface budgets in the SDRAM, host and link parts are not checked by the flow.
+- The pads are outside nextpnr's timing analysis, so the interface budgets in the pins and link parts are not checked by the flow.
 - A port moved to another free ball of its own bank and standard passes the pin check until the pinout is frozen.
 - The crossing check sees register-to-register paths only. A crossing into a block RAM port is not a timed path, so the dual-clock FIFOs are covered by their Gray pointer synchronizers.

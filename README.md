@@ -49,9 +49,9 @@ Each figure names its run record in `runs/` and the commit that made it.
 | Four-state run (Icarus) | 332,588 checks, no unknown control output after reset; the planted run fails | `make sim-icarus`, c02ab28 |
 | One engine alone at 120 MHz | 121.4, 121.4, 121.9 MHz (seeds 1 to 3) | `runs/engine-ooc.md`, 83cc373 |
 | Control unit alone at 120 MHz | 128.2, 120.3, 124.9, 129.6 MHz (seeds 1 to 4) | `runs/control-ooc.md`, 68f86e6 |
-| SDRAM unit and host port alone at 133 MHz | 147.2 and 143.6 MHz | `runs/sdram-ooc.md`, `runs/host-ooc.md`, 1288a96 |
+| SDRAM unit and host port alone at 133 MHz | SDRAM 151.8, 148.2, 144.9 MHz (ccda18e); host 134.6, 142.3, 149.6 MHz (bd0f9e0), seeds 1 to 3 | `runs/sdram-ooc.md`, `runs/host-ooc.md` |
 | Bridge and SDRAM clocks on the real pins | 103.2 and 112.0 MHz with the floorplan | `runs/floorplan-71c30e9.md`, 71c30e9 |
-| Pins, banks and I/O standards | 130 ports on their balls, checked against the bank plan and the Trellis database | `flow/check_pins.py` in `make synth` |
+| Pins, banks and I/O standards | 130 ports on their balls, checked against the bank plan, the Trellis database and the pinout frozen at release 1.0 | `flow/check_pins.py` in `make synth` |
 | Routed clock crossings | 1,386 endpoints in 274 groups within their bounds | `runs/pnr-0fe62b0.md`, 0fe62b0 |
 | Planted faults | M01, M03 to M07 caught; M02 shown equivalent | `doc/parts/mutations.rst` |
 
@@ -72,18 +72,17 @@ Each figure names its run record in `runs/` and the commit that made it.
 - An image is reported done when its segments end in the engines, while its last frames can still sit in a ring or the replay buffer. A link or engine reset in that window loses them with the image already reported good (review row 20).
 - A segment's last frame is sent whole, so very sparse planes (256 all-zero blocks) limit the link to about 300 million tokens a second (review row 21).
 - One table builder takes up to about 71 us an image, so images under about 21,000 tokens cannot reach 340 million tokens a second (review row 22).
-- nextpnr reports hold only when violated; the records give the shortest routed path beside the verdict. nextpnr models the edge-clock tree with zero delay, so the pair-skew check confirms structure only. Pad timing of the SDRAM, bridge and flash is outside nextpnr's analysis; their budgets in the specification use assumed figures of the external parts.
-- The bridge input delay of 59 taps is the value nextpnr uses for its zero-hold mode, not a calibrated figure.
+- nextpnr reports hold only when violated; the records give the shortest routed path beside the verdict. nextpnr models the edge-clock tree and the global clock networks with zero delay, so the pair-skew check confirms structure only. Pad timing of the SDRAM, bridge and flash is outside nextpnr's analysis; their budgets in the specification take the I/O cell delays from the Trellis database and assume the figures of the external parts, the board, the clock networks and the DELAYG taps.
+- The bridge input delay of 79 taps is derived from a budget whose global clock network delay (0.5 to 1.0 ns) and tap delay (20 to 30 ps) are assumed; it leaves 0.5 ns of setup and hold slack and has not been measured on a board. The SDRAM read capture keeps 1.38 ns of setup slack at 270 degrees (0.78 ns at CL 2).
 - The Murphi pipeline model runs with four-word frames in `make model`; the six-word version took 6 min 19 s, over the five-minute limit.
 - The netlist smoke test passed (3,103 tokens), but on a netlist synthesized from the working tree after abfc3ff, not from a clean commit; it is not in CI. The four-state run's earlier unknowns came from the SDRAM clock enable (fixed in c2fdaeb) and the testbench's own reset at time zero.
 - Coverage counts Verilator's line points per block, which is coarser than true lines.
 - The full-ring test fills the 64 image records, not the 32 MB of bytes. After an engine or SDRAM reset the first access reaches the design 5,700 and 20,000 cycles later, so a first-cycle access is not reachable from the pins.
-- An SDRAM reset held by the host for more than about 99 us keeps an open row past the part's assumed tRAS maximum, because the pads hold clock enable low during reset.
+- A lost SDRAM PLL lock resets the SDRAM pads at once and stops the part's clock, so a row open at that moment stays open until the lock returns. Every other sdram-domain reset parks the part with its banks closed.
 - The case manifest was committed after the top-level pad ring (4baea85), though before any decoder unit's RTL.
-- Sixteen of the 130 ball moves within a bank pass every pin check; only the frozen pinout catches them.
 - CI aims at twenty minutes and took 20 min (3d3748f) and 22 min 39 s (728ef80) on a machine shared with place-and-route runs; the planted faults take about 6 minutes of it.
 - Seeds 2 to 4 were routed only at f93f014: none closed, and seed 3 did not route in 70 minutes. `router2` did not converge at fb09b98 (29 overused wires after 40 minutes), so it is near its limit at this fill with the static placement.
 - The control unit has no error-counter port, so the `SEGMENT_ERRORS` register always reads 0.
-- Yosys warns 34 times about missing asynchronous load values in the host and SDRAM units (counted at 3f33bbe); they are not yet traced.
+- Yosys warns 16 times about missing asynchronous load values, all in the engines' `output_rings` (block-local variables of two blocks, four engines); the host and SDRAM units have none since 47376b4 (`runs/synth-47376b4.md`).
 - The ring holds at most 64 images, and images past that are refused.
 - Logic of the SDRAM unit, parser and scheduler is above the plan's estimate (7,493 LUT sites against 4,000); the whole design is about 41,000 LUT sites against the plan's 47,000.
