@@ -1,0 +1,73 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT     := $(abspath ../..)
+BUILD    ?= $(ROOT)/build/sim/first_cycle
+RTL_ROOT ?= $(ROOT)/rtl
+HERE     := $(ROOT)/sim/first_cycle
+
+# Only the model's evaluation code is optimized, which keeps the build short.
+VERILATOR := verilator --binary --timing --assert --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+             -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+.PHONY: all run planted
+
+all: run
+
+# BUILDS
+# One binary holds the tests of the common primitives, each variant with the
+# exact parameters of the instances that it stands for.
+COMMON := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv common/handshake.sv host/counter_snapshot.sv)
+
+primitives_ARGS  := primitives_first_cycle
+primitives_FILES := $(COMMON) $(addprefix $(HERE)/,fifo_first_cycle.sv handshake_first_cycle.sv \
+                    snapshot_first_cycle.sv primitives_first_cycle.sv)
+
+BINARIES := primitives
+
+$(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv)
+	mkdir -p $(@D)
+	$(VERILATOR) --Mdir $(@D)/obj --top-module $($*_ARGS) $($*_FILES) -o ../$* > $(@D)/build.log 2>&1 \
+		|| (grep -A4 %Error $(@D)/build.log | head -30; false)
+	touch $@
+
+# RUNS
+# A run is BINARY:BENCH:NAME:+PLUSARG... Clocks are in ns: bridge 10.0, sdram 10.0,
+# engine 11.111, link 6.667. Each crossing runs at its own clocks with two
+# phase offsets, and at a fast and a slow ratio either way.
+RUNS := \
+	primitives:fifo_34_9:image:+write_period=10.0:+read_period=10.0 \
+	primitives:fifo_34_9:image_phase:+write_period=10.0:+read_period=10.0:+read_phase=6.1 \
+	primitives:fifo_34_9:image_drift:+write_period=10.0:+read_period=10.013:+read_phase=2.5 \
+	primitives:fifo_34_9:image_fast_write:+write_period=3.3:+read_period=10.0 \
+	primitives:fifo_34_9:image_fast_read:+write_period=10.0:+read_period=3.3:+read_phase=1.1 \
+	primitives:fifo_64_4:request:+write_period=11.111:+read_period=10.0 \
+	primitives:fifo_64_4:request_phase:+write_period=11.111:+read_period=10.0:+read_phase=4.2 \
+	primitives:fifo_64_4:request_fast_write:+write_period=3.7:+read_period=10.0 \
+	primitives:fifo_64_4:request_fast_read:+write_period=11.111:+read_period=3.3:+read_phase=0.9 \
+	primitives:fifo_64_4:complete:+write_period=10.0:+read_period=11.111 \
+	primitives:fifo_64_4:complete_phase:+write_period=10.0:+read_period=11.111:+read_phase=7.7 \
+	primitives:fifo_64_4:complete_fast_write:+write_period=3.3:+read_period=11.111 \
+	primitives:fifo_64_4:complete_fast_read:+write_period=10.0:+read_period=3.7:+read_phase=2.0 \
+	primitives:fifo_36_9:fetch:+write_period=10.0:+read_period=11.111 \
+	primitives:fifo_36_9:fetch_phase:+write_period=10.0:+read_period=11.111:+read_phase=5.3 \
+	primitives:fifo_36_9:fetch_fast_write:+write_period=3.3:+read_period=11.111 \
+	primitives:fifo_36_9:fetch_fast_read:+write_period=10.0:+read_period=3.7:+read_phase=1.6 \
+	primitives:fifo_36_9:sdram_events:+write_period=10.0:+read_period=10.0 \
+	primitives:fifo_36_9:sdram_events_phase:+write_period=10.0:+read_period=10.0:+read_phase=3.9 \
+	primitives:fifo_36_9:control_events:+write_period=11.111:+read_period=10.0 \
+	primitives:fifo_36_9:control_events_phase:+write_period=11.111:+read_period=10.0:+read_phase=8.8 \
+	primitives:handshake_25:release:+source_period=11.111:+destination_period=10.0 \
+	primitives:handshake_25:release_phase:+source_period=11.111:+destination_period=10.0:+destination_phase=6.3 \
+	primitives:handshake_25:release_fast_source:+source_period=3.3:+destination_period=10.0 \
+	primitives:handshake_25:release_fast_destination:+source_period=11.111:+destination_period=3.3:+destination_phase=1.2 \
+	primitives:snapshot_1:ring_snapshot:+source_period=10.0:+destination_period=10.0 \
+	primitives:snapshot_1:ring_snapshot_phase:+source_period=10.0:+destination_period=10.0:+destination_phase=4.4 \
+	primitives:snapshot_1:control_snapshot:+source_period=11.111:+destination_period=10.0 \
+	primitives:snapshot_1:control_snapshot_fast:+source_period=3.3:+destination_period=10.0 \
+	primitives:snapshot_3:link_snapshot:+source_period=6.667:+destination_period=10.0 \
+	primitives:snapshot_3:link_snapshot_phase:+source_period=6.667:+destination_period=10.0:+destination_phase=2.2 \
+	primitives:snapshot_3:link_snapshot_slow:+source_period=6.667:+destination_period=31.0
+
+run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
+	$(HERE)/run.sh $(BUILD) $(HERE)/known_failures.txt $(RUNS)
