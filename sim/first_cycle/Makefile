@@ -10,7 +10,7 @@ HERE     := $(ROOT)/sim/first_cycle
 VERILATOR := verilator --binary --timing --assert --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
              -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-.PHONY: all run planted
+.PHONY: all run planted print-runs
 
 all: run
 
@@ -71,3 +71,10 @@ RUNS := \
 
 run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
 	$(HERE)/run.sh $(BUILD) $(HERE)/known_failures.txt $(RUNS)
+
+print-runs:
+	@printf '%s\n' $(RUNS)
+
+# Outside CI: each planted fault in rtl/ must make its runs fail.
+planted:
+	python3 $(HERE)/planted.py

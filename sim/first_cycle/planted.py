@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+import argparse
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+
+# FAULTS
+# name, file under rtl/, text, replacement, binary, runs that must fail
+FAULTS = [
+    ("fifo_write_ready", "common/dc_fifo.sv",
+     "assign write_ready = !write_busy && !write_used[DEPTH_LOG2];",
+     "assign write_ready = !write_used[DEPTH_LOG2];",
+     "primitives", ["image", "request", "complete", "fetch", "sdram_events", "control_events"]),
+    ("fifo_read_valid", "common/dc_fifo.sv",
+     "assign read_valid = output_valid && !read_busy;",
+     "assign read_valid = output_valid;",
+     "primitives", ["image", "request", "complete", "fetch"]),
+    ("handshake_source_ready", "common/handshake.sv",
+     "assign source_ready = !request && !acknowledge_seen && !source_reset;",
+     "assign source_ready = !request && !acknowledge_seen;",
+     "primitives", ["release", "ring_snapshot", "link_snapshot"]),
+    ("snapshot_reset", "host/counter_snapshot.sv",
+     "destination_counters <= '0;",
+     "destination_counters <= destination_counters;",
+     "primitives", ["ring_snapshot", "control_snapshot", "link_snapshot"]),
+]
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "sim" / "first_cycle" / "planted")
+    parser.add_argument("--only", help="run one fault by name")
+    args = parser.parse_args()
+
+    runs = subprocess.run(["make", "-s", "-C", str(HERE), "print-runs"], check=True,
+                          capture_output=True, text=True).stdout.split()
+    by_name = {run.split(":")[2]: run for run in runs}
+
+    missed = []
+    for name, path, text, replacement, binary, names in FAULTS:
+        if args.only and name != args.only:
+            continue
+        work = args.build / name
+        if work.exists():
+            shutil.rmtree(work)
+        shutil.copytree(ROOT / "rtl", work / "rtl")
+        target = work / "rtl" / path
+        source = target.read_text()
+        if source.count(text) != 1:
+            print(f"FAIL {name}: the text to replace occurs {source.count(text)} times in rtl/{path}")
+            missed.append(name)
+            continue
+        target.write_text(source.replace(text, replacement))
+
+        # Every run of the fault is listed as a known failure, so run.sh
+        # passes only when each one fails.
+        known = work / "known.txt"
+        known.write_text("".join(f"{run} planted {name}\n" for run in names))
+        build = subprocess.run(["make", "-s", "-C", str(HERE), f"BUILD={work}", f"RTL_ROOT={work / 'rtl'}",
+                                f"{work}/{binary}/built"], capture_output=True, text=True)
+        if build.returncode != 0:
+            print(f"FAIL {name}: build failed\n{build.stdout}{build.stderr}")
+            missed.append(name)
+            continue
+        result = subprocess.run([str(HERE / "run.sh"), str(work), str(known)] + [by_name[run] for run in names],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            print(f"FAIL {name}: some runs passed with the fault planted")
+            print(result.stdout)
+            missed.append(name)
+        else:
+            print(f"caught {name}: {len(names)} of {len(names)} runs fail")
+
+    if missed:
+        print(f"planted: {len(missed)} faults not caught: {' '.join(missed)}")
+        return 1
+    print("planted: every fault caught")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
