@@ -23,7 +23,11 @@ primitives_ARGS  := primitives_first_cycle
 primitives_FILES := $(COMMON) $(addprefix $(HERE)/,fifo_first_cycle.sv handshake_first_cycle.sv \
                     snapshot_first_cycle.sv primitives_first_cycle.sv)
 
-BINARIES := primitives
+rings_ARGS  := rings_first_cycle
+rings_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/flush_handshake.sv engine/output_rings.sv) \
+               $(HERE)/rings_first_cycle.sv
+
+BINARIES := primitives rings
 
 $(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv)
 	mkdir -p $(@D)
@@ -67,7 +71,12 @@ RUNS := \
 	primitives:snapshot_1:control_snapshot_fast:+source_period=3.3:+destination_period=10.0 \
 	primitives:snapshot_3:link_snapshot:+source_period=6.667:+destination_period=10.0 \
 	primitives:snapshot_3:link_snapshot_phase:+source_period=6.667:+destination_period=10.0:+destination_phase=2.2 \
-	primitives:snapshot_3:link_snapshot_slow:+source_period=6.667:+destination_period=31.0
+	primitives:snapshot_3:link_snapshot_slow:+source_period=6.667:+destination_period=31.0 \
+	rings:rings:rings:+engine_period=11.111:+link_period=6.667 \
+	rings:rings:rings_phase:+engine_period=11.111:+link_period=6.667:+link_phase=3.1 \
+	rings:rings:rings_fast_engine:+engine_period=3.3:+link_period=10.0 \
+	rings:rings:rings_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3 \
+	rings:rings:rings_equal:+engine_period=10.0:+link_period=10.0:+link_phase=5.0
 
 run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
 	$(HERE)/run.sh $(BUILD) $(HERE)/known_failures.txt $(RUNS)

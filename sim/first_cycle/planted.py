@@ -27,6 +27,22 @@ FAULTS = [
      "destination_counters <= '0;",
      "destination_counters <= destination_counters;",
      "primitives", ["ring_snapshot", "control_snapshot", "link_snapshot"]),
+    ("rings_room_in_reset", "engine/output_rings.sv",
+     "ring_room <= '0;",
+     "ring_room <= '1;",
+     "rings", ["rings", "rings_fast_engine"]),
+    ("rings_read_in_flush", "engine/output_rings.sv",
+     "wire read_go = read_enable && !read_busy && read_slot < 3'd6;",
+     "wire read_go = read_enable && read_slot < 3'd6;",
+     "rings", ["rings", "rings_fast_link"]),
+    ("rings_ready_in_flush", "engine/output_rings.sv",
+     "assign frame_ready = read_busy ? '0 : frame_full | (frame_end & ~end_masked);",
+     "assign frame_ready = frame_full | (frame_end & ~end_masked);",
+     "rings", ["rings", "rings_phase"]),
+    ("rings_start_lost_in_flush", "engine/output_rings.sv",
+     "            if (mark_start) begin",
+     "            if (mark_start && !write_busy) begin",
+     "rings", ["rings", "rings_equal"]),
 ]
 
 
