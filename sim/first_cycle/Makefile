@@ -27,7 +27,11 @@ rings_ARGS  := rings_first_cycle
 rings_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/flush_handshake.sv engine/output_rings.sv) \
                $(HERE)/rings_first_cycle.sv
 
-BINARIES := primitives rings
+reader_ARGS  := reader_first_cycle
+reader_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv engine/slot_reader.sv) \
+                $(HERE)/reader_first_cycle.sv
+
+BINARIES := primitives rings reader
 
 $(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv)
 	mkdir -p $(@D)
@@ -76,7 +80,11 @@ RUNS := \
 	rings:rings:rings_phase:+engine_period=11.111:+link_period=6.667:+link_phase=3.1 \
 	rings:rings:rings_fast_engine:+engine_period=3.3:+link_period=10.0 \
 	rings:rings:rings_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3 \
-	rings:rings:rings_equal:+engine_period=10.0:+link_period=10.0:+link_phase=5.0
+	rings:rings:rings_equal:+engine_period=10.0:+link_period=10.0:+link_phase=5.0 \
+	reader:reader:reader:+write_period=10.0:+engine_period=11.111 \
+	reader:reader:reader_phase:+write_period=10.0:+engine_period=11.111:+engine_phase=4.4 \
+	reader:reader:reader_fast_write:+write_period=3.3:+engine_period=11.111 \
+	reader:reader:reader_fast_engine:+write_period=10.0:+engine_period=3.7:+engine_phase=1.9
 
 run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
 	$(HERE)/run.sh $(BUILD) $(HERE)/known_failures.txt $(RUNS)

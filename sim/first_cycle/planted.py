@@ -43,6 +43,14 @@ FAULTS = [
      "            if (mark_start) begin",
      "            if (mark_start && !write_busy) begin",
      "rings", ["rings", "rings_equal"]),
+    ("reader_flush_unseen", "engine/slot_reader.sv",
+     "                if (fifo_flushing && active)\n                    cut <= 1'b1;\n",
+     "",
+     "reader", ["reader", "reader_fast_write"]),
+    ("reader_active_through_reset", "engine/slot_reader.sv",
+     "        if (reset) begin\n            active     <= 1'b0;",
+     "        if (reset) begin\n            active     <= active;",
+     "reader", ["reader", "reader_fast_engine"]),
 ]
 
 
