@@ -17,7 +17,7 @@ VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --
              -I$(ROOT)/sim/top
 YOSYS_DATA := $(shell yosys-config --datdir)
 
-.PHONY: selftest sim-short sim-full sim-icarus coverage sim-netlist
+.PHONY: selftest sim-short sim-full sim-icarus coverage sim-netlist first-cycle
 
 # MODEL SELF-TESTS
 SELFTESTS := sdram_selftest link_selftest flash_selftest bridge_selftest
@@ -46,8 +46,14 @@ $(BUILD)/top/tb_top: $(RTL) $(TB_SOURCES)
 
 SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets ring_full
 
-sim-short: selftest $(BUILD)/top/tb_top
+sim-short: selftest first-cycle $(BUILD)/top/tb_top
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/top/logs sim/top/known_failures.txt $(SHORT_TESTS)
+
+# FIRST CYCLE AFTER RESET
+# Unit-level tests of every crossing port, because the first access after an
+# engine or SDRAM reset comes thousands of cycles later at the top level.
+first-cycle:
+	$(MAKE) -j3 -C $(ROOT)/sim/first_cycle BUILD=$(BUILD)/first_cycle RTL_ROOT=$(RTL_ROOT) run
 
 # Full-length rate runs use the rate cases that make cases writes into build/cases.
 FULL_TESTS := rate:+select=rate_even:+cases=build/cases:+min_tokens=340 \

@@ -87,7 +87,8 @@ RUNS := \
 	reader:reader:reader_fast_engine:+write_period=10.0:+engine_period=3.7:+engine_phase=1.9
 
 run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
-	$(HERE)/run.sh $(BUILD) $(HERE)/known_failures.txt $(RUNS)
+	@echo "run.sh: $(words $(RUNS)) runs"
+	@$(HERE)/run.sh $(BUILD) $(HERE)/known_failures.txt $(RUNS)
 
 print-runs:
 	@printf '%s\n' $(RUNS)
