@@ -46,8 +46,11 @@ $(BUILD)/top/tb_top: $(RTL) $(TB_SOURCES)
 
 SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets ring_full
 
-sim-short: selftest first-cycle $(BUILD)/top/tb_top
-	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/top/logs sim/top/known_failures.txt $(SHORT_TESTS)
+# The first-cycle tests run after the top-level tests, so that each set
+# reports even when the other fails.
+sim-short: selftest $(BUILD)/top/tb_top
+	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/top/logs sim/top/known_failures.txt $(SHORT_TESTS); \
+		top=$$?; $(MAKE) first-cycle; first=$$?; exit $$((top | first))
 
 # FIRST CYCLE AFTER RESET
 # Unit-level tests of every crossing port, because the first access after an
