@@ -31,7 +31,11 @@ reader_ARGS  := reader_first_cycle
 reader_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv engine/slot_reader.sv) \
                 $(HERE)/reader_first_cycle.sv
 
-BINARIES := primitives rings reader
+control_ARGS  := control_first_cycle
+control_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv) $(sort $(wildcard $(RTL_ROOT)/control/*.sv)) \
+                 $(HERE)/control_first_cycle.sv
+
+BINARIES := primitives rings reader control
 
 $(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv)
 	mkdir -p $(@D)
@@ -84,7 +88,11 @@ RUNS := \
 	reader:reader:reader:+write_period=10.0:+engine_period=11.111 \
 	reader:reader:reader_phase:+write_period=10.0:+engine_period=11.111:+engine_phase=4.4 \
 	reader:reader:reader_fast_write:+write_period=3.3:+engine_period=11.111 \
-	reader:reader:reader_fast_engine:+write_period=10.0:+engine_period=3.7:+engine_phase=1.9
+	reader:reader:reader_fast_engine:+write_period=10.0:+engine_period=3.7:+engine_phase=1.9 \
+	control:control:control:+engine_period=11.111:+sdram_period=10.0 \
+	control:control:control_phase:+engine_period=11.111:+sdram_period=10.0:+sdram_phase=4.1 \
+	control:control:control_fast_engine:+engine_period=3.7:+sdram_period=10.0 \
+	control:control:control_fast_sdram:+engine_period=11.111:+sdram_period=3.3:+sdram_phase=1.4
 
 run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
 	@echo "run.sh: $(words $(RUNS)) runs"

@@ -51,6 +51,18 @@ FAULTS = [
      "        if (reset) begin\n            active     <= 1'b0;",
      "        if (reset) begin\n            active     <= active;",
      "reader", ["reader", "reader_fast_engine"]),
+    ("control_abort_request_late", "control/control_unit.sv",
+     "    always_ff @(posedge engine_clock or posedge engine_reset) begin\n        if (engine_reset)\n            engine_abort_request <= 1'b1;",
+     "    always_ff @(posedge engine_clock) begin\n        if (engine_reset)\n            engine_abort_request <= 1'b1;",
+     "control", ["control", "control_fast_sdram"]),
+    ("control_request_before_ack", "control/control_unit.sv",
+     "wire enable  = !engine_abort_request && !engine_ack_seen;",
+     "wire enable  = !engine_abort_request;",
+     "control", ["control"]),
+    ("control_done_ready_in_reset", "control/control_unit.sv",
+     "assign done_ready = engine_reset ? 4'd0 : scheduler_done_ready;",
+     "assign done_ready = scheduler_done_ready;",
+     "control", ["control", "control_fast_engine"]),
 ]
 
 
