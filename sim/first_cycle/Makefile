@@ -35,7 +35,12 @@ control_ARGS  := control_first_cycle
 control_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv) $(sort $(wildcard $(RTL_ROOT)/control/*.sv)) \
                  $(HERE)/control_first_cycle.sv
 
-BINARIES := primitives rings reader control
+# The SDRAM model of the unit's own testbench is read in place.
+sdram_ARGS  := sdram_first_cycle
+sdram_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv common/handshake.sv) \
+               $(sort $(wildcard $(RTL_ROOT)/sdram/*.sv)) $(ROOT)/sim/sdram/sdram_model.sv $(HERE)/sdram_first_cycle.sv
+
+BINARIES := primitives rings reader control sdram
 
 $(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv)
 	mkdir -p $(@D)
@@ -92,7 +97,11 @@ RUNS := \
 	control:control:control:+engine_period=11.111:+sdram_period=10.0 \
 	control:control:control_phase:+engine_period=11.111:+sdram_period=10.0:+sdram_phase=4.1 \
 	control:control:control_fast_engine:+engine_period=3.7:+sdram_period=10.0 \
-	control:control:control_fast_sdram:+engine_period=11.111:+sdram_period=3.3:+sdram_phase=1.4
+	control:control:control_fast_sdram:+engine_period=11.111:+sdram_period=3.3:+sdram_phase=1.4 \
+	sdram:sdram:sdram:+bridge_period=10.0093:+engine_period=11.111 \
+	sdram:sdram:sdram_phase:+bridge_period=10.0093:+engine_period=11.111:+engine_phase=3.3 \
+	sdram:sdram:sdram_fast_bridge:+bridge_period=3.3:+engine_period=11.111 \
+	sdram:sdram:sdram_fast_engine:+bridge_period=10.0:+engine_period=3.7:+engine_phase=1.1
 
 run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
 	@echo "run.sh: $(words $(RUNS)) runs"

@@ -135,6 +135,7 @@ module control_first_cycle;
     int         send_head = 0;
     int         send_tail = 0;
     int         word_count = 0;
+    bit         word_hold  = 0;         // header reads wait, so images stay open
     bit         sdram_first_cycle = 0;
     bit         allowed;
 
@@ -190,7 +191,7 @@ module control_first_cycle;
             word_count--;
         if (sdram_reset || engine_request_sync[1])
             word_count = 0;
-        control_write_valid <= word_count > 0 && !sdram_reset && !engine_request_sync[1];
+        control_write_valid <= word_count > 0 && !sdram_reset && !engine_request_sync[1] && !word_hold;
         control_write_data  <= {1'b0, word_count == 1, 2'd3, 32'h0};
     end
 
@@ -229,6 +230,8 @@ module control_first_cycle;
     // beats at random; the status events are taken at random.
     bit engine_first_cycle = 0;
     int engine_reset_edges = 0;
+    bit request_before = 0;
+    logic [1:0] ack_crossed = 0;
     int release_wait = 0;
     bit memory_abort_seen = 0;
     int ack_after_request = 0;
@@ -256,10 +259,16 @@ module control_first_cycle;
         engine_first_cycle <= engine_release_next;
         engine_reset_edges = engine_reset ? engine_reset_edges + 1 : 0;
 
-        if (request_valid && (engine_abort_request || engine_abort_ack))
-            fail("read request during the engine abort handshake");
+        if (request_valid && (engine_abort_request || engine_abort_ack) && !(engine_reset && engine_reset_edges == 1))
+            fail($sformatf("read request during the engine abort handshake (reset %b)", engine_reset));
         if (assign_valid != 0)
             fail("assignment with no segment to assign");
+
+        // The engine abort request holds until the acknowledge has crossed.
+        if (request_before && !engine_abort_request && !ack_crossed[1])
+            fail("engine_abort_request fell before the acknowledge was seen");
+        request_before = engine_abort_request;
+        ack_crossed   <= {ack_crossed[0], engine_abort_ack};
 
         // The acknowledge must follow the request, which takes two cycles to
         // cross and one to reach the acknowledge register.
@@ -347,6 +356,9 @@ module control_first_cycle;
             kind = e % 3;
             counts[kind]++;
 
+            // Before an SDRAM reset alone, header reads wait, so that open
+            // images are listed when the memory abort comes.
+            word_hold = kind == 0;
             repeat ($urandom_range(3, 1)) queue_image();
             #($urandom_range(3000, 100) * 1ns + $urandom_range(999) * 1ps);
 
@@ -359,6 +371,7 @@ module control_first_cycle;
             if (kind != 1) sdram_reset_request = 1;
             #($urandom_range(3) * 1ns + $urandom_range(999, 1) * 1ps);
             if (kind != 0) engine_reset_request = 1;
+            word_hold = 0;
             send_head = send_tail;
 
             // The SDRAM side sees the engine abort two cycles late, and an
