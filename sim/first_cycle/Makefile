@@ -40,7 +40,11 @@ sdram_ARGS  := sdram_first_cycle
 sdram_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv common/handshake.sv) \
                $(sort $(wildcard $(RTL_ROOT)/sdram/*.sv)) $(ROOT)/sim/sdram/sdram_model.sv $(HERE)/sdram_first_cycle.sv
 
-BINARIES := primitives rings reader control sdram
+credit_ARGS  := credit_first_cycle
+credit_FILES := $(addprefix $(RTL_ROOT)/,link/link_types.sv common/sync_bit.sv link/link_credit_receiver.sv) \
+                $(HERE)/credit_first_cycle.sv
+
+BINARIES := primitives rings reader control sdram credit
 
 $(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv)
 	mkdir -p $(@D)
@@ -51,7 +55,9 @@ $(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(H
 # RUNS
 # A run is BINARY:BENCH:NAME:+PLUSARG... Clocks are in ns: bridge 10.0, sdram 10.0,
 # engine 11.111, link 6.667. Each crossing runs at its own clocks with two
-# phase offsets, and at a fast and a slow ratio either way.
+# phase offsets, and at a fast and a slow ratio either way. The credit line
+# is sampled three times a bit, so it runs at the link clock only, with the
+# receiver chip's clock 200 ppm either side.
 RUNS := \
 	primitives:fifo_34_9:image:+write_period=10.0:+read_period=10.0 \
 	primitives:fifo_34_9:image_phase:+write_period=10.0:+read_period=10.0:+read_phase=6.1 \
@@ -101,7 +107,10 @@ RUNS := \
 	sdram:sdram:sdram:+bridge_period=10.0093:+engine_period=11.111 \
 	sdram:sdram:sdram_phase:+bridge_period=10.0093:+engine_period=11.111:+engine_phase=3.3 \
 	sdram:sdram:sdram_fast_bridge:+bridge_period=3.3:+engine_period=11.111 \
-	sdram:sdram:sdram_fast_engine:+bridge_period=10.0:+engine_period=3.7:+engine_phase=1.1
+	sdram:sdram:sdram_fast_engine:+bridge_period=10.0:+engine_period=3.7:+engine_phase=1.1 \
+	credit:credit:credit_fast_line:+offset_ppm=200 \
+	credit:credit:credit_slow_line:+offset_ppm=-200 \
+	credit:credit:credit_same_rate:+offset_ppm=0
 
 run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
 	@echo "run.sh: $(words $(RUNS)) runs"

@@ -75,6 +75,14 @@ FAULTS = [
      "            memory_abort_request <= 1'b1;\n            memory_acknowledged  <= 1'b0;",
      "            memory_abort_request <= 1'b0;\n            memory_acknowledged  <= 1'b1;",
      "sdram", ["sdram", "sdram_fast_bridge"]),
+    ("credit_idle_at_release", "link/link_credit_receiver.sv",
+     "        if (link_reset) begin\n            high_run     <= '0;",
+     "        if (link_reset) begin\n            high_run     <= 4'd12;",
+     "credit", ["credit_fast_line", "credit_slow_line"]),
+    ("credit_bad_message_taken", "link/link_credit_receiver.sv",
+     "credit_valid <= message_done && good;",
+     "credit_valid <= message_done;",
+     "credit", ["credit_fast_line", "credit_same_rate"]),
 ]
 
 
