@@ -21,7 +21,7 @@ COMMON := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv common/h
 
 primitives_ARGS  := primitives_first_cycle
 primitives_FILES := $(COMMON) $(addprefix $(HERE)/,fifo_first_cycle.sv handshake_first_cycle.sv \
-                    snapshot_first_cycle.sv primitives_first_cycle.sv)
+                    snapshot_first_cycle.sv level_first_cycle.sv primitives_first_cycle.sv)
 
 rings_ARGS  := rings_first_cycle
 rings_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/flush_handshake.sv engine/output_rings.sv) \
@@ -91,6 +91,10 @@ RUNS := \
 	primitives:snapshot_3:link_snapshot:+source_period=6.667:+destination_period=10.0 \
 	primitives:snapshot_3:link_snapshot_phase:+source_period=6.667:+destination_period=10.0:+destination_phase=2.2 \
 	primitives:snapshot_3:link_snapshot_slow:+source_period=6.667:+destination_period=31.0 \
+	primitives:level:memory_ready:+source_period=10.0:+destination_period=10.0:+destination_phase=3.1 \
+	primitives:level:link_enable:+source_period=10.0:+destination_period=6.667 \
+	primitives:level:heartbeat_engine:+source_period=11.111:+destination_period=10.0 \
+	primitives:level:abort_request:+source_period=11.111:+destination_period=10.0:+destination_phase=7.0 \
 	rings:rings:rings:+engine_period=11.111:+link_period=6.667 \
 	rings:rings:rings_phase:+engine_period=11.111:+link_period=6.667:+link_phase=3.1 \
 	rings:rings:rings_fast_engine:+engine_period=3.3:+link_period=10.0 \

@@ -83,6 +83,10 @@ FAULTS = [
      "credit_valid <= message_done && good;",
      "credit_valid <= message_done;",
      "credit", ["credit_fast_line", "credit_same_rate"]),
+    ("level_one_stage", "common/sync_bit.sv",
+     "assign data_out = stage[STAGES-1];",
+     "assign data_out = stage[0];",
+     "primitives", ["memory_ready", "link_enable"]),
 ]
 
 
