@@ -99,7 +99,10 @@ Target          Command lines
 ``selftest``    builds and runs ``sdram_selftest``, ``link_selftest``, ``flash_selftest`` and ``bridge_selftest``
 ``sim-short``   ``selftest``, then ``verilator --binary --timing -j 4 --timescale 1ps/1ps`` of ``tb_top`` and
                 ``sim/top/run_tests.sh build/sim/top/tb_top build/sim/top/logs sim/top/known_failures.txt``
-                with ``smoke cases flash host_protocol link_errors slots_busy resets ring_full``
+                with ``smoke cases flash host_protocol link_errors slots_busy resets ring_full``, then
+                ``first-cycle``
+``first-cycle`` ``make -C sim/first_cycle run``: seven Verilator builds and the runs of the first-cycle tests
+                below, with ``sim/first_cycle/known_failures.txt``
 ``sim-full``    the rate runs on ``build/cases`` (``make cases`` first): ``rate_even``, ``rate_skewed`` and
                 ``rate_lz77`` at 340 million tokens a second out, ``rate_dense`` three times over and
                 ``rate_alternating`` at 90 MB/s in
@@ -119,6 +122,113 @@ Four-state run
 ~~~~~~~~~~~~~~
 
 Icarus 13 does not parse every SystemVerilog construct of the RTL, so ``sim-icarus`` first has Yosys write the elaborated design as Verilog after ``proc``, before any optimization that could remove an unknown. Its ``if`` statements become multiplexers, which passes an unknown select on at least as often as the original code, so the check is not weakened. ``tb_icarus`` starts the card from its board reset, reads ``IDENT`` and ``PORT_STATUS`` through the bridge model, and from 20 us after reset to 370 us checks every control output at every change and every 97 ns: the bridge strobes, the SDRAM clock, commands, bank, address and masks, every link pair, the flash pins and clock, PROGRAMN and the LEDs. The run covers the SDRAM initialization and link training. ``+plant`` forces ``bridge_rd_n`` to X for 1 us, and the run then fails.
+
+First cycle after reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top level the first access after an engine reset reaches the design about 5,700 cycles after the release, and after an SDRAM reset about 20,000 cycles after it, so a transfer in the first cycle after a reset can't be reached from the pins. We test every crossing port at unit level instead (``sim/first_cycle``). Where the owning unit adds logic at the port, the test drives that unit. Where it only brings out a primitive's port, the test drives the primitive with the instance's exact parameters.
+
+Each test holds one domain's reset, the other's, or both, at a random point of random traffic, and releases them the way the top level's synchronizers do (asserted at once, released on a clock edge). In the first cycle after each release it offers a transfer on the side being released, and the other side keeps offering through the release. The checks are the same in every test:
+
+- nothing moves while the logic behind the port is in reset, and nothing moves in the first cycle after, unless the specification allows it;
+- a transfer offered in the first cycle is either taken and delivered intact exactly once, or held off with ready low until the port is usable again;
+- the port is usable again within the specification's bound, and words that a reset may drop are the only ones missing.
+
+Each crossing runs at its own clocks (bridge 100 MHz, SDRAM 100 MHz, engine 90 MHz, link 150 MHz) with two phase offsets, and at a ratio near 3:1 either way. The dual-clock FIFO also runs at 100 and 99.87 MHz, so that the phase drifts through every value. The credit line is oversampled three times a bit, so it runs at the link clock only, with the far chip's clock 200 ppm either side of it. The SDRAM unit runs its SDRAM clock at 100 MHz only, because the SDRAM model's pin timing is built around it.
+
+==================================== ============== ================================================ ================================== =======
+Port                                 Domains        First cycle after a reset                        Runs                               Result
+==================================== ============== ================================================ ================================== =======
+image data (``image_write_*``)       bridge, SDRAM  FIFO refuses until its flush ends; a word taken  ``image*`` (``dc_fifo`` 34 x 512), pass
+                                                    up to four write cycles after an SDRAM reset     ``sdram*`` (``sdram_unit``)
+                                                    asserts is dropped; the ring takes no host data
+                                                    before the memory abort is acknowledged
+SDRAM events (``sdram_event_*``)     SDRAM, bridge  FIFO refuses until its flush ends                ``sdram_events*`` (36 x 512),      pass
+                                                                                                     ``sdram*``
+control events (``status_*``)        engine, bridge FIFO refuses until its flush ends; control       ``control_events*`` (36 x 512),    pass
+                                                    offers no event in reset or the first cycle      ``control*`` (``control_unit``)
+                                                    after
+complete images (``complete_*``)     SDRAM, engine  FIFO refuses until its flush ends; the SDRAM     ``complete*`` (64 x 16),           pass
+                                                    side sends no image during either abort; control ``control*``, ``sdram*``
+                                                    drops images that arrive while its abort request
+                                                    is high
+control reader words                 SDRAM, engine  FIFO refuses until its flush ends; no word later ``fetch*`` (36 x 512),             pass
+                                                    than three cycles after the engine abort is seen ``control*``, ``sdram*``
+slot fetch words (``slot_write_*``)  SDRAM, engine  FIFO refuses until its flush ends; a ``start``   ``fetch*``, ``reader*``            pass
+                                                    while the FIFO flushes, or a flush under an open (``slot_reader``)
+                                                    segment, shows ``flushed`` and no bits
+read requests (``request_*``)        engine, SDRAM  FIFO refuses until its flush ends; control sends ``request*`` (64 x 16),            pass
+                                                    no request before the engine abort handshake is  ``control*``, ``sdram*``
+                                                    over
+image release (``release_*``)        engine, SDRAM  ``source_ready`` low in source reset; a          ``release*`` (``handshake`` 25)    pass
+                                                    destination reset may lose the word in flight
+engine abort request and acknowledge engine, SDRAM  request high from the first moment of an engine  ``control*``, ``sdram*``,          pass
+                                                    reset until the acknowledge is seen; acknowledge ``abort_request``
+                                                    only while the request is seen
+memory abort request and acknowledge SDRAM, engine  request high in SDRAM reset until acknowledged;  ``control*``, ``sdram*``           pass
+                                                    acknowledge low in engine reset and only after
+                                                    the drain
+output rings                         engine, link   ``ring_room``, ``frame_ready`` and               ``rings*`` (``output_rings``)      pass
+                                                    ``ring_level`` low and ``flushing`` high in
+                                                    reset and the first cycle after; reads while
+                                                    flushing ignored; a start mark that arrives
+                                                    during the flush kept
+ring status snapshot                 SDRAM, bridge  snapshot cleared in bridge reset; none taken in  ``ring_snapshot*``                 pass
+                                                    SDRAM reset, where the last one stays            (``counter_snapshot``, 1 counter)
+control counters snapshot            engine, bridge as above                                         ``control_snapshot*``              pass
+link counters snapshot               link, bridge   as above                                         ``link_snapshot*`` (3 counters)    pass
+memory ready, link enable, lights    SDRAM, engine, level only, two or three destination edges late, ``memory_ready``, ``link_enable``, pass
+                                     link, bridge   no reset in the synchronizer                     ``heartbeat_engine``,
+                                                                                                     ``abort_request`` (``sync_bit``)
+credit input                         pad, link      nothing decoded in reset or the first cycle      ``credit*``                        pass
+                                                    after; a message starts only after twelve idle
+                                                    samples
+acknowledged segments                link, engine   FIFO in ``control_unit``                         none, the FIFO is not in this tree not run
+==================================== ============== ================================================ ================================== =======
+
+All 56 runs pass at 163b19e (``make -C sim first-cycle``). The runs print their own counts. For example ``rings`` cut 447 segments and delivered 1,034 whole, with 36 starts offered in the first engine cycle after a release, and ``sdram`` stored, read back and released 230 images across 30 resets, with 7 complete images waiting at the port when an engine reset came.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each and passes only when every listed run of the fault fails. It runs outside CI, because each fault needs its own build.
+
+========================================================= ===================================================================
+Fault                                                     First failure
+========================================================= ===================================================================
+FIFO ``write_ready`` ignores the flush                    ``write_ready high in write reset``
+FIFO ``read_valid`` ignores the flush                     ``read_valid high while read_flushing``
+handshake ``source_ready`` ignores the source reset       ``source_ready high in source reset``, snapshot taken in reset
+snapshot kept through a destination reset                 ``snapshot not clear in destination reset``
+``ring_room`` high in engine reset                        ``ring_room 111111 in engine reset``
+ring reads taken while flushing                           tokens entry outside a segment
+``frame_ready`` not masked while flushing                 ``frame_ready 011111 while flushing``
+start mark dropped during a flush                         tokens entry outside a segment
+slot reader misses a flush under an open segment          wrong bits after the flush
+slot reader keeps its segment through reset               ``idle`` low in engine reset
+control's abort request set on the clock, not at once     ``engine_abort_request low in engine reset``
+control drops its abort request before the acknowledge    ``engine_abort_request fell before the acknowledge was seen``
+``done_ready`` not forced low in reset                    ``done_ready 0010 in engine reset``
+readers not cancelled by the engine abort                 fetch word three cycles after the engine abort was seen
+complete images sent during the engine abort               a stored image never released
+no memory abort request from an SDRAM reset               ``memory_request 0`` in SDRAM reset
+credit receiver counts the line idle at release           a message after the release never decoded
+credit message taken with a bad CRC-8                     ``message with a bad CRC-8 decoded``
+one-stage level synchronizer                              output differs from the input two edges earlier
+========================================================= ===================================================================
+
+Two first choices of fault were replaced, because they change nothing the ports can show. The SDRAM unit's own ``!cancel`` on the fetch words repeats the controller's, and control's wait for the acknowledge to fall covers a window in which it has no request to send. Four others passed at first and led to stronger stimulus: reads issued while the rings flush, full rings when a flush comes, credit messages with a bad CRC-8, and a complete image waiting at the SDRAM unit's port when an engine reset comes.
+
+Findings and limits
+^^^^^^^^^^^^^^^^^^^
+
+- The dual-clock FIFO takes words for up to four write cycles after a read-side reset asserts, and delivers words for up to three read cycles after a write-side reset asserts, before the flush level reaches that side. The flush then drops what was taken. So the rule that no port accepts a transfer while the logic behind it is in reset holds from the fifth write cycle on. The host port and the ring make the dropped words harmless (the image being received is aborted and the port re-bases its start count), but the SDRAM test had to queue the next image after that window to expect it whole. The handshake has the same window of three source cycles after a destination reset.
+- The control unit and the ring reset their registers on the first clock edge of a reset, so a ``request``, ``release``, ``status``, ``event`` or ``complete`` beat that was offered just before can still be high at that edge. The receivers refuse at once (the FIFO write sides and ``source_ready`` of the handshake fall as the reset asserts), so nothing moves, but the port alone does not meet the rule at that edge. The tests check these outputs from the second edge.
+- The output rings write a ring's waiting end ahead of its waiting start. A start kept through a flush and its own end, both waiting when the flush ends, would therefore be written end first. The loop's six-cycle turns and ``ring_room`` keep the end a whole turn behind, so this can't happen in the design, and the test's loop model keeps the same spacing.
+- A ``start`` in the first engine cycle after either reset finds the fetch FIFO flushing and ends as ``flushed``. This is what the specification says, and control never assigns a segment so early, because it waits for the engine abort handshake.
+- A credit message that starts within about twelve link cycles of a release is not decoded, because the receiver first needs twelve idle samples. The next message is.
+- The test of the SDRAM unit's complete port uses a copy of control's FIFO and a stand-in for control's discard, not the control unit itself. The control test uses a stand-in for the SDRAM side. Neither unit has run against the other at unit level.
+- The event intake of the host unit is tested through its FIFOs with their exact parameters, not through the status log, so the log's handling of an event that lands in the first bridge cycle after a reset is not checked here. Reset sequencing itself (``reset_sync`` and the reset copies) is not a transfer port and is not tested here.
 
 Status
 ~~~~~~
