@@ -44,7 +44,11 @@ credit_ARGS  := credit_first_cycle
 credit_FILES := $(addprefix $(RTL_ROOT)/,link/link_types.sv common/sync_bit.sv link/link_credit_receiver.sv) \
                 $(HERE)/credit_first_cycle.sv
 
-BINARIES := primitives rings reader control sdram credit
+host_ARGS  := host_first_cycle
+host_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv common/handshake.sv) \
+              $(sort $(wildcard $(RTL_ROOT)/host/*.sv)) $(HERE)/host_first_cycle.sv
+
+BINARIES := primitives rings reader control sdram credit host
 
 $(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv)
 	mkdir -p $(@D)
@@ -114,7 +118,13 @@ RUNS := \
 	sdram:sdram:sdram_fast_engine:+bridge_period=10.0:+engine_period=3.7:+engine_phase=1.1 \
 	credit:credit:credit_fast_line:+offset_ppm=200 \
 	credit:credit:credit_slow_line:+offset_ppm=-200 \
-	credit:credit:credit_same_rate:+offset_ppm=0
+	credit:credit:credit_same_rate:+offset_ppm=0 \
+	host:host:host:+bridge_period=10.0:+sdram_period=9.9974:+engine_period=11.111 \
+	host:host:host_phase:+bridge_period=10.0:+sdram_period=9.9974:+engine_period=11.111:+sdram_phase=3.3 \
+	host:host:host_fast_engine:+bridge_period=10.0:+sdram_period=9.9974:+engine_period=3.7 \
+	host:host:host_fast_sdram:+bridge_period=10.0:+sdram_period=3.3:+engine_period=11.111 \
+	host:host:host_fast_bridge:+bridge_period=3.3:+sdram_period=9.9974:+engine_period=11.111 \
+	host:host:host_prompt_start:+prompt_start
 
 run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
 	@echo "run.sh: $(words $(RUNS)) runs"

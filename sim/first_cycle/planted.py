@@ -87,6 +87,14 @@ FAULTS = [
      "assign data_out = stage[STAGES-1];",
      "assign data_out = stage[0];",
      "primitives", ["memory_ready", "link_enable"]),
+    ("host_sdram_events_through_reset", "host/host_unit.sv",
+     "        .write_clock(sdram_clock),\n        .write_reset(sdram_reset),",
+     "        .write_clock(sdram_clock),\n        .write_reset(1'b0),",
+     "host", ["host", "host_fast_sdram"]),
+    ("host_control_events_through_reset", "host/host_unit.sv",
+     "        .write_reset(engine_reset),",
+     "        .write_reset(1'b0),",
+     "host", ["host", "host_fast_engine"]),
 ]
 
 
