@@ -143,11 +143,14 @@ image data (``image_write_*``)       bridge, SDRAM  FIFO refuses until its flush
                                                     up to four write cycles after an SDRAM reset     ``sdram*`` (``sdram_unit``)
                                                     asserts is dropped; the ring takes no host data
                                                     before the memory abort is acknowledged
-SDRAM events (``sdram_event_*``)     SDRAM, bridge  FIFO refuses until its flush ends                ``sdram_events*`` (36 x 512),      pass
-                                                                                                     ``sdram*``
+image start after SDRAM loss         SDRAM, bridge  the port refuses image starts while              ``host_prompt_start``              fails
+                                                    ``PORT_STATUS`` bit 0 is low                     (``host_unit``)
+SDRAM events (``sdram_event_*``)     SDRAM, bridge  FIFO refuses until its flush ends; the status    ``sdram_events*`` (36 x 512),      pass
+                                                    log takes each event once, and an aborted entry  ``sdram*``, ``host*``
+                                                    stays aborted                                    (``host_unit``)
 control events (``status_*``)        engine, bridge FIFO refuses until its flush ends; control       ``control_events*`` (36 x 512),    pass
-                                                    offers no event in reset or the first cycle      ``control*`` (``control_unit``)
-                                                    after
+                                                    offers no event in reset or the first cycle      ``control*`` (``control_unit``),
+                                                    after; the status log takes each event once      ``host*``
 complete images (``complete_*``)     SDRAM, engine  FIFO refuses until its flush ends; the SDRAM     ``complete*`` (64 x 16),           pass
                                                     side sends no image during either abort; control ``control*``, ``sdram*``
                                                     drops images that arrive while its abort request
@@ -186,7 +189,7 @@ credit input                         pad, link      nothing decoded in reset or 
 acknowledged segments                link, engine   FIFO in ``control_unit``                         none, the FIFO is not in this tree not run
 ==================================== ============== ================================================ ================================== =======
 
-All 56 runs pass at 163b19e (``make -C sim first-cycle``). The runs print their own counts. For example ``rings`` cut 447 segments and delivered 1,034 whole, with 36 starts offered in the first engine cycle after a release, and ``sdram`` stored, read back and released 230 images across 30 resets, with 7 complete images waiting at the port when an engine reset came.
+At 6d62514, 61 of the 62 runs pass and ``host_prompt_start`` fails as listed in ``sim/first_cycle/known_failures.txt`` (``make -C sim first-cycle``, see the first-cycle run record). The runs print their own counts. For example ``rings`` cut 447 segments and delivered 1,034 whole, with 36 starts offered in the first engine cycle after a release, and ``sdram`` stored, read back and released 230 images across 30 resets, with 7 complete images waiting at the port when an engine reset came.
 
 Planted faults
 ^^^^^^^^^^^^^^
@@ -215,6 +218,8 @@ no memory abort request from an SDRAM reset               ``memory_request 0`` i
 credit receiver counts the line idle at release           a message after the release never decoded
 credit message taken with a bad CRC-8                     ``message with a bad CRC-8 decoded``
 one-stage level synchronizer                              output differs from the input two edges earlier
+host's SDRAM event FIFO not reset by the SDRAM reset      ``sdram_event_ready high in SDRAM reset``
+host's control event FIFO not reset by the engine reset   ``control_event_ready high in engine reset``
 ========================================================= ===================================================================
 
 Two first choices of fault were replaced, because they change nothing the ports can show. The SDRAM unit's own ``!cancel`` on the fetch words repeats the controller's, and control's wait for the acknowledge to fall covers a window in which it has no request to send. Four others passed at first and led to stronger stimulus: reads issued while the rings flush, full rings when a flush comes, credit messages with a bad CRC-8, and a complete image waiting at the SDRAM unit's port when an engine reset comes.
@@ -228,7 +233,9 @@ Findings and limits
 - A ``start`` in the first engine cycle after either reset finds the fetch FIFO flushing and ends as ``flushed``. This is what the specification says, and control never assigns a segment so early, because it waits for the engine abort handshake.
 - A credit message that starts within about twelve link cycles of a release is not decoded, because the receiver first needs twelve idle samples. The next message is.
 - The test of the SDRAM unit's complete port uses a copy of control's FIFO and a stand-in for control's discard, not the control unit itself. The control test uses a stand-in for the SDRAM side. Neither unit has run against the other at unit level.
-- The event intake of the host unit is tested through its FIFOs with their exact parameters, not through the status log, so the log's handling of an event that lands in the first bridge cycle after a reset is not checked here. Reset sequencing itself (``reset_sync`` and the reset copies) is not a transfer port and is not tested here.
+- After the SDRAM side is lost, the host unit sweeps its 256 log entries to mark the open ones aborted, and refuses image starts until the sweep ends, about 1,024 bridge cycles (10 us) after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 show the SDRAM side ready as soon as it returns, which can be well before that, so a host that starts an image on seeing bit 0 set has it refused. ``host_prompt_start`` shows this and stays listed as a known failure. The other host runs wait 12 us after the return.
+- The host test drives the bridge pins and reads the status log through register reads, so it sees an event only once the log has taken it. It does not check the counters, which clear with a bridge reset.
+- Reset sequencing itself (``reset_sync`` and the reset copies) is not a transfer port and is not tested here.
 
 Status
 ~~~~~~
