@@ -22,7 +22,7 @@ module link_sender (
     // REPLAY BUFFER
     output logic                    replay_read,
     output logic [8:0]              replay_read_address,
-    input  logic [59:0]             replay_read_data,   // registered read
+    input  logic [59:0]             replay_read_data,   // two cycles after the address
     output logic [3:0]              meta_slot,
     input  link_types::frame_meta_t meta,               // asynchronous read
 
@@ -54,10 +54,14 @@ module link_sender (
     logic [10:0] credit_timer;
     logic       credit_expired;
     logic [10:0] train_count;
+    logic        train_full;                // train_count has reached TRAINING_WORDS
 
     // STAGE A: word choice and replay read
     word_kind_t a_kind;
     logic [4:0] a_word;
+    logic       a_busy;                     // a frame word other than the tail
+    logic       a_first;                    // the header word
+    logic       a_read;                     // the word reads a replay entry
     logic [3:0] a_slot;
     logic [7:0] a_seq;
     logic [4:0] a_entry;
@@ -69,61 +73,75 @@ module link_sender (
     // meanwhile, so the check still holds when the message is applied.
     logic       m_valid;
     logic [7:0] m_ack;
-    logic [4:0] m_free;
     logic       m_resend;
-    logic [7:0] m_offset;                   // m_ack - ack_seq
-    logic [7:0] m_limit;                    // m_ack + m_free
+    logic       m_advance;                  // m_ack differs from ack_seq
+    logic       m_ahead;                    // m_ack is ahead of send_seq as checked
+    logic       m_rewound;                  // m_ack equals rewound_at as checked
+    logic [7:0] m_limit;                    // acknowledgement plus free frames
 
     wire [7:0] window     = top_seq - ack_seq;
     wire [7:0] ack_offset = credit_ack - ack_seq;
+    wire [7:0] send_lead  = credit_ack - send_seq;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            m_valid  <= 1'b0;
-            m_ack    <= '0;
-            m_free   <= '0;
-            m_limit  <= '0;
-            m_resend <= 1'b0;
-            m_offset <= '0;
+            m_valid   <= 1'b0;
+            m_ack     <= '0;
+            m_limit   <= '0;
+            m_resend  <= 1'b0;
+            m_advance <= 1'b0;
+            m_ahead   <= 1'b0;
+            m_rewound <= 1'b0;
+
         end else begin
-            m_valid  <= credit_valid && credit_epoch == epoch && ack_offset <= window;
-            m_ack    <= credit_ack;
-            m_free   <= credit_free;
-            m_limit  <= credit_ack + {3'd0, credit_free};
-            m_resend <= credit_resend;
-            m_offset <= ack_offset;
+            m_valid   <= credit_valid && credit_epoch == epoch && ack_offset <= window;
+            m_ack     <= credit_ack;
+            m_limit   <= credit_ack + {3'd0, credit_free};
+            m_resend  <= credit_resend;
+            m_advance <= credit_ack != ack_seq;
+            m_ahead   <= send_lead != 8'd0 && !send_lead[7];
+            m_rewound <= credit_ack == rewound_at;
+
         end
     end
 
     wire       message_ok  = m_valid && state != TRAIN;
-    wire       advance     = message_ok && m_offset != 8'd0;
-    wire       send_behind = (send_seq - ack_seq) < m_offset;
-    wire       resend_now  = message_ok && m_resend && !(rewound && rewound_at == m_ack);
-    wire       ack_fire    = ack_expired && !message_ok && state == RUN && ack_seq != top_seq;
+    wire       advance     = message_ok && m_advance;
+    // send_seq and m_ack both lie in [ack_seq, top_seq], at most 16 apart,
+    // so the sign of their difference tells which is ahead. The tests are
+    // made in the message check stage. The timeout does not fire in that
+    // cycle, so send_seq and rewound_at keep their values, except that a
+    // start can take send_seq up to m_ack, where moving it to m_ack
+    // changes nothing. The testbench compares both tests with the direct
+    // ones at every applied message.
+    wire       send_behind = m_ahead;
+    wire       same_loss   = rewound && m_rewound;
+    wire       resend_now  = message_ok && m_resend && !same_loss;
+    // ack_expired implies frames outstanding, because the timer restarts
+    // whenever ack_seq meets top_seq; the testbench asserts this. The
+    // timeout waits while a message is checked or applied, and a message
+    // that moves the acknowledgement restarts it instead.
+    wire       ack_fire    = ack_expired && !credit_valid && !message_ok && state == RUN;
     wire       credit_fire = credit_expired && state != TRAIN;
 
     // FRAME START
     // No frame starts in a cycle that writes send_seq from a message or the
     // timeout, because the start writes send_seq + 1 from the value it read.
-    // The credit test is registered from the next values of send_seq and
-    // the credit limit, so it is never a cycle old.
-    logic credit_ok;
+    // The conditions that need arithmetic, the credit test among them, are
+    // registered from the cycle before. They hold in the start cycle too,
+    // because a start is never followed by a start, a cycle that moves
+    // send_seq or the credit limit or leaves RUN clears them, and a frame
+    // published in between only makes a start wait a cycle.
+    logic start_ready;
 
-    wire frame_end = a_kind != WORD_FRAME || a_word == 5'd31;
-    wire start     = frame_end && state == RUN && enable && !credit_fire && !message_ok && !ack_fire
-                     && send_seq != build_seq && credit_ok;
+    wire frame_end = !a_busy;
+    wire start     = !a_busy && start_ready && !m_valid && !ack_expired && !credit_expired;
 
     logic [7:0] send_next;
-    logic [7:0] limit_next;
-    logic       limit_valid_next;
 
     always_comb begin
-        send_next        = send_seq;
-        limit_next       = credit_limit;
-        limit_valid_next = limit_valid;
+        send_next = send_seq;
         if (message_ok) begin
-            limit_next       = m_limit;
-            limit_valid_next = 1'b1;
             if (state == WAIT || send_behind || resend_now)
                 send_next = m_ack;
         end else if (ack_fire) begin
@@ -133,25 +151,11 @@ module link_sender (
         end
     end
 
-    // Each case of the next credit room is formed from flops, and the case
-    // is chosen last. A room r is usable when r - 1 is below 16.
+    // The credit room is credit_limit - send_seq, usable from 1 to 16.
     /* verilator lint_off UNUSEDSIGNAL */
-    function automatic logic usable(input logic [7:0] spare);
-        return spare[7:4] == 4'd0;
-    endfunction
-
-    wire [7:0] spare_now   = credit_limit + ~send_seq;           // room - 1
-    wire [7:0] spare_fire  = credit_limit + ~ack_seq;
-    wire [7:0] spare_stay  = m_limit + ~send_seq;
-    wire [7:0] spare_moved = {3'd0, m_free} - 8'd1;
+    wire [7:0] spare = credit_limit + ~send_seq;                 // room - 1
     /* verilator lint_on UNUSEDSIGNAL */
-    wire       moved       = state == WAIT || send_behind || resend_now;
-    wire       ok_message  = moved ? usable(spare_moved) : usable(spare_stay);
-    wire       ok_next     = message_ok ? ok_message
-                           : !limit_valid ? 1'b0
-                           : ack_fire ? usable(spare_fire)
-                           : start ? spare_now != 8'd0 && (usable(spare_now) || spare_now == 8'd16)
-                           : usable(spare_now);
+    wire       room  = limit_valid && spare[7:4] == 4'd0;
 
     // SEQUENCE STATE
     always_ff @(posedge link_clock or posedge link_reset) begin
@@ -163,7 +167,7 @@ module link_sender (
             build_seq     <= '0;
             credit_limit  <= '0;
             limit_valid   <= 1'b0;
-            credit_ok     <= 1'b0;
+            start_ready   <= 1'b0;
             rewound       <= 1'b0;
             rewound_at    <= '0;
             ack_timer     <= '0;
@@ -174,10 +178,14 @@ module link_sender (
             if (publish)
                 build_seq <= build_seq + 8'd1;
 
-            send_seq     <= send_next;
-            credit_limit <= limit_next;
-            limit_valid  <= limit_valid_next;
-            credit_ok    <= ok_next;
+            send_seq    <= send_next;
+            start_ready <= state == RUN && enable && !credit_fire && !message_ok && !ack_fire
+                           && send_seq != build_seq && room;
+
+            if (message_ok) begin
+                credit_limit <= m_limit;
+                limit_valid  <= 1'b1;
+            end
 
             if (message_ok) begin
                 ack_seq <= m_ack;
@@ -219,47 +227,63 @@ module link_sender (
 
             if (credit_fire || (!enable && state != TRAIN)) begin
                 state <= TRAIN;
-            end else if (state == TRAIN && frame_end && enable && train_count == TRAINING_WORDS) begin
+            end else if (state == TRAIN && frame_end && enable && train_full) begin
                 state <= WAIT;
             end
         end
     end
 
     // STAGE A
-    wire a_read = a_kind == WORD_FRAME && a_entry < ENTRY_LIMIT && a_word != 5'd14 && a_word != 5'd29;
+    // Entry reads skip words 14 and 29, and the 28 reads end at word 28.
+    // The word and entry counters run without an enable.
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            a_word  <= '0;
+            a_entry <= '0;
+            a_busy  <= 1'b0;
+            a_first <= 1'b0;
+            a_read  <= 1'b0;
+        end else begin
+            a_first <= start;
+            a_word  <= start ? 5'd0 : a_word + 5'd1;
+            a_entry <= start ? 5'd0 : a_entry + {4'd0, a_read};
+            a_busy  <= start || (a_busy && a_word != meta.payload);
+            a_read  <= start || (a_busy && a_word != 5'd13 && a_word < 5'd28);
+        end
+    end
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             a_kind      <= WORD_IDLE;
-            a_word      <= '0;
             a_slot      <= '0;
             a_seq       <= '0;
-            a_entry     <= '0;
             a_new       <= 1'b0;
             train_count <= '0;
-        end else if (!frame_end) begin
-            a_word  <= a_word + 5'd1;
-            a_entry <= a_entry + {4'd0, a_read};
+            train_full  <= 1'b0;
         end else if (start) begin
-            a_kind  <= WORD_FRAME;
-            a_word  <= '0;
-            a_entry <= '0;
-            a_slot  <= send_seq[3:0];
-            a_seq   <= send_seq;
-            a_new   <= send_seq == top_seq;
-        end else if (state == TRAIN && enable) begin
-            if (train_count == TRAINING_WORDS) begin
-                a_kind      <= WORD_SYNC;
-                a_seq       <= top_seq;
-                train_count <= '0;
+            a_kind <= WORD_FRAME;
+            a_slot <= send_seq[3:0];
+            a_seq  <= send_seq;
+            a_new  <= send_seq == top_seq;
+        end else if (!a_busy) begin
+            if (state == TRAIN && enable) begin
+                if (train_full) begin
+                    a_kind      <= WORD_SYNC;
+                    a_seq       <= top_seq;
+                    train_count <= '0;
+                    train_full  <= 1'b0;
+                end else begin
+                    a_kind      <= WORD_TRAIN;
+                    train_count <= train_count + 11'd1;
+                    train_full  <= train_count == TRAINING_WORDS - 11'd1;
+                end
             end else begin
-                a_kind      <= WORD_TRAIN;
-                train_count <= train_count + 11'd1;
+                a_kind <= WORD_IDLE;
+                if (state != TRAIN || !enable) begin
+                    train_count <= '0;
+                    train_full  <= 1'b0;
+                end
             end
-        end else begin
-            a_kind <= WORD_IDLE;
-            if (state != TRAIN || !enable)
-                train_count <= '0;
         end
     end
 
@@ -272,7 +296,9 @@ module link_sender (
 
     // STAGE B: replay data and fields in flight
     word_kind_t  b_kind;
-    logic [4:0]  b_word;
+    logic        b_first;
+    logic        b_tail;
+    logic        b_payload;
     logic [7:0]  b_seq;
     logic        b_read;
     logic [4:0]  b_entry;
@@ -288,19 +314,18 @@ module link_sender (
     logic        c_payload;
     logic [7:0]  c_seq;
     logic        c_read;
-    logic        c_entry_ok;                // the entry belongs to the frame
     logic        c_new;
     frame_meta_t c_meta;
-    logic [59:0] c_data;
+    wire  [59:0] c_data = replay_read_data;  // block RAM output register
 
-    wire b_frame   = b_kind == WORD_FRAME;
-    wire b_first   = b_frame && b_word == 5'd0;
-    wire b_tail    = b_frame && b_word == 5'd31;
-    wire b_payload = b_frame && !b_first && !b_tail;
+    wire a_frame = a_kind == WORD_FRAME;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             b_kind    <= WORD_IDLE;
+            b_first   <= 1'b0;
+            b_tail    <= 1'b0;
+            b_payload <= 1'b0;
             c_kind    <= WORD_IDLE;
             b_read    <= 1'b0;
             c_read    <= 1'b0;
@@ -309,6 +334,9 @@ module link_sender (
             c_payload <= 1'b0;
         end else begin
             b_kind    <= a_kind;
+            b_first   <= a_first;
+            b_tail    <= a_frame && !a_busy;
+            b_payload <= a_frame && a_busy && !a_first;
             c_kind    <= b_kind;
             b_read    <= a_read;
             c_read    <= b_read;
@@ -319,26 +347,27 @@ module link_sender (
     end
 
     always_ff @(posedge link_clock) begin
-        b_word     <= a_word;
         b_seq      <= a_seq;
         b_entry    <= a_entry;
         b_new      <= a_new;
         b_meta     <= meta;
         c_seq      <= b_seq;
-        c_entry_ok <= b_entry < b_meta.entries;
         c_new      <= b_new;
         c_meta     <= b_meta;
-        c_data     <= replay_read_data;
     end
 
-    // Entries past the frame's own are stale slot contents and read as zero.
-    // The framer zeroes the unused tokens of a short entry. The insert
-    // position is kept one-hot, in steps of 4 bits from 0 to 52.
+    // Entries past the frame's own are stale slot contents and are not
+    // inserted. The framer zeroes the unused tokens of a short entry. The
+    // insert position is kept one-hot, in steps of 4 bits from 0 to 52, and
+    // is all zero when no entry goes in, so the block RAM data needs no gate.
+    // A read adds 15 steps and a payload word takes 14, so modulo 14 the
+    // fill only moves by one for each read, and the position is a rotation.
+    // Reads skip words 14 and 29, which keeps the true fill below 14 at
+    // every insert; the testbench checks this against its own fill count.
     logic [111:0] gearbox;
-    logic [4:0]   gearbox_fill;             // in units of 4 bits, after this cycle
+    logic [13:0]  fill_onehot;              // fill modulo 14, one-hot
     logic [13:0]  position;                 // one-hot insert position
 
-    wire [59:0]  entry     = (c_read && c_entry_ok) ? c_data : 60'd0;
     wire [111:0] remaining = c_first ? 112'd0 : c_payload ? {56'd0, gearbox[111:56]} : gearbox;
     logic [111:0] inserted;
 
@@ -346,29 +375,22 @@ module link_sender (
         inserted = '0;
         for (int p = 0; p < 14; p++)
             if (position[p])
-                inserted = inserted | ({52'd0, entry} << (4 * p));
+                inserted = inserted | ({52'd0, c_data} << (4 * p));
     end
 
-    wire [4:0] fill_now   = c_first ? 5'd0 : c_payload ? gearbox_fill - 5'd14 : gearbox_fill;
-    wire [4:0] fill_after = fill_now + (c_read ? 5'd15 : 5'd0);
-    // An entry is inserted at 13 at most (52 bits), so bit 4 only matters in
-    // cycles without a read; the testbench checks this.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [4:0] next_fill  = b_first ? 5'd0 : b_payload ? fill_after - 5'd14 : fill_after;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [13:0] fill_base = c_first ? 14'd1 : fill_onehot;
+    wire [13:0] fill_next = b_first ? 14'd1 : c_read ? {fill_base[12:0], fill_base[13]} : fill_base;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            gearbox      <= '0;
-            gearbox_fill <= '0;
-            position     <= 14'd1;
+            gearbox     <= '0;
+            fill_onehot <= 14'd1;
+            position    <= '0;
         end else begin
-            if (c_kind == WORD_FRAME) begin
-                gearbox      <= remaining | inserted;
-                gearbox_fill <= fill_after;
-            end
-            position <= '0;
-            position[next_fill[3:0]] <= 1'b1;
+            if (c_kind == WORD_FRAME)
+                gearbox <= remaining | inserted;
+            fill_onehot <= fill_next;
+            position    <= b_read && b_entry < b_meta.entries ? fill_next : '0;
         end
     end
 
@@ -402,9 +424,7 @@ module link_sender (
         endcase
     end
 
-    // STAGE D: CRC
-    // The word is registered before the CRC so that the CRC tree starts
-    // from flops; the tail takes the CRC of its own cycle.
+    // STAGE D: word
     logic [55:0] d_word;
     logic [3:0]  d_framing;
     logic        d_first;
@@ -427,7 +447,35 @@ module link_sender (
         end
     end
 
-    wire [31:0] crc_next = crc32_word(d_first ? 32'hFFFF_FFFF : crc, d_word);
+    // STAGE E: CRC
+    // The word's share of the CRC is formed from the stage D register, so
+    // the CRC register's loop holds only its own share and one XOR. The
+    // tail takes the CRC of its own cycle.
+    logic [55:0] e_word;
+    logic [31:0] e_data_crc;
+    logic [3:0]  e_framing;
+    logic        e_first;
+    logic        e_tail;
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            e_word     <= '0;
+            e_data_crc <= '0;
+            e_framing  <= FRAMING_IDLE;
+            e_first    <= 1'b0;
+            e_tail     <= 1'b0;
+        end else begin
+            e_word     <= d_word;
+            e_data_crc <= crc32_data(d_word);
+            e_framing  <= d_framing;
+            e_first    <= d_first;
+            e_tail     <= d_tail;
+        end
+    end
+
+    localparam logic [31:0] CRC_START = crc32_state(32'hFFFF_FFFF);
+
+    wire [31:0] crc_next = (e_first ? CRC_START : crc32_state(crc)) ^ e_data_crc;
 
     // OUTPUT REGISTER
     always_ff @(posedge link_clock or posedge link_reset) begin
@@ -437,8 +485,8 @@ module link_sender (
             tx_framing <= FRAMING_IDLE;
         end else begin
             crc        <= crc_next;
-            tx_framing <= d_framing;
-            tx_word    <= d_tail ? {d_word[55:32], crc_next} : d_word;
+            tx_framing <= e_framing;
+            tx_word    <= e_tail ? {e_word[55:32], crc_next} : e_word;
         end
     end
 

@@ -197,8 +197,15 @@ module decoder_core (
     logic [3:0][1:0]     done_result;
     logic [3:0][3:0]     done_code;
 
+    // ACKNOWLEDGED SEGMENTS
+    logic                acked_valid;
+    logic                acked_ready;
+    logic [3:0]          acked_image;
+
     control_unit control (
         .engine_clock, .engine_reset(control_reset), .sdram_clock, .sdram_reset(sdram_side_reset),
+        .link_clock, .link_reset,
+        .acked_valid, .acked_ready, .acked_image,
         .complete_valid, .complete_ready, .complete_data,
         .control_write_valid, .control_write_ready, .control_write_data, .control_write_free,
         .request_valid, .request_ready, .request_data,
@@ -209,7 +216,8 @@ module decoder_core (
         .assign_valid, .assign_ready, .assign_slot, .assign_bank, .assign_tag, .assign_segment,
         .assign_gx, .assign_gy, .assign_plane, .assign_first_row, .assign_rows, .assign_columns, .assign_size,
         .slot_busy,
-        .done_valid, .done_ready, .done_slot, .done_bank, .done_tag, .done_result, .done_code
+        .done_valid, .done_ready, .done_slot, .done_bank, .done_tag, .done_result, .done_code,
+        .control_counters
     );
 
     // ENGINES
@@ -248,11 +256,9 @@ module decoder_core (
         .frame_ready, .flushing(ring_flushing), .ring_level,
         .read_enable(ring_read), .read_slot(ring_slot), .read_data(ring_data),
         .tx_word, .tx_framing, .credit_sample,
+        .acked_valid, .acked_image, .acked_ready,
         .link_state(), .link_trained, .link_epoch(), .link_counters
     );
-
-    // The control unit has no error counter port yet.
-    assign control_counters = '0;
 
     // STATUS LIGHTS
     wire sdram_error  = sdram_event_valid && sdram_event_ready &&
