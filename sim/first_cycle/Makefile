@@ -84,6 +84,10 @@ RUNS := \
 	primitives:fifo_36_9:sdram_events_phase:+write_period=10.0:+read_period=10.0:+read_phase=3.9 \
 	primitives:fifo_36_9:control_events:+write_period=11.111:+read_period=10.0 \
 	primitives:fifo_36_9:control_events_phase:+write_period=11.111:+read_period=10.0:+read_phase=8.8 \
+	primitives:fifo_4_4:acked:+write_period=6.667:+read_period=11.111 \
+	primitives:fifo_4_4:acked_phase:+write_period=6.667:+read_period=11.111:+read_phase=2.9 \
+	primitives:fifo_4_4:acked_fast_write:+write_period=3.7:+read_period=11.111 \
+	primitives:fifo_4_4:acked_fast_read:+write_period=6.667:+read_period=2.2:+read_phase=0.7 \
 	primitives:handshake_25:release:+source_period=11.111:+destination_period=10.0 \
 	primitives:handshake_25:release_phase:+source_period=11.111:+destination_period=10.0:+destination_phase=6.3 \
 	primitives:handshake_25:release_fast_source:+source_period=3.3:+destination_period=10.0 \
@@ -112,6 +116,8 @@ RUNS := \
 	control:control:control_phase:+engine_period=11.111:+sdram_period=10.0:+sdram_phase=4.1 \
 	control:control:control_fast_engine:+engine_period=3.7:+sdram_period=10.0 \
 	control:control:control_fast_sdram:+engine_period=11.111:+sdram_period=3.3:+sdram_phase=1.4 \
+	control:control:control_fast_link:+engine_period=11.111:+sdram_period=10.0:+link_period=3.3 \
+	control:control:control_slow_link:+engine_period=11.111:+sdram_period=10.0:+link_period=20.0 \
 	sdram:sdram:sdram:+bridge_period=10.0093:+engine_period=11.111 \
 	sdram:sdram:sdram_phase:+bridge_period=10.0093:+engine_period=11.111:+engine_phase=3.3 \
 	sdram:sdram:sdram_fast_bridge:+bridge_period=3.3:+engine_period=11.111 \

@@ -9,7 +9,8 @@ module control_first_cycle;
     realtime engine_period = 11.111ns;
     realtime sdram_period  = 10.0ns;
     realtime sdram_phase   = 0.0ns;
-    int      events        = 45;
+    realtime link_period   = 6.667ns;
+    int      events        = 60;
     int      failures      = 0;
 
     initial begin
@@ -17,6 +18,7 @@ module control_first_cycle;
         if ($value$plusargs("engine_period=%f", engine_period)) ;
         if ($value$plusargs("sdram_period=%f", sdram_period)) ;
         if ($value$plusargs("sdram_phase=%f", sdram_phase)) ;
+        if ($value$plusargs("link_period=%f", link_period)) ;
         if ($value$plusargs("events=%d", events)) ;
     end
 
@@ -30,17 +32,31 @@ module control_first_cycle;
     logic engine_clock = 0;
     logic sdram_clock  = 0;
 
+    logic link_clock   = 0;
+
     initial forever #(engine_period / 2) engine_clock = !engine_clock;
     initial begin
         #(sdram_phase);
         forever #(sdram_period / 2) sdram_clock = !sdram_clock;
     end
+    initial begin
+        #(1.9ns);
+        forever #(link_period / 2) link_clock = !link_clock;
+    end
 
     // RESETS
     logic       engine_reset_request = 1;
     logic       sdram_reset_request  = 1;
+    logic       link_reset_request   = 1;
     logic [1:0] engine_chain;
     logic [1:0] sdram_chain;
+    logic [1:0] link_chain;
+
+    always @(posedge link_clock or posedge link_reset_request)
+        if (link_reset_request) link_chain <= 2'b11;
+        else                    link_chain <= {link_chain[0], 1'b0};
+
+    wire link_reset = link_chain[1];
 
     always @(posedge engine_clock or posedge engine_reset_request)
         if (engine_reset_request) engine_chain <= 2'b11;
@@ -102,12 +118,42 @@ module control_first_cycle;
     logic [3:0][2:0] done_tag    = '0;
     logic [3:0][1:0] done_result = '0;
     logic [3:0][3:0] done_code   = '0;
+    logic            acked_valid;
+    logic            acked_ready;
+    logic [3:0]      acked_image = 0;
+    logic [31:0]     control_counters;
 
     control_unit dut (.*);
 
     // Every input of the unit changes only through nonblocking assignments or
     // from values that do, so the unit never sees a change at the edge that
     // samples it.
+
+    // ACKNOWLEDGED SEGMENTS
+    // The link side offers a beat in every cycle, in reset too, so a beat
+    // meets the port in the first cycle after each release. The images here
+    // have no segments, so the beats match nothing and are dropped.
+    bit link_first_cycle = 0;
+    int link_edges_since_engine_reset = 1000;
+    int acked_beats = 0;
+
+    assign acked_valid = 1'b1;
+
+    always @(posedge engine_reset)
+        link_edges_since_engine_reset = 0;
+
+    always @(posedge link_clock) begin
+        if ((link_reset || link_first_cycle) && acked_ready)
+            fail("acked_ready high in link reset or the first cycle after");
+        if (engine_reset && link_edges_since_engine_reset >= 4 && acked_ready)
+            fail($sformatf("acked_ready high %0d link edges into an engine reset", link_edges_since_engine_reset + 1));
+        link_first_cycle <= link_chain == 2'b10;
+        link_edges_since_engine_reset++;
+        if (acked_valid && acked_ready) begin
+            acked_beats++;
+            acked_image <= 4'($urandom);
+        end
+    end
 
     // IMAGES
     // Image n has base 4096 n and host number n. Its header reads as zeros,
@@ -121,6 +167,7 @@ module control_first_cycle;
     bit image_taken    [IMAGES];
     int next_image = 0;
     int aborted_events = 0;
+    int touched_done = 0;
     int images_whole = 0;
 
     // SDRAM SIDE
@@ -208,10 +255,12 @@ module control_first_cycle;
             4: image_opened[n]++;
             5: begin
                 image_done[n]++;
-                if (data[15:0] != 16'h0002)
+                if (data[15:0] != 16'h0002 && !(image_touched[n] && data[15:0] == 16'h4002))
                     fail($sformatf("image %0d done with mask %h", n, data[15:0]));
                 if (image_opened[n] != 1)
                     fail($sformatf("image %0d done without being opened once", n));
+                if (data[14])
+                    touched_done++;
             end
             3: begin
                 image_aborted[n]++;
@@ -244,6 +293,8 @@ module control_first_cycle;
     always @(posedge engine_clock) begin
         if (!engine_abort_request && engine_reset)
             fail("engine_abort_request low in engine reset");
+        if (((engine_reset && engine_reset_edges > 0) || engine_first_cycle) && control_counters != 0)
+            fail($sformatf("control_counters %0d in engine reset or the first cycle after", control_counters));
         if (engine_reset && done_ready != 0)
             fail($sformatf("done_ready %b in engine reset", done_ready));
         // Control's registers take the reset at its first edge, so the
@@ -304,7 +355,7 @@ module control_first_cycle;
 
     // SEQUENCE
     int kind;
-    int counts [3] = '{0, 0, 0};
+    int counts [4] = '{0, 0, 0, 0};
     int first_images = 0;
 
     task automatic queue_image();
@@ -314,6 +365,7 @@ module control_first_cycle;
         image_released[next_image] = 0;
         image_doomed[next_image]   = 0;
         image_taken[next_image]    = 0;
+        image_touched[next_image]  = 0;
         send_list[send_tail] = next_image;
         send_tail++;
         next_image++;
@@ -349,11 +401,12 @@ module control_first_cycle;
         #(20 * engine_period + 20 * sdram_period + 1.7ns);
         sdram_reset_request  = 0;
         engine_reset_request = 0;
+        link_reset_request   = 0;
         queue_image();
         settle();
 
         for (int e = 1; e <= events; e++) begin
-            kind = e % 3;
+            kind = e % 4;                   // 0 SDRAM, 1 engine, 2 both, 3 link alone
             counts[kind]++;
 
             // Before an SDRAM reset alone, header reads wait, so that open
@@ -362,12 +415,22 @@ module control_first_cycle;
             repeat ($urandom_range(3, 1)) queue_image();
             #($urandom_range(3000, 100) * 1ns + $urandom_range(999) * 1ps);
 
-            // Every image not yet released is cut short.
+            // Every image not yet released is cut short, and a link reset
+            // touches it, so it may retire with bit 14 set.
             for (int n = 0; n < next_image; n++)
-                if (image_released[n] == 0 && !image_doomed[n]) begin
+                if (image_released[n] == 0 && !image_doomed[n] && kind != 3) begin
                     image_doomed[n] = 1;
                     image_event[n]  = e;
+                end else if (image_released[n] == 0 && kind == 3) begin
+                    image_touched[n] = 1;
                 end
+            if (kind == 3) begin
+                link_reset_request = 1;
+                #($urandom_range(60, 1) * 1ns + $urandom_range(999) * 1ps);
+                link_reset_request = 0;
+                settle();
+                continue;
+            end
             if (kind != 1) sdram_reset_request = 1;
             #($urandom_range(3) * 1ns + $urandom_range(999, 1) * 1ps);
             if (kind != 0) engine_reset_request = 1;
@@ -395,9 +458,9 @@ module control_first_cycle;
                         fail($sformatf("image %0d opened before the SDRAM reset has %0d aborted events", n, image_aborted[n]));
         end
 
-        $display("%s: %0d SDRAM, %0d engine, %0d both resets; periods %0.3f/%0.3f ns, phase %0.3f ns; %0d images, %0d offered in the first cycle the SDRAM side may send, %0d aborted events; %0d failures",
-                 name, counts[0], counts[1], counts[2], engine_period, sdram_period, sdram_phase,
-                 next_image, first_images, aborted_events, failures);
+        $display("%s: %0d SDRAM, %0d engine, %0d both, %0d link resets; periods %0.3f/%0.3f/%0.3f ns, phase %0.3f ns; %0d images, %0d offered in the first cycle the SDRAM side may send, %0d aborted events, %0d done with bit 14 after a link reset, %0d acknowledged beats; %0d failures",
+                 name, counts[0], counts[1], counts[2], counts[3], engine_period, sdram_period, link_period, sdram_phase,
+                 next_image, first_images, aborted_events, touched_done, acked_beats, failures);
         if (failures != 0)
             $fatal(1, "FAILED %s", name);
         $display("PASS %s", name);
@@ -405,6 +468,7 @@ module control_first_cycle;
     end
 
     int image_event [IMAGES];            // the event whose reset cut it
+    bit image_touched [IMAGES];          // listed at a link reset
 
     initial begin
         #(20ms);

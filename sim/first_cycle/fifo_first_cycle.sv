@@ -7,7 +7,10 @@ module fifo_first_cycle;
     parameter string BENCH = "";
 
     localparam int DEPTH      = 1 << DEPTH_LOG2;
-    localparam int EVENT_BITS = 12;
+    // A word carries the event number in its top bits when the FIFO is wide
+    // enough. A narrow FIFO carries the sequence alone, so its order is
+    // checked modulo 2^WIDTH.
+    localparam int EVENT_BITS = WIDTH >= 24 ? 12 : 0;
 
     // The window in which a side may still take a word after the far side's
     // reset asserts, in its own edges, before the flush level reaches it.
@@ -116,7 +119,7 @@ module fifo_first_cycle;
     bit  write_stop   = 0;
 
     // WRITE SIDE
-    logic [WIDTH-EVENT_BITS-1:0] write_sequence = 0;
+    int unsigned write_sequence = 0;
     bit        write_flushing_before = 0;
     bit        write_first_cycle     = 0;
     bit        write_wait_first      = 0;
@@ -124,7 +127,7 @@ module fifo_first_cycle;
     int        write_edges_since_read_reset = 1000;
     bit        write_side_flushed    = 1;
 
-    assign write_data = {EVENT_BITS'(event_index), write_sequence};
+    assign write_data = WIDTH'(write_sequence) | (EVENT_BITS == 0 ? '0 : WIDTH'(event_index) << (WIDTH - EVENT_BITS));
 
     always @(posedge read_reset) begin
         write_edges_since_read_reset = 0;

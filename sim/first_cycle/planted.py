@@ -95,6 +95,14 @@ FAULTS = [
      "        .write_reset(engine_reset),",
      "        .write_reset(1'b0),",
      "host", ["host", "host_fast_engine"]),
+    ("control_acked_through_link_reset", "control/control_unit.sv",
+     ".write_clock(link_clock), .write_reset(link_reset),",
+     ".write_clock(link_clock), .write_reset(1'b0),",
+     "control", ["control", "control_fast_link"]),
+    ("acked_fifo_write_ready", "common/dc_fifo.sv",
+     "assign write_ready = !write_busy && !write_used[DEPTH_LOG2];",
+     "assign write_ready = !write_used[DEPTH_LOG2];",
+     "primitives", ["acked", "acked_fast_read"]),
 ]
 
 
