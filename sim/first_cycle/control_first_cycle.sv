@@ -261,6 +261,8 @@ module control_first_cycle;
                     fail($sformatf("image %0d done without being opened once", n));
                 if (data[14])
                     touched_done++;
+                if (must_touch[n] && $realtime - must_touch_time[n] > 6 * engine_period + 3 * link_period && !data[14])
+                    fail($sformatf("image %0d listed at a link reset retired without bit 14", n));
             end
             3: begin
                 image_aborted[n]++;
@@ -366,6 +368,7 @@ module control_first_cycle;
         image_doomed[next_image]   = 0;
         image_taken[next_image]    = 0;
         image_touched[next_image]  = 0;
+        must_touch[next_image]     = 0;
         send_list[send_tail] = next_image;
         send_tail++;
         next_image++;
@@ -409,9 +412,9 @@ module control_first_cycle;
             kind = e % 4;                   // 0 SDRAM, 1 engine, 2 both, 3 link alone
             counts[kind]++;
 
-            // Before an SDRAM reset alone, header reads wait, so that open
-            // images are listed when the memory abort comes.
-            word_hold = kind == 0;
+            // Before an SDRAM or a link reset alone, header reads wait, so
+            // that open images are listed when the reset comes.
+            word_hold = kind == 0 || kind == 3;
             repeat ($urandom_range(3, 1)) queue_image();
             #($urandom_range(3000, 100) * 1ns + $urandom_range(999) * 1ps);
 
@@ -423,11 +426,18 @@ module control_first_cycle;
                     image_event[n]  = e;
                 end else if (image_released[n] == 0 && kind == 3) begin
                     image_touched[n] = 1;
+                    // opened and not yet done: it is listed when the reset's
+                    // level crosses, unless it retires within those cycles
+                    if (image_opened[n] == 1 && image_done[n] == 0) begin
+                        must_touch[n]      = 1;
+                        must_touch_time[n] = $realtime;
+                    end
                 end
             if (kind == 3) begin
                 link_reset_request = 1;
                 #($urandom_range(60, 1) * 1ns + $urandom_range(999) * 1ps);
                 link_reset_request = 0;
+                word_hold = 0;
                 settle();
                 continue;
             end
@@ -469,6 +479,8 @@ module control_first_cycle;
 
     int image_event [IMAGES];            // the event whose reset cut it
     bit image_touched [IMAGES];          // listed at a link reset
+    bit must_touch [IMAGES];
+    realtime must_touch_time [IMAGES];
 
     initial begin
         #(20ms);

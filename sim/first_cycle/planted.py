@@ -103,6 +103,10 @@ FAULTS = [
      "assign write_ready = !write_busy && !write_used[DEPTH_LOG2];",
      "assign write_ready = !write_used[DEPTH_LOG2];",
      "primitives", ["acked", "acked_fast_read"]),
+    ("control_link_reset_unmarked", "control/control_unit.sv",
+     "link_touch     <= !engine_reset && link_reset_seen && !link_reset_was;",
+     "link_touch     <= 1'b0;",
+     "control", ["control", "control_slow_link"]),
 ]
 
 
