@@ -213,10 +213,15 @@ memory ready, link enable, lights    SDRAM, engine, level only, two or three des
 credit input                         pad, link      nothing decoded in reset or the first cycle      ``credit*``                        pass
                                                     after; a message starts only after twelve idle
                                                     samples
-acknowledged segments                link, engine   FIFO in ``control_unit``                         none, the FIFO is not in this tree not run
+acknowledged segments (``acked_*``)  link, engine   FIFO refuses in link reset and the first cycle   ``acked*`` (``dc_fifo`` 4 x 16),   pass
+                                                    after, and from the fifth link cycle of an       ``control*``
+                                                    engine reset until its flush ends; beats that
+                                                    match no image are dropped
+link reset level into control        link, engine   every image listed when the synchronized level   ``control*``                       pass
+                                                    rises retires with bit 14
 ==================================== ============== ================================================ ================================== =======
 
-At 6d62514, 61 of the 62 runs pass and ``host_prompt_start`` fails as listed in ``sim/first_cycle/known_failures.txt`` (``make -C sim first-cycle``, see the first-cycle run record). The runs print their own counts. For example ``rings`` cut 447 segments and delivered 1,034 whole, with 36 starts offered in the first engine cycle after a release, and ``sdram`` stored, read back and released 230 images across 30 resets, with 7 complete images waiting at the port when an engine reset came.
+At 3fa3605, 67 of the 68 runs pass and ``host_prompt_start`` fails as listed in ``sim/first_cycle/known_failures.txt`` (``make -C sim first-cycle``, see the first-cycle run record). The runs print their own counts. For example ``rings`` cut 447 segments and delivered 1,034 whole, with 36 starts offered in the first engine cycle after a release, ``sdram`` stored, read back and released 230 images across 30 resets, with 7 complete images waiting at the port when an engine reset came, and ``control`` retired the 15 images that were open at its 15 link resets with bit 14.
 
 Planted faults
 ^^^^^^^^^^^^^^
@@ -247,6 +252,9 @@ credit message taken with a bad CRC-8                     ``message with a bad C
 one-stage level synchronizer                              output differs from the input two edges earlier
 host's SDRAM event FIFO not reset by the SDRAM reset      ``sdram_event_ready high in SDRAM reset``
 host's control event FIFO not reset by the engine reset   ``control_event_ready high in engine reset``
+acknowledged-segment FIFO not reset by the link reset     ``acked_ready high in link reset``
+FIFO ``write_ready`` ignores the flush, at 4 x 16          ``write_ready high in write reset``
+control's link-reset mark dropped                         ``image listed at a link reset retired without bit 14``
 ========================================================= ===================================================================
 
 Two first choices of fault were replaced, because they change nothing the ports can show. The SDRAM unit's own ``!cancel`` on the fetch words repeats the controller's, and control's wait for the acknowledge to fall covers a window in which it has no request to send. Four others passed at first and led to stronger stimulus: reads issued while the rings flush, full rings when a flush comes, credit messages with a bad CRC-8, and a complete image waiting at the SDRAM unit's port when an engine reset comes.
@@ -262,6 +270,7 @@ Findings and limits
 - The test of the SDRAM unit's complete port uses a copy of control's FIFO and a stand-in for control's discard, not the control unit itself. The control test uses a stand-in for the SDRAM side. Neither unit has run against the other at unit level.
 - After the SDRAM side is lost, the host unit sweeps its 256 log entries to mark the open ones aborted, and refuses image starts until the sweep ends, about 1,024 bridge cycles (10 us) after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 show the SDRAM side ready as soon as it returns, which can be well before that, so a host that starts an image on seeing bit 0 set has it refused. ``host_prompt_start`` shows this and stays listed as a known failure. The other host runs wait 12 us after the return.
 - The host test drives the bridge pins and reads the status log through register reads, so it sees an event only once the log has taken it. It does not check the counters, which clear with a bridge reset.
+- The images of the control test fail their header check and have no segments, so the acknowledged beats there match no image. Counting beats toward an image's retirement, and ``link_core``'s own side of the stream, are left to the control and link testbenches. The 4-bit acknowledged-segment FIFO carries the sequence alone, so its test checks order modulo 16.
 - Reset sequencing itself (``reset_sync`` and the reset copies) is not a transfer port and is not tested here.
 
 Status
