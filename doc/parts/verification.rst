@@ -221,7 +221,7 @@ link reset level into control        link, engine   every image listed when the 
                                                     rises retires with bit 14
 ==================================== ============== ================================================ ================================== =======
 
-At 3fa3605, 67 of the 68 runs pass and ``host_prompt_start`` fails as listed in ``sim/first_cycle/known_failures.txt`` (``make -C sim first-cycle``, see the first-cycle run record). The runs print their own counts. For example ``rings`` cut 447 segments and delivered 1,034 whole, with 36 starts offered in the first engine cycle after a release, ``sdram`` stored, read back and released 230 images across 30 resets, with 7 complete images waiting at the port when an engine reset came, and ``control`` retired the 15 images that were open at its 15 link resets with bit 14.
+At 37fd0cf, 67 of the 68 runs pass and ``host_prompt_start`` fails as listed in ``sim/first_cycle/known_failures.txt`` (``make -C sim first-cycle``, 130 s from an empty build folder on the shared machine, in the first-cycle run record). The runs print their own counts. For example ``rings`` cut 439 segments and delivered 907 whole, with 37 starts offered in the first engine cycle after a release, ``sdram`` stored, read back and released 228 images across 30 resets, with 7 complete images waiting at the port when an engine reset came, and ``control`` retired the 15 images that were open at its 15 link resets with bit 14.
 
 Planted faults
 ^^^^^^^^^^^^^^
