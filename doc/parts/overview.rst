@@ -15,7 +15,7 @@ engine   engine, 90 MHz    four engines of six slots: bit readers, loop, LZ77 wi
 link     link, 150 MHz     framing, CRC, replay, credits, training, 4:1 output gearing
 ======== ================= ===========================================================
 
-We changed the plan in seven places. Each change is recorded in the design review table with the case that forced it.
+We changed the plan in nine places. Each change is recorded in the design review table with the case that forced it.
 
 - A group plane is coded as one or more segments of whole block rows, each with its own rANS stream and table entry. The scheduler and the link work on segments. With a few dense groups per image, whole groups held a table bank so long that eight images in flight could not keep 24 slots busy.
 - The encoder cuts segments at 1,024 tokens, so that an image holds a table bank in each engine for about 68 us at most.
@@ -24,6 +24,8 @@ We changed the plan in seven places. Each change is recorded in the design revie
 - The link's sync word only resets the receiver's expected sequence number when the epoch changes, and the epoch is a reset count rather than one bit.
 - The host port refuses an image that the ring cannot hold instead of stalling, and a free-space register tells the host when an image fits.
 - A reset of the SDRAM domain alone is carried to the engine domain as an acknowledged abort, as the engine-domain reset already was in the other direction.
+- A segment's last frame carries only the payload words that its tokens need, so planes of all-zero blocks no longer hold the link below the target.
+- An image is reported done only after the link has acknowledged the last frame of each of its segments. A reset of any domain inside that window reports the image aborted.
 
 Budgets
 -------
@@ -42,7 +44,9 @@ One slot decodes at most 15 million tokens a second (90 MHz / 6). Two table bank
 Link rate
 ~~~~~~~~~
 
-Fourteen lanes at 600 Mb/s carry 8.4 Gb/s. 340 million tokens of 20 bits are 6.8 Gb/s, which is 81%. A frame of 32 words carries 84 tokens, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at the target. A segment's last frame is partly filled, which costs at most one frame a segment. At 1,024 tokens a segment that is 13 frames where 12.2 would do, so the link still carries 369 million tokens a second. Sparse planes are worse: a plane of 256 all-zero blocks is four frames of 64 tokens on average, which limits the link to 300 million tokens a second. This case is open in the known issues.
+Fourteen lanes at 600 Mb/s carry 8.4 Gb/s. 340 million tokens of 20 bits are 6.8 Gb/s, which is 81%. A data frame of 32 words carries 84 tokens, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at the target. A segment's last frame holds the remaining 0 to 83 tokens in a header, ``ceil(20 n / 56)`` payload words and a tail. A plane of 256 all-zero blocks is then 32 + 32 + 32 + 4 = 100 words (384 million tokens a second), and a 168-token plane 32 + 32 + 2 = 66 words (382 million).
+
+The credit window sets a second bound when segments are very short. A slot of the receiver's buffer is held for about 276 link cycles (two credit message periods) in a window-limited run, so 16 frames must carry at least 2.267 x 276 / 16 = 39.1 tokens on average to reach 340 million tokens a second. Worked through for all-zero images, which are the worst case, this gives 384 million tokens a second at 1,000 x 1,000 and 2,048 x 2,048 pixels, 373 million at 1,032 x 1,032 (edge groups one block wide) and 348 million at 136 x 16,384. An image only 8 pixels tall has segments of 16 tokens and is held to about 139 million, which the known issues list.
 
 Output rings
 ~~~~~~~~~~~~
@@ -67,7 +71,7 @@ An image reserves ``ceil4(length)`` bytes at its start packet, and addresses wra
 Credits
 ~~~~~~~
 
-The receiver holds 16 frames, which is 16 x 32 / 150 MHz = 3.4 us of link time at full rate, against a credit loop of about 1 us.
+The receiver holds 16 frames. With full frames that is 16 x 32 / 150 MHz = 3.4 us of link time against a credit loop of about 1 us. With the shortest frames (2 words) it is 0.21 us, so the window, not the line, limits images of very short segments, as the link rate budget shows. The receiver must accept a new frame every second word.
 
 Logic
 ~~~~~
