@@ -1,156 +1,252 @@
-// Alias table of one cluster, built with the format's two-stack pairing.
+// Alias tables of two clusters at once: one classified while the other is paired.
 module alias_builder (
     input  logic        clock,
     input  logic        reset,
 
-    input  logic        begin_cluster,      // empties both stacks
-    input  logic        freq_valid,         // 64 in a row, symbol 0 first
+    // CLASSIFICATION
+    output logic        classify_ready,     // the next stack set is free
+    input  logic        begin_cluster,      // empties the next stack set
+    input  logic [5:0]  begin_index,
+    input  logic        freq_valid,         // symbol 0 first, up to the last one coded
     input  logic [9:0]  freq,
-    input  logic        pair_start,
-    output logic        pair_busy,
+    input  logic        pair_start,         // classification over, symbols above are zero
+
+    // PAIRING
+    output logic        pair_busy,          // a stack set is waiting or being paired
 
     output logic        entry_valid,
+    output logic [5:0]  entry_cluster,
     output logic [5:0]  entry_bucket,
     output logic [35:0] entry_data
 );
 
-    // STACKS
-    // The top of each stack is held in registers and the rest in small
-    // memories. Pairing only pops, or pops and pushes back onto the same top,
-    // so the memories are written during classification alone. Below the top,
-    // an entry's cutoff still equals its frequency, which the memories keep.
-    logic [5:0] under_index  [64];
-    logic [2:0] under_freq   [64];
-    logic [5:0] over_index   [64];
-    logic [9:0] over_freq    [64];
+    // STACK SETS
+    // Each set has an underfull, an overfull and a full stack in LUT memory,
+    // addressed by set and depth. Classification writes one set while pairing
+    // reads the other, so the memories need one write port and one read port.
+    // Below the top an entry's cutoff still equals its frequency.
+    logic [8:0]  under_memory [128];        // index, frequency
+    logic [15:0] over_memory  [128];        // index, frequency
+    logic [5:0]  full_memory  [128];        // index
 
-    logic [6:0] under_count;
+    logic        class_set;
+    logic [6:0]  symbol;
+    logic [6:0]  class_under;
+    logic [6:0]  class_over;
+    logic [6:0]  class_full;
+
+    logic [1:0]  set_busy;
+    logic [6:0]  set_under [2];
+    logic [6:0]  set_over  [2];
+    logic [6:0]  set_full  [2];
+    logic [6:0]  set_run   [2];             // first zero symbol past the classified ones
+    logic [5:0]  set_index [2];
+
+    assign classify_ready = !set_busy[class_set];
+    assign pair_busy      = set_busy != 2'b00;
+
+    // CLASSIFICATION
+    always_ff @(posedge clock) begin
+        if (freq_valid) begin
+            if (freq > 10'd8)
+                over_memory[{class_set, class_over[5:0]}] <= {symbol[5:0], freq};
+            else if (freq < 10'd8)
+                under_memory[{class_set, class_under[5:0]}] <= {symbol[5:0], freq[2:0]};
+            else
+                full_memory[{class_set, class_full[5:0]}] <= symbol[5:0];
+        end
+    end
+
+    // PAIRING REGISTERS
+    typedef enum logic {PAIR_LOAD, PAIR_RUN} pair_t;
+
+    pair_t      pair_state;
+    logic       pair_set;
+
+    logic       under_valid;                // underfull top present
     logic [5:0] under_top;
     logic [2:0] under_top_cutoff;
     logic [9:0] under_top_freq;
+    logic [6:0] under_depth;                // memory entries below the top
+    logic [6:0] run_left;                   // zero symbols below the top, above the memory
+    logic [5:0] run_next;
 
-    logic [6:0] over_count;
+    logic       over_valid;
     logic [5:0] over_top;
     logic [9:0] over_top_cutoff;
     logic [9:0] over_top_freq;
+    logic [6:0] over_depth;
 
-    logic [5:0] symbol;
-    logic       pairing;
-    logic       full_pending;             // bucket of o left exactly full
+    logic [6:0] full_depth;
+    logic       full_pending;               // bucket of o left exactly full
     logic [5:0] full_index;
     logic [9:0] full_freq;
+
+    // MEMORY READS
+    // The load cycle reads the tops of the set's stacks, later cycles the
+    // entry below each working top.
+    logic [5:0]  under_read;
+    logic [5:0]  over_read;
+    logic [5:0]  full_read;
+    logic [8:0]  under_word;
+    logic [15:0] over_word;
+    logic [5:0]  full_word;
+
+    always_comb begin
+        if (pair_state == PAIR_LOAD) begin
+            under_read = 6'(set_under[pair_set] - 7'd1);
+            over_read  = 6'(set_over[pair_set] - 7'd1);
+        end else begin
+            under_read = 6'(under_depth - 7'd1);
+            over_read  = 6'(over_depth - 7'd1);
+        end
+        full_read  = 6'(full_depth - 7'd1);
+        under_word = under_memory[{pair_set, under_read}];
+        over_word  = over_memory[{pair_set, over_read}];
+        full_word  = full_memory[{pair_set, full_read}];
+    end
 
     // PAIRING STEP
     logic [9:0] new_cutoff;
     logic [8:0] right_offset;
     logic [8:0] own_field;
-    logic [5:0] under_next_index;
-    logic [2:0] under_next_freq;
-    logic [5:0] over_next_index;
-    logic [9:0] over_next_freq;
 
     always_comb begin
         new_cutoff   = over_top_cutoff + 10'(under_top_cutoff) - 10'd8;
         right_offset = new_cutoff[8:0] - 9'(under_top_cutoff);
         own_field    = (under_top_freq == 10'd0) ? 9'd0 : 9'(under_top_freq - 10'd1);
-        under_next_index = under_index[6'(under_count - 7'd2)];
-        under_next_freq  = under_freq[6'(under_count - 7'd2)];
-        over_next_index  = over_index[6'(over_count - 7'd2)];
-        over_next_freq   = over_freq[6'(over_count - 7'd2)];
     end
 
-    wire step = pairing && !full_pending && over_count != 7'd0 && under_count != 7'd0;
-
-    assign pair_busy = pairing;
+    wire step = !full_pending && over_valid && under_valid;
 
     // CLASSIFICATION AND PAIRING
     always_ff @(posedge clock) begin
-        if (freq_valid && freq > 10'd8 && over_count != 7'd0) begin
-            over_index[6'(over_count - 7'd1)] <= over_top;
-            over_freq[6'(over_count - 7'd1)]  <= over_top_freq;
-        end
-        if (freq_valid && freq < 10'd8 && under_count != 7'd0) begin
-            under_index[6'(under_count - 7'd1)] <= under_top;
-            under_freq[6'(under_count - 7'd1)]  <= under_top_freq[2:0];
-        end
-    end
-
-    always_ff @(posedge clock) begin
         if (reset) begin
-            under_count  <= '0;
-            over_count   <= '0;
+            class_set    <= 1'b0;
             symbol       <= '0;
-            pairing      <= 1'b0;
+            set_busy     <= '0;
+            pair_state   <= PAIR_LOAD;
+            pair_set     <= 1'b0;
             full_pending <= 1'b0;
             entry_valid  <= 1'b0;
         end else begin
             entry_valid <= 1'b0;
 
+            // classification
             if (begin_cluster) begin
-                under_count  <= '0;
-                over_count   <= '0;
-                symbol       <= '0;
-                pairing      <= 1'b0;
-                full_pending <= 1'b0;
+                class_under <= '0;
+                class_over  <= '0;
+                class_full  <= '0;
+                symbol      <= '0;
+                set_index[class_set] <= begin_index;
             end else if (freq_valid) begin
-                symbol <= symbol + 6'd1;
-                if (freq > 10'd8) begin
-                    over_top        <= symbol;
-                    over_top_cutoff <= freq;
-                    over_top_freq   <= freq;
-                    over_count      <= over_count + 7'd1;
-                end else if (freq < 10'd8) begin
-                    under_top        <= symbol;
-                    under_top_cutoff <= freq[2:0];
-                    under_top_freq   <= freq;
-                    under_count      <= under_count + 7'd1;
-                end else begin
-                    entry_valid  <= 1'b1;
-                    entry_bucket <= symbol;
-                    entry_data   <= {9'd7, 9'd7, 9'd0, symbol, 3'd0};
-                end
+                symbol <= symbol + 7'd1;
+                if (freq > 10'd8)
+                    class_over <= class_over + 7'd1;
+                else if (freq < 10'd8)
+                    class_under <= class_under + 7'd1;
+                else
+                    class_full <= class_full + 7'd1;
             end else if (pair_start) begin
-                pairing <= 1'b1;
-            end else if (full_pending) begin
-                full_pending <= 1'b0;
-                entry_valid  <= 1'b1;
-                entry_bucket <= full_index;
-                entry_data   <= {9'(full_freq - 10'd1), 9'(full_freq - 10'd1), 9'd0, full_index, 3'd0};
-            end else if (step) begin
-                entry_valid  <= 1'b1;
-                entry_bucket <= under_top;
-                entry_data   <= {9'(over_top_freq - 10'd1), own_field, right_offset, over_top, under_top_cutoff};
-
-                if (new_cutoff < 10'd8) begin
-                    under_top        <= over_top;
-                    under_top_cutoff <= new_cutoff[2:0];
-                    under_top_freq   <= over_top_freq;
-                end else begin
-                    under_count      <= under_count - 7'd1;
-                    under_top        <= under_next_index;
-                    under_top_cutoff <= under_next_freq;
-                    under_top_freq   <= 10'(under_next_freq);
-                end
-
-                if (new_cutoff > 10'd8) begin
-                    over_top_cutoff <= new_cutoff;
-                end else begin
-                    over_count      <= over_count - 7'd1;
-                    over_top        <= over_next_index;
-                    over_top_cutoff <= over_next_freq;
-                    over_top_freq   <= over_next_freq;
-                end
-
-                if (new_cutoff == 10'd8) begin
-                    full_pending <= 1'b1;
-                    full_index   <= over_top;
-                    full_freq    <= over_top_freq;
-                end
-            end else if (pairing) begin
-                // Pairing also stops on an empty underfull stack, which only a
-                // bad sum can cause, so a rejected distribution never hangs it.
-                pairing <= 1'b0;
+                set_busy[class_set]  <= 1'b1;
+                set_under[class_set] <= class_under;
+                set_over[class_set]  <= class_over;
+                set_full[class_set]  <= class_full;
+                set_run[class_set]   <= symbol;
+                class_set            <= !class_set;
             end
+
+            // pairing
+            case (pair_state)
+                // The zero symbols past the classified ones were pushed last,
+                // so the highest of them is the first underfull top.
+                PAIR_LOAD: if (set_busy[pair_set]) begin
+                    entry_cluster <= set_index[pair_set];
+                    if (set_run[pair_set] != 7'd64) begin
+                        under_valid      <= 1'b1;
+                        under_top        <= 6'd63;
+                        under_top_cutoff <= 3'd0;
+                        under_top_freq   <= 10'd0;
+                        run_left         <= 7'd63 - set_run[pair_set];
+                        run_next         <= 6'd62;
+                        under_depth      <= set_under[pair_set];
+                    end else begin
+                        under_valid      <= set_under[pair_set] != 7'd0;
+                        under_top        <= under_word[8:3];
+                        under_top_cutoff <= under_word[2:0];
+                        under_top_freq   <= 10'(under_word[2:0]);
+                        run_left         <= '0;
+                        under_depth      <= set_under[pair_set] - 7'(set_under[pair_set] != 7'd0);
+                    end
+                    over_valid      <= set_over[pair_set] != 7'd0;
+                    over_top        <= over_word[15:10];
+                    over_top_cutoff <= over_word[9:0];
+                    over_top_freq   <= over_word[9:0];
+                    over_depth      <= set_over[pair_set] - 7'(set_over[pair_set] != 7'd0);
+                    full_depth      <= set_full[pair_set];
+                    pair_state      <= PAIR_RUN;
+                end
+
+                PAIR_RUN: begin
+                    if (full_pending) begin
+                        full_pending <= 1'b0;
+                        entry_valid  <= 1'b1;
+                        entry_bucket <= full_index;
+                        entry_data   <= {9'(full_freq - 10'd1), 9'(full_freq - 10'd1), 9'd0, full_index, 3'd0};
+                    end else if (step) begin
+                        entry_valid  <= 1'b1;
+                        entry_bucket <= under_top;
+                        entry_data   <= {9'(over_top_freq - 10'd1), own_field, right_offset, over_top, under_top_cutoff};
+
+                        if (new_cutoff < 10'd8) begin
+                            under_top        <= over_top;
+                            under_top_cutoff <= new_cutoff[2:0];
+                            under_top_freq   <= over_top_freq;
+                        end else if (run_left != 7'd0) begin
+                            under_top        <= run_next;
+                            under_top_cutoff <= 3'd0;
+                            under_top_freq   <= 10'd0;
+                            run_left         <= run_left - 7'd1;
+                            run_next         <= run_next - 6'd1;
+                        end else begin
+                            under_valid      <= under_depth != 7'd0;
+                            under_depth      <= under_depth - 7'(under_depth != 7'd0);
+                            under_top        <= under_word[8:3];
+                            under_top_cutoff <= under_word[2:0];
+                            under_top_freq   <= 10'(under_word[2:0]);
+                        end
+
+                        if (new_cutoff > 10'd8) begin
+                            over_top_cutoff <= new_cutoff;
+                        end else begin
+                            over_valid      <= over_depth != 7'd0;
+                            over_depth      <= over_depth - 7'(over_depth != 7'd0);
+                            over_top        <= over_word[15:10];
+                            over_top_cutoff <= over_word[9:0];
+                            over_top_freq   <= over_word[9:0];
+                        end
+
+                        if (new_cutoff == 10'd8) begin
+                            full_pending <= 1'b1;
+                            full_index   <= over_top;
+                            full_freq    <= over_top_freq;
+                        end
+                    end else if (full_depth != 7'd0) begin
+                        full_depth   <= full_depth - 7'd1;
+                        entry_valid  <= 1'b1;
+                        entry_bucket <= full_word;
+                        entry_data   <= {9'd7, 9'd7, 9'd0, full_word, 3'd0};
+                    end else begin
+                        // Pairing also ends with one stack left over, which only a
+                        // bad sum can cause, so a rejected distribution never hangs it.
+                        set_busy[pair_set] <= 1'b0;
+                        pair_set           <= !pair_set;
+                        pair_state         <= PAIR_LOAD;
+                    end
+                end
+
+                default: pair_state <= PAIR_LOAD;
+            endcase
         end
     end
 

@@ -53,7 +53,7 @@ module control_scheduler (
     output logic [5:0]  build_clusters,
     output logic        build_lz77,
     output logic [3:0]  build_link,
-    output logic        build_bank,
+    output logic [3:0]  build_bank,         // one bank a engine
     output logic [3:0]  build_mask,
     input  logic        built_valid,
     input  logic [3:0]  built_code,
@@ -288,40 +288,50 @@ module control_scheduler (
     // BUILD SEARCH
     logic [2:0] build_scan;
     logic [2:0] build_candidate;
-    logic [3:0] load_mask [2];
-    logic       load_bank;
+    logic [3:0] load_mask;
+    logic [3:0] load_bank;
+    logic       load_now;
     logic       build_job_check;
+    logic       load_blocked;               // an older load waits in this pass
 
     // The scan looks at one tag a cycle and decides a cycle later. Banks only
     // leave the free state through a job start, which the decision itself
     // makes, so a registered view can only miss a bank that freed meanwhile.
     // The image state is read again at the decision, because a check job that
     // ends in between retires its image.
+    //
+    // One load writes every engine that lacks the image and has a free bank,
+    // each into its own free bank. A load waits until every engine that lacks
+    // the image has a free bank, so that one decode of the section serves all
+    // four, unless an engine with a free bank has run out of work.
     logic [2:0] scan_tag;
     logic       scan_check;
     logic       scan_load;
-    logic       scan_bank;
+    logic       scan_now;
+    logic [3:0] scan_bank;
     logic [3:0] scan_mask;
+    logic [3:0] starving;
 
     always_comb begin
-        logic       holds [4];
-        logic [2:0] count [2];
+        logic       holds;
+        logic [3:0] needs;
 
         build_candidate = next_tag + build_scan;
         for (int e = 0; e < 4; e++) begin
-            holds[e] = 1'b0;
-            for (int b = 0; b < 2; b++)
+            holds    = 1'b0;
+            starving[e] = 1'b1;
+            for (int b = 0; b < 2; b++) begin
                 if (bank_state[e][b] != BANK_FREE && bank_tag[e][b] == build_candidate)
-                    holds[e] = 1'b1;
-        end
-        for (int b = 0; b < 2; b++) begin
-            count[b] = '0;
-            for (int e = 0; e < 4; e++) begin
-                load_mask[b][e] = !holds[e] && bank_state[e][b] == BANK_FREE;
-                count[b] = count[b] + 3'(load_mask[b][e]);
+                    holds = 1'b1;
+                if (bank_state[e][b] == BANK_LOADING
+                    || (bank_state[e][b] == BANK_READY && waiting_flag[bank_tag[e][b]]))
+                    starving[e] = 1'b0;
             end
+            load_mask[e] = !holds && (bank_state[e][0] == BANK_FREE || bank_state[e][1] == BANK_FREE);
+            load_bank[e] = bank_state[e][0] != BANK_FREE;
+            needs[e]     = !holds;
         end
-        load_bank = count[1] > count[0];
+        load_now = load_mask == needs || (load_mask & starving) != 4'd0;
     end
 
     // REFILL SEARCH
@@ -426,6 +436,7 @@ module control_scheduler (
             pick_engine   <= '0;
             done_engine   <= '0;
             build_scan    <= '0;
+            load_blocked  <= 1'b0;
             refill_scan   <= '0;
             retire_scan   <= '0;
             parse_valid   <= 1'b0;
@@ -506,12 +517,13 @@ module control_scheduler (
             // The scan restarts from the oldest tag after every job, so the
             // oldest image that can use a free bank is loaded first.
             if (build_valid && build_ready) begin
-                build_valid <= 1'b0;
-                build_scan  <= '0;
+                build_valid  <= 1'b0;
+                build_scan   <= '0;
+                load_blocked <= 1'b0;
                 for (int e = 0; e < 4; e++)
                     if (build_mask[e]) begin
-                        bank_state[e][build_bank] <= BANK_LOADING;
-                        bank_tag[e][build_bank]   <= build_tag;
+                        bank_state[e][build_bank[e]] <= BANK_LOADING;
+                        bank_tag[e][build_bank[e]]   <= build_tag;
                     end
             end else if (!build_valid && build_ready && !built_valid && !aborting && enable) begin
                 build_tag      <= scan_tag;
@@ -527,18 +539,24 @@ module control_scheduler (
                     build_valid     <= 1'b1;
                     build_mask      <= '0;
                     build_job_check <= 1'b1;
-                end else if (scan_load && image_state[scan_tag] == IMAGE_READY && scan_mask != 4'd0) begin
+                end else if (scan_load && image_state[scan_tag] == IMAGE_READY && scan_mask != 4'd0
+                             && scan_now && !load_blocked) begin
                     build_valid     <= 1'b1;
                     build_job_check <= 1'b0;
                 end else begin
                     build_scan <= build_scan + 3'd1;
+                    if (build_scan == 3'd0)
+                        load_blocked <= 1'b0;
+                    else if (scan_load && scan_mask != 4'd0)
+                        load_blocked <= 1'b1;
                 end
             end
             scan_tag   <= build_candidate;
             scan_check <= image_state[build_candidate] == IMAGE_SECTION_CHECK;
             scan_load  <= image_state[build_candidate] == IMAGE_READY && waiting_flag[build_candidate];
+            scan_now   <= load_now;
             scan_bank  <= load_bank;
-            scan_mask  <= load_mask[load_bank];
+            scan_mask  <= load_mask;
 
             // build results
             if (built_valid) begin
@@ -550,8 +568,8 @@ module control_scheduler (
                     image_mask[build_tag]  <= 16'(1) << built_code;
                 end
                 for (int e = 0; e < 4; e++)
-                    if (build_mask[e] && bank_state[e][build_bank] == BANK_LOADING)
-                        bank_state[e][build_bank] <= (built_code == NONE) ? BANK_READY : BANK_FREE;
+                    if (build_mask[e] && bank_state[e][build_bank[e]] == BANK_LOADING)
+                        bank_state[e][build_bank[e]] <= (built_code == NONE) ? BANK_READY : BANK_FREE;
             end
 
             // refill search
@@ -757,6 +775,7 @@ module control_scheduler (
                     refill_valid <= 1'b0;
                     refill_state <= REFILL_SCAN;
                     build_scan   <= '0;
+                    load_blocked <= 1'b0;
                     next_tag     <= '0;
                     abort_state  <= ABORT_ACK;
                 end

@@ -39,7 +39,7 @@ module control_unit (
 
     // TABLE WRITES
     output logic [3:0]  table_write,
-    output logic        table_bank,
+    output logic [3:0]  table_bank,
     output logic [1:0]  table_select,
     output logic [11:0] table_address,
     output logic [35:0] table_data,
@@ -206,7 +206,7 @@ module control_unit (
     logic [5:0]  build_clusters;
     logic        build_lz77;
     logic [3:0]  build_link;
-    logic        build_bank;
+    logic [3:0]  build_bank;
     logic [3:0]  build_mask;
     logic        built_valid;
     logic [3:0]  built_code;

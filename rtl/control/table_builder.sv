@@ -14,7 +14,7 @@ module table_builder (
     input  logic [5:0]  start_clusters,
     input  logic        start_lz77,
     input  logic [3:0]  start_link,
-    input  logic        start_bank,
+    input  logic [3:0]  start_bank,         // one bank a engine
     input  logic [3:0]  start_mask,         // zero for a check without writes
 
     output logic        finish_valid,
@@ -33,7 +33,7 @@ module table_builder (
 
     // TABLE WRITES
     output logic [3:0]  table_write,
-    output logic        table_bank,
+    output logic [3:0]  table_bank,
     output logic [1:0]  table_select,
     output logic [11:0] table_address,
     output logic [35:0] table_data
@@ -59,8 +59,8 @@ module table_builder (
     localparam logic [63:0][15:0] FLAT = flat_table();
 
     typedef enum logic [4:0] {
-        IDLE, COPY, PRIME, LZ_MIN, LZ_CONFIG, LZ_CHECK, SETTINGS, MAP, CONFIG, CONFIG_CHECK,
-        KIND, COUNT, TABLE, SYMBOLS, PAIR_START, PAIR, FINISH
+        IDLE, PRIME, LZ_MIN, LZ_CONFIG, LZ_CHECK, SETTINGS, MAP, CONFIG, CONFIG_CHECK,
+        KIND, COUNT, TABLE, SYMBOLS, PAIR_START, NEXT_SET, DRAIN, FINISH
     } state_t;
 
     state_t state;
@@ -72,10 +72,17 @@ module table_builder (
     logic [5:0]  clusters;
     logic        lz77;
     logic [3:0]  link;
-    logic        bank;
+    logic [3:0]  bank;
     logic [3:0]  mask;
 
-    assign start_ready = state == IDLE && !clear;
+    // SECTION COPY
+    // The copy runs beside the decode, which reads a word only once it has
+    // landed. A job that fails early still waits for its copy to finish
+    // before the next job, because the reads already requested must land.
+    logic        copy_active;
+    logic        copy_keep;                 // tag not retired during the copy
+
+    assign start_ready = state == IDLE && !copy_active && !clear;
 
     // SECTION BUFFER
     logic [31:0] buffer [2048];
@@ -92,7 +99,7 @@ module table_builder (
     assign left_bytes = section - {requested, 2'b00};
 
     always_ff @(posedge clock) begin
-        if (word_valid && state == COPY)
+        if (word_valid && copy_active)
             buffer[received[10:0]] <= word_data;
         buffer_read_data <= buffer[buffer_read_address];
     end
@@ -119,10 +126,11 @@ module table_builder (
 
     assign peek = bit_buffer[12:0];
 
-    wire decoding     = state != IDLE && state != COPY && state != PRIME;
-    wire field_ready = bit_count >= 7'd13;
+    wire decoding     = state != IDLE && state != PRIME;
+    wire field_ready  = bit_count >= 7'd13;
     wire merge        = decoding && held_valid && !field_ready;
-    wire read_issue   = decoding && !held_valid && !read_pending;
+    wire word_landed  = !copy_active || 12'(fetch_index) < received;
+    wire read_issue   = decoding && !held_valid && !read_pending && word_landed;
 
     assign buffer_read_address = fetch_index;
 
@@ -168,22 +176,30 @@ module table_builder (
     logic [5:0]  min_symbol;
     logic [10:0] length_config;
 
+    logic        classify_ready;
     logic        begin_cluster;
     logic        freq_valid;
     logic [9:0]  freq;
     logic        pair_start;
     logic        pair_busy;
     logic        entry_valid;
+    logic [5:0]  entry_cluster;
     logic [5:0]  entry_bucket;
     logic [35:0] entry_data;
 
+    // The pairing of a cluster runs on after the decoder has moved on, so the
+    // alias builder is held in reset while the builder is idle. That stops a
+    // failed job's pairing together with its port writes.
     alias_builder alias_table (
-        .clock(clock), .reset(reset || clear),
-        .begin_cluster(begin_cluster), .freq_valid(freq_valid), .freq(freq),
-        .pair_start(pair_start), .pair_busy(pair_busy),
-        .entry_valid(entry_valid), .entry_bucket(entry_bucket), .entry_data(entry_data));
+        .clock(clock), .reset(reset || clear || state == IDLE),
+        .classify_ready(classify_ready), .begin_cluster(begin_cluster), .begin_index(cluster),
+        .freq_valid(freq_valid), .freq(freq), .pair_start(pair_start), .pair_busy(pair_busy),
+        .entry_valid(entry_valid), .entry_cluster(entry_cluster), .entry_bucket(entry_bucket),
+        .entry_data(entry_data));
 
     // DECODER WRITES
+    // Alias entries take the port first. A decoder write waits in these
+    // registers for a cycle without one.
     logic        decode_write;
     logic [1:0]  decode_select;
     logic [11:0] decode_address;
@@ -194,6 +210,7 @@ module table_builder (
         if (reset || clear) begin
             state         <= IDLE;
             buffer_valid  <= 1'b0;
+            copy_active   <= 1'b0;
             read_valid    <= 1'b0;
             finish_valid  <= 1'b0;
             read_pending  <= 1'b0;
@@ -205,13 +222,16 @@ module table_builder (
             pair_start    <= 1'b0;
         end else begin
             finish_valid  <= 1'b0;
-            decode_write  <= 1'b0;
             begin_cluster <= 1'b0;
             freq_valid    <= 1'b0;
             pair_start    <= 1'b0;
+            if (!entry_valid)
+                decode_write <= 1'b0;
 
-            if (forget_valid && forget_tag == buffer_tag)
+            if (forget_valid && forget_tag == buffer_tag) begin
                 buffer_valid <= 1'b0;
+                copy_keep    <= 1'b0;
+            end
             if (freq_valid)
                 sum <= sum + 11'(freq);
 
@@ -236,6 +256,24 @@ module table_builder (
                 remaining  <= remaining - 17'(consume);
             end
 
+            // section copy
+            if (copy_active) begin
+                if (read_valid && read_ready) begin
+                    read_valid <= 1'b0;
+                    requested  <= requested + 12'(read_length[17:2]) + 12'd1;
+                end else if (!read_valid && requested == received && requested != copy_total) begin
+                    read_valid   <= 1'b1;
+                    read_address <= base + 25'd32 + 25'({requested, 2'b00});
+                    read_length  <= (left_bytes > 14'd512) ? 18'd511 : 18'(left_bytes - 14'd1);
+                end
+                if (word_valid)
+                    received <= received + 12'd1;
+                if (received == copy_total) begin
+                    copy_active  <= 1'b0;
+                    buffer_valid <= copy_keep && !(forget_valid && forget_tag == buffer_tag);
+                end
+            end
+
             case (state)
                 IDLE: if (start_valid) begin
                     base     <= start_base;
@@ -249,29 +287,12 @@ module table_builder (
                     copy_total <= 12'((15'(start_section) + 15'd3) >> 2);
                     requested  <= '0;
                     received   <= '0;
-                    if (buffer_valid && buffer_tag == start_tag) begin
-                        state <= PRIME;
-                    end else begin
+                    state      <= PRIME;
+                    if (!(buffer_valid && buffer_tag == start_tag)) begin
                         buffer_valid <= 1'b0;
                         buffer_tag   <= start_tag;
-                        state        <= COPY;
-                    end
-                end
-
-                COPY: begin
-                    if (read_valid && read_ready) begin
-                        read_valid <= 1'b0;
-                        requested  <= requested + 12'(read_length[17:2]) + 12'd1;
-                    end else if (!read_valid && requested == received && requested != copy_total) begin
-                        read_valid   <= 1'b1;
-                        read_address <= base + 25'd32 + 25'({requested, 2'b00});
-                        read_length  <= (left_bytes > 14'd512) ? 18'd511 : 18'(left_bytes - 14'd1);
-                    end
-                    if (word_valid)
-                        received <= received + 12'd1;
-                    if (received == copy_total) begin
-                        buffer_valid <= 1'b1;
-                        state        <= PRIME;
+                        copy_active  <= 1'b1;
+                        copy_keep    <= 1'b1;
                     end
                 end
 
@@ -350,7 +371,7 @@ module table_builder (
                     end
                 end
 
-                CONFIG_CHECK: begin
+                CONFIG_CHECK: if (!(decode_write && entry_valid)) begin
                     if (!config_valid)
                         fail(BAD_HYBRID_CONFIG);
                     else begin
@@ -416,14 +437,18 @@ module table_builder (
                         fail(BAD_DISTRIBUTION);
                     else begin
                         pair_start <= 1'b1;
-                        state      <= PAIR;
+                        state      <= NEXT_SET;
                     end
                 end
 
-                PAIR: if (!pair_busy && !pair_start) begin
+                // the next cluster is classified while this one is paired
+                NEXT_SET: if (!pair_start && classify_ready) begin
                     cluster <= cluster + 6'd1;
-                    state   <= (cluster + 6'd1 == clusters) ? FINISH : CONFIG;
+                    state   <= (cluster + 6'd1 == clusters) ? DRAIN : CONFIG;
                 end
+
+                DRAIN: if (!pair_busy && !decode_write)
+                    state <= FINISH;
 
                 FINISH: begin
                     finish_valid <= 1'b1;
@@ -436,10 +461,12 @@ module table_builder (
         end
     end
 
+    // Symbols past the last one coded are zero, and the alias builder
+    // takes them as a run without classifying them.
     task automatic next_symbol();
         symbol          <= symbol + 6'd1;
         explicit_symbol <= kind == 2'd2 && 7'(symbol) + 7'd1 < alphabet;
-        if (symbol == 6'd63)
+        if (symbol == single)
             state <= PAIR_START;
     endtask
 
@@ -486,11 +513,11 @@ module table_builder (
         if (reset || clear) begin
             table_write <= '0;
         end else begin
-            table_write <= (entry_valid || decode_write) ? mask : 4'd0;
+            table_write <= (state != IDLE && (entry_valid || decode_write)) ? mask : 4'd0;
             table_bank  <= bank;
             if (entry_valid) begin
                 table_select  <= SELECT_ALIAS;
-                table_address <= {cluster, entry_bucket};
+                table_address <= {entry_cluster, entry_bucket};
                 table_data    <= entry_data;
             end else begin
                 table_select  <= decode_select;

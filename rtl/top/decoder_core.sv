@@ -169,7 +169,7 @@ module decoder_core (
 
     // CONTROL
     logic [3:0]          table_write;
-    logic                table_bank;
+    logic [3:0]          table_bank;
     logic [1:0]          table_select;
     logic [11:0]         table_address;
     logic [35:0]         table_data;
@@ -223,7 +223,7 @@ module decoder_core (
     for (genvar e = 0; e < 4; e++) begin : engines
         engine engine (
             .clock(engine_clock), .reset(engine_unit_reset[e]),
-            .table_write(table_write[e]), .table_bank, .table_select, .table_address, .table_data,
+            .table_write(table_write[e]), .table_bank(table_bank[e]), .table_select, .table_address, .table_data,
             .assign_valid(assign_valid[e]), .assign_ready(assign_ready[e]),
             .assign_slot, .assign_bank, .assign_tag, .assign_segment, .assign_gx, .assign_gy,
             .assign_plane, .assign_first_row, .assign_rows, .assign_columns,

@@ -5,6 +5,7 @@ SOURCES := $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/dc_fifo.sv \
            $(wildcard $(ROOT)/rtl/control/*.sv) tb_control.sv
 
 $(BUILD)/obj/Vtb_control: $(SOURCES) waivers.vlt
+	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wall -Wno-fatal --assert -O2 \
 	    --top-module tb_control --Mdir $(BUILD)/obj waivers.vlt $(SOURCES) > $(BUILD)/verilate.log 2>&1 \
 	    || (tail -40 $(BUILD)/verilate.log; exit 1)

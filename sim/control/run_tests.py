@@ -47,8 +47,12 @@ def simulate(binary, folder, test, seed, stall=20, slow=2):
         handle.write(done.stdout + done.stderr)
     passed = re.search(rf"^PASS {test}$", done.stdout, re.M) is not None
     summary = re.search(r"^assignments .*$", done.stdout, re.M)
+    builder = re.search(r"^builder jobs .*$", done.stdout, re.M)
     errors = re.findall(r"^ERROR .*$", done.stdout, re.M)
-    return passed, summary.group(0) if summary else "no summary", errors
+    if not summary or not builder:
+        passed = False
+        errors.append("ERROR no assignment or builder summary")
+    return passed, f"{summary.group(0)}; {builder.group(0)}" if summary and builder else "no summary", errors
 
 
 def masks(folder):
@@ -123,13 +127,21 @@ def main():
         else:
             results.append(("short_after_image", False, "no truncated codestream under 32 bytes", []))
 
-        # the format's limits: 65,535 segments, and exactly 8 MiB stored as length 0
+        # the format's limits: 65,535 segments, exactly 8 MiB stored as length 0, and the
+        # longest section the builder can be given
         limits = os.path.join(arguments.work, "limit_streams")
         subprocess.run([sys.executable, os.path.join(HERE, "make_limits.py"), "--out", limits], check=True)
-        for name in ("segments_65535", "length_8mib"):
+        for name in ("segments_65535", "length_8mib", "section_worst"):
             folder = prepare(arguments.work, name, [os.path.join(limits, f"{name}.bin")])
             passed, summary, errors = simulate(arguments.binary, folder, "cases", 1, slow=0)
             results.append((name, passed, summary, errors))
+
+        # Six sparse 24-group images in a row, with segments that run for about as long
+        # as their tokens take on a slot: one load an image, each writing all four engines.
+        sparse = os.path.join(limits, "sparse_planes.bin")
+        folder = prepare(arguments.work, "sparse_sequence", [sparse] * 6)
+        passed, summary, errors = simulate(arguments.binary, folder, "cases", 1, stall=0, slow=280)
+        results.append(("sparse_sequence", passed, summary, errors))
 
         # assignment rate with every slot free and no stalls
         folder = prepare(arguments.work, "fill", case_streams(arguments.cases, "slots_busy"))

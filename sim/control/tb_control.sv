@@ -47,7 +47,7 @@ module tb_control;
     logic        memory_abort_request;
     logic        memory_abort_ack;
     logic [3:0]  table_write;
-    logic        table_bank;
+    logic [3:0]  table_bank;
     logic [1:0]  table_select;
     logic [11:0] table_address;
     logic [35:0] table_data;
@@ -422,12 +422,12 @@ module tb_control;
             for (int e = 0; e < 4; e++)
                 if (table_write[e]) begin
                     for (int s = 0; s < 6; s++)
-                        if (slot_phase[e][s] inside {SLOT_DECODE, SLOT_DONE} && slot_bank[e][s] == table_bank)
+                        if (slot_phase[e][s] inside {SLOT_DECODE, SLOT_DONE} && slot_bank[e][s] == table_bank[e])
                             fail($sformatf("engine %0d bank %0d written while slot %0d holds a segment of it",
-                                           e, table_bank, s));
-                    bank_table[e][table_bank][{table_select, table_address}] = table_data;
-                    bank_verified[e][table_bank] = -1;
-                    bank_written[e][table_bank]  = cycle;
+                                           e, table_bank[e], s));
+                    bank_table[e][table_bank[e]][{table_select, table_address}] = table_data;
+                    bank_verified[e][table_bank[e]] = -1;
+                    bank_written[e][table_bank[e]]  = cycle;
                 end
 
             // assignment with its read request
@@ -663,6 +663,159 @@ module tb_control;
         end
     end
 
+    // BUILDER JOBS
+    // A model of the bank release rule, kept from the ports, gives the
+    // engines that a load must write: those without the image that have had a
+    // free bank for some cycles when the job starts, while the image still has
+    // segments to hand out. The margin covers the scheduler's registered view
+    // of the banks, which also lets a load start in the cycle that hands out
+    // the image's last segment.
+    localparam int FREE_MARGIN = 16;
+
+    typedef enum int {TB_FREE, TB_LOADING, TB_READY} tb_bank_t;
+
+    tb_bank_t tb_bank_state [4][2];
+    int       tb_bank_image [4][2];
+    int       tb_last_image [4][2];     // image of the bank before it was freed
+    longint   tb_free_since [4][2];
+
+    bit       job_active;
+    bit       job_load;
+    int       job_image;
+    logic [3:0] job_mask;
+    logic [3:0] job_bank;
+    longint   job_start;
+    int       job_writes [4];
+    int       jobs_load;
+    int       jobs_check;
+    longint   job_cycles_total;
+    longint   job_cycles_longest;
+    int       job_longest_section;
+    int       loads_of_image [MAX_IMAGES];
+    int       missed_engines;
+
+    initial begin
+        for (int e = 0; e < 4; e++)
+            for (int b = 0; b < 2; b++) begin
+                tb_bank_state[e][b] = TB_FREE;
+                tb_bank_image[e][b] = -1;
+                tb_last_image[e][b] = -1;
+                tb_free_since[e][b] = 0;
+            end
+        for (int i = 0; i < MAX_IMAGES; i++)
+            loads_of_image[i] = 0;
+    end
+
+    function automatic void tb_bank_free(int e, int b);
+        if (tb_bank_state[e][b] != TB_FREE) begin
+            tb_bank_state[e][b] = TB_FREE;
+            tb_last_image[e][b] = tb_bank_image[e][b];
+            tb_bank_image[e][b] = -1;
+            tb_free_since[e][b] = cycle;
+        end
+    endfunction
+
+    always @(posedge engine_clock) begin
+        if (engine_reset || (memory_abort_ack && memory_abort_seen_engine)) begin
+            for (int e = 0; e < 4; e++)
+                for (int b = 0; b < 2; b++)
+                    tb_bank_free(e, b);
+            job_active = 1'b0;
+        end else begin
+            // release rule
+            for (int e = 0; e < 4; e++)
+                for (int b = 0; b < 2; b++)
+                    if (tb_bank_state[e][b] == TB_READY) begin
+                        automatic int image = tb_bank_image[e][b];
+                        automatic bit used = next_index[image] < image_segments[image] && progress[image] == OPENED;
+                        for (int s = 0; s < 6; s++)
+                            if (slot_phase[e][s] inside {SLOT_DECODE, SLOT_DONE} && slot_bank[e][s] == 1'(b))
+                                used = 1'b1;
+                        if (!used)
+                            tb_bank_free(e, b);
+                    end
+
+            // writes of the job in progress
+            if (job_active)
+                for (int e = 0; e < 4; e++)
+                    if (table_write[e])
+                        job_writes[e]++;
+
+            // job end
+            if (job_active && dut.built_valid) begin
+                automatic longint length = cycle - job_start;
+                job_active = 1'b0;
+                job_cycles_total += length;
+                if (length > job_cycles_longest) begin
+                    job_cycles_longest  = length;
+                    job_longest_section = int'(dut.build_section);
+                end
+                if (job_load) begin
+                    for (int e = 0; e < 4; e++)
+                        if (job_mask[e]) begin
+                            if (dut.built_code == 4'd0 && job_writes[e] != table_count[job_image])
+                                fail($sformatf("load of image %0d wrote engine %0d %0d times, model has %0d writes",
+                                               job_image, e, job_writes[e], table_count[job_image]));
+                            if (dut.built_code == 4'd0)
+                                tb_bank_state[e][job_bank[e]] = TB_READY;
+                            else
+                                tb_bank_free(e, int'(job_bank[e]));
+                        end else if (job_writes[e] != 0) begin
+                            fail($sformatf("load of image %0d wrote engine %0d outside its mask", job_image, e));
+                        end
+                end
+            end
+
+            // job start
+            if (dut.build_valid && dut.build_ready) begin
+                job_active = 1'b1;
+                job_start  = cycle;
+                job_load   = dut.build_mask != 4'd0;
+                job_mask   = dut.build_mask;
+                job_bank   = dut.build_bank;
+                job_image  = image_of_base(dut.build_base);
+                for (int e = 0; e < 4; e++)
+                    job_writes[e] = 0;
+                if (job_load) begin
+                    jobs_load++;
+                    if (job_image < 0) begin
+                        fail($sformatf("load job for unknown base %07x", dut.build_base));
+                        job_active = 1'b0;
+                    end else begin
+                        loads_of_image[job_image]++;
+                        for (int e = 0; e < 4; e++) begin
+                            automatic bit holds = 1'b0;
+                            automatic bit free  = 1'b0;
+                            for (int b = 0; b < 2; b++) begin
+                                if (tb_bank_state[e][b] != TB_FREE && tb_bank_image[e][b] == job_image)
+                                    holds = 1'b1;
+                                if (tb_bank_state[e][b] == TB_FREE && cycle - tb_free_since[e][b] < FREE_MARGIN
+                                    && tb_last_image[e][b] == job_image)
+                                    holds = 1'b1;
+                                if (tb_bank_state[e][b] == TB_FREE && cycle - tb_free_since[e][b] >= FREE_MARGIN)
+                                    free = 1'b1;
+                            end
+                            if (!holds && free && !job_mask[e] && next_index[job_image] < image_segments[job_image]) begin
+                                missed_engines++;
+                                fail($sformatf("load of image %0d leaves out engine %0d, which lacks it and has a free bank",
+                                               job_image, e));
+                            end
+                            if (job_mask[e]) begin
+                                if (tb_bank_state[e][job_bank[e]] != TB_FREE)
+                                    fail($sformatf("load of image %0d into engine %0d bank %0d, which holds image %0d",
+                                                   job_image, e, job_bank[e], tb_bank_image[e][job_bank[e]]));
+                                tb_bank_state[e][job_bank[e]] = TB_LOADING;
+                                tb_bank_image[e][job_bank[e]] = job_image;
+                            end
+                        end
+                    end
+                end else begin
+                    jobs_check++;
+                end
+            end
+        end
+    end
+
     // RESET SEQUENCES
     // Engine abort: the SDRAM side answers the request after a delay, and
     // every image it had sent is dropped and reported aborted by it.
@@ -795,6 +948,20 @@ module tb_control;
         repeat (50) @(posedge engine_clock);
         $display("assignments %0d, first 24 in %0d cycles, longest gap %0d, slot occupancy %0.1f%%, table loads %0d, longest %0d cycles",
                  assign_total, fill_cycles, max_gap, 100.0 * busy_slot_cycles / (24.0 * cycle), loads, load_longest);
+        begin
+            int images_loaded = 0;
+            int loads_most    = 0;
+            for (int i = 0; i < image_count; i++)
+                if (loads_of_image[i] != 0) begin
+                    images_loaded++;
+                    if (loads_of_image[i] > loads_most)
+                        loads_most = loads_of_image[i];
+                end
+            $display("builder jobs %0d (%0d loads, %0d checks), %0d cycles a job on average, longest %0d cycles (section %0d bytes), %0d images loaded, at most %0d loads an image",
+                     jobs_load + jobs_check, jobs_load, jobs_check,
+                     (jobs_load + jobs_check) != 0 ? job_cycles_total / (jobs_load + jobs_check) : 0,
+                     job_cycles_longest, job_longest_section, images_loaded, loads_most);
+        end
         for (int i = 0; i < image_count; i++)
             $display("image %0d: %s mask %04x segments %0d opened %0d first assignment %0d%s",
                      i, progress[i].name(), image_mask[i], image_segments[i], opened_at[i],
