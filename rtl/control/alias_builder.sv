@@ -39,6 +39,9 @@ module alias_builder (
     logic [6:0]  set_under [2];
     logic [6:0]  set_over  [2];
     logic [6:0]  set_full  [2];
+    logic [5:0]  set_under_top [2];         // memory addresses of the tops
+    logic [5:0]  set_over_top  [2];
+    logic [5:0]  set_full_top  [2];
     logic [6:0]  set_run   [2];             // first zero symbol past the classified ones
     logic [5:0]  set_index [2];
 
@@ -68,6 +71,7 @@ module alias_builder (
     logic [2:0] under_top_cutoff;
     logic [9:0] under_top_freq;
     logic [6:0] under_depth;                // memory entries below the top
+    logic [5:0] under_address;              // the highest of them
     logic [6:0] run_left;                   // zero symbols below the top, above the memory
     logic [5:0] run_next;
 
@@ -76,34 +80,30 @@ module alias_builder (
     logic [9:0] over_top_cutoff;
     logic [9:0] over_top_freq;
     logic [6:0] over_depth;
+    logic [5:0] over_address;
 
     logic [6:0] full_depth;
+    logic [5:0] full_address;
     logic       full_pending;               // bucket of o left exactly full
     logic [5:0] full_index;
     logic [9:0] full_freq;
 
     // MEMORY READS
     // The load cycle reads the tops of the set's stacks, later cycles the
-    // entry below each working top.
+    // entry below each working top. Every read address comes straight from a
+    // register, because the read feeds the pairing step's top registers.
     logic [5:0]  under_read;
     logic [5:0]  over_read;
-    logic [5:0]  full_read;
     logic [8:0]  under_word;
     logic [15:0] over_word;
     logic [5:0]  full_word;
 
     always_comb begin
-        if (pair_state == PAIR_LOAD) begin
-            under_read = 6'(set_under[pair_set] - 7'd1);
-            over_read  = 6'(set_over[pair_set] - 7'd1);
-        end else begin
-            under_read = 6'(under_depth - 7'd1);
-            over_read  = 6'(over_depth - 7'd1);
-        end
-        full_read  = 6'(full_depth - 7'd1);
+        under_read = (pair_state == PAIR_LOAD) ? set_under_top[pair_set] : under_address;
+        over_read  = (pair_state == PAIR_LOAD) ? set_over_top[pair_set] : over_address;
         under_word = under_memory[{pair_set, under_read}];
         over_word  = over_memory[{pair_set, over_read}];
-        full_word  = full_memory[{pair_set, full_read}];
+        full_word  = full_memory[{pair_set, full_address}];
     end
 
     // PAIRING STEP
@@ -152,6 +152,9 @@ module alias_builder (
                 set_under[class_set] <= class_under;
                 set_over[class_set]  <= class_over;
                 set_full[class_set]  <= class_full;
+                set_under_top[class_set] <= 6'(class_under - 7'd1);
+                set_over_top[class_set]  <= 6'(class_over - 7'd1);
+                set_full_top[class_set]  <= 6'(class_full - 7'd1);
                 set_run[class_set]   <= symbol;
                 class_set            <= !class_set;
             end
@@ -170,6 +173,7 @@ module alias_builder (
                         run_left         <= 7'd63 - set_run[pair_set];
                         run_next         <= 6'd62;
                         under_depth      <= set_under[pair_set];
+                        under_address    <= set_under_top[pair_set];
                     end else begin
                         under_valid      <= set_under[pair_set] != 7'd0;
                         under_top        <= under_word[8:3];
@@ -177,13 +181,16 @@ module alias_builder (
                         under_top_freq   <= 10'(under_word[2:0]);
                         run_left         <= '0;
                         under_depth      <= set_under[pair_set] - 7'(set_under[pair_set] != 7'd0);
+                        under_address    <= set_under_top[pair_set] - 6'd1;
                     end
                     over_valid      <= set_over[pair_set] != 7'd0;
                     over_top        <= over_word[15:10];
                     over_top_cutoff <= over_word[9:0];
                     over_top_freq   <= over_word[9:0];
                     over_depth      <= set_over[pair_set] - 7'(set_over[pair_set] != 7'd0);
+                    over_address    <= set_over_top[pair_set] - 6'd1;
                     full_depth      <= set_full[pair_set];
+                    full_address    <= set_full_top[pair_set];
                     pair_state      <= PAIR_RUN;
                 end
 
@@ -211,6 +218,7 @@ module alias_builder (
                         end else begin
                             under_valid      <= under_depth != 7'd0;
                             under_depth      <= under_depth - 7'(under_depth != 7'd0);
+                            under_address    <= under_address - 6'd1;
                             under_top        <= under_word[8:3];
                             under_top_cutoff <= under_word[2:0];
                             under_top_freq   <= 10'(under_word[2:0]);
@@ -221,6 +229,7 @@ module alias_builder (
                         end else begin
                             over_valid      <= over_depth != 7'd0;
                             over_depth      <= over_depth - 7'(over_depth != 7'd0);
+                            over_address    <= over_address - 6'd1;
                             over_top        <= over_word[15:10];
                             over_top_cutoff <= over_word[9:0];
                             over_top_freq   <= over_word[9:0];
@@ -233,6 +242,7 @@ module alias_builder (
                         end
                     end else if (full_depth != 7'd0) begin
                         full_depth   <= full_depth - 7'd1;
+                        full_address <= full_address - 6'd1;
                         entry_valid  <= 1'b1;
                         entry_bucket <= full_word;
                         entry_data   <= {9'd7, 9'd7, 9'd0, full_word, 3'd0};
