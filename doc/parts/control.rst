@@ -32,7 +32,7 @@ Port                     Dir   Width   Domain    Use
 ``engine_abort_ack``     in    1       sdram     synchronized here
 ``memory_abort_request`` in    1       sdram     synchronized here
 ``memory_abort_ack``     out   1       engine    straight from a flop
-``table_*``              out   55      engine    write, bank, select, address, data
+``table_*``              out   58      engine    write, bank (one bit per engine), select, address, data
 ``assign_valid``         out   4       engine    one per engine
 ``assign_ready``         in    4       engine    one per engine
 ``assign_*``             out   69      engine    slot, bank, tag, segment, gx, gy, plane, first row, rows, columns, size
@@ -107,36 +107,59 @@ When the builder is idle, a scan visits the tags from the oldest and starts the 
 - a section check, for an image in that state, which writes no bank;
 - a load, for a ready image that still has segments to hand out and that some engine has no bank for, while that engine has a free bank.
 
-All engines of one load take the same bank number, because the table write port carries one bank bit. The load uses the bank number that the most such engines have free. Engines with the other bank free are loaded later by another job, with the section read from SDRAM again unless the builder's buffer still holds that image's section. A load that fails frees its banks. A finished load turns them ready, and the release rule frees them again at once if the image was handed out completely meanwhile.
+A load writes every engine that lacks the image and has a free bank, each into its own free bank (bank 0 when both are free), because the table write port carries one bank bit per engine. The port can take one word a cycle, so loading an engine costs a whole job however the job is shared, and we therefore make one job serve all four engines:
+
+- A load waits until every engine that lacks the image has a free bank.
+- It starts at once when an engine with a free bank has no other work, that is, no ready bank of an image with segments still to hand out and no bank loading.
+- While the oldest image with a load to do waits, no younger image is loaded, so that it cannot take the banks the older one waits for.
+
+An engine that frees a bank later than the others, while the image still has segments waiting, is loaded by another job, with the section read from SDRAM again unless the builder's buffer still holds that image's section. A load that fails frees its banks. A finished load turns them ready, and the release rule frees them again at once if the image was handed out completely meanwhile. The scan reads the waiting flags a cycle late, so a load can start in the cycle that hands out its image's last segment. Such a load writes its banks for nothing and occupies the builder for one job. The testbench sees it on two of the three seeds of the 35-image sequence.
 
 Table builder
 ~~~~~~~~~~~~~
 
-The builder copies the section (``E`` bytes) from SDRAM into a 2,048-word buffer (four block RAMs) and then decodes it from the buffer, so the control reader is free during the decode. The buffer keeps the tag of its image and is dropped when that tag retires.
+The builder copies the section (``E`` bytes) from SDRAM into a 2,048-word buffer (four block RAMs) and decodes it from the buffer, so the control reader is free during most of the decode. The decode starts as soon as the first word has landed and never reads a word that has not. The copy delivers up to a word a cycle in reads of 512 bytes, while the decode uses a word in five cycles or more, so only the latency of the first read shows. A job that fails before its copy is over still waits for the rest of its words before the builder takes the next job. The buffer keeps the tag of its image and is dropped when that tag retires, also when the tag retires during the copy.
 
 The decoder reads from a 64-bit bit buffer whose bit 0 is always the next section bit. A field is read straight from the buffer's low 13 bits in one cycle, an explicit symbol's length code and extra bits together, and the buffer then shifts right by the field's width. A word from the section buffer is merged at the fill level once fewer than 13 bits are left, in a cycle that reads no field, which costs one cycle for every 32 bits read. We chose this over a word window with a bit offset, because there the 32-to-1 extractor, the length decode and the offset adder form one loop that does not close at 120 MHz without wide LUTs. A hybrid-uint configuration is checked in the cycle after it is read.
 
-The decoder checks every rule of the entropy-code section in the model's order and stops at the first error. A field is consumed whether or not it passes, because a failed check ends the job. The writes go to the table port in this order: image settings (address 0), the cluster map, and for each cluster its settings followed by its 64 alias entries. Addresses and data are those of the unit interfaces.
+The decoder checks every rule of the entropy-code section in the model's order and stops at the first error. A field is consumed whether or not it passes, because a failed check ends the job. The image settings (address 0) and the cluster map are written first. Each cluster's settings are written when they are read, and its 64 alias entries follow while the next cluster is read, so one cluster's entries can interleave with the next cluster's settings. Alias entries take the port first, and a settings word waits in a register for a free cycle. Addresses and data are those of the unit interfaces.
 
-The alias builder follows the format's algorithm with two stacks. The top of each stack is held in registers and the rest in 64-entry LUT memories. Pairing only pops, or pops and pushes onto the same top, so the memories are written during classification alone. Below the top an entry's cutoff still equals its frequency, so the underfull memory keeps the index and a 3-bit frequency and the overfull memory the index and a 10-bit frequency. Each bucket's entry is written as soon as it is final:
+The alias builder follows the format's algorithm with two stacks, and keeps two sets of stacks so that one cluster is classified while the one before is paired. The top of each stack being paired is held in registers and the rest in LUT memories. Pairing only pops, or pops and pushes onto the same top, so the memories are written during classification alone. Below the top an entry's cutoff still equals its frequency, so the underfull memory keeps the index and a 3-bit frequency and the overfull memory the index and a 10-bit frequency.
 
-- a bucket of frequency 8 at classification,
+The decoder classifies the symbols only up to the last one that the distribution codes: ``n`` symbols for flat and explicit kinds, ``s + 1`` for a single symbol. The symbols above have frequency 0 and were pushed last in the format's algorithm, so they sit on top of the underfull stack as a run, and the pairing pops them from a counter. Every bucket's entry is written by the pairing, one a cycle:
+
 - the underfull bucket of each pairing step, with its right symbol and offset,
-- an overfull bucket that a step leaves at exactly 8, one cycle later.
+- an overfull bucket that a step leaves at exactly 8, in the next cycle,
+- the buckets of frequency 8, from a third stack, once no step is left.
 
-Every bucket is therefore written exactly once. A load of ``N`` clusters and ``C = 143 P + 1`` contexts takes these cycles after the copy:
+Every bucket is written exactly once, so pairing a valid distribution takes 64 write cycles, plus a cycle that loads the stack tops and one that ends it. A cluster decodes in ``n + 7`` cycles (configuration, its check, kind, count, flat table, ``n`` symbols, sum check, set hand-over) plus its merges. Cluster ``c + 1`` decodes while cluster ``c`` pairs, so each cluster costs the longer of the two. For ``N`` clusters and ``C = 143 P + 1`` contexts a job takes these cycles:
 
-============================== ===============================================================
-Part                           Cycles
-============================== ===============================================================
-start and buffer fill          5
-LZ77 settings, image settings  4
-cluster map                    ``C`` (at most 430)
-each cluster                   5, then 64 symbols, then 1 + pairing (at most 64 + 2)
-merges                         one for every 32 bits read
-============================== ===============================================================
+=================================== ===============================================================
+Part                                Cycles
+=================================== ===============================================================
+start, first word                   4, plus the latency ``L`` of the first 512-byte read
+LZ77 settings, image settings       4
+cluster map                         ``C`` (at most 430), plus ``6 C / 32`` merges
+each cluster                        the longer of 66 (pairing) and ``n + 7`` plus its merges
+last cluster's pairing, finish      about 70
+=================================== ===============================================================
 
-The worst case (36 explicit clusters of 64 symbols, 3 planes, about 33,700 section bits) is 5 + 4 + 430 + 36 x 136 + 1,060 merges, about 6,400 cycles or 71 us at 90 MHz. The testbench measures up to 5,470 cycles on the case set (three planes) and 5,134 for the 36-cluster case. The copy adds ``ceil(E/4)`` cycles and the SDRAM latency of one 512-byte read per chunk. With two banks, the next image's tables load while the engines decode the current image, so the builder keeps up as long as an image decodes for longer than about 71 us plus its copy. A segment of 2,000 tokens takes about 130 us on its slot, one token every six cycles.
+Two sections bound the figure:
+
+- A sparse 24-group image (768 x 512, 3 planes, mostly empty blocks) codes 36 clusters whose alphabets have at most 11 symbols, in a section of 536 bytes. Every cluster is bound by its pairing, so the job takes about ``430 + 81 + 36 x 67 + 80``, or 3,000 cycles. The testbench measures 2,963 cycles on average and 3,023 at most (33.6 us at 90 MHz) over six such images in a row. The same run on 144ad5b, before the change, gives about 5,800 cycles an image.
+- The longest section has 3 planes, LZ77 settings and 36 explicit 64-symbol distributions. The sum of 512 allows at most 7 bits a symbol (64 frequencies of 8), so a cluster reads at most 467 bits and decodes in ``64 + 7 + 15`` cycles. The job takes about ``430 + 81 + 36 x 86 + 70``, or 3,700 cycles, and the testbench measures 3,754 cycles (41.7 us) on such a section.
+
+The port needs ``1 + C + 65 N`` writes, 2,771 for 3 planes and 36 clusters, so the sparse section's job uses it in 92% of its cycles. A shorter job would need a wider table port into the engines.
+
+With two banks per engine, the tables of image ``k + 2`` load while the engines decode image ``k + 1``. The load starts once every engine has released image ``k``, which is when the last segment of ``k`` ends, and it must be done before the first slot runs out of segments of ``k + 1``. That happens up to one segment time ``t`` before ``k + 1`` ends, so an image of ``T`` tokens keeps the engines busy at 340 M tokens/s when
+
+``B + L + t <= T / 340 M``
+
+where ``B`` is the job time. A segment of ``m`` tokens takes ``t = 6 m / 90 MHz`` on its slot. For a sparse image with the section above (``B`` = 33.6 us) and 256-token segments (``t`` = 17.1 us) this gives ``T >= 17,200`` tokens plus 340 tokens for every microsecond of ``L``, and 11,400 tokens when segments are short. A 24-group image of 18,432 tokens therefore keeps up with 3.5 us of margin at the worst phase of its slots. Before the change, ``B`` was about 64.7 us and the same bound was 27,800 tokens. For the longest section the bound is 20,000 tokens.
+
+The first read's latency ``L`` is not hidden. It is tens of cycles in the testbench, and at the top level it is the wait of the control reader behind the other readers' bursts, which is short while sparse images leave most readers idle. Reading the next image's section while the builder waits for banks would hide it, and is not done.
+
+At the top level, 24 sparse 24-group images of 20,097 to 26,122 tokens with 36-cluster sections (``sim/control/make_sparse_rate.py``) come out at 343.2 M tokens/s at e9755fb, every token matching the model, against 266.6 M tokens/s at 144ad5b (the top-level rate run record of the table builder). The link is then busy in 99.6% of the run, so the link's frames, not the builder, set that figure. Sparser planes, whose last frames carry few tokens, are limited by the link before the builder.
 
 Status events and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +196,7 @@ control reader FIFO               1             512 x 36, dual-clock
 complete-image FIFO               LUT memory    16 x 64, dual-clock
 staging memory                    2             512 x 65
 section buffer                    4             2,048 x 32
-alias stacks                      LUT memory    64 x 9 and 64 x 16
+alias stacks, two sets            LUT memory    128 x 9, 128 x 16 and 128 x 6
 ================================= ============= ===========================================
 
 The unit uses seven block RAMs against the plan's twelve (four for the builder, eight for the parser and scheduler) and no multiplier. Synthesized alone, the blocks take these LUT4 sites (a carry cell counts as two, a 16 x 4 LUT memory as four):
@@ -181,12 +204,12 @@ The unit uses seven block RAMs against the plan's twelve (four for the builder, 
 ================================= =========== ======== =========== ======
 Block                             LUT4 sites  FF       Block RAMs  Plan
 ================================= =========== ======== =========== ======
-``table_builder`` with alias      1,990       669      4           3,000
+``table_builder`` with alias      2,696       842      4           3,000
 ``control_parser``                1,185       706      0           4,000
-``control_scheduler``             3,302       1,850    2
+``control_scheduler``             3,423       1,858    2
 ================================= =========== ======== =========== ======
 
-The parser and scheduler together are about 12% over the plan's 4,000 LUTs. Most of the scheduler's logic is its eight images' 16-bit counters and the 8-to-1 multiplexers that read per-image fields in the pick, refill, build and retire steps. Timing is in the control unit's out-of-context run record.
+The builder and scheduler figures are from e9755fb, the parser's from before. The second set of alias stacks and the copy overlap added about 700 LUT4 sites to the builder. The parser and scheduler together are about 15% over the plan's 4,000 LUTs. Most of the scheduler's logic is its eight images' 16-bit counters and the 8-to-1 multiplexers that read per-image fields in the pick, refill, build and retire steps. Timing is in the control unit's out-of-context run record.
 
 Verification
 ~~~~~~~~~~~~
@@ -199,7 +222,10 @@ The unit testbench (``make -C sim/control test``) runs every committed case in V
 - no assignment of a newer image while an older image has one of its first 64 segments waiting in the same engine's other bank;
 - opened before any assignment, exactly one done event per image with the model's mask, and a release only after every segment ended;
 - a codestream of under 32 bytes between two good images, whose ``TRUNCATED`` result is given in the cycle that takes its job and must reach its own image, not the one parsed before it;
-- each reset in mid-traffic with busy slots (engine reset also during a table load): the abort request from reset until acknowledged, no request before the acknowledgement, aborted events and an acknowledge only with every slot idle for the memory abort, and correct decoding of the images sent afterward.
+- each reset in mid-traffic with busy slots (engine reset also during a table load): the abort request from reset until acknowledged, no request before the acknowledgement, aborted events and an acknowledge only with every slot idle for the memory abort, and correct decoding of the images sent afterward;
+- every load job against the testbench's own model of the bank release rule: the job writes every engine that lacks the image and has had a free bank for 16 cycles, while the image has segments to hand out, never into a bank in use, and each written engine exactly as many times as the model's dump has writes.
+
+Each run prints the builder's cycles per job (from the job's start to its result), the longest job and the most loads any one image needed.
 
 The run also covers every image error code (1 to 7 and 15) and replays one case with a single alias bit changed in the expected tables, which must fail.
 
@@ -211,6 +237,13 @@ Run                                                              Result
 during a table load, memory reset, three seeds each
 20-byte codestream between two images, two seeds                 pass
 65,535 segments; exactly 8 MiB, stored as length 0               pass
+longest section (3 planes, LZ77, 36 explicit 64-symbol clusters) pass, 3,754 cycles a job
+six sparse 24-group images in a row (36 clusters, 536-byte       pass, 2,963 cycles a job on average,
+section, segment delays about as long as their tokens take)      3,023 at most, one load an image
+case basic with engine 3 left out of every load (planted in a    caught: load of image 0 leaves out
+copy of the scheduler)                                           engine 3
+case basic with engine 1's cluster settings writes dropped       caught: engine 1 written 2,735 times,
+(planted in a copy of the builder)                               model has 2,771
 24 free slots, no stalls                                         first 24 assignments in 161 cycles
 one alias bit changed in the expected tables                     caught
 ================================================================ =====================================
