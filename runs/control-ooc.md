@@ -41,6 +41,14 @@ The script runs `yosys` with `read_slang` and `synth_ecp5 -nowidelut`, then `nex
 | 15 | 68f86e6 | 2 | 120.28 | 185.05 | builder state, merge select, bit buffer merge |
 | 15 | 68f86e6 | 3 | 124.92 | 192.86 | builder state into the bank state of a finished load |
 | 15 | 68f86e6 | 4 | 129.63 | 154.94 | section size memory into the refill offset |
+| 16 | 144ad5b | 1 | 124.10 | 162.55 | alias builder cutoff into the underfull stack top |
+| 16 | 144ad5b | 2 | 127.28 | 140.75 | section size memory into the refill offset |
+| 16 | 144ad5b | 3 | 127.89 | 185.80 | section size memory into the refill offset |
+| 17 | 4b44080 | 1 | 118.64 | 172.59 | alias builder load cycle: set count minus one, stack memory read, underfull top |
+| 17 | 4b44080 | 2 | 120.11 | 185.36 | the same into the overfull top |
+| 18 | e9755fb | 1 | 129.12 | 199.88 | builder bits remaining compared with a field width, into the decoder state |
+| 18 | e9755fb | 2 | 122.49 | 160.95 | refill scan tag into the refill tag enable |
+| 18 | e9755fb | 3 | 125.55 | 189.57 | builder result into the bank state of a finished load |
 
 Run 15 is the committed state. Both clocks meet their targets on all four seeds, with 0.3% margin on seed 2. No hold violation is reported. After packing the unit has 7,307 TRELLIS_COMB cells (4,821 LUT4 and 715 CCU2C from synthesis, plus 97 TRELLIS_DPR16X4 with their 97 TRELLIS_RAMW), 3,573 FFs, 7 DP16KD and no MULT18X18D. Run 14 had two MULT18X18D, inferred for the constant products 143 P and 6 x engine, which run 15 replaced with a table and shifts.
 
@@ -60,6 +68,19 @@ logic          builder.bit_buffer DI              (held word shifted to the fill
 setup    8.31 ns total, 120.28 MHz
 ```
 
+Run 16 is the committed state before the table builder's rework (review row 22), run 18 the state after it. Run 16 was made from a `git archive` export of 144ad5b, runs 17 and 18 from copies of the working tree's RTL, which `diff -r` shows identical to the commits named (run 18 against an export of e9755fb). Seed 3 of run 17 was not run, because seed 1 had already failed.
+
+| | Run 16 (before) | Run 18 (after) |
+|---|---|---|
+| engine clock, seeds 1 to 3 | 124.10, 127.28, 127.89 MHz | 129.12, 122.49, 125.55 MHz |
+| sdram clock, seeds 1 to 3 | 162.55, 140.75, 185.80 MHz | 199.88, 160.95, 189.57 MHz |
+| TRELLIS_COMB after packing | 7,342 | 8,050 |
+| TRELLIS_FF | 3,573 | 3,754 |
+| TRELLIS_RAMW (LUT memory write ports) | 97 | 139 |
+| DP16KD | 7 | 7 |
+
+Both clocks meet their targets on every seed of run 18, with 2.1% margin on seed 2. No hold violation is reported.
+
 ## Causes and fixes
 
 Runs 1 to 3. The section decoder read every field through a 32-to-1 bit extractor at a bit offset, and the number of bits consumed depended on the checks and, for explicit tables, on the length code just extracted. Without wide LUTs a 32-to-1 multiplexer is five LUT levels, so extractor, checks, offset adder and window enable made one 11 to 12 ns loop. Fix: fields are consumed whether or not they pass (a failed check ends the job), and the window became a 44-bit buffer whose bit 0 is the next section bit (run 10 onward), shifted right by the field width with the explicit shift selected by the length code itself. Words are merged at the fill level in a cycle that reads no field.
@@ -69,6 +90,8 @@ Runs 2, 4, 5. The scheduler did too much in one cycle: a segment end looked up t
 Runs 7 to 11. The remaining paths were arithmetic feeding a decision in the same cycle: the header length bound, the control read length (builder chunk, refill and table chunk multiplies behind one multiplexer), the table's end sum and bound, the host number lookup for status words, and the intake decision straight from the FIFO output. Each source now presents a registered value, and a complete image is taken into a holding register before intake.
 
 Runs 12 to 14. With the intake registered, the last failing paths on some seeds were the intake conditions into every per-image write enable, the abort state decode gating the build result into the image mask, and the request port's fire signal through the staged-count arithmetic. Fix: the intake acts a cycle after its conditions (none can turn false in that cycle), `aborting` became a flop of its own, the result writes lost their redundant abort gating, and the late fire signal only selects between staged counts worked out without it.
+
+Run 17. The reworked builder keeps two sets of alias stacks, one classified while the other is paired, in 128-entry LUT memories addressed by set and depth. Its load cycle read the top of each stack at the set's count minus one, so a mux of the two sets' counts, a 7-bit subtract on a carry chain, the 8-to-1 read mux of the memory and the stack top's input mux were one path of 8.43 ns (118.64 MHz, 6.31 ns of it routing). Fix (e9755fb): the address of each stack's top is registered per set when its classification ends, and the pairing keeps its own registered read addresses, which it decrements on every pop. The read address is then a 2-to-1 mux of registers, and the path left the top of the report. The extra 42 LUT memory write ports and about 700 cells are the second stack set and its third stack for full buckets.
 
 ## Not checked
 
