@@ -43,12 +43,13 @@ Each figure names its run record in `runs/` and the commit that made it.
 | Link protocol models | messages 14.2 M states in 129 s, pipeline 0.56 M states in 209 s, no error; eight flawed variants fail | `runs/link-models.md`, e858046 |
 | Whole committed worst-case set bit for bit, and the other short top-level tests (host protocol, link errors and retraining, 24 slots busy, single-domain resets, full ring, flash window) | 8 of 8 tests pass | `runs/ci-3d3748f.md`, 3d3748f |
 | Output rate, 2 bits a token or less | 355.4 (even), 353.5 (skewed), 352.8 (LZ77-heavy) million tokens/s, every token matching the model | `runs/sim-top-d1c8a56.md`, d1c8a56 |
+| Output rate, 24 sparse 24-group images of about 23,000 tokens | 343.2 million tokens/s (266.6 before the builder's rework), skewed 353.3, every token matching | `runs/sim-top-builder-e9755fb.md`, e9755fb |
 | Input rate while decoding, 90 MB/s target | 165.4 MB/s (dense, 4.3 bits a token) and 135.7 MB/s (alternating 8 MB and 1 MB codestreams) at their slowest, every token matching | `runs/sim-top-d1c8a56.md`, d1c8a56 |
 | Engine loop rate | 0.9961 tokens a turn on 1,024-token segments, no bubble inside a segment | `doc/parts/engine.rst`, 2e9e1c6 |
 | Line coverage of the RTL by the short top-level tests | 96.2% (3,629 of 3,772 Verilator line points) | `make coverage`, c02ab28 |
 | Four-state run (Icarus) | 332,588 checks, no unknown control output after reset; the planted run fails | `make sim-icarus`, c02ab28 |
 | One engine alone at 120 MHz | 121.4, 121.4, 121.9 MHz (seeds 1 to 3) | `runs/engine-ooc.md`, 83cc373 |
-| Control unit alone at 120 MHz | 128.2, 120.3, 124.9, 129.6 MHz (seeds 1 to 4) | `runs/control-ooc.md`, 68f86e6 |
+| Control unit alone at 120 MHz | 129.1, 122.5, 125.6 MHz (seeds 1 to 3) | `runs/control-ooc.md`, e9755fb |
 | SDRAM unit and host port alone at 133 MHz | 147.2 and 143.6 MHz | `runs/sdram-ooc.md`, `runs/host-ooc.md`, 1288a96 |
 | Bridge and SDRAM clocks on the real pins | 103.2 and 112.0 MHz with the floorplan | `runs/floorplan-71c30e9.md`, 71c30e9 |
 | Pins, banks and I/O standards | 130 ports on their balls, checked against the bank plan and the Trellis database | `flow/check_pins.py` in `make synth` |
@@ -71,7 +72,7 @@ Each figure names its run record in `runs/` and the commit that made it.
 - The SDRAM clock is not closed reliably. It passed at 0fe62b0 (0.08 ns of slack) and with the floorplan at 71c30e9 (112.0 MHz), and missed at 0a4afe6 (84.9 MHz) on its reset net, which ran 11.1 ns to the fetch FIFO write sides (`runs/pnr-0a4afe6.md`). fb09b98 gives that reset per-unit copies; its route did not converge in the time available.
 - An image is reported done when its segments end in the engines, while its last frames can still sit in a ring or the replay buffer. A link or engine reset in that window loses them with the image already reported good (review row 20).
 - A segment's last frame is sent whole, so very sparse planes (256 all-zero blocks) limit the link to about 300 million tokens a second (review row 21).
-- One table builder takes up to about 71 us an image, so images under about 21,000 tokens cannot reach 340 million tokens a second (review row 22).
+- A builder job takes up to 41.7 us (33.6 us on a sparse 36-cluster section), so a sparse image needs about 17,200 tokens with 256-token segments to keep the engines at 340 million tokens a second (review row 22). The latency of the job's first section read is not hidden, and a load can start for nothing in the cycle that hands out its image's last segment.
 - nextpnr reports hold only when violated; the records give the shortest routed path beside the verdict. nextpnr models the edge-clock tree with zero delay, so the pair-skew check confirms structure only. Pad timing of the SDRAM, bridge and flash is outside nextpnr's analysis; their budgets in the specification use assumed figures of the external parts.
 - The bridge input delay of 59 taps is the value nextpnr uses for its zero-hold mode, not a calibrated figure.
 - The Murphi pipeline model runs with four-word frames in `make model`; the six-word version took 6 min 19 s, over the five-minute limit.
