@@ -72,6 +72,7 @@ Each figure names its run record in `runs/` and the commit that made it.
 - The SDRAM clock is not closed reliably. It passed at 0fe62b0 (0.08 ns of slack) and with the floorplan at 71c30e9 (112.0 MHz), and missed at 0a4afe6 (84.9 MHz) on its reset net, which ran 11.1 ns to the fetch FIFO write sides (`runs/pnr-0a4afe6.md`). fb09b98 gives that reset per-unit copies; its route did not converge in the time available.
 - An image is reported done when its segments end in the engines, while its last frames can still sit in a ring or the replay buffer. A link or engine reset in that window loses them with the image already reported good (review row 20).
 - A segment's last frame is sent whole, so very sparse planes (256 all-zero blocks) limit the link to about 300 million tokens a second (review row 21).
+- Two short top-level tests are listed as known failures since the builder's rework made tokens leave earlier (`sim/top/known_failures.txt`): in `link_errors` the link reset now cuts a frame, which the receiver model reports, and in `resets` the read meant for the first cycle after the bridge reset is split by the reset. Both pass at 144ad5b and are races of the test's timing with traffic, not seen to involve the control unit.
 - A builder job takes up to 41.7 us (33.6 us on a sparse 36-cluster section), so a sparse image needs about 17,200 tokens with 256-token segments to keep the engines at 340 million tokens a second (review row 22). The latency of the job's first section read is not hidden, and a load can start for nothing in the cycle that hands out its image's last segment.
 - nextpnr reports hold only when violated; the records give the shortest routed path beside the verdict. nextpnr models the edge-clock tree with zero delay, so the pair-skew check confirms structure only. Pad timing of the SDRAM, bridge and flash is outside nextpnr's analysis; their budgets in the specification use assumed figures of the external parts.
 - The bridge input delay of 59 taps is the value nextpnr uses for its zero-hold mode, not a calibrated figure.
