@@ -113,7 +113,7 @@ A load writes every engine that lacks the image and has a free bank, each into i
 - It starts at once when an engine with a free bank has no other work, that is, no ready bank of an image with segments still to hand out and no bank loading.
 - While the oldest image with a load to do waits, no younger image is loaded, so that it cannot take the banks the older one waits for.
 
-An engine that frees a bank later than the others, while the image still has segments waiting, is loaded by another job, with the section read from SDRAM again unless the builder's buffer still holds that image's section. A load that fails frees its banks. A finished load turns them ready, and the release rule frees them again at once if the image was handed out completely meanwhile. The scan reads the waiting flags a cycle late, so a load can start in the cycle that hands out its image's last segment. Such a load writes its banks for nothing and occupies the builder for one job. The testbench sees it on two of the three seeds of the 35-image sequence.
+An engine that frees a bank later than the others, while the image still has segments waiting, is loaded by another job, with the section read from SDRAM again unless the builder's buffer still holds that image's section. A load that fails frees its banks. A finished load turns them ready, and the release rule frees them again at once if the image was handed out completely meanwhile. The scan sees an image's waiting flag three cycles after its last segment has moved. A load of that image would then write banks that are freed at once, so it is held off from the assignment's compose step until three cycles after the segment moved. An engine that has run out of work is still loaded with a small image that the other engines hold, even when the image's last segments go elsewhere. The 35-image sequence has two such loads on each of two of its three seeds.
 
 Table builder
 ~~~~~~~~~~~~~

@@ -293,6 +293,9 @@ module control_scheduler (
     logic       load_now;
     logic       build_job_check;
     logic       load_blocked;               // an older load waits in this pass
+    logic       issue_last;                 // the assignment under way hands out its image's last segment
+    logic [2:0] last_since;                 // cycles left until the waiting flag shows it moved
+    logic [2:0] last_tag;
 
     // The scan looks at one tag a cycle and decides a cycle later. Banks only
     // leave the free state through a job start, which the decision itself
@@ -437,6 +440,7 @@ module control_scheduler (
             done_engine   <= '0;
             build_scan    <= '0;
             load_blocked  <= 1'b0;
+            last_since    <= '0;
             refill_scan   <= '0;
             retire_scan   <= '0;
             parse_valid   <= 1'b0;
@@ -540,7 +544,10 @@ module control_scheduler (
                     build_mask      <= '0;
                     build_job_check <= 1'b1;
                 end else if (scan_load && image_state[scan_tag] == IMAGE_READY && scan_mask != 4'd0
-                             && scan_now && !load_blocked) begin
+                             && scan_now && !load_blocked
+                             && !(issue_last && issue_tag == scan_tag
+                                  && (assign_state == ASSIGN_COMPOSE || assign_state == ASSIGN_ISSUE))
+                             && !(last_since != 3'd0 && last_tag == scan_tag)) begin
                     build_valid     <= 1'b1;
                     build_job_check <= 1'b0;
                 end else begin
@@ -625,6 +632,8 @@ module control_scheduler (
             endcase
 
             // assignment
+            if (last_since != 3'd0)
+                last_since <= last_since - 3'd1;
             case (assign_state)
                 ASSIGN_PICK: if (!aborting && enable) begin
                     if (pick_found) begin
@@ -646,7 +655,13 @@ module control_scheduler (
                     assign_state    <= ASSIGN_READ;
                 end
 
-                ASSIGN_READ: assign_state <= ASSIGN_HOLD;
+                // The scans see the waiting flag three cycles after the last
+                // segment moves. A load of its image decided in that window
+                // would write banks that are freed at once, so it is held off.
+                ASSIGN_READ: begin
+                    issue_last   <= issue_segment + 16'd1 == image_segments[issue_tag];
+                    assign_state <= ASSIGN_HOLD;
+                end
 
                 ASSIGN_HOLD: assign_state <= ASSIGN_COMPOSE;
 
@@ -667,6 +682,9 @@ module control_scheduler (
 
                 ASSIGN_ISSUE: if (issue_fire) begin
                     issue_valid  <= 1'b0;
+                    last_tag     <= issue_tag;
+                    if (issue_last)
+                        last_since <= 3'd4;
                     pick_engine  <= pick_engine + 2'd1;
                     assign_state <= ASSIGN_PICK;
                 end

@@ -73,7 +73,7 @@ Each figure names its run record in `runs/` and the commit that made it.
 - An image is reported done when its segments end in the engines, while its last frames can still sit in a ring or the replay buffer. A link or engine reset in that window loses them with the image already reported good (review row 20).
 - A segment's last frame is sent whole, so very sparse planes (256 all-zero blocks) limit the link to about 300 million tokens a second (review row 21).
 - Two short top-level tests are listed as known failures since the builder's rework made tokens leave earlier (`sim/top/known_failures.txt`): in `link_errors` the link reset now cuts a frame, which the receiver model reports, and in `resets` the read meant for the first cycle after the bridge reset is split by the reset. Both pass at 144ad5b and are races of the test's timing with traffic, not seen to involve the control unit.
-- A builder job takes up to 41.7 us (33.6 us on a sparse 36-cluster section), so a sparse image needs about 17,200 tokens with 256-token segments to keep the engines at 340 million tokens a second (review row 22). The latency of the job's first section read is not hidden, and a load can start for nothing in the cycle that hands out its image's last segment.
+- A builder job takes up to 41.7 us (33.6 us on a sparse 36-cluster section), so a sparse image needs about 17,200 tokens with 256-token segments to keep the engines at 340 million tokens a second (review row 22). The latency of the job's first section read is not hidden, and an engine that has run out of work is loaded with a small image even when the image's last segments go to other engines.
 - nextpnr reports hold only when violated; the records give the shortest routed path beside the verdict. nextpnr models the edge-clock tree with zero delay, so the pair-skew check confirms structure only. Pad timing of the SDRAM, bridge and flash is outside nextpnr's analysis; their budgets in the specification use assumed figures of the external parts.
 - The bridge input delay of 59 taps is the value nextpnr uses for its zero-hold mode, not a calibrated figure.
 - The Murphi pipeline model runs with four-word frames in `make model`; the six-word version took 6 min 19 s, over the five-minute limit.
