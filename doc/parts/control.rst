@@ -118,9 +118,9 @@ An engine that frees a bank later than the others, while the image still has seg
 Table builder
 ~~~~~~~~~~~~~
 
-The builder copies the section (``E`` bytes) from SDRAM into a 2,048-word buffer (four block RAMs) and decodes it from the buffer, so the control reader is free during most of the decode. The decode starts as soon as the first word has landed and never reads a word that has not. The copy delivers up to a word a cycle in reads of 512 bytes, while the decode uses a word in five cycles or more, so only the latency of the first read shows. A job that fails before its copy is over still waits for the rest of its words before the builder takes the next job. The buffer keeps the tag of its image and is dropped when that tag retires, also when the tag retires during the copy.
+The builder copies the section (``E`` bytes) from SDRAM into a 2,048-word buffer (four block RAMs) and decodes it from the buffer, so the control reader is free during most of the decode. The decode starts as soon as the first word has landed and never reads a word that has not. The copy delivers up to a word a cycle in reads of 512 bytes, while a word lasts the decode at least three and a half cycles (13 bits a cycle at most, and the merge). After the first read the copy therefore stays ahead unless a later read waits longer than the decode of 512 bytes, about 450 cycles at the least, so only the latency of the first read shows. A job that fails before its copy is over still waits for the rest of its words before the builder takes the next job. The buffer keeps the tag of its image and is dropped when that tag retires, also when the tag retires during the copy.
 
-The decoder reads from a 64-bit bit buffer whose bit 0 is always the next section bit. A field is read straight from the buffer's low 13 bits in one cycle, an explicit symbol's length code and extra bits together, and the buffer then shifts right by the field's width. A word from the section buffer is merged at the fill level once fewer than 13 bits are left, in a cycle that reads no field, which costs one cycle for every 32 bits read. We chose this over a word window with a bit offset, because there the 32-to-1 extractor, the length decode and the offset adder form one loop that does not close at 120 MHz without wide LUTs. A hybrid-uint configuration is checked in the cycle after it is read.
+The decoder reads from a 44-bit bit buffer whose bit 0 is always the next section bit. A field is read straight from the buffer's low 13 bits in one cycle, an explicit symbol's length code and extra bits together, and the buffer then shifts right by the field's width. A word from the section buffer is merged at the fill level once fewer than 13 bits are left, in a cycle that reads no field, which costs one cycle for every 32 bits read. We chose this over a word window with a bit offset, because there the 32-to-1 extractor, the length decode and the offset adder form one loop that does not close at 120 MHz without wide LUTs. A hybrid-uint configuration is checked in the cycle after it is read.
 
 The decoder checks every rule of the entropy-code section in the model's order and stops at the first error. A field is consumed whether or not it passes, because a failed check ends the job. The image settings (address 0) and the cluster map are written first. Each cluster's settings are written when they are read, and its 64 alias entries follow while the next cluster is read, so one cluster's entries can interleave with the next cluster's settings. Alias entries take the port first, and a settings word waits in a register for a free cycle. Addresses and data are those of the unit interfaces.
 

@@ -49,7 +49,7 @@ Each figure names its run record in `runs/` and the commit that made it.
 | Line coverage of the RTL by the short top-level tests | 96.2% (3,629 of 3,772 Verilator line points) | `make coverage`, c02ab28 |
 | Four-state run (Icarus) | 332,588 checks, no unknown control output after reset; the planted run fails | `make sim-icarus`, c02ab28 |
 | One engine alone at 120 MHz | 121.4, 121.4, 121.9 MHz (seeds 1 to 3) | `runs/engine-ooc.md`, 83cc373 |
-| Control unit alone at 120 MHz | 129.1, 122.5, 125.6 MHz (seeds 1 to 3) | `runs/control-ooc.md`, e9755fb |
+| Control unit alone at 120 MHz | 129.2, 125.9, 127.5 MHz (seeds 1 to 3) | `runs/control-ooc.md`, c2a2259 |
 | SDRAM unit and host port alone at 133 MHz | 147.2 and 143.6 MHz | `runs/sdram-ooc.md`, `runs/host-ooc.md`, 1288a96 |
 | Bridge and SDRAM clocks on the real pins | 103.2 and 112.0 MHz with the floorplan | `runs/floorplan-71c30e9.md`, 71c30e9 |
 | Pins, banks and I/O standards | 130 ports on their balls, checked against the bank plan and the Trellis database | `flow/check_pins.py` in `make synth` |

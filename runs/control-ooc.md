@@ -49,6 +49,9 @@ The script runs `yosys` with `read_slang` and `synth_ecp5 -nowidelut`, then `nex
 | 18 | e9755fb | 1 | 129.12 | 199.88 | builder bits remaining compared with a field width, into the decoder state |
 | 18 | e9755fb | 2 | 122.49 | 160.95 | refill scan tag into the refill tag enable |
 | 18 | e9755fb | 3 | 125.55 | 189.57 | builder result into the bank state of a finished load |
+| 19 | c2a2259 | 1 | 129.22 | 171.44 | image state into the scan's check flag and the refill tag |
+| 19 | c2a2259 | 2 | 125.85 | 197.20 | alias builder underfull pop: stack memory read into the underfull top |
+| 19 | c2a2259 | 3 | 127.45 | 203.54 | section size memory into the refill offset |
 
 Run 15 is the committed state. Both clocks meet their targets on all four seeds, with 0.3% margin on seed 2. No hold violation is reported. After packing the unit has 7,307 TRELLIS_COMB cells (4,821 LUT4 and 715 CCU2C from synthesis, plus 97 TRELLIS_DPR16X4 with their 97 TRELLIS_RAMW), 3,573 FFs, 7 DP16KD and no MULT18X18D. Run 14 had two MULT18X18D, inferred for the constant products 143 P and 6 x engine, which run 15 replaced with a table and shifts.
 
@@ -68,18 +71,18 @@ logic          builder.bit_buffer DI              (held word shifted to the fill
 setup    8.31 ns total, 120.28 MHz
 ```
 
-Run 16 is the committed state before the table builder's rework (review row 22), run 18 the state after it. Run 16 was made from a `git archive` export of 144ad5b, runs 17 and 18 from copies of the working tree's RTL, which `diff -r` shows identical to the commits named (run 18 against an export of e9755fb). Seed 3 of run 17 was not run, because seed 1 had already failed.
+Run 16 is the committed state before the table builder's rework (review row 22), run 18 the state after it, and run 19 adds the scheduler's hold on loads of an image whose last segment is moving. Runs 16 and 19 were made from `git archive` exports of the commits named, runs 17 and 18 from copies of the working tree's RTL, which `diff -r` shows identical to the commits named (run 18 against an export of e9755fb). Seed 3 of run 17 was not run, because seed 1 had already failed.
 
-| | Run 16 (before) | Run 18 (after) |
-|---|---|---|
-| engine clock, seeds 1 to 3 | 124.10, 127.28, 127.89 MHz | 129.12, 122.49, 125.55 MHz |
-| sdram clock, seeds 1 to 3 | 162.55, 140.75, 185.80 MHz | 199.88, 160.95, 189.57 MHz |
-| TRELLIS_COMB after packing | 7,342 | 8,050 |
-| TRELLIS_FF | 3,573 | 3,754 |
-| TRELLIS_RAMW (LUT memory write ports) | 97 | 139 |
-| DP16KD | 7 | 7 |
+| | Run 16 (before) | Run 18 (after) | Run 19 (committed) |
+|---|---|---|---|
+| engine clock, seeds 1 to 3 | 124.10, 127.28, 127.89 MHz | 129.12, 122.49, 125.55 MHz | 129.22, 125.85, 127.45 MHz |
+| sdram clock, seeds 1 to 3 | 162.55, 140.75, 185.80 MHz | 199.88, 160.95, 189.57 MHz | 171.44, 197.20, 203.54 MHz |
+| TRELLIS_COMB after packing | 7,342 | 8,050 | 8,184 |
+| TRELLIS_FF | 3,573 | 3,754 | 3,761 |
+| TRELLIS_RAMW (LUT memory write ports) | 97 | 139 | 139 |
+| DP16KD | 7 | 7 | 7 |
 
-Both clocks meet their targets on every seed of run 18, with 2.1% margin on seed 2. No hold violation is reported.
+Both clocks meet their targets on every seed of runs 18 and 19, with 2.1% margin on run 18's seed 2 and 4.9% on run 19's seed 2. No hold violation is reported. Seed 4 was not run.
 
 ## Causes and fixes
 

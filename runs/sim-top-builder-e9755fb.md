@@ -20,7 +20,7 @@ The sparse case is 24 images of 768 x 512 in 3 planes (24 groups, 72 segments ea
 | rate_sparse, 552,169 tokens | 266.6 M tokens/s, fail | 343.2 M tokens/s, pass | 340 |
 | rate_skewed, 1,741,308 tokens | 352.7 M tokens/s, pass | 353.3 M tokens/s, pass | 340 |
 
-Every token matched the model in all four runs.
+Every token matched the model in all four runs. At c2a2259, which adds the scheduler's hold on loads of an image whose last segment is moving, both cases gave the same figures again (343.2 and 353.3 M tokens/s, working tree identical to the commit).
 
 ```
 RATE rate_sparse: 343.2 million tokens/s out, slowest codestream after the first 173.6 MB/s in
