@@ -53,7 +53,7 @@ module control_scheduler (
     output logic [5:0]  build_clusters,
     output logic        build_lz77,
     output logic [3:0]  build_link,
-    output logic [3:0]  build_bank,         // one bank a engine
+    output logic [3:0]  build_bank,         // bank of each engine
     output logic [3:0]  build_mask,
     input  logic        built_valid,
     input  logic [3:0]  built_code,

@@ -14,7 +14,7 @@ module table_builder (
     input  logic [5:0]  start_clusters,
     input  logic        start_lz77,
     input  logic [3:0]  start_link,
-    input  logic [3:0]  start_bank,         // one bank a engine
+    input  logic [3:0]  start_bank,         // bank of each engine
     input  logic [3:0]  start_mask,         // zero for a check without writes
 
     output logic        finish_valid,
