@@ -109,8 +109,9 @@ Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and
 Address Name                  Access Reset        Fields                                       Source and crossing
 ======= ===================== ====== ============ ============================================ ==================================
 0x000   ``IDENT``             R      0x534E4144   ``DANS``                                     constant
-0x001   ``VERSION``           R      build        15:0 version, 16 upgrade slot build,          constant
-                                                  23:17 zero, 31:24 profile
+0x001   ``VERSION``           R      0x00000100   15:8 major and 7:0 minor release, 16         constant
+                                                  upgrade slot build, 23:17 zero, 31:24
+                                                  profile
 0x002   ``CONTROL``           RW key 0x00000100   0 bridge reset, 1 sdram reset, 2 engine      bridge; reset bits are levels to the
                                                   reset, 3 link reset, 8 link enable           top's reset synchronizers, link
                                                                                                enable is synchronized by the link
@@ -141,6 +142,8 @@ Address Name                  Access Reset        Fields                        
 0x400   ``LOG_STATE``         R      -            256 entries at 0x400 + 2i, see below         bridge, block RAM, from events
 0x401   ``LOG_MASK``          R      -            256 entries at 0x401 + 2i, error mask        bridge, block RAM, from events
 ======= ===================== ====== ============ ============================================ ==================================
+
+``VERSION`` reads ``0x00000100`` in the shipping image: release 1.0 (``0x01`` major, ``0x00`` minor) built for the golden slot with profile 0. An image built for the upgrade slot (parameter ``UPGRADE_SLOT``) sets bit 16.
 
 Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters and clear when that domain resets.
 
@@ -247,28 +250,17 @@ A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which driv
 - Registers return to their reset values and the bridge counters clear. ``NEXT_IMAGE`` and the status log keep their contents.
 - The first packet after the reset is parsed from its header, so a host that was in the middle of a packet sees its remaining words counted as bad words.
 
+SDRAM-domain reset
+~~~~~~~~~~~~~~~~~~
+
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The host may keep it set for any time. The SDRAM unit parks the part within 13 sdram cycles of the reset (every bank closed, then clock enable low), so a long reset does not keep a row open past the part's ``tRAS`` maximum. The part is not refreshed while parked and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. It rises again after the bit is cleared, once the part is initialized again (about 0.7 us) and control has acknowledged the memory abort.
+
 While the SDRAM side is not ready (``PORT_STATUS`` bit 0 low) the port forwards no image words. It aborts the image being received, refuses new images and marks every open log entry aborted, because an SDRAM-domain reset loses the ring and its images. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
 
-Bridge timing budget
-~~~~~~~~~~~~~~~~~~~~
+Bridge timing
+~~~~~~~~~~~~~
 
-The bridge clock comes from the bridge's clock pin through a primary clock input. The figures of the bridge and of the board are assumed.
-
-================================================ ========= ========= ============
-Figure                                           Min (ns)  Max (ns)  Source
-================================================ ========= ========= ============
-bridge clock-to-output (data, rxf_n, txe_n)      1.0       7.0       assumed
-bridge input setup / hold                        2.0 / 0.5           assumed
-board delay, clock and each signal               0.3       0.8       assumed
-FPGA output register to pad, primary clock       2.0       5.4       assumed
-FPGA input register with zero-hold input delay,  1.5 / 0.0           assumed
-setup / hold at the pad
-================================================ ========= ========= ============
-
-- Into the card: setup slack is 10 + 0.3 - (7.0 + 0.8) - 1.5 = 1.0 ns, hold slack is 1.0 + 0.3 - 0.8 - 0.0 = 0.5 ns.
-- Out of the card: setup slack is 10 - (0.8 + 5.4 + 0.8) - 2.0 = 1.0 ns, hold slack is 0.3 + 2.0 + 0.3 - 0.5 = 2.1 ns.
-
-The input registers therefore need the I/O input delay that gives zero hold. Without it the clock's insertion delay would eat the hold slack.
+The bridge clock comes from the bridge's clock pin through a primary clock input, and every bridge signal passes an I/O register on that clock. The inputs also pass a DELAYG of 79 taps, which the bridge budget of the pins part derives from the assumed figures of the bridge, the board and the clock network.
 
 Unit testbench
 ~~~~~~~~~~~~~~

@@ -1,0 +1,144 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT     := $(abspath ../..)
+BUILD    ?= $(ROOT)/build/sim/first_cycle
+RTL_ROOT ?= $(ROOT)/rtl
+HERE     := $(ROOT)/sim/first_cycle
+
+# Only the model's evaluation code is optimized, which keeps the build short.
+VERILATOR := verilator --binary --timing --assert --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+             -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+.PHONY: all run planted print-runs
+
+all: run
+
+# BUILDS
+# One binary holds the tests of the common primitives, each variant with the
+# exact parameters of the instances that it stands for.
+COMMON := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv common/handshake.sv host/counter_snapshot.sv)
+
+primitives_ARGS  := primitives_first_cycle
+primitives_FILES := $(COMMON) $(addprefix $(HERE)/,fifo_first_cycle.sv handshake_first_cycle.sv \
+                    snapshot_first_cycle.sv level_first_cycle.sv primitives_first_cycle.sv)
+
+rings_ARGS  := rings_first_cycle
+rings_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/flush_handshake.sv engine/output_rings.sv) \
+               $(HERE)/rings_first_cycle.sv
+
+reader_ARGS  := reader_first_cycle
+reader_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv engine/slot_reader.sv) \
+                $(HERE)/reader_first_cycle.sv
+
+control_ARGS  := control_first_cycle
+control_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv) $(sort $(wildcard $(RTL_ROOT)/control/*.sv)) \
+                 $(HERE)/control_first_cycle.sv
+
+# The SDRAM model of the unit's own testbench is read in place.
+sdram_ARGS  := sdram_first_cycle
+sdram_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv common/handshake.sv) \
+               $(sort $(wildcard $(RTL_ROOT)/sdram/*.sv)) $(ROOT)/sim/sdram/sdram_model.sv $(HERE)/sdram_first_cycle.sv
+
+credit_ARGS  := credit_first_cycle
+credit_FILES := $(addprefix $(RTL_ROOT)/,link/link_types.sv common/sync_bit.sv link/link_credit_receiver.sv) \
+                $(HERE)/credit_first_cycle.sv
+
+host_ARGS  := host_first_cycle
+host_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv common/handshake.sv) \
+              $(sort $(wildcard $(RTL_ROOT)/host/*.sv)) $(HERE)/host_first_cycle.sv
+
+BINARIES := primitives rings reader control sdram credit host
+
+$(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv)
+	mkdir -p $(@D)
+	$(VERILATOR) --Mdir $(@D)/obj --top-module $($*_ARGS) $($*_FILES) -o ../$* > $(@D)/build.log 2>&1 \
+		|| (grep -A4 %Error $(@D)/build.log | head -30; false)
+	touch $@
+
+# RUNS
+# A run is BINARY:BENCH:NAME:+PLUSARG... Clocks are in ns: bridge 10.0, sdram 10.0,
+# engine 11.111, link 6.667. Each crossing runs at its own clocks with two
+# phase offsets, and at a fast and a slow ratio either way. The credit line
+# is sampled three times a bit, so it runs at the link clock only, with the
+# receiver chip's clock 200 ppm either side.
+RUNS := \
+	primitives:fifo_34_9:image:+write_period=10.0:+read_period=10.0 \
+	primitives:fifo_34_9:image_phase:+write_period=10.0:+read_period=10.0:+read_phase=6.1 \
+	primitives:fifo_34_9:image_drift:+write_period=10.0:+read_period=10.013:+read_phase=2.5 \
+	primitives:fifo_34_9:image_fast_write:+write_period=3.3:+read_period=10.0 \
+	primitives:fifo_34_9:image_fast_read:+write_period=10.0:+read_period=3.3:+read_phase=1.1 \
+	primitives:fifo_64_4:request:+write_period=11.111:+read_period=10.0 \
+	primitives:fifo_64_4:request_phase:+write_period=11.111:+read_period=10.0:+read_phase=4.2 \
+	primitives:fifo_64_4:request_fast_write:+write_period=3.7:+read_period=10.0 \
+	primitives:fifo_64_4:request_fast_read:+write_period=11.111:+read_period=3.3:+read_phase=0.9 \
+	primitives:fifo_64_4:complete:+write_period=10.0:+read_period=11.111 \
+	primitives:fifo_64_4:complete_phase:+write_period=10.0:+read_period=11.111:+read_phase=7.7 \
+	primitives:fifo_64_4:complete_fast_write:+write_period=3.3:+read_period=11.111 \
+	primitives:fifo_64_4:complete_fast_read:+write_period=10.0:+read_period=3.7:+read_phase=2.0 \
+	primitives:fifo_36_9:fetch:+write_period=10.0:+read_period=11.111 \
+	primitives:fifo_36_9:fetch_phase:+write_period=10.0:+read_period=11.111:+read_phase=5.3 \
+	primitives:fifo_36_9:fetch_fast_write:+write_period=3.3:+read_period=11.111 \
+	primitives:fifo_36_9:fetch_fast_read:+write_period=10.0:+read_period=3.7:+read_phase=1.6 \
+	primitives:fifo_36_9:sdram_events:+write_period=10.0:+read_period=10.0 \
+	primitives:fifo_36_9:sdram_events_phase:+write_period=10.0:+read_period=10.0:+read_phase=3.9 \
+	primitives:fifo_36_9:control_events:+write_period=11.111:+read_period=10.0 \
+	primitives:fifo_36_9:control_events_phase:+write_period=11.111:+read_period=10.0:+read_phase=8.8 \
+	primitives:fifo_4_4:acked:+write_period=6.667:+read_period=11.111 \
+	primitives:fifo_4_4:acked_phase:+write_period=6.667:+read_period=11.111:+read_phase=2.9 \
+	primitives:fifo_4_4:acked_fast_write:+write_period=3.7:+read_period=11.111 \
+	primitives:fifo_4_4:acked_fast_read:+write_period=6.667:+read_period=2.2:+read_phase=0.7 \
+	primitives:handshake_25:release:+source_period=11.111:+destination_period=10.0 \
+	primitives:handshake_25:release_phase:+source_period=11.111:+destination_period=10.0:+destination_phase=6.3 \
+	primitives:handshake_25:release_fast_source:+source_period=3.3:+destination_period=10.0 \
+	primitives:handshake_25:release_fast_destination:+source_period=11.111:+destination_period=3.3:+destination_phase=1.2 \
+	primitives:snapshot_1:ring_snapshot:+source_period=10.0:+destination_period=10.0 \
+	primitives:snapshot_1:ring_snapshot_phase:+source_period=10.0:+destination_period=10.0:+destination_phase=4.4 \
+	primitives:snapshot_1:control_snapshot:+source_period=11.111:+destination_period=10.0 \
+	primitives:snapshot_1:control_snapshot_fast:+source_period=3.3:+destination_period=10.0 \
+	primitives:snapshot_3:link_snapshot:+source_period=6.667:+destination_period=10.0 \
+	primitives:snapshot_3:link_snapshot_phase:+source_period=6.667:+destination_period=10.0:+destination_phase=2.2 \
+	primitives:snapshot_3:link_snapshot_slow:+source_period=6.667:+destination_period=31.0 \
+	primitives:level:memory_ready:+source_period=10.0:+destination_period=10.0:+destination_phase=3.1 \
+	primitives:level:link_enable:+source_period=10.0:+destination_period=6.667 \
+	primitives:level:heartbeat_engine:+source_period=11.111:+destination_period=10.0 \
+	primitives:level:abort_request:+source_period=11.111:+destination_period=10.0:+destination_phase=7.0 \
+	rings:rings:rings:+engine_period=11.111:+link_period=6.667 \
+	rings:rings:rings_phase:+engine_period=11.111:+link_period=6.667:+link_phase=3.1 \
+	rings:rings:rings_fast_engine:+engine_period=3.3:+link_period=10.0 \
+	rings:rings:rings_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3 \
+	rings:rings:rings_equal:+engine_period=10.0:+link_period=10.0:+link_phase=5.0 \
+	reader:reader:reader:+write_period=10.0:+engine_period=11.111 \
+	reader:reader:reader_phase:+write_period=10.0:+engine_period=11.111:+engine_phase=4.4 \
+	reader:reader:reader_fast_write:+write_period=3.3:+engine_period=11.111 \
+	reader:reader:reader_fast_engine:+write_period=10.0:+engine_period=3.7:+engine_phase=1.9 \
+	control:control:control:+engine_period=11.111:+sdram_period=10.0 \
+	control:control:control_phase:+engine_period=11.111:+sdram_period=10.0:+sdram_phase=4.1 \
+	control:control:control_fast_engine:+engine_period=3.7:+sdram_period=10.0 \
+	control:control:control_fast_sdram:+engine_period=11.111:+sdram_period=3.3:+sdram_phase=1.4 \
+	control:control:control_fast_link:+engine_period=11.111:+sdram_period=10.0:+link_period=3.3 \
+	control:control:control_slow_link:+engine_period=11.111:+sdram_period=10.0:+link_period=20.0 \
+	sdram:sdram:sdram:+bridge_period=10.0093:+engine_period=11.111 \
+	sdram:sdram:sdram_phase:+bridge_period=10.0093:+engine_period=11.111:+engine_phase=3.3 \
+	sdram:sdram:sdram_fast_bridge:+bridge_period=3.3:+engine_period=11.111 \
+	sdram:sdram:sdram_fast_engine:+bridge_period=10.0:+engine_period=3.7:+engine_phase=1.1 \
+	credit:credit:credit_fast_line:+offset_ppm=200 \
+	credit:credit:credit_slow_line:+offset_ppm=-200 \
+	credit:credit:credit_same_rate:+offset_ppm=0 \
+	host:host:host:+bridge_period=10.0:+sdram_period=9.9974:+engine_period=11.111 \
+	host:host:host_phase:+bridge_period=10.0:+sdram_period=9.9974:+engine_period=11.111:+sdram_phase=3.3 \
+	host:host:host_fast_engine:+bridge_period=10.0:+sdram_period=9.9974:+engine_period=3.7 \
+	host:host:host_fast_sdram:+bridge_period=10.0:+sdram_period=3.3:+engine_period=11.111 \
+	host:host:host_fast_bridge:+bridge_period=3.3:+sdram_period=9.9974:+engine_period=11.111 \
+	host:host:host_prompt_start:+prompt_start
+
+run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
+	@echo "run.sh: $(words $(RUNS)) runs"
+	@$(HERE)/run.sh $(BUILD) $(HERE)/known_failures.txt $(RUNS)
+
+print-runs:
+	@printf '%s\n' $(RUNS)
+
+# Outside CI: each planted fault in rtl/ must make its runs fail.
+planted:
+	python3 $(HERE)/planted.py
