@@ -38,11 +38,13 @@ Host bridge. The model drives ``rxf_n``, ``txe_n`` and the data pins 4 ns after 
 
 SDRAM. The model checks every command against the bank state and the part's assumed figures, in clock cycles as the SDRAM part gives them: ``tRCD`` 2, ``tRP`` 2, ``tRAS`` 5 (and 100 us at most), ``tRC`` 7, ``tWR`` 2, ``tRFC`` 7, ``tMRD`` 2, a refresh at least every 15.625 us, a WRITE at least ``CL + 2`` cycles after a READ, and the start-up sequence (200 us of NOP with ``cke`` high, PRECHARGE ALL, two or more REFRESH, LOAD MODE with burst length 1 and CAS latency 2 or 3). A READ of a word that was never written since the last initialization fails. When the controller drops ``cke`` (its pads do so in reset) the part stays initialized, as in power-down, but its contents count as lost, and the next PRECHARGE ALL must start a new initialization (without the start-up wait). An open bank stays open through it, and ``tRAS`` keeps running. Read data is valid from ``tAC`` (5.4 ns) after the edge ``CL - 1`` edges after the READ until ``tOH`` (2.5 ns) after the next edge, with 2.6 ns of pad and board delay on the clock and 0.45 ns on the data. Between those windows the pins carry ``0xDEADBEEF``, so a capture in the wrong cycle gives wrong tokens.
 
-Link receiver. Each of the 14 data pairs and the framing pair passes a board skew that the test sets (random within 400 ps either side by default), then a delay line. During training the model measures where each lane switches against the forwarded clock and sets its delay line so that all lanes switch with the clock. It then samples every bit half a bit after the clock edge, finds the word boundary from the framing pair, and takes each lane's bit slip (up to one bit) from the training pattern. After that it checks framing codes, the sync word's marker and CRC-8, each frame's length against its header's token count, its CRC-32 and sequence number, drops copies of stored frames without a resend request, holds up to 16 frames, and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. It forgets its epoch when the forwarded clock stops for more than 1 us. A test can flip one bit in the next frames, drop credit messages, stop them for a time, or slow the rate at which the reconstruction chip frees its frames (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame, so back-pressure comes at random beats). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or the adoption of a new epoch.
+Link receiver. Each of the 14 data pairs and the framing pair passes a board skew that the test sets (random within 400 ps either side by default), then a delay line. During training the model measures where each lane switches against the forwarded clock and sets its delay line so that all lanes switch with the clock. It then samples every bit half a bit after the clock edge, finds the word boundary from the framing pair, and takes each lane's bit slip (up to one bit) from the training pattern. After that it checks framing codes, the sync word's marker and CRC-8, each frame's length against its header's token count, its CRC-32 and sequence number, drops copies of stored frames without a resend request, holds up to 16 frames, and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. It forgets its epoch when the forwarded clock stops for more than 1 us. A test can flip one bit in the next frames, drop credit messages, stop them for a time, hold its acknowledgements (``ack_hold_until``: every message repeats the one sent when the hold began, so frames are taken but not acknowledged, the credit limit stays put and no retrain comes), or slow the rate at which the reconstruction chip frees its frames (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame, so back-pressure comes at random beats). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or the adoption of a new epoch. A frame cut short by idle words is an error, except within 1 us after the link-domain reset rises, because the link goes idle at once in its reset. Such a frame is dropped and counted as cut.
 
 Flash. The model takes commands 0x03, 0x02, 0xD8, 0x06 and 0x05 in mode 0 on the clock that leaves through USRMCLK. A page program takes 20 us and a block erase 100 us, far below a real part's times, to keep runs short. Any program or erase that reaches the flash at an address below 0x400000 counts as a golden-region write and fails the run. So do commands while busy and program or erase without write enable.
 
-Scoreboard. The expected tokens come from the files that ``python3 -m model decode`` writes (``tests/cases`` and ``build/cases``). A received segment is matched to the oldest image that is still waiting for a segment with the same index and position. The control part hands out link image numbers in intake order, and images that never reach it take none, so the testbench cannot predict them. The first segment of an image binds the number to it until all of its segments have arrived, and a number bound to two incomplete images at once fails the run. Tests that cut images with a reset send other cases after the reset, so that a segment of a later image is never taken for one of a cut image. Each segment must match its tokens, result and error code exactly, and the first differing token is reported. Images that a test marks as touched by a reset or an abort may instead end segments as aborted, with a prefix of the expected tokens. At the end every other image must be complete, and the status log must show it done with its error mask.
+Scoreboard. The expected tokens come from the files that ``python3 -m model decode`` writes (``tests/cases`` and ``build/cases``). A received segment is matched to the oldest image that is still waiting for a segment with the same index and position. The control part hands out link image numbers in intake order, and images that never reach it take none, so the testbench cannot predict them. The first segment of an image binds the number to it until all of its segments have arrived, and a number bound to two incomplete images at once fails the run. Tests that cut images with a reset send other cases after the reset, so that a segment of a later image is never taken for one of a cut image. Where a test sends the same case again in a later round, the cut images of the earlier round are closed first. A closed image gives up its link number and takes a segment only when no open image can. Each segment must match its tokens, result and error code exactly, and the first differing token is reported. Images that a test marks as touched by a reset or an abort may instead end segments as aborted, with a prefix of the expected tokens. At the end every other image must be complete, and the status log must show it done with its error mask.
+
+Every read of a status log entry that shows done also reads the entry's mask. When the mask lacks the aborted bit (bit 14), every segment of the image must have reached the receiver whole, with all its tokens and not as an aborted segment, by the time the reply arrives. This holds in every test, for touched images too, because the card may report an image good only once the receiver has it.
 
 Watchdog. While an image lacks segments or the host has words queued, some token, host word or frame must move every 2 ms (5 ms in rate runs). Otherwise the run fails as a hang.
 
@@ -57,27 +59,45 @@ Test               What it checks
 ``smoke``          two small images end to end, also on the netlist
 ``cases``          every codestream of ``tests/cases/cases.list`` in order, bit for bit, with host stalls,
                    then every status log entry; this holds each worst-case case and each corrupted case
-                   followed by its good image
+                   followed by its good image; at the end ``SEGMENT_ERRORS`` against the model's segments
+                   with result 1 or 2, the image, word, time-out, refusal and reply counters, the three
+                   link counters (below), ``NEXT_IMAGE``, ``FREE_SPACE`` (the whole 32 MiB), ``CONTROL``,
+                   ``PORT_STATUS`` (only bit 0) and ``VERSION`` bits 23:16
 ``cases_good``     the good cases only
 ``cases_corrupted`` the corrupted cases and their followers only
 ``slots_busy``     the 24-segment, segment-alignment, back-to-back and dense-split cases twice, with the
                    receiver freeing a frame only every 400 ns on average, so every ring and slot meets
                    back-pressure; the engines' busy flags must show all 24 slots busy at once
 ``link_errors``    12 frames with a flipped bit while credits flow; dropped credit messages; credits
-                   stopped for 15 us, which must cause a retrain (``RETRAINS``); a link reset alone in
-                   mid-traffic, after which the next images must decode exactly and the receiver must
-                   adopt a new epoch
+                   stopped for 15 us, which must cause a retrain; then ``TOKENS_SENT`` equal to the tokens
+                   received, ``FRAMES_RESENT`` to the frames that the receiver dropped or took as copies,
+                   and ``RETRAINS`` to its sync words less the first; a link reset alone in mid-traffic,
+                   after which the next images must decode exactly and the receiver must adopt a new epoch
 ``host_protocol``  register write and reads between image packets; a host that stops inside a packet (the
                    packet times out after 1 ms, the log shows aborted with the time-out bit, the next image
                    decodes); a host that stops between packets and starts the next image; an abort behind
-                   the last data packet (no effect); an abort inside an image; stray words (``BAD_WORDS``)
+                   the last data packet (no effect); an abort inside an image; two stray words
+                   (``BAD_WORDS`` reads 2); a protected write without the key (``PORT_STATUS`` bit 3,
+                   ``PROTECTED_REFUSED`` reads 1, ``CONTROL`` unchanged); ``PACKET_TIMEOUTS`` 1,
+                   ``IMAGES_ABORTED`` 3 and ``IMAGES_STARTED``
 ``ring_full``      link disabled, images sent until one is refused (the record table holds 64); register
                    reads and an abort still get through; after the link is enabled every kept image decodes
 ``resets``         engine reset in mid-burst and during a table load; images stored while the engine domain
                    is in reset, so a segment is assigned as soon as the scheduler may; SDRAM, link and bridge
                    resets alone in mid-traffic; a register read queued during the bridge reset, so a word
-                   waits in the first cycle after it; each followed by images that must decode exactly, with
-                   the cycles from each reset's end to its first transfer printed
+                   waits in the first cycle after it; each followed by images that must decode exactly and
+                   show done in the log before the next round, with the cycles from each reset's end to its
+                   first transfer printed
+``sdram_reset_long`` one round of ``resets`` with the SDRAM-domain reset held for 1 ms through ``CONTROL``,
+                   ten times the part's ``tRAS`` maximum; a row must be open when the reset comes, no bank
+                   may stay open for more than 100 us at any time (checked every SDRAM cycle, beside the
+                   model's check at PRECHARGE), and the later images must decode exactly
+``retire_window``  for the link, engine and SDRAM domains in turn: the receiver holds its acknowledgements
+                   while five ``value_extremes`` images and ``single_symbol`` decode, which is 18 frames
+                   against a credit window of 16, so some images are whole at the receiver and at least
+                   one is not; every image must show opened, not done, with all 24 slots idle; then the
+                   domain is reset, the hold ends, and each of the six must show aborted (state 6, or done
+                   with bit 14); ``groups_24`` and ``basic`` then decode exactly
 ``flash``          erase and program in the golden region refused (``FLASH_COMMAND`` bit 1, ``PORT_STATUS``
                    bit 4, ``FLASH_REFUSED``) with nothing reaching the flash; erase, program and read back in
                    the upgrade slot; a golden-region read
@@ -99,7 +119,8 @@ Target          Command lines
 ``selftest``    builds and runs ``sdram_selftest``, ``link_selftest``, ``flash_selftest`` and ``bridge_selftest``
 ``sim-short``   ``selftest``, then ``verilator --binary --timing -j 4 --timescale 1ps/1ps`` of ``tb_top`` and
                 ``sim/top/run_tests.sh build/sim/top/tb_top build/sim/top/logs sim/top/known_failures.txt``
-                with ``smoke cases flash host_protocol link_errors slots_busy resets ring_full``, then
+                with ``smoke cases flash host_protocol link_errors slots_busy resets ring_full
+                retire_window sdram_reset_long``, then
                 ``first-cycle``
 ``first-cycle`` ``make -C sim/first_cycle run``: seven Verilator builds and the runs of the first-cycle tests
                 below, with ``sim/first_cycle/known_failures.txt``
@@ -142,6 +163,27 @@ A 256-token plane is three data frames and a last frame of 4 tokens, 3 x 32 + 4 
 The full runs were not made. From the rate runs at d1c8a56, which took 52 to 73 s of wall time per million tokens, ``rate_sparse`` should take about 60 to 85 s, ``rate_mixed`` 90 to 120 s and ``rate_small`` 65 to 95 s, besides the build.
 
 With ``+plant`` the testbench changes the first expected token of the first image, and the run must then fail (``smoke +plant`` reports ``basic/0 segment 0: token 0 is 00000, expected 00001``).
+
+The checks of the status log, the counters and the retire window were each seen to fail on a bad input, given with ``+fault=NAME``:
+
+==================================================== ===========================================================================
+Run                                                  First failure
+==================================================== ===========================================================================
+``smoke +fault=unreceived`` (the testbench loses     ``single_symbol/0: log shows done with mask 0000 while 1 of 2 segments
+the first segment that the receiver finishes)        are not whole at the receiver``
+``cases +select=end_state,basic                      ``SEGMENT_ERRORS reads 2, expected 3``
++fault=segment_errors`` (one more expected)
+``cases +select=end_state,basic +fault=register``    ``TOKENS_SENT reads 4797, expected 4798``
+(one more token expected)
+``retire_window +fault=no_hold`` (acknowledgements   ``value_extremes/0 in the window of the link reset: log state 4 with its
+flow)                                                acknowledgements held``
+``retire_window +fault=no_reset`` (no reset in the   ``value_extremes/0 in the window of the link reset: log state 4 mask 0000,
+window)                                              aborted expected``
+``sdram_reset_long +fault=idle_reset`` (the reset    ``no SDRAM row was open when the 1 ms reset came``
+comes after the images have finished)
+the 1 ms round on 8820d87, before the SDRAM          ``bank 0 row open for over 100000000`` and the model's ``tRAS maximum
+controller bounded its reset                         exceeded``
+==================================================== ===========================================================================
 
 ``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. A test listed in ``sim/top/known_failures.txt`` with its reason must fail, and the run fails when a listed test passes, so the list is kept exact. Each run uses ``+verilator+seed+7``.
 

@@ -22,6 +22,7 @@ module link_receiver #(
     int      drop_messages;          // skip the next credit messages
     realtime credit_stop_until;      // send no credit message before this time
     realtime ack_hold_until;         // repeat the message of the hold's start before this time
+    realtime cut_allowed_until;      // a frame cut short before this time is dropped quietly
     bit      verbose;
 
     // RESULTS
@@ -32,6 +33,7 @@ module link_receiver #(
     longint  frames_corrupted;
     longint  frames_copied;
     longint  frames_misframed;       // length and framing codes disagree
+    longint  frames_cut;             // cut short by a reset of the transmitter
     longint  syncs_adopted;
     longint  syncs_seen;
     longint  messages_sent;
@@ -48,6 +50,7 @@ module link_receiver #(
         drop_messages = 0;
         credit_stop_until = 0;
         ack_hold_until = 0;
+        cut_allowed_until = 0;
         verbose = 0;
         tokens_received = 0;
         frames_good = 0;
@@ -55,6 +58,7 @@ module link_receiver #(
         frames_corrupted = 0;
         frames_copied = 0;
         frames_misframed = 0;
+        frames_cut = 0;
         syncs_adopted = 0;
         syncs_seen = 0;
         messages_sent = 0;
@@ -340,7 +344,10 @@ module link_receiver #(
                 end
             end
         end else begin
-            if (frame_fill != 0)
+            if (frame_fill != 0 && $realtime < cut_allowed_until) begin
+                frames_cut++;
+                frames_dropped++;
+            end else if (frame_fill != 0)
                 misframed($sformatf("frame cut after %0d of %0d words", frame_fill, frame_words));
             frame_fill = 0;
             if (framing == FRAMING_SYNC)
@@ -378,10 +385,15 @@ module link_receiver #(
         bit good;
         if (corrupt_frames > 0) begin
             int w;
+            int b;
             corrupt_frames--;
             frames_corrupted++;
+            // The bit index is drawn first, because Verilator evaluates the
+            // index of a compound assignment twice, which flipped no bit about
+            // half the time.
             w = $urandom_range(frame_words - 1);
-            frame[w][$urandom_range(55)] ^= 1'b1;
+            b = $urandom_range(55);
+            frame[w][b] ^= 1'b1;
         end
         header = frame[0];
         tail = frame[frame_words - 1][55:32];
@@ -566,8 +578,8 @@ module link_receiver #(
     end
 
     final
-        $display("link_receiver: %0d tokens, %0d good frames, %0d dropped (%0d corrupted, %0d misframed), %0d copies, %0d syncs adopted, %0d credit messages, %0d errors",
-                 tokens_received, frames_good, frames_dropped, frames_corrupted, frames_misframed, frames_copied,
-                 syncs_adopted, messages_sent, errors);
+        $display("link_receiver: %0d tokens, %0d good frames, %0d dropped (%0d corrupted, %0d misframed, %0d cut by a reset), %0d copies, %0d syncs adopted, %0d credit messages, %0d errors",
+                 tokens_received, frames_good, frames_dropped, frames_corrupted, frames_misframed, frames_cut,
+                 frames_copied, syncs_adopted, messages_sent, errors);
 
 endmodule

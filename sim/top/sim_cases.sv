@@ -28,6 +28,7 @@ package sim_cases;
         expected_segment segments [$];
         int              received;
         bit              lenient;          // touched by an abort or a reset
+        bit              closed;           // cut image whose test has moved on
         int              link_number;
         int              bytes;
         longint          token_count;
@@ -155,28 +156,47 @@ package sim_cases;
             return 1;
         endfunction
 
+        // An aborted segment fits an image whose tokens it begins, any other
+        // segment one whose tokens it equals.
+        function bit fits(input expected_segment expected, input segment_record record);
+            if (record.aborted || record.result == 3)
+                return is_prefix(expected, record);
+            return first_difference(expected, record) < 0;
+        endfunction
+
         function void take(input segment_record record);
             expected_image   image;
             expected_segment segment;
             int              best;
 
-            // Bound link number first, then the oldest image with an unseen segment at that index.
+            // Bound link number first, then the oldest image with an unseen
+            // segment at that index. A closed image takes a segment only
+            // when no open image can, so that a test which sends a case
+            // again after a reset never has its segments taken by the cut one.
             best = -1;
             foreach (pending[i])
-                if (pending[i].link_number == record.image && segment_at(pending[i], record) != null) begin
+                if (!pending[i].closed && pending[i].link_number == record.image
+                        && segment_at(pending[i], record) != null) begin
                     best = i;
                     break;
                 end
             if (best < 0)
                 foreach (pending[i])
-                    if (pending[i].link_number < 0 && segment_at(pending[i], record) != null
-                            && (record.aborted || first_difference(segment_at(pending[i], record), record) < 0)) begin
+                    if (!pending[i].closed && pending[i].link_number < 0 && segment_at(pending[i], record) != null
+                            && fits(segment_at(pending[i], record), record)) begin
                         best = i;
                         break;
                     end
             if (best < 0)
                 foreach (pending[i])
-                    if (pending[i].link_number < 0 && segment_at(pending[i], record) != null) begin
+                    if (!pending[i].closed && pending[i].link_number < 0 && segment_at(pending[i], record) != null) begin
+                        best = i;
+                        break;
+                    end
+            if (best < 0)
+                foreach (pending[i])
+                    if (pending[i].closed && segment_at(pending[i], record) != null
+                            && fits(segment_at(pending[i], record), record)) begin
                         best = i;
                         break;
                     end
@@ -188,7 +208,7 @@ package sim_cases;
 
             image = pending[best];
             segment = segment_at(image, record);
-            if (image.link_number < 0) begin
+            if (image.link_number < 0 && !image.closed) begin
                 foreach (pending[i])
                     if (pending[i].link_number == record.image)
                         fail($sformatf("link image %0d taken by %s while %s still has it", record.image, image.name,
@@ -237,6 +257,12 @@ package sim_cases;
                 if (!image.segments[s].seen && same_position(image.segments[s], record))
                     return image.segments[s];
             return null;
+        endfunction
+
+        // A cut image frees its link number and gives way to open images.
+        function void close(input expected_image image);
+            image.closed = 1;
+            image.link_number = -2;
         endfunction
 
         // DONE ENTRIES

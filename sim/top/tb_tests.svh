@@ -358,10 +358,9 @@
         foreach (later[i])
             check_log(later[i]);
 
-        // Every frame of a cut image has left by now. Its link number is
-        // freed, so that a later image with that number is not taken for it.
+        // Every frame of a cut image has left by now.
         foreach (cut[i])
-            cut[i].link_number = -2;
+            board.close(cut[i]);
     endtask
 
     task automatic test_resets();
@@ -403,7 +402,8 @@
         listed.delete();
         read_case_list("dense_split,groups_24");
         start_card();
-        reset_round(1, 10us, "1 ms sdram reset", 1ms);
+        // +fault=idle_reset lets the images finish first, so no row is open.
+        reset_round(1, fault == "idle_reset" ? 1ms : 10us, "1 ms sdram reset", 1ms);
         if (rows_open_at_sdram_reset == 0)
             fail("no SDRAM row was open when the 1 ms reset came");
         check_logs();
@@ -475,6 +475,10 @@
         end while (!state[0]);
         receiver.ack_hold_until = 0;
 
+        // The host port refuses image starts for about 10 us after the SDRAM
+        // side returns, while it marks the open log entries aborted.
+        #20us;
+
         foreach (window[i]) begin
             start = $realtime;
             do begin
@@ -501,10 +505,9 @@
         foreach (later[i])
             check_log(later[i]);
 
-        // Frames of the window images still held are all out by now, so
-        // their link numbers are free for the next round.
+        // Frames of the window images still held are all out by now.
         foreach (window[i])
-            window[i].link_number = -2;
+            board.close(window[i]);
     endtask
 
     task automatic test_retire_window();

@@ -209,6 +209,14 @@ module tb_top;
                 ras_reported[b] = memory.active_time[b];
             end
 
+    // LINK RESET
+    // The link goes idle at once in its reset, so a frame on the line is cut.
+    // The receiver drops a frame cut within 1 us of the reset without an error.
+`ifndef NETLIST
+    always @(posedge dut.link_reset)
+        receiver.cut_allowed_until = $realtime + 1us;
+`endif
+
     // SLOT OCCUPANCY
     // The most engine slots that held a segment at once, from the engines'
     // own busy flags, so a test can show that all 24 were in use together.
@@ -526,7 +534,7 @@ module tb_top;
         if (finishing)
             return;
         finishing = 1;
-        if (!board.all_complete() || failures != 0)
+        if (!board.all_complete() || failures != 0 || board.errors != 0)
             report_status();
         board.final_check();
         failures += board.errors + memory.errors + receiver.errors + host.errors + flash.errors;
