@@ -50,7 +50,7 @@ SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets rin
 # reports even when the other fails.
 sim-short: selftest $(BUILD)/top/tb_top
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/top/logs sim/top/known_failures.txt $(SHORT_TESTS); \
-		top=$$?; $(MAKE) first-cycle; first=$$?; exit $$((top | first))
+		top=$$?; $(MAKE) -C $(ROOT)/sim first-cycle; first=$$?; exit $$((top | first))
 
 # FIRST CYCLE AFTER RESET
 # Unit-level tests of every crossing port, because the first access after an
