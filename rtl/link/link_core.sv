@@ -71,9 +71,10 @@ module link_core (
     // Slot s holds its token entries at 32 s to 32 s + 27; the header and
     // tail fields sit in a small distributed memory beside it.
     // The two block RAMs are instantiated so that their output registers
-    // (REGMODE_B OUTREG) are used, which synthesis does not infer. Without
-    // them the data leaves the block 4.3 ns after the clock. The read data
-    // is valid two cycles after the address, in simulation as well.
+    // are used, which synthesis does not infer. Without them the data
+    // leaves the block 4.3 ns after the clock. In the 36-bit mode the low
+    // half leaves through port A's output, so both ports take OUTREG. The
+    // read data is valid two cycles after the address, in simulation too.
     logic        replay_write;
     logic [8:0]  replay_write_address;
     logic [59:0] replay_write_data;
@@ -88,13 +89,13 @@ module link_core (
 
         DP16KD #(
             .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
-            .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+            .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
             .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
             .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
             .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
             .GSR("DISABLED")
         ) ram (
-            .CLKA(link_clock), .WEA(1'b1), .CEA(replay_write), .OCEA(1'b0), .RSTA(1'b0),
+            .CLKA(link_clock), .WEA(1'b1), .CEA(replay_write), .OCEA(1'b1), .RSTA(1'b0),
             .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
             .ADA0(1'b1),
             .ADA1(1'b1),

@@ -227,6 +227,8 @@ module DP16KD #(
         output_register_a = text == "OUTREG";
         text = REGMODE_B;
         output_register_b = text == "OUTREG";
+        if (DATA_WIDTH_B == 36 && output_register_a != output_register_b)
+            $fatal(1, "DP16KD model: the 36-bit mode needs the same REGMODE on both ports");
         text = CLKAMUX;
         clock_a_inverted = text == "INV";
         text = CLKBMUX;
