@@ -111,7 +111,16 @@ module link_framer (
     // for it to settle before PUBLISH.
     wire [55:0] ring_context   = context_memory[ring];
     logic [55:0] context_seen;
-    wire [47:0] frame_identity = started ? start_identity : context_seen[55:8];
+    // A start entry's identity is kept a cycle after the entry, through a
+    // register that loads every cycle, so that the entry's kind does not
+    // drive a 48-bit enable; until then the register itself is used.
+    logic [47:0] entry_identity;            // the last entry's bits 47:0
+    logic        start_taken;               // the last entry was taken as a start
+    logic        next_taken;                // the last entry was taken as the next start
+
+    wire [47:0] start_value    = start_taken ? entry_identity : start_identity;
+    wire [47:0] next_value     = next_taken ? entry_identity : next_identity;
+    wire [47:0] frame_identity = started ? start_value : context_seen[55:8];
     wire [7:0]  frame_index    = started ? 8'd0 : context_seen[7:0];
 
     always_ff @(posedge link_clock)
@@ -300,7 +309,7 @@ module link_framer (
     always_ff @(posedge link_clock) begin
         if (state == PUBLISH && !abandoned) begin
             if (end_seen && next_valid)
-                context_memory[ring] <= {next_identity, 8'd0};
+                context_memory[ring] <= {next_value, 8'd0};
             else if (!end_seen && open_local)
                 context_memory[ring] <= {frame_identity, frame_valid ? frame_index + 8'd1 : frame_index};
         end
@@ -326,6 +335,9 @@ module link_framer (
             open_local     <= 1'b0;
             started        <= 1'b0;
             start_identity <= '0;
+            entry_identity <= '0;
+            start_taken    <= 1'b0;
+            next_taken     <= 1'b0;
             entries        <= '0;
             count          <= '0;
             has_tokens     <= 1'b0;
@@ -341,6 +353,14 @@ module link_framer (
             q_valid       <= issue;
             r_valid       <= q_valid;
             r_entries     <= read_data;
+
+            entry_identity <= r_data[47:0];
+            start_taken    <= take_start;
+            next_taken     <= take_next;
+            if (start_taken)
+                start_identity <= entry_identity;
+            if (next_taken)
+                next_identity <= entry_identity;
 
             case (state)
                 // The ring's open bit is read through the one-hot ring in the
@@ -386,14 +406,11 @@ module link_framer (
                     if ((flushing_rings & ring_bit) != '0)
                         abandoned <= 1'b1;
 
-                    if (take_next) begin
-                        next_valid    <= 1'b1;
-                        next_identity <= r_data[47:0];
-                    end
+                    if (take_next)
+                        next_valid <= 1'b1;
                     if (take_start) begin
-                        open_local     <= 1'b1;
-                        started        <= 1'b1;
-                        start_identity <= r_data[47:0];
+                        open_local <= 1'b1;
+                        started    <= 1'b1;
                     end
                     if (take_tokens) begin
                         entries    <= entries + 5'd1;

@@ -155,7 +155,12 @@ module link_sender (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0] spare = credit_limit + ~send_seq;                 // room - 1
     /* verilator lint_on UNUSEDSIGNAL */
-    wire       room  = limit_valid && spare[7:4] == 4'd0;
+
+    // Kept as nets so that synthesis puts the credit room's carry chain
+    // one LUT from the start_ready flop.
+    (* keep *) wire room       = limit_valid && spare[7:4] == 4'd0;
+    (* keep *) wire start_gate = state == RUN && enable && !credit_fire && !message_ok && !ack_fire
+                                 && send_seq != build_seq;
 
     // SEQUENCE STATE
     always_ff @(posedge link_clock or posedge link_reset) begin
@@ -179,8 +184,7 @@ module link_sender (
                 build_seq <= build_seq + 8'd1;
 
             send_seq    <= send_next;
-            start_ready <= state == RUN && enable && !credit_fire && !message_ok && !ack_fire
-                           && send_seq != build_seq && room;
+            start_ready <= start_gate && room;
 
             if (message_ok) begin
                 credit_limit <= m_limit;
@@ -448,11 +452,12 @@ module link_sender (
     end
 
     // STAGE E: CRC
-    // The word's share of the CRC is formed from the stage D register, so
-    // the CRC register's loop holds only its own share and one XOR. The
-    // tail takes the CRC of its own cycle.
+    // The word's share of the CRC is formed from the stage D register in
+    // two halves, so the CRC register's loop holds only its own share and
+    // two XOR inputs. The tail takes the CRC of its own cycle.
     logic [55:0] e_word;
-    logic [31:0] e_data_crc;
+    logic [31:0] e_low_crc;                 // share of word bits 27:0
+    logic [31:0] e_high_crc;                // share of word bits 55:28
     logic [3:0]  e_framing;
     logic        e_first;
     logic        e_tail;
@@ -460,13 +465,15 @@ module link_sender (
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             e_word     <= '0;
-            e_data_crc <= '0;
+            e_low_crc  <= '0;
+            e_high_crc <= '0;
             e_framing  <= FRAMING_IDLE;
             e_first    <= 1'b0;
             e_tail     <= 1'b0;
         end else begin
             e_word     <= d_word;
-            e_data_crc <= crc32_data(d_word);
+            e_low_crc  <= crc32_data({28'd0, d_word[27:0]});
+            e_high_crc <= crc32_data({d_word[55:28], 28'd0});
             e_framing  <= d_framing;
             e_first    <= d_first;
             e_tail     <= d_tail;
@@ -475,7 +482,7 @@ module link_sender (
 
     localparam logic [31:0] CRC_START = crc32_state(32'hFFFF_FFFF);
 
-    wire [31:0] crc_next = (e_first ? CRC_START : crc32_state(crc)) ^ e_data_crc;
+    wire [31:0] crc_next = (e_first ? CRC_START : crc32_state(crc)) ^ e_low_crc ^ e_high_crc;
 
     // OUTPUT REGISTER
     always_ff @(posedge link_clock or posedge link_reset) begin
