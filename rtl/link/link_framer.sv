@@ -132,11 +132,15 @@ module link_framer (
     // the second copy is still going out. The free-slot test is registered.
     // It counts a frame published in the same cycle, and the sender can
     // never start on the slot that the framer fills next, so it never lags.
-    // The window runs from beat_seq, which is never ahead of ack_seq.
-    wire [7:0]  built       = build_seq - beat_seq;
-    wire [3:0]  next_slot   = build_seq[3:0] + 4'd1;
-    wire        room_now    = built < REPLAY_SLOTS && !(sending && sending_slot == build_seq[3:0]);
-    wire        room_after  = built < REPLAY_SLOTS - 8'd1 && !(sending && sending_slot == next_slot);
+    // The window runs from beat_seq, which is never ahead of ack_seq. It
+    // holds 0 to 16 frames, so it is full exactly when the low halves of
+    // build_seq and beat_seq agree and the high halves do not, which needs
+    // no subtraction.
+    wire [7:0]  build_after = build_seq + 8'd1;
+    wire        full_now    = build_seq[3:0] == beat_seq[3:0] && build_seq[7:4] != beat_seq[7:4];
+    wire        full_after  = build_after[3:0] == beat_seq[3:0] && build_after[7:4] != beat_seq[7:4];
+    wire        room_now    = !full_now && !(sending && sending_slot == build_seq[3:0]);
+    wire        room_after  = !full_after && !(sending && sending_slot == build_after[3:0]);
 
     // The last ring served keeps its turn while it is ready. Rings in step
     // otherwise reach their short last frames together, and a run of short

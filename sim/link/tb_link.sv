@@ -638,7 +638,7 @@ module tb_link;
             if (dut.sender.message_ok && dut.sender.frame_end && dut.sender.state == 2'd2
                 && dut.sender.send_seq != dut.build_seq)
                 update_collisions++;
-            if (dut.framer.state == 2'd0 && dut.framer.first_any != '0 && dut.framer.built < 8'd16
+            if (dut.framer.state == 2'd0 && dut.framer.first_any != '0 && 8'(dut.build_seq - dut.beat_seq) < 8'd16
                 && dut.sending && dut.sending_slot == dut.build_seq[3:0])
                 slot_stalls++;
             if (dut.framer.state == 2'd1 && dut.framer.r_valid && dut.framer.end_seen && !dut.framer.abandoned)
