@@ -84,6 +84,7 @@ module link_framer (
     logic [2:0]  slot;
     logic [6:0]  level_left;                // reads left before the ring's level
     logic [4:0]  limit_left;                // reads left before the frame's limit
+    logic        raise;                     // a start or short token entry raises the limit next cycle
     logic        q_valid;
     logic        r_valid;
     // The block RAM output arrives late in the cycle, so each engine's entry
@@ -333,6 +334,7 @@ module link_framer (
             slot           <= '0;
             level_left     <= '0;
             limit_left     <= '0;
+            raise          <= 1'b0;
             q_valid        <= 1'b0;
             r_valid        <= 1'b0;
             r_entries      <= '0;
@@ -384,6 +386,7 @@ module link_framer (
                         slot           <= slot_of(pick);
                         level_left     <= pick_level;
                         limit_left     <= ENTRY_LIMIT;
+                        raise          <= 1'b0;
                         open_local     <= 1'b0;
                         build_first    <= 1'b1;
                         later_rings    <= ~(pick_onehot - 24'd1);
@@ -423,11 +426,14 @@ module link_framer (
                     end
                     // A short token entry is the segment's last, so its end
                     // entry is read into the same frame, which keeps every
-                    // data frame at 84 tokens. The build waits a cycle for
-                    // the raised limit when the short entry was the last read.
-                    if ((short_entry || take_start) && !issue)
+                    // data frame at 84 tokens. The limit is raised a cycle
+                    // after the entry, from a flop, so the entry's kind
+                    // drives no enable here, and the build waits for it when
+                    // the short entry was the last read.
+                    raise <= short_entry || take_start;
+                    if (raise && !issue)
                         limit_left <= limit_left + 5'd1;
-                    else if (issue && !short_entry && !take_start)
+                    else if (issue && !raise)
                         limit_left <= limit_left - 5'd1;
                     if (take_end) begin
                         end_seen  <= open_local;
@@ -436,7 +442,7 @@ module link_framer (
                         error     <= r_data[5:2];
                     end
 
-                    if (!more && !q_valid && !short_entry)
+                    if (!more && !q_valid && !short_entry && !raise)
                         state <= PUBLISH;
                 end
 

@@ -45,7 +45,7 @@ module link_sender (
     state_t     state;
     logic [7:0] send_seq;
     logic [7:0] top_seq;
-    logic [7:0] credit_limit;
+    logic [7:0] limit_less;                 // credit limit less one
     logic       limit_valid;
     logic       rewound;
     logic [7:0] rewound_at;
@@ -68,23 +68,42 @@ module link_sender (
     logic       a_new;                      // first copy of the frame
 
     // MESSAGE CHECK
-    // A message is checked against the window one cycle before it is
-    // applied. Only an applied message moves ack_seq, and top_seq only grows
-    // meanwhile, so the check still holds when the message is applied.
+    // A message is checked in two stages before it is applied: first the
+    // differences from ack_seq, top_seq, send_seq and rewound_at, then the
+    // window test. Only an applied message moves ack_seq, and top_seq only
+    // grows meanwhile, so the check still holds when the message is applied.
+    // Messages arrive more than 130 cycles apart.
+    logic       p_valid;
+    logic [7:0] p_ack;
+    logic [7:0] p_offset;                   // p_ack - ack_seq
+    logic [7:0] p_window;                   // top_seq - ack_seq
+    logic [7:0] p_limit;                    // acknowledgement plus free frames, less one
+    logic       p_resend;
+    logic       p_advance;
+    logic       p_ahead;
+    logic       p_rewound;
+
     logic       m_valid;
     logic [7:0] m_ack;
     logic       m_resend;
     logic       m_advance;                  // m_ack differs from ack_seq
     logic       m_ahead;                    // m_ack is ahead of send_seq as checked
     logic       m_rewound;                  // m_ack equals rewound_at as checked
-    logic [7:0] m_limit;                    // acknowledgement plus free frames
+    logic [7:0] m_limit;
 
-    wire [7:0] window     = top_seq - ack_seq;
-    wire [7:0] ack_offset = credit_ack - ack_seq;
-    wire [7:0] send_lead  = credit_ack - send_seq;
+    wire [7:0] send_lead = credit_ack - send_seq;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
+            p_valid   <= 1'b0;
+            p_ack     <= '0;
+            p_offset  <= '0;
+            p_window  <= '0;
+            p_limit   <= '0;
+            p_resend  <= 1'b0;
+            p_advance <= 1'b0;
+            p_ahead   <= 1'b0;
+            p_rewound <= 1'b0;
             m_valid   <= 1'b0;
             m_ack     <= '0;
             m_limit   <= '0;
@@ -92,16 +111,24 @@ module link_sender (
             m_advance <= 1'b0;
             m_ahead   <= 1'b0;
             m_rewound <= 1'b0;
-
         end else begin
-            m_valid   <= credit_valid && credit_epoch == epoch && ack_offset <= window;
-            m_ack     <= credit_ack;
-            m_limit   <= credit_ack + {3'd0, credit_free};
-            m_resend  <= credit_resend;
-            m_advance <= credit_ack != ack_seq;
-            m_ahead   <= send_lead != 8'd0 && !send_lead[7];
-            m_rewound <= credit_ack == rewound_at;
+            p_valid   <= credit_valid && credit_epoch == epoch;
+            p_ack     <= credit_ack;
+            p_offset  <= credit_ack - ack_seq;
+            p_window  <= top_seq - ack_seq;
+            p_limit   <= credit_ack + {3'd0, credit_free} - 8'd1;
+            p_resend  <= credit_resend;
+            p_advance <= credit_ack != ack_seq;
+            p_ahead   <= send_lead != 8'd0 && !send_lead[7];
+            p_rewound <= credit_ack == rewound_at;
 
+            m_valid   <= p_valid && p_offset <= p_window;
+            m_ack     <= p_ack;
+            m_limit   <= p_limit;
+            m_resend  <= p_resend;
+            m_advance <= p_advance;
+            m_ahead   <= p_ahead;
+            m_rewound <= p_rewound;
         end
     end
 
@@ -109,10 +136,10 @@ module link_sender (
     wire       advance     = message_ok && m_advance;
     // send_seq and m_ack both lie in [ack_seq, top_seq], at most 16 apart,
     // so the sign of their difference tells which is ahead. The tests are
-    // made in the message check stage. The timeout does not fire in that
-    // cycle, so send_seq and rewound_at keep their values, except that a
-    // start can take send_seq up to m_ack, where moving it to m_ack
-    // changes nothing. The testbench compares both tests with the direct
+    // made in the first check stage. The timeout does not fire while a
+    // message is checked, so send_seq and rewound_at keep their values,
+    // except that one start can take send_seq up to m_ack, where moving it
+    // to m_ack changes nothing. The testbench compares both tests with the direct
     // ones at every applied message.
     wire       send_behind = m_ahead;
     wire       same_loss   = rewound && m_rewound;
@@ -121,7 +148,7 @@ module link_sender (
     // whenever ack_seq meets top_seq; the testbench asserts this. The
     // timeout waits while a message is checked or applied, and a message
     // that moves the acknowledgement restarts it instead.
-    wire       ack_fire    = ack_expired && !credit_valid && !message_ok && state == RUN;
+    wire       ack_fire    = ack_expired && !credit_valid && !p_valid && !message_ok && state == RUN;
     wire       credit_fire = credit_expired && state != TRAIN;
 
     // FRAME START
@@ -151,9 +178,10 @@ module link_sender (
         end
     end
 
-    // The credit room is credit_limit - send_seq, usable from 1 to 16.
+    // The credit room is the credit limit less send_seq, usable from 1 to
+    // 16. The limit is kept less one, so the test is a single subtraction.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0] spare = credit_limit + ~send_seq;                 // room - 1
+    wire [7:0] spare = limit_less - send_seq;                     // room - 1
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Kept as nets so that synthesis puts the credit room's carry chain
@@ -170,7 +198,7 @@ module link_sender (
             send_seq      <= '0;
             top_seq       <= '0;
             build_seq     <= '0;
-            credit_limit  <= '0;
+            limit_less    <= '0;
             limit_valid   <= 1'b0;
             start_ready   <= 1'b0;
             rewound       <= 1'b0;
@@ -187,7 +215,7 @@ module link_sender (
             start_ready <= start_gate && room;
 
             if (message_ok) begin
-                credit_limit <= m_limit;
+                limit_less   <= m_limit;
                 limit_valid  <= 1'b1;
             end
 
