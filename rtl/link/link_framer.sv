@@ -137,7 +137,15 @@ module link_framer (
     // holds 0 to 16 frames, so it is full exactly when the low halves of
     // build_seq and beat_seq agree and the high halves do not, which needs
     // no subtraction.
-    wire [7:0]  build_after = build_seq + 8'd1;
+    // build_after is the framer's own copy of build_seq + 1.
+    logic [7:0] build_after;
+
+    always_ff @(posedge link_clock or posedge link_reset)
+        if (link_reset)
+            build_after <= 8'd1;
+        else if (publish)
+            build_after <= build_after + 8'd1;
+
     wire        full_now    = build_seq[3:0] == beat_seq[3:0] && build_seq[7:4] != beat_seq[7:4];
     wire        full_after  = build_after[3:0] == beat_seq[3:0] && build_after[7:4] != beat_seq[7:4];
     wire        room_now    = !full_now && !(sending && sending_slot == build_seq[3:0]);

@@ -479,10 +479,7 @@ module link_sender (
         end
     end
 
-    // STAGE E: CRC
-    // The word's share of the CRC is formed from the stage D register in
-    // two halves, so the CRC register's loop holds only its own share and
-    // two XOR inputs. The tail takes the CRC of its own cycle.
+    // STAGE E: the word's share of the CRC, in two halves
     logic [55:0] e_word;
     logic [31:0] e_low_crc;                 // share of word bits 27:0
     logic [31:0] e_high_crc;                // share of word bits 55:28
@@ -508,20 +505,56 @@ module link_sender (
         end
     end
 
+    // STAGE F: CRC register
+    // The two halves are joined first, so the CRC register's loop holds
+    // only its own share and one XOR input. The register then holds the
+    // CRC up to and including the word in stage F, and the output stage
+    // puts it into the tail.
+    logic [55:0] f_word;
+    logic [31:0] f_data_crc;
+    logic [3:0]  f_framing;
+    logic        f_first;
+    logic        f_tail;
+    logic [55:0] g_word;
+    logic [3:0]  g_framing;
+    logic        g_tail;
+
     localparam logic [31:0] CRC_START = crc32_state(32'hFFFF_FFFF);
 
-    wire [31:0] crc_next = (e_first ? CRC_START : crc32_state(crc)) ^ e_low_crc ^ e_high_crc;
+    wire [31:0] crc_next = (f_first ? CRC_START : crc32_state(crc)) ^ f_data_crc;
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            f_word     <= '0;
+            f_data_crc <= '0;
+            f_framing  <= FRAMING_IDLE;
+            f_first    <= 1'b0;
+            f_tail     <= 1'b0;
+            crc        <= '0;
+            g_word     <= '0;
+            g_framing  <= FRAMING_IDLE;
+            g_tail     <= 1'b0;
+        end else begin
+            f_word     <= e_word;
+            f_data_crc <= e_low_crc ^ e_high_crc;
+            f_framing  <= e_framing;
+            f_first    <= e_first;
+            f_tail     <= e_tail;
+            crc        <= crc_next;
+            g_word     <= f_word;
+            g_framing  <= f_framing;
+            g_tail     <= f_tail;
+        end
+    end
 
     // OUTPUT REGISTER
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            crc        <= '0;
             tx_word    <= '0;
             tx_framing <= FRAMING_IDLE;
         end else begin
-            crc        <= crc_next;
-            tx_framing <= e_framing;
-            tx_word    <= e_tail ? {e_word[55:32], crc_next} : e_word;
+            tx_framing <= g_framing;
+            tx_word    <= g_tail ? {g_word[55:32], crc} : g_word;
         end
     end
 
