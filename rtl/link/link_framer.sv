@@ -84,6 +84,8 @@ module link_framer (
     logic [2:0]  slot;
     logic [6:0]  level_left;                // reads left before the ring's level
     logic [4:0]  limit_left;                // reads left before the frame's limit
+    logic        level_some;                // level_left is not zero
+    logic        limit_some;                // limit_left is not zero
     logic        raise;                     // a start or short token entry raises the limit next cycle
     logic        q_valid;
     logic        r_valid;
@@ -241,7 +243,7 @@ module link_framer (
     // it; it is the next segment's start entry and goes to the context.
     wire [1:0] r_kind  = r_data[71:70];
     wire       stopped = end_seen || stray_end || abandoned || (r_valid && r_kind == ENTRY_END);
-    wire       more    = limit_left != '0 && level_left != '0 && !stopped;
+    wire       more    = limit_some && level_some && !stopped;
     wire       issue   = state == BUILD && more;
 
     always_comb begin
@@ -342,6 +344,8 @@ module link_framer (
             slot           <= '0;
             level_left     <= '0;
             limit_left     <= '0;
+            level_some     <= 1'b0;
+            limit_some     <= 1'b0;
             raise          <= 1'b0;
             q_valid        <= 1'b0;
             r_valid        <= 1'b0;
@@ -394,6 +398,8 @@ module link_framer (
                         slot           <= slot_of(pick);
                         level_left     <= pick_level;
                         limit_left     <= ENTRY_LIMIT;
+                        level_some     <= pick_level != '0;
+                        limit_some     <= 1'b1;
                         raise          <= 1'b0;
                         open_local     <= 1'b0;
                         build_first    <= 1'b1;
@@ -416,8 +422,12 @@ module link_framer (
                     build_first <= 1'b0;
                     if (build_first)
                         open_local <= (open & ring_bit) != '0;
-                    if (issue)
+                    // The counters keep their nonzero tests as flops, set from
+                    // a compare with one that runs beside the read decision.
+                    if (issue) begin
                         level_left <= level_left - 7'd1;
+                        level_some <= level_left != 7'd1;
+                    end
                     if ((flushing_rings & ring_bit) != '0)
                         abandoned <= 1'b1;
 
@@ -439,10 +449,13 @@ module link_framer (
                     // drives no enable here, and the build waits for it when
                     // the short entry was the last read.
                     raise <= short_entry || take_start;
-                    if (raise && !issue)
+                    if (raise && !issue) begin
                         limit_left <= limit_left + 5'd1;
-                    else if (issue && !raise)
+                        limit_some <= 1'b1;
+                    end else if (issue && !raise) begin
                         limit_left <= limit_left - 5'd1;
+                        limit_some <= limit_left != 5'd1;
+                    end
                     if (take_end) begin
                         end_seen  <= open_local;
                         stray_end <= !open_local;

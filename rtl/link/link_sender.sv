@@ -337,8 +337,21 @@ module link_sender (
     logic        b_new;
     frame_meta_t b_meta;
 
+    // STAGE X: block RAM output register
+    // The block RAM's own output register sits far from the gearbox, so
+    // the data is registered once more in the fabric before stage C.
+    word_kind_t  x_kind;
+    logic        x_first;
+    logic        x_tail;
+    logic        x_payload;
+    logic [7:0]  x_seq;
+    logic        x_read;
+    logic        x_entry_ok;                // the entry belongs to the frame
+    logic        x_new;
+    frame_meta_t x_meta;
+
     // STAGE C: gearbox and word
-    // The word's role and the gearbox insert position are decoded in stage B
+    // The word's role and the gearbox insert position are decoded in stage X
     // and registered, so stage C only selects.
     word_kind_t  c_kind;
     logic        c_first;                   // header
@@ -348,7 +361,7 @@ module link_sender (
     logic        c_read;
     logic        c_new;
     frame_meta_t c_meta;
-    wire  [59:0] c_data = replay_read_data;  // block RAM output register
+    logic [59:0] c_data;
 
     wire a_frame = a_kind == WORD_FRAME;
 
@@ -358,6 +371,11 @@ module link_sender (
             b_first   <= 1'b0;
             b_tail    <= 1'b0;
             b_payload <= 1'b0;
+            x_kind    <= WORD_IDLE;
+            x_first   <= 1'b0;
+            x_tail    <= 1'b0;
+            x_payload <= 1'b0;
+            x_read    <= 1'b0;
             c_kind    <= WORD_IDLE;
             b_read    <= 1'b0;
             c_read    <= 1'b0;
@@ -369,12 +387,17 @@ module link_sender (
             b_first   <= a_first;
             b_tail    <= a_frame && !a_busy;
             b_payload <= a_frame && a_busy && !a_first;
-            c_kind    <= b_kind;
+            x_kind    <= b_kind;
+            x_first   <= b_first;
+            x_tail    <= b_tail;
+            x_payload <= b_payload;
+            x_read    <= b_read;
+            c_kind    <= x_kind;
             b_read    <= a_read;
-            c_read    <= b_read;
-            c_first   <= b_first;
-            c_tail    <= b_tail;
-            c_payload <= b_payload;
+            c_read    <= x_read;
+            c_first   <= x_first;
+            c_tail    <= x_tail;
+            c_payload <= x_payload;
         end
     end
 
@@ -383,9 +406,14 @@ module link_sender (
         b_entry    <= a_entry;
         b_new      <= a_new;
         b_meta     <= meta;
-        c_seq      <= b_seq;
-        c_new      <= b_new;
-        c_meta     <= b_meta;
+        x_seq      <= b_seq;
+        x_entry_ok <= b_entry < b_meta.entries;
+        x_new      <= b_new;
+        x_meta     <= b_meta;
+        c_seq      <= x_seq;
+        c_new      <= x_new;
+        c_meta     <= x_meta;
+        c_data     <= replay_read_data;
     end
 
     // Entries past the frame's own are stale slot contents and are not
@@ -411,7 +439,7 @@ module link_sender (
     end
 
     wire [13:0] fill_base = c_first ? 14'd1 : fill_onehot;
-    wire [13:0] fill_next = b_first ? 14'd1 : c_read ? {fill_base[12:0], fill_base[13]} : fill_base;
+    wire [13:0] fill_next = x_first ? 14'd1 : c_read ? {fill_base[12:0], fill_base[13]} : fill_base;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
@@ -422,7 +450,7 @@ module link_sender (
             if (c_kind == WORD_FRAME)
                 gearbox <= remaining | inserted;
             fill_onehot <= fill_next;
-            position    <= b_read && b_entry < b_meta.entries ? fill_next : '0;
+            position    <= x_read && x_entry_ok ? fill_next : '0;
         end
     end
 

@@ -604,7 +604,7 @@ module tb_link;
     int update_collisions = 0;
 
     always @(posedge link_clock)
-        entry_inserted <= dut.sender.b_entry < dut.sender.b_meta.entries;
+        entry_inserted <= dut.sender.x_entry_ok;
 
     int gearbox_fill_now;
 
