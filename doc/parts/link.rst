@@ -185,7 +185,7 @@ The framer has five states:
 State       Work
 =========== ==============================================================================================
 SELECT      take the ring chosen two cycles earlier, with its level, if the slot ``build_seq mod 16`` is free; an abort waiting for a flushed ring goes first
-BUILD       read up to 28 token entries and never more than the ring's level, one a cycle, and write each token entry to the slot a cycle after it arrives; a start entry raises the limit by one, and so does a short token entry, so its end entry joins the frame
+BUILD       read up to 28 token entries and never more than the ring's level, one a cycle, and write each token entry to the slot a cycle after it arrives; a start entry raises the limit by one a cycle after it arrives, and so does a short token entry, so its end entry joins the frame
 PUBLISH     advance ``build_seq`` and update the ring's context; the header and tail fields and ``P`` are written to the slot in the next cycle
 ABORT_READ  read the flushed ring's context and open bit; a ring with no open segment goes back to SELECT
 ABORT       write an abort frame for the ring's open segment and publish it
@@ -193,17 +193,17 @@ ABORT       write an abort frame for the ring's open segment and publish it
 
 The ring choice is round-robin from the ring served last, so that ring keeps its turn while it is ready, and a build takes the rings in order after it. Rings whose slots run in step reach their segments' ends together. In plain round-robin from the next ring, their short last frames then went out in runs of up to 16, which fill the replay window with few tokens (see the credit budget below).
 
-The sender runs five stages and an output register. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, and its tail is word ``P + 1``, where ``P`` comes from the slot's fields. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which are not inserted. Stage B holds the block RAM output and the word's role. Stage C registers the block RAM data, merges entries into the 56-bit words through the gearbox and forms the word. Stage D registers the word. Stage E forms the CRC, and the output register feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's tail in stage A. A word takes six link cycles from stage A to the pads.
+The sender runs eight stages (A, B, X and C to G) and an output register. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, and its tail is word ``P + 1``, where ``P`` comes from the slot's fields. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which are not inserted. The replay block RAMs use their output registers, so an entry read in stage A leaves the block in stage X, where it is registered again in the fabric because the block sits far from the gearbox. Stage B holds the word's role. Stage C merges entries into the 56-bit words through the gearbox and forms the word. Stage D registers the word, stage E forms the word's share of the CRC in two halves, and stage F joins them and updates the CRC register. Stage G holds the word while the CRC register takes it, and the output register puts the CRC into the tail and feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's tail in stage A. A word reaches the output register eight link cycles after stage A.
 
 Several decisions use values registered a cycle or more before, and each was checked to stay correct:
 
 - The framer's ring choice is two cycles behind ``frame_ready``. A ring loses entries only to the framer's own reads, and SELECT comes at least four cycles after the last read of a build, so the choice counts every read. The chosen ring's level is taken with the choice, a cycle before SELECT. It also counts every read, and a ring's level only grows otherwise, so it may be low but never high.
 - The preferred set of the ring choice (the ring served last and those after it) takes its abort and flush bits a cycle late. A ring's ``frame_ready`` is low while it flushes and for longer than a cycle after, so a flushed ring is never chosen from it.
 - The ring's open bit is read in the first cycle of BUILD, through the one-hot ring. The first entry arrives two cycles after the first read, so every entry finds it.
-- The framer's test of a free slot is registered. It counts a frame published in the same cycle, and the sender can never start on the slot that the framer fills next, because that slot lies outside ``[beat_seq, build_seq)``. The pipeline model has the registered test, with ``ack_seq`` in place of ``beat_seq``.
+- The framer's test of a free slot is registered. It counts a frame published in the same cycle, and the sender can never start on the slot that the framer fills next, because that slot lies outside ``[beat_seq, build_seq)``. The window holds 0 to 16 frames, so it is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. The pipeline model has the registered test, with ``ack_seq`` in place of ``beat_seq``.
 - The slot's header and tail fields are written a cycle after PUBLISH. The sender can start the frame no sooner than two cycles after ``build_seq`` passes it and reads the fields a cycle after the start.
-- A credit message is checked against the window, and its credit limit summed, one cycle before it is applied. Only an applied message moves ``ack_seq``, and ``top_seq`` only grows in between. Messages arrive more than 130 cycles apart, so a second one is never checked while the first waits. The pipeline model checks and applies messages this way.
-- The check stage also tests whether the acknowledgement is ahead of ``send_seq`` and whether it equals ``rewound_at``. The acknowledgement timeout does not fire while a message is checked or applied, so neither value moves in between, except that a start can take ``send_seq`` up to the acknowledgement, where moving it there changes nothing. The unit testbench compares both tests with the direct ones at every applied message.
+- A credit message is checked in the two cycles before it is applied. The first forms its distances from ``ack_seq`` and ``top_seq`` and its credit limit, and the second makes the window test. Only an applied message moves ``ack_seq``, and ``top_seq`` only grows in between. Messages arrive more than 130 cycles apart, so a second one is never checked while the first waits. The pipeline model checks messages one cycle before it applies them, so it does not cover the second cycle.
+- The first check cycle also tests whether the acknowledgement is ahead of ``send_seq`` and whether it equals ``rewound_at``. The acknowledgement timeout does not fire while a message is checked or applied, so neither value moves in between, except that one start can take ``send_seq`` up to the acknowledgement, where moving it there changes nothing. The unit testbench compares both tests with the direct ones at every applied message.
 - The conditions of a frame start that need arithmetic (state ``RUN``, link enabled, a frame waiting, credit room, no message or timeout applied) are registered from the cycle before. A start is never followed by a start, because a frame has at least two words. A cycle that applies a message or a timeout, or leaves ``RUN``, clears them for the next cycle, and only such a cycle or a start changes ``send_seq`` or the credit limit. A frame published in between only makes the start wait a cycle.
 - Stage A keeps the frame end as a flop (``a_busy``), set from the test ``word == P`` one word early, and decodes the next word's entry read a word early. ``P`` is read from the slot's fields once the frame has started, so a two-word frame still sees it in time.
 - The acknowledgement timeout fires without comparing ``ack_seq`` with ``top_seq``. The timer restarts whenever they meet, so an expired timer always has frames outstanding. The unit testbench asserts this in every cycle.
@@ -415,7 +415,7 @@ Port                Width      Direction Meaning
 Budgets
 ~~~~~~~
 
-Rate. Fourteen pairs at 600 Mb/s give 8.4 Gb/s, and 340 million tokens a second of 20 bits are 6.8 Gb/s (81%). A full frame carries 84 tokens in 32 words, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at 340 million. A last frame of ``n`` tokens has ``ceil(20 n / 56) + 2`` words. A 256-token segment (frames of 84, 84, 84 and 4 tokens) therefore takes 100 words, 2.56 tokens a word or 384 million tokens a second, and a 168-token segment (84, 84 and 0) takes 66 words, 2.545 tokens a word or 382 million. With whole last frames they took 128 and 96 words, which capped them at 300 and 262.5 million. The framer builds a full frame in 32 cycles (one to choose the ring, 28 reads, two for the last entry to arrive and one to publish), or 33 when the frame begins with a start entry, which matches the link. When the 28th token entry of a frame is short, which makes it the segment's last, the framer waits for its kind and then reads the end entry. That costs three cycles once in the segment.
+Rate. Fourteen pairs at 600 Mb/s give 8.4 Gb/s, and 340 million tokens a second of 20 bits are 6.8 Gb/s (81%). A full frame carries 84 tokens in 32 words, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at 340 million. A last frame of ``n`` tokens has ``ceil(20 n / 56) + 2`` words. A 256-token segment (frames of 84, 84, 84 and 4 tokens) therefore takes 100 words, 2.56 tokens a word or 384 million tokens a second, and a 168-token segment (84, 84 and 0) takes 66 words, 2.545 tokens a word or 382 million. With whole last frames they took 128 and 96 words, which capped them at 300 and 262.5 million. The framer builds a full frame in 32 cycles (one to choose the ring, 28 reads, two for the last entry to arrive and one to publish), or 33 when the frame begins with a start entry, which matches the link. When the 28th token entry of a frame is short, which makes it the segment's last, the framer waits for its kind and then reads the end entry. That costs four cycles once in the segment.
 
 Credit loop. From the end of a frame at the transmitter to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message itself (40 bits at 50 Mb/s, 0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 32 / 150 MHz = 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight. The receiver's 16 frames (16 x 32 / 150 MHz = 3.4 us of link time) and the 16 replay slots both cover this.
 

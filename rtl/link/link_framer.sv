@@ -126,8 +126,15 @@ module link_framer (
     wire [47:0] frame_identity = started ? start_value : context_seen[55:8];
     wire [7:0]  frame_index    = started ? 8'd0 : context_seen[7:0];
 
-    always_ff @(posedge link_clock)
+    // The next frame index is formed beside the context register, so the
+    // context write needs no adder.
+    logic [7:0] index_after;
+    wire  [7:0] frame_index_next = started ? 8'd1 : index_after;
+
+    always_ff @(posedge link_clock) begin
         context_seen <= ring_context;
+        index_after  <= ring_context[7:0] + 8'd1;
+    end
 
     // SELECTION
     // The framer never fills the slot that the sender is reading, because
@@ -326,7 +333,7 @@ module link_framer (
             if (end_seen && next_valid)
                 context_memory[ring] <= {next_value, 8'd0};
             else if (!end_seen && open_local)
-                context_memory[ring] <= {frame_identity, frame_valid ? frame_index + 8'd1 : frame_index};
+                context_memory[ring] <= {frame_identity, frame_valid ? frame_index_next : frame_index};
         end
     end
 
