@@ -291,30 +291,30 @@ Each token carries its segment number in its top eight bits, so a token in the w
 
 The reset runs assert the engine-domain or the link-domain reset once in mid-traffic. The behavioral loop drops a segment that is open when the engine-domain reset comes, as the loop does. Every segment started before the reset, or within 300 link cycles after it ends, may then be cut. Such a segment may end with an abort frame, end at a new epoch, or send no frame at all, and the tokens it does send must still match. Every other segment must arrive whole.
 
-===================== ============================================================== ====================== ===================
-Run                   Settings                                                       Segments finished      Tokens a link cycle
-===================== ============================================================== ====================== ===================
-``basic``             four engines, 12 segments a slot                               288                    1.416
-``one-engine``        one engine, 40 segments a slot                                 240                    0.430
-``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                    0.981
-``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                    1.538
-``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                    1.213
-``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles 288                    0.149
-``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                    1.370
-``engine-rate``       every slot at full rate, 2,000-token segments                  96                     2.410
-``link-rate``         engines at 200 MHz, 2,016-token segments                       96                     2.601
-``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn        384                    2.427
-``sparse-256``        engines at 200 MHz, 256-token segments                         384                    2.457
-``sparse-168``        engines at 200 MHz, 168-token segments                         384                    2.395
-``sparse-engines``    engines near 90 MHz, 256- and 168-token segments in turn       384                    2.358
-``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          264, 12 aborted, 12 cut 1.251
-``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        259, 23 aborted, 6 cut 1.270
-``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            264, 24 cut            1.344
-``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          266, 22 cut            1.549
-``everything``        slow receiver, credit pauses, word errors, stalls              384                    0.538
-===================== ============================================================== ====================== ===================
+===================== ============================================================== ======================= ===================
+Run                   Settings                                                       Segments finished       Tokens a link cycle
+===================== ============================================================== ======================= ===================
+``basic``             four engines, 12 segments a slot                               288                     1.409
+``one-engine``        one engine, 40 segments a slot                                 240                     0.433
+``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                     0.941
+``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                     1.515
+``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                     1.218
+``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles 288                     0.146
+``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                     1.352
+``engine-rate``       every slot at full rate, 2,000-token segments                  96                      2.409
+``link-rate``         engines at 200 MHz, 2,016-token segments                       96                      2.601
+``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn        384                     2.427
+``sparse-256``        engines at 200 MHz, 256-token segments                         384                     2.456
+``sparse-168``        engines at 200 MHz, 168-token segments                         384                     2.384
+``sparse-engines``    engines near 90 MHz, 256- and 168-token segments in turn       384                     2.358
+``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          264, 14 aborted, 10 cut 1.252
+``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        257, 22 aborted, 9 cut  1.270
+``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            264, 24 cut             1.324
+``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          264, 24 cut             1.514
+``everything``        slow receiver, credit pauses, word errors, stalls              384                     0.509
+===================== ============================================================== ======================= ===================
 
-The figures are from 6ed4b35. The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.410 tokens a link cycle (361.5 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.601 tokens a cycle (390.2 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 364.1 (mixed), 368.5 (256 tokens) and 359.3 (168 tokens) million tokens a second, at 95%, 96% and 94% of the line. The rest of the line is lost to the replay window, as the credit budget below explains. With the engines near 90 MHz the mixed run carries 353.7 million, about what the engines make after the start and end marks. The script also checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (which reads an empty ring in its first 200 link cycles), and a last frame one payload word longer or shorter than its header says.
+The figures are from c316528. The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.409 tokens a link cycle (361.3 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.601 tokens a cycle (390.2 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 364.1 (mixed), 368.4 (256 tokens) and 357.6 (168 tokens) million tokens a second, at 95%, 96% and 94% of the line. The rest of the line is lost to the replay window, as the credit budget below explains. With the engines near 90 MHz the mixed run carries 353.7 million, about what the engines make after the start and end marks. The script also checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (which reads an empty ring in its first 200 link cycles), and a last frame one payload word longer or shorter than its header says.
 
 The ring testbench's frame check against the Python model fails for the same reason as the unit testbench's (236 of 311 frames in the basic run are short).
 
@@ -419,6 +419,6 @@ Rate. Fourteen pairs at 600 Mb/s give 8.4 Gb/s, and 340 million tokens a second 
 
 Credit loop. From the end of a frame at the transmitter to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message itself (40 bits at 50 Mb/s, 0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 32 / 150 MHz = 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight. The receiver's 16 frames (16 x 32 / 150 MHz = 3.4 us of link time) and the 16 replay slots both cover this.
 
-Short frames count as whole frames against both windows, so the window limits the rate when frames are short. A replay slot is taken when the framer starts a build and freed by the acknowledgement. In the ring testbench a frame's acknowledgement comes with the second message after it arrives, because the frames that one acknowledgement releases are built and sent just after the next message has started. The slot is then held for about two message periods, 276 link cycles, and 16 slots allow one frame every 17 cycles. At 340 million tokens a second (2.27 tokens a cycle) the frames must carry 2.27 x 17 = 39 tokens on average over any 16 in a row. Segments of 256 and 168 tokens average 64 and 56 tokens a frame, which is enough on average, but 24 slots in step reach their segments' ends together. With plain round-robin the framer then built runs of 16 last frames of 4 tokens, waited for a free slot in 2,042 of 18,237 cycles, and the link carried 334.8 million tokens a second. The ring served last now keeps its turn while it is ready, so a ring's frames go out in a row and its last frames fall among full frames. The same run then carries 364.1 million (``runs/link-short-frames.md``). The windows themselves are the specification's and stay at 16 frames.
+Short frames count as whole frames against both windows, so the window limits the rate when frames are short. A replay slot is taken when the framer starts a build and freed once the acknowledgement has moved ``beat_seq`` past it. In the ring testbench a frame's acknowledgement comes with the second message after it arrives, because the frames that one acknowledgement releases are built and sent just after the next message has started. The slot is then held for about two message periods, 276 link cycles, and 16 slots allow one frame every 17 cycles. At 340 million tokens a second (2.27 tokens a cycle) the frames must carry 2.27 x 17 = 39 tokens on average over any 16 in a row. Segments of 256 and 168 tokens average 64 and 56 tokens a frame, which is enough on average, but 24 slots in step reach their segments' ends together. With plain round-robin the framer then built runs of 16 last frames of 4 tokens, waited for a free slot in 2,042 of 18,237 cycles, and the link carried 334.8 million tokens a second. The ring served last now keeps its turn while it is ready, so a ring's frames go out in a row and its last frames fall among full frames. The mixed run with 16 segments a slot then carries 364.1 million (``runs/link-short-frames.md``). The windows themselves are the specification's and stay at 16 frames.
 
 Skew. The receiver's deskew range is assumed to be plus or minus 500 ps per pair against the forwarded clock, 1,000 ps in all. The board is assumed to add up to 400 ps of pair-to-pair skew and the receiver's inputs 200 ps, which leaves 400 ps for the FPGA. Of this we give 300 ps to routing: the routed delay from the ECLKSYNCB output to each of the 16 output pads must lie within a 300 ps window. The remaining 100 ps covers the output buffers.

@@ -3,12 +3,64 @@
 `link_core` alone (framer, replay buffer, sender, credit receiver), with the link clock constrained at 200 MHz, a third above its 150 MHz. `link_phy` holds only the ODDRX2F gearing and one pad register and is not part of the run.
 
 ```
-SEED=<n> sim/link/ooc.sh build/link/<run>
+SEED=<n> sim/link/ooc.sh build/link/ooc-<commit>-s<n>
 ```
 
-The script runs `yosys` with `read_slang` and `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` with the clock set by a pre-pack script.
+The script runs `yosys` with `read_slang` and `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` with the clock set by a pre-pack script. Since 9fc6197 it also reads `rtl/link/link_cells.sv`, the DP16KD declaration that the replay buffer's instances need, and since d953199 it asks nextpnr for the detailed net timing.
 
-## Result at 13930b5
+## Result at c316528
+
+| Seed | link MHz | Critical path |
+|---|---|---|
+| 1 | 193.24 | framer entry kind into the build enables, 5.17 ns (1.29 logic, 3.88 routing) |
+| 2 | 188.08 | the same, 5.31 ns (1.29 logic, 4.02 routing) |
+| 3 | 188.68 | the same, 5.30 ns (1.29 logic, 4.01 routing) |
+
+```
+Info: 	              DP16KD:       2/    208     0%
+Info: 	          TRELLIS_FF:    2195/  83640     2%
+Info: 	        TRELLIS_COMB:    3797/  83640     4%
+Info: 	        TRELLIS_RAMW:      51/  10455     0%
+ERROR: Max frequency for clock 'link_clock': 188.08 MHz (FAIL at 200.00 MHz)
+```
+
+Synthesis gives 2,975 LUT4, 193 CCU2C, 2,195 flip-flops, 51 TRELLIS_DPR16X4 and 2 DP16KD, against 2,972, 211, 1,705, 47 and 2 at the start of this round. The extra flip-flops are the added pipeline stages, the registered decisions and the acknowledged-segment stream. 200 MHz is met on two of three seeds at 19306fc (204.0 and 202.4 MHz) and on one seed at 84010fd and ca2f9f1, but not on all three at any commit. The link meets its running 150 MHz on every seed of every run since 6ed4b35.
+
+The remaining path starts at the framer's per-engine entry registers. The engine's entry is chosen (two LUT levels), its kind decoded and the take decision formed (two more), and the result enables a group of build registers. Four to five LUT levels are not many, but three quarters of the path is routing, and where nextpnr puts the group decides whether it meets 5 ns. Between commits that did not touch a path, seeds moved by up to 8 MHz.
+
+## Causes and fixes in this round
+
+This round added short last frames and the acknowledged-segment stream first, which cost 15 MHz, and then worked on the critical paths one by one. Each row is three seeds run side by side on the commit named.
+
+| Commit | Change | Seed 1 | Seed 2 | Seed 3 | Limiting path |
+|---|---|---|---|---|---|
+| 144ad5b | start (link RTL as at 13930b5) | 171.67 | not run | not run | sender word count into the entry count |
+| d6c1ffc | short last frames, acknowledged-segment stream | 154.06 | 156.86 | 158.78 | frame start from the tail test into the stage A enables and `send_seq` |
+| 6ed4b35 | frame start from registered conditions, `a_busy` flop, stage A counters without an enable | 173.07 | 176.96 | 175.19 | credit test (two carry chains); entry gate into the gearbox |
+| 25b12a4 | position zero when no entry goes in; `send_behind` from one subtraction | 172.00 | 171.82 | 170.10 | word role decode into the insert position; token count into publish |
+| ba70ec9 | roles decoded in stage A; one-adder insert position; has-tokens flag; one-hot flush test | 175.59 | 172.56 | 182.68 | credit test; framer read compares |
+| d78d88f | credit test from current values; read down-counters | 166.42 | 163.27 | 163.03 | framer read issue into its enables; payload table into the slot fields |
+| d953199 | SELECT without a 24-way choice; slot fields written a cycle after PUBLISH | 178.32 | 180.21 | 179.57 | training count compare; fill adder; CRC tree |
+| 1f1cac1 | training flag; insert position as a rotation; CRC data share a stage early | 170.77 | 172.62 | 158.58 | word choice and the CRC data tree in one stage |
+| 6961d6b | CRC data share in its own stage | 177.05 | 183.92 | 177.53 | three LUTs in front of the ring choice's carry chain; message tests |
+| 54d0fd4 | preferred ring set one LUT from flops; message tests in the check stage | 184.23 | 180.15 | 184.57 | replay DP16KD output, 4.26 ns clock to output, into `c_data` |
+| 37048c3 | DP16KD instances with OUTREG on port B | failed | failed | failed | synthesis: `read_slang` did not know DP16KD |
+| 9fc6197 | DP16KD declared for synthesis | 135.17 | 133.85 | 133.05 | port A output unregistered (4.10 ns) straight into the gearbox |
+| ed389ca | OUTREG on both ports | 180.38 | 193.84 | 183.69 | credit room into `start_ready`; entry kind into the identity enables; CRC data tree |
+| 0f48608 | identities captured a cycle late; room and start gate kept as nets; CRC data in halves | 184.09 | 187.34 | 188.08 | free-slot test, two subtractions, on all three seeds |
+| fd6cb1e | free-slot test from the halves of the sequence numbers | 183.72 | 181.16 | 191.20 | framer limit raise; message window test; credit room |
+| 84010fd | two-stage message check; limit kept less one; framer limit raised from a flop | 196.23 | 204.54 | 198.22 | `build_seq + 1` into the free-slot test; CRC loop into the tail |
+| ca2f9f1 | CRC register loop with one data input, CRC put into the tail at the output; framer's own `build_seq + 1` | 204.00 | 194.70 | 195.58 | block RAM output (1.5 ns routing) into the gearbox; read counter zero test |
+| 19306fc | replay data registered in the fabric (stage X); nonzero flags for the read counters | 187.76 | 204.00 | 202.35 | frame index adder into the context write |
+| c316528 | next frame index formed beside the context register | 193.24 | 188.08 | 188.68 | framer entry kind into the build enables |
+
+Notes on the causes:
+
+- nextpnr times a DP16KD output at 4.26 ns from the clock without the output register and 4.10 ns with port A unregistered in the 36-bit mode, where the low half of the read leaves through port A. With OUTREG on both ports the clock to output is 0.72 ns. The block RAM then sat 1.5 ns of routing from the gearbox, so the data is registered once more in the fabric. Synthesis does not infer the output register, so the replay buffer instantiates its two DP16KD under `SYNTHESIS` and keeps the same two-cycle read in simulation. The link testbench runs the instances on the cell model too, and their frames match the behavioral run bit for bit.
+- abc builds shared sub-expressions into chains of two-input LUTs. The ring choice's inputs became three LUTs in front of the carry chain, and the CRC data tree of 56 inputs became six levels. The fixes take one of the terms from a flop, or split the tree over two stages.
+- Every decision moved a cycle earlier was checked for staleness, and the specification's transmitter pipeline section lists each with its argument. The testbench asserts the ones that are not obvious (the message tests against the direct ones, the true gearbox fill at every insert, frames outstanding when the acknowledgement timer has expired), and each assertion was seen to fail on a planted fault in a copy of the RTL.
+
+## Result at 13930b5 (previous round)
 
 | Seed | link MHz | Critical path |
 |---|---|---|
@@ -72,6 +124,8 @@ The yosys mapping of the CRC written as a bit-serial loop gave a chain rather th
 
 ## What is not met or not checked
 
-- 200 MHz is not met, on any of three seeds. At 13930b5 the remaining paths are the sender's stage A counters, the framer's ring choice into its entry handling and the credit test after a frame start, with 3.7 to 4.4 ns of routing. At 924ee72 they were the sender's frame start into stage A and the framer's read issue, four to six LUT levels with 4.3 to 4.9 ns of routing. The next steps would be to duplicate the frame start for its fanout and to split the framer's entry handling over two cycles, which adds a second entry in flight and a second read past an end entry, or to move to a ring interface with registered block RAM output.
-- The sender's replay block RAM output goes straight into a flip-flop. The engine rings' out-of-context run measured this path at 4.26 ns clock to output plus about 1 ns of routing, which alone misses 200 MHz. Yosys does not map the DP16KD output register.
+- 200 MHz is not met on all three seeds at any commit. The final commit c316528 gives 193.24, 188.08 and 188.68 MHz, and the best commit, 19306fc, meets it on seeds 2 and 3 (204.00, 202.35) and misses on seed 1 (187.76). The remaining path is the framer's entry handling: the engine's entry is chosen from four per-engine registers, decoded, and drives the build enables. Decoding the entry's kind before its register would put a LUT behind the rings' unregistered block RAM outputs in the full design, where that path already limits the link clock, so it was not done. The next step would be a registered ring read port with OUTREG in `output_rings`, which adds a cycle to the kind and a second read past an end entry.
+- The seeds of one commit differ by up to 16 MHz, and commits that did not touch a path moved it by up to 8 MHz, so single-seed gains of less than that are not evidence.
+- The rings' own DP16KD outputs (no output register, 4.26 ns from the clock) feed the framer's entry registers. They are outside this run, which has the ring interface as ports.
 - The log has no hold analysis for this out-of-context run. Hold is left to the full-design run.
+- The full-design place and route was not run in this round. `make synth` was run at c316528 (see the link notes in the README's status).

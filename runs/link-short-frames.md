@@ -35,7 +35,9 @@ The round-robin now starts from the ring served last, so that ring keeps its tur
 
 Figures are million tokens a second at 150 MHz, from the first frame to the last. The last column comes from `run_tests.sh` (seeds 16 to 19), the others from single runs with seed 16, except the old design at seed 17. With fixed segment lengths the seed changes only the segment identities, and seed 16 gave the same 256-only and 168-only rates as the script's seeds. The old design was measured from an export of 144ad5b with its own testbench, which has no mixed setting. The line limit for these segments is 384 (256 tokens in 100 words) and 382 (168 tokens in 66 words) million. With the engines near 90 MHz the engines set the pace at about 354 million, because each segment costs a start and an end turn.
 
-The remaining 4% to 6% below the line limit is the replay window. The framer still waits for a free slot in about 600 of 33,500 cycles of the mixed run.
+The timing work that followed changed the pipeline by a few cycles. At c316528 the same runs give 364.1, 368.4, 357.6 and 353.7 million (`make -C sim/link_rings test`).
+
+The remaining 4% to 7% below the line limit is the replay window. The framer still waits for a free slot in about 600 of 33,500 cycles of the mixed run.
 
 ## Not checked
 
