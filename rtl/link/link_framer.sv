@@ -248,8 +248,31 @@ module link_framer (
     // ring_level. The kind of an entry is known two cycles after its read,
     // so the entry after a segment's end entry is read when the ring holds
     // it; it is the next segment's start entry and goes to the context.
-    wire [1:0] r_kind  = r_data[71:70];
-    wire       stopped = end_seen || stray_end || abandoned || (r_valid && r_kind == ENTRY_END);
+    // The entry's kind is decoded in each engine's register and then
+    // chosen through the one-hot engine, which takes two LUT levels where
+    // a choice of the entry followed by a decode takes three.
+    logic [3:0] engine_bit;
+    logic [3:0] start_at;
+    logic [3:0] end_at;
+    logic [3:0] tokens_at;                  // a token entry with tokens
+    logic [3:0] short_at;                   // a token entry with one or two tokens
+
+    always_comb begin
+        for (int e = 0; e < 4; e++) begin
+            start_at[e]  = engine_bit[e] && r_entries[e][71:70] == ENTRY_START;
+            end_at[e]    = engine_bit[e] && r_entries[e][71:70] == ENTRY_END;
+            tokens_at[e] = engine_bit[e] && r_entries[e][71:70] == ENTRY_TOKENS && r_entries[e][69:68] != 2'd0;
+            short_at[e]  = engine_bit[e] && r_entries[e][71:70] == ENTRY_TOKENS && r_entries[e][69:68] != 2'd0
+                           && r_entries[e][69:68] != 2'd3;
+        end
+    end
+
+    (* keep *) wire r_start  = start_at != '0;
+    (* keep *) wire r_end    = end_at != '0;
+    (* keep *) wire r_tokens = tokens_at != '0;
+    (* keep *) wire r_short  = short_at != '0;
+
+    wire       stopped = end_seen || stray_end || abandoned || (r_valid && r_end);
     wire       more    = limit_some && level_some && !stopped;
     wire       issue   = state == BUILD && more;
 
@@ -268,11 +291,11 @@ module link_framer (
     wire [59:0] token_mask  = token_count == 2'd1 ? 60'h00000_00000_FFFFF
                             : token_count == 2'd2 ? 60'h00000_FFFFF_FFFFF : {60{1'b1}};
     wire        accepting   = !abandoned && !end_seen && !stray_end;
-    wire        take_start  = r_valid && accepting && r_kind == ENTRY_START && entries == '0;
-    wire        take_tokens = r_valid && accepting && r_kind == ENTRY_TOKENS && open_local && token_count != 2'd0;
-    wire        take_end    = r_valid && accepting && r_kind == ENTRY_END;
-    wire        short_entry = take_tokens && token_count != 2'd3;
-    wire        take_next   = r_valid && !abandoned && end_seen && r_kind == ENTRY_START;
+    wire        take_start  = r_valid && accepting && r_start && entries == '0;
+    wire        take_tokens = r_valid && accepting && r_tokens && open_local;
+    wire        take_end    = r_valid && accepting && r_end;
+    wire        short_entry = r_valid && accepting && r_short && open_local;
+    wire        take_next   = r_valid && !abandoned && end_seen && r_start;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
@@ -348,6 +371,7 @@ module link_framer (
             build_first    <= 1'b0;
             ring           <= '0;
             engine         <= '0;
+            engine_bit     <= '0;
             slot           <= '0;
             level_left     <= '0;
             limit_left     <= '0;
@@ -402,6 +426,7 @@ module link_framer (
                         state          <= BUILD;
                         ring           <= pick;
                         engine         <= engine_of(pick);
+                        engine_bit     <= 4'b0001 << engine_of(pick);
                         slot           <= slot_of(pick);
                         level_left     <= pick_level;
                         limit_left     <= ENTRY_LIMIT;
