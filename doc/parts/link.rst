@@ -314,7 +314,7 @@ Run                   Settings                                                  
 ``everything``        slow receiver, credit pauses, word errors, stalls              384                     0.509
 ===================== ============================================================== ======================= ===================
 
-The figures are from c316528. The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.409 tokens a link cycle (361.3 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.601 tokens a cycle (390.2 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 364.1 (mixed), 368.4 (256 tokens) and 357.6 (168 tokens) million tokens a second, at 95%, 96% and 94% of the line. The rest of the line is lost to the replay window, as the credit budget below explains. With the engines near 90 MHz the mixed run carries 353.7 million, about what the engines make after the start and end marks. The script also checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (which reads an empty ring in its first 200 link cycles), and a last frame one payload word longer or shorter than its header says.
+The figures are from c316528, and 2829a70 gives the same rates to three digits. The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.409 tokens a link cycle (361.3 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.601 tokens a cycle (390.2 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 364.1 (mixed), 368.4 (256 tokens) and 357.6 (168 tokens) million tokens a second, at 95%, 96% and 94% of the line. The rest of the line is lost to the replay window, as the credit budget below explains. With the engines near 90 MHz the mixed run carries 353.7 million, about what the engines make after the start and end marks. The script also checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (which reads an empty ring in its first 200 link cycles), and a last frame one payload word longer or shorter than its header says.
 
 The ring testbench's frame check against the Python model fails for the same reason as the unit testbench's (236 of 311 frames in the basic run are short).
 

@@ -8,25 +8,25 @@ SEED=<n> sim/link/ooc.sh build/link/ooc-<commit>-s<n>
 
 The script runs `yosys` with `read_slang` and `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` with the clock set by a pre-pack script. Since 9fc6197 it also reads `rtl/link/link_cells.sv`, the DP16KD declaration that the replay buffer's instances need, and since d953199 it asks nextpnr for the detailed net timing.
 
-## Result at c316528
+## Result at 2829a70
 
 | Seed | link MHz | Critical path |
 |---|---|---|
-| 1 | 193.24 | framer entry kind into the build enables, 5.17 ns (1.29 logic, 3.88 routing) |
-| 2 | 188.08 | the same, 5.31 ns (1.29 logic, 4.02 routing) |
-| 3 | 188.68 | the same, 5.30 ns (1.29 logic, 4.01 routing) |
+| 1 | 197.47 | framer control register through the build's state logic into `state`, 5.06 ns (1.29 logic, 3.77 routing) |
+| 2 | 201.86 | meets 200 MHz; framer control into the slot fields register, 4.96 ns (1.70 logic, 3.26 routing) |
+| 3 | 190.73 | framer entry kind into the build enables, 5.24 ns (1.29 logic, 3.95 routing) |
 
 ```
 Info: 	              DP16KD:       2/    208     0%
-Info: 	          TRELLIS_FF:    2195/  83640     2%
-Info: 	        TRELLIS_COMB:    3797/  83640     4%
+Info: 	          TRELLIS_FF:    2199/  83640     2%
+Info: 	        TRELLIS_COMB:    3827/  83640     4%
 Info: 	        TRELLIS_RAMW:      51/  10455     0%
-ERROR: Max frequency for clock 'link_clock': 188.08 MHz (FAIL at 200.00 MHz)
+Info: Max frequency for clock 'link_clock': 201.86 MHz (PASS at 200.00 MHz)
 ```
 
-Synthesis gives 2,975 LUT4, 193 CCU2C, 2,195 flip-flops, 51 TRELLIS_DPR16X4 and 2 DP16KD, against 2,972, 211, 1,705, 47 and 2 at the start of this round. The extra flip-flops are the added pipeline stages, the registered decisions and the acknowledged-segment stream. 200 MHz is met on two of three seeds at 19306fc (204.0 and 202.4 MHz) and on one seed at 84010fd and ca2f9f1, but not on all three at any commit. The link meets its running 150 MHz on every seed of every run since 6ed4b35.
+Synthesis gives 3,005 LUT4, 193 CCU2C, 2,199 flip-flops, 51 TRELLIS_DPR16X4 and 2 DP16KD, against 2,972, 211, 1,705, 47 and 2 at the start of this round. The extra flip-flops are the added pipeline stages, the registered decisions and the acknowledged-segment stream. 200 MHz is met on one seed at 2829a70, on two of three seeds at 19306fc (204.00 and 202.35 MHz), and on one seed at 84010fd and ca2f9f1, but not on all three at any commit. The link meets its running 150 MHz on every seed of every run since 6ed4b35. Seed 3 of 2829a70 ran after the first two, beside the whole-design synthesis.
 
-The remaining path starts at the framer's per-engine entry registers. The engine's entry is chosen (two LUT levels), its kind decoded and the take decision formed (two more), and the result enables a group of build registers. Four to five LUT levels are not many, but three quarters of the path is routing, and where nextpnr puts the group decides whether it meets 5 ns. Between commits that did not touch a path, seeds moved by up to 8 MHz.
+The remaining paths are in the framer's build control. The engine's entry kind is decoded, chosen through the one-hot engine and turned into the take decisions, and these enable a group of build registers and the state register. Four to five LUT levels are not many, but three quarters of each path is routing, and where nextpnr puts the group decides whether it meets 5 ns. Between commits that did not touch a path, seeds moved by up to 8 MHz.
 
 ## Causes and fixes in this round
 
@@ -53,6 +53,7 @@ This round added short last frames and the acknowledged-segment stream first, wh
 | ca2f9f1 | CRC register loop with one data input, CRC put into the tail at the output; framer's own `build_seq + 1` | 204.00 | 194.70 | 195.58 | block RAM output (1.5 ns routing) into the gearbox; read counter zero test |
 | 19306fc | replay data registered in the fabric (stage X); nonzero flags for the read counters | 187.76 | 204.00 | 202.35 | frame index adder into the context write |
 | c316528 | next frame index formed beside the context register | 193.24 | 188.08 | 188.68 | framer entry kind into the build enables |
+| 2829a70 | entry kinds decoded per engine and chosen through a one-hot engine | 197.47 | 201.86 | 190.73 | framer build control into `state`; entry kind into the build enables |
 
 Notes on the causes:
 
@@ -124,8 +125,8 @@ The yosys mapping of the CRC written as a bit-serial loop gave a chain rather th
 
 ## What is not met or not checked
 
-- 200 MHz is not met on all three seeds at any commit. The final commit c316528 gives 193.24, 188.08 and 188.68 MHz, and the best commit, 19306fc, meets it on seeds 2 and 3 (204.00, 202.35) and misses on seed 1 (187.76). The remaining path is the framer's entry handling: the engine's entry is chosen from four per-engine registers, decoded, and drives the build enables. Decoding the entry's kind before its register would put a LUT behind the rings' unregistered block RAM outputs in the full design, where that path already limits the link clock, so it was not done. The next step would be a registered ring read port with OUTREG in `output_rings`, which adds a cycle to the kind and a second read past an end entry.
+- 200 MHz is not met on all three seeds at any commit. The final commit 2829a70 gives 197.47, 201.86 and 190.73 MHz, and 19306fc meets it on seeds 2 and 3 (204.00, 202.35) and misses on seed 1 (187.76). The remaining paths are the framer's build control: the engine's entry kind is decoded from four per-engine registers and drives the build enables and the state register. Decoding the entry's kind before its register would put a LUT behind the rings' unregistered block RAM outputs in the full design, where that path already limits the link clock, so it was not done. The next step would be a registered ring read port with OUTREG in `output_rings`, which adds a cycle to the kind and a second read past an end entry.
 - The seeds of one commit differ by up to 16 MHz, and commits that did not touch a path moved it by up to 8 MHz, so single-seed gains of less than that are not evidence.
 - The rings' own DP16KD outputs (no output register, 4.26 ns from the clock) feed the framer's entry registers. They are outside this run, which has the ring interface as ports.
 - The log has no hold analysis for this out-of-context run. Hold is left to the full-design run.
-- The full-design place and route was not run in this round. `make synth` was run at c316528 (see the link notes in the README's status).
+- The full-design place and route was not run in this round. `make synth` at c316528 passes with the pin check (40,924 LUT4 sites, 121 DP16KD, 130 ports on their balls), and both replay DP16KD carry OUTREG on both ports in the netlist. `make pack` at c316528 packs it for the device.
