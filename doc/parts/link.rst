@@ -203,7 +203,7 @@ The framer has five states:
 State       Work
 =========== ==============================================================================================
 SELECT      take the ring chosen two cycles earlier, with its level, if the slot ``build_seq mod 16`` is free; an abort waiting for a flushed ring goes first
-BUILD       read up to 28 token entries and never more than the ring's level, one a cycle, and write each token entry to the slot a cycle after it arrives; a start entry raises the limit by one, and so does a short token entry, so its end entry joins the frame
+BUILD       read up to 28 token entries and never more than the ring's level, one a cycle, and write each token entry to the slot a cycle after it arrives; a start entry raises the limit by one a cycle after it arrives, and so does a short token entry, so its end entry joins the frame
 PUBLISH     advance ``build_seq`` and update the ring's context; the header and tail fields and ``P`` are written to the slot in the next cycle
 ABORT_READ  read the flushed ring's context and open bit; a ring with no open segment goes back to SELECT
 ABORT       write an abort frame for the ring's open segment and publish it
@@ -211,17 +211,17 @@ ABORT       write an abort frame for the ring's open segment and publish it
 
 The ring choice is round-robin from the ring served last, so that ring keeps its turn while it is ready, and a build takes the rings in order after it. Rings whose slots run in step reach their segments' ends together. In plain round-robin from the next ring, their short last frames then went out in runs of up to 16, which fill the replay window with few tokens (see the credit budget below).
 
-The sender runs five stages and an output register. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, and its tail is word ``P + 1``, where ``P`` comes from the slot's fields. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which are not inserted. Stage B holds the block RAM output and the word's role. Stage C registers the block RAM data, merges entries into the 56-bit words through the gearbox and forms the word. Stage D registers the word. Stage E forms the CRC, and the output register feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's tail in stage A. A word takes six link cycles from stage A to the pads.
+The sender runs eight stages (A, B, X and C to G) and an output register. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, and its tail is word ``P + 1``, where ``P`` comes from the slot's fields. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which are not inserted. The replay block RAMs use their output registers, so an entry read in stage A leaves the block in stage X, where it is registered again in the fabric because the block sits far from the gearbox. Stage B holds the word's role. Stage C merges entries into the 56-bit words through the gearbox and forms the word. Stage D registers the word, stage E forms the word's share of the CRC in two halves, and stage F joins them and updates the CRC register. Stage G holds the word while the CRC register takes it, and the output register puts the CRC into the tail and feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's tail in stage A. A word reaches the output register eight link cycles after stage A.
 
 Several decisions use values registered a cycle or more before, and each was checked to stay correct:
 
 - The framer's ring choice is two cycles behind ``frame_ready``. A ring loses entries only to the framer's own reads, and SELECT comes at least four cycles after the last read of a build, so the choice counts every read. The chosen ring's level is taken with the choice, a cycle before SELECT. It also counts every read, and a ring's level only grows otherwise, so it may be low but never high.
 - The preferred set of the ring choice (the ring served last and those after it) takes its abort and flush bits a cycle late. A ring's ``frame_ready`` is low while it flushes and for longer than a cycle after, so a flushed ring is never chosen from it.
 - The ring's open bit is read in the first cycle of BUILD, through the one-hot ring. The first entry arrives two cycles after the first read, so every entry finds it.
-- The framer's test of a free slot is registered. It counts a frame published in the same cycle, and the sender can never start on the slot that the framer fills next, because that slot lies outside ``[beat_seq, build_seq)``. The pipeline model has the registered test, with ``ack_seq`` in place of ``beat_seq``.
+- The framer's test of a free slot is registered. It counts a frame published in the same cycle, and the sender can never start on the slot that the framer fills next, because that slot lies outside ``[beat_seq, build_seq)``. The window holds 0 to 16 frames, so it is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. The pipeline model has the registered test, with ``ack_seq`` in place of ``beat_seq``.
 - The slot's header and tail fields are written a cycle after PUBLISH. The sender can start the frame no sooner than two cycles after ``build_seq`` passes it and reads the fields a cycle after the start.
-- A credit message is checked against the window, and its credit limit summed, one cycle before it is applied. Only an applied message moves ``ack_seq``, and ``top_seq`` only grows in between. Messages arrive more than 130 cycles apart, so a second one is never checked while the first waits. The pipeline model checks and applies messages this way.
-- The check stage also tests whether the acknowledgement is ahead of ``send_seq`` and whether it equals ``rewound_at``. The acknowledgement timeout does not fire while a message is checked or applied, so neither value moves in between, except that a start can take ``send_seq`` up to the acknowledgement, where moving it there changes nothing. The unit testbench compares both tests with the direct ones at every applied message.
+- A credit message is checked in the two cycles before it is applied. The first forms its distances from ``ack_seq`` and ``top_seq`` and its credit limit, and the second makes the window test. Only an applied message moves ``ack_seq``, and ``top_seq`` only grows in between. Messages arrive more than 130 cycles apart, so a second one is never checked while the first waits. The pipeline model checks messages one cycle before it applies them, so it does not cover the second cycle.
+- The first check cycle also tests whether the acknowledgement is ahead of ``send_seq`` and whether it equals ``rewound_at``. The acknowledgement timeout does not fire while a message is checked or applied, so neither value moves in between, except that one start can take ``send_seq`` up to the acknowledgement, where moving it there changes nothing. The unit testbench compares both tests with the direct ones at every applied message.
 - The conditions of a frame start that need arithmetic (state ``RUN``, link enabled, a frame waiting, credit room, no message or timeout applied) are registered from the cycle before. A start is never followed by a start, because a frame has at least two words. A cycle that applies a message or a timeout, or leaves ``RUN``, clears them for the next cycle, and only such a cycle or a start changes ``send_seq`` or the credit limit. A frame published in between only makes the start wait a cycle.
 - Stage A keeps the frame end as a flop (``a_busy``), set from the test ``word == P`` one word early, and decodes the next word's entry read a word early. ``P`` is read from the slot's fields once the frame has started, so a two-word frame still sees it in time.
 - The acknowledgement timeout fires without comparing ``ack_seq`` with ``top_seq``. The timer restarts whenever they meet, so an expired timer always has frames outstanding. The unit testbench asserts this in every cycle.
@@ -315,30 +315,30 @@ Each token carries its segment number in its top eight bits, so a token in the w
 
 The reset runs assert the engine-domain or the link-domain reset once in mid-traffic. The behavioral loop drops a segment that is open when the engine-domain reset comes, as the loop does. Every segment started before the reset, or within 300 link cycles after it ends, may then be cut. Such a segment may end with an abort frame, end at a new epoch, or send no frame at all, and the tokens it does send must still match. Every other segment must arrive whole.
 
-===================== ============================================================== ====================== ===================
-Run                   Settings                                                       Segments finished      Tokens a link cycle
-===================== ============================================================== ====================== ===================
-``basic``             four engines, 12 segments a slot                               288                    1.416
-``one-engine``        one engine, 40 segments a slot                                 240                    0.430
-``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                    0.981
-``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                    1.538
-``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                    1.213
-``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles 288                    0.149
-``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                    1.370
-``engine-rate``       every slot at full rate, 2,000-token segments                  96                     2.410
-``link-rate``         engines at 200 MHz, 2,016-token segments                       96                     2.601
-``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn        384                    2.427
-``sparse-256``        engines at 200 MHz, 256-token segments                         384                    2.457
-``sparse-168``        engines at 200 MHz, 168-token segments                         384                    2.395
-``sparse-engines``    engines near 90 MHz, 256- and 168-token segments in turn       384                    2.358
-``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          264, 12 aborted, 12 cut 1.251
-``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        259, 23 aborted, 6 cut 1.270
-``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            264, 24 cut            1.344
-``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          266, 22 cut            1.549
-``everything``        slow receiver, credit pauses, word errors, stalls              384                    0.538
-===================== ============================================================== ====================== ===================
+===================== ============================================================== ======================= ===================
+Run                   Settings                                                       Segments finished       Tokens a link cycle
+===================== ============================================================== ======================= ===================
+``basic``             four engines, 12 segments a slot                               288                     1.409
+``one-engine``        one engine, 40 segments a slot                                 240                     0.433
+``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                     0.941
+``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                     1.515
+``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                     1.218
+``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles 288                     0.146
+``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                     1.352
+``engine-rate``       every slot at full rate, 2,000-token segments                  96                      2.409
+``link-rate``         engines at 200 MHz, 2,016-token segments                       96                      2.601
+``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn        384                     2.427
+``sparse-256``        engines at 200 MHz, 256-token segments                         384                     2.456
+``sparse-168``        engines at 200 MHz, 168-token segments                         384                     2.384
+``sparse-engines``    engines near 90 MHz, 256- and 168-token segments in turn       384                     2.358
+``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          264, 14 aborted, 10 cut 1.252
+``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        257, 22 aborted, 9 cut  1.270
+``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            264, 24 cut             1.324
+``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          264, 24 cut             1.514
+``everything``        slow receiver, credit pauses, word errors, stalls              384                     0.509
+===================== ============================================================== ======================= ===================
 
-The figures are from 6ed4b35. The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.410 tokens a link cycle (361.5 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.601 tokens a cycle (390.2 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 364.1 (mixed), 368.5 (256 tokens) and 359.3 (168 tokens) million tokens a second, at 95%, 96% and 94% of the line. The rest of the line is lost to the replay window, as the credit budget below explains. With the engines near 90 MHz the mixed run carries 353.7 million, about what the engines make after the start and end marks. The script also checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (which reads an empty ring in its first 200 link cycles), and a last frame one payload word longer or shorter than its header says.
+The figures are from c316528, and 2829a70 gives the same rates to three digits. The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.409 tokens a link cycle (361.3 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.601 tokens a cycle (390.2 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 364.1 (mixed), 368.4 (256 tokens) and 357.6 (168 tokens) million tokens a second, at 95%, 96% and 94% of the line. The rest of the line is lost to the replay window, as the credit budget below explains. With the engines near 90 MHz the mixed run carries 353.7 million, about what the engines make after the start and end marks. The script also checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (which reads an empty ring in its first 200 link cycles), and a last frame one payload word longer or shorter than its header says.
 
 The ring testbench's frame check against the Python model fails for the same reason as the unit testbench's (236 of 311 frames in the basic run are short).
 
@@ -439,10 +439,10 @@ Port                Width      Direction Meaning
 Budgets
 ~~~~~~~
 
-Rate. Fourteen pairs at 600 Mb/s give 8.4 Gb/s, and 340 million tokens a second of 20 bits are 6.8 Gb/s (81%). A full frame carries 84 tokens in 32 words, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at 340 million. A last frame of ``n`` tokens has ``ceil(20 n / 56) + 2`` words. A 256-token segment (frames of 84, 84, 84 and 4 tokens) therefore takes 100 words, 2.56 tokens a word or 384 million tokens a second, and a 168-token segment (84, 84 and 0) takes 66 words, 2.545 tokens a word or 382 million. With whole last frames they took 128 and 96 words, which capped them at 300 and 262.5 million. The framer builds a full frame in 32 cycles (one to choose the ring, 28 reads, two for the last entry to arrive and one to publish), or 33 when the frame begins with a start entry, which matches the link. When the 28th token entry of a frame is short, which makes it the segment's last, the framer waits for its kind and then reads the end entry. That costs three cycles once in the segment.
+Rate. Fourteen pairs at 600 Mb/s give 8.4 Gb/s, and 340 million tokens a second of 20 bits are 6.8 Gb/s (81%). A full frame carries 84 tokens in 32 words, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at 340 million. A last frame of ``n`` tokens has ``ceil(20 n / 56) + 2`` words. A 256-token segment (frames of 84, 84, 84 and 4 tokens) therefore takes 100 words, 2.56 tokens a word or 384 million tokens a second, and a 168-token segment (84, 84 and 0) takes 66 words, 2.545 tokens a word or 382 million. With whole last frames they took 128 and 96 words, which capped them at 300 and 262.5 million. The framer builds a full frame in 32 cycles (one to choose the ring, 28 reads, two for the last entry to arrive and one to publish), or 33 when the frame begins with a start entry, which matches the link. When the 28th token entry of a frame is short, which makes it the segment's last, the framer waits for its kind and then reads the end entry. That costs four cycles once in the segment.
 
 Credit loop. From the end of a frame at the transmitter to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message itself (40 bits at 50 Mb/s, 0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 32 / 150 MHz = 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight. The receiver's 16 frames (16 x 32 / 150 MHz = 3.4 us of link time) and the 16 replay slots both cover this.
 
-Short frames count as whole frames against both windows, so the window limits the rate when frames are short. A replay slot is taken when the framer starts a build and freed by the acknowledgement. In the ring testbench a frame's acknowledgement comes with the second message after it arrives, because the frames that one acknowledgement releases are built and sent just after the next message has started. The slot is then held for about two message periods, 276 link cycles, and 16 slots allow one frame every 17 cycles. At 340 million tokens a second (2.27 tokens a cycle) the frames must carry 2.27 x 17 = 39 tokens on average over any 16 in a row. Segments of 256 and 168 tokens average 64 and 56 tokens a frame, which is enough on average, but 24 slots in step reach their segments' ends together. With plain round-robin the framer then built runs of 16 last frames of 4 tokens, waited for a free slot in 2,042 of 18,237 cycles, and the link carried 334.8 million tokens a second. The ring served last now keeps its turn while it is ready, so a ring's frames go out in a row and its last frames fall among full frames. The same run then carries 364.1 million (``runs/link-short-frames.md``). The windows themselves are the specification's and stay at 16 frames.
+Short frames count as whole frames against both windows, so the window limits the rate when frames are short. A replay slot is taken when the framer starts a build and freed once the acknowledgement has moved ``beat_seq`` past it. In the ring testbench a frame's acknowledgement comes with the second message after it arrives, because the frames that one acknowledgement releases are built and sent just after the next message has started. The slot is then held for about two message periods, 276 link cycles, and 16 slots allow one frame every 17 cycles. At 340 million tokens a second (2.27 tokens a cycle) the frames must carry 2.27 x 17 = 39 tokens on average over any 16 in a row. Segments of 256 and 168 tokens average 64 and 56 tokens a frame, which is enough on average, but 24 slots in step reach their segments' ends together. With plain round-robin the framer then built runs of 16 last frames of 4 tokens, waited for a free slot in 2,042 of 18,237 cycles, and the link carried 334.8 million tokens a second. The ring served last now keeps its turn while it is ready, so a ring's frames go out in a row and its last frames fall among full frames. The mixed run with 16 segments a slot then carries 364.1 million (``runs/link-short-frames.md``). The windows themselves are the specification's and stay at 16 frames.
 
 Skew. The receiver's deskew range is assumed to be plus or minus 500 ps per pair against the forwarded clock, 1,000 ps in all. The board is assumed to add up to 400 ps of pair-to-pair skew and the receiver's inputs 200 ps, which leaves 400 ps for the FPGA. Of this we give 300 ps to routing: the routed delay from the ECLKSYNCB output to each of the 16 output pads must lie within a 300 ps window. The remaining 100 ps covers the output buffers.
