@@ -84,6 +84,9 @@ module link_framer (
     logic [2:0]  slot;
     logic [6:0]  level_left;                // reads left before the ring's level
     logic [4:0]  limit_left;                // reads left before the frame's limit
+    logic        level_some;                // level_left is not zero
+    logic        limit_some;                // limit_left is not zero
+    logic        raise;                     // a start or short token entry raises the limit next cycle
     logic        q_valid;
     logic        r_valid;
     // The block RAM output arrives late in the cycle, so each engine's entry
@@ -111,11 +114,27 @@ module link_framer (
     // for it to settle before PUBLISH.
     wire [55:0] ring_context   = context_memory[ring];
     logic [55:0] context_seen;
-    wire [47:0] frame_identity = started ? start_identity : context_seen[55:8];
+    // A start entry's identity is kept a cycle after the entry, through a
+    // register that loads every cycle, so that the entry's kind does not
+    // drive a 48-bit enable; until then the register itself is used.
+    logic [47:0] entry_identity;            // the last entry's bits 47:0
+    logic        start_taken;               // the last entry was taken as a start
+    logic        next_taken;                // the last entry was taken as the next start
+
+    wire [47:0] start_value    = start_taken ? entry_identity : start_identity;
+    wire [47:0] next_value     = next_taken ? entry_identity : next_identity;
+    wire [47:0] frame_identity = started ? start_value : context_seen[55:8];
     wire [7:0]  frame_index    = started ? 8'd0 : context_seen[7:0];
 
-    always_ff @(posedge link_clock)
+    // The next frame index is formed beside the context register, so the
+    // context write needs no adder.
+    logic [7:0] index_after;
+    wire  [7:0] frame_index_next = started ? 8'd1 : index_after;
+
+    always_ff @(posedge link_clock) begin
         context_seen <= ring_context;
+        index_after  <= ring_context[7:0] + 8'd1;
+    end
 
     // SELECTION
     // The framer never fills the slot that the sender is reading, because
@@ -123,11 +142,23 @@ module link_framer (
     // the second copy is still going out. The free-slot test is registered.
     // It counts a frame published in the same cycle, and the sender can
     // never start on the slot that the framer fills next, so it never lags.
-    // The window runs from beat_seq, which is never ahead of ack_seq.
-    wire [7:0]  built       = build_seq - beat_seq;
-    wire [3:0]  next_slot   = build_seq[3:0] + 4'd1;
-    wire        room_now    = built < REPLAY_SLOTS && !(sending && sending_slot == build_seq[3:0]);
-    wire        room_after  = built < REPLAY_SLOTS - 8'd1 && !(sending && sending_slot == next_slot);
+    // The window runs from beat_seq, which is never ahead of ack_seq. It
+    // holds 0 to 16 frames, so it is full exactly when the low halves of
+    // build_seq and beat_seq agree and the high halves do not, which needs
+    // no subtraction.
+    // build_after is the framer's own copy of build_seq + 1.
+    logic [7:0] build_after;
+
+    always_ff @(posedge link_clock or posedge link_reset)
+        if (link_reset)
+            build_after <= 8'd1;
+        else if (publish)
+            build_after <= build_after + 8'd1;
+
+    wire        full_now    = build_seq[3:0] == beat_seq[3:0] && build_seq[7:4] != beat_seq[7:4];
+    wire        full_after  = build_after[3:0] == beat_seq[3:0] && build_after[7:4] != beat_seq[7:4];
+    wire        room_now    = !full_now && !(sending && sending_slot == build_seq[3:0]);
+    wire        room_after  = !full_after && !(sending && sending_slot == build_after[3:0]);
 
     // The last ring served keeps its turn while it is ready. Rings in step
     // otherwise reach their short last frames together, and a run of short
@@ -217,9 +248,32 @@ module link_framer (
     // ring_level. The kind of an entry is known two cycles after its read,
     // so the entry after a segment's end entry is read when the ring holds
     // it; it is the next segment's start entry and goes to the context.
-    wire [1:0] r_kind  = r_data[71:70];
-    wire       stopped = end_seen || stray_end || abandoned || (r_valid && r_kind == ENTRY_END);
-    wire       more    = limit_left != '0 && level_left != '0 && !stopped;
+    // The entry's kind is decoded in each engine's register and then
+    // chosen through the one-hot engine, which takes two LUT levels where
+    // a choice of the entry followed by a decode takes three.
+    logic [3:0] engine_bit;
+    logic [3:0] start_at;
+    logic [3:0] end_at;
+    logic [3:0] tokens_at;                  // a token entry with tokens
+    logic [3:0] short_at;                   // a token entry with one or two tokens
+
+    always_comb begin
+        for (int e = 0; e < 4; e++) begin
+            start_at[e]  = engine_bit[e] && r_entries[e][71:70] == ENTRY_START;
+            end_at[e]    = engine_bit[e] && r_entries[e][71:70] == ENTRY_END;
+            tokens_at[e] = engine_bit[e] && r_entries[e][71:70] == ENTRY_TOKENS && r_entries[e][69:68] != 2'd0;
+            short_at[e]  = engine_bit[e] && r_entries[e][71:70] == ENTRY_TOKENS && r_entries[e][69:68] != 2'd0
+                           && r_entries[e][69:68] != 2'd3;
+        end
+    end
+
+    (* keep *) wire r_start  = start_at != '0;
+    (* keep *) wire r_end    = end_at != '0;
+    (* keep *) wire r_tokens = tokens_at != '0;
+    (* keep *) wire r_short  = short_at != '0;
+
+    wire       stopped = end_seen || stray_end || abandoned || (r_valid && r_end);
+    wire       more    = limit_some && level_some && !stopped;
     wire       issue   = state == BUILD && more;
 
     always_comb begin
@@ -237,11 +291,11 @@ module link_framer (
     wire [59:0] token_mask  = token_count == 2'd1 ? 60'h00000_00000_FFFFF
                             : token_count == 2'd2 ? 60'h00000_FFFFF_FFFFF : {60{1'b1}};
     wire        accepting   = !abandoned && !end_seen && !stray_end;
-    wire        take_start  = r_valid && accepting && r_kind == ENTRY_START && entries == '0;
-    wire        take_tokens = r_valid && accepting && r_kind == ENTRY_TOKENS && open_local && token_count != 2'd0;
-    wire        take_end    = r_valid && accepting && r_kind == ENTRY_END;
-    wire        short_entry = take_tokens && token_count != 2'd3;
-    wire        take_next   = r_valid && !abandoned && end_seen && r_kind == ENTRY_START;
+    wire        take_start  = r_valid && accepting && r_start && entries == '0;
+    wire        take_tokens = r_valid && accepting && r_tokens && open_local;
+    wire        take_end    = r_valid && accepting && r_end;
+    wire        short_entry = r_valid && accepting && r_short && open_local;
+    wire        take_next   = r_valid && !abandoned && end_seen && r_start;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
@@ -300,9 +354,9 @@ module link_framer (
     always_ff @(posedge link_clock) begin
         if (state == PUBLISH && !abandoned) begin
             if (end_seen && next_valid)
-                context_memory[ring] <= {next_identity, 8'd0};
+                context_memory[ring] <= {next_value, 8'd0};
             else if (!end_seen && open_local)
-                context_memory[ring] <= {frame_identity, frame_valid ? frame_index + 8'd1 : frame_index};
+                context_memory[ring] <= {frame_identity, frame_valid ? frame_index_next : frame_index};
         end
     end
 
@@ -317,15 +371,22 @@ module link_framer (
             build_first    <= 1'b0;
             ring           <= '0;
             engine         <= '0;
+            engine_bit     <= '0;
             slot           <= '0;
             level_left     <= '0;
             limit_left     <= '0;
+            level_some     <= 1'b0;
+            limit_some     <= 1'b0;
+            raise          <= 1'b0;
             q_valid        <= 1'b0;
             r_valid        <= 1'b0;
             r_entries      <= '0;
             open_local     <= 1'b0;
             started        <= 1'b0;
             start_identity <= '0;
+            entry_identity <= '0;
+            start_taken    <= 1'b0;
+            next_taken     <= 1'b0;
             entries        <= '0;
             count          <= '0;
             has_tokens     <= 1'b0;
@@ -342,6 +403,14 @@ module link_framer (
             r_valid       <= q_valid;
             r_entries     <= read_data;
 
+            entry_identity <= r_data[47:0];
+            start_taken    <= take_start;
+            next_taken     <= take_next;
+            if (start_taken)
+                start_identity <= entry_identity;
+            if (next_taken)
+                next_identity <= entry_identity;
+
             case (state)
                 // The ring's open bit is read through the one-hot ring in the
                 // cycle after SELECT, and a start entry raises the read limit
@@ -357,9 +426,13 @@ module link_framer (
                         state          <= BUILD;
                         ring           <= pick;
                         engine         <= engine_of(pick);
+                        engine_bit     <= 4'b0001 << engine_of(pick);
                         slot           <= slot_of(pick);
                         level_left     <= pick_level;
                         limit_left     <= ENTRY_LIMIT;
+                        level_some     <= pick_level != '0;
+                        limit_some     <= 1'b1;
+                        raise          <= 1'b0;
                         open_local     <= 1'b0;
                         build_first    <= 1'b1;
                         later_rings    <= ~(pick_onehot - 24'd1);
@@ -381,19 +454,20 @@ module link_framer (
                     build_first <= 1'b0;
                     if (build_first)
                         open_local <= (open & ring_bit) != '0;
-                    if (issue)
+                    // The counters keep their nonzero tests as flops, set from
+                    // a compare with one that runs beside the read decision.
+                    if (issue) begin
                         level_left <= level_left - 7'd1;
+                        level_some <= level_left != 7'd1;
+                    end
                     if ((flushing_rings & ring_bit) != '0)
                         abandoned <= 1'b1;
 
-                    if (take_next) begin
-                        next_valid    <= 1'b1;
-                        next_identity <= r_data[47:0];
-                    end
+                    if (take_next)
+                        next_valid <= 1'b1;
                     if (take_start) begin
-                        open_local     <= 1'b1;
-                        started        <= 1'b1;
-                        start_identity <= r_data[47:0];
+                        open_local <= 1'b1;
+                        started    <= 1'b1;
                     end
                     if (take_tokens) begin
                         entries    <= entries + 5'd1;
@@ -402,12 +476,18 @@ module link_framer (
                     end
                     // A short token entry is the segment's last, so its end
                     // entry is read into the same frame, which keeps every
-                    // data frame at 84 tokens. The build waits a cycle for
-                    // the raised limit when the short entry was the last read.
-                    if ((short_entry || take_start) && !issue)
+                    // data frame at 84 tokens. The limit is raised a cycle
+                    // after the entry, from a flop, so the entry's kind
+                    // drives no enable here, and the build waits for it when
+                    // the short entry was the last read.
+                    raise <= short_entry || take_start;
+                    if (raise && !issue) begin
                         limit_left <= limit_left + 5'd1;
-                    else if (issue && !short_entry && !take_start)
+                        limit_some <= 1'b1;
+                    end else if (issue && !raise) begin
                         limit_left <= limit_left - 5'd1;
+                        limit_some <= limit_left != 5'd1;
+                    end
                     if (take_end) begin
                         end_seen  <= open_local;
                         stray_end <= !open_local;
@@ -415,7 +495,7 @@ module link_framer (
                         error     <= r_data[5:2];
                     end
 
-                    if (!more && !q_valid && !short_entry)
+                    if (!more && !q_valid && !short_entry && !raise)
                         state <= PUBLISH;
                 end
 
