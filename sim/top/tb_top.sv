@@ -481,9 +481,19 @@ module tb_top;
 
         // The bridge reset is a 16-cycle pulse that clears CONTROL itself. A
         // read is queued while it lasts, so the card finds a word waiting in
-        // the first cycle after the reset.
+        // the first cycle after the reset. The read waits for the reset to
+        // begin, because the CONTROL write can take longer than a fixed count
+        // of cycles to work through the port, and a read header taken before
+        // the reset is lost with it.
         if (bit_index == 0) begin
+`ifndef NETLIST
+            for (int c = 0; c < 1000 && !dut.bridge_reset; c++)
+                @(posedge bridge_clk);
+            if (!dut.bridge_reset)
+                fail("no bridge reset 1,000 cycles after the CONTROL write");
+`else
             repeat (6) @(posedge bridge_clk);
+`endif
             host.forget_replies();
             read_register(IDENT, value);
             if (value != 32'h534E_4144)
