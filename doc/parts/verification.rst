@@ -53,60 +53,60 @@ Tests
 
 A test is chosen with ``+test=NAME``. ``+select=CASE,CASE`` limits a case list and ``+cases=DIR`` points at another case folder.
 
-================== ========================================================================================
-Test               What it checks
-================== ========================================================================================
-``smoke``          two small images end to end, also on the netlist
-``cases``          every codestream of ``tests/cases/cases.list`` in order, bit for bit, with host stalls,
-                   then every status log entry; this holds each worst-case case and each corrupted case
-                   followed by its good image; at the end ``SEGMENT_ERRORS`` against the model's segments
-                   with result 1 or 2, the image, word, time-out, refusal and reply counters, the three
-                   link counters (below), ``NEXT_IMAGE``, ``FREE_SPACE`` (the whole 32 MiB), ``CONTROL``,
-                   ``PORT_STATUS`` (only bit 0) and ``VERSION`` bits 23:16
-``cases_good``     the good cases only
-``cases_corrupted`` the corrupted cases and their followers only
-``slots_busy``     the 24-segment, segment-alignment, back-to-back and dense-split cases twice, with the
-                   receiver freeing a frame only every 400 ns on average, so every ring and slot meets
-                   back-pressure; the engines' busy flags must show all 24 slots busy at once
-``link_errors``    12 frames with a flipped bit while credits flow; dropped credit messages; credits
-                   stopped for 15 us, which must cause a retrain; then ``TOKENS_SENT`` equal to the tokens
-                   received, ``FRAMES_RESENT`` to the frames that the receiver dropped or took as copies,
-                   and ``RETRAINS`` to its sync words less the first; a link reset alone in mid-traffic,
-                   after which the next images must decode exactly and the receiver must adopt a new epoch
-``host_protocol``  register write and reads between image packets; a host that stops inside a packet (the
-                   packet times out after 1 ms, the log shows aborted with the time-out bit, the next image
-                   decodes); a host that stops between packets and starts the next image; an abort behind
-                   the last data packet (no effect); an abort inside an image; two stray words
-                   (``BAD_WORDS`` reads 2); a protected write without the key (``PORT_STATUS`` bit 3,
-                   ``PROTECTED_REFUSED`` reads 1, ``CONTROL`` unchanged); ``PACKET_TIMEOUTS`` 1,
-                   ``IMAGES_ABORTED`` 3 and ``IMAGES_STARTED``
-``ring_full``      link disabled, images sent until one is refused (the record table holds 64); register
-                   reads and an abort still get through; after the link is enabled every kept image decodes
-``resets``         engine reset in mid-burst and during a table load; images stored while the engine domain
-                   is in reset, so a segment is assigned as soon as the scheduler may; SDRAM, link and bridge
-                   resets alone in mid-traffic; a register read queued during the bridge reset, so a word
-                   waits in the first cycle after it; each followed by images that must decode exactly and
-                   show done in the log before the next round, with the cycles from each reset's end to its
-                   first transfer printed
+==================== ========================================================================================
+Test                 What it checks
+==================== ========================================================================================
+``smoke``            two small images end to end, also on the netlist
+``cases``            every codestream of ``tests/cases/cases.list`` in order, bit for bit, with host stalls,
+                     then every status log entry; this holds each worst-case case and each corrupted case
+                     followed by its good image; at the end ``SEGMENT_ERRORS`` against the model's segments
+                     with result 1 or 2, the image, word, time-out, refusal and reply counters, the three
+                     link counters (below), ``NEXT_IMAGE``, ``FREE_SPACE`` (the whole 32 MiB), ``CONTROL``,
+                     ``PORT_STATUS`` (only bit 0) and ``VERSION`` bits 23:16
+``cases_good``       the good cases only
+``cases_corrupted``  the corrupted cases and their followers only
+``slots_busy``       the 24-segment, segment-alignment, back-to-back and dense-split cases twice, with the
+                     receiver freeing a frame only every 400 ns on average, so every ring and slot meets
+                     back-pressure; the engines' busy flags must show all 24 slots busy at once
+``link_errors``      12 frames with a flipped bit while credits flow; dropped credit messages; credits
+                     stopped for 15 us, which must cause a retrain; then ``TOKENS_SENT`` equal to the tokens
+                     received, ``FRAMES_RESENT`` to the frames that the receiver dropped or took as copies,
+                     and ``RETRAINS`` to its sync words less the first; a link reset alone in mid-traffic,
+                     after which the next images must decode exactly and the receiver must adopt a new epoch
+``host_protocol``    register write and reads between image packets; a host that stops inside a packet (the
+                     packet times out after 1 ms, the log shows aborted with the time-out bit, the next image
+                     decodes); a host that stops between packets and starts the next image; an abort behind
+                     the last data packet (no effect); an abort inside an image; two stray words
+                     (``BAD_WORDS`` reads 2); a protected write without the key (``PORT_STATUS`` bit 3,
+                     ``PROTECTED_REFUSED`` reads 1, ``CONTROL`` unchanged); ``PACKET_TIMEOUTS`` 1,
+                     ``IMAGES_ABORTED`` 3 and ``IMAGES_STARTED``
+``ring_full``        link disabled, images sent until one is refused (the record table holds 64); register
+                     reads and an abort still get through; after the link is enabled every kept image decodes
+``resets``           engine reset in mid-burst and during a table load; images stored while the engine domain
+                     is in reset, so a segment is assigned as soon as the scheduler may; SDRAM, link and bridge
+                     resets alone in mid-traffic; a register read queued during the bridge reset, so a word
+                     waits in the first cycle after it; each followed by images that must decode exactly and
+                     show done in the log before the next round, with the cycles from each reset's end to its
+                     first transfer printed
 ``sdram_reset_long`` one round of ``resets`` with the SDRAM-domain reset held for 1 ms through ``CONTROL``,
-                   ten times the part's ``tRAS`` maximum; a row must be open when the reset comes, no bank
-                   may stay open for more than 100 us at any time (checked every SDRAM cycle, beside the
-                   model's check at PRECHARGE), and the later images must decode exactly
-``retire_window``  for the link, engine and SDRAM domains in turn: the receiver holds its acknowledgements
-                   while five ``value_extremes`` images and ``single_symbol`` decode, which is 18 frames
-                   against a credit window of 16, so some images are whole at the receiver and at least
-                   one is not; every image must show opened, not done, with all 24 slots idle; then the
-                   domain is reset, the hold ends, and each of the six must show aborted (state 6, or done
-                   with bit 14); ``groups_24`` and ``basic`` then decode exactly
-``flash``          erase and program in the golden region refused (``FLASH_COMMAND`` bit 1, ``PORT_STATUS``
-                   bit 4, ``FLASH_REFUSED``) with nothing reaching the flash; erase, program and read back in
-                   the upgrade slot; a golden-region read
-``rate``           full-length runs of the rate cases in full 256-word packets without host stalls; output rate
-                   from the receiver's tokens between the first and the last (``+min_tokens=340``); input rate
-                   of every codestream after the first, from the time the host's words of that codestream took,
-                   so that the card decodes the one before meanwhile (``+min_bytes=90``, ``+copies=N`` sends
-                   the list N times)
-================== ========================================================================================
+                     ten times the part's ``tRAS`` maximum; a row must be open when the reset comes, no bank
+                     may stay open for more than 100 us at any time (checked every SDRAM cycle, beside the
+                     model's check at PRECHARGE), and the later images must decode exactly
+``retire_window``    for the link, engine and SDRAM domains in turn: the receiver holds its acknowledgements
+                     while five ``value_extremes`` images and ``single_symbol`` decode, which is 18 frames
+                     against a credit window of 16, so some images are whole at the receiver and at least
+                     one is not; every image must show opened, not done, with all 24 slots idle; then the
+                     domain is reset, the hold ends, and each of the six must show aborted (state 6, or done
+                     with bit 14); ``groups_24`` and ``basic`` then decode exactly
+``flash``            erase and program in the golden region refused (``FLASH_COMMAND`` bit 1, ``PORT_STATUS``
+                     bit 4, ``FLASH_REFUSED``) with nothing reaching the flash; erase, program and read back in
+                     the upgrade slot; a golden-region read
+``rate``             full-length runs of the rate cases in full 256-word packets without host stalls; output rate
+                     from the receiver's tokens between the first and the last (``+min_tokens=340``); input rate
+                     of every codestream after the first, from the time the host's words of that codestream took,
+                     so that the card decodes the one before meanwhile (``+min_bytes=90``, ``+copies=N`` sends
+                     the list N times)
+==================== ========================================================================================
 
 Make targets
 ~~~~~~~~~~~~
@@ -166,24 +166,13 @@ With ``+plant`` the testbench changes the first expected token of the first imag
 
 The checks of the status log, the counters and the retire window were each seen to fail on a bad input, given with ``+fault=NAME``:
 
-==================================================== ===========================================================================
-Run                                                  First failure
-==================================================== ===========================================================================
-``smoke +fault=unreceived`` (the testbench loses     ``single_symbol/0: log shows done with mask 0000 while 1 of 2 segments
-the first segment that the receiver finishes)        are not whole at the receiver``
-``cases +select=end_state,basic                      ``SEGMENT_ERRORS reads 2, expected 3``
-+fault=segment_errors`` (one more expected)
-``cases +select=end_state,basic +fault=register``    ``TOKENS_SENT reads 4797, expected 4798``
-(one more token expected)
-``retire_window +fault=no_hold`` (acknowledgements   ``value_extremes/0 in the window of the link reset: log state 4 with its
-flow)                                                acknowledgements held``
-``retire_window +fault=no_reset`` (no reset in the   ``value_extremes/0 in the window of the link reset: log state 4 mask 0000,
-window)                                              aborted expected``
-``sdram_reset_long +fault=idle_reset`` (the reset    ``no SDRAM row was open when the 1 ms reset came``
-comes after the images have finished)
-the 1 ms round on 8820d87, before the SDRAM          ``bank 0 row open for over 100000000`` and the model's ``tRAS maximum
-controller bounded its reset                         exceeded``
-==================================================== ===========================================================================
+- ``smoke +fault=unreceived`` loses the first segment that the receiver finishes and reports ``single_symbol/0: log shows done with mask 0000 while 1 of 2 segments are not whole at the receiver``.
+- ``cases +select=end_state,basic +fault=segment_errors`` expects one more segment error and reports ``SEGMENT_ERRORS reads 2, expected 3``.
+- ``cases +select=end_state,basic +fault=register`` expects one more token and reports ``TOKENS_SENT reads 4797, expected 4798``.
+- ``retire_window +fault=no_hold`` lets the acknowledgements flow and reports ``value_extremes/0 in the window of the link reset: log state 4 with its acknowledgements held``.
+- ``retire_window +fault=no_reset`` leaves out the reset and reports ``value_extremes/0 in the window of the link reset: log state 4 mask 0000, aborted expected``.
+- ``sdram_reset_long +fault=idle_reset`` resets only after the images have finished and reports ``no SDRAM row was open when the 1 ms reset came``.
+- The 1 ms round on 8820d87, before the SDRAM controller parked the part in its reset, reported ``bank 0 row open for over 100000000`` and the model's ``tRAS maximum exceeded``.
 
 ``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. A test listed in ``sim/top/known_failures.txt`` with its reason must fail, and the run fails when a listed test passes, so the list is kept exact. Each run uses ``+verilator+seed+7``.
 
@@ -318,7 +307,7 @@ Findings and limits
 Status
 ~~~~~~
 
-At e54f14b all eight short tests pass. The rate runs at d1c8a56 give 355.4, 353.5 and 352.8 million tokens a second on ``rate_even``, ``rate_skewed`` and ``rate_lz77``, and take every codestream after the first at 165.4 MB/s (``rate_dense``, three times) and at 135.7 MB/s or more (``rate_alternating``) while decoding, with every token matching. Line coverage is 96.2% at c02ab28 (3,629 of 3,772 Verilator points in ``rtl/``), the four-state run passes there, and the smoke test passes on the synthesized netlist. The top-level run records hold the figures and the faults that the runs found on the way.
+At 4efd8ae all ten short top-level tests pass with seed 7, in 139 s with three at a time (``runs/sim-top-retire-4efd8ae.md``). The retire window shows five of six images whole at the receiver before each reset, and ``cases`` reads 19 segment errors, as the model gives. The rate runs at d1c8a56 give 355.4, 353.5 and 352.8 million tokens a second on ``rate_even``, ``rate_skewed`` and ``rate_lz77``, and take every codestream after the first at 165.4 MB/s (``rate_dense``, three times) and at 135.7 MB/s or more (``rate_alternating``) while decoding, with every token matching. Line coverage is 96.2% at c02ab28 (3,629 of 3,772 Verilator points in ``rtl/``), the four-state run passes there, and the smoke test passes on the synthesized netlist. The top-level run records hold the figures and the faults that the runs found on the way.
 
 Model self-tests
 ~~~~~~~~~~~~~~~~

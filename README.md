@@ -70,12 +70,11 @@ Each figure names its run record in `runs/` and the commit that made it.
 - The engine and link clocks miss on the whole design. Without a floorplan they reached 64.6 and 87.4 MHz (0fe62b0); with the engines' registered boundary ports and a region for the link and its rings beside bank 6 they reached 88.7 and 105.2 MHz (71c30e9), against 90 and 150. Each unit alone closes a third above its clock, and most of each failing path is routing. Regions for every unit did not get through the static placer's legalizer in 37 minutes, so the engines are still spread over the die. The remaining link path runs inside the sender, spread over 24 rows of its region.
 - The link alone misses its 200 MHz out-of-context target (166 to 172 MHz), on the replay and ring block RAM outputs (4.26 ns clock to output, unregistered) and the framer's entry handling. It meets 150 MHz alone.
 - The SDRAM clock is not closed reliably. It passed at 0fe62b0 (0.08 ns of slack) and with the floorplan at 71c30e9 (112.0 MHz), and missed at 0a4afe6 (84.9 MHz) on its reset net, which ran 11.1 ns to the fetch FIFO write sides (`runs/pnr-0a4afe6.md`). fb09b98 gives that reset per-unit copies; its route did not converge in the time available.
-- An image is reported done when its segments end in the engines, while its last frames can still sit in a ring or the replay buffer. A link or engine reset in that window loses them with the image already reported good (review row 20).
 - A segment's last frame is sent whole, so very sparse planes (256 all-zero blocks) limit the link to about 300 million tokens a second (review row 21).
-- Two short top-level tests are listed as known failures since the builder's rework made tokens leave earlier (`sim/top/known_failures.txt`): in `link_errors` the link reset now cuts a frame, which the receiver model reports, and in `resets` the read meant for the first cycle after the bridge reset is split by the reset. Both pass at 144ad5b and are races of the test's timing with traffic, not seen to involve the control unit.
 - A builder job takes up to 41.7 us (33.6 us on a sparse 36-cluster section), so a sparse image needs about 17,200 tokens with 256-token segments to keep the engines at 340 million tokens a second (review row 22). The latency of the job's first section read is not hidden, and an engine that has run out of work is loaded with a small image even when the image's last segments go to other engines.
 - nextpnr reports hold only when violated; the records give the shortest routed path beside the verdict. nextpnr models the edge-clock tree and the global clock networks with zero delay, so the pair-skew check confirms structure only. Pad timing of the SDRAM, bridge and flash is outside nextpnr's analysis; their budgets in the specification take the I/O cell delays from the Trellis database and assume the figures of the external parts, the board, the clock networks and the DELAYG taps.
 - The bridge input delay of 79 taps is derived from a budget whose global clock network delay (0.5 to 1.0 ns) and tap delay (20 to 30 ps) are assumed; it leaves 0.5 ns of setup and hold slack and has not been measured on a board. The SDRAM read capture keeps 1.38 ns of setup slack at 270 degrees (0.78 ns at CL 2).
+- The short top-level tests run with seed 7 only. The retire-window test holds acknowledgements by repeating the receiver's last credit message, and does not reach an image whose last beat is in the acknowledged-segment FIFO when a link reset flushes it (`runs/sim-top-retire-4efd8ae.md`).
 - The Murphi pipeline model runs with four-word frames in `make model`; the six-word version took 6 min 19 s, over the five-minute limit.
 - The netlist smoke test passed (3,103 tokens), but on a netlist synthesized from the working tree after abfc3ff, not from a clean commit; it is not in CI. The four-state run's earlier unknowns came from the SDRAM clock enable (fixed in c2fdaeb) and the testbench's own reset at time zero.
 - Coverage counts Verilator's line points per block, which is coarser than true lines.
@@ -84,7 +83,6 @@ Each figure names its run record in `runs/` and the commit that made it.
 - The case manifest was committed after the top-level pad ring (4baea85), though before any decoder unit's RTL.
 - CI aims at twenty minutes and took 20 min (3d3748f) and 22 min 39 s (728ef80) on a machine shared with place-and-route runs; the planted faults take about 6 minutes of it.
 - Seeds 2 to 4 were routed only at f93f014: none closed, and seed 3 did not route in 70 minutes. `router2` did not converge at fb09b98 (29 overused wires after 40 minutes), so it is near its limit at this fill with the static placement.
-- The control unit has no error-counter port, so the `SEGMENT_ERRORS` register always reads 0.
 - Yosys warns 16 times about missing asynchronous load values, all in the engines' `output_rings` (block-local variables of two blocks, four engines); the host and SDRAM units have none since 47376b4 (`runs/synth-47376b4.md`).
 - The ring holds at most 64 images, and images past that are refused.
 - Logic of the SDRAM unit, parser and scheduler is above the plan's estimate (7,493 LUT sites against 4,000); the whole design is about 41,000 LUT sites against the plan's 47,000.
