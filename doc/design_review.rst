@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reading, against the requirements only, before any RTL was written (rows 1 to 17). The revised plan, with the changes those rows forced, was then reviewed the same way by a reviewer who had no part in it (rows 18 to 25). Each row is a case that broke the plan, with the fix taken and the test or run that covers it. A fix marked open is listed in the known issues. The top-level tests named here all pass on the tree of e33c5f0 (``make sim-short``), and the rate figures come from the run record of d1c8a56.
+The plan was reviewed twice by reading, against the requirements only, before any RTL was written (rows 1 to 17). The revised plan, with the changes those rows forced, was then reviewed the same way by a reviewer who had no part in it (rows 18 to 25). Two later changes, frames of the length that their tokens need and an image reported done only after the link's acknowledgement, were reviewed the same way by a reviewer who had no part in them, against the requirements and the changed specification (rows 26 to 33). Each row is a case that broke the plan, with the fix taken and the test or run that covers it. A fix marked open is listed in the known issues. The top-level tests named here all pass on the tree of e33c5f0 (``make sim-short``), and the rate figures come from the run record of d1c8a56.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,43 @@ The plan was reviewed twice by reading, against the requirements only, before an
      - low
      - None needed. The controller takes no new burst while a refresh is due, so the burst granted ahead waits behind the refresh, and the worst gap is 1,538 cycles against 1,562.
      - SDRAM unit test ``refresh`` (longest gap seen 1,536 cycles), with a planted 1,550-cycle refresh period that the model catches
+   * - 26
+     - The finish rule counts acknowledgement beats against the segment count with "equals". Stale beats of an image cut by a reset reach an image that reuses its link number, its count passes its segment count, and it never retires, so intake stops.
+     - high
+     - The count is compared with ``>=``, so a stray beat can finish an image early but never hold it.
+     - Control testbench: stray beats past the segment count (``make -C sim/control test``)
+   * - 27
+     - A link reset touches images 5 to 12, which retire without their beats while image 5's last frames wait in a ring. One malformed image and seven more bring the 4-bit link number back to 5 without any acknowledgement, and image 5's late beats retire the new image early.
+     - medium
+     - A link image number is handed out when an image passes its checks, so a malformed image takes none. A reuse then needs an image retired on all its own beats while a stale frame still waits, which is listed as a residual weakness.
+     - Control testbench: malformed images between good ones keep the numbers consecutive; known issues
+   * - 28
+     - The new finish rule drops the clause that no bank holds or is loading the image's tables. An image retires while a second load for it runs, its tag is reused, and the next image decodes with the old tables.
+     - medium
+     - None needed in the RTL, which keeps the bank clause in the finish test; the specification now states it.
+     - Control testbench: no table write to a bank while a slot of that engine holds a segment of it
+   * - 29
+     - The receiver takes the frame length from the header's token count before any check. A bit error that makes 84 into 85 gives a 33-word frame, and one that makes 4 into 20 is caught only by the CRC's chance.
+     - medium
+     - A header whose kind and count disagree (data frames 84, last frames 0 to 83, abort frames 0) makes a bad frame, and the word after the tail must not carry the body code, so a length error on the data pairs is caught by the framing pair and the reverse.
+     - Receiver model and link self-test with a last frame one word long and one word short (``make -C sim selftest``); ``model/tests/test_link.py``
+   * - 30
+     - With the link disabled, a full output ring gives its slot no turns, so the drain of an SDRAM-domain reset never ends and every image is refused until the link is enabled again.
+     - medium
+     - Open: the drain completes once the host enables the link. Flushing the output rings on an SDRAM abort would remove the case.
+     - Known issues
+   * - 31
+     - An image touched by a link reset is retired with the done event and bit 14, so the host log shows it done and the decoded-image counter counts it. Images still parsing at the reset are touched although they sent nothing.
+     - low
+     - A touched image is retired with the aborted event, and only images with a segment handed out are touched.
+     - Control testbench link reset checks; top-level test ``retire_window``
+   * - 32
+     - Frames can now follow each other every two words, a rate the receiver requirements did not state.
+     - low
+     - The interface specification states that the receiver takes a new frame every second word.
+     - Receiver model; top-level tests with sparse planes
+   * - 33
+     - Any 16 frames in a row must carry 39.1 tokens on average for 340 M tokens/s, because a receiver buffer is held for about 276 link cycles. An all-zero image 8 pixels tall has 16-token segments and reaches about 139 M tokens/s.
+     - low
+     - None. The budget is stated in the overview, and narrow images are listed in the known issues.
+     - Ring and link testbench rates of 256- and 168-token segments; known issues

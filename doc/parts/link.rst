@@ -78,6 +78,8 @@ The receiver learns a frame's length from its header alone and checks it against
 
 A damaged token count can make the receiver end a frame early or late, but either way the frame fails its CRC or its framing check, and the receiver finds the next frame at its header code.
 
+Frames can follow each other every second word (abort frames and empty last frames are 2 words long), so the receiver must check a CRC, place a segment and take a buffer at that rate.
+
 CRC
 ~~~
 
