@@ -207,6 +207,9 @@ module host_registers #(
 
     // SWEEP
     // When the SDRAM side goes down, every open image is lost with the ring.
+    // Image starts wait for the whole sweep, and PORT_STATUS bit 0 and
+    // FREE_SPACE bit 30 show memory_ok rather than memory_ready, so a host
+    // never sees the port ready while it would refuse a start.
     logic       memory_ready_before;
     logic       sweep_active;
     logic [7:0] sweep_index;
@@ -427,7 +430,7 @@ module host_registers #(
     end
 
     // REGISTER READS
-    wire [31:0] free_space = {ring_status[31:26] != starts_sent || starts_rebasing, !memory_ready, 4'd0,
+    wire [31:0] free_space = {ring_status[31:26] != starts_sent || starts_rebasing, !memory_ok, 4'd0,
                               ring_status[25:0]};
 
     assign register_ready = register_valid && (!access_log || register_write || take_read);
@@ -450,7 +453,7 @@ module host_registers #(
             12'h002: read_value = {23'd0, link_enable, 4'd0, reset_levels, 1'b0};
             12'h004: read_value = {image_number, 7'd0, flash_timed_out, flash_busy, reply_dropped_seen,
                                    timeout_seen, flash_refused, protected_refused, key_armed,
-                                   image_active, memory_ready};
+                                   image_active, memory_ok};
             12'h005: read_value = {16'd0, next_number};
             12'h006: read_value = free_space;
             12'h010: read_value = counters[0];
