@@ -152,7 +152,7 @@ Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain rese
 ===== ===================================================================
 Bit   Meaning
 ===== ===================================================================
-0     SDRAM side ready (ring initialized and abort handshake done)
+0     SDRAM side ready (ring initialized, abort handshake done and log sweep ended)
 1     an image is being received
 2     key armed
 3     a protected write was refused
@@ -253,9 +253,13 @@ A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which driv
 SDRAM-domain reset
 ~~~~~~~~~~~~~~~~~~
 
-``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The host may keep it set for any time. The SDRAM unit parks the part within 13 sdram cycles of the reset (every bank closed, then clock enable low), so a long reset does not keep a row open past the part's ``tRAS`` maximum. The part is not refreshed while parked and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. It rises again after the bit is cleared, once the part is initialized again (about 0.7 us) and control has acknowledged the memory abort.
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The host may keep it set for any time. The SDRAM unit parks the part within 13 sdram cycles of the reset (every bank closed, then clock enable low), so a long reset does not keep a row open past the part's ``tRAS`` maximum. The part is not refreshed while parked and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. It rises again after the bit is cleared, once the part is initialized again (about 0.7 us), control has acknowledged the memory abort and the port's log sweep has ended.
 
 While the SDRAM side is not ready (``PORT_STATUS`` bit 0 low) the port forwards no image words. It aborts the image being received, refuses new images and marks every open log entry aborted, because an SDRAM-domain reset loses the ring and its images. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
+
+The port marks the lost images in a sweep of the 256 log entries that starts at the loss. A step takes four bridge cycles, so the sweep ends about 1,024 cycles (10 us) after the loss, later when log reads or the parser's log writes come between its steps, and whether or not the SDRAM side has returned by then. The sweep counts as part of the return. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready and image starts are refused until both the SDRAM side is ready and the sweep has ended. A start that the host sends once it reads bit 0 set is therefore never refused for the loss.
+
+We hold the ready bits through the sweep rather than take starts during it. A start taken during the sweep writes its entry as receiving, and the sweep would then have to tell that entry from one left open by the loss. It could only do so by image number, and a start caught by the loss between its log write and its start word carries the number that ``NEXT_IMAGE`` showed at the loss, as the first new image would. Holding the bits keeps the sweep's rule to "every open entry is aborted". It delays the first image after an SDRAM-domain reset by at most about 10 us, while the reset itself loses every image in the ring.
 
 Bridge timing
 ~~~~~~~~~~~~~
@@ -276,6 +280,7 @@ Unit testbench
 - a stalled image FIFO: one packet waits for the timeout and is dropped, and a register read behind it is answered,
 - the re-base word first in the image FIFO once the SDRAM side is ready, and ``FREE_SPACE`` bit 31 clear after it,
 - loss of the SDRAM side: open entries become aborted, new images are refused, ``FREE_SPACE`` bits 30 and 31 set, and a re-base word follows the return,
+- a loss of the SDRAM side for 20 sdram cycles: the entry open at the loss becomes aborted, ``FREE_SPACE`` bit 30 is clear once ``PORT_STATUS`` bit 0 is set, and an image started as soon as bit 0 is set is received and forwarded whole behind the re-base word,
 - the flash window: golden erase refused and counted, erase, program and read back of an upgrade page, reboot only with the key,
 - the counter snapshots, across a link-domain reset,
 - a bridge reset by its own bit, with a register read in the first cycles after it and the re-base word first in the image FIFO,

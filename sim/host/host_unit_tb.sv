@@ -605,6 +605,46 @@ module host_unit_tb #(
         memory_ready <= 1;
         expect_rebase("memory back");
         expect_fresh("memory back");
+
+        // Short losses: the port must read ready only once it takes starts,
+        // so an image started on PORT_STATUS bit 0, or on FREE_SPACE bit 30
+        // clear, is received
+        for (int via = 0; via < 2; via++) begin
+            register_read(12'h005, value);
+            number = int'(value[15:0]);
+            send(header(1, 1));
+            send(32'd8);
+            wait_sent();
+            expect_sunk({2'd1, 8'd0, 24'd8}, "start word before a short loss");
+            expect_sunk({2'd1, 16'd0, 16'(number)}, "number word before a short loss");
+            @(posedge sdram_clock);
+            memory_ready <= 0;
+            repeat (20) @(posedge sdram_clock);
+            memory_ready <= 1;
+            first = 0;
+            do begin
+                if (via == 0) register_read(12'h004, value);
+                else          register_read(12'h006, value);
+                first++;
+            end while ((via == 0 ? !value[0] : value[30]) && first < 400);
+            if (via == 0 ? !value[0] : value[30]) fail("SDRAM side not shown ready after a short loss");
+            send(header(1, 1));
+            send(32'd8);
+            send(header(2, 2));
+            for (int i = 0; i < 2; i++) send(pattern(number + 1, i));
+            wait_sent();
+            register_read(12'h400 + 2 * (number % 256), value);
+            expect_equal("image open at a short loss", value[18:16], 3'd6);
+            register_read(12'h400 + 2 * ((number + 1) % 256), value);
+            expect_equal(via == 0 ? "image started on PORT_STATUS ready" : "image started on FREE_SPACE ready",
+                         value[18:16], 3'd1);
+            expect_rebase("short loss");
+            expect_sunk({2'd1, 8'd0, 24'd8}, "start word after a short loss");
+            expect_sunk({2'd1, 16'd0, 16'(number + 1)}, "number word after a short loss");
+            for (int i = 0; i < 2; i++)
+                expect_sunk({2'd0, pattern(number + 1, i)}, "data word after a short loss");
+            expect_fresh("short loss");
+        end
         $display("%t: memory loss done", $time);
 
         // Flash window
