@@ -115,7 +115,18 @@ module host_registers #(
     assign flash_buffer_write      = write_access && access_buffer;
     assign flash_buffer_write_data = register_data;
 
-    wire read_port_status = read_access && register_address == 12'h004;
+    // Plain reads are decoded to one-hot selects a cycle before the value is
+    // taken, which keeps the address compare out of the read multiplexer.
+    localparam int READ_SOURCES = 22;
+    localparam logic [11:0] READ_MAP [READ_SOURCES] = '{
+        12'h000, 12'h001, 12'h002, 12'h004, 12'h005, 12'h006,
+        12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015, 12'h016, 12'h017, 12'h018, 12'h019,
+        12'h020, 12'h021, 12'h022, 12'h023, 12'h030, 12'h031};
+    localparam int SELECT_PORT_STATUS = 3;
+
+    logic [READ_SOURCES-1:0] read_select;
+
+    wire read_port_status = read_select[SELECT_PORT_STATUS];
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -435,45 +446,54 @@ module host_registers #(
 
     assign register_ready = register_valid && (!access_log || register_write || take_read);
 
-    // Reads answer two cycles after they are taken: the selected value is
-    // registered first, in the same edge that clears PORT_STATUS bits.
+    // Plain reads answer three cycles after they are taken: select, value,
+    // response. The value is registered in the same edge that clears the
+    // PORT_STATUS bits.
+    logic [31:0] read_source [READ_SOURCES];
     logic [31:0] read_value;
     logic [31:0] read_value_q;
+    logic        read_selected;
     logic        read_plain;
     logic [1:0]  read_pending;      // buffer reads take two cycles
+
+    always_comb begin
+        read_source[0]  = IDENT;
+        read_source[1]  = {PROFILE, 7'd0, UPGRADE_SLOT, DESIGN_VERSION};
+        read_source[2]  = {23'd0, link_enable, 4'd0, reset_levels, 1'b0};
+        read_source[3]  = {image_number, 7'd0, flash_timed_out, flash_busy, reply_dropped_seen,
+                           timeout_seen, flash_refused, protected_refused, key_armed,
+                           image_active, memory_ok};
+        read_source[4]  = {16'd0, next_number};
+        read_source[5]  = free_space;
+        for (int i = 0; i < 10; i++)
+            read_source[6 + i] = counters[i];
+        read_source[16] = link_counters[31:0];
+        read_source[17] = link_counters[63:32];
+        read_source[18] = link_counters[95:64];
+        read_source[19] = control_counters;
+        read_source[20] = {8'd0, flash_address};
+        read_source[21] = {29'd0, flash_timed_out, flash_last_refused, flash_busy};
+    end
+
+    always_comb begin
+        read_value = '0;
+        for (int i = 0; i < READ_SOURCES; i++)
+            if (read_select[i])
+                read_value = read_value | read_source[i];
+    end
 
     always_ff @(posedge clock)
         read_value_q <= read_value;
 
-    always_comb begin
-        read_value = '0;
-        case (register_address)
-            12'h000: read_value = IDENT;
-            12'h001: read_value = {PROFILE, 7'd0, UPGRADE_SLOT, DESIGN_VERSION};
-            12'h002: read_value = {23'd0, link_enable, 4'd0, reset_levels, 1'b0};
-            12'h004: read_value = {image_number, 7'd0, flash_timed_out, flash_busy, reply_dropped_seen,
-                                   timeout_seen, flash_refused, protected_refused, key_armed,
-                                   image_active, memory_ok};
-            12'h005: read_value = {16'd0, next_number};
-            12'h006: read_value = free_space;
-            12'h010: read_value = counters[0];
-            12'h011: read_value = counters[1];
-            12'h012: read_value = counters[2];
-            12'h013: read_value = counters[3];
-            12'h014: read_value = counters[4];
-            12'h015: read_value = counters[5];
-            12'h016: read_value = counters[6];
-            12'h017: read_value = counters[7];
-            12'h018: read_value = counters[8];
-            12'h019: read_value = counters[9];
-            12'h020: read_value = link_counters[31:0];
-            12'h021: read_value = link_counters[63:32];
-            12'h022: read_value = link_counters[95:64];
-            12'h023: read_value = control_counters;
-            12'h030: read_value = {8'd0, flash_address};
-            12'h031: read_value = {29'd0, flash_timed_out, flash_last_refused, flash_busy};
-            default: read_value = '0;
-        endcase
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            read_select   <= '0;
+            read_selected <= 1'b0;
+        end else begin
+            for (int i = 0; i < READ_SOURCES; i++)
+                read_select[i] <= read_access && register_address == READ_MAP[i];
+            read_selected <= read_access && !access_log && !access_buffer;
+        end
     end
 
     always_ff @(posedge clock or posedge reset) begin
@@ -485,7 +505,7 @@ module host_registers #(
         end else begin
             response_valid <= 1'b0;
             read_pending   <= {read_pending[0], read_access && access_buffer};
-            read_plain     <= read_access && !access_log && !access_buffer;
+            read_plain     <= read_selected;
             if (read_plain) begin
                 response_valid <= 1'b1;
                 response_data  <= read_value_q;
