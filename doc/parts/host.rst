@@ -280,7 +280,7 @@ Unit testbench
 - a stalled image FIFO: one packet waits for the timeout and is dropped, and a register read behind it is answered,
 - the re-base word first in the image FIFO once the SDRAM side is ready, and ``FREE_SPACE`` bit 31 clear after it,
 - loss of the SDRAM side: open entries become aborted, new images are refused, ``FREE_SPACE`` bits 30 and 31 set, and a re-base word follows the return,
-- a loss of the SDRAM side for 20 sdram cycles: the entry open at the loss becomes aborted, ``FREE_SPACE`` bit 30 is clear once ``PORT_STATUS`` bit 0 is set, and an image started as soon as bit 0 is set is received and forwarded whole behind the re-base word,
+- two losses of the SDRAM side for 20 sdram cycles: the entry open at each loss becomes aborted, and an image started as soon as ``PORT_STATUS`` bit 0 is set (first loss) or ``FREE_SPACE`` bit 30 is clear (second loss) is received and forwarded whole behind the re-base word,
 - the flash window: golden erase refused and counted, erase, program and read back of an upgrade page, reboot only with the key,
 - the counter snapshots, across a link-domain reset,
 - a bridge reset by its own bit, with a register read in the first cycles after it and the re-base word first in the image FIFO,
