@@ -257,7 +257,7 @@ SDRAM-domain reset
 
 While the SDRAM side is not ready (``PORT_STATUS`` bit 0 low) the port forwards no image words. It aborts the image being received, refuses new images and marks every open log entry aborted, because an SDRAM-domain reset loses the ring and its images. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
 
-The port marks the lost images in a sweep of the 256 log entries that starts at the loss. A step takes four bridge cycles, so the sweep ends about 1,024 cycles (10 us) after the loss, later when log reads or the parser's log writes come between its steps, and whether or not the SDRAM side has returned by then. The sweep counts as part of the return. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready and image starts are refused until both the SDRAM side is ready and the sweep has ended. A start that the host sends once it reads bit 0 set is therefore never refused for the loss.
+The port marks the lost images in a sweep of the 256 log entries that starts at the loss. A step takes four bridge cycles, so the sweep ends about 1,024 cycles (10 us) after the loss, or later when log reads or the parser's log writes come between its steps. It runs to the end even when the SDRAM side returns sooner, and it counts as part of the return. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready and image starts are refused until both the SDRAM side is ready and the sweep has ended. A start that the host sends once it reads bit 0 set is therefore never refused for the loss.
 
 We hold the ready bits through the sweep rather than take starts during it. A start taken during the sweep writes its entry as receiving, and the sweep would then have to tell that entry from one left open by the loss. It could only do so by image number, and a start caught by the loss between its log write and its start word carries the number that ``NEXT_IMAGE`` showed at the loss, as the first new image would. Holding the bits keeps the sweep's rule to "every open entry is aborted". It delays the first image after an SDRAM-domain reset by at most about 10 us, while the reset itself loses every image in the ring.
 
