@@ -30,6 +30,7 @@ module host_packet #(
     input  logic        register_ready,
     output logic        register_write,
     output logic [11:0] register_address,
+    output logic        register_address_load,
     output logic [31:0] register_data,
     input  logic        response_valid,
     input  logic [31:0] response_data,
@@ -242,6 +243,7 @@ module host_packet #(
     end
 
     assign register_valid = state == WRITE_ISSUE || state == READ_ISSUE;
+    assign register_address_load = take && (state == WRITE_ADDRESS || state == READ_ADDRESS);
     assign register_write = state == WRITE_ISSUE;
 
     // PARSER

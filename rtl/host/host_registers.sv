@@ -12,6 +12,8 @@ module host_registers #(
     output logic        register_ready,
     input  logic        register_write,
     input  logic [11:0] register_address,
+    input  logic        register_address_load,
+    input  logic [11:0] register_address_next,
     input  logic [31:0] register_data,
     output logic        response_valid,
     output logic [31:0] response_data,
@@ -115,8 +117,8 @@ module host_registers #(
     assign flash_buffer_write      = write_access && access_buffer;
     assign flash_buffer_write_data = register_data;
 
-    // Plain reads are decoded to one-hot selects a cycle before the value is
-    // taken, which keeps the address compare out of the read multiplexer.
+    // The address is decoded to one-hot selects as the parser loads it, so
+    // the address compare stays out of the read multiplexer.
     localparam int READ_SOURCES = 22;
     localparam logic [11:0] READ_MAP [READ_SOURCES] = '{
         12'h000, 12'h001, 12'h002, 12'h004, 12'h005, 12'h006,
@@ -126,7 +128,7 @@ module host_registers #(
 
     logic [READ_SOURCES-1:0] read_select;
 
-    wire read_port_status = read_select[SELECT_PORT_STATUS];
+    wire read_port_status = read_access && read_select[SELECT_PORT_STATUS];
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -446,13 +448,11 @@ module host_registers #(
 
     assign register_ready = register_valid && (!access_log || register_write || take_read);
 
-    // Plain reads answer three cycles after they are taken: select, value,
-    // response. The value is registered in the same edge that clears the
-    // PORT_STATUS bits.
+    // Reads answer two cycles after they are taken: the selected value is
+    // registered first, in the same edge that clears PORT_STATUS bits.
     logic [31:0] read_source [READ_SOURCES];
     logic [31:0] read_value;
     logic [31:0] read_value_q;
-    logic        read_selected;
     logic        read_plain;
     logic [1:0]  read_pending;      // buffer reads take two cycles
 
@@ -485,14 +485,13 @@ module host_registers #(
     always_ff @(posedge clock)
         read_value_q <= read_value;
 
+    // The parser's address register resets to 0, which selects IDENT
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
-            read_select   <= '0;
-            read_selected <= 1'b0;
-        end else begin
+            read_select <= READ_SOURCES'(1);
+        end else if (register_address_load) begin
             for (int i = 0; i < READ_SOURCES; i++)
-                read_select[i] <= read_access && register_address == READ_MAP[i];
-            read_selected <= read_access && !access_log && !access_buffer;
+                read_select[i] <= register_address_next == READ_MAP[i];
         end
     end
 
@@ -505,7 +504,7 @@ module host_registers #(
         end else begin
             response_valid <= 1'b0;
             read_pending   <= {read_pending[0], read_access && access_buffer};
-            read_plain     <= read_selected;
+            read_plain     <= read_access && !access_log && !access_buffer;
             if (read_plain) begin
                 response_valid <= 1'b1;
                 response_data  <= read_value_q;

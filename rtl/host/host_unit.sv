@@ -107,6 +107,7 @@ module host_unit #(
     logic        register_ready;
     logic        register_write;
     logic [11:0] register_address;
+    logic        register_address_load;
     logic [31:0] register_data;
     logic        response_valid;
     logic [31:0] response_data;
@@ -147,6 +148,7 @@ module host_unit #(
         .register_ready(register_ready),
         .register_write(register_write),
         .register_address(register_address),
+        .register_address_load(register_address_load),
         .register_data(register_data),
         .response_valid(response_valid),
         .response_data(response_data),
@@ -268,6 +270,8 @@ module host_unit #(
         .register_ready(register_ready),
         .register_write(register_write),
         .register_address(register_address),
+        .register_address_load(register_address_load),
+        .register_address_next(receive_data[11:0]),
         .register_data(register_data),
         .response_valid(response_valid),
         .response_data(response_data),
