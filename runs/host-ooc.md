@@ -95,19 +95,19 @@ Resources: 1,748 LUT4, 300 CCU2C, 17 TRELLIS_DPR16X4, 2,070 flip-flops and 4 DP1
 
 `PORT_STATUS` bit 0 and `FREE_SPACE` bit 30 came from the synchronized `memory_ready` alone, while image starts were let through by `memory_ok`, which also waits for the status log sweep after a loss of the SDRAM side. A host that started an image as soon as bit 0 was set had it refused for up to about 10 us. Both bits now show `memory_ok` (2cda747), so the port reads ready exactly when it takes a start.
 
-That change alone moved placement enough for seed 2 to miss the bridge clock. We reran seeds 1 to 3 side by side with the same script, at 2cda747 and again at dd947b1, each on the working tree of that commit with its own common library.
+That change alone moved placement enough for seed 2 to miss the bridge clock. We reran seeds 1 to 3 side by side with the same script at 2cda747, dd947b1 and c987e25, each on the working tree of that commit with its own common library.
 
 ```
 SEED=N sh sim/host/ooc.sh build/host/ooc-seedN
 ```
 
-| Seed | bridge (133.33), 2cda747 | bridge, dd947b1 | sdram (133.33) | engine (120.00) | link (200.00) |
-|---|---|---|---|---|---|
-| 1 | 138.62 MHz | 141.30 MHz | 198.22 MHz | 235.13 MHz | 341.88 MHz |
-| 2 | 131.75 MHz (fail) | 144.82 MHz | 239.81 MHz | 214.41 MHz | 337.84 MHz |
-| 3 | 137.16 MHz | 142.27 MHz | 216.22 MHz | 210.75 MHz | 362.98 MHz |
+| Seed | bridge (133.33), 2cda747 | bridge, dd947b1 | bridge, c987e25 | sdram (133.33) | engine (120.00) | link (200.00) |
+|---|---|---|---|---|---|---|
+| 1 | 138.62 MHz | 141.30 MHz | 140.55 MHz | 227.17 MHz | 219.64 MHz | 371.06 MHz |
+| 2 | 131.75 MHz (fail) | 144.82 MHz | 142.80 MHz | 218.01 MHz | 211.64 MHz | 350.63 MHz |
+| 3 | 137.16 MHz | 142.27 MHz | 144.15 MHz | 218.58 MHz | 215.66 MHz | 336.81 MHz |
 
-The other three clocks are those of dd947b1. At 2cda747 they passed on every seed (sdram 205.72 to 225.84, engine 202.02 to 220.95, link 367.51 to 399.52 MHz).
+The other three clocks are those of c987e25. They passed on every seed at the two earlier commits too (sdram 198.22 to 239.81, engine 202.02 to 235.13, link 337.84 to 399.52 MHz).
 
 ```
 ERROR: Max frequency for clock 'bridge_clock': 131.75 MHz (FAIL at 133.33 MHz)
@@ -116,28 +116,34 @@ Info:      setup  0.29  7.59 Source registers.read_value_q_TRELLIS_FF_Q_25.LSR
 Info: 1.76 ns logic, 5.83 ns routing
 ```
 
-The failing path (seed 2, 7.59 ns) ran from the register address through the 12-bit address compare and the 22-way read selection into the registered read value, six LUT levels, the same path that led at 1288a96. At dd947b1 the address is decoded into one-hot selects that are registered a cycle ahead, and the read value is an AND-OR of the selected sources. Plain register reads answer one cycle later, and the value is still registered in the edge that clears the `PORT_STATUS` bits.
+The failing path (seed 2 at 2cda747, 7.59 ns) ran from the register address through the 12-bit address compare and the 22-way read selection into the registered read value, six LUT levels, the same path that led at 1288a96. dd947b1 decoded the address into one-hot selects registered a cycle after the read was taken, with the read value an AND-OR of the selected sources. That met timing but made plain reads answer a cycle later, and the top-level `resets` test then lost the IDENT read that it queues during a bridge reset (below). c987e25 takes the same selects as the parser loads the address, from the receive word, so reads answer in the same cycle as at 2cda747.
 
 ```
-Info: Max frequency for clock 'bridge_clock': 141.30 MHz (PASS at 133.33 MHz)
-Info:   clk-to-q  0.40  0.40 Source registers.stage_busy_TRELLIS_FF_Q.Q
-Info:      setup  0.00  7.08 Source sdram_event_fifo.read_flush_LUT4_C_Z_LUT4_Z_A_TRELLIS_FF_Q.CE
-Info: 1.65 ns logic, 5.42 ns routing
+Info: Max frequency for clock 'bridge_clock': 140.55 MHz (PASS at 133.33 MHz)
+Info:   clk-to-q  0.40  0.40 Source packet.count_bad_word_TRELLIS_FF_Q_DI_LUT4_Z_A_LUT4_B_Z_TRELLIS_FF_CE_2_Q_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.11 Source image_write_ready_LUT4_C_2_Z_LUT4_Z_B_TRELLIS_FF_Q_1.DI
+Info: 2.92 ns logic, 4.20 ns routing
 ```
 
-The worst seed now runs from the log stage's busy flag into the event FIFO's read enable (seven levels, 5.42 ns of routing) and keeps 6.0% over the target, against 1.0% at bd0f9e0. Seeds 2 and 3 end in the packet parser's bad-word count and the flash command enable.
+At c987e25 the worst seed runs from the parser's bad-word flag through a carry chain into the image FIFO's write side and keeps 5.4% over the target, against 1.0% at bd0f9e0. Seeds 2 and 3 end in the flash command refusal and a counter's carry chain.
 
-Resources at dd947b1: 1,743 LUT4, 300 CCU2C, 17 TRELLIS_DPR16X4, 2,093 flip-flops and 4 DP16KD (2,587 TRELLIS_COMB after packing), 23 flip-flops more than at bd0f9e0 for the selects. Hold and the I/O paths remain unchecked as above.
+Resources at c987e25: 1,724 LUT4, 300 CCU2C, 17 TRELLIS_DPR16X4, 2,092 flip-flops and 4 DP16KD (2,568 TRELLIS_COMB after packing), 24 LUT4 fewer and 22 flip-flops more than at bd0f9e0. Hold and the I/O paths remain unchecked as above.
 
 ### Tests of the change
 
-| Check | Before the change | 2cda747 | dd947b1 |
-|---|---|---|---|
-| `make -C sim first-cycle` | `host_prompt_start` fails at 37fd0cf (`runs/first-cycle-37fd0cf.md`) | 66 of 68 pass, `host_prompt_start` included | 66 of 68 pass, `host_prompt_start` included |
-| `make -C sim/host run` | fails with the short-loss steps (planted copy below) | passes | passes |
-| `make -C sim/host planted` | not rerun | not run | fails as it must |
-| `make lint` | not rerun | no warning | no warning |
+| Check | Before the change | 2cda747 | dd947b1 | c987e25 |
+|---|---|---|---|---|
+| `make -C sim first-cycle` | `host_prompt_start` fails at 37fd0cf (`runs/first-cycle-37fd0cf.md`) | 66 of 68 pass | 66 of 68 pass | 66 of 68 pass |
+| `make -C sim/host run` | fails with the short-loss steps (planted copy below) | passes | passes | passes |
+| `make -C sim/host planted` | not rerun | not run | fails as it must | not rerun |
+| `make lint` | not rerun | no warning | no warning | no warning |
+| `resets` of `make -C sim sim-short` | fails at 418ff29, one error | fails, the same error | fails, the same error and a lost read | fails, the same error only |
+| other seven short top-level tests | not rerun | not run | pass | pass |
+
+At every commit the two runs missing from the first-cycle count are `sdram` and `sdram_fast_engine`, and `host_prompt_start` passes. `make -C sim sim-short` then stops at its first-cycle step with `No rule to make target 'first-cycle'`, because the recursive make runs from the repository root, so we ran `make -C sim first-cycle` on its own.
 
 The host unit testbench gained two short losses of the SDRAM side (20 sdram cycles). After each, it polls `PORT_STATUS` bit 0 or `FREE_SPACE` bit 30 until it reads ready, starts an image at once and expects it received and forwarded whole. With `host_registers.sv` of 418ff29 the first loss fails (`image started on PORT_STATUS ready: 00000005, expected 00000001`), and with bit 30 alone put back on `memory_ready` the second fails (`image started on FREE_SPACE ready: 00000005, expected 00000001`). Both planted copies were built apart from the tree and are not committed.
 
 The other two first-cycle runs, `sdram` and `sdram_fast_engine`, fail. Their binary contains none of the host files, so they fail alike without this change (not rerun at 418ff29). The SDRAM model reports a precharge (`command 0010`) with clock enable low or on the power-down exit edge, once and five times, after a park of the part. They are listed as known failures and are not fixed here.
+
+The top-level `resets` test fails at 418ff29 and at 2cda747 with one error, `all_clusters/0 after engine reset during a table load: log state 6 mask 4000, expected state 4 mask 0000`, and it is not in the top-level known failures. At dd947b1 it also lost the IDENT read queued six cycles after the bridge-reset write. A traced copy of the testbench (not committed) showed why. The card still held the key and `CONTROL` writes in its receive buffer when the read arrived, started a read burst two cycles before the reset asserted and took the read's header, so the reset cut the packet and the card saw only the address word. The card behaves as the specification says for a packet cut by a bridge reset, and the test's six-cycle wait does not ensure that the read arrives after the reset. The extra read cycle had only moved the random stalls of the bridge model.
