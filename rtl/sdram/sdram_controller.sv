@@ -15,6 +15,7 @@ module sdram_controller #(
 ) (
     input  logic        clock,
     input  logic        reset,
+    input  logic        pad_reset,        // pin registers held at DESELECT, cke low
 
     // Burst port
     input  logic        burst_valid,
@@ -285,6 +286,9 @@ module sdram_controller #(
     // parked however long the reset lasts: DESELECT, PRECHARGE ALL once the
     // command cut by the reset has had tRC, tRP, then clock enable low
     // (precharge power-down). No row can then outlive the tRAS maximum.
+    // The park waits at its start while the top level's pin registers are
+    // held at cke low. They come out of reset with the domain or before it,
+    // and a PRECHARGE ALL taken then would land on the power-down exit edge.
     typedef enum logic [1:0] {
         PARK_WAIT,
         PARK_CLOSE,
@@ -308,7 +312,10 @@ module sdram_controller #(
             if (park_timer != 0)
                 park_timer <= park_timer - 1'b1;
 
-            case (park_step)
+            if (pad_reset) begin
+                park_step  <= PARK_WAIT;
+                park_timer <= 4'(T_RC);
+            end else case (park_step)
                 // Before the first initialization the part may be in its
                 // power-up wait, which no PRECHARGE may cut.
                 PARK_WAIT:

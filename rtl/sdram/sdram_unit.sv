@@ -13,6 +13,7 @@ module sdram_unit #(
 ) (
     input  logic            sdram_clock,
     input  logic            sdram_reset,
+    input  logic            sdram_pad_reset,    // reset of the top level's SDRAM pin registers
 
     // Image FIFO write side (bridge domain)
     input  logic            bridge_clock,
@@ -247,6 +248,7 @@ module sdram_unit #(
     ) controller (
         .clock(sdram_clock),
         .reset(sdram_reset),
+        .pad_reset(sdram_pad_reset),
         .burst_valid(burst_valid),
         .burst_ready(burst_ready),
         .burst_write(burst_write),

@@ -5,6 +5,7 @@ module decoder_core (
     input  logic        bridge_reset,
     input  logic        sdram_clock,
     input  logic        sdram_reset,
+    input  logic        sdram_pad_reset,
     input  logic        engine_clock,
     input  logic        engine_reset,
     input  logic        link_clock,
@@ -151,7 +152,7 @@ module decoder_core (
     logic [24*10-1:0]    slot_write_free;
 
     sdram_unit sdram (
-        .sdram_clock, .sdram_reset(sdram_unit_reset),
+        .sdram_clock, .sdram_reset(sdram_unit_reset), .sdram_pad_reset,
         .bridge_clock, .bridge_reset,
         .image_write_valid, .image_write_ready, .image_write_data, .image_write_free,
         .event_valid(sdram_event_valid), .event_ready(sdram_event_ready), .event_data(sdram_event_data),

@@ -52,7 +52,11 @@ module diskos_top (
     logic       link_clock;
     logic       bridge_reset;
     logic       sdram_reset;
+    // The SDRAM controller samples the pad reset on the sdram clock, which is
+    // safe because it releases on that clock.
+    /* verilator lint_off SYNCASYNCNET */
     logic       sdram_pad_reset;
+    /* verilator lint_on SYNCASYNCNET */
     logic       engine_reset;
     logic       link_reset;
     logic       gearing_reset;
@@ -104,7 +108,7 @@ module diskos_top (
     logic [4:0]  led_d;
 
     decoder_core core (
-        .bridge_clock(bridge_clk), .bridge_reset, .sdram_clock, .sdram_reset,
+        .bridge_clock(bridge_clk), .bridge_reset, .sdram_clock, .sdram_reset, .sdram_pad_reset,
         .engine_clock, .engine_reset, .link_clock, .link_reset,
         .bridge_soft_reset, .sdram_soft_reset, .engine_soft_reset, .link_soft_reset,
         .bridge_data_in, .bridge_rxf_n(bridge_rxf_n_q), .bridge_txe_n(bridge_txe_n_q),

@@ -88,6 +88,17 @@ module sdram_unit_tb #(
     logic [31:0] dq_out;
     logic [31:0] dq_in_register;
 
+    // Reset values as in the top level's pad registers, which only the PLL's
+    // lock resets, so that the controller can park the part during a domain
+    // reset. The reset sweep also holds them for part of a domain reset, as a
+    // lost lock does.
+    logic pad_reset_in = 1'b1;
+    logic pad_reset;
+
+    initial #101 pad_reset_in = 1'b0;
+
+    reset_sync pad_reset_sync (.clock(sdram_clock), .reset_in(pad_reset_in), .reset_out(pad_reset));
+
     sdram_unit #(
         .CAS_LATENCY(CAS_LATENCY),
         .CAPTURE_CYCLES(CAPTURE_CYCLES),
@@ -96,6 +107,7 @@ module sdram_unit_tb #(
     ) unit (
         .sdram_clock(sdram_clock),
         .sdram_reset(sdram_reset),
+        .sdram_pad_reset(pad_reset),
         .bridge_clock(bridge_clock),
         .bridge_reset(bridge_reset),
         .image_write_valid(image_write_valid),
@@ -145,13 +157,6 @@ module sdram_unit_tb #(
     logic        model_drives;
     int          model_errors;
 
-    // Reset values as in the top level's pad registers, which only the PLL's
-    // lock resets, so that the controller can park the part during a domain
-    // reset.
-    logic pad_reset = 1'b1;
-
-    initial #101 pad_reset = 1'b0;
-
     always @(posedge sdram_clock or posedge pad_reset) begin
         if (pad_reset) begin
             pin_cke    <= 1'b0;
@@ -194,6 +199,7 @@ module sdram_unit_tb #(
     // RESTART CHECK
     // After every sdram-domain reset but the first, the first command at the
     // pins must be PRECHARGE ALL, within RESTART_LIMIT cycles of the release.
+    // A reset that comes before that command ends the count.
     localparam int RESTART_LIMIT = 8;
 
     int  sdram_resets = 0;
@@ -203,8 +209,10 @@ module sdram_unit_tb #(
 
     always @(posedge sdram_clock) begin
         sdram_reset_before <= sdram_reset;
-        if (sdram_reset && !sdram_reset_before)
+        if (sdram_reset && !sdram_reset_before) begin
             sdram_resets++;
+            restart_cycles = -1;
+        end
         if (!sdram_reset && sdram_reset_before && sdram_resets > 1)
             restart_cycles = 0;
         else if (restart_cycles >= 0) begin
@@ -923,6 +931,46 @@ module sdram_unit_tb #(
             expect_event(host_number - 1, 6, 1, "held_reset");
             expect_free_full("held_reset");
             $display("%t: held_reset done", $time);
+        end
+
+        // Domain resets of 1 to 30 cycles, each with the pin registers held for
+        // none, the first part or the whole of it. Each reset starts at a
+        // different point of the restart before it, and a new reset cuts
+        // some restarts before their PRECHARGE ALL.
+        if (test_name == "all" || test_name == "reset_sweep") begin
+            int cases, gap, errors_before;
+            cases = 0;
+            errors_before = model_errors;
+            wait (memory_ready);
+            for (int length = 1; length <= 30; length++) begin
+                for (int held = 0; held <= length; held++) begin
+                    @(negedge sdram_clock);
+                    sdram_reset_in = 1;
+                    pad_reset_in   = held > 0;
+                    for (int cycle = 1; cycle <= length; cycle++) begin
+                        @(negedge sdram_clock);
+                        if (cycle == held)
+                            pad_reset_in = 0;
+                    end
+                    sdram_reset_in = 0;
+                    gap = 1 + (cases * 7) % 90;
+                    repeat (gap) @(negedge sdram_clock);
+                    cases++;
+                end
+            end
+            control_clear();
+            expected_base = 0;
+            wait (memory_ready);
+            $display("%t: reset_sweep: %0d resets, %0d model errors, PRECHARGE ALL at most %0d cycles after a release",
+                     $time, cases, model_errors - errors_before, restart_worst);
+            if (model_errors != errors_before)
+                fail($sformatf("reset_sweep: %0d SDRAM model errors", model_errors - errors_before));
+            host_image(9000, -1, 1);
+            wait_quiet(2000);
+            expect_event(host_number - 1, 1, 1, "reset_sweep");
+            expect_event(host_number - 1, 6, 1, "reset_sweep");
+            expect_free_full("reset_sweep");
+            $display("%t: reset_sweep done", $time);
         end
 
         // Bridge reset in the middle of an image: the port's abort word follows
