@@ -124,7 +124,7 @@ module sdram_first_cycle;
     logic [31:0] dq_in_register;
 
     sdram_unit dut (
-        .sdram_clock, .sdram_reset, .bridge_clock, .bridge_reset,
+        .sdram_clock, .sdram_reset, .sdram_pad_reset(sdram_reset), .bridge_clock, .bridge_reset,
         .image_write_valid, .image_write_ready, .image_write_data, .image_write_free,
         .event_valid, .event_ready, .event_data, .memory_ready, .ring_status,
         .engine_clock, .engine_reset, .request_valid, .request_ready, .request_data,
@@ -139,7 +139,9 @@ module sdram_first_cycle;
     );
 
     // PAD REGISTERS AND SDRAM
-    // Reset values as the top level's pad registers have them.
+    // Reset values as the top level's pad registers have them. Here the
+    // domain reset resets them too, as a lost lock does in the top level, so
+    // the unit gets it as its pad reset.
     logic        pin_cke = 0, pin_cs_n = 1, pin_ras_n = 1, pin_cas_n = 1, pin_we_n = 1, pin_dq_oe = 0;
     logic [1:0]  pin_ba = 0;
     logic [11:0] pin_a = 0;
