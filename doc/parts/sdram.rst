@@ -17,6 +17,7 @@ Port                     Dir   Width      Domain    Use
 ======================== ===== ========== ========= ===============================================
 ``sdram_clock``          in    1          sdram
 ``sdram_reset``          in    1          sdram
+``sdram_pad_reset``      in    1          sdram     reset of the top level's SDRAM pad registers
 ``bridge_clock``         in    1          bridge    write side of the image FIFO
 ``bridge_reset``         in    1          bridge
 ``image_write_*``        in    34         bridge    image FIFO: valid, ready, data, ``image_write_free`` (10)
@@ -180,6 +181,8 @@ Parking the part. The part is not reset with the unit. The controller's pin regi
 
 Every bank is closed 13 cycles after the reset reaches the unit, whatever holds the reset (the ``CONTROL`` bit or the board reset), so no row can outlive the ``tRAS`` maximum. Before the first initialization the part may still be in its 200 us power-up wait, so the park then skips the PRECHARGE. A lost PLL lock is the one exception. It stops the part's clock as well as the controller's and resets the pad registers at once, so an open row stays open until the lock returns.
 
+The pad registers hold DESELECT with ``cke`` low while ``sdram_pad_reset`` is high, and the controller holds its park at the start for as long. The pad reset is released in the same cycle as the domain reset or earlier (when the board reset outlasts the lock), and the top level's registered copy of the domain reset gives the controller at least one more cycle of reset. The pads therefore leave reset on DESELECT, and the park's PRECHARGE ALL comes ``tRC`` + 1 cycles later with ``cke`` high throughout. Without this hold a park that had run on behind the held pads could put its PRECHARGE ALL on the power-down exit edge. The controller samples the pad reset on the sdram clock, which is safe because it is released on that clock.
+
 Restart of the part. After the release the controller runs:
 
 - NOP with ``cke`` high for ``tRAS`` (5 cycles), which exits power-down and covers ``tRAS`` and ``tWR`` of a command issued just before a reset too short to finish its park,
@@ -199,7 +202,7 @@ Bridge-domain reset. The image FIFO flushes. The host port's first word after th
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``sim/sdram`` runs the unit in Verilator (``make -C sim/sdram run``) against its own SDRAM model. The model is clocked at the 270 degree phase with 1 ns of pad delay, drives read data ``tAC`` after edge ``k + CL - 1`` and replaces it with junk ``tOH`` after edge ``k + CL``, so a capture on any other edge fails the data check. It flags every violation of the timing figures above, the ``tRAS`` maximum included, a command to a bank in the wrong state, a missed refresh, an access before initialization, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written. The testbench's pin registers reset to the same values as the top level's pad registers, and like them only at the start (the PLL's lock). After every sdram-domain reset but the first, it checks that the first command at the pins is PRECHARGE ALL and that it comes at most 8 cycles after the release. The testbench has a host writer in the bridge domain, and a control model in the engine domain that splits each complete image into random segments across the 25 readers, checks every fetch word, and releases images in random order.
+``sim/sdram`` runs the unit in Verilator (``make -C sim/sdram run``) against its own SDRAM model. The model is clocked at the 270 degree phase with 1 ns of pad delay, drives read data ``tAC`` after edge ``k + CL - 1`` and replaces it with junk ``tOH`` after edge ``k + CL``, so a capture on any other edge fails the data check. It flags every violation of the timing figures above, the ``tRAS`` maximum included, a command to a bank in the wrong state, a missed refresh, an access before initialization, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written. The testbench's pin registers reset to the same values as the top level's pad registers, and like them only at the start (the PLL's lock), except in the reset sweep, which also holds them as a lost lock does. After every sdram-domain reset but the first, it checks that the first command at the pins is PRECHARGE ALL and that it comes at most 8 cycles after the release, unless another reset comes first. The testbench has a host writer in the bridge domain, and a control model in the engine domain that splits each complete image into random segments across the 25 readers, checks every fetch word, and releases images in random order.
 
 ============ ==========================================================================================================
 Test         Checks
@@ -216,6 +219,9 @@ open_row     SDRAM reset held for 3 us in the middle of a burst with its row ope
 held_reset   SDRAM reset held for 1 ms from the middle of a write burst; every bank closed and ``cke`` low within 16
              cycles, ``cke`` still low at the end, the ``tRAS`` maximum never exceeded, and the next image stored, fetched
              and released
+reset_sweep  sdram resets of 1 to 30 cycles at the reset input, each with the pad reset held for none, the first 1 to
+             ``n`` - 1 or all ``n`` cycles (495 resets); each starts 1 to 90 cycles after the reset input of the one before
+             falls, so some cut the restart; no model error, then the next image stored, fetched and released
 bridge       bridge reset in mid-image, followed by the port's abort word, which sets the start count to 37
 rate         host streaming while all readers are busy
 refresh      2 MB streamed while all readers are busy, so refreshes come due with a burst running and one granted;
@@ -223,7 +229,7 @@ refresh      2 MB streamed while all readers are busy, so refreshes come due wit
 full         four 8 MiB images fill the ring exactly; the next image is refused without holding the host (``run-full``, outside ``run``)
 ============ ==========================================================================================================
 
-The model also records the longest gap between refreshes. The rate test measured 116.0 MB/s for the writer and 224.1 MB/s for the readers, with 85.0% of cycles carrying data. In the refresh test 414 refreshes came due behind a granted burst, and the longest gap was 1,533 cycles. In the held_reset test every bank was closed and ``cke`` low 13 cycles after the reset, and the restart's PRECHARGE ALL came 8 cycles after the release. With the controller of commit 144ad5b, whose pads dropped ``cke`` at once and left the open row for the restart to close, held_reset fails on the ``tRAS`` maximum (bank 0 open for 10,001 cycles) and on the park check. An earlier controller, which waited 200 us before its first PRECHARGE after every reset, also failed open_row on the restart check (PRECHARGE ALL 20,003 cycles after the release).
+The model also records the longest gap between refreshes. In the run of commit 658dbda (``make -C sim/sdram run``) the rate test measured 115.5 MB/s for the writer and 224.8 MB/s for the readers, with 85.1% of cycles carrying data. In the refresh test 396 refreshes came due behind a granted burst, and the longest gap was 1,533 cycles. In the held_reset test every bank was closed and ``cke`` low 13 cycles after the reset, and the restart's PRECHARGE ALL came 8 cycles after the release. With the controller of commit 144ad5b, whose pads dropped ``cke`` at once and left the open row for the restart to close, held_reset fails on the ``tRAS`` maximum (bank 0 open for 10,001 cycles) and on the park check. An earlier controller, which waited 200 us before its first PRECHARGE after every reset, also failed open_row on the restart check (PRECHARGE ALL 20,003 cycles after the release). The controller of commit 532e224, whose park ran on while the pad registers were held, fails reset_sweep with 25 model errors, each a PRECHARGE on the power-down exit edge.
 
 ``make -C sim/sdram planted`` builds the testbench against three wrong controllers and passes only when every run fails: one that captures one cycle late, one with ``tRP`` of one cycle, and one that refreshes every 1,550 cycles (the refresh test fails on the lapse).
 
