@@ -185,12 +185,18 @@ module sdram_ring (
     logic [5:0]  tail_words;
     logic        done_valid;
     logic [23:0] done_end;
+    logic [23:0] gather_end;        // ring address of the next word into the buffer
 
     wire [4:0] tail_distance = done_end[4:0] - write_pointer[4:0];
 
+    // The buffer holds the tail once its write side has reached done_end.
+    // gather_end stands for write_pointer + gather_level, which would put two
+    // carry chains in series in front of tail_gathered.
+    wire tail_in_buffer = gather_end[23:5] != write_pointer[23:5] || gather_end[4:0] >= done_end[4:0];
+
     always_ff @(posedge clock) begin
         tail_gathered <= done_valid && done_end[23:5] == write_pointer[23:5] &&
-                         done_end[4:0] > write_pointer[4:0] && 10'(tail_distance) <= gather_level;
+                         done_end[4:0] > write_pointer[4:0] && tail_in_buffer;
         tail_words    <= 6'(tail_distance);
     end
 
@@ -394,6 +400,7 @@ module sdram_ring (
             released         <= '0;
             allocate_pointer <= '0;
             write_pointer    <= '0;
+            gather_end       <= '0;
             writer_pending   <= '0;
             free_words       <= RING_WORDS;
             starts_seen      <= '0;
@@ -433,8 +440,10 @@ module sdram_ring (
             // Gather and writer
             gather_level_seen <= gather_level;
             gather_room       <= gather_level < 10'd508;
-            if (gather_push)
+            if (gather_push) begin
                 gather_write_pointer <= gather_write_pointer + 1'b1;
+                gather_end           <= gather_end + 1'b1;
+            end
             if (gather_pop) begin
                 gather_read_pointer <= gather_read_pointer + 1'b1;
                 write_pointer       <= write_pointer + 1'b1;
@@ -539,6 +548,7 @@ module sdram_ring (
                         tail             <= tail - 1'b1;
                         allocate_pointer <= current_base;
                         write_pointer    <= current_base;
+                        gather_end       <= current_base;
                         free_words       <= free_words + 24'(current_words);
                         if (done == tail - 1'b1)
                             done_valid <= 1'b0;

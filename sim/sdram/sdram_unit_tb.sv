@@ -230,6 +230,15 @@ module sdram_unit_tb #(
         end
     end
 
+    // GATHER END CHECK
+    // The ring keeps the address of the buffer's write side in its own
+    // register, which must equal the write pointer plus the buffer level.
+    always @(posedge sdram_clock) begin
+        if (!sdram_reset && unit.ring.gather_end != unit.ring.write_pointer + 24'(unit.ring.gather_level))
+            fail($sformatf("ring gather end %h, write pointer %h plus level %0d",
+                           unit.ring.gather_end, unit.ring.write_pointer, unit.ring.gather_level));
+    end
+
     // FETCH FIFOS AND COMPLETE FIFO
     logic [24:0]      reader_valid;
     logic [24:0]      reader_ready = 0;
