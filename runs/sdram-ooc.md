@@ -99,3 +99,40 @@ Info: 2.09 ns logic, 4.50 ns routing
 On seeds 1 and 3 the critical path (6.59 and 6.90 ns) runs from the gather buffer's write pointer into the enable of the ring's event register, and on seed 2 from the image start length through the start test into the same register. At bd0f9e0 it ran from the image FIFO's level compare through the ring's buffer pop. None of these paths touches the controller, and most of each is routing.
 
 Resources: 2,278 LUT4, 338 CCU2C, 65 TRELLIS_DPR16X4, 2,131 flip-flops and 4 DP16KD (3,544 TRELLIS_COMB after packing), against 2,241 LUT4 and 2,128 flip-flops at 144ad5b. Hold and the I/O paths remain unchecked as above; the I/O budget is in the pins part.
+
+## After the pad reset of the park and the registered gather end
+
+The controller now takes `sdram_pad_reset` and holds its park at the start while the pad registers are in reset (658dbda). The change is a few flops' worth of logic, but it moved the placement, and the sdram clock missed 133.33 MHz on all three seeds. The cause was not the controller. On every seed the critical path ended at the ring's `tail_gathered` register, through the tail test: `done_end[4:0] - write_pointer[4:0]` compared with `gather_level`, which is itself a subtraction, so two carry chains ran in series with routing between them (7.89 ns on seed 3, 2.1 ns of it carry logic).
+
+```
+Info:   clk-to-q  0.40  0.40 Source ring.tail_distance_CCU2C_S1_B1_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.89 Source ring.tail_gathered_TRELLIS_FF_Q.DI
+ERROR: Max frequency for clock  'sdram_clock': 126.73 MHz (FAIL at 133.33 MHz)
+```
+
+The ring now keeps `gather_end`, the ring address of the next word into the gather buffer. It counts up with every push and is rewound with the write pointer when an aborted image returns its space, so it always equals `write_pointer + gather_level`, which the unit testbench checks every cycle. The tail is in the buffer when `gather_end` has left the write pointer's 32-word block or its low five bits have reached those of `done_end`, which is a 19-bit equality and a 5-bit compare (aae5e9b). The unit testbench gives the same figures as before the change.
+
+We ran the same script on an export of 532e224 (the controller before the pad reset) for comparison, and on the working tree of aae5e9b, three seeds side by side.
+
+```
+SEED=N sim/sdram/ooc.sh build/sdram/ooc-seedN
+```
+
+| Seed | sdram, 532e224 | sdram, pad reset only (658dbda) | sdram, aae5e9b | bridge, aae5e9b | engine, aae5e9b |
+|---|---|---|---|---|---|
+| 1 | 151.84 MHz | 129.42 MHz (fail) | 143.68 MHz | 209.29 MHz | 249.94 MHz |
+| 2 | 148.19 MHz | 132.42 MHz (fail) | 135.37 MHz | 223.61 MHz | 220.99 MHz |
+| 3 | 144.89 MHz | 126.73 MHz (fail) | 139.90 MHz | 220.85 MHz | 245.88 MHz |
+
+Every clock passes on all three seeds at aae5e9b. The 532e224 figures repeat those of ccda18e exactly, as the unit's RTL did not change in between.
+
+```
+Info: Max frequency for clock  'sdram_clock': 135.37 MHz (PASS at 133.33 MHz)
+Info:   clk-to-q  0.40  0.40 Source event_data_TRELLIS_FF_Q_18_DI_LUT4_D_C_LUT4_D_Z_TRELLIS_FF_CE_2.Q
+Info:      setup  0.00  7.39 Source ring.allocate_pointer_TRELLIS_FF_Q_17.CE
+Info: 1.94 ns logic, 5.44 ns routing
+```
+
+On seeds 2 and 3 the critical path now runs from the ring's event register into the enable of `allocate_pointer`, and on seed 1 from `cancel` into the write enable of the readers' queue memory. Both are mostly routing. Seed 2 passes by only 1.5%, so the unit's margin at 133 MHz is thin and depends on placement, as the 144ad5b runs above showed too.
+
+Resources: 2,343 LUT4, 347 CCU2C, 65 TRELLIS_DPR16X4, 2,155 flip-flops and 4 DP16KD (3,631 TRELLIS_COMB after packing), against 2,278 LUT4 and 2,131 flip-flops at 532e224. The 24 extra flip-flops are `gather_end`. Hold and the I/O paths remain unchecked as above. The whole design was not synthesized or placed with these changes.
