@@ -202,7 +202,7 @@ Bridge-domain reset. The image FIFO flushes. The host port's first word after th
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``sim/sdram`` runs the unit in Verilator (``make -C sim/sdram run``) against its own SDRAM model. The model is clocked at the 270 degree phase with 1 ns of pad delay, drives read data ``tAC`` after edge ``k + CL - 1`` and replaces it with junk ``tOH`` after edge ``k + CL``, so a capture on any other edge fails the data check. It flags every violation of the timing figures above, the ``tRAS`` maximum included, a command to a bank in the wrong state, a missed refresh, an access before initialization, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written. The testbench's pin registers reset to the same values as the top level's pad registers, and like them only at the start (the PLL's lock), except in the reset sweep, which also holds them as a lost lock does. After every sdram-domain reset but the first, it checks that the first command at the pins is PRECHARGE ALL and that it comes at most 8 cycles after the release, unless another reset comes first. The testbench has a host writer in the bridge domain, and a control model in the engine domain that splits each complete image into random segments across the 25 readers, checks every fetch word, and releases images in random order.
+``sim/sdram`` runs the unit in Verilator (``make -C sim/sdram run``) against its own SDRAM model. The model is clocked at the 270 degree phase with 1 ns of pad delay, drives read data ``tAC`` after edge ``k + CL - 1`` and replaces it with junk ``tOH`` after edge ``k + CL``, so a capture on any other edge fails the data check. It flags every violation of the timing figures above, the ``tRAS`` maximum included, a command to a bank in the wrong state, a missed refresh, an access before initialization, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written. The testbench's pin registers reset to the same values as the top level's pad registers, and like them only at the start (the PLL's lock), except in the reset sweep, which also holds them as a lost lock does. After every sdram-domain reset but the first, it checks that the first command at the pins is PRECHARGE ALL and that it comes at most 8 cycles after the release, unless another reset comes first. It also checks in every cycle that the ring's ``gather_end``, the address of the next word into the gather buffer, equals the write pointer plus the buffer level, because the writer's tail test uses it in place of that sum. The testbench has a host writer in the bridge domain, and a control model in the engine domain that splits each complete image into random segments across the 25 readers, checks every fetch word, and releases images in random order.
 
 ============ ==========================================================================================================
 Test         Checks
