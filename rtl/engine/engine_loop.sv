@@ -128,7 +128,7 @@ module engine_loop (
     state_t     state1_next;
     turn_info_t info2, info3, info4, info5;
     /* verilator lint_off UNUSEDSIGNAL */
-    turn_info_t info6;                  // rows and columns end in stage 5
+    turn_info_t info6;                  // stage 6 keeps the bank and columns
     /* verilator lint_on UNUSEDSIGNAL */
 
     // SEGMENT REGISTERS
@@ -494,6 +494,54 @@ module engine_loop (
         last_block  = state5.column == info5.columns && state5.row == info5.rows;
     end
 
+    // READINESS
+    // Every input of the go decision is sampled by stage 5 (bits_ready in
+    // stage 2, the ring's room and the flushed flag here), so stage 6 gets
+    // the decision as registered strobes, one per kind of taken turn, and
+    // no readiness logic sits between state6 and state1.
+    logic room5, flushed5, short_state5, ready5;
+    logic run_take5, decode_take5;
+
+    always_comb begin
+        room5        = ring_room[state5.slot];
+        flushed5     = reader_flushed[state5.slot];
+        short_state5 = last_in5 && bits_left5 < 7'd32;
+        case (info5.turn)
+            TURN_INIT, TURN_DECODE: ready5 = room5 && bits_ready5;
+            TURN_COPY, TURN_FINAL:  ready5 = room5;
+            default:                ready5 = 1'b0;
+        endcase
+        decode_take5 = info5.turn == TURN_DECODE && !flushed5 && ready5;
+        run_take5    = (info5.turn == TURN_DECODE || info5.turn == TURN_COPY) && !flushed5 && ready5;
+    end
+
+    logic start_mark6;                  // initial turn writes its start entry
+    logic start_load6;                  // and loads the state
+    logic start_short6;                 // and ends on too few bits
+    logic start_abort6;                 // and ends on a flushed FIFO
+    logic run_abort6;                   // decode or copy turn ends on a flushed FIFO
+    logic run_take6, decode_take6, copy_take6;
+    logic value_take6, distance_take6, length_take6;
+    logic final_take6;
+    logic copy_turn6, final_turn6;
+
+    always_ff @(posedge clock) begin
+        start_mark6    <= info5.turn == TURN_INIT && room5 && (flushed5 || bits_ready5);
+        start_load6    <= info5.turn == TURN_INIT && !flushed5 && ready5 && !short_state5;
+        start_short6   <= info5.turn == TURN_INIT && !flushed5 && ready5 && short_state5;
+        start_abort6   <= info5.turn == TURN_INIT && room5 && flushed5;
+        run_abort6     <= (info5.turn == TURN_DECODE || info5.turn == TURN_COPY) && flushed5;
+        run_take6      <= run_take5;
+        decode_take6   <= decode_take5;
+        copy_take6     <= info5.turn == TURN_COPY && run_take5;
+        value_take6    <= value_turn && run_take5;
+        distance_take6 <= decode_take5 && state5.distance_next;
+        length_take6   <= decode_take5 && !state5.distance_next && copy_symbol5;
+        final_take6    <= info5.turn == TURN_FINAL && ready5;
+        copy_turn6     <= info5.turn == TURN_COPY;
+        final_turn6    <= info5.turn == TURN_FINAL;
+    end
+
     logic [31:0] x_step6;
     logic        direct6;
     logic [5:0]  symbol6;
@@ -505,18 +553,14 @@ module engine_loop (
     logic [5:0]  consume_plain6, consume_renorm6;
     logic        extra_wide6, value_wide6, value_far6, value_large6;
     logic        short_plain6, short_both6;
-    logic        value_zero6, value_turn6, position_last6;
-    logic        distance_turn6, length_turn6;
+    logic        value_zero6, position_last6;
     logic        block_end6, past_end6;
     logic [9:0]  window_pointer_next6;
     logic [17:0] copy_value6;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [32:0] bits6;                 // stage 6 takes the low 32
     /* verilator lint_on UNUSEDSIGNAL */
-    logic        bits_ready6;
-    logic        flushed6;
-    logic        short_renorm6, short_state6;
-    logic        ring_room6;
+    logic        short_renorm6;
     logic [3:0]  column_next6, row_next6;
     logic        last_block6;
     logic [5:0]  position_next6, remaining_less6;
@@ -546,20 +590,13 @@ module engine_loop (
         short_plain6   <= last_in5 && !direct && token_high > plain_limit5;
         short_both6    <= last_in5 && (direct ? bits_left5 < 7'd16 : token_high > both_limit5);
         value_zero6    <= value_zero;
-        distance_turn6 <= info5.turn == TURN_DECODE && state5.distance_next;
-        length_turn6   <= info5.turn == TURN_DECODE && !state5.distance_next && copy_symbol5;
         block_end6     <= block_end;
-        value_turn6    <= value_turn;
         position_last6 <= state5.position == 6'd63;
         past_end6      <= info5.turn == TURN_COPY && block_end && last_block && state5.copy_left != 19'd1;
         window_pointer_next6 <= state5.window_pointer + 10'd1;
         copy_value6    <= copy_value5;
         bits6          <= bits5;
-        bits_ready6    <= bits_ready5;
-        flushed6       <= reader_flushed[state5.slot];
         short_renorm6  <= last_in5 && bits_left5 < 7'd16;
-        short_state6   <= last_in5 && bits_left5 < 7'd32;
-        ring_room6     <= ring_room[state5.slot];
         column_next6   <= (state5.column == info5.columns) ? 4'd0 : state5.column + 4'd1;
         row_next6      <= (state5.column == info5.columns) ? state5.row + 4'd1 : state5.row;
         last_block6    <= last_block;
@@ -577,8 +614,6 @@ module engine_loop (
     logic        context_error;
     logic [17:0] decoded_value;
     logic [17:0] value;
-    logic        go;
-    logic        stop;
     logic [3:0]  renorm_code, plain_code, copy_code, error_code;
     logic        renorm_error, plain_error, copy_error, decode_error, turn_error;
     logic [5:0]  consume_count;
@@ -601,9 +636,9 @@ module engine_loop (
                                 : ({12'd0, high_part6} << high_shift6) | {12'd0, low_part6}
                                   | ((renorm ? high_bits6 : low_bits6) & extra_place6);
 
-        value = (info6.turn == TURN_COPY) ? copy_value6 : decoded_value;
+        value = copy_turn6 ? copy_value6 : decoded_value;
 
-        context_error = value_turn6 && (state6.coefficient ? position_last6 && !block_end6 : value_large6);
+        context_error = value_take6 && (state6.coefficient ? position_last6 && !block_end6 : value_large6);
 
         // Errors in the order the format checks them. Both renormalization
         // cases are formed from registered flags, and the late renorm bit
@@ -630,40 +665,8 @@ module engine_loop (
         plain_error  = extra_wide6 || short_plain6 || value_wide6 || context_error;
         copy_error   = distance_bad6 || context_error || past_end6;
         decode_error = renorm ? renorm_error : plain_error;
-        turn_error   = (info6.turn == TURN_COPY) ? copy_error : decode_error;
-        error_code   = (info6.turn == TURN_COPY) ? copy_code : renorm ? renorm_code : plain_code;
-
-        // A flushed fetch FIFO will never deliver the segment's last word,
-        // so its slot ends the segment as aborted.
-        stop = flushed6;
-
-        case (info6.turn)
-            TURN_INIT, TURN_DECODE: go = ring_room6 && bits_ready6;
-            TURN_COPY, TURN_FINAL:  go = ring_room6;
-            default:                go = 1'b0;
-        endcase
-
-        state1_next      = state6;
-        token_valid_next = 1'b0;
-        token_next       = {1'b0, state6.coefficient, value};
-        mark_valid_next  = 1'b0;
-        mark_kind_next   = 2'd1;
-        mark_data_next   = {segment_columns[state6.slot], segment_rows[state6.slot],
-                            segment_first_row[state6.slot], segment_plane[state6.slot],
-                            segment_gy[state6.slot], segment_gx[state6.slot],
-                            segment_index[state6.slot], link_image[info6.bank]};
-        consume_next     = 1'b0;
-        consume_count    = 6'd0;
-        finish_next      = 1'b0;
-        done_set         = 1'b0;
-        start_taken      = 1'b0;
-
-        above_write         = 1'b0;
-        above_write_address = {state6.slot, state6.column};
-        above_write_data    = value[5:0];
-        window_write        = 6'd0;
-        window_write_address = state6.window_pointer;
-        window_write_data   = value;
+        turn_error   = copy_turn6 ? copy_error : decode_error;
+        error_code   = copy_turn6 ? copy_code : renorm ? renorm_code : plain_code;
 
         final_code   = state6.code;
         if (state6.code == CODE_NONE && !end_state_ok6)
@@ -675,132 +678,128 @@ module engine_loop (
             default:            final_result = 2'd2;
         endcase
 
-        case (info6.turn)
-            TURN_INIT: begin
-                if (stop) begin
-                    if (ring_room6) begin
-                        mark_valid_next   = 1'b1;
-                        start_taken       = 1'b1;
-                        state1_next.phase = PHASE_FINAL;
-                        state1_next.code  = CODE_ABORTED;
-                    end
-                end else if (go) begin
-                    mark_valid_next = 1'b1;
-                    start_taken     = 1'b1;
-                    if (short_state6) begin
-                        state1_next.phase = PHASE_FINAL;
-                        state1_next.code  = CODE_OVERRUN;
-                    end else begin
-                        consume_next   = 1'b1;
-                        consume_count  = 6'd32;
-                        state1_next.phase          = PHASE_RUN;
-                        state1_next.x              = bits6[31:0];
-                        state1_next.column         = 4'd0;
-                        state1_next.row            = 4'd0;
-                        state1_next.coefficient    = 1'b0;
-                        state1_next.position       = 6'd1;
-                        state1_next.remaining      = 6'd0;
-                        state1_next.previous_zero  = 1'b0;
-                        state1_next.left_count     = 6'd0;
-                        state1_next.distance_next  = 1'b0;
-                        state1_next.length_pending = 1'b0;
-                        state1_next.copy_left      = 19'd0;
-                        state1_next.distance       = 10'd0;
-                        state1_next.distance_far   = 1'b0;
-                        state1_next.distance_check = 1'b0;
-                        state1_next.produced       = 11'd0;
-                        state1_next.window_pointer = 10'd0;
-                        state1_next.code           = CODE_NONE;
-                    end
-                end
+        // Outputs
+        token_valid_next = value_take6 && !turn_error;
+        token_next       = {1'b0, state6.coefficient, value};
+        mark_valid_next  = start_mark6 || final_take6;
+        mark_kind_next   = final_turn6 ? 2'd2 : 2'd1;
+        mark_data_next   = final_turn6 ? {42'd0, final_code, final_result}
+                                       : {segment_columns[state6.slot], segment_rows[state6.slot],
+                                          segment_first_row[state6.slot], segment_plane[state6.slot],
+                                          segment_gy[state6.slot], segment_gx[state6.slot],
+                                          segment_index[state6.slot], link_image[info6.bank]};
+        start_taken      = start_mark6;
+        finish_next      = final_take6;
+        done_set         = final_take6;
+        consume_next     = start_load6 || (decode_take6 && !decode_error);
+        if (start_load6)
+            consume_count = 6'd32;
+        else if (decode_take6)
+            consume_count = renorm ? consume_renorm6 : consume_plain6;
+        else
+            consume_count = 6'd0;
+
+        above_write          = value_take6 && !state6.coefficient;
+        above_write_address  = {state6.slot, state6.column};
+        above_write_data     = value[5:0];
+        window_write         = value_take6 ? 6'd1 << state6.slot : 6'd0;
+        window_write_address = state6.window_pointer;
+        window_write_data    = value;
+
+        // Initial turn
+        state1_next = state6;
+        if (start_load6) begin
+            state1_next.x              = bits6[31:0];
+            state1_next.column         = 4'd0;
+            state1_next.row            = 4'd0;
+            state1_next.coefficient    = 1'b0;
+            state1_next.position       = 6'd1;
+            state1_next.remaining      = 6'd0;
+            state1_next.previous_zero  = 1'b0;
+            state1_next.left_count     = 6'd0;
+            state1_next.distance_next  = 1'b0;
+            state1_next.length_pending = 1'b0;
+            state1_next.copy_left      = 19'd0;
+            state1_next.distance       = 10'd0;
+            state1_next.distance_far   = 1'b0;
+            state1_next.distance_check = 1'b0;
+            state1_next.produced       = 11'd0;
+            state1_next.window_pointer = 10'd0;
+        end
+
+        // Decode and copy turns
+        // Only the phase, code, token and consume wait for the error test. A
+        // turn that fails ends its segment, so the other fields it changes
+        // are never used.
+        if (run_take6)
+            state1_next.above_count = above_next6;
+
+        if (decode_take6)
+            state1_next.x = renorm ? {x_step6[15:0], bits6[15:0]} : x_step6;
+
+        if (distance_take6) begin
+            state1_next.distance_next  = 1'b0;
+            state1_next.distance       = value[9:0];
+            state1_next.distance_far   = value_far6;
+            state1_next.distance_check = 1'b1;
+        end
+
+        if (length_take6) begin
+            state1_next.distance_next  = 1'b1;
+            state1_next.length_pending = 1'b1;
+            state1_next.copy_left      = {1'b0, value};
+        end
+
+        if (value_take6) begin
+            if (!state6.coefficient) begin
+                state1_next.left_count    = value[5:0];
+                state1_next.remaining     = value[5:0];
+                state1_next.position      = 6'd1;
+                state1_next.previous_zero = 1'b0;
+                state1_next.coefficient   = !value_zero6;
+                if (info6.columns == 4'd0)
+                    state1_next.above_count = value[5:0];
+            end else begin
+                state1_next.previous_zero = value_zero6;
+                state1_next.position      = position_next6;
+                if (!value_zero6)
+                    state1_next.remaining = remaining_less6;
             end
 
-            TURN_DECODE, TURN_COPY: begin
-                // Only the phase, code, token and consume wait for the error
-                // test. A turn that fails ends its segment, so the other
-                // fields it changes are never used.
-                if (stop) begin
-                    state1_next.phase = PHASE_FINAL;
-                    state1_next.code  = CODE_ABORTED;
-                end else if (go) begin
-                    state1_next.above_count = above_next6;
-
-                    if (info6.turn == TURN_DECODE) begin
-                        state1_next.x = renorm ? {x_step6[15:0], bits6[15:0]} : x_step6;
-                        consume_count = renorm ? consume_renorm6 : consume_plain6;
-                        consume_next  = !decode_error;
-                    end
-
-                    if (distance_turn6) begin
-                        state1_next.distance_next  = 1'b0;
-                        state1_next.distance       = value[9:0];
-                        state1_next.distance_far   = value_far6;
-                        state1_next.distance_check = 1'b1;
-                    end
-
-                    if (length_turn6) begin
-                        state1_next.distance_next  = 1'b1;
-                        state1_next.length_pending = 1'b1;
-                        state1_next.copy_left      = {1'b0, value};
-                    end
-
-                    if (value_turn6) begin
-                        if (!state6.coefficient) begin
-                            state1_next.left_count    = value[5:0];
-                            state1_next.remaining     = value[5:0];
-                            state1_next.position      = 6'd1;
-                            state1_next.previous_zero = 1'b0;
-                            state1_next.coefficient   = !value_zero6;
-                            if (info6.columns == 4'd0)
-                                state1_next.above_count = value[5:0];
-                        end else begin
-                            state1_next.previous_zero = value_zero6;
-                            state1_next.position      = position_next6;
-                            if (!value_zero6)
-                                state1_next.remaining = remaining_less6;
-                        end
-
-                        if (info6.turn == TURN_COPY) begin
-                            state1_next.copy_left      = copy_left_less6;
-                            state1_next.distance_check = 1'b0;
-                        end
-
-                        if (block_end6) begin
-                            state1_next.coefficient = 1'b0;
-                            state1_next.column      = column_next6;
-                            state1_next.row         = row_next6;
-                        end
-
-                        above_write                = !state6.coefficient;
-                        window_write[state6.slot]  = 1'b1;
-                        state1_next.produced       = produced_next6;
-                        state1_next.window_pointer = window_pointer_next6;
-                        token_valid_next           = !turn_error;
-                    end
-
-                    if (turn_error) begin
-                        state1_next.phase = PHASE_FINAL;
-                        state1_next.code  = error_code;
-                    end else if (value_turn6 && block_end6 && last_block6) begin
-                        state1_next.phase = PHASE_FINAL;
-                        state1_next.code  = CODE_NONE;
-                    end
-                end
+            if (block_end6) begin
+                state1_next.coefficient = 1'b0;
+                state1_next.column      = column_next6;
+                state1_next.row         = row_next6;
             end
 
-            TURN_FINAL: begin
-                if (go) begin
-                    mark_valid_next   = 1'b1;
-                    mark_kind_next    = 2'd2;
-                    mark_data_next    = {42'd0, final_code, final_result};
-                    finish_next       = 1'b1;
-                    done_set          = 1'b1;
-                    state1_next.phase = PHASE_IDLE;
-                end
-            end
+            state1_next.produced       = produced_next6;
+            state1_next.window_pointer = window_pointer_next6;
+        end
 
-            default: ;
-        endcase
+        if (copy_take6) begin
+            state1_next.copy_left      = copy_left_less6;
+            state1_next.distance_check = 1'b0;
+        end
+
+        // Phase and code
+        if (start_abort6 || run_abort6) begin
+            state1_next.phase = PHASE_FINAL;
+            state1_next.code  = CODE_ABORTED;
+        end else if (start_short6) begin
+            state1_next.phase = PHASE_FINAL;
+            state1_next.code  = CODE_OVERRUN;
+        end else if (start_load6) begin
+            state1_next.phase = PHASE_RUN;
+            state1_next.code  = CODE_NONE;
+        end else if (run_take6 && turn_error) begin
+            state1_next.phase = PHASE_FINAL;
+            state1_next.code  = error_code;
+        end else if (value_take6 && block_end6 && last_block6) begin
+            state1_next.phase = PHASE_FINAL;
+            state1_next.code  = CODE_NONE;
+        end else if (final_take6) begin
+            state1_next.phase = PHASE_IDLE;
+        end
     end
 
     // Only the phase and slot number are reset, and synchronously through a

@@ -455,6 +455,31 @@ module engine_loop_tb;
         end
     end
 
+    // READER SAMPLES IN USE
+    // The go decision and the bits come from samples taken in stages 2 to 4.
+    // A turn that takes bits must find the reader still showing them in
+    // stage 6, or a sample was used stale. A flush may empty the reader in
+    // between, and the slot's next turn then ends the segment, so a mismatch
+    // counts only if the reader is not flushed in the cycle after.
+    longint stale_checks = 0;
+    int     stale_slot = -1;
+    string  stale_message;
+
+    always @(posedge clock) begin
+        if (stale_slot >= 0 && !reader_flushed[stale_slot])
+            fail(stale_message);
+        stale_slot = -1;
+        if (!reset && (loop.start_load6 || loop.start_short6 || loop.decode_take6)) begin
+            automatic int s = loop.state6.slot;
+            stale_checks++;
+            if (!reader_bits_ready[s] || reader_bits[s] != loop.bits6) begin
+                stale_slot    = s;
+                stale_message = $sformatf("slot %0d takes a turn on a stale sample: ready %b, bits %09x, sampled %09x",
+                                          s, reader_bits_ready[s], reader_bits[s], loop.bits6);
+            end
+        end
+    end
+
     // RUN
     initial begin
         string path;
@@ -483,6 +508,9 @@ module engine_loop_tb;
                      slot_segment[0], slot_segment[1], slot_segment[2], slot_segment[3], slot_segment[4], slot_segment[5]);
         if (segments_done < segment_size.size())
             fail($sformatf("timeout with %0d of %0d segments done", segments_done, segment_size.size()));
+        $display("%0d turns took the reader's bits, each checked against its live outputs", stale_checks);
+        if (stale_checks == 0)
+            fail("no turn took the reader's bits");
         $display("%0d segments, %0d aborted, %0d tokens in %0d cycles, %0.3f tokens a cycle",
                  segments_done, aborted_segments, tokens_seen, cycle, real'(tokens_seen) / real'(cycle));
         if (errors == 0)

@@ -583,6 +583,31 @@ module engine_tb;
         end
     end
 
+    // READER SAMPLES IN USE
+    // The go decision and the bits come from samples taken in stages 2 to 4.
+    // A turn that takes bits must find the reader still showing them in
+    // stage 6, or a sample was used stale. A flush may empty the reader in
+    // between, and the slot's next turn then ends the segment, so a mismatch
+    // counts only if the reader is not flushed in the cycle after.
+    longint stale_checks = 0;
+    int     stale_slot = -1;
+    string  stale_message;
+
+    always @(posedge clock) begin
+        if (stale_slot >= 0 && !dut.reader_flushed[stale_slot])
+            fail(stale_message);
+        stale_slot = -1;
+        if (!reset && (dut.loop.start_load6 || dut.loop.start_short6 || dut.loop.decode_take6)) begin
+            automatic int s = dut.loop.state6.slot;
+            stale_checks++;
+            if (!dut.reader_bits_ready[s] || dut.reader_bits[s] != dut.loop.bits6) begin
+                stale_slot    = s;
+                stale_message = $sformatf("slot %0d takes a turn on a stale sample: ready %b, bits %09x, sampled %09x",
+                                          s, dut.reader_bits_ready[s], dut.reader_bits[s], dut.loop.bits6);
+            end
+        end
+    end
+
     // TURN ACCOUNTING
     // Stage 6 holds one turn every cycle. While all six slots hold segments
     // and more segments wait, each turn is counted by what it did or by what
@@ -597,6 +622,12 @@ module engine_tb;
     bit     measuring = 1'b0;
     int     segments_in_window = 0;
     int     rate_floor = 0;                 // per mille of turns that must be tokens
+    bit     room_seen, bits_ready_seen;     // the stage 5 samples of the turn in stage 6
+
+    always @(posedge clock) begin
+        room_seen       <= dut.loop.room5;
+        bits_ready_seen <= dut.loop.bits_ready5;
+    end
 
     always @(posedge clock) begin
         if (!reset) begin
@@ -613,13 +644,13 @@ module engine_tb;
                 dut.loop.TURN_INIT:  outcome = dut.loop.mark_valid_next ? 4 : 5;
                 dut.loop.TURN_FINAL: outcome = dut.loop.mark_valid_next ? 6 : 7;
                 default:
-                    if (dut.loop.stop || (dut.loop.go && dut.loop.turn_error))
+                    if (dut.loop.run_abort6 || (dut.loop.run_take6 && dut.loop.turn_error))
                         outcome = 2;
-                    else if (dut.loop.go)
+                    else if (dut.loop.run_take6)
                         outcome = dut.loop.token_valid_next ? 0 : 1;
-                    else if (!dut.loop.ring_room6 && (dut.loop.bits_ready6 || dut.loop.info6.turn == dut.loop.TURN_COPY))
+                    else if (!room_seen && (bits_ready_seen || dut.loop.info6.turn == dut.loop.TURN_COPY))
                         outcome = 8;
-                    else if (dut.loop.ring_room6)
+                    else if (room_seen)
                         outcome = 9;
                     else
                         outcome = 10;
@@ -738,6 +769,9 @@ module engine_tb;
         for (int s = 0; s < 6; s++)
             if (opened[s])
                 fail($sformatf("ring %0d: segment %0d never ended on the link side", s, ring_segment[s]));
+        $display("%0d turns took the reader's bits, each checked against its live outputs", stale_checks);
+        if (stale_checks == 0)
+            fail("no turn took the reader's bits");
         report_turns();
         $display("first table read at least %0d cycles after the assignment", first_read_least);
         $display("%0d cycles with an assignment beat waiting for assign_ready, %0d engine and %0d link resets, %0d ring flushes",
