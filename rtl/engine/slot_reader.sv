@@ -65,7 +65,6 @@ module slot_reader (
     logic        low_last;
     logic [1:0]  low_count;         // valid bytes of the low word minus one
     logic [4:0]  s;
-    logic [5:0]  low_left;          // bits from s to the end of the low word, 1 to 32
 
     // HEAD WORD
     wire         head_last  = head[34];
@@ -83,13 +82,9 @@ module slot_reader (
     end
 
     // CONSUME
-    // in_low compares the count with a register instead of the sum, which
-    // keeps the adder out of the path from consume into the FIFO's read side.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire  [6:0]  after      = {2'b00, s} + {1'b0, consume_count};   // bit 5 only through in_low
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire         in_low     = consume_count < low_left;
-    wire  [5:0]  low_end    = {low_count + 3'd1, 3'b000};
+    wire  [6:0]  after      = {2'b00, s} + {1'b0, consume_count};
+    // Word ends are multiples of 8 bits, so the bounds compare whole bytes.
+    wire         in_low     = after[6:5] == 2'b00 && after[4:3] <= low_count;
     wire         hold       = start || finish;
     wire         step       = consume && low_valid && !hold;
     wire         advance    = step && !in_low && !low_last && usable;
@@ -105,32 +100,26 @@ module slot_reader (
             low_last  <= 1'b0;
             low_count <= 2'd3;
             s         <= '0;
-            low_left  <= 6'd32;
         end else if (start || finish) begin
             low_valid <= 1'b0;
             low_last  <= 1'b0;
             s         <= '0;
-            low_left  <= low_end;
         end else if (step && in_low) begin
-            s         <= after[4:0];
-            low_left  <= low_left - consume_count;
+            s <= after[4:0];
         end else if (reload) begin
             low_valid <= 1'b1;
             low_last  <= head_last;
             low_count <= head_count;
             s         <= after[4:0];
-            low_left  <= head_end - {1'b0, after[4:0]};
         end else if (step) begin
             low_valid <= 1'b0;
             low_last  <= 1'b0;
             s         <= '0;
-            low_left  <= low_end;
         end else if (refill) begin
             low_valid <= 1'b1;
             low_last  <= head_last;
             low_count <= head_count;
             s         <= '0;
-            low_left  <= head_end;
         end
     end
 
@@ -181,7 +170,8 @@ module slot_reader (
     // needs are held still from the cycle in which bits_ready is high.
     wire  [31:0] high   = usable ? head_bytes : 32'h0;
     wire  [63:0] window = {high, low};
-    wire  [5:0]  low_bits = low_valid ? low_left : 6'd0;
+    wire  [5:0]  low_end  = {low_count + 3'd1, 3'b000};
+    wire  [5:0]  low_bits = low_valid ? low_end - {1'b0, s} : 6'd0;
 
     // Funnel in five steps, each only as wide as the steps after it need.
     wire  [47:0] by16 = s[4] ? window[63:16] : window[47:0];

@@ -194,21 +194,6 @@ module slot_reader_tb;
         endcase
     endfunction
 
-    // LOW WORD BOUND
-    // in_low compares the consume count with the low_left register, which
-    // must equal the low word's end less s whenever the low word is valid.
-    longint low_left_checks = 0;
-
-    always @(posedge clock) begin
-        if (!reset && dut.low_valid) begin
-            low_left_checks++;
-            if (dut.low_left != dut.low_end - 6'(dut.s)) begin
-                $display("FAIL %t low_left %0d, low word end %0d, s %0d", $realtime, dut.low_left, dut.low_end, dut.s);
-                failures++;
-            end
-        end
-    end
-
     always @(posedge clock) begin
         int count;
         longint remaining;
@@ -368,10 +353,6 @@ module slot_reader_tb;
 
         $display("slot_reader_tb periods %0.3f/%0.3f ns: %0d segments, %0d turns, %0d bubbles (%0d on the first turn after a start), %0d early finishes, %0d cut by resets, %0d failures",
                  write_period, engine_period, segment_count, turns, bubbles, excused_bubbles, early_finishes, cut_segments, failures);
-        if (low_left_checks == 0) begin
-            $display("FAIL no cycle with a valid low word");
-            failures++;
-        end
         if (failures != 0)
             $fatal(1, "slot_reader_tb FAILED");
         $display("PASS");
