@@ -471,6 +471,18 @@ module engine_loop (
 
     assign x_step = product_low5[31:0] + {product_high5[13:0], 9'd0, offset5};
 
+    // The step is below 2^16 exactly when the high product is zero, the low
+    // product is below 2^16 and adding the offset to its low half does not
+    // carry. Testing that beside the adder registers renorm with the step,
+    // so stage 6 does not wait for a 16-bit zero test of the sum.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16:0] step_low_sum;          // only the carry is used
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        renorm_next;
+
+    assign step_low_sum = {1'b0, product_low5[15:0]} + {8'd0, offset5};
+    assign renorm_next  = product_high5[13:0] == 14'd0 && product_low5[31:16] == 16'd0 && !step_low_sum[16];
+
     logic              direct;
     logic              value_turn, value_zero, block_end, last_block;
     logic signed [7:0] token_high;        // t >> s
@@ -543,6 +555,7 @@ module engine_loop (
     end
 
     logic [31:0] x_step6;
+    logic        renorm;
     logic        direct6;
     logic [5:0]  symbol6;
     logic [5:0]  high_part6;
@@ -572,6 +585,7 @@ module engine_loop (
     always_ff @(posedge clock) begin
         info6          <= info5;
         x_step6        <= x_step;
+        renorm         <= renorm_next;
         direct6        <= direct;
         symbol6        <= symbol5;
         high_part6     <= high_part;
@@ -610,7 +624,6 @@ module engine_loop (
     end
 
     // STAGE 6: RENORMALIZE, VALUE, ERRORS AND STATE UPDATE
-    logic        renorm;
     logic        context_error;
     logic [17:0] decoded_value;
     logic [17:0] value;
@@ -631,7 +644,6 @@ module engine_loop (
     logic        start_taken;
 
     always_comb begin
-        renorm        = x_step6[31:16] == 16'd0;
         decoded_value = direct6 ? {12'd0, symbol6}
                                 : ({12'd0, high_part6} << high_shift6) | {12'd0, low_part6}
                                   | ((renorm ? high_bits6 : low_bits6) & extra_place6);

@@ -455,6 +455,19 @@ module engine_loop_tb;
         end
     end
 
+    // RENORMALIZATION TEST
+    // Stage 5 forms renorm from the products and the offset beside the
+    // adder. It must equal the zero test of the registered step's high half.
+    longint renorm_checks = 0;
+
+    always @(posedge clock) begin
+        if (!reset && loop.renorm != (loop.x_step6[31:16] == 16'd0)) begin
+            fail($sformatf("renorm %b for step %08x", loop.renorm, loop.x_step6));
+        end else if (!reset && loop.renorm) begin
+            renorm_checks++;
+        end
+    end
+
     // READER SAMPLES IN USE
     // The go decision and the bits come from samples taken in stages 2 to 4.
     // A turn that takes bits must find the reader still showing them in
@@ -508,6 +521,9 @@ module engine_loop_tb;
                      slot_segment[0], slot_segment[1], slot_segment[2], slot_segment[3], slot_segment[4], slot_segment[5]);
         if (segments_done < segment_size.size())
             fail($sformatf("timeout with %0d of %0d segments done", segments_done, segment_size.size()));
+        $display("%0d cycles with renorm high, renorm checked on every cycle", renorm_checks);
+        if (renorm_checks == 0)
+            fail("renorm never high");
         $display("%0d turns took the reader's bits, each checked against its live outputs", stale_checks);
         if (stale_checks == 0)
             fail("no turn took the reader's bits");

@@ -583,6 +583,19 @@ module engine_tb;
         end
     end
 
+    // RENORMALIZATION TEST
+    // Stage 5 forms renorm from the products and the offset beside the
+    // adder. It must equal the zero test of the registered step's high half.
+    longint renorm_checks = 0;
+
+    always @(posedge clock) begin
+        if (!reset && dut.loop.renorm != (dut.loop.x_step6[31:16] == 16'd0)) begin
+            fail($sformatf("renorm %b for step %08x", dut.loop.renorm, dut.loop.x_step6));
+        end else if (!reset && dut.loop.renorm) begin
+            renorm_checks++;
+        end
+    end
+
     // READER SAMPLES IN USE
     // The go decision and the bits come from samples taken in stages 2 to 4.
     // A turn that takes bits must find the reader still showing them in
@@ -769,6 +782,9 @@ module engine_tb;
         for (int s = 0; s < 6; s++)
             if (opened[s])
                 fail($sformatf("ring %0d: segment %0d never ended on the link side", s, ring_segment[s]));
+        $display("%0d cycles with renorm high, renorm checked on every cycle", renorm_checks);
+        if (renorm_checks == 0)
+            fail("renorm never high");
         $display("%0d turns took the reader's bits, each checked against its live outputs", stale_checks);
         if (stale_checks == 0)
             fail("no turn took the reader's bits");
