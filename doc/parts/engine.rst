@@ -30,12 +30,17 @@ Stage   Work
 5       ``frequency * (x >> 9) + offset`` with two MULT18X18D, whose input registers end stage 4;
         extra bit count ``n`` and every check
         on it as a flag; extra-bit field and its place in the value, high and low parts; next
-        position, block and row; distance and end-state tests
-6       renormalization test and new ``x``; value; error code from the flags in the format's order;
-        state update, token, ring marks, consume and finish, window and neighbor-count writes
+        position, block and row; distance and end-state tests; renormalization test; turn
+        readiness from ``bits_ready``, ``ring_room`` and ``flushed``, registered as one strobe per
+        kind of taken turn
+6       new ``x``; value; error code from the flags in the format's order;
+        state update selected by the strobes, token, ring marks, consume and finish, window and
+        neighbor-count writes
 ======= =================================================================================================
 
-The plan put the context in stage 1 and everything after the multiply in stage 6. We kept that split, but moved three things. The count above the next block is read in stage 2 of every turn and kept in the slot state, so stage 1 reads no memory. Every check on the extra bit count and on the value is a registered flag out of stage 5, and stage 6 forms the error code for both renormalization cases from the flags and lets the renormalization test pick one, so its fanout is a few registers and a multiplexer. Only the phase, the code, the token and the consume wait for the error, because the other fields that a failing turn changes are never used again.
+The plan put the context in stage 1 and everything after the multiply in stage 6. We kept that split, but moved some work between stages. The count above the next block is read in stage 2 of every turn and kept in the slot state, so stage 1 reads no memory. Every check on the extra bit count and on the value is a registered flag out of stage 5, and stage 6 forms the error code for both renormalization cases from the flags and lets the renormalization test pick one, so its fanout is a few registers and a multiplexer. Only the phase, the code, the token and the consume wait for the error, because the other fields that a failing turn changes are never used again.
+
+The renormalization test is formed in stage 5 beside the step adder, not from the sum. The step ``x' = frequency * (x >> 9) + offset`` never exceeds 32 bits, so it is below 2^16 exactly when the high product is zero, the low product is below 2^16 and adding the offset to the low product's low half does not carry. ``renorm`` is then a register in stage 6, and the value, the consume count and the new ``x`` wait for no zero test. The testbenches compare it with the zero test of the registered step on every cycle, and without the carry term every ``engine_loop_tb`` run fails.
 
 Turns
 ~~~~~
@@ -53,6 +58,40 @@ end          end entry to the ring, ``finish`` to the reader, done beat queued  
 A turn that is not taken is a bubble. Nothing is committed before stage 6, so a bubble leaves the slot state as it was and the same turn is tried again six cycles later. Stages 1 to 5 work on every turn whether or not it will be taken.
 
 Every turn with a ring entry waits for ``ring_room``, the length and distance turns too, because they are rare and the test is simpler that way. A slot without a segment makes an initial turn as soon as its stage 1 finds its start pending, so an assignment is picked up by the slot's next stage 1.
+
+Readiness
+~~~~~~~~~
+
+Whether a turn is taken depends on three inputs, each read once per turn:
+
+- ``bits_ready`` of the slot's reader, read in stage 2 and carried to stage 5;
+- ``ring_room`` of the slot's ring, read in stage 5;
+- ``flushed`` of the slot's reader, read in stage 5.
+
+Stage 5 combines them with the turn kind and registers the result as strobes, one for each kind of taken turn, that stage 6 uses directly:
+
+================== =================================================================
+Strobe             Set for
+================== =================================================================
+``start_mark6``    an initial turn that writes its start entry
+``start_load6``    an initial turn that loads the state and consumes 32 bits
+``start_short6``   an initial turn that ends on fewer than 32 bits (``OVERRUN``)
+``start_abort6``   an initial turn on a flushed FIFO
+``run_abort6``     a decode or copy turn on a flushed FIFO
+``run_take6``      a decode or copy turn that is taken
+``decode_take6``   a decode turn that is taken
+``copy_take6``     a copy turn that is taken
+``value_take6``    a taken turn that produces a value
+``distance_take6`` a taken distance turn
+``length_take6``   a taken copy-length turn
+``final_take6``    an end turn that is taken
+================== =================================================================
+
+Stage 6 used to form ``go`` from the turn kind and the stage 6 copies of the three inputs, and ``go`` selected about 150 bits of the next state. On the whole design that was the engine clock's worst path in the floorplan run of 71c30e9 (``info6`` through ``bits_ready6`` and ``go`` into ``state1``, 9.4 ns of its 11.3 ns in routing). The strobes are registers, so stage 6 has no readiness logic left between ``state6`` and ``state1``. The strobes only move the combination one cycle earlier. Every input is sampled in the same cycle as before, so the loop behaves cycle for cycle as before, and no sample is older than it was.
+
+A decision a whole turn ahead, which the six-cycle rotation would allow, would have to predict the reader and the ring. The reader applies a turn's consume in the slot's next stage 1, so ``bits_ready`` for a turn is known from stage 2 of that turn on. ``ring_room`` counts the previous turn's entries only four cycles after the write, so it is known from stage 5.
+
+A flush can empty the reader after ``bits_ready`` was read. The turn then completes on the bits it sampled, and the slot's next turn ends the segment as aborted, as it did before.
 
 Slot state
 ~~~~~~~~~~
@@ -172,6 +211,11 @@ count above in a one-column band        stage 6 forwards the value it writes
 bubble after a block end                the next-block count is committed only with a taken turn
 reader bits after a consume             consume is registered; ``bits_ready`` read two cycles after
                                         it, ``bits`` two cycles after that
+readiness formed in stage 5             every input is sampled in the same cycle as for a stage 6
+                                        decision; the testbenches check each turn that takes bits
+                                        against the reader's outputs in stage 6
+flush after the ``bits_ready`` sample   the turn completes on its sampled bits; the next turn ends
+                                        the segment as aborted
 window read meets a write               different slots; ``no_rw_check``
 table write during decode               the port writes only a bank that no slot of the engine holds
 table write then first decode           every table memory and register holds a write four cycles
@@ -202,7 +246,7 @@ An engine uses 26 block RAMs, four fewer than the plan's 30, because the map and
 Resources
 ~~~~~~~~~
 
-One engine alone packs into 7,063 LUT4 sites (8% of the device), 5,097 flip-flops, 61 LUT RAM write ports, 26 block RAMs and 2 multipliers, against the plan's 8,400 LUTs an engine. The build before the boundary registers and reset copies packed into 6,880 sites and 4,881 flip-flops with the same tools. The out-of-context timing runs are recorded in the engine run record.
+One engine alone packs into 6,996 LUT4 sites (8% of the device), 5,102 flip-flops, 61 LUT RAM write ports, 26 block RAMs and 2 multipliers, against the plan's 8,400 LUTs an engine. The build before the readiness strobes packed into 7,063 sites and 5,097 flip-flops, and the build before the boundary registers and reset copies into 6,880 sites and 4,881 flip-flops, with the same tools. The out-of-context timing runs are recorded in the engine run record.
 
 Throughput
 ~~~~~~~~~~
@@ -226,6 +270,7 @@ before                                0.9960 (4.07)   0.9969 (3.18)   0.9997    
 boundary registers                    0.9961 (4.03)   0.9961 (4.03)   0.9997       0.9997
 pickup in stage 1                     0.9961 (4.03)   0.9968 (3.31)   0.9997       0.9997
 start entries first                   0.9961 (4.03)   0.9969 (3.13)   0.9997       0.9997
+readiness in stage 5                  0.9961 (4.03)   0.9969 (3.13)   0.9997       0.9997
 ===================================== =============== =============== ============ ============
 
 The turns of ``dense_rows`` by cause, 90 segment ends in the window:
@@ -322,6 +367,8 @@ Verification
 - a link-domain reset in mid-traffic, after which the segments whose start entry came in before the flush are dropped on the link side and every later one must arrive whole.
 
 ``engine_tb`` also asserts the table margin of the hazards table. A decode or copy turn's stage 1 must come at least four cycles after the last table write to its bank at the engine port, and a segment's first one at least eight cycles after its assignment beat. The runs report the least margin seen, 11 cycles. With ``+late_write=1`` the testbench writes a bank's image settings again at each initial turn, and the check fails on the next turn. It also fails if ``assign_ready`` or ``done_valid`` is high while the reset input is.
+
+Both testbenches check the readiness samples. Every turn that takes the reader's bits (``start_load6``, ``start_short6``, ``decode_take6``) must find the reader's ``bits_ready`` still high and its ``bits`` equal to the loop's sample in stage 6, unless the reader reports ``flushed`` in the next cycle. The runs report how many turns were checked (256,239 in the first run of each testbench) and fail if none was. With ``bits_ready`` read one stage early, before the previous turn's consume has reached the reader, all seven ``engine_loop_tb`` runs and four of the eight ``engine_tb`` runs fail on this check, while every token still matches the model.
 
 Changes to the unit interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
