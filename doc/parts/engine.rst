@@ -368,7 +368,7 @@ Verification
 
 ``engine_tb`` also asserts the table margin of the hazards table. A decode or copy turn's stage 1 must come at least four cycles after the last table write to its bank at the engine port, and a segment's first one at least eight cycles after its assignment beat. The runs report the least margin seen, 11 cycles. With ``+late_write=1`` the testbench writes a bank's image settings again at each initial turn, and the check fails on the next turn. It also fails if ``assign_ready`` or ``done_valid`` is high while the reset input is.
 
-Both testbenches check the readiness samples. Every turn that takes the reader's bits (``start_load6``, ``start_short6``, ``decode_take6``) must find the reader's ``bits_ready`` still high and its ``bits`` equal to the loop's sample in stage 6, unless the reader reports ``flushed`` in the next cycle. The runs report how many turns were checked (256,239 in the first run of each testbench) and fail if none was. With ``bits_ready`` read one stage early, before the previous turn's consume has reached the reader, all seven ``engine_loop_tb`` runs and four of the eight ``engine_tb`` runs fail on this check, while every token still matches the model.
+Both testbenches check the readiness samples. Every turn that takes the reader's bits (``start_load6``, ``start_short6``, ``decode_take6``) must find the reader's ``bits_ready`` still high and its ``bits`` equal to the loop's sample in stage 6, unless the reader reports ``flushed`` in the next cycle. The runs report how many turns were checked (256,239 in the first run of each testbench) and fail if none was. With ``bits_ready`` read one stage early, before the previous turn's consume has reached the reader, all seven ``engine_loop_tb`` runs and four of the eight ``engine_tb`` runs fail on this check. In nine of these eleven runs no other check fails, because most turns need fewer than the 33 bits that ``bits_ready`` promises.
 
 Changes to the unit interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,49 @@ make -C sim/engine ooc-loop     # loop and tables
 
 Both run `yosys` with `read_slang` (with `-v` on the ECP5 cell library) and `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 --seed N --report`. nextpnr exits with an error on any missed clock.
 
-## Result
+## Readiness registered in stage 5 (88a5272, 08e27ef)
+
+On the whole design the engine clock's worst path ran inside an engine's loop, from `info6` through `bits_ready6` and `go` into `state1` (floorplan run of 71c30e9, 11.28 ns, 1.84 ns logic and 9.44 ns routing). `go` was formed in stage 6 from the turn kind and the stage 6 copies of `bits_ready`, `ring_room` and `flushed`, and then selected about 150 bits of the next slot state across a loop spread over 33 rows. Every input of that decision is already sampled by stage 5, so 88a5272 forms it there and registers it as one strobe per kind of taken turn. Stage 6 has no readiness logic left, and the loop runs cycle for cycle as before (both testbenches give the same cycle counts on all 15 runs).
+
+The runs below were made on the same day with the same tools, each from an export of its commit:
+
+```
+git archive <commit> | tar -x -C build/src-<commit>
+cd build/src-<commit>
+BUILD=build/ooc-<commit> bash sim/engine/ooc_engine.sh               # whole engine, seeds 1 to 3
+TOP=ooc_loop BUILD=build/loop-<commit> bash sim/engine/ooc_engine.sh  # loop and tables
+```
+
+The export of 144ad5b has the engine RTL of 83cc373 and reproduces its figures exactly.
+
+Whole engine, engine clock at 120 MHz:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Worst path, seed by seed (logic + routing) |
+|---|---|---|---|---|
+| 83cc373 (before) | 121.40 | 121.43 | 121.85 | reader consume into the FIFO's read side on every seed: 2.34 + 5.90, 2.39 + 5.84, 2.39 + 5.81 ns |
+| 88a5272 | 127.70 | 126.44 | 127.15 | reader flush flag through the funnel into `bits` 1.84 + 6.00; reader consume into the FIFO's read enable 2.59 + 5.32; reader consume into the low word's clear 2.50 + 5.36 ns |
+| 1d75d9a (reverted) | 125.90 | 122.62 | 127.45 | loop `x_step6` through `renorm` and the value into `state1` 1.65 + 6.29; reader consume into the read enable 2.09 + 6.06; loop `renorm` 1.84 + 6.01 ns |
+| 08e27ef (after) | 127.24 | 129.57 | 126.33 | reader consume into the read enable 2.65 + 5.21; reader consume into the FIFO's read side 2.39 + 5.32; ring write arbiter 1.84 + 6.08 ns |
+
+Loop and tables alone, engine clock at 120 MHz:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Worst path, seed by seed (logic + routing) |
+|---|---|---|---|---|
+| 83cc373 (before) | 133.92 | 133.16 | 133.07 | stage 5 `symbol5` through `n` into `extra_place6` 2.56 + 4.91; table port context folding 2.76 + 4.75; `x_step6` through `renorm` and the value into `state1` 1.65 + 5.86 ns |
+| 88a5272 | 136.52 | 138.85 | 133.76 | table port context folding 2.88 + 4.44; stage 1 context into the map address 2.05 + 5.15; table port context folding 2.70 + 4.77 ns |
+| 08e27ef (after) | 131.10 | 132.26 | 133.26 | window block RAM output into `copy_value3` 4.62 + 3.01; table port context folding 2.54 + 5.02; multiplier into the stage 5 `renorm` test 4.60 + 2.90 ns |
+
+These harnesses never showed the `go` path as the worst, because the loop packs tightly when it is alone, so the gain on that path has to be read from a whole-design route. They do show that the loop alone keeps 0.70 to 0.83 ns of its 8.33 ns at 08e27ef, with a block RAM or the multiplier taking more than half of each worst path, and that the loop holds no worst path of the whole engine on any seed. The 08e27ef loop runs were made one seed at a time (`SEEDS=N`, `BUILD=build/loop-08e27ef-sN`) to stay within three place-and-route jobs beside the whole-design runs.
+
+Three further changes were tried on the paths that came next:
+
+- 1d75d9a kept the bits left in a reader's low word in a register, so that a consume compared the count with it instead of going through the offset adder. It cost 21 LUT4, 3 CCU2C and 6 flip-flops a reader (about 500 LUT4 over 24 readers) and gained nothing measurable: the reader path into the FIFO's read enable was 8.15 ns on seed 2 against 7.91 ns without it. 32e232d reverted it. The rest of that path is the read side of `dc_fifo` (its `advance` and `fetch` terms into the block RAM's clock enable), which belongs to the common library.
+- 08e27ef forms the renormalization test in stage 5 from the products and the offset, beside the step adder, so `renorm` is a register in stage 6. This removed the `x_step6` path that 1d75d9a showed on seeds 1 and 3.
+- The ring write arbiter on seed 3 of 08e27ef is in `output_rings`, which was not changed here.
+
+After packing, 08e27ef has 6,996 TRELLIS_COMB, 5,102 TRELLIS_FF and 61 TRELLIS_RAMW, against 7,063, 5,097 and 61 at 83cc373. The sdram clock passes on every seed (162.9 to 175.9 MHz), and the link clock misses 200 MHz on every seed (179.2 to 195.8 MHz), as before.
+
+## Boundary registers (83cc373)
 
 Commit 83cc373, whole engine, run beside de945d2 (the engine of 63e6522) with the same tools on the same day:
 
@@ -67,8 +109,9 @@ On the whole engine, run e1 (a302b8d with the readers and rings of that time) re
 
 ## Not met or not checked
 
-- The link clock misses 200 MHz by 0.4 to 1.2 ns on the ring memory's output. It is met at 150 MHz.
-- The engine clock keeps only 0.1 ns to 0.2 ns of its third of margin on the consume count into the fetch FIFO's read pointer. The path crosses from the loop into a reader and through `dc_fifo`'s read-side logic, which the common library owns.
+- The link clock misses 200 MHz by 0.1 to 0.6 ns at 08e27ef (0.4 to 1.2 ns at 83cc373), on the ring memory's output into the harness's first link register, which was not changed here. It is met at 150 MHz.
+- At 08e27ef the engine clock keeps 0.42 to 0.61 ns of its third of margin. The worst paths run from a reader's consume into `dc_fifo`'s read side (seeds 1 and 2) and through the rings' write arbiter (seed 3), neither of which is in the loop. The reader change that was tried on the first of them (1d75d9a) did not help and was reverted.
+- Equivalence of the stage 5 strobes with the former stage 6 `go` is shown by simulation only (identical cycle counts on every engine testbench run and the stale-sample check), not by a formal proof.
 - The boundary registers are checked only by simulation here. Whether the engine clock closes at 90 MHz across units needs the next whole-design route.
 - The runs are out of context: the clocks are not on global networks and the ports sit on arbitrary pins, so the whole-design run decides.
 - nextpnr reports no hold check for these runs.
