@@ -87,7 +87,7 @@ Strobe             Set for
 ``final_take6``    an end turn that is taken
 ================== =================================================================
 
-Stage 6 used to form ``go`` from the turn kind and the stage 6 copies of the three inputs, and ``go`` selected about 150 bits of the next state. On the whole design that was the engine clock's worst path in the floorplan run of 71c30e9 (``info6`` through ``bits_ready6`` and ``go`` into ``state1``, 9.4 ns of its 11.3 ns in routing). The strobes are registers, so stage 6 has no readiness logic left between ``state6`` and ``state1``. The strobes only move the combination one cycle earlier. Every input is sampled in the same cycle as before, so the loop behaves cycle for cycle as before, and no sample is older than it was.
+Stage 6 used to form ``go`` from the turn kind and the stage 6 copies of the three inputs, and ``go`` selected about 150 bits of the next state. On the whole design that was the engine clock's worst path in the floorplan run of 71c30e9 (``info6`` through ``bits_ready6`` and ``go`` into ``state1``, 9.4 ns of its 11.3 ns in routing). The strobes are registers, so stage 6 has no readiness logic left between ``state6`` and ``state1``. The strobes only move the combination one cycle earlier. Every input is sampled in the same cycle as before, so the loop behaves cycle for cycle as before, and no sample is older than it was. Out of context the loop no longer holds the engine's worst path on any seed. The whole design has not been routed with the strobes yet, and its placement estimate of the engine clock came out lower (engine run record).
 
 A decision a whole turn ahead, which the six-cycle rotation would allow, would have to predict the reader and the ring. The reader applies a turn's consume in the slot's next stage 1, so ``bits_ready`` for a turn is known from stage 2 of that turn on. ``ring_room`` counts the previous turn's entries only four cycles after the write, so it is known from stage 5.
 

@@ -41,15 +41,42 @@ Loop and tables alone, engine clock at 120 MHz:
 | 88a5272 | 136.52 | 138.85 | 133.76 | table port context folding 2.88 + 4.44; stage 1 context into the map address 2.05 + 5.15; table port context folding 2.70 + 4.77 ns |
 | 08e27ef (after) | 131.10 | 132.26 | 133.26 | window block RAM output into `copy_value3` 4.62 + 3.01; table port context folding 2.54 + 5.02; multiplier into the stage 5 `renorm` test 4.60 + 2.90 ns |
 
-These harnesses never showed the `go` path as the worst, because the loop packs tightly when it is alone, so the gain on that path has to be read from a whole-design route. They do show that the loop alone keeps 0.70 to 0.83 ns of its 8.33 ns at 08e27ef, with a block RAM or the multiplier taking more than half of each worst path, and that the loop holds no worst path of the whole engine on any seed. The 08e27ef loop runs were made one seed at a time (`SEEDS=N`, `BUILD=build/loop-08e27ef-sN`) to stay within three place-and-route jobs beside the whole-design runs.
+These harnesses never showed the `go` path as the worst, because the loop packs tightly when it is alone, so the gain on that path has to be read from a whole-design route (see Whole design). They do show that the loop alone keeps 0.70 to 0.83 ns of its 8.33 ns at 08e27ef, with a block RAM or the multiplier taking more than half of each worst path, and that the loop holds no worst path of the whole engine on any seed. The 08e27ef loop runs were made one seed at a time (`SEEDS=N`, `BUILD=build/loop-08e27ef-sN`) to stay within three place-and-route jobs beside the whole-design runs.
 
-Three further changes were tried on the paths that came next:
+Two further changes were tried on the paths that came next:
 
 - 1d75d9a kept the bits left in a reader's low word in a register, so that a consume compared the count with it instead of going through the offset adder. It cost 21 LUT4, 3 CCU2C and 6 flip-flops a reader (about 500 LUT4 over 24 readers) and gained nothing measurable: the reader path into the FIFO's read enable was 8.15 ns on seed 2 against 7.91 ns without it. 32e232d reverted it. The rest of that path is the read side of `dc_fifo` (its `advance` and `fetch` terms into the block RAM's clock enable), which belongs to the common library.
-- 08e27ef forms the renormalization test in stage 5 from the products and the offset, beside the step adder, so `renorm` is a register in stage 6. This removed the `x_step6` path that 1d75d9a showed on seeds 1 and 3.
-- The ring write arbiter on seed 3 of 08e27ef is in `output_rings`, which was not changed here.
+- 08e27ef forms the renormalization test in stage 5 from the products and the offset, beside the step adder, so `renorm` is a register in stage 6. This removed the `x_step6` path that the loop harness showed on seed 3 of 83cc373 and the whole engine on seeds 1 and 3 of 1d75d9a.
+
+The ring write arbiter, worst on seed 3 of 08e27ef, is in `output_rings`, which was not changed here.
 
 After packing, 08e27ef has 6,996 TRELLIS_COMB, 5,102 TRELLIS_FF and 61 TRELLIS_RAMW, against 7,063, 5,097 and 61 at 83cc373. The sdram clock passes on every seed (162.9 to 175.9 MHz), and the link clock misses 200 MHz on every seed (179.2 to 195.8 MHz), as before.
+
+## Whole design
+
+The whole design was placed and routed with the committed `link-only` floorplan, as `make pnr` does, from exports of 144ad5b (before) and 08e27ef (after):
+
+```
+make build/synth/diskos.json
+make build/pnr/seed1/status      # then seed2
+python3 flow/timing_report.py build/pnr/seed1
+```
+
+| Clock | Target MHz | 144ad5b seed 1 | 08e27ef seed 1 |
+|---|---|---|---|
+| engine_clock | 90 | 95.12 | not routed |
+| link_clock | 150 | 107.81 | not routed |
+| sdram_clock | 100 | 113.65 | not routed |
+| bridge_clk | 100 | 110.91 | not routed |
+
+At 144ad5b the engine clock passed on seed 1, and its worst path was not the loop's `go` path but a reader's flush flag through the funnel into `bits` in engine 3 (10.51 ns, 1.84 ns logic and 8.68 ns routing), so this seed does not show the path that the floorplan run of 71c30e9 found. At 08e27ef `router2` did not converge on seed 1: after 224 passes (37 minutes of placement and routing) it still had 275 overused wires and the count was rising, so we stopped it. nextpnr's estimate after placement gave the engine clock 68.1 MHz at 08e27ef against 84.6 MHz at 144ad5b. Seed 2 of both commits was placed but not routed: both jobs were terminated from outside in their first routing pass, 20 minutes in, and there was no time to run them again. Their estimates after placement:
+
+| Clock | 144ad5b seed 1 | 08e27ef seed 1 | 144ad5b seed 2 | 08e27ef seed 2 |
+|---|---|---|---|---|
+| engine_clock | 84.58 | 68.14 | 79.57 | 64.60 |
+| link_clock | 104.48 | 103.70 | 102.55 | 95.96 |
+
+The estimate of the engine clock is 15 MHz lower after the change on both seeds. nextpnr prints no path with the estimate, so the cause is not known. The strobes take `ring_room` from the rings in the link region and `flushed` from the six readers, one LUT level deeper than `ring_room6` and `flushed6` did, and `renorm` now starts at a multiplier, which is placed in a fixed DSP column. Either could lengthen a path on the whole die that neither harness shows. Whether the routed engine clock gains or loses at 08e27ef is therefore open.
 
 ## Boundary registers (83cc373)
 
@@ -111,6 +138,7 @@ On the whole engine, run e1 (a302b8d with the readers and rings of that time) re
 
 - The link clock misses 200 MHz by 0.1 to 0.6 ns at 08e27ef (0.4 to 1.2 ns at 83cc373), on the ring memory's output into the harness's first link register, which was not changed here. It is met at 150 MHz.
 - At 08e27ef the engine clock keeps 0.42 to 0.61 ns of its third of margin. The worst paths run from a reader's consume into `dc_fifo`'s read side (seeds 1 and 2) and through the rings' write arbiter (seed 3), neither of which is in the loop. The reader change that was tried on the first of them (1d75d9a) did not help and was reverted.
+- The whole design was not routed at 08e27ef. Seed 1 did not converge, seed 2 was cut off, and both placement estimates of the engine clock are about 15 MHz below 144ad5b's (see Whole design). The effect of the change on the engine clock across the die is unmeasured and may be negative.
 - Equivalence of the stage 5 strobes with the former stage 6 `go` is shown by simulation only (identical cycle counts on every engine testbench run and the stale-sample check), not by a formal proof.
 - The boundary registers are checked only by simulation here. Whether the engine clock closes at 90 MHz across units needs the next whole-design route.
 - The runs are out of context: the clocks are not on global networks and the ports sit on arbitrary pins, so the whole-design run decides.
