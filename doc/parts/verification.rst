@@ -93,7 +93,7 @@ Test                 What it checks
                      may stay open for more than 100 us at any time (checked every SDRAM cycle, beside the
                      model's check at PRECHARGE), and the later images must decode exactly
 ``retire_window``    for the link, engine and SDRAM domains in turn: the receiver holds its acknowledgements
-                     while five ``value_extremes`` images and ``single_symbol`` decode, which is 18 frames
+                     while five ``value_extremes`` images and ``single_symbol`` decode, which is 17 frames
                      against a credit window of 16, so some images are whole at the receiver and at least
                      one is not; every image must show opened, not done, with all 24 slots idle; then the
                      domain is reset, the hold ends, and each of the six must show aborted (state 6, or done

@@ -475,10 +475,6 @@
         end while (!state[0]);
         receiver.ack_hold_until = 0;
 
-        // The host port refuses image starts for about 10 us after the SDRAM
-        // side returns, while it marks the open log entries aborted.
-        #20us;
-
         foreach (window[i]) begin
             start = $realtime;
             do begin
