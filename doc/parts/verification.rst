@@ -307,7 +307,7 @@ Findings and limits
 Status
 ~~~~~~
 
-At 4efd8ae all ten short top-level tests pass with seed 7, in 139 s with three at a time (``runs/sim-top-retire-4efd8ae.md``). The retire window shows five of six images whole at the receiver before each reset, and ``cases`` reads 19 segment errors, as the model gives. The rate runs at d1c8a56 give 355.4, 353.5 and 352.8 million tokens a second on ``rate_even``, ``rate_skewed`` and ``rate_lz77``, and take every codestream after the first at 165.4 MB/s (``rate_dense``, three times) and at 135.7 MB/s or more (``rate_alternating``) while decoding, with every token matching. Line coverage is 96.2% at c02ab28 (3,629 of 3,772 Verilator points in ``rtl/``), the four-state run passes there, and the smoke test passes on the synthesized netlist. The top-level run records hold the figures and the faults that the runs found on the way.
+At 4efd8ae and again at 46f3bc2 all ten short top-level tests pass with seed 7, in 139 and 130 s with three at a time, and the four reset and link tests also pass with seeds 1 to 3 (``runs/sim-top-retire-4efd8ae.md``). The retire window shows five of six images whole at the receiver before each reset, and ``cases`` reads 19 segment errors, as the model gives. The rate runs at d1c8a56 give 355.4, 353.5 and 352.8 million tokens a second on ``rate_even``, ``rate_skewed`` and ``rate_lz77``, and take every codestream after the first at 165.4 MB/s (``rate_dense``, three times) and at 135.7 MB/s or more (``rate_alternating``) while decoding, with every token matching. Line coverage is 96.2% at c02ab28 (3,629 of 3,772 Verilator points in ``rtl/``), the four-state run passes there, and the smoke test passes on the synthesized netlist. The top-level run records hold the figures and the faults that the runs found on the way.
 
 Model self-tests
 ~~~~~~~~~~~~~~~~

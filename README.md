@@ -74,7 +74,7 @@ Each figure names its run record in `runs/` and the commit that made it.
 - A builder job takes up to 41.7 us (33.6 us on a sparse 36-cluster section), so a sparse image needs about 17,200 tokens with 256-token segments to keep the engines at 340 million tokens a second (review row 22). The latency of the job's first section read is not hidden, and an engine that has run out of work is loaded with a small image even when the image's last segments go to other engines.
 - nextpnr reports hold only when violated; the records give the shortest routed path beside the verdict. nextpnr models the edge-clock tree and the global clock networks with zero delay, so the pair-skew check confirms structure only. Pad timing of the SDRAM, bridge and flash is outside nextpnr's analysis; their budgets in the specification take the I/O cell delays from the Trellis database and assume the figures of the external parts, the board, the clock networks and the DELAYG taps.
 - The bridge input delay of 79 taps is derived from a budget whose global clock network delay (0.5 to 1.0 ns) and tap delay (20 to 30 ps) are assumed; it leaves 0.5 ns of setup and hold slack and has not been measured on a board. The SDRAM read capture keeps 1.38 ns of setup slack at 270 degrees (0.78 ns at CL 2).
-- The short top-level tests run with seed 7 only. The retire-window test holds acknowledgements by repeating the receiver's last credit message, and does not reach an image whose last beat is in the acknowledged-segment FIFO when a link reset flushes it (`runs/sim-top-retire-4efd8ae.md`).
+- The short top-level tests run with seed 7 in CI. The retire-window test holds acknowledgements by repeating the receiver's last credit message, and does not reach an image whose last beat is in the acknowledged-segment FIFO when a link reset flushes it (`runs/sim-top-retire-4efd8ae.md`).
 - The Murphi pipeline model runs with four-word frames in `make model`; the six-word version took 6 min 19 s, over the five-minute limit.
 - The netlist smoke test passed (3,103 tokens), but on a netlist synthesized from the working tree after abfc3ff, not from a clean commit; it is not in CI. The four-state run's earlier unknowns came from the SDRAM clock enable (fixed in c2fdaeb) and the testbench's own reset at time zero.
 - Coverage counts Verilator's line points per block, which is coarser than true lines.

@@ -40,6 +40,16 @@ link_receiver: 33241 tokens, 443 good frames, 1 dropped (0 corrupted, 0 misframe
 
 In `retire_window` the six window images showed state 4 with mask `4000` after the link reset and state 6 with mask `4000` after the engine and SDRAM resets, the states that the control and host notes give.
 
+## Again at 46f3bc2
+
+46f3bc2 holds main at c912b69, where the host port keeps `PORT_STATUS` bit 0 low until its log sweep ends and the SDRAM park holds while the pads are in reset. `retire_window` there sends its later images as soon as bit 0 is set, without the 20 us wait it had before. Same command, load 7 to 9.
+
+| Test | smoke | cases | flash | host_protocol | link_errors | slots_busy | resets | ring_full | retire_window | sdram_reset_long | whole run |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| Wall time (s) | 9 | 71 | 21 | 40 | 22 | 14 | 65 | 67 | 15 | 43 | 130 |
+
+All ten pass. With seeds 1, 2 and 3 (`tb_top +test=NAME +verilator+seed+N`), `retire_window`, `resets`, `link_errors` and `sdram_reset_long` pass as well, 12 runs of 12 to 46 s. Each `retire_window` run had five of six images whole at the receiver before each reset, and each `link_errors` run matched 12 frames resent and 1 retrain.
+
 ## Faults found on the way
 
 - Done check in `resets`. At 7e5892c the bridge round's `groups_24` and `dense_split` were read as done with a good mask while the scoreboard had none of their segments. The same two cases are sent at every round, and the scoreboard had given their segments to the cut copies of an earlier round, which were still waiting. Cut images are now closed at the end of their round and take a segment only when no open image can, and an aborted segment goes to an image whose tokens it begins. The test then passes. No card fault was involved.
@@ -64,7 +74,7 @@ The first five also failed the same way on the first build of these tests (8820d
 
 ## Not run or not checked
 
-- Only seed 7 was run. The link reset in `link_errors` and the bridge reset's read were races with traffic before, and other seeds were not tried.
+- Seeds other than 7 were run only for the four reset and link tests at 46f3bc2, and only seeds 1 to 3.
 - `make sim-short` with the selftests and the first-cycle set, coverage, the netlist smoke test and the rate runs were not run.
 - `REPLIES_DROPPED`, `PROTECTED_REFUSED` outside `host_protocol`, and `VERSION` are checked only against values the testbench can know (0, 1 and bits 23:16). `FREE_SPACE` is checked only with the ring empty.
 - `retire_window` holds acknowledgements by repeating the receiver's last message. It does not cover an image whose last beat is already in the acknowledged-segment FIFO when a link reset flushes it, nor the reuse of a link image number with the link held, which the control notes list as a weakness.
