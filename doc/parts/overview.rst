@@ -15,17 +15,7 @@ engine   engine, 90 MHz    four engines of six slots: bit readers, loop, LZ77 wi
 link     link, 150 MHz     framing, CRC, replay, credits, training, 4:1 output gearing
 ======== ================= ===========================================================
 
-We changed the plan in nine places. Each change is recorded in the design review table with the case that forced it.
-
-- A group plane is coded as one or more segments of whole block rows, each with its own rANS stream and table entry. The scheduler and the link work on segments. With a few dense groups per image, whole groups held a table bank so long that eight images in flight could not keep 24 slots busy.
-- The encoder cuts segments at 1,024 tokens, so that an image holds a table bank in each engine for about 68 us at most.
-- The segment table must be contiguous, 4-byte aligned and sorted by non-increasing size, and every size is at least 4 bytes. Table order is then the largest-first order, and no slot can be given a segment without bytes.
-- Each output ring is 64 entries, not 85, so its pointers are ordinary Gray codes.
-- The link's sync word only resets the receiver's expected sequence number when the epoch changes, and the epoch is a reset count rather than one bit.
-- The host port refuses an image that the ring cannot hold instead of stalling, and a free-space register tells the host when an image fits.
-- A reset of the SDRAM domain alone is carried to the engine domain as an acknowledged abort, as the engine-domain reset already was in the other direction.
-- A segment's last frame carries only the payload words that its tokens need, so planes of all-zero blocks no longer hold the link below the target.
-- An image is reported done only after the link has acknowledged the last frame of each of its segments. A reset of any domain inside that window reports the image aborted.
+The design departs from the plan in nine places: segments of whole block rows in place of whole group planes, the encoder's cut at 1,024 tokens, the segment table rules, 64-entry output rings, the link's epoch, refusal of images that the ring cannot hold, the acknowledged abort after an SDRAM-domain reset, short last frames, and an image reported done only after the link has acknowledged it. The design review gives each change with the case that forced it, and the section that owns each rule states it.
 
 Budgets
 -------
@@ -46,7 +36,7 @@ Link rate
 
 Fourteen lanes at 600 Mb/s carry 8.4 Gb/s. 340 million tokens of 20 bits are 6.8 Gb/s, which is 81%. A data frame of 32 words carries 84 tokens, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at the target. A segment's last frame holds the remaining 0 to 83 tokens in a header, ``ceil(20 n / 56)`` payload words and a tail. A plane of 256 all-zero blocks is then 32 + 32 + 32 + 4 = 100 words (384 million tokens a second), and a 168-token plane 32 + 32 + 2 = 66 words (382 million).
 
-The credit window sets a second bound when segments are very short. A slot of the receiver's buffer is held for about 276 link cycles (two credit message periods) in a window-limited run, so 16 frames must carry at least 2.267 x 276 / 16 = 39.1 tokens on average to reach 340 million tokens a second. Worked through for all-zero images, which are the worst case, this gives 384 million tokens a second at 1,000 x 1,000 and 2,048 x 2,048 pixels, 373 million at 1,032 x 1,032 (edge groups one block wide) and 348 million at 136 x 16,384. An image only 8 pixels tall has segments of 16 tokens and is held to about 139 million, which the known issues list.
+The credit window sets a second bound when segments are very short. A slot of the receiver's buffer is held for about 276 link cycles (two credit message periods) in a window-limited run, so 16 frames must carry at least 2.267 x 276 / 16 = 39.1 tokens on average to reach 340 million tokens a second. All-zero images, the worst case, reach 384 million tokens a second at 1,000 x 1,000 and 2,048 x 2,048 pixels, 373 million at 1,032 x 1,032 (edge groups one block wide) and 348 million at 136 x 16,384. An image only 8 pixels tall has segments of 16 tokens and is held to about 139 million.
 
 Output rings
 ~~~~~~~~~~~~
@@ -76,4 +66,4 @@ The receiver holds 16 frames. With full frames that is 16 x 32 / 150 MHz = 3.4 u
 Logic
 ~~~~~
 
-The plan's estimate is about 47,000 LUTs (56%), 142 block RAMs (68%) and 8 multipliers. The figures of each build are in the README beside the run that gave them.
+The plan's estimate is about 47,000 LUTs (56%), 142 block RAMs (68%) and 8 multipliers. The figures of each build are in its run record.
