@@ -38,7 +38,7 @@ Stage   Work
         neighbor-count writes
 ======= =================================================================================================
 
-The plan put the context in stage 1 and everything after the multiply in stage 6. We kept that split, but moved some work between stages. The count above the next block is read in stage 2 of every turn and kept in the slot state, so stage 1 reads no memory. Every check on the extra bit count and on the value is a registered flag out of stage 5, and stage 6 forms the error code for both renormalization cases from the flags and lets the renormalization test pick one, so its fanout is a few registers and a multiplexer. Only the phase, the code, the token and the consume wait for the error, because the other fields that a failing turn changes are never used again.
+The count above the next block is read in stage 2 of every turn and kept in the slot state, so stage 1 reads no memory. Every check on the extra bit count and on the value is a registered flag out of stage 5, and stage 6 forms the error code for both renormalization cases from the flags and lets the renormalization test pick one, so its fanout is a few registers and a multiplexer. Only the phase, the code, the token and the consume wait for the error, because the other fields that a failing turn changes are never used again.
 
 The renormalization test is formed in stage 5 beside the step adder, not from the sum. The step ``x' = frequency * (x >> 9) + offset`` never exceeds 32 bits, so it is below 2^16 exactly when the high product is zero, the low product is below 2^16 and adding the offset to the low product's low half does not carry. ``renorm`` is then a register in stage 6, and the value, the consume count and the new ``x`` wait for no zero test. The testbenches compare it with the zero test of the registered step on every cycle, and without the carry term every ``engine_loop_tb`` run fails.
 
@@ -87,11 +87,11 @@ Strobe             Set for
 ``final_take6``    an end turn that is taken
 ================== =================================================================
 
-Stage 6 used to form ``go`` from the turn kind and the stage 6 copies of the three inputs, and ``go`` selected about 150 bits of the next state. On the whole design that was the engine clock's worst path in the floorplan run of 71c30e9 (``info6`` through ``bits_ready6`` and ``go`` into ``state1``, 9.4 ns of its 11.3 ns in routing). The strobes are registers, so stage 6 has no readiness logic left between ``state6`` and ``state1``. The strobes only move the combination one cycle earlier. Every input is sampled in the same cycle as before, so the loop behaves cycle for cycle as before, and no sample is older than it was. Out of context the loop no longer holds the engine's worst path on any seed. The whole design has not been routed with the strobes yet, and its placement estimate of the engine clock came out lower (engine run record).
+The strobes are registers, so stage 6 has no readiness logic between ``state6`` and ``state1``, where it selected about 150 bits of the next state. Every input is sampled in the same cycle as a decision in stage 6 would sample it, so the loop behaves cycle for cycle as one that decides in stage 6. The timing gain is in the out-of-context engine run record.
 
 A decision a whole turn ahead, which the six-cycle rotation would allow, would have to predict the reader and the ring. The reader applies a turn's consume in the slot's next stage 1, so ``bits_ready`` for a turn is known from stage 2 of that turn on. ``ring_room`` counts the previous turn's entries only four cycles after the write, so it is known from stage 5.
 
-A flush can empty the reader after ``bits_ready`` was read. The turn then completes on the bits it sampled, and the slot's next turn ends the segment as aborted, as it did before.
+A flush can empty the reader after ``bits_ready`` was read. The turn then completes on the bits it sampled, and the slot's next turn ends the segment as aborted.
 
 Slot state
 ~~~~~~~~~~
@@ -132,7 +132,7 @@ The map is one 2048x9 block RAM addressed by ``{bank, plane, offset}``. A nonzer
 Alias tables and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The alias tables are ten 512x36 block RAMs, five a bank, and a block holds clusters ``8b`` to ``8b + 7`` of its bank at ``64 x (cluster mod 8) + bucket``. All ten are read in stage 2 at the same address. Each word is held in a register beside its block through stage 3, cleared there unless its block is the turn's (``{bank, cluster / 8}``, registered in stage 2), and stage 4 takes the OR of the ten words. This costs 360 registers per engine, but keeps a 10-to-1 multiplexer and the block RAM's 4.3 ns output delay out of one stage. We tried the block RAM's read reset for the clearing first, but its 0.45 ns setup after the map's output made stage 2 the slowest stage.
+The alias tables are ten 512x36 block RAMs, five a bank, and a block holds clusters ``8b`` to ``8b + 7`` of its bank at ``64 x (cluster mod 8) + bucket``. All ten are read in stage 2 at the same address. Each word is held in a register beside its block through stage 3, cleared there unless its block is the turn's (``{bank, cluster / 8}``, registered in stage 2), and stage 4 takes the OR of the ten words. This costs 360 registers per engine, but keeps a 10-to-1 multiplexer and the block RAM's 4.3 ns output delay out of one stage.
 
 The cluster settings (``split_exponent``, ``msb_in_token``, ``lsb_in_token``) are stored as the layout record below, in one 128-entry block RAM indexed by ``{bank, cluster}``. The write port forms the record over two extra cycles. The image settings of each bank are registers, and each bank's LZ77 length layout is formed from them in two register stages.
 
@@ -162,7 +162,7 @@ Stage 5 also places the reader's bits for both cases (``bits[16:0] << l`` and ``
 LZ77 windows
 ~~~~~~~~~~~~
 
-Each slot has a 1024x18 block RAM. Stage 6 writes every value that a turn produces at ``window_pointer``, and stage 1 of a copy turn reads ``window_pointer - distance``. The slot's next stage 1 follows its stage 6 by one cycle, so a copy at distance 1 reads the value written by the turn before, with no bypass. All six windows share the read address, and stage 2 keeps the word of its own slot. Stage 6 writes one slot's window while stage 1 reads another's, so the windows carry ``no_rw_check``: a read that meets the write is never used. The table memories carry it too, because the table port writes only a bank that no slot of the engine holds. Without it Yosys puts an address compare for the collision in front of every alias block, which made stage 2 the slowest stage.
+Each slot has a 1024x18 block RAM. Stage 6 writes every value that a turn produces at ``window_pointer``, and stage 1 of a copy turn reads ``window_pointer - distance``. The slot's next stage 1 follows its stage 6 by one cycle, so a copy at distance 1 reads the value written by the turn before, with no bypass. All six windows share the read address, and stage 2 keeps the word of its own slot. Stage 6 writes one slot's window while stage 1 reads another's, so the windows carry ``no_rw_check``: a read that meets the write is never used. The table memories carry it too, because the table port writes only a bank that no slot of the engine holds. Without it Yosys puts an address compare for the collision in front of every alias block and stage 2 slows down.
 
 The first copy turn checks the distance, not the distance turn. The distance turn emits no value, so the first value a copy would emit is the one that the check withholds either way, and the tokens, result and code are those of the format. It moves a subtract and a compare out of stage 6.
 
@@ -246,7 +246,7 @@ An engine uses 26 block RAMs, four fewer than the plan's 30, because the map and
 Resources
 ~~~~~~~~~
 
-One engine alone packs into 6,996 LUT4 sites (8% of the device), 5,102 flip-flops, 61 LUT RAM write ports, 26 block RAMs and 2 multipliers, against the plan's 8,400 LUTs an engine. The build before the readiness strobes packed into 7,063 sites and 5,097 flip-flops, and the build before the boundary registers and reset copies into 6,880 sites and 4,881 flip-flops, with the same tools. The out-of-context timing runs are recorded in the engine run record.
+One engine alone packs into 6,996 LUT4 sites (8% of the device), 5,102 flip-flops, 61 LUT RAM write ports, 26 block RAMs and 2 multipliers, against the plan's 8,400 LUTs an engine (out-of-context engine run record, 08e27ef).
 
 Throughput
 ~~~~~~~~~~
@@ -260,40 +260,30 @@ The loop must take at least 0.99 of its turns on a dense segment without LZ77 wh
 
 Fetch, done and assignment are always ready, and the rings are read at the full link rate. Each is run twice. In the first run a slot's fetch words go in from its assignment on, as they do in the design, and in the second (``+prefetch=1``) they already stand behind the slot's previous segment in its FIFO, which is the most that fetch can do. The testbench counts every stage 6 turn from the first cycle in which all six slots hold segments until the last segment is assigned, by what it did or what it waited for. The run fails below 0.99 tokens a turn (``+rate_floor=990``), and it does fail with the link read at 20% and a gap of 100 cycles after each frame (0.58).
 
-Tokens per turn, and the turns lost per segment end in the window:
+Tokens per turn, with the turns lost per segment end in the window in parentheses (engine rate run record):
 
-===================================== =============== =============== ============ ============
-Build                                 rows            rows, prefetch  bands        bands,
-                                                                                   prefetch
-===================================== =============== =============== ============ ============
-before                                0.9960 (4.07)   0.9969 (3.18)   0.9997       0.9997
-boundary registers                    0.9961 (4.03)   0.9961 (4.03)   0.9997       0.9997
-pickup in stage 1                     0.9961 (4.03)   0.9968 (3.31)   0.9997       0.9997
-start entries first                   0.9961 (4.03)   0.9969 (3.13)   0.9997       0.9997
-readiness in stage 5                  0.9961 (4.03)   0.9969 (3.13)   0.9997       0.9997
-===================================== =============== =============== ============ ============
+=============== =============== ============ ============
+rows            rows, prefetch  bands        bands, prefetch
+=============== =============== ============ ============
+0.9961 (4.03)   0.9969 (3.13)   0.9997       0.9997
+=============== =============== ============ ============
 
 The turns of ``dense_rows`` by cause, 90 segment ends in the window:
 
-====================== =========== =========== =========== ===========
-Turn                   before      after       before,     after,
-                                               prefetch    prefetch
-====================== =========== =========== =========== ===========
-token                  92,160      92,160      92,162      92,162
-idle                   124         120         98          94
-initial                90          90          94          94
-initial, waiting       62          63          4           4
-end                    90          90          90          90
-end, waiting           0           0           0           0
-``ring_room`` low      0           0           0           0
-``bits_ready`` low     0           0           0           0
-====================== =========== =========== =========== ===========
+====================== =========== ===========
+Turn                   plain       prefetch
+====================== =========== ===========
+token                  92,160      92,162
+idle                   120         94
+initial                90          94
+initial, waiting       63          4
+end                    90          90
+end, waiting           0           0
+``ring_room`` low      0           0
+``bits_ready`` low     0           0
+====================== =========== ===========
 
-No turn within a segment was lost, before or after, so the loss is the hand-over between segments. It takes at least three turns: the end turn, one idle turn and the initial turn. The idle turn cannot be saved while the next assignment waits for the done beat, because the done beat, the assignment and the start take at least seven cycles and the slot's next turn comes six cycles after the end turn. The rest is the wait for the first fetch words, about one turn from the assignment through the fetch FIFO in this testbench and more with the SDRAM's latency. Only a control unit that fetched a slot's next segment ahead could save it. We changed three things:
-
-- The boundary registers add two cycles to the round trip from the end turn to the next start (the ``slot_busy`` register and the slice). The start then came one cycle after the slot's idle stage 6, which cost a whole turn per segment when the words were in place (3.18 to 4.03).
-- An assignment used to wait for the slot's idle stage 6 to become an initial phase, and is now picked up by the slot's next stage 1 (4.03 to 3.31).
-- That pickup brought the first decode turn close behind the start entry, and the rings held ``ring_room`` low while a start entry waited for the write port behind other rings' entries, three bubbles in the run. The rings now write start entries first and count a waiting start as an entry, and keep ``ring_room`` low only while an end waits (3.31 to 3.13).
+No turn within a segment is lost, so the loss is the hand-over between segments. It takes at least three turns: the end turn, one idle turn and the initial turn. The idle turn cannot be saved while the next assignment waits for the done beat, because the done beat, the assignment and the start take at least seven cycles and the slot's next turn comes six cycles after the end turn. The rest is the wait for the first fetch words, about one turn from the assignment through the fetch FIFO in this testbench and more with the SDRAM's latency. Only a control unit that fetched a slot's next segment ahead could save it.
 
 Ports
 ~~~~~
@@ -351,7 +341,7 @@ Inside the engine the loop drives the readers and the rings with the signals of 
 Verification
 ~~~~~~~~~~~~
 
-``make -C sim/engine test`` runs two self-checking Verilator testbenches on the same stimulus. ``sim/engine/engine_cases.py`` writes it from codestreams, with the model's decoder giving the table writes, segment bytes, tokens, results and codes. It takes five codestreams of its own and every committed case whose image passes the header and table checks, 131 images, 607 segments and 296,750 tokens in all at the time of writing. Its own codestreams cover:
+``make -C sim/engine test`` runs two self-checking Verilator testbenches on the same stimulus. ``sim/engine/engine_cases.py`` writes it from codestreams, with the model's decoder giving the table writes, segment bytes, tokens, results and codes. It takes five codestreams of its own and every committed case whose image passes the header and table checks, 131 images, 607 segments and 296,750 tokens in all. Its own codestreams cover:
 
 - all 36 clusters on three planes, each context's cluster chosen at random, with eight configurations from ``e = 0`` to ``e = 17`` and values up to ``2^18 - 1``;
 - LZ77 copies at distance 1 (one copy of 16,383 values), 3 (overlapping, across block ends) and 1,024, and runs of zero blocks;
