@@ -18,22 +18,12 @@ link       150 MHz   CLKDIVF of the edge clock                    ``link``
 edge       300 MHz   lower-left PLL through ECLKSYNCB              ODDRX2F only
 ========== ========= ============================================ ===========================================
 
-Each domain has its own active-high reset ``<domain>_reset``, asserted asynchronously and released synchronously by ``rtl/common/reset_sync.sv`` in the top level. A domain reset is the OR of the board reset, PLL lock loss and the domain's soft reset bit.
+Each domain has its own reset ``<domain>_reset``, made in the top level as the specification's Resets section gives it.
 
-Common library (``rtl/common``)
--------------------------------
+Common library
+--------------
 
-================ ===================================================================================
-Module           Use
-================ ===================================================================================
-``reset_sync``   asynchronous assert, two-flop synchronous release
-``sync_bit``     two-flop level synchronizer for single control bits
-``dc_fifo``      dual-clock FIFO, power-of-two depth, Gray pointers, registered EBR read; reports
-                 ``write_free`` in the write domain and ``read_level`` in the read domain; either
-                 side's reset flushes both sides through a handshake, and both sides refuse
-                 transfers until the flush is done
-``handshake``    four-phase request/acknowledge carrying a data word between two clocks
-================ ===================================================================================
+Every crossing uses a module of ``rtl/common`` (``reset_sync``, ``sync_bit``, ``dc_fifo``, ``handshake``, ``flush_handshake``), described in the Clock crossings section of the specification. Either side's reset of a ``dc_fifo`` flushes both sides, and both sides refuse transfers until the flush is done.
 
 Host to SDRAM: image data
 -------------------------
@@ -44,10 +34,12 @@ A ``dc_fifo`` of 34-bit words in the ``sdram`` unit, written in the bridge domai
 Bits   Field
 ====== =========================================================
 33:32  kind: 0 data word, 1 image start, 2 image abort
-31:0   data word (bytes in address order, byte 0 in bits 7:0); for an image start, bits 22:0 are the codestream length in bytes and bits 31:23 zero
+31:0   data word (bytes in address order, byte 0 in bits 7:0); for an image start, bits 23:0 are the codestream length in bytes and bits 31:24 zero; for an image abort, bits 15:0 are the image number (``0xFFFF`` for none), and with bit 24 set the word is a re-base word whose bits 21:16 load the ring's count of image starts
 ====== =========================================================
 
-An image start also carries, in a second word of kind 1 that follows it, the host's 16-bit image number in bits 15:0. The SDRAM side reserves ``ceil4(length)`` bytes of ring space at the image start. When the ring cannot hold the image, the image is refused: its data words are accepted and discarded, so the FIFO never blocks behind a full ring, and the image is reported refused. The ring's free space in bytes is exported to the bridge domain through a ``handshake`` for the free-space register.
+An image start also carries, in a second word of kind 1 that follows it, the host's 16-bit image number in bits 15:0. The SDRAM side reserves ``ceil4(length)`` bytes of ring space at the image start. When the ring cannot hold the image, the image is refused: its data words are accepted and discarded, so the FIFO never blocks behind a full ring, and the image is reported refused.
+
+The ``sdram`` unit also gives the ``host`` unit two levels in the sdram domain: ``memory_ready`` (ring initialized and memory abort acknowledged), which the host synchronizes, and ``ring_status`` (bits 25:0 free bytes, 31:26 image starts seen modulo 64), which the host brings over with a ``counter_snapshot``. The ``host`` unit gives the top level ``soft_reset`` (four levels: bridge, sdram, engine, link) and the link ``link_enable``, both in the bridge domain.
 
 Status events to the host
 -------------------------
@@ -70,12 +62,12 @@ SDRAM and engine domains
 Complete images
 ~~~~~~~~~~~~~~~
 
-A ``dc_fifo`` of 64-bit words in the ``control`` unit, written by ``sdram`` in ring order when an image's last byte is in SDRAM: bits 24:0 the image's base byte address, bits 47:25 its length in bytes, bits 63:48 the host image number.
+A ``dc_fifo`` of 64-bit words in the ``control`` unit, written by ``sdram`` in ring order when an image's last byte is in SDRAM: bits 24:0 the image's base byte address, bits 47:25 its length in bytes modulo 2^23 (0 stands for 8,388,608, since an image is never empty), bits 63:48 the host image number.
 
 Image release
 ~~~~~~~~~~~~~
 
-A ``handshake`` from ``control`` to ``sdram`` carrying the base address of an image whose bytes are no longer needed: every segment has been decoded, or the image failed its header or table checks. ``sdram`` frees ring space in ring order, so a release that arrives out of order is held until the images before it are released.
+A ``handshake`` placed in the ``sdram`` unit, whose source side (``release_valid``, ``release_ready``, ``release_base``) ``control`` drives in the engine domain, carrying the base address of an image whose bytes are no longer needed: every segment has been decoded, or the image failed its header or table checks. ``sdram`` frees ring space in ring order, so a release that arrives out of order is held until the images before it are released.
 
 Read requests
 ~~~~~~~~~~~~~
@@ -103,7 +95,7 @@ Resets across the boundary
 
 An engine-domain reset is carried to the SDRAM domain as an abort request (``engine_abort_request``/``engine_abort_ack``, four-phase, raised by ``control`` from reset until acknowledged). ``sdram`` cancels every reader, lets bursts in flight land, flushes the fetch FIFOs, releases the space of every image that was sent to the engine domain and reports each of them aborted, keeps stored images that were not yet sent, and then acknowledges. ``control`` sends no read request before the acknowledgement.
 
-An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request``/``memory_abort_ack``, raised by ``sdram``). ``control`` ends every active segment with result aborted, clears its scheduler, image list and table builder, frees every table bank, and then acknowledges. Engine slots that were waiting for fetch words end at once, because their FIFOs were flushed. ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The images that the reset touched are reported aborted by ``control``.
+An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request``/``memory_abort_ack``, raised by ``sdram``). ``control`` withdraws an assignment and its read request that have not moved, ends every active segment with result aborted, clears its scheduler, image list and table builder, frees every table bank, and then acknowledges. Engine slots that were waiting for fetch words end at once, because their slot readers report the flush of their FIFOs. The engine has no abort input of its own. ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The images that the reset touched are reported aborted by ``control``.
 
 Control to engine (engine domain)
 ---------------------------------
@@ -111,7 +103,7 @@ Control to engine (engine domain)
 Table writes
 ~~~~~~~~~~~~
 
-One write port, shared by the four engines, from the table builder:
+One write port, shared by the four engines, from the table builder. The image settings word is written at address 0.
 
 ================== ======== ====================================================================
 Signal             Width    Meaning
@@ -128,13 +120,13 @@ A bank is written only while no slot of that engine holds a segment of that bank
 Segment assignment
 ~~~~~~~~~~~~~~~~~~
 
-Per engine, a stream from ``control``:
+A stream from ``control``. The fields are one bus shared by the four engines, and only ``assign_valid`` and ``assign_ready`` are per engine.
 
 ===================== ======= ===============================================
 Signal                Width   Meaning
 ===================== ======= ===============================================
 ``assign_valid``      1
-``assign_ready``      1       the addressed slot is free
+``assign_ready``      1       the engine's register slice can take the beat
 ``assign_slot``       3       0 to 5
 ``assign_bank``       1
 ``assign_tag``        3       control's in-flight image index, returned at the end
@@ -145,15 +137,20 @@ Signal                Width   Meaning
 ``assign_first_row``  4
 ``assign_rows``       4       block rows minus one
 ``assign_columns``    4       block columns minus one
-``assign_size``       18      segment bytes minus one
+``assign_size``       18      segment bytes minus one; driven by ``control`` but not an engine port, because the reader finds the end from the last-word flag
 ===================== ======= ===============================================
 
-``control`` issues the slot's read request in the same cycle as the assignment. The engine also exports ``slot_busy[5:0]``.
+``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The engine exports ``slot_busy[5:0]`` from a register, which rises two cycles after the assignment beat and falls two cycles after the done beat once the slot's reader is idle. The engine leaves reset two cycles after its reset input falls.
 
 Segment end
 ~~~~~~~~~~~
 
-Per engine, a stream to ``control``: ``done_valid``, ``done_ready``, ``done_slot`` (3), ``done_bank`` (1), ``done_tag`` (3), ``done_result`` (2: 0 OK, 1 group-end mismatch, 2 error, 3 aborted), ``done_code`` (4, the format's error code). A slot is free again once its done beat has moved and it has discarded its FIFO up to the segment's last word.
+Per engine, a stream to ``control``: ``done_valid``, ``done_ready``, ``done_slot`` (3), ``done_bank`` (1), ``done_tag`` (3), ``done_result`` (2: 0 OK, 1 group-end mismatch, 2 error, 3 aborted), ``done_code`` (4, the format's error code). A slot is free again once its done beat has moved and it has discarded its FIFO up to the segment's last word. ``control`` keeps its own record of each slot's tag and bank and does not use ``done_bank`` and ``done_tag``.
+
+Link to control
+~~~~~~~~~~~~~~~
+
+``control`` takes ``link_clock``, ``link_reset`` and the acknowledged-segment stream of ``link_core`` (``acked_valid``, ``acked_ready``, ``acked_image``) into a FIFO on its side, and gives ``control_counters`` to the ``host`` unit. The Control section of the specification gives the stream's rules.
 
 Engine to link: output rings
 ----------------------------
@@ -168,29 +165,9 @@ Kind [71:70] Name    Fields
 2            end     result [1:0], error code [5:2]
 ============ ======= =========================================================================================
 
-Only the last tokens entry of a segment may hold fewer than three tokens. A segment's entries are a start entry, its token entries and an end entry. The link side of each engine sees ``frame_ready[5:0]`` (the ring holds at least 30 entries or an unread end entry), ``ring_level`` per ring and a read port (``read_enable``, ``read_slot``, data on the next cycle). A slot whose ring cannot take its next entry gets bubbles. The exact link-side port list is in the link section of the specification.
+Only the last tokens entry of a segment may hold fewer than three tokens. A segment's entries are a start entry, its token entries and an end entry. The link side's signals and rules are those of the ring interface in the Link section of the interface specification.
 
 Inside the engine
 -----------------
 
-An engine is the loop (``engine_loop``: context, cluster map, alias tables, multiply, renormalization, hybrid-uint, LZ77 windows, slot state) and two I/O blocks: ``slot_reader`` (one per slot, with its fetch FIFO) and ``output_rings``. Slot ``s`` enters stage 1 on cycles ``6n + s`` and leaves stage 6 five cycles later, one cycle before its next stage 1.
-
-``slot_reader`` to the loop, per slot, all in the engine domain:
-
-==================== ========= =====================================================================
-Signal               Direction Meaning
-==================== ========= =====================================================================
-``start``            in        pulse at assignment; the reader first discards words up to the last word of the previous segment if that segment ended early
-``bits``             out       next 33 bits of the segment, first bit in bit 0, zero past the segment end
-``bits_ready``       out       at least 33 bits are buffered, or the segment's last word is in the buffer
-``bits_left``        out       buffered bits, saturating at 64; meaningful for the overrun test once the last word is in
-``last_in``          out       the segment's last word is in the buffer
-``consume``          in        pulse from stage 6 of the slot's turn
-``consume_count``    in        bits taken by that turn, 0 to 33 (32 on the turn that loads the initial state)
-``finish``           in        pulse when the segment ends; the reader drops the rest of the segment's words
-``idle``             out       no segment and nothing left to discard
-==================== ========= =====================================================================
-
-``bits`` and ``bits_ready`` must reflect a ``consume`` by the next cycle, because the slot's next stage 1 follows its stage 6 directly. The loop samples ``bits`` in stage 6.
-
-``output_rings`` from the loop, in the engine domain: ``token_valid``, ``token_slot`` (3), ``token`` (20); ``mark_valid``, ``mark_slot`` (3), ``mark_kind`` (1 start, 2 end), ``mark_data`` (48, the entry fields above); and ``ring_room[5:0]``, high while a ring can take at least the entries that one more turn of its slot can produce. The loop gives a slot a bubble while its ``ring_room`` bit is low.
+An engine is the loop (``engine_loop``) and two I/O blocks, ``slot_reader`` (one per slot, with its fetch FIFO) and ``output_rings``. Their ports and timing to the loop are given in the Engine and Engine I/O sections of the specification.
