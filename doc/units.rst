@@ -72,7 +72,7 @@ A ``handshake`` placed in the ``sdram`` unit, whose source side (``release_valid
 Read requests
 ~~~~~~~~~~~~~
 
-A ``dc_fifo`` of 64-bit words in the ``sdram`` unit, written by ``control``: bits 4:0 the reader (0 to 23 are engine slots, numbered ``6 x engine + slot``; 24 is the control reader), bits 29:5 the byte address (a multiple of 4), bits 47:30 the length in bytes minus one (1 to 262,144 bytes), bits 63:48 zero. Each reader keeps a queue of two requests and serves them in order. ``sdram`` reads each request as bursts of up to 128 bytes within a row, granted round-robin among the 25 readers, while the host writer is granted every third burst when it holds at least 128 bytes.
+A ``dc_fifo`` of 64-bit words in the ``sdram`` unit, written by ``control``: bits 4:0 the reader (0 to 23 are engine slots, numbered ``6 x engine + slot``; 24 is the control reader), bits 29:5 the byte address (a multiple of 4), bits 47:30 the length in bytes minus one (1 to 262,144 bytes), bits 63:48 zero. Each reader keeps a queue of two requests and serves them in order, in bursts that the SDRAM section of the specification describes.
 
 Fetch words
 ~~~~~~~~~~~

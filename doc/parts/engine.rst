@@ -360,16 +360,7 @@ Verification
 
 Both testbenches check the readiness samples. Every turn that takes the reader's bits (``start_load6``, ``start_short6``, ``decode_take6``) must find the reader's ``bits_ready`` still high and its ``bits`` equal to the loop's sample in stage 6, unless the reader reports ``flushed`` in the next cycle. The runs report how many turns were checked (256,239 in the first run of each testbench) and fail if none was. With ``bits_ready`` read one stage early, before the previous turn's consume has reached the reader, all seven ``engine_loop_tb`` runs and four of the eight ``engine_tb`` runs fail on this check. In nine of these eleven runs no other check fails, because most turns need fewer than the 33 bits that ``bits_ready`` promises.
 
-Changes to the unit interfaces
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reader and ring timing
+~~~~~~~~~~~~~~~~~~~~~~
 
-- The loop reads ``bits_ready`` in stage 2, ``bits_left`` and ``last_in`` in stage 3 and ``bits`` in stage 4, not in stage 6. The reader's ``bits`` register shows the buffer one cycle late and, after a refill, up to two cycles after ``bits_ready`` rises. Reading them early lets stages 4 and 5 form the overrun checks and place the bits.
-- ``consume``, ``consume_count``, ``finish`` and ``start`` come from registers, so the reader sees a consume in the cycle after stage 6, which is the slot's stage 1. Each reader has its own ``consume_count`` register, written only on its slot's turns.
-- The loop uses the reader's ``flushed`` output, which the interface table does not list, to end a segment whose FIFO was flushed.
-- ``ring_room`` is read in stage 5. The rings must count a turn's entries in ``ring_room`` within four cycles of the loop's write.
-- ``engine`` has no ``assign_size`` port, because the engine does not need the size: the reader learns the segment's end from the last-word flag.
-- ``engine`` has no abort input. After an SDRAM-domain reset the engines end their segments through the flushed FIFOs, which the control part relies on.
-- ``ring_level`` is brought out, because the link framer bounds a frame's reads by it.
-- ``assign_ready`` no longer says that the addressed slot is free. It says that the engine's register slice can take the beat, and an assignment to a busy slot waits in the engine until that slot is free. The control unit never addresses a slot that it holds or that ``slot_busy`` shows busy, so it needs no change. Its own record of a held slot clears three cycles after the done beat, one cycle after ``slot_busy`` falls.
-- ``slot_busy`` rises two cycles after the assignment beat instead of one.
-- The engine leaves reset two cycles after its ``reset`` input falls.
+``consume``, ``consume_count``, ``finish`` and ``start`` come from registers, so the reader sees a consume in the cycle after stage 6, which is the slot's stage 1. Each reader has its own ``consume_count`` register, written only on its slot's turns. The rings must count a turn's entries in ``ring_room`` within four cycles of the loop's write, because stage 5 of the slot's next turn reads it.
