@@ -14,7 +14,7 @@ The unit has these blocks:
 Bridge interface
 ~~~~~~~~~~~~~~~~
 
-The top level puts every bridge signal through an I/O register, so the unit sees its inputs one cycle after the pins and its outputs reach the pins one cycle after they leave the unit. All unit ports below are in the bridge domain and every output comes straight from a flop.
+Every bridge signal passes an I/O register on the bridge clock, and the inputs also a DELAYG (specification, I/O timing budgets). All unit ports below are in the bridge domain and every output comes straight from a flop.
 
 =================== ===== ====== ================================================================
 Port                Dir   Width  Use
@@ -94,11 +94,11 @@ Refusal. The SDRAM unit reserves ``ceil4(length)`` bytes of ring space at the st
 
 The host should read ``FREE_SPACE`` before an image start. Bits 25:0 are the ring's free bytes, and they read 0 while the ring holds 64 images, because its record table is then full and the next image is refused whatever the free bytes. The value is current once the ring has taken every image start that the port has forwarded, and bit 31 is set until then.
 
-Bit 31 compares the port's count of forwarded starts with the ring's count in the snapshot, both modulo 64. The port's count has to be re-based after a bridge-domain reset, which clears it and may flush a forwarded start from the image FIFO, and after the SDRAM side returns, since the ring's count cleared with it. The port then holds image starts, waits for a ring snapshot that arrives while the SDRAM side is ready, sets its count to that snapshot's count plus 32, and sends the new count in an abort word. The ring loads the count when it takes that word, after every start ahead of it. Until then the two counts differ by about 32, so bit 31 can't clear by chance. Bit 31 also stays set while the port waits for the snapshot. The hold on image starts lasts about 40 cycles.
+Bit 31 compares the port's count of forwarded starts with the ring's count in the snapshot, both modulo 64. After a bridge-domain reset, and after the SDRAM side returns, the port re-bases its count. It holds image starts, waits for a ring snapshot taken while the SDRAM side is ready, sets its count to that snapshot's count plus 32 and sends the new count in a re-base word, which the ring loads after every start ahead of it. Bit 31 stays set until then, and the hold on image starts lasts about 40 cycles.
 
 Flow control. The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, which is far longer than the ring needs to drain 256 words (under 11 us at the writer's guaranteed share). A packet that waits longer is dropped and its image aborted. The host is held back only by that wait and by the receive buffer.
 
-Packet timeout. A packet that is incomplete and has no word waiting for 100,000 cycles (1 ms) is cut off. The image that it belongs to is aborted, its log entry gets the timeout bit, and the port goes back to looking for a header. The words of the rest of the packet, if they come later, are bad words. We chose 1 ms because a packet is at most 1,028 bytes, which the bridge and a USB 3 host move as one transfer of at most two bus packets, and a host that pauses for eight 125 us bus intervals inside one transfer has stopped.
+Packet timeout. A packet that is incomplete and has no word waiting for 100,000 cycles (1 ms) is cut off. The image that it belongs to is aborted, its log entry gets the timeout bit, and the port goes back to looking for a header. The words of the rest of the packet, if they come later, are bad words. A packet of at most 1,028 bytes is one USB 3 transfer of at most two bus packets, so a host that pauses for eight 125 us bus intervals inside one has stopped.
 
 Registers
 ~~~~~~~~~
@@ -253,18 +253,13 @@ A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which driv
 SDRAM-domain reset
 ~~~~~~~~~~~~~~~~~~
 
-``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The host may keep it set for any time. The SDRAM unit parks the part within 13 sdram cycles of the reset (every bank closed, then clock enable low), so a long reset does not keep a row open past the part's ``tRAS`` maximum. The part is not refreshed while parked and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. It rises again after the bit is cleared, once the part is initialized again (about 0.7 us), control has acknowledged the memory abort and the port's log sweep has ended.
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set, and the host may keep it set for any time. The SDRAM unit parks the part (SDRAM section of the specification, Resets), and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. It rises again after the bit is cleared, once the part is initialized again (about 0.7 us), control has acknowledged the memory abort and the port's log sweep has ended.
 
 While the SDRAM side is not ready (``PORT_STATUS`` bit 0 low) the port forwards no image words. It aborts the image being received, refuses new images and marks every open log entry aborted, because an SDRAM-domain reset loses the ring and its images. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
 
 The port marks the lost images in a sweep of the 256 log entries that starts at the loss. A step takes four bridge cycles, so the sweep ends about 1,024 cycles (10 us) after the loss, or later when log reads or the parser's log writes come between its steps. It runs to the end even when the SDRAM side returns sooner, and it counts as part of the return. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready and image starts are refused until both the SDRAM side is ready and the sweep has ended. A start that the host sends once it reads bit 0 set is therefore never refused for the loss.
 
-We hold the ready bits through the sweep rather than take starts during it. A start taken during the sweep writes its entry as receiving, and the sweep would then have to tell that entry from one left open by the loss. It could only do so by image number, and a start caught by the loss between its log write and its start word carries the number that ``NEXT_IMAGE`` showed at the loss, as the first new image would. Holding the bits keeps the sweep's rule to "every open entry is aborted". It delays the first image after an SDRAM-domain reset by at most about 10 us, while the reset itself loses every image in the ring.
-
-Bridge timing
-~~~~~~~~~~~~~
-
-The bridge clock comes from the bridge's clock pin through a primary clock input, and every bridge signal passes an I/O register on that clock. The inputs also pass a DELAYG of 79 taps, which the bridge budget of the pins part derives from the assumed figures of the bridge, the board and the clock network.
+The ready bits are held through the sweep because a start taken during it would write an entry that the sweep could not tell from one left open by the loss, not even by image number. The sweep's rule therefore stays "every open entry is aborted", at the cost of at most about 10 us before the first image after an SDRAM-domain reset.
 
 Unit testbench
 ~~~~~~~~~~~~~~
@@ -287,12 +282,3 @@ Unit testbench
 - ``FREE_SPACE`` bit 31 clear after ten image starts, after a bridge reset, after a bridge reset that flushes a forwarded start from the image FIFO, and after an SDRAM-domain reset, against a stand-in that counts start pairs, loads the count from a re-base word and clears it at an sdram-domain reset,
 - thirty register reads with ``txe_n`` high 80% of the time,
 - throughout: no bus contention, ``rd_n`` only with ``oe_n`` low, no receive buffer overflow.
-
-Changes to the unit interfaces
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- The image start word of the image FIFO carries the length in bits 23:0 (bits 31:24 zero), because the format allows 8,388,608 bytes, which does not fit 23 bits. The FIFO is internal to the host and SDRAM units.
-- The image abort word carries the image number in bits 15:0 (``0xFFFF`` for none). With bit 24 set it is a re-base word, and bits 21:16 hold the new start count.
-- The complete-image word keeps its 23-bit length field, holding the length modulo 2^23. A value of 0 stands for 8,388,608 bytes, since an image is never empty.
-- The SDRAM unit also exports ``memory_ready`` (a level in the sdram domain, synchronized in the host unit) and ``ring_status`` for the free-space register.
-- The host unit exports ``soft_reset`` (4 levels: bridge, sdram, engine, link) and ``link_enable``, both in the bridge domain.
