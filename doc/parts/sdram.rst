@@ -39,7 +39,7 @@ Port                     Dir   Width      Domain    Use
 ``sdram_dq_in``          in    32         sdram     from the input register of the dq pins
 ======================== ===== ========== ========= ===============================================
 
-Per-slot arrays are packed with slot 0 in the low bits. Every SDRAM output comes straight from a flop, and the top level puts each through an I/O register. The part has 12 address pins (``a[11:0]``), so a 13th address ball, if the pin plan has one, is tied low.
+Per-slot arrays are packed with slot 0 in the low bits. Every SDRAM output comes straight from a flop, and the top level puts each through an I/O register.
 
 Controller
 ~~~~~~~~~~
@@ -85,11 +85,9 @@ The cycle counts are parameters of ``sdram_controller``.
 Clock and read capture
 ~~~~~~~~~~~~~~~~~~~~~~
 
-We ask the top level for a second PLL output at 100 MHz with a phase of 270 degrees against the sdram clock (7.5 ns late), and for the SDRAM clock pin to be driven from it through an ODDRX1F with ``D0 = 1`` and ``D1 = 0``. Commands, addresses and write data leave through output registers on the sdram clock. Read data is taken by input registers on the sdram clock, with no input delay.
+The SDRAM clock pin is driven through an ODDRX1F (``D0 = 1``, ``D1 = 0``) from the 270 degree PLL output, and the other pins pass I/O registers on the sdram clock, as the pins section gives them. A command that the unit drives in cycle ``n`` reaches the pins in cycle ``n + 1``. The read data of a READ in cycle ``n`` is at ``sdram_dq_in`` in cycle ``n + CL + 2``. The parameter ``CAPTURE_CYCLES`` (default 2) is the part after ``CL``.
 
-A command that the unit drives in cycle ``n`` reaches the pins in cycle ``n + 1``. The read data of a READ in cycle ``n`` is at ``sdram_dq_in`` in cycle ``n + CL + 2``. The parameter ``CAPTURE_CYCLES`` (default 2) is the part after ``CL``.
-
-The budget of these paths, with the I/O cell delays of the timing database and the assumed figures of the board, is in the pins part. Every margin is positive at 270 degrees, and the read data's setup at the input registers is the smallest.
+The budget of these paths is in the pins section (I/O timing budgets, SDRAM).
 
 Codestream ring
 ~~~~~~~~~~~~~~~
@@ -104,7 +102,7 @@ An image start takes the length ``L`` and the host image number from the image F
 
 A refused image is reported refused at once, and its data words are discarded as they come. Images are stored in order, each one directly after the one before.
 
-``ring_status`` shows 0 free bytes while 64 images are held, because no image fits then whatever the free bytes. Its count of image starts counts every start word pair, whether the image is taken or refused. An image abort word with bit 24 set also loads the count from bits 21:16. The host port sends one after every bridge-domain reset and every return of ``memory_ready``, so that its own count can be compared with the ring's.
+``ring_status`` shows 0 free bytes while 64 images are held, because no image fits then whatever the free bytes. Its count of image starts counts every start word pair, whether the image is taken or refused, and a re-base word loads it.
 
 ================ ===============================================================
 Image state      Meaning
@@ -229,16 +227,8 @@ refresh      2 MB streamed while all readers are busy, so refreshes come due wit
 full         four 8 MiB images fill the ring exactly; the next image is refused without holding the host (``run-full``, outside ``run``)
 ============ ==========================================================================================================
 
-The model also records the longest gap between refreshes. In the run of commit 658dbda (``make -C sim/sdram run``) the rate test measured 115.5 MB/s for the writer and 224.8 MB/s for the readers, with 85.1% of cycles carrying data. In the refresh test 396 refreshes came due behind a granted burst, and the longest gap was 1,533 cycles. In the held_reset test every bank was closed and ``cke`` low 13 cycles after the reset, and the restart's PRECHARGE ALL came 8 cycles after the release. With the controller of commit 144ad5b, whose pads dropped ``cke`` at once and left the open row for the restart to close, held_reset fails on the ``tRAS`` maximum (bank 0 open for 10,001 cycles) and on the park check. An earlier controller, which waited 200 us before its first PRECHARGE after every reset, also failed open_row on the restart check (PRECHARGE ALL 20,003 cycles after the release). The controller of commit 532e224, whose park ran on while the pad registers were held, fails reset_sweep with 25 model errors, each a PRECHARGE on the power-down exit edge.
+The model also records the longest gap between refreshes. In the run of commit 658dbda (``make -C sim/sdram run``) the rate test measured 115.5 MB/s for the writer and 224.8 MB/s for the readers, with 85.1% of cycles carrying data. In the refresh test 396 refreshes came due behind a granted burst, and the longest gap was 1,533 cycles. In the held_reset test every bank was closed and ``cke`` low 13 cycles after the reset, and the restart's PRECHARGE ALL came 8 cycles after the release. Earlier controllers fail the reset tests: held_reset on the ``tRAS`` maximum at 144ad5b (pads that dropped ``cke`` at once), open_row on the restart check with a 200 us wait before every restart, and reset_sweep with 25 PRECHARGE commands on the power-down exit edge at 532e224.
 
 ``make -C sim/sdram planted`` builds the testbench against three wrong controllers and passes only when every run fails: one that captures one cycle late, one with ``tRP`` of one cycle, and one that refreshes every 1,550 cycles (the refresh test fails on the lapse).
 
 The host writer of the testbench drives and samples the image FIFO at falling edges. Verilator can resume a task after the design has taken the rising edge, and a word written from a rising edge was lost when the FIFO's ready rose at that edge.
-
-Changes to the unit interfaces
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- The complete-image word carries the image length modulo 2^23 in bits 47:25, so 0 stands for 8,388,608 bytes. The field is 23 bits and the format allows exactly 2^23 bytes.
-- The image FIFO's start word carries the length in bits 23:0.
-- The image FIFO's abort word carries the image number in bits 15:0, and with bit 24 set a new start count in bits 21:16.
-- ``memory_ready`` and ``ring_status`` are new ports toward the host unit.
