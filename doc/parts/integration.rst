@@ -54,17 +54,13 @@ The error light takes a refused or aborted event of the SDRAM unit, and an abort
 Resets
 ~~~~~~
 
-The engine-domain reset reaches its logic through six registered copies (``reset_copy``): one for the control unit, one for each engine and one for the engine-domain parts of the host and SDRAM units and the status lights. The SDRAM-domain reset has six copies as well: one for the SDRAM unit, one for the fetch FIFO write sides of each engine and one for the SDRAM-domain parts of the host and control units and the status lights. Each copy asserts with its domain reset and releases one cycle after it, so every unit of the domain sees its reset end in the same cycle, and nextpnr places each copy beside its loads. An engine registers its engine reset once more at its own boundary. On the first whole-design route the single engine reset net ran from the clock block to the control unit in 5.7 ns, at the head of the engine clock's worst path. On the route at 0a4afe6 the single SDRAM reset net took 11.1 ns to reach a fetch FIFO of engine 3, and the SDRAM clock missed. The SDRAM pads keep the domain reset itself, so their registers leave reset one cycle before the unit.
+The engine-domain reset reaches its logic through six registered copies (``reset_copy``): one for the control unit, one for each engine and one for the engine-domain parts of the host and SDRAM units and the status lights. The SDRAM-domain reset has six copies as well: one for the SDRAM unit, one for the fetch FIFO write sides of each engine and one for the SDRAM-domain parts of the host and control units and the status lights. Each copy asserts with its domain reset and releases one cycle after it, so every unit of the domain sees its reset end in the same cycle, and nextpnr places each copy beside its loads. A single reset net per domain was too slow across the die (place-and-route record of 0a4afe6). An engine registers its engine reset once more at its own boundary. The SDRAM pads keep the domain reset itself, so their registers leave reset one cycle before the unit.
 
 The control unit samples its copy synchronously, except for the flop of ``engine_abort_request``, which it sets asynchronously. Both uses are safe because the copy releases on the engine clock, so Verilator's ``SYNCASYNCNET`` is waived on ``control_reset``.
 
 Differences from the unit interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The units' own parts record most of their changes. These are the ones that the core has to bridge:
-
-- ``link_core`` does not give the acknowledged-segment stream yet. The core declares ``acked_valid``, ``acked_ready`` and ``acked_image`` and ties ``acked_valid`` low, so no image of the whole design is ever reported done until the stream is connected. Images then wait in the list, and intake stops once the eight tags are used.
-- ``engine`` has no ``assign_size`` port. The control unit's ``assign_size`` is left unread.
-- ``ring_level`` of every ring goes from the engines to the link framer, which bounds the reads of a frame by it, as the unit interfaces give it. The engine and link parts first left it out, and the core tied it high until the engine brought it out. With the tie a segment's last frame read past the end of its ring.
+- The control unit's ``assign_size`` is left unread, because ``engine`` has no such port.
 - The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset.
-- The SDRAM part has 12 address pins, so ``sdram_a`` is 12 bits from the unit to the pins.
+- ``sdram_a`` is 12 bits from the unit to the pins.
