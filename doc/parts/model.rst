@@ -38,20 +38,7 @@ Encoder policies
 
 The options ``cluster_map``, ``configs`` and ``copy_finder`` replace the clustering, the configurations and the match search, and the case set uses them to place copies and configurations by hand.
 
-Segment size limit
-~~~~~~~~~~~~~~~~~~
-
-The 1,024-token default keeps the 24 slots busy on images with a few dense groups.
-
-- One slot decodes at most one token every sixth cycle, so 90 MHz / 6 = 15 million tokens a second.
-- Two table banks in each of four engines allow at most eight images in flight. An image holds a bank in every engine that decodes one of its segments until that segment ends.
-- An image with one dense group of 16,384 tokens a plane, coded as one segment a plane, holds a slot and its bank for 16,384 / 15 M = 1.1 ms.
-- With segments of at most 4,096 tokens the plane's first four segments go to four engines, and every engine then holds a bank for 0.27 ms, so eight images in flight again give only about 163 million tokens a second on an image of 22,272 tokens.
-- With segments of at most 1,024 tokens (one block row of full blocks) a bank is held for about 68 us, which lifts that limit to about 650 million tokens a second.
-
-The small committed cases were made before this limit was lowered and keep ``max_segment_tokens=4096`` explicitly, so their bytes did not change.
-
-The initial-state turn costs one turn a segment, about 0.1% of turns at 1,024 tokens.
+The 1,024-token default comes from the engine rate budget of the specification. The small committed cases keep ``max_segment_tokens=4096`` explicitly, so their bytes did not change when the default was lowered.
 
 Command line
 ~~~~~~~~~~~~
@@ -175,16 +162,6 @@ rate_small       64 images of 768x512, 3 sparse planes,  149,440    1,268,843  0
                  added after the RTL
 ================ ======================================= ========== ========== ===============
 
-Generation of the original set with ``--large`` from a clean folder took 3 min 13 s of wall time (437 s of processor time with ``MODEL_WORKERS=4``, peak 1.9 GB in one process) and writes 383 MB, most of it expected-token files. Decoding the 7.96 MB codestream alone takes 26 s in one process (0.58 million tokens a second, including the file) and 15 s with four workers. With the three cases added after the RTL, ``make cases`` at f786a56 took 10 min 36 s with ``MODEL_WORKERS=3`` on a machine at a load of about 18, of which ``rate_sparse``, ``rate_mixed`` and ``rate_small`` took 47, 19 and 127 s, and its check passed on 562 files.
-
-Resolutions of the format note
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Four points of the format note were open, and the note now states each of them.
-
-- Image errors are checked in codestream order and only the first is reported. A codestream under 32 bytes is ``TRUNCATED``.
-- The checks of one turn run in the order renormalization overrun, ``n > 17``, extra-bit overrun, value range.
-- ``COPY_PAST_END`` is raised by the turn whose value ends the last block, so that value is not emitted, as for every other error.
-- Bits 7:2 of the plane byte must be zero, otherwise ``BAD_SEGMENT_TABLE``.
+``make cases`` at f786a56 took 10 min 36 s with ``MODEL_WORKERS=3`` on a machine at a load of about 18, and its check passed on 562 files. Without the three later cases the set wrote 383 MB, most of it expected-token files, with a peak of 1.9 GB in one process.
 
 ``hybrid_uint_split`` refuses values of 2^18 or more. Streams with such values are made by the raw writer, which splits without the limit.
