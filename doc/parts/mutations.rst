@@ -52,12 +52,7 @@ Following a line
 
 A row keeps the line as drawn, a hash of it with comments and extra blanks removed, and the words of the two code lines above and below. ``run`` finds the line by its hash first and uses the context words when the hash matches more than once. A rewritten or renamed line is taken when it scores at least 0.7 on line and context similarity and at least 0.1 ahead of the next line. A row of a table follows its key (port, bank, clock or crossing kind). A fault that cannot be placed is a failure of the run, never a pass. When a person finds the line, ``flow/mutate.py reanchor ID FILE:LINE`` moves the anchor and keeps the row's id and fault.
 
-We tried this on copies with the lines changed by hand:
-
-- The engine loop row, with ``copy_value3`` renamed throughout, was followed (score 0.83).
-- The FIFO row, with ``if (push)`` rewritten as ``if (push && write_ready)``, was followed and got ``if ('0 && write_ready)``.
-- A pin row whose ball had changed was followed by its port.
-- A deleted line and a renamed line that had also moved five lines both failed with "no line like ...".
+On copies changed by hand, a renamed signal (score 0.83), a rewritten condition and a pin whose ball had changed were followed, and a deleted line and a renamed line that had also moved five lines both failed with "no line like ...".
 
 Running
 ~~~~~~~
@@ -66,16 +61,7 @@ Each check first runs on an unmutated copy. A check that fails there makes every
 
 A row leaves the run, but not the table, when it is shown equivalent, when it does not build or when its logic is deleted. Its note gives the reason, and a new row is drawn in its stratum.
 
-A run costs two runs of each simulation check. The run at 419fb14 took 7 minutes 56 seconds at a machine load of about 12:
-
-=============== ========== ====================
-Check           Baseline   Mutant
-=============== ========== ====================
-sim-common      41 s       40 s (M01)
-sim-control     127 s      129 s (M06)
-sim-engine      67 s       64 s (M03)
-flow checks     2 s        2 s (M04), 2 s (M05)
-=============== ========== ====================
+A run costs two runs of each simulation check. The run at 419fb14 took 7 minutes 56 seconds at a machine load of about 12, the control check being the longest (127 s baseline, 129 s mutant).
 
 Results
 ~~~~~~~
@@ -98,21 +84,12 @@ The dc_fifo testbench caught M01 on its first read (``FAIL 325000 read 000000000
 
 M02 is equivalent. The line is the reset value of ``begin_cluster``. ``alias_builder`` is held in the same reset (``reset || clear``) and its ``begin_cluster`` branch loads exactly its reset values, so the one extra pulse after reset changes no state.
 
-M06 was a miss at 419fb14. Bits 33:32 of a control reader word hold the valid bytes minus one, so bit 32 is set in every full word, and the mutant passes every segment size as at least 4 bytes. The control testbench passed 70 of 70 runs, because the short sizes of ``bad_table`` also break the offset or end rule, which the parser checks on its own. The ``short_segments`` case breaks the minimum alone: a size-0 entry at offset ``L``, and a last segment of 4 padded bytes whose size says 1, 2 or 3. We judged M06 again at d4c93ae with ``python3 flow/mutate.py run M06 --record``. The baseline passed 72 of 72 runs in 129 s, and the mutant failed both ``short_segments`` runs (``ERROR 1 at cycle 3647: image 0: more assignments than segments``), while its other 70 runs passed. The mutant takes the size-0 table as good, assigns its segments and never finishes the image. Each of the four short tables, run alone against the mutant, fails the testbench the same way.
+M06 sets bit 32 of every full control reader word (valid bytes minus one), so every segment size passes as at least 4 bytes. The ``bad_table`` sizes also break the offset or end rule and did not catch it. The ``short_segments`` case breaks the minimum alone, and at d4c93ae (``python3 flow/mutate.py run M06 --record``) the baseline passed 72 of 72 runs in 129 s while the mutant failed both ``short_segments`` runs (``ERROR 1 at cycle 3647: image 0: more assignments than segments``).
 
-At 419fb14 the flow checks missed M04 and M05, because each table was judged only against itself or a neighbour:
-
-- M04. The LPF is written from the pin table, and ``check_pins.py`` only asked that LVCMOS25 suit the 2.5 V bank. Nothing held the link outputs to LVDS.
-- M05. The bad crossing report in ``tests/cases/flow`` had no handshake endpoint, so no test needed the handshake bound.
-
-The pin check now holds every port to the specification's interface plan (standard, banks and, for the link, direction), which it keeps in its own code. The bad crossing report gained a handshake endpoint over its bound, and the crossing check holds its rules to the specification's crossing list without a report. A new clock check holds the clock table and the LPF to the specification's rates. The rerun shows the checks that now fail:
+M04 and M05 were missed at 419fb14, because each table was judged only against itself or a neighbour. The pin check now holds every port to the specification's interface plan (standard, banks and, for the link, direction), kept in its own code, the bad crossing report has a handshake endpoint over its bound, the crossing check holds its rules to the specification's crossing list, and a clock check holds the clock table and the LPF to the specification's rates. The checks that now fail:
 
 - M04: ``check_pins: link_data_p[6]: LVCMOS25, the plan gives the link outputs LVDS`` (1 error).
 - M05: ``check_crossings: FAIL the handshake word crossing has no bound (rule 'handshake' gives 'none')``. Three of the 23 flow tests fail, among them the one on the bad report.
 - M07: ``the FIFO flush crossing has no bound (rule 'synchronizer' gives 'none')``, with the same three tests failing.
 
-Before these changes, at cb84b85, M04 and M05 were already caught, by an interface table beside the pin table and by the handshake endpoint of the bad report. The interface table sits among the tables under test, so the plan is now in the checker instead.
-
 M07 was meant to exercise the clock table, but the settings stratum holds both the clock and the crossing table, and the draw fell on the crossing table. No clock-table row has been drawn yet. The flow tests cover that table instead by planting every frequency and delete fault in it, and the clock check fails on each of the 21.
-
-Two earlier runs could not judge every row. At 511a0a9 the dc_fifo testbench did not build, because it lacked the new ``read_more`` port, so M01 had no baseline. At 0e0d8fa the control testbench failed its own baseline in one run (``reset_sequence engine_reset_load seed 1``, "reset test found no busy slot"). Both checks passed again by 419fb14. M02 was judged at 511a0a9, where the control testbench passed 68 of 68 runs with it.
