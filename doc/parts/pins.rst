@@ -116,9 +116,9 @@ The bridge clock stops whenever the bridge chip is reset or unpowered, and a dom
 I/O registers
 ~~~~~~~~~~~~~
 
-Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input (the 32 output enables of the data pins, for example), and a merged register cannot be packed into several I/O cells. ``read_slang`` honours the attribute only with its ``--keep-hierarchy`` option, which the synthesis step sets. Without it the four ``sdram_dqm`` registers, which share one input from the SDRAM unit, were merged and packing failed. The registers carry ``syn_useioff``, and nextpnr packs all of them. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, since an inverter between them would keep the register out of the I/O cell.
+Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input (the 32 output enables of the data pins, for example), and a merged register cannot be packed into several I/O cells. ``read_slang`` honours the attribute only with its ``--keep-hierarchy`` option, which the synthesis step sets. The registers carry ``syn_useioff``, and nextpnr packs all of them. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, since an inverter between them would keep the register out of the I/O cell.
 
-So a unit output reaches the pin one cycle after it leaves the unit, and a pin reaches the unit one cycle after the edge that samples it. The host and SDRAM parts count their cycles with this stage included.
+A unit output therefore reaches the pin one cycle after it leaves the unit, and a pin reaches the unit one cycle after the edge that samples it. The host and SDRAM sections count their cycles with this stage included.
 
 The I/O registers of a pin share one asynchronous reset, the reset of their domain, except those of the SDRAM pins. These are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller parks the part during an sdram-domain reset and needs the pins for it (the SDRAM part gives the sequence). After the park the SDRAM pins sit at the levels below. In reset the pins are idle:
 
@@ -178,7 +178,7 @@ board delay, clock or one signal                    0.3      0.8      assumed
 The clock reaches the input and output registers ``C`` = 0.3 + 0.921 + 0.25 + 0.5 = 1.971 ns at the earliest and 0.8 + 0.970 + 0.25 + 1.0 = 3.020 ns at the latest.
 
 - Into the card, with an input delay ``D``. Setup slack is 10 + 1.971 - 0.317 - (7.0 + 0.8 + 0.970 + ``D``) = 2.884 - ``D``. Hold slack is 1.0 + 0.3 + 0.921 + ``D`` - 3.020 - 0.258 = ``D`` - 1.057. The delay must therefore lie between 1.057 and 2.884 ns.
-- The setting. ``N`` taps give 0.020 ``N`` to 0.030 ``N`` ns, so both slacks are equal (0.5 ns) at ``N`` = 79, which the top level sets (``BRIDGE_DELAY_TAPS``). The earlier setting, the 59 taps of nextpnr's zero-hold mode, fits as well but leaves 0.12 ns of hold slack. Without a delay the hold slack is -1.06 ns.
+- The setting. ``N`` taps give 0.020 ``N`` to 0.030 ``N`` ns, so both slacks are equal (0.5 ns) at ``N`` = 79, which the top level sets (``BRIDGE_DELAY_TAPS``). Without a delay the hold slack is -1.06 ns.
 - Out of the card. The data reaches the bridge's pins from 1.971 + 1.018 + 1.819 + 0.3 = 5.108 to 3.020 + 1.018 + 2.193 + 0.8 = 7.031 ns, so setup slack is 10 - 7.031 - 2.0 = 0.97 ns and hold slack is 5.108 - 0.5 = 4.61 ns. The output enable of the data pins reaches the pins by 3.020 + 0.763 + 2.542 + 0.8 = 7.1 ns. The port drives and releases the bus only with ``oe_n`` high and a cycle between directions, so this does not enter a budget.
 
 SDRAM
