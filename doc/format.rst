@@ -109,7 +109,7 @@ rANS
 
 The state ``x`` is 32 bits. It starts as ``bits(32)``. One symbol is read in a context's cluster ``c`` as:
 
-.. code-block:: none
+.. code-block:: text
 
    slot   = x & 511
    entry  = alias[c][slot >> 3]
@@ -141,7 +141,7 @@ Bits   Width Field
 
 The table is built from the 64 frequencies (zero above the alphabet) exactly as follows, with two stacks that are filled in increasing index and popped from the top:
 
-.. code-block:: none
+.. code-block:: text
 
    cutoff[i] = freq[i] for i in 0..63
    for i in 0..63:
@@ -167,7 +167,7 @@ Hybrid-uint values
 
 A symbol ``t`` becomes a value with its cluster's configuration (``e = split_exponent``, ``m = msb_in_token``, ``l = lsb_in_token``):
 
-.. code-block:: none
+.. code-block:: text
 
    if t < (1 << e): value = t
    else:
@@ -183,19 +183,19 @@ LZ77
 
 When the LZ77 flag is set, a symbol ``t >= min_symbol`` read in any context other than the distance context starts a copy instead of giving a value:
 
-.. code-block:: none
+.. code-block:: text
 
    length   = 64 + hybrid_uint(t - min_symbol, length configuration)
    distance = 1 + value read in the distance context (context C - 1)
 
-The distance context's symbol is always a plain value. The copy then gives ``length`` values, one a turn, each equal to the value ``distance`` places back in the segment's own value history. The copy may overlap the values that it produces, so distance 1 repeats the last value. A distance above 1,024 or above the number of values the segment has produced gives ``BAD_DISTANCE``. Each copied value takes the place of a decoded value in the context state below, so a copy may cross block boundaries. A copy that has values left when the segment's last block ends gives ``COPY_PAST_END``. It is raised by the turn whose value ends the last block, so that value is not emitted. Because a copy is at least 64 values long, its length and distance turns cost at most 2 turns in 66.
+The distance context's symbol is always a plain value. The copy then gives ``length`` values, one a turn, each equal to the value ``distance`` places back in the segment's own value history. The copy may overlap the values that it produces, so distance 1 repeats the last value. A distance above 1,024 or above the number of values the segment has produced gives ``BAD_DISTANCE``. Each copied value takes the place of a decoded value in the context state below, so a copy may cross block boundaries. A copy that has values left when the segment's last block ends gives ``COPY_PAST_END``. It is raised by the turn whose value ends the last block, so that value is not emitted.
 
 Contexts
 ~~~~~~~~
 
 The blocks of a segment are visited in raster order within its band. For each block:
 
-.. code-block:: none
+.. code-block:: text
 
    nz = next_value(nz_context)                  # nonzero-count token, kind 0
    if nz > 63: NZ_RANGE
@@ -220,8 +220,6 @@ The blocks of a segment are visited in raster order within its band. For each bl
   ===== ===== ===== ===== ====== ======= ======= ========
 
 - The distance context is ``C - 1 = 143 P``.
-
-The next context therefore depends on the value just decoded only through the zero test, the count still to come and the position, which the engine forms in one pipeline stage.
 
 Segment end and token limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
