@@ -141,7 +141,7 @@ Hybrid-uint values
 
 A token ``t`` at or above ``2^e`` exists only for ``e`` up to 5, because ``t`` is below 64. Since ``2^e`` is a multiple of ``2^s`` with ``s = m + l``, ``(t - 2^e) >> s`` equals ``(t >> s) - 2^(e-s)``, and the format's extra bit count becomes
 
-.. code-block:: none
+.. code-block:: text
 
    n = (t >> s) + K,   K = (e - s) - 2^(e - s)
 
