@@ -56,7 +56,7 @@ Command                                              Result
 
 ``check-manifest`` takes ``--manifest FILE`` to check against another manifest and ``--large`` to include the rate cases. It fails when it checks no file at all. The ``cases`` target of the top-level Makefile runs:
 
-.. code-block:: none
+.. code-block:: text
 
    python3 -m model gen-cases --out build/cases --large
    python3 -m model check-manifest build/cases --manifest tests/cases/manifest.json --large
@@ -68,7 +68,7 @@ Expected-token file
 
 The file is line-based, and every number is lower-case hexadecimal without a prefix, so that a SystemVerilog testbench reads it with ``$fscanf`` and ``%h``. One image is:
 
-.. code-block:: none
+.. code-block:: text
 
    image <error> <error_mask> <segment_count>
    segment <index> <gx> <gy> <plane> <first_row> <rows> <columns> <result> <code> <token_count> <turns>
@@ -87,7 +87,7 @@ JSON description
 
 ``encode`` takes either generated coefficients or a raw stream.
 
-.. code-block:: none
+.. code-block:: text
 
    {"width": 200, "height": 100, "planes": 2,
     "fill": {"seed": 5, "density": 0.3, "decay": 0.96, "mean": 1.5, "big": 0.0, "repeat": 0.0},
