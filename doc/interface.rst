@@ -50,7 +50,8 @@ flash command while the window is busy                                   The com
 flash erase or program in the golden region                              Refused, counted and flagged in the flash status. The flash  Host port, Flash window
                                                                          is not touched.
 ``REBOOT`` while the flash window is busy                                The reboot takes effect at once and cuts the flash command.  Host port, Flash window
-                                                                         The host must wait for the busy bit to clear.
+                                                                         A host that needs the command done waits for the busy bit
+                                                                         to clear first.
 bridge-domain reset while a reply is sent or a packet is received        The reply is lost, the image being received is aborted and   Host port, Bridge-domain reset
                                                                          the rest of the packet counts as bad words.
 bank reload against the last segment of the bank's image                 A bank is written only when no slot of that engine holds a   Decoder specification, Control, Table banks
