@@ -57,7 +57,7 @@ end          end entry to the ring, ``finish`` to the reader, done beat queued  
 
 A turn that is not taken is a bubble. Nothing is committed before stage 6, so a bubble leaves the slot state as it was and the same turn is tried again six cycles later. Stages 1 to 5 work on every turn whether or not it will be taken.
 
-Every turn with a ring entry waits for ``ring_room``, the length and distance turns too, because they are rare and the test is simpler that way. A slot without a segment makes an initial turn as soon as its stage 1 finds its start pending, so an assignment is picked up by the slot's next stage 1.
+Every turn with a ring entry waits for ``ring_room``, and so do the rare length and distance turns, which keeps the test simple. A slot without a segment makes an initial turn as soon as its stage 1 finds its start pending, so an assignment is picked up by the slot's next stage 1.
 
 Readiness
 ~~~~~~~~~
@@ -87,11 +87,9 @@ Strobe             Set for
 ``final_take6``    an end turn that is taken
 ================== =================================================================
 
-The strobes are registers, so stage 6 has no readiness logic between ``state6`` and ``state1``, where it selected about 150 bits of the next state. Every input is sampled in the same cycle as a decision in stage 6 would sample it, so the loop behaves cycle for cycle as one that decides in stage 6. The timing gain is in the out-of-context engine run record.
+The strobes are registers, so no readiness logic sits between ``state6`` and ``state1``, where about 150 bits of the next state are selected. Every input is sampled in the cycle in which a stage 6 decision would sample it, so the loop runs cycle for cycle as one that decides in stage 6 (timing in the out-of-context engine run record).
 
 A decision a whole turn ahead, which the six-cycle rotation would allow, would have to predict the reader and the ring. The reader applies a turn's consume in the slot's next stage 1, so ``bits_ready`` for a turn is known from stage 2 of that turn on. ``ring_room`` counts the previous turn's entries only four cycles after the write, so it is known from stage 5.
-
-A flush can empty the reader after ``bits_ready`` was read. The turn then completes on the bits it sampled, and the slot's next turn ends the segment as aborted.
 
 Slot state
 ~~~~~~~~~~
