@@ -169,7 +169,7 @@ The ring sends stored (1), refused (2), aborted (3, payload ``0x4000``, bit 14 `
 Resets
 ~~~~~~
 
-SDRAM-domain reset. Everything in the unit clears: the ring, its records and the readers' queues. The fetch FIFOs, the image FIFO and the request FIFO flush through their own handshakes. The unit raises ``memory_abort_request`` from the reset until it sees ``memory_abort_ack``, and ``memory_ready`` stays low until then and until initialization is done. Until then it takes no host data and sends no complete image. Control ends the engine slots' segments and reports the images it held as aborted. The host unit marks every open image aborted when it sees ``memory_ready`` fall, because stored images that control had not yet taken are lost too.
+SDRAM-domain reset. Everything in the unit clears: the ring, its records and the readers' queues. The fetch FIFOs, the image FIFO and the request FIFO flush through their own handshakes. The unit raises ``memory_abort_request`` from the reset until it sees ``memory_abort_ack``, and ``memory_ready`` stays low until then and until initialization is done. Until then it takes no host data and sends no complete image. Control and the host port report the lost images (unit interface note, resets across the boundary, and the host port's SDRAM-domain reset).
 
 Parking the part. The part is not reset with the unit. The controller's pin registers have no asynchronous reset and take the domain reset as a synchronous input, and the top level's SDRAM pad registers are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``). While ``sdram_reset`` is high the controller parks the part:
 
