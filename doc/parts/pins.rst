@@ -116,7 +116,7 @@ The bridge clock stops whenever the bridge chip is reset or unpowered, and a dom
 I/O registers
 ~~~~~~~~~~~~~
 
-Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input (the 32 output enables of the data pins, for example), and a merged register cannot be packed into several I/O cells. ``read_slang`` honours the attribute only with its ``--keep-hierarchy`` option, which the synthesis step sets. The registers carry ``syn_useioff``, and nextpnr packs all of them. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, since an inverter between them would keep the register out of the I/O cell.
+Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input (the 32 output enables of the data pins, for example), and a merged register cannot be packed into several I/O cells. The synthesis step keeps the attribute (Implementation flow, synthesis). The registers carry ``syn_useioff``, and nextpnr packs all of them. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, since an inverter between them would keep the register out of the I/O cell.
 
 A unit output therefore reaches the pin one cycle after it leaves the unit, and a pin reaches the unit one cycle after the edge that samples it. The host and SDRAM sections count their cycles with this stage included.
 
