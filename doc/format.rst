@@ -10,7 +10,7 @@ Image model
 
 An image is ``W`` x ``H`` pixels in ``P`` planes. It is divided into groups of 128x128 pixels, so there are ``GX = ceil(W/128)`` group columns and ``GY = ceil(H/128)`` group rows. A group holds 8x8 blocks. The group at ``(gx, gy)`` has ``min(16, ceil((W - 128 gx)/8))`` block columns and ``min(16, ceil((H - 128 gy)/8))`` block rows.
 
-Each plane of a group is coded as one or more segments. A segment is a band of whole block rows of one plane of one group, and it is the unit that the card schedules: it has its own rANS stream, its own context state and its own LZ77 window, so it decodes without any other segment. Splitting long group planes into several segments lets the dense groups of an image spread over many engine slots, which the rate budget needs (see the specification, engine rate).
+Each plane of a group is coded as one or more segments. A segment is a band of whole block rows of one plane of one group, and it is the unit that the card schedules: it has its own rANS stream, its own context state and its own LZ77 window, so it decodes without any other segment. Splitting long group planes into several segments lets the dense groups of an image spread over many engine slots, which the rate budget needs (decoder specification, Budgets, Engine rate).
 
 Every block is coded as a nonzero-count token followed by coefficient tokens in zigzag order, as in JPEG XL's AC coefficient coding. The tokens carry unsigned 18-bit values. Sign mapping, dequantization and the DC path are the reconstruction chip's business and are not part of this format.
 
@@ -255,7 +255,7 @@ Codes 1 to 7 and 15 are image errors: no segment of the image is decoded. They a
 Tokens
 ------
 
-A token is 20 bits: the value in bits 17:0 and its kind in bits 19:18 (0 nonzero count, 1 coefficient; 2 and 3 are not used). A segment produces its tokens in decode order, followed by its result: 0 OK, 1 group-end state mismatch (``BAD_END_STATE``), 2 decode error (codes 8 to 12), 3 aborted. The link framing is described in the link section of the specification.
+A token is 20 bits: the value in bits 17:0 and its kind in bits 19:18 (0 nonzero count, 1 coefficient; 2 and 3 are not used). A segment produces its tokens in decode order, followed by its result: 0 OK, 1 group-end state mismatch (``BAD_END_STATE``), 2 decode error (codes 8 to 12), 3 aborted. The link framing is given in the Link section of the interface specification.
 
 Upgrade profile
 ---------------
