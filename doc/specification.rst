@@ -11,6 +11,8 @@ This is the specification of the decode card's FPGA image. The codestream is def
 
 .. include:: parts/floorplan.rst
 
+.. include:: parts/host_unit.rst
+
 .. include:: parts/sdram.rst
 
 .. include:: parts/control.rst

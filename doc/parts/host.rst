@@ -3,14 +3,6 @@ Host port
 
 The host unit runs on the 100 MHz clock that the bridge drives on its own clock pin. It moves words over the bridge's 32-bit 245-style synchronous FIFO interface, splits the host's word stream into packets, forwards image words to the SDRAM unit, serves the register bus, keeps the status log and drives the configuration flash through the flash window.
 
-The unit has these blocks:
-
-- ``host_bridge`` runs the bridge bus. It reads bursts into a 16-word receive buffer and writes reply words one at a time.
-- ``host_packet`` finds packet headers, tracks the image being received, applies the packet timeout and builds replies.
-- ``host_registers`` holds the register map, the key, the counters, the status log and the event intake.
-- ``host_flash`` is the SPI master of the flash window.
-- ``counter_snapshot`` brings a set of 32-bit counters from another domain.
-
 Bridge interface
 ~~~~~~~~~~~~~~~~
 
@@ -145,7 +137,7 @@ Address Name                  Access Reset        Fields                        
 
 ``VERSION`` reads ``0x00000100`` in the shipping image: release 1.0 (``0x01`` major, ``0x00`` minor) built for the golden slot with profile 0. An image built for the upgrade slot (parameter ``UPGRADE_SLOT``) sets bit 16.
 
-Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters and clear when that domain resets.
+Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters and clear when that domain resets. Each snapshot is a consistent set from one source cycle, about 20 cycles old.
 
 ``PORT_STATUS``:
 
@@ -184,31 +176,6 @@ Bits   Width  Field
 ``LOG_MASK`` bits 15:1 hold the error codes of the image as a mask (bit ``c`` for code ``c``). Bit 0 is always 0.
 
 State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``). Released sets bit 19 in any state. The counters of stored, decoded, refused and aborted images count changes of state, so an image counts once even when two units report it.
-
-Counter snapshot
-~~~~~~~~~~~~~~~~
-
-``counter_snapshot`` brings ``COUNT`` 32-bit counters from a source domain into the bridge domain through one ``handshake``. The source side offers the counters again as soon as the previous snapshot has crossed, and captures them in the cycle the handshake takes them, so a snapshot is a consistent set from one source cycle and is about 20 cycles old. The host unit contains three of them, and brings their source ports out on its boundary.
-
-============================ ===== ============ ==================================================
-Port                         Dir   Width        Use
-============================ ===== ============ ==================================================
-``source_clock``             in    1
-``source_reset``             in    1            holds the source side; the last snapshot stays
-``source_counters``          in    COUNT x 32   counter ``k`` in bits ``32k + 31`` to ``32k``
-``destination_clock``        in    1
-``destination_reset``        in    1            clears the snapshot to zero
-``destination_counters``     out   COUNT x 32
-``destination_fresh``        out   1            pulse when a new snapshot lands
-============================ ===== ============ ==================================================
-
-======================= ======== ====== ==========================================================
-Host unit ports         Domain   COUNT  Counters
-======================= ======== ====== ==========================================================
-``ring_status``         sdram    1      25:0 free ring bytes, 31:26 image starts seen (mod 64)
-``link_counters``       link     3      tokens sent, frames resent, retrains
-``control_counters``    engine   1      segments that ended with an error
-======================= ======== ====== ==========================================================
 
 Flash window
 ~~~~~~~~~~~~
@@ -260,25 +227,3 @@ While the SDRAM side is not ready (``PORT_STATUS`` bit 0 low) the port forwards 
 The port marks the lost images in a sweep of the 256 log entries that starts at the loss. A step takes four bridge cycles, so the sweep ends about 1,024 cycles (10 us) after the loss, or later when log reads or the parser's log writes come between its steps. It runs to the end even when the SDRAM side returns sooner, and it counts as part of the return. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready and image starts are refused until both the SDRAM side is ready and the sweep has ended. A start that the host sends once it reads bit 0 set is therefore never refused for the loss.
 
 The ready bits are held through the sweep because a start taken during it would write an entry that the sweep could not tell from one left open by the loss, not even by image number. The sweep's rule therefore stays "every open entry is aborted", at the cost of at most about 10 us before the first image after an SDRAM-domain reset.
-
-Unit testbench
-~~~~~~~~~~~~~~
-
-``sim/host`` runs the unit in Verilator (``make -C sim/host run``) with I/O registers on the bridge and flash pins as the top level has them, a model of the host side of the bridge that stalls ``rxf_n`` and ``txe_n`` at random, an SPI flash model that flags any erase or program outside the upgrade slot, a dual-clock FIFO standing in for the image FIFO and event sources in the sdram and engine domains. It checks, in order:
-
-- identification, plain register reads and writes, and the reply format,
-- the key: refusal, count and status bit without it, effect with it, and use by the next write,
-- an image in two data packets with a register read between them, its image words, the log entry through stored, opened, done and released events, and the counters,
-- image abort, an image start that cuts an image, extra data words, bad headers and bad words,
-- the packet timeout: abort word, timeout count and status, the log's timeout bit, and the late words counted as bad,
-- refusal of lengths 0 and 2^23 + 1, acceptance of 2^23,
-- a stalled image FIFO: one packet waits for the timeout and is dropped, and a register read behind it is answered,
-- the re-base word first in the image FIFO once the SDRAM side is ready, and ``FREE_SPACE`` bit 31 clear after it,
-- loss of the SDRAM side: open entries become aborted, new images are refused, ``FREE_SPACE`` bits 30 and 31 set, and a re-base word follows the return,
-- two losses of the SDRAM side for 20 sdram cycles: the entry open at each loss becomes aborted, and an image started as soon as ``PORT_STATUS`` bit 0 is set (first loss) or ``FREE_SPACE`` bit 30 is clear (second loss) is received and forwarded whole behind the re-base word,
-- the flash window: golden erase refused and counted, erase, program and read back of an upgrade page, reboot only with the key,
-- the counter snapshots, across a link-domain reset,
-- a bridge reset by its own bit, with a register read in the first cycles after it and the re-base word first in the image FIFO,
-- ``FREE_SPACE`` bit 31 clear after ten image starts, after a bridge reset, after a bridge reset that flushes a forwarded start from the image FIFO, and after an SDRAM-domain reset, against a stand-in that counts start pairs, loads the count from a re-base word and clears it at an sdram-domain reset,
-- thirty register reads with ``txe_n`` high 80% of the time,
-- throughout: no bus contention, ``rd_n`` only with ``oe_n`` low, no receive buffer overflow.
