@@ -34,7 +34,7 @@ image start while the SDRAM side is not ready or the log sweep runs      The ima
 ``FREE_SPACE`` read against an image start in flight                     Bit 31 stays set until the ring has taken every forwarded    Host port, Images
                                                                          start, so a clear bit 31 means the free bytes count that
                                                                          start.
-counter read against a snapshot landing                                  The order is free. Every read returns one consistent         Host port, Counter snapshot
+counter read against a snapshot landing                                  The order is free. Every read returns one consistent         Host port, Registers
                                                                          snapshot taken in one source cycle.
 log read against a status event, the sweep or a start for the same entry Log operations are served one at a time: a start packet's    Host port, Status log
                                                                          write, then a register read, then a sweep step, then events
