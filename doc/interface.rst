@@ -21,6 +21,9 @@ register read while the reply buffer holds five replies                  The rea
                                                                          Replies leave in the order of the reads.
 reply waiting while the host keeps writing                               The read burst ends once a reply has waited 64 read cycles,  Host port, Bridge interface
                                                                          and the reply goes out.
+register read behind a data packet that waits for FIFO room              The read waits until the packet is forwarded, or dropped     Host port, Images
+                                                                         with its image aborted at the packet timeout, and is then
+                                                                         answered.
 protected write after another register write                             Any register write packet uses up the key, so the protected  Host port, Registers
                                                                          write is refused and counted.
 image abort against the image's last data packet                         The abort applies only while the image is being received.    Host port, Images
