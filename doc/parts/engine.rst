@@ -13,7 +13,7 @@ An engine decodes six segments at once, one turn a cycle in a fixed rotation, so
 The loop
 ~~~~~~~~
 
-Slot ``s`` enters stage 1 on cycles ``6n + s`` and leaves stage 6 five cycles later, one cycle before its next stage 1. We use this to avoid any per-slot state memory: the slot state travels down the six stage registers with its turn, and stage 6 writes the next turn's copy straight into the stage 1 register. The stage registers therefore form a ring of six slot states, and each stage register always holds the slot whose turn is in that stage. Work that a later turn needs is formed once and carried, and no turn ever reads another slot's state.
+Slot ``s`` enters stage 1 on cycles ``6n + s`` and leaves stage 6 five cycles later, one cycle before its next stage 1, so no per-slot state memory is needed. The slot state travels down the six stage registers with its turn, and stage 6 writes the next turn's copy straight into the stage 1 register. The stage registers therefore form a ring of six slot states, and each stage register always holds the slot whose turn is in that stage. Work that a later turn needs is formed once and carried, and no turn ever reads another slot's state.
 
 ======= =================================================================================================
 Stage   Work
@@ -181,14 +181,14 @@ The control unit sits far from the engines on the die, so every engine-domain po
 - ``slot_busy`` is a register. It is the loop's busy view ORed with the slots of the entries in the slice, so it rises two cycles after the assignment beat and falls two cycles after the done beat, once the reader is idle.
 - The table write port passes one register stage without a reset.
 
-The engine-domain reset enters through one register and then one copy for each block: the slice and the busy register, the loop, the tables, the rings and each of the six readers. Yosys keeps the copies apart (``keep``), so each copy drives only its own block. The copies assert with the reset input and release two cycles after it, all in the same cycle. The engine therefore leaves reset two cycles after its ``reset`` input falls, and ``assign_ready`` rises in the third cycle. With the top level's own registered copy, that is three cycles after the domain reset. The fetch FIFOs and the rings start their flush handshakes from the copies, as they did from the input, and a longer reset only lengthens the handshake.
+The engine-domain reset enters through one register and then one copy for each block: the slice and the busy register, the loop, the tables, the rings and each of the six readers. Yosys keeps the copies apart (``keep``), so each copy drives only its own block. The copies assert with the reset input and release two cycles after it, all in the same cycle. The engine therefore leaves reset two cycles after its ``reset`` input falls, and ``assign_ready`` rises in the third cycle. With the top level's own registered copy, that is three cycles after the domain reset. The fetch FIFOs and the rings start their flush handshakes from the copies, and a longer reset only lengthens the handshake.
 
 The loop resets only the phase and slot number of its six stage registers, synchronously through a register of its own, so the other 750 state registers carry no reset. The table write path has no reset either, so a table write in the first cycles after a reset lands while the copies are still asserted. A write in flight across a reset goes to a bank that control reloads before its next use.
 
 Errors
 ~~~~~~
 
-A decode turn's checks come in the format's order: ``OVERRUN`` for the renormalization bits, ``VALUE_RANGE`` for ``n > 17``, ``OVERRUN`` for the extra bits, ``VALUE_RANGE`` for the value, then ``NZ_RANGE``. A copy turn's come as ``BAD_DISTANCE``, ``NZ_RANGE``, ``COPY_PAST_END``. The turn that raises one emits no token and consumes nothing, the slot moves to its end turn with the code, and the reader drops the rest of the segment at ``finish``.
+A decode turn's checks come in the format's order (codestream format, Hybrid-uint values), then ``NZ_RANGE``. A copy turn's come as ``BAD_DISTANCE``, ``NZ_RANGE``, ``COPY_PAST_END``. The turn that raises one emits no token and consumes nothing, the slot moves to its end turn with the code, and the reader drops the rest of the segment at ``finish``.
 
 ``OVERRUN`` is only possible once the reader's last word is in, and it is then decided from ``bits_left``: the initial turn needs 32 bits, a decode turn 16 for renormalization and ``n`` more.
 
