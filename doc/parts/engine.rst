@@ -13,7 +13,7 @@ An engine decodes six segments at once, one turn a cycle in a fixed rotation, so
 The loop
 ~~~~~~~~
 
-Slot ``s`` enters stage 1 on cycles ``6n + s`` and leaves stage 6 five cycles later, one cycle before its next stage 1. We use this to avoid any per-slot state memory: the slot state travels down the six stage registers with its turn, and stage 6 writes the next turn's copy straight into the stage 1 register. The stage registers therefore form a ring of six slot states, and each stage register always holds the slot whose turn is in that stage. Work that a later turn needs is formed once and carried, and no turn ever reads another slot's state.
+Slot ``s`` enters stage 1 on cycles ``6n + s`` and leaves stage 6 five cycles later, one cycle before its next stage 1, so no per-slot state memory is needed. The slot state travels down the six stage registers with its turn, and stage 6 writes the next turn's copy straight into the stage 1 register. The stage registers therefore form a ring of six slot states, and each stage register always holds the slot whose turn is in that stage. Work that a later turn needs is formed once and carried, and no turn ever reads another slot's state.
 
 ======= =================================================================================================
 Stage   Work
@@ -38,7 +38,7 @@ Stage   Work
         neighbor-count writes
 ======= =================================================================================================
 
-The plan put the context in stage 1 and everything after the multiply in stage 6. We kept that split, but moved some work between stages. The count above the next block is read in stage 2 of every turn and kept in the slot state, so stage 1 reads no memory. Every check on the extra bit count and on the value is a registered flag out of stage 5, and stage 6 forms the error code for both renormalization cases from the flags and lets the renormalization test pick one, so its fanout is a few registers and a multiplexer. Only the phase, the code, the token and the consume wait for the error, because the other fields that a failing turn changes are never used again.
+The count above the next block is read in stage 2 of every turn and kept in the slot state, so stage 1 reads no memory. Every check on the extra bit count and on the value is a registered flag out of stage 5, and stage 6 forms the error code for both renormalization cases from the flags and lets the renormalization test pick one, so its fanout is a few registers and a multiplexer. Only the phase, the code, the token and the consume wait for the error, because the other fields that a failing turn changes are never used again.
 
 The renormalization test is formed in stage 5 beside the step adder, not from the sum. The step ``x' = frequency * (x >> 9) + offset`` never exceeds 32 bits, so it is below 2^16 exactly when the high product is zero, the low product is below 2^16 and adding the offset to the low product's low half does not carry. ``renorm`` is then a register in stage 6, and the value, the consume count and the new ``x`` wait for no zero test. The testbenches compare it with the zero test of the registered step on every cycle, and without the carry term every ``engine_loop_tb`` run fails.
 
@@ -57,7 +57,7 @@ end          end entry to the ring, ``finish`` to the reader, done beat queued  
 
 A turn that is not taken is a bubble. Nothing is committed before stage 6, so a bubble leaves the slot state as it was and the same turn is tried again six cycles later. Stages 1 to 5 work on every turn whether or not it will be taken.
 
-Every turn with a ring entry waits for ``ring_room``, the length and distance turns too, because they are rare and the test is simpler that way. A slot without a segment makes an initial turn as soon as its stage 1 finds its start pending, so an assignment is picked up by the slot's next stage 1.
+Every turn with a ring entry waits for ``ring_room``, and so do the rare length and distance turns, which keeps the test simple. A slot without a segment makes an initial turn as soon as its stage 1 finds its start pending, so an assignment is picked up by the slot's next stage 1.
 
 Readiness
 ~~~~~~~~~
@@ -87,11 +87,9 @@ Strobe             Set for
 ``final_take6``    an end turn that is taken
 ================== =================================================================
 
-Stage 6 used to form ``go`` from the turn kind and the stage 6 copies of the three inputs, and ``go`` selected about 150 bits of the next state. On the whole design that was the engine clock's worst path in the floorplan run of 71c30e9 (``info6`` through ``bits_ready6`` and ``go`` into ``state1``, 9.4 ns of its 11.3 ns in routing). The strobes are registers, so stage 6 has no readiness logic left between ``state6`` and ``state1``. The strobes only move the combination one cycle earlier. Every input is sampled in the same cycle as before, so the loop behaves cycle for cycle as before, and no sample is older than it was. Out of context the loop no longer holds the engine's worst path on any seed. The whole design has not been routed with the strobes yet, and its placement estimate of the engine clock came out lower (engine run record).
+The strobes are registers, so no readiness logic sits between ``state6`` and ``state1``, where about 150 bits of the next state are selected. Every input is sampled in the cycle in which a stage 6 decision would sample it, so the loop runs cycle for cycle as one that decides in stage 6 (timing in the out-of-context engine run record).
 
 A decision a whole turn ahead, which the six-cycle rotation would allow, would have to predict the reader and the ring. The reader applies a turn's consume in the slot's next stage 1, so ``bits_ready`` for a turn is known from stage 2 of that turn on. ``ring_room`` counts the previous turn's entries only four cycles after the write, so it is known from stage 5.
-
-A flush can empty the reader after ``bits_ready`` was read. The turn then completes on the bits it sampled, and the slot's next turn ends the segment as aborted, as it did before.
 
 Slot state
 ~~~~~~~~~~
@@ -132,7 +130,7 @@ The map is one 2048x9 block RAM addressed by ``{bank, plane, offset}``. A nonzer
 Alias tables and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The alias tables are ten 512x36 block RAMs, five a bank, and a block holds clusters ``8b`` to ``8b + 7`` of its bank at ``64 x (cluster mod 8) + bucket``. All ten are read in stage 2 at the same address. Each word is held in a register beside its block through stage 3, cleared there unless its block is the turn's (``{bank, cluster / 8}``, registered in stage 2), and stage 4 takes the OR of the ten words. This costs 360 registers per engine, but keeps a 10-to-1 multiplexer and the block RAM's 4.3 ns output delay out of one stage. We tried the block RAM's read reset for the clearing first, but its 0.45 ns setup after the map's output made stage 2 the slowest stage.
+The alias tables are ten 512x36 block RAMs, five a bank, and a block holds clusters ``8b`` to ``8b + 7`` of its bank at ``64 x (cluster mod 8) + bucket``. All ten are read in stage 2 at the same address. Each word is held in a register beside its block through stage 3, cleared there unless its block is the turn's (``{bank, cluster / 8}``, registered in stage 2), and stage 4 takes the OR of the ten words. This costs 360 registers per engine, but keeps a 10-to-1 multiplexer and the block RAM's 4.3 ns output delay out of one stage.
 
 The cluster settings (``split_exponent``, ``msb_in_token``, ``lsb_in_token``) are stored as the layout record below, in one 128-entry block RAM indexed by ``{bank, cluster}``. The write port forms the record over two extra cycles. The image settings of each bank are registers, and each bank's LZ77 length layout is formed from them in two register stages.
 
@@ -141,7 +139,7 @@ Hybrid-uint values
 
 A token ``t`` at or above ``2^e`` exists only for ``e`` up to 5, because ``t`` is below 64. Since ``2^e`` is a multiple of ``2^s`` with ``s = m + l``, ``(t - 2^e) >> s`` equals ``(t >> s) - 2^(e-s)``, and the format's extra bit count becomes
 
-.. code-block:: none
+.. code-block:: text
 
    n = (t >> s) + K,   K = (e - s) - 2^(e - s)
 
@@ -162,7 +160,7 @@ Stage 5 also places the reader's bits for both cases (``bits[16:0] << l`` and ``
 LZ77 windows
 ~~~~~~~~~~~~
 
-Each slot has a 1024x18 block RAM. Stage 6 writes every value that a turn produces at ``window_pointer``, and stage 1 of a copy turn reads ``window_pointer - distance``. The slot's next stage 1 follows its stage 6 by one cycle, so a copy at distance 1 reads the value written by the turn before, with no bypass. All six windows share the read address, and stage 2 keeps the word of its own slot. Stage 6 writes one slot's window while stage 1 reads another's, so the windows carry ``no_rw_check``: a read that meets the write is never used. The table memories carry it too, because the table port writes only a bank that no slot of the engine holds. Without it Yosys puts an address compare for the collision in front of every alias block, which made stage 2 the slowest stage.
+Each slot has a 1024x18 block RAM. Stage 6 writes every value that a turn produces at ``window_pointer``, and stage 1 of a copy turn reads ``window_pointer - distance``. The slot's next stage 1 follows its stage 6 by one cycle, so a copy at distance 1 reads the value written by the turn before, with no bypass. All six windows share the read address, and stage 2 keeps the word of its own slot. Stage 6 writes one slot's window while stage 1 reads another's, so the windows carry ``no_rw_check``: a read that meets the write is never used. The table memories carry it too, because the table port writes only a bank that no slot of the engine holds. Without it Yosys puts an address compare for the collision in front of every alias block and stage 2 slows down.
 
 The first copy turn checks the distance, not the distance turn. The distance turn emits no value, so the first value a copy would emit is the one that the check withholds either way, and the tokens, result and code are those of the format. It moves a subtract and a compare out of stage 6.
 
@@ -183,14 +181,14 @@ The control unit sits far from the engines on the die, so every engine-domain po
 - ``slot_busy`` is a register. It is the loop's busy view ORed with the slots of the entries in the slice, so it rises two cycles after the assignment beat and falls two cycles after the done beat, once the reader is idle.
 - The table write port passes one register stage without a reset.
 
-The engine-domain reset enters through one register and then one copy for each block: the slice and the busy register, the loop, the tables, the rings and each of the six readers. Yosys keeps the copies apart (``keep``), so each copy drives only its own block. The copies assert with the reset input and release two cycles after it, all in the same cycle. The engine therefore leaves reset two cycles after its ``reset`` input falls, and ``assign_ready`` rises in the third cycle. With the top level's own registered copy, that is three cycles after the domain reset. The fetch FIFOs and the rings start their flush handshakes from the copies, as they did from the input, and a longer reset only lengthens the handshake.
+The engine-domain reset enters through one register and then one copy for each block: the slice and the busy register, the loop, the tables, the rings and each of the six readers. Yosys keeps the copies apart (``keep``), so each copy drives only its own block. The copies assert with the reset input and release two cycles after it, all in the same cycle. The engine therefore leaves reset two cycles after its ``reset`` input falls, and ``assign_ready`` rises in the third cycle. With the top level's own registered copy, that is three cycles after the domain reset. The fetch FIFOs and the rings start their flush handshakes from the copies, and a longer reset only lengthens the handshake.
 
 The loop resets only the phase and slot number of its six stage registers, synchronously through a register of its own, so the other 750 state registers carry no reset. The table write path has no reset either, so a table write in the first cycles after a reset lands while the copies are still asserted. A write in flight across a reset goes to a bank that control reloads before its next use.
 
 Errors
 ~~~~~~
 
-A decode turn's checks come in the format's order: ``OVERRUN`` for the renormalization bits, ``VALUE_RANGE`` for ``n > 17``, ``OVERRUN`` for the extra bits, ``VALUE_RANGE`` for the value, then ``NZ_RANGE``. A copy turn's come as ``BAD_DISTANCE``, ``NZ_RANGE``, ``COPY_PAST_END``. The turn that raises one emits no token and consumes nothing, the slot moves to its end turn with the code, and the reader drops the rest of the segment at ``finish``.
+A decode turn's checks come in the format's order (codestream format, Hybrid-uint values), then ``NZ_RANGE``. A copy turn's come as ``BAD_DISTANCE``, ``NZ_RANGE``, ``COPY_PAST_END``. The turn that raises one emits no token and consumes nothing, the slot moves to its end turn with the code, and the reader drops the rest of the segment at ``finish``.
 
 ``OVERRUN`` is only possible once the reader's last word is in, and it is then decided from ``bits_left``: the initial turn needs 32 bits, a decode turn 16 for renormalization and ``n`` more.
 
@@ -246,7 +244,7 @@ An engine uses 26 block RAMs, four fewer than the plan's 30, because the map and
 Resources
 ~~~~~~~~~
 
-One engine alone packs into 6,996 LUT4 sites (8% of the device), 5,102 flip-flops, 61 LUT RAM write ports, 26 block RAMs and 2 multipliers, against the plan's 8,400 LUTs an engine. The build before the readiness strobes packed into 7,063 sites and 5,097 flip-flops, and the build before the boundary registers and reset copies into 6,880 sites and 4,881 flip-flops, with the same tools. The out-of-context timing runs are recorded in the engine run record.
+One engine alone packs into 6,996 LUT4 sites (8% of the device), 5,102 flip-flops, 61 LUT RAM write ports, 26 block RAMs and 2 multipliers, against the plan's 8,400 LUTs an engine (out-of-context engine run record, 08e27ef).
 
 Throughput
 ~~~~~~~~~~
@@ -260,40 +258,30 @@ The loop must take at least 0.99 of its turns on a dense segment without LZ77 wh
 
 Fetch, done and assignment are always ready, and the rings are read at the full link rate. Each is run twice. In the first run a slot's fetch words go in from its assignment on, as they do in the design, and in the second (``+prefetch=1``) they already stand behind the slot's previous segment in its FIFO, which is the most that fetch can do. The testbench counts every stage 6 turn from the first cycle in which all six slots hold segments until the last segment is assigned, by what it did or what it waited for. The run fails below 0.99 tokens a turn (``+rate_floor=990``), and it does fail with the link read at 20% and a gap of 100 cycles after each frame (0.58).
 
-Tokens per turn, and the turns lost per segment end in the window:
+Tokens per turn, with the turns lost per segment end in the window in parentheses (engine rate run record):
 
-===================================== =============== =============== ============ ============
-Build                                 rows            rows, prefetch  bands        bands,
-                                                                                   prefetch
-===================================== =============== =============== ============ ============
-before                                0.9960 (4.07)   0.9969 (3.18)   0.9997       0.9997
-boundary registers                    0.9961 (4.03)   0.9961 (4.03)   0.9997       0.9997
-pickup in stage 1                     0.9961 (4.03)   0.9968 (3.31)   0.9997       0.9997
-start entries first                   0.9961 (4.03)   0.9969 (3.13)   0.9997       0.9997
-readiness in stage 5                  0.9961 (4.03)   0.9969 (3.13)   0.9997       0.9997
-===================================== =============== =============== ============ ============
+=============== =============== ============ ============
+rows            rows, prefetch  bands        bands, prefetch
+=============== =============== ============ ============
+0.9961 (4.03)   0.9969 (3.13)   0.9997       0.9997
+=============== =============== ============ ============
 
 The turns of ``dense_rows`` by cause, 90 segment ends in the window:
 
-====================== =========== =========== =========== ===========
-Turn                   before      after       before,     after,
-                                               prefetch    prefetch
-====================== =========== =========== =========== ===========
-token                  92,160      92,160      92,162      92,162
-idle                   124         120         98          94
-initial                90          90          94          94
-initial, waiting       62          63          4           4
-end                    90          90          90          90
-end, waiting           0           0           0           0
-``ring_room`` low      0           0           0           0
-``bits_ready`` low     0           0           0           0
-====================== =========== =========== =========== ===========
+====================== =========== ===========
+Turn                   plain       prefetch
+====================== =========== ===========
+token                  92,160      92,162
+idle                   120         94
+initial                90          94
+initial, waiting       63          4
+end                    90          90
+end, waiting           0           0
+``ring_room`` low      0           0
+``bits_ready`` low     0           0
+====================== =========== ===========
 
-No turn within a segment was lost, before or after, so the loss is the hand-over between segments. It takes at least three turns: the end turn, one idle turn and the initial turn. The idle turn cannot be saved while the next assignment waits for the done beat, because the done beat, the assignment and the start take at least seven cycles and the slot's next turn comes six cycles after the end turn. The rest is the wait for the first fetch words, about one turn from the assignment through the fetch FIFO in this testbench and more with the SDRAM's latency. Only a control unit that fetched a slot's next segment ahead could save it. We changed three things:
-
-- The boundary registers add two cycles to the round trip from the end turn to the next start (the ``slot_busy`` register and the slice). The start then came one cycle after the slot's idle stage 6, which cost a whole turn per segment when the words were in place (3.18 to 4.03).
-- An assignment used to wait for the slot's idle stage 6 to become an initial phase, and is now picked up by the slot's next stage 1 (4.03 to 3.31).
-- That pickup brought the first decode turn close behind the start entry, and the rings held ``ring_room`` low while a start entry waited for the write port behind other rings' entries, three bubbles in the run. The rings now write start entries first and count a waiting start as an entry, and keep ``ring_room`` low only while an end waits (3.31 to 3.13).
+No turn within a segment is lost, so the loss is the hand-over between segments. It takes at least three turns: the end turn, one idle turn and the initial turn. The idle turn cannot be saved while the next assignment waits for the done beat, because the done beat, the assignment and the start take at least seven cycles and the slot's next turn comes six cycles after the end turn. The rest is the wait for the first fetch words, about one turn from the assignment through the fetch FIFO in this testbench and more with the SDRAM's latency. Only a control unit that fetched a slot's next segment ahead could save it.
 
 Ports
 ~~~~~
@@ -351,7 +339,7 @@ Inside the engine the loop drives the readers and the rings with the signals of 
 Verification
 ~~~~~~~~~~~~
 
-``make -C sim/engine test`` runs two self-checking Verilator testbenches on the same stimulus. ``sim/engine/engine_cases.py`` writes it from codestreams, with the model's decoder giving the table writes, segment bytes, tokens, results and codes. It takes five codestreams of its own and every committed case whose image passes the header and table checks, 131 images, 607 segments and 296,750 tokens in all at the time of writing. Its own codestreams cover:
+``make -C sim/engine test`` runs two self-checking Verilator testbenches on the same stimulus. ``sim/engine/engine_cases.py`` writes it from codestreams, with the model's decoder giving the table writes, segment bytes, tokens, results and codes. It takes five codestreams of its own and every committed case whose image passes the header and table checks, 131 images, 607 segments and 296,750 tokens in all. Its own codestreams cover:
 
 - all 36 clusters on three planes, each context's cluster chosen at random, with eight configurations from ``e = 0`` to ``e = 17`` and values up to ``2^18 - 1``;
 - LZ77 copies at distance 1 (one copy of 16,383 values), 3 (overlapping, across block ends) and 1,024, and runs of zero blocks;
@@ -370,16 +358,7 @@ Verification
 
 Both testbenches check the readiness samples. Every turn that takes the reader's bits (``start_load6``, ``start_short6``, ``decode_take6``) must find the reader's ``bits_ready`` still high and its ``bits`` equal to the loop's sample in stage 6, unless the reader reports ``flushed`` in the next cycle. The runs report how many turns were checked (256,239 in the first run of each testbench) and fail if none was. With ``bits_ready`` read one stage early, before the previous turn's consume has reached the reader, all seven ``engine_loop_tb`` runs and four of the eight ``engine_tb`` runs fail on this check. In nine of these eleven runs no other check fails, because most turns need fewer than the 33 bits that ``bits_ready`` promises.
 
-Changes to the unit interfaces
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reader and ring timing
+~~~~~~~~~~~~~~~~~~~~~~
 
-- The loop reads ``bits_ready`` in stage 2, ``bits_left`` and ``last_in`` in stage 3 and ``bits`` in stage 4, not in stage 6. The reader's ``bits`` register shows the buffer one cycle late and, after a refill, up to two cycles after ``bits_ready`` rises. Reading them early lets stages 4 and 5 form the overrun checks and place the bits.
-- ``consume``, ``consume_count``, ``finish`` and ``start`` come from registers, so the reader sees a consume in the cycle after stage 6, which is the slot's stage 1. Each reader has its own ``consume_count`` register, written only on its slot's turns.
-- The loop uses the reader's ``flushed`` output, which the interface table does not list, to end a segment whose FIFO was flushed.
-- ``ring_room`` is read in stage 5. The rings must count a turn's entries in ``ring_room`` within four cycles of the loop's write.
-- ``engine`` has no ``assign_size`` port, because the engine does not need the size: the reader learns the segment's end from the last-word flag.
-- ``engine`` has no abort input. After an SDRAM-domain reset the engines end their segments through the flushed FIFOs, which the control part relies on.
-- ``ring_level`` is brought out, because the link framer bounds a frame's reads by it.
-- ``assign_ready`` no longer says that the addressed slot is free. It says that the engine's register slice can take the beat, and an assignment to a busy slot waits in the engine until that slot is free. The control unit never addresses a slot that it holds or that ``slot_busy`` shows busy, so it needs no change. Its own record of a held slot clears three cycles after the done beat, one cycle after ``slot_busy`` falls.
-- ``slot_busy`` rises two cycles after the assignment beat instead of one.
-- The engine leaves reset two cycles after its ``reset`` input falls.
+``consume``, ``consume_count``, ``finish`` and ``start`` come from registers, so the reader sees a consume in the cycle after stage 6, which is the slot's stage 1. Each reader has its own ``consume_count`` register, written only on its slot's turns. The rings must count a turn's entries in ``ring_room`` within four cycles of the loop's write, because stage 5 of the slot's next turn reads it.
