@@ -130,6 +130,7 @@ module control_scheduler (
     logic [6:0]  image_staged   [8];        // entries in staging not yet assigned
     logic [15:0] image_acked    [8];        // acknowledged segment beats
     logic [7:0]  image_touched;             // in the list at a link-domain reset
+    logic [7:0]  image_numbered;            // holds a link image number
     logic [7:0]  has_staged;
 
     logic [2:0]  next_tag;                  // oldest tag when in use
@@ -139,6 +140,7 @@ module control_scheduler (
     /* verilator lint_off PROCASSINIT */
     logic [3:0]  link_counter = 4'd0;
     /* verilator lint_on PROCASSINIT */
+    logic        build_numbered;            // the load in progress took a number
 
     // BANKS AND SLOTS
     bank_t       bank_state  [4][2];
@@ -337,6 +339,17 @@ module control_scheduler (
         load_bank = count[1] > count[0];
     end
 
+    // First loads go in age order, so link image numbers follow the intake
+    // order of the images that pass. Images become ready in that order.
+    logic number_blocked;                   // an older ready image has no number yet
+
+    always_comb begin
+        number_blocked = 1'b0;
+        for (int t = 0; t < 8; t++)
+            if (image_state[t] == IMAGE_READY && !image_numbered[t] && age[t] < age[build_candidate])
+                number_blocked = 1'b1;
+    end
+
     // REFILL SEARCH
     typedef enum logic [2:0] {
         REFILL_SCAN, REFILL_LATCH, REFILL_COUNT, REFILL_ADDRESS, REFILL_SUM, REFILL_OFFER, REFILL_WAIT
@@ -366,6 +379,8 @@ module control_scheduler (
     logic [2:0] retire_tag;
     wire  [2:0] retire_candidate = next_tag + retire_scan;
 
+    assign build_link = image_numbered[build_tag] ? image_link[build_tag] : link_counter;
+
     // EVENT LOOKUP
     // The image behind a done or aborted event is read into registers a cycle
     // ahead of the event, so the status word comes from flops.
@@ -394,7 +409,7 @@ module control_scheduler (
     always_ff @(posedge clock) begin
         for (int t = 0; t < 8; t++)
             acked_match[t] <= !reset && acked_valid && image_state[t] != IMAGE_FREE
-                && image_link[t] == acked_image;
+                && image_numbered[t] && image_link[t] == acked_image;
     end
 
     // INTAKE
@@ -405,11 +420,13 @@ module control_scheduler (
 
     // The intake acts a cycle after its conditions hold. None of them can
     // turn false in that cycle: only an intake opens the tag or starts the
-    // parser, and a retire needs two more cycles before its status event.
+    // parser, and a retire in its scan needs two more cycles before its
+    // status event.
     logic intake;
 
     wire intake_ready = enable && !aborting && held_valid && image_state[next_tag] == IMAGE_FREE
-        && parse_ready && !parse_valid && !status_valid && retire_state != RETIRE_EVENT;
+        && parse_ready && !parse_valid && !status_valid
+        && retire_state != RETIRE_LOOKUP && retire_state != RETIRE_EVENT;
 
     assign complete_ready = discard || (enable && !aborting && !held_valid);
 
@@ -437,7 +454,9 @@ module control_scheduler (
                 image_acked[t]    <= '0;
                 has_staged[t]     <= 1'b0;
             end
-            image_touched <= '0;
+            image_touched  <= '0;
+            image_numbered <= '0;
+            build_numbered <= 1'b0;
             for (int e = 0; e < 4; e++) begin
                 slot_held[e] <= '0;
                 for (int b = 0; b < 2; b++) begin
@@ -468,10 +487,14 @@ module control_scheduler (
             done_engine  <= done_engine + 2'd1;
 
             // acknowledgements and link resets
+            // An image with no segment handed out has no frame to lose. A
+            // segment being issued counts too, so that every segment left out
+            // reaches its ring after the flush and is sent whole.
             for (int t = 0; t < 8; t++) begin
                 if (acked_match[t])
                     image_acked[t] <= image_acked[t] + 16'd1;
-                if (link_touch && image_state[t] != IMAGE_FREE)
+                if (link_touch && image_state[t] != IMAGE_FREE
+                    && (image_handed[t] != 16'd0 || (issue_valid && issue_tag == 3'(t))))
                     image_touched[t] <= 1'b1;
             end
 
@@ -480,7 +503,6 @@ module control_scheduler (
                 image_state[next_tag]    <= IMAGE_PARSING;
                 image_base[next_tag]     <= held_image[24:0];
                 image_host[next_tag]     <= held_image[63:48];
-                image_link[next_tag]     <= link_counter;
                 image_mask[next_tag]     <= '0;
                 image_segments[next_tag] <= '0;
                 image_fetched[next_tag]  <= '0;
@@ -488,6 +510,7 @@ module control_scheduler (
                 image_ended[next_tag]    <= '0;
                 image_acked[next_tag]    <= '0;
                 image_touched[next_tag]  <= 1'b0;
+                image_numbered[next_tag] <= 1'b0;
                 parse_valid  <= 1'b1;
                 parse_tag    <= next_tag;
                 parse_base   <= held_image[24:0];
@@ -495,7 +518,6 @@ module control_scheduler (
                 status_valid <= 1'b1;
                 status_data  <= {EVENT_OPENED, held_image[63:48], 16'd0};
                 next_tag     <= next_tag + 3'd1;
-                link_counter <= link_counter + 4'd1;
             end
             if (parse_valid && parse_ready)
                 parse_valid <= 1'b0;
@@ -558,7 +580,6 @@ module control_scheduler (
                 build_planes   <= image_planes[scan_tag];
                 build_clusters <= image_clusters[scan_tag];
                 build_lz77     <= image_lz77[scan_tag];
-                build_link     <= image_link[scan_tag];
                 build_bank     <= scan_bank;
                 build_mask     <= scan_mask;
                 if (scan_check && image_state[scan_tag] == IMAGE_SECTION_CHECK) begin
@@ -574,7 +595,8 @@ module control_scheduler (
             end
             scan_tag   <= build_candidate;
             scan_check <= image_state[build_candidate] == IMAGE_SECTION_CHECK;
-            scan_load  <= image_state[build_candidate] == IMAGE_READY && waiting_flag[build_candidate];
+            scan_load  <= image_state[build_candidate] == IMAGE_READY && waiting_flag[build_candidate]
+                && (image_numbered[build_candidate] || !number_blocked);
             scan_bank  <= load_bank;
             scan_mask  <= load_mask[load_bank];
 
@@ -590,6 +612,24 @@ module control_scheduler (
                 for (int e = 0; e < 4; e++)
                     if (build_mask[e] && bank_state[e][build_bank] == BANK_LOADING)
                         bank_state[e][build_bank] <= (built_code == NONE) ? BANK_READY : BANK_FREE;
+            end
+
+            // link image numbers
+            // An image takes its number at the start of its first load, because
+            // the load writes it into the image settings word. A failed load
+            // gives it back, which is safe because the builder runs one job at
+            // a time, so an image that fails any check holds no number.
+            if (build_valid && build_ready) begin
+                build_numbered <= !build_job_check && !image_numbered[build_tag];
+                if (!build_job_check && !image_numbered[build_tag]) begin
+                    image_link[build_tag]     <= link_counter;
+                    image_numbered[build_tag] <= 1'b1;
+                    link_counter              <= link_counter + 4'd1;
+                end
+            end
+            if (built_valid && build_numbered && built_code != NONE) begin
+                image_numbered[build_tag] <= 1'b0;
+                link_counter              <= link_counter - 4'd1;
             end
 
             // refill search
@@ -737,7 +777,8 @@ module control_scheduler (
 
                 RETIRE_EVENT: if (!status_valid) begin
                     status_valid  <= 1'b1;
-                    status_data   <= {EVENT_DONE, event_host, event_mask | (16'(event_touched) << ABORTED)};
+                    status_data   <= {event_touched ? EVENT_ABORTED : EVENT_DONE, event_host,
+                                      event_mask | (16'(event_touched) << ABORTED)};
                     release_valid <= 1'b1;
                     release_base  <= event_base;
                     retire_state  <= RETIRE_RELEASE;

@@ -143,13 +143,23 @@ module tb_control;
     int          intake_count;
     int          aborted_count;
 
-    int          link_number     [MAX_IMAGES];
+    int          link_number     [MAX_IMAGES];  // as written into its tables
     longint      listed_at       [MAX_IMAGES];  // cycle its opened event was first offered
-    longint      done_offered_at [MAX_IMAGES];
+    longint      retire_offered_at [MAX_IMAGES];
     int          beats_queued    [MAX_IMAGES];
     int          acked_moved     [MAX_IMAGES];  // its own beats taken by control
-    int          listed_total;                  // images taken since time zero
     int          touched_count;
+    int          untouched_count;               // listed at the link reset with no segment handed out
+
+    // Link image numbers go to the images that pass every check, in intake
+    // order. After an engine or memory reset the count goes on from a value
+    // that the testbench does not know, so it is learned from the first
+    // image of the new run.
+    int          number_index [MAX_IMAGES];     // place among the passing images of its run
+    int          number_run   [MAX_IMAGES];
+    int          run_base     [16];
+    int          current_run;
+    int          passing_count;                 // passing images taken in the current run
 
     initial begin
         int file, image, select, address, count;
@@ -238,7 +248,9 @@ module tb_control;
             first_assign_at[i] = -1;
             link_number[i]     = -1;
             listed_at[i]       = -1;
-            done_offered_at[i] = -1;
+            retire_offered_at[i] = -1;
+            number_index[i]    = -1;
+            number_run[i]      = -1;
             beats_queued[i]    = 0;
             acked_moved[i]     = 0;
         end
@@ -378,6 +390,9 @@ module tb_control;
     longint stray_next;
     int     stray_count;
     int     stale_count;
+    int     extra_count;                // second beats for an image's last segment
+    longint link_reset_at = -1;
+    bit     extra_beat [MAX_IMAGES];
 
     function automatic void queue_number(int image, logic [3:0] number, int delay);
         beat_t beat;
@@ -393,18 +408,33 @@ module tb_control;
         beats_queued[image]++;
     endfunction
 
+    function automatic int expected_number(int image);
+        if (number_index[image] < 0 || run_base[number_run[image]] < 0)
+            return -1;
+        return (run_base[number_run[image]] + number_index[image]) % 16;
+    endfunction
+
     // A number held by no image in the list nor by the next four to be
-    // taken. Numbers eight away from a listed one come first, because a
-    // match on three bits would take them.
+    // numbered. Numbers eight away from a listed one come first, because a
+    // match on three bits would take them. None is sent while the numbers
+    // of the current run are not known.
     function automatic int stray_number();
         bit taken [16];
         int preferred [$];
         int others [$];
+        if (run_base[current_run] < 0)
+            return -1;
         for (int i = 0; i < image_count; i++)
-            if (listed_at[i] >= 0 && (progress[i] == OPENED || (progress[i] == DONE && !released[i])))
-                taken[link_number[i]] = 1'b1;
+            if (listed_at[i] >= 0 && (progress[i] == OPENED || (progress[i] == DONE && !released[i]))) begin
+                if (link_number[i] >= 0)
+                    taken[link_number[i]] = 1'b1;
+                else if (number_index[i] >= 0 && expected_number(i) < 0)
+                    return -1;
+                else if (number_index[i] >= 0)
+                    taken[expected_number(i)] = 1'b1;
+            end
         for (int k = 0; k < 4; k++)
-            taken[(listed_total + k) % 16] = 1'b1;
+            taken[(run_base[current_run] + passing_count + k) % 16] = 1'b1;
         for (int x = 0; x < 16; x++)
             if (!taken[x]) begin
                 if (taken[(x + 8) % 16])
@@ -458,6 +488,7 @@ module tb_control;
     logic [2:0]  slot_tag     [4][6];
     logic        slot_bank    [4][6];
     int          presenting   [4];      // slot whose end beat is on the port
+    bit          slot_cut     [4][6];   // started before a link reset's ring flush
 
     logic [35:0] bank_table   [4][2][16384];
     int          bank_verified[4][2];   // image whose tables were checked, or -1
@@ -586,12 +617,23 @@ module tb_control;
             for (int e = 0; e < 4; e++) begin
                 if (done_valid[e] && done_ready[e]) begin
                     automatic int s = presenting[e];
+                    automatic int image = slot_image[e][s];
                     if (done_result[e] inside {2'd1, 2'd2})
                         delivered_errors++;
-                    queue_beat(slot_image[e][s], $urandom_range(ack_delay, 0));
+                    ended[image]++;
+                    if (slot_cut[e][s]) begin
+                        slot_cut[e][s] = 1'b0;
+                    end else begin
+                        if (first_assign_at[image] >= 0 && first_assign_at[image] <= link_reset_at)
+                            stale_count++;
+                        queue_beat(image, $urandom_range(ack_delay, 0));
+                        if (ended[image] == image_segments[image] && extra_beat[image]) begin
+                            queue_number(-1, 4'(link_number[image]), 0);
+                            extra_count++;
+                        end
+                    end
                     slot_phase[e][s] = SLOT_DISCARD;
                     slot_delay[e][s] = $urandom_range(4, 0);
-                    ended[slot_image[e][s]]++;
                     done_valid[e] <= 1'b0;
                     presenting[e] <= -1;
                 end
@@ -672,9 +714,14 @@ module tb_control;
         end
         if (link_seen[image] < 0) begin
             link_seen[image] = int'(bank_table[e][assign_bank][{2'd3, 12'd0}][23:20]);
-            if (link_seen[image] != link_number[image])
-                fail($sformatf("image %0d: link image number %0d, intake order gives %0d",
-                               image, link_seen[image], link_number[image]));
+            link_number[image] = link_seen[image];
+            if (number_index[image] < 0)
+                fail($sformatf("image %0d failed a check in the model but was assigned", image));
+            else if (run_base[number_run[image]] < 0)
+                run_base[number_run[image]] = (link_seen[image] - number_index[image] + 16) % 16;
+            else if (link_seen[image] != expected_number(image))
+                fail($sformatf("image %0d: link image number %0d, order of the passing images gives %0d",
+                               image, link_seen[image], expected_number(image)));
         end else if (link_seen[image] != int'(bank_table[e][assign_bank][{2'd3, 12'd0}][23:20]))
             fail($sformatf("image %0d: link image numbers differ between banks", image));
 
@@ -691,6 +738,7 @@ module tb_control;
         end
 
         slot_phase[e][s]   = SLOT_DECODE;
+        slot_cut[e][s]     = 1'b0;
         slot_image[e][s]   = image;
         slot_segment[e][s] = next_index[image];
         slot_tag[e][s]     = assign_tag;
@@ -712,7 +760,6 @@ module tb_control;
     // first cycle it is offered stands for that step. The reset is not looked
     // at here, because an image taken in the cycle before a reset still used
     // its link image number.
-    longint link_reset_at = -1;
     int     list_size;
     int     list_largest;
 
@@ -720,12 +767,16 @@ module tb_control;
         if (status_valid) begin
             automatic int image = image_of_host(status_data[31:16]);
             if (image >= 0 && status_data[35:32] == 4'd4 && listed_at[image] < 0) begin
-                listed_at[image]   = cycle;
-                link_number[image] = listed_total % 16;
-                listed_total++;
+                listed_at[image] = cycle;
+                if (image_error[image] == 4'd0) begin
+                    number_index[image] = passing_count++;
+                    number_run[image]   = current_run;
+                    extra_beat[image]   = extra_count == 0 || $urandom_range(1, 0) == 1;
+                end
             end
-            if (image >= 0 && status_data[35:32] == 4'd5 && done_offered_at[image] < 0)
-                done_offered_at[image] = cycle;
+            if (image >= 0 && status_data[35:32] inside {4'd3, 4'd5} && !memory_abort_seen_engine
+                && retire_offered_at[image] < 0)
+                retire_offered_at[image] = cycle;
         end
         list_size = 0;
         for (int i = 0; i < image_count; i++)
@@ -755,39 +806,48 @@ module tb_control;
                         intake[image]   = intake_count++;
                         opened_at[image] = cycle;
                     end
-                    4'd5: begin
-                        // The link reset reaches the list a few cycles after
-                        // link_reset_at, so images taken or retired near it may
-                        // go either way.
-                        automatic bit may_touch  = link_reset_at >= 0 && listed_at[image] <= link_reset_at + 8;
-                        automatic bit must_touch = may_touch && listed_at[image] <= link_reset_at
-                            && done_offered_at[image] > link_reset_at + 10;
+                    // A retire gives the done event, or the aborted event with
+                    // bit 14 for an image that a link reset touched. The mark
+                    // lands a few cycles after link_reset_at, so images with a
+                    // first segment or a retire near it may go either way.
+                    4'd5, 4'd3: if (event_code == 4'd3 && memory_abort_seen_engine) begin
                         if (progress[image] != OPENED)
-                            fail($sformatf("image %0d done in state %s", image, progress[image].name()));
-                        if ((payload & ~16'h4000) != image_mask[image])
-                            fail($sformatf("image %0d: done mask %04x, model %04x", image, payload, image_mask[image]));
-                        if (payload[14] && !may_touch)
-                            fail($sformatf("image %0d done with the aborted bit, but no link reset touched it", image));
-                        if (!payload[14] && must_touch)
-                            fail($sformatf("image %0d was in the list at the link reset, done without the aborted bit", image));
-                        if (payload[14])
-                            touched_count++;
-                        if (!payload[14] && image_error[image] == 4'd0 && acked_moved[image] < image_segments[image])
-                            fail($sformatf("image %0d done after %0d of %0d segment acknowledgements", image,
-                                           acked_moved[image], image_segments[image]));
-                        if (ended[image] != image_segments[image] && image_error[image] == 4'd0)
-                            fail($sformatf("image %0d done after %0d of %0d segment ends", image, ended[image],
-                                           image_segments[image]));
-                        progress[image] = DONE;
-                    end
-                    4'd3: begin
-                        if (progress[image] != OPENED || !memory_abort_seen_engine)
                             fail($sformatf("image %0d aborted in state %s", image, progress[image].name()));
                         if (!payload[14])
                             fail("aborted event without the ABORTED bit");
                         aborted[image]  = 1'b1;
                         aborted_count++;
                         progress[image] = LOST;
+                    end else begin
+                        automatic bit touched    = event_code == 4'd3;
+                        automatic bit may_touch  = link_reset_at >= 0 && first_assign_at[image] >= 0
+                            && first_assign_at[image] <= link_reset_at + 8;
+                        automatic bit must_touch = may_touch && listed_at[image] <= link_reset_at
+                            && first_assign_at[image] <= link_reset_at
+                            && retire_offered_at[image] > link_reset_at + 10;
+                        if (progress[image] != OPENED)
+                            fail($sformatf("image %0d retired in state %s", image, progress[image].name()));
+                        if ((payload & ~16'h4000) != image_mask[image])
+                            fail($sformatf("image %0d: retire mask %04x, model %04x", image, payload, image_mask[image]));
+                        if (payload[14] != touched)
+                            fail($sformatf("image %0d: event %0d with mask %04x, a touched image must be reported aborted",
+                                           image, event_code, payload));
+                        if (touched && !may_touch)
+                            fail($sformatf("image %0d reported aborted, but had no segment handed out at the link reset",
+                                           image));
+                        if (!touched && must_touch)
+                            fail($sformatf("image %0d had segments out at the link reset, reported done", image));
+                        if (touched) begin
+                            touched_count++;
+                            aborted[image] = 1'b1;
+                        end
+                        if (!touched && image_error[image] == 4'd0 && acked_moved[image] < image_segments[image])
+                            fail($sformatf("image %0d done after %0d of %0d segment acknowledgements", image,
+                                           acked_moved[image], image_segments[image]));
+                        if (ended[image] != image_segments[image] && image_error[image] == 4'd0)
+                            fail($sformatf("image %0d retired after %0d of %0d segment ends", image, ended[image],
+                                           image_segments[image]));
+                        progress[image] = DONE;
                     end
                     default: fail($sformatf("unexpected event %0d", event_code));
                 endcase
@@ -886,6 +946,8 @@ module tb_control;
         memory_abort_request <= 1'b0;
         while (memory_ack_sdram[1])
             @(posedge sdram_clock);
+        current_run++;
+        passing_count = 0;
         memory_abort_active = 1'b0;
         link_paused = 1'b0;
     endtask
@@ -897,6 +959,8 @@ module tb_control;
         @(posedge engine_clock);
         #1 engine_reset = 1'b1;
         intake_count = 0;
+        current_run++;
+        passing_count = 0;
         for (int i = 0; i < image_count; i++)
             if (progress[i] == OPENED)
                 for (int n = beats_queued[i]; n < next_index[i]; n++) begin
@@ -907,9 +971,20 @@ module tb_control;
         engine_reset <= 1'b0;
     endtask
 
+    // The ring flush cuts every segment already started, whose last frame
+    // then never comes. A segment handed out shortly before may not have
+    // started yet, and is then sent whole after the flush, so its beat comes
+    // late and belongs to an image that no longer waits for it.
     task automatic link_reset_pulse();
         @(posedge engine_clock);
         link_reset_at = cycle;
+        for (int i = 0; i < image_count; i++)
+            if (progress[i] == OPENED && first_assign_at[i] < 0)
+                untouched_count++;
+        for (int e = 0; e < 4; e++)
+            for (int s = 0; s < 6; s++)
+                if (slot_phase[e][s] inside {SLOT_DECODE, SLOT_DONE})
+                    slot_cut[e][s] = $urandom_range(1, 0) == 1;
         @(posedge link_clock);
         link_reset <= 1'b1;
         repeat (20) @(posedge link_clock);
@@ -921,6 +996,13 @@ module tb_control;
         repeat (cycles) @(posedge engine_clock);
         link_paused = 1'b0;
     endtask
+
+    function automatic bit unassigned_listed();
+        for (int i = 0; i < image_count; i++)
+            if (progress[i] == OPENED && first_assign_at[i] < 0)
+                return 1'b1;
+        return 1'b0;
+    endfunction
 
     function automatic bit waiting_for_ack();
         for (int i = 0; i < image_count; i++)
@@ -970,6 +1052,11 @@ module tb_control;
         last_due             = 0;
         link_paused          = 1'b0;
         stray_next           = 1000;
+        current_run          = 0;
+        passing_count        = 0;
+        run_base[0]          = 0;
+        for (int k = 1; k < 16; k++)
+            run_base[k] = -1;
         repeat (5) @(posedge engine_clock);
         sdram_reset <= 1'b0;
         engine_reset <= 1'b0;
@@ -985,7 +1072,8 @@ module tb_control;
         reset_done = test_name == "cases";
         while (!all_settled() && cycle < limit) begin
             @(posedge engine_clock);
-            if (!reset_done && test_name == "link_reset" && assign_total >= reset_after && waiting_for_ack()) begin
+            if (!reset_done && test_name == "link_reset" && assign_total >= reset_after && waiting_for_ack()
+                && unassigned_listed()) begin
                 $display("link_reset at cycle %0d with %0d busy slots", cycle, busy_slots());
                 link_reset_pulse();
                 reset_done = 1'b1;
@@ -1019,6 +1107,10 @@ module tb_control;
             fail("memory reset reported no image aborted");
         if (test_name == "link_reset" && touched_count == 0)
             fail("link reset gave no image the aborted bit");
+        if (test_name == "link_reset" && untouched_count == 0)
+            fail("link reset found no listed image without a segment handed out");
+        if (extra_count == 0 && passing_count != 0 && test_name == "cases")
+            fail("no image was given more beats than segments");
 
         if (!all_settled())
             fail("time-out with images unsettled");
@@ -1037,8 +1129,8 @@ module tb_control;
         if (test_name == "cases" && control_counters != 32'(model_errors))
             fail($sformatf("segment error counter %0d, model %0d", control_counters, model_errors));
         $display("segment errors %0d, model %0d", control_counters, model_errors);
-        $display("acknowledgements: %0d stray and %0d stale beats, %0d images with the aborted bit, list up to %0d",
-                 stray_count, stale_count, touched_count, list_largest);
+        $display("acknowledgements: %0d stray and %0d stale beats, %0d images with the aborted bit, list up to %0d, %0d extra beats, %0d listed without segments at the link reset",
+                 stray_count, stale_count, touched_count, list_largest, extra_count, untouched_count);
 
         $display("assignments %0d, first 24 in %0d cycles, longest gap %0d, slot occupancy %0.1f%%, table loads %0d, longest %0d cycles",
                  assign_total, fill_cycles, max_gap, 100.0 * busy_slot_cycles / (24.0 * cycle), loads, load_longest);
