@@ -487,11 +487,13 @@ module control_scheduler (
             done_engine  <= done_engine + 2'd1;
 
             // acknowledgements and link resets
+            // The count holds at its top, because a stray beat would otherwise
+            // wrap it below the segment count of an image of 65,535 segments.
             // An image with no segment handed out has no frame to lose. A
             // segment being issued counts too, so that every segment left out
             // reaches its ring after the flush and is sent whole.
             for (int t = 0; t < 8; t++) begin
-                if (acked_match[t])
+                if (acked_match[t] && image_acked[t] != 16'hffff)
                     image_acked[t] <= image_acked[t] + 16'd1;
                 if (link_touch && image_state[t] != IMAGE_FREE
                     && (image_handed[t] != 16'd0 || (issue_valid && issue_tag == 3'(t))))
