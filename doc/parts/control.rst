@@ -1,7 +1,7 @@
 Control
 -------
 
-The control unit runs in the engine domain. It takes complete images from the SDRAM side in ring order, checks each image's header and segment table through the control reader, decodes the entropy-code section into alias tables, writes them into free table banks of the engines, and hands segments to free engine slots in table order. It counts segment ends and the link's acknowledgements per image, sends the opened and done events, and releases each image's ring space once the image is finished.
+The control unit runs in the engine domain. It takes complete images from the SDRAM side in ring order, checks each image's header and segment table through the control reader, decodes the entropy-code section into alias tables, writes them into free table banks of the engines, and hands segments to free engine slots in table order. It counts segment ends and the link's acknowledgements per image, sends the opened, done and aborted events, and releases each image's ring space once the image is finished.
 
 The unit is built from five modules:
 
@@ -50,7 +50,7 @@ Port                     Dir   Width   Domain    Use
 Image flow
 ~~~~~~~~~~
 
-An image is taken from the complete-image FIFO when the next tag in rotation is free, the parser is idle and the status port can take the opened event. Tags are handed out in rotation, so the in-flight images are ordered by age from the next free tag onward, and the tag of the oldest image is always the next one to be handed out. The image also gets the next 4-bit link image number from a counter that no reset clears. Up to eight images are in flight.
+An image is taken from the complete-image FIFO when the next tag in rotation is free, the parser is idle and the status port can take the opened event. Tags are handed out in rotation, so the in-flight images are ordered by age from the next free tag onward, and the tag of the oldest image is always the next one to be handed out. Up to eight images are in flight. An image that passes its checks later takes a 4-bit link image number (see Link acknowledgements).
 
 =============== ================================================================
 Image state     Meaning
@@ -59,14 +59,14 @@ free            tag unused
 parsing         header and segment table being read and checked
 section check   segment table failed; the section is decoded once for its code
 ready           tables may be loaded, segments handed out and acknowledgements counted
-retire          done event and release pending
+retire          done or aborted event and release pending
 =============== ================================================================
 
 The parser reads the 32-byte header and checks it in the order of the format: a stored length below 32 bytes gives ``TRUNCATED`` without a read, then ``BAD_MAGIC``, every field range and ``D0 + 4 <= L <= 8,388,608`` (``BAD_HEADER``), and ``L`` against the stored length (``TRUNCATED``). The stored length arrives modulo 2^23, so a stored 0 is taken as 8,388,608. The parser then reads the whole segment table in chunks of 64 entries and checks every entry. The first 64 entries also go into the image's staging area. The image becomes ready only when the last entry has passed and the last segment ends exactly at ``L``.
 
 Section errors take precedence over table errors in the format, but the section is decoded only when tables are loaded. An image whose table fails therefore goes to the section check state, where the builder decodes its section once without writing any bank. The image reports the section's code if there is one, and ``BAD_SEGMENT_TABLE`` otherwise.
 
-An image is finished when every segment has been handed out and has ended, no bank holds or is loading its tables, and either the receiver has acknowledged every segment or a link-domain reset has touched the image (see below). The retire sequence then sends the done event with the image's mask and the release of its base address, and frees the tag. A touched image's mask has the ``ABORTED`` bit (bit 14) set. An image that failed its header, table or section checks has sent no frame, so it is retired the same way at once, with the mask of its image error (and bit 14 if a link reset touched it while it was listed).
+An image is finished when every segment has been handed out and has ended, no bank holds or is loading its tables, and either the receiver has acknowledged every segment or a link-domain reset has touched the image (see below). The bank clause is needed because the tag is reused at the next intake, and a bank still loading or holding the old image's tables would then serve the new image with them. The retire sequence then sends the done event with the image's mask and the release of its base address, and frees the tag. A touched image is retired with the aborted event instead, whose payload is its mask with the ``ABORTED`` bit (bit 14) set. An image that failed its header, table or section checks has sent no frame and holds no link image number, so it is retired at once with the done event and the mask of its image error. It is never touched.
 
 Control reader
 ~~~~~~~~~~~~~~
@@ -149,11 +149,21 @@ Link acknowledgements
 
 An image is reported done only once its tokens are safe at the receiver, because until then a link-domain reset can still lose frames that sit in an output ring or in the replay buffer. ``link_core`` gives one beat on the acknowledged-segment stream for every last frame and every abort frame when the receiver's acknowledgement first frees its replay slot, in sequence order. The beat carries the link image number of the frame's header. Every segment ends with exactly one such frame, so an image has received all its acknowledgements when its count of beats reaches its segment count.
 
-The beats cross into the engine domain through a 16 x 4 ``dc_fifo`` whose read side is always ready. A beat is registered as it leaves the FIFO, compared with the link image number of every listed image in the next cycle and counted in the cycle after that. At most eight consecutive link image numbers are listed, so a beat matches at most one image. A beat that matches no listed image is dropped.
+The link image number comes from a 4-bit counter that no reset clears. An image takes the next number at the start of its first table load, because the load writes the number into the image settings word, and every later load of the image uses the same number. We do not hand numbers out at intake, because an image that fails its header, table or section checks sends no frame. It would take a number that no acknowledgement ever answers, and a few such images after a link reset would bring the counter back to the number of a touched image whose late frames are still on their way. The rules are:
 
-The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every image then in the list is marked touched. Its frames in the rings and the replay buffer may be lost, so a touched image no longer waits for acknowledgements and retires with bit 14 set once its segments have ended. The mark lands at most five engine cycles after the reset rises. An image taken after that is not touched, because its frames are built after the flush, and an image whose retire sequence has already looked it up keeps its mask, because it had every acknowledgement or an image error. The link reset falls on the second link clock edge after its cause ends (``reset_sync``), and the copy flop falls one link cycle after it. The level therefore lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), so the engine clock always samples it.
+- Only a ready image takes a number. An image that fails its header or segment table checks never reaches that state.
+- A first load that fails on the section gives its number back when it ends. The builder runs one job at a time, so no other image can have taken a number meanwhile.
+- A first load waits while an older ready image has no number. Images become ready in intake order, so the numbers follow the intake order of the images that pass every check. Without this rule the build scan, which looks at one tag a cycle, sometimes started a newer image's first load when a bank freed between its look at an older image and its look at the newer one.
 
-A count that reaches the segment count finishes the image, and a larger count does too. With correct acknowledgements the count never passes the segment count, and the comparison with ``>=`` keeps a stray extra beat from holding an image for good.
+The beats cross into the engine domain through a 16 x 4 ``dc_fifo`` whose read side is always ready. A beat is registered as it leaves the FIFO, compared with the link image number of every listed image that holds one in the next cycle and counted in the cycle after that. The listed images that hold numbers were taken within eight intakes of each other, so their numbers lie within eight consecutive values and a beat matches at most one image. A beat that matches no such image is dropped.
+
+The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every listed image that has at least one segment handed out, or one being issued, is marked touched. Its frames in the rings and the replay buffer may be lost, so a touched image no longer waits for acknowledgements and retires with the aborted event once its segments have ended. An image that is still parsing, waits for its tables or has no segment handed out has built no frame, so it is not touched and waits for its acknowledgements as usual. An image whose retire sequence has already looked it up keeps its event, because it had every acknowledgement or an image error.
+
+The mark and the ring flush in the engines must agree on which segments were cut. Both start from an asynchronously set flop, pass a two-flop synchronizer and one more register, so they land within a cycle of each other, at most five engine cycles after the reset rises. A segment that is handed out after the mark writes its start entry only after the engine's assignment slice, the loop's stages and the ring's input register, several cycles later, so it is never cut and its last frame is sent whole. Counting the segment being issued adds a cycle of margin. The link reset falls on the second link clock edge after its cause ends (``reset_sync``), and the copy flop falls one link cycle after it. The level therefore lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), so the engine clock always samples it.
+
+A count that reaches the segment count finishes the image, and a larger count does too. With correct acknowledgements the count never passes the segment count, and the comparison with ``>=`` keeps a stray extra beat that arrives after the last real one from holding an image for good. The count holds at 65,535, because an image of 65,535 segments would otherwise wrap to zero on one extra beat. A stray beat that arrives before the image's last real beat finishes the image one acknowledgement early, and nothing in the unit can tell it apart.
+
+The host unit treats the two retire events differently. The done event moves the image's log entry to the done state, adds the mask bits and counts the image in ``IMAGES_DECODED``. The aborted event moves it to the aborted state, adds the mask bits and bit 14 and counts it in ``IMAGES_ABORTED``. Both states are final, so an event that follows only adds mask bits. A touched image therefore shows as aborted with bit 14 and the codes of its segments, and is not counted as decoded. Its space is still released, so the SDRAM side's released event sets bit 19 of the entry afterward.
 
 Note these cases:
 
@@ -161,27 +171,36 @@ Note these cases:
 - An SDRAM-domain reset. The drain waits for the engines and the retire in progress only, never for acknowledgements, because the link may be held still. The report step then reports every listed image aborted, including those that wait for acknowledgement, and their later beats are dropped or counted by no image.
 - An engine-domain reset. The host unit closes every open image as aborted, including those that wait for acknowledgement. The reset flushes the FIFO from its read side, so beats in flight are lost, and later beats of those images are dropped.
 - An image whose last beat is still in the FIFO when a link-domain reset flushes it is touched and reported aborted, although the receiver had its frames.
+- A touched image that still has segments to hand out goes on decoding them. Their frames are built after the flush and acknowledged, and their beats arrive after the image may have retired. They are dropped unless the number has come round (see below).
 
 Reuse of a link image number
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A beat of a frame built for image ``A`` could be counted for a later image ``B`` with the same link image number. The counter is never cleared, so ``B`` is taken at least 16 intakes after ``A``, and the image ``C`` taken 8 intakes before ``B`` was taken after ``A`` left the list. Without a reset in between, ``C`` shares ``B``'s tag and must retire before ``B`` is taken. If ``C`` retired on its own acknowledgements, every frame built before ``C``'s last frame had been acknowledged, so a stale beat of ``A`` can reach ``B`` only if a frame of ``A`` was built after the last frame of ``C``.
+A beat of a frame built for image ``A`` could be counted for a later image ``B`` that holds the same link image number. ``B`` is then the sixteenth image numbered after ``A``. Numbers follow the intake order of the images that pass, and at most seven images are taken after ``A`` while ``A`` is listed, so the image ``R`` numbered eight after ``A`` was taken after ``A`` left the list. The listed images hold numbers within eight consecutive values, so ``R`` also left the list before ``B`` took its number. Without a second reset, ``R`` retired normally, after the receiver had acknowledged every one of its last frames. Beats come in sequence order, so a late beat of ``A`` can reach ``B`` only if a frame of ``A`` was built after the last frame of ``R``.
 
-- ``A`` retired on its own acknowledgements. No frame of ``A`` is left.
-- ``A`` was cleared by an engine-domain reset. Its frames in the replay buffer were built before the reset. The reset flushes the rings, and the framer builds the abort frames of the flushed rings before any ring frame. ``C`` is taken only after the engine abort handshake, and its first frame exists only after its parse, table load and decode, so every frame of ``A`` is built before any frame of ``C``.
-- ``A`` was reported aborted by an SDRAM-domain reset, or retired touched after a link-domain reset. Its remaining last frames stay in the rings, and the framer serves the rings in turn. A ring holds at most 255 tokens (four frames), so with the link moving they are built within four turns of the 24 rings, 96 frames of at most 32 words or 20.5 us. ``C`` needs an intake, a parse, a table load (308 cycles or 3.4 us for the smallest section in the testbench) and a decode, and after an SDRAM-domain reset the host must first write a new codestream. We have not shown that this always takes longer than 20.5 us.
+- ``A`` retired normally. No frame of ``A`` is left.
+- ``A`` was cleared by an engine-domain reset. Its frames in the replay buffer were built before the reset. The reset flushes the rings, and the framer builds the abort frames of the flushed rings before any ring frame. ``R`` is taken only after the engine abort handshake, and its first frame exists only after its parse, table load and decode, so every frame of ``A`` is built before any frame of ``R``.
+- ``A`` was reported aborted by an SDRAM-domain reset, or retired touched after a link-domain reset. Its remaining last frames stay in the rings. After a link-domain reset these are the frames of segments that started after the ring flush. The framer serves the rings in turn, and a ring holds at most 255 tokens (four frames), so with the link moving they are built within four turns of the 24 rings, 96 frames of at most 32 words or 20.5 us. Within that time ``R`` must be taken, parsed, loaded (308 cycles or 3.4 us for the smallest section in the testbench) and decoded, its frames must be built ahead of ``A``'s and acknowledged, and ``B`` must start its first load. We have not shown that this always takes longer than 20.5 us.
 
-The argument fails in two cases, both with the link held still (the host disables it, or training waits for credits):
+We cannot rule out the last case, and we list it as a residual weakness. It needs all of these:
 
-- ``A`` left through an SDRAM-domain or link-domain reset as in the last item. ``C``'s frames can be built before ``A``'s once the link moves again, ``C`` retires, ``B`` is taken and a late beat of ``A`` counts for ``B``.
-- Two resets that clear the list (engine or SDRAM domain) come while the link is held, with at least nine intakes after the first. ``C`` is then cleared rather than retired, and ``B`` is taken while ``A``'s frames still wait in the replay buffer.
+- ``A`` left through an SDRAM-domain reset, or as a touched image, with a last frame still waiting in a ring;
+- an image taken after ``A`` left retires normally while that frame still waits, which needs the framer to serve that image's rings ahead of ``A``'s ring;
+- ``B`` takes ``A``'s number before the frame's beat arrives.
 
-``B`` is then reported done one acknowledgement early. We have not bounded these cases, and they are listed as a weakness. Keeping, per link image number, the count of beats still owed by images that an SDRAM-domain reset reported aborted, and holding the intake of that number until the count drains, would close the SDRAM-domain case, because there every segment handed out still owes exactly one beat. After an engine-domain or link-domain reset the number of beats still to come is not known.
+``B`` then counts the late beat and can be reported done one acknowledgement early, while one of its own last frames is not yet acknowledged. Its tokens are lost only if a link-domain reset comes in that window, and ``B`` is then reported done although the receiver lacks a segment.
+
+Two more cases need the link held still (the host disables it, or training waits for credits):
+
+- ``A`` left through an SDRAM-domain or link-domain reset as in the last item. The 20.5 us bound does not hold, because ``R`` can be decoded completely while the link is held, and its frames can be built before ``A``'s once the link moves again.
+- Two resets that clear the list (engine or SDRAM domain) come while the link is held, with at least eight images numbered after the first. ``R`` is then cleared rather than retired, and ``B`` takes the number while ``A``'s frames still wait in the replay buffer.
+
+We have not bounded these cases either. Keeping, per link image number, the count of beats still owed by images that an SDRAM-domain reset reported aborted, and holding the first load that would take that number until the count drains, would close the SDRAM-domain case, because there every segment handed out still owes exactly one beat. After an engine-domain or link-domain reset the number of beats still to come is not known.
 
 Status events and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One status register serves the opened event at intake, the done event at retire and the aborted events of a memory abort. The done event and the release are offered in the same cycle, and the tag is freed once the release has moved.
+One status register serves the opened event at intake, the done or aborted event at retire and the aborted events of a memory abort. The retire event and the release are offered in the same cycle, and the tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle, because the intake acts a cycle after its decision and would otherwise write the status register in the same cycle as the retire event. The opened event was lost that way before, which the testbench caught on the ``distributions`` case.
 
 ``control_counters`` counts the segment ends whose ``done_result`` is 1 (group-end state mismatch) or 2 (decode error). It steps one cycle after the beat that moves such an end, wraps at 2^32 and is cleared by the engine-domain reset only. Ends with result 3 (aborted) are not counted, and neither are image errors, which have no segment ends. The host unit reads it as the ``SEGMENT_ERRORS`` register through its counter snapshot.
 
@@ -205,7 +224,7 @@ acknowledge  ``memory_abort_ack`` high until the request falls
 
 The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs. The unit waits for the engines' signals rather than assuming it. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it and are never seen here. The host unit closes them, because it marks every open image aborted when the SDRAM side's ready falls. The link image number counter keeps its value here as well.
 
-Link-domain reset. The acknowledged-segment FIFO is flushed from its write side, so beats in flight are lost, and ``acked_ready`` stays low until the flush is over. Every image in the list when the synchronized reset rises is marked touched and retires with bit 14 set once its segments have ended, without waiting for acknowledgements. The rest of the unit runs on.
+Link-domain reset. The acknowledged-segment FIFO is flushed from its write side, so beats in flight are lost, and ``acked_ready`` stays low until the flush is over. Every listed image with a segment handed out when the synchronized reset rises is marked touched and retires with the aborted event once its segments have ended, without waiting for acknowledgements. The rest of the unit runs on.
 
 Memories and logic
 ~~~~~~~~~~~~~~~~~~
@@ -236,20 +255,20 @@ The scheduler row is from a58d7f5 (``make synth-units``), with the acknowledgeme
 Verification
 ~~~~~~~~~~~~
 
-The unit testbench (``make -C sim/control test``) runs every committed case in Verilator against a behavioral SDRAM side and four behavioral engines. The SDRAM side places the codestreams in the ring (the first one across the ring's wrap), serves reader 24 with random gaps and stalls, and answers both abort handshakes. The engines accept assignments, end each segment after a random delay with the model's result and code, and keep what the table port writes into each bank. A behavioral link side, on its own 150 MHz clock, queues one beat for every segment end and gives it after a random delay of up to 1,500 link cycles, in queue order. About every 3,000 link cycles it also gives a stray beat with a number that no listed image and none of the next four images holds, chosen eight away from a listed number where it can be, because a compare on three bits would take it. The testbench checks:
+The unit testbench (``make -C sim/control test``) runs every committed case in Verilator against a behavioral SDRAM side and four behavioral engines. The SDRAM side places the codestreams in the ring (the first one across the ring's wrap), serves reader 24 with random gaps and stalls, and answers both abort handshakes. The engines accept assignments, end each segment after a random delay with the model's result and code, and keep what the table port writes into each bank. A behavioral link side, on its own 150 MHz clock, queues one beat for every segment end and gives it after a random delay of up to 1,500 link cycles, in queue order. About every 3,000 link cycles it also gives a stray beat with a number that no listed image and none of the next four images holds, chosen eight away from a listed number where it can be, because a compare on three bits would take it. It gives a second beat right behind the last beat of the first image that passes and of about half of the others, so their counts pass their segment counts. At a link reset it drops every queued beat and cuts about half of the segments then running, which give no beat. The others give their beats when they end, which may be after their image has retired touched. The testbench checks:
 
-- every bank that a segment is assigned to, against the ``tables`` dump of the model, entry by entry, with the link image number checked against intake order since time zero;
+- every bank that a segment is assigned to, against the ``tables`` dump of the model, entry by entry, with the link image number checked against the intake order of the images that pass every check, counted from time zero and, after an engine or memory reset, from the number of the first image of the new run;
 - no table write to a bank while a slot of that engine holds a segment of it;
 - segments of each image assigned in table order, with the fields and read request of the table, and the request moving in the same cycle as its assignment;
 - no assignment of a newer image while an older image has one of its first 64 segments waiting in the same engine's other bank;
-- opened before any assignment, exactly one done event per image with the model's mask, and a release only after every segment ended;
-- no done event without bit 14 before control has taken a beat of the image for every segment, and never more than eight images between the opened event and the release;
+- opened before any assignment, exactly one done or aborted event per image with the model's mask, and a release only after every segment ended;
+- no done event before control has taken a beat of the image for every segment, a done event never with bit 14, and never more than eight images between the opened event and the release;
 - ``control_counters`` at the end of each run against the ends with result 1 or 2 that the engines gave since the last engine reset, and, in runs without a reset, against the model's count of such segments in the images without an image error;
 - a codestream of under 32 bytes between two good images, whose ``TRUNCATED`` result is given in the cycle that takes its job and must reach its own image, not the one parsed before it;
 - each reset in mid-traffic with busy slots (engine reset also during a table load): the abort request from reset until acknowledged, no request before the acknowledgement, aborted events and an acknowledge only with every slot idle for the memory abort, and correct decoding of the images sent afterward;
 - the engine reset with stale beats: one beat for every segment handed out to a listed image and not yet queued is queued at the reset with a delay of up to 6,000 link cycles, and every later beat waits behind them, as the link sends them first;
 - the memory reset while an image waits for acknowledgement, with the link held still for the whole abort, which must end without a beat;
-- a link reset of 20 link cycles while an image waits for acknowledgement: every image listed at the reset and retired more than 10 cycles after it must have bit 14, and no image taken more than 8 cycles after it may have it;
+- a link reset of 20 link cycles while an image waits for acknowledgement and another listed image has no segment handed out: every image with a segment handed out before the reset and retired more than 10 cycles after it must be reported with the aborted event, and no image whose first segment was handed out more than 8 cycles after the reset, or never, may be;
 - the link held still for 150,000 cycles in mid-traffic, during which the list must fill to eight images, and every image done once it moves again.
 
 The run also covers every image error code (1 to 7 and 15) and replays one case with a single alias bit changed in the expected tables, which must fail.
