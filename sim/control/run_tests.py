@@ -47,15 +47,16 @@ def simulate(binary, folder, test, seed, stall=20, slow=2):
         handle.write(done.stdout + done.stderr)
     passed = re.search(rf"^PASS {test}$", done.stdout, re.M) is not None
     summary = re.search(r"^assignments .*$", done.stdout, re.M)
-    beats = re.search(r"^acknowledgements: (\d+) stray and (\d+) stale beats, (\d+) images with the aborted bit",
-                      done.stdout, re.M)
+    beats = re.search(r"^acknowledgements: (\d+) stray and (\d+) stale beats, (\d+) images with the aborted bit, "
+                      r"list up to \d+, (\d+) extra beats", done.stdout, re.M)
     counted = re.search(r"^segment errors (\d+), model (\d+)$", done.stdout, re.M)
     errors = re.findall(r"^ERROR .*$", done.stdout, re.M)
     text = summary.group(0) if summary else "no summary"
     if counted:
         text += f", segment errors {counted.group(1)}"
     if beats:
-        text += f", beats {beats.group(1)} stray {beats.group(2)} stale, {beats.group(3)} aborted bit"
+        text += (f", beats {beats.group(1)} stray {beats.group(2)} stale {beats.group(4)} extra,"
+                 f" {beats.group(3)} aborted")
     return passed, text, errors
 
 
