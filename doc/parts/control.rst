@@ -200,7 +200,7 @@ We have not bounded these cases either. Keeping, per link image number, the coun
 Status events and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One status register serves the opened event at intake, the done or aborted event at retire and the aborted events of a memory abort. The retire event and the release are offered in the same cycle, and the tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle, because the intake acts a cycle after its decision and would otherwise write the status register in the same cycle as the retire event. The opened event was lost that way before, which the testbench caught on the ``distributions`` case.
+One status register serves the opened event at intake, the done or aborted event at retire and the aborted events of a memory abort. The retire event and the release are offered in the same cycle, and the tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle, because the intake acts a cycle after its decision and would otherwise write the status register in the same cycle as the retire event. With the earlier condition the opened event could be lost that way, and the testbench caught it on the ``distributions`` case (seed 2).
 
 ``control_counters`` counts the segment ends whose ``done_result`` is 1 (group-end state mismatch) or 2 (decode error). It steps one cycle after the beat that moves such an end, wraps at 2^32 and is cleared by the engine-domain reset only. Ends with result 3 (aborted) are not counted, and neither are image errors, which have no segment ends. The host unit reads it as the ``SEGMENT_ERRORS`` register through its counter snapshot.
 
@@ -250,7 +250,7 @@ Block                             LUT4 sites  FF       Block RAMs  Plan
 ``control_scheduler``             3,913       2,027    2
 ================================= =========== ======== =========== ======
 
-The scheduler row is from a58d7f5 (``make synth-units``), with the acknowledgement counts, and the whole unit then takes 7,469 LUT4 sites and 3,863 flip-flops. The parser and scheduler together are about 27% over the plan's 4,000 LUTs. Most of the scheduler's logic is its eight images' 16-bit counters (now four of them) and the 8-to-1 multiplexers that read per-image fields in the pick, refill, build and retire steps. Timing is in the control unit's out-of-context run record.
+The scheduler row is from a58d7f5 (``make synth-units``), with the acknowledgement counts, and the whole unit then takes 7,469 LUT4 sites and 3,863 flip-flops. The link image number rules and the count's hold add 241 LUT4 and 8 flip-flops to the whole unit at 53e276c (7,710 LUT4 sites). The scheduler row has not been measured again. The parser and scheduler together are about 27% over the plan's 4,000 LUTs. Most of the scheduler's logic is its eight images' 16-bit counters (now four of them) and the 8-to-1 multiplexers that read per-image fields in the pick, refill, build and retire steps. Timing is in the control unit's out-of-context run record.
 
 Verification
 ~~~~~~~~~~~~
@@ -273,6 +273,8 @@ The unit testbench (``make -C sim/control test``) runs every committed case in V
 
 The run also covers every image error code (1 to 7 and 15) and replays one case with a single alias bit changed in the expected tables, which must fail.
 
+The results below are from 53e276c (80 of 80 runs pass, 4 min 14 s), recorded in the control unit's out-of-context run record. The planted faults from the image that fails its header or table on were run on that commit, with the faults planted in a copy of the scheduler. Those above them were run when their checks were written and have not been run again.
+
 ================================================================ =====================================
 Run                                                              Result
 ================================================================ =====================================
@@ -291,9 +293,18 @@ beat matched on three bits of the number (planted in RTL)        caught (35 code
 link image number cleared by the engine reset (planted in RTL)   caught (engine reset, stale beat)
 drain waits for acknowledgements (planted in RTL)                caught (memory reset, time-out)
 intake without a free tag (planted in RTL)                       caught (link held still)
+image failing its header or table takes a number (planted)       caught (``bad_table``, ``bad_header``,
+                                                                 35 codestreams)
+failed first load keeps its number (planted in RTL)              caught (``bad_section``)
+first load not held for an older ready image (planted in RTL)    caught (35 codestreams seed 1 only)
+touched image retired with the done event (planted in RTL)       caught (link reset, seeds 1 and 2)
+every listed image touched (planted in RTL)                      caught (link reset, seeds 1 to 3)
+count compared for equality (planted in RTL)                     caught (35 codestreams, time-out)
+count without its hold at 65,535 (d7421ef)                       caught (65,535 segments, time-out)
+intake in the retire lookup cycle (d7421ef before its fix)       caught (``distributions`` seed 2)
 ================================================================ =====================================
 
-The engines and the SDRAM side are behavioral models here. The unit has not yet run against the real engine and SDRAM units, and its line coverage has not been measured on its own.
+The engines and the SDRAM side are behavioral models here. The unit has not yet run against the real engine and SDRAM units, and its line coverage has not been measured on its own. The testbench does not model the ring flush, so the timing of the link reset's mark against the flush is argued above but not simulated. Late beats of touched images occur in two of the three link reset runs, one beat each, and no run brings a link image number round to a touched image's number.
 
 Changes to the unit interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

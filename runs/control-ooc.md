@@ -126,3 +126,45 @@ The whole design was synthesized at 96d9178 (`make synth`, 10 min 40 s): 41,974 
 
 Not checked: the whole design was not routed with this change, and its top-level tests were not run, because `link_core` does not drive the acknowledged-segment stream in this tree and no image of the whole design would retire.
 
+
+## Link image numbers at the first table load (run 18)
+
+The scheduler now hands out the link image number at an image's first table load instead of at intake, gives it back when that load fails, and holds a first load while an older ready image has none. A link reset touches only images with a segment handed out, a touched image retires with the aborted event, the acknowledgement count holds at 65,535, and the intake waits while a retire is in its lookup cycle. Run 18 is of committed RTL at 53e276c, with the script and crossing check of run 17.
+
+```
+SEED=<n> sim/control/ooc_timing.sh build/ooc/53e276c-seed<n>
+python3 flow/check_crossings.py build/ooc/53e276c-seed<n>/report.json
+```
+
+| Run | RTL | Seed | engine MHz | sdram MHz | link MHz | Critical path (engine) |
+|---|---|---|---|---|---|---|
+| 18 | 53e276c | 1 | 131.91 | 190.15 | 275.56 | refill tag, section size memory, refill offset |
+| 18 | 53e276c | 2 | 129.85 | 174.37 | 265.04 | alias builder underfull frequency into the stack top cutoff |
+| 18 | 53e276c | 3 | 125.69 | 174.00 | 287.03 | header register into the parser's field check |
+
+Every clock meets its target on all three seeds, and the engine clock has at least 4.7% margin. No hold violation is reported. None of the three engine paths runs through the changed logic. The placement estimate before routing put seeds 2 and 3 below 120 MHz (119.75 and 117.99 MHz), and routing brought both above it.
+
+```
+Info: Max frequency for clock 'engine_clock': 125.69 MHz (PASS at 120.00 MHz)
+check_crossings: 50 crossing endpoints in 16 groups, 0 problems
+```
+
+| | Run 17 (a58d7f5) | Run 18 (53e276c) |
+|---|---|---|
+| LUT4 from synthesis | 5,151 | 5,392 |
+| CCU2C | 868 | 868 |
+| TRELLIS_DPR16X4 | 97 | 97 |
+| FF | 3,863 | 3,871 |
+| TRELLIS_COMB after packing | 8,023 | 8,264 |
+| DP16KD | 7 | 7 |
+
+The same commit passes the unit testbench and lint:
+
+```
+make -C sim/control test        80 of 80 passed, 4 min 14 s
+make lint                       no warning
+```
+
+The testbench of d7421ef timed out on the 65,535-segment case, because the extra beat that the testbench now gives wrapped the 16-bit count to zero. 53e276c holds the count at its top. The faults planted to see the new checks fail are listed in the control part of the specification.
+
+Not checked: the whole design was not synthesized or routed with this change, and the top-level tests were not run, so the mark of a link reset has not been simulated against the real ring flush.
