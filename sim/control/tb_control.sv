@@ -158,8 +158,28 @@ module tb_control;
     int          number_index [MAX_IMAGES];     // place among the passing images of its run
     int          number_run   [MAX_IMAGES];
     int          run_base     [16];
+    int          run_low      [16];             // counter at the start of the run, if known
+    int          run_span     [16];             // images of the run before that may have taken one
     int          current_run;
     int          passing_count;                 // passing images taken in the current run
+
+    // The counter keeps its value across the reset. Numbers go out in order,
+    // so the images of the old run up to the last one seen with a number
+    // have taken theirs, and the rest may have.
+    function automatic void next_run();
+        int numbered = 0;
+        run_low[current_run + 1]  = -1;
+        run_span[current_run + 1] = 0;
+        if (run_base[current_run] >= 0) begin
+            for (int i = 0; i < image_count; i++)
+                if (number_run[i] == current_run && link_number[i] >= 0 && number_index[i] + 1 > numbered)
+                    numbered = number_index[i] + 1;
+            run_low[current_run + 1]  = (run_base[current_run] + numbered) % 16;
+            run_span[current_run + 1] = passing_count - numbered;
+        end
+        current_run++;
+        passing_count = 0;
+    endfunction
 
     initial begin
         int file, image, select, address, count;
@@ -717,8 +737,14 @@ module tb_control;
             link_number[image] = link_seen[image];
             if (number_index[image] < 0)
                 fail($sformatf("image %0d failed a check in the model but was assigned", image));
-            else if (run_base[number_run[image]] < 0)
-                run_base[number_run[image]] = (link_seen[image] - number_index[image] + 16) % 16;
+            else if (run_base[number_run[image]] < 0) begin
+                automatic int run = number_run[image];
+                run_base[run] = (link_seen[image] - number_index[image] + 16) % 16;
+                if (run_low[run] >= 0 && (run_base[run] - run_low[run] + 16) % 16 > run_span[run])
+                    fail($sformatf("image %0d: link image number %0d, the counter kept across the reset gives %0d to %0d",
+                                   image, link_seen[image], (run_low[run] + number_index[image]) % 16,
+                                   (run_low[run] + run_span[run] + number_index[image]) % 16));
+            end
             else if (link_seen[image] != expected_number(image))
                 fail($sformatf("image %0d: link image number %0d, order of the passing images gives %0d",
                                image, link_seen[image], expected_number(image)));
@@ -946,8 +972,7 @@ module tb_control;
         memory_abort_request <= 1'b0;
         while (memory_ack_sdram[1])
             @(posedge sdram_clock);
-        current_run++;
-        passing_count = 0;
+        next_run();
         memory_abort_active = 1'b0;
         link_paused = 1'b0;
     endtask
@@ -959,8 +984,7 @@ module tb_control;
         @(posedge engine_clock);
         #1 engine_reset = 1'b1;
         intake_count = 0;
-        current_run++;
-        passing_count = 0;
+        next_run();
         for (int i = 0; i < image_count; i++)
             if (progress[i] == OPENED)
                 for (int n = beats_queued[i]; n < next_index[i]; n++) begin
@@ -1055,6 +1079,7 @@ module tb_control;
         current_run          = 0;
         passing_count        = 0;
         run_base[0]          = 0;
+        run_low[0]           = -1;
         for (int k = 1; k < 16; k++)
             run_base[k] = -1;
         repeat (5) @(posedge engine_clock);
