@@ -24,7 +24,7 @@ Port                     Dir   Width   Domain    Use
 ``sdram_clock``          in    1       sdram     write side of the two crossing FIFOs
 ``sdram_reset``          in    1       sdram     flushes the two crossing FIFOs
 ``link_clock``           in    1       link      write side of the acknowledged-segment FIFO
-``link_reset``           in    1       link      flushes that FIFO, marks the listed images touched
+``link_reset``           in    1       link      flushes that FIFO, marks images with segments out touched
 ``acked_valid``          in    1       link      acknowledged segment beat
 ``acked_ready``          out   1       link      FIFO write ready, low while full or flushing
 ``acked_image``          in    4       link      link image number of the beat
@@ -257,7 +257,7 @@ Verification
 
 The unit testbench (``make -C sim/control test``) runs every committed case in Verilator against a behavioral SDRAM side and four behavioral engines. The SDRAM side places the codestreams in the ring (the first one across the ring's wrap), serves reader 24 with random gaps and stalls, and answers both abort handshakes. The engines accept assignments, end each segment after a random delay with the model's result and code, and keep what the table port writes into each bank. A behavioral link side, on its own 150 MHz clock, queues one beat for every segment end and gives it after a random delay of up to 1,500 link cycles, in queue order. About every 3,000 link cycles it also gives a stray beat with a number that no listed image and none of the next four images holds, chosen eight away from a listed number where it can be, because a compare on three bits would take it. It gives a second beat right behind the last beat of the first image that passes and of about half of the others, so their counts pass their segment counts. At a link reset it drops every queued beat and cuts about half of the segments then running, which give no beat. The others give their beats when they end, which may be after their image has retired touched. The testbench checks:
 
-- every bank that a segment is assigned to, against the ``tables`` dump of the model, entry by entry, with the link image number checked against the intake order of the images that pass every check, counted from time zero and, after an engine or memory reset, from the number of the first image of the new run;
+- every bank that a segment is assigned to, against the ``tables`` dump of the model, entry by entry, with the link image number checked against the intake order of the images that pass every check, counted from time zero and, after an engine or memory reset, from the number of the first image of the new run, which must lie in the range that the kept counter allows;
 - no table write to a bank while a slot of that engine holds a segment of it;
 - segments of each image assigned in table order, with the fields and read request of the table, and the request moving in the same cycle as its assignment;
 - no assignment of a newer image while an older image has one of its first 64 segments waiting in the same engine's other bank;
@@ -273,7 +273,7 @@ The unit testbench (``make -C sim/control test``) runs every committed case in V
 
 The run also covers every image error code (1 to 7 and 15) and replays one case with a single alias bit changed in the expected tables, which must fail.
 
-The results below are from 53e276c (80 of 80 runs pass, 4 min 14 s), recorded in the control unit's out-of-context run record. The planted faults from the image that fails its header or table on were run on that commit, with the faults planted in a copy of the scheduler. Those above them were run when their checks were written and have not been run again.
+The results below are from the testbench at 38c8011 with the RTL of 53e276c (80 of 80 runs pass, 3 min 7 s), recorded in the control unit's out-of-context run record. ``make -C sim/control faults`` plants each fault of the table in a copy of the scheduler or the unit and runs the listed case, which must fail. Every planted fault of the table was run on that commit.
 
 ================================================================ =====================================
 Run                                                              Result
@@ -290,18 +290,17 @@ result 1 left out of the segment error counter (planted in RTL)  caught (``end_s
 retire without acknowledgements (planted in RTL)                 caught (``groups_24``)
 touched image retired without bit 14 (planted in RTL)            caught (link reset)
 beat matched on three bits of the number (planted in RTL)        caught (35 codestreams, stray beats)
-link image number cleared by the engine reset (planted in RTL)   caught (engine reset, stale beat)
+link image number cleared by the engine reset (planted in RTL)   caught (engine reset, number range)
 drain waits for acknowledgements (planted in RTL)                caught (memory reset, time-out)
 intake without a free tag (planted in RTL)                       caught (link held still)
-image failing its header or table takes a number (planted)       caught (``bad_table``, ``bad_header``,
-                                                                 35 codestreams)
+image failing its header or table takes a number (planted)       caught (``bad_table``, ``bad_header``)
 failed first load keeps its number (planted in RTL)              caught (``bad_section``)
-first load not held for an older ready image (planted in RTL)    caught (35 codestreams seed 1 only)
-touched image retired with the done event (planted in RTL)       caught (link reset, seeds 1 and 2)
-every listed image touched (planted in RTL)                      caught (link reset, seeds 1 to 3)
+first load not held for an older ready image (planted in RTL)    caught (35 codestreams, seed 1 only)
+touched image retired with the done event (planted in RTL)       caught (link reset)
+every listed image touched (planted in RTL)                      caught (link reset)
 count compared for equality (planted in RTL)                     caught (35 codestreams, time-out)
-count without its hold at 65,535 (d7421ef)                       caught (65,535 segments, time-out)
-intake in the retire lookup cycle (d7421ef before its fix)       caught (``distributions`` seed 2)
+count without its hold at 65,535 (planted in RTL)                caught (65,535 segments, time-out)
+intake in the retire lookup cycle (planted in RTL)               caught (``distributions``, seed 2)
 ================================================================ =====================================
 
 The engines and the SDRAM side are behavioral models here. The unit has not yet run against the real engine and SDRAM units, and its line coverage has not been measured on its own. The testbench does not model the ring flush, so the timing of the link reset's mark against the flush is argued above but not simulated. Late beats of touched images occur in two of the three link reset runs, one beat each, and no run brings a link image number round to a touched image's number.

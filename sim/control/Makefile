@@ -15,3 +15,8 @@ test: build
 	python3 run_tests.py --binary $(BUILD)/obj/Vtb_control --cases $(CASES) --work $(BUILD)/runs
 
 .PHONY: build test
+
+faults:
+	python3 plant_faults.py --runs $(BUILD)/runs --work $(BUILD)/faults
+
+.PHONY: faults

@@ -158,13 +158,14 @@ check_crossings: 50 crossing endpoints in 16 groups, 0 problems
 | TRELLIS_COMB after packing | 8,023 | 8,264 |
 | DP16KD | 7 | 7 |
 
-The same commit passes the unit testbench and lint:
+The same RTL passes the unit testbench and lint. The testbench gained the number range check after a reset at 38c8011, and the planted-fault script at the commit that adds this paragraph.
 
 ```
-make -C sim/control test        80 of 80 passed, 4 min 14 s
-make lint                       no warning
+make -C sim/control test        80 of 80 passed, 4 min 14 s at 53e276c, 3 min 7 s at 38c8011
+make lint                       no warning at 53e276c
+make -C sim/control faults      15 of 15 planted faults caught
 ```
 
-The testbench of d7421ef timed out on the 65,535-segment case, because the extra beat that the testbench now gives wrapped the 16-bit count to zero. 53e276c holds the count at its top. The faults planted to see the new checks fail are listed in the control part of the specification.
+The testbench of d7421ef timed out on the 65,535-segment case, because the extra beat that the testbench now gives wrapped the 16-bit count to zero. 53e276c holds the count at its top. The planted faults are listed in the control part of the specification.
 
 Not checked: the whole design was not synthesized or routed with this change, and the top-level tests were not run, so the mark of a link reset has not been simulated against the real ring flush.
