@@ -50,8 +50,12 @@ def simulate(binary, folder, test, seed, stall=20, slow=2):
     beats = re.search(r"^acknowledgements: (\d+) stray and (\d+) stale beats, (\d+) images with the aborted bit, "
                       r"list up to \d+, (\d+) extra beats", done.stdout, re.M)
     counted = re.search(r"^segment errors (\d+), model (\d+)$", done.stdout, re.M)
+    builder = re.search(r"^builder jobs .*$", done.stdout, re.M)
     errors = re.findall(r"^ERROR .*$", done.stdout, re.M)
-    text = summary.group(0) if summary else "no summary"
+    if not summary or not builder:
+        passed = False
+        errors.append("ERROR no assignment or builder summary")
+    text = f"{summary.group(0)}; {builder.group(0)}" if summary and builder else "no summary"
     if counted:
         text += f", segment errors {counted.group(1)}"
     if beats:
@@ -132,13 +136,21 @@ def main():
         else:
             results.append(("short_after_image", False, "no truncated codestream under 32 bytes", []))
 
-        # the format's limits: 65,535 segments, and exactly 8 MiB stored as length 0
+        # the format's limits: 65,535 segments, exactly 8 MiB stored as length 0, and the
+        # longest section the builder can be given
         limits = os.path.join(arguments.work, "limit_streams")
         subprocess.run([sys.executable, os.path.join(HERE, "make_limits.py"), "--out", limits], check=True)
-        for name in ("segments_65535", "length_8mib"):
+        for name in ("segments_65535", "length_8mib", "section_worst"):
             folder = prepare(arguments.work, name, [os.path.join(limits, f"{name}.bin")])
             passed, summary, errors = simulate(arguments.binary, folder, "cases", 1, slow=0)
             results.append((name, passed, summary, errors))
+
+        # Six sparse 24-group images in a row, with segments that run for about as long
+        # as their tokens take on a slot: one load an image, each writing all four engines.
+        sparse = os.path.join(limits, "sparse_planes.bin")
+        folder = prepare(arguments.work, "sparse_sequence", [sparse] * 6)
+        passed, summary, errors = simulate(arguments.binary, folder, "cases", 1, stall=0, slow=280)
+        results.append(("sparse_sequence", passed, summary, errors))
 
         # assignment rate with every slot free and no stalls
         folder = prepare(arguments.work, "fill", case_streams(arguments.cases, "slots_busy"))
