@@ -176,7 +176,7 @@ The link image number comes from a 4-bit counter that no reset clears. An image 
 
 - Only a ready image takes a number. An image that fails its header or segment table checks never reaches that state.
 - A first load that fails on the section gives its number back when it ends. The builder runs one job at a time, so no other image can have taken a number meanwhile.
-- A first load waits while an older ready image has no number. Images become ready in intake order, so the numbers follow the intake order of the images that pass every check. Without this rule the build scan, which looks at one tag a cycle, sometimes started a newer image's first load when a bank freed between its look at an older image and its look at the newer one.
+- A first load waits while an older ready image has no number. Images become ready in intake order, so the numbers follow the intake order of the images that pass every check. Without this rule the build scan, which looks at one tag a cycle, can start a newer image's first load when a bank frees between its look at an older image and its look at the newer one, and the testbench saw that on the 35-image sequence.
 
 The beats cross into the engine domain through a 16 x 4 ``dc_fifo`` whose read side is always ready. A beat is registered as it leaves the FIFO, compared with the link image number of every listed image that holds one in the next cycle and counted in the cycle after that. The listed images that hold numbers were taken within eight intakes of each other, so their numbers lie within eight consecutive values and a beat matches at most one image. A beat that matches no such image is dropped.
 
@@ -299,7 +299,7 @@ Each run prints the builder's cycles per job (from the job's start to its result
 
 The run also covers every image error code (1 to 7 and 15) and replays one case with a single alias bit changed in the expected tables, which must fail.
 
-The results below are from the testbench at 38c8011 with the RTL of 53e276c (80 of 80 runs pass, 3 min 7 s), recorded in the control unit's out-of-context run record. ``make -C sim/control faults`` plants each fault of the table in a copy of the scheduler or the unit and runs the listed case, which must fail. Every planted fault of the table was run on that commit.
+The results below are from the testbench at 38c8011 with the RTL of 53e276c (80 of 80 runs pass, 3 min 7 s), recorded in the control unit's out-of-context run record. ``make -C sim/control faults`` plants each fault of the table in a copy of the scheduler or the unit and runs the listed case, which must fail. Every planted fault of the table was caught on that commit. After the merge with the builder change (58cd8ba) the testbench passes 82 of 82 runs, and two planted faults are no longer caught, because both are races that the new load timing no longer meets on these cases (marked below). ``make -C sim/control faults`` therefore fails there, and both stay listed as misses.
 
 ================================================================ =====================================
 Run                                                              Result
@@ -328,12 +328,14 @@ drain waits for acknowledgements (planted in RTL)                caught (memory 
 intake without a free tag (planted in RTL)                       caught (link held still)
 image failing its header or table takes a number (planted)       caught (``bad_table``, ``bad_header``)
 failed first load keeps its number (planted in RTL)              caught (``bad_section``)
-first load not held for an older ready image (planted in RTL)    caught (35 codestreams, seed 1 only)
+first load not held for an older ready image (planted in RTL)    caught (35 codestreams, seed 1 only);
+                                                                 missed at 58cd8ba (seeds 1 to 6)
 touched image retired with the done event (planted in RTL)       caught (link reset)
 every listed image touched (planted in RTL)                      caught (link reset)
 count compared for equality (planted in RTL)                     caught (35 codestreams, time-out)
 count without its hold at 65,535 (planted in RTL)                caught (65,535 segments, time-out)
-intake in the retire lookup cycle (planted in RTL)               caught (``distributions``, seed 2)
+intake in the retire lookup cycle (planted in RTL)               caught (``distributions``, seed 2);
+                                                                 missed at 58cd8ba (seeds 1 to 12)
 ================================================================ =====================================
 
 The engines and the SDRAM side are behavioral models here. The unit has not yet run against the real engine and SDRAM units, and its line coverage has not been measured on its own. The testbench does not model the ring flush, so the timing of the link reset's mark against the flush is argued above but not simulated. Late beats of touched images occur in two of the three link reset runs, one beat each, and no run brings a link image number round to a touched image's number.

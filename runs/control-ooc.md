@@ -195,3 +195,24 @@ make -C sim/control faults      15 of 15 planted faults caught
 The testbench of d7421ef timed out on the 65,535-segment case, because the extra beat that the testbench now gives wrapped the 16-bit count to zero. 53e276c holds the count at its top. The planted faults are listed in the control part of the specification.
 
 Not checked: the whole design was not synthesized or routed with this change, and the top-level tests were not run, so the mark of a link reset has not been simulated against the real ring flush.
+
+## After the merge with the builder change (run 21)
+
+58cd8ba merges the builder change (one load writes every engine, loads held for older images) into the RTL of run 20. The two edits met on the scan's load flag, which now carries both the number rule and the builder's `scan_now`. Run 21 uses the same script and check.
+
+| Run | RTL | Seed | engine MHz | sdram MHz | link MHz | Critical path (engine) |
+|---|---|---|---|---|---|---|
+| 21 | 58cd8ba | 1 | 127.63 | 176.18 | 273.00 | alias builder overfull top cutoff into the run register enable |
+| 21 | 58cd8ba | 2 | 128.06 | 181.46 | 247.71 | builder state into a bank state reset |
+| 21 | 58cd8ba | 3 | 123.70 | 153.92 | 247.95 | refill scan into the refill tag |
+
+Every clock meets its target on all three seeds, with 3.1% margin on the engine clock of seed 3. No hold violation is reported, and the crossing check passes on all three routes (50 endpoints in 16 groups). Seed 1's placement estimate was 120.53 MHz. After packing the unit has 9,059 TRELLIS_COMB cells (5,767 LUT4 and 924 CCU2C from synthesis, 139 TRELLIS_DPR16X4), 4,059 FFs and 7 DP16KD. We did not separate the two changes' shares of the growth over run 20.
+
+```
+make -C sim/control test        82 of 82 passed, 2 min 36 s
+make lint                       no warning
+```
+
+`make -C sim/control faults` fails at 58cd8ba: 13 of 15 planted faults are caught, and two are missed. An intake in the retire's lookup cycle was caught on `distributions` seed 2 before the merge and is missed on seeds 1 to 12 after it, and a first load not held for an older ready image was caught on the 35-codestream run's seed 1 and is missed on seeds 1 to 6. Both faults are races whose timing the builder change moved. The RTL keeps both fixes, and the two misses stay in the script until a case is found that meets the races again.
+
+Not checked: the whole design was not synthesized or routed with these changes, and the top-level tests were not run, so the mark of a link reset has not been simulated against the real ring flush.
