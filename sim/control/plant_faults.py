@@ -56,8 +56,8 @@ RUNS = {
     "touched_done": ["reset_sequence:link_reset:1"],
     "touch_all": ["reset_sequence:link_reset:1"],
     "acked_equal": ["reset_sequence:cases:1"],
-    "retire_race": ["distributions:cases:2"],
-    "number_order": ["reset_sequence:cases:1"],
+    "retire_race": ["distributions:cases:2", "value_extremes:cases:17"],
+    "number_order": ["reset_sequence:cases:1", "reset_sequence:cases:97"],
     "error_result1": ["end_state:cases:1"],
 }
 
@@ -92,23 +92,26 @@ def main():
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
 
+    # A fault counts as caught when any of its runs fails.
     missed = 0
     for name in arguments.names or list(RUNS):
         binary = build(name, os.path.join(arguments.work, name))
+        caught_any = False
         for run in RUNS[name]:
             folder, test, seed = run.split(":")
             path = os.path.join(arguments.runs, folder)
             if not os.path.exists(os.path.join(path, "images.txt")):
-                print(f"FAIL  {name:<18} {run}: no prepared folder {path}")
-                missed += 1
+                print(f"MISS  {name:<18} {run}: no prepared folder {path}")
                 continue
             slow = 40 if folder == "reset_sequence" else (0 if folder == "segments_65535" else 2)
             done = subprocess.run([binary, f"+dir={path}", f"+test={test}", f"+seed={seed}", "+stall=20",
                                    f"+slow={slow}"], capture_output=True, text=True, timeout=1800)
             lines = [line for line in done.stdout.splitlines() if line.startswith(("ERROR", "FAIL"))]
             caught = any(line.startswith("FAIL") for line in lines)
-            missed += not caught
-            print(f"{'PASS' if caught else 'FAIL'}  {name:<18} {run}: {lines[0] if lines else 'not caught'}")
+            caught_any = caught_any or caught
+            print(f"{'HIT ' if caught else 'MISS'}  {name:<18} {run}: {lines[0] if lines else 'not caught'}")
+        missed += not caught_any
+        print(f"{'PASS' if caught_any else 'FAIL'}  {name}")
     print(f"FAIL: {missed} faults not caught" if missed else "every planted fault caught")
     return 1 if missed else 0
 

@@ -213,6 +213,6 @@ make -C sim/control test        82 of 82 passed, 2 min 36 s
 make lint                       no warning
 ```
 
-`make -C sim/control faults` fails at 58cd8ba: 13 of 15 planted faults are caught, and two are missed. An intake in the retire's lookup cycle was caught on `distributions` seed 2 before the merge and is missed on seeds 1 to 12 after it, and a first load not held for an older ready image was caught on the 35-codestream run's seed 1 and is missed on seeds 1 to 6. Both faults are races whose timing the builder change moved. The RTL keeps both fixes, and the two misses stay in the script until a case is found that meets the races again.
+`make -C sim/control faults` first failed at 58cd8ba: 13 of 15 planted faults were caught. An intake in the retire's lookup cycle, caught on `distributions` seed 2 before the merge, was missed there on seeds 1 to 12, and a first load not held for an older ready image, caught on the 35-codestream run's seed 1, was missed on seeds 1 to 6. Both faults are races whose timing the builder change moved. A seed sweep of the planted copies found `value_extremes` seed 17 (the only catch in 40 seeds of each of four cases) and the 35-codestream run's seed 97 (the only catch in 150 seeds, and none in 150 seeds each of the link reset, engine reset during a load and link pause runs). The unchanged RTL passes both. The script now runs both cases for these two faults and counts a fault as caught when any case fails, so it passes with every fault caught. Both races are caught by one seed each, which is thin.
 
 Not checked: the whole design was not synthesized or routed with these changes, and the top-level tests were not run, so the mark of a link reset has not been simulated against the real ring flush.
