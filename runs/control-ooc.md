@@ -152,3 +152,67 @@ The whole design was synthesized at 96d9178 (`make synth`, 10 min 40 s): 41,974 
 
 Not checked: the whole design was not routed with this change, and its top-level tests were not run, because `link_core` does not drive the acknowledged-segment stream in this tree and no image of the whole design would retire.
 
+
+## Link image numbers at the first table load (run 20)
+
+The scheduler now hands out the link image number at an image's first table load instead of at intake, gives it back when that load fails, and holds a first load while an older ready image has none. A link reset touches only images with a segment handed out, a touched image retires with the aborted event, the acknowledgement count holds at 65,535, and the intake waits while a retire is in its lookup cycle. Run 20 is of committed RTL at 53e276c, with the script and crossing check of run 17.
+
+```
+SEED=<n> sim/control/ooc_timing.sh build/ooc/53e276c-seed<n>
+python3 flow/check_crossings.py build/ooc/53e276c-seed<n>/report.json
+```
+
+| Run | RTL | Seed | engine MHz | sdram MHz | link MHz | Critical path (engine) |
+|---|---|---|---|---|---|---|
+| 20 | 53e276c | 1 | 131.91 | 190.15 | 275.56 | refill tag, section size memory, refill offset |
+| 20 | 53e276c | 2 | 129.85 | 174.37 | 265.04 | alias builder underfull frequency into the stack top cutoff |
+| 20 | 53e276c | 3 | 125.69 | 174.00 | 287.03 | header register into the parser's field check |
+
+Every clock meets its target on all three seeds, and the engine clock has at least 4.7% margin. No hold violation is reported. None of the three engine paths runs through the changed logic. The placement estimate before routing put seeds 2 and 3 below 120 MHz (119.75 and 117.99 MHz), and routing brought both above it.
+
+```
+Info: Max frequency for clock 'engine_clock': 125.69 MHz (PASS at 120.00 MHz)
+check_crossings: 50 crossing endpoints in 16 groups, 0 problems
+```
+
+| | Run 17 (a58d7f5) | Run 20 (53e276c) |
+|---|---|---|
+| LUT4 from synthesis | 5,151 | 5,392 |
+| CCU2C | 868 | 868 |
+| TRELLIS_DPR16X4 | 97 | 97 |
+| FF | 3,863 | 3,871 |
+| TRELLIS_COMB after packing | 8,023 | 8,264 |
+| DP16KD | 7 | 7 |
+
+The same RTL passes the unit testbench and lint. The testbench gained the number range check after a reset at 38c8011, and the planted-fault script at the commit that adds this paragraph.
+
+```
+make -C sim/control test        80 of 80 passed, 4 min 14 s at 53e276c, 3 min 7 s at 38c8011
+make lint                       no warning at 53e276c
+make -C sim/control faults      15 of 15 planted faults caught
+```
+
+The testbench of d7421ef timed out on the 65,535-segment case, because the extra beat that the testbench now gives wrapped the 16-bit count to zero. 53e276c holds the count at its top. The planted faults are listed in the control part of the specification.
+
+Not checked: the whole design was not synthesized or routed with this change, and the top-level tests were not run, so the mark of a link reset has not been simulated against the real ring flush.
+
+## After the merge with the builder change (run 21)
+
+58cd8ba merges the builder change (one load writes every engine, loads held for older images) into the RTL of run 20. The two edits met on the scan's load flag, which now carries both the number rule and the builder's `scan_now`. Run 21 uses the same script and check.
+
+| Run | RTL | Seed | engine MHz | sdram MHz | link MHz | Critical path (engine) |
+|---|---|---|---|---|---|---|
+| 21 | 58cd8ba | 1 | 127.63 | 176.18 | 273.00 | alias builder overfull top cutoff into the run register enable |
+| 21 | 58cd8ba | 2 | 128.06 | 181.46 | 247.71 | builder state into a bank state reset |
+| 21 | 58cd8ba | 3 | 123.70 | 153.92 | 247.95 | refill scan into the refill tag |
+
+Every clock meets its target on all three seeds, with 3.1% margin on the engine clock of seed 3. No hold violation is reported, and the crossing check passes on all three routes (50 endpoints in 16 groups). Seed 1's placement estimate was 120.53 MHz. After packing the unit has 9,059 TRELLIS_COMB cells (5,767 LUT4 and 924 CCU2C from synthesis, 139 TRELLIS_DPR16X4), 4,059 FFs and 7 DP16KD. We did not separate the two changes' shares of the growth over run 20.
+
+```
+make -C sim/control test        82 of 82 passed, 2 min 36 s
+make lint                       no warning
+```
+
+`make -C sim/control faults` first failed at 58cd8ba: 13 of 15 planted faults were caught. An intake in the retire's lookup cycle, caught on `distributions` seed 2 before the merge, was missed there on seeds 1 to 12, and a first load not held for an older ready image, caught on the 35-codestream run's seed 1, was missed on seeds 1 to 6. Both faults are races whose timing the builder change moved. A seed sweep of the planted copies found `value_extremes` seed 17 (the only catch in 40 seeds of each of four cases) and the 35-codestream run's seed 97 (the only catch in 150 seeds, and none in 150 seeds each of the link reset, engine reset during a load and link pause runs). The unchanged RTL passes both. The script now runs both cases for these two faults and counts a fault as caught when any case fails, so it passes with every fault caught. Both races are caught by one seed each, which is thin.
+
+Not checked: the whole design was not synthesized or routed with these changes, and the top-level tests were not run, so the mark of a link reset has not been simulated against the real ring flush.
