@@ -14,7 +14,7 @@ The unit is built from five modules:
 Ports
 ~~~~~
 
-Every port is in the engine domain unless the table says otherwise. The four engines share one assignment bus, and each engine has its own valid and ready, which is how the per-engine assignment streams of the unit interfaces are wired. Per-engine arrays are packed with engine 0 in the low bits.
+Every port is in the engine domain unless the table says otherwise. The four engines share one assignment bus, and each engine has its own valid and ready, which is how the per-engine assignment streams of the unit interfaces are wired. Per-engine arrays are packed with engine 0 in the low bits. The unit interfaces give the rules of each stream, including the fields that the unit leaves unused.
 
 ======================== ===== ======= ========= ===================================================
 Port                     Dir   Width   Domain    Use
@@ -152,7 +152,7 @@ last cluster's pairing, finish      about 70
 
 Two sections bound the figure:
 
-- A sparse 24-group image (768 x 512, 3 planes, mostly empty blocks) codes 36 clusters whose alphabets have at most 11 symbols, in a section of 536 bytes. Every cluster is bound by its pairing, so the job takes about ``430 + 81 + 36 x 67 + 80``, or 3,000 cycles. The testbench measures 2,963 cycles on average and 3,023 at most (33.6 us at 90 MHz) over six such images in a row. The same run on 144ad5b, before the change, gives about 5,800 cycles an image.
+- A sparse 24-group image (768 x 512, 3 planes, mostly empty blocks) codes 36 clusters whose alphabets have at most 11 symbols, in a section of 536 bytes. Every cluster is bound by its pairing, so the job takes about ``430 + 81 + 36 x 67 + 80``, or 3,000 cycles. The testbench measures 2,963 cycles on average and 3,023 at most (33.6 us at 90 MHz) over six such images in a row.
 - The longest section has 3 planes, LZ77 settings and 36 explicit 64-symbol distributions. The sum of 512 allows at most 7 bits a symbol (64 frequencies of 8), so a cluster reads at most 467 bits and decodes in ``64 + 7 + 15`` cycles. The job takes about ``430 + 81 + 36 x 86 + 70``, or 3,700 cycles, and the testbench measures 3,754 cycles (41.7 us) on such a section.
 
 The port needs ``1 + C + 65 N`` writes, 2,771 for 3 planes and 36 clusters, so the sparse section's job uses it in 92% of its cycles. A shorter job would need a wider table port into the engines.
@@ -161,18 +161,18 @@ With two banks per engine, the tables of image ``k + 2`` load while the engines 
 
 ``B + L + t <= T / 340 M``
 
-where ``B`` is the job time. A segment of ``m`` tokens takes ``t = 6 m / 90 MHz`` on its slot. For a sparse image with the section above (``B`` = 33.6 us) and 256-token segments (``t`` = 17.1 us) this gives ``T >= 17,200`` tokens plus 340 tokens for every microsecond of ``L``, and 11,400 tokens when segments are short. A 24-group image of 18,432 tokens therefore keeps up with 3.5 us of margin at the worst phase of its slots. Before the change, ``B`` was about 64.7 us and the same bound was 27,800 tokens. For the longest section the bound is 20,000 tokens.
+where ``B`` is the job time. A segment of ``m`` tokens takes ``t = 6 m / 90 MHz`` on its slot. For a sparse image with the section above (``B`` = 33.6 us) and 256-token segments (``t`` = 17.1 us) this gives ``T >= 17,200`` tokens plus 340 tokens for every microsecond of ``L``, and 11,400 tokens when segments are short. A 24-group image of 18,432 tokens therefore keeps up with 3.5 us of margin at the worst phase of its slots. For the longest section the bound is 20,000 tokens. The figures of the builder before its rework are in the top-level rate run record of the table builder.
 
 The first read's latency ``L`` is not hidden. It is tens of cycles in the testbench, and at the top level it is the wait of the control reader behind the other readers' bursts, which is short while sparse images leave most readers idle. Reading the next image's section while the builder waits for banks would hide it, and is not done.
 
-At the top level, 24 sparse 24-group images of 20,097 to 26,122 tokens with 36-cluster sections (``sim/control/make_sparse_rate.py``) come out at 343.2 M tokens/s at e9755fb, every token matching the model, against 266.6 M tokens/s at 144ad5b (the top-level rate run record of the table builder). The link is then busy in 99.6% of the run, so the link's frames, not the builder, set that figure. Sparser planes, whose last frames carry few tokens, are limited by the link before the builder.
+At the top level, 24 sparse 24-group images of 20,097 to 26,122 tokens with 36-cluster sections (``sim/control/make_sparse_rate.py``) come out at 343.2 M tokens/s at e9755fb, every token matching the model (top-level rate run record of the table builder). The link is then busy in 99.6% of the run, so the link's frames, not the builder, set that figure. Sparser planes, whose last frames carry few tokens, are limited by the link before the builder.
 
 Link acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~
 
-An image is reported done only once its tokens are safe at the receiver, because until then a link-domain reset can still lose frames that sit in an output ring or in the replay buffer. ``link_core`` gives one beat on the acknowledged-segment stream for every last frame and every abort frame when the receiver's acknowledgement first frees its replay slot, in sequence order. The beat carries the link image number of the frame's header. Every segment ends with exactly one such frame, so an image has received all its acknowledgements when its count of beats reaches its segment count.
+An image is reported done only once its tokens are safe at the receiver, because until then a link-domain reset can still lose frames that sit in an output ring or in the replay buffer. ``link_core`` gives one beat for every acknowledged last or abort frame, with the frame's link image number, as the link section's Acknowledged segments gives. Every segment ends with exactly one such frame, so an image has received all its acknowledgements when its count of beats reaches its segment count.
 
-The link image number comes from a 4-bit counter that no reset clears. An image takes the next number at the start of its first table load, because the load writes the number into the image settings word, and every later load of the image uses the same number. We do not hand numbers out at intake, because an image that fails its header, table or section checks sends no frame. It would take a number that no acknowledgement ever answers, and a few such images after a link reset would bring the counter back to the number of a touched image whose late frames are still on their way. The rules are:
+The link image number comes from a 4-bit counter that no reset clears, so beats of frames sent before a reset never match an image taken after it. An image takes the next number at the start of its first table load, because the load writes the number into the image settings word, and every later load of the image uses the same number. We do not hand numbers out at intake, because an image that fails its header, table or section checks sends no frame. It would take a number that no acknowledgement ever answers, and a few such images after a link reset would bring the counter back to the number of a touched image whose late frames are still on their way. The rules are:
 
 - Only a ready image takes a number. An image that fails its header or segment table checks never reaches that state.
 - A first load that fails on the section gives its number back when it ends. The builder runs one job at a time, so no other image can have taken a number meanwhile.
@@ -180,19 +180,18 @@ The link image number comes from a 4-bit counter that no reset clears. An image 
 
 The beats cross into the engine domain through a 16 x 4 ``dc_fifo`` whose read side is always ready. A beat is registered as it leaves the FIFO, compared with the link image number of every listed image that holds one in the next cycle and counted in the cycle after that. The listed images that hold numbers were taken within eight intakes of each other, so their numbers lie within eight consecutive values and a beat matches at most one image. A beat that matches no such image is dropped.
 
-The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every listed image that has at least one segment handed out, or one being issued, is marked touched. Its frames in the rings and the replay buffer may be lost, so a touched image no longer waits for acknowledgements and retires with the aborted event once its segments have ended. An image that is still parsing, waits for its tables or has no segment handed out has built no frame, so it is not touched and waits for its acknowledgements as usual. An image whose retire sequence has already looked it up keeps its event, because it had every acknowledgement or an image error.
+The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every listed image that has at least one segment handed out, or one being issued, is marked touched. Its frames in the rings and the replay buffer may be lost, so a touched image no longer waits for acknowledgements and retires as Image flow gives. An image that is still parsing, waits for its tables or has no segment handed out has built no frame, so it is not touched and waits for its acknowledgements as usual. An image whose retire sequence has already looked it up keeps its event, because it had every acknowledgement or an image error.
 
 The mark and the ring flush in the engines must agree on which segments were cut. Both start from an asynchronously set flop, pass a two-flop synchronizer and one more register, so they land within a cycle of each other, at most five engine cycles after the reset rises. A segment that is handed out after the mark writes its start entry only after the engine's assignment slice, the loop's stages and the ring's input register, several cycles later, so it is never cut and its last frame is sent whole. Counting the segment being issued adds a cycle of margin. The link reset falls on the second link clock edge after its cause ends (``reset_sync``), and the copy flop falls one link cycle after it. The level therefore lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), so the engine clock always samples it.
 
 A count that reaches the segment count finishes the image, and a larger count does too. With correct acknowledgements the count never passes the segment count, and the comparison with ``>=`` keeps a stray extra beat that arrives after the last real one from holding an image for good. The count holds at 65,535, because an image of 65,535 segments would otherwise wrap to zero on one extra beat. A stray beat that arrives before the image's last real beat finishes the image one acknowledgement early, and nothing in the unit can tell it apart.
 
-The host unit treats the two retire events differently. The done event moves the image's log entry to the done state, adds the mask bits and counts the image in ``IMAGES_DECODED``. The aborted event moves it to the aborted state, adds the mask bits and bit 14 and counts it in ``IMAGES_ABORTED``. Both states are final, so an event that follows only adds mask bits. A touched image therefore shows as aborted with bit 14 and the codes of its segments, and is not counted as decoded. Its space is still released, so the SDRAM side's released event sets bit 19 of the entry afterward.
+The status log's rules (host port section, Status log) make a touched image show as aborted with bit 14 and the codes of its segments, counted in ``IMAGES_ABORTED`` and not in ``IMAGES_DECODED``. Its space is still released, so bit 19 of the entry is set afterward.
 
 Note these cases:
 
 - The host disables the link. No beat arrives, so finished images stay listed with their segments ended and their banks freed. Intake stops when all eight tags are used, and the engines go idle. Once the link is enabled, the held frames are sent, their beats arrive and the images retire in any order. Nothing waits on a resource that the held images keep, because banks and slots are freed as soon as the segments end.
-- An SDRAM-domain reset. The drain waits for the engines and the retire in progress only, never for acknowledgements, because the link may be held still. The report step then reports every listed image aborted, including those that wait for acknowledgement, and their later beats are dropped or counted by no image.
-- An engine-domain reset. The host unit closes every open image as aborted, including those that wait for acknowledgement. The reset flushes the FIFO from its read side, so beats in flight are lost, and later beats of those images are dropped.
+- An SDRAM-domain or engine-domain reset. Images that wait for acknowledgement are reported aborted with the others (see Resets), and their later beats are dropped.
 - An image whose last beat is still in the FIFO when a link-domain reset flushes it is touched and reported aborted, although the receiver had its frames.
 - A touched image that still has segments to hand out goes on decoding them. Their frames are built after the flush and acknowledged, and their beats arrive after the image may have retired. They are dropped unless the number has come round (see below).
 
@@ -232,7 +231,7 @@ Resets
 
 Control registers take ``engine_reset`` synchronously. The top level's reset synchronizer holds it for at least two edges, so every register is reset. The ``engine_abort_request`` flop is set asynchronously, so it is high from the first moment of the reset. ``done_ready`` is forced low during the reset.
 
-Engine-domain reset. After the reset, ``engine_abort_request`` stays high until the synchronized ``engine_abort_ack`` is seen, and the unit waits for the acknowledge to fall before it issues any request or takes any image. Complete images that arrive while the request is high were sent before the abort, so the SDRAM side reports them aborted and the unit drops them. Words in the control reader FIFO are dropped too, because no request of the unit is outstanding. The link image number counter keeps its value, so beats of frames sent before the reset never match an image taken after it. The acknowledged-segment FIFO is flushed from its read side, and the link side sees ``acked_ready`` low for a few link cycles while the flush runs.
+Engine-domain reset. After the reset, ``engine_abort_request`` stays high until the synchronized ``engine_abort_ack`` is seen, and the unit waits for the acknowledge to fall before it issues any request or takes any image. Complete images that arrive while the request is high were sent before the abort, so the SDRAM side reports them aborted and the unit drops them. Words in the control reader FIFO are dropped too, because no request of the unit is outstanding. The acknowledged-segment FIFO is flushed from its read side, and the link side sees ``acked_ready`` low for a few link cycles while the flush runs.
 
 SDRAM-domain reset. The synchronized ``memory_abort_request`` starts the abort sequence:
 
@@ -245,9 +244,9 @@ clear        image list, banks, staging counts and scheduler cleared
 acknowledge  ``memory_abort_ack`` high until the request falls
 ============ ===================================================================================
 
-The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs. The unit waits for the engines' signals rather than assuming it. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it and are never seen here. The host unit closes them, because it marks every open image aborted when the SDRAM side's ready falls. The link image number counter keeps its value here as well.
+The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs. The unit waits for the engines' signals rather than assuming it. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it and are never seen here. The host unit closes them, because it marks every open image aborted when the SDRAM side's ready falls.
 
-Link-domain reset. The acknowledged-segment FIFO is flushed from its write side, so beats in flight are lost, and ``acked_ready`` stays low until the flush is over. Every listed image with a segment handed out when the synchronized reset rises is marked touched and retires with the aborted event once its segments have ended, without waiting for acknowledgements. The rest of the unit runs on.
+Link-domain reset. The acknowledged-segment FIFO is flushed from its write side, so beats in flight are lost, and ``acked_ready`` stays low until the flush is over. Listed images are marked touched as given in Link acknowledgements. The rest of the unit runs on.
 
 Memories and logic
 ~~~~~~~~~~~~~~~~~~
@@ -263,7 +262,7 @@ section buffer                    4             2,048 x 32
 alias stacks, two sets            LUT memory    128 x 9, 128 x 16 and 128 x 6
 ================================= ============= ===========================================
 
-The unit uses seven block RAMs against the plan's twelve (four for the builder, eight for the parser and scheduler) and no multiplier. Synthesized alone, the blocks take these LUT4 sites (a carry cell counts as two, a 16 x 4 LUT memory as four):
+The unit uses seven block RAMs against the plan's twelve (four for the builder, eight for the parser and scheduler) and no multiplier. Synthesized alone (``make synth-units``), the blocks take these LUT4 sites (a carry cell counts as two, a 16 x 4 LUT memory as four):
 
 ================================= =========== ======== =========== ======
 Block                             LUT4 sites  FF       Block RAMs  Plan
@@ -273,7 +272,7 @@ Block                             LUT4 sites  FF       Block RAMs  Plan
 ``control_scheduler``             3,913       2,027    2
 ================================= =========== ======== =========== ======
 
-The builder row is from e9755fb and the scheduler row from a58d7f5 (``make synth-units``, with the acknowledgement counts), each before the other change was merged; the merged unit has not been synthesized alone. At a58d7f5 the whole unit took 7,469 LUT4 sites and 3,863 flip-flops. The link image number rules and the count's hold added 241 LUT4 and 8 flip-flops to it at 53e276c (7,710 LUT4 sites), before the builder change was merged. The second set of alias stacks and the copy overlap added about 700 LUT4 sites to the builder. The parser and scheduler together are about 27% over the plan's 4,000 LUTs. Most of the scheduler's logic is its eight images' 16-bit counters (now four of them) and the 8-to-1 multiplexers that read per-image fields in the pick, refill, build and retire steps. Timing is in the control unit's out-of-context run record.
+The rows come from runs before the unit's last merge, and the merged unit has not been synthesized alone. The control unit's out-of-context run record gives the commits of the rows and the unit's timing. The parser and scheduler together are about 27% over the plan's 4,000 LUTs. Most of the scheduler's logic is its eight images' 16-bit counters (now four of them) and the 8-to-1 multiplexers that read per-image fields in the pick, refill, build and retire steps.
 
 Verification
 ~~~~~~~~~~~~
@@ -299,7 +298,7 @@ Each run prints the builder's cycles per job (from the job's start to its result
 
 The run also covers every image error code (1 to 7 and 15) and replays one case with a single alias bit changed in the expected tables, which must fail.
 
-The results below are from the testbench at 38c8011 with the RTL of 53e276c (80 of 80 runs pass, 3 min 7 s), recorded in the control unit's out-of-context run record. ``make -C sim/control faults`` plants each fault of the table in a copy of the scheduler or the unit and runs the listed case, which must fail. Every planted fault of the table was caught on that commit. After the merge with the builder change (58cd8ba) the testbench passes 82 of 82 runs, and two planted faults are no longer caught by their first cases, because both are races that the new load timing no longer meets there (marked below). A seed sweep found a case for each that still catches it, and the script counts a fault as caught when any of its cases fails.
+``make -C sim/control faults`` plants each fault of the table in a copy of the scheduler or the unit and runs its listed cases, and a fault counts as caught when any of them fails. The results below are from the testbench at 38c8011 with the RTL of 53e276c (80 of 80 runs pass, 3 min 7 s), where every planted fault was caught. At 58cd8ba, with the builder change merged, 82 of 82 runs pass and every fault is caught, two of them only by a second case (marked below), because both are races that the new load timing no longer meets on the first. Both figures are in the control unit's out-of-context run record.
 
 ================================================================ =====================================
 Run                                                              Result
@@ -328,24 +327,15 @@ drain waits for acknowledgements (planted in RTL)                caught (memory 
 intake without a free tag (planted in RTL)                       caught (link held still)
 image failing its header or table takes a number (planted)       caught (``bad_table``, ``bad_header``)
 failed first load keeps its number (planted in RTL)              caught (``bad_section``)
-first load not held for an older ready image (planted in RTL)    caught (35 codestreams, seed 1 only);
-                                                                 at 58cd8ba only seed 97 of 1 to 150
+first load not held for an older ready image (planted in RTL)    caught (35 codestreams, seed 1);
+                                                                 from 58cd8ba seed 97 only
 touched image retired with the done event (planted in RTL)       caught (link reset)
 every listed image touched (planted in RTL)                      caught (link reset)
 count compared for equality (planted in RTL)                     caught (35 codestreams, time-out)
 count without its hold at 65,535 (planted in RTL)                caught (65,535 segments, time-out)
 intake in the retire lookup cycle (planted in RTL)               caught (``distributions``, seed 2);
-                                                                 at 58cd8ba ``value_extremes`` seed 17
+                                                                 from 58cd8ba ``value_extremes``
+                                                                 seed 17
 ================================================================ =====================================
 
 The engines and the SDRAM side are behavioral models here. The unit has not yet run against the real engine and SDRAM units, and its line coverage has not been measured on its own. The testbench does not model the ring flush, so the timing of the link reset's mark against the flush is argued above but not simulated. Late beats of touched images occur in two of the three link reset runs, one beat each, and no run brings a link image number round to a touched image's number.
-
-Changes to the unit interfaces
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- The image release handshake is placed in the ``sdram`` unit, on its read side like every crossing FIFO, and the control unit drives its source side (``release_valid``, ``release_ready``, ``release_base``) in the engine domain.
-- The per-engine assignment fields are one shared bus, and only ``assign_valid`` and ``assign_ready`` are per engine.
-- The image settings word is written at table address 0.
-- ``done_bank`` and ``done_tag`` are not used, because the unit keeps its own record of each slot's tag and bank and takes the mask bit from ``done_code``. ``done_result`` only feeds the segment error counter.
-- ``assign_valid`` and the slot's ``request_valid`` are withdrawn without a transfer when a memory abort starts, because the request FIFO is being flushed and the assignment could not complete.
-- The unit takes ``link_clock``, ``link_reset`` and the acknowledged-segment stream of ``link_core`` (``acked_valid``, ``acked_ready``, ``acked_image``), and gives ``control_counters``.

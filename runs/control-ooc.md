@@ -216,3 +216,15 @@ make lint                       no warning
 `make -C sim/control faults` first failed at 58cd8ba: 13 of 15 planted faults were caught. An intake in the retire's lookup cycle, caught on `distributions` seed 2 before the merge, was missed there on seeds 1 to 12, and a first load not held for an older ready image, caught on the 35-codestream run's seed 1, was missed on seeds 1 to 6. Both faults are races whose timing the builder change moved. A seed sweep of the planted copies found `value_extremes` seed 17 (the only catch in 40 seeds of each of four cases) and the 35-codestream run's seed 97 (the only catch in 150 seeds, and none in 150 seeds each of the link reset, engine reset during a load and link pause runs). The unchanged RTL passes both. The script now runs both cases for these two faults and counts a fault as caught when any case fails, so it passes with every fault caught. Both races are caught by one seed each, which is thin.
 
 Not checked: the whole design was not synthesized or routed with these changes, and the top-level tests were not run, so the mark of a link reset has not been simulated against the real ring flush.
+
+## Blocks synthesized alone (make synth-units)
+
+The block table of the control notes was put together from two commits, each before the other change was merged. The builder row is from e9755fb and the scheduler row from a58d7f5 (`make synth-units`, with the acknowledgement counts). The merged unit has not been synthesized alone.
+
+| Block | LUT4 sites | FF | Block RAMs | Commit |
+|---|---|---|---|---|
+| `table_builder` with alias | 2,696 | 842 | 4 | e9755fb |
+| `control_parser` | 1,185 | 706 | 0 | a58d7f5 |
+| `control_scheduler` | 3,913 | 2,027 | 2 | a58d7f5 |
+
+At a58d7f5 the whole unit took 7,469 LUT4 sites and 3,863 flip-flops. The link image number rules and the count's hold added 241 LUT4 and 8 flip-flops to it at 53e276c (7,710 LUT4 sites), before the builder change was merged. The second set of alias stacks and the copy overlap added about 700 LUT4 sites to the builder.

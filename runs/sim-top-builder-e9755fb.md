@@ -31,6 +31,8 @@ PASS tb_top rate
 
 Before the rework each image waited for its own builder job of about 64.7 us, and the engines ran dry between images, which gives 266.6 M tokens/s. After it, the job takes about 33.6 us and one job loads all four engines.
 
+In the control testbench the six sparse 24-group images in a row took about 5,800 cycles an image on 144ad5b, against 2,963 on average after the rework. With the job time `B` of about 64.7 us, the bound of the control notes' derivation for a sparse image with 256-token segments was 27,800 tokens, against 17,200 after the rework.
+
 At e9755fb the 7,510 frames of 32 words take 1,602 us of the 1,609 us between the first and the last token, so the link is busy 99.6% of the time and sets the figure. A segment's last frame is still sent whole, so sparser planes (a plane of empty blocks is 256 tokens in four frames) are limited by the link at about 300 M tokens/s, whatever the builder does.
 
 ## Short tests
