@@ -99,7 +99,7 @@ issue         request port taken, then held until the assignment and its read re
 
 The assignment and the slot's read request (reader ``6 x engine + slot``, image base plus segment offset, size minus one) move in the same cycle: ``assign_valid`` follows ``request_ready`` and ``request_valid`` follows the addressed engine's ``assign_ready``. Both readies stay high until a transfer, so neither valid drops before its beat moves, except when a memory abort starts. The request port stays with one source, the scheduler or the control reader, until its beat has moved.
 
-An assignment therefore takes seven cycles when both readies are high, one every 78 ns at 90 MHz, nine times the rate of one every 64 cycles that 24 busy slots on small segments need. The testbench measures 161 cycles for the first 24 assignments with no stalls (23 intervals of 7). A refill of 32 entries must land before the 32 staged entries run out, which takes 2,048 cycles at one assignment every 64 cycles. The refill waits for at most one other control read (768 bytes) and its own 384 bytes.
+An assignment therefore takes seven cycles when both readies are high, one every 78 ns at 90 MHz, nine times the rate of one every 64 cycles that 24 busy slots on small segments need. A refill of 32 entries must land before the 32 staged entries run out, which takes 2,048 cycles at one assignment every 64 cycles. The refill waits for at most one other control read (768 bytes) and its own 384 bytes.
 
 Segment ends are taken one a cycle, with ``done_ready`` passed from engine to engine, so an end waits at most three cycles. The scheduler uses the slot's own record of tag and bank, and adds the end's code to the image's mask.
 
@@ -309,14 +309,15 @@ during a table load, memory reset, link reset, link held
 still, three seeds each
 20-byte codestream between two images, two seeds                 pass
 65,535 segments; exactly 8 MiB, stored as length 0               pass
-longest section (3 planes, LZ77, 36 explicit 64-symbol clusters) pass, 3,754 cycles a job
-six sparse 24-group images in a row (36 clusters, 536-byte       pass, 2,963 cycles a job on average,
-section, segment delays about as long as their tokens take)      3,023 at most, one load an image
+longest section (3 planes, LZ77, 36 explicit 64-symbol clusters) pass, job cycles in Table builder
+six sparse 24-group images in a row (36 clusters, 536-byte       pass, one load an image, job cycles
+section, segment delays about as long as their tokens take)      in Table builder
 case basic with engine 3 left out of every load (planted in a    caught: load of image 0 leaves out
 copy of the scheduler)                                           engine 3
 case basic with engine 1's cluster settings writes dropped       caught: engine 1 written 2,735 times,
 (planted in a copy of the builder)                               model has 2,771
 24 free slots, no stalls                                         first 24 assignments in 161 cycles
+                                                                 (23 intervals of 7)
 one alias bit changed in the expected tables                     caught
 result 1 left out of the segment error counter (planted in RTL)  caught (``end_state``)
 retire without acknowledgements (planted in RTL)                 caught (``groups_24``)
