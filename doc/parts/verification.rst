@@ -3,6 +3,51 @@ Verification
 
 Two independent checks stand beside the Python model. The format tests check the model against the format note, and the top-level testbench checks the card against the model's expected tokens. Neither is written from the code it checks.
 
+Test sets
+~~~~~~~~~
+
+Every test set of the project is listed here with the command that runs it. The last column names the section that describes it. Commands are given from the repository's top folder.
+
+================================ =================================================== ==================================
+Test set                         Command                                             Described in
+================================ =================================================== ==================================
+format, model and flow tests     ``make test`` (``python3 -m pytest -q model/tests`` Format tests; Implementation flow
+                                 for the format tests alone)
+model self-tests                 ``make -C sim selftest``                            Model self-tests
+link protocol models             ``make model``                                      Link, Protocol models
+dual-clock FIFO and handshake    ``make -C sim/common``                              five FIFO runs at two depths and
+                                                                                     two handshake runs, each at its
+                                                                                     own clock ratio, with resets
+host unit                        ``make -C sim/host run``, faults                    Host unit, Unit testbench
+                                 ``make -C sim/host planted``
+SDRAM unit                       ``make -C sim/sdram run`` (``TEST=NAME`` for one),  SDRAM, Unit testbench
+                                 four 8 MiB images ``make -C sim/sdram run-full``,
+                                 faults ``make -C sim/sdram planted``
+control unit                     ``make -C sim/control test``, faults                Control, Verification
+                                 ``make -C sim/control faults``
+engine                           ``make -C sim/engine test``, rate                   Engine, Verification and Throughput
+                                 ``make -C sim/engine rate``
+slot reader and output rings     ``make -C sim/engine_io``                           two self-checking testbenches,
+                                                                                     three runs each at three clock
+                                                                                     ratios
+link core                        ``make -C sim/link test``                           Link, Unit testbench
+link with the output rings       ``make -C sim/link_rings test``                     Link, Ring testbench
+first cycle after reset          ``make -C sim first-cycle``, faults                 First cycle after reset;
+                                 ``make -C sim/first_cycle planted``                 First-cycle planted faults
+top-level short tests            ``make sim-short``, which also runs the model       Tests; Make targets
+                                 self-tests and the first-cycle set
+top-level checks on a bad input  ``build/sim/top/tb_top +test=NAME`` with            Checks seen to fail
+                                 ``+fault=NAME`` or ``+plant``
+rate runs                        ``make cases``, then ``make sim-full``              Tests (``rate``); Rate cases added
+                                                                                     after the RTL
+line coverage                    ``make coverage``                                   Make targets
+four-state run                   ``make sim-icarus``                                 Four-state run
+netlist smoke test               ``make synth``, then ``make sim-netlist``           Make targets
+drawn planted faults             ``make mutants``                                    Planted faults (own section)
+================================ =================================================== ==================================
+
+``make ci`` runs lint, ``make test``, synthesis, packing, ``make sim-short`` and ``make mutants``. The mutant run's baseline also runs the FIFO, control and engine loop testbenches. ``make release`` runs CI on a clean checkout, then the seeds of place and route, the rate runs, coverage, the four-state run, the netlist smoke test and the link models side by side. The other unit testbenches and every ``faults`` or ``planted`` target run in neither and are started by hand.
+
 Format tests
 ~~~~~~~~~~~~
 
@@ -11,7 +56,7 @@ Format tests
 - ``test_format.py`` covers the primitives (bit order, hybrid-uint values for every valid configuration and at the extremes, alias table invariants over 512 slots and a worked example built by hand, contexts), round trips through the model's encoder, distributions (single, flat, explicit, full buckets, 64-symbol alphabets, 36 clusters), LZ77 at distance 1 and 1,024, overlapping copies and copies across blocks, segment placement and the token limit, and bit flips in segment data decoded by both readers.
 - ``test_format_errors.py`` edits good codestreams field by field, following the layout tables, and expects every code of the error table: each header field out of range, ``BAD_CONTEXT_MAP``, each distribution fault, hybrid-uint and LZ77 settings, section overrun, each segment-table rule, ``OVERRUN``, both ``VALUE_RANGE`` checks, both ``NZ_RANGE`` checks, ``BAD_DISTANCE``, ``COPY_PAST_END``, ``BAD_END_STATE`` and ``TRUNCATED``, with the tokens emitted before each error.
 
-Every test names in its docstring the rule it checks. Where the model and the kit both decode a stream, they must agree on every segment's tokens, result, error code and turn count (the model counts the initial-state turn, the kit does not). They run with ``python3 -m pytest -q model/tests``. The checks were seen to fail on planted faults in a copy of the model (a nonzero-count bucket of ``(x - 8) >> 2`` fails 27 tests, an LZ77 window of 1,025 fails one and a nonzero-count limit of 64 fails one).
+Every test names in its docstring the rule it checks. Where the model and the kit both decode a stream, they must agree on every segment's tokens, result, error code and turn count (the model counts the initial-state turn, the kit does not). The checks were seen to fail on planted faults in a copy of the model (a nonzero-count bucket of ``(x - 8) >> 2`` fails 27 tests, an LZ77 window of 1,025 fails one and a nonzero-count limit of 64 fails one).
 
 Top-level testbench
 ~~~~~~~~~~~~~~~~~~~
@@ -36,7 +81,7 @@ Clocks. The 25 MHz oscillator drifts by up to 250 ppm on a 130 us sine and the b
 
 Host bridge. The model drives ``rxf_n``, ``txe_n`` and the data pins 4 ns after its clock edge (assumed clock-to-output) and moves a word at an edge where ``rd_n`` and ``rxf_n``, or ``wr_n`` and ``txe_n``, are low. Tests set the share of beats at which ``rxf_n`` or ``txe_n`` is held high at random. Images go in data packets of random length from 16 to 256 words, with register reads between packets. A read strobe without ``oe_n`` low, or a write strobe with it low, is an error.
 
-SDRAM. The model checks every command against the bank state and the part's assumed figures, in clock cycles as the SDRAM part gives them: ``tRCD`` 2, ``tRP`` 2, ``tRAS`` 5 (and 100 us at most), ``tRC`` 7, ``tWR`` 2, ``tRFC`` 7, ``tMRD`` 2, a refresh at least every 15.625 us, a WRITE at least ``CL + 2`` cycles after a READ, and the start-up sequence (200 us of NOP with ``cke`` high, PRECHARGE ALL, two or more REFRESH, LOAD MODE with burst length 1 and CAS latency 2 or 3). A READ of a word that was never written since the last initialization fails. When the controller drops ``cke`` (its pads do so in reset) the part stays initialized, as in power-down, but its contents count as lost, and the next PRECHARGE ALL must start a new initialization (without the start-up wait). An open bank stays open through it, and ``tRAS`` keeps running. Read data is valid from ``tAC`` (5.4 ns) after the edge ``CL - 1`` edges after the READ until ``tOH`` (2.5 ns) after the next edge, with 2.6 ns of pad and board delay on the clock and 0.45 ns on the data. Between those windows the pins carry ``0xDEADBEEF``, so a capture in the wrong cycle gives wrong tokens.
+SDRAM. The model checks every command against the bank state and the assumed figures of the SDRAM section's timing table, counted in cycles, with a WRITE at least ``CL + 2`` cycles after a READ. It also checks the start-up sequence (200 us of NOP with ``cke`` high, PRECHARGE ALL, two or more REFRESH, LOAD MODE with burst length 1 and CAS latency 2 or 3). A READ of a word that was never written since the last initialization fails. When the controller drops ``cke`` (its pads do so in reset) the part stays initialized, as in power-down, but its contents count as lost, and the next PRECHARGE ALL must start a new initialization (without the start-up wait). An open bank stays open through it, and ``tRAS`` keeps running. Read data is valid from ``tAC`` after the edge ``CL - 1`` edges after the READ until ``tOH`` after the next edge, with 2.6 ns of pad and board delay on the clock and 0.45 ns on the data. Between those windows the pins carry ``0xDEADBEEF``, so a capture in the wrong cycle gives wrong tokens.
 
 Link receiver. Each of the 14 data pairs and the framing pair passes a board skew that the test sets (random within 400 ps either side by default), then a delay line. During training the model measures where each lane switches against the forwarded clock and sets its delay line so that all lanes switch with the clock. It then samples every bit half a bit after the clock edge, finds the word boundary from the framing pair, and takes each lane's bit slip (up to one bit) from the training pattern. After that it checks framing codes, the sync word's marker and CRC-8, each frame's length against its header's token count, its CRC-32 and sequence number, drops copies of stored frames without a resend request, holds up to 16 frames, and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. It forgets its epoch when the forwarded clock stops for more than 1 us. A test can flip one bit in the next frames, drop credit messages, stop them for a time, hold its acknowledgements (``ack_hold_until``: every message repeats the one sent when the hold began, so frames are taken but not acknowledged, the credit limit stays put and no retrain comes), or slow the rate at which the reconstruction chip frees its frames (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame, so back-pressure comes at random beats). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or the adoption of a new epoch. A frame cut short by idle words is an error, except within 1 us after the link-domain reset rises, because the link goes idle at once in its reset. Such a frame is dropped and counted as cut.
 
@@ -135,32 +180,30 @@ Target          Command lines
                 ``ecp5/cells_sim.v`` (read in place) and our primitive models, test ``smoke``
 =============== ==============================================================================================
 
+``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. A test listed in ``sim/top/known_failures.txt`` with its reason must fail, and the run fails when a listed test passes, so the list is kept exact. Each run uses ``+verilator+seed+7``.
+
 Rate cases added after the RTL
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Three rate cases were added to the generated set after the RTL was written, for review rows 21 and 22. The manifest marks their entries ``added_after_rtl`` and lists them after the original set, whose entries did not change. ``make cases`` writes them with the others.
+``rate_sparse``, ``rate_mixed`` and ``rate_small`` were added to the generated set after the RTL was written, for rows 21 and 22 of the design review. The manifest marks their entries ``added_after_rtl`` and lists them after the original set, whose entries did not change. ``make cases`` writes them with the others, and the model section's case set gives their contents and sizes. ``rate_sparse`` alternates its two image sizes, and its group planes are 256 tokens (full), 192 (right edge), 224 (bottom edge) and 168 (the corner group of 12 by 14 blocks). A quarter of the group planes of ``rate_mixed`` are dense at about 2 bits a token, as in ``rate_even``, and the rest are all-zero. Each ``rate_small`` image has 24 groups of sparse blocks and 25 to 36 clusters.
 
-- ``rate_sparse`` holds 20 images of all-zero planes, alternately 1376x1008 and 1248x880 in 3 planes. A full group plane is 256 tokens, the right edge groups 192, the bottom ones 224 and the corner group (12 by 14 blocks) 168.
-- ``rate_mixed`` holds 5 images of 768x512 in 3 planes, where a quarter of the group planes are dense at about 2 bits a token (as ``rate_even``) and the rest all-zero.
-- ``rate_small`` holds 64 images of 768x512 (24 groups) in 3 planes of sparse blocks, about 20,000 tokens and 25 to 36 clusters each.
+The link load below is derived from the generated cases at f786a56 (rate case link load run record) and is not a run result. Link words count every frame under the link section's frame rule, and the limit is 150 MHz times the tokens a word. The framer's own time is left out, and a 256-token plane takes the framer roughly 104 cycles for its 100 words.
 
-The figures below are derived from the generated cases by ``python3 -m model case-load build/cases rate_sparse rate_mixed rate_small`` at f786a56. They are not run results. Link words count every frame of every segment under the frame rule of the link section, and the link limit is 150 MHz times the tokens a word. The last two columns give the same with every frame sent as 32 words, as before the frame rule.
+=============== ================== ========== ========== ==========
+Case            Tokens an image    Link words Tokens a   Link limit
+                                              word       (M/s)
+=============== ================== ========== ========== ==========
+``rate_sparse`` 51,480 or 65,016   454,230    2.565      384.7
+``rate_mixed``  280,318 to 367,619 636,992    2.611      391.7
+``rate_small``  19,509 to 20,172   492,156    2.578      386.7
+=============== ================== ========== ========== ==========
 
-=============== ======= ========== ================= ======== ========== ========== ========== ============ ============
-Case            Images  Tokens     Tokens an image   Bits a   Link words Tokens a   Link limit Tokens a     Limit, 32
-                                                     token                word       (M/s)      word, 32     (M/s)
-=============== ======= ========== ================= ======== ========== ========== ========== ============ ============
-``rate_sparse`` 20      1,164,960  51,480 or 65,016  0.572    454,230    2.565      384.7      2.029        304.4
-``rate_mixed``  5       1,663,438  280,318 to        1.903    636,992    2.611      391.7      2.478        371.7
-                                   367,619
-``rate_small``  64      1,268,843  19,509 to 20,172  0.942    492,156    2.578      386.7      2.150        322.6
-=============== ======= ========== ================= ======== ========== ========== ========== ============ ============
+``rate_small`` was added for the table builder rather than the link. The control section's Table builder derives a bound of about 17,200 tokens an image, plus 340 tokens for every microsecond of the first read's latency, for sparse 36-cluster sections of about 536 bytes. The images of ``rate_small`` are above it, but their sections have not been compared with that one.
 
-A 256-token plane is three data frames and a last frame of 4 tokens, 3 x 32 + 4 = 100 words (2.56 tokens a word), against 128 words before. A 168-token plane is 2 x 32 + 2 = 66 words (2.55 tokens a word), against 96. The 340 million tokens a second need 2.27 tokens a word. The words leave out the framer's own time, which is one select, one read an entry, two cycles for the end entry and one publish a frame, so a 256-token plane takes the framer roughly 104 cycles for its 100 words.
+None of the three has been run at full length. At the wall time of the rate runs at d1c8a56 (52 to 73 s per million tokens) ``rate_sparse`` should take about 60 to 85 s, ``rate_mixed`` 90 to 120 s and ``rate_small`` 65 to 95 s, besides the build.
 
-``rate_small`` is limited by the table builder, not the link. At 340 million tokens a second an image of 20,000 tokens lasts 59 us, while the builder takes up to about 71 us for 36 clusters (control part, table builder). This run is expected to miss 340 million tokens a second until the builder is faster.
-
-The full runs were not made. From the rate runs at d1c8a56, which took 52 to 73 s of wall time per million tokens, ``rate_sparse`` should take about 60 to 85 s, ``rate_mixed`` 90 to 120 s and ``rate_small`` 65 to 95 s, besides the build.
+Checks seen to fail
+^^^^^^^^^^^^^^^^^^^
 
 With ``+plant`` the testbench changes the first expected token of the first image, and the run must then fail (``smoke +plant`` reports ``basic/0 segment 0: token 0 is 00000, expected 00001``).
 
@@ -172,9 +215,6 @@ The checks of the status log, the counters and the retire window were each seen 
 - ``retire_window +fault=no_hold`` lets the acknowledgements flow and reports ``value_extremes/0 in the window of the link reset: log state 4 with its acknowledgements held``.
 - ``retire_window +fault=no_reset`` leaves out the reset and reports ``value_extremes/0 in the window of the link reset: log state 4 mask 0000, aborted expected``.
 - ``sdram_reset_long +fault=idle_reset`` resets only after the images have finished and reports ``no SDRAM row was open when the 1 ms reset came``.
-- The 1 ms round on 8820d87, before the SDRAM controller parked the part in its reset, reported ``bank 0 row open for over 100000000`` and the model's ``tRAS maximum exceeded``.
-
-``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. A test listed in ``sim/top/known_failures.txt`` with its reason must fail, and the run fails when a listed test passes, so the list is kept exact. Each run uses ``+verilator+seed+7``.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -252,10 +292,10 @@ link reset level into control        link, engine   every image listed when the 
                                                     rises retires with bit 14
 ==================================== ============== ================================================ ================================== =======
 
-At 37fd0cf, 67 of the 68 runs pass and ``host_prompt_start`` fails as listed in ``sim/first_cycle/known_failures.txt`` (``make -C sim first-cycle``, 130 s from an empty build folder on the shared machine, in the first-cycle run record). The runs print their own counts. For example ``rings`` cut 439 segments and delivered 907 whole, with 37 starts offered in the first engine cycle after a release, ``sdram`` stored, read back and released 228 images across 30 resets, with 7 complete images waiting at the port when an engine reset came, and ``control`` retired the 15 images that were open at its 15 link resets with bit 14.
+The last full run with a run record is at 37fd0cf (130 s from an empty build folder, first-cycle run record), where 67 of the 68 runs passed and ``host_prompt_start`` failed. The host port has since held ``PORT_STATUS`` bit 0 low until its log sweep ends, and ``sim/first_cycle/known_failures.txt`` is empty, but no full run since then has a run record. The runs print their own counts. For example ``rings`` cut 439 segments and delivered 907 whole, with 37 starts offered in the first engine cycle after a release, ``sdram`` stored, read back and released 228 images across 30 resets, with 7 complete images waiting at the port when an engine reset came, and ``control`` retired the 15 images that were open at its 15 link resets with bit 14.
 
-Planted faults
-^^^^^^^^^^^^^^
+First-cycle planted faults
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each and passes only when every listed run of the fault fails. It runs outside CI, because each fault needs its own build.
 
@@ -288,8 +328,6 @@ FIFO ``write_ready`` ignores the flush, at 4 x 16          ``write_ready high in
 control's link-reset mark dropped                         ``image listed at a link reset retired without bit 14``
 ========================================================= ===================================================================
 
-Two first choices of fault were replaced, because they change nothing the ports can show. The SDRAM unit's own ``!cancel`` on the fetch words repeats the controller's, and control's wait for the acknowledge to fall covers a window in which it has no request to send. Four others passed at first and led to stronger stimulus: reads issued while the rings flush, full rings when a flush comes, credit messages with a bad CRC-8, and a complete image waiting at the SDRAM unit's port when an engine reset comes.
-
 Findings and limits
 ^^^^^^^^^^^^^^^^^^^
 
@@ -299,7 +337,7 @@ Findings and limits
 - A ``start`` in the first engine cycle after either reset finds the fetch FIFO flushing and ends as ``flushed``. This is what the specification says, and control never assigns a segment so early, because it waits for the engine abort handshake.
 - A credit message that starts within about twelve link cycles of a release is not decoded, because the receiver first needs twelve idle samples. The next message is.
 - The test of the SDRAM unit's complete port uses a copy of control's FIFO and a stand-in for control's discard, not the control unit itself. The control test uses a stand-in for the SDRAM side. Neither unit has run against the other at unit level.
-- After the SDRAM side is lost, the host unit sweeps its 256 log entries to mark the open ones aborted, and refuses image starts until the sweep ends, about 1,024 bridge cycles (10 us) after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready until then. ``host_prompt_start`` starts the next image as soon as bit 0 is set, and failed at 37fd0cf, when the two bits followed the SDRAM side alone. The other host runs wait 12 us after the return.
+- After the SDRAM side is lost, the host unit sweeps its 256 log entries to mark the open ones aborted, and refuses image starts until the sweep ends, about 1,024 bridge cycles (10 us) after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready until then. ``host_prompt_start`` starts the next image as soon as bit 0 is set. The other host runs wait 12 us after the return.
 - The host test drives the bridge pins and reads the status log through register reads, so it sees an event only once the log has taken it. It does not check the counters, which clear with a bridge reset.
 - The images of the control test fail their header check and have no segments, so the acknowledged beats there match no image. Counting beats toward an image's retirement, and ``link_core``'s own side of the stream, are left to the control and link testbenches. The 4-bit acknowledged-segment FIFO carries the sequence alone, so its test checks order modulo 16.
 - Reset sequencing itself (``reset_sync`` and the reset copies) is not a transfer port and is not tested here.
@@ -307,12 +345,12 @@ Findings and limits
 Status
 ~~~~~~
 
-At 4efd8ae and again at 46f3bc2 all ten short top-level tests pass with seed 7, in 139 and 130 s with three at a time, and the four reset and link tests also pass with seeds 1 to 3 (``runs/sim-top-retire-4efd8ae.md``). The retire window shows five of six images whole at the receiver before each reset, and ``cases`` reads 19 segment errors, as the model gives. The rate runs at d1c8a56 give 355.4, 353.5 and 352.8 million tokens a second on ``rate_even``, ``rate_skewed`` and ``rate_lz77``, and take every codestream after the first at 165.4 MB/s (``rate_dense``, three times) and at 135.7 MB/s or more (``rate_alternating``) while decoding, with every token matching. Line coverage is 96.2% at c02ab28 (3,629 of 3,772 Verilator points in ``rtl/``), the four-state run passes there, and the smoke test passes on the synthesized netlist. The top-level run records hold the figures and the faults that the runs found on the way.
+At 46f3bc2 all ten short top-level tests pass with seed 7, in 130 s with three at a time, and the four reset and link tests also pass with seeds 1 to 3 (short top-level run record of the retire window). That run built ``tb_top`` with the command lines of ``make sim-short`` but did not run the model self-tests or the first-cycle set. The retire window shows five of six images whole at the receiver before each reset, and ``cases`` reads 19 segment errors, as the model gives. The rate runs at d1c8a56 give 355.4, 353.5 and 352.8 million tokens a second on ``rate_even``, ``rate_skewed`` and ``rate_lz77``, and take every codestream after the first at 165.4 MB/s (``rate_dense``, three times) and at 135.7 MB/s or more (``rate_alternating``) while decoding, with every token matching. Line coverage is 96.2% at c02ab28 (3,629 of 3,772 Verilator points in ``rtl/``), the four-state run passes there, and the smoke test passes on the synthesized netlist. The top-level run records hold the figures and the faults that the runs found on the way.
 
 Model self-tests
 ~~~~~~~~~~~~~~~~
 
-Each model was checked on its own before the RTL existed.
+Each model has a self-test that runs without the RTL.
 
 - ``sdram_selftest`` drives a legal start-up, writes and a read captured at ``CL + 2`` edges, and then one fault at a time (``tRCD`` with an unwritten read, ``tRAS``, READ to a closed bank, ACTIVE to an open bank with ``tRC`` and ``tRP``, a missed refresh), expecting exactly the number of errors each should give.
 - ``link_selftest`` runs a reference transmitter written from the link specification (training, sync, frames of the header's length, replay, the grouped credit line, acknowledgement and credit time-outs) into the receiver with skews of up to 1.2 ns, last frames of 0 to 83 tokens back to back, frame corruption, dropped credit messages, slow draining and a credit stop that forces a retrain. Every segment must arrive exactly. With ``+plant`` one expected token is changed and the comparison fails. With ``+plant_long`` or ``+plant_short`` one last frame is sent a word longer or shorter than its header gives, with a good CRC, and the receiver reports it as misframed.
@@ -324,4 +362,4 @@ Decisions
 
 - The link image number follows the control part's intake order, which the host does not see, so the scoreboard matches by content and checks only that one number is not used by two images at once.
 - The host model keeps one reply queue in read order. A read that no test waits for (the reads between image packets) is dropped when its reply comes, and every reply must name the register that was read.
-- Timing checks of the SDRAM model are in clock cycles, as the SDRAM part lists them. At 100 MHz they equal the nanosecond figures, and a check in nanoseconds would fail on the testbench's own clock drift rather than on the design.
+- Timing checks of the SDRAM model are in clock cycles, as the SDRAM section's table lists them. At 100 MHz they equal the nanosecond figures, and a check in nanoseconds would fail on the testbench's own clock drift rather than on the design.
