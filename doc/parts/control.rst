@@ -176,7 +176,7 @@ The link image number comes from a 4-bit counter that no reset clears, so beats 
 
 - Only a ready image takes a number. An image that fails its header or segment table checks never reaches that state.
 - A first load that fails on the section gives its number back when it ends. The builder runs one job at a time, so no other image can have taken a number meanwhile.
-- A first load waits while an older ready image has no number. Images become ready in intake order, so the numbers follow the intake order of the images that pass every check. Without this rule the build scan, which looks at one tag a cycle, can start a newer image's first load when a bank frees between its look at an older image and its look at the newer one, and the testbench saw that on the 35-image sequence.
+- A first load waits while an older ready image has no number. Images become ready in intake order, so the numbers follow the intake order of the images that pass every check. Without this rule the build scan, which looks at one tag a cycle, can start a newer image's first load when a bank frees between its look at an older image and its look at the newer one.
 
 The beats cross into the engine domain through a 16 x 4 ``dc_fifo`` whose read side is always ready. A beat is registered as it leaves the FIFO, compared with the link image number of every listed image that holds one in the next cycle and counted in the cycle after that. The listed images that hold numbers were taken within eight intakes of each other, so their numbers lie within eight consecutive values and a beat matches at most one image. A beat that matches no such image is dropped.
 
@@ -222,7 +222,7 @@ We have not bounded these cases either. Keeping, per link image number, the coun
 Status events and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One status register serves the opened event at intake, the done or aborted event at retire and the aborted events of a memory abort. The retire event and the release are offered in the same cycle, and the tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle, because the intake acts a cycle after its decision and would otherwise write the status register in the same cycle as the retire event. With the earlier condition the opened event could be lost that way, and the testbench caught it on the ``distributions`` case (seed 2).
+One status register serves the opened event at intake, the done or aborted event at retire and the aborted events of a memory abort. The retire event and the release are offered in the same cycle, and the tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle, because the intake acts a cycle after its decision and would otherwise write the status register in the same cycle as the retire event.
 
 ``control_counters`` counts the segment ends whose ``done_result`` is 1 (group-end state mismatch) or 2 (decode error). It steps one cycle after the beat that moves such an end, wraps at 2^32 and is cleared by the engine-domain reset only. Ends with result 3 (aborted) are not counted, and neither are image errors, which have no segment ends. The host unit reads it as the ``SEGMENT_ERRORS`` register through its counter snapshot.
 

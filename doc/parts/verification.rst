@@ -337,7 +337,7 @@ Findings and limits
 - A ``start`` in the first engine cycle after either reset finds the fetch FIFO flushing and ends as ``flushed``. This is what the specification says, and control never assigns a segment so early, because it waits for the engine abort handshake.
 - A credit message that starts within about twelve link cycles of a release is not decoded, because the receiver first needs twelve idle samples. The next message is.
 - The test of the SDRAM unit's complete port uses a copy of control's FIFO and a stand-in for control's discard, not the control unit itself. The control test uses a stand-in for the SDRAM side. Neither unit has run against the other at unit level.
-- After the SDRAM side is lost, the host unit sweeps its 256 log entries to mark the open ones aborted, and refuses image starts until the sweep ends, about 1,024 bridge cycles (10 us) after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready until then. ``host_prompt_start`` starts the next image as soon as bit 0 is set. The other host runs wait 12 us after the return.
+- ``host_prompt_start`` starts the next image as soon as ``PORT_STATUS`` bit 0 is set, which the host port holds low through its log sweep (host port section, SDRAM-domain reset). The other host runs wait 12 us after the SDRAM side returns.
 - The host test drives the bridge pins and reads the status log through register reads, so it sees an event only once the log has taken it. It does not check the counters, which clear with a bridge reset.
 - The images of the control test fail their header check and have no segments, so the acknowledged beats there match no image. Counting beats toward an image's retirement, and ``link_core``'s own side of the stream, are left to the control and link testbenches. The 4-bit acknowledged-segment FIFO carries the sequence alone, so its test checks order modulo 16.
 - Reset sequencing itself (``reset_sync`` and the reset copies) is not a transfer port and is not tested here.
