@@ -191,7 +191,8 @@ The status log's rules (host port section, Status log) make a touched image show
 Note these cases:
 
 - The host disables the link. No beat arrives, so finished images stay listed with their segments ended and their banks freed. Intake stops when all eight tags are used, and the engines go idle. Once the link is enabled, the held frames are sent, their beats arrive and the images retire in any order. Nothing waits on a resource that the held images keep, because banks and slots are freed as soon as the segments end.
-- An SDRAM-domain or engine-domain reset. Images that wait for acknowledgement are reported aborted with the others (see Resets), and their later beats are dropped.
+- An SDRAM-domain reset. Images that wait for acknowledgement are reported aborted with the others, as Resets gives, and their later beats are dropped or counted by no image.
+- An engine-domain reset. The host unit closes every open image as aborted, including those that wait for acknowledgement. The reset flushes the FIFO from its read side, so beats in flight are lost, and later beats of those images are dropped.
 - An image whose last beat is still in the FIFO when a link-domain reset flushes it is touched and reported aborted, although the receiver had its frames.
 - A touched image that still has segments to hand out goes on decoding them. Their frames are built after the flush and acknowledged, and their beats arrive after the image may have retired. They are dropped unless the number has come round (see below).
 

@@ -18,8 +18,10 @@ link protocol models             ``make model``                                 
 dual-clock FIFO and handshake    ``make -C sim/common``                              five FIFO runs at two depths and
                                                                                      two handshake runs, each at its
                                                                                      own clock ratio, with resets
-host unit                        ``make -C sim/host run``, faults                    Host unit, Unit testbench
-                                 ``make -C sim/host planted``
+host unit                        ``make -C sim/host run``, faults                    Host unit, Unit testbench; the
+                                 ``make -C sim/host planted``                        fault run builds the testbench
+                                                                                     with a packet timeout twice too
+                                                                                     long and must fail
 SDRAM unit                       ``make -C sim/sdram run`` (``TEST=NAME`` for one),  SDRAM, Unit testbench
                                  four 8 MiB images ``make -C sim/sdram run-full``,
                                  faults ``make -C sim/sdram planted``
