@@ -171,7 +171,7 @@ Target          Command lines
                 ``first-cycle``
 ``first-cycle`` ``make -C sim/first_cycle run``: seven Verilator builds and the runs of the first-cycle tests
                 below, with ``sim/first_cycle/known_failures.txt``
-``sim-full``    the rate runs on ``build/cases`` (``make cases`` first): ``rate_even``, ``rate_skewed``,
+``sim-full``    the rate runs on ``build/cases``: ``rate_even``, ``rate_skewed``,
                 ``rate_lz77``, ``rate_sparse``, ``rate_mixed`` and ``rate_small`` at 340 million tokens a
                 second out, ``rate_dense`` three times over and ``rate_alternating`` at 90 MB/s in
 ``sim-icarus``  ``yosys read_slang ...; proc; opt_clean; write_verilog``, then ``iverilog -g2012`` of
@@ -299,7 +299,7 @@ The last full run with a run record is at 37fd0cf (130 s from an empty build fol
 First-cycle planted faults
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each and passes only when every listed run of the fault fails. It runs outside CI, because each fault needs its own build.
+The planted run builds the tests on copies of ``rtl/`` with one fault each and passes only when every listed run of the fault fails. It runs outside CI, because each fault needs its own build.
 
 ========================================================= ===================================================================
 Fault                                                     First failure
