@@ -64,15 +64,20 @@ pack: build/synth/diskos.json $(LPF)
 	mkdir -p build/pack
 	$(NEXTPNR) --json build/synth/diskos.json --pack-only --log build/pack/pack.log > /dev/null 2>&1 || (tail -20 build/pack/pack.log; false)
 
+# The HeAP placer stalled in its first legalization with a region for every
+# unit, so the static placer runs with the link region alone.
+PLACER := static
+FLOORPLAN := link-only
 SEED ?= 1
 SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4 5))
 
 # A run keeps nextpnr's exit status instead of stopping make, so that every
 # seed is reported; pnr and the seed summary then fail on a missed run.
-build/pnr/seed%/status: build/synth/diskos.json $(LPF)
+build/pnr/seed%/status: build/synth/diskos.json $(LPF) flow/floorplan.py flow/edge_delays.py
 	mkdir -p $(@D)
 	rm -f $(@D)/routed.json $(@D)/report.json $(@D)/diskos.config
-	EDGE_DELAY_FILE=$(@D)/edge_delays.json $(NEXTPNR) --json build/synth/diskos.json --placer static --router router2 --pre-place flow/floorplan.py --seed $* \
+	FLOORPLAN=$(FLOORPLAN) EDGE_DELAY_FILE=$(@D)/edge_delays.json $(NEXTPNR) --json build/synth/diskos.json \
+		--placer $(PLACER) --router router2 --pre-place flow/floorplan.py --seed $* \
 		--post-route flow/edge_delays.py --write $(@D)/routed.json --report $(@D)/report.json --detailed-timing-report \
 		--textcfg $(@D)/diskos.config --log $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $@
 
@@ -83,6 +88,7 @@ SKEW_WINDOW_PS := 300
 
 pnr: $(PNR_RUN)/status
 	python3 flow/timing_report.py --save $(PNR_RUN)
+	python3 flow/floorplan.py --layout $(FLOORPLAN) $(PNR_RUN)/routed.json
 	ecppack --compress $(PNR_RUN)/diskos.config $(PNR_RUN)/diskos.bit
 	python3 flow/check_crossings.py $(PNR_RUN)/report.json
 	python3 flow/check_skew.py $(PNR_RUN)/edge_delays.json --window-ps $(SKEW_WINDOW_PS)

@@ -1,5 +1,10 @@
+import argparse
+import json
 import os
+import re
+import sys
 from collections import Counter
+from pathlib import Path
 
 # REGIONS
 # Rectangles are in tile coordinates (x grows to the right, y downwards) and
@@ -43,15 +48,26 @@ LAYOUTS["rings-free-readers"] = LAYOUTS["rings"] + [
 
 # the link and the rings alone, which the static placer legalizes in minutes
 LAYOUTS["link-only"] = LAYOUTS["rings"][:1]
+LAYOUTS["none"] = []
+
+# the link and its rings squeezed towards the pads, to shorten the framer's
+# routes to the ring read ports and the sender
+LAYOUTS["link-tight"] = [
+    ("link", [(2, 36, 28, 93)], LAYOUTS["rings"][0][2]),
+]
+
+# Layouts whose block RAMs and multipliers are fixed inside their regions
+# before placement. Global placement then starts from cells that are already
+# pulled towards their own region, which the legalizers need to finish.
+ANCHORED = {"rings-anchored": "rings"}
+# blocks of the engine loop, placed nearest the centre of their region
+CENTRAL = (".loop.", ".tables.")
 
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
 SITE_TYPES = ("TRELLIS_COMB", "DP16KD", "MULT18X18D")
+HARD_TYPES = ("DP16KD", "MULT18X18D")
 MAX_LUT_FILL = 0.8
-
-layout_name = os.environ.get("FLOORPLAN", "link-only")
-if layout_name not in LAYOUTS:
-    raise SystemExit(f"floorplan: FAIL unknown layout {layout_name}, known: {', '.join(LAYOUTS)}")
-layout = LAYOUTS[layout_name]
+DEFAULT_LAYOUT = "link-only"
 
 
 def inside(rectangle, x, y):
@@ -59,73 +75,202 @@ def inside(rectangle, x, y):
     return x0 <= x <= x1 and y0 <= y <= y1
 
 
-# DEVICE SITES
-# The first rectangle of a region is its main block and is created as a
-# nextpnr region. Later rectangles add only the bels of the listed types, so
-# the SDRAM unit can borrow block RAMs without borrowing their slices.
-sites = {name: Counter() for name, _, _ in layout if name}
-for name, rectangles, _ in layout:
-    if name:
-        ctx.createRectangularRegion(name, *rectangles[0])
+def choose(layout_name):
+    layout_name = ANCHORED.get(layout_name, layout_name)
+    if layout_name not in LAYOUTS:
+        raise SystemExit(f"floorplan: FAIL unknown layout {layout_name}, known: {', '.join(LAYOUTS)}")
+    layout = LAYOUTS[layout_name]
+    # The longest matching prefix wins, so a block can leave its unit.
+    prefixes = sorted(((prefix, name) for name, _, names in layout for prefix in names), key=lambda item: -len(item[0]))
+    return layout, prefixes
 
-for bel in ctx.getBels():
-    bel_type = str(ctx.getBelType(bel))
-    if bel_type not in SITE_TYPES:
-        continue
-    location = ctx.getBelLocation(bel)
+
+def match(prefixes, cell_name):
+    for prefix, name in prefixes:
+        if cell_name.startswith(prefix) and cell_name[len(prefix):len(prefix) + 1] in ("", ".", "[", "_"):
+            return prefix, name
+    return None, None
+
+
+def allowed(rectangles, bel_type, x, y):
+    """The first rectangle takes every bel, the later ones only hard blocks."""
+    if inside(rectangles[0], x, y):
+        return True
+    return bel_type in HARD_TYPES and any(inside(r, x, y) for r in rectangles[1:])
+
+
+def constrain(ctx, layout_name):
+    layout, prefixes = choose(layout_name)
+
+    # DEVICE SITES
+    sites = {name: Counter() for name, _, _ in layout if name}
+    for name, rectangles, _ in layout:
+        if name:
+            ctx.createRectangularRegion(name, *rectangles[0])
+
+    for bel in ctx.getBels():
+        bel_type = str(ctx.getBelType(bel))
+        if bel_type not in SITE_TYPES:
+            continue
+        location = ctx.getBelLocation(bel)
+        for name, rectangles, _ in layout:
+            if not name:
+                continue
+            if inside(rectangles[0], location.x, location.y):
+                sites[name][bel_type] += 1
+            elif allowed(rectangles, bel_type, location.x, location.y):
+                ctx.addBelToRegion(name, bel)
+                sites[name][bel_type] += 1
+
+    # CELLS
+    matched = Counter()
+    used = {name: Counter() for name in sites}
+    total = 0
+    for cell_name, cell in ctx.cells:
+        cell_type = str(cell.type)
+        if cell_type not in LOGIC_TYPES:
+            continue
+        total += 1
+        prefix, name = match(prefixes, cell_name)
+        if prefix is None:
+            continue
+        matched[prefix] += 1
+        if name:
+            ctx.constrainCellToRegion(cell_name, name)
+            used[name][cell_type] += 1
+
+    # HARD BLOCK ANCHORS
+    # Blocks of a region take its free sites nearest its centre, loop and
+    # table blocks first, each group in name order.
+    anchored = 0
+    if layout_name in ANCHORED:
+        # nextpnr's iterators do not nest, so comprehensions over ctx fail
+        hard_cells = {}
+        for cell_name, cell in ctx.cells:
+            if str(cell.type) in HARD_TYPES:
+                hard_cells[cell_name] = cell
+        hard_sites = []
+        for bel in ctx.getBels():
+            bel_type = str(ctx.getBelType(bel))
+            if bel_type in HARD_TYPES:
+                location = ctx.getBelLocation(bel)
+                hard_sites.append((bel_type, location.x, location.y, str(bel)))
+        taken = set()
+        for name, rectangles, _ in layout:
+            if not name:
+                continue
+            x0, y0, x1, y1 = rectangles[0]
+            centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+            for bel_type in HARD_TYPES:
+                cells = sorted((cell_name for cell_name, cell in hard_cells.items()
+                                if str(cell.type) == bel_type and match(prefixes, cell_name)[1] == name),
+                               key=lambda cell_name: (not any(part in cell_name for part in CENTRAL), cell_name))
+                nearest = sorted((abs(x - centre_x) + abs(y - centre_y), y, x, bel_name)
+                                 for site_type, x, y, bel_name in hard_sites
+                                 if site_type == bel_type and bel_name not in taken and allowed(rectangles, bel_type, x, y))
+                for cell_name, (_, _, _, bel_name) in zip(cells, nearest):
+                    hard_cells[cell_name].setAttr("BEL", bel_name)
+                    taken.add(bel_name)
+                    anchored += 1
+
+    # REPORT
+    print(f"floorplan: layout {layout_name}")
+    print(f"{'region':<9} {'x0':>4} {'y0':>4} {'x1':>4} {'y1':>4} {'LUT4 used':>10} {'sites':>6} {'fill':>5} "
+          f"{'DP16KD':>9} {'MULT':>6}")
+    problems = []
     for name, rectangles, _ in layout:
         if not name:
             continue
-        if inside(rectangles[0], location.x, location.y):
-            sites[name][bel_type] += 1
-        elif bel_type in ("DP16KD", "MULT18X18D") and any(inside(r, location.x, location.y) for r in rectangles[1:]):
-            ctx.addBelToRegion(name, bel)
-            sites[name][bel_type] += 1
+        x0, y0, x1, y1 = rectangles[0]
+        luts, lut_sites = used[name]["TRELLIS_COMB"], sites[name]["TRELLIS_COMB"]
+        fill = luts / lut_sites if lut_sites else float("inf")
+        rams = f"{used[name]['DP16KD']}/{sites[name]['DP16KD']}"
+        multipliers = f"{used[name]['MULT18X18D']}/{sites[name]['MULT18X18D']}"
+        print(f"{name:<9} {x0:>4} {y0:>4} {x1:>4} {y1:>4} {luts:>10} {lut_sites:>6} {fill:>5.0%} {rams:>9} "
+              f"{multipliers:>6}")
+        if fill > MAX_LUT_FILL:
+            problems.append(f"{name} fills {fill:.0%} of its LUT4 sites, more than {MAX_LUT_FILL:.0%}")
+        for bel_type in HARD_TYPES:
+            if used[name][bel_type] > sites[name][bel_type]:
+                problems.append(f"{name} needs {used[name][bel_type]} {bel_type} and has {sites[name][bel_type]}")
 
-# CELLS
-# The longest matching prefix wins, so a block can leave its unit.
-prefixes = sorted(((prefix, name) for name, _, names in layout for prefix in names), key=lambda item: -len(item[0]))
-matched = Counter()
-used = {name: Counter() for name in sites}
-total = 0
-for cell_name, cell in ctx.cells:
-    cell_type = str(cell.type)
-    if cell_type not in LOGIC_TYPES:
-        continue
-    total += 1
-    for prefix, name in prefixes:
-        if cell_name.startswith(prefix) and cell_name[len(prefix):len(prefix) + 1] in ("", ".", "[", "_"):
-            matched[prefix] += 1
-            if name:
-                ctx.constrainCellToRegion(cell_name, name)
-                used[name][cell_type] += 1
-            break
+    free = sum(matched[prefix] for prefix, name in prefixes if not name)
+    print(f"floorplan: {sum(matched.values()) - free} of {total} logic cells constrained, {free} left free by layout, "
+          f"{anchored} hard blocks anchored")
 
-# REPORT
-print(f"floorplan: layout {layout_name}")
-print(f"{'region':<9} {'x0':>4} {'y0':>4} {'x1':>4} {'y1':>4} {'LUT4 used':>10} {'sites':>6} {'fill':>5} "
-      f"{'DP16KD':>9} {'MULT':>6}")
-problems = []
-for name, rectangles, _ in layout:
-    if not name:
-        continue
-    x0, y0, x1, y1 = rectangles[0]
-    luts, lut_sites = used[name]["TRELLIS_COMB"], sites[name]["TRELLIS_COMB"]
-    fill = luts / lut_sites if lut_sites else float("inf")
-    rams = f"{used[name]['DP16KD']}/{sites[name]['DP16KD']}"
-    multipliers = f"{used[name]['MULT18X18D']}/{sites[name]['MULT18X18D']}"
-    print(f"{name:<9} {x0:>4} {y0:>4} {x1:>4} {y1:>4} {luts:>10} {lut_sites:>6} {fill:>5.0%} {rams:>9} {multipliers:>6}")
-    if fill > MAX_LUT_FILL:
-        problems.append(f"{name} fills {fill:.0%} of its LUT4 sites, more than {MAX_LUT_FILL:.0%}")
-    for bel_type in ("DP16KD", "MULT18X18D"):
-        if used[name][bel_type] > sites[name][bel_type]:
-            problems.append(f"{name} needs {used[name][bel_type]} {bel_type} and has {sites[name][bel_type]}")
+    for prefix, _ in prefixes:
+        if not matched[prefix]:
+            problems.append(f"prefix {prefix} matches no cell")
+    if problems:
+        raise SystemExit("floorplan: FAIL " + "; ".join(problems))
 
-free = sum(matched[prefix] for prefix, name in prefixes if not name)
-print(f"floorplan: {sum(matched.values()) - free} of {total} logic cells constrained, {free} left free by layout")
 
-for prefix, _ in prefixes:
-    if not matched[prefix]:
-        problems.append(f"prefix {prefix} matches no cell")
-if problems:
-    raise SystemExit("floorplan: FAIL " + "; ".join(problems))
+# ROUTED CHECK
+# Run as a script, the same layout is held against the placement of a
+# routed netlist, so a placer that lets cells out of their regions fails.
+BEL = re.compile(r"^X(\d+)/Y(\d+)/")
+
+
+def check(routed, layout_name):
+    layout, prefixes = choose(layout_name)
+    rectangles = {name: boxes for name, boxes, _ in layout if name}
+    try:
+        design = json.loads(Path(routed).read_text())
+        cells = next(iter(design["modules"].values()))["cells"]
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        return [f"cannot read cells from {routed}: {error}"]
+
+    problems = []
+    placed, outside, matched = Counter(), Counter(), Counter()
+    examples = {}
+    for cell_name, cell in cells.items():
+        if cell.get("type") not in LOGIC_TYPES:
+            continue
+        prefix, name = match(prefixes, cell_name)
+        if prefix is None:
+            continue
+        matched[prefix] += 1
+        if not name:
+            continue
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+        location = BEL.match(bel)
+        if not location:
+            problems.append(f"{cell_name} has no placement")
+            continue
+        placed[name] += 1
+        if not allowed(rectangles[name], cell["type"], int(location[1]), int(location[2])):
+            outside[name] += 1
+            examples.setdefault(name, f"{cell_name} at {bel}")
+
+    print(f"floorplan: layout {layout_name}, routed netlist {routed}")
+    print(f"{'region':<9} {'cells':>7} {'outside':>8}  first outside")
+    for name in rectangles:
+        print(f"{name:<9} {placed[name]:>7} {outside[name]:>8}  {examples.get(name, '-')}")
+        if outside[name]:
+            problems.append(f"{outside[name]} cells of {name} lie outside their region")
+        if not placed[name]:
+            problems.append(f"region {name} holds no placed cell")
+    for prefix, _ in prefixes:
+        if not matched[prefix]:
+            problems.append(f"prefix {prefix} matches no cell")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("routed", type=Path, help="routed netlist written by nextpnr --write")
+    parser.add_argument("--layout", default=os.environ.get("FLOORPLAN", DEFAULT_LAYOUT))
+    args = parser.parse_args()
+    problems = check(args.routed, args.layout)
+    for problem in problems[:20]:
+        print(f"floorplan: FAIL {problem}")
+    if len(problems) > 20:
+        print(f"floorplan: FAIL and {len(problems) - 20} more")
+    print(f"floorplan: {len(problems)} problems")
+    sys.exit(1 if problems else 0)
+
+
+if "ctx" in globals():
+    constrain(ctx, os.environ.get("FLOORPLAN", DEFAULT_LAYOUT))  # noqa: F821
+elif __name__ == "__main__":
+    main()

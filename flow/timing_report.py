@@ -137,12 +137,23 @@ def main():
         print(text, end="")
         sys.exit(1 if problems else 0)
 
-    passed = {}
+    passed, unreported = {}, []
+    print(f"{'run':<8} {'clock':<16} {'target MHz':>10} {'achieved MHz':>12} {'setup slack ns':>14} "
+          f"{'shortest ns':>11}  result")
     for run in args.runs:
-        rows, _, _, problems = judge(run)
+        rows, _, hold, problems = judge(run)
+        shortest = shortest_paths(run)
         passed[run.name] = not problems
-        figures = "  ".join(f"{net} {achieved:.1f}" for net, _, achieved, _, _ in rows if achieved is not None)
-        print(f"{run.name:<8} {'pass' if not problems else 'FAIL'}  {figures}")
+        if all(achieved is None for _, _, achieved, _, _ in rows) or not shortest:
+            unreported.append(run.name)
+        for net, target, achieved, slack, verdict in rows:
+            short = f"{shortest[net]:>11.3f}" if net in shortest else f"{'-':>11}"
+            if achieved is None:
+                print(f"{run.name:<8} {net:<16} {target:>10g} {'-':>12} {'-':>14} {short}  {verdict}")
+            else:
+                print(f"{run.name:<8} {net:<16} {target:>10g} {achieved:>12.2f} {slack:>14.3f} {short}  {verdict}")
+        print(f"{run.name:<8} hold: {'no violation reported by nextpnr' if not hold else '; '.join(hold)}")
+        print(f"{run.name:<8} {'pass' if not problems else 'FAIL'}")
         for problem in problems:
             print(f"         {problem}")
     committed = f"seed{args.committed}"
@@ -152,6 +163,7 @@ def main():
         failures.append(f"the committed seed {args.committed} does not close")
     if not any(passed[name] for name in others):
         failures.append("none of the other seeds closes")
+    failures += [f"{name} has no routed timing report" for name in unreported]
     for failure in failures:
         print(f"timing_report: FAIL {failure}")
     sys.exit(1 if failures else 0)

@@ -1,4 +1,5 @@
 import csv
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -120,3 +121,24 @@ def test_check_skew_fails_on_spread_and_missing_pairs():
     assert "spread 520.0 ps exceeds 300 ps" in result.stdout
     assert "link_data_p[13] is not clocked by an edge clock" in result.stdout
     assert "credit_p is on an edge clock but is not a link output pair" in result.stdout
+
+
+def test_seed_summary_gives_every_clock_of_every_seed(tmp_path):
+    for seed in (1, 2):
+        folder = tmp_path / f"seed{seed}"
+        folder.mkdir()
+        for name in ("pnr.log", "status"):
+            (folder / name).write_text((CASES / "timing_good" / name).read_text())
+        (folder / "report.json").write_text(json.dumps({"detailed_net_timings": [
+            {"net": "count", "event": "posedge $glbnet$engine_clock", "endpoints": [
+                {"cell": "count_TRELLIS_FF_Q", "port": "DI", "event": "posedge $glbnet$engine_clock",
+                 "delay": [0.612, 0.9]}]}]}))
+    result = run("timing_report.py", "--summary", "--committed", "1", tmp_path / "seed1", tmp_path / "seed2")
+    assert result.returncode == 0, result.stdout
+    for seed in ("seed1", "seed2"):
+        assert f"{seed}    engine_clock             90        97.31          0.835       0.612" in result.stdout
+        assert f"{seed}    hold: no violation reported by nextpnr" in result.stdout
+    (tmp_path / "seed2" / "report.json").unlink()
+    result = run("timing_report.py", "--summary", "--committed", "1", tmp_path / "seed1", tmp_path / "seed2")
+    assert result.returncode == 1
+    assert "seed2 has no routed timing report" in result.stdout
