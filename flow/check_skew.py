@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+CLOCK_PAIR = "link_clock_p"
 
 
 def main():
@@ -21,8 +22,10 @@ def main():
     except (OSError, ValueError) as error:
         sys.exit(f"check_skew: FAIL cannot read {args.delays}: {error}")
 
-    pads = [row["port"] for row in csv.DictReader(open(args.pins))
+    rows = [row for row in csv.DictReader(open(args.pins))
             if row["port"].startswith("link_") and row["io_type"] == "LVDS"]
+    pads = [row["port"] for row in rows]
+    balls = {row["port"]: row["ball"] for row in rows}
     if len(pads) != 16:
         problems.append(f"the pin plan has {len(pads)} link output pairs, not 16")
     for pad in pads:
@@ -35,7 +38,22 @@ def main():
 
     present = [pad for pad in pads if pad in delays]
     for pad in present:
-        print(f"{pad:<16} {1000 * delays[pad]['delay_ns']:8.1f} ps  {delays[pad]['edge_net']}")
+        if delays[pad].get("output_route_ns") is None:
+            problems.append(f"{pad} has no routed path from its gearing to its pad")
+    clock = delays.get(CLOCK_PAIR, {}).get("delay_ns")
+    if clock is None:
+        problems.append(f"the forwarded clock pair {CLOCK_PAIR} has no routed delay")
+    print(f"{'pair':<16} {'ball':<5} {'site':<9} {'clock route':>11} {'pad route':>9} {'total':>8} {'to clock':>8}  "
+          "edge clock")
+    for pad in present:
+        entry = delays[pad]
+        pad_route = entry.get("output_route_ns")
+        shown = f"{1000 * pad_route:9.1f}" if pad_route is not None else f"{'-':>9}"
+        offset = f"{1000 * (entry['delay_ns'] - clock):8.1f}" if clock is not None else f"{'-':>8}"
+        site = entry.get("pad_location")
+        site = f"X{site[0]}/Y{site[1]}" if site else "-"
+        print(f"{pad:<16} {balls[pad]:<5} {site:<9} {1000 * entry.get('clock_route_ns', entry['delay_ns']):11.1f} {shown} "
+              f"{1000 * entry['delay_ns']:8.1f} {offset}  {entry['edge_net']}")
     if present:
         times = [1000 * delays[pad]["delay_ns"] for pad in present]
         spread = max(times) - min(times)

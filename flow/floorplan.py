@@ -56,10 +56,26 @@ LAYOUTS["link-tight"] = [
     ("link", [(2, 36, 28, 93)], LAYOUTS["rings"][0][2]),
 ]
 
+# the compact link region and a compact block for control in the middle of
+# the die, between the four engines that it serves
+LAYOUTS["link-control"] = LAYOUTS["link-tight"] + [
+    ("control", [(50, 24, 81, 73)], ["core.control"]),
+]
+
+# Each engine's loop and tables alone, in a block of 24 columns around two
+# block RAM rows and a multiplier row of its quarter. The legalizer then moves
+# fewer cells than with whole units, and the loop cannot spread.
+LOOPS = [(33, 21, 56, 47), (80, 21, 103, 47), (33, 57, 56, 83), (80, 57, 103, 83)]
+LAYOUTS["loops"] = LAYOUTS["rings"][:1] + [
+    (f"engine{i}", [LOOPS[i]], [f"core.engines[{i}].engine.loop", f"core.engines[{i}].engine.tables"])
+    for i in range(4)
+]
+LAYOUTS["loops-sdram"] = LAYOUTS["loops"] + [LAYOUTS["rings"][1]]
+
 # Layouts whose block RAMs and multipliers are fixed inside their regions
 # before placement. Global placement then starts from cells that are already
 # pulled towards their own region, which the legalizers need to finish.
-ANCHORED = {"rings-anchored": "rings"}
+ANCHORED = {"rings-anchored": "rings", "loops": "loops", "loops-sdram": "loops-sdram"}
 # blocks of the engine loop, placed nearest the centre of their region
 CENTRAL = (".loop.", ".tables.")
 

@@ -142,3 +142,20 @@ def test_seed_summary_gives_every_clock_of_every_seed(tmp_path):
     result = run("timing_report.py", "--summary", "--committed", "1", tmp_path / "seed1", tmp_path / "seed2")
     assert result.returncode == 1
     assert "seed2 has no routed timing report" in result.stdout
+
+
+def test_check_skew_needs_the_pad_route_of_every_pair(tmp_path):
+    pads = [f"link_data_p[{i}]" for i in range(14)] + ["link_clock_p", "link_framing_p"]
+    delays = {pad: {"edge_net": "edge_clock$eclk6_0", "clock_route_ns": 0.0, "output_route_ns": 0.1,
+                    "delay_ns": 0.1, "pad_location": [0, 47 + 3 * i, 0]} for i, pad in enumerate(pads)}
+    good = tmp_path / "edge_delays.json"
+    good.write_text(json.dumps(delays))
+    result = run("check_skew.py", good, "--window-ps", "300")
+    assert result.returncode == 0, result.stdout
+    assert "spread 0.0 ps over 16 pairs" in result.stdout
+    delays["link_data_p[4]"]["output_route_ns"] = None
+    bad = tmp_path / "no_pad_route.json"
+    bad.write_text(json.dumps(delays))
+    result = run("check_skew.py", bad, "--window-ps", "300")
+    assert result.returncode == 1
+    assert "link_data_p[4] has no routed path from its gearing to its pad" in result.stdout
