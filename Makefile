@@ -65,9 +65,10 @@ pack: build/synth/diskos.json $(LPF)
 	$(NEXTPNR) --json build/synth/diskos.json --pack-only --log build/pack/pack.log > /dev/null 2>&1 || (tail -20 build/pack/pack.log; false)
 
 # The HeAP placer stalled in its first legalization with a region for every
-# unit, so the static placer runs with the link region alone.
+# unit, and the static placer's legalizer did not finish them either, so the
+# static placer runs with the compact link region alone.
 PLACER := static
-FLOORPLAN := link-only
+FLOORPLAN := link-tight
 SEED ?= 1
 SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4 5))
 
@@ -79,7 +80,7 @@ build/pnr/seed%/status: build/synth/diskos.json $(LPF) flow/floorplan.py flow/ed
 	FLOORPLAN=$(FLOORPLAN) EDGE_DELAY_FILE=$(@D)/edge_delays.json $(NEXTPNR) --json build/synth/diskos.json \
 		--placer $(PLACER) --router router2 --pre-place flow/floorplan.py --seed $* \
 		--post-route flow/edge_delays.py --write $(@D)/routed.json --report $(@D)/report.json --detailed-timing-report \
-		--textcfg $(@D)/diskos.config --log $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $@
+		--textcfg $(@D)/diskos.config --log $(@D)/pnr.log > $(@D)/floorplan.txt 2> /dev/null; echo $$? > $@
 
 PNR_RUN := build/pnr/seed$(SEED)
 
