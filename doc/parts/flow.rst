@@ -1,7 +1,7 @@
 Implementation flow
 -------------------
 
-The flow is Verilator for lint, Yosys with ``read_slang`` and ``synth_ecp5`` for synthesis, and nextpnr-ecp5 with the static placer for place and route, then ``ecppack``. Every step is a make target, and every result lands in ``build/``, which is not committed.
+The flow is Verilator for lint, Yosys with ``read_slang`` and ``synth_ecp5`` for synthesis, and nextpnr-ecp5 with the static placer and a floorplan for place and route, then ``ecppack``. Every step is a make target, and every result lands in ``build/``, which is not committed.
 
 ================= ======================================================================================
 Target            Work
@@ -11,10 +11,11 @@ Target            Work
 ``synth``         Yosys to ``build/synth/diskos.json``, the utilization table, then the pin check
 ``synth-units``   each unit and engine block synthesized alone, with one utilization row each
 ``pack``          nextpnr ``--pack-only`` for the LFE5U-85F, grade 8, CABGA756, with the LPF
-``pnr``           place and route with the committed seed (``SEED``), timing report, bitstream, crossing
-                  check, skew check and placement picture, all in ``build/pnr/seed<n>/``
-``pnr-seeds``     the committed seed and three others, one core each (``make -j4 pnr-seeds``), with a
-                  summary that fails unless the committed seed and at least one other close
+``pnr``           place and route with the committed seed (``SEED``), timing report, region check,
+                  bitstream, crossing check, skew check and placement picture, all in ``build/pnr/seed<n>/``
+``pnr-seeds``     the committed seed and three others side by side, one core each, with a summary of
+                  every clock of every seed that fails unless the committed seed and at least one other
+                  close, then ``pnr`` on the committed seed
 ``ci``            ``lint``, ``test``, ``synth``, ``pack``, and ``sim-short`` once ``sim/Makefile`` exists
 ``cases``         the rate cases into ``build/cases``, checked against the committed manifest
 ``release``       ``ci``, ``pnr-seeds``, ``model``, ``cases``, ``sim-full``, ``sim-icarus``, ``coverage``,
@@ -50,7 +51,9 @@ engine_loop    19,794       19,679        69.1 / 72.6 MHz
 
 ``read_slang`` runs with ``--keep-hierarchy``. By default it flattens the design as it elaborates, which drops the ``keep_hierarchy`` attribute of the pad modules. The option costs about 20 s of synthesis and gave the same cell counts within 0.1% on the host, SDRAM and control units.
 
-nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--report`` with ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run that misses a clock therefore exits with an error. The seed rule keeps each run's exit status in ``status`` so that the four seeds are all reported before the summary judges them.
+nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py`` with the layout that ``FLOORPLAN`` names, ``--report`` with ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run that misses a clock therefore exits with an error. The seed rule keeps each run's exit status in ``status`` so that the four seeds are all reported before the summary judges them. The committed seed is ``SEED`` in the Makefile (1), and the other three are the next of 1 to 5.
+
+HeAP (``--placer heap``) is nextpnr's default and the only placer that takes regions into its global placement, but it stalled with regions for every unit and placed worse than the static placer without them (see the floorplan notes). ``router2`` with ``--tmg-ripup`` routed seed 1 of 144ad5b without overuse only after 247 passes and was still ripping up for timing after about 30 minutes, where ``router2`` alone finished the same placement in 7 minutes, so the option is not used.
 
 We route with ``router2`` because the default router did not finish on the whole design. On the first full run (commit dcc397c, 40,366 LUT sites) ``router2`` placed and routed in 14 minutes. We stopped the same run with the default router after 33 minutes, 20 of them routing, with 12,851 arcs still to route and every thousand taking longer than the last.
 
@@ -61,9 +64,11 @@ Each check fails when it cannot read its input, and each has a case in ``tests/c
 
 - ``check_pins.py`` reads the ports from the netlist (or the top-level source) and the LPF. It fails on a port without a ball or ``IO_TYPE``, a constraint for a port that does not exist, a ball outside the package, a ball used twice, a ball outside its bank in the pin table, a standard that does not match the bank's VCCIO, a bank that mixes voltages, an LVDS port that is not on a true pair site or whose complement is taken, and a clock port that is not on a clock input pin. It also holds every port to the interface plan below, the flash pins to the configuration port's SPI pins (``SN``, ``MOSI``, ``MISO`` and ``D2``) that the card boots through, and fails when the interface table (``constraints/interfaces.csv``, which groups the LPF) gives an interface another standard than the plan.
 - ``check_clocks.py`` holds ``constraints/clocks.csv`` and the ``FREQUENCY`` lines of the LPF to the seven clocks of the clock table in the pin part, with their nets, kinds (port or net), rates and domains. It fails on any difference, on a missing or extra clock, on a clock constrained twice and on a row or ``FREQUENCY`` line that it cannot read. The timing and crossing checks take their rates from the same list.
-- ``timing_report.py`` reads the post-route part of the nextpnr log. It gives the achieved frequency and setup slack of every clock against the specification's rate, and fails on a miss, on a fabric clock with no timed paths, on a timed clock that the list does not hold, on any hold violation, on any timing line that it does not understand and on a target more than 0.1 MHz from the rate. nextpnr keeps a period in whole picoseconds, so the link clock's 150 MHz is reported as 150.01 MHz, while a target moved by 1 MHz in the LPF is caught.
+- ``timing_report.py`` reads the post-route part of the nextpnr log. It gives the achieved frequency and setup slack of every clock against the specification's rate, and the shortest routed arrival of the clock from the report, and fails on a miss, on a fabric clock with no timed paths, on a timed clock that the list does not hold, on any hold violation, on any timing line that it does not understand and on a target more than 0.1 MHz from the rate. nextpnr keeps a period in whole picoseconds, so the link clock's 150 MHz is reported as 150.01 MHz, while a target moved by 1 MHz in the LPF is caught.
 - ``check_crossings.py`` first holds ``flow/crossings.csv`` to the specification's crossings. It keeps one capturing flop of each crossing in the bound table of the clock-crossing part, plus the unbounded paths of the clock and reset block, the SPI clock and the credit pad. Each must match a rule, each bounded one must match a rule with a bound of one destination period, and each Gray bus must match a ``synchronizer`` rule, which adds the bit skew bound. ``--rules-only`` stops there, and is how the tests run it in CI. With a routed report it then takes every endpoint whose capturing clock differs from its launching clock and matches it against the rules. A crossing that no rule matches fails. Synchronizer and handshake endpoints must arrive within one period of the destination clock, and the bits of a multi-bit ``sync_bit`` (a Gray pointer) within the shorter of the two periods of each other. Reset paths and the edge clock start signals carry no bound.
-- ``check_skew.py`` takes the routed delay from the ECLKSYNCB output to the ODDRX2F of every link pair, which ``flow/edge_delays.py`` reads from nextpnr after routing. It fails unless all 16 pairs hang on one edge clock and their delays lie within the link part's 300 ps window.
+- ``timing_report.py --summary`` prints the same rows for every seed and fails when the committed seed misses, when no other seed closes, or when a seed has no routed timing report.
+- ``floorplan.py`` run on the routed netlist fails on any constrained cell outside its region (see the floorplan notes).
+- ``check_skew.py`` takes the routed delay of every link pair from the ECLKSYNCB output through the edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad, which ``flow/edge_delays.py`` reads from nextpnr after routing. It fails unless all 16 pairs hang on one edge clock, every pair has both routes, and their totals lie within the link part's 300 ps window. It prints each pair's ball, site and offset from the forwarded clock pair.
 - ``placement_png.py`` draws the placed cells on the device grid, coloured by unit.
 
 The interface plan in ``check_pins.py`` is that of the bank plan in the pin part. ``LVDS`` is the device's name for the 2.5 V LVDS25 standard.
@@ -91,7 +96,9 @@ Limits of the checks
 ~~~~~~~~~~~~~~~~~~~~
 
 - nextpnr prints hold figures only for violations. The timing report therefore gives no hold slack, only that no hold violation was reported, and beside it the shortest routed register-to-register arrival of each clock as a proxy.
-- nextpnr models the dedicated edge clock routing with zero delay. The skew check confirms that all 16 pairs sit on one edge clock in one bank, but its delay figures are the model's, not silicon's.
+- nextpnr models the dedicated edge clock routing with zero delay and every ODDRX2F-to-pad route with the same 100 ps. The skew check confirms that all 16 pairs sit on one edge clock in one bank and have their routes, but its delay figures are the model's, not silicon's.
 - The pads are outside nextpnr's timing analysis, so the interface budgets in the SDRAM, host and link parts are not checked by the flow.
 - A port moved to another free ball of its own bank and standard passes the pin check until the pinout is frozen.
 - The crossing check sees register-to-register paths only. A crossing into a block RAM port is not a timed path, so the dual-clock FIFOs are covered by their Gray pointer synchronizers.
+
+.. include:: floorplan.rst
