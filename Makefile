@@ -66,9 +66,9 @@ pack: build/synth/diskos.json $(LPF)
 
 # The HeAP placer stalled in its first legalization with a region for every
 # unit, and the static placer's legalizer did not finish them either, so the
-# static placer runs with the compact link region alone.
+# static placer runs with the link region alone.
 PLACER := static
-FLOORPLAN := link-tight
+FLOORPLAN := link-reset
 SEED ?= 1
 SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4 5))
 

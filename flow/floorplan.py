@@ -50,6 +50,12 @@ LAYOUTS["rings-free-readers"] = LAYOUTS["rings"] + [
 LAYOUTS["link-only"] = LAYOUTS["rings"][:1]
 LAYOUTS["none"] = []
 
+# The link's reset flop and its synchronizer were placed beside the clock
+# block, 8.7 ns of routing from the rings' flush logic, so they join the link.
+LAYOUTS["link-reset"] = [
+    ("link", [(2, 24, 30, 93)], LAYOUTS["rings"][0][2] + ["clocks.link_reset"]),
+]
+
 # the link and its rings squeezed towards the pads, to shorten the framer's
 # routes to the ring read ports and the sender
 LAYOUTS["link-tight"] = [
