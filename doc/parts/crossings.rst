@@ -121,3 +121,57 @@ A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM. The cont
 The control unit also takes the link reset through a ``sync_bit``. The reset first sets a link-domain flop in the unit, so the net into ``stage[0]`` is a plain register output and the reset net itself stays an asynchronous reset only.
 
 The out-of-context run of the engine's I/O block reports the longest crossing into a first synchronizer flop at 1.42 ns, against periods of 5.0 ns (link at 200 MHz) and more.
+
+Routed results
+~~~~~~~~~~~~~~
+
+We checked the routed crossings of the committed seed at 96b6b5d (``runs/pnr-96b6b5d.md``) with ``check_crossings.py``. Every one of the 1,450 crossing endpoints, in 299 groups, matches a rule, and every bounded one arrives within its bound. The latest arrival at a synchronizer or handshake flop is 2.53 ns (the link enable into the link domain, against 6.67 ns), and the Gray pointers keep their bit skew well under the shorter period. The block RAM and distributed RAM storage of the FIFOs and rings has no timed path and is covered by the pointers, as described above.
+
+Link pair skew
+~~~~~~~~~~~~~~
+
+The 14 data pairs and the framing pair leave through ODDRX2F gearing on the edge clock of bank 6, and the forwarded clock pair leaves through the same gearing with a fixed ``1010`` pattern. The receiver samples every pair against the forwarded clock, so the budget of a pair is the spread of its launch time against the clock pair's. We derive it from the link part's skew budget:
+
+================================================ ========== ================================
+Share                                            ps         Source
+================================================ ========== ================================
+receiver deskew range against the forwarded      1,000      specification, assumed figure
+clock (plus or minus 500)                                   of the receiver
+board traces, pair to pair                       400        assumed
+receiver input buffers                           200        assumed
+ODDRX2F clock to output and LVDS25 output        100        assumed, not in nextpnr's model
+buffers
+routing inside the FPGA                          300        budget held by ``check_skew.py``
+================================================ ========== ================================
+
+Each pair's routed delay is the route from the ECLKSYNCB output through the bank's edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad. The check fails unless every pair's total lies within 300 ps of every other's, which holds each pair to plus or minus 300 ps of the forwarded clock pair with the clock pair itself at one end of the window.
+
+The routed figures of the committed seed at 96b6b5d (``runs/pnr-96b6b5d.md``), with each pair's budget against the forwarded clock pair. The budgets of all pairs together are further held to one 300 ps window, so two pairs may not use opposite ends of their ranges.
+
+==================== ===== ======== =========== ========== ========== ==============
+Pair                 Ball  Site     Edge clock  Gearing to Offset to  Budget against
+                                    route (ps)  pad (ps)   clock (ps) clock (ps)
+==================== ===== ======== =========== ========== ========== ==============
+``link_data_p[0]``   P5    X0/Y47   0           100        0          -300 to +300
+``link_data_p[1]``   R6    X0/Y50   0           100        0          -300 to +300
+``link_data_p[2]``   R4    X0/Y53   0           100        0          -300 to +300
+``link_data_p[3]``   U4    X0/Y56   0           100        0          -300 to +300
+``link_data_p[4]``   P2    X0/Y59   0           100        0          -300 to +300
+``link_data_p[5]``   N1    X0/Y62   0           100        0          -300 to +300
+``link_data_p[6]``   R1    X0/Y65   0           100        0          -300 to +300
+``link_clock_p``     T1    X0/Y68   0           100        0          reference
+``link_framing_p``   Y7    X0/Y71   0           100        0          -300 to +300
+``link_data_p[7]``   Y4    X0/Y74   0           100        0          -300 to +300
+``link_data_p[8]``   AB5   X0/Y77   0           100        0          -300 to +300
+``link_data_p[9]``   AD6   X0/Y80   0           100        0          -300 to +300
+``link_data_p[10]``  AB3   X0/Y83   0           100        0          -300 to +300
+``link_data_p[11]``  W2    X0/Y86   0           100        0          -300 to +300
+``link_data_p[12]``  AC3   X0/Y89   0           100        0          -300 to +300
+``link_data_p[13]``  AB1   X0/Y92   0           100        0          -300 to +300
+==================== ===== ======== =========== ========== ========== ==============
+
+What the check cannot see:
+
+- nextpnr models the edge clock tree of bank 6 with zero delay and every ODDRX2F-to-pad route with the same 100 ps, so every pair reads the same figure. The check confirms the structure (one edge clock, one bank, a routed path for each pair), but not the silicon skew across the bank, which spans rows 47 to 92.
+- The clock to output delay of the gearing and the output buffers, their variation with process, voltage and temperature, and the package's own trace lengths are outside nextpnr's model. They are covered only by the assumed 100 ps above.
+- The board and receiver shares are assumptions until the board layout and the receiver's data sheet fix them.

@@ -22,16 +22,16 @@ The pins fix the edges. The link pairs sit on the left in bank 6 (y 47 to 92), t
 Committed layout
 ~~~~~~~~~~~~~~~~
 
-The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``). The committed layout, ``link-tight``, has one region:
+The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``). The committed layout, ``link-reset``, has one region:
 
-========= ===================== ====================================== ========== ========== ======== ======
-Region    Corners (x0 y0 x1 y1) Prefixes                               LUT4 used  LUT4 sites DP16KD   MULT
-========= ===================== ====================================== ========== ========== ======== ======
-link      2 36 28 93            ``core.link``, ``phy``, the four       8,329      11,664     10/36    0/12
-                                ``engine.rings``
-========= ===================== ====================================== ========== ========== ======== ======
+========= ===================== ========================================= ========== ========== ======== ======
+Region    Corners (x0 y0 x1 y1) Prefixes                                  LUT4 used  LUT4 sites DP16KD   MULT
+========= ===================== ========================================= ========== ========== ======== ======
+link      2 24 30 93            ``core.link``, ``phy``, the four          8,330      15,080     10/36    0/24
+                                ``engine.rings``, ``clocks.link_reset``
+========= ===================== ========================================= ========== ========== ======== ======
 
-LUT4 used counts the packed ``TRELLIS_COMB`` cells of the netlist at 96b6b5d. The region starts a row above the first link pair and fills 71% of its sites.
+LUT4 used counts the packed ``TRELLIS_COMB`` cells of the netlist at 96b6b5d. The region fills 55% of its sites. It takes the link's reset flop and its synchronizer from the clock block, because the placer otherwise puts them beside the other reset flops near the top of the die, 8.7 ns of routing from the rings' flush logic.
 
 The output rings are placed with the link, not with their engines. Their read port runs on the link clock straight from block RAM into the framer (``read_data`` has no register on the RAM side), and a 150 MHz cycle cannot also carry a route across the die. The ring's write side runs on the engine clock, which has 11.1 ns for the route from the engine.
 
@@ -49,9 +49,10 @@ Layout             Regions                                                      
 ``rings``          as ``units``, with the four rings in the link region (x 2 to 30, y 24 to 93)    68,816
                    and the engines moved right
 ``rings-anchored`` ``rings`` with every block RAM and multiplier fixed inside its region           68,816
-``rings-free-      ``rings`` with the slot readers left free                                       53,339 (71c30e9)
-readers``
+``rings-free-``    ``rings`` with the slot readers left free                                       53,339 (71c30e9)
+``readers``
 ``link-only``      the link region of ``rings`` alone                                              14,457
+``link-reset``     ``link-only`` and the link's reset flop and synchronizer                        14,104 (96b6b5d)
 ``link-tight``     the link region narrowed to x 2 to 28 and y 36 to 93                            14,457
 ``link-control``   ``link-tight`` and control in x 50 to 81, y 24 to 73                            25,231
 ``loops``          the link region of ``rings``, and each engine's loop and tables in 24 columns   32,335
@@ -71,7 +72,7 @@ Neither of nextpnr's placers can place the whole-design layouts in this version 
 - HeAP clamps each solved position to the bounding box of the cell's region, and its legalizer only accepts sites inside the region. With the one region of ``link-only`` it finished. With the eight regions of ``rings`` and ``rings-anchored`` it stayed in its first legalization for 11 to 14 minutes, where the run without regions spends 46 s, and was stopped. Its spreading step does not know the regions, so it pushes cells out of them, and the legalizer's search window is centred on the cell's position.
 - HeAP without regions, and with ``link-only``, placed worse than the static placer on the same netlist and seed (engine 84.0 and 80.5 MHz, SDRAM 67.1 and 81.5 MHz, link 96.5 and 99.2 MHz, against 95.1, 113.7 and 107.8 MHz).
 
-Both placers leave a few constrained cells just outside their region: 5 and 4 cells of ``link-only`` with the static placer on two seeds, 16 with HeAP, 42 of ``link-tight`` and 32 and 10 of ``link-control``. Most lie in the column right of the region's edge.
+Both placers leave a few constrained cells just outside their region: 5 and 4 cells of ``link-only`` with the static placer on two seeds, 16 with HeAP, 42 of ``link-tight``, 32 and 10 of ``link-control``, and 14 to 26 of the committed ``link-reset`` on its four seeds. Most lie in the column right of the region's edge.
 
 Checks
 ~~~~~~
