@@ -109,8 +109,9 @@ Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and
 Address Name                  Access Reset        Fields                                       Source and crossing
 ======= ===================== ====== ============ ============================================ ==================================
 0x000   ``IDENT``             R      0x534E4144   ``DANS``                                     constant
-0x001   ``VERSION``           R      build        15:0 version, 16 upgrade slot build,          constant
-                                                  23:17 zero, 31:24 profile
+0x001   ``VERSION``           R      0x00000100   15:8 major and 7:0 minor release, 16         constant
+                                                  upgrade slot build, 23:17 zero, 31:24
+                                                  profile
 0x002   ``CONTROL``           RW key 0x00000100   0 bridge reset, 1 sdram reset, 2 engine      bridge; reset bits are levels to the
                                                   reset, 3 link reset, 8 link enable           top's reset synchronizers, link
                                                                                                enable is synchronized by the link
@@ -142,6 +143,8 @@ Address Name                  Access Reset        Fields                        
 0x401   ``LOG_MASK``          R      -            256 entries at 0x401 + 2i, error mask        bridge, block RAM, from events
 ======= ===================== ====== ============ ============================================ ==================================
 
+``VERSION`` reads ``0x00000100`` in the shipping image: release 1.0 (``0x01`` major, ``0x00`` minor) built for the golden slot with profile 0. An image built for the upgrade slot (parameter ``UPGRADE_SLOT``) sets bit 16.
+
 Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters and clear when that domain resets.
 
 ``PORT_STATUS``:
@@ -149,7 +152,7 @@ Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain rese
 ===== ===================================================================
 Bit   Meaning
 ===== ===================================================================
-0     SDRAM side ready (ring initialized and abort handshake done)
+0     SDRAM side ready (ring initialized, abort handshake done and log sweep ended)
 1     an image is being received
 2     key armed
 3     a protected write was refused
@@ -247,28 +250,21 @@ A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which driv
 - Registers return to their reset values and the bridge counters clear. ``NEXT_IMAGE`` and the status log keep their contents.
 - The first packet after the reset is parsed from its header, so a host that was in the middle of a packet sees its remaining words counted as bad words.
 
+SDRAM-domain reset
+~~~~~~~~~~~~~~~~~~
+
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The host may keep it set for any time. The SDRAM unit parks the part within 13 sdram cycles of the reset (every bank closed, then clock enable low), so a long reset does not keep a row open past the part's ``tRAS`` maximum. The part is not refreshed while parked and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. It rises again after the bit is cleared, once the part is initialized again (about 0.7 us), control has acknowledged the memory abort and the port's log sweep has ended.
+
 While the SDRAM side is not ready (``PORT_STATUS`` bit 0 low) the port forwards no image words. It aborts the image being received, refuses new images and marks every open log entry aborted, because an SDRAM-domain reset loses the ring and its images. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
 
-Bridge timing budget
-~~~~~~~~~~~~~~~~~~~~
+The port marks the lost images in a sweep of the 256 log entries that starts at the loss. A step takes four bridge cycles, so the sweep ends about 1,024 cycles (10 us) after the loss, or later when log reads or the parser's log writes come between its steps. It runs to the end even when the SDRAM side returns sooner, and it counts as part of the return. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready and image starts are refused until both the SDRAM side is ready and the sweep has ended. A start that the host sends once it reads bit 0 set is therefore never refused for the loss.
 
-The bridge clock comes from the bridge's clock pin through a primary clock input. The figures of the bridge and of the board are assumed.
+We hold the ready bits through the sweep rather than take starts during it. A start taken during the sweep writes its entry as receiving, and the sweep would then have to tell that entry from one left open by the loss. It could only do so by image number, and a start caught by the loss between its log write and its start word carries the number that ``NEXT_IMAGE`` showed at the loss, as the first new image would. Holding the bits keeps the sweep's rule to "every open entry is aborted". It delays the first image after an SDRAM-domain reset by at most about 10 us, while the reset itself loses every image in the ring.
 
-================================================ ========= ========= ============
-Figure                                           Min (ns)  Max (ns)  Source
-================================================ ========= ========= ============
-bridge clock-to-output (data, rxf_n, txe_n)      1.0       7.0       assumed
-bridge input setup / hold                        2.0 / 0.5           assumed
-board delay, clock and each signal               0.3       0.8       assumed
-FPGA output register to pad, primary clock       2.0       5.4       assumed
-FPGA input register with zero-hold input delay,  1.5 / 0.0           assumed
-setup / hold at the pad
-================================================ ========= ========= ============
+Bridge timing
+~~~~~~~~~~~~~
 
-- Into the card: setup slack is 10 + 0.3 - (7.0 + 0.8) - 1.5 = 1.0 ns, hold slack is 1.0 + 0.3 - 0.8 - 0.0 = 0.5 ns.
-- Out of the card: setup slack is 10 - (0.8 + 5.4 + 0.8) - 2.0 = 1.0 ns, hold slack is 0.3 + 2.0 + 0.3 - 0.5 = 2.1 ns.
-
-The input registers therefore need the I/O input delay that gives zero hold. Without it the clock's insertion delay would eat the hold slack.
+The bridge clock comes from the bridge's clock pin through a primary clock input, and every bridge signal passes an I/O register on that clock. The inputs also pass a DELAYG of 79 taps, which the bridge budget of the pins part derives from the assumed figures of the bridge, the board and the clock network.
 
 Unit testbench
 ~~~~~~~~~~~~~~
@@ -284,6 +280,7 @@ Unit testbench
 - a stalled image FIFO: one packet waits for the timeout and is dropped, and a register read behind it is answered,
 - the re-base word first in the image FIFO once the SDRAM side is ready, and ``FREE_SPACE`` bit 31 clear after it,
 - loss of the SDRAM side: open entries become aborted, new images are refused, ``FREE_SPACE`` bits 30 and 31 set, and a re-base word follows the return,
+- two losses of the SDRAM side for 20 sdram cycles: the entry open at each loss becomes aborted, and an image started as soon as ``PORT_STATUS`` bit 0 is set (first loss) or ``FREE_SPACE`` bit 30 is clear (second loss) is received and forwarded whole behind the re-base word,
 - the flash window: golden erase refused and counted, erase, program and read back of an upgrade page, reboot only with the key,
 - the counter snapshots, across a link-domain reset,
 - a bridge reset by its own bit, with a register read in the first cycles after it and the re-base word first in the image FIFO,

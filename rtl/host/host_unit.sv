@@ -2,7 +2,7 @@
 module host_unit #(
     parameter int          TIMEOUT_CYCLES  = 100000,
     parameter int          POLL_LIMIT_LOG2 = 28,
-    parameter logic [15:0] DESIGN_VERSION  = 16'h0001,
+    parameter logic [15:0] DESIGN_VERSION  = 16'h0100,    // release 1.0
     parameter logic        UPGRADE_SLOT    = 1'b0,
     parameter logic [7:0]  PROFILE         = 8'd0
 ) (
@@ -107,6 +107,7 @@ module host_unit #(
     logic        register_ready;
     logic        register_write;
     logic [11:0] register_address;
+    logic        register_address_load;
     logic [31:0] register_data;
     logic        response_valid;
     logic [31:0] response_data;
@@ -147,6 +148,7 @@ module host_unit #(
         .register_ready(register_ready),
         .register_write(register_write),
         .register_address(register_address),
+        .register_address_load(register_address_load),
         .register_data(register_data),
         .response_valid(response_valid),
         .response_data(response_data),
@@ -268,6 +270,8 @@ module host_unit #(
         .register_ready(register_ready),
         .register_write(register_write),
         .register_address(register_address),
+        .register_address_load(register_address_load),
+        .register_address_next(receive_data[11:0]),
         .register_data(register_data),
         .response_valid(response_valid),
         .response_data(response_data),

@@ -45,7 +45,7 @@ module link_sender (
     state_t     state;
     logic [7:0] send_seq;
     logic [7:0] top_seq;
-    logic [7:0] credit_limit;
+    logic [7:0] limit_less;                 // credit limit less one
     logic       limit_valid;
     logic       rewound;
     logic [7:0] rewound_at;
@@ -68,23 +68,42 @@ module link_sender (
     logic       a_new;                      // first copy of the frame
 
     // MESSAGE CHECK
-    // A message is checked against the window one cycle before it is
-    // applied. Only an applied message moves ack_seq, and top_seq only grows
-    // meanwhile, so the check still holds when the message is applied.
+    // A message is checked in two stages before it is applied: first the
+    // differences from ack_seq, top_seq, send_seq and rewound_at, then the
+    // window test. Only an applied message moves ack_seq, and top_seq only
+    // grows meanwhile, so the check still holds when the message is applied.
+    // Messages arrive more than 130 cycles apart.
+    logic       p_valid;
+    logic [7:0] p_ack;
+    logic [7:0] p_offset;                   // p_ack - ack_seq
+    logic [7:0] p_window;                   // top_seq - ack_seq
+    logic [7:0] p_limit;                    // acknowledgement plus free frames, less one
+    logic       p_resend;
+    logic       p_advance;
+    logic       p_ahead;
+    logic       p_rewound;
+
     logic       m_valid;
     logic [7:0] m_ack;
     logic       m_resend;
     logic       m_advance;                  // m_ack differs from ack_seq
     logic       m_ahead;                    // m_ack is ahead of send_seq as checked
     logic       m_rewound;                  // m_ack equals rewound_at as checked
-    logic [7:0] m_limit;                    // acknowledgement plus free frames
+    logic [7:0] m_limit;
 
-    wire [7:0] window     = top_seq - ack_seq;
-    wire [7:0] ack_offset = credit_ack - ack_seq;
-    wire [7:0] send_lead  = credit_ack - send_seq;
+    wire [7:0] send_lead = credit_ack - send_seq;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
+            p_valid   <= 1'b0;
+            p_ack     <= '0;
+            p_offset  <= '0;
+            p_window  <= '0;
+            p_limit   <= '0;
+            p_resend  <= 1'b0;
+            p_advance <= 1'b0;
+            p_ahead   <= 1'b0;
+            p_rewound <= 1'b0;
             m_valid   <= 1'b0;
             m_ack     <= '0;
             m_limit   <= '0;
@@ -92,16 +111,24 @@ module link_sender (
             m_advance <= 1'b0;
             m_ahead   <= 1'b0;
             m_rewound <= 1'b0;
-
         end else begin
-            m_valid   <= credit_valid && credit_epoch == epoch && ack_offset <= window;
-            m_ack     <= credit_ack;
-            m_limit   <= credit_ack + {3'd0, credit_free};
-            m_resend  <= credit_resend;
-            m_advance <= credit_ack != ack_seq;
-            m_ahead   <= send_lead != 8'd0 && !send_lead[7];
-            m_rewound <= credit_ack == rewound_at;
+            p_valid   <= credit_valid && credit_epoch == epoch;
+            p_ack     <= credit_ack;
+            p_offset  <= credit_ack - ack_seq;
+            p_window  <= top_seq - ack_seq;
+            p_limit   <= credit_ack + {3'd0, credit_free} - 8'd1;
+            p_resend  <= credit_resend;
+            p_advance <= credit_ack != ack_seq;
+            p_ahead   <= send_lead != 8'd0 && !send_lead[7];
+            p_rewound <= credit_ack == rewound_at;
 
+            m_valid   <= p_valid && p_offset <= p_window;
+            m_ack     <= p_ack;
+            m_limit   <= p_limit;
+            m_resend  <= p_resend;
+            m_advance <= p_advance;
+            m_ahead   <= p_ahead;
+            m_rewound <= p_rewound;
         end
     end
 
@@ -109,10 +136,10 @@ module link_sender (
     wire       advance     = message_ok && m_advance;
     // send_seq and m_ack both lie in [ack_seq, top_seq], at most 16 apart,
     // so the sign of their difference tells which is ahead. The tests are
-    // made in the message check stage. The timeout does not fire in that
-    // cycle, so send_seq and rewound_at keep their values, except that a
-    // start can take send_seq up to m_ack, where moving it to m_ack
-    // changes nothing. The testbench compares both tests with the direct
+    // made in the first check stage. The timeout does not fire while a
+    // message is checked, so send_seq and rewound_at keep their values,
+    // except that one start can take send_seq up to m_ack, where moving it
+    // to m_ack changes nothing. The testbench compares both tests with the direct
     // ones at every applied message.
     wire       send_behind = m_ahead;
     wire       same_loss   = rewound && m_rewound;
@@ -121,7 +148,7 @@ module link_sender (
     // whenever ack_seq meets top_seq; the testbench asserts this. The
     // timeout waits while a message is checked or applied, and a message
     // that moves the acknowledgement restarts it instead.
-    wire       ack_fire    = ack_expired && !credit_valid && !message_ok && state == RUN;
+    wire       ack_fire    = ack_expired && !credit_valid && !p_valid && !message_ok && state == RUN;
     wire       credit_fire = credit_expired && state != TRAIN;
 
     // FRAME START
@@ -151,11 +178,17 @@ module link_sender (
         end
     end
 
-    // The credit room is credit_limit - send_seq, usable from 1 to 16.
+    // The credit room is the credit limit less send_seq, usable from 1 to
+    // 16. The limit is kept less one, so the test is a single subtraction.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0] spare = credit_limit + ~send_seq;                 // room - 1
+    wire [7:0] spare = limit_less - send_seq;                     // room - 1
     /* verilator lint_on UNUSEDSIGNAL */
-    wire       room  = limit_valid && spare[7:4] == 4'd0;
+
+    // Kept as nets so that synthesis puts the credit room's carry chain
+    // one LUT from the start_ready flop.
+    (* keep *) wire room       = limit_valid && spare[7:4] == 4'd0;
+    (* keep *) wire start_gate = state == RUN && enable && !credit_fire && !message_ok && !ack_fire
+                                 && send_seq != build_seq;
 
     // SEQUENCE STATE
     always_ff @(posedge link_clock or posedge link_reset) begin
@@ -165,7 +198,7 @@ module link_sender (
             send_seq      <= '0;
             top_seq       <= '0;
             build_seq     <= '0;
-            credit_limit  <= '0;
+            limit_less    <= '0;
             limit_valid   <= 1'b0;
             start_ready   <= 1'b0;
             rewound       <= 1'b0;
@@ -179,11 +212,10 @@ module link_sender (
                 build_seq <= build_seq + 8'd1;
 
             send_seq    <= send_next;
-            start_ready <= state == RUN && enable && !credit_fire && !message_ok && !ack_fire
-                           && send_seq != build_seq && room;
+            start_ready <= start_gate && room;
 
             if (message_ok) begin
-                credit_limit <= m_limit;
+                limit_less   <= m_limit;
                 limit_valid  <= 1'b1;
             end
 
@@ -305,8 +337,21 @@ module link_sender (
     logic        b_new;
     frame_meta_t b_meta;
 
+    // STAGE X: block RAM output register
+    // The block RAM's own output register sits far from the gearbox, so
+    // the data is registered once more in the fabric before stage C.
+    word_kind_t  x_kind;
+    logic        x_first;
+    logic        x_tail;
+    logic        x_payload;
+    logic [7:0]  x_seq;
+    logic        x_read;
+    logic        x_entry_ok;                // the entry belongs to the frame
+    logic        x_new;
+    frame_meta_t x_meta;
+
     // STAGE C: gearbox and word
-    // The word's role and the gearbox insert position are decoded in stage B
+    // The word's role and the gearbox insert position are decoded in stage X
     // and registered, so stage C only selects.
     word_kind_t  c_kind;
     logic        c_first;                   // header
@@ -316,7 +361,7 @@ module link_sender (
     logic        c_read;
     logic        c_new;
     frame_meta_t c_meta;
-    wire  [59:0] c_data = replay_read_data;  // block RAM output register
+    logic [59:0] c_data;
 
     wire a_frame = a_kind == WORD_FRAME;
 
@@ -326,6 +371,11 @@ module link_sender (
             b_first   <= 1'b0;
             b_tail    <= 1'b0;
             b_payload <= 1'b0;
+            x_kind    <= WORD_IDLE;
+            x_first   <= 1'b0;
+            x_tail    <= 1'b0;
+            x_payload <= 1'b0;
+            x_read    <= 1'b0;
             c_kind    <= WORD_IDLE;
             b_read    <= 1'b0;
             c_read    <= 1'b0;
@@ -337,12 +387,17 @@ module link_sender (
             b_first   <= a_first;
             b_tail    <= a_frame && !a_busy;
             b_payload <= a_frame && a_busy && !a_first;
-            c_kind    <= b_kind;
+            x_kind    <= b_kind;
+            x_first   <= b_first;
+            x_tail    <= b_tail;
+            x_payload <= b_payload;
+            x_read    <= b_read;
+            c_kind    <= x_kind;
             b_read    <= a_read;
-            c_read    <= b_read;
-            c_first   <= b_first;
-            c_tail    <= b_tail;
-            c_payload <= b_payload;
+            c_read    <= x_read;
+            c_first   <= x_first;
+            c_tail    <= x_tail;
+            c_payload <= x_payload;
         end
     end
 
@@ -351,9 +406,14 @@ module link_sender (
         b_entry    <= a_entry;
         b_new      <= a_new;
         b_meta     <= meta;
-        c_seq      <= b_seq;
-        c_new      <= b_new;
-        c_meta     <= b_meta;
+        x_seq      <= b_seq;
+        x_entry_ok <= b_entry < b_meta.entries;
+        x_new      <= b_new;
+        x_meta     <= b_meta;
+        c_seq      <= x_seq;
+        c_new      <= x_new;
+        c_meta     <= x_meta;
+        c_data     <= replay_read_data;
     end
 
     // Entries past the frame's own are stale slot contents and are not
@@ -379,7 +439,7 @@ module link_sender (
     end
 
     wire [13:0] fill_base = c_first ? 14'd1 : fill_onehot;
-    wire [13:0] fill_next = b_first ? 14'd1 : c_read ? {fill_base[12:0], fill_base[13]} : fill_base;
+    wire [13:0] fill_next = x_first ? 14'd1 : c_read ? {fill_base[12:0], fill_base[13]} : fill_base;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
@@ -390,7 +450,7 @@ module link_sender (
             if (c_kind == WORD_FRAME)
                 gearbox <= remaining | inserted;
             fill_onehot <= fill_next;
-            position    <= b_read && b_entry < b_meta.entries ? fill_next : '0;
+            position    <= x_read && x_entry_ok ? fill_next : '0;
         end
     end
 
@@ -447,12 +507,10 @@ module link_sender (
         end
     end
 
-    // STAGE E: CRC
-    // The word's share of the CRC is formed from the stage D register, so
-    // the CRC register's loop holds only its own share and one XOR. The
-    // tail takes the CRC of its own cycle.
+    // STAGE E: the word's share of the CRC, in two halves
     logic [55:0] e_word;
-    logic [31:0] e_data_crc;
+    logic [31:0] e_low_crc;                 // share of word bits 27:0
+    logic [31:0] e_high_crc;                // share of word bits 55:28
     logic [3:0]  e_framing;
     logic        e_first;
     logic        e_tail;
@@ -460,33 +518,71 @@ module link_sender (
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             e_word     <= '0;
-            e_data_crc <= '0;
+            e_low_crc  <= '0;
+            e_high_crc <= '0;
             e_framing  <= FRAMING_IDLE;
             e_first    <= 1'b0;
             e_tail     <= 1'b0;
         end else begin
             e_word     <= d_word;
-            e_data_crc <= crc32_data(d_word);
+            e_low_crc  <= crc32_data({28'd0, d_word[27:0]});
+            e_high_crc <= crc32_data({d_word[55:28], 28'd0});
             e_framing  <= d_framing;
             e_first    <= d_first;
             e_tail     <= d_tail;
         end
     end
 
+    // STAGE F: CRC register
+    // The two halves are joined first, so the CRC register's loop holds
+    // only its own share and one XOR input. The register then holds the
+    // CRC up to and including the word in stage F, and the output stage
+    // puts it into the tail.
+    logic [55:0] f_word;
+    logic [31:0] f_data_crc;
+    logic [3:0]  f_framing;
+    logic        f_first;
+    logic        f_tail;
+    logic [55:0] g_word;
+    logic [3:0]  g_framing;
+    logic        g_tail;
+
     localparam logic [31:0] CRC_START = crc32_state(32'hFFFF_FFFF);
 
-    wire [31:0] crc_next = (e_first ? CRC_START : crc32_state(crc)) ^ e_data_crc;
+    wire [31:0] crc_next = (f_first ? CRC_START : crc32_state(crc)) ^ f_data_crc;
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            f_word     <= '0;
+            f_data_crc <= '0;
+            f_framing  <= FRAMING_IDLE;
+            f_first    <= 1'b0;
+            f_tail     <= 1'b0;
+            crc        <= '0;
+            g_word     <= '0;
+            g_framing  <= FRAMING_IDLE;
+            g_tail     <= 1'b0;
+        end else begin
+            f_word     <= e_word;
+            f_data_crc <= e_low_crc ^ e_high_crc;
+            f_framing  <= e_framing;
+            f_first    <= e_first;
+            f_tail     <= e_tail;
+            crc        <= crc_next;
+            g_word     <= f_word;
+            g_framing  <= f_framing;
+            g_tail     <= f_tail;
+        end
+    end
 
     // OUTPUT REGISTER
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            crc        <= '0;
             tx_word    <= '0;
             tx_framing <= FRAMING_IDLE;
         end else begin
-            crc        <= crc_next;
-            tx_framing <= e_framing;
-            tx_word    <= e_tail ? {e_word[55:32], crc_next} : e_word;
+            tx_framing <= g_framing;
+            tx_word    <= g_tail ? {g_word[55:32], crc} : g_word;
         end
     end
 

@@ -5,6 +5,7 @@ module decoder_core (
     input  logic        bridge_reset,
     input  logic        sdram_clock,
     input  logic        sdram_reset,
+    input  logic        sdram_pad_reset,
     input  logic        engine_clock,
     input  logic        engine_reset,
     input  logic        link_clock,
@@ -151,7 +152,7 @@ module decoder_core (
     logic [24*10-1:0]    slot_write_free;
 
     sdram_unit sdram (
-        .sdram_clock, .sdram_reset(sdram_unit_reset),
+        .sdram_clock, .sdram_reset(sdram_unit_reset), .sdram_pad_reset,
         .bridge_clock, .bridge_reset,
         .image_write_valid, .image_write_ready, .image_write_data, .image_write_free,
         .event_valid(sdram_event_valid), .event_ready(sdram_event_ready), .event_data(sdram_event_data),
@@ -169,7 +170,7 @@ module decoder_core (
 
     // CONTROL
     logic [3:0]          table_write;
-    logic                table_bank;
+    logic [3:0]          table_bank;
     logic [1:0]          table_select;
     logic [11:0]         table_address;
     logic [35:0]         table_data;
@@ -231,7 +232,7 @@ module decoder_core (
     for (genvar e = 0; e < 4; e++) begin : engines
         engine engine (
             .clock(engine_clock), .reset(engine_unit_reset[e]),
-            .table_write(table_write[e]), .table_bank, .table_select, .table_address, .table_data,
+            .table_write(table_write[e]), .table_bank(table_bank[e]), .table_select, .table_address, .table_data,
             .assign_valid(assign_valid[e]), .assign_ready(assign_ready[e]),
             .assign_slot, .assign_bank, .assign_tag, .assign_segment, .assign_gx, .assign_gy,
             .assign_plane, .assign_first_row, .assign_rows, .assign_columns,
