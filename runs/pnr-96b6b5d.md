@@ -68,6 +68,10 @@ The bridge clock missed by 5 ps on seed 3, from the host's register address thro
 
 Seed 1. Colours follow `flow/placement_png.py`: red engines and their rings, blue control, green SDRAM, yellow link, purple cells that synthesis named after top-level nets, cyan host, orange the clock block. The link and the rings fill the strip on the left. The engines, control and the SDRAM unit have no region.
 
+## Seed 1 at 84a86d8
+
+After the last merge we placed and routed seed 1 of `link-reset` once more on the netlist of 84a86d8 (42,964 LUT4 sites, with the new control scheduler, table builder and host register changes). nextpnr estimated 121.6 MHz for the link clock after placement, 68.8 for the engine and 84.9 for the bridge. `router2` still had 23 overused wires after 208 passes, about 20 minutes into routing, and the run was stopped without a routed result, as at fb09b98. Routing at this fill is near `router2`'s limit with the static placement.
+
 ## Not run or not checked
 
 - No layout with regions for the engines, control or the SDRAM unit was routed (see the floorplan record).
