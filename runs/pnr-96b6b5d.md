@@ -70,7 +70,7 @@ Seed 1. Colours follow `flow/placement_png.py`: red engines and their rings, blu
 
 ## Seed 1 at 84a86d8
 
-After the last merge we placed and routed seed 1 of `link-reset` once more on the netlist of 84a86d8 (42,964 LUT4 sites, with the new control scheduler, table builder and host register changes). nextpnr estimated 121.6 MHz for the link clock after placement, 68.8 for the engine and 84.9 for the bridge. `router2` still had 23 overused wires after 208 passes, about 20 minutes into routing, and the run was stopped without a routed result, as at fb09b98. Routing at this fill is near `router2`'s limit with the static placement.
+After the last merge we placed and routed seed 1 of `link-reset` once more on the netlist of 84a86d8 (42,964 LUT4 sites, with the new control scheduler, table builder and host register changes). nextpnr estimated 121.6 MHz for the link clock after placement, 68.8 for the engine and 84.9 for the bridge. `router2` still had 23 overused wires after 208 passes, about 7 minutes into routing, and the run was stopped for lack of time without a routed result. It may still have converged, as the default run length of `router2` was not reached.
 
 ## Not run or not checked
 
