@@ -73,11 +73,14 @@ SEED ?= 1
 SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4 5))
 
 # A run keeps nextpnr's exit status instead of stopping make, so that every
-# seed is reported; pnr and the seed summary then fail on a missed run.
+# seed is reported; pnr and the seed summary then fail on a missed run. A run
+# that has not routed within the time-out ends with status 124 and counts as
+# a miss, because router2 can keep ripping up a congested placement for hours.
+PNR_TIMEOUT := 80m
 build/pnr/seed%/status: build/synth/diskos.json $(LPF) flow/floorplan.py flow/edge_delays.py
 	mkdir -p $(@D)
 	rm -f $(@D)/routed.json $(@D)/report.json $(@D)/diskos.config
-	FLOORPLAN=$(FLOORPLAN) EDGE_DELAY_FILE=$(@D)/edge_delays.json $(NEXTPNR) --json build/synth/diskos.json \
+	FLOORPLAN=$(FLOORPLAN) EDGE_DELAY_FILE=$(@D)/edge_delays.json timeout $(PNR_TIMEOUT) $(NEXTPNR) --json build/synth/diskos.json \
 		--placer $(PLACER) --router router2 --pre-place flow/floorplan.py --seed $* \
 		--post-route flow/edge_delays.py --write $(@D)/routed.json --report $(@D)/report.json --detailed-timing-report \
 		--textcfg $(@D)/diskos.config --log $(@D)/pnr.log > $(@D)/floorplan.txt 2> /dev/null; echo $$? > $@
@@ -87,18 +90,24 @@ PNR_RUN := build/pnr/seed$(SEED)
 # The link specification's skew budget gives routing a 300 ps window.
 SKEW_WINDOW_PS := 300
 
+# Every check runs and reports even after one has failed; the exit status
+# still fails.
 pnr: $(PNR_RUN)/status
-	python3 flow/timing_report.py --save $(PNR_RUN)
-	python3 flow/floorplan.py --layout $(FLOORPLAN) $(PNR_RUN)/routed.json
-	ecppack --compress $(PNR_RUN)/diskos.config $(PNR_RUN)/diskos.bit
-	python3 flow/check_crossings.py $(PNR_RUN)/report.json
-	python3 flow/check_skew.py $(PNR_RUN)/edge_delays.json --window-ps $(SKEW_WINDOW_PS)
-	python3 flow/placement_png.py $(PNR_RUN)/routed.json $(PNR_RUN)/placement.png
+	status=0; \
+	python3 flow/timing_report.py --save $(PNR_RUN) || status=1; \
+	python3 flow/floorplan.py --layout $(FLOORPLAN) $(PNR_RUN)/routed.json || status=1; \
+	ecppack --compress $(PNR_RUN)/diskos.config $(PNR_RUN)/diskos.bit || status=1; \
+	python3 flow/check_crossings.py $(PNR_RUN)/report.json || status=1; \
+	python3 flow/check_skew.py $(PNR_RUN)/edge_delays.json --window-ps $(SKEW_WINDOW_PS) || status=1; \
+	python3 flow/placement_png.py $(PNR_RUN)/routed.json $(PNR_RUN)/placement.png || status=1; \
+	exit $$status
 
 pnr-seeds: build/synth/diskos.json $(LPF)
 	$(MAKE) -j4 $(foreach seed,$(SEEDS),build/pnr/seed$(seed)/status)
-	python3 flow/timing_report.py --summary --committed $(SEED) $(foreach seed,$(SEEDS),build/pnr/seed$(seed))
-	$(MAKE) pnr SEED=$(SEED)
+	status=0; \
+	python3 flow/timing_report.py --summary --committed $(SEED) $(foreach seed,$(SEEDS),build/pnr/seed$(seed)) || status=1; \
+	$(MAKE) pnr SEED=$(SEED) || status=1; \
+	exit $$status
 
 # SIMULATION
 sim-short sim-full sim-icarus coverage sim-netlist:
