@@ -255,14 +255,16 @@ module control_first_cycle;
             4: image_opened[n]++;
             5: begin
                 image_done[n]++;
-                if (data[15:0] != 16'h0002 && !(image_touched[n] && data[15:0] == 16'h4002))
+                if (data[15:0] != 16'h0002)
                     fail($sformatf("image %0d done with mask %h", n, data[15:0]));
                 if (image_opened[n] != 1)
                     fail($sformatf("image %0d done without being opened once", n));
                 if (data[14])
                     touched_done++;
-                if (must_touch[n] && $realtime - must_touch_time[n] > 6 * engine_period + 3 * link_period && !data[14])
-                    fail($sformatf("image %0d listed at a link reset retired without bit 14", n));
+                // These images have no segment handed out, so a link reset
+                // must not touch them.
+                if (must_touch[n] && data[14])
+                    fail($sformatf("image %0d with no segment handed out retired touched after a link reset", n));
             end
             3: begin
                 image_aborted[n]++;
@@ -418,8 +420,9 @@ module control_first_cycle;
             repeat ($urandom_range(3, 1)) queue_image();
             #($urandom_range(3000, 100) * 1ns + $urandom_range(999) * 1ps);
 
-            // Every image not yet released is cut short, and a link reset
-            // touches it, so it may retire with bit 14 set.
+            // Every image not yet released is cut short by an SDRAM or engine
+            // reset. A link reset touches only images with a segment handed
+            // out, which these images never have.
             for (int n = 0; n < next_image; n++)
                 if (image_released[n] == 0 && !image_doomed[n] && kind != 3) begin
                     image_doomed[n] = 1;
