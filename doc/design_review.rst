@@ -110,18 +110,18 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
    * - 20
      - A link or engine reset flushes a ring that holds the whole last segment of an image already reported done with an empty mask. The segment is lost and the host log shows the image as good.
      - high
-     - Open: retire an image only after the link has acknowledged the last frame of each of its segments, and report it aborted when a reset falls in that window.
-     - None yet
+     - An image is retired only after the link has acknowledged the last frame of each of its segments. A link reset inside that window retires the image with the aborted event, and an engine or SDRAM reset reports it aborted as before. Rows 26 to 31 review this rule.
+     - Top-level test ``retire_window`` (a reset of each of the three domains inside the window) and the done check of every top-level test; control testbench acknowledgement and link reset runs
    * - 21
      - A plane of 256 all-zero blocks is 256 tokens, sent as frames of 84, 84, 84 and 4 tokens. The link then carries 300 M tokens/s, and a 168-token plane with its empty last frame 262 M.
      - medium
-     - Open: a segment's last frame carries only the payload words that its tokens need.
-     - None yet
+     - A segment's last frame carries only the payload words that its tokens need, ``ceil(20 n / 56)``.
+     - Ring and link testbench: 256- and 168-token segments at 368.4 and 357.6 M tokens/s at c316528 (``runs/link-short-frames.md``); full-length rate runs ``rate_sparse`` and ``rate_mixed`` (release record)
    * - 22
      - One table builder takes about 62 us an image for 36 clusters, so an image needs at least 21,000 tokens to sustain 340 M tokens/s. A 24-group image of 18,432 tokens reaches about 299 M.
      - medium
      - The next cluster is decoded while the current one pairs, zero symbols above an alphabet are paired from a counter, the decode runs during the section copy, and one load writes every engine, each into its own free bank. A 36-cluster job takes 33.6 us on a sparse section and at most 41.7 us.
-     - Control testbench runs ``section_worst`` and ``sparse_sequence`` (cycles per job, one load an image, every engine written); top-level rate run of 24 sparse 24-group images: 343.2 M tokens/s at e9755fb, 266.6 M before
+     - Control testbench runs ``section_worst`` and ``sparse_sequence`` (cycles per job, one load an image, every engine written); top-level rate run of 24 sparse 24-group images: 343.2 M tokens/s at e9755fb, 266.6 M before; full-length rate run ``rate_small`` (release record)
    * - 23
      - An image ends 23 words short of a 128-byte boundary, and the next image's first packet brings 16 words before the host pauses. The gather buffer holds 25 words and issues no burst, so the complete image is never stored and never decodes.
      - medium
