@@ -73,13 +73,16 @@ module engine_tables (
         return layout;
     endfunction
 
-    // WRITE REGISTER
-    // Writes land one cycle late, which leaves a cycle to fold a context
-    // number into the map's plane and offset fields. A write goes only to a
-    // bank that no slot of the engine holds, so a read that meets it is
-    // never used, and the memories below carry no_rw_check. The write path
-    // has no reset, so that a write in the cycles just after a reset is not
-    // lost while the engine's reset copies release.
+    // WRITE REGISTERS
+    // A write passes two registers here. The first takes the port from the
+    // engine's edge and ends the long wire from the control unit. The second
+    // is copied per memory group, so each copy is placed beside its own block
+    // RAMs and the context folding runs between local registers. Writes land
+    // two cycles late, which the first table read of a segment leaves room
+    // for. A write goes only to a bank that no slot of the engine holds, so a
+    // read that meets it is never used, and the memories below carry
+    // no_rw_check. The write path has no reset, so that a write in the cycles
+    // just after a reset is not lost while the engine's reset copies release.
     logic        write_valid;
     logic        write_bank;
     logic [1:0]  write_select;
@@ -94,6 +97,45 @@ module engine_tables (
         write_data    <= table_data;
     end
 
+    // Copies per memory group
+    // keep stops Yosys from merging the copies, whose inputs are equal.
+    logic        map_write_b;
+    logic        map_bank_b;
+    logic [8:0]  map_context_b;
+    logic [5:0]  map_cluster_b;
+    logic [9:0]  alias_write_b;                 // one enable per block
+    logic [8:0]  alias_address_b;
+    logic [35:0] alias_data_b;
+    logic        settings_write_b;
+    logic [6:0]  settings_address_b;
+    logic [10:0] settings_data_b;
+    logic        image_write_b;
+    logic        image_bank_b;
+    logic [23:0] image_data_b;
+
+    (* keep *)
+    always_ff @(posedge clock) begin
+        map_write_b        <= write_valid && write_select == SELECT_MAP;
+        map_bank_b         <= write_bank;
+        map_context_b      <= write_address[8:0];
+        map_cluster_b      <= write_data[5:0];
+        settings_write_b   <= write_valid && write_select == SELECT_SETTINGS;
+        settings_address_b <= {write_bank, write_address[5:0]};
+        settings_data_b    <= write_data[10:0];
+        image_write_b      <= write_valid && write_select == SELECT_IMAGE;
+        image_bank_b       <= write_bank;
+        image_data_b       <= write_data[23:0];
+    end
+
+    (* keep *)
+    always_ff @(posedge clock) begin
+        for (int b = 0; b < 10; b++)
+            alias_write_b[b] <= write_valid && write_select == SELECT_ALIAS
+                                && write_bank == (b >= 5) && write_address[11:9] == 3'(b % 5);
+        alias_address_b <= write_address[8:0];
+        alias_data_b    <= write_data;
+    end
+
     // CLUSTER MAP
     // Context 143 p + c is stored at plane p, offset c for the nonzero-count
     // contexts (c below 15) and at offset c + 113 for the coefficient
@@ -106,18 +148,18 @@ module engine_tables (
     logic [7:0]  context_offset;
 
     always_comb begin
-        if (write_address[8:0] >= 9'd429) begin
+        if (map_context_b >= 9'd429) begin
             context_plane = 2'd3;
-            context_rest  = write_address[8:0] - 9'd429;
-        end else if (write_address[8:0] >= 9'd286) begin
+            context_rest  = map_context_b - 9'd429;
+        end else if (map_context_b >= 9'd286) begin
             context_plane = 2'd2;
-            context_rest  = write_address[8:0] - 9'd286;
-        end else if (write_address[8:0] >= 9'd143) begin
+            context_rest  = map_context_b - 9'd286;
+        end else if (map_context_b >= 9'd143) begin
             context_plane = 2'd1;
-            context_rest  = write_address[8:0] - 9'd143;
+            context_rest  = map_context_b - 9'd143;
         end else begin
             context_plane = 2'd0;
-            context_rest  = write_address[8:0];
+            context_rest  = map_context_b;
         end
         context_offset = (context_rest < 9'd15) ? context_rest[7:0] : context_rest[7:0] + 8'd113;
     end
@@ -127,9 +169,9 @@ module engine_tables (
     logic [5:0]  map_cluster_a;
 
     always_ff @(posedge clock) begin
-        map_write_a   <= write_valid && write_select == SELECT_MAP;
-        map_address_a <= {write_bank, context_plane, context_offset};
-        map_cluster_a <= write_data[5:0];
+        map_write_a   <= map_write_b;
+        map_address_a <= {map_bank_b, context_plane, context_offset};
+        map_cluster_a <= map_cluster_b;
     end
 
     always_ff @(posedge clock) begin
@@ -159,9 +201,8 @@ module engine_tables (
         logic [35:0] alias_memory [512];
 
         always_ff @(posedge clock) begin
-            if (write_valid && write_select == SELECT_ALIAS
-                    && write_bank == (b >= 5) && write_address[11:9] == 3'(b % 5))
-                alias_memory[write_address[8:0]] <= write_data;
+            if (alias_write_b[b])
+                alias_memory[alias_address_b] <= alias_data_b;
         end
 
         always_ff @(posedge clock)
@@ -188,11 +229,11 @@ module engine_tables (
     layout_t    layout_a, layout_b;
 
     always_ff @(posedge clock) begin
-        layout_write_a   <= write_valid && write_select == SELECT_SETTINGS;
+        layout_write_a   <= settings_write_b;
         layout_write_b   <= layout_write_a;
-        layout_address_a <= {write_bank, write_address[5:0]};
-        layout_split_a   <= write_data[2:0];
-        layout_a         <= layout_fields(write_data[10:0]);
+        layout_address_a <= settings_address_b;
+        layout_split_a   <= settings_data_b[2:0];
+        layout_a         <= layout_fields(settings_data_b);
         layout_address_b <= layout_address_a;
         layout_b         <= layout_bias(layout_a, layout_split_a);
     end
@@ -210,8 +251,8 @@ module engine_tables (
         if (reset) begin
             image_settings[0] <= 24'd0;
             image_settings[1] <= 24'd0;
-        end else if (write_valid && write_select == SELECT_IMAGE) begin
-            image_settings[write_bank] <= write_data[23:0];
+        end else if (image_write_b) begin
+            image_settings[image_bank_b] <= image_data_b;
         end
     end
 

@@ -520,10 +520,10 @@ module engine_tb;
 
     // TABLE MARGIN
     // A table write at the engine port has reached every table memory and
-    // register four cycles later. The first decode turn of a segment reads
+    // register five cycles later. The first decode turn of a segment reads
     // the tables in its stage 1 and must come at least that long after the
     // bank's last write, and at least eight cycles after its assignment beat.
-    localparam int WRITE_LANDS = 4;
+    localparam int WRITE_LANDS = 5;
     localparam int FIRST_READ  = 8;
 
     longint bank_write_cycle [2] = '{default: -1000};
@@ -568,6 +568,59 @@ module engine_tb;
                 fail($sformatf("assignment or done port open during an engine reset: ready %b done %b", assign_ready, done_valid));
         end
     end
+
+    // WRITES IN FLIGHT
+    // A write counts per bank from its beat at the engine port until the
+    // cycle whose edge stores it in its memory, or in the LZ77 length layout
+    // for the image settings. No turn may read a bank that has a write in
+    // flight. The reads are those of decode and copy turns in stages 1 to 3
+    // and the link image of an initial turn's start entry in stage 6.
+    int     writes_in_flight [2] = '{default: 0};
+    bit     image_landing [2][2];           // image settings write one and two cycles back
+    int     flight_reads = 0;               // reads checked against the count
+    int     flight_writes = 0;
+
+    always @(posedge clock) begin
+        automatic int pending [2];
+        automatic int landed [2];
+        for (int b = 0; b < 2; b++) begin
+            pending[b] = writes_in_flight[b] + int'(table_write && table_bank == 1'(b));
+            landed[b]  = int'(dut.tables.map_write_a && dut.tables.map_address_a[10] == 1'(b))
+                       + int'(dut.tables.alias_write_b[5 * b +: 5] != 5'd0)
+                       + int'(dut.tables.layout_write_b && dut.tables.layout_address_b[6] == 1'(b))
+                       + int'(image_landing[b][1]);
+        end
+        flight_writes = flight_writes + int'(table_write);
+
+        if (!reset) begin
+            check_flight(1, dut.loop.info1.turn, dut.loop.info1.bank, dut.loop.state1.slot, pending);
+            check_flight(2, dut.loop.info2.turn, dut.loop.info2.bank, dut.loop.state2.slot, pending);
+            check_flight(3, dut.loop.info3.turn, dut.loop.info3.bank, dut.loop.state3.slot, pending);
+            if (dut.loop.info6.turn == dut.loop.TURN_INIT) begin
+                flight_reads++;
+                if (pending[dut.loop.info6.bank] != 0)
+                    fail($sformatf("slot %0d: initial turn reads bank %0d with %0d table writes in flight",
+                                   dut.loop.state6.slot, dut.loop.info6.bank, pending[dut.loop.info6.bank]));
+            end
+        end
+
+        for (int b = 0; b < 2; b++) begin
+            writes_in_flight[b] = pending[b] - landed[b];
+            if (writes_in_flight[b] < 0)
+                fail($sformatf("bank %0d: more table writes stored than sent", b));
+            image_landing[b][1] = image_landing[b][0];
+            image_landing[b][0] = dut.tables.image_write_b && dut.tables.image_bank_b == 1'(b);
+        end
+    end
+
+    task automatic check_flight(int stage, logic [2:0] turn, logic bank, logic [2:0] slot, int pending [2]);
+        if (turn == dut.loop.TURN_DECODE || turn == dut.loop.TURN_COPY) begin
+            flight_reads++;
+            if (pending[bank] != 0)
+                fail($sformatf("slot %0d: stage %0d reads bank %0d with %0d table writes in flight",
+                               slot, stage, bank, pending[bank]));
+        end
+    endtask
 
     // START ENTRIES AND RING FLUSHES
     // A start that comes in with the flush's first cycle is kept.
@@ -790,6 +843,12 @@ module engine_tb;
             fail("no turn took the reader's bits");
         report_turns();
         $display("first table read at least %0d cycles after the assignment", first_read_least);
+        $display("%0d table reads checked against %0d table writes in flight", flight_reads, flight_writes);
+        if (flight_reads == 0 || flight_writes == 0)
+            fail("no table read or write for the in-flight check");
+        for (int b = 0; b < 2; b++)
+            if (writes_in_flight[b] != 0)
+                fail($sformatf("bank %0d: %0d table writes never stored", b, writes_in_flight[b]));
         $display("%0d cycles with an assignment beat waiting for assign_ready, %0d engine and %0d link resets, %0d ring flushes",
                  assign_waits, engine_resets, link_resets, ring_flushes);
         $display("%0d segments, %0d aborted, %0d tokens read from the rings in %0d engine cycles, %0.3f tokens a cycle",
