@@ -123,7 +123,7 @@ Static fields of the segment (bank, tag, plane, rows, columns and the start-entr
 Contexts and the cluster map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The map is one 2048x9 block RAM addressed by ``{bank, plane, offset}``. A nonzero-count context is stored at ``offset = bucket(pred)`` (0 to 14) and a coefficient context at ``offset = {1, kb, nb, previous_zero}``, which is the format's context plus 113. The distance context ``143 P`` is stored at plane ``P``, offset 0. With this layout stage 1 concatenates its fields and needs no adder. The table write port folds each context number into this layout and registers the address before the write.
+The map is one 2048x9 block RAM addressed by ``{bank, plane, offset}``. A nonzero-count context is stored at ``offset = bucket(pred)`` (0 to 14) and a coefficient context at ``offset = {1, kb, nb, previous_zero}``, which is the format's context plus 113. The distance context ``143 P`` is stored at plane ``P``, offset 0. With this layout stage 1 concatenates its fields and needs no adder. The table write path folds each context number into this layout and registers the address before the write (see Table writes).
 
 ``pred`` comes from ``left_count`` and ``above_count``. A row of nonzero counts per slot lives in a 128x6 LUT RAM. Stage 6 writes the count of a block at its nonzero-count turn. Stage 2 of every turn reads the count above the block after the current one. Stage 6 copies it into ``above_count`` when the turn is taken, because a bubble's repeat still needs the old count. A band one block wide reads the count that the same turn writes, so stage 6 forwards the value in that case.
 
@@ -133,6 +133,25 @@ Alias tables and settings
 The alias tables are ten 512x36 block RAMs, five a bank, and a block holds clusters ``8b`` to ``8b + 7`` of its bank at ``64 x (cluster mod 8) + bucket``. All ten are read in stage 2 at the same address. Each word is held in a register beside its block through stage 3, cleared there unless its block is the turn's (``{bank, cluster / 8}``, registered in stage 2), and stage 4 takes the OR of the ten words. This costs 360 registers per engine, but keeps a 10-to-1 multiplexer and the block RAM's 4.3 ns output delay out of one stage.
 
 The cluster settings (``split_exponent``, ``msb_in_token``, ``lsb_in_token``) are stored as the layout record below, in one 128-entry block RAM indexed by ``{bank, cluster}``. The write port forms the record over two extra cycles. The image settings of each bank are registers, and each bank's LZ77 length layout is formed from them in two register stages.
+
+Table writes
+~~~~~~~~~~~~
+
+A table write passes the engine's boundary register and then two registers in ``engine_tables``. The first takes the write from the boundary. The second is copied for each memory group (cluster map, alias tables, settings, image settings) and placed beside that group's memories, and Yosys keeps the copies apart (``keep``). The long wire from the control unit therefore ends at a flip-flop, and the map's context folding runs from the map's own copy into the map write address, next to the map block RAM. The alias block enables are decoded into the alias copy.
+
+======================== ============================================ ===============================
+Memory                   Stored at the clock edge that ends cycle      Visible to a read in cycle
+======================== ============================================ ===============================
+alias tables             ``p + 3``                                      ``p + 4``
+image settings           ``p + 3``                                      ``p + 4``
+cluster map              ``p + 4``                                      ``p + 5``
+cluster settings         ``p + 5``                                      ``p + 6``
+LZ77 length layout       ``p + 5``                                      ``p + 6``
+======================== ============================================ ===============================
+
+Here ``p`` is the cycle of the write on the engine port. A decode turn reads the map in stage 1, the settings in stage 2 and the length layout in stage 3, so its stage 1 must come at least five cycles after the bank's last write. Before the second register this was four.
+
+The control unit gives much more than that. Its table port drives the engine port directly. The builder's last write is on the port at the latest in the cycle in which it leaves its drain state, its result follows two cycles later and the bank turns ready in the cycle after that. The assignment sequence then takes its pick, address, read, hold and compose steps, so the earliest assignment beat for the bank comes eight cycles after the last write. The engine's first decode turn of a segment comes at least eight cycles after the assignment beat, and the initial turn's start entry, which reads the link image, one cycle before it. The first read of a freshly loaded bank is therefore at least 15 cycles after its last write, and the first decode turn at least 16, against the five needed, a margin of 11 cycles.
 
 Hybrid-uint values
 ~~~~~~~~~~~~~~~~~~
@@ -179,7 +198,7 @@ The control unit sits far from the engines on the die, so every engine-domain po
 - The assignment enters a two-entry register slice. ``assign_ready`` is a register, high while the slice's second entry is free, so the slice takes a beat every cycle while the loop keeps up. The first entry goes to the loop once its slot is free. An assignment for a busy slot waits in the slice, and a second beat behind it then drops ``assign_ready``.
 - ``done_valid`` and the beat's fields are registers. ``done_ready`` reaches 13 registers (``done_valid``, the busy bits and the queue bits) through two LUT levels.
 - ``slot_busy`` is a register. It is the loop's busy view ORed with the slots of the entries in the slice, so it rises two cycles after the assignment beat and falls two cycles after the done beat, once the reader is idle.
-- The table write port passes one register stage without a reset.
+- The table write port passes one register stage without a reset, followed by two more in the tables (see Table writes).
 
 The engine-domain reset enters through one register and then one copy for each block: the slice and the busy register, the loop, the tables, the rings and each of the six readers. Yosys keeps the copies apart (``keep``), so each copy drives only its own block. The copies assert with the reset input and release two cycles after it, all in the same cycle. The engine therefore leaves reset two cycles after its ``reset`` input falls, and ``assign_ready`` rises in the third cycle. With the top level's own registered copy, that is three cycles after the domain reset. The fetch FIFOs and the rings start their flush handshakes from the copies, and a longer reset only lengthens the handshake.
 
@@ -216,9 +235,9 @@ flush after the ``bits_ready`` sample   the turn completes on its sampled bits; 
                                         the segment as aborted
 window read meets a write               different slots; ``no_rw_check``
 table write during decode               the port writes only a bank that no slot of the engine holds
-table write then first decode           every table memory and register holds a write four cycles
-                                        after it was on the engine port; the first table read of a
-                                        segment comes at least eight cycles after its assignment beat
+table write then first decode           a decode turn's stage 1 must come five cycles after the
+                                        bank's last write on the engine port; control's first one
+                                        comes at least 16 cycles after it (see Table writes)
 ======================================= ==============================================================
 
 Memories and multipliers
@@ -354,7 +373,7 @@ Verification
 - an engine-domain reset in mid-traffic, after which the lost segments are assigned again and their tables written again from the first cycle after the reset;
 - a link-domain reset in mid-traffic, after which the segments whose start entry came in before the flush are dropped on the link side and every later one must arrive whole.
 
-``engine_tb`` also asserts the table margin of the hazards table. A decode or copy turn's stage 1 must come at least four cycles after the last table write to its bank at the engine port, and a segment's first one at least eight cycles after its assignment beat. The runs report the least margin seen, 11 cycles. With ``+late_write=1`` the testbench writes a bank's image settings again at each initial turn, and the check fails on the next turn. It also fails if ``assign_ready`` or ``done_valid`` is high while the reset input is.
+``engine_tb`` also asserts the table margin of the hazards table. A decode or copy turn's stage 1 must come at least five cycles after the last table write to its bank at the engine port, and a segment's first one at least eight cycles after its assignment beat. The runs report the least margin seen, 11 cycles. A second check counts each bank's writes in flight, from the beat on the engine port to the clock edge that stores it in its memory (for the image settings, in the length layout two cycles later). It fails when a decode or copy turn in stages 1 to 3, or an initial turn's start entry in stage 6, reads a bank with a write in flight, and when a count is left at the end. The runs report about 0.9 million reads checked against 150,854 writes. With ``+late_write=1`` the testbench writes a bank's image settings again at each initial turn, and both checks fail on the next turn. With the alias copies delayed by 16 more cycles in a copy of the RTL, the in-flight check fails at the first loaded bank, ahead of the token checks. The check that counts from the port cannot see a deeper write path, because the port timing is unchanged. It also fails if ``assign_ready`` or ``done_valid`` is high while the reset input is.
 
 Both testbenches check the readiness samples. Every turn that takes the reader's bits (``start_load6``, ``start_short6``, ``decode_take6``) must find the reader's ``bits_ready`` still high and its ``bits`` equal to the loop's sample in stage 6, unless the reader reports ``flushed`` in the next cycle. The runs report how many turns were checked (256,239 in the first run of each testbench) and fail if none was. With ``bits_ready`` read one stage early, before the previous turn's consume has reached the reader, all seven ``engine_loop_tb`` runs and four of the eight ``engine_tb`` runs fail on this check. In nine of these eleven runs no other check fails, because most turns need fewer than the 33 bits that ``bits_ready`` promises.
 

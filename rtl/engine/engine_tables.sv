@@ -257,8 +257,8 @@ module engine_tables (
     end
 
     // LZ77 LENGTH LAYOUTS
-    // Two register stages after the image settings, well inside the eight
-    // cycles between the last table write and a slot's first decode turn.
+    // Two register stages after the image settings. They land in the same
+    // cycle as the cluster settings, five cycles after the engine port.
     layout_t    length_layout_a [2];
     logic [2:0] length_split_a  [2];
 
