@@ -9,6 +9,54 @@ make -C sim/engine ooc-loop     # loop and tables
 
 Both run `yosys` with `read_slang` (with `-v` on the ECP5 cell library) and `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 --seed N --report`. nextpnr exits with an error on any missed clock.
 
+## Table write registers beside the memories (c1ba05b)
+
+On the whole design at 96b6b5d the worst engine-clock path on seeds 3 and 4 ran inside engine 0's tables, from `write_address` through the context folding (`write_address[8:0] - 429` and its neighbors) into `map_address_a`, with 9.4 and 11.0 ns of routing (`runs/pnr-96b6b5d.md`). `write_address` fed the folding, the ten alias blocks, the settings and the image registers at once, so the placer left it near the control unit while the map block RAM sat in the engine's block RAM column.
+
+c1ba05b adds a second register in `engine_tables`, copied per memory group (map, alias, settings, image) and kept apart with `keep`. The first register now has one load per bit, so the wire from the control unit ends at a flip-flop, and the folding runs from the map's own copy (`map_context_b`) into `map_address_a`. The alias block enables are decoded into the alias copy. Writes land one cycle later: the cluster settings and the LZ77 length layout are stored by the edge that ends the fifth cycle after the engine port, and a decode turn's stage 1 must come five cycles after the bank's last write, against four before. Control's first decode turn on a freshly loaded bank comes at least 16 cycles after its last write (the builder's drain and finish, the bank turning ready, the five assignment steps and the engine's eight cycles to its first decode), so 11 cycles of margin remain. The engine part of the specification (Table writes) gives the derivation.
+
+`engine_tb` now also counts each bank's writes in flight from the engine port to the memory write and fails on any read of that bank meanwhile (decode and copy turns in stages 1 to 3, the start entry's link image in stage 6). The margin check moves from four to five cycles.
+
+```
+make -C sim/engine test                   # both testbenches, 15 runs, also from the 877db20 export
+make -C sim/engine_io                     # lint, slot reader and rings
+make lint
+BUILD=build/ooc-engfix bash sim/engine/ooc_engine.sh
+TOP=ooc_loop BUILD=build/loop-engfix bash sim/engine/ooc_engine.sh
+```
+
+The runs before the change are from an export of 877db20, whose engine RTL equals 08e27ef, made the same day with the same tools. They reproduce the 08e27ef figures below exactly, for the whole engine and the loop harness.
+
+| Run | 877db20 (before) | c1ba05b (after) |
+|---|---|---|
+| Whole engine, engine clock, seeds 1 / 2 / 3 (MHz) | 127.24 / 129.57 / 126.33 | 127.28 / 126.84 / 125.77 |
+| Whole engine, sdram clock at 133 MHz | 175.90 / 162.92 / 173.70 | 173.91 / 173.97 / 163.75 |
+| Whole engine, link clock at 200 MHz | 195.81 / 179.24 / 183.92 (fail) | 183.08 / 176.06 / 189.61 (fail) |
+| Loop and tables, engine clock | 131.10 / 132.26 / 133.26 | 127.60 / 138.56 / 135.78 |
+| TRELLIS_COMB / TRELLIS_FF after packing | 6,996 / 5,102 | 6,968 / 5,209 |
+| `engine_tb` cycles, 8 runs | 628,861 on run 1 | the same on all 8 runs |
+
+The whole engine's worst paths at c1ba05b are the readers' as before: the loop's consume count into a fetch FIFO's block RAM clock enable (2.65 + 5.21 ns, seed 1), a reader's `hold` enable (2.34 + 5.55 ns, seed 2) and the consume count into the FIFO's output register (2.39 + 5.56 ns, seed 3). No table path is the worst on any seed. In the loop harness the folding is still the worst path on seed 3, now from the local copy:
+
+```
+Info:   clk-to-q  0.40  0.40 Source tables.map_context_b_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  7.36 Source tables.map_address_a_TRELLIS_FF_Q_7.DI
+Info: 2.83 ns logic, 4.54 ns routing
+```
+
+That is 0.97 ns inside 120 MHz and 3.7 ns inside the running 90 MHz. Seed 1 of the loop harness ends in an alias word into `both_limit5` (1.84 + 6.00 ns) and seed 2 in `symbol5` into `value_far6` (2.56 + 4.66 ns).
+
+Both engine testbenches pass bit for bit on all 15 runs, with the same cycle counts as 877db20 on every run. The in-flight check reports about 0.9 million reads checked against 150,854 writes a run (2.9 million on the slow run). `sim/engine_io` passes its lint and six runs, and `make lint` passes. Two planted faults were run once each and then removed:
+
+- `+late_write=1` (a bank's image settings written again at each initial turn): the in-flight check fails at cycle 2791 on stages 1, 2 and 3 and on the start entry, beside the port-cycle check.
+- The alias copies delayed by 16 more cycles, in a copy of the RTL under `build/plant`: the in-flight check fails at cycle 2784 (an initial turn reads bank 0 with 7 writes in flight), then stage 1 to 3 reads, and the run ends with 421 errors.
+
+Not run or not shown here:
+
+- The whole design was not placed and routed at c1ba05b, so the effect on the 90 MHz engine clock across the die is not measured. These harnesses register every port in the harness, so they cannot show the long table wire that the whole-design route found.
+- Seeds 2 and 3 of the whole engine lost 2.7 and 0.6 MHz. Their worst paths are in the readers, which were not changed, so we take it for a placement difference from the 107 extra flip-flops. Only the worst path of each seed is reported, so the slack of the table paths in the whole engine is not known.
+- The folding still holds about 2.8 ns of logic (two carry chains and a select) between two registers. Choosing one constant from the seven thresholds and adding it once was not tried.
+
 ## Readiness registered in stage 5 (88a5272, 08e27ef)
 
 On the whole design the engine clock's worst path ran inside an engine's loop, from `info6` through `bits_ready6` and `go` into `state1` (floorplan run of 71c30e9, 11.28 ns, 1.84 ns logic and 9.44 ns routing). `go` was formed in stage 6 from the turn kind and the stage 6 copies of `bits_ready`, `ring_room` and `flushed`, and then selected about 150 bits of the next slot state across a loop spread over 33 rows. Every input of that decision is already sampled by stage 5, so 88a5272 forms it there and registers it as one strobe per kind of taken turn. Stage 6 has no readiness logic left, and the loop runs cycle for cycle as before (both testbenches give the same cycle counts on all 15 runs).
