@@ -268,14 +268,20 @@ module control_scheduler (
     // counted a cycle and a waiting end moves within four cycles. An end is
     // counted two cycles after its beat. Its slot stays held until then, so
     // the slot's record cannot change under it.
-    logic [1:0] done_engine;
-    logic       end_taken;
-    logic       end_valid  [2];
-    logic [1:0] end_engine [2];
-    logic [2:0] end_slot   [2];
-    logic [3:0] end_code   [2];
-    logic [2:0] end_tag;
-    logic       end_bank;
+    //
+    // The slot's tag is decoded into a one-hot image select as it is read, so
+    // every image's end count and mask take their enable from a flop of their
+    // own rather than from a shared tag that fans out to all eight.
+    logic [1:0]  done_engine;
+    logic        end_taken;
+    logic        end_valid  [2];
+    logic [1:0]  end_engine [2];
+    logic [2:0]  end_slot   [2];
+    logic [3:0]  end_code;
+    logic [7:0]  end_count;                 // image whose end is counted
+    logic [7:0]  end_mark;                  // the same, for ends with a code
+    logic [15:0] end_bit;                   // mask bit of the end's code
+    logic        end_bank;
 
     always_comb begin
         done_ready = 4'b0001 << done_engine;
@@ -283,19 +289,25 @@ module control_scheduler (
     end
 
     always_ff @(posedge clock) begin
+        logic [7:0] image_select;
+
+        image_select = 8'd1 << slot_tag[end_engine[0]][end_slot[0]];
         if (reset) begin
             end_valid[0] <= 1'b0;
             end_valid[1] <= 1'b0;
+            end_count    <= '0;
+            end_mark     <= '0;
         end else begin
             end_valid[0]  <= end_taken;
             end_engine[0] <= done_engine;
             end_slot[0]   <= done_slot[done_engine];
-            end_code[0]   <= done_code[done_engine];
+            end_code      <= done_code[done_engine];
             end_valid[1]  <= end_valid[0];
             end_engine[1] <= end_engine[0];
             end_slot[1]   <= end_slot[0];
-            end_code[1]   <= end_code[0];
-            end_tag       <= slot_tag[end_engine[0]][end_slot[0]];
+            end_count     <= end_valid[0] ? image_select : 8'd0;
+            end_mark      <= (end_valid[0] && end_code != NONE) ? image_select : 8'd0;
+            end_bit       <= 16'd1 << end_code;
             end_bank      <= slot_bank[end_engine[0]][end_slot[0]];
         end
     end
@@ -454,6 +466,32 @@ module control_scheduler (
             held_valid <= 1'b0;
     end
 
+    // END COUNTS AND MASKS
+    // These take no reset, to keep the control reset net out of their
+    // enables. Only a listed image's count and mask are ever read, and the
+    // intake clears both before its tag is listed. Writes are in the order of
+    // the main sequence, so an end still wins over an earlier result.
+    always_ff @(posedge clock) begin
+        for (int t = 0; t < 8; t++) begin
+            if (intake && next_tag == 3'(t)) begin
+                image_mask[t]  <= '0;
+                image_ended[t] <= '0;
+            end
+            if (parsed_valid && parsed_tag == 3'(t))
+                image_mask[t] <= (parsed_code == NONE) ? 16'd0 : 16'(1) << parsed_code;
+            if (built_valid && build_tag == 3'(t)) begin
+                if (build_job_check)
+                    image_mask[t] <= 16'(1) << ((built_code == NONE) ? BAD_SEGMENT_TABLE : built_code);
+                else if (built_code != NONE)
+                    image_mask[t] <= 16'(1) << built_code;
+            end
+            if (end_count[t])
+                image_ended[t] <= image_ended[t] + 16'd1;
+            if (end_mark[t])
+                image_mask[t] <= image_mask[t] | end_bit;
+        end
+    end
+
     // MAIN SEQUENCE
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -462,7 +500,6 @@ module control_scheduler (
                 image_segments[t] <= '0;
                 image_fetched[t]  <= '0;
                 image_handed[t]   <= '0;
-                image_ended[t]    <= '0;
                 image_staged[t]   <= '0;
                 image_acked[t]    <= '0;
                 has_staged[t]     <= 1'b0;
@@ -520,11 +557,9 @@ module control_scheduler (
                 image_state[next_tag]    <= IMAGE_PARSING;
                 image_base[next_tag]     <= held_image[24:0];
                 image_host[next_tag]     <= held_image[63:48];
-                image_mask[next_tag]     <= '0;
                 image_segments[next_tag] <= '0;
                 image_fetched[next_tag]  <= '0;
                 image_handed[next_tag]   <= '0;
-                image_ended[next_tag]    <= '0;
                 image_acked[next_tag]    <= '0;
                 image_touched[next_tag]  <= 1'b0;
                 image_numbered[next_tag] <= 1'b0;
@@ -548,7 +583,6 @@ module control_scheduler (
                 image_clusters[parsed_tag] <= parsed_clusters;
                 image_lz77[parsed_tag]     <= parsed_lz77;
                 image_section[parsed_tag]  <= parsed_section;
-                image_mask[parsed_tag]     <= (parsed_code == NONE) ? 16'd0 : 16'(1) << parsed_code;
                 if (parsed_code == NONE) begin
                     image_state[parsed_tag]    <= IMAGE_READY;
                     image_segments[parsed_tag] <= parsed_segments;
@@ -629,13 +663,8 @@ module control_scheduler (
 
             // build results
             if (built_valid) begin
-                if (build_job_check) begin
+                if (build_job_check || built_code != NONE)
                     image_state[build_tag] <= IMAGE_RETIRE;
-                    image_mask[build_tag]  <= 16'(1) << ((built_code == NONE) ? BAD_SEGMENT_TABLE : built_code);
-                end else if (built_code != NONE) begin
-                    image_state[build_tag] <= IMAGE_RETIRE;
-                    image_mask[build_tag]  <= 16'(1) << built_code;
-                end
                 for (int e = 0; e < 4; e++)
                     if (build_mask[e] && bank_state[e][build_bank[e]] == BANK_LOADING)
                         bank_state[e][build_bank[e]] <= (built_code == NONE) ? BANK_READY : BANK_FREE;
@@ -784,12 +813,8 @@ module control_scheduler (
                 slot_bank[issue_engine][issue_slot] <= issue_bank;
                 image_handed[issue_tag] <= image_handed[issue_tag] + 16'd1;
             end
-            if (end_valid[1]) begin
+            if (end_valid[1])
                 slot_held[end_engine[1]][end_slot[1]] <= 1'b0;
-                image_ended[end_tag] <= image_ended[end_tag] + 16'd1;
-                if (end_code[1] != NONE)
-                    image_mask[end_tag] <= image_mask[end_tag] | (16'(1) << end_code[1]);
-            end
             for (int e = 0; e < 4; e++)
                 for (int b = 0; b < 2; b++) begin
                     bank_active[e][b] <= bank_active[e][b]

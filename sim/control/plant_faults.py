@@ -35,6 +35,7 @@ FAULTS = {
     "acked_equal": ("""(image_acked[t] >= image_segments[t] || image_touched[t])""", """(image_acked[t] == image_segments[t] || image_touched[t])"""),
     "retire_race": ("""        && retire_state != RETIRE_LOOKUP && retire_state != RETIRE_EVENT;""", """        && retire_state != RETIRE_EVENT;"""),
     "number_order": ("""                && (image_numbered[build_candidate] || !number_blocked);""", """;"""),
+    "retire_unended": ("""&& image_ended[t] == image_segments[t] && !held[t]""", """"""),
 }
 
 # FAULTS IN THE UNIT
@@ -58,6 +59,7 @@ RUNS = {
     "acked_equal": ["reset_sequence:cases:1"],
     "retire_race": ["distributions:cases:2", "value_extremes:cases:17"],
     "number_order": ["reset_sequence:cases:1", "reset_sequence:cases:97"],
+    "retire_unended": ["reset_sequence:link_reset:2"],
     "error_result1": ["end_state:cases:1"],
 }
 

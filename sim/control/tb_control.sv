@@ -892,6 +892,44 @@ module tb_control;
         end
     end
 
+    // SEGMENT END ACCOUNTING
+    // A retire reads its image's end count and mask from its decision to its
+    // status event, and an abort report reads every image's. Neither may
+    // happen while one of the image's segments still holds its slot, because
+    // that end would change the count and mask after they were read.
+    localparam logic [1:0] RETIRE_LOOKUP = 2'd1;
+    localparam logic [1:0] RETIRE_EVENT  = 2'd2;
+    localparam logic [2:0] ABORT_LOOKUP  = 3'd2;
+    localparam logic [2:0] ABORT_REPORT  = 3'd3;
+    localparam logic [2:0] IMAGE_READY   = 3'd3;
+
+    function automatic bit end_pending(input int tag);
+        bit pending = dut.scheduler.end_count[tag] || dut.scheduler.end_mark[tag];
+        for (int e = 0; e < 4; e++)
+            for (int s = 0; s < 6; s++)
+                if (dut.scheduler.slot_held[e][s] && int'(dut.scheduler.slot_tag[e][s]) == tag)
+                    pending = 1'b1;
+        return pending;
+    endfunction
+
+    always @(posedge engine_clock) begin
+        if (!engine_reset) begin
+            if (dut.scheduler.retire_state == RETIRE_LOOKUP || dut.scheduler.retire_state == RETIRE_EVENT) begin
+                automatic int tag = int'(dut.scheduler.retire_tag);
+                if (end_pending(tag))
+                    fail($sformatf("tag %0d retiring with a segment end still to be counted", tag));
+                else if (dut.scheduler.image_state[tag] == IMAGE_READY
+                         && dut.scheduler.image_ended[tag] != dut.scheduler.image_segments[tag])
+                    fail($sformatf("tag %0d retiring with %0d of %0d segment ends counted", tag,
+                                   dut.scheduler.image_ended[tag], dut.scheduler.image_segments[tag]));
+            end
+            if (dut.scheduler.abort_state == ABORT_LOOKUP || dut.scheduler.abort_state == ABORT_REPORT)
+                for (int t = 0; t < 8; t++)
+                    if (end_pending(t))
+                        fail($sformatf("abort report with a segment end of tag %0d still to be counted", t));
+        end
+    end
+
     // TABLE LOAD TIMES
     longint load_start;
     longint load_last;
