@@ -387,6 +387,7 @@ module control_scheduler (
     logic [5:0]  refill_count;
     logic [24:0] refill_base;
     logic [23:0] refill_offset;             // table entry from the image base
+    logic [14:0] refill_table;              // segment table from the image base
     logic [15:0] refill_target;
     logic [15:0] refill_segments;
     logic [15:0] refill_left;
@@ -704,6 +705,8 @@ module control_scheduler (
                 REFILL_LATCH: begin
                     refill_first    <= image_fetched[refill_tag];
                     refill_segments <= image_segments[refill_tag];
+                    refill_table    <= 15'd32 + {image_section[refill_tag][13:2]
+                                       + 12'(image_section[refill_tag][1:0] != 2'd0), 2'b00};
                     refill_state    <= REFILL_COUNT;
                 end
 
@@ -717,9 +720,7 @@ module control_scheduler (
                     refill_slot     <= refill_first[5:0];
                     refill_length   <= {9'd0, refill_count, 3'b000} + {10'd0, refill_count, 2'b00} - 18'd1;
                     refill_base     <= image_base[refill_tag];
-                    refill_offset   <= 24'd32 + 24'({image_section[refill_tag][13:2]
-                                       + 12'(image_section[refill_tag][1:0] != 2'd0), 2'b00})
-                                       + 24'({refill_first, 3'b000}) + 24'({refill_first, 2'b00});
+                    refill_offset   <= 24'(refill_table) + 24'({refill_first, 3'b000}) + 24'({refill_first, 2'b00});
                     refill_state    <= REFILL_SUM;
                 end
 
