@@ -103,6 +103,14 @@ An assignment therefore takes seven cycles when both readies are high, one every
 
 Segment ends are taken one a cycle, with ``done_ready`` passed from engine to engine, so an end waits at most three cycles. The scheduler uses the slot's own record of tag and bank, and adds the end's code to the image's mask.
 
+An end is counted two cycles after its beat. In the first cycle the slot's record is read and its tag is decoded at once into a one-hot image select (``end_count``, and ``end_mark`` for an end with a code), with the code's mask bit beside it. In the second each image's end count and mask step on their own select flop, and the slot and its bank count are released. The select replaced a registered tag that fed a read-modify-write of all eight counts and masks, which was the engine clock's worst path on seeds 1 and 2 of the whole-design route at 96b6b5d. The count lands in the same cycle as before, so the finished test, the retire scan and the abort drain read exactly what they read before:
+
+- the finished test needs the end count equal to the segment count, and the last end's count still lands in the cycle that releases its slot and its bank's count of active segments;
+- the retire reads the mask in its lookup cycle, after a decision made on that count, and no end of the image is left to come;
+- the abort drain waits until no slot is held and both end stages are empty, and ``end_count`` is only set in the second stage.
+
+The end counts and masks take no reset. The intake clears both before a tag is listed, and only a listed image's count and mask are read, so the control reset stays out of their enables.
+
 Table banks
 ~~~~~~~~~~~
 
@@ -286,6 +294,7 @@ The unit testbench (``make -C sim/control test``) runs every committed case in V
 - no assignment of a newer image while an older image has one of its first 64 segments waiting in the same engine's other bank;
 - opened before any assignment, exactly one done or aborted event per image with the model's mask, and a release only after every segment ended;
 - no done event before control has taken a beat of the image for every segment, a done event never with bit 14, and never more than eight images between the opened event and the release;
+- from a retire's decision to its event, no slot holding a segment of the image, no end of it waiting to be counted and, for an image that passed its checks, an end count equal to its segment count, and during an abort report no end of any image waiting to be counted;
 - ``control_counters`` at the end of each run against the ends with result 1 or 2 that the engines gave since the last engine reset, and, in runs without a reset, against the model's count of such segments in the images without an image error;
 - a codestream of under 32 bytes between two good images, whose ``TRUNCATED`` result is given in the cycle that takes its job and must reach its own image, not the one parsed before it;
 - each reset in mid-traffic with busy slots (engine reset also during a table load): the abort request from reset until acknowledged, no request before the acknowledgement, aborted events and an acknowledge only with every slot idle for the memory abort, and correct decoding of the images sent afterward;
@@ -338,6 +347,8 @@ count without its hold at 65,535 (planted in RTL)                caught (65,535 
 intake in the retire lookup cycle (planted in RTL)               caught (``distributions``, seed 2);
                                                                  from 58cd8ba ``value_extremes``
                                                                  seed 17
+retire without the end count and bank clauses (planted in RTL)   caught (link reset, seed 2): end
+                                                                 still to be counted at the lookup
 ================================================================ =====================================
 
 The engines and the SDRAM side are behavioral models here. The unit has not yet run against the real engine and SDRAM units, and its line coverage has not been measured on its own. The testbench does not model the ring flush, so the timing of the link reset's mark against the flush is argued above but not simulated. Late beats of touched images occur in two of the three link reset runs, one beat each, and no run brings a link image number round to a touched image's number.

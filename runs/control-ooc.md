@@ -228,3 +228,66 @@ The block table of the control notes was put together from two commits, each bef
 | `control_scheduler` | 3,913 | 2,027 | 2 | a58d7f5 |
 
 At a58d7f5 the whole unit took 7,469 LUT4 sites and 3,863 flip-flops. The link image number rules and the count's hold added 241 LUT4 and 8 flip-flops to it at 53e276c (7,710 LUT4 sites), before the builder change was merged. The second set of alias stacks and the copy overlap added about 700 LUT4 sites to the builder.
+
+## One-hot segment-end selects (run 22)
+
+In the whole-design route at 96b6b5d the engine clock's worst path on seeds 1 and 2 was in the scheduler, from `end_tag` into `image_ended` and from the control reset copy into `image_mask`, each with about 10 ns of routing. `end_tag` selected one of the eight images' counts and masks for a read-modify-write, so one 3-bit register drove every count and mask of the list, and the reset entered the masks' enables because they sat in the main sequence's reset branch.
+
+The slot's tag is now decoded into a one-hot image select in the cycle that reads the slot's record (`end_count`, and `end_mark` for an end with a code, with the code's mask bit in `end_bit`). Each image's count and mask step on their own select flop. The two arrays moved into a block of their own without a reset, because the intake clears both before a tag is listed. An end is still counted two cycles after its beat, so the finished test, the retire and the abort drain see every count in the same cycle as before. The control part of the specification gives the argument, and the testbench gained a check that no retire and no abort report reads a count or mask with an end of its image still to come.
+
+The first route of this change (1ea43a0) missed 120 MHz on seed 2 by 0.36%, on a path that runs 15 to 21 had already shown: refill tag, section size memory, rounding and the offset sum, 5.55 ns of routing in 8.36 ns.
+
+```
+Info:   clk-to-q  0.40  0.40 Source scheduler.refill_tag_..._TRELLIS_FF_DI.Q
+Info:    routing  1.70  2.10 Net scheduler.refill_tag_..._Q[2] (63,54) -> (67,44)
+Info:      setup  0.00  8.36 Source scheduler.refill_offset_TRELLIS_FF_Q_17.DI
+ERROR: Max frequency for clock 'engine_clock': 119.56 MHz (FAIL at 120.00 MHz)
+```
+
+69dedb4 registers the segment table's start when the refill latches its counts, so the address cycle only adds. Both runs were made from `git archive` exports of the commits named, with the script and crossing check of run 17.
+
+```
+SEED=<n> sim/control/ooc_timing.sh build/ooc/<commit>-seed<n>
+python3 flow/check_crossings.py build/ooc/<commit>-seed<n>/report.json
+```
+
+| Run | RTL | Seed | engine MHz | sdram MHz | link MHz | Critical path (engine) |
+|---|---|---|---|---|---|---|
+| 22a | 1ea43a0 | 1 | 133.19 | 179.24 | 245.16 | header register into the parser's field check |
+| 22a | 1ea43a0 | 2 | **119.56** | 182.65 | 281.85 | refill tag, section size memory, refill offset |
+| 22a | 1ea43a0 | 3 | 120.79 | 149.54 | 259.07 | builder state into a bank state reset |
+| 22 | 69dedb4 | 1 | 123.38 | 171.26 | 252.27 | builder state into a bank state |
+| 22 | 69dedb4 | 2 | 129.13 | 176.12 | 250.31 | parser table index into the parse result code |
+| 22 | 69dedb4 | 3 | 120.74 | 177.84 | 283.13 | builder bits remaining into the finish code reset |
+
+Run 22 is the committed state. Every clock meets its target on all three seeds, but the engine clock's margin on seed 3 is 0.6%, below the 3.1% of run 21. No hold violation is reported, and the crossing check passes on all three routes (50 endpoints in 16 groups). The placement estimates of seeds 1 and 3 were 107.23 and 116.05 MHz, and routing brought both above 120 MHz. None of the six engine paths runs through the end counts or masks, and the three paths of run 22 are in the builder and the parser, which this change did not touch.
+
+| | Run 21 (58cd8ba) | Run 22 (69dedb4) |
+|---|---|---|
+| LUT4 from synthesis | 5,767 | 5,663 |
+| CCU2C | 924 | 985 |
+| TRELLIS_DPR16X4 | 139 | 139 |
+| FF | 4,059 | 4,094 |
+| TRELLIS_COMB after packing | 9,059 | 9,109 |
+| DP16KD | 7 | 7 |
+
+The eight counts now have an incrementer each in place of one shared incrementer behind an 8-to-1 multiplexer, which accounts for the extra carry cells and most of the saved LUTs. The new flops are the two 8-bit selects, the mask bit and the registered table start.
+
+```
+make -C sim/control test        82 of 82 passed at 1ea43a0 (2 min 16 s) and at 69dedb4 (3 min 0 s)
+make lint                       no warning at 1ea43a0 and at 69dedb4
+make -C sim/control faults      16 of 16 planted faults caught at 69dedb4
+```
+
+The planted-fault run at 1ea43a0 was stopped after seven faults, all caught, because the refill change was then made in the same tree. The run above is of 69dedb4 in full. As at run 21, the intake in the retire lookup cycle and the first load not held for an older ready image are each caught by one seed only (`value_extremes` seed 17 and the 35-codestream run's seed 97).
+
+The new check was seen to fail on a planted copy of the scheduler whose finished test keeps only the acknowledgement clause (`retire_unended` in the planted-fault script). On the link reset runs of seeds 2 and 3 it reported the retire two cycles before the testbench's event and release checks did:
+
+```
+ERROR 1 at cycle 7489: tag 2 retiring with a segment end still to be counted
+ERROR 3 at cycle 7491: image 2 retired after 127 of 128 segment ends
+```
+
+Seed 1 of the link reset run and the plain runs of `basic`, `groups_24` and the 35 codestreams do not catch it, because there a retire still waits for the link's beats, which follow the segment ends.
+
+Not checked: the whole design was not synthesized or routed with this change, so whether the engine clock's worst path leaves the scheduler in the full placement is open. The reset's removal from the counts and masks is argued, not simulated against the full design's reset copies. The engine clock's margin out of context is small on seed 3 and comes from the builder, and the table builder is not part of this change.
