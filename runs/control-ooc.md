@@ -281,7 +281,7 @@ make -C sim/control faults      16 of 16 planted faults caught at 69dedb4
 
 The planted-fault run at 1ea43a0 was stopped after seven faults, all caught, because the refill change was then made in the same tree. The run above is of 69dedb4 in full. As at run 21, the intake in the retire lookup cycle and the first load not held for an older ready image are each caught by one seed only (`value_extremes` seed 17 and the 35-codestream run's seed 97).
 
-The new check was seen to fail on a planted copy of the scheduler whose finished test keeps only the acknowledgement clause (`retire_unended` in the planted-fault script). On the link reset runs of seeds 2 and 3 it reported the retire two cycles before the testbench's event and release checks did:
+The new check was seen to fail on a planted copy of the scheduler whose finished test loses its end count and bank clauses (`retire_unended` in the planted-fault script). On the link reset runs of seeds 2 and 3 it reported the retire two cycles before the testbench's event and release checks did:
 
 ```
 ERROR 1 at cycle 7489: tag 2 retiring with a segment end still to be counted
