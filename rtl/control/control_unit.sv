@@ -189,6 +189,19 @@ module control_unit (
         link_touch     <= !engine_reset && link_reset_seen && !link_reset_was;
     end
 
+    // RESET COPIES
+    // The parser, builder and scheduler each take a registered copy of the
+    // reset, placed beside them, because one net to all three ran about 10 ns
+    // across the die. The copies release together, one cycle after the rest of
+    // the unit, while the engine abort request still holds every job back.
+    logic parser_reset;
+    logic builder_reset;
+    logic scheduler_reset;
+
+    reset_copy parser_reset_copy (.clock(engine_clock), .reset_in(engine_reset), .reset_out(parser_reset));
+    reset_copy builder_reset_copy (.clock(engine_clock), .reset_in(engine_reset), .reset_out(builder_reset));
+    reset_copy scheduler_reset_copy (.clock(engine_clock), .reset_in(engine_reset), .reset_out(scheduler_reset));
+
     // PARSER
     logic        clear;
 
@@ -233,7 +246,7 @@ module control_unit (
     logic [17:0] reader_length;
 
     control_parser parser (
-        .clock(engine_clock), .reset(engine_reset), .clear(clear), .enable(enable),
+        .clock(engine_clock), .reset(parser_reset), .clear(clear), .enable(enable),
         .job_valid(parse_valid), .job_ready(parse_ready), .job_tag(parse_tag),
         .job_base(parse_base), .job_length(parse_length),
         .result_valid(parsed_valid), .result_tag(parsed_tag), .result_code(parsed_code),
@@ -269,7 +282,7 @@ module control_unit (
     logic [2:0]  forget_tag;
 
     table_builder builder (
-        .clock(engine_clock), .reset(engine_reset), .clear(clear),
+        .clock(engine_clock), .reset(builder_reset), .clear(clear),
         .start_valid(build_valid), .start_ready(build_ready), .start_tag(build_tag),
         .start_base(build_base), .start_section(build_section), .start_planes(build_planes),
         .start_clusters(build_clusters), .start_lz77(build_lz77), .start_link(build_link),
@@ -290,7 +303,7 @@ module control_unit (
     logic [3:0]  scheduler_done_ready;
 
     control_scheduler scheduler (
-        .clock(engine_clock), .reset(engine_reset), .enable(enable), .discard(discard),
+        .clock(engine_clock), .reset(scheduler_reset), .enable(enable), .discard(discard),
         .abort_request(memory_request_seen), .abort_ack(scheduler_ack), .clear(clear),
         .complete_valid(image_valid), .complete_ready(image_ready),
         .complete_data(image_data),
@@ -321,7 +334,7 @@ module control_unit (
         .status_valid(status_valid), .status_ready(status_ready), .status_data(status_data),
         .release_valid(release_valid), .release_ready(release_ready), .release_base(release_base));
 
-    assign done_ready = engine_reset ? 4'd0 : scheduler_done_ready;
+    assign done_ready = scheduler_reset ? 4'd0 : scheduler_done_ready;
 
     // SEGMENT ERROR COUNTER
     logic error_end;

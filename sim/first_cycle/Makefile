@@ -32,7 +32,7 @@ reader_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv en
                 $(HERE)/reader_first_cycle.sv
 
 control_ARGS  := control_first_cycle
-control_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv) $(sort $(wildcard $(RTL_ROOT)/control/*.sv)) \
+control_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/dc_fifo.sv top/reset_copy.sv) $(sort $(wildcard $(RTL_ROOT)/control/*.sv)) \
                  $(HERE)/control_first_cycle.sv
 
 # The SDRAM model of the unit's own testbench is read in place.
