@@ -24,7 +24,17 @@ Bit 0 of every framing code is 1 and bit 3 is 0, so in idle and training the onl
 Frames
 ~~~~~~
 
-A frame is 32 words: a header word, 30 payload words and a tail word. It carries the tokens of exactly one segment. A segment's tokens go out in order, while frames of different segments interleave freely.
+A frame is a header word, ``P`` payload words and a tail word, where ``P = ceil(20 n / 56)`` and ``n`` is the header's token count. It carries the tokens of exactly one segment. A segment's tokens go out in order, while frames of different segments interleave freely. The transmitter may start the next frame in the word after a tail.
+
+===================== ============ ===================================
+Frame                 Tokens       Words
+===================== ============ ===================================
+data (kind 0)         84           32
+last (kind 1)         0 to 83      ``2 + ceil(20 n / 56)``, 2 to 32
+abort (kind 2)        0            2
+===================== ============ ===================================
+
+A last frame of 0 tokens is 2 words, one of 4 tokens is 4 words, and one of 83 tokens is 32 words. Every data frame holds exactly 84 tokens, and the last frame holds the remaining 0 to 83. A segment whose token count is a multiple of 84 therefore ends with a last frame of zero tokens. A segment has at most 16 x 16 x 64 = 16,384 tokens, which is 196 frames, so the 8-bit frame index never wraps. A replay slot holds 32 words, the longest frame, so replay slots, credits and sequence numbers still count frames.
 
 Header word (word 0):
 
@@ -33,7 +43,7 @@ Bits    Width  Field
 ======= ====== ==================================================================
 1:0     2      kind: 0 data, 1 last frame of the segment, 2 abort, 3 reserved
 9:2     8      sequence number
-16:10   7      token count, 0 to 84
+16:10   7      token count ``n``, 0 to 84
 24:17   8      frame index within the segment, from 0
 28:25   4      link image number
 44:29   16     segment index
@@ -41,7 +51,7 @@ Bits    Width  Field
 55:52   4      first block row
 ======= ====== ==================================================================
 
-Tail word (word 31):
+Tail word (word ``P + 1``):
 
 ======= ====== ==================================================================
 Bits    Width  Field
@@ -56,14 +66,22 @@ Bits    Width  Field
 55      1      zero
 ======= ====== ==================================================================
 
-Payload words 1 to 30 hold 1,680 bits. Token ``i`` of the frame (0 to 83) takes payload bits ``20i + 19`` to ``20i``, and payload bit ``p`` is bit ``p mod 56`` of word ``1 + p div 56``. Bits past the last token are zero. Each frame therefore names its segment in full, so the receiver places the tokens without the codestream. Every data frame holds exactly 84 tokens, and the last frame holds the remaining 0 to 83. A segment whose token count is a multiple of 84 therefore ends with a last frame of zero tokens. A segment has at most 16 x 16 x 64 = 16,384 tokens, which is 196 frames, so the 8-bit frame index never wraps.
+Token ``i`` of the frame takes payload bits ``20i + 19`` to ``20i``, and payload bit ``p`` is bit ``p mod 56`` of word ``1 + p div 56``. Bits past the last token in the last payload word are zero. Each frame names its segment in full, so the receiver places the tokens without the codestream.
 
 The result and error code come from the segment's end entry: result 0 OK, 1 group-end state mismatch, 2 decode error, 3 aborted, and the format's error code. An abort frame carries no tokens, result 3 and error code 0. It tells the receiver that the rest of the segment will not come.
+
+The receiver learns a frame's length from its header alone and checks it against the framing codes:
+
+- A frame whose header gives a token count above 84, a data frame of other than 84 tokens and an abort frame with tokens are malformed and dropped like one with a bad CRC.
+- A frame is dropped like one with a bad CRC when a header, sync or idle word arrives before its tail, or when the word after its tail is a body word.
+- Body words outside a frame are dropped. They follow a header that was lost or whose token count was damaged, and the next good frame is then ahead of the expected number and asks for a resend.
+
+A damaged token count can make the receiver end a frame early or late, but either way the frame fails its CRC or its framing check, and the receiver finds the next frame at its header code.
 
 CRC
 ~~~
 
-The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion. It covers all 32 words in order, each word from bit 0 to bit 55, with the CRC field (tail bits 31:0) taken as zero. The register shifts left, and each data bit is XORed into bit 31 before the feedback. The CRC is formed by the sender as the frame goes out, so a replayed frame carries the same CRC as its first copy. Over the 1,792 bits the polynomial detects every error of up to four bits and every burst of up to 32 bits.
+The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion. It covers every word of the frame in order (the header, the ``P`` payload words and the tail), each word from bit 0 to bit 55, with the CRC field (tail bits 31:0) taken as zero. The register shifts left, and each data bit is XORed into bit 31 before the feedback. The CRC is formed by the sender as the frame goes out, so a replayed frame carries the same CRC as its first copy. Over at most 1,792 bits the polynomial detects every error of up to four bits and every burst of up to 32 bits.
 
 Training and sync word
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -232,36 +250,42 @@ Model              Contents                                                     
                    two resets, each a link-domain reset or a configuration            epoch modulo 4, 2 words and
                                                                                       2 messages in flight
 ``link_pipeline``  one rule firing per link cycle: framer fill and publish with the   2 slots, 2 receiver frames, 3 frames
-                   registered free-slot test, sender with back-to-back frames,        of 4 words, numbers modulo 6 from 4,
-                   messages checked a cycle before they are applied, sequence         1 training word
-                   update, timeouts, word-by-word receiver with damaged words
+                   registered free-slot test, sender with back-to-back frames and     (two data frames of 4 words and a
+                   the frame length read from the slot, messages checked a cycle      last frame of 2), numbers modulo 6
+                   before they are applied, sequence update, timeouts, word-by-word   from 4, 1 training word, 1 damaged
+                   receiver that counts to the header's length, a damaged word        word
 ================== ================================================================== =====================================
 
 The numbers start just below the wrap, so both models cross it. Each keeps the number space larger than the replay window plus the receiver buffer, as 256 is larger than 32 in the design. What the models leave out:
 
 - Time. Timeouts fire at any moment, which covers early ones, and faults are applied as a word or message arrives.
-- In the message model a frame is one message. The framer, gearbox and ring reads are not modelled.
-- The pipeline model has no resets and no epochs, which the message model covers. Its framer fills a frame in one cycle after a ring wait of any length, and its frames are four words long. The slot stall variant needs six-word frames to fail, because the registered free-slot test starts the framer a cycle later than the acknowledgement; with six-word frames the main run also passes, but it takes more than five minutes (815,351 states), so ``make model`` runs four-word frames.
+- In the message model a frame is one message, so the frame length does not enter it. A damaged token count or framing code costs the receiver the frame it hits and at most the one before, which the message model covers by damaging or losing any frame. The framer, gearbox and ring reads are not modelled.
+- The pipeline model has no resets and no epochs, which the message model covers. Its framer fills a frame in one cycle after a ring wait of any length. Its data frames are four words long and its last frame two, the shortest frame (0 tokens). A damaged header carries the other length, and only one word is damaged in a run. With any number of damaged words the main run took 328 s (674,966 states), over the five-minute limit.
+- The slot stall variants need longer frames to fail, because the registered free-slot test starts the framer a cycle later than the acknowledgement and the header fields are written a cycle after the payload. A payload fill of the slot being sent shows with five-word data frames and a three-word last frame. A two-word last frame put into the slot, which changes the length that the sender reads, shows with seven-word data frames.
 - The framer's registered ring choice is not modelled; ring data arrives at any time.
 
-Each variant below changes one rule and must give the error shown. The first four are the rules that the specification settles, the next two the stalls, and the last two show that the deadlock and progress checks do fail.
+Each variant below changes one rule and must give the error shown. The first four are the rules that the specification settles and the next three the stalls. ``fixed-length-receiver`` shows the receiver's frame length rule, ``damaged-length-reached`` that a damaged token count reaches the receiver's misframing paths, and the last two that the deadlock and progress checks do fail.
 
-======================== ================================================ ==========================================
-Variant                  Change                                           Error
-======================== ================================================ ==========================================
-``sync-takes-next``      receiver takes every sync word, number top_seq   frame freed before the receiver accepted it
-``sync-takes-oldest``    receiver takes every sync word, number ack_seq   frame accepted twice
-``no-epoch-echo``        transmitter uses messages of another epoch       acknowledgement outside the window
-``toggling-epoch``       epoch of one bit                                 acknowledgement outside the window
-``no-slot-stall``        framer may fill the slot being sent (6-word      framer fills the slot being sent
-                         frames)
-``no-update-stall``      frame may start while send_seq is written        window invariant
-``no-timeouts``          no acknowledgement or credit timeout             deadlock
-``no-running-timeouts``  no acknowledgement timeout, no retrain while     liveness
-                         running
-======================== ================================================ ==========================================
+============================ ================================================ ==========================================
+Variant                      Change                                           Error
+============================ ================================================ ==========================================
+``sync-takes-next``          receiver takes every sync word, number top_seq   frame freed before the receiver accepted it
+``sync-takes-oldest``        receiver takes every sync word, number ack_seq   frame accepted twice
+``no-epoch-echo``            transmitter uses messages of another epoch       acknowledgement outside the window
+``toggling-epoch``           epoch of one bit                                 acknowledgement outside the window
+``no-slot-stall``            framer may fill the slot being sent (5-word      framer fills the slot being sent
+                             data frames, 3-word last frame)
+``no-slot-stall-length``     the same with 7-word data frames and a 2-word    frame length disagrees with its header
+                             last frame
+``no-update-stall``          frame may start while send_seq is written        window invariant
+``fixed-length-receiver``    receiver takes every frame as a data frame       frame length disagrees with its header
+``damaged-length-reached``   misframing after a damaged header is an error    misframing reached
+``no-timeouts``              no acknowledgement or credit timeout             deadlock
+``no-running-timeouts``      no acknowledgement timeout, no retrain while     liveness
+                             running
+============================ ================================================ ==========================================
 
-Each counterexample is also a case in ``tests/cases/link`` that the Python model runs with the specified rules and with the flawed one.
+Each counterexample is also a case in ``tests/cases/link`` that the Python model runs with the specified rules and with the flawed one. The message-level form of both slot stall variants is ``slot_reused_while_sending``. The frame length rule has no message-level form, and the Python model's word receiver tests take it instead: short frames back to back, and frames that are a word too long, cut short by a header or headed by a damaged token count.
 
 Unit testbench
 ~~~~~~~~~~~~~~

@@ -38,7 +38,7 @@ Host bridge. The model drives ``rxf_n``, ``txe_n`` and the data pins 4 ns after 
 
 SDRAM. The model checks every command against the bank state and the part's assumed figures, in clock cycles as the SDRAM part gives them: ``tRCD`` 2, ``tRP`` 2, ``tRAS`` 5 (and 100 us at most), ``tRC`` 7, ``tWR`` 2, ``tRFC`` 7, ``tMRD`` 2, a refresh at least every 15.625 us, a WRITE at least ``CL + 2`` cycles after a READ, and the start-up sequence (200 us of NOP with ``cke`` high, PRECHARGE ALL, two or more REFRESH, LOAD MODE with burst length 1 and CAS latency 2 or 3). A READ of a word that was never written since the last initialization fails. When the controller drops ``cke`` (its pads do so in reset) the part stays initialized, as in power-down, but its contents count as lost, and the next PRECHARGE ALL must start a new initialization (without the start-up wait). An open bank stays open through it, and ``tRAS`` keeps running. Read data is valid from ``tAC`` (5.4 ns) after the edge ``CL - 1`` edges after the READ until ``tOH`` (2.5 ns) after the next edge, with 2.6 ns of pad and board delay on the clock and 0.45 ns on the data. Between those windows the pins carry ``0xDEADBEEF``, so a capture in the wrong cycle gives wrong tokens.
 
-Link receiver. Each of the 14 data pairs and the framing pair passes a board skew that the test sets (random within 400 ps either side by default), then a delay line. During training the model measures where each lane switches against the forwarded clock and sets its delay line so that all lanes switch with the clock. It then samples every bit half a bit after the clock edge, finds the word boundary from the framing pair, and takes each lane's bit slip (up to one bit) from the training pattern. After that it checks framing codes, the sync word's marker and CRC-8, each frame's CRC-32 and sequence number, drops copies of stored frames without a resend request, holds up to 16 frames, and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. It forgets its epoch when the forwarded clock stops for more than 1 us. A test can flip one bit in the next frames, drop credit messages, stop them for a time, or slow the rate at which the reconstruction chip frees its frames (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame, so back-pressure comes at random beats). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or the adoption of a new epoch.
+Link receiver. Each of the 14 data pairs and the framing pair passes a board skew that the test sets (random within 400 ps either side by default), then a delay line. During training the model measures where each lane switches against the forwarded clock and sets its delay line so that all lanes switch with the clock. It then samples every bit half a bit after the clock edge, finds the word boundary from the framing pair, and takes each lane's bit slip (up to one bit) from the training pattern. After that it checks framing codes, the sync word's marker and CRC-8, each frame's length against its header's token count, its CRC-32 and sequence number, drops copies of stored frames without a resend request, holds up to 16 frames, and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. It forgets its epoch when the forwarded clock stops for more than 1 us. A test can flip one bit in the next frames, drop credit messages, stop them for a time, or slow the rate at which the reconstruction chip frees its frames (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame, so back-pressure comes at random beats). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or the adoption of a new epoch.
 
 Flash. The model takes commands 0x03, 0x02, 0xD8, 0x06 and 0x05 in mode 0 on the clock that leaves through USRMCLK. A page program takes 20 us and a block erase 100 us, far below a real part's times, to keep runs short. Any program or erase that reaches the flash at an address below 0x400000 counts as a golden-region write and fails the run. So do commands while busy and program or erase without write enable.
 
@@ -99,10 +99,13 @@ Target          Command lines
 ``selftest``    builds and runs ``sdram_selftest``, ``link_selftest``, ``flash_selftest`` and ``bridge_selftest``
 ``sim-short``   ``selftest``, then ``verilator --binary --timing -j 4 --timescale 1ps/1ps`` of ``tb_top`` and
                 ``sim/top/run_tests.sh build/sim/top/tb_top build/sim/top/logs sim/top/known_failures.txt``
-                with ``smoke cases flash host_protocol link_errors slots_busy resets ring_full``
-``sim-full``    the rate runs on ``build/cases`` (``make cases`` first): ``rate_even``, ``rate_skewed`` and
-                ``rate_lz77`` at 340 million tokens a second out, ``rate_dense`` three times over and
-                ``rate_alternating`` at 90 MB/s in
+                with ``smoke cases flash host_protocol link_errors slots_busy resets ring_full``, then
+                ``first-cycle``
+``first-cycle`` ``make -C sim/first_cycle run``: seven Verilator builds and the runs of the first-cycle tests
+                below, with ``sim/first_cycle/known_failures.txt``
+``sim-full``    the rate runs on ``build/cases`` (``make cases`` first): ``rate_even``, ``rate_skewed``,
+                ``rate_lz77``, ``rate_sparse``, ``rate_mixed`` and ``rate_small`` at 340 million tokens a
+                second out, ``rate_dense`` three times over and ``rate_alternating`` at 90 MB/s in
 ``sim-icarus``  ``yosys read_slang ...; proc; opt_clean; write_verilog``, then ``iverilog -g2012`` of
                 ``sim/top/tb_icarus.sv`` and ``vvp``
 ``coverage``    ``tb_top`` built with ``--coverage-line``, the ``sim-short`` tests, ``verilator_coverage
@@ -110,6 +113,33 @@ Target          Command lines
 ``sim-netlist`` ``build/synth/diskos.json`` written as Verilog, built with Yosys's installed
                 ``ecp5/cells_sim.v`` (read in place) and our primitive models, test ``smoke``
 =============== ==============================================================================================
+
+Rate cases added after the RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three rate cases were added to the generated set after the RTL was written, for review rows 21 and 22. The manifest marks their entries ``added_after_rtl`` and lists them after the original set, whose entries did not change. ``make cases`` writes them with the others.
+
+- ``rate_sparse`` holds 20 images of all-zero planes, alternately 1376x1008 and 1248x880 in 3 planes. A full group plane is 256 tokens, the right edge groups 192, the bottom ones 224 and the corner group (12 by 14 blocks) 168.
+- ``rate_mixed`` holds 5 images of 768x512 in 3 planes, where a quarter of the group planes are dense at about 2 bits a token (as ``rate_even``) and the rest all-zero.
+- ``rate_small`` holds 64 images of 768x512 (24 groups) in 3 planes of sparse blocks, about 20,000 tokens and 25 to 36 clusters each.
+
+The figures below are derived from the generated cases by ``python3 -m model case-load build/cases rate_sparse rate_mixed rate_small`` at f786a56. They are not run results. Link words count every frame of every segment under the frame rule of the link section, and the link limit is 150 MHz times the tokens a word. The last two columns give the same with every frame sent as 32 words, as before the frame rule.
+
+=============== ======= ========== ================= ======== ========== ========== ========== ============ ============
+Case            Images  Tokens     Tokens an image   Bits a   Link words Tokens a   Link limit Tokens a     Limit, 32
+                                                     token                word       (M/s)      word, 32     (M/s)
+=============== ======= ========== ================= ======== ========== ========== ========== ============ ============
+``rate_sparse`` 20      1,164,960  51,480 or 65,016  0.572    454,230    2.565      384.7      2.029        304.4
+``rate_mixed``  5       1,663,438  280,318 to        1.903    636,992    2.611      391.7      2.478        371.7
+                                   367,619
+``rate_small``  64      1,268,843  19,509 to 20,172  0.942    492,156    2.578      386.7      2.150        322.6
+=============== ======= ========== ================= ======== ========== ========== ========== ============ ============
+
+A 256-token plane is three data frames and a last frame of 4 tokens, 3 x 32 + 4 = 100 words (2.56 tokens a word), against 128 words before. A 168-token plane is 2 x 32 + 2 = 66 words (2.55 tokens a word), against 96. The 340 million tokens a second need 2.27 tokens a word. The words leave out the framer's own time, which is one select, one read an entry, two cycles for the end entry and one publish a frame, so a 256-token plane takes the framer roughly 104 cycles for its 100 words.
+
+``rate_small`` is limited by the table builder, not the link. At 340 million tokens a second an image of 20,000 tokens lasts 59 us, while the builder takes up to about 71 us for 36 clusters (control part, table builder). This run is expected to miss 340 million tokens a second until the builder is faster.
+
+The full runs were not made. From the rate runs at d1c8a56, which took 52 to 73 s of wall time per million tokens, ``rate_sparse`` should take about 60 to 85 s, ``rate_mixed`` 90 to 120 s and ``rate_small`` 65 to 95 s, besides the build.
 
 With ``+plant`` the testbench changes the first expected token of the first image, and the run must then fail (``smoke +plant`` reports ``basic/0 segment 0: token 0 is 00000, expected 00001``).
 
@@ -119,6 +149,129 @@ Four-state run
 ~~~~~~~~~~~~~~
 
 Icarus 13 does not parse every SystemVerilog construct of the RTL, so ``sim-icarus`` first has Yosys write the elaborated design as Verilog after ``proc``, before any optimization that could remove an unknown. Its ``if`` statements become multiplexers, which passes an unknown select on at least as often as the original code, so the check is not weakened. ``tb_icarus`` starts the card from its board reset, reads ``IDENT`` and ``PORT_STATUS`` through the bridge model, and from 20 us after reset to 370 us checks every control output at every change and every 97 ns: the bridge strobes, the SDRAM clock, commands, bank, address and masks, every link pair, the flash pins and clock, PROGRAMN and the LEDs. The run covers the SDRAM initialization and link training. ``+plant`` forces ``bridge_rd_n`` to X for 1 us, and the run then fails.
+
+First cycle after reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top level the first access after an engine reset reaches the design about 5,700 cycles after the release, and after an SDRAM reset about 20,000 cycles after it, so a transfer in the first cycle after a reset can't be reached from the pins. We test every crossing port at unit level instead (``sim/first_cycle``). Where the owning unit adds logic at the port, the test drives that unit. Where it only brings out a primitive's port, the test drives the primitive with the instance's exact parameters.
+
+Each test holds one domain's reset, the other's, or both, at a random point of random traffic, and releases them the way the top level's synchronizers do (asserted at once, released on a clock edge). In the first cycle after each release it offers a transfer on the side being released, and the other side keeps offering through the release. The checks are the same in every test:
+
+- nothing moves while the logic behind the port is in reset, and nothing moves in the first cycle after, unless the specification allows it;
+- a transfer offered in the first cycle is either taken and delivered intact exactly once, or held off with ready low until the port is usable again;
+- the port is usable again within the specification's bound, and words that a reset may drop are the only ones missing.
+
+Each crossing runs at its own clocks (bridge 100 MHz, SDRAM 100 MHz, engine 90 MHz, link 150 MHz) with two phase offsets, and at a ratio near 3:1 either way. The dual-clock FIFO also runs at 100 and 99.87 MHz, so that the phase drifts through every value. The credit line is oversampled three times a bit, so it runs at the link clock only, with the far chip's clock 200 ppm either side of it. The SDRAM unit runs its SDRAM clock at 100 MHz only, because the SDRAM model's pin timing is built around it.
+
+==================================== ============== ================================================ ================================== =======
+Port                                 Domains        First cycle after a reset                        Runs                               Result
+==================================== ============== ================================================ ================================== =======
+image data (``image_write_*``)       bridge, SDRAM  FIFO refuses until its flush ends; a word taken  ``image*`` (``dc_fifo`` 34 x 512), pass
+                                                    up to four write cycles after an SDRAM reset     ``sdram*`` (``sdram_unit``)
+                                                    asserts is dropped; the ring takes no host data
+                                                    before the memory abort is acknowledged
+image start after SDRAM loss         SDRAM, bridge  the port refuses image starts while              ``host_prompt_start``              fails
+                                                    ``PORT_STATUS`` bit 0 is low                     (``host_unit``)
+SDRAM events (``sdram_event_*``)     SDRAM, bridge  FIFO refuses until its flush ends; the status    ``sdram_events*`` (36 x 512),      pass
+                                                    log takes each event once, and an aborted entry  ``sdram*``, ``host*``
+                                                    stays aborted                                    (``host_unit``)
+control events (``status_*``)        engine, bridge FIFO refuses until its flush ends; control       ``control_events*`` (36 x 512),    pass
+                                                    offers no event in reset or the first cycle      ``control*`` (``control_unit``),
+                                                    after; the status log takes each event once      ``host*``
+complete images (``complete_*``)     SDRAM, engine  FIFO refuses until its flush ends; the SDRAM     ``complete*`` (64 x 16),           pass
+                                                    side sends no image during either abort; control ``control*``, ``sdram*``
+                                                    drops images that arrive while its abort request
+                                                    is high
+control reader words                 SDRAM, engine  FIFO refuses until its flush ends; no word later ``fetch*`` (36 x 512),             pass
+                                                    than three cycles after the engine abort is seen ``control*``, ``sdram*``
+slot fetch words (``slot_write_*``)  SDRAM, engine  FIFO refuses until its flush ends; a ``start``   ``fetch*``, ``reader*``            pass
+                                                    while the FIFO flushes, or a flush under an open (``slot_reader``)
+                                                    segment, shows ``flushed`` and no bits
+read requests (``request_*``)        engine, SDRAM  FIFO refuses until its flush ends; control sends ``request*`` (64 x 16),            pass
+                                                    no request before the engine abort handshake is  ``control*``, ``sdram*``
+                                                    over
+image release (``release_*``)        engine, SDRAM  ``source_ready`` low in source reset; a          ``release*`` (``handshake`` 25)    pass
+                                                    destination reset may lose the word in flight
+engine abort request and acknowledge engine, SDRAM  request high from the first moment of an engine  ``control*``, ``sdram*``,          pass
+                                                    reset until the acknowledge is seen; acknowledge ``abort_request``
+                                                    only while the request is seen
+memory abort request and acknowledge SDRAM, engine  request high in SDRAM reset until acknowledged;  ``control*``, ``sdram*``           pass
+                                                    acknowledge low in engine reset and only after
+                                                    the drain
+output rings                         engine, link   ``ring_room``, ``frame_ready`` and               ``rings*`` (``output_rings``)      pass
+                                                    ``ring_level`` low and ``flushing`` high in
+                                                    reset and the first cycle after; reads while
+                                                    flushing ignored; a start mark that arrives
+                                                    during the flush kept
+ring status snapshot                 SDRAM, bridge  snapshot cleared in bridge reset; none taken in  ``ring_snapshot*``                 pass
+                                                    SDRAM reset, where the last one stays            (``counter_snapshot``, 1 counter)
+control counters snapshot            engine, bridge as above                                         ``control_snapshot*``              pass
+link counters snapshot               link, bridge   as above                                         ``link_snapshot*`` (3 counters)    pass
+memory ready, link enable, lights    SDRAM, engine, level only, two or three destination edges late, ``memory_ready``, ``link_enable``, pass
+                                     link, bridge   no reset in the synchronizer                     ``heartbeat_engine``,
+                                                                                                     ``abort_request`` (``sync_bit``)
+credit input                         pad, link      nothing decoded in reset or the first cycle      ``credit*``                        pass
+                                                    after; a message starts only after twelve idle
+                                                    samples
+acknowledged segments (``acked_*``)  link, engine   FIFO refuses in link reset and the first cycle   ``acked*`` (``dc_fifo`` 4 x 16),   pass
+                                                    after, and from the fifth link cycle of an       ``control*``
+                                                    engine reset until its flush ends; beats that
+                                                    match no image are dropped
+link reset level into control        link, engine   every image listed when the synchronized level   ``control*``                       pass
+                                                    rises retires with bit 14
+==================================== ============== ================================================ ================================== =======
+
+At 37fd0cf, 67 of the 68 runs pass and ``host_prompt_start`` fails as listed in ``sim/first_cycle/known_failures.txt`` (``make -C sim first-cycle``, 130 s from an empty build folder on the shared machine, in the first-cycle run record). The runs print their own counts. For example ``rings`` cut 439 segments and delivered 907 whole, with 37 starts offered in the first engine cycle after a release, ``sdram`` stored, read back and released 228 images across 30 resets, with 7 complete images waiting at the port when an engine reset came, and ``control`` retired the 15 images that were open at its 15 link resets with bit 14.
+
+Planted faults
+^^^^^^^^^^^^^^
+
+``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each and passes only when every listed run of the fault fails. It runs outside CI, because each fault needs its own build.
+
+========================================================= ===================================================================
+Fault                                                     First failure
+========================================================= ===================================================================
+FIFO ``write_ready`` ignores the flush                    ``write_ready high in write reset``
+FIFO ``read_valid`` ignores the flush                     ``read_valid high while read_flushing``
+handshake ``source_ready`` ignores the source reset       ``source_ready high in source reset``, snapshot taken in reset
+snapshot kept through a destination reset                 ``snapshot not clear in destination reset``
+``ring_room`` high in engine reset                        ``ring_room 111111 in engine reset``
+ring reads taken while flushing                           tokens entry outside a segment
+``frame_ready`` not masked while flushing                 ``frame_ready 011111 while flushing``
+start mark dropped during a flush                         tokens entry outside a segment
+slot reader misses a flush under an open segment          wrong bits after the flush
+slot reader keeps its segment through reset               ``idle`` low in engine reset
+control's abort request set on the clock, not at once     ``engine_abort_request low in engine reset``
+control drops its abort request before the acknowledge    ``engine_abort_request fell before the acknowledge was seen``
+``done_ready`` not forced low in reset                    ``done_ready 0010 in engine reset``
+readers not cancelled by the engine abort                 fetch word three cycles after the engine abort was seen
+complete images sent during the engine abort               a stored image never released
+no memory abort request from an SDRAM reset               ``memory_request 0`` in SDRAM reset
+credit receiver counts the line idle at release           a message after the release never decoded
+credit message taken with a bad CRC-8                     ``message with a bad CRC-8 decoded``
+one-stage level synchronizer                              output differs from the input two edges earlier
+host's SDRAM event FIFO not reset by the SDRAM reset      ``sdram_event_ready high in SDRAM reset``
+host's control event FIFO not reset by the engine reset   ``control_event_ready high in engine reset``
+acknowledged-segment FIFO not reset by the link reset     ``acked_ready high in link reset``
+FIFO ``write_ready`` ignores the flush, at 4 x 16          ``write_ready high in write reset``
+control's link-reset mark dropped                         ``image listed at a link reset retired without bit 14``
+========================================================= ===================================================================
+
+Two first choices of fault were replaced, because they change nothing the ports can show. The SDRAM unit's own ``!cancel`` on the fetch words repeats the controller's, and control's wait for the acknowledge to fall covers a window in which it has no request to send. Four others passed at first and led to stronger stimulus: reads issued while the rings flush, full rings when a flush comes, credit messages with a bad CRC-8, and a complete image waiting at the SDRAM unit's port when an engine reset comes.
+
+Findings and limits
+^^^^^^^^^^^^^^^^^^^
+
+- The dual-clock FIFO takes words for up to four write cycles after a read-side reset asserts, and delivers words for up to three read cycles after a write-side reset asserts, before the flush level reaches that side. The flush then drops what was taken. So the rule that no port accepts a transfer while the logic behind it is in reset holds from the fifth write cycle on. The host port and the ring make the dropped words harmless (the image being received is aborted and the port re-bases its start count), but the SDRAM test had to queue the next image after that window to expect it whole. The handshake has the same window of three source cycles after a destination reset.
+- The control unit and the ring reset their registers on the first clock edge of a reset, so a ``request``, ``release``, ``status``, ``event`` or ``complete`` beat that was offered just before can still be high at that edge. The receivers refuse at once (the FIFO write sides and ``source_ready`` of the handshake fall as the reset asserts), so nothing moves, but the port alone does not meet the rule at that edge. The tests check these outputs from the second edge.
+- The output rings write a ring's waiting end ahead of its waiting start. A start kept through a flush and its own end, both waiting when the flush ends, would therefore be written end first. The loop's six-cycle turns and ``ring_room`` keep the end a whole turn behind, so this can't happen in the design, and the test's loop model keeps the same spacing.
+- A ``start`` in the first engine cycle after either reset finds the fetch FIFO flushing and ends as ``flushed``. This is what the specification says, and control never assigns a segment so early, because it waits for the engine abort handshake.
+- A credit message that starts within about twelve link cycles of a release is not decoded, because the receiver first needs twelve idle samples. The next message is.
+- The test of the SDRAM unit's complete port uses a copy of control's FIFO and a stand-in for control's discard, not the control unit itself. The control test uses a stand-in for the SDRAM side. Neither unit has run against the other at unit level.
+- After the SDRAM side is lost, the host unit sweeps its 256 log entries to mark the open ones aborted, and refuses image starts until the sweep ends, about 1,024 bridge cycles (10 us) after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 show the SDRAM side ready as soon as it returns, which can be well before that, so a host that starts an image on seeing bit 0 set has it refused. ``host_prompt_start`` shows this and stays listed as a known failure. The other host runs wait 12 us after the return.
+- The host test drives the bridge pins and reads the status log through register reads, so it sees an event only once the log has taken it. It does not check the counters, which clear with a bridge reset.
+- The images of the control test fail their header check and have no segments, so the acknowledged beats there match no image. Counting beats toward an image's retirement, and ``link_core``'s own side of the stream, are left to the control and link testbenches. The 4-bit acknowledged-segment FIFO carries the sequence alone, so its test checks order modulo 16.
+- Reset sequencing itself (``reset_sync`` and the reset copies) is not a transfer port and is not tested here.
 
 Status
 ~~~~~~
@@ -131,7 +284,7 @@ Model self-tests
 Each model was checked on its own before the RTL existed.
 
 - ``sdram_selftest`` drives a legal start-up, writes and a read captured at ``CL + 2`` edges, and then one fault at a time (``tRCD`` with an unwritten read, ``tRAS``, READ to a closed bank, ACTIVE to an open bank with ``tRC`` and ``tRP``, a missed refresh), expecting exactly the number of errors each should give.
-- ``link_selftest`` runs a reference transmitter written from the link specification (training, sync, frames, replay, the grouped credit line, acknowledgement and credit time-outs) into the receiver with skews of up to 1.2 ns, frame corruption, dropped credit messages, slow draining and a credit stop that forces a retrain. Every segment must arrive exactly. With ``+plant`` one expected token is changed and the comparison fails.
+- ``link_selftest`` runs a reference transmitter written from the link specification (training, sync, frames of the header's length, replay, the grouped credit line, acknowledgement and credit time-outs) into the receiver with skews of up to 1.2 ns, last frames of 0 to 83 tokens back to back, frame corruption, dropped credit messages, slow draining and a credit stop that forces a retrain. Every segment must arrive exactly. With ``+plant`` one expected token is changed and the comparison fails. With ``+plant_long`` or ``+plant_short`` one last frame is sent a word longer or shorter than its header gives, with a good CRC, and the receiver reports it as misframed.
 - ``flash_selftest`` reads the golden region, erases, programs and reads back the upgrade slot, and expects a golden-region erase to be reported.
 - ``bridge_selftest`` runs the host model against a pin-level card port with random stalls on both flags and checks words in order and register replies.
 

@@ -53,7 +53,7 @@ module control_scheduler (
     output logic [5:0]  build_clusters,
     output logic        build_lz77,
     output logic [3:0]  build_link,
-    output logic        build_bank,
+    output logic [3:0]  build_bank,         // bank of each engine
     output logic [3:0]  build_mask,
     input  logic        built_valid,
     input  logic [3:0]  built_code,
@@ -83,6 +83,11 @@ module control_scheduler (
     output logic [3:0]      done_ready,
     input  logic [3:0][2:0] done_slot,
     input  logic [3:0][3:0] done_code,
+
+    // LINK ACKNOWLEDGEMENTS
+    input  logic        acked_valid,
+    input  logic [3:0]  acked_image,
+    input  logic        link_touch,         // link-domain reset seen rising
 
     // STATUS AND RELEASE
     output logic        status_valid,
@@ -123,10 +128,17 @@ module control_scheduler (
     logic [15:0] image_handed   [8];        // segments assigned
     logic [15:0] image_ended    [8];        // segment ends taken
     logic [6:0]  image_staged   [8];        // entries in staging not yet assigned
+    logic [15:0] image_acked    [8];        // acknowledged segment beats
+    logic [7:0]  image_touched;             // in the list at a link-domain reset
     logic [7:0]  has_staged;
 
     logic [2:0]  next_tag;                  // oldest tag when in use
-    logic [3:0]  link_counter;
+
+    // The link image number is not cleared by the engine-domain reset, so a
+    // beat of a frame sent before that reset cannot match an image taken after.
+    /* verilator lint_off PROCASSINIT */
+    logic [3:0]  link_counter = 4'd0;
+    /* verilator lint_on PROCASSINIT */
 
     // BANKS AND SLOTS
     bank_t       bank_state  [4][2];
@@ -155,7 +167,8 @@ module control_scheduler (
                         held[t] = 1'b1;
             finished[t] = image_state[t] == IMAGE_RETIRE
                 || (image_state[t] == IMAGE_READY && !waiting[t]
-                    && image_ended[t] == image_segments[t] && !held[t]);
+                    && image_ended[t] == image_segments[t] && !held[t]
+                    && (image_acked[t] >= image_segments[t] || image_touched[t]));
         end
     end
 
@@ -288,40 +301,53 @@ module control_scheduler (
     // BUILD SEARCH
     logic [2:0] build_scan;
     logic [2:0] build_candidate;
-    logic [3:0] load_mask [2];
-    logic       load_bank;
+    logic [3:0] load_mask;
+    logic [3:0] load_bank;
+    logic       load_now;
     logic       build_job_check;
+    logic       load_blocked;               // an older load waits in this pass
+    logic       issue_last;                 // the assignment under way hands out its image's last segment
+    logic [2:0] last_since;                 // cycles left until the waiting flag shows it moved
+    logic [2:0] last_tag;
 
     // The scan looks at one tag a cycle and decides a cycle later. Banks only
     // leave the free state through a job start, which the decision itself
     // makes, so a registered view can only miss a bank that freed meanwhile.
     // The image state is read again at the decision, because a check job that
     // ends in between retires its image.
+    //
+    // One load writes every engine that lacks the image and has a free bank,
+    // each into its own free bank. A load waits until every engine that lacks
+    // the image has a free bank, so that one decode of the section serves all
+    // four, unless an engine with a free bank has run out of work.
     logic [2:0] scan_tag;
     logic       scan_check;
     logic       scan_load;
-    logic       scan_bank;
+    logic       scan_now;
+    logic [3:0] scan_bank;
     logic [3:0] scan_mask;
+    logic [3:0] starving;
 
     always_comb begin
-        logic       holds [4];
-        logic [2:0] count [2];
+        logic       holds;
+        logic [3:0] needs;
 
         build_candidate = next_tag + build_scan;
         for (int e = 0; e < 4; e++) begin
-            holds[e] = 1'b0;
-            for (int b = 0; b < 2; b++)
+            holds    = 1'b0;
+            starving[e] = 1'b1;
+            for (int b = 0; b < 2; b++) begin
                 if (bank_state[e][b] != BANK_FREE && bank_tag[e][b] == build_candidate)
-                    holds[e] = 1'b1;
-        end
-        for (int b = 0; b < 2; b++) begin
-            count[b] = '0;
-            for (int e = 0; e < 4; e++) begin
-                load_mask[b][e] = !holds[e] && bank_state[e][b] == BANK_FREE;
-                count[b] = count[b] + 3'(load_mask[b][e]);
+                    holds = 1'b1;
+                if (bank_state[e][b] == BANK_LOADING
+                    || (bank_state[e][b] == BANK_READY && waiting_flag[bank_tag[e][b]]))
+                    starving[e] = 1'b0;
             end
+            load_mask[e] = !holds && (bank_state[e][0] == BANK_FREE || bank_state[e][1] == BANK_FREE);
+            load_bank[e] = bank_state[e][0] != BANK_FREE;
+            needs[e]     = !holds;
         end
-        load_bank = count[1] > count[0];
+        load_now = load_mask == needs || (load_mask & starving) != 4'd0;
     end
 
     // REFILL SEARCH
@@ -360,6 +386,7 @@ module control_scheduler (
     logic [15:0] event_mask;
     logic [24:0] event_base;
     logic        event_live;
+    logic        event_touched;
 
     always_ff @(posedge clock) begin
         logic [2:0] event_tag;
@@ -368,6 +395,19 @@ module control_scheduler (
         event_mask <= image_mask[event_tag];
         event_base <= image_base[event_tag];
         event_live <= image_state[event_tag] != IMAGE_FREE;
+        event_touched <= image_touched[event_tag];
+    end
+
+    // ACKNOWLEDGEMENT MATCH
+    // A beat is matched against the list in the cycle after it arrives and
+    // counted a cycle later. Numbers are unique in the list, so at most one
+    // bit is set, and a beat that matches nothing is dropped.
+    logic [7:0] acked_match;
+
+    always_ff @(posedge clock) begin
+        for (int t = 0; t < 8; t++)
+            acked_match[t] <= !reset && acked_valid && image_state[t] != IMAGE_FREE
+                && image_link[t] == acked_image;
     end
 
     // INTAKE
@@ -407,8 +447,10 @@ module control_scheduler (
                 image_handed[t]   <= '0;
                 image_ended[t]    <= '0;
                 image_staged[t]   <= '0;
+                image_acked[t]    <= '0;
                 has_staged[t]     <= 1'b0;
             end
+            image_touched <= '0;
             for (int e = 0; e < 4; e++) begin
                 slot_held[e] <= '0;
                 for (int b = 0; b < 2; b++) begin
@@ -417,7 +459,6 @@ module control_scheduler (
                 end
             end
             next_tag      <= '0;
-            link_counter  <= '0;
             abort_state   <= ABORT_IDLE;
             aborting      <= 1'b0;
             assign_state  <= ASSIGN_PICK;
@@ -426,6 +467,8 @@ module control_scheduler (
             pick_engine   <= '0;
             done_engine   <= '0;
             build_scan    <= '0;
+            load_blocked  <= 1'b0;
+            last_since    <= '0;
             refill_scan   <= '0;
             retire_scan   <= '0;
             parse_valid   <= 1'b0;
@@ -439,6 +482,14 @@ module control_scheduler (
             forget_valid <= 1'b0;
             done_engine  <= done_engine + 2'd1;
 
+            // acknowledgements and link resets
+            for (int t = 0; t < 8; t++) begin
+                if (acked_match[t])
+                    image_acked[t] <= image_acked[t] + 16'd1;
+                if (link_touch && image_state[t] != IMAGE_FREE)
+                    image_touched[t] <= 1'b1;
+            end
+
             // intake
             if (intake) begin
                 image_state[next_tag]    <= IMAGE_PARSING;
@@ -450,6 +501,8 @@ module control_scheduler (
                 image_fetched[next_tag]  <= '0;
                 image_handed[next_tag]   <= '0;
                 image_ended[next_tag]    <= '0;
+                image_acked[next_tag]    <= '0;
+                image_touched[next_tag]  <= 1'b0;
                 parse_valid  <= 1'b1;
                 parse_tag    <= next_tag;
                 parse_base   <= held_image[24:0];
@@ -506,12 +559,13 @@ module control_scheduler (
             // The scan restarts from the oldest tag after every job, so the
             // oldest image that can use a free bank is loaded first.
             if (build_valid && build_ready) begin
-                build_valid <= 1'b0;
-                build_scan  <= '0;
+                build_valid  <= 1'b0;
+                build_scan   <= '0;
+                load_blocked <= 1'b0;
                 for (int e = 0; e < 4; e++)
                     if (build_mask[e]) begin
-                        bank_state[e][build_bank] <= BANK_LOADING;
-                        bank_tag[e][build_bank]   <= build_tag;
+                        bank_state[e][build_bank[e]] <= BANK_LOADING;
+                        bank_tag[e][build_bank[e]]   <= build_tag;
                     end
             end else if (!build_valid && build_ready && !built_valid && !aborting && enable) begin
                 build_tag      <= scan_tag;
@@ -527,18 +581,27 @@ module control_scheduler (
                     build_valid     <= 1'b1;
                     build_mask      <= '0;
                     build_job_check <= 1'b1;
-                end else if (scan_load && image_state[scan_tag] == IMAGE_READY && scan_mask != 4'd0) begin
+                end else if (scan_load && image_state[scan_tag] == IMAGE_READY && scan_mask != 4'd0
+                             && scan_now && !load_blocked
+                             && !(issue_last && issue_tag == scan_tag
+                                  && (assign_state == ASSIGN_COMPOSE || assign_state == ASSIGN_ISSUE))
+                             && !(last_since != 3'd0 && last_tag == scan_tag)) begin
                     build_valid     <= 1'b1;
                     build_job_check <= 1'b0;
                 end else begin
                     build_scan <= build_scan + 3'd1;
+                    if (build_scan == 3'd0)
+                        load_blocked <= 1'b0;
+                    else if (scan_load && scan_mask != 4'd0)
+                        load_blocked <= 1'b1;
                 end
             end
             scan_tag   <= build_candidate;
             scan_check <= image_state[build_candidate] == IMAGE_SECTION_CHECK;
             scan_load  <= image_state[build_candidate] == IMAGE_READY && waiting_flag[build_candidate];
+            scan_now   <= load_now;
             scan_bank  <= load_bank;
-            scan_mask  <= load_mask[load_bank];
+            scan_mask  <= load_mask;
 
             // build results
             if (built_valid) begin
@@ -550,8 +613,8 @@ module control_scheduler (
                     image_mask[build_tag]  <= 16'(1) << built_code;
                 end
                 for (int e = 0; e < 4; e++)
-                    if (build_mask[e] && bank_state[e][build_bank] == BANK_LOADING)
-                        bank_state[e][build_bank] <= (built_code == NONE) ? BANK_READY : BANK_FREE;
+                    if (build_mask[e] && bank_state[e][build_bank[e]] == BANK_LOADING)
+                        bank_state[e][build_bank[e]] <= (built_code == NONE) ? BANK_READY : BANK_FREE;
             end
 
             // refill search
@@ -607,6 +670,8 @@ module control_scheduler (
             endcase
 
             // assignment
+            if (last_since != 3'd0)
+                last_since <= last_since - 3'd1;
             case (assign_state)
                 ASSIGN_PICK: if (!aborting && enable) begin
                     if (pick_found) begin
@@ -628,7 +693,13 @@ module control_scheduler (
                     assign_state    <= ASSIGN_READ;
                 end
 
-                ASSIGN_READ: assign_state <= ASSIGN_HOLD;
+                // The scans see the waiting flag three cycles after the last
+                // segment moves. A load of its image decided in that window
+                // would write banks that are freed at once, so it is held off.
+                ASSIGN_READ: begin
+                    issue_last   <= issue_segment + 16'd1 == image_segments[issue_tag];
+                    assign_state <= ASSIGN_HOLD;
+                end
 
                 ASSIGN_HOLD: assign_state <= ASSIGN_COMPOSE;
 
@@ -649,6 +720,9 @@ module control_scheduler (
 
                 ASSIGN_ISSUE: if (issue_fire) begin
                     issue_valid  <= 1'b0;
+                    last_tag     <= issue_tag;
+                    if (issue_last)
+                        last_since <= 3'd4;
                     pick_engine  <= pick_engine + 2'd1;
                     assign_state <= ASSIGN_PICK;
                 end
@@ -699,7 +773,7 @@ module control_scheduler (
 
                 RETIRE_EVENT: if (!status_valid) begin
                     status_valid  <= 1'b1;
-                    status_data   <= {EVENT_DONE, event_host, event_mask};
+                    status_data   <= {EVENT_DONE, event_host, event_mask | (16'(event_touched) << ABORTED)};
                     release_valid <= 1'b1;
                     release_base  <= event_base;
                     retire_state  <= RETIRE_RELEASE;
@@ -757,6 +831,7 @@ module control_scheduler (
                     refill_valid <= 1'b0;
                     refill_state <= REFILL_SCAN;
                     build_scan   <= '0;
+                    load_blocked <= 1'b0;
                     next_tag     <= '0;
                     abort_state  <= ABORT_ACK;
                 end

@@ -169,7 +169,7 @@ module decoder_core (
 
     // CONTROL
     logic [3:0]          table_write;
-    logic                table_bank;
+    logic [3:0]          table_bank;
     logic [1:0]          table_select;
     logic [11:0]         table_address;
     logic [35:0]         table_data;
@@ -197,8 +197,15 @@ module decoder_core (
     logic [3:0][1:0]     done_result;
     logic [3:0][3:0]     done_code;
 
+    // ACKNOWLEDGED SEGMENTS
+    logic                acked_valid;
+    logic                acked_ready;
+    logic [3:0]          acked_image;
+
     control_unit control (
         .engine_clock, .engine_reset(control_reset), .sdram_clock, .sdram_reset(sdram_side_reset),
+        .link_clock, .link_reset,
+        .acked_valid, .acked_ready, .acked_image,
         .complete_valid, .complete_ready, .complete_data,
         .control_write_valid, .control_write_ready, .control_write_data, .control_write_free,
         .request_valid, .request_ready, .request_data,
@@ -209,7 +216,8 @@ module decoder_core (
         .assign_valid, .assign_ready, .assign_slot, .assign_bank, .assign_tag, .assign_segment,
         .assign_gx, .assign_gy, .assign_plane, .assign_first_row, .assign_rows, .assign_columns, .assign_size,
         .slot_busy,
-        .done_valid, .done_ready, .done_slot, .done_bank, .done_tag, .done_result, .done_code
+        .done_valid, .done_ready, .done_slot, .done_bank, .done_tag, .done_result, .done_code,
+        .control_counters
     );
 
     // ENGINES
@@ -223,7 +231,7 @@ module decoder_core (
     for (genvar e = 0; e < 4; e++) begin : engines
         engine engine (
             .clock(engine_clock), .reset(engine_unit_reset[e]),
-            .table_write(table_write[e]), .table_bank, .table_select, .table_address, .table_data,
+            .table_write(table_write[e]), .table_bank(table_bank[e]), .table_select, .table_address, .table_data,
             .assign_valid(assign_valid[e]), .assign_ready(assign_ready[e]),
             .assign_slot, .assign_bank, .assign_tag, .assign_segment, .assign_gx, .assign_gy,
             .assign_plane, .assign_first_row, .assign_rows, .assign_columns,
@@ -242,11 +250,6 @@ module decoder_core (
 
     // LINK
     logic                link_trained;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic                acked_valid;
-    logic [3:0]          acked_image;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic                acked_ready;
 
     link_core link (
         .link_clock, .link_reset, .link_enable,
@@ -256,13 +259,6 @@ module decoder_core (
         .acked_valid, .acked_image, .acked_ready,
         .link_state(), .link_trained, .link_epoch(), .link_counters
     );
-
-    // The control unit takes the acknowledged-segment stream once it has
-    // the ports; until then every beat is taken and dropped.
-    assign acked_ready = 1'b1;
-
-    // The control unit has no error counter port yet.
-    assign control_counters = '0;
 
     // STATUS LIGHTS
     wire sdram_error  = sdram_event_valid && sdram_event_ready &&
