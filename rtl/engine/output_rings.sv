@@ -61,18 +61,10 @@ module output_rings (
     );
 
     // CROSSING SIGNALS
-    pointer_t write_gray [RINGS];       // entries written
-    pointer_t end_gray   [RINGS];       // end entries written
-    pointer_t read_gray  [RINGS];       // entries read
-    pointer_t write_gray_seen [RINGS];
-    pointer_t end_gray_seen   [RINGS];
-    pointer_t read_gray_seen  [RINGS];
+    pointer_t read_gray [RINGS];        // entries read
+    pointer_t read_gray_seen [RINGS];
 
     for (genvar r = 0; r < RINGS; r++) begin : crossing
-        sync_bit #(.WIDTH(7)) write_sync (
-            .clock(link_clock), .data_in(write_gray[r]), .data_out(write_gray_seen[r]));
-        sync_bit #(.WIDTH(7)) end_sync (
-            .clock(link_clock), .data_in(end_gray[r]), .data_out(end_gray_seen[r]));
         sync_bit #(.WIDTH(7)) read_sync (
             .clock(clock), .data_in(read_gray[r]), .data_out(read_gray_seen[r]));
     end
@@ -214,7 +206,6 @@ module output_rings (
 
     // RING STATE
     pointer_t write_pointer [RINGS];
-    pointer_t end_count     [RINGS];
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -336,31 +327,75 @@ module output_rings (
         memory_write_data    <= entry;
     end
 
-    // The Gray copies follow the binary pointer one cycle later, on the edge
-    // that writes the entry, and the end count follows one cycle after that,
-    // so the link never sees an end before the entry itself.
-    logic       end_written;
-    logic [2:0] end_written_ring;
+    // FRAME CUTS
+    // The write side marks where each frame of a ring ends, so the link
+    // reads exactly one frame at a time and never waits for an entry's kind.
+    // A frame ends after an end entry, or after its 28th tokens entry when
+    // that entry is full. A short 28th entry is the segment's last, so its
+    // end joins the frame. The length of each finished frame goes into a
+    // small memory of its ring, indexed by the frame count, and the count
+    // crosses as a Gray code one cycle after the length is written.
+    logic [4:0] frame_entries  [RINGS];
+    logic [4:0] frame_tokens   [RINGS];
+    pointer_t   frames_written [RINGS];
+    pointer_t   frames_gray    [RINGS];     // frames finished
+    pointer_t   frames_gray_seen [RINGS];
+    logic       cut_write;
+    logic [2:0] cut_ring;
+    logic [4:0] cut_length;
+    logic [4:0] cut_index;
+
+    wire [2:0] write_ring    = memory_write_address[8:6];
+    wire [1:0] write_kind    = memory_write_data[71:70];
+    wire [4:0] entries_after = frame_entries[write_ring] + 5'd1;
+    wire [4:0] tokens_after  = frame_tokens[write_ring] + 5'(write_kind == KIND_TOKENS);
+    wire       frame_closes  = write_kind == KIND_END
+                            || (write_kind == KIND_TOKENS && tokens_after == 5'd28 && memory_write_data[69:68] == 2'd3);
 
     always_ff @(posedge clock) begin
-        end_written      <= memory_write && memory_write_data[71:70] == KIND_END;
-        end_written_ring <= memory_write_address[8:6];
+        cut_write  <= memory_write && frame_closes;
+        cut_ring   <= write_ring;
+        cut_length <= entries_after;
+        cut_index  <= frames_written[write_ring][4:0];
 
         for (int r = 0; r < RINGS; r++) begin
             if (write_clear) begin
-                write_pointer[r] <= '0;
-                write_gray[r]    <= '0;
-                end_count[r]     <= '0;
-                end_gray[r]      <= '0;
+                write_pointer[r]  <= '0;
+                frame_entries[r]  <= '0;
+                frame_tokens[r]   <= '0;
+                frames_written[r] <= '0;
+                frames_gray[r]    <= '0;
             end else begin
                 if (granted && granted_ring == 3'(r))
                     write_pointer[r] <= write_pointer[r] + 1'b1;
-                write_gray[r] <= to_gray(write_pointer[r]);
-                if (end_written && end_written_ring == 3'(r))
-                    end_count[r] <= end_count[r] + 1'b1;
-                end_gray[r] <= to_gray(end_count[r]);
+                if (memory_write && write_ring == 3'(r)) begin
+                    frame_entries[r] <= frame_closes ? 5'd0 : entries_after;
+                    frame_tokens[r]  <= frame_closes ? 5'd0 : tokens_after;
+                end
+                if (cut_write && cut_ring == 3'(r))
+                    frames_written[r] <= frames_written[r] + 1'b1;
+                frames_gray[r] <= to_gray(frames_written[r]);
             end
         end
+    end
+
+    // A ring holds at most 32 finished frames, because every frame but a
+    // segment's empty last one has two entries or more and such a frame
+    // follows a frame of 28 entries or more.
+    logic [4:0] length_now  [RINGS];
+    pointer_t   frames_read [RINGS];
+
+    for (genvar r = 0; r < RINGS; r++) begin : lengths
+        logic [4:0] memory [32];
+
+        always_ff @(posedge clock)
+            if (cut_write && cut_ring == 3'(r))
+                memory[cut_index] <= cut_length;
+
+        assign length_now[r] = memory[frames_read[r][4:0]];
+
+        sync_bit #(.WIDTH(7)) frames_sync (
+            .clock(link_clock), .data_in(frames_gray[r]), .data_out(frames_gray_seen[r]));
     end
 
     // ROOM
@@ -427,118 +462,220 @@ module output_rings (
     end
 
     // MEMORY
-    logic [71:0] memory [512];
+    // Four 1024x18 block RAMs, written on the engine clock and read on the
+    // link clock. The read leaves through the block's output register, which
+    // synthesis does not infer, so the blocks are instantiated. The entry is
+    // on read_data three link cycles after read_enable, in simulation too.
+    logic        read_go;
+    logic [8:0]  link_address;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [71:0] memory_read_data;      // bit 67 is zero in every entry
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge clock) begin
+`ifdef SYNTHESIS
+    for (genvar part = 0; part < 4; part++) begin : memory_block
+        wire [17:0] write_word = memory_write_data[18*part +: 18];
+        wire [17:0] read_word;
+
+        DP16KD #(
+            .DATA_WIDTH_A(18), .DATA_WIDTH_B(18),
+            .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+            .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+            .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+            .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+            .GSR("DISABLED")
+        ) ram (
+            .CLKA(clock), .WEA(1'b1), .CEA(memory_write), .OCEA(1'b1), .RSTA(1'b0),
+            .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
+            .ADA0(1'b1),
+            .ADA1(1'b1),
+            .ADA2(1'b0),
+            .ADA3(1'b0),
+            .ADA4(memory_write_address[0]),
+            .ADA5(memory_write_address[1]),
+            .ADA6(memory_write_address[2]),
+            .ADA7(memory_write_address[3]),
+            .ADA8(memory_write_address[4]),
+            .ADA9(memory_write_address[5]),
+            .ADA10(memory_write_address[6]),
+            .ADA11(memory_write_address[7]),
+            .ADA12(memory_write_address[8]),
+            .ADA13(1'b0),
+            .DIA0(write_word[0]),
+            .DIA1(write_word[1]),
+            .DIA2(write_word[2]),
+            .DIA3(write_word[3]),
+            .DIA4(write_word[4]),
+            .DIA5(write_word[5]),
+            .DIA6(write_word[6]),
+            .DIA7(write_word[7]),
+            .DIA8(write_word[8]),
+            .DIA9(write_word[9]),
+            .DIA10(write_word[10]),
+            .DIA11(write_word[11]),
+            .DIA12(write_word[12]),
+            .DIA13(write_word[13]),
+            .DIA14(write_word[14]),
+            .DIA15(write_word[15]),
+            .DIA16(write_word[16]),
+            .DIA17(write_word[17]),
+            .DIB0(1'b0),
+            .DIB1(1'b0),
+            .DIB2(1'b0),
+            .DIB3(1'b0),
+            .DIB4(1'b0),
+            .DIB5(1'b0),
+            .DIB6(1'b0),
+            .DIB7(1'b0),
+            .DIB8(1'b0),
+            .DIB9(1'b0),
+            .DIB10(1'b0),
+            .DIB11(1'b0),
+            .DIB12(1'b0),
+            .DIB13(1'b0),
+            .DIB14(1'b0),
+            .DIB15(1'b0),
+            .DIB16(1'b0),
+            .DIB17(1'b0),
+            .CLKB(link_clock), .WEB(1'b0), .CEB(read_go), .OCEB(1'b1), .RSTB(1'b0),
+            .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
+            .ADB0(1'b0),
+            .ADB1(1'b0),
+            .ADB2(1'b0),
+            .ADB3(1'b0),
+            .ADB4(link_address[0]),
+            .ADB5(link_address[1]),
+            .ADB6(link_address[2]),
+            .ADB7(link_address[3]),
+            .ADB8(link_address[4]),
+            .ADB9(link_address[5]),
+            .ADB10(link_address[6]),
+            .ADB11(link_address[7]),
+            .ADB12(link_address[8]),
+            .ADB13(1'b0),
+            .DOB0(read_word[0]),
+            .DOB1(read_word[1]),
+            .DOB2(read_word[2]),
+            .DOB3(read_word[3]),
+            .DOB4(read_word[4]),
+            .DOB5(read_word[5]),
+            .DOB6(read_word[6]),
+            .DOB7(read_word[7]),
+            .DOB8(read_word[8]),
+            .DOB9(read_word[9]),
+            .DOB10(read_word[10]),
+            .DOB11(read_word[11]),
+            .DOB12(read_word[12]),
+            .DOB13(read_word[13]),
+            .DOB14(read_word[14]),
+            .DOB15(read_word[15]),
+            .DOB16(read_word[16]),
+            .DOB17(read_word[17])
+        );
+
+        assign memory_read_data[18*part +: 18] = read_word;
+    end
+`else
+    logic [71:0] memory [512];
+    logic [71:0] memory_latch;
+
+    always_ff @(posedge clock)
         if (memory_write)
             memory[memory_write_address] <= memory_write_data;
-    end
-
-    // LINK SIDE
-    // A read of an empty ring is not allowed, so read_enable is not checked
-    // against the level, which keeps the pointer update short.
-    pointer_t read_pointer [RINGS];
-    pointer_t ends_read    [RINGS];
-    pointer_t write_seen   [RINGS];
-    pointer_t ends_seen    [RINGS];
-    logic     read_went;
-    logic [2:0] read_went_slot;
-
-    always_ff @(posedge link_clock)
-        for (int r = 0; r < RINGS; r++) begin
-            write_seen[r] <= from_gray(write_gray_seen[r]);
-            ends_seen[r]  <= from_gray(end_gray_seen[r]);
-        end
-
-    wire read_go = read_enable && !read_busy && read_slot < 3'd6;
 
     always_ff @(posedge link_clock) begin
-        if (read_enable)
-            read_data <= memory[{read_slot, read_pointer[read_slot][5:0]}];
+        if (read_go)
+            memory_latch <= memory[link_address];
+        memory_read_data <= memory_latch;
     end
+`endif
 
-    always_ff @(posedge link_clock or posedge link_reset) begin
-        if (link_reset)
-            read_went <= 1'b0;
-        else
-            read_went <= read_go;
-    end
-
-    // The block RAM output comes late in the cycle, so the kind of the entry
-    // just read is registered before it is decoded, and an end entry counts
-    // as read two cycles after its read. The end half of frame_ready is held
-    // low for three cycles after a read of the ring to cover that delay.
-    logic [1:0]       read_kind;
-    logic             read_went_before;
-    logic [2:0]       read_went_slot_before;
-    logic [2:0]       read_recent_slot [3];
-    logic [2:0]       read_recent;
+    // LINK SIDE
+    // read_enable and read_slot come from a framer register and are
+    // registered again here, and every status output leaves from a register,
+    // so each signal to and from the framer crosses the distance between
+    // two flip-flops. The framer reads one frame per run of read_enable,
+    // exactly as many entries as ring_level gave, and leaves at least one
+    // idle cycle between runs.
+    //
+    // A run that meets a flush reads nothing more until read_enable falls,
+    // because the ring it was reading has been cleared. Each entry not read
+    // returns with bit 67 set, which is zero in every entry written.
+    logic       request;
+    logic [2:0] request_slot;
+    logic       run_cut;
+    logic [1:0] dropped;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            read_went_before <= 1'b0;
-            read_recent      <= '0;
+            request  <= 1'b0;
+            run_cut <= 1'b0;
+            dropped  <= '0;
         end else begin
-            read_went_before <= read_went;
-            read_recent      <= {read_recent[1:0], read_go};
+            request  <= read_enable;
+            run_cut <= request && (run_cut || read_busy);
+            dropped  <= {dropped[0], request && !read_go};
         end
     end
 
-    always_ff @(posedge link_clock) begin
-        read_went_slot        <= read_slot;
-        read_kind             <= read_data[71:70];
-        read_went_slot_before <= read_went_slot;
-        read_recent_slot[0]   <= read_slot;
-        read_recent_slot[1]   <= read_recent_slot[0];
-        read_recent_slot[2]   <= read_recent_slot[1];
+    always_ff @(posedge link_clock)
+        request_slot <= read_slot;
 
+    pointer_t read_pointer [RINGS];
+    pointer_t frames_seen  [RINGS];
+    logic [4:0] frame_left;             // reads left in the frame being read
+
+    always_ff @(posedge link_clock)
+        for (int r = 0; r < RINGS; r++)
+            frames_seen[r] <= from_gray(frames_gray_seen[r]);
+
+    assign read_go      = request && !read_busy && !run_cut && request_slot < 3'd6;
+    assign link_address = {request_slot, read_pointer[request_slot][5:0]};
+
+    wire [4:0] slot_length = ring_level[request_slot][4:0];
+    wire       frame_done  = frame_left == 5'd0 ? slot_length == 5'd1 : frame_left == 5'd1;
+
+    always_ff @(posedge link_clock) begin
         for (int r = 0; r < RINGS; r++) begin
             if (read_clear) begin
                 read_pointer[r] <= '0;
                 read_gray[r]    <= '0;
-                ends_read[r]    <= '0;
-            end else begin
-                if (read_go && read_slot == 3'(r)) begin
-                    read_pointer[r] <= read_pointer[r] + 1'b1;
-                    read_gray[r]    <= to_gray(read_pointer[r] + 1'b1);
-                end
-                if (read_went_before && read_went_slot_before == 3'(r) && read_kind == KIND_END)
-                    ends_read[r] <= ends_read[r] + 1'b1;
+                frames_read[r]  <= '0;
+            end else if (read_go && request_slot == 3'(r)) begin
+                read_pointer[r] <= read_pointer[r] + 1'b1;
+                read_gray[r]    <= to_gray(read_pointer[r] + 1'b1);
+                if (frame_done)
+                    frames_read[r] <= frames_read[r] + 1'b1;
             end
         end
+
+        if (read_clear)
+            frame_left <= '0;
+        else if (read_go)
+            frame_left <= frame_left == 5'd0 ? slot_length - 5'd1 : frame_left - 5'd1;
     end
 
-    logic [RINGS-1:0] frame_full;
-    logic [RINGS-1:0] frame_end;
-    logic [RINGS-1:0] end_masked;
-
-    always_comb
-        for (int r = 0; r < RINGS; r++) begin
-            end_masked[r] = 1'b0;
-            for (int i = 0; i < 3; i++)
-                if (read_recent[i] && read_recent_slot[i] == 3'(r))
-                    end_masked[r] = 1'b1;
-        end
-
-    assign frame_ready = read_busy ? '0 : frame_full | (frame_end & ~end_masked);
-
+    // STATUS
+    // ring_level gives the entries of the ring's oldest finished frame, and
+    // frame_ready is high while there is such a frame. Both count a read two
+    // cycles after it reaches the ring.
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            frame_full <= '0;
-            frame_end  <= '0;
+            frame_ready <= '0;
+            flushing    <= '0;
             for (int r = 0; r < RINGS; r++)
                 ring_level[r] <= '0;
         end else begin
+            flushing <= {RINGS{read_busy}};
             for (int r = 0; r < RINGS; r++) begin
-                pointer_t level;
-                level = write_seen[r] - read_pointer[r];
-                frame_full[r] <= !read_busy && level >= 7'd30;
-                frame_end[r]  <= !read_busy && ends_seen[r] != ends_read[r];
-                ring_level[r] <= read_busy ? '0 : level;
+                logic ready;
+                ready = !read_busy && frames_seen[r] != frames_read[r];
+                frame_ready[r] <= ready;
+                ring_level[r]  <= ready ? {2'd0, length_now[r]} : 7'd0;
             end
         end
     end
 
-    assign flushing = {RINGS{read_busy}};
+    assign read_data = {memory_read_data[71:68], dropped[1], memory_read_data[66:0]};
 
 endmodule

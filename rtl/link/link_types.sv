@@ -1,7 +1,6 @@
 // Link frame fields, sizes and check codes shared by the link modules.
 package link_types;
 
-    localparam logic [4:0]  ENTRY_LIMIT    = 5'd28;     // token entries a frame
     localparam logic [10:0] TRAINING_WORDS = 11'd1024;
     localparam logic [9:0]  ACK_TIMEOUT    = 10'd600;   // link cycles
     localparam logic [10:0] CREDIT_TIMEOUT = 11'd1200;

@@ -165,17 +165,12 @@ module output_rings_tb;
                 if (!segments[i].delivered)
                     segments[i].touched = 1;
 
-    // Unread entries as the link side sees them in this cycle.
-    function automatic logic [6:0] level_now(int ring);
-        return 7'(dut.write_seen[ring] - dut.read_pointer[ring]);
-    endfunction
-
     // FRAMER MODEL
-    // A ring with 30 entries is read in a burst of 30 back-to-back reads.
-    // A ring offered for an end entry is read one entry at a time until the
-    // end shows on read_data. Either way the framer leaves two idle cycles
-    // before it looks at frame_ready and ring_level again, because both show
-    // a read two cycles after it, and often takes the same ring.
+    // A ready ring is read in a burst of exactly ring_level back-to-back
+    // reads, its oldest finished frame. The framer leaves at least two idle
+    // cycles after a burst and looks at a ring's status no sooner than six
+    // cycles after its last read, because the status shows a read four
+    // cycles after read_enable.
     typedef enum {LOOK, BURST, READ, WAIT, PAUSE, SETTLE} framer_state_t;
 
     framer_state_t framer = LOOK;
@@ -292,77 +287,55 @@ module output_rings_tb;
         end else begin
             flushing_before = 0;
 
-            // frame_ready must never offer a ring without a frame once the
-            // ring's last read is more than one cycle old.
+            // A ready ring must offer a frame of 1 to 30 entries, and a read
+            // must find an entry written.
             for (int r = 0; r < 6; r++)
-                if (frame_ready[r] && link_cycle - last_read[r] > 2 && level_now(r) < 30
-                        && 7'(dut.ends_seen[r]) == 7'(ends_taken[r])) begin
-                    $display("FAIL %t ring %0d offered with %0d entries and no end", $realtime, r, level_now(r));
+                if (frame_ready[r] && link_cycle - last_read[r] > 5 && (ring_level[r] == 0 || ring_level[r] > 30)) begin
+                    $display("FAIL %t ring %0d offered with a frame of %0d entries", $realtime, r, ring_level[r]);
                     failures++;
                 end
+            if (dut.read_go && dut.read_pointer[dut.request_slot] == dut.write_pointer[dut.request_slot]) begin
+                $display("FAIL %t read of empty ring %0d", $realtime, dut.request_slot);
+                failures++;
+            end
 
             case (framer)
                 LOOK: begin
                     if ($urandom_range(1))
                         frame_ring = $urandom_range(5);
-                    if (frame_ready[frame_ring] && $urandom_range(99) >= read_stall) begin
-                        frame_reads = 0;
-                        if (ring_level[frame_ring] >= 30) begin
-                            bursts++;
-                            framer <= BURST;
-                        end else begin
-                            framer <= READ;
-                        end
+                    if (frame_ready[frame_ring] && link_cycle - last_read[frame_ring] > 5
+                            && $urandom_range(99) >= read_stall) begin
+                        frame_reads = int'(ring_level[frame_ring]);
+                        bursts++;
+                        framer <= BURST;
                     end
                 end
                 BURST: begin
-                    if (level_now(frame_ring) == 0) begin
-                        $display("FAIL %t burst read of empty ring %0d", $realtime, frame_ring);
-                        failures++;
-                    end
                     read_enable <= 1;
                     read_slot   <= 3'(frame_ring);
-                    frame_reads++;
-                    if (frame_reads == 30) begin
+                    frame_reads--;
+                    if (frame_reads == 0) begin
                         frames++;
                         framer <= PAUSE;
                     end
                 end
-                READ: begin
-                    if (level_now(frame_ring) == 0) begin
-                        $display("FAIL %t read of empty ring %0d in a frame", $realtime, frame_ring);
-                        failures++;
-                    end
-                    read_enable <= 1;
-                    read_slot   <= 3'(frame_ring);
-                    frame_reads++;
-                    framer <= WAIT;
-                end
-                WAIT: ;
+                READ, WAIT: framer <= LOOK;
                 PAUSE: framer <= SETTLE;
                 SETTLE: framer <= LOOK;
             endcase
         end
     end
 
-    // The entry is on read_data in the cycle after read_enable.
-    logic read_before = 0;
-    logic [2:0] read_before_slot;
+    // The entry is on read_data three cycles after read_enable. An entry
+    // that a flush kept the ring from reading has bit 67 set.
+    logic [2:0] read_before = '0;
+    logic [2:0][2:0] read_before_slot;
 
     always @(posedge link_clock) begin
-        read_before      <= read_enable && !flushing[0];
-        read_before_slot <= read_slot;
-        if (read_before && !flushing[0] && !link_reset) begin
-            take_entry(int'(read_before_slot), read_data);
-            if (framer == WAIT) begin
-                if (read_data[71:70] == 2'd2 || frame_reads >= 30) begin
-                    frames++;
-                    framer <= PAUSE;
-                end else begin
-                    framer <= READ;
-                end
-            end
-        end
+        read_before      <= {read_before[1:0], read_enable && !flushing[0]};
+        read_before_slot <= {read_before_slot[1:0], read_slot};
+        if (read_before[2] && !flushing[0] && !link_reset && !read_data[67])
+            take_entry(int'(read_before_slot[2]), read_data);
     end
 
     // TRACE
@@ -374,8 +347,8 @@ module output_rings_tb;
             $display("%t write %0d/%0d %h", $realtime, dut.memory_write_address[8:6], dut.memory_write_address[5:0], dut.memory_write_data);
 
     always @(posedge link_clock)
-        if (trace && read_before)
-            $display("%t read %0d %h", $realtime, read_before_slot, read_data);
+        if (trace && read_before[2])
+            $display("%t read %0d %h", $realtime, read_before_slot[2], read_data);
 
     // SEQUENCE
     int reset_count = 0;

@@ -105,7 +105,6 @@ module tb_link;
     int          ring_owners[24][64];        // segment number of each entry
     int          ring_head[24];
     int          ring_size[24];
-    int          ring_ends[24];
     int          writer_segment[24];         // index into ring_segments, or size when done
     int          writer_entry[24];           // next entry of that segment
     bit          ring_flushing[24];
@@ -148,8 +147,10 @@ module tb_link;
         end
         for (int i = 0; i < ring_size[ring]; i++)
             seg_cut[ring_owners[ring][(ring_head[ring] + i) % 64]] = 1;
-        ring_size[ring] = 0;
-        ring_ends[ring] = 0;
+        ring_size[ring]           = 0;
+        frames_size[ring]         = 0;
+        frame_entries[ring]       = 0;
+        frame_token_entries[ring] = 0;
     endtask
 
     // A link-domain reset loses every frame in the replay buffer.
@@ -161,17 +162,27 @@ module tb_link;
                     seg_cut[ring_segments[r][k]] = 1;
     endtask
 
-    // Ring state seen by the framer counts every read of earlier cycles.
+    // Each ring keeps the lengths of its finished frames, cut as the rings
+    // cut them: after an end entry, or after a frame's 28th tokens entry
+    // when that entry is full.
+    int          frame_lengths[24][64];
+    int          frames_head[24];
+    int          frames_size[24];
+    int          frame_entries[24];
+    int          frame_token_entries[24];
+
+    // Ring status, registered at the ring, shows the state before this
+    // cycle's read, so it counts a read two cycles after the ring takes it.
     task automatic show_rings();
         logic [3:0][5:0]      ready;
         logic [3:0][5:0][6:0] level;
         logic [3:0][5:0]      flush;
         for (int e = 0; e < 4; e++)
             for (int k = 0; k < 6; k++) begin
-                ready[e][k] = !ring_flushing[6*e + k]
-                              && (ring_size[6*e + k] >= 30 || ring_ends[6*e + k] > 0);
-                level[e][k] = 7'(ring_size[6*e + k]);
-                flush[e][k] = ring_flushing[6*e + k];
+                automatic int r = 6*e + k;
+                ready[e][k] = !ring_flushing[r] && frames_size[r] > 0;
+                level[e][k] = ready[e][k] ? 7'(frame_lengths[r][frames_head[r]]) : 7'd0;
+                flush[e][k] = ring_flushing[r];
             end
         frame_ready <= ready;
         ring_level  <= level;
@@ -184,22 +195,53 @@ module tb_link;
         flushing    = '0;
     end
 
+    // The rings register read_enable and read_slot, read in the next cycle
+    // and give the entry two cycles after that, through the block RAM's
+    // output register. A run of reads that meets a flush reads nothing more,
+    // and each entry not read comes back with bit 67 set.
+    logic [3:0]       request;
+    logic [3:0][2:0]  request_slot;
+    logic [3:0]       run_cut;
+    logic [3:0][71:0] entry_latch;
+    int               frame_left[4];
+
+    initial begin
+        request = '0;
+        run_cut = '0;
+        for (int e = 0; e < 4; e++)
+            frame_left[e] = 0;
+    end
+
     task automatic read_ring(int e);
         int r;
-        r = 6 * e + int'(read_slot[e]);
-        read_data[e] <= {72{1'bx}};
-        if (read_enable[e] && !ring_flushing[r] && !link_reset) begin
-            if (read_slot[e] > 3'd5 || ring_size[r] == 0) begin
+        r = 6 * e + int'(request_slot[e]);
+        read_data[e] <= entry_latch[e];
+        entry_latch[e] = {72{1'bx}};
+        if (request[e] && !link_reset) begin
+            if (ring_flushing[r] || run_cut[e]) begin
+                run_cut[e]         = 1;
+                frame_left[e]      = 0;
+                entry_latch[e][67] = 1'b1;
+            end else if (request_slot[e] > 3'd5 || ring_size[r] == 0) begin
                 illegal_reads++;
                 $display("ERROR cycle %0d: read of empty ring %0d", cycle, r);
             end else begin
-                read_data[e] <= ring_memory[r][ring_head[r]];
-                if (ring_memory[r][ring_head[r]][71:70] == ENTRY_END)
-                    ring_ends[r]--;
+                entry_latch[e] = ring_memory[r][ring_head[r]];
                 ring_head[r] = (ring_head[r] + 1) % 64;
                 ring_size[r]--;
+                if (frame_left[e] == 0)
+                    frame_left[e] = frame_lengths[r][frames_head[r]];
+                frame_left[e]--;
+                if (frame_left[e] == 0) begin
+                    frames_head[r] = (frames_head[r] + 1) % 64;
+                    frames_size[r]--;
+                end
             end
+        end else begin
+            run_cut[e] = 0;
         end
+        request[e]      = read_enable[e];
+        request_slot[e] = read_slot[e];
     endtask
 
     task automatic write_ring(int r);
@@ -214,8 +256,16 @@ module tb_link;
             ring_memory[r][(ring_head[r] + ring_size[r]) % 64] = entry;
             ring_owners[r][(ring_head[r] + ring_size[r]) % 64] = number;
             ring_size[r]++;
-            if (entry[71:70] == ENTRY_END)
-                ring_ends[r]++;
+            frame_entries[r]++;
+            if (entry[71:70] == ENTRY_TOKENS)
+                frame_token_entries[r]++;
+            if (entry[71:70] == ENTRY_END || (entry[71:70] == ENTRY_TOKENS && frame_token_entries[r] == 28
+                                              && entry[69:68] == 2'd3)) begin
+                frame_lengths[r][(frames_head[r] + frames_size[r]) % 64] = frame_entries[r];
+                frames_size[r]++;
+                frame_entries[r]       = 0;
+                frame_token_entries[r] = 0;
+            end
             writer_entry[r]++;
             if (writer_entry[r] == segment_entries(number)) begin
                 writer_segment[r]++;
@@ -225,6 +275,7 @@ module tb_link;
     endtask
 
     always @(posedge link_clock) begin
+        show_rings();
         for (int e = 0; e < 4; e++)
             read_ring(e);
         if (burst_every > 0 && cycle % burst_every == 0)
@@ -232,7 +283,6 @@ module tb_link;
         if (!link_reset && (burst_every == 0 || (cycle >= burst_start && cycle < burst_start + burst_length)))
             for (int r = 0; r < 24; r++)
                 write_ring(r);
-        show_rings();
     end
 
     // FORWARD LINE: delay and damage
@@ -618,7 +668,7 @@ module tb_link;
             gearbox_fill <= gearbox_fill_now + (dut.sender.c_read ? 15 : 0);
 
     int slot_stalls       = 0;
-    int over_reads        = 0;
+    int overlapped        = 0;      // builds read while the one before was arriving
     int rewinds           = 0;
 
     always @(posedge link_clock) begin
@@ -638,11 +688,12 @@ module tb_link;
             if (dut.sender.message_ok && dut.sender.frame_end && dut.sender.state == 2'd2
                 && dut.sender.send_seq != dut.build_seq)
                 update_collisions++;
-            if (dut.framer.state == 2'd0 && dut.framer.first_any != '0 && 8'(dut.build_seq - dut.beat_seq) < 8'd16
-                && dut.sending && dut.sending_slot == dut.build_seq[3:0])
+            if (dut.framer.state == 2'd0 && dut.framer.pick_valid
+                && 8'(dut.build_seq + 8'(dut.framer.in_flight) - dut.beat_seq) < 8'd16 && dut.sending
+                && dut.sending_slot == 4'(dut.build_seq + 8'(dut.framer.in_flight)))
                 slot_stalls++;
-            if (dut.framer.state == 2'd1 && dut.framer.r_valid && dut.framer.end_seen && !dut.framer.abandoned)
-                over_reads++;
+            if (dut.framer.take && dut.framer.in_flight != 0)
+                overlapped++;
             if (dut.sender.message_ok) begin
                 automatic logic [7:0] lead = 8'(dut.sender.m_ack - dut.sender.send_seq);
                 if (dut.sender.send_behind != (lead != 8'd0 && !lead[7]) && lead != 8'd0)
@@ -714,7 +765,10 @@ module tb_link;
         for (int r = 0; r < 24; r++) begin
             writer_segment[r] = 0;
             writer_entry[r]   = 0;
-            ring_ends[r]      = 0;
+            frames_head[r]    = 0;
+            frames_size[r]    = 0;
+            frame_entries[r]  = 0;
+            frame_token_entries[r] = 0;
             ring_flushing[r]  = 0;
             ring_head[r]      = 0;
             ring_size[r]      = 0;
@@ -771,6 +825,8 @@ module tb_link;
                 cut_started();
                 for (int r = 0; r < 24; r++)
                     cut_ring(r);
+                for (int e = 0; e < 4; e++)
+                    frame_left[e] = 0;
                 repeat (20) @(posedge link_clock);
                 link_reset <= 1'b0;
                 first_after_reset = cycle;
@@ -836,8 +892,8 @@ module tb_link;
                  complete, aborted, cut, adoptions, link_epoch);
         $display("counters: tokens sent %0d, frames resent %0d, retrains %0d",
                  link_counters[31:0], link_counters[63:32], link_counters[95:64]);
-        $display("cover: update collisions %0d, slot stalls %0d, over-reads %0d, rewinds %0d",
-                 update_collisions, slot_stalls, over_reads, rewinds);
+        $display("cover: update collisions %0d, slot stalls %0d, overlapped builds %0d, rewinds %0d",
+                 update_collisions, slot_stalls, overlapped, rewinds);
         $display("length errors %0d; beats %0d, beat errors %0d, cycles the framer waited for a beat %0d",
                  length_errors, beats, beat_errors, beat_holds);
         if (frames_out != 0)

@@ -9,6 +9,13 @@ $(BUILD)/Vtb_link_rings: $(TESTBENCH) $(RTL)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -O2 --top-module tb_link_rings \
 	  --Mdir $(BUILD)/obj -o ../Vtb_link_rings $(RTL) $(TESTBENCH)
 
+# The rings' and the replay buffer's block RAMs as synthesis sees them:
+# DP16KD instances with their output registers, on the behavioral cell model.
+$(BUILD)/primitive/Vtb_link_rings: $(TESTBENCH) $(RTL) ../primitives/DP16KD.sv
+	mkdir -p $(BUILD)/primitive
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -O2 --top-module tb_link_rings \
+	  -DSYNTHESIS --Mdir $(BUILD)/primitive/obj -o ../Vtb_link_rings ../primitives/DP16KD.sv $(RTL) $(TESTBENCH)
+
 .PHONY: test
-test: $(BUILD)/Vtb_link_rings
+test: $(BUILD)/Vtb_link_rings $(BUILD)/primitive/Vtb_link_rings
 	./run_tests.sh $(BUILD)

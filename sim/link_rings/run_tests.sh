@@ -38,6 +38,18 @@ run link-reset-errors +seed=15 +link_reset_at=12000 +frame_errors=200 +credit_ji
 run everything +seed=11 +credit_gap_at=4000 +credit_gap=600 +credit_gap_every=3100 \
     +frame_errors=100 +stalls=10 +bubbles=20 +pause=100 +segments=16 +consume=4
 
+# The block RAMs as DP16KD instances with output registers.
+binary=$build/primitive/Vtb_link_rings
+run primitive-basic +seed=1 +frames=$build/primitive-basic.frames
+run primitive-engine-reset +seed=12 +engine_reset_at=6000
+if cmp -s "$build/basic.frames" "$build/primitive-basic.frames"; then
+  echo "primitive frames: identical to the behavioral run"
+else
+  echo "primitive frames: DIFFER from the behavioral run"
+  failed=1
+fi
+binary=$build/Vtb_link_rings
+
 # The frames of the basic run, bit for bit against the Python model.
 if python3 ../link/check_frames.py "$build/basic.segments" "$build/basic.frames" > "$build/basic-frames.log"; then
   echo "basic frames: pass ($(tail -1 "$build/basic-frames.log"))"
@@ -61,6 +73,25 @@ if grep -q "read of empty ring" "$build/tied.log" && ! grep -q "^PASS" "$build/t
   echo "ring_level tied high: caught ($(grep -c '^ERROR' "$build/tied.log") errors shown, first: $(grep -m1 '^ERROR' "$build/tied.log" | cut -d: -f2-))"
 else
   echo "ring_level tied high: NOT CAUGHT"
+  failed=1
+fi
+
+# Entry order: one entry of engine 0 skipped at the ring, and the framer
+# taking a ring again before the ring's status counts its reads.
+"$binary" +seed=1 +plant_skip=3000 > "$build/skip.log" 2>&1
+if grep -q "ring [0-5] read at" "$build/skip.log" && ! grep -q "^PASS" "$build/skip.log"; then
+  echo "planted skipped entry: caught ($(grep -m1 '^ERROR' "$build/skip.log" | cut -d: -f2-))"
+else
+  echo "planted skipped entry: NOT CAUGHT"
+  failed=1
+fi
+
+"$binary" +seed=16 +bubbles=0 +pause=1 +fixed=256 +other=168 +segments=4 +engine_period=5.01 +plant_settle=1 \
+    > "$build/settle.log" 2>&1
+if grep -q "read of empty ring\|read at\|reached the framer" "$build/settle.log" && ! grep -q "^PASS" "$build/settle.log"; then
+  echo "planted settling fault: caught ($(grep -m1 '^ERROR' "$build/settle.log" | cut -d: -f2-))"
+else
+  echo "planted settling fault: NOT CAUGHT"
   failed=1
 fi
 

@@ -25,6 +25,8 @@ module tb_link_rings;
     int          engine_reset_at = -1;  // link cycle of an engine-domain reset
     int          link_reset_at   = -1;  // link cycle of a link-domain reset
     int          reset_length    = 100; // link cycles
+    int          plant_skip      = 0;   // link cycle after which one entry of engine 0 is skipped
+    int          plant_settle    = 0;   // 1: the framer takes a ring again before its status counts its reads
 
     initial begin
         void'($value$plusargs("seed=%d", seed));
@@ -48,6 +50,8 @@ module tb_link_rings;
         void'($value$plusargs("engine_reset_at=%d", engine_reset_at));
         void'($value$plusargs("link_reset_at=%d", link_reset_at));
         void'($value$plusargs("reset_length=%d", reset_length));
+        void'($value$plusargs("plant_skip=%d", plant_skip));
+        void'($value$plusargs("plant_settle=%d", plant_settle));
         void'($urandom(seed));
     end
 
@@ -142,7 +146,10 @@ module tb_link_rings;
 
     assign level_seen = tied_level != 0 ? '1 : ring_level;
 
-    int illegal_reads = 0;
+    int illegal_reads      = 0;
+    int order_errors       = 0;
+    int unexpected_entries = 0;
+    bit skip_planted       = 0;
 
     for (genvar e = 0; e < 4; e++) begin : engine
         output_rings rings (
@@ -156,18 +163,78 @@ module tb_link_rings;
             .flushing(flushing[e])
         );
 
-        // A read must find an entry already in the memory.
+        // ENTRY ORDER
+        // Every entry written to a ring is expected once, in order, on the
+        // ring's reads: a read with no entry left passes the write pointer,
+        // and an entry read out of turn is skipped or read twice. The entry
+        // must reach the framer's register four cycles after its read.
+        logic [71:0] expected [6][128];
+        int          expected_head [6];
+        int          expected_tail [6];
+        logic [71:0] in_flight_entry [4];
+        bit          in_flight_valid [4];
+
+        initial
+            for (int s = 0; s < 6; s++) begin
+                expected_head[s] = 0;
+                expected_tail[s] = 0;
+            end
+
+        always @(posedge engine_clock) begin
+            if (rings.write_clear)
+                for (int s = 0; s < 6; s++) begin
+                    expected_head[s] = 0;
+                    expected_tail[s] = 0;
+                end
+            else if (rings.memory_write) begin
+                automatic int s = int'(rings.memory_write_address[8:6]);
+                expected[s][expected_tail[s] % 128] = rings.memory_write_data;
+                expected_tail[s]++;
+            end
+        end
+
         always @(posedge link_clock) begin
-            if (!link_reset && read_enable[e] && !flushing[e][read_slot[e]]) begin
-                automatic logic [6:0] written = rings.write_gray[read_slot[e]];
-                for (int i = 5; i >= 0; i--)
-                    written[i] = written[i+1] ^ written[i];
-                if (read_slot[e] > 3'd5 || rings.read_pointer[read_slot[e]] == written) begin
-                    illegal_reads++;
-                    if (illegal_reads <= 5)
-                        $display("ERROR link cycle %0d: read of empty ring %0d", link_cycle, 6*e + int'(read_slot[e]));
+            automatic logic [71:0] arrived = dut.framer.r_entries[e];
+            if (!link_reset && dut.framer.r_valid && dut.framer.engine == 2'(e) && !arrived[67]) begin
+                if (!in_flight_valid[2])
+                    unexpected_entries++;
+                else if (arrived != in_flight_entry[2]) begin
+                    order_errors++;
+                    if (order_errors <= 5)
+                        $display("ERROR link cycle %0d: engine %0d: entry %h reached the framer, %h was read",
+                                 link_cycle, e, arrived, in_flight_entry[2]);
                 end
             end
+            for (int i = 2; i > 0; i--) begin
+                in_flight_entry[i] = in_flight_entry[i-1];
+                in_flight_valid[i] = in_flight_valid[i-1];
+            end
+            in_flight_valid[0] = 0;
+            if (!link_reset && rings.read_go) begin
+                automatic int s = int'(rings.request_slot);
+                if (plant_skip != 0 && e == 0 && link_cycle > plant_skip && !skip_planted) begin
+                    skip_planted = 1;
+                    expected_head[s]++;
+                end
+                if (s > 5 || expected_head[s] >= expected_tail[s]) begin
+                    illegal_reads++;
+                    if (illegal_reads <= 5)
+                        $display("ERROR link cycle %0d: read of empty ring %0d", link_cycle, 6*e + s);
+                end else begin
+                    in_flight_entry[0] = expected[s][expected_head[s] % 128];
+                    in_flight_valid[0] = 1;
+                    if (int'(rings.read_pointer[s]) != expected_head[s] % 128) begin
+                        order_errors++;
+                        if (order_errors <= 5)
+                            $display("ERROR link cycle %0d: ring %0d read at %0d, entry %0d is next", link_cycle,
+                                     6*e + s, rings.read_pointer[s], expected_head[s] % 128);
+                    end
+                    expected_head[s]++;
+                end
+            end
+            if (rings.read_clear)
+                for (int s = 0; s < 6; s++)
+                    expected_head[s] = 0;
         end
     end
 
@@ -555,8 +622,10 @@ module tb_link_rings;
         end
 
     // COVERAGE OF THE FRAMER
-    int over_reads   = 0;
+    int overlapped   = 0;               // builds read while the one before was arriving
     int rings_chosen = 0;
+    int settle_waits = 0;               // SELECT refused a ring whose status was not settled
+    int zero_takes   = 0;
     int idle_empty   = 0;               // sender free, replay buffer has nothing to send
     int idle_credit  = 0;               // sender free, frame waiting for credit
     int framer_full  = 0;               // framer has a ring but no free replay slot
@@ -569,17 +638,34 @@ module tb_link_rings;
             else if (!dut.sender.room)
                 idle_credit++;
         end
-        if (!link_reset && dut.framer.state == 3'd0 && first_frame_cycle >= 0) begin
+        if (!link_reset && dut.framer.state == 2'd0 && !dut.framer.abort_waiting && first_frame_cycle >= 0) begin
             if (dut.framer.pick_valid && !dut.framer.room)
                 framer_full++;
             else if (!dut.framer.pick_valid)
                 framer_idle++;
+            else if (dut.framer.settle_count != 0 && dut.framer.pick == dut.framer.settle_ring)
+                settle_waits++;
         end
-        if (!link_reset && dut.framer.state == 3'd1 && dut.framer.r_valid && dut.framer.end_seen)
-            over_reads++;
-        if (!link_reset && dut.framer.state == 3'd0 && dut.framer.pick_valid && dut.framer.room)
+        if (!link_reset && dut.framer.take) begin
             rings_chosen++;
+            if (dut.framer.in_flight != 0)
+                overlapped++;
+            if (dut.framer.pick_length == 0) begin
+                zero_takes++;
+                fail("framer took a build of no entries");
+            end
+        end
     end
+
+    // PLANTED SETTLING FAULT
+    // The framer may take a ring again while its status still counts the
+    // reads before, which must show as reads out of order or past the write
+    // pointer.
+    always @(negedge link_clock)
+        if (plant_settle != 0) begin
+            dut.framer.settle_count = 3'd0;
+            dut.framer.settle_mask  = '0;
+        end
 
     // Every segment started and not yet received may be cut by the reset.
     task automatic mark_started();
@@ -613,6 +699,9 @@ module tb_link_rings;
         end
         if (illegal_reads != 0)
             fail($sformatf("%0d reads of empty rings", illegal_reads));
+        if (order_errors != 0 || unexpected_entries != 0)
+            fail($sformatf("%0d entries read out of order, %0d entries at the framer with no read", order_errors,
+                           unexpected_entries));
         if (receiver.overruns != 0)
             fail("frames arrived to a full receiver buffer");
         if (receiver.beat_errors != 0 || receiver.beat_seqs.size() != 0)
@@ -635,8 +724,8 @@ module tb_link_rings;
         $display("sender free with nothing to send %0d cycles, waiting for credit %0d; framer without a slot %0d, without a ring %0d",
                  idle_empty, idle_credit, framer_full, framer_idle);
         $display("engine turns lost to ring_room %0d", room_waits);
-        $display("cover: reads past an end entry %0d, builds %0d, abort frames at index 0 %0d, beats %0d",
-                 over_reads, rings_chosen, early_aborts, receiver.beats);
+        $display("cover: builds %0d, of them read while the one before arrived %0d, settling waits %0d, abort frames at index 0 %0d, beats %0d",
+                 rings_chosen, overlapped, settle_waits, early_aborts, receiver.beats);
         if (frames_out != 0)
             $fclose(frames_out);
         if (failures == 0)

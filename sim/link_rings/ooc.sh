@@ -1,0 +1,25 @@
+#!/bin/sh
+# ooc.sh [OUTPUT-FOLDER]: out-of-context place and route of link_core with the four engines' output rings.
+set -e
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+OUT=${1:-$ROOT/build/link_rings/ooc}
+SEED=${SEED:-1}
+mkdir -p "$OUT"
+
+yosys -q -l "$OUT/synth.log" -p "
+read_slang $ROOT/rtl/link/link_cells.sv $ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/flush_handshake.sv \
+    $ROOT/rtl/engine/output_rings.sv $ROOT/rtl/link/link_types.sv $ROOT/rtl/link/link_credit_receiver.sv \
+    $ROOT/rtl/link/link_sender.sv $ROOT/rtl/link/link_framer.sv $ROOT/rtl/link/link_core.sv \
+    $ROOT/sim/link_rings/ooc_top.sv --top link_rings_ooc
+synth_ecp5 -nowidelut -top link_rings_ooc -json $OUT/link_rings.json
+tee -o $OUT/stat.txt stat"
+
+# link clock 150 MHz and engine clock 90 MHz, each constrained a third above
+cat > "$OUT/clocks.py" <<PY
+ctx.addClock("link_clock", 200.0)
+ctx.addClock("engine_clock", 120.0)
+PY
+
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+    --seed "$SEED" --json "$OUT/link_rings.json" --pre-pack "$OUT/clocks.py" \
+    --report "$OUT/report.json" --detailed-timing-report --log "$OUT/pnr.log"
