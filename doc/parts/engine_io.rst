@@ -64,7 +64,7 @@ A FIFO flush (an SDRAM-domain or engine-domain reset) removes every word that a 
 Output rings
 ~~~~~~~~~~~~
 
-One 512x72 memory (two DP16KD) holds six rings of 64 entries, ring ``r`` at addresses ``64 r`` to ``64 r + 63``. The engine side writes one entry a cycle and the link side reads one entry a cycle. Each ring has a 7-bit write pointer, a 7-bit read pointer and a 7-bit count of end entries written, and each crosses as a Gray code. We use 64-entry rings because a Gray code wraps cleanly only at a power of two. With 85 entries a wrap changes several bits at once, and a link clock edge during that change can read a wrong level and send stale tokens that pass the CRC.
+One 512x72 memory holds six rings of 64 entries, ring ``r`` at addresses ``64 r`` to ``64 r + 63``. It is four DP16KD in the 1024x18 mode, written on the engine clock through port A and read on the link clock through port B and its output register. The engine side writes one entry a cycle and the link side reads one entry a cycle. Each ring has a 7-bit write pointer, a 7-bit read pointer and a 7-bit count of finished frames. The read pointer crosses to the engine side and the frame count to the link side, each as a Gray code. We use 64-entry rings because a Gray code wraps cleanly only at a power of two. With 85 entries a wrap changes several bits at once, and a link clock edge during that change can read a wrong level and send stale tokens that pass the CRC.
 
 The loop's tokens and marks are registered on entry. A token goes into its ring's pack. The pack's tokens sit in three 16x20 distributed RAMs addressed by bank and ring, so the six packs need no wide multiplexer. When a pack holds three tokens it becomes a pending tokens entry and the ring switches to its other bank. An end mark turns a partial pack into a pending tokens entry with a count of 1 or 2 and then raises a pending end entry. A start mark raises a pending start entry, whose fields sit in a 8x48 distributed RAM.
 
@@ -77,9 +77,13 @@ The grant is registered, the entry is read from the RAMs and registered in the n
 
 ``ring_room[r]`` is high while ring ``r`` can take what one more turn of its slot can bring (a partial pack, an end and the next start). It is registered and counts the entries written, the pending tokens entry, a non-empty pack, a token in the input register, a grant in flight and a waiting start, and it is high while that sum is at most 60 of 64. The extra entry covers a token on the loop's output in the cycle in which ``ring_room`` is formed. The five one-bit terms are compared with the level through a table instead of being added, which keeps a chain of adders out of the path. ``ring_room[r]`` is also low while ring ``r`` has an end entry pending or a mark on the loop's output or the rings' input. The slot gets no turns then, so the next segment's start never overtakes the end. A mark on its way has reached the pending flags before the slot's next turn reads ``ring_room``, so only a waiting end can cost a turn, and that turn is the initial turn of the next segment.
 
-On the link side ``ring_level[r]`` is the number of unread entries and ``frame_ready[r]`` is high while ``ring_level[r]`` is at least 30 or an end entry has been written and not yet read. ``read_data`` comes straight from the block RAM and holds the entry in the cycle after ``read_enable``. A read of an empty ring is not allowed, and ``read_enable`` is not checked against the level.
+The write side also cuts each ring's entries into frames as it writes them. A frame ends after an end entry, or after its 28th token entry when that entry holds three tokens, and a short 28th token entry takes its end entry into the frame. The length of each finished frame, 1 to 30 entries, is written to a 32x5 distributed RAM of its ring at the frame count, and the count moves a cycle later, so the link side never sees a count before its length and entries. A ring holds at most 32 finished frames, because every frame but a segment's empty last frame has two entries or more and such a frame follows one of 28 entries or more.
 
-The level half of ``frame_ready`` and ``ring_level`` are registered and reflect every read issued up to two cycles earlier. The framer takes a ring's level three cycles after its last read of that ring, which covers this, and the testbench's framer model waits two idle cycles. The block RAM's output arrives late in the link cycle (4.3 ns of the 5 ns at 200 MHz), so the kind of an entry read is registered before it is decoded, and an end entry is counted as read three cycles after its read. To cover that delay the end half of ``frame_ready[r]`` is held low for three cycles after any read of ring ``r``. A ring that holds a full frame is therefore offered again two cycles after its last read, and a ring whose frame ended on an end entry four cycles after it.
+On the link side ``frame_ready[r]`` is high while ring ``r`` holds a finished frame, and ``ring_level[r]`` gives the length of its oldest one. Both are registered and count a read two cycles after the ring takes it. ``read_enable`` and ``read_slot`` are registered on arrival and the read is made in the next cycle, so that the framer's signals and the ring's pointers, clock enables and block RAM address are a register apart. The entry leaves the block RAM through its output register and is on ``read_data`` three link cycles after ``read_enable``. The framer reads one frame per run of ``read_enable`` and leaves an idle cycle between runs. The ring counts a run's reads against the frame's length (taken from its own ``ring_level`` register at the run's first read) and then moves its count of frames read. A run that meets a flush reads nothing more until ``read_enable`` falls, and each entry not read comes back with bit 67 set. A read of an empty ring is not allowed, and ``read_enable`` is not checked against the ring's content.
+
+The link side keeps no count of unread entries, because the frame lengths bound every read. Before the interface was registered, ``frame_ready`` was high at 30 entries or an unread end entry, ``ring_level`` was the count of unread entries, and the framer found a frame's end from the entries' kinds, two cycles after each read. With the registered interface the kind arrives four cycles after the read, and reading on until then would take entries of the next segment, so the frame cut moved here.
+
+Ring budget. A ring offers a frame at 30 entries at most (a start entry and 28 full token entries, or a short last entry with its end). The framer serves the 24 rings in turn, so a ready ring waits behind at most 23 frames, 23 x 32 / 150 MHz = 4.9 us at the link's pace. The registered interface adds the time for the ring's status to reach the framer's choice (four link cycles) and the settling of the ring built last (up to five cycles), together under 0.07 us. Its slot adds at most 15 M/s x 4.97 us = 75 tokens (25 entries) meanwhile. The ring therefore needs 30 + 25 = 55 entries plus the three that ``ring_room`` keeps free, which fits 64. The ring served last keeps its turn while it is ready, which can delay the others by the frames it holds, at most two full frames before it must wait for its slot, and this bound does not count that case.
 
 ====================== ========= ===================================================================
 Port                   Direction Meaning
@@ -96,12 +100,12 @@ Port                   Direction Meaning
 ``ring_room``          out       6 bits, registered
 ``link_clock``         in        link clock
 ``link_reset``         in        link-domain reset
-``frame_ready``        out       6 bits
-``ring_level``         out       6 x 7 bits, 0 to 64
-``read_enable``        in
-``read_slot``          in        3 bits, 0 to 5
-``read_data``          out       72 bits, the entry, in the cycle after ``read_enable``
-``flushing``           out       6 bits, all equal, high during the link side of a flush
+``frame_ready``        out       6 bits, a finished frame is held; registered
+``ring_level``         out       6 x 7 bits, entries of the oldest finished frame, 1 to 30; registered
+``read_enable``        in        registered on arrival
+``read_slot``          in        3 bits, 0 to 5; registered on arrival
+``read_data``          out       72 bits, the entry, three cycles after ``read_enable``; bit 67 set when it was not read
+``flushing``           out       6 bits, all equal, high during the link side of a flush; registered
 ====================== ========= ===================================================================
 
 Ring flush
@@ -135,7 +139,7 @@ Changes to the unit interfaces
 - ``bits_left`` is exact once ``last_in`` is high. Before that it is at least 33 while ``bits_ready`` is high, and reads 64 when the low word is empty.
 - The reader adds the output ``flushed``, because the unit interfaces give the loop no way to learn that a slot's FIFO was flushed under an open segment.
 - ``dc_fifo`` adds the outputs ``write_flushing``, ``read_flushing`` and ``read_more``. Units that leave them open need no change.
-- The rings' link side follows the ring interface of the link part: a ``flushing`` level per ring instead of a flushed pulse, and a cut segment's tokens and end are dropped rather than closed with an aborted end entry.
+- The rings' link side follows the ring interface of the link part: a ``flushing`` level per ring instead of a flushed pulse, a cut segment's tokens and end are dropped rather than closed with an aborted end entry, and the rings cut the frames and give each frame's length in ``ring_level``.
 - ``ring_room`` is also low while an end entry of the ring waits for the write port or a mark is on its way, and it keeps one entry in hand because it is registered.
-- The end half of ``frame_ready`` stays low for three cycles after a read of the ring, so after a frame that ended on an end entry the ring is offered again two cycles later than the link part's rule requires. ``frame_ready`` never shows a ring ready that is not.
+- ``frame_ready`` and ``ring_level`` describe the oldest finished frame rather than the ring's level, and every link-side port is registered at the ring.
 - ``output_rings`` uses ``rtl/common/flush_handshake.sv``, which a build of the engine must list.

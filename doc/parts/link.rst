@@ -197,28 +197,41 @@ Transmitter pipeline
 
 The replay buffer holds a slot's token entries, not its words. Slot ``s`` keeps its entries at addresses ``32 s`` to ``32 s + 27`` of a 512 x 60 block RAM (two DP16KD), with the unused tokens of a short entry set to zero. The header and tail fields of the 16 slots, with each frame's payload word count ``P``, sit in a 16 x 81 distributed RAM beside it, and the identity and next frame index of each ring's open segment in a 32 x 56 distributed RAM. A 16 x 5 distributed RAM holds each slot's beat bit (last or abort frame) and link image number for the acknowledged-segment stream.
 
-The framer has five states:
+The framer has two parts. The read side chooses a ring and reads its oldest finished frame, and the build side takes the entries as they arrive, writes the token entries to the replay slot and publishes the frame. The read side can read the next frame while the build side still takes the entries of the one before, so a full frame costs the framer 28 or 29 read cycles and one select cycle, and the four cycles of a read's round trip are hidden.
+
+The read side has four states:
 
 =========== ==============================================================================================
 State       Work
 =========== ==============================================================================================
-SELECT      take the ring chosen two cycles earlier, with its level, if the slot ``build_seq mod 16`` is free; an abort waiting for a flushed ring goes first
-BUILD       read up to 28 token entries and never more than the ring's level, one a cycle, and write each token entry to the slot a cycle after it arrives; a start entry raises the limit by one a cycle after it arrives, and so does a short token entry, so its end entry joins the frame
-PUBLISH     advance ``build_seq`` and update the ring's context; the header and tail fields and ``P`` are written to the slot in the next cycle
+SELECT      take the ring chosen two cycles earlier, with its frame length, if its engine is not flushing, its status has settled and the slot it will fill is free; an abort waiting for a flushed ring goes first once no build is in flight
+READ        read exactly the frame length, one entry a cycle, from the read-enable register
 ABORT_READ  read the flushed ring's context and open bit; a ring with no open segment goes back to SELECT
 ABORT       write an abort frame for the ring's open segment and publish it
 =========== ==============================================================================================
 
-The ring choice is round-robin from the ring served last, so that ring keeps its turn while it is ready, and a build takes the rings in order after it. Rings whose slots run in step reach their segments' ends together. In plain round-robin from the next ring, their short last frames then went out in runs of up to 16, which fill the replay window with few tokens (see the credit budget below).
+The build side has three states:
+
+=========== ==============================================================================================
+State       Work
+=========== ==============================================================================================
+IDLE        wait for a build that the read side has taken
+BUILD       take the frame's entries as they arrive, four cycles after their reads, and write each token entry to the slot a cycle after it arrives
+PUBLISH     advance ``build_seq`` and update the ring's context; the header and tail fields and ``P`` are written to the slot in the next cycle; the next build is loaded in the same cycle
+=========== ==============================================================================================
+
+At most two builds are in flight, one on the build side and one read or waiting. A build that is dropped (its entries were cut by a flush) publishes nothing, so the next build fills its slot. SELECT therefore needs both ``build_seq`` and the next slot free while one build is in flight.
+
+The ring served last keeps its turn while it is ready, and a build otherwise takes the rings in order after it. Rings whose slots run in step reach their segments' ends together. In plain round-robin from the next ring, their short last frames then went out in runs of up to 16, which fill the replay window with few tokens (see the credit budget below). A ring's status counts a read only five cycles after the read leaves the framer, so while the preferred ring settles the framer builds one frame of the next ready ring and then returns to it.
 
 The sender runs eight stages (A, B, X and C to G) and an output register. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, and its tail is word ``P + 1``, where ``P`` comes from the slot's fields. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which are not inserted. The replay block RAMs use their output registers, so an entry read in stage A leaves the block in stage X, where it is registered again in the fabric because the block sits far from the gearbox. Stage B holds the word's role. Stage C merges entries into the 56-bit words through the gearbox and forms the word. Stage D registers the word, stage E forms the word's share of the CRC in two halves, and stage F joins them and updates the CRC register. Stage G holds the word while the CRC register takes it, and the output register puts the CRC into the tail and feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's tail in stage A. A word reaches the output register eight link cycles after stage A.
 
 Several decisions use values registered a cycle or more before, and each was checked to stay correct:
 
-- The framer's ring choice is two cycles behind ``frame_ready``. A ring loses entries only to the framer's own reads, and SELECT comes at least four cycles after the last read of a build, so the choice counts every read. The chosen ring's level is taken with the choice, a cycle before SELECT. It also counts every read, and a ring's level only grows otherwise, so it may be low but never high.
-- The preferred set of the ring choice (the ring served last and those after it) takes its abort and flush bits a cycle late. A ring's ``frame_ready`` is low while it flushes and for longer than a cycle after, so a flushed ring is never chosen from it.
-- The ring's open bit is read in the first cycle of BUILD, through the one-hot ring. The first entry arrives two cycles after the first read, so every entry finds it.
-- The framer's test of a free slot is registered. It counts a frame published in the same cycle, and the sender can never start on the slot that the framer fills next, because that slot lies outside ``[beat_seq, build_seq)``. The window holds 0 to 16 frames, so it is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. The pipeline model has the registered test, with ``ack_seq`` in place of ``beat_seq``.
+- The framer's ring choice is two cycles behind its input registers, which are one cycle behind the rings' status registers. The status counts a read two cycles after it reaches the ring, which is a cycle after it leaves the framer. The ring of a build is therefore kept out of the choice while it is read and for five cycles after its last read, and SELECT refuses it in that time should an older choice still name it. Only the framer's own reads and a flush take frames from a ring, so every other ring's status may be old but never offers a frame that is not there.
+- The preferred set of the ring choice (the ring served last and those after it) takes its abort, flush and settling bits a cycle late. A ring whose status has not settled is still refused at SELECT, and a flushed ring's ``frame_ready`` is low while it flushes.
+- The ring's open bit is read when the build side loads the build. The ring of the build that is publishing in the same cycle is never the one loaded, because a ring settles for longer than the rest of its build takes.
+- The framer's tests of a free slot are registered. They count a frame published in the same cycle, and the sender can never start on a slot that the framer fills next, because that slot lies outside ``[beat_seq, build_seq)``. The window holds 0 to 16 frames, so it is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. The pipeline model has the registered test, with ``ack_seq`` in place of ``beat_seq``.
 - The slot's header and tail fields are written a cycle after PUBLISH. The sender can start the frame no sooner than two cycles after ``build_seq`` passes it and reads the fields a cycle after the start.
 - A credit message is checked in the two cycles before it is applied. The first forms its distances from ``ack_seq`` and ``top_seq`` and its credit limit, and the second makes the window test. Only an applied message moves ``ack_seq``, and ``top_seq`` only grows in between. Messages arrive more than 130 cycles apart, so a second one is never checked while the first waits. The pipeline model checks messages one cycle before it applies them, so it does not cover the second cycle.
 - The first check cycle also tests whether the acknowledgement is ahead of ``send_seq`` and whether it equals ``rewound_at``. The acknowledgement timeout does not fire while a message is checked or applied, so neither value moves in between, except that one start can take ``send_seq`` up to the acknowledgement, where moving it there changes nothing. The unit testbench compares both tests with the direct ones at every applied message.
@@ -318,75 +331,92 @@ The reset runs assert the engine-domain or the link-domain reset once in mid-tra
 ===================== ============================================================== ======================= ===================
 Run                   Settings                                                       Segments finished       Tokens a link cycle
 ===================== ============================================================== ======================= ===================
-``basic``             four engines, 12 segments a slot                               288                     1.409
-``one-engine``        one engine, 40 segments a slot                                 240                     0.433
-``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                     0.941
-``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                     1.515
-``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                     1.218
-``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles 288                     0.146
-``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                     1.352
-``engine-rate``       every slot at full rate, 2,000-token segments                  96                      2.409
-``link-rate``         engines at 200 MHz, 2,016-token segments                       96                      2.601
-``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn        384                     2.427
-``sparse-256``        engines at 200 MHz, 256-token segments                         384                     2.456
-``sparse-168``        engines at 200 MHz, 168-token segments                         384                     2.384
-``sparse-engines``    engines near 90 MHz, 256- and 168-token segments in turn       384                     2.358
-``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          264, 14 aborted, 10 cut 1.252
-``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        257, 22 aborted, 9 cut  1.270
-``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            264, 24 cut             1.324
-``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          264, 24 cut             1.514
-``everything``        slow receiver, credit pauses, word errors, stalls              384                     0.509
+``basic``             four engines, 12 segments a slot                               288                     1.386
+``one-engine``        one engine, 40 segments a slot                                 240                     0.435
+``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                     1.000
+``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                     1.577
+``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                     1.224
+``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles 288                     0.153
+``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                     1.399
+``engine-rate``       every slot at full rate, 2,000-token segments                  96                      2.412
+``link-rate``         engines at 200 MHz, 2,016-token segments                       96                      2.587
+``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn        384                     2.515
+``sparse-256``        engines at 200 MHz, 256-token segments                         384                     2.510
+``sparse-168``        engines at 200 MHz, 168-token segments                         384                     2.509
+``sparse-engines``    engines near 90 MHz, 256- and 168-token segments in turn       384                     2.385
+``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          265, 12 aborted, 11 cut 1.259
+``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        258, 18 aborted, 12 cut 1.267
+``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            265, 23 cut             1.347
+``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          266, 22 cut             1.534
+``everything``        slow receiver, credit pauses, word errors, stalls              384                     0.546
 ===================== ============================================================== ======================= ===================
 
-The figures are from c316528, and 2829a70 gives the same rates to three digits. The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.409 tokens a link cycle (361.3 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.601 tokens a cycle (390.2 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 364.1 (mixed), 368.4 (256 tokens) and 357.6 (168 tokens) million tokens a second, at 95%, 96% and 94% of the line. The rest of the line is lost to the replay window, as the credit budget below explains. With the engines near 90 MHz the mixed run carries 353.7 million, about what the engines make after the start and end marks. The script also checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (which reads an empty ring in its first 200 link cycles), and a last frame one payload word longer or shorter than its header says.
+The figures are from 81c9148 (``runs/link-rings-ooc.md``). The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.412 tokens a link cycle (361.8 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.587 tokens a cycle (388.0 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 377.3 (mixed), 376.5 (256 tokens) and 376.4 (168 tokens) million tokens a second, at 98.5%, 98.0% and 98.6% of the line. With the engines near 90 MHz the mixed run carries 357.8 million, about what the engines make after the start and end marks.
 
-The ring testbench's frame check against the Python model fails for the same reason as the unit testbench's (236 of 311 frames in the basic run are short).
+The testbench follows every entry from the ring's write port to the framer. Each entry written is queued for its ring, and each read the ring makes must take the head of that queue, at the ring's read pointer, and the same entry must reach the framer's register four cycles after the read. A read of an empty queue is a read past the write pointer. A flush empties the queues. The testbench also fails a build of no entries.
 
-Before the framer took the end entry after a short 28th token entry, the basic run sent 41 data frames of 82 or 83 tokens with ``ring_level`` connected. With ``ring_level`` tied to its maximum the same run also read empty rings, sent frames of earlier segments again, sent short data frames that mixed segments and left segments unsent.
+The script checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (the framer reads 31 entries of the first ring and passes its write pointer in the first 200 link cycles), one entry of engine 0 skipped by its ring's read pointer, the framer's settling time forced to zero (a ring is read again on its old frame length, which passes the write pointer), and a last frame one payload word longer or shorter than its header says. A second build runs the rings' and the replay buffer's block RAMs as DP16KD instances on the cell model, and its frames of the basic run must equal the behavioral run's.
+
+The frames of the basic run match the Python model's frames bit for bit (849 frames of 288 segments).
+
+Before the rings cut their own frames, the framer read one entry past a segment's end, because it learned an entry's kind two cycles after the read, and took the next segment's start entry into the ring's context. With the four-cycle round trip of the registered interface it would have read up to three entries past the end, into the next segment, so the frame cut moved to the write side, which knows every entry's kind as it writes it. The rates above are higher than with the unregistered interface (364.1, 368.4 and 357.6 million in the sparse runs), because the framer no longer waits for the last entries of a build before it chooses the next ring.
 
 Ring interface
 ~~~~~~~~~~~~~~
+
+The four engines' rings sit beside their engines, spread over the die, while the framer sits beside the sender. Every signal between the framer and a ring therefore leaves a flip-flop on one side and arrives at a flip-flop on the other, with at most one LUT in between. The rings cut their own frames on the write side and tell the framer the length of each ring's oldest finished frame, so the framer reads a frame without looking at the entries' kinds. Its reads then come from a register, and the four-cycle round trip of a read is hidden behind the next build.
 
 Per engine, in the link domain:
 
 ================== ======== ========= =====================================================================
 Signal             Width    Direction Meaning
 ================== ======== ========= =====================================================================
-``frame_ready``    6        in        the ring holds at least 30 entries, or an end entry that was not read
-``ring_level``     6 x 7    in        entries held, 0 to 64
-``read_enable``    1        out       read the next entry of ring ``read_slot``
-``read_slot``      3        out       ring to read, 0 to 5
-``read_data``      72       in        the entry, valid in the cycle after ``read_enable``
-``flushing``       6        in        high while the link side of a ring flush is in progress
+``frame_ready``    6        in        the ring holds a finished frame; registered
+``ring_level``     6 x 7    in        entries of the ring's oldest finished frame, 1 to 30, zero when not ready; registered
+``read_enable``    1        out       read the next entry of ring ``read_slot``; registered
+``read_slot``      3        out       ring to read, 0 to 5; registered
+``read_data``      72       in        the entry, three cycles after ``read_enable``; bit 67 set when it was not read
+``flushing``       6        in        high while the link side of a ring flush is in progress; registered
 ================== ======== ========= =====================================================================
 
-The framer relies on these rules:
+A frame ends after an end entry, or after its 28th token entry when that entry holds three tokens. A short 28th token entry is the segment's last, so its end entry joins the frame. A data frame is thus a start entry when it opens the segment and 28 full token entries, and a last frame is the rest of the segment with its end entry, 1 to 30 entries in all.
 
-- ``frame_ready`` and ``ring_level`` count every read issued two or more cycles earlier. The framer looks at a ring's ``frame_ready`` no sooner than three cycles after its last read of that ring, and takes ``ring_level`` as the number of entries it may read in the next build.
-- ``ring_level`` is the ring's own level. It is the only bound that keeps the framer from reading an empty ring (see below).
-- The ring signals reach ``link_core`` with no pipeline register on the way. A register on ``frame_ready`` would show a ring as ready for a cycle after the framer has taken it below 30 entries, and the framer would then send a data frame of fewer than 84 tokens.
-- ``flushing[s]`` is high for at least one link cycle for every flush of ring ``s``, from the start of the link side of the flush until the ring is empty and usable again. ``frame_ready[s]`` is low while it is high. ``read_enable`` for a flushing ring is ignored and its ``read_data`` is meaningless.
+The rings and the framer keep to these rules:
+
+- The framer reads a ring in runs of ``read_enable``, one run for exactly the ``ring_level`` entries that it took with the ring's ``frame_ready``, and leaves at least one idle cycle of ``read_enable`` between runs for the same engine. The ring counts a run's reads against the frame's length to move on to its next frame.
+- The ring registers ``read_enable`` and ``read_slot`` and reads in the next cycle. The entry leaves the block RAM through its output register a cycle later and is on ``read_data`` in the cycle after that. The framer registers it once more, so it takes an entry four cycles after its read.
+- ``frame_ready`` and ``ring_level`` count a read two cycles after it reaches the ring. The framer registers them, and its choice adds two more registers, so a choice counts the framer's reads from five cycles earlier.
+- ``flushing[s]`` is high for at least one link cycle for every flush of ring ``s``, from the start of the link side of the flush until the ring is empty and usable again, and all six bits of an engine are equal. ``frame_ready[s]`` and ``ring_level[s]`` are low while it is high.
+- A read that reaches the ring while it flushes, and every later read of the same run, is not made and returns bit 67 set, which is zero in every entry written. The run's ring may have been cleared in the meantime, and the rest of the run would read a new frame's entries out of place.
 - After a flush, the first entry that the engine writes to the ring is a start entry. Entries of a segment cut by the flush are not written.
 
-The framer drops a token or end entry that arrives with no open segment, and abandons a frame that it is building when ``flushing`` rises for its ring.
+Every register on the way makes the framer's view of a ring old. These are the cases and what the framer does in each:
 
-The kind of an entry is known two cycles after its read, one cycle in the ring's output register and one in the framer's entry register. The framer therefore reads one entry past a segment's end entry when ``ring_level`` shows that the ring holds it. That entry is the next segment's start entry, and the framer keeps it in the ring's context for the next build. When a flush follows, the framer sends an abort frame for that segment although none of its frames went out. The receiver drops an abort frame of a segment that it has not seen.
+================================================ =================================================================================
+Stale status                                     Handling
+================================================ =================================================================================
+the ring of a build still shows the frame just   The ring is kept out of the choice from the cycle the build is taken until five
+read (status five cycles behind the reads)       cycles after its last read, and SELECT refuses it in that time. No other reads
+                                                 take entries from a ring, so its next frame length is right when it is taken.
+another ring's status a few cycles old           The ring can only have gained frames meanwhile, and its oldest frame's length
+                                                 does not change until it is read, so the build reads exactly that frame.
+a flush starts after the choice                  SELECT refuses every ring of an engine whose ``flushing`` it sees. A build taken
+                                                 before that has its reads reach the ring at least four cycles before a flush can
+                                                 end, so the ring drops them and the rest of the run. The framer drops a build in
+                                                 which any entry comes back with bit 67, without publishing or changing the ring's
+                                                 context.
+a flush seen after the build's entries arrived   The entries were read before the flush and are whole, so the frame is published.
+                                                 The flush then sets the ring's abort, and an abort frame closes the segment if it
+                                                 is still open.
+status formed before a flush, taken after it     Every ring of the engine is marked for an abort when its ``flushing`` arrives, the
+                                                 choice leaves such rings out two cycles later, and SELECT still refuses them until
+                                                 ``flushing`` falls. The ring returns to the choice only after its abort has been
+                                                 handled, long after its status was formed again.
+================================================ =================================================================================
 
-We keep this extra read. To stop at the end entry, the framer would need the kind of the entry read in the previous cycle before it issues the next read. That puts the block RAM output (4.3 ns from the clock) in front of the read enable, the ring's pointer update and the block RAM clock enable, in one cycle of 6.67 ns. Waiting for the kind after every read instead halves the framer's rate, to about 58 cycles a frame against the link's 32. Within ``ring_level`` the extra read only ever takes an entry that is in the ring.
+The shortest flush holds ``flushing`` for about eight link cycles (two synchronizer stages each way and two cycles of the handshake on each side), while the cases above need four. A flush therefore never makes the framer publish an entry out of place, twice or not read at all, and the framer never reads past a ring's write pointer. The entries of a build that the flush cut are dropped with the rest of the flushed ring, and the segment is closed by an abort frame. The ring testbench checks on every read that the ring reads the next entry written and that the entry reaches the framer.
 
-Connecting ``ring_level``
-^^^^^^^^^^^^^^^^^^^^^^^^^
-
-``engine`` does not bring out the ``ring_level`` of its ``output_rings`` yet, and ``decoder_core`` ties the framer's input to its maximum. The framer then reads past an end entry that is the last entry in its ring. That read finds the ring empty, the ring's read pointer passes its write pointer, and the ring's level wraps to 127 and shows it ready. The framer goes on to send entries left from the ring's previous lap, and the engine side sees a full ring, so the slot's later segments never leave. These are the repeated last frames, mixed segments, short data frames and lost segments that the top-level testbench reports. Two changes outside the link remove them, and neither the link nor the rings need to change:
-
-========================= ===============================================================================
-Module                    Change
-========================= ===============================================================================
-``engine``                add the link-domain output ``ring_level`` (``logic [5:0][6:0]``) and connect it to ``output_rings`` in place of ``.ring_level()``
-``decoder_core``          connect ``.ring_level(ring_level[e])`` on each engine and delete ``assign ring_level = '1``
-========================= ===============================================================================
-
-With both changes made in a copy of the design, the top-level tests ``smoke``, ``host_protocol``, ``slots_busy`` and ``ring_full`` pass, and ``cases`` matches every segment of its good images. The ring testbench keeps a run with ``ring_level`` tied to its maximum, which must fail.
+Because a frame ends exactly at its end entry, the framer no longer reads the next segment's start entry with the end entry. A segment's start entry opens its first data frame, as it did when the ring held only one segment.
 
 Module ports
 ~~~~~~~~~~~~
@@ -439,7 +469,7 @@ Port                Width      Direction Meaning
 Budgets
 ~~~~~~~
 
-Rate. Fourteen pairs at 600 Mb/s give 8.4 Gb/s, and 340 million tokens a second of 20 bits are 6.8 Gb/s (81%). A full frame carries 84 tokens in 32 words, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at 340 million. A last frame of ``n`` tokens has ``ceil(20 n / 56) + 2`` words. A 256-token segment (frames of 84, 84, 84 and 4 tokens) therefore takes 100 words, 2.56 tokens a word or 384 million tokens a second, and a 168-token segment (84, 84 and 0) takes 66 words, 2.545 tokens a word or 382 million. With whole last frames they took 128 and 96 words, which capped them at 300 and 262.5 million. The framer builds a full frame in 32 cycles (one to choose the ring, 28 reads, two for the last entry to arrive and one to publish), or 33 when the frame begins with a start entry, which matches the link. When the 28th token entry of a frame is short, which makes it the segment's last, the framer waits for its kind and then reads the end entry. That costs four cycles once in the segment.
+Rate. Fourteen pairs at 600 Mb/s give 8.4 Gb/s, and 340 million tokens a second of 20 bits are 6.8 Gb/s (81%). A full frame carries 84 tokens in 32 words, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at 340 million. A last frame of ``n`` tokens has ``ceil(20 n / 56) + 2`` words. A 256-token segment (frames of 84, 84, 84 and 4 tokens) therefore takes 100 words, 2.56 tokens a word or 384 million tokens a second, and a 168-token segment (84, 84 and 0) takes 66 words, 2.545 tokens a word or 382 million. With whole last frames they took 128 and 96 words, which capped them at 300 and 262.5 million. The framer reads a full frame in 29 cycles (one to choose the ring and 28 reads), or 30 when the frame begins with a start entry, while the build side takes and publishes the frame before it, which keeps ahead of the link's 32 words.
 
 Credit loop. From the end of a frame at the transmitter to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message itself (40 bits at 50 Mb/s, 0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 32 / 150 MHz = 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight. The receiver's 16 frames (16 x 32 / 150 MHz = 3.4 us of link time) and the 16 replay slots both cover this.
 

@@ -635,9 +635,19 @@ module output_rings (
     wire [4:0] slot_length = ring_level[request_slot][4:0];
     wire       frame_done  = frame_left == 5'd0 ? slot_length == 5'd1 : frame_left == 5'd1;
 
+    // The clear is copied into a register for each ring, so that one net
+    // does not reach every pointer bit of the six rings. It then acts a cycle
+    // late, which read_busy covers, since it falls a cycle after read_clear.
+    // The engine side may see the echo of the flush before the cleared read
+    // pointers, which only holds ring_room low for longer.
+    (* keep *) logic [RINGS:0] clear_copy;
+
+    always_ff @(posedge link_clock)
+        clear_copy <= {(RINGS+1){read_clear}};
+
     always_ff @(posedge link_clock) begin
         for (int r = 0; r < RINGS; r++) begin
-            if (read_clear) begin
+            if (clear_copy[r]) begin
                 read_pointer[r] <= '0;
                 read_gray[r]    <= '0;
                 frames_read[r]  <= '0;
@@ -649,7 +659,7 @@ module output_rings (
             end
         end
 
-        if (read_clear)
+        if (clear_copy[RINGS])
             frame_left <= '0;
         else if (read_go)
             frame_left <= frame_left == 5'd0 ? slot_length - 5'd1 : frame_left - 5'd1;

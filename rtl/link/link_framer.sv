@@ -31,7 +31,7 @@ module link_framer (
 
     import link_types::*;
 
-    typedef enum logic [1:0] { SELECT, READ, ABORT_READ, ABORT } state_t;
+    typedef enum logic [2:0] { SELECT, READ, ABORT_READ, ABORT_CHECK, ABORT } state_t;
     typedef enum logic [1:0] { IDLE, BUILD, PUBLISH } build_state_t;
 
     // Lowest set bit as a one-hot, through the carry chain, then its index.
@@ -241,11 +241,22 @@ module link_framer (
     logic       reads_more;
 
     // A build is not taken for an engine whose rings flush. Its reads would
-    // find a ring cleared, or whose status was formed before the flush.
-    wire pick_blocked = (pick_engine & engine_flushing) != '0
-                     || (settle_count != '0 && pick == settle_ring);
-    wire room         = in_flight == 2'd0 ? room_first : in_flight == 2'd1 && room_second;
-    wire take         = state == SELECT && !abort_waiting && pick_valid && room && !pick_blocked;
+    // find a ring cleared, or whose status was formed before the flush. The
+    // test is registered with the pick, so it sees a flush a cycle later,
+    // which the flush's length covers. The settling test is formed with the
+    // pick too, and the settling ring changes only with a take, after which
+    // SELECT waits at least a cycle.
+    logic pick_blocked;
+
+    always_ff @(posedge link_clock or posedge link_reset)
+        if (link_reset)
+            pick_blocked <= 1'b0;
+        else
+            pick_blocked <= ((4'b0001 << engine_of(index_of(chosen))) & engine_flushing) != '0
+                         || (settle_count > 3'd1 && index_of(chosen) == settle_ring);
+
+    wire room = in_flight == 2'd0 ? room_first : in_flight == 2'd1 && room_second;
+    wire take = state == SELECT && !abort_waiting && pick_valid && room && !pick_blocked;
 
     logic        next_waiting;              // a build taken, not yet in the build state
     logic [4:0]  next_ring;
@@ -309,9 +320,12 @@ module link_framer (
     logic [7:0] index_after;
     wire  [7:0] frame_index_next = started ? 8'd1 : index_after;
 
+    logic ring_open;                        // the open bit of the build's or abort's ring
+
     always_ff @(posedge link_clock) begin
         context_seen <= ring_context;
         index_after  <= ring_context[7:0] + 8'd1;
+        ring_open    <= (open & ring_bit) != '0;
     end
 
     // ENTRY HANDLING
@@ -501,10 +515,15 @@ module link_framer (
                     end
                 end
 
-                // The context is read through its register in this cycle. A
-                // ring with no open segment needs no abort frame.
+                // The context and the ring's open bit are read through their
+                // registers in this cycle. A ring with no open segment needs
+                // no abort frame.
                 ABORT_READ: begin
-                    if ((open & ring_bit) != '0) begin
+                    state <= ABORT_CHECK;
+                end
+
+                ABORT_CHECK: begin
+                    if (ring_open) begin
                         state <= ABORT;
                     end else begin
                         abort_pending <= (abort_pending | flushing_rings) & ~ring_bit;
@@ -513,9 +532,9 @@ module link_framer (
                 end
 
                 ABORT: begin
-                    open[ring]          <= 1'b0;
-                    abort_pending[ring] <= 1'b0;
-                    state               <= SELECT;
+                    open          <= open & ~ring_bit;
+                    abort_pending <= (abort_pending | flushing_rings) & ~ring_bit;
+                    state         <= SELECT;
                 end
 
                 default: state <= SELECT;
@@ -552,7 +571,7 @@ module link_framer (
 
             if (build_done) begin
                 if (!abandoned)
-                    open[ring] <= end_seen ? 1'b0 : open_local;
+                    open <= end_seen || !open_local ? open & ~ring_bit : open | ring_bit;
                 build_state <= IDLE;
             end
 

@@ -1,0 +1,71 @@
+# Link core with the rings' link sides, out of context
+
+On the whole design the link clock reached only 96 to 114 MHz against 150, and its failing endpoints sat between the framer and the rings' read side: the rings' `read_pointer` and `read_gray`, the link's `meta_write_data` and the framer's `take_tokens`. The framer's read enable was formed from its entry register through the entry's kind and ran straight into every ring's pointer enables, and each ring's flush level ran into the framer's ring choice. The rings sit beside their engines, so each of these paths crossed the die with logic on both ends.
+
+We made every framer-to-ring and ring-to-framer signal leave and arrive at a flip-flop, and measured the link clock on `link_core` together with the four engines' `output_rings`, which is where those paths live.
+
+```
+SEED=<n> sim/link_rings/ooc.sh build/ooc-<commit>-s<n>
+```
+
+The script synthesizes `link_rings_ooc` (`sim/link_rings/link_rings_ooc.sv`: `link_core` and four `output_rings`, their engine-side ports brought out) with `read_slang` and `synth_ecp5 -nowidelut`, and places and routes it with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static`. The link clock is constrained at 200 MHz and the engine clock at 120 MHz, each a third above its running clock. The three seeds of each commit ran side by side.
+
+## Cause and fix
+
+The framer read a ring one entry a cycle and decided on each read from the kind of the entry read two cycles before, because it had to stop after a segment's end entry. Registering the enable on both sides and the data at the block RAM and the framer puts four cycles between a read and its entry's kind, and the framer would then read up to three entries of the next segment. So the frame cut moved to the rings' write side, which knows each entry's kind as it writes it. Each ring keeps the length of every finished frame in a small distributed RAM and sends the count of finished frames across as a Gray code, and `ring_level` now gives the length of the oldest frame. The framer reads exactly that many entries from a register and takes the entries four cycles later, while it already reads the next frame. The ring registers the read enable and slot, reads through the DP16KD output register (four DP16KD in the 1024x18 mode per engine), and registers every status output. The framer registers every ring input.
+
+Each stale case of the ring status is handled as the specification's ring interface section lists: a ring read by the framer stays out of the choice for five cycles after its last read, the framer takes no build for an engine whose rings flush, and a ring drops the rest of a read run that meets a flush, which the framer sees on bit 67 of the entry and answers by dropping the build.
+
+## Results
+
+| Commit | Change | Seed 1 | Seed 2 | Seed 3 | Limiting path |
+|---|---|---|---|---|---|
+| 940665d | unregistered ring interface | 131.04 | 106.59 | 106.81 | framer entry register through the read enable into a ring's `read_gray` or `read_pointer` enable, 7.6 to 9.4 ns, 5.6 to 7.4 ns of it routing |
+| 81c9148 | registered ring interface, frame cut on the write side | 143.04 | 136.89 | 159.21 | framer SELECT control (eight LUTs); a ring's flush clear into its frame count enable, 7.30 ns with 6.19 ns routing |
+
+The engine clock, at 120 MHz, reached 130.9, 135.7 and 132.8 MHz at 940665d and 123.8, 128.5 and 127.0 MHz at 81c9148.
+
+At 940665d the worst path on each seed ran from the framer's entry register into a ring's pointer enables:
+
+```
+Info:   clk-to-q  0.40  0.40 Source link.framer.r_start_..._TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  9.38 Source engines[0].rings.read_gray[1]_TRELLIS_FF_Q.CE
+Info: 2.02 ns logic, 7.37 ns routing
+```
+
+At 81c9148 no path between the framer and a ring is among the worst. Seeds 1 and 3 end in the framer's own SELECT control and seed 2 in a ring's flush clear, which reached every read pointer bit of its six rings:
+
+```
+Info:   clk-to-q  0.40  0.40 Source engines[3].rings.flush.read_clear_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.30 Source engines[3].rings.frames_read[1]_TRELLIS_FF_Q_6.CE
+Info: 1.12 ns logic, 6.19 ns routing
+```
+
+Utilization (nextpnr, seed 1):
+
+| Commit | TRELLIS_FF | TRELLIS_COMB | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|
+| 940665d | 6,128 | 10,482 | 167 | 10 |
+| 81c9148 | 5,886 | 10,642 | 263 | 18 |
+
+The rings now use four DP16KD each instead of two, because the 36-bit mode's low half leaves through port A's output, which would be clocked by the engine clock. Synthesis of one `output_rings` at 81c9148 gives 989 LUT4, 146 CCU2C, 872 flip-flops, 53 TRELLIS_DPR16X4 and 4 DP16KD.
+
+## Rates
+
+`make -C sim/link_rings test` at 81c9148, with the rate of the sparse runs against the unregistered interface (figures of the specification's ring testbench section at c316528):
+
+| Run | Before (million tokens/s) | After (million tokens/s) | Line busy after |
+|---|---|---|---|
+| sparse-rate (256 and 168 tokens in turn) | 364.1 | 377.3 | 98.5% |
+| sparse-256 | 368.4 | 376.5 | 98.0% |
+| sparse-168 | 357.6 | 376.4 | 98.6% |
+| engine-rate | 361.3 | 361.8 | 92.0% |
+| link-rate | 390.2 | 388.0 | 98.8% |
+
+Every one of the 18 runs passes, the basic run's 849 frames match the Python model bit for bit, and the planted faults are caught: a changed token, `ring_level` tied to its maximum, one entry skipped by a ring's read pointer ("ring 3 read at 57, entry 58 is next"), the framer's settling time forced to zero ("read of empty ring 3"), and a last frame a payload word too long or too short. `make -C sim/link test` passes its twelve runs and three on the DP16KD cell model, and the `output_rings` unit testbench passes its three clock pairs with its framer model changed to read whole frames.
+
+## Not done or not met
+
+- 200 MHz out of context is not met on any seed. The whole-design route was not run.
+- Hold time is not analysed out of context.
+- `link-rate` lost 0.6% (390.2 to 388.0 million tokens a second); it was not looked into.
