@@ -168,7 +168,7 @@ Kind [71:70] Name    Fields
 2            end     result [1:0], error code [5:2]
 ============ ======= =========================================================================================
 
-Only the last tokens entry of a segment may hold fewer than three tokens. A segment's entries are a start entry, its token entries and an end entry. The link side of each engine sees ``frame_ready[5:0]`` (the ring holds at least 30 entries or an unread end entry), ``ring_level`` per ring and a read port (``read_enable``, ``read_slot``, data on the next cycle). A slot whose ring cannot take its next entry gets bubbles. The exact link-side port list is in the link section of the specification.
+Only the last tokens entry of a segment may hold fewer than three tokens. A segment's entries are a start entry, its token entries and an end entry. The link side of each engine sees ``frame_ready[5:0]`` (the ring holds a finished frame), ``ring_level`` per ring (the length of its oldest finished frame) and a read port (``read_enable``, ``read_slot``, data three cycles later), every signal registered at the ring. A slot whose ring cannot take its next entry gets bubbles. The exact link-side port list is in the link section of the specification.
 
 Inside the engine
 -----------------

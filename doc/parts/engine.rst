@@ -294,7 +294,7 @@ Port                   Dir   Width   Domain   Use
 ``link_clock``         in    1       link     ring read side
 ``link_reset``         in    1       link
 ``frame_ready``        out   6       link
-``ring_level``         out   6 x 7   link     unread entries of each ring, 0 to 64
+``ring_level``         out   6 x 7   link     entries of each ring's oldest finished frame, 0 to 30
 ``flushing``           out   6       link
 ``read_enable``        in    1       link
 ``read_slot``          in    3       link
@@ -332,7 +332,7 @@ Changes to the unit interfaces
 - ``ring_room`` is read in stage 5. The rings must count a turn's entries in ``ring_room`` within four cycles of the loop's write.
 - ``engine`` has no ``assign_size`` port, because the engine does not need the size: the reader learns the segment's end from the last-word flag.
 - ``engine`` has no abort input. After an SDRAM-domain reset the engines end their segments through the flushed FIFOs, which the control part relies on.
-- ``ring_level`` is brought out, because the link framer bounds a frame's reads by it.
+- ``ring_level`` is brought out, because the link framer reads a frame by it.
 - ``assign_ready`` no longer says that the addressed slot is free. It says that the engine's register slice can take the beat, and an assignment to a busy slot waits in the engine until that slot is free. The control unit never addresses a slot that it holds or that ``slot_busy`` shows busy, so it needs no change. Its own record of a held slot clears three cycles after the done beat, one cycle after ``slot_busy`` falls.
 - ``slot_busy`` rises two cycles after the assignment beat instead of one.
 - The engine leaves reset two cycles after its ``reset`` input falls.

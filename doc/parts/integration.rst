@@ -65,6 +65,6 @@ The units' own parts record most of their changes. These are the ones that the c
 
 - ``link_core`` does not give the acknowledged-segment stream yet. The core declares ``acked_valid``, ``acked_ready`` and ``acked_image`` and ties ``acked_valid`` low, so no image of the whole design is ever reported done until the stream is connected. Images then wait in the list, and intake stops once the eight tags are used.
 - ``engine`` has no ``assign_size`` port. The control unit's ``assign_size`` is left unread.
-- ``ring_level`` of every ring goes from the engines to the link framer, which bounds the reads of a frame by it, as the unit interfaces give it. The engine and link parts first left it out, and the core tied it high until the engine brought it out. With the tie a segment's last frame read past the end of its ring.
+- ``ring_level`` of every ring goes from the engines to the link framer, which reads a frame by it, as the unit interfaces give it. The engine and link parts first left it out, and the core tied it high until the engine brought it out. With the tie a segment's last frame read past the end of its ring.
 - The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset.
 - The SDRAM part has 12 address pins, so ``sdram_a`` is 12 bits from the unit to the pins.

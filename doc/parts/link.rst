@@ -199,14 +199,15 @@ The replay buffer holds a slot's token entries, not its words. Slot ``s`` keeps 
 
 The framer has two parts. The read side chooses a ring and reads its oldest finished frame, and the build side takes the entries as they arrive, writes the token entries to the replay slot and publishes the frame. The read side can read the next frame while the build side still takes the entries of the one before, so a full frame costs the framer 28 or 29 read cycles and one select cycle, and the four cycles of a read's round trip are hidden.
 
-The read side has four states:
+The read side has five states:
 
 =========== ==============================================================================================
 State       Work
 =========== ==============================================================================================
 SELECT      take the ring chosen two cycles earlier, with its frame length, if its engine is not flushing, its status has settled and the slot it will fill is free; an abort waiting for a flushed ring goes first once no build is in flight
 READ        read exactly the frame length, one entry a cycle, from the read-enable register
-ABORT_READ  read the flushed ring's context and open bit; a ring with no open segment goes back to SELECT
+ABORT_READ  read the flushed ring's context and open bit through their registers
+ABORT_CHECK go back to SELECT if the ring has no open segment
 ABORT       write an abort frame for the ring's open segment and publish it
 =========== ==============================================================================================
 
@@ -228,7 +229,7 @@ The sender runs eight stages (A, B, X and C to G) and an output register. Stage 
 
 Several decisions use values registered a cycle or more before, and each was checked to stay correct:
 
-- The framer's ring choice is two cycles behind its input registers, which are one cycle behind the rings' status registers. The status counts a read two cycles after it reaches the ring, which is a cycle after it leaves the framer. The ring of a build is therefore kept out of the choice while it is read and for five cycles after its last read, and SELECT refuses it in that time should an older choice still name it. Only the framer's own reads and a flush take frames from a ring, so every other ring's status may be old but never offers a frame that is not there.
+- The framer's ring choice is two cycles behind its input registers, which are one cycle behind the rings' status registers. The status counts a read two cycles after it reaches the ring, which is a cycle after it leaves the framer. The ring of a build is therefore kept out of the choice while it is read and for five cycles after its last read, and SELECT refuses it in that time should an older choice still name it (a test registered with the pick). Only the framer's own reads and a flush take frames from a ring, so every other ring's status may be old but never offers a frame that is not there.
 - The preferred set of the ring choice (the ring served last and those after it) takes its abort, flush and settling bits a cycle late. A ring whose status has not settled is still refused at SELECT, and a flushed ring's ``frame_ready`` is low while it flushes.
 - The ring's open bit is read when the build side loads the build. The ring of the build that is publishing in the same cycle is never the one loaded, because a ring settles for longer than the rest of its build takes.
 - The framer's tests of a free slot are registered. They count a frame published in the same cycle, and the sender can never start on a slot that the framer fills next, because that slot lies outside ``[beat_seq, build_seq)``. The window holds 0 to 16 frames, so it is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. The pipeline model has the registered test, with ``ack_seq`` in place of ``beat_seq``.
@@ -400,9 +401,10 @@ read (status five cycles behind the reads)       cycles after its last read, and
                                                  take entries from a ring, so its next frame length is right when it is taken.
 another ring's status a few cycles old           The ring can only have gained frames meanwhile, and its oldest frame's length
                                                  does not change until it is read, so the build reads exactly that frame.
-a flush starts after the choice                  SELECT refuses every ring of an engine whose ``flushing`` it sees. A build taken
-                                                 before that has its reads reach the ring at least four cycles before a flush can
-                                                 end, so the ring drops them and the rest of the run. The framer drops a build in
+a flush starts after the choice                  SELECT refuses every ring of an engine whose ``flushing`` arrived a cycle before
+                                                 (the test is registered with the pick). A build taken before that has its reads
+                                                 reach the ring within four cycles of the flush's start, so the ring drops them and
+                                                 the rest of the run. The framer drops a build in
                                                  which any entry comes back with bit 67, without publishing or changing the ring's
                                                  context.
 a flush seen after the build's entries arrived   The entries were read before the flush and are whole, so the frame is published.
@@ -414,7 +416,7 @@ status formed before a flush, taken after it     Every ring of the engine is mar
                                                  handled, long after its status was formed again.
 ================================================ =================================================================================
 
-The shortest flush holds ``flushing`` for about eight link cycles (two synchronizer stages each way and two cycles of the handshake on each side), while the cases above need four. A flush therefore never makes the framer publish an entry out of place, twice or not read at all, and the framer never reads past a ring's write pointer. The entries of a build that the flush cut are dropped with the rest of the flushed ring, and the segment is closed by an abort frame. The ring testbench checks on every read that the ring reads the next entry written and that the entry reaches the framer.
+The shortest flush holds ``flushing`` for about eight link cycles (two synchronizer stages each way and two cycles of the handshake on each side), while the cases above need five. A flush therefore never makes the framer publish an entry out of place, twice or not read at all, and the framer never reads past a ring's write pointer. The entries of a build that the flush cut are dropped with the rest of the flushed ring, and the segment is closed by an abort frame. The ring testbench checks on every read that the ring reads the next entry written and that the entry reaches the framer.
 
 Because a frame ends exactly at its end entry, the framer no longer reads the next segment's start entry with the end entry. A segment's start entry opens its first data frame, as it did when the ring held only one segment.
 

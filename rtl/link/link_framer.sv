@@ -48,13 +48,21 @@ module link_framer (
         return index;
     endfunction
 
-    function automatic logic [1:0] engine_of(input logic [4:0] ring);
-        return ring < 5'd6 ? 2'd0 : ring < 5'd12 ? 2'd1 : ring < 5'd18 ? 2'd2 : 2'd3;
+    // The engine and slot of a one-hot ring, as ORs of its bits.
+    function automatic logic [3:0] engine_bits(input logic [23:0] onehot);
+        logic [3:0] bits;
+        for (int e = 0; e < 4; e++)
+            bits[e] = onehot[6*e +: 6] != '0;
+        return bits;
     endfunction
 
-    function automatic logic [2:0] slot_of(input logic [4:0] ring);
-        return ring < 5'd6 ? 3'(ring) : ring < 5'd12 ? 3'(ring - 5'd6)
-             : ring < 5'd18 ? 3'(ring - 5'd12) : 3'(ring - 5'd18);
+    function automatic logic [2:0] slot_bits(input logic [23:0] onehot);
+        logic [2:0] bits;
+        bits = '0;
+        for (int r = 0; r < 24; r++)
+            if (onehot[r])
+                bits = bits | 3'(r % 6);
+        return bits;
     endfunction
 
     // RING VIEW
@@ -63,7 +71,6 @@ module link_framer (
     logic [23:0]      ready_rings;
     logic [23:0]      flushing_rings;
     logic [23:0][4:0] ring_lengths;
-    logic [3:0]       engine_flushing;
     logic [3:0][71:0] r_entries;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
@@ -71,10 +78,8 @@ module link_framer (
             ready_rings     <= '0;
             flushing_rings  <= '0;
             ring_lengths    <= '0;
-            engine_flushing <= '0;
         end else begin
             for (int e = 0; e < 4; e++) begin
-                engine_flushing[e] <= flushing[e][0];
                 for (int s = 0; s < 6; s++) begin
                     ready_rings[6*e + s]    <= frame_ready[e][s];
                     flushing_rings[6*e + s] <= flushing[e][s];
@@ -153,7 +158,6 @@ module link_framer (
     localparam logic [2:0] SETTLE = 3'd5;
 
     logic [2:0]  settle_count;
-    logic [4:0]  settle_ring;
     logic [23:0] settle_mask;
 
     wire [23:0] candidates = ready_rings & ~abort_pending & ~settle_mask;
@@ -224,8 +228,8 @@ module link_framer (
             pick_valid    <= first_any != '0;
             pick          <= index_of(chosen);
             pick_onehot   <= chosen;
-            pick_engine   <= 4'b0001 << engine_of(index_of(chosen));
-            pick_slot     <= slot_of(index_of(chosen));
+            pick_engine   <= engine_bits(chosen);
+            pick_slot     <= slot_bits(chosen);
             pick_length   <= chosen_length;
         end
     end
@@ -245,15 +249,16 @@ module link_framer (
     // test is registered with the pick, so it sees a flush a cycle later,
     // which the flush's length covers. The settling test is formed with the
     // pick too, and the settling ring changes only with a take, after which
-    // SELECT waits at least a cycle.
-    logic pick_blocked;
+    // SELECT waits at least a cycle. Both are tested on the one-hot choice,
+    // so no index compare follows it.
+    logic        pick_blocked;
+    wire  [23:0] blocked_rings = flushing_rings | (settle_count > 3'd1 ? settle_mask : 24'd0);
 
     always_ff @(posedge link_clock or posedge link_reset)
         if (link_reset)
             pick_blocked <= 1'b0;
         else
-            pick_blocked <= ((4'b0001 << engine_of(index_of(chosen))) & engine_flushing) != '0
-                         || (settle_count > 3'd1 && index_of(chosen) == settle_ring);
+            pick_blocked <= (chosen & blocked_rings) != '0;
 
     wire room = in_flight == 2'd0 ? room_first : in_flight == 2'd1 && room_second;
     wire take = state == SELECT && !abort_waiting && pick_valid && room && !pick_blocked;
@@ -434,7 +439,6 @@ module link_framer (
             read_enable     <= '0;
             read_slot       <= '0;
             settle_count    <= '0;
-            settle_ring     <= '0;
             settle_mask     <= '0;
             preferred       <= '0;
             later_rings     <= '0;
@@ -486,16 +490,17 @@ module link_framer (
                     end else if (take) begin
                         state         <= READ;
                         read_enable   <= pick_engine;
-                        read_slot     <= {4{pick_slot}};
+                        for (int e = 0; e < 4; e++)
+                            if (pick_engine[e])
+                                read_slot[e] <= pick_slot;
                         reads_left    <= pick_length - 5'd1;
                         reads_more    <= pick_length != 5'd1;
-                        settle_ring   <= pick;
                         settle_mask   <= pick_onehot;
                         settle_count  <= SETTLE;
                         next_waiting  <= 1'b1;
                         next_ring     <= pick;
                         next_ring_bit <= pick_onehot;
-                        next_engine   <= engine_of(pick);
+                        next_engine   <= {pick_engine[3] | pick_engine[2], pick_engine[3] | pick_engine[1]};
                         next_length   <= pick_length;
                         if (!preferred_ready) begin
                             preferred   <= pick_onehot;

@@ -643,7 +643,7 @@ module tb_link_rings;
                 framer_full++;
             else if (!dut.framer.pick_valid)
                 framer_idle++;
-            else if (dut.framer.settle_count != 0 && dut.framer.pick == dut.framer.settle_ring)
+            else if (dut.framer.pick_blocked && (dut.framer.pick_onehot & dut.framer.settle_mask) != 0)
                 settle_waits++;
         end
         if (!link_reset && dut.framer.take) begin

@@ -22,6 +22,7 @@ Each stale case of the ring status is handled as the specification's ring interf
 |---|---|---|---|---|---|
 | 940665d | unregistered ring interface | 131.04 | 106.59 | 106.81 | framer entry register through the read enable into a ring's `read_gray` or `read_pointer` enable, 7.6 to 9.4 ns, 5.6 to 7.4 ns of it routing |
 | 81c9148 | registered ring interface, frame cut on the write side | 143.04 | 136.89 | 159.21 | framer SELECT control (eight LUTs); a ring's flush clear into its frame count enable, 7.30 ns with 6.19 ns routing |
+| 32ecf15 | SELECT's flush and settling test registered, abort check a cycle later, flush clear copied per ring | 149.25 | 139.63 | 152.58 | one `read_slot` register for all four engines into a ring's frame count enable, 6.70 ns; the choice's index compared with the settling ring, 7.16 ns (eight LUTs) |
 
 The engine clock, at 120 MHz, reached 130.9, 135.7 and 132.8 MHz at 940665d and 123.8, 128.5 and 127.0 MHz at 81c9148.
 
@@ -40,6 +41,8 @@ Info:   clk-to-q  0.40  0.40 Source engines[3].rings.flush.read_clear_TRELLIS_FF
 Info:      setup  0.00  7.30 Source engines[3].rings.frames_read[1]_TRELLIS_FF_Q_6.CE
 Info: 1.12 ns logic, 6.19 ns routing
 ```
+
+At 32ecf15 seed 1 showed a path from one engine's `request_slot` through another engine's ring. The framer wrote the same slot to all four `read_slot` outputs, so synthesis merged the four registers into one, and the rings' own `request_slot` registers after them, and one register then drove the slot logic of all four engines across the die. The framer now writes `read_slot` only for the engine it reads, which keeps the four apart. The settling test compared the choice's index with the settling ring's after the index encoder; it now tests the one-hot choice against a mask.
 
 Utilization (nextpnr, seed 1):
 
