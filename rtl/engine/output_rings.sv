@@ -645,16 +645,27 @@ module output_rings (
     always_ff @(posedge link_clock)
         clear_copy <= {(RINGS+1){read_clear}};
 
+    // The end of a frame is registered before it moves the ring's count of
+    // frames read, which keeps the length compare out of the counters'
+    // enables. The status then counts a read a cycle later.
+    logic       frame_end;
+    logic [2:0] frame_end_slot;
+
     always_ff @(posedge link_clock) begin
+        frame_end      <= read_go && frame_done;
+        frame_end_slot <= request_slot;
+
         for (int r = 0; r < RINGS; r++) begin
             if (clear_copy[r]) begin
                 read_pointer[r] <= '0;
                 read_gray[r]    <= '0;
                 frames_read[r]  <= '0;
-            end else if (read_go && request_slot == 3'(r)) begin
-                read_pointer[r] <= read_pointer[r] + 1'b1;
-                read_gray[r]    <= to_gray(read_pointer[r] + 1'b1);
-                if (frame_done)
+            end else begin
+                if (read_go && request_slot == 3'(r)) begin
+                    read_pointer[r] <= read_pointer[r] + 1'b1;
+                    read_gray[r]    <= to_gray(read_pointer[r] + 1'b1);
+                end
+                if (frame_end && frame_end_slot == 3'(r))
                     frames_read[r] <= frames_read[r] + 1'b1;
             end
         end
@@ -667,8 +678,8 @@ module output_rings (
 
     // STATUS
     // ring_level gives the entries of the ring's oldest finished frame, and
-    // frame_ready is high while there is such a frame. Both count a read two
-    // cycles after it reaches the ring.
+    // frame_ready is high while there is such a frame. Both count a read
+    // three cycles after it reaches the ring.
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             frame_ready <= '0;

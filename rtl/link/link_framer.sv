@@ -151,16 +151,18 @@ module link_framer (
     logic        abort_any;
 
     // SETTLING
-    // A ring's status counts a read five cycles after it leaves the framer
-    // (two registers on the way, the ring's counters, and the choice), so
-    // the ring of a build is kept out of the choice while it is read and
-    // for five cycles after its last read.
-    localparam logic [2:0] SETTLE = 3'd5;
+    // A ring's status counts a read six cycles after it leaves the framer
+    // (the ring's input register, its frame end register and counters, its
+    // status register, the framer's input register and the choice), so a
+    // ring is kept out of the choice while it is read and for six cycles
+    // after its last read. Short builds follow each other within that time,
+    // so every ring read in the last cycles is kept out, not only the last.
+    logic [23:0]      read_mask;            // the ring being read, one-hot
+    logic [3:0][23:0] recent_reads;         // rings read two to five cycles ago
+    logic [23:0]      settling;
 
-    logic [2:0]  settle_count;
-    logic [23:0] settle_mask;
-
-    wire [23:0] candidates = ready_rings & ~abort_pending & ~settle_mask;
+    wire [23:0] reading    = state == READ ? read_mask : 24'd0;
+    wire [23:0] candidates = ready_rings & ~abort_pending & ~settling;
     wire [23:0] aborts     = abort_pending & ~flushing_rings;
     wire [23:0] upper      = ready_rings & later_open;
 
@@ -174,7 +176,7 @@ module link_framer (
             first_abort     <= '0;
             abort_any       <= 1'b0;
         end else begin
-            later_open      <= later_rings & ~abort_pending & ~flushing_rings & ~settle_mask;
+            later_open      <= later_rings & ~abort_pending & ~flushing_rings & ~settling;
             preferred_ready <= (ready_rings & preferred) != '0;
             first_upper     <= first_one(upper);
             first_any       <= first_one(candidates);
@@ -248,11 +250,11 @@ module link_framer (
     // find a ring cleared, or whose status was formed before the flush. The
     // test is registered with the pick, so it sees a flush a cycle later,
     // which the flush's length covers. The settling test is formed with the
-    // pick too, and the settling ring changes only with a take, after which
-    // SELECT waits at least a cycle. Both are tested on the one-hot choice,
-    // so no index compare follows it.
+    // pick too, from rings read up to the cycle before, and a ring read in
+    // that cycle is still reading, so SELECT is not taking. Both are tested
+    // on the one-hot choice, so no index compare follows it.
     logic        pick_blocked;
-    wire  [23:0] blocked_rings = flushing_rings | (settle_count > 3'd1 ? settle_mask : 24'd0);
+    wire  [23:0] blocked_rings = flushing_rings | settling;
 
     always_ff @(posedge link_clock or posedge link_reset)
         if (link_reset)
@@ -438,8 +440,9 @@ module link_framer (
             reads_more      <= 1'b0;
             read_enable     <= '0;
             read_slot       <= '0;
-            settle_count    <= '0;
-            settle_mask     <= '0;
+            read_mask       <= '0;
+            recent_reads    <= '0;
+            settling        <= '0;
             preferred       <= '0;
             later_rings     <= '0;
             next_waiting    <= 1'b0;
@@ -472,11 +475,10 @@ module link_framer (
             abort_pending <= abort_pending | flushing_rings;
             in_flight     <= in_flight + 2'(take) - 2'(build_done);
 
-            if (settle_count != '0) begin
-                settle_count <= settle_count - 3'd1;
-                if (settle_count == 3'd1)
-                    settle_mask <= '0;
-            end
+            // settling holds the rings read in this cycle and the five before
+            recent_reads <= {recent_reads[2:0], reading};
+            settling     <= reading | recent_reads[0] | recent_reads[1] | recent_reads[2] | recent_reads[3]
+                         | (take ? pick_onehot : 24'd0);
 
             // READ SIDE
             case (state)
@@ -495,8 +497,7 @@ module link_framer (
                                 read_slot[e] <= pick_slot;
                         reads_left    <= pick_length - 5'd1;
                         reads_more    <= pick_length != 5'd1;
-                        settle_mask   <= pick_onehot;
-                        settle_count  <= SETTLE;
+                        read_mask     <= pick_onehot;
                         next_waiting  <= 1'b1;
                         next_ring     <= pick;
                         next_ring_bit <= pick_onehot;
@@ -510,7 +511,6 @@ module link_framer (
                 end
 
                 READ: begin
-                    settle_count <= SETTLE;
                     if (reads_more) begin
                         reads_left <= reads_left - 5'd1;
                         reads_more <= reads_left != 5'd1;

@@ -171,8 +171,12 @@ module tb_link;
     int          frame_entries[24];
     int          frame_token_entries[24];
 
-    // Ring status, registered at the ring, shows the state before this
-    // cycle's read, so it counts a read two cycles after the ring takes it.
+    // Ring status, registered at the ring, shows the state before the
+    // previous cycle's read, so it counts a read three cycles after the ring
+    // takes it, as the ring's frame end register makes it.
+    logic [3:0][5:0]      ready_before = '0;
+    logic [3:0][5:0][6:0] level_before = '0;
+
     task automatic show_rings();
         logic [3:0][5:0]      ready;
         logic [3:0][5:0][6:0] level;
@@ -180,13 +184,15 @@ module tb_link;
         for (int e = 0; e < 4; e++)
             for (int k = 0; k < 6; k++) begin
                 automatic int r = 6*e + k;
-                ready[e][k] = !ring_flushing[r] && frames_size[r] > 0;
+                ready[e][k] = frames_size[r] > 0;
                 level[e][k] = ready[e][k] ? 7'(frame_lengths[r][frames_head[r]]) : 7'd0;
                 flush[e][k] = ring_flushing[r];
             end
-        frame_ready <= ready;
-        ring_level  <= level;
-        flushing    <= flush;
+        frame_ready  <= ready_before & ~flush;
+        ring_level   <= level_before;
+        flushing     <= flush;
+        ready_before  = ready;
+        level_before  = level;
     endtask
 
     initial begin

@@ -643,7 +643,7 @@ module tb_link_rings;
                 framer_full++;
             else if (!dut.framer.pick_valid)
                 framer_idle++;
-            else if (dut.framer.pick_blocked && (dut.framer.pick_onehot & dut.framer.settle_mask) != 0)
+            else if (dut.framer.pick_blocked && (dut.framer.pick_onehot & dut.framer.flushing_rings) == 0)
                 settle_waits++;
         end
         if (!link_reset && dut.framer.take) begin
@@ -662,10 +662,8 @@ module tb_link_rings;
     // reads before, which must show as reads out of order or past the write
     // pointer.
     always @(negedge link_clock)
-        if (plant_settle != 0) begin
-            dut.framer.settle_count = 3'd0;
-            dut.framer.settle_mask  = '0;
-        end
+        if (plant_settle != 0)
+            dut.framer.settling = '0;
 
     // Every segment started and not yet received may be cut by the reset.
     task automatic mark_started();
