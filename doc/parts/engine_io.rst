@@ -79,11 +79,11 @@ The grant is registered, the entry is read from the RAMs and registered in the n
 
 The write side also cuts each ring's entries into frames as it writes them. A frame ends after an end entry, or after its 28th token entry when that entry holds three tokens, and a short 28th token entry takes its end entry into the frame. The length of each finished frame, 1 to 30 entries, is written to a 32x5 distributed RAM of its ring at the frame count, and the count moves a cycle later, so the link side never sees a count before its length and entries. A ring holds at most 32 finished frames, because every frame but a segment's empty last frame has two entries or more and such a frame follows one of 28 entries or more.
 
-On the link side ``frame_ready[r]`` is high while ring ``r`` holds a finished frame, and ``ring_level[r]`` gives the length of its oldest one. Both are registered and count a read two cycles after the ring takes it. ``read_enable`` and ``read_slot`` are registered on arrival and the read is made in the next cycle, so that the framer's signals and the ring's pointers, clock enables and block RAM address are a register apart. The entry leaves the block RAM through its output register and is on ``read_data`` three link cycles after ``read_enable``. The framer reads one frame per run of ``read_enable`` and leaves an idle cycle between runs. The ring counts a run's reads against the frame's length (taken from its own ``ring_level`` register at the run's first read) and then moves its count of frames read. A run that meets a flush reads nothing more until ``read_enable`` falls, and each entry not read comes back with bit 67 set. A read of an empty ring is not allowed, and ``read_enable`` is not checked against the ring's content.
+On the link side ``frame_ready[r]`` is high while ring ``r`` holds a finished frame, and ``ring_level[r]`` gives the length of its oldest one. Both are registered and count a read three cycles after the ring takes it, because the end of a frame is registered before it moves the count of frames read. ``read_enable`` and ``read_slot`` are registered on arrival and the read is made in the next cycle, so that the framer's signals and the ring's pointers, clock enables and block RAM address are a register apart. The entry leaves the block RAM through its output register and is on ``read_data`` three link cycles after ``read_enable``. The framer reads one frame per run of ``read_enable`` and leaves an idle cycle between runs. The ring counts a run's reads against the frame's length (taken from its own ``ring_level`` register at the run's first read) and then moves its count of frames read. A run that meets a flush reads nothing more until ``read_enable`` falls, and each entry not read comes back with bit 67 set. A read of an empty ring is not allowed, and ``read_enable`` is not checked against the ring's content.
 
 The link side keeps no count of unread entries, because the frame lengths bound every read. Before the interface was registered, ``frame_ready`` was high at 30 entries or an unread end entry, ``ring_level`` was the count of unread entries, and the framer found a frame's end from the entries' kinds, two cycles after each read. With the registered interface the kind arrives four cycles after the read, and reading on until then would take entries of the next segment, so the frame cut moved here.
 
-Ring budget. A ring offers a frame at 30 entries at most (a start entry and 28 full token entries, or a short last entry with its end). The framer serves the 24 rings in turn, so a ready ring waits behind at most 23 frames, 23 x 32 / 150 MHz = 4.9 us at the link's pace. The registered interface adds the time for the ring's status to reach the framer's choice (four link cycles) and the settling of the ring built last (up to five cycles), together under 0.07 us. Its slot adds at most 15 M/s x 4.97 us = 75 tokens (25 entries) meanwhile. The ring therefore needs 30 + 25 = 55 entries plus the three that ``ring_room`` keeps free, which fits 64. The ring served last keeps its turn while it is ready, which can delay the others by the frames it holds, at most two full frames before it must wait for its slot, and this bound does not count that case.
+Ring budget. A ring offers a frame at 30 entries at most (a start entry and 28 full token entries, or a short last entry with its end). The framer serves the 24 rings in turn, so a ready ring waits behind at most 23 frames, 23 x 32 / 150 MHz = 4.9 us at the link's pace. The registered interface adds the time for the ring's status to reach the framer's choice (four link cycles) and the settling of the rings built last (up to six cycles), together under 0.07 us. Its slot adds at most 15 M/s x 4.97 us = 75 tokens (25 entries) meanwhile. The ring therefore needs 30 + 25 = 55 entries plus the three that ``ring_room`` keeps free, which fits 64. The ring served last keeps its turn while it is ready, which can delay the others by the frames it holds, at most two full frames before it must wait for its slot, and this bound does not count that case.
 
 ====================== ========= ===================================================================
 Port                   Direction Meaning
@@ -126,9 +126,11 @@ Resources
 Block                                     LUT4   CCU2C  FF    EBR   DPR16X4
 ========================================= ====== ====== ===== ===== ============
 one ``slot_reader``                       364    27     225   1     0
-one ``output_rings``                      940    174    992   2     29
+one ``output_rings``                      986    144    877   4     53
 six readers and the rings, placed         3101   336    2339  8     29
 ========================================= ====== ====== ===== ===== ============
+
+The ``output_rings`` row is from ``synth_ecp5 -nowidelut`` of the unit at c1dc34b, with the frame cut, the registered link side and the four DP16KD of the 1024x18 mode. The placed row is from before that change and was not run again.
 
 Counting two LUTs for each carry cell, a reader takes 418 LUTs, so the 24 readers with their FIFOs take about 10,030 LUTs against the plan's 10,800. The timing runs are in the engine I/O run record.
 

@@ -223,13 +223,13 @@ PUBLISH     advance ``build_seq`` and update the ring's context; the header and 
 
 At most two builds are in flight, one on the build side and one read or waiting. A build that is dropped (its entries were cut by a flush) publishes nothing, so the next build fills its slot. SELECT therefore needs both ``build_seq`` and the next slot free while one build is in flight.
 
-The ring served last keeps its turn while it is ready, and a build otherwise takes the rings in order after it. Rings whose slots run in step reach their segments' ends together. In plain round-robin from the next ring, their short last frames then went out in runs of up to 16, which fill the replay window with few tokens (see the credit budget below). A ring's status counts a read only five cycles after the read leaves the framer, so while the preferred ring settles the framer builds one frame of the next ready ring and then returns to it.
+The ring served last keeps its turn while it is ready, and a build otherwise takes the rings in order after it. Rings whose slots run in step reach their segments' ends together. In plain round-robin from the next ring, their short last frames then went out in runs of up to 16, which fill the replay window with few tokens (see the credit budget below). A ring's status counts a read only six cycles after the read leaves the framer, so while the preferred ring settles the framer builds a frame of the next ready ring and then returns to it.
 
 The sender runs eight stages (A, B, X and C to G) and an output register. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, and its tail is word ``P + 1``, where ``P`` comes from the slot's fields. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which are not inserted. The replay block RAMs use their output registers, so an entry read in stage A leaves the block in stage X, where it is registered again in the fabric because the block sits far from the gearbox. Stage B holds the word's role. Stage C merges entries into the 56-bit words through the gearbox and forms the word. Stage D registers the word, stage E forms the word's share of the CRC in two halves, and stage F joins them and updates the CRC register. Stage G holds the word while the CRC register takes it, and the output register puts the CRC into the tail and feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's tail in stage A. A word reaches the output register eight link cycles after stage A.
 
 Several decisions use values registered a cycle or more before, and each was checked to stay correct:
 
-- The framer's ring choice is two cycles behind its input registers, which are one cycle behind the rings' status registers. The status counts a read two cycles after it reaches the ring, which is a cycle after it leaves the framer. The ring of a build is therefore kept out of the choice while it is read and for five cycles after its last read, and SELECT refuses it in that time should an older choice still name it (a test registered with the pick). Only the framer's own reads and a flush take frames from a ring, so every other ring's status may be old but never offers a frame that is not there.
+- The framer's ring choice is two cycles behind its input registers, which are one cycle behind the rings' status registers. The status counts a read three cycles after it reaches the ring (the ring registers the end of a frame before its frame count), which is a cycle after it leaves the framer. Every ring read in the last six cycles is therefore kept out of the choice, and SELECT refuses it should an older choice still name it (a test registered with the pick). Short builds follow each other within six cycles, so the framer keeps a short history of the rings it read, not only the last one. Only the framer's own reads and a flush take frames from a ring, so every other ring's status may be old but never offers a frame that is not there.
 - The preferred set of the ring choice (the ring served last and those after it) takes its abort, flush and settling bits a cycle late. A ring whose status has not settled is still refused at SELECT, and a flushed ring's ``frame_ready`` is low while it flushes.
 - The ring's open bit is read when the build side loads the build. The ring of the build that is publishing in the same cycle is never the one loaded, because a ring settles for longer than the rest of its build takes.
 - The framer's tests of a free slot are registered. They count a frame published in the same cycle, and the sender can never start on a slot that the framer fills next, because that slot lies outside ``[beat_seq, build_seq)``. The window holds 0 to 16 frames, so it is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. The pipeline model has the registered test, with ``ack_seq`` in place of ``beat_seq``.
@@ -332,27 +332,27 @@ The reset runs assert the engine-domain or the link-domain reset once in mid-tra
 ===================== ============================================================== ======================= ===================
 Run                   Settings                                                       Segments finished       Tokens a link cycle
 ===================== ============================================================== ======================= ===================
-``basic``             four engines, 12 segments a slot                               288                     1.386
-``one-engine``        one engine, 40 segments a slot                                 240                     0.435
-``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                     1.000
-``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                     1.577
-``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                     1.224
+``basic``             four engines, 12 segments a slot                               288                     1.435
+``one-engine``        one engine, 40 segments a slot                                 240                     0.434
+``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                     0.992
+``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                     1.493
+``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                     1.220
 ``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles 288                     0.153
-``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                     1.399
+``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                     1.403
 ``engine-rate``       every slot at full rate, 2,000-token segments                  96                      2.412
-``link-rate``         engines at 200 MHz, 2,016-token segments                       96                      2.587
-``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn        384                     2.515
-``sparse-256``        engines at 200 MHz, 256-token segments                         384                     2.510
-``sparse-168``        engines at 200 MHz, 168-token segments                         384                     2.509
+``link-rate``         engines at 200 MHz, 2,016-token segments                       96                      2.590
+``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn        384                     2.473
+``sparse-256``        engines at 200 MHz, 256-token segments                         384                     2.511
+``sparse-168``        engines at 200 MHz, 168-token segments                         384                     2.308
 ``sparse-engines``    engines near 90 MHz, 256- and 168-token segments in turn       384                     2.385
-``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          265, 12 aborted, 11 cut 1.259
-``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        258, 18 aborted, 12 cut 1.267
-``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            265, 23 cut             1.347
-``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          266, 22 cut             1.534
+``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          265, 13 aborted, 10 cut 1.260
+``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        258, 17 aborted, 13 cut 1.263
+``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            266, 22 cut             1.299
+``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          265, 23 cut             1.550
 ``everything``        slow receiver, credit pauses, word errors, stalls              384                     0.546
 ===================== ============================================================== ======================= ===================
 
-The figures are from 81c9148 (``runs/link-rings-ooc.md``). The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.412 tokens a link cycle (361.8 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.587 tokens a cycle (388.0 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 377.3 (mixed), 376.5 (256 tokens) and 376.4 (168 tokens) million tokens a second, at 98.5%, 98.0% and 98.6% of the line. With the engines near 90 MHz the mixed run carries 357.8 million, about what the engines make after the start and end marks.
+The figures are from c1dc34b (``runs/link-rings-ooc.md``). The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.412 tokens a link cycle (361.8 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.590 tokens a cycle (388.6 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 371.0 (mixed), 376.6 (256 tokens) and 346.2 (168 tokens) million tokens a second, at 96.8%, 98.1% and 90.7% of the line. In the 168-token run the framer found no free replay slot in 3,205 cycles, because the empty last frames of rings in step still come close together and the replay window counts them as whole frames. With the engines near 90 MHz the mixed run carries 357.8 million, about what the engines make after the start and end marks.
 
 The testbench follows every entry from the ring's write port to the framer. Each entry written is queued for its ring, and each read the ring makes must take the head of that queue, at the ring's read pointer, and the same entry must reach the framer's register four cycles after the read. A read of an empty queue is a read past the write pointer. A flush empties the queues. The testbench also fails a build of no entries.
 
@@ -360,7 +360,7 @@ The script checks that these bad inputs are caught: a token changed on its way i
 
 The frames of the basic run match the Python model's frames bit for bit (849 frames of 288 segments).
 
-Before the rings cut their own frames, the framer read one entry past a segment's end, because it learned an entry's kind two cycles after the read, and took the next segment's start entry into the ring's context. With the four-cycle round trip of the registered interface it would have read up to three entries past the end, into the next segment, so the frame cut moved to the write side, which knows every entry's kind as it writes it. The rates above are higher than with the unregistered interface (364.1, 368.4 and 357.6 million in the sparse runs), because the framer no longer waits for the last entries of a build before it chooses the next ring.
+Before the rings cut their own frames, the framer read one entry past a segment's end, because it learned an entry's kind two cycles after the read, and took the next segment's start entry into the ring's context. With the four-cycle round trip of the registered interface it would have read up to three entries past the end, into the next segment, so the frame cut moved to the write side, which knows every entry's kind as it writes it. Against the unregistered interface (364.1, 368.4 and 357.6 million in the sparse runs) the mixed and 256-token runs are faster, because the framer no longer waits for the last entries of a build before it chooses the next ring, and the 168-token run is slower, because a ring waits six cycles after a build before it can be built again.
 
 Ring interface
 ~~~~~~~~~~~~~~
@@ -386,7 +386,7 @@ The rings and the framer keep to these rules:
 
 - The framer reads a ring in runs of ``read_enable``, one run for exactly the ``ring_level`` entries that it took with the ring's ``frame_ready``, and leaves at least one idle cycle of ``read_enable`` between runs for the same engine. The ring counts a run's reads against the frame's length to move on to its next frame.
 - The ring registers ``read_enable`` and ``read_slot`` and reads in the next cycle. The entry leaves the block RAM through its output register a cycle later and is on ``read_data`` in the cycle after that. The framer registers it once more, so it takes an entry four cycles after its read.
-- ``frame_ready`` and ``ring_level`` count a read two cycles after it reaches the ring. The framer registers them, and its choice adds two more registers, so a choice counts the framer's reads from five cycles earlier.
+- ``frame_ready`` and ``ring_level`` count a read three cycles after it reaches the ring. The framer registers them, and its choice adds two more registers, so a choice counts the framer's reads from six cycles earlier.
 - ``flushing[s]`` is high for at least one link cycle for every flush of ring ``s``, from the start of the link side of the flush until the ring is empty and usable again, and all six bits of an engine are equal. ``frame_ready[s]`` and ``ring_level[s]`` are low while it is high.
 - A read that reaches the ring while it flushes, and every later read of the same run, is not made and returns bit 67 set, which is zero in every entry written. The run's ring may have been cleared in the meantime, and the rest of the run would read a new frame's entries out of place.
 - After a flush, the first entry that the engine writes to the ring is a start entry. Entries of a segment cut by the flush are not written.
@@ -396,8 +396,8 @@ Every register on the way makes the framer's view of a ring old. These are the c
 ================================================ =================================================================================
 Stale status                                     Handling
 ================================================ =================================================================================
-the ring of a build still shows the frame just   The ring is kept out of the choice from the cycle the build is taken until five
-read (status five cycles behind the reads)       cycles after its last read, and SELECT refuses it in that time. No other reads
+the ring of a build still shows the frame just   The ring is kept out of the choice from the cycle the build is taken until six
+read (status six cycles behind the reads)        cycles after its last read, and SELECT refuses it in that time. No other reads
                                                  take entries from a ring, so its next frame length is right when it is taken.
 another ring's status a few cycles old           The ring can only have gained frames meanwhile, and its oldest frame's length
                                                  does not change until it is read, so the build reads exactly that frame.

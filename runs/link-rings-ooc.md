@@ -14,7 +14,7 @@ The script synthesizes `link_rings_ooc` (`sim/link_rings/link_rings_ooc.sv`: `li
 
 The framer read a ring one entry a cycle and decided on each read from the kind of the entry read two cycles before, because it had to stop after a segment's end entry. Registering the enable on both sides and the data at the block RAM and the framer puts four cycles between a read and its entry's kind, and the framer would then read up to three entries of the next segment. So the frame cut moved to the rings' write side, which knows each entry's kind as it writes it. Each ring keeps the length of every finished frame in a small distributed RAM and sends the count of finished frames across as a Gray code, and `ring_level` now gives the length of the oldest frame. The framer reads exactly that many entries from a register and takes the entries four cycles later, while it already reads the next frame. The ring registers the read enable and slot, reads through the DP16KD output register (four DP16KD in the 1024x18 mode per engine), and registers every status output. The framer registers every ring input.
 
-Each stale case of the ring status is handled as the specification's ring interface section lists: a ring read by the framer stays out of the choice for five cycles after its last read, the framer takes no build for an engine whose rings flush, and a ring drops the rest of a read run that meets a flush, which the framer sees on bit 67 of the entry and answers by dropping the build.
+Each stale case of the ring status is handled as the specification's ring interface section lists: a ring read by the framer stays out of the choice for six cycles after its last read, the framer takes no build for an engine whose rings flush, and a ring drops the rest of a read run that meets a flush, which the framer sees on bit 67 of the entry and answers by dropping the build.
 
 ## Results
 
@@ -51,24 +51,27 @@ Utilization (nextpnr, seed 1):
 | 940665d | 6,128 | 10,482 | 167 | 10 |
 | 81c9148 | 5,886 | 10,642 | 263 | 18 |
 
-The rings now use four DP16KD each instead of two, because the 36-bit mode's low half leaves through port A's output, which would be clocked by the engine clock. Synthesis of one `output_rings` at 81c9148 gives 989 LUT4, 146 CCU2C, 872 flip-flops, 53 TRELLIS_DPR16X4 and 4 DP16KD.
+The rings now use four DP16KD each instead of two, because the 36-bit mode's low half leaves through port A's output, which would be clocked by the engine clock. Synthesis of one `output_rings` (`synth_ecp5 -nowidelut`) gives 989 LUT4, 146 CCU2C, 872 flip-flops, 53 TRELLIS_DPR16X4 and 4 DP16KD at 81c9148, and 986, 144, 877, 53 and 4 at c1dc34b, against 940, 174, 992, 29 and 2 in the engine I/O notes before the change.
 
 ## Rates
 
-`make -C sim/link_rings test` at 81c9148, with the rate of the sparse runs against the unregistered interface (figures of the specification's ring testbench section at c316528):
+`make -C sim/link_rings test`, with the rate of the sparse runs against the unregistered interface (figures of the specification's ring testbench section at c316528):
 
-| Run | Before (million tokens/s) | After (million tokens/s) | Line busy after |
-|---|---|---|---|
-| sparse-rate (256 and 168 tokens in turn) | 364.1 | 377.3 | 98.5% |
-| sparse-256 | 368.4 | 376.5 | 98.0% |
-| sparse-168 | 357.6 | 376.4 | 98.6% |
-| engine-rate | 361.3 | 361.8 | 92.0% |
-| link-rate | 390.2 | 388.0 | 98.8% |
+| Run | Before | 81c9148 | c1dc34b | Line busy at c1dc34b |
+|---|---|---|---|---|
+| sparse-rate (256 and 168 tokens in turn) | 364.1 | 377.3 | 371.0 | 96.8% |
+| sparse-256 | 368.4 | 376.5 | 376.6 | 98.1% |
+| sparse-168 | 357.6 | 376.4 | 346.2 | 90.7% |
+| engine-rate | 361.3 | 361.8 | 361.8 | 92.0% |
+| link-rate | 390.2 | 388.0 | 388.6 | 98.9% |
 
-Every one of the 18 runs passes, the basic run's 849 frames match the Python model bit for bit, and the planted faults are caught: a changed token, `ring_level` tied to its maximum, one entry skipped by a ring's read pointer ("ring 3 read at 57, entry 58 is next"), the framer's settling time forced to zero ("read of empty ring 3"), and a last frame a payload word too long or too short. `make -C sim/link test` passes its twelve runs and three on the DP16KD cell model, and the `output_rings` unit testbench passes its three clock pairs with its framer model changed to read whole frames.
+Figures are million tokens a second at 150 MHz. At c1dc34b the framer keeps every ring read in the last six cycles out of the choice. Up to 89462db it kept out only the ring taken last, for five cycles, and a short build of another ring in between cleared that, so a ring could be taken again on its old frame length. The link testbench's ring model found it (a read of an empty ring after a one-entry build) once its status came a cycle later to match the ring's new frame end register. The ring testbench had passed on it, so the rates of 81c9148 rest on a framer that could read a ring on a stale length. The 168-token run lost 30 million tokens a second with the fix. Its framer found no free replay slot in 3,205 cycles (682 before the registered interface), as the empty last frames of rings in step come close together and fill the window.
+
+Every one of the 20 runs passes at c1dc34b, among them two on the DP16KD cell model whose frames equal the behavioral run's, the basic run's 849 frames match the Python model bit for bit, and the planted faults are caught: a changed token, `ring_level` tied to its maximum, one entry skipped by a ring's read pointer ("ring 3 read at 57, entry 58 is next"), the framer's settling mask forced to zero ("read of empty ring 3"), and a last frame a payload word too long or too short. `make -C sim/link test` passes its twelve runs and three on the DP16KD cell model with its planted faults caught, and the `output_rings` unit testbench passes its three clock pairs with its framer model changed to read whole frames.
 
 ## Not done or not met
 
 - 200 MHz out of context is not met on any seed. The whole-design route was not run.
 - Hold time is not analysed out of context.
-- `link-rate` lost 0.6% (390.2 to 388.0 million tokens a second); it was not looked into.
+- `link-rate` lost 0.4% (390.2 to 388.6 million tokens a second) and `sparse-168` 3% (357.6 to 346.2); neither was looked into further than the slot count above. Both stay above 340 million.
+- The settling fault of 89462db and before was not caught by the ring testbench's own runs, only by the planted fault that removes settling entirely and by the link testbench's model.
