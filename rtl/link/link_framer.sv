@@ -161,7 +161,6 @@ module link_framer (
     logic [3:0][23:0] recent_reads;         // rings read two to five cycles ago
     logic [23:0]      settling;
 
-    wire [23:0] reading    = state == READ ? read_mask : 24'd0;
     wire [23:0] candidates = ready_rings & ~abort_pending & ~settling;
     wire [23:0] aborts     = abort_pending & ~flushing_rings;
     wire [23:0] upper      = ready_rings & later_open;
@@ -242,6 +241,7 @@ module link_framer (
     // arrive four cycles after each read, and the build state takes them
     // while the next build may already be read.
     state_t     state;
+    wire [23:0] reading = state == READ ? read_mask : 24'd0;
     logic [1:0] in_flight;                  // builds taken and not yet published or dropped
     logic [4:0] reads_left;
     logic       reads_more;
