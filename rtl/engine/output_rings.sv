@@ -632,8 +632,14 @@ module output_rings (
     assign read_go      = request && !read_busy && !run_cut && request_slot < 3'd6;
     assign link_address = {request_slot, read_pointer[request_slot][5:0]};
 
+    // One-entry frames and the last read of a frame are flagged in registers
+    // beside ring_level and frame_left, so the frame's end needs no compare.
+    logic [RINGS-1:0] length_one;
+    logic             left_zero;
+    logic             left_one;
+
     wire [4:0] slot_length = ring_level[request_slot][4:0];
-    wire       frame_done  = frame_left == 5'd0 ? slot_length == 5'd1 : frame_left == 5'd1;
+    wire       frame_done  = left_zero ? length_one[request_slot] : left_one;
 
     // The clear is copied into a register for each ring, so that one net
     // does not reach every pointer bit of the six rings. It then acts a cycle
@@ -670,10 +676,15 @@ module output_rings (
             end
         end
 
-        if (clear_copy[RINGS])
+        if (clear_copy[RINGS]) begin
             frame_left <= '0;
-        else if (read_go)
-            frame_left <= frame_left == 5'd0 ? slot_length - 5'd1 : frame_left - 5'd1;
+            left_zero  <= 1'b1;
+            left_one   <= 1'b0;
+        end else if (read_go) begin
+            frame_left <= left_zero ? slot_length - 5'd1 : frame_left - 5'd1;
+            left_zero  <= frame_done;
+            left_one   <= left_zero ? slot_length == 5'd2 : frame_left == 5'd2;
+        end
     end
 
     // STATUS
@@ -684,6 +695,7 @@ module output_rings (
         if (link_reset) begin
             frame_ready <= '0;
             flushing    <= '0;
+            length_one  <= '0;
             for (int r = 0; r < RINGS; r++)
                 ring_level[r] <= '0;
         end else begin
@@ -693,6 +705,7 @@ module output_rings (
                 ready = !read_busy && frames_seen[r] != frames_read[r];
                 frame_ready[r] <= ready;
                 ring_level[r]  <= ready ? {2'd0, length_now[r]} : 7'd0;
+                length_one[r]  <= ready && length_now[r] == 5'd1;
             end
         end
     end

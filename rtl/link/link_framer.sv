@@ -254,7 +254,7 @@ module link_framer (
     // that cycle is still reading, so SELECT is not taking. Both are tested
     // on the one-hot choice, so no index compare follows it.
     logic        pick_blocked;
-    wire  [23:0] blocked_rings = flushing_rings | settling;
+    logic [23:0] blocked_rings;             // flushing_rings | settling, as a register
 
     always_ff @(posedge link_clock or posedge link_reset)
         if (link_reset)
@@ -443,6 +443,7 @@ module link_framer (
             read_mask       <= '0;
             recent_reads    <= '0;
             settling        <= '0;
+            blocked_rings   <= '0;
             preferred       <= '0;
             later_rings     <= '0;
             next_waiting    <= 1'b0;
@@ -479,6 +480,8 @@ module link_framer (
             recent_reads <= {recent_reads[2:0], reading};
             settling     <= reading | recent_reads[0] | recent_reads[1] | recent_reads[2] | recent_reads[3]
                          | (take ? pick_onehot : 24'd0);
+            blocked_rings <= flushing | reading | recent_reads[0] | recent_reads[1] | recent_reads[2]
+                          | recent_reads[3] | (take ? pick_onehot : 24'd0);
 
             // READ SIDE
             case (state)

@@ -662,8 +662,10 @@ module tb_link_rings;
     // reads before, which must show as reads out of order or past the write
     // pointer.
     always @(negedge link_clock)
-        if (plant_settle != 0)
-            dut.framer.settling = '0;
+        if (plant_settle != 0) begin
+            dut.framer.settling      = '0;
+            dut.framer.blocked_rings = '0;      // the run has no flush
+        end
 
     // Every segment started and not yet received may be cut by the reset.
     task automatic mark_started();

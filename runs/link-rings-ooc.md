@@ -23,8 +23,11 @@ Each stale case of the ring status is handled as the specification's ring interf
 | 940665d | unregistered ring interface | 131.04 | 106.59 | 106.81 | framer entry register through the read enable into a ring's `read_gray` or `read_pointer` enable, 7.6 to 9.4 ns, 5.6 to 7.4 ns of it routing |
 | 81c9148 | registered ring interface, frame cut on the write side | 143.04 | 136.89 | 159.21 | framer SELECT control (eight LUTs); a ring's flush clear into its frame count enable, 7.30 ns with 6.19 ns routing |
 | 32ecf15 | SELECT's flush and settling test registered, abort check a cycle later, flush clear copied per ring | 149.25 | 139.63 | 152.58 | one `read_slot` register for all four engines into a ring's frame count enable, 6.70 ns; the choice's index compared with the settling ring, 7.16 ns (eight LUTs) |
+| 89462db | `read_slot` per engine, SELECT's block test on the one-hot choice | 132.22 | 139.49 | 150.56 | a ring's slot through the frame length compare into its frame count enables, 7.56 and 7.17 ns, the ring spread over 36 columns; framer entry kind into the build enables, 6.64 ns |
+| c1dc34b | the end of a frame registered before the frame count; settling of every ring read in the last six cycles | failed | failed | failed | synthesis: `read_slang` refused a wire declared after its use |
+| 302b248 | the same, elaborating | 168.86 | 147.99 | 173.82 | framer choice into SELECT's block test, 5.92 ns (seven LUTs); framer entry arrival into the build enables, 6.76 ns, 5.46 ns of it routing; a ring's slot into its frame end register, 5.75 ns |
 
-The engine clock, at 120 MHz, reached 130.9, 135.7 and 132.8 MHz at 940665d and 123.8, 128.5 and 127.0 MHz at 81c9148.
+The engine clock, at 120 MHz, reached 130.9, 135.7 and 132.8 MHz at 940665d, 123.8, 128.5 and 127.0 MHz at 81c9148 and 139.9, 137.1 and 118.9 MHz at 302b248. The miss on seed 3 at 302b248 is on the rings' write side, which this work changed only by the frame cut.
 
 At 940665d the worst path on each seed ran from the framer's entry register into a ring's pointer enables:
 
