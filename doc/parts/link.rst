@@ -304,7 +304,7 @@ Each counterexample is also a case in ``tests/cases/link`` that the Python model
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``make -C sim/link test`` builds ``sim/link/tb_link.sv`` with Verilator and runs it in twelve settings: plain traffic, full ring rate, frame and credit bit errors, a credit stop long enough to retrain, credit pauses that fire the acknowledgement timeout, a link-domain reset in mid-traffic, ``acked_ready`` held low for 4,000 cycles, a ring flush with an open segment, a slow receiver, traffic in bursts with credit pauses that bring the slot stall, and all faults together. The testbench holds 24 ring models that write segments of 0 to 700 tokens, a line model with delay and bit errors, and a receiver model that keeps to the receiver rules above and sends credit messages in the grouped form. It checks every segment's tokens, frame indexes, result and error code, and after the run that every segment either finished or was cut by a flush or reset. It also asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer never holds more than 16 frames counted from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. A ring read of an empty ring fails the run.
+``make -C sim/link test`` builds ``sim/link/tb_link.sv`` with Verilator and runs it in twelve settings: plain traffic, full ring rate, frame and credit bit errors, a credit stop long enough to retrain, credit pauses that fire the acknowledgement timeout, a link-domain reset in mid-traffic, ``acked_ready`` held low for 4,000 cycles, a ring flush with an open segment, a slow receiver, traffic in bursts with credit pauses that bring the slot stall, and all faults together. The testbench holds 24 ring models that write segments of 0 to 700 tokens, cut them into frames as the rings do and keep the rings' timing (registered read port, entry three cycles after ``read_enable``, status three cycles after the read), a line model with delay and bit errors, and a receiver model that keeps to the receiver rules above and sends credit messages in the grouped form. It checks every segment's tokens, frame indexes, result and error code, and after the run that every segment either finished or was cut by a flush or reset. It also asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer never holds more than 16 frames counted from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. A ring read of an empty ring fails the run.
 
 The receiver model takes a frame's length from its header alone. A frame whose CRC over that length fails, a header inside a frame and a body word right after a tail each fail the run, unless a word of the frame was damaged on the line or a reset cut it. Each accepted last or abort frame waits in a queue for its beat, which must come in order, with the frame's image number, and only after a credit message acknowledging the frame has left the receiver in full. A link reset empties the queue, so a beat of an earlier epoch finds no frame or the wrong one. At the end every queued frame must have given its beat. ``acked_ready`` is high in 20% to 100% of cycles depending on the run.
 
