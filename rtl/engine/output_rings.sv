@@ -629,7 +629,18 @@ module output_rings (
         for (int r = 0; r < RINGS; r++)
             frames_seen[r] <= from_gray(frames_gray_seen[r]);
 
-    assign read_go      = request && !read_busy && !run_cut && request_slot < 3'd6;
+    // flushing leaves through a register, so a reader may still see it high
+    // two cycles after read_busy falls. A read set up from it then is not
+    // made either.
+    logic [1:0] busy_before;
+
+    always_ff @(posedge link_clock or posedge link_reset)
+        if (link_reset)
+            busy_before <= '1;
+        else
+            busy_before <= {busy_before[0], read_busy};
+
+    assign read_go      = request && !read_busy && busy_before == '0 && !run_cut && request_slot < 3'd6;
     assign link_address = {request_slot, read_pointer[request_slot][5:0]};
 
     // One-entry frames and the last read of a frame are flagged in registers
@@ -694,7 +705,7 @@ module output_rings (
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             frame_ready <= '0;
-            flushing    <= '0;
+            flushing    <= '1;              // a link reset starts a flush
             length_one  <= '0;
             for (int r = 0; r < RINGS; r++)
                 ring_level[r] <= '0;

@@ -225,7 +225,7 @@ module rings_first_cycle;
     endtask
 
     // LINK SIDE
-    // The reader takes a ready ring no sooner than three cycles after its
+    // The reader takes a ready ring no sooner than seven cycles after its
     // last read and reads as many entries as ring_level shows, as the framer
     // does. In the first cycle after a link release it also issues a read,
     // which must be ignored.
@@ -324,10 +324,12 @@ module rings_first_cycle;
 
     assign read_enable = model_read_enable || (flush_read && flushing[0]);
 
-    // A read set up at one edge is taken by the rings at the next, and its
-    // entry is checked at the edge after that.
-    bit read_taken = 0;
-    int read_taken_ring;
+    // A read set up at one edge is registered by the rings at the next, made
+    // in the following cycle and its entry leaves the block RAM's output
+    // register, so it is checked three edges after that. An entry that a
+    // flush kept the ring from reading comes back with bit 67 set.
+    bit [2:0] read_taken = '0;
+    int       read_taken_ring [3];
     int cut_current [$];
 
     always @(posedge link_clock) begin
@@ -340,10 +342,12 @@ module rings_first_cycle;
         if (flushing != 0 && frame_ready != 0)
             fail($sformatf("frame_ready %b while flushing", frame_ready));
 
-        if (read_taken)
-            check_entry(read_taken_ring, read_data);
-        read_taken = issued && flushing == 0;
-        read_taken_ring = issued_ring;
+        if (read_taken[2] && !read_data[67])
+            check_entry(read_taken_ring[2], read_data);
+        read_taken         = {read_taken[1:0], issued && flushing == 0};
+        read_taken_ring[2] = read_taken_ring[1];
+        read_taken_ring[1] = read_taken_ring[0];
+        read_taken_ring[0] = issued_ring;
         if (issued)
             since_read[issued_ring] = -1;
         issued = 0;
@@ -358,7 +362,7 @@ module rings_first_cycle;
                     current[r] = -1;
                 end
             reading_ring = -1;
-            read_taken   = 0;
+            read_taken   = '0;
         end
         if (!flushing[0] && flushing_before) begin
             foreach (cut_current[i])
@@ -384,6 +388,9 @@ module rings_first_cycle;
             read_slot   <= 3'($urandom_range(RINGS - 1));
         end else if (reader_pause) begin
             // rings fill up, so a flush meets full rings
+        end else if (flush_read && flushing[0]) begin
+            // a read run of the flush ends first, as the rings require an
+            // idle cycle between runs
         end else if (reading_ring >= 0 && reading_left > 0) begin
             model_read_enable <= 1;
             read_slot   <= 3'(reading_ring);
@@ -397,7 +404,7 @@ module rings_first_cycle;
             for (int k = 0; k < RINGS; k++) begin
                 int r;
                 r = (pick + k) % RINGS;
-                if (frame_ready[r] && since_read[r] >= 3 && ring_level[r] != 0) begin
+                if (frame_ready[r] && since_read[r] >= 7 && ring_level[r] != 0) begin
                     reading_ring = r;
                     reading_left = ring_level[r] > 30 ? 30 : int'(ring_level[r]);
                     break;
