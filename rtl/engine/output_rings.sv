@@ -631,7 +631,9 @@ module output_rings (
 
     // flushing leaves through a register, so a reader may still see it high
     // two cycles after read_busy falls. A read set up from it then is not
-    // made either.
+    // made either. frame_ready stays low as long, which also gives the frame
+    // count, cleared in several bits at once by the flush, time to settle
+    // through its synchronizer and register.
     logic [1:0] busy_before;
 
     always_ff @(posedge link_clock or posedge link_reset)
@@ -713,7 +715,7 @@ module output_rings (
             flushing <= {RINGS{read_busy}};
             for (int r = 0; r < RINGS; r++) begin
                 logic ready;
-                ready = !read_busy && frames_seen[r] != frames_read[r];
+                ready = !read_busy && busy_before == '0 && frames_seen[r] != frames_read[r];
                 frame_ready[r] <= ready;
                 ring_level[r]  <= ready ? {2'd0, length_now[r]} : 7'd0;
                 length_one[r]  <= ready && length_now[r] == 5'd1;

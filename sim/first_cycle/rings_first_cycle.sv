@@ -443,14 +443,20 @@ module rings_first_cycle;
     int cut_segments = 0;
     int first_cycle_whole = 0;
 
+    // A ring offers a segment's last frame only once its end entry has
+    // crossed, a few cycles after the end mark, so the rings count as idle
+    // only when three polls in a row find nothing.
     task automatic drain();
+        int idle_polls;
         engine_stop = 1;
+        idle_polls  = 0;
         for (int wait_count = 0; wait_count < 400; wait_count++) begin
             bit busy;
             busy = 0;
             for (int r = 0; r < RINGS; r++)
                 busy = busy || slot_open[r] || ring_level[r] != 0 || current[r] >= 0;
-            if (!busy)
+            idle_polls = busy ? 0 : idle_polls + 1;
+            if (idle_polls == 3)
                 break;
             #(10 * engine_period);
         end
