@@ -79,7 +79,7 @@ The grant is registered, the entry is read from the RAMs and registered in the n
 
 The write side also cuts each ring's entries into frames as it writes them. A frame ends after an end entry, or after its 28th token entry when that entry holds three tokens, and a short 28th token entry takes its end entry into the frame. The length of each finished frame, 1 to 30 entries, is written to a 32x5 distributed RAM of its ring at the frame count, and the count moves a cycle later, so the link side never sees a count before its length and entries. A ring holds at most 32 finished frames, because every frame but a segment's empty last frame has two entries or more and such a frame follows one of 28 entries or more.
 
-On the link side ``frame_ready[r]`` is high while ring ``r`` holds a finished frame, and ``ring_level[r]`` gives the length of its oldest one. Both are registered and count a read three cycles after the ring takes it, because the end of a frame is registered before it moves the count of frames read. ``read_enable`` and ``read_slot`` are registered on arrival and the read is made in the next cycle, so that the framer's signals and the ring's pointers, clock enables and block RAM address are a register apart. The entry leaves the block RAM through its output register and is on ``read_data`` three link cycles after ``read_enable``. The framer reads one frame per run of ``read_enable`` and leaves an idle cycle between runs. The ring counts a run's reads against the frame's length (taken from its own ``ring_level`` register at the run's first read) and then moves its count of frames read. A run that meets a flush reads nothing more until ``read_enable`` falls, reads are ignored for two cycles after the flush because ``flushing`` leaves through a register, and each entry not read comes back with bit 67 set. ``flushing`` is high in a link-domain reset. A read of an empty ring is not allowed, and ``read_enable`` is not checked against the ring's content.
+On the link side ``frame_ready[r]`` is high while ring ``r`` holds a finished frame, and ``ring_level[r]`` gives the length of its oldest one. Both are registered and count a read three cycles after the ring takes it, because the end of a frame is registered before it moves the count of frames read. ``read_enable`` and ``read_slot`` are registered on arrival and the read is made in the next cycle, so that the framer's signals and the ring's pointers, clock enables and block RAM address are a register apart. The entry leaves the block RAM through its output register and is on ``read_data`` three link cycles after ``read_enable``. The framer reads one frame per run of ``read_enable`` and leaves an idle cycle between runs. The ring counts a run's reads against the frame's length (taken from its own ``ring_level`` register at the run's first read) and then moves its count of frames read. A run that meets a flush reads nothing more until ``read_enable`` falls, reads are ignored and ``frame_ready`` is held low for two cycles after the flush, because ``flushing`` leaves through a register and the frame count needs the time to settle after its clear, and each entry not read comes back with bit 67 set. ``flushing`` is high in a link-domain reset. A read of an empty ring is not allowed, and ``read_enable`` is not checked against the ring's content.
 
 The link side keeps no count of unread entries, because the frame lengths bound every read. Before the interface was registered, ``frame_ready`` was high at 30 entries or an unread end entry, ``ring_level`` was the count of unread entries, and the framer found a frame's end from the entries' kinds, two cycles after each read. With the registered interface the kind arrives four cycles after the read, and reading on until then would take entries of the next segment, so the frame cut moved here.
 

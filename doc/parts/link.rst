@@ -387,7 +387,7 @@ The rings and the framer keep to these rules:
 - The framer reads a ring in runs of ``read_enable``, one run for exactly the ``ring_level`` entries that it took with the ring's ``frame_ready``, and leaves at least one idle cycle of ``read_enable`` between runs for the same engine. The ring counts a run's reads against the frame's length to move on to its next frame.
 - The ring registers ``read_enable`` and ``read_slot`` and reads in the next cycle. The entry leaves the block RAM through its output register a cycle later and is on ``read_data`` in the cycle after that. The framer registers it once more, so it takes an entry four cycles after its read.
 - ``frame_ready`` and ``ring_level`` count a read three cycles after it reaches the ring. The framer registers them, and its choice adds two more registers, so a choice counts the framer's reads from six cycles earlier.
-- ``flushing[s]`` is high for at least one link cycle for every flush of ring ``s``, from the start of the link side of the flush until the ring is empty and usable again, and all six bits of an engine are equal. ``frame_ready[s]`` and ``ring_level[s]`` are low while it is high.
+- ``flushing[s]`` is high for at least one link cycle for every flush of ring ``s``, from the start of the link side of the flush until the ring is empty and usable again, and all six bits of an engine are equal. ``frame_ready[s]`` and ``ring_level[s]`` are low while it is high and for two cycles after, because a flush clears the frame count in several bits at once and the count crosses through a synchronizer and a register.
 - A read that reaches the ring while it flushes or in the two cycles after, while ``flushing`` may still be high at the reader, and every later read of the same run, is not made and returns bit 67 set, which is zero in every entry written. The run's ring may have been cleared in the meantime, and the rest of the run would read a new frame's entries out of place.
 - After a flush, the first entry that the engine writes to the ring is a start entry. Entries of a segment cut by the flush are not written.
 
