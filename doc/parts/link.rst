@@ -404,9 +404,8 @@ another ring's status a few cycles old           The ring can only have gained f
 a flush starts after the choice                  SELECT refuses every ring of an engine whose ``flushing`` arrived a cycle before
                                                  (the test is registered with the pick). A build taken before that has its reads
                                                  reach the ring within four cycles of the flush's start, so the ring drops them and
-                                                 the rest of the run. The framer drops a build in
-                                                 which any entry comes back with bit 67, without publishing or changing the ring's
-                                                 context.
+                                                 the rest of the run. The framer drops a build in which any entry comes back with
+                                                 bit 67, without publishing or changing the ring's context.
 a flush seen after the build's entries arrived   The entries were read before the flush and are whole, so the frame is published.
                                                  The flush then sets the ring's abort, and an abort frame closes the segment if it
                                                  is still open.
