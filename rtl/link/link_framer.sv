@@ -89,8 +89,22 @@ module link_framer (
         end
     end
 
-    always_ff @(posedge link_clock)
+    // Each entry's kind is decoded as it is registered, one LUT behind the
+    // wire from the ring, so the build's take decisions start from flops.
+    logic [3:0] in_start;
+    logic [3:0] in_end;
+    logic [3:0] in_tokens;                  // a token entry with tokens
+    logic [3:0] in_dropped;
+
+    always_ff @(posedge link_clock) begin
         r_entries <= read_data;
+        for (int e = 0; e < 4; e++) begin
+            in_dropped[e] <= read_data[e][67];
+            in_start[e]   <= !read_data[e][67] && read_data[e][71:70] == ENTRY_START;
+            in_end[e]     <= !read_data[e][67] && read_data[e][71:70] == ENTRY_END;
+            in_tokens[e]  <= !read_data[e][67] && read_data[e][71:70] == ENTRY_TOKENS && read_data[e][69:68] != 2'd0;
+        end
+    end
 
     // PER-RING STATE
     // The context holds the open segment's identity and its next frame index.
@@ -336,29 +350,13 @@ module link_framer (
     end
 
     // ENTRY HANDLING
-    // The entry's kind is decoded in each engine's register and then chosen
-    // through the one-hot engine, which takes two LUT levels where a choice
-    // of the entry followed by a decode takes three. An entry that the ring
-    // could not read because of a flush has bit 67 set.
-    logic [3:0] start_at;
-    logic [3:0] end_at;
-    logic [3:0] tokens_at;                  // a token entry with tokens
-    logic [3:0] dropped_at;
-
-    always_comb begin
-        for (int e = 0; e < 4; e++) begin
-            dropped_at[e] = engine_bit[e] && r_entries[e][67];
-            start_at[e]   = engine_bit[e] && !r_entries[e][67] && r_entries[e][71:70] == ENTRY_START;
-            end_at[e]     = engine_bit[e] && !r_entries[e][67] && r_entries[e][71:70] == ENTRY_END;
-            tokens_at[e]  = engine_bit[e] && !r_entries[e][67] && r_entries[e][71:70] == ENTRY_TOKENS
-                            && r_entries[e][69:68] != 2'd0;
-        end
-    end
-
-    (* keep *) wire r_start   = start_at != '0;
-    (* keep *) wire r_end     = end_at != '0;
-    (* keep *) wire r_tokens  = tokens_at != '0;
-    (* keep *) wire r_dropped = dropped_at != '0;
+    // The entry's kind, decoded in each engine's input register, is chosen
+    // through the one-hot engine. An entry that the ring could not read
+    // because of a flush has bit 67 set.
+    (* keep *) wire r_start   = (in_start & engine_bit) != '0;
+    (* keep *) wire r_end     = (in_end & engine_bit) != '0;
+    (* keep *) wire r_tokens  = (in_tokens & engine_bit) != '0;
+    (* keep *) wire r_dropped = (in_dropped & engine_bit) != '0;
 
     // The replay write is registered; the last one lands before PUBLISH
     // lets the sender at the slot.
