@@ -87,7 +87,11 @@ Every one of the 20 runs passes at c1dc34b, among them two on the DP16KD cell mo
 
 ## Top level
 
-`make -C sim sim-short` at a1b49b9: smoke, cases, flash, host_protocol, slots_busy and ring_full pass, `resets` is its listed known failure, and `link_errors`, listed as a known failure, passed, so it left the list. The first-cycle tests gave 60 passes and 7 failures: `sdram` and `sdram_fast_engine`, whose files this work does not touch (not run on the branch before this work), and the five ring runs, whose reader still had the unregistered timing. With the reader changed (7770600) `rings_fast_link` passed and the other four left 3 to 5 segments of about 1,000 "never read whole" in the final drain. A trace of one of them showed every entry of the segment read in order; the drain had stopped early. It polled the rings every ten engine cycles and took them as idle when no slot was open, no ring showed a level and no segment was being read. A ring now shows a frame only after its end entry has crossed, some cycles after the end mark, and a poll in that window ended the drain. The drain now needs three idle polls in a row, and all five ring runs pass. The rings also keep `frame_ready` low for the two cycles after a flush in which they ignore reads, which gives the frame count, cleared in several bits at once by the flush, time to settle.
+`make -C sim sim-short` at a1b49b9: smoke, cases, flash, host_protocol, slots_busy and ring_full pass, `resets` is its listed known failure, and `link_errors`, listed as a known failure, passed, so it left the list. The first-cycle tests gave 60 passes and 7 failures: `sdram` and `sdram_fast_engine`, whose files this work does not touch (not run on the branch before this work), and the five ring runs, whose reader still had the unregistered timing.
+
+`make -C sim sim-short` again at 84fd12b (the RTL of a348f6e): the seven top-level tests pass (`link_errors` among them), `resets` is its known failure, and the first-cycle tests pass but for `sdram` and `sdram_fast_engine` again, where the SDRAM model reports a command with CKE low (`sdram_model: cycle 24977: command 0010 with cke low or on the power-down exit edge`), and `host_prompt_start`, a listed known failure. sim-short was not run at 9725694, whose change is inside the framer and passes both link testbenches with the same rates.
+
+With the reader changed (7770600) `rings_fast_link` passed and the other four left 3 to 5 segments of about 1,000 "never read whole" in the final drain. A trace of one of them showed every entry of the segment read in order; the drain had stopped early. It polled the rings every ten engine cycles and took them as idle when no slot was open, no ring showed a level and no segment was being read. A ring now shows a frame only after its end entry has crossed, some cycles after the end mark, and a poll in that window ended the drain. The drain now needs three idle polls in a row, and all five ring runs pass. The rings also keep `frame_ready` low for the two cycles after a flush in which they ignore reads, which gives the frame count, cleared in several bits at once by the flush, time to settle.
 
 ## Not done or not met
 
