@@ -63,13 +63,13 @@ Each figure names its run record in `runs/` and the commit that made it.
 | Engine clock on the real pins, 90 MHz | 88.7 MHz with the link region floorplan | `runs/floorplan-71c30e9.md`, 71c30e9 |
 | Link clock on the real pins, 150 MHz | 105.2 MHz with the link region floorplan | `runs/floorplan-71c30e9.md`, 71c30e9 |
 | Link alone at 200 MHz (a third above 150) | 197.5, 201.9, 190.7 MHz; 202.4 and 204.0 on two of three seeds at 19306fc | `runs/link-ooc.md`, 2829a70 |
-| Link core with the four rings' link sides at 200 MHz | 156.8, 146.9, 173.5 MHz (164.9, 161.6, 173.3 at a1b49b9) | `runs/link-rings-ooc.md`, a348f6e |
+| Link core with the four rings' link sides at 200 MHz | 158.5, 167.3, 163.9 MHz | `runs/link-rings-ooc.md`, 9725694 |
 | Four seeds of the whole design | committed seed and seed 2 with the floorplan (engine 82.4, link 99.2 MHz on seed 2); `make pnr-seeds` not run | `runs/floorplan-71c30e9.md`, 71c30e9 |
 
 ## Known issues
 
 - The engine and link clocks miss on the whole design. Without a floorplan they reached 64.6 and 87.4 MHz (0fe62b0); with the engines' registered boundary ports and a region for the link and its rings beside bank 6 they reached 88.7 and 105.2 MHz (71c30e9), against 90 and 150. Each unit alone closes a third above its clock, and most of each failing path is routing. Regions for every unit did not get through the static placer's legalizer in 37 minutes, so the engines are still spread over the die. The remaining link path runs inside the sender, spread over 24 rows of its region.
-- The link alone misses its 200 MHz out-of-context target on all three seeds (190.7 to 201.9 MHz at 2829a70, two of three seeds at 19306fc), on the framer's build control. The replay block RAMs now use their output registers. The rings now read through their block RAMs' output registers, and every signal between the framer and a ring leaves and arrives at a flip-flop. The link core with the four rings' link sides reaches 156.8, 146.9 and 173.5 MHz out of context at a348f6e (164.9, 161.6 and 173.3 at a1b49b9), against 131.0, 106.6 and 106.8 before (`runs/link-rings-ooc.md`); no path between the framer and a ring is among the worst, and the whole design was not routed again. It meets 150 MHz alone.
+- The link alone misses its 200 MHz out-of-context target on all three seeds (190.7 to 201.9 MHz at 2829a70, two of three seeds at 19306fc), on the framer's build control. The replay block RAMs now use their output registers. The rings now read through their block RAMs' output registers, and every signal between the framer and a ring leaves and arrives at a flip-flop. The link core with the four rings' link sides reaches 158.5, 167.3 and 163.9 MHz out of context at 9725694, against 131.0, 106.6 and 106.8 before (`runs/link-rings-ooc.md`); no path between the framer and a ring is among the worst, and the whole design was not routed again. It meets 150 MHz alone.
 - The SDRAM clock is not closed reliably. It passed at 0fe62b0 (0.08 ns of slack) and with the floorplan at 71c30e9 (112.0 MHz), and missed at 0a4afe6 (84.9 MHz) on its reset net, which ran 11.1 ns to the fetch FIFO write sides (`runs/pnr-0a4afe6.md`). fb09b98 gives that reset per-unit copies; its route did not converge in the time available.
 - An image is reported done when its segments end in the engines, while its last frames can still sit in a ring or the replay buffer. A link or engine reset in that window loses them with the image already reported good (review row 20).
 - A segment's last frame is sent whole, so very sparse planes (256 all-zero blocks) limit the link to about 300 million tokens a second (review row 21).

@@ -28,6 +28,7 @@ Each stale case of the ring status is handled as the specification's ring interf
 | 302b248 | the same, elaborating | 168.86 | 147.99 | 173.82 | framer choice into SELECT's block test, 5.92 ns (seven LUTs); framer entry arrival into the build enables, 6.76 ns, 5.46 ns of it routing; a ring's slot into its frame end register, 5.75 ns |
 | a1b49b9 | frame end flags in registers at the ring; SELECT's block mask a register | 164.88 | 161.60 | 173.34 | framer entry kind into the build enables, 6.07 ns; sender word kind through the framer's slot test, 6.19 ns; a ring's frame count compare into its status registers, 5.77 ns |
 | a348f6e | reads ignored and `frame_ready` low two cycles after a flush | 156.84 | 146.93 | 173.46 | a ring's slot into its block RAM address, 6.38 ns with 5.45 ns of routing (the ring placed over 62 columns); framer entry kind into the build enables, 6.81 ns; a ring's flush level into its read pointer enables, 5.76 ns |
+| 9725694 | entry kinds decoded in the framer's input registers | 158.45 | 167.28 | 163.88 | link state through the framer's abort choice (carry chain) into a build enable, 6.31 ns; framer choice into the frame length mux, 5.98 ns; a ring's slot into its read pointer enables, 6.10 ns, the ring placed over 34 rows |
 
 The engine clock, at 120 MHz, reached 130.9, 135.7 and 132.8 MHz at 940665d, 123.8, 128.5 and 127.0 MHz at 81c9148 and 139.9, 137.1 and 118.9 MHz at 302b248. The miss on seed 3 at 302b248 is on the rings' write side, which this work changed only by the frame cut.
 
@@ -66,6 +67,7 @@ Utilization (nextpnr, seed 1):
 | 81c9148 | 5,886 | 10,642 | 263 | 18 |
 | a1b49b9 | 6,077 | 10,884 | 263 | 18 |
 | a348f6e | 6,081 | 10,957 | 263 | 18 |
+| 9725694 | 6,085 | 10,914 | 263 | 18 |
 
 The rings now use four DP16KD each instead of two, because the 36-bit mode's low half leaves through port A's output, which would be clocked by the engine clock. Synthesis of one `output_rings` (`synth_ecp5 -nowidelut`) gives 989 LUT4, 146 CCU2C, 872 flip-flops, 53 TRELLIS_DPR16X4 and 4 DP16KD at 81c9148, and 986, 144, 877, 53 and 4 at c1dc34b, against 940, 174, 992, 29 and 2 in the engine I/O notes before the change.
 
@@ -95,7 +97,7 @@ With the reader changed (7770600) `rings_fast_link` passed and the other four le
 
 ## Not done or not met
 
-- 200 MHz out of context is not met on any seed (164.9, 161.6 and 173.3 MHz at a1b49b9, 156.8, 146.9 and 173.5 MHz at a348f6e). The link met its running 150 MHz on all three seeds of a1b49b9, but seed 2 of a348f6e misses it (146.9 MHz, 6.81 ns) on the framer's entry handling, a path inside the framer that the seeds place differently; the engine clock of seed 1 of a348f6e reached 119.5 MHz against 120. The whole-design route was not run, so the effect on the 96 to 114 MHz of the whole design is not known.
+- 200 MHz out of context is not met on any seed (158.5, 167.3 and 163.9 MHz at 9725694). The link meets its running 150 MHz on all three seeds of 9725694 with 0.4 to 0.7 ns to spare. Seed 2 of a348f6e missed it (146.9 MHz) on the framer's entry handling, which 9725694 starts from flops; the engine clock of seed 1 of a348f6e reached 119.5 MHz against 120, and 120.8 to 131.9 MHz at 9725694. The whole-design route was not run, so the effect on the 96 to 114 MHz of the whole design is not known.
 - The engine clock of this wrapper missed 120 MHz on seed 3 of 302b248 (118.9 MHz), on the rings' write-side grant after a flush, which this work did not change; it reached 128.5 to 131.3 MHz at a1b49b9.
 - Hold time is not analysed out of context.
 - `link-rate` lost 0.4% (390.2 to 388.6 million tokens a second) and `sparse-168` 3% (357.6 to 346.2); neither was looked into further than the slot count above. Both stay above 340 million.
