@@ -352,11 +352,11 @@ Run                   Settings                                                  
 ``everything``        slow receiver, credit pauses, word errors, stalls              384                     0.546
 ===================== ============================================================== ======================= ===================
 
-The figures are from c1dc34b (``runs/link-rings-ooc.md``). The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.412 tokens a link cycle (361.8 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.590 tokens a cycle (388.6 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 371.0 (mixed), 376.6 (256 tokens) and 346.2 (168 tokens) million tokens a second, at 96.8%, 98.1% and 90.7% of the line. In the 168-token run the framer found no free replay slot in 3,205 cycles, because the empty last frames of rings in step still come close together and the replay window counts them as whole frames. With the engines near 90 MHz the mixed run carries 357.8 million, about what the engines make after the start and end marks.
+The figures are from c1dc34b (``runs/link-rings-ooc.md``), and 9725694 gives the same rates. The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.412 tokens a link cycle (361.8 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.590 tokens a cycle (388.6 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 371.0 (mixed), 376.6 (256 tokens) and 346.2 (168 tokens) million tokens a second, at 96.8%, 98.1% and 90.7% of the line. In the 168-token run the framer found no free replay slot in 3,205 cycles, because the empty last frames of rings in step still come close together and the replay window counts them as whole frames. With the engines near 90 MHz the mixed run carries 357.8 million, about what the engines make after the start and end marks.
 
 The testbench follows every entry from the ring's write port to the framer. Each entry written is queued for its ring, and each read the ring makes must take the head of that queue, at the ring's read pointer, and the same entry must reach the framer's register four cycles after the read. A read of an empty queue is a read past the write pointer. A flush empties the queues. The testbench also fails a build of no entries.
 
-The script checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (the framer reads 31 entries of the first ring and passes its write pointer in the first 200 link cycles), one entry of engine 0 skipped by its ring's read pointer, the framer's settling time forced to zero (a ring is read again on its old frame length, which passes the write pointer), and a last frame one payload word longer or shorter than its header says. A second build runs the rings' and the replay buffer's block RAMs as DP16KD instances on the cell model, and its frames of the basic run must equal the behavioral run's.
+The script checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (the framer reads 31 entries of the first ring and passes its write pointer in the first 200 link cycles), one entry of engine 0 skipped by its ring's read pointer, the framer's settling time forced to zero (a ring is read again on its old frame length, which passes the write pointer), a pick's frame length forced to zero, and a last frame one payload word longer or shorter than its header says. A second build runs the rings' and the replay buffer's block RAMs as DP16KD instances on the cell model, and its frames of the basic run must equal the behavioral run's.
 
 The frames of the basic run match the Python model's frames bit for bit (849 frames of 288 segments).
 

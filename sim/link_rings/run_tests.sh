@@ -95,6 +95,15 @@ else
   failed=1
 fi
 
+# A build taken with a frame length of zero.
+"$binary" +seed=1 +plant_zero=2000 +cycles=20000 > "$build/zero.log" 2>&1
+if grep -q "framer took a build of no entries" "$build/zero.log" && ! grep -q "^PASS" "$build/zero.log"; then
+  echo "planted zero-length build: caught"
+else
+  echo "planted zero-length build: NOT CAUGHT"
+  failed=1
+fi
+
 # A last frame one payload word longer or shorter than its header says.
 "$binary" +seed=1 +plant_length=1 +cycles=40000 > "$build/length1.log" 2>&1
 if grep -q "runs past its tail" "$build/length1.log" && grep -q "CRC of an undamaged frame" "$build/length1.log" \

@@ -27,6 +27,7 @@ module tb_link_rings;
     int          reset_length    = 100; // link cycles
     int          plant_skip      = 0;   // link cycle after which one entry of engine 0 is skipped
     int          plant_settle    = 0;   // 1: the framer takes a ring again before its status counts its reads
+    int          plant_zero      = 0;   // link cycle at which one pick's frame length is forced to zero
 
     initial begin
         void'($value$plusargs("seed=%d", seed));
@@ -52,6 +53,7 @@ module tb_link_rings;
         void'($value$plusargs("reset_length=%d", reset_length));
         void'($value$plusargs("plant_skip=%d", plant_skip));
         void'($value$plusargs("plant_settle=%d", plant_settle));
+        void'($value$plusargs("plant_zero=%d", plant_zero));
         void'($urandom(seed));
     end
 
@@ -657,15 +659,19 @@ module tb_link_rings;
         end
     end
 
-    // PLANTED SETTLING FAULT
+    // PLANTED FRAMER FAULTS
     // The framer may take a ring again while its status still counts the
     // reads before, which must show as reads out of order or past the write
-    // pointer.
-    always @(negedge link_clock)
+    // pointer. A pick of no entries must be caught by the take check.
+    always @(negedge link_clock) begin
+        if (plant_zero != 0 && link_cycle >= plant_zero && dut.framer.state == 3'd0 && dut.framer.pick_valid
+            && zero_takes == 0)
+            dut.framer.pick_length = '0;
         if (plant_settle != 0) begin
             dut.framer.settling      = '0;
             dut.framer.blocked_rings = '0;      // the run has no flush
         end
+    end
 
     // Every segment started and not yet received may be cut by the reset.
     task automatic mark_started();

@@ -85,7 +85,7 @@ The rings now use four DP16KD each instead of two, because the 36-bit mode's low
 
 Figures are million tokens a second at 150 MHz. At c1dc34b the framer keeps every ring read in the last six cycles out of the choice. Up to 89462db it kept out only the ring taken last, for five cycles, and a short build of another ring in between cleared that, so a ring could be taken again on its old frame length. The link testbench's ring model found it (a read of an empty ring after a one-entry build) once its status came a cycle later to match the ring's new frame end register. The ring testbench had passed on it, so the rates of 81c9148 rest on a framer that could read a ring on a stale length. The 168-token run lost 30 million tokens a second with the fix. Its framer found no free replay slot in 3,205 cycles (682 before the registered interface), as the empty last frames of rings in step come close together and fill the window.
 
-Every one of the 20 runs passes at c1dc34b, among them two on the DP16KD cell model whose frames equal the behavioral run's, the basic run's 849 frames match the Python model bit for bit, and the planted faults are caught: a changed token, `ring_level` tied to its maximum, one entry skipped by a ring's read pointer ("ring 3 read at 57, entry 58 is next"), the framer's settling mask forced to zero ("read of empty ring 3"), and a last frame a payload word too long or too short. `make -C sim/link test` passes its twelve runs and three on the DP16KD cell model with its planted faults caught, and the `output_rings` unit testbench passes its three clock pairs with its framer model changed to read whole frames.
+Every one of the 20 runs passes at c1dc34b, among them two on the DP16KD cell model whose frames equal the behavioral run's, the basic run's 849 frames match the Python model bit for bit, and the planted faults are caught: a changed token, `ring_level` tied to its maximum, one entry skipped by a ring's read pointer ("ring 3 read at 57, entry 58 is next"), the framer's settling mask forced to zero ("read of empty ring 3"), a pick's frame length forced to zero ("framer took a build of no entries", added at the end and run on 9725694), and a last frame a payload word too long or too short. `make -C sim/link test` passes its twelve runs and three on the DP16KD cell model with its planted faults caught, and the `output_rings` unit testbench passes its three clock pairs with its framer model changed to read whole frames.
 
 ## Top level
 
