@@ -346,7 +346,7 @@ Port                   Dir   Width   Domain   Use
 ``link_clock``         in    1       link     ring read side
 ``link_reset``         in    1       link
 ``frame_ready``        out   6       link
-``ring_level``         out   6 x 7   link     unread entries of each ring, 0 to 64
+``ring_level``         out   6 x 7   link     entries of each ring's oldest finished frame, 0 to 30
 ``flushing``           out   6       link
 ``read_enable``        in    1       link
 ``read_slot``          in    3       link

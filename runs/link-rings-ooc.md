@@ -1,0 +1,104 @@
+# Link core with the rings' link sides, out of context
+
+On the whole design the link clock reached only 96 to 114 MHz against 150, and its failing endpoints sat between the framer and the rings' read side: the rings' `read_pointer` and `read_gray`, the link's `meta_write_data` and the framer's `take_tokens`. The framer's read enable was formed from its entry register through the entry's kind and ran straight into every ring's pointer enables, and each ring's flush level ran into the framer's ring choice. The rings sit beside their engines, so each of these paths crossed the die with logic on both ends.
+
+We made every framer-to-ring and ring-to-framer signal leave and arrive at a flip-flop, and measured the link clock on `link_core` together with the four engines' `output_rings`, which is where those paths live.
+
+```
+SEED=<n> sim/link_rings/ooc.sh build/ooc-<commit>-s<n>
+```
+
+The script synthesizes `link_rings_ooc` (`sim/link_rings/link_rings_ooc.sv`: `link_core` and four `output_rings`, their engine-side ports brought out) with `read_slang` and `synth_ecp5 -nowidelut`, and places and routes it with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static`. The link clock is constrained at 200 MHz and the engine clock at 120 MHz, each a third above its running clock. The three seeds of each commit ran side by side.
+
+## Cause and fix
+
+The framer read a ring one entry a cycle and decided on each read from the kind of the entry read two cycles before, because it had to stop after a segment's end entry. Registering the enable on both sides and the data at the block RAM and the framer puts four cycles between a read and its entry's kind, and the framer would then read up to three entries of the next segment. So the frame cut moved to the rings' write side, which knows each entry's kind as it writes it. Each ring keeps the length of every finished frame in a small distributed RAM and sends the count of finished frames across as a Gray code, and `ring_level` now gives the length of the oldest frame. The framer reads exactly that many entries from a register and takes the entries four cycles later, while it already reads the next frame. The ring registers the read enable and slot, reads through the DP16KD output register (four DP16KD in the 1024x18 mode per engine), and registers every status output. The framer registers every ring input.
+
+Each stale case of the ring status is handled as the specification's ring interface section lists: a ring read by the framer stays out of the choice for six cycles after its last read, the framer takes no build for an engine whose rings flush, and a ring drops the rest of a read run that meets a flush, which the framer sees on bit 67 of the entry and answers by dropping the build.
+
+## Results
+
+| Commit | Change | Seed 1 | Seed 2 | Seed 3 | Limiting path |
+|---|---|---|---|---|---|
+| 940665d | unregistered ring interface | 131.04 | 106.59 | 106.81 | framer entry register through the read enable into a ring's `read_gray` or `read_pointer` enable, 7.6 to 9.4 ns, 5.6 to 7.4 ns of it routing |
+| 81c9148 | registered ring interface, frame cut on the write side | 143.04 | 136.89 | 159.21 | framer SELECT control (eight LUTs); a ring's flush clear into its frame count enable, 7.30 ns with 6.19 ns routing |
+| 32ecf15 | SELECT's flush and settling test registered, abort check a cycle later, flush clear copied per ring | 149.25 | 139.63 | 152.58 | one `read_slot` register for all four engines into a ring's frame count enable, 6.70 ns; the choice's index compared with the settling ring, 7.16 ns (eight LUTs) |
+| 89462db | `read_slot` per engine, SELECT's block test on the one-hot choice | 132.22 | 139.49 | 150.56 | a ring's slot through the frame length compare into its frame count enables, 7.56 and 7.17 ns, the ring spread over 36 columns; framer entry kind into the build enables, 6.64 ns |
+| c1dc34b | the end of a frame registered before the frame count; settling of every ring read in the last six cycles | failed | failed | failed | synthesis: `read_slang` refused a wire declared after its use |
+| 302b248 | the same, elaborating | 168.86 | 147.99 | 173.82 | framer choice into SELECT's block test, 5.92 ns (seven LUTs); framer entry arrival into the build enables, 6.76 ns, 5.46 ns of it routing; a ring's slot into its frame end register, 5.75 ns |
+| a1b49b9 | frame end flags in registers at the ring; SELECT's block mask a register | 164.88 | 161.60 | 173.34 | framer entry kind into the build enables, 6.07 ns; sender word kind through the framer's slot test, 6.19 ns; a ring's frame count compare into its status registers, 5.77 ns |
+| a348f6e | reads ignored and `frame_ready` low two cycles after a flush | 156.84 | 146.93 | 173.46 | a ring's slot into its block RAM address, 6.38 ns with 5.45 ns of routing (the ring placed over 62 columns); framer entry kind into the build enables, 6.81 ns; a ring's flush level into its read pointer enables, 5.76 ns |
+| 9725694 | entry kinds decoded in the framer's input registers | 158.45 | 167.28 | 163.88 | link state through the framer's abort choice (carry chain) into a build enable, 6.31 ns; framer choice into the frame length mux, 5.98 ns; a ring's slot into its read pointer enables, 6.10 ns, the ring placed over 34 rows |
+
+The engine clock, at 120 MHz, reached 130.9, 135.7 and 132.8 MHz at 940665d, 123.8, 128.5 and 127.0 MHz at 81c9148 and 139.9, 137.1 and 118.9 MHz at 302b248. The miss on seed 3 at 302b248 is on the rings' write side, which this work changed only by the frame cut.
+
+At 940665d the worst path on each seed ran from the framer's entry register into a ring's pointer enables:
+
+```
+Info:   clk-to-q  0.40  0.40 Source link.framer.r_start_..._TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  9.38 Source engines[0].rings.read_gray[1]_TRELLIS_FF_Q.CE
+Info: 2.02 ns logic, 7.37 ns routing
+```
+
+From 81c9148 on, no path between the framer and a ring is among the worst; each limiting path lies inside the framer, the sender or one ring. At a1b49b9 the worst path of seed 1 is the framer's entry kind into the build enables, the path that limited the link alone before this work:
+
+```
+Info:   clk-to-q  0.40  0.40 Source link.framer.r_dropped_..._TRELLIS_FF_Q.Q
+Info:    routing  1.61  6.07 Net link.framer.take_start_LUT4_D_Z (53,38) -> (77,35)
+Info:      setup  0.00  6.07 Source link.framer.take_start_LUT4_D_Z_TRELLIS_FF_CE_1.CE
+Info: 1.12 ns logic, 4.95 ns routing
+```
+
+At 81c9148 Seeds 1 and 3 end in the framer's own SELECT control and seed 2 in a ring's flush clear, which reached every read pointer bit of its six rings:
+
+```
+Info:   clk-to-q  0.40  0.40 Source engines[3].rings.flush.read_clear_TRELLIS_FF_Q.Q
+Info:      setup  0.00  7.30 Source engines[3].rings.frames_read[1]_TRELLIS_FF_Q_6.CE
+Info: 1.12 ns logic, 6.19 ns routing
+```
+
+At 32ecf15 seed 1 showed a path from one engine's `request_slot` through another engine's ring. The framer wrote the same slot to all four `read_slot` outputs, so synthesis merged the four registers into one, and the rings' own `request_slot` registers after them, and one register then drove the slot logic of all four engines across the die. The framer now writes `read_slot` only for the engine it reads, which keeps the four apart. The settling test compared the choice's index with the settling ring's after the index encoder; it now tests the one-hot choice against a mask.
+
+Utilization (nextpnr, seed 1):
+
+| Commit | TRELLIS_FF | TRELLIS_COMB | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|
+| 940665d | 6,128 | 10,482 | 167 | 10 |
+| 81c9148 | 5,886 | 10,642 | 263 | 18 |
+| a1b49b9 | 6,077 | 10,884 | 263 | 18 |
+| a348f6e | 6,081 | 10,957 | 263 | 18 |
+| 9725694 | 6,085 | 10,914 | 263 | 18 |
+
+The rings now use four DP16KD each instead of two, because the 36-bit mode's low half leaves through port A's output, which would be clocked by the engine clock. Synthesis of one `output_rings` (`synth_ecp5 -nowidelut`) gives 989 LUT4, 146 CCU2C, 872 flip-flops, 53 TRELLIS_DPR16X4 and 4 DP16KD at 81c9148, and 986, 144, 877, 53 and 4 at c1dc34b, against 940, 174, 992, 29 and 2 in the engine I/O notes before the change.
+
+## Rates
+
+`make -C sim/link_rings test`, with the rate of the sparse runs against the unregistered interface (figures of the specification's ring testbench section at c316528):
+
+| Run | Before | 81c9148 | c1dc34b | Line busy at c1dc34b |
+|---|---|---|---|---|
+| sparse-rate (256 and 168 tokens in turn) | 364.1 | 377.3 | 371.0 | 96.8% |
+| sparse-256 | 368.4 | 376.5 | 376.6 | 98.1% |
+| sparse-168 | 357.6 | 376.4 | 346.2 | 90.7% |
+| engine-rate | 361.3 | 361.8 | 361.8 | 92.0% |
+| link-rate | 390.2 | 388.0 | 388.6 | 98.9% |
+
+Figures are million tokens a second at 150 MHz. At c1dc34b the framer keeps every ring read in the last six cycles out of the choice. Up to 89462db it kept out only the ring taken last, for five cycles, and a short build of another ring in between cleared that, so a ring could be taken again on its old frame length. The link testbench's ring model found it (a read of an empty ring after a one-entry build) once its status came a cycle later to match the ring's new frame end register. The ring testbench had passed on it, so the rates of 81c9148 rest on a framer that could read a ring on a stale length. The 168-token run lost 30 million tokens a second with the fix. Its framer found no free replay slot in 3,205 cycles (682 before the registered interface), as the empty last frames of rings in step come close together and fill the window.
+
+Every one of the 20 runs passes at c1dc34b, among them two on the DP16KD cell model whose frames equal the behavioral run's, the basic run's 849 frames match the Python model bit for bit, and the planted faults are caught: a changed token, `ring_level` tied to its maximum, one entry skipped by a ring's read pointer ("ring 3 read at 57, entry 58 is next"), the framer's settling mask forced to zero ("read of empty ring 3"), a pick's frame length forced to zero ("framer took a build of no entries", added at the end and run on 9725694), and a last frame a payload word too long or too short. `make -C sim/link test` passes its twelve runs and three on the DP16KD cell model with its planted faults caught, and the `output_rings` unit testbench passes its three clock pairs with its framer model changed to read whole frames.
+
+## Top level
+
+`make -C sim sim-short` at a1b49b9: smoke, cases, flash, host_protocol, slots_busy and ring_full pass, `resets` is its listed known failure, and `link_errors`, listed as a known failure, passed, so it left the list. The first-cycle tests gave 60 passes and 7 failures: `sdram` and `sdram_fast_engine`, whose files this work does not touch (not run on the branch before this work), and the five ring runs, whose reader still had the unregistered timing.
+
+`make -C sim sim-short` again at 84fd12b (the RTL of a348f6e): the seven top-level tests pass (`link_errors` among them), `resets` is its known failure, and the first-cycle tests pass but for `sdram` and `sdram_fast_engine` again, where the SDRAM model reports a command with CKE low (`sdram_model: cycle 24977: command 0010 with cke low or on the power-down exit edge`), and `host_prompt_start`, a listed known failure. sim-short was not run at 9725694, whose change is inside the framer and passes both link testbenches with the same rates.
+
+With the reader changed (7770600) `rings_fast_link` passed and the other four left 3 to 5 segments of about 1,000 "never read whole" in the final drain. A trace of one of them showed every entry of the segment read in order; the drain had stopped early. It polled the rings every ten engine cycles and took them as idle when no slot was open, no ring showed a level and no segment was being read. A ring now shows a frame only after its end entry has crossed, some cycles after the end mark, and a poll in that window ended the drain. The drain now needs three idle polls in a row, and all five ring runs pass. The rings also keep `frame_ready` low for the two cycles after a flush in which they ignore reads, which gives the frame count, cleared in several bits at once by the flush, time to settle.
+
+## Not done or not met
+
+- 200 MHz out of context is not met on any seed (158.5, 167.3 and 163.9 MHz at 9725694). The link meets its running 150 MHz on all three seeds of 9725694 with 0.4 to 0.7 ns to spare. Seed 2 of a348f6e missed it (146.9 MHz) on the framer's entry handling, which 9725694 starts from flops; the engine clock of seed 1 of a348f6e reached 119.5 MHz against 120, and 120.8 to 131.9 MHz at 9725694. The whole-design route was not run, so the effect on the 96 to 114 MHz of the whole design is not known.
+- The engine clock of this wrapper missed 120 MHz on seed 3 of 302b248 (118.9 MHz), on the rings' write-side grant after a flush, which this work did not change; it reached 128.5 to 131.3 MHz at a1b49b9.
+- Hold time is not analysed out of context.
+- `link-rate` lost 0.4% (390.2 to 388.6 million tokens a second) and `sparse-168` 3% (357.6 to 346.2); neither was looked into further than the slot count above. Both stay above 340 million.
+- The settling fault of 89462db and before was not caught by the ring testbench's own runs, only by the planted fault that removes settling entirely and by the link testbench's model.
