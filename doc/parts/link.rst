@@ -113,8 +113,6 @@ The credit pair runs at 50 Mb/s as an asynchronous serial line that idles high. 
 
 The transmitter samples the line once a link cycle, three samples a bit, after a two-flop synchronizer. Twelve high samples in a row (four bits) mark the line idle. The next falling edge starts a message, and line bit ``k`` is sample ``3k + 1`` after the edge, which is at least a third of a bit from either edge of the bit. A message whose group bits are not all 0, whose CRC-8 is bad or whose free count is above 16 is dropped. Because a message cannot hold an idle run, a receiver that starts sampling in the middle of a message finds the next message start within one message. The clock offset between the two chips is assumed to be below 200 ppm, which moves the sampling point by 0.008 bit over a message.
 
-We first sent a plain start bit, 30 data bits and a stop bit at 37.5 Mb/s, four samples a bit. In the testbench a link-domain reset released in the middle of a message made the credit receiver start on a data edge, and with only four idle bits between messages it stayed out of step for good. The grouped form removes that case at the cost of the higher line rate.
-
 ======= ====== ==================================================================
 Bits    Width  Field
 ======= ====== ==================================================================
@@ -163,7 +161,7 @@ The receiver holds 16 frames. It keeps an expected sequence number, a resend fla
 
 - A frame with a good CRC and the expected sequence number is stored, the expected number advances and the resend flag clears.
 - A frame with a bad CRC, or a good one numbered ahead of the expected number, is dropped and sets the resend flag.
-- A good frame numbered up to 128 behind the expected number is a copy of a stored frame. It is dropped and leaves the resend flag alone. When copies set the flag, each rewind of the transmitter resends frames that are already on their way, their copies set the flag again, and in the testbench the link kept resending about a third of its frames after one credit pause.
+- A good frame numbered up to 128 behind the expected number is a copy of a stored frame. It is dropped and leaves the resend flag alone, because a copy that set the flag would make every rewind resend frames that are already on their way, and their copies would set it again.
 - A sync word whose epoch differs from the receiver's is adopted: the receiver takes its epoch and sequence number, clears the resend flag and ends every incomplete segment of the previous epoch. A sync word of the receiver's own epoch leaves the expected number alone.
 - When the forwarded clock stops for more than 1 us, the receiver forgets its epoch and drops every frame until it adopts the next sync word. It sends no credit messages while it has no epoch.
 - A frame never arrives to a full buffer when the transmitter keeps to the credit limit. Should it happen, the frame is dropped like a bad one.
@@ -199,7 +197,7 @@ Transmitter pipeline
 
 The replay buffer holds a slot's token entries, not its words. Slot ``s`` keeps its entries at addresses ``32 s`` to ``32 s + 27`` of a 512 x 60 block RAM (two DP16KD), with the unused tokens of a short entry set to zero. The header and tail fields of the 16 slots, with each frame's payload word count ``P``, sit in a 16 x 81 distributed RAM beside it, and the identity and next frame index of each ring's open segment in a 32 x 56 distributed RAM. A 16 x 5 distributed RAM holds each slot's beat bit (last or abort frame) and link image number for the acknowledged-segment stream.
 
-The framer has two parts. The read side chooses a ring and reads its oldest finished frame, and the build side takes the entries as they arrive, writes the token entries to the replay slot and publishes the frame. The read side can read the next frame while the build side still takes the entries of the one before, so a full frame costs the framer 28 or 29 read cycles and one select cycle, and the four cycles of a read's round trip are hidden.
+The framer has two parts. The read side chooses a ring and reads its oldest finished frame, and the build side takes the entries as they arrive, writes the token entries to the replay slot and publishes the frame. The read side can read the next frame while the build side still takes the entries of the one before, so the four cycles of a read's round trip are hidden.
 
 The read side has five states:
 
@@ -225,7 +223,7 @@ PUBLISH     advance ``build_seq`` and update the ring's context; the header and 
 
 At most two builds are in flight, one on the build side and one read or waiting. A build that is dropped (its entries were cut by a flush) publishes nothing, so the next build fills its slot. SELECT therefore needs both ``build_seq`` and the next slot free while one build is in flight.
 
-The ring served last keeps its turn while it is ready, and a build otherwise takes the rings in order after it. Rings whose slots run in step reach their segments' ends together. In plain round-robin from the next ring, their short last frames then went out in runs of up to 16, which fill the replay window with few tokens (see the credit budget below). A ring's status counts a read only six cycles after the read leaves the framer, so while the preferred ring settles the framer builds a frame of the next ready ring and then returns to it.
+The ring served last keeps its turn while it is ready, and a build otherwise takes the rings in order after it. Rings whose slots run in step reach their segments' ends together, and a plain round-robin would send their short last frames in long runs that fill the replay window with few tokens. Keeping the turn puts a ring's last frame among full frames of its own segments. A ring's status counts a read only six cycles after the read leaves the framer, so while the preferred ring settles the framer builds a frame of the next ready ring and then returns to it.
 
 The sender runs eight stages (A, B, X and C to G) and an output register. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, and its tail is word ``P + 1``, where ``P`` comes from the slot's fields. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which are not inserted. The replay block RAMs use their output registers, so an entry read in stage A leaves the block in stage X, where it is registered again in the fabric because the block sits far from the gearbox. Stage B holds the word's role. Stage C merges entries into the 56-bit words through the gearbox and forms the word. Stage D registers the word, stage E forms the word's share of the CRC in two halves, and stage F joins them and updates the CRC register. Stage G holds the word while the CRC register takes it, and the output register puts the CRC into the tail and feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's tail in stage A. A word reaches the output register eight link cycles after stage A.
 
@@ -261,7 +259,7 @@ The rules above were model-checked with rumur before the RTL was written. ``make
 ================== ================================================================== =====================================
 Model              Contents                                                           Size
 ================== ================================================================== =====================================
-``link_messages``  transmitter and receiver rules, the frame line and the credit        2 replay slots, 2 receiver frames,
+``link_messages``  transmitter and receiver rules, the frame line and the credit      2 replay slots, 2 receiver frames,
                    line, damaged or lost words, lost messages, timeouts at any time,  4 frames, numbers modulo 5 from 3,
                    two resets, each a link-domain reset or a configuration            epoch modulo 4, 2 words and
                                                                                       2 messages in flight
@@ -320,8 +318,6 @@ The basic run writes its frames and segments to files, and ``sim/link/check_fram
 
 The testbench counts the cycles in which a credit message meets a frame start (599 in the slow-receiver run) and in which the slot stall holds the framer (53 in the slot-reuse run). The stall needs the acknowledgement timer to start off the credit message grid, because with the timer started by a message the next message comes 90 or more cycles after the timeout, so the slot-reuse run sends traffic in bursts that start at random points of the grid. With the stall removed from the RTL that run fails on the per-cycle assertion.
 
-The Python model still builds every frame with 30 payload words, so the bit-for-bit frame check reads only the full frames and fails on every short one (64 of 79 frames in the basic run) until the model keeps to the frame length rule. The changed-frame case is caught for that reason as well, so it proves nothing until then.
-
 Ring testbench
 ~~~~~~~~~~~~~~
 
@@ -354,7 +350,7 @@ Run                   Settings                                                  
 ``everything``        slow receiver, credit pauses, word errors, stalls              384                     0.546
 ===================== ============================================================== ======================= ===================
 
-The figures are from c1dc34b (``runs/link-rings-ooc.md``), and 9725694 gives the same rates. The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.412 tokens a link cycle (361.8 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.590 tokens a cycle (388.6 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 371.0 (mixed), 376.6 (256 tokens) and 346.2 (168 tokens) million tokens a second, at 96.8%, 98.1% and 90.7% of the line. In the 168-token run the framer found no free replay slot in 3,205 cycles, because the empty last frames of rings in step still come close together and the replay window counts them as whole frames. With the engines near 90 MHz the mixed run carries 357.8 million, about what the engines make after the start and end marks.
+The figures are from c1dc34b (``runs/link-rings-ooc.md``). The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.412 tokens a link cycle (361.8 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.590 tokens a cycle (388.6 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 371.0 (mixed), 376.6 (256 tokens) and 346.2 (168 tokens) million tokens a second, at 96.8%, 98.1% and 90.7% of the line. In the 168-token run the framer found no free replay slot in 3,205 cycles, because the empty last frames of rings in step still come close together and the replay window counts them as whole frames. With the engines near 90 MHz the mixed run carries 357.8 million, about what the engines make after the start and end marks.
 
 The testbench follows every entry from the ring's write port to the framer. Each entry written is queued for its ring, and each read the ring makes must take the head of that queue, at the ring's read pointer, and the same entry must reach the framer's register four cycles after the read. A read of an empty queue is a read past the write pointer. A flush empties the queues. The testbench also fails a build of no entries.
 
@@ -362,12 +358,10 @@ The script checks that these bad inputs are caught: a token changed on its way i
 
 The frames of the basic run match the Python model's frames bit for bit (849 frames of 288 segments).
 
-Before the rings cut their own frames, the framer read one entry past a segment's end, because it learned an entry's kind two cycles after the read, and took the next segment's start entry into the ring's context. With the four-cycle round trip of the registered interface it would have read up to three entries past the end, into the next segment, so the frame cut moved to the write side, which knows every entry's kind as it writes it. Against the unregistered interface (364.1, 368.4 and 357.6 million in the sparse runs) the mixed and 256-token runs are faster, because the framer no longer waits for the last entries of a build before it chooses the next ring, and the 168-token run is slower, because a ring waits six cycles after a build before it can be built again.
-
 Ring interface
 ~~~~~~~~~~~~~~
 
-The four engines' rings sit beside their engines, spread over the die, while the framer sits beside the sender. Every signal between the framer and a ring therefore leaves a flip-flop on one side and arrives at a flip-flop on the other, with at most one LUT in between. The rings cut their own frames on the write side and tell the framer the length of each ring's oldest finished frame, so the framer reads a frame without looking at the entries' kinds. Its reads then come from a register, and the four-cycle round trip of a read is hidden behind the next build.
+The 24 rings and the framer are spread over a large part of the die, so every signal between the framer and a ring leaves a flip-flop on one side and arrives at a flip-flop on the other, with at most one LUT in between. The rings cut their own frames on the write side and tell the framer the length of each ring's oldest finished frame, so the framer reads a frame without looking at the entries' kinds. Its reads then come from a register, and the four-cycle round trip of a read is hidden behind the next build.
 
 Per engine, in the link domain:
 
@@ -419,8 +413,6 @@ status formed before a flush, taken after it     Every ring of the engine is mar
 
 The shortest flush holds ``flushing`` for about eight link cycles (two synchronizer stages each way and two cycles of the handshake on each side), while the cases above need five. A flush therefore never makes the framer publish an entry out of place, twice or not read at all, and the framer never reads past a ring's write pointer. The entries of a build that the flush cut are dropped with the rest of the flushed ring, and the segment is closed by an abort frame. The ring testbench checks on every read that the ring reads the next entry written and that the entry reaches the framer.
 
-Because a frame ends exactly at its end entry, the framer no longer reads the next segment's start entry with the end entry. A segment's start entry opens its first data frame, as it did when the ring held only one segment.
-
 Module ports
 ~~~~~~~~~~~~
 
@@ -457,7 +449,7 @@ Port                Width      Direction Meaning
 =================== ========== ========= ==============================================================
 ``edge_clock``      1          in        300 MHz from ECLKSYNCB
 ``link_clock``      1          in        150 MHz from CLKDIVF
-``phy_reset``       1          in        ODDRX2F reset, active high; see below
+``phy_reset``       1          in        ODDRX2F reset, active high, ``gearing_reset`` of the clock block
 ``tx_word``         56         in
 ``tx_framing``      4          in
 ``credit_pad``      1          in        credit pair, LVDS25 input
@@ -467,15 +459,15 @@ Port                Width      Direction Meaning
 ``credit_sample``   1          out       credit pad registered on ``link_clock``
 =================== ========== ========= ==============================================================
 
-``phy_reset`` is now driven by ``link_reset``. A link-domain soft reset then resets the gearing in the middle of a word while the edge clock runs, so the pads send a cut word (the top-level receiver model reports framing codes such as ``0000``, ``0010`` and ``1000``) and the forwarded clock stops for the length of the reset. The 16 gearing blocks can also leave such a reset on different edge clock edges and send their beats out of step. ``phy_reset`` should instead be the clock block's divider reset, which is released while ECLKSYNCB holds the edge clock stopped. ``link_core`` sends idle words while it is in reset, so the pads need no reset of their own.
+``phy_reset`` is released with the link clock divider while the edge clock is stopped, and a link-domain reset does not reach it, as the decoder specification gives under Edge clock start-up.
 
 Budgets
 ~~~~~~~
 
-Rate. Fourteen pairs at 600 Mb/s give 8.4 Gb/s, and 340 million tokens a second of 20 bits are 6.8 Gb/s (81%). A full frame carries 84 tokens in 32 words, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at 340 million. A last frame of ``n`` tokens has ``ceil(20 n / 56) + 2`` words. A 256-token segment (frames of 84, 84, 84 and 4 tokens) therefore takes 100 words, 2.56 tokens a word or 384 million tokens a second, and a 168-token segment (84, 84 and 0) takes 66 words, 2.545 tokens a word or 382 million. With whole last frames they took 128 and 96 words, which capped them at 300 and 262.5 million. The framer reads a full frame in 29 cycles (one to choose the ring and 28 reads), or 30 when the frame begins with a start entry, while the build side takes and publishes the frame before it, which keeps ahead of the link's 32 words.
+The link rate and the credit window's bound on short segments are derived in the decoder specification (Budgets, Link rate). The framer reads a full frame in 29 cycles (one to choose the ring and 28 reads), or 30 when the frame begins with a start entry, while the build side takes and publishes the frame before it, so the framer keeps ahead of the link's 32 words.
 
-Credit loop. From the end of a frame at the transmitter to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message itself (40 bits at 50 Mb/s, 0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 32 / 150 MHz = 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight. The receiver's 16 frames (16 x 32 / 150 MHz = 3.4 us of link time) and the 16 replay slots both cover this.
+Credit loop. From the end of a frame at the transmitter to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message itself (40 bits at 50 Mb/s, 0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 32 / 150 MHz = 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight. The receiver's 16 frames and the 16 replay slots both cover this.
 
-Short frames count as whole frames against both windows, so the window limits the rate when frames are short. A replay slot is taken when the framer starts a build and freed once the acknowledgement has moved ``beat_seq`` past it. In the ring testbench a frame's acknowledgement comes with the second message after it arrives, because the frames that one acknowledgement releases are built and sent just after the next message has started. The slot is then held for about two message periods, 276 link cycles, and 16 slots allow one frame every 17 cycles. At 340 million tokens a second (2.27 tokens a cycle) the frames must carry 2.27 x 17 = 39 tokens on average over any 16 in a row. Segments of 256 and 168 tokens average 64 and 56 tokens a frame, which is enough on average, but 24 slots in step reach their segments' ends together. With plain round-robin the framer then built runs of 16 last frames of 4 tokens, waited for a free slot in 2,042 of 18,237 cycles, and the link carried 334.8 million tokens a second. The ring served last now keeps its turn while it is ready, so a ring's frames go out in a row and its last frames fall among full frames. The mixed run with 16 segments a slot then carries 364.1 million (``runs/link-short-frames.md``). The windows themselves are the specification's and stay at 16 frames.
+Short frames count as whole frames against both windows. A replay slot is taken when the framer starts a build and freed once the acknowledgement has moved ``beat_seq`` past it. With the testbench receiver's message timing, a frame's acknowledgement comes with the second message after it arrives, because the frames that one acknowledgement releases are built and sent just after the next message has started, so a slot is held for about two message periods. The windows are the specification's and stay at 16 frames.
 
-Skew. The receiver's deskew range is assumed to be plus or minus 500 ps per pair against the forwarded clock, 1,000 ps in all. The board is assumed to add up to 400 ps of pair-to-pair skew and the receiver's inputs 200 ps, which leaves 400 ps for the FPGA. Of this we give 300 ps to routing: the routed delay from the ECLKSYNCB output to each of the 16 output pads must lie within a 300 ps window. The remaining 100 ps covers the output buffers.
+Skew. Each pair's budget against the forwarded clock comes from the receiver's deskew range, and is derived with the routed figures in the decoder specification under Link pair skew.
