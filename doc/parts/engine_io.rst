@@ -1,7 +1,7 @@
 Engine I/O: slot readers and output rings
 -----------------------------------------
 
-Each engine holds six ``slot_reader`` instances, one per slot, and one ``output_rings``. A slot reader takes the fetch words of its slot from the SDRAM domain and presents the next 33 bits of the segment to the loop. The output rings take the loop's tokens and segment marks, pack them into 72-bit entries and hold them for the link. Both blocks are written to fit the loop's rotation: a slot has one turn every six cycles and uses at most 33 bits and emits at most one token or one mark per turn.
+Each engine holds six ``slot_reader`` instances, one per slot, and one ``output_rings``. A slot reader takes the fetch words of its slot from the SDRAM domain and presents the next 33 bits of the segment to the loop. The output rings take the loop's tokens and segment marks, pack them into 72-bit entries and hold them for the link. Both blocks are written to fit the loop's rotation: a slot has one turn every six cycles and uses at most 33 bits and emits at most one token or one mark per turn. Their boundaries with the SDRAM and link units are those of the unit interface note.
 
 Slot reader
 ~~~~~~~~~~~
@@ -64,7 +64,7 @@ A FIFO flush (an SDRAM-domain or engine-domain reset) removes every word that a 
 Output rings
 ~~~~~~~~~~~~
 
-One 512x72 memory holds six rings of 64 entries, ring ``r`` at addresses ``64 r`` to ``64 r + 63``. It is four DP16KD in the 1024x18 mode, written on the engine clock through port A and read on the link clock through port B and its output register. The engine side writes one entry a cycle and the link side reads one entry a cycle. Each ring has a 7-bit write pointer, a 7-bit read pointer and a 7-bit count of finished frames. The read pointer crosses to the engine side and the frame count to the link side, each as a Gray code. We use 64-entry rings because a Gray code wraps cleanly only at a power of two. With 85 entries a wrap changes several bits at once, and a link clock edge during that change can read a wrong level and send stale tokens that pass the CRC.
+One 512x72 memory holds six rings of 64 entries, ring ``r`` at addresses ``64 r`` to ``64 r + 63``. It is four DP16KD in the 1024x18 mode, written on the engine clock through port A and read on the link clock through port B and its output register. The engine side writes one entry a cycle and the link side reads one entry a cycle. Each ring has a 7-bit write pointer, a 7-bit read pointer and a 7-bit count of finished frames. The read pointer crosses to the engine side and the frame count to the link side, each as a Gray code. A ring has 64 entries, a power of two, so that its Gray pointers wrap cleanly (design review, row 12).
 
 The loop's tokens and marks are registered on entry. A token goes into its ring's pack. The pack's tokens sit in three 16x20 distributed RAMs addressed by bank and ring, so the six packs need no wide multiplexer. When a pack holds three tokens it becomes a pending tokens entry and the ring switches to its other bank. An end mark turns a partial pack into a pending tokens entry with a count of 1 or 2 and then raises a pending end entry. A start mark raises a pending start entry, whose fields sit in a 8x48 distributed RAM.
 
@@ -79,11 +79,9 @@ The grant is registered, the entry is read from the RAMs and registered in the n
 
 The write side also cuts each ring's entries into frames as it writes them. A frame ends after an end entry, or after its 28th token entry when that entry holds three tokens, and a short 28th token entry takes its end entry into the frame. The length of each finished frame, 1 to 30 entries, is written to a 32x5 distributed RAM of its ring at the frame count, and the count moves a cycle later, so the link side never sees a count before its length and entries. A ring holds at most 32 finished frames, because every frame but a segment's empty last frame has two entries or more and such a frame follows one of 28 entries or more.
 
-On the link side ``frame_ready[r]`` is high while ring ``r`` holds a finished frame, and ``ring_level[r]`` gives the length of its oldest one. Both are registered and count a read three cycles after the ring takes it, because the end of a frame is registered before it moves the count of frames read. ``read_enable`` and ``read_slot`` are registered on arrival and the read is made in the next cycle, so that the framer's signals and the ring's pointers, clock enables and block RAM address are a register apart. The entry leaves the block RAM through its output register and is on ``read_data`` three link cycles after ``read_enable``. The framer reads one frame per run of ``read_enable`` and leaves an idle cycle between runs. The ring counts a run's reads against the frame's length (taken from its own ``ring_level`` register at the run's first read) and then moves its count of frames read. A run that meets a flush reads nothing more until ``read_enable`` falls, reads are ignored and ``frame_ready`` is held low for two cycles after the flush, because ``flushing`` leaves through a register and the frame count needs the time to settle after its clear, and each entry not read comes back with bit 67 set. ``flushing`` is high in a link-domain reset. A read of an empty ring is not allowed, and ``read_enable`` is not checked against the ring's content.
+On the link side ``frame_ready[r]`` is high while ring ``r`` holds a finished frame, and ``ring_level[r]`` gives the length of its oldest one from the frame length RAM. ``read_enable`` and ``read_slot`` are registered on arrival and the read is made in the next cycle, so that the framer's signals and the ring's pointers, clock enables and block RAM address are a register apart. The ring counts a run's reads against the frame's length, taken from its own ``ring_level`` register at the run's first read, and then moves its count of frames read. The end of a frame is registered before it moves that count. The link side keeps no count of unread entries, because the frame lengths bound every read, and ``read_enable`` is not checked against the ring's content. The timing of the read port and the flush rules that the framer relies on are given once, in the ring interface of the Link section of the interface specification.
 
-The link side keeps no count of unread entries, because the frame lengths bound every read. Before the interface was registered, ``frame_ready`` was high at 30 entries or an unread end entry, ``ring_level`` was the count of unread entries, and the framer found a frame's end from the entries' kinds, two cycles after each read. With the registered interface the kind arrives four cycles after the read, and reading on until then would take entries of the next segment, so the frame cut moved here.
-
-Ring budget. A ring offers a frame at 30 entries at most (a start entry and 28 full token entries, or a short last entry with its end). The framer serves the 24 rings in turn, so a ready ring waits behind at most 23 frames, 23 x 32 / 150 MHz = 4.9 us at the link's pace. The registered interface adds the time for the ring's status to reach the framer's choice (four link cycles) and the settling of the rings built last (up to six cycles), together under 0.07 us. Its slot adds at most 15 M/s x 4.97 us = 75 tokens (25 entries) meanwhile. The ring therefore needs 30 + 25 = 55 entries plus the three that ``ring_room`` keeps free, which fits 64. The ring served last keeps its turn while it is ready, which can delay the others by the frames it holds, at most two full frames before it must wait for its slot, and this bound does not count that case.
+Ring budget. A ring offers a frame at 30 entries at most (a start entry, 28 token entries and, when the 28th is short, the end entry). The framer serves the 24 rings in turn, so a ready ring waits behind at most 23 frames, 23 x 32 / 150 MHz = 4.9 us at the link's pace. The registered interface adds the time for the ring's status to reach the framer's choice (four link cycles) and the settling of the rings built last (up to six cycles), together under 0.07 us. Its slot adds at most 15 M/s x 4.97 us = 75 tokens (25 entries) meanwhile. The ring therefore needs 30 + 25 = 55 entries plus the three that ``ring_room`` keeps free, which fits 64. The ring served last keeps its turn while it is ready, which can delay the others by the frames it holds, at most two full frames before it must wait for its slot, and this bound does not count that case.
 
 ====================== ========= ===================================================================
 Port                   Direction Meaning
@@ -111,9 +109,9 @@ Port                   Direction Meaning
 Ring flush
 ~~~~~~~~~~
 
-A reset of either the engine or the link domain flushes all six rings through ``flush_handshake``, the same four-phase sequence as the FIFO's, with the engine side leading. While it runs ``ring_room`` and ``frame_ready`` are low and the link ignores ``read_enable``. ``flushing`` is high on the link side from the first cycle the link sees the flush until the rings are empty and usable again, which is at least one link cycle for every flush.
+A reset of either the engine or the link domain flushes all six rings through ``flush_handshake``, the same four-phase sequence as the FIFO's, with the engine side leading. While it runs ``ring_room`` is low, and the link side behaves as the ring interface gives for ``flushing``.
 
-Inside the engine the rings and each slot reader take their own registered copy of the engine-domain reset, two cycles behind the engine's reset input (see the engine part). The copies assert with the input, so a flush starts as before and only the handshake is longer.
+The rings and each slot reader are reset by their own copy of the engine-domain reset (Engine, Boundary registers and reset). A copy asserts as soon as the engine's reset input rises, so the flush starts at once, and it releases two engine cycles after the input, which keeps the handshake two cycles longer.
 
 When the engine side sees a flush begin, it drops every pending entry and every pack, and marks each ring whose segment was open (start taken, end not yet) as cut. A cut ring drops its segment's later tokens and its end mark, and its next entry is the start of a new segment. A start that arrives during the flush is kept and written once the flush is over. The framer learns of a cut segment from ``flushing`` and closes it with an abort frame.
 
@@ -130,18 +128,6 @@ one ``output_rings``                      986    144    877   4     53
 six readers and the rings, placed         3101   336    2339  8     29
 ========================================= ====== ====== ===== ===== ============
 
-The ``output_rings`` row is from ``synth_ecp5 -nowidelut`` of the unit at c1dc34b, with the frame cut, the registered link side and the four DP16KD of the 1024x18 mode. The placed row is from before that change and was not run again.
+Each row is ``synth_ecp5 -nowidelut`` of the block alone. The reader row is from 980ac49 (``runs/engine-io-ooc.md``) and the ``output_rings`` row from c1dc34b (``runs/link-rings-ooc.md``). The placed row is the out-of-context run of 980ac49 (``runs/engine-io-ooc.md``, run 6), from before the frame cut and the registered link side, and was not run again.
 
 Counting two LUTs for each carry cell, a reader takes 418 LUTs, so the 24 readers with their FIFOs take about 10,030 LUTs against the plan's 10,800. The timing runs are in the engine I/O run record.
-
-Changes to the unit interfaces
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- ``bits`` is registered and reflects a consume two cycles later, three after a turn that empties the low word and the head. The loop reads it in stage 6, so the loop needs no change. ``bits_ready``, ``bits_left`` and ``last_in`` reflect a consume in the next cycle, as the unit interfaces require.
-- ``bits_left`` is exact once ``last_in`` is high. Before that it is at least 33 while ``bits_ready`` is high, and reads 64 when the low word is empty.
-- The reader adds the output ``flushed``, because the unit interfaces give the loop no way to learn that a slot's FIFO was flushed under an open segment.
-- ``dc_fifo`` adds the outputs ``write_flushing``, ``read_flushing`` and ``read_more``. Units that leave them open need no change.
-- The rings' link side follows the ring interface of the link part: a ``flushing`` level per ring instead of a flushed pulse, a cut segment's tokens and end are dropped rather than closed with an aborted end entry, and the rings cut the frames and give each frame's length in ``ring_level``.
-- ``ring_room`` is also low while an end entry of the ring waits for the write port or a mark is on its way, and it keeps one entry in hand because it is registered.
-- ``frame_ready`` and ``ring_level`` describe the oldest finished frame rather than the ring's level, and every link-side port is registered at the ring.
-- ``output_rings`` uses ``rtl/common/flush_handshake.sv``, which a build of the engine must list.
