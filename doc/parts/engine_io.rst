@@ -128,6 +128,6 @@ one ``output_rings``                      986    144    877   4     53
 six readers and the rings, placed         3101   336    2339  8     29
 ========================================= ====== ====== ===== ===== ============
 
-Each row is ``synth_ecp5 -nowidelut`` of the block alone. The reader row is from 980ac49 (``runs/engine-io-ooc.md``) and the ``output_rings`` row from c1dc34b (``runs/link-rings-ooc.md``). The placed row is the out-of-context run of 980ac49 (``runs/engine-io-ooc.md``, run 6), from before the frame cut and the registered link side, and was not run again.
+The first two rows are ``synth_ecp5 -nowidelut`` of the block alone, the reader after its funnel change (runs 5 and 6 of ``runs/engine-io-ooc.md``) and ``output_rings`` at c1dc34b (``runs/link-rings-ooc.md``). The placed row is the out-of-context run of 980ac49 (``runs/engine-io-ooc.md``, run 6), from before the frame cut and the registered link side, and was not run again.
 
 Counting two LUTs for each carry cell, a reader takes 418 LUTs, so the 24 readers with their FIFOs take about 10,030 LUTs against the plan's 10,800. The timing runs are in the engine I/O run record.
