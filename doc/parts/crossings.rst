@@ -1,7 +1,7 @@
 Clock crossings
 ---------------
 
-Every signal that passes between clock domains goes through one of five modules in ``rtl/common``. A Gray-coded pointer or a single level passes through ``sync_bit``, a word passes through a ``dc_fifo`` or a ``handshake``, and a reset is released through ``reset_sync``. Nothing else in the design samples a signal of another clock. The routed-delay check reads the bounds in the last table of this part.
+Every signal that passes between clock domains goes through one of five modules in ``rtl/common``. A Gray-coded pointer or a single level passes through ``sync_bit``, a word passes through a ``dc_fifo`` or a ``handshake``, and a reset is released through ``reset_sync``. Nothing else in the design samples a signal of another clock, except the five unbounded paths at the end of the bound table. The routed-delay check reads the bounds in that table.
 
 Common library
 ~~~~~~~~~~~~~~
@@ -94,33 +94,40 @@ A level crossing must reach the first synchronizer flop within one destination p
 
 The pattern in the second column matches the capturing flop in the netlist.
 
-============================ ============================================ ============ ============ ========================= ==============================================
-Crossing                     Endpoint                                     From         To           Method                    Bound
-============================ ============================================ ============ ============ ========================= ==============================================
-FIFO write pointer           ``*.write_gray_sync.stage[0]``               write        read         Gray code, ``sync_bit``   one read period; skew under one write period
-FIFO read pointer            ``*.read_gray_sync.stage[0]``                read         write        Gray code, ``sync_bit``   one write period; skew under one read period
-FIFO flush                   ``*.write_flush_sync.stage[0]``              write        read         level, ``sync_bit``       one read period
-FIFO flush echo              ``*.read_flush_sync.stage[0]``               read         write        level, ``sync_bit``       one write period
-FIFO flush request           ``*.read_request_sync.stage[0]``             read         write        level, ``sync_bit``       one write period
-FIFO storage                 block RAM read port                          write        read         written ahead of pointer  not a timed path
-Handshake request            ``*.request_sync.stage[0]``                  source       destination  level, ``sync_bit``       one destination period
-Handshake acknowledge        ``*.acknowledge_sync.stage[0]``              destination  source       level, ``sync_bit``       one source period
-Handshake word               ``*.destination_data``                       source       destination  held from request to ack  one destination period
-Reset                        ``*.chain`` of ``reset_sync``                any          own clock    asynchronous assert       none
-Ring write pointers          ``*.crossing[*].write_sync.stage[0]``        engine       link         Gray code, ``sync_bit``   one link period; skew under one engine period
-Ring end counts              ``*.crossing[*].end_sync.stage[0]``          engine       link         Gray code, ``sync_bit``   one link period; skew under one engine period
-Ring read pointers           ``*.crossing[*].read_sync.stage[0]``         link         engine       Gray code, ``sync_bit``   one engine period; skew under one link period
-Ring flush levels            ``*.flush.*_sync.stage[0]``                  engine, link link, engine level, ``sync_bit``       one destination period
-Ring storage                 block RAM read port                          engine       link         written ahead of pointer  not a timed path
-Link reset into control      ``*.link_reset_sync.stage[0]``               link         engine       level, ``sync_bit``       one engine period
-LUT memory FIFO storage      ``TRELLIS_DPR16X4`` read port                write        read         written ahead of pointer  not a timed path
-============================ ============================================ ============ ============ ========================= ==============================================
+======================= ========================================================== ============ ============ ======================================================= =============================================
+Crossing                Endpoint                                                   From         To           Method                                                  Bound
+======================= ========================================================== ============ ============ ======================================================= =============================================
+FIFO write pointer      ``*.write_gray_sync.stage[0]``                             write        read         Gray code, ``sync_bit``                                 one read period; skew under one write period
+FIFO read pointer       ``*.read_gray_sync.stage[0]``                              read         write        Gray code, ``sync_bit``                                 one write period; skew under one read period
+FIFO flush              ``*.write_flush_sync.stage[0]``                            write        read         level, ``sync_bit``                                     one read period
+FIFO flush echo         ``*.read_flush_sync.stage[0]``                             read         write        level, ``sync_bit``                                     one write period
+FIFO flush request      ``*.read_request_sync.stage[0]``                           read         write        level, ``sync_bit``                                     one write period
+FIFO storage            block RAM read port                                        write        read         written ahead of pointer                                not a timed path
+Handshake request       ``*.request_sync.stage[0]``                                source       destination  level, ``sync_bit``                                     one destination period
+Handshake acknowledge   ``*.acknowledge_sync.stage[0]``                            destination  source       level, ``sync_bit``                                     one source period
+Handshake word          ``*.destination_data``                                     source       destination  held from request to ack                                one destination period
+Reset                   ``*.chain`` of ``reset_sync``                              any          own clock    asynchronous assert                                     none
+Ring write pointers     ``*.crossing[*].write_sync.stage[0]``                      engine       link         Gray code, ``sync_bit``                                 one link period; skew under one engine period
+Ring end counts         ``*.crossing[*].end_sync.stage[0]``                        engine       link         Gray code, ``sync_bit``                                 one link period; skew under one engine period
+Ring read pointers      ``*.crossing[*].read_sync.stage[0]``                       link         engine       Gray code, ``sync_bit``                                 one engine period; skew under one link period
+Ring flush levels       ``*.flush.*_sync.stage[0]``                                engine, link link, engine level, ``sync_bit``                                     one destination period
+Ring storage            block RAM read port                                        engine       link         written ahead of pointer                                not a timed path
+Link reset into control ``*.link_reset_sync.stage[0]``                             link         engine       level, ``sync_bit``                                     one engine period
+LUT memory FIFO storage ``TRELLIS_DPR16X4`` read port                              write        read         written ahead of pointer                                not a timed path
+Edge start              ``clocks.edge_sync`` (STOP), ``clocks.link_divider`` (RST) board        no clock     changes only while the link clock is held               none
+Gearing reset           ODDRX2F of each link pad (LSR)                             board        link         falls while ECLKSYNCB holds the edge clock stopped      none
+Flash clock enable      ``flash_clock_out`` (PADDT)                                bridge       no clock     static while the bridge domain runs                     none
+Flash clock             ``flash_clock_out`` (PADDO)                                bridge       no clock     SPI clock through USRMCLK, in the flash budget          none
+Credit pad              ``phy.credit_sample``                                      no clock     link         oversampled, then a ``sync_bit`` in the credit receiver none
+======================= ========================================================== ============ ============ ======================================================= =============================================
 
 A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM. The control unit's complete-image FIFO (16 x 64, SDRAM to engine) and acknowledged-segment FIFO (16 x 4, link to engine) are of this kind. nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there, and the out-of-context control run lists only ``stage[0]`` endpoints. Such a word is written at least two read cycles before the pointer that covers it is seen, as in block RAM, and its read is settled long before it is used. The fetch FIFOs and rings use block RAM only.
 
+The last five rows of the table are the start-up paths of the clock block, the SPI clock and the credit pad. None of them passes through the common library, and each is safe for the reason in its method column, so none is bounded.
+
 The control unit also takes the link reset through a ``sync_bit``. The reset first sets a link-domain flop in the unit, so the net into ``stage[0]`` is a plain register output and the reset net itself stays an asynchronous reset only.
 
-The out-of-context run of the engine's I/O block reports the longest crossing into a first synchronizer flop at 1.42 ns, against periods of 5.0 ns (link at 200 MHz) and more.
+The out-of-context run of the engine's I/O block reports the longest crossing into a first synchronizer flop at 1.42 ns, against periods of 5.0 ns (link at 200 MHz) and more (run 6 of ``runs/engine-io-ooc.md``, before the registered ring interface).
 
 Routed results
 ~~~~~~~~~~~~~~
@@ -130,7 +137,7 @@ We checked the routed crossings of the committed seed at 96b6b5d (``runs/pnr-96b
 Link pair skew
 ~~~~~~~~~~~~~~
 
-The 14 data pairs and the framing pair leave through ODDRX2F gearing on the edge clock of bank 6, and the forwarded clock pair leaves through the same gearing with a fixed ``1010`` pattern. The receiver samples every pair against the forwarded clock, so the budget of a pair is the spread of its launch time against the clock pair's. We derive it from the link part's skew budget:
+The 14 data pairs and the framing pair leave through ODDRX2F gearing on the edge clock of bank 6, and the forwarded clock pair leaves through the same gearing with the fixed pattern of the link's word and lane mapping. The receiver samples every pair against the forwarded clock, so the budget of a pair is the spread of its launch time against the clock pair's. The budget is derived from the receiver's deskew range:
 
 ================================================ ========== ================================
 Share                                            ps         Source
