@@ -1,7 +1,9 @@
 Floorplan
 ---------
 
-Every unit alone meets its clock with a third to spare, while the whole design misses the link clock, and on most seeds the engine clock, with paths that are mostly routing. ``flow/floorplan.py`` gives units a rectangle of the die near their pins. nextpnr runs it with ``--pre-place``, after packing, and the placer then holds the constrained cells to their rectangle. Run as a script on the routed netlist, the same file counts the cells that ended outside their rectangle.
+The floorplan gives one region of the die to the link, the four engines' output rings and the link's reset flop, beside the link pins in bank 6. Every other unit is placed freely. Each unit alone meets its clock with a third to spare, while the whole design misses the link clock, and on most seeds the engine clock, on paths that are mostly routing.
+
+``flow/floorplan.py`` holds the layouts. nextpnr runs it with ``--pre-place``, after packing, and the placer then holds the constrained cells to their rectangle. Run as a script on the routed netlist, the same file counts the cells that ended outside their rectangle.
 
 Device grid
 ~~~~~~~~~~~
@@ -31,48 +33,11 @@ link      2 24 30 93            ``core.link``, ``phy``, the four          8,330 
                                 ``engine.rings``, ``clocks.link_reset``
 ========= ===================== ========================================= ========== ========== ======== ======
 
-LUT4 used counts the packed ``TRELLIS_COMB`` cells of the netlist at 96b6b5d. The region fills 55% of its sites. It takes the link's reset flop and its synchronizer from the clock block, because the placer otherwise puts them beside the other reset flops near the top of the die, 8.7 ns of routing from the rings' flush logic.
+LUT4 used counts the packed ``TRELLIS_COMB`` cells of the netlist at 96b6b5d. The region fills 55% of its sites.
 
-The output rings are placed with the link, not with their engines. Their read port runs on the link clock straight from block RAM into the framer (``read_data`` has no register on the RAM side), and a 150 MHz cycle cannot also carry a route across the die. The ring's write side runs on the engine clock, which has 11.1 ns for the route from the engine.
+The output rings are placed with the link, not with their engines. Their read side, with its pointers, frame counts and status registers, runs on the 150 MHz link clock and exchanges signals with the framer every cycle, while their write side runs on the engine clock, which has 11.1 ns for the route from the engine. The region takes the link's reset flop and its synchronizer from the clock block as well, because the placer otherwise puts them beside the other reset flops near the top of the die, and the reset net then ran 8.65 ns to the rings' flush logic (``runs/floorplan-144ad5b.md``, run 13).
 
-Other layouts
-~~~~~~~~~~~~~
-
-The script holds the layouts that were tried. Each has its record in ``runs/``.
-
-================== =============================================================================== ================
-Layout             Regions                                                                         Constrained
-                                                                                                   cells (144ad5b)
-================== =============================================================================== ================
-``units``          every unit whole, each engine with its rings in a quarter, control between the  68,719 (71c30e9)
-                   engine columns, the link at x 2 to 18
-``rings``          as ``units``, with the four rings in the link region (x 2 to 30, y 24 to 93)    68,816
-                   and the engines moved right
-``rings-anchored`` ``rings`` with every block RAM and multiplier fixed inside its region           68,816
-``rings-free-``    ``rings`` with the slot readers left free                                       53,339 (71c30e9)
-``readers``
-``link-only``      the link region of ``rings`` alone                                              14,457
-``link-reset``     ``link-only`` and the link's reset flop and synchronizer                        14,104 (96b6b5d)
-``link-tight``     the link region narrowed to x 2 to 28 and y 36 to 93                            14,457
-``link-control``   ``link-tight`` and control in x 50 to 81, y 24 to 73                            25,231
-``loops``          the link region of ``rings``, and each engine's loop and tables in 24 columns   32,335
-                   around two block RAM rows, hard blocks fixed
-``loops-sdram``    ``loops`` and the SDRAM strip                                                   38,807
-``none``           no region                                                                       0
-================== =============================================================================== ================
-
-In an anchored layout the script fixes every block RAM and multiplier of a region to the free sites nearest its centre, the loop and table blocks first, so that global placement pulls the rest of the unit towards its region.
-
-Placers and regions
-~~~~~~~~~~~~~~~~~~~
-
-Neither of nextpnr's placers can place the whole-design layouts in this version (0.11.1).
-
-- The static placer does not see regions in its global placement. Its legalizer then moves every constrained cell from the unconstrained position into its region, searching outwards in a slowly growing radius. It finishes ``link-only``, ``link-tight`` and ``link-control`` in minutes, but not ``rings`` (37 minutes at 71c30e9), ``rings-anchored`` (stopped after 9 minutes, which is not conclusive) or ``loops`` (31 minutes).
-- HeAP clamps each solved position to the bounding box of the cell's region, and its legalizer only accepts sites inside the region. With the one region of ``link-only`` it finished. With the eight regions of ``rings`` and ``rings-anchored`` it stayed in its first legalization for 11 to 14 minutes, where the run without regions spends 46 s, and was stopped. Its spreading step does not know the regions, so it pushes cells out of them, and the legalizer's search window is centred on the cell's position.
-- HeAP without regions, and with ``link-only``, placed worse than the static placer on the same netlist and seed (engine 84.0 and 80.5 MHz, SDRAM 67.1 and 81.5 MHz, link 96.5 and 99.2 MHz, against 95.1, 113.7 and 107.8 MHz).
-
-Both placers leave a few constrained cells just outside their region: 5 and 4 cells of ``link-only`` with the static placer on two seeds, 16 with HeAP, 42 of ``link-tight``, 32 and 10 of ``link-control``, and 14 to 26 of the committed ``link-reset`` on its four seeds. Most lie in the column right of the region's edge.
+The layout runs with the static placer. Neither of nextpnr's placers (0.11.1) finished a layout with a region for every unit, and HeAP placed the same netlist worse than the static placer with and without the link region (``runs/floorplan-144ad5b.md``). The script keeps the other layouts that were tried, and that record lists them. In an anchored layout the script fixes every block RAM and multiplier of a region to the free sites nearest its centre, the loop and table blocks first, so that global placement pulls the rest of the unit towards its region.
 
 Checks
 ~~~~~~
@@ -84,12 +49,13 @@ Before placement the script prints one row per region (its rectangle, the LUT4 c
 - a region's cells fill more than 80% of its LUT4 sites,
 - the layout named in ``FLOORPLAN`` does not exist.
 
-After routing, ``make pnr`` runs the script on the routed netlist with the same layout. It reads each logic cell's ``NEXTPNR_BEL``, matches the cell to its region by the same prefixes, and fails on any cell outside its region (for the extra rectangles of a region, only block RAMs and multipliers count as inside), on a constrained cell without a placement, on a region with no placed cell and on a prefix that matches no cell. It failed as it should on the unconstrained HeAP route checked against ``link-only`` (4,696 cells outside), and it fails on the committed layout's own routes because of the cells at the edge.
+After routing, ``make pnr`` runs the script on the routed netlist with the same layout. It reads each logic cell's ``NEXTPNR_BEL``, matches the cell to its region by the same prefixes, and fails on any cell outside its region (for the extra rectangles of a region, only block RAMs and multipliers count as inside), on a constrained cell without a placement, on a region with no placed cell and on a prefix that matches no cell.
 
 Limits
 ~~~~~~
 
-- Only the link has a region. The engines, control and the SDRAM unit are placed freely, so their paths still cross long distances on some seeds (``runs/floorplan-144ad5b.md``).
-- The placers do not hold every cell to its region, so the routed check fails on the committed layout. Widening the checked rectangle to pass would hide the same fault in a real region.
+- Only the link has a region. The engines, control and the SDRAM unit are placed freely, so their paths still cross long distances on some seeds.
+- The placers do not hold every cell to its region. On the four seeds of 96b6b5d, 14 to 26 link cells lay in the column right of the region (``runs/pnr-96b6b5d.md``), so the routed check fails on the committed layout. Widening the checked rectangle to pass would hide the same fault in a real region.
+- The last routed result of the committed layout is at 96b6b5d (``runs/pnr-96b6b5d.md``), before the ring interface was registered at both ends. Rings beside their engines have not been routed with the registered interface.
 - Regions of different units may share block RAM sites (the SDRAM unit and control share row 22 in ``rings``). The placer resolves the sharing, and the site check counts the shared sites for both.
 - The rectangles are sized on the netlists named above. A unit that grows must be checked against the printed fill.

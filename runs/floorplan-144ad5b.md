@@ -101,3 +101,23 @@ The routed check failed as it should on run 6 checked against `link-only` (4,696
 - No whole-design layout was routed. Run 4 was stopped early, so anchoring is not ruled out for the static placer.
 - Every layout was routed on one or two seeds only. The engine figures of runs 8 and 9 differ by 9 MHz on the same layout, so single-seed differences of that size are not the layout's.
 - `loops-sdram` was not run, because `loops` did not legalize.
+
+## Layouts in the script
+
+`flow/floorplan.py` keeps every layout tried so far. Constrained logic cells are counted on the netlist of 144ad5b unless another commit is named. This table and the placer comparison above stood in the floorplan part of the specification until the part was cut to the committed layout.
+
+| Layout | Regions | Constrained cells |
+|---|---|---|
+| `units` | every unit whole, each engine with its rings in a quarter, control between the engine columns, the link at x 2 to 18 | 68,719 (71c30e9) |
+| `rings` | as `units`, with the four rings in the link region (x 2 to 30, y 24 to 93) and the engines moved right | 68,816 |
+| `rings-anchored` | `rings` with every block RAM and multiplier fixed inside its region | 68,816 |
+| `rings-free-readers` | `rings` with the slot readers left free | 53,339 (71c30e9) |
+| `link-only` | the link region of `rings` alone | 14,457 |
+| `link-reset` | `link-only` and the link's reset flop and synchronizer | 14,104 (96b6b5d) |
+| `link-tight` | the link region narrowed to x 2 to 28 and y 36 to 93 | 14,457 |
+| `link-control` | `link-tight` and control in x 50 to 81, y 24 to 73 | 25,231 |
+| `loops` | the link region of `rings`, and each engine's loop and tables in 24 columns around two block RAM rows, hard blocks fixed | 32,335 |
+| `loops-sdram` | `loops` and the SDRAM strip | 38,807 |
+| `none` | no region | 0 |
+
+In short, for the static placer: it finished `link-only`, `link-tight` and `link-control` in minutes, but not `rings` (37 minutes at 71c30e9), `rings-anchored` (stopped after 9 minutes, not conclusive) or `loops` (31 minutes). HeAP finished `link-only` and stalled in its first legalization with `rings` and `rings-anchored`. HeAP without regions and with `link-only` gave engine 84.0 and 80.5 MHz, SDRAM 67.1 and 81.5 MHz and link 96.5 and 99.2 MHz, against 95.1, 113.7 and 107.8 MHz with the static placer on the same netlist and seed (runs 6 to 8).
