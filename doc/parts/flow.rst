@@ -16,13 +16,17 @@ Target            Work
 ``pnr-seeds``     the committed seed and three others side by side, one core each, with a summary of
                   every clock of every seed that fails unless the committed seed and at least one other
                   close, then ``pnr`` on the committed seed
-``ci``            ``lint``, ``test``, ``synth``, ``pack``, and ``sim-short`` once ``sim/Makefile`` exists
+``mutants``       the planted faults, ``python3 flow/mutate.py run``
+``model``         the Murphi link models, ``make -C formal model``
 ``cases``         the rate cases into ``build/cases``, checked against the committed manifest
-``release``       ``ci``, ``pnr-seeds``, ``model``, ``cases``, ``sim-full``, ``sim-icarus``, ``coverage``,
-                  ``sim-netlist`` and ``mutants``
+``ci``            ``lint``, ``test``, ``synth``, ``pack``, ``sim-short`` (the model self-tests, the short
+                  top-level tests and the first-cycle set) and ``mutants``
+``release``       ``flow/release.sh`` on a clean checkout: ``ci``, then side by side ``pnr-seeds``,
+                  ``cases`` followed by ``sim-full``, ``coverage``, ``sim-icarus``, ``sim-netlist`` and
+                  ``model``, with a summary of every step in ``build/release/summary.md``
 ================= ======================================================================================
 
-``.ci/run`` installs ``make`` and ``pytest`` from the Debian archive, checks that the four tools are on the path and runs ``make -k ci``, so every step reports even after one has failed. It needs nothing from ``HOME``.
+``.ci/run`` installs ``make`` and ``pytest`` from the Debian archive, checks that the four tools are on the path and runs ``make -k ci``, so every step reports even after one has failed. It needs nothing from ``HOME``. ``flow/release.sh`` stops at once when the work tree differs from its commit, and fails when any step fails or did not run.
 
 Lint
 ~~~~
@@ -37,38 +41,26 @@ Packages (files named ``*_types.sv``) come first in the file list, because Veril
 Synthesis and place and route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``SYNTH_OPTIONS`` is ``-nowidelut``. We compared the two mappings on the two units committed first, each synthesized alone:
+``SYNTH_OPTIONS`` is ``-nowidelut``, which gave fewer LUT sites than the wide LUT mapping on the control unit and the engine loop, and the faster engine loop (``runs/flow-widelut-20261221-4bcd955.md``).
 
-============== ============ ============= ====================================
-Unit           LUT4 sites   LUT4 sites    routed Fmax, alone
-               (wide LUTs)  (-nowidelut)  (wide LUTs / -nowidelut)
-============== ============ ============= ====================================
-control_unit   7,358        6,530         not run
-engine_loop    19,794       19,679        69.1 / 72.6 MHz
-============== ============ ============= ====================================
+``read_slang`` runs with ``--keep-hierarchy``. By default it flattens the design as it elaborates, which drops the ``keep_hierarchy`` attribute of the pad modules (``runs/flow-checks-acabf5d.md``).
 
-``-nowidelut`` gave fewer LUT sites on both and the faster engine loop, so we keep it. The choice is checked again on the whole design.
+nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py`` with the layout that ``FLOORPLAN`` names, ``--report`` with ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run that misses a clock therefore exits with an error, and a run that has not routed within ``PNR_TIMEOUT`` (80 minutes) is stopped and counts as a miss. The seed rule keeps each run's exit status in ``status`` so that the four seeds are all reported before the summary judges them. The committed seed is ``SEED`` in the Makefile (1), and the other three are the first three of 1 to 5 besides it.
 
-``read_slang`` runs with ``--keep-hierarchy``. By default it flattens the design as it elaborates, which drops the ``keep_hierarchy`` attribute of the pad modules. The option costs about 20 s of synthesis and gave the same cell counts within 0.1% on the host, SDRAM and control units.
-
-nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py`` with the layout that ``FLOORPLAN`` names, ``--report`` with ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run that misses a clock therefore exits with an error. The seed rule keeps each run's exit status in ``status`` so that the four seeds are all reported before the summary judges them. The committed seed is ``SEED`` in the Makefile (1), and the other three are the next of 1 to 5.
-
-HeAP (``--placer heap``) is nextpnr's default and the only placer that takes regions into its global placement, but it stalled with regions for every unit and placed worse than the static placer without them (see the floorplan notes). ``router2`` with ``--tmg-ripup`` routed seed 1 of 144ad5b without overuse only after 247 passes and was still ripping up for timing after about 30 minutes, where ``router2`` alone finished the same placement in 7 minutes, so the option is not used.
-
-We route with ``router2`` because the default router did not finish on the whole design. On the first full run (commit dcc397c, 40,366 LUT sites) ``router2`` placed and routed in 14 minutes. We stopped the same run with the default router after 33 minutes, 20 of them routing, with 12,851 arcs still to route and every thousand taking longer than the last.
+The placer and the layout are those of the decoder specification's Floorplan section. ``router2`` is used because the default router did not finish the whole design (``runs/pnr-f93f014.md``), and ``--tmg-ripup`` is left off because it kept ``router2`` ripping up for timing long after the plain run had finished the same placement (``runs/floorplan-144ad5b.md``, run 10).
 
 Checks
 ~~~~~~
 
 Each check fails when it cannot read its input, and each has a case in ``tests/cases/flow/`` on which it fails. The pin, clock and crossing checks hold the constraint tables to plans that they keep in their own code, taken from the pin and clock-crossing parts of the specification. A table is therefore never its own reference, and a fault planted in it cannot move the figure that it is judged by.
 
-- ``check_pins.py`` reads the ports from the netlist (or the top-level source) and the LPF. It fails on a port without a ball or ``IO_TYPE``, a constraint for a port that does not exist, a ball outside the package, a ball used twice, a ball outside its bank in the pin table, a standard that does not match the bank's VCCIO, a bank that mixes voltages, an LVDS port that is not on a true pair site or whose complement is taken, and a clock port that is not on a clock input pin. It also holds every port to the interface plan below, the flash pins to the configuration port's SPI pins (``SN``, ``MOSI``, ``MISO`` and ``D2``) that the card boots through, and fails when the interface table (``constraints/interfaces.csv``, which groups the LPF) gives an interface another standard than the plan.
+- ``check_pins.py`` reads the ports from the netlist (or the top-level source) and the LPF. It fails on a port without a ball or ``IO_TYPE``, a constraint for a port that does not exist, a ball outside the package, a ball used twice, a ball outside its bank in the pin table, a standard that does not match the bank's VCCIO, a bank that mixes voltages, an LVDS port that is not on a true pair site or whose complement is taken, and a clock port that is not on a clock input pin. It also holds every port to the interface plan below, the flash pins to the configuration port's SPI pins (``SN``, ``MOSI``, ``MISO`` and ``D2``) that the card boots through, the pin table and the LPF to the frozen pinout, and fails when the interface table (``constraints/interfaces.csv``, which groups the LPF) gives an interface another standard than the plan.
 - ``check_clocks.py`` holds ``constraints/clocks.csv`` and the ``FREQUENCY`` lines of the LPF to the seven clocks of the clock table in the pin part, with their nets, kinds (port or net), rates and domains. It fails on any difference, on a missing or extra clock, on a clock constrained twice and on a row or ``FREQUENCY`` line that it cannot read. The timing and crossing checks take their rates from the same list.
 - ``timing_report.py`` reads the post-route part of the nextpnr log. It gives the achieved frequency and setup slack of every clock against the specification's rate, and the shortest routed arrival of the clock from the report, and fails on a miss, on a fabric clock with no timed paths, on a timed clock that the list does not hold, on any hold violation, on any timing line that it does not understand and on a target more than 0.1 MHz from the rate. nextpnr keeps a period in whole picoseconds, so the link clock's 150 MHz is reported as 150.01 MHz, while a target moved by 1 MHz in the LPF is caught.
-- ``check_crossings.py`` first holds ``flow/crossings.csv`` to the specification's crossings. It keeps one capturing flop of each crossing in the bound table of the clock-crossing part, plus the unbounded paths of the clock and reset block, the SPI clock and the credit pad. Each must match a rule, each bounded one must match a rule with a bound of one destination period, and each Gray bus must match a ``synchronizer`` rule, which adds the bit skew bound. ``--rules-only`` stops there, and is how the tests run it in CI. With a routed report it then takes every endpoint whose capturing clock differs from its launching clock and matches it against the rules. A crossing that no rule matches fails. Synchronizer and handshake endpoints must arrive within one period of the destination clock, and the bits of a multi-bit ``sync_bit`` (a Gray pointer) within the shorter of the two periods of each other. Reset paths and the edge clock start signals carry no bound.
+- ``check_crossings.py`` first holds ``flow/crossings.csv`` to the specification's crossings. It keeps one capturing flop of each crossing in the bound table of the clock-crossing part. Each must match a rule, each bounded one must match a rule with a bound of one destination period, and each Gray bus must match a ``synchronizer`` rule, which adds the bit skew bound. ``--rules-only`` stops there, and is how the tests run it in CI. With a routed report it then takes every endpoint whose capturing clock differs from its launching clock and matches it against the rules. A crossing that no rule matches fails. Synchronizer and handshake endpoints must arrive within one period of the destination clock, and the bits of a multi-bit ``sync_bit`` (a Gray pointer) within the shorter of the two periods of each other. Reset paths and the edge clock start signals carry no bound.
 - ``timing_report.py --summary`` prints the same rows for every seed and fails when the committed seed misses, when no other seed closes, or when a seed has no routed timing report.
-- ``floorplan.py`` run on the routed netlist fails on any constrained cell outside its region (see the floorplan notes).
-- ``check_skew.py`` takes the routed delay of every link pair from the ECLKSYNCB output through the edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad, which ``flow/edge_delays.py`` reads from nextpnr after routing. It fails unless all 16 pairs hang on one edge clock, every pair has both routes, and their totals lie within the link part's 300 ps window. It prints each pair's ball, site and offset from the forwarded clock pair.
+- ``floorplan.py`` run on the routed netlist fails on any constrained cell outside its region (decoder specification, Floorplan).
+- ``check_skew.py`` takes the routed delay of every link pair from the ECLKSYNCB output through the edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad, which ``flow/edge_delays.py`` reads from nextpnr after routing. It fails unless all 16 pairs hang on one edge clock, every pair has both routes, and their totals lie within the 300 ps window of the clock-crossing part's link pair skew budget. It prints each pair's ball, site and offset from the forwarded clock pair.
 - ``placement_png.py`` draws the placed cells on the device grid, coloured by unit.
 
 The interface plan in ``check_pins.py`` is that of the bank plan in the pin part. ``LVDS`` is the device's name for the 2.5 V LVDS25 standard.
@@ -88,17 +80,13 @@ oscillator, reset, PROGRAMN, LEDs (``board_clock``,   LVCMOS25   7
 
 A port that falls in no interface of the plan fails, so a new top-level port needs its interface in the plan first. A new rule in ``flow/crossings.csv`` likewise needs its crossing in the checker's list, and a test fails until it has one.
 
-The tests in ``tests/flow`` also plant every fault that the planted-fault operators can make in the clock and crossing tables (21 and 9 of them) and need each one to fail. The same sweep through the whole flow-check job caught 10 of the 21 clock faults and 4 of the 7 crossing faults before these checks, and catches all of them now. Only the engine and SDRAM rates were caught before, because two tests compare figures printed from those rates. The clock check and the crossing rules run in CI through these tests, on the committed tables.
-
-We ran the pin check alone on every fault of the pin and bank tables as well, in copies with the LPF written again. It fails on all 130 ``io_type`` faults, all 7 ``vccio`` faults and 114 of the 130 ``ball`` faults. The other 16 move a port to a free ball of its own bank and standard (``led[2]``, ``led[4]``, eight SDRAM address and data pins, three bridge control pins), which breaks no rule. Only a pinout frozen at the first release, with the check comparing against it, can catch those.
+The flow tests also plant every fault that the planted-fault operators can make in the clock and crossing tables and need each one to fail. The planted faults part gives the operators and what this covers. The clock check and the crossing rules run in CI through these tests, on the committed tables.
 
 Limits of the checks
 ~~~~~~~~~~~~~~~~~~~~
 
 - nextpnr prints hold figures only for violations. The timing report therefore gives no hold slack, only that no hold violation was reported, and beside it the shortest routed register-to-register arrival of each clock as a proxy.
-- nextpnr models the dedicated edge clock routing with zero delay and every ODDRX2F-to-pad route with the same 100 ps. The skew check confirms that all 16 pairs sit on one edge clock in one bank and have their routes, but its delay figures are the model's, not silicon's.
+- The skew check confirms the structure of the link pairs' edge clock, but its delay figures are nextpnr's model, not silicon's (clock-crossing part, Link pair skew).
 - The pads are outside nextpnr's timing analysis, so the interface budgets in the pins and link parts are not checked by the flow.
-- A port moved to another free ball of its own bank and standard passes the pin check until the pinout is frozen.
 - The crossing check sees register-to-register paths only. A crossing into a block RAM port is not a timed path, so the dual-clock FIFOs are covered by their Gray pointer synchronizers.
-
-.. include:: floorplan.rst
+- ``-nowidelut`` was chosen on two units alone and has not been compared with the wide LUT mapping on the whole design.
