@@ -41,7 +41,7 @@ The credit window sets a second bound when segments are very short. A slot of th
 Output rings
 ~~~~~~~~~~~~
 
-A ring offers a frame at 30 entries (a start entry, 28 token entries of three tokens and an end entry). The framer serves the 24 rings in turn, so a ready ring waits behind at most 23 frames, which is 23 x 32 / 150 MHz = 4.9 us. Its slot adds at most 15 M/s x 4.9 us = 74 tokens (25 entries) meanwhile. The ring therefore needs 30 + 25 = 55 entries plus the three that ``ring_room`` keeps free, which fits 64.
+A ring must hold the longest frame it can offer and the entries that its slot adds while that frame waits for the framer. The rings cut the frames on their write side, and the budget is argued with the registered ring interface in the Engine I/O section (Output rings). It fits the 64 entries of a ring.
 
 SDRAM
 ~~~~~

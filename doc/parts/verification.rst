@@ -189,7 +189,7 @@ Rate cases added after the RTL
 
 ``rate_sparse``, ``rate_mixed`` and ``rate_small`` were added to the generated set after the RTL was written, for rows 21 and 22 of the design review. The manifest marks their entries ``added_after_rtl`` and lists them after the original set, whose entries did not change. ``make cases`` writes them with the others, and the model section's case set gives their contents and sizes. ``rate_sparse`` alternates its two image sizes, and its group planes are 256 tokens (full), 192 (right edge), 224 (bottom edge) and 168 (the corner group of 12 by 14 blocks). A quarter of the group planes of ``rate_mixed`` are dense at about 2 bits a token, as in ``rate_even``, and the rest are all-zero. Each ``rate_small`` image has 24 groups of sparse blocks and 25 to 36 clusters.
 
-The link load below is derived from the generated cases at f786a56 (rate case link load run record) and is not a run result. Link words count every frame under the link section's frame rule, and the limit is 150 MHz times the tokens a word. The framer's own time is left out, and a 256-token plane takes the framer roughly 104 cycles for its 100 words.
+The link load below is derived from the generated cases at f786a56 (rate case link load run record) and is not a run result. Link words count every frame under the link section's frame rule, and the limit is 150 MHz times the tokens a word. The framer's own time is left out. Its budget is argued in the Link section of the interface specification (Budgets), and the sparse runs of the ring testbench measure it on segments of 256 and 168 tokens.
 
 =============== ================== ========== ========== ==========
 Case            Tokens an image    Link words Tokens a   Link limit
