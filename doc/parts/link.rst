@@ -316,7 +316,7 @@ The basic run writes its frames and segments to files, and ``sim/link/check_fram
 - a last frame one payload word shorter, which ends before the header's length
 - a data frame marked for a beat in the RTL's beat memory, a last frame unmarked, and a testbench that misses every other acknowledgement
 
-The testbench counts the cycles in which a credit message meets a frame start (599 in the slow-receiver run) and in which the slot stall holds the framer (53 in the slot-reuse run). The stall needs the acknowledgement timer to start off the credit message grid, because with the timer started by a message the next message comes 90 or more cycles after the timeout, so the slot-reuse run sends traffic in bursts that start at random points of the grid. With the stall removed from the RTL that run fails on the per-cycle assertion.
+The testbench counts the cycles in which a credit message meets a frame start and in which the slot stall holds the framer, 599 in the slow-receiver run and 53 in the slot-reuse run at f91de61. The stall needs the acknowledgement timer to start off the credit message grid, because with the timer started by a message the next message comes 90 or more cycles after the timeout, so the slot-reuse run sends traffic in bursts that start at random points of the grid. With the stall removed from the RTL that run fails on the per-cycle assertion.
 
 Ring testbench
 ~~~~~~~~~~~~~~
