@@ -57,7 +57,7 @@ Each check fails when it cannot read its input, and each has a case in ``tests/c
 - ``check_pins.py`` reads the ports from the netlist (or the top-level source) and the LPF. It fails on a port without a ball or ``IO_TYPE``, a constraint for a port that does not exist, a ball outside the package, a ball used twice, a ball outside its bank in the pin table, a standard that does not match the bank's VCCIO, a bank that mixes voltages, an LVDS port that is not on a true pair site or whose complement is taken, and a clock port that is not on a clock input pin. It also holds every port to the interface plan below, the flash pins to the configuration port's SPI pins (``SN``, ``MOSI``, ``MISO`` and ``D2``) that the card boots through, the pin table and the LPF to the frozen pinout, and fails when the interface table (``constraints/interfaces.csv``, which groups the LPF) gives an interface another standard than the plan.
 - ``check_clocks.py`` holds ``constraints/clocks.csv`` and the ``FREQUENCY`` lines of the LPF to the seven clocks of the clock table in the pin part, with their nets, kinds (port or net), rates and domains. It fails on any difference, on a missing or extra clock, on a clock constrained twice and on a row or ``FREQUENCY`` line that it cannot read. The timing and crossing checks take their rates from the same list.
 - ``timing_report.py`` reads the post-route part of the nextpnr log. It gives the achieved frequency and setup slack of every clock against the specification's rate, and the shortest routed arrival of the clock from the report, and fails on a miss, on a fabric clock with no timed paths, on a timed clock that the list does not hold, on any hold violation, on any timing line that it does not understand and on a target more than 0.1 MHz from the rate. nextpnr keeps a period in whole picoseconds, so the link clock's 150 MHz is reported as 150.01 MHz, while a target moved by 1 MHz in the LPF is caught.
-- ``check_crossings.py`` first holds ``flow/crossings.csv`` to the specification's crossings. It keeps one capturing flop of each crossing in the bound table of the clock-crossing part. Each must match a rule, each bounded one must match a rule with a bound of one destination period, and each Gray bus must match a ``synchronizer`` rule, which adds the bit skew bound. ``--rules-only`` stops there, and is how the tests run it in CI. With a routed report it then takes every endpoint whose capturing clock differs from its launching clock and matches it against the rules. A crossing that no rule matches fails. Synchronizer and handshake endpoints must arrive within one period of the destination clock, and the bits of a multi-bit ``sync_bit`` (a Gray pointer) within the shorter of the two periods of each other. Reset paths and the edge clock start signals carry no bound.
+- ``check_crossings.py`` first holds ``flow/crossings.csv`` to the specification's crossings. It keeps one capturing flop of each crossing in the bound table of the clock-crossing part. Each must match a rule, each bounded one must match a rule with a bound of one destination period, and each Gray bus must match a ``synchronizer`` rule, which adds the bit skew bound. ``--rules-only`` stops there, and is how the tests run it in CI. With a routed report it then takes every endpoint whose capturing clock differs from its launching clock and matches it against the rules. A crossing that no rule matches fails. Synchronizer and handshake endpoints must arrive within one period of the destination clock, and the bits of a multi-bit ``sync_bit`` (a Gray pointer) within the shorter of the two periods of each other. The unbounded rules (resets, edge clock start, gearing reset, flash clock and credit pad) need only a match.
 - ``timing_report.py --summary`` prints the same rows for every seed and fails when the committed seed misses, when no other seed closes, or when a seed has no routed timing report.
 - ``floorplan.py`` run on the routed netlist fails on any constrained cell outside its region (decoder specification, Floorplan).
 - ``check_skew.py`` takes the routed delay of every link pair from the ECLKSYNCB output through the edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad, which ``flow/edge_delays.py`` reads from nextpnr after routing. It fails unless all 16 pairs hang on one edge clock, every pair has both routes, and their totals lie within the 300 ps window of the clock-crossing part's link pair skew budget. It prints each pair's ball, site and offset from the forwarded clock pair.
