@@ -19,7 +19,7 @@ Framing    Word         Meaning
 ``0101``   sync         the sync word that ends training
 ========== ============ ============================================================
 
-Bit 0 of every framing code is 1 and bit 3 is 0, so in idle and training the only 0-to-1 step on the framing pair is at the word boundary. The receiver finds its word boundary there during training and keeps it afterwards.
+Bit 0 of every framing code is 1 and bit 3 is 0, so in idle and training the only 0-to-1 step on the framing pair is at the word boundary, where the receiver finds its word boundary during training.
 
 Frames
 ~~~~~~
@@ -34,7 +34,7 @@ last (kind 1)         0 to 83      ``2 + ceil(20 n / 56)``, 2 to 32
 abort (kind 2)        0            2
 ===================== ============ ===================================
 
-A last frame of 0 tokens is 2 words, one of 4 tokens is 4 words, and one of 83 tokens is 32 words. Every data frame holds exactly 84 tokens, and the last frame holds the remaining 0 to 83. A segment whose token count is a multiple of 84 therefore ends with a last frame of zero tokens. A segment has at most 16 x 16 x 64 = 16,384 tokens, which is 196 frames, so the 8-bit frame index never wraps. A replay slot holds 32 words, the longest frame, so replay slots, credits and sequence numbers still count frames.
+Every data frame holds exactly 84 tokens and the last frame the remaining 0 to 83, so a segment whose token count is a multiple of 84 ends with a last frame of zero tokens. A segment has at most 16 x 16 x 64 = 16,384 tokens, which is 196 frames, so the 8-bit frame index never wraps. A replay slot holds 32 words, the longest frame, so replay slots, credits and sequence numbers count frames.
 
 Header word (word 0):
 
@@ -68,7 +68,7 @@ Bits    Width  Field
 
 Token ``i`` of the frame takes payload bits ``20i + 19`` to ``20i``, and payload bit ``p`` is bit ``p mod 56`` of word ``1 + p div 56``. Bits past the last token in the last payload word are zero. Each frame names its segment in full, so the receiver places the tokens without the codestream.
 
-The result and error code come from the segment's end entry: result 0 OK, 1 group-end state mismatch, 2 decode error, 3 aborted, and the format's error code. An abort frame carries no tokens, result 3 and error code 0. It tells the receiver that the rest of the segment will not come.
+The result and error code come from the segment's end entry: result 0 OK, 1 group-end state mismatch, 2 decode error, 3 aborted, and the format's error code. An abort frame carries no tokens, result 3 and error code 0, and tells the receiver that the rest of the segment will not come.
 
 The receiver learns a frame's length from its header alone and checks it against the framing codes:
 
@@ -76,21 +76,21 @@ The receiver learns a frame's length from its header alone and checks it against
 - A frame is dropped like one with a bad CRC when a header, sync or idle word arrives before its tail, or when the word after its tail is a body word.
 - Body words outside a frame are dropped. They follow a header that was lost or whose token count was damaged, and the next good frame is then ahead of the expected number and asks for a resend.
 
-A damaged token count can make the receiver end a frame early or late, but either way the frame fails its CRC or its framing check, and the receiver finds the next frame at its header code.
+A damaged token count makes the receiver end a frame early or late, and the frame then fails its CRC or framing check. The next frame is found at its header code.
 
-Frames can follow each other every second word (abort frames and empty last frames are 2 words long), so the receiver must check a CRC, place a segment and take a buffer at that rate.
+Frames can follow each other every second word, so the receiver must check a CRC, place a segment and take a buffer at that rate.
 
 CRC
 ~~~
 
-The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion. It covers every word of the frame in order (the header, the ``P`` payload words and the tail), each word from bit 0 to bit 55, with the CRC field (tail bits 31:0) taken as zero. The register shifts left, and each data bit is XORed into bit 31 before the feedback. The CRC is formed by the sender as the frame goes out, so a replayed frame carries the same CRC as its first copy. Over at most 1,792 bits the polynomial detects every error of up to four bits and every burst of up to 32 bits.
+The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion. It covers every word of the frame in order (the header, the ``P`` payload words and the tail), each word from bit 0 to bit 55, with the CRC field (tail bits 31:0) taken as zero. The register shifts left, and each data bit is XORed into bit 31 before the feedback. The sender forms the CRC as the frame goes out, so a replayed frame carries the same CRC as its first copy.
 
 Training and sync word
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The transmitter trains after every link-domain reset and whenever credit messages stop for the credit timeout. Training is 1,024 training words (6.8 us), then one sync word, then idle words until a credit message is accepted.
 
-In the training word, the even data pairs send ``0011`` and the odd pairs ``1100`` (bit ``b`` in beat ``b``), which is the word ``0xAA_AAAA_A555_5555``. Neighbouring pairs switch in opposite directions, which keeps the switching current flat, and each pair has two transitions a word for the receiver's phase search.
+In the training word, the even data pairs send ``0011`` and the odd pairs ``1100`` (bit ``b`` in beat ``b``), which is the word ``0xAA_AAAA_A555_5555``. Neighbouring pairs switch in opposite directions to keep the switching current flat.
 
 Sync word:
 
@@ -111,7 +111,7 @@ Credit messages
 
 The credit pair runs at 50 Mb/s as an asynchronous serial line that idles high. A message is 30 data bits sent as ten groups of four line bits, each a 0 bit followed by three data bits (data bit 0 first). The line is therefore never high for more than three bits inside a message, and a message is 40 bit times long. The receiver starts a message every 46 bit times (0.92 us), which leaves at least six idle bits between messages, so a message is less than a microsecond old when the next one starts.
 
-The transmitter samples the line once a link cycle, three samples a bit, after a two-flop synchronizer. Twelve high samples in a row (four bits) mark the line idle. The next falling edge starts a message, and line bit ``k`` is sample ``3k + 1`` after the edge, which is at least a third of a bit from either edge of the bit. A message whose group bits are not all 0, whose CRC-8 is bad or whose free count is above 16 is dropped. Because a message cannot hold an idle run, a receiver that starts sampling in the middle of a message finds the next message start within one message. The clock offset between the two chips is assumed to be below 200 ppm, which moves the sampling point by 0.008 bit over a message.
+The transmitter samples the line once a link cycle, three samples a bit, after a two-flop synchronizer. Twelve high samples in a row (four bits) mark the line idle. The next falling edge starts a message, and line bit ``k`` is sample ``3k + 1`` after the edge. A message whose group bits are not all 0, whose CRC-8 is bad or whose free count is above 16 is dropped. A message cannot hold an idle run, so a receiver that starts sampling inside a message finds the next message start within one message. The clock offset between the two chips is assumed to be below 200 ppm, which moves the sampling point by 0.008 bit over a message.
 
 ======= ====== ==================================================================
 Bits    Width  Field
@@ -149,10 +149,10 @@ They satisfy ``ack_seq <= send_seq <= top_seq <= build_seq <= ack_seq + 16`` in 
 
 Two stalls keep the pipeline in step with these rules:
 
-- No frame starts in a cycle in which a credit message or the acknowledgement timeout writes ``send_seq``. The sender reads ``send_seq`` to start a frame and writes it one higher. Without the stall, its write can undo a move of ``send_seq`` up to a new acknowledgement, which leaves ``send_seq`` behind ``ack_seq`` and sends a freed slot.
-- The framer does not start a frame in slot ``build_seq mod 16`` while the sender is sending from that slot. The sender can be sending a second copy of a frame when the acknowledgement of its first copy frees the slot, and the framer would then overwrite the copy in flight. The CRC is formed on the way out, so it would not catch the mixed frame.
+- No frame starts in a cycle in which a credit message or the acknowledgement timeout writes ``send_seq``. Otherwise the sender's write of ``send_seq + 1`` can undo a move up to a new acknowledgement and send a freed slot.
+- The framer does not start a frame in slot ``build_seq mod 16`` while the sender is sending from that slot. A second copy of a frame can be in flight when the acknowledgement of its first copy frees the slot, and the CRC, formed on the way out, would not catch the mixed frame.
 
-Both stalls come from the pipeline model below, which fails without either of them.
+The pipeline model under Protocol models fails without either stall.
 
 Receiver rules
 ~~~~~~~~~~~~~~
@@ -161,7 +161,7 @@ The receiver holds 16 frames. It keeps an expected sequence number, a resend fla
 
 - A frame with a good CRC and the expected sequence number is stored, the expected number advances and the resend flag clears.
 - A frame with a bad CRC, or a good one numbered ahead of the expected number, is dropped and sets the resend flag.
-- A good frame numbered up to 128 behind the expected number is a copy of a stored frame. It is dropped and leaves the resend flag alone, because a copy that set the flag would make every rewind resend frames that are already on their way, and their copies would set it again.
+- A good frame numbered up to 128 behind the expected number is a copy of a stored frame. It is dropped and leaves the resend flag alone, because otherwise every rewind would set the flag again with the copies already on their way.
 - A sync word whose epoch differs from the receiver's is adopted: the receiver takes its epoch and sequence number, clears the resend flag and ends every incomplete segment of the previous epoch. A sync word of the receiver's own epoch leaves the expected number alone.
 - When the forwarded clock stops for more than 1 us, the receiver forgets its epoch and drops every frame until it adopts the next sync word. It sends no credit messages while it has no epoch.
 - A frame never arrives to a full buffer when the transmitter keeps to the credit limit. Should it happen, the frame is dropped like a bad one.
@@ -169,11 +169,11 @@ The receiver holds 16 frames. It keeps an expected sequence number, a resend fla
 Epoch
 ~~~~~
 
-The epoch is an 8-bit count of link-domain resets. Its register is not cleared by the reset. It is set to 0 at configuration and incremented as the reset is released, so two resets in quick succession still give two different epochs, where a toggling bit would give the old one back. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch, because a message sent before the receiver took the new sync word acknowledges numbers of the old epoch.
+The epoch is an 8-bit count of link-domain resets. Its register is not cleared by the reset. It is set to 0 at configuration and incremented as the reset is released, so two resets in quick succession still give two different epochs. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch, because they acknowledge numbers of the old epoch.
 
-A configuration of the FPGA starts the epoch at 0 again, which the receiver may still hold. The output pads are off for milliseconds while the FPGA configures, so the receiver loses the forwarded clock and forgets its epoch, and it adopts the first sync word whatever its epoch. Nothing is in flight on either line across a configuration.
+A configuration of the FPGA starts the epoch at 0 again, which the receiver may still hold. The output pads are off for milliseconds while the FPGA configures, so the receiver loses the forwarded clock, forgets its epoch and adopts the first sync word whatever its epoch.
 
-A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number and the transmitter resumes from the receiver's acknowledgement. Taking the sync word's number in that case loses or repeats frames. With frames 20 to 27 outstanding, 20 to 23 accepted and 24 damaged, a sync number of 28 makes the receiver acknowledge 28 and frees 24 to 27 that never arrived, and a sync number of 20 makes the receiver accept 20 to 23 twice.
+A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number and the transmitter resumes from the receiver's acknowledgement. Taking the sync word's number instead would lose or repeat frames (the ``sync-takes-next`` and ``sync-takes-oldest`` variants under Protocol models).
 
 Timeouts
 ~~~~~~~~
@@ -190,14 +190,14 @@ Resets
 
 A link-domain reset flushes the replay buffer, the framer's state and, through the output rings' own handshake, every ring from both sides. The epoch advances, so the receiver ends every incomplete segment of the previous epoch when it adopts the new sync word. The transmitter starts again at sequence number 0.
 
-When an engine-domain reset flushes a ring while the framer holds an open segment of that ring, the framer sends an abort frame for the segment. The framer learns of the flush from the ring's ``flushing`` bit (see the ring interface below).
+When an engine-domain reset flushes a ring while the framer holds an open segment of that ring, the framer sends an abort frame for the segment. It learns of the flush from the ring's ``flushing`` bit (Ring interface).
 
 Transmitter pipeline
 ~~~~~~~~~~~~~~~~~~~~
 
 The replay buffer holds a slot's token entries, not its words. Slot ``s`` keeps its entries at addresses ``32 s`` to ``32 s + 27`` of a 512 x 60 block RAM (two DP16KD), with the unused tokens of a short entry set to zero. The header and tail fields of the 16 slots, with each frame's payload word count ``P``, sit in a 16 x 81 distributed RAM beside it, and the identity and next frame index of each ring's open segment in a 32 x 56 distributed RAM. A 16 x 5 distributed RAM holds each slot's beat bit (last or abort frame) and link image number for the acknowledged-segment stream.
 
-The framer has two parts. The read side chooses a ring and reads its oldest finished frame, and the build side takes the entries as they arrive, writes the token entries to the replay slot and publishes the frame. The read side can read the next frame while the build side still takes the entries of the one before, so the four cycles of a read's round trip are hidden.
+The framer has a read side, which chooses a ring and reads its oldest finished frame, and a build side, which takes the entries as they arrive, writes the token entries to the replay slot and publishes the frame. The read side reads the next frame while the build side takes the one before, which hides the four-cycle round trip of a read.
 
 The read side has five states:
 
@@ -223,38 +223,45 @@ PUBLISH     advance ``build_seq`` and update the ring's context; the header and 
 
 At most two builds are in flight, one on the build side and one read or waiting. A build that is dropped (its entries were cut by a flush) publishes nothing, so the next build fills its slot. SELECT therefore needs both ``build_seq`` and the next slot free while one build is in flight.
 
-The ring served last keeps its turn while it is ready, and a build otherwise takes the rings in order after it. Rings whose slots run in step reach their segments' ends together, and a plain round-robin would send their short last frames in long runs that fill the replay window with few tokens. Keeping the turn puts a ring's last frame among full frames of its own segments. A ring's status counts a read only six cycles after the read leaves the framer, so while the preferred ring settles the framer builds a frame of the next ready ring and then returns to it.
+The ring served last keeps its turn while it is ready, and a build otherwise takes the rings in order after it. Rings whose slots run in step reach their segments' ends together, and a plain round-robin would send their short last frames in runs that fill the replay window with few tokens. While the preferred ring settles (six cycles after a read) the framer builds a frame of the next ready ring and then returns to it.
 
-The sender runs eight stages (A, B, X and C to G) and an output register. Stage A chooses the word (a frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, and its tail is word ``P + 1``, where ``P`` comes from the slot's fields. Entry reads skip words 14 and 29 of a frame, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which are not inserted. The replay block RAMs use their output registers, so an entry read in stage A leaves the block in stage X, where it is registered again in the fabric because the block sits far from the gearbox. Stage B holds the word's role. Stage C merges entries into the 56-bit words through the gearbox and forms the word. Stage D registers the word, stage E forms the word's share of the CRC in two halves, and stage F joins them and updates the CRC register. Stage G holds the word while the CRC register takes it, and the output register puts the CRC into the tail and feeds ``link_phy``. A frame goes out word by word without gaps, and the next frame starts in the cycle after the previous frame's tail in stage A. A word reaches the output register eight link cycles after stage A.
+The sender runs eight stages (A, B, X and C to G) and an output register:
 
-Several decisions use values registered a cycle or more before, and each was checked to stay correct:
+- A chooses the word (frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, with ``P`` from the slot's fields. Entry reads skip words 14 and 29, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which are not inserted.
+- X registers the block RAM's output again in the fabric, because the block sits far from the gearbox. B holds the word's role.
+- C merges entries into the 56-bit word through the gearbox, D registers the word, E forms its share of the CRC in two halves, F joins them and updates the CRC register, and G holds the word while the CRC register takes it.
+- The output register puts the CRC into the tail and feeds ``link_phy``.
 
-- The framer's ring choice is two cycles behind its input registers, which are one cycle behind the rings' status registers. The status counts a read three cycles after it reaches the ring (the ring registers the end of a frame before its frame count), which is a cycle after it leaves the framer. Every ring read in the last six cycles is therefore kept out of the choice, and SELECT refuses it should an older choice still name it (a test registered with the pick). Short builds follow each other within six cycles, so the framer keeps a short history of the rings it read, not only the last one. Only the framer's own reads and a flush take frames from a ring, so every other ring's status may be old but never offers a frame that is not there.
-- The preferred set of the ring choice (the ring served last and those after it) takes its abort, flush and settling bits a cycle late. A ring whose status has not settled is still refused at SELECT, and a flushed ring's ``frame_ready`` is low while it flushes.
-- The ring's open bit is read when the build side loads the build. The ring of the build that is publishing in the same cycle is never the one loaded, because a ring settles for longer than the rest of its build takes.
-- The framer's tests of a free slot are registered. They count a frame published in the same cycle, and the sender can never start on a slot that the framer fills next, because that slot lies outside ``[beat_seq, build_seq)``. The window holds 0 to 16 frames, so it is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. The pipeline model has the registered test, with ``ack_seq`` in place of ``beat_seq``.
-- The slot's header and tail fields are written a cycle after PUBLISH. The sender can start the frame no sooner than two cycles after ``build_seq`` passes it and reads the fields a cycle after the start.
-- A credit message is checked in the two cycles before it is applied. The first forms its distances from ``ack_seq`` and ``top_seq`` and its credit limit, and the second makes the window test. Only an applied message moves ``ack_seq``, and ``top_seq`` only grows in between. Messages arrive more than 130 cycles apart, so a second one is never checked while the first waits. The pipeline model checks messages one cycle before it applies them, so it does not cover the second cycle.
-- The first check cycle also tests whether the acknowledgement is ahead of ``send_seq`` and whether it equals ``rewound_at``. The acknowledgement timeout does not fire while a message is checked or applied, so neither value moves in between, except that one start can take ``send_seq`` up to the acknowledgement, where moving it there changes nothing. The unit testbench compares both tests with the direct ones at every applied message.
-- The conditions of a frame start that need arithmetic (state ``RUN``, link enabled, a frame waiting, credit room, no message or timeout applied) are registered from the cycle before. A start is never followed by a start, because a frame has at least two words. A cycle that applies a message or a timeout, or leaves ``RUN``, clears them for the next cycle, and only such a cycle or a start changes ``send_seq`` or the credit limit. A frame published in between only makes the start wait a cycle.
-- Stage A keeps the frame end as a flop (``a_busy``), set from the test ``word == P`` one word early, and decodes the next word's entry read a word early. ``P`` is read from the slot's fields once the frame has started, so a two-word frame still sees it in time.
-- The acknowledgement timeout fires without comparing ``ack_seq`` with ``top_seq``. The timer restarts whenever they meet, so an expired timer always has frames outstanding. The unit testbench asserts this in every cycle.
-- The gearbox insert position is a one-hot rotation. A read adds 15 steps of 4 bits and a payload word takes 14, so modulo 14 the fill moves by one for each read. Reads skip words 14 and 29, which keeps the true fill below 14 steps at every insert. The unit testbench keeps the true fill and checks every insert against it.
+Frames go out word by word without gaps, and the next frame starts in the cycle after the previous tail in stage A. A word reaches the output register eight link cycles after stage A.
+
+These decisions use values registered a cycle or more before:
+
+- The ring choice is two cycles behind its input registers, which are one behind the rings' status registers, and the status counts a read three cycles after it reaches the ring. Every ring read in the last six cycles is kept out of the choice, and SELECT refuses it should an older choice still name it. Short builds follow each other within six cycles, so the framer keeps a short history of the rings it read. Only the framer's reads and a flush take frames from a ring, so another ring's old status never offers a frame that is not there.
+- The preferred set of the ring choice takes its abort, flush and settling bits a cycle late. An unsettled ring is still refused at SELECT, and a flushed ring's ``frame_ready`` is low while it flushes.
+- The ring's open bit is read when the build side loads the build. The ring publishing in the same cycle is never the one loaded, because a ring settles for longer than the rest of its build takes.
+- The framer's free-slot tests are registered. They count a frame published in the same cycle, and the sender never starts on the slot the framer fills next, because it lies outside ``[beat_seq, build_seq)``. The window is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four.
+- The slot's header and tail fields are written a cycle after PUBLISH. The sender starts the frame no sooner than two cycles after ``build_seq`` passes it and reads the fields a cycle after the start.
+- A credit message is checked in the two cycles before it is applied (distances from ``ack_seq`` and ``top_seq`` and the credit limit, then the window test). Only an applied message moves ``ack_seq``, ``top_seq`` only grows in between, and messages arrive more than 130 cycles apart. The pipeline model checks one cycle before applying, so it does not cover the second cycle.
+- The first check cycle also tests whether the acknowledgement is ahead of ``send_seq`` and whether it equals ``rewound_at``. Neither moves in between, because the acknowledgement timeout does not fire while a message is checked or applied, and a start that takes ``send_seq`` up to the acknowledgement changes nothing. The unit testbench compares both tests with the direct ones at every applied message.
+- The arithmetic conditions of a frame start (state ``RUN``, link enabled, a frame waiting, credit room, no message or timeout applied) are registered from the cycle before. A start never follows a start, because a frame has at least two words. A cycle that applies a message or timeout, or leaves ``RUN``, clears them for the next cycle, and a frame published in between only delays the start by a cycle.
+- Stage A keeps the frame end as a flop (``a_busy``), set from ``word == P`` one word early, and decodes the next entry read a word early. ``P`` is read once the frame has started, so a two-word frame still sees it in time.
+- The acknowledgement timeout fires without comparing ``ack_seq`` with ``top_seq``. The timer restarts whenever they meet, so an expired timer always has frames outstanding, which the unit testbench asserts in every cycle.
+- The gearbox insert position is a one-hot rotation. A read adds 15 steps of 4 bits and a payload word takes 14, so the fill moves by one a read modulo 14, and the skipped words 14 and 29 keep the true fill below 14 steps. The unit testbench checks every insert against the true fill.
 
 Acknowledged segments
 ~~~~~~~~~~~~~~~~~~~~~
 
-The control unit retires an image only when the receiver holds every segment of it, so the link reports each segment whose last or abort frame the receiver has acknowledged. ``link_core`` keeps a fifth sequence number, ``beat_seq``, which follows ``ack_seq`` one frame a cycle. A data frame is passed over. At a last or abort frame, ``beat_seq`` stops and offers a beat on ``acked_valid`` with the header's link image number (bits 28:25) on ``acked_image``, and it moves on when the beat is taken.
+The control unit retires an image only when the receiver holds every segment of it, so the link reports each segment whose last or abort frame the receiver has acknowledged. A fifth sequence number, ``beat_seq``, follows ``ack_seq`` one frame a cycle and passes over data frames. At a last or abort frame it stops and offers a beat on ``acked_valid`` with the header's link image number on ``acked_image``, and it moves on when the beat is taken.
 
 - Beats come in sequence order, one for each last or abort frame, and never before the credit message that acknowledges the frame has been applied.
-- Back-pressure on ``acked_ready`` does not delay ``ack_seq``, the credit limit or any rewind. It holds ``beat_seq``, and the framer counts its replay window from ``beat_seq``, so ``beat_seq <= ack_seq <= send_seq <= top_seq <= build_seq <= beat_seq + 16`` and a slot is not filled again before its beat has moved. A beat held for long stalls the framer.
-- A link-domain reset clears ``beat_seq`` with the other sequence numbers and drops a beat on offer. Frames of the earlier epoch then never give a beat, which is what the control unit expects after a link reset.
+- Back-pressure on ``acked_ready`` does not delay ``ack_seq``, the credit limit or any rewind. It holds ``beat_seq``, from which the framer counts its replay window, so ``beat_seq <= ack_seq <= send_seq <= top_seq <= build_seq <= beat_seq + 16``. A beat held for long stalls the framer.
+- A link-domain reset clears ``beat_seq`` with the other sequence numbers and drops a beat on offer, so frames of the earlier epoch never give a beat.
 - With ``acked_ready`` high, the first beat of an acknowledgement is offered in the cycle after ``ack_seq`` moves. Each data frame before it in the same acknowledgement costs a cycle, and each earlier beat two.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The rules above were model-checked with rumur before the RTL was written. ``make model`` runs both models and the rule variants that must fail. Both models check the receiver buffer (no frame arrives to a full buffer), the replay buffer (a frame is freed only after the receiver stored it, and a slot is never filled while it is sent), data and order (each stored frame is the next one built, never twice, and a frame is skipped only when a reset discarded it) and progress (no deadlock, and from every state all frames can still be delivered).
+The rules above are model-checked with rumur, and ``make model`` runs both models and the rule variants that must fail. Both models check the receiver buffer (no frame arrives to a full buffer), the replay buffer (a frame is freed only after the receiver stored it, and a slot is never filled while it is sent), data and order (each stored frame is the next one built, never twice, and a frame is skipped only when a reset discarded it) and progress (no deadlock, and from every state all frames can still be delivered).
 
 ================== ================================================================== =====================================
 Model              Contents                                                           Size
@@ -270,15 +277,15 @@ Model              Contents                                                     
                    receiver that counts to the header's length, a damaged word        word
 ================== ================================================================== =====================================
 
-The numbers start just below the wrap, so both models cross it. Each keeps the number space larger than the replay window plus the receiver buffer, as 256 is larger than 32 in the design. What the models leave out:
+The numbers start just below the wrap, so both models cross it, and each keeps the number space larger than the replay window plus the receiver buffer. What the models leave out:
 
 - Time. Timeouts fire at any moment, which covers early ones, and faults are applied as a word or message arrives.
 - In the message model a frame is one message, so the frame length does not enter it. A damaged token count or framing code costs the receiver the frame it hits and at most the one before, which the message model covers by damaging or losing any frame. The framer, gearbox and ring reads are not modelled.
-- The pipeline model has no resets and no epochs, which the message model covers. Its framer fills a frame in one cycle after a ring wait of any length. Its data frames are four words long and its last frame two, the shortest frame (0 tokens). A damaged header carries the other length, and only one word is damaged in a run. With any number of damaged words the main run took 328 s (674,966 states), over the five-minute limit.
-- The slot stall variants need longer frames to fail, because the registered free-slot test starts the framer a cycle later than the acknowledgement and the header fields are written a cycle after the payload. A payload fill of the slot being sent shows with five-word data frames and a three-word last frame. A two-word last frame put into the slot, which changes the length that the sender reads, shows with seven-word data frames.
+- The pipeline model has no resets and no epochs, which the message model covers. Its framer fills a frame in one cycle after a ring wait of any length. Its data frames are four words and its last frame two, and only one word is damaged in a run, because any number of damaged words goes over the five-minute limit (runs/link-models.md).
+- The slot stall variants need longer frames to fail, because the registered free-slot test starts the framer a cycle after the acknowledgement and the header fields are written a cycle after the payload. A payload fill of the slot being sent shows with five-word data frames and a three-word last frame, and a two-word last frame written into it with seven-word data frames.
 - The framer's registered ring choice is not modelled; ring data arrives at any time.
 
-Each variant below changes one rule and must give the error shown. The first four are the rules that the specification settles and the next three the stalls. ``fixed-length-receiver`` shows the receiver's frame length rule, ``damaged-length-reached`` that a damaged token count reaches the receiver's misframing paths, and the last two that the deadlock and progress checks do fail.
+Each variant below changes one rule and must give the error shown.
 
 ============================ ================================================ ==========================================
 Variant                      Change                                           Error
@@ -299,16 +306,16 @@ Variant                      Change                                           Er
                              running
 ============================ ================================================ ==========================================
 
-Each counterexample is also a case in ``tests/cases/link`` that the Python model runs with the specified rules and with the flawed one. The message-level form of both slot stall variants is ``slot_reused_while_sending``. The frame length rule has no message-level form, and the Python model's word receiver tests take it instead: short frames back to back, and frames that are a word too long, cut short by a header or headed by a damaged token count.
+Each counterexample is also a case in ``tests/cases/link`` that the Python model runs with the specified rules and with the flawed one. Both slot stall variants are ``slot_reused_while_sending`` there. The frame length rule has no message-level form and is covered by the Python model's word receiver tests (short frames back to back, frames a word too long, cut short by a header or headed by a damaged token count).
 
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``make -C sim/link test`` builds ``sim/link/tb_link.sv`` with Verilator and runs it in twelve settings: plain traffic, full ring rate, frame and credit bit errors, a credit stop long enough to retrain, credit pauses that fire the acknowledgement timeout, a link-domain reset in mid-traffic, ``acked_ready`` held low for 4,000 cycles, a ring flush with an open segment, a slow receiver, traffic in bursts with credit pauses that bring the slot stall, and all faults together. The testbench holds 24 ring models that write segments of 0 to 700 tokens, cut them into frames as the rings do and keep the rings' timing (registered read port, entry three cycles after ``read_enable``, status three cycles after the read), a line model with delay and bit errors, and a receiver model that keeps to the receiver rules above and sends credit messages in the grouped form. It checks every segment's tokens, frame indexes, result and error code, and after the run that every segment either finished or was cut by a flush or reset. It also asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer never holds more than 16 frames counted from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. A ring read of an empty ring fails the run.
+``make -C sim/link test`` runs ``sim/link/tb_link.sv`` under Verilator in the settings of the verification notes' test table. The testbench holds 24 ring models with the rings' timing and frame cuts, writing segments of 0 to 700 tokens, a line model with delay and bit errors, and a receiver model that keeps the receiver rules and sends grouped credit messages. It checks every segment's tokens, frame indexes, result and error code, and that every segment finished or was cut by a flush or reset. It asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer holds at most 16 frames from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. A read of an empty ring fails the run.
 
-The receiver model takes a frame's length from its header alone. A frame whose CRC over that length fails, a header inside a frame and a body word right after a tail each fail the run, unless a word of the frame was damaged on the line or a reset cut it. Each accepted last or abort frame waits in a queue for its beat, which must come in order, with the frame's image number, and only after a credit message acknowledging the frame has left the receiver in full. A link reset empties the queue, so a beat of an earlier epoch finds no frame or the wrong one. At the end every queued frame must have given its beat. ``acked_ready`` is high in 20% to 100% of cycles depending on the run.
+The receiver model takes a frame's length from its header alone. A CRC failure over that length, a header inside a frame and a body word right after a tail each fail the run, unless a word of the frame was damaged or a reset cut it. Beats must come in order, with the frame's image number, one for each accepted last or abort frame and only after a credit message acknowledging it has left the receiver. A link reset empties the beat queue, and every queued frame must have given its beat by the end. ``acked_ready`` is high in 20% to 100% of cycles.
 
-The basic run writes its frames and segments to files, and ``sim/link/check_frames.py`` compares every frame bit for bit with the frames that ``model/link.py`` builds from the same segments. The test script also runs these cases, each of which must fail:
+The basic run's frames are compared bit for bit with those of ``model/link.py`` by ``sim/link/check_frames.py``. These planted faults must fail:
 
 - one token changed in a ring
 - the frame check on a frame changed after the run, with its CRC made good again
@@ -316,52 +323,50 @@ The basic run writes its frames and segments to files, and ``sim/link/check_fram
 - a last frame one payload word shorter, which ends before the header's length
 - a data frame marked for a beat in the RTL's beat memory, a last frame unmarked, and a testbench that misses every other acknowledgement
 
-The testbench counts the cycles in which a credit message meets a frame start and in which the slot stall holds the framer, 599 in the slow-receiver run and 53 in the slot-reuse run at f91de61. The stall needs the acknowledgement timer to start off the credit message grid, because with the timer started by a message the next message comes 90 or more cycles after the timeout, so the slot-reuse run sends traffic in bursts that start at random points of the grid. With the stall removed from the RTL that run fails on the per-cycle assertion.
+The slot-reuse run sends traffic in bursts that start at random points of the credit message grid, because the slot stall needs the acknowledgement timer to start off the grid. With the stall removed it fails on the per-cycle assertion.
 
 Ring testbench
 ~~~~~~~~~~~~~~
 
-``make -C sim/link_rings test`` joins the ``output_rings`` of four engines to ``link_core``, so that the framer meets the real ring timing. The engine side is a behavioral loop. Each of the 24 slots has a turn every sixth engine cycle, samples its ``ring_room`` bit in the cycle before, and on its turn writes a start mark, one token or an end mark, all through registered outputs as the loop does. Each slot writes its segments back to back, with random pauses between them, bubbles inside them and, in some runs, stalls of hundreds of turns. Segment lengths are drawn from 0, 1, 82, 83, 84, 85, 168, multiples of 84, one to three tokens short of a multiple and random values up to 700. The engine clock runs near 90 MHz and the link clock near 150 MHz, with periods of 11.1107 ns and 6.66723 ns by default, so the edges drift against each other. The line and receiver model (``frame_receiver``) keeps the receiver rules above and sends grouped credit messages.
+``make -C sim/link_rings test`` joins the ``output_rings`` of four engines to ``link_core``. A behavioral engine loop gives each of the 24 slots a turn every sixth engine cycle, samples ``ring_room`` in the cycle before and writes a start mark, a token or an end mark through registered outputs. Segments go back to back with random pauses, bubbles and, in some runs, stalls of hundreds of turns. Segment lengths are drawn from 0, 1, 82, 83, 84, 85, 168, multiples of 84, one to three tokens short of a multiple and random values up to 700. The clocks run near 90 MHz and 150 MHz (11.1107 ns and 6.66723 ns by default), so the edges drift. ``frame_receiver`` keeps the receiver rules and sends grouped credit messages.
 
-Each token carries its segment number in its top eight bits, so a token in the wrong frame names where it came from. For each accepted frame the testbench checks that the segment is the next one due on its ring, that the frame index follows on, that the tokens match, that a data frame holds exactly 84 tokens and no result, that a last frame holds the rest with the segment's result and error code, that the frame has exactly ``ceil(20 n / 56) + 2`` words and that the payload is zero past the last token. Every segment must finish exactly once. A read of a ring whose memory does not yet hold the next entry fails the run. ``frame_receiver`` checks frame lengths and beats as the unit testbench does, with ``acked_ready`` high in 70% of cycles.
+Each token carries its segment number in its top eight bits. For each accepted frame the testbench checks that the segment is the next due on its ring, that the frame index follows on, that the tokens match, that a data frame holds exactly 84 tokens and no result, that a last frame holds the rest with the segment's result and error code, that the frame has exactly ``ceil(20 n / 56) + 2`` words and that the payload is zero past the last token. Every segment must finish exactly once, and a read of a ring entry not yet written fails the run. Frame lengths and beats are checked as in the unit testbench, with ``acked_ready`` high in 70% of cycles.
 
-The reset runs assert the engine-domain or the link-domain reset once in mid-traffic. The behavioral loop drops a segment that is open when the engine-domain reset comes, as the loop does. Every segment started before the reset, or within 300 link cycles after it ends, may then be cut. Such a segment may end with an abort frame, end at a new epoch, or send no frame at all, and the tokens it does send must still match. Every other segment must arrive whole.
+The reset runs assert the engine-domain or link-domain reset once in mid-traffic. Every segment started before the reset, or within 300 link cycles after it ends, may be cut (end with an abort frame, end at a new epoch or send no frame), but the tokens it sends must match. Every other segment must arrive whole.
 
-===================== ============================================================== ======================= ===================
-Run                   Settings                                                       Segments finished       Tokens a link cycle
-===================== ============================================================== ======================= ===================
-``basic``             four engines, 12 segments a slot                               288                     1.435
-``one-engine``        one engine, 40 segments a slot                                 240                     0.434
-``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                     0.992
-``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                     1.493
-``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                     1.220
-``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles 288                     0.153
-``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                     1.403
-``engine-rate``       every slot at full rate, 2,000-token segments                  96                      2.412
-``link-rate``         engines at 200 MHz, 2,016-token segments                       96                      2.590
-``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn        384                     2.473
-``sparse-256``        engines at 200 MHz, 256-token segments                         384                     2.511
-``sparse-168``        engines at 200 MHz, 168-token segments                         384                     2.308
-``sparse-engines``    engines near 90 MHz, 256- and 168-token segments in turn       384                     2.385
-``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          265, 13 aborted, 10 cut 1.260
-``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        258, 17 aborted, 13 cut 1.263
-``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            266, 22 cut             1.299
-``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          265, 23 cut             1.550
-``everything``        slow receiver, credit pauses, word errors, stalls              384                     0.546
-===================== ============================================================== ======================= ===================
+===================== ==============================================================
+Run                   Settings
+===================== ==============================================================
+``basic``             four engines, 12 segments a slot
+``one-engine``        one engine, 40 segments a slot
+``slow-receiver``     receiver frees a frame buffer in 2% of cycles
+``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter
+``line-errors``       300 word errors a million, 100 damaged messages a thousand
+``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles
+``other-clocks``      periods of 11.7391 ns and 6.50117 ns
+``engine-rate``       every slot at full rate, 2,000-token segments
+``link-rate``         engines at 200 MHz, 2,016-token segments
+``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn
+``sparse-256``        engines at 200 MHz, 256-token segments
+``sparse-168``        engines at 200 MHz, 168-token segments
+``sparse-engines``    engines near 90 MHz, 256- and 168-token segments in turn
+``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000
+``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver
+``link-reset``        link-domain reset of 100 link cycles at cycle 6,000
+``link-reset-errors`` the same at cycle 12,000, word errors, message jitter
+``everything``        slow receiver, credit pauses, word errors, stalls
+===================== ==============================================================
 
-The figures are from c1dc34b (``runs/link-rings-ooc.md``). The rate is taken from the first frame to the last. In ``engine-rate`` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.412 tokens a link cycle (361.8 million a second) with the line 92% busy. In ``link-rate`` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.590 tokens a cycle (388.6 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 371.0 (mixed), 376.6 (256 tokens) and 346.2 (168 tokens) million tokens a second, at 96.8%, 98.1% and 90.7% of the line. In the 168-token run the framer found no free replay slot in 3,205 cycles, because the empty last frames of rings in step still come close together and the replay window counts them as whole frames. With the engines near 90 MHz the mixed run carries 357.8 million, about what the engines make after the start and end marks.
+The segments finished and tokens a link cycle of each run are in runs/link-rings-ooc.md.
 
-The testbench follows every entry from the ring's write port to the framer. Each entry written is queued for its ring, and each read the ring makes must take the head of that queue, at the ring's read pointer, and the same entry must reach the framer's register four cycles after the read. A read of an empty queue is a read past the write pointer. A flush empties the queues. The testbench also fails a build of no entries.
+The testbench follows every entry from the ring's write port to the framer. Each read must take the head of its ring's queue at the ring's read pointer, and the same entry must reach the framer's register four cycles later. A read of an empty queue is a read past the write pointer, and a build of no entries fails.
 
-The script checks that these bad inputs are caught: a token changed on its way into a ring, ``ring_level`` tied to its maximum (the framer reads 31 entries of the first ring and passes its write pointer in the first 200 link cycles), one entry of engine 0 skipped by its ring's read pointer, the framer's settling time forced to zero (a ring is read again on its old frame length, which passes the write pointer), a pick's frame length forced to zero, and a last frame one payload word longer or shorter than its header says. A second build runs the rings' and the replay buffer's block RAMs as DP16KD instances on the cell model, and its frames of the basic run must equal the behavioral run's.
-
-The frames of the basic run match the Python model's frames bit for bit (849 frames of 288 segments).
+These planted faults must fail: a token changed on its way into a ring, ``ring_level`` tied to its maximum, one entry of engine 0 skipped by its ring's read pointer, the framer's settling time forced to zero, a pick's frame length forced to zero, and a last frame one payload word longer or shorter than its header says. A second build runs the block RAMs as DP16KD instances on the cell model, and its frames of the basic run must equal the behavioral run's. The basic run's frames must match the Python model's bit for bit.
 
 Ring interface
 ~~~~~~~~~~~~~~
 
-The 24 rings and the framer are spread over a large part of the die, so every signal between the framer and a ring leaves a flip-flop on one side and arrives at a flip-flop on the other, with at most one LUT in between. The rings cut their own frames on the write side and tell the framer the length of each ring's oldest finished frame, so the framer reads a frame without looking at the entries' kinds. Its reads then come from a register, and the four-cycle round trip of a read is hidden behind the next build.
+Every signal between the framer and a ring leaves a flip-flop and arrives at a flip-flop with at most one LUT between, because the rings and the framer are spread over a large part of the die. The rings cut their own frames on the write side and give the framer the length of each ring's oldest finished frame, so the framer reads a frame without looking at the entries' kinds.
 
 Per engine, in the link domain:
 
@@ -384,10 +389,10 @@ The rings and the framer keep to these rules:
 - The ring registers ``read_enable`` and ``read_slot`` and reads in the next cycle. The entry leaves the block RAM through its output register a cycle later and is on ``read_data`` in the cycle after that. The framer registers it once more, so it takes an entry four cycles after its read.
 - ``frame_ready`` and ``ring_level`` count a read three cycles after it reaches the ring. The framer registers them, and its choice adds two more registers, so a choice counts the framer's reads from six cycles earlier.
 - ``flushing[s]`` is high for at least one link cycle for every flush of ring ``s``, from the start of the link side of the flush until the ring is empty and usable again, and all six bits of an engine are equal. ``frame_ready[s]`` and ``ring_level[s]`` are low while it is high and for two cycles after, because a flush clears the frame count in several bits at once and the count crosses through a synchronizer and a register.
-- A read that reaches the ring while it flushes or in the two cycles after, while ``flushing`` may still be high at the reader, and every later read of the same run, is not made and returns bit 67 set, which is zero in every entry written. The run's ring may have been cleared in the meantime, and the rest of the run would read a new frame's entries out of place.
+- A read that reaches the ring while it flushes or in the two cycles after, and every later read of the same run, is not made and returns bit 67 set, which is zero in every entry written, because the ring may have been cleared and the rest of the run would read a new frame's entries.
 - After a flush, the first entry that the engine writes to the ring is a start entry. Entries of a segment cut by the flush are not written.
 
-Every register on the way makes the framer's view of a ring old. These are the cases and what the framer does in each:
+Every register on the way makes the framer's view of a ring old:
 
 ================================================ =================================================================================
 Stale status                                     Handling
@@ -411,7 +416,7 @@ status formed before a flush, taken after it     Every ring of the engine is mar
                                                  handled, long after its status was formed again.
 ================================================ =================================================================================
 
-The shortest flush holds ``flushing`` for about eight link cycles (two synchronizer stages each way and two cycles of the handshake on each side), while the cases above need five. A flush therefore never makes the framer publish an entry out of place, twice or not read at all, and the framer never reads past a ring's write pointer. The entries of a build that the flush cut are dropped with the rest of the flushed ring, and the segment is closed by an abort frame. The ring testbench checks on every read that the ring reads the next entry written and that the entry reaches the framer.
+The shortest flush holds ``flushing`` for about eight link cycles, while the cases above need five, so a flush never makes the framer publish an entry out of place, twice or not at all, or read past a write pointer. Entries of a build cut by the flush are dropped and the segment is closed by an abort frame.
 
 Module ports
 ~~~~~~~~~~~~
@@ -459,15 +464,15 @@ Port                Width      Direction Meaning
 ``credit_sample``   1          out       credit pad registered on ``link_clock``
 =================== ========== ========= ==============================================================
 
-``phy_reset`` is released with the link clock divider while the edge clock is stopped, and a link-domain reset does not reach it, as the decoder specification gives under Edge clock start-up.
+``phy_reset`` is released with the link clock divider while the edge clock is stopped, and a link-domain reset does not reach it (decoder specification, Edge clock start-up).
 
 Budgets
 ~~~~~~~
 
-The link rate and the credit window's bound on short segments are derived in the decoder specification (Budgets, Link rate). The framer reads a full frame in 29 cycles (one to choose the ring and 28 reads), or 30 when the frame begins with a start entry, while the build side takes and publishes the frame before it, so the framer keeps ahead of the link's 32 words.
+The link rate and the credit window's bound on short segments are derived in the decoder specification (Budgets, Link rate). The framer reads a full frame in 29 cycles (30 with a start entry) while the build side publishes the frame before, so it keeps ahead of the link's 32 words.
 
-Credit loop. From the end of a frame at the transmitter to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message itself (40 bits at 50 Mb/s, 0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 32 / 150 MHz = 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight. The receiver's 16 frames and the 16 replay slots both cover this.
+Credit loop. From the end of a frame to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message (0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight, which the receiver's 16 frames and the 16 replay slots cover.
 
-Short frames count as whole frames against both windows. A replay slot is taken when the framer starts a build and freed once the acknowledgement has moved ``beat_seq`` past it. With the testbench receiver's message timing, a frame's acknowledgement comes with the second message after it arrives, because the frames that one acknowledgement releases are built and sent just after the next message has started, so a slot is held for about two message periods. The windows are the specification's and stay at 16 frames.
+Short frames count as whole frames against both windows. A slot is held from the start of its build until the acknowledgement moves ``beat_seq`` past it, which with the testbench receiver's timing is about two message periods.
 
-Skew. Each pair's budget against the forwarded clock comes from the receiver's deskew range, and is derived with the routed figures in the decoder specification under Link pair skew.
+Skew. The pair budgets against the forwarded clock are derived in the decoder specification under Link pair skew.

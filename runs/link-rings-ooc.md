@@ -102,3 +102,34 @@ With the reader changed (7770600) `rings_fast_link` passed and the other four le
 - Hold time is not analysed out of context.
 - `link-rate` lost 0.4% (390.2 to 388.6 million tokens a second) and `sparse-168` 3% (357.6 to 346.2); neither was looked into further than the slot count above. Both stay above 340 million.
 - The settling fault of 89462db and before was not caught by the ring testbench's own runs, only by the planted fault that removes settling entirely and by the link testbench's model.
+
+## Ring testbench runs at c1dc34b
+
+Segments finished and tokens a link cycle of every run of `make -C sim/link_rings test`, the rate taken from the first frame to the last. These figures stood in the link section of the interface specification.
+
+```
+===================== ============================================================== ======================= ===================
+Run                   Settings                                                       Segments finished       Tokens a link cycle
+===================== ============================================================== ======================= ===================
+``basic``             four engines, 12 segments a slot                               288                     1.435
+``one-engine``        one engine, 40 segments a slot                                 240                     0.434
+``slow-receiver``     receiver frees a frame buffer in 2% of cycles                  144                     0.992
+``credit-pauses``     700-cycle credit pauses every 2,500 cycles, message jitter     288                     1.493
+``line-errors``       300 word errors a million, 100 damaged messages a thousand     288                     1.220
+``engine-stalls``     stalls of up to 300 turns, pauses up to 400 turns, 40% bubbles 288                     0.153
+``other-clocks``      periods of 11.7391 ns and 6.50117 ns                           288                     1.403
+``engine-rate``       every slot at full rate, 2,000-token segments                  96                      2.412
+``link-rate``         engines at 200 MHz, 2,016-token segments                       96                      2.590
+``sparse-rate``       engines at 200 MHz, 256- and 168-token segments in turn        384                     2.473
+``sparse-256``        engines at 200 MHz, 256-token segments                         384                     2.511
+``sparse-168``        engines at 200 MHz, 168-token segments                         384                     2.308
+``sparse-engines``    engines near 90 MHz, 256- and 168-token segments in turn       384                     2.385
+``engine-reset``      engine-domain reset of 100 link cycles at cycle 6,000          265, 13 aborted, 10 cut 1.260
+``engine-reset-slow`` 40 cycles at cycle 9,000, slow receiver                        258, 17 aborted, 13 cut 1.263
+``link-reset``        link-domain reset of 100 link cycles at cycle 6,000            266, 22 cut             1.299
+``link-reset-errors`` the same at cycle 12,000, word errors, message jitter          265, 23 cut             1.550
+``everything``        slow receiver, credit pauses, word errors, stalls              384                     0.546
+===================== ============================================================== ======================= ===================
+```
+
+The link unit testbench counted 599 cycles of credit message against frame start and slot stall in the slow-receiver run and 53 in the slot-reuse run at f91de61.
