@@ -14,7 +14,7 @@ The unit is built from five modules:
 Ports
 ~~~~~
 
-Every port is in the engine domain unless the table says otherwise. The four engines share one assignment bus, and each engine has its own valid and ready, which is how the per-engine assignment streams of the unit interfaces are wired. Per-engine arrays are packed with engine 0 in the low bits. The unit interfaces give the rules of each stream, including the fields that the unit leaves unused.
+Every port is in the engine domain unless the table says otherwise. The four engines share one assignment bus with a valid and ready per engine, and per-engine arrays are packed with engine 0 in the low bits. The unit interfaces give the rules of each stream.
 
 ======================== ===== ======= ========= ===================================================
 Port                     Dir   Width   Domain    Use
@@ -50,7 +50,7 @@ Port                     Dir   Width   Domain    Use
 Image flow
 ~~~~~~~~~~
 
-An image is taken from the complete-image FIFO when the next tag in rotation is free, the parser is idle and the status port can take the opened event. Tags are handed out in rotation, so the in-flight images are ordered by age from the next free tag onward, and the tag of the oldest image is always the next one to be handed out. Up to eight images are in flight. An image that passes its checks later takes a 4-bit link image number (see Link acknowledgements).
+An image is taken from the complete-image FIFO when the next tag in rotation is free, the parser is idle and the status port can take the opened event. Tags are handed out in rotation, so the in-flight images are ordered by age from the next free tag onward. Up to eight images are in flight. An image that passes its checks later takes a 4-bit link image number (Link acknowledgements).
 
 =============== ================================================================
 Image state     Meaning
@@ -64,9 +64,9 @@ retire          done or aborted event and release pending
 
 The parser reads the 32-byte header and checks it in the order of the format: a stored length below 32 bytes gives ``TRUNCATED`` without a read, then ``BAD_MAGIC``, every field range and ``D0 + 4 <= L <= 8,388,608`` (``BAD_HEADER``), and ``L`` against the stored length (``TRUNCATED``). The stored length arrives modulo 2^23, so a stored 0 is taken as 8,388,608. The parser then reads the whole segment table in chunks of 64 entries and checks every entry. The first 64 entries also go into the image's staging area. The image becomes ready only when the last entry has passed and the last segment ends exactly at ``L``.
 
-Section errors take precedence over table errors in the format, but the section is decoded only when tables are loaded. An image whose table fails therefore goes to the section check state, where the builder decodes its section once without writing any bank. The image reports the section's code if there is one, and ``BAD_SEGMENT_TABLE`` otherwise.
+Section errors take precedence over table errors in the format, but the section is decoded only when tables are loaded. An image whose table fails therefore goes to the section check state, where the builder decodes its section once without writing any bank, and reports the section's code if there is one and ``BAD_SEGMENT_TABLE`` otherwise.
 
-An image is finished when every segment has been handed out and has ended, no bank holds or is loading its tables, and either the receiver has acknowledged every segment or a link-domain reset has touched the image (see below). The bank clause is needed because the tag is reused at the next intake, and a bank still loading or holding the old image's tables would then serve the new image with them. The retire sequence then sends the done event with the image's mask and the release of its base address, and frees the tag. A touched image is retired with the aborted event instead, whose payload is its mask with the ``ABORTED`` bit (bit 14) set. An image that failed its header, table or section checks has sent no frame and holds no link image number, so it is retired at once with the done event and the mask of its image error. It is never touched.
+An image is finished when every segment has been handed out and has ended, no bank holds or is loading its tables, and either the receiver has acknowledged every segment or a link-domain reset has touched the image. The bank clause is needed because the tag is reused at the next intake, and a bank of the old image would serve the new one. The retire sequence sends the done event with the image's mask and the release of its base address, and frees the tag. A touched image is retired with the aborted event instead, whose payload is its mask with the ``ABORTED`` bit (bit 14) set. An image that failed its header, table or section checks has sent no frame and holds no link image number, so it is retired at once with the done event and the mask of its image error, and is never touched.
 
 Control reader
 ~~~~~~~~~~~~~~
@@ -77,14 +77,14 @@ The parser owns reader 24. It keeps one request outstanding, and its owner takes
 2. Section reads for the builder, 512 bytes at a time.
 3. The parse job: the header, or the next chunk of 64 table entries (768 bytes).
 
-Each request is bounded, so a refill waits for at most one other request to drain. Words that arrive with no request outstanding are dropped. This only happens after a reset, when the SDRAM side lands bursts of a cancelled read.
+Each request is bounded, so a refill waits for at most one other request to drain. Words that arrive with no request outstanding are dropped (bursts of a read cancelled by a reset).
 
 Staging and assignment
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The staging memory holds 64 entries per tag (512 x 65 bits, two block RAMs). An entry holds the offset, the size minus one, gx, gy, the plane, the first row and the rows minus one. When an image has at most 32 staged entries and unread table entries left, a refill of up to 32 entries is requested. A refill never overwrites an entry still to be handed out, because at most 32 are staged when it starts. An image of at most 64 segments is never read again after its check.
+The staging memory holds 64 entries per tag (512 x 65 bits, two block RAMs). An entry holds the offset, the size minus one, gx, gy, the plane, the first row and the rows minus one. When an image has at most 32 staged entries and unread table entries left, a refill of up to 32 entries is requested, so a refill never overwrites an entry still to be handed out. An image of at most 64 segments is never read again after its check.
 
-The scheduler visits the engines in turn. For the visited engine it picks the lowest free slot, one that the engine does not report busy and that holds no segment of ours, and a bank in ready state whose image has a staged entry. If both banks qualify, the older image goes first. The assignment then takes these steps:
+The scheduler visits the engines in turn. For the visited engine it picks the lowest free slot (not reported busy and holding no segment of ours) and a bank in ready state whose image has a staged entry, the older image first. The assignment then takes these steps:
 
 ============= ==========================================================================
 Step          Work
@@ -99,17 +99,17 @@ issue         request port taken, then held until the assignment and its read re
 
 The assignment and the slot's read request (reader ``6 x engine + slot``, image base plus segment offset, size minus one) move in the same cycle: ``assign_valid`` follows ``request_ready`` and ``request_valid`` follows the addressed engine's ``assign_ready``. Both readies stay high until a transfer, so neither valid drops before its beat moves, except when a memory abort starts. The request port stays with one source, the scheduler or the control reader, until its beat has moved.
 
-An assignment therefore takes seven cycles when both readies are high, one every 78 ns at 90 MHz, nine times the rate of one every 64 cycles that 24 busy slots on small segments need. A refill of 32 entries must land before the 32 staged entries run out, which takes 2,048 cycles at one assignment every 64 cycles. The refill waits for at most one other control read (768 bytes) and its own 384 bytes.
+An assignment takes seven cycles when both readies are high, nine times the rate of one every 64 cycles that 24 busy slots on small segments need. A refill of 32 entries must land within the 2,048 cycles that the 32 staged entries last at that rate, and it waits for at most one other control read (768 bytes) and its own 384 bytes.
 
 Segment ends are taken one a cycle, with ``done_ready`` passed from engine to engine, so an end waits at most three cycles. The scheduler uses the slot's own record of tag and bank, and adds the end's code to the image's mask.
 
-An end is counted two cycles after its beat. In the first cycle the slot's record is read and its tag is decoded at once into a one-hot image select (``end_count``, and ``end_mark`` for an end with a code), with the code's mask bit beside it. In the second each image's end count and mask step on their own select flop, and the slot and its bank count are released. The select replaced a registered tag that fed a read-modify-write of all eight counts and masks, which was the engine clock's worst path on seeds 1 and 2 of the whole-design route at 96b6b5d. The count lands in the same cycle as before, so the finished test, the retire scan and the abort drain read exactly what they read before:
+An end is counted two cycles after its beat. The first cycle reads the slot's record and decodes its tag into a one-hot image select (``end_count``, and ``end_mark`` for an end with a code) with the code's mask bit. In the second each image's end count and mask step on their own select flop, and the slot and its bank count are released. Readers of the count rely on this timing:
 
 - the finished test needs the end count equal to the segment count, and the last end's count still lands in the cycle that releases its slot and its bank's count of active segments;
 - the retire reads the mask in its lookup cycle, after a decision made on that count, and no end of the image is left to come;
 - the abort drain waits until no slot is held and both end stages are empty, and ``end_count`` is only set in the second stage.
 
-The end counts and masks take no reset. The intake clears both before a tag is listed, and only a listed image's count and mask are read, so the control reset stays out of their enables.
+The end counts and masks take no reset. The intake clears both before a tag is listed, and only a listed image's count and mask are read, which keeps the control reset out of their enables.
 
 Table banks
 ~~~~~~~~~~~
@@ -121,32 +121,32 @@ When the builder is idle, a scan visits the tags from the oldest and starts the 
 - a section check, for an image in that state, which writes no bank;
 - a load, for a ready image that still has segments to hand out and that some engine has no bank for, while that engine has a free bank.
 
-A load writes every engine that lacks the image and has a free bank, each into its own free bank (bank 0 when both are free), because the table write port carries one bank bit per engine. The port can take one word a cycle, so loading an engine costs a whole job however the job is shared, and we therefore make one job serve all four engines:
+A load writes every engine that lacks the image and has a free bank, each into its own free bank (bank 0 when both are free), because the table write port carries one bank bit per engine. Loading an engine costs a whole job however the job is shared, so one job serves all four engines:
 
 - A load waits until every engine that lacks the image has a free bank.
 - It starts at once when an engine with a free bank has no other work, that is, no ready bank of an image with segments still to hand out and no bank loading.
 - While the oldest image with a load to do waits, no younger image is loaded, so that it cannot take the banks the older one waits for.
 
-An engine that frees a bank later than the others, while the image still has segments waiting, is loaded by another job, with the section read from SDRAM again unless the builder's buffer still holds that image's section. A load that fails frees its banks. A finished load turns them ready, and the release rule frees them again at once if the image was handed out completely meanwhile. The scan sees an image's waiting flag three cycles after its last segment has moved. A load of that image would then write banks that are freed at once, so it is held off from the assignment's compose step until three cycles after the segment moved. An engine that has run out of work is still loaded with a small image that the other engines hold, even when the image's last segments go elsewhere. The 35-image sequence has two such loads on each of two of its three seeds.
+An engine that frees a bank later, while the image still has segments waiting, is loaded by another job, with the section read from SDRAM again unless the builder's buffer still holds it. A load that fails frees its banks. A finished load turns them ready, and the release rule frees them at once if the image was handed out completely meanwhile. The scan sees an image's waiting flag three cycles after its last segment has moved, so a load of that image is held off from the assignment's compose step until three cycles after the segment moved. An engine that has run out of work is still loaded with a small image that the other engines hold, even when the image's last segments go elsewhere.
 
 Table builder
 ~~~~~~~~~~~~~
 
-The builder copies the section (``E`` bytes) from SDRAM into a 2,048-word buffer (four block RAMs) and decodes it from the buffer, so the control reader is free during most of the decode. The decode starts as soon as the first word has landed and never reads a word that has not. The copy delivers up to a word a cycle in reads of 512 bytes, while a word lasts the decode at least three and a half cycles (13 bits a cycle at most, and the merge). After the first read the copy therefore stays ahead unless a later read waits longer than the decode of 512 bytes, about 450 cycles at the least, so only the latency of the first read shows. A job that fails before its copy is over still waits for the rest of its words before the builder takes the next job. The buffer keeps the tag of its image and is dropped when that tag retires, also when the tag retires during the copy.
+The builder copies the section (``E`` bytes) from SDRAM into a 2,048-word buffer (four block RAMs) and decodes it from the buffer, so the control reader is free during most of the decode. The decode starts as soon as the first word has landed and never reads a word that has not. The copy delivers up to a word a cycle in reads of 512 bytes, while the decode takes at least three and a half cycles a word, so after the first read the copy stays ahead unless a read waits longer than about 450 cycles. A job that fails before its copy is over still waits for the rest of its words. The buffer keeps the tag of its image and is dropped when that tag retires, also during the copy.
 
-The decoder reads from a 44-bit bit buffer whose bit 0 is always the next section bit. A field is read straight from the buffer's low 13 bits in one cycle, an explicit symbol's length code and extra bits together, and the buffer then shifts right by the field's width. A word from the section buffer is merged at the fill level once fewer than 13 bits are left, in a cycle that reads no field, which costs one cycle for every 32 bits read. We chose this over a word window with a bit offset, because there the 32-to-1 extractor, the length decode and the offset adder form one loop that does not close at 120 MHz without wide LUTs. A hybrid-uint configuration is checked in the cycle after it is read.
+The decoder reads from a 44-bit bit buffer whose bit 0 is always the next section bit. A field is read from the buffer's low 13 bits in one cycle (an explicit symbol's length code and extra bits together), and the buffer then shifts right by the field's width. A word from the section buffer is merged at the fill level once fewer than 13 bits are left, in a cycle that reads no field, which costs one cycle for every 32 bits read. A word window with a bit offset is avoided because its extractor, length decode and offset adder form a loop that does not close at 120 MHz without wide LUTs. A hybrid-uint configuration is checked in the cycle after it is read.
 
-The decoder checks every rule of the entropy-code section in the model's order and stops at the first error. A field is consumed whether or not it passes, because a failed check ends the job. The image settings (address 0) and the cluster map are written first. Each cluster's settings are written when they are read, and its 64 alias entries follow while the next cluster is read, so one cluster's entries can interleave with the next cluster's settings. Alias entries take the port first, and a settings word waits in a register for a free cycle. Addresses and data are those of the unit interfaces.
+The decoder checks every rule of the entropy-code section in the model's order and stops at the first error. The image settings (address 0) and the cluster map are written first. Each cluster's settings are written when they are read, and its 64 alias entries follow while the next cluster is read. Alias entries take the port first, and a settings word waits in a register for a free cycle. Addresses and data are those of the unit interfaces.
 
-The alias builder follows the format's algorithm with two stacks, and keeps two sets of stacks so that one cluster is classified while the one before is paired. The top of each stack being paired is held in registers and the rest in LUT memories. Pairing only pops, or pops and pushes onto the same top, so the memories are written during classification alone. Below the top an entry's cutoff still equals its frequency, so the underfull memory keeps the index and a 3-bit frequency and the overfull memory the index and a 10-bit frequency.
+The alias builder follows the format's algorithm with two stacks, and keeps two sets so that one cluster is classified while the one before is paired. The top of each stack being paired is held in registers and the rest in LUT memories, which are written during classification alone, because pairing only pops, or pops and pushes onto the same top. Below the top an entry's cutoff equals its frequency, so the underfull memory keeps the index and a 3-bit frequency and the overfull memory the index and a 10-bit frequency.
 
-The decoder classifies the symbols only up to the last one that the distribution codes: ``n`` symbols for flat and explicit kinds, ``s + 1`` for a single symbol. The symbols above have frequency 0 and were pushed last in the format's algorithm, so they sit on top of the underfull stack as a run, and the pairing pops them from a counter. Every bucket's entry is written by the pairing, one a cycle:
+The decoder classifies the symbols only up to the last one that the distribution codes (``n`` for flat and explicit kinds, ``s + 1`` for a single symbol). The symbols above have frequency 0 and sit on top of the underfull stack as a run, which the pairing pops from a counter. Every bucket's entry is written by the pairing, one a cycle:
 
 - the underfull bucket of each pairing step, with its right symbol and offset,
 - an overfull bucket that a step leaves at exactly 8, in the next cycle,
 - the buckets of frequency 8, from a third stack, once no step is left.
 
-Every bucket is written exactly once, so pairing a valid distribution takes 64 write cycles, plus a cycle that loads the stack tops and one that ends it. A cluster decodes in ``n + 7`` cycles (configuration, its check, kind, count, flat table, ``n`` symbols, sum check, set hand-over) plus its merges. Cluster ``c + 1`` decodes while cluster ``c`` pairs, so each cluster costs the longer of the two. For ``N`` clusters and ``C = 143 P + 1`` contexts a job takes these cycles:
+Every bucket is written exactly once, so pairing takes 64 write cycles plus two. A cluster decodes in ``n + 7`` cycles plus its merges, and cluster ``c + 1`` decodes while cluster ``c`` pairs. For ``N`` clusters and ``C = 143 P + 1`` contexts a job takes these cycles:
 
 =================================== ===============================================================
 Part                                Cycles
@@ -158,89 +158,93 @@ each cluster                        the longer of 66 (pairing) and ``n + 7`` plu
 last cluster's pairing, finish      about 70
 =================================== ===============================================================
 
-Two sections bound the figure:
+Two sections bound the job time ``B``. A sparse 24-group image (768 x 512, 3 planes, 36 clusters of at most 11 symbols, 536-byte section) is bound by pairing, about 3,000 cycles (33.6 us at 90 MHz). The longest section (3 planes, LZ77 settings, 36 explicit 64-symbol distributions, at most 467 bits a cluster) takes about 3,700 cycles. The measured job cycles are in the control unit's out-of-context run record.
 
 - A sparse 24-group image (768 x 512, 3 planes, mostly empty blocks) codes 36 clusters whose alphabets have at most 11 symbols, in a section of 536 bytes. Every cluster is bound by its pairing, so the job takes about ``430 + 81 + 36 x 67 + 80``, or 3,000 cycles. The testbench measures 2,963 cycles on average and 3,023 at most (33.6 us at 90 MHz) over six such images in a row.
 - The longest section has 3 planes, LZ77 settings and 36 explicit 64-symbol distributions. The sum of 512 allows at most 7 bits a symbol (64 frequencies of 8), so a cluster reads at most 467 bits and decodes in ``64 + 7 + 15`` cycles. The job takes about ``430 + 81 + 36 x 86 + 70``, or 3,700 cycles, and the testbench measures 3,754 cycles (41.7 us) on such a section.
 
-The port needs ``1 + C + 65 N`` writes, 2,771 for 3 planes and 36 clusters, so the sparse section's job uses it in 92% of its cycles. A shorter job would need a wider table port into the engines.
+The port needs ``1 + C + 65 N`` writes, 2,771 for 3 planes and 36 clusters, so the sparse section's job uses it in 92% of its cycles.
 
-With two banks per engine, the tables of image ``k + 2`` load while the engines decode image ``k + 1``. The load starts once every engine has released image ``k``, which is when the last segment of ``k`` ends, and it must be done before the first slot runs out of segments of ``k + 1``. That happens up to one segment time ``t`` before ``k + 1`` ends, so an image of ``T`` tokens keeps the engines busy at 340 M tokens/s when
+With two banks per engine, the tables of image ``k + 2`` load while the engines decode image ``k + 1``. The load starts once the last segment of ``k`` ends and must be done before the first slot runs out of segments of ``k + 1``, up to one segment time ``t`` before ``k + 1`` ends. An image of ``T`` tokens therefore keeps the engines busy at 340 M tokens/s when
+
+``B + L + t <= T / 340 M``
+
+where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 17,200`` tokens plus 340 tokens for every microsecond of ``L``, and 11,400 tokens when segments are short, so a 24-group image of 18,432 tokens keeps up. For the longest section the bound is 20,000 tokens.
 
 ``B + L + t <= T / 340 M``
 
 where ``B`` is the job time. A segment of ``m`` tokens takes ``t = 6 m / 90 MHz`` on its slot. For a sparse image with the section above (``B`` = 33.6 us) and 256-token segments (``t`` = 17.1 us) this gives ``T >= 17,200`` tokens plus 340 tokens for every microsecond of ``L``, and 11,400 tokens when segments are short. A 24-group image of 18,432 tokens therefore keeps up with 3.5 us of margin at the worst phase of its slots. For the longest section the bound is 20,000 tokens. The figures of the builder before its rework are in the top-level rate run record of the table builder.
 
-The first read's latency ``L`` is not hidden. It is tens of cycles in the testbench, and at the top level it is the wait of the control reader behind the other readers' bursts, which is short while sparse images leave most readers idle. Reading the next image's section while the builder waits for banks would hide it, and is not done.
+``L`` is not hidden. It is the control reader's wait behind the other readers' bursts, short while sparse images leave most readers idle.
 
-At the top level, 24 sparse 24-group images of 20,097 to 26,122 tokens with 36-cluster sections (``sim/control/make_sparse_rate.py``) come out at 343.2 M tokens/s at e9755fb, every token matching the model (top-level rate run record of the table builder). The link is then busy in 99.6% of the run, so the link's frames, not the builder, set that figure. Sparser planes, whose last frames carry few tokens, are limited by the link before the builder.
+The top-level rate of sparse 36-cluster images (``sim/control/make_sparse_rate.py``) is in the top-level rate run record of the table builder. There the link, not the builder, sets the rate.
 
 Link acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~
 
-An image is reported done only once its tokens are safe at the receiver, because until then a link-domain reset can still lose frames that sit in an output ring or in the replay buffer. ``link_core`` gives one beat for every acknowledged last or abort frame, with the frame's link image number, as the link section's Acknowledged segments gives. Every segment ends with exactly one such frame, so an image has received all its acknowledgements when its count of beats reaches its segment count.
+An image is reported done only once its tokens are safe at the receiver, because until then a link-domain reset can still lose frames in an output ring or the replay buffer. ``link_core`` gives one beat for every acknowledged last or abort frame, with the frame's link image number (link section, Acknowledged segments). Every segment ends with exactly one such frame, so an image has all its acknowledgements when its count of beats reaches its segment count.
 
-The link image number comes from a 4-bit counter that no reset clears, so beats of frames sent before a reset never match an image taken after it. An image takes the next number at the start of its first table load, because the load writes the number into the image settings word, and every later load of the image uses the same number. We do not hand numbers out at intake, because an image that fails its header, table or section checks sends no frame. It would take a number that no acknowledgement ever answers, and a few such images after a link reset would bring the counter back to the number of a touched image whose late frames are still on their way. The rules are:
+The link image number comes from a 4-bit counter that no reset clears, so beats of frames sent before a reset never match an image taken after it. An image takes the next number at the start of its first table load, which writes it into the image settings word, and later loads use the same number. Numbers are not handed out at intake, because an image that fails its checks sends no frame, and a few such images after a link reset would bring the counter round to a touched image whose late frames are on their way. The rules are:
 
-- Only a ready image takes a number. An image that fails its header or segment table checks never reaches that state.
-- A first load that fails on the section gives its number back when it ends. The builder runs one job at a time, so no other image can have taken a number meanwhile.
-- A first load waits while an older ready image has no number. Images become ready in intake order, so the numbers follow the intake order of the images that pass every check. Without this rule the build scan, which looks at one tag a cycle, can start a newer image's first load when a bank frees between its look at an older image and its look at the newer one.
+- Only a ready image takes a number.
+- A first load that fails on the section gives its number back when it ends. The builder runs one job at a time, so no other image has taken a number meanwhile.
+- A first load waits while an older ready image has no number, so the numbers follow the intake order of the images that pass every check. The build scan looks at one tag a cycle and could otherwise start a newer image's first load when a bank frees between its looks.
 
-The beats cross into the engine domain through a 16 x 4 ``dc_fifo`` whose read side is always ready. A beat is registered as it leaves the FIFO, compared with the link image number of every listed image that holds one in the next cycle and counted in the cycle after that. The listed images that hold numbers were taken within eight intakes of each other, so their numbers lie within eight consecutive values and a beat matches at most one image. A beat that matches no such image is dropped.
+The beats cross into the engine domain through a 16 x 4 ``dc_fifo`` whose read side is always ready. A beat is registered as it leaves the FIFO, compared with the number of every listed image that holds one in the next cycle and counted in the cycle after. The listed numbers lie within eight consecutive values, so a beat matches at most one image. A beat that matches none is dropped.
 
-The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every listed image that has at least one segment handed out, or one being issued, is marked touched. Its frames in the rings and the replay buffer may be lost, so a touched image no longer waits for acknowledgements and retires as Image flow gives. An image that is still parsing, waits for its tables or has no segment handed out has built no frame, so it is not touched and waits for its acknowledgements as usual. An image whose retire sequence has already looked it up keeps its event, because it had every acknowledgement or an image error.
+The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every listed image that has at least one segment handed out, or one being issued, is marked touched. A touched image no longer waits for acknowledgements and retires as Image flow gives. An image with no segment handed out has built no frame and is not touched. An image whose retire sequence has already looked it up keeps its event.
 
-The mark and the ring flush in the engines must agree on which segments were cut. Both start from an asynchronously set flop, pass a two-flop synchronizer and one more register, so they land within a cycle of each other, at most five engine cycles after the reset rises. A segment that is handed out after the mark writes its start entry only after the engine's assignment slice, the loop's stages and the ring's input register, several cycles later, so it is never cut and its last frame is sent whole. Counting the segment being issued adds a cycle of margin. The link reset falls on the second link clock edge after its cause ends (``reset_sync``), and the copy flop falls one link cycle after it. The level therefore lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), so the engine clock always samples it.
+The mark and the ring flush in the engines must agree on which segments were cut. Both start from an asynchronously set flop and pass a two-flop synchronizer and one more register, so they land within a cycle of each other, at most five engine cycles after the reset rises. A segment handed out after the mark writes its start entry several cycles later, so it is never cut, and counting the segment being issued adds a cycle of margin. The level lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), so the engine clock always samples it.
 
-A count that reaches the segment count finishes the image, and a larger count does too. With correct acknowledgements the count never passes the segment count, and the comparison with ``>=`` keeps a stray extra beat that arrives after the last real one from holding an image for good. The count holds at 65,535, because an image of 65,535 segments would otherwise wrap to zero on one extra beat. A stray beat that arrives before the image's last real beat finishes the image one acknowledgement early, and nothing in the unit can tell it apart.
+A count that reaches or passes the segment count finishes the image, so a stray extra beat after the last real one cannot hold an image for good. The count holds at 65,535, because an image of 65,535 segments would otherwise wrap to zero on one extra beat. A stray beat before the image's last real beat finishes the image one acknowledgement early, which the unit cannot tell apart.
 
-The status log's rules (host port section, Status log) make a touched image show as aborted with bit 14 and the codes of its segments, counted in ``IMAGES_ABORTED`` and not in ``IMAGES_DECODED``. Its space is still released, so bit 19 of the entry is set afterward.
+A touched image shows in the status log as aborted with bit 14 and the codes of its segments (host port section, Status log).
 
 Note these cases:
 
-- The host disables the link. No beat arrives, so finished images stay listed with their segments ended and their banks freed. Intake stops when all eight tags are used, and the engines go idle. Once the link is enabled, the held frames are sent, their beats arrive and the images retire in any order. Nothing waits on a resource that the held images keep, because banks and slots are freed as soon as the segments end.
-- An SDRAM-domain reset. Images that wait for acknowledgement are reported aborted with the others, as Resets gives, and their later beats are dropped or counted by no image.
-- An engine-domain reset. The host unit closes every open image as aborted, including those that wait for acknowledgement. The reset flushes the FIFO from its read side, so beats in flight are lost, and later beats of those images are dropped.
+- The host disables the link. No beat arrives, so finished images stay listed with their segments ended and their banks freed, and intake stops when all eight tags are used. Once the link is enabled, the held frames are sent and the images retire in any order. Nothing waits on a resource that the held images keep.
+- An SDRAM-domain reset. Images that wait for acknowledgement are reported aborted with the others (Resets), and their later beats are dropped or counted by no image.
+- An engine-domain reset. The host unit closes every open image as aborted, including those that wait for acknowledgement. The FIFO is flushed from its read side, and later beats of those images are dropped.
 - An image whose last beat is still in the FIFO when a link-domain reset flushes it is touched and reported aborted, although the receiver had its frames.
-- A touched image that still has segments to hand out goes on decoding them. Their frames are built after the flush and acknowledged, and their beats arrive after the image may have retired. They are dropped unless the number has come round (see below).
+- A touched image that still has segments to hand out goes on decoding them. Their beats arrive after the image may have retired, and are dropped unless the number has come round (below).
 
 Reuse of a link image number
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A beat of a frame built for image ``A`` could be counted for a later image ``B`` that holds the same link image number. ``B`` is then the sixteenth image numbered after ``A``. Numbers follow the intake order of the images that pass, and at most seven images are taken after ``A`` while ``A`` is listed, so the image ``R`` numbered eight after ``A`` was taken after ``A`` left the list. The listed images hold numbers within eight consecutive values, so ``R`` also left the list before ``B`` took its number. Without a second reset, ``R`` retired normally, after the receiver had acknowledged every one of its last frames. Beats come in sequence order, so a late beat of ``A`` can reach ``B`` only if a frame of ``A`` was built after the last frame of ``R``.
+A beat of a frame built for image ``A`` could be counted for a later image ``B`` that holds the same link image number, the sixteenth numbered after ``A``. The image ``R`` numbered eight after ``A`` was taken after ``A`` left the list, and left the list before ``B`` took its number. Without a second reset ``R`` retired normally, with every last frame acknowledged, and beats come in sequence order, so a late beat of ``A`` reaches ``B`` only if a frame of ``A`` was built after the last frame of ``R``.
 
 - ``A`` retired normally. No frame of ``A`` is left.
-- ``A`` was cleared by an engine-domain reset. Its frames in the replay buffer were built before the reset. The reset flushes the rings, and the framer builds the abort frames of the flushed rings before any ring frame. ``R`` is taken only after the engine abort handshake, and its first frame exists only after its parse, table load and decode, so every frame of ``A`` is built before any frame of ``R``.
-- ``A`` was reported aborted by an SDRAM-domain reset, or retired touched after a link-domain reset. Its remaining last frames stay in the rings. After a link-domain reset these are the frames of segments that started after the ring flush. The framer serves the rings in turn, and a ring holds at most 255 tokens (four frames), so with the link moving they are built within four turns of the 24 rings, 96 frames of at most 32 words or 20.5 us. Within that time ``R`` must be taken, parsed, loaded (308 cycles or 3.4 us for the smallest section in the testbench) and decoded, its frames must be built ahead of ``A``'s and acknowledged, and ``B`` must start its first load. We have not shown that this always takes longer than 20.5 us.
+- ``A`` was cleared by an engine-domain reset. The reset flushes the rings, the framer builds the abort frames of the flushed rings before any ring frame, and ``R`` is taken only after the engine abort handshake, so every frame of ``A`` is built before any frame of ``R``.
+- ``A`` was reported aborted by an SDRAM-domain reset, or retired touched after a link-domain reset. Its remaining last frames stay in the rings and are built within four turns of the 24 rings (a ring holds at most four frames), 96 frames or 20.5 us with the link moving. It is not shown that taking, parsing, loading and decoding ``R``, building and acknowledging its frames and starting ``B``'s first load always takes longer.
 
-We cannot rule out the last case, and we list it as a residual weakness. It needs all of these:
+The last case is a residual weakness. It needs all of these:
 
 - ``A`` left through an SDRAM-domain reset, or as a touched image, with a last frame still waiting in a ring;
 - an image taken after ``A`` left retires normally while that frame still waits, which needs the framer to serve that image's rings ahead of ``A``'s ring;
 - ``B`` takes ``A``'s number before the frame's beat arrives.
 
-``B`` then counts the late beat and can be reported done one acknowledgement early, while one of its own last frames is not yet acknowledged. Its tokens are lost only if a link-domain reset comes in that window, and ``B`` is then reported done although the receiver lacks a segment.
+``B`` then counts the late beat and can be reported done one acknowledgement early. Its tokens are lost only if a link-domain reset comes in that window, and ``B`` is then reported done although the receiver lacks a segment.
 
 Two more cases need the link held still (the host disables it, or training waits for credits):
 
-- ``A`` left through an SDRAM-domain or link-domain reset as in the last item. The 20.5 us bound does not hold, because ``R`` can be decoded completely while the link is held, and its frames can be built before ``A``'s once the link moves again.
+- ``A`` left through an SDRAM-domain or link-domain reset as in the last item. The 20.5 us bound does not hold, because ``R`` can be decoded completely while the link is held.
 - Two resets that clear the list (engine or SDRAM domain) come while the link is held, with at least eight images numbered after the first. ``R`` is then cleared rather than retired, and ``B`` takes the number while ``A``'s frames still wait in the replay buffer.
 
-We have not bounded these cases either. Keeping, per link image number, the count of beats still owed by images that an SDRAM-domain reset reported aborted, and holding the first load that would take that number until the count drains, would close the SDRAM-domain case, because there every segment handed out still owes exactly one beat. After an engine-domain or link-domain reset the number of beats still to come is not known.
+These cases are not bounded either. Keeping, per link image number, the count of beats still owed by images that an SDRAM-domain reset aborted, and holding the first load that would take that number until it drains, would close the SDRAM-domain case. After an engine-domain or link-domain reset the number of beats still to come is not known.
 
 Status events and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One status register serves the opened event at intake, the done or aborted event at retire and the aborted events of a memory abort. The retire event and the release are offered in the same cycle, and the tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle, because the intake acts a cycle after its decision and would otherwise write the status register in the same cycle as the retire event.
+One status register serves the opened event at intake, the done or aborted event at retire and the aborted events of a memory abort. The retire event and the release are offered in the same cycle, and the tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle, because the intake writes the status register a cycle after its decision.
 
-``control_counters`` counts the segment ends whose ``done_result`` is 1 (group-end state mismatch) or 2 (decode error). It steps one cycle after the beat that moves such an end, wraps at 2^32 and is cleared by the engine-domain reset only. Ends with result 3 (aborted) are not counted, and neither are image errors, which have no segment ends. The host unit reads it as the ``SEGMENT_ERRORS`` register through its counter snapshot.
+``control_counters`` counts the segment ends whose ``done_result`` is 1 (group-end state mismatch) or 2 (decode error). It steps one cycle after the beat, wraps at 2^32 and is cleared by the engine-domain reset only. Ends with result 3 and image errors are not counted. The host unit reads it as ``SEGMENT_ERRORS`` through its counter snapshot.
 
 Resets
 ~~~~~~
 
-Control registers take ``engine_reset`` synchronously. The top level's reset synchronizer holds it for at least two edges, so every register is reset. The ``engine_abort_request`` flop is set asynchronously, so it is high from the first moment of the reset. ``done_ready`` is forced low during the reset.
+Control registers take ``engine_reset`` synchronously, held for at least two edges by the top level's synchronizer. The ``engine_abort_request`` flop is set asynchronously, so it is high from the first moment of the reset. ``done_ready`` is forced low during the reset.
 
-Engine-domain reset. After the reset, ``engine_abort_request`` stays high until the synchronized ``engine_abort_ack`` is seen, and the unit waits for the acknowledge to fall before it issues any request or takes any image. Complete images that arrive while the request is high were sent before the abort, so the SDRAM side reports them aborted and the unit drops them. Words in the control reader FIFO are dropped too, because no request of the unit is outstanding. The acknowledged-segment FIFO is flushed from its read side, and the link side sees ``acked_ready`` low for a few link cycles while the flush runs.
+Engine-domain reset. ``engine_abort_request`` stays high until the synchronized ``engine_abort_ack`` is seen, and the unit waits for the acknowledge to fall before it issues any request or takes any image. Complete images that arrive while the request is high are dropped (the SDRAM side reports them aborted), and so are words in the control reader FIFO. The acknowledged-segment FIFO is flushed from its read side, and the link side sees ``acked_ready`` low for a few link cycles.
 
 SDRAM-domain reset. The synchronized ``memory_abort_request`` starts the abort sequence:
 
@@ -253,7 +257,7 @@ clear        image list, banks, staging counts and scheduler cleared
 acknowledge  ``memory_abort_ack`` high until the request falls
 ============ ===================================================================================
 
-The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs. The unit waits for the engines' signals rather than assuming it. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it and are never seen here. The host unit closes them, because it marks every open image aborted when the SDRAM side's ready falls.
+The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs, and the unit waits for their signals. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it, and the host unit closes them as aborted when the SDRAM side's ready falls.
 
 Link-domain reset. The acknowledged-segment FIFO is flushed from its write side, so beats in flight are lost, and ``acked_ready`` stays low until the flush is over. Listed images are marked touched as given in Link acknowledgements. The rest of the unit runs on.
 
@@ -271,7 +275,7 @@ section buffer                    4             2,048 x 32
 alias stacks, two sets            LUT memory    128 x 9, 128 x 16 and 128 x 6
 ================================= ============= ===========================================
 
-The unit uses seven block RAMs against the plan's twelve (four for the builder, eight for the parser and scheduler) and no multiplier. Synthesized alone (``make synth-units``), the blocks take these LUT4 sites (a carry cell counts as two, a 16 x 4 LUT memory as four):
+The unit uses seven block RAMs against the plan's twelve and no multiplier. Synthesized alone (``make synth-units``), the blocks take these LUT4 sites (a carry cell counts as two, a 16 x 4 LUT memory as four):
 
 ================================= =========== ======== =========== ======
 Block                             LUT4 sites  FF       Block RAMs  Plan
@@ -281,12 +285,12 @@ Block                             LUT4 sites  FF       Block RAMs  Plan
 ``control_scheduler``             3,913       2,027    2
 ================================= =========== ======== =========== ======
 
-The rows come from runs before the unit's last merge, and the merged unit has not been synthesized alone. The control unit's out-of-context run record gives the commits of the rows and the unit's timing. The parser and scheduler together are about 27% over the plan's 4,000 LUTs. Most of the scheduler's logic is its eight images' 16-bit counters (now four of them) and the 8-to-1 multiplexers that read per-image fields in the pick, refill, build and retire steps.
+The rows come from runs before the unit's last merge, and the merged unit has not been synthesized alone (control unit's out-of-context run record). The parser and scheduler together are about 27% over the plan's 4,000 LUTs, mostly in the scheduler's per-image counters and 8-to-1 multiplexers.
 
 Verification
 ~~~~~~~~~~~~
 
-The unit testbench (``make -C sim/control test``) runs every committed case in Verilator against a behavioral SDRAM side and four behavioral engines. The SDRAM side places the codestreams in the ring (the first one across the ring's wrap), serves reader 24 with random gaps and stalls, and answers both abort handshakes. The engines accept assignments, end each segment after a random delay with the model's result and code, and keep what the table port writes into each bank. A behavioral link side, on its own 150 MHz clock, queues one beat for every segment end and gives it after a random delay of up to 1,500 link cycles, in queue order. About every 3,000 link cycles it also gives a stray beat with a number that no listed image and none of the next four images holds, chosen eight away from a listed number where it can be, because a compare on three bits would take it. It gives a second beat right behind the last beat of the first image that passes and of about half of the others, so their counts pass their segment counts. At a link reset it drops every queued beat and cuts about half of the segments then running, which give no beat. The others give their beats when they end, which may be after their image has retired touched. The testbench checks:
+The unit testbench (``make -C sim/control test``) runs every committed case in Verilator against a behavioral SDRAM side, four behavioral engines and a behavioral link side on its own 150 MHz clock. The SDRAM side places the codestreams in the ring (the first across the wrap), serves reader 24 with random gaps and stalls, and answers both abort handshakes. The engines end each segment after a random delay with the model's result and code and keep what the table port writes. The link side gives one beat for every segment end after up to 1,500 link cycles, in order. About every 3,000 link cycles it gives a stray beat with a number that no listed image and none of the next four holds, eight away from a listed number where it can be, and it doubles the last beat of the first passing image and of about half of the others. At a link reset it drops every queued beat and cuts about half of the running segments. The testbench checks:
 
 - every bank that a segment is assigned to, against the ``tables`` dump of the model, entry by entry, with the link image number checked against the intake order of the images that pass every check, counted from time zero and, after an engine or memory reset, from the number of the first image of the new run, which must lie in the range that the kept counter allows;
 - no table write to a bank while a slot of that engine holds a segment of it;
@@ -304,11 +308,9 @@ The unit testbench (``make -C sim/control test``) runs every committed case in V
 - the link held still for 150,000 cycles in mid-traffic, during which the list must fill to eight images, and every image done once it moves again.
 - every load job against the testbench's own model of the bank release rule: the job writes every engine that lacks the image and has had a free bank for 16 cycles, while the image has segments to hand out, never into a bank in use, and each written engine exactly as many times as the model's dump has writes.
 
-Each run prints the builder's cycles per job (from the job's start to its result), the longest job and the most loads any one image needed.
+Each run prints the builder's cycles per job, the longest job and the most loads any one image needed. The run covers every image error code (1 to 7 and 15).
 
-The run also covers every image error code (1 to 7 and 15) and replays one case with a single alias bit changed in the expected tables, which must fail.
-
-``make -C sim/control faults`` plants each fault of the table in a copy of the scheduler or the unit and runs its listed cases, and a fault counts as caught when any of them fails. The results below are from the testbench at 38c8011 with the RTL of 53e276c (80 of 80 runs pass, 3 min 7 s), where every planted fault was caught. At 58cd8ba, with the builder change merged, 82 of 82 runs pass and every fault is caught, two of them only by a second case (marked below), because both are races that the new load timing no longer meets on the first. Both figures are in the control unit's out-of-context run record.
+``make -C sim/control faults`` plants each fault of the table in a copy of the scheduler or the unit and runs its listed cases, and a fault counts as caught when any of them fails. The results and their commits are in the control unit's out-of-context run record.
 
 ================================================================ =====================================
 Run                                                              Result
@@ -351,4 +353,4 @@ retire without the end count and bank clauses (planted in RTL)   caught (link re
                                                                  still to be counted at the lookup
 ================================================================ =====================================
 
-The engines and the SDRAM side are behavioral models here. The unit has not yet run against the real engine and SDRAM units, and its line coverage has not been measured on its own. The testbench does not model the ring flush, so the timing of the link reset's mark against the flush is argued above but not simulated. Late beats of touched images occur in two of the three link reset runs, one beat each, and no run brings a link image number round to a touched image's number.
+The engines and the SDRAM side are behavioral models here, and the unit's line coverage has not been measured on its own. The ring flush is not modelled, so the timing of the link reset's mark against the flush is argued above but not simulated. No run brings a link image number round to a touched image's number.

@@ -291,3 +291,7 @@ ERROR 3 at cycle 7491: image 2 retired after 127 of 128 segment ends
 Seed 1 of the link reset run and the plain runs of `basic`, `groups_24` and the 35 codestreams do not catch it, because there a retire still waits for the link's beats, which follow the segment ends.
 
 Not checked: the whole design was not synthesized or routed with this change, so whether the engine clock's worst path leaves the scheduler in the full placement is open. The reset's removal from the counts and masks is argued, not simulated against the full design's reset copies. The engine clock's margin out of context is small on seed 3 and comes from the builder, and the table builder is not part of this change.
+
+## Table builder job cycles
+
+The control unit testbench measures 2,963 cycles a job on average and 3,023 at most (33.6 us at 90 MHz) over six sparse 24-group images in a row (36 clusters of at most 11 symbols, 536-byte section), and 3,754 cycles (41.7 us) on the longest section (3 planes, LZ77 settings, 36 explicit 64-symbol distributions). The first read's latency is tens of cycles in the testbench. These figures stood in the control section of the decoder specification, which did not name the commit they were taken at.
