@@ -53,17 +53,17 @@ drawn planted faults             ``make mutants``                               
 Format tests
 ~~~~~~~~~~~~
 
-``model/tests/test_format_kit.py`` is a second, small reading of the format note: a bit writer and reader, the alias table builder, hybrid-uint split, contexts, a segment walk that follows the note's block loop, a rANS writer that encodes any sequence of values, copies or raw symbols, and a checking decoder. The other two files build their inputs with it and compare the model with it.
+``model/tests/test_format_kit.py`` is a second, small reading of the format note (bit writer and reader, alias table builder, hybrid-uint split, contexts, a segment walk following the note's block loop, a rANS writer for any sequence of values, copies or raw symbols, and a checking decoder). The other two files build their inputs with it and compare the model with it.
 
 - ``test_format.py`` covers the primitives (bit order, hybrid-uint values for every valid configuration and at the extremes, alias table invariants over 512 slots and a worked example built by hand, contexts), round trips through the model's encoder, distributions (single, flat, explicit, full buckets, 64-symbol alphabets, 36 clusters), LZ77 at distance 1 and 1,024, overlapping copies and copies across blocks, segment placement and the token limit, and bit flips in segment data decoded by both readers.
 - ``test_format_errors.py`` edits good codestreams field by field, following the layout tables, and expects every code of the error table: each header field out of range, ``BAD_CONTEXT_MAP``, each distribution fault, hybrid-uint and LZ77 settings, section overrun, each segment-table rule, ``OVERRUN``, both ``VALUE_RANGE`` checks, both ``NZ_RANGE`` checks, ``BAD_DISTANCE``, ``COPY_PAST_END``, ``BAD_END_STATE`` and ``TRUNCATED``, with the tokens emitted before each error.
 
-Every test names in its docstring the rule it checks. Where the model and the kit both decode a stream, they must agree on every segment's tokens, result, error code and turn count (the model counts the initial-state turn, the kit does not). The checks were seen to fail on planted faults in a copy of the model (a nonzero-count bucket of ``(x - 8) >> 2`` fails 27 tests, an LZ77 window of 1,025 fails one and a nonzero-count limit of 64 fails one).
+Every test names in its docstring the rule it checks. Where the model and the kit both decode a stream, they must agree on every segment's tokens, result, error code and turn count (the model counts the initial-state turn, the kit does not). The checks were seen to fail on planted faults in a copy of the model: a nonzero-count bucket of ``(x - 8) >> 2`` fails 27 tests, an LZ77 window of 1,025 fails one and a nonzero-count limit of 64 fails one.
 
 Top-level testbench
 ~~~~~~~~~~~~~~~~~~~
 
-The testbench is SystemVerilog for Verilator 5 with ``--timing --binary``. It instantiates ``diskos_top`` with our own models of the ECP5 primitives and drives it only through its pins.
+The testbench is SystemVerilog for Verilator 5 with ``--timing --binary``. It instantiates ``diskos_top`` with the project's models of the ECP5 primitives and drives it only through its pins.
 
 ===================== ====================================================================================
 Part                  Function
@@ -79,19 +79,19 @@ Part                  Function
 ``tb_top``            clocks, reset, watchdog, register access and the named tests (``tb_tests.svh``)
 ===================== ====================================================================================
 
-Clocks. The 25 MHz oscillator drifts by up to 250 ppm on a 130 us sine and the bridge clock by up to 300 ppm on a 200 us sine, so the phases between the bridge domain and the PLL domains move through every value during a run. The PLL models follow the oscillator.
+Clocks. The 25 MHz oscillator drifts by up to 250 ppm on a 130 us sine and the bridge clock by up to 300 ppm on a 200 us sine, so the phases between the bridge domain and the PLL domains move through every value.
 
-Host bridge. The model drives ``rxf_n``, ``txe_n`` and the data pins 4 ns after its clock edge (assumed clock-to-output) and moves a word at an edge where ``rd_n`` and ``rxf_n``, or ``wr_n`` and ``txe_n``, are low. Tests set the share of beats at which ``rxf_n`` or ``txe_n`` is held high at random. Images go in data packets of random length from 16 to 256 words, with register reads between packets. A read strobe without ``oe_n`` low, or a write strobe with it low, is an error.
+Host bridge. The model drives ``rxf_n``, ``txe_n`` and the data pins 4 ns after its clock edge (assumed clock-to-output) and moves a word at an edge where ``rd_n`` and ``rxf_n``, or ``wr_n`` and ``txe_n``, are low. Tests hold ``rxf_n`` or ``txe_n`` high at a random share of beats. Images go in data packets of 16 to 256 words with register reads between packets. A read strobe without ``oe_n`` low, or a write strobe with it low, is an error.
 
-SDRAM. The model checks every command against the bank state and the assumed figures of the SDRAM section's timing table, counted in cycles, with a WRITE at least ``CL + 2`` cycles after a READ. It also checks the start-up sequence (200 us of NOP with ``cke`` high, PRECHARGE ALL, two or more REFRESH, LOAD MODE with burst length 1 and CAS latency 2 or 3). A READ of a word that was never written since the last initialization fails. When the controller drops ``cke`` (its pads do so in reset) the part stays initialized, as in power-down, but its contents count as lost, and the next PRECHARGE ALL must start a new initialization (without the start-up wait). An open bank stays open through it, and ``tRAS`` keeps running. Read data is valid from ``tAC`` after the edge ``CL - 1`` edges after the READ until ``tOH`` after the next edge, with 2.6 ns of pad and board delay on the clock and 0.45 ns on the data. Between those windows the pins carry ``0xDEADBEEF``, so a capture in the wrong cycle gives wrong tokens.
+SDRAM. The model checks every command against the bank state and the assumed figures of the SDRAM section's timing table, in cycles, with a WRITE at least ``CL + 2`` cycles after a READ, and checks the start-up sequence (200 us of NOP with ``cke`` high, PRECHARGE ALL, two or more REFRESH, LOAD MODE with burst length 1 and CAS latency 2 or 3). A READ of a word never written since the last initialization fails. When the controller drops ``cke`` the part stays initialized, as in power-down, but its contents count as lost, and the next PRECHARGE ALL must start a new initialization without the start-up wait. An open bank stays open through it, and ``tRAS`` keeps running. Read data is valid from ``tAC`` after the edge ``CL - 1`` edges after the READ until ``tOH`` after the next edge, with 2.6 ns of pad and board delay on the clock and 0.45 ns on the data. Between those windows the pins carry ``0xDEADBEEF``.
 
-Link receiver. Each of the 14 data pairs and the framing pair passes a board skew that the test sets (random within 400 ps either side by default), then a delay line. During training the model measures where each lane switches against the forwarded clock and sets its delay line so that all lanes switch with the clock. It then samples every bit half a bit after the clock edge, finds the word boundary from the framing pair, and takes each lane's bit slip (up to one bit) from the training pattern. After that it checks framing codes, the sync word's marker and CRC-8, each frame's length against its header's token count, its CRC-32 and sequence number, drops copies of stored frames without a resend request, holds up to 16 frames, and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. It forgets its epoch when the forwarded clock stops for more than 1 us. A test can flip one bit in the next frames, drop credit messages, stop them for a time, hold its acknowledgements (``ack_hold_until``: every message repeats the one sent when the hold began, so frames are taken but not acknowledged, the credit limit stays put and no retrain comes), or slow the rate at which the reconstruction chip frees its frames (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame, so back-pressure comes at random beats). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or the adoption of a new epoch. A frame cut short by idle words is an error, except within 1 us after the link-domain reset rises, because the link goes idle at once in its reset. Such a frame is dropped and counted as cut.
+Link receiver. Each of the 14 data pairs and the framing pair passes a board skew set by the test (random within 400 ps either side by default), then a delay line. During training the model aligns every lane to the forwarded clock with its delay line, samples each bit half a bit after the clock edge, finds the word boundary from the framing pair and takes each lane's bit slip (up to one bit) from the training pattern. It then keeps the receiver rules of the link section, holds up to 16 frames and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. A test can flip one bit in the next frames, drop credit messages, stop them for a time, hold its acknowledgements (``ack_hold_until``: every message repeats the one sent when the hold began, so the credit limit stays put and no retrain comes), or slow the rate at which frames are freed (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or a new epoch. A frame cut short by idle words is an error, except within 1 us after the link-domain reset rises, where it is dropped and counted as cut.
 
-Flash. The model takes commands 0x03, 0x02, 0xD8, 0x06 and 0x05 in mode 0 on the clock that leaves through USRMCLK. A page program takes 20 us and a block erase 100 us, far below a real part's times, to keep runs short. Any program or erase that reaches the flash at an address below 0x400000 counts as a golden-region write and fails the run. So do commands while busy and program or erase without write enable.
+Flash. The model takes commands 0x03, 0x02, 0xD8, 0x06 and 0x05 in mode 0 on the clock that leaves through USRMCLK. A page program takes 20 us and a block erase 100 us, far below a real part's times, to keep runs short. A program or erase that reaches an address below 0x400000 fails the run, and so do commands while busy and program or erase without write enable.
 
-Scoreboard. The expected tokens come from the files that ``python3 -m model decode`` writes (``tests/cases`` and ``build/cases``). A received segment is matched to the oldest image that is still waiting for a segment with the same index and position. The control part hands out link image numbers in intake order, and images that never reach it take none, so the testbench cannot predict them. The first segment of an image binds the number to it until all of its segments have arrived, and a number bound to two incomplete images at once fails the run. Tests that cut images with a reset send other cases after the reset, so that a segment of a later image is never taken for one of a cut image. Where a test sends the same case again in a later round, the cut images of the earlier round are closed first. A closed image gives up its link number and takes a segment only when no open image can. Each segment must match its tokens, result and error code exactly, and the first differing token is reported. Images that a test marks as touched by a reset or an abort may instead end segments as aborted, with a prefix of the expected tokens. At the end every other image must be complete, and the status log must show it done with its error mask.
+Scoreboard. The expected tokens come from the files that ``python3 -m model decode`` writes (``tests/cases`` and ``build/cases``). A received segment is matched to the oldest image still waiting for a segment with the same index and position, because the link image numbers follow the control unit's intake order, which the host does not see. The first segment of an image binds its number to it until all of its segments have arrived, and a number bound to two incomplete images at once fails the run. Tests that cut images with a reset send other cases after it, and a repeated case's cut images are closed first. A closed image gives up its link number and takes a segment only when no open image can. Each segment must match its tokens, result and error code exactly. Images that a test marks as touched by a reset or abort may end segments as aborted, with a prefix of the expected tokens. At the end every other image must be complete and show done in the status log with its error mask.
 
-Every read of a status log entry that shows done also reads the entry's mask. When the mask lacks the aborted bit (bit 14), every segment of the image must have reached the receiver whole, with all its tokens and not as an aborted segment, by the time the reply arrives. This holds in every test, for touched images too, because the card may report an image good only once the receiver has it.
+Every read of a status log entry that shows done also reads its mask. When the mask lacks the aborted bit (bit 14), every segment of the image must have reached the receiver whole by the time the reply arrives, in every test and for touched images too.
 
 Watchdog. While an image lacks segments or the host has words queued, some token, host word or frame must move every 2 ms (5 ms in rate runs). Otherwise the run fails as a hang.
 
@@ -187,9 +187,9 @@ Target          Command lines
 Rate cases added after the RTL
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``rate_sparse``, ``rate_mixed`` and ``rate_small`` were added to the generated set after the RTL was written, for rows 21 and 22 of the design review. The manifest marks their entries ``added_after_rtl`` and lists them after the original set, whose entries did not change. ``make cases`` writes them with the others, and the model section's case set gives their contents and sizes. ``rate_sparse`` alternates its two image sizes, and its group planes are 256 tokens (full), 192 (right edge), 224 (bottom edge) and 168 (the corner group of 12 by 14 blocks). A quarter of the group planes of ``rate_mixed`` are dense at about 2 bits a token, as in ``rate_even``, and the rest are all-zero. Each ``rate_small`` image has 24 groups of sparse blocks and 25 to 36 clusters.
+``rate_sparse``, ``rate_mixed`` and ``rate_small`` were added to the generated set after the RTL was written, for rows 21 and 22 of the design review. The manifest marks them ``added_after_rtl`` and lists them after the original set, which did not change. The model section's case set gives their contents and sizes.
 
-The link load below is derived from the generated cases at f786a56 (rate case link load run record) and is not a run result. Link words count every frame under the link section's frame rule, and the limit is 150 MHz times the tokens a word. The framer's own time is left out. Its budget is argued in the Link section of the interface specification (Budgets), and the sparse runs of the ring testbench measure it on segments of 256 and 168 tokens.
+The link load below is derived from the generated cases (rate case link load run record of f786a56) and is not a run result. Link words count every frame under the link section's frame rule, and the limit is 150 MHz times the tokens a word. The framer's own time is left out (link section, Budgets).
 
 =============== ================== ========== ========== ==========
 Case            Tokens an image    Link words Tokens a   Link limit
@@ -200,9 +200,9 @@ Case            Tokens an image    Link words Tokens a   Link limit
 ``rate_small``  19,509 to 20,172   492,156    2.578      386.7
 =============== ================== ========== ========== ==========
 
-``rate_small`` was added for the table builder rather than the link. The control section's Table builder derives a bound of about 17,200 tokens an image, plus 340 tokens for every microsecond of the first read's latency, for sparse 36-cluster sections of about 536 bytes. The images of ``rate_small`` are above it, but their sections have not been compared with that one.
+``rate_small`` is aimed at the table builder. Its images are above the bound that the control section's Table builder derives, but their sections have not been compared with the one that bound assumes.
 
-None of the three has been run at full length. At the wall time of the rate runs at d1c8a56 (52 to 73 s per million tokens) ``rate_sparse`` should take about 60 to 85 s, ``rate_mixed`` 90 to 120 s and ``rate_small`` 65 to 95 s, besides the build.
+None of the three has been run at full length.
 
 Checks seen to fail
 ^^^^^^^^^^^^^^^^^^^
@@ -221,20 +221,20 @@ The checks of the status log, the counters and the retire window were each seen 
 Four-state run
 ~~~~~~~~~~~~~~
 
-Icarus 13 does not parse every SystemVerilog construct of the RTL, so ``sim-icarus`` first has Yosys write the elaborated design as Verilog after ``proc``, before any optimization that could remove an unknown. Its ``if`` statements become multiplexers, which passes an unknown select on at least as often as the original code, so the check is not weakened. ``tb_icarus`` starts the card from its board reset, reads ``IDENT`` and ``PORT_STATUS`` through the bridge model, and from 20 us after reset to 370 us checks every control output at every change and every 97 ns: the bridge strobes, the SDRAM clock, commands, bank, address and masks, every link pair, the flash pins and clock, PROGRAMN and the LEDs. The run covers the SDRAM initialization and link training. ``+plant`` forces ``bridge_rd_n`` to X for 1 us, and the run then fails.
+Icarus 13 does not parse every SystemVerilog construct of the RTL, so ``sim-icarus`` has Yosys write the elaborated design as Verilog after ``proc``, before any optimization could remove an unknown. Its multiplexers pass an unknown select on at least as often as the original ``if`` statements. ``tb_icarus`` starts the card from its board reset, reads ``IDENT`` and ``PORT_STATUS`` through the bridge model, and from 20 us to 370 us after reset checks every control output at every change and every 97 ns: the bridge strobes, the SDRAM clock, commands, bank, address and masks, every link pair, the flash pins and clock, PROGRAMN and the LEDs. The run covers the SDRAM initialization and link training. ``+plant`` forces ``bridge_rd_n`` to X for 1 us, and the run then fails.
 
 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At the top level the first access after an engine reset reaches the design about 5,700 cycles after the release, and after an SDRAM reset about 20,000 cycles after it, so a transfer in the first cycle after a reset can't be reached from the pins. We test every crossing port at unit level instead (``sim/first_cycle``). Where the owning unit adds logic at the port, the test drives that unit. Where it only brings out a primitive's port, the test drives the primitive with the instance's exact parameters.
+At the top level the first access after an engine reset comes about 5,700 cycles after the release, and after an SDRAM reset about 20,000, so a transfer in the first cycle after a reset can't be reached from the pins. Every crossing port is therefore tested at unit level (``sim/first_cycle``), through the owning unit where it adds logic at the port and otherwise through the primitive with the instance's parameters.
 
-Each test holds one domain's reset, the other's, or both, at a random point of random traffic, and releases them the way the top level's synchronizers do (asserted at once, released on a clock edge). In the first cycle after each release it offers a transfer on the side being released, and the other side keeps offering through the release. The checks are the same in every test:
+Each test holds one domain's reset, the other's, or both, at a random point of random traffic, and releases them as the top level's synchronizers do. In the first cycle after each release it offers a transfer on the side being released, while the other side keeps offering. Every test checks:
 
 - nothing moves while the logic behind the port is in reset, and nothing moves in the first cycle after, unless the specification allows it;
 - a transfer offered in the first cycle is either taken and delivered intact exactly once, or held off with ready low until the port is usable again;
 - the port is usable again within the specification's bound, and words that a reset may drop are the only ones missing.
 
-Each crossing runs at its own clocks (bridge 100 MHz, SDRAM 100 MHz, engine 90 MHz, link 150 MHz) with two phase offsets, and at a ratio near 3:1 either way. The dual-clock FIFO also runs at 100 and 99.87 MHz, so that the phase drifts through every value. The credit line is oversampled three times a bit, so it runs at the link clock only, with the far chip's clock 200 ppm either side of it. The SDRAM unit runs its SDRAM clock at 100 MHz only, because the SDRAM model's pin timing is built around it.
+Each crossing runs at its own clocks (bridge 100 MHz, SDRAM 100 MHz, engine 90 MHz, link 150 MHz) with two phase offsets, and at a ratio near 3:1 either way. The dual-clock FIFO also runs at 100 and 99.87 MHz, so that the phase drifts through every value. The credit line runs at the link clock only, with the far chip's clock 200 ppm either side. The SDRAM unit runs at 100 MHz only, because the SDRAM model's pin timing is built around it.
 
 ==================================== ============== ================================================ ================================== =======
 Port                                 Domains        First cycle after a reset                        Runs                               Result
@@ -294,7 +294,7 @@ link reset level into control        link, engine   every image listed when the 
                                                     rises retires with bit 14
 ==================================== ============== ================================================ ================================== =======
 
-The last full run with a run record is at 37fd0cf (130 s from an empty build folder, first-cycle run record), where 67 of the 68 runs passed and ``host_prompt_start`` failed. The host port has since held ``PORT_STATUS`` bit 0 low until its log sweep ends, and ``sim/first_cycle/known_failures.txt`` is empty, but no full run since then has a run record. The runs print their own counts. For example ``rings`` cut 439 segments and delivered 907 whole, with 37 starts offered in the first engine cycle after a release, ``sdram`` stored, read back and released 228 images across 30 resets, with 7 complete images waiting at the port when an engine reset came, and ``control`` retired the 15 images that were open at its 15 link resets with bit 14.
+The last full run with a run record is at 37fd0cf (first-cycle run record), where ``host_prompt_start`` failed. The host port has since held ``PORT_STATUS`` bit 0 low until its log sweep ends and ``sim/first_cycle/known_failures.txt`` is empty, but no full run since has a run record.
 
 First-cycle planted faults
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -333,35 +333,34 @@ control's link-reset mark dropped                         ``image listed at a li
 Findings and limits
 ^^^^^^^^^^^^^^^^^^^
 
-- The dual-clock FIFO takes words for up to four write cycles after a read-side reset asserts, and delivers words for up to three read cycles after a write-side reset asserts, before the flush level reaches that side. The flush then drops what was taken. So the rule that no port accepts a transfer while the logic behind it is in reset holds from the fifth write cycle on. The host port and the ring make the dropped words harmless (the image being received is aborted and the port re-bases its start count), but the SDRAM test had to queue the next image after that window to expect it whole. The handshake has the same window of three source cycles after a destination reset.
-- The control unit and the ring reset their registers on the first clock edge of a reset, so a ``request``, ``release``, ``status``, ``event`` or ``complete`` beat that was offered just before can still be high at that edge. The receivers refuse at once (the FIFO write sides and ``source_ready`` of the handshake fall as the reset asserts), so nothing moves, but the port alone does not meet the rule at that edge. The tests check these outputs from the second edge.
-- The output rings write a ring's waiting end ahead of its waiting start. A start kept through a flush and its own end, both waiting when the flush ends, would therefore be written end first. The loop's six-cycle turns and ``ring_room`` keep the end a whole turn behind, so this can't happen in the design, and the test's loop model keeps the same spacing.
-- A ``start`` in the first engine cycle after either reset finds the fetch FIFO flushing and ends as ``flushed``. This is what the specification says, and control never assigns a segment so early, because it waits for the engine abort handshake.
-- A credit message that starts within about twelve link cycles of a release is not decoded, because the receiver first needs twelve idle samples. The next message is.
-- The test of the SDRAM unit's complete port uses a copy of control's FIFO and a stand-in for control's discard, not the control unit itself. The control test uses a stand-in for the SDRAM side. Neither unit has run against the other at unit level.
-- ``host_prompt_start`` starts the next image as soon as ``PORT_STATUS`` bit 0 is set, which the host port holds low through its log sweep (host port section, SDRAM-domain reset). The other host runs wait 12 us after the SDRAM side returns.
-- The host test drives the bridge pins and reads the status log through register reads, so it sees an event only once the log has taken it. It does not check the counters, which clear with a bridge reset.
-- The images of the control test fail their header check and have no segments, so the acknowledged beats there match no image. Counting beats toward an image's retirement, and ``link_core``'s own side of the stream, are left to the control and link testbenches. The 4-bit acknowledged-segment FIFO carries the sequence alone, so its test checks order modulo 16.
-- Reset sequencing itself (``reset_sync`` and the reset copies) is not a transfer port and is not tested here.
+- The dual-clock FIFO takes words for up to four write cycles after a read-side reset asserts, and delivers words for up to three read cycles after a write-side reset asserts, before the flush level reaches that side, and the flush then drops them. The rule that no port accepts a transfer while the logic behind it is in reset therefore holds from the fifth write cycle on. The host port and the ring make the dropped words harmless, and the SDRAM test queues the next image after that window. The handshake has the same window of three source cycles after a destination reset.
+- The control unit and the ring reset their registers on the first clock edge of a reset, so a beat offered just before can still be high at that edge. The receivers refuse at once, so nothing moves, but the port alone does not meet the rule at that edge, and the tests check these outputs from the second edge.
+- The output rings write a ring's waiting end ahead of its waiting start. The loop's six-cycle turns and ``ring_room`` keep an end a whole turn behind its start, so a start and its own end never both wait at the end of a flush, and the test's loop model keeps the same spacing.
+- A ``start`` in the first engine cycle after either reset finds the fetch FIFO flushing and ends as ``flushed``, as specified. Control never assigns so early.
+- A credit message that starts within about twelve link cycles of a release is not decoded, because the receiver first needs twelve idle samples.
+- The SDRAM unit's complete port is tested with a copy of control's FIFO and a stand-in for control's discard, and the control test with a stand-in for the SDRAM side. Neither unit has run against the other at unit level.
+- ``host_prompt_start`` starts the next image as soon as ``PORT_STATUS`` bit 0 is set. The other host runs wait 12 us after the SDRAM side returns.
+- The host test sees an event only once the status log has taken it, and does not check the counters.
+- The images of the control test fail their header check, so the acknowledged beats there match no image. Counting beats and ``link_core``'s side of the stream are left to the control and link testbenches. The 4-bit acknowledged-segment FIFO carries the sequence alone, so its test checks order modulo 16.
+- Reset sequencing itself (``reset_sync`` and the reset copies) is not tested here.
 
 Status
 ~~~~~~
 
-At 46f3bc2 all ten short top-level tests pass with seed 7, in 130 s with three at a time, and the four reset and link tests also pass with seeds 1 to 3 (short top-level run record of the retire window). That run built ``tb_top`` with the command lines of ``make sim-short`` but did not run the model self-tests or the first-cycle set. The retire window shows five of six images whole at the receiver before each reset, and ``cases`` reads 19 segment errors, as the model gives. The rate runs at d1c8a56 give 355.4, 353.5 and 352.8 million tokens a second on ``rate_even``, ``rate_skewed`` and ``rate_lz77``, and take every codestream after the first at 165.4 MB/s (``rate_dense``, three times) and at 135.7 MB/s or more (``rate_alternating``) while decoding, with every token matching. Line coverage is 96.2% at c02ab28 (3,629 of 3,772 Verilator points in ``rtl/``), the four-state run passes there, and the smoke test passes on the synthesized netlist. The top-level run records hold the figures and the faults that the runs found on the way.
+The latest top-level figures are in their run records: the short tests with seed 7, and the reset and link tests with seeds 1 to 3, in the short top-level run record of the retire window (46f3bc2, built with the command lines of ``make sim-short`` but without the model self-tests or the first-cycle set), and the rate runs, the four-state run and the netlist smoke test in the top-level run record of d1c8a56. Line coverage was 96.2% at c02ab28 (3,629 of 3,772 Verilator points in ``rtl/``), a figure that has no run record of its own.
 
 Model self-tests
 ~~~~~~~~~~~~~~~~
 
 Each model has a self-test that runs without the RTL.
 
-- ``sdram_selftest`` drives a legal start-up, writes and a read captured at ``CL + 2`` edges, and then one fault at a time (``tRCD`` with an unwritten read, ``tRAS``, READ to a closed bank, ACTIVE to an open bank with ``tRC`` and ``tRP``, a missed refresh), expecting exactly the number of errors each should give.
-- ``link_selftest`` runs a reference transmitter written from the link specification (training, sync, frames of the header's length, replay, the grouped credit line, acknowledgement and credit time-outs) into the receiver with skews of up to 1.2 ns, last frames of 0 to 83 tokens back to back, frame corruption, dropped credit messages, slow draining and a credit stop that forces a retrain. Every segment must arrive exactly. With ``+plant`` one expected token is changed and the comparison fails. With ``+plant_long`` or ``+plant_short`` one last frame is sent a word longer or shorter than its header gives, with a good CRC, and the receiver reports it as misframed.
+- ``sdram_selftest`` drives a legal start-up, writes and a read captured at ``CL + 2`` edges, then one fault at a time (``tRCD`` with an unwritten read, ``tRAS``, READ to a closed bank, ACTIVE to an open bank with ``tRC`` and ``tRP``, a missed refresh), expecting exactly the number of errors each should give.
+- ``link_selftest`` runs a reference transmitter written from the link specification into the receiver with skews of up to 1.2 ns, last frames of 0 to 83 tokens back to back, frame corruption, dropped credit messages, slow draining and a credit stop that forces a retrain. Every segment must arrive exactly. With ``+plant`` one expected token is changed and the comparison fails. With ``+plant_long`` or ``+plant_short`` one last frame is a word longer or shorter than its header gives, with a good CRC, and the receiver reports it as misframed.
 - ``flash_selftest`` reads the golden region, erases, programs and reads back the upgrade slot, and expects a golden-region erase to be reported.
 - ``bridge_selftest`` runs the host model against a pin-level card port with random stalls on both flags and checks words in order and register replies.
 
 Decisions
 ~~~~~~~~~
 
-- The link image number follows the control part's intake order, which the host does not see, so the scoreboard matches by content and checks only that one number is not used by two images at once.
-- The host model keeps one reply queue in read order. A read that no test waits for (the reads between image packets) is dropped when its reply comes, and every reply must name the register that was read.
-- Timing checks of the SDRAM model are in clock cycles, as the SDRAM section's table lists them. At 100 MHz they equal the nanosecond figures, and a check in nanoseconds would fail on the testbench's own clock drift rather than on the design.
+- The host model keeps one reply queue in read order. A read that no test waits for is dropped when its reply comes, and every reply must name the register that was read.
+- Timing checks of the SDRAM model are in clock cycles. At 100 MHz they equal the nanosecond figures, and a check in nanoseconds would fail on the testbench's own clock drift.

@@ -75,3 +75,7 @@ Before this run two faults were replaced because no port can show them: the SDRA
 ## Not run
 
 The first-cycle tests do not run against the synthesized netlist or in Icarus. `link_core`'s side of the acknowledged-segment stream and the counting of beats toward retirement are not covered here.
+
+## Counts printed by the runs
+
+The verification notes quoted these counts that the runs print, without naming the commit: `rings` cut 439 segments and delivered 907 whole, with 37 starts offered in the first engine cycle after a release; `sdram` stored, read back and released 228 images across 30 resets, with 7 complete images waiting at the port when an engine reset came; `control` retired the 15 images that were open at its 15 link resets with bit 14.
