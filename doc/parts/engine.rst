@@ -13,7 +13,7 @@ An engine decodes six segments at once, one turn a cycle in a fixed rotation, so
 The loop
 ~~~~~~~~
 
-Slot ``s`` enters stage 1 on cycles ``6n + s`` and leaves stage 6 five cycles later, one cycle before its next stage 1, so no per-slot state memory is needed. The slot state travels down the six stage registers with its turn, and stage 6 writes the next turn's copy straight into the stage 1 register. The stage registers therefore form a ring of six slot states, and each stage register always holds the slot whose turn is in that stage. Work that a later turn needs is formed once and carried, and no turn ever reads another slot's state.
+Slot ``s`` enters stage 1 on cycles ``6n + s`` and leaves stage 6 five cycles later, one cycle before its next stage 1, so no per-slot state memory is needed. The slot state travels down the six stage registers with its turn, and stage 6 writes the next turn's copy straight into the stage 1 register. Work that a later turn needs is formed once and carried, and no turn reads another slot's state.
 
 ======= =================================================================================================
 Stage   Work
@@ -38,9 +38,9 @@ Stage   Work
         neighbor-count writes
 ======= =================================================================================================
 
-The count above the next block is read in stage 2 of every turn and kept in the slot state, so stage 1 reads no memory. Every check on the extra bit count and on the value is a registered flag out of stage 5, and stage 6 forms the error code for both renormalization cases from the flags and lets the renormalization test pick one, so its fanout is a few registers and a multiplexer. Only the phase, the code, the token and the consume wait for the error, because the other fields that a failing turn changes are never used again.
+The count above the next block is read in stage 2 of every turn and kept in the slot state, so stage 1 reads no memory. Every check on the extra bit count and on the value is a registered flag out of stage 5, and stage 6 forms the error code for both renormalization cases and lets the renormalization test pick one. Only the phase, the code, the token and the consume wait for the error, because the other fields that a failing turn changes are never used again.
 
-The renormalization test is formed in stage 5 beside the step adder, not from the sum. The step ``x' = frequency * (x >> 9) + offset`` never exceeds 32 bits, so it is below 2^16 exactly when the high product is zero, the low product is below 2^16 and adding the offset to the low product's low half does not carry. ``renorm`` is then a register in stage 6, and the value, the consume count and the new ``x`` wait for no zero test. The testbenches compare it with the zero test of the registered step on every cycle, and without the carry term every ``engine_loop_tb`` run fails.
+The renormalization test is formed in stage 5 beside the step adder, not from the sum. The step ``x' = frequency * (x >> 9) + offset`` never exceeds 32 bits, so it is below 2^16 exactly when the high product is zero, the low product is below 2^16 and adding the offset to the low product's low half does not carry. The testbenches compare it with the zero test of the registered step on every cycle, and without the carry term every ``engine_loop_tb`` run fails.
 
 Turns
 ~~~~~
@@ -55,9 +55,9 @@ copy         one value from the window, no bits                                 
 end          end entry to the ring, ``finish`` to the reader, done beat queued     ``ring_room``
 ============ ==================================================================== ====================================
 
-A turn that is not taken is a bubble. Nothing is committed before stage 6, so a bubble leaves the slot state as it was and the same turn is tried again six cycles later. Stages 1 to 5 work on every turn whether or not it will be taken.
+A turn that is not taken is a bubble. Nothing is committed before stage 6, so a bubble leaves the slot state as it was and the turn is tried again six cycles later.
 
-Every turn with a ring entry waits for ``ring_room``, and so do the rare length and distance turns, which keeps the test simple. A slot without a segment makes an initial turn as soon as its stage 1 finds its start pending, so an assignment is picked up by the slot's next stage 1.
+Every turn with a ring entry waits for ``ring_room``, and so do the rare length and distance turns, which keeps the test simple. An assignment is picked up by the slot's next stage 1.
 
 Readiness
 ~~~~~~~~~
@@ -87,9 +87,9 @@ Strobe             Set for
 ``final_take6``    an end turn that is taken
 ================== =================================================================
 
-The strobes are registers, so no readiness logic sits between ``state6`` and ``state1``, where about 150 bits of the next state are selected. Every input is sampled in the cycle in which a stage 6 decision would sample it, so the loop runs cycle for cycle as one that decides in stage 6 (timing in the out-of-context engine run record).
+The strobes are registers, so no readiness logic sits between ``state6`` and ``state1``, where about 150 bits of the next state are selected. Every input is sampled in the cycle in which a stage 6 decision would sample it, so the loop runs cycle for cycle as one that decides in stage 6.
 
-A decision a whole turn ahead, which the six-cycle rotation would allow, would have to predict the reader and the ring. The reader applies a turn's consume in the slot's next stage 1, so ``bits_ready`` for a turn is known from stage 2 of that turn on. ``ring_room`` counts the previous turn's entries only four cycles after the write, so it is known from stage 5.
+A decision a whole turn ahead cannot be made, because ``bits_ready`` for a turn is known only from stage 2 of that turn (the reader applies the previous consume in the slot's stage 1) and ``ring_room`` counts the previous turn's entries only from stage 5.
 
 Slot state
 ~~~~~~~~~~
@@ -125,19 +125,19 @@ Contexts and the cluster map
 
 The map is one 2048x9 block RAM addressed by ``{bank, plane, offset}``. A nonzero-count context is stored at ``offset = bucket(pred)`` (0 to 14) and a coefficient context at ``offset = {1, kb, nb, previous_zero}``, which is the format's context plus 113. The distance context ``143 P`` is stored at plane ``P``, offset 0. With this layout stage 1 concatenates its fields and needs no adder. The table write path folds each context number into this layout and registers the address before the write (see Table writes).
 
-``pred`` comes from ``left_count`` and ``above_count``. A row of nonzero counts per slot lives in a 128x6 LUT RAM. Stage 6 writes the count of a block at its nonzero-count turn. Stage 2 of every turn reads the count above the block after the current one. Stage 6 copies it into ``above_count`` when the turn is taken, because a bubble's repeat still needs the old count. A band one block wide reads the count that the same turn writes, so stage 6 forwards the value in that case.
+``pred`` comes from ``left_count`` and ``above_count``. A row of nonzero counts per slot lives in a 128x6 LUT RAM. Stage 6 writes the count of a block at its nonzero-count turn, and stage 2 of every turn reads the count above the block after the current one, which stage 6 copies into ``above_count`` only when the turn is taken. A band one block wide reads the count that the same turn writes, so stage 6 forwards the value in that case.
 
 Alias tables and settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The alias tables are ten 512x36 block RAMs, five a bank, and a block holds clusters ``8b`` to ``8b + 7`` of its bank at ``64 x (cluster mod 8) + bucket``. All ten are read in stage 2 at the same address. Each word is held in a register beside its block through stage 3, cleared there unless its block is the turn's (``{bank, cluster / 8}``, registered in stage 2), and stage 4 takes the OR of the ten words. This costs 360 registers per engine, but keeps a 10-to-1 multiplexer and the block RAM's 4.3 ns output delay out of one stage.
+The alias tables are ten 512x36 block RAMs, five a bank, and a block holds clusters ``8b`` to ``8b + 7`` of its bank at ``64 x (cluster mod 8) + bucket``. All ten are read in stage 2 at the same address. Each word is held in a register beside its block through stage 3, cleared there unless its block is the turn's (``{bank, cluster / 8}``), and stage 4 takes the OR of the ten words. The 360 registers an engine keep a 10-to-1 multiplexer and the block RAM's 4.3 ns output delay out of one stage.
 
 The cluster settings (``split_exponent``, ``msb_in_token``, ``lsb_in_token``) are stored as the layout record below, in one 128-entry block RAM indexed by ``{bank, cluster}``. The write port forms the record over two extra cycles. The image settings of each bank are registers, and each bank's LZ77 length layout is formed from them in two register stages.
 
 Table writes
 ~~~~~~~~~~~~
 
-A table write passes the engine's boundary register and then two registers in ``engine_tables``. The first takes the write from the boundary. The second is copied for each memory group (cluster map, alias tables, settings, image settings) and placed beside that group's memories, and Yosys keeps the copies apart (``keep``). The long wire from the control unit therefore ends at a flip-flop, and the map's context folding runs from the map's own copy into the map write address, next to the map block RAM. The alias block enables are decoded into the alias copy.
+A table write passes the engine's boundary register and then two registers in ``engine_tables``. The second is copied for each memory group (cluster map, alias tables, settings, image settings), placed beside that group's memories and kept apart (``keep``), so the wire from the control unit ends at a flip-flop. The map's context folding runs from the map's own copy, and the alias block enables are decoded into the alias copy.
 
 ======================== ============================================ ===============================
 Memory                   Stored at the clock edge that ends cycle      Visible to a read in cycle
@@ -149,9 +149,9 @@ cluster settings         ``p + 5``                                      ``p + 6`
 LZ77 length layout       ``p + 5``                                      ``p + 6``
 ======================== ============================================ ===============================
 
-Here ``p`` is the cycle of the write on the engine port. A decode turn reads the map in stage 1, the settings in stage 2 and the length layout in stage 3, so its stage 1 must come at least five cycles after the bank's last write. Before the second register this was four.
+Here ``p`` is the cycle of the write on the engine port. A decode turn reads the map in stage 1, the settings in stage 2 and the length layout in stage 3, so its stage 1 must come at least five cycles after the bank's last write.
 
-The control unit gives much more than that. Its table port drives the engine port directly. The builder's last write is on the port at the latest in the cycle in which it leaves its drain state, its result follows two cycles later and the bank turns ready in the cycle after that. The assignment sequence then takes its pick, address, read, hold and compose steps, so the earliest assignment beat for the bank comes eight cycles after the last write. The engine's first decode turn of a segment comes at least eight cycles after the assignment beat, and the initial turn's start entry, which reads the link image, one cycle before it. The first read of a freshly loaded bank is therefore at least 15 cycles after its last write, and the first decode turn at least 16, against the five needed, a margin of 11 cycles.
+The control unit gives much more. Its last write is on the port at the latest when the builder leaves its drain state, the bank turns ready three cycles later, and the assignment's five steps put the earliest assignment beat eight cycles after the last write. The first decode turn comes at least eight cycles after the assignment beat and the start entry, which reads the link image, one cycle before it. The first read of a freshly loaded bank is therefore at least 15 cycles after its last write, and the first decode turn at least 16, a margin of 11 cycles.
 
 Hybrid-uint values
 ~~~~~~~~~~~~~~~~~~
@@ -179,9 +179,9 @@ Stage 5 also places the reader's bits for both cases (``bits[16:0] << l`` and ``
 LZ77 windows
 ~~~~~~~~~~~~
 
-Each slot has a 1024x18 block RAM. Stage 6 writes every value that a turn produces at ``window_pointer``, and stage 1 of a copy turn reads ``window_pointer - distance``. The slot's next stage 1 follows its stage 6 by one cycle, so a copy at distance 1 reads the value written by the turn before, with no bypass. All six windows share the read address, and stage 2 keeps the word of its own slot. Stage 6 writes one slot's window while stage 1 reads another's, so the windows carry ``no_rw_check``: a read that meets the write is never used. The table memories carry it too, because the table port writes only a bank that no slot of the engine holds. Without it Yosys puts an address compare for the collision in front of every alias block and stage 2 slows down.
+Each slot has a 1024x18 block RAM. Stage 6 writes every value that a turn produces at ``window_pointer``, and stage 1 of a copy turn reads ``window_pointer - distance``, so a copy at distance 1 reads the value written by the turn before with no bypass. All six windows share the read address, and stage 2 keeps the word of its own slot. Stage 6 writes one slot's window while stage 1 reads another's, so the windows carry ``no_rw_check`` (a read that meets the write is never used). The table memories carry it too, because the table port writes only a bank that no slot of the engine holds, which keeps Yosys's collision compare out of stage 2.
 
-The first copy turn checks the distance, not the distance turn. The distance turn emits no value, so the first value a copy would emit is the one that the check withholds either way, and the tokens, result and code are those of the format. It moves a subtract and a compare out of stage 6.
+The first copy turn checks the distance, not the distance turn, which moves a subtract and a compare out of stage 6. The distance turn emits no value, so the tokens, result and code are those of the format.
 
 Segment start and end
 ~~~~~~~~~~~~~~~~~~~~~
@@ -193,16 +193,16 @@ The end turn's result is 0 with code 0 when ``x`` is ``0x00130000``, and 1 with 
 Boundary registers and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The control unit sits far from the engines on the die, so every engine-domain port is registered at the engine's edge and no path runs through both units:
+Every engine-domain port is registered at the engine's edge, because the control unit sits far from the engines on the die:
 
 - The assignment enters a two-entry register slice. ``assign_ready`` is a register, high while the slice's second entry is free, so the slice takes a beat every cycle while the loop keeps up. The first entry goes to the loop once its slot is free. An assignment for a busy slot waits in the slice, and a second beat behind it then drops ``assign_ready``.
 - ``done_valid`` and the beat's fields are registers. ``done_ready`` reaches 13 registers (``done_valid``, the busy bits and the queue bits) through two LUT levels.
 - ``slot_busy`` is a register. It is the loop's busy view ORed with the slots of the entries in the slice, so it rises two cycles after the assignment beat and falls two cycles after the done beat, once the reader is idle.
 - The table write port passes one register stage without a reset, followed by two more in the tables (see Table writes).
 
-The engine-domain reset enters through one register and then one copy for each block: the slice and the busy register, the loop, the tables, the rings and each of the six readers. Yosys keeps the copies apart (``keep``), so each copy drives only its own block. The copies assert with the reset input and release two cycles after it, all in the same cycle. The engine therefore leaves reset two cycles after its ``reset`` input falls, and ``assign_ready`` rises in the third cycle. With the top level's own registered copy, that is three cycles after the domain reset. The fetch FIFOs and the rings start their flush handshakes from the copies, and a longer reset only lengthens the handshake.
+The engine-domain reset enters through one register and then one kept copy for each block: the slice and the busy register, the loop, the tables, the rings and each of the six readers. The copies assert with the reset input and release two cycles after it, so ``assign_ready`` rises in the third cycle, three cycles after the domain reset with the top level's registered copy. The fetch FIFOs and the rings start their flush handshakes from the copies, and a longer reset only lengthens the handshake.
 
-The loop resets only the phase and slot number of its six stage registers, synchronously through a register of its own, so the other 750 state registers carry no reset. The table write path has no reset either, so a table write in the first cycles after a reset lands while the copies are still asserted. A write in flight across a reset goes to a bank that control reloads before its next use.
+The loop resets only the phase and slot number of its six stage registers, so the other 750 state registers carry no reset. The table write path has no reset either. A write in flight across a reset goes to a bank that control reloads before its next use.
 
 Errors
 ~~~~~~
@@ -256,9 +256,9 @@ neighbor counts             LUT    128x6 LUT RAM
 segment fields              LUT    six-entry LUT RAMs
 =========================== ====== ===================================================
 
-An engine uses 26 block RAMs, four fewer than the plan's 30, because the map and the settings fit one block each. Four engines use 104. The multiply uses two MULT18X18D per engine: ``frequency`` is 10 bits (1 to 512), ``x >> 9`` is split into 18 and 5 bits, and the offset, below 512, fills the nine zero bits under the high product so the sum needs one adder.
+An engine uses 26 block RAMs, four fewer than the plan's 30, and four engines use 104. The multiply uses two MULT18X18D per engine: ``frequency`` is 10 bits (1 to 512), ``x >> 9`` is split into 18 and 5 bits, and the offset, below 512, fills the nine zero bits under the high product so the sum needs one adder.
 
-``engine_multiply`` instantiates the MULT18X18D with its A and B input registers, because Yosys does not move fabric registers into the DSP and the route into it costs about 1.4 ns of stage 5. Simulation without ``SYNTHESIS`` uses a registered ``a * b``, which behaves the same cycle for cycle. The multiplier's pipeline register would save more, but nextpnr times the multiplier as unregistered when only that register is on, so we do not rely on it.
+``engine_multiply`` instantiates the MULT18X18D with its A and B input registers, because Yosys does not move fabric registers into the DSP and the route into it costs about 1.4 ns of stage 5. Simulation without ``SYNTHESIS`` uses a registered ``a * b``. The multiplier's pipeline register is not used, because nextpnr times the multiplier as unregistered when only that register is on.
 
 Resources
 ~~~~~~~~~
@@ -268,39 +268,13 @@ One engine alone packs into 6,996 LUT4 sites (8% of the device), 5,102 flip-flop
 Throughput
 ~~~~~~~~~~
 
-The loop must take at least 0.99 of its turns on a dense segment without LZ77 while the link side is always ready and fetch always fed, so that four engines reach 340 M tokens/s with up to 3% of turns going to LZ77. A steady loss within a segment would show as ``ring_room`` or ``bits_ready`` bubbles. A cost per segment is fine at three or four turns, 0.3% to 0.4% of a 1,024-token segment.
+The loop must take at least 0.99 of its turns on a dense segment without LZ77 while the link side is always ready and fetch always fed, so that four engines reach 340 M tokens/s with up to 3% of turns going to LZ77. A cost of three or four turns per segment (0.3% to 0.4% of a 1,024-token segment) is within this.
 
-``make -C sim/engine rate`` measures it with ``engine_tb`` on two images from the model's encoder, with every block fully dense and wide values (about 10 bits a token), no LZ77, and 36 clusters:
+``make -C sim/engine rate`` measures it with ``engine_tb`` on two images from the model's encoder, fully dense with wide values (about 10 bits a token), no LZ77 and 36 clusters: ``dense_rows`` (96 segments of one block row, 1,024 tokens each) and ``dense_bands`` (12 segments of 16 block rows, 16,384 tokens each).
 
-- ``dense_rows``, 96 segments of one block row, 1,024 tokens each;
-- ``dense_bands``, 12 segments of 16 block rows, 16,384 tokens each.
+Fetch, done and assignment are always ready, and the rings are read at the full link rate. Each image is run twice, with fetch words going in from the assignment on as in the design, and with ``+prefetch=1`` standing behind the slot's previous segment. The testbench counts every stage 6 turn from the first cycle in which all six slots hold segments until the last segment is assigned, by what it did or waited for. The run fails below 0.99 tokens a turn (``+rate_floor=990``), and it was seen to fail with the link read at 20% and a gap of 100 cycles after each frame.
 
-Fetch, done and assignment are always ready, and the rings are read at the full link rate. Each is run twice. In the first run a slot's fetch words go in from its assignment on, as they do in the design, and in the second (``+prefetch=1``) they already stand behind the slot's previous segment in its FIFO, which is the most that fetch can do. The testbench counts every stage 6 turn from the first cycle in which all six slots hold segments until the last segment is assigned, by what it did or what it waited for. The run fails below 0.99 tokens a turn (``+rate_floor=990``), and it does fail with the link read at 20% and a gap of 100 cycles after each frame (0.58).
-
-Tokens per turn, with the turns lost per segment end in the window in parentheses (engine rate run record):
-
-=============== =============== ============ ============
-rows            rows, prefetch  bands        bands, prefetch
-=============== =============== ============ ============
-0.9961 (4.03)   0.9969 (3.13)   0.9997       0.9997
-=============== =============== ============ ============
-
-The turns of ``dense_rows`` by cause, 90 segment ends in the window:
-
-====================== =========== ===========
-Turn                   plain       prefetch
-====================== =========== ===========
-token                  92,160      92,162
-idle                   120         94
-initial                90          94
-initial, waiting       63          4
-end                    90          90
-end, waiting           0           0
-``ring_room`` low      0           0
-``bits_ready`` low     0           0
-====================== =========== ===========
-
-No turn within a segment is lost, so the loss is the hand-over between segments. It takes at least three turns: the end turn, one idle turn and the initial turn. The idle turn cannot be saved while the next assignment waits for the done beat, because the done beat, the assignment and the start take at least seven cycles and the slot's next turn comes six cycles after the end turn. The rest is the wait for the first fetch words, about one turn from the assignment through the fetch FIFO in this testbench and more with the SDRAM's latency. Only a control unit that fetched a slot's next segment ahead could save it.
+The tokens per turn and the turns by cause are in the engine rate run record. No turn within a segment is lost, so the loss is the hand-over between segments, at least three turns (the end turn, one idle turn and the initial turn). The idle turn cannot be saved while the next assignment waits for the done beat, because the done beat, the assignment and the start take at least seven cycles. The rest is the wait for the first fetch words, which only a control unit that fetched a slot's next segment ahead could save.
 
 Ports
 ~~~~~
@@ -358,14 +332,14 @@ Inside the engine the loop drives the readers and the rings with the signals of 
 Verification
 ~~~~~~~~~~~~
 
-``make -C sim/engine test`` runs two self-checking Verilator testbenches on the same stimulus. ``sim/engine/engine_cases.py`` writes it from codestreams, with the model's decoder giving the table writes, segment bytes, tokens, results and codes. It takes five codestreams of its own and every committed case whose image passes the header and table checks, 131 images, 607 segments and 296,750 tokens in all. Its own codestreams cover:
+``make -C sim/engine test`` runs two self-checking Verilator testbenches on the same stimulus, which ``sim/engine/engine_cases.py`` writes from codestreams, with the model's decoder giving the table writes, segment bytes, tokens, results and codes. It takes five codestreams of its own and every committed case whose image passes the header and table checks. Its own codestreams cover:
 
 - all 36 clusters on three planes, each context's cluster chosen at random, with eight configurations from ``e = 0`` to ``e = 17`` and values up to ``2^18 - 1``;
 - LZ77 copies at distance 1 (one copy of 16,383 values), 3 (overlapping, across block ends) and 1,024, and runs of zero blocks;
 - one segment for each segment-level error: ``OVERRUN`` at five cut points, ``VALUE_RANGE`` for ``n > 17`` and for ``2^18``, ``NZ_RANGE`` for a count of 64 and at ``k = 63``, ``BAD_DISTANCE`` before the segment start and above 1,024, ``COPY_PAST_END`` and ``BAD_END_STATE``;
 - two images through the model's encoder, one with LZ77.
 
-``engine_loop_tb`` drives the loop and its tables with a reader model whose bits trail its buffer by a cycle, with random fetch gaps, ring room and done readiness. Two runs flush one slot's FIFO and two flush all six. ``engine_tb`` drives a whole engine. Fetch words go in at 100 MHz, and the rings are read at 150 MHz in the framer's way: the ring's level is taken at the pick and up to 30 entries are read back to back. Both testbenches check every token, every start and end entry and every done beat against the model, and both fail on a stimulus with one token or one result changed. The eight ``engine_tb`` runs cover:
+``engine_loop_tb`` drives the loop and its tables with a reader model whose bits trail its buffer by a cycle, with random fetch gaps, ring room and done readiness. Two runs flush one slot's FIFO and two flush all six. ``engine_tb`` drives a whole engine, with fetch words at 100 MHz and the rings read at 150 MHz in the framer's way. Both testbenches check every token, every start and end entry and every done beat against the model, and both fail on a stimulus with one token or one result changed. The eight ``engine_tb`` runs cover:
 
 - slow and fast fetch and link sides;
 - an SDRAM-domain reset in mid-traffic, twice;
@@ -373,9 +347,9 @@ Verification
 - an engine-domain reset in mid-traffic, after which the lost segments are assigned again and their tables written again from the first cycle after the reset;
 - a link-domain reset in mid-traffic, after which the segments whose start entry came in before the flush are dropped on the link side and every later one must arrive whole.
 
-``engine_tb`` also asserts the table margin of the hazards table. A decode or copy turn's stage 1 must come at least five cycles after the last table write to its bank at the engine port, and a segment's first one at least eight cycles after its assignment beat. The runs report the least margin seen, 11 cycles. A second check counts each bank's writes in flight, from the beat on the engine port to the clock edge that stores it in its memory (for the image settings, in the length layout two cycles later). It fails when a decode or copy turn in stages 1 to 3, or an initial turn's start entry in stage 6, reads a bank with a write in flight, and when a count is left at the end. The runs report about 0.9 million reads checked against 150,854 writes. With ``+late_write=1`` the testbench writes a bank's image settings again at each initial turn, and both checks fail on the next turn. With the alias copies delayed by 16 more cycles in a copy of the RTL, the in-flight check fails at the first loaded bank, ahead of the token checks. The check that counts from the port cannot see a deeper write path, because the port timing is unchanged. It also fails if ``assign_ready`` or ``done_valid`` is high while the reset input is.
+``engine_tb`` also asserts the table margin of the hazards table: a decode or copy turn's stage 1 at least five cycles after the last table write to its bank at the engine port, and a segment's first one at least eight cycles after its assignment beat, and it reports the least margin seen. A second check counts each bank's writes in flight, from the engine port to the edge that stores them (for the image settings, in the length layout two cycles later), and fails when a decode or copy turn in stages 1 to 3, or an initial turn's start entry in stage 6, reads a bank with a write in flight, or a count is left at the end. With ``+late_write=1`` both checks fail on the next turn. With the alias copies delayed by 16 more cycles in a copy of the RTL, the in-flight check fails at the first loaded bank. The check counts from the port, so it cannot see a deeper write path. It also fails if ``assign_ready`` or ``done_valid`` is high while the reset input is.
 
-Both testbenches check the readiness samples. Every turn that takes the reader's bits (``start_load6``, ``start_short6``, ``decode_take6``) must find the reader's ``bits_ready`` still high and its ``bits`` equal to the loop's sample in stage 6, unless the reader reports ``flushed`` in the next cycle. The runs report how many turns were checked (256,239 in the first run of each testbench) and fail if none was. With ``bits_ready`` read one stage early, before the previous turn's consume has reached the reader, all seven ``engine_loop_tb`` runs and four of the eight ``engine_tb`` runs fail on this check. In nine of these eleven runs no other check fails, because most turns need fewer than the 33 bits that ``bits_ready`` promises.
+Both testbenches check the readiness samples. Every turn that takes the reader's bits (``start_load6``, ``start_short6``, ``decode_take6``) must find the reader's ``bits_ready`` still high and its ``bits`` equal to the loop's sample in stage 6, unless the reader reports ``flushed`` in the next cycle, and the run fails if no turn was checked. With ``bits_ready`` read one stage early, all seven ``engine_loop_tb`` runs and four of the eight ``engine_tb`` runs fail on this check, nine of the eleven on it alone.
 
 Reader and ring timing
 ~~~~~~~~~~~~~~~~~~~~~~
