@@ -1,9 +1,7 @@
 SDRAM
 -----
 
-The SDRAM unit runs on the 100 MHz sdram clock. It drives a 32 MB, 32-bit SDR SDRAM (4 banks of 4,096 rows of 512 columns) and keeps the whole part as one ring of codestream space. Host image words are gathered and written in bursts. Twenty-five readers, the 24 engine slots and the control reader, fetch segments and headers into their own FIFOs. One arbiter grants every burst.
-
-The unit has these blocks:
+The SDRAM unit runs on the 100 MHz sdram clock. It drives a 32 MB, 32-bit SDR SDRAM (4 banks of 4,096 rows of 512 columns) and keeps the whole part as one ring of codestream space. Host image words are gathered and written in bursts. Twenty-five readers (the 24 engine slots and the control reader) fetch segments and headers into their own FIFOs, and one arbiter grants every burst. The unit has these blocks:
 
 - ``sdram_ring`` takes image words from the image FIFO, keeps the image records, the free space and the gather buffer, and sends complete images, status events and the abort handshakes.
 - ``sdram_readers`` keeps two requests per reader and arbitrates between the readers and the host writer.
@@ -44,7 +42,7 @@ Per-slot arrays are packed with slot 0 in the low bits. Every SDRAM output comes
 Controller
 ~~~~~~~~~~
 
-The controller uses a burst length of 1 and issues one READ or WRITE command per data word, so a burst can have any length from 1 to 32 words. A burst never crosses a 128-byte boundary, and therefore stays in one row. Every burst opens its row and closes it again.
+The controller uses a burst length of 1 and issues one READ or WRITE command per data word, so a burst can have any length from 1 to 32 words. A burst never crosses a 128-byte boundary, so it stays in one row, and every burst opens its row and closes it again.
 
 ========= ==================
 Address   Word address bits
@@ -54,11 +52,11 @@ bank      10:9
 row       22:11
 ========= ==================
 
-One burst of ``w`` words runs as ACTIVE, a wait of ``tRCD``, ``w`` READ or WRITE commands on consecutive cycles, PRECHARGE and a wait of ``tRP``. PRECHARGE waits for ``tRAS`` after ACTIVE, and after a write also for ``tWR`` after the last WRITE. The next ACTIVE also waits for ``tRC`` after the last. The first WRITE after a READ waits ``CL + 2`` cycles, so the two never drive the data pins at once. ``dqm`` is low except during initialization.
+One burst of ``w`` words runs as ACTIVE, a wait of ``tRCD``, ``w`` READ or WRITE commands on consecutive cycles, PRECHARGE and a wait of ``tRP``. PRECHARGE waits for ``tRAS`` after ACTIVE, and after a write also for ``tWR`` after the last WRITE. The next ACTIVE also waits for ``tRC``. The first WRITE after a READ waits ``CL + 2`` cycles, so the two never drive the data pins at once. ``dqm`` is low except during initialization.
 
 Initialization after configuration is 200 us of NOP with ``cke`` high and ``dqm`` high, PRECHARGE of all banks, eight AUTO REFRESH commands and LOAD MODE REGISTER with burst length 1, sequential bursts, CAS latency ``CL`` and write bursts of the programmed length. The part is then refreshed once every 1,500 cycles (parameter ``REFRESH_INTERVAL``). After a later sdram-domain reset the same sequence runs without the 200 us wait (see restart below).
 
-A due refresh waits only for the burst in progress. The arbiter grants one burst ahead, but the controller takes no new burst while a refresh is due, so the granted burst waits behind the refresh. The longest wait is a 32-word write taken in the cycle in which the refresh comes due: ACTIVE, two cycles to the first WRITE, 32 WRITE, two cycles to PRECHARGE and two of ``tRP``, so the REFRESH leaves 38 cycles after the ACTIVE. A WRITE after a READ adds nothing, because ``CL + 2`` has passed by the time the write's row is open. The gap between refreshes is therefore at most 1,538 cycles (15.38 us) against the 15.625 us (1,562 cycles) that 4,096 refreshes in 64 ms allow.
+A due refresh waits only for the burst in progress, and the burst granted ahead waits behind it. The longest wait is a 32-word write taken as the refresh comes due, whose REFRESH leaves 38 cycles after the ACTIVE, so the gap between refreshes is at most 1,538 cycles (15.38 us) against the 1,562 cycles (15.625 us) that 4,096 refreshes in 64 ms allow.
 
 Timing figures of the part, all assumed (a common -7 speed grade at 100 MHz):
 
@@ -85,9 +83,7 @@ The cycle counts are parameters of ``sdram_controller``.
 Clock and read capture
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The SDRAM clock pin is driven through an ODDRX1F (``D0 = 1``, ``D1 = 0``) from the 270 degree PLL output, and the other pins pass I/O registers on the sdram clock, as the pins section gives them. A command that the unit drives in cycle ``n`` reaches the pins in cycle ``n + 1``. The read data of a READ in cycle ``n`` is at ``sdram_dq_in`` in cycle ``n + CL + 2``. The parameter ``CAPTURE_CYCLES`` (default 2) is the part after ``CL``.
-
-The budget of these paths is in the pins section (I/O timing budgets, SDRAM).
+The SDRAM clock pin is driven through an ODDRX1F (``D0 = 1``, ``D1 = 0``) from the 270 degree PLL output, and the other pins pass I/O registers on the sdram clock (pins section). A command driven in cycle ``n`` reaches the pins in cycle ``n + 1``, and the read data of a READ in cycle ``n`` is at ``sdram_dq_in`` in cycle ``n + CL + 2``. The parameter ``CAPTURE_CYCLES`` (default 2) is the part after ``CL``. The budget of these paths is in the pins section (I/O timing budgets, SDRAM).
 
 Codestream ring
 ~~~~~~~~~~~~~~~
@@ -100,9 +96,7 @@ An image start takes the length ``L`` and the host image number from the image F
 - the free space is at least ``ceil4(L)``,
 - fewer than 64 images are held (the record table has 64 entries).
 
-A refused image is reported refused at once, and its data words are discarded as they come. Images are stored in order, each one directly after the one before.
-
-``ring_status`` shows 0 free bytes while 64 images are held, because no image fits then whatever the free bytes. Its count of image starts counts every start word pair, whether the image is taken or refused, and a re-base word loads it.
+A refused image is reported refused at once, and its data words are discarded as they come. Images are stored in order, each directly after the one before. ``ring_status`` shows 0 free bytes while 64 images are held. Its count of image starts counts every start word pair, taken or refused, and a re-base word loads it.
 
 ================ ===============================================================
 Image state      Meaning
@@ -113,7 +107,7 @@ sent             in the complete-image FIFO, in ring order
 released         control's release has come; freed once every older image is freed
 ================ ===============================================================
 
-An image abort from the image FIFO, or an image start while an image is still receiving words, aborts the image being written. The ring stops taking its words, writes out what the gather buffer holds, then returns the image's space (it is always the newest), and reports it aborted. Such an image was never sent to control.
+An image abort from the image FIFO, or an image start while an image is still receiving words, aborts the image being written. The ring stops taking its words, writes out what the gather buffer holds, returns the image's space (it is always the newest) and reports it aborted. Such an image was never sent to control.
 
 The release handshake carries the byte base of a sent image. The ring marks it released, and frees images from the oldest while the oldest is released, sending a released event for each. A release that names no sent image is ignored.
 
@@ -126,7 +120,7 @@ Data words go into a 512-word gather buffer. Words of consecutive images follow 
 - no image is part-way in, and the burst takes whatever the buffer holds up to that boundary,
 - the last word of the oldest image not yet written is in the buffer short of that boundary, and the burst runs to that word.
 
-The third case keeps a complete image from waiting behind the next one. The host may pause for any time between the packets of an image, and without it an image that ends off a 128-byte boundary is not written, stored or decoded until the next image brings the words up to that boundary. It costs one extra burst per image, 4 cycles of overhead.
+The third case keeps a complete image that ends off a 128-byte boundary from waiting for the next image while the host pauses between packets. It costs one extra burst per image, 4 cycles of overhead.
 
 Readers
 ~~~~~~~
@@ -136,7 +130,7 @@ A read request (unit interfaces, read requests) goes to its reader's queue of tw
 - no burst in flight and ``write_free`` at least 32, or
 - one burst in flight and ``write_free`` at least 64.
 
-A burst is at most 32 words and never crosses a 128-byte boundary. The words carry the fetch-word format, and the last word of a request carries its byte count and the last flag. ``write_free`` is registered before use, and a burst counts as in flight until two cycles after its last word is written, so the check never sees a stale ``write_free``.
+A burst is at most 32 words and never crosses a 128-byte boundary. The words carry the fetch-word format, and the last word of a request carries its byte count and the last flag. ``write_free`` is registered, and a burst counts as in flight until two cycles after its last word is written, so the check never sees a stale ``write_free``.
 
 Arbitration
 ~~~~~~~~~~~
@@ -155,11 +149,11 @@ read, 32 words  ACTIVE, 1 wait, 32 READ, PRECHARGE, 1 wait            36      88
 write, 32 words ACTIVE, 1 wait, 32 WRITE, 1 wait, PRECHARGE, 1 wait   37      86.5%
 =============== ===================================================== ======= ============
 
-- A write after a read needs its first WRITE ``CL + 2`` = 5 cycles after the last READ, and the PRECHARGE, ``tRP`` and ``tRCD`` already take 5, so it costs nothing.
+- A write after a read costs nothing, because the PRECHARGE, ``tRP`` and ``tRCD`` already take the ``CL + 2`` = 5 cycles.
 - Refresh takes 1 + 7 cycles every 1,500, which is 0.5%.
-- A request that starts or ends off a 128-byte boundary adds one burst, which costs its 4 cycles of overhead. For 4,096-byte segments that is under 0.5%.
+- A request that starts or ends off a 128-byte boundary adds one burst of 4 cycles' overhead, under 0.5% for 4,096-byte segments.
 
-The bus therefore runs at about 87% with full bursts. When every reader asks, a round of two reader bursts and one writer burst takes 109 cycles and moves 384 bytes, 352 MB/s. The writer gets 128 bytes per round, 117 MB/s, which is above the 93 MB/s that the plan guarantees at 70% and the 90 MB/s that the host needs. The readers get 235 MB/s against the 90 MB/s that 340 million tokens a second at up to 2 bits a token needs. The two streams together, 180 MB/s, use 51% of 352 MB/s, and 64% of the plan's 280 MB/s.
+The bus therefore runs at about 87% with full bursts. When every reader asks, a round of two reader bursts and one writer burst takes 109 cycles and moves 384 bytes, 352 MB/s. The writer gets 117 MB/s, above the 93 MB/s that the plan guarantees at 70% and the 90 MB/s that the host needs. The readers get 235 MB/s against the 90 MB/s that 340 million tokens a second at up to 2 bits a token need. The two streams together use 51% of 352 MB/s and 64% of the plan's 280 MB/s.
 
 Status events
 ~~~~~~~~~~~~~
@@ -169,17 +163,17 @@ The ring sends stored (1), refused (2), aborted (3, payload ``0x4000``, bit 14 `
 Resets
 ~~~~~~
 
-SDRAM-domain reset. Everything in the unit clears: the ring, its records and the readers' queues. The fetch FIFOs, the image FIFO and the request FIFO flush through their own handshakes. The unit raises ``memory_abort_request`` from the reset until it sees ``memory_abort_ack``, and ``memory_ready`` stays low until then and until initialization is done. Until then it takes no host data and sends no complete image. Control and the host port report the lost images (unit interface note, resets across the boundary, and the host port's SDRAM-domain reset).
+SDRAM-domain reset. The ring, its records and the readers' queues clear, and the fetch FIFOs, the image FIFO and the request FIFO flush through their own handshakes. The unit raises ``memory_abort_request`` from the reset until it sees ``memory_abort_ack``, and ``memory_ready`` stays low until then and until initialization is done. Until then it takes no host data and sends no complete image. Control and the host port report the lost images.
 
-Parking the part. The part is not reset with the unit. The controller's pin registers have no asynchronous reset and take the domain reset as a synchronous input, and the top level's SDRAM pad registers are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``). While ``sdram_reset`` is high the controller parks the part:
+Parking the part. The part is not reset with the unit. The controller's pin registers take the domain reset as a synchronous input, and the top level's SDRAM pad registers are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``). While ``sdram_reset`` is high the controller parks the part:
 
 - DESELECT with ``cke`` high for ``tRC`` + 1 cycles (8), which gives the command that was leaving when the reset came its ``tRAS``, ``tWR`` or ``tRFC``, even when the reset's asynchronous edge cut it into another command,
 - PRECHARGE ALL, then DESELECT for ``tRP``,
-- DESELECT with ``cke`` low, so the part sits in precharge power-down with every bank closed for as long as the reset lasts.
+- DESELECT with ``cke`` low (precharge power-down with every bank closed) for as long as the reset lasts.
 
-Every bank is closed 13 cycles after the reset reaches the unit, whatever holds the reset (the ``CONTROL`` bit or the board reset), so no row can outlive the ``tRAS`` maximum. Before the first initialization the part may still be in its 200 us power-up wait, so the park then skips the PRECHARGE. A lost PLL lock is the one exception. It stops the part's clock as well as the controller's and resets the pad registers at once, so an open row stays open until the lock returns.
+Every bank is closed 13 cycles after the reset reaches the unit, whatever holds the reset, so no row can outlive the ``tRAS`` maximum. Before the first initialization the part may still be in its 200 us power-up wait, so the park then skips the PRECHARGE. A lost PLL lock is the one exception: it stops the part's clock and resets the pad registers at once, so an open row stays open until the lock returns.
 
-The pad registers hold DESELECT with ``cke`` low while ``sdram_pad_reset`` is high, and the controller holds its park at the start for as long. The pad reset is released in the same cycle as the domain reset or earlier (when the board reset outlasts the lock), and the top level's registered copy of the domain reset gives the controller at least one more cycle of reset. The pads therefore leave reset on DESELECT, and the park's PRECHARGE ALL comes ``tRC`` + 1 cycles later with ``cke`` high throughout. Without this hold a park that had run on behind the held pads could put its PRECHARGE ALL on the power-down exit edge. The controller samples the pad reset on the sdram clock, which is safe because it is released on that clock.
+The pad registers hold DESELECT with ``cke`` low while ``sdram_pad_reset`` is high, and the controller holds its park at the start for as long. The pad reset is released no later than the domain reset, and the top level's registered copy of the domain reset gives the controller at least one more cycle. The pads therefore leave reset on DESELECT, and the park's PRECHARGE ALL comes ``tRC`` + 1 cycles later with ``cke`` high throughout, never on the power-down exit edge. The controller samples the pad reset on the sdram clock, on which it is released.
 
 Restart of the part. After the release the controller runs:
 
@@ -187,20 +181,18 @@ Restart of the part. After the release the controller runs:
 - PRECHARGE ALL, which reaches the pins 8 cycles after the release and is the first command the part sees,
 - eight AUTO REFRESH commands and LOAD MODE REGISTER, as at initialization.
 
-Bursts can start about 70 cycles (0.7 us) after the release. The 200 us wait is a power-up requirement, and the part stays powered and initialized through our resets, so we leave it out. A flop without reset (``part_initialized``) is set by the first LOAD MODE REGISTER and cleared only by configuration, and the wait runs only while it is clear. Loading the mode register again is harmless, and it restores the mode if a cut command changed it. After configuration no PRECHARGE comes before the 200 us wait, because the part may have just been powered.
+Bursts can start about 70 cycles (0.7 us) after the release. The 200 us wait is a power-up requirement and is left out, because the part stays powered and initialized through the design's resets. A flop without reset (``part_initialized``) is set by the first LOAD MODE REGISTER and cleared only by configuration, and the wait runs only while it is clear. Loading the mode register again restores the mode if a cut command changed it.
 
-Refresh stops during the reset, so the contents are lost after a reset longer than the refresh interval. The ring is empty after the reset, so they are not used again.
+Refresh stops during the reset, so the contents are lost after a reset longer than the refresh interval. The ring is empty after the reset, so they are not used again. A model of the part must accept PRECHARGE ALL, AUTO REFRESH and LOAD MODE REGISTER directly after a power-down exit, with no new 200 us wait.
 
-A model of the part must accept PRECHARGE ALL, AUTO REFRESH and LOAD MODE REGISTER directly after a power-down exit, with no new 200 us wait, because a part that was initialized stays so while ``cke`` is low.
-
-Engine-domain reset. When ``engine_abort_request`` rises, the unit cancels every reader: their queues empty, any burst that was granted but not started is dropped, and the words of read bursts already on the bus are not written to any FIFO. The fetch FIFOs flush through their own handshakes. The ring then frees every sent image from the oldest, reporting each one aborted and released (or only released if control had already released it), keeps complete images that were not sent, and raises ``engine_abort_ack``. It takes no read request and sends no complete image while ``engine_abort_request`` is high, and drops the acknowledge when the request falls.
+Engine-domain reset. When ``engine_abort_request`` rises, the unit cancels every reader: their queues empty, a granted burst not yet started is dropped, and the words of read bursts already on the bus are not written to any FIFO. The ring then frees every sent image from the oldest, reporting each one aborted and released (or only released if control had already released it), keeps complete images that were not sent, and raises ``engine_abort_ack``. It takes no read request and sends no complete image while ``engine_abort_request`` is high, and drops the acknowledge when the request falls.
 
 Bridge-domain reset. The image FIFO flushes. The host port's first word after the reset is an image abort that also loads the start count, so the image being written is aborted as above.
 
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``sim/sdram`` runs the unit in Verilator (``make -C sim/sdram run``) against its own SDRAM model. The model is clocked at the 270 degree phase with 1 ns of pad delay, drives read data ``tAC`` after edge ``k + CL - 1`` and replaces it with junk ``tOH`` after edge ``k + CL``, so a capture on any other edge fails the data check. It flags every violation of the timing figures above, the ``tRAS`` maximum included, a command to a bank in the wrong state, a missed refresh, an access before initialization, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written. The testbench's pin registers reset to the same values as the top level's pad registers, and like them only at the start (the PLL's lock), except in the reset sweep, which also holds them as a lost lock does. After every sdram-domain reset but the first, it checks that the first command at the pins is PRECHARGE ALL and that it comes at most 8 cycles after the release, unless another reset comes first. It also checks in every cycle that the ring's ``gather_end``, the address of the next word into the gather buffer, equals the write pointer plus the buffer level, because the writer's tail test uses it in place of that sum. The testbench has a host writer in the bridge domain, and a control model in the engine domain that splits each complete image into random segments across the 25 readers, checks every fetch word, and releases images in random order.
+``make -C sim/sdram run`` runs the unit in Verilator against its own SDRAM model, clocked at the 270 degree phase with 1 ns of pad delay. The model drives read data ``tAC`` after edge ``k + CL - 1`` and replaces it with junk ``tOH`` after edge ``k + CL``. It flags every violation of the timing figures above (the ``tRAS`` maximum included), a command to a bank in the wrong state, a missed refresh, an access before initialization, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written. The testbench's pin registers reset only at the start, as the top level's pad registers do, except in the reset sweep, which also holds them as a lost lock does. After every sdram-domain reset but the first, the first command at the pins must be PRECHARGE ALL within 8 cycles of the release, unless another reset comes first. In every cycle the ring's ``gather_end`` must equal the write pointer plus the buffer level, because the writer's tail test uses it in place of that sum. A host writer in the bridge domain and a control model in the engine domain, which splits each complete image into random segments across the 25 readers, checks every fetch word and releases images in random order, complete the testbench.
 
 ============ ==========================================================================================================
 Test         Checks
@@ -227,8 +219,8 @@ refresh      2 MB streamed while all readers are busy, so refreshes come due wit
 full         four 8 MiB images fill the ring exactly; the next image is refused without holding the host (``run-full``, outside ``run``)
 ============ ==========================================================================================================
 
-The model also records the longest gap between refreshes. In the run of commit 658dbda (``make -C sim/sdram run``) the rate test measured 115.5 MB/s for the writer and 224.8 MB/s for the readers, with 85.1% of cycles carrying data. In the refresh test 396 refreshes came due behind a granted burst, and the longest gap was 1,533 cycles. In the held_reset test every bank was closed and ``cke`` low 13 cycles after the reset, and the restart's PRECHARGE ALL came 8 cycles after the release. Earlier controllers fail the reset tests: held_reset on the ``tRAS`` maximum at 144ad5b (pads that dropped ``cke`` at once), open_row on the restart check with a 200 us wait before every restart, and reset_sweep with 25 PRECHARGE commands on the power-down exit edge at 532e224.
+The model records the longest gap between refreshes, and the rate and refresh tests print their rates and gaps. The figures of the last recorded run, and the earlier controllers that fail the reset tests, are in the SDRAM unit's out-of-context run record.
 
 ``make -C sim/sdram planted`` builds the testbench against three wrong controllers and passes only when every run fails: one that captures one cycle late, one with ``tRP`` of one cycle, and one that refreshes every 1,550 cycles (the refresh test fails on the lapse).
 
-The host writer of the testbench drives and samples the image FIFO at falling edges. Verilator can resume a task after the design has taken the rising edge, and a word written from a rising edge was lost when the FIFO's ready rose at that edge.
+The testbench's host writer drives and samples the image FIFO at falling edges, because Verilator can resume a task after the design has taken the rising edge, and a word written from a rising edge was lost when the FIFO's ready rose at that edge.

@@ -136,3 +136,11 @@ Info: 1.94 ns logic, 5.44 ns routing
 On seeds 2 and 3 the critical path now runs from the ring's event register into the enable of `allocate_pointer`, and on seed 1 from `cancel` into the write enable of the readers' queue memory. Both are mostly routing. Seed 2 passes by only 1.5%, so the unit's margin at 133 MHz is thin and depends on placement, as the 144ad5b runs above showed too.
 
 Resources: 2,343 LUT4, 347 CCU2C, 65 TRELLIS_DPR16X4, 2,155 flip-flops and 4 DP16KD (3,631 TRELLIS_COMB after packing), against 2,278 LUT4 and 2,131 flip-flops at 532e224. The 24 extra flip-flops are `gather_end`. Hold and the I/O paths remain unchecked as above. The whole design was not synthesized or placed with these changes.
+
+## Unit testbench figures at 658dbda
+
+`make -C sim/sdram run` at 658dbda: the rate test measured 115.5 MB/s for the writer and 224.8 MB/s for the readers, with 85.1% of cycles carrying data. In the refresh test 396 refreshes came due behind a granted burst, and the longest gap was 1,533 cycles. In held_reset every bank was closed and `cke` low 13 cycles after the reset, and the restart's PRECHARGE ALL came 8 cycles after the release.
+
+Earlier controllers fail the reset tests: held_reset on the `tRAS` maximum at 144ad5b (pads that dropped `cke` at once), open_row on the restart check with a 200 us wait before every restart, and reset_sweep with 25 PRECHARGE commands on the power-down exit edge at 532e224.
+
+These figures stood in the SDRAM section of the decoder specification.
