@@ -25,25 +25,25 @@ Port                Dir   Width  Use
 ``bridge_wakeup_n`` out   1      held high
 =================== ===== ====== ================================================================
 
-Packets are whole words, so the card ignores the ``be`` pins when it reads. It never resets the bridge, because the bridge supplies the clock that the port runs on.
+Packets are whole words, so the card ignores the ``be`` pins when it reads. It never resets the bridge, which supplies the port's clock.
 
-We number cycles by the edge at which a unit output flop changes. A value that the unit drives in cycle ``n`` is at the pins in cycle ``n + 1``. The bridge acts at the edge that ends cycle ``n + 1``, and what it drives then is at the unit's inputs in cycle ``n + 2``.
+Cycles are numbered by the edge at which a unit output flop changes. A value driven in cycle ``n`` is at the pins in cycle ``n + 1``, the bridge acts at the edge that ends cycle ``n + 1``, and what it drives then is at the unit's inputs in cycle ``n + 2``.
 
-Reading. A word moves at a bridge clock edge where ``rd_n`` and ``rxf_n`` are both low at the pins. The unit therefore marks the word at ``bridge_data_in`` in cycle ``n + 2`` valid exactly when ``bridge_rd_n`` was low in cycle ``n`` and ``bridge_rxf_n`` is low in cycle ``n + 2``.
+Reading. A word moves at a bridge clock edge where ``rd_n`` and ``rxf_n`` are both low at the pins, so the word at ``bridge_data_in`` in cycle ``n + 2`` is valid exactly when ``bridge_rd_n`` was low in cycle ``n`` and ``bridge_rxf_n`` is low in cycle ``n + 2``.
 
 - The unit starts a read when ``bridge_rxf_n`` is low, the bus is idle and its receive buffer can take every word that may still arrive. It drives ``bridge_oe_n`` low in the first cycle and ``bridge_rd_n`` low from the second cycle on.
 - It keeps both low while ``bridge_rxf_n`` stays low, the receive buffer has room for eight more words, and no reply has waited for more than 64 read cycles.
 - It raises ``bridge_rd_n`` and ``bridge_oe_n`` together, waits two cycles for the words still in flight, and returns to idle.
 - ``bridge_data_oe`` is low throughout a read.
 
-Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. The unit keeps one word in flight, so reply words can never land out of order, whatever ``txe_n`` does.
+Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. The unit keeps one word in flight, so reply words never land out of order.
 
 - The unit starts a reply when it is idle with ``bridge_oe_n`` high for at least one cycle, and ``bridge_txe_n`` is low.
 - It raises ``bridge_data_oe`` in the first cycle and keeps it high until the reply ends.
 - It drives a word with ``bridge_wr_n`` low for one cycle (cycle ``n``), then ``bridge_wr_n`` high in cycles ``n + 1`` to ``n + 3``. If ``bridge_txe_n`` is low in cycle ``n + 2`` the word was taken and the next word goes in cycle ``n + 4``. Otherwise the same word is driven again, starting in the cycle after ``bridge_txe_n`` is seen low.
 - After the last word it pulses ``bridge_siwu_n`` low for one cycle, drops ``bridge_data_oe`` and waits one cycle before a read may drive ``bridge_oe_n`` low.
 
-A reply of three words takes at least 15 cycles. Only register reads produce replies, so this rate is not a limit.
+A reply of three words takes at least 15 cycles, which is no limit for register replies.
 
 Packets
 ~~~~~~~
@@ -76,21 +76,21 @@ The only packet from card to host is the reply to a register read: a header with
 Images
 ~~~~~~
 
-Image numbers. Every image start packet takes the next 16-bit host image number, starting from 0 at configuration and wrapping at 65,536. The number is not cleared by any reset, so it stays unique among the images that the card still holds. The host can predict it, and it can read it from ``NEXT_IMAGE`` before the start packet.
+Image numbers. Every image start packet takes the next 16-bit host image number, from 0 at configuration and wrapping at 65,536. No reset clears it, so it stays unique among the images that the card holds. The host can read it from ``NEXT_IMAGE`` before the start packet.
 
 Image data. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets. A register access may come between them. Data words beyond the image's length, and data packets that arrive with no image being received, are bad words. Once the last word has been forwarded, the image is no longer being received and the ring decides its fate.
 
-An image start while another image is still being received aborts the first image and then starts the new one. An image abort aborts the image being received, and is ignored when no image is being received. An abort that arrives after the last data packet of its image therefore has no effect, and the image decodes.
+An image start while another image is still being received aborts the first image and then starts the new one. An image abort aborts the image being received and is ignored when none is, so an abort after the last data packet of its image has no effect.
 
-Refusal. The SDRAM unit reserves ``ceil4(length)`` bytes of ring space at the start packet. When the ring cannot hold the image, the image is refused, and its data words are still accepted and discarded at full rate, so the port never stalls behind a full ring. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused.
+Refusal. The SDRAM unit reserves ``ceil4(length)`` bytes of ring space at the start packet. When the ring cannot hold the image, the image is refused and its data words are accepted and discarded at full rate, so the port never stalls behind a full ring. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused.
 
-The host should read ``FREE_SPACE`` before an image start. Bits 25:0 are the ring's free bytes, and they read 0 while the ring holds 64 images, because its record table is then full and the next image is refused whatever the free bytes. The value is current once the ring has taken every image start that the port has forwarded, and bit 31 is set until then.
+The host should read ``FREE_SPACE`` before an image start. Bits 25:0 are the ring's free bytes, and they read 0 while the ring holds 64 images. The value is current once the ring has taken every image start that the port has forwarded, and bit 31 is set until then.
 
-Bit 31 compares the port's count of forwarded starts with the ring's count in the snapshot, both modulo 64. After a bridge-domain reset, and after the SDRAM side returns, the port re-bases its count. It holds image starts, waits for a ring snapshot taken while the SDRAM side is ready, sets its count to that snapshot's count plus 32 and sends the new count in a re-base word, which the ring loads after every start ahead of it. Bit 31 stays set until then, and the hold on image starts lasts about 40 cycles.
+Bit 31 compares the port's count of forwarded starts with the ring's count in the snapshot, both modulo 64. After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts, waits for a ring snapshot taken while the SDRAM side is ready, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it. Bit 31 stays set until then, and the hold lasts about 40 cycles.
 
-Flow control. The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, which is far longer than the ring needs to drain 256 words (under 11 us at the writer's guaranteed share). A packet that waits longer is dropped and its image aborted. The host is held back only by that wait and by the receive buffer.
+Flow control. The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, far longer than the ring needs to drain 256 words (under 11 us at the writer's guaranteed share). A packet that waits longer is dropped and its image aborted.
 
-Packet timeout. A packet that is incomplete and has no word waiting for 100,000 cycles (1 ms) is cut off. The image that it belongs to is aborted, its log entry gets the timeout bit, and the port goes back to looking for a header. The words of the rest of the packet, if they come later, are bad words. A packet of at most 1,028 bytes is one USB 3 transfer of at most two bus packets, so a host that pauses for eight 125 us bus intervals inside one has stopped.
+Packet timeout. A packet that is incomplete and has no word waiting for 100,000 cycles (1 ms) is cut off. Its image is aborted, its log entry gets the timeout bit, and the port goes back to looking for a header, so later words of the packet are bad words. A packet of at most 1,028 bytes is one USB 3 transfer of at most two bus packets, so a host that pauses for eight 125 us bus intervals inside one has stopped.
 
 Registers
 ~~~~~~~~~
@@ -135,7 +135,7 @@ Address Name                  Access Reset        Fields                        
 0x401   ``LOG_MASK``          R      -            256 entries at 0x401 + 2i, error mask        bridge, block RAM, from events
 ======= ===================== ====== ============ ============================================ ==================================
 
-``VERSION`` reads ``0x00000100`` in the shipping image: release 1.0 (``0x01`` major, ``0x00`` minor) built for the golden slot with profile 0. An image built for the upgrade slot (parameter ``UPGRADE_SLOT``) sets bit 16.
+``VERSION`` reads ``0x00000100`` in the shipping image (release 1.0, golden slot, profile 0). An image built for the upgrade slot (parameter ``UPGRADE_SLOT``) sets bit 16.
 
 Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters and clear when that domain resets. Each snapshot is a consistent set from one source cycle, about 20 cycles old.
 
@@ -190,7 +190,7 @@ Bytes                 Region            Window access
 0x800000 to 0xFFFFFF  unused            read only
 ===================== ================= ===========================================
 
-A 4 MB slot holds an uncompressed LFE5U-85F bitstream with room to spare. Writing an image, the host erases the 64 sectors of the upgrade slot, then fills ``FLASH_BUFFER`` and programs it one 256-byte page at a time, reading each page back to check it.
+A 4 MB slot holds an uncompressed LFE5U-85F bitstream. To write an image the host erases the 64 sectors of the upgrade slot, then fills ``FLASH_BUFFER`` and programs it one 256-byte page at a time, reading each page back.
 
 ========= ================== ==================================================================
 Command   Name               Action
@@ -200,11 +200,11 @@ Command   Name               Action
 3         erase sector       write enable, 64 KB block erase at ``FLASH_ADDRESS``, wait until the flash is idle
 ========= ================== ==================================================================
 
-A program or erase command whose address lies outside the upgrade slot is refused. It sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4 and counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases, and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) and sets the timeout bit.
+A program or erase command whose address lies outside the upgrade slot is refused. It sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4 and counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases, and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set.
 
 The SPI clock is the bridge clock divided by 8 (12.5 MHz), in mode 0 with commands 0x03, 0x02, 0xD8, 0x06 and 0x05 and 3-byte addresses. The flash's fourth pin (write protect) is held high.
 
-Reboot. Writing 1 to ``REBOOT`` after the key drives ``reboot_n`` low and holds it there, and the top level drives PROGRAMN from it. The device then reconfigures. It follows the jump command to the upgrade slot, and when that bitstream is absent or fails its CRC check, it falls back to the golden image. The card does not decide anything here. The host reads ``VERSION`` bit 16 after the reboot to learn which image runs, and writes the upgrade again if the golden one came up.
+Reboot. Writing 1 to ``REBOOT`` after the key drives ``reboot_n`` low and holds it, and the top level drives PROGRAMN from it. The device reconfigures from the upgrade slot through the jump command, and falls back to the golden image when that bitstream is absent or fails its CRC check. The host reads ``VERSION`` bit 16 after the reboot to learn which image runs.
 
 Bridge-domain reset
 ~~~~~~~~~~~~~~~~~~~
@@ -220,10 +220,10 @@ A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which driv
 SDRAM-domain reset
 ~~~~~~~~~~~~~~~~~~
 
-``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set, and the host may keep it set for any time. The SDRAM unit parks the part (SDRAM section of the specification, Resets), and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. It rises again after the bit is cleared, once the part is initialized again (about 0.7 us), control has acknowledged the memory abort and the port's log sweep has ended.
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part (decoder specification, SDRAM, Resets), and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write, and rises after the bit is cleared once the part is initialized again (about 0.7 us), control has acknowledged the memory abort and the port's log sweep has ended.
 
-While the SDRAM side is not ready (``PORT_STATUS`` bit 0 low) the port forwards no image words. It aborts the image being received, refuses new images and marks every open log entry aborted, because an SDRAM-domain reset loses the ring and its images. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
+While the SDRAM side is not ready (``PORT_STATUS`` bit 0 low) the port forwards no image words. It aborts the image being received, refuses new images and marks every open log entry aborted. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
 
-The port marks the lost images in a sweep of the 256 log entries that starts at the loss. A step takes four bridge cycles, so the sweep ends about 1,024 cycles (10 us) after the loss, or later when log reads or the parser's log writes come between its steps. It runs to the end even when the SDRAM side returns sooner, and it counts as part of the return. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready and image starts are refused until both the SDRAM side is ready and the sweep has ended. A start that the host sends once it reads bit 0 set is therefore never refused for the loss.
+The port marks the lost images in a sweep of the 256 log entries that starts at the loss. A step takes four bridge cycles, so the sweep ends about 1,024 cycles (10 us) after the loss, or later when log reads or the parser's log writes come between its steps. It runs to the end even when the SDRAM side returns sooner. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready and image starts are refused until both the SDRAM side is ready and the sweep has ended, so a start sent once bit 0 reads set is never refused for the loss.
 
-The ready bits are held through the sweep because a start taken during it would write an entry that the sweep could not tell from one left open by the loss, not even by image number. The sweep's rule therefore stays "every open entry is aborted", at the cost of at most about 10 us before the first image after an SDRAM-domain reset.
+The ready bits are held through the sweep because an entry written by a start during it could not be told from one left open by the loss.
