@@ -3,12 +3,12 @@ Pins, clocks and resets
 
 The top level ``diskos_top`` holds the PLLs, the edge clock, the reset of every clock domain, the I/O cells of every pin and the link's output gearing (``link_phy``). Everything else is in ``decoder_core``. The pinout comes from the Trellis database of the LFE5U-85F in the CABGA756 package, and ``flow/check_pins.py`` checks it against that database on every synthesis.
 
-The pin table is ``constraints/pins.csv``. ``flow/make_lpf.py`` writes the LPF from it and from the clock, bank and interface tables beside it, so a pin is changed in the table and never in the LPF. The interface table gives each interface its port prefixes and its standard, and the checker holds every port to it, so a link pair cannot become a single-ended pin through one edit of the pin table.
+The pin table is ``constraints/pins.csv``. ``flow/make_lpf.py`` writes the LPF from it and from the clock, bank and interface tables beside it, so a pin is changed in the table and never in the LPF. The interface table gives each interface its port prefixes and its standard, and the checker holds every port to it.
 
 Frozen pinout
 ~~~~~~~~~~~~~
 
-The pinout froze at release 1.0. ``constraints/pins.frozen.csv`` holds every port's ball, bank, standard and buffer settings as they stood then. ``flow/make_lpf.py --freeze`` wrote it from the pin table once, and no make target writes it again. ``flow/check_pins.py`` compares both the pin table and the LPF that nextpnr reads with it on every ``make synth``. A ball moved within its bank, a changed standard or buffer setting, an added or removed port, a hand edit of the LPF and a missing frozen table each fail the check. A move to a free ball of the same bank (``sdram_dq[0]`` from B3 to A14, for example) passes every other pin check, so only this comparison catches it. The flow tests plant a moved ball, a changed slew rate, an edited LPF and a missing table.
+The pinout froze at release 1.0. ``constraints/pins.frozen.csv`` holds every port's ball, bank, standard and buffer settings as they stood then, written once by ``flow/make_lpf.py --freeze`` and by no make target. ``flow/check_pins.py`` compares both the pin table and the LPF with it on every ``make synth``. A moved ball, a changed standard or buffer setting, an added or removed port, a hand edit of the LPF and a missing frozen table each fail the check. A move to a free ball of the same bank passes every other pin check, so only this comparison catches it.
 
 Bank plan
 ~~~~~~~~~
@@ -26,14 +26,14 @@ Bank Side   VCCIO   Interface                                           Ports Ba
 8    config 3.3 V   SPI flash (the clock leaves through USRMCLK)        4     4
 ==== ====== ======= =================================================== ===== =====
 
-We use 130 ports on 147 balls, because each LVDS pair occupies two. No bank mixes 2.5 V and 3.3 V standards, and the checker fails on any port whose standard does not match its bank's VCCIO. The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``.
+The design uses 130 ports on 147 balls, because each LVDS pair occupies two. No bank mixes 2.5 V and 3.3 V standards, and the checker fails on any port whose standard does not match its bank's VCCIO. The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``.
 
-The SDRAM takes 56 pins: six control pins (with the clock), two bank pins, 12 address pins, four masks and 32 data pins. The part is 4 banks of 4,096 rows of 512 columns, so its row address needs ``a[11:0]`` only and the board has no ``a[12]`` ball. A 13-row part would need a new pin, which the frozen pinout does not allow.
+The SDRAM takes 56 pins: six control pins (with the clock), two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the board has no ``a[12]`` ball.
 
 Link pairs
 ~~~~~~~~~~
 
-True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks. The Trellis tile database lists ``OUTPUT_LVDS`` for ``PIOA`` only, and the C/D pairs take LVDS inputs but not outputs. Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one of them and bank 6 has no spare true-LVDS output. The clock pair sits in the middle of the bank, between data pairs 6 and 7. The complement balls carry no port of their own and the checker fails on any port placed on one.
+True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks (``OUTPUT_LVDS`` for ``PIOA`` only in the Trellis database). Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one of them and bank 6 has no spare true-LVDS output. The clock pair sits in the middle of the bank. The complement balls carry no port of their own, and the checker fails on any port placed on one.
 
 =================== ===== ========== ==== =============================
 Port                Ball  Complement Row  Note
@@ -86,14 +86,14 @@ Clock               Frequency Source                    Setting
 ``board_clock``     25 MHz    oscillator pin            edge clock start-up and the bridge clock watch
 =================== ========= ========================= =================================================
 
-The settings are those of ``ecppll``. Every VCO lies in the 400 to 800 MHz range. One PLL cannot give both 90 and 100 MHz, because the lowest VCO frequency that both divide is 900 MHz, so the engine and SDRAM clocks have a PLL each. The PLLs are placed by ``BEL`` attributes. The lower-left one drives the bank 6 edge clock over its dedicated path, as nextpnr reports (``Promoted 'edge_clock' to bank 6 ECLK0``). The SDRAM pad clock feeds only the ODDRX1F of ``sdram_clk``, so the SDRAM clock pin runs 7.5 ns behind the sdram clock, as the SDRAM part asks for its read timing.
+The settings are those of ``ecppll``, and every VCO lies in the 400 to 800 MHz range. One PLL cannot give both 90 and 100 MHz (the lowest VCO that both divide is 900 MHz), so the engine and SDRAM clocks have a PLL each. The PLLs are placed by ``BEL`` attributes. The lower-left one drives the bank 6 edge clock over its dedicated path (nextpnr reports ``Promoted 'edge_clock' to bank 6 ECLK0``). The SDRAM pad clock feeds only the ODDRX1F of ``sdram_clk``, so the SDRAM clock pin runs 7.5 ns behind the sdram clock.
 
 The LPF gives every clock its frequency, and nextpnr also derives the PLL outputs from the 25 MHz input. The I/O-only clocks (edge and SDRAM pad) have no fabric paths to time.
 
 Edge clock start-up
 ~~~~~~~~~~~~~~~~~~~
 
-The ODDRX2F registers need their edge and fabric clocks in a fixed phase. A small sequencer on ``board_clock`` holds ``link_divider`` in reset until the lower-left PLL locks, then stops the edge clock (ECLKSYNCB ``STOP``), releases the divider and restarts the edge clock, with 16 oscillator cycles (640 ns) in each step. Only then is ``link_ready`` raised. The 16 ODDRX2F take the divider's reset as their own (``gearing_reset``), so they too leave reset while the edge clock is stopped and start on the same edge. A link-domain reset does not reach them, because the gearing would otherwise stop in the middle of a word and the forwarded clock with it, and the link core sends idle words while it is in reset. A loss of lock starts the sequence again. The sequencer runs on the oscillator because the link clock is stopped while the divider is held.
+The ODDRX2F registers need their edge and fabric clocks in a fixed phase. A small sequencer on ``board_clock`` holds ``link_divider`` in reset until the lower-left PLL locks, then stops the edge clock (ECLKSYNCB ``STOP``), releases the divider and restarts the edge clock, with 16 oscillator cycles (640 ns) in each step, and only then raises ``link_ready``. The 16 ODDRX2F take the divider's reset as their own (``gearing_reset``), so they leave reset while the edge clock is stopped and start on the same edge. A link-domain reset does not reach them, because the gearing and the forwarded clock would stop in the middle of a word, and the link core sends idle words while it is in reset. A loss of lock starts the sequence again. The sequencer runs on the oscillator because the link clock is stopped while the divider is held.
 
 Resets
 ~~~~~~
@@ -109,18 +109,18 @@ Reset       Asserted by
 ``link``    board reset, edge clock not started (``link_ready`` low), ``CONTROL`` bit 3
 =========== =====================================================================================
 
-Inside ``decoder_core`` the engine and SDRAM resets pass one more register, a copy per unit, so they release three cycles after their cause ends. The integration notes give the reason. The soft reset bits are bridge-domain levels from the host unit. They enter the other domains only through the asynchronous side of the synchronizers, so no other crossing logic is needed.
+Inside ``decoder_core`` the engine and SDRAM resets pass one more register, a copy per unit, so they release three cycles after their cause ends (integration notes). The soft reset bits are bridge-domain levels from the host unit and enter the other domains only through the asynchronous side of the synchronizers.
 
-The bridge clock stops whenever the bridge chip is reset or unpowered, and a domain without a clock cannot leave reset by itself. Bit 3 of a free-running bridge counter is therefore synchronized to the oscillator, and when it has not changed for 31 oscillator cycles (1.24 us) the bridge domain is held in reset until the clock returns. For the same reason ``bridge_reset_n`` is high while the bridge domain is in reset, and the host unit never drives it low.
+The bridge clock stops whenever the bridge chip is reset or unpowered, and a domain without a clock cannot leave reset by itself. Bit 3 of a free-running bridge counter is therefore synchronized to the oscillator, and when it has not changed for 31 oscillator cycles (1.24 us) the bridge domain is held in reset until the clock returns. For the same reason ``bridge_reset_n`` stays high.
 
 I/O registers
 ~~~~~~~~~~~~~
 
-Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input (the 32 output enables of the data pins, for example), and a merged register cannot be packed into several I/O cells. The synthesis step keeps the attribute (Implementation flow, synthesis). The registers carry ``syn_useioff``, and nextpnr packs all of them. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, since an inverter between them would keep the register out of the I/O cell.
+Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input, and a merged register cannot be packed into several I/O cells. The registers carry ``syn_useioff``, and nextpnr packs all of them. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, because an inverter between them would keep the register out of the I/O cell.
 
-A unit output therefore reaches the pin one cycle after it leaves the unit, and a pin reaches the unit one cycle after the edge that samples it. The host and SDRAM sections count their cycles with this stage included.
+A unit output reaches the pin one cycle after it leaves the unit, and a pin reaches the unit one cycle after the edge that samples it.
 
-The I/O registers of a pin share one asynchronous reset, the reset of their domain, except those of the SDRAM pins. These are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller parks the part during an sdram-domain reset and needs the pins for it (the SDRAM part gives the sequence). After the park the SDRAM pins sit at the levels below. In reset the pins are idle:
+The I/O registers of a pin share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller needs them to park the part during an sdram-domain reset. In reset the pins are idle:
 
 ================================================ =====================
 Pins                                             In reset
@@ -140,7 +140,7 @@ Pins                                             In reset
 I/O timing budgets
 ~~~~~~~~~~~~~~~~~~
 
-nextpnr times paths between registers only. It does not analyse a pad, the DELAYG or the global clock network (it gives every global clock net zero delay), so each external interface has a budget of its own. The FPGA's I/O cell and pad delays come from the Trellis timing database of speed grade 8 (``ECP5/timing/speed_8/cells.json``, the ``IOLOGIC`` and ``PIO`` cells), which is the database that nextpnr uses. Every figure of an external part, of the board, of the clock network and of the DELAYG taps is assumed.
+nextpnr times paths between registers only and gives every global clock net zero delay, so each external interface has a budget of its own. The FPGA's I/O cell and pad delays come from the Trellis timing database of speed grade 8 (``ECP5/timing/speed_8/cells.json``, the ``IOLOGIC`` and ``PIO`` cells), which nextpnr uses. Every figure of an external part, of the board, of the clock network and of the DELAYG taps is assumed.
 
 ============================================= ======== ======== =================================
 FPGA figure                                   Min (ns) Max (ns) Source
@@ -159,7 +159,7 @@ skew between two global clocks of one PLL              0.3      assumed
 DELAYG tap                                    0.020    0.030    assumed (25 ps nominal)
 ============================================= ======== ======== =================================
 
-The database gives one corner, with min and max a few per cent apart, so the same figures serve setup and hold. The global network maximum is an assumed pin-to-pin clock to output of 5.4 ns for a primary clock, less the database's delays on that path (0.970 + 0.25 + 1.018 + 2.193 ns). nextpnr's routing of ``bridge_clk`` gives 0.25 ns from the pin to its DCCA and 0.0 ns from the DCCA to every register (synthesis run record of 47376b4).
+The database gives one corner, so the same figures serve setup and hold. The global network maximum is an assumed pin-to-pin clock to output of 5.4 ns for a primary clock, less the database's delays on that path (0.970 + 0.25 + 1.018 + 2.193 ns). The 0.25 ns and 0.0 ns of nextpnr's routing of ``bridge_clk`` are from the synthesis run record of 47376b4.
 
 Host bridge
 ^^^^^^^^^^^
@@ -179,7 +179,7 @@ The clock reaches the input and output registers ``C`` = 0.3 + 0.921 + 0.25 + 0.
 
 - Into the card, with an input delay ``D``. Setup slack is 10 + 1.971 - 0.317 - (7.0 + 0.8 + 0.970 + ``D``) = 2.884 - ``D``. Hold slack is 1.0 + 0.3 + 0.921 + ``D`` - 3.020 - 0.258 = ``D`` - 1.057. The delay must therefore lie between 1.057 and 2.884 ns.
 - The setting. ``N`` taps give 0.020 ``N`` to 0.030 ``N`` ns, so both slacks are equal (0.5 ns) at ``N`` = 79, which the top level sets (``BRIDGE_DELAY_TAPS``). Without a delay the hold slack is -1.06 ns.
-- Out of the card. The data reaches the bridge's pins from 1.971 + 1.018 + 1.819 + 0.3 = 5.108 to 3.020 + 1.018 + 2.193 + 0.8 = 7.031 ns, so setup slack is 10 - 7.031 - 2.0 = 0.97 ns and hold slack is 5.108 - 0.5 = 4.61 ns. The output enable of the data pins reaches the pins by 3.020 + 0.763 + 2.542 + 0.8 = 7.1 ns. The port drives and releases the bus only with ``oe_n`` high and a cycle between directions, so this does not enter a budget.
+- Out of the card. The data reaches the bridge's pins from 1.971 + 1.018 + 1.819 + 0.3 = 5.108 to 3.020 + 1.018 + 2.193 + 0.8 = 7.031 ns, so setup slack is 10 - 7.031 - 2.0 = 0.97 ns and hold slack is 5.108 - 0.5 = 4.61 ns. The output enable reaches the pins by 3.020 + 0.763 + 2.542 + 0.8 = 7.1 ns, which enters no budget because the port turns the bus only with ``oe_n`` high and a cycle between directions.
 
 SDRAM
 ^^^^^
@@ -191,7 +191,7 @@ The SDRAM clock pin is driven by an ODDRX1F on the PLL output 7.5 ns (270 degree
 - Read capture. The SDRAM samples a READ at edge ``k``, which reaches its pin from 10.058 - 0.3 + 0.3 = 10.058 to 10.436 + 0.3 + 0.6 = 11.336 ns. The word is driven ``tAC`` after edge ``k + CL - 1`` and held ``tOH`` after edge ``k + CL``. At the input register it is therefore valid from 11.336 + 10 (``CL`` - 1) + 5.4 + 0.6 + 0.970 = 38.306 ns to 10.058 + 10 ``CL`` + 2.5 + 0.3 + 0.921 = 43.779 ns at ``CL`` 3. The register samples at 40 ns (``CL + 1`` edges after the launch, ``CAPTURE_CYCLES`` 2), with 1.38 ns of setup slack and 3.52 ns of hold slack.
 - At ``CL`` 2 the 6.0 ns access time leaves 0.78 ns of setup slack and the same hold slack.
 
-The read setup slack is the smallest SDRAM margin. A phase of about 6.0 ns (216 degrees) would balance it at 2.9 ns setup and 2.0 ns hold, with 3.4 and 2.6 ns for the commands. We keep 270 degrees, which every margin above meets, and the unit testbench checks the capture edge against the same access and hold times.
+The read setup slack is the smallest SDRAM margin. A phase of about 6.0 ns (216 degrees) would balance it at 2.9 ns setup and 2.0 ns hold, but 270 degrees meets every margin above, and the unit testbench checks the capture edge against the same access and hold times.
 
 Flash
 ^^^^^
@@ -205,8 +205,8 @@ What nextpnr cannot check
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 - Every path through a pad, the DELAYG and the USRMCLK, so every figure in this section is computed by hand from the tables above.
-- The global clock networks, which nextpnr models with zero delay. The bridge budget depends on them through ``C``, and the 0.5 to 1.0 ns assumed here is the largest open figure: each 0.1 ns that the network runs later than assumed takes 0.1 ns from the bridge's input hold slack.
-- The DELAYG tap delay and its spread over voltage and temperature. A board measurement of the bridge window (sweeping ``BRIDGE_DELAY_TAPS``) would replace both assumptions, and has not been made.
+- The global clock networks. The bridge budget depends on them through ``C``, and the assumed 0.5 to 1.0 ns is the largest open figure: each 0.1 ns later takes 0.1 ns from the bridge's input hold slack.
+- The DELAYG tap delay and its spread over voltage and temperature. A board measurement of the bridge window (sweeping ``BRIDGE_DELAY_TAPS``) would replace both assumptions and has not been made.
 - Any corner other than the database's.
 
 Core boundary
