@@ -10,7 +10,7 @@ Common library
 
 ``sync_bit`` is a chain of ``STAGES`` flops (two by default) with ``WIDTH`` bits. A multi-bit instance may only carry a Gray-coded value or bits that are independent of each other. The first flop of the chain is named ``stage[0]`` and has no logic in front of it, so the check can find every crossing endpoint by name.
 
-``flush_handshake`` is the four-phase flush that ``output_rings`` uses, and ``dc_fifo`` holds the same logic inline (so that the units that list their files need no new one). It is described with the FIFO below.
+``flush_handshake`` is the four-phase flush that ``output_rings`` uses. ``dc_fifo`` holds the same logic inline, and it is described with the FIFO below.
 
 ==================== ========= ====================================================================
 ``sync_bit`` port    Direction Meaning
@@ -23,9 +23,9 @@ Common library
 Dual-clock FIFO
 ~~~~~~~~~~~~~~~
 
-``dc_fifo`` stores ``2^DEPTH_LOG2`` words of ``WIDTH`` bits. Yosys maps a 512x36 FIFO to one DP16KD. Each side keeps a binary pointer one bit wider than the address and a registered Gray copy of it, and the Gray copy crosses to the other side through a ``sync_bit``. The other side decodes it and registers the result once more, so a pointer reaches the far side three of its cycles after the change. This only delays the far side's view, which is always the safe direction.
+``dc_fifo`` stores ``2^DEPTH_LOG2`` words of ``WIDTH`` bits, and Yosys maps a 512x36 FIFO to one DP16KD. Each side keeps a binary pointer one bit wider than the address and a registered Gray copy of it, which crosses to the other side through a ``sync_bit`` and is decoded and registered there, so a pointer reaches the far side three of its cycles after the change.
 
-The read side is a two-stage show-ahead pipeline. The block RAM output register is the first stage and ``read_data`` is a fabric register behind it, so a word is shown before ``read_ready`` and a steady ``read_ready`` moves one word a cycle. ``read_more`` is high when a second word stands in the first stage behind the one offered.
+The read side is a two-stage show-ahead pipeline (the block RAM output register, then the fabric register ``read_data``), so a word is shown before ``read_ready`` and a steady ``read_ready`` moves one word a cycle. ``read_more`` is high when a second word stands in the first stage behind the one offered.
 
 ===================== ========= ==================================================================
 Port                  Direction Meaning
@@ -59,18 +59,18 @@ A reset of either side empties the FIFO on both sides. The write side leads a fo
 3. The write side sees ``read_flush``, clears its pointer, and one cycle later drops ``write_flush``, provided its reset has ended and ``read_request`` is low.
 4. The read side sees ``write_flush`` fall and drops ``read_flush``. The write side sees that and takes words again.
 
-Neither pointer has an asynchronous reset, and each side clears its pointer only while the other side is known to ignore it. Each side raises its next level one cycle after the clear, so the cleared pointer reaches the far side ahead of the level that releases it. A reset therefore never makes a Gray pointer jump while the far side samples it.
+Neither pointer has an asynchronous reset, and each side clears its pointer only while the other side is known to ignore it and raises its next level one cycle after the clear, so a reset never makes a Gray pointer jump while the far side samples it.
 
 A word that the write side accepts while a read-side reset is still on its way to it (at most four write cycles) is dropped by the flush. The read side may likewise deliver a word in the few read cycles before it sees a write-side reset.
 
-Each level takes at most three destination cycles to cross (two flops and one cycle of sampling). The longest sequence starts with a read-side reset and crosses five levels plus one state step on each side. Both sides take words again at most ``14 Tw + 10 Tr`` after the later of the two reset releases, where ``Tw`` and ``Tr`` are the write and read clock periods. At the fetch FIFOs' 100 and 90 MHz this is 251 ns. The testbench checks the bound on every reset and saw at most 130 ns.
+Each level takes at most three destination cycles to cross. The longest sequence starts with a read-side reset and crosses five levels plus one state step on each side, so both sides take words again at most ``14 Tw + 10 Tr`` after the later of the two reset releases (``Tw`` and ``Tr`` the write and read clock periods), 251 ns at the fetch FIFOs' 100 and 90 MHz. The testbench checks the bound on every reset and saw at most 130 ns.
 
 Handshake
 ~~~~~~~~~
 
 ``handshake`` moves one ``WIDTH``-bit word at a time. The source latches the word into ``held_data`` and raises ``request``. The destination copies ``held_data`` into ``destination_data`` when it sees ``request``, offers it with ``destination_valid`` and raises ``acknowledge`` once it is taken. The source drops ``request`` when it sees ``acknowledge``, and takes the next word after ``acknowledge`` has fallen. ``held_data`` is stable from the edge that raises ``request`` until ``acknowledge`` returns, so the destination samples it as a bus. A round trip takes about three cycles of each clock.
 
-A source reset stops new words but leaves ``request`` alone, so a word in flight is still delivered. Dropping ``request`` instead would let a late ``acknowledge`` of the old word complete the next one, which would then be lost. ``request`` starts at zero from its initial value. A destination reset drops the copied word and leaves ``acknowledge`` high, which completes a request in flight and loses its word.
+A source reset stops new words but leaves ``request`` alone, so a word in flight is still delivered, because a late ``acknowledge`` of the old word would otherwise complete the next one. ``request`` starts at zero from its initial value. A destination reset drops the copied word and leaves ``acknowledge`` high, which completes a request in flight and loses its word.
 
 ======================== ========= ============================================
 Port                     Direction Meaning
@@ -90,9 +90,7 @@ Port                     Direction Meaning
 Bounds
 ~~~~~~
 
-A level crossing must reach the first synchronizer flop within one destination period. The bits of a Gray pointer must also reach it within one source period of each other, so that the destination samples either the old or the new value of each pointer step. The end counts of ``output_rings`` leave one engine cycle after the pointer step that covers their end entry, and both reach the link within one link period, which is shorter than an engine period. The link therefore never sees an end before its entry. A path into a block RAM port is not a timed path, and the pointers guarantee that a word is written at least two destination cycles before it can be read.
-
-The pattern in the second column matches the capturing flop in the netlist.
+A level crossing must reach the first synchronizer flop within one destination period. The bits of a Gray pointer must also reach it within one source period of each other, so that the destination samples the old or the new value of each pointer step. The end counts of ``output_rings`` leave one engine cycle after the pointer step that covers their end entry and both reach the link within one link period, so the link never sees an end before its entry. A path into a block RAM port is not a timed path, and the pointers guarantee that a word is written at least two destination cycles before it can be read. The pattern in the second column matches the capturing flop in the netlist.
 
 ======================= ========================================================== ============ ============ ======================================================= =============================================
 Crossing                Endpoint                                                   From         To           Method                                                  Bound
@@ -121,23 +119,21 @@ Flash clock             ``flash_clock_out`` (PADDO)                             
 Credit pad              ``phy.credit_sample``                                      no clock     link         oversampled, then a ``sync_bit`` in the credit receiver none
 ======================= ========================================================== ============ ============ ======================================================= =============================================
 
-A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM. The control unit's complete-image FIFO (16 x 64, SDRAM to engine) and acknowledged-segment FIFO (16 x 4, link to engine) are of this kind. nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there, and the out-of-context control run lists only ``stage[0]`` endpoints. Such a word is written at least two read cycles before the pointer that covers it is seen, as in block RAM, and its read is settled long before it is used. The fetch FIFOs and rings use block RAM only.
+A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 4). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there. Such a word is written at least two read cycles before the pointer that covers it is seen, as in block RAM.
 
-The last five rows of the table are the start-up paths of the clock block, the SPI clock and the credit pad. None of them passes through the common library, and each is safe for the reason in its method column, so none is bounded.
+The last five rows are the start-up paths of the clock block, the SPI clock and the credit pad. None passes through the common library, and each is safe for the reason in its method column, so none is bounded.
 
-The control unit also takes the link reset through a ``sync_bit``. The reset first sets a link-domain flop in the unit, so the net into ``stage[0]`` is a plain register output and the reset net itself stays an asynchronous reset only.
-
-The out-of-context run of the engine's I/O block reports the longest crossing into a first synchronizer flop at 1.42 ns, against periods of 5.0 ns (link at 200 MHz) and more (run 6 of ``runs/engine-io-ooc.md``, before the registered ring interface).
+The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output and the reset net stays an asynchronous reset only.
 
 Routed results
 ~~~~~~~~~~~~~~
 
-We checked the routed crossings of the committed seed at 96b6b5d (``runs/pnr-96b6b5d.md``) with ``check_crossings.py``. Every one of the 1,450 crossing endpoints, in 299 groups, matches a rule, and every bounded one arrives within its bound. The latest arrival at a synchronizer or handshake flop is 2.53 ns (the link enable into the link domain, against 6.67 ns), and the Gray pointers keep their bit skew well under the shorter period. The block RAM and distributed RAM storage of the FIFOs and rings has no timed path and is covered by the pointers, as described above.
+``check_crossings.py`` checks the routed crossings of the committed seed. At 96b6b5d every crossing endpoint matches a rule and every bounded one arrives within its bound (``runs/pnr-96b6b5d.md``).
 
 Link pair skew
 ~~~~~~~~~~~~~~
 
-The 14 data pairs and the framing pair leave through ODDRX2F gearing on the edge clock of bank 6, and the forwarded clock pair leaves through the same gearing with the fixed pattern of the link's word and lane mapping. The receiver samples every pair against the forwarded clock, so the budget of a pair is the spread of its launch time against the clock pair's. The budget is derived from the receiver's deskew range:
+The 14 data pairs and the framing pair leave through ODDRX2F gearing on the edge clock of bank 6, and the forwarded clock pair through the same gearing. The receiver samples every pair against the forwarded clock, so the budget of a pair is the spread of its launch time against the clock pair's, derived from the receiver's deskew range:
 
 ================================================ ========== ================================
 Share                                            ps         Source
@@ -151,9 +147,9 @@ buffers
 routing inside the FPGA                          300        budget held by ``check_skew.py``
 ================================================ ========== ================================
 
-Each pair's routed delay is the route from the ECLKSYNCB output through the bank's edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad. The check fails unless every pair's total lies within 300 ps of every other's, which holds each pair to plus or minus 300 ps of the forwarded clock pair with the clock pair itself at one end of the window.
+Each pair's routed delay is the route from the ECLKSYNCB output through the bank's edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad. The check fails unless every pair's total lies within 300 ps of every other's, which holds each pair to plus or minus 300 ps of the forwarded clock pair with the clock pair at one end of the window.
 
-The routed figures of the committed seed at 96b6b5d (``runs/pnr-96b6b5d.md``), with each pair's budget against the forwarded clock pair. The budgets of all pairs together are further held to one 300 ps window, so two pairs may not use opposite ends of their ranges.
+The routed figures of the committed seed at 96b6b5d (``runs/pnr-96b6b5d.md``) and each pair's budget against the forwarded clock pair:
 
 ==================== ===== ======== =========== ========== ========== ==============
 Pair                 Ball  Site     Edge clock  Gearing to Offset to  Budget against
@@ -179,6 +175,6 @@ Pair                 Ball  Site     Edge clock  Gearing to Offset to  Budget aga
 
 What the check cannot see:
 
-- nextpnr models the edge clock tree of bank 6 with zero delay and every ODDRX2F-to-pad route with the same 100 ps, so every pair reads the same figure. The check confirms the structure (one edge clock, one bank, a routed path for each pair), but not the silicon skew across the bank, which spans rows 47 to 92.
-- The clock to output delay of the gearing and the output buffers, their variation with process, voltage and temperature, and the package's own trace lengths are outside nextpnr's model. They are covered only by the assumed 100 ps above.
+- nextpnr models the edge clock tree of bank 6 with zero delay and every ODDRX2F-to-pad route with the same 100 ps, so the check confirms the structure (one edge clock, one bank, a routed path for each pair) but not the silicon skew across the bank, which spans rows 47 to 92.
+- The gearing's clock to output delay, the output buffers, their variation with process, voltage and temperature, and the package's trace lengths are covered only by the assumed 100 ps above.
 - The board and receiver shares are assumptions until the board layout and the receiver's data sheet fix them.
