@@ -1,7 +1,7 @@
 Unit interfaces
 ===============
 
-This note fixes the boundaries between the RTL units, so that each unit can be built and tested on its own. Units own their folders under ``rtl/``. A crossing FIFO is placed in the unit on its read side unless stated otherwise, and its write port is brought out on that unit's boundary together with the writing domain's clock.
+This note fixes the boundaries between the RTL units, so that each unit can be built and tested on its own. Units own their folders under ``rtl/``. A crossing FIFO is placed in the unit on its read side unless stated otherwise, and its write port is brought out on that unit's boundary with the writing domain's clock.
 
 Every stream uses a valid/ready handshake. A beat moves when both are high on a rising edge. The source holds the beat stable until it moves and never waits for ready before asserting valid. A sink may drop ready at any beat. No port accepts a transfer while the logic behind it is in reset (its ready is low).
 
@@ -37,7 +37,7 @@ Bits   Field
 31:0   data word (bytes in address order, byte 0 in bits 7:0); for an image start, bits 23:0 are the codestream length in bytes and bits 31:24 zero; for an image abort, bits 15:0 are the image number (``0xFFFF`` for none), and with bit 24 set the word is a re-base word whose bits 21:16 load the ring's count of image starts
 ====== =========================================================
 
-An image start also carries, in a second word of kind 1 that follows it, the host's 16-bit image number in bits 15:0. The SDRAM side reserves ``ceil4(length)`` bytes of ring space at the image start. When the ring cannot hold the image, the image is refused: its data words are accepted and discarded, so the FIFO never blocks behind a full ring, and the image is reported refused.
+An image start is followed by a second word of kind 1 with the host's 16-bit image number in bits 15:0. The SDRAM side reserves ``ceil4(length)`` bytes of ring space at the image start. When the ring cannot hold the image, it is refused and reported refused, and its data words are accepted and discarded, so the FIFO never blocks behind a full ring.
 
 The ``sdram`` unit also gives the ``host`` unit two levels in the sdram domain: ``memory_ready`` (ring initialized and memory abort acknowledged), which the host synchronizes, and ``ring_status`` (bits 25:0 free bytes, 31:26 image starts seen modulo 64), which the host brings over with a ``counter_snapshot``. The ``host`` unit gives the top level ``soft_reset`` (four levels: bridge, sdram, engine, link) and the link ``link_enable``, both in the bridge domain.
 
@@ -67,7 +67,7 @@ A ``dc_fifo`` of 64-bit words in the ``control`` unit, written by ``sdram`` in r
 Image release
 ~~~~~~~~~~~~~
 
-A ``handshake`` placed in the ``sdram`` unit, whose source side (``release_valid``, ``release_ready``, ``release_base``) ``control`` drives in the engine domain, carrying the base address of an image whose bytes are no longer needed: every segment has been decoded, or the image failed its header or table checks. ``sdram`` frees ring space in ring order, so a release that arrives out of order is held until the images before it are released.
+A ``handshake`` placed in the ``sdram`` unit, whose source side (``release_valid``, ``release_ready``, ``release_base``) ``control`` drives in the engine domain, carries the base address of an image whose bytes are no longer needed (every segment decoded, or the image failed its header or table checks). ``sdram`` frees ring space in ring order, so a release that arrives out of order is held until the images before it are released.
 
 Read requests
 ~~~~~~~~~~~~~
@@ -140,7 +140,7 @@ Signal                Width   Meaning
 ``assign_size``       18      segment bytes minus one; driven by ``control`` but not an engine port, because the reader finds the end from the last-word flag
 ===================== ======= ===============================================
 
-``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The engine exports ``slot_busy[5:0]`` from a register, which rises two cycles after the assignment beat and falls two cycles after the done beat once the slot's reader is idle. The engine leaves reset two cycles after its reset input falls.
+``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy`` shows busy. The engine exports ``slot_busy[5:0]`` from a register, which rises two cycles after the assignment beat and falls two cycles after the done beat once the slot's reader is idle. The engine leaves reset two cycles after its reset input falls.
 
 Segment end
 ~~~~~~~~~~~
