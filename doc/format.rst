@@ -1,7 +1,7 @@
 Codestream format
 =================
 
-This note defines the codestream that the card decodes and the token stream that it produces. The entropy layer is our own profile of the JPEG XL entropy coder: rANS with alias tables, clustered contexts, hybrid-uint values and LZ77 copies. The Python model in ``model/`` is the executable form of this note. Where the two differ, the difference is a bug in one of them and is fixed, never left standing.
+This note defines the codestream that the card decodes and the token stream that it produces. The entropy layer is a profile of the JPEG XL entropy coder: rANS with alias tables, clustered contexts, hybrid-uint values and LZ77 copies. The Python model in ``model/`` is the executable form of this note, and any difference between the two is a bug in one of them.
 
 All multi-byte fields are little-endian. Bit streams are read least significant bit first within each byte, and bytes in increasing address order. ``ceil4(x)`` rounds up to a multiple of 4.
 
@@ -10,7 +10,7 @@ Image model
 
 An image is ``W`` x ``H`` pixels in ``P`` planes. It is divided into groups of 128x128 pixels, so there are ``GX = ceil(W/128)`` group columns and ``GY = ceil(H/128)`` group rows. A group holds 8x8 blocks. The group at ``(gx, gy)`` has ``min(16, ceil((W - 128 gx)/8))`` block columns and ``min(16, ceil((H - 128 gy)/8))`` block rows.
 
-Each plane of a group is coded as one or more segments. A segment is a band of whole block rows of one plane of one group, and it is the unit that the card schedules: it has its own rANS stream, its own context state and its own LZ77 window, so it decodes without any other segment. Splitting long group planes into several segments lets the dense groups of an image spread over many engine slots, which the rate budget needs (decoder specification, Budgets, Engine rate).
+Each plane of a group is coded as one or more segments. A segment is a band of whole block rows of one plane of one group, with its own rANS stream, context state and LZ77 window, so it decodes without any other segment. It is the unit that the card schedules, and splitting long group planes spreads dense groups over many engine slots (decoder specification, Budgets, Engine rate).
 
 Every block is coded as a nonzero-count token followed by coefficient tokens in zigzag order, as in JPEG XL's AC coefficient coding. The tokens carry unsigned 18-bit values. Sign mapping, dequantization and the DC path are the reconstruction chip's business and are not part of this format.
 
@@ -160,7 +160,7 @@ The table is built from the 64 frequencies (zero above the alphabet) exactly as 
        else:
            right_offset[i] = (right_offset[i] - cutoff[i]) mod 512
 
-A bucket that its own symbol fills is stored as cutoff 0 pointing at itself, which keeps ``cutoff`` in 3 bits. The 9-bit offset add is done modulo 512, and its true result always lies in ``[0, freq)``. The ``freq_own`` field of bucket ``i`` is ``freq[i]``, and ``freq_right`` is ``freq[right[i]]``. Note that 9 bits is the largest precision whose entry fits one 36-bit block RAM word.
+A bucket that its own symbol fills is stored as cutoff 0 pointing at itself, which keeps ``cutoff`` in 3 bits. The 9-bit offset add is done modulo 512, and its true result always lies in ``[0, freq)``. The ``freq_own`` field of bucket ``i`` is ``freq[i]``, and ``freq_right`` is ``freq[right[i]]``. Nine bits is the largest precision whose entry fits one 36-bit block RAM word.
 
 Hybrid-uint values
 ~~~~~~~~~~~~~~~~~~
