@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a case that broke the plan, with its severity, the fix taken and the test or run that covers it. Rows 1 to 17 come from two readings of the plan against the requirements alone, before any RTL was written. Rows 18 to 25 come from a reading of the revised plan by a reviewer who had no part in it, and rows 26 to 33 from a reading of two later changes (last frames of the length their tokens need, and an image reported done only after the link's acknowledgement) against the requirements and the changed specification, again by a reviewer who had no part in them. A fix marked open is listed in the known issues. The top-level tests named here pass on the tree of e33c5f0 (``make sim-short``), and the rate figures come from the run record of d1c8a56.
+Each row is a case that broke the plan, with its severity, the fix taken and the test or run that covers it. Rows 1 to 17 come from readings of the plan against the requirements before any RTL was written, rows 18 to 25 from a reading of the revised plan, and rows 26 to 33 from a reading of two later changes (last frames of the length their tokens need, and an image reported done only after the link's acknowledgement). A fix marked open is listed in the known issues. The top-level tests named here pass on the tree of e33c5f0 (``make sim-short``), and the rate figures come from the run record of d1c8a56.
 
 .. list-table::
    :header-rows: 1
