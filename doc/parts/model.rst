@@ -22,7 +22,7 @@ Decoder
 
 ``decode(data)`` checks the image in codestream order and stops at the first image error, so ``error_mask`` then holds exactly one bit. Otherwise every segment of the table is decoded in table order, and the mask is the union of the segment codes. A segment's ``turns`` counts the turn that loads the initial state, every symbol turn (including the LZ77 length and distance turns) and every copy turn, and the turn that raised an error. The group-end check takes no turn. A segment of ``T`` tokens with ``c`` copies and no error therefore reports ``1 + T + 2c`` turns.
 
-The loop is written for speed, not as a transcript of the note. Each cluster's alias table is built exactly as the note gives it and then expanded into 512 slots of symbol, frequency and offset. The bit reader keeps at least 33 bits in an accumulator and counts the bits used against ``8 x size`` for the overrun test. The independent checks are the format tests, which decode with their own reader, and the round trips below, which compare each decoded segment with the coefficients it was made from.
+The loop is written for speed, not as a transcript of the note. Each cluster's alias table is built exactly as the note gives it and then expanded into 512 slots of symbol, frequency and offset. The bit reader keeps at least 33 bits in an accumulator and counts the bits used against ``8 x size`` for the overrun test. The independent checks are the format tests and the round trips, which compare each decoded segment with the coefficients it was made from.
 
 Encoder policies
 ~~~~~~~~~~~~~~~~
@@ -38,7 +38,7 @@ Encoder policies
 
 The options ``cluster_map``, ``configs`` and ``copy_finder`` replace the clustering, the configurations and the match search, and the case set uses them to place copies and configurations by hand.
 
-The 1,024-token default comes from the engine rate budget of the specification. The small committed cases keep ``max_segment_tokens=4096`` explicitly, so their bytes did not change when the default was lowered.
+The 1,024-token default comes from the engine rate budget of the specification. The small committed cases keep ``max_segment_tokens=4096`` explicitly, so their bytes did not change with the default.
 
 Command line
 ~~~~~~~~~~~~
@@ -162,6 +162,6 @@ rate_small       64 images of 768x512, 3 sparse planes,  149,440    1,268,843  0
                  added after the RTL
 ================ ======================================= ========== ========== ===============
 
-``make cases`` at f786a56 took 10 min 36 s with ``MODEL_WORKERS=3`` on a machine at a load of about 18, and its check passed on 562 files. Without the three later cases the set wrote 383 MB, most of it expected-token files, with a peak of 1.9 GB in one process.
+The run time and size of ``make cases`` are in the rate case link load run record of f786a56.
 
 ``hybrid_uint_split`` refuses values of 2^18 or more. Streams with such values are made by the raw writer, which splits without the limit.

@@ -19,3 +19,7 @@ A 256-token plane is three data frames and a last frame of 4 tokens, 3 x 32 + 4 
 ## Not run
 
 None of the three cases has been run at full length at the top level.
+
+## Generating the cases
+
+`make cases` at f786a56 took 10 min 36 s with `MODEL_WORKERS=3` on a machine at a load of about 18, and its check passed on 562 files. Without the three later cases the set wrote 383 MB, most of it expected-token files, with a peak of 1.9 GB in one process. These figures stood in the model section of the verification notes.
