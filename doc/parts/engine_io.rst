@@ -1,12 +1,12 @@
 Engine I/O: slot readers and output rings
 -----------------------------------------
 
-Each engine holds six ``slot_reader`` instances, one per slot, and one ``output_rings``. A slot reader takes the fetch words of its slot from the SDRAM domain and presents the next 33 bits of the segment to the loop. The output rings take the loop's tokens and segment marks, pack them into 72-bit entries and hold them for the link. Both blocks are written to fit the loop's rotation: a slot has one turn every six cycles and uses at most 33 bits and emits at most one token or one mark per turn. Their boundaries with the SDRAM and link units are those of the unit interface note.
+Each engine holds six ``slot_reader`` instances, one per slot, and one ``output_rings``. A slot reader takes the fetch words of its slot from the SDRAM domain and presents the next 33 bits of the segment to the loop. The output rings pack the loop's tokens and segment marks into 72-bit entries and hold them for the link. A slot has one turn every six cycles and uses at most 33 bits and emits at most one token or one mark per turn. The boundaries with the SDRAM and link units are those of the unit interface note.
 
 Slot reader
 ~~~~~~~~~~~
 
-The reader is a 512x36 ``dc_fifo`` with its write side brought out in the SDRAM domain, and a bit buffer in the engine domain. The buffer is 64 bits: a low word register and the FIFO's own output register (the head), which holds the next word. Bits are never moved. A 5-bit offset ``s`` points at the next bit in the low word, and the funnel takes 33 bits from the 64-bit window formed by the head above the low word. The funnel output is registered (``bits``).
+The reader is a 512x36 ``dc_fifo`` with its write side brought out in the SDRAM domain, and a 64-bit bit buffer in the engine domain made of a low word register and the FIFO's own output register (the head). Bits are never moved. A 5-bit offset ``s`` points at the next bit in the low word, and the funnel takes 33 bits from the 64-bit window of the head above the low word into the register ``bits``.
 
 A consume of ``n`` bits takes effect on the next edge:
 
@@ -14,7 +14,7 @@ A consume of ``n`` bits takes effect on the next edge:
 - If it passes the low word, the head is loaded into the low word in the same edge and ``s`` becomes ``s + n - 32``. The FIFO then offers the next word as the head in the following cycle.
 - If it passes the head too (``s = 31`` and ``n = 33``), both words are used up and the low word is empty. It refills from the new head in the next cycle.
 
-An empty low word refills from the head whenever the head belongs to the segment. Refills need no shifting, because every word but the last of a segment holds four bytes and the offset carries over.
+An empty low word refills from the head whenever the head belongs to the segment. Refills need no shifting, because every word but the last of a segment holds four bytes.
 
 A word's valid-byte count is applied when it is loaded: bytes past a partial last word read as zero. Once the segment's last word has left the FIFO the head no longer counts (it belongs to the next segment) and reads as zero, and a low word emptied after the last word is cleared. Bits past the segment's last byte are therefore zero.
 
@@ -44,7 +44,7 @@ Port                       Direction Meaning
 Timing to the loop
 ~~~~~~~~~~~~~~~~~~
 
-``bits_ready``, ``bits_left`` and ``last_in`` are formed from registers and reflect a consume in the next cycle, where the slot's next stage 1 reads them. ``bits`` is registered and reflects a consume two cycles later. The loop reads ``bits`` in stage 6, five cycles after the consume, and the window does not change between a cycle with ``bits_ready`` high and the next consume, because nothing is loaded while the low word and head hold the window.
+``bits_ready``, ``bits_left`` and ``last_in`` are formed from registers and reflect a consume in the next cycle, where the slot's next stage 1 reads them. ``bits`` reflects a consume two cycles later. The loop reads ``bits`` in stage 6, five cycles after the consume, and the window does not change between a cycle with ``bits_ready`` high and the next consume.
 
 ``bits_ready`` is high when any one of these holds:
 
@@ -52,21 +52,21 @@ Timing to the loop
 - the low word holds at least one bit and the head belongs to the segment (at least 33 bits, because the head is a full word unless it is the last);
 - the low word is empty and the head and a second word behind it belong to the segment. The low word refills in the next cycle and ``bits`` is right three cycles after the consume.
 
-The third case covers a turn that ends exactly at the end of the head. Without it that turn would cost the slot its next turn (one turn in 32 when a slot takes 33 bits every turn). ``bits_left`` reads 64 in that case, and is exact (low word plus head, at most 64) otherwise. A slot takes at most 33 bits every six cycles, 62 MB/s at 90 MHz, so the five cycles between turns leave the FIFO time to offer the next word.
+The third case keeps a turn that ends exactly at the end of the head from costing the slot its next turn. ``bits_left`` reads 64 in that case, and is exact (low word plus head, at most 64) otherwise. A slot takes at most 33 bits every six cycles, 62 MB/s at 90 MHz, which leaves the FIFO time to offer the next word.
 
 Segments
 ~~~~~~~~
 
 ``start`` opens a segment. The reader loads only words of the open segment: once a word with the last flag has been taken, it takes nothing more until the next ``start``. ``finish`` closes the segment and clears the buffer. If the segment's last word has not yet left the FIFO (an early finish), the reader discards words up to and including the next word with the last flag, and ``idle`` stays low until it has. Words still on their way from the SDRAM are discarded as they arrive. A ``start`` that comes while the reader still discards is held until the discard ends, so a segment never starts on another segment's bytes. A consume in the cycle of a ``start`` or ``finish`` is ignored.
 
-A FIFO flush (an SDRAM-domain or engine-domain reset) removes every word that a discard waits for, so it ends the discard. A flush while a segment is open, or a ``start`` while the FIFO still flushes, sets ``flushed``: the segment can never receive its remaining words. The reader then offers no bits, ``bits_ready`` stays low unless ``last_in`` was already high, and the loop should end the segment as aborted. A finish of such a segment starts no discard. This relies on control sending no read request between an SDRAM-domain reset and its acknowledgement, which holds because control clears its scheduler when the abort request arrives.
+A FIFO flush (an SDRAM-domain or engine-domain reset) removes every word that a discard waits for, so it ends the discard. A flush while a segment is open, or a ``start`` while the FIFO still flushes, sets ``flushed``, because the segment can never receive its remaining words. The reader then offers no bits, ``bits_ready`` stays low unless ``last_in`` was already high, and the loop ends the segment as aborted. A finish of such a segment starts no discard. This relies on control sending no read request between an SDRAM-domain reset and its acknowledgement.
 
 Output rings
 ~~~~~~~~~~~~
 
-One 512x72 memory holds six rings of 64 entries, ring ``r`` at addresses ``64 r`` to ``64 r + 63``. It is four DP16KD in the 1024x18 mode, written on the engine clock through port A and read on the link clock through port B and its output register. The engine side writes one entry a cycle and the link side reads one entry a cycle. Each ring has a 7-bit write pointer, a 7-bit read pointer and a 7-bit count of finished frames. The read pointer crosses to the engine side and the frame count to the link side, each as a Gray code. A ring has 64 entries, a power of two, so that its Gray pointers wrap cleanly (design review, row 12).
+One 512x72 memory holds six rings of 64 entries, ring ``r`` at addresses ``64 r`` to ``64 r + 63``. It is four DP16KD in the 1024x18 mode, written on the engine clock through port A and read on the link clock through port B and its output register. Each ring has a 7-bit write pointer, a 7-bit read pointer and a 7-bit count of finished frames. The read pointer crosses to the engine side and the frame count to the link side, each as a Gray code, which is why a ring has a power-of-two size (design review, row 12).
 
-The loop's tokens and marks are registered on entry. A token goes into its ring's pack. The pack's tokens sit in three 16x20 distributed RAMs addressed by bank and ring, so the six packs need no wide multiplexer. When a pack holds three tokens it becomes a pending tokens entry and the ring switches to its other bank. An end mark turns a partial pack into a pending tokens entry with a count of 1 or 2 and then raises a pending end entry. A start mark raises a pending start entry, whose fields sit in a 8x48 distributed RAM.
+The loop's tokens and marks are registered on entry. A token goes into its ring's pack, whose tokens sit in three 16x20 distributed RAMs addressed by bank and ring. When a pack holds three tokens it becomes a pending tokens entry and the ring switches to its other bank. An end mark turns a partial pack into a pending tokens entry with a count of 1 or 2 and then raises a pending end entry. A start mark raises a pending start entry, whose fields sit in a 8x48 distributed RAM.
 
 The write port serves pending entries one a cycle. Start entries go first, then tokens entries, then end entries, each kind round-robin over the rings, so a start waits only behind other starts. A full pack waits at most twelve cycles. A ring's own entries still leave in the order they arrived:
 
@@ -75,13 +75,13 @@ The write port serves pending entries one a cycle. Start entries go first, then 
 
 The grant is registered, the entry is read from the RAMs and registered in the next cycle, and the memory is written in the cycle after. The write pointer's Gray copy changes on the edge that writes the entry, and the end count's one cycle later.
 
-``ring_room[r]`` is high while ring ``r`` can take what one more turn of its slot can bring (a partial pack, an end and the next start). It is registered and counts the entries written, the pending tokens entry, a non-empty pack, a token in the input register, a grant in flight and a waiting start, and it is high while that sum is at most 60 of 64. The extra entry covers a token on the loop's output in the cycle in which ``ring_room`` is formed. The five one-bit terms are compared with the level through a table instead of being added, which keeps a chain of adders out of the path. ``ring_room[r]`` is also low while ring ``r`` has an end entry pending or a mark on the loop's output or the rings' input. The slot gets no turns then, so the next segment's start never overtakes the end. A mark on its way has reached the pending flags before the slot's next turn reads ``ring_room``, so only a waiting end can cost a turn, and that turn is the initial turn of the next segment.
+``ring_room[r]`` is high while ring ``r`` can take what one more turn of its slot can bring (a partial pack, an end and the next start). It is registered and counts the entries written, the pending tokens entry, a non-empty pack, a token in the input register, a grant in flight and a waiting start, and it is high while that sum is at most 60 of 64. The extra entry covers a token on the loop's output in the cycle in which ``ring_room`` is formed. The five one-bit terms are compared with the level through a table to keep a chain of adders out of the path. ``ring_room[r]`` is also low while ring ``r`` has an end entry pending or a mark on the loop's output or the rings' input, so the next segment's start never overtakes the end. Only a waiting end can cost a turn, the initial turn of the next segment.
 
-The write side also cuts each ring's entries into frames as it writes them. A frame ends after an end entry, or after its 28th token entry when that entry holds three tokens, and a short 28th token entry takes its end entry into the frame. The length of each finished frame, 1 to 30 entries, is written to a 32x5 distributed RAM of its ring at the frame count, and the count moves a cycle later, so the link side never sees a count before its length and entries. A ring holds at most 32 finished frames, because every frame but a segment's empty last frame has two entries or more and such a frame follows one of 28 entries or more.
+The write side also cuts each ring's entries into frames as it writes them, by the frame rule of the ring interface. The length of each finished frame, 1 to 30 entries, is written to a 32x5 distributed RAM of its ring at the frame count, and the count moves a cycle later, so the link side never sees a count before its length and entries. A ring holds at most 32 finished frames, because every frame but a segment's empty last frame has two entries or more and such a frame follows one of 28 entries or more.
 
-On the link side ``frame_ready[r]`` is high while ring ``r`` holds a finished frame, and ``ring_level[r]`` gives the length of its oldest one from the frame length RAM. ``read_enable`` and ``read_slot`` are registered on arrival and the read is made in the next cycle, so that the framer's signals and the ring's pointers, clock enables and block RAM address are a register apart. The ring counts a run's reads against the frame's length, taken from its own ``ring_level`` register at the run's first read, and then moves its count of frames read. The end of a frame is registered before it moves that count. The link side keeps no count of unread entries, because the frame lengths bound every read, and ``read_enable`` is not checked against the ring's content. The timing of the read port and the flush rules that the framer relies on are given once, in the ring interface of the Link section of the interface specification.
+On the link side ``frame_ready[r]`` is high while ring ``r`` holds a finished frame, and ``ring_level[r]`` gives the length of its oldest one. ``read_enable`` and ``read_slot`` are registered on arrival and the read is made in the next cycle. The ring counts a run's reads against the frame's length, taken from its own ``ring_level`` register at the run's first read, and then moves its count of frames read, after registering the end of the frame. The link side keeps no count of unread entries, because the frame lengths bound every read. The read port timing and the flush rules are given in the ring interface of the Link section of the interface specification.
 
-Ring budget. A ring offers a frame at 30 entries at most (a start entry, 28 token entries and, when the 28th is short, the end entry). The framer serves the 24 rings in turn, so a ready ring waits behind at most 23 frames, 23 x 32 / 150 MHz = 4.9 us at the link's pace. The registered interface adds the time for the ring's status to reach the framer's choice (four link cycles) and the settling of the rings built last (up to six cycles), together under 0.07 us. Its slot adds at most 15 M/s x 4.97 us = 75 tokens (25 entries) meanwhile. The ring therefore needs 30 + 25 = 55 entries plus the three that ``ring_room`` keeps free, which fits 64. The ring served last keeps its turn while it is ready, which can delay the others by the frames it holds, at most two full frames before it must wait for its slot, and this bound does not count that case.
+Ring budget. A ring offers a frame at 30 entries at most. The framer serves the 24 rings in turn, so a ready ring waits behind at most 23 frames, 23 x 32 / 150 MHz = 4.9 us, plus under 0.07 us for the registered interface's status and settling. Its slot adds at most 15 M/s x 4.97 us = 75 tokens (25 entries) meanwhile, so the ring needs 30 + 25 = 55 entries plus the three that ``ring_room`` keeps free, which fits 64. The ring served last keeps its turn while it is ready, which can delay the others by at most two full frames, and this bound does not count that case.
 
 ====================== ========= ===================================================================
 Port                   Direction Meaning
@@ -111,9 +111,9 @@ Ring flush
 
 A reset of either the engine or the link domain flushes all six rings through ``flush_handshake``, the same four-phase sequence as the FIFO's, with the engine side leading. While it runs ``ring_room`` is low, and the link side behaves as the ring interface gives for ``flushing``.
 
-The rings and each slot reader are reset by their own copy of the engine-domain reset (Engine, Boundary registers and reset). A copy asserts as soon as the engine's reset input rises, so the flush starts at once, and it releases two engine cycles after the input, which keeps the handshake two cycles longer.
+The rings and each slot reader are reset by their own copy of the engine-domain reset (Engine, Boundary registers and reset), so the flush starts as the engine's reset input rises and the handshake lasts two cycles longer.
 
-When the engine side sees a flush begin, it drops every pending entry and every pack, and marks each ring whose segment was open (start taken, end not yet) as cut. A cut ring drops its segment's later tokens and its end mark, and its next entry is the start of a new segment. A start that arrives during the flush is kept and written once the flush is over. The framer learns of a cut segment from ``flushing`` and closes it with an abort frame.
+When the engine side sees a flush begin, it drops every pending entry and every pack, and marks each ring whose segment was open as cut. A cut ring drops its segment's later tokens and its end mark, and its next entry is the start of a new segment. A start that arrives during the flush is kept and written once the flush is over. The framer closes a cut segment with an abort frame.
 
 A link-domain reset alone therefore never stalls the engine. Open segments decode on with their tokens dropped, the rings come back empty within ``14 Te + 10 Tl`` (about 220 ns) of the reset's release, and ``ring_room`` rises again.
 
@@ -128,6 +128,6 @@ one ``output_rings``                      986    144    877   4     53
 six readers and the rings, placed         3101   336    2339  8     29
 ========================================= ====== ====== ===== ===== ============
 
-The first two rows are ``synth_ecp5 -nowidelut`` of the block alone, the reader after its funnel change (runs 5 and 6 of ``runs/engine-io-ooc.md``) and ``output_rings`` at c1dc34b (``runs/link-rings-ooc.md``). The placed row is the out-of-context run of 980ac49 (``runs/engine-io-ooc.md``, run 6), from before the frame cut and the registered link side, and was not run again.
+The first two rows are ``synth_ecp5 -nowidelut`` of the block alone, the reader after its funnel change (runs 5 and 6 of ``runs/engine-io-ooc.md``) and ``output_rings`` at c1dc34b (``runs/link-rings-ooc.md``). The placed row is run 6 of ``runs/engine-io-ooc.md`` at 980ac49, from before the frame cut and the registered link side, and was not run again.
 
-Counting two LUTs for each carry cell, a reader takes 418 LUTs, so the 24 readers with their FIFOs take about 10,030 LUTs against the plan's 10,800. The timing runs are in the engine I/O run record.
+Counting two LUTs for each carry cell, a reader takes 418 LUTs, so the 24 readers with their FIFOs take about 10,030 LUTs against the plan's 10,800.
