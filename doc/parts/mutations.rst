@@ -1,7 +1,7 @@
 Planted faults
 --------------
 
-We plant faults in copies of the tree and require a check to fail on each one. ``flow/mutate.py`` draws the lines, picks each line's fault from a fixed list of operators and appends the result to ``tests/mutations/table.csv``. The table is committed before any of its rows is run, and it only grows. ``make mutants`` runs ``python3 flow/mutate.py run``, which fails unless every active row is caught.
+Faults are planted in copies of the tree, and a check must fail on each one. ``flow/mutate.py`` draws the lines, picks each line's fault from a fixed list of operators and appends the result to ``tests/mutations/table.csv``. The table is committed before any of its rows is run, and it only grows. ``make mutants`` runs ``python3 flow/mutate.py run``, which fails unless every active row is caught.
 
 Drawing
 ~~~~~~~
@@ -18,11 +18,11 @@ pins       ``constraints/pins.csv``, ``constraints/banks.csv``     flow checks
 settings   ``constraints/clocks.csv``, ``flow/crossings.csv``      flow checks
 ========== ======================================================= ==========================================
 
-The flow checks are ``flow/make_lpf.py``, then ``flow/check_pins.py`` on the new LPF against the top-level source, then ``pytest tests/flow``. The LPF is written from the pin, clock and bank tables, so we plant constraint faults in those tables and let the copy regenerate its LPF as ``make`` does. A fault typed into the LPF alone would always be caught by the test that compares the LPF with its tables, which tells us nothing.
+The flow checks are ``flow/make_lpf.py``, then ``flow/check_pins.py`` on the new LPF against the top-level source, then ``pytest tests/flow``. Constraint faults are planted in the pin, clock and bank tables and the copy regenerates its LPF as ``make`` does, because a fault typed into the LPF alone is always caught by the test that compares the LPF with its tables.
 
-The Makefile is not a candidate. Its settings (seed, nextpnr options, skew window) feed only place and route and the routed checks, which take far longer than the few minutes that CI can give this job.
+The Makefile is not a candidate, because its settings (seed, nextpnr options, skew window) feed only place and route and the routed checks, which take far longer than CI can give this job.
 
-A draw reads the files at a commit (``--revision``, ``HEAD`` by default) and lists every line on which at least one operator applies. The random generator is seeded with a fixed string, the stratum and the number of rows that the stratum already holds, so that the same draw from the same commit gives the same row, and a later draw never repeats an earlier one. The generator then picks one line and one fault on it. A line already in the table is never drawn again.
+A draw reads the files at a commit (``--revision``, ``HEAD`` by default) and lists every line on which at least one operator applies. The random generator is seeded with a fixed string, the stratum and the number of rows that the stratum already holds, so the same draw from the same commit gives the same row and a later draw never repeats an earlier one. A line already in the table is never drawn again.
 
 Operators
 ~~~~~~~~~
@@ -50,23 +50,21 @@ RTL lines that are comments, declarations without an assignment, assertions, ``t
 Following a line
 ~~~~~~~~~~~~~~~~
 
-A row keeps the line as drawn, a hash of it with comments and extra blanks removed, and the words of the two code lines above and below. ``run`` finds the line by its hash first and uses the context words when the hash matches more than once. A rewritten or renamed line is taken when it scores at least 0.7 on line and context similarity and at least 0.1 ahead of the next line. A row of a table follows its key (port, bank, clock or crossing kind). A fault that cannot be placed is a failure of the run, never a pass. When a person finds the line, ``flow/mutate.py reanchor ID FILE:LINE`` moves the anchor and keeps the row's id and fault.
-
-On copies changed by hand, a renamed signal (score 0.83), a rewritten condition and a pin whose ball had changed were followed, and a deleted line and a renamed line that had also moved five lines both failed with "no line like ...".
+A row keeps the line as drawn, a hash of it with comments and extra blanks removed, and the words of the two code lines above and below. ``run`` finds the line by its hash first and uses the context words when the hash matches more than once. A rewritten or renamed line is taken when it scores at least 0.7 on line and context similarity and at least 0.1 ahead of the next line. A row of a table follows its key (port, bank, clock or crossing kind). A fault that cannot be placed fails the run. ``flow/mutate.py reanchor ID FILE:LINE`` moves the anchor by hand and keeps the row's id and fault.
 
 Running
 ~~~~~~~
 
-Each check first runs on an unmutated copy. A check that fails there makes every one of its rows fail the run, because its catches would mean nothing. Then each row gets its own copy with the one fault planted, and its check runs. A failing check is a catch, unless the simulation binary was never built, which makes the row "not built". A passing check is a miss. A check that runs past 20 minutes fails the run.
+Each check first runs on an unmutated copy, and a check that fails there makes every one of its rows fail the run. Then each row gets its own copy with the one fault planted, and its check runs. A failing check is a catch, unless the simulation binary was never built, which makes the row "not built". A passing check is a miss. A check that runs past 20 minutes fails the run.
 
 A row leaves the run, but not the table, when it is shown equivalent, when it does not build or when its logic is deleted. Its note gives the reason, and a new row is drawn in its stratum.
 
-A run costs two runs of each simulation check. The run at 419fb14 took 7 minutes 56 seconds at a machine load of about 12, the control check being the longest (127 s baseline, 129 s mutant).
+A run costs two runs of each simulation check. The runs, their times and the messages of each catch are in the planted-fault run record of 419fb14.
 
 Results
 ~~~~~~~
 
-The first five rows were drawn at d509c26 and committed in d8562aa before any run. M06 replaced the equivalent M02. M07 was drawn at 680929a with ``python3 flow/mutate.py draw settings`` and committed in d03bfbe before its run. M01 to M06 were judged in one run of all rows on the tree at 419fb14, in which every check passed its baseline. M04, M05 and M07 were judged again at d03bfbe with ``python3 flow/mutate.py run M04 M05 M07 --record``, once the flow checks had changed. The flow checks passed their baseline there (``check_pins`` with 0 errors, 23 flow tests) in 5 s, and each mutant took under 6 s.
+Rows are judged at the commits in the table's columns.
 
 === ================================ ======== =============================================== ========== ======= =======
 Row Line                             Operator Fault                                           419fb14    d03bfbe d4c93ae
@@ -80,16 +78,11 @@ M06 ``control_parser.sv``            constant ``word_data[31:0]`` becomes ``word
 M07 ``crossings.csv``, synchronizer  bound    every ``sync_bit`` crossing loses its bound     not drawn  caught
 === ================================ ======== =============================================== ========== ======= =======
 
-The dc_fifo testbench caught M01 on its first read (``FAIL 325000 read 000000000 expected 000000001``). The engine loop testbench caught M03 at the first copied value (``FAIL cycle 56914: segment 14 token 3: 00000, expected 00002``).
-
 M02 is equivalent. The line is the reset value of ``begin_cluster``. ``alias_builder`` is held in the same reset (``reset || clear``) and its ``begin_cluster`` branch loads exactly its reset values, so the one extra pulse after reset changes no state.
 
-M06 sets bit 32 of every full control reader word (valid bytes minus one), so every segment size passes as at least 4 bytes. The ``bad_table`` sizes also break the offset or end rule and did not catch it. The ``short_segments`` case breaks the minimum alone, and at d4c93ae (``python3 flow/mutate.py run M06 --record``) the baseline passed 72 of 72 runs in 129 s while the mutant failed both ``short_segments`` runs (``ERROR 1 at cycle 3647: image 0: more assignments than segments``).
+M06 sets bit 32 of every full control reader word (valid bytes minus one), so every segment size passes as at least 4 bytes. The ``bad_table`` sizes also break the offset or end rule and do not catch it. The ``short_segments`` case breaks the minimum alone and catches it.
 
-M04 and M05 were missed at 419fb14, because each table was judged only against itself or a neighbour. The pin check now holds every port to the specification's interface plan (standard, banks and, for the link, direction), kept in its own code, the bad crossing report has a handshake endpoint over its bound, the crossing check holds its rules to the specification's crossing list, and a clock check holds the clock table and the LPF to the specification's rates. The checks that now fail:
+M04 and M05 were missed at 419fb14, because each table was judged only against itself or a neighbour. The pin, crossing and clock checks now hold their tables to plans kept in their own code, and catch both.
 
-- M04: ``check_pins: link_data_p[6]: LVCMOS25, the plan gives the link outputs LVDS`` (1 error).
-- M05: ``check_crossings: FAIL the handshake word crossing has no bound (rule 'handshake' gives 'none')``. Three of the 23 flow tests fail, among them the one on the bad report.
-- M07: ``the FIFO flush crossing has no bound (rule 'synchronizer' gives 'none')``, with the same three tests failing.
 
-M07 was meant to exercise the clock table, but the settings stratum holds both the clock and the crossing table, and the draw fell on the crossing table. No clock-table row has been drawn yet. The flow tests cover that table instead by planting every frequency and delete fault in it, and the clock check fails on each of the 21.
+M07 was meant to exercise the clock table, but the settings stratum holds both the clock and the crossing table, and the draw fell on the crossing table. No clock-table row has been drawn yet. The flow tests cover that table by planting every frequency and delete fault in it, and the clock check fails on each of the 21.
