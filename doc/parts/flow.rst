@@ -26,7 +26,7 @@ Target            Work
                   ``model``, with a summary of every step in ``build/release/summary.md``
 ================= ======================================================================================
 
-``.ci/run`` installs ``make`` and ``pytest`` from the Debian archive, checks that the four tools are on the path and runs ``make -k ci``, so every step reports even after one has failed. It needs nothing from ``HOME``. ``flow/release.sh`` stops at once when the work tree differs from its commit, and fails when any step fails or did not run.
+``.ci/run`` installs ``make`` and ``pytest`` from the Debian archive, checks that the four tools are on the path and runs ``make -k ci``, so every step reports even after one has failed. ``flow/release.sh`` stops at once when the work tree differs from its commit, and fails when any step fails or did not run.
 
 Lint
 ~~~~
@@ -36,23 +36,21 @@ Two warnings are waived for the whole tree:
 - ``MULTITOP``, because units are linted before ``decoder_core`` instantiates them.
 - ``PINCONNECTEMPTY``, because unused outputs of ECP5 primitives are left open on purpose.
 
-Packages (files named ``*_types.sv``) come first in the file list, because Verilator reads a package before the modules that import it. ``flow/lint/ecp5_stubs.sv`` gives Verilator the port lists of the ECP5 primitives. Synthesis takes the Yosys cell library instead, plus ``flow/trellis_io.v`` for ``TRELLIS_IO``, which that library has only as a simulation model.
+Packages (files named ``*_types.sv``) come first in the file list. ``flow/lint/ecp5_stubs.sv`` gives Verilator the port lists of the ECP5 primitives. Synthesis takes the Yosys cell library instead, plus ``flow/trellis_io.v`` for ``TRELLIS_IO``, which that library has only as a simulation model.
 
 Synthesis and place and route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``SYNTH_OPTIONS`` is ``-nowidelut``, which gave fewer LUT sites than the wide LUT mapping on the control unit and the engine loop, and the faster engine loop (``runs/flow-widelut-20261221-4bcd955.md``).
+``SYNTH_OPTIONS`` is ``-nowidelut`` (``runs/flow-widelut-20261221-4bcd955.md``). ``read_slang`` runs with ``--keep-hierarchy``, because by default it flattens the design and drops the ``keep_hierarchy`` attribute of the pad modules (``runs/flow-checks-acabf5d.md``).
 
-``read_slang`` runs with ``--keep-hierarchy``. By default it flattens the design as it elaborates, which drops the ``keep_hierarchy`` attribute of the pad modules (``runs/flow-checks-acabf5d.md``).
+nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py`` with the layout that ``FLOORPLAN`` names, ``--report`` with ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run that misses a clock therefore exits with an error, and a run that has not routed within ``PNR_TIMEOUT`` (80 minutes) is stopped and counts as a miss. The seed rule keeps each run's exit status so that all four seeds are reported before the summary judges them. The committed seed is ``SEED`` in the Makefile (1), and the other three are the first three of 1 to 5 besides it.
 
-nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py`` with the layout that ``FLOORPLAN`` names, ``--report`` with ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run that misses a clock therefore exits with an error, and a run that has not routed within ``PNR_TIMEOUT`` (80 minutes) is stopped and counts as a miss. The seed rule keeps each run's exit status in ``status`` so that the four seeds are all reported before the summary judges them. The committed seed is ``SEED`` in the Makefile (1), and the other three are the first three of 1 to 5 besides it.
-
-The placer and the layout are those of the decoder specification's Floorplan section. ``router2`` is used because the default router did not finish the whole design (``runs/pnr-f93f014.md``), and ``--tmg-ripup`` is left off because it kept ``router2`` ripping up for timing long after the plain run had finished the same placement (``runs/floorplan-144ad5b.md``, run 10).
+The placer and the layout are those of the decoder specification's Floorplan section. ``router2`` is used because the default router did not finish the whole design (``runs/pnr-f93f014.md``), and ``--tmg-ripup`` is left off (``runs/floorplan-144ad5b.md``, run 10).
 
 Checks
 ~~~~~~
 
-Each check fails when it cannot read its input, and each has a case in ``tests/cases/flow/`` on which it fails. The pin, clock and crossing checks hold the constraint tables to plans that they keep in their own code, taken from the pin and clock-crossing parts of the specification. A table is therefore never its own reference, and a fault planted in it cannot move the figure that it is judged by.
+Each check fails when it cannot read its input, and each has a case in ``tests/cases/flow/`` on which it fails. The pin, clock and crossing checks hold the constraint tables to plans kept in their own code, taken from the specification, so a table is never its own reference.
 
 - ``check_pins.py`` reads the ports from the netlist (or the top-level source) and the LPF. It fails on a port without a ball or ``IO_TYPE``, a constraint for a port that does not exist, a ball outside the package, a ball used twice, a ball outside its bank in the pin table, a standard that does not match the bank's VCCIO, a bank that mixes voltages, an LVDS port that is not on a true pair site or whose complement is taken, and a clock port that is not on a clock input pin. It also holds every port to the interface plan below, the flash pins to the configuration port's SPI pins (``SN``, ``MOSI``, ``MISO`` and ``D2``) that the card boots through, the pin table and the LPF to the frozen pinout, and fails when the interface table (``constraints/interfaces.csv``, which groups the LPF) gives an interface another standard than the plan.
 - ``check_clocks.py`` holds ``constraints/clocks.csv`` and the ``FREQUENCY`` lines of the LPF to the seven clocks of the clock table in the pin part, with their nets, kinds (port or net), rates and domains. It fails on any difference, on a missing or extra clock, on a clock constrained twice and on a row or ``FREQUENCY`` line that it cannot read. The timing and crossing checks take their rates from the same list.
@@ -80,7 +78,7 @@ oscillator, reset, PROGRAMN, LEDs (``board_clock``,   LVCMOS25   7
 
 A port that falls in no interface of the plan fails, so a new top-level port needs its interface in the plan first. A new rule in ``flow/crossings.csv`` likewise needs its crossing in the checker's list, and a test fails until it has one.
 
-The flow tests also plant every fault that the planted-fault operators can make in the clock and crossing tables and need each one to fail. The planted faults part gives the operators and what this covers. The clock check and the crossing rules run in CI through these tests, on the committed tables.
+The flow tests also plant every fault that the planted-fault operators can make in the clock and crossing tables and need each one to fail (planted faults part). The clock check and the crossing rules run in CI through these tests, on the committed tables.
 
 Limits of the checks
 ~~~~~~~~~~~~~~~~~~~~

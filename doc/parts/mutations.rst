@@ -84,5 +84,4 @@ M06 sets bit 32 of every full control reader word (valid bytes minus one), so ev
 
 M04 and M05 were missed at 419fb14, because each table was judged only against itself or a neighbour. The pin, crossing and clock checks now hold their tables to plans kept in their own code, and catch both.
 
-
 M07 was meant to exercise the clock table, but the settings stratum holds both the clock and the crossing table, and the draw fell on the crossing table. No clock-table row has been drawn yet. The flow tests cover that table by planting every frequency and delete fault in it, and the clock check fails on each of the 21.
