@@ -17,7 +17,7 @@ Rows (y)        Block        Sites
 10, 34, 58      MULT18X18D   52 a row, 156 in all
 =============== ============ ====================
 
-A block RAM column sits every two or three tiles, so a region that is 24 tiles wide holds about 11 blocks a row. An engine's loop and tables need 18 blocks (six windows, ten alias blocks, the cluster map and the settings) and two multipliers, and its six slot reader FIFOs six more, so an engine region must span two block RAM rows and one multiplier row.
+A block RAM column sits every two or three tiles, so a region 24 tiles wide holds about 11 blocks a row. An engine needs 18 blocks for its loop and tables, six for its slot reader FIFOs and two multipliers, so an engine region must span two block RAM rows and one multiplier row.
 
 The pins fix the edges. The link pairs sit on the left in bank 6 (y 47 to 92), the SDRAM on the top between x 4 and 94, the bridge on the right between y 11 and 53, and the flash at the bottom left.
 
@@ -35,9 +35,9 @@ link      2 24 30 93            ``core.link``, ``phy``, the four          8,330 
 
 LUT4 used counts the packed ``TRELLIS_COMB`` cells of the netlist at 96b6b5d. The region fills 55% of its sites.
 
-The output rings are placed with the link, not with their engines. Their read side, with its pointers, frame counts and status registers, runs on the 150 MHz link clock and exchanges signals with the framer every cycle, while their write side runs on the engine clock, which has 11.1 ns for the route from the engine. The region takes the link's reset flop and its synchronizer from the clock block as well, because the placer otherwise puts them beside the other reset flops near the top of the die, and the reset net then ran 8.65 ns to the rings' flush logic (``runs/floorplan-144ad5b.md``, run 13).
+The output rings are placed with the link, not with their engines, because their read side runs on the 150 MHz link clock and exchanges signals with the framer every cycle, while their write side has the engine clock's 11.1 ns for the route from the engine. The region also takes the link's reset flop and its synchronizer from the clock block, because otherwise the reset net to the rings' flush logic runs across the die (``runs/floorplan-144ad5b.md``, run 13).
 
-The layout runs with the static placer. Neither of nextpnr's placers (0.11.1) finished a layout with a region for every unit, and HeAP placed the same netlist worse than the static placer with and without the link region (``runs/floorplan-144ad5b.md``). The script keeps the other layouts that were tried, and that record lists them. In an anchored layout the script fixes every block RAM and multiplier of a region to the free sites nearest its centre, the loop and table blocks first, so that global placement pulls the rest of the unit towards its region.
+The layout runs with the static placer. Neither of nextpnr's placers (0.11.1) finished a layout with a region for every unit, and HeAP placed the same netlist worse (``runs/floorplan-144ad5b.md``, which also lists the other layouts that the script keeps). In an anchored layout the script fixes every block RAM and multiplier of a region to the free sites nearest its centre, the loop and table blocks first.
 
 Checks
 ~~~~~~

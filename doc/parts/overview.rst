@@ -15,7 +15,7 @@ engine   engine, 90 MHz    four engines of six slots: bit readers, loop, LZ77 wi
 link     link, 150 MHz     framing, CRC, replay, credits, training, 4:1 output gearing
 ======== ================= ===========================================================
 
-The design departs from the plan in nine places: segments of whole block rows in place of whole group planes, the encoder's cut at 1,024 tokens, the segment table rules, 64-entry output rings, the link's epoch, refusal of images that the ring cannot hold, the acknowledged abort after an SDRAM-domain reset, short last frames, and an image reported done only after the link has acknowledged it. The design review gives each change with the case that forced it, and the section that owns each rule states it.
+The design departs from the plan in nine places: segments of whole block rows in place of whole group planes, the encoder's cut at 1,024 tokens, the segment table rules, 64-entry output rings, the link's epoch, refusal of images that the ring cannot hold, the acknowledged abort after an SDRAM-domain reset, short last frames, and an image reported done only after the link has acknowledged it. The design review gives the case that forced each change.
 
 Budgets
 -------
@@ -29,7 +29,7 @@ Four engines at 90 MHz give 360 million turns a second. To send 340 million toke
 - Each segment costs one turn to load its initial state and a few turns of hand-over. With the encoder's segments of up to 1,024 tokens this is under 0.5% on dense images.
 - Segment hand-over, table loads, fetch starvation and link back-pressure share the remaining 2.5%.
 
-One slot decodes at most 15 million tokens a second (90 MHz / 6). Two table banks in each of four engines allow eight images in flight, and an image holds a bank in every engine that decodes one of its segments until that segment ends. Take an image of 24 groups at 2 bits a token with one dense plane of 16,384 tokens and 23 background planes of 256 tokens, 22,272 tokens in all. Without segments the dense plane holds its banks for 1.1 ms, which limits the output to about 162 million tokens a second (281 million with two dense planes). With segments of at most 4,096 tokens the first four segments go to four engines, every engine holds a bank for 4,096 x 6 / 90 MHz = 273 us, and the limit is again 2 x 22,272 / 273 us = 163 million. The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks. A bank is then held for about 68 us, and the limit rises to about 650 million tokens a second.
+One slot decodes at most 15 million tokens a second (90 MHz / 6). Two table banks in each of four engines allow eight images in flight, and an image holds a bank in every engine that decodes one of its segments until that segment ends. Take an image of 24 groups at 2 bits a token with one dense plane of 16,384 tokens and 23 background planes of 256 tokens, 22,272 tokens in all. Without segments the dense plane holds its banks for 1.1 ms, which limits the output to about 162 million tokens a second. With segments of at most 4,096 tokens every engine holds a bank for 4,096 x 6 / 90 MHz = 273 us, and the limit is again 2 x 22,272 / 273 us = 163 million. The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, and a bank is held for about 68 us, which raises the limit to about 650 million tokens a second.
 
 Link rate
 ~~~~~~~~~
@@ -41,7 +41,7 @@ The credit window sets a second bound when segments are very short. A slot of th
 Output rings
 ~~~~~~~~~~~~
 
-A ring must hold the longest frame it can offer and the entries that its slot adds while that frame waits for the framer. The rings cut the frames on their write side, and the budget is argued with the registered ring interface in the Engine I/O section (Output rings). It fits the 64 entries of a ring.
+A ring must hold the longest frame it can offer and the entries that its slot adds while that frame waits for the framer. The budget is argued in the Engine I/O section (Output rings).
 
 SDRAM
 ~~~~~
@@ -61,7 +61,7 @@ An image reserves ``ceil4(length)`` bytes at its start packet, and addresses wra
 Credits
 ~~~~~~~
 
-The receiver holds 16 frames. With full frames that is 16 x 32 / 150 MHz = 3.4 us of link time against a credit loop of about 1 us. With the shortest frames (2 words) it is 0.21 us, so the window, not the line, limits images of very short segments, as the link rate budget shows. The receiver must accept a new frame every second word.
+The receiver holds 16 frames. The credit loop and the window are derived in the link section of the interface specification (Budgets), and the window's bound on images of very short segments is given under Link rate above.
 
 Logic
 ~~~~~
