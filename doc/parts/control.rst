@@ -158,22 +158,18 @@ each cluster                        the longer of 66 (pairing) and ``n + 7`` plu
 last cluster's pairing, finish      about 70
 =================================== ===============================================================
 
-Two sections bound the job time ``B``. A sparse 24-group image (768 x 512, 3 planes, 36 clusters of at most 11 symbols, 536-byte section) is bound by pairing, about 3,000 cycles (33.6 us at 90 MHz). The longest section (3 planes, LZ77 settings, 36 explicit 64-symbol distributions, at most 467 bits a cluster) takes about 3,700 cycles. The measured job cycles are in the control unit's out-of-context run record.
+Two sections bound the job time ``B``:
 
-- A sparse 24-group image (768 x 512, 3 planes, mostly empty blocks) codes 36 clusters whose alphabets have at most 11 symbols, in a section of 536 bytes. Every cluster is bound by its pairing, so the job takes about ``430 + 81 + 36 x 67 + 80``, or 3,000 cycles. The testbench measures 2,963 cycles on average and 3,023 at most (33.6 us at 90 MHz) over six such images in a row.
-- The longest section has 3 planes, LZ77 settings and 36 explicit 64-symbol distributions. The sum of 512 allows at most 7 bits a symbol (64 frequencies of 8), so a cluster reads at most 467 bits and decodes in ``64 + 7 + 15`` cycles. The job takes about ``430 + 81 + 36 x 86 + 70``, or 3,700 cycles, and the testbench measures 3,754 cycles (41.7 us) on such a section.
+- A sparse 24-group image (768 x 512, 3 planes, mostly empty blocks) codes 36 clusters whose alphabets have at most 11 symbols, in a section of 536 bytes. Every cluster is bound by its pairing, so the job takes about ``430 + 81 + 36 x 67 + 80``, or 3,000 cycles (33.6 us at 90 MHz).
+- The longest section has 3 planes, LZ77 settings and 36 explicit 64-symbol distributions. The sum of 512 allows at most 7 bits a symbol, so a cluster reads at most 467 bits and decodes in ``64 + 7 + 15`` cycles. The job takes about ``430 + 81 + 36 x 86 + 70``, or 3,700 cycles.
 
-The port needs ``1 + C + 65 N`` writes, 2,771 for 3 planes and 36 clusters, so the sparse section's job uses it in 92% of its cycles.
+The measured job cycles are in the control unit's out-of-context run record. The port needs ``1 + C + 65 N`` writes, 2,771 for 3 planes and 36 clusters, so the sparse section's job uses it in 92% of its cycles.
 
 With two banks per engine, the tables of image ``k + 2`` load while the engines decode image ``k + 1``. The load starts once the last segment of ``k`` ends and must be done before the first slot runs out of segments of ``k + 1``, up to one segment time ``t`` before ``k + 1`` ends. An image of ``T`` tokens therefore keeps the engines busy at 340 M tokens/s when
 
 ``B + L + t <= T / 340 M``
 
-where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 17,200`` tokens plus 340 tokens for every microsecond of ``L``, and 11,400 tokens when segments are short, so a 24-group image of 18,432 tokens keeps up. For the longest section the bound is 20,000 tokens.
-
-``B + L + t <= T / 340 M``
-
-where ``B`` is the job time. A segment of ``m`` tokens takes ``t = 6 m / 90 MHz`` on its slot. For a sparse image with the section above (``B`` = 33.6 us) and 256-token segments (``t`` = 17.1 us) this gives ``T >= 17,200`` tokens plus 340 tokens for every microsecond of ``L``, and 11,400 tokens when segments are short. A 24-group image of 18,432 tokens therefore keeps up with 3.5 us of margin at the worst phase of its slots. For the longest section the bound is 20,000 tokens. The figures of the builder before its rework are in the top-level rate run record of the table builder.
+where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 17,200`` tokens plus 340 tokens for every microsecond of ``L``, and 11,400 tokens when segments are short, so a 24-group image of 18,432 tokens keeps up with 3.5 us of margin at the worst phase of its slots. For the longest section the bound is 20,000 tokens.
 
 ``L`` is not hidden. It is the control reader's wait behind the other readers' bursts, short while sparse images leave most readers idle.
 
