@@ -83,7 +83,7 @@ Frames can follow each other every second word, so the receiver must check a CRC
 CRC
 ~~~
 
-The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion. It covers every word of the frame in order (the header, the ``P`` payload words and the tail), each word from bit 0 to bit 55, with the CRC field (tail bits 31:0) taken as zero. The register shifts left, and each data bit is XORed into bit 31 before the feedback. The sender forms the CRC as the frame goes out, so a replayed frame carries the same CRC as its first copy.
+The CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion. It covers every word of the frame in order (the header, the ``P`` payload words and the tail), each word from bit 0 to bit 55, with the CRC field (tail bits 31:0) taken as zero. The register shifts left, and each data bit is XORed into bit 31 before the feedback. The sender forms the CRC as the frame goes out, so a replayed frame carries the same CRC as its first copy. Over at most 1,792 bits the polynomial detects every error of up to four bits and every burst of up to 32 bits.
 
 Training and sync word
 ~~~~~~~~~~~~~~~~~~~~~~

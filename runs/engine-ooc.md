@@ -192,3 +192,7 @@ On the whole engine, run e1 (a302b8d with the readers and rings of that time) re
 - The runs are out of context: the clocks are not on global networks and the ports sit on arbitrary pins, so the whole-design run decides.
 - nextpnr reports no hold check for these runs.
 - The `SYNTHESIS` branch of `engine_multiply` is not simulated, because the Yosys cell library has no simulation model of the MULT18X18D. The testbenches use the registered `a * b` branch.
+
+## Engine testbench counts
+
+The engine section of the decoder specification quoted these counts of `make -C sim/engine test`, without naming the commit: the stimulus holds 131 images, 607 segments and 296,750 tokens; the table-write checks report a least margin of 11 cycles and about 0.9 million reads checked against 150,854 writes; the readiness check covered 256,239 turns in the first run of each testbench. With the link read at 20% and a gap of 100 cycles after each frame, `make -C sim/engine rate` fails at 0.58 tokens a turn.

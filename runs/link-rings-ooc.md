@@ -133,3 +133,5 @@ Run                   Settings                                                  
 ```
 
 The link unit testbench counted 599 cycles of credit message against frame start and slot stall in the slow-receiver run and 53 in the slot-reuse run at f91de61.
+
+The rates of the ring testbench runs at c1dc34b, as the interface specification gave them: in `engine-rate` the four engines decode one token a cycle each, 360 million tokens a second, and the link carries it at 2.412 tokens a link cycle (361.8 million a second) with the line 92% busy. In `link-rate` the engines outrun the link, the line is busy in 99% of cycles and the link carries 24 full frames and one two-word last frame of each segment, 2.590 tokens a cycle (388.6 million). The sparse runs give each of the 24 slots 16 segments back to back at full rate, so the link sets the pace. They carry 371.0 (mixed), 376.6 (256 tokens) and 346.2 (168 tokens) million tokens a second, at 96.8%, 98.1% and 90.7% of the line. With the engines near 90 MHz the mixed run carries 357.8 million, about what the engines make after the start and end marks. The basic run's 849 frames of 288 segments match the Python model bit for bit.
