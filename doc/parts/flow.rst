@@ -26,7 +26,7 @@ Target            Work
                   ``model``, with a summary of every step in ``build/release/summary.md``
 ================= ======================================================================================
 
-``.ci/run`` installs ``make`` and ``pytest`` from the Debian archive, checks that the four tools are on the path and runs ``make -k ci``, so every step reports even after one has failed. ``flow/release.sh`` stops at once when the work tree differs from its commit, and fails when any step fails or did not run.
+``.ci/run`` installs ``make`` and ``pytest`` from the Debian archive, checks that the four tools are on the path and runs ``make -k ci``, so every step reports even after one has failed. It needs nothing from ``HOME``. ``flow/release.sh`` stops at once when the work tree differs from its commit, and fails when any step fails or did not run.
 
 Lint
 ~~~~
@@ -43,7 +43,7 @@ Synthesis and place and route
 
 ``SYNTH_OPTIONS`` is ``-nowidelut`` (``runs/flow-widelut-20261221-4bcd955.md``). ``read_slang`` runs with ``--keep-hierarchy``, because by default it flattens the design and drops the ``keep_hierarchy`` attribute of the pad modules (``runs/flow-checks-acabf5d.md``).
 
-nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py`` with the layout that ``FLOORPLAN`` names, ``--report`` with ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run that misses a clock therefore exits with an error, and a run that has not routed within ``PNR_TIMEOUT`` (80 minutes) is stopped and counts as a miss. The seed rule keeps each run's exit status so that all four seeds are reported before the summary judges them. The committed seed is ``SEED`` in the Makefile (1), and the other three are the first three of 1 to 5 besides it.
+nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py`` with the layout that ``FLOORPLAN`` names, ``--report`` with ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run that misses a clock therefore exits with an error, and a run that has not routed within ``PNR_TIMEOUT`` (80 minutes) is stopped and counts as a miss. The seed rule keeps each run's exit status in ``status`` so that all four seeds are reported before the summary judges them. The committed seed is ``SEED`` in the Makefile (1), and the other three are the first three of 1 to 5 besides it.
 
 The placer and the layout are those of the decoder specification's Floorplan section. ``router2`` is used because the default router did not finish the whole design (``runs/pnr-f93f014.md``), and ``--tmg-ripup`` is left off (``runs/floorplan-144ad5b.md``, run 10).
 

@@ -334,7 +334,7 @@ Findings and limits
 ^^^^^^^^^^^^^^^^^^^
 
 - The dual-clock FIFO takes words for up to four write cycles after a read-side reset asserts, and delivers words for up to three read cycles after a write-side reset asserts, before the flush level reaches that side, and the flush then drops them. The rule that no port accepts a transfer while the logic behind it is in reset therefore holds from the fifth write cycle on. The host port and the ring make the dropped words harmless, and the SDRAM test queues the next image after that window. The handshake has the same window of three source cycles after a destination reset.
-- The control unit and the ring reset their registers on the first clock edge of a reset, so a beat offered just before can still be high at that edge. The receivers refuse at once, so nothing moves, but the port alone does not meet the rule at that edge, and the tests check these outputs from the second edge.
+- The control unit and the ring reset their registers on the first clock edge of a reset, so a ``request``, ``release``, ``status``, ``event`` or ``complete`` beat offered just before can still be high at that edge. The receivers refuse at once, so nothing moves, but the port alone does not meet the rule at that edge, and the tests check these outputs from the second edge.
 - The output rings write a ring's waiting end ahead of its waiting start. The loop's six-cycle turns and ``ring_room`` keep an end a whole turn behind its start, so a start and its own end never both wait at the end of a flush, and the test's loop model keeps the same spacing.
 - A ``start`` in the first engine cycle after either reset finds the fetch FIFO flushing and ends as ``flushed``, as specified. Control never assigns so early.
 - A credit message that starts within about twelve link cycles of a release is not decoded, because the receiver first needs twelve idle samples.
