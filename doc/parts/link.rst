@@ -236,7 +236,7 @@ Frames go out word by word without gaps, and the next frame starts in the cycle 
 
 These decisions use values registered a cycle or more before:
 
-- The ring choice is two cycles behind its input registers, which are one behind the rings' status registers, and the status counts a read three cycles after it reaches the ring. Every ring read in the last six cycles is kept out of the choice, and SELECT refuses it should an older choice still name it. Short builds follow each other within six cycles, so the framer keeps a short history of the rings it read. Only the framer's reads and a flush take frames from a ring, so another ring's old status never offers a frame that is not there.
+- The ring choice is two cycles behind its input registers and counts the framer's reads from six cycles earlier. Every ring read in those six cycles is kept out of the choice and refused at SELECT, and the framer keeps a short history of the rings it read, because short builds follow each other within six cycles. The other stale cases are those of the table under Ring interface.
 - The preferred set of the ring choice takes its abort, flush and settling bits a cycle late. An unsettled ring is still refused at SELECT, and a flushed ring's ``frame_ready`` is low while it flushes.
 - The ring's open bit is read when the build side loads the build. The ring publishing in the same cycle is never the one loaded, because a ring settles for longer than the rest of its build takes.
 - The framer's free-slot tests are registered. They count a frame published in the same cycle, and the sender never starts on the slot the framer fills next, because it lies outside ``[beat_seq, build_seq)``. The window is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four.
@@ -280,7 +280,7 @@ Model              Contents                                                     
 The numbers start just below the wrap, so both models cross it, and each keeps the number space larger than the replay window plus the receiver buffer. What the models leave out:
 
 - Time. Timeouts fire at any moment, which covers early ones, and faults are applied as a word or message arrives.
-- In the message model a frame is one message, so the frame length does not enter it. A damaged token count or framing code costs the receiver the frame it hits and at most the one before, which the message model covers by damaging or losing any frame. The framer, gearbox and ring reads are not modelled.
+- In the message model a frame is one message, so the frame length does not enter it. A damaged token count or framing code costs the receiver the frame it hits and at most the one before, which the model covers by damaging or losing any frame. The framer, gearbox and ring reads are not modelled.
 - The pipeline model has no resets and no epochs, which the message model covers. Its framer fills a frame in one cycle after a ring wait of any length. Its data frames are four words and its last frame two, and only one word is damaged in a run, because any number of damaged words goes over the five-minute limit (runs/link-models.md).
 - The slot stall variants need longer frames to fail, because the registered free-slot test starts the framer a cycle after the acknowledgement and the header fields are written a cycle after the payload. A payload fill of the slot being sent shows with five-word data frames and a three-word last frame, and a two-word last frame written into it with seven-word data frames.
 - The framer's registered ring choice is not modelled; ring data arrives at any time.
