@@ -7,6 +7,8 @@ The Python model defines the format. The tests, the planted faults and the imple
 
 .. include:: parts/verification.rst
 
+.. include:: parts/link_tests.rst
+
 .. include:: parts/mutations.rst
 
 .. include:: parts/flow.rst

@@ -14,7 +14,7 @@ Test set                         Command                                        
 format, model and flow tests     ``make test`` (``python3 -m pytest -q model/tests`` Format tests; Implementation flow
                                  for the format tests alone)
 model self-tests                 ``make -C sim selftest``                            Model self-tests
-link protocol models             ``make model``                                      Link, Protocol models
+link protocol models             ``make model``                                      Link tests, Protocol models
 dual-clock FIFO and handshake    ``make -C sim/common``                              five FIFO runs at two depths and
                                                                                      two handshake runs, each at its
                                                                                      own clock ratio, with resets
@@ -32,8 +32,8 @@ engine                           ``make -C sim/engine test``, rate              
 slot reader and output rings     ``make -C sim/engine_io``                           two self-checking testbenches,
                                                                                      three runs each at three clock
                                                                                      ratios
-link core                        ``make -C sim/link test``                           Link, Unit testbench
-link with the output rings       ``make -C sim/link_rings test``                     Link, Ring testbench
+link core                        ``make -C sim/link test``                           Link tests, Unit testbench
+link with the output rings       ``make -C sim/link_rings test``                     Link tests, Ring testbench
 first cycle after reset          ``make -C sim first-cycle``, faults                 First cycle after reset;
                                  ``make -C sim/first_cycle planted``                 First-cycle planted faults
 top-level short tests            ``make sim-short``, which also runs the model       Tests; Make targets
