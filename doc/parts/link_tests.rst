@@ -56,7 +56,7 @@ Each counterexample is also a case in ``tests/cases/link`` that the Python model
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``make -C sim/link test`` runs ``sim/link/tb_link.sv`` under Verilator in twelve settings (Test sets). The testbench holds 24 ring models with the rings' timing and frame cuts, writing segments of 0 to 700 tokens, a line model with delay and bit errors, and a receiver model that keeps the link's receiver rules and sends grouped credit messages. It checks every segment's tokens, frame indexes, result and error code, and that every segment finished or was cut by a flush or reset. It asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer holds at most 16 frames from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. A read of an empty ring fails the run.
+``make -C sim/link test`` runs ``sim/link/tb_link.sv`` under Verilator in twelve settings: plain traffic, full ring rate, frame and credit bit errors, a credit stop long enough to retrain, credit pauses that fire the acknowledgement timeout, a link-domain reset in mid-traffic, ``acked_ready`` held low for 4,000 cycles, a ring flush with an open segment, a slow receiver, traffic in bursts with credit pauses that bring the slot stall, and all faults together. The testbench holds 24 ring models with the rings' timing and frame cuts, writing segments of 0 to 700 tokens, a line model with delay and bit errors, and a receiver model that keeps the link's receiver rules and sends grouped credit messages. It checks every segment's tokens, frame indexes, result and error code, and that every segment finished or was cut by a flush or reset. It asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer holds at most 16 frames from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. A read of an empty ring fails the run.
 
 The receiver model takes a frame's length from its header alone. A CRC failure over that length, a header inside a frame and a body word right after a tail each fail the run, unless a word of the frame was damaged or a reset cut it. Beats must come in order, with the frame's image number, one for each accepted last or abort frame and only after a credit message acknowledging it has left the receiver. A link reset empties the beat queue, and every queued frame must have given its beat by the end. ``acked_ready`` is high in 20% to 100% of cycles.
 
