@@ -1,7 +1,7 @@
 Codestream format
 =================
 
-This note defines the codestream that the card decodes and the token stream that it produces. The entropy layer is a profile of the JPEG XL entropy coder: rANS with alias tables, clustered contexts, hybrid-uint values and LZ77 copies. The Python model in ``model/`` is the executable form of this note, and any difference between the two is a bug in one of them.
+This note defines the codestream that the card decodes and the token stream that it produces. The entropy layer is a profile of the JPEG XL entropy coder: rANS with alias tables, clustered contexts, hybrid-uint values and LZ77 copies. The Python model in ``model/`` is the executable form of this note, and any difference between the two is a bug in one of them, which is fixed.
 
 All multi-byte fields are little-endian. Bit streams are read least significant bit first within each byte, and bytes in increasing address order. ``ceil4(x)`` rounds up to a multiple of 4.
 

@@ -119,7 +119,7 @@ Flash clock             ``flash_clock_out`` (PADDO)                             
 Credit pad              ``phy.credit_sample``                                      no clock     link         oversampled, then a ``sync_bit`` in the credit receiver none
 ======================= ========================================================== ============ ============ ======================================================= =============================================
 
-A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 4). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there. Such a word is written at least two read cycles before the pointer that covers it is seen, as in block RAM.
+A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 4). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there. Such a word is written at least two read cycles before the pointer that covers it is seen, as in block RAM. The fetch FIFOs and rings use block RAM only.
 
 The last five rows are the start-up paths of the clock block, the SPI clock and the credit pad. None passes through the common library, and each is safe for the reason in its method column, so none is bounded.
 

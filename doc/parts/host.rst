@@ -88,7 +88,7 @@ The host should read ``FREE_SPACE`` before an image start. Bits 25:0 are the rin
 
 Bit 31 compares the port's count of forwarded starts with the ring's count in the snapshot, both modulo 64. After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts, waits for a ring snapshot taken while the SDRAM side is ready, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it. Bit 31 stays set until then, and the hold lasts about 40 cycles.
 
-Flow control. The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, far longer than the ring needs to drain 256 words (under 11 us at the writer's guaranteed share). A packet that waits longer is dropped and its image aborted.
+Flow control. The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, far longer than the ring needs to drain 256 words (under 11 us at the writer's guaranteed share). A packet that waits longer is dropped and its image aborted. The host is held back only by that wait and by the receive buffer.
 
 Packet timeout. A packet that is incomplete and has no word waiting for 100,000 cycles (1 ms) is cut off. Its image is aborted, its log entry gets the timeout bit, and the port goes back to looking for a header, so later words of the packet are bad words. A packet of at most 1,028 bytes is one USB 3 transfer of at most two bus packets, so a host that pauses for eight 125 us bus intervals inside one has stopped.
 

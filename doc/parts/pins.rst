@@ -33,7 +33,7 @@ The SDRAM takes 56 pins: six control pins (with the clock), two bank pins, 12 ad
 Link pairs
 ~~~~~~~~~~
 
-True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks (``OUTPUT_LVDS`` for ``PIOA`` only in the Trellis database). Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one of them and bank 6 has no spare true-LVDS output. The clock pair sits in the middle of the bank. The complement balls carry no port of their own, and the checker fails on any port placed on one.
+True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks (``OUTPUT_LVDS`` for ``PIOA`` only in the Trellis database), and the C/D pairs take LVDS inputs but not outputs. Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one of them and bank 6 has no spare true-LVDS output. The clock pair sits in the middle of the bank. The complement balls carry no port of their own, and the checker fails on any port placed on one.
 
 =================== ===== ========== ==== =============================
 Port                Ball  Complement Row  Note
