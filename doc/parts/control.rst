@@ -171,7 +171,7 @@ With two banks per engine, the tables of image ``k + 2`` load while the engines 
 
 where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 17,200`` tokens plus 340 tokens for every microsecond of ``L``, and 11,400 tokens when segments are short, so a 24-group image of 18,432 tokens keeps up with 3.5 us of margin at the worst phase of its slots. For the longest section the bound is 20,000 tokens.
 
-``L`` is not hidden. It is the control reader's wait behind the other readers' bursts, short while sparse images leave most readers idle.
+``L`` is not hidden. It is the control reader's wait behind the other readers' bursts, short while sparse images leave most readers idle. Reading the next image's section while the builder waits for banks would hide it, and is not done.
 
 The top-level rate of sparse 36-cluster images (``sim/control/make_sparse_rate.py``) is in the top-level rate run record of the table builder. There the link, not the builder, sets the rate.
 
@@ -190,11 +190,11 @@ The beats cross into the engine domain through a 16 x 4 ``dc_fifo`` whose read s
 
 The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every listed image that has at least one segment handed out, or one being issued, is marked touched. A touched image no longer waits for acknowledgements and retires as Image flow gives. An image with no segment handed out has built no frame and is not touched. An image whose retire sequence has already looked it up keeps its event.
 
-The mark and the ring flush in the engines must agree on which segments were cut. Both start from an asynchronously set flop and pass a two-flop synchronizer and one more register, so they land within a cycle of each other, at most five engine cycles after the reset rises. A segment handed out after the mark writes its start entry several cycles later, so it is never cut, and counting the segment being issued adds a cycle of margin. The level lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), so the engine clock always samples it.
+The mark and the ring flush in the engines must agree on which segments were cut. Both start from an asynchronously set flop and pass a two-flop synchronizer and one more register, so they land within a cycle of each other, at most five engine cycles after the reset rises. A segment handed out after the mark writes its start entry several cycles later, so it is never cut, and counting the segment being issued adds a cycle of margin. The link reset falls on the second link clock edge after its cause ends (``reset_sync``) and the copy flop one link cycle later, so the level lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), so the engine clock always samples it.
 
 A count that reaches or passes the segment count finishes the image, so a stray extra beat after the last real one cannot hold an image for good. The count holds at 65,535, because an image of 65,535 segments would otherwise wrap to zero on one extra beat. A stray beat before the image's last real beat finishes the image one acknowledgement early, which the unit cannot tell apart.
 
-A touched image shows in the status log as aborted with bit 14 and the codes of its segments (host port section, Status log).
+A touched image shows in the status log as aborted with bit 14 and the codes of its segments (host port section, Status log). Its space is still released, so bit 19 of its entry is set afterward.
 
 Note these cases:
 
@@ -286,7 +286,7 @@ The rows come from runs before the unit's last merge, and the merged unit has no
 Verification
 ~~~~~~~~~~~~
 
-The unit testbench (``make -C sim/control test``) runs every committed case in Verilator against a behavioral SDRAM side, four behavioral engines and a behavioral link side on its own 150 MHz clock. The SDRAM side places the codestreams in the ring (the first across the wrap), serves reader 24 with random gaps and stalls, and answers both abort handshakes. The engines end each segment after a random delay with the model's result and code and keep what the table port writes. The link side gives one beat for every segment end after up to 1,500 link cycles, in order. About every 3,000 link cycles it gives a stray beat with a number that no listed image and none of the next four holds, eight away from a listed number where it can be, and it doubles the last beat of the first passing image and of about half of the others. At a link reset it drops every queued beat and cuts about half of the running segments. The testbench checks:
+The unit testbench (``make -C sim/control test``) runs every committed case in Verilator against a behavioral SDRAM side, four behavioral engines and a behavioral link side on its own 150 MHz clock. The SDRAM side places the codestreams in the ring (the first across the wrap), serves reader 24 with random gaps and stalls, and answers both abort handshakes. The engines end each segment after a random delay with the model's result and code and keep what the table port writes. The link side gives one beat for every segment end after up to 1,500 link cycles, in order. About every 3,000 link cycles it gives a stray beat with a number that no listed image and none of the next four holds, eight away from a listed number where it can be, and it doubles the last beat of the first passing image and of about half of the others. At a link reset it drops every queued beat and cuts about half of the running segments, and the others give their beats when they end, possibly after their image has retired touched. The testbench checks:
 
 - every bank that a segment is assigned to, against the ``tables`` dump of the model, entry by entry, with the link image number checked against the intake order of the images that pass every check, counted from time zero and, after an engine or memory reset, from the number of the first image of the new run, which must lie in the range that the kept counter allows;
 - no table write to a bank while a slot of that engine holds a segment of it;

@@ -55,7 +55,7 @@ copy         one value from the window, no bits                                 
 end          end entry to the ring, ``finish`` to the reader, done beat queued     ``ring_room``
 ============ ==================================================================== ====================================
 
-A turn that is not taken is a bubble. Nothing is committed before stage 6, so a bubble leaves the slot state as it was and the turn is tried again six cycles later.
+A turn that is not taken is a bubble. Nothing is committed before stage 6, so a bubble leaves the slot state as it was and the turn is tried again six cycles later. Stages 1 to 5 work on every turn whether or not it will be taken.
 
 Every turn with a ring entry waits for ``ring_room``, and so do the rare length and distance turns, which keeps the test simple. An assignment is picked up by the slot's next stage 1.
 

@@ -181,7 +181,7 @@ Restart of the part. After the release the controller runs:
 - PRECHARGE ALL, which reaches the pins 8 cycles after the release and is the first command the part sees,
 - eight AUTO REFRESH commands and LOAD MODE REGISTER, as at initialization.
 
-Bursts can start about 70 cycles (0.7 us) after the release. The 200 us wait is a power-up requirement and is left out, because the part stays powered and initialized through the design's resets. A flop without reset (``part_initialized``) is set by the first LOAD MODE REGISTER and cleared only by configuration, and the wait runs only while it is clear. Loading the mode register again restores the mode if a cut command changed it.
+Bursts can start about 70 cycles (0.7 us) after the release. The 200 us wait is a power-up requirement and is left out, because the part stays powered and initialized through the design's resets. A flop without reset (``part_initialized``) is set by the first LOAD MODE REGISTER and cleared only by configuration, and the wait runs only while it is clear. Loading the mode register again restores the mode if a cut command changed it. After configuration no PRECHARGE comes before the 200 us wait, because the part may have just been powered.
 
 Refresh stops during the reset, so the contents are lost after a reset longer than the refresh interval. The ring is empty after the reset, so they are not used again. A model of the part must accept PRECHARGE ALL, AUTO REFRESH and LOAD MODE REGISTER directly after a power-down exit, with no new 200 us wait.
 

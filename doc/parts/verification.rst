@@ -79,7 +79,7 @@ Part                  Function
 ``tb_top``            clocks, reset, watchdog, register access and the named tests (``tb_tests.svh``)
 ===================== ====================================================================================
 
-Clocks. The 25 MHz oscillator drifts by up to 250 ppm on a 130 us sine and the bridge clock by up to 300 ppm on a 200 us sine, so the phases between the bridge domain and the PLL domains move through every value.
+Clocks. The 25 MHz oscillator drifts by up to 250 ppm on a 130 us sine and the bridge clock by up to 300 ppm on a 200 us sine, so the phases between the bridge domain and the PLL domains move through every value. The PLL models follow the oscillator.
 
 Host bridge. The model drives ``rxf_n``, ``txe_n`` and the data pins 4 ns after its clock edge (assumed clock-to-output) and moves a word at an edge where ``rd_n`` and ``rxf_n``, or ``wr_n`` and ``txe_n``, are low. Tests hold ``rxf_n`` or ``txe_n`` high at a random share of beats. Images go in data packets of 16 to 256 words with register reads between packets. A read strobe without ``oe_n`` low, or a write strobe with it low, is an error.
 
@@ -187,7 +187,7 @@ Target          Command lines
 Rate cases added after the RTL
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``rate_sparse``, ``rate_mixed`` and ``rate_small`` were added to the generated set after the RTL was written, for rows 21 and 22 of the design review. The manifest marks them ``added_after_rtl`` and lists them after the original set, which did not change. The model section's case set gives their contents and sizes.
+``rate_sparse``, ``rate_mixed`` and ``rate_small`` were added to the generated set after the RTL was written, for rows 21 and 22 of the design review. The manifest marks them ``added_after_rtl`` and lists them after the original set, which did not change. The model section's case set gives their contents and sizes. ``rate_sparse`` alternates its two image sizes, and its group planes are 256 tokens (full), 192 (right edge), 224 (bottom edge) and 168 (the corner group of 12 by 14 blocks). A quarter of the group planes of ``rate_mixed`` are dense at about 2 bits a token, as in ``rate_even``, and the rest are all-zero. Each ``rate_small`` image has 24 groups of sparse blocks and 25 to 36 clusters.
 
 The link load below is derived from the generated cases (rate case link load run record of f786a56) and is not a run result. Link words count every frame under the link section's frame rule, and the limit is 150 MHz times the tokens a word. The framer's own time is left out (link section, Budgets).
 
