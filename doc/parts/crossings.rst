@@ -149,7 +149,7 @@ routing inside the FPGA                          300        budget held by ``che
 
 Each pair's routed delay is the route from the ECLKSYNCB output through the bank's edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad. The check fails unless every pair's total lies within 300 ps of every other's, which holds each pair to plus or minus 300 ps of the forwarded clock pair with the clock pair at one end of the window.
 
-The routed figures of the committed seed at 96b6b5d (``runs/pnr-96b6b5d.md``) and each pair's budget against the forwarded clock pair:
+The routed figures of the committed seed at 96b6b5d (``runs/pnr-96b6b5d.md``) and each pair's budget against the forwarded clock pair. The budgets of all pairs together are further held to one 300 ps window, so two pairs may not use opposite ends of their ranges.
 
 ==================== ===== ======== =========== ========== ========== ==============
 Pair                 Ball  Site     Edge clock  Gearing to Offset to  Budget against

@@ -171,7 +171,7 @@ Epoch
 
 The epoch is an 8-bit count of link-domain resets. Its register is not cleared by the reset. It is set to 0 at configuration and incremented as the reset is released, so two resets in quick succession still give two different epochs. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch, because they acknowledge numbers of the old epoch.
 
-A configuration of the FPGA starts the epoch at 0 again, which the receiver may still hold. The output pads are off for milliseconds while the FPGA configures, so the receiver loses the forwarded clock, forgets its epoch and adopts the first sync word whatever its epoch.
+A configuration of the FPGA starts the epoch at 0 again, which the receiver may still hold. The output pads are off for milliseconds while the FPGA configures, so the receiver loses the forwarded clock, forgets its epoch and adopts the first sync word whatever its epoch. Nothing is in flight on either line across a configuration.
 
 A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number and the transmitter resumes from the receiver's acknowledgement. Taking the sync word's number instead would lose or repeat frames (the ``sync-takes-next`` and ``sync-takes-oldest`` variants of the link protocol models in the verification notes).
 
@@ -368,6 +368,6 @@ The link rate and the credit window's bound on short segments are derived in the
 
 Credit loop. From the end of a frame to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message (0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight, which the receiver's 16 frames and the 16 replay slots cover.
 
-Short frames count as whole frames against both windows. A slot is held from the start of its build until the acknowledgement moves ``beat_seq`` past it, which with the testbench receiver's timing is about two message periods.
+Short frames count as whole frames against both windows. A slot is held from the start of its build until the acknowledgement moves ``beat_seq`` past it, which with the testbench receiver's timing is about two message periods. The windows are the specification's and stay at 16 frames.
 
 Skew. The pair budgets against the forwarded clock are derived in the decoder specification under Link pair skew.

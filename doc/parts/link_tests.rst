@@ -77,7 +77,7 @@ Ring testbench
 
 Each token carries its segment number in its top eight bits. For each accepted frame the testbench checks that the segment is the next due on its ring, that the frame index follows on, that the tokens match, that a data frame holds exactly 84 tokens and no result, that a last frame holds the rest with the segment's result and error code, that the frame has exactly ``ceil(20 n / 56) + 2`` words and that the payload is zero past the last token. Every segment must finish exactly once, and a read of a ring entry not yet written fails the run. Frame lengths and beats are checked as in the unit testbench, with ``acked_ready`` high in 70% of cycles.
 
-The reset runs assert the engine-domain or link-domain reset once in mid-traffic. Every segment started before the reset, or within 300 link cycles after it ends, may be cut (end with an abort frame, end at a new epoch or send no frame), but the tokens it sends must match. Every other segment must arrive whole.
+The reset runs assert the engine-domain or link-domain reset once in mid-traffic, and the behavioral loop drops a segment that is open when the engine-domain reset comes, as the loop does. Every segment started before the reset, or within 300 link cycles after it ends, may be cut (end with an abort frame, end at a new epoch or send no frame), but the tokens it sends must match. Every other segment must arrive whole.
 
 ===================== ==============================================================
 Run                   Settings
@@ -104,6 +104,6 @@ Run                   Settings
 
 The segments finished and tokens a link cycle of each run are in runs/link-rings-ooc.md.
 
-The testbench follows every entry from the ring's write port to the framer. Each read must take the head of its ring's queue at the ring's read pointer, and the same entry must reach the framer's register four cycles later. A read of an empty queue is a read past the write pointer, and a build of no entries fails.
+The testbench follows every entry from the ring's write port to the framer. Each read must take the head of its ring's queue at the ring's read pointer, and the same entry must reach the framer's register four cycles later. A flush empties the queues. A read of an empty queue is a read past the write pointer, and a build of no entries fails.
 
 These planted faults must fail: a token changed on its way into a ring, ``ring_level`` tied to its maximum, one entry of engine 0 skipped by its ring's read pointer, the framer's settling time forced to zero, a pick's frame length forced to zero, and a last frame one payload word longer or shorter than its header says. A second build runs the block RAMs as DP16KD instances on the cell model, and its frames of the basic run must equal the behavioral run's. The basic run's frames must match the Python model's bit for bit.

@@ -41,7 +41,7 @@ The credit window sets a second bound when segments are very short. A slot of th
 Output rings
 ~~~~~~~~~~~~
 
-A ring must hold the longest frame it can offer and the entries that its slot adds while that frame waits for the framer. The budget is argued in the Engine I/O section (Output rings).
+A ring must hold the longest frame it can offer and the entries that its slot adds while that frame waits for the framer. The budget is argued in the Engine I/O section (Output rings), and it fits the 64 entries of a ring.
 
 SDRAM
 ~~~~~

@@ -28,7 +28,7 @@ Bank Side   VCCIO   Interface                                           Ports Ba
 
 The design uses 130 ports on 147 balls, because each LVDS pair occupies two. No bank mixes 2.5 V and 3.3 V standards, and the checker fails on any port whose standard does not match its bank's VCCIO. The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``.
 
-The SDRAM takes 56 pins: six control pins (with the clock), two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the board has no ``a[12]`` ball.
+The SDRAM takes 56 pins: six control pins (with the clock), two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the board has no ``a[12]`` ball. A 13-row part would need a new pin, which the frozen pinout does not allow.
 
 Link pairs
 ~~~~~~~~~~
@@ -118,9 +118,9 @@ I/O registers
 
 Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input, and a merged register cannot be packed into several I/O cells. The registers carry ``syn_useioff``, and nextpnr packs all of them. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, because an inverter between them would keep the register out of the I/O cell.
 
-A unit output reaches the pin one cycle after it leaves the unit, and a pin reaches the unit one cycle after the edge that samples it.
+A unit output reaches the pin one cycle after it leaves the unit, and a pin reaches the unit one cycle after the edge that samples it. The host and SDRAM sections count their cycles with this stage included.
 
-The I/O registers of a pin share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller needs them to park the part during an sdram-domain reset. In reset the pins are idle:
+The I/O registers of a pin share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller needs them to park the part during an sdram-domain reset. After the park the SDRAM pins sit at the levels below. In reset the pins are idle:
 
 ================================================ =====================
 Pins                                             In reset
