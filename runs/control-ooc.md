@@ -295,3 +295,19 @@ Not checked: the whole design was not synthesized or routed with this change, so
 ## Table builder job cycles
 
 The control unit testbench measures 2,963 cycles a job on average and 3,023 at most (33.6 us at 90 MHz) over six sparse 24-group images in a row (36 clusters of at most 11 symbols, 536-byte section), and 3,754 cycles (41.7 us) on the longest section (3 planes, LZ77 settings, 36 explicit 64-symbol distributions). The first read's latency is tens of cycles in the testbench. These figures stood in the control section of the decoder specification, which did not name the commit they were taken at.
+
+## Run 23: reset copies for the parser, builder and scheduler (a42a727)
+
+On the whole design at c2e7c5e the engine clock's worst path ran from the control unit's one reset copy through the scheduler into the builder, 1.84 ns of logic and 10.70 ns of routing (`core.control_reset_copy.reset_out` to `core.control.builder.finish_valid`). The parser, builder and scheduler now take their own registered copies of the reset inside `control_unit`, each released one cycle after the rest of the unit while the engine abort request still holds every job back.
+
+```
+SEED=<n> sim/control/ooc_timing.sh build/ooc/a42a727-seed<n>
+```
+
+| Seed | Engine clock (120 MHz) | SDRAM clock (133.33 MHz) | Link clock (200 MHz) | Worst engine path |
+|---|---|---|---|---|
+| 1 | 123.98 | 158.76 | 303.77 | scheduler `issue_engine`, 2.02 ns logic, 4.28 ns routing |
+| 2 | 123.69 | 167.64 | 238.89 | builder `state`, 2.02 ns logic, 3.95 ns routing |
+| 3 | 124.77 | 164.80 | 246.49 | builder `bit_buffer`, 2.02 ns logic, 4.05 ns routing |
+
+Every clock passes on all three seeds, against 123.38, 129.13 and 120.74 MHz at 69dedb4. The control testbench (82 of 82) and the first-cycle set (68 of 68) passed on this RTL before the merge of the ring interface, and the release run of a42a727 ran both again.
