@@ -196,3 +196,19 @@ On the whole engine, run e1 (a302b8d with the readers and rings of that time) re
 ## Engine testbench counts
 
 The engine section of the decoder specification quoted these counts of `make -C sim/engine test`, without naming the commit: the stimulus holds 131 images, 607 segments and 296,750 tokens; the table-write checks report a least margin of 11 cycles and about 0.9 million reads checked against 150,854 writes; the readiness check covered 256,239 turns in the first run of each testbench. With the link read at 20% and a gap of 100 cycles after each frame, `make -C sim/engine rate` fails at 0.58 tokens a turn.
+
+## Release commit a42a727
+
+The release commit adds the registered ring-to-framer interface (four DP16KD per engine, read through their output registers) to the engine of c1ba05b. The script now also reads `rtl/link/link_cells.sv`, which declares the DP16KD cell with the parameters that the rings set; without it the run stopped at `unknown module 'DP16KD'`.
+
+```
+BUILD=build/ooc-a42a727 bash sim/engine/ooc_engine.sh
+```
+
+| Seed | Engine clock (120 MHz) | Link clock (200 MHz) | SDRAM clock (133 MHz) | Worst engine path |
+|---|---|---|---|---|
+| 1 | 122.73 | 220.60 | 168.98 | reader 0 FIFO `read_flush`, 2.02 ns logic, 6.13 ns routing |
+| 2 | 129.85 | 214.41 | 167.31 | reader 0 FIFO `write_flush_seen`, 2.02 ns logic, 5.69 ns routing |
+| 3 | 121.36 | 209.82 | 176.15 | loop `reader_consume_count`, 2.21 ns logic, 6.03 ns routing |
+
+Every clock passes on all three seeds. Seed 3 keeps 1.1% over 120 MHz.
