@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a case that broke the plan, with its severity, the fix taken and the test or run that covers it. Rows 1 to 17 come from readings of the plan against the requirements before any RTL was written, rows 18 to 25 from a reading of the revised plan, and rows 26 to 33 from a reading of two later changes (last frames of the length their tokens need, and an image reported done only after the link's acknowledgement). A fix marked open is listed in the known issues. The top-level tests named here pass on the tree of e33c5f0 (``make sim-short``), and the rate figures come from the run record of d1c8a56.
+Each row is a case that broke the plan, with its severity, the fix taken and the test or run that covers it. Rows 1 to 17 come from readings of the plan against the requirements before any RTL was written, rows 18 to 25 from a reading of the revised plan, and rows 26 to 33 from a reading of two later changes (last frames of the length their tokens need, and an image reported done only after the link's acknowledgement). A fix marked open is listed in the known issues. The top-level tests named here pass in the release run of a42a727 (``make release``, ``runs/release-a42a727.md``), which also gives the rate figures.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +16,12 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
      - Tables loaded in all four engines with two banks allow only two images in flight. An image with 4 dense groups among 20 background groups reaches about 135 M tokens/s, because one group decodes at 15 M tokens/s at most.
      - high
      - 128x128 groups, tables loaded per engine so that eight images are in flight, largest segment first.
-     - Full-length rate run ``rate_skewed`` (``make sim-full``): 353.5 M tokens/s at d1c8a56
+     - Full-length rate run ``rate_skewed`` (``make sim-full``): 353.2 M tokens/s at a42a727
    * - 2
      - Two fixed 8 MB codestream slots with whole-image staging. Alternating 8 MB and 1 MB codestreams give 50.6 MB/s in and about 202 M tokens/s out.
      - high
      - The 32 MB is a ring of codestream space, released in ring order.
-     - Full-length rate run ``rate_alternating`` (``make sim-full``): input at 135.7 MB/s or more while decoding, at d1c8a56
+     - Full-length rate run ``rate_alternating`` (``make sim-full``): input at 134.8 MB/s or more while decoding, at a42a727
    * - 3
      - Plain round-robin among 24 readers and the writer gives the host one burst in 25 on dense images, about 70 MB/s against 90.
      - medium
@@ -66,7 +66,7 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
      - Each LZ77 copy costs two turns that emit nothing. With 30% of values copied in copies of 8, the engines give 335 M tokens/s before any other bubble.
      - medium
      - A copy is at least 64 values long, which bounds the cost at 3.0% of turns.
-     - Full-length rate run ``rate_lz77``: 352.8 M tokens/s at d1c8a56
+     - Full-length rate run ``rate_lz77``: 352.8 M tokens/s at a42a727
    * - 12
      - An 85-entry ring's write pointer wraps from 84 to 0, which changes six Gray bits at once. The link clock can sample a mix, read a wrong level and send stale tokens with a good CRC.
      - high
@@ -101,7 +101,7 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
      - Segments of up to 4,096 tokens do not remove the bank-hold limit. The first four segments of an image with one dense plane go to four engines, each engine holds a bank for 273 us, and the output is again limited to 163 M tokens/s.
      - high
      - The encoder cuts segments at 1,024 tokens, so a bank is held for about 68 us (limit about 650 M tokens/s). The bank-hold limit is part of the rate budget.
-     - Full-length rate run ``rate_skewed`` with 1,024-token segments: 353.5 M tokens/s at d1c8a56
+     - Full-length rate run ``rate_skewed`` with 1,024-token segments: 353.2 M tokens/s at a42a727
    * - 19
      - An SDRAM-domain reset flushes a slot's fetch FIFO while 952 bytes of its segment are still queued. Nothing tells the slot, so it waits for a last word that never comes, and the abort is never acknowledged.
      - high
@@ -116,12 +116,12 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
      - A plane of 256 all-zero blocks is 256 tokens, sent as frames of 84, 84, 84 and 4 tokens. The link then carries 300 M tokens/s, and a 168-token plane with its empty last frame 262 M.
      - medium
      - A segment's last frame carries only the payload words that its tokens need, ``ceil(20 n / 56)``.
-     - Ring and link testbench: 256- and 168-token segments at 368.4 and 357.6 M tokens/s at c316528 (``runs/link-short-frames.md``); full-length rate runs ``rate_sparse`` and ``rate_mixed`` (release record)
+     - Ring and link testbench: 256- and 168-token segments at 368.4 and 357.6 M tokens/s at c316528 (``runs/link-short-frames.md``); full-length rate runs ``rate_sparse`` at 345.3 and ``rate_mixed`` at 352.2 M tokens/s at a42a727 (``runs/release-a42a727.md``)
    * - 22
      - One table builder takes about 62 us an image for 36 clusters, so an image needs at least 21,000 tokens to sustain 340 M tokens/s. A 24-group image of 18,432 tokens reaches about 299 M.
      - medium
      - The next cluster is decoded while the current one pairs, zero symbols above an alphabet are paired from a counter, the decode runs during the section copy, and one load writes every engine, each into its own free bank. A 36-cluster job takes 33.6 us on a sparse section and at most 41.7 us.
-     - Control testbench runs ``section_worst`` and ``sparse_sequence`` (cycles per job, one load an image, every engine written); top-level rate run of 24 sparse 24-group images: 343.2 M tokens/s at e9755fb, 266.6 M before; full-length rate run ``rate_small`` (release record)
+     - Control testbench runs ``section_worst`` and ``sparse_sequence`` (cycles per job, one load an image, every engine written); top-level rate run of 24 sparse 24-group images: 343.2 M tokens/s at e9755fb, 266.6 M before; full-length rate run ``rate_small`` (24-group images of about 18,000 tokens) at 344.3 M tokens/s at a42a727
    * - 23
      - An image ends 23 words short of a 128-byte boundary, and the next image's first packet brings 16 words before the host pauses. The gather buffer holds 25 words and issues no burst, so the complete image is never stored and never decodes.
      - medium

@@ -1,13 +1,13 @@
 # diskos-ans decode card FPGA image
 
-This is the FPGA image of the decode card: a JPEG XL-profile entropy decoder in SystemVerilog for the LFE5U-85F, speed grade 8, CABGA756. The host writes codestreams over a 32-bit synchronous FIFO bridge, the card stages them in a 32 MB SDR SDRAM ring, four engines decode six segments each at one token a cycle, and the tokens leave over a 14-pair LVDS link with credits, replay and retraining. The target is 340 million tokens a second with every clock closed on the real pins.
+This is the FPGA image of the decode card, release 1.0: a JPEG XL-profile entropy decoder in SystemVerilog for the LFE5U-85F, speed grade 8, CABGA756. The host writes codestreams over a 32-bit synchronous FIFO bridge, the card stages them in a 32 MB SDR SDRAM ring, four engines decode six segments each at one token a cycle, and the tokens leave over a 14-pair LVDS link with credits, replay and retraining. The target is 340 million tokens a second with every clock closed on the real pins. The `VERSION` register reads 0x0100 (release 1.0), and the pinout is frozen at this release.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
 | `doc/format.rst` | codestream and token format; the Python model in `model/` is its executable form |
-| `doc/specification.rst` | design, budgets, pins, clocks and resets, crossings, SDRAM, control, engines |
+| `doc/specification.rst` | design, budgets, pin and bank plan, clock and reset plan, crossings, floorplan, SDRAM, control, engines, link |
 | `doc/interface.rst` | what the host and the reconstruction chip see: packets, registers, flash window, link protocol, requests that meet |
 | `doc/units.rst` | boundaries between the RTL units |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
@@ -17,72 +17,81 @@ This is the FPGA image of the decode card: a JPEG XL-profile entropy decoder in 
 ## Test
 
 ```
-make ci
+make -k -j4 ci
 ```
 
-`.ci/run` installs what the tests need and runs this command. It lints the RTL with Verilator, runs the Python tests (model, format, link model, flow checks), runs the model self-tests and the short top-level simulations, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5, and plants the committed faults in copies of the design and constraints, each of which a check must catch. A fresh clone passed it at 3d3748f in 20 minutes on a loaded machine (`runs/ci-3d3748f.md`).
+`.ci/run` installs what the tests need and runs this command, with the steps side by side, each reporting even when another fails. It lints the RTL with Verilator, runs the Python tests (model, format, link model, flow checks), runs the model self-tests, the short top-level simulations and the first-cycle tests of every crossing port, synthesizes the whole design with Yosys, checks the pins against the frozen pinout, packs the design with nextpnr-ecp5, and plants the committed faults in copies of the design and constraints, each of which a check must catch.
 
-Full-size results come from one target, from a clean checkout:
+Full-size results come from one target, run from a clean checkout:
 
 ```
 make release
 ```
 
-It runs CI, generates the large rate cases (`make cases`), place and route on the committed seed and three others with the routed crossing and skew checks, the full-length rate simulations, coverage, the four-state run and the netlist smoke test. `make model` runs the two Murphi link models (Debian package `rumur`), outside CI.
+It runs CI, then side by side: place and route on the committed seed and three others with the routed crossing, region and skew checks (`make pnr-seeds`), the large rate cases and the full-length rate simulations (`make cases`, `make sim-full`), line coverage, the four-state run (Icarus), the smoke test on the synthesized netlist and the two Murphi link models (`make model`, Debian package `rumur`). It writes `build/release/summary.md` and fails if any step fails.
 
-## Status
+## Status at release 1.0
 
-Each figure names its run record in `runs/` and the commit that made it.
+The release run is `runs/release-a42a727.md`: `make release` from a clean clone of a42a727. Later commits change documents and run records, run the CI steps side by side (`.ci/run`) and let the engine's out-of-context script read the block RAM declaration; the design, tests and flow settings are those of a42a727. Each other figure names its run record and commit.
 
 ### Met
 
 | Item | Figure | Run, commit |
 |---|---|---|
-| Python model and tests | 346 tests pass (model, format, link model, flow checks) | `runs/ci-3d3748f.md`, 3d3748f |
-| Worst-case set fixed before the decoder units | 28 committed cases, 5 generated rate cases, each with SHA-256 | `tests/cases/manifest.json` |
-| Link protocol models | messages 14.2 M states in 129 s, pipeline 0.56 M states in 209 s, no error; eight flawed variants fail | `runs/link-models.md`, e858046 |
-| Whole committed worst-case set bit for bit, and the other short top-level tests (host protocol, link errors and retraining, 24 slots busy, single-domain resets, full ring, flash window) | 8 of 8 tests pass | `runs/ci-3d3748f.md`, 3d3748f |
-| Output rate, 2 bits a token or less | 355.4 (even), 353.5 (skewed), 352.8 (LZ77-heavy) million tokens/s, every token matching the model | `runs/sim-top-d1c8a56.md`, d1c8a56 |
-| Output rate, 24 sparse 24-group images of about 23,000 tokens | 343.2 million tokens/s (266.6 before the builder's rework), skewed 353.3, every token matching | `runs/sim-top-builder-e9755fb.md`, e9755fb |
-| Input rate while decoding, 90 MB/s target | 165.4 MB/s (dense, 4.3 bits a token) and 135.7 MB/s (alternating 8 MB and 1 MB codestreams) at their slowest, every token matching | `runs/sim-top-d1c8a56.md`, d1c8a56 |
-| Engine loop rate | 0.9961 tokens a turn on 1,024-token segments, no bubble inside a segment | `doc/parts/engine.rst`, 2e9e1c6 |
-| Line coverage of the RTL by the short top-level tests | 96.2% (3,629 of 3,772 Verilator line points) | `make coverage`, c02ab28 |
-| Four-state run (Icarus) | 332,588 checks, no unknown control output after reset; the planted run fails | `make sim-icarus`, c02ab28 |
-| One engine alone at 120 MHz | 121.4, 121.4, 121.9 MHz (seeds 1 to 3) | `runs/engine-ooc.md`, 83cc373 |
-| Control unit alone at 120 MHz | 129.2, 125.9, 127.5 MHz (c2a2259, table builder); 126.4, 130.3, 127.8 MHz (a58d7f5, acknowledgement counts), seeds 1 to 3 | `runs/control-ooc.md` |
-| SDRAM unit and host port alone at 133 MHz | SDRAM 151.8, 148.2, 144.9 MHz (ccda18e); host 134.6, 142.3, 149.6 MHz (bd0f9e0), seeds 1 to 3 | `runs/sdram-ooc.md`, `runs/host-ooc.md` |
-| Bridge and SDRAM clocks on the real pins | 103.2 and 112.0 MHz with the floorplan | `runs/floorplan-71c30e9.md`, 71c30e9 |
-| Pins, banks and I/O standards | 130 ports on their balls, checked against the bank plan, the Trellis database and the pinout frozen at release 1.0 | `flow/check_pins.py` in `make synth` |
-| Routed clock crossings | 1,386 endpoints in 274 groups within their bounds | `runs/pnr-0fe62b0.md`, 0fe62b0 |
-| Planted faults | M01, M03 to M07 caught; M02 shown equivalent | `doc/parts/mutations.rst` |
+| CI steps | lint clean; 376 Python tests; 10 of 10 short top-level tests; 68 of 68 first-cycle tests; synthesis and pin check; pack; 6 of 6 planted faults caught (M02 kept as equivalent) | `runs/release-a42a727.md`, a42a727 |
+| Worst-case set fixed before the decoder units | 28 committed cases, 5 generated rate cases, each with SHA-256; 3 rate cases added after the RTL and marked so | `tests/cases/manifest.json` |
+| Whole committed worst-case set bit for bit, with host protocol, link errors and retraining, 24 slots busy, single-domain resets, full ring, flash window, resets inside the retirement window and a 1 ms SDRAM reset | 10 of 10 short top-level tests | `runs/release-a42a727.md`, a42a727 |
+| Access in the first cycle after each reset, every crossing port | 68 of 68 unit-level tests | `runs/release-a42a727.md`, a42a727 |
+| Output rate, 2 bits a token or less | 355.3 (even), 353.2 (skewed), 352.8 (LZ77-heavy), 345.3 (sparse planes), 352.2 (sparse and dense planes), 344.3 (24-group images of about 18,000 tokens) million tokens/s, every token matching the model | `runs/release-a42a727.md`, a42a727 |
+| Input rate while decoding, 90 MB/s target | 134.8 MB/s at the slowest on alternating 8 MB and 1 MB codestreams (324.8 million tokens/s out); the dense case was stopped by hand in the release run and its re-run had not finished (165.4 MB/s at d1c8a56) | `runs/release-a42a727.md`, a42a727 |
+| Image reported done only after the link acknowledged it (review row 20) | a reset of the link, engine or SDRAM domain inside the window reports the image aborted; no good image without all its tokens at the receiver | `runs/sim-top-retire-4efd8ae.md`, 4efd8ae; release CI |
+| `SEGMENT_ERRORS` and the other status registers | 19 segment errors in `cases`, the model's count; link counters equal to the receiver's | `runs/sim-top-retire-4efd8ae.md`, 4efd8ae |
+| SDRAM reset held for 1 ms | banks closed and clock enable low 13 cycles into the reset; no tRAS error | `runs/sdram-ooc.md` notes, 658dbda; `sdram_reset_long` in release CI |
+| Line coverage of the RTL by the short top-level tests | 97.3% (4,098 of 4,213 Verilator line points) | `runs/release-a42a727.md`, a42a727 |
+| Four-state run (Icarus) | 332,596 checks, no unknown control output after reset | `runs/release-a42a727.md`, a42a727 |
+| Netlist smoke test on the netlist synthesized from the release commit | 5 segments and 3,103 tokens matched | `runs/release-a42a727.md`, a42a727 |
+| Link protocol models | messages 14,210,633 states in 139 s, pipeline 469,036 states in 166 s, no error; every flawed variant fails as required | `runs/release-a42a727.md`, a42a727 |
+| One engine alone at 120 MHz | 122.73, 129.85, 121.36 MHz | `runs/engine-ooc.md`, a42a727 |
+| Control unit alone at 120 MHz | 123.98, 123.69, 124.77 MHz | `runs/control-ooc.md`, a42a727 |
+| SDRAM unit alone at 133 MHz | 143.68, 135.37, 139.90 MHz | `runs/sdram-ooc.md`, aae5e9b |
+| Host port alone at 133 MHz | 140.55, 142.80, 144.15 MHz | `runs/host-ooc.md`, c987e25 |
+| Pins, banks and I/O standards | 130 ports on their balls, checked against the bank plan, the Trellis database and the pinout frozen at release 1.0; a moved ball fails the check | `make synth` (`flow/check_pins.py`) |
+| I/O timing budgets (bridge, SDRAM, flash) | bridge input 0.5/0.5 ns setup/hold at 79 taps; SDRAM read capture 1.38/3.52 ns at CAS latency 3; flash 9.7 ns or more; external figures assumed | `doc/parts/pins.rst` |
+| Routed clock crossings | 1,282 endpoints in 275 groups within their bounds; link pair spread 0.0 ps in nextpnr's model, window 300 ps | `runs/release-a42a727.md`, a42a727 |
+| CI time, aim 20 minutes | 716 s from a fresh clone with the steps side by side; 1,759 s with the steps in a row in the release run | `runs/ci-80c7e5f.md`, 80c7e5f |
+| Bitstream packs | the committed seed's routed result packs with ecppack | `runs/release-a42a727.md`, a42a727 |
 
 ### Open
 
 | Item | Best figure | Run, commit |
 |---|---|---|
-| Engine clock on the real pins, 90 MHz | 88.7 MHz with the link region floorplan | `runs/floorplan-71c30e9.md`, 71c30e9 |
-| Link clock on the real pins, 150 MHz | 105.2 MHz with the link region floorplan | `runs/floorplan-71c30e9.md`, 71c30e9 |
-| Link alone at 200 MHz (a third above 150) | 166.2 to 172.2 MHz | `runs/link-ooc.md`, 13930b5 |
-| Four seeds of the whole design | committed seed and seed 2 with the floorplan (engine 82.4, link 99.2 MHz on seed 2); `make pnr-seeds` not run | `runs/floorplan-71c30e9.md`, 71c30e9 |
+| Engine clock on the real pins, 90 MHz | 78.8, 79.4, 83.8, 86.8 MHz on seeds 1 to 4 at a42a727; 95.1 MHz on one seed of 144ad5b (`runs/floorplan-144ad5b.md`) | `runs/release-a42a727.md`, a42a727 |
+| Link clock on the real pins, 150 MHz | 142.7 (committed seed 1), 116.6, 122.1, 126.6 MHz | `runs/release-a42a727.md`, a42a727 |
+| SDRAM and bridge clocks on all four seeds, 100 MHz | SDRAM 97.0 MHz on seed 2 and bridge 96.1 MHz on seed 3; both pass on the other three seeds (107.8 to 117.6 and 113.4 to 114.1 MHz) | `runs/release-a42a727.md`, a42a727 |
+| Routed region check of the link region | 10 cells outside the region on seed 1, 11 on seed 4 | `runs/release-a42a727.md`, a42a727 |
+| Link alone at 200 MHz (a third above 150) | `link_core` 197.5, 201.9, 190.7 MHz (2829a70); with the four rings' link sides 158.5, 167.3, 163.9 MHz (9725694) | `runs/link-ooc.md`, `runs/link-rings-ooc.md` |
+| Documents trimmed for hand-off | 367 KB, from 400 KB; tables alone are about 151 KB | `doc/` |
 
 ## Known issues
 
-- The engine and link clocks miss on the whole design. Without a floorplan they reached 64.6 and 87.4 MHz (0fe62b0); with the engines' registered boundary ports and a region for the link and its rings beside bank 6 they reached 88.7 and 105.2 MHz (71c30e9), against 90 and 150. Each unit alone closes a third above its clock, and most of each failing path is routing. Regions for every unit did not get through the static placer's legalizer in 37 minutes, so the engines are still spread over the die. The remaining link path runs inside the sender, spread over 24 rows of its region.
-- The link alone misses its 200 MHz out-of-context target (166 to 172 MHz), on the replay and ring block RAM outputs (4.26 ns clock to output, unregistered) and the framer's entry handling. It meets 150 MHz alone.
-- The SDRAM clock is not closed reliably. It passed at 0fe62b0 (0.08 ns of slack) and with the floorplan at 71c30e9 (112.0 MHz), and missed at 0a4afe6 (84.9 MHz) on its reset net, which ran 11.1 ns to the fetch FIFO write sides (`runs/pnr-0a4afe6.md`). fb09b98 gives that reset per-unit copies; its route did not converge in the time available.
-- A segment's last frame is sent whole, so very sparse planes (256 all-zero blocks) limit the link to about 300 million tokens a second (review row 21).
-- A builder job takes up to 41.7 us (33.6 us on a sparse 36-cluster section), so a sparse image needs about 17,200 tokens with 256-token segments to keep the engines at 340 million tokens a second (review row 22). The latency of the job's first section read is not hidden, and an engine that has run out of work is loaded with a small image even when the image's last segments go to other engines.
-- nextpnr reports hold only when violated; the records give the shortest routed path beside the verdict. nextpnr models the edge-clock tree and the global clock networks with zero delay, so the pair-skew check confirms structure only. Pad timing of the SDRAM, bridge and flash is outside nextpnr's analysis; their budgets in the specification take the I/O cell delays from the Trellis database and assume the figures of the external parts, the board, the clock networks and the DELAYG taps.
-- The bridge input delay of 79 taps is derived from a budget whose global clock network delay (0.5 to 1.0 ns) and tap delay (20 to 30 ps) are assumed; it leaves 0.5 ns of setup and hold slack and has not been measured on a board. The SDRAM read capture keeps 1.38 ns of setup slack at 270 degrees (0.78 ns at CL 2).
-- The short top-level tests run with seed 7 in CI. The retire-window test holds acknowledgements by repeating the receiver's last credit message, and does not reach an image whose last beat is in the acknowledged-segment FIFO when a link reset flushes it (`runs/sim-top-retire-4efd8ae.md`).
-- The Murphi pipeline model runs with four-word frames in `make model`; the six-word version took 6 min 19 s, over the five-minute limit.
-- The netlist smoke test passed (3,103 tokens), but on a netlist synthesized from the working tree after abfc3ff, not from a clean commit; it is not in CI. The four-state run's earlier unknowns came from the SDRAM clock enable (fixed in c2fdaeb) and the testbench's own reset at time zero.
+- `make release` of a42a727 failed in two steps: `pnr-seeds`, because no seed closes every clock (above), and `sim-full`, because we stopped the `rate_dense` run by hand during a gap in which it waited for its next codestream, taking the gap for a hang. Its re-run alone in the same tree is in the release record. Every other step passed.
+- The engine and link clocks miss on the whole design, and are listed as not met after more than three attempts at the causes that the reports name: registered engine boundary ports, reset copies, a link region (71c30e9); regions for every unit with HeAP and with the static placer, a compact link region, the link reset inside the region (144ad5b, 96b6b5d); and in RTL the registered replay outputs, the pipelined framer and sender, the engine's readiness strobes, a registered ring-to-framer interface, a local table write register and one-hot segment-end selects, and per-block reset copies in control (a42a727). On the committed seed the engine clock's worst path runs inside the parser and on the other seeds between the SDRAM unit's request FIFO and the control unit, or in a slot reader, each with about 10 ns of routing, because the engine-domain units outside the link region have no region and spread over the die. The link clock's worst paths are a ring's flush level into its read pointer enables and the link reset, 5.7 to 7.6 ns of routing.
+- Neither nextpnr placer finishes regions for every unit. HeAP stalls in its first legalization, and the static legalizer does not finish past about 25,000 constrained cells, so only the link has a region and the engine-domain units spread over the die. Both placers leave a few cells just outside the link region, so the routed region check of `make pnr` fails; the check is kept as it is, because widening it would hide the same fault in a real region.
+- The link alone misses 200 MHz out of context on two of three seeds (197.5, 201.9, 190.7 MHz at 2829a70), on the framer's build control, where about three quarters of each path is routing. With the four rings' link sides in the run it reaches 158.5 to 167.3 MHz. It meets 150 MHz alone.
+- A link image number can in principle be reused while a stale last frame of an earlier image still waits in a ring. It needs an image that left by an SDRAM reset or a link reset with a frame still in a ring, a later image retired on all its own acknowledgements while that frame waits, and a third image taking the same number before the stale beat arrives. The effect is one image reported done one acknowledgement early, which loses tokens only if another link reset falls in that window (control part, "Link acknowledgements").
+- A stray acknowledgement beat that arrives before an image's last real beat finishes the image early; the control unit cannot tell such a beat apart. An image whose last beat is still in the acknowledged-segment FIFO when a link reset flushes it is reported aborted although the receiver has its frames.
+- With the link disabled, a full output ring gives its slot no turns, so the drain of an SDRAM-domain reset waits until the host enables the link again, and images are refused meanwhile (review row 30).
+- Any 16 frames in a row must carry 39.1 tokens on average for 340 million tokens a second, because a receiver buffer is held for about 276 link cycles. Images whose segments are shorter, such as an all-zero image 8 pixels tall (16-token segments), are held to about 139 million tokens a second (review row 33). The 168-token sparse segment runs at 346.2 million tokens a second in the ring testbench, 6 million above the target.
+- A builder job takes up to 41.7 us (33.6 us on a sparse 36-cluster section), so a sparse image needs about 17,200 tokens with 256-token segments to keep the engines at 340 million tokens a second. The latency of the job's first section read is not hidden, the table port is busy in 92% of a sparse job's cycles, and an engine that has run out of work is loaded with a small image even when its last segments go to other engines. The rule that a load waits for every engine lacking the image has had no independent review.
+- The dual-clock FIFOs take words for up to four write cycles after a read-side reset asserts and drop them in the flush, and the handshake can lose a word taken up to three source cycles after a destination reset asserts. Control and ring outputs reset on the clock, so at the first edge of a reset they rely on the receiving FIFO or handshake refusing at once.
+- After the SDRAM side is lost, the host port reads not ready for at least about 10 us while it sweeps its log, and the sweep grows longer when register reads come between its steps.
+- A lost SDRAM PLL lock resets the SDRAM pads at once and stops the part's clock, so a row open at that moment stays open until the lock returns. Every other SDRAM-domain reset parks the part with its banks closed.
+- nextpnr reports hold only when violated; the records give the shortest routed path beside the verdict. nextpnr models the edge-clock tree and the global clock networks with zero delay, so the pair-skew check confirms structure only, and the skew budget's gearing, board and receiver shares are assumed. Pad timing of the SDRAM, bridge and flash is outside nextpnr's analysis; their budgets take the I/O cell delays from the Trellis database and assume the figures of the external parts, the board, the clock networks and the DELAYG taps. The bridge input delay of 79 taps comes from that budget and has not been measured on a board.
+- The out-of-context margins are thin on some seeds: SDRAM 1.5% on seed 2 (aae5e9b), control 3.1% (a42a727).
+- The Murphi pipeline model allows one damaged word per run (any number took 328 s, over the five-minute limit), and it has a one-stage message check and no beat pointer, where the RTL now has both.
+- Yosys warns 16 times about missing asynchronous load values, all for block-local temporaries of two blocks of the engines' `output_rings` (four engines); they hold no state between cycles. The host and SDRAM units have none since 47376b4 (`runs/synth-47376b4.md`).
+- The readiness strobes of the engine loop are shown equal to the old stage-6 decision by simulation only. Two planted race faults of the control unit are each caught by one seed only.
 - Coverage counts Verilator's line points per block, which is coarser than true lines.
-- The full-ring test fills the 64 image records, not the 32 MB of bytes. After an engine or SDRAM reset the first access reaches the design 5,700 and 20,000 cycles later, so a first-cycle access is not reachable from the pins.
-- A lost SDRAM PLL lock resets the SDRAM pads at once and stops the part's clock, so a row open at that moment stays open until the lock returns. Every other sdram-domain reset parks the part with its banks closed.
-- The case manifest was committed after the top-level pad ring (4baea85), though before any decoder unit's RTL.
-- CI aims at twenty minutes and took 20 min (3d3748f) and 22 min 39 s (728ef80) on a machine shared with place-and-route runs; the planted faults take about 6 minutes of it.
-- Seeds 2 to 4 were routed only at f93f014: none closed, and seed 3 did not route in 70 minutes. `router2` did not converge at fb09b98 (29 overused wires after 40 minutes), so it is near its limit at this fill with the static placement.
-- Yosys warns 16 times about missing asynchronous load values, all in the engines' `output_rings` (block-local variables of two blocks, four engines); the host and SDRAM units have none since 47376b4 (`runs/synth-47376b4.md`).
-- The ring holds at most 64 images, and images past that are refused.
-- Logic of the SDRAM unit, parser and scheduler is above the plan's estimate (7,493 LUT sites against 4,000); the whole design is about 41,000 LUT sites against the plan's 47,000.
+- The full-ring test fills the 64 image records, not the 32 MB of bytes. The ring holds at most 64 images, and images past that are refused.
+- The case manifest was committed after the top-level pad ring (4baea85), though before any decoder unit's RTL. The rate cases `rate_sparse`, `rate_mixed` and `rate_small` were added after the RTL.
+- Logic of the SDRAM unit, parser and scheduler is above the plan's estimate; the whole design takes 43,333 LUT4 sites and 129 block RAMs against the plan's 46,900 and 144.
