@@ -202,7 +202,7 @@ Case            Tokens an image    Link words Tokens a   Link limit
 
 ``rate_small`` is aimed at the table builder. Its images are above the bound that the control section's Table builder derives, but their sections have not been compared with the one that bound assumes.
 
-None of the three has been run at full length.
+In the release run of a42a727 (``runs/release-a42a727.md``) they ran at full length at 345.3 (``rate_sparse``), 352.2 (``rate_mixed``) and 344.3 (``rate_small``) million tokens a second, every token matching the model.
 
 Checks seen to fail
 ^^^^^^^^^^^^^^^^^^^
