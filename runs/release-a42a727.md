@@ -16,7 +16,7 @@ It ran CI first (1,759 s), then place and route of four seeds, the rate cases an
 |---|---|---|
 | ci | pass: lint clean, 376 Python tests, 10 of 10 short top-level tests, 68 of 68 first-cycle tests, synthesis with the pin check against the frozen pinout, pack, 6 of 6 planted faults caught | 1,759 |
 | pnr-seeds | FAIL: no seed closes every clock (table below); crossings, skew and bitstream pass, the region check fails | 2,066 |
-| sim-full | FAIL: seven of eight rate runs pass; `rate_dense` was stopped by hand (exit 143), see below | 3,808 |
+| sim-full | FAIL: seven of eight rate runs pass; `rate_dense` was ended early (exit 143), see below | 3,808 |
 | coverage | pass: 97.3% of RTL lines (4,098 of 4,213 Verilator line points), target 90% | 886 |
 | sim-icarus | pass: 332,596 checks, 0 with an unknown control output | 654 |
 | sim-netlist | pass: the smoke test on the netlist that CI synthesized from a42a727, 5 segments and 3,103 tokens matched (34 s of simulation after a 49-minute C++ build) | 3,161 |
@@ -86,7 +86,7 @@ Checks on the committed seed: `check_crossings: 1282 crossing endpoints in 275 g
 | rate_dense, re-run | not finished when this record was written | 90 MB/s in | | |
 | rate_alternating | 324.8 (no output target at 4 bits a token) | 90 MB/s in | 134.8 | 3,133 s |
 
-`rate_dense` sends its 6.8 MB codestream three times. Its first image was reported done at 56.3 ms of simulated time with 12,327,444 tokens, and no token arrived for the next 6.5 ms, because the second codestream was not yet whole in SDRAM and decoding starts only then. We took the gap for a hang and stopped the run at 63.3 ms (`exit 143 seconds 1640`), just after tokens had resumed. So the release's `sim-full` step fails on a run that we ended, not on the design. The case was then run again alone in the same tree with the same binary:
+`rate_dense` sends its 6.8 MB codestream three times. Its first image was reported done at 56.3 ms of simulated time with 12,327,444 tokens, and no token arrived for the next 6.5 ms, because the second codestream was not yet whole in SDRAM and decoding starts only then. The gap was taken for a hang and the run was ended at 63.3 ms (`exit 143 seconds 1640`), just after tokens had resumed. The release's `sim-full` step therefore fails on a run that was ended from outside, not on a check of the design. The case was then run again alone in the same tree with the same binary:
 
 ```
 sim/top/run_tests.sh build/sim/top/tb_top build/sim/full-rerun /dev/null \
