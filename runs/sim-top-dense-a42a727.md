@@ -33,6 +33,10 @@ The second codestream's 6,818,224 bytes took from 20.54 ms to 61.75 ms, which is
 
 No RTL change is needed. The full dense run must be given its whole length, which was 3,503 s of wall time at d1c8a56 on a lighter load. A watchdog on tokens alone would stop it, but the testbench's watchdog also counts host words, so it does not fire in this pause.
 
+## Result
+
+The two-copy run passes in 2,211 s of wall time (97 ms simulated). All 24,654,888 tokens of 24,576 segments match, the second codestream came in at 165.4 MB/s against the 90 MB/s target, and the output rate is 325.9 million tokens a second, pause included.
+
 ## Not checked
 
-The rerun used two copies, not the three of `make sim-full`, and it was stopped once the second image was decoding, so no input or output rate verdict comes from it. The release run's third codestream and its rates were not seen either.
+The rerun used two copies, not the three of `make sim-full`, so the third codestream and the three-copy rates were not seen. `make -C sim/control test` and `make lint` were not run, because no RTL changed.
