@@ -43,7 +43,7 @@ The release run is `runs/release-a42a727.md`: `make release` from a clean clone 
 | Whole committed worst-case set bit for bit, with host protocol, link errors and retraining, 24 slots busy, single-domain resets, full ring, flash window, resets inside the retirement window and a 1 ms SDRAM reset | 10 of 10 short top-level tests | `runs/release-a42a727.md`, a42a727 |
 | Access in the first cycle after each reset, every crossing port | 68 of 68 unit-level tests | `runs/release-a42a727.md`, a42a727 |
 | Output rate, 2 bits a token or less | 355.3 (even), 353.2 (skewed), 352.8 (LZ77-heavy), 345.3 (sparse planes), 352.2 (sparse and dense planes), 344.3 (24-group images of about 18,000 tokens) million tokens/s, every token matching the model | `runs/release-a42a727.md`, a42a727 |
-| Input rate while decoding, 90 MB/s target | 134.8 MB/s at the slowest on alternating 8 MB and 1 MB codestreams (324.8 million tokens/s out); the dense case was ended early in the release run and its re-run had not finished (165.4 MB/s at d1c8a56) | `runs/release-a42a727.md`, a42a727 |
+| Input rate while decoding, 90 MB/s target | 134.8 MB/s at the slowest on alternating 8 MB and 1 MB codestreams (324.8 million tokens/s out); 165.4 MB/s on the dense case sent twice (325.9 million tokens/s out), in a run of its own after the release run's dense run was ended early | `runs/release-a42a727.md`, `runs/sim-top-dense-a42a727.md`, a42a727 |
 | Image reported done only after the link acknowledged it (review row 20) | a reset of the link, engine or SDRAM domain inside the window reports the image aborted; no good image without all its tokens at the receiver | `runs/sim-top-retire-4efd8ae.md`, 4efd8ae; release CI |
 | `SEGMENT_ERRORS` and the other status registers | 19 segment errors in `cases`, the model's count; link counters equal to the receiver's | `runs/sim-top-retire-4efd8ae.md`, 4efd8ae |
 | SDRAM reset held for 1 ms | banks closed and clock enable low 13 cycles into the reset; no tRAS error | `runs/sdram-ooc.md` notes, 658dbda; `sdram_reset_long` in release CI |

@@ -93,7 +93,7 @@ sim/top/run_tests.sh build/sim/top/tb_top build/sim/full-rerun /dev/null \
     rate:+select=rate_dense:+cases=build/cases:+copies=3:+min_bytes=90
 ```
 
-At 85.1 ms of simulated time the re-run had received 20,305,727 tokens, every one matching, with its first image done. It had not finished when this record was written, so the dense input rate of this release is not measured. At d1c8a56 the same case took codestreams at 165.4 MB/s or more (`runs/sim-top-d1c8a56.md`).
+At 85.1 ms of simulated time the re-run had received 20,305,727 tokens, every one matching, with its first image done. It had not finished when this record was written. A separate run of the same RTL with the codestream sent twice passed at 165.4 MB/s in and 325.9 million tokens/s out, every token matching (`runs/sim-top-dense-a42a727.md`), and showed the pause to be the second codestream still arriving: decoding starts only on a complete codestream.
 
 ## Not run here
 
