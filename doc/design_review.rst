@@ -26,7 +26,7 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
      - Plain round-robin among 24 readers and the writer gives the host one burst in 25 on dense images, about 70 MB/s against 90.
      - medium
      - The writer is granted every third burst while it holds at least 128 bytes.
-     - SDRAM unit test ``rate`` (writer 115.7 MB/s beside 224.6 MB/s of reads); full-length run ``rate_dense``: input at 165.4 MB/s or more while decoding, at d1c8a56
+     - SDRAM unit test ``rate`` (writer 115.7 MB/s beside 224.6 MB/s of reads); full-length run ``rate_dense``: input at 165.4 MB/s while decoding, at a42a727 (``runs/sim-top-dense-a42a727.md``)
    * - 4
      - Two FIFO output queues per engine interleave six slots' tokens, but a frame carries one group, so the framer either sends one-token frames or deadlocks.
      - high
