@@ -43,7 +43,7 @@ The release run is `runs/release-a42a727.md`: `make release` from a clean clone 
 | Whole committed worst-case set bit for bit, with host protocol, link errors and retraining, 24 slots busy, single-domain resets, full ring, flash window, resets inside the retirement window and a 1 ms SDRAM reset | 10 of 10 short top-level tests | `runs/release-a42a727.md`, a42a727 |
 | Access in the first cycle after each reset, every crossing port | 68 of 68 unit-level tests | `runs/release-a42a727.md`, a42a727 |
 | Output rate, 2 bits a token or less | 355.3 (even), 353.2 (skewed), 352.8 (LZ77-heavy), 345.3 (sparse planes), 352.2 (sparse and dense planes), 344.3 (24-group images of about 18,000 tokens) million tokens/s, every token matching the model | `runs/release-a42a727.md`, a42a727 |
-| Input rate while decoding, 90 MB/s target | 134.8 MB/s at the slowest on alternating 8 MB and 1 MB codestreams (324.8 million tokens/s out); 165.4 MB/s on the dense case sent twice (325.9 million tokens/s out), in a run of its own after the release run's dense run was ended early | `runs/release-a42a727.md`, `runs/sim-top-dense-a42a727.md`, a42a727 |
+| Input rate while decoding, 90 MB/s target | 134.8 MB/s at the slowest on alternating 8 MB and 1 MB codestreams (324.8 million tokens/s out); 165.4 MB/s on the dense case (316.5 million tokens/s out), in a re-run in the release tree after the release run's dense run was ended early | `runs/release-a42a727.md`, `runs/sim-top-dense-a42a727.md`, a42a727 |
 | Image reported done only after the link acknowledged it (review row 20) | a reset of the link, engine or SDRAM domain inside the window reports the image aborted; no good image without all its tokens at the receiver | `runs/sim-top-retire-4efd8ae.md`, 4efd8ae; release CI |
 | `SEGMENT_ERRORS` and the other status registers | 19 segment errors in `cases`, the model's count; link counters equal to the receiver's | `runs/sim-top-retire-4efd8ae.md`, 4efd8ae |
 | SDRAM reset held for 1 ms | banks closed and clock enable low 13 cycles into the reset; no tRAS error | `runs/sdram-ooc.md` notes, 658dbda; `sdram_reset_long` in release CI |
@@ -74,7 +74,7 @@ The release run is `runs/release-a42a727.md`: `make release` from a clean clone 
 
 ## Known issues
 
-- `make release` of a42a727 failed in two steps: `pnr-seeds`, because no seed closes every clock (above), and `sim-full`, because its `rate_dense` run was ended early, during a gap in which it waited for its next codestream that was taken for a hang. Its re-run alone in the same tree is in the release record. Every other step passed.
+- `make release` of a42a727 failed in two steps: `pnr-seeds`, because no seed closes every clock (above), and `sim-full`, because its `rate_dense` run was ended early, during a gap in which it waited for its next codestream that was taken for a hang. Its re-run alone in the same tree passed at 165.4 MB/s in, every token matching (release record). Every other step passed.
 - The engine and link clocks miss on the whole design, and are listed as not met after more than three attempts at the causes that the reports name: registered engine boundary ports, reset copies, a link region (71c30e9); regions for every unit with HeAP and with the static placer, a compact link region, the link reset inside the region (144ad5b, 96b6b5d); and in RTL the registered replay outputs, the pipelined framer and sender, the engine's readiness strobes, a registered ring-to-framer interface, a local table write register and one-hot segment-end selects, and per-block reset copies in control (a42a727). On the committed seed the engine clock's worst path runs inside the parser and on the other seeds between the SDRAM unit's request FIFO and the control unit, or in a slot reader, each with about 10 ns of routing, because the engine-domain units outside the link region have no region and spread over the die. The link clock's worst paths are a ring's flush level into its read pointer enables and the link reset, 5.7 to 7.6 ns of routing.
 - Neither nextpnr placer finishes regions for every unit. HeAP stalls in its first legalization, and the static legalizer does not finish past about 25,000 constrained cells, so only the link has a region and the engine-domain units spread over the die. Both placers leave a few cells just outside the link region, so the routed region check of `make pnr` fails; the check is kept as it is, because widening it would hide the same fault in a real region.
 - The link alone misses 200 MHz out of context on two of three seeds (197.5, 201.9, 190.7 MHz at 2829a70), on the framer's build control, where about three quarters of each path is routing. With the four rings' link sides in the run it reaches 158.5 to 167.3 MHz. It meets 150 MHz alone.

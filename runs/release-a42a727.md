@@ -83,7 +83,7 @@ Checks on the committed seed: `check_crossings: 1282 crossing endpoints in 275 g
 | rate_sparse (added after the RTL) | 345.3 | 340 | 164.1 | 71 s |
 | rate_mixed (added after the RTL) | 352.2 | 340 | 225.0 | 112 s |
 | rate_small (added after the RTL) | 344.3 | 340 | 38.2 | 92 s |
-| rate_dense, re-run | not finished when this record was written | 90 MB/s in | | |
+| rate_dense, re-run (three copies) | 316.5 (no output target at 4.3 bits a token) | 90 MB/s in | 165.4 | 3,369 s |
 | rate_alternating | 324.8 (no output target at 4 bits a token) | 90 MB/s in | 134.8 | 3,133 s |
 
 `rate_dense` sends its 6.8 MB codestream three times. Its first image was reported done at 56.3 ms of simulated time with 12,327,444 tokens, and no token arrived for the next 6.5 ms, because the second codestream was not yet whole in SDRAM and decoding starts only then. The gap was taken for a hang and the run was ended at 63.3 ms (`exit 143 seconds 1640`), just after tokens had resumed. The release's `sim-full` step therefore fails on a run that was ended from outside, not on a check of the design. The case was then run again alone in the same tree with the same binary:
@@ -93,7 +93,7 @@ sim/top/run_tests.sh build/sim/top/tb_top build/sim/full-rerun /dev/null \
     rate:+select=rate_dense:+cases=build/cases:+copies=3:+min_bytes=90
 ```
 
-At 85.1 ms of simulated time the re-run had received 20,305,727 tokens, every one matching, with its first image done. It had not finished when this record was written. A separate run of the same RTL with the codestream sent twice passed at 165.4 MB/s in and 325.9 million tokens/s out, every token matching (`runs/sim-top-dense-a42a727.md`), and showed the pause to be the second codestream still arriving: decoding starts only on a complete codestream.
+The re-run passed: 36,982,332 tokens in 36,864 segments matched, the second and third codestreams came in at 165.4 and 165.5 MB/s, and the output over the whole run, pauses included, was 316.5 million tokens a second. A two-copy run of the same RTL with probes (`runs/sim-top-dense-a42a727.md`) showed the pause to be the next codestream still arriving: decoding starts only on a complete codestream.
 
 ## Not run here
 
