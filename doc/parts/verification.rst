@@ -6,7 +6,7 @@ Two independent checks stand beside the Python model. The format tests check the
 Test sets
 ~~~~~~~~~
 
-Every test set of the project is listed here with the command that runs it. The last column names the section that describes it. Commands are given from the repository's top folder.
+Commands are given from the repository's top folder.
 
 ================================ =================================================== ==================================
 Test set                         Command                                             Described in
@@ -19,9 +19,8 @@ dual-clock FIFO and handshake    ``make -C sim/common``                         
                                                                                      two handshake runs, each at its
                                                                                      own clock ratio, with resets
 host unit                        ``make -C sim/host run``, faults                    Host unit, Unit testbench; the
-                                 ``make -C sim/host planted``                        fault run builds the testbench
-                                                                                     with a packet timeout twice too
-                                                                                     long and must fail
+                                 ``make -C sim/host planted``                        fault run doubles the packet
+                                                                                     timeout and must fail
 SDRAM unit                       ``make -C sim/sdram run`` (``TEST=NAME`` for one),  SDRAM, Unit testbench
                                  four 8 MiB images ``make -C sim/sdram run-full``,
                                  faults ``make -C sim/sdram planted``
@@ -29,44 +28,41 @@ control unit                     ``make -C sim/control test``, faults           
                                  ``make -C sim/control faults``
 engine                           ``make -C sim/engine test``, rate                   Engine, Verification and Throughput
                                  ``make -C sim/engine rate``
-slot reader and output rings     ``make -C sim/engine_io``                           two self-checking testbenches,
-                                                                                     three runs each at three clock
-                                                                                     ratios
+slot reader and output rings     ``make -C sim/engine_io``                           two testbenches, three runs each
+                                                                                     at three clock ratios
 link core                        ``make -C sim/link test``                           Link tests, Unit testbench
 link with the output rings       ``make -C sim/link_rings test``                     Link tests, Ring testbench
-first cycle after reset          ``make -C sim first-cycle``, faults                 First cycle after reset;
-                                 ``make -C sim/first_cycle planted``                 First-cycle planted faults
-top-level short tests            ``make sim-short``, which also runs the model       Tests; Make targets
-                                 self-tests and the first-cycle set
+first cycle after reset          ``make -C sim first-cycle``, faults                 First cycle after reset
+                                 ``make -C sim/first_cycle planted``
+top-level short tests            ``make sim-short``                                  Tests; Make targets
 top-level checks on a bad input  ``build/sim/top/tb_top +test=NAME`` with            Checks seen to fail
                                  ``+fault=NAME``, ``+plant`` or ``+stall=MS``
 upgrade and fallback             ``make -C sim boot``, fault                         Upgrade and fallback
                                  ``build/sim/boot/tb_boot +fault=no_fallback``
-rate runs                        ``make cases``, then ``make sim-full``              Tests (``rate``); Rate cases added
-                                                                                     after the RTL
+rate runs                        ``make cases``, then ``make sim-full``              Tests (``rate``)
 line coverage                    ``make coverage``                                   Make targets
 four-state run                   ``make sim-icarus``                                 Four-state run
 netlist smoke test               ``make synth``, then ``make sim-netlist``           Make targets
-drawn planted faults             ``make mutants``                                    Planted faults (own section)
+drawn planted faults             ``make mutants``                                    Planted faults
 ================================ =================================================== ==================================
 
-``make ci`` runs lint, ``make test``, synthesis, packing, ``make sim-short`` and ``make mutants``. The mutant run's baseline also runs the FIFO, control and engine loop testbenches. ``make release`` runs CI on a clean checkout, then the seeds of place and route, the rate runs, coverage, the four-state run, the netlist smoke test and the link models side by side. The other unit testbenches and every ``faults`` or ``planted`` target run in neither and are started by hand.
+The mutant run's baseline also runs the FIFO, control and engine loop testbenches. The other unit testbenches and every ``faults`` or ``planted`` target run in neither ``make ci`` nor ``make release`` and are started by hand.
 
 Format tests
 ~~~~~~~~~~~~
 
-``model/tests/test_format_kit.py`` is a second, small reading of the format note (bit writer and reader, alias table builder, hybrid-uint split, contexts, a segment walk following the note's block loop, a rANS writer for any sequence of values, copies or raw symbols, and a checking decoder). The other two files build their inputs with it and compare the model with it.
+``model/tests/test_format_kit.py`` is a second, small reading of the format note (bit writer and reader, alias table builder, hybrid-uint split, contexts, a segment walk following the note's block loop, a rANS writer for any sequence of values, copies or raw symbols, and a checking decoder). The other files build their inputs with it and compare the model with it.
 
-- ``test_format.py`` covers the primitives (bit order, hybrid-uint values for every valid configuration and at the extremes, alias table invariants over 512 slots and a worked example built by hand, contexts), round trips through the model's encoder, distributions (single, flat, explicit, full buckets, 64-symbol alphabets, 36 clusters), LZ77 at distance 1 and 1,024, overlapping copies and copies across blocks, segment placement and the token limit, and bit flips in segment data decoded by both readers.
-- ``test_format_errors.py`` edits good codestreams field by field, following the layout tables, and expects every code of the error table: each header field out of range, ``BAD_CONTEXT_MAP``, each distribution fault, hybrid-uint and LZ77 settings, section overrun, each segment-table rule, ``OVERRUN``, both ``VALUE_RANGE`` checks, both ``NZ_RANGE`` checks, ``BAD_DISTANCE``, ``COPY_PAST_END``, ``BAD_END_STATE`` and ``TRUNCATED``, with the tokens emitted before each error.
-- ``test_profile1.py`` covers profile 1: the cluster and context limits, the header edits at those limits on the upgrade decoder, refusal by the shipping decoder, the one-neighbor and distance contexts, random profile-1 codes with LZ77 against the kit, encoder round trips, the builds named for each case and the two case lists, and every committed profile-1 codestream through the kit. Each of its checks was seen to fail on a planted fault in a copy of the tree (41 clusters accepted, one distance context, no one-neighbor contexts in the decoder or the encoder, profile 1 accepted by the shipping decoder, ``158 P + 1`` contexts, an unclamped one-neighbor bucket, a changed token, a failing follower, a swapped codestream, an upgrade case in ``cases.list``).
+- ``test_format.py`` covers the primitives (bit order, every valid hybrid-uint configuration and its extremes, alias table invariants and a worked example built by hand, contexts), round trips through the encoder, distributions (single, flat, explicit, full buckets, 64-symbol alphabets, 36 clusters), LZ77 at distance 1 and 1,024, overlapping copies and copies across blocks, segment placement, the token limit, and bit flips in segment data decoded by both readers.
+- ``test_format_errors.py`` edits good codestreams field by field, following the layout tables, and expects every code of the error table, with every check where a code has several (each header field, each distribution fault, each segment-table rule, both ``VALUE_RANGE`` and both ``NZ_RANGE`` checks), and the tokens emitted before each error.
+- ``test_profile1.py`` covers profile 1: the cluster and context limits, header edits at those limits, refusal by the shipping decoder, the one-neighbor and distance contexts, random profile-1 codes with LZ77 against the kit, encoder round trips, the builds named for each case, the two case lists, and every committed profile-1 codestream through the kit.
 
-Every test names in its docstring the rule it checks. Where the model and the kit both decode a stream, they must agree on every segment's tokens, result, error code and turn count (the model counts the initial-state turn, the kit does not). The checks were seen to fail on planted faults in a copy of the model: a nonzero-count bucket of ``(x - 8) >> 2`` fails 27 tests, an LZ77 window of 1,025 fails one and a nonzero-count limit of 64 fails one.
+Every test names in its docstring the rule it checks. Where the model and the kit both decode a stream, they must agree on every segment's tokens, result, error code and turn count (the model counts the initial-state turn, the kit does not).
 
 Top-level testbench
 ~~~~~~~~~~~~~~~~~~~
 
-The testbench is SystemVerilog for Verilator 5 with ``--timing --binary``. It instantiates ``diskos_top`` with the project's models of the ECP5 primitives and drives it only through its pins.
+The testbench is SystemVerilog for Verilator 5 with ``--timing --binary``. It instantiates ``diskos_top`` with our models of the ECP5 primitives and drives it only through its pins.
 
 ===================== ====================================================================================
 Part                  Function
@@ -82,13 +78,13 @@ Part                  Function
 ``tb_top``            clocks, reset, watchdog, register access and the named tests (``tb_tests.svh``)
 ===================== ====================================================================================
 
-Clocks. The 25 MHz oscillator drifts by up to 250 ppm on a 130 us sine and the bridge clock by up to 300 ppm on a 200 us sine, so the phases between the bridge domain and the PLL domains move through every value. The PLL models follow the oscillator.
+Clocks. The 25 MHz oscillator drifts by up to 250 ppm on a 130 us sine and the bridge clock by up to 300 ppm on a 200 us sine, so the phase between the bridge domain and the PLL domains moves through every value. The PLL models follow the oscillator.
 
 Host bridge. The model drives ``rxf_n``, ``txe_n`` and the data pins 4 ns after its clock edge (assumed clock-to-output) and moves a word at an edge where ``rd_n`` and ``rxf_n``, or ``wr_n`` and ``txe_n``, are low. Tests hold ``rxf_n`` or ``txe_n`` high at a random share of beats. Images go in data packets of 16 to 256 words with register reads between packets. A read strobe without ``oe_n`` low, or a write strobe with it low, is an error.
 
-SDRAM. The model checks every command against the bank state and the assumed figures of the SDRAM section's timing table, in cycles, with a WRITE at least ``CL + 2`` cycles after a READ, and checks the start-up sequence (200 us of NOP with ``cke`` high, PRECHARGE ALL, two or more REFRESH, LOAD MODE with burst length 1 and CAS latency 2 or 3). A READ of a word never written since the last initialization fails. When the controller drops ``cke`` the part stays initialized, as in power-down, but its contents count as lost, and the next PRECHARGE ALL must start a new initialization without the start-up wait. An open bank stays open through it, and ``tRAS`` keeps running. Read data is valid from ``tAC`` after the edge ``CL - 1`` edges after the READ until ``tOH`` after the next edge, with 2.6 ns of pad and board delay on the clock and 0.45 ns on the data. Between those windows the pins carry ``0xDEADBEEF``.
+SDRAM. The model checks every command against the bank state and the assumed figures of the SDRAM section's timing table, in cycles, with a WRITE at least ``CL + 2`` cycles after a READ. It checks the start-up sequence (200 us of NOP with ``cke`` high, PRECHARGE ALL, two or more REFRESH, LOAD MODE with burst length 1 and CAS latency 2 or 3). A READ of a word not written since the last initialization fails. When the controller drops ``cke`` the part stays initialized, as in power-down, but its contents count as lost, and the next PRECHARGE ALL starts a new initialization without the start-up wait. An open bank stays open through it and ``tRAS`` keeps running. Read data is valid from ``tAC`` after the edge ``CL - 1`` edges after the READ until ``tOH`` after the next edge, with 2.6 ns of pad and board delay on the clock and 0.45 ns on the data. Between those windows the pins carry ``0xDEADBEEF``.
 
-Link receiver. Each of the 14 data pairs and the framing pair passes a board skew set by the test (random within 400 ps either side by default), then a delay line. During training the model aligns every lane to the forwarded clock with its delay line, samples each bit half a bit after the clock edge, finds the word boundary from the framing pair and takes each lane's bit slip (up to one bit) from the training pattern. It then keeps the receiver rules of the link section, holds up to 16 frames and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. A test can flip one bit in the next frames, drop credit messages, stop them for a time, hold its acknowledgements (``ack_hold_until``: every message repeats the one sent when the hold began, so the credit limit stays put and no retrain comes), or slow the rate at which frames are freed (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or a new epoch. A frame cut short by idle words is an error, except within 1 us after the link-domain reset rises, where it is dropped and counted as cut.
+Link receiver. Each of the 14 data pairs and the framing pair passes a board skew set by the test (random within 400 ps either side by default), then a delay line. During training the model aligns every lane to the forwarded clock, samples each bit half a bit after the clock edge, finds the word boundary from the framing pair and takes each lane's bit slip (up to one bit) from the training pattern. It then keeps the receiver rules of the link section, holds up to 16 frames and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. A test can flip one bit in the next frames, drop credit messages, stop them for a time, hold its acknowledgements (``ack_hold_until``: every message repeats the one sent when the hold began, so the credit limit stays put and no retrain comes), or slow the freeing of frames (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or a new epoch. A frame cut short by idle words is an error, except within 1 us after the link-domain reset rises, where it is dropped and counted as cut.
 
 Flash. The model takes commands 0x03, 0x02, 0xD8, 0x06 and 0x05 in mode 0 on the clock that leaves through USRMCLK. A page program takes 20 us and a block erase 100 us, far below a real part's times, to keep runs short. A program or erase that reaches an address below 0x400000 fails the run, and so do commands while busy and program or erase without write enable.
 
@@ -96,12 +92,7 @@ Scoreboard. The expected tokens come from the files that ``python3 -m model deco
 
 Every read of a status log entry that shows done also reads its mask. When the mask lacks the aborted bit (bit 14), every segment of the image must have reached the receiver whole by the time the reply arrives, in every test and for touched images too.
 
-Watchdog. While an image lacks segments or the host has words queued, some token, host word or frame must move every 2 ms. Otherwise the run fails as a hang. Rate runs count only the host's words into the card and the tokens out, and fail when neither has moved for 10 ms, so a full-length run tells a long wait from a hang by itself and is never ended from outside.
-
-- The longest wait seen in a rate run is the 6.5 ms without tokens in ``rate_dense`` at a42a727 (``runs/sim-top-dense-a42a727.md``). The next codestream came in at 337 MB/s all through it, so bytes in moved. The limit is half again above that gap, so it would hold even for the tokens alone.
-- With neither count moving, a working card can only be starting an image whose codestream has just become whole. That took 0.5 ms from the complete codestream to the first token in the same record, a twentieth of the limit.
-- Every rate run prints its longest wait with neither count moving beside the limit. With this watchdog ``rate_dense`` twice over passed with a longest wait of 0.553 ms (165.4 MB/s in, 325.9 million tokens/s out) and ``rate_even`` with 0.384 ms (355.3 million tokens/s), both on b291445.
-- A hang fails 10 ms of simulated time after the last byte in or token out. The heartbeat line every 100 us gives the tokens received and the host's words in, so a slow run can be seen to move.
+Watchdog. While an image lacks segments or the host has words queued, some token, host word or frame must move every 2 ms, or the run fails as a hang. Rate runs count only the host's words into the card and the tokens out, and fail when neither has moved for 10 ms, so a full-length run tells a long wait from a hang by itself. The limit is half again above the longest gap seen without tokens (6.5 ms in ``rate_dense``, while bytes in still moved). Every rate run prints its longest wait with neither count moving, and a heartbeat line every 100 us gives the tokens received and the host's words in. The waits seen are in the verification history record.
 
 Tests
 ~~~~~
@@ -156,17 +147,17 @@ Test                 What it checks
 ``flash``            erase and program in the golden region refused (``FLASH_COMMAND`` bit 1, ``PORT_STATUS``
                      bit 4, ``FLASH_REFUSED``) with nothing reaching the flash; erase, program and read back in
                      the upgrade slot; a golden-region read
-``rate``             full-length runs of the rate cases in full 256-word packets without host stalls; output rate
-                     from the receiver's tokens between the first and the last (``+min_tokens=340``); input rate
-                     of every codestream after the first, from the time the host's words of that codestream took,
-                     so that the card decodes the one before meanwhile (``+min_bytes=90``, ``+copies=N`` sends
-                     the list N times)
+``rate``             full-length runs of the rate cases in full 256-word packets without host stalls; output
+                     rate from the receiver's tokens between the first and the last (``+min_tokens=340``);
+                     input rate of every codestream after the first, from the time the host's words of that
+                     codestream took while the card decodes the one before (``+min_bytes=90``, ``+copies=N``
+                     sends the list N times)
 ==================== ========================================================================================
 
 Make targets
 ~~~~~~~~~~~~
 
-The targets are in ``sim/Makefile`` and the top-level Makefile calls them. Everything is built under ``build/sim``.
+The targets are in ``sim/Makefile``, the top-level Makefile calls them, and everything is built under ``build/sim``.
 
 =============== ==============================================================================================
 Target          Command lines
@@ -178,11 +169,11 @@ Target          Command lines
                 retire_window sdram_reset_long``, then ``boot`` and ``first-cycle``
 ``boot``        Verilator build of ``sim/top/tb_boot.sv`` with both builds of ``diskos_top``, and its run,
                 which must print ``PASS tb_boot boot``
-``first-cycle`` ``make -C sim/first_cycle run``: seven Verilator builds and the runs of the first-cycle tests
-                below, with ``sim/first_cycle/known_failures.txt``
-``sim-full``    the rate runs on ``build/cases``: ``rate_even``, ``rate_skewed``,
-                ``rate_lz77``, ``rate_sparse``, ``rate_mixed`` and ``rate_small`` at 340 million tokens a
-                second out, ``rate_dense`` three times over and ``rate_alternating`` at 90 MB/s in
+``first-cycle`` ``make -C sim/first_cycle run``: seven Verilator builds and the runs of the first-cycle tests,
+                with ``sim/first_cycle/known_failures.txt``
+``sim-full``    the rate runs on ``build/cases``: ``rate_even``, ``rate_skewed``, ``rate_lz77``,
+                ``rate_sparse``, ``rate_mixed`` and ``rate_small`` at 340 million tokens a second out,
+                ``rate_dense`` three times over and ``rate_alternating`` at 90 MB/s in
 ``sim-icarus``  ``yosys read_slang ...; proc; opt_clean; write_verilog``, then ``iverilog -g2012`` of
                 ``sim/top/tb_icarus.sv`` and ``vvp``
 ``coverage``    ``tb_top`` built with ``--coverage-line``, the ``sim-short`` tests, ``verilator_coverage
@@ -193,47 +184,34 @@ Target          Command lines
 
 ``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. A test listed in ``sim/top/known_failures.txt`` with its reason must fail, and the run fails when a listed test passes, so the list is kept exact. Each run uses ``+verilator+seed+7``.
 
-Rate cases added after the RTL
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-``rate_sparse``, ``rate_mixed`` and ``rate_small`` were added to the generated set after the RTL was written, for rows 21 and 22 of the design review. The manifest marks them ``added_after_rtl`` and lists them after the original set, which did not change. The model section's case set gives their contents and sizes. ``rate_sparse`` alternates its two image sizes, and its group planes are 256 tokens (full), 192 (right edge), 224 (bottom edge) and 168 (the corner group of 12 by 14 blocks). A quarter of the group planes of ``rate_mixed`` are dense at about 2 bits a token, as in ``rate_even``, and the rest are all-zero. Each ``rate_small`` image has 24 groups of sparse blocks and 25 to 36 clusters.
-
-The link load below is derived from the generated cases (rate case link load run record of f786a56) and is not a run result. Link words count every frame under the link section's frame rule, and the limit is 150 MHz times the tokens a word. The framer's own time is left out (link section, Budgets).
-
-=============== ================== ========== ========== ==========
-Case            Tokens an image    Link words Tokens a   Link limit
-                                              word       (M/s)
-=============== ================== ========== ========== ==========
-``rate_sparse`` 51,480 or 65,016   454,230    2.565      384.7
-``rate_mixed``  280,318 to 367,619 636,992    2.611      391.7
-``rate_small``  19,509 to 20,172   492,156    2.578      386.7
-=============== ================== ========== ========== ==========
-
-``rate_small`` is aimed at the table builder. Its images are above the bound that the control section's Table builder derives, but their sections have not been compared with the one that bound assumes.
-
-In the release run of a42a727 (``runs/release-a42a727.md``) they ran at full length at 345.3 (``rate_sparse``), 352.2 (``rate_mixed``) and 344.3 (``rate_small``) million tokens a second, every token matching the model.
+``rate_sparse``, ``rate_mixed`` and ``rate_small`` were added to the generated set after the RTL, for rows 21 and 22 of the design review. The manifest marks them ``added_after_rtl`` and lists them after the original set, which did not change. Their link load is derived in the rate case link load run record of f786a56. ``rate_small`` is aimed at the table builder. Its images are above the bound that the control section's Table builder derives, but their sections have not been compared with the one that bound assumes.
 
 Checks seen to fail
 ^^^^^^^^^^^^^^^^^^^
 
-With ``+plant`` the testbench changes the first expected token of the first image, and the run must then fail (``smoke +plant`` reports ``basic/0 segment 0: token 0 is 00000, expected 00001``).
+Each check of the top-level testbench has a switch that feeds it a bad input, and the run must then fail. The messages seen are in the verification history record.
 
-The checks of the status log, the counters and the retire window were each seen to fail on a bad input, given with ``+fault=NAME``:
-
-- ``smoke +fault=unreceived`` loses the first segment that the receiver finishes and reports ``single_symbol/0: log shows done with mask 0000 while 1 of 2 segments are not whole at the receiver``.
-- ``cases +select=end_state,basic +fault=segment_errors`` expects one more segment error and reports ``SEGMENT_ERRORS reads 2, expected 3``.
-- ``cases +select=end_state,basic +fault=register`` expects one more token and reports ``TOKENS_SENT reads 4797, expected 4798``.
-- ``retire_window +fault=no_hold`` lets the acknowledgements flow and reports ``value_extremes/0 in the window of the link reset: log state 4 with its acknowledgements held``.
-- ``retire_window +fault=no_reset`` leaves out the reset and reports ``value_extremes/0 in the window of the link reset: log state 4 mask 0000, aborted expected``.
-- ``sdram_reset_long +fault=idle_reset`` resets only after the images have finished and reports ``no SDRAM row was open when the 1 ms reset came``.
-- ``rate +select=rate_even +cases=build/cases +stall=10`` stops the engine clock 10 ms into the run, after 1,380,857 tokens. The host's last word went in by 5.8 ms, and the run reports ``neither bytes in nor tokens out for 10.0 ms with work pending: the card hangs at 20000614400`` (ps), with 1,464 of 8,192 segments arrived, in 245 s of wall time (`runs/flash-boot-334582b.md`).
+======================================================== ==================================================
+Run                                                      Bad input
+======================================================== ==================================================
+``smoke +plant``                                         first expected token of the first image changed
+``smoke +fault=unreceived``                              the first segment that the receiver finishes is
+                                                         lost
+``cases +select=end_state,basic +fault=segment_errors``  one segment error more expected
+``cases +select=end_state,basic +fault=register``        one token more expected in ``TOKENS_SENT``
+``retire_window +fault=no_hold``                         acknowledgements not held
+``retire_window +fault=no_reset``                        the domain reset left out
+``sdram_reset_long +fault=idle_reset``                   reset only after the images have finished
+``rate +select=rate_even +cases=build/cases +stall=10``  engine clock stopped 10 ms into the run, which the
+                                                         rate watchdog must report as a hang
+======================================================== ==================================================
 
 Upgrade and fallback
 ~~~~~~~~~~~~~~~~~~~~
 
 ``tb_boot`` holds one instance of each build, ``diskos_top`` with ``UPGRADE_SLOT`` 0 and 1, beside the host bridge model and the flash model. Only the configured instance leaves its board reset and reaches the bridge and flash pins. The SDRAM and link pins are left open, because the flash window needs neither.
 
-A configuration engine model stands in for the device's. At power-up it loads the golden image. When PROGRAMN falls it holds both instances in reset until the pin is released, then checks the image at the boot address of the build that ran (the upgrade slot after the golden build, the base after the upgrade build). An image is taken when it has the preamble within its first 4 KB, the LFE5U-85F's IDCODE, a CRC16 check that matches (polynomial 0x8005, as the ECP5 bitstream uses) and DONE. Otherwise the golden image boots, which stands for the dual-boot fallback of the host part's Flash window section. The fallback is modelled, not simulated.
+A configuration engine model stands in for the device's. At power-up it loads the golden image. When PROGRAMN falls it holds both instances in reset until the pin is released, then checks the image at the boot address of the build that ran (the upgrade slot after the golden build, the base after the upgrade build). An image is taken when it has the preamble within its first 4 KB, the LFE5U-85F's IDCODE, a matching CRC16 check (polynomial 0x8005, as the ECP5 bitstream uses) and DONE. Otherwise the golden image boots, which stands for the dual-boot fallback of the host part's Flash window section. The fallback is modelled, not simulated.
 
 The images are short command streams in the ECP5 format (preamble, CRC reset, IDCODE check, control register 0 with multi-boot on, USERCODE with a CRC check, DONE), because a whole bitstream takes about 7,500 page programs through the window. The test, with host stalls on 10% of beats:
 
@@ -263,109 +241,64 @@ Each test holds one domain's reset, the other's, or both, at a random point of r
 
 A read-side (destination) reset alone asserts at a point of the write (source) period that moves by 7/20 of the period from one such reset to the next, with a word offered in that cycle and the following ones and, in most of them, room in the FIFO or no word in flight. Each crossing runs at its own clocks (bridge 100 MHz, SDRAM 100 MHz, engine 90 MHz, link 150 MHz) with two phase offsets, and at a ratio near 3:1 either way. The dual-clock FIFO also runs at 100 and 99.87 MHz, so that the phase drifts through every value. The credit line runs at the link clock only, with the far chip's clock 200 ppm either side. The SDRAM unit runs at 100 MHz only, because the SDRAM model's pin timing is built around it.
 
-==================================== ============== ================================================ ================================== =======
-Port                                 Domains        First cycle after a reset                        Runs                               Result
-==================================== ============== ================================================ ================================== =======
-image data (``image_write_*``)       bridge, SDRAM  FIFO refuses from the moment an SDRAM reset      ``image*`` (``dc_fifo`` 34 x 512), pass
-                                                    asserts until its flush ends; the ring takes no  ``sdram*`` (``sdram_unit``)
-                                                    host data before the memory abort is
-                                                    acknowledged
-image start after SDRAM loss         SDRAM, bridge  the port refuses image starts while              ``host_prompt_start``              pass
-                                                    ``PORT_STATUS`` bit 0 is low                     (``host_unit``)
-SDRAM events (``sdram_event_*``)     SDRAM, bridge  FIFO refuses until its flush ends; the status    ``sdram_events*`` (36 x 512),      pass
-                                                    log takes each event once, and an aborted entry  ``sdram*``, ``host*``
-                                                    stays aborted                                    (``host_unit``)
-control events (``status_*``)        engine, bridge FIFO refuses until its flush ends; control       ``control_events*`` (36 x 512),    pass
-                                                    offers no event in reset or the first cycle      ``control*`` (``control_unit``),
-                                                    after; the status log takes each event once      ``host*``
-complete images (``complete_*``)     SDRAM, engine  FIFO refuses until its flush ends; the SDRAM     ``complete*`` (64 x 16),           pass
-                                                    side sends no image during either abort; control ``control*``, ``sdram*``
-                                                    drops images that arrive while its abort request
-                                                    is high
-control reader words                 SDRAM, engine  FIFO refuses until its flush ends; no word later ``fetch*`` (36 x 512),             pass
-                                                    than three cycles after the engine abort is seen ``control*``, ``sdram*``
-slot fetch words (``slot_write_*``)  SDRAM, engine  FIFO refuses until its flush ends; a ``start``   ``fetch*``, ``reader*``            pass
-                                                    while the FIFO flushes, or a flush under an open (``slot_reader``)
-                                                    segment, shows ``flushed`` and no bits
-read requests (``request_*``)        engine, SDRAM  FIFO refuses until its flush ends; control sends ``request*`` (64 x 16),            pass
-                                                    no request before the engine abort handshake is  ``control*``, ``sdram*``
-                                                    over
-image release (``release_*``)        engine, SDRAM  ``source_ready`` low in source reset and from    ``release*`` (``handshake`` 25)    pass
-                                                    the moment a destination reset asserts; a
-                                                    destination reset may lose the word in flight
-engine abort request and acknowledge engine, SDRAM  request high from the first moment of an engine  ``control*``, ``sdram*``,          pass
-                                                    reset until the acknowledge is seen; acknowledge ``abort_request``
+Every ``dc_fifo`` port below refuses from the moment a reset of either side asserts until its flush ends, and a ``handshake`` source takes nothing in its own reset or from the moment a destination reset asserts (Clock crossings). The table gives what each port adds to that.
+
+==================================== ============== ================================================== ================================
+Port                                 Domains        First cycle after a reset                          Runs
+==================================== ============== ================================================== ================================
+image data (``image_write_*``)       bridge, SDRAM  the ring takes no host data before the memory      ``image*`` (``dc_fifo`` 34 x
+                                                    abort is acknowledged                              512), ``sdram*``
+image start after SDRAM loss         SDRAM, bridge  image starts refused while ``PORT_STATUS`` bit 0   ``host_prompt_start``
+                                                    is low
+SDRAM events (``sdram_event_*``)     SDRAM, bridge  the log takes each event once, and an aborted      ``sdram_events*`` (36 x 512),
+                                                    entry stays aborted                                ``sdram*``, ``host*``
+control events (``status_*``)        engine, bridge no event offered in reset or the first cycle       ``control_events*`` (36 x 512),
+                                                    after; the log takes each event once               ``control*``, ``host*``
+complete images (``complete_*``)     SDRAM, engine  no image sent during either abort; control drops   ``complete*`` (64 x 16),
+                                                    images that arrive while its abort request is high ``control*``, ``sdram*``
+control reader words                 SDRAM, engine  no word later than three cycles after the engine   ``fetch*`` (36 x 512),
+                                                    abort is seen                                      ``control*``, ``sdram*``
+slot fetch words (``slot_write_*``)  SDRAM, engine  a ``start`` while the FIFO flushes, or a flush     ``fetch*``, ``reader*``
+                                                    under an open segment, shows ``flushed`` and no
+                                                    bits
+read requests (``request_*``)        engine, SDRAM  no request before the engine abort handshake is    ``request*`` (64 x 16),
+                                                    over                                               ``control*``, ``sdram*``
+image release (``release_*``)        engine, SDRAM  a destination reset may lose the word in flight    ``release*`` (``handshake`` 25)
+engine abort request, acknowledge    engine, SDRAM  request high from the first moment of an engine    ``control*``, ``sdram*``,
+                                                    reset until the acknowledge is seen; acknowledge   ``abort_request``
                                                     only while the request is seen
-memory abort request and acknowledge SDRAM, engine  request high in SDRAM reset until acknowledged;  ``control*``, ``sdram*``           pass
-                                                    acknowledge low in engine reset and only after
-                                                    the drain
-output rings                         engine, link   ``ring_room``, ``frame_ready`` and               ``rings*`` (``output_rings``)      pass
-                                                    ``ring_level`` low and ``flushing`` high in
-                                                    reset and the first cycle after; reads while
-                                                    flushing ignored; a start mark that arrives
-                                                    during the flush kept
-output rings against the far reset   engine, link   no ``ring_room`` in a link reset and no          ``rings_far_resets``               fail
-                                                    ``frame_ready`` in an engine reset
-ring status snapshot                 SDRAM, bridge  snapshot cleared in bridge reset; none taken in  ``ring_snapshot*``                 pass
-                                                    SDRAM reset, where the last one stays            (``counter_snapshot``, 1 counter)
-control counters snapshot            engine, bridge as above                                         ``control_snapshot*``              pass
-link counters snapshot               link, bridge   as above                                         ``link_snapshot*`` (3 counters)    pass
-memory ready, link enable, lights    SDRAM, engine, level only, two or three destination edges late, ``memory_ready``, ``link_enable``, pass
-                                     link, bridge   no reset in the synchronizer                     ``heartbeat_engine``,
-                                                                                                     ``abort_request`` (``sync_bit``)
-credit input                         pad, link      nothing decoded in reset or the first cycle      ``credit*``                        pass
-                                                    after; a message starts only after twelve idle
-                                                    samples
-acknowledged segments (``acked_*``)  link, engine   FIFO refuses in link reset and the first cycle   ``acked*`` (``dc_fifo`` 4 x 16),   pass
-                                                    after, and from the moment an engine reset       ``control*``
-                                                    asserts until its flush ends; beats that match
-                                                    no image are dropped
-link reset level into control        link, engine   every image listed when the synchronized level   ``control*``                       pass
+memory abort request, acknowledge    SDRAM, engine  request high in SDRAM reset until acknowledged;    ``control*``, ``sdram*``
+                                                    acknowledge low in engine reset and only after the
+                                                    drain
+output rings                         engine, link   ``ring_room``, ``frame_ready`` and ``ring_level``  ``rings*``
+                                                    low and ``flushing`` high in reset and the first
+                                                    cycle after; reads while flushing ignored; a start
+                                                    mark that arrives during the flush kept
+output rings, far reset              engine, link   no ``ring_room`` in a link reset and no            ``rings_far_resets`` (known
+                                                    ``frame_ready`` in an engine reset                 failure)
+counter snapshots                    SDRAM, engine, snapshot cleared in bridge reset; none taken in    ``ring_snapshot*``,
+                                     link to bridge source reset, where the last one stays             ``control_snapshot*``,
+                                                                                                       ``link_snapshot*``
+memory ready, link enable, lights    SDRAM, engine, level only, two or three destination edges late,   ``memory_ready``,
+                                     link, bridge   no reset in the synchronizer                       ``link_enable``,
+                                                                                                       ``heartbeat_engine``,
+                                                                                                       ``abort_request``
+credit input                         pad, link      nothing decoded in reset or the first cycle after; ``credit*``
+                                                    a message starts after twelve idle samples
+acknowledged segments (``acked_*``)  link, engine   also refused in the first cycle after a link       ``acked*`` (4 x 16),
+                                                    reset; beats that match no image are dropped       ``control*``
+link reset level into control        link, engine   every image listed when the synchronized level     ``control*``
                                                     rises retires with bit 14
-==================================== ============== ================================================ ================================== =======
+==================================== ============== ================================================== ================================
 
-The latest full run is in the first-cycle run record of the far resets. ``rings_far_resets`` fails, as ``sim/first_cycle/known_failures.txt`` lists, because ``flush_handshake`` still takes a far reset through its flush levels (Known issues in the README), and every other run passes.
+``rings_far_resets`` is listed in ``sim/first_cycle/known_failures.txt``, because ``flush_handshake`` still takes a far reset through its flush levels. The latest results are in the first-cycle run record of the far resets.
 
-First-cycle planted faults
-^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The planted run builds the tests on copies of ``rtl/`` with one fault each and passes only when every listed run of the fault fails. It runs outside CI, because each fault needs its own build.
-
-========================================================= ===================================================================
-Fault                                                     First failure
-========================================================= ===================================================================
-FIFO ``write_ready`` ignores the flush                    ``write_ready high while write_flushing``
-FIFO write side does not take the read reset              ``write_ready high in read reset``
-FIFO ``read_valid`` ignores the flush                     ``read_valid high while read_flushing``
-handshake ``source_ready`` ignores the source reset       ``source_ready high in source reset``, snapshot taken in reset
-handshake source does not take the destination reset      ``source_ready high 1 source edges into a destination reset``
-snapshot kept through a destination reset                 ``snapshot not clear in destination reset``
-``ring_room`` high in engine reset                        ``ring_room 111111 in engine reset``
-ring reads taken while flushing                           tokens entry outside a segment
-``frame_ready`` not masked while flushing                 ``frame_ready 011111 while flushing``
-start mark dropped during a flush                         tokens entry outside a segment
-slot reader misses a flush under an open segment          wrong bits after the flush
-slot reader keeps its segment through reset               ``idle`` low in engine reset
-control's abort request set on the clock, not at once     ``engine_abort_request low in engine reset``
-control drops its abort request before the acknowledge    ``engine_abort_request fell before the acknowledge was seen``
-``done_ready`` not forced low in reset                    ``done_ready 0010 in engine reset``
-readers not cancelled by the engine abort                 fetch word three cycles after the engine abort was seen
-complete images sent during the engine abort               a stored image never released
-no memory abort request from an SDRAM reset               ``memory_request 0`` in SDRAM reset
-credit receiver counts the line idle at release           a message after the release never decoded
-credit message taken with a bad CRC-8                     ``message with a bad CRC-8 decoded``
-one-stage level synchronizer                              output differs from the input two edges earlier
-host's SDRAM event FIFO not reset by the SDRAM reset      ``sdram_event_ready high in SDRAM reset``
-host's control event FIFO not reset by the engine reset   ``control_event_ready high in engine reset``
-acknowledged-segment FIFO not reset by the link reset     ``acked_ready high in link reset``
-FIFO ``write_ready`` ignores the flush, at 4 x 16          ``write_ready high while write_flushing``
-control's link-reset mark dropped                         ``image listed at a link reset retired without bit 14``
-========================================================= ===================================================================
+``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each, as listed in ``sim/first_cycle/planted.py`` with the runs that must fail, and passes only when every listed run of every fault fails. It runs outside CI, because each fault needs its own build.
 
 Findings and limits
 ^^^^^^^^^^^^^^^^^^^
 
-- The dual-clock FIFO takes words for up to four write cycles after a read-side reset asserts, and delivers words for up to three read cycles after a write-side reset asserts, before the flush level reaches that side, and the flush then drops them. The rule that no port accepts a transfer while the logic behind it is in reset therefore holds from the fifth write cycle on. The host port and the ring make the dropped words harmless, and the SDRAM test queues the next image after that window. The handshake has the same window of three source cycles after a destination reset.
+- The dual-clock FIFO can deliver words for up to three read cycles after a write-side reset asserts, before the flush level reaches the read side, and a destination reset of a handshake can lose the word in flight. The host port and the ring make such words harmless, and the SDRAM test queues the next image after that window.
 - The control unit and the ring reset their registers on the first clock edge of a reset, so a ``request``, ``release``, ``status``, ``event`` or ``complete`` beat offered just before can still be high at that edge. The receivers refuse at once, so nothing moves, but the port alone does not meet the rule at that edge, and the tests check these outputs from the second edge.
 - The output rings write a ring's waiting end ahead of its waiting start. The loop's six-cycle turns and ``ring_room`` keep an end a whole turn behind its start, so a start and its own end never both wait at the end of a flush, and the test's loop model keeps the same spacing.
 - A ``start`` in the first engine cycle after either reset finds the fetch FIFO flushing and ends as ``flushed``, as specified. Control never assigns so early.
@@ -375,11 +308,6 @@ Findings and limits
 - The host test sees an event only once the status log has taken it, and does not check the counters.
 - The images of the control test fail their header check, so the acknowledged beats there match no image. Counting beats and ``link_core``'s side of the stream are left to the control and link testbenches. The 4-bit acknowledged-segment FIFO carries the sequence alone, so its test checks order modulo 16.
 - Reset sequencing itself (``reset_sync`` and the reset copies) is not tested here.
-
-Status
-~~~~~~
-
-The latest top-level figures are in their run records: the short tests with seed 7, and the reset and link tests with seeds 1 to 3, in the short top-level run record of the retire window (46f3bc2, built with the command lines of ``make sim-short`` but without the model self-tests or the first-cycle set), and the rate runs, the four-state run and the netlist smoke test in the top-level run record of d1c8a56. Line coverage was 96.2% at c02ab28 (3,629 of 3,772 Verilator points in ``rtl/``), a figure that has no run record of its own.
 
 Model self-tests
 ~~~~~~~~~~~~~~~~
