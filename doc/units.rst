@@ -5,25 +5,10 @@ This note fixes the boundaries between the RTL units, so that each unit can be b
 
 Every stream uses a valid/ready handshake. A beat moves when both are high on a rising edge. The source holds the beat stable until it moves and never waits for ready before asserting valid. A sink may drop ready at any beat. No port accepts a transfer while the logic behind it is in reset (its ready is low).
 
-Clock domains
--------------
+Clock domains and library
+-------------------------
 
-========== ========= ============================================ ===========================================
-Domain     Frequency Source                                       Units
-========== ========= ============================================ ===========================================
-bridge     100 MHz   bridge clock pin                             ``host``
-sdram      100 MHz   PLL from the board oscillator                ``sdram``
-engine     90 MHz    PLL from the board oscillator                ``control``, ``engine``
-link       150 MHz   CLKDIVF of the edge clock                    ``link``
-edge       300 MHz   lower-left PLL through ECLKSYNCB              ODDRX2F only
-========== ========= ============================================ ===========================================
-
-Each domain has its own reset ``<domain>_reset``, made in the top level as the specification's Resets section gives it.
-
-Common library
---------------
-
-Every crossing uses a module of ``rtl/common`` (``reset_sync``, ``sync_bit``, ``dc_fifo``, ``handshake``, ``flush_handshake``), described in the Clock crossings section of the specification. Either side's reset of a ``dc_fifo`` flushes both sides, and both sides refuse transfers until the flush is done.
+The units run in the bridge (``host``), sdram (``sdram``), engine (``control``, ``engine``) and link (``link``) domains of the specification's clock table, and each domain has its own reset ``<domain>_reset`` (specification, Pins, clocks and resets). Every crossing uses a module of ``rtl/common`` (Clock crossings). Either side's reset of a ``dc_fifo`` flushes both sides, and both sides refuse transfers until the flush is done.
 
 Host to SDRAM: image data
 -------------------------
@@ -93,9 +78,9 @@ Each FIFO exports ``write_free`` (free words) in the sdram domain. A reader star
 Resets across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An engine-domain reset is carried to the SDRAM domain as an abort request (``engine_abort_request``/``engine_abort_ack``, four-phase, raised by ``control`` from reset until acknowledged). ``sdram`` cancels every reader, lets bursts in flight land, flushes the fetch FIFOs, releases the space of every image that was sent to the engine domain and reports each of them aborted, keeps stored images that were not yet sent, and then acknowledges. ``control`` sends no read request before the acknowledgement.
+An engine-domain reset is carried to the SDRAM domain as a four-phase abort request (``engine_abort_request`` and ``engine_abort_ack``), raised by ``control`` from reset until acknowledged. ``sdram`` acknowledges once it has cancelled its readers, flushed the fetch FIFOs and released and reported aborted every image sent to the engine domain, and ``control`` sends no read request before the acknowledgement.
 
-An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request``/``memory_abort_ack``, raised by ``sdram``). ``control`` withdraws an assignment and its read request that have not moved, ends every active segment with result aborted, clears its scheduler, image list and table builder, frees every table bank, and then acknowledges. Engine slots that were waiting for fetch words end at once, because their slot readers report the flush of their FIFOs. The engine has no abort input of its own. ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The images that the reset touched are reported aborted by ``control``.
+An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request`` and ``memory_abort_ack``, raised by ``sdram``). ``control`` acknowledges once every active segment has ended aborted and its scheduler, image list, table builder and banks are clear, and reports the touched images aborted. ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The engine has no abort input of its own, because its slot readers report the flush of their FIFOs. The SDRAM and Control sections of the specification give each unit's steps.
 
 Control to engine (engine domain)
 ---------------------------------
@@ -170,4 +155,4 @@ Only the last tokens entry of a segment may hold fewer than three tokens. A segm
 Inside the engine
 -----------------
 
-An engine is the loop (``engine_loop``) and two I/O blocks, ``slot_reader`` (one per slot, with its fetch FIFO) and ``output_rings``. Their ports and timing to the loop are given in the Engine and Engine I/O sections of the specification.
+An engine is the loop (``engine_loop``), six ``slot_reader`` blocks with their fetch FIFOs and one ``output_rings``, given in the Engine and Engine I/O sections of the specification.

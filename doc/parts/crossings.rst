@@ -1,7 +1,7 @@
 Clock crossings
 ---------------
 
-Every signal that passes between clock domains goes through one of five modules in ``rtl/common``. A Gray-coded pointer or a single level passes through ``sync_bit``, a word passes through a ``dc_fifo`` or a ``handshake``, and a reset is released through ``reset_sync``. Nothing else in the design samples a signal of another clock, except the five unbounded paths at the end of the bound table. The routed-delay check reads the bounds in that table.
+Every signal that passes between clock domains goes through one of five modules in ``rtl/common``. A Gray-coded pointer or a single level passes through ``sync_bit``, a word passes through a ``dc_fifo`` or a ``handshake``, and a reset is released through ``reset_sync``. Nothing else in the design samples a signal of another clock, except the five unbounded paths at the end of the bound table.
 
 Common library
 ~~~~~~~~~~~~~~
@@ -67,7 +67,7 @@ Neither pointer has an asynchronous reset, and each side clears its pointer only
 
 A read-side reset drops every word that the write side took before it asserted. The read side has no input that a transfer from the write side needs, so it is not gated by the write reset, and it may deliver a word that was written before a write-side reset in the two or three read cycles before it sees ``write_flush``.
 
-Each level takes at most three destination cycles to cross. The longest sequence starts with a read-side reset and crosses five levels plus one state step on each side, so both sides take words again at most ``14 Tw + 10 Tr`` after the later of the two reset releases (``Tw`` and ``Tr`` the write and read clock periods), 251 ns at the fetch FIFOs' 100 and 90 MHz. The carried read reset holds the write side for three write cycles after the release, which runs beside the read side's first two steps. The testbench checks the bound on every reset and saw at most 130 ns (first-cycle run record of the far resets).
+Each level takes at most three destination cycles to cross. The longest sequence starts with a read-side reset and crosses five levels plus one state step on each side, so both sides take words again at most ``14 Tw + 10 Tr`` after the later of the two reset releases (``Tw`` and ``Tr`` the write and read clock periods), 251 ns at the fetch FIFOs' 100 and 90 MHz. The carried read reset holds the write side for three write cycles after the release, which runs beside the read side's first two steps.
 
 Handshake
 ~~~~~~~~~
@@ -96,34 +96,53 @@ Bounds
 
 A level crossing must reach the first synchronizer flop within one destination period. The bits of a Gray pointer must also reach it within one source period of each other, so that the destination samples the old or the new value of each pointer step. The end counts of ``output_rings`` leave one engine cycle after the pointer step that covers their end entry and both reach the link within one link period, so the link never sees an end before its entry. A path into a block RAM port is not a timed path, and the pointers guarantee that a word is written at least two destination cycles before it can be read. The pattern in the second column matches the capturing flop in the netlist.
 
-======================= ========================================================== ============ ============ ======================================================= =============================================
-Crossing                Endpoint                                                   From         To           Method                                                  Bound
-======================= ========================================================== ============ ============ ======================================================= =============================================
-FIFO write pointer      ``*.write_gray_sync.stage[0]``                             write        read         Gray code, ``sync_bit``                                 one read period; skew under one write period
-FIFO read pointer       ``*.read_gray_sync.stage[0]``                              read         write        Gray code, ``sync_bit``                                 one write period; skew under one read period
-FIFO flush              ``*.write_flush_sync.stage[0]``                            write        read         level, ``sync_bit``                                     one read period
-FIFO flush echo         ``*.read_flush_sync.stage[0]``                             read         write        level, ``sync_bit``                                     one write period
-FIFO flush request      ``*.read_request_sync.stage[0]``                           read         write        level, ``sync_bit``                                     one write period
-FIFO storage            block RAM read port                                        write        read         written ahead of pointer                                not a timed path
-Handshake request       ``*.request_sync.stage[0]``                                source       destination  level, ``sync_bit``                                     one destination period
-Handshake acknowledge   ``*.acknowledge_sync.stage[0]``                            destination  source       level, ``sync_bit``                                     one source period
-Handshake word          ``*.destination_data``                                     source       destination  held from request to ack                                one destination period
-Reset                   ``*.chain`` of ``reset_sync``                              any          own clock    asynchronous assert                                     none
-Far-side reset          ``*.read_reset_sync.chain`` and ``*.read_reset_seen``,     read,        write,       asynchronous assert, ``reset_sync``                     none
-                        the same with ``destination``                              destination  source
-Ring write pointers     ``*.crossing[*].write_sync.stage[0]``                      engine       link         Gray code, ``sync_bit``                                 one link period; skew under one engine period
-Ring end counts         ``*.crossing[*].end_sync.stage[0]``                        engine       link         Gray code, ``sync_bit``                                 one link period; skew under one engine period
-Ring read pointers      ``*.crossing[*].read_sync.stage[0]``                       link         engine       Gray code, ``sync_bit``                                 one engine period; skew under one link period
-Ring flush levels       ``*.flush.*_sync.stage[0]``                                engine, link link, engine level, ``sync_bit``                                     one destination period
-Ring storage            block RAM read port                                        engine       link         written ahead of pointer                                not a timed path
-Link reset into control ``*.link_reset_sync.stage[0]``                             link         engine       level, ``sync_bit``                                     one engine period
-LUT memory FIFO storage ``TRELLIS_DPR16X4`` read port                              write        read         written ahead of pointer                                not a timed path
-Edge start              ``clocks.edge_sync`` (STOP), ``clocks.link_divider`` (RST) board        no clock     changes only while the link clock is held               none
-Gearing reset           ODDRX2F of each link pad (LSR)                             board        link         falls while ECLKSYNCB holds the edge clock stopped      none
-Flash clock enable      ``flash_clock_out`` (PADDT)                                bridge       no clock     static while the bridge domain runs                     none
-Flash clock             ``flash_clock_out`` (PADDO)                                bridge       no clock     SPI clock through USRMCLK, in the flash budget          none
-Credit pad              ``phy.credit_sample``                                      no clock     link         oversampled, then a ``sync_bit`` in the credit receiver none
-======================= ========================================================== ============ ============ ======================================================= =============================================
+======================= ====================================== ============== ========================== ==============================
+Crossing                Endpoint                               Domains        Method                     Bound
+======================= ====================================== ============== ========================== ==============================
+FIFO write pointer      ``*.write_gray_sync.stage[0]``         write to read  Gray code, ``sync_bit``    one read period; skew under
+                                                                                                         one write period
+FIFO read pointer       ``*.read_gray_sync.stage[0]``          read to write  Gray code, ``sync_bit``    one write period; skew under
+                                                                                                         one read period
+FIFO flush              ``*.write_flush_sync.stage[0]``        write to read  level, ``sync_bit``        one read period
+FIFO flush echo         ``*.read_flush_sync.stage[0]``         read to write  level, ``sync_bit``        one write period
+FIFO flush request      ``*.read_request_sync.stage[0]``       read to write  level, ``sync_bit``        one write period
+FIFO storage            block RAM read port                    write to read  written ahead of pointer   not a timed path
+Handshake request       ``*.request_sync.stage[0]``            source to      level, ``sync_bit``        one destination period
+                                                               destination
+Handshake acknowledge   ``*.acknowledge_sync.stage[0]``        destination to level, ``sync_bit``        one source period
+                                                               source
+Handshake word          ``*.destination_data``                 source to      held from request to       one destination period
+                                                               destination    acknowledge
+Reset                   ``*.chain`` of ``reset_sync``          any to own     asynchronous assert        none
+                                                               clock
+Far-side reset          ``*.read_reset_sync.chain`` and        read to write, asynchronous assert,       none
+                        ``*.read_reset_seen``, the same with   destination to ``reset_sync``
+                        ``destination``                        source
+Ring write pointers     ``*.crossing[*].write_sync.stage[0]``  engine to link Gray code, ``sync_bit``    one link period; skew under
+                                                                                                         one engine period
+Ring end counts         ``*.crossing[*].end_sync.stage[0]``    engine to link Gray code, ``sync_bit``    one link period; skew under
+                                                                                                         one engine period
+Ring read pointers      ``*.crossing[*].read_sync.stage[0]``   link to engine Gray code, ``sync_bit``    one engine period; skew under
+                                                                                                         one link period
+Ring flush levels       ``*.flush.*_sync.stage[0]``            engine and     level, ``sync_bit``        one destination period
+                                                               link, both
+                                                               ways
+Ring storage            block RAM read port                    engine to link written ahead of pointer   not a timed path
+Link reset into control ``*.link_reset_sync.stage[0]``         link to engine level, ``sync_bit``        one engine period
+LUT memory FIFO storage ``TRELLIS_DPR16X4`` read port          write to read  written ahead of pointer   not a timed path
+Edge start              ``clocks.edge_sync`` (STOP),           board to no    changes only while the     none
+                        ``clocks.link_divider`` (RST)          clock          link clock is held
+Gearing reset           ODDRX2F of each link pad (LSR)         board to link  falls while ECLKSYNCB      none
+                                                                              holds the edge clock
+                                                                              stopped
+Flash clock enable      ``flash_clock_out`` (PADDT)            bridge to no   static while the bridge    none
+                                                               clock          domain runs
+Flash clock             ``flash_clock_out`` (PADDO)            bridge to no   SPI clock through USRMCLK, none
+                                                               clock          in the flash budget
+Credit pad              ``phy.credit_sample``                  no clock to    oversampled, then a        none
+                                                               link           ``sync_bit`` in the credit
+                                                                              receiver
+======================= ====================================== ============== ========================== ==============================
 
 A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 4). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there. Such a word is written at least two read cycles before the pointer that covers it is seen, as in block RAM. The fetch FIFOs and rings use block RAM only.
 
@@ -132,11 +151,6 @@ The last five rows are the start-up paths of the clock block, the SPI clock and 
 A far-side synchronizer's last stage is named after the net it drives, ``read_reset_seen`` or ``destination_reset_seen``, and its first stages after ``chain``, which ``reset_sync`` keeps for that reason.
 
 The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output and the reset net stays an asynchronous reset only.
-
-Routed results
-~~~~~~~~~~~~~~
-
-``check_crossings.py`` checks the routed crossings of the committed seed. At 96b6b5d every crossing endpoint matches a rule and every bounded one arrives within its bound (``runs/pnr-96b6b5d.md``).
 
 Link pair skew
 ~~~~~~~~~~~~~~
@@ -157,32 +171,9 @@ routing inside the FPGA                          300        budget held by ``che
 
 Each pair's routed delay is the route from the ECLKSYNCB output through the bank's edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad. The check fails unless every pair's total lies within 300 ps of every other's, which holds each pair to plus or minus 300 ps of the forwarded clock pair with the clock pair at one end of the window.
 
-The routed figures of the committed seed at 96b6b5d (``runs/pnr-96b6b5d.md``) and each pair's budget against the forwarded clock pair. The budgets of all pairs together are further held to one 300 ps window, so two pairs may not use opposite ends of their ranges.
-
-==================== ===== ======== =========== ========== ========== ==============
-Pair                 Ball  Site     Edge clock  Gearing to Offset to  Budget against
-                                    route (ps)  pad (ps)   clock (ps) clock (ps)
-==================== ===== ======== =========== ========== ========== ==============
-``link_data_p[0]``   P5    X0/Y47   0           100        0          -300 to +300
-``link_data_p[1]``   R6    X0/Y50   0           100        0          -300 to +300
-``link_data_p[2]``   R4    X0/Y53   0           100        0          -300 to +300
-``link_data_p[3]``   U4    X0/Y56   0           100        0          -300 to +300
-``link_data_p[4]``   P2    X0/Y59   0           100        0          -300 to +300
-``link_data_p[5]``   N1    X0/Y62   0           100        0          -300 to +300
-``link_data_p[6]``   R1    X0/Y65   0           100        0          -300 to +300
-``link_clock_p``     T1    X0/Y68   0           100        0          reference
-``link_framing_p``   Y7    X0/Y71   0           100        0          -300 to +300
-``link_data_p[7]``   Y4    X0/Y74   0           100        0          -300 to +300
-``link_data_p[8]``   AB5   X0/Y77   0           100        0          -300 to +300
-``link_data_p[9]``   AD6   X0/Y80   0           100        0          -300 to +300
-``link_data_p[10]``  AB3   X0/Y83   0           100        0          -300 to +300
-``link_data_p[11]``  W2    X0/Y86   0           100        0          -300 to +300
-``link_data_p[12]``  AC3   X0/Y89   0           100        0          -300 to +300
-``link_data_p[13]``  AB1   X0/Y92   0           100        0          -300 to +300
-==================== ===== ======== =========== ========== ========== ==============
+The routed figures of each pair are in the place-and-route records, the last at 96b6b5d (``runs/pnr-96b6b5d.md``).
 
 What the check cannot see:
 
 - nextpnr models the edge clock tree of bank 6 with zero delay and every ODDRX2F-to-pad route with the same 100 ps, so the check confirms the structure (one edge clock, one bank, a routed path for each pair) but not the silicon skew across the bank, which spans rows 47 to 92.
-- The gearing's clock to output delay, the output buffers, their variation with process, voltage and temperature, and the package's trace lengths are covered only by the assumed 100 ps above.
-- The board and receiver shares are assumptions until the board layout and the receiver's data sheet fix them.
+- The gearing's clock to output delay, the output buffers, their variation with process, voltage and temperature, and the package's trace lengths are covered only by the assumed 100 ps above, and the board and receiver shares by their assumed figures.

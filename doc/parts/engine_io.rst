@@ -120,14 +120,4 @@ A link-domain reset alone therefore never stalls the engine. Open segments decod
 Resources
 ~~~~~~~~~
 
-========================================= ====== ====== ===== ===== ============
-Block                                     LUT4   CCU2C  FF    EBR   DPR16X4
-========================================= ====== ====== ===== ===== ============
-one ``slot_reader``                       364    27     225   1     0
-one ``output_rings``                      986    144    877   4     53
-six readers and the rings, placed         3101   336    2339  8     29
-========================================= ====== ====== ===== ===== ============
-
-The first two rows are ``synth_ecp5 -nowidelut`` of the block alone, the reader after its funnel change (runs 5 and 6 of ``runs/engine-io-ooc.md``) and ``output_rings`` at c1dc34b (``runs/link-rings-ooc.md``). The placed row is run 6 of ``runs/engine-io-ooc.md`` at 980ac49, from before the frame cut and the registered link side, and was not run again.
-
-Counting two LUTs for each carry cell, a reader takes 418 LUTs, so the 24 readers with their FIFOs take about 10,030 LUTs against the plan's 10,800.
+``synth_ecp5 -nowidelut`` of one ``slot_reader`` alone gives 364 LUT4, 27 CCU2C, 225 FF and one EBR (``runs/engine-io-ooc.md``, runs 5 and 6), and of one ``output_rings`` 986 LUT4, 144 CCU2C, 877 FF, 4 EBR and 53 DPR16X4 at c1dc34b (``runs/link-rings-ooc.md``). Counting two LUTs for each carry cell, a reader takes 418 LUTs, so the 24 readers with their FIFOs take about 10,030 LUTs against the plan's 10,800.

@@ -1,7 +1,7 @@
 Floorplan
 ---------
 
-The floorplan gives one region of the die to the link, the four engines' output rings and the link's reset flop, beside the link pins in bank 6. Every other unit is placed freely. Each unit alone meets its clock with a third to spare, while the whole design misses the link clock, and on most seeds the engine clock, on paths that are mostly routing.
+The floorplan gives one region of the die to the link, the four engines' output rings and the link's reset flop, beside the link pins in bank 6. Every other unit is placed freely.
 
 ``flow/floorplan.py`` holds the layouts. nextpnr runs it with ``--pre-place``, after packing, and the placer then holds the constrained cells to their rectangle. Run as a script on the routed netlist, the same file counts the cells that ended outside their rectangle.
 
@@ -37,27 +37,12 @@ LUT4 used counts the packed ``TRELLIS_COMB`` cells of the netlist at 96b6b5d. Th
 
 The output rings are placed with the link, not with their engines, because their read side runs on the 150 MHz link clock and exchanges signals with the framer every cycle, while their write side has the engine clock's 11.1 ns for the route from the engine. The region also takes the link's reset flop and its synchronizer from the clock block, because otherwise the reset net to the rings' flush logic runs across the die (``runs/floorplan-144ad5b.md``, run 13).
 
-The layout runs with the static placer. Neither of nextpnr's placers (0.11.1) finished a layout with a region for every unit, and HeAP placed the same netlist worse (``runs/floorplan-144ad5b.md``, which also lists the other layouts that the script keeps). In an anchored layout the script fixes every block RAM and multiplier of a region to the free sites nearest its centre, the loop and table blocks first.
+The layout runs with the static placer. Neither of nextpnr's placers (0.11.1) finished a layout with a region for every unit, and HeAP placed the same netlist worse (``runs/floorplan-144ad5b.md``).
 
-Pinned hard blocks
-~~~~~~~~~~~~~~~~~~
+Other layouts
+~~~~~~~~~~~~~
 
-The ``anchors`` layout keeps the link region alone and fixes all 137 block RAMs and multipliers by bel. Each group takes the free sites of its rectangles nearest its point, the tables first, then the loop's windows, then the slot readers' FIFOs:
-
-========= ================================== ======================================
-Group     Sites                              Blocks
-========= ================================== ======================================
-rings     link region, near (16, 64)         16 ring and 2 replay RAMs
-sdram     row 22, x 58 to 64                 4 FIFO RAMs
-host      row 22, x 114 to 120               4 RAMs
-control   rows 22 and 46, x 69 to 75         7 RAMs
-engine0   x 31 to 55, rows 22, 34, 46        24 RAMs, 2 multipliers
-engine1   x 78 to 111, rows 22, 34, 46       24 RAMs, 2 multipliers
-engine2   x 31 to 64, rows 58, 70, 82        24 RAMs, 2 multipliers
-engine3   x 69 to 124, rows 58, 70, 82       24 RAMs, 2 multipliers
-========= ================================== ======================================
-
-It legalizes in about six minutes and gave 81.6 to 86.0 MHz on the engine clock over three seeds, but it is not committed, because the SDRAM clock then misses on every seed (``runs/placement-anchors-80d73e4.md``). The SDRAM unit writes all 25 fetch FIFOs from one word register, and with the reader FIFOs in their engines' quarters that net spans the die. The same layout with a control region under the SDRAM FIFOs (``anchors-control``) did not legalize (``runs/placement-anchors-control-1b3d66a.md``). After routing, the script also checks that every pinned block lies in its group's rectangles.
+The script keeps the layouts that were tried, and the run records give their results. In an anchored layout the script fixes every block RAM and multiplier of a group to the free sites of its rectangles nearest its point, the tables first, then the loop's windows, then the slot readers' FIFOs, and after routing it checks that every pinned block lies in its group's rectangles. ``anchors`` keeps the link region alone and pins all 137 block RAMs and multipliers by bel (``runs/placement-anchors-80d73e4.md``). It is not committed, because the SDRAM clock then misses on every seed: the SDRAM unit writes all 25 fetch FIFOs from one word register, and with the reader FIFOs in their engines' quarters that net spans the die. ``anchors-control`` adds a control region under the SDRAM FIFOs and did not legalize (``runs/placement-anchors-control-1b3d66a.md``).
 
 Checks
 ~~~~~~
@@ -75,7 +60,7 @@ Limits
 ~~~~~~
 
 - Only the link has a region. The engines, control and the SDRAM unit are placed freely, so their paths still cross long distances on some seeds.
-- The placers do not hold every cell to its region. On the four seeds of 96b6b5d, 14 to 26 link cells lay in the column right of the region (``runs/pnr-96b6b5d.md``), so the routed check fails on the committed layout. Widening the checked rectangle to pass would hide the same fault in a real region.
-- The last routed result of the committed layout is at 96b6b5d (``runs/pnr-96b6b5d.md``), before the ring interface was registered at both ends. Rings beside their engines have not been routed with the registered interface.
+- The placers leave a few cells just outside the link region (``runs/release-a42a727.md``), so the routed check fails on the committed layout. Widening the checked rectangle to pass would hide the same fault in a real region.
+- Rings beside their engines have not been routed with the registered ring interface.
 - Regions of different units may share block RAM sites (the SDRAM unit and control share row 22 in ``rings``). The placer resolves the sharing, and the site check counts the shared sites for both.
 - The rectangles are sized on the netlists named above. A unit that grows must be checked against the printed fill.

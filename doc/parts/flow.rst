@@ -31,7 +31,7 @@ Target            Work
                   with a summary of every step in ``build/release/summary.md``
 ================= ======================================================================================
 
-``.ci/run`` installs ``make`` and ``pytest`` from the Debian archive, checks that the four tools are on the path and runs ``make -k ci``, so every step reports even after one has failed. It needs nothing from ``HOME``. ``flow/release.sh`` stops at once when the work tree differs from its commit, and fails when any step fails or did not run. A step of the upgrade build whose make target does not exist fails with a line that names the target.
+``.ci/run`` installs ``make`` and ``pytest`` from the Debian archive, checks that the four tools are on the path and runs ``make -k -j4 ci``, so every step reports even after one has failed. ``flow/release.sh`` stops at once when the work tree differs from its commit, and fails when any step fails or did not run. A step of the upgrade build whose make target does not exist fails with a line that names the target.
 
 Lint
 ~~~~
@@ -41,16 +41,16 @@ Two warnings are waived for the whole tree:
 - ``MULTITOP``, because units are linted before ``decoder_core`` instantiates them.
 - ``PINCONNECTEMPTY``, because unused outputs of ECP5 primitives are left open on purpose.
 
-Packages (files named ``*_types.sv``) come first in the file list. ``flow/lint/ecp5_stubs.sv`` gives Verilator the port lists of the ECP5 primitives. Synthesis takes the Yosys cell library instead, plus ``flow/trellis_io.v`` for ``TRELLIS_IO``, which that library has only as a simulation model.
+Packages (``*_types.sv``) come first in the file list. ``flow/lint/ecp5_stubs.sv`` gives Verilator the port lists of the ECP5 primitives. Synthesis takes the Yosys cell library instead, plus ``flow/trellis_io.v`` for ``TRELLIS_IO``, which that library has only as a simulation model. Both configurations of ``diskos_top`` (``UPGRADE_SLOT`` 0 and 1) are linted.
 
 Synthesis and place and route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``SYNTH_OPTIONS`` is ``-nowidelut`` (``runs/flow-widelut-20261221-4bcd955.md``). ``read_slang`` runs with ``--keep-hierarchy``, because by default it flattens the design and drops the ``keep_hierarchy`` attribute of the pad modules (``runs/flow-checks-acabf5d.md``).
+``SYNTH_OPTIONS`` is ``-nowidelut``, chosen on two units alone (``runs/flow-widelut-20261221-4bcd955.md``). ``read_slang`` runs with ``--keep-hierarchy``, because by default it flattens the design and drops the ``keep_hierarchy`` attribute of the pad modules (``runs/flow-checks-acabf5d.md``).
 
 nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py`` with the layout that ``FLOORPLAN`` names, ``--report`` with ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run that misses a clock therefore exits with an error, and a run that has not routed within ``PNR_TIMEOUT`` (80 minutes) is stopped and counts as a miss. The seed rule keeps each run's exit status in ``status`` so that all four seeds are reported before the summary judges them. The committed seed is ``SEED`` in the Makefile (1), and the other three are the first three of 1 to 5 besides it.
 
-The placer and the layout are those of the decoder specification's Floorplan section. ``router2`` is used because the default router did not finish the whole design (``runs/pnr-f93f014.md``), and ``--tmg-ripup`` is left off (``runs/floorplan-144ad5b.md``, run 10).
+The layout is that of the decoder specification's Floorplan section. ``router2`` is used because the default router did not finish the whole design (``runs/pnr-f93f014.md``), and ``--tmg-ripup`` is left off (``runs/floorplan-144ad5b.md``, run 10).
 
 Checks
 ~~~~~~
@@ -64,25 +64,9 @@ Each check fails when it cannot read its input, and each has a case in ``tests/c
 - ``timing_report.py --summary`` prints the same rows for every seed and fails when the committed seed misses, when no other seed closes, or when a seed has no routed timing report.
 - ``floorplan.py`` run on the routed netlist fails on any constrained cell outside its region (decoder specification, Floorplan).
 - ``check_skew.py`` takes the routed delay of every link pair from the ECLKSYNCB output through the edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad, which ``flow/edge_delays.py`` reads from nextpnr after routing. It fails unless all 16 pairs hang on one edge clock, every pair has both routes, and their totals lie within the 300 ps window of the clock-crossing part's link pair skew budget. It prints each pair's ball, site and offset from the forwarded clock pair.
-- ``placement_png.py`` draws the placed cells on the device grid, coloured by unit.
 - ``check_flash.py`` reads the flash map from the flash window table of the host part and holds the image to it. The image must be exactly the flash's size. Each slot must start with its bitstream byte for byte and be erased after it, the bitstream must carry the LFE5U-85F's IDCODE (``0x41113043``) and the multi-boot bit, and ``ecpunpack`` must read it back, frame CRCs included, with the boot address of the host part's table. The unused region must be erased except for the last page, which must jump to the golden image. A misplaced slot is reported with the address where its bitstream was found. ``tests/flow/test_check_flash.py`` packs two empty LFE5U-85F configurations with ``pack_flash.py`` and sees the check fail on an upgrade slot moved by 64 KB, a wrong IDCODE, a wrong boot address, an erased jump page and a missing image, bitstream or flash map.
 
-The interface plan in ``check_pins.py`` is that of the bank plan in the pin part. ``LVDS`` is the device's name for the 2.5 V LVDS25 standard.
-
-===================================================== ========== ========= ==========
-Interface (ports)                                     Standard   Banks     Direction
-===================================================== ========== ========= ==========
-link outputs (``link_data_p``, ``link_clock_p``,      LVDS       6         output
-``link_framing_p``)
-credit input (``credit_p``)                           LVDS       7         input
-SDRAM (``sdram_*``)                                   LVCMOS33   0, 1
-host bridge (``bridge_*``)                            LVCMOS33   2, 3
-flash (``flash_*``)                                   LVCMOS33   8
-oscillator, reset, PROGRAMN, LEDs (``board_clock``,   LVCMOS25   7
-``board_reset_n``, ``program_n``, ``led``)
-===================================================== ========== ========= ==========
-
-A port that falls in no interface of the plan fails, so a new top-level port needs its interface in the plan first. A new rule in ``flow/crossings.csv`` likewise needs its crossing in the checker's list, and a test fails until it has one.
+The interface plan in ``check_pins.py`` is the bank plan of the pin part, with its standards and the link's directions. A port that falls in no interface of the plan fails, so a new top-level port needs its interface in the plan first. A new rule in ``flow/crossings.csv`` likewise needs its crossing in the checker's list, and a test fails until it has one.
 
 The flow tests also plant every fault that the planted-fault operators can make in the clock and crossing tables and need each one to fail (planted faults part). The clock check and the crossing rules run in CI through these tests, on the committed tables.
 
@@ -90,7 +74,6 @@ Limits of the checks
 ~~~~~~~~~~~~~~~~~~~~
 
 - nextpnr prints hold figures only for violations. The timing report therefore gives no hold slack, only that no hold violation was reported, and beside it the shortest routed register-to-register arrival of each clock as a proxy.
-- The skew check confirms the structure of the link pairs' edge clock, but its delay figures are nextpnr's model, not silicon's (clock-crossing part, Link pair skew).
-- The pads are outside nextpnr's timing analysis, so the interface budgets in the pins and link parts are not checked by the flow.
+- The skew check and the I/O budgets have the limits given in the clock-crossing part (Link pair skew) and the pin part (What nextpnr cannot check).
 - The crossing check sees register-to-register paths only. A crossing into a block RAM port is not a timed path, so the dual-clock FIFOs are covered by their Gray pointer synchronizers.
-- ``-nowidelut`` was chosen on two units alone and has not been compared with the wide LUT mapping on the whole design.
+- ``-nowidelut`` has not been compared with the wide LUT mapping on the whole design.

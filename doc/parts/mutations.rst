@@ -59,29 +59,23 @@ Each check first runs on an unmutated copy, and a check that fails there makes e
 
 A row leaves the run, but not the table, when it is shown equivalent, when it does not build or when its logic is deleted. Its note gives the reason, and a new row is drawn in its stratum.
 
-A run costs two runs of each simulation check. The runs, their times and the messages of each catch are in the planted-fault run record of 419fb14.
-
 Results
 ~~~~~~~
 
-Rows are judged at the commits in the table's columns.
+``tests/mutations/table.csv`` holds each row's status and the message of its catch or the reason for its status. The runs are in the planted-fault run record of 419fb14.
 
-=== ================================ ======== =============================================== ========== ======= =======
-Row Line                             Operator Fault                                           419fb14    d03bfbe d4c93ae
-=== ================================ ======== =============================================== ========== ======= =======
+=== ================================ ======== =============================================== ==========
+Row Line                             Operator Fault                                           Status
+=== ================================ ======== =============================================== ==========
 M01 ``dc_fifo.sv``, ``if (push)``    zero     the memory write never happens                  caught
 M02 ``table_builder.sv``             constant ``begin_cluster`` is 1 in reset                 equivalent
 M03 ``engine_loop.sv``               zero     stage 4 takes a zero instead of the LZ77 value  caught
-M04 ``pins.csv``, ``link_data_p[6]`` io_type  LVDS becomes LVCMOS25                           missed     caught
-M05 ``crossings.csv``, handshake     bound    handshake crossings lose their bound            missed     caught
-M06 ``control_parser.sv``            constant ``word_data[31:0]`` becomes ``word_data[32:0]`` missed             caught
-M07 ``crossings.csv``, synchronizer  bound    every ``sync_bit`` crossing loses its bound     not drawn  caught
-=== ================================ ======== =============================================== ========== ======= =======
+M04 ``pins.csv``, ``link_data_p[6]`` io_type  LVDS becomes LVCMOS25                           caught
+M05 ``crossings.csv``, handshake     bound    handshake crossings lose their bound            caught
+M06 ``control_parser.sv``            constant ``word_data[31:0]`` becomes ``word_data[32:0]`` caught
+M07 ``crossings.csv``, synchronizer  bound    every ``sync_bit`` crossing loses its bound     caught
+=== ================================ ======== =============================================== ==========
 
-M02 is equivalent. The line is the reset value of ``begin_cluster``. ``alias_builder`` is held in the same reset (``reset || clear``) and its ``begin_cluster`` branch loads exactly its reset values, so the one extra pulse after reset changes no state.
+M02 is equivalent. ``alias_builder`` is held in the same reset as the line (``reset || clear``), and its ``begin_cluster`` branch loads exactly its reset values, so the one extra pulse after reset changes no state.
 
-M06 sets bit 32 of every full control reader word (valid bytes minus one), so every segment size passes as at least 4 bytes. The ``bad_table`` sizes also break the offset or end rule and do not catch it. The ``short_segments`` case breaks the minimum alone and catches it.
-
-M04 and M05 were missed at 419fb14, because each table was judged only against itself or a neighbour. The pin, crossing and clock checks now hold their tables to plans kept in their own code, and catch both.
-
-M07 was meant to exercise the clock table, but the settings stratum holds both the clock and the crossing table, and the draw fell on the crossing table. No clock-table row has been drawn yet. The flow tests cover that table by planting every frequency and delete fault in it, and the clock check fails on each of the 21.
+No clock-table row has been drawn yet, because the settings stratum holds both the clock and the crossing table. The flow tests cover the clock table by planting every frequency and delete fault in it, and the clock check fails on each of the 21.

@@ -3,30 +3,30 @@ Pins, clocks and resets
 
 The top level ``diskos_top`` holds the PLLs, the edge clock, the reset of every clock domain, the I/O cells of every pin and the link's output gearing (``link_phy``). Everything else is in ``decoder_core``. The pinout comes from the Trellis database of the LFE5U-85F in the CABGA756 package, and ``flow/check_pins.py`` checks it against that database on every synthesis.
 
-The pin table is ``constraints/pins.csv``. ``flow/make_lpf.py`` writes the LPF from it and from the clock, bank and interface tables beside it, so a pin is changed in the table and never in the LPF. The interface table gives each interface its port prefixes and its standard, and the checker holds every port to it.
+The pin table is ``constraints/pins.csv``. ``flow/make_lpf.py`` writes the LPF from it and from the clock, bank and interface tables beside it, so a pin is changed in the table and never in the LPF.
 
 Frozen pinout
 ~~~~~~~~~~~~~
 
-The pinout froze at release 1.0. ``constraints/pins.frozen.csv`` holds every port's ball, bank, standard and buffer settings as they stood then, written once by ``flow/make_lpf.py --freeze`` and by no make target. ``flow/check_pins.py`` compares both the pin table and the LPF with it on every ``make synth``. A moved ball, a changed standard or buffer setting, an added or removed port, a hand edit of the LPF and a missing frozen table each fail the check. A move to a free ball of the same bank passes every other pin check, so only this comparison catches it.
+The pinout froze at release 1.0. ``constraints/pins.frozen.csv`` holds every port's ball, bank, standard and buffer settings as they stood then, written once by ``flow/make_lpf.py --freeze`` and by no make target. ``flow/check_pins.py`` compares the pin table and the LPF with it on every ``make synth``, and fails on a moved ball, a changed standard or buffer setting, an added or removed port, a hand edit of the LPF and a missing frozen table.
 
 Bank plan
 ~~~~~~~~~
 
-==== ====== ======= =================================================== ===== =====
-Bank Side   VCCIO   Interface                                           Ports Balls
-==== ====== ======= =================================================== ===== =====
-0    top    3.3 V   SDRAM control, address, ``dq[15:0]``, ``dqm[1:0]``  38    38
-1    top    3.3 V   SDRAM ``dq[31:16]``, ``dqm[3:2]``                   18    18
-2    right  3.3 V   bridge clock, data and byte enables                 37    37
-3    right  3.3 V   bridge flags, strobes, reset and wake-up            8     8
-6    left   2.5 V   link outputs (LVDS)                                 16    32
-7    left   2.5 V   credit input (LVDS), oscillator, reset, PROGRAMN,   9     10
-                    five LEDs
-8    config 3.3 V   SPI flash (the clock leaves through USRMCLK)        4     4
-==== ====== ======= =================================================== ===== =====
+==== ====== ======= ======== =================================================== ===== =====
+Bank Side   VCCIO   Standard Interface                                           Ports Balls
+==== ====== ======= ======== =================================================== ===== =====
+0    top    3.3 V   LVCMOS33 SDRAM control, address, ``dq[15:0]``, ``dqm[1:0]``  38    38
+1    top    3.3 V   LVCMOS33 SDRAM ``dq[31:16]``, ``dqm[3:2]``                   18    18
+2    right  3.3 V   LVCMOS33 bridge clock, data and byte enables                 37    37
+3    right  3.3 V   LVCMOS33 bridge flags, strobes, reset and wake-up            8     8
+6    left   2.5 V   LVDS     link outputs                                        16    32
+7    left   2.5 V   LVDS     credit input                                        1     2
+7    left   2.5 V   LVCMOS25 oscillator, reset, PROGRAMN, five LEDs              8     8
+8    config 3.3 V   LVCMOS33 SPI flash (the clock leaves through USRMCLK)        4     4
+==== ====== ======= ======== =================================================== ===== =====
 
-The design uses 130 ports on 147 balls, because each LVDS pair occupies two. No bank mixes 2.5 V and 3.3 V standards, and the checker fails on any port whose standard does not match its bank's VCCIO. The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``.
+The design uses 130 ports on 147 balls, because each LVDS pair occupies two. ``LVDS`` is the device's name for the 2.5 V LVDS25 standard. No bank mixes 2.5 V and 3.3 V standards, and ``check_pins.py`` holds every port to the standard and banks of its interface in this plan (the link pairs as outputs, the credit pair as input). The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``.
 
 The SDRAM takes 56 pins: six control pins (with the clock), two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the board has no ``a[12]`` ball. A 13-row part would need a new pin, which the frozen pinout does not allow.
 
@@ -204,15 +204,14 @@ The SPI clock is the bridge clock divided by 8 (12.5 MHz) and leaves through USR
 What nextpnr cannot check
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- Every path through a pad, the DELAYG and the USRMCLK, so every figure in this section is computed by hand from the tables above.
-- The global clock networks. The bridge budget depends on them through ``C``, and the assumed 0.5 to 1.0 ns is the largest open figure: each 0.1 ns later takes 0.1 ns from the bridge's input hold slack.
+- Every path through a pad, the DELAYG and the USRMCLK, so every figure in this section is computed by hand from the tables above, at the database's one corner.
+- The global clock networks. The bridge budget depends on them through ``C``, and the assumed 0.5 to 1.0 ns is the largest open figure, because each 0.1 ns later takes 0.1 ns from the bridge's input hold slack.
 - The DELAYG tap delay and its spread over voltage and temperature. A board measurement of the bridge window (sweeping ``BRIDGE_DELAY_TAPS``) would replace both assumptions and has not been made.
-- Any corner other than the database's.
 
 Core boundary
 ~~~~~~~~~~~~~
 
-``decoder_core`` sees every interface behind its I/O registers. Until a unit is instantiated in it, its outputs sit at the idle levels above.
+``decoder_core`` sees every interface behind its I/O registers.
 
 ======================= ========= ====== =====================================================
 Port                    Direction Width  Use
@@ -220,18 +219,7 @@ Port                    Direction Width  Use
 ``<domain>_clock``      in        1 each bridge, sdram, engine and link
 ``<domain>_reset``      in        1 each the domain's reset
 ``<domain>_soft_reset`` out       1 each bridge domain, one per domain
-``bridge_data_in``      in        32     from the input registers
-``bridge_rxf_n``        in        1
-``bridge_txe_n``        in        1
-``bridge_data_out``     out       32     to the output registers
-``bridge_be_out``       out       4
-``bridge_data_oe``      out       1      drives data and byte enables
-``bridge_rd_n``         out       1
-``bridge_wr_n``         out       1
-``bridge_oe_n``         out       1
-``bridge_siwu_n``       out       1
-``bridge_reset_n``      out       1
-``bridge_wakeup_n``     out       1
+``bridge_*``            both             the host unit's bridge ports (Host port, Bridge interface)
 ``flash_clock``         out       1      to USRMCLK
 ``flash_cs_n``          out       1
 ``flash_mosi``          out       1

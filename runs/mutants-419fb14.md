@@ -27,3 +27,21 @@ Each table was judged only against itself or a neighbour. The pin check now hold
 ## Line following on hand-changed copies
 
 On copies changed by hand, a renamed signal (score 0.83), a rewritten condition and a pin whose ball had changed were followed, and a deleted line and a renamed line that had also moved five lines both failed with "no line like ...".
+
+## Results by commit
+
+The planted faults part of the verification notes held this table and its notes up to 7b49cdf. The part now keeps each row's current status.
+
+| Row | Fault | 419fb14 | d03bfbe | d4c93ae |
+|---|---|---|---|---|
+| M01 | `dc_fifo.sv`, the memory write never happens | caught | | |
+| M02 | `table_builder.sv`, `begin_cluster` is 1 in reset | equivalent | | |
+| M03 | `engine_loop.sv`, stage 4 takes a zero instead of the LZ77 value | caught | | |
+| M04 | `pins.csv`, `link_data_p[6]` LVDS becomes LVCMOS25 | missed | caught | |
+| M05 | `crossings.csv`, handshake crossings lose their bound | missed | caught | |
+| M06 | `control_parser.sv`, `word_data[31:0]` becomes `word_data[32:0]` | missed | | caught |
+| M07 | `crossings.csv`, every `sync_bit` crossing loses its bound | not drawn | caught | |
+
+M06 sets bit 32 of every full control reader word (valid bytes minus one), so every segment size passes as at least 4 bytes. The `bad_table` sizes also break the offset or end rule and did not catch it. The `short_segments` case breaks the minimum alone and caught it.
+
+M07 was meant to exercise the clock table, but the settings stratum holds both the clock and the crossing table, and the draw fell on the crossing table.

@@ -78,3 +78,26 @@ After the last merge we placed and routed seed 1 of `link-reset` once more on th
 - The region check fails on every seed, so `make pnr` would stop there even with timing met.
 - Hold slack is not reported by nextpnr. The edge clock skew beyond its model and the pad timing of the SDRAM, bridge and flash are not checked.
 - `make ci` was not run on this branch. The flow tests (`pytest tests/`) pass.
+
+## Link pair skew by pair
+
+The clock-crossing part of the specification held this table up to 7b49cdf. `flow/check_skew.py` on the committed seed's routed result of this run; the budget of every pair but the clock is -300 to +300 ps against the forwarded clock pair, within one 300 ps window for all pairs.
+
+| Pair | Ball | Site | Edge clock route (ps) | Gearing to pad (ps) | Offset to clock (ps) |
+|---|---|---|---|---|---|
+| `link_data_p[0]` | P5 | X0/Y47 | 0 | 100 | 0 |
+| `link_data_p[1]` | R6 | X0/Y50 | 0 | 100 | 0 |
+| `link_data_p[2]` | R4 | X0/Y53 | 0 | 100 | 0 |
+| `link_data_p[3]` | U4 | X0/Y56 | 0 | 100 | 0 |
+| `link_data_p[4]` | P2 | X0/Y59 | 0 | 100 | 0 |
+| `link_data_p[5]` | N1 | X0/Y62 | 0 | 100 | 0 |
+| `link_data_p[6]` | R1 | X0/Y65 | 0 | 100 | 0 |
+| `link_clock_p` | T1 | X0/Y68 | 0 | 100 | reference |
+| `link_framing_p` | Y7 | X0/Y71 | 0 | 100 | 0 |
+| `link_data_p[7]` | Y4 | X0/Y74 | 0 | 100 | 0 |
+| `link_data_p[8]` | AB5 | X0/Y77 | 0 | 100 | 0 |
+| `link_data_p[9]` | AD6 | X0/Y80 | 0 | 100 | 0 |
+| `link_data_p[10]` | AB3 | X0/Y83 | 0 | 100 | 0 |
+| `link_data_p[11]` | W2 | X0/Y86 | 0 | 100 | 0 |
+| `link_data_p[12]` | AC3 | X0/Y89 | 0 | 100 | 0 |
+| `link_data_p[13]` | AB1 | X0/Y92 | 0 | 100 | 0 |
