@@ -6,52 +6,51 @@ Two independent checks stand beside the Python model. The format tests check the
 Test sets
 ~~~~~~~~~
 
-Commands are given from the repository's top folder.
+Commands are given from the repository's top folder, and everything of the simulations is built under ``build/sim``. Verilator builds use ``--binary --timing -j 4 --timescale 1ps/1ps``.
 
-================================ =================================================== ==================================
-Test set                         Command                                             Described in
-================================ =================================================== ==================================
-format, model and flow tests     ``make test`` (``python3 -m pytest -q model/tests`` Format tests; Implementation flow
-                                 for the format tests alone)
-model self-tests                 ``make -C sim selftest``                            Model self-tests
-link protocol models             ``make model``                                      Link tests, Protocol models
-dual-clock FIFO and handshake    ``make -C sim/common``                              five FIFO runs at two depths and
-                                                                                     two handshake runs, each at its
-                                                                                     own clock ratio, with resets
-host unit                        ``make -C sim/host run``, faults                    Host unit, Unit testbench; the
-                                 ``make -C sim/host planted``                        fault run doubles the packet
-                                                                                     timeout and must fail
-SDRAM unit                       ``make -C sim/sdram run`` (``TEST=NAME`` for one),  SDRAM, Unit testbench
-                                 four 8 MiB images ``make -C sim/sdram run-full``,
-                                 faults ``make -C sim/sdram planted``
-control unit                     ``make -C sim/control test``, faults                Control, Verification
-                                 ``make -C sim/control faults``
-engine                           ``make -C sim/engine test``, rate                   Engine, Verification and Throughput
-                                 ``make -C sim/engine rate``
-slot reader and output rings     ``make -C sim/engine_io``                           two testbenches, three runs each
-                                                                                     at three clock ratios
-link core                        ``make -C sim/link test``                           Link tests, Unit testbench
-link with the output rings       ``make -C sim/link_rings test``                     Link tests, Ring testbench
-first cycle after reset          ``make -C sim first-cycle``, faults                 First cycle after reset
-                                 ``make -C sim/first_cycle planted``
-top-level short tests            ``make sim-short``                                  Tests; Make targets
-top-level checks on a bad input  ``build/sim/top/tb_top +test=NAME`` with            Checks seen to fail
-                                 ``+fault=NAME``, ``+plant`` or ``+stall=MS``
-upgrade and fallback             ``make -C sim boot``, fault                         Upgrade and fallback
-                                 ``build/sim/boot/tb_boot +fault=no_fallback``
-rate runs                        ``make cases``, then ``make sim-full``              Tests (``rate``)
-line coverage                    ``make coverage``                                   Make targets
-four-state run                   ``make sim-icarus``                                 Four-state run
-netlist smoke test               ``make synth``, then ``make sim-netlist``           Make targets
-drawn planted faults             ``make mutants``                                    Planted faults
-================================ =================================================== ==================================
+============================= ==========================================================================================
+Test set                      Command
+============================= ==========================================================================================
+format, model and flow tests  ``make test`` (``python3 -m pytest -q model/tests`` for the format tests alone)
+model self-tests              ``make -C sim selftest``
+link protocol models          ``make model`` (Link tests)
+dual-clock FIFO and handshake ``make -C sim/common``: five FIFO runs at two depths and two handshake runs, each at its
+                              own clock ratio, with resets
+host unit                     ``make -C sim/host run``; ``make -C sim/host planted`` doubles the packet timeout and must
+                              fail
+SDRAM unit                    ``make -C sim/sdram run`` (``TEST=NAME`` for one), ``run-full`` (four 8 MiB images),
+                              ``planted``
+control unit                  ``make -C sim/control test``, ``faults``
+engine                        ``make -C sim/engine test``, ``rate``
+slot reader and output rings  ``make -C sim/engine_io``: two testbenches, three runs each at three clock ratios
+link core, link with rings    ``make -C sim/link test``, ``make -C sim/link_rings test`` (Link tests)
+first cycle after reset       ``make -C sim first-cycle`` (``make -C sim/first_cycle run``, seven builds, with
+                              ``sim/first_cycle/known_failures.txt``), faults ``make -C sim/first_cycle planted``
+top-level short tests         ``make sim-short``: ``selftest``, then ``sim/top/run_tests.sh build/sim/top/tb_top
+                              build/sim/top/logs sim/top/known_failures.txt`` with ``smoke cases flash host_protocol
+                              link_errors slots_busy resets ring_full retire_window sdram_reset_long``, then ``boot``
+                              and ``first-cycle``
+upgrade and fallback          ``make -C sim boot`` (must print ``PASS tb_boot boot``), fault ``build/sim/boot/tb_boot
+                              +fault=no_fallback``
+rate runs                     ``make cases``, then ``make sim-full``: ``rate_even``, ``rate_skewed``, ``rate_lz77``,
+                              ``rate_sparse``, ``rate_mixed`` and ``rate_small`` at 340 million tokens a second out,
+                              ``rate_dense`` three times over and ``rate_alternating`` at 90 MB/s in
+line coverage                 ``make coverage``: ``tb_top`` built with ``--coverage-line``, the ``sim-short`` tests,
+                              ``verilator_coverage --write-info`` and ``sim/top/coverage_report.py`` over ``rtl/`` with
+                              a 90% target
+four-state run                ``make sim-icarus``
+netlist smoke test            ``make synth``, then ``make sim-netlist``: ``build/synth/diskos.json`` written as Verilog,
+                              built with Yosys's installed ``ecp5/cells_sim.v`` (read in place) and our primitive
+                              models, test ``smoke``
+drawn planted faults          ``make mutants`` (Planted faults)
+============================= ==========================================================================================
 
 The mutant run's baseline also runs the FIFO, control and engine loop testbenches. The other unit testbenches and every ``faults`` or ``planted`` target run in neither ``make ci`` nor ``make release`` and are started by hand.
 
 Format tests
 ~~~~~~~~~~~~
 
-``model/tests/test_format_kit.py`` is a second, small reading of the format note (bit writer and reader, alias table builder, hybrid-uint split, contexts, a segment walk following the note's block loop, a rANS writer for any sequence of values, copies or raw symbols, and a checking decoder). The other files build their inputs with it and compare the model with it.
+``model/tests/test_format_kit.py`` is a second, small reading of the format note (bit writer and reader, alias table builder, hybrid-uint split, contexts, the note's block loop, a rANS writer for any values, copies or raw symbols, and a checking decoder). The other files build their inputs with it and compare the model with it.
 
 - ``test_format.py`` covers the primitives (bit order, every valid hybrid-uint configuration and its extremes, alias table invariants and a worked example built by hand, contexts), round trips through the encoder, distributions (single, flat, explicit, full buckets, 64-symbol alphabets, 36 clusters), LZ77 at distance 1 and 1,024, overlapping copies and copies across blocks, segment placement, the token limit, and bit flips in segment data decoded by both readers.
 - ``test_format_errors.py`` edits good codestreams field by field, following the layout tables, and expects every code of the error table, with every check where a code has several (each header field, each distribution fault, each segment-table rule, both ``VALUE_RANGE`` and both ``NZ_RANGE`` checks), and the tokens emitted before each error.
@@ -78,21 +77,19 @@ Part                  Function
 ``tb_top``            clocks, reset, watchdog, register access and the named tests (``tb_tests.svh``)
 ===================== ====================================================================================
 
-Clocks. The 25 MHz oscillator drifts by up to 250 ppm on a 130 us sine and the bridge clock by up to 300 ppm on a 200 us sine, so the phase between the bridge domain and the PLL domains moves through every value. The PLL models follow the oscillator.
+Clocks. The 25 MHz oscillator drifts by up to 250 ppm on a 130 us sine and the bridge clock by up to 300 ppm on a 200 us sine, so the phase between the bridge and PLL domains takes every value.
 
-Host bridge. The model drives ``rxf_n``, ``txe_n`` and the data pins 4 ns after its clock edge (assumed clock-to-output) and moves a word at an edge where ``rd_n`` and ``rxf_n``, or ``wr_n`` and ``txe_n``, are low. Tests hold ``rxf_n`` or ``txe_n`` high at a random share of beats. Images go in data packets of 16 to 256 words with register reads between packets. A read strobe without ``oe_n`` low, or a write strobe with it low, is an error.
+Host bridge. The model drives its outputs 4 ns after its clock edge (assumed clock-to-output) and stalls ``rxf_n`` or ``txe_n`` at a random share of beats. Images go in data packets of 16 to 256 words with register reads between them. A read strobe without ``oe_n`` low, or a write strobe with it low, is an error.
 
-SDRAM. The model checks every command against the bank state and the assumed figures of the SDRAM section's timing table, in cycles, with a WRITE at least ``CL + 2`` cycles after a READ. It checks the start-up sequence (200 us of NOP with ``cke`` high, PRECHARGE ALL, two or more REFRESH, LOAD MODE with burst length 1 and CAS latency 2 or 3). A READ of a word not written since the last initialization fails. When the controller drops ``cke`` the part stays initialized, as in power-down, but its contents count as lost, and the next PRECHARGE ALL starts a new initialization without the start-up wait. An open bank stays open through it and ``tRAS`` keeps running. Read data is valid from ``tAC`` after the edge ``CL - 1`` edges after the READ until ``tOH`` after the next edge, with 2.6 ns of pad and board delay on the clock and 0.45 ns on the data. Between those windows the pins carry ``0xDEADBEEF``.
+SDRAM. The model checks every command against the bank state and the assumed figures of the SDRAM section's timing table, in cycles, with a WRITE at least ``CL + 2`` cycles after a READ, and the start-up sequence (200 us of NOP with ``cke`` high, PRECHARGE ALL, two or more REFRESH, LOAD MODE with burst length 1 and CAS latency 2 or 3). A READ of a word not written since the last initialization fails. When ``cke`` drops the part stays initialized but its contents count as lost, and the next PRECHARGE ALL starts a new initialization without the start-up wait. An open bank stays open through it and ``tRAS`` keeps running. Read data is valid from ``tAC`` after the edge ``CL - 1`` edges after the READ until ``tOH`` after the next edge, with 2.6 ns of pad and board delay on the clock and 0.45 ns on the data, and the pins carry ``0xDEADBEEF`` outside that window.
 
-Link receiver. Each of the 14 data pairs and the framing pair passes a board skew set by the test (random within 400 ps either side by default), then a delay line. During training the model aligns every lane to the forwarded clock, samples each bit half a bit after the clock edge, finds the word boundary from the framing pair and takes each lane's bit slip (up to one bit) from the training pattern. It then keeps the receiver rules of the link section, holds up to 16 frames and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. A test can flip one bit in the next frames, drop credit messages, stop them for a time, hold its acknowledgements (``ack_hold_until``: every message repeats the one sent when the hold began, so the credit limit stays put and no retrain comes), or slow the freeing of frames (``drain_time``, the mean of a time drawn between half and one and a half of it for each frame). Frames are reassembled into segments by image and segment index. Frame indexes must run from 0 without a gap, position fields must stay the same within a segment, and a segment ends with its last frame, its abort frame or a new epoch. A frame cut short by idle words is an error, except within 1 us after the link-domain reset rises, where it is dropped and counted as cut.
+Link receiver. Each data pair and the framing pair passes a board skew set by the test (random within 400 ps either side by default), then a delay line. In training the model aligns every lane to the forwarded clock, samples half a bit after the clock edge, finds the word boundary from the framing pair and takes each lane's bit slip (up to one bit) from the training pattern. It then keeps the receiver rules of the link section, holds up to 16 frames and sends a credit message every 46 bit times at 50 Mb/s while it has an epoch. A test can flip one bit in the next frames, drop credit messages, stop them for a time, hold its acknowledgements (``ack_hold_until``, every message repeating the one sent when the hold began, so no retrain comes), or slow the freeing of frames (``drain_time``, the mean of a time drawn between half and one and a half of it). Frame indexes of a segment must run from 0 without a gap with the same position fields, and a segment ends with its last frame, its abort frame or a new epoch. A frame cut short by idle words is an error, except within 1 us after the link-domain reset rises, where it is dropped and counted as cut.
 
-Flash. The model takes commands 0x03, 0x02, 0xD8, 0x06 and 0x05 in mode 0 on the clock that leaves through USRMCLK. A page program takes 20 us and a block erase 100 us, far below a real part's times, to keep runs short. A program or erase that reaches an address below 0x400000 fails the run, and so do commands while busy and program or erase without write enable.
+Flash. The model takes the window's commands in mode 0 on the clock that leaves through USRMCLK. A page program takes 20 us and a block erase 100 us, far below a real part's times, to keep runs short. A program or erase below 0x400000, a command while busy and a program or erase without write enable fail the run.
 
-Scoreboard. The expected tokens come from the files that ``python3 -m model decode`` writes (``tests/cases`` and ``build/cases``). A received segment is matched to the oldest image still waiting for a segment with the same index and position, because the link image numbers follow the control unit's intake order, which the host does not see. The first segment of an image binds its number to it until all of its segments have arrived, and a number bound to two incomplete images at once fails the run. Tests that cut images with a reset send other cases after it, and a repeated case's cut images are closed first. A closed image gives up its link number and takes a segment only when no open image can. Each segment must match its tokens, result and error code exactly. Images that a test marks as touched by a reset or abort may end segments as aborted, with a prefix of the expected tokens. At the end every other image must be complete and show done in the status log with its error mask.
+Scoreboard. The expected tokens come from the files of ``python3 -m model decode``. A received segment is matched to the oldest image still waiting for a segment with the same index and position, because the link image numbers follow the control unit's intake order, which the host does not see. The first segment of an image binds its number to it until all its segments have arrived, and a number bound to two incomplete images fails the run. A repeated case's images cut by a reset are closed first, and a closed image takes a segment only when no open image can. Each segment must match its tokens, result and error code exactly, except that images touched by a reset or abort may end segments as aborted with a prefix of the expected tokens. At the end every other image must be complete and show done in the status log with its error mask. Whenever a log entry reads done without the aborted bit (bit 14), every segment of the image must have reached the receiver whole by the time the reply arrives.
 
-Every read of a status log entry that shows done also reads its mask. When the mask lacks the aborted bit (bit 14), every segment of the image must have reached the receiver whole by the time the reply arrives, in every test and for touched images too.
-
-Watchdog. While an image lacks segments or the host has words queued, some token, host word or frame must move every 2 ms, or the run fails as a hang. Rate runs count only the host's words into the card and the tokens out, and fail when neither has moved for 10 ms, so a full-length run tells a long wait from a hang by itself. The limit is half again above the longest gap seen without tokens (6.5 ms in ``rate_dense``, while bytes in still moved). Every rate run prints its longest wait with neither count moving, and a heartbeat line every 100 us gives the tokens received and the host's words in. The waits seen are in the verification history record.
+Watchdog. While an image lacks segments or the host has words queued, some token, host word or frame must move every 2 ms, or the run fails as a hang. Rate runs count only the host's words in and the tokens out, and fail when neither has moved for 10 ms, half again above the longest gap seen without tokens (``runs/history-verification.md``). Every rate run prints its longest wait beside the limit, and a heartbeat line every 100 us gives the tokens received and the host's words in.
 
 Tests
 ~~~~~
@@ -154,34 +151,6 @@ Test                 What it checks
                      sends the list N times)
 ==================== ========================================================================================
 
-Make targets
-~~~~~~~~~~~~
-
-The targets are in ``sim/Makefile``, the top-level Makefile calls them, and everything is built under ``build/sim``.
-
-=============== ==============================================================================================
-Target          Command lines
-=============== ==============================================================================================
-``selftest``    builds and runs ``sdram_selftest``, ``link_selftest``, ``flash_selftest`` and ``bridge_selftest``
-``sim-short``   ``selftest``, then ``verilator --binary --timing -j 4 --timescale 1ps/1ps`` of ``tb_top`` and
-                ``sim/top/run_tests.sh build/sim/top/tb_top build/sim/top/logs sim/top/known_failures.txt``
-                with ``smoke cases flash host_protocol link_errors slots_busy resets ring_full
-                retire_window sdram_reset_long``, then ``boot`` and ``first-cycle``
-``boot``        Verilator build of ``sim/top/tb_boot.sv`` with both builds of ``diskos_top``, and its run,
-                which must print ``PASS tb_boot boot``
-``first-cycle`` ``make -C sim/first_cycle run``: seven Verilator builds and the runs of the first-cycle tests,
-                with ``sim/first_cycle/known_failures.txt``
-``sim-full``    the rate runs on ``build/cases``: ``rate_even``, ``rate_skewed``, ``rate_lz77``,
-                ``rate_sparse``, ``rate_mixed`` and ``rate_small`` at 340 million tokens a second out,
-                ``rate_dense`` three times over and ``rate_alternating`` at 90 MB/s in
-``sim-icarus``  ``yosys read_slang ...; proc; opt_clean; write_verilog``, then ``iverilog -g2012`` of
-                ``sim/top/tb_icarus.sv`` and ``vvp``
-``coverage``    ``tb_top`` built with ``--coverage-line``, the ``sim-short`` tests, ``verilator_coverage
-                --write-info`` and ``sim/top/coverage_report.py`` over ``rtl/`` with a 90% target
-``sim-netlist`` ``build/synth/diskos.json`` written as Verilog, built with Yosys's installed
-                ``ecp5/cells_sim.v`` (read in place) and our primitive models, test ``smoke``
-=============== ==============================================================================================
-
 ``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. A test listed in ``sim/top/known_failures.txt`` with its reason must fail, and the run fails when a listed test passes, so the list is kept exact. Each run uses ``+verilator+seed+7``.
 
 ``rate_sparse``, ``rate_mixed`` and ``rate_small`` were added to the generated set after the RTL, for rows 21 and 22 of the design review. The manifest marks them ``added_after_rtl`` and lists them after the original set, which did not change. Their link load is derived in the rate case link load run record of f786a56. ``rate_small`` is aimed at the table builder. Its images are above the bound that the control section's Table builder derives, but their sections have not been compared with the one that bound assumes.
@@ -209,9 +178,9 @@ Run                                                      Bad input
 Upgrade and fallback
 ~~~~~~~~~~~~~~~~~~~~
 
-``tb_boot`` holds one instance of each build, ``diskos_top`` with ``UPGRADE_SLOT`` 0 and 1, beside the host bridge model and the flash model. Only the configured instance leaves its board reset and reaches the bridge and flash pins. The SDRAM and link pins are left open, because the flash window needs neither.
+``tb_boot`` holds both builds of ``diskos_top`` (``UPGRADE_SLOT`` 0 and 1) beside the host bridge and flash models. Only the configured instance leaves its board reset and reaches the bridge and flash pins, and the SDRAM and link pins are left open.
 
-A configuration engine model stands in for the device's. At power-up it loads the golden image. When PROGRAMN falls it holds both instances in reset until the pin is released, then checks the image at the boot address of the build that ran (the upgrade slot after the golden build, the base after the upgrade build). An image is taken when it has the preamble within its first 4 KB, the LFE5U-85F's IDCODE, a matching CRC16 check (polynomial 0x8005, as the ECP5 bitstream uses) and DONE. Otherwise the golden image boots, which stands for the dual-boot fallback of the host part's Flash window section. The fallback is modelled, not simulated.
+A model of the configuration engine loads the golden image at power-up. When PROGRAMN falls it holds both instances in reset until the pin is released, then checks the image at the boot address of the build that ran. An image is taken when it has the preamble within its first 4 KB, the LFE5U-85F's IDCODE, a matching CRC16 check (polynomial 0x8005, as the ECP5 bitstream uses) and DONE. Otherwise the golden image boots, which stands for the dual-boot fallback (host port, Flash window). The fallback is modelled, not simulated.
 
 The images are short command streams in the ECP5 format (preamble, CRC reset, IDCODE check, control register 0 with multi-boot on, USERCODE with a CRC check, DONE), because a whole bitstream takes about 7,500 page programs through the window. The test, with host stalls on 10% of beats:
 
@@ -225,21 +194,21 @@ The images are short command streams in the ECP5 format (preamble, CRC reset, ID
 Four-state run
 ~~~~~~~~~~~~~~
 
-Icarus 13 does not parse every SystemVerilog construct of the RTL, so ``sim-icarus`` has Yosys write the elaborated design as Verilog after ``proc``, before any optimization could remove an unknown. Its multiplexers pass an unknown select on at least as often as the original ``if`` statements. ``tb_icarus`` starts the card from its board reset, reads ``IDENT`` and ``PORT_STATUS`` through the bridge model, and from 20 us to 370 us after reset checks every control output at every change and every 97 ns: the bridge strobes, the SDRAM clock, commands, bank, address and masks, every link pair, the flash pins and clock, PROGRAMN and the LEDs. The run covers the SDRAM initialization and link training. ``+plant`` forces ``bridge_rd_n`` to X for 1 us, and the run then fails.
+Icarus 13 does not parse every SystemVerilog construct of the RTL, so ``sim-icarus`` has Yosys write the elaborated design as Verilog after ``proc`` (``yosys read_slang ...; proc; opt_clean; write_verilog``), before any optimization could remove an unknown, and runs ``iverilog -g2012`` of ``sim/top/tb_icarus.sv`` and ``vvp``. Its multiplexers pass an unknown select on at least as often as the original ``if`` statements. ``tb_icarus`` starts the card from its board reset, reads ``IDENT`` and ``PORT_STATUS`` through the bridge model, and from 20 us to 370 us after reset checks every control output at every change and every 97 ns: the bridge strobes, the SDRAM clock, commands, bank, address and masks, every link pair, the flash pins and clock, PROGRAMN and the LEDs. The run covers the SDRAM initialization and link training. ``+plant`` forces ``bridge_rd_n`` to X for 1 us, and the run then fails.
 
 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At the top level the first access after an engine reset comes about 5,700 cycles after the release, and after an SDRAM reset about 20,000, so a transfer in the first cycle after a reset can't be reached from the pins. Every crossing port is therefore tested at unit level (``sim/first_cycle``), through the owning unit where it adds logic at the port and otherwise through the primitive with the instance's parameters.
+At the top level the first access after an engine reset comes about 5,700 cycles after the release, and after an SDRAM reset about 20,000, so the first cycle can't be reached from the pins. Every crossing port is therefore tested at unit level (``sim/first_cycle``), through the owning unit where it adds logic at the port and otherwise through the primitive with the instance's parameters.
 
-Each test holds one domain's reset, the other's, or both, at a random point of random traffic, and releases them as the top level's synchronizers do. In the first cycle after each release it offers a transfer on the side being released, while the other side keeps offering. Every test checks:
+Each test holds one domain's reset, the other's, or both, at a random point of random traffic, releases them as the top level's synchronizers do, and offers a transfer on the released side in the first cycle after, while the other side keeps offering. Every test checks:
 
 - nothing moves while the logic behind the port is in reset, and nothing moves in the first cycle after, unless the specification allows it;
 - a ``dc_fifo`` write side and a ``handshake`` source take nothing from the moment the far side's reset asserts, and a word taken before it is lost only to the flush or, in the handshake, only when it was in flight;
 - a transfer offered in the first cycle is either taken and delivered intact exactly once, or held off with ready low until the port is usable again;
 - the port is usable again within the specification's bound, and words that a reset may drop are the only ones missing.
 
-A read-side (destination) reset alone asserts at a point of the write (source) period that moves by 7/20 of the period from one such reset to the next, with a word offered in that cycle and the following ones and, in most of them, room in the FIFO or no word in flight. Each crossing runs at its own clocks (bridge 100 MHz, SDRAM 100 MHz, engine 90 MHz, link 150 MHz) with two phase offsets, and at a ratio near 3:1 either way. The dual-clock FIFO also runs at 100 and 99.87 MHz, so that the phase drifts through every value. The credit line runs at the link clock only, with the far chip's clock 200 ppm either side. The SDRAM unit runs at 100 MHz only, because the SDRAM model's pin timing is built around it.
+A read-side (destination) reset alone asserts at a point of the write (source) period that moves by 7/20 of the period from one such reset to the next, with a word offered then and, mostly, room in the FIFO or no word in flight. Each crossing runs at its own clocks with two phase offsets, and at a ratio near 3:1 either way. The dual-clock FIFO also runs at 100 and 99.87 MHz, so that the phase drifts through every value. The credit line runs at the link clock only, with the far chip's clock 200 ppm either side, and the SDRAM unit at 100 MHz only, because the SDRAM model's pin timing is built around it.
 
 Every ``dc_fifo`` port below refuses from the moment a reset of either side asserts until its flush ends, and a ``handshake`` source takes nothing in its own reset or from the moment a destination reset asserts (Clock crossings). The table gives what each port adds to that.
 
