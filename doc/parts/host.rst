@@ -1,12 +1,12 @@
 Host port
 ---------
 
-The host unit runs on the 100 MHz clock that the bridge drives on its own clock pin. It moves words over the bridge's 32-bit 245-style synchronous FIFO interface, splits the host's word stream into packets, forwards image words to the SDRAM unit, serves the register bus, keeps the status log and drives the configuration flash through the flash window.
+The host unit runs on the 100 MHz clock that the bridge drives. It moves words over the bridge's 32-bit 245-style synchronous FIFO interface, parses the host's packets, forwards image words to the SDRAM unit, serves the registers, keeps the status log and drives the configuration flash through the flash window.
 
 Bridge interface
 ~~~~~~~~~~~~~~~~
 
-Every bridge signal passes an I/O register on the bridge clock, and the inputs also a DELAYG (specification, I/O timing budgets). All unit ports below are in the bridge domain and every output comes straight from a flop.
+Every bridge signal passes an I/O register on the bridge clock, and the inputs also a DELAYG (specification, I/O timing budgets). The unit ports are in the bridge domain and every output comes straight from a flop.
 
 =================== ===== ====== ================================================================
 Port                Dir   Width  Use
@@ -25,11 +25,11 @@ Port                Dir   Width  Use
 ``bridge_wakeup_n`` out   1      held high
 =================== ===== ====== ================================================================
 
-Packets are whole words, so the card ignores the ``be`` pins when it reads. It never resets the bridge, which supplies the port's clock.
+The card ignores the ``be`` pins when it reads, because packets are whole words. It never resets the bridge, which supplies the port's clock.
 
-Cycles are numbered by the edge at which a unit output flop changes. A value driven in cycle ``n`` is at the pins in cycle ``n + 1``, the bridge acts at the edge that ends cycle ``n + 1``, and what it drives then is at the unit's inputs in cycle ``n + 2``.
+A value that a unit flop drives in cycle ``n`` is at the pins in cycle ``n + 1``, the bridge acts at the edge that ends cycle ``n + 1``, and what it drives then is at the unit's inputs in cycle ``n + 2``.
 
-Reading. A word moves at a bridge clock edge where ``rd_n`` and ``rxf_n`` are both low at the pins, so the word at ``bridge_data_in`` in cycle ``n + 2`` is valid exactly when ``bridge_rd_n`` was low in cycle ``n`` and ``bridge_rxf_n`` is low in cycle ``n + 2``.
+Reading. A word moves at an edge where ``rd_n`` and ``rxf_n`` are both low at the pins, so the word at ``bridge_data_in`` in cycle ``n + 2`` is valid exactly when ``bridge_rd_n`` was low in cycle ``n`` and ``bridge_rxf_n`` is low in cycle ``n + 2``.
 
 - The unit starts a read when ``bridge_rxf_n`` is low, the bus is idle and its receive buffer can take every word that may still arrive. It drives ``bridge_oe_n`` low in the first cycle and ``bridge_rd_n`` low from the second cycle on.
 - It keeps both low while ``bridge_rxf_n`` stays low, the receive buffer has room for eight more words, and no reply has waited for more than 64 read cycles.
@@ -38,17 +38,14 @@ Reading. A word moves at a bridge clock edge where ``rd_n`` and ``rxf_n`` are bo
 
 Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. The unit keeps one word in flight, so reply words never land out of order.
 
-- The unit starts a reply when it is idle with ``bridge_oe_n`` high for at least one cycle, and ``bridge_txe_n`` is low.
-- It raises ``bridge_data_oe`` in the first cycle and keeps it high until the reply ends.
+- The unit starts a reply when it is idle with ``bridge_oe_n`` high for at least one cycle and ``bridge_txe_n`` is low. It raises ``bridge_data_oe`` in the first cycle and keeps it high until the reply ends.
 - It drives a word with ``bridge_wr_n`` low for one cycle (cycle ``n``), then ``bridge_wr_n`` high in cycles ``n + 1`` to ``n + 3``. If ``bridge_txe_n`` is low in cycle ``n + 2`` the word was taken and the next word goes in cycle ``n + 4``. Otherwise the same word is driven again, starting in the cycle after ``bridge_txe_n`` is seen low.
 - After the last word it pulses ``bridge_siwu_n`` low for one cycle, drops ``bridge_data_oe`` and waits one cycle before a read may drive ``bridge_oe_n`` low.
-
-A reply of three words takes at least 15 cycles, which is no limit for register replies.
 
 Packets
 ~~~~~~~
 
-The host sends packets. A packet is a header word followed by its payload words.
+The host sends packets, each a header word followed by its payload words.
 
 ====== ====== ==============================================================
 Bits   Width  Header field
@@ -69,33 +66,29 @@ Command Name              Payload   Payload words
 5       register read     1         register address (bits 11:0; bits 31:12 ignored)
 ======= ================= ========= ============================================================
 
-A header with another command, a non-zero bits 11:9, or a payload length that its command does not allow is a bad word. So is any word that arrives where the port expects a header. Bad words are dropped and counted (``BAD_WORDS``), and the port keeps looking for a header.
+A header with another command, non-zero bits 11:9 or a payload length that its command does not allow is a bad word, and so is any word where the port expects a header. Bad words are dropped and counted (``BAD_WORDS``), and the port keeps looking for a header.
 
-The only packet from card to host is the reply to a register read: a header with command 5 and length 2, then the register address (bits 11:0) and the data. Replies leave in the order of the reads. The reply buffer holds five replies. A read that finds it full is dropped and counted (``REPLIES_DROPPED``).
+The only packet from card to host is the reply to a register read: a header with command 5 and length 2, then the register address (bits 11:0) and the data. Replies leave in the order of the reads. The reply buffer holds five replies, and a read that finds it full is dropped and counted (``REPLIES_DROPPED``).
 
 Images
 ~~~~~~
 
 Image numbers. Every image start packet takes the next 16-bit host image number, from 0 at configuration and wrapping at 65,536. No reset clears it, so it stays unique among the images that the card holds. The host can read it from ``NEXT_IMAGE`` before the start packet.
 
-Image data. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets. A register access may come between them. Data words beyond the image's length, and data packets that arrive with no image being received, are bad words. Once the last word has been forwarded, the image is no longer being received and the ring decides its fate.
+Image data. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. Once the last word has been forwarded the ring decides the image's fate. An image start while another image is being received aborts that image first. An image abort aborts the image being received and is ignored when none is, so an abort after the last data packet of its image has no effect.
 
-An image start while another image is still being received aborts the first image and then starts the new one. An image abort aborts the image being received and is ignored when none is, so an abort after the last data packet of its image has no effect.
+Refusal. The SDRAM unit reserves ``ceil4(length)`` bytes of ring space at the start packet. When the ring cannot hold the image, it is refused and its data words are discarded at full rate, so the port never stalls behind a full ring. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused.
 
-Refusal. The SDRAM unit reserves ``ceil4(length)`` bytes of ring space at the start packet. When the ring cannot hold the image, the image is refused and its data words are accepted and discarded at full rate, so the port never stalls behind a full ring. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused.
+The host should read ``FREE_SPACE`` before an image start. Bits 25:0 are the ring's free bytes, 0 while the ring holds 64 images. Bit 31 is set until the ring has taken every image start that the port has forwarded, which the port tells by comparing its count of forwarded starts with the ring's count in the snapshot, both modulo 64. After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles: it waits for a ring snapshot taken while the SDRAM side is ready, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
 
-The host should read ``FREE_SPACE`` before an image start. Bits 25:0 are the ring's free bytes, and they read 0 while the ring holds 64 images. The value is current once the ring has taken every image start that the port has forwarded, and bit 31 is set until then.
+Flow control. The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, far longer than the ring needs to drain 256 words (under 11 us at the writer's guaranteed share), and then drops the packet and aborts its image. The host is held back only by that wait and by the receive buffer.
 
-Bit 31 compares the port's count of forwarded starts with the ring's count in the snapshot, both modulo 64. After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts, waits for a ring snapshot taken while the SDRAM side is ready, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it. Bit 31 stays set until then, and the hold lasts about 40 cycles.
-
-Flow control. The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, far longer than the ring needs to drain 256 words (under 11 us at the writer's guaranteed share). A packet that waits longer is dropped and its image aborted. The host is held back only by that wait and by the receive buffer.
-
-Packet timeout. A packet that is incomplete and has no word waiting for 100,000 cycles (1 ms) is cut off. Its image is aborted, its log entry gets the timeout bit, and the port goes back to looking for a header, so later words of the packet are bad words. A packet of at most 1,028 bytes is one USB 3 transfer of at most two bus packets, so a host that pauses for eight 125 us bus intervals inside one has stopped.
+Packet timeout. An incomplete packet with no word waiting for 100,000 cycles (1 ms) is cut off. Its image is aborted, its log entry gets the timeout bit, and later words of the packet are bad words. A packet of at most 1,028 bytes is one USB 3 transfer of at most two bus packets, so a host that pauses for eight 125 us bus intervals inside one has stopped.
 
 Registers
 ~~~~~~~~~
 
-Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and writes to them are ignored. The key protects the registers marked "key": such a write takes effect only when the register write packet just before it wrote ``0x4B45593A`` to ``KEY``. Any register write packet uses up the key. A protected write without the key is refused and counted (``PROTECTED_REFUSED``) and sets a status bit.
+Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and writes to them are ignored. A write to a register marked "key" takes effect only when the register write packet just before it wrote ``0x4B45593A`` to ``KEY``, and any register write packet uses up the key. A protected write without the key is refused, counted (``PROTECTED_REFUSED``) and flagged in ``PORT_STATUS``.
 
 ======= ===================== ====== ============ ============================================ ==================================
 Address Name                  Access Reset        Fields                                       Source and crossing
@@ -135,9 +128,9 @@ Address Name                  Access Reset        Fields                        
 0x401   ``LOG_MASK``          R      -            256 entries at 0x401 + 2i, error mask        bridge, block RAM, from events
 ======= ===================== ====== ============ ============================================ ==================================
 
-``VERSION`` reads ``0x00000101`` in the shipping image (release 1.1, golden slot, profile 0). An image built for the upgrade slot (parameter ``UPGRADE_SLOT``) sets bit 16 and reads profile 1, the highest that it decodes, in bits 31:24, so release 1.1 reads ``0x01010101``. The release number is the parameter ``DESIGN_VERSION`` of ``host_registers`` and is set there alone.
+``VERSION`` reads ``0x00000101`` in the shipping image (release 1.1, golden slot, profile 0). The upgrade build (parameter ``UPGRADE_SLOT``) sets bit 16 and reads profile 1, the highest that it decodes, in bits 31:24, so it reads ``0x01010101``. The release number is the parameter ``DESIGN_VERSION`` of ``host_registers`` alone.
 
-Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters and clear when that domain resets. Each snapshot is a consistent set from one source cycle, about 20 cycles old.
+Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
 
 ``PORT_STATUS``:
 
@@ -159,7 +152,7 @@ Bit   Meaning
 Status log
 ~~~~~~~~~~
 
-The log keeps the last 256 images, entry ``i`` holding image number ``i mod 256``. The port writes an entry at the image start packet and updates it from the 36-bit status events of the SDRAM and control units. An event whose number does not match its entry's number belongs to an image that the log has already dropped and is ignored.
+The log keeps the last 256 images, entry ``i`` holding image number ``i mod 256``. The port writes an entry at the image start packet and updates it from the status events of the SDRAM and control units. An event whose number does not match its entry's number is ignored, because the log has dropped that image.
 
 ``LOG_STATE``:
 
@@ -175,12 +168,12 @@ Bits   Width  Field
 
 ``LOG_MASK`` bits 15:1 hold the error codes of the image as a mask (bit ``c`` for code ``c``). Bit 0 is always 0.
 
-State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``). Released sets bit 19 in any state. The counters of stored, decoded, refused and aborted images count changes of state, so an image counts once even when two units report it.
+State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``), and released sets bit 19 in any state. The image counters count changes of state, so an image counts once even when two units report it.
 
 Flash window
 ~~~~~~~~~~~~
 
-The flash is a 16 MB SPI NOR part (assumed size). The golden image sits at the base and the upgrade image in its own slot above it. ``flow/pack_flash.py`` and ``flow/check_flash.py`` read the regions from the table below, so it is the only copy of the map.
+The flash is a 16 MB SPI NOR part (assumed size), with the golden image at the base and the upgrade slot above it. ``flow/pack_flash.py`` and ``flow/check_flash.py`` read the regions from the table below, which is the only copy of the map.
 
 ===================== ================= ===========================================
 Bytes                 Region            Window access
@@ -200,11 +193,11 @@ Command   Name               Action
 3         erase sector       write enable, 64 KB block erase at ``FLASH_ADDRESS``, wait until the flash is idle
 ========= ================== ==================================================================
 
-A program or erase command whose address lies outside the upgrade slot is refused. It sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4 and counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases, and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set.
+A program or erase outside the upgrade slot is refused: it sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4, counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases, and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set.
 
 The SPI clock is the bridge clock divided by 8 (12.5 MHz), in mode 0 with commands 0x03, 0x02, 0xD8, 0x06 and 0x05 and 3-byte addresses. The flash's fourth pin (write protect) is held high.
 
-Reboot. Writing 1 to ``REBOOT`` after the key drives ``reboot_n`` low and holds it, and the top level drives PROGRAMN from it. The device then loads the image at the boot address of the image that ran. The host reads ``VERSION`` bit 16 after the reboot to learn which image runs.
+Reboot. Writing 1 to ``REBOOT`` after the key drives ``reboot_n``, and with it PROGRAMN, low and holds it. The device then loads the image at the boot address of the image that ran, and the host reads ``VERSION`` bit 16 to learn which one runs.
 
 Both images are packed with ECP5 multi-boot on (``ecppack --bootaddr``), which sets the boot address in the bitstream and the multi-boot bit of control register 0:
 
@@ -216,26 +209,22 @@ Start        Contents         Boot address or jump target
 0xFFFF00     jump page        0x000000, the dual-boot jump to the golden image
 ============ ================ ===============================================================
 
-The device loads the golden image at power-up. When the image at a boot address has no preamble, is for another device or fails a CRC check, the device falls back to the golden image through the dual-boot jump in the last page of the flash, as described in Lattice's note *LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature* (TN1216). The jump page has the layout that ``ecpmulti`` writes for its golden image (preamble, control register 0 cleared, jump command ``0x7E`` with SPI read ``0x03`` and a 3-byte address). This fallback is assumed from the device documentation. It has not been seen on a device, and the top-level simulation models it rather than simulating the configuration engine. The window cannot write the jump page, which lies in the unused region.
+The device loads the golden image at power-up. When the image at a boot address has no preamble, is for another device or fails a CRC check, the device falls back to the golden image through the dual-boot jump in the last page of the flash, as described in Lattice's note *LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature* (TN1216). The jump page has the layout that ``ecpmulti`` writes for its golden image (preamble, control register 0 cleared, jump command ``0x7E`` with SPI read ``0x03`` and a 3-byte address), and the window cannot write it. This fallback is assumed from the device documentation and has not been seen on a device.
 
 Bridge-domain reset
 ~~~~~~~~~~~~~~~~~~~
 
 A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse (``soft_reset[0]``) from flops that the reset itself does not clear.
 
-- The bridge pins go idle: ``rd_n``, ``wr_n`` and ``oe_n`` high, the data pins released. Words that the host writes wait in the bridge. A reply that was not finished is lost.
-- The image being received is aborted. The image FIFO is flushed from both sides, and the port's first word after the reset is an abort word that re-bases the start count, so the ring drops the image that it was writing and reports it aborted. The port sends it once the SDRAM side is ready and a ring snapshot has arrived.
-- The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flush handshakes finish. Events queued in the event FIFOs at the reset are lost, so a log entry of an image in flight may keep an older state.
+- The bridge pins go idle (``rd_n``, ``wr_n`` and ``oe_n`` high, the data pins released), and words that the host writes wait in the bridge. An unfinished reply is lost.
+- The image being received is aborted. The image FIFO is flushed, and the port's first word after the reset, sent once the SDRAM side is ready and a ring snapshot has arrived, is an abort word that re-bases the start count, so the ring drops the image that it was writing and reports it aborted.
+- The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flushes finish. Events queued in the event FIFOs at the reset are lost, so a log entry of an image in flight may keep an older state.
 - Registers return to their reset values and the bridge counters clear. ``NEXT_IMAGE`` and the status log keep their contents.
-- The first packet after the reset is parsed from its header, so a host that was in the middle of a packet sees its remaining words counted as bad words.
+- The parser looks for a header, so the rest of a packet cut by the reset counts as bad words.
 
 SDRAM-domain reset
 ~~~~~~~~~~~~~~~~~~
 
-``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part (decoder specification, SDRAM, Resets), and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write, and rises after the bit is cleared once the part is initialized again (about 0.7 us), control has acknowledged the memory abort and the port's log sweep has ended.
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part (decoder specification, SDRAM, Resets), and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
 
-While the SDRAM side is not ready (``PORT_STATUS`` bit 0 low) the port forwards no image words. It aborts the image being received, refuses new images and marks every open log entry aborted. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
-
-The port marks the lost images in a sweep of the 256 log entries that starts at the loss. A step takes four bridge cycles, so the sweep ends about 1,024 cycles (10 us) after the loss, or later when log reads or the parser's log writes come between its steps. It runs to the end even when the SDRAM side returns sooner. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready and image starts are refused until both the SDRAM side is ready and the sweep has ended, so a start sent once bit 0 reads set is never refused for the loss.
-
-The ready bits are held through the sweep because an entry written by a start during it could not be told from one left open by the loss.
+The port marks the lost images in a sweep of the 256 log entries that starts at the loss and runs to its end even when the SDRAM side returns sooner. A step takes four bridge cycles, so the sweep ends about 1,024 cycles (10 us) after the loss, or later when log reads or the parser's log writes come between its steps. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again (about 0.7 us after the bit is cleared), control has acknowledged the memory abort and the sweep has ended. A start sent once bit 0 reads set is therefore never refused for the loss. The ready bits are held through the sweep because an entry written by a start during it could not be told from one left open by the loss.
