@@ -1,7 +1,7 @@
 Python model
 ------------
 
-The model in ``model/`` is the executable form of the codestream format. Its decoder gives the tokens, segment results and turn counts that the testbenches compare against, its encoder makes the codestreams of the case set, and a raw writer makes well-coded streams that break one rule of the format at a time. It uses the Python 3.11 standard library only.
+The model in ``model/`` is the executable form of the codestream format. Its decoder gives the tokens, segment results and turn counts that the testbenches compare against, its encoder makes the codestreams of the case set, and a raw writer makes well-coded streams that break one rule at a time. It uses the Python 3.11 standard library only.
 
 ========================= ===============================================================
 Module                    Contents
@@ -20,25 +20,22 @@ Module                    Contents
 Decoder
 ~~~~~~~
 
-``decode(data, profiles=SHIPPING)`` checks the image in codestream order and stops at the first image error, so ``error_mask`` then holds exactly one bit. ``profiles`` is the set of header profiles that are accepted, ``SHIPPING`` (profile 0) for the shipping image and ``UPGRADE`` (profiles 0 and 1) for the upgrade image. Otherwise every segment of the table is decoded in table order, and the mask is the union of the segment codes. A segment's ``turns`` counts the turn that loads the initial state, every symbol turn (including the LZ77 length and distance turns) and every copy turn, and the turn that raised an error. The group-end check takes no turn. A segment of ``T`` tokens with ``c`` copies and no error therefore reports ``1 + T + 2c`` turns.
+``decode(data, profiles=SHIPPING)`` checks the image in codestream order and stops at the first image error, so ``error_mask`` then holds exactly one bit. ``profiles`` is the set of accepted header profiles, ``SHIPPING`` (profile 0) or ``UPGRADE`` (profiles 0 and 1). Otherwise every segment is decoded in table order, and the mask is the union of the segment codes. A segment's ``turns`` counts the turn that loads the initial state, every symbol turn (LZ77 length and distance turns included), every copy turn and the turn that raised an error, but not the group-end check. A segment of ``T`` tokens with ``c`` copies and no error therefore reports ``1 + T + 2c`` turns.
 
-The loop is written for speed, not as a transcript of the note. Each cluster's alias table is built exactly as the note gives it and then expanded into 512 slots of symbol, frequency and offset. The bit reader keeps at least 33 bits in an accumulator and counts the bits used against ``8 x size`` for the overrun test. The independent checks are the format tests and the round trips, which compare each decoded segment with the coefficients it was made from.
+The decoder is written for speed, not as a transcript of the note, and the format tests and round trips are its independent checks.
 
 Encoder policies
 ~~~~~~~~~~~~~~~~
 
-``encode(image, clusters=None, lz77=False, max_segment_tokens=1024, seed=0, workers=1, profile=0)`` makes a codestream from a ``CoefficientImage``. ``clusters`` defaults to the profile's limit, 36 or 40. Every step is deterministic, so a given image and options always give the same bytes, with any number of workers.
+``encode(image, clusters=None, lz77=False, max_segment_tokens=1024, seed=0, workers=1, profile=0)`` makes a codestream from a ``CoefficientImage``. ``clusters`` defaults to the profile's limit, 36 or 40. Every step is deterministic, so an image and its options always give the same bytes, with any number of workers.
 
-- Segments. Each group plane is cut into bands of whole block rows. Rows are added to a band while its token count stays at or below ``max_segment_tokens``. A single block row holds at most 1,024 tokens, and a row above the limit is a segment of its own.
-- Table order. Segments are sorted by size in bytes, largest first, and ties keep the order plane, group row, group column, first row. The format requires this order, and the scheduler hands segments out in it.
-- LZ77 (when enabled). The match search is greedy on each segment's values. At each position the four most recent earlier positions with the same next four values are tried, within 1,024 values back. The longest match of at least 64 values is taken, and the nearest wins a tie. A match may overlap the values it produces and may run to the segment's last value, never past it. Only positions that a later match could reach are indexed inside a copy.
-- Clustering. Each context's symbol histogram is formed with a provisional configuration (split exponent 4, one msb, no lsb), with copy lengths counted as symbols above 48. Empty contexts go to cluster 0. With more used contexts than clusters, centers are chosen farthest first (the heaviest context first, or a context drawn from ``seed`` when it is nonzero), using the entropy increase of a merge as the distance, and then every context is reassigned to its cheapest cluster twice. Clusters that end empty are dropped and the rest are renumbered, so the header's ``N`` can be below the option.
-- Configurations. Each cluster takes the cheapest of 50 hybrid-uint configurations (split exponent 0 to 5 with up to 3 msb and 3 lsb, and the direct configuration with split exponent 6) by estimated entropy plus extra bits plus 6 bits a used symbol. Every token of a value must be 63 or less. With LZ77, value tokens must stay at or below 48, ``min_symbol`` is one above the highest value token used, and the length configuration is the cheapest whose highest length token fits above ``min_symbol``.
-- Frequencies. Each used symbol starts at ``max(1, floor(512 count / total))``. Spare units go one at a time to the symbol that gains most bits, and an excess is taken from the symbol that loses least. A single used symbol gives the single kind. The flat kind is used when its coded size plus 10 header bits is no larger than the explicit table's, otherwise the explicit kind, which codes any frequency exactly.
+- Segments. Each group plane is cut into bands of whole block rows, adding rows while the band's token count stays at or below ``max_segment_tokens``. A row above the limit is a segment of its own. The segment table is sorted largest first, as the format requires, with ties in the order plane, group row, group column, first row.
+- LZ77 (when enabled). A greedy search on each segment's values tries the four most recent earlier positions with the same next four values, within 1,024 values back, and takes the longest match of at least 64 values, the nearest on a tie. A match may overlap its own output and may end at the segment's last value.
+- Clustering. Context histograms are taken with a provisional configuration (split exponent 4, one msb, no lsb, copy lengths counted as symbols above 48), and empty contexts go to cluster 0. The rest are clustered farthest first (the heaviest context first, or one drawn from ``seed`` when it is nonzero) with the entropy increase of a merge as the distance, then every context is reassigned to its cheapest cluster twice. Empty clusters are dropped, so the header's ``N`` can be below the option.
+- Configurations. Each cluster takes the cheapest of 50 hybrid-uint configurations (split exponent 0 to 5 with up to 3 msb and 3 lsb, and the direct configuration with split exponent 6) by estimated entropy plus extra bits plus 6 bits a used symbol. Every token of a value must be 63 or less. With LZ77, value tokens stay at or below 48, ``min_symbol`` is one above the highest value token, and the length configuration is the cheapest whose highest length token fits above ``min_symbol``.
+- Frequencies. Each used symbol starts at ``max(1, floor(512 count / total))``, and spare or excess units go one at a time to the symbol that gains most or loses least. One used symbol gives the single kind, and the flat kind is used when its coded size plus 10 header bits is no larger than the explicit table's.
 
-The options ``cluster_map``, ``configs`` and ``copy_finder`` replace the clustering, the configurations and the match search, and the case set uses them to place copies and configurations by hand.
-
-The 1,024-token default comes from the engine rate budget of the specification. The small committed cases keep ``max_segment_tokens=4096`` explicitly, so their bytes did not change with the default.
+The options ``cluster_map``, ``configs`` and ``copy_finder`` replace the clustering, the configurations and the match search, and the case set uses them to place copies and configurations by hand. The 1,024-token default comes from the engine rate budget of the specification. The small committed cases keep ``max_segment_tokens=4096`` explicitly, so their bytes did not change with the default.
 
 Command line
 ~~~~~~~~~~~~
@@ -54,7 +51,7 @@ Command                                              Result
 ``python3 -m model case-load DIR CASE...``           tokens, clusters and link words of generated cases
 ==================================================== =========================================================
 
-``check-manifest`` takes ``--manifest FILE`` to check against another manifest and ``--large`` to include the rate cases. It fails when it checks no file at all. The ``cases`` target of the top-level Makefile runs:
+``check-manifest`` takes ``--manifest FILE`` to check against another manifest and ``--large`` to include the rate cases, and fails when it checks no file. ``make cases`` runs:
 
 .. code-block:: text
 
@@ -75,7 +72,7 @@ The file is line-based, and every number is lower-case hexadecimal without a pre
    <token>
    ...
 
-``error_mask`` has four digits and each token has five (value in bits 17:0, kind in bits 19:18). ``rows`` and ``columns`` are counts, not counts minus one. Segments follow in table order, each followed by exactly ``token_count`` token lines. An image with an image error has no segment lines. The file of each codestream holds one image.
+``error_mask`` has four digits and each token five (value in bits 17:0, kind in bits 19:18). ``rows`` and ``columns`` are counts, not counts minus one. Segments follow in table order, each followed by exactly ``token_count`` token lines, and an image with an image error has no segment lines. The file of each codestream holds one image.
 
 Table dump
 ~~~~~~~~~~
@@ -99,9 +96,7 @@ JSON description
 Case set
 ~~~~~~~~
 
-``tests/cases/manifest.json`` fixes the set: per case the name, purpose, parameters, seed, total size, whether it is committed, and per codestream its size, SHA-256, expected-token file and its SHA-256, token count, turns, image error, error mask and bits per token (8 x bytes / tokens). ``cases.list`` gives, one line per codestream in sequence order, the case, the index, the codestream file, the expected-token file and the size. A case with several codestreams is a sequence and must be sent in order. Each corrupted codestream is followed by the same good image (``follower``, 32x32 pixels), which must decode correctly.
-
-Each case also names the builds whose decoder gives its expected tokens (``builds``). ``cases.list`` holds the cases of the shipping image and ``upgrade.list`` those of the upgrade image, in the same form, because a testbench sends every case of its list. A codestream whose profile byte is 0 decodes alike on both, so only codestreams with another profile byte are decoded a second time to decide. Of the profile-0 cases only ``bad_header`` is the shipping image's alone, since its profile-byte edit is a well-formed profile-1 header to the upgrade image.
+``tests/cases/manifest.json`` fixes the set: per case the name, purpose, parameters, seed, total size, whether it is committed and the builds whose decoder gives its expected tokens (``builds``), and per codestream its size, SHA-256, expected-token file and its SHA-256, token count, turns, image error, error mask and bits per token (8 x bytes / tokens). ``cases.list`` (shipping image) and ``upgrade.list`` (upgrade image) give, one line per codestream in sequence order, the case, the index, the codestream file, the expected-token file and the size. A case with several codestreams is a sequence and must be sent in order. Each corrupted codestream is followed by the same good image (``follower``, 32x32 pixels), which must decode correctly. Of the profile-0 cases only ``bad_header`` is the shipping image's alone, since its profile-byte edit is a well-formed profile-1 header to the upgrade image.
 
 ================== ============================================================== =================================
 Case               Contents                                                       Outcome
@@ -169,7 +164,7 @@ profile1_refused      two good profile-1 images, each followed by the         BA
                       profile-0 follower                                      shipping image
 ===================== ======================================================= ===================
 
-The committed cases total about 2.8 MB, of which the profile-1 cases are about 1.8 MB. The rate cases are made by ``make cases`` into ``build/cases``, and the manifest keeps their parameters, hashes and measured bits per token.
+The committed cases total about 2.8 MB, of which the profile-1 cases are about 1.8 MB. The rate cases are made by ``make cases`` into ``build/cases``, and the manifest keeps their parameters, hashes and bits per token.
 
 ================ ======================================= ========== ========== ===============
 Rate case        Contents                                Bytes      Tokens     Bits a token
@@ -203,7 +198,5 @@ profile1_rate_sparse 20 images of 1376x1008 and 1248x880, 3  84,080     1,164,96
 profile1_rate_small  64 images of 768x512, 3 sparse planes   152,536    1,267,453  0.963
 profile1_rate_dense  2048x2048, 3 planes                     6,815,752  12,327,823 4.423
 ==================== ======================================= ========== ========== ===============
-
-The run time and size of ``make cases`` are in the rate case link load run record of f786a56 and in the profile-1 case run record.
 
 ``hybrid_uint_split`` refuses values of 2^18 or more. Streams with such values are made by the raw writer, which splits without the limit.
