@@ -6,13 +6,11 @@ Every signal that passes between clock domains goes through one of five modules 
 Common library
 ~~~~~~~~~~~~~~
 
-``reset_sync`` asserts its output as soon as ``reset_in`` rises and releases it on the ``STAGES``-th rising clock edge after ``reset_in`` falls (two by default). The top level gives each domain one instance, and every ``dc_fifo`` and ``handshake`` holds one more with three stages, which carries the far side's reset into the near side.
+``reset_sync`` asserts its output as soon as ``reset_in`` rises and releases it on the ``STAGES``-th rising clock edge after ``reset_in`` falls (two by default). The top level gives each domain one, and every ``dc_fifo`` and ``handshake`` holds one more with three stages, which carries the far side's reset into the near side. ``write_ready`` and ``source_ready`` therefore fall as the far reset asserts, without waiting for a near-side edge, and stay low for three near-side cycles after its release and, in the FIFO, until the flush is done. A word offered from the cycle in which the far reset asserts up to the release is never taken.
 
-A port refuses transfers from the moment the reset of the logic behind it asserts. The write side of a ``dc_fifo`` and the source of a ``handshake`` therefore take the far side's reset through their own ``reset_sync``, so ``write_ready`` and ``source_ready`` fall as that reset asserts, without waiting for a near-side edge, and stay low for three near-side cycles after it is released and, in the FIFO, until the flush is done. A word offered in the cycle in which the far reset asserts, or in any later cycle up to the release, is never taken.
+Note that this fall is not timed against the near clock. A far reset that asserts shortly before a near-side edge, within the spread of the delays from the ready flop to the user's flops, can be taken as a transfer by some of those flops and not by others. The FIFO's own pointer can tear in the same way, but the flush that follows clears it before the read side looks at it. The user's state has no such cover.
 
-Note that this fall is not timed against the near clock. A far reset that asserts shortly before a near-side edge, within the spread of the delays from the ready flop to the user's flops, can be taken as a transfer by some of those flops and not by others. The FIFO's own pointer can tear in the same way, and the flush that follows clears it before the read side looks at it. The user's state has no such cover.
-
-``sync_bit`` is a chain of ``STAGES`` flops (two by default) with ``WIDTH`` bits. A multi-bit instance may only carry a Gray-coded value or bits that are independent of each other. The first flop of the chain is named ``stage[0]`` and has no logic in front of it, so the check can find every crossing endpoint by name.
+``sync_bit`` is a chain of ``STAGES`` flops (two by default) with ``WIDTH`` bits. A multi-bit instance may only carry a Gray-coded value or independent bits. The first flop of the chain is named ``stage[0]`` and has no logic in front of it, so the check finds every crossing endpoint by name.
 
 ``flush_handshake`` is the four-phase flush that ``output_rings`` uses. ``dc_fifo`` holds the same logic inline, and it is described with the FIFO below.
 
@@ -27,9 +25,7 @@ Note that this fall is not timed against the near clock. A far reset that assert
 Dual-clock FIFO
 ~~~~~~~~~~~~~~~
 
-``dc_fifo`` stores ``2^DEPTH_LOG2`` words of ``WIDTH`` bits, and Yosys maps a 512x36 FIFO to one DP16KD. Each side keeps a binary pointer one bit wider than the address and a registered Gray copy of it, which crosses to the other side through a ``sync_bit`` and is decoded and registered there, so a pointer reaches the far side three of its cycles after the change.
-
-The read side is a two-stage show-ahead pipeline (the block RAM output register, then the fabric register ``read_data``), so a word is shown before ``read_ready`` and a steady ``read_ready`` moves one word a cycle. ``read_more`` is high when a second word stands in the first stage behind the one offered.
+``dc_fifo`` stores ``2^DEPTH_LOG2`` words of ``WIDTH`` bits, and Yosys maps a 512x36 FIFO to one DP16KD. Each side keeps a binary pointer one bit wider than the address and a registered Gray copy, which crosses through a ``sync_bit`` and is decoded and registered on the far side three far cycles after the change. The read side is a two-stage show-ahead pipeline (the block RAM output register, then the fabric register ``read_data``), so a steady ``read_ready`` moves one word a cycle.
 
 ===================== ========= ==================================================================
 Port                  Direction Meaning
@@ -51,30 +47,30 @@ Port                  Direction Meaning
 ``read_flushing``     out       read side of a flush in progress
 ===================== ========= ==================================================================
 
-``write_ready`` and ``write_free`` are registers, formed for the write pointer after the edge with and without a push and the read pointer seen before it, so the user's ``write_valid`` only selects between two values and room is never overstated. They see a read by the far side one write cycle later than a combinational flag would. ``write_free`` counts the block RAM only, so up to two more words than ``write_free`` says can be held in the output stages. ``read_level`` can therefore reach ``2^DEPTH_LOG2 + 2``. ``read_valid`` and ``read_more`` are gates of registers, and ``read_level``, which no instance reads, is formed from the pointers.
+``write_ready`` and ``write_free`` are registers, formed for the write pointer after the edge with and without a push, so ``write_valid`` only selects between two values and room is never overstated. They see a far read one write cycle later than a combinational flag would. ``write_free`` counts the block RAM only, so up to two more words can be held in the output stages and ``read_level`` can reach ``2^DEPTH_LOG2 + 2``. ``read_valid`` and ``read_more`` are gates of registers, and ``read_level``, which no instance reads, is formed from the pointers.
 
 Flush
 ~~~~~
 
-A reset of either side empties the FIFO on both sides. The write side leads a four-phase handshake with three levels: ``write_flush`` from the write side, its echo ``read_flush`` from the read side, and ``read_request``, which a read-side reset raises to ask for a flush. Both sides refuse transfers from the first cycle in which they see any of these until the handshake is back at rest.
+A reset of either side empties the FIFO on both sides. The write side leads a four-phase handshake with three levels: ``write_flush``, its echo ``read_flush``, and ``read_request``, which a read-side reset raises. Both sides refuse transfers from the first cycle in which they see any of these until the handshake is back at rest.
 
 1. The write side raises ``write_flush`` on a reset of either side (asynchronously, the read reset through its ``reset_sync``) or when it sees ``read_request``.
 2. The read side sees ``write_flush``, clears its pointer and drops ``read_request``, and raises ``read_flush`` one cycle later.
 3. The write side sees ``read_flush``, clears its pointer, and one cycle later drops ``write_flush``, provided both resets have ended on the write side and ``read_request`` is low.
 4. The read side sees ``write_flush`` fall and drops ``read_flush``. The write side sees that and takes words again.
 
-Neither pointer has an asynchronous reset, and each side clears its pointer only while the other side is known to ignore it and raises its next level one cycle after the clear, so a reset never makes a Gray pointer jump while the far side samples it.
+Neither pointer has an asynchronous reset. Each side clears its pointer only while the other side ignores it and raises its next level a cycle later, so a Gray pointer never jumps while the far side samples it.
 
-A read-side reset drops every word that the write side took before it asserted. The read side has no input that a transfer from the write side needs, so it is not gated by the write reset, and it may deliver a word that was written before a write-side reset in the two or three read cycles before it sees ``write_flush``.
+A read-side reset drops every word that the write side took before it asserted. The read side is not gated by the write reset, so it may deliver a word written before a write-side reset in the two or three read cycles before it sees ``write_flush``.
 
-Each level takes at most three destination cycles to cross. The longest sequence starts with a read-side reset and crosses five levels plus one state step on each side, so both sides take words again at most ``14 Tw + 10 Tr`` after the later of the two reset releases (``Tw`` and ``Tr`` the write and read clock periods), 251 ns at the fetch FIFOs' 100 and 90 MHz. The carried read reset holds the write side for three write cycles after the release, which runs beside the read side's first two steps.
+Each level takes at most three destination cycles to cross. The longest sequence starts with a read-side reset and crosses five levels plus one state step on each side, so both sides take words again at most ``14 Tw + 10 Tr`` after the later reset release (``Tw`` and ``Tr`` the write and read periods), 251 ns at the fetch FIFOs' 100 and 90 MHz. The carried read reset holds the write side for three write cycles after the release, beside the read side's first two steps.
 
 Handshake
 ~~~~~~~~~
 
 ``handshake`` moves one ``WIDTH``-bit word at a time. The source latches the word into ``held_data`` and raises ``request``. The destination copies ``held_data`` into ``destination_data`` when it sees ``request``, offers it with ``destination_valid`` and raises ``acknowledge`` once it is taken. The source drops ``request`` when it sees ``acknowledge``, and takes the next word after ``acknowledge`` has fallen. ``held_data`` is stable from the edge that raises ``request`` until ``acknowledge`` returns, so the destination samples it as a bus. A round trip takes about three cycles of each clock.
 
-A source reset stops new words but leaves ``request`` alone, so a word in flight is still delivered, because a late ``acknowledge`` of the old word would otherwise complete the next one. ``request`` starts at zero from its initial value. A destination reset drops the copied word and leaves ``acknowledge`` high, which completes a request in flight and loses its word. The source takes no word from the moment the destination reset asserts. Its ``reset_sync`` holds three source cycles past the release, because the ``acknowledge`` that a short reset raises can reach the source two or three cycles after the reset asserted, and a word taken before it is seen would be completed by it.
+A source reset stops new words but leaves ``request`` alone (zero from its initial value), so a word in flight is still delivered, because a late ``acknowledge`` would otherwise complete the next word. A destination reset drops the copied word and leaves ``acknowledge`` high, which completes a request in flight and loses its word. The source's ``reset_sync`` holds three source cycles past the destination reset's release, because the ``acknowledge`` that a short reset raises can reach the source two or three cycles after the reset asserted.
 
 ======================== ========= ============================================
 Port                     Direction Meaning
@@ -94,7 +90,7 @@ Port                     Direction Meaning
 Bounds
 ~~~~~~
 
-A level crossing must reach the first synchronizer flop within one destination period. The bits of a Gray pointer must also reach it within one source period of each other, so that the destination samples the old or the new value of each pointer step. The end counts of ``output_rings`` leave one engine cycle after the pointer step that covers their end entry and both reach the link within one link period, so the link never sees an end before its entry. A path into a block RAM port is not a timed path, and the pointers guarantee that a word is written at least two destination cycles before it can be read. The pattern in the second column matches the capturing flop in the netlist.
+A level crossing must reach the first synchronizer flop within one destination period, and the bits of a Gray pointer within one source period of each other, so that the destination samples the old or the new value of each step. The end counts of ``output_rings`` leave one engine cycle after the pointer step that covers their end entry and both reach the link within one link period, so the link never sees an end before its entry. A path into a block RAM port is not timed, and the pointers guarantee that a word is written at least two destination cycles before it can be read. The endpoint pattern matches the capturing flop in the netlist.
 
 ======================= ====================================== ============== ========================== ==============================
 Crossing                Endpoint                               Domains        Method                     Bound
@@ -144,18 +140,14 @@ Credit pad              ``phy.credit_sample``                  no clock to    ov
                                                                               receiver
 ======================= ====================================== ============== ========================== ==============================
 
-A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 4). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there. Such a word is written at least two read cycles before the pointer that covers it is seen, as in block RAM. The fetch FIFOs and rings use block RAM only.
+A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 4). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there, and the word is written at least two read cycles before its pointer is seen, as in block RAM. The fetch FIFOs and rings use block RAM only.
 
-The last five rows are the start-up paths of the clock block, the SPI clock and the credit pad. None passes through the common library, and each is safe for the reason in its method column, so none is bounded.
-
-A far-side synchronizer's last stage is named after the net it drives, ``read_reset_seen`` or ``destination_reset_seen``, and its first stages after ``chain``, which ``reset_sync`` keeps for that reason.
-
-The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output and the reset net stays an asynchronous reset only.
+The last five rows are start-up paths of the clock block, the SPI clock and the credit pad. None passes through the common library, and each is safe for the reason in its method column. A far-side synchronizer's last stage is named after the net it drives (``read_reset_seen`` or ``destination_reset_seen``) and its first stages ``chain``, which ``reset_sync`` keeps for that reason. The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output and the reset net stays an asynchronous reset only.
 
 Link pair skew
 ~~~~~~~~~~~~~~
 
-The 14 data pairs and the framing pair leave through ODDRX2F gearing on the edge clock of bank 6, and the forwarded clock pair through the same gearing. The receiver samples every pair against the forwarded clock, so the budget of a pair is the spread of its launch time against the clock pair's, derived from the receiver's deskew range:
+The 14 data pairs, the framing pair and the forwarded clock pair leave through ODDRX2F gearing on the edge clock of bank 6. The receiver samples every pair against the forwarded clock, so a pair's budget is the spread of its launch time against the clock pair's, derived from the receiver's deskew range:
 
 ================================================ ========== ================================
 Share                                            ps         Source
@@ -169,7 +161,7 @@ buffers
 routing inside the FPGA                          300        budget held by ``check_skew.py``
 ================================================ ========== ================================
 
-Each pair's routed delay is the route from the ECLKSYNCB output through the bank's edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad. The check fails unless every pair's total lies within 300 ps of every other's, which holds each pair to plus or minus 300 ps of the forwarded clock pair with the clock pair at one end of the window.
+Each pair's routed delay is the route from the ECLKSYNCB output through the bank's edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad. The check fails unless all 16 totals lie within one 300 ps window, which holds each pair within 300 ps of the forwarded clock pair and keeps two pairs from using opposite ends of that range.
 
 The routed figures of each pair are in the place-and-route records, the last at 96b6b5d (``runs/pnr-96b6b5d.md``).
 
