@@ -1,7 +1,7 @@
 Pins, clocks and resets
 -----------------------
 
-The top level ``diskos_top`` holds the PLLs, the edge clock, the reset of every clock domain, the I/O cells of every pin and the link's output gearing (``link_phy``). Everything else is in ``decoder_core``. The pinout comes from the Trellis database of the LFE5U-85F in the CABGA756 package, and ``flow/check_pins.py`` checks it against that database on every synthesis.
+The top level ``diskos_top`` holds the PLLs, the edge clock, the reset of every clock domain, the I/O cells of every pin and the link's output gearing (``link_phy``), and everything else is in ``decoder_core``. The pinout comes from the Trellis database of the LFE5U-85F in the CABGA756 package, and ``flow/check_pins.py`` checks it against that database on every synthesis.
 
 The pin table is ``constraints/pins.csv``. ``flow/make_lpf.py`` writes the LPF from it and from the clock, bank and interface tables beside it, so a pin is changed in the table and never in the LPF.
 
@@ -26,14 +26,12 @@ Bank Side   VCCIO   Standard Interface                                          
 8    config 3.3 V   LVCMOS33 SPI flash (the clock leaves through USRMCLK)        4     4
 ==== ====== ======= ======== =================================================== ===== =====
 
-The design uses 130 ports on 147 balls, because each LVDS pair occupies two. ``LVDS`` is the device's name for the 2.5 V LVDS25 standard. No bank mixes 2.5 V and 3.3 V standards, and ``check_pins.py`` holds every port to the standard and banks of its interface in this plan (the link pairs as outputs, the credit pair as input). The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``.
-
-The SDRAM takes 56 pins: six control pins (with the clock), two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the board has no ``a[12]`` ball. A 13-row part would need a new pin, which the frozen pinout does not allow.
+The design uses 130 ports on 147 balls. ``LVDS`` is the device's name for the 2.5 V LVDS25 standard. No bank mixes 2.5 V and 3.3 V standards, and ``check_pins.py`` holds every port to the standard and banks of its interface in this plan (the link pairs as outputs, the credit pair as input). The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``. The SDRAM takes 56 pins: six control pins (with the clock), two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the frozen pinout has no ``a[12]`` ball for a larger part.
 
 Link pairs
 ~~~~~~~~~~
 
-True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks (``OUTPUT_LVDS`` for ``PIOA`` only in the Trellis database), and the C/D pairs take LVDS inputs but not outputs. Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one of them and bank 6 has no spare true-LVDS output. The clock pair sits in the middle of the bank. The complement balls carry no port of their own, and the checker fails on any port placed on one.
+True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks (``OUTPUT_LVDS`` for ``PIOA`` only in the Trellis database), and the C/D pairs take LVDS inputs only. Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one, with the clock pair in the middle. The checker fails on any port placed on a complement ball.
 
 =================== ===== ========== ==== =============================
 Port                Ball  Complement Row  Note
@@ -69,7 +67,7 @@ Port              Ball  Function   Use
 ``bridge_clk``    P27   PCLKT2_0   bridge clock, LVCMOS33
 ================= ===== ========== ============================================
 
-Both are primary clock inputs. The oscillator reaches the three PLLs over the primary clock network.
+Both are primary clock inputs, and the oscillator reaches the three PLLs over the primary clock network.
 
 Clocks
 ~~~~~~
@@ -86,14 +84,12 @@ Clock               Frequency Source                    Setting
 ``board_clock``     25 MHz    oscillator pin            edge clock start-up and the bridge clock watch
 =================== ========= ========================= =================================================
 
-The settings are those of ``ecppll``, and every VCO lies in the 400 to 800 MHz range. One PLL cannot give both 90 and 100 MHz (the lowest VCO that both divide is 900 MHz), so the engine and SDRAM clocks have a PLL each. The PLLs are placed by ``BEL`` attributes. The lower-left one drives the bank 6 edge clock over its dedicated path (nextpnr reports ``Promoted 'edge_clock' to bank 6 ECLK0``). The SDRAM pad clock feeds only the ODDRX1F of ``sdram_clk``, so the SDRAM clock pin runs 7.5 ns behind the sdram clock.
-
-The LPF gives every clock its frequency, and nextpnr also derives the PLL outputs from the 25 MHz input. The I/O-only clocks (edge and SDRAM pad) have no fabric paths to time.
+The settings are those of ``ecppll``, with every VCO in the 400 to 800 MHz range. One PLL cannot give both 90 and 100 MHz (the lowest VCO that both divide is 900 MHz), so the engine and SDRAM clocks have a PLL each. The PLLs are placed by ``BEL`` attributes, and the lower-left one drives the bank 6 edge clock over its dedicated path (nextpnr reports ``Promoted 'edge_clock' to bank 6 ECLK0``). The SDRAM pad clock feeds only the ODDRX1F of ``sdram_clk``, so the SDRAM clock pin runs 7.5 ns behind the sdram clock. The LPF gives every clock its frequency, and the I/O-only clocks (edge and SDRAM pad) have no fabric paths to time.
 
 Edge clock start-up
 ~~~~~~~~~~~~~~~~~~~
 
-The ODDRX2F registers need their edge and fabric clocks in a fixed phase. A small sequencer on ``board_clock`` holds ``link_divider`` in reset until the lower-left PLL locks, then stops the edge clock (ECLKSYNCB ``STOP``), releases the divider and restarts the edge clock, with 16 oscillator cycles (640 ns) in each step, and only then raises ``link_ready``. The 16 ODDRX2F take the divider's reset as their own (``gearing_reset``), so they leave reset while the edge clock is stopped and start on the same edge. A link-domain reset does not reach them, because the gearing and the forwarded clock would stop in the middle of a word, and the link core sends idle words while it is in reset. A loss of lock starts the sequence again. The sequencer runs on the oscillator because the link clock is stopped while the divider is held.
+The ODDRX2F registers need their edge and fabric clocks in a fixed phase. A sequencer on ``board_clock`` (the link clock is stopped while the divider is held) keeps ``link_divider`` in reset until the lower-left PLL locks, then stops the edge clock (ECLKSYNCB ``STOP``), releases the divider and restarts the edge clock, with 16 oscillator cycles (640 ns) in each step, and only then raises ``link_ready``. A loss of lock starts the sequence again. The 16 ODDRX2F take the divider's reset as their own (``gearing_reset``), so they leave reset while the edge clock is stopped and start on the same edge. A link-domain reset does not reach them, because the gearing and the forwarded clock would stop in the middle of a word, and the link core sends idle words while it is in reset.
 
 Resets
 ~~~~~~
@@ -109,18 +105,16 @@ Reset       Asserted by
 ``link``    board reset, edge clock not started (``link_ready`` low), ``CONTROL`` bit 3
 =========== =====================================================================================
 
-Inside ``decoder_core`` the engine and SDRAM resets pass one more register, a copy per unit, so they release three cycles after their cause ends (integration notes). The soft reset bits are bridge-domain levels from the host unit and enter the other domains only through the asynchronous side of the synchronizers.
+Inside ``decoder_core`` the engine and SDRAM resets pass one more register, a copy per unit, so they release three cycles after their cause ends (Integration, Resets). The soft reset bits are bridge-domain levels and enter the other domains only through the asynchronous side of the synchronizers.
 
 The bridge clock stops whenever the bridge chip is reset or unpowered, and a domain without a clock cannot leave reset by itself. Bit 3 of a free-running bridge counter is therefore synchronized to the oscillator, and when it has not changed for 31 oscillator cycles (1.24 us) the bridge domain is held in reset until the clock returns. For the same reason ``bridge_reset_n`` stays high.
 
 I/O registers
 ~~~~~~~~~~~~~
 
-Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input, and a merged register cannot be packed into several I/O cells. The registers carry ``syn_useioff``, and nextpnr packs all of them. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, because an inverter between them would keep the register out of the I/O cell.
+Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions, which the host and SDRAM sections count in their cycles. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input, and a merged register cannot be packed into several I/O cells. The registers carry ``syn_useioff``, and nextpnr packs all of them. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, because an inverter between them would keep the register out of the I/O cell.
 
-A unit output reaches the pin one cycle after it leaves the unit, and a pin reaches the unit one cycle after the edge that samples it. The host and SDRAM sections count their cycles with this stage included.
-
-The I/O registers of a pin share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller needs them to park the part during an sdram-domain reset. After the park the SDRAM pins sit at the levels below. In reset the pins are idle:
+The I/O registers share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller needs them to park the part during an sdram-domain reset. In reset, and for the SDRAM pins after the park, the pins are idle:
 
 ================================================ =====================
 Pins                                             In reset
@@ -140,7 +134,7 @@ Pins                                             In reset
 I/O timing budgets
 ~~~~~~~~~~~~~~~~~~
 
-nextpnr times paths between registers only and gives every global clock net zero delay, so each external interface has a budget of its own. The FPGA's I/O cell and pad delays come from the Trellis timing database of speed grade 8 (``ECP5/timing/speed_8/cells.json``, the ``IOLOGIC`` and ``PIO`` cells), which nextpnr uses. Every figure of an external part, of the board, of the clock network and of the DELAYG taps is assumed.
+nextpnr times paths between registers only and gives every global clock net zero delay, so each external interface has a budget of its own. The FPGA's I/O cell and pad delays come from the Trellis timing database of speed grade 8 (``ECP5/timing/speed_8/cells.json``, the ``IOLOGIC`` and ``PIO`` cells), which nextpnr uses. Every figure of an external part, the board, the clock network and the DELAYG taps is assumed.
 
 ============================================= ======== ======== =================================
 FPGA figure                                   Min (ns) Max (ns) Source
@@ -191,7 +185,7 @@ The SDRAM clock pin is driven by an ODDRX1F on the PLL output 7.5 ns (270 degree
 - Read capture. The SDRAM samples a READ at edge ``k``, which reaches its pin from 10.058 - 0.3 + 0.3 = 10.058 to 10.436 + 0.3 + 0.6 = 11.336 ns. The word is driven ``tAC`` after edge ``k + CL - 1`` and held ``tOH`` after edge ``k + CL``. At the input register it is therefore valid from 11.336 + 10 (``CL`` - 1) + 5.4 + 0.6 + 0.970 = 38.306 ns to 10.058 + 10 ``CL`` + 2.5 + 0.3 + 0.921 = 43.779 ns at ``CL`` 3. The register samples at 40 ns (``CL + 1`` edges after the launch, ``CAPTURE_CYCLES`` 2), with 1.38 ns of setup slack and 3.52 ns of hold slack.
 - At ``CL`` 2 the 6.0 ns access time leaves 0.78 ns of setup slack and the same hold slack.
 
-The read setup slack is the smallest SDRAM margin. A phase of about 6.0 ns (216 degrees) would balance it at 2.9 ns setup and 2.0 ns hold, but 270 degrees meets every margin above, and the unit testbench checks the capture edge against the same access and hold times.
+The read setup slack is the smallest SDRAM margin. A phase of about 6.0 ns (216 degrees) would balance it at 2.9 ns setup and 2.0 ns hold, but 270 degrees meets every margin, and the unit testbench checks the capture edge against the same access and hold times.
 
 Flash
 ^^^^^
