@@ -1,12 +1,12 @@
 Engine I/O: slot readers and output rings
 -----------------------------------------
 
-Each engine holds six ``slot_reader`` instances, one per slot, and one ``output_rings``. A slot reader takes the fetch words of its slot from the SDRAM domain and presents the next 33 bits of the segment to the loop. The output rings pack the loop's tokens and segment marks into 72-bit entries and hold them for the link. A slot has one turn every six cycles and uses at most 33 bits and emits at most one token or one mark per turn. The boundaries with the SDRAM and link units are those of the unit interface note.
+Each engine holds six ``slot_reader`` instances, one per slot, and one ``output_rings``. A slot reader takes the fetch words of its slot from the SDRAM domain and presents the next 33 bits of the segment to the loop. The output rings pack the loop's tokens and segment marks into the 72-bit entries of the unit interface note and hold them for the link. A slot has one turn every six cycles, in which it uses at most 33 bits and emits at most one token or one mark.
 
 Slot reader
 ~~~~~~~~~~~
 
-The reader is a 512x36 ``dc_fifo`` with its write side brought out in the SDRAM domain, and a 64-bit bit buffer in the engine domain made of a low word register and the FIFO's own output register (the head). Bits are never moved. A 5-bit offset ``s`` points at the next bit in the low word, and the funnel takes 33 bits from the 64-bit window of the head above the low word into the register ``bits``.
+The reader is a 512x36 ``dc_fifo`` with its write side brought out in the SDRAM domain, and a 64-bit bit buffer made of a low word register and the FIFO's own output register (the head). Bits are never moved. A 5-bit offset ``s`` points at the next bit in the low word, and the funnel takes 33 bits of the window (head above low word) into the register ``bits``.
 
 A consume of ``n`` bits takes effect on the next edge:
 
@@ -14,19 +14,12 @@ A consume of ``n`` bits takes effect on the next edge:
 - If it passes the low word, the head is loaded into the low word in the same edge and ``s`` becomes ``s + n - 32``. The FIFO then offers the next word as the head in the following cycle.
 - If it passes the head too (``s = 31`` and ``n = 33``), both words are used up and the low word is empty. It refills from the new head in the next cycle.
 
-An empty low word refills from the head whenever the head belongs to the segment. Refills need no shifting, because every word but the last of a segment holds four bytes.
-
-A word's valid-byte count is applied when it is loaded: bytes past a partial last word read as zero. Once the segment's last word has left the FIFO the head no longer counts (it belongs to the next segment) and reads as zero, and a low word emptied after the last word is cleared. Bits past the segment's last byte are therefore zero.
+An empty low word refills from the head whenever the head belongs to the segment, with no shifting, because every word but the last of a segment holds four bytes. A word's valid-byte count is applied when it is loaded. Once the segment's last word has left the FIFO the head reads as zero, and a low word emptied after it is cleared, so bits past the segment's last byte are zero.
 
 ========================== ========= ===============================================================
 Port                       Direction Meaning
 ========================== ========= ===============================================================
-``write_clock``            in        SDRAM clock
-``write_reset``            in        SDRAM-domain reset
-``write_valid``            in        fetch word stream
-``write_ready``            out       low while full or flushing
-``write_data``             in        36-bit fetch word (Fetch words)
-``write_free``             out       10 bits, free words in the FIFO
+``write_*``                 in, out   the ``dc_fifo`` write side in the SDRAM domain (fetch words, ``write_free`` 10 bits)
 ``clock``                  in        engine clock
 ``reset``                  in        engine-domain reset
 ``start``                  in        pulse at assignment
@@ -44,7 +37,7 @@ Port                       Direction Meaning
 Timing to the loop
 ~~~~~~~~~~~~~~~~~~
 
-``bits_ready``, ``bits_left`` and ``last_in`` are formed from registers and reflect a consume in the next cycle, where the slot's next stage 1 reads them. ``bits`` reflects a consume two cycles later. The loop reads ``bits`` in stage 6, five cycles after the consume, and the window does not change between a cycle with ``bits_ready`` high and the next consume.
+``bits_ready``, ``bits_left`` and ``last_in`` are formed from registers and reflect a consume in the next cycle, where the slot's next stage 1 reads them, and ``bits`` two cycles later. The loop reads ``bits`` in stage 6, five cycles after the consume, and the window does not change between a cycle with ``bits_ready`` high and the next consume.
 
 ``bits_ready`` is high when any one of these holds:
 
@@ -52,34 +45,34 @@ Timing to the loop
 - the low word holds at least one bit and the head belongs to the segment (at least 33 bits, because the head is a full word unless it is the last);
 - the low word is empty and the head and a second word behind it belong to the segment. The low word refills in the next cycle and ``bits`` is right three cycles after the consume.
 
-The third case keeps a turn that ends exactly at the end of the head from costing the slot its next turn. ``bits_left`` reads 64 in that case, and is exact (low word plus head, at most 64) otherwise. A slot takes at most 33 bits every six cycles, 62 MB/s at 90 MHz, which leaves the FIFO time to offer the next word.
+The third case keeps a turn that ends exactly at the end of the head from costing the slot its next turn. ``bits_left`` reads 64 in that case, and is exact (low word plus head, at most 64) otherwise.
 
 Segments
 ~~~~~~~~
 
-``start`` opens a segment. The reader loads only words of the open segment: once a word with the last flag has been taken, it takes nothing more until the next ``start``. ``finish`` closes the segment and clears the buffer. If the segment's last word has not yet left the FIFO (an early finish), the reader discards words up to and including the next word with the last flag, and ``idle`` stays low until it has. Words still on their way from the SDRAM are discarded as they arrive. A ``start`` that comes while the reader still discards is held until the discard ends, so a segment never starts on another segment's bytes. A consume in the cycle of a ``start`` or ``finish`` is ignored.
+``start`` opens a segment, and the reader takes nothing after a word with the last flag until the next ``start``. ``finish`` closes the segment and clears the buffer. After an early finish (the last word not yet out of the FIFO) the reader discards words up to and including the next word with the last flag, also as they arrive, and ``idle`` stays low until then. A ``start`` during a discard is held until it ends, so a segment never starts on another segment's bytes. A consume in the cycle of a ``start`` or ``finish`` is ignored.
 
-A FIFO flush (an SDRAM-domain or engine-domain reset) removes every word that a discard waits for, so it ends the discard. A flush while a segment is open, or a ``start`` while the FIFO still flushes, sets ``flushed``, because the segment can never receive its remaining words. The reader then offers no bits, ``bits_ready`` stays low unless ``last_in`` was already high, and the loop ends the segment as aborted. A finish of such a segment starts no discard. This relies on control sending no read request between an SDRAM-domain reset and its acknowledgement.
+A FIFO flush (an SDRAM-domain or engine-domain reset) ends a discard. A flush while a segment is open, or a ``start`` while the FIFO still flushes, sets ``flushed``, because the segment can never receive its remaining words. The reader then offers no bits, ``bits_ready`` stays low unless ``last_in`` was already high, and the loop ends the segment as aborted, with no discard at its finish. This relies on control sending no read request between an SDRAM-domain reset and its acknowledgement.
 
 Output rings
 ~~~~~~~~~~~~
 
-One 512x72 memory holds six rings of 64 entries, ring ``r`` at addresses ``64 r`` to ``64 r + 63``. It is four DP16KD in the 1024x18 mode, written on the engine clock through port A and read on the link clock through port B and its output register. Each ring has a 7-bit write pointer, a 7-bit read pointer and a 7-bit count of finished frames. The read pointer crosses to the engine side and the frame count to the link side, each as a Gray code, which is why a ring has a power-of-two size (design review, row 12).
+One 512x72 memory holds six rings of 64 entries, ring ``r`` at addresses ``64 r`` to ``64 r + 63``. It is four DP16KD in the 1024x18 mode, written on the engine clock through port A and read on the link clock through port B and its output register. Each ring has a 7-bit write pointer, a 7-bit read pointer and a 7-bit count of finished frames. The read pointer crosses to the engine side and the frame count to the link side as Gray codes, which is why a ring has a power-of-two size (design review, row 12).
 
-The loop's tokens and marks are registered on entry. A token goes into its ring's pack, whose tokens sit in three 16x20 distributed RAMs addressed by bank and ring. When a pack holds three tokens it becomes a pending tokens entry and the ring switches to its other bank. An end mark turns a partial pack into a pending tokens entry with a count of 1 or 2 and then raises a pending end entry. A start mark raises a pending start entry, whose fields sit in a 8x48 distributed RAM.
+The loop's tokens and marks are registered on entry. A token goes into its ring's pack (three 16x20 distributed RAMs addressed by bank and ring), and a pack of three tokens becomes a pending tokens entry while the ring switches to its other bank. An end mark turns a partial pack into a pending tokens entry with a count of 1 or 2 and then raises a pending end entry. A start mark raises a pending start entry, whose fields sit in an 8x48 distributed RAM.
 
-The write port serves pending entries one a cycle. Start entries go first, then tokens entries, then end entries, each kind round-robin over the rings, so a start waits only behind other starts. A full pack waits at most twelve cycles. A ring's own entries still leave in the order they arrived:
+The write port serves pending entries one a cycle: starts first, then tokens entries, then ends, each kind round-robin over the rings, so a start waits only behind other starts and a full pack at most twelve cycles. A ring's own entries still leave in the order they arrived:
 
 - while a ring's end waits, every tokens entry of that ring is older than its next start, so its tokens go before its end, and its start waits for the end;
 - otherwise every tokens entry of a waiting start's ring is newer than the start, so the start goes first anyway.
 
 The grant is registered, the entry is read from the RAMs and registered in the next cycle, and the memory is written in the cycle after. The write pointer's Gray copy changes on the edge that writes the entry, and the end count's one cycle later.
 
-``ring_room[r]`` is high while ring ``r`` can take what one more turn of its slot can bring (a partial pack, an end and the next start). It is registered and counts the entries written, the pending tokens entry, a non-empty pack, a token in the input register, a grant in flight and a waiting start, and it is high while that sum is at most 60 of 64. The extra entry covers a token on the loop's output in the cycle in which ``ring_room`` is formed. The five one-bit terms are compared with the level through a table to keep a chain of adders out of the path. ``ring_room[r]`` is also low while ring ``r`` has an end entry pending or a mark on the loop's output or the rings' input, so the next segment's start never overtakes the end. Only a waiting end can cost a turn, the initial turn of the next segment.
+``ring_room[r]`` is high while ring ``r`` can take what one more turn of its slot can bring (a partial pack, an end and the next start). It is a register, high while the entries written, the pending tokens entry, a non-empty pack, a token in the input register, a grant in flight and a waiting start sum to at most 60 of 64. The extra entry covers a token on the loop's output in the cycle in which ``ring_room`` is formed, and the five one-bit terms are compared with the level through a table to keep a chain of adders out of the path. ``ring_room[r]`` is also low while ring ``r`` has an end entry pending or a mark on the loop's output or the rings' input, so the next segment's start never overtakes the end. Only a waiting end can cost a turn, the initial turn of the next segment.
 
-The write side also cuts each ring's entries into frames as it writes them, by the frame rule of the ring interface. The length of each finished frame, 1 to 30 entries, is written to a 32x5 distributed RAM of its ring at the frame count, and the count moves a cycle later, so the link side never sees a count before its length and entries. A ring holds at most 32 finished frames, because every frame but a segment's empty last frame has two entries or more and such a frame follows one of 28 entries or more.
+The write side also cuts each ring's entries into frames by the frame rule of the ring interface. The length of each finished frame, 1 to 30 entries, is written to a 32x5 distributed RAM of its ring at the frame count, and the count moves a cycle later, so the link side never sees a count before its length and entries. A ring holds at most 32 finished frames, because every frame but a segment's empty last frame has two entries or more and such a frame follows one of 28 entries or more.
 
-On the link side ``frame_ready[r]`` is high while ring ``r`` holds a finished frame, and ``ring_level[r]`` gives the length of its oldest one. ``read_enable`` and ``read_slot`` are registered on arrival and the read is made in the next cycle. The ring counts a run's reads against the frame's length, taken from its own ``ring_level`` register at the run's first read, and then moves its count of frames read, after registering the end of the frame. The link side keeps no count of unread entries, because the frame lengths bound every read. The read port timing and the flush rules are given in the ring interface of the Link section of the interface specification.
+On the link side ``frame_ready[r]`` is high while ring ``r`` holds a finished frame, and ``ring_level[r]`` gives the length of its oldest one. ``read_enable`` and ``read_slot`` are registered on arrival and the read is made in the next cycle. The ring counts a run's reads against the frame's length from its own ``ring_level`` register, then registers the end of the frame and moves its count of frames read. The read port timing and the flush rules are those of the ring interface (interface specification, Link).
 
 Ring budget. A ring offers a frame at 30 entries at most. The framer serves the 24 rings in turn, so a ready ring waits behind at most 23 frames, 23 x 32 / 150 MHz = 4.9 us, plus under 0.07 us for the registered interface's status and settling. Its slot adds at most 15 M/s x 4.97 us = 75 tokens (25 entries) meanwhile, so the ring needs 30 + 25 = 55 entries plus the three that ``ring_room`` keeps free, which fits 64. The ring served last keeps its turn while it is ready, which can delay the others by at most two full frames, and this bound does not count that case.
 
@@ -109,13 +102,11 @@ Port                   Direction Meaning
 Ring flush
 ~~~~~~~~~~
 
-A reset of either the engine or the link domain flushes all six rings through ``flush_handshake``, the same four-phase sequence as the FIFO's, with the engine side leading. While it runs ``ring_room`` is low, and the link side behaves as the ring interface gives for ``flushing``.
+A reset of either the engine or the link domain flushes all six rings through ``flush_handshake``, the FIFO's four-phase sequence with the engine side leading. While it runs ``ring_room`` is low, and the link side behaves as the ring interface gives for ``flushing``. The rings and each slot reader take their own copy of the engine-domain reset (Engine, Boundary registers and reset), so the flush starts as the engine's reset input rises and the handshake lasts two cycles longer.
 
-The rings and each slot reader are reset by their own copy of the engine-domain reset (Engine, Boundary registers and reset), so the flush starts as the engine's reset input rises and the handshake lasts two cycles longer.
+When the engine side sees a flush begin, it drops every pending entry and pack and marks each ring whose segment was open as cut. A cut ring drops its segment's later tokens and its end mark, and its next entry is the start of a new segment. A start that arrives during the flush is kept and written after it. The framer closes a cut segment with an abort frame.
 
-When the engine side sees a flush begin, it drops every pending entry and every pack, and marks each ring whose segment was open as cut. A cut ring drops its segment's later tokens and its end mark, and its next entry is the start of a new segment. A start that arrives during the flush is kept and written once the flush is over. The framer closes a cut segment with an abort frame.
-
-A link-domain reset alone therefore never stalls the engine. Open segments decode on with their tokens dropped, the rings come back empty within ``14 Te + 10 Tl`` (about 220 ns) of the reset's release, and ``ring_room`` rises again.
+A link-domain reset alone therefore never stalls the engine. Open segments decode on with their tokens dropped, and the rings come back empty within ``14 Te + 10 Tl`` (about 220 ns) of the reset's release.
 
 Resources
 ~~~~~~~~~
