@@ -1,7 +1,7 @@
 Codestream format
 =================
 
-This note defines the codestream that the card decodes and the token stream that it produces. The entropy layer is a profile of the JPEG XL entropy coder: rANS with alias tables, clustered contexts, hybrid-uint values and LZ77 copies. The Python model in ``model/`` is the executable form of this note, and any difference between the two is a bug in one of them, which is fixed.
+This note defines the codestream that the card decodes and the token stream that it produces. The entropy layer is a profile of the JPEG XL entropy coder: rANS with alias tables, clustered contexts, hybrid-uint values and LZ77 copies. The Python model in ``model/`` is the executable form of this note, and any difference between the two is a bug.
 
 All multi-byte fields are little-endian. Bit streams are read least significant bit first within each byte, and bytes in increasing address order. ``ceil4(x)`` rounds up to a multiple of 4.
 
@@ -10,9 +10,9 @@ Image model
 
 An image is ``W`` x ``H`` pixels in ``P`` planes. It is divided into groups of 128x128 pixels, so there are ``GX = ceil(W/128)`` group columns and ``GY = ceil(H/128)`` group rows. A group holds 8x8 blocks. The group at ``(gx, gy)`` has ``min(16, ceil((W - 128 gx)/8))`` block columns and ``min(16, ceil((H - 128 gy)/8))`` block rows.
 
-Each plane of a group is coded as one or more segments. A segment is a band of whole block rows of one plane of one group, with its own rANS stream, context state and LZ77 window, so it decodes without any other segment. It is the unit that the card schedules, and splitting long group planes spreads dense groups over many engine slots (decoder specification, Budgets, Engine rate).
+Each plane of a group is coded as one or more segments. A segment is a band of whole block rows of one plane of one group, with its own rANS stream, context state and LZ77 window, so it decodes alone. It is the unit that the card schedules, and splitting long group planes spreads dense groups over many engine slots (decoder specification, Budgets, Engine rate).
 
-Every block is coded as a nonzero-count token followed by coefficient tokens in zigzag order, as in JPEG XL's AC coefficient coding. The tokens carry unsigned 18-bit values. Sign mapping, dequantization and the DC path are the reconstruction chip's business and are not part of this format.
+Every block is coded as a nonzero-count token followed by coefficient tokens in zigzag order, as in JPEG XL's AC coefficient coding. The tokens carry unsigned 18-bit values. Sign mapping, dequantization and the DC path belong to the reconstruction chip.
 
 Codestream layout
 -----------------
@@ -52,7 +52,7 @@ A header that breaks any of these gives ``BAD_MAGIC`` (magic only) or ``BAD_HEAD
 Entropy-code section
 ~~~~~~~~~~~~~~~~~~~~
 
-The section is one bit stream of ``E`` bytes, read in this order. Reading past its end gives ``SECTION_OVERRUN``. Bits left over at its end are ignored.
+The section is one bit stream of ``E`` bytes, read in this order. Reading past its end gives ``SECTION_OVERRUN``, and bits left over at its end are ignored.
 
 1. LZ77 settings, present only when the LZ77 flag is set: ``min_symbol`` (6 bits, 1 to 63) and the length configuration (a hybrid-uint configuration, 11 bits, see below).
 2. The cluster map: one 6-bit cluster index for each of the ``C`` contexts, in context order (``C = 143 P + 1`` in profile 0 and ``157 P + 2`` in profile 1). An index of ``N`` or more gives ``BAD_CONTEXT_MAP``.
@@ -71,7 +71,7 @@ Kind Name         Coding
 3    (invalid)    ``BAD_DISTRIBUTION``
 ==== ============ ============================================================================
 
-Symbols at or above ``n`` have frequency 0. An explicit distribution with ``B > 10``, a frequency above 512 or a sum other than 512 gives ``BAD_DISTRIBUTION``. The alphabet is therefore at most 64 symbols and the precision is 9 bits (total 512).
+Symbols at or above ``n`` have frequency 0. An explicit distribution with ``B > 10``, a frequency above 512 or a sum other than 512 gives ``BAD_DISTRIBUTION``. The alphabet is at most 64 symbols and the precision 9 bits.
 
 Segment table
 ~~~~~~~~~~~~~
@@ -91,10 +91,10 @@ The table must satisfy every rule below, otherwise the image gives ``BAD_SEGMENT
 
 - The first offset is ``D0``, and each following offset is the previous offset plus ``ceil4`` of the previous size. The last segment ends, padded, exactly at ``L``. Segments are therefore contiguous, 4-byte aligned and inside the codestream.
 - Every size is at least 4 (the initial rANS state) and at most 262,144.
-- Sizes never increase along the table. The card hands segments out in table order, so this order is the largest-first order that keeps slots busy.
+- Sizes never increase along the table, because the card hands segments out in table order and largest first keeps slots busy.
 - ``gx < GX``, ``gy < GY``, plane ``< P`` with bits 7:2 of its byte zero, and first row plus rows is at most the group's block rows.
 
-The table is not checked for coverage: a segment may be missing or repeated, and the tokens of each are still produced. Placing them is the reconstruction chip's task.
+The table is not checked for coverage. A missing or repeated segment is the reconstruction chip's to place, and the tokens of each are still produced.
 
 Segment decoding
 ----------------
@@ -102,7 +102,7 @@ Segment decoding
 Bit reader
 ~~~~~~~~~~
 
-A segment's ``size`` bytes form its bit stream. ``bits(n)`` returns the next ``n`` bits, the first bit read being the least significant. A turn that needs a bit beyond ``8 x size`` ends the segment with ``OVERRUN``; the reader never looks at the next segment's bytes.
+A segment's ``size`` bytes form its bit stream. ``bits(n)`` returns the next ``n`` bits, the first bit read being the least significant. A turn that needs a bit beyond ``8 x size`` ends the segment with ``OVERRUN``, and the reader never looks at the next segment's bytes.
 
 rANS
 ~~~~
@@ -122,7 +122,7 @@ The state ``x`` is 32 bits. It starts as ``bits(32)``. One symbol is read in a c
    if x < 65536:
        x = (x << 16) | bits(16)
 
-After the last value of the segment the state must equal ``0x00130000``. Otherwise the segment ends with ``BAD_END_STATE``. This is the group-end check. An encoder starts from that constant and encodes the tokens in reverse, emitting 16 bits whenever ``x >> 23 >= freq`` before it encodes a symbol, which keeps ``x`` in ``[2^16, 2^32)``.
+After the segment's last value the state must equal ``0x00130000`` (the group-end check), otherwise the segment ends with ``BAD_END_STATE``. An encoder starts from that constant and encodes the tokens in reverse, emitting 16 bits whenever ``x >> 23 >= freq`` before it encodes a symbol, which keeps ``x`` in ``[2^16, 2^32)``.
 
 Alias table
 ~~~~~~~~~~~
@@ -160,7 +160,7 @@ The table is built from the 64 frequencies (zero above the alphabet) exactly as 
        else:
            right_offset[i] = (right_offset[i] - cutoff[i]) mod 512
 
-A bucket that its own symbol fills is stored as cutoff 0 pointing at itself, which keeps ``cutoff`` in 3 bits. The 9-bit offset add is done modulo 512, and its true result always lies in ``[0, freq)``. The ``freq_own`` field of bucket ``i`` is ``freq[i]``, and ``freq_right`` is ``freq[right[i]]``. Nine bits is the largest precision whose entry fits one 36-bit block RAM word.
+A bucket that its own symbol fills is stored as cutoff 0 pointing at itself, which keeps ``cutoff`` in 3 bits. The 9-bit offset add is done modulo 512, and its true result always lies in ``[0, freq)``. ``freq_own`` of bucket ``i`` is ``freq[i]`` and ``freq_right`` is ``freq[right[i]]``. Nine bits is the largest precision whose entry fits one 36-bit block RAM word.
 
 Hybrid-uint values
 ~~~~~~~~~~~~~~~~~~
@@ -176,7 +176,7 @@ A symbol ``t`` becomes a value with its cluster's configuration (``e = split_exp
        high  = (1 << m) | ((t >> l) & ((1 << m) - 1))
        value = (((high << n) | bits(n)) << l) | low
 
-If ``n > 17`` the segment ends with ``VALUE_RANGE`` before any extra bit is read. A value of ``2^18`` or more also gives ``VALUE_RANGE``. A turn therefore reads at most 16 renormalization bits and 17 extra bits, 33 in all, renormalization first. The checks of a turn are made in this order: ``OVERRUN`` for the renormalization bits, ``VALUE_RANGE`` for ``n > 17``, ``OVERRUN`` for the extra bits, ``VALUE_RANGE`` for the value, and then the checks on the value's use below.
+If ``n > 17`` the segment ends with ``VALUE_RANGE`` before any extra bit is read, and a value of ``2^18`` or more also gives ``VALUE_RANGE``. A turn therefore reads at most 16 renormalization bits and 17 extra bits, 33 in all, renormalization first. Its checks come in this order: ``OVERRUN`` for the renormalization bits, ``VALUE_RANGE`` for ``n > 17``, ``OVERRUN`` for the extra bits, ``VALUE_RANGE`` for the value, and then the checks on the value's use below.
 
 LZ77
 ~~~~
@@ -188,7 +188,7 @@ When the LZ77 flag is set, a symbol ``t >= min_symbol`` read in any context othe
    length   = 64 + hybrid_uint(t - min_symbol, length configuration)
    distance = 1 + value read in the distance context (see Contexts)
 
-The distance context's symbol is always a plain value. The copy then gives ``length`` values, one a turn, each equal to the value ``distance`` places back in the segment's own value history. The copy may overlap the values that it produces, so distance 1 repeats the last value. A distance above 1,024 or above the number of values the segment has produced gives ``BAD_DISTANCE``. Each copied value takes the place of a decoded value in the context state below, so a copy may cross block boundaries. A copy that has values left when the segment's last block ends gives ``COPY_PAST_END``. It is raised by the turn whose value ends the last block, so that value is not emitted.
+The distance context's symbol is always a plain value. The copy then gives ``length`` values, one a turn, each equal to the value ``distance`` places back in the segment's own value history, and it may overlap the values that it produces (distance 1 repeats the last value). A distance above 1,024 or above the number of values the segment has produced gives ``BAD_DISTANCE``. Each copied value takes the place of a decoded value in the context state below, so a copy may cross block boundaries. A copy that has values left when the segment's last block ends gives ``COPY_PAST_END``, raised by the turn whose value ends the last block, so that value is not emitted.
 
 Contexts
 ~~~~~~~~
@@ -209,8 +209,8 @@ The blocks of a segment are visited in raster order within its band. For each bl
 
 ``next_value`` is one decoded value or the next value of a copy in progress. A plane has ``Q`` contexts, 143 in profile 0 and 157 in profile 1, and those of plane ``p`` are numbered from ``Q p``:
 
-- Nonzero-count context: ``Q p + bucket(pred)``, with ``bucket(x) = x`` for ``x < 8`` and ``8 + ((x - 8) >> 3)`` otherwise (0 to 14). ``pred`` is ``(above + left + 1) >> 1`` when both neighbors are in the segment, the one neighbor's count when only one is, and 32 for the first block. Neighbors are the blocks above and to the left within the same segment, never across a segment boundary.
-- In profile 1, a block with exactly one neighbor in the segment uses ``Q p + 143 + min(bucket(pred), 13)`` instead. Its prediction comes from one count rather than an average, so its statistics differ.
+- Nonzero-count context: ``Q p + bucket(pred)``, with ``bucket(x) = x`` for ``x < 8`` and ``8 + ((x - 8) >> 3)`` otherwise (0 to 14). ``pred`` is ``(above + left + 1) >> 1`` when both neighbors are in the segment, the one neighbor's count when only one is, and 32 for the first block. Neighbors are the blocks above and to the left within the same segment.
+- In profile 1, a block with exactly one neighbor in the segment uses ``Q p + 143 + min(bucket(pred), 13)`` instead, because its prediction from one count has other statistics.
 - Coefficient context: ``Q p + 15 + 16 kb(k) + 2 nb(left) + previous_zero``, where
 
   ===== ===== ===== ===== ====== ======= ======= ========
@@ -251,7 +251,7 @@ Code Name               Meaning
 15   TRUNCATED          codestream received is not the length its header gives
 ==== ================== =======================================================
 
-Codes 1 to 7 and 15 are image errors: no segment of the image is decoded. They are checked in codestream order, and the first one found is the image's only error: a codestream shorter than 32 bytes gives ``TRUNCATED``, then the magic, the header fields, the length (``TRUNCATED`` when the bytes received differ from ``L``), the entropy-code section as it is read, and the segment table in table order are checked. Codes 8 to 13 end one segment, and the image's other segments still decode. An image reports the set of codes raised by any of its segments as a 16-bit mask, which does not depend on the order in which segments finish.
+Codes 1 to 7 and 15 are image errors, after which no segment of the image is decoded. They are checked in codestream order, and the first one found is the image's only error. A codestream shorter than 32 bytes gives ``TRUNCATED``, then come the magic, the header fields, the length (``TRUNCATED`` when the bytes received differ from ``L``), the entropy-code section as it is read, and the segment table in table order. Codes 8 to 13 end one segment, and the image's other segments still decode. An image reports the codes raised by any of its segments as a 16-bit mask, which does not depend on the order in which segments finish.
 
 Tokens
 ------
@@ -271,4 +271,4 @@ Profile Clusters   Contexts of   Distance          Contexts ``C`` for
 1       1 to 40    157           2                 159, 316, 473
 ======= ========== ============= ================= =========================
 
-The other limits still hold. A profile-1 section with LZ77 settings, 473 map entries and 40 explicit 64-symbol distributions of at most 13 bits a symbol is at most 36,895 bits, or 4,612 bytes, well inside the 8,192 bytes allowed for ``E``. A map index is still 6 bits wide, and an alias bank already holds 40 clusters, so the alias entry and block layout are unchanged.
+The other limits still hold. A profile-1 section with LZ77 settings, 473 map entries and 40 explicit 64-symbol distributions of at most 13 bits a symbol is at most 36,895 bits (4,612 bytes), inside the 8,192 allowed for ``E``. A map index is still 6 bits wide, and an alias bank already holds 40 clusters, so the alias entry and block layout are unchanged.
