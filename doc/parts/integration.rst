@@ -1,7 +1,7 @@
 Integration
 -----------
 
-``decoder_core`` joins the units. It holds one ``host_unit``, one ``sdram_unit``, one ``control_unit``, four ``engine`` instances and the link, and adds no logic of its own except the status lights and the reset copies. Every crossing FIFO and handshake sits inside the unit on its read side, so the core only connects ports and slices the per-slot and per-engine arrays.
+``decoder_core`` holds one ``host_unit``, one ``sdram_unit``, one ``control_unit``, four ``engine`` instances and the link, and adds no logic of its own except the status lights and the reset copies. Every crossing FIFO and handshake sits inside a unit, so the core only connects ports and slices the per-slot and per-engine arrays.
 
 Boundaries
 ~~~~~~~~~~
@@ -37,7 +37,7 @@ Per-slot arrays keep slot 0 in the low bits, so slot ``s`` of engine ``e`` is re
 Status lights
 ~~~~~~~~~~~~~
 
-``status_lights`` drives the five LEDs. The heartbeats are bit 26 of a free-running counter in each domain (about 0.7 s), so a domain held in reset or without a clock stops blinking. Each light crosses into the bridge domain through a ``sync_bit``, and the LED pads register it once more.
+``status_lights`` drives the five LEDs. A heartbeat is bit 26 of a free-running counter in its domain (about 0.7 s), so a domain held in reset or without a clock stops blinking. Each light crosses into the bridge domain through a ``sync_bit``, and the LED pads register it once more.
 
 === ============================================================================
 LED Meaning
@@ -54,7 +54,7 @@ The error light takes a refused or aborted event of the SDRAM unit, and an abort
 Resets
 ~~~~~~
 
-The engine-domain reset reaches its logic through six registered copies (``reset_copy``): one for the control unit, one for each engine and one for the engine-domain parts of the host and SDRAM units and the status lights. The SDRAM-domain reset has six copies as well: one for the SDRAM unit, one for the fetch FIFO write sides of each engine and one for the SDRAM-domain parts of the host and control units and the status lights. Each copy asserts with its domain reset and releases one cycle after it, and nextpnr places each copy beside its loads, because a single reset net per domain was too slow across the die (place-and-route record of 0a4afe6). An engine registers its engine reset once more at its own boundary. The SDRAM pads keep the domain reset itself, so their registers leave reset one cycle before the unit.
+The engine-domain reset reaches its logic through six registered copies (``reset_copy``): one for the control unit, one for each engine and one for the engine-domain parts of the host and SDRAM units and the status lights. The SDRAM-domain reset has six as well: one for the SDRAM unit, one for the fetch FIFO write sides of each engine and one for the SDRAM-domain parts of the host and control units and the status lights. Each copy asserts with its domain reset and releases one cycle after it, and is placed beside its loads, because a single reset net per domain was too slow across the die (``runs/pnr-0a4afe6.md``). An engine registers its engine reset once more at its boundary. The SDRAM pads keep the domain reset itself, so their registers leave reset one cycle before the unit.
 
 The control unit samples its copy synchronously, except for the flop of ``engine_abort_request``, which it sets asynchronously. The copy releases on the engine clock, so Verilator's ``SYNCASYNCNET`` is waived on ``control_reset``.
 
