@@ -184,19 +184,6 @@ rate_small       64 images of 768x512, 3 sparse planes,  149,440    1,268,843  0
                  added after the RTL
 ================ ======================================= ========== ========== ===============
 
-The profile-1 rate cases have the same parameters as the shipping ones under other seeds, and their tokens are the upgrade image's.
-
-==================== ======================================= ========== ========== ===============
-Rate case            Contents                                Bytes      Tokens     Bits a token
-==================== ======================================= ========== ========== ===============
-profile1_rate_even   2048x2048, 2 planes, every group alike  1,857,912  7,582,148  1.960
-profile1_rate_skewed 8 images of 768x512, 3 planes, 4 of 24  381,420    1,740,412  1.753
-                     groups hold 90.0 to 90.5% of tokens
-profile1_rate_lz77   2048x2048, 61% of values copied         958,900    4,087,832  1.877
-profile1_rate_sparse 20 images of 1376x1008 and 1248x880, 3  84,080     1,164,960  0.577
-                     all-zero planes
-profile1_rate_small  64 images of 768x512, 3 sparse planes   152,536    1,267,453  0.963
-profile1_rate_dense  2048x2048, 3 planes                     6,815,752  12,327,823 4.423
-==================== ======================================= ========== ========== ===============
+The profile-1 rate cases (``profile1_rate_even``, ``_skewed``, ``_lz77``, ``_sparse``, ``_small`` and ``_dense``) have the same parameters as the shipping ones under other seeds, and their tokens are the upgrade image's. Their sizes are in the manifest and their tokens and link load in the profile-1 case run record (``runs/cases-profile1-eea81dc.md``).
 
 ``hybrid_uint_split`` refuses values of 2^18 or more. Streams with such values are made by the raw writer, which splits without the limit.

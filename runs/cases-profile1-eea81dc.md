@@ -61,3 +61,16 @@ The whole list ran in 57 s.
 ## Not run
 
 No image decodes profile 1 yet, so no profile-1 case has run on RTL, and no rate case has run at full length. The other short top-level tests were not run, because only the case lists changed for them.
+
+## Sizes of the profile-1 rate cases
+
+The model part of the verification notes held this table up to 7b49cdf. The figures are those of the manifest that this run wrote.
+
+| Rate case | Contents | Bytes | Tokens | Bits a token |
+|---|---|---|---|---|
+| profile1_rate_even | 2048x2048, 2 planes, every group alike | 1,857,912 | 7,582,148 | 1.960 |
+| profile1_rate_skewed | 8 images of 768x512, 3 planes, 4 of 24 groups hold 90.0 to 90.5% of tokens | 381,420 | 1,740,412 | 1.753 |
+| profile1_rate_lz77 | 2048x2048, 61% of values copied | 958,900 | 4,087,832 | 1.877 |
+| profile1_rate_sparse | 20 images of 1376x1008 and 1248x880, 3 all-zero planes | 84,080 | 1,164,960 | 0.577 |
+| profile1_rate_small | 64 images of 768x512, 3 sparse planes | 152,536 | 1,267,453 | 0.963 |
+| profile1_rate_dense | 2048x2048, 3 planes | 6,815,752 | 12,327,823 | 4.423 |
