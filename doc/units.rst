@@ -150,7 +150,7 @@ Kind [71:70] Name    Fields
 2            end     result [1:0], error code [5:2]
 ============ ======= =========================================================================================
 
-Only the last tokens entry of a segment may hold fewer than three tokens. A segment's entries are a start entry, its token entries and an end entry. The link side of each engine sees ``frame_ready[5:0]`` (the ring holds a finished frame), ``ring_level`` per ring (the length of its oldest finished frame) and a read port (``read_enable``, ``read_slot``, data three cycles later), every signal registered at the ring. The link side's signals and rules are those of the ring interface in the Link section of the interface specification.
+A segment's entries are a start entry, its token entries and an end entry, and only its last tokens entry may hold fewer than three tokens. The link side's signals and rules are those of the ring interface in the Link section of the interface specification.
 
 Inside the engine
 -----------------
