@@ -61,7 +61,7 @@ One 512x72 memory holds six rings of 64 entries, ring ``r`` at addresses ``64 r`
 
 The loop's tokens and marks are registered on entry. A token goes into its ring's pack (three 16x20 distributed RAMs addressed by bank and ring), and a pack of three tokens becomes a pending tokens entry while the ring switches to its other bank. An end mark turns a partial pack into a pending tokens entry with a count of 1 or 2 and then raises a pending end entry. A start mark raises a pending start entry, whose fields sit in an 8x48 distributed RAM.
 
-The write port serves pending entries one a cycle: starts first, then tokens entries, then ends, each kind round-robin over the rings, so a start waits only behind other starts and a full pack at most twelve cycles. A ring's own entries still leave in the order they arrived:
+The write port serves pending entries one a cycle, starts first, then tokens entries, then ends, each kind round-robin over the rings. A start therefore waits only behind other starts, and a full pack at most twelve cycles. A ring's own entries still leave in the order they arrived:
 
 - while a ring's end waits, every tokens entry of that ring is older than its next start, so its tokens go before its end, and its start waits for the end;
 - otherwise every tokens entry of a waiting start's ring is newer than the start, so the start goes first anyway.

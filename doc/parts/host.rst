@@ -79,7 +79,7 @@ Image data. An image expects ``ceil4(length) / 4`` data words after its start pa
 
 Refusal. The SDRAM unit reserves ``ceil4(length)`` bytes of ring space at the start packet. When the ring cannot hold the image, it is refused and its data words are discarded at full rate, so the port never stalls behind a full ring. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused.
 
-The host should read ``FREE_SPACE`` before an image start. Bits 25:0 are the ring's free bytes, 0 while the ring holds 64 images. Bit 31 is set until the ring has taken every image start that the port has forwarded, which the port tells by comparing its count of forwarded starts with the ring's count in the snapshot, both modulo 64. After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles: it waits for a ring snapshot taken while the SDRAM side is ready, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
+The host should read ``FREE_SPACE`` before an image start. Bits 25:0 are the ring's free bytes, 0 while the ring holds 64 images. Bit 31 is set until the ring has taken every image start that the port has forwarded, which the port tells by comparing its count of forwarded starts with the ring's count in the snapshot, both modulo 64. After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles. It waits for a ring snapshot taken while the SDRAM side is ready, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
 
 Flow control. The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, far longer than the ring needs to drain 256 words (under 11 us at the writer's guaranteed share), and then drops the packet and aborts its image. The host is held back only by that wait and by the receive buffer.
 
@@ -193,7 +193,7 @@ Command   Name               Action
 3         erase sector       write enable, 64 KB block erase at ``FLASH_ADDRESS``, wait until the flash is idle
 ========= ================== ==================================================================
 
-A program or erase outside the upgrade slot is refused: it sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4, counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases, and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set.
+A program or erase outside the upgrade slot is refused. It sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4 and counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases, and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set.
 
 The SPI clock is the bridge clock divided by 8 (12.5 MHz), in mode 0 with commands 0x03, 0x02, 0xD8, 0x06 and 0x05 and 3-byte addresses. The flash's fourth pin (write protect) is held high.
 
