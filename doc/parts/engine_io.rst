@@ -111,4 +111,4 @@ A link-domain reset alone therefore never stalls the engine. Open segments decod
 Resources
 ~~~~~~~~~
 
-``synth_ecp5 -nowidelut`` of one ``slot_reader`` alone gives 364 LUT4, 27 CCU2C, 225 FF and one EBR (``runs/engine-io-ooc.md``, runs 5 and 6), and of one ``output_rings`` 986 LUT4, 144 CCU2C, 877 FF, 4 EBR and 53 DPR16X4 at c1dc34b (``runs/link-rings-ooc.md``). Counting two LUTs for each carry cell, a reader takes 418 LUTs, so the 24 readers with their FIFOs take about 10,030 LUTs against the plan's 10,800.
+``synth_ecp5 -nowidelut`` of one ``slot_reader`` alone gives 364 LUT4, 27 CCU2C, 225 FF and one EBR (``runs/engine-io-ooc.md``, run 5 at d144b40), and of one ``output_rings`` 986 LUT4, 144 CCU2C, 877 FF, 4 EBR and 53 DPR16X4 at c1dc34b (``runs/link-rings-ooc.md``). Counting two LUTs for each carry cell, a reader takes 418 LUTs, so the 24 readers with their FIFOs take about 10,030 LUTs against the plan's 10,800.
