@@ -3,7 +3,7 @@ Design
 
 The card takes compressed images from the host over a 32-bit synchronous FIFO bridge, stages each codestream in SDR SDRAM, decodes its segments in four entropy engines and sends the tokens over a source-synchronous LVDS link to the reconstruction chip. The device is the LFE5U-85F, speed grade 8, in the 756-ball package (CABGA756). It has 83,640 LUT4s, 208 DP16KD block RAMs, 156 18x18 multipliers and four PLLs.
 
-Decode of an image starts only once its whole codestream is in SDRAM, so an engine never waits on the host. The 32 MB part is one ring of codestream space, so the host can stay several images ahead of the engines.
+Decode of an image starts only once its whole codestream is in SDRAM, so an engine never waits on the host, and the 32 MB part is one ring of codestream space, so the host can stay several images ahead.
 
 ======== ================= ===========================================================
 Unit     Clock             Function
@@ -29,7 +29,7 @@ Four engines at 90 MHz give 360 million turns a second. To send 340 million toke
 - Each segment costs one turn to load its initial state and a few turns of hand-over. With the encoder's segments of up to 1,024 tokens this is under 0.5% on dense images.
 - Segment hand-over, table loads, fetch starvation and link back-pressure share the remaining 2.5%.
 
-One slot decodes at most 15 million tokens a second (90 MHz / 6). Two table banks in each of four engines allow eight images in flight, and an image holds a bank in every engine that decodes one of its segments until that segment ends. Take an image of 24 groups at 2 bits a token with one dense plane of 16,384 tokens and 23 background planes of 256 tokens, 22,272 tokens in all. Without segments the dense plane holds its banks for 1.1 ms, which limits the output to about 162 million tokens a second. With segments of at most 4,096 tokens every engine holds a bank for 4,096 x 6 / 90 MHz = 273 us, and the limit is again 2 x 22,272 / 273 us = 163 million. The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, and a bank is held for about 68 us, which raises the limit to about 650 million tokens a second.
+One slot decodes at most 15 million tokens a second (90 MHz / 6). Two table banks in each of four engines allow eight images in flight, and an image holds a bank in every engine that decodes one of its segments until that segment ends. Take an image of 24 groups at 2 bits a token with one dense plane of 16,384 tokens and 23 background planes of 256 tokens, 22,272 tokens in all. Without segments the dense plane holds its banks for 1.1 ms, which limits the output to about 162 million tokens a second. Segments of at most 4,096 tokens hold a bank for 4,096 x 6 / 90 MHz = 273 us, a limit of 2 x 22,272 / 273 us = 163 million. The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
 
 Link rate
 ~~~~~~~~~
@@ -46,12 +46,12 @@ A ring must hold the longest frame it can offer and the entries that its slot ad
 SDRAM
 ~~~~~
 
-The part is 32 bits wide at 100 MHz, 400 MB/s at peak and 280 MB/s at the plan's 70% efficiency. The host writes 90 MB/s and the slot readers read another 90 MB/s, 180 MB/s in all. Reads are 128-byte bursts within one row, granted round-robin among the 24 slot readers and the control reader. The host writer is granted every third burst while it holds at least 128 bytes, which gives it at least a third of the bus (93 MB/s at 280 MB/s). With plain round-robin it would get one burst in 26 on dense images.
+The part is 32 bits wide at 100 MHz, 400 MB/s at peak and 280 MB/s at the plan's 70% efficiency, against 90 MB/s written and 90 MB/s read. Reads are 128-byte bursts within one row, granted round-robin among the 24 slot readers and the control reader. The host writer is granted every third burst while it holds at least 128 bytes, which gives it at least a third of the bus (93 MB/s at 280 MB/s), where plain round-robin would give it one burst in 26 on dense images.
 
 Fetch FIFOs
 ~~~~~~~~~~~
 
-A slot uses at most 33 bits every sixth cycle, about 62 MB/s. A reader can wait behind 26 other bursts, about 10 us, and uses about 650 bytes in that time, which the 2,048-byte FIFO covers with room for the burst in flight.
+A slot uses at most 33 bits every sixth cycle, about 62 MB/s. A reader can wait behind 26 other bursts, about 10 us, in which it uses about 650 bytes, well inside its 2,048-byte FIFO with room for the burst in flight.
 
 Codestream ring
 ~~~~~~~~~~~~~~~
@@ -61,7 +61,7 @@ An image reserves ``ceil4(length)`` bytes at its start packet, and addresses wra
 Credits
 ~~~~~~~
 
-The receiver holds 16 frames. The credit loop and the window are derived in the link section of the interface specification (Budgets), and the window's bound on images of very short segments is given under Link rate above.
+The receiver holds 16 frames. The credit loop and the window are derived in the link section of the interface specification (Budgets), and the window's bound on very short segments under Link rate above.
 
 Logic
 ~~~~~
