@@ -184,6 +184,8 @@ rate_small       64 images of 768x512, 3 sparse planes,  149,440    1,268,843  0
                  added after the RTL
 ================ ======================================= ========== ========== ===============
 
+``rate_sparse`` alternates its two image sizes, and its group planes are 256 tokens (full), 192 (right edge), 224 (bottom edge) and 168 (the corner group of 12 by 14 blocks). A quarter of the group planes of ``rate_mixed`` are dense at about 2 bits a token, as in ``rate_even``, and the rest are all-zero. Each ``rate_small`` image has 24 groups of sparse blocks and 25 to 36 clusters.
+
 The profile-1 rate cases (``profile1_rate_even``, ``_skewed``, ``_lz77``, ``_sparse``, ``_small`` and ``_dense``) have the same parameters as the shipping ones under other seeds, and their tokens are the upgrade image's. Their sizes are in the manifest and their tokens and link load in the profile-1 case run record (``runs/cases-profile1-eea81dc.md``).
 
 ``hybrid_uint_split`` refuses values of 2^18 or more. Streams with such values are made by the raw writer, which splits without the limit.

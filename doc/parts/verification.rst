@@ -77,7 +77,7 @@ Part                  Function
 ``tb_top``            clocks, reset, watchdog, register access and the named tests (``tb_tests.svh``)
 ===================== ====================================================================================
 
-Clocks. The 25 MHz oscillator drifts by up to 250 ppm on a 130 us sine and the bridge clock by up to 300 ppm on a 200 us sine, so the phase between the bridge and PLL domains takes every value.
+Clocks. The 25 MHz oscillator drifts by up to 250 ppm on a 130 us sine and the bridge clock by up to 300 ppm on a 200 us sine, so the phase between the bridge and PLL domains takes every value. The PLL models follow the oscillator.
 
 Host bridge. The model drives its outputs 4 ns after its clock edge (assumed clock-to-output) and stalls ``rxf_n`` or ``txe_n`` at a random share of beats. Images go in data packets of 16 to 256 words with register reads between them. A read strobe without ``oe_n`` low, or a write strobe with it low, is an error.
 
