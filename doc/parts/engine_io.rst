@@ -72,7 +72,7 @@ The grant is registered, the entry is read from the RAMs and registered in the n
 
 The write side also cuts each ring's entries into frames by the frame rule of the ring interface. The length of each finished frame, 1 to 30 entries, is written to a 32x5 distributed RAM of its ring at the frame count, and the count moves a cycle later, so the link side never sees a count before its length and entries. A ring holds at most 32 finished frames, because every frame but a segment's empty last frame has two entries or more and such a frame follows one of 28 entries or more.
 
-On the link side ``frame_ready``, ``ring_level``, the read port and ``flushing`` follow the ring interface (interface specification, Link). The ring counts a run's reads against the frame's length from its own ``ring_level`` register, then registers the end of the frame and moves its count of frames read.
+On the link side ``frame_ready``, ``ring_level``, the read port and ``flushing`` follow the ring interface (interface specification, Link). The ring counts a run's reads against the frame's length from its own ``ring_level`` register, then registers the end of the frame and moves its count of frames read. The link side keeps no count of unread entries, because the frame lengths bound every read.
 
 Ring budget. A ring offers a frame at 30 entries at most. The framer serves the 24 rings in turn, so a ready ring waits behind at most 23 frames, 23 x 32 / 150 MHz = 4.9 us, plus under 0.07 us for the registered interface's status and settling. Its slot adds at most 15 M/s x 4.97 us = 75 tokens (25 entries) meanwhile, so the ring needs 30 + 25 = 55 entries plus the three that ``ring_room`` keeps free, which fits 64. The ring served last keeps its turn while it is ready, which can delay the others by at most two full frames, and this bound does not count that case.
 

@@ -84,7 +84,7 @@ Clock               Frequency Source                    Setting
 ``board_clock``     25 MHz    oscillator pin            edge clock start-up and the bridge clock watch
 =================== ========= ========================= =================================================
 
-The settings are those of ``ecppll``, with every VCO in the 400 to 800 MHz range. One PLL cannot give both 90 and 100 MHz (the lowest VCO that both divide is 900 MHz), so the engine and SDRAM clocks have a PLL each. The PLLs are placed by ``BEL`` attributes, and the lower-left one drives the bank 6 edge clock over its dedicated path (nextpnr reports ``Promoted 'edge_clock' to bank 6 ECLK0``). The SDRAM pad clock feeds only the ODDRX1F of ``sdram_clk``, so the SDRAM clock pin runs 7.5 ns behind the sdram clock. The LPF gives every clock its frequency, and the I/O-only clocks (edge and SDRAM pad) have no fabric paths to time.
+The settings are those of ``ecppll``, with every VCO in the 400 to 800 MHz range. One PLL cannot give both 90 and 100 MHz (the lowest VCO that both divide is 900 MHz), so the engine and SDRAM clocks have a PLL each. The PLLs are placed by ``BEL`` attributes, and the lower-left one drives the bank 6 edge clock over its dedicated path (nextpnr reports ``Promoted 'edge_clock' to bank 6 ECLK0``). The SDRAM pad clock feeds only the ODDRX1F of ``sdram_clk``, so the SDRAM clock pin runs 7.5 ns behind the sdram clock. The LPF gives every clock its frequency, nextpnr also derives the PLL outputs from the 25 MHz input, and the I/O-only clocks (edge and SDRAM pad) have no fabric paths to time.
 
 Edge clock start-up
 ~~~~~~~~~~~~~~~~~~~
