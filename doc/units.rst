@@ -125,7 +125,7 @@ Signal                Width   Meaning
 ``assign_size``       18      segment bytes minus one; driven by ``control`` but not an engine port, because the reader finds the end from the last-word flag
 ===================== ======= ===============================================
 
-``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The engine exports ``slot_busy[5:0]`` from a register, which rises two cycles after the assignment beat and falls two cycles after the done beat once the slot's reader is idle. The engine leaves reset two cycles after its reset input falls.
+``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy[5:0]`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The timing of ``slot_busy`` and ``assign_ready`` after a beat or a reset is given in the Engine section (Boundary registers and reset).
 
 Segment end
 ~~~~~~~~~~~
