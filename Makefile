@@ -118,11 +118,11 @@ PNR_TIMEOUT := 80m
 # The upgrade build's runs take their netlist and folder from these.
 PNR_NETLIST := build/synth/diskos.json
 PNR_DIR := build/pnr
-$(PNR_DIR)/seed%/status: $(PNR_NETLIST) $(LPF) flow/floorplan.py flow/edge_delays.py
+$(PNR_DIR)/seed%/status: $(PNR_NETLIST) $(LPF) flow/floorplan.py flow/region_restore.py flow/edge_delays.py
 	mkdir -p $(@D)
 	rm -f $(@D)/routed.json $(@D)/report.json $(@D)/diskos.config
 	FLOORPLAN=$(FLOORPLAN) EDGE_DELAY_FILE=$(@D)/edge_delays.json timeout $(PNR_TIMEOUT) $(NEXTPNR) --json $(PNR_NETLIST) \
-		--placer $(PLACER) --router router2 --pre-place flow/floorplan.py --seed $* \
+		--placer $(PLACER) --router router2 --pre-place flow/floorplan.py --pre-route flow/region_restore.py --seed $* \
 		--post-route flow/edge_delays.py --write $(@D)/routed.json --report $(@D)/report.json --detailed-timing-report \
 		--textcfg $(@D)/diskos.config --log $(@D)/pnr.log > $(@D)/floorplan.txt 2> /dev/null; echo $$? > $@
 
