@@ -17,7 +17,8 @@ VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --
              -I$(ROOT)/sim/top
 YOSYS_DATA := $(shell yosys-config --datdir)
 
-.PHONY: selftest sim-short sim-full sim-icarus coverage sim-netlist first-cycle boot sim-short-upgrade sim-full-upgrade
+.PHONY: selftest sim-short sim-full sim-icarus coverage sim-netlist first-cycle boot sim-short-upgrade sim-full-upgrade \
+        sim-profile-mix sim-sparse-upgrade
 
 # MODEL SELF-TESTS
 SELFTESTS := sdram_selftest link_selftest flash_selftest bridge_selftest
@@ -82,6 +83,30 @@ UPGRADE_TESTS := profile0 profile1 profile_limits
 sim-short-upgrade: $(BUILD)/top_upgrade/tb_top
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/top_upgrade/logs \
 		sim/top/known_failures.txt $(UPGRADE_TESTS)
+
+# PROFILES IN FLIGHT TOGETHER
+# Profile-0 and profile-1 images alternate, so that the two banks of an
+# engine hold images of both profiles while its slots decode from each. The
+# list is read from tests/cases, so its path is given from there.
+$(BUILD)/top_upgrade/profile_mix.list: $(ROOT)/tests/cases/upgrade.list $(ROOT)/sim/top/profile_mix.py
+	mkdir -p $(@D)
+	python3 $(ROOT)/sim/top/profile_mix.py $< $@
+
+sim-profile-mix: $(BUILD)/top_upgrade/tb_top $(BUILD)/top_upgrade/profile_mix.list
+	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/top_upgrade/logs_mix /dev/null \
+		cases:+list=../../build/sim/top_upgrade/profile_mix.list
+
+# SPARSE IMAGES WITH EVERY CLUSTER
+# The same 24 sparse 24-group images coded with 36 clusters in profile 0 and
+# with 40 in profile 1, so that the builder loads a full section every image.
+SPARSE_UPGRADE := $(ROOT)/build/sparse_upgrade
+
+$(SPARSE_UPGRADE)/sparse_p%.list: $(ROOT)/sim/top/make_sparse_upgrade.py
+	python3 $< --out $(SPARSE_UPGRADE) --profile $*
+
+sim-sparse-upgrade: $(BUILD)/top_upgrade/tb_top $(SPARSE_UPGRADE)/sparse_p0.list $(SPARSE_UPGRADE)/sparse_p1.list
+	cd $(ROOT) && SIM_JOBS=2 sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/top_upgrade/logs_sparse /dev/null \
+		$(foreach profile,0 1,rate:+select=sparse_p$(profile):+cases=build/sparse_upgrade:+list=sparse_p$(profile).list:+min_tokens=340)
 
 # FIRST CYCLE AFTER RESET
 # Unit-level tests of every crossing port, because the first access after an
