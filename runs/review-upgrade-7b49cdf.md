@@ -1,0 +1,116 @@
+# Review runs of the upgrade build at 7b49cdf
+
+We reran the upgrade build's own checks and added runs of our own, all on the RTL of 7b49cdf. The context and table units (`engine_loop`, `engine_tables`, `table_builder`, `alias_builder`) are unchanged since 2bdac9a, so their synthesis matches `runs/upgrade-growth-2bdac9a.md`. The link, ring and common-library changes merged since then (212b95e among them) are in every simulation below. Verilator 5.046, Yosys 0.69, nextpnr-ecp5 0.11.1.
+
+```
+make sim-short-upgrade
+make -j2 unit-growth
+make -C sim/control upgrade-budget          # control testbench built with UPGRADE_SLOT on control_unit
+make -C sim/control build && python3 sim/control/run_tests.py --only profile1_refused ...
+make -C sim sim-profile-mix                 # profile-0 and profile-1 images alternating
+make -C sim sim-sparse-upgrade              # 24 sparse images at 36 and 40 clusters
+sim/top/run_tests.sh build/sim/top/tb_top ... profile_rejected
+UPGRADE={0,1} TOP=ooc_loop SEEDS=N bash sim/engine/ooc_engine.sh
+```
+
+## Functional runs
+
+| Run | Build | Result |
+|---|---|---|
+| `profile0` (top level) | upgrade | pass, 155 images, 429 segments, 105,474 tokens matched |
+| `profile1` (top level) | upgrade | pass, 7 images, 204 segments, 281,094 tokens matched, 24 of 24 slots busy |
+| `profile_limits` (top level) | upgrade | pass, 20 images, 10 with an image error and their log entries closed, 2,170 tokens matched |
+| `profile_rejected` (top level) | shipping | pass, 4 images, both profile-1 images refused, 162 tokens matched |
+| `sim-profile-mix` (top level) | upgrade | pass, 42 images alternating profiles, 851 segments, 930,889 tokens matched |
+| Control testbench, 7 profile-1 cases and 2 profile-0 cases, seeds 1 and 2 | upgrade | 18 of 18 pass, every table write equal to the model's |
+| Control testbench, a changed alias bit in `profile1_all_clusters` | upgrade | caught (`engine 0 bank 0: image 0 table 0:000 ...`) |
+| Control testbench, `profile1_refused`, seeds 1 and 2 | shipping | 2 of 2 pass, profile-1 images end with `BAD_HEADER` and the next profile-0 image loads |
+
+The model's table dump carries no profile, so `sim/control/upgrade_budget.py` sets bit 9 of each map address and bit 24 of the image settings word for a profile-1 image, as the control part gives them. The header limits of `profile1_bad_header` end as the model gives them. 41 and 0 clusters, profile 2, profile 0 with 40 clusters and 4 planes give `BAD_HEADER`. A map index of 40 gives `BAD_CONTEXT_MAP`, and one map entry too many or too few gives `BAD_HYBRID_CONFIG`, because the next field is read as a cluster setting. Every one of them is followed by a good profile-1 image that matches.
+
+The `profile0` and `profile1` tests send one profile each, and `profile_limits` puts a profile-0 image into a bank only through its one profile-0 section that fails (`profile1_bad_header/16`, written before its error is found). `sim-profile-mix` alternates good images of both profiles, so the two banks of an engine hold different profiles while its slots decode from both. We planted a fault in a copy of the RTL (`engine_loop` takes bank 0's profile for both banks) to see which test catches it:
+
+| Test | Planted copy |
+|---|---|
+| `profile0` | pass |
+| `profile1` | pass |
+| `profile_limits` | fail, 4 errors, all on one image (`profile1_bad_header/15`) |
+| `sim-profile-mix` | fail, 377 errors, on profile-0 and profile-1 images alike |
+
+```
+ERROR scoreboard: all_clusters/0 segment 0: token 63 is 00000, expected 00019 (128 tokens, 3745 expected)
+ERROR scoreboard: profile1_groups_24/0 segment 41: token 469 is 00001, expected 00000 (515 tokens, 542 expected)
+```
+
+The copy was built with `make -C sim BUILD=<folder> RTL_ROOT=<copy>` and differs from 7b49cdf in that one line.
+
+## Builder budget
+
+Job cycles are measured in the control testbench on the upgrade build, from the job's start to its finish beat, one job at a time and with no stalls. They include the testbench's latency of the first section read, which is tens of cycles. A small image must cover the job and one 256-token segment (17.1 us) at 340 M tokens/s (control part, Table builder). We take 18,000 tokens for the small image. The smallest 3-plane 24-group image has 18,432 tokens, one for every block.
+
+| Section | Profile | Clusters | Contexts | Bytes | Longest job | Job time | Image needed |
+|---|---|---|---|---|---|---|---|
+| longest (3 planes, LZ77, explicit 64-symbol tables) | 0 | 36 | 430 | 2,371 | 3,630 cycles | 40.3 us | 19,516 tokens |
+| longest | 1 | 40 | 473 | 2,636 | 4,025 cycles | 44.7 us | 21,008 tokens |
+| sparse 24-group image, 6 in a row | 0 | 36 | 430 | 536 | 2,991 cycles | 33.2 us | 17,102 tokens |
+| sparse 24-group image, 6 in a row | 1 | 40 | 473 | 590 | 3,306 cycles | 36.7 us | 18,292 tokens |
+| `rate_small` generator, first 6 images | 0 | 27 to 30 | 430 | 495 to 529 | 2,952 cycles | 32.8 us | 16,955 tokens |
+| `rate_small` generator, first 6 images | 1 | 33 to 34 | 473 | 548 to 574 | 3,064 cycles | 34.0 us | 17,378 tokens |
+| `profile1_all_clusters` (40 clusters of 64 symbols, 3 planes) | 1 | 40 | 473 | 1,915 | 3,988 cycles | 44.3 us | |
+
+```
+sparse_planes_p1   1  40  473  590  25221  3306  3265  36.7  -0.9  MISSES, known failure
+budget: 18,000 tokens last 52.9 us, a 256-token segment 17.1 us
+```
+
+The measurements agree with the control part's derivation (about 3,320 and 4,070 cycles). With 40 clusters an 18,000-token image is 0.9 us short, where profile 0 keeps 2.6 us. At 18,432 tokens the 40-cluster margin is 0.4 us, against 3.9 us in profile 0, and it must also hold the first section read's latency, which is not hidden. The run is listed in `sim/control/upgrade_known_failures.txt`, and the check was seen to fail on it before the list was added.
+
+The top-level rate cannot show this edge. Near-empty images are held by the link's whole last frames, and the images that use all 40 clusters have more tokens. The same 24 sparse images (0.2 to 0.4% nonzero, 72 segments each, 581,326 tokens) coded with 36 and with 40 clusters give the same rate, with the link busy 99.6% of the time:
+
+| Images | Clusters | Rate | Frames |
+|---|---|---|---|
+| `sparse_p0`, upgrade build | 36 | 347.9 M tokens/s | 7,801 |
+| `sparse_p1`, upgrade build | 40 | 348.0 M tokens/s | 7,801 |
+
+A first try of `sparse_p1` with segments of at most 256 tokens (3,454 segments) gave 331.8 M tokens/s with 8,302 frames, which is the link's short-segment limit of the known issues and does not depend on the profile. The rate check failed on it as it should.
+
+`profile1_rate_small` codes 23 to 40 clusters an image (`runs/cases-profile1-eea81dc.md`), and the first six images of its generator have 33 and 34, so `sim-full-upgrade` does not load a 40-cluster sparse section on every image.
+
+## Unit growth
+
+`make unit-growth` gives the figures of 2bdac9a again:
+
+| Unit | LUT4 sites | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|
+| `engine_loop` shipping / upgrade | 1,957 / 1,962 (+0.3%) | 1,536 / 1,536 | 6 / 6 | 2 / 2 |
+| `engine_tables` shipping / upgrade | 332 / 346 (+4.2%) | 780 / 783 (+0.4%) | 12 / 12 | 0 / 0 |
+| `table_builder` shipping / upgrade | 2,691 / 2,721 (+1.1%) | 842 / 848 (+0.7%) | 4 / 4 | 0 / 0 |
+
+These modules hold more than the specification's units. `engine_loop` holds the rANS update, hybrid-uint values and LZ77 copies beside context selection, so its growth is diluted. We also counted the cells in the input cone of the map address in each build (Yosys `select` back to flip-flops and block RAMs after `synth_ecp5 -nowidelut`), a CCU2C counted as two sites:
+
+| Cone | Shipping | Upgrade | Growth |
+|---|---|---|---|
+| context selection into `map_address` (`engine_loop`) | 55 LUT4 + 29 CCU2C = 113 | 62 LUT4 + 26 CCU2C = 114 | +0.9% |
+| map write fold into `map_address_a` (`engine_tables`) | 32 LUT4 + 16 CCU2C = 64 | 30 LUT4 + 23 CCU2C = 76 | +18.8% |
+| both | 177 | 190 | +7.3% |
+
+Context selection and the cluster map together stay within a tenth, with less margin than the whole-module figures show.
+
+## Loop timing out of context
+
+The loop harness (loop and tables) was placed and routed with the static placer at 120 MHz for both builds at the same commit:
+
+| Seed | Shipping | Upgrade | Upgrade worst path (logic + routing) |
+|---|---|---|---|
+| 1 | 137.10 MHz | 131.13 MHz | `state1` through the one-neighbor context select into `map_address` (1.83 + 5.80 ns) |
+| 2 | 134.07 MHz | 141.00 MHz | `layout5` into `value_far6` (2.58 + 4.51 ns) |
+| 3 | 134.97 MHz | 127.73 MHz | `map_profile_b` through the map fold's carry chain into `map_address_a` (2.83 + 5.00 ns) |
+
+Every run passes 120 MHz. On seeds 1 and 3 the upgrade's new logic is the worst path, and seed 3 keeps 0.50 ns. The shipping worst paths are a window read into `copy_value3`, `symbol5` into `value_wide6` and `alias_held` into `both_limit5`.
+
+## Not run
+
+- The upgrade build's place and route on the whole design, its whole-engine out-of-context run and `pack-upgrade`.
+- `sim-full-upgrade` and `make cases`. The rate figures above are from the 24 sparse images alone.
+- The first-cycle, boot, resets and link-error tests on the upgrade build. Only `profile0`, `profile1`, `profile_limits` and the two new top-level tests ran on it.
+- A formal equivalence check of the shipping build against release 1.0 for the units that took the parameter.
