@@ -177,3 +177,38 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
      - low
      - None. The budget is stated in the overview, and narrow images are listed in the known issues.
      - Ring and link testbench rates of 256- and 168-token segments; known issues
+
+Field upgrade
+-------------
+
+Rows 60 to 63 come from a reading of the field-upgrade change (profile 1 with 40 clusters and ``157 P + 2`` contexts, and the ``UPGRADE_SLOT`` build of the same RTL) against the requirements and the plan, with the cases worked through the RTL at 7b49cdf (``runs/review-upgrade-7b49cdf.md``). The profile-1 worst-case set decodes bit for bit in both the top-level and the control testbench, the header limits end with the model's error and the next image decodes, and the shipping build refuses profile 1 with ``BAD_HEADER``. Those readings found no fault and have no row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 60
+     - A sparse 24-group image in 3 planes whose section codes 40 clusters. The builder's job takes 3,306 cycles (36.7 us) against 2,991 (33.2 us) with 36 clusters, so with one 256-token segment (17.1 us) an image needs 18,300 tokens for 340 M tokens/s. An 18,000-token image is 0.9 us short, and the smallest 24-group image in 3 planes (18,432 tokens) keeps 0.4 us for the first section read, which is not hidden, against 3.9 us in profile 0. The longest profile-1 section (40 explicit 64-symbol tables) takes 4,025 cycles and needs 21,000 tokens.
+     - medium
+     - Open. The measured cycles confirm the control part's derivation. Hiding the first section read or shortening the pairing would restore a margin.
+     - Control testbench on the upgrade build (``make -C sim/control upgrade-budget``), with ``sparse_planes_p1`` as a listed known failure; ``make -C sim sim-sparse-upgrade`` gives 348.0 M tokens/s at 40 clusters and 347.9 at 36 on 22,000- to 26,000-token images
+   * - 61
+     - No test puts images of both profiles into the two banks of one engine while good images decode. A copy of ``engine_loop`` that takes bank 0's profile for both banks passes ``profile0`` and ``profile1``, and ``profile_limits`` fails on one image only, through a profile-0 section that fails after its settings are written.
+     - low
+     - A top-level test alternates 21 profile-0 and 21 profile-1 images. It fails with 377 errors on the planted copy and passes at 7b49cdf (930,889 tokens matched). It is not yet in CI.
+     - ``make -C sim sim-profile-mix``
+   * - 62
+     - The profile-1 rate set does not load a 40-cluster section on every small image. ``profile1_rate_small`` codes 23 to 40 clusters an image, and the first six images of its generator code 33 and 34 with jobs of at most 3,064 cycles, so ``sim-full-upgrade`` can pass while the 40-cluster job of row 60 runs 242 cycles longer.
+     - low
+     - Open. Sparse images with all 40 clusters run in ``sim-sparse-upgrade``, but none near 18,432 tokens, where the link's whole last frames would set the rate.
+     - ``profile1_rate_small`` at 344.6 M tokens/s and ``profile1_rate_skewed`` at 353.1 M tokens/s on the upgrade build; control testbench job cycles
+   * - 63
+     - The growth limit is checked on ``engine_loop``, ``engine_tables`` and ``table_builder``, which hold more than the specification's units. ``engine_loop`` also holds the rANS update, hybrid-uint values and LZ77 copies. The map write fold alone grows from 64 to 76 LUT4 sites (+18.8%), and the cone of context selection and fold into the map address from 177 to 190 (+7.3%), where the whole modules show +0.3% and +4.2%.
+     - low
+     - None needed, because context selection and the cluster map stay within a tenth. The run record gives the cone figures beside ``make unit-growth``.
+     - ``make unit-growth``; Yosys cone counts of ``map_address`` and ``map_address_a`` in both builds

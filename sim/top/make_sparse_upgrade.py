@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--profile", type=int, choices=(0, 1), required=True)
     parser.add_argument("--images", type=int, default=24)
+    parser.add_argument("--segment-tokens", type=int, default=1024, help="longest segment the encoder may cut")
     arguments = parser.parse_args()
     name = f"sparse_p{arguments.profile}"
     folder = os.path.join(arguments.out, name)
@@ -34,7 +35,7 @@ def main():
         image = materialize(synthetic_image(768, 512, 3, f"sparse:{seed}", lambda plane, gx, gy: BlockProfile(
             density=density, decay=0.9, mean=1.0)))
         seed += 1
-        data = encode(image, profile=arguments.profile)
+        data = encode(image, profile=arguments.profile, max_segment_tokens=arguments.segment_tokens)
         decoded = decode(data, profiles=UPGRADE)
         if decoded.header.clusters != MOST_CLUSTERS[arguments.profile]:
             continue
