@@ -67,6 +67,33 @@ def small_images(profile, count):
     return [data for data, _ in streams]
 
 
+def bad_table(path):
+    """The codestream with bit 2 of the last segment's plane byte set, a segment table error."""
+    with open(path, "rb") as handle:
+        data = bytearray(handle.read())
+    header = Header.unpack(data)
+    last = 32 + ceil4(header.section_size) + 12 * (header.segment_count - 1)
+    data[last + 10] |= 0x04
+    return bytes(data)
+
+
+def write_table_errors(folder, cases):
+    """Profile-1 images whose table fails, so that the builder checks their section without a load.
+
+    The first and third have good sections (BAD_SEGMENT_TABLE), the second a map index of 40
+    in its last context (BAD_CONTEXT_MAP), and each is followed by a good profile-1 image.
+    """
+    good = os.path.join(cases, "profile1_bad_header", "1.bin")
+    paths = []
+    for index, name in enumerate(["profile1_groups_24/0.bin", "profile1_bad_header/10.bin",
+                                  "profile1_contexts/0.bin"]):
+        path = os.path.join(folder, f"table_error_{index}.bin")
+        with open(path, "wb") as handle:
+            handle.write(bad_table(os.path.join(cases, name)))
+        paths += [path, good]
+    return paths
+
+
 def write_streams(folder):
     os.makedirs(folder, exist_ok=True)
     made = {}
@@ -177,6 +204,13 @@ def main():
         for seed in range(1, arguments.seeds + 1):
             passed, summary, errors = simulate(arguments.binary, folder, "cases", seed)
             results.append((f"{name} seed {seed}", passed, summary, errors))
+
+    # section checks of profile-1 images whose table fails
+    folder = os.path.join(arguments.work, "profile1_table_errors")
+    prepare(folder, write_table_errors(os.path.join(arguments.work, "streams"), arguments.cases))
+    for seed in range(1, arguments.seeds + 1):
+        passed, summary, errors = simulate(arguments.binary, folder, "cases", seed)
+        results.append((f"profile1_table_errors seed {seed}", passed, summary, errors))
 
     # a table bit changed in a profile-1 image must fail
     planted = corrupt_tables(os.path.join(arguments.work, "profile1_all_clusters"),
