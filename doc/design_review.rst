@@ -181,7 +181,7 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
 Field upgrade
 -------------
 
-Rows 60 to 63 come from a reading of the field-upgrade change (profile 1 with 40 clusters and ``157 P + 2`` contexts, and the ``UPGRADE_SLOT`` build of the same RTL) against the requirements and the plan, with the cases worked through the RTL at 7b49cdf (``runs/review-upgrade-7b49cdf.md``). The profile-1 worst-case set decodes bit for bit in both the top-level and the control testbench, the header limits end with the model's error and the next image decodes, and the shipping build refuses profile 1 with ``BAD_HEADER``. Those readings found no fault and have no row.
+Rows 60 to 64 come from a reading of the field-upgrade change (profile 1 with 40 clusters and ``157 P + 2`` contexts, and the ``UPGRADE_SLOT`` build of the same RTL) against the requirements and the plan, with the cases worked through the RTL at 7b49cdf (``runs/review-upgrade-7b49cdf.md``). The profile-1 worst-case set decodes bit for bit in both the top-level and the control testbench, the header limits end with the model's error and the next image decodes, and the shipping build refuses profile 1 with ``BAD_HEADER``. Those readings found no fault and have no row.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,8 @@ Rows 60 to 63 come from a reading of the field-upgrade change (profile 1 with 40
      - low
      - None needed, because context selection and the cluster map stay within a tenth. The run record gives the cone figures beside ``make unit-growth``.
      - ``make unit-growth``; Yosys cone counts of ``map_address`` and ``map_address_a`` in both builds
+   * - 64
+     - No profile-1 case has a segment table error, so the builder never checks a profile-1 section without a load, and every control run of the profile-1 set reports no check job. A copy of ``table_builder`` that drops the profile on a check passes every committed profile-1 case.
+     - low
+     - Three profile-1 codestreams with a table error, two with good sections and one with a map index of 40, each followed by a good image. They end with ``BAD_SEGMENT_TABLE`` and ``BAD_CONTEXT_MAP`` as the model gives them, and the planted copy fails with 3 errors.
+     - ``profile1_table_errors`` in ``make -C sim/control upgrade-budget``; the same codestreams in the top-level ``cases`` test

@@ -9,6 +9,7 @@ make -C sim/control upgrade-budget          # control testbench built with UPGRA
 make -C sim/control build && python3 sim/control/run_tests.py --only profile1_refused ...
 make -C sim sim-profile-mix                 # profile-0 and profile-1 images alternating
 make -C sim sim-sparse-upgrade              # 24 sparse images at 36 and 40 clusters
+sim/top/run_tests.sh build/sim/top_upgrade/tb_top ... rate:+select=profile1_rate_skewed ... rate:+select=profile1_rate_small ...
 sim/top/run_tests.sh build/sim/top/tb_top ... profile_rejected
 UPGRADE={0,1} TOP=ooc_loop SEEDS=N bash sim/engine/ooc_engine.sh
 ```
@@ -22,9 +23,12 @@ UPGRADE={0,1} TOP=ooc_loop SEEDS=N bash sim/engine/ooc_engine.sh
 | `profile_limits` (top level) | upgrade | pass, 20 images, 10 with an image error and their log entries closed, 2,170 tokens matched |
 | `profile_rejected` (top level) | shipping | pass, 4 images, both profile-1 images refused, 162 tokens matched |
 | `sim-profile-mix` (top level) | upgrade | pass, 42 images alternating profiles, 851 segments, 930,889 tokens matched |
-| Control testbench, 7 profile-1 cases and 2 profile-0 cases, seeds 1 and 2 | upgrade | 18 of 18 pass, every table write equal to the model's |
-| Control testbench, a changed alias bit in `profile1_all_clusters` | upgrade | caught (`engine 0 bank 0: image 0 table 0:000 ...`) |
+| `resets` with `+list=upgrade.list` (top level) | upgrade | pass, 22 images, 288 segments, 114,894 tokens matched |
+| Control testbench, 6 profile-1 cases, `profile1_bad_header` and 2 profile-0 cases, seeds 1 and 2 | upgrade | 18 of 18 pass, every table write equal to the model's |
+| Control testbench, a changed alias bit in `profile1_all_clusters` | upgrade | caught (`engine 2 bank 0: image 0 table 0:000 is 0381c0000, model 0381c0008`) |
 | Control testbench, `profile1_refused`, seeds 1 and 2 | shipping | 2 of 2 pass, profile-1 images end with `BAD_HEADER` and the next profile-0 image loads |
+| Control testbench, `profile1_table_errors`, seeds 1 and 2 | upgrade | 2 of 2 pass, 3 section checks without a load give `BAD_SEGMENT_TABLE`, `BAD_CONTEXT_MAP` and `BAD_SEGMENT_TABLE`, each followed by a good image |
+| Top level, the same six codestreams (`cases` with its own list) | upgrade | pass, 9 segments and 651 tokens matched |
 
 The model's table dump carries no profile, so `sim/control/upgrade_budget.py` sets bit 9 of each map address and bit 24 of the image settings word for a profile-1 image, as the control part gives them. The header limits of `profile1_bad_header` end as the model gives them. 41 and 0 clusters, profile 2, profile 0 with 40 clusters and 4 planes give `BAD_HEADER`. A map index of 40 gives `BAD_CONTEXT_MAP`, and one map entry too many or too few gives `BAD_HYBRID_CONFIG`, because the next field is read as a cluster setting. Every one of them is followed by a good profile-1 image that matches.
 
@@ -43,6 +47,13 @@ ERROR scoreboard: profile1_groups_24/0 segment 41: token 469 is 00001, expected 
 ```
 
 The copy was built with `make -C sim BUILD=<folder> RTL_ROOT=<copy>` and differs from 7b49cdf in that one line.
+
+No committed profile-1 case has a segment table error, so the builder never checked a profile-1 section without a load (every control run above reports 0 checks). `profile1_table_errors` sets bit 2 of the last segment's plane byte in three profile-1 codestreams. A copy of `table_builder` that drops the profile on a check (`profile <= start_profile && start_mask != 4'd0`) fails it on every image with a table error and passes the committed profile-1 cases:
+
+```
+ERROR 1 at cycle 3428: image 0: retire mask 0020, model 0080
+ERROR 2 at cycle 6484: image 2: retire mask 0020, model 0008
+```
 
 ## Builder budget
 
@@ -65,16 +76,25 @@ budget: 18,000 tokens last 52.9 us, a 256-token segment 17.1 us
 
 The measurements agree with the control part's derivation (about 3,320 and 4,070 cycles). With 40 clusters an 18,000-token image is 0.9 us short, where profile 0 keeps 2.6 us. At 18,432 tokens the 40-cluster margin is 0.4 us, against 3.9 us in profile 0, and it must also hold the first section read's latency, which is not hidden. The run is listed in `sim/control/upgrade_known_failures.txt`, and the check was seen to fail on it before the list was added.
 
-The top-level rate cannot show this edge. Near-empty images are held by the link's whole last frames, and the images that use all 40 clusters have more tokens. The same 24 sparse images (0.2 to 0.4% nonzero, 72 segments each, 581,326 tokens) coded with 36 and with 40 clusters give the same rate, with the link busy 99.6% of the time:
+The top-level rate does not reach this edge. Images that use all 40 clusters carry more tokens than the smallest image, and near-empty images are held by the link's whole last frames. The same 24 sparse images (0.2 to 0.4% nonzero, 581,326 tokens) coded with 36 and with 40 clusters give the same rate:
 
-| Images | Clusters | Rate | Frames |
-|---|---|---|---|
-| `sparse_p0`, upgrade build | 36 | 347.9 M tokens/s | 7,801 |
-| `sparse_p1`, upgrade build | 40 | 348.0 M tokens/s | 7,801 |
+| Images | Segments | Clusters | Rate | Frames |
+|---|---|---|---|---|
+| `sparse_p0` | 1,728 (encoder default) | 36 | 347.9 M tokens/s | 7,801 |
+| `sparse_p1` | 1,728 (encoder default) | 40 | 348.0 M tokens/s | 7,801 |
+| `sparse_p0`, `--segment-tokens 256` | 3,454 | 36 | 331.7 M tokens/s, fail | 8,302 |
+| `sparse_p1`, `--segment-tokens 256` | 3,454 | 40 | 331.8 M tokens/s, fail | 8,302 |
 
-A first try of `sparse_p1` with segments of at most 256 tokens (3,454 segments) gave 331.8 M tokens/s with 8,302 frames, which is the link's short-segment limit of the known issues and does not depend on the profile. The rate check failed on it as it should.
+The runs with segments of at most 256 tokens miss 340 M tokens/s in both profiles alike, so the builder is not their cause. Of their segments, 866 carry fewer than 84 tokens and 179 carry 32 or fewer, and table order puts them at the end of each image. We did not analyse them further, so whether the known limit of 16 frames in a row at 39.1 tokens explains them is not checked.
 
-`profile1_rate_small` codes 23 to 40 clusters an image (`runs/cases-profile1-eea81dc.md`), and the first six images of its generator have 33 and 34, so `sim-full-upgrade` does not load a 40-cluster sparse section on every image.
+The profile-1 rate cases that decide the small-image and skewed rates were made with `python3 -m model gen-cases --out build/cases --large --only profile1_rate_skewed profile1_rate_small` (144 files, every SHA-256 equal to the manifest's) and run as `sim-full-upgrade` runs them:
+
+| Case | Upgrade build | Shipping case at a42a727 |
+|---|---|---|
+| `profile1_rate_skewed`, 8 images, 1,740,412 tokens | 353.1 M tokens/s, pass | 353.2 M tokens/s (`rate_skewed`) |
+| `profile1_rate_small`, 64 images, 1,267,453 tokens | 344.6 M tokens/s, pass | 344.3 M tokens/s (`rate_small`) |
+
+`profile1_rate_small` codes 23 to 40 clusters an image (`runs/cases-profile1-eea81dc.md`), and the first six images of its generator code 33 and 34, so this run does not load a 40-cluster sparse section on every image.
 
 ## Unit growth
 
@@ -108,9 +128,19 @@ The loop harness (loop and tables) was placed and routed with the static placer 
 
 Every run passes 120 MHz. On seeds 1 and 3 the upgrade's new logic is the worst path, and seed 3 keeps 0.50 ns. The shipping worst paths are a window read into `copy_value3`, `symbol5` into `value_wide6` and `alias_held` into `both_limit5`.
 
+The control unit alone (`sim/control/ooc_timing.sh`, run from a copy that adds `-G UPGRADE_SLOT=$UPGRADE` to its `read_slang`) at engine 120, SDRAM 133.33 and link 200 MHz:
+
+| Seed | Shipping engine / link / SDRAM | Upgrade engine / link / SDRAM |
+|---|---|---|
+| 1 | 125.03 / 216.36 / 196.54 MHz | 131.27 / 196.81 (fail) / 183.69 MHz |
+| 2 | 128.72 / 211.60 / 188.25 MHz | 125.71 / 209.16 / 207.08 MHz |
+| 3 | 128.37 / 218.29 / 212.27 MHz | 131.58 / 210.30 / 186.88 MHz |
+
+The upgrade's seed-1 link miss is `acked_fifo.write_pointer` into `acked_ready` (2.12 + 2.96 ns), a path of the acknowledged-segment FIFO that the parameter does not touch. No control path of the upgrade is the worst on any seed.
+
 ## Not run
 
 - The upgrade build's place and route on the whole design, its whole-engine out-of-context run and `pack-upgrade`.
-- `sim-full-upgrade` and `make cases`. The rate figures above are from the 24 sparse images alone.
-- The first-cycle, boot, resets and link-error tests on the upgrade build. Only `profile0`, `profile1`, `profile_limits` and the two new top-level tests ran on it.
+- `sim-full-upgrade` on `profile1_rate_even`, `profile1_rate_lz77`, `profile1_rate_sparse`, `profile1_rate_dense` and the profile-0 rate cases.
+- The first-cycle, boot, link-error, host-protocol and ring tests on the upgrade build.
 - A formal equivalence check of the shipping build against release 1.0 for the units that took the parameter.
