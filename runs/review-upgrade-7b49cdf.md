@@ -14,6 +14,16 @@ sim/top/run_tests.sh build/sim/top/tb_top ... profile_rejected
 UPGRADE={0,1} TOP=ooc_loop SEEDS=N bash sim/engine/ooc_engine.sh
 ```
 
+## RTL reading
+
+We followed each profile-1 case through the changed RTL before running it.
+
+- `control_parser` accepts profile 1 with 1 to 40 clusters only when `UPGRADE_SLOT` is set, keeps 36 for profile 0 in both builds, and fails every other profile value in the field check (`BAD_HEADER`).
+- `table_builder` reads 159, 316 or 473 map entries (`context_last` 158, 315, 472) and sets bit 9 of each map address and bit 24 of the image settings word. Its 9-bit context counter and 6-bit cluster index already hold the upgrade's counts.
+- `engine_tables` subtracts 157 p for each plane in parallel. By hand, contexts 143 to 156 of a plane land at offsets 16 to 29, and the distance contexts 471 and 472 (P = 3) and 157 and 158 (P = 1) at offsets 0 and 1 of plane P. Two banks of four planes of 256 offsets hold both profiles, so no block RAM is added, and clusters 32 to 39 take the fifth alias block of a bank.
+- `engine_loop` tests for one neighbor on the segment's own row and column, which start at 0 in every segment, clamps bucket 14 to 13, and takes the second distance context from the coefficient bit, which a length turn leaves as it was.
+- The format's counts hold: `ceil(1.1 (143 P + 1))` is 159, 316 and 473 for P = 1 to 3 (exact for P = 3), the largest profile-1 section is 36,895 bits (4,612 bytes), and a 3-plane, 40-cluster load is `1 + C + 65 N` = 3,074 port writes.
+
 ## Functional runs
 
 | Run | Build | Result |
@@ -65,8 +75,8 @@ Job cycles are measured in the control testbench on the upgrade build, from the 
 | longest | 1 | 40 | 473 | 2,636 | 4,025 cycles | 44.7 us | 21,008 tokens |
 | sparse 24-group image, 6 in a row | 0 | 36 | 430 | 536 | 2,991 cycles | 33.2 us | 17,102 tokens |
 | sparse 24-group image, 6 in a row | 1 | 40 | 473 | 590 | 3,306 cycles | 36.7 us | 18,292 tokens |
-| `rate_small` generator, first 6 images | 0 | 27 to 30 | 430 | 495 to 529 | 2,952 cycles | 32.8 us | 16,955 tokens |
-| `rate_small` generator, first 6 images | 1 | 33 to 34 | 473 | 548 to 574 | 3,064 cycles | 34.0 us | 17,378 tokens |
+| `rate_small` generator, first 6 images | 0 | 27 to 36 | 430 | 495 to 529 | 2,952 cycles | 32.8 us | 16,955 tokens |
+| `rate_small` generator, first 6 images | 1 | 32 to 37 | 473 | 548 to 574 | 3,064 cycles | 34.0 us | 17,378 tokens |
 | `profile1_all_clusters` (40 clusters of 64 symbols, 3 planes) | 1 | 40 | 473 | 1,915 | 3,988 cycles | 44.3 us | |
 
 ```
@@ -76,7 +86,7 @@ budget: 18,000 tokens last 52.9 us, a 256-token segment 17.1 us
 
 The measurements agree with the control part's derivation (about 3,320 and 4,070 cycles). With 40 clusters an 18,000-token image is 0.9 us short, where profile 0 keeps 2.6 us. At 18,432 tokens the 40-cluster margin is 0.4 us, against 3.9 us in profile 0, and it must also hold the first section read's latency, which is not hidden. The run is listed in `sim/control/upgrade_known_failures.txt`, and the check was seen to fail on it before the list was added.
 
-The top-level rate does not reach this edge. Images that use all 40 clusters carry more tokens than the smallest image, and near-empty images are held by the link's whole last frames. The same 24 sparse images (0.2 to 0.4% nonzero, 581,326 tokens) coded with 36 and with 40 clusters give the same rate:
+The top-level rate does not reach this edge, because images that use all 40 clusters carry more tokens than the smallest image. The same 24 sparse images (0.2 to 0.4% nonzero, 581,326 tokens) coded with 36 and with 40 clusters give the same rate:
 
 | Images | Segments | Clusters | Rate | Frames |
 |---|---|---|---|---|
@@ -94,7 +104,7 @@ The profile-1 rate cases that decide the small-image and skewed rates were made 
 | `profile1_rate_skewed`, 8 images, 1,740,412 tokens | 353.1 M tokens/s, pass | 353.2 M tokens/s (`rate_skewed`) |
 | `profile1_rate_small`, 64 images, 1,267,453 tokens | 344.6 M tokens/s, pass | 344.3 M tokens/s (`rate_small`) |
 
-`profile1_rate_small` codes 23 to 40 clusters an image (`runs/cases-profile1-eea81dc.md`), and the first six images of its generator code 33 and 34, so this run does not load a 40-cluster sparse section on every image.
+`profile1_rate_small` codes 23 to 40 clusters an image (`runs/cases-profile1-eea81dc.md`), and the first six images of its generator code 32 to 37, so this run does not load a 40-cluster sparse section on every image.
 
 ## Unit growth
 
@@ -136,11 +146,11 @@ The control unit alone (`sim/control/ooc_timing.sh`, run from a copy that adds `
 | 2 | 128.72 / 211.60 / 188.25 MHz | 125.71 / 209.16 / 207.08 MHz |
 | 3 | 128.37 / 218.29 / 212.27 MHz | 131.58 / 210.30 / 186.88 MHz |
 
-The upgrade's seed-1 link miss is `acked_fifo.write_pointer` into `acked_ready` (2.12 + 2.96 ns), a path of the acknowledged-segment FIFO that the parameter does not touch. No control path of the upgrade is the worst on any seed.
+The upgrade's seed-1 link miss is `acked_fifo.write_pointer` into `acked_ready` (2.12 + 2.96 ns), a path of the acknowledged-segment FIFO that the parameter does not touch. The upgrade's engine-clock worst paths are in the alias builder's stack top (seed 1) and the scheduler's refill and finished flags (seeds 2 and 3), none through the profile logic.
 
 ## Not run
 
-- The upgrade build's place and route on the whole design, its whole-engine out-of-context run and `pack-upgrade`.
+- The upgrade build's place and route on the whole design and its whole-engine out-of-context run.
 - `sim-full-upgrade` on `profile1_rate_even`, `profile1_rate_lz77`, `profile1_rate_sparse`, `profile1_rate_dense` and the profile-0 rate cases.
 - The first-cycle, boot, link-error, host-protocol and ring tests on the upgrade build.
 - A formal equivalence check of the shipping build against release 1.0 for the units that took the parameter.
