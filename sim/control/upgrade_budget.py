@@ -1,7 +1,6 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
@@ -27,8 +26,7 @@ SMALL_IMAGE_TOKENS = 18000
 SINGLE = Cluster(HybridConfig(0, 0, 0), [512] + [0] * 63, 0)
 EXPLICIT = Cluster(HybridConfig(6, 0, 0), [8] * 64, 2)
 
-# Cases of the upgrade testbench, each with the builder budget it must meet
-# (None for cases whose job time is only reported).
+# Committed cases through the upgrade build's control unit, two of them profile 0
 COMMITTED = ["profile1_all_clusters", "profile1_high_entropy", "profile1_lz77", "profile1_groups_24",
              "profile1_groups_35", "profile1_contexts", "profile1_bad_header", "basic", "all_clusters"]
 
@@ -125,10 +123,10 @@ def prepare(folder, streams):
         with open(path, "rb") as handle:
             data = handle.read()
         image = decode(data, profiles=UPGRADE)
-        header, _ = decode_header(data, UPGRADE)
-        if not header.error:
-            profile = header.header.profile
-            for line in table_lines(header, 0):
+        parsed, _ = decode_header(data, UPGRADE)
+        if not parsed.error:
+            profile = parsed.header.profile
+            for line in table_lines(parsed, 0):
                 _, select, address, value = line.split()
                 select, address, value = int(select, 16), int(address, 16), int(value, 16)
                 if profile and select == 1:
@@ -136,11 +134,9 @@ def prepare(folder, streams):
                 if profile and select == 3:
                     value |= 1 << 24
                 tables.append(f"{number:x} {select:x} {address:03x} {value:09x}")
-            code = header.entropy
-            alphabet = max(max(index for index, freq in enumerate(cluster.freqs) if freq) + 1
-                           for cluster in code.clusters)
-            facts.append((profile, len(code.clusters), len(code.cluster_map), header.header.section_size,
-                          image.token_count, alphabet))
+            code = parsed.entropy
+            facts.append((profile, len(code.clusters), len(code.cluster_map), parsed.header.section_size,
+                          image.token_count))
         images.append(f"{base:07x} {len(data):06x} {0x100 + number:04x} {image.error_mask:04x} "
                       f"{image.error:x} {len(image.segments):04x}")
         for segment in image.segments:
@@ -228,7 +224,7 @@ def main():
         passed, summary, errors = simulate(arguments.binary, folder, "cases", 1, stall=0, slow=280)
         results.append((name, passed, summary, errors))
         cycles, section, average = longest_job(summary)
-        profile, clusters, contexts, _, tokens, _ = facts[0]
+        profile, clusters, contexts, _, tokens = facts[0]
         if cycles is None:
             failures += 1
             print(f"{name:<22}  no builder summary")
