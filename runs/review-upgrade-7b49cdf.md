@@ -11,6 +11,7 @@ make -C sim sim-profile-mix                 # profile-0 and profile-1 images alt
 make -C sim sim-sparse-upgrade              # 24 sparse images at 36 and 40 clusters
 sim/top/run_tests.sh build/sim/top_upgrade/tb_top ... rate:+select=profile1_rate_skewed ... rate:+select=profile1_rate_small ...
 sim/top/run_tests.sh build/sim/top/tb_top ... profile_rejected
+make synth pack synth-upgrade pack-upgrade
 UPGRADE={0,1} TOP=ooc_loop SEEDS=N bash sim/engine/ooc_engine.sh
 ```
 
@@ -126,6 +127,20 @@ These modules hold more than the specification's units. `engine_loop` holds the 
 
 Context selection and the cluster map together stay within a tenth, with less margin than the whole-module figures show.
 
+Whole design (`make synth pack` and `make synth-upgrade pack-upgrade`):
+
+| Resource | Shipping | Upgrade |
+|---|---|---|
+| LUT4 | 31,473 | 31,518 |
+| carry LUT4 (CCU2C x 2) | 8,556 | 8,574 |
+| distributed RAM LUT4 | 3,648 | 3,654 |
+| all LUT4 sites | 43,677 | 43,746 (+0.2%) |
+| FF | 30,206 | 30,222 |
+| DP16KD | 129 | 129 |
+| MULT18X18D | 8 | 8 |
+
+Both netlists pass the pin check (`check_pins: 130 ports, 130 balls, 0 errors`) and pack with nextpnr-ecp5.
+
 ## Loop timing out of context
 
 The loop harness (loop and tables) was placed and routed with the static placer at 120 MHz for both builds at the same commit:
@@ -150,7 +165,7 @@ The upgrade's seed-1 link miss is `acked_fifo.write_pointer` into `acked_ready` 
 
 ## Not run
 
-- The upgrade build's place and route on the whole design and its whole-engine out-of-context run.
+- The upgrade build's place and route on the whole design, its bitstream and its whole-engine out-of-context run.
 - `sim-full-upgrade` on `profile1_rate_even`, `profile1_rate_lz77`, `profile1_rate_sparse`, `profile1_rate_dense` and the profile-0 rate cases.
 - The first-cycle, boot, link-error, host-protocol and ring tests on the upgrade build.
 - A formal equivalence check of the shipping build against release 1.0 for the units that took the parameter.
