@@ -96,7 +96,7 @@ The top-level rate does not reach this edge, because images that use all 40 clus
 | `sparse_p0`, `--segment-tokens 256` | 3,454 | 36 | 331.7 M tokens/s, fail | 8,302 |
 | `sparse_p1`, `--segment-tokens 256` | 3,454 | 40 | 331.8 M tokens/s, fail | 8,302 |
 
-The runs with segments of at most 256 tokens miss 340 M tokens/s in both profiles alike, so the builder is not their cause. Of their segments, 866 carry fewer than 84 tokens and 179 carry 32 or fewer, and table order puts them at the end of each image. We did not analyse them further, so whether the known limit of 16 frames in a row at 39.1 tokens explains them is not checked.
+The runs with segments of at most 256 tokens miss 340 M tokens/s in both profiles alike, so the builder is not their cause. Of their segments, 866 carry fewer than 84 tokens and 179 carry 32 or fewer, and table order puts them at the end of each image. In the testbench's 100-us progress lines the 256-token run of `sparse_p1` settles at 331 to 343 M tokens/s, against 346 to 354 with the encoder's segments, so the loss is spread over the run rather than at its ends. We did not analyse it further, so neither the known limit of 16 frames in a row at 39.1 tokens nor the cost of a segment start is shown to be its cause.
 
 The profile-1 rate cases that decide the small-image and skewed rates were made with `python3 -m model gen-cases --out build/cases --large --only profile1_rate_skewed profile1_rate_small` (144 files, every SHA-256 equal to the manifest's) and run as `sim-full-upgrade` runs them:
 
