@@ -94,19 +94,20 @@ $(BUILD)/top_upgrade/profile_mix.list: $(ROOT)/tests/cases/upgrade.list $(ROOT)/
 
 sim-profile-mix: $(BUILD)/top_upgrade/tb_top $(BUILD)/top_upgrade/profile_mix.list
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/top_upgrade/logs_mix /dev/null \
-		cases:+list=../../build/sim/top_upgrade/profile_mix.list
+		cases:+list=../../$(patsubst $(ROOT)/%,%,$(BUILD))/top_upgrade/profile_mix.list
 
 # SPARSE IMAGES WITH EVERY CLUSTER
 # The same 24 sparse 24-group images coded with 36 clusters in profile 0 and
 # with 40 in profile 1, so that the builder loads a full section every image.
-SPARSE_UPGRADE := $(ROOT)/build/sparse_upgrade
+SPARSE_CASES   := build/sparse_upgrade
+SPARSE_UPGRADE := $(ROOT)/$(SPARSE_CASES)
 
 $(SPARSE_UPGRADE)/sparse_p%.list: $(ROOT)/sim/top/make_sparse_upgrade.py
 	python3 $< --out $(SPARSE_UPGRADE) --profile $*
 
 sim-sparse-upgrade: $(BUILD)/top_upgrade/tb_top $(SPARSE_UPGRADE)/sparse_p0.list $(SPARSE_UPGRADE)/sparse_p1.list
 	cd $(ROOT) && SIM_JOBS=2 sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/top_upgrade/logs_sparse /dev/null \
-		$(foreach profile,0 1,rate:+select=sparse_p$(profile):+cases=build/sparse_upgrade:+list=sparse_p$(profile).list:+min_tokens=340)
+		$(foreach profile,0 1,rate:+select=sparse_p$(profile):+cases=$(SPARSE_CASES):+list=sparse_p$(profile).list:+min_tokens=340)
 
 # FIRST CYCLE AFTER RESET
 # Unit-level tests of every crossing port, because the first access after an
