@@ -163,9 +163,21 @@ The control unit alone (`sim/control/ooc_timing.sh`, run from a copy that adds `
 
 The upgrade's seed-1 link miss is `acked_fifo.write_pointer` into `acked_ready` (2.12 + 2.96 ns), a path of the acknowledged-segment FIFO that the parameter does not touch. The upgrade's engine-clock worst paths are in the alias builder's stack top (seed 1) and the scheduler's refill and finished flags (seeds 2 and 3), none through the profile logic.
 
+## Shipping build against the RTL before the parameter
+
+We compared the shipping build (`UPGRADE_SLOT` 0) of the three limited units with their RTL at b4c6fe6's parent, using Yosys `equiv_make` and `equiv_simple -seq 2` after `proc`, `flatten`, `memory -nomap`, `memory_map -rom-only` and `async2sync`, with the new profile port removed from the new design:
+
+| Unit | Proven | Unproven | Verdict |
+|---|---|---|---|
+| `table_builder` with `alias_builder` | 1,136 | 0 | equivalent (`equiv_status -assert` passes) |
+| `engine_tables` | 1,593 | 48 (`image_settings` of both banks) | undecided |
+| `engine_loop` with `engine_multiply` | 2,786 | 40 (`reader_consume_count`, `done_valid`, `done_slot`) | undecided |
+
+The `table_builder` check closes the one that `runs/upgrade-growth-2bdac9a.md` left unrun. `equiv_simple -seq 5` leaves the same cells in the two engine units, and `equiv_induct` cannot model their block RAMs, so for them we have the token-for-token simulations alone. The RTL of the unproven registers reads the same in both versions.
+
 ## Not run
 
 - The upgrade build's place and route on the whole design, its bitstream and its whole-engine out-of-context run.
 - `sim-full-upgrade` on `profile1_rate_even`, `profile1_rate_lz77`, `profile1_rate_sparse`, `profile1_rate_dense` and the profile-0 rate cases.
 - The first-cycle, boot, link-error, host-protocol and ring tests on the upgrade build.
-- A formal equivalence check of the shipping build against release 1.0 for the units that took the parameter.
+- A formal equivalence check of `control_scheduler`, `engine` and the host units' shipping build against their RTL before the parameter.
