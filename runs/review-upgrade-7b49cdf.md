@@ -41,7 +41,7 @@ We followed each profile-1 case through the changed RTL before running it.
 | Control testbench, `profile1_table_errors`, seeds 1 and 2 | upgrade | 2 of 2 pass, 3 section checks without a load give `BAD_SEGMENT_TABLE`, `BAD_CONTEXT_MAP` and `BAD_SEGMENT_TABLE`, each followed by a good image |
 | Top level, the same six codestreams (`cases` with its own list) | upgrade | pass, 9 segments and 651 tokens matched |
 
-The model's table dump carries no profile, so `sim/control/upgrade_budget.py` sets bit 9 of each map address and bit 24 of the image settings word for a profile-1 image, as the control part gives them. The header limits of `profile1_bad_header` end as the model gives them. 41 and 0 clusters, profile 2, profile 0 with 40 clusters and 4 planes give `BAD_HEADER`. A map index of 40 gives `BAD_CONTEXT_MAP`, and one map entry too many or too few gives `BAD_HYBRID_CONFIG`, because the next field is read as a cluster setting. Every one of them is followed by a good profile-1 image that matches.
+The model's table dump carries no profile, so `sim/control/upgrade_budget.py` sets bit 9 of each map address and bit 24 of the image settings word for a profile-1 image, as the control part gives them. The header limits of `profile1_bad_header` end as the model gives them. 41 and 0 clusters, profile 2, profile 0 with 40 clusters and 4 planes give `BAD_HEADER`. A map index of 40 gives `BAD_CONTEXT_MAP`, and one map entry too many or too few gives `BAD_HYBRID_CONFIG`, because the next field is read as a cluster setting. A profile-1 section under a profile-0 header gives `BAD_HYBRID_CONFIG`, and the reverse `BAD_CONTEXT_MAP`. Every one of them is followed by a good profile-1 image that matches.
 
 The `profile0` and `profile1` tests send one profile each, and in `profile_limits` only a failing profile-0 section (`profile1_bad_header/16`) writes profile-0 settings into a bank, because its settings and map are written before its error is found. `sim-profile-mix` alternates good images of both profiles, so the two banks of an engine hold different profiles while its slots decode from both. We planted a fault in a copy of the RTL (`engine_loop` takes bank 0's profile for both banks) to see which test catches it:
 
