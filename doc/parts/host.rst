@@ -94,7 +94,7 @@ Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and
 Address Name                  Access Reset        Fields                                       Source and crossing
 ======= ===================== ====== ============ ============================================ ==================================
 0x000   ``IDENT``             R      0x534E4144   ``DANS``                                     constant
-0x001   ``VERSION``           R      0x00000101   15:8 major and 7:0 minor release, 16         constant
+0x001   ``VERSION``           R      0x00000200   15:8 major and 7:0 minor release, 16         constant
                                                   upgrade slot build, 23:17 zero, 31:24
                                                   profile
 0x002   ``CONTROL``           RW key 0x00000100   0 bridge reset, 1 sdram reset, 2 engine      bridge; reset bits are levels to the
@@ -128,7 +128,7 @@ Address Name                  Access Reset        Fields                        
 0x401   ``LOG_MASK``          R      -            256 entries at 0x401 + 2i, error mask        bridge, block RAM, from events
 ======= ===================== ====== ============ ============================================ ==================================
 
-``VERSION`` reads ``0x00000101`` in the shipping image (release 1.1, golden slot, profile 0). The upgrade build (parameter ``UPGRADE_SLOT``) sets bit 16 and reads profile 1, the highest that it decodes, in bits 31:24, so it reads ``0x01010101``. The release number is the parameter ``DESIGN_VERSION`` of ``host_registers`` alone.
+``VERSION`` reads ``0x00000200`` in the shipping image (release 2.0, golden slot, profile 0). The upgrade build (parameter ``UPGRADE_SLOT``) sets bit 16 and reads profile 1, the highest that it decodes, in bits 31:24, so it reads ``0x01010200``. The release number is the parameter ``DESIGN_VERSION`` of ``host_registers`` alone.
 
 Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
 
