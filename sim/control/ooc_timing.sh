@@ -3,13 +3,15 @@ set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=${1:-$ROOT/build/control/ooc}
 SEED=${SEED:-1}
+# UPGRADE=1 times the upgrade build.
+UPGRADE=${UPGRADE:-0}
 mkdir -p "$OUT"
 
 yosys -q -l "$OUT/synth.log" -p "
 read_slang $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/dc_fifo.sv $ROOT/rtl/top/reset_copy.sv \
     $ROOT/rtl/control/alias_builder.sv $ROOT/rtl/control/table_builder.sv \
     $ROOT/rtl/control/control_parser.sv $ROOT/rtl/control/control_scheduler.sv \
-    $ROOT/rtl/control/control_unit.sv --top control_unit
+    $ROOT/rtl/control/control_unit.sv --top control_unit -G UPGRADE_SLOT=$UPGRADE
 synth_ecp5 -nowidelut -top control_unit -json $OUT/control_unit.json
 tee -o $OUT/stat.txt stat"
 
