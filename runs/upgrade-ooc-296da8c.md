@@ -69,7 +69,7 @@ The path is the write side of the acknowledged-segment FIFO (`dc_fifo`, 4 bits b
 
 ## Not run
 
-- The whole-engine harness (`make -C sim/engine ooc`, `ooc_engine`) does not elaborate at this RTL: `output_rings` instantiates `reset_copy` (`rtl/top/reset_copy.sv`), which the script's source list (`rtl/common`, `link_cells.sv`, `rtl/engine`) does not include. The instance came with the rings' link reset copies (826d1e5). With `reset_copy.sv` added by hand, `read_slang` and `hierarchy` pass, but that harness was not synthesized or placed, because the script may only pass the parameter here. The slot readers and output rings were therefore not timed in either build. The upgrade build does not change them.
+- The whole-engine harness (`make -C sim/engine ooc`, `ooc_engine`) does not elaborate at this RTL: `output_rings` instantiates `reset_copy` (`rtl/top/reset_copy.sv`), which the script's source list (`rtl/common`, `link_cells.sv`, `rtl/engine`) does not include. The instance came with the rings' link reset copies (826d1e5). With `reset_copy.sv` added by hand, `read_slang` and `hierarchy` pass, but that harness was not synthesized or placed. The slot readers and output rings were therefore not timed in either build. The upgrade build does not change them.
 - Neither build was placed and routed as a whole design, so the upgrade build's clocks on the real pins are still open.
 - nextpnr shows only the worst path of each clock, so the slack of the control unit's builder paths that `UPGRADE_SLOT` changes is known only where they are the worst (upgrade seed 1).
 - A first start of the control unit's upgrade seed 2 was stopped during place and route, to keep three heavy jobs while the rate runs started. It was run again from the start, and the figures above are that run's.
