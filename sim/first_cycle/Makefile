@@ -10,7 +10,7 @@ HERE     := $(ROOT)/sim/first_cycle
 VERILATOR := verilator --binary --timing --assert --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
              -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-.PHONY: all run planted print-runs
+.PHONY: all run planted planted-phases print-runs
 
 all: run
 
@@ -23,9 +23,18 @@ primitives_ARGS  := primitives_first_cycle
 primitives_FILES := $(COMMON) $(addprefix $(HERE)/,fifo_first_cycle.sv handshake_first_cycle.sv \
                     snapshot_first_cycle.sv level_first_cycle.sv primitives_first_cycle.sv)
 
+# Phase sweeps of the same primitives: back-pressure patterns, a reset at each
+# phase of either clock and a second reset inside a flush.
+phases_ARGS  := phases_first_cycle
+phases_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/dc_fifo.sv common/handshake.sv) \
+                $(addprefix $(HERE)/,fifo_phases.sv handshake_phases.sv phases_first_cycle.sv)
+
 rings_ARGS  := rings_first_cycle
 rings_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/flush_handshake.sv top/reset_copy.sv engine/output_rings.sv) \
                $(HERE)/rings_first_cycle.sv
+
+rings_phases_ARGS  := rings_phases
+rings_phases_FILES := $(rings_FILES:$(HERE)/rings_first_cycle.sv=$(HERE)/rings_phases.sv)
 
 reader_ARGS  := reader_first_cycle
 reader_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/dc_fifo.sv engine/slot_reader.sv) \
@@ -48,7 +57,7 @@ host_ARGS  := host_first_cycle
 host_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/dc_fifo.sv common/handshake.sv) \
               $(sort $(wildcard $(RTL_ROOT)/host/*.sv)) $(HERE)/host_first_cycle.sv
 
-BINARIES := primitives rings reader control sdram credit host
+BINARIES := primitives phases rings rings_phases reader control sdram credit host
 
 $(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv)
 	mkdir -p $(@D)
@@ -131,7 +140,22 @@ RUNS := \
 	host:host:host_fast_engine:+bridge_period=10.0:+sdram_period=9.9974:+engine_period=3.7 \
 	host:host:host_fast_sdram:+bridge_period=10.0:+sdram_period=3.3:+engine_period=11.111 \
 	host:host:host_fast_bridge:+bridge_period=3.3:+sdram_period=9.9974:+engine_period=11.111 \
-	host:host:host_prompt_start:+prompt_start
+	host:host:host_prompt_start:+prompt_start \
+	phases:fifo_34_9:phases_image:+write_period=10.0:+read_period=10.0:+read_phase=6.1 \
+	phases:fifo_34_9:phases_image_fast_read:+write_period=10.0:+read_period=3.3:+read_phase=1.1 \
+	phases:fifo_64_4:phases_request:+write_period=11.111:+read_period=10.0:+read_phase=4.2 \
+	phases:fifo_64_4:phases_complete_fast_write:+write_period=3.3:+read_period=11.111 \
+	phases:fifo_36_9:phases_fetch:+write_period=10.0:+read_period=11.111:+read_phase=5.3 \
+	phases:fifo_36_9:phases_fetch_fast_read:+write_period=10.0:+read_period=3.7:+read_phase=1.6 \
+	phases:fifo_4_4:phases_acked:+write_period=6.667:+read_period=11.111:+read_phase=2.9 \
+	phases:fifo_4_4:phases_acked_fast_read:+write_period=6.667:+read_period=2.2:+read_phase=0.7 \
+	phases:handshake_25:phases_release:+source_period=11.111:+destination_period=10.0:+destination_phase=6.3 \
+	phases:handshake_25:phases_release_fast_source:+source_period=3.3:+destination_period=10.0 \
+	phases:handshake_25:phases_release_fast_destination:+source_period=11.111:+destination_period=3.3:+destination_phase=1.2 \
+	rings_phases:rings:rings_phases:+engine_period=11.111:+link_period=6.667:+link_phase=2.3 \
+	rings_phases:rings:rings_phases_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3 \
+	rings_phases:rings:rings_phases_fast_engine:+engine_period=3.3:+link_period=10.0 \
+	rings_phases:rings:rings_phases_strict:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+strict
 
 run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
 	@echo "run.sh: $(words $(RUNS)) runs"
@@ -143,3 +167,7 @@ print-runs:
 # Outside CI: each planted fault in rtl/ must make its runs fail.
 planted:
 	python3 $(HERE)/planted.py
+
+# Outside CI: the faults that the phase sweeps must catch.
+planted-phases:
+	python3 $(HERE)/planted_phases.py
