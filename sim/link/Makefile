@@ -16,3 +16,8 @@ $(BUILD)/primitive/Vtb_link: tb_link.sv $(RTL) ../primitives/DP16KD.sv
 .PHONY: test
 test: $(BUILD)/Vtb_link $(BUILD)/primitive/Vtb_link
 	./run_tests.sh $(BUILD)
+
+# A link reset in each of 32 link cycles in a row.
+.PHONY: reset-sweep
+reset-sweep: $(BUILD)/Vtb_link
+	./reset_sweep.sh $(BUILD)

@@ -19,3 +19,8 @@ $(BUILD)/primitive/Vtb_link_rings: $(TESTBENCH) $(RTL) ../primitives/DP16KD.sv
 .PHONY: test
 test: $(BUILD)/Vtb_link_rings $(BUILD)/primitive/Vtb_link_rings
 	./run_tests.sh $(BUILD)
+
+# An engine reset and a link reset in each of 24 link cycles in a row.
+.PHONY: reset-sweep
+reset-sweep: $(BUILD)/Vtb_link_rings
+	./reset_sweep.sh $(BUILD)
