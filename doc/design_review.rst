@@ -177,3 +177,43 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
      - low
      - None. The budget is stated in the overview, and narrow images are listed in the known issues.
      - Ring and link testbench rates of 256- and 168-token segments; known issues
+
+Interfaces changed for release 1.1
+----------------------------------
+
+Rows 34 to 38 come from a reading of the interfaces changed since release 1.0: the far-side reset refusal of ``dc_fifo`` and ``handshake``, the link-clock pipelining of the rings, framer and sender with their reset copies, and the ``UPGRADE_SLOT`` parameter from ``diskos_top`` down. Each port was tested under back-pressure at every beat, with a reset of either side in each phase of a transfer, and with a transfer offered as a reset asserts, as it releases and in the cycles after. The FIFO and handshake phase sweeps, the link and ring suites, the upgrade build's short tests and a reading of every ``UPGRADE_SLOT`` instance found no other fault. The runs are at 7b49cdf (``runs/interface-review-7b49cdf.md``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - An engine reset that asserts during a ring read run is followed by up to three reads made at the ring, the last in the first link cycle of the flush, which the new ``may_read`` register still allows. A link reset leaves ``ring_room`` high for up to four engine edges. No port may accept a transfer while the logic behind it is in reset, so the rings still miss that rule. The entries read are whole, and the tokens taken belong to segments that the flush cuts.
+     - medium
+     - Open, as in the known issues. ``flush_handshake`` does not carry the far reset as ``dc_fifo`` and ``handshake`` now do.
+     - First-cycle runs ``rings_phases``, ``rings_phases_fast_link`` and ``rings_phases_fast_engine`` (no read from the second cycle of a flush, pass) and ``rings_phases_strict`` (listed known failure)
+   * - 35
+     - ``tb_link_rings`` with a link reset of one cycle, asserted after an edge and released at the next, hangs the link with 897 retrains and 58 of 288 segments sent. No edge samples the reset, so the epoch keeps its value while the asynchronous reset copies clear the framer, sender and credit receiver, and the receiver never adopts a new epoch. The same runs fail at a42a727.
+     - low
+     - None needed in the RTL. ``link_reset`` leaves ``reset_sync``, which holds it high at two rising edges at least. The reset sweep holds the testbench's reset for 2 to 9 cycles.
+     - ``make -C sim/link_rings reset-sweep``, 48 of 48 runs pass
+   * - 36
+     - The first-cycle planted faults (``make -C sim/first_cycle planted``) fail as a whole. Three name lines that the RTL no longer has (``rings_read_in_flush``, ``rings_ready_in_flush``, ``control_done_ready_in_reset``). ``control_link_reset_unmarked`` holds ``link_touch`` low and both of its control runs pass, at a42a727 too, because the control first-cycle test hands out no segment, so a link reset may touch none of its images.
+     - medium
+     - Open. The three faults need lines of the current RTL, and the unmarked link reset needs a run that hands out segments. The top-level ``retire_window`` test fails on that fault.
+     - ``make -C sim/first_cycle planted``, 20 of 24 faults caught; ``retire_window`` fails with ``link_touch`` held low and ``resets`` passes
+   * - 37
+     - The suites' link-reset and engine-reset runs each reset once at one cycle, and pass with a framer that keeps ``read_enable`` through its reset and with a ring run that a flush no longer cuts.
+     - medium
+     - Reset sweeps: the link testbench with the link reset in each of 32 link cycles in a row, and the ring and link testbench with an engine or a link reset in each of 24, held 2 to 9 cycles.
+     - ``make -C sim/link reset-sweep`` (32 of 32 pass, 28 fail with the framer fault) and ``make -C sim/link_rings reset-sweep`` (48 of 48 pass, 9 fail with the ring fault)
+   * - 38
+     - The first-cycle handshake runs pass with a far-reset synchronizer of two stages, so the three source cycles of refusal after a destination reset are not checked. The ring runs pass with a ``may_read`` that ignores ``read_busy``, which makes reads in the second cycle of a flush against the ring interface rule.
+     - low
+     - ``handshake_phases`` checks the three-cycle hold at every source edge, with resets at each eighth of a source period across a transfer. ``rings_phases`` checks that no read is made from the second cycle of a flush.
+     - ``phases_release_fast_destination`` and ``rings_phases`` fail with these faults (``make -C sim/first_cycle planted-phases``)
