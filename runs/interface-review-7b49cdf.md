@@ -6,11 +6,14 @@ We read each changed port against the Clock crossings, Engine I/O and Link parts
 
 ## Existing suites at 7b49cdf
 
-The framer and sender commit 212b95e had not been through the first-cycle, link or top-level tests. All of them pass on the head.
+The framer and sender commit 212b95e had not been through the first-cycle, engine I/O, link or top-level tests. All of them pass on the head.
 
 | Suite | Result |
 |---|---|
 | `make -C sim first-cycle` | 68 passed, 1 known failure (`rings_far_resets`) |
+| `make -C sim sim-short` | model self-tests, 11 of 11 short top-level tests, `tb_boot`, and the first-cycle runs with the new ones (82 passed, 2 known failures) |
+| `make -C sim/engine_io` | lint clean, 3 `slot_reader` and 3 `output_rings` runs pass |
+| `make -C sim/common` | lint clean, 5 `dc_fifo` and 2 `handshake` runs pass |
 | `make -C sim/link test` | 15 runs pass, frames equal to the model, 3 planted beat faults and the planted frame faults caught |
 | `make -C sim/link_rings test` | 20 runs pass, 849 frames of 288 segments equal to the model, planted length faults caught |
 | `make -C sim sim-short-upgrade` | `profile0`, `profile1`, `profile_limits` pass |
@@ -88,5 +91,6 @@ ERROR tb_top: value_extremes/0 in the window of the link reset: log state 3 mask
 
 - The new tests are not timed against the clock, so they cannot show the torn transfer of a far reset that asserts just before an edge (README Known issues).
 - No synthesis, place and route or out-of-context run. The tests change no RTL.
+- Nothing checks that `link_core` holds `acked_valid` and `acked_image` while `acked_ready` is low. We read the beat logic, which holds both until the beat moves, and `tb_link` checks the beats taken.
 - `UPGRADE_SLOT` was checked by reading every instance of the eleven modules that declare it (each passes it on) and by the upgrade build's short tests. The upgrade build's other targets were not run.
 - The reset sweeps are outside CI (`make -C sim/link reset-sweep`, `make -C sim/link_rings reset-sweep`), as is `planted-phases`.
