@@ -36,6 +36,14 @@ rings_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/flush_handshak
 rings_phases_ARGS  := rings_phases
 rings_phases_FILES := $(rings_FILES:$(HERE)/rings_first_cycle.sv=$(HERE)/rings_phases.sv)
 
+# The same sweeps with sync_bit replaced by a model that delays every bit
+# by its own random time, up to +sync_skew, so that a Gray pointer that
+# jumps can be sampled torn.
+skew_phases_ARGS  := phases_first_cycle
+skew_phases_FILES := $(subst $(RTL_ROOT)/common/sync_bit.sv,$(HERE)/sync_bit_skew.sv,$(phases_FILES))
+skew_rings_ARGS   := rings_phases
+skew_rings_FILES  := $(subst $(RTL_ROOT)/common/sync_bit.sv,$(HERE)/sync_bit_skew.sv,$(rings_phases_FILES))
+
 reader_ARGS  := reader_first_cycle
 reader_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/dc_fifo.sv engine/slot_reader.sv) \
                 $(HERE)/reader_first_cycle.sv
@@ -57,7 +65,7 @@ host_ARGS  := host_first_cycle
 host_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/dc_fifo.sv common/handshake.sv) \
               $(sort $(wildcard $(RTL_ROOT)/host/*.sv)) $(HERE)/host_first_cycle.sv
 
-BINARIES := primitives phases rings rings_phases reader control sdram credit host
+BINARIES := primitives phases skew_phases rings rings_phases skew_rings reader control sdram credit host
 
 $(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv)
 	mkdir -p $(@D)
@@ -155,7 +163,13 @@ RUNS := \
 	rings_phases:rings:rings_phases:+engine_period=11.111:+link_period=6.667:+link_phase=2.3 \
 	rings_phases:rings:rings_phases_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3 \
 	rings_phases:rings:rings_phases_fast_engine:+engine_period=3.3:+link_period=10.0 \
-	rings_phases:rings:rings_phases_strict:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+strict
+	rings_phases:rings:rings_phases_strict:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+strict \
+	skew_phases:fifo_34_9:skew_image:+write_period=10.0:+read_period=10.0:+read_phase=6.1:+sync_skew=9.0 \
+	skew_phases:fifo_64_4:skew_complete_fast_write:+write_period=3.3:+read_period=11.111:+sync_skew=3.0 \
+	skew_phases:fifo_36_9:skew_fetch:+write_period=10.0:+read_period=11.111:+read_phase=5.3:+sync_skew=9.0 \
+	skew_phases:fifo_4_4:skew_acked_fast_read:+write_period=6.667:+read_period=2.2:+read_phase=0.7:+sync_skew=2.0 \
+	skew_rings:rings:skew_rings:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+sync_skew=6.0 \
+	skew_rings:rings:skew_rings_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3:+sync_skew=3.0
 
 run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
 	@echo "run.sh: $(words $(RUNS)) runs"

@@ -1,4 +1,4 @@
-// Phase sweeps of output_rings: an engine reset at each phase of a link read run and a link reset at each phase of the engine clock.
+// Phase sweeps of output_rings: an engine reset at each phase of a link read run, a link reset at each phase of the engine clock and resets inside a flush.
 `timescale 1ns/1ps
 module rings_phases;
 
@@ -156,6 +156,7 @@ module rings_phases;
     // A read issued at one edge is made at the next, and its entry, with
     // bit 67 clear when it was made, is sampled two edges after that.
     bit      issued [1:3];
+    int      issued_ring [1:3];
     bit      made_in_flush [2:3];
     bit      made_after_reset [2:3];
     int      made_edge [2:3];
@@ -172,12 +173,56 @@ module rings_phases;
     int      window_reads_most = 0;
     int      window_last_most = 0;
     int      read_events = 0;
+    int      flush_events = 0;
     int      reads_made = 0;
     int      reads_dropped = 0;
 
     initial
         for (int r = 0; r < RINGS; r++)
             since_read[r] = 100;
+
+    // ENTRIES
+    // Every entry made is checked for its place in its ring: a start, token
+    // entries, an end, and a start again. Token values are the engine edge
+    // of their write, so an entry left from an earlier lap of the ring or
+    // from before a flush shows as a value that does not grow.
+    int entry_state [RINGS];            // 0 a start is due, 1 in a segment
+    int last_token  [RINGS];
+
+    initial
+        for (int r = 0; r < RINGS; r++) begin
+            entry_state[r] = 0;
+            last_token[r]  = 0;
+        end
+
+    task automatic check_entry(int r, logic [71:0] entry);
+        int count;
+        case (entry[71:70])
+            2'd1: begin
+                if (entry_state[r] != 0)
+                    fail($sformatf("ring %0d: start entry inside a segment", r));
+                entry_state[r] = 1;
+            end
+            2'd0: begin
+                count = int'(entry[69:68]);
+                if (entry_state[r] != 1)
+                    fail($sformatf("ring %0d: tokens entry %h outside a segment", r, entry));
+                if (count == 0)
+                    fail($sformatf("ring %0d: tokens entry %h with no token", r, entry));
+                for (int k = 0; k < count; k++) begin
+                    if (int'(entry[20*k +: 20]) <= last_token[r])
+                        fail($sformatf("ring %0d: token %0d after token %0d", r, entry[20*k +: 20], last_token[r]));
+                    last_token[r] = int'(entry[20*k +: 20]);
+                end
+            end
+            2'd2: begin
+                if (entry_state[r] != 1)
+                    fail($sformatf("ring %0d: end entry outside a segment", r));
+                entry_state[r] = 0;
+            end
+            default: fail($sformatf("ring %0d: entry %h of kind 3", r, entry));
+        endcase
+    endtask
 
     always @(posedge reset) begin
         read_window         = 1;
@@ -200,6 +245,7 @@ module rings_phases;
         if (issued[3] && !link_reset) begin
             if (!read_data[67]) begin
                 reads_made++;
+                check_entry(issued_ring[3], read_data);
                 if (made_in_flush[3])
                     fail("read made in the second cycle of a flush or later");
                 if (made_after_reset[3]) begin
@@ -220,8 +266,15 @@ module rings_phases;
             read_window_flushed = 1;
         if (read_window && read_window_flushed && !flushing[0])
             read_window = 0;
+        // after a flush every ring starts again with a start entry
+        if (!flushing[0] && flushing_before)
+            for (int r = 0; r < RINGS; r++)
+                entry_state[r] = 0;
         flushing_before = flushing[0];
 
+        issued_ring[3]      = issued_ring[2];
+        issued_ring[2]      = issued_ring[1];
+        issued_ring[1]      = int'(read_slot);
         issued[3]           = issued[2];
         made_in_flush[3]    = made_in_flush[2];
         made_after_reset[3] = made_after_reset[2];
@@ -264,6 +317,37 @@ module rings_phases;
         end
     end
 
+    // FLUSH LENGTH
+    // The rings are usable again within 14 engine and 10 link periods of the
+    // later release, and ring_room is registered, so it may rise one engine
+    // cycle after that.
+    realtime release_time;
+    realtime longest_flush = 0;
+    bit      measuring = 0;
+
+    always @(negedge reset or negedge link_reset) begin
+        release_time = $realtime;
+        measuring    = 1;
+    end
+
+    always @(posedge clock) begin
+        if (measuring && !reset && !link_reset && flushing == 0 && ring_room != 0) begin
+            measuring = 0;
+            if ($realtime - release_time > longest_flush)
+                longest_flush = $realtime - release_time;
+            if ($realtime - release_time > 15 * engine_period + 10 * link_period)
+                fail($sformatf("rings usable %0.1f ns after the release", $realtime - release_time));
+        end
+    end
+
+    task automatic pulse_reset(bit on_engine, realtime length);
+        if (on_engine) engine_reset_request = 1;
+        else           link_reset_request   = 1;
+        #(length);
+        if (on_engine) engine_reset_request = 0;
+        else           link_reset_request   = 0;
+    endtask
+
     // SEQUENCE
     // Each round asserts an engine reset at every sixteenth of the link
     // period after an edge inside a read run, and a link reset at every
@@ -295,11 +379,28 @@ module rings_phases;
                 #(300 * engine_period);
             end
 
+        // A first reset of either domain releases, and a second of either
+        // asserts an eighth of the two periods later each time, through the
+        // whole flush and past its end.
+        for (int first = 0; first < 2; first++)
+            for (int second = 0; second < 2; second++)
+                for (int k = 0; k < 48; k++) begin
+                    @(posedge clock);
+                    #(0.3ns);
+                    pulse_reset(first == 0, 1.0ns);
+                    if (first == 0) @(negedge reset);
+                    else            @(negedge link_reset);
+                    #(k * (engine_period + link_period) / 8.0 + 0.1ns);
+                    pulse_reset(second == 0, ((k % 3) + 0.5) * (second == 0 ? engine_period : link_period));
+                    flush_events++;
+                    #(300 * engine_period);
+                end
+
         if (read_events == 0 || room_events == 0 || reads_made == 0)
             fail("no reset met a read run or a writing engine");
-        $display("%s: periods %0.3f/%0.3f ns, phase %0.3f ns; %0d engine resets, %0d link resets; %0d reads made, %0d dropped; at most %0d reads made after an engine reset asserted, the last %0d link edges after it; ring_room high at most %0d engine edges into a link reset; %0d failures",
+        $display("%s: periods %0.3f/%0.3f ns, phase %0.3f ns; %0d engine resets, %0d link resets; %0d reads made, %0d dropped; at most %0d reads made after an engine reset asserted, the last %0d link edges after it; ring_room high at most %0d engine edges into a link reset; %0d resets inside a flush, longest flush %0.1f ns; %0d failures",
                  name, engine_period, link_period, link_phase, read_events, room_events, reads_made, reads_dropped,
-                 window_reads_most, window_last_most, room_edges_most, failures);
+                 window_reads_most, window_last_most, room_edges_most, flush_events, longest_flush, failures);
         if (failures != 0)
             $fatal(1, "FAILED %s", name);
         $display("PASS %s", name);
