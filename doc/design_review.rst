@@ -181,7 +181,7 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
 Interfaces changed for release 1.1
 ----------------------------------
 
-Rows 34 to 38 come from a reading of the interfaces changed since release 1.0: the far-side reset refusal of ``dc_fifo`` and ``handshake``, the link-clock pipelining of the rings, framer and sender with their reset copies, and the ``UPGRADE_SLOT`` parameter from ``diskos_top`` down. Each port was tested under back-pressure at every beat, with a reset of either side in each phase of a transfer, and with a transfer offered as a reset asserts, as it releases and in the cycles after. The FIFO and handshake phase sweeps, the link and ring suites, the short top-level tests of both builds and a reading of every ``UPGRADE_SLOT`` instance found no other fault. The runs are at 7b49cdf (``runs/interface-review-7b49cdf.md``).
+Rows 34 to 39 come from a reading of the interfaces changed since release 1.0: the far-side reset refusal of ``dc_fifo`` and ``handshake``, the link-clock pipelining of the rings, framer and sender with their reset copies, and the ``UPGRADE_SLOT`` parameter from ``diskos_top`` down. Each port was tested under back-pressure at every beat, with a reset of either side in each phase of a transfer, and with a transfer offered as a reset asserts, as it releases and in the cycles after. The FIFO and handshake phase sweeps, the link and ring suites, the short top-level tests of both builds and a reading of every ``UPGRADE_SLOT`` instance found no other fault. The runs are at 7b49cdf (``runs/interface-review-7b49cdf.md``).
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +193,10 @@ Rows 34 to 38 come from a reading of the interfaces changed since release 1.0: t
      - Fix
      - Covered by
    * - 34
-     - An engine reset that asserts during a ring read run is followed by up to three reads made at the ring, the last in the first link cycle of the flush, which the new ``may_read`` register still allows. A link reset leaves ``ring_room`` high for up to four engine edges. No port may accept a transfer while the logic behind it is in reset, so the rings still miss that rule. The entries read are whole, and the tokens taken belong to segments that the flush cuts.
+     - An engine reset that asserts during a ring read run is followed by up to three reads made at the ring, the last in the first link cycle of the flush, which the new ``may_read`` register still allows. A link reset leaves ``ring_room`` high for up to four engine edges. When the bits of the flush levels arrive apart, each window grows by one edge. No port may accept a transfer while the logic behind it is in reset, so the rings still miss that rule. The entries read are whole, and the tokens taken belong to segments that the flush cuts.
      - medium
      - Open, as in the known issues. ``flush_handshake`` does not carry the far reset as ``dc_fifo`` and ``handshake`` now do.
-     - First-cycle runs ``rings_phases``, ``rings_phases_fast_link`` and ``rings_phases_fast_engine`` (no read from the second cycle of a flush, pass) and ``rings_phases_strict`` (listed known failure)
+     - First-cycle runs ``rings_phases``, ``rings_phases_fast_link`` and ``rings_phases_fast_engine`` (no read from the second cycle of a flush, pass), ``skew_rings`` and ``skew_rings_fast_link`` (pass) and ``rings_phases_strict`` (listed known failure)
    * - 35
      - ``tb_link_rings`` with a link reset of one cycle, asserted after an edge and released at the next, hangs the link with 897 retrains and 58 of 288 segments sent. No edge samples the reset, so the epoch keeps its value while the asynchronous reset copies clear the framer, sender and credit receiver, and the receiver never adopts a new epoch. The same runs fail at a42a727.
      - low
@@ -217,3 +217,8 @@ Rows 34 to 38 come from a reading of the interfaces changed since release 1.0: t
      - low
      - ``handshake_phases`` checks the three-cycle hold at every source edge, with resets at each eighth of a source period across a transfer. ``rings_phases`` checks that no read is made from the second cycle of a flush.
      - ``phases_release_fast_destination`` and ``rings_phases`` fail with these faults (``make -C sim/first_cycle planted-phases``)
+   * - 39
+     - Faults in the crossing order pass every simulation: a write side that clears its pointers before the echo (``dc_fifo`` and ``flush_handshake``), a release that does not wait for the echo to fall, and a FIFO pointer crossed in binary. A zero-delay run samples every word whole, a pointer that moves one step a cycle is torn for one cycle at most, and a read side clears its pointer for as long as it sees the flush level.
+     - medium
+     - Partly. The FIFO and ring sweeps also run with a ``sync_bit`` model whose bits arrive apart, which catches a binary read pointer. The flush order rests on the argument in the Clock crossings part (Flush) and has no test or proof.
+     - ``skew_*`` first-cycle runs, 6 of 6 pass; 4 of 4 FIFO runs fail with a binary read pointer (``make -C sim/first_cycle planted-phases``)
