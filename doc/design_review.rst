@@ -198,7 +198,7 @@ Rows 34 to 39 come from a reading of the interfaces changed since release 1.0: t
      - Open, as in the known issues. ``flush_handshake`` does not carry the far reset as ``dc_fifo`` and ``handshake`` now do.
      - First-cycle runs ``rings_phases``, ``rings_phases_fast_link`` and ``rings_phases_fast_engine`` (no read from the second cycle of a flush, pass), ``skew_rings`` and ``skew_rings_fast_link`` (pass) and ``rings_phases_strict`` (listed known failure)
    * - 35
-     - ``tb_link_rings`` with a link reset of one cycle, asserted after an edge and released at the next, hangs the link with 897 retrains and 58 of 288 segments sent. No edge samples the reset, so the epoch keeps its value while the asynchronous reset copies clear the framer, sender and credit receiver, and the receiver never adopts a new epoch. The same runs fail at a42a727.
+     - ``tb_link_rings`` with a link reset of one cycle, asserted after an edge and released at the next, hangs the link with 897 retrains and 58 of 288 segments finished. No edge samples the reset, so the epoch keeps its value while the asynchronous reset copies clear the framer, sender and credit receiver, and the receiver never adopts a new epoch. The same runs fail at a42a727.
      - low
      - None needed in the RTL. ``link_reset`` leaves ``reset_sync``, which holds it high at two rising edges at least. The reset sweep holds the testbench's reset for 2 to 9 cycles.
      - ``make -C sim/link_rings reset-sweep``, 48 of 48 runs pass
@@ -218,7 +218,7 @@ Rows 34 to 39 come from a reading of the interfaces changed since release 1.0: t
      - ``handshake_phases`` checks the three-cycle hold at every source edge, with resets at each eighth of a source period across a transfer. ``rings_phases`` checks that no read is made from the second cycle of a flush.
      - ``phases_release_fast_destination`` and ``rings_phases`` fail with these faults (``make -C sim/first_cycle planted-phases``)
    * - 39
-     - Faults in the crossing order pass every simulation: a write side that clears its pointers before the echo (``dc_fifo`` and ``flush_handshake``), a release that does not wait for the echo to fall, and a FIFO pointer crossed in binary. A zero-delay run samples every word whole, a pointer that moves one step a cycle is torn for one cycle at most, and a read side clears its pointer for as long as it sees the flush level.
+     - Faults in the crossing order pass every simulation: a write side that clears its pointers before the echo (``dc_fifo`` and ``flush_handshake``), a release that does not wait for the echo to fall, and a FIFO write pointer crossed in binary. A zero-delay run samples every word whole. With bits arriving apart, a pointer that moves one step a cycle is torn for one cycle at most, which an empty flag formed with ``!=`` cannot act on, and a read side clears its pointer for as long as it sees the flush level.
      - medium
      - Partly. The FIFO and ring sweeps also run with a ``sync_bit`` model whose bits arrive apart, which catches a binary read pointer. The flush order rests on the argument in the Clock crossings part (Flush) and has no test or proof.
      - ``skew_*`` first-cycle runs, 6 of 6 pass; 4 of 4 FIFO runs fail with a binary read pointer (``make -C sim/first_cycle planted-phases``)
