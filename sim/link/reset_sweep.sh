@@ -1,10 +1,9 @@
 #!/bin/sh
 # reset_sweep.sh BUILD-FOLDER
-# A link reset asserted in each of 32 link cycles in a row, so that every
-# framer and sender state meets it, with line errors on half the runs.
 set -u
 build=$1
 binary=$build/Vtb_link
+rm -rf "$build/sweep"
 mkdir -p "$build/sweep"
 
 sweep() {
@@ -17,6 +16,8 @@ sweep() {
   fi
 }
 
+# A link reset in each of 32 link cycles in a row, so that every framer and
+# sender state meets one, with line errors on every other run.
 for offset in $(seq 0 2 31); do
   sweep $((8000 + offset)) &
   sweep $((8001 + offset)) +frame_errors=200 +credit_errors=50 &
