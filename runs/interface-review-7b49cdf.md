@@ -1,6 +1,6 @@
 # Interfaces changed since release 1.0: tests and planted faults
 
-RTL of 7b49cdf, the head of main after the far-side reset refusal, the link-clock pipelining with its reset copies and the `UPGRADE_SLOT` build. The new tests are at 92178c1 and 102da47 (first-cycle sweeps) and e0d40d5 (link reset sweeps), which change no RTL. Verilator 5.046.
+RTL of 7b49cdf, the head of main after the far-side reset refusal, the link-clock pipelining with its reset copies and the `UPGRADE_SLOT` build. The new tests are at 92178c1 and 102da47 (first-cycle sweeps) and e0d40d5 (link reset sweeps, rerun at 401633c with the same results), which change no RTL. Verilator 5.046.
 
 We read each changed port against the Clock crossings, Engine I/O and Link parts of the specification and the unit interface note, and tested three things at each: back-pressure at every beat, a reset of either side in each phase of a transfer, and a transfer offered in the cycle a reset asserts, in the cycle it releases and in the cycles after.
 
@@ -65,7 +65,7 @@ These faults pass every run, the skew runs included, and are not in the list:
 | Fault | Runs that pass |
 |---|---|
 | FIFO write side clears its pointer before the echo | 4 `skew_*` and 8 `phases_*` FIFO runs |
-| FIFO write side leaves its release before the echo falls | `phases_image`, `phases_fetch`, `phases_acked_fast_read`, 25 existing FIFO runs |
+| FIFO write side leaves its release before the echo falls | `phases_image`, `phases_fetch`, `phases_acked_fast_read`, 4 `skew_*` FIFO runs, 25 existing FIFO runs |
 | FIFO flush released while `read_request` is seen | `phases_image`, `phases_fetch`, `phases_acked_fast_read` |
 | FIFO write pointer crossed in binary | 4 `skew_*` FIFO runs |
 | `flush_handshake` clears before the echo | `rings_phases` (3 runs), `skew_rings` (2), 5 `rings*` runs |
