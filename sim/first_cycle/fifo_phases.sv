@@ -94,7 +94,6 @@ module fifo_phases;
     } entry_t;
 
     entry_t expected [$];
-    int     words_written = 0;
     int     words_read    = 0;
     int     words_dropped = 0;
 
@@ -154,7 +153,6 @@ module fifo_phases;
 
         if (write_valid && write_ready) begin
             expected.push_back('{data: write_data, droppable: 0});
-            words_written++;
             write_data <= write_data + 1'b1;
         end
 

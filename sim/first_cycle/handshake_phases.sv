@@ -86,7 +86,6 @@ module handshake_phases;
     } entry_t;
 
     entry_t expected [$];
-    int     words_sent     = 0;
     int     words_received = 0;
     int     words_lost     = 0;
 
@@ -105,7 +104,6 @@ module handshake_phases;
     bit  source_first_cycle = 0;
     int  offers_in_reset    = 0;
     int  first_cycle_takes  = 0;
-    realtime last_take = 0;
 
     always @(negedge destination_reset) far_release_edges = 0;
 
@@ -124,8 +122,6 @@ module handshake_phases;
 
         if (source_valid && source_ready) begin
             expected.push_back('{data: source_data, droppable: 0});
-            words_sent++;
-            last_take = $realtime;
             if (source_first_cycle)
                 first_cycle_takes++;
             source_data <= source_data + 1'b1;
