@@ -60,18 +60,18 @@ Each new test was run on a copy of the RTL with one fault planted (`make -C sim/
 | framer keeps `read_enable` through its reset | 28 of 32 sweep runs fail (`read of empty ring 6`) | `link-reset` passes |
 | ring run not cut by a flush (`run_cut` without `read_busy`) | 9 of 48 sweep runs fail (`read of empty ring 13`) | `engine-reset`, `engine-reset-slow`, `link-reset` pass |
 
-These faults pass every run, the skew runs included, and are not in the list:
+These faults passed every run they were tried on, and are not in the list:
 
 | Fault | Runs that pass |
 |---|---|
 | FIFO write side clears its pointer before the echo | 4 `skew_*` and 8 `phases_*` FIFO runs |
 | FIFO write side leaves its release before the echo falls | `phases_image`, `phases_fetch`, `phases_acked_fast_read`, 4 `skew_*` FIFO runs, 25 existing FIFO runs |
 | FIFO flush released while `read_request` is seen | `phases_image`, `phases_fetch`, `phases_acked_fast_read` |
-| FIFO write pointer crossed in binary | 4 `skew_*` FIFO runs |
+| FIFO write pointer crossed in binary | 4 `skew_*` and 8 `phases_*` FIFO runs |
 | `flush_handshake` clears before the echo | `rings_phases` (3 runs), `skew_rings` (2), 5 `rings*` runs |
 | `flush_handshake` leaves its release before the echo falls | same runs |
 
-A pointer that moves one step a cycle is torn for one cycle at most, and an empty flag formed with `!=` cannot pass the true pointer in that cycle. A read side clears its pointer for as long as it sees the flush level, so an early clear on the write side is undone before it is used. The flush order therefore rests on the argument in the Clock crossings part (Flush) alone.
+From the RTL we take the reasons to be these. A pointer that moves one step a cycle is torn for one cycle at most, and an empty flag formed with `!=` cannot pass the true pointer in that cycle. A read side clears its pointer for as long as it sees the flush level, and the level rises with the reset, so an early clear on the write side is not used. The flush order therefore rests on the argument in the Clock crossings part (Flush) alone.
 
 ## What failed
 
