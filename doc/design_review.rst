@@ -218,7 +218,7 @@ Rows 34 to 39 come from a reading of the interfaces changed since release 1.0: t
      - ``handshake_phases`` checks the three-cycle hold at every source edge, with resets at each eighth of a source period across a transfer. ``rings_phases`` checks that no read is made from the second cycle of a flush.
      - ``phases_release_fast_destination`` and ``rings_phases`` fail with these faults (``make -C sim/first_cycle planted-phases``)
    * - 39
-     - Faults in the crossing order pass every simulation: a write side that clears its pointers before the echo (``dc_fifo`` and ``flush_handshake``), a release that does not wait for the echo to fall, and a FIFO write pointer crossed in binary. A zero-delay run samples every word whole. With bits arriving apart, a pointer that moves one step a cycle is torn for one cycle at most, which an empty flag formed with ``!=`` cannot act on, and a read side clears its pointer for as long as it sees the flush level.
+     - Faults in the crossing order pass the phase, skew and first-cycle runs: a write side that clears its pointers before the echo (``dc_fifo`` and ``flush_handshake``), a release that does not wait for the echo to fall, and a FIFO write pointer crossed in binary. A zero-delay run samples every word whole. With bits arriving apart, a pointer that moves one step a cycle is torn for one cycle at most, which an empty flag formed with ``!=`` cannot act on, and a read side clears its pointer for as long as it sees the flush level.
      - medium
      - Partly. The FIFO and ring sweeps also run with a ``sync_bit`` model whose bits arrive apart, which catches a binary read pointer. The flush order rests on the argument in the Clock crossings part (Flush) and has no test or proof.
      - ``skew_*`` first-cycle runs, 6 of 6 pass; 4 of 4 FIFO runs fail with a binary read pointer (``make -C sim/first_cycle planted-phases``)
