@@ -181,7 +181,7 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
 Interfaces changed for release 1.1
 ----------------------------------
 
-Rows 34 to 39 come from a reading of the interfaces changed since release 1.0: the far-side reset refusal of ``dc_fifo`` and ``handshake``, the link-clock pipelining of the rings, framer and sender with their reset copies, and the ``UPGRADE_SLOT`` parameter from ``diskos_top`` down. Each port was tested under back-pressure at every beat, with a reset of either side in each phase of a transfer, and with a transfer offered as a reset asserts, as it releases and in the cycles after. The FIFO and handshake phase sweeps, the link and ring suites, the short top-level tests of both builds and a reading of every ``UPGRADE_SLOT`` instance found no other fault. The runs are at 7b49cdf (``runs/interface-review-7b49cdf.md``).
+Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: the far-side reset refusal of ``dc_fifo`` and ``handshake``, the link-clock pipelining of the rings, framer and sender with their reset copies, and the ``UPGRADE_SLOT`` parameter from ``diskos_top`` down. Each port was tested under back-pressure at every beat, with a reset of either side in each phase of a transfer, and with a transfer offered as a reset asserts, as it releases and in the cycles after. The FIFO and handshake phase sweeps, the link and ring suites, the short top-level tests of both builds and a reading of every ``UPGRADE_SLOT`` instance found no other fault. The runs are at 7b49cdf (``runs/interface-review-7b49cdf.md``).
 
 .. list-table::
    :header-rows: 1
@@ -220,5 +220,10 @@ Rows 34 to 39 come from a reading of the interfaces changed since release 1.0: t
    * - 39
      - Faults in the crossing order pass the phase, skew and first-cycle runs: a write side that clears its pointers before the echo (``dc_fifo`` and ``flush_handshake``), a release that does not wait for the echo to fall, and a FIFO write pointer crossed in binary. A zero-delay run samples every word whole. With bits arriving apart, a pointer that moves one step a cycle is torn for one cycle at most, which an empty flag formed with ``!=`` cannot act on, and a read side clears its pointer for as long as it sees the flush level.
      - medium
-     - Partly. The FIFO and ring sweeps also run with a ``sync_bit`` model whose bits arrive apart, which catches a binary read pointer. The flush order rests on the argument in the Clock crossings part (Flush) and has no test or proof.
-     - ``skew_*`` first-cycle runs, 6 of 6 pass; 4 of 4 FIFO runs fail with a binary read pointer (``make -C sim/first_cycle planted-phases``)
+     - The FIFO and ring sweeps also run with a ``sync_bit`` model whose bits arrive apart, which catches a binary read pointer. A bounded check of ``flush_handshake`` (SymbiYosys, 80 steps) asserts that the write side clears a moved pointer only while the read side is busy, and with resets apart it catches both order faults. The binary write pointer is still not caught.
+     - ``skew_*`` first-cycle runs, 6 of 6 pass, 4 of 4 FIFO runs fail with a binary read pointer (``make -C sim/first_cycle planted-phases``); ``make -C sim/crossing_proof check`` task ``resets_apart`` passes and fails on each order fault (``make -C sim/crossing_proof planted``)
+   * - 40
+     - A flush's echo is a level, and the write side takes any echo it sees while ``write_flush`` is high. A link reset during the echo of a ring flush drops the echo and raises a request, but the engine side still sees the old echo, releases the flush, then starts a second flush for the request and takes the link side's late second echo for it at once. It clears a pointer that has moved since, while the link side has left its flush. Two write resets a few cycles apart, the first in the release, do the same with the read reset carried as in ``dc_fifo``. In zero-delay runs the flush level still arrives first, because it rose at or before the clearing edge. After an asynchronous reset that asserts just before that edge, only the routed delays keep the far side from taking the backward pointer as words or frames.
+     - medium
+     - Open. The write side could take an echo only after it has seen the echo low since it raised ``write_flush``.
+     - ``make -C sim/crossing_proof check``: task ``any_resets`` fails at step 32 and is listed as a known failure; a copy of ``flush_handshake`` with the carried read reset fails the same check at step 39

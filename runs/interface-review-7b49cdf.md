@@ -73,6 +73,18 @@ These faults passed every run they were tried on, and are not in the list:
 
 From the RTL we take the reasons to be these. A pointer that moves one step a cycle is torn for one cycle at most, and an empty flag formed with `!=` cannot pass the true pointer in that cycle. A read side clears its pointer for as long as it sees the flush level, and the level rises with the reset, so an early clear on the write side is not used. The flush order therefore rests on the argument in the Clock crossings part (Flush) alone.
 
+## Bounded check of the flush order
+
+`sim/crossing_proof` checks `flush_handshake` with SymbiYosys (multiclock, yices, 80 steps). Both clocks are free, both resets start asserted, and a reset asserts at any step and falls only just after the second rising edge of its clock that saw it. A write pointer moves while the write side takes words. The assertion is that the write side clears a pointer that has moved only while the read side is busy.
+
+| Task | Result at 7b49cdf | With a planted fault |
+|---|---|---|
+| `resets_apart` (a reset asserts only while both sides are at rest) | pass, 80 steps, 8 s | fails at step 37 with the clear before the echo, at step 30 with the early release |
+| `any_resets` | fails at step 32, listed in `sim/crossing_proof/known_failures.txt` | |
+| `any_resets`, copy of `flush_handshake` with the read reset carried through a three-stage `reset_sync` as in `dc_fifo` | fails at step 39 | |
+
+The trace of `any_resets`: a read reset during the echo drops `read_flush` and raises `read_request`. The write side still sees the old echo, clears and releases before `read_request_seen` rises. The read side, out of reset, still sees the old `write_flush` and echoes once more. The write side returns to rest, takes a word, raises `write_flush` for the request and finds the second echo already high, so it clears the moved pointer two steps later while `read_busy` is low. The trace of the copy needs no read reset: a write reset in the release raises `write_flush` under the old echo, and a second write reset six write cycles later meets the read side's late echo in the same way. Both are design review row 40.
+
 ## What failed
 
 `rings_phases_strict` fails as the README's known issue says. The ring read is now allowed by `may_read`, a register set a cycle ahead, so the read in the first link cycle of a flush is made. That read and the two link cycles before the flush level arrives give reads up to three link edges after the engine reset asserts, and four when the level's bits arrive late in the skew runs. Their entries are whole.
@@ -104,6 +116,7 @@ ERROR tb_top: value_extremes/0 in the window of the link reset: log state 3 mask
 
 - The skew model moves the arrival of each bit, not the clock edges, and draws a new delay per change. It cannot show the torn transfer of a far reset that asserts just before an edge (README Known issues).
 - No synthesis, place and route or out-of-context run. The tests change no RTL.
+- The flush-order check is bounded at 80 steps, not a proof, and covers `flush_handshake` and one copy of it. `dc_fifo` itself was not checked formally, and neither was the read side's clear.
 - `UPGRADE_SLOT` was checked by reading every instance of the eleven modules that declare it (each passes it on) and by the upgrade build's short tests. The upgrade build's other targets were not run.
 - Nothing checks that `link_core` holds `acked_valid` and `acked_image` while `acked_ready` is low. We read the beat logic, which holds both until the beat moves, and `tb_link` checks the beats taken.
 - The reset sweeps and `planted-phases` are outside CI (`make -C sim/link reset-sweep`, `make -C sim/link_rings reset-sweep`, `make -C sim/first_cycle planted-phases`). The new first-cycle runs are in `make first-cycle` and so in CI. The suite took 71 s with them and 40 s without, three runs at a time, from an empty build folder.
