@@ -1,6 +1,6 @@
 # Interfaces changed since release 1.0: tests and planted faults
 
-RTL of 7b49cdf, the head of main after the far-side reset refusal, the link-clock pipelining with its reset copies and the `UPGRADE_SLOT` build. The new tests are at 92178c1 and 102da47 (first-cycle sweeps) and e0d40d5 (link reset sweeps, rerun at 401633c with the same results), which change no RTL. Verilator 5.046.
+RTL of 7b49cdf, the head of main after the far-side reset refusal, the link-clock pipelining with its reset copies and the `UPGRADE_SLOT` build. The new tests are at 92178c1 and 102da47 (first-cycle sweeps), e0d40d5 (link reset sweeps, rerun at 401633c with the same results) and ea714d5 (bounded check of the flush order), which change no RTL. SymbiYosys with Yosys 0.69 and yices. Verilator 5.046.
 
 We read each changed port against the Clock crossings, Engine I/O and Link parts of the specification and the unit interface note, and tested three things at each: back-pressure at every beat, a reset of either side in each phase of a transfer, and a transfer offered in the cycle a reset asserts, in the cycle it releases and in the cycles after.
 
@@ -83,7 +83,7 @@ From the RTL we take the reasons to be these. A pointer that moves one step a cy
 | `any_resets` | fails at step 32, listed in `sim/crossing_proof/known_failures.txt` | |
 | `any_resets`, copy of `flush_handshake` with the read reset carried through a three-stage `reset_sync` as in `dc_fifo` | fails at step 39 | |
 
-The trace of `any_resets`: a read reset during the echo drops `read_flush` and raises `read_request`. The write side still sees the old echo, clears and releases before `read_request_seen` rises. The read side, out of reset, still sees the old `write_flush` and echoes once more. The write side returns to rest, takes a word, raises `write_flush` for the request and finds the second echo already high, so it clears the moved pointer two steps later while `read_busy` is low. The trace of the copy needs no read reset: a write reset in the release raises `write_flush` under the old echo, and a second write reset six write cycles later meets the read side's late echo in the same way. Both are design review row 40.
+The trace of `any_resets`: a read reset during the echo drops `read_flush` and raises `read_request`. The write side still sees the old echo, clears and releases before `read_request_seen` rises. The read side, out of reset, still sees the old `write_flush` and echoes once more. The write side returns to rest, takes a word, raises `write_flush` for the request and finds the second echo already high, so it clears the moved pointer two steps later while `read_busy` is low. The trace of the copy needs no read reset: a write reset in the release raises `write_flush` under the old echo, and a second write reset five write edges later meets the read side's late echo in the same way. Both are design review row 40.
 
 ## What failed
 
