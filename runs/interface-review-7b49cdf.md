@@ -119,4 +119,4 @@ ERROR tb_top: value_extremes/0 in the window of the link reset: log state 3 mask
 - The flush-order check is bounded at 80 steps, not a proof, and covers `flush_handshake` and one copy of it. `dc_fifo` itself was not checked formally, and neither was the read side's clear.
 - `UPGRADE_SLOT` was checked by reading every instance of the eleven modules that declare it (each passes it on) and by the upgrade build's short tests. The upgrade build's other targets were not run.
 - Nothing checks that `link_core` holds `acked_valid` and `acked_image` while `acked_ready` is low. We read the beat logic, which holds both until the beat moves, and `tb_link` checks the beats taken.
-- The reset sweeps and `planted-phases` are outside CI (`make -C sim/link reset-sweep`, `make -C sim/link_rings reset-sweep`, `make -C sim/first_cycle planted-phases`). The new first-cycle runs are in `make first-cycle` and so in CI. The suite took 71 s with them and 40 s without, three runs at a time, from an empty build folder.
+- The reset sweeps, the bounded check and the planted faults are outside CI (`make -C sim/link reset-sweep`, `make -C sim/link_rings reset-sweep`, `make -C sim/first_cycle planted-phases`, `make -C sim/crossing_proof check planted`). The new first-cycle runs are in `make first-cycle` and so in CI. The suite took 71 s with them and 40 s without, three runs at a time, from an empty build folder.
