@@ -220,7 +220,7 @@ Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: t
    * - 39
      - Faults in the crossing order pass the phase, skew and first-cycle runs: a write side that clears its pointers before the echo (``dc_fifo`` and ``flush_handshake``), a release that does not wait for the echo to fall, and a FIFO write pointer crossed in binary. A zero-delay run samples every word whole. With bits arriving apart, a pointer that moves one step a cycle is torn for one cycle at most, which an empty flag formed with ``!=`` cannot act on, and a read side clears its pointer for as long as it sees the flush level.
      - medium
-     - The FIFO and ring sweeps also run with a ``sync_bit`` model whose bits arrive apart, which catches a binary read pointer. A bounded check of ``flush_handshake`` (SymbiYosys, 80 steps) asserts that the write side clears a moved pointer only while the read side is busy, and with resets apart it catches both order faults. The binary write pointer is still not caught.
+     - The FIFO and ring sweeps also run with a ``sync_bit`` model whose bits arrive apart, which catches a binary read pointer. A bounded check of ``flush_handshake`` (SymbiYosys, 80 steps) asserts that the write side clears a moved pointer only while the read side is busy, and with resets apart it catches both order faults planted in ``flush_handshake``. The same faults in ``dc_fifo`` and the binary write pointer are still not caught.
      - ``skew_*`` first-cycle runs, 6 of 6 pass, 4 of 4 FIFO runs fail with a binary read pointer (``make -C sim/first_cycle planted-phases``); ``make -C sim/crossing_proof check`` task ``resets_apart`` passes and fails on each order fault (``make -C sim/crossing_proof planted``)
    * - 40
      - A flush's echo is a level, and the write side takes any echo it sees while ``write_flush`` is high. A link reset during the echo of a ring flush drops the echo and raises a request, but the engine side still sees the old echo, releases the flush, then starts a second flush for the request and takes the link side's late second echo for it at once. It clears a pointer that has moved since, while the link side has left its flush. Two write resets a few cycles apart, the first in the release, do the same with the read reset carried as in ``dc_fifo``. In zero-delay runs the flush level still arrives first, because it rose at or before the clearing edge. After an asynchronous reset that asserts just before that edge, only the routed delays keep the far side from taking the backward pointer as words or frames.
