@@ -178,10 +178,10 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
      - None. The budget is stated in the overview, and narrow images are listed in the known issues.
      - Ring and link testbench rates of 256- and 168-token segments; known issues
 
-Field upgrade
--------------
+Interfaces changed for release 1.1
+----------------------------------
 
-Rows 60 to 64 come from a reading of the field-upgrade change (profile 1 with 40 clusters and ``157 P + 2`` contexts, and the ``UPGRADE_SLOT`` build of the same RTL) against the requirements and the plan, with the cases worked through the RTL at 7b49cdf (``runs/review-upgrade-7b49cdf.md``). The profile-1 worst-case set decodes bit for bit in both the top-level and the control testbench, the header limits end with the model's error and the next image decodes, and the shipping build refuses profile 1 with ``BAD_HEADER``. Those readings found no fault and have no row.
+Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: the far-side reset refusal of ``dc_fifo`` and ``handshake``, the link-clock pipelining of the rings, framer and sender with their reset copies, and the ``UPGRADE_SLOT`` parameter from ``diskos_top`` down. Each port was tested under back-pressure at every beat, with a reset of either side in each phase of a transfer, and with a transfer offered as a reset asserts, as it releases and in the cycles after. The FIFO and handshake phase sweeps, the link and ring suites, the short top-level tests of both builds and a reading of every ``UPGRADE_SLOT`` instance found no other fault. The runs are at 7b49cdf (``runs/interface-review-7b49cdf.md``).
 
 .. list-table::
    :header-rows: 1
@@ -192,27 +192,77 @@ Rows 60 to 64 come from a reading of the field-upgrade change (profile 1 with 40
      - Severity
      - Fix
      - Covered by
-   * - 60
+   * - 34
+     - An engine reset that asserts during a ring read run is followed by up to three reads made at the ring, the last in the first link cycle of the flush, which the new ``may_read`` register still allows. A link reset leaves ``ring_room`` high for up to four engine edges. When the bits of the flush levels arrive apart, each window grows by one edge. No port may accept a transfer while the logic behind it is in reset, so the rings still miss that rule. The entries read are whole, and the tokens taken belong to segments that the flush cuts.
+     - medium
+     - Open, as in the known issues. ``flush_handshake`` does not carry the far reset as ``dc_fifo`` and ``handshake`` now do.
+     - First-cycle runs ``rings_phases``, ``rings_phases_fast_link`` and ``rings_phases_fast_engine`` (no read from the second cycle of a flush, pass), ``skew_rings`` and ``skew_rings_fast_link`` (pass) and ``rings_phases_strict`` (listed known failure)
+   * - 35
+     - ``tb_link_rings`` with a link reset of one cycle, asserted after an edge and released at the next, hangs the link with 897 retrains and 58 of 288 segments finished. No edge samples the reset, so the epoch keeps its value while the asynchronous reset copies clear the framer, sender and credit receiver, and the receiver never adopts a new epoch. The same runs fail at a42a727.
+     - low
+     - None needed in the RTL. ``link_reset`` leaves ``reset_sync``, which holds it high at two rising edges at least. The reset sweep holds the testbench's reset for 2 to 9 cycles.
+     - ``make -C sim/link_rings reset-sweep``, 48 of 48 runs pass
+   * - 36
+     - The first-cycle planted faults (``make -C sim/first_cycle planted``) fail as a whole. Three name lines that the RTL no longer has (``rings_read_in_flush``, ``rings_ready_in_flush``, ``control_done_ready_in_reset``). ``control_link_reset_unmarked`` holds ``link_touch`` low and both of its control runs pass, at a42a727 too, because the control first-cycle test hands out no segment, so a link reset may touch none of its images.
+     - medium
+     - Open. The three faults need lines of the current RTL, and the unmarked link reset needs a run that hands out segments. The top-level ``retire_window`` test fails on that fault.
+     - ``make -C sim/first_cycle planted``, 20 of 24 faults caught; ``retire_window`` fails with ``link_touch`` held low and ``resets`` passes
+   * - 37
+     - The suites' link-reset and engine-reset runs each reset once at one cycle, and pass with a framer that keeps ``read_enable`` through its reset and with a ring run that a flush no longer cuts.
+     - medium
+     - Reset sweeps: the link testbench with the link reset in each of 32 link cycles in a row, and the ring and link testbench with an engine or a link reset in each of 24, held 2 to 9 cycles.
+     - ``make -C sim/link reset-sweep`` (32 of 32 pass, 28 fail with the framer fault) and ``make -C sim/link_rings reset-sweep`` (48 of 48 pass, 9 fail with the ring fault)
+   * - 38
+     - The first-cycle handshake runs pass with a far-reset synchronizer of two stages, so the three source cycles of refusal after a destination reset are not checked. The ring runs pass with a ``may_read`` that ignores ``read_busy``, which makes reads in the second cycle of a flush against the ring interface rule.
+     - low
+     - ``handshake_phases`` checks the three-cycle hold at every source edge, with resets at each eighth of a source period across a transfer. ``rings_phases`` checks that no read is made from the second cycle of a flush.
+     - ``phases_release_fast_destination`` and ``rings_phases`` fail with these faults (``make -C sim/first_cycle planted-phases``)
+   * - 39
+     - Faults in the crossing order pass the phase, skew and first-cycle runs: a write side that clears its pointers before the echo (``dc_fifo`` and ``flush_handshake``), a release that does not wait for the echo to fall, and a FIFO write pointer crossed in binary. A zero-delay run samples every word whole. With bits arriving apart, a pointer that moves one step a cycle is torn for one cycle at most, which an empty flag formed with ``!=`` cannot act on, and a read side clears its pointer for as long as it sees the flush level.
+     - medium
+     - The FIFO and ring sweeps also run with a ``sync_bit`` model whose bits arrive apart, which catches a binary read pointer. A bounded check of ``flush_handshake`` (SymbiYosys, 80 steps) asserts that the write side clears a moved pointer only while the read side is busy, and with resets apart it catches both order faults planted in ``flush_handshake``. The same faults in ``dc_fifo`` and the binary write pointer are still not caught.
+     - ``skew_*`` first-cycle runs, 6 of 6 pass, 4 of 4 FIFO runs fail with a binary read pointer (``make -C sim/first_cycle planted-phases``); ``make -C sim/crossing_proof check`` task ``resets_apart`` passes and fails on each order fault (``make -C sim/crossing_proof planted``)
+   * - 40
+     - A flush's echo is a level, and the write side takes any echo it sees while ``write_flush`` is high. A link reset during the echo of a ring flush drops the echo and raises a request, but the engine side still sees the old echo, releases the flush, then starts a second flush for the request and takes the link side's late second echo for it at once. It clears a pointer that has moved since, while the link side has left its flush. Two write resets a few cycles apart, the first in the release, do the same with the read reset carried as in ``dc_fifo``. In zero-delay runs the flush level still arrives first, because it rose at or before the clearing edge. After an asynchronous reset that asserts just before that edge, only the routed delays keep the far side from taking the backward pointer as words or frames.
+     - medium
+     - Open. The write side could take an echo only after it has seen the echo low since it raised ``write_flush``.
+     - ``make -C sim/crossing_proof check``: task ``any_resets`` fails at step 32 and is listed as a known failure; a copy of ``flush_handshake`` with the carried read reset fails the same check at step 39
+
+Field upgrade
+-------------
+
+Rows 41 to 45 come from a reading of the field-upgrade change (profile 1 with 40 clusters and ``157 P + 2`` contexts, and the ``UPGRADE_SLOT`` build of the same RTL) against the requirements and the plan, with the cases worked through the RTL at 7b49cdf (``runs/review-upgrade-7b49cdf.md``). The profile-1 worst-case set decodes bit for bit in both the top-level and the control testbench, the header limits end with the model's error and the next image decodes, and the shipping build refuses profile 1 with ``BAD_HEADER``. Those readings found no fault and have no row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
      - A sparse 24-group image in 3 planes whose section codes 40 clusters. The builder's job takes 3,306 cycles (36.7 us) against 2,991 (33.2 us) with 36 clusters, so with one 256-token segment (17.1 us) an image needs 18,300 tokens for 340 M tokens/s. An 18,000-token image is 0.9 us short, and the smallest 24-group image in 3 planes (18,432 tokens) keeps 0.4 us for the first section read, which is not hidden, against 3.9 us in profile 0. The longest profile-1 section (40 explicit 64-symbol tables) takes 4,025 cycles and needs 21,000 tokens.
      - medium
      - Open. The measured cycles confirm the control part's derivation. The job must lose about 80 cycles, two a cluster, for an 18,000-token image to meet the budget.
      - Control testbench on the upgrade build (``make -C sim/control upgrade-budget``), with ``sparse_planes_p1`` as a listed known failure; ``make -C sim sim-sparse-upgrade`` gives 348.0 M tokens/s at 40 clusters and 347.9 at 36 on 22,000- to 26,000-token images
-   * - 61
+   * - 42
      - No test puts images of both profiles into the two banks of one engine while good images decode. A copy of ``engine_loop`` that takes bank 0's profile for both banks passes ``profile0`` and ``profile1``, and ``profile_limits`` fails on one image only (``profile1_bad_header/15``).
      - low
      - A top-level test alternates 21 profile-0 and 21 profile-1 images. It fails with 377 errors on the planted copy and passes at 7b49cdf (930,889 tokens matched). It is not yet in CI.
      - ``make -C sim sim-profile-mix``
-   * - 62
-     - The profile-1 rate set does not load a 40-cluster section on every small image. ``profile1_rate_small`` codes 23 to 40 clusters an image, and the first six images of its generator code 32 to 37 with jobs of at most 3,064 cycles, so ``sim-full-upgrade`` can pass while the 40-cluster job of row 60 runs 242 cycles longer.
+   * - 43
+     - The profile-1 rate set does not load a 40-cluster section on every small image. ``profile1_rate_small`` codes 23 to 40 clusters an image, and the first six images of its generator code 32 to 37 with jobs of at most 3,064 cycles, so ``sim-full-upgrade`` can pass while the 40-cluster job of row 41 runs 242 cycles longer.
      - low
      - Open. Sparse images with all 40 clusters run in ``sim-sparse-upgrade``, but none near 18,432 tokens.
      - ``profile1_rate_small`` at 344.6 M tokens/s and ``profile1_rate_skewed`` at 353.1 M tokens/s on the upgrade build; control testbench job cycles
-   * - 63
+   * - 44
      - The growth limit is checked on ``engine_loop``, ``engine_tables`` and ``table_builder``, which hold more than the specification's units. ``engine_loop`` also holds the rANS update, hybrid-uint values and LZ77 copies. The map write fold alone grows from 64 to 76 LUT4 sites (+18.8%), and the cone of context selection and fold into the map address from 177 to 190 (+7.3%), where the whole modules show +0.3% and +4.2%.
      - low
      - None needed, because context selection and the cluster map stay within a tenth. The run record gives the cone figures beside ``make unit-growth``.
      - ``make unit-growth``; Yosys cone counts of ``map_address`` and ``map_address_a`` in both builds
-   * - 64
+   * - 45
      - No profile-1 case has a segment table error, so the builder never checks a profile-1 section without a load, and every control run of the profile-1 set reports no check job. A copy of ``table_builder`` that drops the profile on a check passes every committed profile-1 case.
      - low
      - Three profile-1 codestreams with a table error, two with good sections and one with a map index of 40, each followed by a good image. They end with ``BAD_SEGMENT_TABLE`` and ``BAD_CONTEXT_MAP`` as the model gives them, and the planted copy fails with 3 errors.
