@@ -1,6 +1,7 @@
 // Request queues of the 25 readers and the burst arbiter shared with the host writer.
 module sdram_readers #(
-    parameter int READERS = 25
+    parameter int READERS       = 25,
+    parameter int LANDING_DELAY = 3         // cycles from a burst's last word to its FIFO's free count here
 ) (
     input  logic                    clock,
     input  logic                    reset,
@@ -113,24 +114,24 @@ module sdram_readers #(
         end
     end
 
-    logic [2:0] landed_delay_valid;
-    logic [4:0] landed_delay_reader [3];
+    logic [LANDING_DELAY-1:0] landed_delay_valid;
+    logic [4:0]               landed_delay_reader [LANDING_DELAY];
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset)
             landed_delay_valid <= '0;
         else
-            landed_delay_valid <= {landed_delay_valid[1:0], landed_valid};
+            landed_delay_valid <= {landed_delay_valid[LANDING_DELAY-2:0], landed_valid};
     end
 
     always_ff @(posedge clock) begin
         landed_delay_reader[0] <= landed_reader;
-        landed_delay_reader[1] <= landed_delay_reader[0];
-        landed_delay_reader[2] <= landed_delay_reader[1];
+        for (int i = 1; i < LANDING_DELAY; i++)
+            landed_delay_reader[i] <= landed_delay_reader[i-1];
     end
 
-    wire       landing        = landed_delay_valid[2];
-    wire [4:0] landing_reader = landed_delay_reader[2];
+    wire       landing        = landed_delay_valid[LANDING_DELAY-1];
+    wire [4:0] landing_reader = landed_delay_reader[LANDING_DELAY-1];
 
     // ROUND ROBIN
     // The lowest set bit of a vector is v & -v, which runs on the carry chain.

@@ -208,7 +208,9 @@ module sdram_unit #(
     logic [35:0] read_word;
     logic        read_burst_end;
 
-    sdram_readers readers (
+    // Landings wait for the two fetch registers, the FIFO's free count and
+    // the readers' own copy of it.
+    sdram_readers #(.LANDING_DELAY(4)) readers (
         .clock(sdram_clock),
         .reset(sdram_reset),
         .request_valid(queue_request_valid),
@@ -280,30 +282,45 @@ module sdram_unit #(
     );
 
     // FETCH FIFO WRITES
-    // One registered word bus feeds every FIFO. A word that meets a flushing
-    // FIFO is dropped, which only happens while its reader is cancelled.
-    logic [24:0] fetch_valid;
-    logic [35:0] fetch_word;
+    // Each engine's six FIFOs and control's FIFO take the word through their
+    // own two registers, so that the copies can sit along the way to FIFOs in
+    // four quarters of the die. A group's first register loads only for its
+    // own readers, which keeps synthesis from merging the five copies.
+    //
+    // A word that meets a flushing FIFO is dropped, which only happens while
+    // its reader is cancelled.
+    localparam int GROUPS = 5;                  // four engines, then control
+
+    logic [24:0]             fetch_valid;
+    logic [GROUPS-1:0][35:0] fetch_word;
+    logic [24:0]             write_valid;
+    logic [GROUPS-1:0][35:0] write_word;
 
     always_ff @(posedge sdram_clock or posedge sdram_reset) begin
-        if (sdram_reset)
+        if (sdram_reset) begin
             fetch_valid <= '0;
-        else
+            write_valid <= '0;
+        end else begin
             for (int r = 0; r < 25; r++)
                 fetch_valid[r] <= read_valid && !cancel && read_reader == 5'(r);
+            write_valid <= fetch_valid;
+        end
     end
 
     always_ff @(posedge sdram_clock) begin
-        fetch_word <= read_word;
+        for (int g = 0; g < GROUPS; g++)
+            if (read_valid && read_reader >= 5'(6 * g) && read_reader < 5'(6 * g + 6))
+                fetch_word[g] <= read_word;
+        write_word <= fetch_word;
     end
 
-    assign slot_write_valid    = fetch_valid[23:0];
-    assign control_write_valid = fetch_valid[24];
-    assign control_write_data  = fetch_word;
+    assign slot_write_valid    = write_valid[23:0];
+    assign control_write_valid = write_valid[24];
+    assign control_write_data  = write_word[4];
 
     always_comb begin
         for (int s = 0; s < 24; s++)
-            slot_write_data[36*s +: 36] = fetch_word;
+            slot_write_data[36*s +: 36] = write_word[s / 6];
     end
 
 endmodule

@@ -243,6 +243,7 @@ module sdram_unit_tb #(
     logic [24:0]      reader_valid;
     logic [24:0]      reader_ready = 0;
     logic [35:0]      reader_data [READERS];
+    logic [24:0]      fetch_flushing;
 
     for (genvar r = 0; r < READERS; r++) begin : fetch
         dc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) fifo (
@@ -252,6 +253,7 @@ module sdram_unit_tb #(
             .write_ready(fetch_ready[r]),
             .write_data(r == 24 ? control_data : slot_data[36*(r % 24) +: 36]),
             .write_free(fetch_free[r]),
+            .write_flushing(fetch_flushing[r]),
             .read_clock(engine_clock),
             .read_reset(engine_reset),
             .read_valid(reader_valid[r]),
@@ -259,6 +261,20 @@ module sdram_unit_tb #(
             .read_data(reader_data[r]),
             .read_level()
         );
+    end
+
+    // FETCH FIFO ROOM
+    // The readers' accounting must never send a word to a full FIFO; only a
+    // flushing FIFO may refuse one.
+    int fetch_free_least = 512;
+
+    always @(posedge sdram_clock) begin
+        for (int r = 0; r < READERS; r++) begin
+            if (fetch_valid[r] && !fetch_ready[r] && !fetch_flushing[r])
+                fail($sformatf("reader %0d word met a full fetch FIFO", r));
+            if (!fetch_flushing[r] && int'(fetch_free[r]) < fetch_free_least)
+                fetch_free_least = int'(fetch_free[r]);
+        end
     end
 
     logic        image_in_valid;
@@ -407,6 +423,7 @@ module sdram_unit_tb #(
     bit       control_reading = 1;
     longint   words_fetched = 0;
     int       max_segment = 4096;
+    bit       slow_readers = 0;
 
     // One block holds the whole control model, because its queues are
     // shared by every step.
@@ -492,7 +509,7 @@ module sdram_unit_tb #(
         end
 
         for (int r = 0; r < READERS; r++) begin
-            reader_ready[r] <= ($urandom % 8) != 0;
+            reader_ready[r] <= slow_readers ? ($urandom % 64) == 0 : ($urandom % 8) != 0;
             if (reader_valid[r] && reader_ready[r] && !engine_reset) begin
                 if (outstanding_count[r] == 0) begin
                     fail($sformatf("reader %0d word with no request", r));
@@ -1009,6 +1026,26 @@ module sdram_unit_tb #(
             expect_event(first + 1, 6, 1, "bridge");
             expect_free_full("bridge");
             $display("%t: bridge reset done", $time);
+        end
+
+        // Readers that take a word in 64 cycles, so that every FIFO fills
+        // and only the readers' free counts hold the bursts back
+        if (test_name == "all" || test_name == "slow_readers") begin
+            max_segment = 8192;
+            slow_readers = 1;
+            fetch_free_least = 512;
+            first = host_number;
+            for (int i = 0; i < 2; i++)
+                host_image(100000, -1, 0);
+            wait_quiet(60000);
+            slow_readers = 0;
+            for (int n = first; n < host_number; n++)
+                expect_event(n, 6, 1, "slow_readers");
+            expect_free_full("slow_readers");
+            $display("slow_readers: least free space of a fetch FIFO %0d words", fetch_free_least);
+            if (fetch_free_least > 32)
+                fail($sformatf("slow_readers: no fetch FIFO came within a burst of full (%0d words free)",
+                               fetch_free_least));
         end
 
         // Rate: the host streams while all 25 readers are busy
