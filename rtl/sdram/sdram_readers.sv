@@ -203,6 +203,12 @@ module sdram_readers #(
                                 (held_bad || held_room);
     wire       intake         = held_taken && !held_bad;
 
+    // The queue memory write leaves cancel out, because cancel reaches
+    // every reader's state and its fan-out limited the write enable. An entry
+    // written during a cancel is never read, since the cancel empties every
+    // queue and a reader's next request is written at its head.
+    wire       intake_write   = held_checked && intake_enable && intake_slot && !held_bad && held_room;
+
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             held_valid   <= 1'b0;
@@ -238,7 +244,7 @@ module sdram_readers #(
                                    words: queue_read.words - 17'(take_words),
                                    last_bytes: queue_read.last_bytes};
         end else begin
-            memory_write       = intake;
+            memory_write       = intake_write;
             memory_write_index = held_index;
             memory_write_entry = '{address: held_data[29:7],
                                    words: 17'(held_data[47:32]) + 17'd1,

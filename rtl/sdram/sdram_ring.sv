@@ -316,7 +316,17 @@ module sdram_ring (
                                 free_words >= 24'(start_words) && held != 7'd64;
 
     assign cancel_readers = engine_abort_request;
-    assign intake_enable  = memory_acknowledged && !engine_abort_request && !engine_abort_ack;
+
+    // Registered to keep the abort request off the readers' queue memory
+    // write. It falls only with the abort request, which the readers also
+    // see directly as cancel, or with a reset, so the lag never lets a
+    // request in.
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            intake_enable <= 1'b0;
+        else
+            intake_enable <= memory_acknowledged && !engine_abort_request && !engine_abort_ack;
+    end
 
     // The order of these tests is the task priority: engine abort, record
     // bookkeeping, release, freeing, sending, then the next control word.
