@@ -297,21 +297,22 @@ module sdram_unit #(
     logic [GROUPS-1:0][35:0] write_word;
 
     always_ff @(posedge sdram_clock or posedge sdram_reset) begin
-        if (sdram_reset) begin
+        if (sdram_reset)
             fetch_valid <= '0;
-            write_valid <= '0;
-        end else begin
+        else
             for (int r = 0; r < 25; r++)
                 fetch_valid[r] <= read_valid && !cancel && read_reader == 5'(r);
-            write_valid <= fetch_valid;
-        end
     end
 
+    // write_valid has no reset, to keep the unit's reset net from following
+    // the copies across the die. It clears at the first edge of a reset, when
+    // the FIFOs' write sides are already held in their own resets.
     always_ff @(posedge sdram_clock) begin
         for (int g = 0; g < GROUPS; g++)
             if (read_valid && read_reader >= 5'(6 * g) && read_reader < 5'(6 * g + 6))
                 fetch_word[g] <= read_word;
-        write_word <= fetch_word;
+        write_valid <= fetch_valid;
+        write_word  <= fetch_word;
     end
 
     assign slot_write_valid    = write_valid[23:0];
