@@ -132,7 +132,7 @@ A read request (unit interfaces, read requests) goes to its reader's queue of tw
 
 A burst is at most 32 words and never crosses a 128-byte boundary. The words carry the fetch-word format, and the last word of a request carries its byte count and the last flag. ``write_free`` is registered, and a burst counts as in flight until two cycles after its last word is written, so the check never sees a stale ``write_free``.
 
-Read words reach the FIFOs through two registers for each group of FIFOs. There are five groups: the six slot FIFOs of each engine, and the control reader's FIFO. The slot FIFOs sit beside their engines in four quarters of the die, and a single word register that fed all 25 spanned the die once the block RAMs were pinned. With its own copy, each group's word can be placed along its own route. The first register of a group loads only when a word for one of its readers arrives, so the five copies are distinct logic and synthesis keeps them all. The two registers put the FIFO write two cycles after the controller's word, and the readers delay each landing by four cycles to keep the two-cycle margin above.
+Read words reach the FIFOs through two registers for each group of FIFOs. There are five groups: the six slot FIFOs of each engine, and the control reader's FIFO. The slot FIFOs sit beside their engines in four quarters of the die, and a single word register that fed all 25 spanned the die once the block RAMs were pinned. With its own copy, each group's word can be placed along its own route. The first register of a group loads only when a word for one of its readers arrives, so the five copies are distinct logic and synthesis keeps them all. The two registers put the FIFO write two cycles after the controller's word, and the readers delay each landing by four cycles to keep the two-cycle margin above. The second valid register has no reset, so that the unit's reset net stays off the copies beside the FIFOs. It clears at the first edge of a reset, and each FIFO's write side is already held in its own reset by then.
 
 The ring's intake enable is registered, and the queue memory's write enable leaves out ``cancel``. Cancel reaches the state of every reader, and its fan-out into the write enable was the critical path of the unit out of context. An entry written during a cancel is never read, because the cancel empties every queue and the reader's next request is written at its head.
 
@@ -196,7 +196,7 @@ Bridge-domain reset. The image FIFO flushes. The host port's first word after th
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``make -C sim/sdram run`` runs the unit in Verilator against its own SDRAM model, clocked at the 270 degree phase with 1 ns of pad delay. The model drives read data ``tAC`` after edge ``k + CL - 1`` and replaces it with junk ``tOH`` after edge ``k + CL``. It flags every violation of the timing figures above (the ``tRAS`` maximum included), a command to a bank in the wrong state, a missed refresh, an access before initialization, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written. The testbench's pin registers reset only at the start, as the top level's pad registers do, except in the reset sweep, which also holds them as a lost lock does. After every sdram-domain reset but the first, the first command at the pins must be PRECHARGE ALL within 8 cycles of the release, unless another reset comes first. In every cycle the ring's ``gather_end`` must equal the write pointer plus the buffer level, because the writer's tail test uses it in place of that sum. A word sent to a fetch FIFO that is full and not flushing is an error. A host writer in the bridge domain and a control model in the engine domain, which splits each complete image into random segments across the 25 readers, checks every fetch word and releases images in random order, complete the testbench.
+``make -C sim/sdram run`` runs the unit in Verilator against its own SDRAM model, clocked at the 270 degree phase with 1 ns of pad delay. The model drives read data ``tAC`` after edge ``k + CL - 1`` and replaces it with junk ``tOH`` after edge ``k + CL``. It flags every violation of the timing figures above (the ``tRAS`` maximum included), a command to a bank in the wrong state, a missed refresh, an access before initialization, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written. The testbench's pin registers reset only at the start, as the top level's pad registers do, except in the reset sweep, which also holds them as a lost lock does. After every sdram-domain reset but the first, the first command at the pins must be PRECHARGE ALL within 8 cycles of the release, unless another reset comes first. In every cycle the ring's ``gather_end`` must equal the write pointer plus the buffer level, because the writer's tail test uses it in place of that sum. A word sent to a fetch FIFO that is full and not flushing is an error, and so is a burst that leaves the readers' in-flight count before its last word has reached the FIFO port at an earlier edge, because the readers' free count of the next cycle would then miss that word. A host writer in the bridge domain and a control model in the engine domain, which splits each complete image into random segments across the 25 readers, checks every fetch word and releases images in random order, complete the testbench.
 
 ============ ==========================================================================================================
 Test         Checks

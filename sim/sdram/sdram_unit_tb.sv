@@ -277,6 +277,55 @@ module sdram_unit_tb #(
         end
     end
 
+    // LANDING CHECK
+    // A burst may leave the readers' in-flight count only when the free count
+    // that the readers see in the next cycle already includes its last word,
+    // that is when the word reached the FIFO port at an edge before this one.
+    // Word counts restart while a cancel or reset drops words on the way.
+    longint delivered_words [READERS];
+    longint offered_words   [READERS];
+    longint landing_word    [READERS*4];    // last word of each burst, four per reader
+    int     landing_head    [READERS];
+    int     landing_count   [READERS];
+    int     landings_checked = 0;
+
+    always @(posedge sdram_clock) begin
+        if (sdram_reset || unit.cancel) begin
+            for (int r = 0; r < READERS; r++) begin
+                delivered_words[r] = 0;
+                offered_words[r]   = 0;
+                landing_count[r]   = 0;
+            end
+        end else begin
+            if (unit.readers.landing && landing_count[unit.readers.landing_reader] != 0) begin
+                int r;
+                r = int'(unit.readers.landing_reader);
+                if (offered_words[r] < landing_word[4 * r + landing_head[r]])
+                    fail($sformatf("reader %0d burst landed with word %0d not yet at its FIFO (%0d there)",
+                                   r, landing_word[4 * r + landing_head[r]], offered_words[r]));
+                landing_head[r]  = (landing_head[r] + 1) % 4;
+                landing_count[r] = landing_count[r] - 1;
+                landings_checked++;
+            end
+            for (int r = 0; r < READERS; r++)
+                if (fetch_valid[r])
+                    offered_words[r]++;
+            if (unit.read_valid) begin
+                int r;
+                r = int'(unit.read_reader);
+                delivered_words[r]++;
+                if (unit.read_burst_end) begin
+                    if (landing_count[r] == 4)
+                        fail($sformatf("reader %0d has more than four bursts landing", r));
+                    else begin
+                        landing_word[4 * r + (landing_head[r] + landing_count[r]) % 4] = delivered_words[r];
+                        landing_count[r] = landing_count[r] + 1;
+                    end
+                end
+            end
+        end
+    end
+
     logic        image_in_valid;
     logic        image_in_ready = 0;
     logic [63:0] image_in_data;
@@ -1042,7 +1091,8 @@ module sdram_unit_tb #(
             for (int n = first; n < host_number; n++)
                 expect_event(n, 6, 1, "slow_readers");
             expect_free_full("slow_readers");
-            $display("slow_readers: least free space of a fetch FIFO %0d words", fetch_free_least);
+            $display("slow_readers: least free space of a fetch FIFO %0d words, %0d landings checked",
+                     fetch_free_least, landings_checked);
             if (fetch_free_least > 32)
                 fail($sformatf("slow_readers: no fetch FIFO came within a burst of full (%0d words free)",
                                fetch_free_least));
