@@ -134,7 +134,7 @@ A burst is at most 32 words and never crosses a 128-byte boundary. The words car
 
 Read words reach the FIFOs through two registers for each group of FIFOs. There are five groups: the six slot FIFOs of each engine, and the control reader's FIFO. The slot FIFOs sit beside their engines in four quarters of the die, and a single word register that fed all 25 spanned the die once the block RAMs were pinned. With its own copy, each group's word can be placed along its own route. The first register of a group loads only when a word for one of its readers arrives, so the five copies are distinct logic and synthesis keeps them all. The two registers put the FIFO write two cycles after the controller's word, and the readers delay each landing by four cycles to keep the two-cycle margin above. The second valid register has no reset, so that the unit's reset net stays off the copies beside the FIFOs. It clears at the first edge of a reset, and each FIFO's write side is already held in its own reset by then.
 
-The ring's intake enable is registered, and the queue memory's write enable leaves out ``cancel``. Cancel reaches the state of every reader, and its fan-out into the write enable was the critical path of the unit out of context. An entry written during a cancel is never read, because the cancel empties every queue and the reader's next request is written at its head.
+The ring's intake enable is registered, and the queue memory's write enable leaves out ``cancel``. Cancel reaches the state of every reader, and its fan-out into the write enable was the unit's critical path out of context on some seeds. An entry written during a cancel is never read, because the cancel empties every queue and the reader's next request is written at its head.
 
 Arbitration
 ~~~~~~~~~~~
