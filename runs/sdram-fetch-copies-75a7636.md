@@ -1,6 +1,6 @@
 # SDRAM fetch word copies, layout `anchors` at 75a7636
 
-With every block RAM pinned (layout `anchors`, `runs/placement-anchors-80d73e4.md`) the SDRAM clock missed on all three seeds, because one `fetch_word` register fed all 25 fetch FIFOs and the slot readers' FIFOs sit in four quarters of the die. We gave each group of FIFOs its own copy of the word and valid bits and reran the unit out of context, its testbenches and one whole-design seed.
+With every block RAM pinned (layout `anchors`, `runs/placement-anchors-80d73e4.md`) the SDRAM clock missed on all three seeds, because one `fetch_word` register fed all 25 fetch FIFOs and the slot readers' FIFOs sit in four quarters of the die. We gave each group of FIFOs its own copy of the word and valid bits and reran the unit out of context, its testbenches and three whole-design seeds.
 
 ## Cause and fix
 
@@ -50,6 +50,17 @@ Resources at 75a7636: 2,354 LUT4, 349 CCU2C, 65 TRELLIS_DPR16X4, 2,520 flip-flop
 
 The SDRAM clock now passes with 1.38 ns of slack, and its worst path is inside the ring's event logic (1.48 ns logic, 7.15 ns routing). The bridge, engine and link clocks move by as much as 19 MHz between these runs, whose RTL differs only in the SDRAM unit, and their worst paths do not pass through the copies, so we read their changes as placement spread. The engine clock still misses, on a path between two slot readers of engine 1 (9.57 ns of routing).
 
+Seeds 2 and 3 of 75a7636 ran afterwards with `make build/pnr/seed{2,3}/status FLOORPLAN=anchors`, side by side. The `anchors` record gives the ddee98e figures; 7b49cdf was not run on these seeds.
+
+| Clock (MHz) | Seed 2 ddee98e | Seed 2 75a7636 | Seed 3 ddee98e | Seed 3 75a7636 |
+|---|---|---|---|---|
+| bridge (100) | 103.22 | 104.18 | **94.36** | 109.13 |
+| engine (90) | **85.96** | **87.92** | **81.04** | **85.99** |
+| SDRAM (100) | **93.57** | 103.94 | **94.93** | 114.08 |
+| link (150) | **140.39** | 159.31 | **142.57** | 151.29 |
+
+The SDRAM clock passes on all three seeds of 75a7636. Seed 2 has the least margin, 0.38 ns, on a path from `cancel` through the ring's event logic into the enable of an `event_data` register (1.84 ns logic, 7.79 ns routing). On seed 3 the worst path stays inside the ring's event logic. The `cancel` flop sits at (75,21), away from the ring at (49,12), because the 25 first valid copies also take it. Dropping `!cancel` from `fetch_valid` would free it, since the controller already drops read words from the next cycle on, but a fetch word could then reach a FIFO exactly three cycles after the first-cycle testbench sees the abort, the most that its check allows. It was not tried.
+
 Worst routed arrival at the listed endpoints of each SDRAM-domain group, from the detailed net timings of `report.json` (clock-to-out included):
 
 | Net | 7b49cdf | 3f16bdc | 75a7636 |
@@ -60,9 +71,11 @@ Worst routed arrival at the listed endpoints of each SDRAM-domain group, from th
 | FIFO `write_free` to the readers' `free_seen` | 4.57 | 3.88 | 4.41 |
 | unit reset to its farthest LSR | 10.39 | 8.59 | 6.39 |
 
-The placer puts each engine's first copy near its second one (engines 0 and 1 at y 26, engines 2 and 3 at y 59 to 65), so most of the distance falls on the first hop. The unit's reset copy lies far from the unit in all three runs, at (70,40), (71,62) and (55,50). The readers' flops spread from y 2 to y 87 and take the reset net with them, so the reset net was long before the copies existed. Its gain at 75a7636 may partly be placement.
+On seeds 2 and 3 of 75a7636 the word reaches the FIFOs by 5.86 and 7.93 ns and the unit reset its farthest LSR by 7.74 and 7.79 ns.
 
-nextpnr reported no hold violation. `check_crossings` gives 1,375 endpoints in 368 groups and 0 problems, `check_skew` 0.0 ps over 16 pairs, and the bitstream packed. The pinned blocks all lie in their rectangles. The region check fails on the link region as in the `anchors` record, with 9 cells outside at 3f16bdc, 19 at 75a7636 and 16 at 7b49cdf, all engine-side ring cells in column 31. Each place and route took 10 to 13 minutes. The picture of 75a7636 is `runs/sdram-fetch-copies-75a7636.png`.
+The placer puts each engine's first copy near its second one (engines 0 and 1 at y 26, engines 2 and 3 at y 59 to 65), so most of the distance falls on the first hop. The unit's reset copy lies far from the unit in all three seed-1 runs, at (70,40), (71,62) and (55,50). The readers' flops spread from y 2 to y 87 and take the reset net with them, so the reset net was long before the copies existed. Its gain at 75a7636 may partly be placement.
+
+nextpnr reported no hold violation. `check_crossings` gives 1,375 endpoints in 368 groups and 0 problems, `check_skew` 0.0 ps over 16 pairs, and the bitstream packed. The pinned blocks all lie in their rectangles. The region check fails on the link region as in the `anchors` record, with 9 cells outside at 3f16bdc, 19, 23 and 25 on seeds 1 to 3 of 75a7636 and 16 at 7b49cdf, all engine-side ring cells in column 31. Seeds 2 and 3 give the same crossing and skew results, and were neither packed nor drawn. Each place and route took 10 to 13 minutes. The picture of 75a7636 is `runs/sdram-fetch-copies-75a7636.png`.
 
 ## Testbenches
 
@@ -79,6 +92,10 @@ The unit testbench now fails any word sent to a fetch FIFO that is full and not 
 
 That check did not catch a landing delay two cycles short (`LANDING_DELAY` 2 passed `slow_readers`, `basic` and `rate`), because an overstated free count matters only when a FIFO sits within a word or two of a burst threshold. The testbench therefore also checks every landing against the words that have reached the FIFO port, which fails a landing that comes before the readers' next free count includes its last word. With `LANDING_DELAY` 2, `basic` now fails at once (`reader 2 burst landed with word 1 not yet at its FIFO (0 there)`). A delay of 3 passes, so the chosen 4 keeps one cycle in hand, the margin that the unit had with one fetch register and a delay of 3.
 
+## Planted first-cycle faults
+
+`python3 sim/first_cycle/planted.py --only NAME` for the three SDRAM faults: `sdram_readers_not_cancelled` and `sdram_no_memory_abort` are caught in both of their runs. `sdram_send_in_engine_abort` is caught by `sdram` but not by `sdram_phase`, which passes with the fault (234 images, 0 failures), so the planted check fails. At 7b49cdf both runs fail on it. The miss is there from 8244c7e on, and also at 75a7636 with the cancel change taken back. The ring's send test is unchanged, so we take the cause to be the shifted timing of the phased run, in which no complete image is offered inside an engine abort any more. We did not trace it. Until the phased run has such a case again, the planted check of this fault fails.
+
 ## Not run
 
-Seeds 2 to 4 of the whole design, `make pnr-seeds` and the full-length rate runs. The short top-level and first-cycle tests ran as the steps of `make sim-short`, with two or three tests at a time. The unit's `run-full` (four 8 MiB images) was not run. The engine-domain path from the request FIFO's write side into control, which limited the engine clock in the `anchors` record, was not changed here.
+Seed 4 of the whole design, `make pnr-seeds`, 7b49cdf on seeds 2 and 3, and the full-length rate runs. The short top-level and first-cycle tests ran as the steps of `make sim-short`, with two or three tests at a time. The unit's `run-full` (four 8 MiB images), the four-state run (Icarus) and the netlist smoke test were not run. The four-state run matters here because the second valid copies start unknown until the first clock edge. The engine-domain path from the request FIFO's write side into control, which limited the engine clock in the `anchors` record, was not changed here.
