@@ -87,6 +87,7 @@ nextpnr reported no hold violation. `check_crossings` gives 1,375 endpoints in 3
 | first-cycle tests | 68 passed, 1 known failure (`rings_far_resets`) |
 | short top-level tests | 11 of 11 pass, boot test passes |
 | `make synth` | 43,730 LUT4 sites, 129 DP16KD; pin check 130 ports, 0 errors |
+| `make sim-icarus` | pass: 332,598 checks, 0 with an unknown control output (the second valid copies start unknown until the first clock edge); the run makes no SDRAM read |
 
 The unit testbench now fails any word sent to a fetch FIFO that is full and not flushing, and `slow_readers` lets the readers take a word only every 64 engine cycles, so every FIFO fills and the free counts alone hold bursts back. With readers that ask for a second burst at 32 free words instead of 64, `slow_readers` failed with `reader 19 word met a full fetch FIFO`.
 
@@ -98,4 +99,4 @@ That check did not catch a landing delay two cycles short (`LANDING_DELAY` 2 pas
 
 ## Not run
 
-Seed 4 of the whole design, `make pnr-seeds`, 7b49cdf on seeds 2 and 3, and the full-length rate runs. The short top-level and first-cycle tests ran as the steps of `make sim-short`, with two or three tests at a time. The unit's `run-full` (four 8 MiB images), the four-state run (Icarus) and the netlist smoke test were not run. The four-state run matters here because the second valid copies start unknown until the first clock edge. The engine-domain path from the request FIFO's write side into control, which limited the engine clock in the `anchors` record, was not changed here.
+Seed 4 of the whole design, `make pnr-seeds`, 7b49cdf on seeds 2 and 3, and the full-length rate runs. The short top-level and first-cycle tests ran as the steps of `make sim-short`, with two or three tests at a time. The unit's `run-full` (four 8 MiB images) and the netlist smoke test were not run. The engine-domain path from the request FIFO's write side into control, which limited the engine clock in the `anchors` record, was not changed here.
