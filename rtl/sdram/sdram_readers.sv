@@ -1,6 +1,7 @@
 // Request queues of the 25 readers and the burst arbiter shared with the host writer.
 module sdram_readers #(
-    parameter int READERS = 25
+    parameter int READERS       = 25,
+    parameter int LANDING_DELAY = 3         // cycles from a burst's last word to its FIFO's free count here
 ) (
     input  logic                    clock,
     input  logic                    reset,
@@ -113,24 +114,24 @@ module sdram_readers #(
         end
     end
 
-    logic [2:0] landed_delay_valid;
-    logic [4:0] landed_delay_reader [3];
+    logic [LANDING_DELAY-1:0] landed_delay_valid;
+    logic [4:0]               landed_delay_reader [LANDING_DELAY];
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset)
             landed_delay_valid <= '0;
         else
-            landed_delay_valid <= {landed_delay_valid[1:0], landed_valid};
+            landed_delay_valid <= {landed_delay_valid[LANDING_DELAY-2:0], landed_valid};
     end
 
     always_ff @(posedge clock) begin
         landed_delay_reader[0] <= landed_reader;
-        landed_delay_reader[1] <= landed_delay_reader[0];
-        landed_delay_reader[2] <= landed_delay_reader[1];
+        for (int i = 1; i < LANDING_DELAY; i++)
+            landed_delay_reader[i] <= landed_delay_reader[i-1];
     end
 
-    wire       landing        = landed_delay_valid[2];
-    wire [4:0] landing_reader = landed_delay_reader[2];
+    wire       landing        = landed_delay_valid[LANDING_DELAY-1];
+    wire [4:0] landing_reader = landed_delay_reader[LANDING_DELAY-1];
 
     // ROUND ROBIN
     // The lowest set bit of a vector is v & -v, which runs on the carry chain.
@@ -202,6 +203,12 @@ module sdram_readers #(
                                 (held_bad || held_room);
     wire       intake         = held_taken && !held_bad;
 
+    // The queue memory write leaves cancel out, because cancel reaches
+    // every reader's state and its fan-out limited the write enable. An entry
+    // written during a cancel is never read, since the cancel empties every
+    // queue and a reader's next request is written at its head.
+    wire       intake_write   = held_checked && intake_enable && intake_slot && !held_bad && held_room;
+
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             held_valid   <= 1'b0;
@@ -237,7 +244,7 @@ module sdram_readers #(
                                    words: queue_read.words - 17'(take_words),
                                    last_bytes: queue_read.last_bytes};
         end else begin
-            memory_write       = intake;
+            memory_write       = intake_write;
             memory_write_index = held_index;
             memory_write_entry = '{address: held_data[29:7],
                                    words: 17'(held_data[47:32]) + 17'd1,
