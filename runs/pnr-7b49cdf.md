@@ -37,7 +37,7 @@ floorplan: FAIL 13 cells of link lie outside their region      (seed 2)
 
 Seeds 3 and 4 have 24 and 11 such cells. Every one of them lies one to eight tiles past the region's edge. They are ring LUTs and flops (`grant_ring`, `mark_end`, `in_token_slot`, `in_token`) and the two LUTs in front of the link reset synchronizer (`clocks.link_reset_sync.reset_in`). The cause is in nextpnr 0.11.1. The simulated-annealing refinement after static placement (`placer1_refine`) moves a cell to a bel chosen inside that cell's own region. When the bel is taken, the cell that held it goes to the first cell's old bel without a region test. An unconstrained engine cell beside the region therefore pushes a region cell out when it swaps in. The static placer's own legalizer tests the region of every cell it places.
 
-`flow/region_restore.py` now runs before routing (`--pre-route`). It moves each such cell back to the nearest free slice inside the region, together with the flop that its LUT feeds over the slice's DI path. On seed 1's placement it moved all 15 cells (`region_restore: layout link-reset, 15 cells outside, 15 moved, 0 kept`). Routing that moved placement from a reloaded netlist failed in nextpnr's global clock router (`cannot route global from X0/Y0/G_CLKO_TDCC1`), which is a limit of reloading a routed netlist. The moved cells are therefore checked in the next full run, `runs/pnr-region-restore.md`.
+`flow/region_restore.py` now runs before routing (`--pre-route`). It moves each such cell back to the nearest free slice inside the region, together with the flop that its LUT feeds over the slice's DI path. On seed 1's placement it moved all 15 cells (`region_restore: layout link-reset, 15 cells outside, 15 moved, 0 kept`). Routing that moved placement from a reloaded netlist failed in nextpnr's global clock router (`cannot route global from X0/Y0/G_CLKO_TDCC1`), which is a limit of reloading a routed netlist. The moved cells were checked in full runs, recorded in `runs/pnr-region-restore.md`.
 
 Placement of seed 1: `runs/pnr-7b49cdf.png`.
 
