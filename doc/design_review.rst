@@ -160,8 +160,8 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
    * - 30
      - With the link disabled, a full output ring gives its slot no turns, so the drain of an SDRAM-domain reset never ends and every image is refused until the link is enabled again.
      - medium
-     - Open: the drain completes once the host enables the link. Flushing the output rings on an SDRAM abort would remove the case.
-     - Known issues
+     - The control unit purges the output rings for the whole SDRAM abort. Each engine's rings run one flush and drop every segment that starts during the abort, so a slot facing a full ring ends its segment and the drain finishes with the link disabled. A link reset flushes the rings as before.
+     - Top-level test ``sdram_reset_link_off`` (fails on the RTL before the purge: the SDRAM side is not ready 1 ms after its reset)
    * - 31
      - An image touched by a link reset is retired with the done event and bit 14, so the host log shows it done and the decoded-image counter counts it. Images still parsing at the reset are touched although they sent nothing.
      - low

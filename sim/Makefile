@@ -44,7 +44,7 @@ $(BUILD)/top/tb_top: $(RTL) $(TB_SOURCES)
 	$(VERILATOR) --Mdir $(BUILD)/top/obj --top-module tb_top $(PRIMITIVES) $(MODELS) $(RTL) $(TESTBENCH) \
 		-o $@ > $(BUILD)/top/build.log 2>&1 || (grep -A4 %Error $(BUILD)/top/build.log | head -40; false)
 
-SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets ring_full retire_window \
+SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets ring_full retire_window sdram_reset_link_off \
                sdram_reset_long profile_rejected
 
 # The boot and first-cycle tests run after the top-level tests, so that each

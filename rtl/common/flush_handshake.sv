@@ -2,13 +2,16 @@
 module flush_handshake (
     input  logic write_clock,
     input  logic write_reset,
+    input  logic write_purge,       // starts a flush without a reset
     output logic write_busy,
     output logic write_clear,
+    output logic write_far_reset,   // read reset, seen on the write clock
 
     input  logic read_clock,
     input  logic read_reset,
     output logic read_busy,
-    output logic read_clear
+    output logic read_clear,
+    output logic read_far_reset     // write reset, seen on the read clock
 );
 
     logic write_flush;              // write side holds both sides flushed
@@ -24,6 +27,17 @@ module flush_handshake (
         .clock(write_clock), .data_in(read_flush), .data_out(read_flush_seen));
     sync_bit read_request_sync (
         .clock(write_clock), .data_in(read_request), .data_out(read_request_seen));
+
+    // FAR RESETS
+    // Each side also sees the other side's reset with asynchronous assertion
+    // and synchronous release, for its ready and status outputs only. The
+    // flush levels above stay the only way a far reset reaches the pointers
+    // and the segment cut, which are formed in several registers that must
+    // agree.
+    reset_sync #(.STAGES(3)) read_reset_sync (
+        .clock(write_clock), .reset_in(read_reset), .reset_out(write_far_reset));
+    reset_sync #(.STAGES(3)) write_reset_sync (
+        .clock(read_clock), .reset_in(write_reset), .reset_out(read_far_reset));
 
     // WRITE SIDE
     // The write side leads. It raises write_flush on its own reset or on a
@@ -50,7 +64,7 @@ module flush_handshake (
         end else if (write_release) begin
             if (!read_flush_seen)
                 write_release <= 1'b0;
-        end else if (read_request_seen) begin
+        end else if (read_request_seen || write_purge) begin
             write_flush <= 1'b1;
         end
     end

@@ -45,6 +45,7 @@ module control_unit #(
     input  logic        engine_abort_ack,       // sdram domain
     input  logic        memory_abort_request,   // sdram domain
     output logic        memory_abort_ack,
+    output logic        ring_purge,             // to every engine's output rings
 
     // TABLE WRITES
     output logic [3:0]  table_write,
@@ -116,6 +117,16 @@ module control_unit #(
             memory_abort_ack <= 1'b0;
         else
             memory_abort_ack <= scheduler_ack;
+    end
+
+    // The output rings are purged for the whole memory abort. A slot facing
+    // a full ring with the link stopped could otherwise never end its
+    // segment, and the drain would wait for it.
+    always_ff @(posedge engine_clock or posedge engine_reset) begin
+        if (engine_reset)
+            ring_purge <= 1'b0;
+        else
+            ring_purge <= memory_request_seen;
     end
 
     // CROSSING FIFOS

@@ -43,6 +43,7 @@ module engine #(
     output logic [5:0][9:0]     slot_write_free,
 
     // LINK DOMAIN
+    input  logic                ring_purge,
     input  logic                link_clock,
     input  logic                link_reset,
     output logic [5:0]          frame_ready,
@@ -245,7 +246,7 @@ module engine #(
         .clock, .reset(rings_reset),
         .token_valid, .token_slot, .token,
         .mark_valid, .mark_slot, .mark_kind, .mark_data,
-        .ring_room,
+        .purge(ring_purge), .ring_room,
         .link_clock, .link_reset,
         .frame_ready, .ring_level, .flushing, .read_enable, .read_slot, .read_data
     );

@@ -10,6 +10,7 @@ module output_rings (
     input  logic [2:0]       mark_slot,
     input  logic [1:0]       mark_kind,
     input  logic [47:0]      mark_data,
+    input  logic             purge,         // from a register
     output logic [5:0]       ring_room,
 
     // LINK DOMAIN
@@ -53,18 +54,24 @@ module output_rings (
     // FLUSH
     logic write_busy;
     logic write_clear;
+    logic write_far_reset;
     logic read_busy;
     logic read_clear;
+    logic read_far_reset;
+    logic purge_request;
 
     flush_handshake flush (
-        .write_clock (clock),
-        .write_reset (reset),
-        .write_busy  (write_busy),
-        .write_clear (write_clear),
-        .read_clock  (link_clock),
-        .read_reset  (read_reset),
-        .read_busy   (read_busy),
-        .read_clear  (read_clear)
+        .write_clock     (clock),
+        .write_reset     (reset),
+        .write_purge     (purge_request),
+        .write_busy      (write_busy),
+        .write_clear     (write_clear),
+        .write_far_reset (write_far_reset),
+        .read_clock      (link_clock),
+        .read_reset      (read_reset),
+        .read_busy       (read_busy),
+        .read_clear      (read_clear),
+        .read_far_reset  (read_far_reset)
     );
 
     // CROSSING SIGNALS
@@ -127,6 +134,26 @@ module output_rings (
 
     logic write_busy_before;
     wire  flush_start = write_busy && !write_busy_before;
+
+    // PURGE
+    // A purge runs one flush from its rise and then cuts every segment that
+    // starts while it lasts, so nothing reaches a ring until it falls. The
+    // request waits for a flush already under way to end, because a start
+    // taken during that flush would otherwise survive.
+    logic purging;
+    logic purge_before;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            purging       <= 1'b0;
+            purge_before  <= 1'b0;
+            purge_request <= 1'b0;
+        end else begin
+            purging       <= purge;
+            purge_before  <= purging;
+            purge_request <= (purge_request && !flush_start) || (purging && !purge_before);
+        end
+    end
 
     // A flush cuts every open segment. The segment's later tokens and its
     // end are dropped, and the link closes it with an abort frame.
@@ -264,9 +291,9 @@ module output_rings (
             end
 
             if (mark_start) begin
-                start_pending[in_mark_slot] <= 1'b1;
+                start_pending[in_mark_slot] <= !purging;
                 open[in_mark_slot]          <= 1'b1;
-                cut[in_mark_slot]           <= 1'b0;
+                cut[in_mark_slot]           <= purging;
             end
 
             // An end flushes a partial pack ahead of itself.
@@ -442,8 +469,12 @@ module output_rings (
     localparam logic [31:0] AT_MOST_3 = at_most(3);
     localparam logic [31:0] AT_MOST_4 = at_most(4);
 
-    always_ff @(posedge clock or posedge reset) begin
-        if (reset) begin
+    // ring_room also falls as the link reset asserts, ahead of the flush
+    // that the reset starts.
+    wire room_reset = reset || write_far_reset;
+
+    always_ff @(posedge clock or posedge room_reset) begin
+        if (room_reset) begin
             ring_room <= '0;
         end else begin
             for (int r = 0; r < RINGS; r++) begin
@@ -720,23 +751,38 @@ module output_rings (
     // ring_level gives the entries of the ring's oldest finished frame, and
     // frame_ready is high while there is such a frame. Both count a read
     // three cycles after it reaches the ring.
+    logic [RINGS-1:0] frame_ok;
+
+    always_comb
+        for (int r = 0; r < RINGS; r++)
+            frame_ok[r] = !read_busy && busy_before == '0 && frames_seen[r] != frames_read[r];
+
+    // frame_ready also falls as the engine reset asserts, ahead of the flush
+    // that the reset starts. ring_level and length_one keep the link reset
+    // alone, because a read run that starts in that window still takes its
+    // length from them, and the flush then cuts the run.
     always_ff @(posedge link_clock or posedge read_reset) begin
         if (read_reset) begin
-            frame_ready <= '0;
-            flushing    <= '1;              // a link reset starts a flush
-            length_one  <= '0;
+            flushing   <= '1;               // a link reset starts a flush
+            length_one <= '0;
             for (int r = 0; r < RINGS; r++)
                 ring_level[r] <= '0;
         end else begin
             flushing <= {RINGS{read_busy}};
             for (int r = 0; r < RINGS; r++) begin
-                logic ready;
-                ready = !read_busy && busy_before == '0 && frames_seen[r] != frames_read[r];
-                frame_ready[r] <= ready;
-                ring_level[r]  <= ready ? {2'd0, length_now[r]} : 7'd0;
-                length_one[r]  <= ready && length_now[r] == 5'd1;
+                ring_level[r] <= frame_ok[r] ? {2'd0, length_now[r]} : 7'd0;
+                length_one[r] <= frame_ok[r] && length_now[r] == 5'd1;
             end
         end
+    end
+
+    wire status_reset = read_reset || read_far_reset;
+
+    always_ff @(posedge link_clock or posedge status_reset) begin
+        if (status_reset)
+            frame_ready <= '0;
+        else
+            frame_ready <= frame_ok;
     end
 
     assign read_data = {memory_read_data[71:68], dropped[1], memory_read_data[66:0]};

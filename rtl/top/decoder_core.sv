@@ -148,6 +148,7 @@ module decoder_core #(
     logic                engine_abort_ack;
     logic                memory_abort_request;
     logic                memory_abort_ack;
+    logic                ring_purge;
     logic [23:0]         slot_write_valid;
     logic [24*36-1:0]    slot_write_data;
     logic [23:0]         slot_write_ready;
@@ -214,7 +215,7 @@ module decoder_core #(
         .request_valid, .request_ready, .request_data,
         .release_valid, .release_ready, .release_base,
         .status_valid(control_event_valid), .status_ready(control_event_ready), .status_data(control_event_data),
-        .engine_abort_request, .engine_abort_ack, .memory_abort_request, .memory_abort_ack,
+        .engine_abort_request, .engine_abort_ack, .memory_abort_request, .memory_abort_ack, .ring_purge,
         .table_write, .table_bank, .table_select, .table_address, .table_data,
         .assign_valid, .assign_ready, .assign_slot, .assign_bank, .assign_tag, .assign_segment,
         .assign_gx, .assign_gy, .assign_plane, .assign_first_row, .assign_rows, .assign_columns, .assign_size,
@@ -245,7 +246,7 @@ module decoder_core #(
             .sdram_clock, .sdram_reset(sdram_engine_reset[e]),
             .slot_write_valid(slot_write_valid[6*e +: 6]), .slot_write_ready(slot_write_ready[6*e +: 6]),
             .slot_write_data(slot_write_data[216*e +: 216]), .slot_write_free(slot_write_free[60*e +: 60]),
-            .link_clock, .link_reset,
+            .ring_purge, .link_clock, .link_reset,
             .frame_ready(frame_ready[e]), .ring_level(ring_level[e]), .flushing(ring_flushing[e]),
             .read_enable(ring_read[e]), .read_slot(ring_slot[e]), .read_data(ring_data[e])
         );

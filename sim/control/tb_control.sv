@@ -50,6 +50,7 @@ module tb_control;
     logic        engine_abort_ack;
     logic        memory_abort_request;
     logic        memory_abort_ack;
+    logic        ring_purge;
     logic [3:0]  table_write;
     logic [3:0]  table_bank;
     logic [1:0]  table_select;

@@ -73,6 +73,7 @@ module ooc_engine #(
         .slot_write_ready,
         .slot_write_data  (sdram_shift[221:6]),
         .slot_write_free,
+        .ring_purge       (1'b0),
         .link_clock,
         .link_reset,
         .frame_ready,

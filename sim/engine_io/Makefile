@@ -10,7 +10,7 @@ all: lint slot_reader output_rings
 
 lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY $(COMMON) $(RTL)/engine/slot_reader.sv --top-module slot_reader
-	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY $(RINGS) $(RTL)/engine/output_rings.sv --top-module output_rings
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY $(RTL)/common/reset_sync.sv $(RINGS) $(RTL)/engine/output_rings.sv --top-module output_rings
 
 $(BUILD)/slot_reader/Vslot_reader_tb: slot_reader_tb.sv $(COMMON) $(RTL)/engine/slot_reader.sv
 	mkdir -p $(BUILD)

@@ -24,7 +24,7 @@ primitives_FILES := $(COMMON) $(addprefix $(HERE)/,fifo_first_cycle.sv handshake
                     snapshot_first_cycle.sv level_first_cycle.sv primitives_first_cycle.sv)
 
 rings_ARGS  := rings_first_cycle
-rings_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/flush_handshake.sv top/reset_copy.sv engine/output_rings.sv) \
+rings_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/flush_handshake.sv top/reset_copy.sv engine/output_rings.sv) \
                $(HERE)/rings_first_cycle.sv
 
 reader_ARGS  := reader_first_cycle

@@ -92,6 +92,7 @@ module control_first_cycle;
     logic        engine_abort_ack = 0;
     logic        memory_abort_request;
     logic        memory_abort_ack;
+    logic        ring_purge;
     logic [3:0]  table_write;
     logic        table_bank;
     logic [1:0]  table_select;

@@ -1,5 +1,5 @@
 BUILD ?= ../../build/link/rings
-RTL := ../../rtl/common/sync_bit.sv ../../rtl/common/flush_handshake.sv ../../rtl/top/reset_copy.sv ../../rtl/engine/output_rings.sv \
+RTL := ../../rtl/common/reset_sync.sv ../../rtl/common/sync_bit.sv ../../rtl/common/flush_handshake.sv ../../rtl/top/reset_copy.sv ../../rtl/engine/output_rings.sv \
        ../../rtl/link/link_types.sv ../../rtl/link/link_credit_receiver.sv \
        ../../rtl/link/link_sender.sv ../../rtl/link/link_framer.sv ../../rtl/link/link_core.sv
 TESTBENCH := frame_receiver.sv tb_link_rings.sv

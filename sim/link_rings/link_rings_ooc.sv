@@ -10,6 +10,7 @@ module link_rings_ooc (
     input  logic [3:0][2:0]       mark_slot,
     input  logic [3:0][1:0]       mark_kind,
     input  logic [3:0][47:0]      mark_data,
+    input  logic [3:0]            purge,
     output logic [3:0][5:0]       ring_room,
 
     // LINK DOMAIN
@@ -40,7 +41,7 @@ module link_rings_ooc (
             .clock(engine_clock), .reset(engine_reset),
             .token_valid(token_valid[e]), .token_slot(token_slot[e]), .token(token[e]),
             .mark_valid(mark_valid[e]), .mark_slot(mark_slot[e]), .mark_kind(mark_kind[e]),
-            .mark_data(mark_data[e]), .ring_room(ring_room[e]),
+            .mark_data(mark_data[e]), .purge(purge[e]), .ring_room(ring_room[e]),
             .link_clock, .link_reset,
             .frame_ready(frame_ready[e]), .ring_level(ring_level[e]),
             .read_enable(read_enable[e]), .read_slot(read_slot[e]), .read_data(read_data[e]),

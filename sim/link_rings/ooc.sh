@@ -9,7 +9,7 @@ mkdir -p "$OUT"
 # read_slang does not carry reset_copy's keep_hierarchy attribute, so it is set
 # again, which keeps the reset copies apart as in the whole design.
 yosys -q -l "$OUT/synth.log" -p "
-read_slang $ROOT/rtl/link/link_cells.sv $ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/flush_handshake.sv $ROOT/rtl/top/reset_copy.sv \
+read_slang $ROOT/rtl/link/link_cells.sv $ROOT/rtl/common/reset_sync.sv $ROOT/rtl/common/sync_bit.sv $ROOT/rtl/common/flush_handshake.sv $ROOT/rtl/top/reset_copy.sv \
     $ROOT/rtl/engine/output_rings.sv $ROOT/rtl/link/link_types.sv $ROOT/rtl/link/link_credit_receiver.sv \
     $ROOT/rtl/link/link_sender.sv $ROOT/rtl/link/link_framer.sv $ROOT/rtl/link/link_core.sv \
     $ROOT/sim/link_rings/link_rings_ooc.sv --top link_rings_ooc

@@ -158,7 +158,7 @@ module tb_link_rings;
             .clock(engine_clock), .reset(engine_reset),
             .token_valid(token_valid[e]), .token_slot(token_slot[e]), .token(token[e]),
             .mark_valid(mark_valid[e]), .mark_slot(mark_slot[e]), .mark_kind(mark_kind[e]),
-            .mark_data(mark_data[e]), .ring_room(ring_room[e]),
+            .mark_data(mark_data[e]), .purge(1'b0), .ring_room(ring_room[e]),
             .link_clock, .link_reset,
             .frame_ready(frame_ready[e]), .ring_level(ring_level[e]),
             .read_enable(read_enable[e]), .read_slot(read_slot[e]), .read_data(read_data[e]),

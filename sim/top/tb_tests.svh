@@ -22,6 +22,7 @@
             "resets":           test_resets();
             "retire_window":    test_retire_window();
             "sdram_reset_long": test_sdram_reset_long();
+            "sdram_reset_link_off": test_sdram_reset_link_off();
             "flash":            test_flash();
             "smoke":            test_cases("basic,single_symbol");
             "profile0":         test_profile("upgrade.list", "profile0", 1);
@@ -460,6 +461,70 @@
         reset_round(1, fault == "idle_reset" ? 1ms : 10us, "1 ms sdram reset", 1ms);
         if (rows_open_at_sdram_reset == 0)
             fail("no SDRAM row was open when the 1 ms reset came");
+        check_logs();
+    endtask
+
+    // An SDRAM reset while the link is stopped and slots wait on full rings.
+    // The drain must end and the images be reported aborted before the link
+    // runs again, and the SDRAM side must take images again.
+    task automatic test_sdram_reset_link_off();
+        expected_image image;
+        expected_image cut [$];
+        expected_image later [$];
+        logic [31:0] state;
+        logic [31:0] mask;
+        realtime start;
+        read_case_list("basic,groups_24");
+        after_reset = listed;
+        listed.delete();
+        read_case_list("slots_busy,lz77_copies");
+        start_card();
+        write_protected(CONTROL, 32'h0);
+        host.wait_sent();
+        foreach (listed[i]) begin
+            send_image(listed[i].codestream, listed[i].tokens, {listed[i].name, " at the reset"}, 1, image);
+            cut.push_back(image);
+        end
+        host.wait_sent();
+        #300us;
+        $display("tb_top: %0d slots busy with the link stopped at %0t", slots_busy_now, $realtime);
+        if (slots_busy_now == 0)
+            fail("no slot waits on a full ring with the link stopped");
+
+        write_protected(CONTROL, 32'h2);
+        host.wait_sent();
+        #3us;
+        write_protected(CONTROL, 32'h0);
+        host.wait_sent();
+
+        start = $realtime;
+        do begin
+            #10us;
+            read_register(PORT_STATUS, state);
+        end while (!state[0] && $realtime - start < 1ms);
+        if (!state[0])
+            fail("SDRAM side not ready 1 ms after its reset with the link stopped");
+        foreach (cut[i]) begin
+            read_register(LOG_STATE + 12'(2 * (cut[i].host_number % 256)), state);
+            read_register(LOG_STATE + 12'(2 * (cut[i].host_number % 256)) + 12'd1, mask);
+            if (!aborted_entry(state, mask))
+                fail($sformatf("%s: log state %0d mask %04x with the link stopped, aborted expected", cut[i].name,
+                               log_state(state), mask[15:0]));
+        end
+
+        write_protected(CONTROL, LINK_ENABLE);
+        host.wait_sent();
+        foreach (after_reset[i]) begin
+            send_image(after_reset[i].codestream, after_reset[i].tokens, {after_reset[i].name, " after the reset"}, 0,
+                       image);
+            later.push_back(image);
+        end
+        host.wait_sent();
+        wait_images(5ms);
+        foreach (later[i])
+            check_log(later[i]);
+        foreach (cut[i])
+            board.close(cut[i]);
         check_logs();
     endtask
 
