@@ -65,6 +65,13 @@ link-domain reset against an image whose frames are not yet acknowledged The ima
 resend flag against new frames                                           A resend rewinds the send pointer once for each acknowledged Link, Transmitter rules
                                                                          number. New frames wait until the replayed ones have gone,
                                                                          so frames leave in sequence order.
+SDRAM-domain reset while the link is disabled and slots wait on full     The rings are purged, so the slots end their segments, the   Link, Resets
+rings                                                                    abort finishes and its images are reported aborted without
+                                                                         waiting for the link.
+late beat of an image that left the list against a later image with its  The number stays fenced until the link's fence answer, which Link, Number fence
+link image number                                                        follows every beat of the earlier image, so the beat matches
+                                                                         no listed image and is dropped.
+beat whose segment index the image has not handed out                    The beat is dropped and not counted.                         Link, Acknowledged segments
 two soft resets of one domain in a row                                   Each reset runs its whole flush. The link's epoch advances   Link, Resets
                                                                          at every link reset, so the receiver tells two quick resets
                                                                          apart.

@@ -4,11 +4,13 @@ export BUILD THREADS
 
 MESSAGES := link_messages.m
 PIPELINE := link_pipeline.m
+IMAGES := link_images.m
 
 .PHONY: model
 model:
 	./run_model.sh messages $(MESSAGES) pass
 	./run_model.sh pipeline $(PIPELINE) pass
+	./run_model.sh images $(IMAGES) pass
 	./run_model.sh sync-takes-next $(MESSAGES) "frame freed before the receiver accepted it" \
 	  's/^  ADOPT_ALWAYS: false;/  ADOPT_ALWAYS: true;/'
 	./run_model.sh sync-takes-oldest $(MESSAGES) "frame accepted twice" \
@@ -31,3 +33,11 @@ model:
 	  's/^  tx_state = RUN & ack_seq != top_seq$$/  false \& tx_state = RUN \& ack_seq != top_seq/; s/^  tx_state != TRAIN$$/  false \& tx_state != TRAIN/'
 	./run_model.sh no-running-timeouts $(MESSAGES) "liveness property" \
 	  's/^  tx_state = RUN & ack_seq != top_seq$$/  false \& tx_state = RUN \& ack_seq != top_seq/; s/^  tx_state != TRAIN$$/  tx_state = WAIT/'
+	./run_model.sh images-no-segment-check $(IMAGES) "image done before all its segments were acknowledged" \
+	  's/^  NO_SEGMENT_CHECK: false;/  NO_SEGMENT_CHECK: true;/'
+	./run_model.sh images-no-fence $(IMAGES) "beat of an earlier image counted" \
+	  's/^  NO_FENCE: false;/  NO_FENCE: true;/'
+	./run_model.sh images-early-answer $(IMAGES) "beat of an earlier image counted" \
+	  's/^  EARLY_ANSWER: false;/  EARLY_ANSWER: true;/'
+	./run_model.sh images-short-hold $(IMAGES) "answer of an earlier fence request taken" \
+	  's/^  fence_state = FENCE_HOLD & !link_running & !link_done$$/  fence_state = FENCE_HOLD/; s/^  & forall i: 0..BEATS-1 do i < beat_count -> !beats\[i\].fence endforall$$//'

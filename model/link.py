@@ -498,6 +498,185 @@ class Transmitter:
             self.state = "train"
 
 
+# ACKNOWLEDGED SEGMENTS
+LINK_NUMBERS = 16
+LIST_IMAGES = 8
+SEGMENT_LIMIT = 1 << 16
+
+
+@dataclass(frozen=True)
+class Beat:
+    """One word of the acknowledged-segment stream from the link to control."""
+    image: int = 0
+    segment: int = 0
+    fence: bool = False
+
+    def word(self):
+        return int(self.fence) << 20 | (self.segment & 0xFFFF) << 4 | (self.image & 0xF)
+
+    @classmethod
+    def parse(cls, word):
+        return cls(image=word & 0xF, segment=word >> 4 & 0xFFFF, fence=bool(word >> 20 & 1))
+
+
+def frame_beat(frame):
+    """The beat that the acknowledgement of ``frame`` gives, or None."""
+    if frame.kind == KIND_DATA:
+        return None
+    return Beat(image=frame.segment.image, segment=frame.segment.index)
+
+
+@dataclass
+class ListedImage:
+    number: int = None
+    segments: int = 0
+    handed: int = 0
+    acked: int = 0
+    touched: bool = False
+
+
+class Acknowledgements:
+    """Control's side of the stream: link image numbers, beat counts and the number fence.
+
+    A beat counts for the listed image that holds its number, and only for a
+    segment index that the image has handed out, because segments go out in
+    table order. An image that leaves with beats still owed fences its
+    number, and an engine-domain reset fences every number. A fenced number
+    is not handed out again until the link answers a fence request raised
+    after it was fenced.
+    """
+
+    def __init__(self):
+        self.counter = 0
+        self.images = {}
+        self.fenced = set(range(LINK_NUMBERS))
+        self.covered = None             # numbers that the request in flight covers
+        self.dropped = 0
+
+    # numbers
+    def may_number(self):
+        return self.counter not in self.fenced
+
+    def number(self, tag, segments):
+        if not self.may_number():
+            raise LinkError("link image number %d is fenced" % self.counter)
+        if any(image.number == self.counter for image in self.images.values()):
+            raise LinkError("link image number %d is listed" % self.counter)
+        self.images[tag] = ListedImage(number=self.counter, segments=segments)
+        self.counter = (self.counter + 1) % LINK_NUMBERS
+
+    def hand_out(self, tag):
+        image = self.images[tag]
+        if image.handed >= image.segments:
+            raise LinkError("no segment left to hand out")
+        image.handed += 1
+        return image.handed - 1
+
+    # beats
+    def beat(self, beat):
+        """Take a beat; return the tag it counted for, or None."""
+        if beat.fence:
+            if self.covered is not None:
+                self.fenced -= self.covered
+                self.covered = None
+            return None
+        for tag, image in self.images.items():
+            if image.number == beat.image and beat.segment < image.handed:
+                image.acked = min(image.acked + 1, SEGMENT_LIMIT - 1)
+                return tag
+        self.dropped += 1
+        return None
+
+    def finished(self, tag):
+        image = self.images[tag]
+        return image.handed == image.segments and (image.acked >= image.segments or image.touched)
+
+    # leaving
+    def _leave(self, tag):
+        image = self.images.pop(tag)
+        if image.acked < image.segments:
+            self.fenced.add(image.number)
+
+    def retire(self, tag):
+        if not self.finished(tag):
+            raise LinkError("image retired before it finished")
+        aborted = self.images[tag].touched
+        self._leave(tag)
+        return aborted
+
+    def memory_abort(self):
+        for tag in list(self.images):
+            self._leave(tag)
+
+    def engine_reset(self):
+        self.images = {}
+        self.fenced = set(range(LINK_NUMBERS))
+        self.covered = None
+
+    def link_reset(self):
+        for image in self.images.values():
+            if image.handed:
+                image.touched = True
+
+    # fence
+    def fence_request(self):
+        """Raise a request for the numbers fenced now, if there are any."""
+        if self.covered is None and self.fenced:
+            self.covered = set(self.fenced)
+        return self.covered is not None
+
+
+class LinkFence:
+    """The link's answer to a fence request.
+
+    The answer waits until every ring has shown no finished frame once, the
+    builds and abort frames under way at that point have ended, and the beat
+    pointer has passed every frame built by then.
+    """
+
+    def __init__(self, rings=RINGS):
+        self.rings = rings
+        self.state = "idle"
+
+    def request(self):
+        if self.state == "idle":
+            self.state = "rings"
+            self.drained = set()
+
+    def withdraw(self):
+        if self.state in ("rings", "flight", "beats"):
+            self.state = "idle"
+
+    def rings_seen(self, ready, in_flight):
+        """``ready`` holds the rings that offer a finished frame now."""
+        if self.state != "rings":
+            return
+        self.drained |= set(range(self.rings)) - set(ready)
+        if len(self.drained) == self.rings:
+            self.state = "flight"
+            self.in_flight = in_flight
+
+    def build_ended(self):
+        if self.state == "flight" and self.in_flight:
+            self.in_flight -= 1
+
+    def settle(self, build_seq):
+        if self.state == "flight" and not self.in_flight:
+            self.state = "beats"
+            self.fence_seq = build_seq
+
+    def answer(self, beat_seq):
+        """Return the answer beat once the beat pointer has passed the fence."""
+        if self.state == "beats" and beat_seq == self.fence_seq:
+            self.state = "done"
+            return Beat(fence=True)
+        return None
+
+    def done(self):
+        if self.state == "done":
+            self.state = "idle"
+
+
 class Receiver:
     """Receiver rules: expected number, resend flag, epoch and 16 frame buffers."""
 

@@ -192,10 +192,14 @@ A link-domain reset flushes the replay buffer, the framer's state and, through t
 
 When an engine-domain reset flushes a ring while the framer holds an open segment of that ring, the framer sends an abort frame for the segment. It learns of the flush from the ring's ``flushing`` bit (Ring interface).
 
+An SDRAM-domain reset purges the rings. The control unit holds ``ring_purge`` high from the moment it sees the memory abort request until the request falls, and each engine's rings run one flush from its rise and drop every segment that starts while it is high. A slot that faces a full ring therefore gets its turns again, ends its segment and lets the abort's drain finish, even with the link disabled. The framer closes each segment cut by the purge with an abort frame, as after an engine-domain reset.
+
+Each side of a ring also takes the other side's reset through a synchronizer with asynchronous assertion and synchronous release (``flush_handshake``), so ``ring_room`` falls as the link-domain reset asserts and ``frame_ready`` falls as the engine-domain reset asserts. Only these status outputs take it. The pointers and the segment cut still learn of the far reset through the flush levels, because the cut is formed in several engine-side registers that must see the same cycle.
+
 Transmitter pipeline
 ~~~~~~~~~~~~~~~~~~~~
 
-The replay buffer holds a slot's token entries, not its words. Slot ``s`` keeps its entries at addresses ``32 s`` to ``32 s + 27`` of a 512 x 60 block RAM (two DP16KD), with the unused tokens of a short entry set to zero. The header and tail fields of the 16 slots, with each frame's payload word count ``P``, sit in a 16 x 81 distributed RAM beside it, and the identity and next frame index of each ring's open segment in a 32 x 56 distributed RAM. A 16 x 5 distributed RAM holds each slot's beat bit (last or abort frame) and link image number for the acknowledged-segment stream.
+The replay buffer holds a slot's token entries, not its words. Slot ``s`` keeps its entries at addresses ``32 s`` to ``32 s + 27`` of a 512 x 60 block RAM (two DP16KD), with the unused tokens of a short entry set to zero. The header and tail fields of the 16 slots, with each frame's payload word count ``P``, sit in a 16 x 81 distributed RAM beside it, and the identity and next frame index of each ring's open segment in a 32 x 56 distributed RAM. A 16 x 21 distributed RAM holds each slot's beat bit (last or abort frame), segment index and link image number for the acknowledged-segment stream.
 
 The framer has a read side, which chooses a ring and reads its oldest finished frame, and a build side, which takes the entries as they arrive, writes the token entries to the replay slot and publishes the frame. The read side reads the next frame while the build side takes the one before, which hides the four-cycle round trip of a read.
 
@@ -252,13 +256,40 @@ These decisions use values registered a cycle or more before:
 Acknowledged segments
 ~~~~~~~~~~~~~~~~~~~~~
 
-The control unit retires an image only when the receiver holds every segment of it, so the link reports each segment whose last or abort frame the receiver has acknowledged. A fifth sequence number, ``beat_seq``, follows ``ack_seq`` one frame a cycle and passes over data frames. At a last or abort frame it stops and offers a beat on ``acked_valid`` with the header's link image number on ``acked_image``, and it moves on when the beat is taken.
+The control unit retires an image only when the receiver holds every segment of it, so the link reports each segment whose last or abort frame the receiver has acknowledged. A fifth sequence number, ``beat_seq``, follows ``ack_seq`` one frame a cycle and passes over data frames. At a last or abort frame it stops and offers a beat on ``acked_valid`` with the header's segment index on ``acked_segment`` and link image number on ``acked_image``, and it moves on when the beat is taken. The pair names exactly one segment of one use of the number, so control counts a beat only for a segment that the image holding the number has handed out.
 
 - Beats come in sequence order, one for each last or abort frame, and never before the credit message that acknowledges the frame has been applied.
 - Back-pressure on ``acked_ready`` does not delay ``ack_seq``, the credit limit or any rewind. It holds ``beat_seq``, from which the framer counts its replay window, so ``beat_seq <= ack_seq <= send_seq <= top_seq <= build_seq <= beat_seq + 16``. A beat held for long stalls the framer.
 - A link-domain reset clears ``beat_seq`` with the other sequence numbers and drops a beat on offer, so frames of the earlier epoch never give a beat.
 - With ``acked_ready`` high, the first beat of an acknowledgement is offered in the cycle after ``ack_seq`` moves. Each data frame before it in the same acknowledgement costs a cycle, and each earlier beat two.
 
+The beat crosses to the engine domain as one 21-bit word:
+
+======= ======= =====================================================
+Bits    Field   Meaning
+======= ======= =====================================================
+3:0     image   link image number, header bits 28:25
+19:4    segment segment index, header bits 44:29
+20      fence   1 for the answer to a fence request
+======= ======= =====================================================
+
+Number fence
+^^^^^^^^^^^^
+
+A link image number is 4 bits, so it comes round after 16 images. An image that leaves the control unit's list with beats still owed (reported aborted by an SDRAM-domain reset, or retired touched after a link-domain reset) can still have last frames in a ring or the replay buffer, and an engine-domain reset leaves the same for every listed image. Control fences such a number, every number after an engine-domain reset and at start-up, and hands out no fenced number until the link has answered a fence request raised after the number was fenced.
+
+The request is a level from a control register, which the link synchronizes. The link answers in these steps:
+
+1. It marks each of the 24 rings once ``frame_ready`` has been seen low, so every frame that was finished in a ring at the request has been taken by a build.
+2. Once every ring is marked, it takes the count of builds in flight and the rings with an abort frame pending, and waits until those builds have been published or dropped and those abort frames published. The count is taken because a framer under full load is never idle.
+3. It takes ``build_seq`` a cycle later and waits until ``beat_seq`` reaches it, so every beat of a frame built until then has been taken.
+4. It offers the answer on the beat port, with ``acked_fence`` set, and holds off a new run until the request falls.
+
+The answer leaves through the beat port, behind every beat that it covers, so it reaches control after them through the same FIFO. A request that falls before step 4 ends the run, so an answer never covers frames built after an engine-domain reset that withdrew it. A link-domain reset ends the run as well, and the link starts again if the request is still high.
+
+Control raises the request 64 engine cycles after the numbers it covers were fenced. Every segment of those images has ended by then, and the time covers a segment's end from the done signal to a finished frame that the link sees: the ring's write arbiter (up to 12 cycles for a full pack), the memory write and frame cut (3 cycles) and the frame count's synchronizer and status registers (about 5 link cycles). Control keeps the request low for 16 engine cycles after an answer, so the link is idle again before the next request.
+
+The answer waits until every ring has been seen without a finished frame. While the receiver holds the link back, a ring that always has a frame waiting delays the fence, and with it the next image that would take a fenced number, until decoding slows. The fence costs nothing in normal operation, because no number is fenced.
 Ring interface
 ~~~~~~~~~~~~~~
 
@@ -336,9 +367,12 @@ Port                Width      Direction Meaning
 ``tx_word``         56         out       to ``link_phy``
 ``tx_framing``      4          out       to ``link_phy``
 ``credit_sample``   1          in        from ``link_phy``
-``acked_valid``     1          out       a last or abort frame has been acknowledged; registered
+``acked_valid``     1          out       a last or abort frame has been acknowledged, or a fence request is answered; registered
+``acked_fence``     1          out       the beat answers a fence request; registered
+``acked_segment``   16         out       the frame's segment index, header bits 44:29; registered
 ``acked_image``     4          out       its link image number, header bits 28:25; registered
 ``acked_ready``     1          in        the beat is taken; may be held low at any beat
+``fence_request``   1          in        engine-domain level, synchronized inside (Number fence)
 ``link_state``      2          out       0 training, 1 waiting for a credit message, 2 running
 ``link_trained``    1          out       ``link_state`` is 2
 ``link_epoch``      8          out

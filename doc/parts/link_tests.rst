@@ -1,12 +1,12 @@
 Link tests
 ----------
 
-The link's rules are checked by two protocol models, the ``link_core`` unit testbench and a testbench that joins the output rings to ``link_core``. The rules themselves are those of the Link section of the interface specification.
+The link's rules are checked by three protocol models, the ``link_core`` unit testbench and a testbench that joins the output rings to ``link_core``. The rules themselves are those of the Link section of the interface specification.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The link rules are model-checked with rumur, and ``make model`` runs both models and the rule variants that must fail. Both models check the receiver buffer (no frame arrives to a full buffer), the replay buffer (a frame is freed only after the receiver stored it, and a slot is never filled while it is sent), data and order (each stored frame is the next one built, never twice, and a frame is skipped only when a reset discarded it) and progress (no deadlock, and from every state all frames can still be delivered).
+The link rules are model-checked with rumur, and ``make model`` runs the three models and the rule variants that must fail. Both models check the receiver buffer (no frame arrives to a full buffer), the replay buffer (a frame is freed only after the receiver stored it, and a slot is never filled while it is sent), data and order (each stored frame is the next one built, never twice, and a frame is skipped only when a reset discarded it) and progress (no deadlock, and from every state all frames can still be delivered).
 
 ================== ================================================================== =====================================
 Model              Contents                                                           Size
@@ -20,6 +20,10 @@ Model              Contents                                                     
                    the frame length read from the slot, messages checked a cycle      last frame of 2), numbers modulo 6
                    before they are applied, sequence update, timeouts, word-by-word   from 4, 1 training word, 1 damaged
                    receiver that counts to the header's length, a damaged word        word
+``link_images``    control's image list with link image numbers, segment hand-out,    4 images, 2 numbers, a list of 1,
+                   beat counts and the number fence, engine slots, output rings,      2 segments an image, 2 slots,
+                   the framer's beats in order, the link's fence answer, stray beats, 3 frames in the rings, 3 beats in
+                   link-domain, engine-domain and SDRAM-domain resets with the purge  flight, 3 resets, 1 stray beat
 ================== ================================================================== =====================================
 
 The numbers start just below the wrap, so both models cross it, and each keeps the number space larger than the replay window plus the receiver buffer. What the models leave out:
@@ -29,6 +33,7 @@ The numbers start just below the wrap, so both models cross it, and each keeps t
 - The pipeline model has no resets and no epochs, which the message model covers. Its framer fills a frame in one cycle after a ring wait of any length. Its data frames are four words and its last frame two, and only one word is damaged in a run, because any number of damaged words goes over the five-minute limit (runs/link-models.md).
 - The slot stall variants need longer frames to fail, because the registered free-slot test starts the framer a cycle after the acknowledgement and the header fields are written a cycle after the payload. A payload fill of the slot being sent shows with five-word data frames and a three-word last frame, and a two-word last frame written into it with seven-word data frames.
 - The framer's registered ring choice is not modelled; ring data arrives at any time.
+- The image model's list holds one image, so two listed images never share a number, which the design keeps with 16 numbers for 8 list entries. A segment's end puts its last frame into the rings in the same step, and the link sees a frame in the rings as soon as it is there, which the design's 64-cycle hold before a fence request covers (Link, Number fence). Building, sending and acknowledging a frame is one step that queues its beat in order. The 16-cycle guard after an answer is modelled as a hold that ends only once no earlier answer is in flight and the link is idle again. A stray beat carries a listed number and a segment index not handed out. A beat damaged into the identity of a handed-out segment is not modelled and would be counted.
 
 Each variant below changes one rule and must give the error shown.
 
@@ -49,6 +54,13 @@ Variant                      Change                                           Er
 ``no-timeouts``              no acknowledgement or credit timeout             deadlock
 ``no-running-timeouts``      no acknowledgement timeout, no retrain while     liveness
                              running
+``images-no-segment-check``  a beat counts on its number alone                image done before all its segments were
+                                                                              acknowledged
+``images-no-fence``          a number is handed out again at once             beat of an earlier image counted
+``images-early-answer``      the link answers a fence without draining the    beat of an earlier image counted
+                             rings
+``images-short-hold``        the request rises again while an earlier answer  answer of an earlier fence request taken
+                             is in flight
 ============================ ================================================ ==========================================
 
 Each counterexample is also a case in ``tests/cases/link`` that the Python model runs with the specified rules and with the flawed one. Both slot stall variants are ``slot_reused_while_sending`` there. The frame length rule has no message-level form and is covered by the Python model's word receiver tests (short frames back to back, frames a word too long, cut short by a header or headed by a damaged token count).
@@ -56,9 +68,9 @@ Each counterexample is also a case in ``tests/cases/link`` that the Python model
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``make -C sim/link test`` runs ``sim/link/tb_link.sv`` under Verilator in twelve settings: plain traffic, full ring rate, frame and credit bit errors, a credit stop long enough to retrain, credit pauses that fire the acknowledgement timeout, a link-domain reset in mid-traffic, ``acked_ready`` held low for 4,000 cycles, a ring flush with an open segment, a slow receiver, traffic in bursts with credit pauses that bring the slot stall, and all faults together. The testbench holds 24 ring models with the rings' timing and frame cuts, writing segments of 0 to 700 tokens, a line model with delay and bit errors, and a receiver model that keeps the link's receiver rules and sends grouped credit messages. It checks every segment's tokens, frame indexes, result and error code, and that every segment finished or was cut by a flush or reset. It asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer holds at most 16 frames from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. A read of an empty ring fails the run.
+``make -C sim/link test`` runs ``sim/link/tb_link.sv`` under Verilator in fourteen settings: plain traffic, full ring rate, frame and credit bit errors, a credit stop long enough to retrain, credit pauses that fire the acknowledgement timeout, a link-domain reset in mid-traffic, ``acked_ready`` held low for 4,000 cycles, a ring flush with an open segment, a slow receiver, traffic in bursts with credit pauses that bring the slot stall, fence requests with and without faults, and all faults together. The testbench holds 24 ring models with the rings' timing and frame cuts, writing segments of 0 to 700 tokens, a line model with delay and bit errors, and a receiver model that keeps the link's receiver rules and sends grouped credit messages. It checks every segment's tokens, frame indexes, result and error code, and that every segment finished or was cut by a flush or reset. It asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer holds at most 16 frames from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. A read of an empty ring fails the run.
 
-The receiver model takes a frame's length from its header alone. A CRC failure over that length, a header inside a frame and a body word right after a tail each fail the run, unless a word of the frame was damaged or a reset cut it. Beats must come in order, with the frame's image number, one for each accepted last or abort frame and only after a credit message acknowledging it has left the receiver. A link reset empties the beat queue, and every queued frame must have given its beat by the end. ``acked_ready`` is high in 20% to 100% of cycles.
+The receiver model takes a frame's length from its header alone. A CRC failure over that length, a header inside a frame and a body word right after a tail each fail the run, unless a word of the frame was damaged or a reset cut it. Beats must come in order, with the frame's image number and segment index, one for each accepted last or abort frame and only after a credit message acknowledging it has left the receiver. A link reset empties the beat queue, and every queued frame must have given its beat by the end. ``acked_ready`` is high in 20% to 100% of cycles.
 
 The basic run's frames are compared bit for bit with those of ``model/link.py`` by ``sim/link/check_frames.py``. These planted faults must fail:
 
@@ -67,6 +79,10 @@ The basic run's frames are compared bit for bit with those of ``model/link.py`` 
 - a last frame sent one payload word longer than its header says, which fails the CRC and leaves a word past the tail
 - a last frame one payload word shorter, which ends before the header's length
 - a data frame marked for a beat in the RTL's beat memory, a last frame unmarked, and a testbench that misses every other acknowledgement
+- a last frame's segment index changed in the beat memory, which the testbench's beat check must catch
+- a fence answered as soon as the builds have ended, without waiting for the beats, which the testbench's fence check must catch
+
+The ``fences`` and ``fences-errors`` runs raise a fence request every 1,500 and 2,100 cycles, the second with word errors, a ring flush and a link-domain reset. The answer must come within 20,000 cycles, once per request, and only after ``beat_seq`` has passed every frame published before the request. Under the full-rate writer of the other runs the rings always hold a frame, so these runs use the default ring rate.
 
 The slot-reuse run sends traffic in bursts that start at random points of the credit message grid, because the slot stall needs the acknowledgement timer to start off the grid. With the stall removed it fails on the per-cycle assertion.
 

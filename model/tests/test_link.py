@@ -435,3 +435,145 @@ def test_word_receiver_recovers_from_a_damaged_token_count():
                 receiver.word(*word)
         receiver.word(link.IDLE_WORD, link.FRAMING_IDLE)
         assert [f.index for f in receiver.buffer] == [0, 1, 2], bit
+
+
+# ACKNOWLEDGED SEGMENTS AND THE NUMBER FENCE
+
+def numbered(acks, tag, segments):
+    if acks.fenced:
+        acks.fence_request()
+        acks.beat(link.Beat(fence=True))
+    acks.number(tag, segments)
+    return acks.images[tag].number
+
+
+def test_beat_word_round_trip():
+    rng = random.Random(5)
+    for _ in range(200):
+        beat = link.Beat(image=rng.randrange(16), segment=rng.randrange(1 << 16), fence=rng.random() < 0.1)
+        assert link.Beat.parse(beat.word()) == beat
+        assert beat.word() < 1 << 21
+
+
+def test_frame_beat_carries_header_identity():
+    rng = random.Random(6)
+    for kind in (link.KIND_DATA, link.KIND_LAST, link.KIND_ABORT):
+        segment = random_segment(rng)
+        tokens = [] if kind == link.KIND_ABORT else [1] * (84 if kind == link.KIND_DATA else 5)
+        frame = link.Frame(kind=kind, seq=3, index=0, segment=segment, tokens=tokens)
+        beat = link.frame_beat(link.Frame.parse(frame.words()))
+        if kind == link.KIND_DATA:
+            assert beat is None
+        else:
+            assert (beat.image, beat.segment) == (segment.image, segment.index)
+
+
+def test_first_number_waits_for_a_fence():
+    acks = link.Acknowledgements()
+    assert not acks.may_number()
+    with pytest.raises(link.LinkError):
+        acks.number(0, 2)
+    assert acks.fence_request()
+    acks.beat(link.Beat(fence=True))
+    assert acks.may_number()
+
+
+def test_beat_counts_only_for_a_segment_handed_out():
+    acks = link.Acknowledgements()
+    number = numbered(acks, 0, 3)
+    acks.hand_out(0)
+    assert acks.beat(link.Beat(image=number, segment=1)) is None
+    assert acks.beat(link.Beat(image=number, segment=0)) == 0
+    acks.hand_out(0)
+    acks.hand_out(0)
+    assert acks.beat(link.Beat(image=number, segment=2)) == 0
+    assert not acks.finished(0)
+    assert acks.beat(link.Beat(image=number, segment=1)) == 0
+    assert acks.finished(0)
+    assert acks.dropped == 1
+
+
+def test_stray_beat_cannot_finish_an_image_early():
+    # The case of the known issue: a stray beat before the last real one.
+    acks = link.Acknowledgements()
+    number = numbered(acks, 0, 2)
+    acks.hand_out(0)
+    acks.beat(link.Beat(image=number, segment=0))
+    acks.beat(link.Beat(image=number, segment=1))
+    assert not acks.finished(0)
+
+
+def test_number_fenced_after_abort_until_answered():
+    # An image aborted by an SDRAM-domain reset with a frame still in a
+    # ring: its number comes round only after the link's answer, which
+    # follows the stale frame's beat, so the beat is dropped.
+    acks = link.Acknowledgements()
+    first = numbered(acks, 0, 2)
+    acks.hand_out(0)
+    acks.hand_out(0)
+    acks.beat(link.Beat(image=first, segment=0))
+    acks.memory_abort()
+    assert first in acks.fenced
+    for tag in range(1, link.LINK_NUMBERS):
+        acks.number(tag, 1)
+        acks.hand_out(tag)
+        acks.beat(link.Beat(image=acks.images[tag].number, segment=0))
+        assert not acks.retire(tag)
+    assert acks.counter == first and not acks.may_number()
+    assert acks.fence_request()
+    assert acks.beat(link.Beat(image=first, segment=1)) is None
+    acks.beat(link.Beat(fence=True))
+    assert acks.may_number()
+    acks.number(99, 1)
+    acks.hand_out(99)
+    assert acks.images[99].acked == 0
+
+
+def test_fence_answer_clears_only_the_numbers_it_covers():
+    acks = link.Acknowledgements()
+    numbered(acks, 0, 1)
+    acks.hand_out(0)
+    acks.fence_request()
+    acks.link_reset()
+    assert acks.retire(0)
+    assert acks.fenced == {0}
+    acks.beat(link.Beat(fence=True))
+    assert acks.fenced == {0}
+    acks.fence_request()
+    acks.beat(link.Beat(fence=True))
+    assert acks.fenced == set()
+
+
+def test_engine_reset_fences_every_number():
+    acks = link.Acknowledgements()
+    numbered(acks, 0, 4)
+    acks.engine_reset()
+    assert acks.fenced == set(range(link.LINK_NUMBERS)) and not acks.images
+
+
+def test_link_fence_waits_for_rings_builds_and_beats():
+    fence = link.LinkFence(rings=3)
+    fence.request()
+    fence.rings_seen(ready={0, 1}, in_flight=2)
+    fence.rings_seen(ready={1}, in_flight=2)
+    assert fence.state == "rings"
+    fence.rings_seen(ready={0}, in_flight=2)
+    assert fence.state == "flight"
+    fence.settle(build_seq=10)
+    assert fence.state == "flight"
+    fence.build_ended()
+    fence.build_ended()
+    fence.settle(build_seq=12)
+    assert fence.answer(beat_seq=11) is None
+    assert fence.answer(beat_seq=12) == link.Beat(fence=True)
+    fence.done()
+    assert fence.state == "idle"
+
+
+def test_link_fence_withdrawn_before_answer():
+    fence = link.LinkFence(rings=1)
+    fence.request()
+    fence.rings_seen(ready=set(), in_flight=0)
+    fence.settle(build_seq=4)
+    fence.withdraw()
+    assert fence.state == "idle" and fence.answer(beat_seq=4) is None

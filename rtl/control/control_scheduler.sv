@@ -90,8 +90,11 @@ module control_scheduler #(
 
     // LINK ACKNOWLEDGEMENTS
     input  logic        acked_valid,
+    input  logic        acked_fence,        // answer to fence_request
+    input  logic [15:0] acked_segment,
     input  logic [3:0]  acked_image,
     input  logic        link_touch,         // link-domain reset seen rising
+    output logic        fence_request,
 
     // STATUS AND RELEASE
     output logic        status_valid,
@@ -434,13 +437,85 @@ module control_scheduler #(
     // ACKNOWLEDGEMENT MATCH
     // A beat is matched against the list in the cycle after it arrives and
     // counted a cycle later. Numbers are unique in the list, so at most one
-    // bit is set, and a beat that matches nothing is dropped.
+    // bit is set. A beat counts only for a segment already handed out, since
+    // segments go out in table order, and a beat that matches nothing is
+    // dropped.
     logic [7:0] acked_match;
 
     always_ff @(posedge clock) begin
         for (int t = 0; t < 8; t++)
-            acked_match[t] <= !reset && acked_valid && image_state[t] != IMAGE_FREE
-                && image_numbered[t] && image_link[t] == acked_image;
+            acked_match[t] <= !reset && acked_valid && !acked_fence && image_state[t] != IMAGE_FREE
+                && image_numbered[t] && image_link[t] == acked_image && acked_segment < image_handed[t];
+    end
+
+    // NUMBER FENCE
+    // An image that leaves the list with beats still owed, through a touched
+    // retire or a memory abort, can still have frames in the rings or the
+    // replay buffer, so its number is fenced. An engine-domain reset fences
+    // every number, because the list it clears is lost. A fenced number is
+    // not handed out until the link has answered a fence request raised
+    // after it was fenced. The request waits FENCE_HOLD cycles, which covers
+    // a segment's end from its done signal to a finished frame that the link
+    // sees in its ring. The request stays low for FENCE_GUARD cycles after an
+    // answer, so the link is idle again before the next one.
+    localparam logic [6:0] FENCE_HOLD  = 7'd64;
+    localparam logic [6:0] FENCE_GUARD = 7'd16;
+
+    typedef enum logic [1:0] {FENCE_IDLE, FENCE_HOLDING, FENCE_WAITING, FENCE_GUARDING} fence_t;
+
+    fence_t      fence_state;
+    logic [15:0] number_fenced;
+    logic [15:0] fence_taken;               // numbers that the request in flight covers
+    logic [6:0]  fence_timer;
+    logic [15:0] fence_set;
+
+    wire fence_answer = acked_valid && acked_fence && fence_state == FENCE_WAITING;
+
+    always_comb begin
+        fence_set = '0;
+        if (retire_state == RETIRE_RELEASE && release_ready && image_numbered[retire_tag]
+            && image_acked[retire_tag] < image_segments[retire_tag])
+            fence_set[image_link[retire_tag]] = 1'b1;
+        if (abort_state == ABORT_CLEAR && !status_valid)
+            for (int t = 0; t < 8; t++)
+                if (image_state[t] != IMAGE_FREE && image_numbered[t] && image_acked[t] < image_segments[t])
+                    fence_set[image_link[t]] = 1'b1;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            number_fenced <= '1;
+            fence_taken   <= '0;
+            fence_timer   <= '0;
+            fence_request <= 1'b0;
+            fence_state   <= FENCE_IDLE;
+        end else begin
+            number_fenced <= (number_fenced & ~(fence_answer ? fence_taken : 16'd0)) | fence_set;
+            case (fence_state)
+                FENCE_IDLE: if (number_fenced != '0) begin
+                    fence_taken <= number_fenced;
+                    fence_timer <= FENCE_HOLD;
+                    fence_state <= FENCE_HOLDING;
+                end
+                FENCE_HOLDING: begin
+                    fence_timer <= fence_timer - 7'd1;
+                    if (fence_timer == 7'd0) begin
+                        fence_request <= 1'b1;
+                        fence_state   <= FENCE_WAITING;
+                    end
+                end
+                FENCE_WAITING: if (fence_answer) begin
+                    fence_request <= 1'b0;
+                    fence_timer   <= FENCE_GUARD;
+                    fence_state   <= FENCE_GUARDING;
+                end
+                default: begin
+                    fence_timer <= fence_timer - 7'd1;
+                    if (fence_timer == 7'd0)
+                        fence_state <= FENCE_IDLE;
+                end
+            endcase
+        end
     end
 
     // INTAKE
@@ -664,7 +739,7 @@ module control_scheduler #(
             scan_tag   <= build_candidate;
             scan_check <= image_state[build_candidate] == IMAGE_SECTION_CHECK;
             scan_load  <= image_state[build_candidate] == IMAGE_READY && waiting_flag[build_candidate]
-                && (image_numbered[build_candidate] || !number_blocked);
+                && (image_numbered[build_candidate] || (!number_blocked && !number_fenced[link_counter]));
             scan_now   <= load_now;
             scan_bank  <= load_bank;
             scan_mask  <= load_mask;

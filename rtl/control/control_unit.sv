@@ -23,7 +23,10 @@ module control_unit #(
     // ACKNOWLEDGED SEGMENTS (LINK DOMAIN)
     input  logic        acked_valid,
     output logic        acked_ready,
+    input  logic        acked_fence,
+    input  logic [15:0] acked_segment,
     input  logic [3:0]  acked_image,
+    output logic        fence_request,          // engine domain, to the link
 
     // READ REQUESTS
     output logic        request_valid,
@@ -159,23 +162,25 @@ module control_unit #(
 
     // The read side takes a beat in every cycle, so the 16 words only have
     // to cover the pointer round trip.
-    logic       acked_fifo_valid;
-    logic [3:0] acked_fifo_image;
-    logic       beat_valid;
-    logic [3:0] beat_image;
+    logic        acked_fifo_valid;
+    logic [20:0] acked_fifo_data;
+    logic        beat_valid;
+    logic        beat_fence;
+    logic [15:0] beat_segment;
+    logic [3:0]  beat_image;
 
-    dc_fifo #(.WIDTH(4), .DEPTH_LOG2(4)) acked_fifo (
+    dc_fifo #(.WIDTH(21), .DEPTH_LOG2(4)) acked_fifo (
         .write_clock(link_clock), .write_reset(link_reset),
         .write_valid(acked_valid), .write_ready(acked_ready),
-        .write_data(acked_image), .write_free(), .write_flushing(),
+        .write_data({acked_fence, acked_segment, acked_image}), .write_free(), .write_flushing(),
         .read_clock(engine_clock), .read_reset(engine_reset),
         .read_valid(acked_fifo_valid), .read_ready(1'b1),
-        .read_data(acked_fifo_image), .read_more(), .read_level(),
+        .read_data(acked_fifo_data), .read_more(), .read_level(),
         .read_flushing());
 
     always_ff @(posedge engine_clock) begin
         beat_valid <= !engine_reset && acked_fifo_valid;
-        beat_image <= acked_fifo_image;
+        {beat_fence, beat_segment, beat_image} <= acked_fifo_data;
     end
 
     // LINK RESET
@@ -347,7 +352,8 @@ module control_unit #(
         .issue_columns(assign_columns), .issue_size(assign_size), .issue_request(issue_request),
         .slot_busy(slot_busy), .done_valid(done_valid), .done_ready(scheduler_done_ready),
         .done_slot(done_slot), .done_code(done_code),
-        .acked_valid(beat_valid), .acked_image(beat_image), .link_touch(link_touch),
+        .acked_valid(beat_valid), .acked_fence(beat_fence), .acked_segment(beat_segment),
+        .acked_image(beat_image), .link_touch(link_touch), .fence_request(fence_request),
         .status_valid(status_valid), .status_ready(status_ready), .status_data(status_data),
         .release_valid(release_valid), .release_ready(release_ready), .release_base(release_base));
 

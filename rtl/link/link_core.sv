@@ -19,8 +19,11 @@ module link_core (
 
     // ACKNOWLEDGED SEGMENTS
     output logic                 acked_valid,
+    output logic                 acked_fence,       // the beat answers a fence request
+    output logic [15:0]          acked_segment,
     output logic [3:0]           acked_image,
     input  logic                 acked_ready,
+    input  logic                 fence_request,     // engine-domain level
 
     // STATUS
     output logic [1:0]           link_state,
@@ -252,13 +255,17 @@ module link_core (
     logic [7:0] build_seq;
     logic       sending;
     logic [3:0] sending_slot;
+    logic [1:0] builds_in_flight;
+    logic       build_ending;
+    logic [23:0] aborts_pending;
 
     link_framer framer (
         .link_clock, .link_reset(framer_reset),
         .frame_ready, .flushing, .ring_level, .read_enable, .read_slot, .read_data,
         .beat_seq, .build_seq, .sending, .sending_slot,
         .replay_write, .replay_write_address, .replay_write_data,
-        .meta_write, .meta_write_slot, .meta_write_data, .publish
+        .meta_write, .meta_write_slot, .meta_write_data, .publish,
+        .builds_in_flight, .build_ending, .aborts_pending
     );
 
     link_sender sender (
@@ -278,28 +285,112 @@ module link_core (
     // beat_seq follows ack_seq one frame at a time and stops at a last or
     // abort frame until its beat has moved. The framer counts its replay
     // window from beat_seq, so a slot is not refilled before its beat leaves.
-    logic [4:0] beat_memory [16];           // beat wanted, link image number
+    // A beat names its frame's segment index and link image number.
+    logic [20:0] beat_memory [16];          // beat wanted, segment, link image number
 
     always_ff @(posedge link_clock)
         if (meta_write)
-            beat_memory[meta_write_slot] <= {meta_write_data.kind != KIND_DATA, meta_write_data.identity[3:0]};
+            beat_memory[meta_write_slot] <= {meta_write_data.kind != KIND_DATA, meta_write_data.identity[19:0]};
 
-    wire [4:0] beat_entry = beat_memory[beat_seq[3:0]];
+    wire [20:0] beat_entry = beat_memory[beat_seq[3:0]];
+
+    // NUMBER FENCE
+    // A fence request is answered by a beat of its own once every ring has
+    // shown no finished frame, the framer has ended every build and abort
+    // frame under way at that point, and every beat of a frame built before
+    // then has moved. Builds are counted out rather than waited for to go
+    // idle, because a framer under full load is never idle. Control
+    // raises the request only after the segments of the numbers it fences
+    // have ended long enough for their last frames to be finished in the
+    // rings. The answer leaves through the beat port, so it reaches control
+    // behind every beat that it covers.
+    typedef enum logic [2:0] {
+        FENCE_IDLE, FENCE_RINGS, FENCE_FLIGHT, FENCE_SETTLE, FENCE_BEATS, FENCE_ANSWER, FENCE_DONE
+    } fence_t;
+
+    fence_t      fence_state;
+    logic        fence_seen;
+    logic [23:0] fence_drained;             // ring seen with no finished frame
+    logic        fence_all_drained;
+    logic [7:0]  fence_seq;
+    logic [1:0]  fence_builds;              // builds under way at the drain, not yet ended
+    logic [23:0] fence_aborts;              // abort frames pending at the drain
+
+    sync_bit fence_sync (.clock(link_clock), .data_in(fence_request), .data_out(fence_seen));
 
     always_ff @(posedge link_clock or posedge beat_reset) begin
         if (beat_reset) begin
-            beat_seq    <= '0;
-            acked_valid <= 1'b0;
-            acked_image <= '0;
+            fence_state       <= FENCE_IDLE;
+            fence_drained     <= '0;
+            fence_all_drained <= 1'b0;
+            fence_seq         <= '0;
+            fence_builds      <= '0;
+            fence_aborts      <= '0;
+        end else begin
+            fence_all_drained <= fence_drained == '1;
+            // A request withdrawn by an engine-domain reset ends the run, so
+            // an answer never covers frames built after that reset.
+            if (!fence_seen && (fence_state == FENCE_RINGS || fence_state == FENCE_FLIGHT
+                                || fence_state == FENCE_SETTLE || fence_state == FENCE_BEATS))
+                fence_state <= FENCE_IDLE;
+            else case (fence_state)
+                FENCE_IDLE: if (fence_seen) begin
+                    fence_drained     <= '0;
+                    fence_all_drained <= 1'b0;
+                    fence_state       <= FENCE_RINGS;
+                end
+                FENCE_RINGS: begin
+                    fence_drained <= fence_drained | ~frame_ready;
+                    fence_builds  <= builds_in_flight - 2'(build_ending);
+                    fence_aborts  <= aborts_pending;
+                    if (fence_all_drained)
+                        fence_state <= FENCE_FLIGHT;
+                end
+                FENCE_FLIGHT: begin
+                    if (build_ending && fence_builds != 2'd0)
+                        fence_builds <= fence_builds - 2'd1;
+                    fence_aborts <= fence_aborts & aborts_pending;
+                    if (fence_builds == 2'd0 && fence_aborts == '0)
+                        fence_state <= FENCE_SETTLE;
+                end
+                FENCE_SETTLE: begin
+                    fence_seq   <= build_seq;
+                    fence_state <= FENCE_BEATS;
+                end
+                FENCE_BEATS: if (beat_seq == fence_seq)
+                    fence_state <= FENCE_ANSWER;
+                FENCE_ANSWER: if (acked_valid && acked_ready && acked_fence)
+                    fence_state <= FENCE_DONE;
+                FENCE_DONE: if (!fence_seen)
+                    fence_state <= FENCE_IDLE;
+                default: fence_state <= FENCE_IDLE;
+            endcase
+        end
+    end
+
+    // BEAT PORT
+    always_ff @(posedge link_clock or posedge beat_reset) begin
+        if (beat_reset) begin
+            beat_seq      <= '0;
+            acked_valid   <= 1'b0;
+            acked_fence   <= 1'b0;
+            acked_segment <= '0;
+            acked_image   <= '0;
         end else if (acked_valid) begin
             if (acked_ready) begin
                 acked_valid <= 1'b0;
-                beat_seq    <= beat_seq + 8'd1;
+                if (!acked_fence)
+                    beat_seq <= beat_seq + 8'd1;
             end
+        end else if (fence_state == FENCE_ANSWER) begin
+            acked_valid <= 1'b1;
+            acked_fence <= 1'b1;
         end else if (beat_seq != ack_seq) begin
-            if (beat_entry[4]) begin
-                acked_valid <= 1'b1;
-                acked_image <= beat_entry[3:0];
+            acked_fence <= 1'b0;
+            if (beat_entry[20]) begin
+                acked_valid   <= 1'b1;
+                acked_segment <= beat_entry[19:4];
+                acked_image   <= beat_entry[3:0];
             end else begin
                 beat_seq <= beat_seq + 8'd1;
             end

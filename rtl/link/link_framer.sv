@@ -26,7 +26,12 @@ module link_framer (
     output logic                     meta_write,
     output logic [3:0]               meta_write_slot,
     output link_types::frame_meta_t  meta_write_data,
-    output logic                     publish
+    output logic                     publish,
+
+    // BUILDS UNDER WAY, for the number fence
+    output logic [1:0]               builds_in_flight,
+    output logic                     build_ending,
+    output logic [23:0]              aborts_pending
 );
 
     import link_types::*;
@@ -489,6 +494,10 @@ module link_framer (
 
     // CONTROL
     wire build_done = build_state == PUBLISH;
+
+    assign builds_in_flight = in_flight;
+    assign build_ending     = build_done;
+    assign aborts_pending   = abort_pending;
     wire build_load = next_waiting && (build_state == IDLE || build_done);
 
     always_ff @(posedge link_clock or posedge link_reset) begin

@@ -204,12 +204,15 @@ module decoder_core #(
     // ACKNOWLEDGED SEGMENTS
     logic                acked_valid;
     logic                acked_ready;
+    logic                acked_fence;
+    logic [15:0]         acked_segment;
     logic [3:0]          acked_image;
+    logic                fence_request;
 
     control_unit #(.UPGRADE_SLOT(UPGRADE_SLOT)) control (
         .engine_clock, .engine_reset(control_reset), .sdram_clock, .sdram_reset(sdram_side_reset),
         .link_clock, .link_reset,
-        .acked_valid, .acked_ready, .acked_image,
+        .acked_valid, .acked_ready, .acked_fence, .acked_segment, .acked_image, .fence_request,
         .complete_valid, .complete_ready, .complete_data,
         .control_write_valid, .control_write_ready, .control_write_data, .control_write_free,
         .request_valid, .request_ready, .request_data,
@@ -260,7 +263,7 @@ module decoder_core #(
         .frame_ready, .flushing(ring_flushing), .ring_level,
         .read_enable(ring_read), .read_slot(ring_slot), .read_data(ring_data),
         .tx_word, .tx_framing, .credit_sample,
-        .acked_valid, .acked_image, .acked_ready,
+        .acked_valid, .acked_fence, .acked_segment, .acked_image, .acked_ready, .fence_request,
         .link_state(), .link_trained, .link_epoch(), .link_counters
     );
 

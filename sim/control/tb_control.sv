@@ -80,7 +80,10 @@ module tb_control;
     logic [31:0]     control_counters;
     logic            acked_valid;
     logic            acked_ready;
+    logic            acked_fence;
+    logic [15:0]     acked_segment;
     logic [3:0]      acked_image;
+    logic            fence_request;
 
     control_unit dut (.*);
 
@@ -398,9 +401,11 @@ module tb_control;
     // order they were queued, each no sooner than its due link cycle. Stray
     // beats carry a number that no image in the list holds.
     typedef struct {
-        longint     due;
-        int         image;              // -1 for a stray beat
-        logic [3:0] number;
+        longint      due;
+        int          image;             // -1 for a stray beat
+        logic [3:0]  number;
+        logic [15:0] segment;
+        bit          fence;             // the answer to a fence request
     } beat_t;
 
     beat_t  beats [$];
@@ -415,19 +420,43 @@ module tb_control;
     longint link_reset_at = -1;
     bit     extra_beat [MAX_IMAGES];
 
-    function automatic void queue_number(int image, logic [3:0] number, int delay);
+    function automatic void queue_number(int image, logic [3:0] number, int segment, int delay, bit fence = 0);
         beat_t beat;
-        beat.due    = (link_cycle + delay > last_due) ? link_cycle + delay : last_due;
-        beat.image  = image;
-        beat.number = number;
-        last_due    = beat.due;
+        beat.due     = (link_cycle + delay > last_due) ? link_cycle + delay : last_due;
+        beat.image   = image;
+        beat.number  = number;
+        beat.segment = 16'(segment);
+        beat.fence   = fence;
+        last_due     = beat.due;
         beats.push_back(beat);
     endfunction
 
-    function automatic void queue_beat(int image, int delay);
-        queue_number(image, 4'(link_number[image]), delay);
+    function automatic void queue_beat(int image, int segment, int delay);
+        queue_number(image, 4'(link_number[image]), segment, delay);
         beats_queued[image]++;
     endfunction
+
+    // FENCE ANSWERS
+    // A fence request is answered behind every beat queued when the link
+    // sees it, once per rise. A link reset loses a queued answer, which is
+    // then queued again.
+    logic [1:0] fence_sync;
+    bit         fence_queued;
+    bit         fence_answered;
+    int         fence_count;
+
+    always @(posedge link_clock) begin
+        fence_sync <= {fence_sync[0], fence_request};
+        if (link_reset) begin
+            fence_queued   = 0;
+            fence_answered = 0;
+        end else if (!fence_sync[1]) begin
+            fence_answered = 0;
+        end else if (!fence_queued && !fence_answered) begin
+            queue_number(-1, 4'd0, 0, $urandom_range(ack_delay, 0), 1);
+            fence_queued = 1;
+        end
+    end
 
     function automatic int expected_number(int image);
         if (number_index[image] < 0 || run_base[number_run[image]] < 0)
@@ -470,6 +499,19 @@ module tb_control;
         return -1;
     endfunction
 
+    // A listed image with a number and fewer than 65,000 segments, or -1.
+    int unhanded_count;
+
+    function automatic int stray_owner();
+        int owners [$];
+        for (int i = 0; i < image_count; i++)
+            if (listed_at[i] >= 0 && progress[i] == OPENED && link_number[i] >= 0 && image_segments[i] < 65000)
+                owners.push_back(i);
+        if (owners.size() == 0)
+            return -1;
+        return owners[$urandom_range(owners.size() - 1, 0)];
+    endfunction
+
     always @(posedge link_clock) begin
         link_cycle++;
         if (link_reset) begin
@@ -477,22 +519,41 @@ module tb_control;
             beats.delete();
             last_due = 0;
         end else if (acked_valid && acked_ready) begin
-            if (beat_image >= 0)
+            if (acked_fence) begin
+                fence_queued   = 0;
+                fence_answered = 1;
+                fence_count++;
+            end else if (beat_image >= 0)
                 acked_moved[beat_image]++;
             acked_valid <= 1'b0;
         end else if (!acked_valid && !link_paused) begin
             if (beats.size() != 0 && beats[0].due <= link_cycle) begin
                 automatic beat_t beat = beats.pop_front();
-                acked_valid <= 1'b1;
-                acked_image <= beat.number;
-                beat_image  = beat.image;
+                acked_valid   <= 1'b1;
+                acked_fence   <= beat.fence;
+                acked_image   <= beat.number;
+                acked_segment <= beat.segment;
+                beat_image    = beat.image;
             end else if (link_cycle >= stray_next) begin
                 automatic int number = stray_number();
+                automatic int owner  = stray_owner();
                 stray_next = link_cycle + longint'($urandom_range(4000, 2000));
-                if (number >= 0) begin
-                    acked_valid <= 1'b1;
-                    acked_image <= 4'(number);
-                    beat_image  = -1;
+                // Every other stray beat carries the number of a listed image
+                // with a segment index that the image has not handed out.
+                if (stray_count % 2 == 1 && owner >= 0) begin
+                    acked_valid   <= 1'b1;
+                    acked_fence   <= 1'b0;
+                    acked_image   <= 4'(link_number[owner]);
+                    acked_segment <= 16'(image_segments[owner] + $urandom_range(40, 0));
+                    beat_image    = -1;
+                    stray_count++;
+                    unhanded_count++;
+                end else if (number >= 0) begin
+                    acked_valid   <= 1'b1;
+                    acked_fence   <= 1'b0;
+                    acked_image   <= 4'(number);
+                    acked_segment <= 16'($urandom);
+                    beat_image    = -1;
                     stray_count++;
                 end
             end
@@ -647,9 +708,9 @@ module tb_control;
                     end else begin
                         if (first_assign_at[image] >= 0 && first_assign_at[image] <= link_reset_at)
                             stale_count++;
-                        queue_beat(image, $urandom_range(ack_delay, 0));
+                        queue_beat(image, slot_segment[e][s], $urandom_range(ack_delay, 0));
                         if (ended[image] == image_segments[image] && extra_beat[image]) begin
-                            queue_number(-1, 4'(link_number[image]), 0);
+                            queue_number(-1, 4'(link_number[image]), slot_segment[e][s], 0);
                             extra_count++;
                         end
                     end
@@ -1180,7 +1241,7 @@ module tb_control;
         for (int i = 0; i < image_count; i++)
             if (progress[i] == OPENED)
                 for (int n = beats_queued[i]; n < next_index[i]; n++) begin
-                    queue_beat(i, $urandom_range(4 * ack_delay, 0));
+                    queue_beat(i, n, $urandom_range(4 * ack_delay, 0));
                     stale_count++;
                 end
         repeat (10) @(posedge engine_clock);
@@ -1348,6 +1409,8 @@ module tb_control;
         $display("segment errors %0d, model %0d", control_counters, model_errors);
         $display("acknowledgements: %0d stray and %0d stale beats, %0d images with the aborted bit, list up to %0d, %0d extra beats, %0d listed without segments at the link reset",
                  stray_count, stale_count, touched_count, list_largest, extra_count, untouched_count);
+        $display("acknowledgements: %0d stray beats of unhanded segments, %0d fences answered", unhanded_count,
+                 fence_count);
 
         $display("assignments %0d, first 24 in %0d cycles, longest gap %0d, slot occupancy %0.1f%%, table loads %0d, longest %0d cycles",
                  assign_total, fill_cycles, max_gap, 100.0 * busy_slot_cycles / (24.0 * cycle), loads, load_longest);

@@ -122,6 +122,9 @@ module control_first_cycle;
     logic            acked_valid;
     logic            acked_ready;
     logic [3:0]      acked_image = 0;
+    logic [15:0]     acked_segment = 0;
+    logic            acked_fence = 0;
+    logic            fence_request;
     logic [31:0]     control_counters;
 
     control_unit dut (.*);
@@ -152,7 +155,8 @@ module control_first_cycle;
         link_edges_since_engine_reset++;
         if (acked_valid && acked_ready) begin
             acked_beats++;
-            acked_image <= 4'($urandom);
+            acked_image   <= 4'($urandom);
+            acked_segment <= 16'($urandom);
         end
     end
 

@@ -29,6 +29,9 @@ run ring-flush +seed=6 +segments=10 +flush_at=3000 +flush_ring=7
 run slow-receiver +seed=7 +segments=10 +consume=1
 run credit-pauses +seed=2 +segments=30 +write=100 +credit_jitter=3 +credit_gap_at=5000 +credit_gap=700 +credit_gap_every=2500
 run slot-reuse +seed=3 +segments=60 +write=100 +burst_every=2500 +burst_length=600 +credit_gap_at=5000 +credit_gap=480 +credit_gap_every=2500 +cycles=600000
+run fences +seed=11 +segments=30 +fence_every=1500 +acked_rate=60
+run fences-errors +seed=12 +segments=30 +frame_errors=200 +credit_errors=50 +link_reset_at=20000 \
+    +flush_at=9000 +flush_ring=13 +fence_every=2100 +acked_rate=40
 run everything +seed=8 +segments=30 +write=100 +frame_errors=200 +credit_errors=50 +link_reset_at=20000 +flush_at=9000 +flush_ring=13 \
     +acked_rate=40
 
@@ -114,9 +117,10 @@ fi
 
 # Beat faults: a data frame that gives a beat, a last frame that gives none,
 # and a testbench that misses half the acknowledgements.
-for plant in "1:beat of image" "2:never gave a beat" "3:before its acknowledgement"; do
+for plant in "1:beat of image" "2:never gave a beat" "3:before its acknowledgement" "4:fence answered with" \
+             "5:beat of segment"; do
   number=${plant%%:*}
-  "$binary" +seed=2 +segments=5 +plant_beat=$number > "$build/beat$number.log" 2>&1
+  "$binary" +seed=2 +segments=5 +fence_every=700 +plant_beat=$number > "$build/beat$number.log" 2>&1
   if grep -q "${plant#*:}" "$build/beat$number.log" && ! grep -q "^PASS" "$build/beat$number.log"; then
     echo "planted beat fault $number: caught ($(grep -m1 '^ERROR' "$build/beat$number.log" | cut -d: -f2-))"
   else

@@ -59,14 +59,17 @@ module tb_link;
     logic [7:0]           link_epoch;
     logic [95:0]          link_counters;
     logic                 acked_valid;
+    logic                 acked_fence;
+    logic [15:0]          acked_segment;
     logic [3:0]           acked_image;
     logic                 acked_ready;
+    logic                 fence_request = 1'b0;
 
     link_core dut (
         .link_clock, .link_reset, .link_enable(1'b1),
         .frame_ready, .flushing, .ring_level, .read_enable, .read_slot, .read_data,
         .tx_word, .tx_framing, .credit_sample,
-        .acked_valid, .acked_image, .acked_ready,
+        .acked_valid, .acked_fence, .acked_segment, .acked_image, .acked_ready, .fence_request,
         .link_state, .link_trained, .link_epoch, .link_counters
     );
 
@@ -323,6 +326,7 @@ module tb_link;
     // been sent in full. A link reset cuts the frames of the old epoch.
     logic [7:0]  beat_seqs   [$];
     logic [3:0]  beat_images [$];
+    logic [15:0] beat_segments [$];
     bit          beat_acked  [$];
     bit          beats_cut   = 0;
     int          beats       = 0;
@@ -340,8 +344,11 @@ module tb_link;
         if (link_reset) begin
             beat_seqs.delete();
             beat_images.delete();
+            beat_segments.delete();
             beat_acked.delete();
             beats_cut = 1;
+        end else if (acked_valid && acked_ready && acked_fence) begin
+            fence_answered();
         end else if (acked_valid && acked_ready) begin
             beats++;
             if (beat_seqs.size() == 0)
@@ -351,13 +358,72 @@ module tb_link;
                     beat_fail($sformatf("beat of frame %0d before its acknowledgement", beat_seqs[0]));
                 if (acked_image != beat_images[0])
                     beat_fail($sformatf("beat of image %0d, frame %0d is of image %0d", acked_image, beat_seqs[0], beat_images[0]));
+                if (acked_segment != beat_segments[0])
+                    beat_fail($sformatf("beat of segment %0d, frame %0d is of segment %0d", acked_segment, beat_seqs[0],
+                                        beat_segments[0]));
                 void'(beat_seqs.pop_front());
                 void'(beat_images.pop_front());
+                void'(beat_segments.pop_front());
                 void'(beat_acked.pop_front());
             end
         end
         if (!link_reset && 8'(dut.build_seq - dut.beat_seq) == 8'd16 && dut.beat_seq != dut.ack_seq)
             beat_holds++;
+    end
+
+    // FENCE REQUESTS
+    // With +fence_every the request rises every so many cycles and falls
+    // after its answer. The answer must come after the beat of every last or
+    // abort frame that was built when the request was seen, exactly once
+    // per request, and within fence_limit cycles.
+    int     fence_every   = 0;
+    int     fence_limit   = 20000;
+    int     fences        = 0;
+    int     fence_errors  = 0;
+    longint fence_raised  = -1;
+    longint fence_built;                    // frames built when the request was raised
+    bit     fence_reset_seen = 0;
+    longint built_total = 0;                // frames published
+    longint passed_total = 0;               // frames that beat_seq has passed
+    logic [7:0] beat_seq_before = '0;
+
+    always @(posedge link_clock) begin
+        if (dut.publish)
+            built_total++;
+        passed_total += longint'(8'(dut.beat_seq - beat_seq_before));
+        beat_seq_before = dut.beat_seq;
+    end
+
+    task automatic fence_answered();
+        if (fence_raised < 0 || !fence_request) begin
+            fence_errors++;
+            fail("fence answer with no request");
+        end else if (!fence_reset_seen && passed_total < fence_built) begin
+            fence_errors++;
+            fail($sformatf("fence answered with %0d frames passed, before the %0d built ahead of the request",
+                           passed_total, fence_built));
+        end
+        fences++;
+        fence_request <= 1'b0;
+        fence_raised = -1;
+    endtask
+
+    always @(posedge link_clock) begin
+        if (link_reset)
+            fence_reset_seen = 1;
+        if (fence_every > 0 && !link_reset && fence_raised < 0 && !fence_request && cycle % fence_every == 0
+            && cycle > 0) begin
+            fence_request <= 1'b1;
+            fence_raised = cycle;
+            fence_built  = built_total;
+            fence_reset_seen = 0;
+        end
+        if (fence_raised >= 0 && cycle - fence_raised > fence_limit) begin
+            fence_errors++;
+            fail($sformatf("fence request of cycle %0d not answered", fence_raised));
+            fence_raised = -1;
+            fence_request <= 1'b0;
+        end
     end
 
     // PLANTED BEAT FAULTS
@@ -367,16 +433,25 @@ module tb_link;
     always @(posedge link_clock)
         if (!beat_planted && cycle > 2000 && dut.meta_write
             && ((plant_beat == 1 && dut.meta_write_data.kind == KIND_DATA)
-                || (plant_beat == 2 && dut.meta_write_data.kind == KIND_LAST))) begin
+                || ((plant_beat == 2 || plant_beat == 5) && dut.meta_write_data.kind == KIND_LAST))) begin
             beat_plant_slot = int'(dut.meta_write_slot);
             beat_planted    = 1;
         end
 
     always @(negedge link_clock)
         if (beat_plant_slot >= 0) begin
-            dut.beat_memory[beat_plant_slot][4] = plant_beat == 1;
+            if (plant_beat == 5)
+                dut.beat_memory[beat_plant_slot][4] = !dut.beat_memory[beat_plant_slot][4];
+            else
+                dut.beat_memory[beat_plant_slot][20] = plant_beat == 1;
             beat_plant_slot = -1;
         end
+
+    // Fault 4 answers a fence as soon as the framer is idle, without waiting
+    // for the beats.
+    always @(negedge link_clock)
+        if (plant_beat == 4 && dut.fence_state == dut.FENCE_BEATS)
+            dut.fence_seq = dut.beat_seq;
 
     task automatic acknowledge(logic [7:0] ack);
         for (int i = 0; i < beat_seqs.size(); i++)
@@ -464,6 +539,7 @@ module tb_link;
         if (kind != KIND_DATA && !beats_cut) begin
             beat_seqs.push_back(seq);
             beat_images.push_back(words[0][28:25]);
+            beat_segments.push_back(words[0][44:29]);
             beat_acked.push_back(0);
         end
         if (frames_out != 0)
@@ -763,6 +839,7 @@ module tb_link;
         void'($value$plusargs("acked_stop_at=%d", acked_stop_at));
         void'($value$plusargs("acked_stop=%d", acked_stop));
         void'($value$plusargs("plant_beat=%d", plant_beat));
+        void'($value$plusargs("fence_every=%d", fence_every));
         void'($urandom(seed));
         frames_out = 0;
         if (frame_file != "")
@@ -902,6 +979,9 @@ module tb_link;
                  update_collisions, slot_stalls, overlapped, rewinds);
         $display("length errors %0d; beats %0d, beat errors %0d, cycles the framer waited for a beat %0d",
                  length_errors, beats, beat_errors, beat_holds);
+        if (fence_every > 0 && fences == 0)
+            fail("no fence answered");
+        $display("fences %0d, fence errors %0d", fences, fence_errors);
         if (frames_out != 0)
             $fclose(frames_out);
         if (failures == 0)

@@ -21,8 +21,11 @@ module link_rings_ooc (
     output logic [3:0]            tx_framing,
     input  logic                  credit_sample,
     output logic                  acked_valid,
+    output logic                  acked_fence,
+    output logic [15:0]           acked_segment,
     output logic [3:0]            acked_image,
     input  logic                  acked_ready,
+    input  logic                  fence_request,
     output logic [1:0]            link_state,
     output logic                  link_trained,
     output logic [7:0]            link_epoch,
@@ -53,7 +56,7 @@ module link_rings_ooc (
         .link_clock, .link_reset, .link_enable,
         .frame_ready, .flushing, .ring_level, .read_enable, .read_slot, .read_data,
         .tx_word, .tx_framing, .credit_sample,
-        .acked_valid, .acked_image, .acked_ready,
+        .acked_valid, .acked_fence, .acked_segment, .acked_image, .acked_ready, .fence_request,
         .link_state, .link_trained, .link_epoch, .link_counters
     );
 

@@ -331,6 +331,8 @@ module tb_link_rings;
     logic [7:0]  link_epoch;
     logic [95:0] link_counters;
     logic        acked_valid;
+    logic        acked_fence;
+    logic [15:0] acked_segment;
     logic [3:0]  acked_image;
     logic        acked_ready;
 
@@ -338,7 +340,7 @@ module tb_link_rings;
         .link_clock, .link_reset, .link_enable(1'b1),
         .frame_ready, .flushing, .ring_level(level_seen), .read_enable, .read_slot, .read_data,
         .tx_word, .tx_framing, .credit_sample,
-        .acked_valid, .acked_image, .acked_ready,
+        .acked_valid, .acked_fence, .acked_segment, .acked_image, .acked_ready, .fence_request(1'b0),
         .link_state, .link_trained, .link_epoch, .link_counters
     );
 
