@@ -287,9 +287,9 @@ The request is a level from a control register, which the link synchronizes. The
 
 The answer leaves through the beat port, behind every beat that it covers, so it reaches control after them through the same FIFO. A request that falls before step 4 ends the run, so an answer never covers frames built after an engine-domain reset that withdrew it. A link-domain reset ends the run as well, and the link starts again if the request is still high.
 
-Control raises the request 64 engine cycles after the numbers it covers were fenced. Every segment of those images has ended by then, and the time covers a segment's end from the done signal to a finished frame that the link sees: the ring's write arbiter (up to 12 cycles for a full pack), the memory write and frame cut (3 cycles) and the frame count's synchronizer and status registers (about 5 link cycles). Control keeps the request low for 16 engine cycles after an answer, so the link is idle again before the next request.
+Control raises the request at least 64 engine cycles after the numbers it covers were fenced. Every segment of those images has ended by then or been cut by an engine-domain reset, and the time covers a segment's end from the done signal to a finished frame that the link sees: the ring's write arbiter (up to 12 cycles for a full pack), the memory write and frame cut (3 cycles) and the frame count's synchronizer and status registers (about 5 link cycles). Control keeps the request low for 16 engine cycles after an answer, so the link is idle again before the next request.
 
-The answer waits until every ring has been seen without a finished frame. While the receiver holds the link back, a ring that always has a frame waiting delays the fence, and with it the next image that would take a fenced number, until decoding slows. The fence costs nothing in normal operation, because no number is fenced.
+The answer waits until every ring has been seen without a finished frame. While the receiver holds the link back, a ring that always has a frame waiting delays the fence, and with it the next image that would take a fenced number, until decoding slows. Apart from one fence after start-up and after each engine-domain reset, which the first image's load waits for, no number is fenced in normal operation and the fence costs nothing.
 Ring interface
 ~~~~~~~~~~~~~~
 

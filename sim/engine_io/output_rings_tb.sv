@@ -57,6 +57,7 @@ module output_rings_tb;
         logic [19:0] tokens[$];
         bit          ended;
         bit          touched;       // a flush came while it was in flight
+        bit          purged;        // started while a purge was high
         bit          delivered;
     } segment_t;
 
@@ -147,6 +148,7 @@ module output_rings_tb;
                     record.token_total  = pick_tokens();
                     record.ended        = 0;
                     record.touched      = 0;
+                    record.purged       = 0;
                     record.delivered    = 0;
                     segments.push_back(record);
                     slot_segment[s] = segments.size() - 1;
@@ -165,6 +167,23 @@ module output_rings_tb;
             foreach (segments[i])
                 if (!segments[i].delivered)
                     segments[i].touched = 1;
+
+    // PURGE
+    // A segment whose start the rings take while the purge is high must not
+    // reach the reader at all.
+    int purges = 0;
+    int purged_segments = 0;
+    bit purge_wanted = 0;
+
+    always @(posedge clock)
+        purge <= purge_wanted;
+
+    always @(posedge clock)
+        if (!reset && dut.mark_start && dut.purging && slot_segment[dut.in_mark_slot] >= 0) begin
+            segments[slot_segment[dut.in_mark_slot]].purged  = 1;
+            segments[slot_segment[dut.in_mark_slot]].touched = 1;
+            purged_segments++;
+        end
 
     // FRAMER MODEL
     // A ready ring is read in a burst of exactly ring_level back-to-back
@@ -197,6 +216,10 @@ module output_rings_tb;
                 index = int'(entry[31:0]);
                 if (open_segment[ring] >= 0) begin
                     $display("FAIL %t ring %0d start of %0d inside segment %0d", $realtime, ring, index, open_segment[ring]);
+                    failures++;
+                end
+                if (index < segments.size() && segments[index].purged) begin
+                    $display("FAIL %t ring %0d start of segment %0d, taken during a purge", $realtime, ring, index);
                     failures++;
                 end
                 if (index >= segments.size() || segments[index].slot != ring || segments[index].start_fields != entry[47:0]) begin
@@ -375,6 +398,17 @@ module output_rings_tb;
             reset_count++;
         end
 
+        // purges with the reader slowed, so that rings are full when they come
+        read_stall = 97;
+        for (int p = 0; p < 6; p++) begin
+            #($urandom_range(20000, 3000) * 1ns);
+            purge_wanted = 1;
+            #($urandom_range(3000, 200) * 1ns);
+            purge_wanted = 0;
+            purges++;
+        end
+        read_stall = 20;
+
         wait (segments.size() > run_segments);
         engine_stop = 1;
         #(200us);
@@ -385,8 +419,12 @@ module output_rings_tb;
                 failures++;
             end
 
-        $display("output_rings_tb periods %0.3f/%0.3f ns: %0d segments, %0d delivered, %0d tokens, %0d frames (%0d bursts), %0d turns without room, %0d resets, %0d flushes seen, %0d failures",
-                 engine_period, link_period, segments.size(), delivered, emitted_tokens, frames, bursts, room_bubbles, reset_count, flush_seen, failures);
+        if (purged_segments == 0) begin
+            $display("FAIL no segment started during a purge");
+            failures++;
+        end
+        $display("output_rings_tb periods %0.3f/%0.3f ns: %0d segments, %0d delivered, %0d tokens, %0d frames (%0d bursts), %0d turns without room, %0d resets, %0d flushes seen, %0d purges, %0d segments started in one, %0d failures",
+                 engine_period, link_period, segments.size(), delivered, emitted_tokens, frames, bursts, room_bubbles, reset_count, flush_seen, purges, purged_segments, failures);
         if (failures != 0)
             $fatal(1, "output_rings_tb FAILED");
         $display("PASS");

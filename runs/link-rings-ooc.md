@@ -153,3 +153,14 @@ No path between the framer and a ring remains among the worst at 34f2254, and th
 In every out-of-context netlist up to 34f2254 the reset copies were merged into one flop, because `read_slang` drops the `keep_hierarchy` attribute of `reset_copy` and synthesis then flattens and merges them. The whole design is read with `--keep-hierarchy`, where they stay apart. The scripts now set the attribute (212b95e), which had not been placed when this round ended.
 
 Checks at 212b95e: `make lint`, `make -C sim/link test` and `make -C sim/link_rings test` pass, every run and planted fault as before, and the ring testbench rates are within 1 million tokens a second of 9725694 (sparse-168 345.5). The planted settling fault is now caught first by the zero-length take check. Not run in this round: `make sim-short`, `make test`, the first-cycle tests (whose ring budget the extra cycle of the link reset copy may tighten), the `output_rings` unit testbench in `sim/engine_io`, and `link_core` alone out of context. 200 MHz is not met on any seed.
+
+## Acknowledgement identity, number fence and ring purge
+
+The first placed runs of 212b95e's link RTL (at 7b49cdf) and the runs of 55867f5, which adds the rings' purge and far-reset refusal, the 21-bit beat and the fence logic, use the same script. Details and paths are in `runs/link-acks-55867f5.md`.
+
+| Commit | Change | Seed 1 | Seed 2 | Seed 3 | Seeds 4 and 5 | Limiting path |
+|---|---|---|---|---|---|---|
+| 7b49cdf | RTL of 212b95e | 179.28 | 168.78 | 150.69 | 163.59, 152.72 | framer abort choice into its state; ring register into the index adder; a ring's slot into its frame length |
+| 55867f5 | ring purge and far-reset refusal, segment index in the beat, number fence | 169.95 | 156.03 | 162.58 | 167.22, 168.92 | framer abort choice into its state and build enables; a ring's flush clear through `read_busy` into its status registers |
+
+The mean over five seeds moves from 163.01 to 164.94 MHz. 200 MHz is still not met on any seed, and the engine clock of the wrapper stays above 120 MHz on all ten runs (125.20 to 139.10 MHz).
