@@ -467,19 +467,31 @@ module control_scheduler #(
     logic [15:0] number_fenced;
     logic [15:0] fence_taken;               // numbers that the request in flight covers
     logic [6:0]  fence_timer;
+    logic [7:0]  owes_beats;                // listed, numbered and short of beats, a cycle old
+    logic        retired;                   // a tag was freed by its retire in the cycle before
+    logic [2:0]  retired_tag;
+    logic        cleared;                   // the memory abort cleared the list in the cycle before
     logic [15:0] fence_set;
 
     wire fence_answer = acked_valid && acked_fence && fence_state == FENCE_WAITING;
 
-    always_comb begin
-        fence_set = '0;
-        if (retire_state == RETIRE_RELEASE && release_ready && image_numbered[retire_tag]
-            && image_acked[retire_tag] < image_segments[retire_tag])
-            fence_set[image_link[retire_tag]] = 1'b1;
-        if (abort_state == ABORT_CLEAR && !status_valid)
+    // The fenced numbers are worked out from registers a cycle after the tag
+    // leaves and applied a cycle later, which keeps the owed-beat compares out
+    // of the path into number_fenced. The counter is at least eight numbers
+    // away from any listed one, so none of them is handed out meanwhile.
+    always_ff @(posedge clock) begin
+        for (int t = 0; t < 8; t++)
+            owes_beats[t] <= image_state[t] != IMAGE_FREE && image_numbered[t] && image_acked[t] < image_segments[t];
+        retired     <= !reset && retire_state == RETIRE_RELEASE && release_ready;
+        retired_tag <= retire_tag;
+        cleared     <= !reset && abort_state == ABORT_CLEAR && !status_valid;
+        fence_set   <= '0;
+        if (retired && owes_beats[retired_tag])
+            fence_set[image_link[retired_tag]] <= 1'b1;
+        if (cleared)
             for (int t = 0; t < 8; t++)
-                if (image_state[t] != IMAGE_FREE && image_numbered[t] && image_acked[t] < image_segments[t])
-                    fence_set[image_link[t]] = 1'b1;
+                if (owes_beats[t])
+                    fence_set[image_link[t]] <= 1'b1;
     end
 
     always_ff @(posedge clock) begin
