@@ -1,6 +1,6 @@
 # Link acknowledgement identity, number fence and ring purge
 
-Commits a3c7def (ring purge and far-reset refusal of the rings) and 55867f5 (acknowledgement identity and number fence), Verilator 5.046, rumur v2025.02.02. The old RTL is that of 7b49cdf, exported with `git archive` and built with the new tests.
+Commits a3c7def (ring purge and far-reset refusal of the rings), 55867f5 (acknowledgement identity and number fence) and 81857f2 (the fence's bookkeeping registered for the engine clock), Verilator 5.046, rumur v2025.02.02. The old RTL is that of 7b49cdf, exported with `git archive` and built with the new tests.
 
 ## Cause and fix
 
@@ -56,10 +56,47 @@ In the no-fence trace image 0 (number 0) hands out a segment, an engine-domain r
 | `make sim-short-upgrade` | 3 of 3 pass (profile0, profile1, profile_limits) |
 | `make -C sim/engine_io output_rings` | 3 of 3 clock pairs pass with six purges each (9 to 14 segments started during a purge, none delivered); with a purge start left uncut the testbench fails (`start of segment 1703, taken during a purge`) |
 | `make synth` | synthesizes, pins checked (130 ports, 0 errors), 44,997 LUT4 sites, 30,426 FF, 129 DP16KD |
+| `make sim-short` at c2b0e0b (RTL of 55867f5) | self-tests pass, top-level 12 of 12, boot passes, first-cycle 69 of 69 |
 
-The short top-level set ran through `sim/top/run_tests.sh` on one job at a time, and the first-cycle tests through their own make target, rather than as one `make sim-short`, to keep within three heavy jobs beside the out-of-context runs. At a3c7def the whole `make sim-short` ran (top-level 12 of 12, boot, first-cycle 69 of 69).
+At a3c7def the whole `make sim-short` ran as well (top-level 12 of 12, boot, first-cycle 69 of 69).
 
-## Out of context
+81857f2 changes only the scheduler's fence bookkeeping (next section). On it `make lint` is clean, `make -C sim/control test` passes 98 of 98, the short top-level set 12 of 12 (through `run_tests.sh`, one job at a time), the first-cycle tests 69 of 69 and `make sim-short-upgrade` 3 of 3. The link, ring and model runs do not read the scheduler and were not repeated.
+
+## Control unit out of context
+
+`SEED=<n> sim/control/ooc_timing.sh build/ctl-ooc-<tree>-s<n>`, engine clock at 120 MHz, SDRAM clock at 133.33 MHz and link clock at 200 MHz, each from an export or a copy of the RTL named:
+
+| RTL | Seed | engine MHz | sdram MHz | link MHz | Critical path (engine) |
+|---|---|---|---|---|---|
+| 7b49cdf | 1 | 125.03 | 196.54 | 216.36 | not kept |
+| 7b49cdf | 2 | 128.72 | 188.25 | 211.60 | not kept |
+| 7b49cdf | 3 | 128.37 | 212.27 | 218.29 | not kept |
+| 55867f5 | 1 | 113.77 | 189.11 | 239.06 | an image's segment count through the owed-beat compare and the fence decoders into `number_fenced` |
+| 55867f5 | 2 | 114.94 | 182.05 | 226.19 | the same |
+| 55867f5 | 3 | 113.17 | 171.03 | 229.20 | `release_ready` through the retire tag's owed-beat compare into `number_fenced` |
+| 81857f2 | 1 | 131.48 | 192.09 | 193.57 | scheduler's engine pick into the pick tag |
+| 81857f2 | 2 | 121.91 | 207.00 | 194.44 | builder's remaining count into a context register's reset |
+| 81857f2 | 3 | 127.06 | 157.06 | 189.54 | parser header into the field check |
+| 81857f2 | 4 | 127.80 | 201.53 | 212.63 | not kept |
+
+55867f5 formed the numbers to fence in the cycle that a tag left, from the 16-bit compare of its beat count with its segment count (which synthesis shares with the finish test), through the number decoders into `number_fenced`. 81857f2 registers an owed-beat flag per tag and the leaving event, decodes the numbers from those registers into a register, and applies them a cycle later. The counter is at least eight numbers away from any listed image's, so no fenced number is handed out in the two cycles. The engine clock then meets 120 MHz on four seeds, with 1.6% margin on seed 2, and no engine path runs through the new logic.
+
+The link clock misses 200 MHz on seeds 1 to 3 of 81857f2. Its worst path is the same on every run of all three trees: the acknowledged-segment FIFO's `read_pointer_seen` or `write_pointer` through the two carry chains of the registered `write_ready` compare into `acked_ready`, 2.12 ns of logic and 2.1 to 3.2 ns of routing. The link-domain logic of the unit is the same at 55867f5 and 81857f2, and the FIFO's pointer logic is the same at 7b49cdf, so the difference lies in where the placer puts this small group (4.18 ns at 55867f5 seed 1, 5.28 ns at 81857f2 seed 3). The path has 5 to 9% margin at 7b49cdf and misses by up to 5.5% at 81857f2. It was not looked into further; the FIFO (`dc_fifo`) is outside this work.
+
+## Size
+
+The whole design grows from 43,677 LUT4 sites at 7b49cdf to 44,997 (3.0%) and from 30,206 to 30,426 flip-flops, with the same 129 DP16KD. Synthesized alone (`synth_ecp5 -nowidelut`), the units that changed give:
+
+| Unit | 7b49cdf LUT4 sites | 55867f5 LUT4 sites | FF before, after |
+|---|---|---|---|
+| `control_scheduler` | 4,200 | 4,877 | 2,085, 2,132 |
+| `control_unit` (with the scheduler and the wider FIFO) | 8,493 | 9,200 | 4,114, 4,213 |
+| `link_core` | 3,633 | 3,769 | 2,612, 2,697 |
+| `output_rings` | 1,654 | 1,638 | 897, 906 |
+
+Most of the growth is in the scheduler: eight 16-bit compares of a beat's segment with each image's handed count, eight owed-beat compares and number decoders for the fence at a memory abort, and the retire tag's compare. The units listed account for about 780 of the 1,320 sites. The other 540 were not traced to a unit.
+
+## Link and rings out of context
 
 `SEED=<n> sim/link_rings/ooc.sh build/ooc-<tree>-s<n>` on the RTL of 7b49cdf (the first placed run of 212b95e's link RTL) and of 55867f5, five seeds each, three at a time. Link clock constrained at 200 MHz, engine clock at 120 MHz:
 
@@ -79,7 +116,9 @@ Utilization on seed 1 grows from 6,176 to 6,279 TRELLIS_FF, 10,966 to 11,163 TRE
 
 ## Not run or not met
 
-- 200 MHz is not met on any seed by either tree.
+- 200 MHz is not met on any seed by either tree in the link and rings run.
+- In the control unit's run the link clock misses 200 MHz on three of four seeds of 81857f2 (189.5 to 194.4 MHz) on the acknowledged-segment FIFO's `write_ready` path, which met it on every seed of 7b49cdf and 55867f5.
+- The link and rings run was made at 55867f5; 81857f2 does not change any file that it reads.
 - The whole design was not placed and routed, so the effect on the link clock on the real pins (142.7 MHz at a42a727) is not known.
 - The fence's 64-cycle hold is derived from the rings' pipeline and not measured in a testbench that could show a frame finished after the request. The ring testbench does not raise fence requests; the link testbench's ring models do.
 - Under the full-rate ring writer of the link testbench a fence request is not answered within 20,000 cycles, because some ring always holds a finished frame. The fence runs use the default ring rate.
