@@ -148,6 +148,7 @@ module decoder_core #(
     logic                engine_abort_ack;
     logic                memory_abort_request;
     logic                memory_abort_ack;
+    logic                ring_purge;
     logic [23:0]         slot_write_valid;
     logic [24*36-1:0]    slot_write_data;
     logic [23:0]         slot_write_ready;
@@ -203,18 +204,21 @@ module decoder_core #(
     // ACKNOWLEDGED SEGMENTS
     logic                acked_valid;
     logic                acked_ready;
+    logic                acked_fence;
+    logic [15:0]         acked_segment;
     logic [3:0]          acked_image;
+    logic                fence_request;
 
     control_unit #(.UPGRADE_SLOT(UPGRADE_SLOT)) control (
         .engine_clock, .engine_reset(control_reset), .sdram_clock, .sdram_reset(sdram_side_reset),
         .link_clock, .link_reset,
-        .acked_valid, .acked_ready, .acked_image,
+        .acked_valid, .acked_ready, .acked_fence, .acked_segment, .acked_image, .fence_request,
         .complete_valid, .complete_ready, .complete_data,
         .control_write_valid, .control_write_ready, .control_write_data, .control_write_free,
         .request_valid, .request_ready, .request_data,
         .release_valid, .release_ready, .release_base,
         .status_valid(control_event_valid), .status_ready(control_event_ready), .status_data(control_event_data),
-        .engine_abort_request, .engine_abort_ack, .memory_abort_request, .memory_abort_ack,
+        .engine_abort_request, .engine_abort_ack, .memory_abort_request, .memory_abort_ack, .ring_purge,
         .table_write, .table_bank, .table_select, .table_address, .table_data,
         .assign_valid, .assign_ready, .assign_slot, .assign_bank, .assign_tag, .assign_segment,
         .assign_gx, .assign_gy, .assign_plane, .assign_first_row, .assign_rows, .assign_columns, .assign_size,
@@ -245,7 +249,7 @@ module decoder_core #(
             .sdram_clock, .sdram_reset(sdram_engine_reset[e]),
             .slot_write_valid(slot_write_valid[6*e +: 6]), .slot_write_ready(slot_write_ready[6*e +: 6]),
             .slot_write_data(slot_write_data[216*e +: 216]), .slot_write_free(slot_write_free[60*e +: 60]),
-            .link_clock, .link_reset,
+            .ring_purge, .link_clock, .link_reset,
             .frame_ready(frame_ready[e]), .ring_level(ring_level[e]), .flushing(ring_flushing[e]),
             .read_enable(ring_read[e]), .read_slot(ring_slot[e]), .read_data(ring_data[e])
         );
@@ -259,7 +263,7 @@ module decoder_core #(
         .frame_ready, .flushing(ring_flushing), .ring_level,
         .read_enable(ring_read), .read_slot(ring_slot), .read_data(ring_data),
         .tx_word, .tx_framing, .credit_sample,
-        .acked_valid, .acked_image, .acked_ready,
+        .acked_valid, .acked_fence, .acked_segment, .acked_image, .acked_ready, .fence_request,
         .link_state(), .link_trained, .link_epoch(), .link_counters
     );
 

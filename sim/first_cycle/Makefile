@@ -30,7 +30,7 @@ phases_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv
                 $(addprefix $(HERE)/,fifo_phases.sv handshake_phases.sv phases_first_cycle.sv)
 
 rings_ARGS  := rings_first_cycle
-rings_FILES := $(addprefix $(RTL_ROOT)/,common/sync_bit.sv common/flush_handshake.sv top/reset_copy.sv engine/output_rings.sv) \
+rings_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/flush_handshake.sv top/reset_copy.sv engine/output_rings.sv) \
                $(HERE)/rings_first_cycle.sv
 
 rings_phases_ARGS  := rings_phases

@@ -92,6 +92,7 @@ module control_first_cycle;
     logic        engine_abort_ack = 0;
     logic        memory_abort_request;
     logic        memory_abort_ack;
+    logic        ring_purge;
     logic [3:0]  table_write;
     logic        table_bank;
     logic [1:0]  table_select;
@@ -121,6 +122,9 @@ module control_first_cycle;
     logic            acked_valid;
     logic            acked_ready;
     logic [3:0]      acked_image = 0;
+    logic [15:0]     acked_segment = 0;
+    logic            acked_fence = 0;
+    logic            fence_request;
     logic [31:0]     control_counters;
 
     control_unit dut (.*);
@@ -151,7 +155,8 @@ module control_first_cycle;
         link_edges_since_engine_reset++;
         if (acked_valid && acked_ready) begin
             acked_beats++;
-            acked_image <= 4'($urandom);
+            acked_image   <= 4'($urandom);
+            acked_segment <= 16'($urandom);
         end
     end
 

@@ -10,6 +10,7 @@ module link_rings_ooc (
     input  logic [3:0][2:0]       mark_slot,
     input  logic [3:0][1:0]       mark_kind,
     input  logic [3:0][47:0]      mark_data,
+    input  logic [3:0]            purge,
     output logic [3:0][5:0]       ring_room,
 
     // LINK DOMAIN
@@ -20,8 +21,11 @@ module link_rings_ooc (
     output logic [3:0]            tx_framing,
     input  logic                  credit_sample,
     output logic                  acked_valid,
+    output logic                  acked_fence,
+    output logic [15:0]           acked_segment,
     output logic [3:0]            acked_image,
     input  logic                  acked_ready,
+    input  logic                  fence_request,
     output logic [1:0]            link_state,
     output logic                  link_trained,
     output logic [7:0]            link_epoch,
@@ -40,7 +44,7 @@ module link_rings_ooc (
             .clock(engine_clock), .reset(engine_reset),
             .token_valid(token_valid[e]), .token_slot(token_slot[e]), .token(token[e]),
             .mark_valid(mark_valid[e]), .mark_slot(mark_slot[e]), .mark_kind(mark_kind[e]),
-            .mark_data(mark_data[e]), .ring_room(ring_room[e]),
+            .mark_data(mark_data[e]), .purge(purge[e]), .ring_room(ring_room[e]),
             .link_clock, .link_reset,
             .frame_ready(frame_ready[e]), .ring_level(ring_level[e]),
             .read_enable(read_enable[e]), .read_slot(read_slot[e]), .read_data(read_data[e]),
@@ -52,7 +56,7 @@ module link_rings_ooc (
         .link_clock, .link_reset, .link_enable,
         .frame_ready, .flushing, .ring_level, .read_enable, .read_slot, .read_data,
         .tx_word, .tx_framing, .credit_sample,
-        .acked_valid, .acked_image, .acked_ready,
+        .acked_valid, .acked_fence, .acked_segment, .acked_image, .acked_ready, .fence_request,
         .link_state, .link_trained, .link_epoch, .link_counters
     );
 
