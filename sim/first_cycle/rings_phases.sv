@@ -64,6 +64,7 @@ module rings_phases;
     logic [2:0]       mark_slot   = 0;
     logic [1:0]       mark_kind   = 0;
     logic [47:0]      mark_data   = 0;
+    logic             purge       = 0;
     logic [5:0]       ring_room;
     logic [5:0]       frame_ready;
     logic [5:0][6:0]  ring_level;
