@@ -123,7 +123,7 @@ module engine_tb;
     // KNOBS
     int     seed = 1;
     int     fetch_rate = 50;         // percent of sdram cycles a word is offered
-    int     read_rate = 80;          // percent of link cycles a ring read may start
+    int     read_rate = 80;          // percent of link cycles a frame may start
     int     done_rate = 70;
     int     assign_rate = 50;
     int     queue_rate = 0;          // percent of assignments made to a slot that still runs a segment
@@ -395,32 +395,43 @@ module engine_tb;
     end
 
     // LINK-SIDE RING READER
-    // Reads a frame the framer's way: the next ready ring, its level taken
-    // at the pick, back-to-back reads up to 30 entries or the end entry, and
-    // frame_gap idle cycles before the next pick. Each read goes out with a
-    // chance of read_rate percent a cycle.
+    // Reads a frame the framer's way: the next ready ring not read in the
+    // last seven cycles, exactly as many back-to-back reads as its level
+    // shows (30 at most), and frame_gap idle cycles before the next pick. A
+    // frame starts with a chance of read_rate percent a cycle. Entries come
+    // back three cycles after their read. One with bit 67 set was dropped by
+    // a flush, and entries still on their way when a flush shows are lost
+    // with the segments it cuts.
     int  ring_slot = 0;
     int  ring_budget = 0;
     int  gap_left = 0;
     int  frame_gap = 4;
     bit  ring_busy = 1'b0;
-    bit  ring_stop = 1'b0;
-    bit  data_due = 1'b0;
+    int  since_read [6] = '{default: 100};
+    bit  [2:0] data_pipe = '0;
+    int  slot_pipe [3];
+    bit  data_due;
     int  data_slot;
     int  collected [6] = '{default: 0};
     bit  opened [6] = '{default: 1'b0};
     int  ring_segment [6] = '{default: -1};
 
     always @(posedge link_clock) begin
+        data_due  = data_pipe[2] && !read_data[67] && flushing == 6'd0;
+        data_slot = slot_pipe[2];
         if (link_reset) begin
             read_enable <= 1'b0;
             ring_busy   <= 1'b0;
-            data_due    <= 1'b0;
+            data_pipe   <= '0;
             gap_left    <= 0;
         end else begin
-            read_enable <= 1'b0;
-            data_due    <= read_enable;
-            data_slot   <= read_slot;
+            read_enable  <= 1'b0;
+            data_pipe    <= {data_pipe[1:0], read_enable};
+            slot_pipe[2] <= slot_pipe[1];
+            slot_pipe[1] <= slot_pipe[0];
+            slot_pipe[0] <= int'(read_slot);
+            for (int r = 0; r < 6; r++)
+                since_read[r] <= (read_enable && int'(read_slot) == r) ? 0 : since_read[r] + 1;
 
             // A ring flush loses every segment whose start entry came in
             // before the flush began, and an engine reset every segment
@@ -431,31 +442,32 @@ module engine_tb;
                         ring_head[s] = ring_head[s] + 1;
                     opened[s] = 1'b0;
                 end
+                data_pipe <= '0;
             end
 
             if (gap_left > 0) begin
                 gap_left <= gap_left - 1;
             end else if (!ring_busy) begin
-                if (frame_ready[ring_slot] && !flushing[ring_slot]) begin
-                    ring_busy   <= 1'b1;
-                    ring_stop   <= 1'b0;
-                    ring_budget <= ring_level[ring_slot] < 30 ? int'(ring_level[ring_slot]) : 30;
+                if (frame_ready[ring_slot] && !flushing[ring_slot] && since_read[ring_slot] >= 7
+                    && ring_level[ring_slot] != 0) begin
+                    if (chance(read_rate)) begin
+                        ring_busy   <= 1'b1;
+                        ring_budget <= ring_level[ring_slot] < 30 ? int'(ring_level[ring_slot]) : 30;
+                    end
                 end else begin
                     ring_slot <= (ring_slot + 1) % 6;
                 end
-            end else if (ring_budget > 0 && !ring_stop && !flushing[ring_slot]) begin
-                if (chance(read_rate)) begin
-                    read_enable <= 1'b1;
-                    read_slot   <= 3'(ring_slot);
-                    ring_budget <= ring_budget - 1;
-                end
-            end else if (!read_enable && !data_due) begin
+            end else if (ring_budget > 0) begin
+                read_enable <= 1'b1;
+                read_slot   <= 3'(ring_slot);
+                ring_budget <= ring_budget - 1;
+            end else begin
                 ring_busy <= 1'b0;
                 gap_left  <= frame_gap;
                 ring_slot <= (ring_slot + 1) % 6;
             end
 
-            if (data_due && flushing == 6'd0) begin
+            if (data_due) begin
                 automatic int s = data_slot;
                 automatic int kind = read_data[71:70];
                 if (trace_slot >= 0)
@@ -510,7 +522,6 @@ module engine_tb;
                                            segment_code[segment]));
                     end
                     opened[s] <= 1'b0;
-                    ring_stop <= 1'b1;
                 end else begin
                     fail($sformatf("ring %0d: entry kind 3", s));
                 end

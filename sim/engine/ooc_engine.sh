@@ -13,7 +13,7 @@ if [ "$top" = ooc_loop ]; then
     sources="$root/rtl/common/reset_sync.sv"
     sources="$sources $root/rtl/engine/engine_loop.sv $root/rtl/engine/engine_tables.sv $root/rtl/engine/engine_multiply.sv"
 else
-    sources="$root/rtl/common/*.sv $root/rtl/link/link_cells.sv $root/rtl/engine/*.sv"
+    sources="$root/rtl/common/*.sv $root/rtl/top/reset_copy.sv $root/rtl/link/link_cells.sv $root/rtl/engine/*.sv"
 fi
 
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v

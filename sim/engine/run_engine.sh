@@ -8,7 +8,7 @@ python3 "$root/sim/engine/engine_cases.py" --out "$build/cases" \
     --codestream $(ls "$root"/tests/cases/*/*.bin) > "$build/cases/summary.txt"
 
 verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTH -O2 --top-module engine_tb -Mdir "$build/obj_engine" \
-    "$root/sim/engine/engine_tb.sv" "$rtl"/common/*.sv "$rtl"/engine/*.sv \
+    "$root/sim/engine/engine_tb.sv" "$rtl"/common/*.sv "$rtl"/top/reset_copy.sv "$rtl"/engine/*.sv \
     > "$build/verilator_engine.log" 2>&1
 
 runs=(

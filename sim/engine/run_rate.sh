@@ -9,7 +9,7 @@ for case in dense_rows dense_bands; do
 done
 
 verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTH -O2 --top-module engine_tb -Mdir "$build/obj_rate" \
-    "$root/sim/engine/engine_tb.sv" "$rtl"/common/*.sv "$rtl"/engine/*.sv \
+    "$root/sim/engine/engine_tb.sv" "$rtl"/common/*.sv "$rtl"/top/reset_copy.sv "$rtl"/engine/*.sv \
     > "$build/verilator_rate.log" 2>&1
 
 # Link, done and assignment always ready. Fetch words go in at full rate,
