@@ -311,3 +311,58 @@ SEED=<n> sim/control/ooc_timing.sh build/ooc/a42a727-seed<n>
 | 3 | 124.77 | 164.80 | 246.49 | builder `bit_buffer`, 2.02 ns logic, 4.05 ns routing |
 
 Every clock passes on all three seeds, against 123.38, 129.13 and 120.74 MHz at 69dedb4. The control testbench (82 of 82) and the first-cycle set (68 of 68) passed on this RTL before the merge of the ring interface, and the release run of a42a727 ran both again.
+
+## Run 24: boundary registers, slices and per-block copies (a3a5d85)
+
+On the whole design at a42a727 the engine clock's worst paths on seeds 1 to 3 ran into the control unit: the parser's `data_offset` into `length_ok` (2.11 ns of logic, 10.59 ns of routing), and the SDRAM unit's request FIFO pointers into the request port's `port_owner` (about 2.0 ns of logic, 9.9 to 10.6 ns of routing). The request port decided its owner and the scheduler booked an assignment from `request_ready` and `assign_ready` in the same cycle, so a far flop drove the port and, through `issue_fire`, the scheduler's slot, bank and staged counts. The changes, in the order committed:
+
+- 9a18fcf: one output register for the request port, loaded only while empty and only from local flops, with each valid gated by the other side's ready, and `issue_fire` a flop one cycle after the move; status events and releases through two-entry slices (`skid_buffer`); `slot_busy` registered on entry; a reset copy for the port and enable, discard and clear copies per block; the parser's range check as one compare of two registers prepared a cycle ahead.
+- 5575e70 and a3a5d85: the copies in kept `always_ff` blocks, and then the enable and discard copies as `flag_copy` instances, because Yosys merged equal flops of one block into one even with `keep` (the clear copies in a kept block stayed apart).
+- 2dcae47: the builder's `start_ready` from a flop a cycle behind its idle state, after seed 1 of a3a5d85 missed on the builder's state decode into the scheduler's bank state (8.38 ns, 119.36 MHz). It was reverted (8c32217), because the whole design fell to 74.54 MHz on seed 1 with it (`runs/boundary-a3a5d85.md`), so the branch carries the RTL of a3a5d85.
+
+```
+SEED=<n> sim/control/ooc_timing.sh build/ooc-control-<commit>-seed<n>     # from an export of the commit
+```
+
+| Commit | Seed | Engine clock (120 MHz) | SDRAM clock (133.33 MHz) | Link clock (200 MHz) | Worst engine path |
+|---|---|---|---|---|---|
+| 7b49cdf (before) | 1 | 125.03 | 196.54 | 216.36 | scheduler pick into `pick_tag`, 1.65 ns logic, 6.34 ns routing |
+| 7b49cdf (before) | 2 | 128.72 | 188.25 | 211.60 | scheduler `build_valid` into `bank_state`, 1.65 / 6.11 ns |
+| 7b49cdf (before) | 3 | 128.37 | 212.27 | 218.29 | builder `bit_buffer` into `finish_code`, 2.55 / 5.24 ns |
+| 9a18fcf | 1 | 130.14 | 168.46 | **197.12** | builder `state` into `bank_state`, 1.84 / 5.85 ns |
+| 9a18fcf | 2 | 130.63 | 180.90 | 210.70 | scheduler refill into `refill_state`, 1.65 / 6.00 ns |
+| 9a18fcf | 3 | 121.42 | 189.21 | 223.41 | builder `state` into `bank_state`, 1.84 / 6.40 ns |
+| 5575e70 | 1 | 126.45 | 180.38 | 207.43 | alias builder `under_top_cutoff` into `run_next`, 2.65 / 5.26 ns |
+| 5575e70 | 2 | 128.25 | 167.06 | 205.38 | builder `state` into `bank_state`, 1.65 / 6.14 ns |
+| 5575e70 | 3 | 124.30 | 192.53 | 211.64 | alias builder, as seed 1, 2.59 / 5.45 ns |
+| a3a5d85 | 1 | **119.36** | 186.88 | 211.77 | builder `state` into `bank_state`, 1.84 / 6.54 ns |
+| a3a5d85 | 2 | 126.81 | 198.10 | 240.96 | alias builder `under_top_cutoff`, 2.65 / 5.24 ns |
+| a3a5d85 | 3 | 124.89 | 183.86 | 208.68 | builder `state` into `bank_state`, 1.94 / 6.07 ns |
+| 2dcae47 | 1 | 130.50 | 148.99 | 233.75 | builder `finish_code` into `image_state`, 1.76 / 5.90 ns |
+| 2dcae47 | 2 | 126.61 | 171.23 | 216.26 | builder `freq` into `finish_code`, 2.44 / 5.45 ns |
+| 2dcae47 | 3 | 120.63 | 208.94 | **191.42** | builder `state` into `bit_buffer`, 1.94 / 6.35 ns |
+
+At a3a5d85, the committed RTL, the engine clock misses 120 MHz on seed 1 by 0.05 ns (0.5%) on the builder's state into the scheduler's bank state, a path that this round did not change and that 7b49cdf also shows on seed 2. None of the worst engine paths of any commit in this run runs through the request port, the slices or the parser's range check. At 2dcae47 the engine clock passed on all three seeds, with 0.5% margin on seed 3. The link clock misses 200 MHz on seed 3 of 2dcae47 and seed 1 of 9a18fcf inside the acknowledged-segment FIFO, on `dc_fifo`'s registered write flags:
+
+```
+Info:   clk-to-q  0.40  0.40 Source acked_fifo.read_pointer_seen_TRELLIS_FF_Q_1.Q
+Info:                          Sink acked_ready_TRELLIS_FF_Q.DI
+Info: 2.12 ns logic, 3.10 ns routing
+ERROR: Max frequency for clock   'link_clock': 191.42 MHz (FAIL at 200.00 MHz)
+```
+
+That logic is the common library's, unchanged here, and passed on all three seeds of 7b49cdf. At the link's running 150 MHz it has 1.45 ns to spare.
+
+The out-of-context script reads the RTL without `--keep-hierarchy`, so its netlists merge the `reset_copy` and `flag_copy` instances (the kept clear copies stay apart). The whole-design synthesis keeps all of them as instances.
+
+| | 7b49cdf | a3a5d85 |
+|---|---|---|
+| LUT4 from synthesis | 5,681 | 5,742 |
+| CCU2C | 989 | 992 |
+| TRELLIS_DPR16X4 | 139 | 139 |
+| TRELLIS_FF | 4,114 | 4,448 |
+| DP16KD | 7 | 7 |
+
+The 334 more flip-flops are mainly the port's output register (133 bits), the two slices (two entries of 36 and 25 bits each), the `slot_busy` register, the parser's prepared range operands and the copies.
+
+The control testbench passed 98 of 98 at 9a18fcf, 5575e70, a3a5d85, 2dcae47 and 8c32217, and the slice test with its planted fault from 9a18fcf on. The port's effect on the whole design across the die is not known from these runs, because out of context the unit's ports are not timed against the far units.

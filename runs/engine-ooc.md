@@ -212,3 +212,30 @@ BUILD=build/ooc-a42a727 bash sim/engine/ooc_engine.sh
 | 3 | 121.36 | 209.82 | 176.15 | loop `reader_consume_count`, 2.21 ns logic, 6.03 ns routing |
 
 Every clock passes on all three seeds. Seed 3 keeps 1.1% over 120 MHz.
+
+## Slot reader head clearing (5915167)
+
+On seed 4 of the release run (a42a727) the engine clock's worst path was the funnel of engine 2's slot 5 reader into `bits`, 2.34 ns of logic and 9.19 ns of routing. The head word was cleared with `usable`, which takes the FIFO's output valid and its three flush flags, so the flush state passed through the clear and all five funnel steps. At 5915167 the head is cleared by `taken_last` alone, a flop of the reader, because every other unusable case has `bits_ready` low or a flush that cuts the segment (engine part, Reader and ring timing).
+
+The script of 7b49cdf no longer elaborated, because the rings instantiate `reset_copy` since 826d1e5 (`unknown module 'reset_copy'`). 5915167 adds `rtl/top/reset_copy.sv` to its sources, and both columns below use that script on exports of the commits named:
+
+```
+BUILD=build/ooc-engine-<commit> bash sim/engine/ooc_engine.sh
+```
+
+| Seed | Engine clock (120 MHz), 7b49cdf | Engine clock, 5915167 | Link clock (200 MHz), 5915167 | SDRAM clock (133 MHz), 5915167 |
+|---|---|---|---|---|
+| 1 | 121.37 | 120.95 | 213.77 | 171.67 |
+| 2 | 124.10 | 122.28 | 211.86 | 178.28 |
+| 3 | 128.49 | 132.35 | 219.25 | 171.70 |
+
+Every clock passes on all three seeds of both commits. The funnel was not the worst path of this harness before or after. On every seed of both commits the worst engine path runs from the loop's consume count (7b49cdf, seeds 1 and 3) or a reader flop that Yosys named after a funnel net (the other four) through the reader's consume logic into its FIFO's read side (block RAM read enable, `read_gray` or output register enables), 2.2 to 2.7 ns of logic and 5.2 to 5.8 ns of routing, so the figures move with the placement of that path. Seed 1 of 5915167 keeps 0.8% over 120 MHz.
+
+| | 7b49cdf | 5915167 |
+|---|---|---|
+| LUT4 from synthesis | 4,888 | 4,745 |
+| CCU2C | 594 | 591 |
+| TRELLIS_FF | 5,195 | 5,195 |
+| TRELLIS_DPR16X4 | 85 | 85 |
+
+Whether the funnel path across the die is shorter can only be seen in a whole-design route.
