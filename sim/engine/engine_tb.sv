@@ -46,6 +46,7 @@ module engine_tb;
     logic        read_enable;
     logic [2:0]  read_slot;
     logic [71:0] read_data;
+    logic        ring_purge = 1'b0;           // ring purges run in the output-rings testbench
 
     engine dut (.*);
 
