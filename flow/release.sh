@@ -40,12 +40,13 @@ upgrade_step() {
 run_step ci make -k -j4 ci
 
 # FULL-SIZE RUNS
-# The flash image needs both builds routed, so the seed runs of the two
-# builds and the packing go one after the other.
+# The flash image needs both builds routed, so it is packed after the seed
+# runs of the two builds, which run side by side.
 run_step cases make cases
 {
-    run_step pnr-seeds make pnr-seeds
-    upgrade_step pnr-seeds-upgrade
+    run_step pnr-seeds make pnr-seeds &
+    upgrade_step pnr-seeds-upgrade &
+    wait
     run_step flash make flash
 } &
 run_step sim-full make sim-full &
