@@ -28,6 +28,10 @@ Port                     Dir   Width   Domain    Use
 ``acked_valid``          in    1       link      acknowledged segment beat
 ``acked_ready``          out   1       link      FIFO write ready, low while full or flushing
 ``acked_image``          in    4       link      link image number of the beat
+``acked_segment``        in    16      link      segment index of the beat
+``acked_fence``          in    1       link      the beat answers a fence request
+``fence_request``        out   1       engine    level to the link, from a register (Number fence)
+``ring_purge``           out   1       engine    to every engine's output rings, high while the memory abort request is seen
 ``complete_*``           in    64      sdram     complete images: valid, ready, data
 ``control_write_*``      in    36      sdram     control reader words: valid, ready, data, ``control_write_free`` (10)
 ``request_*``            out   64      engine    read requests: valid, ready, data
@@ -194,55 +198,52 @@ A profile-1 job takes longer. With the cycle counts above, the longest section (
 Link acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~
 
-An image is reported done only once its tokens are safe at the receiver, because until then a link-domain reset can still lose frames in an output ring or the replay buffer. ``link_core`` gives one beat for every acknowledged last or abort frame, with the frame's link image number (link section, Acknowledged segments). Every segment ends with exactly one such frame, so an image has all its acknowledgements when its count of beats reaches its segment count.
+An image is reported done only once its tokens are safe at the receiver, because until then a link-domain reset can still lose frames in an output ring or the replay buffer. ``link_core`` gives one beat for every acknowledged last or abort frame, with the frame's link image number and segment index (link section, Acknowledged segments). Every segment ends with exactly one such frame, so an image has all its acknowledgements when its count of beats reaches its segment count.
 
-The link image number comes from a 4-bit counter that no reset clears, so beats of frames sent before a reset never match an image taken after it. An image takes the next number at the start of its first table load, which writes it into the image settings word, and later loads use the same number. Numbers are not handed out at intake, because an image that fails its checks sends no frame, and a few such images after a link reset would bring the counter round to a touched image whose late frames are on their way. The rules are:
+The link image number comes from a 4-bit counter that no reset clears. An image takes the next number at the start of its first table load, which writes it into the image settings word, and later loads use the same number. Numbers are not handed out at intake, because an image that fails its checks sends no frame. The rules are:
 
 - Only a ready image takes a number.
 - A first load that fails on the section gives its number back when it ends. The builder runs one job at a time, so no other image has taken a number meanwhile.
 - A first load waits while an older ready image has no number, so the numbers follow the intake order of the images that pass every check. The build scan looks at one tag a cycle and could otherwise start a newer image's first load when a bank frees between its looks.
+- A first load waits while the counter's number is fenced (Number fence).
 
-The beats cross into the engine domain through a 16 x 4 ``dc_fifo`` whose read side is always ready. A beat is registered as it leaves the FIFO, compared with the number of every listed image that holds one in the next cycle and counted in the cycle after. The listed numbers lie within eight consecutive values, so a beat matches at most one image. A beat that matches none is dropped.
+The beats cross into the engine domain through a 16 x 21 ``dc_fifo`` whose read side is always ready. A beat is registered as it leaves the FIFO, matched in the next cycle and counted in the cycle after. It matches a listed image that holds its number and has handed out the beat's segment. Segments go out in table order, so that test is a compare of the index with the image's count of handed-out segments. The listed numbers lie within eight consecutive values, so a beat matches at most one image. A beat that matches none is dropped, and a fence answer is never counted.
 
 The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every listed image that has at least one segment handed out, or one being issued, is marked touched. A touched image no longer waits for acknowledgements and retires as Image flow gives. An image with no segment handed out has built no frame and is not touched. An image whose retire sequence has already looked it up keeps its event.
 
-The mark and the ring flush in the engines must agree on which segments were cut. Both start from an asynchronously set flop and pass a two-flop synchronizer and one more register, so they land within a cycle of each other, at most five engine cycles after the reset rises. A segment handed out after the mark writes its start entry several cycles later, so it is never cut, and counting the segment being issued adds a cycle of margin. The link reset falls on the second link clock edge after its cause ends (``reset_sync``) and the copy flop one link cycle later, so the level lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), so the engine clock always samples it.
+The mark and the ring flush in the engines must agree on which segments were cut. Both start from an asynchronously set flop and pass a two-flop synchronizer and one more register, so they land within a cycle of each other, at most five engine cycles after the reset rises. A segment handed out after the mark writes its start entry several cycles later, so it is never cut, and counting the segment being issued adds a cycle of margin. The link reset falls on the second link clock edge after its cause ends (``reset_sync``) and the copy flop one link cycle later, so the level lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), and the engine clock always samples it.
 
-A count that reaches or passes the segment count finishes the image, so a stray extra beat after the last real one cannot hold an image for good. The count holds at 65,535, because an image of 65,535 segments would otherwise wrap to zero on one extra beat. A stray beat before the image's last real beat finishes the image one acknowledgement early, which the unit cannot tell apart.
+A count that reaches or passes the segment count finishes the image. The count holds at 65,535, because an image of 65,535 segments would otherwise wrap to zero on one extra beat. A repeated beat of a segment that the image has handed out still counts, so a copy that arrives before the image's last real beat finishes it one acknowledgement early. The link sends one beat per frame, so only a fault on the beat path can give such a copy.
 
 A touched image shows in the status log as aborted with bit 14 and the codes of its segments (host port section, Status log). Its space is still released, so bit 19 of its entry is set afterward.
 
 Note these cases:
 
 - The host disables the link. No beat arrives, so finished images stay listed with their segments ended and their banks freed, and intake stops when all eight tags are used. Once the link is enabled, the held frames are sent and the images retire in any order. Nothing waits on a resource that the held images keep.
-- An SDRAM-domain reset. Images that wait for acknowledgement are reported aborted with the others (Resets), and their later beats are dropped or counted by no image.
-- An engine-domain reset. The host unit closes every open image as aborted, including those that wait for acknowledgement. The FIFO is flushed from its read side, and later beats of those images are dropped.
+- An SDRAM-domain reset. Images that wait for acknowledgement are reported aborted with the others (Resets), and their numbers are fenced.
+- An engine-domain reset. The host unit closes every open image as aborted, including those that wait for acknowledgement. The FIFO is flushed from its read side, and every number is fenced.
 - An image whose last beat is still in the FIFO when a link-domain reset flushes it is touched and reported aborted, although the receiver had its frames.
-- A touched image that still has segments to hand out goes on decoding them. Their beats arrive after the image may have retired, and are dropped unless the number has come round (below).
+- A touched image that still has segments to hand out goes on decoding them. Their beats arrive after the image may have retired, and its number is fenced when it leaves.
 
-Reuse of a link image number
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Number fence
+^^^^^^^^^^^^
 
-A beat of a frame built for image ``A`` could be counted for a later image ``B`` that holds the same link image number, the sixteenth numbered after ``A``. The image ``R`` numbered eight after ``A`` was taken after ``A`` left the list, and left the list before ``B`` took its number. Without a second reset ``R`` retired normally, with every last frame acknowledged, and beats come in sequence order, so a late beat of ``A`` reaches ``B`` only if a frame of ``A`` was built after the last frame of ``R``.
+An image that leaves the list with beats still owed can have last frames waiting in a ring or the replay buffer, and a later image holding the same number would count their beats. Control therefore fences the number of every image that leaves through a touched retire or the memory abort's clear while its beat count is below its segment count. The engine-domain reset fences all 16 numbers, because the list it clears is lost, and so does start-up. The link's side of the fence is given in the link section (Number fence).
 
-- ``A`` retired normally. No frame of ``A`` is left.
-- ``A`` was cleared by an engine-domain reset. The reset flushes the rings, the framer builds the abort frames of the flushed rings before any ring frame, and ``R`` is taken only after the engine abort handshake, so every frame of ``A`` is built before any frame of ``R``.
-- ``A`` was reported aborted by an SDRAM-domain reset, or retired touched after a link-domain reset. Its remaining last frames stay in the rings and are built within four turns of the 24 rings (a ring holds at most four frames), 96 frames or 20.5 us with the link moving. It is not shown that taking, parsing, loading and decoding ``R``, building and acknowledging its frames and starting ``B``'s first load always takes longer.
+========== =====================================================================================
+State      Work
+========== =====================================================================================
+idle       waits for a fenced number, then takes every fenced number as the set it covers
+holding    64 engine cycles (``FENCE_HOLD``), so every segment end of those images can reach a ring as a finished frame that the link sees
+waiting    ``fence_request`` high until a beat with ``acked_fence`` arrives, which unfences the set
+guarding   ``fence_request`` low for 16 engine cycles (``FENCE_GUARD``), so the link is idle before the next request
+========== =====================================================================================
 
-The last case is a residual weakness. It needs all of these:
+The answer leaves the link behind every beat of the frames finished at the request and crosses in the same FIFO, so every late beat of a fenced number has been dropped by the time the number is freed. Numbers fenced during a request stay fenced for the next one.
 
-- ``A`` left through an SDRAM-domain reset, or as a touched image, with a last frame still waiting in a ring;
-- an image taken after ``A`` left retires normally while that frame still waits, which needs the framer to serve that image's rings ahead of ``A``'s ring;
-- ``B`` takes ``A``'s number before the frame's beat arrives.
+The owed-beat test and the leave event are registered, the numbers to fence are decoded from those registers, and they are applied a cycle later. This keeps the beat-count compare and the 16 decoders out of the path into ``number_fenced``. The counter is at least eight numbers away from any listed image's, so no number that is about to be fenced is handed out in those two cycles.
 
-``B`` then counts the late beat and can be reported done one acknowledgement early. Its tokens are lost only if a link-domain reset comes in that window, and ``B`` is then reported done although the receiver lacks a segment.
-
-Two more cases need the link held still (the host disables it, or training waits for credits):
-
-- ``A`` left through an SDRAM-domain or link-domain reset as in the last item. The 20.5 us bound does not hold, because ``R`` can be decoded completely while the link is held.
-- Two resets that clear the list (engine or SDRAM domain) come while the link is held, with at least eight images numbered after the first. ``R`` is then cleared rather than retired, and ``B`` takes the number while ``A``'s frames still wait in the replay buffer.
-
-These cases are not bounded either. Keeping, per link image number, the count of beats still owed by images that an SDRAM-domain reset aborted, and holding the first load that would take that number until it drains, would close the SDRAM-domain case. After an engine-domain or link-domain reset the number of beats still to come is not known.
+Apart from the fence after start-up and after each engine-domain reset, which the first image's load waits for, no number is fenced in normal operation.
 
 Status events and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,20 +257,20 @@ Resets
 
 Control registers take ``engine_reset`` synchronously, held for at least two edges by the top level's synchronizer. The ``engine_abort_request`` flop is set asynchronously, so it is high from the first moment of the reset. ``done_ready`` is forced low during the reset.
 
-Engine-domain reset. ``engine_abort_request`` stays high until the synchronized ``engine_abort_ack`` is seen, and the unit waits for the acknowledge to fall before it issues any request or takes any image. Complete images that arrive while the request is high are dropped (the SDRAM side reports them aborted), and so are words in the control reader FIFO. The acknowledged-segment FIFO is flushed from its read side, and the link side sees ``acked_ready`` low for a few link cycles.
+Engine-domain reset. ``engine_abort_request`` stays high until the synchronized ``engine_abort_ack`` is seen, and the unit waits for the acknowledge to fall before it issues any request or takes any image. Complete images that arrive while the request is high are dropped (the SDRAM side reports them aborted), and so are words in the control reader FIFO. The acknowledged-segment FIFO is flushed from its read side, and the link side sees ``acked_ready`` low for a few link cycles. Every link image number is fenced.
 
 SDRAM-domain reset. The synchronized ``memory_abort_request`` starts the abort sequence:
 
 ============ ===================================================================================
 Step         Work
 ============ ===================================================================================
-drain        parser and builder held clear, pending assignment and port withdrawn, every ``done_ready`` still taken in turn; wait until every slot of ours has ended, every ``slot_busy`` bit is low and any retire in progress has finished, but not for acknowledgements
+drain        parser and builder held clear, pending assignment and port withdrawn, ``ring_purge`` high, every ``done_ready`` still taken in turn; wait until every slot of ours has ended, every ``slot_busy`` bit is low and any retire in progress has finished, but not for acknowledgements
 report       an aborted event (payload: the image's mask with bit 14 set) for every image in the list, including images that wait for acknowledgement
 clear        image list, banks, staging counts and scheduler cleared
 acknowledge  ``memory_abort_ack`` high until the request falls
 ============ ===================================================================================
 
-The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs, and the unit waits for their signals. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it, and the host unit closes them as aborted when the SDRAM side's ready falls.
+The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs, and the unit waits for their signals. ``ring_purge`` is a register that follows the synchronized request, so the output rings are purged for the whole abort (engine I/O part, Ring flush). A slot that faces a full ring with the link disabled then gets its turns again and ends its segment, and the drain finishes. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it, and the host unit closes them as aborted when the SDRAM side's ready falls.
 
 Link-domain reset. The acknowledged-segment FIFO is flushed from its write side, so beats in flight are lost, and ``acked_ready`` stays low until the flush is over. Listed images are marked touched as given in Link acknowledgements. The rest of the unit runs on.
 
@@ -281,7 +282,7 @@ Memory                            Blocks        Organization
 ================================= ============= ===========================================
 control reader FIFO               1             512 x 36, dual-clock
 complete-image FIFO               LUT memory    16 x 64, dual-clock
-acknowledged-segment FIFO         LUT memory    16 x 4, dual-clock
+acknowledged-segment FIFO         LUT memory    16 x 21, dual-clock
 staging memory                    2             512 x 65
 section buffer                    4             2,048 x 32
 alias stacks, two sets            LUT memory    128 x 9, 128 x 16 and 128 x 6
@@ -294,15 +295,15 @@ Block                             LUT4 sites  FF       Block RAMs  Plan
 ================================= =========== ======== =========== ======
 ``table_builder`` with alias      2,696       842      4           3,000
 ``control_parser``                1,185       706      0           4,000
-``control_scheduler``             3,913       2,027    2
+``control_scheduler``             4,877       2,132    2
 ================================= =========== ======== =========== ======
 
-The rows come from runs before the unit's last merge, and the merged unit has not been synthesized alone (control unit's out-of-context run record). The parser and scheduler together are about 27% over the plan's 4,000 LUTs, mostly in the scheduler's per-image counters and 8-to-1 multiplexers.
+The scheduler row is from 55867f5 (``runs/link-acks-55867f5.md``), where the unit as a whole took 9,200 LUT4 sites. The other rows come from earlier runs, and the unit has not been synthesized alone since the boundary registers. With these rows the parser and scheduler together are about 52% over the plan's 4,000 LUTs, mostly in the scheduler's per-image counters, 8-to-1 multiplexers and the segment compares of the acknowledgement match.
 
 Verification
 ~~~~~~~~~~~~
 
-The unit testbench (``make -C sim/control test``) runs every committed case in Verilator against a behavioral SDRAM side, four behavioral engines and a behavioral link side on its own 150 MHz clock. The SDRAM side places the codestreams in the ring (the first across the wrap), serves reader 24 with random gaps and stalls, and answers both abort handshakes. The engines end each segment after a random delay with the model's result and code and keep what the table port writes. The link side gives one beat for every segment end after up to 1,500 link cycles, in order. About every 3,000 link cycles it gives a stray beat with a number that no listed image and none of the next four holds, eight away from a listed number where it can be, and it doubles the last beat of the first passing image and of about half of the others. At a link reset it drops every queued beat and cuts about half of the running segments, and the others give their beats when they end, possibly after their image has retired touched. The testbench checks:
+The unit testbench (``make -C sim/control test``) runs every committed case in Verilator against a behavioral SDRAM side, four behavioral engines and a behavioral link side on its own 150 MHz clock. The SDRAM side places the codestreams in the ring (the first across the wrap), serves reader 24 with random gaps and stalls, and answers both abort handshakes. The engines end each segment after a random delay with the model's result and code and keep what the table port writes. The link side gives one beat for every segment end after up to 1,500 link cycles, in order. About every 3,000 link cycles it gives a stray beat. Every other stray beat carries the number of a listed image with a segment index that the image has not handed out, and the others a number that no listed image and none of the next four holds, eight away from a listed number where it can be. It doubles the last beat of the first passing image and of about half of the others, and it answers each rise of ``fence_request`` once, behind every beat queued when it sees the rise. At a link reset it drops every queued beat and cuts about half of the running segments, and the others give their beats when they end, possibly after their image has retired touched. The testbench checks:
 
 - every bank that a segment is assigned to, against the ``tables`` dump of the model, entry by entry, with the link image number checked against the intake order of the images that pass every check, counted from time zero and, after an engine or memory reset, from the number of the first image of the new run, which must lie in the range that the kept counter allows;
 - no table write to a bank while a slot of that engine holds a segment of it;
@@ -317,10 +318,12 @@ The unit testbench (``make -C sim/control test``) runs every committed case in V
 - the engine reset with stale beats: one beat for every segment handed out to a listed image and not yet queued is queued at the reset with a delay of up to 6,000 link cycles, and every later beat waits behind them, as the link sends them first;
 - the memory reset while an image waits for acknowledgement, with the link held still for the whole abort, which must end without a beat;
 - a link reset of 20 link cycles while an image waits for acknowledgement and another listed image has no segment handed out: every image with a segment handed out before the reset and retired more than 10 cycles after it must be reported with the aborted event, and no image whose first segment was handed out more than 8 cycles after the reset, or never, may be;
-- the link held still for 150,000 cycles in mid-traffic, during which the list must fill to eight images, and every image done once it moves again.
+- the link held still for 150,000 cycles in mid-traffic, during which the list must fill to eight images, and every image done once it moves again;
 - every load job against the testbench's own model of the bank release rule: the job writes every engine that lacks the image and has had a free bank for 16 cycles, while the image has segments to hand out, never into a bank in use, and each written engine exactly as many times as the model's dump has writes.
 
 Each run prints the builder's cycles per job, the longest job and the most loads any one image needed. The run covers every image error code (1 to 7 and 15).
+
+``make -C sim/control test`` runs 98 runs in all. All 98 passed at 8c32217 (``runs/boundary-a3a5d85.md``).
 
 ``make -C sim/control faults`` plants each fault of the table in a copy of the scheduler or the unit and runs its listed cases, and a fault counts as caught when any of them fails. The results and their commits are in the control unit's out-of-context run record.
 
@@ -347,6 +350,8 @@ result 1 left out of the segment error counter (planted in RTL)  caught (``end_s
 retire without acknowledgements (planted in RTL)                 caught (``groups_24``)
 touched image retired without bit 14 (planted in RTL)            caught (link reset)
 beat matched on three bits of the number (planted in RTL)        caught (35 codestreams, stray beats)
+beat counted without its segment check (copy of 55867f5)         caught in 38 of 98 runs: image done
+                                                                 before all its segment beats
 link image number cleared by the engine reset (planted in RTL)   caught (engine reset, number range)
 drain waits for acknowledgements (planted in RTL)                caught (memory reset, time-out)
 intake without a free tag (planted in RTL)                       caught (link held still)
@@ -365,4 +370,4 @@ retire without the end count and bank clauses (planted in RTL)   caught (link re
                                                                  still to be counted at the lookup
 ================================================================ =====================================
 
-The engines and the SDRAM side are behavioral models here, and the unit's line coverage has not been measured on its own. The ring flush is not modelled, so the timing of the link reset's mark against the flush is argued above but not simulated. No run brings a link image number round to a touched image's number.
+The engines and the SDRAM side are behavioral models here, and the unit's line coverage has not been measured on its own. The ring flush is not modelled, so the timing of the link reset's mark against the flush is argued above but not simulated. No run of this testbench brings a link image number round to a fenced number while a late beat of it is still to come. The Murphi model ``link_images`` does, and its no-fence variant counts such a beat (Link tests). The 64-cycle hold is derived from the rings' pipeline and has not been measured.
