@@ -135,7 +135,23 @@ Per engine, a stream to ``control``: ``done_valid``, ``done_ready``, ``done_slot
 Link to control
 ~~~~~~~~~~~~~~~
 
-``control`` takes ``link_clock``, ``link_reset`` and the acknowledged-segment stream of ``link_core`` (``acked_valid``, ``acked_ready``, ``acked_image``) into a FIFO on its side, and gives ``control_counters`` to the ``host`` unit. The Control section of the specification gives the stream's rules.
+``control`` takes ``link_clock``, ``link_reset`` and the acknowledged-segment stream of ``link_core`` into a FIFO on its side, and gives ``control_counters`` to the ``host`` unit. The Control and Link sections of the specification give the stream's rules and the number fence.
+
+================== ======= ========= ==============================================================
+Signal             Width   Domain    Meaning
+================== ======= ========= ==============================================================
+``acked_valid``    1       link      a beat from ``link_core``, registered
+``acked_ready``    1       link      ``control``'s FIFO can take it, low while full or flushing
+``acked_image``    4       link      link image number of the acknowledged frame
+``acked_segment``  16      link      segment index of the acknowledged frame
+``acked_fence``    1       link      the beat answers a fence request and names no frame
+``fence_request``  1       engine    level from a ``control`` register, synchronized in ``link_core``
+================== ======= ========= ==============================================================
+
+Control to engines: ring purge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_purge`` is one engine-domain register in ``control`` that feeds every engine's ``output_rings``. It is high while ``control`` sees the memory abort request. The rings run one flush from its rise and cut every segment that starts while it is high.
 
 Engine to link: output rings
 ----------------------------

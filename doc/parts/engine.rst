@@ -313,6 +313,7 @@ Port                   Dir   Width   Domain   Use
 ``done_tag``           out   3
 ``done_result``        out   2                0 OK, 1 end state, 2 error, 3 aborted
 ``done_code``          out   4                the format's error code
+``ring_purge``         in    1                purge of the output rings, from control (Engine I/O, Ring flush)
 ``sdram_clock``        in    1       sdram    fetch FIFO write side
 ``sdram_reset``        in    1       sdram
 ``slot_write_valid``   in    6       sdram    one per slot

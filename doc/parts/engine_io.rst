@@ -88,6 +88,7 @@ Port                   Direction Meaning
 ``mark_slot``          in        3 bits
 ``mark_kind``          in        1 start, 2 end; other kinds are ignored
 ``mark_data``          in        48 bits, the start or end entry's fields
+``purge``              in        from control's ``ring_purge`` register; starts a flush and cuts segments while high
 ``ring_room``          out       6 bits, registered
 ``link_clock``         in        link clock
 ``link_reset``         in        link-domain reset
@@ -106,7 +107,11 @@ A reset of either the engine or the link domain flushes all six rings through ``
 
 When the engine side sees a flush begin, it drops every pending entry and pack and marks each ring whose segment was open as cut. A cut ring drops its segment's later tokens and its end mark, and its next entry is the start of a new segment. A start that arrives during the flush is kept and written after it. The framer closes a cut segment with an abort frame.
 
-A link-domain reset alone therefore never stalls the engine. Open segments decode on with their tokens dropped, and the rings come back empty within ``14 Te + 10 Tl`` (about 220 ns) of the reset's release.
+A purge runs the same flush without a reset. The engine side registers ``purge`` and asks ``flush_handshake`` for one flush at its rise, after any flush already under way, because a start taken during that flush would otherwise survive. While ``purge`` stays high every start that arrives is cut at once, so its segment's tokens and end are dropped and nothing reaches a ring until ``purge`` falls. The framer closes those segments with abort frames. Control holds ``purge`` high for a whole SDRAM-domain abort, so slots facing a full ring with the link disabled get their turns and end their segments.
+
+Each side also takes the other side's reset through a three-stage ``reset_sync`` inside ``flush_handshake``, with asynchronous assertion. It clears only ``ring_room`` on the engine side and ``frame_ready`` on the link side, so the rings refuse from the moment the far reset asserts. The pointers and the segment cut still take the flush levels, because the cut is formed in several engine-side registers that must agree on the cycle. The link side can therefore still read a ring for up to three link edges after an engine reset asserts, the last in the flush's first cycle. The strict ring sweep ``rings_phases_strict`` checks for this and is listed as a known failure.
+
+A link-domain reset alone never stalls the engine. Open segments decode on with their tokens dropped, and the rings come back empty within ``14 Te + 10 Tl`` (about 220 ns) of the reset's release.
 
 Resources
 ~~~~~~~~~
