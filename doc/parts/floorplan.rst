@@ -42,7 +42,7 @@ The layout runs with the static placer. Neither of nextpnr's placers (0.11.1) fi
 Other layouts
 ~~~~~~~~~~~~~
 
-The script keeps the layouts that were tried, and the run records give their results. In an anchored layout the script fixes every block RAM and multiplier of a group to the free sites of its rectangles nearest its point, the tables first, then the loop's windows, then the slot readers' FIFOs, and after routing it checks that every pinned block lies in its group's rectangles. ``anchors`` keeps the link region alone and pins all 137 block RAMs and multipliers by bel (``runs/placement-anchors-80d73e4.md``). It is not committed, because the SDRAM clock then misses on every seed: the SDRAM unit writes all 25 fetch FIFOs from one word register, and with the reader FIFOs in their engines' quarters that net spans the die. ``anchors-control`` adds a control region under the SDRAM FIFOs and did not legalize (``runs/placement-anchors-control-1b3d66a.md``).
+The script keeps the layouts that were tried, and the run records give their results. In an anchored layout the script fixes every block RAM and multiplier of a group to the free sites of its rectangles nearest its point, the tables first, then the loop's windows, then the slot readers' FIFOs, and after routing it checks that every pinned block lies in its group's rectangles. ``anchors`` keeps the link region alone and pins all 137 block RAMs and multipliers by bel (``runs/placement-anchors-80d73e4.md``). With one fetch word register for all 25 FIFOs the SDRAM clock missed on every seed of it, because with the reader FIFOs in their engines' quarters that net spans the die. Since the SDRAM unit keeps a copy of the word per FIFO group, the SDRAM clock passes on seeds 1 to 3 of ``anchors`` at 75a7636 (115.98, 103.94, 114.08 MHz), while the engine clock still misses (89.05, 87.92, 85.99 MHz against 90) and the link region check fails with 19 to 25 cells outside (``runs/sdram-fetch-copies-75a7636.md``, without the region restore). It is not committed. ``anchors-control`` adds a control region under the SDRAM FIFOs and did not legalize (``runs/placement-anchors-control-1b3d66a.md``).
 
 Checks
 ~~~~~~
@@ -60,7 +60,7 @@ Limits
 ~~~~~~
 
 - Only the link has a region. The engines, control and the SDRAM unit are placed freely, so their paths still cross long distances on some seeds.
-- The placers leave a few cells just outside the link region (``runs/release-a42a727.md``), so the routed check fails on the committed layout. Widening the checked rectangle to pass would hide the same fault in a real region.
+- The placers leave a few cells just outside the link region. ``flow/region_restore.py`` moves them back before routing (Implementation flow), and on both seeds of c76473f the routed check then found 0 of 15,698 cells outside (``runs/pnr-region-restore.md``). Moving about 15 cells by one to eight tiles changed the engine and link clocks by several MHz, so closure is judged on the final netlist alone. The checked rectangle is not widened, because that would hide the same fault in a real region.
 - Rings beside their engines have not been routed with the registered ring interface.
 - Regions of different units may share block RAM sites (the SDRAM unit and control share row 22 in ``rings``). The placer resolves the sharing, and the site check counts the shared sites for both.
 - The rectangles are sized on the netlists named above. A unit that grows must be checked against the printed fill.

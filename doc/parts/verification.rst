@@ -20,16 +20,26 @@ host unit                     ``make -C sim/host run``; ``make -C sim/host plant
                               fail
 SDRAM unit                    ``make -C sim/sdram run`` (``TEST=NAME`` for one), ``run-full`` (four 8 MiB images),
                               ``planted``
-control unit                  ``make -C sim/control test``, ``faults``
+control unit                  ``make -C sim/control test`` (98 runs and ``tb_skid_buffer``), ``faults``,
+                              ``upgrade-budget`` (profile-1 cases through the upgrade build's unit)
 engine                        ``make -C sim/engine test``, ``rate``
 slot reader and output rings  ``make -C sim/engine_io``: two testbenches, three runs each at three clock ratios
 link core, link with rings    ``make -C sim/link test``, ``make -C sim/link_rings test`` (Link tests)
-first cycle after reset       ``make -C sim first-cycle`` (``make -C sim/first_cycle run``, seven builds, with
-                              ``sim/first_cycle/known_failures.txt``), faults ``make -C sim/first_cycle planted``
+first cycle after reset       ``make -C sim first-cycle`` (``make -C sim/first_cycle run``, eleven builds, 90 runs,
+                              with ``sim/first_cycle/known_failures.txt``), faults ``make -C sim/first_cycle
+                              planted`` and ``planted-phases``
 top-level short tests         ``make sim-short``: ``selftest``, then ``sim/top/run_tests.sh build/sim/top/tb_top
-                              build/sim/top/logs sim/top/known_failures.txt`` with ``smoke cases flash host_protocol
-                              link_errors slots_busy resets ring_full retire_window sdram_reset_long``, then ``boot``
-                              and ``first-cycle``
+                              build/sim/top/logs sim/top/known_failures.txt`` with the 12 tests ``smoke cases flash
+                              host_protocol link_errors slots_busy resets ring_full retire_window
+                              sdram_reset_link_off sdram_reset_long profile_rejected``, then ``boot`` and
+                              ``first-cycle``
+reset sweeps                  ``make -C sim/link reset-sweep`` (a link reset in each of 32 link cycles in a row),
+                              ``make -C sim/link_rings reset-sweep`` (an engine or a link reset in each of 24,
+                              held 2 to 9 cycles)
+flush order                   ``make -C sim/crossing_proof check`` (SymbiYosys, 80 steps, with
+                              ``sim/crossing_proof/known_failures.txt``), faults ``planted``
+mixed profiles                ``make -C sim sim-profile-mix`` (profile-0 and profile-1 images interleaved in
+                              the upgrade build), ``make -C sim sim-sparse-upgrade``
 upgrade and fallback          ``make -C sim boot`` (must print ``PASS tb_boot boot``), fault ``build/sim/boot/tb_boot
                               +fault=no_fallback``
 rate runs                     ``make cases``, then ``make sim-full``: ``rate_even``, ``rate_skewed``, ``rate_lz77``,
@@ -45,7 +55,7 @@ netlist smoke test            ``make synth``, then ``make sim-netlist``: ``build
 drawn planted faults          ``make mutants`` (Planted faults)
 ============================= ==========================================================================================
 
-The mutant run's baseline also runs the FIFO, control and engine loop testbenches. The other unit testbenches and every ``faults`` or ``planted`` target run in neither ``make ci`` nor ``make release`` and are started by hand.
+The mutant run's baseline also runs the FIFO, control and engine loop testbenches. The other unit testbenches, the reset sweeps, the flush-order check, the mixed-profile runs and every ``faults`` or ``planted`` target run in neither ``make ci`` nor ``make release`` and are started by hand.
 
 Format tests
 ~~~~~~~~~~~~
@@ -96,60 +106,66 @@ Tests
 
 A test is chosen with ``+test=NAME``. ``+select=CASE,CASE`` limits a case list and ``+cases=DIR`` points at another case folder.
 
-==================== ========================================================================================
-Test                 What it checks
-==================== ========================================================================================
-``smoke``            two small images end to end, also on the netlist
-``cases``            every codestream of ``tests/cases/cases.list`` in order, bit for bit, with host stalls,
-                     then every status log entry; this holds each worst-case case and each corrupted case
-                     followed by its good image; at the end ``SEGMENT_ERRORS`` against the model's segments
-                     with result 1 or 2, the image, word, time-out, refusal and reply counters, the three
-                     link counters (below), ``NEXT_IMAGE``, ``FREE_SPACE`` (the whole 32 MiB), ``CONTROL``,
-                     ``PORT_STATUS`` (only bit 0) and ``VERSION`` bits 23:16
-``cases_good``       the good cases only
-``cases_corrupted``  the corrupted cases and their followers only
-``slots_busy``       the 24-segment, segment-alignment, back-to-back and dense-split cases twice, with the
-                     receiver freeing a frame only every 400 ns on average, so every ring and slot meets
-                     back-pressure; the engines' busy flags must show all 24 slots busy at once
-``link_errors``      12 frames with a flipped bit while credits flow; dropped credit messages; credits
-                     stopped for 15 us, which must cause a retrain; then ``TOKENS_SENT`` equal to the tokens
-                     received, ``FRAMES_RESENT`` to the frames that the receiver dropped or took as copies,
-                     and ``RETRAINS`` to its sync words less the first; a link reset alone in mid-traffic,
-                     after which the next images must decode exactly and the receiver must adopt a new epoch
-``host_protocol``    register write and reads between image packets; a host that stops inside a packet (the
-                     packet times out after 1 ms, the log shows aborted with the time-out bit, the next image
-                     decodes); a host that stops between packets and starts the next image; an abort behind
-                     the last data packet (no effect); an abort inside an image; two stray words
-                     (``BAD_WORDS`` reads 2); a protected write without the key (``PORT_STATUS`` bit 3,
-                     ``PROTECTED_REFUSED`` reads 1, ``CONTROL`` unchanged); ``PACKET_TIMEOUTS`` 1,
-                     ``IMAGES_ABORTED`` 3 and ``IMAGES_STARTED``
-``ring_full``        link disabled, images sent until one is refused (the record table holds 64); register
-                     reads and an abort still get through; after the link is enabled every kept image decodes
-``resets``           engine reset in mid-burst and during a table load; images stored while the engine domain
-                     is in reset, so a segment is assigned as soon as the scheduler may; SDRAM, link and bridge
-                     resets alone in mid-traffic; a register read queued during the bridge reset, so a word
-                     waits in the first cycle after it; each followed by images that must decode exactly and
-                     show done in the log before the next round, with the cycles from each reset's end to its
-                     first transfer printed
-``sdram_reset_long`` one round of ``resets`` with the SDRAM-domain reset held for 1 ms through ``CONTROL``,
-                     ten times the part's ``tRAS`` maximum; a row must be open when the reset comes, no bank
-                     may stay open for more than 100 us at any time (checked every SDRAM cycle, beside the
-                     model's check at PRECHARGE), and the later images must decode exactly
-``retire_window``    for the link, engine and SDRAM domains in turn: the receiver holds its acknowledgements
-                     while five ``value_extremes`` images and ``single_symbol`` decode, which is 17 frames
-                     against a credit window of 16, so some images are whole at the receiver and at least
-                     one is not; every image must show opened, not done, with all 24 slots idle; then the
-                     domain is reset, the hold ends, and each of the six must show aborted (state 6, or done
-                     with bit 14); ``groups_24`` and ``basic`` then decode exactly
-``flash``            erase and program in the golden region refused (``FLASH_COMMAND`` bit 1, ``PORT_STATUS``
-                     bit 4, ``FLASH_REFUSED``) with nothing reaching the flash; erase, program and read back in
-                     the upgrade slot; a golden-region read
-``rate``             full-length runs of the rate cases in full 256-word packets without host stalls; output
-                     rate from the receiver's tokens between the first and the last (``+min_tokens=340``);
-                     input rate of every codestream after the first, from the time the host's words of that
-                     codestream took while the card decodes the one before (``+min_bytes=90``, ``+copies=N``
-                     sends the list N times)
-==================== ========================================================================================
+======================== ========================================================================================
+Test                     What it checks
+======================== ========================================================================================
+``smoke``                two small images end to end, also on the netlist
+``cases``                every codestream of ``tests/cases/cases.list`` in order, bit for bit, with host stalls,
+                         then every status log entry; this holds each worst-case case and each corrupted case
+                         followed by its good image; at the end ``SEGMENT_ERRORS`` against the model's segments
+                         with result 1 or 2, the image, word, time-out, refusal and reply counters, the three
+                         link counters (below), ``NEXT_IMAGE``, ``FREE_SPACE`` (the whole 32 MiB), ``CONTROL``,
+                         ``PORT_STATUS`` (only bit 0) and ``VERSION`` bits 23:16
+``cases_good``           the good cases only
+``cases_corrupted``      the corrupted cases and their followers only
+``slots_busy``           the 24-segment, segment-alignment, back-to-back and dense-split cases twice, with the
+                         receiver freeing a frame only every 400 ns on average, so every ring and slot meets
+                         back-pressure; the engines' busy flags must show all 24 slots busy at once
+``link_errors``          12 frames with a flipped bit while credits flow; dropped credit messages; credits
+                         stopped for 15 us, which must cause a retrain; then ``TOKENS_SENT`` equal to the tokens
+                         received, ``FRAMES_RESENT`` to the frames that the receiver dropped or took as copies,
+                         and ``RETRAINS`` to its sync words less the first; a link reset alone in mid-traffic,
+                         after which the next images must decode exactly and the receiver must adopt a new epoch
+``host_protocol``        register write and reads between image packets; a host that stops inside a packet (the
+                         packet times out after 1 ms, the log shows aborted with the time-out bit, the next image
+                         decodes); a host that stops between packets and starts the next image; an abort behind
+                         the last data packet (no effect); an abort inside an image; two stray words
+                         (``BAD_WORDS`` reads 2); a protected write without the key (``PORT_STATUS`` bit 3,
+                         ``PROTECTED_REFUSED`` reads 1, ``CONTROL`` unchanged); ``PACKET_TIMEOUTS`` 1,
+                         ``IMAGES_ABORTED`` 3 and ``IMAGES_STARTED``
+``ring_full``            link disabled, images sent until one is refused (the record table holds 64); register
+                         reads and an abort still get through; after the link is enabled every kept image decodes
+``resets``               engine reset in mid-burst and during a table load; images stored while the engine domain
+                         is in reset, so a segment is assigned as soon as the scheduler may; SDRAM, link and bridge
+                         resets alone in mid-traffic; a register read queued during the bridge reset, so a word
+                         waits in the first cycle after it; each followed by images that must decode exactly and
+                         show done in the log before the next round, with the cycles from each reset's end to its
+                         first transfer printed
+``sdram_reset_long``     one round of ``resets`` with the SDRAM-domain reset held for 1 ms through ``CONTROL``,
+                         ten times the part's ``tRAS`` maximum; a row must be open when the reset comes, no bank
+                         may stay open for more than 100 us at any time (checked every SDRAM cycle, beside the
+                         model's check at PRECHARGE), and the later images must decode exactly
+``sdram_reset_link_off`` with the link disabled, ``slots_busy`` and ``lz77_copies`` sent until a slot waits
+                         on a full ring, then an SDRAM-domain reset through ``CONTROL``; the SDRAM side must be
+                         ready again within 1 ms with the link still off, every cut image must show aborted,
+                         and ``basic`` and ``groups_24`` must decode once the link is enabled
+``profile_rejected``     ``profile1_refused`` on the shipping build, whose profile-1 images must fail with
+                         ``BAD_HEADER`` and whose profile-0 followers must decode
+``retire_window``        for the link, engine and SDRAM domains in turn: the receiver holds its acknowledgements
+                         while five ``value_extremes`` images and ``single_symbol`` decode, which is 17 frames
+                         against a credit window of 16, so some images are whole at the receiver and at least
+                         one is not; every image must show opened, not done, with all 24 slots idle; then the
+                         domain is reset, the hold ends, and each of the six must show aborted (state 6, or done
+                         with bit 14); ``groups_24`` and ``basic`` then decode exactly
+``flash``                erase and program in the golden region refused (``FLASH_COMMAND`` bit 1, ``PORT_STATUS``
+                         bit 4, ``FLASH_REFUSED``) with nothing reaching the flash; erase, program and read back in
+                         the upgrade slot; a golden-region read
+``rate``                 full-length runs of the rate cases in full 256-word packets without host stalls; output
+                         rate from the receiver's tokens between the first and the last (``+min_tokens=340``);
+                         input rate of every codestream after the first, from the time the host's words of that
+                         codestream took while the card decodes the one before (``+min_bytes=90``, ``+copies=N``
+                         sends the list N times)
+======================== ========================================================================================
 
 ``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. A test listed in ``sim/top/known_failures.txt`` with its reason must fail, and the run fails when a listed test passes, so the list is kept exact. Each run uses ``+verilator+seed+7``.
 
@@ -243,8 +259,10 @@ output rings                         engine, link   ``ring_room``, ``frame_ready
                                                     low and ``flushing`` high in reset and the first
                                                     cycle after; reads while flushing ignored; a start
                                                     mark that arrives during the flush kept
-output rings, far reset              engine, link   no ``ring_room`` in a link reset and no            ``rings_far_resets`` (known
-                                                    ``frame_ready`` in an engine reset                 failure)
+output rings, far reset              engine, link   no ``ring_room`` in a link reset and no            ``rings_far_resets``
+                                                    ``frame_ready`` in an engine reset
+output rings, strict                 engine, link   no read of a ring from the moment an engine reset  ``rings_phases_strict`` (known
+                                                    asserts                                            failure)
 counter snapshots                    SDRAM, engine, snapshot cleared in bridge reset; none taken in    ``ring_snapshot*``,
                                      link to bridge source reset, where the last one stays             ``control_snapshot*``,
                                                                                                        ``link_snapshot*``
@@ -260,7 +278,7 @@ link reset level into control        link, engine   every image listed when the 
                                                     rises retires with bit 14
 ==================================== ============== ================================================== ================================
 
-``rings_far_resets`` is listed in ``sim/first_cycle/known_failures.txt``, because ``flush_handshake`` still takes a far reset through its flush levels. The latest results are in the first-cycle run record of the far resets.
+``rings_phases_strict`` is listed in ``sim/first_cycle/known_failures.txt``, because the link side still reads a ring for up to three link edges after an engine reset asserts, the last in the flush's first cycle (engine I/O part, Ring flush). At 8c32217 the set gave 89 passes and this one known failure. The ring runs hold ``purge`` low, so the purge is tested only by the output rings testbench and the top-level test ``sdram_reset_link_off``.
 
 ``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each, as listed in ``sim/first_cycle/planted.py`` with the runs that must fail, and passes only when every listed run of every fault fails. It runs outside CI, because each fault needs its own build.
 
@@ -275,8 +293,17 @@ Findings and limits
 - The SDRAM unit's complete port is tested with a copy of control's FIFO and a stand-in for control's discard, and the control test with a stand-in for the SDRAM side. Neither unit has run against the other at unit level.
 - ``host_prompt_start`` starts the next image as soon as ``PORT_STATUS`` bit 0 is set. The other host runs wait 12 us after the SDRAM side returns.
 - The host test sees an event only once the status log has taken it, and does not check the counters.
-- The images of the control test fail their header check, so the acknowledged beats there match no image. Counting beats and ``link_core``'s side of the stream are left to the control and link testbenches. The 4-bit acknowledged-segment FIFO carries the sequence alone, so its test checks order modulo 16.
+- The images of the control test fail their header check, so the acknowledged beats there match no image. Counting beats and ``link_core``'s side of the stream are left to the control and link testbenches. The ``acked*`` runs still build the FIFO 4 bits wide and check order modulo 16, while the instance is now 21 bits wide, so these runs no longer have the instance's exact parameters. The pointer and flush logic does not depend on the width.
 - Reset sequencing itself (``reset_sync`` and the reset copies) is not tested here.
+
+Reset sweeps and flush order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit suites reset each domain once, at one point of the traffic. The reset sweeps move the reset through every cycle of a window instead. ``make -C sim/link reset-sweep`` runs the link testbench with the link reset in each of 32 link cycles in a row, and ``make -C sim/link_rings reset-sweep`` runs the ring and link testbench with an engine or a link reset in each of 24, held 2 to 9 cycles. Every run must pass.
+
+A simulation with zero delays samples every synchronized word whole, so faults in the order of a flush pass every run above. ``sim/crossing_proof`` therefore checks ``flush_handshake`` with SymbiYosys over 80 steps, with free clocks and resets, and asserts that a side clears a moved pointer only while the other side ignores pointers. Task ``resets_apart`` keeps the two resets apart and must pass. Task ``any_resets`` lets them overlap a flush and is listed as a known failure, because the write side can then take an earlier echo (design review, row 40). ``make -C sim/crossing_proof planted`` plants the two order faults, each of which must fail ``resets_apart``.
+
+At 072051f neither task elaborates. ``flush_order.sby`` reads ``sync_bit.sv`` and ``flush_handshake.sv`` only, and ``flush_handshake`` now instantiates ``reset_sync`` for the far resets, so both tasks end with an error and the check fails. The harness also leaves the new ``write_purge`` input to the implicit connection.
 
 Model self-tests
 ~~~~~~~~~~~~~~~~
