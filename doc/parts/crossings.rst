@@ -12,7 +12,7 @@ Note that this fall is not timed against the near clock. A far reset that assert
 
 ``sync_bit`` is a chain of ``STAGES`` flops (two by default) with ``WIDTH`` bits. A multi-bit instance may only carry a Gray-coded value or independent bits. The first flop of the chain is named ``stage[0]`` and has no logic in front of it, so the check finds every crossing endpoint by name.
 
-``flush_handshake`` is the four-phase flush that ``output_rings`` uses. ``dc_fifo`` holds the same logic inline, and it is described with the FIFO below.
+``flush_handshake`` is the four-phase flush that ``output_rings`` uses. ``dc_fifo`` holds the same logic inline, and it is described with the FIFO below. ``flush_handshake`` also starts a flush on ``write_purge`` without a reset, and gives each side the other side's reset through a three-stage ``reset_sync`` (``write_far_reset``, ``read_far_reset``). The rings use these only to clear ``ring_room`` and ``frame_ready``, and the pointers still take the flush levels alone.
 
 ==================== ========= ====================================================================
 ``sync_bit`` port    Direction Meaning
@@ -113,7 +113,9 @@ Reset                   ``*.chain`` of ``reset_sync``          any to own     as
                                                                clock
 Far-side reset          ``*.read_reset_sync.chain`` and        read to write, asynchronous assert,       none
                         ``*.read_reset_seen``, the same with   destination to ``reset_sync``
-                        ``destination``                        source
+                        ``destination``, and                   source, either
+                        ``*.write_reset_sync.chain`` of a      side of a ring
+                        ring
 Ring write pointers     ``*.crossing[*].write_sync.stage[0]``  engine to link Gray code, ``sync_bit``    one link period; skew under
                                                                                                          one engine period
 Ring end counts         ``*.crossing[*].end_sync.stage[0]``    engine to link Gray code, ``sync_bit``    one link period; skew under
@@ -140,7 +142,7 @@ Credit pad              ``phy.credit_sample``                  no clock to    ov
                                                                               receiver
 ======================= ====================================== ============== ========================== ==============================
 
-A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 4). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there, and the word is written at least two read cycles before its pointer is seen, as in block RAM. The fetch FIFOs and rings use block RAM only.
+A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 21). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there, and the word is written at least two read cycles before its pointer is seen, as in block RAM. The fetch FIFOs and rings use block RAM only.
 
 The last five rows are start-up paths of the clock block, the SPI clock and the credit pad. None passes through the common library, and each is safe for the reason in its method column. A far-side synchronizer's last stage is named after the net it drives (``read_reset_seen`` or ``destination_reset_seen``) and its first stages ``chain``, which ``reset_sync`` keeps for that reason. The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output and the reset net stays an asynchronous reset only.
 
