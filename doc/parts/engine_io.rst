@@ -109,7 +109,7 @@ When the engine side sees a flush begin, it drops every pending entry and pack a
 
 A purge runs the same flush without a reset. The engine side registers ``purge`` and asks ``flush_handshake`` for one flush at its rise, after any flush already under way, because a start taken during that flush would otherwise survive. While ``purge`` stays high every start that arrives is cut at once, so its segment's tokens and end are dropped and nothing reaches a ring until ``purge`` falls. The framer closes those segments with abort frames. Control holds ``purge`` high for a whole SDRAM-domain abort, so slots facing a full ring with the link disabled get their turns and end their segments.
 
-Each side also takes the other side's reset through a three-stage ``reset_sync`` inside ``flush_handshake``, with asynchronous assertion. It clears only ``ring_room`` on the engine side and ``frame_ready`` on the link side, so the rings refuse from the moment the far reset asserts. The pointers and the segment cut still take the flush levels, because the cut is formed in several engine-side registers that must agree on the cycle. The link side can therefore still read a ring for up to three link edges after an engine reset asserts, the last in the flush's first cycle. The strict ring sweep ``rings_phases_strict`` checks for this and is listed as a known failure.
+Each side also takes the other side's reset through a three-stage ``reset_sync`` inside ``flush_handshake``, with asynchronous assertion. It clears only ``ring_room`` on the engine side and ``frame_ready`` on the link side, so the rings refuse from the moment the far reset asserts. The pointers and the segment cut still take the flush levels, because the cut is formed in several engine-side registers that must agree on the cycle. The link side can therefore still read a ring for up to three link edges after an engine reset asserts, the last in the flush's first cycle, and for four when the bits of the flush level arrive apart (``skew_rings_fast_link``). The strict ring sweep ``rings_phases_strict`` checks for this and is listed as a known failure.
 
 A link-domain reset alone never stalls the engine. Open segments decode on with their tokens dropped, and the rings come back empty within ``14 Te + 10 Tl`` (about 220 ns) of the reset's release.
 

@@ -278,7 +278,7 @@ link reset level into control        link, engine   every image listed when the 
                                                     rises retires with bit 14
 ==================================== ============== ================================================== ================================
 
-``rings_phases_strict`` is listed in ``sim/first_cycle/known_failures.txt``, because the link side still reads a ring for up to three link edges after an engine reset asserts, the last in the flush's first cycle (engine I/O part, Ring flush). At 8c32217 the set gave 89 passes and this one known failure. The ring runs hold ``purge`` low, so the purge is tested only by the output rings testbench and the top-level test ``sdram_reset_link_off``.
+``rings_phases_strict`` is listed in ``sim/first_cycle/known_failures.txt``, because the link side still reads a ring for up to three link edges after an engine reset asserts, the last in the flush's first cycle (engine I/O part, Ring flush). At 072051f the set gave 89 passes and this one known failure. The ring runs hold ``purge`` low, so the purge is tested only by the output rings testbench and the top-level test ``sdram_reset_link_off``.
 
 ``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each, as listed in ``sim/first_cycle/planted.py`` with the runs that must fail, and passes only when every listed run of every fault fails. It runs outside CI, because each fault needs its own build.
 
