@@ -213,7 +213,7 @@ The link reset enters through a link-domain flop that the reset sets asynchronou
 
 The mark and the ring flush in the engines must agree on which segments were cut. Both start from an asynchronously set flop and pass a two-flop synchronizer and one more register, so they land within a cycle of each other, at most five engine cycles after the reset rises. A segment handed out after the mark writes its start entry several cycles later, so it is never cut, and counting the segment being issued adds a cycle of margin. The link reset falls on the second link clock edge after its cause ends (``reset_sync``) and the copy flop one link cycle later, so the level lasts more than two link cycles (13.3 ns), longer than an engine cycle (11.1 ns), and the engine clock always samples it.
 
-A count that reaches or passes the segment count finishes the image. The count holds at 65,535, because an image of 65,535 segments would otherwise wrap to zero on one extra beat. A repeated beat of a segment that the image has handed out still counts, so a copy that arrives before the image's last real beat finishes it one acknowledgement early. The link sends one beat per frame, so only a fault on the beat path can give such a copy.
+A count that reaches or passes the segment count finishes the image. The count holds at 65,535, because an image of 65,535 segments would otherwise wrap to zero on one extra beat. A repeated beat of a segment that the image has handed out still counts, so a copy that arrives before the image's last real beat finishes it one acknowledgement early. The link gives one beat per last or abort frame (link section, Acknowledged segments), so such a copy is not expected in operation.
 
 A touched image shows in the status log as aborted with bit 14 and the codes of its segments (host port section, Status log). Its space is still released, so bit 19 of its entry is set afterward.
 
