@@ -323,7 +323,7 @@ The unit testbench (``make -C sim/control test``) runs every committed case in V
 
 Each run prints the builder's cycles per job, the longest job and the most loads any one image needed. The run covers every image error code (1 to 7 and 15).
 
-``make -C sim/control test`` runs 98 runs in all. All 98 passed at 8c32217 (``runs/boundary-a3a5d85.md``).
+``make -C sim/control test`` runs 98 runs in all. All 98 pass in CI at 47b8b7f (``sim-control`` baseline of the planted-fault step).
 
 ``make -C sim/control faults`` plants each fault of the table in a copy of the scheduler or the unit and runs its listed cases, and a fault counts as caught when any of them fails. The results and their commits are in the control unit's out-of-context run record.
 

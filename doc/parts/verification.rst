@@ -20,7 +20,7 @@ host unit                     ``make -C sim/host run``; ``make -C sim/host plant
                               fail
 SDRAM unit                    ``make -C sim/sdram run`` (``TEST=NAME`` for one), ``run-full`` (four 8 MiB images),
                               ``planted``
-control unit                  ``make -C sim/control test`` (98 runs and ``tb_skid_buffer``), ``faults``,
+control unit                  ``make -C sim/control test`` (98 runs), ``faults``,
                               ``upgrade-budget`` (profile-1 cases through the upgrade build's unit)
 engine                        ``make -C sim/engine test``, ``rate``
 slot reader and output rings  ``make -C sim/engine_io``: two testbenches, three runs each at three clock ratios

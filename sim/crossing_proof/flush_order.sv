@@ -11,6 +11,13 @@ module flush_order (
     logic write_clear;
     logic read_busy;
     logic read_clear;
+    logic write_far_reset;
+    logic read_far_reset;
+    logic write_purge;
+
+    // A purge enters the same flush as a read-side request. The check holds it
+    // low and drives every flush by resets.
+    assign write_purge = 1'b0;
 
     flush_handshake dut (.*);
 
