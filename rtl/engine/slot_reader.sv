@@ -168,11 +168,7 @@ module slot_reader (
     // bits is registered, so it shows a consume two cycles later. The loop
     // samples it in stage 6, five cycles after the consume, and the bits it
     // needs are held still from the cycle in which bits_ready is high.
-    //
-    // The head is cleared only once the segment's last word has left it.
-    // Every other case of !usable has bits_ready low or a flush that cuts the
-    // segment, so the FIFO's flush flags stay off the funnel.
-    wire  [31:0] high   = taken_last ? 32'h0 : head_bytes;
+    wire  [31:0] high   = usable ? head_bytes : 32'h0;
     wire  [63:0] window = {high, low};
     wire  [5:0]  low_end  = {low_count + 3'd1, 3'b000};
     wire  [5:0]  low_bits = low_valid ? low_end - {1'b0, s} : 6'd0;
