@@ -28,7 +28,7 @@ run_step() {
 # The upgrade build's steps are required. A missing target fails its step.
 upgrade_step() {
     local name=$1
-    if ! grep -q "^$name:" Makefile; then
+    if ! grep -qE "^([^#:=]+ )?$name( [^:=]*)?:" Makefile; then
         echo "release: the Makefile has no target $name for the upgrade build" | tee "$out/$name.log"
         echo "$name 2 0" > "$out/$name.status"
         return 2
