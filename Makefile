@@ -107,8 +107,11 @@ pack: build/synth/diskos.json $(LPF)
 # static placer runs with the link region alone.
 PLACER := static
 FLOORPLAN := link-reset
+# Each build has its own committed seed, because the two netlists place
+# differently. The upgrade build's runs pass theirs in as SEED.
 SEED ?= 1
-SEEDS := $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4 5))
+UPGRADE_SEED ?= 1
+SEEDS = $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4 5))
 
 # A run keeps nextpnr's exit status instead of stopping make, so that every
 # seed is reported; pnr and the seed summary then fail on a missed run. A run
@@ -156,14 +159,14 @@ pack-upgrade: build/synth-upgrade/diskos.json $(LPF)
 		|| (tail -20 build/pack-upgrade/pack.log; false)
 
 pnr-upgrade pnr-seeds-upgrade: build/synth-upgrade/diskos.json
-	$(MAKE) $(@:-upgrade=) PNR_NETLIST=build/synth-upgrade/diskos.json PNR_DIR=build/pnr-upgrade
+	$(MAKE) $(@:-upgrade=) PNR_NETLIST=build/synth-upgrade/diskos.json PNR_DIR=build/pnr-upgrade SEED=$(UPGRADE_SEED)
 
 # FLASH IMAGE
 # The golden region takes the shipping build and the upgrade slot the upgrade
-# build, each routed on the committed seed. Timing is judged by the seed runs,
+# build, each routed on its committed seed. Timing is judged by the seed runs,
 # not here.
 FLASH_GOLDEN := build/pnr/seed$(SEED)/diskos.config
-FLASH_UPGRADE := build/pnr-upgrade/seed$(SEED)/diskos.config
+FLASH_UPGRADE := build/pnr-upgrade/seed$(UPGRADE_SEED)/diskos.config
 
 flash:
 	python3 flow/pack_flash.py $(FLASH_GOLDEN) $(FLASH_UPGRADE) --out build/flash

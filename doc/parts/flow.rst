@@ -48,7 +48,7 @@ Synthesis and place and route
 
 ``SYNTH_OPTIONS`` is ``-nowidelut``, chosen on two units alone (``runs/flow-widelut-20261221-4bcd955.md``). ``read_slang`` runs with ``--keep-hierarchy``, because by default it flattens the design and drops the ``keep_hierarchy`` attribute of the pad modules (``runs/flow-checks-acabf5d.md``).
 
-nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py`` with the layout that ``FLOORPLAN`` names, ``--pre-route flow/region_restore.py``, ``--report`` with ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``, so a run that misses a clock exits with an error. A run that has not routed within ``PNR_TIMEOUT`` (80 minutes) is stopped and counts as a miss. Each run keeps its exit status in ``status`` so that all four seeds are reported before the summary judges them. The committed seed is ``SEED`` in the Makefile (1), and the other three are the first three of 1 to 5 besides it.
+nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py`` with the layout that ``FLOORPLAN`` names, ``--pre-route flow/region_restore.py``, ``--report`` with ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``, so a run that misses a clock exits with an error. A run that has not routed within ``PNR_TIMEOUT`` (80 minutes) is stopped and counts as a miss. Each run keeps its exit status in ``status`` so that all four seeds are reported before the summary judges them. Each build has its committed seed in the Makefile, ``SEED`` for the shipping build and ``UPGRADE_SEED`` for the upgrade build, because the two netlists place differently. The other three seeds of a build are the first three of 1 to 5 besides its committed one, and the flash image takes each build's route on its committed seed.
 
 The layout is that of the decoder specification's Floorplan section. ``region_restore.py`` runs after placement and before routing. It moves every region cell that the placer left outside its region to the nearest free slice inside, together with the flop that a moved LUT feeds through the slice's DI path, and prints how many cells it moved and kept. The cells come from nextpnr's refinement after static placement (``placer1`` refine), whose swap tests the region of the cell it moves but not that of the cell it displaces (``runs/pnr-7b49cdf.md``). ``router2`` is used because the default router did not finish the whole design (``runs/pnr-f93f014.md``), and ``--tmg-ripup`` is left off (``runs/floorplan-144ad5b.md``, run 10).
 
