@@ -12,6 +12,9 @@ PRIMITIVES := $(sort $(wildcard $(ROOT)/sim/primitives/*.sv))
 MODELS     := $(addprefix $(ROOT)/sim/models/,sim_link.sv sdram_model.sv link_receiver.sv bridge_host.sv spi_flash.sv)
 TESTBENCH  := $(ROOT)/sim/top/sim_cases.sv $(ROOT)/sim/top/tb_top.sv
 TB_SOURCES := $(PRIMITIVES) $(MODELS) $(TESTBENCH) $(ROOT)/sim/top/tb_tests.svh
+# Interface checks bound into the RTL units; the netlist and coverage builds go without.
+CHECKS     := $(addprefix $(ROOT)/sim/checks/,engine_port_checks.sv engine_loop_checks.sv slot_reader_checks.sv \
+                beat_port_checks.sv)
 
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
              -I$(ROOT)/sim/top
@@ -40,9 +43,9 @@ selftest: $(addprefix $(BUILD)/selftest/,$(SELFTESTS))
 		|| { tail -20 $(BUILD)/selftest/$$test.log; exit 1; }; grep -h "^$$test:" $(BUILD)/selftest/$$test.log; done
 
 # TOP-LEVEL TESTBENCH
-$(BUILD)/top/tb_top: $(RTL) $(TB_SOURCES)
+$(BUILD)/top/tb_top: $(RTL) $(TB_SOURCES) $(CHECKS)
 	mkdir -p $(BUILD)/top
-	$(VERILATOR) --Mdir $(BUILD)/top/obj --top-module tb_top $(PRIMITIVES) $(MODELS) $(RTL) $(TESTBENCH) \
+	$(VERILATOR) --Mdir $(BUILD)/top/obj --top-module tb_top $(PRIMITIVES) $(MODELS) $(RTL) $(CHECKS) $(TESTBENCH) \
 		-o $@ > $(BUILD)/top/build.log 2>&1 || (grep -A4 %Error $(BUILD)/top/build.log | head -40; false)
 
 SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets ring_full retire_window sdram_reset_link_off \
@@ -72,10 +75,10 @@ boot: $(BUILD)/boot/tb_boot
 # UPGRADE BUILD
 # The same testbench and RTL with UPGRADE_SLOT set, built in its own folder so
 # that CI builds both configurations side by side.
-$(BUILD)/top_upgrade/tb_top: $(RTL) $(TB_SOURCES)
+$(BUILD)/top_upgrade/tb_top: $(RTL) $(TB_SOURCES) $(CHECKS)
 	mkdir -p $(BUILD)/top_upgrade
 	$(VERILATOR) -GUPGRADE_SLOT=1 --Mdir $(BUILD)/top_upgrade/obj --top-module tb_top $(PRIMITIVES) $(MODELS) $(RTL) \
-		$(TESTBENCH) -o $@ > $(BUILD)/top_upgrade/build.log 2>&1 \
+		$(CHECKS) $(TESTBENCH) -o $@ > $(BUILD)/top_upgrade/build.log 2>&1 \
 		|| (grep -A4 %Error $(BUILD)/top_upgrade/build.log | head -40; false)
 
 UPGRADE_TESTS := profile0 profile1 profile_limits

@@ -9,6 +9,7 @@ python3 "$root/sim/engine/engine_cases.py" --out "$build/cases" \
 
 verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTH -O2 --top-module engine_tb -Mdir "$build/obj_engine" \
     "$root/sim/engine/engine_tb.sv" "$rtl"/common/*.sv "$rtl"/top/reset_copy.sv "$rtl"/engine/*.sv \
+    "$root"/sim/checks/{engine_port_checks,engine_loop_checks,slot_reader_checks}.sv \
     > "$build/verilator_engine.log" 2>&1
 
 runs=(

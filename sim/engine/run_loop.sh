@@ -8,7 +8,7 @@ python3 "$root/sim/engine/engine_cases.py" --out "$build/cases" \
     --codestream $(ls "$root"/tests/cases/*/*.bin) > "$build/cases/summary.txt"
 
 verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTH -O2 --top-module engine_loop_tb -Mdir "$build/obj_loop" \
-    "$root/sim/engine/engine_loop_tb.sv" \
+    "$root/sim/engine/engine_loop_tb.sv" "$root/sim/checks/engine_loop_checks.sv" \
     "$rtl/engine/engine_loop.sv" "$rtl/engine/engine_tables.sv" "$rtl/engine/engine_multiply.sv" \
     > "$build/verilator_loop.log" 2>&1
 

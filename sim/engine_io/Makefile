@@ -12,9 +12,12 @@ lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY $(COMMON) $(RTL)/engine/slot_reader.sv --top-module slot_reader
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY $(RTL)/common/reset_sync.sv $(RINGS) $(RTL)/engine/output_rings.sv --top-module output_rings
 
-$(BUILD)/slot_reader/Vslot_reader_tb: slot_reader_tb.sv $(COMMON) $(RTL)/engine/slot_reader.sv
+CHECKS := ../checks/slot_reader_checks.sv
+
+$(BUILD)/slot_reader/Vslot_reader_tb: slot_reader_tb.sv $(COMMON) $(RTL)/engine/slot_reader.sv $(CHECKS)
 	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/slot_reader --top-module slot_reader_tb $(COMMON) $(RTL)/engine/slot_reader.sv slot_reader_tb.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/slot_reader --top-module slot_reader_tb $(COMMON) $(RTL)/engine/slot_reader.sv \
+		$(CHECKS) slot_reader_tb.sv
 
 slot_reader: $(BUILD)/slot_reader/Vslot_reader_tb
 	$(BUILD)/slot_reader/Vslot_reader_tb +verilator+seed+11 +write_period=10.0 +engine_period=11.111

@@ -25,6 +25,7 @@ run credit-stop +seed=4 +segments=20 +credit_gap_at=6000
 run credit-pause +seed=9 +segments=30 +write=100 +credit_gap_at=5000 +credit_gap=900
 run link-reset +seed=5 +segments=20 +link_reset_at=8000 +acked_rate=20
 run beat-stop +seed=10 +segments=20 +write=100 +acked_stop_at=4000 +acked_stop=4000
+run beat-stop-reset +seed=10 +segments=20 +write=100 +acked_stop_at=4000 +acked_stop=4000 +link_reset_at=6000
 run ring-flush +seed=6 +segments=10 +flush_at=3000 +flush_ring=7
 run slow-receiver +seed=7 +segments=10 +consume=1
 run credit-pauses +seed=2 +segments=30 +write=100 +credit_jitter=3 +credit_gap_at=5000 +credit_gap=700 +credit_gap_every=2500
@@ -120,9 +121,13 @@ fi
 for plant in "1:beat of image" "2:never gave a beat" "3:before its acknowledgement" "4:fence answered with" \
              "5:beat of segment"; do
   number=${plant%%:*}
-  "$binary" +seed=2 +segments=5 +fence_every=700 +plant_beat=$number > "$build/beat$number.log" 2>&1
+  # The beat port checks report without stopping here, so that the
+  # testbench's own message still comes.
+  "$binary" +seed=2 +segments=5 +fence_every=700 +plant_beat=$number +verilator+error+limit+1000 \
+    > "$build/beat$number.log" 2>&1
   if grep -q "${plant#*:}" "$build/beat$number.log" && ! grep -q "^PASS" "$build/beat$number.log"; then
-    echo "planted beat fault $number: caught ($(grep -m1 '^ERROR' "$build/beat$number.log" | cut -d: -f2-))"
+    echo "planted beat fault $number: caught ($(grep -m1 '^ERROR' "$build/beat$number.log" | cut -d: -f2-);" \
+         "beat port check: $(grep -c 'beat check:' "$build/beat$number.log") reports)"
   else
     echo "planted beat fault $number: NOT CAUGHT"
     failed=1

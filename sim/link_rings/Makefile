@@ -2,7 +2,7 @@ BUILD ?= ../../build/link/rings
 RTL := ../../rtl/common/reset_sync.sv ../../rtl/common/sync_bit.sv ../../rtl/common/flush_handshake.sv ../../rtl/top/reset_copy.sv ../../rtl/engine/output_rings.sv \
        ../../rtl/link/link_types.sv ../../rtl/link/link_credit_receiver.sv \
        ../../rtl/link/link_sender.sv ../../rtl/link/link_framer.sv ../../rtl/link/link_core.sv
-TESTBENCH := frame_receiver.sv tb_link_rings.sv
+TESTBENCH := frame_receiver.sv tb_link_rings.sv ../checks/beat_port_checks.sv
 
 $(BUILD)/Vtb_link_rings: $(TESTBENCH) $(RTL)
 	mkdir -p $(BUILD)
