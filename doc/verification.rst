@@ -9,6 +9,8 @@ The Python model defines the format. The tests, the planted faults and the imple
 
 .. include:: parts/link_tests.rst
 
+.. include:: parts/interface_checks.rst
+
 .. include:: parts/mutations.rst
 
 .. include:: parts/flow.rst

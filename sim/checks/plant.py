@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Build a testbench on a copy of the RTL with one planted fault and run it.
-
-A planted run passes here only when the testbench run fails with the named
-check's message. A fault whose line is no longer in the RTL is an error, not
-a pass.
-"""
 import argparse
 import pathlib
 import shutil
@@ -13,6 +7,8 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
+# A plant is caught only when its run fails with the named check's message.
+# A line that no longer occurs exactly once is an error, not a pass.
 # name: (file, line as it stands, line with the fault, testbench, run arguments, expected message)
 PLANTS = {
     "busy_ignores_reader": (
