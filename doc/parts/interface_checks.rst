@@ -66,25 +66,24 @@ Planted faults
 
 ``make -C sim/checks plants`` copies ``rtl`` under ``build/checks/plants``, changes one line in the copy, builds the unit testbench on it with the checkers and runs it. A plant counts as caught only when the run fails and its log holds the named check's message. A line that no longer occurs exactly once fails the target, so a renamed or rewritten line is followed by hand. ``make -C sim/checks plant-NAME`` is the single planted run, which fails when the check catches its fault.
 
-====================== ======================== ===================================== ==========================================
-Plant                  Line changed             Fault                                 First report
-====================== ======================== ===================================== ==========================================
-busy_ignores_reader    ``engine_loop.sv``       busy view without ``!reader_idle``    assignment accepted while the reader is
-                                                                                      not idle (``engine_loop_tb``)
-accept_before_done     ``engine_loop.sv``       accepts while its done beat is        assignment accepted before the done beat
-                                                offered                               moved (``engine_tb``)
-accept_busy_reader     ``engine_loop.sv``       ``assign_ready`` ignores the reader   not caught (known miss)
-start_unaccepted       ``engine_loop.sv``       ``start`` on ``assign_valid``         start with no accepted assignment
-busy_without_slice     ``engine.sv``            ``slot_busy`` without the spare entry ``slot_busy`` low with a segment owed
-reader_tail_bytes      ``slot_reader.sv``       bytes past a last word kept           bits differ from the segment
-reader_ready_early     ``slot_reader.sv``       ready on the head word alone          ``bits_ready`` fell with no consume
-reader_left_head       ``slot_reader.sv``       head counted when not usable          ``bits_left`` exceeds the bits left
-beat_data_frame        ``link_core.sv``         data frames of some segments give     beat names another frame
-                                                beats
-beat_twice             ``link_core.sv``         ``beat_seq`` does not move            beat names another frame
-fence_early            ``link_core.sv``         answer without waiting for beats      fence answer before a beat
-beat_in_reset          ``link_core.sv``         reset keeps a beat on offer           beat offered in link reset
-====================== ======================== ===================================== ==========================================
+======================= ================== ========================================= =====================================================================
+Plant                   Line changed       Fault                                     First report
+======================= ================== ========================================= =====================================================================
+busy_ignores_reader     ``engine_loop.sv`` busy view without ``!reader_idle``        assignment accepted while the reader is not idle (``engine_loop_tb``)
+accept_before_done      ``engine_loop.sv`` accepts while its done beat is offered    assignment accepted before the done beat moved (``engine_tb``)
+accept_busy_reader      ``engine_loop.sv`` ``assign_ready`` ignores the reader       not caught (known miss)
+start_unaccepted        ``engine_loop.sv`` ``start`` on ``assign_valid``             start with no accepted assignment
+busy_without_slice      ``engine.sv``      ``slot_busy`` without the spare entry     ``slot_busy`` low with a segment owed
+reader_tail_bytes       ``slot_reader.sv`` bytes past a last word kept               bits differ from the segment
+reader_ready_early      ``slot_reader.sv`` ready on the head word alone              ``bits_ready`` fell with no consume
+reader_left_head        ``slot_reader.sv`` head counted when not usable              ``bits_left`` exceeds the bits left
+reader_left_head_engine ``slot_reader.sv`` the same, in ``engine_tb``                ``bits_left`` exceeds the bits left
+beat_data_frame         ``link_core.sv``   data frames of some segments give beats   beat names another frame
+beat_data_frame_top     ``link_core.sv``   the same, in the top-level ``smoke`` test beat whose frame was not sent
+beat_twice              ``link_core.sv``   ``beat_seq`` does not move                beat names another frame
+fence_early             ``link_core.sv``   answer without waiting for beats          fence answer before a beat
+beat_in_reset           ``link_core.sv``   reset keeps a beat on offer               beat offered in link reset
+======================= ================== ========================================= =====================================================================
 
 ``accept_busy_reader`` is a known miss. Every testbench picks a slot by ``slot_busy``, which still includes the reader, and no run presents a queued assignment to a slot whose segment ended early while its reader still discards. In the ``+queue_rate=30`` run of ``engine_tb`` a done beat moved with its reader still discarding twice, and no assignment waited for that slot then.
 

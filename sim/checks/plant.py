@@ -51,11 +51,21 @@ PLANTS = {
         "(usable ? {1'b0, head_end} : 7'd0);",
         "{1'b0, head_end};",
         "reader", "", "reader check: bits_left"),
+    "reader_left_head_engine": (
+        "engine/slot_reader.sv",
+        "(usable ? {1'b0, head_end} : 7'd0);",
+        "{1'b0, head_end};",
+        "engine", "+seed=1", "reader check: bits_left"),
     "beat_data_frame": (
         "link/link_core.sv",
         "if (beat_entry[20]) begin",
         "if (beat_entry[20] || beat_entry[4]) begin",
         "link", "+seed=1", "beat check: beat of image"),
+    "beat_data_frame_top": (
+        "link/link_core.sv",
+        "if (beat_entry[20]) begin",
+        "if (beat_entry[20] || beat_entry[4]) begin",
+        "top", "+test=smoke +verilator+seed+7", "beat check: beat of image"),
     "beat_twice": (
         "link/link_core.sv",
         "if (!acked_fence)\n                    beat_seq <= beat_seq + 8'd1;",
@@ -127,18 +137,26 @@ def plant(name, out):
         sources = [rtl / f for f in READER_FILES] + [CHECKS / "slot_reader_checks.sv", ROOT / "sim/engine_io/slot_reader_tb.sv"]
         verilator += ["--top-module", "slot_reader_tb", "--assert", "-Wno-TIMESCALEMOD"]
         arguments = "+verilator+seed+11 +write_period=10.0 +engine_period=11.111"
-    else:
+    elif bench == "link":
         sources = [rtl / f for f in LINK_FILES] + [CHECKS / "beat_port_checks.sv", ROOT / "sim/link/tb_link.sv"]
         verilator += ["--top-module", "tb_link", "--timescale", "1ns/1ps"]
 
-    build = subprocess.run(verilator + [str(s) for s in sources], capture_output=True, text=True)
+    if bench == "top":
+        binary = out / "sim/top/tb_top"
+        build = subprocess.run(["make", "-C", str(ROOT / "sim"), str(binary), f"BUILD={out / 'sim'}",
+                                f"RTL_ROOT={rtl}"], capture_output=True, text=True)
+        command = [str(binary)]
+        directory = ROOT
+    else:
+        build = subprocess.run(verilator + [str(s) for s in sources], capture_output=True, text=True)
+        command = [str(out / "run")]
+        directory = ROOT / "sim" / ("link" if bench == "link" else "engine")
     if build.returncode != 0:
         print(build.stdout[-2000:], build.stderr[-2000:])
         sys.exit(f"{name}: the planted copy does not build")
     log = out / "run.log"
     with open(log, "w") as handle:
-        run = subprocess.run([str(out / "run")] + arguments.split(), stdout=handle, stderr=subprocess.STDOUT,
-                             cwd=ROOT / "sim" / ("link" if bench == "link" else "engine"))
+        run = subprocess.run(command + arguments.split(), stdout=handle, stderr=subprocess.STDOUT, cwd=directory)
     text = log.read_text()
     reports = [line for line in text.splitlines() if message in line]
     passed = "\nPASS" in "\n" + text
