@@ -81,6 +81,7 @@ reader_left_head_engine ``slot_reader.sv`` the same, in ``engine_tb``           
 beat_data_frame         ``link_core.sv``   data frames of some segments give beats   beat names another frame
 beat_data_frame_top     ``link_core.sv``   the same, in the top-level ``smoke`` test beat whose frame was not sent
 beat_twice              ``link_core.sv``   ``beat_seq`` does not move                beat names another frame
+beat_withdrawn          ``link_core.sv``   a beat drops without ``acked_ready``      beat withdrawn before it was taken
 fence_early             ``link_core.sv``   answer without waiting for beats          fence answer before a beat
 beat_in_reset           ``link_core.sv``   reset keeps a beat on offer               beat offered in link reset
 ======================= ================== ========================================= =====================================================================

@@ -71,6 +71,12 @@ PLANTS = {
         "if (!acked_fence)\n                    beat_seq <= beat_seq + 8'd1;",
         "if (!acked_fence)\n                    beat_seq <= beat_seq;",
         "link", "+seed=1", "beat check:"),
+    "beat_withdrawn": (
+        "link/link_core.sv",
+        "            if (acked_ready) begin\n                acked_valid <= 1'b0;",
+        "            if (1'b1) begin\n                acked_valid <= 1'b0;",
+        "link", "+seed=3 +segments=20 +frame_errors=300 +credit_errors=100 +acked_rate=50",
+        "beat check: beat withdrawn"),
     "fence_early": (
         "link/link_core.sv",
         "FENCE_BEATS: if (beat_seq == fence_seq)",
