@@ -118,14 +118,19 @@ module engine #(
 
     assignment_t incoming, held, spare;
     logic        held_valid, spare_valid;
-    logic        loop_ready;
+    logic [5:0]  held_slot, spare_slot;     // one-hot copies of held.slot and spare.slot
+    logic [5:0]  loop_free;
     logic [5:0]  loop_busy;
 
     assign incoming = {assign_slot, assign_bank, assign_tag, assign_segment, assign_gx, assign_gy,
                        assign_plane, assign_first_row, assign_rows, assign_columns};
 
+    // The slice decides from the loop's free register and its own one-hot
+    // slot, and the loop decides its accept from its own select of the same
+    // register. Each enable then starts at registers one hop away, and the
+    // one-hot form keeps synthesis from merging the two selects.
     wire assign_take = assign_valid && assign_ready;
-    wire held_stays  = held_valid && !loop_ready;
+    wire held_stays  = held_valid && (loop_free & held_slot) == 6'd0;
 
     always_ff @(posedge clock or posedge port_reset) begin
         if (port_reset) begin
@@ -141,10 +146,14 @@ module engine #(
     end
 
     always_ff @(posedge clock) begin
-        if (!held_stays)
-            held <= spare_valid ? spare : incoming;
-        if (!spare_valid)
-            spare <= incoming;
+        if (!held_stays) begin
+            held      <= spare_valid ? spare : incoming;
+            held_slot <= spare_valid ? spare_slot : 6'd1 << assign_slot;
+        end
+        if (!spare_valid) begin
+            spare      <= incoming;
+            spare_slot <= 6'd1 << assign_slot;
+        end
     end
 
     // SLOT BUSY
@@ -155,8 +164,7 @@ module engine #(
         if (port_reset)
             slot_busy <= '0;
         else
-            slot_busy <= loop_busy | (held_valid ? 6'd1 << held.slot : 6'd0)
-                                   | (spare_valid ? 6'd1 << spare.slot : 6'd0);
+            slot_busy <= loop_busy | (held_valid ? held_slot : 6'd0) | (spare_valid ? spare_slot : 6'd0);
     end
 
     // SLOT READERS
@@ -226,11 +234,11 @@ module engine #(
 
     engine_loop #(.UPGRADE_SLOT(UPGRADE_SLOT)) loop (
         .clock, .reset(loop_reset),
-        .assign_valid(held_valid), .assign_ready(loop_ready), .assign_slot(held.slot),
+        .assign_valid(held_valid), .assign_ready(), .assign_slot(held.slot),
         .assign_bank(held.bank), .assign_tag(held.tag), .assign_segment(held.segment),
         .assign_gx(held.gx), .assign_gy(held.gy), .assign_plane(held.plane),
         .assign_first_row(held.first_row), .assign_rows(held.rows), .assign_columns(held.columns),
-        .slot_busy(loop_busy),
+        .slot_busy(loop_busy), .slot_free(loop_free),
         .done_valid, .done_ready, .done_slot, .done_bank, .done_tag, .done_result, .done_code,
         .map_address, .map_cluster, .alias_address, .alias_block, .alias_entry,
         .settings_address, .settings_layout, .length_layout, .image_settings, .image_profile,

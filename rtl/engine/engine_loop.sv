@@ -19,6 +19,7 @@ module engine_loop #(
     input  logic [3:0]  assign_rows,
     input  logic [3:0]  assign_columns,
     output logic [5:0]  slot_busy,
+    output logic [5:0]  slot_free,          // a register, assign_ready is slot_free[assign_slot]
 
     // SEGMENT END
     output logic        done_valid,
@@ -152,6 +153,9 @@ module engine_loop #(
     logic [1:0]  end_result [6];
     logic [3:0]  end_code   [6];
 
+    logic [5:0]  free;                  // registered, see SLOT BOOKKEEPING
+    logic [5:0]  busy_next;
+
     wire assign_accept = assign_valid && assign_ready;
 
     always_comb begin
@@ -159,7 +163,8 @@ module engine_loop #(
             slot_busy[s] = busy[s] || !reader_idle[s];
     end
 
-    assign assign_ready = !reset && !slot_busy[assign_slot];
+    assign assign_ready = free[assign_slot];
+    assign slot_free    = free;
 
     always_ff @(posedge clock) begin
         if (assign_accept) begin
@@ -889,27 +894,43 @@ module engine_loop #(
     end
 
     // SLOT BOOKKEEPING AND SEGMENT END
+    wire done_move = done_valid && done_ready;
+
+    always_comb begin
+        busy_next = busy;
+        if (assign_accept)
+            busy_next[assign_slot] = 1'b1;
+        if (done_move)
+            busy_next[done_slot] = 1'b0;
+    end
+
+    // free is formed from the next busy bits and the reader's idle flag of
+    // this cycle, so the port never waits on a reader. An idle flag falls
+    // only at the reader's start, two cycles after the accept that has
+    // already set busy, and busy holds until the done beat, so an idle flag
+    // one cycle old can only keep a free slot closed for one more cycle.
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             busy          <= 6'd0;
+            free          <= 6'd0;
             start_pending <= 6'd0;
             done_pending  <= 6'd0;
             done_valid    <= 1'b0;
             done_slot     <= 3'd0;
         end else begin
-            if (assign_accept) begin
-                busy[assign_slot]          <= 1'b1;
+            busy <= busy_next;
+            free <= ~busy_next & reader_idle;
+
+            if (assign_accept)
                 start_pending[assign_slot] <= 1'b1;
-            end
             if (start_taken)
                 start_pending[state6.slot] <= 1'b0;
             if (done_set)
                 done_pending[state6.slot] <= 1'b1;
 
-            if (done_valid && done_ready) begin
+            if (done_move) begin
                 done_valid              <= 1'b0;
                 done_pending[done_slot] <= 1'b0;
-                busy[done_slot]         <= 1'b0;
             end else if (!done_valid && done_pending != 6'd0) begin
                 done_valid <= 1'b1;
                 done_slot  <= done_next;

@@ -55,6 +55,8 @@ module slot_reader (
     logic        discarding;        // dropping words up to a last word
     logic        taken_last;        // the segment's last word has left the FIFO
     logic        cut;               // a flush took words of this segment
+    logic        open;              // active, not discarding, last word not taken, not cut
+    logic        occupied;          // active or discarding
 
     // LOW WORD
     // The buffer is the low word plus the FIFO's output register. Bits are
@@ -70,7 +72,7 @@ module slot_reader (
     wire         head_last  = head[34];
     wire  [1:0]  head_count = head[33:32];
     wire  [5:0]  head_end   = {head_count + 3'd1, 3'b000};
-    wire         usable     = head_valid && active && !discarding && !taken_last && !cut;
+    wire         usable     = head_valid && open;
     logic [31:0] head_bytes;
 
     // Bytes past a partial last word read as zero.
@@ -92,7 +94,9 @@ module slot_reader (
     wire         refill     = !low_valid && usable && !hold;
     wire         discard    = head_valid && discarding;
 
-    assign head_take = advance || refill || discard;
+    // The FIFO ignores read_ready while it shows no word, so the take leaves
+    // out the FIFO's valid and flush flags, which stay on the state updates.
+    assign head_take = (step && !in_low && !low_last && open) || (!low_valid && open && !hold) || discarding;
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -124,11 +128,50 @@ module slot_reader (
     end
 
     // An emptied low word is cleared, so bits past the segment end read zero.
+    // The enable leaves out reload, which only picks the data.
+    wire         low_enable = hold || (step && !in_low) || refill;
+    wire         low_load   = !hold && (reload || refill);
+
     always_ff @(posedge clock) begin
-        if (start || finish || (step && !in_low && !reload))
-            low <= '0;
-        else if (reload || refill)
-            low <= head_bytes;
+        if (low_enable)
+            low <= low_load ? head_bytes : 32'h0;
+    end
+
+    // SEGMENT FLAGS
+    // open and occupied are registers of their own, formed from the next
+    // state of the four flags, so no wide AND of flags reaches the funnel or
+    // the loop.
+    logic active_next, discarding_next, taken_last_next, cut_next;
+
+    always_comb begin
+        active_next     = active;
+        discarding_next = discarding;
+        taken_last_next = taken_last;
+        cut_next        = cut;
+
+        if (start) begin
+            active_next     = 1'b1;
+            taken_last_next = 1'b0;
+            cut_next        = fifo_flushing;
+        end else if (finish) begin
+            active_next     = 1'b0;
+            taken_last_next = 1'b0;
+            cut_next        = 1'b0;
+            discarding_next = !taken_last && !cut && !fifo_flushing;
+        end else begin
+            if ((advance || refill) && head_last)
+                taken_last_next = 1'b1;
+            if (fifo_flushing && active)
+                cut_next = 1'b1;
+        end
+
+        // A start may come while the previous segment is discarded.
+        if (discard && head_last)
+            discarding_next = 1'b0;
+
+        // A flush removes every word that a discard waits for.
+        if (fifo_flushing && !finish)
+            discarding_next = 1'b0;
     end
 
     always_ff @(posedge clock or posedge reset) begin
@@ -137,38 +180,27 @@ module slot_reader (
             discarding <= 1'b0;
             taken_last <= 1'b0;
             cut        <= 1'b0;
+            open       <= 1'b0;
+            occupied   <= 1'b0;
         end else begin
-            if (start) begin
-                active     <= 1'b1;
-                taken_last <= 1'b0;
-                cut        <= fifo_flushing;
-            end else if (finish) begin
-                active     <= 1'b0;
-                taken_last <= 1'b0;
-                cut        <= 1'b0;
-                discarding <= !taken_last && !cut && !fifo_flushing;
-            end else begin
-                if ((advance || refill) && head_last)
-                    taken_last <= 1'b1;
-                if (fifo_flushing && active)
-                    cut <= 1'b1;
-            end
-
-            // A start may come while the previous segment is discarded.
-            if (discard && head_last)
-                discarding <= 1'b0;
-
-            // A flush removes every word that a discard waits for.
-            if (fifo_flushing && !finish)
-                discarding <= 1'b0;
+            active     <= active_next;
+            discarding <= discarding_next;
+            taken_last <= taken_last_next;
+            cut        <= cut_next;
+            open       <= active_next && !discarding_next && !taken_last_next && !cut_next;
+            occupied   <= active_next || discarding_next;
         end
     end
 
     // OUTPUTS
     // bits is registered, so it shows a consume two cycles later. The loop
-    // samples it in stage 6, five cycles after the consume, and the bits it
+    // samples it in stage 4, three cycles after the consume, and the bits it
     // needs are held still from the cycle in which bits_ready is high.
-    wire  [31:0] high   = usable ? head_bytes : 32'h0;
+    //
+    // The head is cleared by open alone. Where open is high and the FIFO shows
+    // no word, bits_ready and last_in are low, so the loop never uses the bits
+    // or bits_left that the stale head gives.
+    wire  [31:0] high   = open ? head_bytes : 32'h0;
     wire  [63:0] window = {high, low};
     wire  [5:0]  low_end  = {low_count + 3'd1, 3'b000};
     wire  [5:0]  low_bits = low_valid ? low_end - {1'b0, s} : 6'd0;
@@ -186,12 +218,12 @@ module slot_reader (
     // After a turn that empties both the low word and the head, the low word
     // refills in the next cycle, so the head and one word behind it count as
     // ready. Otherwise that turn would cost the slot its next turn.
-    wire   early = !low_valid && usable && !head_last && head_more;
+    wire   early = !low_valid && open && !head_last && head_more;
 
     assign last_in    = taken_last || (usable && head_last);
     assign bits_ready = last_in || (usable && (low_valid || head_more));
-    assign bits_left  = early ? 7'd64 : {1'b0, low_bits} + (usable ? {1'b0, head_end} : 7'd0);
-    assign idle       = !active && !discarding;
+    assign bits_left  = early ? 7'd64 : {1'b0, low_bits} + (open ? {1'b0, head_end} : 7'd0);
+    assign idle       = !occupied;
     assign flushed    = cut;
 
 endmodule

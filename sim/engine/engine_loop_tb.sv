@@ -17,6 +17,7 @@ module engine_loop_tb;
     logic [1:0]  assign_plane;
     logic [3:0]  assign_first_row, assign_rows, assign_columns;
     logic [5:0]  slot_busy;
+    logic [5:0]  slot_free;
     logic        done_valid, done_ready;
     logic [2:0]  done_slot;
     logic        done_bank;

@@ -57,7 +57,7 @@ module ooc_loop #(
         .assign_valid(in[0]), .assign_ready, .assign_slot(in[3:1]), .assign_bank(in[4]), .assign_tag(in[7:5]),
         .assign_segment(in[23:8]), .assign_gx(in[30:24]), .assign_gy(in[37:31]), .assign_plane(in[39:38]),
         .assign_first_row(in[43:40]), .assign_rows(in[47:44]), .assign_columns(in[51:48]),
-        .slot_busy,
+        .slot_busy, .slot_free(),
         .done_valid, .done_ready(in[53]), .done_slot, .done_bank, .done_tag, .done_result, .done_code,
         .map_address, .map_cluster, .alias_address, .alias_block, .alias_entry,
         .settings_address, .settings_layout, .length_layout, .image_settings, .image_profile,
