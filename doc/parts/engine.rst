@@ -188,7 +188,14 @@ The first copy turn checks the distance, not the distance turn, which moves a su
 Segment start and end
 ~~~~~~~~~~~~~~~~~~~~~
 
-An assignment that the loop takes sets the slot's busy bit and its start-pending bit, and sends ``start`` to its reader. The slot's next stage 1 sees the pending start and makes the initial turn, which clears it when taken. The end turn writes the end entry, sends ``finish`` and queues the done beat. The slot is free again once the done beat has moved and the reader reports ``idle``. The loop's busy view of a slot is the busy bit ORed with ``!idle``.
+An assignment that the loop takes sets the slot's busy bit and its start-pending bit, and sends ``start`` to its reader. The slot's next stage 1 sees the pending start and makes the initial turn, which clears it when taken. The end turn writes the end entry, sends ``finish`` and queues the done beat. The slot is free again once the done beat has moved and the reader reports ``idle``. The loop's busy view of a slot, which ``slot_busy`` reports, is the busy bit ORed with ``!idle``.
+
+The loop takes an assignment only for a slot whose bit in the register ``free`` is set. ``free`` is loaded every cycle with the next value of the busy bits (with that cycle's accept and done beat applied) and the readers' ``idle`` flags of the same cycle, so no path runs from a reader through the port and back into the loop within one cycle. The ``idle`` flag it holds is therefore one cycle old. This can never open a slot whose reader is busy:
+
+- A reader's ``idle`` falls only at its ``start``, which is registered from the accept, so it falls two cycles after the accept. The accept sets the slot's next busy bit in its own cycle, and ``free`` is low from the next cycle on.
+- The busy bit stays set until the slot's done beat moves, which comes after the end turn and the reader's ``finish``, well over two cycles after the accept.
+
+So an old ``idle`` that is still high is only ever seen while the busy bit already holds the slot, and an old ``idle`` that is still low keeps a free slot closed for one more cycle. That cycle is lost only when the reader becomes idle after the done beat has moved, at the end of a discard.
 
 The end turn's result is 0 with code 0 when ``x`` is ``0x00130000``, and 1 with code 13 otherwise, unless an error code was set: 3 for code 14 and 2 for codes 8 to 12. Done beats wait in a six-bit queue and leave lowest slot first. A beat's slot, bank, tag, result and code are loaded into registers together with ``done_valid`` and held until the beat moves.
 
@@ -198,6 +205,7 @@ Boundary registers and reset
 Every engine-domain port is registered at the engine's edge, because the control unit sits far from the engines on the die:
 
 - The assignment enters a two-entry register slice. ``assign_ready`` is a register, high while the slice's second entry is free, so the slice takes a beat every cycle while the loop keeps up. The first entry goes to the loop once its slot is free. An assignment for a busy slot waits in the slice, and a second beat behind it then drops ``assign_ready``.
+- The slice and the loop each decide whether the first entry moves, from the loop's ``free`` register and the entry's slot. The slice uses a one-hot copy of the slot, which keeps synthesis from merging the two selects, so the slice's enables and the loop's accept each start at registers one hop away.
 - ``done_valid`` and the beat's fields are registers. ``done_ready`` reaches 13 registers (``done_valid``, the busy bits and the queue bits) through two LUT levels.
 - ``slot_busy`` is a register. It is the loop's busy view ORed with the slots of the entries in the slice, so it rises two cycles after the assignment beat and falls two cycles after the done beat, once the reader is idle.
 - The table write port passes one register stage without a reset, followed by two more in the tables (see Table writes).
@@ -236,6 +244,8 @@ readiness formed in stage 5             every input is sampled in the same cycle
 flush after the ``bits_ready`` sample   the turn completes on its sampled bits; the next turn ends
                                         the segment as aborted
 window read meets a write               different slots; ``no_rw_check``
+slot assigned while its reader is busy  ``free`` holds the next busy bits; an ``idle`` flag one cycle old
+                                        is high only while busy holds the slot (Segment start and end)
 table write during decode               the port writes only a bank that no slot of the engine holds
 table write then first decode           a decode turn's stage 1 must come five cycles after the
                                         bank's last write on the engine port; control's first one

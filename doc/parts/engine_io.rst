@@ -14,7 +14,15 @@ A consume of ``n`` bits takes effect on the next edge:
 - If it passes the low word, the head is loaded into the low word in the same edge and ``s`` becomes ``s + n - 32``. The FIFO then offers the next word as the head in the following cycle.
 - If it passes the head too (``s = 31`` and ``n = 33``), both words are used up and the low word is empty. It refills from the new head in the next cycle.
 
-An empty low word refills from the head whenever the head belongs to the segment, with no shifting, because every word but the last of a segment holds four bytes. A word's valid-byte count is applied when it is loaded. Once the segment's last word has left the FIFO the head reads as zero, and a low word emptied after it is cleared, so bits past the segment's last byte are zero.
+An empty low word refills from the head whenever the head belongs to the segment, with no shifting, because every word but the last of a segment holds four bytes. A word's valid-byte count is applied when it is loaded. Once the segment's last word has left the FIFO the head reads as zero, and an emptied low word reads as zero because the funnel masks it with ``low_valid``, so bits past the segment's last byte are zero.
+
+The segment flags (``active``, ``discarding``, ``taken_last``, ``cut``) are combined into two registers of their own, loaded from the flags' next values: ``open`` (active, not discarding, last word not taken, not cut) and ``occupied`` (active or discarding, the inverse of ``idle``). A word of the FIFO belongs to the segment when the FIFO shows it and ``open`` is set. The flush and valid flags of the FIFO are kept out of the paths into ``bits``, ``bits_left`` and the FIFO's read side:
+
+- The head is cleared in the funnel by ``open`` alone. When ``open`` is set and the FIFO shows no word, ``bits_ready`` and ``last_in`` are low, so the loop never uses the stale head.
+- ``bits_left`` adds the head by ``open`` too, and is exact whenever ``bits_ready`` is high.
+- The FIFO's ``read_ready`` is formed with ``open`` in place of the word's presence, because the FIFO ignores it while it shows no word or flushes. The reader's own state still moves only on words that the FIFO shows.
+
+The low word takes the head in every cycle in which it is empty or a consume leaves it, and ``low_valid`` alone says whether it holds bits. Its 32 flops therefore have neither a clear nor an enable that waits for the reload test.
 
 ========================== ========= ===============================================================
 Port                       Direction Meaning
@@ -37,7 +45,7 @@ Port                       Direction Meaning
 Timing to the loop
 ~~~~~~~~~~~~~~~~~~
 
-``bits_ready``, ``bits_left`` and ``last_in`` are formed from registers and reflect a consume in the next cycle, where the slot's next stage 1 reads them, and ``bits`` two cycles later. The loop reads ``bits`` in stage 6, five cycles after the consume, and the window does not change between a cycle with ``bits_ready`` high and the next consume.
+The loop's consume reaches the reader in the slot's stage 1, and the reader applies it at the end of that cycle. ``bits_ready``, ``bits_left`` and ``last_in`` are formed from registers and show the consume from stage 2 on, and ``bits`` from stage 3 on. The loop reads ``bits_ready`` in stage 2, ``bits_left`` and ``last_in`` in stage 3 and ``bits`` in stage 4, and the window does not change between a cycle with ``bits_ready`` high and the next consume.
 
 ``bits_ready`` is high when any one of these holds:
 

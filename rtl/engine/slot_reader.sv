@@ -127,14 +127,12 @@ module slot_reader (
         end
     end
 
-    // An emptied low word is cleared, so bits past the segment end read zero.
-    // The enable leaves out reload, which only picks the data.
-    wire         low_enable = hold || (step && !in_low) || refill;
-    wire         low_load   = !hold && (reload || refill);
-
+    // The low word takes the head whenever it is empty or the consume leaves
+    // it, and low_valid masks it in the funnel, so no clear of the 32 flops
+    // waits for the reload test.
     always_ff @(posedge clock) begin
-        if (low_enable)
-            low <= low_load ? head_bytes : 32'h0;
+        if (!low_valid || (consume && !in_low))
+            low <= head_bytes;
     end
 
     // SEGMENT FLAGS
@@ -197,11 +195,12 @@ module slot_reader (
     // samples it in stage 4, three cycles after the consume, and the bits it
     // needs are held still from the cycle in which bits_ready is high.
     //
-    // The head is cleared by open alone. Where open is high and the FIFO shows
-    // no word, bits_ready and last_in are low, so the loop never uses the bits
-    // or bits_left that the stale head gives.
+    // The head is cleared by open alone and the low word by low_valid, so
+    // bits past the segment end read zero. Where open is high and the FIFO
+    // shows no word, bits_ready and last_in are low, so the loop never uses
+    // the bits or bits_left that the stale head gives.
     wire  [31:0] high   = open ? head_bytes : 32'h0;
-    wire  [63:0] window = {high, low};
+    wire  [63:0] window = {high, low_valid ? low : 32'h0};
     wire  [5:0]  low_end  = {low_count + 3'd1, 3'b000};
     wire  [5:0]  low_bits = low_valid ? low_end - {1'b0, s} : 6'd0;
 
