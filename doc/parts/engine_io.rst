@@ -21,8 +21,9 @@ The segment flags (``active``, ``discarding``, ``taken_last``, ``cut``) are comb
 - The head is cleared in the funnel by ``open`` alone. When ``open`` is set and the FIFO shows no word, ``bits_ready`` and ``last_in`` are low, so the loop never uses the stale head.
 - ``bits_left`` adds the head by ``open`` too, and is exact whenever ``bits_ready`` is high.
 - The FIFO's ``read_ready`` is formed with ``open`` in place of the word's presence, because the FIFO ignores it while it shows no word or flushes. The reader's own state still moves only on words that the FIFO shows.
+- ``read_ready`` and the low word's load test only whether the consume carries past bit 32 (``s + n >= 32``), not the low word's byte count. Every word but a segment's last holds four bytes, so the two agree whenever the low word is not the last, and after a last low word the head is never taken.
 
-The low word takes the head in every cycle in which it is empty or a consume leaves it, and ``low_valid`` alone says whether it holds bits. Its 32 flops therefore have neither a clear nor an enable that waits for the reload test.
+The low word takes the head in every cycle in which it is empty or a consume carries past bit 32, and ``low_valid`` alone says whether it holds bits. Its 32 flops therefore have neither a clear nor an enable that waits for the reload test.
 
 ========================== ========= ===============================================================
 Port                       Direction Meaning

@@ -94,9 +94,13 @@ module slot_reader (
     wire         refill     = !low_valid && usable && !hold;
     wire         discard    = head_valid && discarding;
 
+    // Every word but a segment's last holds four bytes, so while low_last is
+    // low the consume leaves the low word exactly when it carries past bit 32.
+    wire         leave      = after[6] || after[5];
+
     // The FIFO ignores read_ready while it shows no word, so the take leaves
     // out the FIFO's valid and flush flags, which stay on the state updates.
-    assign head_take = (step && !in_low && !low_last && open) || (!low_valid && open && !hold) || discarding;
+    assign head_take = (step && leave && !low_last && open) || (!low_valid && open && !hold) || discarding;
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -127,11 +131,12 @@ module slot_reader (
         end
     end
 
-    // The low word takes the head whenever it is empty or the consume leaves
-    // it, and low_valid masks it in the funnel, so no clear of the 32 flops
-    // waits for the reload test.
+    // The low word takes the head whenever it is empty or the consume passes
+    // bit 32, and low_valid masks it in the funnel, so no clear of the 32
+    // flops waits for the reload test. A last low word left below bit 32 is
+    // not reloaded, and low_valid falls with it.
     always_ff @(posedge clock) begin
-        if (!low_valid || (consume && !in_low))
+        if (!low_valid || (consume && leave))
             low <= head_bytes;
     end
 
