@@ -275,7 +275,7 @@ An engine uses 26 block RAMs, four fewer than the plan's 30, and four engines us
 Resources
 ~~~~~~~~~
 
-One engine alone packs into 6,996 LUT4 sites (8% of the device), 5,102 flip-flops, 61 LUT RAM write ports, 26 block RAMs and 2 multipliers, against the plan's 8,400 LUTs an engine (out-of-context engine run record, 08e27ef).
+One engine alone packs into 7,139 LUT4 sites (8% of the device), 5,232 flip-flops, 85 LUT RAM write ports, 28 block RAMs and 2 multipliers, against the plan's 8,400 LUTs an engine (out-of-context engine run record, 9835161).
 
 Throughput
 ~~~~~~~~~~

@@ -239,3 +239,53 @@ Every clock passes on all three seeds of both commits. The funnel was not the wo
 | TRELLIS_DPR16X4 | 85 | 85 |
 
 Whether the funnel path across the die is shorter can only be seen in a whole-design route.
+
+## Assignment port and reader flags (a3088c3, a2fff4d, 9835161)
+
+The release run of c81682b missed 90 MHz on most seeds of both builds by 0.1 to 1 ns, on two kinds of engine path with 9.4 to 10.4 ns of routing (`runs/release-c81682b.md`). The first ran from a slot reader's `active` and `discarding` flops through `idle`, the loop's `slot_busy` and `assign_ready`, the slice's `held_stays` and back into the loop's `assign_accept`, which enables the slice entries, the segment registers, `busy`, `start_pending` and `reader_start`. The readers sit beside their block RAMs over the die and the slice near the control unit, so each of its three or four hops was 20 to 47 tiles. The second stayed inside a reader: the FIFO's flush and valid flags and the segment flags formed `usable` (an AND of eight flops), which cleared the head in front of the five funnel steps into `bits`, fed `bits_left`, and took part in the reload test that cleared the 32 flops of the low word.
+
+The changes:
+
+- a3088c3. The loop keeps a register `free`, loaded with the next busy bits (accept and done beat applied) and the readers' `idle` of the same cycle, and accepts from `free[assign_slot]`. The slice decides `held_stays` from the same register through a one-hot copy of the held slot, so the two selects stay apart and each enable starts at registers one hop away. The reader keeps `open` (active, not discarding, last word not taken, not cut) and `occupied` (`!idle`) as registers of their own, clears the head by `open`, adds the head to `bits_left` by `open`, and forms the FIFO's `read_ready` with `open` in place of the word's presence.
+- a2fff4d. The low word takes the head whenever it is empty or a consume leaves it, and `low_valid` masks it in the funnel, so its 32 flops lose the clear that waited for the reload test. At a3088c3 this clear was the worst path of the harness on every shipping seed (`low` sync reset, 2.68 ns logic and 4.8 to 5.8 ns routing).
+- 9835161. The FIFO take and the low word's load test only the consume's carry past bit 32, not the low word's byte count. The two agree while the low word is not the segment's last, because every other word holds four bytes.
+
+```
+git archive 2f69509 | tar -x -C build/src-2f69509
+cd build/src-2f69509
+BUILD=build/ooc-2f69509 bash sim/engine/ooc_engine.sh
+UPGRADE=1 BUILD=build/ooc-2f69509-up bash sim/engine/ooc_engine.sh
+# and the same two from the working tree at a2fff4d and 9835161
+```
+
+Engine clock at 120 MHz, seeds 1 / 2 / 3, all runs made on the same day with the same tools:
+
+| Build | 2f69509 (before) | a2fff4d | 9835161 (after) |
+|---|---|---|---|
+| shipping | 129.62 / 122.82 / 126.37 | 131.75 / 129.08 / 131.13 | 134.37 / 135.01 / 131.98 |
+| upgrade | 130.09 / 128.02 / 128.80 | 127.65 / 129.70 / 126.87 | 125.02 / 130.43 / 129.32 |
+
+Worst engine path of each seed (logic + routing):
+
+| Build, seed | 2f69509 | 9835161 |
+|---|---|---|
+| shipping 1 | reader 0 FIFO `write_flush_seen` through `usable` and `bits_left` into the loop's `bits_left4`, 1.84 + 5.88 ns | loop `symbol5` into `extra_place6`, 2.56 + 4.88 ns |
+| shipping 2 | reader offset adder through the consume logic into a register enable of reader 0, 2.39 + 5.75 ns | rings write arbiter `pick` into `grant_kind`, 2.02 + 5.39 ns |
+| shipping 3 | reader consume into reader 3's FIFO read side, 2.39 + 5.52 ns | loop `symbol5` into `extra_place6`, 2.56 + 5.02 ns |
+| upgrade 1 | loop `reader_consume_count` into reader 3's FIFO output register, 2.39 + 5.29 ns | loop `symbol5` into `extra_place6`, 2.56 + 5.44 ns |
+| upgrade 2 | upgrade fold `map_profile_b` into `map_address_a`, 2.96 + 4.85 ns | upgrade fold `map_profile_b` into `map_address_a`, 2.91 + 4.76 ns |
+| upgrade 3 | reader 0 flop through `bits_left` into the loop's `bits_left4`, 1.84 + 5.93 ns | alias word held in the tables into the loop's `both_limit5`, 1.84 + 5.90 ns |
+
+At 9835161 no reader path and no path of the assignment port is the worst on any seed of either build. The worst paths are the loop's stage 5 (`symbol5` into the extra-bit places), the rings' write arbiter and the tables, none of which changed here. Seed 1 of the upgrade build lost 5.1 MHz against 2f69509 on the stage 5 path, which has the same 2.56 ns of logic as on shipping seed 1 and 0.56 ns more routing, so we take it for a placement difference. The shipping build gains 4.8 to 12.2 MHz on every seed.
+
+At a2fff4d the worst path of the upgrade harness was, on all three seeds, a reader's consume through the low word's byte compare into its FIFO's read side (2.34 to 2.39 ns logic, 5.32 to 5.54 ns routing), which 9835161 shortens.
+
+After packing, 9835161 has 7,139 TRELLIS_COMB and 5,232 TRELLIS_FF in the shipping build, against 7,061 and 5,202 at 2f69509. Synthesis gives 4,855 LUT4 and 592 CCU2C against 4,797 and 586. The 30 flip-flops are `open` and `occupied` in each reader, `free` and the slice's two one-hot slots.
+
+The loop and the reader still meet the sampling stages of the loop (`bits_ready` in stage 2, `bits_left` and `last_in` in stage 3, `bits` in stage 4), so nothing changed on the loop's side. Both engine testbenches (15 runs) and the slot reader testbench (3 runs) give the same cycle, turn and bubble counts as 2f69509 on every run, and the rate runs give the same turns (`runs/engine-rate.md`). An intermediate state whose `idle` register reset to 1 changed the start-up value before the first reset, and with it the third slot reader run's counts, so the register holds `occupied` instead.
+
+Not run or not shown here:
+
+- The whole design was not placed and routed. The harness registers every engine port, so it cannot show the reader-to-port path across the die that the release run found, and whether the engine clock now closes at 90 MHz across the die is open.
+- Only the worst path of each seed is reported, so the slack left on the reader paths at 9835161 is not known for the shipping build.
+- No new testbench check covers the free register's one-cycle-old `idle`. The argument is in the engine part (Segment start and end), and engine testbench run 6, with 30% of the assignments addressed to a busy slot, gives the same cycle count as before.

@@ -13,6 +13,7 @@ Tokens per turn, with the turns lost per segment end in parentheses:
 | pickup in stage 1 | 0.9961 (4.03) | 0.9968 (3.31) | 0.9997 | 0.9997 |
 | start entries first | 0.9961 (4.03) | 0.9969 (3.13) | 0.9997 | 0.9997 |
 | readiness in stage 5 | 0.9961 (4.03) | 0.9969 (3.13) | 0.9997 | 0.9997 |
+| free register and reader flags (9835161) | 0.9961 (4.03) | 0.9969 (3.13) | 0.9997 | 0.9997 |
 
 Turns of `dense_rows` by cause, 90 segment ends in the window, before the boundary registers and with start entries first:
 
@@ -30,5 +31,7 @@ Turns of `dense_rows` by cause, 90 segment ends in the window, before the bounda
 The boundary registers added two cycles to the round trip from the end turn to the next start, which cost a whole turn per segment when the fetch words were in place (3.18 to 4.03). Picking up an assignment in the slot's next stage 1, rather than waiting for its idle stage 6, won most of it back (4.03 to 3.31). The pickup brought the first decode turn close behind the start entry, and the rings held `ring_room` low while a start entry waited for the write port, three bubbles in the run. Writing start entries first and counting a waiting start as an entry removed them (3.31 to 3.13).
 
 The run also fails as it should with the link read at 20% and a gap of 100 cycles after each frame (0.58 tokens a turn).
+
+The free register of 9835161 reads each reader's `idle` one cycle late. All four cases of `make -C sim/engine rate` give the turn counts of 2f69509 exactly (run on both on the same day), because the reader is idle by the time the done beat has moved in every hand-over of these runs.
 
 Not run here: the rate of a whole engine with the SDRAM unit's fetch latency, which only the top-level rate runs include.
