@@ -75,6 +75,7 @@ def build(name, work):
         with open(os.path.join(work, os.path.basename(path)), "w") as handle:
             handle.write(text)
     files = [os.path.join(ROOT, "rtl/common", name) for name in ("reset_sync.sv", "sync_bit.sv", "dc_fifo.sv")]
+    files.append(os.path.join(ROOT, "rtl/top/reset_copy.sv"))
     files += [os.path.join(ROOT, "rtl/control", name) for name in ("alias_builder.sv", "control_parser.sv",
                                                                     "table_builder.sv")]
     files += [os.path.join(work, os.path.basename(path)) for path in (SCHEDULER, UNIT)]
