@@ -87,6 +87,7 @@ module alias_builder (
     logic       full_pending;               // bucket of o left exactly full
     logic [5:0] full_index;
     logic [9:0] full_freq;
+    logic [5:0] entry_count;                // buckets written from this set
 
     // MEMORY READS
     // The load cycle reads the tops of the set's stacks, later cycles the
@@ -118,6 +119,7 @@ module alias_builder (
     end
 
     wire step = !full_pending && over_valid && under_valid;
+    wire bucket_write = full_pending || step || full_depth != 7'd0;
 
     // CLASSIFICATION AND PAIRING
     always_ff @(posedge clock) begin
@@ -191,10 +193,23 @@ module alias_builder (
                     over_address    <= set_over_top[pair_set] - 6'd1;
                     full_depth      <= set_full[pair_set];
                     full_address    <= set_full_top[pair_set];
+                    entry_count     <= '0;
+                    full_pending    <= 1'b0;
                     pair_state      <= PAIR_RUN;
                 end
 
                 PAIR_RUN: begin
+                    // The set is released with its 64th bucket, so the next set
+                    // loads in the cycle after it and not one cycle later.
+                    if (bucket_write) begin
+                        entry_count <= entry_count + 6'd1;
+                        if (entry_count == 6'd63) begin
+                            set_busy[pair_set] <= 1'b0;
+                            pair_set           <= !pair_set;
+                            pair_state         <= PAIR_LOAD;
+                        end
+                    end
+
                     if (full_pending) begin
                         full_pending <= 1'b0;
                         entry_valid  <= 1'b1;

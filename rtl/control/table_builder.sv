@@ -114,7 +114,8 @@ module table_builder #(
     // A word from the section buffer is merged at the fill level when fewer
     // than 13 bits are left, in a cycle that reads no field. That keeps the
     // variable-position merge out of the shift loop, at one cycle for every
-    // 32 bits read.
+    // 32 bits read. The map is the exception, because its fields have a
+    // fixed width.
     logic [43:0] bit_buffer;
     logic [43:0] shifted;
     logic [6:0]  bit_count;
@@ -130,9 +131,15 @@ module table_builder #(
 
     assign peek = bit_buffer[12:0];
 
+    // A map field is read from 6 bits up, also in a merge cycle, where the
+    // merged buffer is shifted by the field's constant width. The map has a
+    // flag of its own to keep the state decode out of the field test.
+    logic        map_phase;
+
     wire decoding     = state != IDLE && state != PRIME;
-    wire field_ready  = bit_count >= 7'd13;
-    wire merge        = decoding && held_valid && !field_ready;
+    wire field_ready  = map_phase ? bit_count >= 7'd6 : bit_count >= 7'd13;
+    wire merge        = decoding && held_valid && bit_count < 7'd13;
+    wire [43:0] merged = bit_buffer | (44'(held_word) << bit_count);
     wire word_landed  = !copy_active || 12'(fetch_index) < received;
     wire read_issue   = decoding && !held_valid && !read_pending && word_landed;
 
@@ -220,6 +227,7 @@ module table_builder #(
             read_pending  <= 1'b0;
             bit_count     <= '0;
             held_valid    <= 1'b0;
+            map_phase     <= 1'b0;
             decode_write  <= 1'b0;
             begin_cluster <= 1'b0;
             freq_valid    <= 1'b0;
@@ -250,8 +258,13 @@ module table_builder #(
             if (!decoding) begin
                 bit_count  <= '0;
                 held_valid <= 1'b0;
+            end else if (merge && advance) begin
+                bit_buffer <= merged >> 6;
+                bit_count  <= bit_count + 7'd26;
+                held_valid <= 1'b0;
+                remaining  <= remaining - 17'd6;
             end else if (merge) begin
-                bit_buffer <= bit_buffer | (44'(held_word) << bit_count);
+                bit_buffer <= merged;
                 bit_count  <= bit_count + 7'd32;
                 held_valid <= 1'b0;
             end else if (advance) begin
@@ -351,6 +364,7 @@ module table_builder #(
                     decode_select  <= SELECT_IMAGE;
                     decode_address <= '0;
                     decode_data    <= 36'({UPGRADE_SLOT && profile, link, planes, length_config, min_symbol, lz77});
+                    map_phase      <= 1'b1;
                     state          <= MAP;
                 end
 
@@ -365,8 +379,10 @@ module table_builder #(
                         decode_address <= {2'd0, UPGRADE_SLOT && profile, context_index};
                         decode_data    <= 36'(peek[5:0]);
                         context_index  <= context_index + 9'd1;
-                        if (context_index == context_last)
-                            state <= CONFIG;
+                        if (context_index == context_last) begin
+                            map_phase <= 1'b0;
+                            state     <= CONFIG;
+                        end
                     end
                 end
 
@@ -455,7 +471,9 @@ module table_builder #(
                     state   <= (cluster + 6'd1 == clusters) ? DRAIN : CONFIG;
                 end
 
-                DRAIN: if (!pair_busy && !decode_write)
+                // The last alias entry is on the port when the drain ends, as
+                // the engine's margin before a bank's first read assumes.
+                DRAIN: if (!pair_busy && !decode_write && !entry_valid)
                     state <= FINISH;
 
                 FINISH: begin
@@ -479,6 +497,7 @@ module table_builder #(
     endtask
 
     task automatic fail(input logic [3:0] code);
+        map_phase    <= 1'b0;
         finish_valid <= 1'b1;
         finish_code  <= code;
         state        <= IDLE;
