@@ -138,7 +138,7 @@ Table builder
 
 The builder copies the section (``E`` bytes) from SDRAM into a 2,048-word buffer (four block RAMs) and decodes it from the buffer, so the control reader is free during most of the decode. The decode starts as soon as the first word has landed and never reads a word that has not. The copy delivers up to a word a cycle in reads of 512 bytes, while the decode takes at least three and a half cycles a word, so after the first read the copy stays ahead unless a read waits longer than about 450 cycles. A job that fails before its copy is over still waits for the rest of its words. The buffer keeps the tag of its image and is dropped when that tag retires, also during the copy.
 
-The decoder reads from a 44-bit bit buffer whose bit 0 is always the next section bit. A field is read from the buffer's low 13 bits in one cycle (an explicit symbol's length code and extra bits together), and the buffer then shifts right by the field's width. A word from the section buffer is merged at the fill level once fewer than 13 bits are left, in a cycle that reads no field, which costs one cycle for every 32 bits read. A word window with a bit offset is avoided because its extractor, length decode and offset adder form a loop that does not close at 120 MHz without wide LUTs. A hybrid-uint configuration is checked in the cycle after it is read.
+The decoder reads from a 44-bit bit buffer whose bit 0 is always the next section bit. A field is read from the buffer's low 13 bits in one cycle (an explicit symbol's length code and extra bits together), and the buffer then shifts right by the field's width. A word from the section buffer is merged at the fill level once fewer than 13 bits are left, in a cycle that reads no field, which costs one cycle for every 32 bits read. The cluster map is the exception. Its fields are 6 bits wide, so a map field is read once 6 bits are left, and in a merge cycle the merged buffer is shifted by 6. The map has its own state flag, so the state decode stays out of the field test. A word window with a bit offset is avoided because its extractor, length decode and offset adder form a loop that does not close at 120 MHz without wide LUTs. A hybrid-uint configuration is checked in the cycle after it is read.
 
 The decoder checks every rule of the entropy-code section in the model's order and stops at the first error. The image settings (address 0) and the cluster map are written first. Each cluster's settings are written when they are read, and its 64 alias entries follow while the next cluster is read. Alias entries take the port first, and a settings word waits in a register for a free cycle. Addresses and data are those of the unit interfaces.
 
@@ -150,32 +150,33 @@ The decoder classifies the symbols only up to the last one that the distribution
 - an overfull bucket that a step leaves at exactly 8, in the next cycle,
 - the buckets of frequency 8, from a third stack, once no step is left.
 
-Every bucket is written exactly once, so pairing takes 64 write cycles plus two. A cluster decodes in ``n + 7`` cycles plus its merges, and cluster ``c + 1`` decodes while cluster ``c`` pairs. For ``N`` clusters and ``C = 143 P + 1`` contexts a job takes these cycles:
+Every bucket is written exactly once. The pairing counts the buckets it writes and releases its set in the cycle that writes the 64th, so the next set loads in the cycle after. A cluster therefore pairs in 65 cycles, and its load cycle, which writes no entry, is the free cycle that the next cluster's settings word takes. That is the port's own rate of 65 writes a cluster. A set that runs out of stack entries before its 64th bucket still ends when no step is left, which only a bad sum can cause. A cluster decodes in ``n + 7`` cycles plus its merges, and cluster ``c + 1`` decodes while cluster ``c`` pairs. For ``N`` clusters and ``C = 143 P + 1`` contexts a job takes these cycles:
 
 =================================== ===============================================================
 Part                                Cycles
 =================================== ===============================================================
-start, first word                   4, plus the latency ``L`` of the first 512-byte read
-LZ77 settings, image settings       4
-cluster map                         ``C`` (at most 430), plus ``6 C / 32`` merges
-each cluster                        the longer of 66 (pairing) and ``n + 7`` plus its merges
-last cluster's pairing, finish      about 70
+start to the first word             the latency ``L`` of the first 512-byte read
+LZ77 settings, image settings       4 after the first word with LZ77 settings, else within ``L``
+cluster map                         ``C``, plus 4 for the first word
+first cluster                       ``n + 7`` plus its merges, with no pairing beside it
+each further cluster                the longer of 65 (pairing) and ``n + 7`` plus its merges
+last cluster's pairing, finish      68
 =================================== ===============================================================
 
 Two sections bound the job time ``B``:
 
-- A sparse 24-group image (768 x 512, 3 planes, mostly empty blocks) codes 36 clusters whose alphabets have at most 11 symbols, in a section of 536 bytes. Every cluster is bound by its pairing, so the job takes about ``430 + 81 + 36 x 67 + 80``, or 3,000 cycles (33.6 us at 90 MHz).
-- The longest section has 3 planes, LZ77 settings and 36 explicit 64-symbol distributions. The sum of 512 allows at most 7 bits a symbol, so a cluster reads at most 467 bits and decodes in ``64 + 7 + 15`` cycles. The job takes about ``430 + 81 + 36 x 86 + 70``, or 3,700 cycles.
+- A sparse 24-group image (768 x 512, 3 planes, mostly empty blocks) codes 36 clusters whose alphabets have at most 11 symbols, in a section of 536 bytes. Every cluster after the first is bound by its pairing, so the job takes ``434 + 12 + 35 x 65 + 68``, or 2,789 cycles (31.0 us at 90 MHz) from the first word.
+- The longest section has 3 planes, LZ77 settings and 36 explicit 64-symbol distributions. The sum of 512 allows at most 7 bits a symbol, so a cluster reads at most 467 bits and decodes in ``64 + 7 + 15`` cycles. The job takes 3,519 cycles from the first word.
 
-The measured job cycles are in the control unit's out-of-context run record. The port needs ``1 + C + 65 N`` writes, 2,771 for 3 planes and 36 clusters, so the sparse section's job uses it in 92% of its cycles.
+Both figures were measured at 1f6fbc4 in the control testbench and are recorded with the cycles before that change in the control unit's out-of-context run record (run 25). The port needs ``1 + C + 65 N`` writes, 2,771 for 3 planes and 36 clusters, so the sparse section's job leaves it idle for 18 cycles after the first word, 12 of them while the first cluster decodes.
 
 With two banks per engine, the tables of image ``k + 2`` load while the engines decode image ``k + 1``. The load starts once the last segment of ``k`` ends and must be done before the first slot runs out of segments of ``k + 1``, up to one segment time ``t`` before ``k + 1`` ends. An image of ``T`` tokens therefore keeps the engines busy at 340 M tokens/s when
 
 ``B + L + t <= T / 340 M``
 
-where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 17,200`` tokens plus 340 tokens for every microsecond of ``L``, and 11,400 tokens when segments are short, so a 24-group image of 18,432 tokens keeps up with 3.5 us of margin at the worst phase of its slots. For the longest section the bound is 20,000 tokens.
+where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 16,340`` tokens plus 340 tokens for every microsecond of ``L``, and 10,540 tokens when segments are short, so a 24-group image of 18,432 tokens keeps up with 6.1 us left for ``L`` at the worst phase of its slots. For the longest section the bound is 19,100 tokens.
 
-``L`` is not hidden. It is the control reader's wait behind the other readers' bursts, short while sparse images leave most readers idle. Reading the next image's section while the builder waits for banks would hide it, and is not done.
+``L`` is not hidden. It is the control reader's wait behind the other readers' bursts, short while sparse images leave most readers idle, and behind the parser's own request. The reader serves one request at a time, so a section read that comes while a 64-entry segment-table read (768 bytes) is served waits for all of it. In the control testbench, whose reader delivers a word every second SDRAM cycle, the first word then comes 429 cycles (4.8 us) after the start, against 20 to 65 cycles when the reader is free. Reading the next image's section while the builder waits for banks would hide ``L``, and is not done.
 
 The top-level rate of sparse 36-cluster images (``sim/control/make_sparse_rate.py``) is in the top-level rate run record of the table builder. There the link, not the builder, sets the rate.
 
@@ -193,7 +194,7 @@ Profile Clusters   Contexts ``C``       Map offsets of a plane
 
 The parser checks the cluster count against the header's own profile, so a profile-0 image of 37 clusters still fails in the upgrade build. Each image keeps its profile bit in the image list. The builder reads ``C`` map entries for that profile, sets bit 9 of each map write address and bit 24 of the image settings word to the profile, and the engines keep the bit per bank (engine part, Contexts and the cluster map). Every other width already holds the upgrade's counts: a cluster index is 6 bits, the context counter 9 bits (472 at most) and an alias bank holds 40 clusters. In the shipping build the profile bits are constant zero, and synthesis removes them.
 
-A profile-1 job takes longer. With the cycle counts above, the longest section (3 planes, LZ77, 40 explicit 64-symbol clusters) takes about ``473 + 89 + 40 x 86 + 70``, or 4,070 cycles, and the sparse 24-group section about ``473 + 89 + 40 x 67 + 80``, or 3,320 cycles (36.9 us). The port then needs up to 3,074 writes. With 256-token segments a sparse profile-1 image needs about 18,400 tokens to keep the engines at 340 M tokens/s, against 17,200 for profile 0. These figures are derived from the cycle counts, not measured.
+A profile-1 job takes longer. In the upgrade build's control testbench (``make -C sim/control upgrade-budget``, at 1f6fbc4) the sparse 24-group section of 40 clusters takes ``477 + 12 + 39 x 65 + 68``, or 3,092 cycles (34.4 us) from the first word, 18 more than the port's 3,074 writes, and the longest section (3 planes, LZ77, 40 explicit 64-symbol clusters) takes 3,906. With 256-token segments a sparse profile-1 image needs 17,480 tokens plus 340 for every microsecond of ``L`` to keep the engines at 340 M tokens/s, against 16,340 for profile 0. A section read that waits behind a segment-table read (``L`` of 4.8 us) raises this to 19,100 tokens, so an 18,000-token image is then 3.2 us short.
 
 Link acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~

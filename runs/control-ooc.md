@@ -366,3 +366,54 @@ The out-of-context script reads the RTL without `--keep-hierarchy`, so its netli
 The 334 more flip-flops are mainly the port's output register (133 bits), the two slices (two entries of 36 and 25 bits each), the `slot_busy` register, the parser's prepared range operands and the copies.
 
 The control testbench passed 98 of 98 at 9a18fcf, 5575e70, a3a5d85, 2dcae47 and 8c32217, and the slice test with its planted fault from 9a18fcf on. The port's effect on the whole design across the die is not known from these runs, because out of context the unit's ports are not timed against the far units.
+
+## Run 25: map fields in merge cycles, pairing released with its 64th bucket (1f6fbc4)
+
+On a sparse 24-group section of 40 clusters the builder's job took 3,219 cycles from its first section word at 2dbe771, against 3,074 writes on the table port. Two parts of it left the port idle:
+
+- The map lost a cycle at every word merge, because a merge cycle read no field. That is ``6 C / 32``, about 89 cycles for 473 contexts.
+- The pairing of each cluster ended in a cycle of its own after the 64th bucket, so a cluster took 66 cycles for the port's 65 writes.
+
+The fix reads a map field from 6 bits up, also in a merge cycle, where the merged buffer is shifted by the constant 6, with a flag of its own for the map state. The pairing counts the buckets it writes and releases its set with the 64th, so the next set loads in the following cycle. The drain now also waits for the last alias entry to leave, which keeps the last port write where the engine's table margin puts it. What is written, and where, is unchanged.
+
+Job cycles come from the upgrade build's control testbench with stalls off (``make -C sim/control upgrade-budget``, seed 1), counted from the first section word and, for whole jobs, from the start:
+
+| Section | 2dbe771 | 1f6fbc4 | Port writes |
+|---|---|---|---|
+| sparse, 40 clusters, from the first word | 3,219 | 3,092 | 3,074 |
+| sparse, 36 clusters, from the first word | 2,904 | 2,789 | 2,771 |
+| longest, 40 explicit clusters, from the first word | 3,995 | 3,906 | |
+| longest, 36 explicit clusters, from the first word | 3,600 | 3,519 | |
+| sparse 40 clusters, jobs 2 to 6 | 3,245 to 3,265 | 3,116 to 3,140 | |
+| sparse 40 clusters, job 1 | 3,648 | 3,521 | |
+| sparse 36 clusters, job 1 | 3,333 | 3,218 | |
+
+The first job of each sparse run starts while the control reader serves the next image's 768-byte segment-table read, so its first word comes 429 cycles after the start, against 23 to 60 cycles for the later jobs. The budget run takes the longest job, so `sparse_planes_p1` moves from 4.7 to 3.2 us short and stays a known failure, and `sparse_planes_p0` moves from 1.2 us short, which failed the run at 2dbe771 without being listed, to 0.1 us to spare. At e36857a the first job of this run did not meet a segment-table read and took 3,306 cycles, the figure that the known failure gave until now.
+
+```
+upgrade_budget.py at 1f6fbc4
+sparse_planes_p0  0  36  430  536  25221  3218  2902  35.8   0.1  meets
+sparse_planes_p1  1  40  473  590  25221  3521  3195  39.1  -3.2  MISSES, known failure
+upgrade_budget: every run passed
+```
+
+Each change was seen to fail on a copy of the RTL with a fault in it, on the `basic` case: the set released with its 63rd bucket (`load of image 0 wrote engine 0 2735 times, model has 2771 writes`), the merged map buffer shifted by 5 (`retire mask 0008, model 0000`) and the map flag left set after the map (`retire mask 0020, model 0000`).
+
+The unit was timed alone before and after with the out-of-context script, from an export of 2dbe771 and a copy of 1f6fbc4's RTL, with nextpnr on one thread:
+
+| Build | Seed | Engine 2dbe771 | Engine 1f6fbc4 | Worst engine path at 1f6fbc4 |
+|---|---|---|---|---|
+| shipping | 1 | 131.48 | 128.50 | builder `bit_buffer` into `bit_buffer`, 1.84 / 5.95 ns |
+| shipping | 2 | 121.91 | 129.89 | scheduler `issue_engine` into `slot_held`, 1.84 / 5.86 ns |
+| shipping | 3 | 127.06 | 124.89 | builder `state` into `bank_state`, 1.84 / 6.17 ns |
+| upgrade | 1 | 126.81 | 126.97 | scheduler `next_tag` into `refill_tag`, 1.66 / 6.22 ns |
+| upgrade | 2 | 122.80 | 126.97 | builder `freq` into `map_phase`, 2.24 / 5.64 ns |
+| upgrade | 3 | 126.60 | 120.93 | builder `state` into `bank_state`, 1.94 / 6.33 ns |
+| upgrade | 4 | 130.14 | 128.52 | alias builder `under_top_cutoff` into `run_next`, 2.65 / 5.13 ns |
+| upgrade | 5 | 126.60 | 121.46 | alias builder, as seed 4, 2.65 / 5.58 ns |
+
+The engine clock meets 120 MHz on every seed of both. The worst seed of the shipping build rises from 121.91 to 124.89 MHz, and that of the upgrade build falls from 122.80 to 120.93 MHz, on the builder's state into the scheduler's bank state, a path that 2dbe771 shows on seed 4 and that this change does not touch. The sdram clock runs at 141.22 to 207.00 MHz before and 167.28 to 212.99 MHz after. The link clock misses 200 MHz on seeds 1 to 3 of the shipping build at 2dbe771 (189.54 to 194.44 MHz) and on seeds 1 and 3 of the upgrade build at 1f6fbc4 (191.98, 199.32 MHz), in the acknowledged-segment FIFO as before. Synthesis gives 114 more LUT4 (5,960 to 6,074), 6 more CCU2C and 7 more flip-flops in the shipping build, and 127 more LUT4 in the upgrade build.
+
+A first version took the map's field test from ``state == MAP``. Its upgrade build missed 120 MHz on seeds 2 and 3 (117.25 and 117.23 MHz, on the builder's state into the bank state and on the alias builder's stack read), and the map flag replaced the state compare before the commit. A flop for the builder's idle state behind `start_ready` was tried on seeds 1 and 2 of the upgrade build (127.78 and 118.20 MHz) and not kept.
+
+Not checked: the whole design was not synthesized or placed with this change. The drain's wait for the last entry is not caught by any run, because a port write one cycle later than the finish still lies far inside the engine's margin. `make -C sim/control faults` builds again after b578aad, but its `three_bits` and `number_order` faults no longer find their text in the scheduler, and `retire_race` is missed, at 2dbe771 too.
