@@ -245,8 +245,8 @@ Rows 41 to 45 come from a reading of the field-upgrade change (profile 1 with 40
    * - 41
      - A sparse 24-group image in 3 planes whose section codes 40 clusters. The builder's job takes 3,306 cycles (36.7 us) against 2,991 (33.2 us) with 36 clusters, so with one 256-token segment (17.1 us) an image needs 18,300 tokens for 340 M tokens/s. An 18,000-token image is 0.9 us short, and the smallest 24-group image in 3 planes (18,432 tokens) keeps 0.4 us for the first section read, which is not hidden, against 3.9 us in profile 0. The longest profile-1 section (40 explicit 64-symbol tables) takes 4,025 cycles and needs 21,000 tokens.
      - medium
-     - Closed. Map fields read in merge cycles and the pairing set released with its 64th bucket bring the job to 3,092 cycles from its first word, and the parse hold keeps a first load's section read from waiting behind a segment-table read. The longest job of the sparse run takes 3,142 cycles, and an 18,000-token image keeps 1.0 us.
-     - Control testbench on the upgrade build (``make -C sim/control upgrade-budget``), where ``sparse_planes_p1`` passes; ``make -C sim sim-sparse-upgrade`` gives 348.0 M tokens/s at 40 clusters and 347.9 at 36 on 22,000- to 26,000-token images
+     - Open. The measured cycles confirm the control part's derivation. The job must lose about 80 cycles, two a cluster, for an 18,000-token image to meet the budget.
+     - Control testbench on the upgrade build (``make -C sim/control upgrade-budget``), with ``sparse_planes_p1`` as a listed known failure; ``make -C sim sim-sparse-upgrade`` gives 348.0 M tokens/s at 40 clusters and 347.9 at 36 on 22,000- to 26,000-token images
    * - 42
      - No test puts images of both profiles into the two banks of one engine while good images decode. A copy of ``engine_loop`` that takes bank 0's profile for both banks passes ``profile0`` and ``profile1``, and ``profile_limits`` fails on one image only (``profile1_bad_header/15``).
      - low

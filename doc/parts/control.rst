@@ -83,8 +83,6 @@ The parser owns reader 24. It keeps one request outstanding, and its owner takes
 
 Each request is bounded, so a refill waits for at most one other request to drain. Words that arrive with no request outstanding are dropped (bursts of a read cancelled by a reset).
 
-The parse job is also held while a ready image still has its first load to do (``parse_hold``, registered in the scheduler from the image states). That load's first section read then finds the reader free, instead of waiting behind a table chunk of the next image. The hold costs the next image nothing, because first loads go in age order, so its table is not needed before the held load has started. The hold changes when a parse request is raised, never what is read or the order of the parse results. A header request raised in the cycle that the image turns ready can still go ahead, and it is 32 bytes long. A refill is never held, and the load waits only for banks and the number fence, neither of which needs the parser.
-
 Staging and assignment
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -178,7 +176,7 @@ With two banks per engine, the tables of image ``k + 2`` load while the engines 
 
 where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 16,340`` tokens plus 340 tokens for every microsecond of ``L``, and 10,540 tokens when segments are short, so a 24-group image of 18,432 tokens keeps up with 6.1 us left for ``L`` at the worst phase of its slots. For the longest section the bound is 19,100 tokens.
 
-``L`` is not hidden. It is the control reader's wait behind the other readers' bursts, short while sparse images leave most readers idle, and behind a refill or header read that the reader is serving. The reader serves one request at a time, and a 64-entry table chunk (768 bytes) takes about 390 cycles, so a first load's section read is not allowed to queue behind one (parse hold, Control reader). In the control testbench, whose reader delivers a word every second SDRAM cycle, the first word of every job in the budget runs now comes 21 to 66 cycles after the start. Without the hold, the first job of each run waited 429 cycles (4.8 us), because the next image's table chunk was raised while the first load waited for the number fence. A later load of an image that is already numbered, for an engine that freed its bank late, is not covered by the hold and can still meet a table chunk. Reading the section while the builder waits for banks would hide ``L`` entirely, and is not done.
+``L`` is not hidden. It is the control reader's wait behind the other readers' bursts, short while sparse images leave most readers idle, and behind the parser's own request. The reader serves one request at a time, so a section read that comes while a 64-entry segment-table read (768 bytes) is served waits for all of it. In the control testbench, whose reader delivers a word every second SDRAM cycle, the first word then comes 429 cycles (4.8 us) after the start, against 20 to 65 cycles when the reader is free. Reading the next image's section while the builder waits for banks would hide ``L``, and is not done.
 
 The top-level rate of sparse 36-cluster images (``sim/control/make_sparse_rate.py``) is in the top-level rate run record of the table builder. There the link, not the builder, sets the rate.
 
@@ -196,14 +194,7 @@ Profile Clusters   Contexts ``C``       Map offsets of a plane
 
 The parser checks the cluster count against the header's own profile, so a profile-0 image of 37 clusters still fails in the upgrade build. Each image keeps its profile bit in the image list. The builder reads ``C`` map entries for that profile, sets bit 9 of each map write address and bit 24 of the image settings word to the profile, and the engines keep the bit per bank (engine part, Contexts and the cluster map). Every other width already holds the upgrade's counts: a cluster index is 6 bits, the context counter 9 bits (472 at most) and an alias bank holds 40 clusters. In the shipping build the profile bits are constant zero, and synthesis removes them.
 
-A profile-1 job takes longer. In the upgrade build's control testbench (``make -C sim/control upgrade-budget``, at 1f6fbc4) the sparse 24-group section of 40 clusters takes ``477 + 12 + 39 x 65 + 68``, or 3,092 cycles (34.4 us) from the first word, 18 more than the port's 3,074 writes, and the longest section (3 planes, LZ77, 40 explicit 64-symbol clusters) takes 3,906. With 256-token segments a sparse profile-1 image needs 17,480 tokens plus 340 for every microsecond of ``L`` to keep the engines at 340 M tokens/s, against 16,340 for profile 0. With the parse hold the longest job of the sparse run takes 3,142 cycles (34.9 us) from its start, so the image needs 17,672 tokens and an 18,000-token image keeps 1.0 us. Before the hold its first job took 3,521 cycles and the image was 3.2 us short.
-
-============================== ============= ============= ==========
-Budget run (longest job)       1f6fbc4       With hold     Margin
-============================== ============= ============= ==========
-``sparse_planes_p0``           3,218         2,843         4.3 us
-``sparse_planes_p1``           3,521         3,142         1.0 us
-============================== ============= ============= ==========
+A profile-1 job takes longer. In the upgrade build's control testbench (``make -C sim/control upgrade-budget``, at 1f6fbc4) the sparse 24-group section of 40 clusters takes ``477 + 12 + 39 x 65 + 68``, or 3,092 cycles (34.4 us) from the first word, 18 more than the port's 3,074 writes, and the longest section (3 planes, LZ77, 40 explicit 64-symbol clusters) takes 3,906. With 256-token segments a sparse profile-1 image needs 17,480 tokens plus 340 for every microsecond of ``L`` to keep the engines at 340 M tokens/s, against 16,340 for profile 0. A section read that waits behind a segment-table read (``L`` of 4.8 us) raises this to 19,100 tokens, so an 18,000-token image is then 3.2 us short.
 
 Link acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~

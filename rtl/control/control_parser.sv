@@ -38,7 +38,6 @@ module control_parser #(
     input  logic [5:0]  refill_slot,
     input  logic [17:0] refill_length,      // bytes minus one, 32 entries at most
     input  logic [24:0] refill_address,
-    input  logic        parse_hold,
 
     // SECTION READS
     input  logic        section_valid,
@@ -136,12 +135,11 @@ module control_parser #(
 
     // READER REQUEST
     // Refills come first because an engine may be waiting for them, then
-    // section reads, then the parse job, one request at a time. The parse job
-    // also waits while the scheduler holds it for a first load.
+    // section reads, then the parse job, one request at a time.
     wire reader_free  = reader == READER_IDLE && enable && !clear;
     wire pick_refill  = reader_free && refill_valid;
     wire pick_section = reader_free && !refill_valid && section_valid;
-    wire pick_parse   = reader_free && !refill_valid && !section_valid && parse_wants && !parse_hold;
+    wire pick_parse   = reader_free && !refill_valid && !section_valid && parse_wants;
 
     always_ff @(posedge clock) begin
         if (reset || clear) begin

@@ -45,7 +45,6 @@ module control_scheduler #(
     output logic [5:0]  refill_slot,
     output logic [17:0] refill_length,      // bytes minus one
     output logic [24:0] refill_address,
-    output logic        parse_hold,         // parse reads wait for a first load
 
     // TABLE BUILDER
     output logic        build_valid,
@@ -194,20 +193,6 @@ module control_scheduler #(
             unfetched_flag[t] <= image_fetched[t] != image_segments[t];
         end
     end
-
-    // PARSE HOLD
-    // The parser's reads wait while a ready image has its first load to do,
-    // so that the load's section read never queues behind a 768-byte table
-    // read. The next image's table is not needed before then, because first
-    // loads go in age order.
-    logic [7:0] first_load;
-
-    always_comb
-        for (int t = 0; t < 8; t++)
-            first_load[t] = image_state[t] == IMAGE_READY && !image_numbered[t] && waiting_flag[t];
-
-    always_ff @(posedge clock)
-        parse_hold <= !reset && first_load != 8'd0;
 
     // MEMORY ABORT SEQUENCE
     typedef enum logic [2:0] {
