@@ -176,7 +176,7 @@ With two banks per engine, the tables of image ``k + 2`` load while the engines 
 
 where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 16,340`` tokens plus 340 tokens for every microsecond of ``L``, and 10,540 tokens when segments are short, so a 24-group image of 18,432 tokens keeps up with 6.1 us left for ``L`` at the worst phase of its slots. For the longest section the bound is 19,100 tokens.
 
-``L`` is not hidden. It is the control reader's wait behind the other readers' bursts, short while sparse images leave most readers idle, and behind the parser's own request. The reader serves one request at a time, so a section read that comes while a 64-entry segment-table read (768 bytes) is served waits for all of it. In the control testbench, whose reader delivers a word every second SDRAM cycle, the first word then comes 429 cycles (4.8 us) after the start, against 20 to 65 cycles when the reader is free. Reading the next image's section while the builder waits for banks would hide ``L``, and is not done.
+``L`` is not hidden. It is the control reader's wait behind the other readers' bursts, short while sparse images leave most readers idle, and behind the parser's own request. The reader serves one request at a time, so a section read that comes while a 64-entry segment-table read (768 bytes) is served waits for all of it. In the control testbench, whose reader delivers a word every second SDRAM cycle, the first word then comes 429 cycles (4.8 us) after the start, against 20 to 65 cycles when the reader is free. Reading the next image's section while the builder waits for banks would hide ``L``, and is not done. Holding the parser's reads while a ready image has its first load to do brings the first word to 21 to 66 cycles in every job of the budget runs. It was reverted because the upgrade build's control unit then missed 120 MHz out of context on two of five seeds (control unit's out-of-context run record, run 26).
 
 The top-level rate of sparse 36-cluster images (``sim/control/make_sparse_rate.py``) is in the top-level rate run record of the table builder. There the link, not the builder, sets the rate.
 
@@ -326,7 +326,12 @@ Each run prints the builder's cycles per job, the longest job and the most loads
 
 ``make -C sim/control test`` runs 98 runs in all. All 98 pass in CI at 47b8b7f (``sim-control`` baseline of the planted-fault step).
 
-``make -C sim/control faults`` plants each fault of the table in a copy of the scheduler or the unit and runs its listed cases, and a fault counts as caught when any of them fails. The results and their commits are in the control unit's out-of-context run record.
+``make -C sim/control faults`` plants each fault of the table in a copy of the scheduler or the unit and runs its listed cases, and a fault counts as caught when any of them fails. The results and their commits are in the control unit's out-of-context run record. It fails at present, because two of its faults are known misses:
+
+- The intake in the retire lookup cycle acts in the event cycle, where the retire's done event overwrites the new image's opened event. The event checks (opened before any assignment, one done or aborted event per image) should catch it. They do not, because the intake's conditions (a codestream held, the parser idle, the next tag free, no event pending) must all hold in that one lookup cycle, and no listed run reaches that cycle at 2dbe771 or later. Seeds 1 to 40 of four cases met it once (``value_extremes`` seed 38, an image assigned before its opened event), which the unchanged RTL passes, so the mechanism is confirmed.
+- The first load not held for an older ready image should give a younger image the lower link image number, which the number check against the intake order catches. The fault showed no effect on its listed runs, on 120 seeds of the 35-codestream run or on 15 seeds each of its engine reset, memory reset, link reset and link pause runs. The scan's rule that no younger image loads while the oldest image with a load to do waits may cover the number rule in those runs, but the fault has not been shown to be equivalent. The plant also drops the fence clause, which shares its line since 55867f5.
+
+The beat matched on three bits of the number is caught on one link-reset seed only. Since 55867f5 a beat also needs a segment index below the image's handed-out count, and a stray beat of an unlisted number carries a random 16-bit index, so it is almost never counted.
 
 ================================================================ =====================================
 Run                                                              Result
@@ -350,7 +355,8 @@ one alias bit changed in the expected tables                     caught
 result 1 left out of the segment error counter (planted in RTL)  caught (``end_state``)
 retire without acknowledgements (planted in RTL)                 caught (``groups_24``)
 touched image retired without bit 14 (planted in RTL)            caught (link reset)
-beat matched on three bits of the number (planted in RTL)        caught (35 codestreams, stray beats)
+beat matched on three bits of the number (planted in RTL)        caught (link reset, seed 9 only);
+                                                                 missed on the 35-codestream run
 beat counted without its segment check (copy of 55867f5)         caught in 38 of 98 runs: image done
                                                                  before all its segment beats
 link image number cleared by the engine reset (planted in RTL)   caught (engine reset, number range)
@@ -358,15 +364,15 @@ drain waits for acknowledgements (planted in RTL)                caught (memory 
 intake without a free tag (planted in RTL)                       caught (link held still)
 image failing its header or table takes a number (planted)       caught (``bad_table``, ``bad_header``)
 failed first load keeps its number (planted in RTL)              caught (``bad_section``)
-first load not held for an older ready image (planted in RTL)    caught (35 codestreams, seed 1);
-                                                                 from 58cd8ba seed 97 only
+first load not held for an older ready image (planted in RTL)    missed (35 codestreams, seeds 1
+                                                                 and 97), known miss
 touched image retired with the done event (planted in RTL)       caught (link reset)
 every listed image touched (planted in RTL)                      caught (link reset)
 count compared for equality (planted in RTL)                     caught (35 codestreams, time-out)
 count without its hold at 65,535 (planted in RTL)                caught (65,535 segments, time-out)
-intake in the retire lookup cycle (planted in RTL)               caught (``distributions``, seed 2);
-                                                                 from 58cd8ba ``value_extremes``
-                                                                 seed 17
+intake in the retire lookup cycle (planted in RTL)               missed (``distributions`` seed 2,
+                                                                 ``value_extremes`` seed 17), known
+                                                                 miss
 retire without the end count and bank clauses (planted in RTL)   caught (link reset, seed 2): end
                                                                  still to be counted at the lookup
 ================================================================ =====================================

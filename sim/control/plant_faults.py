@@ -16,7 +16,8 @@ FAULTS = {
     "acked_wrap": ("""if (acked_match[t] && image_acked[t] != 16'hffff)""", """if (acked_match[t])"""),
     "retire_noack": ("""(image_acked[t] >= image_segments[t] || image_touched[t])""", """1'b1"""),
     "touched_nobit": ("""                                      event_mask | (16'(event_touched) << ABORTED)};""", """                                      event_mask};"""),
-    "three_bits": ("""&& image_numbered[t] && image_link[t] == acked_image;""", """&& image_numbered[t] && image_link[t][2:0] == acked_image[2:0];"""),
+    "three_bits": ("""&& image_numbered[t] && image_link[t] == acked_image && acked_segment""",
+                   """&& image_numbered[t] && image_link[t][2:0] == acked_image[2:0] && acked_segment"""),
     "counter_cleared": ("""            image_numbered <= '0;
             build_numbered <= 1'b0;""", """            image_numbered <= '0;
             build_numbered <= 1'b0;
@@ -34,7 +35,9 @@ FAULTS = {
     "touch_all": ("""&& (image_handed[t] != 16'd0 || (issue_valid && issue_tag == 3'(t))))""", """)"""),
     "acked_equal": ("""(image_acked[t] >= image_segments[t] || image_touched[t])""", """(image_acked[t] == image_segments[t] || image_touched[t])"""),
     "retire_race": ("""        && retire_state != RETIRE_LOOKUP && retire_state != RETIRE_EVENT;""", """        && retire_state != RETIRE_EVENT;"""),
-    "number_order": ("""                && (image_numbered[build_candidate] || !number_blocked);""", """;"""),
+    "number_order": ("""
+                && (image_numbered[build_candidate] || (!number_blocked && !number_fenced[link_counter]));""",
+                     """;"""),
     "retire_unended": ("""&& image_ended[t] == image_segments[t] && !held[t]""", """"""),
 }
 
@@ -48,7 +51,7 @@ RUNS = {
     "acked_wrap": ["segments_65535:cases:1"],
     "retire_noack": ["groups_24:cases:1"],
     "touched_nobit": ["reset_sequence:link_reset:1"],
-    "three_bits": ["reset_sequence:cases:1"],
+    "three_bits": ["reset_sequence:cases:1", "reset_sequence:link_reset:9"],
     "counter_cleared": ["reset_sequence:engine_reset:1"],
     "drain_acks": ["reset_sequence:memory_reset:1"],
     "intake_no_tag": ["reset_sequence:link_pause:1"],

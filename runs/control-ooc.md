@@ -417,3 +417,49 @@ The engine clock meets 120 MHz on every seed of both. The worst seed of the ship
 A first version took the map's field test from ``state == MAP``. Its upgrade build missed 120 MHz on seeds 2 and 3 (117.25 and 117.23 MHz, on the builder's state into the bank state and on the alias builder's stack read), and the map flag replaced the state compare before the commit. A flop for the builder's idle state behind `start_ready` was tried on seeds 1 and 2 of the upgrade build (127.78 and 118.20 MHz) and not kept.
 
 Not checked: the whole design was not synthesized or placed with this change. The drain's wait for the last entry is not caught by any run, because a port write one cycle later than the finish still lies far inside the engine's margin. `make -C sim/control faults` builds again after b578aad, but its `three_bits` and `number_order` faults no longer find their text in the scheduler, and `retire_race` is missed, at 2dbe771 too.
+
+## Run 26: planted-fault texts, and a parse hold for the first section word (reverted)
+
+Two faults of `make -C sim/control faults` no longer found their text, because 55867f5 rewrote both scheduler lines. Each now plants the same fault in the current line. The three-bit match compares `image_link[t][2:0]` with `acked_image[2:0]` and keeps the segment compare beside it. The number-order fault deletes the whole term of the scan's load flag, as before, which since 55867f5 also carries the fence clause.
+
+| Fault | Listed runs | Result at 11cf887 |
+|---|---|---|
+| `three_bits` | 35 codestreams seed 1, link reset seed 9 (new) | caught on link reset seed 9 only |
+| `number_order` | 35 codestreams seeds 1 and 97 | missed |
+| `retire_race` | `distributions` seed 2, `value_extremes` seed 17 | missed |
+| the other 13 | unchanged | caught |
+
+The three-bit fault was missed on seeds 1 to 7 of the 35-codestream run. Since 55867f5 a beat counts only for a handed-out segment, and the testbench's strays of an unlisted number carry a random 16-bit index. A copy of the testbench with indices below 16 for those strays still passed seed 1, and was not kept. A sweep of seeds 1 to 30 of four runs found link reset seed 9 (`image 11 done after 0 of 1 segment acknowledgements`), which the unchanged RTL passes. The number-order fault passed 120 seeds of the 35-codestream run and 15 seeds each of the engine reset, memory reset, link reset and link pause runs. The retire race passed seeds 1 to 40 of `distributions`, `back_to_back` and `groups_35`, and failed `value_extremes` seed 38 (`image 7 assigned before its opened event`), which the unchanged RTL passes. Its listed runs were left as they were.
+
+The first builder job of each budget run waited 429 cycles for its first section word. After reset every link image number is fenced, so the first load waits for the fence answer, and in that time the parser takes the next image's header and raises its 768-byte table chunk. A trace of seed 1 shows image 0 parsed at cycle 561, the next header read at 565, the fence answered and the next table chunk raised at 645, and the load started at 651. We tried a hold in the scheduler (`parse_hold`, a flop set while a ready image has no number and segments to hand out) that keeps the parser's requests back until that image's first load has started. It met the budget. Jobs are counted from the start, upgrade build, stalls off, seed 1:
+
+| Run | Longest job, 1f6fbc4 | Longest job, with the hold | Margin with the hold |
+|---|---|---|---|
+| `sparse_planes_p0` | 3,218 | 2,843 | 4.3 us |
+| `sparse_planes_p1` | 3,521 | 3,142 | 1.0 us |
+
+Every first word came 21 to 66 cycles after the start in the sparse and small-image runs. The control testbench passed 98 of 98 runs and `make -C sim/control upgrade-budget` passed every run with `sparse_planes_p1` no longer listed. `make -C sim/control faults` caught 13 of 16, missing the same three as above on their listed runs.
+
+The out-of-context timing of the held RTL, nextpnr on one thread, against run 25:
+
+| Build | Seed | Engine 1f6fbc4 | Engine with the hold |
+|---|---|---|---|
+| shipping | 1 | 128.50 | 127.88 |
+| shipping | 2 | 129.89 | 122.87 |
+| shipping | 3 | 124.89 | 123.73 |
+| upgrade | 1 | 126.97 | 121.65 |
+| upgrade | 2 | 126.97 | 112.16 |
+| upgrade | 3 | 120.93 | 114.34 |
+| upgrade | 4 | 128.52 | 128.14 |
+| upgrade | 5 | 121.46 | 124.22 |
+
+```
+ooc-u2: ERROR: Max frequency for clock 'engine_clock': 112.16 MHz (FAIL at 120.00 MHz)
+        scheduler reset copy -> aborting -> alias builder reset -> under_depth CE, 1.65 ns logic, 7.26 ns routing
+ooc-u3: ERROR: Max frequency for clock 'engine_clock': 114.34 MHz (FAIL at 120.00 MHz)
+        alias builder under_top_cutoff carry chain -> run_next CE, 2.83 ns logic, 5.92 ns routing
+```
+
+Neither failing path passes through the hold, which takes the shipping build from 6,074 to 6,094 LUT4. Both are alias builder paths that run 25 already showed close to the limit, and the hold moved the placement. The change missed 120 MHz on two seeds and was reverted, so `sparse_planes_p1` stays a known failure. A timing fix of the alias builder's pairing step and of its reset, then the hold again, is the next step.
+
+Not checked: the top-level short tests were not run with the hold (the run was stopped to test the reverted tree), and nor was `make mutants`. A later load of an already numbered image is not covered by the hold and can still meet a table chunk.
