@@ -1,15 +1,16 @@
 #!/bin/sh
-# ooc.sh [OUTPUT-FOLDER]: out-of-context place and route of host_unit.
+# ooc.sh [OUTPUT-FOLDER]: out-of-context place and route of host_unit (SEED, UPGRADE_SLOT).
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=${1:-$ROOT/build/host/ooc}
 SEED=${SEED:-1}
+UPGRADE_SLOT=${UPGRADE_SLOT:-0}
 mkdir -p "$OUT"
 
 yosys -q -l "$OUT/synth.log" -p "
 read_slang $ROOT/rtl/common/*.sv $ROOT/rtl/host/counter_snapshot.sv $ROOT/rtl/host/host_bridge.sv \
     $ROOT/rtl/host/host_packet.sv $ROOT/rtl/host/host_registers.sv $ROOT/rtl/host/host_flash.sv \
-    $ROOT/rtl/host/host_unit.sv --top host_unit
+    $ROOT/rtl/host/host_unit.sv --top host_unit -G UPGRADE_SLOT=$UPGRADE_SLOT
 synth_ecp5 -nowidelut -top host_unit -json $OUT/host.json
 tee -o $OUT/stat.txt stat"
 
