@@ -66,6 +66,7 @@ module sdram_ring (
     // Two words between the image FIFO and the ring, so the ring's task
     // priority never reaches the FIFO's read logic.
     logic [33:0] buffer_word [2];
+    logic [1:0]  buffer_data;       // the word is a data word
     logic        buffer_head;
     logic [1:0]  buffer_count;
     logic        image_valid;
@@ -80,8 +81,10 @@ module sdram_ring (
     assign image_data  = buffer_word[buffer_head];
 
     always_ff @(posedge clock) begin
-        if (buffer_push)
+        if (buffer_push) begin
             buffer_word[buffer_head ^ (buffer_count == 1)] <= fifo_data;
+            buffer_data[buffer_head ^ (buffer_count == 1)] <= fifo_data[33:32] == KIND_DATA;
+        end
     end
 
     always_ff @(posedge clock or posedge reset) begin
@@ -108,7 +111,13 @@ module sdram_ring (
         end
     end
 
-    assign memory_ready = memory_acknowledged && init_done;
+    // Registered, because it gates every image word into the gather buffer
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            memory_ready <= 1'b0;
+        else
+            memory_ready <= memory_acknowledged && init_done;
+    end
 
     // IMAGE RECORDS
     // Pointers carry a wrap bit: head <= sent <= done <= tail in ring order.
@@ -148,6 +157,7 @@ module sdram_ring (
     logic [9:0]  gather_read_pointer;
     logic [9:0]  gather_level;
     logic [9:0]  gather_level_seen;
+    logic        gather_drained;    // level zero in the last two cycles
     logic        gather_push;
     logic [31:0] gather_push_data;
 
@@ -263,17 +273,22 @@ module sdram_ring (
 
     mode_t       mode;
     logic [21:0] words_left;
+    logic        words_last;        // words_left is 1
     logic        control_pop;
 
     wire [1:0] image_kind  = image_data[33:32];
     wire       host_enable = memory_ready;
-    wire       data_word   = image_valid && image_kind == KIND_DATA && host_enable;
-    // Room is judged on last cycle's level, with margin for the push since
-    logic      gather_room;
-    wire       data_take   = data_word && state != START_NUMBER && state != RESERVE &&
-                             (mode != MODE_RECEIVING || gather_room);
+    wire       head_data   = image_valid && buffer_data[buffer_head];
+    wire       data_word   = head_data && host_enable;
+    // Room is judged on last cycle's level, with margin for the push since.
+    // gather_open also carries memory_ready, so a push needs only the head
+    // word's flag, the mode and this one register. START_NUMBER and RESERVE
+    // are never entered while receiving, so the push leaves them out.
+    logic      gather_open;
+    wire       data_drop   = data_word && state != START_NUMBER && state != RESERVE && mode != MODE_RECEIVING;
+    wire       data_take   = gather_push || data_drop;
 
-    assign gather_push      = data_take && mode == MODE_RECEIVING;
+    assign gather_push      = head_data && mode == MODE_RECEIVING && gather_open;
     assign gather_push_data = image_data[31:0];
     assign image_ready      = data_take || control_pop;
     assign receiving        = mode == MODE_RECEIVING;
@@ -311,9 +326,15 @@ module sdram_ring (
     wire        engine_abort  = engine_abort_request && !engine_abort_ack;
     wire        may_send      = memory_acknowledged && !engine_abort_request && !engine_abort_ack;
 
+    // The fit is registered in START_NUMBER, whose inputs are all settled
+    // by then: start_length and start_words load as the start word is
+    // picked, and free space and records change only in other tasks.
     logic [21:0] start_words;
-    wire        start_fits    = start_length != 0 && start_length <= 24'h800000 &&
-                                free_words >= 24'(start_words) && held != 7'd64;
+    logic        start_fits;
+
+    always_ff @(posedge clock)
+        start_fits <= start_length != 0 && start_length <= 24'h800000 &&
+                      free_words >= 24'(start_words) && held != 7'd64;
 
     assign cancel_readers = engine_abort_request;
 
@@ -343,24 +364,49 @@ module sdram_ring (
         PICK_CONTROL
     } pick_t;
 
+    // Each task's condition is registered before the priority pick, so the
+    // pick sees state two cycles old and IDLE waits two cycles after a task.
     pick_t pick_next;
     pick_t pick;
+    logic  idle_before;
     logic  idle_settled;
 
+    logic  want_engine, want_stored, want_load, want_release, want_free, want_send, want_control;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            want_engine  <= 1'b0;
+            want_stored  <= 1'b0;
+            want_load    <= 1'b0;
+            want_release <= 1'b0;
+            want_free    <= 1'b0;
+            want_send    <= 1'b0;
+            want_control <= 1'b0;
+        end else begin
+            want_engine  <= engine_abort;
+            want_stored  <= done_reached;
+            want_load    <= !done_valid && done != tail;
+            want_release <= release_valid;
+            want_free    <= head != sent && released[head[5:0]];
+            want_send    <= sent != done && may_send && !complete_valid;
+            want_control <= control_word;
+        end
+    end
+
     always_comb begin
-        if (engine_abort)
+        if (want_engine)
             pick_next = PICK_ENGINE;
-        else if (done_reached)
+        else if (want_stored)
             pick_next = PICK_STORED;
-        else if (!done_valid && done != tail)
+        else if (want_load)
             pick_next = PICK_LOAD;
-        else if (release_valid)
+        else if (want_release)
             pick_next = PICK_RELEASE;
-        else if (head != sent && released[head[5:0]])
+        else if (want_free)
             pick_next = PICK_FREE;
-        else if (sent != done && may_send && !complete_valid)
+        else if (want_send)
             pick_next = PICK_SEND;
-        else if (control_word)
+        else if (want_control)
             pick_next = PICK_CONTROL;
         else
             pick_next = PICK_NONE;
@@ -371,10 +417,12 @@ module sdram_ring (
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             pick         <= PICK_NONE;
+            idle_before  <= 1'b0;
             idle_settled <= 1'b0;
         end else begin
             pick         <= pick_next;
-            idle_settled <= state == IDLE && !act;
+            idle_before  <= state == IDLE && !act;
+            idle_settled <= state == IDLE && !act && idle_before;
         end
     end
 
@@ -403,6 +451,7 @@ module sdram_ring (
             state            <= IDLE;
             mode             <= MODE_IDLE;
             words_left       <= '0;
+            words_last       <= 1'b0;
             head             <= '0;
             sent             <= '0;
             done             <= '0;
@@ -422,7 +471,8 @@ module sdram_ring (
             gather_write_pointer <= '0;
             gather_read_pointer  <= '0;
             gather_level_seen    <= '0;
-            gather_room          <= 1'b1;
+            gather_open          <= 1'b0;
+            gather_drained       <= 1'b1;
             popped_before        <= 1'b0;
             scan                 <= '0;
             record_next          <= IDLE;
@@ -449,7 +499,8 @@ module sdram_ring (
 
             // Gather and writer
             gather_level_seen <= gather_level;
-            gather_room       <= gather_level < 10'd508;
+            gather_open       <= memory_ready && gather_level < 10'd508;
+            gather_drained    <= gather_level == 0 && gather_level_seen == 0;
             if (gather_push) begin
                 gather_write_pointer <= gather_write_pointer + 1'b1;
                 gather_end           <= gather_end + 1'b1;
@@ -466,7 +517,8 @@ module sdram_ring (
             // Data words
             if (gather_push) begin
                 words_left <= words_left - 1'b1;
-                if (words_left == 1)
+                words_last <= words_left == 22'd2;
+                if (words_last)
                     mode <= MODE_IDLE;
             end
 
@@ -492,6 +544,7 @@ module sdram_ring (
                                     state <= ABORT_DRAIN;
                                 end else begin
                                     start_length <= image_data[23:0];
+                                    start_words  <= words_of(image_data[23:0]);
                                     state        <= START_NUMBER;
                                 end
                             end else if (image_kind == KIND_ABORT) begin
@@ -507,7 +560,6 @@ module sdram_ring (
                 end
 
                 START_NUMBER: begin
-                    start_words <= words_of(start_length);
                     if (image_valid) begin
                         if (image_kind == KIND_START) begin
                             start_number <= image_data[15:0];
@@ -530,6 +582,7 @@ module sdram_ring (
                         allocate_pointer  <= allocate_pointer + 24'(start_words);
                         free_words        <= free_words - 24'(start_words);
                         words_left        <= start_words;
+                        words_last        <= start_words == 22'd1;
                         mode              <= MODE_RECEIVING;
                         state             <= IDLE;
                     end else begin
@@ -547,7 +600,7 @@ module sdram_ring (
                 end
 
                 ABORT_DRAIN: begin
-                    if (gather_level == 0 && gather_level_seen == 0 && writer_pending == 0 && !writer_grant)
+                    if (gather_drained && writer_pending == 0 && !writer_grant)
                         state <= ABORT_REPORT;
                 end
 
