@@ -180,15 +180,18 @@ module sdram_readers #(
     assign writer_grant = pick_now && writer_turn;
 
     // INTAKE
-    // A request is first taken into a holding register and its queue is
-    // looked up in the next cycle, so neither the lookup nor the write reaches
-    // the request FIFO. Its queue slot does not move when the reader's head
-    // request ends meanwhile, because the head and the count change together.
+    // A request is first taken into a holding register, its reader is
+    // decoded to one-hot in the next cycle and its queue is looked up in the
+    // one after, so neither the lookup nor the write reaches the request
+    // FIFO. Its queue slot does not move when the reader's head request ends
+    // meanwhile, because the head and the count change together.
     logic        held_valid;
+    logic        held_decoded;
     logic        held_checked;
     logic        held_room;
     logic        held_bad;
     logic [5:0]  held_index;
+    logic [READERS-1:0] held_reader;     // one-hot, zero for a bad reader
     /* verilator lint_off UNUSEDSIGNAL */
     logic [63:0] held_data;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -197,8 +200,20 @@ module sdram_readers #(
 
     wire [4:0] request_reader = held_data[4:0];
     wire       request_bad    = request_reader >= 5'(READERS);
-    wire [1:0] request_count  = request_bad ? 2'd0 : queue_count[request_reader];
     wire       intake_slot    = grant_state != UPDATE;
+
+    // Queue count and head of the held reader, as an AND-OR over the one-hot
+    logic [1:0] request_count;
+    logic       request_head;
+
+    always_comb begin
+        request_count = '0;
+        request_head  = 1'b0;
+        for (int r = 0; r < READERS; r++) begin
+            request_count = request_count | (held_reader[r] ? queue_count[r] : 2'd0);
+            request_head  = request_head | (held_reader[r] && queue_head[r]);
+        end
+    end
     wire       held_taken     = held_checked && intake_enable && !cancel && intake_slot &&
                                 (held_bad || held_room);
     wire       intake         = held_taken && !held_bad;
@@ -212,12 +227,16 @@ module sdram_readers #(
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             held_valid   <= 1'b0;
+            held_decoded <= 1'b0;
             held_checked <= 1'b0;
         end else if (cancel || held_taken) begin
             held_valid   <= 1'b0;
+            held_decoded <= 1'b0;
             held_checked <= 1'b0;
-        end else if (held_valid) begin
+        end else if (held_decoded) begin
             held_checked <= 1'b1;
+        end else if (held_valid) begin
+            held_decoded <= 1'b1;
         end else if (request_valid) begin
             held_valid <= 1'b1;
         end
@@ -226,9 +245,11 @@ module sdram_readers #(
     always_ff @(posedge clock) begin
         if (request_valid && !held_valid)
             held_data <= request_data;
+        for (int r = 0; r < READERS; r++)
+            held_reader[r] <= request_reader == 5'(r);
         held_bad   <= request_bad;
         held_room  <= request_count != 2;
-        held_index <= {request_reader, queue_head[request_reader] ^ (request_count == 1)};
+        held_index <= {request_reader, request_head ^ (request_count == 1)};
     end
 
     // The entry index is registered in ENCODE, so the head lookup is not in
@@ -258,7 +279,7 @@ module sdram_readers #(
 
     always_comb begin
         for (int r = 0; r < READERS; r++) begin
-            flight_up[r]   = grant_state == UPDATE && !cancel && chosen == 5'(r);
+            flight_up[r]   = grant_state == UPDATE && !cancel && grant_onehot[r];
             flight_down[r] = landing && landing_reader == 5'(r) && in_flight[r] != 0;
         end
     end
@@ -294,8 +315,9 @@ module sdram_readers #(
                     in_flight[r] <= in_flight[r] - 1'b1;
             end
 
-            if (intake)
-                queue_count[held_index[5:1]] <= queue_count[held_index[5:1]] + 1'b1;
+            for (int r = 0; r < READERS; r++)
+                if (intake && held_reader[r])
+                    queue_count[r] <= queue_count[r] + 1'b1;
 
             case (grant_state)
                 PICK: begin
@@ -341,10 +363,12 @@ module sdram_readers #(
                     mask_above       <= ~((READERS'(2) << chosen) - 1'b1);
                     if (since_writer != 2)
                         since_writer <= since_writer + 1'b1;
-                    if (whole_rest) begin
-                        queue_head[chosen]  <= !queue_head[chosen];
-                        queue_count[chosen] <= queue_count[chosen] - 1'b1;
-                    end
+                    // grant_onehot still holds the reader chosen in ENCODE
+                    for (int r = 0; r < READERS; r++)
+                        if (whole_rest && grant_onehot[r]) begin
+                            queue_head[r]  <= !queue_head[r];
+                            queue_count[r] <= queue_count[r] - 1'b1;
+                        end
                     grant_state <= SETTLE;
                 end
 
