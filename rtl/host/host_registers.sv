@@ -10,7 +10,9 @@ module host_registers #(
     input  logic        register_valid,
     output logic        register_ready,
     input  logic        register_write,
-    input  logic [11:0] register_address,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [11:0] register_address,   // decoded from register_address_next
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        register_address_load,
     input  logic [11:0] register_address_next,
     input  logic [31:0] register_data,
@@ -80,8 +82,37 @@ module host_registers #(
     localparam logic [15:0] ABORTED_MASK = 16'h4000;
 
     // REGISTER DECODE
-    wire access_log    = register_address[11:9] == 3'b010;
-    wire access_buffer = register_address[11:6] == 6'b000100;
+    // Every address compare is registered as the parser loads the address,
+    // like the read selects below, so a write reaches its target through
+    // one or two LUTs.
+    logic access_log;
+    logic access_buffer;
+    logic select_control;
+    logic select_key;
+    logic select_flash_address;
+    logic select_command;
+    logic select_reboot;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            access_log           <= 1'b0;
+            access_buffer        <= 1'b0;
+            select_control       <= 1'b0;
+            select_key           <= 1'b0;
+            select_flash_address <= 1'b0;
+            select_command       <= 1'b0;
+            select_reboot        <= 1'b0;
+        end else if (register_address_load) begin
+            access_log           <= register_address_next[11:9] == 3'b010;
+            access_buffer        <= register_address_next[11:6] == 6'b000100;
+            select_control       <= register_address_next == 12'h002;
+            select_key           <= register_address_next == 12'h003;
+            select_flash_address <= register_address_next == 12'h030;
+            select_command       <= register_address_next == 12'h031;
+            select_reboot        <= register_address_next == 12'h032;
+        end
+    end
+
     wire write_access  = register_valid && register_write && register_ready;
     wire read_access   = register_valid && !register_write && register_ready;
 
@@ -97,10 +128,10 @@ module host_registers #(
     logic [23:0] flash_address;
     logic [2:0]  reset_levels;
 
-    wire write_control = write_access && register_address == 12'h002;
-    wire write_key     = write_access && register_address == 12'h003;
-    wire write_command = write_access && register_address == 12'h031;
-    wire write_reboot  = write_access && register_address == 12'h032;
+    wire write_control = write_access && select_control;
+    wire write_key     = write_access && select_key;
+    wire write_command = write_access && select_command;
+    wire write_reboot  = write_access && select_reboot;
     wire protected_write = write_control || write_command || write_reboot;
 
     wire [1:0] command_operation = register_data[1:0];
@@ -109,8 +140,19 @@ module host_registers #(
     wire       command_go        = write_command && protected_ok && command_operation != 0 && !flash_busy;
     wire       command_refused   = command_go && command_program && !command_in_slot;
 
-    assign flash_command_valid     = command_go && !command_refused;
-    assign flash_command_operation = command_operation;
+    // The command is registered on its way to the flash window, which then
+    // shows busy a cycle after the write. No register access can follow a
+    // write that closely, because the next one needs a packet header first.
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            flash_command_valid     <= 1'b0;
+            flash_command_operation <= '0;
+        end else begin
+            flash_command_valid     <= command_go && !command_refused;
+            flash_command_operation <= command_operation;
+        end
+    end
+
     assign flash_command_address   = flash_address;
     assign flash_buffer_address    = register_address[5:0];
     assign flash_buffer_write      = write_access && access_buffer;
@@ -163,7 +205,7 @@ module host_registers #(
             if (write_reboot && protected_ok && register_data == 32'd1)
                 reboot_n <= 1'b0;
 
-            if (write_access && register_address == 12'h030)
+            if (write_access && select_flash_address)
                 flash_address <= register_data[23:0];
 
             if (command_go)
@@ -197,6 +239,7 @@ module host_registers #(
     // COUNTERS
     logic [31:0] counters [10];
     logic [9:0]  counter_step;
+    logic [9:0]  counter_step_q;     // counts land a cycle after their event
     logic        log_stored;
     logic        log_decoded;
     logic        log_refused;
@@ -208,11 +251,13 @@ module host_registers #(
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
+            counter_step_q <= '0;
             for (int i = 0; i < 10; i++)
                 counters[i] <= '0;
         end else begin
+            counter_step_q <= counter_step;
             for (int i = 0; i < 10; i++)
-                if (counter_step[i])
+                if (counter_step_q[i])
                     counters[i] <= counters[i] + 1'b1;
         end
     end
@@ -239,7 +284,8 @@ module host_registers #(
     } entry_t;
 
     // The block RAM output is registered once more before an update uses it,
-    // so an operation takes three cycles: read, register, update.
+    // and the entry's tests are registered from that copy, so an operation
+    // takes four cycles: read, register, test, update.
     entry_t     log_memory [256];
     entry_t     log_memory_q;
     entry_t     log_q;
@@ -264,7 +310,7 @@ module host_registers #(
     } operation_t;
 
     logic        stage_busy;         // an operation is under way
-    logic [1:0]  stage_wait;         // cycles until the entry is in log_q
+    logic [1:0]  stage_wait;         // cycles until the entry's tests are registered
     logic        stage_update;       // its last cycle, with the entry in log_q
     operation_t  stage_operation;
     logic [15:0] stage_number;
@@ -275,13 +321,21 @@ module host_registers #(
     logic        stage_field;
     logic        event_turn;         // alternates between the two event FIFOs
 
-    wire take_parser  = !stage_busy && log_valid;
-    wire take_read    = !stage_busy && !log_valid && register_valid && !register_write && access_log;
-    wire log_idle     = !stage_busy && !log_valid && !(register_valid && !register_write && access_log);
-    wire take_sweep   = log_idle && sweep_active;
-    wire event_idle   = log_idle && !sweep_active;
-    wire take_sdram   = event_idle && sdram_event_valid && (!control_event_valid || !event_turn);
-    wire take_control = event_idle && control_event_valid && !take_sdram;
+    // Parser and log read requests are served once they are a cycle old.
+    // An event may be taken only when no request was waiting in the cycle
+    // before, which event_open registers together with the stage and sweep
+    // state of this cycle. This keeps the event FIFOs' ready a single LUT
+    // from flops. An event can win over a request that appears in the same
+    // cycle, and the request then goes next.
+    wire log_read      = register_valid && !register_write && access_log;
+    logic request_seen;
+    logic event_open;
+
+    wire take_parser  = !stage_busy && request_seen && log_valid;
+    wire take_read    = !stage_busy && request_seen && !log_valid && log_read;
+    wire take_sweep   = !stage_busy && !request_seen && sweep_active;
+    wire take_sdram   = event_open && sdram_event_valid && (!control_event_valid || !event_turn);
+    wire take_control = event_open && control_event_valid && !take_sdram;
 
     assign log_ready           = take_parser;
     assign sdram_event_ready   = take_sdram;
@@ -296,10 +350,20 @@ module host_registers #(
 
     // Updates of one entry: the state only moves forward, and the first
     // final state stays.
-    wire       entry_match = log_q.number == stage_number && log_q.state != STATE_EMPTY;
-    wire       entry_final = log_q.state >= STATE_DONE;
-    wire       entry_open  = log_q.state == STATE_RECEIVING || log_q.state == STATE_STORED ||
-                             log_q.state == STATE_OPENED;
+    logic entry_match;
+    logic entry_final;
+    logic entry_open;
+    logic entry_before_stored;
+    logic entry_before_opened;
+
+    always_ff @(posedge clock) begin
+        entry_match         <= log_q.number == stage_number && log_q.state != STATE_EMPTY;
+        entry_final         <= log_q.state >= STATE_DONE;
+        entry_open          <= log_q.state == STATE_RECEIVING || log_q.state == STATE_STORED ||
+                               log_q.state == STATE_OPENED;
+        entry_before_stored <= log_q.state < STATE_STORED;
+        entry_before_opened <= log_q.state < STATE_OPENED;
+    end
 
     always_comb begin
         log_write       = 1'b0;
@@ -344,7 +408,7 @@ module host_registers #(
                         case (stage_event)
                             4'd1: begin
                                 log_stored = 1'b1;
-                                if (log_q.state < STATE_STORED)
+                                if (entry_before_stored)
                                     log_write_entry.state = STATE_STORED;
                             end
                             4'd2: if (!entry_final) begin
@@ -358,7 +422,7 @@ module host_registers #(
                                     log_write_entry.state = STATE_ABORTED;
                                 end
                             end
-                            4'd4: if (log_q.state < STATE_OPENED)
+                            4'd4: if (entry_before_opened)
                                 log_write_entry.state = STATE_OPENED;
                             4'd5: begin
                                 log_write_entry.mask = log_q.mask | stage_payload[15:1];
@@ -378,10 +442,18 @@ module host_registers #(
         end
     end
 
+    // Stage and sweep of the next cycle, for event_open
+    wire stage_free_next = stage_update || (!stage_busy && !(take_parser || take_read || take_sweep ||
+                                                             take_sdram || take_control));
+    wire sweep_done_next = !(memory_ready_before && !memory_ready) &&
+                           (!sweep_active || (sweep_issue && sweep_index == 8'd255));
+
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             stage_busy          <= 1'b0;
             stage_wait          <= '0;
+            request_seen        <= 1'b0;
+            event_open          <= 1'b0;
             stage_update        <= 1'b0;
             event_turn          <= 1'b0;
             sweep_active        <= 1'b0;
@@ -407,12 +479,15 @@ module host_registers #(
                     stage_update <= 1'b1;
             end else if (take_parser || take_read || take_sweep || take_sdram || take_control) begin
                 stage_busy <= 1'b1;
-                stage_wait <= 2'd2;
+                stage_wait <= 2'd3;
                 if (take_sdram)
                     event_turn <= 1'b1;
                 else if (take_control)
                     event_turn <= 1'b0;
             end
+
+            request_seen <= log_valid || log_read;
+            event_open   <= stage_free_next && sweep_done_next && !(log_valid || log_read);
         end
     end
 
