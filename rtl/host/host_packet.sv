@@ -91,6 +91,8 @@ module host_packet #(
     state_t      state;
     logic [8:0]  payload_left;
     logic [21:0] image_left;
+    logic        image_left_any;    // image_left is not zero
+    logic [8:0]  data_need;         // words of the data packet that go to the image
     logic [23:0] start_length;
     localparam int TIMER_BITS = $clog2(TIMEOUT_CYCLES);
 
@@ -194,12 +196,14 @@ module host_packet #(
 
     assign receive_ready = state == HUNT || payload_state;
 
-    wire take      = receive_valid && receive_ready;
-    wire timed_out = timer == TIMER_BITS'(TIMEOUT_CYCLES - 1);
+    wire take = receive_valid && receive_ready;
+
+    // timed_out is the registered form of timer == TIMEOUT_CYCLES - 1
+    logic timed_out;
+    wire  timer_clear = take || state == HUNT || !(payload_state || state == START_ROOM || state == DATA_ROOM);
 
     wire [21:0] start_words = 22'((25'(start_length) + 25'd3) >> 2);
     wire        start_bad   = start_length == 0 || start_length > 24'h800000;
-    wire [8:0]  data_need   = (image_left < 22'(payload_left)) ? image_left[8:0] : payload_left;
 
     // IMAGE FIFO WRITES
     // The abort word always goes first, and every state that writes image
@@ -216,7 +220,7 @@ module host_packet #(
         end else if (state == START_NUMBER) begin
             image_write_valid = 1'b1;
             image_write_data  = {2'd1, 16'd0, number_counter};
-        end else if (state == DATA && receive_valid && image_active && image_left != 0) begin
+        end else if (state == DATA && receive_valid && image_active && image_left_any) begin
             image_write_valid = 1'b1;
             image_write_data  = {2'd0, receive_data};
         end
@@ -252,6 +256,9 @@ module host_packet #(
             state               <= HUNT;
             payload_left        <= '0;
             image_left          <= '0;
+            image_left_any      <= 1'b0;
+            data_need           <= '0;
+            timed_out           <= 1'b0;
             image_active        <= 1'b0;
             image_number        <= '0;
             timer               <= '0;
@@ -283,10 +290,13 @@ module host_packet #(
             end
 
             // Timer runs while a packet waits for a word or for FIFO room
-            if (take || state == HUNT || !(payload_state || state == START_ROOM || state == DATA_ROOM))
-                timer <= '0;
-            else if (!timed_out)
-                timer <= timer + 1'b1;
+            if (timer_clear) begin
+                timer     <= '0;
+                timed_out <= 1'b0;
+            end else if (!timed_out) begin
+                timer     <= timer + 1'b1;
+                timed_out <= timer == TIMER_BITS'(TIMEOUT_CYCLES - 2);
+            end
 
             // The ring is lost while the SDRAM side is down
             if (!memory_ok)
@@ -296,6 +306,7 @@ module host_packet #(
                 HUNT: begin
                     if (take) begin
                         payload_left <= header_length;
+                        data_need    <= (image_left < 22'(header_length)) ? image_left[8:0] : header_length;
                         if (!header_good) begin
                             count_bad_word <= 1'b1;
                         end else begin
@@ -363,6 +374,7 @@ module host_packet #(
                         image_active   <= memory_ok;
                         image_number   <= number_counter;
                         image_left     <= start_words;
+                        image_left_any <= start_words != 0;
                         starts_sent    <= starts_sent + 1'b1;
                         count_started  <= 1'b1;
                         state          <= HUNT;
@@ -385,8 +397,9 @@ module host_packet #(
 
                 DATA: begin
                     if (take) begin
-                        if (image_active && image_left != 0) begin
-                            image_left <= image_left - 1'b1;
+                        if (image_active && image_left_any) begin
+                            image_left     <= image_left - 1'b1;
+                            image_left_any <= image_left != 22'd1;
                             if (image_left == 1)
                                 image_active <= 1'b0;
                         end else begin
