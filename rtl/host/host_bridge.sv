@@ -78,6 +78,7 @@ module host_bridge (
         WRITE_WORD,
         WRITE_WAIT,
         WRITE_WAIT_MORE,
+        WRITE_WAIT_LAST,
         WRITE_CHECK,
         WRITE_RETRY,
         WRITE_END,
@@ -89,11 +90,16 @@ module host_bridge (
     logic [5:0] read_cycles;
     logic       word_last;
 
-    assign send_ready = state == WRITE_CHECK && !bridge_txe_n;
+    // txe_n is registered once more here, because its pad register sits at
+    // the far edge of the die. WRITE_WAIT_LAST makes up for the extra cycle.
+    logic txe_n_seen;
+
+    assign send_ready = state == WRITE_CHECK && !txe_n_seen;
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             state          <= IDLE;
+            txe_n_seen     <= 1'b1;
             settle         <= '0;
             read_cycles    <= '0;
             word_last      <= 1'b0;
@@ -106,10 +112,11 @@ module host_bridge (
         end else begin
             bridge_wr_n   <= 1'b1;
             bridge_siwu_n <= 1'b1;
+            txe_n_seen    <= bridge_txe_n;
 
             case (state)
                 IDLE: begin
-                    if (send_valid && !bridge_txe_n) begin
+                    if (send_valid && !txe_n_seen) begin
                         bridge_data_oe <= 1'b1;
                         state          <= WRITE_OPEN;
                     end else if (!bridge_rxf_n && room) begin
@@ -156,20 +163,24 @@ module host_bridge (
                 end
 
                 WRITE_WAIT_MORE: begin
+                    state <= WRITE_WAIT_LAST;
+                end
+
+                WRITE_WAIT_LAST: begin
                     state <= WRITE_CHECK;
                 end
 
                 // txe_n seen now is what the bridge saw with the word's wr_n,
                 // two cycles after wr_n left the unit.
                 WRITE_CHECK: begin
-                    if (!bridge_txe_n)
+                    if (!txe_n_seen)
                         state <= word_last ? WRITE_END : WRITE_WORD;
                     else
                         state <= WRITE_RETRY;
                 end
 
                 WRITE_RETRY: begin
-                    if (!bridge_txe_n)
+                    if (!txe_n_seen)
                         state <= WRITE_WORD;
                 end
 
