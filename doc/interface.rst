@@ -39,10 +39,13 @@ image start while the SDRAM side is not ready or the log sweep runs      The ima
                                                                          start.
 counter read against a snapshot landing                                  The order is free. Every read returns one consistent         Host port, Registers
                                                                          snapshot taken in one source cycle.
-log read against a status event, the sweep or a start for the same entry Log operations are served one at a time: a start packet's    Host port, Status log
-                                                                         write, then a register read, then a sweep step, then events
-                                                                         alternately from the SDRAM and control units. A read returns
-                                                                         the entry as updated by every operation served before it.
+log read against a status event, the sweep or a start for the same entry Log operations are served one at a time. Of the requests     Host port, Status log
+                                                                         that have waited a cycle, a start packet's write goes first,
+                                                                         then a register read, then a sweep step, then events
+                                                                         alternately from the SDRAM and control units. An event can
+                                                                         go ahead of a write or read that arrives in the same cycle.
+                                                                         A read returns the entry as updated by every operation
+                                                                         served before it.
 two final events for one image (aborted by the ring, done by control)    The first final state stays and a later one only adds its    Host port, Status log
                                                                          mask bits. Each counter counts the change of state once.
 status event for an image that the log has dropped                       The event is ignored, because its number does not match the  Host port, Status log

@@ -38,8 +38,9 @@ Reading. A word moves at an edge where ``rd_n`` and ``rxf_n`` are both low at th
 
 Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. The unit keeps one word in flight, so reply words never land out of order.
 
-- The unit starts a reply when it is idle with ``bridge_oe_n`` high for at least one cycle and ``bridge_txe_n`` is low. It raises ``bridge_data_oe`` in the first cycle and keeps it high until the reply ends.
-- It drives a word with ``bridge_wr_n`` low for one cycle (cycle ``n``), then ``bridge_wr_n`` high in cycles ``n + 1`` to ``n + 3``. If ``bridge_txe_n`` is low in cycle ``n + 2`` the word was taken and the next word goes in cycle ``n + 4``. Otherwise the same word is driven again, starting in the cycle after ``bridge_txe_n`` is seen low.
+- The unit starts a reply when it is idle with ``bridge_oe_n`` high for at least one cycle and ``bridge_txe_n`` was low in the cycle before. It raises ``bridge_data_oe`` in the first cycle and keeps it high until the reply ends.
+- It drives a word with ``bridge_wr_n`` low for one cycle (cycle ``n``), then ``bridge_wr_n`` high in cycles ``n + 1`` to ``n + 4``. If ``bridge_txe_n`` is low in cycle ``n + 2`` the word was taken and the next word goes in cycle ``n + 5``. Otherwise the same word is driven again, starting two cycles after ``bridge_txe_n`` is seen low.
+- ``bridge_txe_n`` passes one register inside the unit besides the pad register, because the pad sits at the far edge of the die from the sequencer. The extra cycle is why a word takes five cycles.
 - After the last word it pulses ``bridge_siwu_n`` low for one cycle, drops ``bridge_data_oe`` and waits one cycle before a read may drive ``bridge_oe_n`` low.
 
 Packets
@@ -227,4 +228,4 @@ SDRAM-domain reset
 
 ``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part (decoder specification, SDRAM, Resets), and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
 
-The port marks the lost images in a sweep of the 256 log entries that starts at the loss and runs to its end even when the SDRAM side returns sooner. A step takes four bridge cycles, so the sweep ends about 1,024 cycles (10 us) after the loss, or later when log reads or the parser's log writes come between its steps. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again (about 0.7 us after the bit is cleared), control has acknowledged the memory abort and the sweep has ended. A start sent once bit 0 reads set is therefore never refused for the loss. The ready bits are held through the sweep because an entry written by a start during it could not be told from one left open by the loss.
+The port marks the lost images in a sweep of the 256 log entries that starts at the loss and runs to its end even when the SDRAM side returns sooner. A step takes five bridge cycles, so the sweep ends about 1,280 cycles (13 us) after the loss, or later when log reads or the parser's log writes come between its steps. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again (about 0.7 us after the bit is cleared), control has acknowledged the memory abort and the sweep has ended. A start sent once bit 0 reads set is therefore never refused for the loss. The ready bits are held through the sweep because an entry written by a start during it could not be told from one left open by the loss.

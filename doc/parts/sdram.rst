@@ -109,6 +109,8 @@ released         control's release has come; freed once every older image is fre
 
 An image abort from the image FIFO, or an image start while an image is still receiving words, aborts the image being written. The ring stops taking its words, writes out what the gather buffer holds, returns the image's space (it is always the newest) and reports it aborted. Such an image was never sent to control.
 
+The ring does one task at a time: an engine abort, storing a complete image, loading the next record, a release, freeing, sending a complete image, or the next control word from the image FIFO, in that priority. Each task's condition is registered, the priority pick is registered after it, and a task starts only after two idle cycles, so every pick sees the effect of the task before it. A task therefore costs at least three cycles more than its own states, about 20 cycles an image in all. The image fit of a start (length, free space and record count) is registered in the cycle that waits for the start's number word. Image words enter the gather buffer on the head word's data flag, the mode and one registered flag that holds ``memory_ready`` and the room test.
+
 The release handshake carries the byte base of a sent image. The ring marks it released, and frees images from the oldest while the oldest is released, sending a released event for each. A release that names no sent image is ignored.
 
 Gather buffer and writer
@@ -133,6 +135,8 @@ A read request (unit interfaces, read requests) goes to its reader's queue of tw
 A burst is at most 32 words and never crosses a 128-byte boundary. The words carry the fetch-word format, and the last word of a request carries its byte count and the last flag. ``write_free`` is registered, and a burst counts as in flight until two cycles after its last word is written, so the check never sees a stale ``write_free``.
 
 Read words reach the FIFOs through two registers for each group of FIFOs. There are five groups: the six slot FIFOs of each engine, and the control reader's FIFO. The slot FIFOs sit beside their engines in four quarters of the die, and a single word register that fed all 25 spanned the die once the block RAMs were pinned. With its own copy, each group's word can be placed along its own route. The first register of a group loads only when a word for one of its readers arrives, so the five copies are distinct logic and synthesis keeps them all. The two registers put the FIFO write two cycles after the controller's word, and the readers delay each landing by four cycles to keep the two-cycle margin above. The second valid register has no reset, so that the unit's reset net stays off the copies beside the FIFOs. It clears at the first edge of a reset, and each FIFO's write side is already held in its own reset by then.
+
+A request is written to its queue three cycles after it leaves the request FIFO. The first cycle holds it, the second decodes its reader to one-hot, and the third looks up that reader's queue count and head through an AND-OR over the one-hot. Queue and in-flight updates at a grant use the grant's own one-hot register, so no reader number drives a 25-way multiplexer. Without wide LUTs such a multiplexer is five LUT levels deep.
 
 The ring's intake enable is registered, and the queue memory's write enable leaves out ``cancel``. Cancel reaches the state of every reader, and its fan-out into the write enable was the unit's critical path out of context on some seeds. An entry written during a cancel is never read, because the cancel empties every queue and the reader's next request is written at its head.
 
