@@ -22,6 +22,6 @@ create_clock -period 8.333 -name engine_clock [get_ports engine_clock]
 create_clock -period 5.0 -name link_clock [get_ports link_clock]
 SDC
 
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --threads 1 --out-of-context --placer static \
     --seed "$SEED" --json "$OUT/host.json" --sdc "$OUT/host.sdc" \
     --report "$OUT/report.json" --log "$OUT/pnr.log"

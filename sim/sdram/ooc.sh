@@ -19,6 +19,6 @@ create_clock -period 7.5 -name bridge_clock [get_ports bridge_clock]
 create_clock -period 8.333 -name engine_clock [get_ports engine_clock]
 SDC
 
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --threads 1 --out-of-context --placer static \
     --seed "$SEED" --json "$OUT/sdram.json" --sdc "$OUT/sdram.sdc" \
     --report "$OUT/report.json" --log "$OUT/pnr.log"
