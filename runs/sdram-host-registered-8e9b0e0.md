@@ -79,14 +79,17 @@ Resources on seed 1 (Yosys):
 | Check | Result at 8e9b0e0 |
 |---|---|
 | `make -C sim/sdram run` | passes, writer 115.5 MB/s, readers 224.9 MB/s, 85.1% of cycles carry data |
+| `make -C sim/sdram run-full` | passes in 230 s, 10,000 words of a refused image in 100,208 ns with no wait |
 | `make -C sim/sdram planted` | every planted controller fails as it must |
 | `make -C sim/host run` | passes |
 | `make -C sim/host planted` | the short timeout fails as it must |
 | `make -C sim/control test` | 98 of 98 pass |
+| `make -C sim sim-short` | 12 of 12 top-level tests pass, boot passes, first-cycle 89 pass with its 1 listed known failure (`rings_phases_strict`) |
 | `make -C sim sim-short-upgrade` | 3 of 3 pass |
+| `make mutants` | 6 of 6 planted faults caught, M02 stays listed as equivalent, 475 s |
 | `make lint` | no warning |
 | `make test` | 432 pass |
 
 ## Not checked
 
-The whole design was not synthesized or placed with these changes, so the release figures of both builds are not rerun here. Hold and the I/O paths remain unchecked out of context. `rxf_n` and the read data still come straight from their pad registers, because a further register there would move the read window that the receive buffer's eight-word margin is sized for.
+The whole design was not synthesized or placed with these changes, so the release figures of both builds are not rerun here. The full-length rate runs (`make -C sim sim-full` and its upgrade twin) were not run, and the unit testbench's rate test stands in for them on the SDRAM side. Hold and the I/O paths remain unchecked out of context. `rxf_n` and the read data still come straight from their pad registers, because a further register there would move the read window that the receive buffer's eight-word margin is sized for.
