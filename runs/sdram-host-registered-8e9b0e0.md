@@ -74,6 +74,28 @@ Resources on seed 1 (Yosys):
 | host_unit | 1,774 | 1,696 | 2,103 | 2,140 |
 | host_unit, upgrade | 1,745 | 1,710 | 2,103 | 2,140 |
 
+## Whole design, upgrade build
+
+We synthesized the upgrade build at 8e9b0e0 (`make synth-upgrade`, pins checked) and placed and routed it on seeds 1 and 3, the two seeds that lost the sdram and bridge clocks in the release run, with the release flow's own rule.
+
+```
+make build/pnr-upgrade/seedN/status PNR_NETLIST=build/synth-upgrade/diskos.json PNR_DIR=build/pnr-upgrade SEED=N
+python3 flow/timing_report.py --summary --committed 1 build/pnr-upgrade/seed1 build/pnr-upgrade/seed3
+```
+
+| Seed | sdram (100), release | 8e9b0e0 | bridge (100), release | 8e9b0e0 | engine (90), 8e9b0e0 | link (150), 8e9b0e0 |
+|---|---|---|---|---|---|---|
+| 1 | 92.22 | 128.14 | 111.69 | 115.94 | 90.33 | 136.95 (fail) |
+| 3 | 110.16 | 115.14 | 97.80 | 107.32 | 77.17 (fail) | 136.31 (fail) |
+
+Figures in MHz, release figures from the release 2.0 record. No hold violation is reported on either run. Both units now close on both seeds, but neither run closes every clock, because the link clock misses on both (118.79 and 128.93 MHz at release) and the engine clock on seed 3 (88.21 MHz at release, 86.51 on seed 1). Those paths lie outside the SDRAM and host units. The sdram clock's worst path now runs from the readers' burst registers into the ring's record memory output and event register, and the bridge clock's from the event FIFO flush and the flash window into the host registers. Both are three or four LUTs with 6 to 8 ns of routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.sdram.readers.burst_write_LUT4_B_Z_LUT4_D_Z_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.69 Source core.sdram.ring.event_data_TRELLIS_FF_Q_18.CE
+Info: 1.65 ns logic, 7.03 ns routing
+```
+
 ## Tests
 
 | Check | Result at 8e9b0e0 |
@@ -92,4 +114,4 @@ Resources on seed 1 (Yosys):
 
 ## Not checked
 
-The whole design was not synthesized or placed with these changes, so the release figures of both builds are not rerun here. The full-length rate runs (`make -C sim sim-full` and its upgrade twin) were not run, and the unit testbench's rate test stands in for them on the SDRAM side. Hold and the I/O paths remain unchecked out of context. `rxf_n` and the read data still come straight from their pad registers, because a further register there would move the read window that the receive buffer's eight-word margin is sized for.
+Seeds 2 and 4 of the upgrade build were not rerun. The full-length rate runs (`make -C sim sim-full` and its upgrade twin) were not run, and the unit testbench's rate test stands in for them on the SDRAM side. Hold and the I/O paths remain unchecked out of context. `rxf_n` and the read data still come straight from their pad registers, because a further register there would move the read window that the receive buffer's eight-word margin is sized for.
