@@ -96,6 +96,23 @@ Info:      setup  0.00  8.69 Source core.sdram.ring.event_data_TRELLIS_FF_Q_18.C
 Info: 1.65 ns logic, 7.03 ns routing
 ```
 
+## Whole design, shipping build
+
+The shipping build at 8e9b0e0 (`make synth`, pins checked) on the committed seed 1 misses three clocks, where the release closed every clock on it:
+
+| Seed | sdram (100), release | 8e9b0e0 | bridge (100), release | 8e9b0e0 | engine (90), release | 8e9b0e0 | link (150), release | 8e9b0e0 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 111.96 | 115.90 | 121.42 | 75.47 (fail) | 90.07 | 73.20 (fail) | 152.32 | 125.98 (fail) |
+
+The router needed 906 iterations to clear its overuse on this placement, against 110 and 89 on the two upgrade runs above, and the failing paths are almost all routing. The bridge path is the key flag into the registered read value, 1.12 ns of logic and 12.14 ns of routing, with one hop of 7.20 ns across about ten tiles. The engine path has 11.86 ns of routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source core.host.registers.key_armed_LUT4_D_Z_TRELLIS_FF_Q_1_DI_LUT4_Z_D_LUT4_D_1_Z_TRELLIS_FF_DI.Q
+Info: 1.12 ns logic, 12.14 ns routing
+```
+
+The change therefore cost the committed seed of the shipping build, through a congested route rather than through a deeper path in either unit. Seeds 2 and 4 of the shipping build were started to tell the two apart (see below).
+
 ## Tests
 
 | Check | Result at 8e9b0e0 |
@@ -114,4 +131,4 @@ Info: 1.65 ns logic, 7.03 ns routing
 
 ## Not checked
 
-Seeds 2 and 4 of the upgrade build were not rerun. The full-length rate runs (`make -C sim sim-full` and its upgrade twin) were not run, and the unit testbench's rate test stands in for them on the SDRAM side. Hold and the I/O paths remain unchecked out of context. `rxf_n` and the read data still come straight from their pad registers, because a further register there would move the read window that the receive buffer's eight-word margin is sized for.
+Seeds 2 and 4 of the upgrade build were not rerun, and seeds 2 and 4 of the shipping build had not finished when this record was written. The full-length rate runs (`make -C sim sim-full` and its upgrade twin) were not run, and the unit testbench's rate test stands in for them on the SDRAM side. Hold and the I/O paths remain unchecked out of context. `rxf_n` and the read data still come straight from their pad registers, because a further register there would move the read window that the receive buffer's eight-word margin is sized for.
