@@ -103,6 +103,8 @@ The shipping build at 8e9b0e0 (`make synth`, pins checked) on the committed seed
 | Seed | sdram (100), release | 8e9b0e0 | bridge (100), release | 8e9b0e0 | engine (90), release | 8e9b0e0 | link (150), release | 8e9b0e0 |
 |---|---|---|---|---|---|---|---|---|
 | 1 | 111.96 | 115.90 | 121.42 | 75.47 (fail) | 90.07 | 73.20 (fail) | 152.32 | 125.98 (fail) |
+| 2 | 115.73 | 130.21 | 108.77 | 114.35 | 83.94 (fail) | 91.01 | 144.36 (fail) | 141.76 (fail) |
+| 4 | 107.02 | 122.79 | 109.23 | 111.43 | 94.23 | 86.87 (fail) | 150.85 | 113.83 (fail) |
 
 The router needed 906 iterations to clear its overuse on this placement, against 110 and 89 on the two upgrade runs above, and the failing paths are almost all routing. The bridge path is the key flag into the registered read value, 1.12 ns of logic and 12.14 ns of routing, with one hop of 7.20 ns across about ten tiles. The engine path has 11.86 ns of routing.
 
@@ -111,7 +113,7 @@ Info:   clk-to-q  0.40  0.40 Source core.host.registers.key_armed_LUT4_D_Z_TRELL
 Info: 1.12 ns logic, 12.14 ns routing
 ```
 
-The change therefore cost the committed seed of the shipping build, through a congested route rather than through a deeper path in either unit. Seeds 2 and 4 of the shipping build were started to tell the two apart (see below).
+On seeds 2 and 4 the router cleared its overuse in 79 and 99 iterations, and the sdram and bridge clocks gain 2 to 15 MHz over the release. No hold violation is reported on any of the three runs. The shipping build now closes every clock on none of seeds 1, 2 and 4, where the release closed seeds 1 and 4. The misses are in the engine and link clocks, outside both units, and in the bridge clock on seed 1's congested route. The new placement has cost the shipping build its closing seeds, so this change must not land as a release without a new seed sweep or a fix in the engine and link paths.
 
 ## Tests
 
@@ -131,4 +133,4 @@ The change therefore cost the committed seed of the shipping build, through a co
 
 ## Not checked
 
-Seeds 2 and 4 of the upgrade build were not rerun, and seeds 2 and 4 of the shipping build had not finished when this record was written. The full-length rate runs (`make -C sim sim-full` and its upgrade twin) were not run, and the unit testbench's rate test stands in for them on the SDRAM side. Hold and the I/O paths remain unchecked out of context. `rxf_n` and the read data still come straight from their pad registers, because a further register there would move the read window that the receive buffer's eight-word margin is sized for.
+Seeds 2 and 4 of the upgrade build and seed 3 of the shipping build were not rerun. The full-length rate runs (`make -C sim sim-full` and its upgrade twin) were not run, and the unit testbench's rate test stands in for them on the SDRAM side. Hold and the I/O paths remain unchecked out of context. `rxf_n` and the read data still come straight from their pad registers, because a further register there would move the read window that the receive buffer's eight-word margin is sized for.
