@@ -20,6 +20,6 @@ cat > "$OUT/clocks.py" <<PY
 ctx.addClock("link_clock", 200.0)
 PY
 
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 \
     --seed "$SEED" --json "$OUT/link_core.json" --pre-pack "$OUT/clocks.py" \
     --report "$OUT/report.json" --detailed-timing-report --log "$OUT/pnr.log"
