@@ -232,8 +232,8 @@ The ring served last keeps its turn while it is ready, and a build otherwise tak
 The sender runs eight stages (A, B, X and C to G) and an output register:
 
 - A chooses the word (frame word, training, sync or idle), starts frames and reads the replay buffer. A frame has ``P + 2`` words, with ``P`` from the slot's fields. Entry reads skip words 14 and 29, so that the gearbox never holds more than 112 bits, and the 28 reads end at word 28. A short frame reads a few entries past its own, which are not inserted.
-- X registers the block RAM's output again in the fabric, because the block sits far from the gearbox. B holds the word's role.
-- C merges entries into the 56-bit word through the gearbox, D registers the word, E forms its share of the CRC in two halves, F joins them and updates the CRC register, and G holds the word while the CRC register takes it.
+- X registers the block RAM's output again in the fabric, because the block sits far from the gearbox, and moves the entry up by 4 bits on an odd fill. B holds the word's role. X also forms every word other than a payload word (header, tail, training, sync and idle) with its framing code, and the insert position.
+- C merges entries into the gearbox and picks either its low 56 bits or the word formed in X, D registers the word, E forms its share of the CRC in two halves, F joins them and updates the CRC register, and G holds the word while the CRC register takes it.
 - The output register puts the CRC into the tail and feeds ``link_phy``.
 
 Frames go out word by word without gaps, and the next frame starts in the cycle after the previous tail in stage A. A word reaches the output register eight link cycles after stage A.
@@ -251,17 +251,26 @@ These decisions use values registered a cycle or more before:
 - The arithmetic conditions of a frame start (state ``RUN``, link enabled, a frame waiting, credit room, no message or timeout applied) are registered from the cycle before. A start never follows a start, because a frame has at least two words. A cycle that applies a message or timeout, or leaves ``RUN``, clears them for the next cycle, and a frame published in between only delays the start by a cycle.
 - Stage A keeps the frame end as a flop (``a_busy``), set from ``word == P`` one word early, and decodes the next entry read a word early. ``P`` is read once the frame has started, so a two-word frame still sees it in time.
 - The acknowledgement timeout fires without comparing ``ack_seq`` with ``top_seq``. The timer restarts whenever they meet, so an expired timer always has frames outstanding, which the unit testbench asserts in every cycle.
-- The gearbox insert position is a one-hot rotation. A read adds 15 steps of 4 bits and a payload word takes 14, so the fill moves by one a read modulo 14, and the skipped words 14 and 29 keep the true fill below 14 steps. The unit testbench checks every insert against the true fill.
+- The gearbox insert position is a rotation. A read adds 15 steps of 4 bits and a payload word takes 14, so the fill moves by one a read modulo 14, and the skipped words 14 and 29 keep the true fill below 14 steps. The fill depends only on the header and the reads, so it is followed in stage X, a stage ahead of the gearbox. Stage X applies the odd 4-bit step to the entry and registers the 8-bit step one-hot, so every gearbox bit is an OR of seven terms and the remaining bits, three LUT levels. The unit testbench checks every insert against the true fill.
 
 Acknowledged segments
 ~~~~~~~~~~~~~~~~~~~~~
 
-The control unit retires an image only when the receiver holds every segment of it, so the link reports each segment whose last or abort frame the receiver has acknowledged. A fifth sequence number, ``beat_seq``, follows ``ack_seq`` one frame a cycle and passes over data frames. At a last or abort frame it stops and offers a beat on ``acked_valid`` with the header's segment index on ``acked_segment`` and link image number on ``acked_image``, and it moves on when the beat is taken. The pair names exactly one segment of one use of the number, so control counts a beat only for a segment that the image holding the number has handed out.
+The control unit retires an image only when the receiver holds every segment of it, so the link reports each segment whose last or abort frame the receiver has acknowledged. A fifth sequence number, ``beat_seq``, follows ``ack_seq`` one frame every two cycles and passes over data frames. At a last or abort frame it stops and offers a beat on ``acked_valid`` with the header's segment index on ``acked_segment`` and link image number on ``acked_image``, and it moves on when the beat is taken. The pair names exactly one segment of one use of the number, so control counts a beat only for a segment that the image holding the number has handed out.
 
 - Beats come in sequence order, one for each last or abort frame, and never before the credit message that acknowledges the frame has been applied.
 - Back-pressure on ``acked_ready`` does not delay ``ack_seq``, the credit limit or any rewind. It holds ``beat_seq``, from which the framer counts its replay window, so ``beat_seq <= ack_seq <= send_seq <= top_seq <= build_seq <= beat_seq + 16``. A beat held for long stalls the framer.
 - A link-domain reset clears ``beat_seq`` with the other sequence numbers and drops a beat on offer, so frames of the earlier epoch never give a beat.
-- With ``acked_ready`` high, the first beat of an acknowledgement is offered in the cycle after ``ack_seq`` moves. Each data frame before it in the same acknowledgement costs a cycle, and each earlier beat two.
+- With ``acked_ready`` high, the first beat of an acknowledgement is offered three cycles after ``ack_seq`` moves. Each data frame before it in the same acknowledgement costs two cycles, and each earlier beat three.
+
+The port acts on registers only, because the sender, the beat memory and the port are placed apart along the left edge. ``ack_seq`` is copied into a register beside the port (``ack_copy``), and the test ``beat_seq != ack_copy`` and the beat memory entry of slot ``beat_seq`` are registered every cycle. Both are a cycle old when used, so after ``beat_seq`` moves the port waits one cycle before it acts again. An old test can only delay a beat, because of two facts:
+
+- ``ack_seq`` never moves back. The sender applies only an acknowledgement inside ``[ack_seq, top_seq]``.
+- The only other way ``ack_seq`` changes is a link-domain reset, which clears ``ack_seq``, ``ack_copy``, ``beat_seq`` and the registered test together. The sender and the beat port take their reset copies from the same ``link_reset``, and every copy asserts with it and releases in the same cycle (Resets), so no cycle sees a new ``ack_seq`` against an old ``beat_seq``.
+
+The entry is read again every cycle, and the port uses it only once the frame has been acknowledged, long after its fields were written a cycle after PUBLISH, so it is always the current frame's entry.
+
+A data frame takes 32 words on the line and two cycles at the port. A last or abort frame takes at least two words and, with ``acked_ready`` high, three cycles. The port therefore passes the ``k`` frames of a message within ``3k`` cycles, 48 for a full window, against a credit loop of about 300 cycles, and only a run of two-word last or abort frames can leave it behind the line for a while.
 
 The beat crosses to the engine domain as one 21-bit word:
 
@@ -282,7 +291,7 @@ The request is a level from a control register, which the link synchronizes. The
 
 1. It marks each of the 24 rings once ``frame_ready`` has been seen low, so every frame that was finished in a ring at the request has been taken by a build.
 2. Once every ring is marked, it takes the count of builds in flight and the rings with an abort frame pending, and waits until those builds have been published or dropped and those abort frames published. The count is taken because a framer under full load is never idle.
-3. It takes ``build_seq`` a cycle later and waits until ``beat_seq`` reaches it, so every beat of a frame built until then has been taken.
+3. It takes ``build_seq`` a cycle later and waits until ``beat_seq`` reaches it, so every beat of a frame built until then has been taken. The compare is registered, and a match a cycle old still holds, because ``beat_seq`` never moves back.
 4. It offers the answer on the beat port, with ``acked_fence`` set, and holds off a new run until the request falls.
 
 The answer leaves through the beat port, behind every beat that it covers, so it reaches control after them through the same FIFO. A request that falls before step 4 ends the run, so an answer never covers frames built after an engine-domain reset that withdrew it. A link-domain reset ends the run as well, and the link starts again if the request is still high.

@@ -292,7 +292,21 @@ module link_core (
         if (meta_write)
             beat_memory[meta_write_slot] <= {meta_write_data.kind != KIND_DATA, meta_write_data.identity[19:0]};
 
-    wire [20:0] beat_entry = beat_memory[beat_seq[3:0]];
+    // BEAT LOOKAHEAD
+    // The port acts on registers only, because the sender, the beat memory
+    // and the port are placed apart. ack_seq is copied beside the port, and
+    // the pending test and the slot's entry are registered from beat_seq.
+    // Both are then a cycle old, so after beat_seq moves the port waits a
+    // cycle (beat_fresh low) and passes at most one frame every two cycles.
+    // ack_seq only moves forward, and a link reset clears it together with
+    // the copy and beat_seq, so an old copy can only delay a beat.
+    logic [7:0]  ack_copy;
+    logic        beat_pending;              // beat_seq differed from ack_copy a cycle ago
+    logic        beat_fresh;                // beat_seq has not moved since that test
+    logic [20:0] beat_entry;                // slot beat_seq a cycle ago
+
+    always_ff @(posedge link_clock)
+        beat_entry <= beat_memory[beat_seq[3:0]];
 
     // NUMBER FENCE
     // A fence request is answered by a beat of its own once every ring has
@@ -309,6 +323,8 @@ module link_core (
     } fence_t;
 
     fence_t      fence_state;
+    logic        fence_answering;           // fence_state is FENCE_ANSWER
+    logic        fence_reached;             // beat_seq met fence_seq in FENCE_BEATS a cycle ago
     logic        fence_seen;
     logic [23:0] fence_drained;             // ring seen with no finished frame
     logic        fence_all_drained;
@@ -321,6 +337,8 @@ module link_core (
     always_ff @(posedge link_clock or posedge beat_reset) begin
         if (beat_reset) begin
             fence_state       <= FENCE_IDLE;
+            fence_answering   <= 1'b0;
+            fence_reached     <= 1'b0;
             fence_drained     <= '0;
             fence_all_drained <= 1'b0;
             fence_seq         <= '0;
@@ -328,6 +346,7 @@ module link_core (
             fence_aborts      <= '0;
         end else begin
             fence_all_drained <= fence_drained == '1;
+            fence_reached     <= fence_state == FENCE_BEATS && beat_seq == fence_seq;
             // A request withdrawn by an engine-domain reset ends the run, so
             // an answer never covers frames built after that reset.
             if (!fence_seen && (fence_state == FENCE_RINGS || fence_state == FENCE_FLIGHT
@@ -357,13 +376,22 @@ module link_core (
                     fence_seq   <= build_seq;
                     fence_state <= FENCE_BEATS;
                 end
-                FENCE_BEATS: if (beat_seq == fence_seq)
-                    fence_state <= FENCE_ANSWER;
-                FENCE_ANSWER: if (acked_valid && acked_ready && acked_fence)
-                    fence_state <= FENCE_DONE;
+                // beat_seq never moves back, so a match seen a cycle ago
+                // still means every frame before fence_seq has been passed.
+                FENCE_BEATS: if (fence_reached) begin
+                    fence_state     <= FENCE_ANSWER;
+                    fence_answering <= 1'b1;
+                end
+                FENCE_ANSWER: if (acked_valid && acked_ready && acked_fence) begin
+                    fence_state     <= FENCE_DONE;
+                    fence_answering <= 1'b0;
+                end
                 FENCE_DONE: if (!fence_seen)
                     fence_state <= FENCE_IDLE;
-                default: fence_state <= FENCE_IDLE;
+                default: begin
+                    fence_state     <= FENCE_IDLE;
+                    fence_answering <= 1'b0;
+                end
             endcase
         end
     end
@@ -372,27 +400,39 @@ module link_core (
     always_ff @(posedge link_clock or posedge beat_reset) begin
         if (beat_reset) begin
             beat_seq      <= '0;
+            ack_copy      <= '0;
+            beat_pending  <= 1'b0;
+            beat_fresh    <= 1'b0;
             acked_valid   <= 1'b0;
             acked_fence   <= 1'b0;
             acked_segment <= '0;
             acked_image   <= '0;
-        end else if (acked_valid) begin
-            if (acked_ready) begin
-                acked_valid <= 1'b0;
-                if (!acked_fence)
-                    beat_seq <= beat_seq + 8'd1;
-            end
-        end else if (fence_state == FENCE_ANSWER) begin
-            acked_valid <= 1'b1;
-            acked_fence <= 1'b1;
-        end else if (beat_seq != ack_seq) begin
-            acked_fence <= 1'b0;
-            if (beat_entry[20]) begin
-                acked_valid   <= 1'b1;
-                acked_segment <= beat_entry[19:4];
-                acked_image   <= beat_entry[3:0];
-            end else begin
-                beat_seq <= beat_seq + 8'd1;
+        end else begin
+            ack_copy     <= ack_seq;
+            beat_pending <= beat_seq != ack_copy;
+            beat_fresh   <= 1'b1;
+
+            if (acked_valid) begin
+                if (acked_ready) begin
+                    acked_valid <= 1'b0;
+                    if (!acked_fence) begin
+                        beat_seq   <= beat_seq + 8'd1;
+                        beat_fresh <= 1'b0;
+                    end
+                end
+            end else if (fence_answering) begin
+                acked_valid <= 1'b1;
+                acked_fence <= 1'b1;
+            end else if (beat_fresh && beat_pending) begin
+                acked_fence <= 1'b0;
+                if (beat_entry[20]) begin
+                    acked_valid   <= 1'b1;
+                    acked_segment <= beat_entry[19:4];
+                    acked_image   <= beat_entry[3:0];
+                end else begin
+                    beat_seq   <= beat_seq + 8'd1;
+                    beat_fresh <= 1'b0;
+                end
             end
         end
     end

@@ -353,19 +353,30 @@ module link_sender (
     logic        x_entry_ok;                // the entry belongs to the frame
     logic        x_new;
     frame_meta_t x_meta;
+    logic [55:0] x_sync_word;                    // sync word for x_seq
+    logic [6:0]  x_fill_coarse;             // fill before the word's insert, 8-bit steps, one-hot
+    logic        x_fill_odd;                // and a 4-bit step more
 
     // STAGE C: gearbox and word
-    // The word's role and the gearbox insert position are decoded in stage X
-    // and registered, so stage C only selects.
+    // Every word other than a payload word, its framing code and the insert
+    // position are formed in stage X and registered, so stage C only merges.
     word_kind_t  c_kind;
     logic        c_first;                   // header
     logic        c_tail;
     logic        c_payload;
-    logic [7:0]  c_seq;
-    logic        c_read;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        c_read;                    // read by the testbench's fill check only
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        c_new;
-    frame_meta_t c_meta;
-    logic [59:0] c_data;
+    logic [6:0]  c_count;
+    logic        c_from_gearbox;            // a payload word
+    logic [55:0] c_fixed;                   // any other word
+    logic [3:0]  c_framing;
+    logic [63:0] c_data;                    // the entry, 4 bits up on an odd fill
+    logic [6:0]  c_coarse;                  // insert position in 8-bit steps, one-hot
+    logic        c_odd;
+    logic [55:0] fixed_word;                // the word in stage X unless a payload word
+    logic [3:0]  fixed_framing;
 
     wire a_frame = a_kind == WORD_FRAME;
 
@@ -414,79 +425,103 @@ module link_sender (
         x_entry_ok <= b_entry < b_meta.entries;
         x_new      <= b_new;
         x_meta     <= b_meta;
-        c_seq      <= x_seq;
+        x_sync_word     <= sync_word(epoch, b_seq);
         c_new      <= x_new;
-        c_meta     <= x_meta;
-        c_data     <= replay_read_data;
+        c_count    <= x_meta.count;
+        c_fixed    <= fixed_word;
+        c_data     <= x_fill_odd ? {replay_read_data, 4'd0} : {4'd0, replay_read_data};
     end
 
+    // WORDS OTHER THAN PAYLOAD
+    // Written as an OR of the roles, which exclude each other, so that each
+    // bit is two LUT levels from the stage X flops.
+    wire x_is_frame = x_kind == WORD_FRAME;
+    wire x_is_train = x_kind == WORD_TRAIN;
+    wire x_is_sync = x_kind == WORD_SYNC;
+
+    always_comb begin
+        fixed_word = '0;
+        if (x_first)
+            fixed_word = fixed_word | header_word(x_meta, x_seq);
+        if (x_tail)
+            fixed_word = fixed_word | tail_word(x_meta);
+        if (x_is_train)
+            fixed_word = fixed_word | TRAINING_WORD;
+        if (x_is_sync)
+            fixed_word = fixed_word | x_sync_word;
+
+        fixed_framing = FRAMING_IDLE;
+        if (x_is_frame)
+            fixed_framing = x_first ? FRAMING_HEADER : FRAMING_BODY;
+        else if (x_is_sync)
+            fixed_framing = FRAMING_SYNC;
+    end
+
+    // GEARBOX
     // Entries past the frame's own are stale slot contents and are not
     // inserted. The framer zeroes the unused tokens of a short entry. The
-    // insert position is kept one-hot, in steps of 4 bits from 0 to 52, and
-    // is all zero when no entry goes in, so the block RAM data needs no gate.
-    // A read adds 15 steps and a payload word takes 14, so modulo 14 the
-    // fill only moves by one for each read, and the position is a rotation.
-    // Reads skip words 14 and 29, which keeps the true fill below 14 at
-    // every insert; the testbench checks this against its own fill count.
+    // insert position runs in steps of 4 bits from 0 to 52 and is all zero
+    // when no entry goes in, so the block RAM data needs no gate. A read adds
+    // 15 steps and a payload word takes 14, so modulo 14 the fill only moves
+    // by one for each read. Reads skip words 14 and 29, which keeps the true
+    // fill below 14 at every insert; the testbench checks this against its
+    // own fill count.
+    //
+    // The fill depends only on the frame's header and reads, so it is
+    // followed a stage early. The odd 4-bit step is applied to the entry as
+    // it is registered, one LUT behind the block RAM, and stage C takes the
+    // one-hot 8-bit step, which leaves each gearbox bit three LUT levels.
     logic [111:0] gearbox;
-    logic [13:0]  fill_onehot;              // fill modulo 14, one-hot
-    logic [13:0]  position;                 // one-hot insert position
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire  [13:0]  position;                 // one-hot insert position, 4-bit steps
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    for (genvar k = 0; k < 7; k++) begin : insert_step
+        assign position[2 * k]     = c_coarse[k] && !c_odd;
+        assign position[2 * k + 1] = c_coarse[k] && c_odd;
+    end
 
     wire [111:0] remaining = c_first ? 112'd0 : c_payload ? {56'd0, gearbox[111:56]} : gearbox;
     logic [111:0] inserted;
 
     always_comb begin
         inserted = '0;
-        for (int p = 0; p < 14; p++)
-            if (position[p])
-                inserted = inserted | ({52'd0, c_data} << (4 * p));
+        for (int k = 0; k < 7; k++)
+            if (c_coarse[k])
+                inserted = inserted | ({48'd0, c_data} << (8 * k));
     end
-
-    wire [13:0] fill_base = c_first ? 14'd1 : fill_onehot;
-    wire [13:0] fill_next = x_first ? 14'd1 : c_read ? {fill_base[12:0], fill_base[13]} : fill_base;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            gearbox     <= '0;
-            fill_onehot <= 14'd1;
-            position    <= '0;
+            gearbox        <= '0;
+            x_fill_coarse  <= 7'd1;
+            x_fill_odd     <= 1'b0;
+            c_coarse       <= '0;
+            c_odd          <= 1'b0;
+            c_from_gearbox <= 1'b0;
+            c_framing      <= FRAMING_IDLE;
         end else begin
             if (c_kind == WORD_FRAME)
                 gearbox <= remaining | inserted;
-            fill_onehot <= fill_next;
-            position    <= x_read && x_entry_ok ? fill_next : '0;
+
+            if (b_first) begin
+                x_fill_coarse <= 7'd1;
+                x_fill_odd    <= 1'b0;
+            end else if (x_read) begin
+                if (x_fill_odd)
+                    x_fill_coarse <= {x_fill_coarse[5:0], x_fill_coarse[6]};
+                x_fill_odd <= !x_fill_odd;
+            end
+
+            c_coarse       <= x_read && x_entry_ok ? x_fill_coarse : '0;
+            c_odd          <= x_fill_odd;
+            c_from_gearbox <= x_kind == WORD_FRAME && !x_first && !x_tail;
+            c_framing      <= fixed_framing;
         end
     end
 
     logic [31:0] crc;
-    logic [55:0] word;
-    logic [3:0]  framing;
-
-    always_comb begin
-        case (c_kind)
-            WORD_FRAME: begin
-                framing = c_first ? FRAMING_HEADER : FRAMING_BODY;
-                if (c_first)
-                    word = header_word(c_meta, c_seq);
-                else if (c_tail)
-                    word = tail_word(c_meta);
-                else
-                    word = gearbox[55:0];
-            end
-            WORD_TRAIN: begin
-                framing = FRAMING_IDLE;
-                word    = TRAINING_WORD;
-            end
-            WORD_SYNC: begin
-                framing = FRAMING_SYNC;
-                word    = sync_word(epoch, c_seq);
-            end
-            default: begin
-                framing = FRAMING_IDLE;
-                word    = '0;
-            end
-        endcase
-    end
+    wire  [55:0] word = c_from_gearbox ? gearbox[55:0] : c_fixed;
 
     // STAGE D: word
     logic [55:0] d_word;
@@ -503,11 +538,11 @@ module link_sender (
             tokens_sent <= '0;
         end else begin
             d_word    <= word;
-            d_framing <= framing;
+            d_framing <= c_framing;
             d_first   <= c_kind == WORD_FRAME && c_first;
             d_tail    <= c_kind == WORD_FRAME && c_tail;
             if (c_kind == WORD_FRAME && c_tail && c_new)
-                tokens_sent <= tokens_sent + {25'd0, c_meta.count};
+                tokens_sent <= tokens_sent + {25'd0, c_count};
         end
     end
 
