@@ -353,7 +353,7 @@ module link_sender (
     logic        x_entry_ok;                // the entry belongs to the frame
     logic        x_new;
     frame_meta_t x_meta;
-    logic [55:0] x_sync_word;                    // sync word for x_seq
+    logic [55:0] x_sync_word;               // sync word for x_seq
     logic [6:0]  x_fill_coarse;             // fill before the word's insert, 8-bit steps, one-hot
     logic        x_fill_odd;                // and a 4-bit step more
 
@@ -433,11 +433,11 @@ module link_sender (
     end
 
     // WORDS OTHER THAN PAYLOAD
-    // Written as an OR of the roles, which exclude each other, so that each
-    // bit is two LUT levels from the stage X flops.
+    // Written as an OR of the roles, which exclude each other, so that
+    // synthesis builds a flat OR instead of a chain of selects.
     wire x_is_frame = x_kind == WORD_FRAME;
     wire x_is_train = x_kind == WORD_TRAIN;
-    wire x_is_sync = x_kind == WORD_SYNC;
+    wire x_is_sync  = x_kind == WORD_SYNC;
 
     always_comb begin
         fixed_word = '0;

@@ -104,6 +104,7 @@ Upgrade image (upgrade slot). Release record `runs/release-c81682b.md`, commit c
 - `write_ready` of a `dc_fifo`, `source_ready` of a `handshake`, and `ring_room` and `frame_ready` of the rings fall as the far side's reset asserts, without waiting for a near-side edge. A far reset that asserts just before an edge can be taken as a transfer by some of the user's flops and not by others. The FIFO's read side is not gated by the write side's reset.
 - The first-cycle planted-fault script (`make -C sim/first_cycle planted`) fails: three of its faults name RTL lines that no longer exist, `control_link_reset_unmarked` is caught only by the top-level `retire_window` test (row 36), and `sdram_send_in_engine_abort` is caught by the `sdram` run but no longer by `sdram_phase` since the fetch copies (`runs/sdram-fetch-copies-75a7636.md`). The reset sweeps, the phase planted faults and the flush-order check are outside CI. The first-cycle `acked*` runs build the acknowledged FIFO 4 bits wide where the real one is 21, and the ring sweeps hold `purge` low.
 - A link image number that an image left with beats owed, and every number after an engine reset, is fenced until the link answers a fence request. Under sustained receiver back-pressure the next image that needs a fenced number waits until decoding slows. The 64-cycle hold before the request is derived from the rings' pipeline, not measured. The Murphi model `link_images` lists one image at a time with two numbers.
+- `make -C sim/link test` fails on its planted beat fault 4 (a fence answered without waiting for the beats), known failure. The check fires only when a fence reaches its beat step while frames built before the request are still unpassed, which depends on where the request falls. Since the beat port acts on registers (c3c1601) seed 2 no longer gives that case. The fault is caught on seeds 1 and 3 to 8, and the RTL before was missed on seeds 1 and 7 (`runs/link-beat-port-c3c1601.md`).
 - A beat damaged inside the link's memories into the identity of a handed-out segment would still be counted. An image whose last beat is still in the acknowledged-segment FIFO when a link reset flushes it is reported aborted although the receiver has its frames.
 - A link reset pulse that no link clock edge samples resets the framer, sender and credit receiver but not the epoch, so the link retrains without end. `reset_sync` cannot produce such a pulse (row 35).
 - Any 16 frames in a row must carry 39.1 tokens on average for 340 million tokens a second, because a receiver buffer is held for about 276 link cycles. Images whose segments are shorter, such as an all-zero image 8 pixels tall (16-token segments), are held to about 139 million tokens a second (review row 33).

@@ -1,0 +1,73 @@
+# Beat port and sender word mux from registers
+
+In the release run at c81682b the worst routed link paths of both images were the beat port and the sender's word mux. `ack_seq` in the sender, or `beat_seq`, went through `beat_seq != ack_seq` and the distributed beat memory read at `beat_seq` into the enables of `beat_seq` and the `acked_*` registers, 7.2 to 8.4 ns with 5.7 to 7.1 ns of routing, because the sender, the beat memory and the port sit apart along the left edge. The number fence compared `beat_seq` with `fence_seq` in the same cycle as its state update. In the sender, the word's role, the header, tail and sync words and the 14-way gearbox insert were all formed in stage C, 6.6 to 6.9 ns with 5.5 to 6.0 ns of routing.
+
+## Fix
+
+- `ack_seq` is copied into `ack_copy` beside the port. The test `beat_seq != ack_copy` and the beat memory entry of slot `beat_seq` are registered every cycle, and the port acts only on these flops, `acked_ready` and its own state. After `beat_seq` moves it waits a cycle (`beat_fresh`), so it passes a frame every two cycles and a beat every three. The fence registers its `beat_seq == fence_seq` test and keeps `FENCE_ANSWER` as a flag.
+- The sender forms every word other than a payload word, with its framing code, in stage X. The gearbox fill is followed in stage X as a one-hot 8-bit step and an odd 4-bit step. The odd step is applied to the entry as it is registered behind the block RAM (one LUT), and stage C ORs seven terms into each gearbox bit.
+
+A stale test can only delay a beat, because `ack_seq` only moves forward and a link reset clears `ack_seq`, `ack_copy` and `beat_seq` together. The sender and the beat port take `reset_copy` instances of the same `link_reset`, which assert with it and release in one cycle, as the specification's reset plan and the link's Resets section give them. The argument is in the interface specification (Link, Acknowledged segments). The Murphi models were not run again, because the change alters when a beat or the fence answer leaves, not what the port can do or in which order. `link_pipeline` does not model `beat_seq`, and `link_images` has no time.
+
+## LUT levels
+
+LUT levels in front of the flops (data or clock enable) in the synthesized `link_core`, counted from the netlist of `sim/link/ooc.sh` (a carry chain counts as one level):
+
+| Registers | 2f69509 | c3c1601 |
+|---|---|---|
+| beat port (`beat_seq`, `acked_*`) | 4, through the beat memory read and the `ack_seq` compare | 4 from local flops only (no distributed RAM, no sender flop other than `ack_copy`'s own input) |
+| number fence | 4 | 5, the ring drain and abort tests; the `beat_seq` compare is now a flop |
+| sender word (`d_word`) | 4 | 2 |
+| gearbox | 5 | 3 (4 on 3 of 112 bits) |
+| stage X words (`c_fixed`) | (in stage C) | 4 on 6 bits, 2 to 3 on the rest |
+
+The beat port's cone held 49 distributed RAM cells before and none after.
+
+## Out-of-context timing
+
+`SEED=<n> sim/link/ooc.sh`, 200 MHz target, nextpnr on one thread. Seeds 1 and 2 ran side by side for each commit, and seed 3 of both commits side by side later:
+
+| Seed | 2f69509 MHz | c3c1601 MHz | Critical path after |
+|---|---|---|---|
+| 1 | 204.67 | 188.32 | framer `state` through `reading` into the ring choice carry chain, 5.31 ns (2.30 logic, 3.01 routing) |
+| 2 | 202.31 | 196.97 | the same path, 5.08 ns (2.32 logic, 2.75 routing) |
+| 3 | 200.36 | 189.90 | the same path, 5.27 ns (2.30 logic, 2.96 routing) |
+
+```
+Info: Max frequency for clock 'link_clock': 204.67 MHz (PASS at 200.00 MHz)     2f69509 seed 1
+ERROR: Max frequency for clock 'link_clock': 188.32 MHz (FAIL at 200.00 MHz)    c3c1601 seed 1
+```
+
+Before, the worst paths were the framer's abort choice (seed 1, 4.89 ns) and its ring choice (seeds 2 and 3, 4.94 and 4.99 ns). After, every seed ends in the framer's ring choice, whose RTL did not change. The loss of 5 to 16 MHz on all three seeds is therefore a placement effect, not a longer path of the changed logic. The netlist has 26 more flip-flops and 265 fewer LUT4 than before (2,723 and 2,782 against 2,697 and 3,047), and why the unchanged ring choice places worse was not looked into. 150 MHz keeps 1.4 to 1.6 ns of slack out of context. Out of context the link is compact and the beat port and sender paths were never the worst, so this run cannot show the gain. The whole design, where those paths cross 10 to 33 tiles, was not placed and routed in this round.
+
+## Rates and the replay window
+
+`beat_seq` now lags `ack_seq` more. The framer counts its window from `beat_seq`, so the unit testbench's count of cycles in which the window is full while `beat_seq` is behind `ack_seq` rose, while the run lengths stayed within a few cycles:
+
+| `make -C sim/link test` run | framer waited for a beat, before | after | cycles, before | after |
+|---|---|---|---|---|
+| basic | 36 | 85 | 10,136 | 10,268 |
+| full-rate | 170 | 453 | 50,422 | 50,429 |
+| credit-pause | 253 | 661 | 80,644 | 80,517 |
+| slow-receiver | 566 | 1,530 | 87,268 | 88,926 |
+
+Ring testbench rates, million tokens a second at 150 MHz, with the framer's cycles without a free slot:
+
+| Run | 2f69509 | c3c1601 | no slot, before | after |
+|---|---|---|---|---|
+| engine-rate | 361.8 | 361.8 | 493 | 503 |
+| link-rate | 388.6 | 388.6 | 7,256 | 7,260 |
+| sparse-rate | 371.0 | 365.7 | 3,294 | 3,333 |
+| sparse-256 | 378.7 | 377.2 | 3,604 | 3,702 |
+| sparse-168 | 345.5 | 347.6 | 3,177 | 3,092 |
+| sparse-engines | 358.1 | 357.4 | 3,773 | 3,596 |
+
+At full rate (`link-rate`) the window waits four cycles more in 74,713. The 1.4% loss of `sparse-rate` comes with 516 more cycles in which the framer had no ring ready, not with slot waits, and was not looked into further. Every rate stays above 340 million.
+
+## Checks
+
+- `make -C sim/link test`: all 17 runs pass, the frames match the Python model and the DP16KD build, and every planted fault but beat fault 4 is caught. Beat fault 4 (a fence answered without waiting for the beats) is not caught on seed 2. The check only fires when a fence reaches its beat step with frames built before the request still unpassed, which depends on where the request falls. With the planted fault, the RTL of 2f69509 is caught on seeds 2 to 6 and 8 and missed on 1 and 7, and c3c1601 is caught on seeds 1, 3 to 8 and missed on 2. It is listed as a known failure.
+- The registered port was seen to fail the beat checks with `beat_fresh` removed (beats of the wrong image and segment, a beat before its acknowledgement), and the gearbox fill check was seen to fail with the 8-bit step rotated on the wrong half step.
+- `make -C sim/link reset-sweep`: 32 of 32. `make -C sim/link_rings test`: all runs and planted faults pass. `make -C sim/link_rings reset-sweep`: 48 of 48.
+- `make lint` passes and `make test` passes 432 tests.
+- `make -C sim sim-short`: 12 of 12 top-level tests pass, the boot test passes, and the first-cycle runs give 89 passed and the listed known failure `rings_phases_strict`.
