@@ -290,7 +290,7 @@ A link image number is 4 bits, so it comes round after 16 images. An image that 
 The request is a level from a control register, which the link synchronizes. The link answers in these steps:
 
 1. It marks each of the 24 rings once ``frame_ready`` has been seen low, so every frame that was finished in a ring at the request has been taken by a build.
-2. Once every ring is marked, it takes the count of builds in flight and the rings with an abort frame pending, and waits until those builds have been published or dropped and those abort frames published. The count is taken because a framer under full load is never idle.
+2. Once every ring is marked, it takes the count of builds in flight and the rings with an abort frame pending, and waits until those builds have been published or dropped and those abort frames published. The count is taken because a framer under full load is never idle. The test that both are clear is registered, and it still holds a cycle later, because in this step the counts only fall.
 3. It takes ``build_seq`` a cycle later and waits until ``beat_seq`` reaches it, so every beat of a frame built until then has been taken. The compare is registered, and a match a cycle old still holds, because ``beat_seq`` never moves back.
 4. It offers the answer on the beat port, with ``acked_fence`` set, and holds off a new run until the request falls.
 

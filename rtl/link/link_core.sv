@@ -331,22 +331,25 @@ module link_core (
     logic [7:0]  fence_seq;
     logic [1:0]  fence_builds;              // builds under way at the drain, not yet ended
     logic [23:0] fence_aborts;              // abort frames pending at the drain
+    logic        fence_flight_clear;        // no counted build or abort left in FENCE_FLIGHT a cycle ago
 
     sync_bit fence_sync (.clock(link_clock), .data_in(fence_request), .data_out(fence_seen));
 
     always_ff @(posedge link_clock or posedge beat_reset) begin
         if (beat_reset) begin
-            fence_state       <= FENCE_IDLE;
-            fence_answering   <= 1'b0;
-            fence_reached     <= 1'b0;
-            fence_drained     <= '0;
-            fence_all_drained <= 1'b0;
-            fence_seq         <= '0;
-            fence_builds      <= '0;
-            fence_aborts      <= '0;
+            fence_state        <= FENCE_IDLE;
+            fence_answering    <= 1'b0;
+            fence_reached      <= 1'b0;
+            fence_drained      <= '0;
+            fence_all_drained  <= 1'b0;
+            fence_seq          <= '0;
+            fence_builds       <= '0;
+            fence_aborts       <= '0;
+            fence_flight_clear <= 1'b0;
         end else begin
-            fence_all_drained <= fence_drained == '1;
-            fence_reached     <= fence_state == FENCE_BEATS && beat_seq == fence_seq;
+            fence_all_drained  <= fence_drained == '1;
+            fence_flight_clear <= fence_state == FENCE_FLIGHT && fence_builds == 2'd0 && fence_aborts == '0;
+            fence_reached      <= fence_state == FENCE_BEATS && beat_seq == fence_seq;
             // A request withdrawn by an engine-domain reset ends the run, so
             // an answer never covers frames built after that reset.
             if (!fence_seen && (fence_state == FENCE_RINGS || fence_state == FENCE_FLIGHT
@@ -365,11 +368,13 @@ module link_core (
                     if (fence_all_drained)
                         fence_state <= FENCE_FLIGHT;
                 end
+                // The counts only fall in this state, so a clear test a
+                // cycle old still holds.
                 FENCE_FLIGHT: begin
                     if (build_ending && fence_builds != 2'd0)
                         fence_builds <= fence_builds - 2'd1;
                     fence_aborts <= fence_aborts & aborts_pending;
-                    if (fence_builds == 2'd0 && fence_aborts == '0)
+                    if (fence_flight_clear)
                         fence_state <= FENCE_SETTLE;
                 end
                 FENCE_SETTLE: begin
