@@ -12,7 +12,7 @@ A stale test can only delay a beat, because `ack_seq` only moves forward and a l
 
 ## LUT levels
 
-LUT levels in front of the flops (data or clock enable) in the synthesized `link_core`, counted from the netlist of `sim/link/ooc.sh` (a carry chain counts as one level):
+LUT levels in front of the flops (data or clock enable) in the synthesized `link_core`, counted from the JSON netlist of `sim/link/ooc.sh` by a short script that is not part of the repository (a carry chain counts as one level, a distributed RAM read as one):
 
 | Registers | 2f69509 | c3c1601 | e852bd7 |
 |---|---|---|---|
