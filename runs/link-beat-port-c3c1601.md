@@ -63,6 +63,8 @@ engine_clock             90        90.94          0.115       0.413  PASS
 
 Every clock closes, with no hold violation. The floorplan check, the crossing check (1,400 endpoints in 393 groups) and the skew check report no problem, and region restore moved 2 cells. The worst link path is no longer in the link core. It runs in engine 2's output rings, `request_slot` into a ring block RAM, 6.25 ns with 0.93 ns of logic and 5.32 ns of routing. nextpnr reports only the worst path of each clock, so how much slack the beat port and the word mux have now was not measured. This is one seed of one build, and the release's seed spread of about 15 MHz on one netlist is larger than the gain, so it does not show that the link now closes on more seeds. Seeds 2 to 4 and ecppack were not run.
 
+The upgrade build at e852bd7 (`make build/synth-upgrade/diskos.json`, then seed 1 with the same flow) placed, but router2 had not converged after 347 iterations, about 20 minutes after nextpnr started,, with overuse rising again from 152 to 1,022 wires, and the run was stopped. No upgrade timing was read.
+
 ## Rates and the replay window
 
 `beat_seq` now lags `ack_seq` more. The framer counts its window from `beat_seq`, so the unit testbench's count of cycles in which the window is full while `beat_seq` is behind `ack_seq` rose, while the run lengths stayed within a few cycles:
