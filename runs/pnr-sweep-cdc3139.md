@@ -1,0 +1,41 @@
+# Seed runs of the registered engine, link, SDRAM and host paths (cdc3139)
+
+cdc3139 merges four changes aimed at the paths that the release of c81682b named: the engine's registered slot-free vector and slot reader flags (`runs/engine-ooc.md`), the link's registered beat port and flat sender word mux (`runs/link-beat-port-c3c1601.md`), the SDRAM and host units' registered decisions (`runs/sdram-host-registered-8e9b0e0.md`) and the table builder's shorter job (`runs/control-ooc.md`, run 25). Both builds were placed and routed on seeds 1 to 6 with the committed flow (layout `link-reset`, static placer, router2, region restore before routing):
+
+```
+make build/synth/diskos.json && make -j6 build/pnr/seed{1,2,3,4,5,6}/status
+make build/synth-upgrade/diskos.json && make -j6 build/pnr-upgrade/seed{1,2,3,4,5,6}/status \
+    PNR_NETLIST=build/synth-upgrade/diskos.json PNR_DIR=build/pnr-upgrade
+```
+
+Twelve nextpnr runs shared the machine, so wall times are not given.
+
+| Build | Seed | engine (90) | link (150) | SDRAM (100) | bridge (100) | Router passes | Every clock |
+|---|---|---|---|---|---|---|---|
+| shipping | 1 | 96.41 | **140.33** | 121.07 | 104.05 | 143 | misses |
+| shipping | 2 | 102.31 | 150.47 | 132.33 | 125.79 | 120 | closes |
+| shipping | 3 | 101.45 | **142.07** | 131.32 | 111.76 | 62 | misses |
+| shipping | 4 | 96.01 | **135.14** | 122.28 | 120.02 | 97 | misses |
+| shipping | 5 | 94.89 | **134.88** | 125.44 | 111.36 | 128 | misses |
+| shipping | 6 | **87.90** | **142.19** | 122.91 | 120.16 | 81 | misses |
+| upgrade | 1 | 93.56 | **122.90** | 118.75 | 106.39 | 112 | misses |
+| upgrade | 2 | 95.08 | **148.83** | 116.18 | 114.94 | 86 | misses |
+| upgrade | 3 | 94.35 | **147.86** | 128.90 | 126.10 | 79 | misses |
+| upgrade | 4 | **85.08** | 154.13 | 132.49 | 114.25 | 52 | misses |
+| upgrade | 5 | 96.28 | **138.03** | 126.57 | 116.06 | 66 | misses |
+| upgrade | 6 | **88.62** | **122.13** | 114.61 | 120.53 | 234 | misses |
+
+Figures in MHz after routing, misses in bold. nextpnr reports no hold violation on any run.
+
+Against the release of c81682b, the engine clock now closes on 5 of 6 shipping seeds (94.9 to 102.3 MHz) and 4 of 6 upgrade seeds (93.6 to 96.3 MHz), where it had closed on 2 of 5 and 1 of 5. No reader-to-port path is among the worst any more. The SDRAM and bridge clocks close on every run. The link clock is now the limit. It closes on shipping seed 2 and upgrade seed 4 only, so no build closes on two seeds. Its worst paths:
+
+| Run | Worst link path | Total, routing (ns) |
+|---|---|---|
+| shipping 1, 4, 5; upgrade 1 | engine 1's output rings: `frames_read` into the length LUT RAM and on to `ring_level`, two hops of 26 to 50 tiles | 7.13 to 8.14, 6.0 to 7.0 |
+| shipping 6 | rings' `read_clear` into `read_busy` and the frame test | 7.03, 5.74 |
+| shipping 3 | framer's `ring` into its context LUT RAM and `index_after` | 7.04, 5.58 |
+| upgrade 2, 5 | sender flags into a sender enable, four LUTs with hops of 10 to 14 tiles | 6.72 to 7.25, 5.6 to 6.1 |
+| upgrade 3 | acknowledged FIFO's write pointer into its `write_ready` | 6.76, 4.68 |
+| upgrade 6 | `link_reset` into the epoch's `reset_seen`, one hop of 53 tiles | 8.19, 7.61 |
+
+The most frequent one is fixed in fed7aa3, where each ring's length memory reads through a copy of its frame count, so the placer can keep the LUT RAM and the count's compare apart.
