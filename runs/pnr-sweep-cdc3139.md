@@ -27,7 +27,7 @@ Twelve nextpnr runs shared the machine, so wall times are not given.
 
 Figures in MHz after routing, misses in bold. nextpnr reports no hold violation on any run.
 
-Against the release of c81682b, the engine clock now closes on 5 of 6 shipping seeds (94.9 to 102.3 MHz) and 4 of 6 upgrade seeds (93.6 to 96.3 MHz), where it had closed on 2 of 5 and 1 of 5. No reader-to-port path is among the worst any more. The SDRAM and bridge clocks close on every run. The link clock is now the limit. It closes on shipping seed 2 and upgrade seed 4 only, so no build closes on two seeds. Its worst paths:
+Against the release of c81682b, the engine clock now closes on 5 of 6 shipping seeds (94.9 to 102.3 MHz) and 4 of 6 upgrade seeds (93.6 to 96.3 MHz), where the release's RTL closed it on 3 of 5 shipping seeds (`runs/pnr-sweep-4a59ba5.md`) and on none of the 4 upgrade seeds of the release (`runs/release-c81682b.md`). No reader-to-port path is among the worst any more. The SDRAM and bridge clocks close on every run. The link clock is now the limit. It closes on shipping seed 2 and upgrade seed 4 only, so no build closes on two seeds. Its worst paths:
 
 | Run | Worst link path | Total, routing (ns) |
 |---|---|---|
