@@ -13,9 +13,11 @@ Checker                     Bound to         Rules
 =========================== ================ ===================================================================
 ``engine_loop_checks``      ``engine_loop``  An assignment is accepted only for a slot whose reader reports
                                              ``idle`` in that cycle and whose previous done beat moved in an
-                                             earlier cycle. A reader's ``start`` follows an accepted assignment
-                                             of its slot, once for each. A done beat names a slot that holds a
-                                             segment. Nothing is accepted in reset.
+                                             earlier cycle. ``slot_busy[s]`` is high while reader ``s`` is not
+                                             idle and while slot ``s`` is owed a done beat. A reader's ``start``
+                                             follows an accepted assignment of its slot, once for each. A done
+                                             beat names a slot that holds a segment. Nothing is accepted in
+                                             reset.
 ``engine_port_checks``      ``engine``       ``slot_busy[s]`` is high from two cycles after an assignment beat of
                                              ``s`` until two cycles after the done beat of its segment, and it
                                              rises only two cycles after such a beat. ``assign_ready`` and
@@ -69,9 +71,9 @@ Planted faults
 ======================= ================== ========================================= =====================================================================
 Plant                   Line changed       Fault                                     First report
 ======================= ================== ========================================= =====================================================================
-busy_ignores_reader     ``engine_loop.sv`` busy view without ``!reader_idle``        assignment accepted while the reader is not idle (``engine_loop_tb``)
-accept_before_done      ``engine_loop.sv`` accepts while its done beat is offered    assignment accepted before the done beat moved (``engine_tb``)
-accept_busy_reader      ``engine_loop.sv`` ``assign_ready`` ignores the reader       not caught (known miss)
+busy_ignores_reader     ``engine_loop.sv`` busy view without ``!reader_idle``        ``slot_busy`` low while the reader is not idle (``engine_loop_tb``)
+accept_before_done      ``engine_loop.sv`` ``free`` while its done beat is offered   assignment accepted before the done beat moved (``engine_tb``)
+accept_busy_reader      ``engine_loop.sv`` ``free`` ignores the reader               not caught (known miss)
 start_unaccepted        ``engine_loop.sv`` ``start`` on ``assign_valid``             start with no accepted assignment
 busy_without_slice      ``engine.sv``      ``slot_busy`` without the spare entry     ``slot_busy`` low with a segment owed
 reader_tail_bytes       ``slot_reader.sv`` bytes past a last word kept               bits differ from the segment
@@ -86,13 +88,15 @@ fence_early             ``link_core.sv``   answer without waiting for beats     
 beat_in_reset           ``link_core.sv``   reset keeps a beat on offer               beat offered in link reset
 ======================= ================== ========================================= =====================================================================
 
-``accept_busy_reader`` is a known miss. Every testbench picks a slot by ``slot_busy``, which still includes the reader, and no run presents a queued assignment to a slot whose segment ended early while its reader still discards. In the ``+queue_rate=30`` run of ``engine_tb`` a done beat moved with its reader still discarding twice, and no assignment waited for that slot then.
+The loop accepts on its registered ``free`` vector, which is formed from the next busy bits and the readers' ``idle`` flags, and ``assign_ready`` is the bit of the assigned slot. The plants that changed ``assign_ready`` before now change the line that forms ``free`` and break the same rule. ``accept_before_done`` counts the slot of an offered done beat as free, and ``accept_busy_reader`` leaves the reader out. ``busy_ignores_reader`` stays on the ``slot_busy`` line, which no longer reaches the accept. It passed every run of ``engine_loop_tb`` until the loop check gained the ``slot_busy`` rule, which now reports it. The link plants follow the registered beat port. ``beat_twice`` and ``beat_withdrawn`` sit one block deeper, and ``fence_early`` skips the registered ``fence_reached`` test, which now holds the compare of ``beat_seq`` with ``fence_seq``.
+
+``accept_busy_reader`` is a known miss. Every testbench picks a slot by ``slot_busy``, which still includes the reader, and no run presents a queued assignment to a slot whose done beat has moved while its reader still discards.
 
 Limits
 ~~~~~~
 
 - The beat checker does not decode the credit line, so it does not check that a beat follows the acknowledgement of its frame. ``tb_link`` checks this from the receiver model.
 - The fence check covers frames whose header left before the request rose at the port. Frames built but not yet sent then, and the request's two synchronizer cycles, are left to ``tb_link``'s own fence check, which counts builds.
-- ``engine_port_checks`` reads only the engine's ports, so it checks that ``slot_busy`` stays high until two cycles after the done beat, but not that it then waits for the reader's ``idle``. The loop check covers the reader side at acceptance.
+- ``engine_port_checks`` reads only the engine's ports, so it checks that ``slot_busy`` stays high until two cycles after the done beat, but not that it then waits for the reader's ``idle``. The loop check covers the reader side, at acceptance and in the loop's own ``slot_busy``.
 - The reader model is not compared for segments started between a reset and the end of the FIFO flush, or after ``flushed``.
 - The plants are fixed text substitutions. When the other branches rewrite a planted line, the target fails until the plant follows it.

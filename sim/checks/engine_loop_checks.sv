@@ -9,7 +9,8 @@ module engine_loop_checks (
     input logic       done_ready,
     input logic [2:0] done_slot,
     input logic [5:0] reader_start,
-    input logic [5:0] reader_idle
+    input logic [5:0] reader_idle,
+    input logic [5:0] slot_busy
 );
 
     logic [5:0] done_owed  = '0;    // accepted, done beat not yet moved
@@ -34,6 +35,14 @@ module engine_loop_checks (
                 if (done_owed[assign_slot])
                     $error("slot check: assignment of slot %0d accepted before the done beat of its last segment moved",
                            assign_slot);
+            end
+
+            // BUSY VIEW
+            for (int s = 0; s < 6; s++) begin
+                if (!reader_idle[s] && !slot_busy[s])
+                    $error("slot check: slot_busy[%0d] low while its reader is not idle", s);
+                if (done_owed[s] && !slot_busy[s])
+                    $error("slot check: slot_busy[%0d] low with a segment owed its done beat", s);
             end
 
             // READER START
@@ -62,5 +71,5 @@ endmodule
 
 bind engine_loop engine_loop_checks slot_checks (
     .clock, .reset, .assign_valid, .assign_ready, .assign_slot, .done_valid, .done_ready, .done_slot,
-    .reader_start, .reader_idle
+    .reader_start, .reader_idle, .slot_busy
 );

@@ -15,16 +15,16 @@ PLANTS = {
         "engine/engine_loop.sv",
         "slot_busy[s] = busy[s] || !reader_idle[s];",
         "slot_busy[s] = busy[s];",
-        "loop", "+seed=1", "slot check: assignment of slot"),
+        "loop", "+seed=1", "slot check: slot_busy["),
     "accept_before_done": (
         "engine/engine_loop.sv",
-        "assign assign_ready = !reset && !slot_busy[assign_slot];",
-        "assign assign_ready = !reset && (!slot_busy[assign_slot] || done_valid && done_slot == assign_slot);",
+        "free <= ~busy_next & reader_idle;",
+        "free <= ~busy_next & reader_idle | (done_valid ? 6'd1 << done_slot : 6'd0);",
         "engine", "+seed=6 +queue_rate=30 +assign_rate=80 +done_rate=40", "slot check: assignment of slot"),
     "accept_busy_reader": (
         "engine/engine_loop.sv",
-        "assign assign_ready = !reset && !slot_busy[assign_slot];",
-        "assign assign_ready = !reset && !busy[assign_slot];",
+        "free <= ~busy_next & reader_idle;",
+        "free <= ~busy_next;",
         "engine", "+seed=6 +queue_rate=30 +assign_rate=80 +done_rate=40", "slot check: assignment of slot"),
     "start_unaccepted": (
         "engine/engine_loop.sv",
@@ -33,7 +33,7 @@ PLANTS = {
         "engine", "+seed=6 +queue_rate=30 +assign_rate=80 +done_rate=40", "slot check: start of reader"),
     "busy_without_slice": (
         "engine/engine.sv",
-        "| (spare_valid ? 6'd1 << spare.slot : 6'd0);",
+        "| (spare_valid ? spare_slot : 6'd0);",
         "| 6'd0;",
         "engine", "+seed=6 +queue_rate=30 +assign_rate=80 +done_rate=40", "slot check: slot_busy["),
     "reader_tail_bytes": (
@@ -48,12 +48,12 @@ PLANTS = {
         "reader", "", "reader check:"),
     "reader_left_head": (
         "engine/slot_reader.sv",
-        "(usable ? {1'b0, head_end} : 7'd0);",
+        "(open ? {1'b0, head_end} : 7'd0);",
         "{1'b0, head_end};",
         "reader", "", "reader check: bits_left"),
     "reader_left_head_engine": (
         "engine/slot_reader.sv",
-        "(usable ? {1'b0, head_end} : 7'd0);",
+        "(open ? {1'b0, head_end} : 7'd0);",
         "{1'b0, head_end};",
         "engine", "+seed=1", "reader check: bits_left"),
     "beat_data_frame": (
@@ -68,19 +68,19 @@ PLANTS = {
         "top", "+test=smoke +verilator+seed+7", "beat check: beat of image"),
     "beat_twice": (
         "link/link_core.sv",
-        "if (!acked_fence)\n                    beat_seq <= beat_seq + 8'd1;",
-        "if (!acked_fence)\n                    beat_seq <= beat_seq;",
+        "if (!acked_fence) begin\n                        beat_seq   <= beat_seq + 8'd1;",
+        "if (!acked_fence) begin\n                        beat_seq   <= beat_seq;",
         "link", "+seed=1", "beat check:"),
     "beat_withdrawn": (
         "link/link_core.sv",
-        "            if (acked_ready) begin\n                acked_valid <= 1'b0;",
-        "            if (1'b1) begin\n                acked_valid <= 1'b0;",
+        "                if (acked_ready) begin\n                    acked_valid <= 1'b0;",
+        "                if (1'b1) begin\n                    acked_valid <= 1'b0;",
         "link", "+seed=3 +segments=20 +frame_errors=300 +credit_errors=100 +acked_rate=50",
         "beat check: beat withdrawn"),
     "fence_early": (
         "link/link_core.sv",
-        "FENCE_BEATS: if (beat_seq == fence_seq)",
-        "FENCE_BEATS: if (1'b1)",
+        "FENCE_BEATS: if (fence_reached) begin",
+        "FENCE_BEATS: if (1'b1) begin",
         "link", "+seed=11 +segments=30 +fence_every=1500 +acked_rate=60", "beat check: fence answer before"),
     "beat_in_reset": (
         "link/link_core.sv",
