@@ -72,6 +72,7 @@ Planted faults
 Plant                   Line changed       Fault                                     First report
 ======================= ================== ========================================= =====================================================================
 busy_ignores_reader     ``engine_loop.sv`` busy view without ``!reader_idle``        ``slot_busy`` low while the reader is not idle (``engine_loop_tb``)
+busy_without_segment    ``engine_loop.sv`` busy view without the busy bit            ``slot_busy`` low with a segment owed (``engine_loop_tb``)
 accept_before_done      ``engine_loop.sv`` ``free`` while its done beat is offered   assignment accepted before the done beat moved (``engine_tb``)
 accept_busy_reader      ``engine_loop.sv`` ``free`` ignores the reader               not caught (known miss)
 start_unaccepted        ``engine_loop.sv`` ``start`` on ``assign_valid``             start with no accepted assignment
@@ -88,7 +89,7 @@ fence_early             ``link_core.sv``   answer without waiting for beats     
 beat_in_reset           ``link_core.sv``   reset keeps a beat on offer               beat offered in link reset
 ======================= ================== ========================================= =====================================================================
 
-The loop accepts on its registered ``free`` vector, which is formed from the next busy bits and the readers' ``idle`` flags, and ``assign_ready`` is the bit of the assigned slot. The plants that changed ``assign_ready`` before now change the line that forms ``free`` and break the same rule. ``accept_before_done`` counts the slot of an offered done beat as free, and ``accept_busy_reader`` leaves the reader out. ``busy_ignores_reader`` stays on the ``slot_busy`` line, which no longer reaches the accept. It passed every run of ``engine_loop_tb`` until the loop check gained the ``slot_busy`` rule, which now reports it. The link plants follow the registered beat port. ``beat_twice`` and ``beat_withdrawn`` sit one block deeper, and ``fence_early`` skips the registered ``fence_reached`` test, which now holds the compare of ``beat_seq`` with ``fence_seq``.
+The loop accepts on its registered ``free`` vector, which is formed from the next busy bits and the readers' ``idle`` flags, and ``assign_ready`` is the bit of the assigned slot. The plants that changed ``assign_ready`` before now change the line that forms ``free`` and break the same rule. ``accept_before_done`` counts the slot of an offered done beat as free, and ``accept_busy_reader`` leaves the reader out. ``busy_ignores_reader`` stays on the ``slot_busy`` line, which no longer reaches the accept. It passed every run of ``engine_loop_tb`` until the loop check gained the ``slot_busy`` rule, which now reports it. ``busy_without_segment`` drops the busy bit from the same line and shows the rule's other half. The link plants follow the registered beat port. ``beat_twice`` and ``beat_withdrawn`` sit one block deeper, and ``fence_early`` skips the registered ``fence_reached`` test, which now holds the compare of ``beat_seq`` with ``fence_seq``. Its run now sends a fence request every 400 link cycles instead of every 1,500. At 1,500 the early answer of the seed 11 run left out two frames that were built but not yet sent when the request rose, which the checker leaves to ``tb_link``'s own fence check.
 
 ``accept_busy_reader`` is a known miss. Every testbench picks a slot by ``slot_busy``, which still includes the reader, and no run presents a queued assignment to a slot whose done beat has moved while its reader still discards.
 
@@ -98,5 +99,6 @@ Limits
 - The beat checker does not decode the credit line, so it does not check that a beat follows the acknowledgement of its frame. ``tb_link`` checks this from the receiver model.
 - The fence check covers frames whose header left before the request rose at the port. Frames built but not yet sent then, and the request's two synchronizer cycles, are left to ``tb_link``'s own fence check, which counts builds.
 - ``engine_port_checks`` reads only the engine's ports, so it checks that ``slot_busy`` stays high until two cycles after the done beat, but not that it then waits for the reader's ``idle``. The loop check covers the reader side, at acceptance and in the loop's own ``slot_busy``.
+- With ``fence_early`` planted, ``tb_link`` passed and the beat checker stayed silent in 7 of 36 runs (seeds 1 to 5 and 11, a request every 400 or 1,500 cycles, ``+acked_rate`` of 20, 60 and 100). An early answer is only seen when the request meets beats still owed.
 - The reader model is not compared for segments started between a reset and the end of the FIFO flush, or after ``flushed``.
 - The plants are fixed text substitutions. When the other branches rewrite a planted line, the target fails until the plant follows it.

@@ -16,6 +16,11 @@ PLANTS = {
         "slot_busy[s] = busy[s] || !reader_idle[s];",
         "slot_busy[s] = busy[s];",
         "loop", "+seed=1", "slot check: slot_busy["),
+    "busy_without_segment": (
+        "engine/engine_loop.sv",
+        "slot_busy[s] = busy[s] || !reader_idle[s];",
+        "slot_busy[s] = !reader_idle[s];",
+        "loop", "+seed=1", "with a segment owed its done beat"),
     "accept_before_done": (
         "engine/engine_loop.sv",
         "free <= ~busy_next & reader_idle;",
@@ -81,7 +86,7 @@ PLANTS = {
         "link/link_core.sv",
         "FENCE_BEATS: if (fence_reached) begin",
         "FENCE_BEATS: if (1'b1) begin",
-        "link", "+seed=11 +segments=30 +fence_every=1500 +acked_rate=60", "beat check: fence answer before"),
+        "link", "+seed=11 +segments=30 +fence_every=400 +acked_rate=60", "beat check: fence answer before"),
     "beat_in_reset": (
         "link/link_core.sv",
         "acked_valid   <= 1'b0;",
