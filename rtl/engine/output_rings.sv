@@ -418,7 +418,6 @@ module output_rings (
     // follows a frame of 28 entries or more.
     logic [4:0] length_now  [RINGS];
     pointer_t   frames_read [RINGS];
-    logic [4:0] length_address [RINGS];   // copy of frames_read for the LUT RAM
 
     for (genvar r = 0; r < RINGS; r++) begin : lengths
         logic [4:0] memory [32];
@@ -427,7 +426,7 @@ module output_rings (
             if (cut_write && cut_ring == 3'(r))
                 memory[cut_index] <= cut_length;
 
-        assign length_now[r] = memory[length_address[r]];
+        assign length_now[r] = memory[frames_read[r][4:0]];
 
         sync_bit #(.WIDTH(7)) frames_sync (
             .clock(link_clock), .data_in(frames_gray[r]), .data_out(frames_gray_seen[r]));
@@ -745,19 +744,6 @@ module output_rings (
             frame_left <= left_zero ? slot_length - 5'd1 : frame_left - 5'd1;
             left_zero  <= left_zero ? length_one[request_slot] : left_one;
             left_one   <= left_zero ? slot_length == 5'd2 : frame_left == 5'd2;
-        end
-    end
-
-    // The length memories read through a copy of the frame counts, so the
-    // counts' compare and the LUT RAMs need not sit together. Routed runs
-    // had the count, the memory and ring_level 30 to 50 tiles apart.
-    (* keep *)
-    always_ff @(posedge link_clock) begin
-        for (int r = 0; r < RINGS; r++) begin
-            if (clear_local)
-                length_address[r] <= '0;
-            else if (frame_end[r])
-                length_address[r] <= length_address[r] + 1'b1;
         end
     end
 
