@@ -39,3 +39,24 @@ Against the release of c81682b, the engine clock now closes on 5 of 6 shipping s
 | upgrade 6 | `link_reset` into the epoch's `reset_seen`, one hop of 53 tiles | 8.19, 7.61 |
 
 The most frequent one is fixed in fed7aa3, where each ring's length memory reads through a copy of its frame count, so the placer can keep the LUT RAM and the count's compare apart.
+
+## Frame count copy for the length memories (fed7aa3)
+
+fed7aa3 gives each ring's length memory a copy of the frame count as its read address, with the same commands on that commit.
+
+| Build | Seed | engine (90) | link (150) | SDRAM (100) | bridge (100) | Router passes | Every clock |
+|---|---|---|---|---|---|---|---|
+| shipping | 1 | 97.21 | **112.75** | 106.03 | 116.63 | 53 | misses |
+| shipping | 2 | 95.53 | **125.79** | 112.50 | 117.48 | 112 | misses |
+| shipping | 3 | **88.62** | **137.16** | 114.09 | **97.43** | 49 | misses |
+| shipping | 4 | 95.87 | **131.87** | 125.79 | 116.05 | 95 | misses |
+| shipping | 5 | 92.16 | **122.06** | 122.04 | **95.76** | 116 | misses |
+| shipping | 6 | **85.60** | **142.05** | 122.26 | 122.68 | 106 | misses |
+| upgrade | 1 | 91.33 | **147.41** | 108.50 | 112.12 | 91 | misses |
+| upgrade | 2 | 96.18 | **129.15** | 124.64 | 116.09 | 92 | misses |
+| upgrade | 3 | 101.85 | **139.80** | 133.87 | 111.73 | 73 | misses |
+| upgrade | 4 | 94.14 | **126.90** | 132.24 | **97.90** | 58 | misses |
+| upgrade | 5 | **80.63** | **141.00** | 130.19 | 118.92 | 80 | misses |
+| upgrade | 6 | 96.91 | **146.33** | 123.27 | 117.47 | 79 | misses |
+
+No seed closes either build. The link clock reached 112.75 to 147.41 MHz. The worst link path still runs through the length memory of engine 1's rings on shipping seeds 1 and 5 (from the copy, 8.87 and 8.19 ns with 7.75 and 7.08 ns of routing), and through the flush state into the same registers on shipping seeds 2, 4 and 6 and upgrade seeds 3 and 5, so the copy moved the long hop from the address to the data side. The engine clock misses on shipping seeds 3 and 6 and upgrade seed 5, now on control scheduler and parser paths (10.3 to 12.4 ns, 8.5 to 10.9 ns of routing), and the bridge clock misses on three runs. c003e0c reverts the copy.
