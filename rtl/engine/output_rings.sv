@@ -685,7 +685,12 @@ module output_rings (
         request_slot <= read_slot;
 
     pointer_t read_pointer [RINGS];
+    pointer_t frames_seen  [RINGS];
     logic [4:0] frame_left;             // reads left in the frame being read
+
+    always_ff @(posedge link_clock)
+        for (int r = 0; r < RINGS; r++)
+            frames_seen[r] <= from_gray(frames_gray_seen[r]);
 
     assign read_go      = request_valid && may_read;
     assign link_address = {request_slot, read_pointer[request_slot][5:0]};
@@ -748,24 +753,9 @@ module output_rings (
     // three cycles after it reaches the ring.
     logic [RINGS-1:0] frame_ok;
 
-    // The count compare is a register formed from the counts after the
-    // edge, so it equals the compare of the seen and read counts of this
-    // cycle, and the length read and the flush state meet one LUT before
-    // ring_level.
-    logic [RINGS-1:0] frames_waiting;
-    pointer_t         frames_read_next [RINGS];
-
     always_comb
         for (int r = 0; r < RINGS; r++)
-            frames_read_next[r] = clear_local ? '0 : frames_read[r] + pointer_t'(frame_end[r]);
-
-    always_ff @(posedge link_clock)
-        for (int r = 0; r < RINGS; r++)
-            frames_waiting[r] <= from_gray(frames_gray_seen[r]) != frames_read_next[r];
-
-    always_comb
-        for (int r = 0; r < RINGS; r++)
-            frame_ok[r] = !read_busy && busy_before == '0 && frames_waiting[r];
+            frame_ok[r] = !read_busy && busy_before == '0 && frames_seen[r] != frames_read[r];
 
     // frame_ready also falls as the engine reset asserts, ahead of the flush
     // that the reset starts. ring_level and length_one keep the link reset
