@@ -938,6 +938,8 @@ module tb_link;
             @(posedge link_clock);
         repeat (50) @(posedge link_clock);
         report();
+        if (failures != 0)
+            $fatal(1, "tb_link: %0d errors", failures);
         $finish;
     end
 
