@@ -60,3 +60,49 @@ fed7aa3 gives each ring's length memory a copy of the frame count as its read ad
 | upgrade | 6 | 96.91 | **146.33** | 123.27 | 117.47 | 79 | misses |
 
 No seed closes either build. The link clock reached 112.75 to 147.41 MHz. The worst link path still runs through the length memory of engine 1's rings on shipping seeds 1 and 5 (from the copy, 8.87 and 8.19 ns with 7.75 and 7.08 ns of routing), and through the flush state into the same registers on shipping seeds 2, 4 and 6 and upgrade seeds 3 and 5, so the copy moved the long hop from the address to the data side. The engine clock misses on shipping seeds 3 and 6 and upgrade seed 5, now on control scheduler and parser paths (10.3 to 12.4 ns, 8.5 to 10.9 ns of routing), and the bridge clock misses on three runs. c003e0c reverts the copy.
+
+## Registered frame count compare (e0fe735)
+
+e0fe735 forms the rings' frame count compare behind `frame_ok` as a register from the counts after the edge (the Gray decode of the seen count and the incremented read count), on the RTL of cdc3139 otherwise, with the same commands.
+
+| Build | Seed | engine (90) | link (150) | SDRAM (100) | bridge (100) | Router passes | Every clock |
+|---|---|---|---|---|---|---|---|
+| shipping | 1 | **89.84** | **130.60** | 118.18 | 113.62 | 151 | misses |
+| shipping | 2 | 95.26 | **135.01** | 110.51 | 115.87 | 78 | misses |
+| shipping | 3 | 97.30 | **132.68** | 127.11 | 117.12 | 63 | misses |
+| shipping | 4 | 98.43 | **133.83** | 111.63 | 117.92 | 76 | misses |
+| shipping | 5 | 100.28 | **129.82** | 112.13 | 122.70 | 83 | misses |
+| shipping | 6 | **85.90** | **130.14** | 128.49 | 112.78 | 65 | misses |
+| upgrade | 1 | 93.74 | **136.63** | 124.67 | 121.32 | 61 | misses |
+| upgrade | 2 | 98.12 | **133.32** | 138.68 | 103.23 | 76 | misses |
+| upgrade | 3 | **89.68** | **136.56** | **99.99** | **99.97** | 84 | misses |
+| upgrade | 4 | **89.71** | **138.39** | 128.50 | 109.57 | 61 | misses |
+| upgrade | 5 | **87.39** | **124.60** | 111.98 | 122.87 | 67 | misses |
+| upgrade | 6 | **86.32** | **119.46** | 120.76 | 127.58 | 79 | misses |
+
+No seed closes either build, and the link clock fell to 119.46 to 138.39 MHz. The new register is the worst link path on ten of the twelve runs (7.2 to 8.0 ns), because the Gray decode, the count increment and the 7-bit compare make four or five LUT levels, against the two of the compare that it replaced. 8b216d8 reverts it.
+
+## Length memory read a cycle ahead (d6f896e)
+
+d6f896e reads each ring's length memory a cycle ahead, with the frame count after the edge as its address, into a register beside the LUT RAM, on the RTL of cdc3139 otherwise, with the same commands.
+
+| Build | Seed | engine (90) | link (150) | SDRAM (100) | bridge (100) | Router passes | Every clock |
+|---|---|---|---|---|---|---|---|
+| shipping | 1 | 97.86 | **104.31** | 123.05 | 108.30 | 95 | misses |
+| shipping | 2 | 98.37 | **109.16** | 127.06 | 108.57 | 89 | misses |
+| shipping | 3 | 98.43 | **145.43** | 117.25 | 108.59 | 106 | misses |
+| shipping | 4 | 99.92 | **143.45** | 128.17 | 112.76 | 84 | misses |
+| shipping | 5 | 97.47 | **105.60** | 127.71 | 108.48 | 239 | misses |
+| shipping | 6 | 94.54 | **121.14** | 124.83 | 107.54 | 79 | misses |
+| upgrade | 1 | 92.07 | **132.07** | 114.01 | 118.47 | 58 | misses |
+| upgrade | 2 | 90.64 | **146.82** | 118.54 | 119.83 | 57 | misses |
+| upgrade | 3 | 90.20 | **117.30** | 126.73 | 109.78 | 75 | misses |
+| upgrade | 4 | 91.52 | **136.57** | 117.65 | 105.21 | 104 | misses |
+| upgrade | 5 | 97.14 | **126.26** | 123.87 | 110.67 | 120 | misses |
+| upgrade | 6 | **89.62** | **135.96** | 131.46 | 103.62 | 113 | misses |
+
+No seed closes either build. The engine clock closes on every shipping seed (94.5 to 99.9 MHz) and five upgrade seeds, but the link clock fell to 104.31 to 146.82 MHz. The new address path is the worst link path on nine of the twelve runs (7.3 to 9.6 ns with 6.4 to 8.7 ns of routing): the rings' `clear_local` flop, which clears all six counts of an engine's rings, reaches every ring's address mux, and the LUT RAMs still sit 30 tiles or more from it. The address after the edge takes the count's clear and increment into the RAM's address, which the old read from the count register did not have. d6f896e is reverted.
+
+## Result
+
+Four netlists of the registered paths, each on seeds 1 to 6, closed every clock on one run of 48 (shipping seed 2 at cdc3139). The engine, SDRAM and bridge clocks are no longer the limit. The link clock is, on paths of the output rings' link side, the framer, the sender and the acknowledged-segment FIFO, with 5 to 9 ns of routing inside the link region. The link with its rings' link sides reaches about 170 to 180 MHz alone, short of the 200 MHz that would leave it a third above its clock (`runs/link-rings-ooc.md`), so whole-design closure at 150 MHz depends on the seed. The head keeps the RTL of cdc3139.
