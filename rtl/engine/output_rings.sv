@@ -416,10 +416,8 @@ module output_rings (
     // A ring holds at most 32 finished frames, because every frame but a
     // segment's empty last one has two entries or more and such a frame
     // follows a frame of 28 entries or more.
-    logic [4:0] length_ahead [RINGS];
-    logic [4:0] length_head  [RINGS];   // length of the frame at frames_read
-    pointer_t   frames_read  [RINGS];
-    logic [4:0] read_next    [RINGS];   // frames_read after the edge
+    logic [4:0] length_now  [RINGS];
+    pointer_t   frames_read [RINGS];
 
     for (genvar r = 0; r < RINGS; r++) begin : lengths
         logic [4:0] memory [32];
@@ -428,7 +426,7 @@ module output_rings (
             if (cut_write && cut_ring == 3'(r))
                 memory[cut_index] <= cut_length;
 
-        assign length_ahead[r] = memory[read_next[r]];
+        assign length_now[r] = memory[frames_read[r][4:0]];
 
         sync_bit #(.WIDTH(7)) frames_sync (
             .clock(link_clock), .data_in(frames_gray[r]), .data_out(frames_gray_seen[r]));
@@ -749,23 +747,6 @@ module output_rings (
         end
     end
 
-    // LENGTH READ AHEAD
-    // The length memory is read with the frame count after the edge, so the
-    // length of the oldest frame waits in a register beside the LUT RAM. It
-    // is used only once that frame is seen, at least two link cycles after
-    // its entry was written, so the read never meets the write.
-    logic [4:0] read_after [RINGS];     // frames_read + 1
-
-    always_comb
-        for (int r = 0; r < RINGS; r++)
-            read_next[r] = clear_local ? 5'd0 : frame_end[r] ? read_after[r] : frames_read[r][4:0];
-
-    always_ff @(posedge link_clock)
-        for (int r = 0; r < RINGS; r++) begin
-            read_after[r]  <= read_next[r] + 5'd1;
-            length_head[r] <= length_ahead[r];
-        end
-
     // STATUS
     // ring_level gives the entries of the ring's oldest finished frame, and
     // frame_ready is high while there is such a frame. Both count a read
@@ -789,8 +770,8 @@ module output_rings (
         end else begin
             flushing <= {RINGS{read_busy}};
             for (int r = 0; r < RINGS; r++) begin
-                ring_level[r] <= frame_ok[r] ? {2'd0, length_head[r]} : 7'd0;
-                length_one[r] <= frame_ok[r] && length_head[r] == 5'd1;
+                ring_level[r] <= frame_ok[r] ? {2'd0, length_now[r]} : 7'd0;
+                length_one[r] <= frame_ok[r] && length_now[r] == 5'd1;
             end
         end
     end
