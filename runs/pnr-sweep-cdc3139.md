@@ -8,7 +8,7 @@ make build/synth-upgrade/diskos.json && make -j6 build/pnr-upgrade/seed{1,2,3,4,
     PNR_NETLIST=build/synth-upgrade/diskos.json PNR_DIR=build/pnr-upgrade
 ```
 
-Twelve nextpnr runs shared the machine, so wall times are not given.
+Twelve nextpnr runs shared the machine, so wall times are not given. Placement pictures, one for each netlist: `runs/pnr-sweep-cdc3139.png` (shipping seed 2, the run that closes), `runs/pnr-sweep-fed7aa3-upgrade.png` (upgrade seed 1), `runs/pnr-sweep-e0fe735.png` (shipping seed 1) and `runs/pnr-sweep-d6f896e.png` (shipping seed 3).
 
 | Build | Seed | engine (90) | link (150) | SDRAM (100) | bridge (100) | Router passes | Every clock |
 |---|---|---|---|---|---|---|---|
