@@ -32,11 +32,13 @@ make release
 
 It runs CI, then side by side: place and route of both builds on the committed seed and three others with the routed crossing, region and skew checks (`make pnr-seeds`, `make pnr-seeds-upgrade`), then the flash image of both (`make flash`); the rate cases and full-length rate runs of both builds (`make cases`, `make sim-full`, `make sim-full-upgrade`); line coverage; the four-state run (Icarus); the smoke test on the synthesized netlist; and the Murphi link models (`make model`, Debian package `rumur`). It writes `build/release/summary.md` and fails if any step fails.
 
-Other targets of the upgrade build: `synth-upgrade` (with the pin check), `pack-upgrade`, `pnr-upgrade`, `sim-short-upgrade` and `unit-growth`, which compares each context and table unit of the two builds.
+Other targets of the upgrade build: `synth-upgrade` (with the pin check), `pack-upgrade`, `pnr-upgrade`, `sim-short-upgrade` and `unit-growth`, which compares each context and table unit of the two builds. Each build has its own committed seed in the Makefile, `SEED` and `UPGRADE_SEED`, both 1, and the flash image takes each build's route on its own. The unit testbenches (`make -C sim/<unit> test` and the like) and the interface checks' planted faults (`make -C sim/checks plants`) run outside CI.
 
 ## Status at release 2.0
 
-The release run is `runs/release-c81682b.md`: `make release` from a clean clone of c81682b. Release 2.0 carries both the closure work of the shipping image, planned as release 1.1, and the field upgrade. No separate 1.1 run was made. Later commits change documents, run records and one row of the crossing rules (a2269dd, so that the routed check knows the rings' new far-reset synchronizers), and the RTL is that of c81682b. Each other figure names its run record and commit.
+The release run is `runs/release-c81682b.md`: `make release` from a clean clone of c81682b. Release 2.0 carries both the closure work of the shipping image, planned as release 1.1, and the field upgrade. No separate 1.1 run was made. The Met tables give the release's figures, each with its run record and commit.
+
+The head's RTL is newer than the release. It registers the paths that the release named in the engine, link, SDRAM and host units and shortens the table builder's job (merged at cdc3139). Both builds of it were placed and routed on seeds 1 to 6, and three later variants of the output rings were tried and reverted, but it has not been released. Its figures are under After the release.
 
 ### Met
 
@@ -75,22 +77,38 @@ Upgrade image (upgrade slot). Release record `runs/release-c81682b.md`, commit c
 | Loop and control unit alone at 120 MHz | loop 131.13/141.00/127.73 MHz, control 131.27/125.71/131.58 MHz | `runs/upgrade-ooc-296da8c.md` |
 | Design review of the change | rows 41 to 45 | `doc/design_review.rst`, `runs/review-upgrade-7b49cdf.md` |
 
+### After the release
+
+RTL of cdc3139, which the head keeps. Seed runs in `runs/pnr-sweep-cdc3139.md`, commands there.
+
+| Item | Figure | Run, commit |
+|---|---|---|
+| Engine clock on the real pins | closes on 5 of 6 shipping seeds (94.89 to 102.31 MHz) and 4 of 6 upgrade seeds (93.56 to 96.28 MHz); no slot reader or assignment path among the worst | seeds 1 to 6, cdc3139 |
+| SDRAM and bridge clocks on the real pins | close on all 12 runs: SDRAM 114.61 to 132.49 MHz, bridge 104.05 to 126.10 MHz | seeds 1 to 6, cdc3139 |
+| Link clock on the real pins | closes on shipping seed 2 (150.47 MHz) and upgrade seed 4 (154.13 MHz) only; 122.13 to 148.83 MHz on the others | seeds 1 to 6, cdc3139 |
+| Every clock | shipping seed 2 only; no upgrade seed (seed 2 misses the link clock alone by 0.05 ns) | seeds 1 to 6, cdc3139 |
+| Units alone at a third above their clock | engine 134.37/135.01/131.98 MHz (shipping) and 125.02/130.43/129.32 MHz (upgrade) at 120; SDRAM unit 168.49/166.44/167.87 and host unit 163.72/165.23/151.93 MHz at 133; `link_core` 188.32/196.97/189.90 MHz at 200 (missed) | `runs/engine-ooc.md` (9835161), `runs/sdram-host-registered-8e9b0e0.md`, `runs/link-beat-port-c3c1601.md` |
+| Table builder job, sparse section | 3,092 cycles for 40 clusters and 2,789 for 36, counted from the first section word (3,219 and 2,904 before) | `runs/control-ooc.md`, run 25 (1f6fbc4) |
+| Interface checks bound into the unit and top-level testbenches | slot assignment, `slot_busy`, slot reader bits and the beat port; `make -C sim/checks plants` catches 15 of 16 planted faults, one listed miss | `doc/parts/interface_checks.rst`, 1c48985 |
+| Unit testbenches on the merged design | engine 15 runs, slot reader and rings 6, link rings all, control 98 of 98, SDRAM and host units pass; link passes but for the listed planted beat fault 4 | cdc3139 (run at 1c48985, same RTL) |
+
 ### Open
 
 | Item | Best figure | Run, commit |
 |---|---|---|
 | Shipping image, every clock on all four seeds | seeds 2 and 3 miss: engine 83.94 and 83.20 MHz, link 144.36 and 137.85 MHz. `make pnr-seeds` therefore fails in the release, as it does on any missed seed | release, c81682b |
-| Upgrade image, every clock on the real pins | no seed closes. Best per clock: engine 88.21 MHz (seed 3), link 139.72 MHz (seed 4), SDRAM 92.22 MHz on seed 1 and 108.13 to 125.00 on the others, bridge 97.80 MHz on seed 3 and 106.89 to 111.69 on the others. The worst paths are the slot readers' `hold` and `by1` (9.4 to 9.9 ns of routing) and the sender's `send_next` and `beat_seq` (5.7 to 7.1 ns). No attempt aimed at the upgrade build alone was made | release, c81682b; `runs/pnr-sweep-4a59ba5.md` |
+| Upgrade image, every clock on the real pins (missed after the attempts in Known issues) | release: no seed closes; best per clock engine 88.21 MHz (seed 3), link 139.72 MHz (seed 4), SDRAM 92.22 MHz on seed 1 and 108.13 to 125.00 on the others, bridge 97.80 MHz on seed 3. Head: no seed of 1 to 6 closes; seed 2 closes every clock but the link, at 148.83 MHz (engine 95.08, SDRAM 116.18, bridge 114.94 MHz), and seed 4 closes the link at 154.13 MHz but the engine reaches 85.08 MHz. Cause: link-domain paths of the output rings' link side, the framer, the sender and the acknowledged-segment FIFO with 5 to 9 ns of routing in the link region, where the link with its rings reaches about 170 to 180 MHz alone against the 200 MHz it would need | release, c81682b; `runs/pnr-sweep-cdc3139.md`, cdc3139 |
+| Head RTL, shipping image on the committed seed and one other | closes on seed 2 only of 1 to 6 (link 134.88 to 142.19 MHz on the others), against seeds 1 and 4 at the release. The head is therefore not a release candidate until the link clock has margin | `runs/pnr-sweep-cdc3139.md`, cdc3139 |
 | Engine-domain interfaces flop to flop at both ends | the boundary round ran (control alone 119.36/126.81/124.89 MHz, whole design 92.03 MHz on seed 1) but is not merged, for one failing control run with the acknowledgement round | `runs/boundary-a3a5d85.md` |
-| Link alone with its rings' link sides at 200 MHz | 179.3 MHz best of five seeds (7b49cdf); 170.0 with the acknowledgement round | `runs/link-rings-ooc.md` |
-| 40-cluster images of 18,000 tokens at 340 million tokens/s | 0.9 us short; 18,292 tokens needed | `runs/review-upgrade-7b49cdf.md` |
+| Link alone with its rings' link sides at 200 MHz | 179.3 MHz best of five seeds (7b49cdf); 170.0 with the acknowledgement round; `link_core` alone 188.32 to 196.97 MHz at c3c1601 | `runs/link-rings-ooc.md`, `runs/link-beat-port-c3c1601.md` |
+| 40-cluster images of 18,000 tokens at 340 million tokens/s | the first job of a run is 3.2 us short (3,521 cycles, 429 of them waiting for the first section word behind the next image's segment-table read); the other jobs would meet the budget with 1.1 us to spare | `runs/control-ooc.md`, runs 25 and 26 |
 | Sparse 24-group images in segments of at most 256 tokens | 331.7 (profile 0) and 331.8 (profile 1) million tokens/s | `runs/review-upgrade-7b49cdf.md` |
 | Documents trimmed for hand-off | 394 KB; the parts no round was changing were cut by 12% | `doc/` |
 
 ## Known issues
 
-- The committed seed closes the engine clock with 9 ps of slack and the link clock with 102 ps, and seed 4 the link clock with 38 ps. Closure depends on the seed. On one netlist the engine clock ranges over about 12 MHz and the link clock over about 15 MHz between seeds, and a change of one register constant or of about 15 cells draws new results (`runs/pnr-region-restore.md`, `runs/pnr-sweep-4a59ba5.md`). The worst engine paths are in the slot readers (`hold` into the engine's `held` enable, `by1` into the FIFO's flush enable) and the engine loop, and the worst link paths are the sender's `send_next` into `beat_seq`, the sender's word mux, the number fence's state and a ring's `read_clear`. Each has two to four LUTs and 5 to 10 ns of routing, because the engine-domain units have no region and the link region holds 15,698 cells over 29 by 70 tiles.
-- The upgrade build's link clock misses on every seed tried. Its worst paths run through the number fence's state in the link core (`runs/pnr-sweep-4a59ba5.md`).
+- At the release the committed seed closes the engine clock with 9 ps of slack and the link clock with 102 ps, and seed 4 the link clock with 38 ps. Closure depends on the seed. On one netlist the link clock ranges over about 15 to 40 MHz between seeds, and any change to the netlist draws new results (`runs/pnr-region-restore.md`, `runs/pnr-sweep-4a59ba5.md`, `runs/pnr-sweep-cdc3139.md`). At the head the engine, SDRAM and bridge clocks have margin on most seeds and the link clock is the limit. Its worst paths have two to four LUTs and 5 to 9 ns of routing, because the link region holds the link and the four engines' output rings, about 16,000 cells over 29 by 70 tiles, and a ring's frame count, its length LUT RAM and its status registers are placed up to 50 tiles apart.
+- The upgrade image does not close on the real pins. Attempts: the release's closure round (c81682b, no seed of 4); the registered engine, link, SDRAM and host paths (cdc3139, no seed of 6, the link clock missing on five); the rings' length memory read through a copy of the frame count (fed7aa3), the rings' frame count compare registered from the counts after the edge (e0fe735) and the length memory read a cycle ahead (d6f896e), none of which closed a seed of 6 in either build and each of which made the link clock worse, so all three are reverted (`runs/release-c81682b.md`, `runs/pnr-sweep-cdc3139.md`). The best figure and the cause are in the Open table. The link with its rings' link sides would need about 200 MHz alone, a third above its clock, to close on the die without depending on the seed.
 - Attempts at the engine and link clocks that did not raise them, each in its own record: regions for every unit with HeAP and with the static placer, a compact link region and the link reset inside it (144ad5b, 96b6b5d); bel-pinned block RAMs and multipliers (`anchors`, `runs/placement-anchors-80d73e4.md`, and again at 7b49cdf in `runs/pnr-7b49cdf.md`); a compact control region, on which the static legalizer stopped (`runs/placement-anchors-control-1b3d66a.md`); HeAP with regions and its cell placement time-out, which stalled (`runs/placement-anchors-control-heap-1b3d66a.md`); the engine boundary round (registered control request port, slices on status and release, registered `slot_busy`, per-block copies, the parser's range check prepared a cycle ahead), 92.03 against 92.69 MHz on seed 1 and not merged (`runs/boundary-a3a5d85.md`); and the slot reader's head clearing by `taken_last`, which closed no seed of five (`runs/pnr-sweep-4a59ba5.md`).
 - The boundary round failed one control testbench run (`overrun`, seed 2) once merged beside the acknowledgement round, because its release slice frees a list entry before the release leaves the unit (`runs/boundary-a3a5d85.md`). The engine-domain interfaces between control and the engines, the SDRAM unit's FIFOs and the host's FIFOs are therefore still as before that round, not flop to flop at both ends.
 - The link alone with its four rings' link sides misses 200 MHz out of context on every seed: 179.3, 168.8, 150.7, 163.6 and 152.7 MHz at 7b49cdf, and 170.0, 156.0, 162.6, 167.2 and 168.9 MHz with the acknowledgement round (`runs/link-rings-ooc.md`). The control unit alone misses the 200 MHz link bar on some seeds (189.5 to 194.4 MHz at 81857f2, 196.81 MHz for the upgrade build at 7b49cdf) on the acknowledged FIFO's registered `write_ready`, formed from a pointer subtract and compare (`runs/link-acks-55867f5.md`, `runs/upgrade-ooc-296da8c.md`).
@@ -106,6 +124,11 @@ Upgrade image (upgrade slot). Release record `runs/release-c81682b.md`, commit c
 - The first-cycle planted-fault script (`make -C sim/first_cycle planted`) fails: three of its faults name RTL lines that no longer exist, `control_link_reset_unmarked` is caught only by the top-level `retire_window` test (row 36), and `sdram_send_in_engine_abort` is caught by the `sdram` run but no longer by `sdram_phase` since the fetch copies (`runs/sdram-fetch-copies-75a7636.md`). The reset sweeps, the phase planted faults and the flush-order check are outside CI. The first-cycle `acked*` runs build the acknowledged FIFO 4 bits wide where the real one is 21, and the ring sweeps hold `purge` low.
 - A link image number that an image left with beats owed, and every number after an engine reset, is fenced until the link answers a fence request. Under sustained receiver back-pressure the next image that needs a fenced number waits until decoding slows. The 64-cycle hold before the request is derived from the rings' pipeline, not measured. The Murphi model `link_images` lists one image at a time with two numbers.
 - `make -C sim/link test` fails on its planted beat fault 4 (a fence answered without waiting for the beats), known failure. The check fires only when a fence reaches its beat step while frames built before the request are still unpassed, which depends on where the request falls. Since the beat port acts on registers (c3c1601) seed 2 no longer gives that case. The fault is caught on seeds 1 and 3 to 8, and the RTL before was missed on seeds 1 and 7 (`runs/link-beat-port-c3c1601.md`).
+- The beat port acts on registers since c3c1601: `beat_seq` moves one frame every two link cycles and a beat is offered every three. The framer waits longer for `beat_seq` (453 against 170 cycles in the link testbench's full-rate run of about 50,400 cycles), and its sparse-rate run fell from 371.0 to 365.7 million tokens a second, still above 340. `link_core` alone lost 5 to 16 MHz out of context with the change, with its worst path in the framer's ring choice, which the change did not touch. The cause of the loss is not known (`runs/link-beat-port-c3c1601.md`).
+- The slot reader's FIFO take and low-word load test only the consume's carry past bit 32. This relies on every fetch word but a segment's last holding four bytes, which the SDRAM unit's fetch guarantees, and a malformed fetch word would lose data without a check. The loop's registered free vector rests on the argument that a reader's `idle` falls only after the accept has set busy (engine part, Hazards). The interface checks hold `slot_busy` to its rule, but the planted fault `accept_busy_reader` is a listed miss of `make -C sim/checks plants`, because every testbench picks a slot by `slot_busy` and none offers an assignment to a slot whose reader still discards.
+- The interface checks (`make -C sim/checks plants`, outside CI) miss an early fence answer in 7 of 36 run settings tried, because the fault shows only when a request meets beats still owed. They sample on the falling clock edge, so a violation in the first half-cycle of a reset is not seen, and the beat checker does not decode the credit line (`doc/parts/interface_checks.rst`).
+- The SDRAM ring's task pick acts on conditions registered two cycles earlier, and the readers take a request a cycle later, which costs about 20 SDRAM cycles an image. A bridge reply word takes five cycles with `txe_n` registered twice, and a status log step five. No assertion checks the task pick's use of the older state or that the image-fit inputs hold still while a start waits for its number word, and no test sends a flash command that arrives a cycle late (`runs/sdram-host-registered-8e9b0e0.md`).
+- The upgrade build's control unit alone reaches 120.93 to 128.52 MHz on five seeds with the shorter builder job, against 122.80 to 130.14 before. Its worst paths are the alias builder's pairing and reset, with little margin, so the parser hold that would meet the 40-cluster budget was reverted when it took two seeds below 120 MHz (`runs/control-ooc.md`, runs 25 and 26).
 - A beat damaged inside the link's memories into the identity of a handed-out segment would still be counted. An image whose last beat is still in the acknowledged-segment FIFO when a link reset flushes it is reported aborted although the receiver has its frames.
 - A link reset pulse that no link clock edge samples resets the framer, sender and credit receiver but not the epoch, so the link retrains without end. `reset_sync` cannot produce such a pulse (row 35).
 - Any 16 frames in a row must carry 39.1 tokens on average for 340 million tokens a second, because a receiver buffer is held for about 276 link cycles. Images whose segments are shorter, such as an all-zero image 8 pixels tall (16-token segments), are held to about 139 million tokens a second (review row 33).
@@ -116,5 +139,5 @@ Upgrade image (upgrade slot). Release record `runs/release-c81682b.md`, commit c
 - Yosys warns 16 times about missing asynchronous load values, all for block-local temporaries of the engines' `output_rings`; they hold no state between cycles.
 - Coverage counts Verilator's line points per block, which is coarser than true lines. The full-ring test fills the 64 image records, not the 32 MB of bytes.
 - The case manifest was committed after the top-level pad ring, though before any decoder unit's RTL. The rate cases `rate_sparse`, `rate_mixed` and `rate_small` were added after the RTL.
-- The whole design takes 44,409 LUT4 sites in the shipping build and 44,423 in the upgrade build, and 129 block RAMs in each, against the plan's 46,900 and 144. The acknowledgement round added about 1,300 LUT4 sites, 780 of them traced to the changed units.
+- The whole design takes 44,356 LUT4 sites in the shipping build and 44,432 in the upgrade build at the head (44,409 and 44,423 at the release), and 129 block RAMs in each, against the plan's 46,900 and 144. The acknowledgement round added about 1,300 LUT4 sites, 780 of them traced to the changed units.
 - The documents are about 394 KB. They were cut by 12% in the parts that no round was changing, and the rest was brought up to date rather than cut.
