@@ -246,7 +246,7 @@ Rows 41 to 45 come from a reading of the field-upgrade change (profile 1 with 40
      - A sparse 24-group image in 3 planes whose section codes 40 clusters. The builder's job takes 3,092 cycles (34.4 us) from its first section word, against 2,789 (31.0 us) with 36 clusters. The first job of a run also waits 429 cycles (4.8 us) for that word behind the next image's 768-byte segment-table read and takes 3,521 cycles (39.1 us) in all. With one 256-token segment (17.1 us) the image then needs 19,100 tokens for 340 M tokens/s, so an 18,000-token image is 3.2 us short. The longest profile-1 section (40 explicit 64-symbol tables) takes 3,906 cycles from its first word.
      - medium
      - Open. Map fields read in merge cycles and a pairing set released with its 64th bucket took the job from 3,219 to 3,092 cycles, which meets the budget (17,480 tokens) only while the first word comes without the table read. The port alone takes 3,074 cycles, so the rest must come from the wait. A hold of the parser's reads until a ready image's first load has started brought every first word to 21 to 66 cycles and left 1.0 us to spare. It was reverted, because the upgrade build's control unit then missed 120 MHz out of context on seeds 2 and 3 (112.16 and 114.34 MHz, on alias builder paths).
-     - Control testbench on the upgrade build (``make -C sim/control upgrade-budget``): ``sparse_planes_p1`` at 3,521 cycles, 3.2 us short, a listed known failure, and ``sparse_planes_p0`` at 3,218 cycles with 0.1 us to spare; the control unit's out-of-context run record, runs 25 and 26; ``make -C sim sim-sparse-upgrade`` gave 348.0 M tokens/s at 40 clusters and 347.9 at 36 on 22,000- to 26,000-token images at 7b49cdf
+     - Control testbench on the upgrade build (``make -C sim/control upgrade-budget``): ``sparse_planes_p1`` at 3,521 cycles, 3.2 us short, a listed known failure, and ``sparse_planes_p0`` at 3,218 cycles with 0.1 us to spare, the same at 1f6fbc4 and bd024da; the control unit's out-of-context run record, runs 25 and 26; ``make -C sim sim-sparse-upgrade`` gave 348.0 M tokens/s at 40 clusters and 347.9 at 36 on 22,000- to 26,000-token images at 7b49cdf
    * - 42
      - No test puts images of both profiles into the two banks of one engine while good images decode. A copy of ``engine_loop`` that takes bank 0's profile for both banks passes ``profile0`` and ``profile1``, and ``profile_limits`` fails on one image only (``profile1_bad_header/15``).
      - low
