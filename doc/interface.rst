@@ -42,8 +42,9 @@ counter read against a snapshot landing                                  The ord
 log read against a status event, the sweep or a start for the same entry Log operations are served one at a time. Of the requests     Host port, Status log
                                                                          that have waited a cycle, a start packet's write goes first,
                                                                          then a register read, then a sweep step, then events
-                                                                         alternately from the SDRAM and control units. An event can
-                                                                         go ahead of a write or read that arrives in the same cycle.
+                                                                         alternately from the SDRAM and control units. An event or a
+                                                                         sweep step can go ahead of a write or read that arrives in
+                                                                         the same cycle.
                                                                          A read returns the entry as updated by every operation
                                                                          served before it.
 two final events for one image (aborted by the ring, done by control)    The first final state stays and a later one only adds its    Host port, Status log
