@@ -9,7 +9,7 @@ LPF := constraints/diskos.lpf
 
 .PHONY: all lint test synth synth-units check-pins pack pnr pnr-seeds flash ci release model cases sim-short sim-full \
         sim-icarus coverage sim-netlist mutants synth-upgrade synth-units-upgrade unit-growth check-pins-upgrade \
-        pack-upgrade pnr-upgrade pnr-seeds-upgrade sim-short-upgrade sim-full-upgrade
+        pack-upgrade pnr-upgrade pnr-seeds-upgrade sim-short-upgrade sim-full-upgrade ci-profile-mix
 
 all: ci
 
@@ -187,7 +187,12 @@ mutants:
 
 # CI AND RELEASE
 # The short top-level simulation is required once the testbench has landed.
-CI_STEPS := lint test synth pack $(if $(wildcard sim/Makefile),sim-short sim-short-upgrade) mutants
+CI_STEPS := lint test synth pack $(if $(wildcard sim/Makefile),sim-short sim-short-upgrade ci-profile-mix) mutants
+
+# The profile mix takes the upgrade build's testbench, so it runs after the
+# short tests that build it rather than beside them.
+ci-profile-mix: sim-short-upgrade
+	$(MAKE) -C sim sim-profile-mix
 
 ci: $(CI_STEPS)
 	$(if $(wildcard sim/Makefile),,@echo "ci: no top-level testbench yet, sim-short not run")

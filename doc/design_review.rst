@@ -250,7 +250,7 @@ Rows 41 to 45 come from a reading of the field-upgrade change (profile 1 with 40
    * - 42
      - No test puts images of both profiles into the two banks of one engine while good images decode. A copy of ``engine_loop`` that takes bank 0's profile for both banks passes ``profile0`` and ``profile1``, and ``profile_limits`` fails on one image only (``profile1_bad_header/15``).
      - low
-     - A top-level test alternates 21 profile-0 and 21 profile-1 images. It fails with 377 errors on the planted copy and passes at 7b49cdf (930,889 tokens matched). It is not yet in CI.
+     - A top-level test alternates 21 profile-0 and 21 profile-1 images. It fails with 377 errors on the planted copy and passes at 7b49cdf (930,889 tokens matched). CI runs it after the upgrade build's short tests.
      - ``make -C sim sim-profile-mix``
    * - 43
      - The profile-1 rate set does not load a 40-cluster section on every small image. ``profile1_rate_small`` codes 23 to 40 clusters an image, and the first six images of its generator code 32 to 37 with jobs of at most 3,064 cycles, so ``sim-full-upgrade`` can pass while the 40-cluster job of row 41 is longer (3,092 cycles from its first section word, 3,521 for the first job of a run).

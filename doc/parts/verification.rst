@@ -55,7 +55,7 @@ netlist smoke test            ``make synth``, then ``make sim-netlist``: ``build
 drawn planted faults          ``make mutants`` (Planted faults)
 ============================= ==========================================================================================
 
-The mutant run's baseline also runs the FIFO, control and engine loop testbenches. The other unit testbenches, the reset sweeps, the flush-order check, the mixed-profile runs and every ``faults`` or ``planted`` target run in neither ``make ci`` nor ``make release`` and are started by hand.
+The mutant run's baseline also runs the FIFO, control and engine loop testbenches. ``make ci`` also runs ``sim-profile-mix`` after the upgrade build's short tests. The other unit testbenches, the reset sweeps, the flush-order check, ``sim-sparse-upgrade``, the interface checks' plants and every ``faults`` or ``planted`` target run in neither ``make ci`` nor ``make release`` and are started by hand.
 
 Format tests
 ~~~~~~~~~~~~

@@ -22,7 +22,7 @@ One source gives two images. The shipping image goes in the flash's golden slot 
 make -k -j4 ci
 ```
 
-`.ci/run` installs what the tests need and runs this command, with the steps side by side, each reporting even when another fails. It lints both builds with Verilator, runs the Python tests (model, format, link model, flow checks), the model self-tests, the short top-level simulations of both builds, the boot test and the first-cycle tests of every crossing port, synthesizes the shipping build with Yosys, checks the pins against the frozen pinout, packs the design with nextpnr-ecp5, and plants the committed faults in copies of the design and constraints, each of which a check must catch.
+`.ci/run` installs what the tests need and runs this command, with the steps side by side, each reporting even when another fails. It lints both builds with Verilator, runs the Python tests (model, format, link model, flow checks), the model self-tests, the short top-level simulations of both builds and the upgrade build's mixed-profile run, the boot test and the first-cycle tests of every crossing port, synthesizes the shipping build with Yosys, checks the pins against the frozen pinout, packs the design with nextpnr-ecp5, and plants the committed faults in copies of the design and constraints, each of which a check must catch.
 
 Full-size results come from one target, run from a clean checkout:
 
@@ -116,7 +116,6 @@ RTL of cdc3139, which the head keeps. Seed runs in `runs/pnr-sweep-cdc3139.md`, 
 - A 40-cluster profile-1 image with one 256-token segment needs 17,480 tokens, plus 340 for every microsecond that the table builder waits for its first section word, to keep 340 million tokens a second. The builder's job takes 3,092 cycles from that word on a sparse 24-group section (2,789 for 36 clusters), 18 cycles above the table port's 3,074 writes. The first word comes 20 to 65 cycles after the start while the control reader is free, and 429 cycles (4.8 us) after it when the reader is serving the next image's 768-byte segment-table read. An image of 18,000 tokens is then 3.2 us short (review row 41; known failure `sparse_planes_p1` of `make -C sim/control upgrade-budget`, `runs/control-ooc.md`, run 25). The builder cannot make up that wait, because its port alone takes 3,074 cycles, so a fix has to shorten the wait in the control reader. Holding the parser's reads while a ready image has its first load to do met the budget with 1.0 us to spare, but the upgrade build's control unit then missed 120 MHz out of context on seeds 2 and 3 (112.16 and 114.34 MHz, on alias builder paths), so it was reverted (run 26). The full-length case `profile1_rate_small` codes 23 to 40 clusters an image with about 19,800 tokens, so it does not reach this bound (row 43).
 - Sparse 24-group images cut into segments of at most 256 tokens run at 331.7 (profile 0) and 331.8 (profile 1) million tokens a second at the top level (`make -C sim sim-sparse-upgrade`), below 340. The loss is spread over the whole run, and its cause has not been found (`runs/review-upgrade-7b49cdf.md`).
 - `make -C sim/control faults` fails with 2 of 16 planted faults missed: the intake in the retire lookup cycle and the first load not held for an older ready image (control part, Verification). The three-bit number match is caught by one seed only.
-- `make -C sim sim-profile-mix`, which alternates the two profiles in one engine's banks and catches a planted bank-profile fault that the CI tests miss, is not in CI (row 42).
 - The shipping build's `engine_tables` and `engine_loop` are not proven equivalent to their RTL before the `UPGRADE_SLOT` parameter (48 and 40 cells undecided); `table_builder` is (`runs/review-upgrade-7b49cdf.md`). The growth check takes whole modules, in which the map write fold's +18.8% shows as +4.2% (row 44).
 - The output rings' link side still reads for up to three link edges after an engine reset asserts, four when the synchronizer bits arrive apart, the last in the flush's first cycle (review row 34, known failure `rings_phases_strict`). The tokens belong to segments that the flush cuts and closes with an abort frame.
 - A reset inside a flush of `flush_handshake` can let the write side take the earlier flush's echo for the next one and clear a pointer that the read side is using. The bounded check `make -C sim/crossing_proof check` finds it (task `any_resets`, a listed known failure). Simulation hides it, and in hardware only routing delays protect it (review row 40). Flush-order faults in `dc_fifo`, and a binary FIFO write pointer, are caught by no check (row 39).
