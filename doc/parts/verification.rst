@@ -245,7 +245,8 @@ control reader words                 SDRAM, engine  no word later than three cyc
                                                     abort is seen                                      ``control*``, ``sdram*``
 slot fetch words (``slot_write_*``)  SDRAM, engine  a ``start`` while the FIFO flushes, or a flush     ``fetch*``, ``reader*``
                                                     under an open segment, shows ``flushed`` and no
-                                                    bits
+                                                    bits. The reader stays idle from an engine reset
+                                                    until the next ``start``
 read requests (``request_*``)        engine, SDRAM  no request before the engine abort handshake is    ``request*`` (64 x 16),
                                                     over                                               ``control*``, ``sdram*``
 image release (``release_*``)        engine, SDRAM  a destination reset may lose the word in flight    ``release*`` (``handshake`` 25)

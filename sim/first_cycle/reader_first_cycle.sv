@@ -147,6 +147,7 @@ module reader_first_cycle;
     int  turn_wait    = 0;
     int  stage_wait   = -1;             // cycles from stage 1 to stage 6 of a turn
     bit  engine_first_cycle = 0;
+    bit  unstarted = 0;                 // no start since the engine reset
     logic [32:0] expected_bits;
     int  total_bits;
     int  take;
@@ -178,6 +179,13 @@ module reader_first_cycle;
             fail($sformatf("first cycle after the engine reset: bits_ready %b last_in %b flushed %b idle %b",
                            bits_ready, last_in, flushed, idle));
         engine_first_cycle <= engine_release_next;
+
+        // A segment left from before the reset would show from the second
+        // cycle on, so the reader is checked empty until the next start.
+        if (unstarted && !reset && (bits_ready || last_in || flushed || !idle))
+            fail($sformatf("before the first start after the engine reset: bits_ready %b last_in %b flushed %b idle %b",
+                           bits_ready, last_in, flushed, idle));
+        unstarted <= reset || (unstarted && !start);
 
         if (!reset && ((armed_engine && !reset) || (armed_write && !write_reset))) begin
             // an armed start is taken at this edge
@@ -273,6 +281,7 @@ module reader_first_cycle;
     int  kind;
     int  counts [3] = '{0, 0, 0};
     int  first_cycle_starts = 0;
+    int  quiet_resets = 0;
     int  segment;
 
     task automatic run_segment(bit expect_whole);
@@ -352,8 +361,34 @@ module reader_first_cycle;
             run_segment(1);
         end
 
-        $display("%s: %0d SDRAM, %0d engine, %0d both resets; periods %0.3f/%0.3f ns, phase %0.3f ns; %0d segments whole, %0d ended as flushed, %0d of %0d first-cycle starts held off; %0d failures",
-                 name, counts[0], counts[1], counts[2], write_period, engine_period, engine_phase,
+        // ENGINE RESETS WITHOUT A START
+        // Every reset above is followed by a first-cycle start, which hides
+        // a segment that outlives the reset. These resets cut a segment in
+        // mid-flow and leave the reader alone for a while after the release.
+        for (int e = 0; e < 8; e++) begin
+            segment = next_segment++;
+            segment_bytes[segment] = $urandom_range(MAX_BYTES, 200);
+            write_stall   = $urandom_range(60);
+            start_request = segment;
+            @(posedge clock);
+            @(posedge clock);
+            write_word    = 0;
+            write_segment = segment;
+            #($urandom_range(800, 50) * 1ns + $urandom_range(999) * 1ps);
+
+            engine_reset_request = 1;
+            cancel_writer();
+            read_segment = -1;
+            #($urandom_range(60, 1) * 1ns + $urandom_range(999) * 1ps);
+            engine_reset_request = 0;
+            quiet_resets++;
+
+            #(14 * write_period + 30 * engine_period);
+            run_segment(1);
+        end
+
+        $display("%s: %0d SDRAM, %0d engine, %0d both resets, %0d engine resets without a start; periods %0.3f/%0.3f ns, phase %0.3f ns; %0d segments whole, %0d ended as flushed, %0d of %0d first-cycle starts held off; %0d failures",
+                 name, counts[0], counts[1], counts[2], quiet_resets, write_period, engine_period, engine_phase,
                  whole, aborted, first_cycle_held, first_cycle_starts, failures);
         if (failures != 0)
             $fatal(1, "FAILED %s", name);
