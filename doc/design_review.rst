@@ -205,8 +205,8 @@ Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: t
    * - 36
      - The first-cycle planted faults (``make -C sim/first_cycle planted``) fail as a whole. Three name lines that the RTL no longer has (``rings_read_in_flush``, ``rings_ready_in_flush``, ``control_done_ready_in_reset``). ``control_link_reset_unmarked`` holds ``link_touch`` low and both of its control runs pass, at a42a727 too, because the control first-cycle test hands out no segment, so a link reset may touch none of its images.
      - medium
-     - Open. The three faults need lines of the current RTL, and the unmarked link reset needs a run that hands out segments. The top-level ``retire_window`` test fails on that fault.
-     - ``make -C sim/first_cycle planted``, 20 of 24 faults caught; ``retire_window`` fails with ``link_touch`` held low and ``resets`` passes
+     - The faults on rewritten lines follow them (a34a75f), with ``reader_flush_unseen`` as a fourth. The unmarked link reset stays open and needs a control run that hands out segments. The top-level ``retire_window`` test fails on that fault.
+     - ``make -C sim/first_cycle planted`` catches 25 of 26 faults at 4475d67 and misses ``control_link_reset_unmarked``. In the run of this row, ``retire_window`` failed with ``link_touch`` held low and ``resets`` passed
    * - 37
      - The suites' link-reset and engine-reset runs each reset once at one cycle, and pass with a framer that keeps ``read_enable`` through its reset and with a ring run that a flush no longer cuts.
      - medium

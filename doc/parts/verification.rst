@@ -281,7 +281,9 @@ link reset level into control        link, engine   every image listed when the 
 
 ``rings_phases_strict`` is listed in ``sim/first_cycle/known_failures.txt``, because the link side still reads a ring for up to three link edges after an engine reset asserts, the last in the flush's first cycle (engine I/O part, Ring flush). At 072051f the set gave 89 passes and this one known failure. The ring runs hold ``purge`` low, so the purge is tested only by the output rings testbench and the top-level test ``sdram_reset_link_off``.
 
-``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each, as listed in ``sim/first_cycle/planted.py`` with the runs that must fail, and passes only when every listed run of every fault fails. It runs outside CI, because each fault needs its own build.
+``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each, as listed in ``sim/first_cycle/planted.py`` with the runs that must fail, and passes only when every listed run of every fault fails. It runs outside CI, because each fault needs its own build. At 4475d67 it catches 25 of 26 faults and fails on the known miss ``control_link_reset_unmarked`` (``link_touch`` held low). The control first-cycle test hands out no segment, so a link reset touches none of its images and ``control`` and ``control_slow_link`` pass with the fault. The top-level test ``retire_window`` fails on it (design review, row 36). ``sdram_send_in_engine_abort`` is caught by ``sdram_phase`` only while that run offers a complete image inside an engine abort, which it did not from 8244c7e to 75a7636. ``make -C sim/first_cycle planted-phases`` catches 5 of 5.
+
+Every reset in the reader test's main sequence is followed by a start in the first cycle, which would hide a segment that outlives an engine reset. The test therefore ends with eight engine resets in mid-segment that no start follows, and the reader must show ``idle`` with no bits and no ``flushed`` until the next start.
 
 Findings and limits
 ^^^^^^^^^^^^^^^^^^^

@@ -121,7 +121,7 @@ RTL of cdc3139, which the head keeps. Seed runs in `runs/pnr-sweep-cdc3139.md`, 
 - The output rings' link side still reads for up to three link edges after an engine reset asserts, four when the synchronizer bits arrive apart, the last in the flush's first cycle (review row 34, known failure `rings_phases_strict`). The tokens belong to segments that the flush cuts and closes with an abort frame.
 - A reset inside a flush of `flush_handshake` can let the write side take the earlier flush's echo for the next one and clear a pointer that the read side is using. The bounded check `make -C sim/crossing_proof check` finds it (task `any_resets`, a listed known failure). Simulation hides it, and in hardware only routing delays protect it (review row 40). Flush-order faults in `dc_fifo`, and a binary FIFO write pointer, are caught by no check (row 39).
 - `write_ready` of a `dc_fifo`, `source_ready` of a `handshake`, and `ring_room` and `frame_ready` of the rings fall as the far side's reset asserts, without waiting for a near-side edge. A far reset that asserts just before an edge can be taken as a transfer by some of the user's flops and not by others. The FIFO's read side is not gated by the write side's reset.
-- The first-cycle planted-fault script (`make -C sim/first_cycle planted`) fails: three of its faults name RTL lines that no longer exist, `control_link_reset_unmarked` is caught only by the top-level `retire_window` test (row 36), and `sdram_send_in_engine_abort` is caught by the `sdram` run but no longer by `sdram_phase` since the fetch copies (`runs/sdram-fetch-copies-75a7636.md`). The reset sweeps, the phase planted faults and the flush-order check are outside CI. The first-cycle `acked*` runs build the acknowledged FIFO 4 bits wide where the real one is 21, and the ring sweeps hold `purge` low.
+- The first-cycle planted-fault script (`make -C sim/first_cycle planted`) fails with 25 of 26 faults caught (`runs/first-cycle-planted-4475d67.md`). `control_link_reset_unmarked` is a known miss, because the control first-cycle test hands out no segment, so `control` and `control_slow_link` pass with `link_touch` held low. Only the top-level `retire_window` test catches it (design review, row 36). `sdram_send_in_engine_abort` fails both of its runs again, but `sdram_phase` passed with it from 8244c7e to 75a7636, since that run offers a complete image inside an engine abort only by its timing. The reset sweeps, the phase planted faults and the flush-order check are outside CI. The first-cycle `acked*` runs build the acknowledged FIFO 4 bits wide where the real one is 21, and the ring sweeps hold `purge` low.
 - A link image number that an image left with beats owed, and every number after an engine reset, is fenced until the link answers a fence request. Under sustained receiver back-pressure the next image that needs a fenced number waits until decoding slows. The 64-cycle hold before the request is derived from the rings' pipeline, not measured. The Murphi model `link_images` lists one image at a time with two numbers.
 - `make -C sim/link test` fails on its planted beat fault 4 (a fence answered without waiting for the beats), known failure. The check fires only when a fence reaches its beat step while frames built before the request are still unpassed, which depends on where the request falls. Since the beat port acts on registers (c3c1601) seed 2 no longer gives that case. The fault is caught on seeds 1 and 3 to 8, and the RTL before was missed on seeds 1 and 7 (`runs/link-beat-port-c3c1601.md`).
 - The beat port acts on registers since c3c1601: `beat_seq` moves one frame every two link cycles and a beat is offered every three. The framer waits longer for `beat_seq` (453 against 170 cycles in the link testbench's full-rate run of about 50,400 cycles), and its sparse-rate run fell from 371.0 to 365.7 million tokens a second, still above 340. `link_core` alone lost 5 to 16 MHz out of context with the change, with its worst path in the framer's ring choice, which the change did not touch. The cause of the loss is not known (`runs/link-beat-port-c3c1601.md`).
