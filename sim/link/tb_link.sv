@@ -374,23 +374,33 @@ module tb_link;
     // FENCE REQUESTS
     // With +fence_every the request rises every so many cycles and falls
     // after its answer. The answer must come after the beat of every last or
-    // abort frame that was built when the request was seen, exactly once
-    // per request, and within fence_limit cycles.
+    // abort frame that was built when the request was seen and still held
+    // after any link reset since, exactly once per request, and within
+    // fence_limit cycles.
     int     fence_every   = 0;
     int     fence_limit   = 20000;
     int     fences        = 0;
     int     fence_errors  = 0;
     longint fence_raised  = -1;
     longint fence_built;                    // frames built when the request was raised
-    bit     fence_reset_seen = 0;
-    longint built_total = 0;                // frames published
+    longint built_total = 0;                // frames published and not dropped
     longint passed_total = 0;               // frames that beat_seq has passed
     logic [7:0] beat_seq_before = '0;
 
+    // A link reset drops every frame that beat_seq has not passed and clears
+    // beat_seq, so the built count falls back to the passed count and the
+    // jump of beat_seq to 0 is not counted. A pending request then covers no
+    // dropped frame.
     always @(posedge link_clock) begin
-        if (dut.publish)
-            built_total++;
-        passed_total += longint'(8'(dut.beat_seq - beat_seq_before));
+        if (link_reset) begin
+            built_total = passed_total;
+            if (fence_raised >= 0 && fence_built > built_total)
+                fence_built = built_total;
+        end else begin
+            if (dut.publish)
+                built_total++;
+            passed_total += longint'(8'(dut.beat_seq - beat_seq_before));
+        end
         beat_seq_before = dut.beat_seq;
     end
 
@@ -398,7 +408,7 @@ module tb_link;
         if (fence_raised < 0 || !fence_request) begin
             fence_errors++;
             fail("fence answer with no request");
-        end else if (!fence_reset_seen && passed_total < fence_built) begin
+        end else if (passed_total < fence_built) begin
             fence_errors++;
             fail($sformatf("fence answered with %0d frames passed, before the %0d built ahead of the request",
                            passed_total, fence_built));
@@ -409,14 +419,11 @@ module tb_link;
     endtask
 
     always @(posedge link_clock) begin
-        if (link_reset)
-            fence_reset_seen = 1;
         if (fence_every > 0 && !link_reset && fence_raised < 0 && !fence_request && cycle % fence_every == 0
             && cycle > 0) begin
             fence_request <= 1'b1;
             fence_raised = cycle;
             fence_built  = built_total;
-            fence_reset_seen = 0;
         end
         if (fence_raised >= 0 && cycle - fence_raised > fence_limit) begin
             fence_errors++;
