@@ -352,8 +352,13 @@ module engine_tb;
             end
 
             // SDRAM reset: no assignment until every slot is idle again
-            if (cycle == sdram_reset_at)
-                draining <= 1'b1;
+            // A pending offer is withdrawn as the reset starts, as control
+            // does. Taken later, it would start after the FIFO flush, and
+            // its words would be a read request served before the drain.
+            if (cycle == sdram_reset_at) begin
+                draining     <= 1'b1;
+                assign_valid <= 1'b0;
+            end
             else if (draining && !sdram_reset && slot_busy == 6'd0 && !assign_valid)
                 draining <= 1'b0;
         end
