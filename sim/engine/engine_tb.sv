@@ -133,6 +133,8 @@ module engine_tb;
     int     link_resets = 0;
     int     prefetch = 0;            // feed each slot's next segment ahead of its assignment
     longint sdram_reset_at = -1;     // engine cycle of an SDRAM-domain reset
+    longint sdram_reset_cycle = -1;  // engine cycle it went in
+    bit     sdram_reset_driven = 1'b0;
     longint engine_reset_at = -1;    // engine cycle of an engine-domain reset
     longint link_reset_at = -1;      // engine cycle of a link-domain reset
 
@@ -296,7 +298,7 @@ module engine_tb;
                     automatic int free = -1;
                     automatic int segment = -1;
                     automatic int first = $urandom % 6;
-                    automatic bit queue = chance(queue_rate);
+                    automatic bit queue = chance(queue_rate) && !(sdram_reset_at >= 0 && cycle >= sdram_reset_at);
                     for (int i = 0; i < 6; i++) begin
                         automatic int s = (first + i) % 6;
                         automatic int held = slot_tail[s] - slot_head[s];
@@ -355,9 +357,20 @@ module engine_tb;
             // A pending offer is withdrawn as the reset starts, as control
             // does. Taken later, it would start after the FIFO flush, and
             // its words would be a read request served before the drain.
-            if (cycle == sdram_reset_at) begin
-                draining     <= 1'b1;
-                assign_valid <= 1'b0;
+            // With queue_rate the reset also waits until no assignment
+            // waits behind a busy slot. Control never queues one, and the
+            // reset would cancel its words while the engine still starts it
+            // after the flush, so the slot would wait for them for ever.
+            if (sdram_reset_at >= 0 && sdram_reset_cycle < 0 && cycle >= sdram_reset_at) begin
+                automatic bit waiting = 1'b0;
+                for (int s = 0; s < 6; s++)
+                    if (slot_tail[s] - slot_head[s] > 1)
+                        waiting = 1'b1;
+                if (!waiting) begin
+                    sdram_reset_cycle = cycle;
+                    draining     <= 1'b1;
+                    assign_valid <= 1'b0;
+                end
             end
             else if (draining && !sdram_reset && slot_busy == 6'd0 && !assign_valid)
                 draining <= 1'b0;
@@ -808,7 +821,8 @@ module engine_tb;
 
         while (segments_done < segment_size.size() && cycle - last_progress < 200000) begin
             @(posedge clock);
-            if (cycle == sdram_reset_at) begin
+            if (sdram_reset_cycle >= 0 && !sdram_reset_driven) begin
+                sdram_reset_driven = 1'b1;
                 @(posedge sdram_clock);
                 sdram_reset <= 1'b1;
                 feed_cancel <= 1'b1;
@@ -866,6 +880,10 @@ module engine_tb;
         for (int b = 0; b < 2; b++)
             if (writes_in_flight[b] != 0)
                 fail($sformatf("bank %0d: %0d table writes never stored", b, writes_in_flight[b]));
+        if (sdram_reset_at >= 0 && sdram_reset_cycle < 0)
+            fail("the SDRAM reset never went in");
+        else if (sdram_reset_at >= 0)
+            $display("SDRAM reset at cycle %0d, asked for %0d", sdram_reset_cycle, sdram_reset_at);
         $display("%0d cycles with an assignment beat waiting for assign_ready, %0d engine and %0d link resets, %0d ring flushes",
                  assign_waits, engine_resets, link_resets, ring_flushes);
         $display("%0d segments, %0d aborted, %0d tokens read from the rings in %0d engine cycles, %0.3f tokens a cycle",
