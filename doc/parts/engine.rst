@@ -360,6 +360,8 @@ Verification
 - an engine-domain reset in mid-traffic, after which the lost segments are assigned again and their tables written again from the first cycle after the reset;
 - a link-domain reset in mid-traffic, after which the segments whose start entry came in before the flush are dropped on the link side and every later one must arrive whole.
 
+At an SDRAM-domain reset the testbench acts as control does. It withdraws an assignment beat still on offer, feeds no words until every slot is idle again, and assigns nothing before then. With assignments queued behind busy slots, the reset also waits for a cycle in which no beat waits in the slice. Control never addresses a busy slot, and a beat waiting there when the reset cancels its words starts only after the flush has ended, so the reader never reports ``flushed`` and the slot waits for its words without end. The run reports the cycle at which the reset went in, and it fails if the reset never did.
+
 ``engine_tb`` also asserts the table margin of the hazards table: a decode or copy turn's stage 1 at least five cycles after the last table write to its bank at the engine port, and a segment's first one at least eight cycles after its assignment beat, and it reports the least margin seen. A second check counts each bank's writes in flight, from the engine port to the edge that stores them (for the image settings, in the length layout two cycles later), and fails when a decode or copy turn in stages 1 to 3, or an initial turn's start entry in stage 6, reads a bank with a write in flight, or a count is left at the end. With ``+late_write=1`` both checks fail on the next turn. With the alias copies delayed by 16 more cycles in a copy of the RTL, the in-flight check fails at the first loaded bank. The check counts from the port, so it cannot see a deeper write path. It also fails if ``assign_ready`` or ``done_valid`` is high while the reset input is.
 
 Both testbenches check the readiness samples. Every turn that takes the reader's bits (``start_load6``, ``start_short6``, ``decode_take6``) must find the reader's ``bits_ready`` still high and its ``bits`` equal to the loop's sample in stage 6, unless the reader reports ``flushed`` in the next cycle, and the run fails if no turn was checked. With ``bits_ready`` read one stage early, all seven ``engine_loop_tb`` runs and four of the eight ``engine_tb`` runs fail on this check, nine of the eleven on it alone.
