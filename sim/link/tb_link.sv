@@ -390,16 +390,17 @@ module tb_link;
     // A link reset drops every frame that beat_seq has not passed and clears
     // beat_seq, so the built count falls back to the passed count and the
     // jump of beat_seq to 0 is not counted. A pending request then covers no
-    // dropped frame.
+    // dropped frame. The first reset cycle still shows the old beat_seq, and
+    // a move seen there is counted.
     always @(posedge link_clock) begin
+        if (!link_reset || dut.beat_seq != '0)
+            passed_total += longint'(8'(dut.beat_seq - beat_seq_before));
         if (link_reset) begin
             built_total = passed_total;
             if (fence_raised >= 0 && fence_built > built_total)
                 fence_built = built_total;
-        end else begin
-            if (dut.publish)
-                built_total++;
-            passed_total += longint'(8'(dut.beat_seq - beat_seq_before));
+        end else if (dut.publish) begin
+            built_total++;
         end
         beat_seq_before = dut.beat_seq;
     end
