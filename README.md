@@ -130,6 +130,7 @@ RTL of cdc3139, which the head keeps. Seed runs in `runs/pnr-sweep-cdc3139.md`, 
 - The SDRAM ring's task pick acts on conditions registered two cycles earlier, and the readers take a request a cycle later, which costs about 20 SDRAM cycles an image. A bridge reply word takes five cycles with `txe_n` registered twice, and a status log step five. No assertion checks the task pick's use of the older state or that the image-fit inputs hold still while a start waits for its number word, and no test sends a flash command that arrives a cycle late (`runs/sdram-host-registered-8e9b0e0.md`).
 - The upgrade build's control unit alone reaches 120.93 to 128.52 MHz on five seeds with the shorter builder job, against 122.80 to 130.14 before. Its worst paths are the alias builder's pairing and reset, with little margin, so the parser hold that would meet the 40-cluster budget was reverted when it took two seeds below 120 MHz (`runs/control-ooc.md`, runs 25 and 26).
 - Testbench limits found in review, each also at 2f69509: link fence runs at write rates of 50 and 100, far above a real slot's, time out, and `slot_reader_tb` reports a needless bubble on 6 of 40 extra seeds when the write clock runs 1.3 to 2.5 times the engine clock, against a real ratio of 1.11.
+- Two link testbench runs of a 40-seed sweep with link resets and ring flushes fail on unchanged RTL, and are not in `make -C sim/link test`. With a fence every 1,500 cycles and a flush of ring 23 at cycle 22,255 (seed 95), a fence request goes unanswered for 20,000 cycles because ring 9 always has a frame waiting, which matches the documented fence wait but ends in the testbench's time-out. With a flush of ring 3 at cycle 14,667 (seed 123), the testbench reports a read of the empty ring 7, also without fences. Its cause has not been found (`runs/testbench-fence-feeder-2c713d1.md`).
 - An assignment that waits in an engine's slice behind a busy slot when an SDRAM-domain reset cancels its words starts after the fetch FIFO's flush, is not marked `flushed`, and waits for its words without end, so `slot_busy` stays high and a memory abort would not drain. Control never addresses a busy slot, so the design does not reach this case, and no document states what the reset does to such a beat. `engine_tb` with `+queue_rate` therefore delays its SDRAM reset until no beat waits in the slice. Before that change, `+seed=23 +queue_rate=30 +assign_rate=80 +done_rate=40 +sdram_reset_at=30000` hung with 6 of 609 segments done (`runs/testbench-fence-feeder-2c713d1.md`).
 - A beat damaged inside the link's memories into the identity of a handed-out segment would still be counted. An image whose last beat is still in the acknowledged-segment FIFO when a link reset flushes it is reported aborted although the receiver has its frames.
 - A link reset pulse that no link clock edge samples resets the framer, sender and credit receiver but not the epoch, so the link retrains without end. `reset_sync` cannot produce such a pulse (row 35).
