@@ -90,7 +90,7 @@ RTL of cdc3139, which the head keeps. Seed runs in `runs/pnr-sweep-cdc3139.md`, 
 | Units alone at a third above their clock | engine 134.37/135.01/131.98 MHz (shipping) and 125.02/130.43/129.32 MHz (upgrade) at 120; SDRAM unit 168.49/166.44/167.87 and host unit 163.72/165.23/151.93 MHz at 133; `link_core` 188.32/196.97/189.90 MHz at 200 (missed) | `runs/engine-ooc.md` (9835161), `runs/sdram-host-registered-8e9b0e0.md`, `runs/link-beat-port-c3c1601.md` |
 | Table builder job, sparse section | 3,092 cycles for 40 clusters and 2,789 for 36, counted from the first section word (3,219 and 2,904 before) | `runs/control-ooc.md`, run 25 (1f6fbc4) |
 | Interface checks bound into the unit and top-level testbenches | slot assignment, `slot_busy`, slot reader bits and the beat port; `make -C sim/checks plants` catches 15 of 16 planted faults, one listed miss | `doc/parts/interface_checks.rst`, 1c48985 |
-| CI at the head | pass: lint of both builds, 432 Python tests, 12 of 12 and 3 of 3 short top-level tests, the mixed-profile test 1 of 1, boot test, 89 first-cycle runs and 1 listed known failure, synthesis and pin check (130 ports, 0 errors), pack, 6 of 6 planted faults | `make -k -j4 ci`, 379b998 |
+| CI at the head | pass: lint of both builds, 432 Python tests, 12 of 12 and 3 of 3 short top-level tests, the mixed-profile test 1 of 1, boot test, 89 first-cycle runs and 1 listed known failure, synthesis and pin check (130 ports, 0 errors), pack, 6 of 6 planted faults | `make -k -j4 ci`, 392d267 |
 | Unit testbenches on the merged design | engine 15 runs, slot reader and rings 6, link rings all, control 98 of 98, SDRAM and host units pass; link passes but for the listed planted beat fault 4 | cdc3139 (run at 1c48985, same RTL) |
 
 ### Open
