@@ -21,4 +21,6 @@ This is the specification of the decode card's FPGA image. The codestream is def
 
 .. include:: parts/engine_io.rst
 
+.. include:: parts/output_path.rst
+
 .. include:: parts/integration.rst

@@ -156,7 +156,7 @@ Control to engines: ring purge
 Engine to link: output rings
 ----------------------------
 
-Each engine has one 512x72 ring memory split into six rings of 64 entries, one per slot. The write side is in the engine domain and the read side in the link domain, with a Gray pointer pair per ring. A ring entry is:
+Each engine has one 512x72 single-clock ring memory in the engine domain, split into six rings of 85 entries, one per slot, a frame mover and a dual-clock frame FIFO to the link. The specification's Output path section gives the FIFO's entries, ports and resets. A ring entry is:
 
 ============ ======= =========================================================================================
 Kind [71:70] Name    Fields
@@ -166,7 +166,7 @@ Kind [71:70] Name    Fields
 2            end     result [1:0], error code [5:2]
 ============ ======= =========================================================================================
 
-A segment's entries are a start entry, its token entries and an end entry, and only its last tokens entry may hold fewer than three tokens. The link side's signals and rules are those of the ring interface in the Link section of the interface specification.
+A segment's entries are a start entry, its token entries and an end entry, and only its last tokens entry may hold fewer than three tokens. Ring entries never leave the engine. The mover turns them into the frame FIFO's head and tokens entries.
 
 Inside the engine
 -----------------

@@ -32,6 +32,7 @@ Frame                 Tokens       Words
 data (kind 0)         84           32
 last (kind 1)         0 to 83      ``2 + ceil(20 n / 56)``, 2 to 32
 abort (kind 2)        0            2
+reset (kind 3)        0            2
 ===================== ============ ===================================
 
 Every data frame holds exactly 84 tokens and the last frame the remaining 0 to 83, so a segment whose token count is a multiple of 84 ends with a last frame of zero tokens. A segment has at most 16 x 16 x 64 = 16,384 tokens, which is 196 frames, so the 8-bit frame index never wraps. A replay slot holds 32 words, the longest frame, so replay slots, credits and sequence numbers count frames.
@@ -41,7 +42,7 @@ Header word (word 0):
 ======= ====== ==================================================================
 Bits    Width  Field
 ======= ====== ==================================================================
-1:0     2      kind: 0 data, 1 last frame of the segment, 2 abort, 3 reserved
+1:0     2      kind: 0 data, 1 last frame of the segment, 2 abort, 3 reset
 9:2     8      sequence number
 16:10   7      token count ``n``, 0 to 84
 24:17   8      frame index within the segment, from 0
@@ -68,11 +69,11 @@ Bits    Width  Field
 
 Token ``i`` of the frame takes payload bits ``20i + 19`` to ``20i``, and payload bit ``p`` is bit ``p mod 56`` of word ``1 + p div 56``. Bits past the last token in the last payload word are zero. Each frame names its segment in full, so the receiver places the tokens without the codestream.
 
-The result and error code come from the segment's end entry: result 0 OK, 1 group-end state mismatch, 2 decode error, 3 aborted, and the format's error code. An abort frame carries no tokens, result 3 and error code 0, and tells the receiver that the rest of the segment will not come.
+The result and error code come from the segment's end entry: result 0 OK, 1 group-end state mismatch, 2 decode error, 3 aborted, and the format's error code. An abort frame carries no tokens, result 3 and error code 0, and tells the receiver that the rest of the segment will not come. A reset frame carries no tokens and every other header and tail field zero. The link sends one after an engine-domain reset (Output path, Resets), and the receiver ends every open segment of its epoch as if each had received an abort frame. A reset frame gives no beat.
 
 The receiver learns a frame's length from its header alone and checks it against the framing codes:
 
-- A frame whose header gives a token count above 84, a data frame of other than 84 tokens and an abort frame with tokens are malformed and dropped like one with a bad CRC.
+- A frame whose header gives a token count above 84, a data frame of other than 84 tokens and an abort or reset frame with tokens are malformed and dropped like one with a bad CRC.
 - A frame is dropped like one with a bad CRC when a header, sync or idle word arrives before its tail, or when the word after its tail is a body word.
 - Body words outside a frame are dropped. They follow a header that was lost or whose token count was damaged, and the next good frame is then ahead of the expected number and asks for a resend.
 
@@ -159,7 +160,7 @@ Receiver rules
 
 The receiver holds 16 frames. It keeps an expected sequence number, a resend flag and the epoch it adopted last.
 
-- A frame with a good CRC and the expected sequence number is stored, the expected number advances and the resend flag clears.
+- A frame with a good CRC and the expected sequence number is stored, the expected number advances and the resend flag clears. A stored reset frame ends every incomplete segment of the current epoch.
 - A frame with a bad CRC, or a good one numbered ahead of the expected number, is dropped and sets the resend flag.
 - A good frame numbered up to 128 behind the expected number is a copy of a stored frame. It is dropped and leaves the resend flag alone, because otherwise every rewind would set the flag again with the copies already on their way.
 - A sync word whose epoch differs from the receiver's is adopted: the receiver takes its epoch and sequence number, clears the resend flag and ends every incomplete segment of the previous epoch. A sync word of the receiver's own epoch leaves the expected number alone.
