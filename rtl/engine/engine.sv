@@ -1,4 +1,4 @@
-// One entropy engine: six slot readers, the decode loop, its tables and the output rings.
+// One entropy engine: six slot readers, the decode loop, its tables, the output rings and the frame mover.
 module engine #(
     parameter logic UPGRADE_SLOT = 1'b0
 ) (
@@ -42,16 +42,14 @@ module engine #(
     input  logic [5:0][35:0]    slot_write_data,
     output logic [5:0][9:0]     slot_write_free,
 
-    // LINK DOMAIN
+    // OUTPUT
     input  logic                ring_purge,
-    input  logic                link_clock,
-    input  logic                link_reset,
-    output logic [5:0]          frame_ready,
-    output logic [5:0][6:0]     ring_level,
-    output logic [5:0]          flushing,
-    input  logic                read_enable,
-    input  logic [2:0]          read_slot,
-    output logic [71:0]         read_data
+    output logic                frame_write,
+    output logic [71:0]         frame_data,
+    output logic                frame_end,
+    input  logic                frame_room,
+    input  logic                frame_flushing,
+    output logic                output_pending
 );
 
     // RESET COPIES
@@ -250,13 +248,36 @@ module engine #(
     );
 
     // OUTPUT RINGS
+    logic             flush_hold;
+    logic             flush_boundary;
+    logic [5:0][4:0]  frames_written;
+    logic [5:0][3:0]  record_index;
+    logic [5:0][20:0] records;
+    logic [8:0]       ring_read_address;
+    logic [71:0]      ring_read_entry;
+    logic             release_valid;
+    logic [2:0]       release_ring;
+    logic [4:0]       release_entries;
+    logic             release_last;
+    logic [5:0][1:0]  aborts_waiting;
+
     output_rings rings (
         .clock, .reset(rings_reset),
         .token_valid, .token_slot, .token,
-        .mark_valid, .mark_slot, .mark_kind, .mark_data,
-        .purge(ring_purge), .ring_room,
-        .link_clock, .link_reset,
-        .frame_ready, .ring_level, .flushing, .read_enable, .read_slot, .read_data
+        .mark_valid, .mark_slot, .mark_kind, .mark_data, .ring_room,
+        .purge(ring_purge), .frame_flushing, .flush_hold, .flush_boundary,
+        .frames_written, .record_index, .records,
+        .read_address(ring_read_address), .read_entry(ring_read_entry),
+        .release_valid, .release_ring, .release_entries, .release_last, .aborts_waiting
+    );
+
+    // FRAME MOVER
+    frame_mover mover (
+        .clock, .reset(rings_reset),
+        .flush_hold, .flush_boundary, .frames_written, .record_index, .records,
+        .read_address(ring_read_address), .read_entry(ring_read_entry),
+        .release_valid, .release_ring, .release_entries, .release_last, .aborts_waiting,
+        .frame_write, .frame_data, .frame_end, .frame_room, .frame_flushing, .output_pending
     );
 
 endmodule

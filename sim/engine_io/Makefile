@@ -1,16 +1,17 @@
 BUILD ?= ../../build/engine_io/sim
 RTL   := ../../rtl
 COMMON := $(RTL)/common/reset_sync.sv $(RTL)/common/sync_bit.sv $(RTL)/common/dc_fifo.sv
-RINGS  := $(RTL)/common/sync_bit.sv $(RTL)/common/flush_handshake.sv $(RTL)/top/reset_copy.sv
+RINGS  := $(RTL)/engine/output_rings.sv $(RTL)/engine/frame_mover.sv
 VERILATOR_FLAGS := --binary --timing -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-ZERODLY --no-sched-zero-delay --assert -O2
 
-.PHONY: all lint slot_reader output_rings
+.PHONY: all lint slot_reader output_path
 
-all: lint slot_reader output_rings
+all: lint slot_reader output_path
 
 lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY $(COMMON) $(RTL)/engine/slot_reader.sv --top-module slot_reader
-	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY $(RTL)/common/reset_sync.sv $(RINGS) $(RTL)/engine/output_rings.sv --top-module output_rings
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY $(RINGS) --top-module output_rings
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY $(RINGS) --top-module frame_mover
 
 CHECKS := ../checks/slot_reader_checks.sv
 
@@ -24,11 +25,11 @@ slot_reader: $(BUILD)/slot_reader/Vslot_reader_tb
 	$(BUILD)/slot_reader/Vslot_reader_tb +verilator+seed+12 +write_period=7.5 +engine_period=8.333
 	$(BUILD)/slot_reader/Vslot_reader_tb +verilator+seed+13 +write_period=13.0 +engine_period=8.0
 
-$(BUILD)/output_rings/Voutput_rings_tb: output_rings_tb.sv $(RINGS) $(RTL)/engine/output_rings.sv
+$(BUILD)/output_path/Voutput_path_tb: output_path_tb.sv $(RINGS) $(RTL)/common/reset_sync.sv
 	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/output_rings --top-module output_rings_tb $(RTL)/common/reset_sync.sv $(RINGS) $(RTL)/engine/output_rings.sv output_rings_tb.sv
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/output_path --top-module output_path_tb $(RTL)/common/reset_sync.sv $(RINGS) output_path_tb.sv
 
-output_rings: $(BUILD)/output_rings/Voutput_rings_tb
-	$(BUILD)/output_rings/Voutput_rings_tb +verilator+seed+21 +engine_period=11.111 +link_period=6.667
-	$(BUILD)/output_rings/Voutput_rings_tb +verilator+seed+22 +engine_period=8.333 +link_period=5.0
-	$(BUILD)/output_rings/Voutput_rings_tb +verilator+seed+23 +engine_period=7.0 +link_period=13.0
+output_path: $(BUILD)/output_path/Voutput_path_tb
+	$(BUILD)/output_path/Voutput_path_tb +verilator+seed+21
+	$(BUILD)/output_path/Voutput_path_tb +verilator+seed+22
+	$(BUILD)/output_path/Voutput_path_tb +verilator+seed+23
