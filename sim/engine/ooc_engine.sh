@@ -20,12 +20,20 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 yosys -q -l synth.log -p "read_slang -v $cells $sources $root/sim/engine/$top.sv --top $top -G UPGRADE_SLOT=$upgrade; \
     synth_ecp5 -nowidelut -top $top -json $top.json; tee -q -o stat.txt stat"
 
+# two seeds at a time
+status=0
+count=0
 for seed in $seeds; do
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --threads 1 \
         --json "$top.json" --lpf "$root/sim/engine/$top.lpf" --seed "$seed" \
         --report "report_$seed.json" --log "pnr_$seed.log" > /dev/null 2>&1 &
+    count=$((count + 1))
+    if [ $((count % 2)) = 0 ]; then
+        for job in $(jobs -p); do
+            wait "$job" || status=1
+        done
+    fi
 done
-status=0
 for job in $(jobs -p); do
     wait "$job" || status=1
 done

@@ -4,31 +4,25 @@ module ooc_engine #(
 ) (
     input  logic engine_clock,
     input  logic sdram_clock,
-    input  logic link_clock,
     input  logic reset,
     input  logic engine_in,
     input  logic sdram_in,
-    input  logic link_in,
     output logic engine_out,
-    output logic sdram_out,
-    output logic link_out
+    output logic sdram_out
 );
 
     // RESETS
-    logic engine_reset, sdram_reset, link_reset;
+    logic engine_reset, sdram_reset;
 
     reset_sync engine_sync (.clock(engine_clock), .reset_in(reset), .reset_out(engine_reset));
     reset_sync sdram_sync  (.clock(sdram_clock),  .reset_in(reset), .reset_out(sdram_reset));
-    reset_sync link_sync   (.clock(link_clock),   .reset_in(reset), .reset_out(link_reset));
 
     // INPUT SHIFT REGISTERS
     logic [127:0] engine_shift;
     logic [281:0] sdram_shift;
-    logic [3:0]   link_shift;
 
     always_ff @(posedge engine_clock) engine_shift <= {engine_shift[126:0], engine_in};
     always_ff @(posedge sdram_clock)  sdram_shift  <= {sdram_shift[280:0], sdram_in};
-    always_ff @(posedge link_clock)   link_shift   <= {link_shift[2:0], link_in};
 
     // ENGINE
     logic        assign_ready;
@@ -39,9 +33,8 @@ module ooc_engine #(
     logic [3:0]  done_code;
     logic [5:0]  slot_write_ready;
     logic [5:0][9:0] slot_write_free;
-    logic [5:0]  frame_ready, flushing;
-    logic [5:0][6:0] ring_level;
-    logic [71:0] read_data;
+    logic        frame_write, frame_end, output_pending;
+    logic [71:0] frame_data;
 
     engine #(.UPGRADE_SLOT(UPGRADE_SLOT)) dut (
         .clock            (engine_clock),
@@ -73,35 +66,28 @@ module ooc_engine #(
         .slot_write_ready,
         .slot_write_data  (sdram_shift[221:6]),
         .slot_write_free,
-        .ring_purge       (1'b0),
-        .link_clock,
-        .link_reset,
-        .frame_ready,
-        .ring_level,
-        .flushing,
-        .read_enable      (link_shift[0]),
-        .read_slot        (link_shift[3:1]),
-        .read_data
+        .ring_purge       (engine_shift[105]),
+        .frame_write,
+        .frame_data,
+        .frame_end,
+        .frame_room       (engine_shift[106]),
+        .frame_flushing   (engine_shift[107]),
+        .output_pending
     );
 
     // OUTPUT REGISTERS
-    logic [21:0] engine_hold;
+    logic [95:0] engine_hold;
     logic [65:0] sdram_hold;
-    logic [125:0] link_hold;
 
     always_ff @(posedge engine_clock) begin
-        engine_hold <= {assign_ready, slot_busy, done_valid, done_bank, done_slot, done_tag, done_result, done_code};
+        engine_hold <= {assign_ready, slot_busy, done_valid, done_bank, done_slot, done_tag, done_result, done_code,
+                        frame_write, frame_end, output_pending, frame_data};
         engine_out  <= ^engine_hold;
     end
 
     always_ff @(posedge sdram_clock) begin
         sdram_hold <= {slot_write_ready, slot_write_free};
         sdram_out  <= ^sdram_hold;
-    end
-
-    always_ff @(posedge link_clock) begin
-        link_hold <= {frame_ready, ring_level, flushing, read_data};
-        link_out  <= ^link_hold;
     end
 
 endmodule
