@@ -1,18 +1,15 @@
-// Self-checking testbench of one engine with its readers and rings, across the three clocks.
+// Self-checking testbench of one engine with its readers, rings and frame mover, across two clocks.
 `timescale 1ns/1ps
 module engine_tb;
 
     // CLOCKS
     logic clock = 1'b0;
     logic sdram_clock = 1'b0;
-    logic link_clock = 1'b0;
     logic reset = 1'b1;
     logic sdram_reset = 1'b1;
-    logic link_reset = 1'b1;
 
     always #5.55 clock = ~clock;
     always #5.0  sdram_clock = ~sdram_clock;
-    always #3.33 link_clock = ~link_clock;
 
     // DUT SIGNALS
     logic        table_write;
@@ -40,13 +37,13 @@ module engine_tb;
     logic [5:0]  slot_write_ready;
     logic [5:0][35:0] slot_write_data;
     logic [5:0][9:0]  slot_write_free;
-    logic [5:0]  frame_ready;
-    logic [5:0][6:0] ring_level;
-    logic [5:0]  flushing;
-    logic        read_enable;
-    logic [2:0]  read_slot;
-    logic [71:0] read_data;
-    logic        ring_purge = 1'b0;           // ring purges run in the output-rings testbench
+    logic        frame_write;
+    logic [71:0] frame_data;
+    logic        frame_end;
+    logic        frame_room;
+    logic        frame_flushing;
+    logic        output_pending;
+    logic        ring_purge = 1'b0;           // purges run in the output path testbench
 
     engine dut (.*);
 
@@ -124,7 +121,7 @@ module engine_tb;
     // KNOBS
     int     seed = 1;
     int     fetch_rate = 50;         // percent of sdram cycles a word is offered
-    int     read_rate = 80;          // percent of link cycles a frame may start
+    int     read_rate = 80;          // percent of engine cycles the FIFO reader takes an entry
     int     done_rate = 70;
     int     assign_rate = 50;
     int     queue_rate = 0;          // percent of assignments made to a slot that still runs a segment
@@ -136,7 +133,7 @@ module engine_tb;
     longint sdram_reset_cycle = -1;  // engine cycle it went in
     bit     sdram_reset_driven = 1'b0;
     longint engine_reset_at = -1;    // engine cycle of an engine-domain reset
-    longint link_reset_at = -1;      // engine cycle of a link-domain reset
+    longint link_reset_at = -1;      // engine cycle of a link-domain reset, seen as a FIFO flush
 
     function automatic int chance(int percent);
         return ($urandom % 100) < percent;
@@ -176,14 +173,12 @@ module engine_tb;
     bit  draining = 1'b0;
     longint tokens_seen = 0;
 
-    // Segments handed to each slot's SDRAM-side feeder and to the ring checker
-    // (fixed rings of 64 rather than queues, one per slot)
+    // Segments handed to each slot's SDRAM-side feeder and to the frame
+    // checker (fixed rings of 64 rather than queues, one per slot)
     int  feed_list [6][64];
     int  feed_head [6] = '{default: 0};
     int  feed_tail [6] = '{default: 0};
     int  ring_list [6][64];
-    int  ring_tag [6][64];              // ring flushes begun before its start entry came in
-    int  ring_marked [6] = '{default: 0};
     int  ring_flushes = 0;
     bit  segment_finished [];
     int  ring_head [6] = '{default: 0};
@@ -205,9 +200,7 @@ module engine_tb;
                 slot_head[s]   = slot_tail[s];
                 assign_head[s] = assign_tail[s];
                 reserved[s]    = -1;
-                for (int k = ring_head[s]; k != ring_tail[s]; k++)
-                    ring_tag[s][k % 64] = -1;
-                ring_marked[s] = ring_tail[s];
+                ring_head[s]   = ring_tail[s];
             end
             begin
                 automatic int first = 0;
@@ -273,7 +266,6 @@ module engine_tb;
                     assign_list[s][assign_tail[s] % 4] = cycle;
                     assign_tail[s] = assign_tail[s] + 1;
                     ring_list[s][ring_tail[s] % 64] = offer_segment;
-                    ring_tag[s][ring_tail[s] % 64] = 1 << 30;
                     ring_tail[s] = ring_tail[s] + 1;
                     if (reserved[s] == offer_segment) begin
                         reserved[s] = -1;
@@ -413,140 +405,163 @@ module engine_tb;
         end
     end
 
-    // LINK-SIDE RING READER
-    // Reads a frame the framer's way: the next ready ring not read in the
-    // last seven cycles, exactly as many back-to-back reads as its level
-    // shows (30 at most), and frame_gap idle cycles before the next pick. A
-    // frame starts with a chance of read_rate percent a cycle. Entries come
-    // back three cycles after their read. One with bit 67 set was dropped by
-    // a flush, and entries still on their way when a flush shows are lost
-    // with the segments it cuts.
-    int  ring_slot = 0;
-    int  ring_budget = 0;
-    int  gap_left = 0;
-    int  frame_gap = 4;
-    bit  ring_busy = 1'b0;
-    int  since_read [6] = '{default: 100};
-    bit  [2:0] data_pipe = '0;
-    int  slot_pipe [3];
-    bit  data_due;
-    int  data_slot;
-    int  collected [6] = '{default: 0};
-    bit  opened [6] = '{default: 1'b0};
-    int  ring_segment [6] = '{default: -1};
+    // FRAME FIFO MODEL
+    // 1024 entries. write_room is registered from the free entries and four
+    // cycles late, a frame is published with its last entry, and a flush
+    // (the engine reset or a link-domain reset) drops every entry and every
+    // write while it lasts. The reader takes a published entry with a chance
+    // of read_rate percent a cycle.
+    localparam int FIFO_ENTRIES = 1024;
 
-    always @(posedge link_clock) begin
-        data_due  = data_pipe[2] && !read_data[67] && flushing == 6'd0;
-        data_slot = slot_pipe[2];
-        if (link_reset) begin
-            read_enable <= 1'b0;
-            ring_busy   <= 1'b0;
-            data_pipe   <= '0;
-            gap_left    <= 0;
+    logic [71:0] fifo [$];
+    int          fifo_published = 0;
+    int          fifo_partial = 0;
+    bit          room_pipe [4];
+    bit          flushing_before = 1'b1;
+    int          link_flush_left = 0;
+
+    initial begin
+        frame_room     = 1'b0;
+        frame_flushing = 1'b1;
+    end
+
+    always @(posedge clock) begin
+        automatic bit flushing_now = frame_flushing || reset;     // the engine reset also resets the FIFO
+        if (frame_write && flushing_before)
+            fail("frame_write in the cycle after frame_flushing was high");
+        flushing_before = frame_flushing;
+
+        if (flushing_now) begin
+            fifo.delete();
+            fifo_published = 0;
+            fifo_partial   = 0;
         end else begin
-            read_enable  <= 1'b0;
-            data_pipe    <= {data_pipe[1:0], read_enable};
-            slot_pipe[2] <= slot_pipe[1];
-            slot_pipe[1] <= slot_pipe[0];
-            slot_pipe[0] <= int'(read_slot);
-            for (int r = 0; r < 6; r++)
-                since_read[r] <= (read_enable && int'(read_slot) == r) ? 0 : since_read[r] + 1;
-
-            // A ring flush loses every segment whose start entry came in
-            // before the flush began, and an engine reset every segment
-            // assigned before it.
-            if (flushing != 6'd0) begin
-                for (int s = 0; s < 6; s++) begin
-                    while (ring_head[s] != ring_tail[s] && ring_tag[s][ring_head[s] % 64] < ring_flushes)
-                        ring_head[s] = ring_head[s] + 1;
-                    opened[s] = 1'b0;
+            if (frame_write) begin
+                fifo.push_back(frame_data);
+                fifo_partial++;
+                if (fifo.size() > FIFO_ENTRIES)
+                    fail("frame FIFO overflow");
+                if (frame_end) begin
+                    fifo_published += fifo_partial;
+                    fifo_partial = 0;
                 end
-                data_pipe <= '0;
             end
-
-            if (gap_left > 0) begin
-                gap_left <= gap_left - 1;
-            end else if (!ring_busy) begin
-                if (frame_ready[ring_slot] && !flushing[ring_slot] && since_read[ring_slot] >= 7
-                    && ring_level[ring_slot] != 0) begin
-                    if (chance(read_rate)) begin
-                        ring_busy   <= 1'b1;
-                        ring_budget <= ring_level[ring_slot] < 30 ? int'(ring_level[ring_slot]) : 30;
-                    end
-                end else begin
-                    ring_slot <= (ring_slot + 1) % 6;
-                end
-            end else if (ring_budget > 0) begin
-                read_enable <= 1'b1;
-                read_slot   <= 3'(ring_slot);
-                ring_budget <= ring_budget - 1;
-            end else begin
-                ring_busy <= 1'b0;
-                gap_left  <= frame_gap;
-                ring_slot <= (ring_slot + 1) % 6;
-            end
-
-            if (data_due) begin
-                automatic int s = data_slot;
-                automatic int kind = read_data[71:70];
-                if (trace_slot >= 0)
-                    $display("%0d ring %0d entry %018x", cycle, s, read_data);
-                last_progress <= cycle;
-                if (kind == 1) begin
-                    automatic int segment = -1;
-                    if (ring_head[s] != ring_tail[s]) begin
-                        segment = ring_list[s][ring_head[s] % 64];
-                        ring_head[s] = ring_head[s] + 1;
-                    end
-                    if (opened[s])
-                        fail($sformatf("ring %0d: start entry inside a segment", s));
-                    if (segment < 0)
-                        fail($sformatf("ring %0d: start entry %012x without an assignment", s, read_data[47:0]));
-                    else if (segment_start[segment] !== read_data[47:0])
-                        fail($sformatf("segment %0d start entry %012x, expected %012x", segment,
-                                       read_data[47:0], segment_start[segment]));
-                    opened[s]       <= 1'b1;
-                    ring_segment[s] <= segment;
-                    collected[s]    <= 0;
-                end else if (kind == 0) begin
-                    automatic int segment = ring_segment[s];
-                    automatic int count = read_data[69:68];
-                    automatic int seen = collected[s];
-                    if (!opened[s] || count == 0 || count > 3)
-                        fail($sformatf("ring %0d: token entry %018x outside a segment", s, read_data));
-                    for (int i = 0; i < 3; i++) begin
-                        if (i < count && opened[s]) begin
-                            automatic logic [19:0] value = read_data[20 * i +: 20];
-                            if (seen >= segment_token_count[segment])
-                                fail($sformatf("segment %0d: extra token %05x", segment, value));
-                            else if (value !== token_list[segment_token_first[segment] + seen])
-                                fail($sformatf("segment %0d token %0d: %05x, expected %05x", segment, seen,
-                                               value, token_list[segment_token_first[segment] + seen]));
-                            seen++;
-                        end
-                    end
-                    collected[s] <= seen;
-                    tokens_seen  <= tokens_seen + count;
-                end else if (kind == 2) begin
-                    automatic int segment = ring_segment[s];
-                    if (!opened[s]) begin
-                        fail($sformatf("ring %0d: end entry outside a segment", s));
-                    end else if (read_data[1:0] != 2'd3) begin
-                        if (collected[s] != segment_token_count[segment])
-                            fail($sformatf("segment %0d: %0d tokens, expected %0d", segment, collected[s],
-                                           segment_token_count[segment]));
-                        if (read_data[1:0] != 2'(segment_result[segment]) || read_data[5:2] != 4'(segment_code[segment]))
-                            fail($sformatf("segment %0d end entry result %0d code %0d, expected %0d %0d", segment,
-                                           read_data[1:0], read_data[5:2], segment_result[segment],
-                                           segment_code[segment]));
-                    end
-                    opened[s] <= 1'b0;
-                end else begin
-                    fail($sformatf("ring %0d: entry kind 3", s));
-                end
+            if (fifo_published > 0 && chance(read_rate)) begin
+                take_entry(fifo.pop_front());
+                fifo_published--;
             end
         end
+        room_pipe[0] <= !flushing_now && FIFO_ENTRIES - fifo.size() >= 64;
+        for (int k = 1; k < 4; k++)
+            room_pipe[k] <= room_pipe[k - 1];
+        frame_room     <= room_pipe[3] && !flushing_now;
+        frame_flushing <= reset || link_flush_left > 0;
+        if (link_flush_left > 0)
+            link_flush_left <= link_flush_left - 1;
     end
+
+    // FRAME CHECKER
+    // Each segment is tagged with the count of ring flushes when its start
+    // entry came in. Frames of a segment come in order with their indexes
+    // from 0, its tokens bit for bit, and one last frame with the model's
+    // result. Every frame read after a ring flush was written after it, so
+    // a segment that started before a flush can only have an abort frame
+    // after it. Started segments wait for their frames by identity.
+    int          segment_flush [];          // ring flushes before its start, -1 before it starts
+    int          segment_frames [];
+    int          segment_tokens [];
+    int          started_segments [logic [47:0]][$];
+    int          head_left = -1;            // tokens entries of the frame being read, -1 before a head
+    int          head_segment;
+    int          head_count;
+    int          head_kind;
+    int          frames_read = 0;
+    int          last_frames = 0;
+    int          abort_frames = 0;
+    int          frame_segments_ended = 0;
+
+    task automatic take_entry(logic [71:0] entry);
+        if (trace_slot >= 0)
+            $display("%0d FIFO entry %018x", cycle, entry);
+        last_progress <= cycle;
+        if (head_left < 0) begin
+            automatic logic [47:0] identity = entry[47:0];
+            automatic int kind  = entry[49:48];
+            automatic int count = entry[56:50];
+            automatic int index = entry[64:57];
+            automatic int segment = -1;
+            frames_read++;
+            if (started_segments.exists(identity) && started_segments[identity].size() != 0)
+                segment = started_segments[identity][0];
+            head_segment = segment;
+            head_kind    = kind;
+            head_count   = count;
+            head_left    = (count + 2) / 3;
+            if (segment < 0) begin
+                fail($sformatf("head %018x for no started segment", entry));
+            end else begin
+                if (entry[71] || kind == 3 || count > 84)
+                    fail($sformatf("segment %0d: head %018x", segment, entry));
+                if (kind != 2 && segment_flush[segment] != ring_flushes)
+                    fail($sformatf("segment %0d: frame of kind %0d after a ring flush cut it", segment, kind));
+                if (kind == 0 && (count != 84 || entry[70:65] != '0))
+                    fail($sformatf("segment %0d: data frame head %018x", segment, entry));
+                if (kind == 2 && (count != 0 || entry[70:65] != 6'b000011))
+                    fail($sformatf("segment %0d: abort frame head %018x", segment, entry));
+                if (kind == 2 ? index < segment_frames[segment] : index != segment_frames[segment])
+                    fail($sformatf("segment %0d: frame index %0d after %0d frames", segment, index,
+                                   segment_frames[segment]));
+                if (kind == 1) begin
+                    last_frames++;
+                    if (entry[66:65] != 2'd3 && segment_tokens[segment] + count != segment_token_count[segment])
+                        fail($sformatf("segment %0d: %0d tokens, expected %0d", segment,
+                                       segment_tokens[segment] + count, segment_token_count[segment]));
+                    if (entry[66:65] != 2'd3 && (entry[66:65] != 2'(segment_result[segment])
+                            || entry[70:67] != 4'(segment_code[segment])))
+                        fail($sformatf("segment %0d last frame result %0d code %0d, expected %0d %0d", segment,
+                                       entry[66:65], entry[70:67], segment_result[segment], segment_code[segment]));
+                end
+                if (kind == 2)
+                    abort_frames++;
+                segment_frames[segment]++;
+            end
+        end else begin
+            automatic int segment = head_segment;
+            if (segment >= 0) begin
+                for (int i = 0; i < 3; i++) begin
+                    automatic logic [19:0] value = entry[20 * i +: 20];
+                    automatic int seen = segment_tokens[segment];
+                    if (head_count > 0) begin
+                        if (seen >= segment_token_count[segment])
+                            fail($sformatf("segment %0d: extra token %05x", segment, value));
+                        else if (value !== token_list[segment_token_first[segment] + seen])
+                            fail($sformatf("segment %0d token %0d: %05x, expected %05x", segment, seen,
+                                           value, token_list[segment_token_first[segment] + seen]));
+                        segment_tokens[segment]++;
+                        head_count--;
+                        tokens_seen++;
+                    end else if (value != '0) begin
+                        fail($sformatf("segment %0d: bits past the frame's last token in %018x", segment, entry));
+                    end
+                end
+                if (entry[71:60] != '0)
+                    fail($sformatf("segment %0d: tokens entry %018x", segment, entry));
+            end
+            head_left--;
+        end
+        if (head_left == 0) begin
+            if (head_segment >= 0 && head_kind != 0) begin
+                void'(started_segments[segment_start[head_segment]].pop_front());
+                frame_segments_ended++;
+            end
+            head_left = -1;
+        end
+    endtask
+
+    // A frame cut short by a flush is forgotten, as the FIFO forgets it.
+    always @(posedge clock)
+        if (frame_flushing)
+            head_left = -1;
 
     // TABLE MARGIN
     // A table write at the engine port has reached every table memory and
@@ -653,15 +668,34 @@ module engine_tb;
     endtask
 
     // START ENTRIES AND RING FLUSHES
-    // A start that comes in with the flush's first cycle is kept.
+    // A start that comes in with the flush's first cycle is cut, because its
+    // slot's segment is open from the start on. An engine reset loses every
+    // segment that has not ended with its last or abort frame.
     always @(posedge clock) begin
-        if (!reset) begin
+        if (reset) begin
+            started_segments.delete();
+            head_left = -1;
+        end else begin
             if (dut.rings.flush_start)
                 ring_flushes++;
             if (dut.rings.mark_start) begin
                 automatic int s = dut.rings.in_mark_slot;
-                ring_tag[s][ring_marked[s] % 64] = ring_flushes;
-                ring_marked[s]++;
+                automatic int segment = -1;
+                if (ring_head[s] != ring_tail[s]) begin
+                    segment = ring_list[s][ring_head[s] % 64];
+                    ring_head[s] = ring_head[s] + 1;
+                end
+                if (segment < 0) begin
+                    fail($sformatf("ring %0d: start entry %012x without an assignment", s, dut.rings.in_mark_data));
+                end else begin
+                    if (segment_start[segment] !== dut.rings.in_mark_data)
+                        fail($sformatf("segment %0d start mark %012x, expected %012x", segment,
+                                       dut.rings.in_mark_data, segment_start[segment]));
+                    segment_flush[segment]  = ring_flushes;
+                    segment_frames[segment] = 0;
+                    segment_tokens[segment] = 0;
+                    started_segments[segment_start[segment]].push_back(segment);
+                end
             end
         end
     end
@@ -804,20 +838,22 @@ module engine_tb;
         void'($value$plusargs("late_write=%d", late_write));
         void'($value$plusargs("prefetch=%d", prefetch));
         void'($value$plusargs("rate_floor=%d", rate_floor));
-        void'($value$plusargs("frame_gap=%d", frame_gap));
         void'($value$plusargs("trace_slot=%d", trace_slot));
         void'($urandom(seed));
         load_stimulus(path);
         segment_finished = new[segment_size.size()];
         $display("loaded %0d images, %0d segments, %0d tokens", image_segment_count.size(),
                  segment_size.size(), token_list.size());
+        segment_flush  = new[segment_size.size()];
+        segment_frames = new[segment_size.size()];
+        segment_tokens = new[segment_size.size()];
+        foreach (segment_flush[i])
+            segment_flush[i] = -1;
         slot_write_valid = '0;
-        read_enable = 1'b0;
 
         repeat (4) @(posedge clock);
         reset <= 1'b0;
         @(posedge sdram_clock) sdram_reset <= 1'b0;
-        @(posedge link_clock) link_reset <= 1'b0;
 
         while (segments_done < segment_size.size() && cycle - last_progress < 200000) begin
             @(posedge clock);
@@ -843,29 +879,38 @@ module engine_tb;
             end
             if (cycle == link_reset_at) begin
                 link_resets++;
-                @(negedge link_clock);
-                link_reset <= 1'b1;
-                repeat (8) @(negedge link_clock);
-                link_reset <= 1'b0;
+                link_flush_left = 12;
             end
         end
-        // let the link side read what is still in the rings
-        for (int wait_cycles = 0; wait_cycles < 200000; wait_cycles++) begin
-            automatic bit pending = 1'b0;
-            for (int s = 0; s < 6; s++)
-                if (opened[s] || ring_head[s] != ring_tail[s])
-                    pending = 1'b1;
-            if (!pending)
-                break;
+        // let the mover and the reader take what is still in the rings; a
+        // segment's end can reach its ring after its done beat
+        for (int wait_cycles = 0, quiet = 0; wait_cycles < 200000 && quiet < 100; wait_cycles++) begin
+            quiet = (!output_pending && fifo.size() == 0) ? quiet + 1 : 0;
             @(posedge clock);
         end
         repeat (20) @(posedge clock);
 
         if (segments_done < segment_size.size())
             fail($sformatf("timeout with %0d of %0d segments done", segments_done, segment_size.size()));
+`ifdef DEBUG_END
+        for (int r = 0; r < 6; r++)
+            $display("ring %0d: level %0d frames %0d/%0d busy %b aborts %0d drop %b until %0d record %h eligible %b job %0d room %b ends %0d",
+                     r, dut.rings.level[r], dut.rings.frames_written[r], dut.mover.frames_read[r], dut.mover.busy[r],
+                     dut.mover.abort_count[r], dut.mover.drop_valid[r], dut.mover.drop_until[r], dut.rings.records[r],
+                     dut.mover.eligible[r], dut.mover.ring_job[r], dut.frame_room, dut.rings.ends_held[r]);
+        $display("issue %b left %0d read %b entry %b pub %0d", dut.mover.issue_valid, dut.mover.issue_left, dut.mover.read_valid, dut.mover.entry_valid, fifo_published);
+`endif
+        if (output_pending || fifo.size() != 0)
+            fail($sformatf("output_pending %b with %0d entries in the frame FIFO at the end", output_pending, fifo.size()));
         for (int s = 0; s < 6; s++)
-            if (opened[s])
-                fail($sformatf("ring %0d: segment %0d never ended on the link side", s, ring_segment[s]));
+            if (ring_head[s] != ring_tail[s])
+                fail($sformatf("slot %0d: segment %0d assigned and never started", s, ring_list[s][ring_head[s] % 64]));
+        foreach (started_segments[identity])
+            foreach (started_segments[identity][k]) begin
+                automatic int segment = started_segments[identity][k];
+                if (segment_flush[segment] == ring_flushes)
+                    fail($sformatf("segment %0d: no last frame after %0d frames", segment, segment_frames[segment]));
+            end
         $display("%0d cycles with renorm high, renorm checked on every cycle", renorm_checks);
         if (renorm_checks == 0)
             fail("renorm never high");
@@ -886,8 +931,9 @@ module engine_tb;
             $display("SDRAM reset at cycle %0d, asked for %0d", sdram_reset_cycle, sdram_reset_at);
         $display("%0d cycles with an assignment beat waiting for assign_ready, %0d engine and %0d link resets, %0d ring flushes",
                  assign_waits, engine_resets, link_resets, ring_flushes);
-        $display("%0d segments, %0d aborted, %0d tokens read from the rings in %0d engine cycles, %0.3f tokens a cycle",
-                 segments_done, aborted_segments, tokens_seen, cycle, real'(tokens_seen) / real'(cycle));
+        $display("%0d segments, %0d aborted, %0d frames read (%0d last, %0d abort), %0d tokens read from the frame FIFO in %0d engine cycles, %0.3f tokens a cycle",
+                 segments_done, aborted_segments, frames_read, last_frames, abort_frames, tokens_seen, cycle,
+                 real'(tokens_seen) / real'(cycle));
         if (errors == 0)
             $display("PASS");
         else

@@ -3,7 +3,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 top=${TOP:-ooc_engine}
 # UPGRADE=1 times the upgrade build.
 upgrade=${UPGRADE:-0}
-build=${BUILD:-$root/build/engine/$top$([ "$upgrade" = 1 ] && echo -upgrade)}
+build=${BUILD:-$root/build/engine/$top$([ "$upgrade" = 1 ] && echo -upgrade || true)}
 seeds=${SEEDS:-1 2 3}
 mkdir -p "$build"
 cd "$build"
