@@ -170,13 +170,36 @@ module frame_mover (
     wire             issue_free = !issue_valid || issue_left == 5'd1;
     wire             load = |chosen && issue_free && !flush_hold && !abandon;
 
+    // The job's fields are chosen through the one-hot choice as an AND-OR,
+    // which keeps an encoder and a multiplexer out of the load path.
     logic [2:0] chosen_ring;
+    job_t       chosen_job;
+    record_t    chosen_record;
+    logic [4:0] chosen_reads;
+    logic [8:0] chosen_address;
+    logic [8:0] chosen_base;
+    logic [8:0] chosen_last;
+    logic [8:0] chosen_next;
 
     always_comb begin
-        chosen_ring = '0;
-        for (int r = 0; r < RINGS; r++)
-            if (chosen[r])
-                chosen_ring = 3'(r);
+        chosen_ring    = '0;
+        chosen_job     = JOB_COPY;
+        chosen_record  = '0;
+        chosen_reads   = '0;
+        chosen_address = '0;
+        chosen_base    = '0;
+        chosen_last    = '0;
+        chosen_next    = '0;
+        for (int r = 0; r < RINGS; r++) begin
+            chosen_ring    = chosen_ring | (chosen[r] ? 3'(r) : 3'd0);
+            chosen_job     = job_t'(chosen_job | (chosen[r] ? ring_job[r] : JOB_COPY));
+            chosen_record  = chosen_record | (chosen[r] ? ring_record[r] : '0);
+            chosen_reads   = chosen_reads | (chosen[r] ? ring_reads[r] : 5'd0);
+            chosen_address = chosen_address | (chosen[r] ? ring_read_address[r] : 9'd0);
+            chosen_base    = chosen_base | (chosen[r] ? ring_base(r) : 9'd0);
+            chosen_last    = chosen_last | (chosen[r] ? ring_last(r) : 9'd0);
+            chosen_next    = chosen_next | (chosen[r] ? ring_next[r] : 9'd0);
+        end
     end
 
     assign read_address = issue_address;
@@ -193,7 +216,7 @@ module frame_mover (
                 issue_valid <= 1'b0;
             end else if (load) begin
                 issue_valid <= 1'b1;
-                issue_left  <= ring_job[chosen_ring] == JOB_COPY ? ring_reads[chosen_ring] : 5'd1;
+                issue_left  <= chosen_job == JOB_COPY ? chosen_reads : 5'd1;
                 for (int r = 0; r < RINGS; r++)
                     after_last[r] <= r > 0 && |(chosen & ((RINGS)'(1) << r) - 1'b1);
             end else if (issue_valid) begin
@@ -207,12 +230,12 @@ module frame_mover (
         if (load) begin
             issue_first   <= 1'b1;
             issue_ring    <= chosen_ring;
-            issue_job     <= ring_job[chosen_ring];
-            issue_record  <= ring_record[chosen_ring];
-            issue_address <= ring_read_address[chosen_ring];
-            issue_base    <= ring_base(int'(chosen_ring));
-            issue_last    <= ring_last(int'(chosen_ring));
-            issue_next    <= ring_next[chosen_ring];
+            issue_job     <= chosen_job;
+            issue_record  <= chosen_record;
+            issue_address <= chosen_address;
+            issue_base    <= chosen_base;
+            issue_last    <= chosen_last;
+            issue_next    <= chosen_next;
         end else if (issue_valid) begin
             issue_first <= 1'b0;
             if (!issue_first || issue_record.start)

@@ -425,8 +425,8 @@ module output_rings (
     end
 
     // LEVELS
-    // A ring's level counts every entry granted and not yet released by the
-    // mover, and its frames held every finished frame not yet released. Its
+    // A ring's level counts every entry granted a cycle ago or earlier and
+    // not yet released by the mover, and its frames held every finished frame not yet released. Its
     // ends held count the segment ends taken and not yet released.
     logic [6:0] level [RINGS];
     logic [4:0] frames_released [RINGS];
@@ -442,14 +442,14 @@ module output_rings (
             end
         end else begin
             for (int r = 0; r < RINGS; r++) begin
-                automatic logic grant_here   = grant && grant_ring == 3'(r);
+                automatic logic granted_here = granted && granted_ring == 3'(r);
                 automatic logic release_here = release_valid && release_ring == 3'(r);
-                level[r] <= level[r] + 7'(grant_here) - (release_here ? 7'(release_entries) : 7'd0);
+                level[r] <= level[r] + 7'(granted_here) - (release_here ? 7'(release_entries) : 7'd0);
                 if (release_here)
                     frames_released[r] <= frames_released[r] + 5'd1;
                 ends_held[r] <= ends_held[r] + 3'(mark_end && in_mark_slot == 3'(r))
                               - 3'(release_here && release_last);
-                if (granted && granted_ring == 3'(r))
+                if (granted_here)
                     write_address[r] <= write_address[r] == ring_last(r) ? ring_base(r) : write_address[r] + 9'd1;
             end
         end
@@ -479,7 +479,8 @@ module output_rings (
         end else begin
             for (int r = 0; r < RINGS; r++) begin
                 automatic logic [2:0] terms = 3'(tokens_pending[r]) + 3'(pack_count[r] != 2'd0)
-                                            + 3'(in_token_valid && in_token_slot == 3'(r)) + 3'(start_pending[r]);
+                                            + 3'(in_token_valid && in_token_slot == 3'(r))
+                                            + 3'(granted && granted_ring == 3'(r)) + 3'(start_pending[r]);
                 automatic logic [4:0] held = frames_written[r] - frames_released[r];
                 ring_room[r] <= !flush_hold && level[r] + 7'(terms) <= 7'(ROOM_LIMIT)
                              && held <= 5'(FRAMES_LIMIT) && !end_pending[r]
