@@ -94,6 +94,7 @@ module control_scheduler #(
     input  logic [15:0] acked_segment,
     input  logic [3:0]  acked_image,
     input  logic        link_touch,         // link-domain reset seen rising
+    input  logic [3:0]  output_pending,     // a finished frame waits in an engine's rings or mover
     output logic        fence_request,
 
     // STATUS AND RELEASE
@@ -455,11 +456,15 @@ module control_scheduler #(
     // every number, because the list it clears is lost. A fenced number is
     // not handed out until the link has answered a fence request raised
     // after it was fenced. The request waits FENCE_HOLD cycles, which covers
-    // a segment's end from its done signal to a finished frame that the link
-    // sees in its ring. The request stays low for FENCE_GUARD cycles after an
+    // a segment's end from its done signal to a finished frame in its ring.
+    // It then waits until every engine's output_pending has been seen low
+    // since the hold began, so each such frame is in its frame FIFO, and a
+    // further FENCE_SETTLE cycles, so its publication reaches the link ahead
+    // of the request. The request stays low for FENCE_GUARD cycles after an
     // answer, so the link is idle again before the next one.
-    localparam logic [6:0] FENCE_HOLD  = 7'd64;
-    localparam logic [6:0] FENCE_GUARD = 7'd16;
+    localparam logic [6:0] FENCE_HOLD   = 7'd64;
+    localparam logic [6:0] FENCE_SETTLE = 7'd8;
+    localparam logic [6:0] FENCE_GUARD  = 7'd16;
 
     typedef enum logic [1:0] {FENCE_IDLE, FENCE_HOLDING, FENCE_WAITING, FENCE_GUARDING} fence_t;
 
@@ -467,6 +472,9 @@ module control_scheduler #(
     logic [15:0] number_fenced;
     logic [15:0] fence_taken;               // numbers that the request in flight covers
     logic [6:0]  fence_timer;
+    logic [3:0]  pending_seen;              // output_pending, registered
+    logic [3:0]  output_clear;              // engines seen with output_pending low in this hold
+    logic        fence_settling;
     logic [7:0]  owes_beats;                // listed, numbered and short of beats, a cycle old
     logic        retired;                   // a tag was freed by its retire in the cycle before
     logic [2:0]  retired_tag;
@@ -494,24 +502,38 @@ module control_scheduler #(
                     fence_set[image_link[t]] <= 1'b1;
     end
 
+    always_ff @(posedge clock)
+        pending_seen <= output_pending;
+
     always_ff @(posedge clock) begin
         if (reset) begin
-            number_fenced <= '1;
-            fence_taken   <= '0;
-            fence_timer   <= '0;
-            fence_request <= 1'b0;
-            fence_state   <= FENCE_IDLE;
+            number_fenced  <= '1;
+            fence_taken    <= '0;
+            fence_timer    <= '0;
+            fence_request  <= 1'b0;
+            fence_state    <= FENCE_IDLE;
+            output_clear   <= '0;
+            fence_settling <= 1'b0;
         end else begin
             number_fenced <= (number_fenced & ~(fence_answer ? fence_taken : 16'd0)) | fence_set;
+            output_clear  <= output_clear | ~pending_seen;
             case (fence_state)
                 FENCE_IDLE: if (number_fenced != '0) begin
-                    fence_taken <= number_fenced;
-                    fence_timer <= FENCE_HOLD;
-                    fence_state <= FENCE_HOLDING;
+                    fence_taken    <= number_fenced;
+                    fence_timer    <= FENCE_HOLD;
+                    fence_state    <= FENCE_HOLDING;
+                    output_clear   <= '0;
+                    fence_settling <= 1'b0;
                 end
                 FENCE_HOLDING: begin
-                    fence_timer <= fence_timer - 7'd1;
-                    if (fence_timer == 7'd0) begin
+                    if (fence_timer != 7'd0) begin
+                        fence_timer <= fence_timer - 7'd1;
+                    end else if (!fence_settling) begin
+                        if (output_clear == 4'hf) begin
+                            fence_timer    <= FENCE_SETTLE;
+                            fence_settling <= 1'b1;
+                        end
+                    end else begin
                         fence_request <= 1'b1;
                         fence_state   <= FENCE_WAITING;
                     end

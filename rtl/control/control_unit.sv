@@ -27,6 +27,7 @@ module control_unit #(
     input  logic [15:0] acked_segment,
     input  logic [3:0]  acked_image,
     output logic        fence_request,          // engine domain, to the link
+    input  logic [3:0]  output_pending,         // engine domain, from each engine
 
     // READ REQUESTS
     output logic        request_valid,
@@ -353,7 +354,8 @@ module control_unit #(
         .slot_busy(slot_busy), .done_valid(done_valid), .done_ready(scheduler_done_ready),
         .done_slot(done_slot), .done_code(done_code),
         .acked_valid(beat_valid), .acked_fence(beat_fence), .acked_segment(beat_segment),
-        .acked_image(beat_image), .link_touch(link_touch), .fence_request(fence_request),
+        .acked_image(beat_image), .link_touch(link_touch), .output_pending(output_pending),
+        .fence_request(fence_request),
         .status_valid(status_valid), .status_ready(status_ready), .status_data(status_data),
         .release_valid(release_valid), .release_ready(release_ready), .release_base(release_base));
 

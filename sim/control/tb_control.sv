@@ -84,6 +84,7 @@ module tb_control;
     logic [15:0]     acked_segment;
     logic [3:0]      acked_image;
     logic            fence_request;
+    logic [3:0]      output_pending = '0;
 
     control_unit dut (.*);
 
@@ -437,6 +438,32 @@ module tb_control;
     endfunction
 
     // FENCE ANSWERS
+    // OUTPUT PENDING
+    // Each engine's output_pending is high for up to 300 cycles after a
+    // segment end, as its last frame is moved, and now and then for 2,000
+    // cycles, as behind a held link. The request must never rise while an
+    // engine has shown output_pending high for the whole of a hold.
+    int  pending_left [4] = '{default: 0};
+    int  pending_run [4] = '{default: 0};       // cycles output_pending has been high
+    bit  request_before = 1'b0;
+
+    always @(posedge engine_clock) begin
+        for (int e = 0; e < 4; e++) begin
+            if (done_valid[e] && done_ready[e] && pending_left[e] == 0)
+                pending_left[e] = $urandom_range(99) < 3 ? 2000 : $urandom_range(300, 0);
+            output_pending[e] <= pending_left[e] > 0;
+            if (pending_left[e] > 0)
+                pending_left[e]--;
+            pending_run[e] = output_pending[e] ? pending_run[e] + 1 : 0;
+        end
+        if (fence_request && !request_before)
+            for (int e = 0; e < 4; e++)
+                if (pending_run[e] > 64 + 8 + 2)
+                    fail($sformatf("fence request raised with engine %0d output_pending high for %0d cycles",
+                                   e, pending_run[e]));
+        request_before = fence_request;
+    end
+
     // A fence request is answered behind every beat queued when the link
     // sees it, once per rise. A link reset loses a queued answer, which is
     // then queued again.

@@ -127,6 +127,8 @@ module control_first_cycle;
     logic            fence_request;
     logic [31:0]     control_counters;
 
+    logic [3:0]      output_pending = '0;
+
     control_unit dut (.*);
 
     // Every input of the unit changes only through nonblocking assignments or
