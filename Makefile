@@ -43,7 +43,7 @@ build/synth/diskos.json: $(RTL) flow/trellis_io.v flow/utilization.py
 
 # Each unit and engine block alone, for the utilization table of the run records.
 UNITS := host_unit sdram_unit control_unit control_parser control_scheduler table_builder \
-         engine slot_reader engine_loop engine_tables output_rings link_core
+         engine slot_reader engine_loop engine_tables output_rings frame_mover link_core
 UNIT_STATS := $(foreach unit,$(UNITS),build/synth/units/$(unit).json)
 
 synth-units: $(UNIT_STATS)

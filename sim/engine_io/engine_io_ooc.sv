@@ -1,11 +1,9 @@
-// Six slot readers and one set of output rings, as one engine holds them.
+// Six slot readers, one set of output rings and a frame mover, as one engine holds them.
 module engine_io_ooc (
     input  logic                 sdram_clock,
     input  logic                 sdram_reset,
     input  logic                 engine_clock,
     input  logic                 engine_reset,
-    input  logic                 link_clock,
-    input  logic                 link_reset,
 
     // FETCH FIFO WRITE PORTS
     input  logic [5:0]           write_valid,
@@ -35,12 +33,14 @@ module engine_io_ooc (
     input  logic [47:0]          mark_data,
     input  logic                 purge,
     output logic [5:0]           ring_room,
-    output logic [5:0]           frame_ready,
-    output logic [5:0][6:0]      ring_level,
-    input  logic                 read_enable,
-    input  logic [2:0]           read_slot,
-    output logic [71:0]          read_data,
-    output logic [5:0]           flushing
+
+    // FRAME FIFO WRITE PORT
+    output logic                 frame_write,
+    output logic [71:0]          frame_data,
+    output logic                 frame_end,
+    input  logic                 frame_room,
+    input  logic                 frame_flushing,
+    output logic                 output_pending
 );
 
     for (genvar s = 0; s < 6; s++) begin : slot
@@ -66,26 +66,32 @@ module engine_io_ooc (
         );
     end
 
+    logic             flush_hold;
+    logic             flush_boundary;
+    logic [5:0][4:0]  frames_written;
+    logic [5:0][3:0]  record_index;
+    logic [5:0][20:0] records;
+    logic [8:0]       read_address;
+    logic [71:0]      read_entry;
+    logic             release_valid;
+    logic [2:0]       release_ring;
+    logic [4:0]       release_entries;
+    logic             release_last;
+    logic [5:0][1:0]  aborts_waiting;
+
     output_rings rings (
-        .clock       (engine_clock),
-        .reset       (engine_reset),
-        .token_valid (token_valid),
-        .token_slot  (token_slot),
-        .token       (token),
-        .mark_valid  (mark_valid),
-        .mark_slot   (mark_slot),
-        .mark_kind   (mark_kind),
-        .mark_data   (mark_data),
-        .purge       (purge),
-        .ring_room   (ring_room),
-        .link_clock  (link_clock),
-        .link_reset  (link_reset),
-        .frame_ready (frame_ready),
-        .ring_level  (ring_level),
-        .read_enable (read_enable),
-        .read_slot   (read_slot),
-        .read_data   (read_data),
-        .flushing    (flushing)
+        .clock(engine_clock), .reset(engine_reset),
+        .token_valid, .token_slot, .token, .mark_valid, .mark_slot, .mark_kind, .mark_data, .ring_room,
+        .purge, .frame_flushing, .flush_hold, .flush_boundary, .frames_written, .record_index, .records,
+        .read_address, .read_entry, .release_valid, .release_ring, .release_entries, .release_last,
+        .aborts_waiting
+    );
+
+    frame_mover mover (
+        .clock(engine_clock), .reset(engine_reset),
+        .flush_hold, .flush_boundary, .frames_written, .record_index, .records, .read_address, .read_entry,
+        .release_valid, .release_ring, .release_entries, .release_last, .aborts_waiting,
+        .frame_write, .frame_data, .frame_end, .frame_room, .frame_flushing, .output_pending
     );
 
 endmodule
