@@ -4,13 +4,11 @@ module link_core (
     input  logic                 link_reset,
     input  logic                 link_enable,       // bridge-domain register level
 
-    // OUTPUT RINGS, engine e in [e]
-    input  logic [3:0][5:0]      frame_ready,
-    input  logic [3:0][5:0]      flushing,
-    input  logic [3:0][5:0][6:0] ring_level,
-    output logic [3:0]           read_enable,
-    output logic [3:0][2:0]      read_slot,
-    input  logic [3:0][71:0]     read_data,
+    // FRAME FIFO READ SIDES, engine e in [e]
+    input  logic [3:0]           frame_available,
+    output logic [3:0]           frame_read,
+    input  logic [3:0][71:0]     frame_data,
+    input  logic [3:0]           frame_flushing,
 
     // PADS
     output logic [55:0]          tx_word,
@@ -257,15 +255,15 @@ module link_core (
     logic [3:0] sending_slot;
     logic [1:0] builds_in_flight;
     logic       build_ending;
-    logic [23:0] aborts_pending;
+    logic       reset_pending;
 
     link_framer framer (
         .link_clock, .link_reset(framer_reset),
-        .frame_ready, .flushing, .ring_level, .read_enable, .read_slot, .read_data,
+        .frame_available, .frame_flushing, .frame_read, .frame_data,
         .beat_seq, .build_seq, .sending, .sending_slot,
         .replay_write, .replay_write_address, .replay_write_data,
         .meta_write, .meta_write_slot, .meta_write_data, .publish,
-        .builds_in_flight, .build_ending, .aborts_pending
+        .builds_in_flight, .build_ending, .reset_pending
     );
 
     link_sender sender (
@@ -285,12 +283,14 @@ module link_core (
     // beat_seq follows ack_seq one frame at a time and stops at a last or
     // abort frame until its beat has moved. The framer counts its replay
     // window from beat_seq, so a slot is not refilled before its beat leaves.
-    // A beat names its frame's segment index and link image number.
+    // A beat names its frame's segment index and link image number. A reset
+    // frame names no segment and gives no beat.
     logic [20:0] beat_memory [16];          // beat wanted, segment, link image number
 
     always_ff @(posedge link_clock)
         if (meta_write)
-            beat_memory[meta_write_slot] <= {meta_write_data.kind != KIND_DATA, meta_write_data.identity[19:0]};
+            beat_memory[meta_write_slot] <= {meta_write_data.kind == KIND_LAST || meta_write_data.kind == KIND_ABORT,
+                                             meta_write_data.identity[19:0]};
 
     // BEAT LOOKAHEAD
     // The port acts on registers only, because the sender, the beat memory
@@ -309,29 +309,29 @@ module link_core (
         beat_entry <= beat_memory[beat_seq[3:0]];
 
     // NUMBER FENCE
-    // A fence request is answered by a beat of its own once every ring has
-    // shown no finished frame, the framer has ended every build and abort
+    // A fence request is answered by a beat of its own once every frame FIFO
+    // has shown no whole frame, the framer has ended every build and reset
     // frame under way at that point, and every beat of a frame built before
     // then has moved. Builds are counted out rather than waited for to go
     // idle, because a framer under full load is never idle. Control
     // raises the request only after the segments of the numbers it fences
-    // have ended long enough for their last frames to be finished in the
-    // rings. The answer leaves through the beat port, so it reaches control
+    // have ended long enough for their last frames to be published in the
+    // FIFOs. The answer leaves through the beat port, so it reaches control
     // behind every beat that it covers.
     typedef enum logic [2:0] {
-        FENCE_IDLE, FENCE_RINGS, FENCE_FLIGHT, FENCE_SETTLE, FENCE_BEATS, FENCE_ANSWER, FENCE_DONE
+        FENCE_IDLE, FENCE_FIFOS, FENCE_FLIGHT, FENCE_SETTLE, FENCE_BEATS, FENCE_ANSWER, FENCE_DONE
     } fence_t;
 
     fence_t      fence_state;
     logic        fence_answering;           // fence_state is FENCE_ANSWER
     logic        fence_reached;             // beat_seq met fence_seq in FENCE_BEATS a cycle ago
     logic        fence_seen;
-    logic [23:0] fence_drained;             // ring seen with no finished frame
+    logic [3:0]  fence_drained;             // FIFO seen with no whole frame
     logic        fence_all_drained;
     logic [7:0]  fence_seq;
     logic [1:0]  fence_builds;              // builds under way at the drain, not yet ended
-    logic [23:0] fence_aborts;              // abort frames pending at the drain
-    logic        fence_flight_clear;        // no counted build or abort left in FENCE_FLIGHT a cycle ago
+    logic        fence_reset_frame;         // reset frame pending at the drain
+    logic        fence_flight_clear;        // no counted build or reset frame left in FENCE_FLIGHT a cycle ago
 
     sync_bit fence_sync (.clock(link_clock), .data_in(fence_request), .data_out(fence_seen));
 
@@ -344,27 +344,27 @@ module link_core (
             fence_all_drained  <= 1'b0;
             fence_seq          <= '0;
             fence_builds       <= '0;
-            fence_aborts       <= '0;
+            fence_reset_frame  <= 1'b0;
             fence_flight_clear <= 1'b0;
         end else begin
             fence_all_drained  <= fence_drained == '1;
-            fence_flight_clear <= fence_state == FENCE_FLIGHT && fence_builds == 2'd0 && fence_aborts == '0;
+            fence_flight_clear <= fence_state == FENCE_FLIGHT && fence_builds == 2'd0 && !fence_reset_frame;
             fence_reached      <= fence_state == FENCE_BEATS && beat_seq == fence_seq;
             // A request withdrawn by an engine-domain reset ends the run, so
             // an answer never covers frames built after that reset.
-            if (!fence_seen && (fence_state == FENCE_RINGS || fence_state == FENCE_FLIGHT
+            if (!fence_seen && (fence_state == FENCE_FIFOS || fence_state == FENCE_FLIGHT
                                 || fence_state == FENCE_SETTLE || fence_state == FENCE_BEATS))
                 fence_state <= FENCE_IDLE;
             else case (fence_state)
                 FENCE_IDLE: if (fence_seen) begin
                     fence_drained     <= '0;
                     fence_all_drained <= 1'b0;
-                    fence_state       <= FENCE_RINGS;
+                    fence_state       <= FENCE_FIFOS;
                 end
-                FENCE_RINGS: begin
-                    fence_drained <= fence_drained | ~frame_ready;
-                    fence_builds  <= builds_in_flight - 2'(build_ending);
-                    fence_aborts  <= aborts_pending;
+                FENCE_FIFOS: begin
+                    fence_drained     <= fence_drained | ~frame_available;
+                    fence_builds      <= builds_in_flight - 2'(build_ending);
+                    fence_reset_frame <= reset_pending;
                     if (fence_all_drained)
                         fence_state <= FENCE_FLIGHT;
                 end
@@ -373,7 +373,7 @@ module link_core (
                 FENCE_FLIGHT: begin
                     if (build_ending && fence_builds != 2'd0)
                         fence_builds <= fence_builds - 2'd1;
-                    fence_aborts <= fence_aborts & aborts_pending;
+                    fence_reset_frame <= fence_reset_frame && reset_pending;
                     if (fence_flight_clear)
                         fence_state <= FENCE_SETTLE;
                 end

@@ -16,6 +16,7 @@ package link_types;
     localparam logic [1:0] KIND_DATA  = 2'd0;
     localparam logic [1:0] KIND_LAST  = 2'd1;
     localparam logic [1:0] KIND_ABORT = 2'd2;
+    localparam logic [1:0] KIND_RESET = 2'd3;
 
     localparam logic [1:0] ENTRY_TOKENS = 2'd0;
     localparam logic [1:0] ENTRY_START  = 2'd1;

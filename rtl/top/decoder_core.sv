@@ -208,11 +208,12 @@ module decoder_core #(
     logic [15:0]         acked_segment;
     logic [3:0]          acked_image;
     logic                fence_request;
+    logic [3:0]          output_pending;
 
     control_unit #(.UPGRADE_SLOT(UPGRADE_SLOT)) control (
         .engine_clock, .engine_reset(control_reset), .sdram_clock, .sdram_reset(sdram_side_reset),
         .link_clock, .link_reset,
-        .acked_valid, .acked_ready, .acked_fence, .acked_segment, .acked_image, .fence_request,
+        .acked_valid, .acked_ready, .acked_fence, .acked_segment, .acked_image, .fence_request, .output_pending,
         .complete_valid, .complete_ready, .complete_data,
         .control_write_valid, .control_write_ready, .control_write_data, .control_write_free,
         .request_valid, .request_ready, .request_data,
@@ -228,12 +229,11 @@ module decoder_core #(
     );
 
     // ENGINES
-    logic [3:0][5:0]     frame_ready;
-    logic [3:0][5:0][6:0] ring_level;
-    logic [3:0][5:0]     ring_flushing;
-    logic [3:0][71:0]    ring_data;
-    logic [3:0]          ring_read;
-    logic [3:0][2:0]     ring_slot;
+    logic [3:0]          frame_write;
+    logic [3:0][71:0]    frame_write_data;
+    logic [3:0]          frame_end;
+    logic [3:0]          frame_room;
+    logic [3:0]          frame_write_flushing;
 
     for (genvar e = 0; e < 4; e++) begin : engines
         engine #(.UPGRADE_SLOT(UPGRADE_SLOT)) engine (
@@ -249,9 +249,34 @@ module decoder_core #(
             .sdram_clock, .sdram_reset(sdram_engine_reset[e]),
             .slot_write_valid(slot_write_valid[6*e +: 6]), .slot_write_ready(slot_write_ready[6*e +: 6]),
             .slot_write_data(slot_write_data[216*e +: 216]), .slot_write_free(slot_write_free[60*e +: 60]),
-            .ring_purge, .link_clock, .link_reset,
-            .frame_ready(frame_ready[e]), .ring_level(ring_level[e]), .flushing(ring_flushing[e]),
-            .read_enable(ring_read[e]), .read_slot(ring_slot[e]), .read_data(ring_data[e])
+            .ring_purge,
+            .frame_write(frame_write[e]), .frame_data(frame_write_data[e]), .frame_end(frame_end[e]),
+            .frame_room(frame_room[e]), .frame_flushing(frame_write_flushing[e]),
+            .output_pending(output_pending[e])
+        );
+    end
+
+    // FRAME FIFOS
+    // Each side of a FIFO takes its own reset copy, placed with the block
+    // RAMs beside the link.
+    logic [3:0]          frame_available;
+    logic [3:0]          frame_read;
+    logic [3:0][71:0]    frame_data;
+    logic [3:0]          frame_flushing;
+    logic [3:0]          fifo_write_reset;
+    logic [3:0]          fifo_read_reset;
+
+    for (genvar e = 0; e < 4; e++) begin : frame_fifos
+        reset_copy write_reset_copy (.clock(engine_clock), .reset_in(engine_reset), .reset_out(fifo_write_reset[e]));
+        reset_copy read_reset_copy (.clock(link_clock), .reset_in(link_reset), .reset_out(fifo_read_reset[e]));
+
+        frame_fifo fifo (
+            .write_clock(engine_clock), .write_reset(fifo_write_reset[e]),
+            .write_valid(frame_write[e]), .write_data(frame_write_data[e]), .write_end(frame_end[e]),
+            .write_room(frame_room[e]), .write_flushing(frame_write_flushing[e]),
+            .read_clock(link_clock), .read_reset(fifo_read_reset[e]),
+            .read_frame(frame_available[e]), .read_enable(frame_read[e]), .read_data(frame_data[e]),
+            .read_flushing(frame_flushing[e])
         );
     end
 
@@ -260,8 +285,7 @@ module decoder_core #(
 
     link_core link (
         .link_clock, .link_reset, .link_enable,
-        .frame_ready, .flushing(ring_flushing), .ring_level,
-        .read_enable(ring_read), .read_slot(ring_slot), .read_data(ring_data),
+        .frame_available, .frame_read, .frame_data, .frame_flushing,
         .tx_word, .tx_framing, .credit_sample,
         .acked_valid, .acked_fence, .acked_segment, .acked_image, .acked_ready, .fence_request,
         .link_state(), .link_trained, .link_epoch(), .link_counters

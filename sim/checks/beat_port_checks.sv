@@ -38,6 +38,11 @@ module beat_port_checks (
         foreach (sent[n])
             sent[n] = 0;
 
+    // Last and abort frames give beats; data and reset frames do not.
+    function automatic bit gives_beat(input logic [1:0] frame_kind);
+        return frame_kind == 2'd1 || frame_kind == 2'd2;
+    endfunction
+
     task automatic clear();
         foreach (sent[n])
             sent[n] = 0;
@@ -85,7 +90,7 @@ module beat_port_checks (
                         $error("beat check: beat of image %0d segment %0d with frame %0d not sent",
                                acked_image, acked_segment, seq);
                         found = 1;
-                    end else if (kind[seq] == 2'd0) begin
+                    end else if (!gives_beat(kind[seq])) begin
                         sent[seq] = 0;
                         count++;
                     end else begin
@@ -98,7 +103,7 @@ module beat_port_checks (
                     end
                 end
                 if (!found)
-                    $error("beat check: beat of image %0d segment %0d past 16 data frames", acked_image, acked_segment);
+                    $error("beat check: beat of image %0d segment %0d past 16 frames without a beat", acked_image, acked_segment);
             end
 
             // FENCE ANSWER
@@ -113,7 +118,7 @@ module beat_port_checks (
                 if (answers > 1)
                     $error("beat check: %0d fence answers to one request", answers);
                 for (longint n = next_count; n < fence_mark; n++)
-                    if (sent[8'(n)] && kind[8'(n)] != 2'd0)
+                    if (sent[8'(n)] && gives_beat(kind[8'(n)]))
                         $error("beat check: fence answer before the beat of frame %0d, sent before the request", 8'(n));
             end
             request_before = fence_request;
@@ -132,8 +137,8 @@ module beat_port_checks (
                     top_count = count + 1;
 
                 // The replay window ends 16 frames past the beats, so data
-                // frames further back have been passed without a beat.
-                while (top_count - next_count > 16 && sent[8'(next_count)] && kind[8'(next_count)] == 2'd0) begin
+                // and reset frames further back have been passed without a beat.
+                while (top_count - next_count > 16 && sent[8'(next_count)] && !gives_beat(kind[8'(next_count)])) begin
                     sent[8'(next_count)] = 0;
                     next_count++;
                 end

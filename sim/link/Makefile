@@ -1,6 +1,8 @@
 BUILD ?= ../../build/link/sim
-RTL := ../../rtl/common/sync_bit.sv ../../rtl/top/reset_copy.sv ../../rtl/link/link_types.sv ../../rtl/link/link_credit_receiver.sv \
-       ../../rtl/link/link_sender.sv ../../rtl/link/link_framer.sv ../../rtl/link/link_core.sv
+RTL := ../../rtl/common/sync_bit.sv ../../rtl/common/reset_sync.sv ../../rtl/common/flush_handshake.sv \
+       ../../rtl/common/frame_fifo.sv ../../rtl/top/reset_copy.sv ../../rtl/link/link_types.sv \
+       ../../rtl/link/link_credit_receiver.sv ../../rtl/link/link_sender.sv ../../rtl/link/link_framer.sv \
+       ../../rtl/link/link_core.sv
 CHECKS := ../checks/beat_port_checks.sv
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -O2 --top-module tb_link
 
@@ -8,7 +10,7 @@ $(BUILD)/Vtb_link: tb_link.sv $(RTL) $(CHECKS)
 	mkdir -p $(BUILD)
 	$(VERILATOR) --Mdir $(BUILD)/obj -o ../Vtb_link $(RTL) $(CHECKS) tb_link.sv
 
-# The replay block RAMs as synthesis sees them: DP16KD instances with their
+# The replay and frame FIFO block RAMs as synthesis sees them: DP16KD instances with their
 # output registers, on the behavioral cell model.
 $(BUILD)/primitive/Vtb_link: tb_link.sv $(RTL) $(CHECKS) ../primitives/DP16KD.sv
 	mkdir -p $(BUILD)/primitive

@@ -1,11 +1,11 @@
-// Self-checking testbench of link_core with ring, line and receiver models.
+// Self-checking testbench of link_core and the four frame FIFOs with mover, line and receiver models.
 module tb_link;
 
     import link_types::*;
 
     // TEST SETTINGS (plusargs)
     int unsigned seed          = 1;
-    int          segments_each = 3;          // segments a ring
+    int          segments_each = 3;          // segments a slot
     int          max_tokens    = 700;
     int          frame_errors  = 0;          // word corruptions a million words
     int          credit_errors = 0;          // damaged credit messages a thousand
@@ -13,19 +13,21 @@ module tb_link;
     int          credit_gap    = 3000;
     int          credit_gap_every = 0;       // repeat the gap with this period
     int          link_reset_at = -1;
-    int          flush_at      = -1;
-    int          flush_ring    = 7;
+    int          engine_reset_at = -1;       // link cycle of an engine-domain reset
+    int          engine_reset_cycles = 12;   // engine cycles it is held
+    int          purge_at      = -1;         // link cycle of an SDRAM purge
     int          consume_rate  = 90;         // percent of cycles that free a receiver buffer
     int          credit_jitter = 0;          // extra idle bits, 0 to this, after a message
     int          credit_period = 138;        // link cycles from one message start to the next
-    int          write_rate    = 30;         // percent of cycles a ring gets an entry
-    int          burst_every   = 0;          // rings write only in bursts of this period
+    int          write_rate    = 30;         // percent of engine cycles a slot makes a tokens entry
+    int          mover_gaps    = 0;          // percent of engine cycles the mover pauses in a frame
+    int          burst_every   = 0;          // slots make tokens only in bursts of this period
     int          burst_length  = 0;
     int          burst_start   = 0;          // start of the current burst, with jitter
     int          limit_cycles  = 400000;
     string       frame_file    = "";
     string       segment_file  = "";
-    int          plant         = 0;          // 1: one ring token differs from the expected one
+    int          plant         = 0;          // 1: one token entry differs from the expected one
     int          plant_length  = 0;          // payload words added to the first last frame with tokens
     int          acked_rate    = 100;        // percent of cycles with acked_ready high
     int          acked_stop_at = -1;         // cycle at which acked_ready goes low
@@ -34,23 +36,34 @@ module tb_link;
                                              // 3: the testbench misses acknowledgements
     int          plant_segment = -1;
 
-    // CLOCK AND RESET
-    logic link_clock = 1'b0;
-    logic link_reset = 1'b1;
-    int   cycle      = 0;
+    // CLOCKS AND RESETS
+    // The engine clock is 90 MHz and unrelated to the 150 MHz link clock.
+    logic link_clock   = 1'b0;
+    logic engine_clock = 1'b0;
+    logic link_reset   = 1'b1;
+    logic engine_reset = 1'b1;
+    int   cycle        = 0;
+    int   engine_cycle = 0;
 
     always #3.333 link_clock = ~link_clock;
+    always #5.561 engine_clock = ~engine_clock;
 
     always @(posedge link_clock)
         cycle <= cycle + 1;
 
+    always @(posedge engine_clock)
+        engine_cycle <= engine_cycle + 1;
+
     // DUT
-    logic [3:0][5:0]      frame_ready;
-    logic [3:0][5:0]      flushing;
-    logic [3:0][5:0][6:0] ring_level;
-    logic [3:0]           read_enable;
-    logic [3:0][2:0]      read_slot;
-    logic [3:0][71:0]     read_data;
+    logic [3:0]           write_valid;
+    logic [3:0][71:0]     write_data;
+    logic [3:0]           write_end;
+    logic [3:0]           write_room;
+    logic [3:0]           write_flushing;
+    logic [3:0]           frame_available;
+    logic [3:0]           frame_read;
+    logic [3:0][71:0]     frame_data;
+    logic [3:0]           frame_flushing;
     logic [55:0]          tx_word;
     logic [3:0]           tx_framing;
     logic                 credit_sample;
@@ -65,9 +78,20 @@ module tb_link;
     logic                 acked_ready;
     logic                 fence_request = 1'b0;
 
+    for (genvar e = 0; e < 4; e++) begin : frame_fifos
+        frame_fifo fifo (
+            .write_clock(engine_clock), .write_reset(engine_reset),
+            .write_valid(write_valid[e]), .write_data(write_data[e]), .write_end(write_end[e]),
+            .write_room(write_room[e]), .write_flushing(write_flushing[e]),
+            .read_clock(link_clock), .read_reset(link_reset),
+            .read_frame(frame_available[e]), .read_enable(frame_read[e]), .read_data(frame_data[e]),
+            .read_flushing(frame_flushing[e])
+        );
+    end
+
     link_core dut (
         .link_clock, .link_reset, .link_enable(1'b1),
-        .frame_ready, .flushing, .ring_level, .read_enable, .read_slot, .read_data,
+        .frame_available, .frame_read, .frame_data, .frame_flushing,
         .tx_word, .tx_framing, .credit_sample,
         .acked_valid, .acked_fence, .acked_segment, .acked_image, .acked_ready, .fence_request,
         .link_state, .link_trained, .link_epoch, .link_counters
@@ -77,222 +101,298 @@ module tb_link;
     localparam int MAX_SEGMENTS = 4096;
 
     int          segment_total = 0;
-    int          seg_ring     [MAX_SEGMENTS];
+    int          seg_slot     [MAX_SEGMENTS];
     logic [47:0] seg_identity [MAX_SEGMENTS];
     logic [1:0]  seg_result   [MAX_SEGMENTS];
     logic [3:0]  seg_error    [MAX_SEGMENTS];
-    bit          seg_cut      [MAX_SEGMENTS]; // flushed or reset before its end
+    bit          seg_cut      [MAX_SEGMENTS]; // may end without its last frame
+    bit          seg_lost     [MAX_SEGMENTS]; // frames of it may have been flushed
+    bit          seg_started  [MAX_SEGMENTS]; // the slot has begun it
     int          seg_first    [MAX_SEGMENTS]; // first token in the pool
     int          seg_count    [MAX_SEGMENTS];
     int          token_pool[$];
-    int          ring_segments[24][64];       // segment numbers a ring, in order
-    int          ring_segment_count[24];
+    int          slot_segments[24][64];       // segment numbers a slot, in order
+    int          slot_segment_count[24];
 
-    function automatic logic [47:0] make_identity(int number, int ring);
+    function automatic logic [47:0] make_identity(int number, int slot);
         logic [47:0] identity;
         identity         = '0;
         identity[3:0]    = 4'(number % 16);
         identity[19:4]   = 16'(number);
         identity[26:20]  = 7'($urandom);
         identity[33:27]  = 7'($urandom);
-        identity[35:34]  = 2'(ring % 3);
+        identity[35:34]  = 2'(slot % 3);
         identity[39:36]  = 4'($urandom);
         identity[43:40]  = 4'($urandom);
         identity[47:44]  = 4'($urandom);
         return identity;
     endfunction
 
-    // RING MODELS
+    // SLOT MODELS
+    // Each slot makes its segments' tokens, a tokens entry at a time, and
+    // cuts them into finished frames as the rings do: a data frame at 84
+    // tokens, a last frame with the rest (0 to 83) at the segment's end.
     // Arrays of queues are avoided because the simulator mixes their elements.
-    logic [71:0] ring_memory[24][64];
-    int          ring_owners[24][64];        // segment number of each entry
-    int          ring_head[24];
-    int          ring_size[24];
-    int          writer_segment[24];         // index into ring_segments, or size when done
-    int          writer_entry[24];           // next entry of that segment
-    bit          ring_flushing[24];
-    int          illegal_reads = 0;
+    localparam int QUEUE = 8;
 
-    function automatic logic [71:0] segment_entry(int number, int position);
-        automatic int tokens = seg_count[number];
-        automatic int token_entries = (tokens + 2) / 3;
+    int          queue_segment[24][QUEUE];
+    int          queue_first[24][QUEUE];      // first token of the frame within its segment
+    int          queue_count[24][QUEUE];
+    logic [1:0]  queue_kind[24][QUEUE];
+    int          queue_index[24][QUEUE];
+    int          queue_head[24];
+    int          queue_size[24];
+    int          writer_segment[24];          // index into slot_segments
+    int          produced[24];                // tokens made of the current segment
+    int          framed[24];                  // tokens of it cut into frames
+    int          next_frame[24];              // frame index of its next frame
+    int          moved_frames[MAX_SEGMENTS];  // frames written whole to the FIFO
+
+    task automatic queue_frame(int slot, int number, int first, int count, logic [1:0] kind, int index);
+        automatic int at = (queue_head[slot] + queue_size[slot]) % QUEUE;
+        queue_segment[slot][at] = number;
+        queue_first[slot][at]   = first;
+        queue_count[slot][at]   = count;
+        queue_kind[slot][at]    = kind;
+        queue_index[slot][at]   = index;
+        queue_size[slot]++;
+    endtask
+
+    task automatic make_tokens(int slot);
+        int number;
+        int count;
+        if (writer_segment[slot] >= slot_segment_count[slot] || queue_size[slot] > QUEUE - 3)
+            return;
+        if ($urandom_range(99) >= write_rate)
+            return;
+        number = slot_segments[slot][writer_segment[slot]];
+        seg_started[number] = 1;
+        count = seg_count[number] - produced[slot];
+        produced[slot] += count < 3 ? count : 3;
+        if (produced[slot] - framed[slot] == 84) begin
+            queue_frame(slot, number, framed[slot], 84, KIND_DATA, next_frame[slot]);
+            framed[slot] += 84;
+            next_frame[slot]++;
+        end
+        if (produced[slot] == seg_count[number]) begin
+            queue_frame(slot, number, framed[slot], produced[slot] - framed[slot], KIND_LAST, next_frame[slot]);
+            writer_segment[slot]++;
+            produced[slot]   = 0;
+            framed[slot]     = 0;
+            next_frame[slot] = 0;
+        end
+    endtask
+
+    // Segments cut by a purge or a link reset lose their unmoved frames and
+    // end with an abort frame. After a link reset the abort frames wait
+    // until the FIFO takes writes again.
+    int owed_count[24];
+    int owed_segment[24][QUEUE];
+
+    task automatic cut_slot(int slot, int keep, bit owe_abort);
+        int cut[$];
+        for (int i = keep; i < queue_size[slot]; i++) begin
+            automatic int number = queue_segment[slot][(queue_head[slot] + i) % QUEUE];
+            if (cut.size() == 0 || cut[cut.size() - 1] != number)
+                cut.push_back(number);
+        end
+        queue_size[slot] = keep;
+        if (writer_segment[slot] < slot_segment_count[slot] && produced[slot] > 0) begin
+            automatic int number = slot_segments[slot][writer_segment[slot]];
+            if (cut.size() == 0 || cut[cut.size() - 1] != number)
+                cut.push_back(number);
+            writer_segment[slot]++;
+        end
+        produced[slot]   = 0;
+        framed[slot]     = 0;
+        next_frame[slot] = 0;
+        foreach (cut[i]) begin
+            seg_cut[cut[i]] = 1;
+            if (owe_abort && owed_count[slot] < QUEUE) begin
+                owed_segment[slot][owed_count[slot]] = cut[i];
+                owed_count[slot]++;
+            end
+        end
+    endtask
+
+    task automatic pay_aborts(int slot);
+        while (owed_count[slot] > 0 && queue_size[slot] < QUEUE) begin
+            automatic int number = owed_segment[slot][0];
+            automatic int index  = moved_frames[number];
+            for (int i = 0; i < queue_size[slot]; i++)
+                if (queue_segment[slot][(queue_head[slot] + i) % QUEUE] == number)
+                    index++;
+            queue_frame(slot, number, 0, 0, KIND_ABORT, index);
+            for (int i = 1; i < owed_count[slot]; i++)
+                owed_segment[slot][i - 1] = owed_segment[slot][i];
+            owed_count[slot]--;
+        end
+    endtask
+
+    // The tokens entry k of a frame, or its head for k = -1.
+    function automatic logic [71:0] frame_entry(int slot, int at, int k);
+        automatic int number = queue_segment[slot][at];
+        automatic int count  = queue_count[slot][at];
         logic [71:0] entry;
         entry = '0;
-        if (position == 0) begin
-            entry[71:70] = ENTRY_START;
+        if (k < 0) begin
             entry[47:0]  = seg_identity[number];
-        end else if (position <= token_entries) begin
-            automatic int first = 3 * (position - 1);
-            automatic int count = tokens - first < 3 ? tokens - first : 3;
-            entry[71:70] = ENTRY_TOKENS;
-            entry[69:68] = 2'(count);
-            for (int i = 0; i < 3; i++)
-                entry[20*i +: 20] = i < count ? 20'(token_pool[seg_first[number] + first + i]) : 20'($urandom);
+            entry[49:48] = queue_kind[slot][at];
+            entry[56:50] = 7'(count);
+            entry[64:57] = 8'(queue_index[slot][at]);
+            if (queue_kind[slot][at] == KIND_LAST) begin
+                entry[66:65] = seg_result[number];
+                entry[70:67] = seg_error[number];
+            end else if (queue_kind[slot][at] == KIND_ABORT) begin
+                entry[66:65] = RESULT_ABORTED;
+            end
         end else begin
-            entry[71:70] = ENTRY_END;
-            entry[1:0]   = seg_result[number];
-            entry[5:2]   = seg_error[number];
-            entry[67:6]  = '0;
+            for (int i = 0; i < 3; i++)
+                if (3 * k + i < count)
+                    entry[20*i +: 20] = 20'(token_pool[seg_first[number] + queue_first[slot][at] + 3 * k + i]);
+            if (plant == 1 && number == plant_segment && queue_first[slot][at] == 0 && k == 0)
+                entry[7] ^= 1'b1;
         end
         return entry;
     endfunction
 
-    function automatic int segment_entries(int number);
-        return (seg_count[number] + 2) / 3 + 2;
-    endfunction
+    bit purge_wanted        = 0;
+    bit engine_reset_wanted = 0;
+    int engine_reset_left   = 0;
+    int engine_resets       = 0;
 
-    // A flush drops the ring and the rest of its open segment, as the engine does.
-    task automatic cut_ring(int ring);
-        if (writer_segment[ring] < ring_segment_count[ring] && writer_entry[ring] > 0) begin
-            seg_cut[ring_segments[ring][writer_segment[ring]]] = 1;
-            writer_segment[ring]++;
-            writer_entry[ring] = 0;
+    // MOVERS
+    // Each engine's mover takes a finished frame round-robin from its slots
+    // while write_room is high and writes its head and tokens entries one a
+    // cycle, with pauses. A flush drops the frame under way.
+    bit mover_busy[4];
+    int mover_slot[4];
+    int mover_entry[4];                       // -1 for the head
+    int mover_turn[4];
+    bit flushing_before[4];
+    bit flushing_earlier[4];
+    int illegal_writes = 0;
+
+    initial begin
+        write_valid = '0;
+        write_data  = '0;
+        write_end   = '0;
+    end
+
+    task automatic move(int e);
+        automatic int at;
+        automatic int entries;
+        write_valid[e] <= 1'b0;
+        write_end[e]   <= 1'b0;
+        if (engine_reset || engine_reset_left > 0 || write_flushing[e]) begin
+            mover_busy[e] = 0;
+            return;
         end
-        for (int i = 0; i < ring_size[ring]; i++)
-            seg_cut[ring_owners[ring][(ring_head[ring] + i) % 64]] = 1;
-        ring_size[ring]           = 0;
-        frames_size[ring]         = 0;
-        frame_entries[ring]       = 0;
-        frame_token_entries[ring] = 0;
-    endtask
-
-    // A link-domain reset loses every frame in the replay buffer.
-    task automatic cut_started();
-        for (int r = 0; r < 24; r++)
-            for (int k = 0; k < ring_segment_count[r]; k++)
-                if ((k < writer_segment[r] || (k == writer_segment[r] && writer_entry[r] > 0))
-                    && !finished.exists(ring_segments[r][k]))
-                    seg_cut[ring_segments[r][k]] = 1;
-    endtask
-
-    // Each ring keeps the lengths of its finished frames, cut as the rings
-    // cut them: after an end entry, or after a frame's 28th tokens entry
-    // when that entry is full.
-    int          frame_lengths[24][64];
-    int          frames_head[24];
-    int          frames_size[24];
-    int          frame_entries[24];
-    int          frame_token_entries[24];
-
-    // Ring status, registered at the ring, shows the state before the
-    // previous cycle's read, so it counts a read three cycles after the ring
-    // takes it, as the ring's frame end register makes it.
-    logic [3:0][5:0]      ready_before = '0;
-    logic [3:0][5:0][6:0] level_before = '0;
-
-    task automatic show_rings();
-        logic [3:0][5:0]      ready;
-        logic [3:0][5:0][6:0] level;
-        logic [3:0][5:0]      flush;
-        for (int e = 0; e < 4; e++)
-            for (int k = 0; k < 6; k++) begin
-                automatic int r = 6*e + k;
-                ready[e][k] = frames_size[r] > 0;
-                level[e][k] = ready[e][k] ? 7'(frame_lengths[r][frames_head[r]]) : 7'd0;
-                flush[e][k] = ring_flushing[r];
-            end
-        frame_ready  <= ready_before & ~flush;
-        ring_level   <= level_before;
-        flushing     <= flush;
-        ready_before  = ready;
-        level_before  = level;
-    endtask
-
-    initial begin
-        frame_ready = '0;
-        ring_level  = '0;
-        flushing    = '0;
-    end
-
-    // The rings register read_enable and read_slot, read in the next cycle
-    // and give the entry two cycles after that, through the block RAM's
-    // output register. A run of reads that meets a flush reads nothing more,
-    // and each entry not read comes back with bit 67 set.
-    logic [3:0]       request;
-    logic [3:0][2:0]  request_slot;
-    logic [3:0]       run_cut;
-    logic [3:0][71:0] entry_latch;
-    int               frame_left[4];
-
-    initial begin
-        request = '0;
-        run_cut = '0;
-        for (int e = 0; e < 4; e++)
-            frame_left[e] = 0;
-    end
-
-    task automatic read_ring(int e);
-        int r;
-        r = 6 * e + int'(request_slot[e]);
-        read_data[e] <= entry_latch[e];
-        entry_latch[e] = {72{1'bx}};
-        if (request[e] && !link_reset) begin
-            if (ring_flushing[r] || run_cut[e]) begin
-                run_cut[e]         = 1;
-                frame_left[e]      = 0;
-                entry_latch[e][67] = 1'b1;
-            end else if (request_slot[e] > 3'd5 || ring_size[r] == 0) begin
-                illegal_reads++;
-                $display("ERROR cycle %0d: read of empty ring %0d", cycle, r);
-            end else begin
-                entry_latch[e] = ring_memory[r][ring_head[r]];
-                ring_head[r] = (ring_head[r] + 1) % 64;
-                ring_size[r]--;
-                if (frame_left[e] == 0)
-                    frame_left[e] = frame_lengths[r][frames_head[r]];
-                frame_left[e]--;
-                if (frame_left[e] == 0) begin
-                    frames_head[r] = (frames_head[r] + 1) % 64;
-                    frames_size[r]--;
+        if (!mover_busy[e] && write_room[e]) begin
+            for (int i = 1; i <= 6; i++) begin
+                automatic int slot = 6 * e + (mover_turn[e] + i) % 6;
+                if (!mover_busy[e] && queue_size[slot] > 0) begin
+                    mover_busy[e]  = 1;
+                    mover_slot[e]  = slot;
+                    mover_entry[e] = -1;
+                    mover_turn[e]  = slot - 6 * e;
                 end
             end
+        end
+        if (!mover_busy[e] || (mover_gaps > 0 && $urandom_range(99) < mover_gaps))
+            return;
+        at = queue_head[mover_slot[e]];
+        entries = (queue_count[mover_slot[e]][at] + 2) / 3;
+        write_valid[e] <= 1'b1;
+        write_data[e]  <= frame_entry(mover_slot[e], at, mover_entry[e]);
+        write_end[e]   <= mover_entry[e] == entries - 1;
+        if (mover_entry[e] == entries - 1) begin
+            moved_frames[queue_segment[mover_slot[e]][at]]++;
+            queue_head[mover_slot[e]] = (at + 1) % QUEUE;
+            queue_size[mover_slot[e]]--;
+            mover_busy[e] = 0;
         end else begin
-            run_cut[e] = 0;
-        end
-        request[e]      = read_enable[e];
-        request_slot[e] = read_slot[e];
-    endtask
-
-    task automatic write_ring(int r);
-        int          number;
-        logic [71:0] entry;
-        if (!ring_flushing[r] && writer_segment[r] < ring_segment_count[r]
-            && ring_size[r] < 64 && $urandom_range(99) < write_rate) begin
-            number = ring_segments[r][writer_segment[r]];
-            entry  = segment_entry(number, writer_entry[r]);
-            if (plant == 1 && number == plant_segment && writer_entry[r] == 1)
-                entry[7] ^= 1'b1;
-            ring_memory[r][(ring_head[r] + ring_size[r]) % 64] = entry;
-            ring_owners[r][(ring_head[r] + ring_size[r]) % 64] = number;
-            ring_size[r]++;
-            frame_entries[r]++;
-            if (entry[71:70] == ENTRY_TOKENS)
-                frame_token_entries[r]++;
-            if (entry[71:70] == ENTRY_END || (entry[71:70] == ENTRY_TOKENS && frame_token_entries[r] == 28
-                                              && entry[69:68] == 2'd3)) begin
-                frame_lengths[r][(frames_head[r] + frames_size[r]) % 64] = frame_entries[r];
-                frames_size[r]++;
-                frame_entries[r]       = 0;
-                frame_token_entries[r] = 0;
-            end
-            writer_entry[r]++;
-            if (writer_entry[r] == segment_entries(number)) begin
-                writer_segment[r]++;
-                writer_entry[r] = 0;
-            end
+            mover_entry[e]++;
         end
     endtask
 
-    always @(posedge link_clock) begin
-        show_rings();
+    // A link reset reaches the engine side as a rise of write_flushing with
+    // the engine not in reset. Every open segment is then cut, and its abort
+    // frame waits until the flush is over.
+
+    always @(posedge engine_clock) begin
+        if (engine_reset_wanted) begin
+            engine_reset <= 1'b1;
+            engine_resets++;
+            engine_reset_left   = engine_reset_cycles;
+            engine_reset_wanted = 0;
+            engine_cut();
+        end else if (engine_reset_left > 0) begin
+            engine_reset_left--;
+            if (engine_reset_left == 0)
+                engine_reset <= 1'b0;
+        end
+        if (purge_wanted) begin
+            purge();
+            purge_wanted = 0;
+        end
+        for (int e = 0; e < 4; e++) begin
+            if (write_flushing[e] && !flushing_before[e] && !engine_reset)
+                for (int k = 0; k < 6; k++)
+                    cut_slot(6 * e + k, 0, 1);
+            flushing_before[e] = write_flushing[e];
+            if (!write_flushing[e] && !engine_reset)
+                for (int k = 0; k < 6; k++)
+                    pay_aborts(6 * e + k);
+        end
+        // The mover's write is registered, so a write decided in the cycle
+        // before write_flushing rises reaches the FIFO in its first cycle.
+        for (int e = 0; e < 4; e++) begin
+            if (write_valid[e] && write_flushing[e] && flushing_earlier[e])
+                illegal_writes++;
+            flushing_earlier[e] = write_flushing[e];
+        end
         for (int e = 0; e < 4; e++)
-            read_ring(e);
+            move(e);
         if (burst_every > 0 && cycle % burst_every == 0)
             burst_start = cycle + $urandom_range(137);
-        if (!link_reset && (burst_every == 0 || (cycle >= burst_start && cycle < burst_start + burst_length)))
-            for (int r = 0; r < 24; r++)
-                write_ring(r);
+        if (!engine_reset && engine_reset_left == 0 && (burst_every == 0 || (cycle >= burst_start && cycle < burst_start + burst_length)))
+            for (int slot = 0; slot < 24; slot++)
+                make_tokens(slot);
     end
+
+    // An engine-domain reset loses every unsent frame and every open segment.
+    task automatic engine_cut();
+        for (int slot = 0; slot < 24; slot++) begin
+            cut_slot(slot, 0, 0);
+            owed_count[slot] = 0;
+        end
+        for (int n = 0; n < segment_total; n++)
+            if (seg_started[n] && !finished.exists(n)) begin
+                seg_cut[n]  = 1;
+                seg_lost[n] = 1;
+            end
+        for (int e = 0; e < 4; e++)
+            mover_busy[e] = 0;
+    endtask
+
+    // A purge cuts every segment whose last frame has not reached a FIFO.
+    // A frame under way in the mover is finished first.
+    task automatic purge();
+        for (int slot = 0; slot < 24; slot++) begin
+            cut_slot(slot, mover_busy[slot / 6] && mover_slot[slot / 6] == slot ? 1 : 0, 1);
+            pay_aborts(slot);
+        end
+    endtask
+
+    // A link-domain reset loses every frame in the replay buffer and FIFOs.
+    task automatic cut_started();
+        for (int n = 0; n < segment_total; n++)
+            if (seg_started[n] && !finished.exists(n)) begin
+                seg_cut[n]  = 1;
+                seg_lost[n] = 1;
+            end
+    endtask
 
     // FORWARD LINE: delay and damage
     localparam int LINE_DELAY = 12;
@@ -491,7 +591,9 @@ module tb_link;
     int          next_index[int];            // per segment number
     int          received[MAX_SEGMENTS];     // tokens per segment
     bit          mismatch[MAX_SEGMENTS];
-    int          finished[int];              // 1 last frame, 2 abort frame
+    int          finished[int];              // 1 last frame, 2 abort frame, 3 epoch, 4 reset frame
+    int          reset_frames = 0;
+    int          late_aborts  = 0;
     int          failures    = 0;
 
     function automatic int frame_words(logic [55:0] header);
@@ -544,7 +646,7 @@ module tb_link;
         accepted++;
         expected = expected + 8'd1;
         resend   = 0;
-        if (kind != KIND_DATA && !beats_cut) begin
+        if ((kind == KIND_LAST || kind == KIND_ABORT) && !beats_cut) begin
             beat_seqs.push_back(seq);
             beat_images.push_back(words[0][28:25]);
             beat_segments.push_back(words[0][44:29]);
@@ -555,17 +657,41 @@ module tb_link;
                 $fwrite(frames_out, "%014h%s", words[w], w == length - 1 ? "\n" : " ");
 
         // SCOREBOARD
+        // A reset frame ends every open segment of the epoch, each of which
+        // must have been cut by the engine-domain reset.
+        if (kind == KIND_RESET) begin
+            reset_frames++;
+            if (engine_resets == 0)
+                fail("reset frame with no engine-domain reset");
+            if (words[0][55:10] != '0 || tail[55:32] != '0 || length != 2)
+                fail("reset frame with fields other than zero");
+            foreach (next_index[n])
+                if (!finished.exists(n)) begin
+                    if (!seg_cut[n])
+                        fail($sformatf("segment %0d open at a reset frame but not cut", n));
+                    finished[n] = 4;
+                end
+            return;
+        end
         if (number >= segment_total) begin
             fail($sformatf("frame of unknown segment %0d", number));
             return;
         end
         if (identity != seg_identity[number])
             fail($sformatf("segment %0d identity %h, expected %h", number, identity, seg_identity[number]));
+        // A segment cut by a link reset ends with an abort frame in the new
+        // epoch, after the epoch has ended it at the receiver.
+        if (kind == KIND_ABORT && finished.exists(number) && finished[number] == 3) begin
+            late_aborts++;
+            if (count != 0 || tail[50:49] != RESULT_ABORTED)
+                fail("malformed abort frame");
+            return;
+        end
         if (finished.exists(number))
             fail($sformatf("frame of segment %0d after its end", number));
         if (!next_index.exists(number))
             next_index[number] = 0;
-        if (index != next_index[number])
+        if (index != next_index[number] && !(kind == KIND_ABORT && seg_lost[number]))
             fail($sformatf("segment %0d frame index %0d, expected %0d", number, index, next_index[number]));
         next_index[number] = index + 1;
         if (length != int'(payload_words(7'(count))) + 2)
@@ -573,17 +699,23 @@ module tb_link;
         payload = '0;
         for (int w = 0; w < length - 2; w++)
             payload[56*w +: 56] = words[1 + w];
+        // Tokens are compared frame by frame, because a cut segment never
+        // reaches the test at its last frame.
         for (int i = 0; i < count; i++) begin
             if (received[number] >= seg_count[number]
-                || token_pool[seg_first[number] + received[number]] != int'(payload[20*i +: 20]))
+                || token_pool[seg_first[number] + received[number]] != int'(payload[20*i +: 20])) begin
+                if (!mismatch[number])
+                    fail($sformatf("segment %0d tokens differ from token %0d, in frame %0d", number,
+                                   received[number], index));
                 mismatch[number] = 1;
+            end
             received[number]++;
         end
         if (count < 84 && (payload >> (20 * count)) != '0)
             fail("payload bits past the last token");
         if (kind == KIND_LAST) begin
             finished[number] = 1;
-            if (mismatch[number] || received[number] != seg_count[number])
+            if (received[number] != seg_count[number])
                 fail($sformatf("segment %0d tokens differ (%0d received, %0d sent)", number,
                                received[number], seg_count[number]));
             if (tail[50:49] != seg_result[number] || tail[54:51] != seg_error[number])
@@ -760,6 +892,7 @@ module tb_link;
     int slot_stalls       = 0;
     int overlapped        = 0;      // builds read while the one before was arriving
     int rewinds           = 0;
+    int dropped_builds    = 0;      // builds ended at a FIFO flush without publication
 
     always @(posedge link_clock) begin
         if (!link_reset) begin
@@ -778,12 +911,14 @@ module tb_link;
             if (dut.sender.message_ok && dut.sender.frame_end && dut.sender.state == 2'd2
                 && dut.sender.send_seq != dut.build_seq)
                 update_collisions++;
-            if (dut.framer.state == 2'd0 && dut.framer.pick_valid
+            if (dut.framer.state == dut.framer.SELECT && dut.framer.pick_valid
                 && 8'(dut.build_seq + 8'(dut.framer.in_flight) - dut.beat_seq) < 8'd16 && dut.sending
                 && dut.sending_slot == 4'(dut.build_seq + 8'(dut.framer.in_flight)))
                 slot_stalls++;
             if (dut.framer.take && dut.framer.in_flight != 0)
                 overlapped++;
+            if (dut.framer.build_finish && !dut.publish)
+                dropped_builds++;
             if (dut.sender.message_ok) begin
                 automatic logic [7:0] lead = 8'(dut.sender.m_ack - dut.sender.send_seq);
                 if (dut.sender.send_behind != (lead != 8'd0 && !lead[7]) && lead != 8'd0)
@@ -817,6 +952,21 @@ module tb_link;
             plant_slot = -1;
         end
 
+    // PLANTED RESET FAULTS
+    // 1: the framer forgets its reset frame, 2: it publishes a frame that it
+    // has only partly read when its FIFO flushes.
+    int plant_reset = 0;
+
+    always @(negedge link_clock)
+        if (plant_reset == 1 && dut.framer.reset_pending)
+            dut.framer.reset_pending = 1'b0;
+
+    initial begin
+        #1;
+        if (plant_reset == 2)
+            force dut.framer.publish = dut.framer.build_finish || dut.framer.state == dut.framer.RESET_FRAME;
+    end
+
     // STIMULUS
     int first_after_reset = -1;
 
@@ -831,7 +981,11 @@ module tb_link;
         void'($value$plusargs("credit_gap=%d", credit_gap));
         void'($value$plusargs("credit_gap_every=%d", credit_gap_every));
         void'($value$plusargs("link_reset_at=%d", link_reset_at));
-        void'($value$plusargs("flush_at=%d", flush_at));
+        void'($value$plusargs("engine_reset_at=%d", engine_reset_at));
+        void'($value$plusargs("engine_reset_cycles=%d", engine_reset_cycles));
+        void'($value$plusargs("purge_at=%d", purge_at));
+        void'($value$plusargs("mover_gaps=%d", mover_gaps));
+        void'($value$plusargs("plant_reset=%d", plant_reset));
         void'($value$plusargs("consume=%d", consume_rate));
         void'($value$plusargs("credit_jitter=%d", credit_jitter));
         void'($value$plusargs("credit_period=%d", credit_period));
@@ -855,15 +1009,13 @@ module tb_link;
 
         for (int r = 0; r < 24; r++) begin
             writer_segment[r] = 0;
-            writer_entry[r]   = 0;
-            frames_head[r]    = 0;
-            frames_size[r]    = 0;
-            frame_entries[r]  = 0;
-            frame_token_entries[r] = 0;
-            ring_flushing[r]  = 0;
-            ring_head[r]      = 0;
-            ring_size[r]      = 0;
-            ring_segment_count[r] = 0;
+            produced[r]       = 0;
+            framed[r]         = 0;
+            next_frame[r]     = 0;
+            queue_head[r]     = 0;
+            queue_size[r]     = 0;
+            owed_count[r]     = 0;
+            slot_segment_count[r] = 0;
             for (int k = 0; k < segments_each; k++) begin
                 automatic int count;
                 case ($urandom_range(9))
@@ -872,11 +1024,14 @@ module tb_link;
                     2: count = 83;
                     default: count = 1 + $urandom_range(max_tokens - 1);
                 endcase
-                seg_ring[segment_total]     = r;
+                seg_slot[segment_total]     = r;
                 seg_identity[segment_total] = make_identity(segment_total, r);
                 seg_result[segment_total]   = 2'($urandom_range(2));
                 seg_error[segment_total]    = 4'($urandom);
                 seg_cut[segment_total]      = 0;
+                seg_lost[segment_total]     = 0;
+                seg_started[segment_total]  = 0;
+                moved_frames[segment_total] = 0;
                 seg_first[segment_total]    = token_pool.size();
                 seg_count[segment_total]    = count;
                 received[segment_total]     = 0;
@@ -884,8 +1039,8 @@ module tb_link;
                 for (int i = 0; i < count; i++)
                     token_pool.push_back(int'(20'($urandom)));
                 total_tokens += count;
-                ring_segments[r][ring_segment_count[r]] = segment_total;
-                ring_segment_count[r]++;
+                slot_segments[r][slot_segment_count[r]] = segment_total;
+                slot_segment_count[r]++;
                 segment_total++;
             end
         end
@@ -904,8 +1059,16 @@ module tb_link;
             $fclose(list);
         end
 
+        for (int e = 0; e < 4; e++) begin
+            mover_busy[e]      = 0;
+            mover_turn[e]      = 5;
+            flushing_before[e] = 1;
+        end
+
         repeat (10) @(posedge link_clock);
         link_reset <= 1'b0;
+        @(posedge engine_clock);
+        engine_reset <= 1'b0;
 
         fork
             if (link_reset_at >= 0) begin
@@ -914,21 +1077,17 @@ module tb_link;
                 link_reset <= 1'b1;
                 @(posedge link_clock);
                 cut_started();
-                for (int r = 0; r < 24; r++)
-                    cut_ring(r);
-                for (int e = 0; e < 4; e++)
-                    frame_left[e] = 0;
                 repeat (20) @(posedge link_clock);
                 link_reset <= 1'b0;
                 first_after_reset = cycle;
             end
-            if (flush_at >= 0) begin
-                wait (cycle == flush_at);
-                @(posedge link_clock);
-                ring_flushing[flush_ring] = 1;
-                cut_ring(flush_ring);
-                repeat (4) @(posedge link_clock);
-                ring_flushing[flush_ring] = 0;
+            if (engine_reset_at >= 0) begin
+                wait (cycle == engine_reset_at);
+                engine_reset_wanted = 1;
+            end
+            if (purge_at >= 0) begin
+                wait (cycle == purge_at);
+                purge_wanted = 1;
             end
         join_none
 
@@ -956,7 +1115,7 @@ module tb_link;
             if (!seg_cut[n] && !finished.exists(n))
                 return 0;
         for (int r = 0; r < 24; r++)
-            if (writer_segment[r] < ring_segment_count[r] || ring_size[r] != 0)
+            if (writer_segment[r] < slot_segment_count[r] || queue_size[r] != 0 || owed_count[r] != 0)
                 return 0;
         return 1;
     endfunction
@@ -975,18 +1134,21 @@ module tb_link;
             else if (!seg_cut[n])
                 fail($sformatf("segment %0d never finished", n));
         end
-        if (illegal_reads != 0)
-            fail("illegal ring reads");
+        if (illegal_writes != 0)
+            fail("FIFO writes while write_flushing was high");
+        if (engine_resets > 0 && reset_frames == 0)
+            fail("no reset frame after an engine-domain reset");
         if (beat_seqs.size() != 0)
             beat_fail($sformatf("%0d last or abort frames never gave a beat", beat_seqs.size()));
         $display("cycles %0d, accepted %0d frames, dropped %0d, damaged words %0d, credit messages %0d (%0d damaged)",
                  cycle, accepted, dropped, damaged_words, messages_sent, messages_damaged);
         $display("segments %0d complete, %0d aborted, %0d cut; epoch adoptions %0d; link epoch %0d",
                  complete, aborted, cut, adoptions, link_epoch);
+        $display("reset frames %0d, aborts after an epoch %0d", reset_frames, late_aborts);
         $display("counters: tokens sent %0d, frames resent %0d, retrains %0d",
                  link_counters[31:0], link_counters[63:32], link_counters[95:64]);
-        $display("cover: update collisions %0d, slot stalls %0d, overlapped builds %0d, rewinds %0d",
-                 update_collisions, slot_stalls, overlapped, rewinds);
+        $display("cover: update collisions %0d, slot stalls %0d, overlapped builds %0d, rewinds %0d, dropped builds %0d",
+                 update_collisions, slot_stalls, overlapped, rewinds, dropped_builds);
         $display("length errors %0d; beats %0d, beat errors %0d, cycles the framer waited for a beat %0d",
                  length_errors, beats, beat_errors, beat_holds);
         if (fence_every > 0 && fences == 0)
