@@ -30,16 +30,17 @@ module frame_fifo (
         return result;
     endfunction
 
-    // Tokens entries behind a head of count tokens, ceil(count / 3), as a
-    // table so that synthesis builds no divider.
-    function automatic logic [127:0][5:0] entries_table();
+    // Tokens entries behind a head of count tokens, ceil(count / 3), less
+    // a read, as tables so that synthesis builds no divider or subtractor.
+    function automatic logic [127:0][5:0] entries_table(input int reads);
         logic [127:0][5:0] table_entries;
         for (int count = 0; count < 128; count++)
-            table_entries[count] = 6'((count + 2) / 3);
+            table_entries[count] = 6'((count + 2) / 3 - reads);
         return table_entries;
     endfunction
 
-    localparam logic [127:0][5:0] TOKEN_ENTRIES = entries_table();
+    localparam logic [127:0][5:0] TOKEN_ENTRIES      = entries_table(0);
+    localparam logic [127:0][5:0] TOKEN_ENTRIES_LESS = entries_table(1);
 
     localparam int ROOM_LIMIT = 1024 - 64;  // entries in use with write_room still high
 
@@ -172,7 +173,8 @@ module frame_fifo (
     pointer_t started_gray;
     pointer_t started_gray_after;       // started + 1, Gray
     logic [5:0] entries_left;           // tokens entries of the frame being read
-    logic [1:0] head_wait;              // a head read one and two cycles ago
+    logic [2:0] head_wait;              // a head read one, two and three cycles ago
+    logic [6:0] head_count;
 
     wire head_read   = read_enable && entries_left == '0 && head_wait == '0;
     wire tokens_read = read_enable && entries_left != '0;
@@ -208,7 +210,14 @@ module frame_fifo (
     end
 
     // The head is on read_data two cycles after its read, and its token
-    // count gives the length of the rest. The framer never reads in between.
+    // count gives the length of the rest. The count is registered before
+    // the length is looked up, because the block RAM output is late. The
+    // framer never reads in the two cycles after a head, and reads in the
+    // third only a tokens entry.
+    always_ff @(posedge read_clock)
+        if (head_wait[1])
+            head_count <= read_data[56:50];
+
     always_ff @(posedge read_clock or posedge read_reset) begin
         if (read_reset) begin
             entries_left <= '0;
@@ -217,9 +226,9 @@ module frame_fifo (
             entries_left <= '0;
             head_wait    <= '0;
         end else begin
-            head_wait <= {head_wait[0], head_read};
-            if (head_wait[1])
-                entries_left <= TOKEN_ENTRIES[read_data[56:50]] - 6'(read_enable);
+            head_wait <= {head_wait[1:0], head_read};
+            if (head_wait[2])
+                entries_left <= read_enable ? TOKEN_ENTRIES_LESS[head_count] : TOKEN_ENTRIES[head_count];
             else if (tokens_read)
                 entries_left <= entries_left - 6'd1;
         end
@@ -344,8 +353,10 @@ module frame_fifo (
         if (!read_flushing && !read_clear) begin
             if (head_read && frames_gray_seen == started_gray)
                 $error("frame_fifo: head read with no published frame unread");
-            if (read_enable && head_wait != '0)
+            if (read_enable && head_wait[1:0] != '0)
                 $error("frame_fifo: read while a head is on its way");
+            if (read_enable && head_wait[2] && head_count == '0)
+                $error("frame_fifo: read after a head of no tokens");
         end
 
     always_ff @(posedge write_clock)

@@ -36,15 +36,17 @@ module link_framer (
 
     state_t state;
 
-    // Tokens entries behind a head of count tokens, ceil(count / 3).
-    function automatic logic [127:0][5:0] entries_table();
+    // Tokens entries behind a head of count tokens, ceil(count / 3), less
+    // some reads, as tables so that synthesis builds no divider.
+    function automatic logic [127:0][5:0] entries_table(input int reads);
         logic [127:0][5:0] table_entries;
         for (int count = 0; count < 128; count++)
-            table_entries[count] = 6'((count + 2) / 3);
+            table_entries[count] = 6'((count + 2) / 3 - reads);
         return table_entries;
     endfunction
 
-    localparam logic [127:0][5:0] TOKEN_ENTRIES = entries_table();
+    localparam logic [127:0][5:0] TOKEN_ENTRIES          = entries_table(0);
+    localparam logic [127:0][5:0] TOKEN_ENTRIES_LESS_TWO = entries_table(2);
 
     // Engines whose FIFOs flush within this many cycles of the first share
     // one reset frame. The four FIFOs of an engine-domain reset see its
@@ -268,7 +270,7 @@ module link_framer (
 
                 TOKENS: begin
                     first_tokens <= 1'b0;
-                    reads_left   <= first_tokens ? TOKEN_ENTRIES[head_count] - 6'd2 : reads_left - 6'd1;
+                    reads_left   <= first_tokens ? TOKEN_ENTRIES_LESS_TWO[head_count] : reads_left - 6'd1;
                     if (last_read || flush_now) begin
                         frame_read <= '0;
                         state      <= SELECT;
