@@ -175,9 +175,15 @@ module frame_fifo (
     logic [5:0] entries_left;           // tokens entries of the frame being read
     logic [2:0] head_wait;              // a head read one, two and three cycles ago
     logic [6:0] head_count;
+    logic       boundary;               // entries_left and head_wait are zero
 
-    wire head_read   = read_enable && entries_left == '0 && head_wait == '0;
+    wire head_read   = read_enable && boundary;
     wire tokens_read = read_enable && entries_left != '0;
+
+    // Both compares are formed from registers, and the late head read only
+    // picks one of them.
+    wire unread_now   = frames_gray_seen != started_gray;
+    wire unread_after = frames_gray_seen != started_gray_after;
 
     always_ff @(posedge read_clock or posedge read_reset) begin
         if (read_reset) begin
@@ -185,7 +191,7 @@ module frame_fifo (
             read_frame    <= 1'b0;
         end else begin
             read_flushing <= read_busy;
-            read_frame    <= !read_busy && frames_gray_seen != (head_read ? started_gray_after : started_gray);
+            read_frame    <= !read_busy && (head_read ? unread_after : unread_now);
         end
     end
 
@@ -218,19 +224,31 @@ module frame_fifo (
         if (head_wait[1])
             head_count <= read_data[56:50];
 
+    logic [5:0] entries_next;
+    logic [2:0] head_wait_next;
+
+    always_comb begin
+        head_wait_next = {head_wait[1:0], head_read};
+        entries_next   = entries_left;
+        if (head_wait[2])
+            entries_next = read_enable ? TOKEN_ENTRIES_LESS[head_count] : TOKEN_ENTRIES[head_count];
+        else if (tokens_read)
+            entries_next = entries_left - 6'd1;
+    end
+
     always_ff @(posedge read_clock or posedge read_reset) begin
         if (read_reset) begin
             entries_left <= '0;
             head_wait    <= '0;
+            boundary     <= 1'b1;
         end else if (read_clear) begin
             entries_left <= '0;
             head_wait    <= '0;
+            boundary     <= 1'b1;
         end else begin
-            head_wait <= {head_wait[1:0], head_read};
-            if (head_wait[2])
-                entries_left <= read_enable ? TOKEN_ENTRIES_LESS[head_count] : TOKEN_ENTRIES[head_count];
-            else if (tokens_read)
-                entries_left <= entries_left - 6'd1;
+            entries_left <= entries_next;
+            head_wait    <= head_wait_next;
+            boundary     <= entries_next == '0 && head_wait_next == '0;
         end
     end
 

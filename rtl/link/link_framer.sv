@@ -32,7 +32,7 @@ module link_framer (
 
     import link_types::*;
 
-    typedef enum logic [2:0] { SELECT, HEAD_READ, HEAD_WAIT, HEAD_TAKE, TOKENS, RESET_FRAME } state_t;
+    typedef enum logic [2:0] { SELECT, HEAD_READ, HEAD_WAIT, HEAD_LATCH, HEAD_TAKE, TOKENS, RESET_FRAME } state_t;
 
     state_t state;
 
@@ -142,7 +142,7 @@ module link_framer (
 
     // CHOICE
     // Round-robin from the FIFO after the one served last. The read side
-    // stays in the head states for three cycles after a take, by which time
+    // stays in the head states for four cycles after a take, by which time
     // available_seen counts the head read, so the choice needs no mask.
     logic [1:0] served;                     // FIFO of the last take
     logic       pick_valid;
@@ -170,10 +170,12 @@ module link_framer (
     end
 
     // READ SIDE
-    // A build reads the head, waits two cycles for it, and reads exactly
-    // ceil(n / 3) tokens entries one a cycle. The first tokens read is
-    // decided from the head as it leaves the FIFO, and the rest from the
-    // head's registered count.
+    // A build reads the head, waits two cycles for it, registers it and
+    // reads exactly ceil(n / 3) tokens entries one a cycle. A full frame
+    // thus takes 32 cycles from one head read to the next, as many as the
+    // link takes to send it. Deciding the first tokens read from the head
+    // as it leaves the FIFO would save a cycle but puts five LUTs behind the
+    // block RAM output.
     logic [1:0] in_flight;                  // builds taken and not yet ended
     logic [3:0] read_fifo;                  // one-hot
     logic       read_dropped;               // the build's FIFO was seen flushing
@@ -183,13 +185,18 @@ module link_framer (
     logic [6:0] head_count;
     logic [5:0] gather;                     // cycles left to gather flushes
 
-    logic [71:0] read_head;
+    logic [70:0] head_in;
+    logic [70:0] read_head;                 // the build's head, registered
 
     always_comb begin
-        read_head = '0;
+        head_in = '0;
         for (int f = 0; f < 4; f++)
-            read_head = read_head | (read_fifo[f] ? frame_data[f] : 72'd0);
+            head_in = head_in | (read_fifo[f] ? frame_data[f][70:0] : 71'd0);
     end
+
+    always_ff @(posedge link_clock)
+        if (state == HEAD_LATCH)
+            read_head <= head_in;
 
     wire flush_now    = (flushing_seen & read_fifo) != '0;
     wire head_dropped = read_dropped || flush_now;
@@ -252,10 +259,13 @@ module link_framer (
                 end
 
                 HEAD_WAIT:
+                    state <= HEAD_LATCH;
+
+                HEAD_LATCH:
                     state <= HEAD_TAKE;
 
-                // The head is on frame_data. A build whose FIFO flushed since
-                // the take reads nothing more and is dropped.
+                // A build whose FIFO flushed since the take reads nothing
+                // more and is dropped.
                 HEAD_TAKE: begin
                     head_count   <= read_head[56:50];
                     single_entry <= read_head[56:52] == '0;
