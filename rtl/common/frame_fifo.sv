@@ -31,16 +31,17 @@ module frame_fifo (
     endfunction
 
     // Tokens entries behind a head of count tokens, ceil(count / 3), less
-    // a read, as tables so that synthesis builds no divider or subtractor.
-    function automatic logic [127:0][5:0] entries_table(input int reads);
-        logic [127:0][5:0] table_entries;
-        for (int count = 0; count < 128; count++)
-            table_entries[count] = 6'((count + 2) / 3 - reads);
-        return table_entries;
+    // some reads. It is written as a decode, not a constant table, because
+    // synthesis maps a table read as a ROM and moves the count register to
+    // its output, behind the block RAM.
+    function automatic logic [5:0] token_entries(input logic [6:0] count, input int reads);
+        logic [5:0] entries;
+        entries = '0;
+        for (int value = 0; value < 128; value++)
+            if (count == 7'(value))
+                entries = 6'((value + 2) / 3 - reads);
+        return entries;
     endfunction
-
-    localparam logic [127:0][5:0] TOKEN_ENTRIES      = entries_table(0);
-    localparam logic [127:0][5:0] TOKEN_ENTRIES_LESS = entries_table(1);
 
     localparam int ROOM_LIMIT = 1024 - 64;  // entries in use with write_room still high
 
@@ -216,13 +217,13 @@ module frame_fifo (
     end
 
     // The head is on read_data two cycles after its read, and its token
-    // count gives the length of the rest. The count is registered before
-    // the length is looked up, because the block RAM output is late. The
+    // count gives the length of the rest. The count is registered a cycle
+    // later before the length is looked up, because the block RAM output is
+    // late. The
     // framer never reads in the two cycles after a head, and reads in the
     // third only a tokens entry.
     always_ff @(posedge read_clock)
-        if (head_wait[1])
-            head_count <= read_data[56:50];
+        head_count <= read_data[56:50];
 
     logic [5:0] entries_next;
     logic [2:0] head_wait_next;
@@ -231,7 +232,7 @@ module frame_fifo (
         head_wait_next = {head_wait[1:0], head_read};
         entries_next   = entries_left;
         if (head_wait[2])
-            entries_next = read_enable ? TOKEN_ENTRIES_LESS[head_count] : TOKEN_ENTRIES[head_count];
+            entries_next = read_enable ? token_entries(head_count, 1) : token_entries(head_count, 0);
         else if (tokens_read)
             entries_next = entries_left - 6'd1;
     end

@@ -37,16 +37,17 @@ module link_framer (
     state_t state;
 
     // Tokens entries behind a head of count tokens, ceil(count / 3), less
-    // some reads, as tables so that synthesis builds no divider.
-    function automatic logic [127:0][5:0] entries_table(input int reads);
-        logic [127:0][5:0] table_entries;
-        for (int count = 0; count < 128; count++)
-            table_entries[count] = 6'((count + 2) / 3 - reads);
-        return table_entries;
+    // some reads. It is written as a decode, not a constant table, because
+    // synthesis maps a table read as a ROM and moves the count register to
+    // its output.
+    function automatic logic [5:0] token_entries(input logic [6:0] count, input int reads);
+        logic [5:0] entries;
+        entries = '0;
+        for (int value = 0; value < 128; value++)
+            if (count == 7'(value))
+                entries = 6'((value + 2) / 3 - reads);
+        return entries;
     endfunction
-
-    localparam logic [127:0][5:0] TOKEN_ENTRIES          = entries_table(0);
-    localparam logic [127:0][5:0] TOKEN_ENTRIES_LESS_TWO = entries_table(2);
 
     // Engines whose FIFOs flush within this many cycles of the first share
     // one reset frame. The four FIFOs of an engine-domain reset see its
@@ -280,7 +281,7 @@ module link_framer (
 
                 TOKENS: begin
                     first_tokens <= 1'b0;
-                    reads_left   <= first_tokens ? TOKEN_ENTRIES_LESS_TWO[head_count] : reads_left - 6'd1;
+                    reads_left   <= first_tokens ? token_entries(head_count, 2) : reads_left - 6'd1;
                     if (last_read || flush_now) begin
                         frame_read <= '0;
                         state      <= SELECT;
@@ -385,7 +386,7 @@ module link_framer (
 
     always_comb begin
         meta_next.payload  = payload_words(build_count);
-        meta_next.entries  = 5'(TOKEN_ENTRIES[build_count]);
+        meta_next.entries  = 5'(token_entries(build_count, 0));
         meta_next.error    = build_error;
         meta_next.result   = build_result;
         meta_next.identity = build_identity;
