@@ -30,19 +30,6 @@ module frame_fifo (
         return result;
     endfunction
 
-    // Tokens entries behind a head of count tokens, ceil(count / 3), less
-    // some reads. It is written as a decode, not a constant table, because
-    // synthesis maps a table read as a ROM and moves the count register to
-    // its output, behind the block RAM.
-    function automatic logic [5:0] token_entries(input logic [6:0] count, input int reads);
-        logic [5:0] entries;
-        entries = '0;
-        for (int value = 0; value < 128; value++)
-            if (count == 7'(value))
-                entries = 6'((value + 2) / 3 - reads);
-        return entries;
-    endfunction
-
     localparam int ROOM_LIMIT = 1024 - 64;  // entries in use with write_room still high
 
     // FLUSH HANDSHAKE
@@ -173,13 +160,15 @@ module frame_fifo (
     pointer_t started;                  // heads read
     pointer_t started_gray;
     pointer_t started_gray_after;       // started + 1, Gray
-    logic [5:0] entries_left;           // tokens entries of the frame being read
+    // The rest of a frame is counted in tokens, three a read, so no
+    // division by three is needed.
+    logic [6:0] tokens_left;            // tokens of the frame not yet read
     logic [2:0] head_wait;              // a head read one, two and three cycles ago
     logic [6:0] head_count;
-    logic       boundary;               // entries_left and head_wait are zero
+    logic       boundary;               // the next read is a head
 
     wire head_read   = read_enable && boundary;
-    wire tokens_read = read_enable && entries_left != '0;
+    wire tokens_read = read_enable && !boundary;
 
     // Both compares are formed from registers, and the late head read only
     // picks one of them.
@@ -218,38 +207,36 @@ module frame_fifo (
 
     // The head is on read_data two cycles after its read, and its token
     // count gives the length of the rest. The count is registered a cycle
-    // later before the length is looked up, because the block RAM output is
-    // late. The
-    // framer never reads in the two cycles after a head, and reads in the
-    // third only a tokens entry.
+    // later, because the block RAM output is late. The framer never reads
+    // in the three cycles after a head.
     always_ff @(posedge read_clock)
         head_count <= read_data[56:50];
 
-    logic [5:0] entries_next;
+    logic [6:0] tokens_next;
     logic [2:0] head_wait_next;
 
     always_comb begin
         head_wait_next = {head_wait[1:0], head_read};
-        entries_next   = entries_left;
+        tokens_next    = tokens_left;
         if (head_wait[2])
-            entries_next = read_enable ? token_entries(head_count, 1) : token_entries(head_count, 0);
+            tokens_next = head_count;
         else if (tokens_read)
-            entries_next = entries_left - 6'd1;
+            tokens_next = tokens_left[6:2] == '0 ? 7'd0 : tokens_left - 7'd3;
     end
 
     always_ff @(posedge read_clock or posedge read_reset) begin
         if (read_reset) begin
-            entries_left <= '0;
-            head_wait    <= '0;
-            boundary     <= 1'b1;
+            tokens_left <= '0;
+            head_wait   <= '0;
+            boundary    <= 1'b1;
         end else if (read_clear) begin
-            entries_left <= '0;
-            head_wait    <= '0;
-            boundary     <= 1'b1;
+            tokens_left <= '0;
+            head_wait   <= '0;
+            boundary    <= 1'b1;
         end else begin
-            entries_left <= entries_next;
-            head_wait    <= head_wait_next;
-            boundary     <= entries_next == '0 && head_wait_next == '0;
+            tokens_left <= tokens_next;
+            head_wait   <= head_wait_next;
+            boundary    <= tokens_next == '0 && head_wait_next == '0;
         end
     end
 
@@ -372,10 +359,8 @@ module frame_fifo (
         if (!read_flushing && !read_clear) begin
             if (head_read && frames_gray_seen == started_gray)
                 $error("frame_fifo: head read with no published frame unread");
-            if (read_enable && head_wait[1:0] != '0)
+            if (read_enable && head_wait != '0)
                 $error("frame_fifo: read while a head is on its way");
-            if (read_enable && head_wait[2] && head_count == '0)
-                $error("frame_fifo: read after a head of no tokens");
         end
 
     always_ff @(posedge write_clock)

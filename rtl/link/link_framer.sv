@@ -36,19 +36,6 @@ module link_framer (
 
     state_t state;
 
-    // Tokens entries behind a head of count tokens, ceil(count / 3), less
-    // some reads. It is written as a decode, not a constant table, because
-    // synthesis maps a table read as a ROM and moves the count register to
-    // its output.
-    function automatic logic [5:0] token_entries(input logic [6:0] count, input int reads);
-        logic [5:0] entries;
-        entries = '0;
-        for (int value = 0; value < 128; value++)
-            if (count == 7'(value))
-                entries = 6'((value + 2) / 3 - reads);
-        return entries;
-    endfunction
-
     // Engines whose FIFOs flush within this many cycles of the first share
     // one reset frame. The four FIFOs of an engine-domain reset see its
     // flush through their own synchronizers, at most a cycle apart.
@@ -172,7 +159,8 @@ module link_framer (
 
     // READ SIDE
     // A build reads the head, waits two cycles for it, registers it and
-    // reads exactly ceil(n / 3) tokens entries one a cycle. A full frame
+    // reads exactly ceil(n / 3) tokens entries one a cycle, counting the
+    // tokens down by three a read. A full frame
     // thus takes 32 cycles from one head read to the next, as many as the
     // link takes to send it. Deciding the first tokens read from the head
     // as it leaves the FIFO would save a cycle but puts five LUTs behind the
@@ -180,10 +168,7 @@ module link_framer (
     logic [1:0] in_flight;                  // builds taken and not yet ended
     logic [3:0] read_fifo;                  // one-hot
     logic       read_dropped;               // the build's FIFO was seen flushing
-    logic       first_tokens;
-    logic       single_entry;               // the head's count is 1 to 3
-    logic [5:0] reads_left;                 // tokens reads after the current one
-    logic [6:0] head_count;
+    logic [6:0] tokens_left;                // tokens from the current read on, three a read
     logic [5:0] gather;                     // cycles left to gather flushes
 
     logic [70:0] head_in;
@@ -202,7 +187,7 @@ module link_framer (
     wire flush_now    = (flushing_seen & read_fifo) != '0;
     wire head_dropped = read_dropped || flush_now;
     wire head_tokens  = read_head[56:50] != 7'd0;
-    wire last_read    = first_tokens ? single_entry : reads_left == '0;
+    wire last_read    = tokens_left[6:2] == '0;
     wire can_take     = state == SELECT || (state == TOKENS && (last_read || flush_now));
     wire room         = in_flight == 2'd0 ? room_first : in_flight == 2'd1 && room_second;
     wire take         = can_take && pick_valid && room && !reset_pending && flush_rise == '0;
@@ -220,10 +205,7 @@ module link_framer (
             frame_read    <= '0;
             read_fifo     <= '0;
             read_dropped  <= 1'b0;
-            first_tokens  <= 1'b0;
-            single_entry  <= 1'b0;
-            reads_left    <= '0;
-            head_count    <= '0;
+            tokens_left   <= '0;
             reset_pending <= 1'b0;
             gather        <= '0;
             tokens_arriving <= '0;
@@ -268,9 +250,7 @@ module link_framer (
                 // A build whose FIFO flushed since the take reads nothing
                 // more and is dropped.
                 HEAD_TAKE: begin
-                    head_count   <= read_head[56:50];
-                    single_entry <= read_head[56:52] == '0;
-                    first_tokens <= 1'b1;
+                    tokens_left <= read_head[56:50];
                     if (!head_dropped && head_tokens) begin
                         frame_read <= read_fifo;
                         state      <= TOKENS;
@@ -280,8 +260,7 @@ module link_framer (
                 end
 
                 TOKENS: begin
-                    first_tokens <= 1'b0;
-                    reads_left   <= first_tokens ? token_entries(head_count, 2) : reads_left - 6'd1;
+                    tokens_left <= tokens_left - 7'd3;
                     if (last_read || flush_now) begin
                         frame_read <= '0;
                         state      <= SELECT;
@@ -386,7 +365,7 @@ module link_framer (
 
     always_comb begin
         meta_next.payload  = payload_words(build_count);
-        meta_next.entries  = 5'(token_entries(build_count, 0));
+        meta_next.entries  = build_entries;
         meta_next.error    = build_error;
         meta_next.result   = build_result;
         meta_next.identity = build_identity;
