@@ -212,17 +212,13 @@ module frame_fifo (
     always_ff @(posedge read_clock)
         head_count <= read_data[56:50];
 
-    logic [6:0] tokens_next;
-    logic [2:0] head_wait_next;
-
-    always_comb begin
-        head_wait_next = {head_wait[1:0], head_read};
-        tokens_next    = tokens_left;
-        if (head_wait[2])
-            tokens_next = head_count;
-        else if (tokens_read)
-            tokens_next = tokens_left[6:2] == '0 ? 7'd0 : tokens_left - 7'd3;
-    end
+    // Every term but read_enable is formed from registers, because
+    // read_enable comes from the framer's register across the link region.
+    wire [6:0] tokens_after = tokens_left[6:2] == '0 ? 7'd0 : tokens_left - 7'd3;
+    wire [6:0] tokens_held  = head_wait[2] ? head_count : tokens_left;
+    wire       settled      = head_wait[1:0] == '0;
+    wire       rest_after   = settled && (head_wait[2] ? head_count == '0 : tokens_left[6:2] == '0);
+    wire       rest_held    = settled && (head_wait[2] ? head_count == '0 : tokens_left == '0);
 
     always_ff @(posedge read_clock or posedge read_reset) begin
         if (read_reset) begin
@@ -234,9 +230,9 @@ module frame_fifo (
             head_wait   <= '0;
             boundary    <= 1'b1;
         end else begin
-            tokens_left <= tokens_next;
-            head_wait   <= head_wait_next;
-            boundary    <= tokens_next == '0 && head_wait_next == '0;
+            head_wait   <= {head_wait[1:0], head_read};
+            tokens_left <= tokens_read && !head_wait[2] ? tokens_after : tokens_held;
+            boundary    <= read_enable ? !boundary && rest_after : rest_held;
         end
     end
 
