@@ -81,18 +81,36 @@ module link_credit_receiver (
         end
     end
 
-    wire good = framed && crc8_22(data[21:0]) == data[29:22] && data[12:8] <= 5'd16;
+    // The check is split over two registers. The bits hold still for at
+    // least twelve samples after a message, so the first stage may take
+    // them in the cycle after message_done.
+    logic [7:0] crc_formed;
+    logic [7:0] crc_sent;
+    logic       framed_seen;
+    logic       free_legal;
+    logic       message_seen;
+
+    always_ff @(posedge link_clock) begin
+        crc_formed  <= crc8_22(data[21:0]);
+        crc_sent    <= data[29:22];
+        framed_seen <= framed;
+        free_legal  <= data[12:8] <= 5'd16;
+    end
+
+    wire good = framed_seen && free_legal && crc_formed == crc_sent;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
+            message_seen  <= 1'b0;
             credit_valid  <= 1'b0;
             credit_ack    <= '0;
             credit_free   <= '0;
             credit_resend <= 1'b0;
             credit_epoch  <= '0;
         end else begin
-            credit_valid <= message_done && good;
-            if (message_done) begin
+            message_seen <= message_done;
+            credit_valid <= message_seen && good;
+            if (message_seen) begin
                 credit_ack    <= data[7:0];
                 credit_free   <= data[12:8];
                 credit_resend <= data[13];

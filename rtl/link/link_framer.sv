@@ -169,6 +169,8 @@ module link_framer (
     logic [3:0] read_fifo;                  // one-hot
     logic       read_dropped;               // the build's FIFO was seen flushing
     logic [6:0] tokens_left;                // tokens from the current read on, three a read
+    logic       last_read;                  // tokens_left is 3 or less
+    logic       take_blocked;               // a flush rise is seen or a reset frame is pending
     logic [5:0] gather;                     // cycles left to gather flushes
 
     logic [70:0] head_in;
@@ -187,10 +189,13 @@ module link_framer (
     wire flush_now    = (flushing_seen & read_fifo) != '0;
     wire head_dropped = read_dropped || flush_now;
     wire head_tokens  = read_head[56:50] != 7'd0;
-    wire last_read    = tokens_left[6:2] == '0;
-    wire can_take     = state == SELECT || (state == TOKENS && (last_read || flush_now));
+    // take_blocked is high exactly while a flush rise is seen or a reset
+    // frame is pending, formed a cycle ahead. A flush of the FIFO being read
+    // holds reset_pending until the build has ended, so the flush needs no
+    // term of its own in can_take.
+    wire can_take     = state == SELECT || (state == TOKENS && last_read);
     wire room         = in_flight == 2'd0 ? room_first : in_flight == 2'd1 && room_second;
-    wire take         = can_take && pick_valid && room && !reset_pending && flush_rise == '0;
+    wire take         = can_take && pick_valid && room && !take_blocked;
     wire reset_now    = state == SELECT && reset_pending && gather == '0 && in_flight == 2'd0 && room_first;
 
     // Tokens reads arrive at the build side two cycles later.
@@ -206,12 +211,15 @@ module link_framer (
             read_fifo     <= '0;
             read_dropped  <= 1'b0;
             tokens_left   <= '0;
+            last_read     <= 1'b0;
+            take_blocked  <= 1'b1;
             reset_pending <= 1'b0;
             gather        <= '0;
             tokens_arriving <= '0;
             last_arriving   <= '0;
         end else begin
-            in_flight <= in_flight + 2'(take) - 2'(build_finish);
+            in_flight    <= in_flight + 2'(take) - 2'(build_finish);
+            take_blocked <= (frame_flushing & ~flushing_seen) != '0 || flush_rise != '0 || (reset_pending && !reset_now);
 
             tokens_arriving <= {tokens_arriving[0], state == TOKENS};
             last_arriving   <= {last_arriving[0], state == TOKENS && (last_read || flush_now)};
@@ -251,6 +259,7 @@ module link_framer (
                 // more and is dropped.
                 HEAD_TAKE: begin
                     tokens_left <= read_head[56:50];
+                    last_read   <= read_head[56:52] == '0;
                     if (!head_dropped && head_tokens) begin
                         frame_read <= read_fifo;
                         state      <= TOKENS;
@@ -261,6 +270,7 @@ module link_framer (
 
                 TOKENS: begin
                     tokens_left <= tokens_left - 7'd3;
+                    last_read   <= tokens_left <= 7'd6;
                     if (last_read || flush_now) begin
                         frame_read <= '0;
                         state      <= SELECT;
@@ -297,6 +307,7 @@ module link_framer (
     logic [7:0]  build_index;
     logic [1:0]  build_result;
     logic [3:0]  build_error;
+    logic [4:0]  build_payload;             // payload words of build_count tokens
 
     wire head_arriving = state == HEAD_TAKE;
 
@@ -322,6 +333,7 @@ module link_framer (
             build_index    <= '0;
             build_result   <= '0;
             build_error    <= '0;
+            build_payload  <= '0;
             replay_write   <= 1'b0;
             replay_write_address <= '0;
             replay_write_data    <= '0;
@@ -350,6 +362,7 @@ module link_framer (
                 build_index    <= read_head[64:57];
                 build_result   <= read_head[66:65];
                 build_error    <= read_head[70:67];
+                build_payload  <= payload_words(read_head[56:50]);
                 build_finish   <= head_dropped || !head_tokens;
             end
         end
@@ -364,7 +377,7 @@ module link_framer (
     frame_meta_t meta_next;
 
     always_comb begin
-        meta_next.payload  = payload_words(build_count);
+        meta_next.payload  = build_payload;
         meta_next.entries  = build_entries;
         meta_next.error    = build_error;
         meta_next.result   = build_result;
