@@ -8,12 +8,11 @@ FRAME_WORDS = 32              # longest frame, and a replay slot
 PAYLOAD_WORDS = 30
 TOKENS_PER_FRAME = 84
 TOKEN_BITS = 20
-ENTRIES_PER_FRAME = 28
 SEQ_MOD = 256
 EPOCH_MOD = 256
 REPLAY_SLOTS = 16
 RECEIVER_FRAMES = 16
-RINGS = 24
+ENGINES = 4
 
 # FRAMING CODES (bit b is sent in beat b)
 FRAMING_IDLE = 0b0001
@@ -30,15 +29,12 @@ CLOCK_PATTERN = 0b0101
 KIND_DATA = 0
 KIND_LAST = 1
 KIND_ABORT = 2
+KIND_RESET = 3
 
 RESULT_OK = 0
 RESULT_END_STATE = 1
 RESULT_ERROR = 2
 RESULT_ABORTED = 3
-
-ENTRY_TOKENS = 0
-ENTRY_START = 1
-ENTRY_END = 2
 
 # TIMEOUTS, link cycles
 ACK_TIMEOUT = 600
@@ -149,10 +145,10 @@ class Segment:
                    gy=entry >> 27 & 0x7F, plane=entry >> 34 & 3, first_row=entry >> 36 & 0xF,
                    rows_minus_one=entry >> 40 & 0xF, columns_minus_one=entry >> 44 & 0xF)
 
-    def entry(self):
-        return (ENTRY_START << 70 | self.image | self.index << 4 | self.gx << 20 | self.gy << 27
-                | self.plane << 34 | self.first_row << 36 | self.rows_minus_one << 40
-                | self.columns_minus_one << 44)
+    def identity(self):
+        """The 48-bit identity of a start entry and a head entry."""
+        return (self.image | self.index << 4 | self.gx << 20 | self.gy << 27 | self.plane << 34
+                | self.first_row << 36 | self.rows_minus_one << 40 | self.columns_minus_one << 44)
 
 
 @dataclass
@@ -196,8 +192,8 @@ class Frame:
         if frame_crc(words) != tail & 0xFFFFFFFF:
             raise LinkError("bad frame CRC")
         kind = header & 3
-        if (kind == 3 or tail >> 55 or (kind == KIND_DATA and count != TOKENS_PER_FRAME)
-                or (kind == KIND_ABORT and count != 0)):
+        if (tail >> 55 or (kind == KIND_DATA and count != TOKENS_PER_FRAME)
+                or (kind in (KIND_ABORT, KIND_RESET) and count != 0)):
             raise LinkError("malformed frame header")
         payload = 0
         for i in range(len(words) - 2):
@@ -309,80 +305,139 @@ class CreditSampler:
         return message
 
 
-# FRAMER
+# FRAME FIFO ENTRIES
 
-class Framer:
-    """Builds frames from ring entries with the same rules as the framer RTL."""
-
-    def __init__(self):
-        self.open = {}           # ring -> [segment, next frame index]
-
-    def frame(self, ring, entries):
-        """Take one frame's entries from the head of ``entries``; return (frame, used).
-
-        A short token entry in the last place lets the end entry join the frame, so
-        every data frame holds exactly 84 tokens.
-        """
-        used = 0
-        tokens = []
-        state = self.open.get(ring)
-        token_entries = 0
-        while used < min(len(entries), ENTRIES_PER_FRAME + 2) and (token_entries < ENTRIES_PER_FRAME or len(tokens) % 3):
-            entry = entries[used]
-            used += 1
-            kind = entry >> 70
-            if kind == ENTRY_START:
-                state = [Segment.from_entry(entry), 0]
-                self.open[ring] = state
-            elif state is None:
-                # A token or end entry with no open segment is dropped.
-                if kind == ENTRY_END:
-                    return None, used
-                continue
-            elif kind == ENTRY_TOKENS:
-                count = entry >> 68 & 3
-                tokens += [entry >> (TOKEN_BITS * i) & 0xFFFFF for i in range(count)]
-                token_entries += 1
-            elif kind == ENTRY_END:
-                segment, index = state
-                del self.open[ring]
-                return Frame(KIND_LAST, 0, index, segment, tokens, entry & 3, entry >> 2 & 0xF), used
-        if state is None:
-            return None, used
-        segment, index = state
-        state[1] += 1
-        return Frame(KIND_DATA, 0, index, segment, tokens), used
-
-    def flush(self, ring):
-        state = self.open.pop(ring, None)
-        if state is None:
-            return None
-        segment, index = state
-        return Frame(KIND_ABORT, 0, index, segment, [], RESULT_ABORTED, 0)
-
-
-def segment_entries(segment, tokens, result=RESULT_OK, error=0):
-    entries = [segment.entry()]
+def tokens_entries(tokens):
+    """Tokens entries of one frame, three tokens to an entry."""
+    entries = []
     for i in range(0, len(tokens), 3):
-        group = tokens[i:i + 3]
-        entry = ENTRY_TOKENS << 70 | len(group) << 68
-        for j, token in enumerate(group):
-            entry |= token << (TOKEN_BITS * j)
+        entry = 0
+        for j, token in enumerate(tokens[i:i + 3]):
+            entry |= (token & 0xFFFFF) << (TOKEN_BITS * j)
         entries.append(entry)
-    entries.append(ENTRY_END << 70 | result | error << 2)
     return entries
 
 
-def segment_frames(segment, tokens, result=RESULT_OK, error=0):
-    framer = Framer()
-    entries = segment_entries(segment, tokens, result, error)
+def head_entry(kind, count, index, segment, result=0, error=0):
+    return (segment.identity() | kind << 48 | count << 50 | index << 57 | result << 65
+            | error << 67)
+
+
+def frame_entries(frame):
+    """The head entry and tokens entries that carry ``frame`` through a frame FIFO."""
+    head = head_entry(frame.kind, len(frame.tokens), frame.index, frame.segment, frame.result,
+                      frame.error)
+    return [head] + tokens_entries(frame.tokens)
+
+
+def segment_fifo_entries(segment, tokens, result=RESULT_OK, error=0):
+    """Frame FIFO entries of a whole segment: data frames of 84 tokens, then its last frame."""
+    entries = []
+    for frame in segment_frames(segment, tokens, result, error):
+        entries += frame_entries(frame)
+    return entries
+
+
+def abort_fifo_entries(segment, index):
+    return [head_entry(KIND_ABORT, 0, index, segment, RESULT_ABORTED, 0)]
+
+
+def reset_frame(seq=0):
+    return Frame(KIND_RESET, seq, 0, Segment(0, 0, 0, 0, 0, 0, 0, 0))
+
+
+def fifo_frame(entries):
+    """Read one frame from the head of ``entries``; return (frame, entries used).
+
+    The head gives the token count, and exactly ceil(n / 3) tokens entries follow.
+    """
+    if not entries:
+        raise LinkError("no head entry")
+    head = entries[0]
+    kind, count, index = head >> 48 & 3, head >> 50 & 0x7F, head >> 57 & 0xFF
+    result, error = head >> 65 & 3, head >> 67 & 0xF
+    if head >> 71 or kind == KIND_RESET or count > TOKENS_PER_FRAME:
+        raise LinkError("malformed head entry")
+    if (kind == KIND_DATA and count != TOKENS_PER_FRAME) or (kind == KIND_ABORT and count):
+        raise LinkError("malformed head entry")
+    if kind == KIND_DATA and (result or error):
+        raise LinkError("result fields set in a data frame head")
+    used = 1 + (count + 2) // 3
+    if len(entries) < used:
+        raise LinkError("frame of %d tokens entries, %d left" % (used - 1, len(entries) - 1))
+    tokens = []
+    for entry in entries[1:used]:
+        tokens += [entry >> (TOKEN_BITS * j) & 0xFFFFF for j in range(3)]
+    if any(tokens[count:]) or any(entry >> 60 for entry in entries[1:used]):
+        raise LinkError("tokens entry bits set past the last token")
+    frame = Frame(kind, 0, index, Segment.from_entry(head), tokens[:count], result, error)
+    return frame, used
+
+
+def fifo_frames(entries):
+    """Link frames, without sequence numbers, from a frame FIFO's entries."""
     frames = []
     while entries:
-        frame, used = framer.frame(0, entries)
+        frame, used = fifo_frame(entries)
+        frames.append(frame)
         entries = entries[used:]
-        if frame is not None:
-            frames.append(frame)
     return frames
+
+
+def segment_frames(segment, tokens, result=RESULT_OK, error=0):
+    """Link frames of a segment as the mover cuts it, sequence numbers zero."""
+    frames = []
+    full = len(tokens) // TOKENS_PER_FRAME
+    for index in range(full):
+        frames.append(Frame(KIND_DATA, 0, index, segment,
+                            list(tokens[TOKENS_PER_FRAME * index:TOKENS_PER_FRAME * (index + 1)])))
+    frames.append(Frame(KIND_LAST, 0, full, segment, list(tokens[TOKENS_PER_FRAME * full:]),
+                        result, error))
+    return frames
+
+
+# FRAMER
+
+class Framer:
+    """Frame choice of the link: whole frames from the four frame FIFOs, round-robin.
+
+    After an engine-domain reset the FIFOs are flushed, and one reset frame
+    goes out behind every frame built before it and ahead of every later one.
+    """
+
+    def __init__(self, fifos=ENGINES):
+        self.fifos = [deque() for _ in range(fifos)]
+        self.turn = 0
+        self.reset_pending = False
+
+    def publish(self, fifo, entries):
+        """Write whole frames to a FIFO, as the mover publishes them."""
+        self.fifos[fifo].extend(entries)
+
+    def ready(self):
+        return self.reset_pending or any(self.fifos)
+
+    def engine_reset(self):
+        """Flush every FIFO, a frame partly read included, and owe one reset frame."""
+        for fifo in self.fifos:
+            fifo.clear()
+        self.reset_pending = True
+
+    def build(self):
+        """The next frame, or None when no whole frame is published."""
+        if self.reset_pending:
+            self.reset_pending = False
+            return reset_frame()
+        for step in range(len(self.fifos)):
+            fifo = self.fifos[(self.turn + step) % len(self.fifos)]
+            if fifo:
+                self.turn = (self.turn + step + 1) % len(self.fifos)
+                entries = list(fifo)
+                frame, used = fifo_frame(entries)
+                for _ in range(used):
+                    fifo.popleft()
+                return frame
+        return None
 
 
 # TRANSMITTER AND RECEIVER RULES
@@ -521,7 +576,7 @@ class Beat:
 
 def frame_beat(frame):
     """The beat that the acknowledgement of ``frame`` gives, or None."""
-    if frame.kind == KIND_DATA:
+    if frame.kind in (KIND_DATA, KIND_RESET):
         return None
     return Beat(image=frame.segment.image, segment=frame.segment.index)
 
@@ -629,30 +684,30 @@ class Acknowledgements:
 class LinkFence:
     """The link's answer to a fence request.
 
-    The answer waits until every ring has shown no finished frame once, the
-    builds and abort frames under way at that point have ended, and the beat
-    pointer has passed every frame built by then.
+    The answer waits until every frame FIFO has shown no whole frame once,
+    the builds under way at that point and a pending reset frame have ended,
+    and the beat pointer has passed every frame built by then.
     """
 
-    def __init__(self, rings=RINGS):
-        self.rings = rings
+    def __init__(self, fifos=ENGINES):
+        self.fifos = fifos
         self.state = "idle"
 
     def request(self):
         if self.state == "idle":
-            self.state = "rings"
+            self.state = "fifos"
             self.drained = set()
 
     def withdraw(self):
-        if self.state in ("rings", "flight", "beats"):
+        if self.state in ("fifos", "flight", "beats"):
             self.state = "idle"
 
-    def rings_seen(self, ready, in_flight):
-        """``ready`` holds the rings that offer a finished frame now."""
-        if self.state != "rings":
+    def fifos_seen(self, ready, in_flight):
+        """``ready`` holds the FIFOs that show a whole frame now."""
+        if self.state != "fifos":
             return
-        self.drained |= set(range(self.rings)) - set(ready)
-        if len(self.drained) == self.rings:
+        self.drained |= set(range(self.fifos)) - set(ready)
+        if len(self.drained) == self.fifos:
             self.state = "flight"
             self.in_flight = in_flight
 
@@ -660,8 +715,8 @@ class LinkFence:
         if self.state == "flight" and self.in_flight:
             self.in_flight -= 1
 
-    def settle(self, build_seq):
-        if self.state == "flight" and not self.in_flight:
+    def settle(self, build_seq, reset_pending=False):
+        if self.state == "flight" and not self.in_flight and not reset_pending:
             self.state = "beats"
             self.fence_seq = build_seq
 
@@ -677,23 +732,104 @@ class LinkFence:
             self.state = "idle"
 
 
+@dataclass
+class OpenSegment:
+    segment: Segment
+    frames: int = 0
+    tokens: list = field(default_factory=list)
+
+
+@dataclass
+class EndedSegment:
+    segment: Segment
+    cause: str                  # "last", "abort", "reset" or "epoch"
+    frames: int
+    tokens: list
+    result: int
+    error: int
+
+
+class Segments:
+    """Segment reassembly at the receiver, in the order frames are stored.
+
+    A segment opens at its first frame and ends at its last frame, an abort
+    frame, a reset frame or a new epoch. Frames that break the order raise
+    LinkError, since they show a fault of the transmitter.
+    """
+
+    def __init__(self):
+        self.open = {}                  # (image, index) -> OpenSegment
+        self.ended = []
+        self.reset_ended = set()        # keys ended by a reset frame in this epoch
+        self.reset_frames = 0
+
+    def frame(self, frame):
+        if frame.kind == KIND_RESET:
+            if frame.tokens or frame.index or frame.result or frame.error or any(
+                    getattr(frame.segment, name) for name in frame.segment.__dataclass_fields__):
+                raise LinkError("reset frame with a field set")
+            self.reset_frames += 1
+            for key in list(self.open):
+                self.reset_ended.add(key)
+            self._end_all("reset")
+            return
+        key = (frame.segment.image, frame.segment.index)
+        record = self.open.get(key)
+        if record is None:
+            if frame.index != 0 and frame.kind != KIND_ABORT:
+                if key in self.reset_ended:
+                    raise LinkError("image %d segment %d: frame %d after a reset frame ended the segment"
+                                    % (key + (frame.index,)))
+                raise LinkError("image %d segment %d starts at frame %d" % (key + (frame.index,)))
+            record = OpenSegment(frame.segment)
+            self.open[key] = record
+            self.reset_ended.discard(key)
+        if frame.kind != KIND_ABORT and frame.index != record.frames:
+            raise LinkError("image %d segment %d: frame %d where %d was due"
+                            % (key + (frame.index, record.frames)))
+        if frame.segment != record.segment:
+            raise LinkError("image %d segment %d: position fields change between frames" % key)
+        record.tokens += frame.tokens
+        record.frames += 1
+        if frame.kind in (KIND_LAST, KIND_ABORT):
+            del self.open[key]
+            cause = "last" if frame.kind == KIND_LAST else "abort"
+            self.ended.append(EndedSegment(record.segment, cause, record.frames, record.tokens,
+                                           frame.result, frame.error))
+
+    def new_epoch(self):
+        self.reset_ended = set()
+        self._end_all("epoch")
+
+    def _end_all(self, cause):
+        for record in self.open.values():
+            self.ended.append(EndedSegment(record.segment, cause, record.frames, record.tokens,
+                                           RESULT_ABORTED, 0))
+        self.open = {}
+
+    def open_segments(self):
+        """Segments whose first frame is stored and whose end is not, in opening order."""
+        return [record.segment for record in self.open.values()]
+
+
 class Receiver:
     """Receiver rules: expected number, resend flag, epoch and 16 frame buffers."""
 
-    def __init__(self, adopt="epoch", frames=RECEIVER_FRAMES, copies_resend=False):
+    def __init__(self, adopt="epoch", frames=RECEIVER_FRAMES, copies_resend=False,
+                 track_segments=True):
         self.adopt = adopt
+        self.segments = Segments() if track_segments else None
         self.copies_resend = copies_resend
         self.frames = frames
         self.epoch = None
         self.expected = None
         self.resend = False
         self.buffer = deque()
-        self.ended_segments = 0
 
     def sync(self, epoch, seq):
         if self.epoch is None or epoch != self.epoch or self.adopt == "always":
-            if self.epoch is not None and epoch != self.epoch:
-                self.ended_segments += 1
+            if self.segments is not None and (self.epoch is None or epoch != self.epoch):
+                self.segments.new_epoch()
             self.epoch = epoch
             self.expected = seq
             self.resend = False
@@ -724,7 +860,12 @@ class Receiver:
         self.buffer.append(frame)
         self.expected = (self.expected + 1) % SEQ_MOD
         self.resend = False
+        if self.segments is not None:
+            self.segments.frame(frame)
         return True
+
+    def open_segments(self):
+        return self.segments.open_segments()
 
     def credit(self):
         if self.epoch is None:
@@ -809,7 +950,7 @@ class Scenario:
                  epoch_mod=EPOCH_MOD, copies_resend=False, forget=True):
         self.forget = forget
         self.tx = Transmitter(sync_number=sync_number, slot_stall=slot_stall, epoch_mod=epoch_mod)
-        self.rx = Receiver(adopt=adopt, copies_resend=copies_resend)
+        self.rx = Receiver(adopt=adopt, copies_resend=copies_resend, track_segments=False)
         self.check_epoch = check_epoch
         self.line = deque()
         self.credits = deque()

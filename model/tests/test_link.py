@@ -84,7 +84,7 @@ def test_frame_header_fields_at_their_bits():
 @pytest.mark.parametrize("kind,count,length", [
     (link.KIND_DATA, 84, 32), (link.KIND_LAST, 0, 2), (link.KIND_LAST, 1, 3), (link.KIND_LAST, 2, 3),
     (link.KIND_LAST, 3, 4), (link.KIND_LAST, 4, 4), (link.KIND_LAST, 14, 7), (link.KIND_LAST, 15, 8),
-    (link.KIND_LAST, 83, 32), (link.KIND_ABORT, 0, 2)])
+    (link.KIND_LAST, 83, 32), (link.KIND_ABORT, 0, 2), (link.KIND_RESET, 0, 2)])
 def test_frame_length_from_token_count(kind, count, length):
     frame = link.Frame(kind, 1, 0, link.Segment(1, 2, 3, 4, 1, 2, 3, 4), list(range(count)),
                        3 if kind == link.KIND_ABORT else 0)
@@ -110,7 +110,8 @@ def test_parse_rejects_a_length_that_disagrees_with_the_header():
         link.Frame.parse(shorter)
 
 
-@pytest.mark.parametrize("kind,count", [(link.KIND_DATA, 83), (link.KIND_ABORT, 1), (3, 0)])
+@pytest.mark.parametrize("kind,count", [(link.KIND_DATA, 83), (link.KIND_DATA, 0), (link.KIND_ABORT, 1),
+                                        (link.KIND_RESET, 1), (link.KIND_RESET, 84)])
 def test_parse_rejects_a_token_count_that_the_kind_forbids(kind, count):
     words = link.Frame(kind, 0, 0, link.Segment(0, 0, 0, 0, 0, 0, 0, 0), [0] * count).words()
     with pytest.raises(link.LinkError, match="malformed frame header"):
@@ -226,41 +227,362 @@ def test_credit_sampler_rejects_a_damaged_message():
         assert run_sampler(damaged, 3) == [], bit
 
 
-# FRAMER
+# FRAME FIFO ENTRIES AND FRAMES
 
-@pytest.mark.parametrize("count", [0, 1, 3, 83, 84, 85, 168, 1000, 16384])
-def test_segment_frames(count):
-    rng = random.Random(count)
+def field_word(fields):
+    word = 0
+    for low, width, value in fields:
+        assert 0 <= value < 1 << width
+        word |= value << low
+    return word
+
+
+def reference_entries(segment, tokens, result, error):
+    """Frame FIFO entries laid out field by field from the specification's tables."""
+    entries = []
+    frames = max(1, -(-len(tokens) // 84) + (1 if len(tokens) % 84 == 0 else 0))
+    for index in range(frames):
+        part = tokens[84 * index:84 * (index + 1)]
+        last = index == frames - 1
+        entries.append(field_word([
+            (0, 48, segment.identity()), (48, 2, 1 if last else 0), (50, 7, len(part)),
+            (57, 8, index), (65, 2, result if last else 0), (67, 4, error if last else 0)]))
+        for k in range(0, len(part), 3):
+            entries.append(field_word([(20 * j, 20, token) for j, token in enumerate(part[k:k + 3])]))
+    return entries
+
+
+def reference_words(head, entry_tokens, seq):
+    """Link words of one frame from its head entry, laid out from the specification's tables."""
+    identity, kind, count = head & (1 << 48) - 1, head >> 48 & 3, head >> 50 & 0x7F
+    segment = link.Segment.from_entry(identity)
+    header = field_word([
+        (0, 2, kind), (2, 8, seq), (10, 7, count), (17, 8, head >> 57 & 0xFF), (25, 4, segment.image),
+        (29, 16, segment.index), (45, 7, segment.gx), (52, 4, segment.first_row)])
+    payload_bits = [entry_tokens[p // 20] >> (p % 20) & 1 for p in range(20 * count)]
+    payload = [0] * (-(-20 * count // 56))
+    for p, bit in enumerate(payload_bits):
+        payload[p // 56] |= bit << (p % 56)
+    tail = field_word([
+        (32, 7, segment.gy), (39, 2, segment.plane), (41, 4, segment.rows_minus_one),
+        (45, 4, segment.columns_minus_one), (49, 2, head >> 65 & 3), (51, 4, head >> 67 & 0xF)])
+    words = [header] + payload + [tail]
+    crc = 0xFFFFFFFF
+    for word in words:
+        crc = link.crc32_bits(crc, word, 56)
+    words[-1] |= crc
+    return words
+
+
+@pytest.mark.parametrize("count", list(range(0, 256)) + [335, 336, 337, 1000, 16384])
+def test_segment_through_entries_and_frames_bit_for_bit(count):
+    rng = random.Random(1000 + count)
     segment = random_segment(rng)
     tokens = [rng.getrandbits(20) for _ in range(count)]
-    frames = link.segment_frames(segment, tokens, link.RESULT_ERROR, 11)
-    assert [f.index for f in frames] == list(range(len(frames)))
-    assert all(f.kind == link.KIND_DATA for f in frames[:-1])
-    # Every data frame holds exactly 84 tokens.
-    assert all(len(f.tokens) == 84 for f in frames[:-1])
-    last = frames[-1]
-    assert last.kind == link.KIND_LAST and (last.result, last.error) == (link.RESULT_ERROR, 11)
-    assert sum((f.tokens for f in frames), []) == tokens
+    result, error = rng.randrange(4), rng.randrange(16)
+    entries = link.segment_fifo_entries(segment, tokens, result, error)
+    assert entries == reference_entries(segment, tokens, result, error)
+    assert all(entry < 1 << 72 and not entry >> 71 for entry in entries)
+
+    frames = link.fifo_frames(entries)
     assert len(frames) == count // 84 + 1
-    assert len(frames) <= 196 + 1
+    assert [f.index for f in frames] == list(range(len(frames)))
+    assert all(f.kind == link.KIND_DATA and len(f.tokens) == 84 for f in frames[:-1])
+    assert frames[-1].kind == link.KIND_LAST and len(frames[-1].tokens) == count % 84
+    assert sum((f.tokens for f in frames), []) == tokens
+
+    position = 0
+    for number, frame in enumerate(frames):
+        frame.seq = (rng.randrange(256) + number) % 256
+        head = entries[position]
+        used = 1 + -(-len(frame.tokens) // 3)
+        entry_tokens = [entry >> (20 * j) & 0xFFFFF for entry in entries[position + 1:position + used]
+                        for j in range(3)]
+        position += used
+        words = frame.words()
+        assert words == reference_words(head, entry_tokens, frame.seq)
+        assert len(words) == link.frame_length(len(frame.tokens))
+        parsed = link.Frame.parse(words)
+        assert (parsed.kind, parsed.index, parsed.segment, parsed.tokens) == (
+            frame.kind, frame.index, segment, frame.tokens)
+    assert position == len(entries)
+    assert sum(len(f.words()) for f in frames) == link.segment_words(count)
 
 
-def test_framer_abort_and_stray_entries():
+def test_entries_and_frames_agree_with_segment_frames():
+    rng = random.Random(11)
+    segment = random_segment(rng)
+    tokens = [rng.getrandbits(20) for _ in range(200)]
+    direct = link.segment_frames(segment, tokens, 2, 5)
+    through = link.fifo_frames(link.segment_fifo_entries(segment, tokens, 2, 5))
+    assert [f.words() for f in direct] == [f.words() for f in through]
+    entries = sum((link.frame_entries(f) for f in direct), [])
+    assert entries == link.segment_fifo_entries(segment, tokens, 2, 5)
+
+
+def test_abort_entry_is_one_head():
     segment = link.Segment(2, 77, 1, 2, 0, 4, 3, 15)
-    entries = link.segment_entries(segment, list(range(200)))[:-1]
+    entries = link.abort_fifo_entries(segment, 3)
+    assert entries == [segment.identity() | 2 << 48 | 3 << 57 | 3 << 65]
+    frames = link.fifo_frames(entries)
+    assert len(frames) == 1
+    abort = frames[0]
+    assert (abort.kind, abort.index, abort.segment, abort.tokens, abort.result, abort.error) == (
+        link.KIND_ABORT, 3, segment, [], link.RESULT_ABORTED, 0)
+    assert len(abort.words()) == 2
+
+
+@pytest.mark.parametrize("change,message", [
+    (lambda e: [e[0] | 3 << 48] + e[1:], "malformed head entry"),
+    (lambda e: [e[0] | 1 << 71] + e[1:], "malformed head entry"),
+    (lambda e: [e[0] & ~(0x7F << 50) | 85 << 50] + e[1:], "malformed head entry"),
+    (lambda e: [e[0] & ~(0x7F << 50) | 83 << 50] + e[1:], "malformed head entry"),
+    (lambda e: [e[0] | 1 << 65] + e[1:], "result fields set in a data frame head"),
+    (lambda e: e[:-1], "frame of 28 tokens entries, 27 left"),
+    (lambda e: e[:-1] + [e[-1] | 1 << 60], "tokens entry bits set past the last token"),
+])
+def test_malformed_entries_are_caught(change, message):
+    entries = link.segment_fifo_entries(link.Segment(1, 2, 3, 4, 1, 2, 3, 4), list(range(84)))[:29]
+    assert len(link.fifo_frames(entries)) == 1
+    with pytest.raises(link.LinkError, match=re.escape(message)):
+        link.fifo_frames(change(entries))
+
+
+def test_last_entry_bits_past_the_last_token_are_caught():
+    entries = link.segment_fifo_entries(link.Segment(1, 2, 3, 4, 1, 2, 3, 4), [5, 6, 7, 8])
+    assert len(entries) == 3
+    with pytest.raises(link.LinkError, match="past the last token"):
+        link.fifo_frames(entries[:-1] + [entries[-1] | 1 << 20])
+
+
+# RESET FRAME
+
+def test_reset_frame_format():
+    frame = link.reset_frame(seq=0xA7)
+    words = frame.words()
+    assert len(words) == 2
+    assert words[0] == 3 | 0xA7 << 2
+    assert words[1] >> 32 == 0
+    crc = 0xFFFFFFFF
+    for word in (words[0], 0):
+        crc = link.crc32_bits(crc, word, 56)
+    assert words[1] == crc
+    parsed = link.Frame.parse(words)
+    assert (parsed.kind, parsed.seq, parsed.tokens) == (link.KIND_RESET, 0xA7, [])
+    assert link.frame_beat(parsed) is None
+
+
+def test_reset_frame_crc_catches_damage():
+    words = link.reset_frame(seq=5).words()
+    for bit in range(112):
+        damaged = list(words)
+        damaged[bit // 56] ^= 1 << (bit % 56)
+        with pytest.raises(link.LinkError):
+            link.Frame.parse(damaged)
+
+
+def test_reset_frame_with_tokens_is_dropped_by_the_receiver():
+    receiver = receiver_at(4, 10)
+    frame = link.Frame(link.KIND_RESET, 10, 0, link.Segment(0, 0, 0, 0, 0, 0, 0, 0), [1, 2, 3])
+    for word in framed(frame):
+        receiver.word(*word)
+    receiver.word(link.IDLE_WORD, link.FRAMING_IDLE)
+    assert not receiver.buffer and receiver.bad_frames == 1 and receiver.resend
+    assert receiver.segments.reset_frames == 0
+
+
+def test_reset_frame_with_a_field_set_is_a_transmitter_fault():
+    receiver = link.Receiver()
+    receiver.sync(1, 0)
+    frame = link.Frame(link.KIND_RESET, 0, 0, link.Segment(1, 0, 0, 0, 0, 0, 0, 0))
+    with pytest.raises(link.LinkError, match="reset frame with a field set"):
+        receiver.frame(link.Frame.parse(frame.words()))
+
+
+# SEGMENTS AT THE RECEIVER
+
+def store(receiver, frames):
+    for frame in frames:
+        frame.seq = receiver.expected
+        assert receiver.frame(link.Frame.parse(frame.words()))
+
+
+def test_reset_frame_ends_every_open_segment():
+    rng = random.Random(12)
+    receiver = link.Receiver()
+    receiver.sync(7, 200)
+    whole = random_segment(rng)
+    segments = [link.Segment(3, index, 1, 2, 0, 0, 15, 15) for index in range(4)]
+    store(receiver, link.segment_frames(whole, list(range(90))))
+    for segment in segments:
+        store(receiver, link.segment_frames(segment, list(range(200)))[:2])
+    assert receiver.open_segments() == segments
+    store(receiver, [link.reset_frame()])
+    assert receiver.open_segments() == []
+    causes = [(e.segment, e.cause, e.frames, len(e.tokens), e.result) for e in receiver.segments.ended]
+    assert causes == [(whole, "last", 2, 90, 0)] + [(s, "reset", 2, 168, 3) for s in segments]
+    # A reset frame with nothing open ends nothing.
+    store(receiver, [link.reset_frame()])
+    assert len(receiver.segments.ended) == 5 and receiver.segments.reset_frames == 2
+
+
+def test_no_frame_of_a_reset_segment_after_the_reset_frame():
+    receiver = link.Receiver()
+    receiver.sync(7, 0)
+    segment = link.Segment(3, 9, 1, 2, 0, 0, 15, 15)
+    frames = link.segment_frames(segment, list(range(200)))
+    store(receiver, frames[:1] + [link.reset_frame()])
+    with pytest.raises(link.LinkError, match="frame 1 after a reset frame ended the segment"):
+        store(receiver, frames[1:2])
+    # The same segment handed out again is a new segment.
+    receiver = link.Receiver()
+    receiver.sync(7, 0)
+    store(receiver, frames[:1] + [link.reset_frame()] + link.segment_frames(segment, [4, 5]))
+    assert receiver.open_segments() == []
+    assert [e.cause for e in receiver.segments.ended] == ["reset", "last"]
+
+
+def test_abort_frame_of_a_segment_never_seen():
+    receiver = link.Receiver()
+    receiver.sync(2, 0)
+    segment = link.Segment(5, 300, 9, 8, 1, 3, 7, 7)
+    store(receiver, link.fifo_frames(link.abort_fifo_entries(segment, 4)))
+    assert receiver.open_segments() == []
+    ended = receiver.segments.ended
+    assert [(e.segment, e.cause, e.frames, e.tokens, e.result) for e in ended] == [
+        (segment, "abort", 1, [], link.RESULT_ABORTED)]
+
+
+def test_link_reset_closes_cut_segments_in_the_new_epoch():
+    # The epoch ends a segment at the receiver, the engine side's abort frame
+    # for it then arrives in the new epoch, and later segments of the touched
+    # image are new segments.
+    receiver = link.Receiver()
+    receiver.sync(2, 0)
+    cut = link.Segment(1, 0, 0, 0, 0, 0, 15, 15)
+    frames = link.segment_frames(cut, list(range(300)))
+    store(receiver, frames[:2])
+    receiver.sync(3, 40)
+    assert receiver.open_segments() == []
+    store(receiver, link.fifo_frames(link.abort_fifo_entries(cut, 3)))
+    later = link.Segment(1, 1, 1, 0, 0, 0, 15, 15)
+    store(receiver, link.segment_frames(later, list(range(100))))
+    assert receiver.open_segments() == []
+    assert [(e.segment, e.cause) for e in receiver.segments.ended] == [
+        (cut, "epoch"), (cut, "abort"), (later, "last")]
+
+
+def test_frame_out_of_order_in_a_segment_is_caught():
+    receiver = link.Receiver()
+    receiver.sync(2, 0)
+    frames = link.segment_frames(link.Segment(1, 0, 0, 0, 0, 0, 15, 15), list(range(300)))
+    with pytest.raises(link.LinkError, match="starts at frame 1"):
+        store(receiver, frames[1:2])
+    receiver = link.Receiver()
+    receiver.sync(2, 0)
+    with pytest.raises(link.LinkError, match="frame 2 where 1 was due"):
+        store(receiver, frames[0:1] + frames[2:3])
+
+
+# FRAMER AND ENGINE-DOMAIN RESET
+
+def run_link(framer, transmitter, receiver, frames=None):
+    """Build every published frame and deliver it without loss."""
+    built = []
+    while framer.ready() and (frames is None or len(built) < frames):
+        frame = framer.build()
+        transmitter.add(frame)
+        built.append(frame)
+        seq, sent = transmitter.start_frame()
+        transmitter.end_frame()
+        copy = link.Frame.parse(sent.words())
+        assert receiver.frame(copy)
+        receiver.take()
+        transmitter.take_credit(receiver.credit())
+    return built
+
+
+def linked(seq=0):
+    transmitter = link.Transmitter()
+    transmitter.restart(seq)
+    transmitter.state = "run"
+    transmitter.limit = (seq + 16) % 256
+    receiver = link.Receiver()
+    receiver.sync(transmitter.epoch, seq)
+    return transmitter, receiver
+
+
+def test_framer_takes_fifos_round_robin():
     framer = link.Framer()
-    frame, used = framer.frame(5, entries)
-    assert frame.index == 0 and len(frame.tokens) == 84 and used == 29
-    abort = framer.flush(5)
-    assert (abort.kind, abort.index, abort.segment, abort.result) == (link.KIND_ABORT, 1, segment, 3)
-    assert framer.flush(5) is None
-    # After the flush the rest of the segment has no open segment and is dropped,
-    # at most 30 entries a build.
-    rest = entries[29:] + [link.ENTRY_END << 70]
-    frame, used = framer.frame(5, rest)
-    assert frame is None and used == 30
-    frame, used = framer.frame(5, rest[30:])
-    assert frame is None and used == len(rest) - 30
+    segments = [link.Segment(0, e, e, 0, 0, 0, 15, 15) for e in range(4)]
+    for engine in (0, 2, 3):
+        framer.publish(engine, link.segment_fifo_entries(segments[engine], list(range(200))))
+    transmitter, receiver = linked(250)
+    built = run_link(framer, transmitter, receiver)
+    assert [f.segment.index for f in built] == [0, 2, 3] * 3
+    assert receiver.open_segments() == []
+    assert [len(e.tokens) for e in receiver.segments.ended] == [200] * 3
+
+
+def test_engine_reset_sends_a_reset_frame_behind_built_frames():
+    rng = random.Random(13)
+    framer = link.Framer()
+    segments = {}
+    for engine in range(4):
+        for slot in range(6):
+            segment = link.Segment(1, 6 * engine + slot, slot, engine, 0, 0, 15, 15)
+            segments[segment.index] = [rng.getrandbits(20) for _ in range(rng.randrange(300))]
+    # Two frames of every segment are published, interleaved as the movers cut them.
+    for round_ in range(2):
+        for index, tokens in segments.items():
+            frames = link.segment_frames(link.Segment(1, index, index % 6, index // 6, 0, 0, 15, 15), tokens)
+            if round_ < len(frames):
+                framer.publish(index // 6, link.frame_entries(frames[round_]))
+    transmitter, receiver = linked(100)
+    run_link(framer, transmitter, receiver, frames=30)
+    assert receiver.open_segments()
+    framer.engine_reset()
+    assert not any(framer.fifos)
+    built = run_link(framer, transmitter, receiver)
+    assert [f.kind for f in built] == [link.KIND_RESET]
+    assert receiver.open_segments() == []
+    assert receiver.segments.reset_frames == 1
+    # Segments after the reset are new segments, even with indices used before.
+    fresh = link.Segment(1, 0, 0, 0, 0, 0, 15, 15)
+    framer.publish(0, link.segment_fifo_entries(fresh, list(range(90))))
+    built = run_link(framer, transmitter, receiver)
+    assert [f.kind for f in built] == [link.KIND_DATA, link.KIND_LAST]
+    assert receiver.segments.ended[-1].cause == "last" and receiver.open_segments() == []
+
+
+def test_engine_reset_before_the_pending_frames_are_built():
+    # Frames that were published but not built at the reset are flushed; the
+    # reset frame is built ahead of every later frame.
+    framer = link.Framer()
+    segment = link.Segment(2, 7, 0, 0, 0, 0, 15, 15)
+    framer.publish(1, link.segment_fifo_entries(segment, list(range(250))))
+    transmitter, receiver = linked()
+    run_link(framer, transmitter, receiver, frames=1)
+    framer.engine_reset()
+    later = link.Segment(2, 8, 0, 0, 0, 0, 15, 15)
+    framer.publish(1, link.segment_fifo_entries(later, [1, 2, 3]))
+    built = run_link(framer, transmitter, receiver)
+    assert [(f.kind, f.segment.index) for f in built] == [(link.KIND_RESET, 0), (link.KIND_LAST, 8)]
+    assert [(e.segment.index, e.cause, len(e.tokens)) for e in receiver.segments.ended] == [
+        (7, "reset", 84), (8, "last", 3)]
+
+
+def test_without_the_reset_frame_a_segment_stays_open():
+    # The flawed framer of the message model's no-reset-frame variant.
+    framer = link.Framer()
+    segment = link.Segment(2, 7, 0, 0, 0, 0, 15, 15)
+    framer.publish(1, link.segment_fifo_entries(segment, list(range(250))))
+    transmitter, receiver = linked()
+    run_link(framer, transmitter, receiver, frames=1)
+    framer.engine_reset()
+    framer.reset_pending = False
+    run_link(framer, transmitter, receiver)
+    assert receiver.open_segments() == [segment]
 
 
 # PROTOCOL
@@ -551,13 +873,14 @@ def test_engine_reset_fences_every_number():
     assert acks.fenced == set(range(link.LINK_NUMBERS)) and not acks.images
 
 
-def test_link_fence_waits_for_rings_builds_and_beats():
-    fence = link.LinkFence(rings=3)
+def test_link_fence_waits_for_fifos_builds_and_beats():
+    fence = link.LinkFence()
     fence.request()
-    fence.rings_seen(ready={0, 1}, in_flight=2)
-    fence.rings_seen(ready={1}, in_flight=2)
-    assert fence.state == "rings"
-    fence.rings_seen(ready={0}, in_flight=2)
+    fence.fifos_seen(ready={0, 1, 2, 3}, in_flight=2)
+    fence.fifos_seen(ready={1, 3}, in_flight=2)
+    fence.fifos_seen(ready={0, 1}, in_flight=2)
+    assert fence.state == "fifos"
+    fence.fifos_seen(ready={0, 2, 3}, in_flight=2)
     assert fence.state == "flight"
     fence.settle(build_seq=10)
     assert fence.state == "flight"
@@ -571,9 +894,21 @@ def test_link_fence_waits_for_rings_builds_and_beats():
 
 
 def test_link_fence_withdrawn_before_answer():
-    fence = link.LinkFence(rings=1)
+    fence = link.LinkFence()
     fence.request()
-    fence.rings_seen(ready=set(), in_flight=0)
+    fence.fifos_seen(ready=set(), in_flight=0)
     fence.settle(build_seq=4)
     fence.withdraw()
     assert fence.state == "idle" and fence.answer(beat_seq=4) is None
+
+
+def test_link_fence_waits_for_a_pending_reset_frame():
+    fence = link.LinkFence()
+    fence.request()
+    fence.fifos_seen(ready=set(), in_flight=1)
+    fence.build_ended()
+    fence.settle(build_seq=7, reset_pending=True)
+    assert fence.state == "flight"
+    fence.settle(build_seq=8)
+    assert fence.answer(beat_seq=7) is None
+    assert fence.answer(beat_seq=8) == link.Beat(fence=True)
