@@ -34,6 +34,10 @@ module link_receiver #(
     longint  frames_copied;
     longint  frames_misframed;       // length and framing codes disagree
     longint  frames_cut;             // cut short by a reset of the transmitter
+    longint  frames_malformed;       // kind and token count disagree
+    longint  reset_frames;
+    longint  segments_reset;         // ended by a reset frame
+    longint  segments_epoch;         // ended by a new epoch
     longint  syncs_adopted;
     longint  syncs_seen;
     longint  messages_sent;
@@ -59,6 +63,10 @@ module link_receiver #(
         frames_copied = 0;
         frames_misframed = 0;
         frames_cut = 0;
+        frames_malformed = 0;
+        reset_frames = 0;
+        segments_reset = 0;
+        segments_epoch = 0;
         syncs_adopted = 0;
         syncs_seen = 0;
         messages_sent = 0;
@@ -307,6 +315,14 @@ module link_receiver #(
             resend = 1;
     endfunction
 
+    // A malformed frame is dropped like one with a bad CRC.
+    function automatic void malformed(input string message);
+        fail(message);
+        frames_malformed++;
+        frames_dropped++;
+        resend = 1;
+    endfunction
+
     function automatic void take_word(input longint start);
         logic [55:0] word;
         logic [3:0]  framing;
@@ -406,6 +422,11 @@ module link_receiver #(
             misframed($sformatf("token count %0d", header.count));
             return;
         end
+        if (good && ((header.kind == 2'd0 && header.count != FRAME_TOKENS)
+                || (header.kind >= 2'd2 && header.count != 0))) begin
+            malformed($sformatf("frame of kind %0d with %0d tokens", header.kind, header.count));
+            return;
+        end
         // A good frame up to 128 numbers behind is a copy of a stored one and
         // is dropped without asking for a resend.
         if (good && header.sequence_number != expected_seq
@@ -426,7 +447,23 @@ module link_receiver #(
     endfunction
 
     // SEGMENTS
+    // A segment is open from its first stored frame to its last frame, an
+    // abort frame, a reset frame or a new epoch.
     segment_record open_segments [int];
+    bit            reset_ended [int];    // ended by a reset frame in this epoch
+
+    function automatic int open_segment_count();
+        return open_segments.num();
+    endfunction
+
+    // Report every open segment as an error, and return their number.
+    function automatic int check_no_open_segments(input string where);
+        foreach (open_segments[key])
+            fail($sformatf("%s: image %0d segment %0d open with %0d frames since %0t", where,
+                           open_segments[key].image, open_segments[key].segment, open_segments[key].frames,
+                           open_segments[key].first_time));
+        return open_segments.num();
+    endfunction
 
     function automatic int segment_key(input int image, input int segment);
         return image * 65536 + segment;
@@ -436,14 +473,27 @@ module link_receiver #(
         segment_record record;
         int key;
         key = segment_key(header.image, header.segment);
-        if (header.kind == 2'd3)
-            fail("reserved frame kind");
-        if (header.count > FRAME_TOKENS)
-            fail($sformatf("token count %0d", header.count));
+        if (header.kind == 2'd3) begin
+            if (header.frame_index != 0 || header.image != 0 || header.segment != 0 || header.gx != 0
+                    || header.first_row != 0 || tail != '0)
+                fail("reset frame with a field set");
+            reset_frames++;
+            foreach (open_segments[open_key])
+                reset_ended[open_key] = 1;
+            segments_reset += open_segments.num();
+            end_open_segments("reset");
+            return;
+        end
         if (!open_segments.exists(key)) begin
-            if (header.frame_index != 0 && header.kind != 2'd2)
-                fail($sformatf("image %0d segment %0d starts at frame %0d", header.image, header.segment,
-                               header.frame_index));
+            if (header.frame_index != 0 && header.kind != 2'd2) begin
+                if (reset_ended.exists(key))
+                    fail($sformatf("image %0d segment %0d: frame %0d after a reset frame ended the segment",
+                                   header.image, header.segment, header.frame_index));
+                else
+                    fail($sformatf("image %0d segment %0d starts at frame %0d", header.image, header.segment,
+                                   header.frame_index));
+            end
+            reset_ended.delete(key);
             record = new;
             record.epoch = epoch;
             record.image = header.image;
@@ -469,8 +519,6 @@ module link_receiver #(
                            header.segment));
         if (header.kind == 2'd0 && (tail.result != 0 || tail.code != 0))
             fail("result fields set in a data frame");
-        if (header.kind == 2'd0 && header.count != FRAME_TOKENS)
-            fail($sformatf("data frame with %0d tokens", header.count));
         for (int t = 0; t < header.count; t++)
             record.tokens.push_back(frame_token(frame, t));
         for (int b = 20 * header.count; b < 56 * (frame_words - 2); b++)
@@ -487,25 +535,33 @@ module link_receiver #(
             record.result = tail.result;
             record.code = tail.code;
             record.aborted = header.kind == 2'd2;
-            if (header.kind == 2'd2 && (header.count != 0 || tail.result != 3 || tail.code != 0))
-                fail("abort frame with tokens or a result other than aborted");
+            record.ended_by = header.kind == 2'd2 ? "abort" : "last";
+            if (header.kind == 2'd2 && (tail.result != 3 || tail.code != 0))
+                fail("abort frame with a result other than aborted");
             record.last_time = $realtime;
             finished.push_back(record);
             open_segments.delete(key);
         end
     endfunction
 
-    function automatic void end_epoch();
+    function automatic void end_open_segments(input string cause);
         foreach (open_segments[key]) begin
             segment_record record;
             record = open_segments[key];
             record.result = 3;
             record.code = 0;
             record.aborted = 1;
+            record.ended_by = cause;
             record.last_time = $realtime;
             finished.push_back(record);
         end
         open_segments.delete();
+    endfunction
+
+    function automatic void end_epoch();
+        segments_epoch += open_segments.num();
+        end_open_segments("epoch");
+        reset_ended.delete();
     endfunction
 
     // DRAIN
@@ -578,8 +634,9 @@ module link_receiver #(
     end
 
     final
-        $display("link_receiver: %0d tokens, %0d good frames, %0d dropped (%0d corrupted, %0d misframed, %0d cut by a reset), %0d copies, %0d syncs adopted, %0d credit messages, %0d errors",
-                 tokens_received, frames_good, frames_dropped, frames_corrupted, frames_misframed, frames_cut,
-                 frames_copied, syncs_adopted, messages_sent, errors);
+        $display("link_receiver: %0d tokens, %0d good frames, %0d dropped (%0d corrupted, %0d misframed, %0d malformed, %0d cut by a reset), %0d copies, %0d syncs adopted, %0d reset frames, %0d segments ended by reset frames, %0d by new epochs, %0d open, %0d credit messages, %0d errors",
+                 tokens_received, frames_good, frames_dropped, frames_corrupted, frames_misframed, frames_malformed,
+                 frames_cut, frames_copied, syncs_adopted, reset_frames, segments_reset, segments_epoch,
+                 open_segments.num(), messages_sent, errors);
 
 endmodule

@@ -105,7 +105,8 @@ package sim_link;
         int          columns;
         int          result;
         int          code;
-        bit          aborted;            // ended by an abort frame or a new epoch
+        bit          aborted;            // ended by an abort frame, a reset frame or a new epoch
+        string       ended_by;           // "last", "abort", "reset" or "epoch"
         int          frames;
         realtime     first_time;
         realtime     last_time;

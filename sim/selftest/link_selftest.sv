@@ -86,6 +86,50 @@ module link_selftest;
         $display("%s %s: %0d segments", failures == 0 ? "ok  " : "FAIL", what, matched);
     endtask
 
+    // The first segment arrives whole and the second is cut by the reset, so
+    // the reset frame must end it with a prefix of its tokens.
+    task automatic engine_reset_run();
+        int start;
+        int matched;
+        segment_record record;
+        segment_record expected [$];
+        expected = sent;
+        sent.delete();
+        start = transmitter.frames_sent;
+        wait (transmitter.frames_sent >= start + 7);
+        transmitter.engine_reset();
+        wait_idle(200us);
+        if (receiver.check_no_open_segments("after the reset frame") != 0)
+            failures++;
+        matched = 0;
+        while (receiver.finished.size() > 0) begin
+            record = receiver.finished.pop_front();
+            if (matched == 0 && record.ended_by == "last" && record.tokens == expected[0].tokens)
+                matched++;
+            else if (matched == 1 && record.ended_by == "reset" && record.segment == expected[1].segment
+                    && record.aborted && record.tokens.size() > 0
+                    && record.tokens == expected[1].tokens[0:record.tokens.size() - 1])
+                matched++;
+            else begin
+                $display("FAIL engine-domain reset: segment %0d ended by %s with %0d tokens", record.segment,
+                         record.ended_by, record.tokens.size());
+                failures++;
+            end
+        end
+        if (matched != 2 || transmitter.reset_frames != 1 || receiver.reset_frames != 1) begin
+            $display("FAIL engine-domain reset: %0d of 2 segments as expected, %0d reset frames sent, %0d received",
+                     matched, transmitter.reset_frames, receiver.reset_frames);
+            failures++;
+        end
+
+        // The same segment index after the reset is a new segment.
+        send(6, 1, 1, 100);
+        wait_idle(200us);
+        check("new segment after the reset");
+        $display("%s engine-domain reset: %0d segments ended by the reset frame, %0d open", failures == 0 ? "ok  " : "FAIL",
+                 receiver.segments_reset, receiver.open_segment_count());
+    endtask
+
     initial begin
         receiver.verbose = $test$plusargs("verbose");
         receiver.lane_skew[0] = 400ps;
@@ -121,6 +165,10 @@ module link_selftest;
         receiver.credit_stop_until = $realtime + 12us;
         wait_idle(400us);
         check("back-pressure and credit stop");
+
+        receiver.drain_time = 50ns;
+        send(6, 0, 3, 400);
+        engine_reset_run();
 
         if (transmitter.retrains == 0) begin
             $display("FAIL credit stop caused no retrain");

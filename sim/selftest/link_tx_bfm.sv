@@ -69,6 +69,30 @@ module link_tx_bfm #(
     bit plant_long = $test$plusargs("plant_long");
     bit plant_short = $test$plusargs("plant_short");
 
+    // An engine-domain reset drops every frame not yet built and owes one
+    // reset frame. +skip_reset_frame leaves the reset frame out.
+    bit reset_pending = 0;
+    int reset_frames = 0;
+
+    function automatic void build_reset_frame();
+        logic [55:0] words [FRAME_WORDS];
+        header_t header;
+        for (int w = 0; w < FRAME_WORDS; w++)
+            words[w] = '0;
+        header = '0;
+        header.kind = 2'd3;
+        header.sequence_number = build_seq;
+        words[0] = header;
+        words[1][31:0] = frame_crc(words, 2);
+        for (int w = 0; w < 2; w++)
+            replay[build_seq % 16][w] = words[w];
+        replay_words[build_seq % 16] = 2;
+        build_seq++;
+        frames_built++;
+        reset_frames++;
+        reset_pending = 0;
+    endfunction
+
     function automatic void build_frame(input segment_record segment, ref int frame_index);
         logic [55:0] words [FRAME_WORDS];
         header_t header;
@@ -248,7 +272,9 @@ module link_tx_bfm #(
                         ack_idle = 0;
                         rewinds++;
                     end
-                    if (!sending && send_seq == build_seq && pending.size() > 0
+                    if (!sending && send_seq == build_seq && reset_pending && distance(ack_seq, build_seq) < 16)
+                        build_reset_frame();
+                    else if (!sending && send_seq == build_seq && pending.size() > 0
                             && distance(ack_seq, build_seq) < 16)
                         build_frame(pending[0], frame_index_of_head);
                     if (!sending && send_seq != build_seq && distance(send_seq, credit_limit) > 0
@@ -279,6 +305,13 @@ module link_tx_bfm #(
 
     function automatic void add_segment(input segment_record segment);
         pending.push_back(segment);
+    endfunction
+
+    function automatic void engine_reset();
+        pending.delete();
+        head_position = 0;
+        frame_index_of_head = 0;
+        reset_pending = !$test$plusargs("skip_reset_frame");
     endfunction
 
 endmodule
