@@ -6,9 +6,19 @@ MESSAGES := link_messages.m
 PIPELINE := link_pipeline.m
 IMAGES := link_images.m
 
+# The message model runs in three configurations: link-domain resets with
+# every fault, an engine-domain reset with every fault, and both resets on a
+# line without damaged or lost words. Each stays within the five minutes.
+ENGINE_RESET := s/^  ENGINE_RESETS: 0;/  ENGINE_RESETS: 1;/; s/^  FRAMES: 4;/  FRAMES: 5;/; s/^  INTERLEAVE: false;/  INTERLEAVE: true;/
+ENGINE_ONLY := $(ENGINE_RESET); s/^  RESETS: 2;/  RESETS: 0;/
+BOTH_RESETS := $(ENGINE_RESET); s/^  RESETS: 2;/  RESETS: 1;/; s/^  LINE_FAULTS: true;/  LINE_FAULTS: false;/
+RESET_VARIANT := $(ENGINE_ONLY); s/^  LINE_FAULTS: true;/  LINE_FAULTS: false;/
+
 .PHONY: model
 model:
 	./run_model.sh messages $(MESSAGES) pass
+	./run_model.sh messages-engine-reset $(MESSAGES) pass '$(ENGINE_ONLY)'
+	./run_model.sh messages-both-resets $(MESSAGES) pass '$(BOTH_RESETS)'
 	./run_model.sh pipeline $(PIPELINE) pass
 	./run_model.sh images $(IMAGES) pass
 	./run_model.sh sync-takes-next $(MESSAGES) "frame freed before the receiver accepted it" \
@@ -19,6 +29,16 @@ model:
 	  's/^  NO_ECHO_CHECK: false;/  NO_ECHO_CHECK: true;/'
 	./run_model.sh toggling-epoch $(MESSAGES) "acknowledgement outside the window" \
 	  's/^  EPOCH_MOD: 4;/  EPOCH_MOD: 2;/'
+	./run_model.sh reset-frame-late $(MESSAGES) "frame of a segment after a reset frame ended it" \
+	  '$(RESET_VARIANT); s/^  RESET_LATE: false;/  RESET_LATE: true;/'
+	./run_model.sh partly-read-frame-kept $(MESSAGES) "frame of a segment after a reset frame ended it" \
+	  '$(RESET_VARIANT); s/^  PARTIAL_KEPT: false;/  PARTIAL_KEPT: true;/'
+	./run_model.sh no-reset-frame $(MESSAGES) "liveness property \"no segment stays open\" violated" \
+	  '$(RESET_VARIANT); s/^  NO_RESET_FRAME: false;/  NO_RESET_FRAME: true;/'
+	./run_model.sh receiver-ignores-reset $(MESSAGES) "liveness property \"no segment stays open\" violated" \
+	  '$(RESET_VARIANT); s/^  RX_IGNORES_RESET: false;/  RX_IGNORES_RESET: true;/'
+	./run_model.sh no-link-cut $(MESSAGES) "segment starts after its first frame" \
+	  's/^  NO_LINK_CUT: false;/  NO_LINK_CUT: true;/'
 	./run_model.sh no-slot-stall $(PIPELINE) "framer fills the slot being sent" \
 	  's/^  SLOT_STALL: true;/  SLOT_STALL: false;/; s/^  LAST_WORD: 3;/  LAST_WORD: 4;/; s/^  SHORT_LAST_WORD: 1;/  SHORT_LAST_WORD: 2;/'
 	./run_model.sh no-slot-stall-length $(PIPELINE) "frame length disagrees with its header" \

@@ -1,22 +1,33 @@
 -- Link message model: replay transmitter, credit receiver and the two
 -- channels, with corrupted and lost words, lost credit messages, retrains,
--- link-domain resets and a configuration restart.
+-- link-domain and engine-domain resets, a configuration restart, and the
+-- segments that the frames carry.
 
 const
   SEQ_MOD: 5;           -- 256 in the design
   FIRST_SEQ: 3;         -- reset value, so that the numbers wrap; 0 in the design
   WINDOW: 2;            -- replay slots, 16 in the design
   RX_FRAMES: 2;         -- receiver buffer, 16 in the design
-  FRAMES: 4;            -- frames the framer builds in one run
+  SEGMENTS: 2;
+  SEGMENT_FRAMES: 2;    -- a data frame and a last frame
+  ENGINE_RESETS: 0;     -- engine-domain resets
+  FRAMES: 4;            -- SEGMENTS * SEGMENT_FRAMES + ENGINE_RESETS, the most built in one run
   RESETS: 2;            -- link-domain resets and configuration restarts
+  INTERLEAVE: false;    -- frames of different segments in any order, not segment by segment
   EPOCH_MOD: 4;         -- 256 in the design
   FORWARD_DEPTH: 2;
   CREDIT_DEPTH: 2;
+  LINE_FAULTS: true;    -- damaged and lost words on the forward line
 
   -- rule variants, all false in the specified protocol
   ADOPT_ALWAYS: false;      -- the receiver takes every sync word's number
   SYNC_SENDS_ACK: false;    -- the sync word carries ack_seq, not top_seq
   NO_ECHO_CHECK: false;     -- credit messages of another epoch are used
+  RESET_LATE: false;        -- later frames may be built ahead of the reset frame
+  PARTIAL_KEPT: false;      -- the frame being read at the reset is built behind the reset frame
+  NO_RESET_FRAME: false;    -- the framer sends no reset frame
+  RX_IGNORES_RESET: false;  -- the receiver stores the reset frame and ends nothing
+  NO_LINK_CUT: false;       -- open segments go on in the new epoch after a link-domain reset
 
 type
   seq_t: 0..SEQ_MOD-1;
@@ -24,7 +35,12 @@ type
   count_t: 0..FRAMES;
   epoch_t: 0..EPOCH_MOD-1;
   free_t: 0..RX_FRAMES;
+  segment_t: 0..SEGMENTS-1;
+  index_t: 0..SEGMENT_FRAMES;
   tx_state_t: enum { TRAIN, WAIT, RUN };
+  frame_kind_t: enum { DATA, LAST, ABORT, RESET };
+  engine_state_t: enum { WAITING, OPEN, CUT, DONE };    -- CUT: an abort frame is owed
+  rx_segment_t: enum { CLOSED, RX_OPEN, RESET_ENDED };  -- CLOSED: never seen or ended
   word_kind_t: enum { FRAME, BAD_FRAME, SYNC };
 
   word_t: record
@@ -57,6 +73,14 @@ var
   made: count_t;
   resets: 0..RESETS;
 
+  -- ENGINES, their frame FIFOs and the framer's choice
+  engine: array [segment_t] of engine_state_t;
+  next_index: array [segment_t] of index_t;
+  reset_pending: boolean;
+  partial_valid: boolean;       -- PARTIAL_KEPT only
+  partial: segment_t;
+  engine_resets: 0..ENGINE_RESETS;
+
   -- RECEIVER
   rx_valid: boolean;
   rx_epoch: epoch_t;
@@ -64,6 +88,8 @@ var
   resend: boolean;
   rx_count: 0..RX_FRAMES;
   rx_buffer: array [0..RX_FRAMES-1] of ghost_t;
+  rx_segment: array [segment_t] of rx_segment_t;
+  rx_next: array [segment_t] of index_t;
 
   -- CHANNELS
   forward_count: 0..FORWARD_DEPTH;
@@ -74,6 +100,9 @@ var
   -- CHECKER
   accepted: array [ghost_t] of boolean;
   lost: array [ghost_t] of boolean;
+  frame_kind: array [ghost_t] of frame_kind_t;     -- header fields of each built frame
+  frame_segment: array [ghost_t] of segment_t;
+  frame_index: array [ghost_t] of index_t;
 
 function distance(from: seq_t; upto: seq_t): seq_t;
 begin
@@ -125,6 +154,36 @@ begin
   endwhile;
 end;
 
+-- A new epoch at the receiver ends every segment that is still open.
+procedure end_epoch();
+begin
+  for g: segment_t do
+    rx_segment[g] := CLOSED;
+    undefine rx_next[g];
+  endfor;
+end;
+
+function may_emit(g: segment_t): boolean;
+begin
+  return (engine[g] = WAITING | engine[g] = OPEN | engine[g] = CUT)
+    & !(PARTIAL_KEPT & partial_valid & partial = g);
+end;
+
+procedure build(kind: frame_kind_t; g: segment_t; index: index_t);
+begin
+  replay[build_seq] := made;
+  frame_kind[made] := kind;
+  if kind = RESET then
+    undefine frame_segment[made];
+    undefine frame_index[made];
+  else
+    frame_segment[made] := g;
+    frame_index[made] := index;
+  endif;
+  made := made + 1;
+  build_seq := next(build_seq);
+end;
+
 procedure reset_transmitter(restart: boolean);
 var s: seq_t;
 begin
@@ -134,6 +193,27 @@ begin
     s := next(s);
   endwhile;
   undefine replay;
+
+  -- The FIFOs are flushed. A configuration forgets every segment, while a
+  -- link-domain reset cuts each open segment, which then ends with an
+  -- abort frame in the new epoch.
+  for g: segment_t do
+    if engine[g] = OPEN & !NO_LINK_CUT then
+      if restart then
+        engine[g] := DONE;
+        undefine next_index[g];
+      else
+        engine[g] := CUT;
+      endif;
+    elsif engine[g] = CUT & restart then
+      engine[g] := DONE;
+      undefine next_index[g];
+    endif;
+  endfor;
+  reset_pending := false;
+  partial_valid := false;
+  undefine partial;
+
   if restart then
     -- The pads are off while the FPGA configures, so the receiver loses the
     -- forwarded clock, forgets its epoch, and nothing stays in flight.
@@ -177,6 +257,17 @@ begin
   made := 0;
   resets := 0;
 
+  for g: segment_t do
+    engine[g] := WAITING;
+    next_index[g] := 0;
+    rx_segment[g] := CLOSED;
+    undefine rx_next[g];
+  endfor;
+  reset_pending := false;
+  partial_valid := false;
+  undefine partial;
+  engine_resets := 0;
+
   rx_valid := false;
   undefine rx_epoch;
   undefine expected;
@@ -193,16 +284,83 @@ begin
     accepted[g] := false;
     lost[g] := false;
   endfor;
+  undefine frame_kind;
+  undefine frame_segment;
+  undefine frame_index;
 end;
 
 -- FRAMER
-rule "build frame"
-  made < FRAMES & distance(ack_seq, build_seq) < WINDOW
+-- The framer takes the next frame of any segment from the frame FIFOs, a
+-- cut segment's abort frame included. A pending reset frame goes first.
+ruleset g: segment_t do
+  rule "build frame"
+    made < FRAMES & distance(ack_seq, build_seq) < WINDOW
+    & (!reset_pending | RESET_LATE) & may_emit(g)
+    & (INTERLEAVE | forall h: segment_t do h < g -> !may_emit(h) endforall)
+  ==>
+  begin
+    if engine[g] = CUT then
+      build(ABORT, g, next_index[g]);
+      engine[g] := DONE;
+      undefine next_index[g];
+    elsif next_index[g] = SEGMENT_FRAMES - 1 then
+      build(LAST, g, next_index[g]);
+      engine[g] := DONE;
+      undefine next_index[g];
+    else
+      build(DATA, g, next_index[g]);
+      engine[g] := OPEN;
+      next_index[g] := next_index[g] + 1;
+    endif;
+  end;
+end;
+
+rule "build reset frame"
+  reset_pending & made < FRAMES & distance(ack_seq, build_seq) < WINDOW
 ==>
 begin
-  replay[build_seq] := made;
-  made := made + 1;
-  build_seq := next(build_seq);
+  build(RESET, 0, 0);
+  reset_pending := false;
+end;
+
+rule "build partly read frame"
+  PARTIAL_KEPT & partial_valid & !reset_pending
+  & made < FRAMES & distance(ack_seq, build_seq) < WINDOW
+==>
+begin
+  if next_index[partial] = SEGMENT_FRAMES - 1 then
+    build(LAST, partial, next_index[partial]);
+  else
+    build(DATA, partial, next_index[partial]);
+  endif;
+  engine[partial] := DONE;
+  undefine next_index[partial];
+  partial_valid := false;
+  undefine partial;
+end;
+
+-- An engine-domain reset flushes the rings, movers and FIFOs, so every open
+-- segment is cut without an abort frame and segments not yet started stay
+-- for later. The framer drops a frame that it has partly read and owes one
+-- reset frame.
+ruleset p: segment_t do
+  rule "engine reset"
+    engine_resets < ENGINE_RESETS & (p = 0 | PARTIAL_KEPT)
+  ==>
+  begin
+    if PARTIAL_KEPT & engine[p] = OPEN then
+      partial_valid := true;
+      partial := p;
+    endif;
+    for g: segment_t do
+      if (engine[g] = OPEN | engine[g] = CUT) & !(partial_valid & partial = g) then
+        engine[g] := DONE;
+        undefine next_index[g];
+      endif;
+    endfor;
+    reset_pending := !NO_RESET_FRAME;
+    engine_resets := engine_resets + 1;
+  end;
 end;
 
 -- SENDER
@@ -309,6 +467,44 @@ ruleset restart: boolean do
 end;
 
 -- RECEIVER
+-- A stored frame opens, continues or ends its segment. A reset frame ends
+-- every open segment of the epoch.
+procedure place(h: ghost_t);
+var g: segment_t;
+begin
+  if frame_kind[h] = RESET then
+    if !RX_IGNORES_RESET then
+      for s: segment_t do
+        if rx_segment[s] = RX_OPEN then
+          rx_segment[s] := RESET_ENDED;
+          undefine rx_next[s];
+        endif;
+      endfor;
+    endif;
+  else
+    g := frame_segment[h];
+    assert rx_segment[g] != RESET_ENDED | frame_index[h] = 0
+      "frame of a segment after a reset frame ended it";
+    if frame_kind[h] = ABORT then
+      rx_segment[g] := CLOSED;
+      undefine rx_next[g];
+    else
+      if rx_segment[g] = RX_OPEN then
+        assert frame_index[h] = rx_next[g] "frame index out of order";
+      else
+        assert frame_index[h] = 0 "segment starts after its first frame";
+      endif;
+      if frame_kind[h] = LAST then
+        rx_segment[g] := CLOSED;
+        undefine rx_next[g];
+      else
+        rx_segment[g] := RX_OPEN;
+        rx_next[g] := frame_index[h] + 1;
+      endif;
+    endif;
+  endif;
+end;
+
 rule "receive word"
   forward_count > 0
 ==>
@@ -327,6 +523,7 @@ begin
       assert forall h: ghost_t do h > w.ghost -> !accepted[h] endforall
         "frames out of order";
       accepted[w.ghost] := true;
+      place(w.ghost);
       rx_buffer[rx_count] := w.ghost;
       rx_count := rx_count + 1;
       expected := next(expected);
@@ -340,6 +537,9 @@ begin
     resend := true;
   case SYNC:
     if !rx_valid | w.epoch != rx_epoch | ADOPT_ALWAYS then
+      if !rx_valid | w.epoch != rx_epoch then
+        end_epoch();
+      endif;
       rx_valid := true;
       rx_epoch := w.epoch;
       expected := w.seq;
@@ -376,7 +576,7 @@ end;
 -- A fault only shows when its word or message arrives, so faults are applied
 -- at the head of each channel, which keeps the branching down.
 rule "corrupt frame"
-  forward_count > 0 & forward[0].kind = FRAME
+  LINE_FAULTS & forward_count > 0 & forward[0].kind = FRAME
 ==>
 begin
   forward[0].kind := BAD_FRAME;
@@ -385,7 +585,7 @@ begin
 end;
 
 rule "lose word"
-  forward_count > 0
+  LINE_FAULTS & forward_count > 0
 ==>
 begin
   drop_word(0);
@@ -405,4 +605,8 @@ invariant "window within the replay buffer"
   & distance(ack_seq, build_seq) <= WINDOW;
 
 liveness "every frame is delivered or lost to a reset"
-  made = FRAMES & forall g: ghost_t do accepted[g] | lost[g] endforall;
+  !reset_pending & !partial_valid & forall g: segment_t do !may_emit(g) endforall
+  & forall g: ghost_t do g < made -> (accepted[g] | lost[g]) endforall;
+
+liveness "no segment stays open"
+  forall g: segment_t do rx_segment[g] != RX_OPEN endforall;

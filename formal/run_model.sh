@@ -16,6 +16,10 @@ limit=${LIMIT:-300}
 
 mkdir -p "$out"
 sed -e "$edit" "$model" > "$out/$name.m" || exit 1
+if [ -n "$edit" ] && cmp -s "$model" "$out/$name.m"; then
+  echo "$name: FAIL (the edit changed nothing)"
+  exit 1
+fi
 rumur --threads "$threads" "$out/$name.m" -o "$out/$name.c" || exit 1
 cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || exit 1
 
