@@ -59,5 +59,7 @@ model:
 	  's/^  NO_FENCE: false;/  NO_FENCE: true;/'
 	./run_model.sh images-early-answer $(IMAGES) "beat of an earlier image counted" \
 	  's/^  EARLY_ANSWER: false;/  EARLY_ANSWER: true;/'
+	./run_model.sh images-no-pending-wait $(IMAGES) "beat of an earlier image counted" \
+	  's/^  NO_PENDING_WAIT: false;/  NO_PENDING_WAIT: true;/'
 	./run_model.sh images-short-hold $(IMAGES) "answer of an earlier fence request taken" \
 	  's/^  fence_state = FENCE_HOLD & !link_running & !link_done$$/  fence_state = FENCE_HOLD/; s/^  & forall i: 0..BEATS-1 do i < beat_count -> !beats\[i\].fence endforall$$//'

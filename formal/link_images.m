@@ -1,6 +1,6 @@
 -- Link image numbers: control's image list and beat counts, the engines,
--- the output rings, the framer's beats and the number fence, with stray
--- beats, link-domain, engine-domain and SDRAM-domain resets.
+-- the output rings, the frame FIFOs, the framer's beats and the number
+-- fence, with stray beats, link-domain, engine-domain and SDRAM-domain resets.
 
 const
   IMAGES: 4;            -- images taken in one run
@@ -8,7 +8,7 @@ const
   LIST: 1;              -- listed images, 8 in the design
   SEGMENTS: 2;          -- segments of every image
   SLOTS: 2;             -- engine slots
-  RING: 3;              -- finished frames held in the rings
+  RING: 3;              -- finished frames held in the rings and the frame FIFOs
   BEATS: 3;             -- beats between the framer and control
   RESETS: 3;            -- resets of any domain
   STRAYS: 1;            -- stray beats
@@ -16,7 +16,8 @@ const
   -- rule variants, all false in the specified design
   NO_SEGMENT_CHECK: false;  -- a beat counts on its number alone
   NO_FENCE: false;          -- a number is handed out again at once
-  EARLY_ANSWER: false;      -- the link answers a fence without draining the rings
+  EARLY_ANSWER: false;      -- the link answers a fence without draining the FIFOs
+  NO_PENDING_WAIT: false;   -- control raises the request with frames still in the rings
 
 type
   ghost_t: 0..IMAGES-1;
@@ -40,7 +41,8 @@ type
     ghost: ghost_t;
     number: number_t;
     segment: segment_t;
-    before_fence: boolean;      -- in a ring when the link took the request
+    before_hold: boolean;       -- in a ring when the fence hold began
+    before_fence: boolean;      -- in a FIFO when the link took the request
   end;
 
   beat_t: record
@@ -65,11 +67,13 @@ var
   resets: 0..RESETS;
   strays: 0..STRAYS;
 
-  -- ENGINES AND RINGS
+  -- ENGINES, RINGS AND FRAME FIFOS
   slot_valid: array [0..SLOTS-1] of boolean;
   slot: array [0..SLOTS-1] of frame_t;
   ring_count: 0..RING;
   ring: array [0..RING-1] of frame_t;
+  fifo_count: 0..RING;
+  fifo: array [0..RING-1] of frame_t;
 
   -- LINK
   link_running: boolean;        -- the link has taken the fence request
@@ -129,10 +133,27 @@ begin
   clear_image(t);
 end;
 
+procedure drop_fifo(i: 0..RING-1);
+begin
+  for j := 0 to RING - 2 do
+    if j >= i then
+      fifo[j] := fifo[j + 1];
+    endif;
+  endfor;
+  undefine fifo[RING - 1];
+  fifo_count := fifo_count - 1;
+end;
+
 procedure clear_rings();
 begin
   ring_count := 0;
   undefine ring;
+end;
+
+procedure clear_fifos();
+begin
+  fifo_count := 0;
+  undefine fifo;
 end;
 
 startstate
@@ -157,6 +178,8 @@ begin
   undefine slot;
   ring_count := 0;
   undefine ring;
+  fifo_count := 0;
+  undefine fifo;
   link_running := false;
   link_done := false;
   undefine link_request;
@@ -195,6 +218,7 @@ ruleset t: list_t; s: 0..SLOTS-1 do
     slot[s].ghost := list[t].ghost;
     slot[s].number := list[t].number;
     slot[s].segment := list[t].handed;
+    slot[s].before_hold := false;
     slot[s].before_fence := false;
     list[t].handed := list[t].handed + 1;
   end;
@@ -215,8 +239,10 @@ ruleset t: list_t do
 end;
 
 -- The link side answers a fence request behind every beat that the frames in
--- the rings at the request will give. The hold ends only once no answer of
--- an earlier request can still arrive, which the design's hold time covers.
+-- the FIFOs at the request will give. The hold ends only once no answer of
+-- an earlier request can still arrive, which the design's hold time covers,
+-- and once every engine's output_pending has been seen low since the hold
+-- began, so every frame then in a ring has reached its FIFO.
 rule "raise fence request"
   fence_state = FENCE_IDLE & exists n: number_t do fenced[n] endexists
 ==>
@@ -224,12 +250,18 @@ begin
   for n: number_t do
     fence_taken[n] := fenced[n];
   endfor;
+  for i := 0 to RING - 1 do
+    if i < ring_count then
+      ring[i].before_hold := true;
+    endif;
+  endfor;
   fence_state := FENCE_HOLD;
 end;
 
 rule "fence hold over"
   fence_state = FENCE_HOLD & !link_running & !link_done
   & forall i: 0..BEATS-1 do i < beat_count -> !beats[i].fence endforall
+  & (NO_PENDING_WAIT | forall i: 0..RING-1 do i < ring_count -> !ring[i].before_hold endforall)
 ==>
 begin
   fence_state := FENCE_WAIT;
@@ -280,7 +312,7 @@ end;
 -- A segment's end puts its last frame into the rings, which a purge drops.
 ruleset s: 0..SLOTS-1 do
   rule "end segment"
-    slot_valid[s] & ring_count < RING
+    slot_valid[s] & ring_count + fifo_count < RING
   ==>
   begin
     for t: list_t do
@@ -297,32 +329,48 @@ ruleset s: 0..SLOTS-1 do
   end;
 end;
 
+-- A mover copies a finished frame from a ring into its frame FIFO.
+ruleset i: 0..RING-1 do
+  rule "move frame"
+    i < ring_count
+  ==>
+  begin
+    fifo[fifo_count] := ring[i];
+    fifo[fifo_count].before_hold := false;
+    fifo_count := fifo_count + 1;
+    drop_ring(i);
+  end;
+end;
+
 -- LINK
 -- A frame is built, sent and acknowledged, and its beat queued in order.
 ruleset i: 0..RING-1 do
   rule "build frame"
-    i < ring_count & beat_count < BEATS
+    i < fifo_count & beat_count < BEATS
   ==>
   var b: beat_t;
   begin
     b.fence := false;
     undefine b.request;
     b.stray := false;
-    b.ghost := ring[i].ghost;
-    b.number := ring[i].number;
-    b.segment := ring[i].segment;
+    b.ghost := fifo[i].ghost;
+    b.number := fifo[i].number;
+    b.segment := fifo[i].segment;
     push_beat(b);
-    drop_ring(i);
+    drop_fifo(i);
   end;
 end;
 
+-- The link sees the request after the frames that reached the FIFOs before
+-- it, marks each FIFO once it shows no whole frame, and waits for the builds
+-- then in flight.
 rule "link takes fence request"
   fence_state = FENCE_WAIT & !link_running & !link_done
 ==>
 begin
   for i := 0 to RING - 1 do
-    if i < ring_count then
-      ring[i].before_fence := true;
+    if i < fifo_count then
+      fifo[i].before_fence := true;
     endif;
   endfor;
   link_running := true;
@@ -339,7 +387,7 @@ end;
 
 rule "link answers fence"
   link_running & beat_count < BEATS
-  & (EARLY_ANSWER | forall i: 0..RING-1 do i < ring_count -> !ring[i].before_fence endforall)
+  & (EARLY_ANSWER | forall i: 0..RING-1 do i < fifo_count -> !fifo[i].before_fence endforall)
 ==>
 var b: beat_t;
 begin
@@ -382,14 +430,15 @@ ruleset t: list_t do
 end;
 
 -- RESETS
--- A link-domain reset flushes the rings and the replay buffer and touches
--- every listed image with a segment handed out. Segments in the engines
--- still end and send their frames.
+-- A link-domain reset flushes the rings, the FIFOs and the replay buffer and
+-- touches every listed image with a segment handed out. Each segment in an
+-- engine is cut and ends with an abort frame, which gives its beat.
 rule "link reset"
   resets < RESETS
 ==>
 begin
   clear_rings();
+  clear_fifos();
   beat_count := 0;
   undefine beats;
   link_running := false;
@@ -403,11 +452,12 @@ begin
   resets := resets + 1;
 end;
 
--- An engine-domain reset clears the list and fences every number. The rings
--- are flushed, and the framer builds an abort frame for each segment cut in
--- an engine. Beats already queued still come.
+-- An engine-domain reset clears the list and fences every number. The
+-- rings, movers and FIFOs are flushed, and the segments in the engines are
+-- cut without a frame. The reset frame gives no beat. Beats of frames
+-- already built still come.
 rule "engine reset"
-  resets < RESETS & !aborting & ring_count + SLOTS <= RING
+  resets < RESETS & !aborting
 ==>
 begin
   for t: list_t do
@@ -419,11 +469,8 @@ begin
     endif;
   endfor;
   clear_rings();
+  clear_fifos();
   for s := 0 to SLOTS - 1 do
-    if slot_valid[s] then
-      ring[ring_count] := slot[s];
-      ring_count := ring_count + 1;
-    endif;
     slot_valid[s] := false;
   endfor;
   undefine slot;
@@ -435,13 +482,13 @@ end;
 
 -- An SDRAM-domain reset purges the rings, waits for every segment in the
 -- engines to end, then reports every listed image aborted. The purge cuts
--- the segments in the engines, and the framer may close each with an abort
--- frame.
+-- every segment whose last frame has not reached a FIFO, and the ring
+-- writes an abort frame for each, which gives the same beat as the frame it
+-- replaces. Frames in the FIFOs are sent.
 rule "sdram reset"
-  resets < RESETS & !aborting
+  resets < RESETS & !aborting & ring_count + fifo_count + SLOTS <= RING
 ==>
 begin
-  clear_rings();
   for s := 0 to SLOTS - 1 do
     if slot_valid[s] then
       ring[ring_count] := slot[s];
@@ -468,7 +515,7 @@ end;
 -- The end state toggles a flag, because a state that no rule changes is
 -- reported as a deadlock.
 rule "run over"
-  taken = IMAGES & !aborting & ring_count = 0 & beat_count = 0 & !link_running & !link_done
+  taken = IMAGES & !aborting & ring_count = 0 & fifo_count = 0 & beat_count = 0 & !link_running & !link_done
   & fence_state = FENCE_IDLE
   & forall t: list_t do !list[t].live endforall
   & forall s: 0..SLOTS-1 do !slot_valid[s] endforall

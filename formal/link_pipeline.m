@@ -1,6 +1,6 @@
 -- Link transmitter pipeline. One rule firing is one link clock cycle, in
 -- which the framer, the sender, the sequence registers and the receiver all
--- step. The rule's parameters are the inputs of that cycle: ring data,
+-- step. The rule's parameters are the inputs of that cycle: frame FIFO data,
 -- credit messages, timer expiries and line faults.
 
 const
@@ -282,12 +282,12 @@ begin
   damaged := 0;
 end;
 
-ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
+ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
         message: boolean; corrupt: boolean; ack_timeout: boolean;
         credit_timeout: boolean; deliver: boolean do
   rule "link cycle"
-    (ring_ready -> framer_phase = FRAMER_IDLE & made < FRAMES)
-    & (ring_wait -> framer_phase = FILL)
+    (fifo_ready -> framer_phase = FRAMER_IDLE & made < FRAMES)
+    & (fifo_wait -> framer_phase = FILL)
     & (credit_event != 0 -> credit_count > 0)
     & (credit_event = 1 -> !staged)
     & (message -> rx_valid)
@@ -405,7 +405,7 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
 
     -- FRAMER, reads ack_seq and build_seq early and writes build_seq last
     filling := false;
-    if framer_phase = FILL & !ring_wait then
+    if framer_phase = FILL & !fifo_wait then
       filling := true;
       fill_slot := framer_slot;
     endif;
@@ -488,7 +488,7 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
     -- FRAMER STEP
     switch framer_phase
     case FRAMER_IDLE:
-      if ring_ready & room then
+      if fifo_ready & room then
         framer_phase := FILL;
         framer_slot := build_seq % SLOTS;
       endif;
