@@ -912,3 +912,104 @@ def test_link_fence_waits_for_a_pending_reset_frame():
     fence.settle(build_seq=8)
     assert fence.answer(beat_seq=7) is None
     assert fence.answer(beat_seq=8) == link.Beat(fence=True)
+
+
+# COUNTEREXAMPLES OF THE MESSAGE AND IMAGE MODELS
+
+def test_reset_frame_built_behind_a_later_frame():
+    # reset-frame-late: after an engine-domain reset the framer takes a new
+    # segment's first frame ahead of the reset frame, which then ends it.
+    segment = link.Segment(1, 4, 0, 0, 0, 0, 15, 15)
+    frames = link.segment_frames(segment, list(range(100)))
+    receiver = link.Receiver()
+    receiver.sync(1, 0)
+    store(receiver, [frames[0], link.reset_frame()])
+    with pytest.raises(link.LinkError, match="frame 1 after a reset frame ended the segment"):
+        store(receiver, frames[1:])
+    receiver = link.Receiver()
+    receiver.sync(1, 0)
+    store(receiver, [link.reset_frame()] + frames)
+    assert receiver.open_segments() == [] and receiver.segments.ended[-1].cause == "last"
+
+
+def test_partly_read_frame_published_behind_the_reset_frame():
+    # partly-read-frame-kept: the frame being read at the reset goes out
+    # behind the reset frame.
+    framer = link.Framer()
+    segment = link.Segment(2, 7, 0, 0, 0, 0, 15, 15)
+    frames = link.segment_frames(segment, list(range(120)))
+    framer.publish(3, link.frame_entries(frames[0]))
+    transmitter, receiver = linked()
+    run_link(framer, transmitter, receiver)
+    framer.engine_reset()
+    run_link(framer, transmitter, receiver)
+    transmitter.add(frames[1])
+    seq, sent = transmitter.start_frame()
+    with pytest.raises(link.LinkError, match="frame 1 after a reset frame ended the segment"):
+        receiver.frame(link.Frame.parse(sent.words()))
+
+
+def test_segment_going_on_after_a_link_reset():
+    # no-link-cut: a segment that is not cut at a link-domain reset goes on
+    # in the new epoch, whose receiver never saw its first frame.
+    segment = link.Segment(1, 0, 0, 0, 0, 0, 15, 15)
+    frames = link.segment_frames(segment, list(range(100)))
+    receiver = link.Receiver()
+    receiver.sync(1, 0)
+    store(receiver, frames[:1])
+    receiver.sync(2, 0)
+    with pytest.raises(link.LinkError, match="starts at frame 1"):
+        store(receiver, frames[1:])
+
+
+def test_fence_request_before_the_rings_have_drained():
+    # images-no-pending-wait: the link takes the request while the aborted
+    # image's last frame is still in a ring, answers with empty FIFOs, and the
+    # frame's beat then counts for the next image with the same number.
+    acks = link.Acknowledgements()
+    first = numbered(acks, 0, 1)
+    acks.hand_out(0)
+    acks.memory_abort()
+    for tag in range(1, link.LINK_NUMBERS):
+        acks.number(tag, 1)
+        acks.hand_out(tag)
+        acks.beat(link.Beat(image=acks.images[tag].number, segment=0))
+        acks.retire(tag)
+    stale = link.Beat(image=first, segment=0)
+
+    fence = link.LinkFence()
+    acks.fence_request()
+    fence.request()
+    fence.fifos_seen(ready=set(), in_flight=0)
+    fence.settle(build_seq=0)
+    acks.beat(fence.answer(beat_seq=0))
+    acks.number(99, 1)
+    acks.hand_out(99)
+    assert acks.images[99].number == first
+    assert acks.beat(stale) == 99
+    assert acks.finished(99)
+
+    # With the wait, the frame is in a FIFO when the link takes the request,
+    # and its beat comes ahead of the answer.
+    acks = link.Acknowledgements()
+    first = numbered(acks, 0, 1)
+    acks.hand_out(0)
+    acks.memory_abort()
+    for tag in range(1, link.LINK_NUMBERS):
+        acks.number(tag, 1)
+        acks.hand_out(tag)
+        acks.beat(link.Beat(image=acks.images[tag].number, segment=0))
+        acks.retire(tag)
+    fence = link.LinkFence()
+    acks.fence_request()
+    fence.request()
+    fence.fifos_seen(ready={2}, in_flight=0)
+    assert fence.state == "fifos"
+    assert acks.beat(stale) is None
+    fence.fifos_seen(ready=set(), in_flight=1)
+    fence.build_ended()
+    fence.settle(build_seq=1)
+    acks.beat(fence.answer(beat_seq=1))
+    acks.number(99, 1)
+    acks.hand_out(99)
+    assert not acks.finished(99)
