@@ -483,8 +483,9 @@ begin
     endif;
   else
     g := frame_segment[h];
-    assert rx_segment[g] != RESET_ENDED | frame_index[h] = 0
-      "frame of a segment after a reset frame ended it";
+    -- Every segment has its own ghost, so a frame 0 after the reset frame is
+    -- a stale frame too.
+    assert rx_segment[g] != RESET_ENDED "frame of a segment after a reset frame ended it";
     if frame_kind[h] = ABORT then
       rx_segment[g] := CLOSED;
       undefine rx_next[g];
