@@ -14,12 +14,16 @@ ENGINE_ONLY := $(ENGINE_RESET); s/^  RESETS: 2;/  RESETS: 0;/
 BOTH_RESETS := $(ENGINE_RESET); s/^  RESETS: 2;/  RESETS: 1;/; s/^  LINE_FAULTS: true;/  LINE_FAULTS: false;/
 RESET_VARIANT := $(ENGINE_ONLY); s/^  LINE_FAULTS: true;/  LINE_FAULTS: false;/
 
+# The pipeline model's framer flush runs apart from its damaged word.
+PIPELINE_FLUSH := s/^  FLUSHES: 0;/  FLUSHES: 1;/; s/^  DAMAGED_WORDS: 1;/  DAMAGED_WORDS: 0;/
+
 .PHONY: model
 model:
 	./run_model.sh messages $(MESSAGES) pass
 	./run_model.sh messages-engine-reset $(MESSAGES) pass '$(ENGINE_ONLY)'
 	./run_model.sh messages-both-resets $(MESSAGES) pass '$(BOTH_RESETS)'
 	./run_model.sh pipeline $(PIPELINE) pass
+	./run_model.sh pipeline-flush $(PIPELINE) pass '$(PIPELINE_FLUSH)'
 	./run_model.sh images $(IMAGES) pass
 	./run_model.sh sync-takes-next $(MESSAGES) "frame freed before the receiver accepted it" \
 	  's/^  ADOPT_ALWAYS: false;/  ADOPT_ALWAYS: true;/'
@@ -39,6 +43,8 @@ model:
 	  '$(RESET_VARIANT); s/^  RX_IGNORES_RESET: false;/  RX_IGNORES_RESET: true;/'
 	./run_model.sh no-link-cut $(MESSAGES) "segment starts after its first frame" \
 	  's/^  NO_LINK_CUT: false;/  NO_LINK_CUT: true;/'
+	./run_model.sh flush-keeps-number $(PIPELINE) "sender reads a slot that holds no frame" \
+	  '$(PIPELINE_FLUSH); s/^  FLUSH_KEEPS_NUMBER: false;/  FLUSH_KEEPS_NUMBER: true;/'
 	./run_model.sh no-slot-stall $(PIPELINE) "framer fills the slot being sent" \
 	  's/^  SLOT_STALL: true;/  SLOT_STALL: false;/; s/^  LAST_WORD: 3;/  LAST_WORD: 4;/; s/^  SHORT_LAST_WORD: 1;/  SHORT_LAST_WORD: 2;/'
 	./run_model.sh no-slot-stall-length $(PIPELINE) "frame length disagrees with its header" \

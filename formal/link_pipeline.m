@@ -14,10 +14,12 @@ const
   TRAIN_WORDS: 1;       -- 1,024 in the design
   CREDIT_DEPTH: 2;
   DAMAGED_WORDS: 1;     -- words damaged on the line in one run; any number in link_messages
+  FLUSHES: 0;           -- frames dropped part-read for a reset frame in one run
 
   -- stalls of the specification, all true in the design
   SLOT_STALL: true;     -- the framer never fills the slot that the sender reads
   UPDATE_STALL: true;   -- no frame starts in a cycle that writes send_seq otherwise
+  FLUSH_KEEPS_NUMBER: false;  -- a frame dropped part-read still takes its number
 
 type
   seq_t: 0..SEQ_MOD-1;
@@ -94,6 +96,8 @@ var
   -- CHECKER
   accepted: array [ghost_t] of boolean;
   damaged: 0..DAMAGED_WORDS;
+  flushes: 0..FLUSHES;
+  reset_ghost: ghost_t;                   -- built as a reset frame
 
 function distance(from: seq_t; upto: seq_t): seq_t;
 begin
@@ -112,7 +116,7 @@ end;
 
 function frame_last(g: ghost_t): word_index_t;
 begin
-  if g = FRAMES - 1 then
+  if g = FRAMES - 1 | (!isundefined(reset_ghost) & g = reset_ghost) then
     return SHORT_LAST_WORD;
   else
     return LAST_WORD;
@@ -280,11 +284,13 @@ begin
     accepted[g] := false;
   endfor;
   damaged := 0;
+  flushes := 0;
+  undefine reset_ghost;
 end;
 
 ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
         message: boolean; corrupt: boolean; ack_timeout: boolean;
-        credit_timeout: boolean; deliver: boolean do
+        credit_timeout: boolean; deliver: boolean; flush: boolean do
   rule "link cycle"
     (fifo_ready -> framer_phase = FRAMER_IDLE & made < FRAMES)
     & (fifo_wait -> framer_phase = FILL)
@@ -295,6 +301,8 @@ ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
     & (ack_timeout -> tx_state = RUN & ack_seq != top_seq)
     & (credit_timeout -> tx_state != TRAIN)
     & (deliver -> rx_count > 0)
+    & (flush -> framer_phase = FILL & flushes < FLUSHES & frame_last(made) > 1
+               & (FLUSH_KEEPS_NUMBER -> made < FRAMES - 2))
   ==>
   var c: credit_t;
       apply: boolean;
@@ -394,6 +402,7 @@ ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
     frame_end := true;
     undefine last;
     if sending then
+      assert !isundefined(meta_last[frame_slot]) "sender reads a slot that holds no frame";
       last := meta_last[frame_slot];
       frame_end := word_index >= last;
     endif;
@@ -405,7 +414,7 @@ ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
 
     -- FRAMER, reads ack_seq and build_seq early and writes build_seq last
     filling := false;
-    if framer_phase = FILL & !fifo_wait then
+    if framer_phase = FILL & !fifo_wait & !flush then
       filling := true;
       fill_slot := framer_slot;
     endif;
@@ -493,7 +502,20 @@ ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
         framer_slot := build_seq % SLOTS;
       endif;
     case FILL:
-      if filling then
+      -- A FIFO flush drops the frame being read, whose first entries may
+      -- already be in the slot, and the same slot and number then take a
+      -- reset frame, which has no payload.
+      if flush then
+        payload[framer_slot] := made;
+        flushes := flushes + 1;
+        if FLUSH_KEEPS_NUMBER then
+          made := made + 1;
+          build_seq := next(build_seq);
+          framer_phase := FRAMER_IDLE;
+          undefine framer_slot;
+        endif;
+        reset_ghost := made;
+      elsif filling then
         if frame_last(made) > 1 then
           payload[framer_slot] := made;
         endif;
