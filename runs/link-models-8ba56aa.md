@@ -1,4 +1,4 @@
-# Link models with the reset frame (268bcbf)
+# Link models with the reset frame (8ba56aa)
 
 The output path now sends a reset frame (kind 3) after an engine-domain reset, behind every frame the framer has built and ahead of later ones, and the receiver ends every open segment of its epoch at it. After a link-domain reset the engine side cuts every open segment, which ends with an abort frame in the new epoch. We extended the three protocol models, the Python link model and the receiver model with both rules.
 
@@ -26,18 +26,21 @@ Finished frames now pass from the rings to the frame FIFOs through a move rule. 
 
 ## Pipeline model
 
-Only names changed (`fifo_ready`, `fifo_wait`). The framer's drop of a partly read frame and the reset frame are not modelled. A reset frame is two words like the model's 0-token last frame, and a dropped fill writes only the slot being filled, which the slot stall keeps away from the sender. This reasoning was not checked by a run.
+The framer's input is now a frame FIFO (`fifo_ready`, `fifo_wait`). A new input flushes the FIFO while the framer fills a slot. The framer then drops the frame it was reading, whose first entries may already be in the slot, and builds a two-word reset frame in the same slot under the same number. The sender also asserts that the slot it reads holds a frame.
+
+With the flush and the damaged word together the run took 1.2 million states and did not finish its progress check in 300 s, so the flush runs as a second configuration, `pipeline-flush`, without a damaged word. The main run keeps its 469,036 states. The `flush-keeps-number` variant lets the dropped frame keep its number and builds the reset frame under the next one, and the sender then reads a slot whose header was never written.
 
 ## Results
 
-`make model` at 268bcbf (rumur v2025.02.02, `cc -O2 -mcx16`, four threads for the passing runs, one for each variant, 300 s limit per run, machine load 8 to 12), 731 s in all:
+`make model` at 8ba56aa (rumur v2025.02.02, `cc -O2 -mcx16`, four threads for the passing runs, one for each variant, 300 s limit per run, machine load 12 to 13), 923 s in all:
 
 | Run | States | Time | Result |
 |---|---|---|---|
-| messages | 14,284,513 | 120 s | no error |
-| messages-engine-reset | 8,588,810 | 80 s | no error |
-| messages-both-resets | 21,702,809 | 179 s | no error |
-| pipeline | 469,036 | 112 s | no error |
+| messages | 14,284,513 | 121 s | no error |
+| messages-engine-reset | 8,588,810 | 87 s | no error |
+| messages-both-resets | 21,702,809 | 191 s | no error |
+| pipeline | 469,036 | 195 s | no error |
+| pipeline-flush | 186,364 | 59 s | no error |
 | images | 3,214,035 | 26 s | no error |
 | sync-takes-next | 9,126 | 0 s | frame freed before the receiver accepted it |
 | sync-takes-oldest | 25,930 | 0 s | frame accepted twice |
@@ -45,40 +48,43 @@ Only names changed (`fifo_ready`, `fifo_wait`). The framer's drop of a partly re
 | toggling-epoch | 8,507 | 0 s | acknowledgement outside the window |
 | reset-frame-late | 80,879 | 1 s | frame of a segment after a reset frame ended it |
 | partly-read-frame-kept | 61,947 | 0 s | frame of a segment after a reset frame ended it |
-| no-reset-frame | 728,542 | 16 s | liveness property "no segment stays open" violated |
-| receiver-ignores-reset | 1,378,883 | 32 s | liveness property "no segment stays open" violated |
+| no-reset-frame | 728,542 | 17 s | liveness property "no segment stays open" violated |
+| receiver-ignores-reset | 1,378,883 | 31 s | liveness property "no segment stays open" violated |
 | no-link-cut | 2,000 | 0 s | segment starts after its first frame |
-| no-slot-stall | 33,400 | 4 s | framer fills the slot being sent |
-| no-slot-stall-length | 87,509 | 13 s | frame length disagrees with its header |
-| fixed-length-receiver | 233,405 | 41 s | frame length disagrees with its header |
-| damaged-length-reached | 1,066 | 0 s | misframing reached |
-| no-update-stall | 84,022 | 11 s | invariant "window within the replay buffer" failed |
+| flush-keeps-number | 415 | 1 s | sender reads a slot that holds no frame |
+| no-slot-stall | 33,400 | 6 s | framer fills the slot being sent |
+| no-slot-stall-length | 87,509 | 17 s | frame length disagrees with its header |
+| fixed-length-receiver | 233,405 | 56 s | frame length disagrees with its header |
+| damaged-length-reached | 1,066 | 1 s | misframing reached |
+| no-update-stall | 84,022 | 17 s | invariant "window within the replay buffer" failed |
 | no-timeouts | 618 | 0 s | deadlock |
 | no-running-timeouts | 589,714 | 8 s | liveness property |
 | images-no-segment-check | 6,866 | 0 s | image done before all its segments were acknowledged |
 | images-no-fence | 5,094 | 0 s | beat of an earlier image counted |
-| images-early-answer | 119,432 | 1 s | beat of an earlier image counted |
-| images-no-pending-wait | 160,695 | 0 s | beat of an earlier image counted |
+| images-early-answer | 119,432 | 0 s | beat of an earlier image counted |
+| images-no-pending-wait | 160,695 | 1 s | beat of an earlier image counted |
 | images-short-hold | 2,155 | 0 s | answer of an earlier fence request taken |
 
 ```
-messages-both-resets: 21702809 states, 179 s, pass
-reset-frame-late: 80879 states, 1 s, pass (found: frame of a segment after a reset frame ended it)
-receiver-ignores-reset: 1378883 states, 32 s, pass (found: liveness property "no segment stays open" violated)
-rc=0 total=731s
+messages-both-resets: 21702809 states, 191 s, pass
+pipeline: 469036 states, 195 s, pass
+pipeline-flush: 186364 states, 59 s, pass
+receiver-ignores-reset: 1378883 states, 31 s, pass (found: liveness property "no segment stays open" violated)
+flush-keeps-number: 415 states, 1 s, pass (found: sender reads a slot that holds no frame)
+rc=0 total=923s
 ```
 
-Before and after, for the runs that existed at f8bfd4b (`make model` at f8bfd4b in the same session, same settings):
+Before and after, for the runs that existed at f8bfd4b (`make model` at f8bfd4b earlier on the same machine, same settings, load about 8). The same runs at 268bcbf, before the pipeline flush, gave the same state counts as 8ba56aa with pipeline at 112 s and messages-both-resets at 179 s.
 
-| Run | f8bfd4b | 268bcbf |
+| Run | f8bfd4b | 8ba56aa |
 |---|---|---|
-| messages | 14,210,633 states, 88 s | 14,284,513 states, 120 s |
-| pipeline | 469,036 states, 103 s | 469,036 states, 112 s |
+| messages | 14,210,633 states, 88 s | 14,284,513 states, 121 s |
+| pipeline | 469,036 states, 103 s | 469,036 states, 195 s |
 | images | 1,420,810 states, 8 s | 3,214,035 states, 26 s |
 
-The five new message variants run on a cut model (one engine-domain reset, no link-domain reset, no damaged or lost words), except `no-link-cut`, which runs the main configuration. Their verdicts are fixed by the messages in the table.
+The five new message variants run on a cut model (one engine-domain reset, no link-domain reset, no damaged or lost words), except `no-link-cut`, which runs the main configuration.
 
-`messages-both-resets` is the closest to the limit. Under a heavier load it may time out, which `run_model.sh` reports as a failure.
+The pipeline and messages-both-resets runs are the closest to the limit, and their times nearly doubled with the machine's load. Under a heavier load they may time out, which `run_model.sh` reports as a failure. Leaving configuration restarts out of messages-both-resets would cut it to 15,321,176 states (159 s in one trial run, not part of `make model`).
 
 ## Counterexamples
 
@@ -86,13 +92,14 @@ The five new message variants run on a cut model (one engine-domain reset, no li
 - `partly-read-frame-kept`: the frame that the framer was reading goes out behind the reset frame.
 - `no-reset-frame` and `receiver-ignores-reset`: a segment cut by the engine-domain reset stays open once no link-domain reset is left to end its epoch.
 - `no-link-cut`: a segment not cut by a link-domain reset sends its frame 1 in the new epoch, whose receiver never saw frame 0.
+- `flush-keeps-number`: the reset frame is built under the number after the dropped frame's, and the sender sends the dropped frame's number from a slot whose header was never written. This is a cycle-level trace with no form in the Python model, so it is left to the link testbench (sequence numbers contiguous across an engine-domain reset).
 - `images-no-pending-wait`: an image aborted by an SDRAM-domain reset leaves its last frame in a ring, the link answers the fence with empty FIFOs, and the frame's beat counts for the next image with the same number.
 
-Each is a test in `model/tests/test_link.py` (section on counterexamples).
+Each of the others is a test in `model/tests/test_link.py` (section on counterexamples).
 
 ## Python and receiver model checks
 
-`python3 -m pytest -q model/ tests/` at 268bcbf: 714 passed in 98 s. `model/tests/test_link.py` has 354 tests, of which 261 take segments of 0 to 255 tokens and 335 to 337, 1,000 and 16,384 tokens through frame FIFO entries and frames, against a field-by-field layout written from the specification's tables.
+`python3 -m pytest -q model/ tests/` at 268bcbf: 714 passed in 98 s. `python3 -m pytest -q model/tests` at 8ba56aa: 670 passed in 33 s. `model/tests/test_link.py` has 354 tests, of which 261 take segments of 0 to 255 tokens and 335 to 337, 1,000 and 16,384 tokens through frame FIFO entries and frames, against a field-by-field layout written from the specification's tables.
 
 Faults planted in `model/link.py` at 3ff4dbd, each run against `model/tests/test_link.py` and then removed:
 
