@@ -290,7 +290,7 @@ end;
 
 ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
         message: boolean; corrupt: boolean; ack_timeout: boolean;
-        credit_timeout: boolean; deliver: boolean; flush: boolean do
+        credit_timeout: boolean; deliver: boolean do
   rule "link cycle"
     (fifo_ready -> framer_phase = FRAMER_IDLE & made < FRAMES)
     & (fifo_wait -> framer_phase = FILL)
@@ -301,8 +301,6 @@ ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
     & (ack_timeout -> tx_state = RUN & ack_seq != top_seq)
     & (credit_timeout -> tx_state != TRAIN)
     & (deliver -> rx_count > 0)
-    & (flush -> framer_phase = FILL & flushes < FLUSHES & frame_last(made) > 1
-               & (FLUSH_KEEPS_NUMBER -> made < FRAMES - 2))
   ==>
   var c: credit_t;
       apply: boolean;
@@ -414,7 +412,7 @@ ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
 
     -- FRAMER, reads ack_seq and build_seq early and writes build_seq last
     filling := false;
-    if framer_phase = FILL & !fifo_wait & !flush then
+    if framer_phase = FILL & !fifo_wait then
       filling := true;
       fill_slot := framer_slot;
     endif;
@@ -502,20 +500,7 @@ ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
         framer_slot := build_seq % SLOTS;
       endif;
     case FILL:
-      -- A FIFO flush drops the frame being read, whose first entries may
-      -- already be in the slot, and the same slot and number then take a
-      -- reset frame, which has no payload.
-      if flush then
-        payload[framer_slot] := made;
-        flushes := flushes + 1;
-        if FLUSH_KEEPS_NUMBER then
-          made := made + 1;
-          build_seq := next(build_seq);
-          framer_phase := FRAMER_IDLE;
-          undefine framer_slot;
-        endif;
-        reset_ghost := made;
-      elsif filling then
+      if filling then
         if frame_last(made) > 1 then
           payload[framer_slot] := made;
         endif;
@@ -531,6 +516,26 @@ ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
     endswitch;
     room := room_next;
   end;
+end;
+
+-- A FIFO flush drops the frame being read, whose first entries may already
+-- be in the slot, and the same slot and number then take a reset frame,
+-- which has no payload. The flush touches only the framer's slot, which the
+-- slot stall keeps from the sender, so it is taken between two cycles.
+rule "flush frame FIFO"
+  framer_phase = FILL & flushes < FLUSHES & frame_last(made) > 1
+  & (FLUSH_KEEPS_NUMBER -> made < FRAMES - 2)
+==>
+begin
+  payload[framer_slot] := made;
+  flushes := flushes + 1;
+  if FLUSH_KEEPS_NUMBER then
+    made := made + 1;
+    build_seq := next(build_seq);
+    framer_phase := FRAMER_IDLE;
+    undefine framer_slot;
+  endif;
+  reset_ghost := made;
 end;
 
 invariant "window within the replay buffer"
