@@ -1,4 +1,4 @@
-# Link models with the reset frame (8ba56aa)
+# Link models with the reset frame (19d7579)
 
 The output path now sends a reset frame (kind 3) after an engine-domain reset, behind every frame the framer has built and ahead of later ones, and the receiver ends every open segment of its epoch at it. After a link-domain reset the engine side cuts every open segment, which ends with an abort frame in the new epoch. We extended the three protocol models, the Python link model and the receiver model with both rules.
 
@@ -26,65 +26,65 @@ Finished frames now pass from the rings to the frame FIFOs through a move rule. 
 
 ## Pipeline model
 
-The framer's input is now a frame FIFO (`fifo_ready`, `fifo_wait`). A new input flushes the FIFO while the framer fills a slot. The framer then drops the frame it was reading, whose first entries may already be in the slot, and builds a two-word reset frame in the same slot under the same number. The sender also asserts that the slot it reads holds a frame.
+The framer's input is now a frame FIFO (`fifo_ready`, `fifo_wait`). A new rule flushes the FIFO while the framer fills a slot. The framer then drops the frame it was reading, whose first entries may already be in the slot, and builds a two-word reset frame in the same slot under the same number. The sender also asserts that the slot it reads holds a frame.
 
-With the flush and the damaged word together the run took 1.2 million states and did not finish its progress check in 300 s, so the flush runs as a second configuration, `pipeline-flush`, without a damaged word. The main run keeps its 469,036 states. The `flush-keeps-number` variant lets the dropped frame keep its number and builds the reset frame under the next one, and the sender then reads a slot whose header was never written.
+The flush is a rule between two link cycles, not an input of the cycle rule. It writes only the slot being filled, which the slot stall keeps from the sender, so nothing else in the cycle depends on it. As a cycle input (8ba56aa) it doubled the rules that the main run evaluates, which took 161 s against 114 s for the same 469,036 states at the same load. With the flush and the damaged word together the run took 1.2 million states and did not finish its progress check in 300 s, so the flush runs as a second configuration, `pipeline-flush`, without a damaged word. The `flush-keeps-number` variant lets the dropped frame keep its number and builds the reset frame under the next one, and the sender then reads a slot whose header was never written.
 
 ## Results
 
-`make model` at 8ba56aa (rumur v2025.02.02, `cc -O2 -mcx16`, four threads for the passing runs, one for each variant, 300 s limit per run, machine load 12 to 13), 923 s in all:
+`make model` at 19d7579 (rumur v2025.02.02, `cc -O2 -mcx16`, four threads for the passing runs, one for each variant, 300 s limit per run, machine load 10 to 12), 753 s in all:
 
 | Run | States | Time | Result |
 |---|---|---|---|
-| messages | 14,284,513 | 121 s | no error |
-| messages-engine-reset | 8,588,810 | 87 s | no error |
-| messages-both-resets | 21,702,809 | 191 s | no error |
-| pipeline | 469,036 | 195 s | no error |
-| pipeline-flush | 186,364 | 59 s | no error |
+| messages | 14,284,513 | 120 s | no error |
+| messages-engine-reset | 8,588,810 | 84 s | no error |
+| messages-both-resets | 21,702,809 | 178 s | no error |
+| pipeline | 469,036 | 109 s | no error |
+| pipeline-flush | 186,365 | 35 s | no error |
 | images | 3,214,035 | 26 s | no error |
 | sync-takes-next | 9,126 | 0 s | frame freed before the receiver accepted it |
 | sync-takes-oldest | 25,930 | 0 s | frame accepted twice |
-| no-epoch-echo | 6,356 | 0 s | acknowledgement outside the window |
+| no-epoch-echo | 6,356 | 1 s | acknowledgement outside the window |
 | toggling-epoch | 8,507 | 0 s | acknowledgement outside the window |
-| reset-frame-late | 80,879 | 1 s | frame of a segment after a reset frame ended it |
-| partly-read-frame-kept | 61,947 | 0 s | frame of a segment after a reset frame ended it |
-| no-reset-frame | 728,542 | 17 s | liveness property "no segment stays open" violated |
-| receiver-ignores-reset | 1,378,883 | 31 s | liveness property "no segment stays open" violated |
+| reset-frame-late | 80,879 | 0 s | frame of a segment after a reset frame ended it |
+| partly-read-frame-kept | 61,947 | 1 s | frame of a segment after a reset frame ended it |
+| no-reset-frame | 728,542 | 14 s | liveness property "no segment stays open" violated |
+| receiver-ignores-reset | 1,378,883 | 29 s | liveness property "no segment stays open" violated |
 | no-link-cut | 2,000 | 0 s | segment starts after its first frame |
-| flush-keeps-number | 415 | 1 s | sender reads a slot that holds no frame |
-| no-slot-stall | 33,400 | 6 s | framer fills the slot being sent |
-| no-slot-stall-length | 87,509 | 17 s | frame length disagrees with its header |
-| fixed-length-receiver | 233,405 | 56 s | frame length disagrees with its header |
-| damaged-length-reached | 1,066 | 1 s | misframing reached |
-| no-update-stall | 84,022 | 17 s | invariant "window within the replay buffer" failed |
+| flush-keeps-number | 545 | 0 s | sender reads a slot that holds no frame |
+| no-slot-stall | 33,400 | 4 s | framer fills the slot being sent |
+| no-slot-stall-length | 87,509 | 12 s | frame length disagrees with its header |
+| fixed-length-receiver | 233,405 | 38 s | frame length disagrees with its header |
+| damaged-length-reached | 1,066 | 0 s | misframing reached |
+| no-update-stall | 84,022 | 11 s | invariant "window within the replay buffer" failed |
 | no-timeouts | 618 | 0 s | deadlock |
-| no-running-timeouts | 589,714 | 8 s | liveness property |
+| no-running-timeouts | 589,714 | 7 s | liveness property |
 | images-no-segment-check | 6,866 | 0 s | image done before all its segments were acknowledged |
 | images-no-fence | 5,094 | 0 s | beat of an earlier image counted |
-| images-early-answer | 119,432 | 0 s | beat of an earlier image counted |
+| images-early-answer | 119,432 | 1 s | beat of an earlier image counted |
 | images-no-pending-wait | 160,695 | 1 s | beat of an earlier image counted |
 | images-short-hold | 2,155 | 0 s | answer of an earlier fence request taken |
 
 ```
-messages-both-resets: 21702809 states, 191 s, pass
-pipeline: 469036 states, 195 s, pass
-pipeline-flush: 186364 states, 59 s, pass
-receiver-ignores-reset: 1378883 states, 31 s, pass (found: liveness property "no segment stays open" violated)
-flush-keeps-number: 415 states, 1 s, pass (found: sender reads a slot that holds no frame)
-rc=0 total=923s
+messages-both-resets: 21702809 states, 178 s, pass
+pipeline: 469036 states, 109 s, pass
+pipeline-flush: 186365 states, 35 s, pass
+receiver-ignores-reset: 1378883 states, 29 s, pass (found: liveness property "no segment stays open" violated)
+flush-keeps-number: 545 states, 0 s, pass (found: sender reads a slot that holds no frame)
+rc=0 total=753s
 ```
 
-Before and after, for the runs that existed at f8bfd4b (`make model` at f8bfd4b earlier on the same machine, same settings, load about 8). The same runs at 268bcbf, before the pipeline flush, gave the same state counts as 8ba56aa with pipeline at 112 s and messages-both-resets at 179 s.
+Before and after, for the runs that existed at f8bfd4b (`make model` at f8bfd4b earlier on the same machine, same settings, load about 8). Two earlier `make model` runs on the branch also passed every run: 268bcbf (before the pipeline flush, 731 s) and 8ba56aa (flush as a cycle input, 923 s, pipeline at 195 s under a load of 13).
 
-| Run | f8bfd4b | 8ba56aa |
+| Run | f8bfd4b | 19d7579 |
 |---|---|---|
-| messages | 14,210,633 states, 88 s | 14,284,513 states, 121 s |
-| pipeline | 469,036 states, 103 s | 469,036 states, 195 s |
+| messages | 14,210,633 states, 88 s | 14,284,513 states, 120 s |
+| pipeline | 469,036 states, 103 s | 469,036 states, 109 s |
 | images | 1,420,810 states, 8 s | 3,214,035 states, 26 s |
 
 The five new message variants run on a cut model (one engine-domain reset, no link-domain reset, no damaged or lost words), except `no-link-cut`, which runs the main configuration.
 
-The pipeline and messages-both-resets runs are the closest to the limit, and their times nearly doubled with the machine's load. Under a heavier load they may time out, which `run_model.sh` reports as a failure. Leaving configuration restarts out of messages-both-resets would cut it to 15,321,176 states (159 s in one trial run, not part of `make model`).
+messages-both-resets is the closest to the limit, and the run times grew by up to 1.7 times with the machine's load over this work. Under a heavier load they may time out, which `run_model.sh` reports as a failure. Leaving configuration restarts out of messages-both-resets would cut it to 15,321,176 states (159 s in one trial run, not part of `make model`).
 
 ## Counterexamples
 
@@ -99,7 +99,7 @@ Each of the others is a test in `model/tests/test_link.py` (section on counterex
 
 ## Python and receiver model checks
 
-`python3 -m pytest -q model/ tests/` at 268bcbf: 714 passed in 98 s. `python3 -m pytest -q model/tests` at 8ba56aa: 670 passed in 33 s. `model/tests/test_link.py` has 354 tests, of which 261 take segments of 0 to 255 tokens and 335 to 337, 1,000 and 16,384 tokens through frame FIFO entries and frames, against a field-by-field layout written from the specification's tables.
+`python3 -m pytest -q model/ tests/` at 268bcbf: 714 passed in 98 s. `python3 -m pytest -q model/tests` at 8ba56aa (the Python model and tests are the same at 19d7579): 670 passed in 33 s. `model/tests/test_link.py` has 354 tests, of which 261 take segments of 0 to 255 tokens and 335 to 337, 1,000 and 16,384 tokens through frame FIFO entries and frames, against a field-by-field layout written from the specification's tables.
 
 Faults planted in `model/link.py` at 3ff4dbd, each run against `model/tests/test_link.py` and then removed:
 
