@@ -1,6 +1,6 @@
 -- Link transmitter pipeline. One rule firing is one link clock cycle, in
 -- which the framer, the sender, the sequence registers and the receiver all
--- step. The rule's parameters are the inputs of that cycle: ring data,
+-- step. The rule's parameters are the inputs of that cycle: frame FIFO data,
 -- credit messages, timer expiries and line faults.
 
 const
@@ -14,10 +14,12 @@ const
   TRAIN_WORDS: 1;       -- 1,024 in the design
   CREDIT_DEPTH: 2;
   DAMAGED_WORDS: 1;     -- words damaged on the line in one run; any number in link_messages
+  FLUSHES: 0;           -- frames dropped part-read for a reset frame in one run
 
   -- stalls of the specification, all true in the design
   SLOT_STALL: true;     -- the framer never fills the slot that the sender reads
   UPDATE_STALL: true;   -- no frame starts in a cycle that writes send_seq otherwise
+  FLUSH_KEEPS_NUMBER: false;  -- a frame dropped part-read still takes its number
 
 type
   seq_t: 0..SEQ_MOD-1;
@@ -94,6 +96,8 @@ var
   -- CHECKER
   accepted: array [ghost_t] of boolean;
   damaged: 0..DAMAGED_WORDS;
+  flushes: 0..FLUSHES;
+  reset_ghost: ghost_t;                   -- built as a reset frame
 
 function distance(from: seq_t; upto: seq_t): seq_t;
 begin
@@ -112,7 +116,7 @@ end;
 
 function frame_last(g: ghost_t): word_index_t;
 begin
-  if g = FRAMES - 1 then
+  if g = FRAMES - 1 | (!isundefined(reset_ghost) & g = reset_ghost) then
     return SHORT_LAST_WORD;
   else
     return LAST_WORD;
@@ -280,14 +284,16 @@ begin
     accepted[g] := false;
   endfor;
   damaged := 0;
+  flushes := 0;
+  undefine reset_ghost;
 end;
 
-ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
+ruleset fifo_ready: boolean; fifo_wait: boolean; credit_event: 0..2;
         message: boolean; corrupt: boolean; ack_timeout: boolean;
         credit_timeout: boolean; deliver: boolean do
   rule "link cycle"
-    (ring_ready -> framer_phase = FRAMER_IDLE & made < FRAMES)
-    & (ring_wait -> framer_phase = FILL)
+    (fifo_ready -> framer_phase = FRAMER_IDLE & made < FRAMES)
+    & (fifo_wait -> framer_phase = FILL)
     & (credit_event != 0 -> credit_count > 0)
     & (credit_event = 1 -> !staged)
     & (message -> rx_valid)
@@ -394,6 +400,7 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
     frame_end := true;
     undefine last;
     if sending then
+      assert !isundefined(meta_last[frame_slot]) "sender reads a slot that holds no frame";
       last := meta_last[frame_slot];
       frame_end := word_index >= last;
     endif;
@@ -405,7 +412,7 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
 
     -- FRAMER, reads ack_seq and build_seq early and writes build_seq last
     filling := false;
-    if framer_phase = FILL & !ring_wait then
+    if framer_phase = FILL & !fifo_wait then
       filling := true;
       fill_slot := framer_slot;
     endif;
@@ -488,7 +495,7 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
     -- FRAMER STEP
     switch framer_phase
     case FRAMER_IDLE:
-      if ring_ready & room then
+      if fifo_ready & room then
         framer_phase := FILL;
         framer_slot := build_seq % SLOTS;
       endif;
@@ -509,6 +516,26 @@ ruleset ring_ready: boolean; ring_wait: boolean; credit_event: 0..2;
     endswitch;
     room := room_next;
   end;
+end;
+
+-- A FIFO flush drops the frame being read, whose first entries may already
+-- be in the slot, and the same slot and number then take a reset frame,
+-- which has no payload. The flush touches only the framer's slot, which the
+-- slot stall keeps from the sender, so it is taken between two cycles.
+rule "flush frame FIFO"
+  framer_phase = FILL & flushes < FLUSHES & frame_last(made) > 1
+  & (FLUSH_KEEPS_NUMBER -> made < FRAMES - 2)
+==>
+begin
+  payload[framer_slot] := made;
+  flushes := flushes + 1;
+  if FLUSH_KEEPS_NUMBER then
+    made := made + 1;
+    build_seq := next(build_seq);
+    framer_phase := FRAMER_IDLE;
+    undefine framer_slot;
+  endif;
+  reset_ghost := made;
 end;
 
 invariant "window within the replay buffer"
