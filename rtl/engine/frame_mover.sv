@@ -112,7 +112,6 @@ module frame_mover (
     job_t             ring_job [RINGS];
     record_t          ring_record [RINGS];
     logic [4:0]       ring_reads [RINGS];
-    logic [8:0]       ring_next [RINGS];    // read address after the head frame
     logic [RINGS-1:0] loaded_ring;          // one-hot, the ring loaded in this cycle
 
     wire room_ok = room_seen && !flushing_seen && !frame_flushing;
@@ -139,11 +138,9 @@ module frame_mover (
 
     always_ff @(posedge clock) begin
         for (int r = 0; r < RINGS; r++) begin
-            automatic record_t    head = records[r];
-            automatic logic [9:0] sum  = {1'b0, ring_read_address[r]} + 10'(head.entries);
+            automatic record_t head = records[r];
             ring_record[r] <= head;
             ring_reads[r]  <= 5'd1 + head.entries - 5'(head.start) - 5'(head.last);
-            ring_next[r]   <= sum > 10'(ring_last(r)) ? 9'(sum - 10'(RING_ENTRIES)) : sum[8:0];
         end
     end
 
@@ -163,7 +160,7 @@ module frame_mover (
     logic [8:0]       issue_address;
     logic [8:0]       issue_base;
     logic [8:0]       issue_last;
-    logic [8:0]       issue_next;
+    logic [8:0]       issue_start;
 
     wire [RINGS-1:0] offered = eligible & ~loaded_ring;
     wire [RINGS-1:0] chosen  = |(offered & after_last) ? first_one(offered & after_last) : first_one(offered);
@@ -179,7 +176,6 @@ module frame_mover (
     logic [8:0] chosen_address;
     logic [8:0] chosen_base;
     logic [8:0] chosen_last;
-    logic [8:0] chosen_next;
 
     always_comb begin
         chosen_ring    = '0;
@@ -189,7 +185,6 @@ module frame_mover (
         chosen_address = '0;
         chosen_base    = '0;
         chosen_last    = '0;
-        chosen_next    = '0;
         for (int r = 0; r < RINGS; r++) begin
             chosen_ring    = chosen_ring | (chosen[r] ? 3'(r) : 3'd0);
             chosen_job     = job_t'(chosen_job | (chosen[r] ? ring_job[r] : JOB_COPY));
@@ -198,7 +193,6 @@ module frame_mover (
             chosen_address = chosen_address | (chosen[r] ? ring_read_address[r] : 9'd0);
             chosen_base    = chosen_base | (chosen[r] ? ring_base(r) : 9'd0);
             chosen_last    = chosen_last | (chosen[r] ? ring_last(r) : 9'd0);
-            chosen_next    = chosen_next | (chosen[r] ? ring_next[r] : 9'd0);
         end
     end
 
@@ -235,13 +229,17 @@ module frame_mover (
             issue_address <= chosen_address;
             issue_base    <= chosen_base;
             issue_last    <= chosen_last;
-            issue_next    <= chosen_next;
+            issue_start   <= chosen_address;
         end else if (issue_valid) begin
             issue_first <= 1'b0;
             if (!issue_first || issue_record.start)
                 issue_address <= issue_address == issue_last ? issue_base : issue_address + 9'd1;
         end
     end
+
+    // The address after the frame, for the commit.
+    wire [9:0] issue_sum   = {1'b0, issue_start} + 10'(issue_record.entries);
+    wire [8:0] issue_after = issue_sum > {1'b0, issue_last} ? 9'(issue_sum - 10'(RING_ENTRIES)) : issue_sum[8:0];
 
     // READ
     logic       read_valid;
@@ -265,7 +263,7 @@ module frame_mover (
         read_ring   <= issue_ring;
         read_job    <= issue_job;
         read_record <= issue_record;
-        read_next   <= issue_next;
+        read_next   <= issue_after;
     end
 
     // ENTRY

@@ -426,14 +426,27 @@ module output_rings (
 
     // LEVELS
     // A ring's level counts every entry granted a cycle ago or earlier and
-    // not yet released by the mover, and its frames held every finished frame not yet released. Its
-    // ends held count the segment ends taken and not yet released.
+    // not yet released by the mover, and its frames held every finished
+    // frame not yet released. Its ends held count the segment ends taken and
+    // not yet released. A release is registered on arrival, so the counts
+    // give space back a cycle late.
     logic [6:0] level [RINGS];
     logic [4:0] frames_released [RINGS];
     logic [2:0] ends_held [RINGS];
+    logic       released;
+    logic [2:0] released_ring;
+    logic [4:0] released_entries;
+    logic       released_last;
+
+    always_ff @(posedge clock) begin
+        released_ring    <= release_ring;
+        released_entries <= release_entries;
+        released_last    <= release_last;
+    end
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
+            released <= 1'b0;
             for (int r = 0; r < RINGS; r++) begin
                 level[r]           <= '0;
                 frames_released[r] <= '0;
@@ -441,14 +454,15 @@ module output_rings (
                 write_address[r]   <= ring_base(r);
             end
         end else begin
+            released <= release_valid;
             for (int r = 0; r < RINGS; r++) begin
                 automatic logic granted_here = granted && granted_ring == 3'(r);
-                automatic logic release_here = release_valid && release_ring == 3'(r);
-                level[r] <= level[r] + 7'(granted_here) - (release_here ? 7'(release_entries) : 7'd0);
+                automatic logic release_here = released && released_ring == 3'(r);
+                level[r] <= level[r] + 7'(granted_here) - (release_here ? 7'(released_entries) : 7'd0);
                 if (release_here)
                     frames_released[r] <= frames_released[r] + 5'd1;
                 ends_held[r] <= ends_held[r] + 3'(mark_end && in_mark_slot == 3'(r))
-                              - 3'(release_here && release_last);
+                              - 3'(release_here && released_last);
                 if (granted_here)
                     write_address[r] <= write_address[r] == ring_last(r) ? ring_base(r) : write_address[r] + 9'd1;
             end

@@ -7,7 +7,7 @@ mkdir -p "$build/cases"
 python3 "$root/sim/engine/engine_cases.py" --out "$build/cases" \
     --codestream $(ls "$root"/tests/cases/*/*.bin) > "$build/cases/summary.txt"
 
-verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTH -O2 --top-module engine_tb -Mdir "$build/obj_engine" \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -O2 --top-module engine_tb -Mdir "$build/obj_engine" \
     "$root/sim/engine/engine_tb.sv" "$rtl"/common/*.sv "$rtl"/top/reset_copy.sv "$rtl"/engine/*.sv \
     "$root"/sim/checks/{engine_port_checks,engine_loop_checks,slot_reader_checks}.sv \
     > "$build/verilator_engine.log" 2>&1
@@ -25,7 +25,7 @@ runs=(
 for index in "${!runs[@]}"; do
     "$build/obj_engine/Vengine_tb" +stimulus="$build/cases/stimulus.txt" ${runs[$index]} \
         +verilator+seed+$((index + 1)) > "$build/engine_run_$index.log" 2>&1 &
-    if (( index % 3 == 2 )); then wait; fi
+    if (( index % 2 == 1 )); then wait; fi
 done
 wait
 

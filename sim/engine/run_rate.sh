@@ -8,7 +8,7 @@ for case in dense_rows dense_bands; do
     python3 "$root/sim/engine/engine_cases.py" --out "$build/rate/$case" --cases $case
 done
 
-verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTH -O2 --top-module engine_tb -Mdir "$build/obj_rate" \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -O2 --top-module engine_tb -Mdir "$build/obj_rate" \
     "$root/sim/engine/engine_tb.sv" "$rtl"/common/*.sv "$rtl"/top/reset_copy.sv "$rtl"/engine/*.sv \
     > "$build/verilator_rate.log" 2>&1
 
@@ -26,7 +26,7 @@ for index in "${!runs[@]}"; do
     set -- ${runs[$index]}
     "$build/obj_rate/Vengine_tb" +stimulus="$build/rate/$1/stimulus.txt" +seed=1 $full "${@:2}" \
         > "$build/rate_$index.log" 2>&1 &
-    if (( index % 3 == 2 )); then wait; fi
+    if (( index % 2 == 1 )); then wait; fi
 done
 wait
 

@@ -4,7 +4,7 @@ COMMON := $(RTL)/common/reset_sync.sv $(RTL)/common/sync_bit.sv $(RTL)/common/dc
 RINGS  := $(RTL)/engine/output_rings.sv $(RTL)/engine/frame_mover.sv
 VERILATOR_FLAGS := --binary --timing -Wno-TIMESCALEMOD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-ZERODLY --no-sched-zero-delay --assert -O2
 
-.PHONY: all lint slot_reader output_path
+.PHONY: all lint slot_reader output_path output_path_purge_assign
 
 all: lint slot_reader output_path
 
@@ -33,3 +33,9 @@ output_path: $(BUILD)/output_path/Voutput_path_tb
 	$(BUILD)/output_path/Voutput_path_tb +verilator+seed+21
 	$(BUILD)/output_path/Voutput_path_tb +verilator+seed+22
 	$(BUILD)/output_path/Voutput_path_tb +verilator+seed+23
+
+# Known failure: with segments assigned through purges and the link held
+# still, cut segments fill a ring's frame records and a slot can wait for
+# ever (seed 22 fails).
+output_path_purge_assign: $(BUILD)/output_path/Voutput_path_tb
+	$(BUILD)/output_path/Voutput_path_tb +verilator+seed+22 +purge_assign=1

@@ -3,11 +3,15 @@
 module output_path_tb;
 
     int run_segments = 3000;
+    bit purge_assign = 0;           // keep assigning while the purge is high
     int read_stall   = 20;          // percent of cycles the FIFO reader waits
     int failures     = 0;
 
     initial
+    begin
         if ($value$plusargs("segments=%d", run_segments)) ;
+        if ($value$plusargs("purge_assign=%d", purge_assign)) ;
+    end
 
     logic clock = 0;
     always #5.5555 clock = !clock;
@@ -165,7 +169,9 @@ module output_path_tb;
             end
 
             // ASSIGNMENT
-            if (!engine_stop && $urandom_range(7) == 0) begin
+            // None while the purge is high, as control stops assigning for
+            // the whole memory abort, unless +purge_assign=1.
+            if (!engine_stop && (!purge_wanted || purge_assign) && $urandom_range(7) == 0) begin
                 int s;
                 s = $urandom_range(5);
                 if (slot_segment[s] < 0 && s != stage6) begin
