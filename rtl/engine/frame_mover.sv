@@ -91,6 +91,7 @@ module frame_mover (
     logic [RINGS-1:0] busy;                 // a job of the ring is under way
     logic [RINGS-1:0] drop_valid;
     logic [4:0]       drop_until [RINGS];   // frames before this count are flushed
+    logic [4:0]       drop_last [RINGS];    // drop_until - 1
     // Each ring queues up to two abort frames, the oldest at abort_first.
     logic [1:0]       abort_count [RINGS];
     logic [RINGS-1:0] abort_first;
@@ -112,7 +113,7 @@ module frame_mover (
     job_t             ring_job [RINGS];
     record_t          ring_record [RINGS];
     logic [4:0]       ring_reads [RINGS];
-    logic [RINGS-1:0] loaded_ring;          // one-hot, the ring loaded in this cycle
+    logic [RINGS-1:0] loaded_ring;          // one-hot, the ring loaded in the cycle before
 
     wire room_ok = room_seen && !flushing_seen && !frame_flushing;
 
@@ -395,15 +396,15 @@ module frame_mover (
                 frames_read[r]       <= '0;
                 ring_read_address[r] <= ring_base(r);
                 drop_until[r]        <= '0;
+                drop_last[r]         <= '1;
                 abort_count[r]       <= '0;
                 abort_index[r]       <= '{default: '0};
                 slot_index[r]        <= '0;
             end
         end else begin
             for (int r = 0; r < RINGS; r++) begin
-                automatic logic       here      = commit && entry_ring == 3'(r);
-                automatic logic       moves     = here && entry_job != JOB_ABORT;
-                automatic logic [4:0] read_next_count = frames_read[r] + 5'(moves);
+                automatic logic here  = commit && entry_ring == 3'(r);
+                automatic logic moves = here && entry_job != JOB_ABORT;
 
                 if (abandon)
                     busy[r] <= 1'b0;
@@ -413,14 +414,16 @@ module frame_mover (
                     busy[r] <= 1'b0;
 
                 if (moves) begin
-                    frames_read[r]       <= read_next_count;
+                    frames_read[r]       <= frames_read[r] + 5'd1;
                     ring_read_address[r] <= entry_next;
                 end
 
                 if (flush_boundary) begin
                     drop_until[r] <= frames_written[r];
-                    drop_valid[r] <= frames_written[r] != read_next_count;
-                end else if (read_next_count == drop_until[r]) begin
+                    drop_last[r]  <= frames_written[r] - 5'd1;
+                    drop_valid[r] <= moves ? frames_written[r] != frames_read[r] + 5'd1
+                                           : frames_written[r] != frames_read[r];
+                end else if (moves && frames_read[r] == drop_last[r]) begin
                     drop_valid[r] <= 1'b0;
                 end
 
