@@ -43,7 +43,7 @@ module engine_tb;
     logic        frame_room;
     logic        frame_flushing;
     logic        output_pending;
-    logic        ring_purge = 1'b0;           // purges run in the output path testbench
+    logic        ring_purge = 1'b0;           // with +purge=1, high through the SDRAM reset's drain
 
     engine dut (.*);
 
@@ -129,6 +129,7 @@ module engine_tb;
     int     engine_resets = 0;
     int     link_resets = 0;
     int     prefetch = 0;            // feed each slot's next segment ahead of its assignment
+    int     purge = 0;               // raise ring_purge for the SDRAM reset's drain, as control does
     longint sdram_reset_at = -1;     // engine cycle of an SDRAM-domain reset
     longint sdram_reset_cycle = -1;  // engine cycle it went in
     bit     sdram_reset_driven = 1'b0;
@@ -366,6 +367,7 @@ module engine_tb;
             end
             else if (draining && !sdram_reset && slot_busy == 6'd0 && !assign_valid)
                 draining <= 1'b0;
+            ring_purge <= purge != 0 && draining;
         end
     end
 
@@ -425,6 +427,18 @@ module engine_tb;
         frame_flushing = 1'b1;
     end
 
+    // Each head entry carries the count of ring flushes when the mover
+    // loaded its copy or abort, from a queue of the loads in order.
+    int load_flushes [$];
+    int fifo_tags [$];
+
+    always @(posedge clock) begin
+        if (reset || dut.mover.abandon)
+            load_flushes.delete();
+        else if (dut.mover.load && dut.mover.chosen_job != dut.mover.JOB_SKIP)
+            load_flushes.push_back(ring_flushes);
+    end
+
     always @(posedge clock) begin
         automatic bit flushing_now = frame_flushing || reset;     // the engine reset also resets the FIFO
         if (frame_write && flushing_before)
@@ -433,11 +447,18 @@ module engine_tb;
 
         if (flushing_now) begin
             fifo.delete();
+            fifo_tags.delete();
             fifo_published = 0;
             fifo_partial   = 0;
         end else begin
             if (frame_write) begin
                 fifo.push_back(frame_data);
+                if (fifo_partial == 0) begin
+                    if (load_flushes.size() == 0)
+                        fail("head entry written with no copy or abort loaded");
+                    else
+                        fifo_tags.push_back(load_flushes.pop_front());
+                end
                 fifo_partial++;
                 if (fifo.size() > FIFO_ENTRIES)
                     fail("frame FIFO overflow");
@@ -447,7 +468,7 @@ module engine_tb;
                 end
             end
             if (fifo_published > 0 && chance(read_rate)) begin
-                take_entry(fifo.pop_front());
+                take_entry(fifo.pop_front(), head_left < 0 && fifo_tags.size() != 0 ? fifo_tags.pop_front() : -1);
                 fifo_published--;
             end
         end
@@ -464,9 +485,9 @@ module engine_tb;
     // Each segment is tagged with the count of ring flushes when its start
     // entry came in. Frames of a segment come in order with their indexes
     // from 0, its tokens bit for bit, and one last frame with the model's
-    // result. Every frame read after a ring flush was written after it, so
-    // a segment that started before a flush can only have an abort frame
-    // after it. Started segments wait for their frames by identity.
+    // result. A segment that started before a ring flush can only have an
+    // abort frame loaded after it. Started segments wait for their frames by
+    // identity.
     int          segment_flush [];          // ring flushes before its start, -1 before it starts
     int          segment_frames [];
     int          segment_tokens [];
@@ -480,7 +501,7 @@ module engine_tb;
     int          abort_frames = 0;
     int          frame_segments_ended = 0;
 
-    task automatic take_entry(logic [71:0] entry);
+    task automatic take_entry(logic [71:0] entry, int loaded_flushes);
         if (trace_slot >= 0)
             $display("%0d FIFO entry %018x", cycle, entry);
         last_progress <= cycle;
@@ -502,7 +523,7 @@ module engine_tb;
             end else begin
                 if (entry[71] || kind == 3 || count > 84)
                     fail($sformatf("segment %0d: head %018x", segment, entry));
-                if (kind != 2 && segment_flush[segment] != ring_flushes)
+                if (kind != 2 && segment_flush[segment] < loaded_flushes)
                     fail($sformatf("segment %0d: frame of kind %0d after a ring flush cut it", segment, kind));
                 if (kind == 0 && (count != 84 || entry[70:65] != '0))
                     fail($sformatf("segment %0d: data frame head %018x", segment, entry));
@@ -837,6 +858,7 @@ module engine_tb;
         void'($value$plusargs("queue_rate=%d", queue_rate));
         void'($value$plusargs("late_write=%d", late_write));
         void'($value$plusargs("prefetch=%d", prefetch));
+        void'($value$plusargs("purge=%d", purge));
         void'($value$plusargs("rate_floor=%d", rate_floor));
         void'($value$plusargs("trace_slot=%d", trace_slot));
         void'($urandom(seed));

@@ -21,6 +21,8 @@ runs=(
     "+seed=6 +queue_rate=30 +assign_rate=80 +done_rate=40"
     "+seed=7 +engine_reset_at=60000"
     "+seed=8 +link_reset_at=100000 +read_rate=60"
+    "+seed=9 +sdram_reset_at=100000 +purge=1 +read_rate=20"
+    "+seed=10 +sdram_reset_at=250000 +purge=1 +read_rate=5 +link_reset_at=260000"
 )
 for index in "${!runs[@]}"; do
     "$build/obj_engine/Vengine_tb" +stimulus="$build/cases/stimulus.txt" ${runs[$index]} \
