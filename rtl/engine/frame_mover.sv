@@ -67,7 +67,7 @@ module frame_mover (
 
     // FIFO SIDE INPUTS
     // frame_flushing is used as it arrives as well, so that no write and no
-    // commit follows a cycle in which it is high.
+    // commit is made while it is high.
     logic room_seen;
     logic flushing_seen;
 
@@ -347,17 +347,26 @@ module frame_mover (
     wire [71:0] tokens = {12'h000, entry_data[59:0]};
 
     // OUTPUT REGISTERS
-    wire writes = entry_valid && entry_job != JOB_SKIP && !frame_flushing;
+    // The write strobe is gated by frame_flushing as it arrives, after its
+    // register, because the FIFO's flush can rise in the cycle after the
+    // write was registered and the FIFO must see no write while it flushes.
+    // It is the one output that is not a plain register.
+    wire  writes = entry_valid && entry_job != JOB_SKIP && !frame_flushing;
+    logic write_out;
+    logic end_out;
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
-            frame_write <= 1'b0;
-            frame_end   <= 1'b0;
+            write_out <= 1'b0;
+            end_out   <= 1'b0;
         end else begin
-            frame_write <= writes;
-            frame_end   <= writes && entry_final;
+            write_out <= writes;
+            end_out   <= writes && entry_final;
         end
     end
+
+    assign frame_write = write_out && !frame_flushing;
+    assign frame_end   = end_out && !frame_flushing;
 
     always_ff @(posedge clock)
         frame_data <= entry_first ? head : tokens;
@@ -454,7 +463,7 @@ module frame_mover (
         if (reset)
             output_pending <= 1'b0;
         else
-            output_pending <= |holding || issue_valid || read_valid || entry_valid || frame_write;
+            output_pending <= |holding || issue_valid || read_valid || entry_valid || write_out;
     end
 
 endmodule

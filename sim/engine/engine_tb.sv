@@ -441,6 +441,8 @@ module engine_tb;
 
     always @(posedge clock) begin
         automatic bit flushing_now = frame_flushing || reset;     // the engine reset also resets the FIFO
+        if (frame_write && frame_flushing)
+            fail("frame_write while frame_flushing is high");
         if (frame_write && flushing_before)
             fail("frame_write in the cycle after frame_flushing was high");
         flushing_before = frame_flushing;

@@ -254,6 +254,8 @@ module output_path_tb;
     always @(posedge clock) begin
         bit flushing_now;
         flushing_now = frame_flushing;
+        if (frame_write && frame_flushing)
+            fail("frame_write while frame_flushing is high");
         if (frame_write && flushing_before)
             fail("frame_write in the cycle after frame_flushing was high");
         flushing_before = flushing_now;
