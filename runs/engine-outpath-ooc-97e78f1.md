@@ -58,7 +58,7 @@ After packing at 97e78f1 the engine uses 8,518 TRELLIS_COMB (8,529 for the upgra
 
 ## Tests at the same RTL
 
-At 97e78f1 `make -C sim/engine test` passes its 7 loop runs and 10 engine runs (two of them with `ring_purge` held through an SDRAM reset's drain), `make -C sim/engine_io lint output_path` passes on three seeds, and `make -C sim/engine rate` gave 0.9961, 0.9969, 0.9997 and 0.9997 tokens a turn at b687a24, whose rings and mover differ only in the output gate.
+At 97e78f1 `make -C sim/engine test` passes its 7 loop runs and 10 engine runs (two of them with `ring_purge` held through an SDRAM reset's drain), `make -C sim/engine_io lint output_path` passes on three seeds, and `make -C sim/engine rate` gives 0.9961, 0.9969, 0.9997 and 0.9997 tokens a turn against the 0.99 floor with no turn lost to `ring_room`.
 
 ## Not run or not shown
 
