@@ -273,9 +273,9 @@ module frame_mover (
     logic        entry_final;
     logic [2:0]  entry_ring;
     job_t        entry_job;
+    logic [8:0]  entry_next;
     /* verilator lint_off UNUSEDSIGNAL */
     record_t     entry_record;          // the cut flag only chose the job
-    logic [8:0]  entry_next;
     logic [71:0] entry_data;            // bits 71:60 are the ring entry's kind and count
     /* verilator lint_on UNUSEDSIGNAL */
     logic [47:0] entry_slot_identity;
