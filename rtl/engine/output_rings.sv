@@ -80,7 +80,7 @@ module output_rings (
 
     // FLUSH EVENTS
     // A purge and the frame FIFO's flush each start one flush at their rise.
-    // Grants stop in the flush's first cycle, and the boundary is taken three
+    // Grants stop in the flush's first cycle, and the boundary is taken four
     // cycles later, once every entry granted before the flush has been
     // written and its frame, if it closed, counted.
     logic       purging;
