@@ -186,16 +186,36 @@ module link_framer (
         if (state == HEAD_LATCH)
             read_head <= head_in;
 
-    wire flush_now    = (flushing_seen & read_fifo) != '0;
+    // flush_now is (flushing_seen & read_fifo) != 0, formed from the
+    // registers before both, one term for a take and one for none.
+    logic take;
+    logic took;                             // a take a cycle ago
+    logic flush_kept;                       // the read FIFO's flush, a cycle ago
+    logic flush_taken;                      // the picked FIFO's flush, a cycle ago
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            took        <= 1'b0;
+            flush_kept  <= 1'b0;
+            flush_taken <= 1'b0;
+        end else begin
+            took        <= take;
+            flush_kept  <= (frame_flushing & read_fifo) != '0;
+            flush_taken <= (frame_flushing & pick) != '0;
+        end
+    end
+
+    wire flush_now    = took ? flush_taken : flush_kept;
     wire head_dropped = read_dropped || flush_now;
     wire head_tokens  = read_head[56:50] != 7'd0;
+
     // take_blocked is high exactly while a flush rise is seen or a reset
     // frame is pending, formed a cycle ahead. A flush of the FIFO being read
     // holds reset_pending until the build has ended, so the flush needs no
     // term of its own in can_take.
     wire can_take     = state == SELECT || (state == TOKENS && last_read);
     wire room         = in_flight == 2'd0 ? room_first : in_flight == 2'd1 && room_second;
-    wire take         = can_take && pick_valid && room && !take_blocked;
+    assign take       = can_take && pick_valid && room && !take_blocked;
     wire reset_now    = state == SELECT && reset_pending && gather == '0 && in_flight == 2'd0 && room_first;
 
     // Tokens reads arrive at the build side two cycles later.

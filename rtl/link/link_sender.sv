@@ -43,6 +43,7 @@ module link_sender (
     typedef enum logic [1:0] { WORD_IDLE, WORD_TRAIN, WORD_SYNC, WORD_FRAME } word_kind_t;
 
     state_t     state;
+    logic       untrained;                  // state is not TRAIN, as a flop of its own
     logic [7:0] send_seq;
     logic [7:0] top_seq;
     logic [7:0] limit_less;                 // credit limit less one
@@ -132,7 +133,7 @@ module link_sender (
         end
     end
 
-    wire       message_ok  = m_valid && state != TRAIN;
+    wire       message_ok  = m_valid && untrained;
     wire       advance     = message_ok && m_advance;
     // send_seq and m_ack both lie in [ack_seq, top_seq], at most 16 apart,
     // so the sign of their difference tells which is ahead. The tests are
@@ -149,7 +150,7 @@ module link_sender (
     // timeout waits while a message is checked or applied, and a message
     // that moves the acknowledgement restarts it instead.
     wire       ack_fire    = ack_expired && !credit_valid && !p_valid && !message_ok && state == RUN;
-    wire       credit_fire = credit_expired && state != TRAIN;
+    wire       credit_fire = credit_expired && untrained;
 
     // FRAME START
     // No frame starts in a cycle that writes send_seq from a message or the
@@ -198,6 +199,7 @@ module link_sender (
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             state         <= TRAIN;
+            untrained     <= 1'b0;
             ack_seq       <= '0;
             send_seq      <= '0;
             top_seq       <= '0;
@@ -261,10 +263,12 @@ module link_sender (
                 credit_expired <= credit_timer == CREDIT_TIMEOUT - 11'd2;
             end
 
-            if (credit_fire || (!enable && state != TRAIN)) begin
-                state <= TRAIN;
-            end else if (state == TRAIN && frame_end && enable && train_full) begin
-                state <= WAIT;
+            if (credit_fire || (!enable && untrained)) begin
+                state     <= TRAIN;
+                untrained <= 1'b0;
+            end else if (!untrained && frame_end && enable && train_full) begin
+                state     <= WAIT;
+                untrained <= 1'b1;
             end
         end
     end
