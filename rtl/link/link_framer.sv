@@ -182,9 +182,15 @@ module link_framer (
             head_in = head_in | (read_fifo[f] ? frame_data[f][70:0] : 71'd0);
     end
 
+    // The head's token count is tested for zero as it is registered, so the
+    // read decision in HEAD_TAKE starts from flops.
+    logic head_tokens;
+
     always_ff @(posedge link_clock)
-        if (state == HEAD_LATCH)
-            read_head <= head_in;
+        if (state == HEAD_LATCH) begin
+            read_head   <= head_in;
+            head_tokens <= head_in[56:50] != 7'd0;
+        end
 
     // flush_now is (flushing_seen & read_fifo) != 0, formed from the
     // registers before both, one term for a take and one for none.
@@ -207,7 +213,6 @@ module link_framer (
 
     wire flush_now    = took ? flush_taken : flush_kept;
     wire head_dropped = read_dropped || flush_now;
-    wire head_tokens  = read_head[56:50] != 7'd0;
 
     // take_blocked is high exactly while a flush rise is seen or a reset
     // frame is pending, formed a cycle ahead. A flush of the FIFO being read
