@@ -171,9 +171,10 @@ module frame_fifo (
     wire tokens_read = read_enable && !boundary;
 
     // Both compares are formed from registers, and the late head read only
-    // picks one of them.
-    wire unread_now   = frames_gray_seen != started_gray;
-    wire unread_after = frames_gray_seen != started_gray_after;
+    // picks one of them. They are kept as nets, or synthesis folds the head
+    // read into the compare trees.
+    (* keep *) wire unread_now   = frames_gray_seen != started_gray;
+    (* keep *) wire unread_after = frames_gray_seen != started_gray_after;
 
     always_ff @(posedge read_clock or posedge read_reset) begin
         if (read_reset) begin
