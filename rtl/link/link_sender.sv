@@ -550,10 +550,10 @@ module link_sender (
         end
     end
 
-    // STAGE E: the word's share of the CRC, in two halves
+    // STAGE E: the word's share of the CRC, in four quarters of 14 bits, so
+    // that each share bit is an XOR of two LUT levels
     logic [55:0] e_word;
-    logic [31:0] e_low_crc;                 // share of word bits 27:0
-    logic [31:0] e_high_crc;                // share of word bits 55:28
+    logic [3:0][31:0] e_quarter_crc;        // share of word bits 14 q + 13 to 14 q
     logic [3:0]  e_framing;
     logic        e_first;
     logic        e_tail;
@@ -561,15 +561,14 @@ module link_sender (
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             e_word     <= '0;
-            e_low_crc  <= '0;
-            e_high_crc <= '0;
+            e_quarter_crc <= '0;
             e_framing  <= FRAMING_IDLE;
             e_first    <= 1'b0;
             e_tail     <= 1'b0;
         end else begin
             e_word     <= d_word;
-            e_low_crc  <= crc32_data({28'd0, d_word[27:0]});
-            e_high_crc <= crc32_data({d_word[55:28], 28'd0});
+            for (int q = 0; q < 4; q++)
+                e_quarter_crc[q] <= crc32_data(d_word & (56'h3FFF << (14 * q)));
             e_framing  <= d_framing;
             e_first    <= d_first;
             e_tail     <= d_tail;
@@ -577,7 +576,7 @@ module link_sender (
     end
 
     // STAGE F: CRC register
-    // The two halves are joined first, so the CRC register's loop holds
+    // The four quarters are joined first, so the CRC register's loop holds
     // only its own share and one XOR input. The register then holds the
     // CRC up to and including the word in stage F, and the output stage
     // puts it into the tail.
@@ -607,7 +606,7 @@ module link_sender (
             g_tail     <= 1'b0;
         end else begin
             f_word     <= e_word;
-            f_data_crc <= e_low_crc ^ e_high_crc;
+            f_data_crc <= e_quarter_crc[0] ^ e_quarter_crc[1] ^ e_quarter_crc[2] ^ e_quarter_crc[3];
             f_framing  <= e_framing;
             f_first    <= e_first;
             f_tail     <= e_tail;
