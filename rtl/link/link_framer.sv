@@ -136,14 +136,24 @@ module link_framer (
     logic       pick_valid;
     logic [3:0] pick;                       // one-hot
 
-    wire [3:0] candidates = available_seen & ~flushing_seen;
+    // The candidates are registered from the FIFO outputs directly, in step
+    // with available_seen and flushing_seen.
+    logic [3:0] candidates;
 
+    always_ff @(posedge link_clock or posedge link_reset)
+        if (link_reset)
+            candidates <= '0;
+        else
+            candidates <= frame_available & ~frame_flushing;
+
+    // Each bit of the choice is a function of six flops.
     function automatic logic [3:0] round_robin(input logic [3:0] ready, input logic [1:0] last);
         logic [3:0] chosen;
-        chosen = '0;
-        for (int step = 4; step >= 1; step--)
-            if (ready[2'(last + 2'(step))])
-                chosen = 4'b0001 << 2'(last + 2'(step));
+        logic [3:0] turned;                 // ready, rotated so that the FIFO after last is bit 0
+        logic [3:0] first;
+        turned = {ready, ready} >> (3'(last) + 3'd1);
+        first  = {turned[3] && turned[2:0] == '0, turned[2] && turned[1:0] == '0, turned[1] && !turned[0], turned[0]};
+        chosen = {first, first} >> (3'd3 - 3'(last));
         return chosen;
     endfunction
 
