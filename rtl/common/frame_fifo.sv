@@ -171,10 +171,20 @@ module frame_fifo (
     wire tokens_read = read_enable && !boundary;
 
     // Both compares are formed from registers, and the late head read only
-    // picks one of them. They are kept as nets, or synthesis folds the head
-    // read into the compare trees.
-    (* keep *) wire unread_now   = frames_gray_seen != started_gray;
-    (* keep *) wire unread_after = frames_gray_seen != started_gray_after;
+    // picks one of them. Each compare is built as six LUTs of two bit pairs
+    // and their OR, and kept so, because synthesis otherwise chains it and
+    // folds the head read into it.
+    function automatic logic [5:0] pair_differs(input pointer_t left, input pointer_t right);
+        logic [5:0] differs;
+        for (int k = 0; k < 6; k++)
+            differs[k] = left[2*k] != right[2*k] || (k < 5 && left[2*k+1] != right[2*k+1]);
+        return differs;
+    endfunction
+
+    (* keep *) wire [5:0] now_differs   = pair_differs(frames_gray_seen, started_gray);
+    (* keep *) wire [5:0] after_differs = pair_differs(frames_gray_seen, started_gray_after);
+    (* keep *) wire       unread_now    = now_differs != '0;
+    (* keep *) wire       unread_after  = after_differs != '0;
 
     always_ff @(posedge read_clock or posedge read_reset) begin
         if (read_reset) begin
