@@ -106,29 +106,33 @@ module frame_fifo (
 
     // WRITE PIPELINE
     // Two engine-domain stages carry each entry from the mover to the block
-    // RAMs, which sit beside the link at the left of the die.
-    logic        stage_valid [2];
-    logic [71:0] stage_data [2];
-    logic        stage_end [2];
+    // RAMs, which sit beside the link at the left of the die. The carry
+    // stage is placed between the two, the ram stage beside the block RAMs.
+    logic        carry_valid;
+    logic [71:0] carry_data;
+    logic        carry_end;
+    logic        ram_write;
+    logic [71:0] ram_data;
+    logic        ram_end;
 
     always_ff @(posedge write_clock or posedge write_reset) begin
         if (write_reset) begin
-            stage_valid[0] <= 1'b0;
-            stage_valid[1] <= 1'b0;
+            carry_valid <= 1'b0;
+            ram_write   <= 1'b0;
         end else if (write_clear) begin
-            stage_valid[0] <= 1'b0;
-            stage_valid[1] <= 1'b0;
+            carry_valid <= 1'b0;
+            ram_write   <= 1'b0;
         end else begin
-            stage_valid[0] <= accept;
-            stage_valid[1] <= stage_valid[0];
+            carry_valid <= accept;
+            ram_write   <= carry_valid;
         end
     end
 
     always_ff @(posedge write_clock) begin
-        stage_data[0] <= write_data;
-        stage_end[0]  <= write_end;
-        stage_data[1] <= stage_data[0];
-        stage_end[1]  <= stage_end[0];
+        carry_data <= write_data;
+        carry_end  <= write_end;
+        ram_data   <= carry_data;
+        ram_end    <= carry_end;
     end
 
     // A frame is published with its last entry. The Gray count has no
@@ -137,8 +141,6 @@ module frame_fifo (
     pointer_t write_pointer;
     pointer_t frames;
 
-    wire ram_write = stage_valid[1];
-
     always_ff @(posedge write_clock) begin
         if (write_clear) begin
             write_pointer <= '0;
@@ -146,7 +148,7 @@ module frame_fifo (
             frames_gray   <= '0;
         end else if (ram_write) begin
             write_pointer <= write_pointer + 11'd1;
-            if (stage_end[1]) begin
+            if (ram_end) begin
                 frames      <= frames + 11'd1;
                 frames_gray <= to_gray(frames + 11'd1);
             end
@@ -257,7 +259,7 @@ module frame_fifo (
 
 `ifdef SYNTHESIS
     for (genvar part = 0; part < 4; part++) begin : storage
-        wire [17:0] write_word = stage_data[1][18*part +: 18];
+        wire [17:0] write_word = ram_data[18*part +: 18];
         wire [17:0] read_word;
 
         DP16KD #(
@@ -351,7 +353,7 @@ module frame_fifo (
 
     always_ff @(posedge write_clock)
         if (ram_write)
-            memory[write_address] <= stage_data[1];
+            memory[write_address] <= ram_data;
 
     always_ff @(posedge read_clock) begin
         if (read_enable)

@@ -356,6 +356,24 @@ module link_framer (
 
     wire build_flush = (flushing_seen & build_fifo) != '0;
 
+    // PAYLOAD WORDS
+    // The payload word count of the head is looked up in two registered
+    // steps, a 4-bit table for each value of the count's top three bits and
+    // then the choice among them, because the 7-bit table takes six LUT
+    // levels. It reaches the build two cycles after the head. A frame of no
+    // tokens publishes sooner and has no payload words.
+    logic [7:0][4:0] payload_parts;
+    logic [2:0]      payload_high;
+    logic [4:0]      head_payload;
+    logic [1:0]      payload_due;
+
+    always_ff @(posedge link_clock) begin
+        for (int high = 0; high < 8; high++)
+            payload_parts[high] <= payload_words({3'(high), read_head[53:50]});
+        payload_high <= read_head[56:54];
+        head_payload <= payload_parts[payload_high];
+    end
+
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             build_finish   <= 1'b0;
@@ -369,6 +387,7 @@ module link_framer (
             build_result   <= '0;
             build_error    <= '0;
             build_payload  <= '0;
+            payload_due    <= '0;
             replay_write   <= 1'b0;
             replay_write_address <= '0;
             replay_write_data    <= '0;
@@ -376,6 +395,10 @@ module link_framer (
             build_finish <= 1'b0;
             if (build_flush)
                 build_dropped <= 1'b1;
+
+            payload_due <= {payload_due[0], 1'b0};
+            if (payload_due[1])
+                build_payload <= head_payload;
 
             replay_write         <= tokens_arriving[1] && !build_dropped && !build_flush;
             replay_write_address <= {build_seq[3:0], build_entries};
@@ -397,7 +420,8 @@ module link_framer (
                 build_index    <= read_head[64:57];
                 build_result   <= read_head[66:65];
                 build_error    <= read_head[70:67];
-                build_payload  <= payload_words(read_head[56:50]);
+                build_payload  <= '0;
+                payload_due    <= 2'b01;
                 build_finish   <= head_dropped || !head_tokens;
             end
         end
