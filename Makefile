@@ -106,7 +106,7 @@ pack: build/synth/diskos.json $(LPF)
 # unit, and the static placer's legalizer did not finish them either, so the
 # static placer runs with the link region alone.
 PLACER := static
-FLOORPLAN := link-reset
+FLOORPLAN := fifos
 # Each build has its own committed seed, because the two netlists place
 # differently. The upgrade build's runs pass theirs in as SEED.
 SEED ?= 1

@@ -56,6 +56,18 @@ LAYOUTS["link-reset"] = [
     ("link", [(2, 24, 30, 93)], LAYOUTS["rings"][0][2] + ["clocks.link_reset"]),
 ]
 
+# The link region holds the link domain alone since the rings moved into the
+# engine domain: the link, the four frame FIFOs with their block RAMs and
+# their write stage next to the block RAMs, and the link reset. Columns 2 to
+# 17 hold 21 block RAM sites in rows 46, 70 and 82 for the 18 that the FIFOs
+# and the replay buffer use. Each FIFO's carry stage is left to the placer
+# between its engine and the region, and the rings stay with their engines.
+LINK_FIFOS = (2, 24, 17, 93)
+LAYOUTS["fifos"] = [
+    ("link", [LINK_FIFOS], ["core.link", "phy", "clocks.link_reset"] + [f"core.frame_fifos[{e}]" for e in range(4)]),
+    (None, [], [f"core.frame_fifos[{e}].fifo.carry" for e in range(4)]),
+]
+
 # the link and its rings squeezed towards the pads, to shorten the framer's
 # routes to the ring read ports and the sender
 LAYOUTS["link-tight"] = [
@@ -124,7 +136,7 @@ LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X1
 SITE_TYPES = ("TRELLIS_COMB", "DP16KD", "MULT18X18D")
 HARD_TYPES = ("DP16KD", "MULT18X18D")
 MAX_LUT_FILL = 0.8
-DEFAULT_LAYOUT = "link-only"
+DEFAULT_LAYOUT = "fifos"
 
 
 def inside(rectangle, x, y):
@@ -364,13 +376,12 @@ def check(routed, layout_name):
         if not allowed(rectangles[name], cell["type"], int(location[1]), int(location[2])):
             outside[name] += 1
             examples.setdefault(name, f"{cell_name} at {bel}")
+            problems.append(f"{cell_name} of {name} lies outside its region at {bel}")
 
     print(f"floorplan: layout {layout_name}, routed netlist {routed}")
     print(f"{'region':<9} {'cells':>7} {'outside':>8}  first outside")
     for name in rectangles:
         print(f"{name:<9} {placed[name]:>7} {outside[name]:>8}  {examples.get(name, '-')}")
-        if outside[name]:
-            problems.append(f"{outside[name]} cells of {name} lie outside their region")
         if not placed[name]:
             problems.append(f"region {name} holds no placed cell")
     for prefix, _ in prefixes:
@@ -415,10 +426,8 @@ def main():
     parser.add_argument("--layout", default=os.environ.get("FLOORPLAN", DEFAULT_LAYOUT))
     args = parser.parse_args()
     problems = check(args.routed, args.layout)
-    for problem in problems[:20]:
+    for problem in problems:
         print(f"floorplan: FAIL {problem}")
-    if len(problems) > 20:
-        print(f"floorplan: FAIL and {len(problems) - 20} more")
     print(f"floorplan: {len(problems)} problems")
     sys.exit(1 if problems else 0)
 
