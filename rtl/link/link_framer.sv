@@ -42,17 +42,14 @@ module link_framer (
     localparam logic [2:0] RESET_GATHER = 3'd4;
 
     // FIFO VIEW
-    logic [3:0] available_seen;
     logic [3:0] flushing_seen;
     logic [3:0] flushing_before;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            available_seen  <= '0;
             flushing_seen   <= '1;
             flushing_before <= '1;
         end else begin
-            available_seen  <= frame_available;
             flushing_seen   <= frame_flushing;
             flushing_before <= flushing_seen;
         end
@@ -131,13 +128,13 @@ module link_framer (
     // CHOICE
     // Round-robin from the FIFO after the one served last. The read side
     // stays in the head states for four cycles after a take, by which time
-    // available_seen counts the head read, so the choice needs no mask.
+    // the candidates count the head read, so the choice needs no mask.
     logic [1:0] served;                     // FIFO of the last take
     logic       pick_valid;
     logic [3:0] pick;                       // one-hot
 
     // The candidates are registered from the FIFO outputs directly, in step
-    // with available_seen and flushing_seen.
+    // with flushing_seen.
     logic [3:0] candidates;
 
     always_ff @(posedge link_clock or posedge link_reset)
@@ -151,9 +148,9 @@ module link_framer (
         logic [3:0] chosen;
         logic [3:0] turned;                 // ready, rotated so that the FIFO after last is bit 0
         logic [3:0] first;
-        turned = {ready, ready} >> (3'(last) + 3'd1);
+        turned = 4'({ready, ready} >> (3'(last) + 3'd1));
         first  = {turned[3] && turned[2:0] == '0, turned[2] && turned[1:0] == '0, turned[1] && !turned[0], turned[0]};
-        chosen = {first, first} >> (3'd3 - 3'(last));
+        chosen = 4'({first, first} >> (3'd3 - 3'(last)));
         return chosen;
     endfunction
 

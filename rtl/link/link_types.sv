@@ -13,16 +13,15 @@ package link_types;
     localparam logic [3:0] FRAMING_SYNC   = 4'b0101;
     localparam logic [3:0] FRAMING_HEADER = 4'b0111;
 
+    // The testbenches use every kind, the design only some.
+    /* verilator lint_off UNUSEDPARAM */
     localparam logic [1:0] KIND_DATA  = 2'd0;
     localparam logic [1:0] KIND_LAST  = 2'd1;
     localparam logic [1:0] KIND_ABORT = 2'd2;
     localparam logic [1:0] KIND_RESET = 2'd3;
 
-    localparam logic [1:0] ENTRY_TOKENS = 2'd0;
-    localparam logic [1:0] ENTRY_START  = 2'd1;
-    localparam logic [1:0] ENTRY_END    = 2'd2;
-
     localparam logic [1:0] RESULT_ABORTED = 2'd3;
+    /* verilator lint_on UNUSEDPARAM */
 
     // Header and tail fields of one replay slot; the identity is the start
     // entry's bits 47:0.
