@@ -20,7 +20,7 @@ $(BUILD)/primitive/Vtb_link: tb_link.sv $(RTL) $(CHECKS) ../primitives/DP16KD.sv
 test: $(BUILD)/Vtb_link $(BUILD)/primitive/Vtb_link
 	./run_tests.sh $(BUILD)
 
-# A link reset in each of 32 link cycles in a row.
+# A link reset, then an engine-domain reset, in each of 32 link cycles in a row.
 .PHONY: reset-sweep
 reset-sweep: $(BUILD)/Vtb_link
 	./reset_sweep.sh $(BUILD)
