@@ -382,6 +382,8 @@ def check(routed, layout_name):
     print(f"{'region':<9} {'cells':>7} {'outside':>8}  first outside")
     for name in rectangles:
         print(f"{name:<9} {placed[name]:>7} {outside[name]:>8}  {examples.get(name, '-')}")
+        if outside[name]:
+            problems.append(f"{outside[name]} cells of {name} lie outside their region")
         if not placed[name]:
             problems.append(f"region {name} holds no placed cell")
     for prefix, _ in prefixes:

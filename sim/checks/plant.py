@@ -86,7 +86,7 @@ PLANTS = {
         "link/link_core.sv",
         "FENCE_BEATS: if (fence_reached) begin",
         "FENCE_BEATS: if (1'b1) begin",
-        "link", "+seed=11 +segments=30 +fence_every=400 +acked_rate=60", "beat check: fence answer before"),
+        "link", "+seed=11 +segments=30 +write=5 +fence_every=400 +acked_rate=60", "beat check: fence answer before"),
     "beat_in_reset": (
         "link/link_core.sv",
         "acked_valid   <= 1'b0;",
@@ -101,7 +101,8 @@ KNOWN_MISSES = {
     "accept_busy_reader": "no run presents a waiting assignment while the slot's reader still discards",
 }
 
-LINK_FILES = ["common/sync_bit.sv", "top/reset_copy.sv", "link/link_types.sv", "link/link_credit_receiver.sv",
+LINK_FILES = ["common/sync_bit.sv", "common/reset_sync.sv", "common/flush_handshake.sv", "common/frame_fifo.sv",
+              "top/reset_copy.sv", "link/link_types.sv", "link/link_credit_receiver.sv",
               "link/link_sender.sv", "link/link_framer.sv", "link/link_core.sv"]
 READER_FILES = ["common/reset_sync.sv", "common/sync_bit.sv", "common/dc_fifo.sv", "engine/slot_reader.sv"]
 CHECKS = ROOT / "sim" / "checks"

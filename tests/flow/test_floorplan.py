@@ -49,8 +49,25 @@ def test_cells_outside_their_regions_fail(tmp_path):
     result = run(routed(tmp_path, cells), "rings")
     assert result.returncode == 1
     for expected in ["1 cells of engine2 lie outside their region", "1 cells of sdram lie outside their region",
+                     "core.engines[2].engine.loop.state1_TRELLIS_FF_Q of engine2 lies outside its region at X40/Y20",
                      "core.link.sender.a_word has no placement"]:
         assert expected in result.stdout, expected
+
+
+def test_link_fifos_layout_names_every_cell_outside(tmp_path):
+    # the flow's layout: the link and the frame FIFOs in one region, the carry stages free
+    (x0, y0, x1, y1), = floorplan.LAYOUTS["fifos"][0][1]
+    centre = f"X{(x0 + x1) // 2}/Y{(y0 + y1) // 2}/SLICEA"
+    cells = {f"{prefix}.cell_TRELLIS_FF_Q": ("TRELLIS_FF", centre) for prefix in floorplan.LAYOUTS["fifos"][0][2]}
+    cells.update({f"{prefix}_data_TRELLIS_FF_Q": ("TRELLIS_FF", "X60/Y60/SLICEA") for prefix in floorplan.LAYOUTS["fifos"][1][2]})
+    assert run(routed(tmp_path, cells), "fifos").returncode == 0
+    for number in range(3):
+        cells[f"core.frame_fifos[1].fifo.ram_data_TRELLIS_FF_Q_{number}"] = ("TRELLIS_FF", f"X{x1 + 1}/Y{y0 + number}/SLICEB")
+    result = run(routed(tmp_path, cells), "fifos")
+    assert result.returncode == 1
+    assert "3 cells of link lie outside their region" in result.stdout
+    for number in range(3):
+        assert f"core.frame_fifos[1].fifo.ram_data_TRELLIS_FF_Q_{number} of link lies outside its region" in result.stdout
 
 
 def test_missing_netlist_prefix_or_layout_fails(tmp_path):
