@@ -36,7 +36,7 @@ module link_framer (
 
     state_t state;
 
-    // Engines whose FIFOs flush within this many cycles of the first share
+    // FIFOs whose flushes rise within this many cycles of the first share
     // one reset frame. The four FIFOs of an engine-domain reset see its
     // flush through their own synchronizers, at most a cycle apart.
     localparam logic [2:0] RESET_GATHER = 3'd4;
@@ -167,11 +167,10 @@ module link_framer (
     // READ SIDE
     // A build reads the head, waits two cycles for it, registers it and
     // reads exactly ceil(n / 3) tokens entries one a cycle, counting the
-    // tokens down by three a read. A full frame
-    // thus takes 32 cycles from one head read to the next, as many as the
-    // link takes to send it. Deciding the first tokens read from the head
-    // as it leaves the FIFO would save a cycle but puts five LUTs behind the
-    // block RAM output.
+    // tokens down by three a read. A full frame thus takes 32 cycles from
+    // one head read to the next, as many as the link takes to send it.
+    // Deciding the first tokens read from the head as it leaves the FIFO
+    // would save a cycle but puts five LUTs behind the block RAM output.
     logic [1:0] in_flight;                  // builds taken and not yet ended
     logic [3:0] read_fifo;                  // one-hot
     logic       read_dropped;               // the build's FIFO was seen flushing
