@@ -79,6 +79,6 @@ All 16 FIFO DP16KD and both replay DP16KD carry `REGMODE_B` OUTREG in the netlis
 ## What is not met or not checked
 
 - The framer reads a full frame in 32 link cycles, exactly the link's frame time. It keeps pace with the link but has no margin of its own at full load.
-- The whole-design place and route with the `fifos` layout was not run, so the region, the routed crossing check and the link clock have not been seen on the joined design.
+- The whole-design place and route of this netlist is in its own record (`runs/pnr-fifos-897e9cd.md`): on seed 1 the link clock reaches 180.86 MHz against 150 and the engine clock misses.
 - No hold analysis is in this out-of-context log.
 - The three sender and credit receiver changes lie outside the FIFOs. They were checked with the link testbench only; the Murphi pipeline model was not rerun, because the message check stages it models are unchanged and only the receiver's output is a cycle later.
