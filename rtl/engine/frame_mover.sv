@@ -67,7 +67,7 @@ module frame_mover (
 
     // FIFO SIDE INPUTS
     // frame_flushing is used as it arrives as well, so that no write and no
-    // commit follows a cycle in which it is high.
+    // commit is made while it is high.
     logic room_seen;
     logic flushing_seen;
 
@@ -91,6 +91,7 @@ module frame_mover (
     logic [RINGS-1:0] busy;                 // a job of the ring is under way
     logic [RINGS-1:0] drop_valid;
     logic [4:0]       drop_until [RINGS];   // frames before this count are flushed
+    logic [4:0]       drop_last [RINGS];    // drop_until - 1
     // Each ring queues up to two abort frames, the oldest at abort_first.
     logic [1:0]       abort_count [RINGS];
     logic [RINGS-1:0] abort_first;
@@ -112,8 +113,7 @@ module frame_mover (
     job_t             ring_job [RINGS];
     record_t          ring_record [RINGS];
     logic [4:0]       ring_reads [RINGS];
-    logic [8:0]       ring_next [RINGS];    // read address after the head frame
-    logic [RINGS-1:0] loaded_ring;          // one-hot, the ring loaded in this cycle
+    logic [RINGS-1:0] loaded_ring;          // one-hot, the ring loaded in the cycle before
 
     wire room_ok = room_seen && !flushing_seen && !frame_flushing;
 
@@ -139,11 +139,9 @@ module frame_mover (
 
     always_ff @(posedge clock) begin
         for (int r = 0; r < RINGS; r++) begin
-            automatic record_t    head = records[r];
-            automatic logic [9:0] sum  = {1'b0, ring_read_address[r]} + 10'(head.entries);
+            automatic record_t head = records[r];
             ring_record[r] <= head;
             ring_reads[r]  <= 5'd1 + head.entries - 5'(head.start) - 5'(head.last);
-            ring_next[r]   <= sum > 10'(ring_last(r)) ? 9'(sum - 10'(RING_ENTRIES)) : sum[8:0];
         end
     end
 
@@ -163,7 +161,7 @@ module frame_mover (
     logic [8:0]       issue_address;
     logic [8:0]       issue_base;
     logic [8:0]       issue_last;
-    logic [8:0]       issue_next;
+    logic [8:0]       issue_start;
 
     wire [RINGS-1:0] offered = eligible & ~loaded_ring;
     wire [RINGS-1:0] chosen  = |(offered & after_last) ? first_one(offered & after_last) : first_one(offered);
@@ -179,7 +177,6 @@ module frame_mover (
     logic [8:0] chosen_address;
     logic [8:0] chosen_base;
     logic [8:0] chosen_last;
-    logic [8:0] chosen_next;
 
     always_comb begin
         chosen_ring    = '0;
@@ -189,7 +186,6 @@ module frame_mover (
         chosen_address = '0;
         chosen_base    = '0;
         chosen_last    = '0;
-        chosen_next    = '0;
         for (int r = 0; r < RINGS; r++) begin
             chosen_ring    = chosen_ring | (chosen[r] ? 3'(r) : 3'd0);
             chosen_job     = job_t'(chosen_job | (chosen[r] ? ring_job[r] : JOB_COPY));
@@ -198,7 +194,6 @@ module frame_mover (
             chosen_address = chosen_address | (chosen[r] ? ring_read_address[r] : 9'd0);
             chosen_base    = chosen_base | (chosen[r] ? ring_base(r) : 9'd0);
             chosen_last    = chosen_last | (chosen[r] ? ring_last(r) : 9'd0);
-            chosen_next    = chosen_next | (chosen[r] ? ring_next[r] : 9'd0);
         end
     end
 
@@ -235,13 +230,17 @@ module frame_mover (
             issue_address <= chosen_address;
             issue_base    <= chosen_base;
             issue_last    <= chosen_last;
-            issue_next    <= chosen_next;
+            issue_start   <= chosen_address;
         end else if (issue_valid) begin
             issue_first <= 1'b0;
             if (!issue_first || issue_record.start)
                 issue_address <= issue_address == issue_last ? issue_base : issue_address + 9'd1;
         end
     end
+
+    // The address after the frame, for the commit.
+    wire [9:0] issue_sum   = {1'b0, issue_start} + 10'(issue_record.entries);
+    wire [8:0] issue_after = issue_sum > {1'b0, issue_last} ? 9'(issue_sum - 10'(RING_ENTRIES)) : issue_sum[8:0];
 
     // READ
     logic       read_valid;
@@ -265,7 +264,7 @@ module frame_mover (
         read_ring   <= issue_ring;
         read_job    <= issue_job;
         read_record <= issue_record;
-        read_next   <= issue_next;
+        read_next   <= issue_after;
     end
 
     // ENTRY
@@ -274,9 +273,9 @@ module frame_mover (
     logic        entry_final;
     logic [2:0]  entry_ring;
     job_t        entry_job;
+    logic [8:0]  entry_next;
     /* verilator lint_off UNUSEDSIGNAL */
     record_t     entry_record;          // the cut flag only chose the job
-    logic [8:0]  entry_next;
     logic [71:0] entry_data;            // bits 71:60 are the ring entry's kind and count
     /* verilator lint_on UNUSEDSIGNAL */
     logic [47:0] entry_slot_identity;
@@ -348,17 +347,26 @@ module frame_mover (
     wire [71:0] tokens = {12'h000, entry_data[59:0]};
 
     // OUTPUT REGISTERS
-    wire writes = entry_valid && entry_job != JOB_SKIP && !frame_flushing;
+    // The write strobe is gated by frame_flushing as it arrives, after its
+    // register, because the FIFO's flush can rise in the cycle after the
+    // write was registered and the FIFO must see no write while it flushes.
+    // It is the one output that is not a plain register.
+    wire  writes = entry_valid && entry_job != JOB_SKIP && !frame_flushing;
+    logic write_out;
+    logic end_out;
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
-            frame_write <= 1'b0;
-            frame_end   <= 1'b0;
+            write_out <= 1'b0;
+            end_out   <= 1'b0;
         end else begin
-            frame_write <= writes;
-            frame_end   <= writes && entry_final;
+            write_out <= writes;
+            end_out   <= writes && entry_final;
         end
     end
+
+    assign frame_write = write_out && !frame_flushing;
+    assign frame_end   = end_out && !frame_flushing;
 
     always_ff @(posedge clock)
         frame_data <= entry_first ? head : tokens;
@@ -397,15 +405,15 @@ module frame_mover (
                 frames_read[r]       <= '0;
                 ring_read_address[r] <= ring_base(r);
                 drop_until[r]        <= '0;
+                drop_last[r]         <= '1;
                 abort_count[r]       <= '0;
                 abort_index[r]       <= '{default: '0};
                 slot_index[r]        <= '0;
             end
         end else begin
             for (int r = 0; r < RINGS; r++) begin
-                automatic logic       here      = commit && entry_ring == 3'(r);
-                automatic logic       moves     = here && entry_job != JOB_ABORT;
-                automatic logic [4:0] read_next_count = frames_read[r] + 5'(moves);
+                automatic logic here  = commit && entry_ring == 3'(r);
+                automatic logic moves = here && entry_job != JOB_ABORT;
 
                 if (abandon)
                     busy[r] <= 1'b0;
@@ -415,14 +423,16 @@ module frame_mover (
                     busy[r] <= 1'b0;
 
                 if (moves) begin
-                    frames_read[r]       <= read_next_count;
+                    frames_read[r]       <= frames_read[r] + 5'd1;
                     ring_read_address[r] <= entry_next;
                 end
 
                 if (flush_boundary) begin
                     drop_until[r] <= frames_written[r];
-                    drop_valid[r] <= frames_written[r] != read_next_count;
-                end else if (read_next_count == drop_until[r]) begin
+                    drop_last[r]  <= frames_written[r] - 5'd1;
+                    drop_valid[r] <= moves ? frames_written[r] != frames_read[r] + 5'd1
+                                           : frames_written[r] != frames_read[r];
+                end else if (moves && frames_read[r] == drop_last[r]) begin
                     drop_valid[r] <= 1'b0;
                 end
 
@@ -453,7 +463,7 @@ module frame_mover (
         if (reset)
             output_pending <= 1'b0;
         else
-            output_pending <= |holding || issue_valid || read_valid || entry_valid || frame_write;
+            output_pending <= |holding || issue_valid || read_valid || entry_valid || write_out;
     end
 
 endmodule
