@@ -33,6 +33,7 @@ module tb_output_path #(
     int          read_stall      = 0;   // reader model: percent of cycles without a read
     int          room_check      = 0;   // 1: the loop must never lose a turn to ring_room
     int          need_held       = 0;   // 1: a last frame must wait in a FIFO when the link reset asserts
+    int          need_full       = 0;   // 1: a FIFO must fill until write_room falls
     int          plant           = 0;   // 1: one token differs; 2: one head index off; 3: output_pending tied low
 
     initial begin
@@ -61,6 +62,7 @@ module tb_output_path #(
         void'($value$plusargs("read_stall=%d", read_stall));
         void'($value$plusargs("room_check=%d", room_check));
         void'($value$plusargs("need_held=%d", need_held));
+        void'($value$plusargs("need_full=%d", need_full));
         void'($value$plusargs("plant=%d", plant));
         void'($urandom(seed));
     end
@@ -382,11 +384,11 @@ module tb_output_path #(
     for (genvar e = 0; e < 4; e++) begin : engine
         logic [71:0] fifo_data;
 
-        output_rings rings (
+        engine_output path (
             .clock(engine_clock), .reset(engine_reset),
             .token_valid(token_valid[e]), .token_slot(token_slot[e]), .token(token[e]),
             .mark_valid(mark_valid[e]), .mark_slot(mark_slot[e]), .mark_kind(mark_kind[e]),
-            .mark_data(mark_data[e]), .purge(ring_purge), .ring_room(ring_room[e]),
+            .mark_data(mark_data[e]), .ring_purge, .ring_room(ring_room[e]),
             .frame_write(write_valid[e]), .frame_data(write_data[e]), .frame_end(write_end[e]),
             .frame_room(write_room[e]), .frame_flushing(write_flushing[e]), .output_pending(output_pending[e])
         );
@@ -914,8 +916,11 @@ module tb_output_path #(
                 receive_frame(words, length);
             else if (link_reset_at < 0 && receiver.adoptions > 1)
                 fail("epoch adopted again without a link reset");
-            else
+            else begin
+                if (frames_out != 0)
+                    $fwrite(frames_out, "epoch\n");
                 end_open(0, 24, OUT_EPOCH);
+            end
         end
     end
 
@@ -1133,6 +1138,8 @@ module tb_output_path #(
             fail("no reset frame after the engine-domain reset");
         if (need_held != 0 && held_last_frames == 0)
             fail("no last frame waited in a FIFO when the link reset asserted");
+        if (need_full != 0 && most_entries < 1024 - 64)
+            fail($sformatf("no FIFO filled past %0d entries (most %0d)", 1024 - 64, most_entries));
         if (room_check != 0 && room_waits != 0)
             fail($sformatf("the loop lost %0d turns to ring_room", room_waits));
         if (write_in_flush != 0 || room_in_reset != 0 || frame_in_flush != 0)
