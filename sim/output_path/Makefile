@@ -1,6 +1,6 @@
 BUILD ?= ../../build/output_path
 RTL_ROOT ?= ../../rtl
-RTL := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/frame_fifo.sv top/reset_copy.sv \
+RTL := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/flush_handshake.sv common/frame_fifo.sv top/reset_copy.sv \
        engine/output_rings.sv engine/frame_mover.sv link/link_types.sv link/link_credit_receiver.sv \
        link/link_sender.sv link/link_framer.sv link/link_core.sv)
 TESTBENCH := engine_output.sv frame_receiver.sv tb_output_path.sv ../checks/beat_port_checks.sv

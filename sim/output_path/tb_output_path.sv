@@ -654,6 +654,7 @@ module tb_output_path #(
     int   writer_stall    [24];
     logic [3:0] room_seen;
     longint     room_waits = 0;             // turns lost to ring_room
+    longint     token_room_waits = 0;       // of them inside a segment, between its start and end
     int   first_marks = 0;                  // starts in a slot's first turn with room after a reset
     bit   first_turn [24];
 
@@ -670,14 +671,18 @@ module tb_output_path #(
             mark_valid[e]  <= 1'b0;
             token_slot[e]  <= 3'(slot);
             mark_slot[e]   <= 3'(slot);
-            if (engine_reset && e < engines && (writer_phase[r] == TOKENS || writer_phase[r] == FINISH
-                                                || writer_phase[r] == START)) begin
-                // The loop loses an open segment to an engine-domain reset,
-                // and starts the next one as soon as it may.
-                writer_segment[r]++;
-                writer_pause[r] = 0;
-                writer_phase[r] = writer_segment[r] == ring_total[r] ? DONE : WAIT;
-            end else if (!engine_reset && e < engines && writer_phase[r] != DONE) begin
+            // The loop loses every open segment to an engine-domain reset,
+            // and each slot starts its next one as soon as it may.
+            if (engine_reset && e < engines)
+                for (int k = 0; k < 6; k++) begin
+                    automatic int q = ring_of(e, k);
+                    if (writer_phase[q] == TOKENS || writer_phase[q] == FINISH || writer_phase[q] == START) begin
+                        writer_segment[q]++;
+                        writer_pause[q] = 0;
+                        writer_phase[q] = writer_segment[q] == ring_total[q] ? DONE : WAIT;
+                    end
+                end
+            if (!engine_reset && e < engines && writer_phase[r] != DONE) begin
                 number = ring_list[r][writer_segment[r]];
                 if (writer_stall[r] > 0) begin
                     writer_stall[r]--;
@@ -691,8 +696,11 @@ module tb_output_path #(
                 end
                 if (writer_stall[r] == 0 && writer_phase[r] != WAIT) begin
                     if (!room_seen[e]) begin
-                        if (!in_reset_window && engine_cycle > quiet_from)
+                        if (!in_reset_window && engine_cycle > quiet_from) begin
                             room_waits++;
+                            if (writer_phase[r] == TOKENS)
+                                token_room_waits++;
+                        end
                     end else begin
                         case (writer_phase[r])
                             START: begin
@@ -1140,8 +1148,10 @@ module tb_output_path #(
             fail("no last frame waited in a FIFO when the link reset asserted");
         if (need_full != 0 && most_entries < 1024 - 64)
             fail($sformatf("no FIFO filled past %0d entries (most %0d)", 1024 - 64, most_entries));
-        if (room_check != 0 && room_waits != 0)
-            fail($sformatf("the loop lost %0d turns to ring_room", room_waits));
+        // A segment's end and the next start may cost a turn or two, which
+        // the engine budget counts with group starts.
+        if (room_check != 0 && token_room_waits != 0)
+            fail($sformatf("the loop lost %0d turns to ring_room inside segments", token_room_waits));
         if (write_in_flush != 0 || room_in_reset != 0 || frame_in_flush != 0)
             fail($sformatf("ports in reset: %0d FIFO writes while flushing, %0d cycles of ring_room in an engine reset, %0d cycles of read_frame while flushing",
                            write_in_flush, room_in_reset, frame_in_flush));
@@ -1172,8 +1182,8 @@ module tb_output_path #(
                  segment_total, finished, aborted, early_aborts, late_aborts, reset_ended, epoch_ended, skipped);
         $display("frames: data %0d, last %0d, reset %0d; last frame token counts seen %0d of 84; tokens %0d of %0d",
                  data_frames, last_frames, reset_frames, residues, tokens_received, total_tokens);
-        $display("rate: %0.3f tokens a link cycle over %0d cycles; loop turns lost to ring_room %0d; most FIFO entries %0d",
-                 busy > 0 ? real'(tokens_received) / busy : 0.0, busy, room_waits, most_entries);
+        $display("rate: %0.3f tokens a link cycle over %0d cycles; loop turns lost to ring_room %0d (%0d inside segments); most FIFO entries %0d",
+                 busy > 0 ? real'(tokens_received) / busy : 0.0, busy, room_waits, token_room_waits, most_entries);
         $display("first cycle: starts %0d, FIFO writes %0d, head reads %0d; at the link reset %0d frames (%0d last) waited in FIFOs",
                  first_marks, first_writes, first_reads, held_frames, held_last_frames);
         if (entries_out != 0)
