@@ -18,7 +18,7 @@ $(BUILD)/primitive/Vtb_link: tb_link.sv $(RTL) $(CHECKS) ../primitives/DP16KD.sv
 
 .PHONY: test
 test: $(BUILD)/Vtb_link $(BUILD)/primitive/Vtb_link
-	./run_tests.sh $(BUILD)
+	./run_tests.sh $(BUILD); status=$$?; $(MAKE) -C ../output_path reset-seeds; exit $$((status | $$?))
 
 # A link reset in each of 32 link cycles in a row.
 .PHONY: reset-sweep

@@ -26,10 +26,17 @@ $(BUILD)/primitive/Vtb_output_path: $(TESTBENCH) $(RTL) ../primitives/DP16KD.sv
 
 BINARIES := $(addsuffix /Vtb_output_path,$(addprefix $(BUILD)/,reader link primitive))
 
-.PHONY: test reset-sweep
+.PHONY: test reset-sweep reset-seeds
 test: $(BINARIES)
 	./run_tests.sh $(BUILD)
 
-# Engine-domain resets, link-domain resets and purges at 40 seeds.
+# Engine-domain resets, link-domain resets and purges at 40 seeds, and a
+# fixed part of them that the link's unit tests run: three of each kind, two
+# with the receiver's buffers held before the disturbance.
 reset-sweep: $(BUILD)/link/Vtb_output_path
 	./reset_sweep.sh $(BUILD)
+
+RESET_SEEDS := 1 2 3 4 5 6 8 9 11
+
+reset-seeds: $(BUILD)/link/Vtb_output_path
+	./reset_sweep.sh $(BUILD) $(RESET_SEEDS)

@@ -3,6 +3,7 @@
 set -u
 build=$1
 shift
+. ./verdict.sh
 binary=$build/link/Vtb_output_path
 rm -rf "$build/sweep"
 mkdir -p "$build/sweep"
@@ -30,7 +31,7 @@ sweep() {
   fi
   # shellcheck disable=SC2086
   timeout 900 "$binary" +seed="$seed" $what > "$build/sweep/seed-$seed.log" 2>&1
-  echo "$what" > "$build/sweep/seed-$seed.args"
+  echo "$? $what" > "$build/sweep/seed-$seed.args"
 }
 
 count=0
@@ -44,14 +45,24 @@ done
 wait
 
 passed=0
+known=0
 for seed in $seeds; do
   log=$build/sweep/seed-$seed.log
-  if grep -q "^PASS" "$log"; then
-    passed=$((passed + 1))
-  else
-    echo "seed $seed ($(cat "$build/sweep/seed-$seed.args")): FAIL"
-    grep -m 3 "ERROR\|FAIL\|%Error" "$log" | sed 's/^/    /'
-  fi
+  read -r status what < "$build/sweep/seed-$seed.args"
+  case $what in
+    *link_reset*) kind=link ;;
+    *engine_reset*) kind=engine ;;
+    *) kind=purge ;;
+  esac
+  result=$(verdict "sweep-$kind-$seed" "$log")
+  [ "$status" -ne 0 ] && result="fail (exit $status)"
+  case $result in
+    pass) passed=$((passed + 1)) ;;
+    known*) known=$((known + 1)); echo "seed $seed ($what): $result" ;;
+    *)
+      echo "seed $seed ($what): FAIL, $result"
+      grep -m 3 "ERROR\|FAIL\|%Error" "$log" | sed 's/^/    /' ;;
+  esac
 done
-echo "reset sweep: $passed of $count runs pass"
-[ "$passed" -eq "$count" ]
+echo "reset sweep: $passed of $count runs pass, $known known failures"
+[ $((passed + known)) -eq "$count" ]

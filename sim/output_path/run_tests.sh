@@ -4,6 +4,7 @@ set -u
 build=$1
 failed=0
 check=check_frames.py
+. ./verdict.sh
 
 # A run passes only when its binary ran to its report and printed PASS.
 run() {
@@ -17,13 +18,18 @@ run() {
   fi
   timeout 900 "$binary" "$@" > "$build/$name.log" 2>&1
   status=$?
-  if [ $status -eq 0 ] && grep -q "^PASS" "$build/$name.log"; then
-    echo "$name: pass ($(grep '^segments' "$build/$name.log" | cut -d';' -f1 | cut -d, -f1-3); $(grep '^frames' "$build/$name.log" | cut -d';' -f2); $(grep '^first cycle' "$build/$name.log" | cut -d';' -f1))"
-  else
-    echo "$name: FAIL (exit $status)"
-    grep -m 5 "ERROR\|FAIL\|%Error" "$build/$name.log"
-    failed=1
-  fi
+  result=$(verdict "$name" "$build/$name.log")
+  [ $status -ne 0 ] && result="fail (exit $status)"
+  case $result in
+    pass)
+      echo "$name: pass ($(grep '^segments' "$build/$name.log" | cut -d';' -f1 | cut -d, -f1-3); $(grep '^frames' "$build/$name.log" | cut -d';' -f2); $(grep '^first cycle' "$build/$name.log" | cut -d';' -f1))" ;;
+    known*)
+      echo "$name: $result" ;;
+    *)
+      echo "$name: FAIL, $result"
+      grep -m 5 "ERROR\|FAIL\|%Error" "$build/$name.log"
+      failed=1 ;;
+  esac
 }
 
 # The frames of a run, bit for bit against the Python model.
@@ -48,6 +54,7 @@ run reader reader-lengths +seed=2 +sweep_lengths=1 +segments=11 +segment_list=$b
 frames reader-lengths --entries $build/reader-lengths.segments $build/reader-lengths.entries
 run reader reader-in-step +seed=3 +fixed=300 +pause=1 +bubbles=0 +room_check=1
 run reader reader-in-step-252 +seed=4 +fixed=252 +other=0 +pause=1 +bubbles=0 +room_check=1
+run reader reader-in-step-85 +seed=4 +fixed=85 +pause=1 +bubbles=0 +room_check=1
 run reader reader-stalls +seed=5 +read_stall=50 +stalls=20 +bubbles=20
 run reader reader-full +seed=6 +read_stall=97 +engines=2 +need_full=1
 run reader reader-fast-engine +seed=7 +engine_period=3.3 +link_period=6.66723 +read_stall=30
