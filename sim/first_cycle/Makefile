@@ -29,20 +29,31 @@ phases_ARGS  := phases_first_cycle
 phases_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/dc_fifo.sv common/handshake.sv) \
                 $(addprefix $(HERE)/,fifo_phases.sv handshake_phases.sv phases_first_cycle.sv)
 
-rings_ARGS  := rings_first_cycle
-rings_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/flush_handshake.sv top/reset_copy.sv engine/output_rings.sv) \
-               $(HERE)/rings_first_cycle.sv
+# The output path of one engine and its link side: the rings and mover as
+# engine.sv wires them, the frame FIFO, and the reader model or link_core,
+# with resets of either domain and purges at every phase of the other clock.
+OUTPUT_RTL := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/flush_handshake.sv \
+              common/frame_fifo.sv top/reset_copy.sv engine/output_rings.sv engine/frame_mover.sv link/link_types.sv \
+              link/link_credit_receiver.sv link/link_sender.sv link/link_framer.sv link/link_core.sv)
+OUTPUT_BENCH := $(addprefix $(ROOT)/sim/output_path/,engine_output.sv frame_receiver.sv tb_output_path.sv)
 
-rings_phases_ARGS  := rings_phases
-rings_phases_FILES := $(rings_FILES:$(HERE)/rings_first_cycle.sv=$(HERE)/rings_phases.sv)
+output_ARGS       := tb_output_path --timescale 1ns/1ps -GLINK=0
+output_FILES      := $(OUTPUT_RTL) $(OUTPUT_BENCH)
+output_link_ARGS  := tb_output_path --timescale 1ns/1ps -GLINK=1
+output_link_FILES := $(OUTPUT_RTL) $(OUTPUT_BENCH)
 
 # The same sweeps with sync_bit replaced by a model that delays every bit
 # by its own random time, up to +sync_skew, so that a Gray pointer that
 # jumps can be sampled torn.
 skew_phases_ARGS  := phases_first_cycle
 skew_phases_FILES := $(subst $(RTL_ROOT)/common/sync_bit.sv,$(HERE)/sync_bit_skew.sv,$(phases_FILES))
-skew_rings_ARGS   := rings_phases
-skew_rings_FILES  := $(subst $(RTL_ROOT)/common/sync_bit.sv,$(HERE)/sync_bit_skew.sv,$(rings_phases_FILES))
+
+# The frame FIFO between each engine and the link, at its instance's sizes.
+frame_fifo_ARGS  := frame_fifo_phases
+frame_fifo_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/flush_handshake.sv \
+                    common/frame_fifo.sv) $(HERE)/frame_fifo_phases.sv
+skew_frame_fifo_ARGS  := frame_fifo_phases
+skew_frame_fifo_FILES := $(subst $(RTL_ROOT)/common/sync_bit.sv,$(HERE)/sync_bit_skew.sv,$(frame_fifo_FILES))
 
 reader_ARGS  := reader_first_cycle
 reader_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/dc_fifo.sv engine/slot_reader.sv) \
@@ -65,9 +76,9 @@ host_ARGS  := host_first_cycle
 host_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/dc_fifo.sv common/handshake.sv) \
               $(sort $(wildcard $(RTL_ROOT)/host/*.sv)) $(HERE)/host_first_cycle.sv
 
-BINARIES := primitives phases skew_phases rings rings_phases skew_rings reader control sdram credit host
+BINARIES := primitives phases skew_phases frame_fifo skew_frame_fifo output output_link reader control sdram credit host
 
-$(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv)
+$(BUILD)/%/built: $(HERE)/Makefile $(wildcard $(RTL_ROOT)/*/*.sv) $(wildcard $(HERE)/*.sv) $(OUTPUT_BENCH)
 	mkdir -p $(@D)
 	$(VERILATOR) --Mdir $(@D)/obj --top-module $($*_ARGS) $($*_FILES) -o ../$* > $(@D)/build.log 2>&1 \
 		|| (grep -A4 %Error $(@D)/build.log | head -30; false)
@@ -120,12 +131,23 @@ RUNS := \
 	primitives:level:link_enable:+source_period=10.0:+destination_period=6.667 \
 	primitives:level:heartbeat_engine:+source_period=11.111:+destination_period=10.0 \
 	primitives:level:abort_request:+source_period=11.111:+destination_period=10.0:+destination_phase=7.0 \
-	rings:rings:rings:+engine_period=11.111:+link_period=6.667 \
-	rings:rings:rings_phase:+engine_period=11.111:+link_period=6.667:+link_phase=3.1 \
-	rings:rings:rings_fast_engine:+engine_period=3.3:+link_period=10.0 \
-	rings:rings:rings_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3 \
-	rings:rings:rings_equal:+engine_period=10.0:+link_period=10.0:+link_phase=5.0 \
-	rings:rings:rings_far_resets:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+far_resets \
+	output:output:output_phases:+seed=21:+phases=16:+segments=80:+tokens=300 \
+	output:output:output_engine_phases:+seed=27:+phases=32:+phase_kinds=13:+segments=100:+tokens=300 \
+	output:output:output_engine_fast_engine:+seed=28:+phases=32:+phase_kinds=13:+segments=100:+tokens=300:+engine_period=3.3:+link_period=10.0 \
+	output_link:output:output_link_engine_phases:+seed=29:+phases=32:+phase_kinds=13:+segments=100:+tokens=300 \
+	output:output:output_fast_engine:+seed=22:+phases=16:+segments=80:+tokens=300:+engine_period=3.3:+link_period=10.0 \
+	output:output:output_fast_link:+seed=23:+phases=16:+segments=80:+tokens=300:+link_period=3.3 \
+	output:output:output_stalled_reader:+seed=24:+phases=16:+segments=60:+tokens=300:+read_stall=60 \
+	output_link:output:output_link_phases:+seed=25:+phases=16:+segments=80:+tokens=300 \
+	output_link:output:output_link_held:+seed=26:+phases=16:+segments=80:+tokens=300:+consume=5 \
+	frame_fifo:frame_fifo:frame_fifo:+engine_period=11.111:+link_period=6.667:+link_phase=2.3 \
+	frame_fifo:frame_fifo:frame_fifo_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3 \
+	frame_fifo:frame_fifo:frame_fifo_fast_engine:+engine_period=3.3:+link_period=10.0 \
+	frame_fifo:frame_fifo:frame_fifo_equal:+engine_period=10.0:+link_period=10.0:+link_phase=5.0 \
+	frame_fifo:frame_fifo:frame_fifo_gaps:+engine_period=11.111:+link_period=6.667:+write_gaps=30:+read_gaps=40 \
+	frame_fifo:frame_fifo:frame_fifo_strict:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+strict \
+	skew_frame_fifo:frame_fifo:skew_frame_fifo:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+sync_skew=6.0 \
+	skew_frame_fifo:frame_fifo:skew_frame_fifo_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3:+sync_skew=3.0 \
 	reader:reader:reader:+write_period=10.0:+engine_period=11.111 \
 	reader:reader:reader_phase:+write_period=10.0:+engine_period=11.111:+engine_phase=4.4 \
 	reader:reader:reader_fast_write:+write_period=3.3:+engine_period=11.111 \
@@ -160,16 +182,10 @@ RUNS := \
 	phases:handshake_25:phases_release:+source_period=11.111:+destination_period=10.0:+destination_phase=6.3 \
 	phases:handshake_25:phases_release_fast_source:+source_period=3.3:+destination_period=10.0 \
 	phases:handshake_25:phases_release_fast_destination:+source_period=11.111:+destination_period=3.3:+destination_phase=1.2 \
-	rings_phases:rings:rings_phases:+engine_period=11.111:+link_period=6.667:+link_phase=2.3 \
-	rings_phases:rings:rings_phases_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3 \
-	rings_phases:rings:rings_phases_fast_engine:+engine_period=3.3:+link_period=10.0 \
-	rings_phases:rings:rings_phases_strict:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+strict \
 	skew_phases:fifo_34_9:skew_image:+write_period=10.0:+read_period=10.0:+read_phase=6.1:+sync_skew=9.0 \
 	skew_phases:fifo_64_4:skew_complete_fast_write:+write_period=3.3:+read_period=11.111:+sync_skew=3.0 \
 	skew_phases:fifo_36_9:skew_fetch:+write_period=10.0:+read_period=11.111:+read_phase=5.3:+sync_skew=9.0 \
 	skew_phases:fifo_4_4:skew_acked_fast_read:+write_period=6.667:+read_period=2.2:+read_phase=0.7:+sync_skew=2.0 \
-	skew_rings:rings:skew_rings:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+sync_skew=6.0 \
-	skew_rings:rings:skew_rings_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3:+sync_skew=3.0
 
 run: $(addsuffix /built,$(addprefix $(BUILD)/,$(BINARIES)))
 	@echo "run.sh: $(words $(RUNS)) runs"

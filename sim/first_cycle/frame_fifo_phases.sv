@@ -2,8 +2,7 @@
 `timescale 1ns/1ps
 module frame_fifo_phases;
 
-    localparam int STEPS     = 16;          // assertion phases per clock period
-    localparam int FAR_EDGES = 4;           // edges for a far reset to reach a status output
+    localparam int STEPS = 16;              // assertion phases per clock period
 
     // SETTINGS
     string   name          = "frame_fifo_phases";
@@ -15,7 +14,17 @@ module frame_fifo_phases;
     int      read_gaps     = 0;             // percent of cycles without a read
     int      failures      = 0;
 
+    // A far reset reaches the other side through the flush handshake: a
+    // two-stage synchronizer, which may take one edge more when its input
+    // changes near an edge, the busy level and the registered status. A
+    // status output may therefore show the old state up to five edges after
+    // the far reset asserts. With +strict it must fall by the first edge
+    // after it, so that transfers are refused from the far reset's assertion.
+    int      far_edges     = 5;
+
     initial begin
+        if ($test$plusargs("strict"))
+            far_edges = 1;
         if ($value$plusargs("name=%s", name)) ;
         if ($value$plusargs("engine_period=%f", engine_period)) ;
         if ($value$plusargs("link_period=%f", link_period)) ;
@@ -85,8 +94,7 @@ module frame_fifo_phases;
     // FRAMES
     // Frame k has a head with kind, count and index from k, and tokens that
     // hold k, so a stale or mixed entry shows. Published frames wait in a
-    // list; a reset of either side marks every frame published before it as
-    // one that may be lost.
+    // list in order, and only frames marked below may be missing.
     typedef struct {
         int  serial;
         int  count;
@@ -133,7 +141,9 @@ module frame_fifo_phases;
         endcase
     endfunction
 
-    always @(posedge engine_reset or posedge link_reset)
+    // A frame published before either side's flush starts may be flushed,
+    // because a far reset reaches the other side some cycles later.
+    always @(posedge engine_reset or posedge link_reset or posedge write_flushing or posedge read_flushing)
         foreach (published[i]) published[i].droppable = 1;
 
     // WRITER
@@ -156,6 +166,10 @@ module frame_fifo_phases;
         link_reset_seen = 1;
     end
 
+    // The FIFO takes write_valid at this edge, so a frame is published, or
+    // cut by a write that the flush gating kept back, here.
+    bit  frame_cut = 0;                 // a write of the frame being written was not made
+
     always @(posedge clock) begin
         if (engine_reset && write_room)
             fail("write_room high in the engine-domain reset");
@@ -166,44 +180,50 @@ module frame_fifo_phases;
             if (write_room && !write_flushing) begin
                 if (far_write_edges > room_most)
                     room_most = far_write_edges;
-                if (far_write_edges > FAR_EDGES)
+                if (far_write_edges > far_edges)
                     fail($sformatf("write_room high %0d engine edges into a link-domain reset", far_write_edges));
             end else begin
                 link_reset_seen = 0;
             end
         end
 
+        // the write offered in the cycle before this edge
+        if (write_intent && !engine_reset) begin
+            if (!write_valid)
+                frame_cut = 1;
+            else if (write_end && !frame_cut)
+                published.push_back('{serial - 1, count_of(serial - 1), 0});
+            if (write_end)
+                frame_cut = 0;
+        end
+
         write_intent <= 0;
         write_end    <= 0;
         if (engine_reset || write_flushing) begin
-            if (writing >= 0)
+            if (writing >= 0 || frame_cut)
                 cut_frames++;
-            writing = -1;
+            writing   = -1;
+            frame_cut = 0;
             write_after_reset = 1;
         end else if (writing < 0) begin
             if (write_room) begin
                 write_count = count_of(serial);
                 write_intent <= 1;
-                write_data  <= head_of(serial, write_count);
-                write_end   <= write_count == 0;
+                write_data   <= head_of(serial, write_count);
+                write_end    <= write_count == 0;
                 if (write_after_reset && !room_before)
                     first_writes++;
                 write_after_reset = 0;
-                if (write_count == 0) begin
-                    published.push_back('{serial, write_count, 0});
-                    serial++;
-                end else begin
+                serial++;
+                if (write_count != 0)
                     writing = 0;
-                end
             end
         end else if (write_gaps == 0 || $urandom_range(99) >= write_gaps) begin
             write_intent <= 1;
-            write_data  <= entry_of(serial, write_count, writing);
+            write_data   <= entry_of(serial - 1, write_count, writing);
             writing++;
             if (writing == (write_count + 2) / 3) begin
                 write_end <= 1;
-                published.push_back('{serial, write_count, 0});
-                serial++;
                 writing = -1;
             end
         end
@@ -268,7 +288,7 @@ module frame_fifo_phases;
                 engine_reset_seen = 0;
                 if (far_read_edges > flush_wait_most)
                     flush_wait_most = far_read_edges;
-            end else if (far_read_edges > FAR_EDGES && read_frame) begin
+            end else if (far_read_edges > far_edges && read_frame) begin
                 fail($sformatf("read_frame high %0d link edges into an engine-domain reset with no flush shown",
                                far_read_edges));
             end

@@ -23,10 +23,12 @@ FAULTS = [
      [("reset_sync #(.STAGES(3)) destination_reset_sync",
        "reset_sync #(.STAGES(2)) destination_reset_sync")],
      ["phases"], ["phases_release_fast_destination"]),
-    ("rings_read_late_in_flush", "engine/output_rings.sv",
-     [("may_read      <= !read_busy && !busy_before[0] && !(request && run_cut);",
-       "may_read      <= !busy_before[0] && !(request && run_cut);")],
-     ["rings_phases", "skew_rings"], ["rings_phases", "rings_phases_fast_link", "skew_rings"]),
+    # rings_read_late_in_flush left with the rings' link side. Its
+    # counterpart is a status output that ignores the far reset's flush.
+    ("frame_fifo_flush_seen_late", "common/frame_fifo.sv",
+     [("            read_flushing <= read_busy;",
+       "            read_flushing <= read_busy && read_clear;")],
+     ["frame_fifo", "skew_frame_fifo"], ["frame_fifo", "frame_fifo_fast_link", "skew_frame_fifo"]),
     # A binary read pointer passes every run with whole samples and fails
     # once its bits arrive apart.
     ("fifo_read_pointer_binary", "common/dc_fifo.sv",

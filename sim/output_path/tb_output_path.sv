@@ -34,7 +34,10 @@ module tb_output_path #(
     int          room_check      = 0;   // 1: the loop must never lose a turn to ring_room
     int          need_held       = 0;   // 1: a last frame must wait in a FIFO when the link reset asserts
     int          need_full       = 0;   // 1: a FIFO must fill until write_room falls
-    int          plant           = 0;   // 1: one token differs; 2: one head index off; 3: output_pending tied low
+    int          plant           = 0;   // 1: one token differs; 2: one head index off; 3: output_pending tied low; 4: one head count off
+    int          phases          = 0;   // resets and purges in turn, each at its own phase of the other clock
+    int          phase_kinds     = 15;  // of them, 1 engine resets, 2 link resets, 4 purges, 8 purges right after engine resets
+    string       name            = "";  // with phases, the first-cycle run's name
 
     initial begin
         void'($value$plusargs("seed=%d", seed));
@@ -64,6 +67,9 @@ module tb_output_path #(
         void'($value$plusargs("need_held=%d", need_held));
         void'($value$plusargs("need_full=%d", need_full));
         void'($value$plusargs("plant=%d", plant));
+        void'($value$plusargs("phases=%d", phases));
+        void'($value$plusargs("phase_kinds=%d", phase_kinds));
+        void'($value$plusargs("name=%s", name));
         void'($urandom(seed));
     end
 
@@ -120,6 +126,7 @@ module tb_output_path #(
     bit          seg_at_risk  [MAX_SEGMENTS];  // open or started near a reset or purge; may be cut
     bit          seg_epoch_risk [MAX_SEGMENTS]; // a link reset may have flushed some of its frames
     bit          seg_purge_only [MAX_SEGMENTS]; // only a purge touched it, so it must end with a frame
+    bit          seg_reset_touched [MAX_SEGMENTS]; // open or started near a reset of either domain
     int          seg_start_cycle [MAX_SEGMENTS];
     int          seg_outcome  [MAX_SEGMENTS];   // 0 none, 1 last, 2 abort, 3 reset frame, 4 epoch, 5 no frame
     int          ring_list    [24][MAX_EACH];
@@ -237,7 +244,7 @@ module tb_output_path #(
 
         if (kind == KIND_RESET) begin
             reset_frames++;
-            if (engine_reset_at < 0)
+            if (engine_resets == 0)
                 fail("reset frame without an engine-domain reset");
             if (count != 0 || index != 0 || identity != '0 || result != '0 || error != '0)
                 fail("reset frame with fields other than its kind");
@@ -705,6 +712,8 @@ module tb_output_path #(
                         case (writer_phase[r])
                             START: begin
                                 if (in_reset_window) begin
+                                    if (!in_purge_only)
+                                        seg_reset_touched[number] = 1;
                                     seg_at_risk[number] = 1;
                                     if (in_link_window)
                                         seg_epoch_risk[number] = 1;
@@ -922,7 +931,7 @@ module tb_output_path #(
             automatic logic [7:0]        what   = receiver.accepted_kinds.pop_front();
             if (what != 8'd0)
                 receive_frame(words, length);
-            else if (link_reset_at < 0 && receiver.adoptions > 1)
+            else if (receiver.adoptions > link_resets + 1)
                 fail("epoch adopted again without a link reset");
             else begin
                 if (frames_out != 0)
@@ -943,23 +952,40 @@ module tb_output_path #(
                     automatic int number = ring_list[r][k];
                     if (!seg_at_risk[number] && purge_only)
                         seg_purge_only[number] = 1;
-                    else if (!purge_only)
+                    else if (!purge_only) begin
                         seg_purge_only[number] = 0;
+                        seg_reset_touched[number] = 1;
+                    end
                     seg_at_risk[number] = 1;
                     if (link_side)
                         seg_epoch_risk[number] = 1;
                 end
     endtask
 
-    int purge_rise_cycle = -1;          // engine cycles
-    int purge_fall_cycle = -1;
+    int purge_rises [$];                // engine cycles
+    int purge_falls [$];
+    int engine_resets = 0;
+    int link_resets   = 0;
+    bit sequence_done = 1;
 
     task automatic disturb(int kind);
-        // kind 0 engine reset, 1 link reset, 2 purge
+        // kind 0 engine reset, 1 link reset, 2 purge, 3 engine reset and a
+        // purge from the first cycle after its release
+        if (kind == 0 || kind == 3)
+            engine_resets++;
+        if (kind == 1)
+            link_resets++;
         in_reset_window = 1;
         in_link_window  = kind == 1;
         in_purge_only   = kind == 2;
         mark_started(kind == 1, kind == 2);
+        if (kind == 3) begin
+            engine_reset_request = 1'b1;
+            repeat (reset_length) @(posedge link_clock);
+            engine_reset_request = 1'b0;
+            @(negedge engine_reset);
+            kind = 2;
+        end
         if (kind == 1) begin
             for (int e = 0; e < 4; e++) begin
                 held_frames      += queued_frames[e];
@@ -972,13 +998,13 @@ module tb_output_path #(
             default: begin
                 @(posedge engine_clock);
                 ring_purge <= 1'b1;
-                purge_rise_cycle = engine_cycle;
+                purge_rises.push_back(engine_cycle);
             end
         endcase
         if (kind == 2) begin
             repeat (purge_length) @(posedge engine_clock);
             ring_purge <= 1'b0;
-            purge_fall_cycle = engine_cycle;
+            purge_falls.push_back(engine_cycle);
         end else begin
             repeat (reset_length) @(posedge link_clock);
             engine_reset_request = 1'b0;
@@ -1039,6 +1065,7 @@ module tb_output_path #(
                 seg_at_risk[segment_total]     = 0;
                 seg_epoch_risk[segment_total]  = 0;
                 seg_purge_only[segment_total]  = 0;
+                seg_reset_touched[segment_total] = 0;
                 seg_outcome[segment_total]     = OUT_NONE;
                 seg_start_cycle[segment_total] = -1;
                 total_tokens += seg_count[segment_total];
@@ -1087,6 +1114,28 @@ module tb_output_path #(
                 wait (link_cycle == purge_at);
                 disturb(2);
             end
+            if (phases > 0) begin
+                sequence_done = 0;
+                repeat (3000) @(posedge link_clock);
+                for (int i = 0; i < phases; i++) begin
+                    // each kind meets the phases in its own order
+                    automatic int step = (i / 4 + 5 * (i % 4)) % 16;
+                    if (!phase_kinds[i % 4])
+                        continue;
+                    reset_length = i % 3 + 2;
+                    purge_length = 60 + 40 * (i % 5);
+                    if (i % 4 == 1) begin
+                        @(posedge engine_clock);
+                        #(engine_period * (step + 0.5) / 16.0);
+                    end else begin
+                        @(posedge link_clock);
+                        #(link_period * (step + 0.5) / 16.0);
+                    end
+                    disturb(i % 4 == 1 ? 1 : i % 4 == 0 ? 0 : i % 4);
+                    repeat (2500) @(posedge link_clock);
+                end
+                sequence_done = 1;
+            end
         join_none
 
         forever begin
@@ -1104,7 +1153,7 @@ module tb_output_path #(
     end
 
     function automatic bit all_finished();
-        if (in_reset_window)
+        if (in_reset_window || !sequence_done)
             return 0;
         for (int r = 0; r < 24; r++) begin
             if (writer_phase[r] != DONE)
@@ -1133,17 +1182,21 @@ module tb_output_path #(
         for (int n = 0; n < segment_total; n++) begin
             if (seg_purge_only[n] && seg_outcome[n] != OUT_LAST && seg_outcome[n] != OUT_ABORT)
                 fail($sformatf("segment %0d: cut by the purge without an abort frame (outcome %0d)", n, seg_outcome[n]));
-            if (purge_rise_cycle >= 0 && seg_start_cycle[n] > purge_rise_cycle + 8
-                && seg_start_cycle[n] < purge_fall_cycle - 8) begin
-                purge_inside++;
-                if (seg_outcome[n] != OUT_ABORT)
-                    fail($sformatf("segment %0d: started inside the purge and not aborted (outcome %0d)", n, seg_outcome[n]));
-            end
+            foreach (purge_rises[i])
+                if (seg_start_cycle[n] > purge_rises[i] + 8 && seg_start_cycle[n] < purge_falls[i] - 8
+                    && !seg_reset_touched[n]) begin
+                    purge_inside++;
+                    if (seg_outcome[n] != OUT_ABORT)
+                        fail($sformatf("segment %0d: started inside a purge and not aborted (outcome %0d)", n,
+                                       seg_outcome[n]));
+                end
         end
-        if (purge_at >= 0 && purge_inside == 0)
-            fail("no segment started inside the purge");
-        if (engine_reset_at >= 0 && LINK && reset_frames == 0)
-            fail("no reset frame after the engine-domain reset");
+        if (purge_rises.size() != 0 && purge_inside == 0)
+            fail("no segment started inside a purge");
+        if (LINK && reset_frames < engine_resets)
+            fail($sformatf("%0d reset frames after %0d engine-domain resets", reset_frames, engine_resets));
+        if (phases != 0 && (first_marks == 0 || (!LINK && first_reads == 0)))
+            fail($sformatf("no access in a first cycle: %0d starts, %0d head reads", first_marks, first_reads));
         if (need_held != 0 && held_last_frames == 0)
             fail("no last frame waited in a FIFO when the link reset asserted");
         if (need_full != 0 && most_entries < 1024 - 64)
@@ -1190,10 +1243,17 @@ module tb_output_path #(
             $fclose(entries_out);
         if (frames_out != 0)
             $fclose(frames_out);
-        if (failures == 0)
+        if (name != "")
+            $display("%s: %0d engine-domain resets, %0d link-domain resets, %0d purges at phases of the other clock; %0d segments finished, %0d aborted, %0d ended by a reset or flush, %0d by an epoch; first-cycle starts %0d, head reads %0d",
+                     name, engine_resets, link_resets, purge_rises.size(), finished, aborted, reset_ended, epoch_ended,
+                     first_marks, first_reads);
+        if (failures == 0) begin
             $display("PASS");
-        else
+            if (name != "")
+                $display("PASS %s", name);
+        end else begin
             $display("FAIL: %0d errors", failures);
+        end
     endtask
 
 endmodule
