@@ -145,6 +145,9 @@ RUNS := \
 	frame_fifo:frame_fifo:frame_fifo_fast_engine:+engine_period=3.3:+link_period=10.0 \
 	frame_fifo:frame_fifo:frame_fifo_equal:+engine_period=10.0:+link_period=10.0:+link_phase=5.0 \
 	frame_fifo:frame_fifo:frame_fifo_gaps:+engine_period=11.111:+link_period=6.667:+write_gaps=30:+read_gaps=40 \
+	frame_fifo:frame_fifo:frame_fifo_early:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+early_read \
+	frame_fifo:frame_fifo:frame_fifo_early_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3:+early_read \
+	frame_fifo:frame_fifo:frame_fifo_slow_read:+engine_period=11.111:+link_period=6.667:+read_gaps=85 \
 	frame_fifo:frame_fifo:frame_fifo_strict:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+strict \
 	skew_frame_fifo:frame_fifo:skew_frame_fifo:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+sync_skew=6.0 \
 	skew_frame_fifo:frame_fifo:skew_frame_fifo_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3:+sync_skew=3.0 \

@@ -12,6 +12,7 @@ module frame_fifo_phases;
     int      rounds        = 3;
     int      write_gaps    = 0;             // percent of cycles inside a frame without a write
     int      read_gaps     = 0;             // percent of cycles without a read
+    bit      early_read    = 0;             // the first tokens entry is read in the cycle the head arrives
     int      failures      = 0;
 
     // A far reset reaches the other side through the flush handshake: a
@@ -32,6 +33,7 @@ module frame_fifo_phases;
         if ($value$plusargs("rounds=%d", rounds)) ;
         if ($value$plusargs("write_gaps=%d", write_gaps)) ;
         if ($value$plusargs("read_gaps=%d", read_gaps)) ;
+        early_read = $test$plusargs("early_read");
     end
 
     task automatic fail(string message);
@@ -77,12 +79,20 @@ module frame_fifo_phases;
     logic        write_room;
     logic        write_flushing;
     logic        read_frame;
-    logic        read_enable = 0;
+    logic        read_enable;
+    logic        read_enable_register = 0;
+    logic        head_now = 0;              // the head of a read is on read_data in this cycle
     logic [71:0] read_data;
     logic        read_flushing;
 
     // A write never reaches the FIFO while it flushes, as the port requires.
     assign write_valid = write_intent && !write_flushing;
+
+    // With +early_read the first tokens entry is read as soon as the head is
+    // on read_data, the earliest that a framer can know the frame's length.
+    wire read_early = early_read && head_now && read_data[56:50] != '0 && !read_flushing && !link_reset;
+
+    assign read_enable = read_enable_register || read_early;
 
     frame_fifo dut (
         .write_clock(clock), .write_reset(engine_reset),
@@ -294,7 +304,8 @@ module frame_fifo_phases;
             end
         end
 
-        read_enable <= 0;
+        read_enable_register <= 0;
+        head_now <= issued[2] && issued_head[2] && !link_reset && !read_flushing;
         if (link_reset || read_flushing) begin
             if (!read_flush_before && (state == 1 || state == 2))
                 partial_drops++;
@@ -321,6 +332,8 @@ module frame_fifo_phases;
                                        head_of(frame_serial, count_of(frame_serial))));
                     to_read = (frame_count + 2) / 3;
                     arrived = 0;
+                    if (read_early)
+                        to_read--;
                     state   = to_read == 0 ? 3 : 2;
                     wait_count = 0;
                     if (to_read == 0)
@@ -339,10 +352,11 @@ module frame_fifo_phases;
             issued_head[3] = issued_head[2];
             issued[2]      = issued[1];
             issued_head[2] = issued_head[1];
-            issued[1]      = 0;
+            issued[1]      = read_early;
+            issued_head[1] = 0;
             case (state)
                 0: if (read_frame && (read_gaps == 0 || $urandom_range(99) >= read_gaps)) begin
-                    read_enable <= 1;
+                    read_enable_register <= 1;
                     issued[1]      = 1;
                     issued_head[1] = 1;
                     if (read_after_reset && !frame_before)
@@ -352,7 +366,7 @@ module frame_fifo_phases;
                 end
                 1: ;
                 2: if (to_read > 0 && (read_gaps == 0 || $urandom_range(99) >= read_gaps)) begin
-                    read_enable <= 1;
+                    read_enable_register <= 1;
                     issued[1]      = 1;
                     issued_head[1] = 0;
                     to_read--;
@@ -393,7 +407,7 @@ module frame_fifo_phases;
 
         for (int round = 0; round < rounds; round++)
             for (int k = 0; k < STEPS; k++) begin
-                wait (read_enable);
+                wait (read_enable_register);
                 @(posedge link_clock);
                 #(link_period * (k + 0.5) / STEPS);
                 pulse_reset(1, (round % 3) * engine_period + 0.1ns);

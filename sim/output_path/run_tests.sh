@@ -93,6 +93,14 @@ run link link-reset-held +seed=14 +hold_at=4000 +hold_length=3000 +link_reset_at
 run link link-reset-errors +seed=15 +link_reset_at=12000 +frame_errors=200 +credit_jitter=3
 run link link-everything +seed=16 +credit_gap_at=4000 +credit_gap=600 +credit_gap_every=3100 \
     +frame_errors=100 +stalls=10 +bubbles=20 +pause=100 +segments=16 +consume=4 +purge_at=20000
+# Rates: four engines at 90 MHz with no bubbles, the link alone with the
+# engines at 200 MHz, and short segments of 256 and 168 tokens.
+run link link-engine-rate +seed=9 +bubbles=0 +pause=1 +fixed=2000 +segments=4
+run link link-rate +seed=10 +bubbles=0 +pause=1 +fixed=2016 +segments=4 +engine_period=5.01
+run link link-sparse-rate +seed=16 +bubbles=0 +pause=1 +fixed=256 +other=168 +segments=16 +engine_period=5.01
+for name in link-engine-rate link-rate link-sparse-rate; do
+  echo "$name: $(grep '^rate' "$build/$name.log" | cut -d';' -f1)"
+done
 run primitive primitive-basic +seed=1 +frames=$build/primitive-basic.frames
 if cmp -s "$build/link-basic.frames" "$build/primitive-basic.frames"; then
   echo "primitive frames: identical to the behavioral run"
