@@ -13,6 +13,7 @@ module frame_fifo_phases;
     int      write_gaps    = 0;             // percent of cycles inside a frame without a write
     int      read_gaps     = 0;             // percent of cycles without a read
     bit      early_read    = 0;             // the first tokens entry is read in the cycle the head arrives
+    bit      hold_reads    = 1;             // no head is read, so that the FIFO fills
     int      failures      = 0;
 
     // A far reset reaches the other side through the flush handshake: a
@@ -180,7 +181,11 @@ module frame_fifo_phases;
     // cut by a write that the flush gating kept back, here.
     bit  frame_cut = 0;                 // a write of the frame being written was not made
 
+    bit  fill_seen = 0;                 // write_room fell with no flush
+
     always @(posedge clock) begin
+        if (!write_room && !write_flushing && !engine_reset && room_before)
+            fill_seen = 1;
         if (engine_reset && write_room)
             fail("write_room high in the engine-domain reset");
         if (write_flushing && write_room)
@@ -355,7 +360,7 @@ module frame_fifo_phases;
             issued[1]      = read_early;
             issued_head[1] = 0;
             case (state)
-                0: if (read_frame && (read_gaps == 0 || $urandom_range(99) >= read_gaps)) begin
+                0: if (read_frame && !hold_reads && (read_gaps == 0 || $urandom_range(99) >= read_gaps)) begin
                     read_enable_register <= 1;
                     issued[1]      = 1;
                     issued_head[1] = 1;
@@ -403,6 +408,12 @@ module frame_fifo_phases;
         #(20 * engine_period + 20 * link_period + 2.3ns);
         engine_reset_request = 0;
         link_reset_request   = 0;
+
+        // The FIFO fills until write_room falls, and then drains.
+        #(1500 * engine_period);
+        if (!fill_seen)
+            fail("write_room never fell while the reader held off");
+        hold_reads = 0;
         #(300 * engine_period);
 
         for (int round = 0; round < rounds; round++)

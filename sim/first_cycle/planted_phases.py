@@ -23,11 +23,12 @@ FAULTS = [
      [("reset_sync #(.STAGES(3)) destination_reset_sync",
        "reset_sync #(.STAGES(2)) destination_reset_sync")],
      ["phases"], ["phases_release_fast_destination"]),
-    # rings_read_late_in_flush left with the rings' link side. Its
-    # counterpart is a status output that ignores the far reset's flush.
-    ("frame_fifo_flush_seen_late", "common/frame_fifo.sv",
-     [("            read_flushing <= read_busy;",
-       "            read_flushing <= read_busy && read_clear;")],
+    # rings_read_late_in_flush left with the rings' link side. In its place,
+    # the frame FIFO's read side keeps its count of heads read through a
+    # flush, so it shows frames that the flush removed.
+    ("frame_fifo_started_kept_in_flush", "common/frame_fifo.sv",
+     [("            started_gray       <= '0;",
+       "            started_gray       <= started_gray;")],
      ["frame_fifo", "skew_frame_fifo"], ["frame_fifo", "frame_fifo_fast_link", "skew_frame_fifo"]),
     # A binary read pointer passes every run with whole samples and fails
     # once its bits arrive apart.
