@@ -30,17 +30,6 @@ module frame_fifo (
         return result;
     endfunction
 
-    // Tokens entries behind a head of count tokens, ceil(count / 3), as a
-    // table so that synthesis builds no divider.
-    function automatic logic [127:0][5:0] entries_table();
-        logic [127:0][5:0] table_entries;
-        for (int count = 0; count < 128; count++)
-            table_entries[count] = 6'((count + 2) / 3);
-        return table_entries;
-    endfunction
-
-    localparam logic [127:0][5:0] TOKEN_ENTRIES = entries_table();
-
     localparam int ROOM_LIMIT = 1024 - 64;  // entries in use with write_room still high
 
     // FLUSH HANDSHAKE
@@ -171,11 +160,21 @@ module frame_fifo (
     pointer_t started;                  // heads read
     pointer_t started_gray;
     pointer_t started_gray_after;       // started + 1, Gray
-    logic [5:0] entries_left;           // tokens entries of the frame being read
-    logic [1:0] head_wait;              // a head read one and two cycles ago
+    // The rest of a frame is counted in tokens, three a read, so no
+    // division by three is needed.
+    logic [6:0] tokens_left;            // tokens of the frame not yet read
+    logic [2:0] head_wait;              // a head read one, two and three cycles ago
+    logic [6:0] head_count;
+    logic       boundary;               // the next read is a head
 
-    wire head_read   = read_enable && entries_left == '0 && head_wait == '0;
-    wire tokens_read = read_enable && entries_left != '0;
+    wire head_read   = read_enable && boundary;
+    wire tokens_read = read_enable && !boundary;
+
+    // Both compares are formed from registers, and the late head read only
+    // picks one of them. They are kept as nets, or synthesis folds the head
+    // read into the compare trees.
+    (* keep *) wire unread_now   = frames_gray_seen != started_gray;
+    (* keep *) wire unread_after = frames_gray_seen != started_gray_after;
 
     always_ff @(posedge read_clock or posedge read_reset) begin
         if (read_reset) begin
@@ -183,7 +182,7 @@ module frame_fifo (
             read_frame    <= 1'b0;
         end else begin
             read_flushing <= read_busy;
-            read_frame    <= !read_busy && frames_gray_seen != (head_read ? started_gray_after : started_gray);
+            read_frame    <= !read_busy && (head_read ? unread_after : unread_now);
         end
     end
 
@@ -208,20 +207,33 @@ module frame_fifo (
     end
 
     // The head is on read_data two cycles after its read, and its token
-    // count gives the length of the rest. The framer never reads in between.
+    // count gives the length of the rest. The count is registered a cycle
+    // later, because the block RAM output is late. The framer never reads
+    // in the three cycles after a head.
+    always_ff @(posedge read_clock)
+        head_count <= read_data[56:50];
+
+    // Every term but read_enable is formed from registers, because
+    // read_enable comes from the framer's register across the link region.
+    wire [6:0] tokens_after = tokens_left[6:2] == '0 ? 7'd0 : tokens_left - 7'd3;
+    wire [6:0] tokens_held  = head_wait[2] ? head_count : tokens_left;
+    wire       settled      = head_wait[1:0] == '0;
+    wire       rest_after   = settled && (head_wait[2] ? head_count == '0 : tokens_left[6:2] == '0);
+    wire       rest_held    = settled && (head_wait[2] ? head_count == '0 : tokens_left == '0);
+
     always_ff @(posedge read_clock or posedge read_reset) begin
         if (read_reset) begin
-            entries_left <= '0;
-            head_wait    <= '0;
+            tokens_left <= '0;
+            head_wait   <= '0;
+            boundary    <= 1'b1;
         end else if (read_clear) begin
-            entries_left <= '0;
-            head_wait    <= '0;
+            tokens_left <= '0;
+            head_wait   <= '0;
+            boundary    <= 1'b1;
         end else begin
-            head_wait <= {head_wait[0], head_read};
-            if (head_wait[1])
-                entries_left <= TOKEN_ENTRIES[read_data[56:50]] - 6'(read_enable);
-            else if (tokens_read)
-                entries_left <= entries_left - 6'd1;
+            head_wait   <= {head_wait[1:0], head_read};
+            tokens_left <= tokens_read && !head_wait[2] ? tokens_after : tokens_held;
+            boundary    <= read_enable ? !boundary && rest_after : rest_held;
         end
     end
 

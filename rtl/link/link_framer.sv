@@ -32,19 +32,9 @@ module link_framer (
 
     import link_types::*;
 
-    typedef enum logic [2:0] { SELECT, HEAD_READ, HEAD_WAIT, HEAD_TAKE, TOKENS, RESET_FRAME } state_t;
+    typedef enum logic [2:0] { SELECT, HEAD_READ, HEAD_WAIT, HEAD_LATCH, HEAD_TAKE, TOKENS, RESET_FRAME } state_t;
 
     state_t state;
-
-    // Tokens entries behind a head of count tokens, ceil(count / 3).
-    function automatic logic [127:0][5:0] entries_table();
-        logic [127:0][5:0] table_entries;
-        for (int count = 0; count < 128; count++)
-            table_entries[count] = 6'((count + 2) / 3);
-        return table_entries;
-    endfunction
-
-    localparam logic [127:0][5:0] TOKEN_ENTRIES = entries_table();
 
     // Engines whose FIFOs flush within this many cycles of the first share
     // one reset frame. The four FIFOs of an engine-domain reset see its
@@ -140,20 +130,30 @@ module link_framer (
 
     // CHOICE
     // Round-robin from the FIFO after the one served last. The read side
-    // stays in the head states for three cycles after a take, by which time
+    // stays in the head states for four cycles after a take, by which time
     // available_seen counts the head read, so the choice needs no mask.
     logic [1:0] served;                     // FIFO of the last take
     logic       pick_valid;
     logic [3:0] pick;                       // one-hot
 
-    wire [3:0] candidates = available_seen & ~flushing_seen;
+    // The candidates are registered from the FIFO outputs directly, in step
+    // with available_seen and flushing_seen.
+    logic [3:0] candidates;
 
+    always_ff @(posedge link_clock or posedge link_reset)
+        if (link_reset)
+            candidates <= '0;
+        else
+            candidates <= frame_available & ~frame_flushing;
+
+    // Each bit of the choice is a function of six flops.
     function automatic logic [3:0] round_robin(input logic [3:0] ready, input logic [1:0] last);
         logic [3:0] chosen;
-        chosen = '0;
-        for (int step = 4; step >= 1; step--)
-            if (ready[2'(last + 2'(step))])
-                chosen = 4'b0001 << 2'(last + 2'(step));
+        logic [3:0] turned;                 // ready, rotated so that the FIFO after last is bit 0
+        logic [3:0] first;
+        turned = {ready, ready} >> (3'(last) + 3'd1);
+        first  = {turned[3] && turned[2:0] == '0, turned[2] && turned[1:0] == '0, turned[1] && !turned[0], turned[0]};
+        chosen = {first, first} >> (3'd3 - 3'(last));
         return chosen;
     endfunction
 
@@ -168,34 +168,69 @@ module link_framer (
     end
 
     // READ SIDE
-    // A build reads the head, waits two cycles for it, and reads exactly
-    // ceil(n / 3) tokens entries one a cycle. The first tokens read is
-    // decided from the head as it leaves the FIFO, and the rest from the
-    // head's registered count.
+    // A build reads the head, waits two cycles for it, registers it and
+    // reads exactly ceil(n / 3) tokens entries one a cycle, counting the
+    // tokens down by three a read. A full frame
+    // thus takes 32 cycles from one head read to the next, as many as the
+    // link takes to send it. Deciding the first tokens read from the head
+    // as it leaves the FIFO would save a cycle but puts five LUTs behind the
+    // block RAM output.
     logic [1:0] in_flight;                  // builds taken and not yet ended
     logic [3:0] read_fifo;                  // one-hot
     logic       read_dropped;               // the build's FIFO was seen flushing
-    logic       first_tokens;
-    logic       single_entry;               // the head's count is 1 to 3
-    logic [5:0] reads_left;                 // tokens reads after the current one
-    logic [6:0] head_count;
+    logic [6:0] tokens_left;                // tokens from the current read on, three a read
+    logic       last_read;                  // tokens_left is 3 or less
+    logic       take_blocked;               // a flush rise is seen or a reset frame is pending
     logic [5:0] gather;                     // cycles left to gather flushes
 
-    logic [71:0] read_head;
+    logic [70:0] head_in;
+    logic [70:0] read_head;                 // the build's head, registered
 
     always_comb begin
-        read_head = '0;
+        head_in = '0;
         for (int f = 0; f < 4; f++)
-            read_head = read_head | (read_fifo[f] ? frame_data[f] : 72'd0);
+            head_in = head_in | (read_fifo[f] ? frame_data[f][70:0] : 71'd0);
     end
 
-    wire flush_now    = (flushing_seen & read_fifo) != '0;
+    // The head's token count is tested for zero as it is registered, so the
+    // read decision in HEAD_TAKE starts from flops.
+    logic head_tokens;
+
+    always_ff @(posedge link_clock)
+        if (state == HEAD_LATCH) begin
+            read_head   <= head_in;
+            head_tokens <= head_in[56:50] != 7'd0;
+        end
+
+    // flush_now is (flushing_seen & read_fifo) != 0, formed from the
+    // registers before both, one term for a take and one for none.
+    logic take;
+    logic took;                             // a take a cycle ago
+    logic flush_kept;                       // the read FIFO's flush, a cycle ago
+    logic flush_taken;                      // the picked FIFO's flush, a cycle ago
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            took        <= 1'b0;
+            flush_kept  <= 1'b0;
+            flush_taken <= 1'b0;
+        end else begin
+            took        <= take;
+            flush_kept  <= (frame_flushing & read_fifo) != '0;
+            flush_taken <= (frame_flushing & pick) != '0;
+        end
+    end
+
+    wire flush_now    = took ? flush_taken : flush_kept;
     wire head_dropped = read_dropped || flush_now;
-    wire head_tokens  = read_head[56:50] != 7'd0;
-    wire last_read    = first_tokens ? single_entry : reads_left == '0;
-    wire can_take     = state == SELECT || (state == TOKENS && (last_read || flush_now));
+
+    // take_blocked is high exactly while a flush rise is seen or a reset
+    // frame is pending, formed a cycle ahead. A flush of the FIFO being read
+    // holds reset_pending until the build has ended, so the flush needs no
+    // term of its own in can_take.
+    wire can_take     = state == SELECT || (state == TOKENS && last_read);
     wire room         = in_flight == 2'd0 ? room_first : in_flight == 2'd1 && room_second;
-    wire take         = can_take && pick_valid && room && !reset_pending && flush_rise == '0;
+    assign take       = can_take && pick_valid && room && !take_blocked;
     wire reset_now    = state == SELECT && reset_pending && gather == '0 && in_flight == 2'd0 && room_first;
 
     // Tokens reads arrive at the build side two cycles later.
@@ -210,16 +245,16 @@ module link_framer (
             frame_read    <= '0;
             read_fifo     <= '0;
             read_dropped  <= 1'b0;
-            first_tokens  <= 1'b0;
-            single_entry  <= 1'b0;
-            reads_left    <= '0;
-            head_count    <= '0;
+            tokens_left   <= '0;
+            last_read     <= 1'b0;
+            take_blocked  <= 1'b1;
             reset_pending <= 1'b0;
             gather        <= '0;
             tokens_arriving <= '0;
             last_arriving   <= '0;
         end else begin
-            in_flight <= in_flight + 2'(take) - 2'(build_finish);
+            in_flight    <= in_flight + 2'(take) - 2'(build_finish);
+            take_blocked <= (frame_flushing & ~flushing_seen) != '0 || flush_rise != '0 || (reset_pending && !reset_now);
 
             tokens_arriving <= {tokens_arriving[0], state == TOKENS};
             last_arriving   <= {last_arriving[0], state == TOKENS && (last_read || flush_now)};
@@ -250,14 +285,16 @@ module link_framer (
                 end
 
                 HEAD_WAIT:
+                    state <= HEAD_LATCH;
+
+                HEAD_LATCH:
                     state <= HEAD_TAKE;
 
-                // The head is on frame_data. A build whose FIFO flushed since
-                // the take reads nothing more and is dropped.
+                // A build whose FIFO flushed since the take reads nothing
+                // more and is dropped.
                 HEAD_TAKE: begin
-                    head_count   <= read_head[56:50];
-                    single_entry <= read_head[56:52] == '0;
-                    first_tokens <= 1'b1;
+                    tokens_left <= read_head[56:50];
+                    last_read   <= read_head[56:52] == '0;
                     if (!head_dropped && head_tokens) begin
                         frame_read <= read_fifo;
                         state      <= TOKENS;
@@ -267,8 +304,8 @@ module link_framer (
                 end
 
                 TOKENS: begin
-                    first_tokens <= 1'b0;
-                    reads_left   <= first_tokens ? TOKEN_ENTRIES[head_count] - 6'd2 : reads_left - 6'd1;
+                    tokens_left <= tokens_left - 7'd3;
+                    last_read   <= tokens_left <= 7'd6;
                     if (last_read || flush_now) begin
                         frame_read <= '0;
                         state      <= SELECT;
@@ -305,6 +342,7 @@ module link_framer (
     logic [7:0]  build_index;
     logic [1:0]  build_result;
     logic [3:0]  build_error;
+    logic [4:0]  build_payload;             // payload words of build_count tokens
 
     wire head_arriving = state == HEAD_TAKE;
 
@@ -330,6 +368,7 @@ module link_framer (
             build_index    <= '0;
             build_result   <= '0;
             build_error    <= '0;
+            build_payload  <= '0;
             replay_write   <= 1'b0;
             replay_write_address <= '0;
             replay_write_data    <= '0;
@@ -358,6 +397,7 @@ module link_framer (
                 build_index    <= read_head[64:57];
                 build_result   <= read_head[66:65];
                 build_error    <= read_head[70:67];
+                build_payload  <= payload_words(read_head[56:50]);
                 build_finish   <= head_dropped || !head_tokens;
             end
         end
@@ -372,8 +412,8 @@ module link_framer (
     frame_meta_t meta_next;
 
     always_comb begin
-        meta_next.payload  = payload_words(build_count);
-        meta_next.entries  = 5'(TOKEN_ENTRIES[build_count]);
+        meta_next.payload  = build_payload;
+        meta_next.entries  = build_entries;
         meta_next.error    = build_error;
         meta_next.result   = build_result;
         meta_next.identity = build_identity;
