@@ -131,26 +131,27 @@ RUNS := \
 	primitives:level:link_enable:+source_period=10.0:+destination_period=6.667 \
 	primitives:level:heartbeat_engine:+source_period=11.111:+destination_period=10.0 \
 	primitives:level:abort_request:+source_period=11.111:+destination_period=10.0:+destination_phase=7.0 \
-	output:output:output_phases:+seed=21:+phases=16:+segments=80:+tokens=300 \
-	output:output:output_engine_phases:+seed=27:+phases=32:+phase_kinds=13:+segments=100:+tokens=300 \
-	output:output:output_engine_fast_engine:+seed=28:+phases=32:+phase_kinds=13:+segments=100:+tokens=300:+engine_period=3.3:+link_period=10.0 \
+	output:output:output_phases:+seed=21:+phases=16:+segments=80:+tokens=300:+head_gap=1 \
+	output:output:output_engine_phases:+seed=27:+phases=32:+phase_kinds=13:+segments=100:+tokens=300:+head_gap=1 \
+	output:output:output_engine_fast_engine:+seed=28:+phases=32:+phase_kinds=13:+segments=100:+tokens=300:+engine_period=3.3:+link_period=10.0:+head_gap=1 \
 	output_link:output:output_link_engine_phases:+seed=29:+phases=32:+phase_kinds=13:+segments=100:+tokens=300 \
-	output:output:output_fast_engine:+seed=22:+phases=16:+segments=80:+tokens=300:+engine_period=3.3:+link_period=10.0 \
-	output:output:output_fast_link:+seed=23:+phases=16:+segments=80:+tokens=300:+link_period=3.3 \
-	output:output:output_stalled_reader:+seed=24:+phases=16:+segments=60:+tokens=300:+read_stall=60 \
+	output:output:output_fast_engine:+seed=22:+phases=16:+segments=80:+tokens=300:+engine_period=3.3:+link_period=10.0:+head_gap=1 \
+	output:output:output_fast_link:+seed=23:+phases=16:+segments=80:+tokens=300:+link_period=3.3:+head_gap=1 \
+	output:output:output_stalled_reader:+seed=24:+phases=16:+segments=60:+tokens=300:+read_stall=60:+head_gap=1 \
 	output_link:output:output_link_phases:+seed=25:+phases=16:+segments=80:+tokens=300 \
 	output_link:output:output_link_held:+seed=26:+phases=16:+segments=80:+tokens=300:+consume=5 \
-	frame_fifo:frame_fifo:frame_fifo:+engine_period=11.111:+link_period=6.667:+link_phase=2.3 \
-	frame_fifo:frame_fifo:frame_fifo_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3 \
-	frame_fifo:frame_fifo:frame_fifo_fast_engine:+engine_period=3.3:+link_period=10.0 \
-	frame_fifo:frame_fifo:frame_fifo_equal:+engine_period=10.0:+link_period=10.0:+link_phase=5.0 \
-	frame_fifo:frame_fifo:frame_fifo_gaps:+engine_period=11.111:+link_period=6.667:+write_gaps=30:+read_gaps=40 \
+	frame_fifo:frame_fifo:frame_fifo:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+head_gap=1 \
+	frame_fifo:frame_fifo:frame_fifo_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3:+head_gap=1 \
+	frame_fifo:frame_fifo:frame_fifo_fast_engine:+engine_period=3.3:+link_period=10.0:+head_gap=1 \
+	frame_fifo:frame_fifo:frame_fifo_equal:+engine_period=10.0:+link_period=10.0:+link_phase=5.0:+head_gap=1 \
+	frame_fifo:frame_fifo:frame_fifo_gaps:+engine_period=11.111:+link_period=6.667:+write_gaps=30:+read_gaps=40:+head_gap=1 \
+	frame_fifo:frame_fifo:frame_fifo_head_timing:+engine_period=11.111:+link_period=6.667:+link_phase=2.3 \
 	frame_fifo:frame_fifo:frame_fifo_early:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+early_read \
 	frame_fifo:frame_fifo:frame_fifo_early_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3:+early_read \
-	frame_fifo:frame_fifo:frame_fifo_slow_read:+engine_period=11.111:+link_period=6.667:+read_gaps=85 \
-	frame_fifo:frame_fifo:frame_fifo_strict:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+strict \
-	skew_frame_fifo:frame_fifo:skew_frame_fifo:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+sync_skew=6.0 \
-	skew_frame_fifo:frame_fifo:skew_frame_fifo_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3:+sync_skew=3.0 \
+	frame_fifo:frame_fifo:frame_fifo_slow_read:+engine_period=11.111:+link_period=6.667:+read_gaps=85:+head_gap=1 \
+	frame_fifo:frame_fifo:frame_fifo_strict:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+strict:+head_gap=1 \
+	skew_frame_fifo:frame_fifo:skew_frame_fifo:+engine_period=11.111:+link_period=6.667:+link_phase=2.3:+sync_skew=6.0:+head_gap=1 \
+	skew_frame_fifo:frame_fifo:skew_frame_fifo_fast_link:+engine_period=11.111:+link_period=3.3:+link_phase=1.3:+sync_skew=3.0:+head_gap=1 \
 	reader:reader:reader:+write_period=10.0:+engine_period=11.111 \
 	reader:reader:reader_phase:+write_period=10.0:+engine_period=11.111:+engine_phase=4.4 \
 	reader:reader:reader_fast_write:+write_period=3.3:+engine_period=11.111 \

@@ -14,6 +14,7 @@ module frame_fifo_phases;
     int      read_gaps     = 0;             // percent of cycles without a read
     bit      early_read    = 0;             // the first tokens entry is read in the cycle the head arrives
     bit      hold_reads    = 1;             // no head is read, so that the FIFO fills
+    int      head_gap      = 0;             // cycles between a head's arrival and the first tokens read
     int      failures      = 0;
 
     // A far reset reaches the other side through the flush handshake: a
@@ -35,6 +36,7 @@ module frame_fifo_phases;
         if ($value$plusargs("write_gaps=%d", write_gaps)) ;
         if ($value$plusargs("read_gaps=%d", read_gaps)) ;
         early_read = $test$plusargs("early_read");
+        if ($value$plusargs("head_gap=%d", head_gap)) ;
     end
 
     task automatic fail(string message);
@@ -247,12 +249,14 @@ module frame_fifo_phases;
 
     // READER
     // A head is read in the first cycle read_frame shows, and its tokens
-    // entries once the head has arrived, two edges after its read. The
+    // entries once the head has arrived, two edges after its read, or
+    // +head_gap cycles later. The
     // reader keeps a FIFO out of its choice for three cycles after a
     // frame's last read, and drops a frame partly read when a flush shows.
     int  state       = 0;               // 0 idle, 1 head in flight, 2 reading, 3 settling
     int  wait_count  = 0;
     int  to_read     = 0;
+    int  gap_left    = 0;
     int  arrived     = 0;               // tokens entries of the frame arrived
     int  frame_serial = -1;
     int  frame_count = 0;
@@ -337,6 +341,7 @@ module frame_fifo_phases;
                                        head_of(frame_serial, count_of(frame_serial))));
                     to_read = (frame_count + 2) / 3;
                     arrived = 0;
+                    gap_left = head_gap;
                     if (read_early)
                         to_read--;
                     state   = to_read == 0 ? 3 : 2;
@@ -370,7 +375,9 @@ module frame_fifo_phases;
                     state = 1;
                 end
                 1: ;
-                2: if (to_read > 0 && (read_gaps == 0 || $urandom_range(99) >= read_gaps)) begin
+                2: if (gap_left > 0) begin
+                    gap_left--;
+                end else if (to_read > 0 && (read_gaps == 0 || $urandom_range(99) >= read_gaps)) begin
                     read_enable_register <= 1;
                     issued[1]      = 1;
                     issued_head[1] = 0;

@@ -4,7 +4,7 @@ RTL := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/f
        engine/output_rings.sv engine/frame_mover.sv link/link_types.sv link/link_credit_receiver.sv \
        link/link_sender.sv link/link_framer.sv link/link_core.sv)
 TESTBENCH := engine_output.sv frame_receiver.sv tb_output_path.sv ../checks/beat_port_checks.sv
-VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -O2 \
+VERILATOR := verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 -O2 \
              --top-module tb_output_path
 
 # The reader model in place of link_core, and link_core with the receiver.

@@ -46,27 +46,30 @@ frames() {
 
 # READER MODEL
 # The FIFOs' read sides taken by a model of the framer's reads, with every
-# head and tokens entry checked.
-run reader reader-basic +seed=1 +segment_list=$build/reader-basic.segments +entries=$build/reader-basic.entries
+# head and tokens entry checked. The reader waits one cycle more than the
+# port table needs before a frame's first tokens read, because frame_fifo
+# refuses it earlier; reader-head-timing reads as early as the table allows.
+run reader reader-head-timing +seed=1
+run reader reader-basic +head_gap=1 +seed=1 +segment_list=$build/reader-basic.segments +entries=$build/reader-basic.entries
 frames reader-basic --entries $build/reader-basic.segments $build/reader-basic.entries
-run reader reader-lengths +seed=2 +sweep_lengths=1 +segments=11 +segment_list=$build/reader-lengths.segments \
+run reader reader-lengths +head_gap=1 +seed=2 +sweep_lengths=1 +segments=11 +segment_list=$build/reader-lengths.segments \
     +entries=$build/reader-lengths.entries
 frames reader-lengths --entries $build/reader-lengths.segments $build/reader-lengths.entries
-run reader reader-in-step +seed=3 +fixed=300 +pause=1 +bubbles=0 +room_check=1
-run reader reader-in-step-252 +seed=4 +fixed=252 +other=0 +pause=1 +bubbles=0 +room_check=1
-run reader reader-in-step-85 +seed=4 +fixed=85 +pause=1 +bubbles=0 +room_check=1
-run reader reader-stalls +seed=5 +read_stall=50 +stalls=20 +bubbles=20
-run reader reader-full +seed=6 +read_stall=97 +engines=2 +need_full=1
-run reader reader-fast-engine +seed=7 +engine_period=3.3 +link_period=6.66723 +read_stall=30
-run reader reader-slow-link +seed=8 +engine_period=11.1107 +link_period=23.1 +bubbles=0
-run reader reader-engine-reset +seed=9 +engine_reset_at=6000 +segment_list=$build/reader-engine-reset.segments \
+run reader reader-in-step +head_gap=1 +seed=3 +fixed=300 +pause=1 +bubbles=0 +room_check=1
+run reader reader-in-step-252 +head_gap=1 +seed=4 +fixed=252 +other=0 +pause=1 +bubbles=0 +room_check=1
+run reader reader-in-step-85 +head_gap=1 +seed=4 +fixed=85 +pause=1 +bubbles=0 +room_check=1
+run reader reader-stalls +head_gap=1 +seed=5 +read_stall=50 +stalls=20 +bubbles=20
+run reader reader-full +head_gap=1 +seed=6 +read_stall=97 +engines=2 +need_full=1
+run reader reader-fast-engine +head_gap=1 +seed=7 +engine_period=3.3 +link_period=6.66723 +read_stall=30
+run reader reader-slow-link +head_gap=1 +seed=8 +engine_period=11.1107 +link_period=23.1 +bubbles=0
+run reader reader-engine-reset +head_gap=1 +seed=9 +engine_reset_at=6000 +segment_list=$build/reader-engine-reset.segments \
     +entries=$build/reader-engine-reset.entries
 frames reader-engine-reset --entries $build/reader-engine-reset.segments $build/reader-engine-reset.entries
-run reader reader-link-reset +seed=10 +link_reset_at=6000 +reset_length=3
-run reader reader-purge +seed=11 +purge_at=6000 +segment_list=$build/reader-purge.segments \
+run reader reader-link-reset +head_gap=1 +seed=10 +link_reset_at=6000 +reset_length=3
+run reader reader-purge +head_gap=1 +seed=11 +purge_at=6000 +segment_list=$build/reader-purge.segments \
     +entries=$build/reader-purge.entries
 frames reader-purge --entries $build/reader-purge.segments $build/reader-purge.entries
-run reader reader-purge-full +seed=12 +purge_at=9000 +read_stall=95 +need_full=1
+run reader reader-purge-full +head_gap=1 +seed=12 +purge_at=9000 +read_stall=95 +need_full=1
 
 # LINK
 run link link-basic +seed=1 +segment_list=$build/link-basic.segments +frames=$build/link-basic.frames
@@ -127,10 +130,10 @@ planted() {
   fi
 }
 
-planted reader planted-token "token 0 is" +seed=1 +plant=1
-planted reader planted-index "frame index\|last frame index" +seed=1 +plant=2
+planted reader planted-token "token 0 is" +head_gap=1 +seed=1 +plant=1
+planted reader planted-index "frame index\|last frame index" +head_gap=1 +seed=1 +plant=2
 planted link planted-count "tokens received\|past its" +seed=1 +plant=4
-planted reader planted-pending "output_pending" +seed=1 +plant=3
+planted reader planted-pending "output_pending" +head_gap=1 +seed=1 +plant=3
 
 # A frame changed after the run, with its CRC made good again.
 python3 - "$build/link-basic.frames" "$build/changed.frames" <<'PY'

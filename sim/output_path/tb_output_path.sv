@@ -31,6 +31,7 @@ module tb_output_path #(
     int          reset_length    = 100; // link cycles a reset request is held
     int          purge_length    = 400; // engine cycles ring_purge is held
     int          read_stall      = 0;   // reader model: percent of cycles without a read
+    int          head_gap        = 0;   // reader model: cycles between a head's arrival and the first tokens read
     int          room_check      = 0;   // 1: the loop must never lose a turn to ring_room
     int          need_held       = 0;   // 1: a last frame must wait in a FIFO when the link reset asserts
     int          need_full       = 0;   // 1: a FIFO must fill until write_room falls
@@ -63,6 +64,7 @@ module tb_output_path #(
         void'($value$plusargs("reset_length=%d", reset_length));
         void'($value$plusargs("purge_length=%d", purge_length));
         void'($value$plusargs("read_stall=%d", read_stall));
+        void'($value$plusargs("head_gap=%d", head_gap));
         void'($value$plusargs("room_check=%d", room_check));
         void'($value$plusargs("need_held=%d", need_held));
         void'($value$plusargs("need_full=%d", need_full));
@@ -810,12 +812,16 @@ module tb_output_path #(
     // Without the link, each FIFO is read as the framer reads it: a head
     // when read_frame shows a whole frame, at least three cycles after the
     // last read of the frame before, then exactly ceil(n / 3) entries once
-    // the head has arrived, with random gaps anywhere.
+    // the head has arrived, with random gaps anywhere. The first tokens
+    // entry is read in the cycle after the head arrives, or +head_gap cycles
+    // later, because frame_fifo refuses a read in the three cycles after a
+    // head read, a rule that its port table does not give.
     if (!LINK) begin : reader
         for (genvar e = 0; e < 4; e++) begin : fifo
             int  state = 0;                 // 0 idle, 1 head issued, 2 reading, 3 settling
             int  wait_count = 0;
             int  to_read = 0;
+            int  gap_left = 0;
             logic [71:0] arrived;
 
             always @(posedge link_clock) begin
@@ -839,9 +845,19 @@ module tb_output_path #(
                                 to_read = (int'(arrived[56:50]) + 2) / 3;
                                 state   = to_read == 0 ? 3 : 2;
                                 wait_count = 0;
+                                gap_left   = head_gap;
+                                // the earliest tokens read is in this cycle
+                                if (to_read > 0 && head_gap == 0 && !stall) begin
+                                    read_enable[e] <= 1'b1;
+                                    to_read--;
+                                    if (to_read == 0)
+                                        state = 3;
+                                end
                             end
                         end
-                        2: if (!stall) begin
+                        2: if (gap_left > 0) begin
+                            gap_left--;
+                        end else if (!stall) begin
                             read_enable[e] <= 1'b1;
                             to_read--;
                             if (to_read == 0) begin
