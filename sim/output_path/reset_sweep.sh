@@ -30,7 +30,7 @@ sweep() {
     what="$what +hold_at=$((at - 1500)) +hold_length=2500"
   fi
   # shellcheck disable=SC2086
-  timeout 900 "$binary" +seed="$seed" $what > "$build/sweep/seed-$seed.log" 2>&1
+  timeout "${RUN_TIMEOUT:-900}" "$binary" +seed="$seed" $what > "$build/sweep/seed-$seed.log" 2>&1
   echo "$? $what" > "$build/sweep/seed-$seed.args"
 }
 
@@ -55,7 +55,10 @@ for seed in $seeds; do
     *) kind=purge ;;
   esac
   result=$(verdict "sweep-$kind-$seed" "$log")
-  [ "$status" -ne 0 ] && result="fail (exit $status)"
+  case $status:$result in
+    0:*|1:known*) ;;
+    *) result="fail (exit $status)" ;;
+  esac
   case $result in
     pass) passed=$((passed + 1)) ;;
     known*) known=$((known + 1)); echo "seed $seed ($what): $result" ;;

@@ -16,10 +16,15 @@ run() {
     failed=1
     return
   fi
-  timeout 900 "$binary" "$@" > "$build/$name.log" 2>&1
+  timeout "${RUN_TIMEOUT:-900}" "$binary" "$@" > "$build/$name.log" 2>&1
   status=$?
   result=$(verdict "$name" "$build/$name.log")
-  [ $status -ne 0 ] && result="fail (exit $status)"
+  # A time-out or a crash fails, and a stop on an assertion fails unless
+  # the run is listed with it.
+  case $status:$result in
+    0:*|1:known*) ;;
+    *) result="fail (exit $status)" ;;
+  esac
   case $result in
     pass)
       echo "$name: pass ($(grep '^segments' "$build/$name.log" | cut -d';' -f1 | cut -d, -f1-3); $(grep '^frames' "$build/$name.log" | cut -d';' -f2); $(grep '^first cycle' "$build/$name.log" | cut -d';' -f1))" ;;
@@ -121,7 +126,7 @@ planted() {
   pattern=$3
   shift 3
   binary=$build/$mode/Vtb_output_path
-  timeout 900 "$binary" "$@" > "$build/$name.log" 2>&1
+  timeout "${RUN_TIMEOUT:-900}" "$binary" "$@" > "$build/$name.log" 2>&1
   if grep -q "$pattern" "$build/$name.log" && ! grep -q "^PASS" "$build/$name.log"; then
     echo "$name: caught ($(grep -m1 "$pattern" "$build/$name.log" | cut -c1-110))"
   else

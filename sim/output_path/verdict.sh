@@ -14,14 +14,14 @@ verdict() {
   while IFS='@' read -r pattern how errors reason; do
     case $pattern in '#'*|'') continue ;; esac
     # shellcheck disable=SC2254
-    case $name in $pattern) entry="$errors|$reason"; may=$how; break ;; esac
+    case $name in $pattern) entry="$errors@$reason"; may=$how; break ;; esac
   done < known_failures.txt
   if [ -z "$entry" ]; then
     [ $passed -eq 1 ] && echo pass || echo fail
     return
   fi
-  errors=${entry%%|*}
-  reason=${entry#*|}
+  errors=${entry%%@*}
+  reason=${entry#*@}
   if [ $passed -eq 1 ] && [ "$may" = may ]; then
     echo pass
   elif [ $passed -eq 1 ]; then
