@@ -139,6 +139,11 @@ planted reader planted-token "token 0 is" +head_gap=1 +seed=1 +plant=1
 planted reader planted-index "frame index\|last frame index" +head_gap=1 +seed=1 +plant=2
 planted link planted-count "tokens received\|past its" +seed=1 +plant=4
 planted reader planted-pending "output_pending" +head_gap=1 +seed=1 +plant=3
+planted link planted-reset-frame-lost "is due" +seed=9 +engine_reset_at=6000 +plant=5
+planted link planted-abort-lost "is due" +seed=11 +purge_at=6000 +plant=6
+# frame_fifo's own assertion stops the run first, so it is let through.
+planted reader planted-over-read "no whole frame published" +head_gap=1 +seed=1 +plant=7 +verilator+error+limit+1000
+planted reader planted-fifo-entry "was written" +head_gap=1 +seed=1 +plant=8
 
 # A frame changed after the run, with its CRC made good again.
 python3 - "$build/link-basic.frames" "$build/changed.frames" <<'PY'

@@ -35,7 +35,7 @@ module tb_output_path #(
     int          room_check      = 0;   // 1: the loop must never lose a turn to ring_room
     int          need_held       = 0;   // 1: a last frame must wait in a FIFO when the link reset asserts
     int          need_full       = 0;   // 1: a FIFO must fill until write_room falls
-    int          plant           = 0;   // 1: one token differs; 2: one head index off; 3: output_pending tied low; 4: one head count off
+    int          plant           = 0;   // planted faults, listed under PLANTED FAULTS in run_tests.sh
     int          phases          = 0;   // resets and purges in turn, each at its own phase of the other clock
     int          phase_kinds     = 15;  // of them, 1 engine resets, 2 link resets, 4 purges, 8 purges right after engine resets
     string       name            = "";  // with phases, the first-cycle run's name
@@ -428,10 +428,11 @@ module tb_output_path #(
         int          recent_writes [4];
         bit          planted      = 0;
 
-        // PLANTED HEAD FAULTS
+        // PLANTED FIFO FAULTS
         // The first last frame with tokens of engine 0 leaves the mover with
         // its frame index one higher (plant 2) or its token count one lower
-        // (plant 4).
+        // (plant 4). With plant 8 one tokens entry of engine 1 changes on its
+        // way into the FIFO after the list of written entries took it.
         always_comb begin
             fifo_data = write_data[e];
             if (e == 0 && !planted && !in_frame && write_valid[e] && write_data[e][49:48] == KIND_LAST
@@ -439,6 +440,8 @@ module tb_output_path #(
                 if (plant == 2) fifo_data[64:57] = write_data[e][64:57] + 8'd1;
                 if (plant == 4) fifo_data[56:50] = write_data[e][56:50] - 7'd1;
             end
+            if (plant == 8 && e == 1 && !planted && in_frame && write_valid[e] && engine_cycle > 1000)
+                fifo_data[0] = !write_data[e][0];
         end
 
         always @(posedge engine_clock) begin
@@ -477,11 +480,11 @@ module tb_output_path #(
                     if (room_rose && write_after_flush)
                         first_writes++;
                     write_after_flush = 0;
-                    if (e == 0 && fifo_data != write_data[e])
-                        planted = 1;
                 end
+                if (fifo_data != write_data[e])
+                    planted = 1;
                 in_frame = !write_end[e];
-                written.push_back(fifo_data);
+                written.push_back(plant == 8 ? write_data[e] : fifo_data);
                 if (written.size() > most_entries)
                     most_entries = written.size();
                 if (written.size() > 1024) begin
@@ -822,6 +825,7 @@ module tb_output_path #(
             int  wait_count = 0;
             int  to_read = 0;
             int  gap_left = 0;
+            bit  over_planted = 0;
             logic [71:0] arrived;
 
             always @(posedge link_clock) begin
@@ -831,7 +835,11 @@ module tb_output_path #(
                     state = 0;
                 end else begin
                     case (state)
-                        0: if (read_frame[e] && !stall) begin
+                        // Plant 7 reads a head of engine 0 once with no frame shown.
+                        0: if ((read_frame[e] || (plant == 7 && e == 0 && !over_planted && link_cycle > 3000))
+                               && !stall) begin
+                            if (!read_frame[e])
+                                over_planted = 1;
                             read_enable[e] <= 1'b1;
                             state      = 1;
                             wait_count = 0;
@@ -916,6 +924,7 @@ module tb_output_path #(
     );
 
     int frames_out = 0;
+    bit abort_dropped = 0;
 
     task automatic receive_frame(logic [31:0][55:0] words, int length);
         automatic logic [1:0]  kind     = words[0][1:0];
@@ -945,7 +954,13 @@ module tb_output_path #(
             automatic logic [31:0][55:0] words  = receiver.accepted_frames.pop_front();
             automatic int                length = receiver.accepted_lengths.pop_front();
             automatic logic [7:0]        what   = receiver.accepted_kinds.pop_front();
-            if (what != 8'd0)
+            // Plant 5 loses every reset frame and plant 6 the first abort
+            // frame at the receiver.
+            if (what != 8'd0 && plant == 5 && words[0][1:0] == KIND_RESET)
+                ;
+            else if (what != 8'd0 && plant == 6 && words[0][1:0] == KIND_ABORT && !abort_dropped)
+                abort_dropped = 1;
+            else if (what != 8'd0)
                 receive_frame(words, length);
             else if (receiver.adoptions > link_resets + 1)
                 fail("epoch adopted again without a link reset");
