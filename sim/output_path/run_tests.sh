@@ -139,6 +139,7 @@ planted reader planted-token "token 0 is" +head_gap=1 +seed=1 +plant=1
 planted reader planted-index "frame index\|last frame index" +head_gap=1 +seed=1 +plant=2
 planted link planted-count "tokens received\|past its" +seed=1 +plant=4
 planted reader planted-pending "output_pending" +head_gap=1 +seed=1 +plant=3
+planted reader planted-pending-gaps "segment ends not in its FIFO" +head_gap=1 +seed=6 +read_stall=97 +engines=2 +plant=9
 planted link planted-reset-frame-lost "is due" +seed=9 +engine_reset_at=6000 +plant=5
 planted link planted-abort-lost "is due" +seed=11 +purge_at=6000 +plant=6
 # frame_fifo's own assertion stops the run first, so it is let through.

@@ -370,7 +370,9 @@ module tb_output_path #(
     logic [3:0][71:0]     read_data;
     logic [3:0]           read_flushing;
 
-    assign pending_seen = plant == 3 ? 4'd0 : output_pending;
+    // Plant 3 ties output_pending low, and plant 9 shows it only in cycles
+    // with a FIFO write.
+    assign pending_seen = plant == 3 ? 4'd0 : plant == 9 ? output_pending & write_valid : output_pending;
 
     int write_in_flush   = 0;           // writes offered while write_flushing
     int room_in_reset    = 0;           // ring_room high in an engine reset
@@ -388,6 +390,7 @@ module tb_output_path #(
     logic [71:0] frame_entries [4][29];
     int          queued_frames [4];     // published and unread, with the kinds below
     int          queued_last [4];
+    int          ends_written [4];      // last and abort frames written, since the last flush
     int          entries_out = 0;
 
     for (genvar e = 0; e < 4; e++) begin : engine
@@ -494,6 +497,8 @@ module tb_output_path #(
                 if (write_end[e]) begin
                     frames_published++;
                     kinds.push_back(head_kind);
+                    if (head_kind != KIND_DATA)
+                        ends_written[e]++;
                 end
             end
             queued_frames[e] = kinds.size();
@@ -754,7 +759,6 @@ module tb_output_path #(
                                 writer_pause[r] = $urandom_range(pause_max - 1);
                                 writer_phase[r] = writer_segment[r] == ring_total[r] ? DONE : WAIT;
                                 end_marks[e]++;
-                                end_mark_cycle[e] = engine_cycle;
                             end
                         endcase
                     end
@@ -777,8 +781,6 @@ module tb_output_path #(
     // FIFO. The second test is left out near resets and purges, which drop
     // ends in the rings.
     int     end_marks [4];
-    int     end_mark_cycle [4];
-    int     ends_written [4];
     int     end_history [4][16];
     bit     pending_before [4];
 
@@ -789,8 +791,6 @@ module tb_output_path #(
                 if (pending_errors <= 5)
                     $display("ERROR engine cycle %0d: engine %0d writes its FIFO with output_pending low", engine_cycle, e);
             end
-            if (!engine_reset && write_valid[e] && write_end[e] && !write_flushing[e])
-                ends_written[e]++;
             if (!engine_reset && !pending_seen[e] && !in_reset_window && engine_cycle > quiet_from
                 && ends_written[e] < end_history[e][15]) begin
                 pending_errors++;
