@@ -68,6 +68,10 @@ In `run_tests.sh`, each must fail with its own message: a token changed (plant 1
 
 First-cycle rows moved or added in planted.py: rings_room_in_reset and rings_start_lost_in_flush follow their lines into the new rings (the start now lost while `purging`). rings_read_in_flush and rings_ready_in_flush left with the rings' link side, and so did rings_read_late_in_flush in planted_phases.py. New rows: frame_fifo_frame_in_flush, frame_fifo_room_in_flush, frame_fifo_publish_every_entry, frame_fifo_room_limit, mover_abort_index_zero and, in planted_phases.py, frame_fifo_started_kept_in_flush. Three rows were drawn and not kept, because the runs could not show them: mover_abort_without_flush_wait acts only in link-domain resets, whose runs already fail on the mover fault; mover_pending_short (output_pending from the held frames only) and frame_fifo_count_from_pointers (the head-cycle read term of the read count) were not caught, the second being equivalent under frame_fifo's own read rule.
 
+## Later change
+
+At bbac75b the `output_pending` end check counts only last and abort frames written. Before, it counted every frame end, so data frames could hide a last frame that had not reached the FIFO. Plant 9 (`output_pending` shown only in cycles with a FIFO write) is caught by it ("output_pending low with 1 segment ends not in its FIFO", reader `+seed=6 +read_stall=97 +engines=2`). `make -C sim/output_path test` at bbac75b: 39 runs pass, 5 known failures, 10 planted faults caught, 114 s. The reset sweep at bbac75b: 34 of 40 pass, 6 known failures, the same seeds.
+
 ## Not checked
 
 - `fence_request` is tied low in the output path bench, so the fence's FIFO marks and the pending reset frame of its step 2 are covered only by the sim/link testbench.
