@@ -36,23 +36,20 @@ module link_framer (
 
     state_t state;
 
-    // Engines whose FIFOs flush within this many cycles of the first share
+    // FIFOs whose flushes rise within this many cycles of the first share
     // one reset frame. The four FIFOs of an engine-domain reset see its
     // flush through their own synchronizers, at most a cycle apart.
     localparam logic [2:0] RESET_GATHER = 3'd4;
 
     // FIFO VIEW
-    logic [3:0] available_seen;
     logic [3:0] flushing_seen;
     logic [3:0] flushing_before;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            available_seen  <= '0;
             flushing_seen   <= '1;
             flushing_before <= '1;
         end else begin
-            available_seen  <= frame_available;
             flushing_seen   <= frame_flushing;
             flushing_before <= flushing_seen;
         end
@@ -131,13 +128,13 @@ module link_framer (
     // CHOICE
     // Round-robin from the FIFO after the one served last. The read side
     // stays in the head states for four cycles after a take, by which time
-    // available_seen counts the head read, so the choice needs no mask.
+    // the candidates count the head read, so the choice needs no mask.
     logic [1:0] served;                     // FIFO of the last take
     logic       pick_valid;
     logic [3:0] pick;                       // one-hot
 
     // The candidates are registered from the FIFO outputs directly, in step
-    // with available_seen and flushing_seen.
+    // with flushing_seen.
     logic [3:0] candidates;
 
     always_ff @(posedge link_clock or posedge link_reset)
@@ -151,9 +148,9 @@ module link_framer (
         logic [3:0] chosen;
         logic [3:0] turned;                 // ready, rotated so that the FIFO after last is bit 0
         logic [3:0] first;
-        turned = {ready, ready} >> (3'(last) + 3'd1);
+        turned = 4'({ready, ready} >> (3'(last) + 3'd1));
         first  = {turned[3] && turned[2:0] == '0, turned[2] && turned[1:0] == '0, turned[1] && !turned[0], turned[0]};
-        chosen = {first, first} >> (3'd3 - 3'(last));
+        chosen = 4'({first, first} >> (3'd3 - 3'(last)));
         return chosen;
     endfunction
 
@@ -170,11 +167,10 @@ module link_framer (
     // READ SIDE
     // A build reads the head, waits two cycles for it, registers it and
     // reads exactly ceil(n / 3) tokens entries one a cycle, counting the
-    // tokens down by three a read. A full frame
-    // thus takes 32 cycles from one head read to the next, as many as the
-    // link takes to send it. Deciding the first tokens read from the head
-    // as it leaves the FIFO would save a cycle but puts five LUTs behind the
-    // block RAM output.
+    // tokens down by three a read. A full frame thus takes 32 cycles from
+    // one head read to the next, as many as the link takes to send it.
+    // Deciding the first tokens read from the head as it leaves the FIFO
+    // would save a cycle but puts five LUTs behind the block RAM output.
     logic [1:0] in_flight;                  // builds taken and not yet ended
     logic [3:0] read_fifo;                  // one-hot
     logic       read_dropped;               // the build's FIFO was seen flushing
@@ -356,6 +352,24 @@ module link_framer (
 
     wire build_flush = (flushing_seen & build_fifo) != '0;
 
+    // PAYLOAD WORDS
+    // The payload word count of the head is looked up in two registered
+    // steps, a 4-bit table for each value of the count's top three bits and
+    // then the choice among them, because the 7-bit table takes six LUT
+    // levels. It reaches the build two cycles after the head. A frame of no
+    // tokens publishes sooner and has no payload words.
+    logic [7:0][4:0] payload_parts;
+    logic [2:0]      payload_high;
+    logic [4:0]      head_payload;
+    logic [1:0]      payload_due;
+
+    always_ff @(posedge link_clock) begin
+        for (int high = 0; high < 8; high++)
+            payload_parts[high] <= payload_words({3'(high), read_head[53:50]});
+        payload_high <= read_head[56:54];
+        head_payload <= payload_parts[payload_high];
+    end
+
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             build_finish   <= 1'b0;
@@ -369,6 +383,7 @@ module link_framer (
             build_result   <= '0;
             build_error    <= '0;
             build_payload  <= '0;
+            payload_due    <= '0;
             replay_write   <= 1'b0;
             replay_write_address <= '0;
             replay_write_data    <= '0;
@@ -376,6 +391,10 @@ module link_framer (
             build_finish <= 1'b0;
             if (build_flush)
                 build_dropped <= 1'b1;
+
+            payload_due <= {payload_due[0], 1'b0};
+            if (payload_due[1])
+                build_payload <= head_payload;
 
             replay_write         <= tokens_arriving[1] && !build_dropped && !build_flush;
             replay_write_address <= {build_seq[3:0], build_entries};
@@ -397,7 +416,8 @@ module link_framer (
                 build_index    <= read_head[64:57];
                 build_result   <= read_head[66:65];
                 build_error    <= read_head[70:67];
-                build_payload  <= payload_words(read_head[56:50]);
+                build_payload  <= '0;
+                payload_due    <= 2'b01;
                 build_finish   <= head_dropped || !head_tokens;
             end
         end
