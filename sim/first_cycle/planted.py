@@ -55,7 +55,7 @@ FAULTS = [
      "write_room <= used_next",
      "frame_fifo", ["frame_fifo", "frame_fifo_fast_link"]),
     ("frame_fifo_publish_every_entry", "common/frame_fifo.sv",
-     "            if (stage_end[1]) begin",
+     "            if (ram_end) begin",
      "            if (1'b1) begin",
      "frame_fifo", ["frame_fifo", "frame_fifo_gaps"]),
     ("frame_fifo_room_limit", "common/frame_fifo.sv",
