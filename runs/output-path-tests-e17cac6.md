@@ -1,19 +1,21 @@
-# Output path and link tests (955374e)
+# Output path and link tests (e17cac6)
 
-The output path testbench (sim/output_path) replaces sim/link_rings, which drove the old rings' link side. It drives the loop side of four engines' rings, takes each engine's rings and mover as `engine` wires them, and reads the four frame FIFOs either with `link_core` and the receiver model or with a reader model that reads as the framer does. Every frame is checked against the segments written, at the receiver or at the reader, and again in Python against the model's frames and FIFO entries. The first-cycle suite gains a frame FIFO phase sweep and output path runs with resets and purges at every phase of the other clock. The RTL is that of t-outpath at 5213fcc and t-link at ecfc3c1, merged at 2b0bf01.
+The output path testbench (sim/output_path) replaces sim/link_rings, which drove the old rings' link side. It drives the loop side of four engines' rings, takes each engine's rings and mover as `engine` wires them, and reads the four frame FIFOs either with `link_core` and the receiver model or with a reader model that reads as the framer does. Every frame is checked against the segments written, at the receiver or at the reader, and again in Python against the model's frames and FIFO entries. The first-cycle suite gains a frame FIFO phase sweep and output path runs with resets and purges at every phase of the other clock. The RTL is that of t-outpath at b687a24 and t-link at 022ee6f, merged at 3f7385a.
 
 ## Results
 
-All figures are from commit 955374e, with build/ cleaned first.
+All figures are from commit e17cac6, with the output path build folder cleaned first.
 
 | Command | Time | Result |
 |---|---|---|
-| `make -C sim/output_path test` | 132 s with builds | 39 runs pass, 5 known failures, 9 model checks pass, 9 planted faults caught, primitive frames identical |
-| `make -C sim/output_path reset-sweep` (40 seeds) | 9 s | 34 pass, 6 known failures (link-domain resets) |
-| `make -C sim/link test` (at 15743a6) | 58 s with builds | every link run and planted fault as before, then `reset-seeds`: 8 of 9 pass, 1 known failure |
-| `make -C sim/first_cycle run` | 152 s with builds | 99 runs: 91 pass, 8 known failures |
-| `python3 sim/first_cycle/planted.py --only NAME` for the 7 new or moved rows (at 15743a6) | about 9 min | all caught, 2 of 2 runs each |
-| `python3 sim/first_cycle/planted_phases.py --only frame_fifo_started_kept_in_flush` (at 15743a6) | about 1 min | caught, 3 of 3 runs |
+| `make -C sim/output_path test` | 121 s with builds | 39 runs pass, 5 known failures, 9 model checks pass, 10 planted faults caught, primitive frames identical |
+| `make -C sim/output_path reset-sweep` (40 seeds) | 9 s | 34 pass, 6 known failures (link-domain resets, seeds 4 10 25 31 34 40) |
+| `make -C sim/link test` | 59 s with builds | the link testbench's 22 runs and its model frame check pass, and its changed frame and 10 planted faults are caught, then `reset-seeds`: 8 of 9 pass, 1 known failure (seed 4) |
+| `make -C sim/first_cycle run` | 83 s, binaries built before | 99 runs: 91 pass, 8 known failures |
+| `python3 sim/first_cycle/planted.py --only NAME` for the 7 new or moved rows | about 5 min | all caught, 2 of 2 runs each |
+| `python3 sim/first_cycle/planted_phases.py --only frame_fifo_started_kept_in_flush` | about 2 min | caught, 3 of 3 runs |
+
+The same figures, but for the planted `output_pending` fault added later, came from 955374e on the RTL merged at 2b0bf01 (t-outpath 5213fcc, t-link ecfc3c1), where the reset sweep failed at link-reset seeds 4 10 25 31 34 40 as well.
 
 Rates from the same test run, tokens a link cycle at 150 MHz:
 
@@ -31,10 +33,10 @@ Excerpts:
 link-engine-reset frames: pass (847 frames compared with the model, 0 problems; 1 reset frames; segments ended: last 264, reset 19; 0 open)
 link-reset frames: pass (858 frames compared with the model, 0 problems; 0 reset frames; segments ended: abort 22, epoch 17, last 264; 0 open)
 link-purge frames: pass (852 frames compared with the model, 0 problems; 0 reset frames; segments ended: abort 28, last 260; 0 open)
-first cycle: starts 26, FIFO writes 0, head reads 0; at the link reset 30 frames (7 last) waited in FIFOs     (link-reset-held)
+first cycle: starts 26, FIFO writes 0, head reads 0; at the link reset 34 frames (8 last) waited in FIFOs     (link-reset-held)
 output_engine_phases: 16 engine-domain resets, 0 link-domain resets, 16 purges at phases of the other clock; 1680 segments finished, 372 aborted, 152 ended by a reset or flush, 0 by an epoch; first-cycle starts 414, head reads 68
 output_phases: 8 engine-domain resets, 4 link-domain resets, 8 purges at phases of the other clock; 1476 segments finished, 223 aborted, 80 ended by a reset or flush, 43 by an epoch; first-cycle starts 230, head reads 52
-frame_fifo: ... first-cycle writes 207, reads 192; read_flushing at most 4 link edges after an engine reset; 18 frames read whole in that window; write_room high at most 4 engine edges into a link reset; 0 failures
+frame_fifo: ... first-cycle writes 208, reads 192; read_flushing at most 4 link edges after an engine reset; 13 frames read whole in that window; write_room high at most 4 engine edges into a link reset; 0 failures
 skew_frame_fifo: ... first-cycle writes 206, reads 192; read_flushing at most 5 link edges after an engine reset; 11 frames read whole in that window; write_room high at most 5 engine edges into a link reset; 0 failures
 ```
 
@@ -50,7 +52,7 @@ The frame FIFO takes the other side's reset only through its flush handshake, so
 
 ## Bench faults found on the way
 
-Three false failures came from the bench and were fixed before these figures: the reset chains started at zero, so the loop wrote before the first reset; the loop model dropped only the open segment of the slot whose turn it was at an engine-domain reset, so the other five slots went on after the reset; and the purge rule counted segments that a later engine-domain reset cut.
+Three false failures came from the bench and were fixed before these figures: the reset chains started at zero, so the loop wrote before the first reset; the loop model dropped only the open segment of the slot whose turn it was at an engine-domain reset, so the other five slots went on after the reset; and the purge rule counted segments that a later engine-domain reset cut. One check was too weak: the `output_pending` end check counted every frame end written, so data frames could hide a last frame that had not reached the FIFO. It now counts last and abort frames only, and plant 9 (`output_pending` shown only in cycles with a FIFO write) is caught by it.
 
 ## Checks that fail when they cannot run
 
@@ -64,13 +66,9 @@ Three false failures came from the bench and were fixed before these figures: th
 
 ## Planted faults
 
-In `run_tests.sh`, each must fail with its own message: a token changed (plant 1), a head index +1 (2), `output_pending` tied low (3), a head count -1 (4), every reset frame lost at the receiver (5), the first abort frame lost (6), a head read with no frame shown (7, let past frame_fifo's own assertion with `+verilator+error+limit+1000`), a tokens entry changed on its way into the FIFO (8), and a frame changed after the run with its CRC made good.
+In `run_tests.sh`, each must fail with its own message: a token changed (plant 1), a head index +1 (2), `output_pending` tied low (3), a head count -1 (4), every reset frame lost at the receiver (5), the first abort frame lost (6), a head read with no frame shown (7, let past frame_fifo's own assertion with `+verilator+error+limit+1000`), a tokens entry changed on its way into the FIFO (8), `output_pending` shown only with writes (9), and a frame changed after the run with its CRC made good.
 
 First-cycle rows moved or added in planted.py: rings_room_in_reset and rings_start_lost_in_flush follow their lines into the new rings (the start now lost while `purging`). rings_read_in_flush and rings_ready_in_flush left with the rings' link side, and so did rings_read_late_in_flush in planted_phases.py. New rows: frame_fifo_frame_in_flush, frame_fifo_room_in_flush, frame_fifo_publish_every_entry, frame_fifo_room_limit, mover_abort_index_zero and, in planted_phases.py, frame_fifo_started_kept_in_flush. Three rows were drawn and not kept, because the runs could not show them: mover_abort_without_flush_wait acts only in link-domain resets, whose runs already fail on the mover fault; mover_pending_short (output_pending from the held frames only) and frame_fifo_count_from_pointers (the head-cycle read term of the read count) were not caught, the second being equivalent under frame_fifo's own read rule.
-
-## Later change
-
-At bbac75b the `output_pending` end check counts only last and abort frames written. Before, it counted every frame end, so data frames could hide a last frame that had not reached the FIFO. Plant 9 (`output_pending` shown only in cycles with a FIFO write) is caught by it ("output_pending low with 1 segment ends not in its FIFO", reader `+seed=6 +read_stall=97 +engines=2`). `make -C sim/output_path test` at bbac75b: 39 runs pass, 5 known failures, 10 planted faults caught, 114 s. The reset sweep at bbac75b: 34 of 40 pass, 6 known failures, the same seeds.
 
 ## Not checked
 
