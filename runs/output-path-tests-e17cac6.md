@@ -46,7 +46,7 @@ The engine-side first-cycle counts are starts made in a slot's first turn with r
 
 The frame mover writes its FIFO in the first cycle of `frame_flushing` after a link-domain reset. `frame_write` is registered from the cycle before, while the port table says that `write_valid` is never high while `write_flushing` is. The FIFO drops the write, and no frame differed in any run, but the port rule fails in reader-link-reset (`+seed=10 +link_reset_at=6000 +reset_length=3`, engine cycle 3605), link-reset, link-reset-held, link-reset-errors, six of the 14 link-reset seeds of the sweep (4 10 25 31 34 40) and the first-cycle runs output_fast_engine, output_fast_link, output_link_phases and output_link_held. They are listed as known failures with the only errors they may show.
 
-`frame_fifo` refuses a read in the three cycles after a head read (its assertion "read while a head is on its way"), so the first tokens entry may be read at the earliest one cycle after the head is on `read_data`. The port table gives only the two-cycle read latency, so a framer that reads in the cycle after the head arrives is legal by the table and stops the FIFO. The earlier frame_fifo of 8bd275a refused only two cycles. reader-head-timing and first-cycle frame_fifo_head_timing, frame_fifo_early and frame_fifo_early_fast_link read as early as the table allows and are listed. The other reader runs wait one cycle more (`+head_gap=1`).
+`frame_fifo` refuses a read in the three cycles after a head read (its assertion "read while a head is on its way"), so the first tokens read comes four cycles after the head read at the earliest. The port table gives only the two-cycle read latency, so a framer that takes the head's count as it arrives and reads in the next cycle, three cycles after the head read, is legal by the table and stops the FIFO. The earlier frame_fifo of 8bd275a refused only two cycles. reader-head-timing and first-cycle frame_fifo_head_timing, frame_fifo_early and frame_fifo_early_fast_link read as early as the table allows and are listed. The other reader runs wait one cycle more (`+head_gap=1`).
 
 The frame FIFO takes the other side's reset only through its flush handshake, so `write_room` stays high for up to four engine edges after a link-domain reset asserts, and `read_frame` for up to four link edges after an engine-domain reset asserts. The bench allows five (one more for a synchronizer that resolves late, which the skewed model gives) and checks that every frame read in that window is whole and correct. frame_fifo_strict refuses from the first edge after the far reset, fails, and replaces rings_phases_strict in the known-failures list.
 
