@@ -71,10 +71,10 @@ run reader reader-engine-reset +head_gap=1 +seed=9 +engine_reset_at=6000 +segmen
     +entries=$build/reader-engine-reset.entries
 frames reader-engine-reset --entries $build/reader-engine-reset.segments $build/reader-engine-reset.entries
 run reader reader-link-reset +head_gap=1 +seed=10 +link_reset_at=6000 +reset_length=3
-run reader reader-purge +head_gap=1 +seed=11 +purge_at=6000 +segment_list=$build/reader-purge.segments \
+run reader reader-purge +head_gap=1 +seed=11 +need_inside=1 +purge_at=6000 +segment_list=$build/reader-purge.segments \
     +entries=$build/reader-purge.entries
 frames reader-purge --entries $build/reader-purge.segments $build/reader-purge.entries
-run reader reader-purge-full +head_gap=1 +seed=12 +purge_at=9000 +read_stall=95 +need_full=1
+run reader reader-purge-full +head_gap=1 +seed=12 +need_inside=1 +purge_at=9000 +read_stall=95 +need_full=1
 
 # LINK
 run link link-basic +seed=1 +segment_list=$build/link-basic.segments +frames=$build/link-basic.frames
@@ -92,9 +92,9 @@ run link link-engine-reset +seed=9 +engine_reset_at=6000 +segment_list=$build/li
     +frames=$build/link-engine-reset.frames
 frames link-engine-reset $build/link-engine-reset.segments $build/link-engine-reset.frames
 run link link-engine-reset-slow +seed=10 +engine_reset_at=9000 +consume=3 +reset_length=40
-run link link-purge +seed=11 +purge_at=6000 +segment_list=$build/link-purge.segments +frames=$build/link-purge.frames
+run link link-purge +seed=11 +need_inside=1 +purge_at=6000 +segment_list=$build/link-purge.segments +frames=$build/link-purge.frames
 frames link-purge $build/link-purge.segments $build/link-purge.frames
-run link link-purge-held +seed=12 +purge_at=7000 +hold_at=5000 +hold_length=5000
+run link link-purge-held +seed=12 +need_inside=1 +purge_at=7000 +hold_at=5000 +hold_length=5000
 run link link-reset +seed=13 +link_reset_at=6000 +segment_list=$build/link-reset.segments +frames=$build/link-reset.frames
 frames link-reset $build/link-reset.segments $build/link-reset.frames
 run link link-reset-held +seed=14 +hold_at=4000 +hold_length=3000 +link_reset_at=6000 +need_held=1

@@ -35,6 +35,7 @@ module tb_output_path #(
     int          room_check      = 0;   // 1: the loop must never lose a turn to ring_room
     int          need_held       = 0;   // 1: a last frame must wait in a FIFO when the link reset asserts
     int          need_full       = 0;   // 1: a FIFO must fill until write_room falls
+    int          need_inside     = 0;   // 1: a segment must start inside a purge
     int          plant           = 0;   // planted faults, listed under PLANTED FAULTS in run_tests.sh
     int          phases          = 0;   // resets and purges in turn, each at its own phase of the other clock
     int          phase_kinds     = 15;  // of them, 1 engine resets, 2 link resets, 4 purges, 8 purges right after engine resets
@@ -68,6 +69,7 @@ module tb_output_path #(
         void'($value$plusargs("room_check=%d", room_check));
         void'($value$plusargs("need_held=%d", need_held));
         void'($value$plusargs("need_full=%d", need_full));
+        void'($value$plusargs("need_inside=%d", need_inside));
         void'($value$plusargs("plant=%d", plant));
         void'($value$plusargs("phases=%d", phases));
         void'($value$plusargs("phase_kinds=%d", phase_kinds));
@@ -1222,7 +1224,7 @@ module tb_output_path #(
                                        seg_outcome[n]));
                 end
         end
-        if (purge_rises.size() != 0 && purge_inside == 0)
+        if ((need_inside != 0 || phases != 0) && purge_rises.size() != 0 && purge_inside == 0)
             fail("no segment started inside a purge");
         if (LINK && reset_frames < engine_resets)
             fail($sformatf("%0d reset frames after %0d engine-domain resets", reset_frames, engine_resets));
