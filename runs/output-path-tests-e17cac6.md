@@ -54,6 +54,10 @@ The frame FIFO takes the other side's reset only through its flush handshake, so
 
 Three false failures came from the bench and were fixed before these figures: the reset chains started at zero, so the loop wrote before the first reset; the loop model dropped only the open segment of the slot whose turn it was at an engine-domain reset, so the other five slots went on after the reset; and the purge rule counted segments that a later engine-domain reset cut. One check was too weak: the `output_pending` end check counted every frame end written, so data frames could hide a last frame that had not reached the FIFO. It now counts last and abort frames only, and plant 9 (`output_pending` shown only in cycles with a FIFO write) is caught by it.
 
+## Longer sweep
+
+At 93559ae, `sim/output_path/reset_sweep.sh build/output_path $(seq 1 240)` took 240 seeds in 4 min: 182 pass and 58 are the listed mover write, all link-reset seeds (58 of 80). Every engine-reset and purge seed passes. A first try at 41 to 240 failed seeds 56 and 137 with "no segment started inside a purge": their 200-cycle purges fell between segment starts, so that coverage rule now applies only to the purge runs of `make test` and to the phase runs, and both seeds pass.
+
 ## Checks that fail when they cannot run
 
 | Input | Result |
