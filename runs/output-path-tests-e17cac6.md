@@ -56,7 +56,7 @@ Three false failures came from the bench and were fixed before these figures: th
 
 ## Longer sweep
 
-At 93559ae, `sim/output_path/reset_sweep.sh build/output_path $(seq 1 240)` took 240 seeds in 4 min: 182 pass and 58 are the listed mover write, all link-reset seeds (58 of 80). Every engine-reset and purge seed passes. A first try at 41 to 240 failed seeds 56 and 137 with "no segment started inside a purge": their 200-cycle purges fell between segment starts, so that coverage rule now applies only to the purge runs of `make test` and to the phase runs, and both seeds pass.
+At 93559ae, `sim/output_path/reset_sweep.sh build/output_path $(seq 1 240)` took 240 seeds in about a minute: 182 pass and 58 are the listed mover write, all link-reset seeds (58 of 80). Every engine-reset and purge seed passes. A first try at 41 to 240 failed seeds 56 and 137 with "no segment started inside a purge": their 200-cycle purges fell between segment starts, so that coverage rule now applies only to the purge runs of `make test` and to the phase runs, and both seeds pass.
 
 ## Checks that fail when they cannot run
 
