@@ -38,6 +38,7 @@ module control_parser #(
     input  logic [5:0]  refill_slot,
     input  logic [17:0] refill_length,      // bytes minus one, 32 entries at most
     input  logic [24:0] refill_address,
+    input  logic        parse_hold,         // a first load is about to read its section
 
     // SECTION READS
     input  logic        section_valid,
@@ -135,11 +136,13 @@ module control_parser #(
 
     // READER REQUEST
     // Refills come first because an engine may be waiting for them, then
-    // section reads, then the parse job, one request at a time.
+    // section reads, then the parse job, one request at a time. A parse read
+    // is not started while the hold is up, because the section read that
+    // follows would wait for every word of it.
     wire reader_free  = reader == READER_IDLE && enable && !clear;
     wire pick_refill  = reader_free && refill_valid;
     wire pick_section = reader_free && !refill_valid && section_valid;
-    wire pick_parse   = reader_free && !refill_valid && !section_valid && parse_wants;
+    wire pick_parse   = reader_free && !refill_valid && !section_valid && parse_wants && !parse_hold;
 
     always_ff @(posedge clock) begin
         if (reset || clear) begin

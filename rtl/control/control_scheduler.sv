@@ -45,6 +45,7 @@ module control_scheduler #(
     output logic [5:0]  refill_slot,
     output logic [17:0] refill_length,      // bytes minus one
     output logic [24:0] refill_address,
+    output logic        parse_hold,         // parse reads wait for a first load
 
     // TABLE BUILDER
     output logic        build_valid,
@@ -381,6 +382,31 @@ module control_scheduler #(
         for (int t = 0; t < 8; t++)
             if (image_state[t] == IMAGE_READY && !image_numbered[t] && age[t] < age[build_candidate])
                 number_blocked = 1'b1;
+    end
+
+    // PARSE HOLD
+    // The parser's reads wait while a first load has the banks it needs and
+    // only waits for the builder, usually for the fence on its number. Its
+    // section read then goes ahead of the next image's segment-table read.
+    // The held reads are of younger images, which the load never waits for.
+    // The hold is kept a cycle past the start, because the builder raises
+    // its read in the cycle that the hold would otherwise fall.
+    logic [7:0] first_load;
+    logic [3:0] free_bank;
+    logic       load_due;
+    logic       load_was;
+
+    always_comb begin
+        for (int t = 0; t < 8; t++)
+            first_load[t] = image_state[t] == IMAGE_READY && !image_numbered[t] && waiting_flag[t];
+        for (int e = 0; e < 4; e++)
+            free_bank[e] = bank_state[e][0] == BANK_FREE || bank_state[e][1] == BANK_FREE;
+        load_due = first_load != 8'd0 && (free_bank == 4'hf || (free_bank & starving) != 4'd0);
+    end
+
+    always_ff @(posedge clock) begin
+        load_was   <= !reset && load_due;
+        parse_hold <= !reset && (load_due || load_was);
     end
 
     // REFILL SEARCH

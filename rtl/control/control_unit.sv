@@ -245,6 +245,7 @@ module control_unit #(
     logic [5:0]  stage_slot;
     logic [64:0] stage_entry;
 
+    logic        parse_hold;
     logic        refill_valid;
     logic        refill_ready;
     logic [2:0]  refill_tag;
@@ -276,6 +277,7 @@ module control_unit #(
         .stage_entry(stage_entry),
         .refill_valid(refill_valid), .refill_ready(refill_ready), .refill_tag(refill_tag),
         .refill_slot(refill_slot), .refill_length(refill_length), .refill_address(refill_address),
+        .parse_hold(parse_hold),
         .section_valid(section_valid), .section_ready(section_ready),
         .section_address(section_address), .section_length(section_length),
         .section_word_valid(section_word_valid), .section_word_data(section_word_data),
@@ -338,6 +340,7 @@ module control_unit #(
         .stage_entry(stage_entry),
         .refill_valid(refill_valid), .refill_ready(refill_ready), .refill_tag(refill_tag),
         .refill_slot(refill_slot), .refill_length(refill_length), .refill_address(refill_address),
+        .parse_hold(parse_hold),
         .build_valid(build_valid), .build_ready(build_ready), .build_tag(build_tag),
         .build_base(build_base), .build_section(build_section), .build_planes(build_planes),
         .build_clusters(build_clusters), .build_profile(build_profile), .build_lz77(build_lz77),
