@@ -138,7 +138,17 @@ FULL_UPGRADE_TESTS := $(addsuffix :+list=upgrade.list,$(FULL_TESTS)) \
               $(addsuffix :+cases=build/cases:+list=upgrade.list:+min_tokens=340,$(addprefix rate:+select=profile1_rate_,even skewed lz77 sparse small)) \
               rate:+select=profile1_rate_dense:+cases=build/cases:+list=upgrade.list:+copies=3:+min_bytes=90
 
-sim-full-upgrade: $(BUILD)/top_upgrade/tb_top
+# The smallest 24-group images with 40 clusters, added after the control
+# reader's parse hold: a builder job for every 18,432 to 19,100 tokens.
+SMALL_CASES   := build/small_upgrade
+SMALL_UPGRADE := $(ROOT)/$(SMALL_CASES)
+
+$(SMALL_UPGRADE)/small_p1.list: $(ROOT)/sim/top/make_small_upgrade.py
+	python3 $< --out $(SMALL_UPGRADE)
+
+FULL_UPGRADE_TESTS += rate:+select=small_p1:+cases=$(SMALL_CASES):+list=small_p1.list:+min_tokens=340
+
+sim-full-upgrade: $(BUILD)/top_upgrade/tb_top $(SMALL_UPGRADE)/small_p1.list
 	test -f $(ROOT)/build/cases/upgrade.list || { echo "sim-full-upgrade: run make cases first"; false; }
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/full_upgrade /dev/null $(FULL_UPGRADE_TESTS)
 
