@@ -128,9 +128,22 @@ FULL_TESTS := rate:+select=rate_even:+cases=build/cases:+min_tokens=340 \
               rate:+select=rate_mixed:+cases=build/cases:+min_tokens=340 \
               rate:+select=rate_small:+cases=build/cases:+min_tokens=340
 
-sim-full: $(BUILD)/top/tb_top
+# The same sparse images cut into segments of at most 256 tokens, about 168
+# on average, where each slot's fixed cost per segment shows. Both miss 340
+# and are listed in full_known_failures.txt with their causes.
+SHORT_SEGMENT_CASES := build/sparse256
+SHORT_SEGMENTS      := $(ROOT)/$(SHORT_SEGMENT_CASES)
+
+$(SHORT_SEGMENTS)/sparse_p%.list: $(ROOT)/sim/top/make_sparse_upgrade.py
+	python3 $< --out $(SHORT_SEGMENTS) --profile $* --segment-tokens 256
+
+SHORT_SEGMENT_TEST = rate:+select=sparse_p$(1):+cases=$(SHORT_SEGMENT_CASES):+list=sparse_p$(1).list:+min_tokens=340
+FULL_KNOWN := $(ROOT)/sim/top/full_known_failures.txt
+
+sim-full: $(BUILD)/top/tb_top $(SHORT_SEGMENTS)/sparse_p0.list
 	test -f $(ROOT)/build/cases/cases.list || { echo "sim-full: run make cases first"; false; }
-	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/full /dev/null $(FULL_TESTS)
+	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/full $(FULL_KNOWN) $(FULL_TESTS) \
+		$(call SHORT_SEGMENT_TEST,0)
 
 # The upgrade build runs the same rates on the profile-0 cases and on their
 # profile-1 counterparts, both from upgrade.list.
@@ -148,9 +161,11 @@ $(SMALL_UPGRADE)/small_p1.list: $(ROOT)/sim/top/make_small_upgrade.py
 
 FULL_UPGRADE_TESTS += rate:+select=small_p1:+cases=$(SMALL_CASES):+list=small_p1.list:+min_tokens=340
 
-sim-full-upgrade: $(BUILD)/top_upgrade/tb_top $(SMALL_UPGRADE)/small_p1.list
+sim-full-upgrade: $(BUILD)/top_upgrade/tb_top $(SMALL_UPGRADE)/small_p1.list $(SHORT_SEGMENTS)/sparse_p0.list \
+		$(SHORT_SEGMENTS)/sparse_p1.list
 	test -f $(ROOT)/build/cases/upgrade.list || { echo "sim-full-upgrade: run make cases first"; false; }
-	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/full_upgrade /dev/null $(FULL_UPGRADE_TESTS)
+	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/full_upgrade $(FULL_KNOWN) \
+		$(FULL_UPGRADE_TESTS) $(call SHORT_SEGMENT_TEST,0) $(call SHORT_SEGMENT_TEST,1)
 
 # FOUR-STATE RUN
 # Icarus reads a Verilog form of the RTL that Yosys writes before synthesis,

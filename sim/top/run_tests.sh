@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Usage: run_tests.sh BINARY LOG_DIR KNOWN_FAILURES TEST[:+PLUSARG[:+PLUSARG]]...
+# A known failure names the test or its log name (rate_sparse_p1 for rate:+select=sparse_p1).
 # SIM_JOBS (default 3) tests run at once.
 set -uo pipefail
 
@@ -47,7 +48,8 @@ for entry in "$@"; do
     else
         result=fail
     fi
-    reason=$(awk -v t="$test" '$1 == t { $1 = ""; sub(/^ +/, ""); print }' "$known" 2>/dev/null)
+    reason=$(awk -v t="$test" -v n="$(log_name "$entry")" '$1 == t || $1 == n { $1 = ""; sub(/^ +/, ""); print }' \
+        "$known" 2>/dev/null)
     if [[ -n $reason ]]; then
         if [[ $result == fail ]]; then
             echo "known failure  $test (${seconds} s): $reason"

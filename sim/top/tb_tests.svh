@@ -776,6 +776,7 @@
                  token_rate / 1.0e6, slowest / 1.0e6);
         $display("RATE %s: longest wait with neither bytes in nor tokens out %0.3f ms, limit %0.1f ms", selection,
                  longest_wait / 1ms, watchdog_limit / 1ms);
+        print_turns(selection);
         if (!$value$plusargs("min_tokens=%f", target))
             target = 0;
         if (target > 0 && token_rate < target * 1.0e6)

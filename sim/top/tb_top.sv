@@ -267,6 +267,204 @@ module tb_top #(
     end
 `endif
 
+    // LOST TURNS
+    // Every engine cycle gives one slot its turn in stage 5 of the loop. The
+    // turns that leave no token are counted by cause between the first and
+    // the last token that any engine writes, and the link cycles by what the
+    // sender does, so that a rate run can say where its missing tokens went.
+    // An empty slot is put down to the scheduler when its engine has a ready
+    // bank with segments to hand out, to the table load when one of its banks
+    // is loading, to a load not yet started when a ready image with segments
+    // left is missing from its banks, and otherwise to the lack of an image.
+    typedef enum int {
+        TURN_TOKEN, TURN_LZ77, TURN_SEGMENT_EDGES, TURN_RING_FULL, TURN_FETCH_START, TURN_FETCH_RUN, TURN_ABORTED,
+        TURN_EMPTY_STAGED, TURN_EMPTY_UNSTAGED, TURN_EMPTY_LOADING, TURN_EMPTY_BUILDER, TURN_EMPTY_BANKS,
+        TURN_EMPTY_IMAGE, TURN_CAUSES
+    } turn_cause_t;
+
+    typedef enum int {
+        LINK_SENDING, LINK_NOTHING_BUILT, LINK_CREDITS, LINK_OTHER, LINK_CAUSES
+    } link_cause_t;
+
+    longint cycles_now = 1;
+
+    longint turn_count [4][TURN_CAUSES];
+    longint turn_kept  [4][TURN_CAUSES];    // at the last token so far
+    longint link_count [LINK_CAUSES];
+    longint link_kept  [LINK_CAUSES];
+    bit     turns_open;
+    longint slot_gap_sum;                   // cycles from a slot's end beat to its next assignment
+    longint slot_gap_count;
+    longint slot_start_sum;                 // cycles from an assignment to its first turn taken
+    longint slot_start_count;
+    realtime slot_word_sum;                 // from an assignment to its first word in the slot's FIFO
+    longint  slot_word_count;
+
+    task automatic clear_turns();
+        foreach (turn_count[e, c])
+            turn_count[e][c] = 0;
+        foreach (link_count[c])
+            link_count[c] = 0;
+        turn_kept  = turn_count;
+        link_kept  = link_count;
+        turns_open = 0;
+        slot_gap_sum = 0;
+        slot_gap_count = 0;
+        slot_start_sum = 0;
+        slot_start_count = 0;
+        slot_word_sum = 0;
+        slot_word_count = 0;
+    endtask
+
+    task automatic print_turns(input string selection);
+        longint total;
+        longint cause_total;
+        string  names [TURN_CAUSES] = '{"token", "LZ77 distance or length symbol", "segment start or end",
+            "output ring full", "fetch FIFO short, segment start", "fetch FIFO short, in a segment", "aborted segment",
+            "empty slot, entry staged", "empty slot, entry not staged", "empty slot, table load",
+            "empty slot, next load, builder busy", "empty slot, next load not started", "empty slot, no image"};
+        string  link_names [LINK_CAUSES] = '{"sending a frame", "no frame built", "frame built, no credit",
+            "other (acknowledgement, start)"};
+        total = 0;
+        foreach (turn_kept[e, c])
+            total += turn_kept[e][c];
+        for (int c = 0; c < TURN_CAUSES; c++) begin
+            cause_total = 0;
+            for (int e = 0; e < 4; e++)
+                cause_total += turn_kept[e][c];
+            $display("TURNS %s: %-34s %10d turns %6.2f%% %6.1f M/s (engines %0d %0d %0d %0d)", selection,
+                     names[c], cause_total, 100.0 * cause_total / total, 360.0 * cause_total / total,
+                     turn_kept[0][c], turn_kept[1][c], turn_kept[2][c], turn_kept[3][c]);
+        end
+        total = 0;
+        foreach (link_kept[c])
+            total += link_kept[c];
+        for (int c = 0; c < LINK_CAUSES; c++)
+            $display("LINK %s: %-34s %10d cycles %6.2f%%", selection, link_names[c], link_kept[c],
+                     100.0 * link_kept[c] / total);
+        $display("SLOTS %s: %0d assignments %0.1f cycles after the slot's end beat, %0d starts %0.1f cycles after the assignment",
+                 selection, slot_gap_count, real'(slot_gap_sum) / slot_gap_count, slot_start_count,
+                 real'(slot_start_sum) / slot_start_count);
+        $display("SLOTS %s: %0d first words in the slot's fetch FIFO %0.1f ns after the assignment", selection,
+                 slot_word_count, slot_word_sum / slot_word_count / 1ns);
+    endtask
+
+`ifndef NETLIST
+    always @(posedge dut.engine_clock)
+        cycles_now <= cycles_now + 1;
+
+    for (genvar e = 0; e < 4; e++) begin : turn_probe
+        longint  ended_at [6];
+        longint  assigned_at [6];
+        realtime assigned_time [6];
+        bit      word_due [6];
+
+        always @(posedge dut.sdram_clock)
+            for (int s = 0; s < 6; s++)
+                if (word_due[s] && dut.core.engines[e].engine.slot_write_valid[s]
+                        && dut.core.engines[e].engine.slot_write_ready[s]) begin
+                    word_due[s] = 0;
+                    if (turns_open) begin
+                        slot_word_sum += $realtime - assigned_time[s];
+                        slot_word_count++;
+                    end
+                end
+
+        always @(posedge dut.engine_clock) begin
+            if (turns_open && dut.core.engines[e].engine.done_valid && dut.core.engines[e].engine.done_ready)
+                ended_at[dut.core.engines[e].engine.done_slot] = cycles_now;
+            if (dut.core.engines[e].engine.assign_valid && dut.core.engines[e].engine.assign_ready) begin
+                if (turns_open && ended_at[dut.core.engines[e].engine.assign_slot] > 0) begin
+                    slot_gap_sum += cycles_now - ended_at[dut.core.engines[e].engine.assign_slot];
+                    slot_gap_count++;
+                end
+                assigned_at[dut.core.engines[e].engine.assign_slot] = cycles_now;
+                assigned_time[dut.core.engines[e].engine.assign_slot] = $realtime;
+                word_due[dut.core.engines[e].engine.assign_slot] = 1;
+            end
+            if (turns_open && dut.core.engines[e].engine.loop.info5.turn == 3'd1
+                    && dut.core.engines[e].engine.loop.ready5 && assigned_at[dut.core.engines[e].engine.loop.state5.slot] > 0) begin
+                slot_start_sum += cycles_now - assigned_at[dut.core.engines[e].engine.loop.state5.slot];
+                slot_start_count++;
+                assigned_at[dut.core.engines[e].engine.loop.state5.slot] = 0;
+            end
+        end
+
+        always @(posedge dut.engine_clock) begin
+            automatic turn_cause_t cause;
+            automatic logic [2:0]  kind  = dut.core.engines[e].engine.loop.info5.turn;
+            automatic bit          ready_work = 0;
+            automatic bit          staged     = 0;
+            automatic bit          loading    = 0;
+            automatic bit          missing    = 0;      // a ready image with segments left is in no bank here
+            for (int b = 0; b < 2; b++) begin
+                automatic logic [2:0] tag = dut.core.control.scheduler.bank_tag[e][b];
+                if (dut.core.control.scheduler.bank_state[e][b] == 2'd2 && dut.core.control.scheduler.waiting_flag[tag]) begin
+                    ready_work = 1;
+                    if (dut.core.control.scheduler.has_staged[tag])
+                        staged = 1;
+                end
+                if (dut.core.control.scheduler.bank_state[e][b] == 2'd1)
+                    loading = 1;
+            end
+            for (int t = 0; t < 8; t++) begin
+                automatic bit held = 0;
+                for (int b = 0; b < 2; b++)
+                    if (dut.core.control.scheduler.bank_state[e][b] != 2'd0 && dut.core.control.scheduler.bank_tag[e][b] == 3'(t))
+                        held = 1;
+                if (dut.core.control.scheduler.image_state[t] == 3'd3 && dut.core.control.scheduler.waiting_flag[t] && !held)
+                    missing = 1;
+            end
+            if (kind == 3'd0)
+                cause = ready_work ? (staged ? TURN_EMPTY_STAGED : TURN_EMPTY_UNSTAGED)
+                      : loading ? TURN_EMPTY_LOADING
+                      : !missing ? TURN_EMPTY_IMAGE
+                      : dut.core.control.build_ready ? TURN_EMPTY_BANKS : TURN_EMPTY_BUILDER;
+            else if (dut.core.engines[e].engine.loop.flushed5)
+                cause = TURN_ABORTED;
+            else if (!dut.core.engines[e].engine.loop.room5)
+                cause = TURN_RING_FULL;
+            else if (kind == 3'd1 && !dut.core.engines[e].engine.loop.bits_ready5)
+                cause = TURN_FETCH_START;
+            else if (kind == 3'd2 && !dut.core.engines[e].engine.loop.bits_ready5)
+                cause = TURN_FETCH_RUN;
+            else if (kind == 3'd1 || kind == 3'd4)
+                cause = TURN_SEGMENT_EDGES;
+            else if (dut.core.engines[e].engine.loop.value_turn)
+                cause = TURN_TOKEN;
+            else
+                cause = TURN_LZ77;
+            if (dut.engine_reset)
+                turns_open = 0;
+            else if (turns_open || dut.core.engines[e].engine.loop.token_valid) begin
+                if (!turns_open) begin
+                    clear_turns();
+                    turns_open = 1;
+                end
+                turn_count[e][cause]++;
+                if (dut.core.engines[e].engine.loop.token_valid) begin
+                    turn_kept = turn_count;
+                    link_kept = link_count;
+                end
+            end
+        end
+    end
+
+    always @(posedge dut.link_clock) begin
+        automatic link_cause_t cause;
+        if (dut.core.link.sender.a_busy)
+            cause = LINK_SENDING;
+        else if (dut.core.link.sender.send_seq == dut.core.link.sender.build_seq)
+            cause = LINK_NOTHING_BUILT;
+        else if (dut.core.link.sender.state == 2'd2 && !dut.core.link.sender.room)
+            cause = LINK_CREDITS;
+        else
+            cause = LINK_OTHER;
+        if (turns_open)
+            link_count[cause]++;
+    end
+`endif
+
     // FIRST ACCESS AFTER A RESET
     // Cycles from the end of each domain reset to its first transfer, which
     // the reset tests print to show how soon after the reset traffic resumed.
