@@ -51,7 +51,7 @@ RUNS = {
     "acked_wrap": ["segments_65535:cases:1"],
     "retire_noack": ["groups_24:cases:1"],
     "touched_nobit": ["reset_sequence:link_reset:1"],
-    "three_bits": ["reset_sequence:cases:1", "reset_sequence:link_reset:9"],
+    "three_bits": ["reset_sequence:cases:1", "reset_sequence:link_reset:9", "reset_sequence:link_reset:12"],
     "counter_cleared": ["reset_sequence:engine_reset:1"],
     "drain_acks": ["reset_sequence:memory_reset:1"],
     "intake_no_tag": ["reset_sequence:link_pause:1"],
