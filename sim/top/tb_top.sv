@@ -290,6 +290,7 @@ module tb_top #(
 
     longint turn_count [4][TURN_CAUSES];
     longint turn_kept  [4][TURN_CAUSES];    // at the last token so far
+    longint turn_assigned [4][TURN_CAUSES]; // at the last assignment so far
     longint link_count [LINK_CAUSES];
     longint link_kept  [LINK_CAUSES];
     bit     turns_open;
@@ -306,6 +307,7 @@ module tb_top #(
         foreach (link_count[c])
             link_count[c] = 0;
         turn_kept  = turn_count;
+        turn_assigned = turn_count;
         link_kept  = link_count;
         turns_open = 0;
         slot_gap_sum = 0;
@@ -336,6 +338,11 @@ module tb_top #(
                      names[c], cause_total, 100.0 * cause_total / total, 360.0 * cause_total / total,
                      turn_kept[0][c], turn_kept[1][c], turn_kept[2][c], turn_kept[3][c]);
         end
+        cause_total = 0;
+        for (int e = 0; e < 4; e++)
+            cause_total += turn_assigned[e][TURN_EMPTY_IMAGE];
+        $display("TURNS %s: %0d of the empty-slot turns with no image come before the last assignment", selection,
+                 cause_total);
         total = 0;
         foreach (link_kept[c])
             total += link_kept[c];
@@ -379,6 +386,8 @@ module tb_top #(
                     slot_gap_count++;
                 end
                 assigned_at[dut.core.engines[e].engine.assign_slot] = cycles_now;
+                if (turns_open)
+                    turn_assigned = turn_count;
                 assigned_time[dut.core.engines[e].engine.assign_slot] = $realtime;
                 word_due[dut.core.engines[e].engine.assign_slot] = 1;
             end

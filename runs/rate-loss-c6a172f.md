@@ -38,7 +38,7 @@ SIM_JOBS=1 sim/top/run_tests.sh build/sim/top_upgrade/tb_top <logs> /dev/null \
 | fetch FIFO short, segment start | 16.4 | 7.2 | 8.1 |
 | empty slot, entry staged | 6.4 | 3.2 | 5.0 |
 | segment start or end | 4.0 | 2.1 | 2.6 |
-| empty slot, no image | 2.7 | 0.9 | 0.4 |
+| empty slot, no image (after the last assignment) | 2.7 | 0.9 | 0.4 |
 | fetch FIFO short, in a segment | 0.2 | 0.1 | 0 |
 | output ring full | 0 | 0 | 0 |
 | empty slot, table load or next load | 0 | 0 | 0 |
@@ -70,7 +70,7 @@ The loss is a fixed cost per segment. A slot idles for about 70 cycles between t
 
 Add the initial and final turns, and a segment of 168 tokens (1,008 cycles of turns) loses about 8% of its slot's time, where the budget from 360 to 340 M tokens/s allows 5.6%. The link is not the cause: rings never fill, and the sender waits for credit in 0.01% of its cycles. The table builder is not the cause either, since no turn is lost to a load.
 
-The empty slots with no image are not split further. They include the run's first and last segments, and we did not separate those from image changes inside the run.
+Every empty-slot turn with no image comes after the run's last assignment (the testbench also keeps the counts at the last assignment, and this cause is 0 there in both runs), so it is the drain of the last image's segments, which finish at different times, and no image change inside the run loses a turn. Without that tail the short-segment run would give about 333 M tokens/s.
 
 ## What would fix it
 
@@ -85,6 +85,7 @@ FAIL  rate passes but is listed as a known failure; remove it from /tmp/ctl-know
 
 ## Not checked
 
+- The count at the last assignment was added to the testbench after the other figures were taken. The rerun with it gave the same rates and counts.
 - The counters read the scheduler's `has_staged`, `waiting_flag` and bank states one cycle late against the loop's turn, which can move a turn between the empty-slot causes at a change but not in or out of them.
 - The frame mover of the new output path is not in this RTL, so its cause was not counted.
 - The full `sim-full` and `sim-full-upgrade` targets were not run, only the cases named here.
