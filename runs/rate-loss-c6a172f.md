@@ -74,7 +74,7 @@ Every empty-slot turn with no image comes after the run's last assignment (the t
 
 ## What would fix it
 
-The scheduler's share, 6.4 M tokens/s even if it fell to zero, cannot reach 340 alone, since 8.6 M tokens/s are missing. The segment start has to overlap the previous segment: a slot would take its next assignment, and its read, while its current segment still decodes, so that the first words are in its fetch FIFO when the final turn goes. That changes the engine's slot readers and their busy rule, and the scheduler's slot bookkeeping, and it was not tried. Shortening the SDRAM unit's first-burst latency would help in proportion.
+The scheduler's share, 6.4 M tokens/s even if it fell to zero, cannot reach 340 alone, since 8.6 M tokens/s are missing. Its end-to-assignment path is the end count two cycles after the beat, the engine rotation of the pick, then the address, read, hold and compose steps and the port. Preparing the next staging entry before a slot frees would take out the four middle steps, about 4 of the 12 cycles and about 1.5 M tokens/s at this segment length. We did not make that change, because it leaves the case short and the control unit keeps only 2.2% margin out of context on its worst seed. The segment start has to overlap the previous segment: a slot would take its next assignment, and its read, while its current segment still decodes, so that the first words are in its fetch FIFO when the final turn goes. That changes the engine's slot readers and their busy rule, and the scheduler's slot bookkeeping, and it was not tried. Shortening the SDRAM unit's first-burst latency would help in proportion.
 
 The two cases stay in both builds' full-length rate runs, listed in `sim/top/full_known_failures.txt` with these causes. The listing was checked both ways: `sparse_p1` reports as a known failure, and a passing run listed by a planted line (`rate_small_p1`) fails the run.
 
