@@ -109,11 +109,10 @@ tb_top: 2304 segments and 601071 tokens matched, 32 images
 
 The case passes without the hold too, so the top-level rate does not reach the first job's wait, and the hold is tested only by the budget run. We did not trace the first load at the top level.
 
-The top-level short tests pass on the RTL of c6a172f (testbench of aa520a4's parent with the turn counters): `smoke`, `cases`, `flash`, `host_protocol`, `link_errors`, `slots_busy`, `resets`, `ring_full`, `retire_window`, `sdram_reset_link_off`, `sdram_reset_long` and `profile_rejected` in the shipping build (12 of 12), and `profile0`, `profile1` and `profile_limits` in the upgrade build (3 of 3).
+The top-level short tests pass on the RTL of c6a172f (testbench of aa520a4's parent with the turn counters): `smoke`, `cases`, `flash`, `host_protocol`, `link_errors`, `slots_busy`, `resets`, `ring_full`, `retire_window`, `sdram_reset_link_off`, `sdram_reset_long` and `profile_rejected` in the shipping build (12 of 12), and `profile0`, `profile1` and `profile_limits` in the upgrade build (3 of 3). The first-cycle set (`make -j2 -C sim/first_cycle ... run` on this RTL) passes 89 with its one known failure `rings_phases_strict`, and `make -C sim boot` passes.
 
 ## Not checked
 
 - The whole design was not synthesized or placed with this change.
-- The boot and first-cycle sets of `make -C sim sim-short` were not run.
 - A later load of an image that already has its number (an engine that lacked it gets a bank) is not covered by the hold, and its section read can still queue behind a table chunk.
 - While the fence is not answered (sustained receiver back-pressure) the parser stays held. The images it would parse are younger and could not load before, but their header and table checks, and so their error reports, come later.
