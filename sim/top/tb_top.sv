@@ -300,6 +300,13 @@ module tb_top #(
     longint slot_start_count;
     realtime slot_word_sum;                 // from an assignment to its first word in the slot's FIFO
     longint  slot_word_count;
+    realtime read_phase_sum [3];            // assignment to queue, queue to first burst, burst to first word
+    longint  read_phase_count [3];
+    realtime reader_assigned [24];
+    realtime reader_queued [24];
+    realtime reader_granted [24];
+    bit      reader_queue_due [24];
+    bit      reader_grant_due [24];
 
     task automatic clear_turns();
         foreach (turn_count[e, c])
@@ -316,6 +323,10 @@ module tb_top #(
         slot_start_count = 0;
         slot_word_sum = 0;
         slot_word_count = 0;
+        foreach (read_phase_sum[i]) begin
+            read_phase_sum[i] = 0;
+            read_phase_count[i] = 0;
+        end
     endtask
 
     task automatic print_turns(input string selection);
@@ -354,11 +365,40 @@ module tb_top #(
                  real'(slot_start_sum) / slot_start_count);
         $display("SLOTS %s: %0d first words in the slot's fetch FIFO %0.1f ns after the assignment", selection,
                  slot_word_count, slot_word_sum / slot_word_count / 1ns);
+        $display("SLOTS %s: first read queued in the SDRAM unit %0.1f ns after the assignment, its first burst granted %0.1f ns later, its first word in the FIFO %0.1f ns after the grant",
+                 selection, read_phase_sum[0] / read_phase_count[0] / 1ns, read_phase_sum[1] / read_phase_count[1] / 1ns,
+                 read_phase_sum[2] / read_phase_count[2] / 1ns);
     endtask
 
 `ifndef NETLIST
     always @(posedge dut.engine_clock)
         cycles_now <= cycles_now + 1;
+
+    always @(posedge dut.sdram_clock) begin
+        if (dut.core.sdram.readers.request_valid && dut.core.sdram.readers.request_ready) begin
+            automatic int reader = dut.core.sdram.readers.request_data[4:0];
+            if (reader < 24 && reader_queue_due[reader]) begin
+                reader_queue_due[reader] = 0;
+                reader_grant_due[reader] = 1;
+                reader_queued[reader] = $realtime;
+                if (turns_open) begin
+                    read_phase_sum[0] += $realtime - reader_assigned[reader];
+                    read_phase_count[0]++;
+                end
+            end
+        end
+        if (dut.core.sdram.burst_valid && dut.core.sdram.burst_ready && !dut.core.sdram.burst_write) begin
+            automatic int reader = dut.core.sdram.burst_reader;
+            if (reader < 24 && reader_grant_due[reader]) begin
+                reader_grant_due[reader] = 0;
+                reader_granted[reader] = $realtime;
+                if (turns_open) begin
+                    read_phase_sum[1] += $realtime - reader_queued[reader];
+                    read_phase_count[1]++;
+                end
+            end
+        end
+    end
 
     for (genvar e = 0; e < 4; e++) begin : turn_probe
         longint  ended_at [6];
@@ -374,6 +414,10 @@ module tb_top #(
                     if (turns_open) begin
                         slot_word_sum += $realtime - assigned_time[s];
                         slot_word_count++;
+                        if (!reader_grant_due[6 * e + s] && reader_granted[6 * e + s] > assigned_time[s]) begin
+                            read_phase_sum[2] += $realtime - reader_granted[6 * e + s];
+                            read_phase_count[2]++;
+                        end
                     end
                 end
 
@@ -390,6 +434,8 @@ module tb_top #(
                     turn_assigned = turn_count;
                 assigned_time[dut.core.engines[e].engine.assign_slot] = $realtime;
                 word_due[dut.core.engines[e].engine.assign_slot] = 1;
+                reader_assigned[6 * e + dut.core.engines[e].engine.assign_slot] = $realtime;
+                reader_queue_due[6 * e + dut.core.engines[e].engine.assign_slot] = 1;
             end
             if (turns_open && dut.core.engines[e].engine.loop.info5.turn == 3'd1
                     && dut.core.engines[e].engine.loop.ready5 && assigned_at[dut.core.engines[e].engine.loop.state5.slot] > 0) begin

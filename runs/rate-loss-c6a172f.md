@@ -56,6 +56,7 @@ TURNS sparse_p1: segment start or end               6906       turns   1.10%    
 TURNS sparse_p1: empty slot, no image               4728       turns   0.75%    2.7 M/s
 SLOTS sparse_p1: 3430 assignments 12.0 cycles after the slot's end beat, 3453 starts 58.5 cycles after the assignment
 SLOTS sparse_p1: 3453 first words in the slot's fetch FIFO 516.6 ns after the assignment
+SLOTS sparse_p1: first read queued in the SDRAM unit 55.3 ns after the assignment, its first burst granted 341.3 ns later, its first word in the FIFO 120.0 ns after the grant
 ```
 
 Profile 0 gives 331.2 M tokens/s in both builds, with the same split (16.7, 6.4, 4.0 and 2.7 M/s). At the parent of c6a172f, without the parse hold, `sparse_p1` ran at 331.2 M tokens/s with the same split, so the hold neither causes nor cures the loss.
@@ -64,7 +65,7 @@ Profile 0 gives 331.2 M tokens/s in both builds, with the same split (16.7, 6.4,
 
 The loss is a fixed cost per segment. A slot idles for about 70 cycles between two segments, in three parts:
 
-- From the assignment to the first word in the slot's fetch FIFO, 46.5 cycles on average. The read request moves with the assignment, so this is the SDRAM unit's latency for a slot's first burst, with the crossings. It is 38.9 cycles with the encoder's segments, so it grows with the number of reads in flight.
+- From the assignment to the first word in the slot's fetch FIFO, 46.5 cycles on average. The read request moves with the assignment, so this is the SDRAM unit's latency for a slot's first burst, with the crossings. It is 38.9 cycles with the encoder's segments, so it grows with the number of reads in flight. Split at the SDRAM unit's reader queue and burst grant (`sdram_readers`), the request reaches the queue 55.3 ns after the assignment, its first burst is granted 341.3 ns after that (257.3 ns with the encoder's segments), and its first word is in the FIFO 120.0 ns after the grant. The wait for the grant, about 34 SDRAM cycles, is the largest part. The arbiter grants one burst every seven cycles or so (pick, encode, fetch, latch, update and two settle steps) in round robin, so a new request waits behind the bursts of the other slots' readers that are eligible.
 - From that word to the first turn that goes, 12 more cycles: the fetch FIFO's crossing, the reader's first bits and the slot's next pass through the loop.
 - From the end beat to the next assignment, 12.0 cycles: the end count two cycles after the beat, the pick, the five assignment steps and the request port.
 
@@ -74,7 +75,7 @@ Every empty-slot turn with no image comes after the run's last assignment (the t
 
 ## What would fix it
 
-The scheduler's share, 6.4 M tokens/s even if it fell to zero, cannot reach 340 alone, since 8.6 M tokens/s are missing. Its end-to-assignment path is the end count two cycles after the beat, the engine rotation of the pick, then the address, read, hold and compose steps and the port. Preparing the next staging entry before a slot frees would take out the four middle steps, about 4 of the 12 cycles and about 1.5 M tokens/s at this segment length. We did not make that change, because it leaves the case short and the control unit keeps only 2.2% margin out of context on its worst seed. The segment start has to overlap the previous segment: a slot would take its next assignment, and its read, while its current segment still decodes, so that the first words are in its fetch FIFO when the final turn goes. That changes the engine's slot readers and their busy rule, and the scheduler's slot bookkeeping, and it was not tried. Shortening the SDRAM unit's first-burst latency would help in proportion.
+The scheduler's share, 6.4 M tokens/s even if it fell to zero, cannot reach 340 alone, since 8.6 M tokens/s are missing. Its end-to-assignment path is the end count two cycles after the beat, the engine rotation of the pick, then the address, read, hold and compose steps and the port. Preparing the next staging entry before a slot frees would take out the four middle steps, about 4 of the 12 cycles and about 1.5 M tokens/s at this segment length. We did not make that change, because it leaves the case short and the control unit keeps only 2.2% margin out of context on its worst seed. The segment start has to overlap the previous segment: a slot would take its next assignment, and its read, while its current segment still decodes, so that the first words are in its fetch FIFO when the final turn goes. That changes the engine's slot readers and their busy rule, and the scheduler's slot bookkeeping, and it was not tried. Shortening the SDRAM unit's first-burst latency would help in proportion: a request's first burst granted ahead of the refill bursts of readers that are already running would take most of the 34-cycle wait away, and would need to be checked against the readers' FIFO levels.
 
 The two cases stay in both builds' full-length rate runs, listed in `sim/top/full_known_failures.txt` with these causes. The listing was checked both ways: `sparse_p1` reports as a known failure, and a passing run listed by a planted line (`rate_small_p1`) fails the run.
 
@@ -85,7 +86,7 @@ FAIL  rate passes but is listed as a known failure; remove it from /tmp/ctl-know
 
 ## Not checked
 
-- The count at the last assignment was added to the testbench after the other figures were taken. The rerun with it gave the same rates and counts.
+- The count at the last assignment and the split of the first read were added to the testbench after the other figures were taken. The reruns with them gave the same rates and counts.
 - The counters read the scheduler's `has_staged`, `waiting_flag` and bank states one cycle late against the loop's turn, which can move a turn between the empty-slot causes at a change but not in or out of them.
 - The frame mover of the new output path is not in this RTL, so its cause was not counted.
 - The full `sim-full` and `sim-full-upgrade` targets were not run, only the cases named here.
