@@ -75,7 +75,14 @@ Every empty-slot turn with no image comes after the run's last assignment (the t
 
 ## What would fix it
 
-The scheduler's share, 6.4 M tokens/s even if it fell to zero, cannot reach 340 alone, since 8.6 M tokens/s are missing. Its end-to-assignment path is the end count two cycles after the beat, the engine rotation of the pick, then the address, read, hold and compose steps and the port. Preparing the next staging entry before a slot frees would take out the four middle steps, about 4 of the 12 cycles and about 1.5 M tokens/s at this segment length. We did not make that change, because it leaves the case short and the control unit keeps only 2.2% margin out of context on its worst seed. The segment start has to overlap the previous segment: a slot would take its next assignment, and its read, while its current segment still decodes, so that the first words are in its fetch FIFO when the final turn goes. That changes the engine's slot readers and their busy rule, and the scheduler's slot bookkeeping, and it was not tried. Shortening the SDRAM unit's first-burst latency would help in proportion: a request's first burst granted ahead of the refill bursts of readers that are already running would take most of the 34-cycle wait away, and would need to be checked against the readers' FIFO levels.
+The scheduler's share, 6.4 M tokens/s even if it fell to zero, cannot reach 340 alone, since 8.6 M tokens/s are missing. Its end-to-assignment path is the end count two cycles after the beat, the engine rotation of the pick, then the address, read, hold and compose steps and the port. Preparing the next staging entry before a slot frees would take out the four middle steps, about 4 of the 12 cycles and about 1.5 M tokens/s at this segment length. We did not make that change, because it leaves the case short and the control unit keeps only 2.2% margin out of context on its worst seed. The segment start has to overlap the previous segment: a slot would take its next assignment, and its read, while its current segment still decodes, so that the first words are in its fetch FIFO when the final turn goes. That changes the engine's slot readers and their busy rule, and the scheduler's slot bookkeeping, and it was not tried. Shortening the SDRAM unit's first-burst latency would help in proportion: a request's first burst granted ahead of the refill bursts of readers that are already running would take most of the 34-cycle wait away, and would need to be checked against the readers' FIFO levels. We tried that in a copy of the RTL that was not committed: `sdram_readers` keeps a flag per reader, set at the intake of a request and cleared at the reader's next grant, and the pick takes the lowest eligible flagged reader ahead of the round robin. It brought the grant wait from 341.3 to 286.6 ns and the rate to only 332.5 (profile 1) and 332.2 (profile 0) M tokens/s, with the segment-start loss at 15.1 M tokens/s:
+
+```
+SLOTS sparse_p1: first read queued in the SDRAM unit 55.2 ns after the assignment, its first burst granted 286.6 ns later, its first word in the FIFO 120.0 ns after the grant
+RATE sparse_p1: 332.5 million tokens/s out
+```
+
+The grant wait that is left, about 29 SDRAM cycles, is the grant sequence and the controller's bursts already under way, including the host writer's, which take every third grant while codestreams come in. The segment start therefore has to be hidden rather than shortened.
 
 The two cases stay in both builds' full-length rate runs, listed in `sim/top/full_known_failures.txt` with these causes. The listing was checked both ways: `sparse_p1` reports as a known failure, and a passing run listed by a planted line (`rate_small_p1`) fails the run.
 
