@@ -109,6 +109,15 @@ tb_top: 2304 segments and 601071 tokens matched, 32 images
 
 The case passes without the hold too, so the top-level rate does not reach the first job's wait, and the hold is tested only by the budget run. We did not trace the first load at the top level.
 
+Two of the upgrade build's existing profile-1 rate cases were run on the same RTL from `make cases` (814 files, every one equal to the manifest's), as `sim-full-upgrade` runs them:
+
+| Case | c6a172f | 7b49cdf (review record) |
+|---|---|---|
+| `profile1_rate_small`, 64 images | 344.1 M tokens/s, pass | 344.6 |
+| `profile1_rate_sparse`, 20 images | 344.8 M tokens/s, pass | not run |
+
+The other cases of `sim-full` and `sim-full-upgrade` were not run with the hold.
+
 The top-level short tests pass on the RTL of c6a172f (testbench of aa520a4's parent with the turn counters): `smoke`, `cases`, `flash`, `host_protocol`, `link_errors`, `slots_busy`, `resets`, `ring_full`, `retire_window`, `sdram_reset_link_off`, `sdram_reset_long` and `profile_rejected` in the shipping build (12 of 12), and `profile0`, `profile1` and `profile_limits` in the upgrade build (3 of 3). The first-cycle set (`make -j2 -C sim/first_cycle ... run` on this RTL) passes 89 with its one known failure `rings_phases_strict`, and `make -C sim boot` passes.
 
 ## Not checked
