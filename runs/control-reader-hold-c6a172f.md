@@ -109,7 +109,7 @@ tb_top: 2304 segments and 601071 tokens matched, 32 images
 
 The case passes without the hold too, so the top-level rate does not reach the first job's wait, and the hold is tested only by the budget run. We did not trace the first load at the top level.
 
-Four of the upgrade build's existing rate cases were run on the same RTL from `make cases` (814 files, every one equal to the manifest's), as `sim-full-upgrade` runs them:
+Six of the upgrade build's existing rate cases were run on the same RTL from `make cases` (814 files, every one equal to the manifest's), as `sim-full-upgrade` runs them:
 
 | Case | c6a172f | 7b49cdf (review record) |
 |---|---|---|
@@ -117,6 +117,8 @@ Four of the upgrade build's existing rate cases were run on the same RTL from `m
 | `profile1_rate_sparse`, 20 images | 344.8 M tokens/s, pass | not run |
 | `profile1_rate_skewed`, 8 images | 352.8 M tokens/s, pass | 353.1 |
 | `rate_small` (profile 0, upgrade build), 64 images | 343.8 M tokens/s, pass | not run |
+| `rate_sparse` (profile 0, upgrade build), 20 images | 344.7 M tokens/s, pass | not run |
+| `rate_mixed` (profile 0, upgrade build), 5 images | 351.9 M tokens/s, pass | not run |
 
 The other cases of `sim-full` and `sim-full-upgrade` were not run with the hold.
 
