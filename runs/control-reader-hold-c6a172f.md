@@ -109,7 +109,7 @@ tb_top: 2304 segments and 601071 tokens matched, 32 images
 
 The case passes without the hold too, so the top-level rate does not reach the first job's wait, and the hold is tested only by the budget run. We did not trace the first load at the top level.
 
-Six of the upgrade build's existing rate cases were run on the same RTL from `make cases` (814 files, every one equal to the manifest's), as `sim-full-upgrade` runs them:
+Eight of the upgrade build's existing rate cases were run on the same RTL from `make cases` (814 files, every one equal to the manifest's), as `sim-full-upgrade` runs them:
 
 | Case | c6a172f | 7b49cdf (review record) |
 |---|---|---|
@@ -119,8 +119,10 @@ Six of the upgrade build's existing rate cases were run on the same RTL from `ma
 | `rate_small` (profile 0, upgrade build), 64 images | 343.8 M tokens/s, pass | not run |
 | `rate_sparse` (profile 0, upgrade build), 20 images | 344.7 M tokens/s, pass | not run |
 | `rate_mixed` (profile 0, upgrade build), 5 images | 351.9 M tokens/s, pass | not run |
+| `profile1_rate_even`, 1 image | 355.1 M tokens/s, pass | not run |
+| `profile1_rate_lz77`, 1 image | 352.7 M tokens/s, pass | not run |
 
-The other cases of `sim-full` and `sim-full-upgrade` were not run with the hold.
+The dense and alternating cases of both builds, the profile-0 even, skewed and LZ77 cases and the whole shipping-build `sim-full` were not run with the hold.
 
 The top-level short tests pass on the RTL of c6a172f (testbench of aa520a4's parent with the turn counters): `smoke`, `cases`, `flash`, `host_protocol`, `link_errors`, `slots_busy`, `resets`, `ring_full`, `retire_window`, `sdram_reset_link_off`, `sdram_reset_long` and `profile_rejected` in the shipping build (12 of 12), and `profile0`, `profile1` and `profile_limits` in the upgrade build (3 of 3). The first-cycle set (`make -j2 -C sim/first_cycle ... run` on this RTL) passes 89 with its one known failure `rings_phases_strict`, and `make -C sim boot` passes.
 
