@@ -52,6 +52,8 @@ module diskos_top #(
     logic       sdram_pad_clock;
     logic       edge_clock;
     logic       link_clock;
+    logic       bridge_reset_synced;
+    logic       bridge_reset_relayed;
     logic       bridge_reset;
     logic       sdram_reset;
     // The SDRAM controller samples the pad reset on the sdram clock, which is
@@ -71,8 +73,15 @@ module diskos_top #(
         .board_clock, .board_reset_n, .bridge_clock(bridge_clk),
         .bridge_soft_reset, .sdram_soft_reset, .engine_soft_reset, .link_soft_reset,
         .engine_clock, .sdram_clock, .sdram_pad_clock, .edge_clock, .link_clock,
-        .bridge_reset, .sdram_reset, .sdram_pad_reset, .engine_reset, .link_reset, .gearing_reset, .pll_locked()
+        .bridge_reset(bridge_reset_synced), .sdram_reset, .sdram_pad_reset, .engine_reset, .link_reset, .gearing_reset,
+        .pll_locked()
     );
+
+    // The bridge reset is synchronized at the left edge beside the board
+    // reset, while the bridge logic and pads sit at the right edge, so the
+    // release crosses the die through two registered copies.
+    reset_copy bridge_reset_relay (.clock(bridge_clk), .reset_in(bridge_reset_synced), .reset_out(bridge_reset_relayed));
+    reset_copy bridge_reset_copy (.clock(bridge_clk), .reset_in(bridge_reset_relayed), .reset_out(bridge_reset));
 
     // CORE
     logic [31:0] bridge_data_in;
