@@ -25,23 +25,30 @@ module dc_fifo #(
 
     typedef logic [DEPTH_LOG2:0] pointer_t;
 
-    function automatic pointer_t to_gray(pointer_t value);
-        return value ^ (value >> 1);
+    function automatic [DEPTH_LOG2:0] to_gray(input [DEPTH_LOG2:0] value);
+        to_gray = value ^ (value >> 1);
     endfunction
 
-    function automatic pointer_t from_gray(pointer_t value);
-        pointer_t result;
-        result[DEPTH_LOG2] = value[DEPTH_LOG2];
+    function automatic [DEPTH_LOG2:0] from_gray(input [DEPTH_LOG2:0] value);
+        from_gray[DEPTH_LOG2] = value[DEPTH_LOG2];
         for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
-            result[i] = result[i+1] ^ value[i];
-        return result;
+            from_gray[i] = from_gray[i+1] ^ value[i];
     endfunction
 
     logic [WIDTH-1:0] memory [DEPTH];
 
     // CROSSING SIGNALS
-    logic     write_flush;          // write side holds both sides flushed
-    logic     read_flush;           // read side echo of write_flush
+    // The flush levels move only at clock edges and in the four-phase order,
+    // so no reset cuts a phase short and neither side can take an echo or
+    // a request of an earlier flush for the current one.
+    /* verilator lint_off PROCASSINIT */
+    logic     write_flush   = 1'b0; // write side holds both sides flushed
+    logic     write_cleared = 1'b0;
+    logic     write_release = 1'b0;
+    logic     read_flush    = 1'b0; // read side echo of write_flush
+    logic     read_cleared  = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic     write_owed;           // write reset seen, flush not yet begun
     logic     read_request;         // read side asks for a flush after its reset
     pointer_t write_gray;
     pointer_t read_gray;
@@ -63,64 +70,57 @@ module dc_fifo #(
     sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) read_gray_sync (
         .clock(write_clock), .data_in(read_gray), .data_out(read_gray_seen));
 
-    // READ RESET ON THE WRITE SIDE
-    // The read reset reaches the write side through a synchronizer of its own
-    // and resets the write side's flush state and flags as the write reset
-    // does, so write_ready falls as the read reset asserts. The read side's
-    // request then finds the write side already flushing.
-    logic read_reset_seen;
-
-    reset_sync #(.STAGES(3)) read_reset_sync (
-        .clock(write_clock), .reset_in(read_reset), .reset_out(read_reset_seen));
-
-    wire write_side_reset = write_reset || read_reset_seen;
-
     // WRITE SIDE FLUSH
-    // The write side leads the four-phase handshake. It raises write_flush on
-    // a reset of either side or on a read-side request and clears its pointer
-    // only once the read side echoes, because the read side then ignores the
-    // pointer until write_flush falls. write_flush falls one cycle after the
-    // clear, so the zero pointer reaches the read side ahead of the fall.
-    logic write_release;
-    logic write_cleared;
+    // A read reset reaches the write side only as read_request, so
+    // write_ready falls at a write edge. Words taken before that edge are
+    // dropped by the flush that the request starts. A write reset in the
+    // release waits there for the echo to fall before it raises write_flush
+    // again.
     logic write_flush_next;
     logic write_release_next;
     logic write_cleared_next;
+    logic write_owed_next;
+
+    wire write_start = write_owed || read_request_seen;
 
     always_comb begin
         write_flush_next   = write_flush;
         write_release_next = write_release;
         write_cleared_next = write_cleared;
+        write_owed_next    = write_owed && !write_flush;
         if (write_flush) begin
             if (read_flush_seen)
                 write_cleared_next = 1'b1;
-            if (write_cleared && read_flush_seen && !read_request_seen) begin
+            if (write_cleared && read_flush_seen && !read_request_seen && !write_owed) begin
                 write_flush_next   = 1'b0;
                 write_cleared_next = 1'b0;
                 write_release_next = 1'b1;
             end
         end else if (write_release) begin
-            if (!read_flush_seen)
+            if (!read_flush_seen) begin
                 write_release_next = 1'b0;
-        end else if (read_request_seen) begin
+                write_flush_next   = write_start;
+            end
+        end else if (write_start) begin
             write_flush_next = 1'b1;
         end
     end
 
-    always_ff @(posedge write_clock or posedge write_side_reset) begin
-        if (write_side_reset) begin
-            write_flush   <= 1'b1;
-            write_cleared <= 1'b0;
-            write_release <= 1'b0;
-        end else begin
-            write_flush   <= write_flush_next;
-            write_cleared <= write_cleared_next;
-            write_release <= write_release_next;
-        end
+    always_ff @(posedge write_clock or posedge write_reset) begin
+        if (write_reset)
+            write_owed <= 1'b1;
+        else
+            write_owed <= write_owed_next;
     end
 
-    wire write_busy      = write_flush || write_release;
-    wire write_busy_next = write_flush_next || write_release_next;
+    always_ff @(posedge write_clock) begin
+        write_flush   <= write_flush_next;
+        write_cleared <= write_cleared_next;
+        write_release <= write_release_next;
+    end
+
+    wire write_busy      = write_flush || write_release || write_owed;
+    wire write_busy_next = write_flush_next || write_release_next || write_owed_next;
 
     assign write_flushing = write_busy;
 
@@ -129,9 +129,9 @@ module dc_fifo #(
     // jump while the read side may be sampling it. The decoded read pointer
     // is registered once more to keep the Gray decode off the full flag.
     //
-    // A reset of either side ends push without regard to the clock, so the
+    // A write reset ends push without regard to the clock, so the binary
     // pointer can take a torn value at that edge. The flush that follows
-    // clears it while the read side still ignores it.
+    // clears it before the next push.
     pointer_t write_pointer;
     pointer_t write_used;
     pointer_t read_pointer_seen;
@@ -156,8 +156,8 @@ module dc_fifo #(
     assign free_after_hold = pointer_t'(DEPTH) - write_used;
     assign free_after_push = pointer_t'(DEPTH - 1) - write_used;
 
-    always_ff @(posedge write_clock or posedge write_side_reset) begin
-        if (write_side_reset) begin
+    always_ff @(posedge write_clock or posedge write_reset) begin
+        if (write_reset) begin
             write_ready <= 1'b0;
             write_free  <= '0;
         end else if (write_busy_next) begin
@@ -188,21 +188,19 @@ module dc_fifo #(
     end
 
     // READ SIDE FLUSH
-    // The read side clears its pointer when it sees write_flush and echoes
-    // one cycle later, for the same reason as on the write side.
-    logic read_cleared;
-
+    // The read side clears its pointer while it sees write_flush and echoes
+    // one cycle after the first clear. A read reset only raises the request,
+    // which holds write_flush up until the read side has cleared again.
     always_ff @(posedge read_clock or posedge read_reset) begin
-        if (read_reset) begin
+        if (read_reset)
             read_request <= 1'b1;
-            read_cleared <= 1'b0;
-            read_flush   <= 1'b0;
-        end else begin
-            read_cleared <= write_flush_seen;
-            read_flush   <= write_flush_seen && read_cleared;
-            if (write_flush_seen)
-                read_request <= 1'b0;
-        end
+        else if (write_flush_seen)
+            read_request <= 1'b0;
+    end
+
+    always_ff @(posedge read_clock) begin
+        read_cleared <= write_flush_seen;
+        read_flush   <= write_flush_seen && read_cleared;
     end
 
     wire read_busy = read_request || read_flush || write_flush_seen;

@@ -14,8 +14,18 @@ module flush_handshake (
     output logic read_far_reset     // write reset, seen on the read clock
 );
 
-    logic write_flush;              // write side holds both sides flushed
-    logic read_flush;               // read side echo of write_flush
+    // The two flush levels move only at clock edges and only in the
+    // four-phase order, so a reset never cuts a phase short. A level that a
+    // reset raised or dropped could leave the far side holding an echo of
+    // the earlier flush and taking it for the next one.
+    /* verilator lint_off PROCASSINIT */
+    logic write_flush   = 1'b0;     // write side holds both sides flushed
+    logic write_cleared = 1'b0;
+    logic write_release = 1'b0;
+    logic read_flush    = 1'b0;     // read side echo of write_flush
+    logic read_cleared  = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic write_owed;               // write reset seen, flush not yet begun
     logic read_request;             // read side asks for a flush after its reset
     logic write_flush_seen;
     logic read_flush_seen;
@@ -40,54 +50,53 @@ module flush_handshake (
         .clock(read_clock), .reset_in(write_reset), .reset_out(read_far_reset));
 
     // WRITE SIDE
-    // The write side leads. It raises write_flush on its own reset or on a
-    // read-side request and clears its pointers only once the read side
-    // echoes, because the read side then ignores them until write_flush
-    // falls. write_flush falls one cycle after the clear, so the cleared
-    // pointers reach the read side ahead of the fall.
-    logic write_release;
-    logic write_cleared;
-
+    // A reset in the release waits there for the echo to fall before it
+    // raises write_flush again.
     always_ff @(posedge write_clock or posedge write_reset) begin
-        if (write_reset) begin
-            write_flush   <= 1'b1;
-            write_cleared <= 1'b0;
-            write_release <= 1'b0;
-        end else if (write_flush) begin
+        if (write_reset)
+            write_owed <= 1'b1;
+        else if (write_flush)
+            write_owed <= 1'b0;
+    end
+
+    wire write_start = write_owed || read_request_seen || write_purge;
+
+    always_ff @(posedge write_clock) begin
+        if (write_flush) begin
             if (read_flush_seen)
                 write_cleared <= 1'b1;
-            if (write_cleared && read_flush_seen && !read_request_seen) begin
+            if (write_cleared && read_flush_seen && !read_request_seen && !write_owed) begin
                 write_flush   <= 1'b0;
                 write_cleared <= 1'b0;
                 write_release <= 1'b1;
             end
         end else if (write_release) begin
-            if (!read_flush_seen)
+            if (!read_flush_seen) begin
                 write_release <= 1'b0;
-        end else if (read_request_seen || write_purge) begin
+                write_flush   <= write_start;
+            end
+        end else if (write_start) begin
             write_flush <= 1'b1;
         end
     end
 
-    assign write_busy  = write_flush || write_release;
+    assign write_busy  = write_flush || write_release || write_owed;
     assign write_clear = write_flush && read_flush_seen;
 
     // READ SIDE
-    // The read side clears its pointers when it sees write_flush and echoes
-    // one cycle later, for the same reason.
-    logic read_cleared;
-
+    // The read side clears its pointers while it sees write_flush and echoes
+    // one cycle after the first clear. A read reset only raises the request,
+    // which holds write_flush up until the read side has cleared again.
     always_ff @(posedge read_clock or posedge read_reset) begin
-        if (read_reset) begin
+        if (read_reset)
             read_request <= 1'b1;
-            read_cleared <= 1'b0;
-            read_flush   <= 1'b0;
-        end else begin
-            read_cleared <= write_flush_seen;
-            read_flush   <= write_flush_seen && read_cleared;
-            if (write_flush_seen)
-                read_request <= 1'b0;
-        end
+        else if (write_flush_seen)
+            read_request <= 1'b0;
+    end
+
+    always_ff @(posedge read_clock) begin
+        read_cleared <= write_flush_seen;
+        read_flush   <= write_flush_seen && read_cleared;
     end
 
     assign read_busy  = read_request || read_flush || write_flush_seen;
