@@ -138,18 +138,28 @@ module control_first_cycle;
     // meets the port in the first cycle after each release. The images here
     // have no segments, so the beats match nothing and are dropped.
     bit link_first_cycle = 0;
-    int link_edges_since_engine_reset = 1000;
+    int link_edges_since_engine_reset  = 1000;
+    int sdram_edges_since_engine_reset = 1000;
+
+    // A port may stay ready for up to four of its own edges after the far
+    // side's reset asserts (three for a handshake), until the reset has
+    // crossed. A word taken then goes to the crossing's near half and is
+    // dropped by its flush.
+    localparam int FAR_WINDOW = 4;
+
     int acked_beats = 0;
 
     assign acked_valid = 1'b1;
 
-    always @(posedge engine_reset)
-        link_edges_since_engine_reset = 0;
+    always @(posedge engine_reset) begin
+        link_edges_since_engine_reset  = 0;
+        sdram_edges_since_engine_reset = 0;
+    end
 
     always @(posedge link_clock) begin
         if ((link_reset || link_first_cycle) && acked_ready)
             fail("acked_ready high in link reset or the first cycle after");
-        if (engine_reset && acked_ready)
+        if (engine_reset && acked_ready && link_edges_since_engine_reset >= FAR_WINDOW)
             fail($sformatf("acked_ready high %0d link edges into an engine reset", link_edges_since_engine_reset + 1));
         link_first_cycle <= link_chain == 2'b10;
         link_edges_since_engine_reset++;
@@ -228,8 +238,9 @@ module control_first_cycle;
     always @(posedge sdram_clock) begin
         if (sdram_reset && (complete_ready || control_write_ready))
             fail($sformatf("in SDRAM reset complete_ready %b control_write_ready %b", complete_ready, control_write_ready));
-        if (engine_reset && (complete_ready || control_write_ready))
+        if (engine_reset && (complete_ready || control_write_ready) && sdram_edges_since_engine_reset >= FAR_WINDOW)
             fail($sformatf("in engine reset complete_ready %b control_write_ready %b", complete_ready, control_write_ready));
+        sdram_edges_since_engine_reset++;
         if (sdram_first_cycle && (complete_ready || control_write_ready))
             fail($sformatf("first cycle after the SDRAM reset: complete_ready %b control_write_ready %b",
                            complete_ready, control_write_ready));

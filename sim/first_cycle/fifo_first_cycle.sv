@@ -12,11 +12,16 @@ module fifo_first_cycle;
     // checked modulo 2^WIDTH.
     localparam int EVENT_BITS = WIDTH >= 24 ? 12 : 0;
 
-    // The read side may still offer a word in the first read edges after a
-    // write reset asserts, before the flush level reaches it. The write side
-    // has no such window, because it must refuse from the moment the read
-    // reset asserts.
-    localparam int READ_WINDOW  = 3;
+    // The read side may still offer a word until the flush level reaches
+    // it. The level rises at the first write edge of a write reset and
+    // takes up to three read edges to cross. The write side keeps
+    // write_ready for up to four write edges of a read reset, until the
+    // request has crossed, and every word that it takes then is dropped.
+    // The request reaches the first synchronizer flop within one write
+    // period, so a flop that misses it at the first edge takes it at the
+    // second, and two more edges pass before write_ready is low.
+    localparam int READ_WINDOW = 3;
+    localparam int FAR_WINDOW  = 4;
 
     // SETTINGS
     string   name         = "fifo";
@@ -107,6 +112,7 @@ module fifo_first_cycle;
     typedef struct {
         logic [WIDTH-1:0] data;
         bit               droppable;
+        bit               doomed;       // taken in a read reset, must never come out
     } entry_t;
 
     entry_t expected [$];
@@ -153,9 +159,9 @@ module fifo_first_cycle;
             fail("write_ready high in write reset");
         if (write_ready && write_flushing)
             fail("write_ready high while write_flushing");
-        if (write_ready && read_reset)
-            fail("write_ready high in read reset");
-        if (write_ready && !write_side_flushed)
+        if (write_ready && read_reset && write_edges_since_read_reset >= FAR_WINDOW)
+            fail($sformatf("write_ready high %0d write edges into a read reset", write_edges_since_read_reset + 1));
+        if (write_ready && !write_side_flushed && write_edges_since_read_reset >= FAR_WINDOW)
             fail($sformatf("write_ready high %0d write edges after a read reset, before the flush",
                            write_edges_since_read_reset + 1));
         if (write_valid && write_edges_since_read_reset < 4) begin
@@ -179,7 +185,7 @@ module fifo_first_cycle;
             if (write_wait_first && write_data != first_offer)
                 fail($sformatf("first word taken %h, offered first %h", write_data, first_offer));
             write_wait_first = 0;
-            expected.push_back('{data: write_data, droppable: 0});
+            expected.push_back('{data: write_data, droppable: !write_side_flushed, doomed: !write_side_flushed});
             words_written++;
             write_sequence <= write_sequence + 1'b1;
         end
@@ -203,17 +209,31 @@ module fifo_first_cycle;
     bit read_side_flushed = 1;
     entry_t head;
 
+    realtime write_reset_time;
+
     always @(posedge write_reset) begin
         read_edges_since_write_reset = 0;
         read_side_flushed = 0;
+        write_reset_time = $realtime;
     end
+
+    // READY AT EDGES
+    // write_ready may change only at a write edge or as the write reset
+    // asserts, so every flop of the writer sees the same value.
+    realtime write_edge_time = -1.0;
+
+    always @(posedge write_clock) write_edge_time = $realtime;
+
+    always @(write_ready)
+        if (selected && $realtime > 0 && !write_reset && $realtime != write_edge_time)
+            fail("write_ready changed between write edges");
 
     always @(posedge read_clock) begin
         if (read_valid && read_reset)
             fail("read_valid high in read reset");
         if (read_valid && read_flushing)
             fail("read_valid high while read_flushing");
-        if (read_valid && !read_side_flushed && read_edges_since_write_reset >= READ_WINDOW)
+        if (read_valid && !read_side_flushed && $realtime - write_reset_time > write_period + READ_WINDOW * read_period)
             fail($sformatf("read_valid high %0d read edges after a write reset, before the flush",
                            read_edges_since_write_reset + 1));
         if (read_first_cycle && read_valid)
@@ -241,6 +261,8 @@ module fifo_first_cycle;
                 head = expected.pop_front();
                 if (head.data != read_data)
                     fail($sformatf("word %h read, expected %h", read_data, head.data));
+                else if (head.doomed)
+                    fail($sformatf("word %h taken in a read reset was read", read_data));
             end
             words_read++;
         end

@@ -8,8 +8,8 @@ module fifo_phases;
 
     localparam int DEPTH       = 1 << DEPTH_LOG2;
     localparam int STEPS       = 16;        // assertion phases per clock period
-    localparam int READ_WINDOW = 3;         // read edges that may still deliver after a write reset
-    localparam int FAR_HOLD    = 3;         // write edges that stay refused after a read reset falls
+    localparam int READ_WINDOW = 3;         // read edges that may still deliver after the first write edge of a write reset
+    localparam int FAR_WINDOW  = 4;         // write edges of a read reset at which write_ready may still be high
 
     // SETTINGS
     string   name         = "fifo_phases";
@@ -91,6 +91,7 @@ module fifo_phases;
     typedef struct {
         logic [WIDTH-1:0] data;
         bit               droppable;
+        bit               doomed;       // taken in a read reset, must never come out
     } entry_t;
 
     entry_t expected [$];
@@ -119,21 +120,33 @@ module fifo_phases;
     int         read_cycle  = 0;
 
     // WRITE SIDE
-    int  far_release_edges = 1000;          // write edges since the read reset fell
+    int  far_edges         = 1000;          // write edges since the read reset asserted
+    int  window_takes      = 0;             // words taken in those edges
     int  offers_in_reset   = 0;             // write edges with valid high in either reset
     int  first_offers      = 0;             // valid high in the first cycle after a write release
     int  capacity_seen     = -1;
     bit  write_first_cycle = 0;
 
-    always @(negedge read_reset) far_release_edges = 0;
+    always @(posedge read_reset) far_edges = 0;
+
+    // READY AT EDGES
+    // write_ready may change only at a write edge or as the write reset
+    // asserts, so every flop of the writer sees the same value.
+    realtime write_edge_time = -1.0;
+
+    always @(posedge write_clock) write_edge_time = $realtime;
+
+    always @(write_ready)
+        if (selected && $realtime > 0 && !write_reset && $realtime != write_edge_time)
+            fail("write_ready changed between write edges");
 
     always @(posedge write_clock) begin
         if (write_ready && write_reset)
             fail("write_ready high in write reset");
-        if (write_ready && read_reset)
-            fail("write_ready high in read reset");
-        if (write_ready && far_release_edges < FAR_HOLD)
-            fail($sformatf("write_ready high %0d write edges after the read reset fell", far_release_edges + 1));
+        if (write_ready && read_reset && far_edges >= FAR_WINDOW)
+            fail($sformatf("write_ready high %0d write edges into a read reset", far_edges + 1));
+        if (write_ready && read_flushing && far_edges >= FAR_WINDOW)
+            fail($sformatf("write_ready high with the read side flushing, %0d write edges after a read reset", far_edges + 1));
         if (write_ready && write_flushing)
             fail("write_ready high while write_flushing");
         if (write_first_cycle && write_ready)
@@ -148,11 +161,14 @@ module fifo_phases;
         if (write_first_cycle && write_valid)
             first_offers++;
 
-        far_release_edges++;
+        far_edges++;
         write_cycle++;
 
         if (write_valid && write_ready) begin
-            expected.push_back('{data: write_data, droppable: 0});
+            if (far_edges <= FAR_WINDOW && read_flushing)
+                window_takes++;
+            expected.push_back('{data: write_data, droppable: far_edges <= FAR_WINDOW && read_flushing,
+                                 doomed: far_edges <= FAR_WINDOW && read_flushing});
             write_data <= write_data + 1'b1;
         end
 
@@ -174,9 +190,12 @@ module fifo_phases;
     int     held_checks = 0;
     entry_t head;
 
+    realtime write_reset_time;
+
     always @(posedge write_reset) begin
         read_edges_since_write_reset = 0;
         read_side_flushed = 0;
+        write_reset_time = $realtime;
     end
 
     always @(posedge read_clock) begin
@@ -186,7 +205,7 @@ module fifo_phases;
             fail("read_valid high while read_flushing");
         if (read_first_cycle && read_valid)
             fail("read_valid high in the first cycle after the read reset");
-        if (read_valid && !read_side_flushed && read_edges_since_write_reset >= READ_WINDOW)
+        if (read_valid && !read_side_flushed && $realtime - write_reset_time > write_period + READ_WINDOW * read_period)
             fail($sformatf("read_valid high %0d read edges after a write reset, before the flush",
                            read_edges_since_write_reset + 1));
 
@@ -221,6 +240,8 @@ module fifo_phases;
                 head = expected.pop_front();
                 if (head.data != read_data)
                     fail($sformatf("word %h read, expected %h", read_data, head.data));
+                else if (head.doomed)
+                    fail($sformatf("word %h taken in a read reset was read", read_data));
             end
             words_read++;
         end
@@ -371,12 +392,12 @@ module fifo_phases;
                     drain();
                 end
 
-        if (offers_in_reset == 0 || first_offers == 0 || held_checks == 0)
-            fail($sformatf("sweep did not offer words in reset (%0d), in a first cycle (%0d) or under back-pressure (%0d)",
-                           offers_in_reset, first_offers, held_checks));
-        $display("%s: periods %0.3f/%0.3f ns, phase %0.3f ns; %0d words in patterns, capacity %0d, %0d phase resets, %0d resets inside a flush; %0d words read, %0d dropped; %0d offers in reset, %0d in a first cycle, %0d held beats checked; longest flush %0.1f ns; %0d failures",
+        if (offers_in_reset == 0 || first_offers == 0 || held_checks == 0 || window_takes == 0)
+            fail($sformatf("sweep did not offer words in reset (%0d), in a first cycle (%0d), under back-pressure (%0d) or take one in a read reset (%0d)",
+                           offers_in_reset, first_offers, held_checks, window_takes));
+        $display("%s: periods %0.3f/%0.3f ns, phase %0.3f ns; %0d words in patterns, capacity %0d, %0d phase resets, %0d resets inside a flush; %0d words read, %0d dropped; %0d offers in reset, %0d in a first cycle, %0d taken in a read reset, %0d held beats checked; longest flush %0.1f ns; %0d failures",
                  name, write_period, read_period, read_phase, pattern_words, capacity_seen, sweep_events, flush_events,
-                 words_read, words_dropped, offers_in_reset, first_offers, held_checks, longest_flush, failures);
+                 words_read, words_dropped, offers_in_reset, first_offers, window_takes, held_checks, longest_flush, failures);
         if (failures != 0)
             $fatal(1, "FAILED %s", name);
         $display("PASS %s", name);

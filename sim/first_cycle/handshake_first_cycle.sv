@@ -116,10 +116,24 @@ module handshake_first_cycle;
         foreach (expected[i]) expected[i].droppable = 1;
     end
 
+    // READY AT EDGES
+    // source_ready may change only at a source edge or as the source reset
+    // asserts. It may stay high for up to three source edges of a
+    // destination reset, and a word taken then may be delivered or lost.
+    localparam int FAR_WINDOW = 3;
+
+    realtime source_edge_time = -1.0;
+
+    always @(posedge source_clock) source_edge_time = $realtime;
+
+    always @(source_ready)
+        if (selected && $realtime > 0 && !source_reset && $realtime != source_edge_time)
+            fail("source_ready changed between source edges");
+
     always @(posedge source_clock) begin
         if (source_ready && source_reset)
             fail("source_ready high in source reset");
-        if (source_ready && destination_reset)
+        if (source_ready && destination_reset && source_edges_since_destination_reset >= FAR_WINDOW)
             fail($sformatf("source_ready high %0d source edges into a destination reset",
                            source_edges_since_destination_reset + 1));
         if (source_valid && destination_reset && source_edges_since_destination_reset < 4) begin
@@ -133,7 +147,8 @@ module handshake_first_cycle;
             far_taken++;
 
         if (source_valid && source_ready) begin
-            expected.push_back('{data: source_data, droppable: 0});
+            expected.push_back('{data: source_data,
+                                 droppable: destination_reset && source_edges_since_destination_reset < FAR_WINDOW});
             words_sent++;
             if (source_first_cycle)
                 first_taken = 1;

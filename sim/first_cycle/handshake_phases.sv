@@ -8,6 +8,7 @@ module handshake_phases;
     localparam int STEPS    = 8;            // assertion phases per source period
     localparam int SPAN     = 10;           // source periods swept after a take
     localparam int FAR_HOLD = 3;            // source edges that stay refused after a destination reset falls
+    localparam int FAR_WINDOW = 3;          // source edges of a destination reset at which source_ready may be high
 
     // SETTINGS
     string   name               = "handshake_phases";
@@ -105,23 +106,42 @@ module handshake_phases;
     int  offers_in_reset    = 0;
     int  first_cycle_takes  = 0;
 
+    int  far_edges = 1000;                  // source edges since the destination reset asserted
+    int  window_takes = 0;
+
     always @(negedge destination_reset) far_release_edges = 0;
+    always @(posedge destination_reset) far_edges = 0;
+
+    // READY AT EDGES
+    // source_ready may change only at a source edge or as the source reset
+    // asserts. It may stay high for up to FAR_WINDOW source edges of a
+    // destination reset, and a word taken then may be delivered or lost.
+    realtime source_edge_time = -1.0;
+
+    always @(posedge source_clock) source_edge_time = $realtime;
+
+    always @(source_ready)
+        if (selected && $realtime > 0 && !source_reset && $realtime != source_edge_time)
+            fail("source_ready changed between source edges");
 
     always @(posedge source_clock) begin
         if (source_ready && source_reset)
             fail("source_ready high in source reset");
-        if (source_ready && destination_reset)
-            fail("source_ready high in destination reset");
-        if (source_ready && far_release_edges < FAR_HOLD)
+        if (source_ready && destination_reset && far_edges >= FAR_WINDOW)
+            fail($sformatf("source_ready high %0d source edges into a destination reset", far_edges + 1));
+        if (source_ready && far_release_edges < FAR_HOLD && far_edges >= FAR_WINDOW)
             fail($sformatf("source_ready high %0d source edges after the destination reset fell", far_release_edges + 1));
         if (source_valid && (source_reset || destination_reset))
             offers_in_reset++;
 
         far_release_edges++;
+        far_edges++;
         source_cycle++;
 
         if (source_valid && source_ready) begin
-            expected.push_back('{data: source_data, droppable: 0});
+            if (destination_reset && far_edges <= FAR_WINDOW)
+                window_takes++;
+            expected.push_back('{data: source_data, droppable: destination_reset && far_edges <= FAR_WINDOW});
             if (source_first_cycle)
                 first_cycle_takes++;
             source_data <= source_data + 1'b1;
@@ -231,9 +251,9 @@ module handshake_phases;
                 #(source_period * k / STEPS + 0.05ns);
                 length = (k % 3) * destination_period + 0.1ns;
 
-                // Every fourth source reset meets an idle source, which then
-                // offers a word through its reset and into its first cycle.
-                idle_source = side == 0 && k % 4 == 3;
+                // Every fourth reset of either side alone meets an idle
+                // source, which then offers a word through the reset.
+                idle_source = side != 2 && k % 4 == 3;
                 if (idle_source) begin
                     source_stop = 1;
                     #(20 * source_period + 20 * destination_period);
@@ -250,9 +270,9 @@ module handshake_phases;
                 drain();
             end
 
-        if (offers_in_reset == 0 || first_cycle_takes == 0 || held_checks == 0)
-            fail($sformatf("sweep did not offer words in reset (%0d), take one in a first cycle (%0d) or hold one under back-pressure (%0d)",
-                           offers_in_reset, first_cycle_takes, held_checks));
+        if (offers_in_reset == 0 || first_cycle_takes == 0 || held_checks == 0 || window_takes == 0)
+            fail($sformatf("sweep did not offer words in reset (%0d), take one in a first cycle (%0d), hold one under back-pressure (%0d) or take one in a destination reset (%0d)",
+                           offers_in_reset, first_cycle_takes, held_checks, window_takes));
         $display("%s: periods %0.3f/%0.3f ns, phase %0.3f ns; %0d words in patterns, %0d phase resets; %0d words received, %0d lost to destination resets; %0d offers in reset, %0d taken in a first cycle, %0d held beats checked; %0d failures",
                  name, source_period, destination_period, destination_phase, pattern_words, sweep_events,
                  words_received, words_lost, offers_in_reset, first_cycle_takes, held_checks, failures);

@@ -214,11 +214,26 @@ module host_first_cycle;
 
     // Ready must be low in the source domain's own reset and in its first
     // cycle after, and from the moment the bridge reset asserts.
+    // A port may stay ready for up to four of its own edges after the far
+    // side's reset asserts (three for a handshake), until the reset has
+    // crossed. A word taken then goes to the crossing's near half and is
+    // dropped by its flush.
+    localparam int FAR_WINDOW = 4;
+
+    int sdram_edges_since_bridge_reset  = 1000;
+    int engine_edges_since_bridge_reset = 1000;
+
+    always @(posedge bridge_reset) begin
+        sdram_edges_since_bridge_reset  = 0;
+        engine_edges_since_bridge_reset = 0;
+    end
+
     always @(posedge sdram_clock) begin
         if ((sdram_reset || sdram_first_cycle) && sdram_event_ready)
             fail("sdram_event_ready high in SDRAM reset or the first cycle after");
-        if (bridge_reset && sdram_event_ready)
-            fail("sdram_event_ready high in bridge reset");
+        if (bridge_reset && sdram_event_ready && sdram_edges_since_bridge_reset >= FAR_WINDOW)
+            fail($sformatf("sdram_event_ready high %0d SDRAM edges into a bridge reset", sdram_edges_since_bridge_reset + 1));
+        sdram_edges_since_bridge_reset++;
         sdram_first_cycle <= sdram_chain == 2'b10;
         if (sdram_event_valid && sdram_event_ready)
             sdram_head <= sdram_head + 1;
@@ -227,8 +242,9 @@ module host_first_cycle;
     always @(posedge engine_clock) begin
         if ((engine_reset || engine_first_cycle) && control_event_ready)
             fail("control_event_ready high in engine reset or the first cycle after");
-        if (bridge_reset && control_event_ready)
-            fail("control_event_ready high in bridge reset");
+        if (bridge_reset && control_event_ready && engine_edges_since_bridge_reset >= FAR_WINDOW)
+            fail($sformatf("control_event_ready high %0d engine edges into a bridge reset", engine_edges_since_bridge_reset + 1));
+        engine_edges_since_bridge_reset++;
         engine_first_cycle <= engine_chain == 2'b10;
         if (control_event_valid && control_event_ready)
             control_head <= control_head + 1;

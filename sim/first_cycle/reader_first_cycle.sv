@@ -107,11 +107,22 @@ module reader_first_cycle;
         return word;
     endfunction
 
+    // A port may stay ready for up to four of its own edges after the far
+    // side's reset asserts (three for a handshake), until the reset has
+    // crossed. A word taken then goes to the crossing's near half and is
+    // dropped by its flush.
+    localparam int FAR_WINDOW = 4;
+
+    int write_edges_since_engine_reset = 1000;
+
+    always @(posedge reset) write_edges_since_engine_reset = 0;
+
     always @(posedge write_clock) begin
         if (write_reset && write_ready)
             fail("write_ready high in SDRAM reset");
-        if (reset && write_ready)
-            fail("write_ready high in engine reset");
+        if (reset && write_ready && write_edges_since_engine_reset >= FAR_WINDOW)
+            fail($sformatf("write_ready high %0d write edges into an engine reset", write_edges_since_engine_reset + 1));
+        write_edges_since_engine_reset++;
         if (write_first_cycle && write_ready)
             fail("write_ready high in the first cycle after the SDRAM reset");
         write_first_cycle <= write_release_next;

@@ -17,7 +17,8 @@ for entry in "$@"; do
     IFS=: read -r binary bench name plusargs <<< "$entry"
     seed=$((seed + 1))
     # shellcheck disable=SC2086
-    "$build/$binary/$binary" +bench="$bench" +name="$name" +verilator+seed+$seed ${plusargs//:/ } \
+    # A run that hangs is stopped after RUN_TIMEOUT seconds and fails.
+    timeout "${RUN_TIMEOUT:-900}" "$build/$binary/$binary" +bench="$bench" +name="$name" +verilator+seed+$seed ${plusargs//:/ } \
         > "$build/logs/$name.log" 2>&1 &
 done
 wait

@@ -210,11 +210,26 @@ module sdram_first_cycle;
     assign image_write_valid = host_head != host_tail;
     assign image_write_data  = host_list[host_head % 65536];
 
+    // A port may stay ready for up to four of its own edges after the far
+    // side's reset asserts (three for a handshake), until the reset has
+    // crossed. A word taken then goes to the crossing's near half and is
+    // dropped by its flush.
+    localparam int FAR_WINDOW = 4;
+
+    int bridge_edges_since_sdram_reset = 1000;
+    int engine_edges_since_sdram_reset = 1000;
+
+    always @(posedge sdram_reset) begin
+        bridge_edges_since_sdram_reset = 0;
+        engine_edges_since_sdram_reset = 0;
+    end
+
     always @(posedge bridge_clock) begin
         if (bridge_reset && image_write_ready)
             fail("image_write_ready high in bridge reset");
-        if (sdram_reset && image_write_ready)
-            fail("image_write_ready high in SDRAM reset");
+        if (sdram_reset && image_write_ready && bridge_edges_since_sdram_reset >= FAR_WINDOW)
+            fail($sformatf("image_write_ready high %0d bridge edges into an SDRAM reset", bridge_edges_since_sdram_reset + 1));
+        bridge_edges_since_sdram_reset++;
         if (bridge_first_cycle && image_write_ready)
             fail("image_write_ready high in the first cycle after the bridge reset");
         bridge_first_cycle <= bridge_release_next;
@@ -372,8 +387,9 @@ module sdram_first_cycle;
     bit release_pending = 0;
 
     always @(posedge engine_clock) begin
-        if (sdram_reset && (request_ready || release_ready))
+        if (sdram_reset && (request_ready || release_ready) && engine_edges_since_sdram_reset >= FAR_WINDOW)
             fail($sformatf("in SDRAM reset request_ready %b release_ready %b", request_ready, release_ready));
+        engine_edges_since_sdram_reset++;
         if (engine_reset || memory_request_sync[1]) begin
             // either abort ends every read, as control's own does
             complete_list.delete();
