@@ -106,6 +106,12 @@ module fifo_order (
                 assert ($past(read_data) == last_read + 1'b1);
         end
 
+    // The read side never counts more words than the memory and its two
+    // output stages hold, which a write pointer seen going backwards breaks.
+    always @($global_clock)
+        if (start == 3'd6 && !read_flushing)
+            assert (read_level <= (1 << DEPTH_LOG2) + 2);
+
 `ifdef STREAM
     // With no reset after the start, the read side never counts more words
     // than were written and not yet read.
