@@ -1,0 +1,89 @@
+# Reset crossings: reset inside a flush and ready at the far reset
+
+RTL of de99278, checks and tests of 8efd99d, on the base f8bfd4b. Verilator 5.046, Yosys 0.69 with SymbiYosys and yices, nextpnr-ecp5 0.11.1 with the static placer.
+
+## Cause and fix
+
+Reset inside a flush (review row 40). The flush levels of `flush_handshake` and `dc_fifo` were set and cleared by the resets themselves. A write reset in the release raised `write_flush` again while the read side still showed the echo of the finished flush, and a read reset dropped the echo while the write side still looked at it. Either way the write side could take an echo of the earlier flush for the new one and clear a pointer that had moved, while the read side was using it. We now keep `write_flush`, `read_flush` and their helper flops as registers without reset, moved only at clock edges in four-phase order. A write reset sets `write_owed`, and the write side raises `write_flush` from it only once the echo has fallen. A read reset only raises `read_request`, and if it ends while the read side still sees `write_flush` that same flush serves it. The same change is made inline in `dc_fifo`, which also loses its own far-reset synchronizer and takes the read reset through `read_request` alone.
+
+Ready at the far reset. `write_ready` of a `dc_fifo` was asynchronously reset by a synchronized copy of the read reset, and `source_ready` of a `handshake` was gated by one, so both fell between two near edges. `write_ready` is now a register that the far reset reaches only through `read_request` and the write side's next state, so it falls at a write edge, at most four write edges after the read reset asserts (the request reaches `read_request_sync.stage[0]` within one write period, and two more edges pass). Every word taken at those edges is dropped by the flush. In the handshake, a flop set asynchronously by the destination reset (`destination_reset_mark`) is followed by a `sync_bit`, so `source_ready` falls at a source edge, at most three source edges after the destination reset asserts. A destination reset now raises `acknowledge` only for a request that it sees, so a word taken in the window is either completed by the reset and lost, or delivered once after the release. The old `acknowledge`, set by the reset even without a request, could otherwise reach the source after its next request.
+
+The first-cycle tests follow the new rule: a port may stay ready for four near edges of a far FIFO reset and three of a far handshake reset, the primitives' runs check that `write_ready` and `source_ready` change only at a near edge or as the near reset asserts, and a FIFO word taken in a read reset must never be read. The read window after a write reset is now one write period and three read periods, because `write_flush` rises at the first write edge of the reset. `run.sh` stops a run after 900 s and counts it as failed.
+
+## Bounded checks
+
+`make -C sim/crossing_proof check` at 8efd99d. `fifo_order` is new: a `dc_fifo` of two 4-bit words with a `sync_bit` model whose first stage may take each bit's value from one solver step before the edge, numbered words, and checks that a word read was written, is newer than the last one read and follows it unless the read side flushed, and that `read_level` never exceeds the memory and its two stages. `fifo_stream` allows no reset after the start and also checks `read_level` against the words written and not read.
+
+| Task | Depth | f8bfd4b | 8efd99d | Time |
+|---|---|---|---|---|
+| `any_resets` (`flush_handshake`) | 80 | fails at step 32 (listed) | pass | 4 s |
+| `resets_apart` | 80 | pass | pass | 5 s |
+| `fifo_stream` | 40 | no task | pass | 4 s |
+| `fifo_resets` | 44 | no task | pass | 7 s |
+
+The depths of the FIFO tasks are set by the solver's time. At 50 steps and more, `fifo_resets` and `fifo_stream` ran for more than 10 minutes without ending, so they were stopped. The checks are bounded, and a fault that needs a longer sequence is not ruled out.
+
+Planted faults, `make -C sim/crossing_proof planted` at 8efd99d:
+
+| Fault | Task | Result |
+|---|---|---|
+| `flush_handshake` clears before the echo | `resets_apart` | caught, step 35 |
+| `flush_handshake` ends the release before the echo falls | `resets_apart` | caught, step 28 |
+| write reset raises `write_flush` in the release (row 40 before the fix) | `any_resets` | caught, step 35 |
+| read reset drops the echo (row 40 before the fix) | `any_resets` | caught, step 35 |
+| `dc_fifo` clears before the echo | `fifo_resets` | missed |
+| `dc_fifo` ends the release before the echo falls | `fifo_resets` | caught, step 33 |
+| `dc_fifo` write pointer crossed in binary | `fifo_stream` | caught, step 33 |
+
+The `dc_fifo` clear before the echo is missed because the write side raises `write_flush` a write cycle before the early clear, and in the model a level arrives at most one step late, so the read side always sees the flush level before the backward pointer. A model in which a level may arrive up to one read period late caught the fault, but it also failed the fixed `dc_fifo` at step 33 and its cause was not found in the time of this round, so that model is not committed. The early clear in `dc_fifo` stays uncaught.
+
+## First-cycle tests
+
+`make -C sim/first_cycle run` at f7c550a (same RTL and tests as 8efd99d): 88 passed, 0 failed, 2 known failures (`rings_phases_strict` as before, and `reader_phase`). Longest flush in any run 200.0 ns, inside the checked bound of 14 write and 10 read periods.
+
+| Run group | f8bfd4b rule | Result at f7c550a |
+|---|---|---|
+| `image`, `request`, `complete`, `fetch`, `*_events`, `acked` (20 runs) | ready low from the read reset's assertion | pass; `image` took 120 words in read resets, none read |
+| `phases_*` FIFO sweeps (8 runs) | as above | pass; 205 to 685 words taken in read resets a run in the skew runs, none read |
+| `release*`, `phases_release*` (7 runs) | source ready low from the destination reset's assertion | pass; 31 to 34 words taken in destination resets a run |
+| `control*`, `sdram*`, `host*`, `reader*` | as above, per port | pass but `reader_phase` |
+
+`reader_phase` fails once the tests take the new window. Its engine reset request lands in the same time step as the engine edge at which the testbench takes its armed first-cycle start, so the start is counted as a first-cycle start of a reader that the reset then clears. The check reports the segment unflushed and the run waits for its words until the time-out. The read side flushed from the reset's assertion to 133 ns after it, as specified. It is listed as a known failure because the cause is in the testbench's ordering, and the testbench was not changed.
+
+Before the test changes, a first build of the change (with the destination reset read synchronously in `acknowledge`, since replaced) failed 63 of 90 runs besides the listed one on the old rule, ready high in the first edges of a far reset. The first build of the edge check failed every primitives run at time zero, which the `selected` and time terms now exclude.
+
+Planted faults of the first-cycle tests: see the status at the end.
+
+## Unit testbenches and timing
+
+| Run | Result at de99278 or later |
+|---|---|
+| `make -C sim/common` | 5 FIFO and 2 handshake runs pass (longest flush 110.0 to 140.0 ns) |
+| `make -C sim/engine_io` | 6 of 6 pass |
+| `make -C sim/sdram run` | pass |
+| `make -C sim/host run` | pass |
+
+Out of context, static placer, one thread, `sim/*/ooc.sh` and `sim/engine/ooc_engine.sh`, the base from `git archive f8bfd4b`:
+
+| Unit, clock (bar) | Seed | f8bfd4b | de99278 |
+|---|---|---|---|
+| SDRAM unit, `sdram_clock` (133.33) | 1 | 168.49 | 162.71 |
+| | 2 | 166.44 | 166.56 |
+| SDRAM unit, `bridge_clock` (133.33) | 1, 2 | 212.31, 198.33 | 215.05, 218.63 |
+| SDRAM unit, `engine_clock` (120) | 1, 2 | 226.40, 205.47 | 215.70, 204.50 |
+| host unit, `bridge_clock` (133.33) | 1, 2 | 163.72, 165.23 | 155.81, 161.03 |
+| host unit, `sdram_clock` (133.33) | 1, 2 | 200.12, 192.31 | 192.83, 195.39 |
+| host unit, `engine_clock` (120) | 1, 2 | 186.19, 176.99 | 198.65, 187.55 |
+| host unit, `link_clock` (200) | 1, 2 | 347.71, 388.20 | 362.84, 330.58 |
+| engine, `engine_clock` (120) | 1, 2 | 134.37, 135.01 | 136.13, 135.06 |
+| engine, `sdram_clock` (133.33) | 1, 2 | 168.66, 177.56 | 176.49, 176.24 |
+| engine, `link_clock` (200) | 1, 2 | 202.22, 208.25 | 209.12, 214.73 |
+
+Every clock keeps its third of margin on both seeds. The SDRAM unit's seed 1 and the host's bridge clock lost 4 to 8 MHz on one seed each, and no critical path was compared, so the cause of that spread is not known. Seed 3 was not run.
+
+## Not run or open
+
+- The control and link testbenches, the first-cycle planted faults and `make -C sim sim-short`: see the status at the end.
+- A near-side reset still lowers ready as it asserts. An edge just after it can leave the FIFO's memory write and Gray step apart, or the handshake's `request` and `held_data`. Found by reasoning, not tested.
+- The rings still clear `ring_room` and `frame_ready` with `write_far_reset` and `read_far_reset`, which assert between edges.
+- No routed crossing check was run. The FIFO's far-reset synchronizer is gone and the handshake's is replaced, so `flow/check_crossings.py` and `flow/crossings.csv` still name the old cells and have to follow (see the status at the end).
