@@ -38,11 +38,27 @@ FAULTS = [
      [("        if (write_flush && read_flush_seen) begin\n            write_pointer <= '0;\n            write_gray    <= '0;",
        "        if (write_flush && read_flush_seen && !read_request_seen && write_owed) begin\n            write_pointer <= '0;\n            write_gray    <= '0;")],
      ["phases"], ["phases_image", "phases_request", "phases_fetch", "phases_acked"]),
+    # A read reset that leaves the pointers alone, so words taken in its
+    # first write edges come out.
+    ("fifo_read_reset_keeps_words", "common/dc_fifo.sv",
+     [("        if (read_reset)\n            read_request <= 1'b1;",
+       "        if (read_reset)\n            read_request <= 1'b0;")],
+     ["phases"], ["phases_image", "phases_request", "phases_fetch", "phases_acked"]),
+    # A flush that clears neither pointer, so every word comes out, and the
+    # first to fail is a word taken in a read reset.
+    ("fifo_flush_keeps_words", "common/dc_fifo.sv",
+     [("        if (write_flush && read_flush_seen) begin\n            write_pointer <= '0;",
+       "        if (1'b0) begin\n            write_pointer <= '0;"),
+      ("        if (write_flush_seen) begin\n            fetch_pointer <= '0;",
+       "        if (1'b0) begin\n            fetch_pointer <= '0;")],
+     ["phases"], ["phases_image", "phases_request", "phases_fetch", "phases_acked"]),
     # An acknowledge raised by the destination reset without a request.
+    # Only the run at the real clocks fails, and the two fast-clock runs
+    # pass with it.
     ("handshake_reset_acknowledge_unasked", "common/handshake.sv",
      [("        if (destination_resetting)\n            acknowledge <= request_seen;",
        "        if (destination_resetting)\n            acknowledge <= 1'b1;")],
-     ["phases"], ["phases_release", "phases_release_fast_source", "phases_release_fast_destination"]),
+     ["phases"], ["phases_release"]),
     ("rings_read_late_in_flush", "engine/output_rings.sv",
      [("may_read      <= !read_busy && !busy_before[0] && !(request && run_cut);",
        "may_read      <= !busy_before[0] && !(request && run_cut);")],
