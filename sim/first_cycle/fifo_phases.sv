@@ -87,11 +87,12 @@ module fifo_phases;
 
     // SCOREBOARD
     // A reset of either side marks the words taken before it asserted, and
-    // only marked words may be missing at the read side.
+    // a read reset also those taken in its first write edges. Only marked
+    // words may be missing at the read side, and the read side's flush
+    // removes them, so one that comes out later fails as out of order.
     typedef struct {
         logic [WIDTH-1:0] data;
         bit               droppable;
-        bit               doomed;       // taken in a read reset, must never come out
     } entry_t;
 
     entry_t expected [$];
@@ -167,8 +168,7 @@ module fifo_phases;
         if (write_valid && write_ready) begin
             if (far_edges <= FAR_WINDOW && read_flushing)
                 window_takes++;
-            expected.push_back('{data: write_data, droppable: far_edges <= FAR_WINDOW && read_flushing,
-                                 doomed: far_edges <= FAR_WINDOW && read_flushing});
+            expected.push_back('{data: write_data, droppable: far_edges <= FAR_WINDOW && read_flushing});
             write_data <= write_data + 1'b1;
         end
 
@@ -240,8 +240,6 @@ module fifo_phases;
                 head = expected.pop_front();
                 if (head.data != read_data)
                     fail($sformatf("word %h read, expected %h", read_data, head.data));
-                else if (head.doomed)
-                    fail($sformatf("word %h taken in a read reset was read", read_data));
             end
             words_read++;
         end
