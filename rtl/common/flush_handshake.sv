@@ -51,7 +51,9 @@ module flush_handshake (
 
     // WRITE SIDE
     // A reset in the release waits there for the echo to fall before it
-    // raises write_flush again.
+    // raises write_flush again. A purge instead starts its flush from rest,
+    // because the rings count a flush from the rise of write_busy and clear
+    // the purge request there.
     always_ff @(posedge write_clock or posedge write_reset) begin
         if (write_reset)
             write_owed <= 1'b1;
@@ -73,7 +75,7 @@ module flush_handshake (
         end else if (write_release) begin
             if (!read_flush_seen) begin
                 write_release <= 1'b0;
-                write_flush   <= write_start;
+                write_flush   <= write_owed || read_request_seen;
             end
         end else if (write_start) begin
             write_flush <= 1'b1;
