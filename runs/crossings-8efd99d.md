@@ -1,6 +1,6 @@
 # Reset crossings: reset inside a flush and ready at the far reset
 
-RTL of de99278, checks and tests of 8efd99d, on the base f8bfd4b. Verilator 5.046, Yosys 0.69 with SymbiYosys and yices, nextpnr-ecp5 0.11.1 with the static placer.
+RTL of de99278, checks and tests of 8efd99d (first-cycle tests as of b156b4c), on the base f8bfd4b. The change is not ready to merge: 10 of the 12 short top-level tests hang with it (see the top-level section). Verilator 5.046, Yosys 0.69 with SymbiYosys and yices, nextpnr-ecp5 0.11.1 with the static placer.
 
 ## Cause and fix
 
@@ -81,9 +81,35 @@ Out of context, static placer, one thread, `sim/*/ooc.sh` and `sim/engine/ooc_en
 
 Every clock keeps its third of margin on both seeds. The SDRAM unit's seed 1 and the host's bridge clock lost 4 to 8 MHz on one seed each, and no critical path was compared, so the cause of that spread is not known. Seed 3 was not run.
 
+The control testbench (`make -C sim/control test`) passes 98 of 98, `make -C sim/link test` passes every run and misses only its listed planted beat fault 4 as before, and `make -C sim/link_rings test` passes its runs. `make lint` passes both builds.
+
+## First-cycle planted faults
+
+`planted_phases.py --only NAME` and `planted.py --only NAME` at ccdf0ea and b156b4c, the new and changed faults only (the other faults of both scripts were not rerun):
+
+| Fault | Runs | Result | First message |
+|---|---|---|---|
+| `fifo_ready_falls_with_read_reset` | 4 | caught, 4 of 4 | `write_ready changed between write edges` |
+| `handshake_ready_falls_with_destination_reset` | 3 | caught, 3 of 3 | `source_ready changed between source edges` |
+| `fifo_window_word_kept` | 4 | caught, 4 of 4 | `write_free` against the words held |
+| `fifo_read_reset_keeps_words` | 4 | caught, 4 of 4 | `write_ready high 5 write edges into a read reset`, words out of order |
+| `fifo_flush_keeps_words` | 4 | caught, 4 of 4 | words out of order |
+| `handshake_reset_acknowledge_unasked` | 1 | caught by `phases_release`; `phases_release_fast_source` and `phases_release_fast_destination` pass with it | words out of order |
+| `handshake_far_reset_short_hold` | 1 | caught | `source_ready high 3 source edges after the destination reset fell` |
+| `fifo_read_reset_unseen` (text moved to the request) | 4 | caught, 4 of 4 | `write_ready high N write edges after a read reset, before the flush` |
+| `handshake_destination_reset_unseen` | 2 | caught, 2 of 2 | |
+
+A separate check that a word taken in a read reset is never read was written first and could not fire, because the read side's flush purges the marked words before any can come out. It was removed (b156b4c), and such a word fails as out of order.
+
+## Top level
+
+`make -C sim sim-short` at b156b4c (27 min): the short top-level tests pass 2 of 12 (`flash`, `resets`), boot passes, first-cycle 88 passed, 0 failed, 2 known failures. Ten tests hang: in `smoke` the host writes both images (341 words, 310 SDRAM writes), control reads 31 words of segment tables, and no slot is ever assigned, so no token leaves (`no progress for 2000000000 with work pending`). At 600 us every `dc_fifo` of the design, the engine 0 reader FIFO and the release handshake were at rest, with no flush level high and `write_ready` high, so the hang is not a flush that never ends. A build with the base `handshake.sv` and one with the base `dc_fifo.sv` both hung the same way, which left `flush_handshake` of the rings. There, a write side that left the release went straight into the next flush when `write_purge` was high. The rings take a flush as begun when `write_busy` rises and clear their purge request only then, so a purge request that waited for a flush already under way was never cleared, and each flush chained into the next. 2fffb16 lets only a reset or a read request chain, and a purge starts its flush from rest as before. With it the ring runs of the first-cycle tests pass (11 of 11 and the listed `rings_phases_strict`), as do `sim/engine_io` (6 of 6) and the crossing proof (4 of 4). The `flush_order` check holds `write_purge` low, so no check covers a purge. The top-level result with 2fffb16 is in the status at the end.
+
+The ring sweeps report up to 5 reads after an engine reset asserts (7 with the fast link clock), against the three to four of review row 34, because `write_flush` now rises at the first engine edge of the reset and no longer as the reset asserts. The reads stay inside the flush's first cycle, which the sweeps check, and `rings_phases_strict` was already a listed failure for these reads.
+
 ## Not run or open
 
-- The control and link testbenches, the first-cycle planted faults and `make -C sim sim-short`: see the status at the end.
+- The ten short top-level tests above hung at b156b4c. See the status at the end for 2fffb16.
 - A near-side reset still lowers ready as it asserts. An edge just after it can leave the FIFO's memory write and Gray step apart, or the handshake's `request` and `held_data`. Found by reasoning, not tested.
 - The rings still clear `ring_room` and `frame_ready` with `write_far_reset` and `read_far_reset`, which assert between edges.
 - No routed crossing check was run. The FIFO's far-reset synchronizer is gone and the handshake's is replaced, so `flow/check_crossings.py` and `flow/crossings.csv` still name the old cells and have to follow (see the status at the end).
