@@ -1,6 +1,6 @@
 # Reset crossings: reset inside a flush and ready at the far reset
 
-RTL of de99278, checks and tests of 8efd99d (first-cycle tests as of b156b4c), on the base f8bfd4b. The change is not ready to merge: 10 of the 12 short top-level tests hang with it (see the top-level section). Verilator 5.046, Yosys 0.69 with SymbiYosys and yices, nextpnr-ecp5 0.11.1 with the static placer.
+RTL of de99278 and its purge fix 2fffb16, checks and tests of 8efd99d (first-cycle tests as of b156b4c), on the base f8bfd4b. At b156b4c 10 of the 12 short top-level tests hung, and 2fffb16 fixes that (see the top-level section). Verilator 5.046, Yosys 0.69 with SymbiYosys and yices, nextpnr-ecp5 0.11.1 with the static placer.
 
 ## Cause and fix
 
@@ -52,7 +52,7 @@ The `dc_fifo` clear before the echo is missed because the write side raises `wri
 
 Before the test changes, a first build of the change (with the destination reset read synchronously in `acknowledge`, since replaced) failed 63 of 90 runs besides the listed one on the old rule, ready high in the first edges of a far reset. The first build of the edge check failed every primitives run at time zero, which the `selected` and time terms now exclude.
 
-Planted faults of the first-cycle tests: see the status at the end.
+Planted faults of the first-cycle tests are in the next section.
 
 ## Unit testbenches and timing
 
@@ -103,13 +103,13 @@ A separate check that a word taken in a read reset is never read was written fir
 
 ## Top level
 
-`make -C sim sim-short` at b156b4c (27 min): the short top-level tests pass 2 of 12 (`flash`, `resets`), boot passes, first-cycle 88 passed, 0 failed, 2 known failures. Ten tests hang: in `smoke` the host writes both images (341 words, 310 SDRAM writes), control reads 31 words of segment tables, and no slot is ever assigned, so no token leaves (`no progress for 2000000000 with work pending`). At 600 us every `dc_fifo` of the design, the engine 0 reader FIFO and the release handshake were at rest, with no flush level high and `write_ready` high, so the hang is not a flush that never ends. A build with the base `handshake.sv` and one with the base `dc_fifo.sv` both hung the same way, which left `flush_handshake` of the rings. There, a write side that left the release went straight into the next flush when `write_purge` was high. The rings take a flush as begun when `write_busy` rises and clear their purge request only then, so a purge request that waited for a flush already under way was never cleared, and each flush chained into the next. 2fffb16 lets only a reset or a read request chain, and a purge starts its flush from rest as before. With it the ring runs of the first-cycle tests pass (11 of 11 and the listed `rings_phases_strict`), as do `sim/engine_io` (6 of 6) and the crossing proof (4 of 4). The `flush_order` check holds `write_purge` low, so no check covers a purge. The top-level result with 2fffb16 is in the status at the end.
+`make -C sim sim-short` at b156b4c (27 min): the short top-level tests pass 2 of 12 (`flash`, `resets`), boot passes, first-cycle 88 passed, 0 failed, 2 known failures. Ten tests hang: in `smoke` the host writes both images (341 words, 310 SDRAM writes), control reads 31 words of segment tables, and no slot is ever assigned, so no token leaves (`no progress for 2000000000 with work pending`). At 600 us every `dc_fifo` of the design, the engine 0 reader FIFO and the release handshake were at rest, with no flush level high and `write_ready` high, so the hang is not a flush that never ends. A build with the base `handshake.sv` and one with the base `dc_fifo.sv` both hung the same way, which left `flush_handshake` of the rings. There, a write side that left the release went straight into the next flush when `write_purge` was high. The rings take a flush as begun when `write_busy` rises and clear their purge request only then, so a purge request that waited for a flush already under way was never cleared, and each flush chained into the next. 2fffb16 lets only a reset or a read request chain, and a purge starts its flush from rest as before. With it the ring runs of the first-cycle tests pass (11 of 11 and the listed `rings_phases_strict`), as do `sim/engine_io` (6 of 6) and the crossing proof (4 of 4). The `flush_order` check holds `write_purge` low, so no check covers a purge. With 2fffb16 all 12 short top-level tests pass, run by `sim/top/run_tests.sh` on a top-level build of that RTL (`smoke` and `cases` alone, the other ten in one call), and a build with the base `flush_handshake.sv` and the rest of b156b4c also passes `smoke`, which confirms the cause. `make -C sim sim-short` as a whole was not run again at 2fffb16, so its boot test and the first-cycle runs other than the rings were last run at b156b4c, which differs from 2fffb16 in `flush_handshake.sv` alone.
 
 The ring sweeps report up to 5 reads after an engine reset asserts (7 with the fast link clock), against the three to four of review row 34, because `write_flush` now rises at the first engine edge of the reset and no longer as the reset asserts. The reads stay inside the flush's first cycle, which the sweeps check, and `rings_phases_strict` was already a listed failure for these reads.
 
 ## Not run or open
 
-- The ten short top-level tests above hung at b156b4c. See the status at the end for 2fffb16.
+- `make -C sim sim-short` in one piece, the boot test and the full first-cycle run were not repeated at 2fffb16. The OOC runs, the unit testbenches and the planted faults ran before 2fffb16, whose change touches only the purge path of `flush_handshake`, which no unit testbench but `engine_io`, `link_rings` and the ring runs use.
 - A near-side reset still lowers ready as it asserts. An edge just after it can leave the FIFO's memory write and Gray step apart, or the handshake's `request` and `held_data`. Found by reasoning, not tested.
 - The rings still clear `ring_room` and `frame_ready` with `write_far_reset` and `read_far_reset`, which assert between edges.
-- No routed crossing check was run. The FIFO's far-reset synchronizer is gone and the handshake's is replaced, so `flow/check_crossings.py` and `flow/crossings.csv` still name the old cells and have to follow (see the status at the end).
+- No routed crossing check and no whole-design synthesis or place and route were run. `flow/check_crossings.py` and `flow/crossings.csv` were changed to the new cells (a5af747), and their rules check and Python tests pass (`--rules-only`, `tests/flow/test_timing_checks.py`, 14 passed), but no routed report was checked against them.
