@@ -19,9 +19,9 @@ FAULTS = [
      [("        if (advance)\n            output_data <= fetch_data;",
        "        if (fetch_valid)\n            output_data <= fetch_data;")],
      ["phases"], ["phases_image", "phases_complete_fast_write"]),
-    ("handshake_far_reset_two_stages", "common/handshake.sv",
-     [("reset_sync #(.STAGES(3)) destination_reset_sync",
-       "reset_sync #(.STAGES(2)) destination_reset_sync")],
+    ("handshake_far_reset_short_hold", "common/handshake.sv",
+     [("    sync_bit destination_reset_sync (",
+       "    sync_bit #(.STAGES(1)) destination_reset_sync (")],
      ["phases"], ["phases_release_fast_destination"]),
     # rings_read_late_in_flush left with the rings' link side. In its place,
     # the frame FIFO's read side keeps its count of heads read through a
@@ -30,6 +30,42 @@ FAULTS = [
      [("            started_gray       <= '0;",
        "            started_gray       <= started_gray;")],
      ["frame_fifo", "skew_frame_fifo"], ["frame_fifo", "frame_fifo_fast_link", "skew_frame_fifo"]),
+    # Ready that falls as the far reset asserts, between two near edges.
+    ("fifo_ready_falls_with_read_reset", "common/dc_fifo.sv",
+     [("    always_ff @(posedge write_clock or posedge write_reset) begin\n        if (write_reset) begin\n            write_ready <= 1'b0;",
+       "    always_ff @(posedge write_clock or posedge write_reset or posedge read_reset) begin\n        if (write_reset || read_reset) begin\n            write_ready <= 1'b0;")],
+     ["phases"], ["phases_image", "phases_request", "phases_fetch", "phases_acked"]),
+    ("handshake_ready_falls_with_destination_reset", "common/handshake.sv",
+     [("assign source_ready = source_idle && !destination_reset_seen;",
+       "assign source_ready = source_idle && !destination_reset_seen && !destination_reset;")],
+     ["phases"], ["phases_release", "phases_release_fast_source", "phases_release_fast_destination"]),
+    # A word taken in the first write edges of a read reset that the flush
+    # does not drop.
+    ("fifo_window_word_kept", "common/dc_fifo.sv",
+     [("        if (write_flush && read_flush_seen) begin\n            write_pointer <= '0;\n            write_gray    <= '0;",
+       "        if (write_flush && read_flush_seen && !read_request_seen && write_owed) begin\n            write_pointer <= '0;\n            write_gray    <= '0;")],
+     ["phases"], ["phases_image", "phases_request", "phases_fetch", "phases_acked"]),
+    # A read reset that leaves the pointers alone, so words taken in its
+    # first write edges come out.
+    ("fifo_read_reset_keeps_words", "common/dc_fifo.sv",
+     [("        if (read_reset)\n            read_request <= 1'b1;",
+       "        if (read_reset)\n            read_request <= 1'b0;")],
+     ["phases"], ["phases_image", "phases_request", "phases_fetch", "phases_acked"]),
+    # A flush that clears neither pointer, so every word comes out, and the
+    # first to fail is a word taken in a read reset.
+    ("fifo_flush_keeps_words", "common/dc_fifo.sv",
+     [("        if (write_flush && read_flush_seen) begin\n            write_pointer <= '0;",
+       "        if (1'b0) begin\n            write_pointer <= '0;"),
+      ("        if (write_flush_seen) begin\n            fetch_pointer <= '0;",
+       "        if (1'b0) begin\n            fetch_pointer <= '0;")],
+     ["phases"], ["phases_image", "phases_request", "phases_fetch", "phases_acked"]),
+    # An acknowledge raised by the destination reset without a request.
+    # Only the run at the real clocks fails, and the two fast-clock runs
+    # pass with it.
+    ("handshake_reset_acknowledge_unasked", "common/handshake.sv",
+     [("        if (destination_resetting)\n            acknowledge <= request_seen;",
+       "        if (destination_resetting)\n            acknowledge <= 1'b1;")],
+     ["phases"], ["phases_release"]),
     # A binary read pointer passes every run with whole samples and fails
     # once its bits arrive apart.
     ("fifo_read_pointer_binary", "common/dc_fifo.sv",
