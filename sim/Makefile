@@ -51,9 +51,17 @@ $(BUILD)/top/tb_top: $(RTL) $(TB_SOURCES) $(CHECKS)
 SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets ring_full retire_window sdram_reset_link_off \
                sdram_reset_long profile_rejected
 
+# SEGMENT LENGTHS
+# Generated images whose segments end in last frames of every token count
+# from 0 to 83, for the residue and link reset tests.
+RESIDUE_CASES := $(ROOT)/build/residue_cases
+
+$(RESIDUE_CASES)/segment_residues.list: $(ROOT)/sim/top/make_residue_cases.py $(wildcard $(ROOT)/model/*.py)
+	python3 $< --out $(RESIDUE_CASES)
+
 # The boot and first-cycle tests run after the top-level tests, so that each
 # set reports even when another fails.
-sim-short: selftest $(BUILD)/top/tb_top
+sim-short: selftest $(BUILD)/top/tb_top $(RESIDUE_CASES)/segment_residues.list
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/top/logs sim/top/known_failures.txt $(SHORT_TESTS); \
 		top=$$?; $(MAKE) -C $(ROOT)/sim boot; boot=$$?; $(MAKE) -C $(ROOT)/sim first-cycle; first=$$?; \
 		exit $$((top | boot | first))

@@ -18,6 +18,7 @@ package sim_cases;
         logic [19:0] tokens [$];
         bit          seen;
         bit          whole;            // arrived with every token, not aborted
+        int          epoch;            // receiver epoch of its first frame
     endclass
 
     class expected_image;
@@ -105,18 +106,22 @@ package sim_cases;
     // number is the card's own choice. A link number stays bound to one
     // image until all of that image's segments have arrived.
     class scoreboard;
+        int            frame_count_fault;    // planted wrong expectation of frames per segment
         expected_image pending [$];
         expected_image done [$];
         int            errors;
         longint        segments_matched;
         longint        tokens_matched;
         int            reported;
+        int            late_aborts;
 
         function new();
             errors = 0;
             segments_matched = 0;
             tokens_matched = 0;
             reported = 0;
+            late_aborts = 0;
+            frame_count_fault = 0;
         endfunction
 
         function void fail(input string message);
@@ -200,6 +205,8 @@ package sim_cases;
                         best = i;
                         break;
                     end
+            if (best < 0 && late_abort(record))
+                return;
             if (best < 0) begin
                 fail($sformatf("link image %0d segment %0d (gx %0d gy %0d plane %0d) matches no expected image",
                                record.image, record.segment, record.gx, record.gy, record.plane));
@@ -217,6 +224,7 @@ package sim_cases;
             end
             segment.seen = 1;
             segment.whole = !record.aborted && record.result != 3 && record.tokens.size() == segment.tokens.size();
+            segment.epoch = record.epoch;
             image.received++;
 
             if (record.aborted || record.result == 3) begin
@@ -240,6 +248,10 @@ package sim_cases;
                 end else if (record.result != segment.result || record.code != segment.code)
                     fail($sformatf("%s segment %0d: result %0d code %0d, expected %0d and %0d", image.name,
                                    segment.index, record.result, record.code, segment.result, segment.code));
+                else if (record.frames != record.tokens.size() / FRAME_TOKENS + 1 + frame_count_fault)
+                    fail($sformatf("%s segment %0d: %0d tokens in %0d frames, expected %0d", image.name,
+                                   segment.index, record.tokens.size(), record.frames,
+                                   record.tokens.size() / FRAME_TOKENS + 1 + frame_count_fault));
                 else begin
                     segments_matched++;
                     tokens_matched += record.tokens.size();
@@ -250,6 +262,25 @@ package sim_cases;
                 image.link_number = -2;
                 done.push_back(image);
             end
+        endfunction
+
+        // A segment that a link reset cut at the engine ends with an abort
+        // frame in the new epoch, after the receiver has already ended its
+        // first frames at the epoch change. The abort frame then closes a
+        // segment that the scoreboard holds as seen but not whole.
+        function bit late_abort(input segment_record record);
+            if (!record.aborted || record.tokens.size() != 0)
+                return 0;
+            foreach (pending[i])
+                if (pending[i].lenient)
+                    foreach (pending[i].segments[s])
+                        if (pending[i].segments[s].seen && !pending[i].segments[s].whole
+                                && pending[i].segments[s].epoch != record.epoch
+                                && same_position(pending[i].segments[s], record)) begin
+                            late_aborts++;
+                            return 1;
+                        end
+            return 0;
         endfunction
 
         function expected_segment segment_at(input expected_image image, input segment_record record);

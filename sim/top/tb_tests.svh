@@ -30,6 +30,10 @@
             "profile_limits":   test_profile("upgrade.list", "profile1_bad_header", 1);
             "profile_rejected": test_profile("cases.list", "profile1_refused", 0);
             "rate":             test_rate(selection);
+            "engine_reset_open": test_engine_reset_open();
+            "link_reset_held":  test_link_reset_held();
+            "link_reset_later": test_link_reset_later();
+            "segment_residues": test_segment_residues();
             default:            $fatal(1, "unknown test %s", name);
         endcase
     endtask
@@ -786,4 +790,305 @@
             fail($sformatf("input rate %0.1f MB/s below %0.1f, or fewer than two codestreams", slowest / 1.0e6,
                            target));
         check_logs();
+    endtask
+
+    // OUTPUT PATH
+    // Resets of each domain against the frames that the output path holds,
+    // and segments whose last frames take every token count.
+    task automatic read_residue_cases();
+        string folder;
+        if (!$value$plusargs("residue_cases=%s", folder))
+            folder = "build/residue_cases";
+        case_directory = folder;
+        case_list = "segment_residues.list";
+        read_case_list("");
+        case_directory = "tests/cases";
+        case_list = "cases.list";
+    endtask
+
+    function automatic bit still_open(input segment_record record);
+        int key;
+        key = receiver.segment_key(record.image, record.segment);
+        return receiver.open_segments.exists(key) && receiver.open_segments[key] == record;
+    endfunction
+
+    // Waits until the image has left the log's open state, and reports it.
+    task automatic wait_retired(input expected_image image, input realtime limit, output logic [31:0] state,
+                                output logic [31:0] mask);
+        realtime start;
+        start = $realtime;
+        do begin
+            read_register(LOG_STATE + 12'(2 * (image.host_number % 256)), state);
+            if (log_state(state) >= STATE_DONE || $realtime - start > limit)
+                break;
+            #5us;
+        end while (1);
+        read_register(LOG_STATE + 12'(2 * (image.host_number % 256)) + 12'd1, mask);
+    endtask
+
+    task automatic wait_sdram_ready();
+        logic [31:0] value;
+        do begin
+            #10us;
+            read_register(PORT_STATUS, value);
+        end while (!value[0]);
+    endtask
+
+    task automatic send_after_reset(input string what);
+        expected_image image;
+        expected_image later [$];
+        foreach (after_reset[i]) begin
+            send_image(after_reset[i].codestream, after_reset[i].tokens, {after_reset[i].name, " after the ", what},
+                       0, image);
+            later.push_back(image);
+        end
+        host.wait_sent();
+        wait_images(5ms);
+        foreach (later[i])
+            check_log(later[i]);
+    endtask
+
+    // ENGINE RESET WITH SEGMENTS OPEN
+    // The receiver drains slowly, so many segments have begun there when the
+    // engine domain is reset. Each must end within 200 us, in the same epoch,
+    // at the reset frame that follows every frame published before the reset.
+    // +fault=link_reset_instead resets the link domain, which ends them by a
+    // new epoch and sends no reset frame.
+    task automatic test_engine_reset_open();
+        expected_image image;
+        expected_image cut [$];
+        segment_record open_before [$];
+        logic [31:0] state;
+        logic [31:0] mask;
+        longint syncs;
+        longint reset_frames;
+        realtime start;
+        int left;
+        int ended [string];
+
+        read_case_list("groups_35,all_clusters");
+        after_reset = listed;
+        listed.delete();
+        read_case_list("dense_split,slots_busy,groups_24");
+        start_card();
+        receiver.drain_time = 300ns;
+        foreach (listed[i]) begin
+            send_image(listed[i].codestream, listed[i].tokens, {listed[i].name, " at the engine reset"}, 1, image);
+            cut.push_back(image);
+        end
+        start = $realtime;
+        while (receiver.open_segment_count() < 8 && $realtime - start < 2ms)
+            #1us;
+
+        // The snapshot is taken as the reset asserts, since the protected
+        // write takes a few microseconds to pass the host port.
+        syncs = receiver.syncs_adopted;
+        reset_frames = receiver.reset_frames;
+        fork
+            domain_reset(fault == "link_reset_instead" ? 3 : 2, 3us);
+            begin
+`ifndef NETLIST
+                @(posedge dut.engine_reset or posedge dut.link_reset);
+`endif
+                foreach (receiver.open_segments[key])
+                    open_before.push_back(receiver.open_segments[key]);
+            end
+        join
+        $display("tb_top: %0d segments open at the receiver as the engine reset asserted at %0t", open_before.size(),
+                 $realtime);
+        if (open_before.size() < 8)
+            fail($sformatf("only %0d segments open at the receiver at the engine reset", open_before.size()));
+
+        start = $realtime;
+        do begin
+            #1us;
+            left = 0;
+            foreach (open_before[i])
+                left += still_open(open_before[i]);
+        end while (left > 0 && $realtime - start < 200us);
+        foreach (open_before[i])
+            if (!still_open(open_before[i]))
+                ended[open_before[i].ended_by]++;
+        $display("tb_top: %0d reset frames; of the segments open at the reset %0d ended by their last frame, %0d by an abort frame, %0d by a reset frame, %0d by a new epoch",
+                 receiver.reset_frames - reset_frames, ended["last"], ended["abort"], ended["reset"], ended["epoch"]);
+        if (left > 0)
+            fail($sformatf("%0d of %0d segments open at the engine reset still open 200 us later", left,
+                           open_before.size()));
+        if (receiver.reset_frames == reset_frames)
+            fail("no reset frame reached the receiver after the engine reset");
+        if (ended["reset"] == 0)
+            fail("no segment open at the engine reset was ended by a reset frame");
+        if (receiver.syncs_adopted != syncs || ended["epoch"] != 0)
+            fail("the receiver adopted a new epoch in the engine reset test");
+        receiver.drain_time = 60ns;
+        wait_sdram_ready();
+
+        // Images open at the reset are reported aborted; a done entry is
+        // checked against the receiver when it is read.
+        foreach (cut[i]) begin
+            wait_retired(cut[i], 1ms, state, mask);
+            $display("tb_top: %s: log state %0d mask %04x, %0d of %0d segments at the receiver", cut[i].name,
+                     log_state(state), mask[15:0], cut[i].received, cut[i].segments.size());
+            if (!aborted_entry(state, mask) && log_state(state) != STATE_DONE)
+                fail($sformatf("%s: log state %0d after the engine reset", cut[i].name, log_state(state)));
+        end
+        send_after_reset("engine reset");
+        foreach (cut[i])
+            board.close(cut[i]);
+        check_no_open_segments("after the images that followed the engine reset");
+    endtask
+
+    // LINK RESET WITH LAST FRAMES IN A FRAME FIFO
+    // The receiver frees a frame only every 100 us, so it holds 16 frames, the
+    // replay buffer fills and the last frames of the short segments wait in
+    // the frame FIFOs. The image must retire aborted after the link reset.
+    // +fault=no_hold leaves the receiver draining, to show the hold check.
+    function automatic bit frame_fifo_shows_frame();
+`ifndef NETLIST
+        return dut.core.frame_fifos[0].fifo.read_frame || dut.core.frame_fifos[1].fifo.read_frame
+               || dut.core.frame_fifos[2].fifo.read_frame || dut.core.frame_fifos[3].fifo.read_frame;
+`else
+        return 1'b0;
+`endif
+    endfunction
+
+    task automatic test_link_reset_held();
+        expected_image image;
+        logic [31:0] state;
+        logic [31:0] mask;
+        realtime start;
+        bit held;
+
+        read_case_list("groups_35,basic");
+        after_reset = listed;
+        listed.delete();
+        read_case_list("back_to_back");
+        start_card();
+        if (fault != "no_hold")
+            receiver.drain_time = 100us;
+        send_image(listed[0].codestream, listed[0].tokens, "back_to_back held at the link reset", 1, image);
+        host.wait_sent();
+
+        start = $realtime;
+        do begin
+            #5us;
+            held = receiver.held >= 16 && frame_fifo_shows_frame();
+        end while (!held && $realtime - start < 1ms);
+        read_register(LOG_STATE + 12'(2 * (image.host_number % 256)), state);
+        $display("tb_top: receiver holds %0d frames, %0d slots busy, frame FIFO frame %0b, log state %0d, %0d of %0d segments at the receiver before the link reset at %0t",
+                 receiver.held, slots_busy_now, frame_fifo_shows_frame(), log_state(state), image.received,
+                 image.segments.size(), $realtime);
+        if (!held)
+            fail("no last frame held in a frame FIFO behind a full receiver");
+        if (log_state(state) != 3)
+            fail($sformatf("log state %0d before the link reset, open expected", log_state(state)));
+
+        domain_reset(3, 3us);
+        receiver.drain_time = 60ns;
+        wait_sdram_ready();
+        wait_retired(image, 2ms, state, mask);
+        $display("tb_top: %s: log state %0d mask %04x, %0d of %0d segments at the receiver", image.name,
+                 log_state(state), mask[15:0], image.received, image.segments.size());
+        if (!aborted_entry(state, mask))
+            fail($sformatf("%s: log state %0d mask %04x after the link reset, aborted expected", image.name,
+                           log_state(state), mask[15:0]));
+        if (board.complete(image))
+            fail("every segment of the held image reached the receiver, so no last frame was flushed");
+        send_after_reset("link reset");
+        board.close(image);
+    endtask
+
+    // LINK RESET WITH SEGMENTS STILL TO HAND OUT
+    // The link is reset once the first segments of a 216-segment image have
+    // reached the receiver. Segments handed out after the reset must arrive
+    // whole in the new epoch, and the log must show the image aborted.
+    // +fault=late_reset waits for the whole image before the reset.
+    task automatic test_link_reset_later();
+        expected_image image;
+        logic [31:0] state;
+        logic [31:0] mask;
+        longint syncs;
+        int epoch_before;
+        int later_whole;
+        int earlier_whole;
+        realtime start;
+
+        read_case_list("groups_24,basic");
+        after_reset = listed;
+        listed.delete();
+        read_residue_cases();
+        start_card();
+        receiver.drain_time = 200ns;
+        send_image(listed[0].codestream, listed[0].tokens, "residues 0 at the link reset", 1, image);
+        host.wait_sent();
+
+        start = $realtime;
+        while (image.received < (fault == "late_reset" ? image.segments.size() : 4) && $realtime - start < 2ms)
+            #500ns;
+        $display("tb_top: %0d of %0d segments at the receiver before the link reset at %0t", image.received,
+                 image.segments.size(), $realtime);
+        epoch_before = receiver.epoch;
+        syncs = receiver.syncs_adopted;
+        domain_reset(3, 3us);
+        receiver.drain_time = 60ns;
+        wait_sdram_ready();
+        wait_retired(image, 2ms, state, mask);
+
+        later_whole = 0;
+        earlier_whole = 0;
+        foreach (image.segments[s])
+            if (image.segments[s].whole) begin
+                if (image.segments[s].epoch == epoch_before)
+                    earlier_whole++;
+                else
+                    later_whole++;
+            end
+        $display("tb_top: %s: log state %0d mask %04x, %0d segments whole before the reset, %0d after, %0d late aborts",
+                 image.name, log_state(state), mask[15:0], earlier_whole, later_whole, board.late_aborts);
+        if (receiver.syncs_adopted == syncs)
+            fail("the link reset gave no new epoch at the receiver");
+        if (later_whole == 0)
+            fail("no segment of the image arrived whole in the new epoch");
+        if (!aborted_entry(state, mask))
+            fail($sformatf("%s: log state %0d mask %04x after the link reset, aborted expected", image.name,
+                           log_state(state), mask[15:0]));
+        send_after_reset("link reset");
+        board.close(image);
+    endtask
+
+    // SEGMENT LENGTHS
+    // Two generated images whose segments end in last frames of every count
+    // from 0 to 83. The first goes at the normal drain. For the second the
+    // receiver drains slowly, loses credit messages and has its
+    // acknowledgements held for a while, so the frame FIFOs fill.
+    // +fault=residue_gap leaves count 41 out of the tally.
+    task automatic test_segment_residues();
+        expected_image image;
+        bit residues [int];
+        read_residue_cases();
+        host.read_stall_percent = 10;
+        host.write_stall_percent = 30;
+        start_card();
+
+        send_image(listed[0].codestream, listed[0].tokens, listed[0].name, 0, image);
+        host.wait_sent();
+        wait_images(5ms);
+        receiver.drain_time = 600ns;
+        receiver.drop_messages = 4;
+        receiver.ack_hold_until = $realtime + 20us;
+        send_image(listed[1].codestream, listed[1].tokens, listed[1].name, 0, image);
+        host.wait_sent();
+        #200us;
+        receiver.drain_time = 60ns;
+        wait_images(10ms);
+        check_logs();
+
+        foreach (board.pending[i])
+            foreach (board.pending[i].segments[s])
+                if (board.pending[i].segments[s].whole
+                        && !(fault == "residue_gap" && board.pending[i].segments[s].tokens.size() % FRAME_TOKENS == 41))
+                    residues[board.pending[i].segments[s].tokens.size() % FRAME_TOKENS] = 1;
+        $display("tb_top: %0d of %0d last-frame token counts seen whole", residues.size(), FRAME_TOKENS);
+        if (residues.size() != FRAME_TOKENS)
+            fail($sformatf("only %0d of %0d last-frame token counts arrived whole", residues.size(), FRAME_TOKENS));
     endtask

@@ -138,6 +138,7 @@ module tb_top #(
 
     // Received segments go to the scoreboard as they arrive.
     // +fault=unreceived loses the first one, to show the done check failing.
+    // +fault=frame_count expects one frame more per segment than is sent.
     string fault;
     bit    lose_next_segment;
 
@@ -572,12 +573,27 @@ module tb_top #(
         end
     endtask
 
+    // OPEN SEGMENTS AT THE END
+    // Every segment whose first frame reached the receiver ends with its last
+    // frame, an abort frame, a reset frame or a new epoch, so none may stay
+    // open once the images are in. Frames of cut images may still be on
+    // their way, so the check waits a while before it fails.
+    task automatic check_no_open_segments(input string where, input realtime limit = 500us);
+        realtime start;
+        start = $realtime;
+        while (receiver.open_segment_count() != 0 && $realtime - start < limit)
+            #5us;
+        void'(receiver.check_no_open_segments(where));
+    endtask
+
     bit finishing = 0;
 
     task automatic finish_test();
         if (finishing)
             return;
         finishing = 1;
+        if (failures == 0 && board.all_complete())
+            check_no_open_segments({"end of ", test_name});
         if (!board.all_complete() || failures != 0 || board.errors != 0)
             report_status();
         board.final_check();
@@ -587,6 +603,9 @@ module tb_top #(
         $display("tb_top: receiver %0d tokens in %0t", receiver.tokens_received,
                  receiver.last_token_time - receiver.first_token_time);
         $display("tb_top: at most %0d of 24 slots busy at once", most_slots_busy);
+        if (board.late_aborts > 0)
+            $display("tb_top: %0d abort frames of cut segments arrived after the receiver had ended them",
+                     board.late_aborts);
         if (failures == 0)
             $display("PASS tb_top %s", test_name);
         else
@@ -600,6 +619,7 @@ module tb_top #(
         if (!$value$plusargs("test=%s", test_name))
             test_name = "cases";
         receiver.drain_time = 60ns;
+        board.frame_count_fault = $test$plusargs("fault=frame_count");
         for (int l = 0; l < 15; l++)
             receiver.lane_skew[l] = real'($urandom_range(800)) * 1ps - 400ps;
         run_test(test_name);
