@@ -49,7 +49,7 @@ $(BUILD)/top/tb_top: $(RTL) $(TB_SOURCES) $(CHECKS)
 		-o $@ > $(BUILD)/top/build.log 2>&1 || (grep -A4 %Error $(BUILD)/top/build.log | head -40; false)
 
 SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets ring_full retire_window sdram_reset_link_off \
-               sdram_reset_long profile_rejected
+               sdram_reset_long profile_rejected engine_reset_open link_reset_held link_reset_later segment_residues
 
 # SEGMENT LENGTHS
 # Generated images whose segments end in last frames of every token count
@@ -173,7 +173,7 @@ $(BUILD)/coverage/tb_top: $(RTL) $(TB_SOURCES)
 	$(VERILATOR) --coverage-line --Mdir $(BUILD)/coverage/obj --top-module tb_top $(PRIMITIVES) $(MODELS) $(RTL) \
 		$(TESTBENCH) -o $@ > $(BUILD)/coverage/build.log 2>&1 || (grep -A4 %Error $(BUILD)/coverage/build.log; false)
 
-coverage: $(BUILD)/coverage/tb_top
+coverage: $(BUILD)/coverage/tb_top $(RESIDUE_CASES)/segment_residues.list
 	rm -f $(BUILD)/coverage/*.dat
 	cd $(ROOT) && for test in $(SHORT_TESTS); do \
 		$(BUILD)/coverage/tb_top +test=$$test +verilator+seed+7 +verilator+coverage+file+$(BUILD)/coverage/$$test.dat \
