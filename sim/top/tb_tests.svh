@@ -941,7 +941,9 @@
     // LINK RESET WITH LAST FRAMES IN A FRAME FIFO
     // The receiver frees a frame only every 100 us, so it holds 16 frames, the
     // replay buffer fills and the last frames of the short segments wait in
-    // the frame FIFOs. The image must retire aborted after the link reset.
+    // the frame FIFOs. The reset waits until every slot is idle, so each lost
+    // frame belongs to a segment that has ended and will get no abort frame.
+    // The image must retire aborted after the link reset.
     // +fault=no_hold leaves the receiver draining, to show the hold check.
     function automatic bit frame_fifo_shows_frame();
 `ifndef NETLIST
@@ -972,7 +974,7 @@
         start = $realtime;
         do begin
             #5us;
-            held = receiver.held >= 16 && frame_fifo_shows_frame();
+            held = receiver.held >= 16 && slots_busy_now == 0 && frame_fifo_shows_frame();
         end while (!held && $realtime - start < 1ms);
         read_register(LOG_STATE + 12'(2 * (image.host_number % 256)), state);
         $display("tb_top: receiver holds %0d frames, %0d slots busy, frame FIFO frame %0b, log state %0d, %0d of %0d segments at the receiver before the link reset at %0t",
