@@ -42,17 +42,14 @@ module link_framer (
     localparam logic [2:0] RESET_GATHER = 3'd4;
 
     // FIFO VIEW
-    logic [3:0] available_seen;
     logic [3:0] flushing_seen;
     logic [3:0] flushing_before;
 
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
-            available_seen  <= '0;
             flushing_seen   <= '1;
             flushing_before <= '1;
         end else begin
-            available_seen  <= frame_available;
             flushing_seen   <= frame_flushing;
             flushing_before <= flushing_seen;
         end
@@ -131,19 +128,29 @@ module link_framer (
     // CHOICE
     // Round-robin from the FIFO after the one served last. The read side
     // stays in the head states for four cycles after a take, by which time
-    // available_seen counts the head read, so the choice needs no mask.
+    // the candidates count the head read, so the choice needs no mask.
     logic [1:0] served;                     // FIFO of the last take
     logic       pick_valid;
     logic [3:0] pick;                       // one-hot
 
-    wire [3:0] candidates = available_seen & ~flushing_seen;
+    // The candidates are registered from the FIFO outputs directly, in step
+    // with flushing_seen.
+    logic [3:0] candidates;
 
+    always_ff @(posedge link_clock or posedge link_reset)
+        if (link_reset)
+            candidates <= '0;
+        else
+            candidates <= frame_available & ~frame_flushing;
+
+    // Each bit of the choice is a function of six flops.
     function automatic logic [3:0] round_robin(input logic [3:0] ready, input logic [1:0] last);
         logic [3:0] chosen;
-        chosen = '0;
-        for (int step = 4; step >= 1; step--)
-            if (ready[2'(last + 2'(step))])
-                chosen = 4'b0001 << 2'(last + 2'(step));
+        logic [3:0] turned;                 // ready, rotated so that the FIFO after last is bit 0
+        logic [3:0] first;
+        turned = 4'({ready, ready} >> (3'(last) + 3'd1));
+        first  = {turned[3] && turned[2:0] == '0, turned[2] && turned[1:0] == '0, turned[1] && !turned[0], turned[0]};
+        chosen = 4'({first, first} >> (3'd3 - 3'(last)));
         return chosen;
     endfunction
 
@@ -169,6 +176,8 @@ module link_framer (
     logic [3:0] read_fifo;                  // one-hot
     logic       read_dropped;               // the build's FIFO was seen flushing
     logic [6:0] tokens_left;                // tokens from the current read on, three a read
+    logic       last_read;                  // tokens_left is 3 or less
+    logic       take_blocked;               // a flush rise is seen or a reset frame is pending
     logic [5:0] gather;                     // cycles left to gather flushes
 
     logic [70:0] head_in;
@@ -180,17 +189,45 @@ module link_framer (
             head_in = head_in | (read_fifo[f] ? frame_data[f][70:0] : 71'd0);
     end
 
-    always_ff @(posedge link_clock)
-        if (state == HEAD_LATCH)
-            read_head <= head_in;
+    // The head's token count is tested for zero as it is registered, so the
+    // read decision in HEAD_TAKE starts from flops.
+    logic head_tokens;
 
-    wire flush_now    = (flushing_seen & read_fifo) != '0;
+    always_ff @(posedge link_clock)
+        if (state == HEAD_LATCH) begin
+            read_head   <= head_in;
+            head_tokens <= head_in[56:50] != 7'd0;
+        end
+
+    // flush_now is (flushing_seen & read_fifo) != 0, formed from the
+    // registers before both, one term for a take and one for none.
+    logic take;
+    logic took;                             // a take a cycle ago
+    logic flush_kept;                       // the read FIFO's flush, a cycle ago
+    logic flush_taken;                      // the picked FIFO's flush, a cycle ago
+
+    always_ff @(posedge link_clock or posedge link_reset) begin
+        if (link_reset) begin
+            took        <= 1'b0;
+            flush_kept  <= 1'b0;
+            flush_taken <= 1'b0;
+        end else begin
+            took        <= take;
+            flush_kept  <= (frame_flushing & read_fifo) != '0;
+            flush_taken <= (frame_flushing & pick) != '0;
+        end
+    end
+
+    wire flush_now    = took ? flush_taken : flush_kept;
     wire head_dropped = read_dropped || flush_now;
-    wire head_tokens  = read_head[56:50] != 7'd0;
-    wire last_read    = tokens_left[6:2] == '0;
-    wire can_take     = state == SELECT || (state == TOKENS && (last_read || flush_now));
+
+    // take_blocked is high exactly while a flush rise is seen or a reset
+    // frame is pending, formed a cycle ahead. A flush of the FIFO being read
+    // holds reset_pending until the build has ended, so the flush needs no
+    // term of its own in can_take.
+    wire can_take     = state == SELECT || (state == TOKENS && last_read);
     wire room         = in_flight == 2'd0 ? room_first : in_flight == 2'd1 && room_second;
-    wire take         = can_take && pick_valid && room && !reset_pending && flush_rise == '0;
+    assign take       = can_take && pick_valid && room && !take_blocked;
     wire reset_now    = state == SELECT && reset_pending && gather == '0 && in_flight == 2'd0 && room_first;
 
     // Tokens reads arrive at the build side two cycles later.
@@ -206,12 +243,15 @@ module link_framer (
             read_fifo     <= '0;
             read_dropped  <= 1'b0;
             tokens_left   <= '0;
+            last_read     <= 1'b0;
+            take_blocked  <= 1'b1;
             reset_pending <= 1'b0;
             gather        <= '0;
             tokens_arriving <= '0;
             last_arriving   <= '0;
         end else begin
-            in_flight <= in_flight + 2'(take) - 2'(build_finish);
+            in_flight    <= in_flight + 2'(take) - 2'(build_finish);
+            take_blocked <= (frame_flushing & ~flushing_seen) != '0 || flush_rise != '0 || (reset_pending && !reset_now);
 
             tokens_arriving <= {tokens_arriving[0], state == TOKENS};
             last_arriving   <= {last_arriving[0], state == TOKENS && (last_read || flush_now)};
@@ -251,6 +291,7 @@ module link_framer (
                 // more and is dropped.
                 HEAD_TAKE: begin
                     tokens_left <= read_head[56:50];
+                    last_read   <= read_head[56:52] == '0;
                     if (!head_dropped && head_tokens) begin
                         frame_read <= read_fifo;
                         state      <= TOKENS;
@@ -261,6 +302,7 @@ module link_framer (
 
                 TOKENS: begin
                     tokens_left <= tokens_left - 7'd3;
+                    last_read   <= tokens_left <= 7'd6;
                     if (last_read || flush_now) begin
                         frame_read <= '0;
                         state      <= SELECT;
@@ -297,6 +339,7 @@ module link_framer (
     logic [7:0]  build_index;
     logic [1:0]  build_result;
     logic [3:0]  build_error;
+    logic [4:0]  build_payload;             // payload words of build_count tokens
 
     wire head_arriving = state == HEAD_TAKE;
 
@@ -310,6 +353,24 @@ module link_framer (
 
     wire build_flush = (flushing_seen & build_fifo) != '0;
 
+    // PAYLOAD WORDS
+    // The payload word count of the head is looked up in two registered
+    // steps, a 4-bit table for each value of the count's top three bits and
+    // then the choice among them, because the 7-bit table takes six LUT
+    // levels. It reaches the build two cycles after the head. A frame of no
+    // tokens publishes sooner and has no payload words.
+    logic [7:0][4:0] payload_parts;
+    logic [2:0]      payload_high;
+    logic [4:0]      head_payload;
+    logic [1:0]      payload_due;
+
+    always_ff @(posedge link_clock) begin
+        for (int high = 0; high < 8; high++)
+            payload_parts[high] <= payload_words({3'(high), read_head[53:50]});
+        payload_high <= read_head[56:54];
+        head_payload <= payload_parts[payload_high];
+    end
+
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             build_finish   <= 1'b0;
@@ -322,6 +383,8 @@ module link_framer (
             build_index    <= '0;
             build_result   <= '0;
             build_error    <= '0;
+            build_payload  <= '0;
+            payload_due    <= '0;
             replay_write   <= 1'b0;
             replay_write_address <= '0;
             replay_write_data    <= '0;
@@ -329,6 +392,10 @@ module link_framer (
             build_finish <= 1'b0;
             if (build_flush)
                 build_dropped <= 1'b1;
+
+            payload_due <= {payload_due[0], 1'b0};
+            if (payload_due[1])
+                build_payload <= head_payload;
 
             replay_write         <= tokens_arriving[1] && !build_dropped && !build_flush;
             replay_write_address <= {build_seq[3:0], build_entries};
@@ -350,6 +417,8 @@ module link_framer (
                 build_index    <= read_head[64:57];
                 build_result   <= read_head[66:65];
                 build_error    <= read_head[70:67];
+                build_payload  <= '0;
+                payload_due    <= 2'b01;
                 build_finish   <= head_dropped || !head_tokens;
             end
         end
@@ -364,7 +433,7 @@ module link_framer (
     frame_meta_t meta_next;
 
     always_comb begin
-        meta_next.payload  = payload_words(build_count);
+        meta_next.payload  = build_payload;
         meta_next.entries  = build_entries;
         meta_next.error    = build_error;
         meta_next.result   = build_result;

@@ -43,6 +43,7 @@ module link_sender (
     typedef enum logic [1:0] { WORD_IDLE, WORD_TRAIN, WORD_SYNC, WORD_FRAME } word_kind_t;
 
     state_t     state;
+    logic       untrained;                  // state is not TRAIN, as a flop of its own
     logic [7:0] send_seq;
     logic [7:0] top_seq;
     logic [7:0] limit_less;                 // credit limit less one
@@ -132,7 +133,7 @@ module link_sender (
         end
     end
 
-    wire       message_ok  = m_valid && state != TRAIN;
+    wire       message_ok  = m_valid && untrained;
     wire       advance     = message_ok && m_advance;
     // send_seq and m_ack both lie in [ack_seq, top_seq], at most 16 apart,
     // so the sign of their difference tells which is ahead. The tests are
@@ -149,7 +150,7 @@ module link_sender (
     // timeout waits while a message is checked or applied, and a message
     // that moves the acknowledgement restarts it instead.
     wire       ack_fire    = ack_expired && !credit_valid && !p_valid && !message_ok && state == RUN;
-    wire       credit_fire = credit_expired && state != TRAIN;
+    wire       credit_fire = credit_expired && untrained;
 
     // FRAME START
     // No frame starts in a cycle that writes send_seq from a message or the
@@ -198,6 +199,7 @@ module link_sender (
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             state         <= TRAIN;
+            untrained     <= 1'b0;
             ack_seq       <= '0;
             send_seq      <= '0;
             top_seq       <= '0;
@@ -261,10 +263,12 @@ module link_sender (
                 credit_expired <= credit_timer == CREDIT_TIMEOUT - 11'd2;
             end
 
-            if (credit_fire || (!enable && state != TRAIN)) begin
-                state <= TRAIN;
-            end else if (state == TRAIN && frame_end && enable && train_full) begin
-                state <= WAIT;
+            if (credit_fire || (!enable && untrained)) begin
+                state     <= TRAIN;
+                untrained <= 1'b0;
+            end else if (!untrained && frame_end && enable && train_full) begin
+                state     <= WAIT;
+                untrained <= 1'b1;
             end
         end
     end
@@ -546,10 +550,10 @@ module link_sender (
         end
     end
 
-    // STAGE E: the word's share of the CRC, in two halves
+    // STAGE E: the word's share of the CRC, in four quarters of 14 bits, so
+    // that each share bit is an XOR of two LUT levels
     logic [55:0] e_word;
-    logic [31:0] e_low_crc;                 // share of word bits 27:0
-    logic [31:0] e_high_crc;                // share of word bits 55:28
+    logic [3:0][31:0] e_quarter_crc;        // share of word bits 14 q + 13 to 14 q
     logic [3:0]  e_framing;
     logic        e_first;
     logic        e_tail;
@@ -557,15 +561,14 @@ module link_sender (
     always_ff @(posedge link_clock or posedge link_reset) begin
         if (link_reset) begin
             e_word     <= '0;
-            e_low_crc  <= '0;
-            e_high_crc <= '0;
+            e_quarter_crc <= '0;
             e_framing  <= FRAMING_IDLE;
             e_first    <= 1'b0;
             e_tail     <= 1'b0;
         end else begin
             e_word     <= d_word;
-            e_low_crc  <= crc32_data({28'd0, d_word[27:0]});
-            e_high_crc <= crc32_data({d_word[55:28], 28'd0});
+            for (int q = 0; q < 4; q++)
+                e_quarter_crc[q] <= crc32_data(d_word & (56'h3FFF << (14 * q)));
             e_framing  <= d_framing;
             e_first    <= d_first;
             e_tail     <= d_tail;
@@ -573,7 +576,7 @@ module link_sender (
     end
 
     // STAGE F: CRC register
-    // The two halves are joined first, so the CRC register's loop holds
+    // The four quarters are joined first, so the CRC register's loop holds
     // only its own share and one XOR input. The register then holds the
     // CRC up to and including the word in stage F, and the output stage
     // puts it into the tail.
@@ -603,7 +606,7 @@ module link_sender (
             g_tail     <= 1'b0;
         end else begin
             f_word     <= e_word;
-            f_data_crc <= e_low_crc ^ e_high_crc;
+            f_data_crc <= e_quarter_crc[0] ^ e_quarter_crc[1] ^ e_quarter_crc[2] ^ e_quarter_crc[3];
             f_framing  <= e_framing;
             f_first    <= e_first;
             f_tail     <= e_tail;
