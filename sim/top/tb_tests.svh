@@ -161,7 +161,8 @@
 
     // ALL SLOTS BUSY
     // The receiver takes a frame only every 400 ns, well below the card's
-    // rate, so the output rings fill and every slot meets back-pressure.
+    // rate, so the frame FIFOs and output rings fill and every slot meets
+    // back-pressure.
     task automatic test_slots_busy();
         read_case_list("slots_busy,segment_alignment,back_to_back,dense_split");
         start_card();
@@ -323,8 +324,9 @@
     endtask
 
     // RING FULL
-    // With the link disabled, decoded tokens stay in the rings, images stay
-    // open and the ring keeps every stored image until its 64 records are used.
+    // With the link disabled, decoded tokens stay in the frame FIFOs and
+    // output rings, images stay open and the SDRAM ring keeps every stored
+    // image until its 64 records are used.
     task automatic test_ring_full();
         expected_image image;
         logic [31:0] words [$];
@@ -536,8 +538,9 @@
     // The receiver holds its acknowledgements while small images decode, so
     // each image ends its segments in the engines and then waits for the
     // acknowledgement of its last frames, some of them held at the receiver
-    // and some still in the replay buffer or a ring. A reset of one domain
-    // there must report each such image aborted, and later images decode.
+    // and some still in the replay buffer or a frame FIFO. A reset of one
+    // domain there must report each such image aborted, and later images
+    // decode.
     function automatic bit aborted_entry(input logic [31:0] state, input logic [31:0] mask);
         return log_state(state) == STATE_ABORTED || (log_state(state) == STATE_DONE && mask[14]);
     endfunction
