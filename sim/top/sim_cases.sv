@@ -19,6 +19,7 @@ package sim_cases;
         bit          seen;
         bit          whole;            // arrived with every token, not aborted
         int          epoch;            // receiver epoch of its first frame
+        bit          late_closed;      // its late abort frame has arrived
     endclass
 
     class expected_image;
@@ -267,7 +268,7 @@ package sim_cases;
         // A segment that a link reset cut at the engine ends with an abort
         // frame in the new epoch, after the receiver has already ended its
         // first frames at the epoch change. The abort frame then closes a
-        // segment that the scoreboard holds as seen but not whole.
+        // segment that the scoreboard holds as seen but not whole, once.
         function bit late_abort(input segment_record record);
             if (!record.aborted || record.tokens.size() != 0)
                 return 0;
@@ -275,8 +276,10 @@ package sim_cases;
                 if (pending[i].lenient)
                     foreach (pending[i].segments[s])
                         if (pending[i].segments[s].seen && !pending[i].segments[s].whole
+                                && !pending[i].segments[s].late_closed
                                 && pending[i].segments[s].epoch != record.epoch
                                 && same_position(pending[i].segments[s], record)) begin
+                            pending[i].segments[s].late_closed = 1;
                             late_aborts++;
                             return 1;
                         end
