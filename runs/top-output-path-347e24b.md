@@ -88,9 +88,12 @@ Faults planted in copies of the RTL of 5a12b00 (build/plant/P*/rtl, one line eac
 
 | Plant | Line | Test | Result |
 |---|---|---|---|
-| P1 | link_framer: the flush rise sets `reset_pending` to 0, so no reset frame is sent | engine_reset_open | pending |
-| P2 | frame_mover: a last frame of 0 tokens carries result 1 | segment_residues | pending |
-| P3 | control_unit: `link_touch` held at 0, so no image is touched by a link reset | link_reset_held | pending |
+| P1 | link_framer: the flush rise sets `reset_pending` to 0, so no reset frame is sent | engine_reset_open | fail: 11 of 11 segments open at the reset still open 200 us later, no reset frame, and the end check lists the segments left open |
+| P2 | frame_mover: a last frame of 0 tokens carries result 1 | segment_residues | fail: 6 segments with result 1 (`cases` also fails, on one segment of dense_split) |
+| P3 | control_unit: `link_touch` held at 0, so no image is touched by a link reset | link_reset_held | fail: the held image stays open (log state 3) after the link reset |
+| P3 | the same | link_reset_later | fail: the image stays open (log state 3) after the link reset |
+
+Each plant was run with `SIM_JOBS=1 sim/top/run_tests.sh build/plant/P<n>/sim/top/tb_top build/plant/P<n>/logs /dev/null <test>`.
 
 ## Not run
 
