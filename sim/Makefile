@@ -21,7 +21,7 @@ VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --
 YOSYS_DATA := $(shell yosys-config --datdir)
 
 .PHONY: selftest sim-short sim-full sim-icarus coverage sim-netlist first-cycle boot sim-short-upgrade sim-full-upgrade \
-        sim-profile-mix sim-sparse-upgrade
+        sim-profile-mix sim-sparse-upgrade sim-reset-sweep
 
 # MODEL SELF-TESTS
 SELFTESTS := sdram_selftest link_selftest flash_selftest bridge_selftest
@@ -136,9 +136,37 @@ FULL_TESTS := rate:+select=rate_even:+cases=build/cases:+min_tokens=340 \
               rate:+select=rate_mixed:+cases=build/cases:+min_tokens=340 \
               rate:+select=rate_small:+cases=build/cases:+min_tokens=340
 
+# The reset sweep of the output path follows, so that each set reports even
+# when the other fails.
 sim-full: $(BUILD)/top/tb_top
 	test -f $(ROOT)/build/cases/cases.list || { echo "sim-full: run make cases first"; false; }
-	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/full /dev/null $(FULL_TESTS)
+	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/full /dev/null $(FULL_TESTS); \
+		rate=$$?; $(MAKE) -C $(ROOT)/sim sim-reset-sweep; sweep=$$?; exit $$((rate | sweep))
+
+# OUTPUT PATH RESET SWEEP
+# The output path's reset tests at other seeds and reset points: the count of
+# segments open at an engine reset, the wait after the receiver has filled
+# before a link reset, and the count of segments in before a link reset.
+RESET_SWEEP := \
+	engine_reset_open:+verilator+seed+1:+reset_open=1 \
+	engine_reset_open:+verilator+seed+2:+reset_open=4 \
+	engine_reset_open:+verilator+seed+3:+reset_open=12 \
+	engine_reset_open:+verilator+seed+4:+reset_open=16 \
+	engine_reset_open:+verilator+seed+5:+reset_open=24 \
+	link_reset_held:+verilator+seed+1 \
+	link_reset_held:+verilator+seed+2:+hold_extra=20 \
+	link_reset_held:+verilator+seed+3:+hold_extra=100 \
+	link_reset_held:+verilator+seed+4:+hold_extra=300 \
+	link_reset_later:+verilator+seed+1:+reset_after=1 \
+	link_reset_later:+verilator+seed+2:+reset_after=12 \
+	link_reset_later:+verilator+seed+3:+reset_after=24 \
+	link_reset_later:+verilator+seed+4:+reset_after=48 \
+	link_reset_later:+verilator+seed+5:+reset_after=96 \
+	segment_residues:+verilator+seed+1 \
+	segment_residues:+verilator+seed+2
+
+sim-reset-sweep: $(BUILD)/top/tb_top $(RESIDUE_CASES)/segment_residues.list
+	cd $(ROOT) && SIM_JOBS=2 sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/top/logs_sweep /dev/null $(RESET_SWEEP)
 
 # The upgrade build runs the same rates on the profile-0 cases and on their
 # profile-1 counterparts, both from upgrade.list.

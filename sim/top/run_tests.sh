@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: run_tests.sh BINARY LOG_DIR KNOWN_FAILURES TEST[:+PLUSARG[:+PLUSARG]]...
-# SIM_JOBS (default 3) tests run at once.
+# SIM_JOBS (default 3) tests run at once. A run takes seed 7 unless its
+# entry gives +verilator+seed+N.
 set -uo pipefail
 
 binary=$1
@@ -23,12 +24,14 @@ for entry in "$@"; do
     plusargs=""
     [[ $entry == *:* ]] && plusargs=${entry#*:}
     plusargs=${plusargs//:/ }
+    seed=+verilator+seed+7
+    [[ $plusargs == *+verilator+seed+* ]] && seed=""
     log=$log_dir/$(log_name "$entry").log
     (
         start=$(date +%s)
         # Line buffering keeps the log whole when a run is cut short.
         # shellcheck disable=SC2086
-        stdbuf -oL "$binary" +test="$test" +verilator+seed+7 $plusargs > "$log" 2>&1
+        stdbuf -oL "$binary" +test="$test" $seed $plusargs > "$log" 2>&1
         echo "exit $? seconds $(( $(date +%s) - start ))" >> "$log"
     ) &
 done

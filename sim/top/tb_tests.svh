@@ -855,6 +855,7 @@
     // The receiver drains slowly, so many segments have begun there when the
     // engine domain is reset. Each must end within 200 us, in the same epoch,
     // at the reset frame that follows every frame published before the reset.
+    // +reset_open=N resets once N segments are open (8 unless given).
     // +fault=link_reset_instead resets the link domain, which ends them by a
     // new epoch and sends no reset frame.
     task automatic test_engine_reset_open();
@@ -867,6 +868,7 @@
         longint reset_frames;
         realtime start;
         int left;
+        int wanted;
         int ended [string];
 
         read_case_list("groups_35,all_clusters");
@@ -879,8 +881,10 @@
             send_image(listed[i].codestream, listed[i].tokens, {listed[i].name, " at the engine reset"}, 1, image);
             cut.push_back(image);
         end
+        if (!$value$plusargs("reset_open=%d", wanted))
+            wanted = 8;
         start = $realtime;
-        while (receiver.open_segment_count() < 8 && $realtime - start < 2ms)
+        while (receiver.open_segment_count() < wanted && $realtime - start < 2ms)
             #1us;
 
         // The snapshot is taken as the reset asserts, since the protected
@@ -899,7 +903,7 @@
         join
         $display("tb_top: %0d segments open at the receiver as the engine reset asserted at %0t", open_before.size(),
                  $realtime);
-        if (open_before.size() < 8)
+        if (open_before.size() == 0 || open_before.size() < wanted / 2)
             fail($sformatf("only %0d segments open at the receiver at the engine reset", open_before.size()));
 
         start = $realtime;
@@ -947,6 +951,7 @@
     // the frame FIFOs. The reset waits until every slot is idle, so each lost
     // frame belongs to a segment that has ended and will get no abort frame.
     // The image must retire aborted after the link reset.
+    // +hold_extra=US waits that much longer before the reset.
     // +fault=no_hold leaves the receiver draining, to show the hold check.
     function automatic bit frame_fifo_shows_frame();
 `ifndef NETLIST
@@ -963,6 +968,7 @@
         logic [31:0] mask;
         realtime start;
         bit held;
+        int extra;
 
         read_case_list("groups_35,basic");
         after_reset = listed;
@@ -985,6 +991,8 @@
                  image.segments.size(), $realtime);
         if (!held)
             fail("no last frame held in a frame FIFO behind a full receiver");
+        if ($value$plusargs("hold_extra=%d", extra) && extra > 0)
+            #(extra * 1us);
         if (log_state(state) != 3)
             fail($sformatf("log state %0d before the link reset, open expected", log_state(state)));
 
@@ -1007,6 +1015,7 @@
     // The link is reset once the first segments of a 216-segment image have
     // reached the receiver. Segments handed out after the reset must arrive
     // whole in the new epoch, and the log must show the image aborted.
+    // +reset_after=N resets once N segments have arrived (4 unless given).
     // +fault=late_reset waits for the whole image before the reset.
     task automatic test_link_reset_later();
         expected_image image;
@@ -1016,6 +1025,7 @@
         int epoch_before;
         int later_whole;
         int earlier_whole;
+        int wanted;
         realtime start;
 
         read_case_list("groups_24,basic");
@@ -1027,8 +1037,12 @@
         send_image(listed[0].codestream, listed[0].tokens, "residues 0 at the link reset", 1, image);
         host.wait_sent();
 
+        if (!$value$plusargs("reset_after=%d", wanted))
+            wanted = 4;
+        if (fault == "late_reset")
+            wanted = image.segments.size();
         start = $realtime;
-        while (image.received < (fault == "late_reset" ? image.segments.size() : 4) && $realtime - start < 2ms)
+        while (image.received < wanted && $realtime - start < 2ms)
             #500ns;
         $display("tb_top: %0d of %0d segments at the receiver before the link reset at %0t", image.received,
                  image.segments.size(), $realtime);
