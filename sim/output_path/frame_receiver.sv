@@ -1,4 +1,4 @@
-// Receiver side of the link for the ring testbench: line, frame checks, receiver rules and credit line.
+// Receiver side of the link for the output path testbench: line, frame checks, receiver rules and credit line.
 module frame_receiver (
     input  logic        link_clock,
     input  logic        link_reset,
@@ -22,6 +22,8 @@ module frame_receiver (
     int credit_jitter    = 0;           // extra idle bits after a message, 0 to this
     int credit_period    = 138;         // link cycles from one message start to the next
     int acked_rate       = 70;          // percent of cycles with acked_ready high
+    int hold_at          = -1;          // cycle from which no buffer is freed
+    int hold_length      = 0;
 
     initial begin
         void'($value$plusargs("acked_rate=%d", acked_rate));
@@ -32,6 +34,8 @@ module frame_receiver (
         void'($value$plusargs("credit_gap=%d", credit_gap));
         void'($value$plusargs("credit_gap_every=%d", credit_gap_every));
         void'($value$plusargs("credit_jitter=%d", credit_jitter));
+        void'($value$plusargs("hold_at=%d", hold_at));
+        void'($value$plusargs("hold_length=%d", hold_length));
     end
 
     // ACCEPTED FRAMES
@@ -190,7 +194,8 @@ module frame_receiver (
         accepted++;
         expected = expected + 8'd1;
         resend   = 0;
-        if (words[0][1:0] != KIND_DATA && !beats_cut) begin
+        // Only last and abort frames give a beat.
+        if ((words[0][1:0] == KIND_LAST || words[0][1:0] == KIND_ABORT) && !beats_cut) begin
             beat_seqs.push_back(seq);
             beat_images.push_back(words[0][28:25]);
             beat_acked.push_back(0);
@@ -207,7 +212,7 @@ module frame_receiver (
         automatic bit          ended   = after_tail;
         automatic bit          quiet   = cycle - last_reset_cycle > LINE_DELAY + 4;
         after_tail = 0;
-        if (buffered > 0 && $urandom_range(99) < consume_rate)
+        if (buffered > 0 && $urandom_range(99) < consume_rate && !holding())
             buffered--;
         // The length comes from the header alone. A frame cut short or a body
         // word right after a tail is a length error unless the header was
@@ -251,6 +256,10 @@ module frame_receiver (
             end
         end
     end
+
+    function automatic bit holding();
+        return hold_at >= 0 && cycle >= hold_at && cycle < hold_at + hold_length;
+    endfunction
 
     // CREDIT LINE
     // A message starts every 46 bit times of three link cycles each: ten
