@@ -148,13 +148,21 @@ module tb_top #(
         lose_next_segment = fault == "unreceived";
     end
 
+    // +fault=late_abort_twice hands each late abort frame over twice.
     always @(posedge bridge_clk)
         while (receiver.finished.size() > 0)
             if (lose_next_segment) begin
                 void'(receiver.finished.pop_front());
                 lose_next_segment = 0;
-            end else
-                board.take(receiver.finished.pop_front());
+            end else begin
+                segment_record record;
+                int late;
+                record = receiver.finished.pop_front();
+                late = board.late_aborts;
+                board.take(record);
+                if (fault == "late_abort_twice" && board.late_aborts != late)
+                    board.take(record);
+            end
 
     // WATCHDOG
     // Work is pending while an image lacks segments or the host has words

@@ -42,7 +42,8 @@ Command for the top-level tests: `SIM_JOBS=2 sim/top/run_tests.sh build/sim/top/
 | sim-reset-sweep, 16 runs | not run | 16 pass | 16 pass | 6 to 12 each |
 | sim-short-upgrade: profile0, profile1, profile_limits | 3 pass | 3 pass | 3 pass | 60, 32, 8 |
 | sim-profile-mix | pass (347e24b) | pass | pass | 109 |
-| selftest, boot | not run | pass | | |
+| selftest, boot | not run | pass | pass | |
+| `SIM_JOBS=2 make -C sim sim-short` as one command | does not build | not run | pass (exit 0) | 330 in all |
 | first-cycle (`make -j2 -C sim/first_cycle run`) | does not build | not run | 95 pass, 4 known failures | 119 in all |
 
 5a12b00 merges t-outpath 3cb26f6, t-link eeba9e7 and t-models cde096f with the testbench of 221fab3. dfba8ad and bdfb655 are later merges of the same branches, bdfb655 with the first-cycle benches as well.
@@ -96,4 +97,3 @@ The case generator refuses to write its list when a residue is missing. A copy w
 
 - The plants and wrong expectations were run on the commits named, not again on bdfb655.
 - The netlist smoke test, coverage, the four-state run and the full-length rate runs were not run. `link_reset_held` reads the frame FIFOs' `read_frame` by hierarchical name, so it has no netlist form.
-- The second-copy rule of the late abort was not shown failing.
