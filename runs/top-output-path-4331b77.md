@@ -1,6 +1,6 @@
 # Top-level tests of the output path
 
-We added four top-level tests for review rows 12 to 15, a reset sweep of them, and two rules that every top-level test now checks. Every top-level test passes on the joined output path at bdfb655, which merges the engine side, the frame FIFO and framer, the receiver model and the first-cycle benches of the new path. The testbench is in sim/top (tb_top.sv, tb_tests.svh, sim_cases.sv, run_tests.sh), the case generator in sim/top/make_residue_cases.py and the make rules in sim/Makefile.
+We added four top-level tests for review rows 12 to 15, a reset sweep of them, and two rules that every top-level test now checks. Every top-level test passes on the joined output path at 4331b77, which merges the engine side, the frame FIFO and framer, the receiver model and the first-cycle benches of the new path. The testbench is in sim/top (tb_top.sv, tb_tests.svh, sim_cases.sv, run_tests.sh), the case generator in sim/top/make_residue_cases.py and the make rules in sim/Makefile.
 
 ## Tests added
 
@@ -19,36 +19,36 @@ A link reset ends a segment twice at the receiver when the engine side cut it: t
 
 ## Results
 
-Command for the top-level tests: `SIM_JOBS=2 sim/top/run_tests.sh build/sim/top/tb_top build/sim/top/logs_<commit> sim/top/known_failures.txt <sim-short list>` with the binary of `make -C sim build/sim/top/tb_top`. Seconds are at bdfb655.
+Command for the top-level tests: `SIM_JOBS=2 sim/top/run_tests.sh build/sim/top/tb_top build/sim/top/logs_<commit> sim/top/known_failures.txt <sim-short list>` with the binary of `make -C sim build/sim/top/tb_top`. Seconds are at 4331b77.
 
-| Test | 5a12b00 | dfba8ad | bdfb655 | Seconds |
-|---|---|---|---|---|
-| smoke | pass | pass | pass | 8 |
-| cases | pass | pass | pass | 69 |
-| flash | pass | pass | pass | 15 |
-| host_protocol | pass | pass | pass | 38 |
-| link_errors | pass | pass | pass | 22 |
-| slots_busy | pass | pass | pass | 12 |
-| resets | pass | pass | pass | 47 |
-| ring_full | pass | pass | pass | 67 |
-| retire_window | pass | pass | pass | 16 |
-| sdram_reset_link_off | pass | pass | pass | 13 |
-| sdram_reset_long | pass | pass | pass | 27 |
-| profile_rejected | pass | pass | pass | 5 |
-| engine_reset_open | pass | pass | pass | 13 |
-| link_reset_held | pass (347e24b) | pass | pass | 9 |
-| link_reset_later | pass | pass | pass | 10 |
-| segment_residues | pass | pass | pass | 13 |
-| sim-reset-sweep, 16 runs | not run | 16 pass | 16 pass | 6 to 12 each |
-| sim-short-upgrade: profile0, profile1, profile_limits | 3 pass | 3 pass | 3 pass | 60, 32, 8 |
-| sim-profile-mix | pass (347e24b) | pass | pass | 109 |
-| selftest, boot | not run | pass | pass | |
-| `SIM_JOBS=2 make -C sim sim-short` as one command | does not build | not run | pass (exit 0) | 330 in all |
-| first-cycle (`make -j2 -C sim/first_cycle run`) | does not build | not run | 95 pass, 4 known failures | 119 in all |
+| Test | 5a12b00 | dfba8ad | bdfb655 | 4331b77 | Seconds |
+|---|---|---|---|---|---|
+| smoke | pass | pass | pass | pass | 6 |
+| cases | pass | pass | pass | pass | 73 |
+| flash | pass | pass | pass | pass | 18 |
+| host_protocol | pass | pass | pass | pass | 37 |
+| link_errors | pass | pass | pass | pass | 24 |
+| slots_busy | pass | pass | pass | pass | 13 |
+| resets | pass | pass | pass | pass | 44 |
+| ring_full | pass | pass | pass | pass | 68 |
+| retire_window | pass | pass | pass | pass | 14 |
+| sdram_reset_link_off | pass | pass | pass | pass | 14 |
+| sdram_reset_long | pass | pass | pass | pass | 26 |
+| profile_rejected | pass | pass | pass | pass | 5 |
+| engine_reset_open | pass | pass | pass | pass | 10 |
+| link_reset_held | pass (347e24b) | pass | pass | pass | 7 |
+| link_reset_later | pass | pass | pass | pass | 9 |
+| segment_residues | pass | pass | pass | pass | 15 |
+| sim-reset-sweep, 16 runs | not run | 16 pass | 16 pass | 16 pass | 6 to 12 each |
+| sim-short-upgrade: profile0, profile1, profile_limits | 3 pass | 3 pass | 3 pass | 3 pass | 68, 37, 9 |
+| sim-profile-mix | pass (347e24b) | pass | pass | pass | 141 |
+| selftest, boot | not run | pass | pass | pass | |
+| first-cycle (`make -C sim first-cycle`) | does not build | not run | 95 pass, 4 known failures | 95 pass, 4 known failures | |
+| `SIM_JOBS=2 make -C sim sim-short` as one command | does not build | not run | pass (exit 0, 330 s) | pass (exit 0, 397 s with boot and first-cycle rebuilt) | |
 
-5a12b00 merges t-outpath 3cb26f6, t-link eeba9e7 and t-models cde096f with the testbench of 221fab3. dfba8ad and bdfb655 are later merges of the same branches, bdfb655 with the first-cycle benches as well.
+5a12b00 merges t-outpath 3cb26f6, t-link eeba9e7 and t-models cde096f with the testbench of 221fab3. dfba8ad, bdfb655 and 4331b77 are later merges of the same branches, the last two with the first-cycle benches as well.
 
-Lines from the new tests' logs at bdfb655 and from the sweep at dfba8ad:
+Lines from the new tests' logs at 5a12b00 (link_reset_held at 347e24b) and from the sweep at dfba8ad:
 
 ```
 engine_reset_open: 11 segments open at the receiver as the engine reset asserted
@@ -90,10 +90,11 @@ Wrong expectations, each run once with `+fault=NAME`:
 | `late_reset` (reset after the whole image) | link_reset_later | 221fab3 | fail, "no segment of the image arrived whole in the new epoch" |
 | `no_hold` (receiver keeps draining) | link_reset_held | 347e24b | fail, "no last frame held in a frame FIFO behind a full receiver" and 3 more |
 | `link_reset_instead` (link reset in place of the engine reset) | engine_reset_open | 347e24b | fail, "no reset frame reached the receiver", "the receiver adopted a new epoch" |
+| `late_abort_twice` (each late abort frame handed over twice) | link_reset_later | 4331b77 | fail, "link image 0 segment 19 (gx 36 gy 0 plane 2) matches no expected image" and more |
 
 The case generator refuses to write its list when a residue is missing. A copy with residue 7 left out and a fixed filler count stopped with `residues mod 84 missing: [7]` (exit 1).
 
 ## Not run or not checked
 
-- The plants and wrong expectations were run on the commits named, not again on bdfb655.
+- The plants and wrong expectations were run on the commits named, not again on 4331b77.
 - The netlist smoke test, coverage, the four-state run and the full-length rate runs were not run. `link_reset_held` reads the frame FIFOs' `read_frame` by hierarchical name, so it has no netlist form.
