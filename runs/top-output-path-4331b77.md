@@ -15,7 +15,7 @@ All four are in `make -C sim sim-short`. `make -C sim sim-reset-sweep` runs them
 
 ## Cause and fix in the testbench
 
-A link reset ends a segment twice at the receiver when the engine side cut it: the new epoch ends its first frames, and the abort frame that the engine writes in the new epoch then arrives as a segment of one abort frame. The scoreboard matched a segment only once, so that abort frame "matched no expected image", and `link_errors` failed on the joined path for that reason alone. The scoreboard now takes one token-free abort frame for a segment of a touched image that it already holds as ended and not whole, and counts it as a late abort. A second such frame for the same segment still fails.
+A link reset ends a segment twice at the receiver when the engine side cut it: the new epoch ends its first frames, and the abort frame that the engine writes in the new epoch then arrives as a segment of one abort frame. The scoreboard matched a segment only once, so that abort frame "matched no expected image", which is how `link_errors` failed in the first top-level run of the joined path at 022ee6f. The scoreboard now takes one token-free abort frame for a segment of a touched image that it already holds as ended and not whole, and counts it as a late abort. A second such frame for the same segment still fails.
 
 ## Results
 
@@ -46,7 +46,7 @@ Command for the top-level tests: `SIM_JOBS=2 sim/top/run_tests.sh build/sim/top/
 | first-cycle (`make -C sim first-cycle`) | does not build | not run | 95 pass, 4 known failures | 95 pass, 4 known failures | |
 | `SIM_JOBS=2 make -C sim sim-short` as one command | does not build | not run | pass (exit 0, 330 s) | pass (exit 0, 397 s with boot and first-cycle rebuilt) | |
 
-5a12b00 merges t-outpath 3cb26f6, t-link eeba9e7 and t-models cde096f with the testbench of 221fab3. dfba8ad, bdfb655 and 4331b77 are later merges of the same branches, the last two with the first-cycle benches as well.
+5a12b00 merges the engine side at 3cb26f6, the frame FIFO and framer at eeba9e7 and the receiver model at cde096f with the testbench of 221fab3. dfba8ad, bdfb655 and 4331b77 are later merges of the same work, the last two with the first-cycle benches of the new path as well.
 
 Lines from the new tests' logs at 5a12b00 (link_reset_held at 347e24b) and from the sweep at dfba8ad:
 
