@@ -21,7 +21,7 @@ VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --
 YOSYS_DATA := $(shell yosys-config --datdir)
 
 .PHONY: selftest sim-short sim-full sim-icarus coverage sim-netlist first-cycle boot sim-short-upgrade sim-full-upgrade \
-        sim-profile-mix sim-sparse-upgrade
+        sim-profile-mix sim-sparse-upgrade sim-reset-sweep
 
 # MODEL SELF-TESTS
 SELFTESTS := sdram_selftest link_selftest flash_selftest bridge_selftest
@@ -49,11 +49,19 @@ $(BUILD)/top/tb_top: $(RTL) $(TB_SOURCES) $(CHECKS)
 		-o $@ > $(BUILD)/top/build.log 2>&1 || (grep -A4 %Error $(BUILD)/top/build.log | head -40; false)
 
 SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets ring_full retire_window sdram_reset_link_off \
-               sdram_reset_long profile_rejected
+               sdram_reset_long profile_rejected engine_reset_open link_reset_held link_reset_later segment_residues
+
+# SEGMENT LENGTHS
+# Generated images whose segments end in last frames of every token count
+# from 0 to 83, for the residue and link reset tests.
+RESIDUE_CASES := $(ROOT)/build/residue_cases
+
+$(RESIDUE_CASES)/segment_residues.list: $(ROOT)/sim/top/make_residue_cases.py $(wildcard $(ROOT)/model/*.py)
+	python3 $< --out $(RESIDUE_CASES)
 
 # The boot and first-cycle tests run after the top-level tests, so that each
 # set reports even when another fails.
-sim-short: selftest $(BUILD)/top/tb_top
+sim-short: selftest $(BUILD)/top/tb_top $(RESIDUE_CASES)/segment_residues.list
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/top/logs sim/top/known_failures.txt $(SHORT_TESTS); \
 		top=$$?; $(MAKE) -C $(ROOT)/sim boot; boot=$$?; $(MAKE) -C $(ROOT)/sim first-cycle; first=$$?; \
 		exit $$((top | boot | first))
@@ -140,10 +148,38 @@ $(SHORT_SEGMENTS)/sparse_p%.list: $(ROOT)/sim/top/make_sparse_upgrade.py
 SHORT_SEGMENT_TEST = rate:+select=sparse_p$(1):+cases=$(SHORT_SEGMENT_CASES):+list=sparse_p$(1).list:+min_tokens=340
 FULL_KNOWN := $(ROOT)/sim/top/full_known_failures.txt
 
+# The reset sweep of the output path follows, so that each set reports even
+# when the other fails.
 sim-full: $(BUILD)/top/tb_top $(SHORT_SEGMENTS)/sparse_p0.list
 	test -f $(ROOT)/build/cases/cases.list || { echo "sim-full: run make cases first"; false; }
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/full $(FULL_KNOWN) $(FULL_TESTS) \
-		$(call SHORT_SEGMENT_TEST,0)
+		$(call SHORT_SEGMENT_TEST,0); \
+		rate=$$?; $(MAKE) -C $(ROOT)/sim sim-reset-sweep; sweep=$$?; exit $$((rate | sweep))
+
+# OUTPUT PATH RESET SWEEP
+# The output path's reset tests at other seeds and reset points: the count of
+# segments open at an engine reset, the wait after the receiver has filled
+# before a link reset, and the count of segments in before a link reset.
+RESET_SWEEP := \
+	engine_reset_open:+verilator+seed+1:+reset_open=1 \
+	engine_reset_open:+verilator+seed+2:+reset_open=4 \
+	engine_reset_open:+verilator+seed+3:+reset_open=12 \
+	engine_reset_open:+verilator+seed+4:+reset_open=16 \
+	engine_reset_open:+verilator+seed+5:+reset_open=24 \
+	link_reset_held:+verilator+seed+1 \
+	link_reset_held:+verilator+seed+2:+hold_extra=20 \
+	link_reset_held:+verilator+seed+3:+hold_extra=100 \
+	link_reset_held:+verilator+seed+4:+hold_extra=300 \
+	link_reset_later:+verilator+seed+1:+reset_after=1 \
+	link_reset_later:+verilator+seed+2:+reset_after=12 \
+	link_reset_later:+verilator+seed+3:+reset_after=24 \
+	link_reset_later:+verilator+seed+4:+reset_after=48 \
+	link_reset_later:+verilator+seed+5:+reset_after=96 \
+	segment_residues:+verilator+seed+1 \
+	segment_residues:+verilator+seed+2
+
+sim-reset-sweep: $(BUILD)/top/tb_top $(RESIDUE_CASES)/segment_residues.list
+	cd $(ROOT) && SIM_JOBS=2 sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/top/logs_sweep /dev/null $(RESET_SWEEP)
 
 # The upgrade build runs the same rates on the profile-0 cases and on their
 # profile-1 counterparts, both from upgrade.list.
@@ -190,7 +226,7 @@ $(BUILD)/coverage/tb_top: $(RTL) $(TB_SOURCES)
 	$(VERILATOR) --coverage-line --Mdir $(BUILD)/coverage/obj --top-module tb_top $(PRIMITIVES) $(MODELS) $(RTL) \
 		$(TESTBENCH) -o $@ > $(BUILD)/coverage/build.log 2>&1 || (grep -A4 %Error $(BUILD)/coverage/build.log; false)
 
-coverage: $(BUILD)/coverage/tb_top
+coverage: $(BUILD)/coverage/tb_top $(RESIDUE_CASES)/segment_residues.list
 	rm -f $(BUILD)/coverage/*.dat
 	cd $(ROOT) && for test in $(SHORT_TESTS); do \
 		$(BUILD)/coverage/tb_top +test=$$test +verilator+seed+7 +verilator+coverage+file+$(BUILD)/coverage/$$test.dat \
