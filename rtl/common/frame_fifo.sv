@@ -22,11 +22,13 @@ module frame_fifo (
         return value ^ (value >> 1);
     endfunction
 
+    // Each bit is the parity of the bits above it, formed as its own tree.
+    // The running form was mapped as a chain of eight LUTs, which missed the
+    // engine clock once the write side was placed in the link region.
     function automatic pointer_t from_gray(pointer_t value);
         pointer_t result;
-        result[10] = value[10];
-        for (int i = 9; i >= 0; i--)
-            result[i] = result[i+1] ^ value[i];
+        for (int i = 0; i <= 10; i++)
+            result[i] = ^(value >> i);
         return result;
     endfunction
 
