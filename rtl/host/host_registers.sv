@@ -1,6 +1,6 @@
 // Register map, key, counters, status log and flash window control of the host port.
 module host_registers #(
-    parameter logic [15:0] DESIGN_VERSION = 16'h0200,     // release 2.0, major and minor
+    parameter logic [15:0] DESIGN_VERSION = 16'h0201,     // release 2.1, major and minor
     parameter logic        UPGRADE_SLOT   = 1'b0
 ) (
     input  logic        clock,

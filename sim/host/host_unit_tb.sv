@@ -398,7 +398,7 @@ module host_unit_tb #(
 
         // Identification and plain registers
         expect_register(12'h000, 32'h534E4144);
-        expect_register(12'h001, 32'h00000200);
+        expect_register(12'h001, 32'h00000201);
         expect_register(12'h002, 32'h00000100);
         register_write(12'h030, 32'h00ABCDEF);
         expect_register(12'h030, 32'h00ABCDEF);
