@@ -484,7 +484,7 @@ module control_scheduler #(
     // after it was fenced. The request waits FENCE_HOLD cycles, which covers
     // a segment's end from its done signal to a finished frame in its ring.
     // It then waits until every engine's output_pending has been seen low
-    // since the hold began, so each such frame is in its frame FIFO, and a
+    // after the hold, so each such frame is in its frame FIFO, and a
     // further FENCE_SETTLE cycles, so its publication reaches the link ahead
     // of the request. The request stays low for FENCE_GUARD cycles after an
     // answer, so the link is idle again before the next one.
@@ -499,7 +499,7 @@ module control_scheduler #(
     logic [15:0] fence_taken;               // numbers that the request in flight covers
     logic [6:0]  fence_timer;
     logic [3:0]  pending_seen;              // output_pending, registered
-    logic [3:0]  output_clear;              // engines seen with output_pending low in this hold
+    logic [3:0]  output_clear;              // engines seen with output_pending low after the hold
     logic        fence_settling;
     logic [7:0]  owes_beats;                // listed, numbered and short of beats, a cycle old
     logic        retired;                   // a tag was freed by its retire in the cycle before
@@ -551,9 +551,12 @@ module control_scheduler #(
                     output_clear   <= '0;
                     fence_settling <= 1'b0;
                 end
+                // Marks taken during the hold are dropped, because an end
+                // entry still in a ring's write port is not yet pending.
                 FENCE_HOLDING: begin
                     if (fence_timer != 7'd0) begin
-                        fence_timer <= fence_timer - 7'd1;
+                        fence_timer  <= fence_timer - 7'd1;
+                        output_clear <= '0;
                     end else if (!fence_settling) begin
                         if (output_clear == 4'hf) begin
                             fence_timer    <= FENCE_SETTLE;
