@@ -30,6 +30,8 @@ fence_checks: 2 fence runs, fenced heads written in the hold 0 before and 0 afte
 PASS tb_top sdram_reset_link_off
 ```
 
+As a baseline, `make -C sim/output_path test` at b7664b9 passes 43 runs, with `reader-head-timing` failing as listed, and catches its 9 planted faults and the changed frame.
+
 The top-level `link_errors` test fails on this branch with "link image 6 segment 0 (gx 0 gy 0 plane 1) matches no expected image", the scoreboard case recorded by the top-level tests work, whose fix is not merged here. Its fence check passes.
 
 The 15 listed sweep failures all end with "0 reset frames after 1 engine-domain resets" and no other error. Seven have the engine-domain reset 0 to 14 link cycles after the link-domain reset, while the FIFOs still flush, and eight have the link-domain reset 2 to 30 link cycles after the engine-domain reset. Runs at 18 to 60 cycles in the first order, and at 24 and 40 in the second, pass.
@@ -57,4 +59,4 @@ The 15 listed sweep failures all end with "0 reset frames after 1 engine-domain 
 
 ## Not run or not examined
 
-The sender's reset frame encoding and CRC, the replay and go-back rules with reset frames, the receiver model, routed crossing delays, the Murphi models and bounded proofs, the engine loop, slot readers and the SDRAM side were not reviewed. The output path, link and first-cycle suites and the upgrade build were not rerun, and the fence check ran only on the five tests in the table. Each sweep case ran on one seed. The fence check's near-miss count was not tested on a planted fault, because no copy was made that shortens the retire path.
+The sender's reset frame encoding and CRC, the replay and go-back rules with reset frames, the receiver model, routed crossing delays, the Murphi models and bounded proofs, the engine loop, slot readers and the SDRAM side were not reviewed. The link and first-cycle suites and the upgrade build were not rerun, and the fence check ran only on the five tests in the table. Each sweep case ran on one seed. The fence check's near-miss count was not tested on a planted fault, because no copy was made that shortens the retire path.
