@@ -25,6 +25,10 @@ module frame_fifo_phases;
     // after it, so that transfers are refused from the far reset's assertion.
     int      far_edges     = 5;
 
+    // An engine reset raises the flush level only at the next engine edge,
+    // so read_frame may stay high for one engine period more.
+    int      far_read_edges_limit;
+
     initial begin
         if ($test$plusargs("strict"))
             far_edges = 1;
@@ -37,6 +41,7 @@ module frame_fifo_phases;
         if ($value$plusargs("read_gaps=%d", read_gaps)) ;
         early_read = $test$plusargs("early_read");
         if ($value$plusargs("head_gap=%d", head_gap)) ;
+        far_read_edges_limit = $test$plusargs("strict") ? far_edges : far_edges + $rtoi($ceil(engine_period / link_period));
     end
 
     task automatic fail(string message);
@@ -307,7 +312,7 @@ module frame_fifo_phases;
                 engine_reset_seen = 0;
                 if (far_read_edges > flush_wait_most)
                     flush_wait_most = far_read_edges;
-            end else if (far_read_edges > far_edges && read_frame) begin
+            end else if (far_read_edges > far_read_edges_limit && read_frame) begin
                 fail($sformatf("read_frame high %0d link edges into an engine-domain reset with no flush shown",
                                far_read_edges));
             end
