@@ -1,14 +1,14 @@
 Unit interfaces
 ===============
 
-This note fixes the boundaries between the RTL units, so that each unit can be built and tested on its own. Units own their folders under ``rtl/``. A crossing FIFO is placed in the unit on its read side unless stated otherwise, and its write port is brought out on that unit's boundary with the writing domain's clock.
+The boundaries between the RTL units let each unit be built and tested on its own. Units own their folders under ``rtl/``. A crossing FIFO is placed in the unit on its read side unless stated otherwise, and its write port is brought out on that unit's boundary with the writing domain's clock.
 
 Every stream uses a valid/ready handshake. A beat moves when both are high on a rising edge. The source holds the beat stable until it moves and never waits for ready before asserting valid. A sink may drop ready at any beat. No port accepts a transfer while the logic behind it is in reset (its ready is low).
 
 Clock domains and library
 -------------------------
 
-The units run in the bridge (``host``), sdram (``sdram``), engine (``control``, ``engine``) and link (``link``) domains of the specification's clock table, and each domain has its own reset ``<domain>_reset`` (specification, Pins, clocks and resets). Every crossing uses a module of ``rtl/common`` (Clock crossings). Either side's reset of a ``dc_fifo`` flushes both sides, and both sides refuse transfers until the flush is done.
+The units run in the bridge (``host``), sdram (``sdram``), engine (``control``, ``engine``) and link (``link``) domains, each with its own reset ``<domain>_reset``. Every crossing uses a module of ``rtl/common`` (specification, Clock crossings).
 
 Host to SDRAM: image data
 -------------------------
@@ -22,7 +22,7 @@ Bits   Field
 31:0   data word (bytes in address order, byte 0 in bits 7:0); for an image start, bits 23:0 are the codestream length in bytes and bits 31:24 zero; for an image abort, bits 15:0 are the image number (``0xFFFF`` for none), and with bit 24 set the word is a re-base word whose bits 21:16 load the ring's count of image starts
 ====== =========================================================
 
-An image start is followed by a second word of kind 1 with the host's 16-bit image number in bits 15:0. The SDRAM side reserves ``ceil4(length)`` bytes of ring space at the image start. When the ring cannot hold the image, it is refused and reported refused, and its data words are accepted and discarded, so the FIFO never blocks behind a full ring.
+An image start is followed by a second word of kind 1 with the host's 16-bit image number in bits 15:0. An image that the ring cannot hold is refused and its data words are accepted and discarded, so the FIFO never blocks behind a full ring.
 
 The ``sdram`` unit also gives the ``host`` unit two levels in the sdram domain: ``memory_ready`` (ring initialized and memory abort acknowledged), which the host synchronizes, and ``ring_status`` (bits 25:0 free bytes, 31:26 image starts seen modulo 64), which the host brings over with a ``counter_snapshot``. The ``host`` unit gives the top level ``soft_reset`` (four levels: bridge, sdram, engine, link) and the link ``link_enable``, both in the bridge domain.
 
@@ -57,7 +57,7 @@ A ``handshake`` placed in the ``sdram`` unit, whose source side (``release_valid
 Read requests
 ~~~~~~~~~~~~~
 
-A ``dc_fifo`` of 64-bit words in the ``sdram`` unit, written by ``control``: bits 4:0 the reader (0 to 23 are engine slots, numbered ``6 x engine + slot``; 24 is the control reader), bits 29:5 the byte address (a multiple of 4), bits 47:30 the length in bytes minus one (1 to 262,144 bytes), bits 63:48 zero. Each reader keeps a queue of two requests and serves them in order, in bursts that the SDRAM section of the specification describes.
+A ``dc_fifo`` of 64-bit words in the ``sdram`` unit, written by ``control``: bits 4:0 the reader (0 to 23 are engine slots, numbered ``6 x engine + slot``; 24 is the control reader), bits 29:5 the byte address (a multiple of 4), bits 47:30 the length in bytes minus one (1 to 262,144 bytes), bits 63:48 zero. Each reader keeps a queue of two requests and serves them in order.
 
 Fetch words
 ~~~~~~~~~~~
@@ -80,7 +80,7 @@ Resets across the boundary
 
 An engine-domain reset is carried to the SDRAM domain as a four-phase abort request (``engine_abort_request`` and ``engine_abort_ack``), raised by ``control`` from reset until acknowledged. ``sdram`` acknowledges once it has cancelled its readers, flushed the fetch FIFOs and released and reported aborted every image sent to the engine domain, and ``control`` sends no read request before the acknowledgement.
 
-An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request`` and ``memory_abort_ack``, raised by ``sdram``). ``control`` acknowledges once every active segment has ended aborted and its scheduler, image list, table builder and banks are clear, and reports the touched images aborted. ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The engine has no abort input of its own, because its slot readers report the flush of their FIFOs. The SDRAM and Control sections of the specification give each unit's steps.
+An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request`` and ``memory_abort_ack``, raised by ``sdram``). ``control`` acknowledges once every active segment has ended aborted and its scheduler, image list, table builder and banks are clear, and reports the touched images aborted. ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The engine has no abort input of its own, because its slot readers report the flush of their FIFOs.
 
 Control to engine (engine domain)
 ---------------------------------
@@ -125,7 +125,7 @@ Signal                Width   Meaning
 ``assign_size``       18      segment bytes minus one; driven by ``control`` but not an engine port, because the reader finds the end from the last-word flag
 ===================== ======= ===============================================
 
-``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy[5:0]`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The timing of ``slot_busy`` and ``assign_ready`` after a beat or a reset is given in the Engine section (Boundary registers and reset).
+``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy[5:0]`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The timing of ``slot_busy`` and ``assign_ready`` is given in the specification (Engine, Boundary registers and reset).
 
 Segment end
 ~~~~~~~~~~~
@@ -135,7 +135,7 @@ Per engine, a stream to ``control``: ``done_valid``, ``done_ready``, ``done_slot
 Link to control
 ~~~~~~~~~~~~~~~
 
-``control`` takes ``link_clock``, ``link_reset`` and the acknowledged-segment stream of ``link_core`` into a FIFO on its side, and gives ``control_counters`` to the ``host`` unit. The Control and Link sections of the specification give the stream's rules and the number fence.
+``control`` takes ``link_clock``, ``link_reset`` and the acknowledged-segment stream of ``link_core`` into a FIFO on its side, and gives ``control_counters`` to the ``host`` unit.
 
 ================== ======= ========= ==============================================================
 Signal             Width   Domain    Meaning
@@ -153,10 +153,10 @@ Control to engines: ring purge
 
 ``ring_purge`` is one engine-domain register in ``control`` that feeds every engine's ``output_rings``. It is high while ``control`` sees the memory abort request. The rings run one flush from its rise and cut every segment that starts while it is high.
 
-Engine to link: output rings
-----------------------------
+Engine to link: output path
+---------------------------
 
-Each engine has one 512x72 single-clock ring memory in the engine domain, split into six rings of 85 entries, one per slot, a frame mover and a dual-clock frame FIFO to the link. The specification's Output path section gives the FIFO's entries, ports and resets. A ring entry is:
+Each engine has one 512x72 single-clock ring memory in the engine domain, split into six rings of 85 entries, one per slot, a frame mover and a dual-clock frame FIFO to the link. The engine drives the FIFO's write side and ``link_core`` its read side. The specification's Output path section gives the FIFO's entries, ports and resets. A ring entry is:
 
 ============ ======= =========================================================================================
 Kind [71:70] Name    Fields
@@ -171,4 +171,4 @@ A segment's entries are a start entry, its token entries and an end entry, and o
 Inside the engine
 -----------------
 
-An engine is the loop (``engine_loop``), six ``slot_reader`` blocks with their fetch FIFOs and one ``output_rings``, given in the Engine and Engine I/O sections of the specification.
+An engine is the loop (``engine_loop``), its tables, six ``slot_reader`` blocks with their fetch FIFOs, the output rings and the frame mover, given in the Engine, Engine I/O and Output path sections of the specification.

@@ -1,31 +1,18 @@
 Clock crossings
 ---------------
 
-Every signal that passes between clock domains goes through one of five modules in ``rtl/common``. A Gray-coded pointer or a single level passes through ``sync_bit``, a word passes through a ``dc_fifo`` or a ``handshake``, and a reset is released through ``reset_sync``. Nothing else in the design samples a signal of another clock, except the five unbounded paths at the end of the bound table.
+Every signal that passes between clock domains goes through one of the modules in ``rtl/common``. A Gray-coded pointer or a single level passes through ``sync_bit``, a word through a ``dc_fifo``, a ``handshake`` or a frame FIFO, and a reset is released through ``reset_sync``. Nothing else samples a signal of another clock, except the five unbounded start-up paths at the end of the bound table.
 
-Common library
-~~~~~~~~~~~~~~
+``reset_sync`` asserts its output as soon as ``reset_in`` rises and releases it on the ``STAGES``-th rising clock edge after ``reset_in`` falls (two by default). Every ``dc_fifo`` and ``handshake`` holds one more with three stages, which carries the far side's reset into the near side. ``write_ready`` and ``source_ready`` therefore fall as the far reset asserts, without waiting for a near-side edge, and stay low for three near-side cycles after its release and, in the FIFO, until the flush is done. A word offered from the cycle in which the far reset asserts up to the release is never taken.
 
-``reset_sync`` asserts its output as soon as ``reset_in`` rises and releases it on the ``STAGES``-th rising clock edge after ``reset_in`` falls (two by default). The top level gives each domain one, and every ``dc_fifo`` and ``handshake`` holds one more with three stages, which carries the far side's reset into the near side. ``write_ready`` and ``source_ready`` therefore fall as the far reset asserts, without waiting for a near-side edge, and stay low for three near-side cycles after its release and, in the FIFO, until the flush is done. A word offered from the cycle in which the far reset asserts up to the release is never taken.
+Note that this fall is not timed against the near clock. A far reset that asserts shortly before a near-side edge can be taken as a transfer by some of the user's flops and not by others. The FIFO's own pointer can tear the same way, but the flush that follows clears it before the read side looks at it.
 
-Note that this fall is not timed against the near clock. A far reset that asserts shortly before a near-side edge, within the spread of the delays from the ready flop to the user's flops, can be taken as a transfer by some of those flops and not by others. The FIFO's own pointer can tear in the same way, but the flush that follows clears it before the read side looks at it. The user's state has no such cover.
-
-``sync_bit`` is a chain of ``STAGES`` flops (two by default) with ``WIDTH`` bits. A multi-bit instance may only carry a Gray-coded value or independent bits. The first flop of the chain is named ``stage[0]`` and has no logic in front of it, so the check finds every crossing endpoint by name.
-
-``flush_handshake`` is the four-phase flush that ``output_rings`` uses. ``dc_fifo`` holds the same logic inline, and it is described with the FIFO below. ``flush_handshake`` also starts a flush on ``write_purge`` without a reset, and gives each side the other side's reset through a three-stage ``reset_sync`` (``write_far_reset``, ``read_far_reset``). The rings use these only to clear ``ring_room`` and ``frame_ready``, and the pointers still take the flush levels alone.
-
-==================== ========= ====================================================================
-``sync_bit`` port    Direction Meaning
-==================== ========= ====================================================================
-``clock``            in        destination clock
-``data_in``          in        ``WIDTH`` bits from the source domain
-``data_out``         out       the same bits, ``STAGES`` destination cycles later
-==================== ========= ====================================================================
+``sync_bit`` is a chain of ``STAGES`` flops (two by default) with ``WIDTH`` bits. A multi-bit instance may only carry a Gray-coded value or independent bits. Its first flop is named ``stage[0]`` and has no logic in front of it, so the crossing check finds every endpoint by name.
 
 Dual-clock FIFO
 ~~~~~~~~~~~~~~~
 
-``dc_fifo`` stores ``2^DEPTH_LOG2`` words of ``WIDTH`` bits, and Yosys maps a 512x36 FIFO to one DP16KD. Each side keeps a binary pointer one bit wider than the address and a registered Gray copy, which crosses through a ``sync_bit`` and is decoded and registered on the far side three far cycles after the change. The read side is a two-stage show-ahead pipeline (the block RAM output register, then the fabric register ``read_data``), so a steady ``read_ready`` moves one word a cycle.
+``dc_fifo`` stores ``2^DEPTH_LOG2`` words of ``WIDTH`` bits, and Yosys maps a 512x36 FIFO to one DP16KD. Each side keeps a binary pointer one bit wider than the address and a registered Gray copy, which crosses through a ``sync_bit`` and is decoded and registered on the far side three far cycles after the change. The read side is a two-stage show-ahead pipeline (the block RAM output register, then ``read_data``), so a steady ``read_ready`` moves one word a cycle.
 
 ===================== ========= ==================================================================
 Port                  Direction Meaning
@@ -47,30 +34,27 @@ Port                  Direction Meaning
 ``read_flushing``     out       read side of a flush in progress
 ===================== ========= ==================================================================
 
-``write_ready`` and ``write_free`` are registers, formed for the write pointer after the edge with and without a push, so ``write_valid`` only selects between two values and room is never overstated. They see a far read one write cycle later than a combinational flag would. ``write_free`` counts the block RAM only, so up to two more words can be held in the output stages and ``read_level`` can reach ``2^DEPTH_LOG2 + 2``. ``read_valid`` and ``read_more`` are gates of registers, and ``read_level``, which no instance reads, is formed from the pointers.
+``write_ready`` and ``write_free`` are registers formed for the write pointer after the edge with and without a push, so room is never overstated, and they see a far read one write cycle late. ``write_free`` counts the block RAM only, so ``read_level`` can reach ``2^DEPTH_LOG2 + 2``.
 
-Flush
-~~~~~
+A reset of either side empties the FIFO on both sides through a four-phase handshake of three levels: ``write_flush``, its echo ``read_flush``, and ``read_request``, which a read-side reset raises. Both sides refuse transfers from the first cycle in which they see any of these until the handshake is back at rest.
 
-A reset of either side empties the FIFO on both sides. The write side leads a four-phase handshake with three levels: ``write_flush``, its echo ``read_flush``, and ``read_request``, which a read-side reset raises. Both sides refuse transfers from the first cycle in which they see any of these until the handshake is back at rest.
-
-1. The write side raises ``write_flush`` on a reset of either side (asynchronously, the read reset through its ``reset_sync``) or when it sees ``read_request``.
+1. The write side raises ``write_flush`` on a reset of either side (the read reset through its ``reset_sync``) or when it sees ``read_request``.
 2. The read side sees ``write_flush``, clears its pointer and drops ``read_request``, and raises ``read_flush`` one cycle later.
-3. The write side sees ``read_flush``, clears its pointer, and one cycle later drops ``write_flush``, provided both resets have ended on the write side and ``read_request`` is low.
+3. The write side sees ``read_flush``, clears its pointer, and one cycle later drops ``write_flush``, once both resets have ended on the write side and ``read_request`` is low.
 4. The read side sees ``write_flush`` fall and drops ``read_flush``. The write side sees that and takes words again.
 
-Neither pointer has an asynchronous reset. Each side clears its pointer only while the other side ignores it and raises its next level a cycle later, so a Gray pointer never jumps while the far side samples it.
+Neither pointer has an asynchronous reset. Each side clears its pointer only while the other side ignores it, so a Gray pointer never jumps while the far side samples it. A read-side reset drops every word that the write side took before it asserted. The read side is not gated by the write reset, so it may deliver a word written before a write-side reset in the two or three read cycles before it sees ``write_flush``. Both sides take words again at most ``14 Tw + 10 Tr`` after the later reset release (``Tw`` and ``Tr`` the write and read periods), 251 ns at the fetch FIFOs' 100 and 90 MHz.
 
-A read-side reset drops every word that the write side took before it asserted. The read side is not gated by the write reset, so it may deliver a word written before a write-side reset in the two or three read cycles before it sees ``write_flush``.
+A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 21). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there, and the word is written at least two read cycles before its pointer is seen.
 
-Each level takes at most three destination cycles to cross. The longest sequence starts with a read-side reset and crosses five levels plus one state step on each side, so both sides take words again at most ``14 Tw + 10 Tr`` after the later reset release (``Tw`` and ``Tr`` the write and read periods), 251 ns at the fetch FIFOs' 100 and 90 MHz. The carried read reset holds the write side for three write cycles after the release, beside the read side's first two steps.
+The frame FIFOs cross from the engine to the link domain with the same Gray pointers and flush, and publish their write pointer only at frame ends (Output path, Frame FIFO).
 
 Handshake
 ~~~~~~~~~
 
-``handshake`` moves one ``WIDTH``-bit word at a time. The source latches the word into ``held_data`` and raises ``request``. The destination copies ``held_data`` into ``destination_data`` when it sees ``request``, offers it with ``destination_valid`` and raises ``acknowledge`` once it is taken. The source drops ``request`` when it sees ``acknowledge``, and takes the next word after ``acknowledge`` has fallen. ``held_data`` is stable from the edge that raises ``request`` until ``acknowledge`` returns, so the destination samples it as a bus. A round trip takes about three cycles of each clock.
+``handshake`` moves one ``WIDTH``-bit word at a time. The source latches the word into ``held_data`` and raises ``request``. The destination copies ``held_data`` into ``destination_data`` when it sees ``request``, offers it with ``destination_valid`` and raises ``acknowledge`` once it is taken. The source drops ``request`` when it sees ``acknowledge`` and takes the next word after ``acknowledge`` has fallen. A round trip takes about three cycles of each clock.
 
-A source reset stops new words but leaves ``request`` alone (zero from its initial value), so a word in flight is still delivered, because a late ``acknowledge`` would otherwise complete the next word. A destination reset drops the copied word and leaves ``acknowledge`` high, which completes a request in flight and loses its word. The source's ``reset_sync`` holds three source cycles past the destination reset's release, because the ``acknowledge`` that a short reset raises can reach the source two or three cycles after the reset asserted.
+A source reset stops new words but leaves ``request`` alone, so a word in flight is still delivered. A destination reset drops the copied word and leaves ``acknowledge`` high, which completes a request in flight and loses its word. The source's ``reset_sync`` holds three source cycles past the destination reset's release, because the ``acknowledge`` that a short reset raises can reach the source two or three cycles after the reset asserted.
 
 ======================== ========= ============================================
 Port                     Direction Meaning
@@ -90,7 +74,7 @@ Port                     Direction Meaning
 Bounds
 ~~~~~~
 
-A level crossing must reach the first synchronizer flop within one destination period, and the bits of a Gray pointer within one source period of each other, so that the destination samples the old or the new value of each step. The end counts of ``output_rings`` leave one engine cycle after the pointer step that covers their end entry and both reach the link within one link period, so the link never sees an end before its entry. A path into a block RAM port is not timed, and the pointers guarantee that a word is written at least two destination cycles before it can be read. The endpoint pattern matches the capturing flop in the netlist.
+A level crossing must reach the first synchronizer flop within one destination period, and the bits of a Gray pointer within one source period of each other, so that the destination samples the old or the new value of each step. A path into a block RAM port is not timed, and the pointers guarantee that a word is written at least two destination cycles before it can be read. The endpoint pattern matches the capturing flop in the netlist.
 
 ======================= ====================================== ============== ========================== ==============================
 Crossing                Endpoint                               Domains        Method                     Bound
@@ -113,19 +97,7 @@ Reset                   ``*.chain`` of ``reset_sync``          any to own     as
                                                                clock
 Far-side reset          ``*.read_reset_sync.chain`` and        read to write, asynchronous assert,       none
                         ``*.read_reset_seen``, the same with   destination to ``reset_sync``
-                        ``destination``, and                   source, either
-                        ``*.write_reset_sync.chain`` of a      side of a ring
-                        ring
-Ring write pointers     ``*.crossing[*].write_sync.stage[0]``  engine to link Gray code, ``sync_bit``    one link period; skew under
-                                                                                                         one engine period
-Ring end counts         ``*.crossing[*].end_sync.stage[0]``    engine to link Gray code, ``sync_bit``    one link period; skew under
-                                                                                                         one engine period
-Ring read pointers      ``*.crossing[*].read_sync.stage[0]``   link to engine Gray code, ``sync_bit``    one engine period; skew under
-                                                                                                         one link period
-Ring flush levels       ``*.flush.*_sync.stage[0]``            engine and     level, ``sync_bit``        one destination period
-                                                               link, both
-                                                               ways
-Ring storage            block RAM read port                    engine to link written ahead of pointer   not a timed path
+                        ``destination``                        source
 Link reset into control ``*.link_reset_sync.stage[0]``         link to engine level, ``sync_bit``        one engine period
 LUT memory FIFO storage ``TRELLIS_DPR16X4`` read port          write to read  written ahead of pointer   not a timed path
 Edge start              ``clocks.edge_sync`` (STOP),           board to no    changes only while the     none
@@ -142,9 +114,7 @@ Credit pad              ``phy.credit_sample``                  no clock to    ov
                                                                               receiver
 ======================= ====================================== ============== ========================== ==============================
 
-A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 21). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there, and the word is written at least two read cycles before its pointer is seen, as in block RAM. The fetch FIFOs and rings use block RAM only.
-
-The last five rows are start-up paths of the clock block, the SPI clock and the credit pad. None passes through the common library, and each is safe for the reason in its method column. A far-side synchronizer's last stage is named after the net it drives (``read_reset_seen`` or ``destination_reset_seen``) and its first stages ``chain``, which ``reset_sync`` keeps for that reason. The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output and the reset net stays an asynchronous reset only.
+The last five rows are start-up paths of the clock block, the SPI clock and the credit pad. None passes through the common library, and each is safe for the reason in its method column. A far-side synchronizer's last stage is named after the net it drives (``read_reset_seen`` or ``destination_reset_seen``) and its first stages ``chain``. The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output.
 
 Link pair skew
 ~~~~~~~~~~~~~~
@@ -163,11 +133,4 @@ buffers
 routing inside the FPGA                          300        budget held by ``check_skew.py``
 ================================================ ========== ================================
 
-Each pair's routed delay is the route from the ECLKSYNCB output through the bank's edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad. The check fails unless all 16 totals lie within one 300 ps window, which holds each pair within 300 ps of the forwarded clock pair and keeps two pairs from using opposite ends of that range.
-
-The routed figures of each pair are in the place-and-route records, the last at 96b6b5d (``runs/pnr-96b6b5d.md``).
-
-What the check cannot see:
-
-- nextpnr models the edge clock tree of bank 6 with zero delay and every ODDRX2F-to-pad route with the same 100 ps, so the check confirms the structure (one edge clock, one bank, a routed path for each pair) but not the silicon skew across the bank, which spans rows 47 to 92.
-- The gearing's clock to output delay, the output buffers, their variation with process, voltage and temperature, and the package's trace lengths are covered only by the assumed 100 ps above, and the board and receiver shares by their assumed figures.
+Each pair's routed delay is the route from the ECLKSYNCB output through the bank's edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad. The check fails unless all 16 totals lie within one 300 ps window. nextpnr models the edge clock tree of bank 6 with zero delay and every ODDRX2F-to-pad route with the same 100 ps, so the check confirms the structure (one edge clock, one bank, a routed path for each pair) but not the silicon skew across the bank. The gearing, output buffers, package and board are covered only by their assumed shares above.

@@ -6,42 +6,10 @@ The host unit runs on the 100 MHz clock that the bridge drives. It moves words o
 Bridge interface
 ~~~~~~~~~~~~~~~~
 
-Every bridge signal passes an I/O register on the bridge clock, and the inputs also a DELAYG (specification, I/O timing budgets). The unit ports are in the bridge domain and every output comes straight from a flop.
+Every bridge signal passes an I/O register on the bridge clock, and the inputs also a DELAYG (specification, I/O timing budgets). A value that a unit flop drives in cycle ``n`` is at the pins in cycle ``n + 1``, the bridge acts at the edge that ends cycle ``n + 1``, and what it drives then is at the unit's inputs in cycle ``n + 2``. ``be`` is driven ``1111`` and ignored on reads, because packets are whole words. ``bridge_reset_n`` and ``bridge_wakeup_n`` are held high, because the bridge supplies the port's clock.
 
-=================== ===== ====== ================================================================
-Port                Dir   Width  Use
-=================== ===== ====== ================================================================
-``bridge_data_in``  in    32     data pins, from the input register
-``bridge_rxf_n``    in    1      low while the bridge holds data for the card, from the input register
-``bridge_txe_n``    in    1      low while the bridge can take a word, from the input register
-``bridge_data_out`` out   32     to the output register of the data pins
-``bridge_be_out``   out   4      always ``1111``
-``bridge_data_oe``  out   1      high drives data and ``be`` (output enable register of those pins)
-``bridge_oe_n``     out   1      low lets the bridge drive the data pins
-``bridge_rd_n``     out   1
-``bridge_wr_n``     out   1
-``bridge_siwu_n``   out   1      one-cycle low pulse after the last word of a reply (send immediate)
-``bridge_reset_n``  out   1      held high
-``bridge_wakeup_n`` out   1      held high
-=================== ===== ====== ================================================================
-
-The card ignores the ``be`` pins when it reads, because packets are whole words. It never resets the bridge, which supplies the port's clock.
-
-A value that a unit flop drives in cycle ``n`` is at the pins in cycle ``n + 1``, the bridge acts at the edge that ends cycle ``n + 1``, and what it drives then is at the unit's inputs in cycle ``n + 2``.
-
-Reading. A word moves at an edge where ``rd_n`` and ``rxf_n`` are both low at the pins, so the word at ``bridge_data_in`` in cycle ``n + 2`` is valid exactly when ``bridge_rd_n`` was low in cycle ``n`` and ``bridge_rxf_n`` is low in cycle ``n + 2``.
-
-- The unit starts a read when ``bridge_rxf_n`` is low, the bus is idle and its receive buffer can take every word that may still arrive. It drives ``bridge_oe_n`` low in the first cycle and ``bridge_rd_n`` low from the second cycle on.
-- It keeps both low while ``bridge_rxf_n`` stays low, the receive buffer has room for eight more words, and no reply has waited for more than 64 read cycles.
-- It raises ``bridge_rd_n`` and ``bridge_oe_n`` together, waits two cycles for the words still in flight, and returns to idle.
-- ``bridge_data_oe`` is low throughout a read.
-
-Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. The unit keeps one word in flight, so reply words never land out of order.
-
-- The unit starts a reply when it is idle with ``bridge_oe_n`` high for at least one cycle and ``bridge_txe_n`` was low in the cycle before. It raises ``bridge_data_oe`` in the first cycle and keeps it high until the reply ends.
-- It drives a word with ``bridge_wr_n`` low for one cycle (cycle ``n``), then ``bridge_wr_n`` high in cycles ``n + 1`` to ``n + 4``. If ``bridge_txe_n`` is low in cycle ``n + 2`` the word was taken and the next word goes in cycle ``n + 5``. Otherwise the same word is driven again, starting two cycles after ``bridge_txe_n`` is seen low.
-- ``bridge_txe_n`` passes one register inside the unit besides the pad register, because the pad sits at the far edge of the die from the sequencer. The extra cycle is why a word takes five cycles.
-- After the last word it pulses ``bridge_siwu_n`` low for one cycle, drops ``bridge_data_oe`` and waits one cycle before a read may drive ``bridge_oe_n`` low.
+- Reading. A word moves at an edge where ``rd_n`` and ``rxf_n`` are both low at the pins. The port starts a read when ``rxf_n`` is low, the bus is idle and its receive buffer can take every word that may still arrive. It drives ``oe_n`` low in the first cycle and ``rd_n`` low from the second on, keeps both low while ``rxf_n`` stays low, the buffer has room for eight more words and no reply has waited for more than 64 read cycles, then raises them together and waits two cycles for the words in flight.
+- Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. The port starts a reply when it is idle with ``oe_n`` high for at least one cycle and ``txe_n`` was low in the cycle before, and drives the data pins until the reply ends. It drives a word with ``wr_n`` low for one cycle and keeps one word in flight, so a word takes five cycles with ``txe_n`` low (``txe_n`` passes one register inside the unit besides the pad register). After the last word it pulses ``siwu_n`` low for one cycle and waits one cycle before a read may drive ``oe_n`` low.
 
 Packets
 ~~~~~~~
@@ -67,24 +35,16 @@ Command Name              Payload   Payload words
 5       register read     1         register address (bits 11:0; bits 31:12 ignored)
 ======= ================= ========= ============================================================
 
-A header with another command, non-zero bits 11:9 or a payload length that its command does not allow is a bad word, and so is any word where the port expects a header. Bad words are dropped and counted (``BAD_WORDS``), and the port keeps looking for a header.
-
-The only packet from card to host is the reply to a register read: a header with command 5 and length 2, then the register address (bits 11:0) and the data. Replies leave in the order of the reads. The reply buffer holds five replies, and a read that finds it full is dropped and counted (``REPLIES_DROPPED``).
+A header with another command, non-zero bits 11:9 or a payload length that its command does not allow is a bad word, and so is any word where the port expects a header. Bad words are dropped and counted (``BAD_WORDS``), and the port keeps looking for a header. The only packet from card to host is the reply to a register read: a header with command 5 and length 2, then the register address (bits 11:0) and the data. Replies leave in the order of the reads. The reply buffer holds five replies, and a read that finds it full is dropped and counted (``REPLIES_DROPPED``).
 
 Images
 ~~~~~~
 
-Image numbers. Every image start packet takes the next 16-bit host image number, from 0 at configuration and wrapping at 65,536. No reset clears it, so it stays unique among the images that the card holds. The host can read it from ``NEXT_IMAGE`` before the start packet.
+Every image start packet takes the next 16-bit host image number, from 0 at configuration and wrapping at 65,536. No reset clears it, and the host can read it from ``NEXT_IMAGE`` before the start packet. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. An image start while another image is being received aborts that image first. An image abort aborts the image being received and is ignored when none is.
 
-Image data. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. Once the last word has been forwarded the ring decides the image's fate. An image start while another image is being received aborts that image first. An image abort aborts the image being received and is ignored when none is, so an abort after the last data packet of its image has no effect.
+The SDRAM unit reserves ``ceil4(length)`` bytes of ring space at the start packet, and an image that the ring cannot hold is refused and its data words discarded at full rate, so the port never stalls behind a full ring. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused. The host should read ``FREE_SPACE`` before an image start. Bit 31 is set until the ring has taken every image start that the port has forwarded (both counts modulo 64 in the snapshot). After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles until a ring snapshot taken while the SDRAM side is ready arrives, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
 
-Refusal. The SDRAM unit reserves ``ceil4(length)`` bytes of ring space at the start packet. When the ring cannot hold the image, it is refused and its data words are discarded at full rate, so the port never stalls behind a full ring. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused.
-
-The host should read ``FREE_SPACE`` before an image start. Bits 25:0 are the ring's free bytes, 0 while the ring holds 64 images. Bit 31 is set until the ring has taken every image start that the port has forwarded, which the port tells by comparing its count of forwarded starts with the ring's count in the snapshot, both modulo 64. After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles. It waits for a ring snapshot taken while the SDRAM side is ready, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
-
-Flow control. The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, far longer than the ring needs to drain 256 words (under 11 us at the writer's guaranteed share), and then drops the packet and aborts its image. The host is held back only by that wait and by the receive buffer.
-
-Packet timeout. An incomplete packet with no word waiting for 100,000 cycles (1 ms) is cut off. Its image is aborted, its log entry gets the timeout bit, and later words of the packet are bad words. A packet of at most 1,028 bytes is one USB 3 transfer of at most two bus packets, so a host that pauses for eight 125 us bus intervals inside one has stopped.
+The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, then drops the packet and aborts its image. An incomplete packet with no word waiting for 100,000 cycles (1 ms) is cut off: its image is aborted, its log entry gets the timeout bit, and later words of the packet are bad words. A packet of at most 1,028 bytes is one USB 3 transfer of at most two bus packets, so a host that pauses for eight 125 us bus intervals inside one has stopped.
 
 Registers
 ~~~~~~~~~
@@ -129,9 +89,7 @@ Address Name                  Access Reset        Fields                        
 0x401   ``LOG_MASK``          R      -            256 entries at 0x401 + 2i, error mask        bridge, block RAM, from events
 ======= ===================== ====== ============ ============================================ ==================================
 
-``VERSION`` reads ``0x00000200`` in the shipping image (release 2.0, golden slot, profile 0). The upgrade build (parameter ``UPGRADE_SLOT``) sets bit 16 and reads profile 1, the highest that it decodes, in bits 31:24, so it reads ``0x01010200``. The release number is the parameter ``DESIGN_VERSION`` of ``host_registers`` alone.
-
-Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
+``VERSION`` reads ``0x00000200`` in the shipping image. The upgrade build sets bit 16 and reads profile 1 in bits 31:24, so it reads ``0x01010200``. Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
 
 ``PORT_STATUS``:
 
@@ -153,9 +111,7 @@ Bit   Meaning
 Status log
 ~~~~~~~~~~
 
-The log keeps the last 256 images, entry ``i`` holding image number ``i mod 256``. The port writes an entry at the image start packet and updates it from the status events of the SDRAM and control units. An event whose number does not match its entry's number is ignored, because the log has dropped that image.
-
-``LOG_STATE``:
+The log keeps the last 256 images, entry ``i`` holding image number ``i mod 256``. The port writes an entry at the image start packet and updates it from the status events of the SDRAM and control units. An event whose number does not match its entry's number is ignored.
 
 ====== ====== ======================================================================
 Bits   Width  Field
@@ -167,9 +123,7 @@ Bits   Width  Field
 21     1      the port aborted the image on a packet timeout
 ====== ====== ======================================================================
 
-``LOG_MASK`` bits 15:1 hold the error codes of the image as a mask (bit ``c`` for code ``c``). Bit 0 is always 0.
-
-State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``), and released sets bit 19 in any state. The image counters count changes of state, so an image counts once even when two units report it.
+``LOG_MASK`` bits 15:1 hold the error codes of the image as a mask (bit ``c`` for code ``c``), and bit 0 is always 0. State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``), and released sets bit 19 in any state. The image counters count changes of state, so an image counts once even when two units report it.
 
 Flash window
 ~~~~~~~~~~~~
@@ -184,7 +138,7 @@ Bytes                 Region            Window access
 0x800000 to 0xFFFFFF  unused            read only
 ===================== ================= ===========================================
 
-A 4 MB slot holds an uncompressed LFE5U-85F bitstream. To write an image the host erases the 64 sectors of the upgrade slot, then fills ``FLASH_BUFFER`` and programs it one 256-byte page at a time, reading each page back.
+A 4 MB slot holds an uncompressed LFE5U-85F bitstream. The host erases the 64 sectors of the upgrade slot, then fills ``FLASH_BUFFER`` and programs it one 256-byte page at a time, reading each page back.
 
 ========= ================== ==================================================================
 Command   Name               Action
@@ -194,13 +148,9 @@ Command   Name               Action
 3         erase sector       write enable, 64 KB block erase at ``FLASH_ADDRESS``, wait until the flash is idle
 ========= ================== ==================================================================
 
-A program or erase outside the upgrade slot is refused. It sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4 and counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases, and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set.
+A program or erase outside the upgrade slot is refused. It sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4 and counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set. The SPI clock is 12.5 MHz, in mode 0 with commands 0x03, 0x02, 0xD8, 0x06 and 0x05 and 3-byte addresses, and write protect is held high.
 
-The SPI clock is the bridge clock divided by 8 (12.5 MHz), in mode 0 with commands 0x03, 0x02, 0xD8, 0x06 and 0x05 and 3-byte addresses. The flash's fourth pin (write protect) is held high.
-
-Reboot. Writing 1 to ``REBOOT`` after the key drives ``reboot_n``, and with it PROGRAMN, low and holds it. The device then loads the image at the boot address of the image that ran, and the host reads ``VERSION`` bit 16 to learn which one runs.
-
-Both images are packed with ECP5 multi-boot on (``ecppack --bootaddr``), which sets the boot address in the bitstream and the multi-boot bit of control register 0:
+Writing 1 to ``REBOOT`` after the key drives PROGRAMN low and holds it. The device then loads the image at the boot address of the image that ran, and the host reads ``VERSION`` bit 16 to learn which one runs. Both images are packed with ECP5 multi-boot on (``ecppack --bootaddr``):
 
 ============ ================ ===============================================================
 Start        Contents         Boot address or jump target
@@ -210,22 +160,16 @@ Start        Contents         Boot address or jump target
 0xFFFF00     jump page        0x000000, the dual-boot jump to the golden image
 ============ ================ ===============================================================
 
-The device loads the golden image at power-up. When the image at a boot address has no preamble, is for another device or fails a CRC check, the device falls back to the golden image through the dual-boot jump in the last page of the flash, as described in Lattice's note *LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature* (TN1216). The jump page has the layout that ``ecpmulti`` writes for its golden image (preamble, control register 0 cleared, jump command ``0x7E`` with SPI read ``0x03`` and a 3-byte address), and the window cannot write it. This fallback is assumed from the device documentation and has not been seen on a device.
+The device loads the golden image at power-up. When the image at a boot address has no preamble, is for another device or fails a CRC check, the device falls back to the golden image through the dual-boot jump in the last page, as described in Lattice's note *LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature* (TN1216). The jump page has the layout that ``ecpmulti`` writes, and the window cannot write it. This fallback is assumed from the device documentation and has not been seen on a device.
 
-Bridge-domain reset
-~~~~~~~~~~~~~~~~~~~
+Resets
+~~~~~~
 
-A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse (``soft_reset[0]``) from flops that the reset itself does not clear.
+A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse from flops that the reset itself does not clear.
 
-- The bridge pins go idle (``rd_n``, ``wr_n`` and ``oe_n`` high, the data pins released), and words that the host writes wait in the bridge. An unfinished reply is lost.
-- The image being received is aborted. The image FIFO is flushed, and the port's first word after the reset, sent once the SDRAM side is ready and a ring snapshot has arrived, is an abort word that re-bases the start count, so the ring drops the image that it was writing and reports it aborted.
-- The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flushes finish. Events queued in the event FIFOs at the reset are lost, so a log entry of an image in flight may keep an older state.
-- Registers return to their reset values and the bridge counters clear. ``NEXT_IMAGE`` and the status log keep their contents.
-- The parser looks for a header, so the rest of a packet cut by the reset counts as bad words.
+- The bridge pins go idle, words that the host writes wait in the bridge, and an unfinished reply is lost.
+- The image being received is aborted. The image FIFO is flushed, and the port's first word after the reset, sent once the SDRAM side is ready and a ring snapshot has arrived, is an abort word that re-bases the start count.
+- The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flushes finish. Events queued at the reset are lost, so a log entry of an image in flight may keep an older state.
+- Registers return to their reset values and the bridge counters clear. ``NEXT_IMAGE`` and the status log keep their contents. The rest of a packet cut by the reset counts as bad words.
 
-SDRAM-domain reset
-~~~~~~~~~~~~~~~~~~
-
-``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part (decoder specification, SDRAM, Resets), and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
-
-The port marks the lost images in a sweep of the 256 log entries that starts at the loss and runs to its end even when the SDRAM side returns sooner. A step takes five bridge cycles, so the sweep ends about 1,280 cycles (13 us) after the loss, or later when log reads or the parser's log writes come between its steps. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again (about 0.7 us after the bit is cleared), control has acknowledged the memory abort and the sweep has ended. A start sent once bit 0 reads set is therefore never refused for the loss. The ready bits are held through the sweep because an entry written by a start during it could not be told from one left open by the loss.
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part, and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted, in a sweep of the 256 entries that runs to its end even when the SDRAM side returns sooner. A step takes five bridge cycles, so the sweep ends about 1,280 cycles (13 us) after the loss, or later when log reads or writes come between its steps. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again, control has acknowledged the memory abort and the sweep has ended, so a start sent once bit 0 reads set is never refused for the loss.

@@ -1,10 +1,7 @@
 Integration
 -----------
 
-``decoder_core`` holds one ``host_unit``, one ``sdram_unit``, one ``control_unit``, four ``engine`` instances and the link, and adds no logic of its own except the status lights and the reset copies. Every crossing FIFO and handshake sits inside a unit, so the core only connects ports and slices the per-slot and per-engine arrays.
-
-Boundaries
-~~~~~~~~~~
+``decoder_core`` holds one ``host_unit``, one ``sdram_unit``, one ``control_unit``, four ``engine`` instances, the four frame FIFOs and the link. It adds no logic of its own except the status lights and the reset copies. Every other crossing FIFO and handshake sits inside a unit, so the core only connects ports and slices the per-slot and per-engine arrays.
 
 ================================ ============ ============ ========================================================
 Boundary                         From         To           Wiring
@@ -23,7 +20,7 @@ memory abort                     sdram        control      ``memory_abort_reques
 table writes                     control      engines      shared bus, ``table_write[e]`` to engine ``e``
 assignments                      control      engines      shared fields, ``assign_valid[e]`` and ``assign_ready[e]``
 slot busy, segment ends          engines      control      ``slot_busy[e]`` and the ``done_*`` stream of engine ``e``
-output rings                     engines      link         ``frame_ready``, ``flushing``, read port of engine ``e``
+frames                           engines      link         frame FIFO ``frame_fifos[e].fifo`` of engine ``e``
 acknowledged segments            link         control      ``acked_*`` into the FIFO of ``control_unit``
 link reset                       top level    control      ``link_reset``, synchronized in the control unit
 soft resets                      host         top level    ``soft_reset[0]`` bridge to ``[3]`` link
@@ -34,10 +31,12 @@ counters                         link         host         ``link_counters`` thr
 
 Per-slot arrays keep slot 0 in the low bits, so slot ``s`` of engine ``e`` is reader ``6e + s`` in the read requests and in the SDRAM unit's arrays.
 
+Three differences from the unit interfaces remain. The control unit's ``assign_size`` is left unread, because ``engine`` has no such port. The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset. ``sdram_a`` is 12 bits from the unit to the pins.
+
 Status lights
 ~~~~~~~~~~~~~
 
-``status_lights`` drives the five LEDs. A heartbeat is bit 26 of a free-running counter in its domain (about 0.7 s), so a domain held in reset or without a clock stops blinking. Each light crosses into the bridge domain through a ``sync_bit``, and the LED pads register it once more.
+``status_lights`` drives the five LEDs. A heartbeat is bit 26 of a free-running counter in its domain (about 0.7 s), so a domain held in reset or without a clock stops blinking. Each light crosses into the bridge domain through a ``sync_bit``.
 
 === ============================================================================
 LED Meaning
@@ -54,13 +53,6 @@ The error light takes a refused or aborted event of the SDRAM unit, and an abort
 Resets
 ~~~~~~
 
-The engine-domain reset reaches its logic through six registered copies (``reset_copy``): one for the control unit, one for each engine and one for the engine-domain parts of the host and SDRAM units and the status lights. The SDRAM-domain reset has six as well: one for the SDRAM unit, one for the fetch FIFO write sides of each engine and one for the SDRAM-domain parts of the host and control units and the status lights. Each copy asserts with its domain reset and releases one cycle after it, and is placed beside its loads, because a single reset net per domain was too slow across the die (``runs/pnr-0a4afe6.md``). An engine registers its engine reset once more at its boundary. The SDRAM pads keep the domain reset itself, so their registers leave reset one cycle before the unit.
+The engine-domain reset reaches its logic through six registered copies (``reset_copy``): one for the control unit, one for each engine and one for the engine-domain parts of the host and SDRAM units and the status lights. The SDRAM-domain reset has six as well: one for the SDRAM unit, one for the fetch FIFO write sides of each engine and one for the SDRAM-domain parts of the host and control units and the status lights. Each copy asserts with its domain reset, releases one cycle after it and is placed beside its loads. An engine registers its engine reset once more at its boundary. The SDRAM pads keep the domain reset itself, so their registers leave reset one cycle before the unit.
 
 The control unit samples its copy synchronously, except for the flop of ``engine_abort_request``, which it sets asynchronously. The copy releases on the engine clock, so Verilator's ``SYNCASYNCNET`` is waived on ``control_reset``.
-
-Differences from the unit interfaces
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- The control unit's ``assign_size`` is left unread, because ``engine`` has no such port.
-- The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset.
-- ``sdram_a`` is 12 bits from the unit to the pins.

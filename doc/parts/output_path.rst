@@ -3,14 +3,16 @@ Output path
 
 Tokens leave each engine through its six output rings, its frame mover and its frame FIFO. The rings and the mover run on the engine clock beside their engine. The frame FIFO crosses to the link domain, and the link reads whole frames from the four FIFOs. Every piece of per-slot state (ring pointers, frame counts, segment identity, frame index, cut and abort state) is in the engine domain, and the link keeps no state per slot.
 
-We moved the per-slot state out of the link domain after release 2.0. There the link read 24 dual-clock rings at 150 MHz and chose among them. The rings' link side, the framer's ring choice and its per-ring context put about 16,000 cells into the link region, and the link with its rings reached 150 to 180 MHz out of context against the 200 MHz margin. Local fixes to those paths closed one run of 48 (record of the sweep at cdc3139).
+We moved the per-slot state out of the link domain after release 2.0. There the link read 24 dual-clock rings at 150 MHz and chose among them. The rings' link side, the framer's ring choice and its per-ring context put about 16,000 cells into the link region, and the link with its rings reached 150 to 180 MHz out of context against the 200 MHz margin. Local fixes to those paths closed one run of 48 (record of the sweep at cdc3139). This section supersedes the release 2.0 rings' link side, the framer's per-ring context, the ring interface and its stale-status rules, whose text is kept as superseded design in ``runs/output-rings-superseded-4551104.md``.
 
 Rings
 ~~~~~
 
-Each engine has one 512x72 single-clock memory split into six rings of 85 entries, one per slot. The write side keeps the packing of release 2.0. Tokens are packed three to a tokens entry, a start mark becomes a start entry and an end mark an end entry, and the write arbiter serves starts, then tokens, then ends. ``ring_room`` keeps its meaning for the loop.
+Each engine has one 512x72 single-clock memory split into six rings of 85 entries, one per slot. The write side keeps the packing of release 2.0. The loop's tokens and marks are registered on entry. Tokens are packed three to a tokens entry in a per-ring pack, a start mark becomes a start entry and an end mark an end entry, which first turns a partial pack into a tokens entry of one or two tokens. The write port serves pending entries one a cycle, starts first, then tokens entries, then ends, each kind round-robin over the rings, so a start waits only behind other starts and a full pack at most twelve cycles. A ring's own entries still leave in the order they arrived, because while a ring's end waits its next start waits for it.
 
-The write side cuts each ring into frames as before. A frame ends after its 28th full tokens entry (84 tokens) or after the segment's end entry. For each finished frame the ring records its entry count, its exact token count and whether it is the segment's last. The mover takes frames of a ring in order.
+``ring_room[r]`` is a register, high while ring ``r`` can take what one more turn of its slot can bring (a partial pack, an end and the next start) beside every entry already on its way (written, pending, packed, in the input register or granted). It is also low while ring ``r`` has an end entry pending or a mark on the loop's output or the rings' input, so the next segment's start never overtakes the end. Only a waiting end can cost a turn, the initial turn of the next segment.
+
+The write side cuts each ring into frames. A frame ends after its 28th full tokens entry (84 tokens) or after the segment's end entry. For each finished frame the ring records its entry count, its exact token count and whether it is the segment's last. The mover takes frames of a ring in order.
 
 Frame mover
 ~~~~~~~~~~~
@@ -102,11 +104,4 @@ Port                Width Direction Meaning
 ``output_pending``  1     out       registered; a finished frame waits in a ring or is being moved
 =================== ===== ========= ===========================================================
 
-``link_core`` takes the four FIFOs' read sides as ``frame_available[3:0]`` (``read_frame``), ``frame_read[3:0]`` (``read_enable``), ``frame_data[3:0][71:0]`` (``read_data``) and ``frame_flushing[3:0]`` (``read_flushing``). The FIFOs are instantiated in ``decoder_core`` as ``frame_fifos[e].fifo``.
-
-Number fence
-~~~~~~~~~~~~
-
-The fence keeps its four link steps, with the four frame FIFOs in place of the 24 rings. In step 1 the link marks each FIFO once it has been seen with ``read_frame`` low. In step 2 it waits for the framer's builds in flight and for a pending reset frame. Steps 3 and 4 are unchanged.
-
-Control raises ``fence_request`` only after ``FENCE_HOLD`` cycles and once each engine's ``output_pending`` has been seen low since the hold began, and then holds it back for a further 8 engine cycles. Every frame of a fenced image that was finished in a ring has then been written to its FIFO, and its publication (the Gray pointer and its two-stage synchronizer, three link cycles) reaches the link's step 1 before the synchronized request does. While the receiver holds the link back, an engine whose rings always hold a finished frame delays the fence, as a ring did before.
+``link_core`` takes the four FIFOs' read sides (Link, Module ports), and ``decoder_core`` holds the FIFOs as ``frame_fifos[e].fifo``.

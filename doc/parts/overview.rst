@@ -1,9 +1,9 @@
 Design
 ------
 
-The card takes compressed images from the host over a 32-bit synchronous FIFO bridge, stages each codestream in SDR SDRAM, decodes its segments in four entropy engines and sends the tokens over a source-synchronous LVDS link to the reconstruction chip. The device is the LFE5U-85F, speed grade 8, in the 756-ball package (CABGA756). It has 83,640 LUT4s, 208 DP16KD block RAMs, 156 18x18 multipliers and four PLLs.
+The card takes compressed images from the host over a 32-bit synchronous FIFO bridge, stages each codestream in SDR SDRAM, decodes its segments in four entropy engines and sends the tokens over a source-synchronous LVDS link to the reconstruction chip. The device is the LFE5U-85F, speed grade 8, in the 756-ball package (CABGA756), with 83,640 LUT4s, 208 DP16KD block RAMs, 156 18x18 multipliers and four PLLs.
 
-Decode of an image starts only once its whole codestream is in SDRAM, so an engine never waits on the host, and the 32 MB part is one ring of codestream space, so the host can stay several images ahead.
+Decode of an image starts only once its whole codestream is in SDRAM, so an engine never waits on the host. The 32 MB part is one ring of codestream space, so the host can stay several images ahead.
 
 ======== ================= ===========================================================
 Unit     Clock             Function
@@ -11,11 +11,11 @@ Unit     Clock             Function
 host     bridge, 100 MHz   bridge protocol, host packets, registers, status log, flash window
 sdram    sdram, 100 MHz    SDRAM controller, codestream ring, 25 burst readers, arbiter
 control  engine, 90 MHz    parser, segment scheduler, distribution decoder, table builder
-engine   engine, 90 MHz    four engines of six slots: bit readers, loop, LZ77 windows, output rings
-link     link, 150 MHz     framing, CRC, replay, credits, training, 4:1 output gearing
+engine   engine, 90 MHz    four engines of six slots: bit readers, loop, LZ77 windows, output rings, frame mover
+link     link, 150 MHz     frame FIFO read sides, framing, CRC, replay, credits, training, 4:1 output gearing
 ======== ================= ===========================================================
 
-The design departs from the plan in nine places: segments of whole block rows in place of whole group planes, the encoder's cut at 1,024 tokens, the segment table rules, 64-entry output rings, the link's epoch, refusal of images that the ring cannot hold, the acknowledged abort after an SDRAM-domain reset, short last frames, and an image reported done only after the link has acknowledged it. The design review gives the case that forced each change.
+The design departs from the plan in eight places: segments of whole block rows in place of whole group planes, the encoder's cut at 1,024 tokens, the segment table rules, the link's epoch, refusal of images that the ring cannot hold, the acknowledged abort after an SDRAM-domain reset, short last frames, and an image reported done only after the link has acknowledged it. The design review gives the case behind each change.
 
 Budgets
 -------
@@ -26,44 +26,33 @@ Engine rate
 Four engines at 90 MHz give 360 million turns a second. To send 340 million tokens a second, at least 94.4% of turns must emit a token, so about 23 of the 24 slots must be busy on average.
 
 - LZ77 length and distance turns cost at most 2 in 66 turns (3.0%), because a copy is at least 64 values long.
-- Each segment costs one turn to load its initial state and a few turns of hand-over. With the encoder's segments of up to 1,024 tokens this is under 0.5% on dense images.
+- Each segment costs one turn to load its initial state and a few turns of hand-over, under 0.5% on dense images with segments of up to 1,024 tokens.
 - Segment hand-over, table loads, fetch starvation and link back-pressure share the remaining 2.5%.
 
-One slot decodes at most 15 million tokens a second (90 MHz / 6). Two table banks in each of four engines allow eight images in flight, and an image holds a bank in every engine that decodes one of its segments until that segment ends. Take an image of 24 groups at 2 bits a token with one dense plane of 16,384 tokens and 23 background planes of 256 tokens, 22,272 tokens in all. Without segments the dense plane holds its banks for 1.1 ms, which limits the output to about 162 million tokens a second. Segments of at most 4,096 tokens hold a bank for 4,096 x 6 / 90 MHz = 273 us, a limit of 2 x 22,272 / 273 us = 163 million. The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
+One slot decodes at most 15 million tokens a second (90 MHz / 6). Two table banks in each of four engines allow eight images in flight, and an image holds a bank in every engine that decodes one of its segments until that segment ends. Take an image of 24 groups at 2 bits a token with one dense plane of 16,384 tokens and 23 background planes of 256 tokens, 22,272 tokens in all. Unsplit, the dense plane holds its banks for 1.1 ms, which limits the output to about 162 million tokens a second. Segments of at most 4,096 tokens hold a bank for 4,096 x 6 / 90 MHz = 273 us, a limit of 2 x 22,272 / 273 us = 163 million. The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
 
 Link rate
 ~~~~~~~~~
 
-Fourteen lanes at 600 Mb/s carry 8.4 Gb/s. 340 million tokens of 20 bits are 6.8 Gb/s, which is 81%. A data frame of 32 words carries 84 tokens, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at the target. A segment's last frame holds the remaining 0 to 83 tokens in a header, ``ceil(20 n / 56)`` payload words and a tail. A plane of 256 all-zero blocks is then 32 + 32 + 32 + 4 = 100 words (384 million tokens a second), and a 168-token plane 32 + 32 + 2 = 66 words (382 million).
+Fourteen lanes at 600 Mb/s carry 8.4 Gb/s, and 340 million tokens of 20 bits are 6.8 Gb/s (81%). A data frame of 32 words carries 84 tokens, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at the target. A segment's last frame holds the remaining 0 to 83 tokens in a header, ``ceil(20 n / 56)`` payload words and a tail. A plane of 256 all-zero blocks is then 32 + 32 + 32 + 4 = 100 words (384 million tokens a second), and a 168-token plane 32 + 32 + 2 = 66 words (382 million).
 
 The credit window sets a second bound when segments are very short. A slot of the receiver's buffer is held for about 276 link cycles (two credit message periods) in a window-limited run, so 16 frames must carry at least 2.267 x 276 / 16 = 39.1 tokens on average to reach 340 million tokens a second. All-zero images, the worst case, reach 384 million tokens a second at 1,000 x 1,000 and 2,048 x 2,048 pixels, 373 million at 1,032 x 1,032 (edge groups one block wide) and 348 million at 136 x 16,384. An image only 8 pixels tall has segments of 16 tokens and is held to about 139 million.
 
-Output rings
-~~~~~~~~~~~~
+SDRAM and fetch
+~~~~~~~~~~~~~~~
 
-A ring must hold the longest frame it can offer and the entries that its slot adds while that frame waits for the framer. The budget is argued in the Engine I/O section (Output rings), and it fits the 64 entries of a ring.
-
-SDRAM
-~~~~~
-
-The part is 32 bits wide at 100 MHz, 400 MB/s at peak and 280 MB/s at the plan's 70% efficiency, against 90 MB/s written and 90 MB/s read. Reads are 128-byte bursts within one row, granted round-robin among the 24 slot readers and the control reader. The host writer is granted every third burst while it holds at least 128 bytes, which gives it at least a third of the bus (93 MB/s at 280 MB/s), where plain round-robin would give it one burst in 26 on dense images.
-
-Fetch FIFOs
-~~~~~~~~~~~
+The part is 32 bits wide at 100 MHz, 400 MB/s at peak and 280 MB/s at the plan's 70% efficiency, against 90 MB/s written and 90 MB/s read. Reads are 128-byte bursts within one row, granted round-robin among the 24 slot readers and the control reader. The host writer is granted every third burst while it holds at least 128 bytes, which gives it at least 93 MB/s at 280 MB/s, where plain round-robin would give it one burst in 26 on dense images.
 
 A slot uses at most 33 bits every sixth cycle, about 62 MB/s. A reader can wait behind 26 other bursts, about 10 us, in which it uses about 650 bytes, well inside its 2,048-byte FIFO with room for the burst in flight.
 
-Codestream ring
-~~~~~~~~~~~~~~~
-
 An image reserves ``ceil4(length)`` bytes at its start packet, and addresses wrap at 32 MB, so the ring has no unusable gap at its end. It holds four 8 MB codestreams, three complete ones besides the one being written.
 
-Credits
-~~~~~~~
+Output path and credits
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The receiver holds 16 frames. The credit loop and the window are derived in the link section of the interface specification (Budgets), and the window's bound on very short segments under Link rate above.
+The ring, mover and frame FIFO budgets are derived in the Output path section, the credit loop in the interface specification (Link, Budgets).
 
 Logic
 ~~~~~
 
-The plan's estimate is about 47,000 LUTs (56%), 142 block RAMs (68%) and 8 multipliers. The figures of each build are in its run record.
+The plan's estimate is about 49,000 LUTs (59%), 158 block RAMs (76%) and 8 multipliers, with the output path in the engine domain. The figures of each build are in its run record.

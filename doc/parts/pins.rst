@@ -1,14 +1,9 @@
 Pins, clocks and resets
 -----------------------
 
-The top level ``diskos_top`` holds the PLLs, the edge clock, the reset of every clock domain, the I/O cells of every pin and the link's output gearing (``link_phy``), and everything else is in ``decoder_core``. The pinout comes from the Trellis database of the LFE5U-85F in the CABGA756 package, and ``flow/check_pins.py`` checks it against that database on every synthesis.
+The top level ``diskos_top`` holds the PLLs, the edge clock, the reset of every clock domain, the I/O cells of every pin and the link's output gearing (``link_phy``). Everything else is in ``decoder_core``. The pin table is ``constraints/pins.csv``, and ``flow/make_lpf.py`` writes the LPF from it and the clock, bank and interface tables beside it, so a pin is changed in the table and never in the LPF.
 
-The pin table is ``constraints/pins.csv``. ``flow/make_lpf.py`` writes the LPF from it and from the clock, bank and interface tables beside it, so a pin is changed in the table and never in the LPF.
-
-Frozen pinout
-~~~~~~~~~~~~~
-
-The pinout froze at release 1.0. ``constraints/pins.frozen.csv`` holds every port's ball, bank, standard and buffer settings as they stood then, written once by ``flow/make_lpf.py --freeze`` and by no make target. ``flow/check_pins.py`` compares the pin table and the LPF with it on every ``make synth``, and fails on a moved ball, a changed standard or buffer setting, an added or removed port, a hand edit of the LPF and a missing frozen table.
+The pinout froze at release 1.0. ``constraints/pins.frozen.csv`` holds every port's ball, bank, standard and buffer settings as they stood then, written once by ``flow/make_lpf.py --freeze``. ``flow/check_pins.py`` compares the pin table and the LPF with it on every ``make synth`` and fails on a moved ball, a changed standard or buffer setting, an added or removed port, a hand edit of the LPF and a missing frozen table.
 
 Bank plan
 ~~~~~~~~~
@@ -26,51 +21,16 @@ Bank Side   VCCIO   Standard Interface                                          
 8    config 3.3 V   LVCMOS33 SPI flash (the clock leaves through USRMCLK)        4     4
 ==== ====== ======= ======== =================================================== ===== =====
 
-The design uses 130 ports on 147 balls. ``LVDS`` is the device's name for the 2.5 V LVDS25 standard. No bank mixes 2.5 V and 3.3 V standards, and ``check_pins.py`` holds every port to the standard and banks of its interface in this plan (the link pairs as outputs, the credit pair as input). The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``. The SDRAM takes 56 pins: six control pins (with the clock), two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the frozen pinout has no ``a[12]`` ball for a larger part.
+The design uses 130 ports on 147 balls. ``LVDS`` is the device's name for the 2.5 V LVDS25 standard. No bank mixes 2.5 V and 3.3 V standards. The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``. The SDRAM takes 56 pins: six control pins with the clock, two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the frozen pinout has no ``a[12]``.
 
-Link pairs
-~~~~~~~~~~
+True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks, and the C/D pairs take LVDS inputs only. Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one, with the clock pair in the middle. The checker fails on any port placed on a complement ball.
 
-True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks (``OUTPUT_LVDS`` for ``PIOA`` only in the Trellis database), and the C/D pairs take LVDS inputs only. Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one, with the clock pair in the middle. The checker fails on any port placed on a complement ball.
-
-=================== ===== ========== ==== =============================
-Port                Ball  Complement Row  Note
-=================== ===== ========== ==== =============================
-``link_data_p[0]``  P5    P4         47   PCLKT6_1 pair, used as I/O
-``link_data_p[1]``  R6    T6         50
-``link_data_p[2]``  R4    T5         53
-``link_data_p[3]``  U4    V4         56   VREF1_6 on the complement
-``link_data_p[4]``  P2    P3         59
-``link_data_p[5]``  N1    P1         62
-``link_data_p[6]``  R1    T2         65
-``link_clock_p``    T1    U1         68
-``link_framing_p``  Y7    Y6         71
-``link_data_p[7]``  Y4    W4         74
-``link_data_p[8]``  AB5   AB6        77
-``link_data_p[9]``  AD6   AE6        80
-``link_data_p[10]`` AB3   AB4        83
-``link_data_p[11]`` W2    Y1         86
-``link_data_p[12]`` AC3   AB2        89
-``link_data_p[13]`` AB1   AC1        92
-``credit_p``        K6    K7         38   bank 7 input, 100 ohm on chip
-=================== ===== ========== ==== =============================
-
-No bank 6 or bank 7 input uses a referenced standard, so the VREF balls are free to be used as I/O.
-
-Clock pins
-~~~~~~~~~~
-
-================= ===== ========== ============================================
-Port              Ball  Function   Use
-================= ===== ========== ============================================
-``board_clock``   P6    PCLKT7_0   25 MHz oscillator (assumed), LVCMOS25
-``bridge_clk``    P27   PCLKT2_0   bridge clock, LVCMOS33
-================= ===== ========== ============================================
-
-Both are primary clock inputs, and the oscillator reaches the three PLLs over the primary clock network.
+The pairs sit on balls of rows 47 to 92 of bank 6, and the credit pair (K6, K7) in bank 7 with its 100 ohm termination on chip. No bank 6 or bank 7 input uses a referenced standard, so the VREF balls are free as I/O. ``constraints/pins.csv`` gives every ball.
 
 Clocks
 ~~~~~~
+
+Both clock inputs are primary clock pins: ``board_clock`` on P6 (PCLKT7_0, 25 MHz oscillator, assumed, LVCMOS25) and ``bridge_clk`` on P27 (PCLKT2_0, LVCMOS33). The oscillator reaches the three PLLs over the primary clock network.
 
 =================== ========= ========================= =================================================
 Clock               Frequency Source                    Setting
@@ -84,12 +44,9 @@ Clock               Frequency Source                    Setting
 ``board_clock``     25 MHz    oscillator pin            edge clock start-up and the bridge clock watch
 =================== ========= ========================= =================================================
 
-The settings are those of ``ecppll``, with every VCO in the 400 to 800 MHz range. One PLL cannot give both 90 and 100 MHz (the lowest VCO that both divide is 900 MHz), so the engine and SDRAM clocks have a PLL each. The PLLs are placed by ``BEL`` attributes, and the lower-left one drives the bank 6 edge clock over its dedicated path (nextpnr reports ``Promoted 'edge_clock' to bank 6 ECLK0``). The SDRAM pad clock feeds only the ODDRX1F of ``sdram_clk``, so the SDRAM clock pin runs 7.5 ns behind the sdram clock. The LPF gives every clock its frequency, nextpnr also derives the PLL outputs from the 25 MHz input, and the I/O-only clocks (edge and SDRAM pad) have no fabric paths to time.
+The settings are those of ``ecppll``, with every VCO in the 400 to 800 MHz range. One PLL cannot give both 90 and 100 MHz (the lowest VCO that both divide is 900 MHz), so the engine and SDRAM clocks have a PLL each. The PLLs are placed by ``BEL`` attributes, and the lower-left one drives the bank 6 edge clock over its dedicated path. The SDRAM pad clock feeds only the ODDRX1F of ``sdram_clk``, so the SDRAM clock pin runs 7.5 ns behind the sdram clock. The LPF gives every clock its frequency, and the I/O-only clocks (edge and SDRAM pad) have no fabric paths to time.
 
-Edge clock start-up
-~~~~~~~~~~~~~~~~~~~
-
-The ODDRX2F registers need their edge and fabric clocks in a fixed phase. A sequencer on ``board_clock`` (the link clock is stopped while the divider is held) keeps ``link_divider`` in reset until the lower-left PLL locks, then stops the edge clock (ECLKSYNCB ``STOP``), releases the divider and restarts the edge clock, with 16 oscillator cycles (640 ns) in each step, and only then raises ``link_ready``. A loss of lock starts the sequence again. The 16 ODDRX2F take the divider's reset as their own (``gearing_reset``), so they leave reset while the edge clock is stopped and start on the same edge. A link-domain reset does not reach them, because the gearing and the forwarded clock would stop in the middle of a word, and the link core sends idle words while it is in reset.
+Edge clock start-up. The ODDRX2F registers need their edge and fabric clocks in a fixed phase. A sequencer on ``board_clock`` keeps ``link_divider`` in reset until the lower-left PLL locks, then stops the edge clock (ECLKSYNCB ``STOP``), releases the divider and restarts the edge clock, with 16 oscillator cycles (640 ns) in each step, and only then raises ``link_ready``. A loss of lock starts the sequence again. The 16 ODDRX2F take the divider's reset (``gearing_reset``), so they leave reset while the edge clock is stopped. A link-domain reset does not reach them, because the gearing and the forwarded clock would stop in the middle of a word, and the link core sends idle words while it is in reset.
 
 Resets
 ~~~~~~
@@ -112,7 +69,7 @@ The bridge clock stops whenever the bridge chip is reset or unpowered, and a dom
 I/O registers
 ~~~~~~~~~~~~~
 
-Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions, which the host and SDRAM sections count in their cycles. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input, and a merged register cannot be packed into several I/O cells. The registers carry ``syn_useioff``, and nextpnr packs all of them. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, because an inverter between them would keep the register out of the I/O cell.
+Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input, and a merged register cannot be packed into several I/O cells. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, because an inverter between them would keep the register out of the I/O cell.
 
 The I/O registers share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller needs them to park the part during an sdram-domain reset. In reset, and for the SDRAM pins after the park, the pins are idle:
 
@@ -134,7 +91,7 @@ Pins                                             In reset
 I/O timing budgets
 ~~~~~~~~~~~~~~~~~~
 
-nextpnr times paths between registers only and gives every global clock net zero delay, so each external interface has a budget of its own. The FPGA's I/O cell and pad delays come from the Trellis timing database of speed grade 8 (``ECP5/timing/speed_8/cells.json``, the ``IOLOGIC`` and ``PIO`` cells), which nextpnr uses. Every figure of an external part, the board, the clock network and the DELAYG taps is assumed.
+nextpnr times paths between registers only and gives every global clock net zero delay, so each external interface has a budget of its own. The FPGA's I/O cell and pad delays come from the Trellis timing database of speed grade 8 (the ``IOLOGIC`` and ``PIO`` cells), which nextpnr uses, at its one corner, so the same figures serve setup and hold. Every figure of an external part, the board, the clock network and the DELAYG taps is assumed.
 
 ============================================= ======== ======== =================================
 FPGA figure                                   Min (ns) Max (ns) Source
@@ -153,12 +110,9 @@ skew between two global clocks of one PLL              0.3      assumed
 DELAYG tap                                    0.020    0.030    assumed (25 ps nominal)
 ============================================= ======== ======== =================================
 
-The database gives one corner, so the same figures serve setup and hold. The global network maximum is an assumed pin-to-pin clock to output of 5.4 ns for a primary clock, less the database's delays on that path (0.970 + 0.25 + 1.018 + 2.193 ns). The 0.25 ns and 0.0 ns of nextpnr's routing of ``bridge_clk`` are from the synthesis run record of 47376b4.
+The global network maximum is an assumed pin-to-pin clock to output of 5.4 ns for a primary clock, less the database's delays on that path (0.970 + 0.25 + 1.018 + 2.193 ns).
 
-Host bridge
-^^^^^^^^^^^
-
-The bridge drives its clock pin and launches its data on the rising edge. Times are measured from that edge at the bridge's pin, with a 10 ns period.
+Host bridge. The bridge launches its data on the rising edge of the clock it drives. Times are measured from that edge at the bridge's pin, with a 10 ns period.
 
 =================================================== ======== ======== =======
 Bridge and board figure                             Min (ns) Max (ns) Source
@@ -169,66 +123,16 @@ bridge input hold                                   0.5               assumed
 board delay, clock or one signal                    0.3      0.8      assumed
 =================================================== ======== ======== =======
 
-The clock reaches the input and output registers ``C`` = 0.3 + 0.921 + 0.25 + 0.5 = 1.971 ns at the earliest and 0.8 + 0.970 + 0.25 + 1.0 = 3.020 ns at the latest.
+The clock reaches the I/O registers ``C`` = 0.3 + 0.921 + 0.25 + 0.5 = 1.971 ns at the earliest and 0.8 + 0.970 + 0.25 + 1.0 = 3.020 ns at the latest.
 
-- Into the card, with an input delay ``D``. Setup slack is 10 + 1.971 - 0.317 - (7.0 + 0.8 + 0.970 + ``D``) = 2.884 - ``D``. Hold slack is 1.0 + 0.3 + 0.921 + ``D`` - 3.020 - 0.258 = ``D`` - 1.057. The delay must therefore lie between 1.057 and 2.884 ns.
-- The setting. ``N`` taps give 0.020 ``N`` to 0.030 ``N`` ns, so both slacks are equal (0.5 ns) at ``N`` = 79, which the top level sets (``BRIDGE_DELAY_TAPS``). Without a delay the hold slack is -1.06 ns.
-- Out of the card. The data reaches the bridge's pins from 1.971 + 1.018 + 1.819 + 0.3 = 5.108 to 3.020 + 1.018 + 2.193 + 0.8 = 7.031 ns, so setup slack is 10 - 7.031 - 2.0 = 0.97 ns and hold slack is 5.108 - 0.5 = 4.61 ns. The output enable reaches the pins by 3.020 + 0.763 + 2.542 + 0.8 = 7.1 ns, which enters no budget because the port turns the bus only with ``oe_n`` high and a cycle between directions.
+- Into the card, with an input delay ``D``, setup slack is 10 + 1.971 - 0.317 - (7.0 + 0.8 + 0.970 + ``D``) = 2.884 - ``D`` and hold slack is 1.0 + 0.3 + 0.921 + ``D`` - 3.020 - 0.258 = ``D`` - 1.057. ``N`` taps give 0.020 ``N`` to 0.030 ``N`` ns, so both slacks are 0.5 ns at ``N`` = 79, which the top level sets (``BRIDGE_DELAY_TAPS``). Without a delay the hold slack is -1.06 ns.
+- Out of the card, the data reaches the bridge's pins from 1.971 + 1.018 + 1.819 + 0.3 = 5.108 to 3.020 + 1.018 + 2.193 + 0.8 = 7.031 ns, so setup slack is 0.97 ns and hold slack 4.61 ns. The output enable enters no budget, because the port turns the bus only with ``oe_n`` high and a cycle between directions.
 
-SDRAM
-^^^^^
+SDRAM. The clock pin is driven by an ODDRX1F 7.5 ns (270 degrees) behind ``sdram_clock``, and read data is taken on ``sdram_clock`` with no input delay. Times are measured from the launching edge at the I/O registers, so the global network drops out except for the 0.3 ns skew between the two PLL outputs. The SDRAM's figures are those of the SDRAM part's timing table (assumed), and the board adds 0.3 to 0.6 ns to each signal with at most 0.2 ns between two of them (assumed).
 
-The SDRAM clock pin is driven by an ODDRX1F on the PLL output 7.5 ns (270 degrees) behind ``sdram_clock``. Commands, addresses and write data leave output registers on ``sdram_clock``, and read data is taken by input registers on ``sdram_clock`` with no input delay. Times are measured from the launching edge of ``sdram_clock`` at the I/O registers, so the global network delay drops out except for the 0.3 ns skew between the two PLL outputs. The SDRAM's figures are those of the SDRAM part (assumed), and the board adds 0.3 to 0.6 ns to each signal with at most 0.2 ns between two of them (assumed).
+- A command is at its pad from 2.837 to 3.211 ns, and the clock edge that samples it from 10.058 to 10.436 ns. Setup slack at the SDRAM is (10.058 - 0.3) - (3.211 + 0.2) - ``tIS`` = 4.85 ns, hold slack (10 + 2.837) - (10.436 + 0.3 + 0.2) - ``tIH`` = 1.10 ns.
+- Read capture at ``CL`` 3. The word is valid at the input register from 11.336 + 10 (``CL`` - 1) + 5.4 + 0.6 + 0.970 = 38.306 ns to 10.058 + 10 ``CL`` + 2.5 + 0.3 + 0.921 = 43.779 ns. The register samples at 40 ns (``CAPTURE_CYCLES`` 2), with 1.38 ns of setup slack and 3.52 ns of hold slack. At ``CL`` 2 the 6.0 ns access time leaves 0.78 ns of setup slack.
 
-- Pins. A command is at its pad from 1.018 + 1.819 = 2.837 to 1.018 + 2.193 = 3.211 ns. The clock edge that samples it is at its pad from 7.5 + 0.739 + 1.819 = 10.058 to 7.5 + 0.743 + 2.193 = 10.436 ns.
-- Commands and write data at the SDRAM. Setup slack is (10.058 - 0.3) - (3.211 + 0.2) - ``tIS`` = 4.85 ns. Hold slack is (10 + 2.837) - (10.436 + 0.3 + 0.2) - ``tIH`` = 1.10 ns.
-- Read capture. The SDRAM samples a READ at edge ``k``, which reaches its pin from 10.058 - 0.3 + 0.3 = 10.058 to 10.436 + 0.3 + 0.6 = 11.336 ns. The word is driven ``tAC`` after edge ``k + CL - 1`` and held ``tOH`` after edge ``k + CL``. At the input register it is therefore valid from 11.336 + 10 (``CL`` - 1) + 5.4 + 0.6 + 0.970 = 38.306 ns to 10.058 + 10 ``CL`` + 2.5 + 0.3 + 0.921 = 43.779 ns at ``CL`` 3. The register samples at 40 ns (``CL + 1`` edges after the launch, ``CAPTURE_CYCLES`` 2), with 1.38 ns of setup slack and 3.52 ns of hold slack.
-- At ``CL`` 2 the 6.0 ns access time leaves 0.78 ns of setup slack and the same hold slack.
+Flash. The SPI clock is the bridge clock divided by 8 (12.5 MHz) and leaves through USRMCLK from a fabric register, whose delay we assume to be 0 to 5 ns. ``flash_mosi`` changes two bridge cycles after its bit starts and ``flash_clock`` rises five cycles after. The flash needs 2 ns of setup and 3 ns of hold and drives ``flash_miso`` at most 8 ns after the falling clock edge (all assumed). ``flash_mosi`` has 24.3 ns of setup slack and 44.3 ns of hold slack at the flash, and ``flash_miso`` 54.1 ns of setup slack and at least 9.7 ns of hold slack at the FPGA.
 
-The read setup slack is the smallest SDRAM margin. A phase of about 6.0 ns (216 degrees) would balance it at 2.9 ns setup and 2.0 ns hold, but 270 degrees meets every margin, and the unit testbench checks the capture edge against the same access and hold times.
-
-Flash
-^^^^^
-
-The SPI clock is the bridge clock divided by 8 (12.5 MHz) and leaves through USRMCLK from a fabric register. Chip select and data use I/O registers on the bridge clock, so ``flash_mosi`` changes two bridge cycles after its bit starts, while ``flash_clock`` rises five cycles after the bit starts and falls at the start of the next bit. The USRMCLK path is not in the database and is outside nextpnr's analysis, so we assume 0 to 5 ns. The flash needs 2 ns of setup and 3 ns of hold and drives ``flash_miso`` at most 8 ns after the falling clock edge (all assumed).
-
-- ``flash_mosi`` at the flash. Setup slack is 30 - (3.211 + 0.8) + 0.3 - 2 = 24.3 ns, hold slack is 50 - 5 - 0.8 + 2.837 + 0.3 - 3 = 44.3 ns. The bridge clock network delay is common to both paths and drops out.
-- ``flash_miso`` at the FPGA. The input register samples it 70 ns after the falling edge that launched it, so setup slack is 70 - (5 + 0.8 + 8 + 0.8 + 0.970 + 0.317) = 54.1 ns, with the board delay counted once for the clock and once for the data. The next bit comes after the following falling edge, 10 ns after the sample, so hold slack is at least 10 - 0.258 = 9.7 ns.
-
-What nextpnr cannot check
-^^^^^^^^^^^^^^^^^^^^^^^^^
-
-- Every path through a pad, the DELAYG and the USRMCLK, so every figure in this section is computed by hand from the tables above, at the database's one corner.
-- The global clock networks. The bridge budget depends on them through ``C``, and the assumed 0.5 to 1.0 ns is the largest open figure, because each 0.1 ns later takes 0.1 ns from the bridge's input hold slack.
-- The DELAYG tap delay and its spread over voltage and temperature. A board measurement of the bridge window (sweeping ``BRIDGE_DELAY_TAPS``) would replace both assumptions and has not been made.
-
-Core boundary
-~~~~~~~~~~~~~
-
-``decoder_core`` sees every interface behind its I/O registers.
-
-======================= ========= ====== =====================================================
-Port                    Direction Width  Use
-======================= ========= ====== =====================================================
-``<domain>_clock``      in        1 each bridge, sdram, engine and link
-``<domain>_reset``      in        1 each the domain's reset
-``<domain>_soft_reset`` out       1 each bridge domain, one per domain
-``bridge_*``            both             the host unit's bridge ports (Host port, Bridge interface)
-``flash_clock``         out       1      to USRMCLK
-``flash_cs_n``          out       1
-``flash_mosi``          out       1
-``flash_wp_n``          out       1
-``flash_miso``          in        1
-``reboot_n``            out       1      low drives PROGRAMN low
-``sdram_cke``           out       1      and likewise ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``
-``sdram_ba``            out       2
-``sdram_a``             out       12
-``sdram_dqm``           out       4
-``sdram_dq_out``        out       32
-``sdram_dq_oe``         out       1
-``sdram_dq_in``         in        32
-``tx_word``             out       56     link domain, to ``link_phy``
-``tx_framing``          out       4
-``credit_sample``       in        1      from ``link_phy``
-``led``                 out       5      bridge domain
-======================= ========= ====== =====================================================
+nextpnr cannot check any path through a pad, the DELAYG or the USRMCLK, so every figure above is computed by hand at the database's one corner. The assumed global network delay of 0.5 to 1.0 ns is the largest open figure, because each 0.1 ns later takes 0.1 ns from the bridge's input hold slack. A board measurement of the bridge window (sweeping ``BRIDGE_DELAY_TAPS``) would replace it and the tap assumption, and has not been made.
