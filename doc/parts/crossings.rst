@@ -76,43 +76,104 @@ Bounds
 
 A level crossing must reach the first synchronizer flop within one destination period, and the bits of a Gray pointer within one source period of each other, so that the destination samples the old or the new value of each step. A path into a block RAM port is not timed, and the pointers guarantee that a word is written at least two destination cycles before it can be read. The endpoint pattern matches the capturing flop in the netlist.
 
-======================= ====================================== ============== ========================== ==============================
-Crossing                Endpoint                               Domains        Method                     Bound
-======================= ====================================== ============== ========================== ==============================
-FIFO write pointer      ``*.write_gray_sync.stage[0]``         write to read  Gray code, ``sync_bit``    one read period; skew under
-                                                                                                         one write period
-FIFO read pointer       ``*.read_gray_sync.stage[0]``          read to write  Gray code, ``sync_bit``    one write period; skew under
-                                                                                                         one read period
-FIFO flush              ``*.write_flush_sync.stage[0]``        write to read  level, ``sync_bit``        one read period
-FIFO flush echo         ``*.read_flush_sync.stage[0]``         read to write  level, ``sync_bit``        one write period
-FIFO flush request      ``*.read_request_sync.stage[0]``       read to write  level, ``sync_bit``        one write period
-FIFO storage            block RAM read port                    write to read  written ahead of pointer   not a timed path
-Handshake request       ``*.request_sync.stage[0]``            source to      level, ``sync_bit``        one destination period
-                                                               destination
-Handshake acknowledge   ``*.acknowledge_sync.stage[0]``        destination to level, ``sync_bit``        one source period
-                                                               source
-Handshake word          ``*.destination_data``                 source to      held from request to       one destination period
-                                                               destination    acknowledge
-Reset                   ``*.chain`` of ``reset_sync``          any to own     asynchronous assert        none
-                                                               clock
-Far-side reset          ``*.read_reset_sync.chain`` and        read to write, asynchronous assert,       none
-                        ``*.read_reset_seen``, the same with   destination to ``reset_sync``
-                        ``destination``                        source
-Link reset into control ``*.link_reset_sync.stage[0]``         link to engine level, ``sync_bit``        one engine period
-LUT memory FIFO storage ``TRELLIS_DPR16X4`` read port          write to read  written ahead of pointer   not a timed path
-Edge start              ``clocks.edge_sync`` (STOP),           board to no    changes only while the     none
-                        ``clocks.link_divider`` (RST)          clock          link clock is held
-Gearing reset           ODDRX2F of each link pad (LSR)         board to link  falls while ECLKSYNCB      none
-                                                                              holds the edge clock
-                                                                              stopped
-Flash clock enable      ``flash_clock_out`` (PADDT)            bridge to no   static while the bridge    none
-                                                               clock          domain runs
-Flash clock             ``flash_clock_out`` (PADDO)            bridge to no   SPI clock through USRMCLK, none
-                                                               clock          in the flash budget
-Credit pad              ``phy.credit_sample``                  no clock to    oversampled, then a        none
-                                                               link           ``sync_bit`` in the credit
-                                                                              receiver
-======================= ====================================== ============== ========================== ==============================
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Endpoint
+     - Domains
+     - Method
+     - Bound
+   * - FIFO write pointer
+     - ``*.write_gray_sync.stage[0]``
+     - write to read
+     - Gray code, ``sync_bit``
+     - one read period; skew under one write period
+   * - FIFO read pointer
+     - ``*.read_gray_sync.stage[0]``
+     - read to write
+     - Gray code, ``sync_bit``
+     - one write period; skew under one read period
+   * - FIFO flush
+     - ``*.write_flush_sync.stage[0]``
+     - write to read
+     - level, ``sync_bit``
+     - one read period
+   * - FIFO flush echo
+     - ``*.read_flush_sync.stage[0]``
+     - read to write
+     - level, ``sync_bit``
+     - one write period
+   * - FIFO flush request
+     - ``*.read_request_sync.stage[0]``
+     - read to write
+     - level, ``sync_bit``
+     - one write period
+   * - FIFO storage
+     - block RAM read port
+     - write to read
+     - written ahead of pointer
+     - not a timed path
+   * - Handshake request
+     - ``*.request_sync.stage[0]``
+     - source to destination
+     - level, ``sync_bit``
+     - one destination period
+   * - Handshake acknowledge
+     - ``*.acknowledge_sync.stage[0]``
+     - destination to source
+     - level, ``sync_bit``
+     - one source period
+   * - Handshake word
+     - ``*.destination_data``
+     - source to destination
+     - held from request to acknowledge
+     - one destination period
+   * - Reset
+     - ``*.chain`` of ``reset_sync``
+     - any to own clock
+     - asynchronous assert
+     - none
+   * - Far-side reset
+     - ``*.read_reset_sync.chain`` and ``*.read_reset_seen``, the same with ``destination``
+     - read to write, destination to source
+     - asynchronous assert, ``reset_sync``
+     - none
+   * - Link reset into control
+     - ``*.link_reset_sync.stage[0]``
+     - link to engine
+     - level, ``sync_bit``
+     - one engine period
+   * - LUT memory FIFO storage
+     - ``TRELLIS_DPR16X4`` read port
+     - write to read
+     - written ahead of pointer
+     - not a timed path
+   * - Edge start
+     - ``clocks.edge_sync`` (STOP), ``clocks.link_divider`` (RST)
+     - board to no clock
+     - changes only while the link clock is held
+     - none
+   * - Gearing reset
+     - ODDRX2F of each link pad (LSR)
+     - board to link
+     - falls while ECLKSYNCB holds the edge clock stopped
+     - none
+   * - Flash clock enable
+     - ``flash_clock_out`` (PADDT)
+     - bridge to no clock
+     - static while the bridge domain runs
+     - none
+   * - Flash clock
+     - ``flash_clock_out`` (PADDO)
+     - bridge to no clock
+     - SPI clock through USRMCLK, in the flash budget
+     - none
+   * - Credit pad
+     - ``phy.credit_sample``
+     - no clock to link
+     - oversampled, then a ``sync_bit`` in the credit receiver
+     - none
 
 The last five rows are start-up paths of the clock block, the SPI clock and the credit pad. None passes through the common library, and each is safe for the reason in its method column. A far-side synchronizer's last stage is named after the net it drives (``read_reset_seen`` or ``destination_reset_seen``) and its first stages ``chain``. The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output.
 

@@ -21,15 +21,27 @@ Stage   Work
         neighbor-count writes
 ======= =================================================================================
 
-============ ==================================================================== ====================================
-Turn         Work                                                                 Taken when
-============ ==================================================================== ====================================
-idle         a slot without a segment; stage 6 starts an assigned segment         never a turn of its own
-initial      start entry to the ring; ``x = bits[31:0]``; consume 32               ``bits_ready`` and ``ring_room``
-decode       one symbol: a value, a copy length or a distance                      ``bits_ready`` and ``ring_room``
-copy         one value from the window, no bits                                   ``ring_room``
-end          end entry to the ring, ``finish`` to the reader, done beat queued     ``ring_room``
-============ ==================================================================== ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Turn
+     - Work
+     - Taken when
+   * - idle
+     - a slot without a segment; stage 6 starts an assigned segment
+     - never a turn of its own
+   * - initial
+     - start entry to the ring; ``x = bits[31:0]``; consume 32
+     - ``bits_ready`` and ``ring_room``
+   * - decode
+     - one symbol: a value, a copy length or a distance
+     - ``bits_ready`` and ``ring_room``
+   * - copy
+     - one value from the window, no bits
+     - ``ring_room``
+   * - end
+     - end entry to the ring, ``finish`` to the reader, done beat queued
+     - ``ring_room``
 
 A turn that is not taken is a bubble. Nothing is committed before stage 6, so a bubble leaves the slot state as it was and the turn is tried again six cycles later. Every turn with a ring entry waits for ``ring_room``, and so do the rare length and distance turns.
 
@@ -44,15 +56,27 @@ The alias tables are ten 512x36 block RAMs, five a bank. Block ``b`` holds clust
 
 A table write passes the engine's boundary register and two registers in ``engine_tables``, the second copied beside each memory group.
 
-======================== ============================================ ===============================
-Memory                   Stored at the clock edge that ends cycle      Visible to a read in cycle
-======================== ============================================ ===============================
-alias tables             ``p + 3``                                      ``p + 4``
-image settings           ``p + 3``                                      ``p + 4``
-cluster map              ``p + 4``                                      ``p + 5``
-cluster settings         ``p + 5``                                      ``p + 6``
-LZ77 length layout       ``p + 5``                                      ``p + 6``
-======================== ============================================ ===============================
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Stored at the clock edge that ends cycle
+     - Visible to a read in cycle
+   * - alias tables
+     - ``p + 3``
+     - ``p + 4``
+   * - image settings
+     - ``p + 3``
+     - ``p + 4``
+   * - cluster map
+     - ``p + 4``
+     - ``p + 5``
+   * - cluster settings
+     - ``p + 5``
+     - ``p + 6``
+   * - LZ77 length layout
+     - ``p + 5``
+     - ``p + 6``
 
 Here ``p`` is the cycle of the write on the engine port. A decode turn's stage 1 must come at least five cycles after the bank's last write. Control's first assignment beat comes at least eight cycles after its last write, and the first decode turn at least eight cycles after that beat, so the first decode turn is at least 16 cycles after the last write, a margin of 11.
 
@@ -82,31 +106,37 @@ The engine-domain reset enters through one register and then one kept copy for e
 Hazards
 ~~~~~~~
 
-======================================= ==============================================================
-Hazard                                  How it is resolved
-======================================= ==============================================================
-next turn needs this turn's state       the state rides the stage ring; stage 6 writes stage 1 directly
-next context needs this turn's value    only the zero test, the count and ``n`` flags feed the state;
-                                        stage 1 forms the context from registers
-copy at distance 1                      window written in stage 6, read in the next cycle's stage 1
-distance 1,024                          reads the word the turn is about to overwrite, before the write
-count above in a one-column band        stage 6 forwards the value it writes
-bubble after a block end                the next-block count is committed only with a taken turn
-reader bits after a consume             consume is registered; ``bits_ready`` read two cycles after
-                                        it, ``bits`` two cycles after that
-readiness formed in stage 5             every input is sampled in the same cycle as for a stage 6
-                                        decision; the testbenches check each turn that takes bits
-                                        against the reader's outputs in stage 6
-flush after the ``bits_ready`` sample   the turn completes on its sampled bits; the next turn ends
-                                        the segment as aborted
-window read meets a write               different slots; ``no_rw_check``
-slot assigned while its reader is busy  ``free`` holds the next busy bits; an ``idle`` flag one cycle old
-                                        is high only while busy holds the slot (Segment start and end)
-table write during decode               the port writes only a bank that no slot of the engine holds
-table write then first decode           a decode turn's stage 1 must come five cycles after the
-                                        bank's last write on the engine port; control's first one
-                                        comes at least 16 cycles after it (Tables and contexts)
-======================================= ==============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - How it is resolved
+   * - next turn needs this turn's state
+     - the state rides the stage ring; stage 6 writes stage 1 directly
+   * - next context needs this turn's value
+     - only the zero test, the count and ``n`` flags feed the state; stage 1 forms the context from registers
+   * - copy at distance 1
+     - window written in stage 6, read in the next cycle's stage 1
+   * - distance 1,024
+     - reads the word the turn is about to overwrite, before the write
+   * - count above in a one-column band
+     - stage 6 forwards the value it writes
+   * - bubble after a block end
+     - the next-block count is committed only with a taken turn
+   * - reader bits after a consume
+     - consume is registered; ``bits_ready`` read two cycles after it, ``bits`` two cycles after that
+   * - readiness formed in stage 5
+     - every input is sampled in the same cycle as for a stage 6 decision; the testbenches check each turn that takes bits against the reader's outputs in stage 6
+   * - flush after the ``bits_ready`` sample
+     - the turn completes on its sampled bits; the next turn ends the segment as aborted
+   * - window read meets a write
+     - different slots; ``no_rw_check``
+   * - slot assigned while its reader is busy
+     - ``free`` holds the next busy bits; an ``idle`` flag one cycle old is high only while busy holds the slot (Segment start and end)
+   * - table write during decode
+     - the port writes only a bank that no slot of the engine holds
+   * - table write then first decode
+     - a decode turn's stage 1 must come five cycles after the bank's last write on the engine port; control's first one comes at least 16 cycles after it (Tables and contexts)
 
 An engine uses 26 block RAMs (ten alias, one map, one settings, six windows, six fetch FIFOs, two output ring blocks) and two MULT18X18D, whose A and B input registers are instantiated in ``engine_multiply`` because Yosys does not move fabric registers into the DSP.
 

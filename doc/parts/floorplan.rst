@@ -16,12 +16,23 @@ A block RAM column sits every two or three tiles. An engine needs 18 blocks for 
 
 The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``, static). The committed layout, ``link-reset``, has one region. Its prefixes still take the four engines' ``rings``, as the RTL of release 2.0 placed them. The output path places the rings and movers beside their engines and only the frame FIFOs' block RAMs beside the link (Output path, Frame FIFO).
 
-========= ===================== ========================================= ========== ========== ======== ======
-Region    Corners (x0 y0 x1 y1) Prefixes                                  LUT4 used  LUT4 sites DP16KD   MULT
-========= ===================== ========================================= ========== ========== ======== ======
-link      2 24 30 93            ``core.link``, ``phy``, the four          8,330      15,080     10/36    0/24
-                                ``engine.rings``, ``clocks.link_reset``
-========= ===================== ========================================= ========== ========== ======== ======
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Corners (x0 y0 x1 y1)
+     - Prefixes
+     - LUT4 used
+     - LUT4 sites
+     - DP16KD
+     - MULT
+   * - link
+     - 2 24 30 93
+     - ``core.link``, ``phy``, the four ``engine.rings``, ``clocks.link_reset``
+     - 8,330
+     - 15,080
+     - 10/36
+     - 0/24
 
 The layouts that were tried, with anchored block RAMs and a region for every unit, are kept in the script and their results in the place-and-route records. Neither of nextpnr's placers (0.11.1) finished a layout with a region for every unit.
 

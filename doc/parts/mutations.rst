@@ -3,15 +3,27 @@ Planted faults
 
 Faults are planted in copies of the tree, and a check must fail on each one. ``flow/mutate.py`` draws the lines, picks each line's fault from a fixed list of operators and appends the result to ``tests/mutations/table.csv``, which is committed before any of its rows is run and only grows. ``make mutants`` runs ``python3 flow/mutate.py run``, which fails unless every active row is caught.
 
-========== ======================================================= ==========================================
-Stratum    Candidate files                                         Check
-========== ======================================================= ==========================================
-fifo       ``rtl/common/dc_fifo.sv``                               ``make -C sim/common dc_fifo`` (five runs)
-control    ``rtl/control/*.sv``                                    ``make -C sim/control test`` (72 runs)
-engine     ``rtl/engine/engine_loop.sv``                           ``sim/engine/run_loop.sh``
-pins       ``constraints/pins.csv``, ``constraints/banks.csv``     flow checks
-settings   ``constraints/clocks.csv``, ``flow/crossings.csv``      flow checks
-========== ======================================================= ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Stratum
+     - Candidate files
+     - Check
+   * - fifo
+     - ``rtl/common/dc_fifo.sv``
+     - ``make -C sim/common dc_fifo`` (five runs)
+   * - control
+     - ``rtl/control/*.sv``
+     - ``make -C sim/control test`` (72 runs)
+   * - engine
+     - ``rtl/engine/engine_loop.sv``
+     - ``sim/engine/run_loop.sh``
+   * - pins
+     - ``constraints/pins.csv``, ``constraints/banks.csv``
+     - flow checks
+   * - settings
+     - ``constraints/clocks.csv``, ``flow/crossings.csv``
+     - flow checks
 
 The flow checks are ``flow/make_lpf.py``, then ``flow/check_pins.py`` on the new LPF, then ``pytest tests/flow``. Constraint faults are planted in the pin, clock and bank tables and the copy regenerates its LPF as ``make`` does. The Makefile is not a candidate, because its settings feed only place and route.
 

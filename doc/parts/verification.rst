@@ -3,126 +3,146 @@ Verification
 
 Two independent checks stand beside the Python model. The format tests check the model against the format note, and the top-level testbench checks the card against the model's expected tokens. Neither is written from the code it checks. Commands are given from the repository's top folder, and simulations build under ``build/sim`` with Verilator (``--binary --timing -j 4 --timescale 1ps/1ps``).
 
-============================= ==============================================================================
-Test set                      Command
-============================= ==============================================================================
-format, model and flow tests  ``make test``
-model self-tests              ``make -C sim selftest``
-link protocol models          ``make model``
-dual-clock FIFO, handshake    ``make -C sim/common``
-host unit                     ``make -C sim/host run``, ``planted``
-SDRAM unit                    ``make -C sim/sdram run``, ``run-full``, ``planted``
-control unit                  ``make -C sim/control test`` (98 runs), ``faults``, ``upgrade-budget``
-engine                        ``make -C sim/engine test``, ``rate``
-slot reader                   ``make -C sim/engine_io``
-link core, link with rings    ``make -C sim/link test``, ``make -C sim/link_rings test``
-first cycle after reset       ``make -C sim first-cycle``, faults ``make -C sim/first_cycle planted`` and
-                              ``planted-phases``
-interface checks              ``make -C sim/checks plants``
-reset sweeps                  ``make -C sim/link reset-sweep``, ``make -C sim/link_rings reset-sweep``
-flush order                   ``make -C sim/crossing_proof check``, faults ``planted``
-top-level short tests         ``make sim-short`` (12 tests), ``make sim-short-upgrade``
-mixed profiles                ``make -C sim sim-profile-mix``, ``make -C sim sim-sparse-upgrade``
-upgrade and fallback          ``make -C sim boot``, fault ``+fault=no_fallback``
-rate runs                     ``make cases``, then ``make sim-full`` and ``make sim-full-upgrade``
-line coverage                 ``make coverage`` (90% target over ``rtl/``)
-four-state run                ``make sim-icarus``
-netlist smoke test            ``make synth``, then ``make sim-netlist``
-drawn planted faults          ``make mutants``
-============================= ==============================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Test set
+     - Command
+   * - format, model and flow tests
+     - ``make test``
+   * - model self-tests
+     - ``make -C sim selftest``
+   * - link protocol models
+     - ``make model``
+   * - dual-clock FIFO, handshake
+     - ``make -C sim/common``
+   * - host unit
+     - ``make -C sim/host run``, ``planted``
+   * - SDRAM unit
+     - ``make -C sim/sdram run``, ``run-full``, ``planted``
+   * - control unit
+     - ``make -C sim/control test`` (98 runs), ``faults``, ``upgrade-budget``
+   * - engine
+     - ``make -C sim/engine test``, ``rate``
+   * - slot reader
+     - ``make -C sim/engine_io``
+   * - link core, link with rings
+     - ``make -C sim/link test``, ``make -C sim/link_rings test``
+   * - first cycle after reset
+     - ``make -C sim first-cycle``, faults ``make -C sim/first_cycle planted`` and ``planted-phases``
+   * - interface checks
+     - ``make -C sim/checks plants``
+   * - reset sweeps
+     - ``make -C sim/link reset-sweep``, ``make -C sim/link_rings reset-sweep``
+   * - flush order
+     - ``make -C sim/crossing_proof check``, faults ``planted``
+   * - top-level short tests
+     - ``make sim-short`` (12 tests), ``make sim-short-upgrade``
+   * - mixed profiles
+     - ``make -C sim sim-profile-mix``, ``make -C sim sim-sparse-upgrade``
+   * - upgrade and fallback
+     - ``make -C sim boot``, fault ``+fault=no_fallback``
+   * - rate runs
+     - ``make cases``, then ``make sim-full`` and ``make sim-full-upgrade``
+   * - line coverage
+     - ``make coverage`` (90% target over ``rtl/``)
+   * - four-state run
+     - ``make sim-icarus``
+   * - netlist smoke test
+     - ``make synth``, then ``make sim-netlist``
+   * - drawn planted faults
+     - ``make mutants``
 
 ``make ci`` runs lint, ``test``, ``sim-short`` (with the model self-tests, the boot test and the first-cycle set), the upgrade build's short tests and ``sim-profile-mix``, synthesis with the pin check, pack and ``mutants``. ``make release`` adds the seed runs, the flash image, the rate runs, coverage, the four-state run, the netlist smoke test and the link models. The other unit testbenches, the reset sweeps, the flush-order check, ``sim-sparse-upgrade``, the interface checks' plants and every ``faults`` or ``planted`` target run in neither and are started by hand. A known-failures file beside a test set (``sim/top``, ``sim/first_cycle``, ``sim/crossing_proof``) lists each expected failure with its reason, and the run fails when a listed test passes.
 
-The format tests (``model/tests``) use a second, small reading of the format note (``test_format_kit.py``: bit reader and writer, alias builder, hybrid-uint split, contexts, a rANS writer and a checking decoder). ``test_format.py`` covers the primitives and round trips, ``test_format_errors.py`` edits good codestreams field by field and expects every error code with every check, and ``test_profile1.py`` covers profile 1. Every test names in its docstring the rule it checks, and the model and the kit must agree on every segment's tokens, result, error code and turn count.
+The format tests (``model/tests``) compare the model with a second, small reading of the format note (``test_format_kit.py``), edit good codestreams field by field to get every error code with every check, and cover profile 1. Every test names in its docstring the rule it checks.
 
 Top-level testbench
 ~~~~~~~~~~~~~~~~~~~
 
 ``tb_top`` instantiates ``diskos_top`` with our models of the ECP5 primitives (``sim/primitives``) and drives it only through its pins, with a bridge host, an SDRAM model, a link receiver, an SPI flash and a scoreboard.
 
-- Clocks. The oscillator drifts by up to 250 ppm on a 130 us sine and the bridge clock by up to 300 ppm on a 200 us sine, so the phase between domains takes every value.
-- Host. Outputs 4 ns after the clock edge (assumed), random stalls of ``rxf_n`` and ``txe_n``, data packets of 16 to 256 words with register reads between them.
-- SDRAM. Every command is checked against the bank state and the assumed timing figures in cycles, with the start-up sequence, and a READ of a word not written since the last initialization fails. Read data has 2.6 ns of pad and board delay on the clock and 0.45 ns on the data, and the pins carry ``0xDEADBEEF`` outside the valid window.
-- Link receiver. Each pair passes a board skew (random within 400 ps either side), then a delay line. The model aligns lanes in training, keeps the receiver rules, holds 16 frames and sends a credit message every 46 bit times. A test can flip bits, drop or stop credit messages, hold acknowledgements and slow the freeing of frames. Frame indexes must run from 0 without a gap, and a segment ends with its last frame, an abort frame, a reset frame or a new epoch.
-- Flash. A page program takes 20 us and a block erase 100 us. A program or erase below 0x400000, a command while busy and one without write enable fail the run.
-- Scoreboard. A received segment is matched to the oldest image still waiting for a segment with the same index and position, and the first segment of an image binds its link number until all its segments have arrived. Each segment must match its tokens, result and error code exactly, except that images touched by a reset or abort may end segments as aborted with a prefix of the expected tokens. At the end every other image must show done in the status log with its error mask. A log entry read as done without bit 14 requires every segment of the image to have reached the receiver whole.
-- Watchdog. While work is pending, a token, host word or frame must move every 2 ms. Rate runs fail when neither the host's words nor the tokens have moved for 10 ms.
+- The oscillator drifts by up to 250 ppm and the bridge clock by up to 300 ppm on slow sines, so the phase between domains takes every value.
+- The host drives its outputs 4 ns after its clock edge (assumed), stalls ``rxf_n`` and ``txe_n`` at random and puts register reads between data packets of 16 to 256 words.
+- The SDRAM model checks every command against the bank state, the start-up sequence and the assumed timing figures in cycles, fails a READ of a word not written, and drives ``0xDEADBEEF`` outside the valid read window.
+- The link receiver applies a board skew of up to 400 ps either side to each pair, aligns the lanes in training, keeps the receiver rules, holds 16 frames and sends a credit message every 46 bit times. A test can flip bits, drop or stop credit messages, hold acknowledgements and slow the freeing of frames. Frame indexes must run from 0 without a gap, and a segment ends with its last frame, an abort frame, a reset frame or a new epoch.
+- The flash model fails a program or erase below 0x400000, a command while busy and one without write enable.
+- The scoreboard matches a received segment to the oldest image still waiting for a segment of that index and position. Each segment must match its tokens, result and error code exactly, except that images touched by a reset or abort may end segments as aborted with a prefix of the expected tokens. Every other image must show done in the status log with its error mask, and an image read as done without bit 14 must have every segment whole at the receiver.
+- A watchdog fails the run when no token, host word or frame moves for 2 ms while work is pending, and a rate run when neither host words nor tokens move for 10 ms.
 
-======================== ==============================================================================
-Test                     What it checks
-======================== ==============================================================================
-``smoke``                two small images end to end, also on the netlist
-``cases``                every codestream of ``cases.list`` in order with host stalls, then every status
-                         log entry, ``SEGMENT_ERRORS``, the image, word, time-out, refusal, reply and link
-                         counters, ``NEXT_IMAGE``, ``FREE_SPACE``, ``CONTROL``, ``PORT_STATUS`` and
-                         ``VERSION``
-``slots_busy``           four small-segment cases twice with a slow receiver, all 24 slots busy at once
-``link_errors``          flipped bits while credits flow, dropped and stopped credit messages (a retrain),
-                         the three link counters, and a link reset alone after which the receiver adopts
-                         a new epoch
-``host_protocol``        register accesses between packets, a host that stops inside and between
-                         packets, aborts, stray words and a protected write without the key, with counters
-``ring_full``            link disabled, images sent until one is refused; reads and an abort get through
-``resets``               engine reset in mid-burst and during a table load, SDRAM, link and bridge resets
-                         alone in mid-traffic, a register read waiting in the first cycle after the bridge
-                         reset, each followed by images that must decode exactly
-``sdram_reset_long``     the SDRAM reset held for 1 ms with a row open; no bank open for over 100 us
-``sdram_reset_link_off`` the SDRAM reset while a slot waits on a full ring with the link disabled; the SDRAM
-                         side ready again within 1 ms with the link still off
-``profile_rejected``     profile-1 images refused by the shipping build with ``BAD_HEADER``
-``retire_window``        for the link, engine and SDRAM domains: acknowledgements held while six images
-                         decode (17 frames against a window of 16), then the reset; each image must show
-                         aborted, and the next images decode
-``flash``                golden-region erase and program refused, upgrade-slot erase, program and read back
-``rate``                 full-length rate runs, output rate from the receiver's tokens
-                         (``+min_tokens=340``) and input rate of every codestream after the first while the
-                         card decodes the one before (``+min_bytes=90``)
-======================== ==============================================================================
+A test is chosen with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+   * - ``smoke``
+     - two small images end to end, also on the netlist
+   * - ``cases``
+     - every codestream of ``cases.list`` in order with host stalls, then every status log entry, ``SEGMENT_ERRORS``, the image, word, time-out, refusal, reply and link counters, ``NEXT_IMAGE``, ``FREE_SPACE``, ``CONTROL``, ``PORT_STATUS`` and ``VERSION``
+   * - ``slots_busy``
+     - four small-segment cases twice with a slow receiver, all 24 slots busy at once
+   * - ``link_errors``
+     - flipped bits while credits flow, dropped and stopped credit messages (a retrain), the three link counters, and a link reset alone after which the receiver adopts a new epoch
+   * - ``host_protocol``
+     - register accesses between packets, a host that stops inside and between packets, aborts, stray words and a protected write without the key, with counters
+   * - ``ring_full``
+     - link disabled, images sent until one is refused; reads and an abort get through
+   * - ``resets``
+     - engine reset in mid-burst and during a table load, SDRAM, link and bridge resets alone in mid-traffic, a register read waiting in the first cycle after the bridge reset, each followed by images that must decode exactly
+   * - ``sdram_reset_long``
+     - the SDRAM reset held for 1 ms with a row open; no bank open for over 100 us
+   * - ``sdram_reset_link_off``
+     - the SDRAM reset while a slot waits on a full ring with the link disabled; the SDRAM side ready again within 1 ms with the link still off
+   * - ``profile_rejected``
+     - profile-1 images refused by the shipping build with ``BAD_HEADER``
+   * - ``retire_window``
+     - for the link, engine and SDRAM domains: acknowledgements held while six images decode (17 frames against a window of 16), then the reset; each image must show aborted, and the next images decode
+   * - ``flash``
+     - golden-region erase and program refused, upgrade-slot erase, program and read back
+   * - ``rate``
+     - full-length rate runs, output rate from the receiver's tokens (``+min_tokens=340``) and input rate of every codestream after the first while the card decodes the one before (``+min_bytes=90``)
 
 ``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. Each run uses ``+verilator+seed+7``.
 
 Each check of the top-level testbench has a switch that feeds it a bad input, and the run must then fail (messages in ``runs/history-verification.md``):
 
-======================================================== ==================================================
-Run                                                      Bad input
-======================================================== ==================================================
-``smoke +plant``                                         first expected token of the first image changed
-``smoke +fault=unreceived``                              the first segment that the receiver finishes is
-                                                         lost
-``cases +select=end_state,basic +fault=segment_errors``  one segment error more expected
-``cases +select=end_state,basic +fault=register``        one token more expected in ``TOKENS_SENT``
-``retire_window +fault=no_hold``                         acknowledgements not held
-``retire_window +fault=no_reset``                        the domain reset left out
-``sdram_reset_long +fault=idle_reset``                   reset only after the images have finished
-``rate +select=rate_even +cases=build/cases +stall=10``  engine clock stopped 10 ms into the run, which the
-                                                         rate watchdog must report as a hang
-======================================================== ==================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bad input
+   * - ``smoke +plant``
+     - first expected token of the first image changed
+   * - ``smoke +fault=unreceived``
+     - the first segment that the receiver finishes is lost
+   * - ``cases +select=end_state,basic +fault=segment_errors``
+     - one segment error more expected
+   * - ``cases +select=end_state,basic +fault=register``
+     - one token more expected in ``TOKENS_SENT``
+   * - ``retire_window +fault=no_hold``
+     - acknowledgements not held
+   * - ``retire_window +fault=no_reset``
+     - the domain reset left out
+   * - ``sdram_reset_long +fault=idle_reset``
+     - reset only after the images have finished
+   * - ``rate +select=rate_even +cases=build/cases +stall=10``
+     - engine clock stopped 10 ms into the run, which the rate watchdog must report as a hang
 
 Boot, four-state and netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tb_boot`` holds both builds of ``diskos_top`` beside the host bridge and flash models and a model of the configuration engine. When PROGRAMN falls, the model checks the image at the boot address of the build that ran: it is taken when it has the preamble within its first 4 KB, the LFE5U-85F's IDCODE, a matching CRC16 and DONE, and otherwise the golden image boots. The images are short command streams in the ECP5 format. The test reads ``VERSION`` bit 16 after power-up (0), after programming and rebooting into a good upgrade image (1), after a reboot from it (0), and after images with a flipped bit, a wrong IDCODE and an erased slot (0, exactly three fallbacks). The fallback is modelled, not seen on a device.
+``tb_boot`` holds both builds of ``diskos_top`` with a model of the configuration engine, which takes the image at the boot address when it has the preamble within its first 4 KB, the LFE5U-85F's IDCODE, a matching CRC16 and DONE, and otherwise boots the golden image. The test reads ``VERSION`` bit 16 after power-up, after programming a good upgrade image and rebooting, after a reboot back, and after images with a flipped bit, a wrong IDCODE and an erased slot, with exactly three fallbacks. The fallback is modelled, not seen on a device.
 
-``sim-icarus`` has Yosys write the elaborated design as Verilog after ``proc`` and runs it in Icarus 13 with ``sim/top/tb_icarus.sv``, which starts the card from its board reset, reads ``IDENT`` and ``PORT_STATUS``, and from 20 us to 370 us after reset checks every control output for unknowns at every change and every 97 ns. ``+plant`` forces ``bridge_rd_n`` to X for 1 us, and the run then fails. ``sim-netlist`` runs the ``smoke`` test on the synthesized netlist, written as Verilog and built with Yosys's ``ecp5/cells_sim.v``.
-
-Model self-tests check the testbench models without the RTL: the SDRAM model against one fault at a time, the link receiver against a reference transmitter with skews up to 1.2 ns and planted token, long-frame and short-frame faults, the flash model and the bridge model.
+``sim-icarus`` writes the elaborated design as Verilog after ``proc`` and runs it in Icarus 13, which checks every control output for unknowns from 20 us to 370 us after the board reset. ``+plant`` forces ``bridge_rd_n`` to X for 1 us and must fail. ``sim-netlist`` runs ``smoke`` on the synthesized netlist with Yosys's ``ecp5/cells_sim.v``. The model self-tests check the SDRAM, link receiver, flash and bridge models without the RTL, each with planted faults.
 
 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At the top level the first access after an engine reset comes about 5,700 cycles after the release, and after an SDRAM reset about 20,000, so the first cycle cannot be reached from the pins. Every crossing port is therefore tested at unit level (``sim/first_cycle``), through the owning unit where it adds logic at the port and otherwise through the primitive with the instance's parameters. Each test holds one domain's reset, the other's or both at a random point of random traffic, releases them as the top level's synchronizers do, and offers a transfer on the released side in the first cycle after. Every test checks that nothing moves while the logic behind the port is in reset or in the first cycle after unless the specification allows it, that a transfer offered in the first cycle is either delivered intact exactly once or held off with ready low, and that the port is usable again within its bound.
 
-Beyond the FIFO and handshake rules (Clock crossings), the ports add these rules:
-
-- image data: the ring takes no host data before the memory abort is acknowledged (``image*``, ``sdram*``), and image starts are refused while ``PORT_STATUS`` bit 0 is low (``host_prompt_start``);
-- SDRAM and control events: none offered in reset or the first cycle after, and the log takes each event once (``sdram_events*``, ``control_events*``, ``host*``);
-- complete images: none sent during either abort, and control drops images that arrive while its abort request is high (``complete*``);
-- fetch words: a ``start`` while the FIFO flushes, or a flush under an open segment, shows ``flushed`` and no bits, and the reader stays idle from an engine reset until the next ``start`` (``fetch*``, ``reader*``);
-- read requests: none before the engine abort handshake is over (``request*``), and a destination reset of the release handshake may lose the word in flight (``release*``);
-- abort handshakes: the engine abort request is high from the first moment of an engine reset until acknowledged, and the memory abort is acknowledged only after the drain (``control*``, ``sdram*``, ``abort_request``);
-- counter snapshots, levels and the credit input: a snapshot clears in bridge reset and none is taken in source reset, levels arrive two or three destination edges late, and a credit message starts only after twelve idle samples (``*_snapshot*``, ``memory_ready``, ``link_enable``, ``credit*``);
-- acknowledged segments: refused in the first cycle after a link reset, and every image listed when the synchronized link reset rises retires with bit 14 (``acked*``, ``control*``);
-- release 2.0 output rings: ``ring_room``, ``frame_ready`` and ``ring_level`` low in reset and the first cycle after, no read from the second cycle of a flush, no ``ring_room`` in a link reset and no ``frame_ready`` in an engine reset (``rings*``, ``rings_far_resets``), and no read from the moment an engine reset asserts (``rings_phases_strict``, a listed known failure).
+Beyond the FIFO and handshake rules, each port's run checks the rule of its unit's reset section: no host data, complete image or read request during an abort, no event in reset or the first cycle after, ``flushed`` for a segment whose fetch FIFO flushed, the abort requests high from the first moment of a reset, and every listed image touched at a link reset. The ring runs (``rings*``) test the release 2.0 output rings, and ``rings_phases_strict``, no read from the moment an engine reset asserts, is a listed known failure.
 
 At 072051f the set gave 89 passes and the one known failure. The ``acked*`` runs build the acknowledged FIFO 4 bits wide where the instance is 21, and the ring runs hold ``purge`` low. Reset sequencing itself (``reset_sync`` and the reset copies) is not tested here. ``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each and passes only when every listed run of every fault fails. At 4475d67 it catches 25 of 26 faults and misses ``control_link_reset_unmarked``, because the control first-cycle test hands out no segment, so a link reset touches none of its images. The top-level test ``retire_window`` fails on that fault. ``sdram_send_in_engine_abort`` is caught by ``sdram_phase`` only while that run offers a complete image inside an engine abort. ``make -C sim/first_cycle planted-phases`` catches 5 of 5.
 
