@@ -1,7 +1,7 @@
 Codestream format
 =================
 
-This note defines the codestream that the card decodes and the token stream that it produces. The entropy layer is a profile of the JPEG XL entropy coder: rANS with alias tables, clustered contexts, hybrid-uint values and LZ77 copies. The Python model in ``model/`` is the executable form of this note, and any difference between the two is a bug.
+The card decodes a profile of the JPEG XL entropy coder: rANS with alias tables, clustered contexts, hybrid-uint values and LZ77 copies. The Python model in ``model/`` is the executable form of this note, and any difference between the two is a bug.
 
 All multi-byte fields are little-endian. Bit streams are read least significant bit first within each byte, and bytes in increasing address order. ``ceil4(x)`` rounds up to a multiple of 4.
 
@@ -10,42 +10,42 @@ Image model
 
 An image is ``W`` x ``H`` pixels in ``P`` planes. It is divided into groups of 128x128 pixels, so there are ``GX = ceil(W/128)`` group columns and ``GY = ceil(H/128)`` group rows. A group holds 8x8 blocks. The group at ``(gx, gy)`` has ``min(16, ceil((W - 128 gx)/8))`` block columns and ``min(16, ceil((H - 128 gy)/8))`` block rows.
 
-Each plane of a group is coded as one or more segments. A segment is a band of whole block rows of one plane of one group, with its own rANS stream, context state and LZ77 window, so it decodes alone. It is the unit that the card schedules, and splitting long group planes spreads dense groups over many engine slots (decoder specification, Budgets, Engine rate).
+Each plane of a group is coded as one or more segments. A segment is a band of whole block rows of one plane of one group, with its own rANS stream, context state and LZ77 window, so it decodes alone and the card schedules it alone.
 
 Every block is coded as a nonzero-count token followed by coefficient tokens in zigzag order, as in JPEG XL's AC coefficient coding. The tokens carry unsigned 18-bit values. Sign mapping, dequantization and the DC path belong to the reconstruction chip.
 
 Codestream layout
 -----------------
 
-============= ============================ ==================================================
-Offset        Part                         Size
-============= ============================ ==================================================
-0             image header                 32 bytes
-32            entropy-code section         ``E`` bytes, padded with zero bytes to ``ceil4(E)``
-32+ceil4(E)   segment table                ``S`` entries of 12 bytes
-D0            segment bitstreams           each padded with zero bytes to a multiple of 4
-============= ============================ ==================================================
+=========== ==================== ========
+Offset      Part                 Size
+=========== ==================== ========
+0           image header         32 bytes
+32          entropy-code section ``E`` bytes, padded with zero bytes to ``ceil4(E)``
+32+ceil4(E) segment table        ``S`` entries of 12 bytes
+D0          segment bitstreams   each padded with zero bytes to a multiple of 4
+=========== ==================== ========
 
 ``D0 = 32 + ceil4(E) + 12 S``. The codestream length ``L`` is at most 8,388,608 bytes (8 MiB).
 
 Image header
 ~~~~~~~~~~~~
 
-====== ====== ========================= ===========================================
-Offset Size   Field                     Valid values
-====== ====== ========================= ===========================================
-0      4      magic                     ``0x534E4144`` (bytes ``D A N S``)
-4      4      codestream length ``L``   ``D0 + 4`` to 8,388,608
-8      2      width ``W``               1 to 16,384
-10     2      height ``H``              1 to 16,384
-12     1      planes ``P``              1 to 3
-13     1      profile                   0 (shipping image); 0 or 1 (upgrade image)
-14     1      clusters ``N``            1 to 36 (profile 0); 1 to 40 (profile 1)
-15     1      flags                     bit 0: LZ77 enabled; bits 7:1 zero
-16     4      entropy section ``E``     1 to 8,192
-20     4      segment count ``S``       1 to 65,535
-24     8      reserved                  zero
-====== ====== ========================= ===========================================
+====== ==== ======================= ============
+Offset Size Field                   Valid values
+====== ==== ======================= ============
+0      4    magic                   ``0x534E4144`` (bytes ``D A N S``)
+4      4    codestream length ``L`` ``D0 + 4`` to 8,388,608
+8      2    width ``W``             1 to 16,384
+10     2    height ``H``            1 to 16,384
+12     1    planes ``P``            1 to 3
+13     1    profile                 0 (shipping image); 0 or 1 (upgrade image)
+14     1    clusters ``N``          1 to 36 (profile 0); 1 to 40 (profile 1)
+15     1    flags                   bit 0: LZ77 enabled; bits 7:1 zero
+16     4    entropy section ``E``   1 to 8,192
+20     4    segment count ``S``     1 to 65,535
+24     8    reserved                zero
+====== ==== ======================= ============
 
 A header that breaks any of these gives ``BAD_MAGIC`` (magic only) or ``BAD_HEADER``. The shipping image rejects profile 1 with ``BAD_HEADER``.
 
@@ -62,30 +62,30 @@ A hybrid-uint configuration is ``split_exponent`` (5 bits), ``msb_in_token`` (3 
 
 A distribution starts with a 2-bit kind:
 
-==== ============ ============================================================================
-Kind Name         Coding
-==== ============ ============================================================================
-0    single       6-bit symbol ``s``; ``freq[s] = 512``
-1    flat         6-bit ``n - 1``; each of the ``n`` symbols gets ``512 // n``, and the first ``512 % n`` symbols get one more
-2    explicit     6-bit ``n - 1``, then for each of the ``n`` symbols a 4-bit length ``B``: ``B = 0`` gives frequency 0, ``1 <= B <= 10`` gives ``(1 << (B-1)) + bits(B-1)``
-3    (invalid)    ``BAD_DISTRIBUTION``
-==== ============ ============================================================================
+==== ========= ========
+Kind Name      Coding
+==== ========= ========
+0    single    6-bit symbol ``s``; ``freq[s] = 512``
+1    flat      6-bit ``n - 1``; each of the ``n`` symbols gets ``512 // n``, and the first ``512 % n`` symbols get one more
+2    explicit  6-bit ``n - 1``, then for each of the ``n`` symbols a 4-bit length ``B``: ``B = 0`` gives frequency 0, ``1 <= B <= 10`` gives ``(1 << (B-1)) + bits(B-1)``
+3    (invalid) ``BAD_DISTRIBUTION``
+==== ========= ========
 
 Symbols at or above ``n`` have frequency 0. An explicit distribution with ``B > 10``, a frequency above 512 or a sum other than 512 gives ``BAD_DISTRIBUTION``. The alphabet is at most 64 symbols and the precision 9 bits.
 
 Segment table
 ~~~~~~~~~~~~~
 
-====== ====== ===================================================
-Offset Size   Field
-====== ====== ===================================================
-0      4      offset of the segment's bytes from the codestream start
-4      4      size in bytes
-8      1      group column ``gx``
-9      1      group row ``gy``
-10     1      plane (bits 1:0); bits 7:2 zero
-11     1      first block row (bits 3:0), block rows minus one (bits 7:4)
-====== ====== ===================================================
+====== ==== ========
+Offset Size Field
+====== ==== ========
+0      4    offset of the segment's bytes from the codestream start
+4      4    size in bytes
+8      1    group column ``gx``
+9      1    group row ``gy``
+10     1    plane (bits 1:0); bits 7:2 zero
+11     1    first block row (bits 3:0), block rows minus one (bits 7:4)
+====== ==== ========
 
 The table must satisfy every rule below, otherwise the image gives ``BAD_SEGMENT_TABLE`` and no segment of it is decoded.
 
@@ -94,7 +94,7 @@ The table must satisfy every rule below, otherwise the image gives ``BAD_SEGMENT
 - Sizes never increase along the table, because the card hands segments out in table order and largest first keeps slots busy.
 - ``gx < GX``, ``gy < GY``, plane ``< P`` with bits 7:2 of its byte zero, and first row plus rows is at most the group's block rows.
 
-The table is not checked for coverage. A missing or repeated segment is the reconstruction chip's to place, and the tokens of each are still produced.
+The table is not checked for coverage, and the tokens of a missing or repeated segment are still produced.
 
 Segment decoding
 ----------------
@@ -122,22 +122,22 @@ The state ``x`` is 32 bits. It starts as ``bits(32)``. One symbol is read in a c
    if x < 65536:
        x = (x << 16) | bits(16)
 
-After the segment's last value the state must equal ``0x00130000`` (the group-end check), otherwise the segment ends with ``BAD_END_STATE``. An encoder starts from that constant and encodes the tokens in reverse, emitting 16 bits whenever ``x >> 23 >= freq`` before it encodes a symbol, which keeps ``x`` in ``[2^16, 2^32)``.
+After the segment's last value the state must equal ``0x00130000`` (the group-end check), otherwise the segment ends with ``BAD_END_STATE``.
 
 Alias table
 ~~~~~~~~~~~
 
 Each cluster's table has 64 buckets of 8 slots, one 36-bit entry a bucket:
 
-====== ===== ==============================================
-Bits   Width Field
-====== ===== ==============================================
-2:0    3     ``cutoff``
-8:3    6     ``right`` symbol
-17:9   9     ``right_offset`` (modulo 512)
-26:18  9     ``freq_own - 1`` (frequency of the bucket's own symbol; 0 when that frequency is 0)
-35:27  9     ``freq_right - 1``
-====== ===== ==============================================
+===== ===== ========
+Bits  Width Field
+===== ===== ========
+2:0   3     ``cutoff``
+8:3   6     ``right`` symbol
+17:9  9     ``right_offset`` (modulo 512)
+26:18 9     ``freq_own - 1`` (frequency of the bucket's own symbol; 0 when that frequency is 0)
+35:27 9     ``freq_right - 1``
+===== ===== ========
 
 The table is built from the 64 frequencies (zero above the alphabet) exactly as follows, with two stacks that are filled in increasing index and popped from the top:
 
@@ -230,28 +230,28 @@ A segment ends after its last block, after which the group-end check runs. It al
 Error codes
 -----------
 
-==== ================== =======================================================
-Code Name               Meaning
-==== ================== =======================================================
+==== ================= ========
+Code Name              Meaning
+==== ================= ========
 0    NONE
-1    BAD_MAGIC          header magic wrong
-2    BAD_HEADER         header field out of range
-3    BAD_CONTEXT_MAP    cluster index of ``N`` or more
-4    BAD_DISTRIBUTION   invalid kind, length, frequency or sum
-5    BAD_HYBRID_CONFIG  hybrid-uint or LZ77 setting out of range
-6    SECTION_OVERRUN    entropy-code section shorter than its content
-7    BAD_SEGMENT_TABLE  segment table breaks a rule
-8    OVERRUN            segment needs more bytes than it has
-9    VALUE_RANGE        value of 2^18 or more
-10   NZ_RANGE           nonzero count above 63 or beyond the block
-11   BAD_DISTANCE       LZ77 distance above 1,024 or before the segment start
-12   COPY_PAST_END      LZ77 copy runs past the segment's last block
-13   BAD_END_STATE      final rANS state is not ``0x00130000``
-14   ABORTED            image aborted by the host or by a reset
-15   TRUNCATED          codestream received is not the length its header gives
-==== ================== =======================================================
+1    BAD_MAGIC         header magic wrong
+2    BAD_HEADER        header field out of range
+3    BAD_CONTEXT_MAP   cluster index of ``N`` or more
+4    BAD_DISTRIBUTION  invalid kind, length, frequency or sum
+5    BAD_HYBRID_CONFIG hybrid-uint or LZ77 setting out of range
+6    SECTION_OVERRUN   entropy-code section shorter than its content
+7    BAD_SEGMENT_TABLE segment table breaks a rule
+8    OVERRUN           segment needs more bytes than it has
+9    VALUE_RANGE       value of 2^18 or more
+10   NZ_RANGE          nonzero count above 63 or beyond the block
+11   BAD_DISTANCE      LZ77 distance above 1,024 or before the segment start
+12   COPY_PAST_END     LZ77 copy runs past the segment's last block
+13   BAD_END_STATE     final rANS state is not ``0x00130000``
+14   ABORTED           image aborted by the host or by a reset
+15   TRUNCATED         codestream received is not the length its header gives
+==== ================= ========
 
-Codes 1 to 7 and 15 are image errors, after which no segment of the image is decoded. They are checked in codestream order, and the first one found is the image's only error. A codestream shorter than 32 bytes gives ``TRUNCATED``, then come the magic, the header fields, the length (``TRUNCATED`` when the bytes received differ from ``L``), the entropy-code section as it is read, and the segment table in table order. Codes 8 to 13 end one segment, and the image's other segments still decode. An image reports the codes raised by any of its segments as a 16-bit mask, which does not depend on the order in which segments finish.
+Codes 1 to 7 and 15 are image errors, after which no segment of the image is decoded. They are checked in codestream order, and the first one found is the image's only error: a codestream shorter than 32 bytes (``TRUNCATED``), the magic, the header fields, the length (``TRUNCATED`` when the bytes received differ from ``L``), the entropy-code section as it is read, and the segment table in table order. Codes 8 to 13 end one segment, and the image's other segments still decode. An image reports the codes of all its segments as a 16-bit mask.
 
 Tokens
 ------
@@ -263,12 +263,12 @@ Upgrade profile
 
 Profile 1 is decoded by the upgrade image only. It raises the clusters and distributions per image by a tenth, from 36 to 40, and the contexts by a tenth, rounded up. For ``P`` planes that is ``ceil(1.1 (143 P + 1)) = 157 P + 2`` contexts: each plane gains 14 nonzero-count contexts and the image gains a second distance context (see Contexts). Every other rule is that of profile 0, and the upgrade image decodes a profile-0 codestream exactly as the shipping image does.
 
-======= ========== ============= ================= =========================
-Profile Clusters   Contexts of   Distance          Contexts ``C`` for
-        ``N``      a plane       contexts          ``P`` = 1, 2, 3
-======= ========== ============= ================= =========================
-0       1 to 36    143           1                 144, 287, 430
-1       1 to 40    157           2                 159, 316, 473
-======= ========== ============= ================= =========================
+======= ======== =========== ======== ==================
+Profile Clusters Contexts of Distance Contexts ``C`` for
+        ``N``    a plane     contexts ``P`` = 1, 2, 3
+======= ======== =========== ======== ==================
+0       1 to 36  143         1        144, 287, 430
+1       1 to 40  157         2        159, 316, 473
+======= ======== =========== ======== ==================
 
-The other limits still hold. A profile-1 section with LZ77 settings, 473 map entries and 40 explicit 64-symbol distributions of at most 13 bits a symbol is at most 36,895 bits (4,612 bytes), inside the 8,192 allowed for ``E``. A map index is still 6 bits wide, and an alias bank already holds 40 clusters, so the alias entry and block layout are unchanged.
+A profile-1 section with LZ77 settings, 473 map entries and 40 explicit 64-symbol distributions is at most 36,895 bits (4,612 bytes), inside the 8,192 allowed for ``E``, and the alias entry and block layout are unchanged.

@@ -15,12 +15,12 @@ Host to SDRAM: image data
 
 A ``dc_fifo`` of 34-bit words in the ``sdram`` unit, written in the bridge domain.
 
-====== =========================================================
-Bits   Field
-====== =========================================================
-33:32  kind: 0 data word, 1 image start, 2 image abort
-31:0   data word (bytes in address order, byte 0 in bits 7:0); for an image start, bits 23:0 are the codestream length in bytes and bits 31:24 zero; for an image abort, bits 15:0 are the image number (``0xFFFF`` for none), and with bit 24 set the word is a re-base word whose bits 21:16 load the ring's count of image starts
-====== =========================================================
+===== ========
+Bits  Field
+===== ========
+33:32 kind: 0 data word, 1 image start, 2 image abort
+31:0  data word (bytes in address order, byte 0 in bits 7:0); for an image start, bits 23:0 are the codestream length in bytes and bits 31:24 zero; for an image abort, bits 15:0 are the image number (``0xFFFF`` for none), and with bit 24 set the word is a re-base word whose bits 21:16 load the ring's count of image starts
+===== ========
 
 An image start is followed by a second word of kind 1 with the host's 16-bit image number in bits 15:0. An image that the ring cannot hold is refused and its data words are accepted and discarded, so the FIFO never blocks behind a full ring.
 
@@ -31,13 +31,13 @@ Status events to the host
 
 The ``sdram`` and ``control`` units each send 36-bit status events to the ``host`` unit through a ``dc_fifo`` in the ``host`` unit.
 
-====== ========================================================
-Bits   Field
-====== ========================================================
-35:32  event: 1 stored, 2 refused, 3 aborted, 4 opened, 5 done, 6 released
-31:16  host image number
-15:0   payload: error mask for done and aborted, zero otherwise
-====== ========================================================
+===== ========
+Bits  Field
+===== ========
+35:32 event: 1 stored, 2 refused, 3 aborted, 4 opened, 5 done, 6 released
+31:16 host image number
+15:0  payload: error mask for done and aborted, zero otherwise
+===== ========
 
 An image is open from its start packet until its done, refused or aborted event. ``control`` sends opened and done (done carries the mask of every error code of the image, including image errors), ``sdram`` sends stored, refused, aborted and released.
 
@@ -64,14 +64,14 @@ Fetch words
 
 Each reader delivers into its own 512x36 ``dc_fifo``. The 24 slot FIFOs are in the ``engine`` unit and the control reader's FIFO is in the ``control`` unit. A word is:
 
-====== ============================================================
-Bits   Field
-====== ============================================================
-31:0   data, byte 0 of the word in bits 7:0
-33:32  valid bytes minus one; only the last word of a request may hold fewer than 4
-34     last word of the request
-35     zero
-====== ============================================================
+===== ========
+Bits  Field
+===== ========
+31:0  data, byte 0 of the word in bits 7:0
+33:32 valid bytes minus one; only the last word of a request may hold fewer than 4
+34    last word of the request
+35    zero
+===== ========
 
 Each FIFO exports ``write_free`` (free words) in the sdram domain. A reader starts a burst of ``w`` words only while ``write_free`` is at least ``w`` plus the words of its bursts in flight, so a FIFO never overflows and a reader never holds the SDRAM bus waiting for space.
 
@@ -90,15 +90,15 @@ Table writes
 
 One write port, shared by the four engines, from the table builder. The image settings word is written at address 0.
 
-================== ======== ====================================================================
-Signal             Width    Meaning
-================== ======== ====================================================================
-``table_write``    4        write strobe, one bit per engine (several engines may be written at once)
-``table_bank``     4        bank, one bit per engine, so engines written together may use different banks
-``table_select``   2        0 alias entry, 1 cluster map, 2 cluster settings, 3 image settings
-``table_address``  12       alias: ``64 x cluster + bucket``; cluster map: context in bits 8:0, profile in bit 9; cluster settings: cluster
-``table_data``     36       alias: the 36-bit entry of the format; cluster map: cluster in bits 5:0; cluster settings: ``split_exponent`` 4:0, ``msb_in_token`` 7:5, ``lsb_in_token`` 10:8; image settings: LZ77 enable 0, ``min_symbol`` 6:1, length configuration 17:7, planes 19:18, link image number 23:20, profile 24
-================== ======== ====================================================================
+================= ===== ========
+Signal            Width Meaning
+================= ===== ========
+``table_write``   4     write strobe, one bit per engine (several engines may be written at once)
+``table_bank``    4     bank, one bit per engine, so engines written together may use different banks
+``table_select``  2     0 alias entry, 1 cluster map, 2 cluster settings, 3 image settings
+``table_address`` 12    alias: ``64 x cluster + bucket``; cluster map: context in bits 8:0, profile in bit 9; cluster settings: cluster
+``table_data``    36    alias: the 36-bit entry of the format; cluster map: cluster in bits 5:0; cluster settings: ``split_exponent`` 4:0, ``msb_in_token`` 7:5, ``lsb_in_token`` 10:8; image settings: LZ77 enable 0, ``min_symbol`` 6:1, length configuration 17:7, planes 19:18, link image number 23:20, profile 24
+================= ===== ========
 
 A bank is written only while no slot of that engine holds a segment of that bank. ``control`` keeps the bank ownership. The profile bits are zero in the shipping build.
 
@@ -107,23 +107,23 @@ Segment assignment
 
 A stream from ``control``. The fields are one bus shared by the four engines, and only ``assign_valid`` and ``assign_ready`` are per engine.
 
-===================== ======= ===============================================
-Signal                Width   Meaning
-===================== ======= ===============================================
-``assign_valid``      1
-``assign_ready``      1       the engine's register slice can take the beat
-``assign_slot``       3       0 to 5
-``assign_bank``       1
-``assign_tag``        3       control's in-flight image index, returned at the end
-``assign_segment``    16      segment index in the table
-``assign_gx``         7
-``assign_gy``         7
-``assign_plane``      2
-``assign_first_row``  4
-``assign_rows``       4       block rows minus one
-``assign_columns``    4       block columns minus one
-``assign_size``       18      segment bytes minus one; driven by ``control`` but not an engine port, because the reader finds the end from the last-word flag
-===================== ======= ===============================================
+==================== ===== ========
+Signal               Width Meaning
+==================== ===== ========
+``assign_valid``     1
+``assign_ready``     1     the engine's register slice can take the beat
+``assign_slot``      3     0 to 5
+``assign_bank``      1
+``assign_tag``       3     control's in-flight image index, returned at the end
+``assign_segment``   16    segment index in the table
+``assign_gx``        7
+``assign_gy``        7
+``assign_plane``     2
+``assign_first_row`` 4
+``assign_rows``      4     block rows minus one
+``assign_columns``   4     block columns minus one
+``assign_size``      18    segment bytes minus one; driven by ``control`` but not an engine port, because the reader finds the end from the last-word flag
+==================== ===== ========
 
 ``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy[5:0]`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The timing of ``slot_busy`` and ``assign_ready`` is given in the specification (Engine, Boundary registers and reset).
 
@@ -137,16 +137,16 @@ Link to control
 
 ``control`` takes ``link_clock``, ``link_reset`` and the acknowledged-segment stream of ``link_core`` into a FIFO on its side, and gives ``control_counters`` to the ``host`` unit.
 
-================== ======= ========= ==============================================================
-Signal             Width   Domain    Meaning
-================== ======= ========= ==============================================================
-``acked_valid``    1       link      a beat from ``link_core``, registered
-``acked_ready``    1       link      ``control``'s FIFO can take it, low while full or flushing
-``acked_image``    4       link      link image number of the acknowledged frame
-``acked_segment``  16      link      segment index of the acknowledged frame
-``acked_fence``    1       link      the beat answers a fence request and names no frame
-``fence_request``  1       engine    level from a ``control`` register, synchronized in ``link_core``
-================== ======= ========= ==============================================================
+================= ===== ====== ========
+Signal            Width Domain Meaning
+================= ===== ====== ========
+``acked_valid``   1     link   a beat from ``link_core``, registered
+``acked_ready``   1     link   ``control``'s FIFO can take it, low while full or flushing
+``acked_image``   4     link   link image number of the acknowledged frame
+``acked_segment`` 16    link   segment index of the acknowledged frame
+``acked_fence``   1     link   the beat answers a fence request and names no frame
+``fence_request`` 1     engine level from a ``control`` register, synchronized in ``link_core``
+================= ===== ====== ========
 
 Control to engines: ring purge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,13 +158,13 @@ Engine to link: output path
 
 Each engine has one 512x72 single-clock ring memory in the engine domain, split into six rings of 85 entries, one per slot, a frame mover and a dual-clock frame FIFO to the link. The engine drives the FIFO's write side and ``link_core`` its read side. The specification's Output path section gives the FIFO's entries, ports and resets. A ring entry is:
 
-============ ======= =========================================================================================
-Kind [71:70] Name    Fields
-============ ======= =========================================================================================
-0            tokens  count 1 to 3 in [69:68]; tokens in [19:0] (first), [39:20], [59:40]
-1            start   link image number [3:0], segment [19:4], gx [26:20], gy [33:27], plane [35:34], first row [39:36], rows minus one [43:40], columns minus one [47:44]
-2            end     result [1:0], error code [5:2]
-============ ======= =========================================================================================
+============ ====== ========
+Kind [71:70] Name   Fields
+============ ====== ========
+0            tokens count 1 to 3 in [69:68]; tokens in [19:0] (first), [39:20], [59:40]
+1            start  link image number [3:0], segment [19:4], gx [26:20], gy [33:27], plane [35:34], first row [39:36], rows minus one [43:40], columns minus one [47:44]
+2            end    result [1:0], error code [5:2]
+============ ====== ========
 
 A segment's entries are a start entry, its token entries and an end entry, and only its last tokens entry may hold fewer than three tokens. Ring entries never leave the engine. The mover turns them into the frame FIFO's head and tokens entries.
 

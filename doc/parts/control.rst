@@ -8,15 +8,15 @@ Image flow
 
 An image is taken from the complete-image FIFO when the next tag in rotation is free, the parser is idle and the status port can take the opened event. Tags are handed out in rotation, so the in-flight images are ordered by age from the next free tag onward. Up to eight images are in flight.
 
-=============== ================================================================
-Image state     Meaning
-=============== ================================================================
-free            tag unused
-parsing         header and segment table being read and checked
-section check   segment table failed; the section is decoded once for its code
-ready           tables may be loaded, segments handed out and acknowledgements counted
-retire          done or aborted event and release pending
-=============== ================================================================
+============= ========
+Image state   Meaning
+============= ========
+free          tag unused
+parsing       header and segment table being read and checked
+section check segment table failed; the section is decoded once for its code
+ready         tables may be loaded, segments handed out and acknowledgements counted
+retire        done or aborted event and release pending
+============= ========
 
 The parser reads the 32-byte header and checks it in the order of the format: a stored length below 32 bytes gives ``TRUNCATED`` without a read, then ``BAD_MAGIC``, every field range and ``D0 + 4 <= L <= 8,388,608`` (``BAD_HEADER``), and ``L`` against the stored length (``TRUNCATED``). The stored length arrives modulo 2^23, so a stored 0 is taken as 8,388,608. The parser then reads the whole segment table in chunks of 64 entries and checks every entry, and the first 64 entries also go into the image's staging area. The image becomes ready only when the last entry has passed and the last segment ends exactly at ``L``.
 
@@ -64,12 +64,12 @@ Shipping and upgrade builds
 
 The image for the flash's upgrade slot is built from the same sources with the parameter ``UPGRADE_SLOT`` set to 1 on ``diskos_top`` (``make synth-upgrade``). The parameter passes down to the host, control and engine units. The shipping build accepts profile 0 only and rejects a profile-1 header with ``BAD_HEADER``. The upgrade build decodes both profiles:
 
-======= ========== ==================== ===========================
-Profile Clusters   Contexts ``C``       Map offsets of a plane
-======= ========== ==================== ===========================
-0       1 to 36    ``143 P + 1``        0 to 14, 128 to 255
-1       1 to 40    ``157 P + 2``        0 to 14, 16 to 29, 128 to 255
-======= ========== ==================== ===========================
+======= ======== ============== ======================
+Profile Clusters Contexts ``C`` Map offsets of a plane
+======= ======== ============== ======================
+0       1 to 36  ``143 P + 1``  0 to 14, 128 to 255
+1       1 to 40  ``157 P + 2``  0 to 14, 16 to 29, 128 to 255
+======= ======== ============== ======================
 
 The parser checks the cluster count against the header's own profile, so a profile-0 image of 37 clusters still fails in the upgrade build. The builder reads ``C`` map entries for the image's profile and sets bit 9 of each map write address and bit 24 of the image settings word to it. A cluster index is 6 bits, the context counter 9 bits (472 at most) and an alias bank holds 40 clusters, so no width changes.
 
@@ -103,14 +103,14 @@ Number fence
 
 An image that leaves the list with beats still owed can have last frames waiting on the output path or in the replay buffer, and a later image holding the same number would count their beats. Control therefore fences the number of every image that leaves through a touched retire or the memory abort's clear while its beat count is below its segment count. The engine-domain reset fences all 16 numbers, and so does start-up. No fenced number is handed out until the link has answered a fence request raised after it was fenced.
 
-========== =====================================================================================
-State      Work
-========== =====================================================================================
-idle       waits for a fenced number, then takes every fenced number as the set it covers
-holding    64 engine cycles (``FENCE_HOLD``), so every segment end of those images can reach a ring as a finished frame that the link sees
-waiting    ``fence_request`` high until a beat with ``acked_fence`` arrives, which unfences the set
-guarding   ``fence_request`` low for 16 engine cycles (``FENCE_GUARD``), so the link is idle before the next request
-========== =====================================================================================
+======== ========
+State    Work
+======== ========
+idle     waits for a fenced number, then takes every fenced number as the set it covers
+holding  64 engine cycles (``FENCE_HOLD``), so every segment end of those images can reach a ring as a finished frame that the link sees
+waiting  ``fence_request`` high until a beat with ``acked_fence`` arrives, which unfences the set
+guarding ``fence_request`` low for 16 engine cycles (``FENCE_GUARD``), so the link is idle before the next request
+======== ========
 
 Control raises ``fence_request`` only after ``FENCE_HOLD`` cycles and once each engine's ``output_pending`` has been seen low since the hold began, and then holds it back for a further 8 engine cycles. Every frame of a fenced image that was finished in a ring has then been written to its frame FIFO, and its publication reaches the link before the synchronized request does. The answer leaves the link behind every beat of the frames finished at the request and crosses in the same FIFO, so every late beat of a fenced number has been dropped by the time the number is freed. Numbers fenced during a request stay fenced for the next one. The counter is at least eight numbers away from any listed image's, so no number about to be fenced is handed out in the two cycles that the fence takes to apply. While the receiver holds the link back, an engine whose rings always hold a finished frame delays the fence, and with it the next image that needs a fenced number.
 
@@ -125,14 +125,14 @@ Engine-domain reset. ``engine_abort_request`` stays high until the synchronized 
 
 SDRAM-domain reset. The synchronized ``memory_abort_request`` starts the abort sequence:
 
-============ ===================================================================================
-Step         Work
-============ ===================================================================================
-drain        parser and builder held clear, pending assignment and port withdrawn, ``ring_purge`` high, every ``done_ready`` still taken in turn; wait until every slot of ours has ended, every ``slot_busy`` bit is low and any retire in progress has finished, but not for acknowledgements
-report       an aborted event (payload: the image's mask with bit 14 set) for every image in the list, including images that wait for acknowledgement
-clear        image list, banks, staging counts and scheduler cleared
-acknowledge  ``memory_abort_ack`` high until the request falls
-============ ===================================================================================
+=========== ========
+Step        Work
+=========== ========
+drain       parser and builder held clear, pending assignment and port withdrawn, ``ring_purge`` high, every ``done_ready`` still taken in turn; wait until every slot of ours has ended, every ``slot_busy`` bit is low and any retire in progress has finished, but not for acknowledgements
+report      an aborted event (payload: the image's mask with bit 14 set) for every image in the list, including images that wait for acknowledgement
+clear       image list, banks, staging counts and scheduler cleared
+acknowledge ``memory_abort_ack`` high until the request falls
+=========== ========
 
 The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs. ``ring_purge`` follows the synchronized request, so the output rings are purged for the whole abort (Output path, Resets), and a slot that faces a full ring with the link disabled gets its turns again and ends its segment. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it, and the host unit closes them as aborted.
 
@@ -141,9 +141,4 @@ Link-domain reset. The acknowledged-segment FIFO is flushed from its write side,
 Verification
 ~~~~~~~~~~~~
 
-The unit testbench (``make -C sim/control test``, 98 runs) runs every committed case against behavioral SDRAM, engine and link sides. The link side gives one beat for every segment end after up to 1,500 link cycles, with stray and doubled beats, answers each fence request behind every queued beat, and at a link reset drops its queued beats and cuts about half of the running segments. It checks every table write against the model's table dump, the bank release rule, the assignment order and its read request, the events and their masks, the link image numbers against the intake order, ``control_counters``, and each reset in mid-traffic followed by correct decoding. ``make -C sim/control faults`` plants each fault of its table in a copy of the RTL and fails at present with two known misses of 16:
-
-- The intake in the retire lookup cycle overwrites the new image's opened event with the retire's done event. The event checks should catch it, but no listed run reaches that one cycle at 2dbe771 or later.
-- The first load not held for an older ready image should give a younger image the lower link image number. It showed no effect on its listed runs, on 120 seeds of the 35-codestream run or on 15 seeds each of its engine reset, memory reset, link reset and link pause runs, and has not been shown equivalent.
-
-The beat matched on three bits of the number is caught on one link-reset seed only. No run of this testbench brings a link image number round to a fenced number while a late beat of it is still to come, which the Murphi model ``link_images`` does. The 64-cycle fence hold is derived, not measured.
+The unit testbench (``make -C sim/control test``, 98 runs) runs every committed case against behavioral SDRAM, engine and link sides, with stray, doubled and late beats, fence answers and link resets that cut running segments. It checks every table write against the model's dump, the bank release rule, the assignment order, the events and masks, the link image numbers against the intake order, ``control_counters``, and each reset in mid-traffic followed by correct decoding. ``make -C sim/control faults`` fails with two known misses of 16 planted faults (the intake in the retire lookup cycle, and the first load not held for an older ready image), listed in the known issues. No run brings a link image number round to a fenced number while a late beat of it is still to come, which the Murphi model ``link_images`` does.

@@ -14,27 +14,7 @@ Dual-clock FIFO
 
 ``dc_fifo`` stores ``2^DEPTH_LOG2`` words of ``WIDTH`` bits, and Yosys maps a 512x36 FIFO to one DP16KD. Each side keeps a binary pointer one bit wider than the address and a registered Gray copy, which crosses through a ``sync_bit`` and is decoded and registered on the far side three far cycles after the change. The read side is a two-stage show-ahead pipeline (the block RAM output register, then ``read_data``), so a steady ``read_ready`` moves one word a cycle.
 
-===================== ========= ==================================================================
-Port                  Direction Meaning
-===================== ========= ==================================================================
-``write_clock``       in
-``write_reset``       in        write-domain reset, asynchronous assert, synchronous release
-``write_valid``       in
-``write_ready``       out       a register, low while full or flushing
-``write_data``        in        ``WIDTH`` bits
-``write_free``        out       a register, free words, ``DEPTH_LOG2 + 1`` bits; 0 while flushing
-``write_flushing``    out       write side of a flush in progress
-``read_clock``        in
-``read_reset``        in        read-domain reset
-``read_valid``        out       low while empty or flushing
-``read_ready``        in
-``read_data``         out       ``WIDTH`` bits
-``read_more``         out       a second word stands behind the one offered
-``read_level``        out       words held, including both output stages; 0 while flushing
-``read_flushing``     out       read side of a flush in progress
-===================== ========= ==================================================================
-
-``write_ready`` and ``write_free`` are registers formed for the write pointer after the edge with and without a push, so room is never overstated, and they see a far read one write cycle late. ``write_free`` counts the block RAM only, so ``read_level`` can reach ``2^DEPTH_LOG2 + 2``.
+The write side has ``write_valid``, ``write_ready``, ``write_data``, ``write_free`` (free words, ``DEPTH_LOG2 + 1`` bits, 0 while flushing) and ``write_flushing``, and the read side ``read_valid`` (low while empty or flushing), ``read_ready``, ``read_data``, ``read_more`` (a second word stands behind the one offered), ``read_level`` (0 while flushing) and ``read_flushing``. ``write_ready`` and ``write_free`` are registers formed for the write pointer after the edge with and without a push, so room is never overstated, and they see a far read one write cycle late. ``write_free`` counts the block RAM only, so ``read_level`` can reach ``2^DEPTH_LOG2 + 2``.
 
 A reset of either side empties the FIFO on both sides through a four-phase handshake of three levels: ``write_flush``, its echo ``read_flush``, and ``read_request``, which a read-side reset raises. Both sides refuse transfers from the first cycle in which they see any of these until the handshake is back at rest.
 
@@ -56,20 +36,7 @@ Handshake
 
 A source reset stops new words but leaves ``request`` alone, so a word in flight is still delivered. A destination reset drops the copied word and leaves ``acknowledge`` high, which completes a request in flight and loses its word. The source's ``reset_sync`` holds three source cycles past the destination reset's release, because the ``acknowledge`` that a short reset raises can reach the source two or three cycles after the reset asserted.
 
-======================== ========= ============================================
-Port                     Direction Meaning
-======================== ========= ============================================
-``source_clock``         in
-``source_reset``         in
-``source_valid``         in
-``source_ready``         out       high while no word is in flight and neither side is in reset
-``source_data``          in        ``WIDTH`` bits
-``destination_clock``    in
-``destination_reset``    in
-``destination_valid``    out
-``destination_ready``    in
-``destination_data``     out       ``WIDTH`` bits, a register
-======================== ========= ============================================
+The ports are ``source_valid``, ``source_ready`` (high while no word is in flight and neither side is in reset), ``source_data``, ``destination_valid``, ``destination_ready`` and ``destination_data`` (a register), each side with its clock and reset.
 
 Bounds
 ~~~~~~
@@ -182,16 +149,16 @@ Link pair skew
 
 The 14 data pairs, the framing pair and the forwarded clock pair leave through ODDRX2F gearing on the edge clock of bank 6. The receiver samples every pair against the forwarded clock, so a pair's budget is the spread of its launch time against the clock pair's, derived from the receiver's deskew range:
 
-================================================ ========== ================================
-Share                                            ps         Source
-================================================ ========== ================================
-receiver deskew range against the forwarded      1,000      specification, assumed figure
-clock (plus or minus 500)                                   of the receiver
-board traces, pair to pair                       400        assumed
-receiver input buffers                           200        assumed
-ODDRX2F clock to output and LVDS25 output        100        assumed, not in nextpnr's model
+=========================================== ===== ========
+Share                                       ps    Source
+=========================================== ===== ========
+receiver deskew range against the forwarded 1,000 specification, assumed figure
+clock (plus or minus 500)                         of the receiver
+board traces, pair to pair                  400   assumed
+receiver input buffers                      200   assumed
+ODDRX2F clock to output and LVDS25 output   100   assumed, not in nextpnr's model
 buffers
-routing inside the FPGA                          300        budget held by ``check_skew.py``
-================================================ ========== ================================
+routing inside the FPGA                     300   budget held by ``check_skew.py``
+=========================================== ===== ========
 
 Each pair's routed delay is the route from the ECLKSYNCB output through the bank's edge clock buffer to its ODDRX2F, plus the route from the ODDRX2F to its pad. The check fails unless all 16 totals lie within one 300 ps window. nextpnr models the edge clock tree of bank 6 with zero delay and every ODDRX2F-to-pad route with the same 100 ps, so the check confirms the structure (one edge clock, one bank, a routed path for each pair) but not the silicon skew across the bank. The gearing, output buffers, package and board are covered only by their assumed shares above.

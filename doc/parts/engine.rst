@@ -8,18 +8,18 @@ The loop
 
 Slot ``s`` enters stage 1 on cycles ``6n + s`` and leaves stage 6 five cycles later, one cycle before its next stage 1, so no per-slot state memory is needed. The slot state travels down the six stage registers with its turn, and stage 6 writes the next turn's copy straight into the stage 1 register. No turn reads another slot's state.
 
-======= =================================================================================
-Stage   Work
-======= =================================================================================
-1       turn kind, context, cluster map address, LZ77 window read address
-2       cluster from the map, alias and settings read addresses, window word, ``bits_ready``
-3       alias words held beside their blocks, settings layout, ``bits_left`` and ``last_in``
-4       alias entry, cutoff compare, symbol, frequency and offset, overrun limits, ``bits``
-5       ``frequency * (x >> 9) + offset`` (two MULT18X18D), extra bit count and every check
-        on it as a flag, renormalization test, turn readiness registered as strobes
-6       new ``x``, value, error code, state update, token, ring marks, consume, window and
-        neighbor-count writes
-======= =================================================================================
+===== ========
+Stage Work
+===== ========
+1     turn kind, context, cluster map address, LZ77 window read address
+2     cluster from the map, alias and settings read addresses, window word, ``bits_ready``
+3     alias words held beside their blocks, settings layout, ``bits_left`` and ``last_in``
+4     alias entry, cutoff compare, symbol, frequency and offset, overrun limits, ``bits``
+5     ``frequency * (x >> 9) + offset`` (two MULT18X18D), extra bit count and every check
+      on it as a flag, renormalization test, turn readiness registered as strobes
+6     new ``x``, value, error code, state update, token, ring marks, consume, window and
+      neighbor-count writes
+===== ========
 
 .. list-table::
    :header-rows: 1
@@ -106,37 +106,11 @@ The engine-domain reset enters through one register and then one kept copy for e
 Hazards
 ~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Hazard
-     - How it is resolved
-   * - next turn needs this turn's state
-     - the state rides the stage ring; stage 6 writes stage 1 directly
-   * - next context needs this turn's value
-     - only the zero test, the count and ``n`` flags feed the state; stage 1 forms the context from registers
-   * - copy at distance 1
-     - window written in stage 6, read in the next cycle's stage 1
-   * - distance 1,024
-     - reads the word the turn is about to overwrite, before the write
-   * - count above in a one-column band
-     - stage 6 forwards the value it writes
-   * - bubble after a block end
-     - the next-block count is committed only with a taken turn
-   * - reader bits after a consume
-     - consume is registered; ``bits_ready`` read two cycles after it, ``bits`` two cycles after that
-   * - readiness formed in stage 5
-     - every input is sampled in the same cycle as for a stage 6 decision; the testbenches check each turn that takes bits against the reader's outputs in stage 6
-   * - flush after the ``bits_ready`` sample
-     - the turn completes on its sampled bits; the next turn ends the segment as aborted
-   * - window read meets a write
-     - different slots; ``no_rw_check``
-   * - slot assigned while its reader is busy
-     - ``free`` holds the next busy bits; an ``idle`` flag one cycle old is high only while busy holds the slot (Segment start and end)
-   * - table write during decode
-     - the port writes only a bank that no slot of the engine holds
-   * - table write then first decode
-     - a decode turn's stage 1 must come five cycles after the bank's last write on the engine port; control's first one comes at least 16 cycles after it (Tables and contexts)
+- The next turn needs this turn's state, which rides the stage ring. The next context needs this turn's value only through the zero test, the count and the extra-bit flags, so stage 1 forms it from registers.
+- A copy at distance 1 reads in stage 1 the value written in the cycle before, and distance 1,024 reads the word that the turn is about to overwrite. A window read never meets a write of the same slot (``no_rw_check``).
+- A one-column band reads the count above that the same turn writes, so stage 6 forwards it, and the next block's count is committed only with a taken turn.
+- A flush after the ``bits_ready`` sample lets the turn complete on its sampled bits, and the next turn ends the segment as aborted.
+- The table port writes only a bank that no slot of the engine holds, and a decode turn's stage 1 comes at least five cycles after the bank's last write.
 
 An engine uses 26 block RAMs (ten alias, one map, one settings, six windows, six fetch FIFOs, two output ring blocks) and two MULT18X18D, whose A and B input registers are instantiated in ``engine_multiply`` because Yosys does not move fabric registers into the DSP.
 
@@ -147,6 +121,4 @@ Throughput and verification
 
 The loop must take at least 0.99 of its turns on a dense segment without LZ77 while the output path is always ready and fetch always fed, so that four engines reach 340 M tokens/s with up to 3% of turns going to LZ77. ``make -C sim/engine rate`` measures it on ``dense_rows`` (96 segments of 1,024 tokens) and ``dense_bands`` (12 segments of 16,384 tokens) and fails below 0.99 tokens a turn (``+rate_floor=990``). The hand-over between segments costs at least three turns (end, idle and initial turn). The results are in the engine rate run record.
 
-``make -C sim/engine test`` runs ``engine_loop_tb`` (the loop and its tables with a reader model) and ``engine_tb`` (a whole engine, fetch words at 100 MHz and the output read at 150 MHz) on stimulus that ``sim/engine/engine_cases.py`` writes from the model: five codestreams of its own (all 36 clusters with ``e`` from 0 to 17, LZ77 copies at distance 1, 3 and 1,024, every segment-level error) and every committed case that passes the header and table checks. Both check every token, start and end entry and done beat against the model. The eight ``engine_tb`` runs cover slow and fast fetch and output sides, two SDRAM-domain resets, back-to-back assignment beats (in one run 30% to a busy slot), and an engine-domain and a link-domain reset in mid-traffic. ``engine_tb`` also asserts the table margin of the hazards table and counts each bank's writes in flight (both fail with ``+late_write=1``), and both testbenches check that every turn that takes the reader's bits finds ``bits_ready`` still high and ``bits`` equal to the loop's sample.
-
-At an SDRAM-domain reset the testbench acts as control does and, with assignments queued behind busy slots, waits for a cycle in which no beat waits in the slice. A beat waiting there when the reset cancels its words starts after the flush has ended, so its reader never reports ``flushed`` and the slot waits for its words without end. Control never addresses a busy slot, so the design does not reach this case.
+``make -C sim/engine test`` runs ``engine_loop_tb`` (the loop and its tables with a reader model) and ``engine_tb`` (a whole engine, fetch words at 100 MHz, output read at 150 MHz) on stimulus that ``sim/engine/engine_cases.py`` writes from the model, covering all 36 clusters, ``e`` from 0 to 17, LZ77 copies at distance 1, 3 and 1,024, every segment-level error and every committed case that passes the header and table checks. Both check every token, start and end entry and done beat. The eight ``engine_tb`` runs add slow and fast sides, two SDRAM-domain resets, assignments to busy slots and an engine-domain and a link-domain reset in mid-traffic, and assert the table margin (failing with ``+late_write=1``) and that every turn that takes the reader's bits finds them unchanged. At an SDRAM-domain reset the testbench waits for a cycle with no beat in the slice, because a beat waiting there when the reset cancels its words starts after the flush and its slot then waits for its words without end. Control never addresses a busy slot, so the design does not reach this case.

@@ -13,32 +13,25 @@ A consume of ``n`` bits takes effect on the next edge:
 
 An empty low word refills from the head whenever the head belongs to the segment, with no shifting, because every word but the last of a segment holds four bytes. A word's valid-byte count is applied when it is loaded. Once the segment's last word has left the FIFO the head reads as zero, and an emptied low word reads as zero because the funnel masks it with ``low_valid``, so bits past the segment's last byte are zero.
 
-The segment flags (``active``, ``discarding``, ``taken_last``, ``cut``) are combined into two registers of their own, loaded from the flags' next values: ``open`` (active, not discarding, last word not taken, not cut) and ``occupied`` (active or discarding, the inverse of ``idle``). A word of the FIFO belongs to the segment when the FIFO shows it and ``open`` is set. The flush and valid flags of the FIFO are kept out of the paths into ``bits``, ``bits_left`` and the FIFO's read side:
+The segment flags are combined into a register ``open`` (active, not discarding, last word not taken, not cut), and a word of the FIFO belongs to the segment when the FIFO shows it and ``open`` is set. The FIFO's flush and valid flags are kept out of the paths into ``bits``, ``bits_left`` and the FIFO's read side. The low word's load tests only whether the consume carries past bit 32, not the low word's byte count, which agrees because every word but a segment's last holds four bytes. This relies on the SDRAM unit's fetch, and a malformed fetch word would lose data without a check.
 
-- The head is cleared in the funnel by ``open`` alone. When ``open`` is set and the FIFO shows no word, ``bits_ready`` and ``last_in`` are low, so the loop never uses the stale head.
-- ``bits_left`` adds the head by ``open`` too, and is exact whenever ``bits_ready`` is high.
-- The FIFO's ``read_ready`` is formed with ``open`` in place of the word's presence, because the FIFO ignores it while it shows no word or flushes. The reader's own state still moves only on words that the FIFO shows.
-- ``read_ready`` and the low word's load test only whether the consume carries past bit 32 (``s + n >= 32``), not the low word's byte count. Every word but a segment's last holds four bytes, so the two agree whenever the low word is not the last, and after a last low word the head is never taken.
-
-The low word takes the head in every cycle in which it is empty or a consume carries past bit 32, and ``low_valid`` alone says whether it holds bits. Its 32 flops therefore have neither a clear nor an enable that waits for the reload test.
-
-========================== ========= ===============================================================
-Port                       Direction Meaning
-========================== ========= ===============================================================
-``write_*``                 in, out   the ``dc_fifo`` write side in the SDRAM domain (fetch words, ``write_free`` 10 bits)
-``clock``                  in        engine clock
-``reset``                  in        engine-domain reset
-``start``                  in        pulse at assignment
-``bits``                   out       33 bits, first bit in bit 0, registered
-``bits_ready``             out       the next turn can take up to 33 bits
-``bits_left``              out       7 bits, exact once ``last_in`` is high
-``last_in``                out       the segment's last word is in the buffer
-``consume``                in        pulse from stage 6
-``consume_count``          in        6 bits, 0 to 33
-``finish``                 in        pulse when the segment ends
-``idle``                   out       no segment and nothing left to discard
-``flushed``                out       a FIFO flush took words of the open segment
-========================== ========= ===============================================================
+================= ========= ========
+Port              Direction Meaning
+================= ========= ========
+``write_*``       in, out   the ``dc_fifo`` write side in the SDRAM domain (fetch words, ``write_free`` 10 bits)
+``clock``         in        engine clock
+``reset``         in        engine-domain reset
+``start``         in        pulse at assignment
+``bits``          out       33 bits, first bit in bit 0, registered
+``bits_ready``    out       the next turn can take up to 33 bits
+``bits_left``     out       7 bits, exact once ``last_in`` is high
+``last_in``       out       the segment's last word is in the buffer
+``consume``       in        pulse from stage 6
+``consume_count`` in        6 bits, 0 to 33
+``finish``        in        pulse when the segment ends
+``idle``          out       no segment and nothing left to discard
+``flushed``       out       a FIFO flush took words of the open segment
+================= ========= ========
 
 Timing to the loop
 ~~~~~~~~~~~~~~~~~~

@@ -5,12 +5,12 @@ The floorplan gives one region of the die to the link and its reset flop, beside
 
 The script reads the grid from the chip database. In nextpnr's coordinates x runs from the left pins (0) to the right pins (126) and y from the top pins (0) to the bottom pins (95). Slices fill x 2 to 124 and y 2 to 93, eight LUT4 sites a tile, and seven rows hold hard blocks instead:
 
-=============== ============ ====================
-Rows (y)        Block        Sites
-=============== ============ ====================
-22, 46, 70, 82  DP16KD       52 a row, 208 in all
-10, 34, 58      MULT18X18D   52 a row, 156 in all
-=============== ============ ====================
+============== ========== ========
+Rows (y)       Block      Sites
+============== ========== ========
+22, 46, 70, 82 DP16KD     52 a row, 208 in all
+10, 34, 58     MULT18X18D 52 a row, 156 in all
+============== ========== ========
 
 A block RAM column sits every two or three tiles. An engine needs 18 blocks for its loop and tables, six for its slot reader FIFOs and two multipliers, so an engine placed in a region must span two block RAM rows and one multiplier row. The pins fix the edges: the link pairs on the left in bank 6 (y 47 to 92), the SDRAM on the top between x 4 and 94, the bridge on the right between y 11 and 53, and the flash at the bottom left.
 

@@ -16,24 +16,24 @@ Packets
 
 The host sends packets, each a header word followed by its payload words.
 
-====== ====== ==============================================================
-Bits   Width  Header field
-====== ====== ==============================================================
-31:16  16     sync, ``0xA55A``
-15:12  4      command
-11:9   3      zero
-8:0    9      payload words, 0 to 256
-====== ====== ==============================================================
+===== ===== ============
+Bits  Width Header field
+===== ===== ============
+31:16 16    sync, ``0xA55A``
+15:12 4     command
+11:9  3     zero
+8:0   9     payload words, 0 to 256
+===== ===== ============
 
-======= ================= ========= ============================================================
-Command Name              Payload   Payload words
-======= ================= ========= ============================================================
-1       image start       1         codestream length in bytes (1 to 8,388,608)
-2       image data        1 to 256  codestream bytes, byte 0 of a word in bits 7:0
-3       image abort       0
-4       register write    2         register address (bits 11:0; bits 31:12 ignored), data
-5       register read     1         register address (bits 11:0; bits 31:12 ignored)
-======= ================= ========= ============================================================
+======= ============== ======== =============
+Command Name           Payload  Payload words
+======= ============== ======== =============
+1       image start    1        codestream length in bytes (1 to 8,388,608)
+2       image data     1 to 256 codestream bytes, byte 0 of a word in bits 7:0
+3       image abort    0
+4       register write 2        register address (bits 11:0; bits 31:12 ignored), data
+5       register read  1        register address (bits 11:0; bits 31:12 ignored)
+======= ============== ======== =============
 
 A header with another command, non-zero bits 11:9 or a payload length that its command does not allow is a bad word, and so is any word where the port expects a header. Bad words are dropped and counted (``BAD_WORDS``), and the port keeps looking for a header. The only packet from card to host is the reply to a register read: a header with command 5 and length 2, then the register address (bits 11:0) and the data. Replies leave in the order of the reads. The reply buffer holds five replies, and a read that finds it full is dropped and counted (``REPLIES_DROPPED``).
 
@@ -227,9 +227,9 @@ Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and
 
 ``PORT_STATUS``:
 
-===== ===================================================================
+===== ========
 Bit   Meaning
-===== ===================================================================
+===== ========
 0     SDRAM side ready (ring initialized, abort handshake done and log sweep ended)
 1     an image is being received
 2     key armed
@@ -240,22 +240,22 @@ Bit   Meaning
 7     flash window busy
 8     flash window timed out on its last command
 31:16 number of the image being received (valid while bit 1 is set)
-===== ===================================================================
+===== ========
 
 Status log
 ~~~~~~~~~~
 
 The log keeps the last 256 images, entry ``i`` holding image number ``i mod 256``. The port writes an entry at the image start packet and updates it from the status events of the SDRAM and control units. An event whose number does not match its entry's number is ignored.
 
-====== ====== ======================================================================
-Bits   Width  Field
-====== ====== ======================================================================
-15:0   16     host image number
-18:16  3      state: 0 empty, 1 receiving, 2 stored, 3 opened, 4 done, 5 refused, 6 aborted
-19     1      space released
-20     1      open: state is receiving, stored or opened
-21     1      the port aborted the image on a packet timeout
-====== ====== ======================================================================
+===== ===== ========
+Bits  Width Field
+===== ===== ========
+15:0  16    host image number
+18:16 3     state: 0 empty, 1 receiving, 2 stored, 3 opened, 4 done, 5 refused, 6 aborted
+19    1     space released
+20    1     open: state is receiving, stored or opened
+21    1     the port aborted the image on a packet timeout
+===== ===== ========
 
 ``LOG_MASK`` bits 15:1 hold the error codes of the image as a mask (bit ``c`` for code ``c``), and bit 0 is always 0. State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``), and released sets bit 19 in any state. The image counters count changes of state, so an image counts once even when two units report it.
 
@@ -274,25 +274,25 @@ Bytes                 Region            Window access
 
 A 4 MB slot holds an uncompressed LFE5U-85F bitstream. The host erases the 64 sectors of the upgrade slot, then fills ``FLASH_BUFFER`` and programs it one 256-byte page at a time, reading each page back.
 
-========= ================== ==================================================================
-Command   Name               Action
-========= ================== ==================================================================
-1         read page          reads the 256 bytes at ``FLASH_ADDRESS`` (low 8 bits ignored) into the buffer
-2         program page       write enable, page program of the buffer at ``FLASH_ADDRESS``, wait until the flash is idle
-3         erase sector       write enable, 64 KB block erase at ``FLASH_ADDRESS``, wait until the flash is idle
-========= ================== ==================================================================
+======= ============ ========
+Command Name         Action
+======= ============ ========
+1       read page    reads the 256 bytes at ``FLASH_ADDRESS`` (low 8 bits ignored) into the buffer
+2       program page write enable, page program of the buffer at ``FLASH_ADDRESS``, wait until the flash is idle
+3       erase sector write enable, 64 KB block erase at ``FLASH_ADDRESS``, wait until the flash is idle
+======= ============ ========
 
 A program or erase outside the upgrade slot is refused. It sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4 and counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set. The SPI clock is 12.5 MHz, in mode 0 with commands 0x03, 0x02, 0xD8, 0x06 and 0x05 and 3-byte addresses, and write protect is held high.
 
 Writing 1 to ``REBOOT`` after the key drives PROGRAMN low and holds it. The device then loads the image at the boot address of the image that ran, and the host reads ``VERSION`` bit 16 to learn which one runs. Both images are packed with ECP5 multi-boot on (``ecppack --bootaddr``):
 
-============ ================ ===============================================================
-Start        Contents         Boot address or jump target
-============ ================ ===============================================================
-0x000000     golden image     0x400000, so a reboot from the golden image loads the upgrade slot
-0x400000     upgrade image    0x000000, so a reboot from the upgrade image returns to golden
-0xFFFF00     jump page        0x000000, the dual-boot jump to the golden image
-============ ================ ===============================================================
+======== ============= ===========================
+Start    Contents      Boot address or jump target
+======== ============= ===========================
+0x000000 golden image  0x400000, so a reboot from the golden image loads the upgrade slot
+0x400000 upgrade image 0x000000, so a reboot from the upgrade image returns to golden
+0xFFFF00 jump page     0x000000, the dual-boot jump to the golden image
+======== ============= ===========================
 
 The device loads the golden image at power-up. When the image at a boot address has no preamble, is for another device or fails a CRC check, the device falls back to the golden image through the dual-boot jump in the last page, as described in Lattice's note *LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature* (TN1216). The jump page has the layout that ``ecpmulti`` writes, and the window cannot write it. This fallback is assumed from the device documentation and has not been seen on a device.
 

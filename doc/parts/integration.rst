@@ -104,15 +104,15 @@ Status lights
 
 ``status_lights`` drives the five LEDs. A heartbeat is bit 26 of a free-running counter in its domain (about 0.7 s), so a domain held in reset or without a clock stops blinking. Each light crosses into the bridge domain through a ``sync_bit``.
 
-=== ============================================================================
+=== ========
 LED Meaning
-=== ============================================================================
+=== ========
 0   bridge domain heartbeat
 1   sdram domain heartbeat
 2   engine domain heartbeat
 3   link trained (credit messages are being accepted)
 4   an image was refused or aborted, or ended with an error, within the last 1.3 s
-=== ============================================================================
+=== ========
 
 The error light takes a refused or aborted event of the SDRAM unit, and an aborted event or a done event with a non-zero mask of the control unit, at the moment the host unit's event FIFO accepts it. Each source domain holds the light for 2^27 of its cycles.
 

@@ -8,14 +8,14 @@ Word and lane mapping
 
 A word is sent in four beats of 14 bits. Beat ``b`` (0 first) carries word bits ``14b + 13`` to ``14b``, and data pair ``l`` carries bit ``14b + l`` in beat ``b``. The framing pair sends a 4-bit framing code in the same four beats, bit ``b`` in beat ``b``. The clock pair sends ``0101`` in every word, a 300 MHz clock whose edges are aligned with the data transitions, and the receiver centres its own sampling point.
 
-========== ============ ============================================================
-Framing    Word         Meaning
-========== ============ ============================================================
-``0001``   idle         training word or idle word
-``0111``   header       first word of a frame
-``0011``   body         words 1 to 31 of a frame
-``0101``   sync         the sync word that ends training
-========== ============ ============================================================
+======== ====== ========
+Framing  Word   Meaning
+======== ====== ========
+``0001`` idle   training word or idle word
+``0111`` header first word of a frame
+``0011`` body   words 1 to 31 of a frame
+``0101`` sync   the sync word that ends training
+======== ====== ========
 
 Bit 0 of every framing code is 1 and bit 3 is 0, so in idle and training the only 0-to-1 step on the framing pair is at the word boundary, where the receiver finds its word boundary during training.
 
@@ -24,44 +24,44 @@ Frames
 
 A frame is a header word, ``P = ceil(20 n / 56)`` payload words and a tail word, where ``n`` is the header's token count. It carries the tokens of exactly one segment. A segment's tokens go out in order, while frames of different segments interleave freely, and the next frame may start in the word after a tail.
 
-===================== ============ ===================================
-Frame                 Tokens       Words
-===================== ============ ===================================
-data (kind 0)         84           32
-last (kind 1)         0 to 83      ``2 + ceil(20 n / 56)``, 2 to 32
-abort (kind 2)        0            2
-reset (kind 3)        0            2
-===================== ============ ===================================
+============== ======= ========
+Frame          Tokens  Words
+============== ======= ========
+data (kind 0)  84      32
+last (kind 1)  0 to 83 ``2 + ceil(20 n / 56)``, 2 to 32
+abort (kind 2) 0       2
+reset (kind 3) 0       2
+============== ======= ========
 
 Every data frame holds exactly 84 tokens and the last frame the remaining 0 to 83, so a segment whose token count is a multiple of 84 ends with a last frame of zero tokens. A segment has at most 16,384 tokens, 196 frames, so the 8-bit frame index never wraps. A replay slot holds 32 words, the longest frame, so replay slots, credits and sequence numbers count frames.
 
 Header word (word 0) and tail word (word ``P + 1``):
 
-======= ====== ==================================================================
-Bits    Width  Field
-======= ====== ==================================================================
-1:0     2      kind: 0 data, 1 last frame of the segment, 2 abort, 3 reset
-9:2     8      sequence number
-16:10   7      token count ``n``, 0 to 84
-24:17   8      frame index within the segment, from 0
-28:25   4      link image number
-44:29   16     segment index
-51:45   7      group column ``gx``
-55:52   4      first block row
-======= ====== ==================================================================
+===== ===== ========
+Bits  Width Field
+===== ===== ========
+1:0   2     kind: 0 data, 1 last frame of the segment, 2 abort, 3 reset
+9:2   8     sequence number
+16:10 7     token count ``n``, 0 to 84
+24:17 8     frame index within the segment, from 0
+28:25 4     link image number
+44:29 16    segment index
+51:45 7     group column ``gx``
+55:52 4     first block row
+===== ===== ========
 
-======= ====== ==================================================================
-Bits    Width  Field
-======= ====== ==================================================================
-31:0    32     CRC-32
-38:32   7      group row ``gy``
-40:39   2      plane
-44:41   4      block rows minus one
-48:45   4      block columns minus one
-50:49   2      segment result (last and abort frames; zero otherwise)
-54:51   4      error code (last and abort frames; zero otherwise)
-55      1      zero
-======= ====== ==================================================================
+===== ===== ========
+Bits  Width Field
+===== ===== ========
+31:0  32    CRC-32
+38:32 7     group row ``gy``
+40:39 2     plane
+44:41 4     block rows minus one
+48:45 4     block columns minus one
+50:49 2     segment result (last and abort frames; zero otherwise)
+54:51 4     error code (last and abort frames; zero otherwise)
+55    1     zero
+===== ===== ========
 
 Token ``i`` of the frame takes payload bits ``20i + 19`` to ``20i``, and payload bit ``p`` is bit ``p mod 56`` of word ``1 + p div 56``. Bits past the last token in the last payload word are zero. Each frame names its segment in full, so the receiver places the tokens without the codestream.
 
@@ -84,15 +84,15 @@ Training and sync word
 
 The transmitter trains after every link-domain reset and whenever credit messages stop for the credit timeout: 1,024 training words (6.8 us), one sync word, then idle words until a credit message is accepted. In the training word the even data pairs send ``0011`` and the odd pairs ``1100``, the word ``0xAA_AAAA_A555_5555``.
 
-======= ====== ==================================================================
-Bits    Width  Field
-======= ====== ==================================================================
-23:0    24     marker ``0xC5A93E``
-31:24   8      epoch
-39:32   8      sequence number: the transmitter's top sequence number
-47:40   8      zero
-55:48   8      CRC-8 of bits 47:0
-======= ====== ==================================================================
+===== ===== ========
+Bits  Width Field
+===== ===== ========
+23:0  24    marker ``0xC5A93E``
+31:24 8     epoch
+39:32 8     sequence number: the transmitter's top sequence number
+47:40 8     zero
+55:48 8     CRC-8 of bits 47:0
+===== ===== ========
 
 The CRC-8 has polynomial ``0x07``, initial value 0, and shifts in bits 0 to 47 in that order. A sync word with a bad CRC-8 or marker is ignored.
 
@@ -101,28 +101,29 @@ Credit messages
 
 The credit pair runs at 50 Mb/s as an asynchronous serial line that idles high. A message is 30 data bits sent as ten groups of four line bits, each a 0 bit followed by three data bits (data bit 0 first), so the line is never high for more than three bits inside a message, and a message is 40 bit times long. The receiver starts a message every 46 bit times (0.92 us). The transmitter samples the line three times a bit after a two-flop synchronizer. Twelve high samples in a row mark the line idle, the next falling edge starts a message, and line bit ``k`` is sample ``3k + 1`` after the edge. A message whose group bits are not all 0, whose CRC-8 is bad or whose free count is above 16 is dropped. The clock offset between the two chips is assumed to be below 200 ppm.
 
-======= ====== ==================================================================
-Bits    Width  Field
-======= ====== ==================================================================
-7:0     8      expected sequence number (acknowledgement)
-12:8    5      free frames, 0 to 16
-13      1      resend
-21:14   8      epoch, as last adopted by the receiver
-29:22   8      CRC-8 of bits 21:0 (as for the sync word)
-======= ====== ==================================================================
+===== ===== ========
+Bits  Width Field
+===== ===== ========
+7:0   8     expected sequence number (acknowledgement)
+12:8  5     free frames, 0 to 16
+13    1     resend
+21:14 8     epoch, as last adopted by the receiver
+29:22 8     CRC-8 of bits 21:0 (as for the sync word)
+===== ===== ========
 
+Transmitter rules
 ~~~~~~~~~~~~~~~~~
 
 Sequence numbers are 8 bits and wrap. The transmitter keeps four of them:
 
-=============== ====================================================================
-Register        Meaning
-=============== ====================================================================
-``ack_seq``     oldest unacknowledged frame
-``send_seq``    next frame to send
-``top_seq``     one past the highest frame sent
-``build_seq``   next number for a new frame
-=============== ====================================================================
+============= ========
+Register      Meaning
+============= ========
+``ack_seq``   oldest unacknowledged frame
+``send_seq``  next frame to send
+``top_seq``   one past the highest frame sent
+``build_seq`` next number for a new frame
+============= ========
 
 They satisfy ``ack_seq <= send_seq <= top_seq <= build_seq <= ack_seq + 16`` in the modulo-256 order that starts at ``ack_seq``. Frames ``ack_seq`` to ``build_seq - 1`` are in the replay buffer, in slot ``seq mod 16``.
 
@@ -160,12 +161,12 @@ Epoch
 
 The epoch is an 8-bit count of link-domain resets, set to 0 at configuration and incremented as the reset is released, and not cleared by the reset. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch. After a configuration the receiver has lost the forwarded clock for milliseconds, forgets its epoch and adopts the first sync word whatever its epoch. A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number and the transmitter resumes from the receiver's acknowledgement. Taking the sync word's number instead would lose or repeat frames (the ``sync-takes-next`` and ``sync-takes-oldest`` variants of the link models).
 
-=================== ============== ===================================================================
-Timeout             Link cycles    Reason
-=================== ============== ===================================================================
-acknowledgement     600 (4.0 us)   longest legal wait for an acknowledgement (2.2 us) plus one lost credit message (0.92 us)
-credit              1,200 (8.0 us) 8.7 message periods, so a retrain needs eight messages lost in a row
-=================== ============== ===================================================================
+=============== ============== ========
+Timeout         Link cycles    Reason
+=============== ============== ========
+acknowledgement 600 (4.0 us)   longest legal wait for an acknowledgement (2.2 us) plus one lost credit message (0.92 us)
+credit          1,200 (8.0 us) 8.7 message periods, so a retrain needs eight messages lost in a row
+=============== ============== ========
 
 Resets
 ~~~~~~
@@ -179,13 +180,7 @@ Transmitter
 
 The replay buffer holds a slot's tokens entries in a 512 x 60 block RAM (two DP16KD), slot ``s`` at addresses ``32 s`` to ``32 s + 27``. The header and tail fields of the 16 slots, with each frame's payload word count ``P``, sit in a 16 x 81 distributed RAM, and a 16 x 21 distributed RAM holds each slot's beat bit, segment index and link image number. The framer chooses one of the four frame FIFOs per frame, round-robin among those showing a whole frame, while a replay slot is free, and copies the frame into the slot (Output path, Framer). At most two builds are in flight.
 
-The sender runs eight stages and an output register. Stage A chooses the word (frame word, training, sync or idle), starts frames and reads the replay buffer. Entry reads skip words 14 and 29, so the gearbox never holds more than 112 bits. A word reaches the output register eight link cycles after stage A, and the output register puts the CRC into the tail. Frames go out word by word without gaps. Every decision of the framer and sender that uses a value registered a cycle or more before is safe for one of these reasons:
-
-- The framer's free-slot tests count a frame published in the same cycle, and the sender never starts on the slot the framer fills next, because it lies outside ``[beat_seq, build_seq)``. The window is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. The framer sees a frame start two cycles late, which is safe because ``ack_seq`` and then ``beat_seq`` need at least two more cycles to pass and free that slot.
-- A credit message is checked in the two cycles before it is applied. Only an applied message moves ``ack_seq``, ``top_seq`` only grows in between, and messages arrive more than 130 cycles apart. The pipeline model checks one cycle before applying, so it does not cover the second cycle.
-- The arithmetic conditions of a frame start are registered from the cycle before. A cycle that applies a message or timeout, or leaves ``RUN``, clears them for the next cycle.
-- The acknowledgement timeout fires without comparing ``ack_seq`` with ``top_seq``, because the timer restarts whenever they meet, which the unit testbench asserts in every cycle.
-- The gearbox insert position is a rotation that depends only on the header and the reads, so it is followed a stage ahead. The unit testbench checks every insert against the true fill.
+The sender runs eight stages and an output register, and a word reaches the output register eight link cycles after stage A chooses it. Entry reads skip words 14 and 29, so the gearbox never holds more than 112 bits, and the output register puts the CRC into the tail. Frames go out word by word without gaps. The framer's free-slot tests count a frame published in the same cycle, and the sender never starts on the slot the framer fills next, because it lies outside ``[beat_seq, build_seq)``. The window is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. A credit message is checked in the two cycles before it is applied, which the pipeline model covers for one cycle only.
 
 Acknowledged segments
 ~~~~~~~~~~~~~~~~~~~~~
@@ -193,28 +188,21 @@ Acknowledged segments
 The control unit retires an image only when the receiver holds every segment of it, so the link reports each segment whose last or abort frame the receiver has acknowledged. A fifth sequence number, ``beat_seq``, follows ``ack_seq`` one frame every two cycles and passes over data frames. At a last or abort frame it stops and offers a beat on ``acked_valid`` with the header's segment index on ``acked_segment`` and link image number on ``acked_image``, and it moves on when the beat is taken. The pair names exactly one segment of one use of the number, so control counts a beat only for a segment that the image holding the number has handed out.
 
 - Beats come in sequence order, one for each last or abort frame, and never before the credit message that acknowledges the frame has been applied.
-- Back-pressure on ``acked_ready`` does not delay ``ack_seq``, the credit limit or any rewind. It holds ``beat_seq``, from which the framer counts its replay window, so ``beat_seq <= ack_seq <= send_seq <= top_seq <= build_seq <= beat_seq + 16``. A beat held for long stalls the framer.
+- Back-pressure on ``acked_ready`` holds ``beat_seq``, from which the framer counts its replay window, so ``beat_seq <= ack_seq <= send_seq <= top_seq <= build_seq <= beat_seq + 16``, and a beat held for long stalls the framer. It does not delay ``ack_seq``, the credit limit or any rewind.
 - A link-domain reset clears ``beat_seq`` with the other sequence numbers and drops a beat on offer, so frames of the earlier epoch never give a beat.
 - With ``acked_ready`` high, the first beat of an acknowledgement is offered three cycles after ``ack_seq`` moves. Each data frame before it in the same acknowledgement costs two cycles, and each earlier beat three.
 
-The port acts on registers only, because the sender, the beat memory and the port are placed apart along the left edge. ``ack_seq`` is copied into a register beside the port (``ack_copy``), and the test ``beat_seq != ack_copy`` and the beat memory entry of slot ``beat_seq`` are registered every cycle. Both are a cycle old when used, so after ``beat_seq`` moves the port waits one cycle before it acts again. An old test can only delay a beat, because of two facts:
-
-- ``ack_seq`` never moves back. The sender applies only an acknowledgement inside ``[ack_seq, top_seq]``.
-- The only other way ``ack_seq`` changes is a link-domain reset, which clears ``ack_seq``, ``ack_copy``, ``beat_seq`` and the registered test together. The sender and the beat port take their reset copies from the same ``link_reset``, and every copy asserts with it and releases in the same cycle (Resets), so no cycle sees a new ``ack_seq`` against an old ``beat_seq``.
-
-The entry is read again every cycle, and the port uses it only once the frame has been acknowledged, long after its fields were written a cycle after PUBLISH, so it is always the current frame's entry.
-
-A data frame takes 32 words on the line and two cycles at the port. A last or abort frame takes at least two words and, with ``acked_ready`` high, three cycles. The port therefore passes the ``k`` frames of a message within ``3k`` cycles, 48 for a full window, against a credit loop of about 300 cycles, and only a run of two-word last or abort frames can leave it behind the line for a while.
+The port acts on registers only: ``ack_seq`` is copied beside the port (``ack_copy``), and the test ``beat_seq != ack_copy`` and the beat memory entry of slot ``beat_seq`` are registered every cycle, so after ``beat_seq`` moves the port waits one cycle before it acts again. An old test can only delay a beat, because ``ack_seq`` never moves back and a link-domain reset clears ``ack_seq``, ``ack_copy``, ``beat_seq`` and the test together. The port passes the ``k`` frames of a message within ``3k`` cycles, 48 for a full window, against a credit loop of about 300 cycles.
 
 The beat crosses to the engine domain as one 21-bit word:
 
-======= ======= =====================================================
-Bits    Field   Meaning
-======= ======= =====================================================
-3:0     image   link image number, header bits 28:25
-19:4    segment segment index, header bits 44:29
-20      fence   1 for the answer to a fence request
-======= ======= =====================================================
+==== ======= ========
+Bits Field   Meaning
+==== ======= ========
+3:0  image   link image number, header bits 28:25
+19:4 segment segment index, header bits 44:29
+20   fence   1 for the answer to a fence request
+==== ======= ========
 
 
 Number fence
@@ -234,30 +222,30 @@ Module ports
 
 ``link_core`` holds all link logic in the link domain:
 
-=================== ========== ========= ==============================================================
-Port                Width      Direction Meaning
-=================== ========== ========= ==============================================================
-``link_clock``      1          in        150 MHz
-``link_reset``      1          in        link-domain reset, active high, asynchronous assert
-``link_enable``     1          in        register bit from the bridge domain, synchronized inside; low holds the transmitter in training
-``frame_available`` 4          in        ``read_frame`` of engine ``e``'s frame FIFO in ``[e]``
-``frame_read``      4          out       ``read_enable`` of each frame FIFO
-``frame_data``      4 x 72     in        ``read_data`` of each frame FIFO
-``frame_flushing``  4          in        ``read_flushing`` of each frame FIFO
-``tx_word``         56         out       to ``link_phy``
-``tx_framing``      4          out       to ``link_phy``
-``credit_sample``   1          in        from ``link_phy``
-``acked_valid``     1          out       a last or abort frame has been acknowledged, or a fence request is answered; registered
-``acked_fence``     1          out       the beat answers a fence request; registered
-``acked_segment``   16         out       the frame's segment index, header bits 44:29; registered
-``acked_image``     4          out       its link image number, header bits 28:25; registered
-``acked_ready``     1          in        the beat is taken; may be held low at any beat
-``fence_request``   1          in        engine-domain level, synchronized inside (Number fence)
-``link_state``      2          out       0 training, 1 waiting for a credit message, 2 running
-``link_trained``    1          out       ``link_state`` is 2
-``link_epoch``      8          out
-``link_counters``   96         out       tokens sent in new frames [31:0], frames resent [63:32], retrains [95:64]
-=================== ========== ========= ==============================================================
+=================== ====== ========= ========
+Port                Width  Direction Meaning
+=================== ====== ========= ========
+``link_clock``      1      in        150 MHz
+``link_reset``      1      in        link-domain reset, active high, asynchronous assert
+``link_enable``     1      in        register bit from the bridge domain, synchronized inside; low holds the transmitter in training
+``frame_available`` 4      in        ``read_frame`` of engine ``e``'s frame FIFO in ``[e]``
+``frame_read``      4      out       ``read_enable`` of each frame FIFO
+``frame_data``      4 x 72 in        ``read_data`` of each frame FIFO
+``frame_flushing``  4      in        ``read_flushing`` of each frame FIFO
+``tx_word``         56     out       to ``link_phy``
+``tx_framing``      4      out       to ``link_phy``
+``credit_sample``   1      in        from ``link_phy``
+``acked_valid``     1      out       a last or abort frame has been acknowledged, or a fence request is answered; registered
+``acked_fence``     1      out       the beat answers a fence request; registered
+``acked_segment``   16     out       the frame's segment index, header bits 44:29; registered
+``acked_image``     4      out       its link image number, header bits 28:25; registered
+``acked_ready``     1      in        the beat is taken; may be held low at any beat
+``fence_request``   1      in        engine-domain level, synchronized inside (Number fence)
+``link_state``      2      out       0 training, 1 waiting for a credit message, 2 running
+``link_trained``    1      out       ``link_state`` is 2
+``link_epoch``      8      out
+``link_counters``   96     out       tokens sent in new frames [31:0], frames resent [63:32], retrains [95:64]
+=================== ====== ========= ========
 
 ``link_phy`` holds the I/O gearing (the 16 ODDRX2F, the credit input and its sampling register on ``link_clock``). Its ``phy_reset`` is the clock block's ``gearing_reset``, released with the link clock divider while the edge clock is stopped, and a link-domain reset does not reach it.
 

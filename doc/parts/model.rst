@@ -7,16 +7,16 @@ The model in ``model/`` is the executable form of the codestream format and uses
 
 ``encode(image, clusters=None, lz77=False, max_segment_tokens=1024, seed=0, workers=1, profile=0)`` is deterministic for any number of workers. It cuts each group plane into bands of whole block rows, adding rows while the band stays at or below ``max_segment_tokens`` (a row above the limit is a segment of its own), and sorts the table largest first. The small committed cases keep ``max_segment_tokens=4096``, so their bytes did not change with the default.
 
-==================================================== =========================================================
-Command                                              Result
-==================================================== =========================================================
-``python3 -m model decode CODESTREAM --out FILE``    expected-token file (``--workers N`` decodes segments in parallel, ``--upgrade`` accepts profile 1)
-``python3 -m model encode SPEC.json OUT``            codestream from a JSON description
-``python3 -m model gen-cases --out DIR [--large]``   case set, ``manifest.json``, ``cases.list`` and ``README`` in ``DIR``
-``python3 -m model check-manifest DIR``              recomputes every SHA-256 and exits with 1 on a mismatch or a missing file
-``python3 -m model tables CODESTREAM --out FILE``    table-port writes of the image's tables (``--upgrade`` accepts profile 1)
-``python3 -m model case-load DIR CASE...``           tokens, clusters and link words of generated cases
-==================================================== =========================================================
+================================================== ========
+Command                                            Result
+================================================== ========
+``python3 -m model decode CODESTREAM --out FILE``  expected-token file (``--workers N`` decodes segments in parallel, ``--upgrade`` accepts profile 1)
+``python3 -m model encode SPEC.json OUT``          codestream from a JSON description
+``python3 -m model gen-cases --out DIR [--large]`` case set, ``manifest.json``, ``cases.list`` and ``README`` in ``DIR``
+``python3 -m model check-manifest DIR``            recomputes every SHA-256 and exits with 1 on a mismatch or a missing file
+``python3 -m model tables CODESTREAM --out FILE``  table-port writes of the image's tables (``--upgrade`` accepts profile 1)
+``python3 -m model case-load DIR CASE...``         tokens, clusters and link words of generated cases
+================================================== ========
 
 ``make cases`` runs ``gen-cases --out build/cases --large`` and then ``check-manifest build/cases --manifest tests/cases/manifest.json --large``, which recomputes every SHA-256 and fails on a mismatch, a missing file or no file checked. ``MODEL_WORKERS`` (default 6) sets the processes used for the rate cases.
 
@@ -47,22 +47,22 @@ Case set
 
 The committed cases total about 2.8 MB. ``make cases`` makes the rate cases into ``build/cases``:
 
-================ ======================================= ========== ========== ===============
-Rate case        Contents                                Bytes      Tokens     Bits a token
-================ ======================================= ========== ========== ===============
-rate_even        2048x2048, 2 planes, every group alike  1,853,892  7,580,041  1.957
-rate_skewed      8 images of 768x512, 3 planes, 4 of 24  381,028    1,741,308  1.751
+================ ====================================== ========== ========== ============
+Rate case        Contents                               Bytes      Tokens     Bits a token
+================ ====================================== ========== ========== ============
+rate_even        2048x2048, 2 planes, every group alike 1,853,892  7,580,041  1.957
+rate_skewed      8 images of 768x512, 3 planes, 4 of 24 381,028    1,741,308  1.751
                  groups hold 90.2 to 90.4% of tokens
-rate_lz77        2048x2048, 61% of values copied         955,704    4,087,756  1.870
-rate_dense       2048x2048, 3 planes                     6,818,224  12,327,444 4.425
-rate_alternating 2240x2240 and 792x792, 3 planes, in     18,354,300 33,180,573 4.425
+rate_lz77        2048x2048, 61% of values copied        955,704    4,087,756  1.870
+rate_dense       2048x2048, 3 planes                    6,818,224  12,327,444 4.425
+rate_alternating 2240x2240 and 792x792, 3 planes, in    18,354,300 33,180,573 4.425
                  the order 8.16, 1.02, 8.16, 1.02 MB
-rate_sparse      20 images of 1376x1008 and 1248x880, 3  83,280     1,164,960  0.572
+rate_sparse      20 images of 1376x1008 and 1248x880, 3 83,280     1,164,960  0.572
                  all-zero planes, added after the RTL
-rate_mixed       5 images of 768x512, 3 planes, a        395,688    1,663,438  1.903
+rate_mixed       5 images of 768x512, 3 planes, a       395,688    1,663,438  1.903
                  quarter dense, added after the RTL
-rate_small       64 images of 768x512, 3 sparse planes,  149,440    1,268,843  0.942
+rate_small       64 images of 768x512, 3 sparse planes, 149,440    1,268,843  0.942
                  added after the RTL
-================ ======================================= ========== ========== ===============
+================ ====================================== ========== ========== ============
 
 ``rate_sparse`` alternates its two image sizes, and its group planes are 256 tokens (full), 192 (right edge), 224 (bottom edge) and 168 (corner group). The profile-1 rate cases (``profile1_rate_even``, ``_skewed``, ``_lz77``, ``_sparse``, ``_small`` and ``_dense``) have the same parameters under other seeds, with their tokens and link load in ``runs/cases-profile1-eea81dc.md``. ``hybrid_uint_split`` refuses values of 2^18 or more, and streams with such values come from the raw writer.

@@ -31,9 +31,9 @@ A draw reads the files at a commit and lists every line on which at least one op
 
 Each check first runs on an unmutated copy, and a check that fails there fails every one of its rows. A check that runs past 20 minutes fails the run. The runs are in the planted-fault run record of 419fb14.
 
-=== ================================ ======== =============================================== ==========
+=== ================================ ======== =============================================== ========
 Row Line                             Operator Fault                                           Status
-=== ================================ ======== =============================================== ==========
+=== ================================ ======== =============================================== ========
 M01 ``dc_fifo.sv``, ``if (push)``    zero     the memory write never happens                  caught
 M02 ``table_builder.sv``             constant ``begin_cluster`` is 1 in reset                 equivalent
 M03 ``engine_loop.sv``               zero     stage 4 takes a zero instead of the LZ77 value  caught
@@ -41,6 +41,6 @@ M04 ``pins.csv``, ``link_data_p[6]`` io_type  LVDS becomes LVCMOS25             
 M05 ``crossings.csv``, handshake     bound    handshake crossings lose their bound            caught
 M06 ``control_parser.sv``            constant ``word_data[31:0]`` becomes ``word_data[32:0]`` caught
 M07 ``crossings.csv``, synchronizer  bound    every ``sync_bit`` crossing loses its bound     caught
-=== ================================ ======== =============================================== ==========
+=== ================================ ======== =============================================== ========
 
 M02 is equivalent: ``alias_builder`` is held in the same reset as the line, and its ``begin_cluster`` branch loads exactly its reset values. No clock-table row has been drawn yet. The flow tests plant every frequency and delete fault in the clock table, and the clock check fails on each of the 21.

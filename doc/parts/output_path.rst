@@ -30,17 +30,17 @@ A frame in the FIFO is one head entry followed by ``ceil(n / 3)`` tokens entries
 
 Head entry:
 
-======= ====== ==================================================================
-Bits    Width  Field
-======= ====== ==================================================================
-47:0    48     segment identity, laid out as the start entry (Unit interfaces, Engine to link)
-49:48   2      kind: 0 data, 1 last, 2 abort (3 is never written)
-56:50   7      token count ``n``, 0 to 84
-64:57   8      frame index within the segment
-66:65   2      segment result (last and abort frames; zero otherwise)
-70:67   4      error code (last and abort frames; zero otherwise)
-71      1      zero
-======= ====== ==================================================================
+===== ===== ========
+Bits  Width Field
+===== ===== ========
+47:0  48    segment identity, laid out as the start entry (Unit interfaces, Engine to link)
+49:48 2     kind: 0 data, 1 last, 2 abort (3 is never written)
+56:50 7     token count ``n``, 0 to 84
+64:57 8     frame index within the segment
+66:65 2     segment result (last and abort frames; zero otherwise)
+70:67 4     error code (last and abort frames; zero otherwise)
+71    1     zero
+===== ===== ========
 
 A tokens entry holds token ``3k`` of the frame's ``k``-th tokens entry in bits 19:0, the next in 39:20 and the next in 59:40. Bits past the frame's last token and bits 71:60 are zero. The head carries every header and tail field of the link frame except the sequence number and the CRC, so the link copies fields and forms no count or index of its own.
 
@@ -51,23 +51,23 @@ Each engine has one ``frame_fifo`` of 1024 entries of 72 bits in four DP16KD, wr
 
 The write pointer that crosses to the link domain moves only with a frame's last entry, so the link never sees part of a frame. ``read_frame`` says that at least one whole frame is published and unread. The read side never uses the pointer difference for a length: the framer reads the head, takes ``n`` from it and reads exactly ``ceil(n / 3)`` further entries.
 
-========================= ===== ========= ================================================================
-Port                      Width Direction Meaning
-========================= ===== ========= ================================================================
-``write_clock``           1     in        engine clock
-``write_reset``           1     in        engine-domain reset
-``write_valid``           1     in        one entry; never while ``write_flushing`` is high
-``write_data``            72    in        head or tokens entry
-``write_end``             1     in        the entry is its frame's last, which publishes the frame
-``write_room``            1     out       registered; at least 64 entries free, counting every accepted write
-``write_flushing``        1     out       registered; a flush runs, and writes are dropped
-``read_clock``            1     in        link clock
-``read_reset``            1     in        link-domain reset
-``read_frame``            1     out       registered; a whole published frame is unread
-``read_enable``           1     in        take the next entry
-``read_data``             72    out       the entry taken by ``read_enable`` two cycles earlier, from the block RAM's output register
-``read_flushing``         1     out       registered; a flush runs, and ``read_frame`` is low
-========================= ===== ========= ================================================================
+================== ===== ========= ========
+Port               Width Direction Meaning
+================== ===== ========= ========
+``write_clock``    1     in        engine clock
+``write_reset``    1     in        engine-domain reset
+``write_valid``    1     in        one entry; never while ``write_flushing`` is high
+``write_data``     72    in        head or tokens entry
+``write_end``      1     in        the entry is its frame's last, which publishes the frame
+``write_room``     1     out       registered; at least 64 entries free, counting every accepted write
+``write_flushing`` 1     out       registered; a flush runs, and writes are dropped
+``read_clock``     1     in        link clock
+``read_reset``     1     in        link-domain reset
+``read_frame``     1     out       registered; a whole published frame is unread
+``read_enable``    1     in        take the next entry
+``read_data``      72    out       the entry taken by ``read_enable`` two cycles earlier, from the block RAM's output register
+``read_flushing``  1     out       registered; a flush runs, and ``read_frame`` is low
+================== ===== ========= ========
 
 ``write_room`` lags a write by at most four engine cycles. The mover starts a frame only while it is high, and a frame has at most 29 entries, so the FIFO never overflows. ``read_frame`` lags a read by at most three link cycles, so the framer keeps a FIFO out of its choice for that long after the frame's last read.
 
@@ -92,16 +92,16 @@ Ports of the engine
 
 The ring read side of release 2.0 (``frame_ready``, ``ring_level``, ``flushing``, ``read_enable``, ``read_slot``, ``read_data``) is gone. An engine drives its FIFO's write side and gives control one level.
 
-=================== ===== ========= ===========================================================
-Port                Width Direction Meaning
-=================== ===== ========= ===========================================================
-``ring_purge``      1     in        from control, as before
-``frame_write``     1     out       to ``write_valid`` of the engine's frame FIFO
-``frame_data``      72    out       to ``write_data``
-``frame_end``       1     out       to ``write_end``
-``frame_room``      1     in        from ``write_room``
-``frame_flushing``  1     in        from ``write_flushing``
-``output_pending``  1     out       registered; a finished frame waits in a ring or is being moved
-=================== ===== ========= ===========================================================
+================== ===== ========= ========
+Port               Width Direction Meaning
+================== ===== ========= ========
+``ring_purge``     1     in        from control, as before
+``frame_write``    1     out       to ``write_valid`` of the engine's frame FIFO
+``frame_data``     72    out       to ``write_data``
+``frame_end``      1     out       to ``write_end``
+``frame_room``     1     in        from ``write_room``
+``frame_flushing`` 1     in        from ``write_flushing``
+``output_pending`` 1     out       registered; a finished frame waits in a ring or is being moved
+================== ===== ========= ========
 
 ``link_core`` takes the four FIFOs' read sides (Link, Module ports), and ``decoder_core`` holds the FIFOs as ``frame_fifos[e].fifo``.

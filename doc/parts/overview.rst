@@ -5,15 +5,15 @@ The card takes compressed images from the host over a 32-bit synchronous FIFO br
 
 Decode of an image starts only once its whole codestream is in SDRAM, so an engine never waits on the host. The 32 MB part is one ring of codestream space, so the host can stay several images ahead.
 
-======== ================= ===========================================================
-Unit     Clock             Function
-======== ================= ===========================================================
-host     bridge, 100 MHz   bridge protocol, host packets, registers, status log, flash window
-sdram    sdram, 100 MHz    SDRAM controller, codestream ring, 25 burst readers, arbiter
-control  engine, 90 MHz    parser, segment scheduler, distribution decoder, table builder
-engine   engine, 90 MHz    four engines of six slots: bit readers, loop, LZ77 windows, output rings, frame mover
-link     link, 150 MHz     frame FIFO read sides, framing, CRC, replay, credits, training, 4:1 output gearing
-======== ================= ===========================================================
+======= =============== ========
+Unit    Clock           Function
+======= =============== ========
+host    bridge, 100 MHz bridge protocol, host packets, registers, status log, flash window
+sdram   sdram, 100 MHz  SDRAM controller, codestream ring, 25 burst readers, arbiter
+control engine, 90 MHz  parser, segment scheduler, distribution decoder, table builder
+engine  engine, 90 MHz  four engines of six slots: bit readers, loop, LZ77 windows, output rings, frame mover
+link    link, 150 MHz   frame FIFO read sides, framing, CRC, replay, credits, training, 4:1 output gearing
+======= =============== ========
 
 The design departs from the plan in eight places: segments of whole block rows in place of whole group planes, the encoder's cut at 1,024 tokens, the segment table rules, the link's epoch, refusal of images that the ring cannot hold, the acknowledged abort after an SDRAM-domain reset, short last frames, and an image reported done only after the link has acknowledged it. The design review gives the case behind each change.
 

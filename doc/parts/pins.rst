@@ -8,18 +8,18 @@ The pinout froze at release 1.0. ``constraints/pins.frozen.csv`` holds every por
 Bank plan
 ~~~~~~~~~
 
-==== ====== ======= ======== =================================================== ===== =====
-Bank Side   VCCIO   Standard Interface                                           Ports Balls
-==== ====== ======= ======== =================================================== ===== =====
-0    top    3.3 V   LVCMOS33 SDRAM control, address, ``dq[15:0]``, ``dqm[1:0]``  38    38
-1    top    3.3 V   LVCMOS33 SDRAM ``dq[31:16]``, ``dqm[3:2]``                   18    18
-2    right  3.3 V   LVCMOS33 bridge clock, data and byte enables                 37    37
-3    right  3.3 V   LVCMOS33 bridge flags, strobes, reset and wake-up            8     8
-6    left   2.5 V   LVDS     link outputs                                        16    32
-7    left   2.5 V   LVDS     credit input                                        1     2
-7    left   2.5 V   LVCMOS25 oscillator, reset, PROGRAMN, five LEDs              8     8
-8    config 3.3 V   LVCMOS33 SPI flash (the clock leaves through USRMCLK)        4     4
-==== ====== ======= ======== =================================================== ===== =====
+==== ====== ===== ======== ================================================== ===== ========
+Bank Side   VCCIO Standard Interface                                          Ports Balls
+==== ====== ===== ======== ================================================== ===== ========
+0    top    3.3 V LVCMOS33 SDRAM control, address, ``dq[15:0]``, ``dqm[1:0]`` 38    38
+1    top    3.3 V LVCMOS33 SDRAM ``dq[31:16]``, ``dqm[3:2]``                  18    18
+2    right  3.3 V LVCMOS33 bridge clock, data and byte enables                37    37
+3    right  3.3 V LVCMOS33 bridge flags, strobes, reset and wake-up           8     8
+6    left   2.5 V LVDS     link outputs                                       16    32
+7    left   2.5 V LVDS     credit input                                       1     2
+7    left   2.5 V LVCMOS25 oscillator, reset, PROGRAMN, five LEDs             8     8
+8    config 3.3 V LVCMOS33 SPI flash (the clock leaves through USRMCLK)       4     4
+==== ====== ===== ======== ================================================== ===== ========
 
 The design uses 130 ports on 147 balls. ``LVDS`` is the device's name for the 2.5 V LVDS25 standard. No bank mixes 2.5 V and 3.3 V standards. The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``. The SDRAM takes 56 pins: six control pins with the clock, two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the frozen pinout has no ``a[12]``.
 
@@ -32,9 +32,9 @@ Clocks
 
 Both clock inputs are primary clock pins: ``board_clock`` on P6 (PCLKT7_0, 25 MHz oscillator, assumed, LVCMOS25) and ``bridge_clk`` on P27 (PCLKT2_0, LVCMOS33). The oscillator reaches the three PLLs over the primary clock network.
 
-=================== ========= ========================= =================================================
+=================== ========= ========================= ========
 Clock               Frequency Source                    Setting
-=================== ========= ========================= =================================================
+=================== ========= ========================= ========
 ``bridge_clk``      100 MHz   bridge clock pin          primary clock network, no PLL
 ``engine_clock``    90 MHz    upper-left PLL            25 / 5 x 18 = 630 MHz VCO, divided by 7
 ``sdram_clock``     100 MHz   upper-right PLL, CLKOP    25 x 4 = 600 MHz VCO, divided by 6
@@ -42,7 +42,7 @@ Clock               Frequency Source                    Setting
 ``edge_clock``      300 MHz   lower-left PLL, ECLKSYNCB 25 x 12 = 600 MHz VCO, divided by 2, bank 6 ECLK0
 ``link_clock``      150 MHz   CLKDIVF of ``edge_clock`` ``DIV("2.0")``
 ``board_clock``     25 MHz    oscillator pin            edge clock start-up and the bridge clock watch
-=================== ========= ========================= =================================================
+=================== ========= ========================= ========
 
 The settings are those of ``ecppll``, with every VCO in the 400 to 800 MHz range. One PLL cannot give both 90 and 100 MHz (the lowest VCO that both divide is 900 MHz), so the engine and SDRAM clocks have a PLL each. The PLLs are placed by ``BEL`` attributes, and the lower-left one drives the bank 6 edge clock over its dedicated path. The SDRAM pad clock feeds only the ODDRX1F of ``sdram_clk``, so the SDRAM clock pin runs 7.5 ns behind the sdram clock. The LPF gives every clock its frequency, and the I/O-only clocks (edge and SDRAM pad) have no fabric paths to time.
 
@@ -53,14 +53,14 @@ Resets
 
 Every domain has its own active-high reset, asserted asynchronously and released by ``reset_sync`` (two flops) on the domain's own clock.
 
-=========== =====================================================================================
-Reset       Asserted by
-=========== =====================================================================================
-``bridge``  board reset, bridge clock lost, ``CONTROL`` bit 0 (a 16-cycle pulse from the host unit)
-``sdram``   board reset, SDRAM PLL not locked, ``CONTROL`` bit 1
-``engine``  board reset, engine PLL not locked, ``CONTROL`` bit 2
-``link``    board reset, edge clock not started (``link_ready`` low), ``CONTROL`` bit 3
-=========== =====================================================================================
+========== ===========
+Reset      Asserted by
+========== ===========
+``bridge`` board reset, bridge clock lost, ``CONTROL`` bit 0 (a 16-cycle pulse from the host unit)
+``sdram``  board reset, SDRAM PLL not locked, ``CONTROL`` bit 1
+``engine`` board reset, engine PLL not locked, ``CONTROL`` bit 2
+``link``   board reset, edge clock not started (``link_ready`` low), ``CONTROL`` bit 3
+========== ===========
 
 Inside ``decoder_core`` the engine and SDRAM resets pass one more register, a copy per unit, so they release three cycles after their cause ends (Integration, Resets). The soft reset bits are bridge-domain levels and enter the other domains only through the asynchronous side of the synchronizers.
 
@@ -73,29 +73,29 @@ Every SDRAM, bridge and flash signal passes one register in the I/O cell of its 
 
 The I/O registers share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller needs them to park the part during an sdram-domain reset. In reset, and for the SDRAM pins after the park, the pins are idle:
 
-================================================ =====================
-Pins                                             In reset
-================================================ =====================
-``sdram_cs_n``, ``ras_n``, ``cas_n``, ``we_n``    high
-``sdram_cke``, ``sdram_ba``, ``sdram_a``          low
-``sdram_dqm``                                    high
-``sdram_dq``, ``bridge_data``, ``bridge_be``      released
-``bridge_rd_n``, ``wr_n``, ``oe_n``, ``siwu_n``   high
-``bridge_reset_n``, ``bridge_wakeup_n``           high
-``flash_cs_n``                                   high
-``flash_mosi``, ``flash_wp_n``                    low (write protected)
-``program_n``                                    released
-``led``                                          low
-================================================ =====================
+=============================================== ========
+Pins                                            In reset
+=============================================== ========
+``sdram_cs_n``, ``ras_n``, ``cas_n``, ``we_n``  high
+``sdram_cke``, ``sdram_ba``, ``sdram_a``        low
+``sdram_dqm``                                   high
+``sdram_dq``, ``bridge_data``, ``bridge_be``    released
+``bridge_rd_n``, ``wr_n``, ``oe_n``, ``siwu_n`` high
+``bridge_reset_n``, ``bridge_wakeup_n``         high
+``flash_cs_n``                                  high
+``flash_mosi``, ``flash_wp_n``                  low (write protected)
+``program_n``                                   released
+``led``                                         low
+=============================================== ========
 
 I/O timing budgets
 ~~~~~~~~~~~~~~~~~~
 
 nextpnr times paths between registers only and gives every global clock net zero delay, so each external interface has a budget of its own. The FPGA's I/O cell and pad delays come from the Trellis timing database of speed grade 8 (the ``IOLOGIC`` and ``PIO`` cells), which nextpnr uses, at its one corner, so the same figures serve setup and hold. Every figure of an external part, the board, the clock network and the DELAYG taps is assumed.
 
-============================================= ======== ======== =================================
+============================================= ======== ======== ========
 FPGA figure                                   Min (ns) Max (ns) Source
-============================================= ======== ======== =================================
+============================================= ======== ======== ========
 LVCMOS33 input buffer, pad to ``PADDI``       0.921    0.970    database, ``PIO:IOTYPE=LVCMOS33``
 LVCMOS33 output buffer, ``PADDO`` to pad      1.819    2.193    database
 LVCMOS33 output enable, ``PADDT`` to pad      2.113    2.542    database
@@ -108,20 +108,20 @@ clock pin to its DCCA                         0.25     0.25     nextpnr routing 
 global clock network, DCCA to an I/O register 0.5      1.0      assumed
 skew between two global clocks of one PLL              0.3      assumed
 DELAYG tap                                    0.020    0.030    assumed (25 ps nominal)
-============================================= ======== ======== =================================
+============================================= ======== ======== ========
 
 The global network maximum is an assumed pin-to-pin clock to output of 5.4 ns for a primary clock, less the database's delays on that path (0.970 + 0.25 + 1.018 + 2.193 ns).
 
 Host bridge. The bridge launches its data on the rising edge of the clock it drives. Times are measured from that edge at the bridge's pin, with a 10 ns period.
 
-=================================================== ======== ======== =======
+=================================================== ======== ======== ========
 Bridge and board figure                             Min (ns) Max (ns) Source
-=================================================== ======== ======== =======
+=================================================== ======== ======== ========
 bridge clock to output (data, ``rxf_n``, ``txe_n``) 1.0      7.0      assumed
 bridge input setup                                  2.0               assumed
 bridge input hold                                   0.5               assumed
 board delay, clock or one signal                    0.3      0.8      assumed
-=================================================== ======== ======== =======
+=================================================== ======== ======== ========
 
 The clock reaches the I/O registers ``C`` = 0.3 + 0.921 + 0.25 + 0.5 = 1.971 ns at the earliest and 0.8 + 0.970 + 0.25 + 1.0 = 3.020 ns at the latest.
 

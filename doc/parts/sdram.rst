@@ -16,23 +16,23 @@ A due refresh waits only for the burst in progress, and the burst granted ahead 
 
 Timing figures of the part, all assumed (a common -7 speed grade at 100 MHz), are parameters of ``sdram_controller``:
 
-========== ========= =========== ===============================================
-Figure     Value     Cycles      Note
-========== ========= =========== ===============================================
-``CL``     3         3           parameter ``CAS_LATENCY``, 2 also supported
-``tRCD``   20 ns     2
-``tRP``    20 ns     2
-``tRAS``   42 ns     5           maximum 100 us (``RAS_LIMIT`` of the unit's model)
-``tRC``    70 ns     7
-``tWR``    15 ns     2
-``tRFC``   70 ns     7
-``tMRD``   2 cycles  2
-refresh    15.625 us 1,562       interval, 4,096 refreshes in 64 ms
-``tAC``    5.4 ns                access time from clock at CL 3 (6.0 ns at CL 2)
-``tOH``    2.5 ns                output hold from clock
-``tIS``    1.5 ns                input setup
-``tIH``    0.8 ns                input hold
-========== ========= =========== ===============================================
+======== ========= ====== ========
+Figure   Value     Cycles Note
+======== ========= ====== ========
+``CL``   3         3      parameter ``CAS_LATENCY``, 2 also supported
+``tRCD`` 20 ns     2
+``tRP``  20 ns     2
+``tRAS`` 42 ns     5      maximum 100 us (``RAS_LIMIT`` of the unit's model)
+``tRC``  70 ns     7
+``tWR``  15 ns     2
+``tRFC`` 70 ns     7
+``tMRD`` 2 cycles  2
+refresh  15.625 us 1,562  interval, 4,096 refreshes in 64 ms
+``tAC``  5.4 ns           access time from clock at CL 3 (6.0 ns at CL 2)
+``tOH``  2.5 ns           output hold from clock
+``tIS``  1.5 ns           input setup
+``tIH``  0.8 ns           input hold
+======== ========= ====== ========
 
 The other pins pass I/O registers on the sdram clock, so a command driven in cycle ``n`` reaches the pins in cycle ``n + 1``, and the read data of a READ in cycle ``n`` is at ``sdram_dq_in`` in cycle ``n + CL + 2``. ``CAPTURE_CYCLES`` (default 2) is the part after ``CL``. The budget of these paths is in Pins, clocks and resets (I/O timing budgets).
 
@@ -50,14 +50,14 @@ An image start takes the length ``L`` and the host image number from the image F
 
 A refused image is reported refused at once, and its data words are discarded as they come. Images are stored in order, each directly after the one before. ``ring_status`` shows 0 free bytes while 64 images are held. Its count of image starts counts every start word pair, taken or refused, and a re-base word loads it.
 
-================ ===============================================================
-Image state      Meaning
-================ ===============================================================
-writing          reserved; words still to come or still in the gather buffer
-complete         every word is written to SDRAM; reported stored
-sent             in the complete-image FIFO, in ring order
-released         control's release has come; freed once every older image is freed
-================ ===============================================================
+=========== ========
+Image state Meaning
+=========== ========
+writing     reserved; words still to come or still in the gather buffer
+complete    every word is written to SDRAM; reported stored
+sent        in the complete-image FIFO, in ring order
+released    control's release has come; freed once every older image is freed
+=========== ========
 
 An image abort from the image FIFO, or an image start while an image is still receiving words, aborts the image being written. The ring stops taking its words, writes out what the gather buffer holds, returns the image's space (it is always the newest) and reports it aborted. Such an image was never sent to control.
 
