@@ -48,12 +48,10 @@ Checks
 
 Each check fails when it cannot read its input, and each has a case in ``tests/cases/flow/`` on which it fails. The pin, clock and crossing checks hold the constraint tables to plans kept in their own code, so a table is never its own reference.
 
-- ``check_pins.py`` fails on a port without a ball or ``IO_TYPE``, a constraint for a missing port, a ball outside the package or used twice, a ball outside its bank, a standard that does not match the bank's VCCIO, a bank that mixes voltages, an LVDS port off a true pair site or with its complement taken, a clock port off a clock input pin, a port outside the interface plan of the bank plan, and any difference from the frozen pinout.
-- ``check_clocks.py`` holds ``constraints/clocks.csv`` and the LPF's ``FREQUENCY`` lines to the seven clocks of the clock table and fails on any difference.
-- ``timing_report.py`` reads the post-route part of the nextpnr log and gives every clock's achieved frequency and setup slack against its rate, with the shortest routed arrival of the clock. It fails on a miss, a fabric clock with no timed paths, a timed clock that the list does not hold, any hold violation, any timing line that it does not understand and a target more than 0.1 MHz from the rate (nextpnr reads 150 MHz as 150.01 MHz).
-- ``check_crossings.py`` holds ``flow/crossings.csv`` to the rows of the bound table and then matches every routed endpoint whose capturing clock differs from its launching clock against the rules. It fails on an endpoint that no rule matches, a synchronizer or handshake endpoint later than one destination period, and Gray bits further apart than the shorter period. ``--rules-only`` runs in CI.
-- ``floorplan.py`` on the routed netlist fails on any constrained cell outside its region.
-- ``check_skew.py`` fails unless all 16 pairs hang on one edge clock, every pair has both routes and their totals lie within the 300 ps window.
-- ``check_flash.py`` reads the flash map from the flash window table of the host port and holds the image to it: the flash's size, each slot's bitstream byte for byte with the LFE5U-85F's IDCODE (``0x41113043``), the multi-boot bit and the boot address of the host port's table, read back through ``ecpunpack``, the rest erased, and the last page jumping to the golden image.
-
-nextpnr prints hold figures only for violations, so the timing report gives the shortest routed register-to-register arrival of each clock instead. The crossing check sees register-to-register paths only, so a FIFO is covered by its Gray pointer synchronizers. ``-nowidelut`` has not been compared with the wide LUT mapping on the whole design.
+- ``check_pins.py``: every port has a ball and ``IO_TYPE`` in its bank's plan, balls inside the package and used once, VCCIO consistent, LVDS ports on true pair sites with free complements, clocks on clock pins, and no difference from the frozen pinout.
+- ``check_clocks.py``: ``constraints/clocks.csv`` and the LPF's ``FREQUENCY`` lines equal the seven clocks of the clock table.
+- ``timing_report.py``: every clock's achieved frequency and setup slack from the post-route log, failing on a miss, a fabric clock with no timed paths, an unknown clock, any hold violation, any timing line it does not understand and a target more than 0.1 MHz from the rate (nextpnr reads 150 MHz as 150.01 MHz). nextpnr prints hold only when violated, so the report gives each clock's shortest routed arrival instead.
+- ``check_crossings.py``: ``flow/crossings.csv`` against the bound table, then every routed endpoint whose capturing clock differs from its launching clock matched to a rule, within one destination period, and Gray bits within the shorter period of each other. It sees register-to-register paths only, so a FIFO is covered by its pointer synchronizers. ``--rules-only`` runs in CI.
+- ``floorplan.py`` on the routed netlist: no constrained cell outside its region.
+- ``check_skew.py``: all 16 pairs on one edge clock, both routes present, totals within the 300 ps window.
+- ``check_flash.py``: the image against the flash window table of the host port, each slot's bitstream byte for byte with the LFE5U-85F's IDCODE (``0x41113043``), the multi-boot bit and its boot address, read back through ``ecpunpack``, the rest erased and the last page jumping to the golden image.

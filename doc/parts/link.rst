@@ -129,18 +129,12 @@ They satisfy ``ack_seq <= send_seq <= top_seq <= build_seq <= ack_seq + 16`` in 
 
 - A credit message is accepted when its CRC-8 is good, its epoch equals the transmitter's epoch and its acknowledgement ``A`` lies in ``[ack_seq, top_seq]``. Any other message is ignored and does not restart the credit timeout.
 - An accepted message sets ``ack_seq = A``, which frees the replay slots before ``A``, and sets the credit limit ``A + free``. If ``send_seq`` is behind ``A`` it moves to ``A``.
-- ``A + free`` never decreases over the receiver's messages, because a frame that the receiver accepts moves ``A`` up by one as it takes a buffer. A frame ``send_seq`` may start while ``send_seq`` is below the credit limit.
-- A resend flag rewinds ``send_seq`` to ``A``, once for each value of ``A``. Further resend flags with the same ``A`` are the same loss seen again and are ignored. A second loss of the same frame is covered by the acknowledgement timeout.
+- A frame ``send_seq`` may start while ``send_seq`` is below the credit limit, which never decreases over the receiver's messages.
+- A resend flag rewinds ``send_seq`` to ``A``, once for each value of ``A``. A second loss of the same frame is left to the acknowledgement timeout.
 - When frames are outstanding (``ack_seq != top_seq``) and ``ack_seq`` has not moved for the acknowledgement timeout, ``send_seq`` rewinds to ``ack_seq``.
-- When no message has been accepted for the credit timeout, the transmitter retrains. Retraining keeps the replay buffer and all four sequence numbers. A frame in progress is finished first. After the sync word the transmitter waits for an accepted message and resumes sending from its acknowledgement.
-- Messages are ignored during training.
+- When no message has been accepted for the credit timeout, the transmitter finishes the frame in progress and retrains, keeping the replay buffer and all four sequence numbers. Messages are ignored during training. After the sync word it waits for an accepted message and resumes from its acknowledgement.
 
-Two stalls keep the pipeline in step with these rules:
-
-- No frame starts in a cycle in which a credit message or the acknowledgement timeout writes ``send_seq``. Otherwise the sender's write of ``send_seq + 1`` can undo a move up to a new acknowledgement and send a freed slot.
-- The framer does not start a frame in slot ``build_seq mod 16`` while the sender is sending from that slot. A second copy of a frame can be in flight when the acknowledgement of its first copy frees the slot, and the CRC, formed on the way out, would not catch the mixed frame.
-
-The pipeline model (verification notes, Link tests) fails without either stall.
+Two stalls keep the pipeline in step with these rules, and the pipeline model fails without either. No frame starts in a cycle in which a credit message or the acknowledgement timeout writes ``send_seq``, because the sender's write of ``send_seq + 1`` could undo the move and send a freed slot. The framer does not fill slot ``build_seq mod 16`` while the sender is sending from it, because a second copy of a frame can still be in flight when the first copy's acknowledgement frees the slot, and the CRC formed on the way out would not catch the mixed frame.
 
 Receiver rules
 ~~~~~~~~~~~~~~
@@ -149,17 +143,15 @@ The receiver holds 16 frames. It keeps an expected sequence number, a resend fla
 
 - A frame with a good CRC and the expected sequence number is stored, the expected number advances and the resend flag clears. A stored reset frame ends every incomplete segment of the current epoch.
 - A frame with a bad CRC, or a good one numbered ahead of the expected number, is dropped and sets the resend flag.
-- A good frame numbered up to 128 behind the expected number is a copy of a stored frame. It is dropped and leaves the resend flag alone, because otherwise every rewind would set the flag again with the copies already on their way.
+- A good frame numbered up to 128 behind the expected number is a copy of a stored frame. It is dropped and leaves the resend flag alone.
 - A sync word whose epoch differs from the receiver's is adopted: the receiver takes its epoch and sequence number, clears the resend flag and ends every incomplete segment of the previous epoch. A sync word of the receiver's own epoch leaves the expected number alone.
 - When the forwarded clock stops for more than 1 us, the receiver forgets its epoch and drops every frame until it adopts the next sync word. It sends no credit messages while it has no epoch.
-- A frame never arrives to a full buffer when the transmitter keeps to the credit limit. Should it happen, the frame is dropped like a bad one.
-
-Epoch
+- A frame that arrives to a full buffer is dropped like a bad one.
 
 Epoch
 ~~~~~
 
-The epoch is an 8-bit count of link-domain resets, set to 0 at configuration and incremented as the reset is released, and not cleared by the reset. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch. After a configuration the receiver has lost the forwarded clock for milliseconds, forgets its epoch and adopts the first sync word whatever its epoch. A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number and the transmitter resumes from the receiver's acknowledgement. Taking the sync word's number instead would lose or repeat frames (the ``sync-takes-next`` and ``sync-takes-oldest`` variants of the link models).
+The epoch is an 8-bit count of link-domain resets, set to 0 at configuration, incremented as the reset is released and not cleared by it. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch. After a configuration the receiver has lost the forwarded clock for milliseconds and adopts the first sync word whatever its epoch. A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number.
 
 =============== ============== ========
 Timeout         Link cycles    Reason
@@ -178,19 +170,18 @@ The credit receiver, the framer, the sender and the acknowledged-segment logic e
 Transmitter
 ~~~~~~~~~~~
 
-The replay buffer holds a slot's tokens entries in a 512 x 60 block RAM (two DP16KD), slot ``s`` at addresses ``32 s`` to ``32 s + 27``. The header and tail fields of the 16 slots, with each frame's payload word count ``P``, sit in a 16 x 81 distributed RAM, and a 16 x 21 distributed RAM holds each slot's beat bit, segment index and link image number. The framer chooses one of the four frame FIFOs per frame, round-robin among those showing a whole frame, while a replay slot is free, and copies the frame into the slot (Output path, Framer). At most two builds are in flight.
+The replay buffer holds a slot's tokens entries in a 512 x 60 block RAM, with the header and tail fields, the beat bit, segment index and link image number of each slot in distributed RAM. The framer chooses one of the four frame FIFOs per frame, round-robin among those showing a whole frame, while a replay slot is free, and copies the frame into the slot (Output path, Framer). At most two builds are in flight.
 
-The sender runs eight stages and an output register, and a word reaches the output register eight link cycles after stage A chooses it. Entry reads skip words 14 and 29, so the gearbox never holds more than 112 bits, and the output register puts the CRC into the tail. Frames go out word by word without gaps. The framer's free-slot tests count a frame published in the same cycle, and the sender never starts on the slot the framer fills next, because it lies outside ``[beat_seq, build_seq)``. The window is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. A credit message is checked in the two cycles before it is applied, which the pipeline model covers for one cycle only.
+The sender runs eight stages and an output register that puts the CRC into the tail, and frames go out word by word without gaps. The framer's free-slot tests count a frame published in the same cycle, and the sender never starts on the slot the framer fills next, because it lies outside ``[beat_seq, build_seq)``. The window is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. A credit message is checked in the two cycles before it is applied, which the pipeline model covers for one cycle only.
 
 Acknowledged segments
 ~~~~~~~~~~~~~~~~~~~~~
 
-The control unit retires an image only when the receiver holds every segment of it, so the link reports each segment whose last or abort frame the receiver has acknowledged. A fifth sequence number, ``beat_seq``, follows ``ack_seq`` one frame every two cycles and passes over data frames. At a last or abort frame it stops and offers a beat on ``acked_valid`` with the header's segment index on ``acked_segment`` and link image number on ``acked_image``, and it moves on when the beat is taken. The pair names exactly one segment of one use of the number, so control counts a beat only for a segment that the image holding the number has handed out.
+The link reports each segment whose last or abort frame the receiver has acknowledged, so control can retire an image only when the receiver holds all of it. A fifth sequence number, ``beat_seq``, follows ``ack_seq`` one frame every two cycles and passes over data frames. At a last or abort frame it stops and offers a beat on ``acked_valid`` with the header's segment index on ``acked_segment`` and link image number on ``acked_image``, and it moves on when the beat is taken.
 
 - Beats come in sequence order, one for each last or abort frame, and never before the credit message that acknowledges the frame has been applied.
 - Back-pressure on ``acked_ready`` holds ``beat_seq``, from which the framer counts its replay window, so ``beat_seq <= ack_seq <= send_seq <= top_seq <= build_seq <= beat_seq + 16``, and a beat held for long stalls the framer. It does not delay ``ack_seq``, the credit limit or any rewind.
 - A link-domain reset clears ``beat_seq`` with the other sequence numbers and drops a beat on offer, so frames of the earlier epoch never give a beat.
-- With ``acked_ready`` high, the first beat of an acknowledgement is offered three cycles after ``ack_seq`` moves. Each data frame before it in the same acknowledgement costs two cycles, and each earlier beat three.
 
 The port acts on registers only: ``ack_seq`` is copied beside the port (``ack_copy``), and the test ``beat_seq != ack_copy`` and the beat memory entry of slot ``beat_seq`` are registered every cycle, so after ``beat_seq`` moves the port waits one cycle before it acts again. An old test can only delay a beat, because ``ack_seq`` never moves back and a link-domain reset clears ``ack_seq``, ``ack_copy``, ``beat_seq`` and the test together. The port passes the ``k`` frames of a message within ``3k`` cycles, 48 for a full window, against a credit loop of about 300 cycles.
 
@@ -227,7 +218,7 @@ Port                Width  Direction Meaning
 =================== ====== ========= ========
 ``link_clock``      1      in        150 MHz
 ``link_reset``      1      in        link-domain reset, active high, asynchronous assert
-``link_enable``     1      in        register bit from the bridge domain, synchronized inside; low holds the transmitter in training
+``link_enable``     1      in        bridge-domain level; low holds the transmitter in training
 ``frame_available`` 4      in        ``read_frame`` of engine ``e``'s frame FIFO in ``[e]``
 ``frame_read``      4      out       ``read_enable`` of each frame FIFO
 ``frame_data``      4 x 72 in        ``read_data`` of each frame FIFO
@@ -235,12 +226,12 @@ Port                Width  Direction Meaning
 ``tx_word``         56     out       to ``link_phy``
 ``tx_framing``      4      out       to ``link_phy``
 ``credit_sample``   1      in        from ``link_phy``
-``acked_valid``     1      out       a last or abort frame has been acknowledged, or a fence request is answered; registered
-``acked_fence``     1      out       the beat answers a fence request; registered
-``acked_segment``   16     out       the frame's segment index, header bits 44:29; registered
-``acked_image``     4      out       its link image number, header bits 28:25; registered
-``acked_ready``     1      in        the beat is taken; may be held low at any beat
-``fence_request``   1      in        engine-domain level, synchronized inside (Number fence)
+``acked_valid``     1      out       beat of an acknowledged last or abort frame, or a fence answer
+``acked_fence``     1      out       the beat answers a fence request
+``acked_segment``   16     out       segment index
+``acked_image``     4      out       link image number
+``acked_ready``     1      in        may be held low at any beat
+``fence_request``   1      in        engine-domain level
 ``link_state``      2      out       0 training, 1 waiting for a credit message, 2 running
 ``link_trained``    1      out       ``link_state`` is 2
 ``link_epoch``      8      out

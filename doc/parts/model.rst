@@ -41,9 +41,7 @@ Case set
 
 ``tests/cases/manifest.json`` fixes the set: per case its name, purpose, parameters, seed, whether it is committed and the builds whose decoder gives its expected tokens, and per codestream its size, SHA-256, expected-token file and its SHA-256, token count, turns, image error, error mask and bits per token. ``cases.list`` (shipping image) and ``upgrade.list`` (upgrade image) give the codestreams in sequence order. Each corrupted codestream is followed by the same good image (``follower``), which must decode correctly.
 
-- The worst-case set has high-entropy groups (``high_entropy``), long LZ77 copies (``lz77_copies``, one copy of 16,383 values), every cluster in use (``all_clusters``), images of 24 and 35 groups (``groups_24``, ``groups_35``), every hybrid-uint configuration and distribution kind, segment sizes at every remainder modulo 4, 24 busy slots and back-to-back segments.
-- The corrupted set has bit flips in the header, section, table and data, truncations, every table rule, every header field, every section error and every segment-level error code.
-- The profile-1 cases were fixed before the upgrade image's RTL: 40 clusters with 64-symbol tables, high entropy, LZ77 copies starting at both context kinds, 24 and 35 groups, 449 of the 473 contexts read (the other 24 can never be), the header limits, and ``profile1_refused``, which the shipping image must refuse.
+The worst-case set has high-entropy groups, long LZ77 copies (one of 16,383 values), every cluster in use and images of 24 and 35 groups, and the corrupted set breaks every header field, section rule, table rule and segment-level check. The profile-1 cases were fixed before the upgrade image's RTL, with 40 clusters, the header limits and ``profile1_refused``, which the shipping image must refuse.
 
 The committed cases total about 2.8 MB. ``make cases`` makes the rate cases into ``build/cases``:
 
