@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a case that broke the plan, with its severity, the fix taken and the test or run that covers it. Rows 1 to 17 come from readings of the plan against the requirements before any RTL was written, rows 18 to 25 from a reading of the revised plan, and rows 26 to 33 from a reading of two later changes (short last frames, and an image reported done only after the link's acknowledgement). A fix marked open is listed in the known issues. The figures of the rate runs named here are in the release record of c81682b.
+Each row is a case that broke the plan, its severity, the fix and the test or run that covers it. Rows 1 to 17 come from readings of the plan before any RTL, rows 18 to 25 from the revised plan, and rows 26 to 33 from two later changes (short last frames, and an image done only after the link's acknowledgement). An open fix is listed in the known issues. Rate run figures are in the release record of c81682b.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ Each row is a case that broke the plan, with its severity, the fix taken and the
 Interfaces changed for release 1.1
 ----------------------------------
 
-Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: the far-side reset refusal of ``dc_fifo`` and ``handshake``, the link-clock pipelining of the rings, framer and sender, and the ``UPGRADE_SLOT`` parameter. Each port was tested under back-pressure at every beat, with a reset of either side in each phase of a transfer (``runs/interface-review-7b49cdf.md``).
+Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: far-side reset refusal, the link-clock pipelining of the rings, framer and sender, and ``UPGRADE_SLOT`` (``runs/interface-review-7b49cdf.md``).
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: t
 Field upgrade
 -------------
 
-Rows 41 to 45 come from a reading of the field-upgrade change (profile 1 and the ``UPGRADE_SLOT`` build) with the cases worked through the RTL at 7b49cdf (``runs/review-upgrade-7b49cdf.md``).
+Rows 41 to 45 come from a reading of the field upgrade at 7b49cdf (``runs/review-upgrade-7b49cdf.md``).
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +271,7 @@ Rows 41 to 45 come from a reading of the field-upgrade change (profile 1 and the
 Output path change
 ------------------
 
-Rows 46 to 50 come from a reading of the change that moves the output rings' link side into the engine domain (specification, Output path), by the requirements and the plan only, with concrete cases through rates, depths, the frame FIFO crossing, resets of each domain and deadlock. The plan was changed as stated. A row marked open has no test or run yet.
+Rows 46 to 50 come from a reading of the change that moves the output path into the engine domain (specification, Output path), with cases through rates, depths, the frame FIFO crossing, resets of each domain and deadlock. A row marked open has no test or run yet.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,6 @@
 Interface specification
 =======================
 
-This note gives what is seen at the card's ports and registers, fully enough to verify the card from outside. The host side is the bridge port with its packets, registers and flash window. The output side is the link to the reconstruction chip.
-
 .. include:: parts/host.rst
 
 .. include:: parts/link.rst
@@ -44,7 +42,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - Host port, Images
    * - image start while the SDRAM side is not ready or the log sweep runs
      - The image is refused. A start sent once ``PORT_STATUS`` bit 0 reads set is never refused for the loss.
-     - Host port, SDRAM-domain reset
+     - Host port, Resets
    * - ``FREE_SPACE`` read against an image start in flight
      - Bit 31 stays set until the ring has taken every forwarded start, so a clear bit 31 means the free bytes count that start.
      - Host port, Images
@@ -74,7 +72,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - Host port, Flash window
    * - bridge-domain reset while a reply is sent or a packet is received
      - The reply is lost, the image being received is aborted and the rest of the packet counts as bad words.
-     - Host port, Bridge-domain reset
+     - Host port, Resets
    * - bank reload against the last segment of the bank's image
      - A bank is written only when no slot of that engine holds a segment of it and its image has no segment left to hand out. The load waits for the last segment's end.
      - Decoder specification, Control, Table banks
@@ -86,7 +84,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - Link, Transmitter rules
    * - SDRAM-domain reset while the link is disabled and slots wait on full
      - The rings are purged, so the slots end their segments, the
-     - Link, Resets
+     - Decoder specification, Output path, Resets
    * - rings
      - abort finishes and its images are reported aborted without waiting for the link.
      -

@@ -153,22 +153,7 @@ Control to engines: ring purge
 
 ``ring_purge`` is one engine-domain register in ``control`` that feeds every engine's ``output_rings``. It is high while ``control`` sees the memory abort request. The rings run one flush from its rise and cut every segment that starts while it is high.
 
-Engine to link: output path
+Engine to link: frame FIFOs
 ---------------------------
 
-Each engine has one 512x72 single-clock ring memory in the engine domain, split into six rings of 85 entries, one per slot, a frame mover and a dual-clock frame FIFO to the link. The engine drives the FIFO's write side and ``link_core`` its read side. The specification's Output path section gives the FIFO's entries, ports and resets. A ring entry is:
-
-============ ====== ========
-Kind [71:70] Name   Fields
-============ ====== ========
-0            tokens count 1 to 3 in [69:68]; tokens in [19:0] (first), [39:20], [59:40]
-1            start  link image number [3:0], segment [19:4], gx [26:20], gy [33:27], plane [35:34], first row [39:36], rows minus one [43:40], columns minus one [47:44]
-2            end    result [1:0], error code [5:2]
-============ ====== ========
-
-A segment's entries are a start entry, its token entries and an end entry, and only its last tokens entry may hold fewer than three tokens. Ring entries never leave the engine. The mover turns them into the frame FIFO's head and tokens entries.
-
-Inside the engine
------------------
-
-An engine is the loop (``engine_loop``), its tables, six ``slot_reader`` blocks with their fetch FIFOs, the output rings and the frame mover, given in the Engine, Engine I/O and Output path sections of the specification.
+Each engine writes whole frames into its own dual-clock frame FIFO, and ``link_core`` reads the four FIFOs. The frame FIFO's entries, ports and resets are those of the specification's Output path section. Inside the engine, the loop, its tables, the six slot readers, the output rings and the frame mover are given in the Engine, Engine I/O and Output path sections.

@@ -1,12 +1,12 @@
 Control
 -------
 
-The control unit runs in the engine domain. It takes complete images from the SDRAM side in ring order, checks each image's header and segment table through the control reader, decodes the entropy-code section into alias tables, writes them into free table banks of the engines, and hands segments to free engine slots in table order. It counts segment ends and the link's acknowledgements per image, sends the opened, done and aborted events, and releases each image's ring space once the image is finished. Its ports are those of the unit interfaces.
+The control unit runs in the engine domain. It takes complete images in ring order, checks each header and segment table, decodes the entropy-code section into alias tables for free table banks of the engines, and hands segments to free engine slots in table order. It counts segment ends and the link's acknowledgements per image, sends the opened, done and aborted events, and releases each image's ring space once it is finished.
 
 Image flow
 ~~~~~~~~~~
 
-An image is taken from the complete-image FIFO when the next tag in rotation is free, the parser is idle and the status port can take the opened event. Tags are handed out in rotation, so the in-flight images are ordered by age from the next free tag onward. Up to eight images are in flight.
+An image is taken from the complete-image FIFO when the next tag in rotation is free, the parser is idle and the status port can take the opened event, so up to eight images are in flight, ordered by age.
 
 ============= ========
 Image state   Meaning
@@ -20,9 +20,9 @@ retire        done or aborted event and release pending
 
 The parser reads the 32-byte header and checks it in the order of the format: a stored length below 32 bytes gives ``TRUNCATED`` without a read, then ``BAD_MAGIC``, every field range and ``D0 + 4 <= L <= 8,388,608`` (``BAD_HEADER``), and ``L`` against the stored length (``TRUNCATED``). The stored length arrives modulo 2^23, so a stored 0 is taken as 8,388,608. The parser then reads the whole segment table in chunks of 64 entries and checks every entry, and the first 64 entries also go into the image's staging area. The image becomes ready only when the last entry has passed and the last segment ends exactly at ``L``.
 
-Section errors take precedence over table errors in the format, but the section is decoded only when tables are loaded. An image whose table fails therefore goes to the section check state, where the builder decodes its section once without writing any bank and reports the section's code if there is one and ``BAD_SEGMENT_TABLE`` otherwise.
+An image whose table fails goes to the section check state, where the builder decodes its section once without writing any bank and reports the section's code if there is one, because section errors take precedence, and ``BAD_SEGMENT_TABLE`` otherwise.
 
-An image is finished when every segment has been handed out and has ended, no bank holds or is loading its tables, and either the receiver has acknowledged every segment or a link-domain reset has touched the image. The bank clause is needed because the tag is reused at the next intake. The retire sequence sends the done event with the image's mask and the release of its base address, and frees the tag. A touched image is retired with the aborted event instead, whose payload is its mask with the ``ABORTED`` bit (bit 14) set. An image that failed its header, table or section checks has sent no frame and holds no link image number, so it is retired at once with the done event and the mask of its image error, and is never touched.
+An image is finished when every segment has been handed out and has ended, no bank holds or is loading its tables, and either the receiver has acknowledged every segment or a link-domain reset has touched the image. The retire sequence sends the done event with the image's mask and the release of its base address, and frees the tag. A touched image is retired with the aborted event instead, whose payload is its mask with the ``ABORTED`` bit (bit 14) set. An image that failed its header, table or section checks has sent no frame and holds no link image number, so it is retired at once with the done event and the mask of its image error, and is never touched.
 
 The parser owns reader 24 and keeps one request outstanding. Requests are served in this order: staging refills (an engine slot may be waiting for them), section reads for the builder (512 bytes at a time), then the parse job (the header, or the next 64 table entries, 768 bytes). Words that arrive with no request outstanding are dropped.
 
@@ -31,7 +31,7 @@ Staging and assignment
 
 The staging memory holds 64 entries per tag (512 x 65 bits). When an image has at most 32 staged entries and unread table entries left, a refill of up to 32 entries is requested, so a refill never overwrites an entry still to be handed out.
 
-The scheduler visits the engines in turn. For the visited engine it picks the lowest free slot (not reported busy and holding no segment of ours) and a bank in ready state whose image has a staged entry, the older image first. The assignment and the slot's read request (reader ``6 x engine + slot``, image base plus segment offset, size minus one) move in the same cycle: ``assign_valid`` follows ``request_ready`` and ``request_valid`` follows the addressed engine's ``assign_ready``. Neither valid drops before its beat moves, except when a memory abort starts. An assignment takes seven cycles when both readies are high, nine times the rate of one every 64 cycles that 24 busy slots on small segments need, and a refill of 32 entries must land within the 2,048 cycles that 32 staged entries last at that rate.
+The scheduler visits the engines in turn and picks the lowest free slot (not reported busy and holding no segment of ours) and a ready bank whose image has a staged entry, the older image first. The assignment and the slot's read request (reader ``6 x engine + slot``) move in the same cycle, and neither valid drops before its beat moves, except when a memory abort starts. An assignment takes seven cycles, nine times the rate of one every 64 cycles that 24 busy slots on small segments need, and a refill of 32 entries must land within the 2,048 cycles that 32 staged entries last at that rate.
 
 Segment ends are taken one a cycle, with ``done_ready`` passed from engine to engine, so an end waits at most three cycles. The scheduler uses the slot's own record of tag and bank. An end is counted two cycles after its beat, and the finished test, the retire's mask lookup and the abort drain rely on that timing.
 
@@ -51,9 +51,9 @@ An engine that frees a bank later, while the image still has segments waiting, i
 Table builder
 ~~~~~~~~~~~~~
 
-The builder copies the section (``E`` bytes) from SDRAM into a 2,048-word buffer and decodes it from the buffer. The decode starts as soon as the first word has landed and never reads a word that has not. The buffer keeps the tag of its image and is dropped when that tag retires. The decoder checks every rule of the entropy-code section in the model's order and stops at the first error. The image settings (address 0) and the cluster map are written first. Each cluster's settings are written when they are read, and its 64 alias entries follow while the next cluster is read. Alias entries take the port first, and a settings word waits for a free cycle.
+The builder copies the section into a 2,048-word buffer, which keeps the tag of its image, and decodes it as the words land. It checks every rule of the entropy-code section in the model's order and stops at the first error. It writes the image settings and the cluster map first, then each cluster's settings and its 64 alias entries while the next cluster is read.
 
-The alias builder keeps two sets, so one cluster is classified while the one before is paired, and writes every bucket exactly once, one a cycle. A cluster pairs in 65 cycles, the port's own rate. The port needs ``1 + C + 65 N`` writes for ``N`` clusters and ``C`` contexts. The job time ``B`` of a sparse 24-group section of 36 clusters is 2,789 cycles (31.0 us) from the first word, and of the longest section (3 planes, LZ77, 36 explicit 64-symbol distributions) 3,519 cycles (control unit's out-of-context run record, run 25).
+The alias builder pairs one cluster in 65 cycles while the next is classified, and the port needs ``1 + C + 65 N`` writes for ``N`` clusters and ``C`` contexts. The job time ``B`` of a sparse 24-group section of 36 clusters is 2,789 cycles (31.0 us) from the first word, and of the longest section (3 planes, LZ77, 36 explicit 64-symbol distributions) 3,519 cycles (control unit's out-of-context run record, run 25).
 
 With two banks per engine, the tables of image ``k + 2`` load while the engines decode image ``k + 1``. An image of ``T`` tokens keeps the engines busy at 340 M tokens/s when ``B + L + t <= T / 340 M``, where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 16,340`` tokens plus 340 tokens for every microsecond of ``L``, and for the longest section 19,100 tokens.
 
@@ -62,7 +62,7 @@ With two banks per engine, the tables of image ``k + 2`` load while the engines 
 Shipping and upgrade builds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The image for the flash's upgrade slot is built from the same sources with the parameter ``UPGRADE_SLOT`` set to 1 on ``diskos_top`` (``make synth-upgrade``). The parameter passes down to the host, control and engine units. The shipping build accepts profile 0 only and rejects a profile-1 header with ``BAD_HEADER``. The upgrade build decodes both profiles:
+The upgrade image is built from the same sources with ``UPGRADE_SLOT`` set to 1 on ``diskos_top``, which passes down to the host, control and engine units. The shipping build rejects a profile-1 header with ``BAD_HEADER``, and the upgrade build decodes both profiles:
 
 ======= ======== ============== ======================
 Profile Clusters Contexts ``C`` Map offsets of a plane
@@ -71,14 +71,14 @@ Profile Clusters Contexts ``C`` Map offsets of a plane
 1       1 to 40  ``157 P + 2``  0 to 14, 16 to 29, 128 to 255
 ======= ======== ============== ======================
 
-The parser checks the cluster count against the header's own profile, so a profile-0 image of 37 clusters still fails in the upgrade build. The builder reads ``C`` map entries for the image's profile and sets bit 9 of each map write address and bit 24 of the image settings word to it. A cluster index is 6 bits, the context counter 9 bits (472 at most) and an alias bank holds 40 clusters, so no width changes.
+The parser checks the cluster count against the header's own profile. The builder reads ``C`` map entries for the image's profile and sets bit 9 of each map write address and bit 24 of the image settings word to it.
 
 A profile-1 job takes longer. The sparse 24-group section of 40 clusters takes ``477 + 12 + 39 x 65 + 68``, or 3,092 cycles (34.4 us) from the first word, 18 more than the port's 3,074 writes, and the longest section 3,906 (``make -C sim/control upgrade-budget``). With 256-token segments a sparse profile-1 image needs 17,480 tokens plus 340 for every microsecond of ``L``. With ``L`` of 4.8 us this is 19,100 tokens, so an 18,000-token image is then 3.2 us short (design review, row 41).
 
 Link acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~
 
-An image is reported done only once its tokens are safe at the receiver, because until then a link-domain reset can still lose frames on the output path or in the replay buffer. ``link_core`` gives one beat for every acknowledged last or abort frame, with the frame's link image number and segment index (Link, Acknowledged segments). Every segment ends with exactly one such frame, so an image has all its acknowledgements when its count of beats reaches its segment count.
+An image is reported done only once its tokens are safe at the receiver. ``link_core`` gives one beat for every acknowledged last or abort frame, with its link image number and segment index, and every segment ends with exactly one such frame.
 
 The link image number comes from a 4-bit counter that no reset clears. An image takes the next number at the start of its first table load, which writes it into the image settings word.
 
@@ -89,7 +89,7 @@ The link image number comes from a 4-bit counter that no reset clears. An image 
 
 The beats cross into the engine domain through a 16 x 21 ``dc_fifo`` whose read side is always ready. A beat matches a listed image that holds its number and has handed out the beat's segment, which is a compare of the index with the image's count of handed-out segments. The listed numbers lie within eight consecutive values, so a beat matches at most one image. A beat that matches none is dropped, and a fence answer is never counted. A count that reaches or passes the segment count finishes the image, and the count holds at 65,535.
 
-The link reset enters through a link-domain flop that the reset sets asynchronously and a ``sync_bit``. When the synchronized level rises, every listed image that has at least one segment handed out, or one being issued, is marked touched. A touched image no longer waits for acknowledgements. An image with no segment handed out is not touched, and an image whose retire sequence has already looked it up keeps its event. The mark and the engines' cut of their open segments must agree on which segments were cut, so both land within a cycle of each other, at most five engine cycles after the reset rises. The link reset lasts more than two link cycles (13.3 ns), longer than an engine cycle, so the engine clock always samples it.
+When the synchronized link reset rises, every listed image that has at least one segment handed out, or one being issued, is marked touched. A touched image no longer waits for acknowledgements. An image with no segment handed out is not touched, and an image whose retire sequence has already looked it up keeps its event. The mark and the engines' cut of their open segments must agree on which segments were cut, so both land within a cycle of each other, at most five engine cycles after the reset rises.
 
 A touched image shows in the status log as aborted with bit 14 and the codes of its segments, and its space is still released. Note these cases:
 
@@ -117,7 +117,7 @@ Control raises ``fence_request`` only after ``FENCE_HOLD`` cycles and once each 
 Status and resets
 ~~~~~~~~~~~~~~~~~
 
-One status register serves the opened event at intake, the done or aborted event at retire and the aborted events of a memory abort. The retire event and the release are offered in the same cycle, and the tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle. ``control_counters`` counts the segment ends whose ``done_result`` is 1 or 2. It steps one cycle after the beat, wraps at 2^32 and is cleared by the engine-domain reset only. The host reads it as ``SEGMENT_ERRORS``.
+The retire event and the release are offered in the same cycle, and the tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle. ``control_counters`` counts the segment ends whose ``done_result`` is 1 or 2. It steps one cycle after the beat, wraps at 2^32 and is cleared by the engine-domain reset only. The host reads it as ``SEGMENT_ERRORS``.
 
 Control registers take ``engine_reset`` synchronously. The ``engine_abort_request`` flop is set asynchronously, so it is high from the first moment of the reset, and ``done_ready`` is forced low during the reset.
 

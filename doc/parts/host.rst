@@ -1,15 +1,15 @@
 Host port
 ---------
 
-The host unit runs on the 100 MHz clock that the bridge drives. It moves words over the bridge's 32-bit 245-style synchronous FIFO interface, parses the host's packets, forwards image words to the SDRAM unit, serves the registers, keeps the status log and drives the configuration flash through the flash window.
+The host port runs on the 100 MHz clock that the bridge drives, over the bridge's 32-bit 245-style synchronous FIFO interface.
 
 Bridge interface
 ~~~~~~~~~~~~~~~~
 
-Every bridge signal passes an I/O register on the bridge clock, and the inputs also a DELAYG (specification, I/O timing budgets). A value that a unit flop drives in cycle ``n`` is at the pins in cycle ``n + 1``, the bridge acts at the edge that ends cycle ``n + 1``, and what it drives then is at the unit's inputs in cycle ``n + 2``. ``be`` is driven ``1111`` and ignored on reads, because packets are whole words. ``bridge_reset_n`` and ``bridge_wakeup_n`` are held high, because the bridge supplies the port's clock.
+Every bridge signal passes an I/O register, so a value driven in cycle ``n`` is at the pins in cycle ``n + 1`` and the bridge's answer at the unit in cycle ``n + 2``. ``be`` is driven ``1111`` and ignored on reads, and ``bridge_reset_n`` and ``bridge_wakeup_n`` are held high.
 
-- Reading. A word moves at an edge where ``rd_n`` and ``rxf_n`` are both low at the pins. The port starts a read when ``rxf_n`` is low, the bus is idle and its receive buffer can take every word that may still arrive. It drives ``oe_n`` low in the first cycle and ``rd_n`` low from the second on, keeps both low while ``rxf_n`` stays low, the buffer has room for eight more words and no reply has waited for more than 64 read cycles, then raises them together and waits two cycles for the words in flight.
-- Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. The port starts a reply when it is idle with ``oe_n`` high for at least one cycle and ``txe_n`` was low in the cycle before, and drives the data pins until the reply ends. It drives a word with ``wr_n`` low for one cycle and keeps one word in flight, so a word takes five cycles with ``txe_n`` low (``txe_n`` passes one register inside the unit besides the pad register). After the last word it pulses ``siwu_n`` low for one cycle and waits one cycle before a read may drive ``oe_n`` low.
+- Reading. A word moves at an edge where ``rd_n`` and ``rxf_n`` are both low at the pins. The port drives ``oe_n`` low in the first cycle of a read and ``rd_n`` low from the second, keeps both low while ``rxf_n`` stays low, its buffer has room for eight more words and no reply has waited for more than 64 read cycles, then raises them together and waits two cycles for the words in flight.
+- Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. A reply starts with ``oe_n`` high for at least a cycle, drives each word with ``wr_n`` low for one cycle and keeps one word in flight, so a word takes five cycles. After the last word ``siwu_n`` pulses low for one cycle.
 
 Packets
 ~~~~~~~
@@ -40,11 +40,11 @@ A header with another command, non-zero bits 11:9 or a payload length that its c
 Images
 ~~~~~~
 
-Every image start packet takes the next 16-bit host image number, from 0 at configuration and wrapping at 65,536. No reset clears it, and the host can read it from ``NEXT_IMAGE`` before the start packet. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. An image start while another image is being received aborts that image first. An image abort aborts the image being received and is ignored when none is.
+Every image start packet takes the next 16-bit host image number (``NEXT_IMAGE``), from 0 at configuration, wrapping at 65,536 and cleared by no reset. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. An image start while another image is being received aborts that image first. An image abort aborts the image being received and is ignored when none is.
 
-The SDRAM unit reserves ``ceil4(length)`` bytes of ring space at the start packet, and an image that the ring cannot hold is refused and its data words discarded at full rate, so the port never stalls behind a full ring. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused. The host should read ``FREE_SPACE`` before an image start. Bit 31 is set until the ring has taken every image start that the port has forwarded (both counts modulo 64 in the snapshot). After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles until a ring snapshot taken while the SDRAM side is ready arrives, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
+An image that the ring cannot hold is refused and its data words discarded at full rate. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused. The host should read ``FREE_SPACE`` before an image start. Bit 31 is set until the ring has taken every image start that the port has forwarded (both counts modulo 64 in the snapshot). After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles until a ring snapshot taken while the SDRAM side is ready arrives, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
 
-The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, then drops the packet and aborts its image. An incomplete packet with no word waiting for 100,000 cycles (1 ms) is cut off: its image is aborted, its log entry gets the timeout bit, and later words of the packet are bad words. A packet of at most 1,028 bytes is one USB 3 transfer of at most two bus packets, so a host that pauses for eight 125 us bus intervals inside one has stopped.
+The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, then drops the packet and aborts its image. An incomplete packet with no word waiting for 100,000 cycles (1 ms) is cut off: its image is aborted, its log entry gets the timeout bit, and later words of the packet are bad words.
 
 Registers
 ~~~~~~~~~
@@ -301,9 +301,6 @@ Resets
 
 A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse from flops that the reset itself does not clear.
 
-- The bridge pins go idle, words that the host writes wait in the bridge, and an unfinished reply is lost.
-- The image being received is aborted. The image FIFO is flushed, and the port's first word after the reset, sent once the SDRAM side is ready and a ring snapshot has arrived, is an abort word that re-bases the start count.
-- The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flushes finish. Events queued at the reset are lost, so a log entry of an image in flight may keep an older state.
-- Registers return to their reset values and the bridge counters clear. ``NEXT_IMAGE`` and the status log keep their contents. The rest of a packet cut by the reset counts as bad words.
+The bridge pins go idle and an unfinished reply is lost. The image being received is aborted, and the port's first word after the reset is an abort word that re-bases the start count. The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flushes finish, and events queued at the reset are lost, so a log entry may keep an older state. Registers and bridge counters return to their reset values, ``NEXT_IMAGE`` and the status log keep their contents, and the rest of a cut packet counts as bad words.
 
 ``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part, and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted, in a sweep of the 256 entries that runs to its end even when the SDRAM side returns sooner. A step takes five bridge cycles, so the sweep ends about 1,280 cycles (13 us) after the loss, or later when log reads or writes come between its steps. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again, control has acknowledged the memory abort and the sweep has ended, so a start sent once bit 0 reads set is never refused for the loss.

@@ -1,101 +1,9 @@
 Integration
 -----------
 
-``decoder_core`` holds one ``host_unit``, one ``sdram_unit``, one ``control_unit``, four ``engine`` instances, the four frame FIFOs and the link. It adds no logic of its own except the status lights and the reset copies. Every other crossing FIFO and handshake sits inside a unit, so the core only connects ports and slices the per-slot and per-engine arrays.
+``decoder_core`` holds one ``host_unit``, one ``sdram_unit``, one ``control_unit``, four ``engine`` instances, the four frame FIFOs (``frame_fifos[e].fifo``) and the link, and connects them as the unit interfaces give. It adds no logic of its own except the status lights and the reset copies. Per-slot arrays keep slot 0 in the low bits, so slot ``s`` of engine ``e`` is reader ``6e + s``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Boundary
-     - From
-     - To
-     - Wiring
-   * - image data
-     - host
-     - sdram
-     - ``image_write_*`` into the image FIFO of ``sdram_unit``
-   * - status events
-     - sdram
-     - host
-     - ``event_*`` to ``sdram_event_*``
-   * - status events
-     - control
-     - host
-     - ``status_*`` to ``control_event_*``
-   * - memory ready, ring status
-     - sdram
-     - host
-     - levels, synchronized and snapshotted in the host unit
-   * - complete images
-     - sdram
-     - control
-     - ``complete_*`` into the FIFO of ``control_unit``
-   * - image release
-     - control
-     - sdram
-     - ``release_*`` into the handshake of ``sdram_unit``
-   * - read requests
-     - control
-     - sdram
-     - ``request_*`` into the request FIFO of ``sdram_unit``
-   * - fetch words, slots
-     - sdram
-     - engines
-     - ``slot_write_*`` bits ``6e`` to ``6e + 5`` to engine ``e``
-   * - fetch words, control reader
-     - sdram
-     - control
-     - ``control_write_*``
-   * - engine abort
-     - control
-     - sdram
-     - ``engine_abort_request`` and ``engine_abort_ack``
-   * - memory abort
-     - sdram
-     - control
-     - ``memory_abort_request`` and ``memory_abort_ack``
-   * - table writes
-     - control
-     - engines
-     - shared bus, ``table_write[e]`` to engine ``e``
-   * - assignments
-     - control
-     - engines
-     - shared fields, ``assign_valid[e]`` and ``assign_ready[e]``
-   * - slot busy, segment ends
-     - engines
-     - control
-     - ``slot_busy[e]`` and the ``done_*`` stream of engine ``e``
-   * - frames
-     - engines
-     - link
-     - frame FIFO ``frame_fifos[e].fifo`` of engine ``e``
-   * - acknowledged segments
-     - link
-     - control
-     - ``acked_*`` into the FIFO of ``control_unit``
-   * - link reset
-     - top level
-     - control
-     - ``link_reset``, synchronized in the control unit
-   * - soft resets
-     - host
-     - top level
-     - ``soft_reset[0]`` bridge to ``[3]`` link
-   * - link enable
-     - host
-     - link
-     - bridge-domain level, synchronized in the link
-   * - counters
-     - control
-     - host
-     - ``control_counters`` through ``counter_snapshot``
-   * - counters
-     - link
-     - host
-     - ``link_counters`` through ``counter_snapshot``
-
-Per-slot arrays keep slot 0 in the low bits, so slot ``s`` of engine ``e`` is reader ``6e + s`` in the read requests and in the SDRAM unit's arrays.
+The host unit is built from ``host_bridge`` (bridge bus, 16-word receive buffer), ``host_packet`` (packets, timeout, replies), ``host_registers`` (register map, key, counters, status log), ``host_flash`` (SPI master) and three ``counter_snapshot`` instances, which bring ``ring_status`` (sdram), ``link_counters`` (link, three counters) and ``control_counters`` (engine) into the bridge domain through one ``handshake`` each. A snapshot is a consistent set from one source cycle, a source reset keeps the last one, and a destination reset clears it.
 
 Three differences from the unit interfaces remain. The control unit's ``assign_size`` is left unread, because ``engine`` has no such port. The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset. ``sdram_a`` is 12 bits from the unit to the pins.
 

@@ -12,7 +12,17 @@ Each engine has one 512x72 single-clock memory split into six rings of 85 entrie
 
 ``ring_room[r]`` is a register, high while ring ``r`` can take what one more turn of its slot can bring (a partial pack, an end and the next start) beside every entry already on its way (written, pending, packed, in the input register or granted). It is also low while ring ``r`` has an end entry pending or a mark on the loop's output or the rings' input, so the next segment's start never overtakes the end. Only a waiting end can cost a turn, the initial turn of the next segment.
 
-The write side cuts each ring into frames. A frame ends after its 28th full tokens entry (84 tokens) or after the segment's end entry. For each finished frame the ring records its entry count, its exact token count and whether it is the segment's last. The mover takes frames of a ring in order.
+A ring entry is one of three kinds:
+
+============ ====== ========
+Kind [71:70] Name   Fields
+============ ====== ========
+0            tokens count 1 to 3 in [69:68]; tokens in [19:0] (first), [39:20], [59:40]
+1            start  link image number [3:0], segment [19:4], gx [26:20], gy [33:27], plane [35:34], first row [39:36], rows minus one [43:40], columns minus one [47:44]
+2            end    result [1:0], error code [5:2]
+============ ====== ========
+
+A segment's entries are a start entry, its tokens entries and an end entry, and only its last tokens entry may hold fewer than three tokens. The write side cuts each ring into frames. A frame ends after its 28th full tokens entry (84 tokens) or after the segment's end entry. For each finished frame the ring records its entry count, its exact token count and whether it is the segment's last. The mover takes frames of a ring in order.
 
 Frame mover
 ~~~~~~~~~~~
@@ -33,7 +43,7 @@ Head entry:
 ===== ===== ========
 Bits  Width Field
 ===== ===== ========
-47:0  48    segment identity, laid out as the start entry (Unit interfaces, Engine to link)
+47:0  48    segment identity, laid out as the start entry
 49:48 2     kind: 0 data, 1 last, 2 abort (3 is never written)
 56:50 7     token count ``n``, 0 to 84
 64:57 8     frame index within the segment

@@ -44,9 +44,9 @@ Clock               Frequency Source                    Setting
 ``board_clock``     25 MHz    oscillator pin            edge clock start-up and the bridge clock watch
 =================== ========= ========================= ========
 
-The settings are those of ``ecppll``, with every VCO in the 400 to 800 MHz range. One PLL cannot give both 90 and 100 MHz (the lowest VCO that both divide is 900 MHz), so the engine and SDRAM clocks have a PLL each. The PLLs are placed by ``BEL`` attributes, and the lower-left one drives the bank 6 edge clock over its dedicated path. The SDRAM pad clock feeds only the ODDRX1F of ``sdram_clk``, so the SDRAM clock pin runs 7.5 ns behind the sdram clock. The LPF gives every clock its frequency, and the I/O-only clocks (edge and SDRAM pad) have no fabric paths to time.
+Every VCO is in the 400 to 800 MHz range. One PLL cannot give both 90 and 100 MHz (the lowest VCO that both divide is 900 MHz), so the engine and SDRAM clocks have a PLL each. The PLLs are placed by ``BEL`` attributes, and the lower-left one drives the bank 6 edge clock over its dedicated path. The SDRAM pad clock feeds only the ODDRX1F of ``sdram_clk``. The LPF gives every clock its frequency.
 
-Edge clock start-up. The ODDRX2F registers need their edge and fabric clocks in a fixed phase. A sequencer on ``board_clock`` keeps ``link_divider`` in reset until the lower-left PLL locks, then stops the edge clock (ECLKSYNCB ``STOP``), releases the divider and restarts the edge clock, with 16 oscillator cycles (640 ns) in each step, and only then raises ``link_ready``. A loss of lock starts the sequence again. The 16 ODDRX2F take the divider's reset (``gearing_reset``), so they leave reset while the edge clock is stopped. A link-domain reset does not reach them, because the gearing and the forwarded clock would stop in the middle of a word, and the link core sends idle words while it is in reset.
+Edge clock start-up. A sequencer on ``board_clock`` keeps ``link_divider`` in reset until the lower-left PLL locks, then stops the edge clock (ECLKSYNCB ``STOP``), releases the divider and restarts the edge clock, with 16 oscillator cycles (640 ns) in each step, and only then raises ``link_ready``, so the ODDRX2F see their edge and fabric clocks in a fixed phase. A loss of lock starts the sequence again. The 16 ODDRX2F take the divider's reset (``gearing_reset``), and a link-domain reset does not reach them, because the forwarded clock would stop in the middle of a word. The link core sends idle words while it is in reset.
 
 Resets
 ~~~~~~
@@ -64,12 +64,12 @@ Reset      Asserted by
 
 Inside ``decoder_core`` the engine and SDRAM resets pass one more register, a copy per unit, so they release three cycles after their cause ends (Integration, Resets). The soft reset bits are bridge-domain levels and enter the other domains only through the asynchronous side of the synchronizers.
 
-The bridge clock stops whenever the bridge chip is reset or unpowered, and a domain without a clock cannot leave reset by itself. Bit 3 of a free-running bridge counter is therefore synchronized to the oscillator, and when it has not changed for 31 oscillator cycles (1.24 us) the bridge domain is held in reset until the clock returns. For the same reason ``bridge_reset_n`` stays high.
+The bridge clock stops whenever the bridge chip is reset or unpowered. Bit 3 of a free-running bridge counter is therefore synchronized to the oscillator, and when it has not changed for 31 oscillator cycles (1.24 us) the bridge domain is held in reset until the clock returns.
 
 I/O registers
 ~~~~~~~~~~~~~
 
-Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions. Each pin has its own small module (``pad_output``, ``pad_input``, ``pad_inout``, ``pad_open_drain``) with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input, and a merged register cannot be packed into several I/O cells. A bidirectional pin uses a ``TRELLIS_IO`` whose T input comes straight from the release register, because an inverter between them would keep the register out of the I/O cell.
+Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in both directions. Each pin has its own small module with ``keep_hierarchy``, because Yosys would otherwise merge registers that share an input and a merged register cannot be packed into several I/O cells.
 
 The I/O registers share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller needs them to park the part during an sdram-domain reset. In reset, and for the SDRAM pins after the park, the pins are idle:
 
@@ -91,7 +91,7 @@ Pins                                            In reset
 I/O timing budgets
 ~~~~~~~~~~~~~~~~~~
 
-nextpnr times paths between registers only and gives every global clock net zero delay, so each external interface has a budget of its own. The FPGA's I/O cell and pad delays come from the Trellis timing database of speed grade 8 (the ``IOLOGIC`` and ``PIO`` cells), which nextpnr uses, at its one corner, so the same figures serve setup and hold. Every figure of an external part, the board, the clock network and the DELAYG taps is assumed.
+nextpnr times paths between registers only and gives every global clock net zero delay, so each external interface has a budget of its own. The FPGA's I/O delays come from the Trellis timing database of speed grade 8 at its one corner, so the same figures serve setup and hold. Every figure of an external part, the board, the clock network and the DELAYG taps is assumed.
 
 ============================================= ======== ======== ========
 FPGA figure                                   Min (ns) Max (ns) Source
@@ -133,6 +133,6 @@ SDRAM. The clock pin is driven by an ODDRX1F 7.5 ns (270 degrees) behind ``sdram
 - A command is at its pad from 2.837 to 3.211 ns, and the clock edge that samples it from 10.058 to 10.436 ns. Setup slack at the SDRAM is (10.058 - 0.3) - (3.211 + 0.2) - ``tIS`` = 4.85 ns, hold slack (10 + 2.837) - (10.436 + 0.3 + 0.2) - ``tIH`` = 1.10 ns.
 - Read capture at ``CL`` 3. The word is valid at the input register from 11.336 + 10 (``CL`` - 1) + 5.4 + 0.6 + 0.970 = 38.306 ns to 10.058 + 10 ``CL`` + 2.5 + 0.3 + 0.921 = 43.779 ns. The register samples at 40 ns (``CAPTURE_CYCLES`` 2), with 1.38 ns of setup slack and 3.52 ns of hold slack. At ``CL`` 2 the 6.0 ns access time leaves 0.78 ns of setup slack.
 
-Flash. The SPI clock is the bridge clock divided by 8 (12.5 MHz) and leaves through USRMCLK from a fabric register, whose delay we assume to be 0 to 5 ns. ``flash_mosi`` changes two bridge cycles after its bit starts and ``flash_clock`` rises five cycles after. The flash needs 2 ns of setup and 3 ns of hold and drives ``flash_miso`` at most 8 ns after the falling clock edge (all assumed). ``flash_mosi`` has 24.3 ns of setup slack and 44.3 ns of hold slack at the flash, and ``flash_miso`` 54.1 ns of setup slack and at least 9.7 ns of hold slack at the FPGA.
+Flash. The 12.5 MHz SPI clock leaves through USRMCLK from a fabric register (0 to 5 ns, assumed), and ``flash_mosi`` changes two bridge cycles after its bit starts, three before the clock rises. With 2 ns of setup, 3 ns of hold and ``flash_miso`` at most 8 ns after the falling edge (all assumed), ``flash_mosi`` has 24.3 ns of setup and 44.3 ns of hold slack and ``flash_miso`` 54.1 ns of setup and at least 9.7 ns of hold slack.
 
 nextpnr cannot check any path through a pad, the DELAYG or the USRMCLK, so every figure above is computed by hand at the database's one corner. The assumed global network delay of 0.5 to 1.0 ns is the largest open figure, because each 0.1 ns later takes 0.1 ns from the bridge's input hold slack. A board measurement of the bridge window (sweeping ``BRIDGE_DELAY_TAPS``) would replace it and the tap assumption, and has not been made.

@@ -1,7 +1,7 @@
 SDRAM
 -----
 
-The SDRAM unit runs on the 100 MHz sdram clock. It drives a 32 MB, 32-bit SDR SDRAM (4 banks of 4,096 rows of 512 columns) and keeps the whole part as one ring of codestream space. ``sdram_ring`` takes image words from the image FIFO, keeps the image records, the free space and the gather buffer, and sends complete images, status events and the abort handshakes. ``sdram_readers`` keeps two requests for each of the 25 readers (the 24 engine slots and the control reader) and arbitrates between them and the host writer. ``sdram_controller`` initializes and refreshes the part and runs one burst at a time. Every SDRAM output comes straight from a flop, and the top level puts each through an I/O register. The ports are those of the unit interfaces.
+The SDRAM unit runs on the 100 MHz sdram clock and drives a 32 MB, 32-bit SDR SDRAM (4 banks of 4,096 rows of 512 columns), which it keeps as one ring of codestream space. ``sdram_ring`` keeps the image records, the free space and the gather buffer, ``sdram_readers`` keeps two requests for each of the 25 readers (the 24 engine slots and the control reader) and arbitrates, and ``sdram_controller`` runs one burst at a time.
 
 Controller
 ~~~~~~~~~~
@@ -10,7 +10,7 @@ The controller uses a burst length of 1 and issues one READ or WRITE command per
 
 One burst of ``w`` words runs as ACTIVE, a wait of ``tRCD``, ``w`` READ or WRITE commands on consecutive cycles, PRECHARGE and a wait of ``tRP``. PRECHARGE waits for ``tRAS`` after ACTIVE, and after a write also for ``tWR`` after the last WRITE. The next ACTIVE also waits for ``tRC``. The first WRITE after a READ waits ``CL + 2`` cycles, so the two never drive the data pins at once. ``dqm`` is low except during initialization.
 
-Initialization after configuration is 200 us of NOP with ``cke`` high and ``dqm`` high, PRECHARGE of all banks, eight AUTO REFRESH commands and LOAD MODE REGISTER with burst length 1, sequential bursts, CAS latency ``CL`` and write bursts of the programmed length. The part is then refreshed once every 1,500 cycles (parameter ``REFRESH_INTERVAL``). After a later sdram-domain reset the same sequence runs without the 200 us wait (see restart below).
+Initialization after configuration is 200 us of NOP with ``cke`` and ``dqm`` high, PRECHARGE of all banks, eight AUTO REFRESH commands and LOAD MODE REGISTER with burst length 1 and CAS latency ``CL``. The part is then refreshed once every 1,500 cycles (``REFRESH_INTERVAL``).
 
 A due refresh waits only for the burst in progress, and the burst granted ahead waits behind it. The longest wait is a 32-word write taken as the refresh comes due, whose REFRESH leaves 38 cycles after the ACTIVE, so the gap between refreshes is at most 1,538 cycles (15.38 us) against the 1,562 cycles (15.625 us) that 4,096 refreshes in 64 ms allow.
 
@@ -39,8 +39,6 @@ The other pins pass I/O registers on the sdram clock, so a command driven in cyc
 Codestream ring
 ~~~~~~~~~~~~~~~
 
-The whole 32 MB is one ring. Pointers are word addresses with one extra wrap bit, so a completely full ring is told apart from an empty one.
-
 An image start takes the length ``L`` and the host image number from the image FIFO. The ring reserves ``ceil4(L)`` bytes at the allocation pointer when all of these hold, and refuses the image otherwise:
 
 - ``L`` is 1 to 8,388,608,
@@ -59,7 +57,7 @@ sent        in the complete-image FIFO, in ring order
 released    control's release has come; freed once every older image is freed
 =========== ========
 
-An image abort from the image FIFO, or an image start while an image is still receiving words, aborts the image being written. The ring stops taking its words, writes out what the gather buffer holds, returns the image's space (it is always the newest) and reports it aborted. Such an image was never sent to control.
+An image abort from the image FIFO, or an image start while an image is still receiving words, aborts the image being written. The ring stops taking its words, writes out what the gather buffer holds, returns the image's space (it is always the newest) and reports it aborted.
 
 The ring does one task at a time: an engine abort, storing a complete image, loading the next record, a release, freeing, sending a complete image, or the next control word from the image FIFO, in that priority. The pick acts on conditions registered two cycles before, so a task costs at least three cycles more than its own states, about 20 cycles an image in all.
 
@@ -72,7 +70,7 @@ Data words go into a 512-word gather buffer. Words of consecutive images follow 
 - no image is part-way in, and the burst takes whatever the buffer holds up to that boundary,
 - the last word of the oldest image not yet written is in the buffer short of that boundary, and the burst runs to that word.
 
-The third case keeps a complete image that ends off a 128-byte boundary from waiting for the next image while the host pauses between packets. It costs one extra burst per image, 4 cycles of overhead.
+The third case keeps a complete image from waiting for the next one while the host pauses.
 
 Readers and arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -82,7 +80,7 @@ A read request (unit interfaces, read requests) goes to its reader's queue of tw
 - no burst in flight and ``write_free`` at least 32, or
 - one burst in flight and ``write_free`` at least 64.
 
-A burst is at most 32 words and never crosses a 128-byte boundary. The words carry the fetch-word format, and the last word of a request carries its byte count and the last flag. ``write_free`` is registered, and a burst counts as in flight until two cycles after its last word is written, so the check never sees a stale ``write_free``.
+A burst counts as in flight until two cycles after its last word is written, so the check never sees a stale registered ``write_free``.
 
 Bursts are granted one at a time, one burst ahead of the controller. Readers are served round-robin from the one after the last grant. The host writer is granted when it asks and either two reader bursts have gone since its last grant or no reader asks. Refresh comes first whenever it is due.
 

@@ -53,7 +53,7 @@ Two independent checks stand beside the Python model. The format tests check the
    * - drawn planted faults
      - ``make mutants``
 
-``make ci`` runs lint, ``test``, ``sim-short`` (with the model self-tests, the boot test and the first-cycle set), the upgrade build's short tests and ``sim-profile-mix``, synthesis with the pin check, pack and ``mutants``. ``make release`` adds the seed runs, the flash image, the rate runs, coverage, the four-state run, the netlist smoke test and the link models. The other unit testbenches, the reset sweeps, the flush-order check, ``sim-sparse-upgrade``, the interface checks' plants and every ``faults`` or ``planted`` target run in neither and are started by hand. A known-failures file beside a test set (``sim/top``, ``sim/first_cycle``, ``sim/crossing_proof``) lists each expected failure with its reason, and the run fails when a listed test passes.
+``make ci`` and ``make release`` run the sets that the Implementation flow section lists. The other unit testbenches, the reset sweeps, the flush-order check, ``sim-sparse-upgrade``, the interface checks' plants and every ``faults`` or ``planted`` target run in neither and are started by hand. A known-failures file beside a test set (``sim/top``, ``sim/first_cycle``, ``sim/crossing_proof``) lists each expected failure with its reason, and the run fails when a listed test passes.
 
 The format tests (``model/tests``) compare the model with a second, small reading of the format note (``test_format_kit.py``), edit good codestreams field by field to get every error code with every check, and cover profile 1. Every test names in its docstring the rule it checks.
 
@@ -140,7 +140,7 @@ Boot, four-state and netlist runs
 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At the top level the first access after an engine reset comes about 5,700 cycles after the release, and after an SDRAM reset about 20,000, so the first cycle cannot be reached from the pins. Every crossing port is therefore tested at unit level (``sim/first_cycle``), through the owning unit where it adds logic at the port and otherwise through the primitive with the instance's parameters. Each test holds one domain's reset, the other's or both at a random point of random traffic, releases them as the top level's synchronizers do, and offers a transfer on the released side in the first cycle after. Every test checks that nothing moves while the logic behind the port is in reset or in the first cycle after unless the specification allows it, that a transfer offered in the first cycle is either delivered intact exactly once or held off with ready low, and that the port is usable again within its bound.
+At the top level the first access after an engine reset comes about 5,700 cycles after the release, so every crossing port is tested at unit level (``sim/first_cycle``), through the owning unit or the primitive with the instance's parameters. Each test holds one domain's reset, the other's or both at a random point of random traffic, releases them as the top level's synchronizers do, and offers a transfer on the released side in the first cycle after. Every test checks that nothing moves while the logic behind the port is in reset or in the first cycle after unless the specification allows it, that a transfer offered in the first cycle is either delivered intact exactly once or held off with ready low, and that the port is usable again within its bound.
 
 Beyond the FIFO and handshake rules, each port's run checks the rule of its unit's reset section: no host data, complete image or read request during an abort, no event in reset or the first cycle after, ``flushed`` for a segment whose fetch FIFO flushed, the abort requests high from the first moment of a reset, and every listed image touched at a link reset. The ring runs (``rings*``) test the release 2.0 output rings, and ``rings_phases_strict``, no read from the moment an engine reset asserts, is a listed known failure.
 
