@@ -193,20 +193,20 @@ Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: f
      - Fix
      - Covered by
    * - 34
-     - An engine reset during a ring read run is followed by up to three reads, the last in the flush's first link cycle, and a link reset leaves ``ring_room`` high for up to four engine edges.
+     - An engine reset during a ring read run is followed by up to three reads, and a link reset leaves ``ring_room`` high for up to four engine edges.
      - medium
-     - Open at release 2.0 (known failure ``rings_phases_strict``). Superseded by the output path.
-     - First-cycle ``rings_phases*``, ``skew_rings*``; ``rings_phases_strict`` listed
+     - Open at release 2.0, superseded by the output path.
+     - ``rings_phases_strict``, a listed known failure
    * - 35
      - A one-cycle link reset that no edge samples clears the framer, sender and credit receiver but not the epoch, and the link retrains without end.
      - low
      - None needed: ``reset_sync`` holds the reset for two edges at least.
      - ``make -C sim/link_rings reset-sweep``, 48 of 48
    * - 36
-     - The first-cycle planted faults name lines the RTL no longer has, and ``control_link_reset_unmarked`` passes both control runs, because they hand out no segment.
+     - ``control_link_reset_unmarked`` passes both control first-cycle runs, because they hand out no segment.
      - medium
-     - The faults follow their rewritten lines. The unmarked link reset stays open.
-     - ``make -C sim/first_cycle planted``, 25 of 26 at 4475d67; top-level ``retire_window`` fails on the fault
+     - Open.
+     - ``make -C sim/first_cycle planted``, 25 of 26 at 4475d67; ``retire_window`` fails on the fault
    * - 37
      - The link-reset and engine-reset runs reset once, and pass with a framer that reads through its reset.
      - medium
@@ -220,8 +220,8 @@ Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: f
    * - 39
      - Flush-order faults and a binary write pointer pass every zero-delay run.
      - medium
-     - Sweeps with a ``sync_bit`` whose bits arrive apart, and a bounded check of ``flush_handshake``. The same faults in ``dc_fifo`` and the binary write pointer are still not caught.
-     - ``skew_*`` first-cycle runs; ``make -C sim/crossing_proof check``, which fails to elaborate at 072051f
+     - Skewed ``sync_bit`` sweeps and a bounded check of ``flush_handshake``. The faults in ``dc_fifo`` and the binary write pointer are not caught.
+     - ``skew_*`` runs; ``make -C sim/crossing_proof check``, which fails to elaborate at 072051f
    * - 40
      - A reset during a flush's echo lets the write side take the earlier echo for the next flush and clear a moved pointer.
      - medium

@@ -1,7 +1,7 @@
 Engine
 ------
 
-An engine decodes six segments at once, one turn a cycle in a fixed rotation, so each slot has a turn every sixth cycle and retires at most one token a turn. ``engine_loop`` is the six-stage decode loop with the slot state, the neighbor counts and the six LZ77 windows. ``engine_tables`` holds the double-buffered alias tables, cluster map, cluster settings and image settings that the control unit's table port writes. Six ``slot_reader`` instances hold the slots' fetch FIFOs and bit buffers (Engine I/O), and the output rings and frame mover take the tokens (Output path). ``engine`` wires them together and registers every port of the engine domain at its edge.
+An engine decodes six segments at once, one turn a cycle in a fixed rotation, so each slot has a turn every sixth cycle and retires at most one token a turn. ``engine_loop`` is the six-stage decode loop with the slot state, the neighbor counts and the six LZ77 windows, and ``engine_tables`` holds the double-buffered alias tables, cluster map and settings. ``engine`` adds the six slot readers (Engine I/O) and the output rings and frame mover (Output path), and registers every port of the engine domain at its edge.
 
 The loop
 ~~~~~~~~
@@ -50,7 +50,7 @@ Whether a turn is taken depends on ``bits_ready`` of the slot's reader (read in 
 Tables and contexts
 ~~~~~~~~~~~~~~~~~~~
 
-The cluster map is one 2048x9 block RAM addressed by ``{bank, plane, offset}``. A nonzero-count context is stored at ``offset = bucket(pred)`` (0 to 14) and a coefficient context at ``offset = {1, kb, nb, previous_zero}``, which is the format's context plus 113. The distance context ``143 P`` is stored at plane ``P``, offset 0. In the upgrade build a profile-1 bank also uses ``offset = {0001, min(bucket(pred), 13)}`` (16 to 29) for a block with exactly one neighbor in the segment, and offset 1 of plane ``P`` for the second distance context ``157 P + 1``. The engine keeps a profile bit per bank, and the table write path folds each context number into this layout.
+The cluster map is one 2048x9 block RAM addressed by ``{bank, plane, offset}``, with a nonzero-count context at ``offset = bucket(pred)``, a coefficient context at ``{1, kb, nb, previous_zero}`` and the distance context ``143 P`` at plane ``P``, offset 0. A profile-1 bank also uses offsets 16 to 29 for a block with one neighbor and offset 1 for the second distance context. The table write path folds each context number into this layout with the bank's profile bit.
 
 The alias tables are ten 512x36 block RAMs, five a bank. Block ``b`` holds clusters ``8b`` to ``8b + 7`` of its bank at ``64 x (cluster mod 8) + bucket``. Each slot has a 1024x18 LZ77 window, written in stage 6 and read by a copy turn's stage 1 at ``window_pointer - distance``, so a copy at distance 1 reads the value written by the turn before with no bypass. The first copy turn checks the distance, not the distance turn.
 
@@ -102,15 +102,6 @@ Every engine-domain port is registered at the engine's edge, because the control
 - The table write port passes one register stage without a reset.
 
 The engine-domain reset enters through one register and then one kept copy for each block (the slice and busy register, the loop, the tables, the output path and each of the six readers). The copies assert with the reset input and release two cycles after it, so ``assign_ready`` rises in the third cycle, three cycles after the domain reset with the top level's registered copy. The loop resets only the phase and slot number of its stage registers, and the table write path has no reset, because a write in flight across a reset goes to a bank that control reloads before its next use.
-
-Hazards
-~~~~~~~
-
-- The next turn needs this turn's state, which rides the stage ring. The next context needs this turn's value only through the zero test, the count and the extra-bit flags, so stage 1 forms it from registers.
-- A copy at distance 1 reads in stage 1 the value written in the cycle before, and distance 1,024 reads the word that the turn is about to overwrite. A window read never meets a write of the same slot (``no_rw_check``).
-- A one-column band reads the count above that the same turn writes, so stage 6 forwards it, and the next block's count is committed only with a taken turn.
-- A flush after the ``bits_ready`` sample lets the turn complete on its sampled bits, and the next turn ends the segment as aborted.
-- The table port writes only a bank that no slot of the engine holds, and a decode turn's stage 1 comes at least five cycles after the bank's last write.
 
 An engine uses 26 block RAMs (ten alias, one map, one settings, six windows, six fetch FIFOs, two output ring blocks) and two MULT18X18D, whose A and B input registers are instantiated in ``engine_multiply`` because Yosys does not move fabric registers into the DSP.
 

@@ -1,9 +1,9 @@
 Floorplan
 ---------
 
-The floorplan gives one region of the die to the link and its reset flop, beside the link pins in bank 6, and places every other unit freely. ``flow/floorplan.py`` holds the layouts. nextpnr runs it with ``--pre-place`` after packing, and the placer then holds the constrained cells to their rectangle. Run as a script on the routed netlist, the same file counts the cells that ended outside their rectangle.
+The floorplan gives one region of the die to the link and its reset flop, beside the link pins in bank 6, and places every other unit freely. ``flow/floorplan.py`` holds the layouts, runs in nextpnr with ``--pre-place``, and counts the cells outside their rectangle on the routed netlist.
 
-The script reads the grid from the chip database. In nextpnr's coordinates x runs from the left pins (0) to the right pins (126) and y from the top pins (0) to the bottom pins (95). Slices fill x 2 to 124 and y 2 to 93, eight LUT4 sites a tile, and seven rows hold hard blocks instead:
+In nextpnr's coordinates x runs from the left pins (0) to the right pins (126) and y from the top (0) to the bottom (95). Slices fill x 2 to 124 and y 2 to 93, eight LUT4 sites a tile, and seven rows hold hard blocks:
 
 ============== ========== ========
 Rows (y)       Block      Sites
@@ -34,8 +34,6 @@ The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``, static
      - 10/36
      - 0/24
 
-The layouts that were tried, with anchored block RAMs and a region for every unit, are kept in the script and their results in the place-and-route records. Neither of nextpnr's placers (0.11.1) finished a layout with a region for every unit.
-
-Before placement the script prints each region's rectangle, its LUT4 cells against its sites and its block RAMs and multipliers against the sites, and ``make pnr`` keeps the table in ``floorplan.txt``. The script stops nextpnr with an error when a prefix matches no cell, when a region holds fewer DP16KD or MULT18X18D sites than its cells need, when a region's cells fill more than 80% of its LUT4 sites, and when the layout named in ``FLOORPLAN`` does not exist. After routing it fails on any cell outside its region, a constrained cell without a placement, a region with no placed cell and a prefix that matches no cell.
+Before placement the script prints each region's fill (``floorplan.txt``) and stops nextpnr when a prefix matches no cell, when a region holds fewer DP16KD or MULT18X18D sites than its cells need, when a region's cells fill more than 80% of its LUT4 sites, and when the layout named in ``FLOORPLAN`` does not exist. After routing it fails on any cell outside its region, a constrained cell without a placement, a region with no placed cell and a prefix that matches no cell.
 
 The placers leave a few cells just outside the region. ``flow/region_restore.py`` moves them back before routing (Implementation flow). The checked rectangle is not widened, because that would hide the same fault in a real region. A unit that grows must be checked against the printed fill.

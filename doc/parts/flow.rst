@@ -3,37 +3,7 @@ Implementation flow
 
 The flow is Verilator for lint, Yosys with ``read_slang`` and ``synth_ecp5`` for synthesis, nextpnr-ecp5 with the static placer and a floorplan for place and route, and ``ecppack``. Every step is a make target, and every result lands in ``build/``, which is not committed.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Work
-   * - ``lint``
-     - ``verilator --lint-only -Wall`` over every file in ``rtl/``, top ``diskos_top``
-   * - ``test``
-     - ``pytest`` over ``model/`` and ``tests/``
-   * - ``synth``
-     - Yosys to ``build/synth/diskos.json``, the utilization table, then the pin check
-   * - ``synth-units``
-     - each unit and engine block synthesized alone, with one utilization row each
-   * - ``pack``
-     - nextpnr ``--pack-only`` for the LFE5U-85F, grade 8, CABGA756, with the LPF
-   * - ``pnr``
-     - place and route with the committed seed (``SEED``), timing report, region check, bitstream, crossing check, skew check and placement picture, all in ``build/pnr/seed<n>/``
-   * - ``pnr-seeds``
-     - the committed seed and three others side by side, one core each, with a summary of every clock of every seed that fails unless the committed seed and at least one other close, then ``pnr`` on the committed seed
-   * - ``flash``
-     - the flash image from the committed seed's routed runs of both builds (``FLASH_GOLDEN``, ``FLASH_UPGRADE``): ``flow/pack_flash.py`` runs ``ecppack`` with each boot address and lays out ``build/flash/flash.bin``, then ``flow/check_flash.py`` reads it back
-   * - ``mutants``
-     - the planted faults, ``python3 flow/mutate.py run``
-   * - ``model``
-     - the Murphi link models, ``make -C formal model``
-   * - ``cases``
-     - the rate cases into ``build/cases``, checked against the committed manifest
-   * - ``ci``
-     - ``lint``, ``test``, ``synth``, ``pack``, ``sim-short`` (the model self-tests, the short top-level tests and the first-cycle set) and ``mutants``
-   * - ``release``
-     - ``flow/release.sh`` on a clean checkout: ``make -k -j4 ci`` and ``cases``, then side by side ``pnr-seeds`` followed by ``pnr-seeds-upgrade`` and ``flash``, ``sim-full``, ``sim-full-upgrade``, ``coverage``, ``sim-icarus``, ``sim-netlist`` and ``model``, with a summary of every step in ``build/release/summary.md``
+``make ci`` runs ``lint`` (both configurations), ``test`` (``pytest`` over ``model/`` and ``tests/``), ``synth`` with the pin check, ``pack`` (nextpnr ``--pack-only``), ``sim-short`` and ``sim-short-upgrade`` (the model self-tests, the short top-level tests, the boot test and the first-cycle set), then ``ci-profile-mix`` and ``mutants``. ``make release`` runs ``flow/release.sh`` on a clean checkout: ``make -k -j4 ci`` and ``cases``, then side by side ``pnr-seeds`` followed by ``pnr-seeds-upgrade`` and ``flash``, ``sim-full``, ``sim-full-upgrade``, ``coverage``, ``sim-icarus``, ``sim-netlist`` and ``model``, with a summary of every step in ``build/release/summary.md``. ``make pnr`` places and routes the committed seed and runs the timing report, the region, crossing and skew checks, ``ecppack`` and the placement picture. ``make flash`` packs both builds' committed-seed routes with ``flow/pack_flash.py`` and reads the image back with ``flow/check_flash.py``.
 
 ``.ci/run`` installs ``make`` and ``pytest`` from the Debian archive, checks that the tools are on the path and runs ``make -k -j4 ci``, so every step reports even after one has failed. ``flow/release.sh`` stops at once when the work tree differs from its commit, and fails when any step fails or did not run.
 

@@ -59,169 +59,141 @@ Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and
      - Access
      - Reset
      - Fields
-     - Source and crossing
    * - 0x000
      - ``IDENT``
      - R
      - 0x534E4144
      - ``DANS``
-     - constant
    * - 0x001
      - ``VERSION``
      - R
      - 0x00000200
      - 15:8 major and 7:0 minor release, 16 upgrade slot build, 23:17 zero, 31:24 profile
-     - constant
    * - 0x002
      - ``CONTROL``
      - RW key
      - 0x00000100
      - 0 bridge reset, 1 sdram reset, 2 engine reset, 3 link reset, 8 link enable
-     - bridge; reset bits are levels to the top's reset synchronizers, link enable is synchronized by the link
    * - 0x003
      - ``KEY``
      - W
      - -
      - write ``0x4B45593A`` to arm the key
-     - bridge
    * - 0x004
      - ``PORT_STATUS``
      - R
      - 0
      - see below; bits 3 to 6 clear when read
-     - bridge and sdram (``sync_bit``)
    * - 0x005
      - ``NEXT_IMAGE``
      - R
      - kept
      - 15:0 number of the next image start
-     - bridge, not reset
    * - 0x006
      - ``FREE_SPACE``
      - R
      - 0x80000000
      - 25:0 free ring bytes (0 with 64 images held), 30 SDRAM side not ready, 31 stale
-     - sdram, ``counter_snapshot``
    * - 0x010
      - ``IMAGES_STARTED``
      - R
      - 0
      - count of image start packets
-     - bridge
    * - 0x011
      - ``IMAGES_STORED``
      - R
      - 0
      - log entries that became stored
-     - bridge, from sdram events
    * - 0x012
      - ``IMAGES_DECODED``
      - R
      - 0
      - log entries that became done
-     - bridge, from control events
    * - 0x013
      - ``IMAGES_REFUSED``
      - R
      - 0
      - log entries that became refused
-     - bridge, from sdram events and port
    * - 0x014
      - ``IMAGES_ABORTED``
      - R
      - 0
      - log entries that became aborted
-     - bridge, from events and port
    * - 0x015
      - ``BAD_WORDS``
      - R
      - 0
      - words dropped by the packet parser
-     - bridge
    * - 0x016
      - ``PACKET_TIMEOUTS``
      - R
      - 0
      - packets cut off by the timeout
-     - bridge
    * - 0x017
      - ``PROTECTED_REFUSED``
      - R
      - 0
      - protected writes without the key
-     - bridge
    * - 0x018
      - ``FLASH_REFUSED``
      - R
      - 0
      - flash commands refused for their address
-     - bridge
    * - 0x019
      - ``REPLIES_DROPPED``
      - R
      - 0
      - register reads with no reply room
-     - bridge
    * - 0x020
      - ``TOKENS_SENT``
      - R
      - 0
      - link counter 0
-     - link, ``counter_snapshot``
    * - 0x021
      - ``FRAMES_RESENT``
      - R
      - 0
      - link counter 1
-     - link, ``counter_snapshot``
    * - 0x022
      - ``RETRAINS``
      - R
      - 0
      - link counter 2
-     - link, ``counter_snapshot``
    * - 0x023
      - ``SEGMENT_ERRORS``
      - R
      - 0
      - control counter 0
-     - engine, ``counter_snapshot``
    * - 0x030
      - ``FLASH_ADDRESS``
      - RW
      - 0
      - 23:0 flash byte address
-     - bridge
    * - 0x031
      - ``FLASH_COMMAND``
      - RW key
      - 0
      - write: 1 read page, 2 program page, 3 erase sector; read: 0 busy, 1 refused, 2 timeout
-     - bridge
    * - 0x032
      - ``REBOOT``
      - W key
      - -
      - write 1 to drive PROGRAMN low
-     - bridge
    * - 0x100
      - ``FLASH_BUFFER``
      - RW
      - -
      - 64 words, one flash page; byte 0 in 7:0
-     - bridge, block RAM
    * - 0x400
      - ``LOG_STATE``
      - R
      - -
      - 256 entries at 0x400 + 2i, see below
-     - bridge, block RAM, from events
    * - 0x401
      - ``LOG_MASK``
      - R
      - -
      - 256 entries at 0x401 + 2i, error mask
-     - bridge, block RAM, from events
 
 ``VERSION`` reads ``0x00000200`` in the shipping image. The upgrade build sets bit 16 and reads profile 1 in bits 31:24, so it reads ``0x01010200``. Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
 

@@ -1,7 +1,7 @@
 Link
 ----
 
-The link carries the engines' tokens to the reconstruction chip. The transmitter reads whole frames from the four engines' frame FIFOs (Output path), keeps every frame in a replay buffer until the receiver acknowledges it, and sends the frames over 14 LVDS data pairs. A forwarded clock pair and a framing pair run beside the data, and one credit pair comes back with acknowledgements, free buffer space and resend requests. The link runs on the 150 MHz link clock. Every output pair is driven by an ODDRX2F, so each pair sends 4 bits per link cycle at 600 Mb/s and one link cycle moves one 56-bit word.
+The transmitter reads whole frames from the four engines' frame FIFOs, keeps every frame in a replay buffer until the receiver acknowledges it, and sends the frames over 14 LVDS data pairs at 600 Mb/s, one 56-bit word a 150 MHz link cycle. A forwarded clock pair and a framing pair run beside the data, and a credit pair comes back with acknowledgements, free buffer space and resend requests.
 
 Word and lane mapping
 ~~~~~~~~~~~~~~~~~~~~~
@@ -33,7 +33,7 @@ abort (kind 2) 0       2
 reset (kind 3) 0       2
 ============== ======= ========
 
-Every data frame holds exactly 84 tokens and the last frame the remaining 0 to 83, so a segment whose token count is a multiple of 84 ends with a last frame of zero tokens. A segment has at most 16,384 tokens, 196 frames, so the 8-bit frame index never wraps. A replay slot holds 32 words, the longest frame, so replay slots, credits and sequence numbers count frames.
+A segment whose token count is a multiple of 84 ends with a last frame of zero tokens. A segment has at most 16,384 tokens, 196 frames, so the 8-bit frame index never wraps. Replay slots, credits and sequence numbers count frames.
 
 Header word (word 0) and tail word (word ``P + 1``):
 
@@ -63,21 +63,19 @@ Bits  Width Field
 55    1     zero
 ===== ===== ========
 
-Token ``i`` of the frame takes payload bits ``20i + 19`` to ``20i``, and payload bit ``p`` is bit ``p mod 56`` of word ``1 + p div 56``. Bits past the last token in the last payload word are zero. Each frame names its segment in full, so the receiver places the tokens without the codestream.
+Token ``i`` of the frame takes payload bits ``20i + 19`` to ``20i``, and payload bit ``p`` is bit ``p mod 56`` of word ``1 + p div 56``. Bits past the last token in the last payload word are zero.
 
-The result and error code come from the segment's end entry: result 0 OK, 1 group-end state mismatch, 2 decode error, 3 aborted, and the format's error code. An abort frame carries no tokens, result 3 and error code 0, and tells the receiver that the rest of the segment will not come. A reset frame carries no tokens and every other header and tail field zero. The link sends one after an engine-domain reset (Output path, Resets), and the receiver ends every open segment of its epoch as if each had received an abort frame. A reset frame gives no beat.
+The result is 0 OK, 1 group-end state mismatch, 2 decode error or 3 aborted, with the format's error code. An abort frame carries no tokens, result 3 and error code 0, and tells the receiver that the rest of the segment will not come. A reset frame carries no tokens and every other header and tail field zero, ends every open segment of its epoch at the receiver, and gives no beat (Output path, Resets).
 
 The receiver learns a frame's length from its header alone and checks it against the framing codes:
 
 - A frame whose header gives a token count above 84, a data frame of other than 84 tokens and an abort or reset frame with tokens are malformed and dropped like one with a bad CRC.
 - A frame is dropped like one with a bad CRC when a header, sync or idle word arrives before its tail, or when the word after its tail is a body word.
-- Body words outside a frame are dropped. They follow a header that was lost or whose token count was damaged, and the next good frame is then ahead of the expected number and asks for a resend.
-
-A damaged token count makes the receiver end a frame early or late, and the frame then fails its CRC or framing check. The next frame is found at its header code.
+- Body words outside a frame are dropped, and the next good frame, ahead of the expected number, asks for a resend.
 
 Frames can follow each other every second word, so the receiver must check a CRC, place a segment and take a buffer at that rate.
 
-CRC-32 has polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion. It covers every word of the frame in order, each from bit 0 to bit 55, with the CRC field taken as zero. The register shifts left, and each data bit is XORed into bit 31 before the feedback. A replayed frame carries the same CRC as its first copy. Over at most 1,792 bits the polynomial detects every error of up to four bits and every burst of up to 32 bits.
+CRC-32 has polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion. It covers every word of the frame in order, each from bit 0 to bit 55, with the CRC field taken as zero. The register shifts left, and each data bit is XORed into bit 31 before the feedback.
 
 Training and sync word
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -99,7 +97,7 @@ The CRC-8 has polynomial ``0x07``, initial value 0, and shifts in bits 0 to 47 i
 Credit messages
 ~~~~~~~~~~~~~~~
 
-The credit pair runs at 50 Mb/s as an asynchronous serial line that idles high. A message is 30 data bits sent as ten groups of four line bits, each a 0 bit followed by three data bits (data bit 0 first), so the line is never high for more than three bits inside a message, and a message is 40 bit times long. The receiver starts a message every 46 bit times (0.92 us). The transmitter samples the line three times a bit after a two-flop synchronizer. Twelve high samples in a row mark the line idle, the next falling edge starts a message, and line bit ``k`` is sample ``3k + 1`` after the edge. A message whose group bits are not all 0, whose CRC-8 is bad or whose free count is above 16 is dropped. The clock offset between the two chips is assumed to be below 200 ppm.
+The credit pair is a 50 Mb/s asynchronous serial line that idles high. A message is 30 data bits in ten groups of a 0 bit and three data bits (data bit 0 first), 40 bit times, and the receiver starts one every 46 bit times (0.92 us). The transmitter samples three times a bit: twelve high samples mark the line idle, the next falling edge starts a message, and line bit ``k`` is sample ``3k + 1``. A message whose group bits are not all 0, whose CRC-8 is bad or whose free count is above 16 is dropped. The clock offset between the chips is assumed below 200 ppm.
 
 ===== ===== ========
 Bits  Width Field
@@ -170,7 +168,7 @@ The credit receiver, the framer, the sender and the acknowledged-segment logic e
 Transmitter
 ~~~~~~~~~~~
 
-The replay buffer holds a slot's tokens entries in a 512 x 60 block RAM, with the header and tail fields, the beat bit, segment index and link image number of each slot in distributed RAM. The framer chooses one of the four frame FIFOs per frame, round-robin among those showing a whole frame, while a replay slot is free, and copies the frame into the slot (Output path, Framer). At most two builds are in flight.
+The framer chooses one of the four frame FIFOs per frame, round-robin among those showing a whole frame, while a replay slot is free, and copies the frame into the slot (Output path, Framer). At most two builds are in flight.
 
 The sender runs eight stages and an output register that puts the CRC into the tail, and frames go out word by word without gaps. The framer's free-slot tests count a frame published in the same cycle, and the sender never starts on the slot the framer fills next, because it lies outside ``[beat_seq, build_seq)``. The window is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. A credit message is checked in the two cycles before it is applied, which the pipeline model covers for one cycle only.
 
@@ -211,32 +209,7 @@ The answer leaves through the beat port behind every beat that it covers, so it 
 Module ports
 ~~~~~~~~~~~~
 
-``link_core`` holds all link logic in the link domain:
-
-=================== ====== ========= ========
-Port                Width  Direction Meaning
-=================== ====== ========= ========
-``link_clock``      1      in        150 MHz
-``link_reset``      1      in        link-domain reset, active high, asynchronous assert
-``link_enable``     1      in        bridge-domain level; low holds the transmitter in training
-``frame_available`` 4      in        ``read_frame`` of engine ``e``'s frame FIFO in ``[e]``
-``frame_read``      4      out       ``read_enable`` of each frame FIFO
-``frame_data``      4 x 72 in        ``read_data`` of each frame FIFO
-``frame_flushing``  4      in        ``read_flushing`` of each frame FIFO
-``tx_word``         56     out       to ``link_phy``
-``tx_framing``      4      out       to ``link_phy``
-``credit_sample``   1      in        from ``link_phy``
-``acked_valid``     1      out       beat of an acknowledged last or abort frame, or a fence answer
-``acked_fence``     1      out       the beat answers a fence request
-``acked_segment``   16     out       segment index
-``acked_image``     4      out       link image number
-``acked_ready``     1      in        may be held low at any beat
-``fence_request``   1      in        engine-domain level
-``link_state``      2      out       0 training, 1 waiting for a credit message, 2 running
-``link_trained``    1      out       ``link_state`` is 2
-``link_epoch``      8      out
-``link_counters``   96     out       tokens sent in new frames [31:0], frames resent [63:32], retrains [95:64]
-=================== ====== ========= ========
+``link_core`` holds all link logic in the link domain. Its ports are the four frame FIFOs' read sides (``frame_available``, ``frame_read``, ``frame_data``, ``frame_flushing``, one per engine), ``tx_word`` and ``tx_framing`` to ``link_phy``, ``credit_sample`` from it, the acknowledged-segment stream and ``fence_request`` of the unit interfaces, ``link_enable`` (a bridge-domain level, low holds the transmitter in training), and ``link_state`` (0 training, 1 waiting for a credit message, 2 running), ``link_trained``, ``link_epoch`` and ``link_counters`` (tokens sent in new frames, frames resent, retrains).
 
 ``link_phy`` holds the I/O gearing (the 16 ODDRX2F, the credit input and its sampling register on ``link_clock``). Its ``phy_reset`` is the clock block's ``gearing_reset``, released with the link clock divider while the edge clock is stopped, and a link-domain reset does not reach it.
 

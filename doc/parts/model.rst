@@ -5,7 +5,7 @@ The model in ``model/`` is the executable form of the codestream format and uses
 
 ``decode(data, profiles=SHIPPING)`` checks the image in codestream order and stops at the first image error, so ``error_mask`` then holds exactly one bit. ``profiles`` is ``SHIPPING`` (profile 0) or ``UPGRADE`` (profiles 0 and 1). Otherwise every segment is decoded in table order, and the mask is the union of the segment codes. A segment's ``turns`` counts the initial-state turn, every symbol turn (LZ77 length and distance turns included), every copy turn and the turn that raised an error, so a segment of ``T`` tokens with ``c`` copies and no error reports ``1 + T + 2c`` turns.
 
-``encode(image, clusters=None, lz77=False, max_segment_tokens=1024, seed=0, workers=1, profile=0)`` is deterministic for any number of workers. It cuts each group plane into bands of whole block rows, adding rows while the band stays at or below ``max_segment_tokens`` (a row above the limit is a segment of its own), and sorts the table largest first. The small committed cases keep ``max_segment_tokens=4096``, so their bytes did not change with the default.
+``encode`` cuts each group plane into bands of whole block rows of at most ``max_segment_tokens`` (1,024 by default, 4,096 in the small committed cases) and sorts the table largest first, deterministically for any number of workers.
 
 ================================================== ========
 Command                                            Result

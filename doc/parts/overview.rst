@@ -29,7 +29,7 @@ Four engines at 90 MHz give 360 million turns a second. To send 340 million toke
 - Each segment costs one turn to load its initial state and a few turns of hand-over, under 0.5% on dense images with segments of up to 1,024 tokens.
 - Segment hand-over, table loads, fetch starvation and link back-pressure share the remaining 2.5%.
 
-One slot decodes at most 15 million tokens a second (90 MHz / 6). Two table banks in each of four engines allow eight images in flight, and an image holds a bank in every engine that decodes one of its segments until that segment ends. Take an image of 24 groups at 2 bits a token with one dense plane of 16,384 tokens and 23 background planes of 256 tokens, 22,272 tokens in all. Unsplit, the dense plane holds its banks for 1.1 ms, which limits the output to about 162 million tokens a second. Segments of at most 4,096 tokens hold a bank for 4,096 x 6 / 90 MHz = 273 us, a limit of 2 x 22,272 / 273 us = 163 million. The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
+One slot decodes at most 15 million tokens a second (90 MHz / 6), and an image holds a bank in every engine that decodes one of its segments until that segment ends. An image of 22,272 tokens with one dense plane of 16,384 tokens holds its banks for 1.1 ms unsplit (about 162 million tokens a second), and for 273 us with segments of 4,096 tokens (2 x 22,272 / 273 us = 163 million). The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
 
 Link rate
 ~~~~~~~~~

@@ -93,24 +93,7 @@ I/O timing budgets
 
 nextpnr times paths between registers only and gives every global clock net zero delay, so each external interface has a budget of its own. The FPGA's I/O delays come from the Trellis timing database of speed grade 8 at its one corner, so the same figures serve setup and hold. Every figure of an external part, the board, the clock network and the DELAYG taps is assumed.
 
-============================================= ======== ======== ========
-FPGA figure                                   Min (ns) Max (ns) Source
-============================================= ======== ======== ========
-LVCMOS33 input buffer, pad to ``PADDI``       0.921    0.970    database, ``PIO:IOTYPE=LVCMOS33``
-LVCMOS33 output buffer, ``PADDO`` to pad      1.819    2.193    database
-LVCMOS33 output enable, ``PADDT`` to pad      2.113    2.542    database
-input register setup at ``DI``                0.317             database, ``IOLOGIC:MODE=IREG``
-input register hold at ``DI``                 0.258             database
-output register, clock to ``IOLDO``           1.018    1.018    database, ``IOLOGIC:MODE=OREG``
-output enable register, clock to ``IOLTO``    0.763    0.763    database, ``IOLOGIC:MODE=TSREG``
-ODDRX1F, clock to ``IOLDO``                   0.739    0.743    database
-clock pin to its DCCA                         0.25     0.25     nextpnr routing of ``bridge_clk``
-global clock network, DCCA to an I/O register 0.5      1.0      assumed
-skew between two global clocks of one PLL              0.3      assumed
-DELAYG tap                                    0.020    0.030    assumed (25 ps nominal)
-============================================= ======== ======== ========
-
-The global network maximum is an assumed pin-to-pin clock to output of 5.4 ns for a primary clock, less the database's delays on that path (0.970 + 0.25 + 1.018 + 2.193 ns).
+The database figures used below are the LVCMOS33 input buffer (0.921 to 0.970 ns), output buffer (1.819 to 2.193 ns), input register setup and hold (0.317 and 0.258 ns), output register clock to output (1.018 ns) and ODDRX1F (0.739 to 0.743 ns). The clock pin reaches its DCCA in 0.25 ns (nextpnr's routing), and the global network from the DCCA to an I/O register takes 0.5 to 1.0 ns, with 0.3 ns between two clocks of one PLL and 20 to 30 ps a DELAYG tap (all assumed). The global network maximum is an assumed pin-to-pin clock to output of 5.4 ns for a primary clock, less the database's delays on that path (0.970 + 0.25 + 1.018 + 2.193 ns).
 
 Host bridge. The bridge launches its data on the rising edge of the clock it drives. Times are measured from that edge at the bridge's pin, with a 10 ns period.
 

@@ -84,7 +84,7 @@ A burst counts as in flight until two cycles after its last word is written, so 
 
 Bursts are granted one at a time, one burst ahead of the controller. Readers are served round-robin from the one after the last grant. The host writer is granted when it asks and either two reader bursts have gone since its last grant or no reader asks. Refresh comes first whenever it is due.
 
-A full read burst of 32 words takes 36 cycles (88.9%) and a full write burst 37 (86.5%). A write after a read costs nothing, refresh takes 0.5% and a request that starts or ends off a 128-byte boundary adds one burst of 4 cycles' overhead. When every reader asks, a round of two reader bursts and one writer burst takes 109 cycles and moves 384 bytes (352 MB/s). The writer then gets 117 MB/s, against the 93 MB/s that the plan guarantees and the 90 MB/s that the host needs, and the readers 235 MB/s against the 90 MB/s that 340 million tokens a second at up to 2 bits a token need.
+A full read burst takes 36 cycles (88.9%) and a full write burst 37 (86.5%). When every reader asks, a round of two reader bursts and one writer burst moves 384 bytes in 109 cycles (352 MB/s), of which the writer gets 117 MB/s against the 90 MB/s that the host needs, and the readers 235 MB/s against 90.
 
 The ring sends stored (1), refused (2), aborted (3, payload ``0x4000``, bit 14 ``ABORTED``) and released (6) events to the host unit. Events wait for room in the host's event FIFO and are never dropped.
 
@@ -93,17 +93,9 @@ Resets
 
 SDRAM-domain reset. The ring, its records and the readers' queues clear, and the fetch FIFOs, the image FIFO and the request FIFO flush through their own handshakes. The unit raises ``memory_abort_request`` from the reset until it sees ``memory_abort_ack``, and ``memory_ready`` stays low until then and until initialization is done. Until then it takes no host data and sends no complete image. Control and the host port report the lost images.
 
-Parking the part. The part is not reset with the unit. The controller's pin registers take the domain reset as a synchronous input, and the top level's SDRAM pad registers are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``). While ``sdram_reset`` is high the controller parks the part:
+Parking the part. The part is not reset with the unit. The controller's pin registers take the domain reset as a synchronous input, and the top level's SDRAM pad registers are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``). While ``sdram_reset`` is high the controller gives DESELECT with ``cke`` high for ``tRC`` + 1 cycles (8), so that a command cut by the reset gets its ``tRAS``, ``tWR`` or ``tRFC``, then PRECHARGE ALL and ``tRP``, then DESELECT with ``cke`` low for as long as the reset lasts. Every bank is closed 13 cycles after the reset reaches the unit, so no row outlives the ``tRAS`` maximum. Before the first initialization the park skips the PRECHARGE. A lost PLL lock stops the part's clock and resets the pad registers at once, so an open row then stays open until the lock returns. The pads leave reset on DESELECT, and the PRECHARGE ALL never falls on the power-down exit edge.
 
-- DESELECT with ``cke`` high for ``tRC`` + 1 cycles (8), which gives the command that was leaving when the reset came its ``tRAS``, ``tWR`` or ``tRFC``, even when the reset's asynchronous edge cut it into another command,
-- PRECHARGE ALL, then DESELECT for ``tRP``,
-- DESELECT with ``cke`` low (precharge power-down with every bank closed) for as long as the reset lasts.
-
-Every bank is closed 13 cycles after the reset reaches the unit, whatever holds the reset, so no row can outlive the ``tRAS`` maximum. Before the first initialization the part may still be in its 200 us power-up wait, so the park then skips the PRECHARGE. A lost PLL lock is the one exception: it stops the part's clock and resets the pad registers at once, so an open row stays open until the lock returns.
-
-The pad registers hold DESELECT with ``cke`` low while ``sdram_pad_reset`` is high, and the controller holds its park at the start for as long. The pads therefore leave reset on DESELECT, and the park's PRECHARGE ALL comes ``tRC`` + 1 cycles later with ``cke`` high throughout, never on the power-down exit edge.
-
-Restart of the part. After the release the controller runs NOP with ``cke`` high for ``tRAS`` (5 cycles), PRECHARGE ALL, which reaches the pins 8 cycles after the release and is the first command the part sees, then eight AUTO REFRESH commands and LOAD MODE REGISTER. Bursts can start about 70 cycles (0.7 us) after the release. The 200 us wait runs only after configuration, while the flop ``part_initialized`` (no reset, set by the first LOAD MODE REGISTER) is clear, and no PRECHARGE comes before it. Refresh stops during the reset, so the contents are lost after a reset longer than the refresh interval, and the ring is empty after the reset. A model of the part must accept PRECHARGE ALL, AUTO REFRESH and LOAD MODE REGISTER directly after a power-down exit.
+Restart of the part. After the release the controller gives NOP with ``cke`` high for ``tRAS``, PRECHARGE ALL (8 cycles after the release, the first command the part sees), eight AUTO REFRESH commands and LOAD MODE REGISTER, and bursts can start about 70 cycles (0.7 us) after the release. The 200 us wait runs only after configuration, while the flop ``part_initialized`` (no reset) is clear. The contents are lost after a reset longer than the refresh interval, and the ring is empty after it.
 
 Engine-domain reset. When ``engine_abort_request`` rises, the unit cancels every reader: their queues empty, a granted burst not yet started is dropped, and the words of read bursts already on the bus are not written to any FIFO. The ring then frees every sent image from the oldest, reporting each one aborted and released (or only released if control had already released it), keeps complete images that were not sent, and raises ``engine_abort_ack``. It takes no read request and sends no complete image while ``engine_abort_request`` is high, and drops the acknowledge when the request falls.
 

@@ -106,29 +106,7 @@ A test is chosen with ``+test=NAME``:
 
 ``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. Each run uses ``+verilator+seed+7``.
 
-Each check of the top-level testbench has a switch that feeds it a bad input, and the run must then fail (messages in ``runs/history-verification.md``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Bad input
-   * - ``smoke +plant``
-     - first expected token of the first image changed
-   * - ``smoke +fault=unreceived``
-     - the first segment that the receiver finishes is lost
-   * - ``cases +select=end_state,basic +fault=segment_errors``
-     - one segment error more expected
-   * - ``cases +select=end_state,basic +fault=register``
-     - one token more expected in ``TOKENS_SENT``
-   * - ``retire_window +fault=no_hold``
-     - acknowledgements not held
-   * - ``retire_window +fault=no_reset``
-     - the domain reset left out
-   * - ``sdram_reset_long +fault=idle_reset``
-     - reset only after the images have finished
-   * - ``rate +select=rate_even +cases=build/cases +stall=10``
-     - engine clock stopped 10 ms into the run, which the rate watchdog must report as a hang
+Each check of the top-level testbench has a switch that feeds it a bad input, and the run must then fail: ``smoke +plant`` (a changed expected token), ``+fault=unreceived`` (a lost segment), ``+fault=segment_errors`` and ``+fault=register`` on ``cases`` (a wrong counter), ``retire_window +fault=no_hold`` and ``+fault=no_reset``, ``sdram_reset_long +fault=idle_reset``, and ``rate +stall=10`` (engine clock stopped 10 ms into a rate run, which the watchdog must report). The messages are in ``runs/history-verification.md``.
 
 Boot, four-state and netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
