@@ -14,25 +14,7 @@ Rows (y)       Block      Sites
 
 A block RAM column sits every two or three tiles. An engine needs 18 blocks for its loop and tables, six for its slot reader FIFOs and two multipliers, so an engine placed in a region must span two block RAM rows and one multiplier row. The pins fix the edges: the link pairs on the left in bank 6 (y 47 to 92), the SDRAM on the top between x 4 and 94, the bridge on the right between y 11 and 53, and the flash at the bottom left.
 
-The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``, static). The committed layout, ``link-reset``, has one region. Its prefixes still take the four engines' ``rings``, as the RTL of release 2.0 placed them. The output path places the rings and movers beside their engines and only the frame FIFOs' block RAMs beside the link (Output path, Frame FIFO).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Corners (x0 y0 x1 y1)
-     - Prefixes
-     - LUT4 used
-     - LUT4 sites
-     - DP16KD
-     - MULT
-   * - link
-     - 2 24 30 93
-     - ``core.link``, ``phy``, the four ``engine.rings``, ``clocks.link_reset``
-     - 8,330
-     - 15,080
-     - 10/36
-     - 0/24
+The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``, static). The committed layout, ``link-reset``, has one region, x 2 to 30 and y 24 to 93 (15,080 LUT4 sites, 36 DP16KD and 24 multiplier sites), for ``core.link``, ``phy``, the four ``engine.rings`` and ``clocks.link_reset``. Its ring prefixes follow the RTL of release 2.0. The output path places the rings and movers beside their engines and only the frame FIFOs' block RAMs beside the link (Output path, Frame FIFO).
 
 Before placement the script prints each region's fill (``floorplan.txt``) and stops nextpnr when a prefix matches no cell, when a region holds fewer DP16KD or MULT18X18D sites than its cells need, when a region's cells fill more than 80% of its LUT4 sites, and when the layout named in ``FLOORPLAN`` does not exist. After routing it fails on any cell outside its region, a constrained cell without a placement, a region with no placed cell and a prefix that matches no cell.
 

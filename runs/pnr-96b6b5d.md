@@ -101,3 +101,7 @@ The clock-crossing part of the specification held this table up to 7b49cdf. `flo
 | `link_data_p[11]` | W2 | X0/Y86 | 0 | 100 | 0 |
 | `link_data_p[12]` | AC3 | X0/Y89 | 0 | 100 | 0 |
 | `link_data_p[13]` | AB1 | X0/Y92 | 0 | 100 | 0 |
+
+## Region fill
+
+The link region of the committed layout `link-reset` (x 2 to 30, y 24 to 93) held 8,330 packed `TRELLIS_COMB` cells of the netlist at 96b6b5d against its 15,080 LUT4 sites (55%), with 10 of its 36 DP16KD sites and none of its 24 multiplier sites. The figure was kept in the specification's floorplan table until the hand-off cut moved it here.
