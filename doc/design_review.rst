@@ -13,9 +13,9 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - Fix
      - Covered by
    * - 1
-     - Tables in all four engines with two banks allow two images in flight. An image with 4 dense groups among 20 background groups reaches about 135 M tokens/s, because one group decodes at 15 M tokens/s at most.
+     - With two banks in all four engines only two images are in flight, and an image with 4 dense groups among 20 background groups reaches about 135 M tokens/s.
      - high
-     - 128x128 groups, tables loaded per engine so that eight images are in flight, largest segment first.
+     - 128x128 groups, tables loaded per engine (eight images in flight), largest segment first.
      - Rate run ``rate_skewed``
    * - 2
      - Two fixed 8 MB codestream slots. Alternating 8 MB and 1 MB codestreams give 50.6 MB/s in and about 202 M tokens/s out.
@@ -33,24 +33,24 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - One ring per slot, three tokens an entry, with a packing register.
      - Top-level test ``slots_busy``; ``sim/link_rings``
    * - 5
-     - A bad CRC drops a frame and the next 15 as out of sequence, credit messages keep the old acknowledgement, no retrain comes and the replay buffer fills.
+     - A bad CRC drops a frame and the next 15, credit messages keep the old acknowledgement, and the replay buffer fills.
      - high
-     - Credit messages carry the expected number and a resend flag every microsecond. The transmitter goes back on the flag or a stalled acknowledgement, and retrains only when messages stop.
+     - Expected number and resend flag every microsecond, rewind on the flag or a stalled acknowledgement, retrain only when messages stop.
      - Murphi message model; top-level test ``link_errors``
    * - 6
      - The host announces 4 MB, sends 1 MB and stops. Its next register read is taken as image data.
      - high
-     - Packets of at most 1 KB with a sync header, an abort command and a packet timeout. Soft resets, link control and flash writes need a key word.
+     - Packets of at most 1 KB with a sync header, an abort command and a timeout, and a key word for protected writes.
      - Top-level test ``host_protocol``; host unit test
    * - 7
      - A flipped bit makes a group need more bytes than it has, and the slot bubbles for ever, holding its bank and ring space.
      - high
-     - The reader supplies zeros past the segment's end and flags an overrun. A segment ends on overrun, its last block or the token limit, and the table is checked at parse time.
+     - Zeros past the segment's end with an overrun flag, a token limit, and the table checked at parse time.
      - Top-level test ``cases``; engine testbench, every segment error code
    * - 8
      - A group's last burst brings bytes of the next group, which the next group on that slot starts on, or the reader never has 33 bits.
      - medium
-     - FIFO words carry a byte count and a last-word flag, and the slot discards up to the last word before its next segment.
+     - Byte count and last-word flag per FIFO word, discard to the last word before the next segment.
      - Slot reader testbench; top-level test ``cases``
    * - 9
      - An engine reset alone leaves the SDRAM readers running, so the next group decodes stale bytes or an opened image is never released.
@@ -90,12 +90,12 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 16
      - With the link stopped the host fills the ring, and the next data packet stalls the port, so link enable, abort, reset and status reads cannot reach the card.
      - high
-     - The ring reserves an image's space at its start or refuses it, and a refused image's data is discarded. A free-space register tells the host when an image fits.
+     - Space reserved at the start or the image refused, its data discarded, and a free-space register.
      - SDRAM test ``run-full``; host refusal test; top-level ``ring_full``
    * - 17
      - An SDRAM reset flushes the fetch FIFOs in mid-segment, and the slots wait for a last word that never comes.
      - high
-     - The SDRAM reset is carried to the engine domain as an acknowledged abort that ends active segments and frees the banks.
+     - An acknowledged abort into the engine domain that ends active segments.
      - Engine testbench SDRAM resets; control memory abort; top-level ``resets``
    * - 18
      - Segments of up to 4,096 tokens still hold a bank for 273 us, limiting the output to 163 M tokens/s.
@@ -110,17 +110,17 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 20
      - A reset flushes the whole last segment of an image already reported done, and the log shows the image good.
      - high
-     - An image retires only after the link has acknowledged the last frame of each segment. A link reset in that window retires it aborted.
-     - Top-level ``retire_window`` and the done check of every test; control link reset runs
+     - Retire only after the link has acknowledged every segment, and aborted after a link reset in that window.
+     - Top-level ``retire_window``; control link reset runs
    * - 21
      - A plane of 256 all-zero blocks in frames of 84, 84, 84 and 4 tokens gives the link 300 M tokens/s.
      - medium
      - A last frame carries only the payload words its tokens need.
-     - Rate runs ``rate_sparse``, ``rate_mixed``; ``runs/link-short-frames.md``
+     - Rate runs ``rate_sparse``, ``rate_mixed``
    * - 22
      - One table builder takes about 62 us an image, so a 24-group image of 18,432 tokens reaches about 299 M tokens/s.
      - medium
-     - Decode during the copy, the next cluster decoded while one pairs, one load for every engine.
+     - Decode during the copy, overlapped clusters, one load for every engine.
      - Control ``section_worst``, ``sparse_sequence``; rate run ``rate_small``
    * - 23
      - An image ends 23 words short of a 128-byte boundary and the host pauses, so the gather buffer never writes it.
@@ -130,12 +130,12 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 24
      - With 64 images held the ring refuses an image while the free-space register shows 20 MB, and the start counts drift apart after a reset.
      - low
-     - Zero free bytes while 64 images are held, and a re-base word after a bridge reset or the SDRAM side's return.
+     - Zero free bytes with 64 images held, and a re-base word after a reset.
      - SDRAM tests ``refuse``, ``bridge``; host start-count test
    * - 25
      - Refresh waits for the burst in progress and one granted ahead, 15.74 us against 15.625.
      - low
-     - None needed: the burst granted ahead waits behind a due refresh, and the worst gap is 1,538 cycles.
+     - None needed: the worst gap is 1,538 cycles.
      - SDRAM test ``refresh`` (1,536 cycles), planted 1,550-cycle period
    * - 26
      - Beats counted with "equals": stale beats of a cut image reach an image that reuses its number, and it never retires.
@@ -145,7 +145,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 27
      - After a link reset touches images 5 to 12, a malformed image and seven more bring number 5 back while image 5's last frames wait, and its late beats retire the new image early.
      - medium
-     - A number is handed out only to an image that passes its checks, and leaving images with beats owed are fenced.
+     - Numbers only for images that pass their checks, and the number fence.
      - Control testbench number checks; ``link_images`` model
    * - 28
      - The finish rule drops the bank clause, the tag is reused during a second load, and the next image decodes with the old tables.
@@ -165,7 +165,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 31
      - A touched image is retired with the done event, and images still parsing are touched though they sent nothing.
      - low
-     - A touched image retires with the aborted event, and only images with a segment handed out are touched.
+     - Aborted event, and only images with a segment handed out are touched.
      - Control link reset checks; top-level ``retire_window``
    * - 32
      - Frames can follow each other every two words, a rate the receiver requirements did not state.

@@ -24,7 +24,7 @@ Bits  Field
 
 An image start is followed by a second word of kind 1 with the host's 16-bit image number in bits 15:0. An image that the ring cannot hold is refused and its data words are accepted and discarded, so the FIFO never blocks behind a full ring.
 
-The ``sdram`` unit also gives the ``host`` unit two levels in the sdram domain: ``memory_ready`` (ring initialized and memory abort acknowledged), which the host synchronizes, and ``ring_status`` (bits 25:0 free bytes, 31:26 image starts seen modulo 64), which the host brings over with a ``counter_snapshot``. The ``host`` unit gives the top level ``soft_reset`` (four levels: bridge, sdram, engine, link) and the link ``link_enable``, both in the bridge domain.
+``sdram`` also gives ``host`` two sdram-domain levels, ``memory_ready`` (ring initialized and memory abort acknowledged) and ``ring_status`` (bits 25:0 free bytes, 31:26 image starts seen modulo 64). ``host`` gives the top level ``soft_reset`` (bridge, sdram, engine, link) and the link ``link_enable``, all bridge-domain levels.
 
 Status events to the host
 -------------------------
@@ -39,7 +39,7 @@ Bits  Field
 15:0  payload: error mask for done and aborted, zero otherwise
 ===== ========
 
-An image is open from its start packet until its done, refused or aborted event. ``control`` sends opened and done (done carries the mask of every error code of the image, including image errors), ``sdram`` sends stored, refused, aborted and released.
+``control`` sends opened, done and aborted, and ``sdram`` stored, refused, aborted and released.
 
 SDRAM and engine domains
 ------------------------
@@ -52,7 +52,7 @@ A ``dc_fifo`` of 64-bit words in the ``control`` unit, written by ``sdram`` in r
 Image release
 ~~~~~~~~~~~~~
 
-A ``handshake`` placed in the ``sdram`` unit, whose source side (``release_valid``, ``release_ready``, ``release_base``) ``control`` drives in the engine domain, carries the base address of an image whose bytes are no longer needed (every segment decoded, or the image failed its header or table checks). ``sdram`` frees ring space in ring order, so a release that arrives out of order is held until the images before it are released.
+A ``handshake`` in the ``sdram`` unit, whose source side (``release_valid``, ``release_ready``, ``release_base``) ``control`` drives, carries the base address of an image whose bytes are no longer needed. ``sdram`` frees ring space in ring order.
 
 Read requests
 ~~~~~~~~~~~~~
@@ -73,7 +73,7 @@ Bits  Field
 35    zero
 ===== ========
 
-Each FIFO exports ``write_free`` (free words) in the sdram domain. A reader starts a burst of ``w`` words only while ``write_free`` is at least ``w`` plus the words of its bursts in flight, so a FIFO never overflows and a reader never holds the SDRAM bus waiting for space.
+Each FIFO exports ``write_free`` in the sdram domain, and a reader starts a burst of ``w`` words only while ``write_free`` is at least ``w`` plus the words of its bursts in flight.
 
 Resets across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

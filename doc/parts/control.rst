@@ -46,7 +46,7 @@ When the builder is idle, a scan visits the tags from the oldest and starts the 
 - It starts at once when an engine with a free bank has no other work (no ready bank of an image with segments still to hand out and no bank loading).
 - While the oldest image with a load to do waits, no younger image is loaded.
 
-An engine that frees a bank later, while the image still has segments waiting, is loaded by another job, with the section read from SDRAM again unless the builder's buffer still holds it. A load that fails frees its banks. The scan sees an image's waiting flag three cycles after its last segment has moved, so a load of that image is held off from the assignment's compose step until then.
+An engine that frees a bank later, while the image still has segments waiting, is loaded by another job. A load that fails frees its banks.
 
 Table builder
 ~~~~~~~~~~~~~

@@ -81,6 +81,6 @@ Each counterexample is also a case in ``tests/cases/link`` that the Python model
 Link testbenches
 ~~~~~~~~~~~~~~~~
 
-``make -C sim/link test`` runs ``tb_link`` in fourteen settings, with 24 ring models of release 2.0, a line model with delay and bit errors and a receiver model with the link's receiver rules. It checks every segment's tokens, frame indexes, result and error code, and the beats in order and only after their acknowledgement. It asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer holds at most 16 frames from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. The basic run's frames match ``model/link.py`` bit for bit. Its planted faults must fail, and the fence answered without waiting for the beats is a listed known failure, because it shows only when a fence meets frames built before the request and not yet passed.
+``make -C sim/link test`` runs ``tb_link`` in fourteen settings, with 24 ring models of release 2.0, a line model with delay and bit errors and a receiver model with the link's receiver rules. It checks every segment's frames and beats, and asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer holds at most 16 frames from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. The basic run's frames match ``model/link.py`` bit for bit. Its planted faults must fail, and the fence answered early is a listed known failure.
 
 ``make -C sim/link_rings test`` joins the release 2.0 ``output_rings`` of four engines to ``link_core`` with a behavioral loop, segment lengths around every multiple of 84 and drifting clocks near 90 and 150 MHz. It checks every frame's tokens, length and payload, and every segment exactly once, in 18 runs with slow receivers, credit pauses, line errors, stalls, full and sparse rates and one engine or link reset.

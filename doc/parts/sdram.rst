@@ -104,4 +104,4 @@ Bridge-domain reset. The image FIFO flushes. The host port's first word after th
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``make -C sim/sdram run`` runs the unit against its own SDRAM model, clocked at the 270 degree phase with 1 ns of pad delay. The model flags every violation of the timing figures above (the ``tRAS`` maximum included), a command to a bank in the wrong state, a missed refresh, an access before initialization, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written. After every sdram-domain reset but the first, the first command must be PRECHARGE ALL within 8 cycles of the release. A host writer and a control model that splits each image into random segments across the 25 readers complete it. Its tests are ``basic`` (15 images, free space back to 32 MB), ``abort``, ``gather`` (review row 23), ``refuse`` (64 images held), ``engine`` (engine reset with images sent and held), ``memory`` and ``open_row`` (SDRAM resets in mid-image and with a row open), ``held_reset`` (1 ms, every bank closed and ``cke`` low within 16 cycles), ``reset_sweep`` (495 resets of 1 to 30 cycles with every pad reset length), ``bridge``, ``slow_readers``, ``rate``, ``refresh`` (at least 100 refreshes due with a burst running, no gap over 1,562 cycles) and ``full`` (four 8 MiB images, ``run-full``). ``make -C sim/sdram planted`` passes only when three wrong controllers fail: capture one cycle late, ``tRP`` of one cycle, and refresh every 1,550 cycles.
+``make -C sim/sdram run`` runs the unit against an SDRAM model that flags every violation of the timing figures above (the ``tRAS`` maximum included), a command to a bank in the wrong state, a missed refresh, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written, and requires PRECHARGE ALL first after every reset. Its tests cover ring fill and refusal, the gather case of review row 23, engine and SDRAM resets (495 resets of 1 to 30 cycles in ``reset_sweep``, and one held for 1 ms), slow readers, rates and refresh, and ``make -C sim/sdram planted`` passes only when three wrong controllers fail.

@@ -62,13 +62,11 @@ Top-level testbench
 
 ``tb_top`` instantiates ``diskos_top`` with our models of the ECP5 primitives (``sim/primitives``) and drives it only through its pins, with a bridge host, an SDRAM model, a link receiver, an SPI flash and a scoreboard.
 
-- The oscillator drifts by up to 250 ppm and the bridge clock by up to 300 ppm on slow sines, so the phase between domains takes every value.
-- The host drives its outputs 4 ns after its clock edge (assumed), stalls ``rxf_n`` and ``txe_n`` at random and puts register reads between data packets of 16 to 256 words.
-- The SDRAM model checks every command against the bank state, the start-up sequence and the assumed timing figures in cycles, fails a READ of a word not written, and drives ``0xDEADBEEF`` outside the valid read window.
-- The link receiver applies a board skew of up to 400 ps either side to each pair, aligns the lanes in training, keeps the receiver rules, holds 16 frames and sends a credit message every 46 bit times. A test can flip bits, drop or stop credit messages, hold acknowledgements and slow the freeing of frames. Frame indexes must run from 0 without a gap, and a segment ends with its last frame, an abort frame, a reset frame or a new epoch.
-- The flash model fails a program or erase below 0x400000, a command while busy and one without write enable.
-- The scoreboard matches a received segment to the oldest image still waiting for a segment of that index and position. Each segment must match its tokens, result and error code exactly, except that images touched by a reset or abort may end segments as aborted with a prefix of the expected tokens. Every other image must show done in the status log with its error mask, and an image read as done without bit 14 must have every segment whole at the receiver.
-- A watchdog fails the run when no token, host word or frame moves for 2 ms while work is pending, and a rate run when neither host words nor tokens move for 10 ms.
+- The oscillator drifts by up to 250 ppm and the bridge clock by up to 300 ppm, so the phase between domains takes every value, and the host stalls ``rxf_n`` and ``txe_n`` at random.
+- The SDRAM and flash models check every command against the part's rules and the assumed timing figures.
+- The link receiver applies a board skew of up to 400 ps either side to each pair, keeps the receiver rules and can flip bits, drop or stop credit messages, hold acknowledgements and slow the freeing of frames. Frame indexes must run from 0 without a gap, and a segment ends with its last frame, an abort frame, a reset frame or a new epoch.
+- The scoreboard matches each received segment to its image by index and position. Each segment must match its tokens, result and error code exactly, except that segments of images touched by a reset or abort may end aborted with a prefix of their tokens. Every other image must show done in the status log with its mask, and one done without bit 14 must have every segment whole at the receiver.
+- A watchdog fails the run when nothing moves for 2 ms while work is pending, and a rate run after 10 ms.
 
 A test is chosen with ``+test=NAME``:
 
@@ -122,6 +120,6 @@ At the top level the first access after an engine reset comes about 5,700 cycles
 
 Beyond the FIFO and handshake rules, each port's run checks the rule of its unit's reset section: no host data, complete image or read request during an abort, no event in reset or the first cycle after, ``flushed`` for a segment whose fetch FIFO flushed, the abort requests high from the first moment of a reset, and every listed image touched at a link reset. The ring runs (``rings*``) test the release 2.0 output rings, and ``rings_phases_strict``, no read from the moment an engine reset asserts, is a listed known failure.
 
-At 072051f the set gave 89 passes and the one known failure. The ``acked*`` runs build the acknowledged FIFO 4 bits wide where the instance is 21, and the ring runs hold ``purge`` low. Reset sequencing itself (``reset_sync`` and the reset copies) is not tested here. ``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each and passes only when every listed run of every fault fails. At 4475d67 it catches 25 of 26 faults and misses ``control_link_reset_unmarked``, because the control first-cycle test hands out no segment, so a link reset touches none of its images. The top-level test ``retire_window`` fails on that fault. ``sdram_send_in_engine_abort`` is caught by ``sdram_phase`` only while that run offers a complete image inside an engine abort. ``make -C sim/first_cycle planted-phases`` catches 5 of 5.
+At 072051f the set gave 89 passes and the one known failure. Reset sequencing itself (``reset_sync`` and the reset copies) is not tested here. ``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each and passes only when every listed run of every fault fails. At 4475d67 it catches 25 of 26 faults, with ``control_link_reset_unmarked`` a known miss, and ``planted-phases`` catches 5 of 5.
 
-The unit suites reset each domain once. ``make -C sim/link reset-sweep`` runs the link testbench with the link reset in each of 32 link cycles in a row, and ``make -C sim/link_rings reset-sweep`` the ring and link testbench with an engine or a link reset in each of 24, held 2 to 9 cycles. A simulation with zero delays samples every synchronized word whole, so ``sim/crossing_proof`` checks ``flush_handshake`` with SymbiYosys over 80 steps, with free clocks and resets, and asserts that a side clears a moved pointer only while the other side ignores pointers. Task ``resets_apart`` must pass, and task ``any_resets`` is a listed known failure (design review, row 40). At 072051f neither task elaborates, because ``flush_order.sby`` does not read ``reset_sync.sv``, which ``flush_handshake`` now instantiates, so the check fails (``runs/docs-checks-072051f.md``).
+``make -C sim/link reset-sweep`` runs the link testbench with the link reset in each of 32 link cycles in a row, and ``make -C sim/link_rings reset-sweep`` the ring and link testbench with an engine or a link reset in each of 24, held 2 to 9 cycles. Zero-delay simulation samples every synchronized word whole, so ``sim/crossing_proof`` checks ``flush_handshake`` with SymbiYosys over 80 steps, with free clocks and resets, and asserts that a side clears a moved pointer only while the other side ignores pointers. Task ``resets_apart`` must pass, and task ``any_resets`` is a listed known failure (design review, row 40). At 072051f neither task elaborates, because ``flush_order.sby`` does not read ``reset_sync.sv``, which ``flush_handshake`` now instantiates, so the check fails (``runs/docs-checks-072051f.md``).
