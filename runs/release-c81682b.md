@@ -122,4 +122,4 @@ Out-of-context unit runs (their own records), the unit testbenches outside CI, t
 
 ## Reading of the seed steps
 
-`flow/timing_report.py --summary` fails a seed step only when the committed seed misses, when none of the other three seeds closes, or when a run has no post-route timing report. The step then fails on any check of `make pnr` on the committed seed. Seeds 2 and 3 of the shipping build miss, but seeds 1 and 4 close, so its summary met the rule, and its `pnr-seeds` step failed on the crossing check of seed 1 alone. The upgrade build's step failed on the summary (no seed closes) and on the same crossing check. The Steps table above gives both reasons as the release summary printed them.
+`flow/timing_report.py --summary` fails a seed step only when the committed seed misses, when none of the other three seeds closes, or when a run has no post-route timing report. The step then fails on any check of `make pnr` on the committed seed. Seeds 2 and 3 of the shipping build miss, but seeds 1 and 4 close, so its summary met the rule, and its `pnr-seeds` step failed on the crossing check of seed 1 alone. The upgrade build's step failed on the summary (no seed closes) and on the same crossing check. The Steps table above lists the missed seeds beside the check that failed.
