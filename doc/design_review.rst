@@ -245,8 +245,8 @@ Rows 41 to 45 come from a reading of the field upgrade at 7b49cdf (``runs/review
    * - 41
      - A sparse 24-group image coding 40 clusters. The job takes 3,092 cycles from its first section word, and the first job of a run waits 429 more behind a segment-table read, so an 18,000-token image is 3.2 us short of 340 M tokens/s.
      - medium
-     - Open. A parser hold met the budget with 1.0 us to spare but cost the control unit 120 MHz out of context, and was reverted.
-     - ``make -C sim/control upgrade-budget``: ``sparse_planes_p1`` a listed known failure; ``runs/control-ooc.md``, runs 25 and 26
+     - The parse hold keeps the parser's reads behind a first load that has its banks (c6a172f). A later load of an image with a number can still wait for a table chunk.
+     - ``make -C sim/control upgrade-budget``: ``sparse_planes_p1`` meets its budget with 0.9 us to spare at c6a172f (3.2 us short before); top-level rate case ``small_p1``
    * - 42
      - No test puts both profiles into the two banks of one engine, and a loop taking bank 0's profile for both passes.
      - low

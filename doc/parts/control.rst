@@ -24,7 +24,9 @@ An image whose table fails goes to the section check state, where the builder de
 
 An image is finished when every segment has been handed out and has ended, no bank holds or is loading its tables, and either the receiver has acknowledged every segment or a link-domain reset has touched the image. The retire sequence sends the done event with the image's mask and the release of its base address, and frees the tag. A touched image is retired with the aborted event instead, whose payload is its mask with the ``ABORTED`` bit (bit 14) set. An image that failed its header, table or section checks has sent no frame and holds no link image number, so it is retired at once with the done event and the mask of its image error, and is never touched.
 
-The parser owns reader 24 and keeps one request outstanding. Requests are served in this order: staging refills (an engine slot may be waiting for them), section reads for the builder (512 bytes at a time), then the parse job (the header, or the next 64 table entries, 768 bytes). Words that arrive with no request outstanding are dropped.
+The parser owns reader 24 and keeps one request outstanding, whose words it takes one a cycle up to the word marked last. Requests are served in this order: staging refills (an engine slot may be waiting for them), section reads for the builder (512 bytes at a time), then the parse job (the header, or the next 64 table entries, 768 bytes). Each request is bounded, so a refill waits for at most one other request to drain. Words that arrive with no request outstanding are dropped.
+
+The parse job is also held while the scheduler raises ``parse_hold`` to the parser. It does so while a ready image has its first load to do and the banks for it are there (every engine has a free bank, or a starving engine has one), so that only the builder or the fence on the image's link number stands between the load and its start, and for one cycle after the start, when the builder raises its section read. The load's section read then never queues behind a header or a table chunk. The held reads belong to younger images, which a first load never waits for.
 
 Staging and assignment
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -57,7 +59,7 @@ The alias builder pairs one cluster in 65 cycles while the next is classified, a
 
 With two banks per engine, the tables of image ``k + 2`` load while the engines decode image ``k + 1``. An image of ``T`` tokens keeps the engines busy at 340 M tokens/s when ``B + L + t <= T / 340 M``, where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 16,340`` tokens plus 340 tokens for every microsecond of ``L``, and for the longest section 19,100 tokens.
 
-``L`` is not hidden. A section read that comes while a segment-table read (768 bytes) is served waits for all of it, and the first word then comes 429 cycles (4.8 us) after the start in the control testbench, against 20 to 65 cycles when the reader is free.
+``L`` is the control reader's wait behind the other readers' bursts, short while sparse images leave most readers idle, and behind a refill or an earlier section read. A first load does not wait behind the parser's own reads, because the parse hold keeps them back, and in the control testbench its first word comes 20 to 65 cycles after the start. A later load of an image that already has its number is not covered by the hold, and its first word can still wait for a 768-byte table chunk, 429 cycles (4.8 us) in the control testbench.
 
 Shipping and upgrade builds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -73,7 +75,7 @@ Profile Clusters Contexts ``C`` Map offsets of a plane
 
 The parser checks the cluster count against the header's own profile. The builder reads ``C`` map entries for the image's profile and sets bit 9 of each map write address and bit 24 of the image settings word to it.
 
-A profile-1 job takes longer. The sparse 24-group section of 40 clusters takes ``477 + 12 + 39 x 65 + 68``, or 3,092 cycles (34.4 us) from the first word, 18 more than the port's 3,074 writes, and the longest section 3,906 (``make -C sim/control upgrade-budget``). With 256-token segments a sparse profile-1 image needs 17,480 tokens plus 340 for every microsecond of ``L``. With ``L`` of 4.8 us this is 19,100 tokens, so an 18,000-token image is then 3.2 us short (design review, row 41).
+A profile-1 job takes longer. The sparse 24-group section of 40 clusters takes ``477 + 12 + 39 x 65 + 68``, or 3,092 cycles (34.4 us) from the first word, 18 more than the port's 3,074 writes, and the longest section 3,906 (``make -C sim/control upgrade-budget``). With 256-token segments a sparse profile-1 image needs 17,480 tokens plus 340 for every microsecond of ``L``. With ``L`` of 4.8 us, which only a later load can still meet, this is 19,100 tokens (design review, row 41).
 
 Link acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~
