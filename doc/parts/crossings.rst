@@ -12,9 +12,9 @@ Note that this fall is not timed against the near clock. A far reset that assert
 Dual-clock FIFO
 ~~~~~~~~~~~~~~~
 
-``dc_fifo`` stores ``2^DEPTH_LOG2`` words of ``WIDTH`` bits, and Yosys maps a 512x36 FIFO to one DP16KD. Each side keeps a binary pointer one bit wider than the address and a registered Gray copy, which crosses through a ``sync_bit`` and is decoded and registered on the far side three far cycles after the change. The read side is a two-stage show-ahead pipeline (the block RAM output register, then ``read_data``), so a steady ``read_ready`` moves one word a cycle.
+``dc_fifo`` stores ``2^DEPTH_LOG2`` words of ``WIDTH`` bits. Each side's pointer crosses as a registered Gray copy through a ``sync_bit`` and is decoded and registered on the far side three far cycles after the change. The read side is a two-stage show-ahead pipeline, so a steady ``read_ready`` moves one word a cycle.
 
-The write side has ``write_valid``, ``write_ready``, ``write_data``, ``write_free`` (free words, ``DEPTH_LOG2 + 1`` bits, 0 while flushing) and ``write_flushing``, and the read side ``read_valid`` (low while empty or flushing), ``read_ready``, ``read_data``, ``read_more`` (a second word stands behind the one offered), ``read_level`` (0 while flushing) and ``read_flushing``. ``write_ready`` and ``write_free`` are registers formed for the write pointer after the edge with and without a push, so room is never overstated, and they see a far read one write cycle late. ``write_free`` counts the block RAM only, so ``read_level`` can reach ``2^DEPTH_LOG2 + 2``.
+The write side has ``write_valid``, ``write_ready``, ``write_data``, ``write_free`` (free words, ``DEPTH_LOG2 + 1`` bits, 0 while flushing) and ``write_flushing``, and the read side ``read_valid`` (low while empty or flushing), ``read_ready``, ``read_data``, ``read_more`` (a second word stands behind the one offered), ``read_level`` (0 while flushing) and ``read_flushing``. ``write_ready`` and ``write_free`` are registers that never overstate room and see a far read one write cycle late.
 
 A reset of either side empties the FIFO on both sides through a four-phase handshake of three levels: ``write_flush``, its echo ``read_flush``, and ``read_request``, which a read-side reset raises. Both sides refuse transfers from the first cycle in which they see any of these until the handshake is back at rest.
 

@@ -50,9 +50,7 @@ Whether a turn is taken depends on ``bits_ready`` of the slot's reader (read in 
 Tables and contexts
 ~~~~~~~~~~~~~~~~~~~
 
-The cluster map is one 2048x9 block RAM addressed by ``{bank, plane, offset}``, with a nonzero-count context at ``offset = bucket(pred)``, a coefficient context at ``{1, kb, nb, previous_zero}`` and the distance context ``143 P`` at plane ``P``, offset 0. A profile-1 bank also uses offsets 16 to 29 for a block with one neighbor and offset 1 for the second distance context. The table write path folds each context number into this layout with the bank's profile bit.
-
-The alias tables are ten 512x36 block RAMs, five a bank. Block ``b`` holds clusters ``8b`` to ``8b + 7`` of its bank at ``64 x (cluster mod 8) + bucket``. Each slot has a 1024x18 LZ77 window, written in stage 6 and read by a copy turn's stage 1 at ``window_pointer - distance``, so a copy at distance 1 reads the value written by the turn before with no bypass. The first copy turn checks the distance, not the distance turn.
+The cluster map is one 2048x9 block RAM addressed by ``{bank, plane, offset}``, into which the table write path folds each context number with the bank's profile bit. Block ``b`` of a bank's five alias blocks holds clusters ``8b`` to ``8b + 7``. Each slot has a 1024x18 LZ77 window, written in stage 6 and read by a copy turn's stage 1 at ``window_pointer - distance``, so a copy at distance 1 reads the value written by the turn before with no bypass. The first copy turn checks the distance, not the distance turn.
 
 A table write passes the engine's boundary register and two registers in ``engine_tables``, the second copied beside each memory group.
 

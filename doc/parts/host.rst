@@ -6,7 +6,7 @@ The host port runs on the 100 MHz clock that the bridge drives, over the bridge'
 Bridge interface
 ~~~~~~~~~~~~~~~~
 
-Every bridge signal passes an I/O register, so a value driven in cycle ``n`` is at the pins in cycle ``n + 1`` and the bridge's answer at the unit in cycle ``n + 2``. ``be`` is driven ``1111`` and ignored on reads, and ``bridge_reset_n`` and ``bridge_wakeup_n`` are held high.
+Every bridge signal passes an I/O register. ``be`` is driven ``1111`` and ignored on reads, and ``bridge_reset_n`` and ``bridge_wakeup_n`` are held high.
 
 - Reading. A word moves at an edge where ``rd_n`` and ``rxf_n`` are both low at the pins. The port drives ``oe_n`` low in the first cycle of a read and ``rd_n`` low from the second, keeps both low while ``rxf_n`` stays low, its buffer has room for eight more words and no reply has waited for more than 64 read cycles, then raises them together and waits two cycles for the words in flight.
 - Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. A reply starts with ``oe_n`` high for at least a cycle, drives each word with ``wr_n`` low for one cycle and keeps one word in flight, so a word takes five cycles. After the last word ``siwu_n`` pulses low for one cycle.

@@ -22,59 +22,7 @@ The link rules are model-checked with rumur, and ``make model`` runs three model
      - control's image list with link image numbers, segment hand-out, beat counts and the number fence, engine slots, output rings, the framer's beats in order, the link's fence answer, stray beats, link-domain, engine-domain and SDRAM-domain resets with the purge
      - 4 images, 2 numbers, a list of 1, 2 segments an image, 2 slots, 3 frames in the rings, 3 beats in flight, 3 resets, 1 stray beat
 
-The models leave out time (timeouts fire at any moment), the frame length in the message model, resets and epochs in the pipeline model, which damages one word a run to stay within five minutes (``runs/link-models.md``), and two listed images sharing a number in the image model. None of them has the output path of the engine domain, its reset frame or the frame FIFOs. Each variant below changes one rule and must give the error shown.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Variant
-     - Change
-     - Error
-   * - ``sync-takes-next``
-     - receiver takes every sync word, number top_seq
-     - frame freed before the receiver accepted it
-   * - ``sync-takes-oldest``
-     - receiver takes every sync word, number ack_seq
-     - frame accepted twice
-   * - ``no-epoch-echo``
-     - transmitter uses messages of another epoch
-     - acknowledgement outside the window
-   * - ``toggling-epoch``
-     - epoch of one bit
-     - acknowledgement outside the window
-   * - ``no-slot-stall``
-     - framer may fill the slot being sent (5-word data frames, 3-word last frame)
-     - framer fills the slot being sent
-   * - ``no-slot-stall-length``
-     - the same with 7-word data frames and a 2-word last frame
-     - frame length disagrees with its header
-   * - ``no-update-stall``
-     - frame may start while send_seq is written
-     - window invariant
-   * - ``fixed-length-receiver``
-     - receiver takes every frame as a data frame
-     - frame length disagrees with its header
-   * - ``damaged-length-reached``
-     - misframing after a damaged header is an error
-     - misframing reached
-   * - ``no-timeouts``
-     - no acknowledgement or credit timeout
-     - deadlock
-   * - ``no-running-timeouts``
-     - no acknowledgement timeout, no retrain while running
-     - liveness
-   * - ``images-no-segment-check``
-     - a beat counts on its number alone
-     - image done before all its segments were acknowledged
-   * - ``images-no-fence``
-     - a number is handed out again at once
-     - beat of an earlier image counted
-   * - ``images-early-answer``
-     - the link answers a fence without draining the rings
-     - beat of an earlier image counted
-   * - ``images-short-hold``
-     - the request rises again while an earlier answer is in flight
-     - answer of an earlier fence request taken
+The models leave out time (timeouts fire at any moment), the frame length in the message model, resets and epochs in the pipeline model, which damages one word a run to stay within five minutes (``runs/link-models.md``), and two listed images sharing a number in the image model. None of them has the output path of the engine domain, its reset frame or the frame FIFOs. Each of the 15 variants in ``formal/Makefile`` changes one rule (the sync word's number, the epoch's echo and width, the slot and update stalls, the receiver's frame length, the timeouts, and the image model's segment check, number fence, fence drain and guard) and must fail with the error named there.
 
 Each counterexample is also a case in ``tests/cases/link`` that the Python model runs with the specified rules and with the flawed one. The frame length rule is covered by the Python model's word receiver tests.
 
