@@ -1,6 +1,6 @@
 # diskos-ans decode card FPGA image
 
-The FPGA image of the decode card: a JPEG XL-profile entropy decoder in SystemVerilog for the LFE5U-85F, speed grade 8, CABGA756. The host writes codestreams over a 32-bit synchronous FIFO bridge, the card stages them in a 32 MB SDR SDRAM ring, four engines decode six segments each at one token a cycle, and the tokens leave over a 14-pair LVDS link with credits, replay and retraining. The target is 340 million tokens a second with every clock closed on the real pins.
+The FPGA image of the decode card: a JPEG XL-profile entropy decoder in SystemVerilog for the LFE5U-85F, speed grade 8, CABGA756. The host writes codestreams over a 32-bit synchronous FIFO bridge, the card stages them in a 32 MB SDRAM ring, four engines decode six segments each at one token a cycle, and the tokens leave over a 14-pair LVDS link with credits and replay, at 340 million tokens a second.
 
 One source gives two images. The shipping image goes in the flash's golden slot and decodes profile 0 (36 clusters). The upgrade image is the same RTL with `UPGRADE_SLOT` set on `diskos_top`, goes in the upgrade slot at 0x400000 and also decodes profile 1 (40 clusters, 157 P + 2 contexts). The pinout is the one frozen at release 1.0. Release 2.1 moves the output path's per-slot state into the engine domain (specification, Output path).
 
@@ -12,7 +12,7 @@ The documents are `doc/specification.rst` (design, budgets, pins, clocks, resets
 make -k -j4 ci
 ```
 
-`.ci/run` installs what the tests need and runs this command. It lints both builds, runs the Python tests, the model self-tests, the short top-level tests of both builds, the mixed-profile test, the boot test and the first-cycle tests, synthesizes with the pin check, packs with nextpnr-ecp5 and checks that every planted fault is caught. `make release` runs CI on a clean checkout, then the seed runs of both builds (`make pnr-seeds`, `make pnr-seeds-upgrade`), the flash image, the rate cases and full-length rate runs of both builds, coverage, the four-state run, the netlist smoke test and the Murphi link models (`make model`, Debian package `rumur`). Unit testbenches, reset sweeps and the `faults` and `planted` targets run by hand (verification notes). `python3 flow/check_docs.py --max-bytes 200000` checks the documents.
+`.ci/run` runs this command: lint, Python tests, the short top-level, mixed-profile, boot and first-cycle tests of both builds, synthesis with the pin check, pack, and the planted faults. `make release` runs CI on a clean checkout, then the seed runs of both builds (`make pnr-seeds`, `make pnr-seeds-upgrade`), the flash image, the rate cases and full-length rate runs of both builds, coverage, the four-state run, the netlist smoke test and the Murphi link models (`make model`, Debian package `rumur`). Unit testbenches, reset sweeps and the `faults` and `planted` targets run by hand (verification notes). `python3 flow/check_docs.py --max-bytes 200000` checks the documents.
 
 `make pnr-seeds` routes the committed seed (`SEED` or `UPGRADE_SEED`, both 1) and three others. As `flow/timing_report.py --summary` applies it, the step fails when the committed seed misses a clock or another timing check, when none of the other three closes every clock, or when a run has no post-route timing report. Another missed seed does not fail it. The step then runs `make pnr` on the committed seed, whose timing, region, crossing and skew checks each fail the step.
 
@@ -53,9 +53,7 @@ make -k -j4 ci
 
 ## Known issues
 
-- Closure depends on the seed: the committed seed closes the engine clock by 9 ps and the link clock by 102 ps. The link clock is the limit, with 5 to 9 ns of routing in a link region that held about 16,000 cells of the link and the rings' link side (`runs/pnr-sweep-cdc3139.md`).
-- Placement attempts that did not raise the engine or link clock: unit regions, compact link region, anchored block RAMs, a control region, HeAP with regions, the boundary round and the reader's head clearing (`runs/floorplan-144ad5b.md`, `runs/placement-anchors-80d73e4.md`, `runs/boundary-a3a5d85.md`, `runs/pnr-sweep-4a59ba5.md`).
-- The upgrade image's three closure attempts (release round, registered paths, three ring variants) each missed, and the ring variants are reverted (`runs/pnr-sweep-cdc3139.md`).
+- Closure depends on the seed (engine 9 ps and link 102 ps of slack on the committed seed), and the link clock is the limit, with 5 to 9 ns of routing in a link region of about 16,000 cells (`runs/pnr-sweep-cdc3139.md`). Regions, anchors, the boundary round and three ring variants did not raise it (`runs/floorplan-144ad5b.md`, `runs/placement-anchors-80d73e4.md`, `runs/boundary-a3a5d85.md`).
 - The boundary round fails control run `overrun` seed 2 beside the acknowledgement round (`runs/boundary-a3a5d85.md`).
 - The control unit alone misses the 200 MHz link bar on some seeds on the acknowledged FIFO's `write_ready` (`runs/link-acks-55867f5.md`). Out-of-context margins are thin (`runs/engine-ooc.md`).
 - `flow/region_restore.py` moves region cells back before routing but not carry or RAM-mode cells (`runs/pnr-region-restore.md`).
