@@ -286,22 +286,22 @@ Rows 46 to 50 come from a reading of the change that moves the output path into 
      - An engine-domain reset while segments of an image are open at the receiver. With no per-slot table in the link and frames of other segments still queued, nothing closes the segments that the receiver has begun.
      - high
      - The link sends one reset frame (kind 3) behind every frame published before the reset, and the receiver ends every open segment of the epoch. Control still reports every open image aborted and fences every number.
-     - Open
+     - Top-level ``engine_reset_open`` (``make sim-short``)
    * - 47
      - A link-domain reset while a short last frame of an ended segment waits in a ring or a full frame FIFO. The flush loses it, the segment gets no abort, and its image waits for a beat that never comes.
      - high
      - Control marks every listed image with a segment handed out as touched and retires it aborted. The epoch ends the segment at the receiver.
-     - Open
+     - Top-level ``link_reset_held``
    * - 48
      - After a link-domain reset the engines close their cut segments and take the image's later groups, whose frames reach the receiver in the new epoch.
      - medium
      - None in function. Later segments are new segments to the receiver, and the host sees the image aborted. The specification states it.
-     - Open
+     - Top-level ``link_reset_later``
    * - 49
      - A 100-token segment gives frames of 84 and 16 tokens. A head entry with only the slot and an entry count gives the second frame a count of 16 to 18, and the last frame has no result or identity.
      - medium
      - Head entries carry every header and tail field except the sequence number and CRC, and the engine side counts frame indices.
-     - Open
+     - Top-level ``segment_residues`` and the frame-count rule of every top-level test
    * - 50
      - The budgets still gave 142 block RAMs, 47,000 LUTs, a mover rate of 270 million tokens a second and a copy wait of 30 cycles.
      - low

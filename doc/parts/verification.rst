@@ -102,6 +102,15 @@ A test is chosen with ``+test=NAME``:
    * - ``rate``
      - full-length rate runs, output rate from the receiver's tokens (``+min_tokens=340``) and input rate of every codestream after the first while the card decodes the one before (``+min_bytes=90``)
 
+The output path has four tests of its own, each checking that no segment stays open at the receiver:
+
+- ``engine_reset_open`` (review row 46) resets the engine domain with at least 8 segments open at a slow receiver. They must all end within 200 us in the same epoch, at least one at a reset frame, images open at the reset must show aborted or done with every segment whole, and two later images decode.
+- ``link_reset_held`` (row 47) holds 16 frames at the receiver so that last frames of ``back_to_back`` wait in a frame FIFO, then resets the link. The image must retire aborted, and two later images decode. It finds the held frame by hierarchical name, so it cannot run on the netlist.
+- ``link_reset_later`` (row 48) resets the link once 4 of the 216 segments of an image have arrived. A later segment must arrive whole as a new segment of the new epoch, and the log must show the image aborted.
+- ``segment_residues`` (row 49) decodes two images of 216 segments with last frames of every token count from 0 to 83 (``sim/top/make_residue_cases.py``), the second with a slow receiver, lost credit messages and held acknowledgements, bit for bit.
+
+Every top-level test also requires a whole segment to arrive in exactly ``n / 84 + 1`` frames (integer division) and no segment open at its end. A segment cut by a link reset may end twice, at the new epoch and then at its token-free abort frame, which the scoreboard counts as a late abort.
+
 ``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. Each run uses ``+verilator+seed+7``.
 
 Each check of the top-level testbench has a switch that feeds it a bad input, and the run must then fail: ``smoke +plant`` (a changed expected token), ``+fault=unreceived`` (a lost segment), ``+fault=segment_errors`` and ``+fault=register`` on ``cases`` (a wrong counter), ``retire_window +fault=no_hold`` and ``+fault=no_reset``, ``sdram_reset_long +fault=idle_reset``, and ``rate +stall=10`` (engine clock stopped 10 ms into a rate run, which the watchdog must report). The messages are in ``runs/history-verification.md``.
@@ -111,7 +120,7 @@ Boot, four-state and netlist runs
 
 ``tb_boot`` holds both builds of ``diskos_top`` with a model of the configuration engine, which takes the image at the boot address when it has the preamble within its first 4 KB, the LFE5U-85F's IDCODE, a matching CRC16 and DONE, and otherwise boots the golden image. The test reads ``VERSION`` bit 16 after power-up, after programming a good upgrade image and rebooting, after a reboot back, and after images with a flipped bit, a wrong IDCODE and an erased slot, with exactly three fallbacks. The fallback is modelled, not seen on a device.
 
-``sim-icarus`` writes the elaborated design as Verilog after ``proc`` and runs it in Icarus 13, which checks every control output for unknowns from 20 us to 370 us after the board reset. ``+plant`` forces ``bridge_rd_n`` to X for 1 us and must fail. ``sim-netlist`` runs ``smoke`` on the synthesized netlist with Yosys's ``ecp5/cells_sim.v``. The model self-tests check the SDRAM, link receiver, flash and bridge models without the RTL, each with planted faults.
+``sim-icarus`` writes the elaborated design as Verilog after ``proc`` and runs it in Icarus 13, which checks every control output for unknowns from 20 us to 370 us after the board reset. ``+plant`` forces ``bridge_rd_n`` to X for 1 us and must fail. ``sim-netlist`` runs ``smoke`` on the synthesized netlist with Yosys's ``ecp5/cells_sim.v``. The model self-tests check the SDRAM, link receiver, flash and bridge models without the RTL, each with planted faults, among them ``link_selftest +skip_reset_frame``, whose reference transmitter leaves out the reset frame after an engine-domain reset. The receiver model also fails a reset frame with any field set and a frame of a segment that a reset frame ended.
 
 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
