@@ -142,7 +142,7 @@ A level crossing must reach the first synchronizer flop within one destination p
      - oversampled, then a ``sync_bit`` in the credit receiver
      - none
 
-The last five rows are start-up paths of the clock block, the SPI clock and the credit pad. None passes through the common library, and each is safe for the reason in its method column. A far-side synchronizer's last stage is named after the net it drives (``read_reset_seen`` or ``destination_reset_seen``) and its first stages ``chain``. The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output.
+The last five rows are start-up paths outside the common library, each safe for the reason in its method column. A far-side synchronizer's last stage is named after the net it drives (``read_reset_seen`` or ``destination_reset_seen``) and its first stages ``chain``. The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output.
 
 Link pair skew
 ~~~~~~~~~~~~~~

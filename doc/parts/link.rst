@@ -204,7 +204,7 @@ A link image number is 4 bits, so it comes round after 16 images. Control fences
 3. It takes ``build_seq`` a cycle later and waits until ``beat_seq`` reaches it, so every beat of a frame built until then has been taken.
 4. It offers the answer on the beat port, with ``acked_fence`` set, and holds off a new run until the request falls.
 
-The answer leaves through the beat port behind every beat that it covers, so it reaches control after them through the same FIFO. A request that falls before step 4 ends the run, and so does a link-domain reset, after which the link starts again if the request is still high. While the receiver holds the link back, a frame FIFO that always shows a whole frame delays the fence, and with it the next image that would take a fenced number, until decoding slows. Apart from one fence after start-up and after each engine-domain reset, no number is fenced in normal operation.
+The answer leaves through the beat port behind every beat that it covers, so it reaches control after them through the same FIFO. A request that falls before step 4 ends the run, and so does a link-domain reset, after which the link starts again if the request is still high.
 
 Module ports
 ~~~~~~~~~~~~

@@ -62,7 +62,7 @@ Reset      Asserted by
 ``link``   board reset, edge clock not started (``link_ready`` low), ``CONTROL`` bit 3
 ========== ===========
 
-Inside ``decoder_core`` the engine and SDRAM resets pass one more register, a copy per unit, so they release three cycles after their cause ends (Integration, Resets). The soft reset bits are bridge-domain levels and enter the other domains only through the asynchronous side of the synchronizers.
+The soft reset bits are bridge-domain levels and enter the other domains only through the asynchronous side of the synchronizers.
 
 The bridge clock stops whenever the bridge chip is reset or unpowered. Bit 3 of a free-running bridge counter is therefore synchronized to the oscillator, and when it has not changed for 31 oscillator cycles (1.24 us) the bridge domain is held in reset until the clock returns.
 
