@@ -46,7 +46,7 @@ make -k -j4 ci
 | Upgrade image, every clock (missed after three attempts) | no seed closes: engine 88.21 and link 139.72 MHz at best, SDRAM 92.22 MHz on seed 1, bridge 97.80 MHz on seed 3. At cdc3139 seed 2 misses the link alone, at 148.83 MHz | release, c81682b; `runs/pnr-sweep-cdc3139.md` |
 | Head RTL before the output path, shipping image | closes on seed 2 only of 1 to 6 (link 134.88 to 142.19 MHz on the others) | `runs/pnr-sweep-cdc3139.md`, cdc3139 |
 | Link with its rings alone at 200 MHz | 179.3 MHz best of five seeds; `link_core` alone 188.32 to 196.97 MHz | `runs/link-rings-ooc.md`, `runs/link-beat-port-c3c1601.md` |
-| 40-cluster images of 18,000 tokens at 340 M tokens/s | first job 3.2 us short at the release; with the parse hold `sparse_planes_p1` has 0.9 us to spare, and the full-length case `small_p1` is still to be reported | `runs/control-ooc.md`, runs 25 and 26; `runs/control-reader-hold-c6a172f.md` |
+| 40-cluster images of 18,000 tokens at 340 M tokens/s | first job 3.2 us short at the release. With the parse hold (c6a172f) `sparse_planes_p1` has 0.9 us to spare and `small_p1` runs at 344.5 M tokens/s, not yet in a release run | `runs/control-ooc.md`, runs 25 and 26; `runs/control-reader-hold-c6a172f.md` |
 | Sparse 24-group images in 256-token segments | 331.7 and 331.8 M tokens/s | `runs/review-upgrade-7b49cdf.md` |
 | Engine-domain interfaces flop to flop | boundary round not merged | `runs/boundary-a3a5d85.md` |
 | Output path in the engine domain | specified; design review rows 46 to 50 open | `doc/design_review.rst` |
