@@ -208,14 +208,14 @@ Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: f
      - Open.
      - ``make -C sim/first_cycle planted``, 25 of 26 at 4475d67; ``retire_window`` fails on the fault
    * - 37
-     - The link-reset and engine-reset runs reset once, and pass with a framer that reads through its reset.
+     - Single-point reset runs pass with a framer that reads through its reset.
      - medium
-     - Reset sweeps through 32 and 24 cycles in a row.
-     - ``make -C sim/link reset-sweep`` and ``make -C sim/link_rings reset-sweep``
+     - Reset sweeps.
+     - ``make -C sim/link reset-sweep``
    * - 38
-     - The handshake runs pass with a two-stage far-reset synchronizer, and the ring runs with reads in the second cycle of a flush.
+     - The handshake runs pass with a two-stage far-reset synchronizer.
      - low
-     - ``handshake_phases`` checks the three-cycle hold, and ``rings_phases`` forbids the reads.
+     - ``handshake_phases`` checks the three-cycle hold.
      - ``make -C sim/first_cycle planted-phases``
    * - 39
      - Flush-order faults and a binary write pointer pass every zero-delay run.

@@ -8,15 +8,7 @@ Image flow
 
 An image is taken from the complete-image FIFO when the next tag in rotation is free, the parser is idle and the status port can take the opened event, so up to eight images are in flight, ordered by age.
 
-============= ========
-Image state   Meaning
-============= ========
-free          tag unused
-parsing       header and segment table being read and checked
-section check segment table failed; the section is decoded once for its code
-ready         tables may be loaded, segments handed out and acknowledgements counted
-retire        done or aborted event and release pending
-============= ========
+An image moves from free through parsing (header and table checks) to ready (tables may be loaded, segments handed out and acknowledgements counted) and then to retire (event and release pending).
 
 The parser reads the 32-byte header and checks it in the order of the format: a stored length below 32 bytes gives ``TRUNCATED`` without a read, then ``BAD_MAGIC``, every field range and ``D0 + 4 <= L <= 8,388,608`` (``BAD_HEADER``), and ``L`` against the stored length (``TRUNCATED``). The stored length arrives modulo 2^23, so a stored 0 is taken as 8,388,608. The parser then reads the whole segment table in chunks of 64 entries and checks every entry, and the first 64 entries also go into the image's staging area. The image becomes ready only when the last entry has passed and the last segment ends exactly at ``L``.
 
@@ -64,16 +56,7 @@ With two banks per engine, the tables of image ``k + 2`` load while the engines 
 Shipping and upgrade builds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The upgrade image is built from the same sources with ``UPGRADE_SLOT`` set to 1 on ``diskos_top``, which passes down to the host, control and engine units. The shipping build rejects a profile-1 header with ``BAD_HEADER``, and the upgrade build decodes both profiles:
-
-======= ======== ============== ======================
-Profile Clusters Contexts ``C`` Map offsets of a plane
-======= ======== ============== ======================
-0       1 to 36  ``143 P + 1``  0 to 14, 128 to 255
-1       1 to 40  ``157 P + 2``  0 to 14, 16 to 29, 128 to 255
-======= ======== ============== ======================
-
-The parser checks the cluster count against the header's own profile. The builder reads ``C`` map entries for the image's profile and sets bit 9 of each map write address and bit 24 of the image settings word to it.
+The upgrade image is built from the same sources with ``UPGRADE_SLOT`` set to 1 on ``diskos_top``, which passes down to the host, control and engine units. The shipping build rejects a profile-1 header with ``BAD_HEADER``, and the upgrade build decodes both profiles (codestream format, Upgrade profile). The parser checks the cluster count against the header's own profile. The builder reads ``C`` map entries for the image's profile and sets bit 9 of each map write address and bit 24 of the image settings word to it.
 
 A profile-1 job takes longer. The sparse 24-group section of 40 clusters takes ``477 + 12 + 39 x 65 + 68``, or 3,092 cycles (34.4 us) from the first word, 18 more than the port's 3,074 writes, and the longest section 3,906 (``make -C sim/control upgrade-budget``). With 256-token segments a sparse profile-1 image needs 17,480 tokens plus 340 for every microsecond of ``L``. With ``L`` of 4.8 us, which only a later load can still meet, this is 19,100 tokens (design review, row 41).
 

@@ -1,37 +1,66 @@
 Output path
 -----------
 
-Tokens leave each engine through its six output rings, its frame mover and its frame FIFO. The rings and the mover run on the engine clock beside their engine. The frame FIFO crosses to the link domain, and the link reads whole frames from the four FIFOs. Every piece of per-slot state (ring pointers, frame counts, segment identity, frame index, cut and abort state) is in the engine domain, and the link keeps no state per slot.
+Tokens leave each engine through its six output rings, its frame mover and its frame FIFO. The rings and the mover run on the engine clock beside their engine. The frame FIFO crosses to the link domain, and the link reads whole frames from the four FIFOs. Every piece of per-slot state (ring addresses, frame records, segment identity, frame index, cut and abort state) is in the engine domain, and the link keeps no state per slot.
 
 We moved the per-slot state out of the link domain after release 2.0, whose 24 dual-clock rings and per-ring framer put about 16,000 cells into the link region and kept the link clock from closing (``runs/pnr-sweep-cdc3139.md``). This section supersedes the release 2.0 rings' link side, the framer's per-ring context, the ring interface and its stale-status rules, whose text is kept as superseded design in ``runs/output-rings-superseded-4551104.md``.
 
 Rings
 ~~~~~
 
-Each engine has one 512x72 single-clock memory split into six rings of 85 entries, one per slot. The write side keeps the packing of release 2.0. The loop's tokens and marks are registered on entry. Tokens are packed three to a tokens entry in a per-ring pack, a start mark becomes a start entry and an end mark an end entry, which first turns a partial pack into a tokens entry of one or two tokens. The write port serves pending entries one a cycle, starts first, then tokens entries, then ends, each kind round-robin over the rings, so a start waits only behind other starts and a full pack at most twelve cycles. A ring's own entries still leave in the order they arrived, because while a ring's end waits its next start waits for it.
-
-``ring_room[r]`` is a register, high while ring ``r`` can take what one more turn of its slot can bring (a partial pack, an end and the next start) beside every entry already on its way (written, pending, packed, in the input register or granted). It is also low while ring ``r`` has an end entry pending or a mark on the loop's output or the rings' input, so the next segment's start never overtakes the end. Only a waiting end can cost a turn, the initial turn of the next segment.
-
-A ring entry is one of three kinds:
+One 512x72 memory in two DP16KD holds an engine's six rings of 85 entries, ring ``r`` at addresses ``85 r`` to ``85 r + 84``, with a 9-bit write address that wraps inside the ring. It is read through the block's own address register, so an entry is out one cycle after its address. The packing and the write arbiter are those of release 2.0. Tokens go three to a tokens entry through a per-ring pack, an end mark first turns a partial pack into a tokens entry of one or two tokens (with zero in the unused places), and the arbiter serves starts, then tokens entries, then ends, each round-robin over the rings, so a ring's own entries leave in the order they arrived.
 
 ============ ====== ========
 Kind [71:70] Name   Fields
 ============ ====== ========
 0            tokens count 1 to 3 in [69:68]; tokens in [19:0] (first), [39:20], [59:40]
 1            start  link image number [3:0], segment [19:4], gx [26:20], gy [33:27], plane [35:34], first row [39:36], rows minus one [43:40], columns minus one [47:44]
-2            end    result [1:0], error code [5:2]
+2            end    result [1:0], error code [5:2], cut [6]
 ============ ====== ========
 
-A segment's entries are a start entry, its tokens entries and an end entry, and only its last tokens entry may hold fewer than three tokens. The write side cuts each ring into frames. A frame ends after its 28th full tokens entry (84 tokens) or after the segment's end entry. For each finished frame the ring records its entry count, its exact token count and whether it is the segment's last. The mover takes frames of a ring in order.
+A frame ends after an end entry, or after its 28th tokens entry when that entry is full. One cycle after a frame's last entry is written, the ring writes a record of it into a 16-entry distributed RAM (entries 1 to 30, tokens 0 to 84, whether it starts or ends its segment, the end entry's cut flag, result and error) and moves its 5-bit frame count.
+
+``ring_room[r]`` is a register, high while all of these hold:
+
+- the ring's level (entries granted and not yet released by the mover) plus what one more turn can bring (a pending tokens entry, a non-empty pack, a token in the input register, an entry granted a cycle before, a pending start) is at most 81 of 85;
+- the ring holds at most 9 finished frames;
+- no end entry of the ring is pending and no mark for it is on the loop's output or in the input register;
+- outside a purge, at most one segment of the ring owes its last or abort frame;
+- no flush started in the last five cycles, and the engine-domain reset is low.
 
 Frame mover
 ~~~~~~~~~~~
 
-The mover keeps, per slot, the open segment's identity (from its start entry) and the index of its next frame, counted from 0 for the segment's first frame. It takes a finished frame from a ring only while its frame FIFO shows ``write_room``, and copies it one entry a cycle into the FIFO as one head entry and the frame's tokens entries. The rings are served round-robin by frame.
+The mover keeps per slot the open segment's identity and its next frame index, and per ring a queue of two abort frames. For each ring it registers the next job from the ring's oldest record: an abort when one is queued and the FIFO has room, a skip when the frame was flushed or ends with a cut end entry (and, for a last frame, the abort queue has space), and otherwise a copy while the FIFO has room. Room is ``frame_room`` registered on entry with ``frame_flushing`` low. Jobs are taken round-robin over the rings, one at a time.
 
-A full frame takes 29 FIFO writes and at most 30 cycles, so a mover moves at least 250 million tokens a second against the 90 million that its engine makes. When all six slots cut frames in the same cycles, the last waits about 175 cycles for its copy. Its ring then has at least 57 free entries, and its slot fills about 10 of them in that time.
+A copy reads the frame's start entry, or its first tokens entry twice when it has none, then its tokens entries one a cycle, so it writes ``1 + ceil(n / 3)`` FIFO entries in as many cycles. The end entry is never read, because its fields are in the record. A skip or an abort takes one cycle, and the next job is loaded in the last read cycle of the one before. The first entry of a job becomes the head: the start entry's identity and index 0 when the frame has a start, otherwise the slot's kept identity and index, with kind 1 and the record's result and error for a last frame and kind 0 for a data frame. An abort head carries the queued identity and index, kind 2, no tokens, result 3 and error 0. The outputs ``frame_write``, ``frame_data`` and ``frame_end`` are registers three stages after the read address.
 
-An engine's ``output_pending`` is high while any of its rings holds a finished frame, while the mover copies a frame, and while any of its writes is in the pipeline to the FIFO. The number fence uses it (Control, Number fence).
+A job commits with its last entry. A copy sets the slot's identity to the head's and its index to the head's plus one, and releases the frame's entries to its ring. A skip releases the frame, takes a start's identity with index 0, and for a last frame queues an abort with the head's identity and index. An abort commit takes the abort off its queue. ``output_pending`` is a register, high from the cycle after any of these: a finished frame not yet committed, a queued abort, a job in the pipeline, a write in the output register. An end entry on its way through the write port (up to five cycles after the end mark) does not count, and control's 64-cycle ``FENCE_HOLD`` covers it.
+
+Flushes
+~~~~~~~
+
+A purge (a rise of the registered ``ring_purge``) and a FIFO flush (a rise of the registered ``frame_flushing``) each start one flush.
+
+- In the flush's first cycle the write port grants nothing, pending tokens entries and packs are dropped, every ring whose segment is open is cut, and a pending end entry gets its cut flag. A cut ring drops its segment's later tokens and still writes its end entry, with the cut flag.
+- A start taken while the registered purge is high is cut at once, and its start entry is written, so its abort carries its identity with index 0.
+- Four cycles later every entry granted before the flush is written and counted, and the mover marks every frame finished so far as flushed. It takes no job in those five cycles. A flushed frame is skipped, and a flushed last frame brings an abort.
+- A copy or abort under way at a purge completes. At the rise of ``frame_flushing`` the mover abandons every copy and abort under way and writes nothing while it is high, and ``frame_write`` is low in every cycle after one with ``frame_flushing`` high. A copy cut short leaves its frame in the ring, where the flush marks it. Skips go on during a FIFO flush.
+
+The frames of a segment follow these rules:
+
+- A frame's index is the number of frames of its segment that the mover completed before it (all entries written with ``frame_flushing`` low), and an abort frame's index is that number at the abort.
+- An abort frame is written for exactly these segments: one open on the ring side at a flush's first cycle (the second cycle after ``ring_purge`` or ``frame_flushing`` is first high), one whose start mark reaches the rings while the registered purge is high, and one that had ended without its last frame taken. For a purge a last frame is taken when its copy was loaded before the flush's first cycle, and for a FIFO flush when its copy completed before ``frame_flushing`` rose. A segment cut by a FIFO flush gets its abort after ``frame_flushing`` falls.
+- Every other segment ends with exactly one last frame, no frame follows a segment's last or abort frame, and a data frame holds exactly 84 tokens.
+
+Budgets
+~~~~~~~
+
+- Rate. Frames go back to back in 29 cycles, 84 / 29 x 90 MHz = 260.7 million tokens a second a mover, against 90 million from its engine.
+- FIFO room. A job is chosen on room two cycles old, and ``write_room`` counts a write up to four cycles late. At most 10 entries are then not yet counted, and 10 plus a job's 29 is within the 64 that ``write_room`` keeps free.
+- Six slots at once. When all six rings finish a full frame in the same cycle, the last waits about 150 cycles, in which its slot adds at most 9 entries, well within 85 beside its frame of 30.
+- Records. At most 9 finished frames at a turn and at most 7 entries still to come close at most 16 frames.
+- Aborts. Outside a purge at most one segment of a ring owes a terminal frame and a second can end after that turn, so the queue of two takes every flushed last frame without FIFO room, and a slot that faces a full ring with the link held still gets its turns again during a purge.
 
 Frame FIFO entries
 ~~~~~~~~~~~~~~~~~~
@@ -66,7 +95,7 @@ Port               Width Direction Meaning
 ================== ===== ========= ========
 ``write_clock``    1     in        engine clock
 ``write_reset``    1     in        engine-domain reset
-``write_valid``    1     in        one entry; never while ``write_flushing`` is high
+``write_valid``    1     in        one entry; dropped while ``write_flushing`` is high
 ``write_data``     72    in        head or tokens entry
 ``write_end``      1     in        the entry is its frame's last, which publishes the frame
 ``write_room``     1     out       registered; at least 64 entries free, counting every accepted write
@@ -91,27 +120,25 @@ Resets
 
 Each side of a frame FIFO takes the other side's reset through its reset crossing, and a reset of either side flushes both sides.
 
-- **Engine-domain reset.** The rings, movers and FIFOs are flushed, so no frame that was unread at the reset is sent. The framer sees ``read_flushing`` rise, drops a frame that it has only partly read from that FIFO, and sends one reset frame (Link, Frames) behind every frame that it has published and ahead of every frame that it builds after the flush. Several FIFOs that flush in nearby cycles can give one or several reset frames. The receiver ends every open segment of the epoch at a reset frame. Control reports every open image aborted and fences every link image number, as before.
-- **SDRAM purge.** ``ring_purge`` flushes the rings' unmoved entries and cuts every segment whose last frame has not reached the FIFO, as the flush of release 2.0 did. Segments that start while the purge is high are cut at their start. Each cut segment drops its later tokens and, at its end, the ring writes one abort frame (kind 2, no tokens, result 3, error code 0, the segment's identity and next frame index). Whole frames already in a FIFO are sent. Each abort frame gives its beat.
-- **Link-domain reset.** The FIFOs and the replay buffer are flushed and the epoch advances. The engine side sees ``write_flushing`` rise, flushes its rings and cuts every open segment as for a purge, and each cut segment ends with an abort frame in the new epoch. Control marks every listed image with a segment handed out as touched and retires it aborted once its segments have ended, so a segment whose last frame was flushed leaves no image waiting. Segments of a touched image that are handed out after the reset reach the receiver as new segments of the new epoch, and the host sees the image aborted.
+- **Engine-domain reset.** The rings, movers and FIFOs are flushed, so no frame that was unread at the reset is sent. The framer sees ``read_flushing`` rise, drops a frame that it has only partly read from that FIFO, and sends one reset frame (Link, Frames) behind every frame that it has published and ahead of every frame that it builds after the flush. Several FIFOs that flush in nearby cycles can give one or several reset frames. Control reports every open image aborted and fences every link image number. ``output_pending`` is low after the reset, and ``ring_room`` is low while it is high.
+- **SDRAM purge.** ``ring_purge`` starts a flush of the rings, as above. Whole frames already in a FIFO are sent, and each abort frame gives its beat.
+- **Link-domain reset.** The FIFOs and the replay buffer are flushed and the epoch advances. The engine side flushes on the rise of ``frame_flushing``, and each cut segment ends with an abort frame in the new epoch. Control marks every listed image with a segment handed out as touched and retires it aborted once its segments have ended. Segments of a touched image that are handed out after the reset reach the receiver as new segments of the new epoch, and the host sees the image aborted.
 
 No port accepts a transfer while the logic behind it is in reset. ``write_room`` is low while ``write_flushing`` is high, and ``read_frame`` is low while ``read_flushing`` is high. Writes that reach the FIFO while it flushes are dropped, and a frame whose entries were partly dropped is never published.
 
 Ports of the engine
 ~~~~~~~~~~~~~~~~~~~
 
-The ring read side of release 2.0 (``frame_ready``, ``ring_level``, ``flushing``, ``read_enable``, ``read_slot``, ``read_data``) is gone. An engine drives its FIFO's write side and gives control one level.
+An engine drives its FIFO's write side and gives control one level, and ``link_clock`` and ``link_reset`` are no longer engine ports. ``link_core`` takes the four FIFOs' read sides (Link, Module ports), and ``decoder_core`` holds the FIFOs as ``frame_fifos[e].fifo``.
 
 ================== ===== ========= ========
 Port               Width Direction Meaning
 ================== ===== ========= ========
-``ring_purge``     1     in        from control, as before
-``frame_write``    1     out       to ``write_valid`` of the engine's frame FIFO
-``frame_data``     72    out       to ``write_data``
-``frame_end``      1     out       to ``write_end``
-``frame_room``     1     in        from ``write_room``
-``frame_flushing`` 1     in        from ``write_flushing``
-``output_pending`` 1     out       registered; a finished frame waits in a ring or is being moved
+``ring_purge``     1     in        from control's register
+``frame_write``    1     out       registered, to the FIFO's ``write_valid``
+``frame_data``     72    out       registered, head or tokens entry
+``frame_end``      1     out       registered, the frame's last entry
+``frame_room``     1     in        the FIFO's ``write_room``, registered on entry
+``frame_flushing`` 1     in        the FIFO's ``write_flushing``
+``output_pending`` 1     out       registered
 ================== ===== ========= ========
-
-``link_core`` takes the four FIFOs' read sides (Link, Module ports), and ``decoder_core`` holds the FIFOs as ``frame_fifos[e].fifo``.

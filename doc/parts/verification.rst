@@ -3,57 +3,7 @@ Verification
 
 Two independent checks stand beside the Python model. The format tests check the model against the format note, and the top-level testbench checks the card against the model's expected tokens. Neither is written from the code it checks. Commands are given from the repository's top folder, and simulations build under ``build/sim`` with Verilator (``--binary --timing -j 4 --timescale 1ps/1ps``).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Test set
-     - Command
-   * - format, model and flow tests
-     - ``make test``
-   * - model self-tests
-     - ``make -C sim selftest``
-   * - link protocol models
-     - ``make model``
-   * - dual-clock FIFO, handshake
-     - ``make -C sim/common``
-   * - host unit
-     - ``make -C sim/host run``, ``planted``
-   * - SDRAM unit
-     - ``make -C sim/sdram run``, ``run-full``, ``planted``
-   * - control unit
-     - ``make -C sim/control test`` (98 runs), ``faults``, ``upgrade-budget``
-   * - engine
-     - ``make -C sim/engine test``, ``rate``
-   * - slot reader
-     - ``make -C sim/engine_io``
-   * - link core, link with rings
-     - ``make -C sim/link test``, ``make -C sim/link_rings test``
-   * - first cycle after reset
-     - ``make -C sim first-cycle``, faults ``make -C sim/first_cycle planted`` and ``planted-phases``
-   * - interface checks
-     - ``make -C sim/checks plants``
-   * - reset sweeps
-     - ``make -C sim/link reset-sweep``, ``make -C sim/link_rings reset-sweep``
-   * - flush order
-     - ``make -C sim/crossing_proof check``, faults ``planted``
-   * - top-level short tests
-     - ``make sim-short`` (12 tests), ``make sim-short-upgrade``
-   * - mixed profiles
-     - ``make -C sim sim-profile-mix``, ``make -C sim sim-sparse-upgrade``
-   * - upgrade and fallback
-     - ``make -C sim boot``, fault ``+fault=no_fallback``
-   * - rate runs
-     - ``make cases``, then ``make sim-full`` and ``make sim-full-upgrade``
-   * - line coverage
-     - ``make coverage`` (90% target over ``rtl/``)
-   * - four-state run
-     - ``make sim-icarus``
-   * - netlist smoke test
-     - ``make synth``, then ``make sim-netlist``
-   * - drawn planted faults
-     - ``make mutants``
-
-``make ci`` and ``make release`` run the sets that the Implementation flow section lists. The other unit testbenches, the reset sweeps, the flush-order check, ``sim-sparse-upgrade``, the interface checks' plants and every ``faults`` or ``planted`` target run in neither and are started by hand. A known-failures file beside a test set (``sim/top``, ``sim/first_cycle``, ``sim/crossing_proof``) lists each expected failure with its reason, and the run fails when a listed test passes.
+Besides ``make test`` (the format, model and flow tests) and the short top-level tests, the unit testbenches run by hand as ``make -C sim/<unit> test`` or ``run`` (``common``, ``host``, ``sdram``, ``control``, ``engine``, ``engine_io``, ``link``), with the first-cycle set (``make -C sim first-cycle``), the interface checks' plants (``make -C sim/checks plants``), the reset sweeps (``reset-sweep``), the flush-order check (``make -C sim/crossing_proof check``), ``make -C sim sim-sparse-upgrade`` and every ``faults`` or ``planted`` target. ``make ci`` and ``make release`` run the sets that the Implementation flow section lists. A known-failures file beside a test set lists each expected failure with its reason, and the run fails when a listed test passes.
 
 The format tests (``model/tests``) compare the model with a second, small reading of the format note (``test_format_kit.py``), edit good codestreams field by field to get every error code with every check, and cover profile 1. Every test names in its docstring the rule it checks.
 
