@@ -65,7 +65,7 @@ Bits  Width Field
 
 Token ``i`` of the frame takes payload bits ``20i + 19`` to ``20i``, and payload bit ``p`` is bit ``p mod 56`` of word ``1 + p div 56``. Bits past the last token in the last payload word are zero.
 
-The result is 0 OK, 1 group-end state mismatch, 2 decode error or 3 aborted, with the format's error code. An abort frame carries no tokens, result 3 and error code 0, and tells the receiver that the rest of the segment will not come. A reset frame carries no tokens and every other header and tail field zero, ends every open segment of its epoch at the receiver, and gives no beat (Output path, Resets).
+The result is 0 OK, 1 group-end state mismatch, 2 decode error or 3 aborted, with the format's error code. An abort frame carries no tokens, result 3 and error code 0, and tells the receiver that the rest of the segment will not come. A reset frame is the header word ``3 | seq << 2`` and a tail word that holds only the CRC (``0x00000000000003`` and ``0x000000c7c5a44a`` for sequence number 0, ``0x0000000000029f`` and ``0x000000d02ab2bf`` for 0xA7). It ends every open segment of its epoch at the receiver and gives no beat (Output path, Resets).
 
 The receiver learns a frame's length from its header alone and checks it against the framing codes:
 
@@ -139,7 +139,7 @@ Receiver rules
 
 The receiver holds 16 frames. It keeps an expected sequence number, a resend flag and the epoch it adopted last.
 
-- A frame with a good CRC and the expected sequence number is stored, the expected number advances and the resend flag clears. A stored reset frame ends every incomplete segment of the current epoch.
+- A frame with a good CRC and the expected sequence number is stored, the expected number advances and the resend flag clears. A stored reset frame ends every incomplete segment of the current epoch. A reset frame with any other field set still does so, and the receiver model reports it as an error of the transmitter. A segment that a reset frame ended gets no further frame in that epoch, and a frame of its identity with index 0 opens a new segment.
 - A frame with a bad CRC, or a good one numbered ahead of the expected number, is dropped and sets the resend flag.
 - A good frame numbered up to 128 behind the expected number is a copy of a stored frame. It is dropped and leaves the resend flag alone.
 - A sync word whose epoch differs from the receiver's is adopted: the receiver takes its epoch and sequence number, clears the resend flag and ends every incomplete segment of the previous epoch. A sync word of the receiver's own epoch leaves the expected number alone.

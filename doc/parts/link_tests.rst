@@ -4,27 +4,13 @@ Link tests
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The link rules are model-checked with rumur, and ``make model`` runs three models and the rule variants that must fail. The models check the receiver buffer (no frame arrives to a full buffer), the replay buffer (a frame is freed only after the receiver stored it, and a slot is never filled while it is sent), data and order (each stored frame is the next one built, never twice, and a frame is skipped only when a reset discarded it) and progress (no deadlock, and from every state all frames can still be delivered).
+``make model`` checks the link protocol with three Murphi models (rumur, C built with ``-O2 -mcx16``, 300 s a run), and each flawed variant in ``formal/Makefile`` must fail with the message named there. A run whose edit changes nothing fails.
 
-.. list-table::
-   :header-rows: 1
+- ``link_messages`` has the replay transmitter, the credit receiver, both lines and two segments of two frames. It checks that every frame is stored once and in order or lost to a reset, that no frame is freed before it is stored, that no segment stays open, that no frame of a segment follows the reset frame that ended it, and that every segment starts at frame 0. It runs in three configurations: two link-domain resets or configurations with damaged and lost words and messages, one engine-domain reset with the same faults, and both resets with lost messages only.
+- ``link_pipeline`` steps the framer, sender, sequence registers and receiver once a link cycle, with four-word data frames, a two-word last frame and one damaged word. It has no resets, so the framer's drop of a partly read frame and the reset frame are not in it.
+- ``link_images`` has control's list, beat counts and number fence, the engines, rings, frame FIFOs and the framer's beats, with stray beats and resets of every domain. The fence's wait for a pending reset frame is not in it, and its list holds one image.
 
-   * - Model
-     - Contents
-     - Size
-   * - ``link_messages``
-     - transmitter and receiver rules, the frame line and the credit line, damaged or lost words, lost messages, timeouts at any time, two resets, each a link-domain reset or a configuration
-     - 2 replay slots, 2 receiver frames, 4 frames, numbers modulo 5 from 3, epoch modulo 4, 2 words and 2 messages in flight
-   * - ``link_pipeline``
-     - one rule firing per link cycle: framer fill and publish with the registered free-slot test, sender with back-to-back frames and the frame length read from the slot, messages checked a cycle before they are applied, sequence update, timeouts, word-by-word receiver that counts to the header's length, a damaged word
-     - 2 slots, 2 receiver frames, 3 frames (two data frames of 4 words and a last frame of 2), numbers modulo 6 from 4, 1 training word, 1 damaged word
-   * - ``link_images``
-     - control's image list with link image numbers, segment hand-out, beat counts and the number fence, engine slots, output rings, the framer's beats in order, the link's fence answer, stray beats, link-domain, engine-domain and SDRAM-domain resets with the purge
-     - 4 images, 2 numbers, a list of 1, 2 segments an image, 2 slots, 3 frames in the rings, 3 beats in flight, 3 resets, 1 stray beat
-
-The models leave out time (timeouts fire at any moment), the frame length in the message model, resets and epochs in the pipeline model, which damages one word a run to stay within five minutes (``runs/link-models.md``), and two listed images sharing a number in the image model. None of them has the output path of the engine domain, its reset frame or the frame FIFOs. Each of the 15 variants in ``formal/Makefile`` changes one rule (the sync word's number, the epoch's echo and width, the slot and update stalls, the receiver's frame length, the timeouts, and the image model's segment check, number fence, fence drain and guard) and must fail with the error named there.
-
-Each counterexample is also a case in ``tests/cases/link`` that the Python model runs with the specified rules and with the flawed one. The frame length rule is covered by the Python model's word receiver tests.
+The states and times of each run are in ``runs/link-models-268bcbf.md``. No run has an engine-domain reset together with line faults and a link-domain reset, or two engine-domain resets, because such a run takes about 130 million states. Each counterexample is also a case in ``tests/cases/link`` that the Python model runs with the specified rules and with the flawed one.
 
 Link testbenches
 ~~~~~~~~~~~~~~~~

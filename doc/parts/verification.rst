@@ -70,7 +70,7 @@ Boot, four-state and netlist runs
 
 ``tb_boot`` holds both builds of ``diskos_top`` with a model of the configuration engine, which takes the image at the boot address when it has the preamble within its first 4 KB, the LFE5U-85F's IDCODE, a matching CRC16 and DONE, and otherwise boots the golden image. The test reads ``VERSION`` bit 16 after power-up, after programming a good upgrade image and rebooting, after a reboot back, and after images with a flipped bit, a wrong IDCODE and an erased slot, with exactly three fallbacks. The fallback is modelled, not seen on a device.
 
-``sim-icarus`` writes the elaborated design as Verilog after ``proc`` and runs it in Icarus 13, which checks every control output for unknowns from 20 us to 370 us after the board reset. ``+plant`` forces ``bridge_rd_n`` to X for 1 us and must fail. ``sim-netlist`` runs ``smoke`` on the synthesized netlist with Yosys's ``ecp5/cells_sim.v``. The model self-tests check the SDRAM, link receiver, flash and bridge models without the RTL, each with planted faults, among them ``link_selftest +skip_reset_frame``, whose reference transmitter leaves out the reset frame after an engine-domain reset. The receiver model also fails a reset frame with any field set and a frame of a segment that a reset frame ended.
+``sim-icarus`` writes the elaborated design as Verilog after ``proc`` and runs it in Icarus 13, which checks every control output for unknowns from 20 us to 370 us after the board reset. ``+plant`` forces ``bridge_rd_n`` to X for 1 us and must fail. ``sim-netlist`` runs ``smoke`` on the synthesized netlist with Yosys's ``ecp5/cells_sim.v``. The model self-tests check the SDRAM, link receiver, flash and bridge models without the RTL, each with planted faults, among them ``link_selftest +skip_reset_frame``, whose reference transmitter leaves out the reset frame after an engine-domain reset.
 
 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
