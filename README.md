@@ -4,7 +4,7 @@ The FPGA image of the decode card: a JPEG XL-profile entropy decoder in SystemVe
 
 One source gives two images. The shipping image goes in the flash's golden slot and decodes profile 0 (36 clusters). The upgrade image is the same RTL with `UPGRADE_SLOT` set on `diskos_top`, goes in the upgrade slot at 0x400000 and also decodes profile 1 (40 clusters, 157 P + 2 contexts). The pinout is the one frozen at release 1.0. Release 2.1 moves the output path's per-slot state into the engine domain (specification, Output path).
 
-The documents are `doc/specification.rst` (design, budgets, pins, clocks, resets, crossings, floorplan, units), `doc/interface.rst` (host port, link, requests that meet), `doc/units.rst`, `doc/format.rst`, `doc/design_review.rst` and `doc/verification.rst`. `runs/` holds the run records.
+`doc/` holds the specification, the interface specification, the unit interfaces, the format note, the design review and the verification notes, and `runs/` the run records.
 
 ## Build and test
 
@@ -12,7 +12,7 @@ The documents are `doc/specification.rst` (design, budgets, pins, clocks, resets
 make -k -j4 ci
 ```
 
-`.ci/run` runs this command: lint, Python tests, the short top-level, mixed-profile, boot and first-cycle tests of both builds, synthesis with the pin check, pack, and the planted faults. `make release` runs CI on a clean checkout, then the seed runs of both builds (`make pnr-seeds`, `make pnr-seeds-upgrade`), the flash image, the rate cases and full-length rate runs of both builds, coverage, the four-state run, the netlist smoke test and the Murphi link models (`make model`, Debian package `rumur`). Unit testbenches, reset sweeps and the `faults` and `planted` targets run by hand (verification notes). `python3 flow/check_docs.py --max-bytes 200000` checks the documents.
+`.ci/run` runs this command: lint, Python tests, the short top-level, mixed-profile, boot and first-cycle tests of both builds, synthesis with the pin check, pack, and the planted faults. `make release` runs CI on a clean checkout, then the seed runs of both builds (`make pnr-seeds`, `make pnr-seeds-upgrade`), the flash image, the rate cases and full-length rate runs of both builds, coverage, the four-state run, the netlist smoke test and the Murphi link models (`make model`, Debian package `rumur`). Unit testbenches and `faults` and `planted` targets run by hand. `python3 flow/check_docs.py --max-bytes 200000` checks the documents.
 
 `make pnr-seeds` routes the committed seed (`SEED` or `UPGRADE_SEED`, both 1) and three others. As `flow/timing_report.py --summary` applies it, the step fails when the committed seed misses a clock or another timing check, when none of the other three closes every clock, or when a run has no post-route timing report. Another missed seed does not fail it. The step then runs `make pnr` on the committed seed, whose timing, region, crossing and skew checks each fail the step.
 
@@ -55,10 +55,8 @@ make -k -j4 ci
 
 - Closure depends on the seed (engine 9 ps and link 102 ps of slack on the committed seed), and the link clock is the limit, with 5 to 9 ns of routing in a link region of about 16,000 cells (`runs/pnr-sweep-cdc3139.md`). Regions, anchors, the boundary round and three ring variants did not raise it (`runs/floorplan-144ad5b.md`, `runs/placement-anchors-80d73e4.md`, `runs/boundary-a3a5d85.md`).
 - The boundary round fails control run `overrun` seed 2 beside the acknowledgement round (`runs/boundary-a3a5d85.md`).
-- The control unit alone misses the 200 MHz link bar on some seeds on the acknowledged FIFO's `write_ready` (`runs/link-acks-55867f5.md`). Out-of-context margins are thin (`runs/engine-ooc.md`).
-- `flow/region_restore.py` moves region cells back before routing but not carry or RAM-mode cells (`runs/pnr-region-restore.md`).
+- The control unit alone misses the 200 MHz link bar on some seeds, 196.93 MHz on shipping seed 2 at c6a172f, in the acknowledged FIFO's `write_ready` (`runs/link-acks-55867f5.md`, `runs/control-reader-hold-c6a172f.md`). Out-of-context margins are thin (`runs/engine-ooc.md`).
 - 40-cluster images need 17,480 tokens plus 340 a microsecond of section wait. The parse hold covers first loads only, so a later load of an image that already holds its number can still wait 4.8 us for a table chunk, and while a fence stays unanswered the parser, and with it younger images' checks and error reports, waits too (`runs/control-reader-hold-c6a172f.md`).
-- The control unit alone misses the 200 MHz link bar on shipping seed 2 at c6a172f (196.93 MHz) in the acknowledged-segment FIFO (`runs/control-reader-hold-c6a172f.md`).
 - Sparse 256-token-segment images run at 331.7 M tokens/s, cause not found (`runs/review-upgrade-7b49cdf.md`).
 - `make -C sim/control faults` misses 2 of 16 planted faults (`runs/control-testbench-4551104.md`).
 - `engine_tables` and `engine_loop` are not proven equivalent across `UPGRADE_SLOT` (`runs/review-upgrade-7b49cdf.md`).
@@ -69,7 +67,7 @@ make -k -j4 ci
 - `make -C sim/link test` fails on its planted early-fence fault on seed 2, and two runs of a 40-seed reset sweep fail on unchanged RTL (`runs/link-beat-port-c3c1601.md`, `runs/testbench-fence-feeder-2c713d1.md`).
 - The registered beat port costs the framer waits and `link_core` 5 to 16 MHz alone, cause unknown (`runs/link-beat-port-c3c1601.md`).
 - The slot reader relies on four-byte fetch words. The interface checks miss the planted `accept_busy_reader`, and an early fence answer in 7 of 36 settings (`runs/interface-checks-1c48985.md`).
-- The SDRAM task pick and the host reply path are registered, without assertions on their older state (`runs/sdram-host-registered-8e9b0e0.md`).
+- No assertion covers the registered SDRAM task pick (`runs/sdram-host-registered-8e9b0e0.md`).
 - A beat queued behind a busy slot when an SDRAM reset cancels its words waits without end; control never does this, and `engine_tb` avoids it (`runs/testbench-fence-feeder-2c713d1.md`).
 - A damaged beat naming a handed-out segment would be counted, and a last beat flushed by a link reset reports its image aborted (`runs/link-acks-55867f5.md`).
 - Any 16 frames in a row must average 39.1 tokens for 340 M tokens/s, so an all-zero image 8 pixels tall runs at about 139 M (review row 33, `runs/link-short-frames.md`).
@@ -77,9 +75,13 @@ make -k -j4 ci
 - After an SDRAM-side loss the host port reads not ready for about 10 us while it sweeps its log, and a lost SDRAM PLL lock leaves an open row open (`runs/host-ooc.md`).
 - Link fence runs at write rates of 50 and 100 time out, and `slot_reader_tb` reports a needless bubble on 6 of 40 seeds at write clocks 1.3 to 2.5 times the engine clock, at 2f69509 (`runs/readme-status-4551104.md`).
 - The golden fallback is assumed from the dual-boot documentation, and `tb_boot` models it (`runs/flash-boot-334582b.md`).
-- Pad, skew and clock-network timing rest on assumed figures outside nextpnr's model (`runs/release-c81682b.md`).
+- Pad, skew and clock-network timing rest on assumed figures (`runs/release-c81682b.md`).
 - The case manifest came after the pad ring, and three rate cases after the RTL (`runs/rate-cases-f786a56.md`).
 - Coverage counts Verilator's line points per block, and the full-ring test fills the 64 image records, not 32 MB (`runs/release-c81682b.md`).
 - Yosys warns 16 times about missing asynchronous load values, all block-local temporaries of the release 2.0 `output_rings` (`runs/synth-47376b4.md`).
 - The design takes 44,409 LUT4 sites (shipping) and 44,423 (upgrade) at the release and 129 block RAMs, against the plan's 46,900 and 144 (`runs/readme-status-4551104.md`).
-- The output path's RTL, testbenches and runs are not yet on this branch; the Murphi models do not cover it.
+- The rings and mover add about 1,770 LUTs and 730 flip-flops to an engine (8,742 packed LUTs at b5e96b1 against 6,968), about 7,100 LUTs for four, against the plan's few hundred a engine (`runs/engine-ooc.md`).
+- With segments assigned through purges and the link held still, cut segments fill a ring's 16 frame records and a slot waits for ever. `output_path_purge_assign` (seed 22) is a listed known failure, and control assigns nothing during a memory abort.
+- An abort frame after a FIFO flush can carry an index one above the frames the receiver saw, and `frame_write` can be high in the first flushing cycle, which the FIFO drops. `engine_tb` holds `ring_purge` low, so a purge with the real loop is not simulated at engine level.
+- The link models have no run with an engine-domain reset beside line faults and a link-domain reset, nor the framer's drop of a partly read frame in the pipeline model, and the receiver model reports a stale frame 0 after a reset frame only as a segment left open (`runs/link-models-268bcbf.md`).
+- `link_reset_held` finds the held frame by hierarchical name, so it cannot run on the netlist.
