@@ -218,15 +218,15 @@ Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: f
      - ``handshake_phases`` checks the three-cycle hold.
      - ``make -C sim/first_cycle planted-phases``
    * - 39
-     - Flush-order faults and a binary write pointer pass every zero-delay run.
+     - Flush-order faults and a binary FIFO write pointer pass every zero-delay run.
      - medium
-     - Skewed ``sync_bit`` sweeps and a bounded check of ``flush_handshake``. The faults in ``dc_fifo`` and the binary write pointer are not caught.
-     - ``skew_*`` runs; ``make -C sim/crossing_proof check``, which fails to elaborate at 072051f
+     - Bounded checks of ``flush_handshake`` and of a ``dc_fifo`` whose synchronizer bits may arrive a step apart (``fifo_order``).
+     - ``make -C sim/crossing_proof planted``
    * - 40
-     - A reset during a flush's echo lets the write side take the earlier echo for the next flush and clear a moved pointer.
+     - A reset during a flush's echo lets the write side take an earlier echo for the next flush and clear a moved pointer.
      - medium
-     - Open. The write side should take an echo only after seeing it low since it raised ``write_flush``.
-     - ``make -C sim/crossing_proof check`` task ``any_resets``, a listed known failure
+     - Flush levels are registers without reset that move only at edges in four-phase order. A write reset in the release waits for the echo to fall, and a read reset only raises the request.
+     - ``make -C sim/crossing_proof check``, task ``any_resets`` (failed at step 32 before)
 
 Field upgrade
 -------------
@@ -243,14 +243,14 @@ Rows 41 to 45 come from a reading of the field upgrade at 7b49cdf (``runs/review
      - Fix
      - Covered by
    * - 41
-     - A sparse 24-group image coding 40 clusters. The job takes 3,092 cycles from its first section word, and the first job of a run waits 429 more behind a segment-table read, so an 18,000-token image is 3.2 us short of 340 M tokens/s.
+     - A sparse 24-group image coding 40 clusters waits 429 cycles for its first section word behind a table read and is 3.2 us short of 340 M tokens/s.
      - medium
      - The parse hold keeps the parser's reads behind a first load that has its banks (c6a172f). A later load of an image with a number can still wait for a table chunk.
      - ``make -C sim/control upgrade-budget``: ``sparse_planes_p1`` meets its budget with 0.9 us to spare at c6a172f (3.2 us short before); top-level rate case ``small_p1``
    * - 42
-     - No test puts both profiles into the two banks of one engine, and a loop taking bank 0's profile for both passes.
+     - No test puts both profiles into the two banks of one engine.
      - low
-     - A top-level test alternates 21 profile-0 and 21 profile-1 images.
+     - A top-level test alternating 21 profile-0 and 21 profile-1 images.
      - ``make -C sim sim-profile-mix`` in CI
    * - 43
      - ``profile1_rate_small`` never loads a 40-cluster section near 18,432 tokens.
@@ -258,7 +258,7 @@ Rows 41 to 45 come from a reading of the field upgrade at 7b49cdf (``runs/review
      - Open.
      - ``sim-full-upgrade``; control job cycles
    * - 44
-     - The growth limit is checked on whole modules, where the map write fold's +18.8% shows as +0.3% and +4.2%.
+     - The growth limit is checked on whole modules, which hide the map write fold's +18.8%.
      - low
      - None needed: context selection and the map stay within a tenth.
      - ``make unit-growth``; cone counts in ``runs/review-upgrade-7b49cdf.md``

@@ -3,9 +3,11 @@ Clock crossings
 
 Every signal that passes between clock domains goes through one of the modules in ``rtl/common``. A Gray-coded pointer or a single level passes through ``sync_bit``, a word through a ``dc_fifo``, a ``handshake`` or a frame FIFO, and a reset is released through ``reset_sync``. Nothing else samples a signal of another clock, except the five unbounded start-up paths at the end of the bound table.
 
-``reset_sync`` asserts its output as soon as ``reset_in`` rises and releases it on the ``STAGES``-th rising clock edge after ``reset_in`` falls (two by default). Every ``dc_fifo`` and ``handshake`` holds one more with three stages, which carries the far side's reset into the near side. ``write_ready`` and ``source_ready`` therefore fall as the far reset asserts, without waiting for a near-side edge, and stay low for three near-side cycles after its release and, in the FIFO, until the flush is done. A word offered from the cycle in which the far reset asserts up to the release is never taken.
+``reset_sync`` asserts its output as soon as ``reset_in`` rises and releases it on the ``STAGES``-th rising clock edge after ``reset_in`` falls (two by default). The top level gives each domain one.
 
-Note that this fall is not timed against the near clock. A far reset that asserts shortly before a near-side edge can be taken as a transfer by some of the user's flops and not by others. The FIFO's own pointer can tear the same way, but the flush that follows clears it before the read side looks at it.
+No port of a ``dc_fifo`` or a ``handshake`` changes its ready output between two edges of its own clock because of the far side's reset. The far reset crosses as a level through a ``sync_bit`` (the FIFO's ``read_request``, the handshake's ``destination_reset_mark``), and ready falls at a near edge, so every flop of the user takes the same decision. Ready can still be high at up to three near edges after the far reset asserts. A FIFO word taken then is kept by the write half and dropped by the flush that the request starts, and never read. A handshake word taken then is either completed by the acknowledge of the reset and lost, or delivered once after the release. The rule that no port accepts a transfer while the logic behind it is in reset holds, because the far half, which is in reset, never sees such a word. After the far reset falls, ``write_ready`` stays low until the flush is over on both sides, and ``source_ready`` for three source edges. The near side's own reset still lowers ready as it asserts.
+
+``flush_handshake`` is the same four-phase flush as a module of its own. It also starts a flush on ``write_purge`` without a reset, and gives each side the other side's reset through a three-stage ``reset_sync`` (``write_far_reset``, ``read_far_reset``), which asserts as the far reset asserts, without waiting for a near edge. Pointers take the flush levels alone.
 
 ``sync_bit`` is a chain of ``STAGES`` flops (two by default) with ``WIDTH`` bits. A multi-bit instance may only carry a Gray-coded value or independent bits. Its first flop is named ``stage[0]`` and has no logic in front of it, so the crossing check finds every endpoint by name.
 
@@ -16,14 +18,14 @@ Dual-clock FIFO
 
 The write side has ``write_valid``, ``write_ready``, ``write_data``, ``write_free`` (free words, ``DEPTH_LOG2 + 1`` bits, 0 while flushing) and ``write_flushing``, and the read side ``read_valid`` (low while empty or flushing), ``read_ready``, ``read_data``, ``read_more`` (a second word stands behind the one offered), ``read_level`` (0 while flushing) and ``read_flushing``. ``write_ready`` and ``write_free`` are registers that never overstate room and see a far read one write cycle late.
 
-A reset of either side empties the FIFO on both sides through a four-phase handshake of three levels: ``write_flush``, its echo ``read_flush``, and ``read_request``, which a read-side reset raises. Both sides refuse transfers from the first cycle in which they see any of these until the handshake is back at rest.
+A reset of either side empties the FIFO on both sides through a four-phase handshake of three levels: ``write_flush``, its echo ``read_flush``, and ``read_request``, which a read-side reset raises. The two flush levels are registers without reset that move only at clock edges in the order below, so a reset never cuts a phase short. Both sides refuse transfers from the first cycle in which they see any of these levels, or their own reset, until the handshake is back at rest.
 
-1. The write side raises ``write_flush`` on a reset of either side (the read reset through its ``reset_sync``) or when it sees ``read_request``.
+1. The write side raises ``write_flush`` at a write edge when it has seen its own reset or ``read_request`` and ``read_flush`` is low. A write reset that asserts while the write side waits for the last echo to fall is kept (``write_owed``) until it has fallen.
 2. The read side sees ``write_flush``, clears its pointer and drops ``read_request``, and raises ``read_flush`` one cycle later.
-3. The write side sees ``read_flush``, clears its pointer, and one cycle later drops ``write_flush``, once both resets have ended on the write side and ``read_request`` is low.
+3. The write side sees ``read_flush``, clears its pointer, and one cycle later drops ``write_flush``, once its own reset has ended and ``read_request`` is low.
 4. The read side sees ``write_flush`` fall and drops ``read_flush``. The write side sees that and takes words again.
 
-Neither pointer has an asynchronous reset. Each side clears its pointer only while the other side ignores it, so a Gray pointer never jumps while the far side samples it. A read-side reset drops every word that the write side took before it asserted. The read side is not gated by the write reset, so it may deliver a word written before a write-side reset in the two or three read cycles before it sees ``write_flush``. Both sides take words again at most ``14 Tw + 10 Tr`` after the later reset release (``Tw`` and ``Tr`` the write and read periods), 251 ns at the fetch FIFOs' 100 and 90 MHz.
+A read reset only raises ``read_request`` and never drops ``read_flush``, so the write side never sees an echo fall and rise again. If the read reset ends while the read side still sees ``write_flush``, the read side clears its pointer again and that flush serves both resets. Each side therefore takes an echo or a request only when it belongs to the flush in progress, and clears its pointer only while the other side ignores it. Neither pointer has an asynchronous reset. The read side may deliver words written before a write-side reset for one write period and three read periods after the reset asserts, and a read-side reset drops every word that the write side took before it and in the first three write edges of it.
 
 A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 21). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there, and the word is written at least two read cycles before its pointer is seen.
 
@@ -34,7 +36,7 @@ Handshake
 
 ``handshake`` moves one ``WIDTH``-bit word at a time. The source latches the word into ``held_data`` and raises ``request``. The destination copies ``held_data`` into ``destination_data`` when it sees ``request``, offers it with ``destination_valid`` and raises ``acknowledge`` once it is taken. The source drops ``request`` when it sees ``acknowledge`` and takes the next word after ``acknowledge`` has fallen. A round trip takes about three cycles of each clock.
 
-A source reset stops new words but leaves ``request`` alone, so a word in flight is still delivered. A destination reset drops the copied word and leaves ``acknowledge`` high, which completes a request in flight and loses its word. The source's ``reset_sync`` holds three source cycles past the destination reset's release, because the ``acknowledge`` that a short reset raises can reach the source two or three cycles after the reset asserted.
+A source reset stops new words but leaves ``request`` alone, so a word in flight is still delivered. A destination reset drops the copied word. ``acknowledge`` has no reset either, and while the destination is in reset, and at the first edge after, it follows ``request`` as seen, so it rises only for a request in flight, which it completes.
 
 The ports are ``source_valid``, ``source_ready`` (high while no word is in flight and neither side is in reset), ``source_data``, ``destination_valid``, ``destination_ready`` and ``destination_data`` (a register), each side with its clock and reset.
 
@@ -74,7 +76,7 @@ A level crossing must reach the first synchronizer flop within one destination p
    * - FIFO flush request
      - ``*.read_request_sync.stage[0]``
      - read to write
-     - level, ``sync_bit``
+     - level, ``sync_bit``; also carries the read reset
      - one write period
    * - FIFO storage
      - block RAM read port
@@ -101,9 +103,14 @@ A level crossing must reach the first synchronizer flop within one destination p
      - any to own clock
      - asynchronous assert
      - none
-   * - Far-side reset
-     - ``*.read_reset_sync.chain`` and ``*.read_reset_seen``, the same with ``destination``
-     - read to write, destination to source
+   * - Far-side reset of a handshake
+     - ``*.destination_reset_mark``
+     - destination to source
+     - asynchronous set, then ``*.destination_reset_sync``
+     - none
+   * - Far-side reset of ``flush_handshake``
+     - ``*.read_reset_sync.chain``, ``*.write_reset_sync.chain``
+     - either side
      - asynchronous assert, ``reset_sync``
      - none
    * - Link reset into control
@@ -142,7 +149,7 @@ A level crossing must reach the first synchronizer flop within one destination p
      - oversampled, then a ``sync_bit`` in the credit receiver
      - none
 
-The last five rows are start-up paths outside the common library, each safe for the reason in its method column. A far-side synchronizer's last stage is named after the net it drives (``read_reset_seen`` or ``destination_reset_seen``) and its first stages ``chain``. The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output.
+The last five rows are start-up paths outside the common library, each safe for the reason in its method column. The link reset into the control unit first sets a link-domain flop, so the net into ``stage[0]`` is a plain register output.
 
 Link pair skew
 ~~~~~~~~~~~~~~

@@ -8,40 +8,7 @@ The loop
 
 Slot ``s`` enters stage 1 on cycles ``6n + s`` and leaves stage 6 five cycles later, one cycle before its next stage 1, so no per-slot state memory is needed. The slot state travels down the six stage registers with its turn, and stage 6 writes the next turn's copy straight into the stage 1 register. No turn reads another slot's state.
 
-===== ========
-Stage Work
-===== ========
-1     turn kind, context, cluster map address, LZ77 window read address
-2     cluster from the map, alias and settings read addresses, window word, ``bits_ready``
-3     alias words held beside their blocks, settings layout, ``bits_left`` and ``last_in``
-4     alias entry, cutoff compare, symbol, frequency and offset, overrun limits, ``bits``
-5     ``frequency * (x >> 9) + offset`` (two MULT18X18D), extra bit count and every check
-      on it as a flag, renormalization test, turn readiness registered as strobes
-6     new ``x``, value, error code, state update, token, ring marks, consume, window and
-      neighbor-count writes
-===== ========
-
-.. list-table::
-   :header-rows: 1
-
-   * - Turn
-     - Work
-     - Taken when
-   * - idle
-     - a slot without a segment; stage 6 starts an assigned segment
-     - never a turn of its own
-   * - initial
-     - start entry to the ring; ``x = bits[31:0]``; consume 32
-     - ``bits_ready`` and ``ring_room``
-   * - decode
-     - one symbol: a value, a copy length or a distance
-     - ``bits_ready`` and ``ring_room``
-   * - copy
-     - one value from the window, no bits
-     - ``ring_room``
-   * - end
-     - end entry to the ring, ``finish`` to the reader, done beat queued
-     - ``ring_room``
+Stage 1 forms the turn kind and context, stage 2 reads the cluster map and the window, stage 3 holds the alias words, stage 4 forms the alias entry and symbol, stage 5 multiplies (two MULT18X18D), forms every check as a flag and registers the turn's readiness as strobes, and stage 6 forms the new state, value, token and ring marks. A turn is idle (a slot without a segment), initial (start entry and ``x = bits[31:0]``), decode (one symbol), copy (one value from the window, no bits) or end (end entry, ``finish`` and the done beat). Initial and decode turns are taken on ``bits_ready`` and ``ring_room``, copy and end turns on ``ring_room``.
 
 A turn that is not taken is a bubble. Nothing is committed before stage 6, so a bubble leaves the slot state as it was and the turn is tried again six cycles later. Every turn with a ring entry waits for ``ring_room``, and so do the rare length and distance turns.
 
@@ -52,31 +19,7 @@ Tables and contexts
 
 The cluster map is one 2048x9 block RAM addressed by ``{bank, plane, offset}``, into which the table write path folds each context number with the bank's profile bit. Block ``b`` of a bank's five alias blocks holds clusters ``8b`` to ``8b + 7``. Each slot has a 1024x18 LZ77 window, written in stage 6 and read by a copy turn's stage 1 at ``window_pointer - distance``, so a copy at distance 1 reads the value written by the turn before with no bypass. The first copy turn checks the distance, not the distance turn.
 
-A table write passes the engine's boundary register and two registers in ``engine_tables``, the second copied beside each memory group.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Memory
-     - Stored at the clock edge that ends cycle
-     - Visible to a read in cycle
-   * - alias tables
-     - ``p + 3``
-     - ``p + 4``
-   * - image settings
-     - ``p + 3``
-     - ``p + 4``
-   * - cluster map
-     - ``p + 4``
-     - ``p + 5``
-   * - cluster settings
-     - ``p + 5``
-     - ``p + 6``
-   * - LZ77 length layout
-     - ``p + 5``
-     - ``p + 6``
-
-Here ``p`` is the cycle of the write on the engine port. A decode turn's stage 1 must come at least five cycles after the bank's last write. Control's first assignment beat comes at least eight cycles after its last write, and the first decode turn at least eight cycles after that beat, so the first decode turn is at least 16 cycles after the last write, a margin of 11.
+A table write on the engine port in cycle ``p`` is visible to a read of the alias tables and image settings in cycle ``p + 4``, of the cluster map in ``p + 5``, and of the cluster settings and LZ77 length layout in ``p + 6``. A decode turn's stage 1 must come at least five cycles after the bank's last write. Control's first assignment beat comes at least eight cycles after its last write, and the first decode turn at least eight cycles after that beat, so the first decode turn is at least 16 cycles after the last write, a margin of 11.
 
 Segment start and end
 ~~~~~~~~~~~~~~~~~~~~~
@@ -92,7 +35,7 @@ A decode turn's checks come in the format's order, then ``NZ_RANGE``, and a copy
 Boundary registers and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every engine-domain port is registered at the engine's edge, because the control unit sits far from the engines on the die.
+Every engine-domain port is registered at the engine's edge.
 
 - The assignment enters a two-entry register slice. ``assign_ready`` is a register, high while the slice's second entry is free. An assignment for a busy slot waits in the slice, and a second beat behind it drops ``assign_ready``.
 - ``done_valid`` and the beat's fields are registers.
@@ -101,7 +44,7 @@ Every engine-domain port is registered at the engine's edge, because the control
 
 The engine-domain reset enters through one register and then one kept copy for each block (the slice and busy register, the loop, the tables, the output path and each of the six readers). The copies assert with the reset input and release two cycles after it, so ``assign_ready`` rises in the third cycle, three cycles after the domain reset with the top level's registered copy. The loop resets only the phase and slot number of its stage registers, and the table write path has no reset, because a write in flight across a reset goes to a bank that control reloads before its next use.
 
-An engine uses 26 block RAMs (ten alias, one map, one settings, six windows, six fetch FIFOs, two output ring blocks) and two MULT18X18D, whose A and B input registers are instantiated in ``engine_multiply`` because Yosys does not move fabric registers into the DSP.
+An engine uses 26 block RAMs (ten alias, one map, one settings, six windows, six fetch FIFOs, two output ring blocks) and two MULT18X18D.
 
 Reader and ring timing. ``consume``, ``consume_count``, ``finish`` and ``start`` come from registers, so the reader sees a consume in the cycle after stage 6, which is the slot's stage 1. The rings must count a turn's entries in ``ring_room`` within four cycles of the loop's write, because stage 5 of the slot's next turn reads it.
 

@@ -103,12 +103,12 @@ Port               Width Direction Meaning
 ``read_clock``     1     in        link clock
 ``read_reset``     1     in        link-domain reset
 ``read_frame``     1     out       registered; a whole published frame is unread
-``read_enable``    1     in        take the next entry
+``read_enable``    1     in        take the next entry; never in the two cycles after a head read
 ``read_data``      72    out       the entry taken by ``read_enable`` two cycles earlier, from the block RAM's output register
 ``read_flushing``  1     out       registered; a flush runs, and ``read_frame`` is low
 ================== ===== ========= ========
 
-``write_room`` lags a write by at most four engine cycles. The mover starts a frame only while it is high, and a frame has at most 29 entries, so the FIFO never overflows. ``read_frame`` lags a read by at most three link cycles, so the framer keeps a FIFO out of its choice for that long after the frame's last read.
+``write_room`` lags a write by at most four engine cycles, and ``read_frame`` a read by at most three link cycles, so the framer keeps a FIFO out of its choice for that long after a frame's last read. A reset of one side reaches the other side's status outputs through the flush handshake: ``write_room`` falls within five engine cycles of a link-domain reset's assertion, and ``read_flushing`` rises within five link cycles of an engine-domain reset's assertion. Frames read until then are whole and correct. A mover write in the first cycle of ``write_flushing`` is dropped.
 
 Framer
 ~~~~~~

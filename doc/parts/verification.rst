@@ -28,17 +28,17 @@ A test is chosen with ``+test=NAME``:
    * - ``smoke``
      - two small images end to end, also on the netlist
    * - ``cases``
-     - every codestream of ``cases.list`` in order with host stalls, then every status log entry, ``SEGMENT_ERRORS``, the image, word, time-out, refusal, reply and link counters, ``NEXT_IMAGE``, ``FREE_SPACE``, ``CONTROL``, ``PORT_STATUS`` and ``VERSION``
+     - every codestream of ``cases.list`` with host stalls, then every log entry and counter
    * - ``slots_busy``
      - four small-segment cases twice with a slow receiver, all 24 slots busy at once
    * - ``link_errors``
-     - flipped bits while credits flow, dropped and stopped credit messages (a retrain), the three link counters, and a link reset alone after which the receiver adopts a new epoch
+     - bit errors, lost and stopped credit messages, a retrain and a link reset alone, with the link counters
    * - ``host_protocol``
-     - register accesses between packets, a host that stops inside and between packets, aborts, stray words and a protected write without the key, with counters
+     - a host that stops inside and between packets, aborts, stray words, a protected write without the key
    * - ``ring_full``
      - link disabled, images sent until one is refused; reads and an abort get through
    * - ``resets``
-     - engine reset in mid-burst and during a table load, SDRAM, link and bridge resets alone in mid-traffic, a register read waiting in the first cycle after the bridge reset, each followed by images that must decode exactly
+     - engine, SDRAM, link and bridge resets alone in mid-traffic and in a table load, each followed by exact decoding
    * - ``sdram_reset_long``
      - the SDRAM reset held for 1 ms with a row open; no bank open for over 100 us
    * - ``sdram_reset_link_off``
@@ -46,11 +46,11 @@ A test is chosen with ``+test=NAME``:
    * - ``profile_rejected``
      - profile-1 images refused by the shipping build with ``BAD_HEADER``
    * - ``retire_window``
-     - for the link, engine and SDRAM domains: acknowledgements held while six images decode (17 frames against a window of 16), then the reset; each image must show aborted, and the next images decode
+     - a reset of each domain while acknowledgements are held; every image must show aborted
    * - ``flash``
      - golden-region erase and program refused, upgrade-slot erase, program and read back
    * - ``rate``
-     - full-length rate runs, output rate from the receiver's tokens (``+min_tokens=340``) and input rate of every codestream after the first while the card decodes the one before (``+min_bytes=90``)
+     - full-length rate runs: output from the receiver's tokens (``+min_tokens=340``), input while the card decodes the previous codestream (``+min_bytes=90``)
 
 The output path has four tests of its own, each checking that no segment stays open at the receiver:
 
@@ -75,10 +75,11 @@ Boot, four-state and netlist runs
 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At the top level the first access after an engine reset comes about 5,700 cycles after the release, so every crossing port is tested at unit level (``sim/first_cycle``), through the owning unit or the primitive with the instance's parameters. Each test holds one domain's reset, the other's or both at a random point of random traffic, releases them as the top level's synchronizers do, and offers a transfer on the released side in the first cycle after. Every test checks that nothing moves while the logic behind the port is in reset or in the first cycle after unless the specification allows it, that a transfer offered in the first cycle is either delivered intact exactly once or held off with ready low, and that the port is usable again within its bound.
+At the top level the first access after an engine reset comes about 5,700 cycles after the release, so every crossing port is tested at unit level (``make -C sim first-cycle``), through the owning unit or the primitive with the instance's parameters. Each test holds one domain's reset, the other's or both at a random point of random traffic, releases them as the top level's synchronizers do, and offers a transfer in the first cycle after. It checks at every near edge that ready is low in the port's own reset and the cycle after and at most three near edges into the far side's reset, that a transfer offered in the first cycle is delivered intact once or held off, and that the port is usable again within its bound. The phase sweeps also check that ``write_ready`` and ``source_ready`` change only at a near edge or as the near reset asserts, and that a FIFO word taken in a read reset is never read. Each port's run also checks the rule of its unit's reset section.
 
-Beyond the FIFO and handshake rules, each port's run checks the rule of its unit's reset section: no host data, complete image or read request during an abort, no event in reset or the first cycle after, ``flushed`` for a segment whose fetch FIFO flushed, the abort requests high from the first moment of a reset, and every listed image touched at a link reset. The ring runs (``rings*``) test the release 2.0 output rings, and ``rings_phases_strict``, no read from the moment an engine reset asserts, is a listed known failure.
+``frame_fifo_phases`` fills one frame FIFO and resets each side at each sixteenth of the other's period, with a writer that starts a frame in the first cycle of ``write_room`` and a reader that reads a head in the first cycle of ``read_frame``. Every frame must be read whole and in order, and none published before a flush read after it. ``frame_fifo_strict`` (ready refused from the first edge after a far reset) and ``frame_fifo_early`` (a tokens read in the cycle the head arrives) are listed known failures. The ``output_*`` runs reset the output path testbench in each phase and purge it from the first cycle after an engine reset, and ``output_engine_*`` leave out the link resets. Reset sequencing itself is not tested here. ``make -C sim/first_cycle planted`` and ``planted-phases`` build the tests on copies of ``rtl/`` with one fault each and pass only when every listed run of every fault fails. At 4475d67 the first caught 25 of 26 faults, with ``control_link_reset_unmarked`` a known miss.
 
-At 072051f the set gave 89 passes and the one known failure. Reset sequencing itself (``reset_sync`` and the reset copies) is not tested here. ``make -C sim/first_cycle planted`` builds the tests on copies of ``rtl/`` with one fault each and passes only when every listed run of every fault fails. At 4475d67 it catches 25 of 26 faults, with ``control_link_reset_unmarked`` a known miss, and ``planted-phases`` catches 5 of 5.
+Reset sweeps and bounded checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make -C sim/link reset-sweep`` runs the link testbench with the link reset in each of 32 link cycles in a row, and ``make -C sim/link_rings reset-sweep`` the ring and link testbench with an engine or a link reset in each of 24, held 2 to 9 cycles. Zero-delay simulation samples every synchronized word whole, so ``sim/crossing_proof`` checks ``flush_handshake`` with SymbiYosys over 80 steps, with free clocks and resets, and asserts that a side clears a moved pointer only while the other side ignores pointers. Task ``resets_apart`` must pass, and task ``any_resets`` is a listed known failure (design review, row 40). At 072051f neither task elaborates, because ``flush_order.sby`` does not read ``reset_sync.sv``, which ``flush_handshake`` now instantiates, so the check fails (``runs/docs-checks-072051f.md``).
+``make -C sim/link reset-sweep`` runs the link testbench with the link reset in each of 32 link cycles in a row, and ``make -C sim/output_path reset-sweep`` 40 seeds with an engine-domain reset, a link-domain reset or a purge in turn, every fourth with the receiver's buffers held, nine of which also run in ``make -C sim/link test``. Zero-delay simulation samples every synchronized word whole, so ``make -C sim/crossing_proof check`` holds the crossings to their order with SymbiYosys, with each reset asserted at any step and released at an edge and either clock at any rate. ``flush_order`` (tasks ``any_resets`` and ``resets_apart``) lets the write side of ``flush_handshake`` clear a moved pointer only while the read side is busy, and ``fifo_order`` runs a two-word ``dc_fifo`` with a ``sync_bit`` whose bits may arrive a step apart, and requires every word read to be the next one written since the last flush. ``make -C sim/crossing_proof planted`` plants the order faults in both and a binary write pointer, each of which must fail a task.
