@@ -34,7 +34,7 @@ make -k -j4 ci
 | Link models | 14,210,633, 469,036 and 1,420,810 states, no error; 15 flawed variants fail | same | release, c81682b |
 | Coverage, four-state, netlist smoke | 97.3%; 332,598 checks; 3,103 tokens matched | | release, c81682b |
 | Flash image | golden at 0, upgrade at 0x400000, IDCODE and boot addresses checked | | release, c81682b |
-| Units alone, a third above their clock | engine 134.07 to 137.10, control 125.03 to 128.72 MHz (120); SDRAM 142.29 to 147.36 MHz (133) | loop 127.73 to 141.00, control 125.71 to 131.58 MHz | `runs/upgrade-ooc-296da8c.md`, `runs/sdram-fetch-copies-75a7636.md` |
+| Units alone, a third above their clock | engine 134.07 to 137.10, control 125.03 to 128.72, SDRAM 142.29 to 147.36 MHz | loop 127.73 to 141.00, control 125.71 to 131.58 MHz | `runs/upgrade-ooc-296da8c.md`, `runs/sdram-fetch-copies-75a7636.md` |
 | Growth of context and table units, 10% at most | | +0.3% loop, +4.2% tables, +1.1% builder | `runs/upgrade-growth-2bdac9a.md` |
 | Profile-1 case set fixed before the RTL | | SHA-256 manifest | `runs/cases-profile1-eea81dc.md` |
 
@@ -60,21 +60,20 @@ make -k -j4 ci
 - Sparse 256-token-segment images run at 331.7 M tokens/s, cause not found (`runs/review-upgrade-7b49cdf.md`).
 - `make -C sim/control faults` misses 2 of 16 planted faults (`runs/control-testbench-4551104.md`).
 - `engine_tables` and `engine_loop` are not proven equivalent across `UPGRADE_SLOT` (`runs/review-upgrade-7b49cdf.md`).
-- Release 2.0 rings: the link side reads up to three link edges into an engine reset (`rings_phases_strict`), and a reset inside a `flush_handshake` flush can take an old echo (`any_resets`). The ready flags fall on a far reset without a near edge (`runs/interface-review-7b49cdf.md`).
-- `make -C sim/crossing_proof check` fails to elaborate since `flush_handshake` uses `reset_sync` (`runs/docs-checks-072051f.md`).
+- The frame FIFO's status outputs see the far side's reset up to four cycles after it asserts (`frame_fifo_strict`, a listed known failure), and it refuses a tokens read in the cycle a head arrives, which its port table now forbids (`frame_fifo_early`). The frame mover can write in the first cycle of a FIFO flush, and the FIFO drops it (`runs/output-path-tests-fcaedfd.md`).
+- A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts, so a reset just before a near edge can tear the FIFO's write pointer or the handshake's request and word, found by reasoning, and `flush_handshake`'s far-reset outputs still assert without a near edge (`runs/crossings-de99278.md`).
 - `make -C sim/first_cycle planted` catches 25 of 26 faults, missing `control_link_reset_unmarked` (`runs/first-cycle-planted-4475d67.md`).
 - Fenced link image numbers can wait for the fence under receiver back-pressure; the 64-cycle hold is derived, not measured (`runs/link-acks-55867f5.md`).
-- `make -C sim/link test` fails on its planted early-fence fault on seed 2, and two runs of a 40-seed reset sweep fail on unchanged RTL (`runs/link-beat-port-c3c1601.md`, `runs/testbench-fence-feeder-2c713d1.md`).
-- The registered beat port costs the framer waits and `link_core` 5 to 16 MHz alone, cause unknown (`runs/link-beat-port-c3c1601.md`).
+- `make -C sim/link test` misses its planted early-fence fault on seed 2 (`runs/link-beat-port-c3c1601.md`).
 - The slot reader relies on four-byte fetch words. The interface checks miss the planted `accept_busy_reader`, and an early fence answer in 7 of 36 settings (`runs/interface-checks-1c48985.md`).
 - No assertion covers the registered SDRAM task pick (`runs/sdram-host-registered-8e9b0e0.md`).
-- A beat queued behind a busy slot when an SDRAM reset cancels its words waits without end; control never does this, and `engine_tb` avoids it (`runs/testbench-fence-feeder-2c713d1.md`).
+- A beat queued behind a busy slot when an SDRAM reset cancels its words waits without end, which control never causes (`runs/testbench-fence-feeder-2c713d1.md`).
 - A damaged beat naming a handed-out segment would be counted, and a last beat flushed by a link reset reports its image aborted (`runs/link-acks-55867f5.md`).
 - Any 16 frames in a row must average 39.1 tokens for 340 M tokens/s, so an all-zero image 8 pixels tall runs at about 139 M (review row 33, `runs/link-short-frames.md`).
 - A link reset pulse that no link edge samples would leave the epoch unchanged, which `reset_sync` rules out (review row 35, `runs/interface-review-7b49cdf.md`).
 - After an SDRAM-side loss the host port reads not ready for about 10 us while it sweeps its log, and a lost SDRAM PLL lock leaves an open row open (`runs/host-ooc.md`).
 - Link fence runs at write rates of 50 and 100 time out, and `slot_reader_tb` reports a needless bubble on 6 of 40 seeds at write clocks 1.3 to 2.5 times the engine clock, at 2f69509 (`runs/readme-status-4551104.md`).
-- The golden fallback is assumed from the dual-boot documentation, and `tb_boot` models it (`runs/flash-boot-334582b.md`).
+- The golden fallback is assumed from the dual-boot documentation (`runs/flash-boot-334582b.md`).
 - Pad, skew and clock-network timing rest on assumed figures (`runs/release-c81682b.md`).
 - The case manifest came after the pad ring, and three rate cases after the RTL (`runs/rate-cases-f786a56.md`).
 - Coverage counts Verilator's line points per block, and the full-ring test fills the 64 image records, not 32 MB (`runs/release-c81682b.md`).
