@@ -27,9 +27,9 @@ A reset of either side empties the FIFO on both sides through a four-phase hands
 
 A read reset only raises ``read_request`` and never drops ``read_flush``, so the write side never sees an echo fall and rise again. If the read reset ends while the read side still sees ``write_flush``, the read side clears its pointer again and that flush serves both resets. Each side therefore takes an echo or a request only when it belongs to the flush in progress, and clears its pointer only while the other side ignores it. Neither pointer has an asynchronous reset. The read side may deliver words written before a write-side reset for one write period and three read periods after the reset asserts, and a read-side reset drops every word that the write side took before it and in the first three write edges of it.
 
-A ``dc_fifo`` with a small ``DEPTH_LOG2`` is mapped to distributed RAM, as are the control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 21). nextpnr has no timing arc from the write clock of a ``TRELLIS_DPR16X4`` to its read data, so the routed report shows no crossing there, and the word is written at least two read cycles before its pointer is seen.
+The control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 21) are in distributed RAM, whose write-clock-to-read-data path nextpnr does not time. A word is written at least two read cycles before its pointer is seen.
 
-The frame FIFOs cross from the engine to the link domain with the same Gray pointers and flush, and publish their write pointer only at frame ends (Output path, Frame FIFO).
+The frame FIFOs cross with a frame count in place of the write pointer (Output path, Frame FIFO) and the flush of ``flush_handshake``.
 
 Handshake
 ~~~~~~~~~
@@ -43,7 +43,7 @@ The ports are ``source_valid``, ``source_ready`` (high while no word is in fligh
 Bounds
 ~~~~~~
 
-A level crossing must reach the first synchronizer flop within one destination period, and the bits of a Gray pointer within one source period of each other, so that the destination samples the old or the new value of each step. A path into a block RAM port is not timed, and the pointers guarantee that a word is written at least two destination cycles before it can be read. The endpoint pattern matches the capturing flop in the netlist.
+A level crossing must reach the first synchronizer flop within one destination period, and the bits of a Gray pointer within one source period of each other. A path into a block RAM port is not timed, because the pointers guarantee that a word is written at least two destination cycles before it can be read.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,21 @@ A level crossing must reach the first synchronizer flop within one destination p
      - block RAM read port
      - write to read
      - written ahead of pointer
+     - not a timed path
+   * - Frame FIFO frame count
+     - ``*.frames_sync.stage[0]``
+     - engine to link
+     - 11-bit Gray code, ``sync_bit``, one step at a frame's last entry
+     - one link period; skew one link period
+   * - Frame FIFO read pointer
+     - ``*.read_sync.stage[0]`` of ``frame_fifo``
+     - link to engine
+     - 11-bit Gray code, ``sync_bit``
+     - one engine period; skew one link period
+   * - Frame FIFO storage
+     - block RAM read port
+     - engine to link
+     - read only after the frame count covering it has crossed, three link cycles after its write
      - not a timed path
    * - Handshake request
      - ``*.request_sync.stage[0]``

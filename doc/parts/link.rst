@@ -168,9 +168,7 @@ The credit receiver, the framer, the sender and the acknowledged-segment logic e
 Transmitter
 ~~~~~~~~~~~
 
-The framer chooses one of the four frame FIFOs per frame, round-robin among those showing a whole frame, while a replay slot is free, and copies the frame into the slot (Output path, Framer). At most two builds are in flight.
-
-The sender runs eight stages and an output register that puts the CRC into the tail, and frames go out word by word without gaps. The framer's free-slot tests count a frame published in the same cycle, and the sender never starts on the slot the framer fills next, because it lies outside ``[beat_seq, build_seq)``. The window is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four. A credit message is checked in the two cycles before it is applied, which the pipeline model covers for one cycle only.
+The framer (Output path, Framer) fills replay slot ``build_seq``. The sender runs eight stages and an output register that puts the CRC into the tail, and frames go out word by word without gaps. The credit receiver checks a message over two registers before it is applied. The framer's free-slot tests count a frame published in the same cycle, and the sender never starts on the slot the framer fills next, because it lies outside ``[beat_seq, build_seq)``. The window is full exactly when ``build_seq`` and ``beat_seq`` agree in their low four bits and differ in their high four.
 
 Acknowledged segments
 ~~~~~~~~~~~~~~~~~~~~~
@@ -181,7 +179,7 @@ The link reports each segment whose last or abort frame the receiver has acknowl
 - Back-pressure on ``acked_ready`` holds ``beat_seq``, from which the framer counts its replay window, so ``beat_seq <= ack_seq <= send_seq <= top_seq <= build_seq <= beat_seq + 16``, and a beat held for long stalls the framer. It does not delay ``ack_seq``, the credit limit or any rewind.
 - A link-domain reset clears ``beat_seq`` with the other sequence numbers and drops a beat on offer, so frames of the earlier epoch never give a beat.
 
-The port acts on registers only: ``ack_seq`` is copied beside the port (``ack_copy``), and the test ``beat_seq != ack_copy`` and the beat memory entry of slot ``beat_seq`` are registered every cycle, so after ``beat_seq`` moves the port waits one cycle before it acts again. An old test can only delay a beat, because ``ack_seq`` never moves back and a link-domain reset clears ``ack_seq``, ``ack_copy``, ``beat_seq`` and the test together. The port passes the ``k`` frames of a message within ``3k`` cycles, 48 for a full window, against a credit loop of about 300 cycles.
+The port acts on registers a cycle old, which can only delay a beat, because ``ack_seq`` never moves back and a link-domain reset clears them all together. It passes the ``k`` frames of a message within ``3k`` cycles, 48 for a full window, against a credit loop of about 300 cycles.
 
 The beat crosses to the engine domain as one 21-bit word:
 

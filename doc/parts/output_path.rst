@@ -57,10 +57,9 @@ Budgets
 ~~~~~~~
 
 - Rate. Frames go back to back in 29 cycles, 84 / 29 x 90 MHz = 260.7 million tokens a second a mover, against 90 million from its engine.
-- FIFO room. A job is chosen on room two cycles old, and ``write_room`` counts a write up to four cycles late. At most 10 entries are then not yet counted, and 10 plus a job's 29 is within the 64 that ``write_room`` keeps free.
+- FIFO room. A job is chosen on room two cycles old, so at most 10 entries are not yet counted, and 10 plus a job's 29 is within the 64 that ``write_room`` keeps free.
 - Six slots at once. When all six rings finish a full frame in the same cycle, the last waits about 150 cycles, in which its slot adds at most 9 entries, well within 85 beside its frame of 30.
-- Records. At most 9 finished frames at a turn and at most 7 entries still to come close at most 16 frames.
-- Aborts. Outside a purge at most one segment of a ring owes a terminal frame and a second can end after that turn, so the queue of two takes every flushed last frame without FIFO room, and a slot that faces a full ring with the link held still gets its turns again during a purge.
+- Aborts. At most two segments of a ring owe a terminal frame at a flush, so the queue of two takes every flushed last frame without FIFO room, and a slot facing a full ring with the link held still gets its turns again during a purge.
 
 Frame FIFO entries
 ~~~~~~~~~~~~~~~~~~
@@ -86,9 +85,9 @@ A tokens entry holds token ``3k`` of the frame's ``k``-th tokens entry in bits 1
 Frame FIFO
 ~~~~~~~~~~
 
-Each engine has one ``frame_fifo`` of 1024 entries of 72 bits in four DP16KD, written on the engine clock and read on the link clock. Its block RAMs sit beside the link at the left, and the mover's writes reach them through engine-domain pipeline registers. The FIFO holds 34 data frames.
+Each engine has one ``frame_fifo`` of 1024 entries of 72 bits in four DP16KD in the 1024x18 mode, written on the engine clock and read on the link clock through the block RAM's output register. The mover's writes pass two engine-domain registers, a carry stage between the engine and the link region and a ram stage beside the block RAMs at the left of the die. It holds 34 data frames.
 
-The write pointer that crosses to the link domain moves only with a frame's last entry, so the link never sees part of a frame. ``read_frame`` says that at least one whole frame is published and unread. The read side never uses the pointer difference for a length: the framer reads the head, takes ``n`` from it and reads exactly ``ceil(n / 3)`` further entries.
+The pointer that crosses to the link domain counts frames, not entries, because an entry pointer would move by up to 29 at a frame end. It moves by one in the cycle that a frame's last entry is written and crosses as an 11-bit Gray code, so the link never sees part of a frame. The read side keeps its own entry pointer, which crosses back as an 11-bit Gray code for ``write_room``, and counts the heads it has read. ``read_frame`` is high while the published frame count differs from the heads read. The read side never uses a pointer difference for a length. The framer reads the head, takes ``n`` from it, and reads exactly ``ceil(n / 3)`` tokens entries after it, none in the three cycles after the head read. The simulation model stops on a read in those cycles, a head read with no published frame unread and a write to a full FIFO.
 
 ================== ===== ========= ========
 Port               Width Direction Meaning
@@ -98,12 +97,12 @@ Port               Width Direction Meaning
 ``write_valid``    1     in        one entry; dropped while ``write_flushing`` is high
 ``write_data``     72    in        head or tokens entry
 ``write_end``      1     in        the entry is its frame's last, which publishes the frame
-``write_room``     1     out       registered; at least 64 entries free, counting every accepted write
-``write_flushing`` 1     out       registered; a flush runs, and writes are dropped
+``write_room``     1     out       registered; at most 960 entries in use, counting an entry from its acceptance
+``write_flushing`` 1     out       the flush handshake's busy level, registered once
 ``read_clock``     1     in        link clock
 ``read_reset``     1     in        link-domain reset
 ``read_frame``     1     out       registered; a whole published frame is unread
-``read_enable``    1     in        take the next entry; never in the two cycles after a head read
+``read_enable``    1     in        take the next entry; never in the three cycles after a head read
 ``read_data``      72    out       the entry taken by ``read_enable`` two cycles earlier, from the block RAM's output register
 ``read_flushing``  1     out       registered; a flush runs, and ``read_frame`` is low
 ================== ===== ========= ========
@@ -113,14 +112,20 @@ Port               Width Direction Meaning
 Framer
 ~~~~~~
 
-The framer chooses one of the four FIFOs per frame, round-robin among those showing ``read_frame``, while a replay slot is free. It reads the head, then the tokens entries one a cycle into the replay slot, writes the slot's header and tail fields from the head, and publishes the frame. The sequence number and the CRC are added as before. A frame of ``n`` tokens takes ``ceil(n / 3) + 1`` reads, so the framer keeps pace with a link that sends a data frame every 32 words.
+The framer builds one frame at a time on its read side and finishes the one before on its build side, and keeps no state per slot.
+
+- Its candidates are the FIFOs with ``read_frame`` high and ``read_flushing`` low, both registered, and its registered choice is round-robin from the FIFO after the one taken last.
+- A build is taken in the cycle of the previous build's last tokens read, or when idle, while a replay slot is free, no reset frame is pending and no flush rise is seen. The head is read and registered two cycles later, and the tokens entries are read one a cycle from the fourth cycle.
+- Each tokens entry is written to replay slot ``build_seq`` two cycles after its read. The build is published in the cycle after its last tokens entry arrives, or after its head for a frame without tokens, with the header and tail fields from the head a cycle later.
+
+A full frame takes 32 link cycles from one head read to the next, the link's own frame time.
 
 Resets
 ~~~~~~
 
 Each side of a frame FIFO takes the other side's reset through its reset crossing, and a reset of either side flushes both sides.
 
-- **Engine-domain reset.** The rings, movers and FIFOs are flushed, so no frame that was unread at the reset is sent. The framer sees ``read_flushing`` rise, drops a frame that it has only partly read from that FIFO, and sends one reset frame (Link, Frames) behind every frame that it has published and ahead of every frame that it builds after the flush. Several FIFOs that flush in nearby cycles can give one or several reset frames. Control reports every open image aborted and fences every link image number. ``output_pending`` is low after the reset, and ``ring_room`` is low while it is high.
+- **Engine-domain reset.** The rings, movers and FIFOs are flushed, so no frame that was unread at the reset is sent. A build is dropped when the framer sees its FIFO's ``read_flushing`` high between its head read and its publication, and its reads stop a cycle later, after the flush has cleared the read pointer. A rise of any ``read_flushing`` sets a pending reset frame and stops new takes, and the reset frame (Link, Frames) is published once no build is in flight, a slot is free and four link cycles have passed since the last rise. The four FIFOs of one engine-domain reset normally give one reset frame. A flush under way when a link-domain reset is released gives none. Control reports every open image aborted and fences every link image number. ``output_pending`` is low after the reset, and ``ring_room`` is low while it is high.
 - **SDRAM purge.** ``ring_purge`` starts a flush of the rings, as above. Whole frames already in a FIFO are sent, and each abort frame gives its beat.
 - **Link-domain reset.** The FIFOs and the replay buffer are flushed and the epoch advances. The engine side flushes on the rise of ``frame_flushing``, and each cut segment ends with an abort frame in the new epoch. Control marks every listed image with a segment handed out as touched and retires it aborted once its segments have ended. Segments of a touched image that are handed out after the reset reach the receiver as new segments of the new epoch, and the host sees the image aborted.
 
