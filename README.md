@@ -26,7 +26,7 @@ make -k -j4 ci
 |---|---|---|---|
 | Every clock, committed seed | engine 90.07, link 152.32, SDRAM 111.96, bridge 121.42 MHz; no hold violation | see Open | release, c81682b |
 | Every clock, a second seed | seed 4: 94.23, 150.85, 107.02, 109.23 MHz | see Open | release, c81682b |
-| Region, crossing and skew checks | 0 of 16,254 cells outside; 1,400 endpoints, 0 problems with the corrected row; skew 0.0 ps | crossings 0 problems, seed 1 | release routes, a2269dd |
+| Region, crossing and skew checks | 0 cells outside; 0 crossing problems with the row of a2269dd; skew 0.0 ps | crossings as shipping | release routes, a2269dd |
 | Pins and I/O standards | 130 ports on the frozen balls | same | release CI |
 | Output rate, 2 bits a token or less | 344.2 to 355.3 M tokens/s on six cases, every token matching | profile 1: 344.4 to 355.1 | release, c81682b |
 | Input rate while decoding | 165.4 MB/s dense, 134.8 MB/s alternating | 165.4 MB/s on `profile1_rate_dense` | release, c81682b |
@@ -44,23 +44,22 @@ make -k -j4 ci
 |---|---|---|
 | Shipping image, every clock on all four seeds | seeds 2 and 3 miss (engine 83.94 and 83.20, link 144.36 and 137.85 MHz) | release, c81682b |
 | Upgrade image, every clock (missed after three attempts) | no seed closes: engine 88.21 and link 139.72 MHz at best, SDRAM 92.22 MHz on seed 1, bridge 97.80 MHz on seed 3. At cdc3139 seed 2 misses the link alone, at 148.83 MHz | release, c81682b; `runs/pnr-sweep-cdc3139.md` |
-| Head RTL before the output path, shipping image | closes on seed 2 only of 1 to 6 (link 134.88 to 142.19 MHz on the others) | `runs/pnr-sweep-cdc3139.md`, cdc3139 |
-| Link with its rings alone at 200 MHz | 179.3 MHz best of five seeds; `link_core` alone 188.32 to 196.97 MHz | `runs/link-rings-ooc.md`, `runs/link-beat-port-c3c1601.md` |
+| Link alone at 200 MHz | with its rings 179.3 MHz at best; with the four frame FIFOs 200 MHz on seeds 1 to 3 at 18ebb11, the whole design not yet routed | `runs/link-rings-ooc.md`; `runs/link-ooc-18ebb11.md` |
 | 40-cluster images of 18,000 tokens at 340 M tokens/s | first job 3.2 us short at the release. With the parse hold (c6a172f) `sparse_planes_p1` has 0.9 us to spare and `small_p1` runs at 344.5 M tokens/s, not yet in a release run | `runs/control-ooc.md`, runs 25 and 26; `runs/control-reader-hold-c6a172f.md` |
-| Sparse 24-group images in 256-token segments | 331.7 and 331.8 M tokens/s | `runs/review-upgrade-7b49cdf.md` |
+| Sparse 24-group images in 256-token segments | 331.2 and 331.4 M tokens/s at c6a172f | `runs/rate-loss-c6a172f.md` |
 | Engine-domain interfaces flop to flop | boundary round not merged | `runs/boundary-a3a5d85.md` |
-| Output path in the engine domain | specified; design review rows 46 to 50 open | `doc/design_review.rst` |
+| Output path in the engine domain | tested in units and at the top level; no place and route yet | review rows 46 to 50 |
 
 ## Known issues
 
 - Closure depends on the seed (engine 9 ps and link 102 ps of slack on the committed seed), and the link clock is the limit, with 5 to 9 ns of routing in a link region of about 16,000 cells (`runs/pnr-sweep-cdc3139.md`). Regions, anchors, the boundary round and three ring variants did not raise it (`runs/floorplan-144ad5b.md`, `runs/placement-anchors-80d73e4.md`, `runs/boundary-a3a5d85.md`).
 - The boundary round fails control run `overrun` seed 2 beside the acknowledgement round (`runs/boundary-a3a5d85.md`).
 - The control unit alone misses the 200 MHz link bar on some seeds, 196.93 MHz on shipping seed 2 at c6a172f, in the acknowledged FIFO's `write_ready` (`runs/link-acks-55867f5.md`, `runs/control-reader-hold-c6a172f.md`). Out-of-context margins are thin (`runs/engine-ooc.md`).
-- 40-cluster images need 17,480 tokens plus 340 a microsecond of section wait. The parse hold covers first loads only, so a later load of an image that already holds its number can still wait 4.8 us for a table chunk, and while a fence stays unanswered the parser, and with it younger images' checks and error reports, waits too (`runs/control-reader-hold-c6a172f.md`).
-- Sparse 256-token-segment images run at 331.7 M tokens/s, cause not found (`runs/review-upgrade-7b49cdf.md`).
+- 40-cluster images need 17,480 tokens plus 340 a microsecond of section wait, and only `upgrade-budget` tests the parse hold, since `small_p1` also passes without it. The parse hold covers first loads only, so a later load of an image that already holds its number can still wait 4.8 us for a table chunk, and while a fence stays unanswered the parser, and with it younger images' checks and error reports, waits too (`runs/control-reader-hold-c6a172f.md`).
+- Sparse images in 256-token segments are listed known failures of both builds' rate runs. Each segment idles its slot about 70 cycles, 46.5 of them for its first fetch word, which only a read that overlaps the slot's current segment can save (`runs/rate-loss-c6a172f.md`).
 - `make -C sim/control faults` misses 2 of 16 planted faults (`runs/control-testbench-4551104.md`).
 - `engine_tables` and `engine_loop` are not proven equivalent across `UPGRADE_SLOT` (`runs/review-upgrade-7b49cdf.md`).
-- The frame FIFO's status outputs see the far side's reset up to four cycles after it asserts (`frame_fifo_strict`, a listed known failure), and it refuses a tokens read in the cycle a head arrives, which its port table now forbids (`frame_fifo_early`). The frame mover can write in the first cycle of a FIFO flush, and the FIFO drops it (`runs/output-path-tests-fcaedfd.md`).
+- The frame FIFO's status outputs see the far side's reset up to four cycles after it asserts (`frame_fifo_strict`, a listed known failure), and it refuses a read in the three cycles after a head read (`frame_fifo_early`, `frame_fifo_head_timing`). The frame mover can write in the first cycle of a FIFO flush, and the FIFO drops it (`runs/output-path-tests-955374e.md`).
 - A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts, so a reset just before a near edge can tear the FIFO's write pointer or the handshake's request and word, found by reasoning, and `flush_handshake`'s far-reset outputs still assert without a near edge (`runs/crossings-de99278.md`).
 - `make -C sim/first_cycle planted` catches 25 of 26 faults, missing `control_link_reset_unmarked` (`runs/first-cycle-planted-4475d67.md`).
 - Fenced link image numbers can wait for the fence under receiver back-pressure; the 64-cycle hold is derived, not measured (`runs/link-acks-55867f5.md`).
@@ -70,8 +69,7 @@ make -k -j4 ci
 - A beat queued behind a busy slot when an SDRAM reset cancels its words waits without end, which control never causes (`runs/testbench-fence-feeder-2c713d1.md`).
 - A damaged beat naming a handed-out segment would be counted, and a last beat flushed by a link reset reports its image aborted (`runs/link-acks-55867f5.md`).
 - Any 16 frames in a row must average 39.1 tokens for 340 M tokens/s, so an all-zero image 8 pixels tall runs at about 139 M (review row 33, `runs/link-short-frames.md`).
-- A link reset pulse that no link edge samples would leave the epoch unchanged, which `reset_sync` rules out (review row 35, `runs/interface-review-7b49cdf.md`).
-- After an SDRAM-side loss the host port reads not ready for about 10 us while it sweeps its log, and a lost SDRAM PLL lock leaves an open row open (`runs/host-ooc.md`).
+- A lost SDRAM PLL lock leaves an open row open, and after an SDRAM-side loss the host port reads not ready for about 10 us (`runs/host-ooc.md`).
 - Link fence runs at write rates of 50 and 100 time out, and `slot_reader_tb` reports a needless bubble on 6 of 40 seeds at write clocks 1.3 to 2.5 times the engine clock, at 2f69509 (`runs/readme-status-4551104.md`).
 - The golden fallback is assumed from the dual-boot documentation (`runs/flash-boot-334582b.md`).
 - Pad, skew and clock-network timing rest on assumed figures (`runs/release-c81682b.md`).
@@ -82,5 +80,6 @@ make -k -j4 ci
 - The rings and mover add about 1,770 LUTs and 730 flip-flops to an engine (8,742 packed LUTs at b5e96b1 against 6,968), about 7,100 LUTs for four, against the plan's few hundred a engine (`runs/engine-ooc.md`).
 - With segments assigned through purges and the link held still, cut segments fill a ring's 16 frame records and a slot waits for ever. `output_path_purge_assign` (seed 22) is a listed known failure, and control assigns nothing during a memory abort.
 - An abort frame after a FIFO flush can carry an index one above the frames the receiver saw, and `frame_write` can be high in the first flushing cycle, which the FIFO drops. `engine_tb` holds `ring_purge` low, so a purge with the real loop is not simulated at engine level.
+- The framer takes exactly the link's 32 cycles a frame, with no margin at full load (`runs/link-ooc-18ebb11.md`).
 - The link models have no run with an engine-domain reset beside line faults and a link-domain reset, nor the framer's drop of a partly read frame in the pipeline model, and the receiver model reports a stale frame 0 after a reset frame only as a segment left open (`runs/link-models-268bcbf.md`).
 - `link_reset_held` finds the held frame by hierarchical name, so it cannot run on the netlist.
