@@ -48,7 +48,7 @@ make -k -j4 ci
 | 40-cluster images of 18,000 tokens at 340 M tokens/s | first job 3.2 us short at the release. With the parse hold (c6a172f) `sparse_planes_p1` has 0.9 us to spare and `small_p1` runs at 344.5 M tokens/s, not yet in a release run | `runs/control-ooc.md`, runs 25 and 26; `runs/control-reader-hold-c6a172f.md` |
 | Sparse 24-group images in 256-token segments | 331.2 and 331.4 M tokens/s at c6a172f | `runs/rate-loss-c6a172f.md` |
 | Engine-domain interfaces flop to flop | boundary round not merged | `runs/boundary-a3a5d85.md` |
-| Output path in the engine domain | tested in units and at the top level; no place and route yet | review rows 46 to 50 |
+| Output path in the engine domain | unit and top-level tests run with listed known failures; not yet placed and routed | review rows 46 to 50 |
 
 ## Known issues
 
