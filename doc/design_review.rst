@@ -271,7 +271,7 @@ Rows 41 to 45 come from a reading of the field upgrade at 7b49cdf (``runs/review
 Output path change
 ------------------
 
-Rows 46 to 50 come from a reading of the change that moves the output path into the engine domain (specification, Output path), with cases through rates, depths, the frame FIFO crossing, resets of each domain and deadlock. A row marked open has no test or run yet.
+Rows 46 to 50 come from a reading of the output path change (specification, Output path) through rates, depths, the frame FIFO crossing, resets and deadlock.
 
 .. list-table::
    :header-rows: 1
@@ -286,12 +286,12 @@ Rows 46 to 50 come from a reading of the change that moves the output path into 
      - An engine-domain reset while segments of an image are open at the receiver. With no per-slot table in the link and frames of other segments still queued, nothing closes the segments that the receiver has begun.
      - high
      - The link sends one reset frame (kind 3) behind every frame published before the reset, and the receiver ends every open segment of the epoch. Control still reports every open image aborted and fences every number.
-     - Top-level ``engine_reset_open`` (``make sim-short``)
+     - ``messages-engine-reset`` of ``make model``; top-level ``engine_reset_open``; output path testbench engine resets
    * - 47
      - A link-domain reset while a short last frame of an ended segment waits in a ring or a full frame FIFO. The flush loses it, the segment gets no abort, and its image waits for a beat that never comes.
      - high
      - Control marks every listed image with a segment handed out as touched and retires it aborted. The epoch ends the segment at the receiver.
-     - Top-level ``link_reset_held``
+     - Top-level ``link_reset_held``; output path testbench ``link-reset-held``
    * - 48
      - After a link-domain reset the engines close their cut segments and take the image's later groups, whose frames reach the receiver in the new epoch.
      - medium
@@ -306,4 +306,4 @@ Rows 46 to 50 come from a reading of the change that moves the output path into 
      - The budgets still gave 142 block RAMs, 47,000 LUTs, a mover rate of 270 million tokens a second and a copy wait of 30 cycles.
      - low
      - 158 blocks (76%), about 49,000 LUTs, about 260 million tokens a second a mover, a copy wait of up to about 175 cycles, which a ring with 57 free entries covers.
-     - Open
+     - Engine out-of-context synthesis at b5e96b1 (8,742 LUTs an engine); output path testbench ``reader-in-step`` runs

@@ -63,4 +63,4 @@ rate_small       64 images of 768x512, 3 sparse planes, 149,440    1,268,843  0.
                  added after the RTL
 ================ ====================================== ========== ========== ============
 
-``rate_sparse`` alternates its two image sizes, and its group planes are 256 tokens (full), 192 (right edge), 224 (bottom edge) and 168 (corner group). The profile-1 rate cases (``profile1_rate_even``, ``_skewed``, ``_lz77``, ``_sparse``, ``_small`` and ``_dense``) have the same parameters under other seeds, with their tokens and link load in ``runs/cases-profile1-eea81dc.md``. ``small_p1`` (``sim/top/make_small_upgrade.py``, run by ``make -C sim sim-full-upgrade``) is 32 profile-1 images of 768 x 512 in 3 planes and 24 groups, each coded with all 40 clusters, of 18,432 to about 19,100 tokens (601,071 in all). It was added after the RTL, with the parse hold, and must reach 340 million tokens a second. ``hybrid_uint_split`` refuses values of 2^18 or more, and streams with such values come from the raw writer.
+``rate_sparse`` alternates its two image sizes, and its group planes are 256 tokens (full), 192 (right edge), 224 (bottom edge) and 168 (corner group). The profile-1 rate cases (``profile1_rate_even``, ``_skewed``, ``_lz77``, ``_sparse``, ``_small`` and ``_dense``) have the same parameters under other seeds, with their tokens and link load in ``runs/cases-profile1-eea81dc.md``. ``small_p1`` (``sim/top/make_small_upgrade.py``, in ``sim-full-upgrade``) is 32 profile-1 images of 24 groups coded with all 40 clusters, of 18,432 to about 19,100 tokens, added after the RTL. ``hybrid_uint_split`` refuses values of 2^18 or more, and streams with such values come from the raw writer.
