@@ -17,22 +17,22 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - Outcome
      - Rule
    * - register write between two data packets of an image
-     - The write takes effect at once, and the image goes on with its next data packet.
+     - The write takes effect at once, and the image goes on.
      - Host port, Images
    * - register read while the reply buffer holds five replies
-     - The read is dropped and counted in ``REPLIES_DROPPED``. Replies leave in the order of the reads.
+     - The read is dropped and counted in ``REPLIES_DROPPED``.
      - Host port, Packets
    * - reply waiting while the host keeps writing
      - The read burst ends once a reply has waited 64 read cycles, and the reply goes out.
      - Host port, Bridge interface
    * - register read behind a data packet that waits for FIFO room
-     - The read waits until the packet is forwarded, or dropped with its image aborted at the packet timeout, and is then answered.
+     - The read is answered once the packet is forwarded, or dropped at the packet timeout.
      - Host port, Images
    * - protected write after another register write
      - Any register write packet uses up the key, so the protected write is refused and counted.
      - Host port, Registers
    * - image abort against the image's last data packet
-     - The abort applies only while the image is being received. Once its last word has been forwarded the abort is ignored and the image decodes.
+     - Once the image's last word has been forwarded the abort is ignored and the image decodes.
      - Host port, Images
    * - image start while an image is received
      - The first image is aborted, then the new one starts.
@@ -68,7 +68,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - Refused, counted and flagged in the flash status. The flash is not touched.
      - Host port, Flash window
    * - ``REBOOT`` while the flash window is busy
-     - The reboot takes effect at once and cuts the flash command. A host that needs the command done waits for the busy bit to clear first.
+     - The reboot takes effect at once and cuts the flash command.
      - Host port, Flash window
    * - bridge-domain reset while a reply is sent or a packet is received
      - The reply is lost, the image being received is aborted and the rest of the packet counts as bad words.
@@ -97,6 +97,15 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - beat whose segment index the image has not handed out
      - The beat is dropped and not counted.
      - Link, Acknowledged segments
+   * - frames of several engines whole in the same cycle
+     - The framer takes them round-robin from the FIFO after the one taken last. The order between segments is free.
+     - Decoder specification, Output path, Framer
+   * - engine-domain reset against frames already published
+     - The reset frame follows every published frame, and a partly read frame is dropped.
+     - Decoder specification, Output path, Resets
+   * - FIFO flush or purge against a copy under way
+     - A purge lets the copy complete. A FIFO flush abandons it, and the segment gets an abort frame after the flush.
+     - Decoder specification, Output path, Flushes
    * - two soft resets of one domain in a row
      - Each reset runs its whole flush. The link's epoch advances at every link reset, so the receiver tells two quick resets apart.
      - Link, Resets
