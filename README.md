@@ -52,34 +52,25 @@ make -k -j4 ci
 
 ## Known issues
 
-- Closure depends on the seed (engine 9 ps and link 102 ps of slack on the committed seed), and the link clock is the limit, with 5 to 9 ns of routing in a link region of about 16,000 cells (`runs/pnr-sweep-cdc3139.md`). Regions, anchors, the boundary round and three ring variants did not raise it (`runs/floorplan-144ad5b.md`, `runs/placement-anchors-80d73e4.md`, `runs/boundary-a3a5d85.md`).
-- The boundary round fails control run `overrun` seed 2 beside the acknowledgement round (`runs/boundary-a3a5d85.md`).
-- The control unit alone misses the 200 MHz link bar on some seeds, 196.93 MHz on shipping seed 2 at c6a172f, in the acknowledged FIFO's `write_ready` (`runs/link-acks-55867f5.md`, `runs/control-reader-hold-c6a172f.md`). Out-of-context margins are thin (`runs/engine-ooc.md`).
-- 40-cluster images need 17,480 tokens plus 340 a microsecond of section wait, and only `upgrade-budget` tests the parse hold, since `small_p1` also passes without it. The parse hold covers first loads only, so a later load of an image that already holds its number can still wait 4.8 us for a table chunk, and while a fence stays unanswered the parser, and with it younger images' checks and error reports, waits too (`runs/control-reader-hold-c6a172f.md`).
-- Sparse images in 256-token segments are listed known failures of both builds' rate runs. Each segment idles its slot about 70 cycles, 46.5 of them for its first fetch word, which only a read that overlaps the slot's current segment can save (`runs/rate-loss-c6a172f.md`).
-- `make -C sim/control faults` misses 2 of 16 planted faults (`runs/control-testbench-4551104.md`).
+- Closure depends on the seed (9 ps engine and 102 ps link slack on the committed seed). Regions, anchors, the boundary round and three ring variants did not raise the link clock (`runs/pnr-sweep-cdc3139.md`, `runs/floorplan-144ad5b.md`, `runs/boundary-a3a5d85.md`).
+- The joined output path is not yet placed and routed. The framer takes exactly the link's 32 cycles a frame (`runs/link-ooc-18ebb11.md`), and the mover's unregistered `frame_flushing` path limits the engine alone, so the top level must register it (`runs/engine-ooc.md`).
+- The rings and mover add about 1,570 LUTs and 720 flip-flops an engine at b687a24, 6,300 LUTs for four, against a few hundred planned (`runs/engine-ooc.md`).
+- Control alone misses its bars on some seeds: 196.93 MHz link clock at c6a172f, and with the fence wait of 6da32ef 119.47 MHz engine (seed 3) and 189.47 MHz link (seed 1) (`runs/control-reader-hold-c6a172f.md`, `runs/control-ooc.md`).
+- 40-cluster images need 17,480 tokens plus 340 a microsecond of section wait. The parse hold covers first loads only, parses wait while a fence is unanswered, and only `upgrade-budget` tests the hold (`runs/control-reader-hold-c6a172f.md`).
+- Sparse images in 256-token segments are listed rate failures of both builds: a slot idles about 70 cycles a segment, 46.5 of them for its first fetch word (`runs/rate-loss-c6a172f.md`).
+- Any 16 frames in a row must average 39.1 tokens for 340 M tokens/s, so an image 8 pixels tall runs at about 139 M (`runs/link-short-frames.md`).
+- The frame FIFO's status outputs see a far reset up to four cycles late (`frame_fifo_strict`), it refuses a read in the three cycles after a head read (`frame_fifo_early`), and the mover can write in the first flushing cycle, which the FIFO drops (`runs/output-path-tests-e17cac6.md`).
+- Segments assigned through purges with the link held still fill a ring's frame records and stall a slot (`output_path_purge_assign`, listed). An abort after a FIFO flush can carry an index one above what the receiver saw. `engine_tb` never purges.
+- On the joined design at 022ee6f the top-level `link_errors` gets two segments of link image 6 that match no image after its link reset, cause not found (`runs/link-ooc-897e9cd.md`).
+- Test limits: the four output path top-level tests run one seed each, `link_reset_held` cannot run on the netlist, the scoreboard takes any late abort of a seen segment (`runs/top-output-path-347e24b.md`); `sim/first_cycle` accepts a listed run on any failure, and the output path bench ties `fence_request` low (`runs/output-path-tests-e17cac6.md`).
+- The link models have no run with an engine reset beside line faults and a link reset, the pipeline model lacks the partly read frame's drop and was not rerun after the sender changes (`runs/link-models-268bcbf.md`, `runs/link-ooc-897e9cd.md`).
+- A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning (`runs/crossings-de99278.md`).
+- Planted faults missed: 2 of 16 in `make -C sim/control faults`, with `three_bits` caught on seeds 12 and 20 only (`runs/control-reader-hold-c6a172f.md`); `control_link_reset_unmarked` of the first-cycle set (`runs/first-cycle-planted-4475d67.md`); the early fence of `make -C sim/link test` on seed 2 (`runs/link-beat-port-c3c1601.md`); `accept_busy_reader` and an early fence in 7 of 36 settings of the interface checks (`runs/interface-checks-1c48985.md`).
 - `engine_tables` and `engine_loop` are not proven equivalent across `UPGRADE_SLOT` (`runs/review-upgrade-7b49cdf.md`).
-- The frame FIFO's status outputs see the far side's reset up to four cycles after it asserts (`frame_fifo_strict`, a listed known failure), and it refuses a read in the three cycles after a head read (`frame_fifo_early`, `frame_fifo_head_timing`). The frame mover can write in the first cycle of a FIFO flush, and the FIFO drops it (`runs/output-path-tests-955374e.md`).
-- A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts, so a reset just before a near edge can tear the FIFO's write pointer or the handshake's request and word, found by reasoning, and `flush_handshake`'s far-reset outputs still assert without a near edge (`runs/crossings-de99278.md`).
-- `make -C sim/first_cycle planted` catches 25 of 26 faults, missing `control_link_reset_unmarked` (`runs/first-cycle-planted-4475d67.md`).
-- Fenced link image numbers can wait for the fence under receiver back-pressure; the 64-cycle hold is derived, not measured (`runs/link-acks-55867f5.md`).
-- `make -C sim/link test` misses its planted early-fence fault on seed 2 (`runs/link-beat-port-c3c1601.md`).
-- The slot reader relies on four-byte fetch words. The interface checks miss the planted `accept_busy_reader`, and an early fence answer in 7 of 36 settings (`runs/interface-checks-1c48985.md`).
-- No assertion covers the registered SDRAM task pick (`runs/sdram-host-registered-8e9b0e0.md`).
-- A beat queued behind a busy slot when an SDRAM reset cancels its words waits without end, which control never causes (`runs/testbench-fence-feeder-2c713d1.md`).
-- A damaged beat naming a handed-out segment would be counted, and a last beat flushed by a link reset reports its image aborted (`runs/link-acks-55867f5.md`).
-- Any 16 frames in a row must average 39.1 tokens for 340 M tokens/s, so an all-zero image 8 pixels tall runs at about 139 M (review row 33, `runs/link-short-frames.md`).
-- A lost SDRAM PLL lock leaves an open row open, and after an SDRAM-side loss the host port reads not ready for about 10 us (`runs/host-ooc.md`).
-- Link fence runs at write rates of 50 and 100 time out, and `slot_reader_tb` reports a needless bubble on 6 of 40 seeds at write clocks 1.3 to 2.5 times the engine clock, at 2f69509 (`runs/readme-status-4551104.md`).
-- The golden fallback is assumed from the dual-boot documentation (`runs/flash-boot-334582b.md`).
-- Pad, skew and clock-network timing rest on assumed figures (`runs/release-c81682b.md`).
-- The case manifest came after the pad ring, and three rate cases after the RTL (`runs/rate-cases-f786a56.md`).
-- Coverage counts Verilator's line points per block, and the full-ring test fills the 64 image records, not 32 MB (`runs/release-c81682b.md`).
-- Yosys warns 16 times about missing asynchronous load values, all block-local temporaries of the release 2.0 `output_rings` (`runs/synth-47376b4.md`).
-- The design takes 44,409 LUT4 sites (shipping) and 44,423 (upgrade) at the release and 129 block RAMs, against the plan's 46,900 and 144 (`runs/readme-status-4551104.md`).
-- The rings and mover add about 1,770 LUTs and 730 flip-flops to an engine (8,742 packed LUTs at b5e96b1 against 6,968), about 7,100 LUTs for four, against the plan's few hundred a engine (`runs/engine-ooc.md`).
-- With segments assigned through purges and the link held still, cut segments fill a ring's 16 frame records and a slot waits for ever. `output_path_purge_assign` (seed 22) is a listed known failure, and control assigns nothing during a memory abort.
-- An abort frame after a FIFO flush can carry an index one above the frames the receiver saw, and `frame_write` can be high in the first flushing cycle, which the FIFO drops. `engine_tb` holds `ring_purge` low, so a purge with the real loop is not simulated at engine level.
-- The framer takes exactly the link's 32 cycles a frame, with no margin at full load (`runs/link-ooc-18ebb11.md`).
-- The link models have no run with an engine-domain reset beside line faults and a link-domain reset, nor the framer's drop of a partly read frame in the pipeline model, and the receiver model reports a stale frame 0 after a reset frame only as a segment left open (`runs/link-models-268bcbf.md`).
-- `link_reset_held` finds the held frame by hierarchical name, so it cannot run on the netlist.
+- Fenced numbers wait for the fence under receiver back-pressure, the 64-cycle hold is derived, a damaged beat naming a handed-out segment would count, and a last beat flushed by a link reset reports its image aborted (`runs/link-acks-55867f5.md`).
+- The boundary round fails control run `overrun` seed 2 and is not merged (`runs/boundary-a3a5d85.md`). No assertion covers the registered SDRAM task pick (`runs/sdram-host-registered-8e9b0e0.md`).
+- A beat queued behind a busy slot when an SDRAM reset cancels its words waits without end, which control never causes (`runs/testbench-fence-feeder-2c713d1.md`). A lost SDRAM PLL lock leaves an open row open (`runs/host-ooc.md`).
+- The slot reader relies on four-byte fetch words, and `slot_reader_tb` reports needless bubbles at unreal write clock ratios (`runs/readme-status-4551104.md`).
+- The golden fallback, pad timing, skew and clock networks rest on assumed figures (`runs/flash-boot-334582b.md`, `runs/release-c81682b.md`).
+- The case manifest came after the pad ring and three rate cases after the RTL (`runs/rate-cases-f786a56.md`). Coverage counts Verilator's line points per block (`runs/release-c81682b.md`).
+- At the release the design took 44,409 and 44,423 LUT4 sites and 129 block RAMs, against the plan's 46,900 and 144, and Yosys warned 16 times on block-local temporaries of `output_rings` (`runs/readme-status-4551104.md`, `runs/synth-47376b4.md`).
