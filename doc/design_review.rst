@@ -306,4 +306,4 @@ Rows 46 to 50 come from a reading of the output path change (specification, Outp
      - The budgets still gave 142 block RAMs, 47,000 LUTs, a mover rate of 270 million tokens a second and a copy wait of 30 cycles.
      - low
      - 158 blocks (76%), about 49,000 LUTs, about 260 million tokens a second a mover, a copy wait of up to about 175 cycles, which a ring with 57 free entries covers.
-     - Engine out-of-context synthesis at b5e96b1 (8,742 LUTs an engine); output path testbench ``reader-in-step`` runs
+     - Engine out-of-context synthesis at b687a24 (8,534 LUTs an engine); output path testbench ``reader-in-step`` runs

@@ -8,4 +8,4 @@ Four internal interfaces are checked by checker modules in ``sim/checks``, bound
 - ``slot_reader_checks`` (``slot_reader``): ``bits_ready``, ``bits_left`` and ``bits`` against a model of the words written.
 - ``beat_port_checks`` (``link_core``): against the headers on ``tx_word``, the beats name the last and abort frames in order, each once, a fence answer follows the beat of every such frame sent before the request rose, and no beat is offered in reset or the cycle after.
 
-A checker samples at the falling edge of the unit's clock and reports with ``$error``, which fails the run. The checkers run in the engine, slot reader and link testbenches and in both builds' ``sim-short``. ``make -C sim/checks plants`` changes one line in a copy of ``rtl`` and counts a plant caught only when the named check fails. It catches 15 of 16 plants. ``accept_busy_reader`` is a known miss, because every testbench picks a slot by ``slot_busy`` and no run offers a queued assignment to a slot whose reader still discards. The checkers do not decode the credit line and do not see the first half-cycle of a reset.
+A checker samples at the falling edge of the unit's clock and reports with ``$error``, which fails the run. The checkers run in the engine, slot reader and link testbenches and in both builds' ``sim-short``. ``make -C sim/checks plants`` changes one line in a copy of ``rtl`` and counts a plant caught only when the named check fails. It catches 15 of 16 plants, with ``accept_busy_reader`` a known miss. The checkers do not decode the credit line and do not see the first half-cycle of a reset.

@@ -34,7 +34,7 @@ The expected-token file is line-based, with every number in lower-case hexadecim
 
 ``error_mask`` has four digits and each token five (value in bits 17:0, kind in bits 19:18). ``rows`` and ``columns`` are counts, not counts minus one. Segments follow in table order, each followed by exactly ``token_count`` token lines, and an image with an image error has no segment lines.
 
-``tables`` writes one line per write of the table port, ``write <select> <address> <data>`` in hexadecimal: the image settings word first, then the cluster map, the cluster settings and the alias entries. The link image number is ``--image-number`` (default 0).
+``tables`` writes one line per table port write, ``write <select> <address> <data>`` in hexadecimal.
 
 Case set
 ~~~~~~~~

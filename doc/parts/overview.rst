@@ -47,11 +47,6 @@ A slot uses at most 33 bits every sixth cycle, about 62 MB/s. A reader can wait 
 
 An image reserves ``ceil4(length)`` bytes at its start packet, and addresses wrap at 32 MB, so the ring has no unusable gap at its end. It holds four 8 MB codestreams, three complete ones besides the one being written.
 
-Output path and credits
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The ring, mover and frame FIFO budgets are derived in the Output path section, the credit loop in the interface specification (Link, Budgets).
-
 Logic
 ~~~~~
 

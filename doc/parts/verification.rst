@@ -16,7 +16,7 @@ Top-level testbench
 - The SDRAM and flash models check every command against the part's rules and the assumed timing figures.
 - The link receiver applies a board skew of up to 400 ps either side to each pair, keeps the receiver rules and can flip bits, drop or stop credit messages, hold acknowledgements and slow the freeing of frames. Frame indexes must run from 0 without a gap, and a segment ends with its last frame, an abort frame, a reset frame or a new epoch.
 - The scoreboard matches each received segment to its image by index and position. Each segment must match its tokens, result and error code exactly, except that segments of images touched by a reset or abort may end aborted with a prefix of their tokens. Every other image must show done in the status log with its mask, and one done without bit 14 must have every segment whole at the receiver.
-- A watchdog fails the run when nothing moves for 2 ms while work is pending, and a rate run after 10 ms.
+- A watchdog fails a run when nothing moves for 2 ms, a rate run for 10 ms.
 
 A test is chosen with ``+test=NAME``:
 
@@ -52,7 +52,7 @@ A test is chosen with ``+test=NAME``:
    * - ``rate``
      - full-length rate runs: output from the receiver's tokens (``+min_tokens=340``), input while the card decodes the previous codestream (``+min_bytes=90``)
 
-The output path has four tests of its own, each checking that no segment stays open at the receiver:
+The output path has four tests of its own, each checking that no segment stays open at the receiver, and each seen to fail on a wrong expectation (``+fault=link_reset_instead``, ``no_hold``, ``late_reset``, ``residue_gap``, ``frame_count``):
 
 - ``engine_reset_open`` (review row 46) resets the engine domain with at least 8 segments open at a slow receiver. They must all end within 200 us in the same epoch, at least one at a reset frame, images open at the reset must show aborted or done with every segment whole, and two later images decode.
 - ``link_reset_held`` (row 47) holds 16 frames at the receiver so that last frames of ``back_to_back`` wait in a frame FIFO, then resets the link. The image must retire aborted, and two later images decode. It finds the held frame by hierarchical name, so it cannot run on the netlist.
