@@ -31,7 +31,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - Two output queues per engine interleave six slots' tokens, but a frame carries one group, so the framer sends one-token frames or deadlocks.
      - high
      - One ring per slot, three tokens an entry, with a packing register.
-     - Top-level test ``slots_busy``; ``sim/link_rings``
+     - Top-level test ``slots_busy``; ``sim/output_path``
    * - 5
      - A bad CRC drops a frame and the next 15, credit messages keep the old acknowledgement, and the replay buffer fills.
      - high
@@ -196,12 +196,12 @@ Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: f
      - An engine reset during a ring read run is followed by up to three reads, and a link reset leaves ``ring_room`` high for up to four engine edges.
      - medium
      - Open at release 2.0, superseded by the output path.
-     - ``rings_phases_strict``, a listed known failure
+     - ``rings_phases_strict`` at release 2.0, now ``frame_fifo_strict``
    * - 35
      - A one-cycle link reset that no edge samples clears the framer, sender and credit receiver but not the epoch, and the link retrains without end.
      - low
      - None needed: ``reset_sync`` holds the reset for two edges at least.
-     - ``make -C sim/link_rings reset-sweep``, 48 of 48
+     - ``make -C sim/link_rings reset-sweep`` at 7b49cdf, 48 of 48
    * - 36
      - ``control_link_reset_unmarked`` passes both control first-cycle runs, because they hand out no segment.
      - medium
