@@ -24,4 +24,4 @@ Each check fails when it cannot read its input, and each has a case in ``tests/c
 - ``check_crossings.py``: ``flow/crossings.csv`` against the bound table, then every routed endpoint whose capturing clock differs from its launching clock matched to a rule, within one destination period, and Gray bits within the shorter period of each other. It sees register-to-register paths only, so a FIFO is covered by its pointer synchronizers. ``--rules-only`` runs in CI.
 - ``floorplan.py`` on the routed netlist: no constrained cell outside its region.
 - ``check_skew.py``: all 16 pairs on one edge clock, both routes present, totals within the 300 ps window.
-- ``check_flash.py``: the image against the flash window table of the host port, each slot's bitstream byte for byte with the LFE5U-85F's IDCODE (``0x41113043``), the multi-boot bit and its boot address, read back through ``ecpunpack``, the rest erased and the last page jumping to the golden image.
+- ``check_flash.py``: the image against the host port's flash window table, each slot's bitstream with the LFE5U-85F's IDCODE (``0x41113043``) and its boot address, the rest erased and the last page jumping to the golden image.

@@ -59,11 +59,11 @@ The output path has four tests of its own, each checking that no segment stays o
 - ``link_reset_later`` (row 48) resets the link once 4 of the 216 segments of an image have arrived. A later segment must arrive whole as a new segment of the new epoch, and the log must show the image aborted.
 - ``segment_residues`` (row 49) decodes two images of 216 segments with last frames of every token count from 0 to 83 (``sim/top/make_residue_cases.py``), the second with a slow receiver, lost credit messages and held acknowledgements, bit for bit.
 
-Every top-level test also requires a whole segment to arrive in exactly ``n / 84 + 1`` frames (integer division) and no segment open at its end. A segment cut by a link reset may end twice, at the new epoch and then at its token-free abort frame, which the scoreboard counts as a late abort.
+``make -C sim sim-reset-sweep``, which ``sim-full`` runs, repeats the four at other seeds and reset points (16 runs). Every top-level test also requires a whole segment to arrive in exactly ``n / 84 + 1`` frames (integer division) and no segment open at its end. A segment cut by a link reset may end twice, at the new epoch and then at its token-free abort frame, which the scoreboard counts as a late abort.
 
 ``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. Each run uses ``+verilator+seed+7``.
 
-Each check of the top-level testbench has a switch that feeds it a bad input, and the run must then fail: ``smoke +plant`` (a changed expected token), ``+fault=unreceived`` (a lost segment), ``+fault=segment_errors`` and ``+fault=register`` on ``cases`` (a wrong counter), ``retire_window +fault=no_hold`` and ``+fault=no_reset``, ``sdram_reset_long +fault=idle_reset``, and ``rate +stall=10`` (engine clock stopped 10 ms into a rate run, which the watchdog must report). The messages are in ``runs/history-verification.md``.
+Each check of the top-level testbench has a switch that feeds it a bad input and must then fail: ``+plant``, ``+fault=unreceived``, ``segment_errors``, ``register``, ``no_hold``, ``no_reset``, ``idle_reset`` and ``+stall=10`` (``runs/history-verification.md``).
 
 Boot, four-state and netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
