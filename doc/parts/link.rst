@@ -163,7 +163,7 @@ Resets
 
 A link-domain reset flushes the replay buffer, the framer's state and the four frame FIFOs, and the engines flush their rings and cut their open segments (Output path, Resets). The epoch advances, so the receiver ends every incomplete segment of the previous epoch when it adopts the new sync word. The transmitter starts again at sequence number 0. After an engine-domain reset the link sends one reset frame behind every frame already published, and the receiver ends every open segment of its epoch at it.
 
-The credit receiver, the framer, the sender and the acknowledged-segment logic each take their own registered copy of ``link_reset``, which asserts with it and releases one cycle after it, so all link-domain blocks but the epoch counter leave reset in the same cycle. The epoch counts on ``link_reset`` itself and has moved before the sender leaves reset.
+The credit receiver, the framer, the sender and the acknowledged-segment logic each take a registered copy of ``link_reset``, so all link-domain blocks but the epoch counter leave reset in the same cycle. The epoch counts on ``link_reset`` itself and has moved before the sender leaves reset.
 
 Transmitter
 ~~~~~~~~~~~
