@@ -24,16 +24,16 @@ make -k -j4 ci
 
 | Item | Shipping image | Upgrade image | Run, commit |
 |---|---|---|---|
-| Every clock, committed seed | engine 90.07, link 152.32, SDRAM 111.96, bridge 121.42 MHz; no hold violation | see Open | release, c81682b |
+| Every clock, committed seed 1 | engine 90.07, link 152.32, SDRAM 111.96, bridge 121.42 MHz; no hold violation, shortest path 0.413 ns | see Open | release, c81682b |
 | Every clock, a second seed | seed 4: 94.23, 150.85, 107.02, 109.23 MHz | see Open | release, c81682b |
-| Region, crossing and skew checks | 0 cells outside; 0 crossing problems with the row of a2269dd; skew 0.0 ps | crossings as shipping | release routes, a2269dd |
+| Region, crossing and skew checks, seeds 1 and 4 | 0 of 16,254 cells outside; 1,400 endpoints in 393 groups, 0 problems with the row of a2269dd; skew 0.0 ps, window 300 ps | crossings as shipping | release routes, a2269dd |
 | Pins and I/O standards | 130 ports on the frozen balls | same | release CI |
-| Output rate, 2 bits a token or less | 344.2 to 355.3 M tokens/s on six cases, every token matching | profile 1: 344.4 to 355.1 | release, c81682b |
-| Input rate while decoding | 165.4 MB/s dense, 134.8 MB/s alternating | 165.4 MB/s on `profile1_rate_dense` | release, c81682b |
+| Output rate, 2 bits a token or less, M tokens/s | 355.3 even, 353.1 skewed, 352.7 LZ77, 344.9 sparse, 352.1 mixed, 344.2 small, every token matching | profile 1: 355.1, 353.0, 352.8, 345.0, 344.4 | release, c81682b |
+| Input rate while decoding | 165.4 MB/s dense (316.4 M tokens/s out), 134.8 MB/s alternating (324.9 out) | 165.4 MB/s on `profile1_rate_dense` | release, c81682b |
 | CI | 432 Python tests, 12 of 12 and 3 of 3 short tests, boot, 89 first-cycle runs and 1 known failure, 6 of 6 planted faults | included | release, c81682b (709 s) |
 | Link models | 14,210,633, 469,036 and 1,420,810 states, no error; 15 flawed variants fail | same | release, c81682b |
 | Coverage, four-state, netlist smoke | 97.3%; 332,598 checks; 3,103 tokens matched | | release, c81682b |
-| Flash image | golden at 0, upgrade at 0x400000, IDCODE and boot addresses checked | | release, c81682b |
+| Flash image | golden at 0 (1,337,009 bytes), upgrade at 0x400000 (1,340,059 bytes), IDCODE 0x41113043, boot addresses checked | | release, c81682b |
 | Units alone, a third above their clock | engine 134.07 to 137.10, control 125.03 to 128.72, SDRAM 142.29 to 147.36 MHz | loop 127.73 to 141.00, control 125.71 to 131.58 MHz | `runs/upgrade-ooc-296da8c.md`, `runs/sdram-fetch-copies-75a7636.md` |
 | Growth of context and table units, 10% at most | | +0.3% loop, +4.2% tables, +1.1% builder | `runs/upgrade-growth-2bdac9a.md` |
 | Profile-1 case set fixed before the RTL | | SHA-256 manifest | `runs/cases-profile1-eea81dc.md` |
