@@ -32,6 +32,7 @@ make -k -j4 ci
 | Input rate while decoding | 165.4 MB/s dense (316.4 M tokens/s out), 134.8 MB/s alternating (324.9 out) | 165.4 MB/s on `profile1_rate_dense` | release, c81682b |
 | CI | 432 Python tests, 12 of 12 and 3 of 3 short tests, boot, 89 first-cycle runs and 1 known failure, 6 of 6 planted faults | included | release, c81682b (709 s) |
 | Link models | 14,210,633, 469,036 and 1,420,810 states, no error; 15 flawed variants fail | same | release, c81682b |
+| Upgrade and fallback, in simulation | | `VERSION` bit 16 after reboot; a bad CRC, IDCODE or erased slot boots golden (fallback assumed) | `tb_boot`, release CI |
 | Coverage, four-state, netlist smoke | 97.3%; 332,598 checks; 3,103 tokens matched | | release, c81682b |
 | Flash image | golden at 0 (1,337,009 bytes), upgrade at 0x400000 (1,340,059 bytes), IDCODE 0x41113043, boot addresses checked | | release, c81682b |
 | Units alone, a third above their clock | engine 134.07 to 137.10, control 125.03 to 128.72, SDRAM 142.29 to 147.36 MHz | loop 127.73 to 141.00, control 125.71 to 131.58 MHz | `runs/upgrade-ooc-296da8c.md`, `runs/sdram-fetch-copies-75a7636.md` |
