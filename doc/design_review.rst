@@ -221,7 +221,7 @@ Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: f
      - Flush-order faults and a binary FIFO write pointer pass every zero-delay run.
      - medium
      - Bounded checks of ``flush_handshake`` and of a ``dc_fifo`` whose synchronizer bits may arrive a step apart (``fifo_order``).
-     - ``make -C sim/crossing_proof planted``
+     - ``make -C sim/crossing_proof planted``, 6 of 7 (the early clear in ``dc_fifo`` missed)
    * - 40
      - A reset during a flush's echo lets the write side take an earlier echo for the next flush and clear a moved pointer.
      - medium
@@ -306,4 +306,4 @@ Rows 46 to 50 come from a reading of the output path change (specification, Outp
      - The budgets still gave 142 block RAMs, 47,000 LUTs, a mover rate of 270 million tokens a second and a copy wait of 30 cycles.
      - low
      - 158 blocks (76%), about 49,000 LUTs, about 260 million tokens a second a mover, a copy wait of up to about 175 cycles, which a ring with 57 free entries covers.
-     - Engine out-of-context synthesis at b687a24 (8,534 LUTs an engine); output path testbench ``reader-in-step`` runs
+     - Engine out-of-context synthesis at 97e78f1 (8,518 LUTs an engine); output path testbench ``reader-in-step`` runs

@@ -5,7 +5,7 @@ Every signal that passes between clock domains goes through one of the modules i
 
 ``reset_sync`` asserts its output as soon as ``reset_in`` rises and releases it on the ``STAGES``-th rising clock edge after ``reset_in`` falls (two by default). The top level gives each domain one.
 
-No port of a ``dc_fifo`` or a ``handshake`` changes its ready output between two edges of its own clock because of the far side's reset. The far reset crosses as a level through a ``sync_bit`` (the FIFO's ``read_request``, the handshake's ``destination_reset_mark``), and ready falls at a near edge, so every flop of the user takes the same decision. Ready can still be high at up to three near edges after the far reset asserts. A FIFO word taken then is kept by the write half and dropped by the flush that the request starts, and never read. A handshake word taken then is either completed by the acknowledge of the reset and lost, or delivered once after the release. The rule that no port accepts a transfer while the logic behind it is in reset holds, because the far half, which is in reset, never sees such a word. After the far reset falls, ``write_ready`` stays low until the flush is over on both sides, and ``source_ready`` for three source edges. The near side's own reset still lowers ready as it asserts.
+No port of a ``dc_fifo`` or a ``handshake`` changes its ready output between two edges of its own clock because of the far side's reset. The far reset crosses as a level through a ``sync_bit`` (the FIFO's ``read_request``, the handshake's ``destination_reset_mark``), and ready falls at a near edge, so every flop of the user takes the same decision. Ready can still be high at up to four write edges after a read reset asserts, since the request may reach ``read_request_sync`` just after an edge, and at up to three source edges after a destination reset. A FIFO word taken then is kept by the write half and dropped by the flush that the request starts, and never read. A handshake word taken then is either completed by the acknowledge of the reset and lost, or delivered once after the release. The rule that no port accepts a transfer while the logic behind it is in reset holds, because the far half, which is in reset, never sees such a word. After the far reset falls, ``write_ready`` stays low until the flush is over on both sides, and ``source_ready`` for three source edges. The near side's own reset still lowers ready as it asserts.
 
 ``flush_handshake`` is the same four-phase flush as a module of its own. It also starts a flush on ``write_purge`` without a reset, and gives each side the other side's reset through a three-stage ``reset_sync`` (``write_far_reset``, ``read_far_reset``), which asserts as the far reset asserts, without waiting for a near edge. Pointers take the flush levels alone.
 
@@ -25,7 +25,7 @@ A reset of either side empties the FIFO on both sides through a four-phase hands
 3. The write side sees ``read_flush``, clears its pointer, and one cycle later drops ``write_flush``, once its own reset has ended and ``read_request`` is low.
 4. The read side sees ``write_flush`` fall and drops ``read_flush``. The write side sees that and takes words again.
 
-A read reset only raises ``read_request`` and never drops ``read_flush``, so the write side never sees an echo fall and rise again. If the read reset ends while the read side still sees ``write_flush``, the read side clears its pointer again and that flush serves both resets. Each side therefore takes an echo or a request only when it belongs to the flush in progress, and clears its pointer only while the other side ignores it. Neither pointer has an asynchronous reset. The read side may deliver words written before a write-side reset for one write period and three read periods after the reset asserts, and a read-side reset drops every word that the write side took before it and in the first three write edges of it.
+A read reset only raises ``read_request`` and never drops ``read_flush``, so the write side never sees an echo fall and rise again. If the read reset ends while the read side still sees ``write_flush``, the read side clears its pointer again and that flush serves both resets. Each side therefore takes an echo or a request only when it belongs to the flush in progress, and clears its pointer only while the other side ignores it. Neither pointer has an asynchronous reset. The read side may deliver words written before a write-side reset for one write period and three read periods after the reset asserts, and a read-side reset drops every word that the write side took before it and in the first four write edges of it. Each level takes at most three destination cycles to cross, and both sides take words again at most ``14 Tw + 10 Tr`` after the later reset release (``Tw`` and ``Tr`` the write and read periods), 251 ns at 100 and 90 MHz. The bound was derived before the new flush order, which the first-cycle runs check against it.
 
 The control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 21) are in distributed RAM, whose write-clock-to-read-data path nextpnr does not time. A word is written at least two read cycles before its pointer is seen.
 
@@ -37,8 +37,6 @@ Handshake
 ``handshake`` moves one ``WIDTH``-bit word at a time. The source latches the word into ``held_data`` and raises ``request``. The destination copies ``held_data`` into ``destination_data`` when it sees ``request``, offers it with ``destination_valid`` and raises ``acknowledge`` once it is taken. The source drops ``request`` when it sees ``acknowledge`` and takes the next word after ``acknowledge`` has fallen. A round trip takes about three cycles of each clock.
 
 A source reset stops new words but leaves ``request`` alone, so a word in flight is still delivered. A destination reset drops the copied word. ``acknowledge`` has no reset either, and while the destination is in reset, and at the first edge after, it follows ``request`` as seen, so it rises only for a request in flight, which it completes.
-
-The ports are ``source_valid``, ``source_ready`` (high while no word is in flight and neither side is in reset), ``source_data``, ``destination_valid``, ``destination_ready`` and ``destination_data`` (a register), each side with its clock and reset.
 
 Bounds
 ~~~~~~

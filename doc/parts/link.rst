@@ -149,7 +149,7 @@ The receiver holds 16 frames. It keeps an expected sequence number, a resend fla
 Epoch
 ~~~~~
 
-The epoch is an 8-bit count of link-domain resets, set to 0 at configuration, incremented as the reset is released and not cleared by it. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch. After a configuration the receiver has lost the forwarded clock for milliseconds and adopts the first sync word whatever its epoch. A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number.
+The epoch is an 8-bit count of link-domain resets, incremented as the reset is released and not cleared by it. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch. After a configuration the receiver has lost the forwarded clock for milliseconds and adopts the first sync word whatever its epoch. A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number.
 
 =============== ============== ========
 Timeout         Link cycles    Reason

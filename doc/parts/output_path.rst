@@ -45,7 +45,7 @@ A purge (a rise of the registered ``ring_purge``) and a FIFO flush (a rise of th
 - In the flush's first cycle the write port grants nothing, pending tokens entries and packs are dropped, every ring whose segment is open is cut, and a pending end entry gets its cut flag. A cut ring drops its segment's later tokens and still writes its end entry, with the cut flag.
 - A start taken while the registered purge is high is cut at once, and its start entry is written, so its abort carries its identity with index 0.
 - Four cycles later every entry granted before the flush is written and counted, and the mover marks every frame finished so far as flushed. It takes no job in those five cycles. A flushed frame is skipped, and a flushed last frame brings an abort.
-- A copy or abort under way at a purge completes. At the rise of ``frame_flushing`` the mover abandons every copy and abort under way and writes nothing while it is high, and ``frame_write`` is low in every cycle after one with ``frame_flushing`` high. A copy cut short leaves its frame in the ring, where the flush marks it. Skips go on during a FIFO flush.
+- A copy or abort under way at a purge completes. At the rise of ``frame_flushing`` the mover abandons every copy and abort under way and writes nothing while it is high. ``frame_write`` and ``frame_end`` leave their registers through a gate with ``frame_flushing`` as it arrives, so the FIFO sees no write while it flushes. A copy cut short leaves its frame in the ring, where the flush marks it. Skips go on during a FIFO flush.
 
 The frames of a segment follow these rules:
 
@@ -107,7 +107,7 @@ Port               Width Direction Meaning
 ``read_flushing``  1     out       registered; a flush runs, and ``read_frame`` is low
 ================== ===== ========= ========
 
-``write_room`` lags a write by at most four engine cycles, and ``read_frame`` a read by at most three link cycles, so the framer keeps a FIFO out of its choice for that long after a frame's last read. A reset of one side reaches the other side's status outputs through the flush handshake: ``write_room`` falls within five engine cycles of a link-domain reset's assertion, and ``read_flushing`` rises within five link cycles of an engine-domain reset's assertion. Frames read until then are whole and correct. A mover write in the first cycle of ``write_flushing`` is dropped.
+``write_room`` lags a write by at most four engine cycles, and ``read_frame`` a read by at most three link cycles, so the framer keeps a FIFO out of its choice for that long after a frame's last read. A reset of one side reaches the other side's status outputs through the flush handshake: ``write_room`` falls within five engine cycles of a link-domain reset's assertion, and ``read_flushing`` rises within five link cycles of an engine-domain reset's assertion. Frames read until then are whole and correct.
 
 Framer
 ~~~~~~
@@ -140,9 +140,9 @@ An engine drives its FIFO's write side and gives control one level, and ``link_c
 Port               Width Direction Meaning
 ================== ===== ========= ========
 ``ring_purge``     1     in        from control's register
-``frame_write``    1     out       registered, to the FIFO's ``write_valid``
+``frame_write``    1     out       to ``write_valid``; a register gated by ``frame_flushing``
 ``frame_data``     72    out       registered, head or tokens entry
-``frame_end``      1     out       registered, the frame's last entry
+``frame_end``      1     out       the frame's last entry; gated likewise
 ``frame_room``     1     in        the FIFO's ``write_room``, registered on entry
 ``frame_flushing`` 1     in        the FIFO's ``write_flushing``
 ``output_pending`` 1     out       registered
