@@ -46,26 +46,26 @@ make -k -j4 ci
 | Shipping image, every clock on all four seeds | seeds 2 and 3 miss (engine 83.94 and 83.20, link 144.36 and 137.85 MHz) | release, c81682b |
 | Upgrade image, every clock (missed after three attempts) | no seed closes: engine 88.21 and link 139.72 MHz at best, SDRAM 92.22 MHz on seed 1, bridge 97.80 MHz on seed 3. At cdc3139 seed 2 misses the link alone, at 148.83 MHz | release, c81682b; `runs/pnr-sweep-cdc3139.md` |
 | Link alone at 200 MHz | with its rings 179.3 MHz at best; with the four frame FIFOs 200 MHz on seeds 1 to 3 | `runs/link-rings-ooc.md`; `runs/link-ooc-897e9cd.md` |
-| 40-cluster images of 18,000 tokens at 340 M tokens/s | first job 3.2 us short at the release. With the parse hold (c6a172f) `sparse_planes_p1` has 0.9 us to spare and `small_p1` runs at 344.5 M tokens/s, not yet in a release run | `runs/control-ooc.md`, runs 25 and 26; `runs/control-reader-hold-c6a172f.md` |
+| 40-cluster images of 18,000 tokens at 340 M tokens/s | 3.2 us short at the release; met at c6a172f with the parse hold (0.9 us to spare, longest job 3,151 cycles; `small_p1` 344.5 M tokens/s), not yet in a release run | `runs/control-ooc.md`, run 25; `runs/control-reader-hold-c6a172f.md` |
 | Sparse 24-group images in 256-token segments | 331.2 and 331.4 M tokens/s at c6a172f | `runs/rate-loss-c6a172f.md` |
 | Engine-domain interfaces flop to flop | boundary round not merged | `runs/boundary-a3a5d85.md` |
-| Joined design with the output path, every clock | seed 1 at 897e9cd: link 180.86, SDRAM 132.84, bridge 104.62 MHz, region and crossing checks pass, engine 82.99 MHz misses in engine 1's loop | `runs/pnr-fifos-897e9cd.md` |
+| Joined design with the output path, every clock | seeds 1 and 2 at 897e9cd: link 180.86 and 172.59 MHz, region and crossing checks pass; seed 1 misses the engine clock (82.99 MHz), seed 2 the bridge clock (94.63 MHz) | `runs/pnr-fifos-897e9cd.md` |
 
 ## Known issues
 
 - Closure depends on the seed (9 ps engine and 102 ps link slack on the committed seed). Regions, anchors, the boundary round and three ring variants did not raise the link clock (`runs/pnr-sweep-cdc3139.md`, `runs/floorplan-144ad5b.md`, `runs/boundary-a3a5d85.md`).
-- The joined design is routed on seed 1 only, where the engine clock misses (`runs/pnr-fifos-897e9cd.md`). The framer takes exactly the link's 32 cycles a frame (`runs/link-ooc-897e9cd.md`), and `write_flushing` reaches the mover's commit from the left edge unregistered (`runs/engine-outpath-ooc-b687a24.md`).
-- The rings and mover add about 1,570 LUTs and 720 flip-flops an engine at b687a24, 6,300 LUTs for four, against a few hundred planned (`runs/engine-outpath-ooc-b687a24.md`).
+- The joined design is routed on seeds 1 and 2 only, and neither closes every clock (`runs/pnr-fifos-897e9cd.md`). The framer takes exactly the link's 32 cycles a frame (`runs/link-ooc-897e9cd.md`), and `write_flushing` reaches the mover's commit from the left edge unregistered (`runs/engine-outpath-ooc-b687a24.md`).
+- The rings and mover add about 1,550 LUTs and 720 flip-flops an engine at 97e78f1, 6,200 LUTs for four, against a few hundred planned (`runs/engine-outpath-ooc-97e78f1.md`).
 - Control alone misses its bars on some seeds: 196.93 MHz link clock at c6a172f, and with the fence wait of 6da32ef 119.47 MHz engine (seed 3) and 189.47 MHz link (seed 1) (`runs/control-reader-hold-c6a172f.md`, `runs/control-fence-ooc-6da32ef.md`).
-- 40-cluster images need 17,480 tokens plus 340 a microsecond of section wait. The parse hold covers first loads only, parses wait while a fence is unanswered, and only `upgrade-budget` tests the hold (`runs/control-reader-hold-c6a172f.md`).
-- Sparse images in 256-token segments are listed rate failures of both builds: a slot idles about 70 cycles a segment, 46.5 of them for its first fetch word (`runs/rate-loss-c6a172f.md`).
+- The parse hold covers first loads only, parses wait while a fence is unanswered, and only `upgrade-budget` tests the hold (`runs/control-reader-hold-c6a172f.md`).
+- Sparse images in 256-token segments are listed rate failures of both builds: a slot idles about 70 cycles a segment, 46.5 of them for its first fetch word, and a first burst granted ahead of the round robin gave only 332.5 M tokens/s (`runs/rate-loss-c6a172f.md`).
 - Any 16 frames in a row must average 39.1 tokens for 340 M tokens/s, so an image 8 pixels tall runs at about 139 M (`runs/link-short-frames.md`).
-- The frame FIFO's status outputs see a far reset up to four cycles late (`frame_fifo_strict`), it refuses a read in the three cycles after a head read (`frame_fifo_early`), and the mover can write in the first flushing cycle, which the FIFO drops (`runs/output-path-tests-e17cac6.md`).
-- Segments assigned through purges with the link held still fill a ring's frame records and stall a slot (`output_path_purge_assign`, listed), and an abort after a FIFO flush can carry an index one above what the receiver saw (`runs/engine-outpath-ooc-b687a24.md`). The mover's first-cycle write fails 58 of 240 link-reset sweep seeds, all listed (`runs/output-path-tests-e17cac6.md`).
+- The frame FIFO's status outputs see a far reset up to four cycles late (`frame_fifo_strict`), and it refuses a read in the three cycles after a head read (`frame_fifo_early`), both listed (`runs/output-path-mover-flush-5c5d673.md`).
+- Segments assigned through purges with the link held still fill a ring's frame records and stall a slot (`output_path_purge_assign`, listed), and an abort after a FIFO flush can carry an index one above what the receiver saw (`runs/engine-outpath-ooc-b687a24.md`).
 - On the joined design at 022ee6f the top-level `link_errors` gets two segments of link image 6 that match no image after its link reset, with either receiver model, cause not found (`runs/link-ooc-897e9cd.md`).
 - Test limits: `link_reset_held` cannot run on the netlist, the scoreboard takes any late abort of a seen segment (`runs/top-output-path-347e24b.md`); `sim/first_cycle` accepts a listed run on any failure, and the output path bench ties `fence_request` low (`runs/output-path-tests-e17cac6.md`).
 - No link model run has an engine reset beside line faults and a link reset, the pipeline model's flush run has no damaged word, and it was not rerun after the sender changes (`runs/link-models-19d7579.md`, `runs/link-ooc-897e9cd.md`).
-- A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning (`runs/crossings-de99278.md`).
+- A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning. A far reset drops up to four FIFO writes or one handshake word taken in its window. `crossing_proof planted` misses the early clear in `dc_fifo`, the flush bound was not derived again, and the first-cycle run `reader_phase` is listed (`runs/crossings-8efd99d.md`).
 - Planted faults missed: 2 of 16 in `make -C sim/control faults`, with `three_bits` caught on seeds 12 and 20 only (`runs/control-reader-hold-c6a172f.md`); `control_link_reset_unmarked` of the first-cycle set (`runs/first-cycle-planted-4475d67.md`); the early fence of `make -C sim/link test` on seed 2 (`runs/link-beat-port-c3c1601.md`); `accept_busy_reader` and an early fence in 7 of 36 settings of the interface checks (`runs/interface-checks-1c48985.md`).
 - `engine_tables` and `engine_loop` are not proven equivalent across `UPGRADE_SLOT` (`runs/review-upgrade-7b49cdf.md`).
 - Fenced numbers wait for the fence under receiver back-pressure, the 64-cycle hold is derived, a damaged beat naming a handed-out segment would count, and a last beat flushed by a link reset reports its image aborted (`runs/link-acks-55867f5.md`).
