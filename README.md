@@ -45,7 +45,7 @@ make -k -j4 ci
 |---|---|---|
 | Shipping image, every clock on all four seeds | seeds 2 and 3 miss (engine 83.94 and 83.20, link 144.36 and 137.85 MHz) | release, c81682b |
 | Upgrade image, every clock (missed after three attempts) | no seed closes: engine 88.21 and link 139.72 MHz at best, SDRAM 92.22 MHz on seed 1, bridge 97.80 MHz on seed 3. At cdc3139 seed 2 misses the link alone, at 148.83 MHz | release, c81682b; `runs/pnr-sweep-cdc3139.md` |
-| Link alone at 200 MHz | with its rings 179.3 MHz at best; with the four frame FIFOs 200 MHz on seeds 1 to 3 | `runs/link-rings-ooc.md`; `runs/link-ooc-897e9cd.md` |
+| Link alone at 200 MHz | with its rings 179.3 MHz at best; with the four frame FIFOs 208.94, 213.72 and 210.35 MHz on seeds 1 to 3 at 897e9cd | `runs/link-rings-ooc.md`; `runs/link-ooc-897e9cd.md` |
 | 40-cluster images of 18,000 tokens at 340 M tokens/s | 3.2 us short at the release; met at c6a172f with the parse hold (0.9 us to spare, longest job 3,151 cycles; `small_p1` 344.5 M tokens/s), not yet in a release run | `runs/control-ooc.md`, run 25; `runs/control-reader-hold-c6a172f.md` |
 | Sparse 24-group images in 256-token segments | 331.2 and 331.4 M tokens/s at c6a172f | `runs/rate-loss-c6a172f.md` |
 | Engine-domain interfaces flop to flop | boundary round not merged | `runs/boundary-a3a5d85.md` |
@@ -62,7 +62,7 @@ make -k -j4 ci
 - Any 16 frames in a row must average 39.1 tokens for 340 M tokens/s, so an image 8 pixels tall runs at about 139 M (`runs/link-short-frames.md`).
 - The frame FIFO's status outputs see a far reset up to four cycles late (`frame_fifo_strict`), and it refuses a read in the three cycles after a head read (`frame_fifo_early`), both listed (`runs/output-path-mover-flush-5c5d673.md`).
 - Segments assigned through purges with the link held still fill a ring's frame records and stall a slot (`output_path_purge_assign`, listed), and an abort after a FIFO flush can carry an index one above what the receiver saw (`runs/engine-outpath-ooc-b687a24.md`).
-- On the joined design at 022ee6f the top-level `link_errors` gets two segments of link image 6 that match no image after its link reset, with either receiver model, cause not found (`runs/link-ooc-897e9cd.md`).
+- On the joined design at 022ee6f the top-level `link_errors` fails after its link reset: the new-epoch abort frame of a segment that the epoch already ended gives a second receiver record, which the scoreboard cannot place (`runs/top-output-path-022ee6f.md`).
 - Test limits: `link_reset_held` cannot run on the netlist, the scoreboard takes any late abort of a seen segment (`runs/top-output-path-347e24b.md`); `sim/first_cycle` accepts a listed run on any failure, and the output path bench ties `fence_request` low (`runs/output-path-tests-e17cac6.md`).
 - No link model run has an engine reset beside line faults and a link reset, the pipeline model's flush run has no damaged word, and it was not rerun after the sender changes (`runs/link-models-19d7579.md`, `runs/link-ooc-897e9cd.md`).
 - A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning. A far reset drops up to four FIFO writes or one handshake word taken in its window. `crossing_proof planted` misses the early clear in `dc_fifo`, the flush bound was not derived again, and the first-cycle run `reader_phase` is listed (`runs/crossings-8efd99d.md`).
