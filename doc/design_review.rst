@@ -301,7 +301,7 @@ Rows 46 to 50 come from a reading of the output path change (specification, Outp
      - A 100-token segment gives frames of 84 and 16 tokens. A head entry with only the slot and an entry count gives the second frame a count of 16 to 18, and the last frame has no result or identity.
      - medium
      - Head entries carry every header and tail field except the sequence number and CRC, and the engine side counts frame indices.
-     - Top-level ``segment_residues`` and the frame-count rule of every top-level test
+     - Top-level ``segment_residues`` and the frame-count rule of every test; output path testbench ``*-lengths``
    * - 50
      - The budgets still gave 142 block RAMs, 47,000 LUTs, a mover rate of 270 million tokens a second and a copy wait of 30 cycles.
      - low
