@@ -1,7 +1,7 @@
 Python model
 ------------
 
-The model in ``model/`` is the executable form of the codestream format and uses the Python 3.11 standard library only. ``model/format.py`` holds the format and the decoder, ``writer.py`` the rANS encoder and a raw writer that makes well-coded streams breaking one rule at a time, ``encoder.py`` the encoder policies, ``cases.py`` the case set and its manifest, and ``link.py`` the link frames, CRCs, credit line and the transmitter and receiver rules.
+The model in ``model/`` is the executable form of the codestream format, in the Python 3.11 standard library only, with a raw writer that makes well-coded streams breaking one rule at a time and ``link.py`` for the link's frames and rules.
 
 ``decode(data, profiles=SHIPPING)`` checks the image in codestream order and stops at the first image error, so ``error_mask`` then holds exactly one bit. ``profiles`` is ``SHIPPING`` (profile 0) or ``UPGRADE`` (profiles 0 and 1). Otherwise every segment is decoded in table order, and the mask is the union of the segment codes. A segment's ``turns`` counts the initial-state turn, every symbol turn (LZ77 length and distance turns included), every copy turn and the turn that raised an error, so a segment of ``T`` tokens with ``c`` copies and no error reports ``1 + T + 2c`` turns.
 

@@ -12,8 +12,7 @@ Top-level testbench
 
 ``tb_top`` instantiates ``diskos_top`` with our models of the ECP5 primitives (``sim/primitives``) and drives it only through its pins, with a bridge host, an SDRAM model, a link receiver, an SPI flash and a scoreboard.
 
-- The oscillator drifts by up to 250 ppm and the bridge clock by up to 300 ppm, so the phase between domains takes every value, and the host stalls ``rxf_n`` and ``txe_n`` at random.
-- The SDRAM and flash models check every command against the part's rules and the assumed timing figures.
+- The oscillator drifts by up to 250 ppm and the bridge clock by up to 300 ppm, the host stalls at random, and the SDRAM and flash models check every command against the part's rules and assumed timing.
 - The link receiver applies a board skew of up to 400 ps either side to each pair, keeps the receiver rules and can flip bits, drop or stop credit messages, hold acknowledgements and slow the freeing of frames. Frame indexes must run from 0 without a gap, and a segment ends with its last frame, an abort frame, a reset frame or a new epoch.
 - The scoreboard matches each received segment to its image by index and position. Each segment must match its tokens, result and error code exactly, except that segments of images touched by a reset or abort may end aborted with a prefix of their tokens. Every other image must show done in the status log with its mask, and one done without bit 14 must have every segment whole at the receiver.
 - A watchdog fails a run when nothing moves for 2 ms, a rate run for 10 ms.
