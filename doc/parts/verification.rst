@@ -51,10 +51,10 @@ A test is chosen with ``+test=NAME``:
    * - ``rate``
      - full-length rate runs: output from the receiver's tokens (``+min_tokens=340``), input while the card decodes the previous codestream (``+min_bytes=90``)
 
-The output path has four tests of its own, each checking that no segment stays open at the receiver, and each seen to fail on a wrong expectation (``+fault=link_reset_instead``, ``no_hold``, ``late_reset``, ``residue_gap``, ``frame_count``):
+The output path has four tests of its own, each checking that no segment stays open at the receiver, and each seen to fail on a wrong expectation (``+fault=link_reset_instead``, ``no_hold``, ``late_reset``, ``residue_gap``, ``frame_count``, ``late_abort_twice``):
 
 - ``engine_reset_open`` (review row 46) resets the engine domain with at least 8 segments open at a slow receiver. They must all end within 200 us in the same epoch, at least one at a reset frame, images open at the reset must show aborted or done with every segment whole, and two later images decode.
-- ``link_reset_held`` (row 47) holds 16 frames at the receiver so that last frames of ``back_to_back`` wait in a frame FIFO, then resets the link. The image must retire aborted, and two later images decode. It finds the held frame by hierarchical name, so it cannot run on the netlist.
+- ``link_reset_held`` (row 47) holds 16 frames at the receiver and resets the link once every slot is idle and a frame FIFO shows a whole frame, so the flushed last frames of ``back_to_back`` belong to ended segments and get no abort. The image must retire aborted, and two later images decode. It finds the FIFO by hierarchical name, so it cannot run on the netlist.
 - ``link_reset_later`` (row 48) resets the link once 4 of the 216 segments of an image have arrived. A later segment must arrive whole as a new segment of the new epoch, and the log must show the image aborted.
 - ``segment_residues`` (row 49) decodes two images of 216 segments with last frames of every token count from 0 to 83 (``sim/top/make_residue_cases.py``), the second with a slow receiver, lost credit messages and held acknowledgements, bit for bit.
 

@@ -49,6 +49,7 @@ make -k -j4 ci
 | 40-cluster images of 18,000 tokens at 340 M tokens/s | 3.2 us short at the release; met at c6a172f with the parse hold (0.9 us to spare, longest job 3,151 cycles; `small_p1` 344.5 M tokens/s), not yet in a release run | `runs/control-ooc.md`, run 25; `runs/control-reader-hold-c6a172f.md` |
 | Sparse 24-group images in 256-token segments | 331.2 and 331.4 M tokens/s at c6a172f | `runs/rate-loss-c6a172f.md` |
 | Engine-domain interfaces flop to flop | boundary round not merged | `runs/boundary-a3a5d85.md` |
+| Joined RTL with the output path, short tests | 16 of 16 short tests, 16 reset-sweep runs, 3 upgrade tests and the profile mix pass at bdfb655; first-cycle 95 and 4 listed | `runs/top-output-path-bdfb655.md` |
 | Joined design with the output path, every clock | seeds 1 and 2 at 897e9cd: link 180.86 and 172.59 MHz, region and crossing checks pass; seed 1 misses the engine clock (82.99 MHz), seed 2 the bridge clock (94.63 MHz) | `runs/pnr-fifos-897e9cd.md` |
 
 ## Known issues
@@ -62,10 +63,9 @@ make -k -j4 ci
 - Any 16 frames in a row must average 39.1 tokens for 340 M tokens/s, so an image 8 pixels tall runs at about 139 M (`runs/link-short-frames.md`).
 - The frame FIFO's status outputs see a far reset up to four cycles late (`frame_fifo_strict`), and it refuses a read in the three cycles after a head read (`frame_fifo_early`), both listed (`runs/output-path-mover-flush-5c5d673.md`).
 - Segments assigned through purges with the link held still fill a ring's frame records and stall a slot (`output_path_purge_assign`, listed), and an abort after a FIFO flush can carry an index one above what the receiver saw (`runs/engine-outpath-ooc-b687a24.md`).
-- On the joined design at 022ee6f the top-level `link_errors` fails after its link reset: the new-epoch abort frame of a segment that the epoch already ended gives a second receiver record, which the scoreboard cannot place (`runs/top-output-path-022ee6f.md`).
-- Test limits: `link_reset_held` cannot run on the netlist, the scoreboard takes any late abort of a seen segment (`runs/top-output-path-347e24b.md`); `sim/first_cycle` accepts a listed run on any failure, and the output path bench ties `fence_request` low (`runs/output-path-tests-e17cac6.md`).
+- Test limits: `link_reset_held` cannot run on the netlist, the scoreboard takes a late abort of a seen segment whether or not it was still open at the engine (`runs/top-output-path-bdfb655.md`); `sim/first_cycle` accepts a listed run on any failure, and the output path bench ties `fence_request` low (`runs/output-path-tests-e17cac6.md`).
 - No link model run has an engine reset beside line faults and a link reset, the pipeline model's flush run has no damaged word, and it was not rerun after the sender changes (`runs/link-models-19d7579.md`, `runs/link-ooc-897e9cd.md`).
-- A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning. A far reset drops up to four FIFO writes or one handshake word taken in its window. `crossing_proof planted` misses the early clear in `dc_fifo`, the flush bound was not derived again, and the first-cycle run `reader_phase` is listed (`runs/crossings-8efd99d.md`).
+- A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning. A far reset drops up to four FIFO writes or one handshake word taken in its window, and no bounded check covers a purge. `crossing_proof planted` misses the early clear in `dc_fifo`, the flush bound was not derived again, and the first-cycle run `reader_phase` is listed (`runs/crossings-8efd99d.md`).
 - Planted faults missed: 2 of 16 in `make -C sim/control faults`, with `three_bits` caught on seeds 12 and 20 only (`runs/control-reader-hold-c6a172f.md`); `control_link_reset_unmarked` of the first-cycle set (`runs/first-cycle-planted-4475d67.md`); the early fence of `make -C sim/link test` on seed 2 (`runs/link-beat-port-c3c1601.md`); `accept_busy_reader` and an early fence in 7 of 36 settings of the interface checks (`runs/interface-checks-1c48985.md`).
 - `engine_tables` and `engine_loop` are not proven equivalent across `UPGRADE_SLOT` (`runs/review-upgrade-7b49cdf.md`).
 - Fenced numbers wait for the fence under receiver back-pressure, the 64-cycle hold is derived, a damaged beat naming a handed-out segment would count, and a last beat flushed by a link reset reports its image aborted (`runs/link-acks-55867f5.md`).
