@@ -62,7 +62,7 @@ make -k -j4 ci
 - Sparse images in 256-token segments are listed rate failures of both builds: a slot idles about 70 cycles a segment, 46.5 of them for its first fetch word, and a first burst granted ahead of the round robin gave only 332.5 M tokens/s (`runs/rate-loss-c6a172f.md`).
 - Any 16 frames in a row must average 39.1 tokens for 340 M tokens/s, so an image 8 pixels tall runs at about 139 M (`runs/link-short-frames.md`).
 - The frame FIFO's status outputs see a far reset up to four cycles late (`frame_fifo_strict`), and it refuses a read in the three cycles after a head read (`frame_fifo_early`), both listed (`runs/output-path-mover-flush-5c5d673.md`).
-- Segments assigned through purges with the link held still fill a ring's frame records and stall a slot (`output_path_purge_assign`, listed), and an abort after a FIFO flush can carry an index one above what the receiver saw (`runs/engine-outpath-ooc-97e78f1.md`).
+- Segments assigned through purges with the link held still fill a ring's frame records and stall a slot: `make -C sim/engine_io output_path_purge_assign` fails on seed 22 and is kept out of the default run, with no run record yet. An abort after a FIFO flush can carry an index one above what the receiver saw, found by reasoning.
 - Test limits: `link_reset_held` cannot run on the netlist, the scoreboard takes a late abort of a seen segment whether or not it was still open at the engine (`runs/top-output-path-bdfb655.md`); `sim/first_cycle` accepts a listed run on any failure, and the output path bench ties `fence_request` low (`runs/output-path-tests-e17cac6.md`).
 - No link model run has an engine reset beside line faults and a link reset, the pipeline model's flush run has no damaged word, and it was not rerun after the sender changes (`runs/link-models-19d7579.md`, `runs/link-ooc-897e9cd.md`).
 - A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning. A far reset drops up to four FIFO writes or one handshake word taken in its window, and no bounded check covers a purge. `crossing_proof planted` misses the early clear in `dc_fifo`, the flush bound was not derived again, and the first-cycle run `reader_phase` is listed (`runs/crossings-8efd99d.md`).
