@@ -255,8 +255,8 @@ Rows 41 to 45 come from a reading of the field upgrade at 7b49cdf (``runs/review
    * - 43
      - ``profile1_rate_small`` never loads a 40-cluster section near 18,432 tokens.
      - low
-     - Open.
-     - ``sim-full-upgrade``; control job cycles
+     - The full-length case ``small_p1``: 32 images of 24 groups, each with all 40 clusters, 18,432 to about 19,100 tokens.
+     - ``sim-full-upgrade`` ``small_p1``, 344.5 M tokens/s at c6a172f
    * - 44
      - The growth limit is checked on whole modules, which hide the map write fold's +18.8%.
      - low
