@@ -73,14 +73,14 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - Rings of 64 entries at release 2.0. The output path makes the rings single-clock, so the 85 entries of the plan return.
      - Ring testbenches of release 2.0; superseded by the output path (rows 46 to 50)
    * - 13
-     - Retraining while frames 24 to 27 are undelivered. A sync word with the next new number frees them, one with the oldest unacknowledged number duplicates delivered frames.
+     - A retrain with undelivered frames: a sync word with the next number frees them, one with the oldest duplicates delivered frames.
      - high
-     - The receiver adopts the sync word's number only when the epoch changes, and the transmitter resumes from the receiver's acknowledgement.
+     - The receiver adopts the number only at a new epoch, and the transmitter resumes from its acknowledgement.
      - Murphi message model, whose two flawed sync rules fail; ``tests/cases/link``
    * - 14
-     - A corrupt table gives a segment size 0 with increasing offsets. No fetch word arrives and the slot waits for ever.
+     - A corrupt table gives a segment size 0, and its slot waits for ever.
      - high
-     - The table must be contiguous with sizes of at least 4 bytes and is checked whole before any segment is handed out.
+     - Contiguous table, sizes of at least 4 bytes, checked whole first.
      - Case ``short_segments``; planted fault M06
    * - 15
      - A dense group holds its bank for 1.1 ms, so two banks per engine cannot reach 340 M tokens/s.
@@ -123,12 +123,12 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - Decode during the copy, overlapped clusters, one load for every engine.
      - Control ``section_worst``, ``sparse_sequence``; rate run ``rate_small``
    * - 23
-     - An image ends 23 words short of a 128-byte boundary and the host pauses, so the gather buffer never writes it.
+     - An image ends short of a 128-byte boundary and the host pauses, so it is never written.
      - medium
      - The writer sends the oldest unwritten image's last words as a short burst.
      - SDRAM unit test ``gather``
    * - 24
-     - With 64 images held the ring refuses an image while the free-space register shows 20 MB, and the start counts drift apart after a reset.
+     - With 64 images held the ring refuses an image that the free-space register says fits.
      - low
      - Zero free bytes with 64 images held, and a re-base word after a reset.
      - SDRAM tests ``refuse``, ``bridge``; host start-count test
@@ -143,7 +143,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - The count is compared with ``>=``.
      - Control testbench stray beats
    * - 27
-     - After a link reset touches images 5 to 12, a malformed image and seven more bring number 5 back while image 5's last frames wait, and its late beats retire the new image early.
+     - A touched image's late beats retire a later image that reuses its link number.
      - medium
      - Numbers only for images that pass their checks, and the number fence.
      - Control testbench number checks; ``link_images`` model
@@ -153,7 +153,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - None needed in the RTL, which keeps the bank clause.
      - Control testbench bank checks
    * - 29
-     - The receiver takes the frame length from a damaged token count (84 into 85 gives a 33-word frame).
+     - The receiver takes a frame's length from a damaged token count.
      - medium
      - Kind and count must agree, and the word after the tail must not be a body word.
      - Receiver model and link self-test; ``model/tests/test_link.py``
@@ -163,12 +163,12 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - Control purges the output rings for the whole SDRAM abort.
      - Top-level ``sdram_reset_link_off``
    * - 31
-     - A touched image is retired with the done event, and images still parsing are touched though they sent nothing.
+     - A touched image retires done, and images still parsing are touched.
      - low
      - Aborted event, and only images with a segment handed out are touched.
      - Control link reset checks; top-level ``retire_window``
    * - 32
-     - Frames can follow each other every two words, a rate the receiver requirements did not state.
+     - Frames can follow every two words, unstated to the receiver.
      - low
      - The interface specification states it.
      - Receiver model; sparse top-level tests
@@ -307,3 +307,38 @@ Rows 46 to 50 come from a reading of the output path change (specification, Outp
      - low
      - 158 blocks (76%), about 49,000 LUTs, about 260 million tokens a second a mover, a copy wait of up to about 175 cycles, which a ring with 57 free entries covers.
      - Engine out-of-context synthesis at 97e78f1 (8,518 LUTs an engine); output path testbench ``reader-in-step`` runs
+
+Output path interfaces, release 2.1
+-----------------------------------
+
+Rows 51 to 54 come from a reading of the changed interfaces at b7664b9, with each port worked under back-pressure, resets of one and two domains and a first-cycle access (``runs/review-output-path-b7664b9.md``). The cases checked there without a fault have no row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - The fence collects ``output_clear`` from the hold's first cycle, so an engine seen low then counts as clear whatever its write port holds, and the 64-cycle hold covers nothing. The fence holds only by about four cycles of retire path.
+     - low
+     - Clear ``output_clear`` when ``fence_timer`` reaches zero.
+     - ``make -C sim/review fence``: no fenced frame written with the request up in five top-level tests; the margin traced, not simulated
+   * - 52
+     - No top-level test fails when the fence skips its ``output_pending`` wait, although 29 abort frames of a fenced number then reach a frame FIFO with the request up in ``sdram_reset_link_off``.
+     - low
+     - Bind ``sim/review/fence_checks.sv`` into the top-level build.
+     - ``make -C sim/review fence-planted``: the check fails with 29 frames
+   * - 53
+     - After an engine-domain reset, a build whose last entry arrives within about four link cycles is still published, ahead of the reset frame. Nothing is lost, because control aborts every open image.
+     - low
+     - None in the RTL. The specification states it.
+     - Trace only
+   * - 54
+     - An engine-domain reset during a link-domain reset's flush, or one followed by a link reset within about 30 link cycles, gives no reset frame. The new epoch ends every segment.
+     - low
+     - The specification states that the epoch stands in, and the testbench should accept it.
+     - ``make -C sim/review overlap``: 15 of 44 runs fail with that message alone, listed

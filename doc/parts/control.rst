@@ -80,7 +80,6 @@ A touched image shows in the status log as aborted with bit 14 and the codes of 
 
 - With the link disabled, finished images stay listed and intake stops at eight. Once it is enabled they retire in any order.
 - An SDRAM-domain or engine-domain reset reports every listed image aborted, including those that wait for acknowledgement, and fences their numbers.
-- An image whose last beat is still in the FIFO when a link-domain reset flushes it is touched and reported aborted, although the receiver had its frames.
 - A touched image that still has segments to hand out goes on decoding them. They reach the receiver as new segments of the new epoch, and its number is fenced when it leaves.
 
 Number fence

@@ -20,7 +20,7 @@ The write side has ``write_valid``, ``write_ready``, ``write_data``, ``write_fre
 
 A reset of either side empties the FIFO on both sides through a four-phase handshake of three levels: ``write_flush``, its echo ``read_flush``, and ``read_request``, which a read-side reset raises. The two flush levels are registers without reset that move only at clock edges in the order below, so a reset never cuts a phase short. Both sides refuse transfers from the first cycle in which they see any of these levels, or their own reset, until the handshake is back at rest.
 
-1. The write side raises ``write_flush`` at a write edge when it has seen its own reset or ``read_request`` and ``read_flush`` is low. A write reset that asserts while the write side waits for the last echo to fall is kept (``write_owed``) until it has fallen.
+1. The write side raises ``write_flush`` at a write edge when it has seen its own reset, ``read_request`` or (in ``flush_handshake``) ``write_purge``, and ``read_flush`` is low. A purge starts only from rest. A write reset that asserts while the write side waits for the last echo to fall is kept (``write_owed``) until it has fallen.
 2. The read side sees ``write_flush``, clears its pointer and drops ``read_request``, and raises ``read_flush`` one cycle later.
 3. The write side sees ``read_flush``, clears its pointer, and one cycle later drops ``write_flush``, once its own reset has ended and ``read_request`` is low.
 4. The read side sees ``write_flush`` fall and drops ``read_flush``. The write side sees that and takes words again.

@@ -6,7 +6,7 @@ An engine decodes six segments at once, one turn a cycle in a fixed rotation, so
 The loop
 ~~~~~~~~
 
-Slot ``s`` enters stage 1 on cycles ``6n + s`` and leaves stage 6 five cycles later, one cycle before its next stage 1, so no per-slot state memory is needed. The slot state travels down the six stage registers with its turn, and stage 6 writes the next turn's copy straight into the stage 1 register. No turn reads another slot's state.
+Slot ``s`` enters stage 1 on cycles ``6n + s`` and leaves stage 6 five cycles later, and its state travels down the six stage registers with its turn, so no per-slot state memory is needed.
 
 Stage 1 forms the turn kind and context, stage 2 reads the cluster map and the window, stage 3 holds the alias words, stage 4 forms the alias entry and symbol, stage 5 multiplies (two MULT18X18D), forms every check as a flag and registers the turn's readiness as strobes, and stage 6 forms the new state, value, token and ring marks. A turn is idle (a slot without a segment), initial (start entry and ``x = bits[31:0]``), decode (one symbol), copy (one value from the window, no bits) or end (end entry, ``finish`` and the done beat). Initial and decode turns are taken on ``bits_ready`` and ``ring_room``, copy and end turns on ``ring_room``.
 

@@ -10,7 +10,7 @@ Three differences from the unit interfaces remain. The control unit's ``assign_s
 Status lights
 ~~~~~~~~~~~~~
 
-``status_lights`` drives the five LEDs. A heartbeat is bit 26 of a free-running counter in its domain (about 0.7 s), so a domain held in reset or without a clock stops blinking. Each light crosses into the bridge domain through a ``sync_bit``.
+``status_lights`` drives the five LEDs. A heartbeat is bit 26 of a free-running counter in its domain (about 0.7 s), so a domain held in reset or without a clock stops blinking.
 
 === ========
 LED Meaning

@@ -73,7 +73,7 @@ The receiver learns a frame's length from its header alone and checks it against
 - A frame is dropped like one with a bad CRC when a header, sync or idle word arrives before its tail, or when the word after its tail is a body word.
 - Body words outside a frame are dropped, and the next good frame, ahead of the expected number, asks for a resend.
 
-Frames can follow each other every second word, so the receiver must check a CRC, place a segment and take a buffer at that rate.
+The receiver must take a frame every second word.
 
 CRC-32 has polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflection and no final inversion. It covers every word of the frame in order, each from bit 0 to bit 55, with the CRC field taken as zero. The register shifts left, and each data bit is XORed into bit 31 before the feedback.
 

@@ -6,11 +6,11 @@ Protocol models
 
 ``make model`` checks the link protocol with three Murphi models (rumur, C built with ``-O2 -mcx16``, 300 s a run), and each flawed variant in ``formal/Makefile`` must fail with the message named there. A run whose edit changes nothing fails.
 
-- ``link_messages`` has the replay transmitter, the credit receiver, both lines and two segments of two frames. It checks that every frame is stored once and in order or lost to a reset, that no frame is freed before it is stored, that no segment stays open, that no frame of a segment follows the reset frame that ended it, and that every segment starts at frame 0. It runs in three configurations: two link-domain resets or configurations with damaged and lost words and messages, one engine-domain reset with the same faults, and both resets with lost messages only.
+- ``link_messages`` has the replay transmitter, the credit receiver, both lines and two segments of two frames, and checks storage, order, freeing and open segments, in three configurations: two link-domain resets with damaged and lost words and messages, one engine-domain reset with the same faults, and both resets with lost messages only.
 - ``link_pipeline`` steps the framer, sender, sequence registers and receiver once a link cycle, with four-word data frames, a two-word last frame and one damaged word. A second run without the damaged word takes one FIFO flush in mid-frame, after which the framer drops its frame and builds a reset frame in the same slot.
-- ``link_images`` has control's list, beat counts and number fence, the engines, rings, frame FIFOs and the framer's beats, with stray beats and resets of every domain. The fence's wait for a pending reset frame is not in it, and its list holds one image.
+- ``link_images`` has control's list, beat counts and number fence, the rings, frame FIFOs and beats, with stray beats and resets of every domain, but one listed image and no wait for a pending reset frame.
 
-The states and times of each run are in ``runs/link-models-19d7579.md``. No run has an engine-domain reset together with line faults and a link-domain reset, or two engine-domain resets, because such a run takes about 130 million states. Each counterexample is also a case in ``tests/cases/link`` that the Python model runs with the specified rules and with the flawed one.
+The states and times of each run are in ``runs/link-models-19d7579.md``. No run has an engine-domain reset together with line faults and a link-domain reset, or two engine-domain resets, because such a run takes about 130 million states. Each counterexample is also a case in ``tests/cases/link`` for the Python model.
 
 Link testbenches
 ~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ Output path
 
 Tokens leave each engine through its six output rings, its frame mover and its frame FIFO. The rings and the mover run on the engine clock beside their engine. The frame FIFO crosses to the link domain, and the link reads whole frames from the four FIFOs. Every piece of per-slot state (ring addresses, frame records, segment identity, frame index, cut and abort state) is in the engine domain, and the link keeps no state per slot.
 
-We moved the per-slot state out of the link domain after release 2.0, whose 24 dual-clock rings and per-ring framer put about 16,000 cells into the link region and kept the link clock from closing (``runs/pnr-sweep-cdc3139.md``). This section supersedes the release 2.0 rings' link side, the framer's per-ring context, the ring interface and its stale-status rules, whose text is kept as superseded design in ``runs/output-rings-superseded-4551104.md``.
+We moved the per-slot state out of the link domain after release 2.0, whose 24 dual-clock rings put about 16,000 cells into the link region (``runs/pnr-sweep-cdc3139.md``). This section supersedes the release 2.0 rings' link side, the framer's per-ring context, the ring interface and its stale-status rules, whose text is kept as superseded design in ``runs/output-rings-superseded-4551104.md``.
 
 Rings
 ~~~~~
@@ -58,7 +58,7 @@ Budgets
 
 - Rate. Frames go back to back in 29 cycles, 84 / 29 x 90 MHz = 260.7 million tokens a second a mover, against 90 million from its engine.
 - FIFO room. A job is chosen on room two cycles old, so at most 10 entries are not yet counted, and 10 plus a job's 29 is within the 64 that ``write_room`` keeps free.
-- Six slots at once. When all six rings finish a full frame in the same cycle, the last waits about 150 cycles, in which its slot adds at most 9 entries, well within 85 beside its frame of 30.
+- Six slots at once. The last of six frames finished together waits about 150 cycles, in which its slot adds at most 9 entries.
 - Aborts. At most two segments of a ring owe a terminal frame at a flush, so the queue of two takes every flushed last frame without FIFO room, and a slot facing a full ring with the link held still gets its turns again during a purge.
 
 Frame FIFO entries
@@ -125,7 +125,7 @@ Resets
 
 Each side of a frame FIFO takes the other side's reset through its reset crossing, and a reset of either side flushes both sides.
 
-- **Engine-domain reset.** The rings, movers and FIFOs are flushed, so no frame that was unread at the reset is sent. A build is dropped when the framer sees its FIFO's ``read_flushing`` high between its head read and its publication, and its reads stop a cycle later, after the flush has cleared the read pointer. A rise of any ``read_flushing`` sets a pending reset frame and stops new takes, and the reset frame (Link, Frames) is published once no build is in flight, a slot is free and four link cycles have passed since the last rise. The four FIFOs of one engine-domain reset normally give one reset frame. A flush under way when a link-domain reset is released gives none. Control reports every open image aborted and fences every link image number. ``output_pending`` is low after the reset, and ``ring_room`` is low while it is high.
+- **Engine-domain reset.** The rings, movers and FIFOs are flushed, so no frame that was unread at the reset is sent, except one whose reading ends within about four link cycles of the reset, ahead of the reset frame. A build is dropped when the framer sees its FIFO's ``read_flushing`` high between its head read and its publication, and its reads stop a cycle later, after the flush has cleared the read pointer. A rise of any ``read_flushing`` sets a pending reset frame and stops new takes, and the reset frame (Link, Frames) is published once no build is in flight, a slot is free and four link cycles have passed since the last rise. The four FIFOs of one engine-domain reset normally give one reset frame. A flush under way when a link-domain reset is released gives none, and when the two resets meet (an engine reset during a link reset's flush, or a link reset within about 30 link cycles after it) the new epoch stands in for the reset frame. Control reports every open image aborted and fences every link image number. ``output_pending`` is low after the reset, and ``ring_room`` is low while it is high.
 - **SDRAM purge.** ``ring_purge`` starts a flush of the rings, as above. Whole frames already in a FIFO are sent, and each abort frame gives its beat.
 - **Link-domain reset.** The FIFOs and the replay buffer are flushed and the epoch advances. The engine side flushes on the rise of ``frame_flushing``, and each cut segment ends with an abort frame in the new epoch. Control marks every listed image with a segment handed out as touched and retires it aborted once its segments have ended. Segments of a touched image that are handed out after the reset reach the receiver as new segments of the new epoch, and the host sees the image aborted.
 

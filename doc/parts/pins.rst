@@ -118,4 +118,4 @@ SDRAM. The clock pin is driven by an ODDRX1F 7.5 ns (270 degrees) behind ``sdram
 
 Flash. The 12.5 MHz SPI clock leaves through USRMCLK from a fabric register (0 to 5 ns, assumed), and ``flash_mosi`` changes two bridge cycles after its bit starts, three before the clock rises. With 2 ns of setup, 3 ns of hold and ``flash_miso`` at most 8 ns after the falling edge (all assumed), ``flash_mosi`` has 24.3 ns of setup and 44.3 ns of hold slack and ``flash_miso`` 54.1 ns of setup and at least 9.7 ns of hold slack.
 
-nextpnr cannot check any path through a pad, the DELAYG or the USRMCLK, so every figure above is computed by hand at the database's one corner. The assumed global network delay of 0.5 to 1.0 ns is the largest open figure, because each 0.1 ns later takes 0.1 ns from the bridge's input hold slack. A board measurement of the bridge window (sweeping ``BRIDGE_DELAY_TAPS``) would replace it and the tap assumption, and has not been made.
+nextpnr cannot check any path through a pad, the DELAYG or the USRMCLK, so every figure above is computed by hand at the database's one corner. The assumed global network delay of 0.5 to 1.0 ns is the largest open figure, and a board sweep of ``BRIDGE_DELAY_TAPS``, not made, would replace it.

@@ -53,10 +53,10 @@ A test is chosen with ``+test=NAME``:
 
 The output path has four tests of its own, each checking that no segment stays open at the receiver, and each seen to fail on a wrong expectation (``+fault=link_reset_instead``, ``no_hold``, ``late_reset``, ``residue_gap``, ``frame_count``, ``late_abort_twice``):
 
-- ``engine_reset_open`` (review row 46) resets the engine domain with at least 8 segments open at a slow receiver. They must all end within 200 us in the same epoch, at least one at a reset frame, images open at the reset must show aborted or done with every segment whole, and two later images decode.
-- ``link_reset_held`` (row 47) holds 16 frames at the receiver and resets the link once every slot is idle and a frame FIFO shows a whole frame, so the flushed last frames of ``back_to_back`` belong to ended segments and get no abort. The image must retire aborted, and two later images decode. It finds the FIFO by hierarchical name, so it cannot run on the netlist.
-- ``link_reset_later`` (row 48) resets the link once 4 of the 216 segments of an image have arrived. A later segment must arrive whole as a new segment of the new epoch, and the log must show the image aborted.
-- ``segment_residues`` (row 49) decodes two images of 216 segments with last frames of every token count from 0 to 83 (``sim/top/make_residue_cases.py``), the second with a slow receiver, lost credit messages and held acknowledgements, bit for bit.
+- ``engine_reset_open`` (review row 46) resets the engine domain with 8 segments open at a slow receiver, which must all end within 200 us in the same epoch, at least one at a reset frame.
+- ``link_reset_held`` (row 47) resets the link while a frame FIFO holds last frames of ended segments behind a full receiver, and the image must retire aborted.
+- ``link_reset_later`` (row 48) resets the link once 4 of 216 segments have arrived, and a later segment must arrive whole in the new epoch.
+- ``segment_residues`` (row 49) decodes two images with last frames of every token count from 0 to 83, the second with a slow receiver and lost credit messages.
 
 ``make -C sim sim-reset-sweep``, which ``sim-full`` runs, repeats the four at other seeds and reset points (16 runs). Every top-level test also requires a whole segment to arrive in exactly ``n / 84 + 1`` frames (integer division) and no segment open at its end. A segment cut by a link reset may end twice, at the new epoch and then at its token-free abort frame, which the scoreboard counts as a late abort.
 
@@ -81,4 +81,4 @@ At the top level the first access after an engine reset comes about 5,700 cycles
 Reset sweeps and bounded checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make -C sim/link reset-sweep`` runs the link testbench with the link reset in each of 32 link cycles in a row, and ``make -C sim/output_path reset-sweep`` 40 seeds with an engine-domain reset, a link-domain reset or a purge in turn, every fourth with the receiver's buffers held, nine of which also run in ``make -C sim/link test``. Zero-delay simulation samples every synchronized word whole, so ``make -C sim/crossing_proof check`` holds the crossings to their order with SymbiYosys, with each reset asserted at any step and released at an edge and either clock at any rate. ``flush_order`` (tasks ``any_resets`` and ``resets_apart``) lets the write side of ``flush_handshake`` clear a moved pointer only while the read side is busy, and ``fifo_order`` runs a two-word ``dc_fifo`` with a ``sync_bit`` whose bits may arrive a step apart, and requires every word read to be the next one written since the last flush. ``make -C sim/crossing_proof planted`` plants the order faults in both and a binary write pointer, each of which must fail a task.
+``make -C sim/link reset-sweep`` runs the link testbench with the link reset in each of 32 link cycles in a row, and ``make -C sim/output_path reset-sweep`` 40 seeds with an engine-domain reset, a link-domain reset or a purge in turn, every fourth with the receiver's buffers held, nine of which also run in ``make -C sim/link test``. Zero-delay simulation samples every synchronized word whole, so ``make -C sim/crossing_proof check`` holds the crossings to their order with SymbiYosys, with resets and clocks free. ``flush_order`` (tasks ``any_resets`` and ``resets_apart``) lets the write side of ``flush_handshake`` clear a moved pointer only while the read side is busy, and ``fifo_order`` runs a two-word ``dc_fifo`` with a ``sync_bit`` whose bits may arrive a step apart, and requires every word read to be the next one written since the last flush. ``make -C sim/crossing_proof planted`` plants the order faults in both and a binary write pointer, each of which must fail a task.
