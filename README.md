@@ -49,7 +49,7 @@ make -k -j4 ci
 | 40-cluster images of 18,000 tokens at 340 M tokens/s | 3.2 us short at the release; met at c6a172f with the parse hold (0.9 us to spare, longest job 3,151 cycles; `small_p1` 344.5 M tokens/s), not yet in a release run | `runs/control-ooc.md`, run 25; `runs/control-reader-hold-c6a172f.md` |
 | Sparse 24-group images in 256-token segments | 331.2 and 331.4 M tokens/s at c6a172f | `runs/rate-loss-c6a172f.md` |
 | Engine-domain interfaces flop to flop | boundary round not merged | `runs/boundary-a3a5d85.md` |
-| Joined RTL with the output path, short tests | 16 of 16 short tests, 16 reset-sweep runs, 3 upgrade tests and the profile mix pass at bdfb655; first-cycle 95 and 4 listed | `runs/top-output-path-bdfb655.md` |
+| Joined RTL with the output path, short tests | `sim-short` passes at 4331b77 (16 top-level tests, boot, first-cycle 95 and 4 listed), with the 16 reset-sweep runs, 3 upgrade tests and the profile mix | `runs/top-output-path-4331b77.md` |
 | Joined design with the output path, every clock | seeds 1 and 2 at 897e9cd: link 180.86 and 172.59 MHz, region and crossing checks pass; seed 1 misses the engine clock (82.99 MHz), seed 2 the bridge clock (94.63 MHz) | `runs/pnr-fifos-897e9cd.md` |
 
 ## Known issues
@@ -63,9 +63,11 @@ make -k -j4 ci
 - Any 16 frames in a row must average 39.1 tokens for 340 M tokens/s, so an image 8 pixels tall runs at about 139 M (`runs/link-short-frames.md`).
 - The frame FIFO's status outputs see a far reset up to four cycles late (`frame_fifo_strict`), and it refuses a read in the three cycles after a head read (`frame_fifo_early`), both listed (`runs/output-path-mover-flush-5c5d673.md`).
 - Segments assigned through purges with the link held still fill a ring's frame records and stall a slot: `make -C sim/engine_io output_path_purge_assign` fails on seed 22 and is kept out of the default run, with no run record yet. An abort after a FIFO flush can carry an index one above what the receiver saw, found by reasoning.
-- Test limits: `link_reset_held` cannot run on the netlist, the scoreboard takes a late abort of a seen segment whether or not it was still open at the engine (`runs/top-output-path-bdfb655.md`); `sim/first_cycle` accepts a listed run on any failure, and the output path bench ties `fence_request` low (`runs/output-path-tests-e17cac6.md`).
+- Test limits: `link_reset_held` cannot run on the netlist, the scoreboard takes a late abort of a seen segment whether or not it was still open at the engine (`runs/top-output-path-4331b77.md`); `sim/first_cycle` accepts a listed run on any failure, and the output path bench ties `fence_request` low (`runs/output-path-tests-e17cac6.md`).
 - No link model run has an engine reset beside line faults and a link reset, the pipeline model's flush run has no damaged word, and it was not rerun after the sender changes (`runs/link-models-19d7579.md`, `runs/link-ooc-897e9cd.md`).
-- A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning. A far reset drops up to four FIFO writes or one handshake word taken in its window, and no bounded check covers a purge. `crossing_proof planted` misses the early clear in `dc_fifo`, the flush bound was not derived again, and the first-cycle run `reader_phase` is listed (`runs/crossings-8efd99d.md`).
+- The number fence counts an engine as clear from the first cycle of its hold, so the hold does not cover an end entry in the ring write port and the fence holds by about four cycles of retire path, and no top-level check fails on a fence that skips `output_pending` (review rows 51 and 52, `runs/review-output-path-b7664b9.md`).
+- An engine-domain reset that meets a link-domain reset gives no reset frame, and 15 of 44 runs of `make -C sim/review overlap` are listed failures on it (review row 54, `runs/review-output-path-b7664b9.md`).
+- A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning. A far reset drops up to four FIFO writes or one handshake word taken in its window, and no bounded check covers a purge. `crossing_proof planted` misses the early clear in `dc_fifo`, the flush bound was not derived again, and the first-cycle run `reader_phase` is listed (`runs/crossings-2fffb16.md`).
 - Planted faults missed: 2 of 16 in `make -C sim/control faults`, with `three_bits` caught on seeds 12 and 20 only (`runs/control-reader-hold-c6a172f.md`); `control_link_reset_unmarked` of the first-cycle set (`runs/first-cycle-planted-4475d67.md`); the early fence of `make -C sim/link test` on seed 2 (`runs/link-beat-port-c3c1601.md`); `accept_busy_reader` and an early fence in 7 of 36 settings of the interface checks (`runs/interface-checks-1c48985.md`).
 - `engine_tables` and `engine_loop` are not proven equivalent across `UPGRADE_SLOT` (`runs/review-upgrade-7b49cdf.md`).
 - Fenced numbers wait for the fence under receiver back-pressure, the 64-cycle hold is derived, a damaged beat naming a handed-out segment would count, and a last beat flushed by a link reset reports its image aborted (`runs/link-acks-55867f5.md`).
