@@ -4,8 +4,6 @@ The FPGA image of the decode card: a JPEG XL-profile entropy decoder in SystemVe
 
 One source gives two images. The shipping image goes in the flash's golden slot and decodes profile 0 (36 clusters). The upgrade image is the same RTL with `UPGRADE_SLOT` set on `diskos_top`, goes in the upgrade slot at 0x400000 and also decodes profile 1 (40 clusters, 157 P + 2 contexts). The pinout is the one frozen at release 1.0. Release 2.1 moves the output path's per-slot state into the engine domain (specification, Output path).
 
-`doc/` holds the specification, the interface specification, the unit interfaces, the format note, the design review and the verification notes, and `runs/` the run records.
-
 ## Build and test
 
 ```
@@ -54,7 +52,7 @@ make -k -j4 ci
 
 ## Known issues
 
-- Closure depends on the seed (9 ps engine and 102 ps link slack on the committed seed). Regions, anchors, the boundary round and three ring variants did not raise the link clock (`runs/pnr-sweep-cdc3139.md`, `runs/floorplan-144ad5b.md`, `runs/boundary-a3a5d85.md`).
+- Release closure depends on the seed (9 ps engine and 102 ps link slack on seed 1), and regions, anchors and three ring variants did not raise the link clock (`runs/pnr-sweep-cdc3139.md`, `runs/floorplan-144ad5b.md`).
 - The joined design is routed on seeds 1 and 2 only, and neither closes every clock (`runs/pnr-fifos-897e9cd.md`). The framer takes exactly the link's 32 cycles a frame (`runs/link-ooc-897e9cd.md`), and `write_flushing` reaches the mover's commit from the left edge unregistered (`runs/engine-outpath-ooc-97e78f1.md`).
 - The rings and mover add about 1,550 LUTs and 720 flip-flops an engine at 97e78f1, 6,200 LUTs for four, against a few hundred planned (`runs/engine-outpath-ooc-97e78f1.md`).
 - Control alone misses its bars on some seeds: 196.93 MHz link clock at c6a172f, and with the fence wait of 6da32ef 119.47 MHz engine (seed 3) and 189.47 MHz link (seed 1) (`runs/control-reader-hold-c6a172f.md`, `runs/control-fence-ooc-6da32ef.md`).
@@ -65,15 +63,14 @@ make -k -j4 ci
 - Segments assigned through purges with the link held still fill a ring's frame records and stall a slot: `make -C sim/engine_io output_path_purge_assign` fails on seed 22 and is kept out of the default run, with no run record yet. An abort after a FIFO flush can carry an index one above what the receiver saw, found by reasoning.
 - Test limits: `link_reset_held` cannot run on the netlist, the scoreboard takes a late abort of a seen segment whether or not it was still open at the engine (`runs/top-output-path-4331b77.md`); `sim/first_cycle` accepts a listed run on any failure, and the output path bench ties `fence_request` low (`runs/output-path-tests-e17cac6.md`).
 - No link model run has an engine reset beside line faults and a link reset, the pipeline model's flush run has no damaged word, and it was not rerun after the sender changes (`runs/link-models-19d7579.md`, `runs/link-ooc-897e9cd.md`).
-- The number fence counts an engine as clear from the first cycle of its hold, so the hold does not cover an end entry in the ring write port and the fence holds by about four cycles of retire path, and no top-level check fails on a fence that skips `output_pending` (review rows 51 and 52, `runs/review-output-path-b7664b9.md`).
-- An engine-domain reset that meets a link-domain reset gives no reset frame, and 15 of 44 runs of `make -C sim/review overlap` are listed failures on it (review row 54, `runs/review-output-path-b7664b9.md`).
+- The fence counts an engine clear from its hold's first cycle and holds by about four cycles of retire path, no top-level check catches a fence that skips `output_pending`, and an engine reset that meets a link reset gives no reset frame, 15 listed failures of `make -C sim/review overlap` (review rows 51 to 54, `runs/review-output-path-b7664b9.md`).
 - A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning. A far reset drops up to four FIFO writes or one handshake word taken in its window, and no bounded check covers a purge. `crossing_proof planted` misses the early clear in `dc_fifo`, the flush bound was not derived again, and the first-cycle run `reader_phase` is listed (`runs/crossings-2fffb16.md`).
 - Planted faults missed: 2 of 16 in `make -C sim/control faults`, with `three_bits` caught on seeds 12 and 20 only (`runs/control-reader-hold-c6a172f.md`); `control_link_reset_unmarked` of the first-cycle set (`runs/first-cycle-planted-4475d67.md`); the early fence of `make -C sim/link test` on seed 2 (`runs/link-beat-port-c3c1601.md`); `accept_busy_reader` and an early fence in 7 of 36 settings of the interface checks (`runs/interface-checks-1c48985.md`).
 - `engine_tables` and `engine_loop` are not proven equivalent across `UPGRADE_SLOT` (`runs/review-upgrade-7b49cdf.md`).
 - Fenced numbers wait for the fence under receiver back-pressure, the 64-cycle hold is derived, a damaged beat naming a handed-out segment would count, and a last beat flushed by a link reset reports its image aborted (`runs/link-acks-55867f5.md`).
 - The boundary round fails control run `overrun` seed 2 and is not merged (`runs/boundary-a3a5d85.md`). No assertion covers the registered SDRAM task pick (`runs/sdram-host-registered-8e9b0e0.md`).
 - A beat queued behind a busy slot when an SDRAM reset cancels its words waits without end, which control never causes (`runs/testbench-fence-feeder-2c713d1.md`). A lost SDRAM PLL lock leaves an open row open (`runs/host-ooc.md`).
-- The slot reader relies on four-byte fetch words, and `slot_reader_tb` reports needless bubbles at unreal write clock ratios (`runs/readme-status-4551104.md`).
+- The slot reader relies on four-byte fetch words (`runs/readme-status-4551104.md`).
 - The golden fallback, pad timing, skew and clock networks rest on assumed figures (`runs/flash-boot-334582b.md`, `runs/release-c81682b.md`).
-- The case manifest came after the pad ring and three rate cases after the RTL (`runs/rate-cases-f786a56.md`). Coverage counts Verilator's line points per block (`runs/release-c81682b.md`).
+- The case manifest came after the pad ring and three rate cases after the RTL (`runs/rate-cases-f786a56.md`). Coverage counts line points per block (`runs/release-c81682b.md`).
 - At the release the design took 44,409 and 44,423 LUT4 sites and 129 block RAMs, against the plan's 46,900 and 144, and Yosys warned 16 times on block-local temporaries of `output_rings` (`runs/readme-status-4551104.md`, `runs/synth-47376b4.md`).
