@@ -325,12 +325,12 @@ Rows 51 to 54 come from a reading of the changed interfaces at b7664b9, with eac
    * - 51
      - The fence collects ``output_clear`` from the hold's first cycle, so an engine seen low then counts as clear whatever its write port holds, and the 64-cycle hold covers nothing. The fence holds only by about four cycles of retire path.
      - low
-     - Clear ``output_clear`` when ``fence_timer`` reaches zero.
+     - An engine counts as clear only when seen low after the hold (f82383b).
      - ``make -C sim/review fence``: no fenced frame written with the request up in five top-level tests; the margin traced, not simulated
    * - 52
      - No top-level test fails when the fence skips its ``output_pending`` wait, although 29 abort frames of a fenced number then reach a frame FIFO with the request up in ``sdram_reset_link_off``.
      - low
-     - Bind ``sim/review/fence_checks.sv`` into the top-level build.
+     - ``sim/review/fence_checks.sv`` bound into the top-level build fails a frame of a fenced number written while the request is up.
      - ``make -C sim/review fence-planted``: the check fails with 29 frames
    * - 53
      - After an engine-domain reset, a build whose last entry arrives within about four link cycles is still published, ahead of the reset frame. Nothing is lost, because control aborts every open image.

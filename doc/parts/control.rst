@@ -96,7 +96,7 @@ waiting  ``fence_request`` high until a beat with ``acked_fence`` arrives, which
 guarding ``fence_request`` low for 16 engine cycles (``FENCE_GUARD``), so the link is idle before the next request
 ======== ========
 
-Control raises ``fence_request`` only after ``FENCE_HOLD`` cycles and once each engine's ``output_pending`` has been seen low since the hold began, and then holds it back for a further 8 engine cycles. Every frame of a fenced image that was finished in a ring has then been written to its frame FIFO. Its last entry reaches the block RAM two engine cycles after the mover writes it, with the frame count published in the same cycle, and ``read_frame`` follows three link cycles later, which the 8 cycles cover with about 25 ns to spare. The answer leaves the link behind every beat of the frames finished at the request and crosses in the same FIFO, so every late beat of a fenced number has been dropped by the time the number is freed. Numbers fenced during a request stay fenced for the next one. The counter is at least eight numbers away from any listed image's, so no number about to be fenced is handed out in the two cycles that the fence takes to apply. While the receiver holds the link back, an engine whose rings always hold a finished frame delays the fence, and with it the next image that needs a fenced number.
+Control raises ``fence_request`` only after ``FENCE_HOLD`` cycles and once each engine's ``output_pending`` has been seen low after the hold, and then holds it back for a further 8 engine cycles. Every frame of a fenced image that was finished in a ring has then been written to its frame FIFO. Its last entry reaches the block RAM two engine cycles after the mover writes it, with the frame count published in the same cycle, and ``read_frame`` follows three link cycles later, which the 8 cycles cover with about 25 ns to spare. The answer leaves the link behind every beat of the frames finished at the request and crosses in the same FIFO, so every late beat of a fenced number has been dropped by the time the number is freed. Numbers fenced during a request stay fenced for the next one. The counter is at least eight numbers away from any listed image's, so no number about to be fenced is handed out in the two cycles that the fence takes to apply. While the receiver holds the link back, an engine whose rings always hold a finished frame delays the fence, and with it the next image that needs a fenced number.
 
 Status and resets
 ~~~~~~~~~~~~~~~~~

@@ -67,7 +67,7 @@ Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and
    * - 0x001
      - ``VERSION``
      - R
-     - 0x00000200
+     - 0x00000201
      - 15:8 major and 7:0 minor release, 16 upgrade slot build, 23:17 zero, 31:24 profile
    * - 0x002
      - ``CONTROL``
@@ -195,7 +195,7 @@ Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and
      - -
      - 256 entries at 0x401 + 2i, error mask
 
-``VERSION`` reads ``0x00000200`` in the shipping image. The upgrade build sets bit 16 and reads profile 1 in bits 31:24, so it reads ``0x01010200``. Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
+``VERSION`` reads ``0x00000201`` (release 2.1) in the shipping image. The upgrade build sets bit 16 and reads profile 1 in bits 31:24, so it reads ``0x01010201``. Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
 
 ``PORT_STATUS``:
 
