@@ -160,7 +160,7 @@ The table is built from the 64 frequencies (zero above the alphabet) exactly as 
        else:
            right_offset[i] = (right_offset[i] - cutoff[i]) mod 512
 
-A bucket that its own symbol fills is stored as cutoff 0 pointing at itself, which keeps ``cutoff`` in 3 bits. The 9-bit offset add is done modulo 512, and its true result always lies in ``[0, freq)``. ``freq_own`` of bucket ``i`` is ``freq[i]`` and ``freq_right`` is ``freq[right[i]]``. Nine bits is the largest precision whose entry fits one 36-bit block RAM word.
+A bucket that its own symbol fills is stored as cutoff 0 pointing at itself, which keeps ``cutoff`` in 3 bits. The 9-bit offset add is done modulo 512, and its true result always lies in ``[0, freq)``. ``freq_own`` of bucket ``i`` is ``freq[i]`` and ``freq_right`` is ``freq[right[i]]``.
 
 Hybrid-uint values
 ~~~~~~~~~~~~~~~~~~

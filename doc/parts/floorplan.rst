@@ -12,7 +12,7 @@ Rows (y)       Block      Sites
 10, 34, 58     MULT18X18D 52 a row, 156 in all
 ============== ========== ========
 
-A block RAM column sits every two or three tiles. An engine needs 18 blocks for its loop and tables, six for its slot reader FIFOs and two multipliers, so an engine placed in a region must span two block RAM rows and one multiplier row. The pins fix the edges: the link pairs on the left in bank 6 (y 47 to 92), the SDRAM on the top between x 4 and 94, the bridge on the right between y 11 and 53, and the flash at the bottom left.
+The pins fix the edges: the link pairs on the left in bank 6 (y 47 to 92), the SDRAM on the top between x 4 and 94, the bridge on the right between y 11 and 53, and the flash at the bottom left.
 
 The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``, static). The committed layout, ``fifos``, has one region, x 2 to 17 and y 24 to 93 (8,320 LUT4 sites and 21 DP16KD sites in rows 46, 70 and 82), for ``core.link``, ``phy``, ``clocks.link_reset`` and the four ``core.frame_fifos[e]`` without their carry stages. The rings and movers stay with their engines. In an out-of-context run of ``link_ooc`` with this region (seed 1, 18ebb11) it held 3,305 LUT4 cells (40%) and 18 block RAMs, and the link clock reached 200.92 MHz.
 
