@@ -12,6 +12,7 @@ The documents under `doc/` took 431,990 bytes at f8bfd4b, with attempt histories
 | 7bf4f80 | 264,229 | narratives and testbench detail to their records, ring link side superseded |
 | 5c7a03a | 197,896 | tables narrowed, sections tightened, check added |
 | cf63dce | 199,880 | the other work's specification text and notes integrated |
+| 969da0f | 199,802 | after the review of the release 2.1 interfaces |
 
 ```
 $ python3 flow/check_docs.py --max-bytes 200000      # at cf63dce
@@ -32,7 +33,7 @@ check_docs: FAIL /tmp/bad/verification.rst:16: (SEVERE/4) Problems with "include
 check_docs: FAIL documents take 199881 bytes, more than 150000
 ```
 
-`flow/check_flash.py`, which reads the flash window table of the host port, was run after each cut and still read the three regions.
+`flow/check_flash.py` and `flow/pack_flash.py` read the flash window table of the host port, which the cut left as it was. At 969da0f `python3 -m pytest -q model/tests tests` (what `make test` runs) gives 432 passed in 93 s, `tests/flow/test_check_flash.py` among them. An earlier run of that file failed six of seven tests while the machine's disk was full, and passed once it had space again.
 
 ## Not checked
 
