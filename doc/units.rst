@@ -1,45 +1,45 @@
 Unit interfaces
 ===============
 
-This note fixes the boundaries between the RTL units, so that each unit can be built and tested on its own. Units own their folders under ``rtl/``. A crossing FIFO is placed in the unit on its read side unless stated otherwise, and its write port is brought out on that unit's boundary with the writing domain's clock.
+The boundaries between the RTL units let each unit be built and tested on its own. Units own their folders under ``rtl/``. A crossing FIFO is placed in the unit on its read side unless stated otherwise, and its write port is brought out on that unit's boundary with the writing domain's clock.
 
 Every stream uses a valid/ready handshake. A beat moves when both are high on a rising edge. The source holds the beat stable until it moves and never waits for ready before asserting valid. A sink may drop ready at any beat. No port accepts a transfer while the logic behind it is in reset (its ready is low).
 
 Clock domains and library
 -------------------------
 
-The units run in the bridge (``host``), sdram (``sdram``), engine (``control``, ``engine``) and link (``link``) domains of the specification's clock table, and each domain has its own reset ``<domain>_reset`` (specification, Pins, clocks and resets). Every crossing uses a module of ``rtl/common`` (Clock crossings). Either side's reset of a ``dc_fifo`` flushes both sides, and both sides refuse transfers until the flush is done.
+The units run in the bridge (``host``), sdram (``sdram``), engine (``control``, ``engine``) and link (``link``) domains, each with its own reset ``<domain>_reset``. Every crossing uses a module of ``rtl/common`` (specification, Clock crossings).
 
 Host to SDRAM: image data
 -------------------------
 
 A ``dc_fifo`` of 34-bit words in the ``sdram`` unit, written in the bridge domain.
 
-====== =========================================================
-Bits   Field
-====== =========================================================
-33:32  kind: 0 data word, 1 image start, 2 image abort
-31:0   data word (bytes in address order, byte 0 in bits 7:0); for an image start, bits 23:0 are the codestream length in bytes and bits 31:24 zero; for an image abort, bits 15:0 are the image number (``0xFFFF`` for none), and with bit 24 set the word is a re-base word whose bits 21:16 load the ring's count of image starts
-====== =========================================================
+===== ========
+Bits  Field
+===== ========
+33:32 kind: 0 data word, 1 image start, 2 image abort
+31:0  data word (bytes in address order, byte 0 in bits 7:0); for an image start, bits 23:0 are the codestream length in bytes and bits 31:24 zero; for an image abort, bits 15:0 are the image number (``0xFFFF`` for none), and with bit 24 set the word is a re-base word whose bits 21:16 load the ring's count of image starts
+===== ========
 
-An image start is followed by a second word of kind 1 with the host's 16-bit image number in bits 15:0. The SDRAM side reserves ``ceil4(length)`` bytes of ring space at the image start. When the ring cannot hold the image, it is refused and reported refused, and its data words are accepted and discarded, so the FIFO never blocks behind a full ring.
+An image start is followed by a second word of kind 1 with the host's 16-bit image number in bits 15:0. An image that the ring cannot hold is refused and its data words are accepted and discarded, so the FIFO never blocks behind a full ring.
 
-The ``sdram`` unit also gives the ``host`` unit two levels in the sdram domain: ``memory_ready`` (ring initialized and memory abort acknowledged), which the host synchronizes, and ``ring_status`` (bits 25:0 free bytes, 31:26 image starts seen modulo 64), which the host brings over with a ``counter_snapshot``. The ``host`` unit gives the top level ``soft_reset`` (four levels: bridge, sdram, engine, link) and the link ``link_enable``, both in the bridge domain.
+``sdram`` also gives ``host`` two sdram-domain levels, ``memory_ready`` (ring initialized and memory abort acknowledged) and ``ring_status`` (bits 25:0 free bytes, 31:26 image starts seen modulo 64). ``host`` gives the top level ``soft_reset`` (bridge, sdram, engine, link) and the link ``link_enable``, all bridge-domain levels.
 
 Status events to the host
 -------------------------
 
 The ``sdram`` and ``control`` units each send 36-bit status events to the ``host`` unit through a ``dc_fifo`` in the ``host`` unit.
 
-====== ========================================================
-Bits   Field
-====== ========================================================
-35:32  event: 1 stored, 2 refused, 3 aborted, 4 opened, 5 done, 6 released
-31:16  host image number
-15:0   payload: error mask for done and aborted, zero otherwise
-====== ========================================================
+===== ========
+Bits  Field
+===== ========
+35:32 event: 1 stored, 2 refused, 3 aborted, 4 opened, 5 done, 6 released
+31:16 host image number
+15:0  payload: error mask for done and aborted, zero otherwise
+===== ========
 
-An image is open from its start packet until its done, refused or aborted event. ``control`` sends opened and done (done carries the mask of every error code of the image, including image errors), ``sdram`` sends stored, refused, aborted and released.
+``control`` sends opened, done and aborted, and ``sdram`` stored, refused, aborted and released.
 
 SDRAM and engine domains
 ------------------------
@@ -52,35 +52,35 @@ A ``dc_fifo`` of 64-bit words in the ``control`` unit, written by ``sdram`` in r
 Image release
 ~~~~~~~~~~~~~
 
-A ``handshake`` placed in the ``sdram`` unit, whose source side (``release_valid``, ``release_ready``, ``release_base``) ``control`` drives in the engine domain, carries the base address of an image whose bytes are no longer needed (every segment decoded, or the image failed its header or table checks). ``sdram`` frees ring space in ring order, so a release that arrives out of order is held until the images before it are released.
+A ``handshake`` in the ``sdram`` unit, whose source side (``release_valid``, ``release_ready``, ``release_base``) ``control`` drives, carries the base address of an image whose bytes are no longer needed. ``sdram`` frees ring space in ring order.
 
 Read requests
 ~~~~~~~~~~~~~
 
-A ``dc_fifo`` of 64-bit words in the ``sdram`` unit, written by ``control``: bits 4:0 the reader (0 to 23 are engine slots, numbered ``6 x engine + slot``; 24 is the control reader), bits 29:5 the byte address (a multiple of 4), bits 47:30 the length in bytes minus one (1 to 262,144 bytes), bits 63:48 zero. Each reader keeps a queue of two requests and serves them in order, in bursts that the SDRAM section of the specification describes.
+A ``dc_fifo`` of 64-bit words in the ``sdram`` unit, written by ``control``: bits 4:0 the reader (0 to 23 are engine slots, numbered ``6 x engine + slot``; 24 is the control reader), bits 29:5 the byte address (a multiple of 4), bits 47:30 the length in bytes minus one (1 to 262,144 bytes), bits 63:48 zero. Each reader keeps a queue of two requests and serves them in order.
 
 Fetch words
 ~~~~~~~~~~~
 
 Each reader delivers into its own 512x36 ``dc_fifo``. The 24 slot FIFOs are in the ``engine`` unit and the control reader's FIFO is in the ``control`` unit. A word is:
 
-====== ============================================================
-Bits   Field
-====== ============================================================
-31:0   data, byte 0 of the word in bits 7:0
-33:32  valid bytes minus one; only the last word of a request may hold fewer than 4
-34     last word of the request
-35     zero
-====== ============================================================
+===== ========
+Bits  Field
+===== ========
+31:0  data, byte 0 of the word in bits 7:0
+33:32 valid bytes minus one; only the last word of a request may hold fewer than 4
+34    last word of the request
+35    zero
+===== ========
 
-Each FIFO exports ``write_free`` (free words) in the sdram domain. A reader starts a burst of ``w`` words only while ``write_free`` is at least ``w`` plus the words of its bursts in flight, so a FIFO never overflows and a reader never holds the SDRAM bus waiting for space.
+Each FIFO exports ``write_free`` in the sdram domain, and a reader starts a burst of ``w`` words only while ``write_free`` is at least ``w`` plus the words of its bursts in flight.
 
 Resets across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An engine-domain reset is carried to the SDRAM domain as a four-phase abort request (``engine_abort_request`` and ``engine_abort_ack``), raised by ``control`` from reset until acknowledged. ``sdram`` acknowledges once it has cancelled its readers, flushed the fetch FIFOs and released and reported aborted every image sent to the engine domain, and ``control`` sends no read request before the acknowledgement.
 
-An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request`` and ``memory_abort_ack``, raised by ``sdram``). ``control`` acknowledges once every active segment has ended aborted and its scheduler, image list, table builder and banks are clear, and reports the touched images aborted. ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The engine has no abort input of its own, because its slot readers report the flush of their FIFOs. The SDRAM and Control sections of the specification give each unit's steps.
+An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request`` and ``memory_abort_ack``, raised by ``sdram``). ``control`` acknowledges once every active segment has ended aborted and its scheduler, image list, table builder and banks are clear, and reports the touched images aborted. ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The engine has no abort input of its own, because its slot readers report the flush of their FIFOs.
 
 Control to engine (engine domain)
 ---------------------------------
@@ -90,15 +90,15 @@ Table writes
 
 One write port, shared by the four engines, from the table builder. The image settings word is written at address 0.
 
-================== ======== ====================================================================
-Signal             Width    Meaning
-================== ======== ====================================================================
-``table_write``    4        write strobe, one bit per engine (several engines may be written at once)
-``table_bank``     4        bank, one bit per engine, so engines written together may use different banks
-``table_select``   2        0 alias entry, 1 cluster map, 2 cluster settings, 3 image settings
-``table_address``  12       alias: ``64 x cluster + bucket``; cluster map: context in bits 8:0, profile in bit 9; cluster settings: cluster
-``table_data``     36       alias: the 36-bit entry of the format; cluster map: cluster in bits 5:0; cluster settings: ``split_exponent`` 4:0, ``msb_in_token`` 7:5, ``lsb_in_token`` 10:8; image settings: LZ77 enable 0, ``min_symbol`` 6:1, length configuration 17:7, planes 19:18, link image number 23:20, profile 24
-================== ======== ====================================================================
+================= ===== ========
+Signal            Width Meaning
+================= ===== ========
+``table_write``   4     write strobe, one bit per engine (several engines may be written at once)
+``table_bank``    4     bank, one bit per engine, so engines written together may use different banks
+``table_select``  2     0 alias entry, 1 cluster map, 2 cluster settings, 3 image settings
+``table_address`` 12    alias: ``64 x cluster + bucket``; cluster map: context in bits 8:0, profile in bit 9; cluster settings: cluster
+``table_data``    36    alias: the 36-bit entry of the format; cluster map: cluster in bits 5:0; cluster settings: ``split_exponent`` 4:0, ``msb_in_token`` 7:5, ``lsb_in_token`` 10:8; image settings: LZ77 enable 0, ``min_symbol`` 6:1, length configuration 17:7, planes 19:18, link image number 23:20, profile 24
+================= ===== ========
 
 A bank is written only while no slot of that engine holds a segment of that bank. ``control`` keeps the bank ownership. The profile bits are zero in the shipping build.
 
@@ -107,25 +107,25 @@ Segment assignment
 
 A stream from ``control``. The fields are one bus shared by the four engines, and only ``assign_valid`` and ``assign_ready`` are per engine.
 
-===================== ======= ===============================================
-Signal                Width   Meaning
-===================== ======= ===============================================
-``assign_valid``      1
-``assign_ready``      1       the engine's register slice can take the beat
-``assign_slot``       3       0 to 5
-``assign_bank``       1
-``assign_tag``        3       control's in-flight image index, returned at the end
-``assign_segment``    16      segment index in the table
-``assign_gx``         7
-``assign_gy``         7
-``assign_plane``      2
-``assign_first_row``  4
-``assign_rows``       4       block rows minus one
-``assign_columns``    4       block columns minus one
-``assign_size``       18      segment bytes minus one; driven by ``control`` but not an engine port, because the reader finds the end from the last-word flag
-===================== ======= ===============================================
+==================== ===== ========
+Signal               Width Meaning
+==================== ===== ========
+``assign_valid``     1
+``assign_ready``     1     the engine's register slice can take the beat
+``assign_slot``      3     0 to 5
+``assign_bank``      1
+``assign_tag``       3     control's in-flight image index, returned at the end
+``assign_segment``   16    segment index in the table
+``assign_gx``        7
+``assign_gy``        7
+``assign_plane``     2
+``assign_first_row`` 4
+``assign_rows``      4     block rows minus one
+``assign_columns``   4     block columns minus one
+``assign_size``      18    segment bytes minus one; driven by ``control`` but not an engine port, because the reader finds the end from the last-word flag
+==================== ===== ========
 
-``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy[5:0]`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The timing of ``slot_busy`` and ``assign_ready`` after a beat or a reset is given in the Engine section (Boundary registers and reset).
+``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy[5:0]`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The timing of ``slot_busy`` and ``assign_ready`` is given in the specification (Engine, Boundary registers and reset).
 
 Segment end
 ~~~~~~~~~~~
@@ -135,40 +135,25 @@ Per engine, a stream to ``control``: ``done_valid``, ``done_ready``, ``done_slot
 Link to control
 ~~~~~~~~~~~~~~~
 
-``control`` takes ``link_clock``, ``link_reset`` and the acknowledged-segment stream of ``link_core`` into a FIFO on its side, and gives ``control_counters`` to the ``host`` unit. The Control and Link sections of the specification give the stream's rules and the number fence.
+``control`` takes ``link_clock``, ``link_reset`` and the acknowledged-segment stream of ``link_core`` into a FIFO on its side, and gives ``control_counters`` to the ``host`` unit.
 
-================== ======= ========= ==============================================================
-Signal             Width   Domain    Meaning
-================== ======= ========= ==============================================================
-``acked_valid``    1       link      a beat from ``link_core``, registered
-``acked_ready``    1       link      ``control``'s FIFO can take it, low while full or flushing
-``acked_image``    4       link      link image number of the acknowledged frame
-``acked_segment``  16      link      segment index of the acknowledged frame
-``acked_fence``    1       link      the beat answers a fence request and names no frame
-``fence_request``  1       engine    level from a ``control`` register, synchronized in ``link_core``
-================== ======= ========= ==============================================================
+================= ===== ====== ========
+Signal            Width Domain Meaning
+================= ===== ====== ========
+``acked_valid``   1     link   a beat from ``link_core``, registered
+``acked_ready``   1     link   ``control``'s FIFO can take it, low while full or flushing
+``acked_image``   4     link   link image number of the acknowledged frame
+``acked_segment`` 16    link   segment index of the acknowledged frame
+``acked_fence``   1     link   the beat answers a fence request and names no frame
+``fence_request`` 1     engine level from a ``control`` register, synchronized in ``link_core``
+================= ===== ====== ========
 
 Control to engines: ring purge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ring_purge`` is one engine-domain register in ``control`` that feeds every engine's ``output_rings``. It is high while ``control`` sees the memory abort request. The rings run one flush from its rise and cut every segment that starts while it is high.
 
-Engine to link: output rings
-----------------------------
+Engine to link: frame FIFOs
+---------------------------
 
-Each engine has one 512x72 single-clock ring memory in the engine domain, split into six rings of 85 entries, one per slot, a frame mover and a dual-clock frame FIFO to the link. The specification's Output path section gives the FIFO's entries, ports and resets. A ring entry is:
-
-============ ======= =========================================================================================
-Kind [71:70] Name    Fields
-============ ======= =========================================================================================
-0            tokens  count 1 to 3 in [69:68]; tokens in [19:0] (first), [39:20], [59:40]
-1            start   link image number [3:0], segment [19:4], gx [26:20], gy [33:27], plane [35:34], first row [39:36], rows minus one [43:40], columns minus one [47:44]
-2            end     result [1:0], error code [5:2]
-============ ======= =========================================================================================
-
-A segment's entries are a start entry, its token entries and an end entry, and only its last tokens entry may hold fewer than three tokens. Ring entries never leave the engine. The mover turns them into the frame FIFO's head and tokens entries.
-
-Inside the engine
------------------
-
-An engine is the loop (``engine_loop``), six ``slot_reader`` blocks with their fetch FIFOs and one ``output_rings``, given in the Engine and Engine I/O sections of the specification.
+Each engine writes whole frames into its own dual-clock frame FIFO, and ``link_core`` reads the four FIFOs. The frame FIFO's entries, ports and resets are those of the specification's Output path section. Inside the engine, the loop, its tables, the six slot readers, the output rings and the frame mover are given in the Engine, Engine I/O and Output path sections.

@@ -1,143 +1,207 @@
 Host port
 ---------
 
-The host unit runs on the 100 MHz clock that the bridge drives. It moves words over the bridge's 32-bit 245-style synchronous FIFO interface, parses the host's packets, forwards image words to the SDRAM unit, serves the registers, keeps the status log and drives the configuration flash through the flash window.
+The host port runs on the 100 MHz clock that the bridge drives, over the bridge's 32-bit 245-style synchronous FIFO interface.
 
 Bridge interface
 ~~~~~~~~~~~~~~~~
 
-Every bridge signal passes an I/O register on the bridge clock, and the inputs also a DELAYG (specification, I/O timing budgets). The unit ports are in the bridge domain and every output comes straight from a flop.
+Every bridge signal passes an I/O register. ``be`` is driven ``1111`` and ignored on reads, and ``bridge_reset_n`` and ``bridge_wakeup_n`` are held high.
 
-=================== ===== ====== ================================================================
-Port                Dir   Width  Use
-=================== ===== ====== ================================================================
-``bridge_data_in``  in    32     data pins, from the input register
-``bridge_rxf_n``    in    1      low while the bridge holds data for the card, from the input register
-``bridge_txe_n``    in    1      low while the bridge can take a word, from the input register
-``bridge_data_out`` out   32     to the output register of the data pins
-``bridge_be_out``   out   4      always ``1111``
-``bridge_data_oe``  out   1      high drives data and ``be`` (output enable register of those pins)
-``bridge_oe_n``     out   1      low lets the bridge drive the data pins
-``bridge_rd_n``     out   1
-``bridge_wr_n``     out   1
-``bridge_siwu_n``   out   1      one-cycle low pulse after the last word of a reply (send immediate)
-``bridge_reset_n``  out   1      held high
-``bridge_wakeup_n`` out   1      held high
-=================== ===== ====== ================================================================
-
-The card ignores the ``be`` pins when it reads, because packets are whole words. It never resets the bridge, which supplies the port's clock.
-
-A value that a unit flop drives in cycle ``n`` is at the pins in cycle ``n + 1``, the bridge acts at the edge that ends cycle ``n + 1``, and what it drives then is at the unit's inputs in cycle ``n + 2``.
-
-Reading. A word moves at an edge where ``rd_n`` and ``rxf_n`` are both low at the pins, so the word at ``bridge_data_in`` in cycle ``n + 2`` is valid exactly when ``bridge_rd_n`` was low in cycle ``n`` and ``bridge_rxf_n`` is low in cycle ``n + 2``.
-
-- The unit starts a read when ``bridge_rxf_n`` is low, the bus is idle and its receive buffer can take every word that may still arrive. It drives ``bridge_oe_n`` low in the first cycle and ``bridge_rd_n`` low from the second cycle on.
-- It keeps both low while ``bridge_rxf_n`` stays low, the receive buffer has room for eight more words, and no reply has waited for more than 64 read cycles.
-- It raises ``bridge_rd_n`` and ``bridge_oe_n`` together, waits two cycles for the words still in flight, and returns to idle.
-- ``bridge_data_oe`` is low throughout a read.
-
-Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. The unit keeps one word in flight, so reply words never land out of order.
-
-- The unit starts a reply when it is idle with ``bridge_oe_n`` high for at least one cycle and ``bridge_txe_n`` was low in the cycle before. It raises ``bridge_data_oe`` in the first cycle and keeps it high until the reply ends.
-- It drives a word with ``bridge_wr_n`` low for one cycle (cycle ``n``), then ``bridge_wr_n`` high in cycles ``n + 1`` to ``n + 4``. If ``bridge_txe_n`` is low in cycle ``n + 2`` the word was taken and the next word goes in cycle ``n + 5``. Otherwise the same word is driven again, starting two cycles after ``bridge_txe_n`` is seen low.
-- ``bridge_txe_n`` passes one register inside the unit besides the pad register, because the pad sits at the far edge of the die from the sequencer. The extra cycle is why a word takes five cycles.
-- After the last word it pulses ``bridge_siwu_n`` low for one cycle, drops ``bridge_data_oe`` and waits one cycle before a read may drive ``bridge_oe_n`` low.
+- Reading. A word moves at an edge where ``rd_n`` and ``rxf_n`` are both low at the pins. The port drives ``oe_n`` low in the first cycle of a read and ``rd_n`` low from the second, keeps both low while ``rxf_n`` stays low, its buffer has room for eight more words and no reply has waited for more than 64 read cycles, then raises them together and waits two cycles for the words in flight.
+- Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. A reply starts with ``oe_n`` high for at least a cycle, drives each word with ``wr_n`` low for one cycle and keeps one word in flight, so a word takes five cycles. After the last word ``siwu_n`` pulses low for one cycle.
 
 Packets
 ~~~~~~~
 
 The host sends packets, each a header word followed by its payload words.
 
-====== ====== ==============================================================
-Bits   Width  Header field
-====== ====== ==============================================================
-31:16  16     sync, ``0xA55A``
-15:12  4      command
-11:9   3      zero
-8:0    9      payload words, 0 to 256
-====== ====== ==============================================================
+===== ===== ============
+Bits  Width Header field
+===== ===== ============
+31:16 16    sync, ``0xA55A``
+15:12 4     command
+11:9  3     zero
+8:0   9     payload words, 0 to 256
+===== ===== ============
 
-======= ================= ========= ============================================================
-Command Name              Payload   Payload words
-======= ================= ========= ============================================================
-1       image start       1         codestream length in bytes (1 to 8,388,608)
-2       image data        1 to 256  codestream bytes, byte 0 of a word in bits 7:0
-3       image abort       0
-4       register write    2         register address (bits 11:0; bits 31:12 ignored), data
-5       register read     1         register address (bits 11:0; bits 31:12 ignored)
-======= ================= ========= ============================================================
+======= ============== ======== =============
+Command Name           Payload  Payload words
+======= ============== ======== =============
+1       image start    1        codestream length in bytes (1 to 8,388,608)
+2       image data     1 to 256 codestream bytes, byte 0 of a word in bits 7:0
+3       image abort    0
+4       register write 2        register address (bits 11:0; bits 31:12 ignored), data
+5       register read  1        register address (bits 11:0; bits 31:12 ignored)
+======= ============== ======== =============
 
-A header with another command, non-zero bits 11:9 or a payload length that its command does not allow is a bad word, and so is any word where the port expects a header. Bad words are dropped and counted (``BAD_WORDS``), and the port keeps looking for a header.
-
-The only packet from card to host is the reply to a register read: a header with command 5 and length 2, then the register address (bits 11:0) and the data. Replies leave in the order of the reads. The reply buffer holds five replies, and a read that finds it full is dropped and counted (``REPLIES_DROPPED``).
+A header with another command, non-zero bits 11:9 or a payload length that its command does not allow is a bad word, and so is any word where the port expects a header. Bad words are dropped and counted (``BAD_WORDS``), and the port keeps looking for a header. The only packet from card to host is the reply to a register read: a header with command 5 and length 2, then the register address (bits 11:0) and the data. Replies leave in the order of the reads. The reply buffer holds five replies, and a read that finds it full is dropped and counted (``REPLIES_DROPPED``).
 
 Images
 ~~~~~~
 
-Image numbers. Every image start packet takes the next 16-bit host image number, from 0 at configuration and wrapping at 65,536. No reset clears it, so it stays unique among the images that the card holds. The host can read it from ``NEXT_IMAGE`` before the start packet.
+Every image start packet takes the next 16-bit host image number (``NEXT_IMAGE``), from 0 at configuration, wrapping at 65,536 and cleared by no reset. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. An image start while another image is being received aborts that image first. An image abort aborts the image being received and is ignored when none is.
 
-Image data. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. Once the last word has been forwarded the ring decides the image's fate. An image start while another image is being received aborts that image first. An image abort aborts the image being received and is ignored when none is, so an abort after the last data packet of its image has no effect.
+An image that the ring cannot hold is refused and its data words discarded at full rate. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused. The host should read ``FREE_SPACE`` before an image start. Bit 31 is set until the ring has taken every image start that the port has forwarded (both counts modulo 64 in the snapshot). After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles until a ring snapshot taken while the SDRAM side is ready arrives, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
 
-Refusal. The SDRAM unit reserves ``ceil4(length)`` bytes of ring space at the start packet. When the ring cannot hold the image, it is refused and its data words are discarded at full rate, so the port never stalls behind a full ring. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused.
-
-The host should read ``FREE_SPACE`` before an image start. Bits 25:0 are the ring's free bytes, 0 while the ring holds 64 images. Bit 31 is set until the ring has taken every image start that the port has forwarded, which the port tells by comparing its count of forwarded starts with the ring's count in the snapshot, both modulo 64. After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles. It waits for a ring snapshot taken while the SDRAM side is ready, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
-
-Flow control. The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, far longer than the ring needs to drain 256 words (under 11 us at the writer's guaranteed share), and then drops the packet and aborts its image. The host is held back only by that wait and by the receive buffer.
-
-Packet timeout. An incomplete packet with no word waiting for 100,000 cycles (1 ms) is cut off. Its image is aborted, its log entry gets the timeout bit, and later words of the packet are bad words. A packet of at most 1,028 bytes is one USB 3 transfer of at most two bus packets, so a host that pauses for eight 125 us bus intervals inside one has stopped.
+The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, then drops the packet and aborts its image. An incomplete packet with no word waiting for 100,000 cycles (1 ms) is cut off: its image is aborted, its log entry gets the timeout bit, and later words of the packet are bad words.
 
 Registers
 ~~~~~~~~~
 
 Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and writes to them are ignored. A write to a register marked "key" takes effect only when the register write packet just before it wrote ``0x4B45593A`` to ``KEY``, and any register write packet uses up the key. A protected write without the key is refused, counted (``PROTECTED_REFUSED``) and flagged in ``PORT_STATUS``.
 
-======= ===================== ====== ============ ============================================ ==================================
-Address Name                  Access Reset        Fields                                       Source and crossing
-======= ===================== ====== ============ ============================================ ==================================
-0x000   ``IDENT``             R      0x534E4144   ``DANS``                                     constant
-0x001   ``VERSION``           R      0x00000200   15:8 major and 7:0 minor release, 16         constant
-                                                  upgrade slot build, 23:17 zero, 31:24
-                                                  profile
-0x002   ``CONTROL``           RW key 0x00000100   0 bridge reset, 1 sdram reset, 2 engine      bridge; reset bits are levels to the
-                                                  reset, 3 link reset, 8 link enable           top's reset synchronizers, link
-                                                                                               enable is synchronized by the link
-0x003   ``KEY``               W      -            write ``0x4B45593A`` to arm the key          bridge
-0x004   ``PORT_STATUS``       R      0            see below; bits 3 to 6 clear when read       bridge and sdram (``sync_bit``)
-0x005   ``NEXT_IMAGE``        R      kept         15:0 number of the next image start          bridge, not reset
-0x006   ``FREE_SPACE``        R      0x80000000   25:0 free ring bytes (0 with 64 images       sdram, ``counter_snapshot``
-                                                  held), 30 SDRAM side not ready, 31 stale
-0x010   ``IMAGES_STARTED``    R      0            count of image start packets                 bridge
-0x011   ``IMAGES_STORED``     R      0            log entries that became stored               bridge, from sdram events
-0x012   ``IMAGES_DECODED``    R      0            log entries that became done                 bridge, from control events
-0x013   ``IMAGES_REFUSED``    R      0            log entries that became refused              bridge, from sdram events and port
-0x014   ``IMAGES_ABORTED``    R      0            log entries that became aborted              bridge, from events and port
-0x015   ``BAD_WORDS``         R      0            words dropped by the packet parser           bridge
-0x016   ``PACKET_TIMEOUTS``   R      0            packets cut off by the timeout               bridge
-0x017   ``PROTECTED_REFUSED`` R      0            protected writes without the key             bridge
-0x018   ``FLASH_REFUSED``     R      0            flash commands refused for their address     bridge
-0x019   ``REPLIES_DROPPED``   R      0            register reads with no reply room            bridge
-0x020   ``TOKENS_SENT``       R      0            link counter 0                               link, ``counter_snapshot``
-0x021   ``FRAMES_RESENT``     R      0            link counter 1                               link, ``counter_snapshot``
-0x022   ``RETRAINS``          R      0            link counter 2                               link, ``counter_snapshot``
-0x023   ``SEGMENT_ERRORS``    R      0            control counter 0                            engine, ``counter_snapshot``
-0x030   ``FLASH_ADDRESS``     RW     0            23:0 flash byte address                      bridge
-0x031   ``FLASH_COMMAND``     RW key 0            write: 1 read page, 2 program page, 3 erase  bridge
-                                                  sector; read: 0 busy, 1 refused, 2 timeout
-0x032   ``REBOOT``            W key  -            write 1 to drive PROGRAMN low                bridge
-0x100   ``FLASH_BUFFER``      RW     -            64 words, one flash page; byte 0 in 7:0      bridge, block RAM
-0x400   ``LOG_STATE``         R      -            256 entries at 0x400 + 2i, see below         bridge, block RAM, from events
-0x401   ``LOG_MASK``          R      -            256 entries at 0x401 + 2i, error mask        bridge, block RAM, from events
-======= ===================== ====== ============ ============================================ ==================================
+.. list-table::
+   :header-rows: 1
 
-``VERSION`` reads ``0x00000200`` in the shipping image (release 2.0, golden slot, profile 0). The upgrade build (parameter ``UPGRADE_SLOT``) sets bit 16 and reads profile 1, the highest that it decodes, in bits 31:24, so it reads ``0x01010200``. The release number is the parameter ``DESIGN_VERSION`` of ``host_registers`` alone.
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``IDENT``
+     - R
+     - 0x534E4144
+     - ``DANS``
+   * - 0x001
+     - ``VERSION``
+     - R
+     - 0x00000201
+     - 15:8 major and 7:0 minor release, 16 upgrade slot build, 23:17 zero, 31:24 profile
+   * - 0x002
+     - ``CONTROL``
+     - RW key
+     - 0x00000100
+     - 0 bridge reset, 1 sdram reset, 2 engine reset, 3 link reset, 8 link enable
+   * - 0x003
+     - ``KEY``
+     - W
+     - -
+     - write ``0x4B45593A`` to arm the key
+   * - 0x004
+     - ``PORT_STATUS``
+     - R
+     - 0
+     - see below; bits 3 to 6 clear when read
+   * - 0x005
+     - ``NEXT_IMAGE``
+     - R
+     - kept
+     - 15:0 number of the next image start
+   * - 0x006
+     - ``FREE_SPACE``
+     - R
+     - 0x80000000
+     - 25:0 free ring bytes (0 with 64 images held), 30 SDRAM side not ready, 31 stale
+   * - 0x010
+     - ``IMAGES_STARTED``
+     - R
+     - 0
+     - count of image start packets
+   * - 0x011
+     - ``IMAGES_STORED``
+     - R
+     - 0
+     - log entries that became stored
+   * - 0x012
+     - ``IMAGES_DECODED``
+     - R
+     - 0
+     - log entries that became done
+   * - 0x013
+     - ``IMAGES_REFUSED``
+     - R
+     - 0
+     - log entries that became refused
+   * - 0x014
+     - ``IMAGES_ABORTED``
+     - R
+     - 0
+     - log entries that became aborted
+   * - 0x015
+     - ``BAD_WORDS``
+     - R
+     - 0
+     - words dropped by the packet parser
+   * - 0x016
+     - ``PACKET_TIMEOUTS``
+     - R
+     - 0
+     - packets cut off by the timeout
+   * - 0x017
+     - ``PROTECTED_REFUSED``
+     - R
+     - 0
+     - protected writes without the key
+   * - 0x018
+     - ``FLASH_REFUSED``
+     - R
+     - 0
+     - flash commands refused for their address
+   * - 0x019
+     - ``REPLIES_DROPPED``
+     - R
+     - 0
+     - register reads with no reply room
+   * - 0x020
+     - ``TOKENS_SENT``
+     - R
+     - 0
+     - link counter 0
+   * - 0x021
+     - ``FRAMES_RESENT``
+     - R
+     - 0
+     - link counter 1
+   * - 0x022
+     - ``RETRAINS``
+     - R
+     - 0
+     - link counter 2
+   * - 0x023
+     - ``SEGMENT_ERRORS``
+     - R
+     - 0
+     - control counter 0
+   * - 0x030
+     - ``FLASH_ADDRESS``
+     - RW
+     - 0
+     - 23:0 flash byte address
+   * - 0x031
+     - ``FLASH_COMMAND``
+     - RW key
+     - 0
+     - write: 1 read page, 2 program page, 3 erase sector; read: 0 busy, 1 refused, 2 timeout
+   * - 0x032
+     - ``REBOOT``
+     - W key
+     - -
+     - write 1 to drive PROGRAMN low
+   * - 0x100
+     - ``FLASH_BUFFER``
+     - RW
+     - -
+     - 64 words, one flash page; byte 0 in 7:0
+   * - 0x400
+     - ``LOG_STATE``
+     - R
+     - -
+     - 256 entries at 0x400 + 2i, see below
+   * - 0x401
+     - ``LOG_MASK``
+     - R
+     - -
+     - 256 entries at 0x401 + 2i, error mask
 
-Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
+``VERSION`` reads ``0x00000201`` (release 2.1) in the shipping image. The upgrade build sets bit 16 and reads profile 1 in bits 31:24, so it reads ``0x01010201``. Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
 
 ``PORT_STATUS``:
 
-===== ===================================================================
+===== ========
 Bit   Meaning
-===== ===================================================================
+===== ========
 0     SDRAM side ready (ring initialized, abort handshake done and log sweep ended)
 1     an image is being received
 2     key armed
@@ -148,28 +212,24 @@ Bit   Meaning
 7     flash window busy
 8     flash window timed out on its last command
 31:16 number of the image being received (valid while bit 1 is set)
-===== ===================================================================
+===== ========
 
 Status log
 ~~~~~~~~~~
 
-The log keeps the last 256 images, entry ``i`` holding image number ``i mod 256``. The port writes an entry at the image start packet and updates it from the status events of the SDRAM and control units. An event whose number does not match its entry's number is ignored, because the log has dropped that image.
+The log keeps the last 256 images, entry ``i`` holding image number ``i mod 256``. The port writes an entry at the image start packet and updates it from the status events of the SDRAM and control units. An event whose number does not match its entry's number is ignored.
 
-``LOG_STATE``:
+===== ===== ========
+Bits  Width Field
+===== ===== ========
+15:0  16    host image number
+18:16 3     state: 0 empty, 1 receiving, 2 stored, 3 opened, 4 done, 5 refused, 6 aborted
+19    1     space released
+20    1     open: state is receiving, stored or opened
+21    1     the port aborted the image on a packet timeout
+===== ===== ========
 
-====== ====== ======================================================================
-Bits   Width  Field
-====== ====== ======================================================================
-15:0   16     host image number
-18:16  3      state: 0 empty, 1 receiving, 2 stored, 3 opened, 4 done, 5 refused, 6 aborted
-19     1      space released
-20     1      open: state is receiving, stored or opened
-21     1      the port aborted the image on a packet timeout
-====== ====== ======================================================================
-
-``LOG_MASK`` bits 15:1 hold the error codes of the image as a mask (bit ``c`` for code ``c``). Bit 0 is always 0.
-
-State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``), and released sets bit 19 in any state. The image counters count changes of state, so an image counts once even when two units report it.
+``LOG_MASK`` bits 15:1 hold the error codes of the image as a mask (bit ``c`` for code ``c``), and bit 0 is always 0. State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``), and released sets bit 19 in any state. The image counters count changes of state, so an image counts once even when two units report it.
 
 Flash window
 ~~~~~~~~~~~~
@@ -184,48 +244,35 @@ Bytes                 Region            Window access
 0x800000 to 0xFFFFFF  unused            read only
 ===================== ================= ===========================================
 
-A 4 MB slot holds an uncompressed LFE5U-85F bitstream. To write an image the host erases the 64 sectors of the upgrade slot, then fills ``FLASH_BUFFER`` and programs it one 256-byte page at a time, reading each page back.
+A 4 MB slot holds an uncompressed LFE5U-85F bitstream. The host erases the 64 sectors of the upgrade slot, then fills ``FLASH_BUFFER`` and programs it one 256-byte page at a time, reading each page back.
 
-========= ================== ==================================================================
-Command   Name               Action
-========= ================== ==================================================================
-1         read page          reads the 256 bytes at ``FLASH_ADDRESS`` (low 8 bits ignored) into the buffer
-2         program page       write enable, page program of the buffer at ``FLASH_ADDRESS``, wait until the flash is idle
-3         erase sector       write enable, 64 KB block erase at ``FLASH_ADDRESS``, wait until the flash is idle
-========= ================== ==================================================================
+======= ============ ========
+Command Name         Action
+======= ============ ========
+1       read page    reads the 256 bytes at ``FLASH_ADDRESS`` (low 8 bits ignored) into the buffer
+2       program page write enable, page program of the buffer at ``FLASH_ADDRESS``, wait until the flash is idle
+3       erase sector write enable, 64 KB block erase at ``FLASH_ADDRESS``, wait until the flash is idle
+======= ============ ========
 
-A program or erase outside the upgrade slot is refused. It sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4 and counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases, and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set.
+A program or erase outside the upgrade slot is refused. It sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4 and counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set. The SPI clock is 12.5 MHz, in mode 0 with commands 0x03, 0x02, 0xD8, 0x06 and 0x05 and 3-byte addresses, and write protect is held high.
 
-The SPI clock is the bridge clock divided by 8 (12.5 MHz), in mode 0 with commands 0x03, 0x02, 0xD8, 0x06 and 0x05 and 3-byte addresses. The flash's fourth pin (write protect) is held high.
+Writing 1 to ``REBOOT`` after the key drives PROGRAMN low and holds it. The device then loads the image at the boot address of the image that ran, and the host reads ``VERSION`` bit 16 to learn which one runs. Both images are packed with ECP5 multi-boot on (``ecppack --bootaddr``):
 
-Reboot. Writing 1 to ``REBOOT`` after the key drives ``reboot_n``, and with it PROGRAMN, low and holds it. The device then loads the image at the boot address of the image that ran, and the host reads ``VERSION`` bit 16 to learn which one runs.
+======== ============= ===========================
+Start    Contents      Boot address or jump target
+======== ============= ===========================
+0x000000 golden image  0x400000, so a reboot from the golden image loads the upgrade slot
+0x400000 upgrade image 0x000000, so a reboot from the upgrade image returns to golden
+0xFFFF00 jump page     0x000000, the dual-boot jump to the golden image
+======== ============= ===========================
 
-Both images are packed with ECP5 multi-boot on (``ecppack --bootaddr``), which sets the boot address in the bitstream and the multi-boot bit of control register 0:
+The device loads the golden image at power-up. When the image at a boot address has no preamble, is for another device or fails a CRC check, the device falls back to the golden image through the dual-boot jump in the last page, as described in Lattice's note *LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature* (TN1216). The jump page has the layout that ``ecpmulti`` writes, and the window cannot write it. This fallback is assumed from the device documentation and has not been seen on a device.
 
-============ ================ ===============================================================
-Start        Contents         Boot address or jump target
-============ ================ ===============================================================
-0x000000     golden image     0x400000, so a reboot from the golden image loads the upgrade slot
-0x400000     upgrade image    0x000000, so a reboot from the upgrade image returns to golden
-0xFFFF00     jump page        0x000000, the dual-boot jump to the golden image
-============ ================ ===============================================================
+Resets
+~~~~~~
 
-The device loads the golden image at power-up. When the image at a boot address has no preamble, is for another device or fails a CRC check, the device falls back to the golden image through the dual-boot jump in the last page of the flash, as described in Lattice's note *LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature* (TN1216). The jump page has the layout that ``ecpmulti`` writes for its golden image (preamble, control register 0 cleared, jump command ``0x7E`` with SPI read ``0x03`` and a 3-byte address), and the window cannot write it. This fallback is assumed from the device documentation and has not been seen on a device.
+A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse from flops that the reset itself does not clear.
 
-Bridge-domain reset
-~~~~~~~~~~~~~~~~~~~
+The bridge pins go idle and an unfinished reply is lost. The image being received is aborted, and the port's first word after the reset is an abort word that re-bases the start count. The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flushes finish, and events queued at the reset are lost, so a log entry may keep an older state. Registers and bridge counters return to their reset values, ``NEXT_IMAGE`` and the status log keep their contents, and the rest of a cut packet counts as bad words.
 
-A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse (``soft_reset[0]``) from flops that the reset itself does not clear.
-
-- The bridge pins go idle (``rd_n``, ``wr_n`` and ``oe_n`` high, the data pins released), and words that the host writes wait in the bridge. An unfinished reply is lost.
-- The image being received is aborted. The image FIFO is flushed, and the port's first word after the reset, sent once the SDRAM side is ready and a ring snapshot has arrived, is an abort word that re-bases the start count, so the ring drops the image that it was writing and reports it aborted.
-- The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flushes finish. Events queued in the event FIFOs at the reset are lost, so a log entry of an image in flight may keep an older state.
-- Registers return to their reset values and the bridge counters clear. ``NEXT_IMAGE`` and the status log keep their contents.
-- The parser looks for a header, so the rest of a packet cut by the reset counts as bad words.
-
-SDRAM-domain reset
-~~~~~~~~~~~~~~~~~~
-
-``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part (decoder specification, SDRAM, Resets), and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles of the write. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted. When the SDRAM side is ready again, the port re-bases the start count as above before it forwards the next image start.
-
-The port marks the lost images in a sweep of the 256 log entries that starts at the loss and runs to its end even when the SDRAM side returns sooner. A step takes five bridge cycles, so the sweep ends about 1,280 cycles (13 us) after the loss, or later when log reads or the parser's log writes come between its steps. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again (about 0.7 us after the bit is cleared), control has acknowledged the memory abort and the sweep has ended. A start sent once bit 0 reads set is therefore never refused for the loss. The ready bits are held through the sweep because an entry written by a start during it could not be told from one left open by the loss.
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part, and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted, in a sweep of the 256 entries that runs to its end even when the SDRAM side returns sooner. A step takes five bridge cycles, so the sweep ends about 13 us after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again, control has acknowledged the memory abort and the sweep has ended, so a start sent once bit 0 reads set is never refused for the loss.
