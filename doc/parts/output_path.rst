@@ -107,7 +107,7 @@ Port               Width Direction Meaning
 ``read_flushing``  1     out       registered; a flush runs, and ``read_frame`` is low
 ================== ===== ========= ========
 
-``write_room`` lags a write by at most four engine cycles, and ``read_frame`` a read by at most three link cycles, so the framer keeps a FIFO out of its choice for that long after a frame's last read. A reset of one side reaches the other side's status outputs through the flush handshake: ``write_room`` falls within five engine cycles of a link-domain reset's assertion, and ``read_flushing`` rises within five link cycles of an engine-domain reset's assertion. Frames read until then are whole and correct.
+``write_room`` lags a write by at most four engine cycles, and ``read_frame`` a read by at most three link cycles, so the framer keeps a FIFO out of its choice for that long after a frame's last read. A reset of one side reaches the other side's status outputs through the flush handshake: ``write_room`` falls within five engine cycles of a link-domain reset's assertion, and ``read_flushing`` rises within one engine cycle and five link cycles of an engine-domain reset's assertion. Frames read until then are whole and correct.
 
 Framer
 ~~~~~~
