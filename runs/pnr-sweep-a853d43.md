@@ -16,20 +16,20 @@ Figures in MHz after routing, misses in bold. nextpnr reports no hold violation 
 
 | Netlist | Build | Seed | engine (90) | link (150) | link slack (ns) | SDRAM (100) | bridge (100) | Every clock |
 |---|---|---|---|---|---|---|---|---|
-| 2ac136b | shipping | 1 | 95.56 | 165.70 | +0.57 | 101.58 | 107.34 | closes |
-| 2ac136b | shipping | 2 | 92.08 | 165.43 | +0.56 | 126.79 | **99.83** | misses |
-| 2ac136b | shipping | 3 | **88.12** | 167.25 | +0.63 | 122.09 | 118.96 | misses |
-| 2ac136b | shipping | 4 | 98.15 | 150.63 | +0.03 | 129.57 | **91.41** | misses |
-| 2ac136b | upgrade | 1 | 96.63 | 155.18 | +0.22 | 121.43 | 104.62 | closes |
-| 2ac136b | upgrade | 2 | 96.77 | 182.42 | +1.18 | 127.88 | 105.61 | closes |
-| 2ac136b | upgrade | 3 | 95.85 | 170.77 | +0.81 | 110.08 | 104.94 | closes |
-| 2ac136b | upgrade | 4 | 94.78 | 167.98 | +0.71 | 127.50 | 108.21 | closes |
-| 65c40b6 | shipping | 1 | 97.25 | **143.04** | -0.32 | 124.50 | 120.42 | misses |
-| 65c40b6 | shipping | 2 | **84.47** | 163.93 | +0.57 | 128.42 | 112.15 | misses |
-| 65c40b6 | shipping | 3 | **77.26** | 165.62 | +0.63 | 129.84 | 109.58 | misses |
-| 65c40b6 | shipping | 4 | **84.37** | **146.69** | -0.15 | **99.22** | 105.72 | misses |
-| 65c40b6 | shipping | 5 | 92.85 | 151.24 | +0.05 | 126.25 | 114.10 | closes |
-| 65c40b6 | shipping | 6 | 92.25 | 172.83 | +0.88 | 125.98 | 102.13 | closes |
+| 2ac136b | shipping | 1 | 95.56 | 165.70 | +0.631 | 101.58 | 107.34 | closes |
+| 2ac136b | shipping | 2 | 92.08 | 165.43 | +0.621 | 126.79 | **99.83** | misses |
+| 2ac136b | shipping | 3 | **88.12** | 167.25 | +0.687 | 122.09 | 118.96 | misses |
+| 2ac136b | shipping | 4 | 98.15 | 150.63 | +0.027 | 129.57 | **91.41** | misses |
+| 2ac136b | upgrade | 1 | 96.63 | 155.18 | +0.222 | 121.43 | 104.62 | closes |
+| 2ac136b | upgrade | 2 | 96.77 | 182.42 | +1.184 | 127.88 | 105.61 | closes |
+| 2ac136b | upgrade | 3 | 95.85 | 170.77 | +0.810 | 110.08 | 104.94 | closes |
+| 2ac136b | upgrade | 4 | 94.78 | 167.98 | +0.713 | 127.50 | 108.21 | closes |
+| 65c40b6 | shipping | 1 | 97.25 | **143.04** | -0.325 | 124.50 | 120.42 | misses |
+| 65c40b6 | shipping | 2 | **84.47** | 163.93 | +0.566 | 128.42 | 112.15 | misses |
+| 65c40b6 | shipping | 3 | **77.26** | 165.62 | +0.628 | 129.84 | 109.58 | misses |
+| 65c40b6 | shipping | 4 | **84.37** | **146.69** | -0.151 | **99.22** | 105.72 | misses |
+| 65c40b6 | shipping | 5 | 92.85 | 151.24 | +0.054 | 126.25 | 114.10 | closes |
+| 65c40b6 | shipping | 6 | 92.25 | 172.83 | +0.880 | 125.98 | 102.13 | closes |
 | a853d43 | shipping | 1 | not finished (router congested) | | | | | |
 | a853d43 | shipping | 2 | 93.14 | 162.55 | +0.514 | 118.57 | 107.92 | closes |
 | a853d43 | shipping | 3 | not finished (router congested) | | | | | |
