@@ -30,9 +30,9 @@ Figures in MHz after routing, misses in bold. nextpnr reports no hold violation 
 | 65c40b6 | shipping | 4 | **84.37** | **146.69** | -0.151 | **99.22** | 105.72 | misses |
 | 65c40b6 | shipping | 5 | 92.85 | 151.24 | +0.054 | 126.25 | 114.10 | closes |
 | 65c40b6 | shipping | 6 | 92.25 | 172.83 | +0.880 | 125.98 | 102.13 | closes |
-| a853d43 | shipping | 1 | not finished (router congested) | | | | | |
+| a853d43 | shipping | 1 | stopped at router iteration 123, 1,237 wires overused and rising | | | | | |
 | a853d43 | shipping | 2 | 93.14 | 162.55 | +0.514 | 118.57 | 107.92 | closes |
-| a853d43 | shipping | 3 | not finished (router congested) | | | | | |
+| a853d43 | shipping | 3 | stopped at router iteration 116, 1,458 wires overused and rising | | | | | |
 | a853d43 | shipping | 4 | 100.64 | 155.62 | +0.240 | 127.55 | 108.64 | closes |
 | a853d43 | shipping | 5 | **89.94** (-0.007 ns) | 161.50 | +0.474 | 117.15 | 115.55 | misses |
 | a853d43 | shipping | 6 | 100.12 | 170.97 | +0.817 | 125.17 | 113.07 | closes |
@@ -43,7 +43,7 @@ Figures in MHz after routing, misses in bold. nextpnr reports no hold violation 
 | a853d43 | upgrade | 5 | 92.26 | 171.82 | +0.846 | 112.96 | **98.55** | misses |
 | a853d43 | upgrade | 6 | 97.42 | 178.76 | +1.072 | 118.05 | 115.98 | closes |
 
-At a853d43 the link clock closes on all ten finished runs, where release 2.0's RTL closed it on 2 of 12 seeds of its last sweep (`runs/pnr-sweep-cdc3139.md`). The upgrade build closes every clock on 5 of 6 seeds and the shipping build on 3 of the 4 that finished. Shipping seeds 1 and 3 were still ripping up at router iterations 89 and 77 with 712 and 494 overused wires when the release started, so the release runs of the same seeds show how they end. On seed 4, the check steps of `make pnr` were run by hand: the region check finds 0 of 6,323 link-region cells outside, the routed crossing check passes (1,063 endpoints in 264 groups, 0 problems), and the skew check gives 0.0 ps over 16 pairs. Seed 2 gives the same results.
+At a853d43 the link clock closes on all ten finished runs, where release 2.0's RTL closed it on 2 of 12 seeds of its last sweep (`runs/pnr-sweep-cdc3139.md`). The upgrade build closes every clock on 5 of 6 seeds and the shipping build on 3 of the 4 that finished. Shipping seeds 1 and 3 did not converge: their overused wires grew from 712 and 494 at router iterations 89 and 77 to 1,237 and 1,458 at iterations 123 and 116, where they were stopped to leave the machine to the release, whose runs of the same seeds show how they end. On seed 4, the check steps of `make pnr` were run by hand: the region check finds 0 of 6,323 link-region cells outside, the routed crossing check passes (1,063 endpoints in 264 groups, 0 problems), and the skew check gives 0.0 ps over 16 pairs. Seed 2 gives the same results.
 
 The committed seeds follow: the shipping build takes seed 4 (seed 2 of the other three closes) and the upgrade build keeps seed 1 (seeds 2, 3 and 4 close).
 
@@ -57,6 +57,6 @@ The committed seeds follow: the shipping build takes seed 4 (seed 2 of the other
 
 ## Not run or not checked
 
-- Shipping seeds 1 and 3 of a853d43 had not finished when this record was written.
+- Shipping seeds 1 and 3 of a853d43 were stopped before the router finished.
 - Hold was taken from nextpnr's report. The region, crossing and skew checks were run on seeds 2 and 4 of the shipping build only.
 - The lost routes of 2ac136b and 65c40b6 cannot be checked again. Their figures were copied from `flow/timing_report.py` and the routed report at the time.
