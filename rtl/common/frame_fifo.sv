@@ -366,6 +366,9 @@ module frame_fifo (
     // PORT RULES
     // A head is read only while a published frame is unread, nothing is
     // read while the head is on its way, and no write finds the FIFO full.
+    // Yosys cannot read $error, so the four-state run's export leaves these
+    // to the Verilator benches.
+`ifdef VERILATOR
     always_ff @(posedge read_clock)
         if (!read_flushing && !read_clear) begin
             if (head_read && frames_gray_seen == started_gray)
@@ -377,6 +380,7 @@ module frame_fifo (
     always_ff @(posedge write_clock)
         if (accept && accepted - read_pointer_seen >= 11'd1024)
             $error("frame_fifo: write to a full FIFO");
+`endif
 `endif
 
 endmodule
