@@ -12,59 +12,55 @@ make -k -j4 ci
 
 `.ci/run` runs this command: lint, Python tests, the short top-level, mixed-profile, boot and first-cycle tests of both builds, synthesis with the pin check, pack, and the planted faults. `make release` runs CI on a clean checkout, then the seed runs of both builds (`make pnr-seeds`, `make pnr-seeds-upgrade`), the flash image, the rate cases and full-length rate runs of both builds, coverage, the four-state run, the netlist smoke test and the Murphi link models (`make model`, Debian package `rumur`). Unit testbenches and `faults` and `planted` targets run by hand. `python3 flow/check_docs.py --max-bytes 200000` checks the documents.
 
-`make pnr-seeds` routes the committed seed (`SEED` or `UPGRADE_SEED`, both 1) and three others. As `flow/timing_report.py --summary` applies it, the step fails when the committed seed misses a clock or another timing check, when none of the other three closes every clock, or when a run has no post-route timing report. Another missed seed does not fail it. The step then runs `make pnr` on the committed seed, whose timing, region, crossing and skew checks and bitstream each fail the step, and which the other seeds do not get.
+`make pnr-seeds` routes the committed seed (`SEED` 4 or `UPGRADE_SEED` 1) and three others, the first three of 1 to 5. As `flow/timing_report.py --summary` applies it, the step fails when the committed seed misses a clock or another timing check, when none of the other three closes every clock, or when a run has no post-route timing report. Another missed seed does not fail it. The step then runs `make pnr` on the committed seed, whose timing, region, crossing and skew checks and bitstream each fail the step, and which the other seeds do not get.
 
-## Status at release 2.0
+## Status at release 2.1
 
-`runs/release-c81682b.md` is `make release` from a clean clone of c81682b. Its `pnr-seeds` step failed on the crossing check of the committed seed alone: seeds 1 and 4 close every clock, so the summary's rule was met, but the check reported the rings' 8 far-reset synchronizer stages as unlisted (0 problems with the row as corrected in a2269dd). `pnr-seeds-upgrade` failed because no seed closes, and on the same crossing check. Every other step passed. Figures are from that record unless another is named.
+`runs/release-ace8917.md` is `make release` from a clean clone of ace8917, the first release with the output path in the engine domain. Figures are from that record unless another is named. Two steps failed. `pnr-seeds` fails because shipping seeds 1 and 3 reach the 80-minute router time-out and leave no report, though the committed seed 4 and seed 2 close. `sim-icarus` failed to elaborate the frame FIFO's simulation assertions, and passes from a clean clone of 905575c, whose synthesized netlist is byte-identical. Release 2.0 figures are in `runs/release-c81682b.md`.
 
 ### Met
 
-| Item | Shipping image | Upgrade image | Run, commit |
-|---|---|---|---|
-| Every clock, committed seed 1 | engine 90.07, link 152.32, SDRAM 111.96, bridge 121.42 MHz; no hold violation, shortest path 0.413 ns | see Open | release, c81682b |
-| Every clock, a second seed | seed 4: 94.23, 150.85, 107.02, 109.23 MHz | see Open | release, c81682b |
-| Region, crossing and skew checks, seeds 1 and 4 | 0 of 16,254 cells outside; 1,400 endpoints in 393 groups, 0 problems with the row of a2269dd; skew 0.0 ps, window 300 ps | crossings as shipping | release routes, a2269dd |
-| Pins and I/O standards | 130 ports on the frozen balls | same | release CI |
-| Output rate, 2 bits a token or less, M tokens/s | 355.3 even, 353.1 skewed, 352.7 LZ77, 344.9 sparse, 352.1 mixed, 344.2 small, every token matching | profile 1: 355.1, 353.0, 352.8, 345.0, 344.4 | release, c81682b |
-| Input rate while decoding | 165.4 MB/s dense (316.4 M tokens/s out), 134.8 MB/s alternating (324.9 out) | 165.4 MB/s on `profile1_rate_dense` | release, c81682b |
-| CI | 432 Python tests, 12 of 12 and 3 of 3 short tests, boot, 89 first-cycle runs and 1 known failure, 6 of 6 planted faults | included | release, c81682b (709 s) |
-| Link models | 14,210,633, 469,036 and 1,420,810 states, no error; 15 flawed variants fail | same | release, c81682b |
-| Upgrade and fallback, in simulation | | `VERSION` bit 16 after reboot; a bad CRC, IDCODE or erased slot boots golden (fallback assumed) | `tb_boot`, release CI |
-| Coverage, four-state, netlist smoke | 97.3%; 332,598 checks; 3,103 tokens matched | | release, c81682b |
-| Flash image | golden at 0 (1,337,009 bytes), upgrade at 0x400000 (1,340,059 bytes), IDCODE 0x41113043, boot addresses checked | | release, c81682b |
-| Units alone, a third above their clock | engine 134.07 to 137.10, control 125.03 to 128.72, SDRAM 142.29 to 147.36 MHz | loop 127.73 to 141.00, control 125.71 to 131.58 MHz | `runs/upgrade-ooc-296da8c.md`, `runs/sdram-fetch-copies-75a7636.md` |
-| Growth of context and table units, 10% at most | | +0.3% loop, +4.2% tables, +1.1% builder | `runs/upgrade-growth-2bdac9a.md` |
-| Profile-1 case set fixed before the RTL | | SHA-256 manifest | `runs/cases-profile1-eea81dc.md` |
+| Item | Shipping image | Upgrade image |
+|---|---|---|
+| Every clock, committed seed | seed 4: engine 100.64, link 155.62, SDRAM 127.55, bridge 108.64 MHz | seed 1: 96.89, 162.18, 124.98, 113.13 MHz |
+| Every clock, other seeds | seed 2 (93.14, 162.55, 118.57, 107.92) | seeds 2, 3 and 4, so 4 of 4 |
+| Link slack, release 2.0 beside | +0.240 and +0.514 ns (2.0: +0.102, +0.038) | +0.501, +0.968, +0.042, +0.228 ns (2.0: no seed closes) |
+| Hold, routed checks | no violation, shortest path 0.413 ns; 0 of 6,323 link-region cells outside; 1,063 crossing endpoints, 0 problems; skew 0.0 ps | same checks pass on seed 1 |
+| Pins and I/O standards | 130 ports on the frozen balls | same |
+| Output rate, M tokens/s (2.0) | even 355.2 (355.3), skewed 353.1 (353.1), LZ77 352.7 (352.7), sparse 344.7 (344.9), mixed 351.9 (352.1), small 343.8 (344.2), every token matching | profile 1: 355.1, 352.8, 352.7, 344.5, 344.2; `small_p1` 344.5 |
+| Input rate while decoding | 165.4 MB/s dense (316.4 M tokens/s out), 134.8 MB/s alternating (324.8 out) | 165.4 MB/s on `profile1_rate_dense` (316.5 out) |
+| 40-cluster images of 18,000 tokens | | `small_p1` 344.5 M tokens/s; budget met with 0.9 us to spare (`runs/control-reader-hold-c6a172f.md`) |
+| CI | 715 Python tests, 16 of 16 short tests, boot, 95 first-cycle runs and 4 listed, 6 of 6 planted faults (1,076 s) | 3 of 3 short tests and the profile mix |
+| Link models | 6 runs up to 21,702,809 states, no error; 22 flawed variants fail | same |
+| Coverage, four-state, netlist smoke | 97.6%; 332,631 checks at 905575c; 3,103 tokens matched | |
+| Flash image | golden at 0 (1,437,286 bytes), upgrade at 0x400000 (1,444,065 bytes), IDCODE 0x41113043, boot addresses checked | |
+| Units alone, a third above their clock | link with four frame FIFOs 208.94 to 213.72 MHz (`runs/link-ooc-897e9cd.md`); engine with rings and mover 128.30 to 137.21 MHz (`runs/engine-outpath-ooc-97e78f1.md`) | engine 128.14 to 135.10 MHz |
+| Synthesis | 49,487 LUT4 sites, 137 DP16KD, 8 multipliers (`runs/synth-ace8917.md`) | 49,595; loop +0.1%, tables +4.2%, builder -0.5% |
 
 ### Open
 
 | Item | Best figure | Run, commit |
 |---|---|---|
-| Shipping image, every clock on all four seeds | seeds 2 and 3 miss (engine 83.94 and 83.20, link 144.36 and 137.85 MHz) | release, c81682b |
-| Upgrade image, every clock (missed after three attempts) | no seed closes: engine 88.21 and link 139.72 MHz at best, SDRAM 92.22 MHz on seed 1, bridge 97.80 MHz on seed 3. At cdc3139 seed 2 misses the link alone, at 148.83 MHz | release, c81682b; `runs/pnr-sweep-cdc3139.md` |
-| Link alone at 200 MHz | with its rings 179.3 MHz at best; with the four frame FIFOs 208.94, 213.72 and 210.35 MHz on seeds 1 to 3 at 897e9cd | `runs/link-rings-ooc.md`; `runs/link-ooc-897e9cd.md` |
-| 40-cluster images of 18,000 tokens at 340 M tokens/s | 3.2 us short at the release; met at c6a172f with the parse hold (0.9 us to spare, longest job 3,151 cycles; `small_p1` 344.5 M tokens/s), not yet in a release run | `runs/control-ooc.md`, run 25; `runs/control-reader-hold-c6a172f.md` |
-| Sparse 24-group images in 256-token segments | 331.2 and 331.4 M tokens/s at c6a172f | `runs/rate-loss-c6a172f.md` |
+| Shipping image, all four seeds reported | seeds 1 and 3 do not finish routing: overused wires grow to 1,237 and 1,458 | release, ace8917; `runs/pnr-sweep-a853d43.md` |
+| Control alone at 120 MHz, three seeds of both builds | 5 of 6; shipping seed 2 119.47 MHz on a scheduler path | `runs/control-ooc-ace8917.md` |
+| Sparse 24-group images in 256-token segments | 331.1 (profile 0) and 331.2 (profile 1) M tokens/s, listed | release, ace8917; `runs/rate-loss-c6a172f.md` |
 | Engine-domain interfaces flop to flop | boundary round not merged | `runs/boundary-a3a5d85.md` |
-| Joined RTL with the output path, short tests | `sim-short` passes at 4331b77 (16 top-level tests, boot, first-cycle 95 and 4 listed), with the 16 reset-sweep runs, 3 upgrade tests and the profile mix | `runs/top-output-path-4331b77.md` |
-| Joined design with the output path, every clock | seeds 1 and 2 at 897e9cd: link 180.86 and 172.59 MHz, region and crossing checks pass; seed 1 misses the engine clock (82.99 MHz), seed 2 the bridge clock (94.63 MHz) | `runs/pnr-fifos-897e9cd.md` |
 
 ## Known issues
 
-- Release closure depends on the seed (9 ps engine and 102 ps link slack on seed 1), and regions, anchors and three ring variants did not raise the link clock (`runs/pnr-sweep-cdc3139.md`, `runs/floorplan-144ad5b.md`).
-- The joined design is routed on seeds 1 and 2 only, and neither closes every clock (`runs/pnr-fifos-897e9cd.md`). The framer takes exactly the link's 32 cycles a frame (`runs/link-ooc-897e9cd.md`), and `write_flushing` reaches the mover's commit from the left edge unregistered (`runs/engine-outpath-ooc-97e78f1.md`).
-- The rings and mover add about 1,550 LUTs and 720 flip-flops an engine at 97e78f1, 6,200 LUTs for four, against a few hundred planned (`runs/engine-outpath-ooc-97e78f1.md`).
-- Control alone misses its bars on some seeds: 196.93 MHz link clock at c6a172f, and with the fence wait of 6da32ef 119.47 MHz engine (seed 3) and 189.47 MHz link (seed 1) (`runs/control-reader-hold-c6a172f.md`, `runs/control-fence-ooc-6da32ef.md`).
+- Closure still depends on the seed. At a853d43 the engine clock misses by 7 ps on shipping seed 5 and the bridge clock on upgrade seed 5, shipping seeds 1 and 3 do not route, and the committed seeds were chosen from that sweep (`runs/pnr-sweep-a853d43.md`).
+- The framer takes exactly the link's 32 cycles a frame (`runs/link-ooc-897e9cd.md`), and `write_flushing` reaches the mover's commit from the left edge unregistered (`runs/engine-outpath-ooc-97e78f1.md`).
+- The rings and mover add about 1,255 LUT4 sites an engine, against a few hundred planned, and the design grows from 44,409 to 49,487 LUT4 sites (`runs/synth-ace8917.md`).
+- Control alone misses 120 MHz on one of six runs at ace8917 (`runs/control-ooc-ace8917.md`).
 - The parse hold covers first loads only, parses wait while a fence is unanswered, and only `upgrade-budget` tests the hold (`runs/control-reader-hold-c6a172f.md`).
 - Sparse images in 256-token segments are listed rate failures of both builds: a slot idles about 70 cycles a segment, 46.5 of them for its first fetch word, and a first burst granted ahead of the round robin gave only 332.5 M tokens/s (`runs/rate-loss-c6a172f.md`).
 - Any 16 frames in a row must average 39.1 tokens for 340 M tokens/s, so an image 8 pixels tall runs at about 139 M (`runs/link-short-frames.md`).
-- The frame FIFO's status outputs see a far reset up to four cycles late (`frame_fifo_strict`), and it refuses a read in the three cycles after a head read (`frame_fifo_early`), both listed (`runs/output-path-mover-flush-5c5d673.md`).
+- The frame FIFO's status outputs see a far reset up to one engine and five link cycles late (`frame_fifo_strict`), and it refuses a read in the three cycles after a head read (`frame_fifo_early`), both listed (`runs/output-path-mover-flush-5c5d673.md`).
 - Segments assigned through purges with the link held still fill a ring's frame records and stall a slot: `make -C sim/engine_io output_path_purge_assign` fails on seed 22 and is kept out of the default run, with no run record yet. An abort after a FIFO flush can carry an index one above what the receiver saw, found by reasoning.
 - Test limits: `link_reset_held` cannot run on the netlist, the scoreboard takes a late abort of a seen segment whether or not it was still open at the engine (`runs/top-output-path-4331b77.md`); `sim/first_cycle` accepts a listed run on any failure, and the output path bench ties `fence_request` low (`runs/output-path-tests-e17cac6.md`).
 - No link model run has an engine reset beside line faults and a link reset, the pipeline model's flush run has no damaged word, and it was not rerun after the sender changes (`runs/link-models-19d7579.md`, `runs/link-ooc-897e9cd.md`).
 - An engine reset that meets a link reset gives no reset frame, and 15 of 44 runs of `make -C sim/review overlap` are listed failures on it (review row 54, `runs/review-output-path-b7664b9.md`).
-- A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning. A far reset drops up to four FIFO writes or one handshake word taken in its window, and no bounded check covers a purge. `crossing_proof planted` misses the early clear in `dc_fifo`, the flush bound was not derived again, and the first-cycle run `reader_phase` is listed (`runs/crossings-2fffb16.md`).
+- A near-side reset still lowers a `dc_fifo` or `handshake` ready as it asserts and can tear the FIFO's write pointer or the handshake's word, found by reasoning. A far reset drops up to four FIFO writes or one handshake word taken in its window, and no bounded check covers a purge. `crossing_proof planted` misses the early clear in `dc_fifo`, and the flush bound was not derived again (`runs/crossings-2fffb16.md`).
 - Planted faults missed: 2 of 16 in `make -C sim/control faults`, with `three_bits` caught on seeds 12 and 20 only (`runs/control-reader-hold-c6a172f.md`); `control_link_reset_unmarked` of the first-cycle set (`runs/first-cycle-planted-4475d67.md`); the early fence of `make -C sim/link test` on seed 2 (`runs/link-beat-port-c3c1601.md`); `accept_busy_reader` and an early fence in 7 of 36 settings of the interface checks (`runs/interface-checks-1c48985.md`).
 - `engine_tables` and `engine_loop` are not proven equivalent across `UPGRADE_SLOT` (`runs/review-upgrade-7b49cdf.md`).
 - Fenced numbers wait for the fence under receiver back-pressure, the 64-cycle hold is derived, a damaged beat naming a handed-out segment would count, and a last beat flushed by a link reset reports its image aborted (`runs/link-acks-55867f5.md`).
@@ -73,4 +69,5 @@ make -k -j4 ci
 - The slot reader relies on four-byte fetch words (`runs/readme-status-4551104.md`).
 - The golden fallback, pad timing, skew and clock networks rest on assumed figures (`runs/flash-boot-334582b.md`, `runs/release-c81682b.md`).
 - The case manifest came after the pad ring and three rate cases after the RTL (`runs/rate-cases-f786a56.md`). Coverage counts line points per block (`runs/release-c81682b.md`).
-- At the release the design took 44,409 and 44,423 LUT4 sites and 129 block RAMs, against the plan's 46,900 and 144, and Yosys warned 16 times on block-local temporaries of `output_rings` (`runs/readme-status-4551104.md`, `runs/synth-47376b4.md`).
+- The fence check of review row 52 runs by hand (`make -C sim/review fence`) and is not bound into the CI testbench (`runs/review-output-path-b7664b9.md`).
+- Yosys gives 1,016 warnings at ace8917, every one an unconnected shift input of a multiplier (`runs/release-ace8917.md`).
