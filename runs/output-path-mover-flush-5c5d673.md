@@ -1,6 +1,6 @@
 # Output path tests after the mover's flush gate (5c5d673)
 
-The output path tests at e17cac6 (run record output-path-tests-e17cac6) found that the frame mover wrote its frame FIFO in the first cycle of `frame_flushing` after a link-domain reset. Its write strobe was a register formed from `frame_flushing` of the cycle before, while the frame FIFO's port table forbids any write while `write_flushing` is high. The FIFO dropped the write, so no frame differed, but every run that met the window failed on the port rule. The mover now gates its registered strobe with `frame_flushing` as it arrives (t-outpath 97e78f1), merged here at c9a280a.
+The output path tests at e17cac6 (run record output-path-tests-e17cac6) found that the frame mover wrote its frame FIFO in the first cycle of `frame_flushing` after a link-domain reset. Its write strobe was a register formed from `frame_flushing` of the cycle before, while the frame FIFO's port table forbids any write while `write_flushing` is high. The FIFO dropped the write, so no frame differed, but every run that met the window failed on the port rule. The mover now gates its registered strobe with `frame_flushing` as it arrives (97e78f1), merged here at c9a280a.
 
 | Command | e17cac6 | 5c5d673 |
 |---|---|---|

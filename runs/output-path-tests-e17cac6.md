@@ -1,6 +1,6 @@
 # Output path and link tests (e17cac6)
 
-The output path testbench (sim/output_path) replaces sim/link_rings, which drove the old rings' link side. It drives the loop side of four engines' rings, takes each engine's rings and mover as `engine` wires them, and reads the four frame FIFOs either with `link_core` and the receiver model or with a reader model that reads as the framer does. Every frame is checked against the segments written, at the receiver or at the reader, and again in Python against the model's frames and FIFO entries. The first-cycle suite gains a frame FIFO phase sweep and output path runs with resets and purges at every phase of the other clock. The RTL is that of t-outpath at b687a24 and t-link at 022ee6f, merged at 3f7385a.
+The output path testbench (sim/output_path) replaces sim/link_rings, which drove the old rings' link side. It drives the loop side of four engines' rings, takes each engine's rings and mover as `engine` wires them, and reads the four frame FIFOs either with `link_core` and the receiver model or with a reader model that reads as the framer does. Every frame is checked against the segments written, at the receiver or at the reader, and again in Python against the model's frames and FIFO entries. The first-cycle suite gains a frame FIFO phase sweep and output path runs with resets and purges at every phase of the other clock. The RTL is that of the engine side at b687a24 and the link side at 022ee6f, merged at 3f7385a.
 
 ## Results
 
@@ -15,7 +15,7 @@ All figures are from commit e17cac6, with the output path build folder cleaned f
 | `python3 sim/first_cycle/planted.py --only NAME` for the 7 new or moved rows | about 5 min | all caught, 2 of 2 runs each |
 | `python3 sim/first_cycle/planted_phases.py --only frame_fifo_started_kept_in_flush` | about 2 min | caught, 3 of 3 runs |
 
-The same figures, but for the planted `output_pending` fault added later, came from 955374e on the RTL merged at 2b0bf01 (t-outpath 5213fcc, t-link ecfc3c1), where the reset sweep failed at link-reset seeds 4 10 25 31 34 40 as well.
+The same figures, but for the planted `output_pending` fault added later, came from 955374e on the RTL merged at 2b0bf01 (engine side 5213fcc, link side ecfc3c1), where the reset sweep failed at link-reset seeds 4 10 25 31 34 40 as well.
 
 Rates from the same test run, tokens a link cycle at 150 MHz:
 
