@@ -41,7 +41,7 @@ make -k -j4 ci
 
 | Item | Best figure | Run, commit |
 |---|---|---|
-| Shipping image, all four seeds reported | seeds 1 and 3 do not finish routing: overused wires grow to 1,237 and 1,458 | release, ace8917; `runs/pnr-sweep-a853d43.md` |
+| Shipping image, all four seeds reported | seeds 1 and 3 do not finish routing: 2,966 and 2,986 wires overused and rising at the 80-minute time-out | release, ace8917; `runs/pnr-sweep-a853d43.md` |
 | Control alone at 120 MHz, three seeds of both builds | 5 of 6; shipping seed 2 119.47 MHz on a scheduler path | `runs/control-ooc-ace8917.md` |
 | Sparse 24-group images in 256-token segments | 331.1 (profile 0) and 331.2 (profile 1) M tokens/s, listed | release, ace8917; `runs/rate-loss-c6a172f.md` |
 | Engine-domain interfaces flop to flop | boundary round not merged | `runs/boundary-a3a5d85.md` |
