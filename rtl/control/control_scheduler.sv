@@ -516,7 +516,7 @@ module control_scheduler #(
     always_ff @(posedge clock) begin
         for (int t = 0; t < 8; t++)
             owes_beats[t] <= image_state[t] != IMAGE_FREE && image_numbered[t] && image_acked[t] < image_segments[t];
-        retired     <= !reset && retire_state == RETIRE_RELEASE && release_ready;
+        retired     <= !reset && retire_state == RETIRE_RELEASE && release_valid && release_ready;
         retired_tag <= retire_tag;
         cleared     <= !reset && abort_state == ABORT_CLEAR && !status_valid;
         fence_set   <= '0;
@@ -988,12 +988,17 @@ module control_scheduler #(
                     status_valid  <= 1'b1;
                     status_data   <= {event_touched ? EVENT_ABORTED : EVENT_DONE, event_host,
                                       event_mask | (16'(event_touched) << ABORTED)};
-                    release_valid <= 1'b1;
                     release_base  <= event_base;
                     retire_state  <= RETIRE_RELEASE;
                 end
 
-                RETIRE_RELEASE: if (release_ready) begin
+                // The release waits until the host port has taken the event.
+                // The port keeps its events through an engine-domain reset,
+                // and the ring reports a released image only as released, so
+                // a release ahead of its event would leave the image open.
+                RETIRE_RELEASE: if (!release_valid) begin
+                    release_valid <= !status_valid;
+                end else if (release_ready) begin
                     release_valid <= 1'b0;
                     image_state[retire_tag] <= IMAGE_FREE;
                     forget_valid  <= 1'b1;

@@ -976,6 +976,8 @@ module tb_control;
                 fail($sformatf("image %0d released twice", image));
             else if (image_error[image] == 4'd0 && ended[image] != image_segments[image])
                 fail($sformatf("image %0d released with segments still running", image));
+            else if (progress[image] != DONE && progress[image] != LOST)
+                fail($sformatf("image %0d released before the host port took its final event", image));
             else
                 released[image] = 1'b1;
         end
