@@ -116,6 +116,7 @@ module host_flash #(
     // COMMAND SEQUENCE
     typedef enum logic [3:0] {
         IDLE,
+        START_GAP,
         ENABLE,
         ENABLE_GAP,
         COMMAND,
@@ -138,6 +139,7 @@ module host_flash #(
     logic [6:0]  word_count;
     logic [3:0]  gap;
     logic [POLL_LIMIT_LOG2-1:0] poll_timer;
+    logic        before_command;    // the poll waits for the part to be idle
 
     assign busy = state != IDLE;
 
@@ -189,19 +191,32 @@ module host_flash #(
             engine_write_data <= '0;
             poll_timer   <= '0;
             word_count   <= '0;
+            before_command <= 1'b0;
         end else begin
             engine_write <= 1'b0;
             if (gap != 0)
                 gap <= gap - 1'b1;
 
             case (state)
+                // A reset can cut a program or erase that the part carries
+                // on with, and a busy part ignores every command but a status
+                // read, so each command first polls until the part is idle.
                 IDLE: begin
                     if (command_valid) begin
-                        operation  <= command_operation;
-                        address    <= command_address;
-                        timed_out  <= 1'b0;
+                        operation      <= command_operation;
+                        address        <= command_address;
+                        timed_out      <= 1'b0;
+                        flash_cs_n     <= 1'b0;
+                        poll_timer     <= '0;
+                        before_command <= 1'b1;
+                        state          <= POLL;
+                    end
+                end
+
+                START_GAP: begin
+                    if (gap == 0) begin
                         flash_cs_n <= 1'b0;
-                        state      <= command_operation == OPERATION_READ ? COMMAND : ENABLE;
+                        state      <= operation == OPERATION_READ ? COMMAND : ENABLE;
                     end
                 end
 
@@ -288,13 +303,19 @@ module host_flash #(
                         state <= POLL_CHECK;
                 end
 
-                // Bit 0 of the status byte is write in progress
+                // Bit 0 of the status byte is write in progress. A part still
+                // busy at the give-up time ends the command unsent.
                 POLL_CHECK: begin
                     if (!shift_in[0] || poll_timer == '1) begin
-                        flash_cs_n <= 1'b1;
-                        timed_out  <= shift_in[0];
-                        gap        <= 4'd8;
-                        state      <= DONE_GAP;
+                        flash_cs_n     <= 1'b1;
+                        gap            <= 4'd8;
+                        before_command <= 1'b0;
+                        if (before_command && !shift_in[0]) begin
+                            state <= START_GAP;
+                        end else begin
+                            timed_out <= shift_in[0];
+                            state     <= DONE_GAP;
+                        end
                     end else begin
                         state <= POLL_READ;
                     end

@@ -25,6 +25,7 @@ module flash_model #(
     logic [23:0] address;
     logic [7:0]  out_byte;
     int          byte_count;
+    logic        ignored;       // command other than a status read while busy
 
     initial begin
         errors   = 0;
@@ -45,16 +46,17 @@ module flash_model #(
     always @(negedge cs_n) begin
         bit_count  = 0;
         byte_count = 0;
+        ignored    = 0;
     end
 
     // A command ends when cs_n rises
     always @(posedge cs_n) begin
-        if (byte_count >= 4 && command == 8'h02) begin
+        if (!ignored && byte_count >= 4 && command == 8'h02) begin
             write_enable = 0;
             busy = 1;
             #(PROGRAM_US * 1us);
             busy = 0;
-        end else if (byte_count == 4 && command == 8'hD8) begin
+        end else if (!ignored && byte_count == 4 && command == 8'hD8) begin
             write_enable = 0;
             busy = 1;
             #(ERASE_US * 1us);
@@ -67,16 +69,19 @@ module flash_model #(
             shift = {shift[6:0], mosi};
             bit_count++;
             if (bit_count % 8 == 0) begin
+                // A part that programs or erases ignores every command
+                // but a status read, as an SPI NOR part does.
                 if (byte_count == 0) begin
                     command = shift;
-                    case (shift)
-                        8'h06: if (!busy) write_enable = 1;
+                    ignored = busy && shift != 8'h05;
+                    if (ignored)
+                        fail($sformatf("command %h while busy", shift));
+                    else case (shift)
+                        8'h06: write_enable = 1;
                         8'h05, 8'h03, 8'h02, 8'hD8: ;
                         default: fail($sformatf("unknown command %h", shift));
                     endcase
-                    if (busy && shift != 8'h05)
-                        fail($sformatf("command %h while busy", shift));
-                end else if (byte_count <= 3) begin
+                end else if (!ignored && byte_count <= 3) begin
                     address = {address[15:0], shift};
                     if (byte_count == 3 && command == 8'hD8) begin
                         if (!write_enable)
@@ -87,7 +92,7 @@ module flash_model #(
                             memory.delete(int'({address[23:16], 16'd0}) + i);
                         erases++;
                     end
-                end else if (command == 8'h02) begin
+                end else if (!ignored && command == 8'h02) begin
                     logic [23:0] where;
                     where = {address[23:8], 8'(address[7:0] + (byte_count - 4))};
                     if (!write_enable)
@@ -107,7 +112,9 @@ module flash_model #(
     always @(negedge clock) begin
         if (!cs_n) begin
             if (bit_count % 8 == 0) begin
-                if (command == 8'h05 && byte_count >= 1)
+                if (ignored)
+                    out_byte = 8'hFF;
+                else if (command == 8'h05 && byte_count >= 1)
                     out_byte = {6'd0, write_enable, busy};
                 else if (command == 8'h03 && byte_count >= 4)
                     out_byte = read_byte(address + 24'(byte_count - 4));

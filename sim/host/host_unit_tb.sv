@@ -676,6 +676,44 @@ module host_unit_tb #(
         expect_register(12'h100, 32'hFFFFFFFF);
         if (flash.erases != 1 || flash.programs != 1)
             fail($sformatf("flash saw %0d erases and %0d programs", flash.erases, flash.programs));
+
+        // An erase cut by a bridge reset goes on in the part, so the read
+        // and the program that follow must wait for it to end
+        earlier = errors;
+        for (int cut = 0; cut < 2; cut++) begin
+            first = flash.errors;
+            register_write(12'h030, 32'h00410000);
+            write_with_key(12'h031, 32'd3);
+            wait (flash.busy);
+            #(6us + cut * 20us);
+            write_with_key(12'h002, 32'h00000001);
+            wait (bridge_reset);
+            wait (!bridge_reset);
+            expect_rebase("erase cut by a bridge reset");
+            if (cut == 0) begin
+                register_write(12'h030, 32'h00400100);
+                write_with_key(12'h031, 32'd1);
+            end else begin
+                for (int i = 0; i < 64; i++)
+                    register_write(12'h100 + i, pattern(78, i));
+                register_write(12'h030, 32'h00410000);
+                write_with_key(12'h031, 32'd2);
+            end
+            do register_read(12'h031, value); while (value[0]);
+            if (value[2:1] != 0)
+                fail($sformatf("command after a cut erase: status %h", value));
+            if (cut == 1) begin
+                write_with_key(12'h031, 32'd1);
+                do register_read(12'h031, value); while (value[0]);
+            end
+            for (int i = 0; i < 64; i++)
+                expect_register(12'h100 + i, pattern(cut == 0 ? 77 : 78, i));
+            if (flash.errors != first)
+                fail($sformatf("cut erase %0d: the flash model found %0d errors", cut, flash.errors - first));
+        end
+        if (flash.erases != 3 || flash.programs != 2)
+            fail($sformatf("flash saw %0d erases and %0d programs after the cut erases", flash.erases, flash.programs));
+        $display("%t: cut erase done, %0d errors", $time, errors - earlier);
         register_write(12'h032, 32'd1);
         wait_sent();
         if (!reboot_n) fail("reboot without the key");
