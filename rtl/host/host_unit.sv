@@ -191,12 +191,57 @@ module host_unit #(
         .read_flushing()
     );
 
+    // CONTROL EVENT INTAKE
+    // The control event FIFO keeps its words through an engine-domain reset,
+    // because the ring may already hold the release of an image whose done
+    // event is still in the FIFO. Its write side takes the bridge-domain
+    // reset instead, which configuration asserts too. The synchronizer keeps
+    // the name that the crossing check gives a FIFO side's far reset.
+    logic control_write_reset;
+
+    reset_sync read_reset_sync (
+        .clock(engine_clock), .reset_in(bridge_reset), .reset_out(control_write_reset));
+
+    // Control clears its outputs with a synchronous reset, so a word that it
+    // forms at the edge where the reset arrives may be torn. The port refuses
+    // from the moment engine_reset asserts to the first cycle after it ends,
+    // and that level reaches only intake_valid, never the FIFO's pointers,
+    // so one flop decides whether the last word went in. The register moves
+    // a word a cycle whenever the FIFO can take one.
+    logic        control_hold;
+    logic        intake_valid;
+    logic        intake_ready;
+    logic [35:0] intake_data;
+
+    always_ff @(posedge engine_clock or posedge engine_reset) begin
+        if (engine_reset)
+            control_hold <= 1'b1;
+        else
+            control_hold <= 1'b0;
+    end
+
+    assign control_event_ready = !control_hold && intake_ready;
+
+    always_ff @(posedge engine_clock or posedge control_write_reset) begin
+        if (control_write_reset)
+            intake_valid <= 1'b0;
+        else if (control_event_valid && control_event_ready)
+            intake_valid <= 1'b1;
+        else if (intake_ready)
+            intake_valid <= 1'b0;
+    end
+
+    always_ff @(posedge engine_clock) begin
+        if (!intake_valid || intake_ready)
+            intake_data <= control_event_data;
+    end
+
     dc_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) control_event_fifo (
         .write_clock(engine_clock),
-        .write_reset(engine_reset),
-        .write_valid(control_event_valid),
-        .write_ready(control_event_ready),
-        .write_data(control_event_data),
+        .write_reset(control_write_reset),
+        .write_valid(intake_valid),
+        .write_ready(intake_ready),
+        .write_data(intake_data),
         .write_free(),
         .write_flushing(),
         .read_clock(bridge_clock),

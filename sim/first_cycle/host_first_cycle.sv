@@ -275,7 +275,7 @@ module host_first_cycle;
 
     // SEQUENCE
     int kind;
-    int counts [3] = '{0, 0, 0};
+    int counts [4] = '{0, 0, 0, 0};
     int image = 0;
     bit after_memory_loss = 0;
 
@@ -287,7 +287,7 @@ module host_first_cycle;
         #(2us);
 
         for (int e = 1; e <= events; e++) begin
-            kind = e % 3;                   // 0 SDRAM, 1 engine, 2 bridge
+            kind = e % 4;                   // 0 SDRAM, 1 engine, 2 bridge, 3 engine after the done event
             counts[kind]++;
 
             send_image();
@@ -323,6 +323,23 @@ module host_first_cycle;
                     #(12us);
                 end
                 after_memory_loss = 1;
+            end else if (kind == 3) begin
+                // The done event is taken, and the engine-domain reset rises
+                // up to 60 ns later, while the event is still in the crossing.
+                sdram_list[sdram_tail % 1024] = event_word(1, image, 0);
+                sdram_tail++;
+                control_list[control_tail % 1024] = event_word(4, image, 0);
+                control_tail++;
+                control_list[control_tail % 1024] = event_word(5, image, 16'h0002);
+                control_tail++;
+                wait (control_head == control_tail);
+                #($urandom_range(60) * 1ns + $urandom_range(999) * 1ps);
+                engine_reset_request = 1;
+                #($urandom_range(200, 20) * 1ns);
+                engine_reset_request = 0;
+                wait_events();
+                #(1us);
+                expect_state(image, 4, "done just before an engine reset");
             end else begin
                 // stored, then opened and done around the reset
                 sdram_list[sdram_tail % 1024] = event_word(1, image, 0);
@@ -351,8 +368,8 @@ module host_first_cycle;
             #(1us);
         end
 
-        $display("%s: %0d SDRAM, %0d engine, %0d bridge resets; periods %0.3f/%0.3f/%0.3f ns; %0d images; %0d failures",
-                 name, counts[0], counts[1], counts[2], bridge_period, sdram_period, engine_period, image, failures);
+        $display("%s: %0d SDRAM, %0d engine, %0d bridge resets, %0d engine resets after a done event; periods %0.3f/%0.3f/%0.3f ns; %0d images; %0d failures",
+                 name, counts[0], counts[1], counts[2], counts[3], bridge_period, sdram_period, engine_period, image, failures);
         if (failures != 0)
             $fatal(1, "FAILED %s", name);
         $display("PASS %s", name);

@@ -796,6 +796,31 @@ module host_unit_tb #(
         sunk.delete();
         $display("%t: start count done", $time);
 
+        // An engine-domain reset just after control hands over an image's
+        // done event: the event must still reach the log
+        earlier = errors;
+        for (int gap = 0; gap < 8; gap++) begin
+            number = int'(unit.next_number);
+            send(header(1, 1));
+            send(32'd4);
+            send(header(2, 1));
+            send(32'h0);
+            wait_sent();
+            sdram_event(1, number, 0);
+            control_event(4, number, 0);
+            control_event(5, number, 16'h0004);
+            #(gap * 5ns);
+            engine_reset_in = 1;
+            #(200ns);
+            engine_reset_in = 0;
+            sdram_event(6, number, 0);
+            repeat (100) @(posedge bridge_clock);
+            expect_register(12'h400 + 2 * (number % 256), {11'd0, 1'b0, 1'b1, 3'd4, 16'(number)});
+            expect_register(12'h401 + 2 * (number % 256), 32'h0004);
+        end
+        sunk.delete();
+        $display("%t: done event at an engine reset done, %0d errors", $time, errors - earlier);
+
         // Replies under heavy back-pressure
         tx_stall_percent = 80;
         for (int i = 0; i < 30; i++)
