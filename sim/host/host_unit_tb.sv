@@ -676,6 +676,44 @@ module host_unit_tb #(
         expect_register(12'h100, 32'hFFFFFFFF);
         if (flash.erases != 1 || flash.programs != 1)
             fail($sformatf("flash saw %0d erases and %0d programs", flash.erases, flash.programs));
+
+        // An erase cut by a bridge reset goes on in the part, so the read
+        // and the program that follow must wait for it to end
+        earlier = errors;
+        for (int cut = 0; cut < 2; cut++) begin
+            first = flash.errors;
+            register_write(12'h030, 32'h00410000);
+            write_with_key(12'h031, 32'd3);
+            wait (flash.busy);
+            #(6us + cut * 20us);
+            write_with_key(12'h002, 32'h00000001);
+            wait (bridge_reset);
+            wait (!bridge_reset);
+            expect_rebase("erase cut by a bridge reset");
+            if (cut == 0) begin
+                register_write(12'h030, 32'h00400100);
+                write_with_key(12'h031, 32'd1);
+            end else begin
+                for (int i = 0; i < 64; i++)
+                    register_write(12'h100 + i, pattern(78, i));
+                register_write(12'h030, 32'h00410000);
+                write_with_key(12'h031, 32'd2);
+            end
+            do register_read(12'h031, value); while (value[0]);
+            if (value[2:1] != 0)
+                fail($sformatf("command after a cut erase: status %h", value));
+            if (cut == 1) begin
+                write_with_key(12'h031, 32'd1);
+                do register_read(12'h031, value); while (value[0]);
+            end
+            for (int i = 0; i < 64; i++)
+                expect_register(12'h100 + i, pattern(cut == 0 ? 77 : 78, i));
+            if (flash.errors != first)
+                fail($sformatf("cut erase %0d: the flash model found %0d errors", cut, flash.errors - first));
+        end
+        if (flash.erases != 3 || flash.programs != 2)
+            fail($sformatf("flash saw %0d erases and %0d programs after the cut erases", flash.erases, flash.programs));
+        $display("%t: cut erase done, %0d errors", $time, errors - earlier);
         register_write(12'h032, 32'd1);
         wait_sent();
         if (!reboot_n) fail("reboot without the key");
@@ -757,6 +795,31 @@ module host_unit_tb #(
         expect_fresh("start count, SDRAM reset");
         sunk.delete();
         $display("%t: start count done", $time);
+
+        // An engine-domain reset just after control hands over an image's
+        // done event: the event must still reach the log
+        earlier = errors;
+        for (int gap = 0; gap < 8; gap++) begin
+            number = int'(unit.next_number);
+            send(header(1, 1));
+            send(32'd4);
+            send(header(2, 1));
+            send(32'h0);
+            wait_sent();
+            sdram_event(1, number, 0);
+            control_event(4, number, 0);
+            control_event(5, number, 16'h0004);
+            #(gap * 5ns);
+            engine_reset_in = 1;
+            #(200ns);
+            engine_reset_in = 0;
+            sdram_event(6, number, 0);
+            repeat (100) @(posedge bridge_clock);
+            expect_register(12'h400 + 2 * (number % 256), {11'd0, 1'b0, 1'b1, 3'd4, 16'(number)});
+            expect_register(12'h401 + 2 * (number % 256), 32'h0004);
+        end
+        sunk.delete();
+        $display("%t: done event at an engine reset done, %0d errors", $time, errors - earlier);
 
         // Replies under heavy back-pressure
         tx_stall_percent = 80;
