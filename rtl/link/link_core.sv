@@ -33,18 +33,29 @@ module link_core (
     import link_types::*;
 
     // EPOCH
-    // The epoch counts link-domain resets, so it has no reset of its own and
-    // starts from its configuration value.
+    // The epoch outlives link-domain resets, so it has no reset of its own
+    // and starts from its configuration value. It advances at a reset
+    // release only if the sender has run in the current epoch. Until then
+    // no frame of the epoch has been sent, so a receiver that holds it also
+    // holds sequence number 0, where the sender starts again. Advancing at
+    // every release would let quick resets bring the epoch round to the
+    // receiver's while its expected number is elsewhere.
     /* verilator lint_off PROCASSINIT */
     logic [7:0] epoch = 8'd0;
     logic       reset_seen = 1'b1;
+    logic       epoch_used = 1'b1;          // the sender has run in this epoch
     /* verilator lint_on PROCASSINIT */
 
     /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge link_clock) begin
         reset_seen <= link_reset;
-        if (reset_seen && !link_reset)
-            epoch <= epoch + 8'd1;
+        if (reset_seen && !link_reset) begin
+            if (epoch_used)
+                epoch <= epoch + 8'd1;
+            epoch_used <= 1'b0;
+        end else if (link_trained) begin
+            epoch_used <= 1'b1;
+        end
     end
     /* verilator lint_on SYNCASYNCNET */
 

@@ -24,6 +24,10 @@ run line-errors +seed=3 +segments=20 +frame_errors=300 +credit_errors=100 +acked
 run credit-stop +seed=4 +segments=20 +credit_gap_at=6000
 run credit-pause +seed=9 +segments=30 +write=100 +credit_gap_at=5000 +credit_gap=900
 run link-reset +seed=5 +segments=20 +link_reset_at=8000 +acked_rate=20
+# 256 link resets of four cycles, 20 cycles apart, so that no training ends
+# between two. An epoch that advanced at each would come round to the one
+# the receiver holds.
+run quick-link-resets +seed=5 +segments=20 +link_reset_at=8000 +link_resets=256 +acked_rate=20
 run beat-stop +seed=10 +segments=20 +write=100 +acked_stop_at=4000 +acked_stop=4000
 run beat-stop-reset +seed=10 +segments=20 +write=100 +acked_stop_at=4000 +acked_stop=4000 +link_reset_at=6000
 run engine-reset +seed=6 +segments=10 +engine_reset_at=3000

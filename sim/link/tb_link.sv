@@ -13,6 +13,9 @@ module tb_link;
     int          credit_gap    = 3000;
     int          credit_gap_every = 0;       // repeat the gap with this period
     int          link_reset_at = -1;
+    int          link_resets   = 1;          // resets in a row from link_reset_at
+    int          link_reset_gap = 20;        // link cycles between two of them
+    bit          link_resets_running = 0;    // the slots make no tokens meanwhile
     int          engine_reset_at = -1;       // link cycle of an engine-domain reset
     int          engine_reset_cycles = 12;   // engine cycles it is held
     int          purge_at      = -1;         // link cycle of an SDRAM purge
@@ -356,7 +359,7 @@ module tb_link;
             move(e);
         if (burst_every > 0 && cycle % burst_every == 0)
             burst_start = cycle + $urandom_range(137);
-        if (!engine_reset && engine_reset_left == 0 && (burst_every == 0 || (cycle >= burst_start && cycle < burst_start + burst_length)))
+        if (!engine_reset && engine_reset_left == 0 && !link_resets_running && (burst_every == 0 || (cycle >= burst_start && cycle < burst_start + burst_length)))
             for (int slot = 0; slot < 24; slot++)
                 make_tokens(slot);
     end
@@ -981,6 +984,8 @@ module tb_link;
         void'($value$plusargs("credit_gap=%d", credit_gap));
         void'($value$plusargs("credit_gap_every=%d", credit_gap_every));
         void'($value$plusargs("link_reset_at=%d", link_reset_at));
+        void'($value$plusargs("link_resets=%d", link_resets));
+        void'($value$plusargs("link_reset_gap=%d", link_reset_gap));
         void'($value$plusargs("engine_reset_at=%d", engine_reset_at));
         void'($value$plusargs("engine_reset_cycles=%d", engine_reset_cycles));
         void'($value$plusargs("purge_at=%d", purge_at));
@@ -1073,12 +1078,18 @@ module tb_link;
         fork
             if (link_reset_at >= 0) begin
                 wait (cycle == link_reset_at);
-                @(posedge link_clock);
-                link_reset <= 1'b1;
-                @(posedge link_clock);
-                cut_started();
-                repeat (20) @(posedge link_clock);
-                link_reset <= 1'b0;
+                link_resets_running = link_resets > 1;
+                for (int i = 0; i < link_resets; i++) begin
+                    if (i > 0)
+                        repeat (link_reset_gap) @(posedge link_clock);
+                    @(posedge link_clock);
+                    link_reset <= 1'b1;
+                    @(posedge link_clock);
+                    cut_started();
+                    repeat (i == link_resets - 1 ? 20 : 3) @(posedge link_clock);
+                    link_reset <= 1'b0;
+                end
+                link_resets_running = 0;
                 first_after_reset = cycle;
             end
             if (engine_reset_at >= 0) begin
