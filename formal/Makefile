@@ -6,13 +6,15 @@ MESSAGES := link_messages.m
 PIPELINE := link_pipeline.m
 IMAGES := link_images.m
 
-# The message model runs in three configurations: link-domain resets with
-# every fault, an engine-domain reset with every fault, and both resets on a
-# line without damaged or lost words. Each stays within the five minutes.
+# The message model runs in four configurations: link-domain resets with
+# every fault, an engine-domain reset with every fault, both resets on a
+# line without damaged or lost words, and more quick link-domain resets than
+# epochs on one segment with every fault. Each stays within the five minutes.
 ENGINE_RESET := s/^  ENGINE_RESETS: 0;/  ENGINE_RESETS: 1;/; s/^  FRAMES: 4;/  FRAMES: 5;/; s/^  INTERLEAVE: false;/  INTERLEAVE: true;/
 ENGINE_ONLY := $(ENGINE_RESET); s/^  RESETS: 2;/  RESETS: 0;/
 BOTH_RESETS := $(ENGINE_RESET); s/^  RESETS: 2;/  RESETS: 1;/; s/^  LINE_FAULTS: true;/  LINE_FAULTS: false;/
 RESET_VARIANT := $(ENGINE_ONLY); s/^  LINE_FAULTS: true;/  LINE_FAULTS: false;/
+QUICK_RESETS := s/^  RESETS: 2;/  RESETS: 5;/; s/^  SEGMENTS: 2;/  SEGMENTS: 1;/; s/^  FRAMES: 4;/  FRAMES: 2;/
 
 # The pipeline model's framer flush runs apart from its damaged word.
 PIPELINE_FLUSH := s/^  FLUSHES: 0;/  FLUSHES: 1;/; s/^  DAMAGED_WORDS: 1;/  DAMAGED_WORDS: 0;/
@@ -22,6 +24,7 @@ model:
 	./run_model.sh messages $(MESSAGES) pass
 	./run_model.sh messages-engine-reset $(MESSAGES) pass '$(ENGINE_ONLY)'
 	./run_model.sh messages-both-resets $(MESSAGES) pass '$(BOTH_RESETS)'
+	./run_model.sh messages-quick-resets $(MESSAGES) pass '$(QUICK_RESETS)'
 	./run_model.sh pipeline $(PIPELINE) pass
 	./run_model.sh pipeline-flush $(PIPELINE) pass '$(PIPELINE_FLUSH)'
 	./run_model.sh images $(IMAGES) pass
@@ -31,8 +34,10 @@ model:
 	  's/^  ADOPT_ALWAYS: false;/  ADOPT_ALWAYS: true;/; s/^  SYNC_SENDS_ACK: false;/  SYNC_SENDS_ACK: true;/'
 	./run_model.sh no-epoch-echo $(MESSAGES) "acknowledgement outside the window" \
 	  's/^  NO_ECHO_CHECK: false;/  NO_ECHO_CHECK: true;/'
-	./run_model.sh toggling-epoch $(MESSAGES) "acknowledgement outside the window" \
-	  's/^  EPOCH_MOD: 4;/  EPOCH_MOD: 2;/'
+	./run_model.sh toggling-epoch $(MESSAGES) "receiver holds the epoch at another number" \
+	  's/^  EPOCH_MOD: 4;/  EPOCH_MOD: 2;/; s/^  EVERY_RESET: false;/  EVERY_RESET: true;/'
+	./run_model.sh epoch-every-reset $(MESSAGES) "receiver holds the epoch at another number" \
+	  '$(QUICK_RESETS); s/^  EVERY_RESET: false;/  EVERY_RESET: true;/'
 	./run_model.sh reset-frame-late $(MESSAGES) "frame of a segment after a reset frame ended it" \
 	  '$(RESET_VARIANT); s/^  RESET_LATE: false;/  RESET_LATE: true;/'
 	./run_model.sh partly-read-frame-kept $(MESSAGES) "frame of a segment after a reset frame ended it" \

@@ -28,6 +28,7 @@ const
   NO_RESET_FRAME: false;    -- the framer sends no reset frame
   RX_IGNORES_RESET: false;  -- the receiver stores the reset frame and ends nothing
   NO_LINK_CUT: false;       -- open segments go on in the new epoch after a link-domain reset
+  EVERY_RESET: false;       -- the epoch advances at every link-domain reset, run or not
 
 type
   seq_t: 0..SEQ_MOD-1;
@@ -61,6 +62,7 @@ var
   -- TRANSMITTER
   tx_state: tx_state_t;
   tx_epoch: epoch_t;
+  tx_used: boolean;             -- the transmitter has run in this epoch
   ack_seq: seq_t;
   send_seq: seq_t;
   top_seq: seq_t;
@@ -226,9 +228,10 @@ begin
     undefine forward;
     credit_count := 0;
     undefine credits;
-  else
+  elsif tx_used | EVERY_RESET then
     tx_epoch := (tx_epoch + 1) % EPOCH_MOD;
   endif;
+  tx_used := false;
   tx_state := TRAIN;
   ack_seq := FIRST_SEQ;
   send_seq := FIRST_SEQ;
@@ -245,6 +248,7 @@ startstate
 begin
   tx_state := TRAIN;
   tx_epoch := 0;
+  tx_used := false;
   ack_seq := FIRST_SEQ;
   send_seq := FIRST_SEQ;
   top_seq := FIRST_SEQ;
@@ -439,6 +443,7 @@ begin
     if tx_state = WAIT then
       send_seq := c.ack;
       tx_state := RUN;
+      tx_used := true;
     elsif distance(ack_seq, send_seq) < distance(ack_seq, c.ack) then
       send_seq := c.ack;
     endif;
@@ -604,6 +609,11 @@ invariant "window within the replay buffer"
   distance(ack_seq, send_seq) <= distance(ack_seq, top_seq)
   & distance(ack_seq, top_seq) <= distance(ack_seq, build_seq)
   & distance(ack_seq, build_seq) <= WINDOW;
+
+-- No frame of an epoch has been sent before the transmitter runs in it, so a
+-- receiver that holds that epoch must hold the number it restarts from.
+invariant "receiver holds the epoch at another number"
+  (rx_valid & rx_epoch = tx_epoch & !tx_used) -> expected = FIRST_SEQ;
 
 liveness "every frame is delivered or lost to a reset"
   !reset_pending & !partial_valid & forall g: segment_t do !may_emit(g) endforall

@@ -446,9 +446,11 @@ class Transmitter:
     """Sequence, window, credit and retrain rules of the transmitter."""
 
     def __init__(self, first_seq=0, epoch=0, sync_number="top", slot_stall=True,
-                 epoch_mod=EPOCH_MOD):
+                 epoch_mod=EPOCH_MOD, epoch_rule="run"):
         self.epoch = epoch
         self.epoch_mod = epoch_mod
+        self.epoch_rule = epoch_rule
+        self.epoch_used = False
         self.sync_number = sync_number
         self.slot_stall = slot_stall
         self.restart(first_seq)
@@ -463,7 +465,11 @@ class Transmitter:
 
     def reset(self):
         lost = [self.replay[s] for s in sorted(self.replay, key=lambda s: seq_distance(self.ack, s))]
-        self.epoch = (self.epoch + 1) % self.epoch_mod
+        # The epoch advances only once the transmitter has run in it, unless
+        # the flawed rule "every" is chosen.
+        if self.epoch_used or self.epoch_rule == "every":
+            self.epoch = (self.epoch + 1) % self.epoch_mod
+        self.epoch_used = False
         self.restart()
         return lost
 
@@ -532,6 +538,7 @@ class Transmitter:
         if self.state == "wait":
             self.send = credit.ack
             self.state = "run"
+            self.epoch_used = True
         elif seq_distance(self.ack, self.send) < seq_distance(self.ack, credit.ack):
             self.send = credit.ack
         if credit.ack != self.ack:
@@ -947,9 +954,10 @@ class Scenario:
     """
 
     def __init__(self, adopt="epoch", sync_number="top", check_epoch=True, slot_stall=True,
-                 epoch_mod=EPOCH_MOD, copies_resend=False, forget=True):
+                 epoch_mod=EPOCH_MOD, epoch_rule="run", copies_resend=False, forget=True):
         self.forget = forget
-        self.tx = Transmitter(sync_number=sync_number, slot_stall=slot_stall, epoch_mod=epoch_mod)
+        self.tx = Transmitter(sync_number=sync_number, slot_stall=slot_stall, epoch_mod=epoch_mod,
+                              epoch_rule=epoch_rule)
         self.rx = Receiver(adopt=adopt, copies_resend=copies_resend, track_segments=False)
         self.check_epoch = check_epoch
         self.line = deque()
@@ -981,6 +989,7 @@ class Scenario:
         """Both ends trained and in step at sequence number ``seq``."""
         self.tx.restart(seq)
         self.tx.state = "run"
+        self.tx.epoch_used = True
         self.rx.epoch = self.tx.epoch
         self.rx.expected = seq
         self.tx.limit = (seq + RECEIVER_FRAMES) % SEQ_MOD
@@ -1062,6 +1071,7 @@ class Scenario:
         for frame in self.tx.replay.values():
             self.lost.add(frame.tag)
         self.tx.epoch = 0
+        self.tx.epoch_used = False
         self.tx.restart()
         self.line.clear()
         self.credits.clear()
@@ -1091,6 +1101,7 @@ class Scenario:
         "credit-lost": (lambda self: self.credit(lost=True), 0),
         "take-credits": (take_credits, 0), "consume": (consume, 1), "retrain": (retrain, 0),
         "sync": (sync, 0), "reset": (reset, 0), "ack-timeout": (ack_timeout, 0),
+        "resets": (lambda self, n: [self.reset() for _ in range(n)], 1),
         "configure": (configure, 0),
         "settle": (settle, 0), "begin": (begin, 0), "finish": (finish, 0),
     }
