@@ -83,5 +83,7 @@ Seeds 2 and 3 end on the message apply enable, which also limited seed 2 at 897e
 
 `make -C sim sim-short` at 12f5c14 passes: 16 of 16 top-level tests (`link_reset_later` and `link_reset_held` among them), `tb_boot`, and the first-cycle set with 95 passed and its 4 listed known failures.
 
+`make -C sim/review overlap` (review row 54, which relies on the epoch to end segments) gives the same verdicts at 12f5c14 as with the RTL of 607d89e (`overlap_sweep.sh` on a `tb_output_path` built with `RTL_ROOT` at a copy of 607d89e's `rtl/`): 29 of 44 runs pass, 14 fail with their listed messages, the planted reset frame loss is caught, and `link-then-engine-14` passes although `sim/review/known_failures.txt` lists it (15 runs listed). The sweep therefore fails at 607d89e already, and this change does not alter it.
+
 - The top-level testbench was not changed here, and no top-level test of 256 quick link resets was run.
 - The upgrade build, the full-length runs and `sim-reset-sweep` were not run, and the whole design was not synthesized or routed at this commit.
