@@ -49,7 +49,8 @@ $(BUILD)/top/tb_top: $(RTL) $(TB_SOURCES) $(CHECKS)
 		-o $@ > $(BUILD)/top/build.log 2>&1 || (grep -A4 %Error $(BUILD)/top/build.log | head -40; false)
 
 SHORT_TESTS := smoke cases flash host_protocol link_errors slots_busy resets ring_full retire_window sdram_reset_link_off \
-               sdram_reset_long profile_rejected engine_reset_open link_reset_held link_reset_later segment_residues
+               sdram_reset_long profile_rejected engine_reset_open link_reset_held link_reset_later segment_residues \
+               engine_reset_retire link_reset_epoch flash_cut_erase
 
 # SEGMENT LENGTHS
 # Generated images whose segments end in last frames of every token count

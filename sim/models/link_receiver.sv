@@ -580,6 +580,8 @@ module link_receiver #(
     // taken meanwhile wait unacknowledged. A new epoch ends the hold.
     logic [29:0] held_message;
     bit          holding = 0;
+    logic [7:0]  new_ack = 8'hFF;    // acknowledgement of the last message that moved it
+    realtime     new_ack_end = 0;    // end of that message
 
     initial begin
         credit_pad = 1'b1;
@@ -601,6 +603,10 @@ module link_receiver #(
             end
             if (send) begin
                 messages_sent++;
+                if (message[7:0] != new_ack) begin
+                    new_ack = message[7:0];
+                    new_ack_end = $realtime + 40 * CREDIT_BIT;
+                end
                 for (int g = 0; g < 10; g++) begin
                     credit_pad = 1'b0;
                     #(CREDIT_BIT);

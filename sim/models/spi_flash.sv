@@ -20,6 +20,7 @@ module spi_flash #(
     int         programs;
     int         erases;
     int         reads;
+    int         busy_commands;      // commands other than a status read while busy, ignored
 
     initial begin
         for (int i = 0; i < SIZE; i++)
@@ -31,6 +32,7 @@ module spi_flash #(
         programs = 0;
         erases = 0;
         reads = 0;
+        busy_commands = 0;
         miso = 1'b0;
     end
 
@@ -47,11 +49,13 @@ module spi_flash #(
     logic [7:0]  page [256];
     int          page_bytes;
     logic [7:0]  shift_out;
+    bit          ignored;
 
     always @(negedge cs_n) begin
         bit_count = 0;
         command = 8'h00;
         page_bytes = 0;
+        ignored = 0;
     end
 
     always @(posedge clock) begin
@@ -72,10 +76,18 @@ module spi_flash #(
         end
 
     function automatic void take_byte(input int index, input logic [7:0] value);
-        if (index == 0) begin
+        // A part that programs or erases ignores every command but a status
+        // read and leaves its output high, so the master reads ones.
+        if (index == 0 && busy && value != 8'h05) begin
             command = value;
-            if (busy && command != 8'h05)
-                fail($sformatf("command %02x while busy", command));
+            ignored = 1;
+            busy_commands++;
+            $display("spi_flash: command %02x ignored while busy at %0t", command, $realtime);
+        end
+        if (ignored)
+            shift_out = 8'hFF;
+        else if (index == 0) begin
+            command = value;
             case (command)
                 8'h06: write_enable = 1;
                 8'h04: write_enable = 0;
@@ -102,7 +114,9 @@ module spi_flash #(
     endfunction
 
     always @(posedge cs_n) begin
-        if (command == 8'h02 && bit_count >= 32) begin
+        if (ignored)
+            ;
+        else if (command == 8'h02 && bit_count >= 32) begin
             if (!write_enable)
                 fail("page program without write enable");
             else begin
@@ -128,7 +142,9 @@ module spi_flash #(
                 start_busy(ERASE_TIME_NS * 1ns);
             end
         end
-        if (bit_count % 8 != 0)
+        // A read may stop at any bit, as when a bridge-domain reset cuts the
+        // window's status polling.
+        if (bit_count % 8 != 0 && !ignored && command != 8'h03 && command != 8'h05)
             fail($sformatf("command %02x ended after %0d bits", command, bit_count));
     end
 
@@ -153,7 +169,7 @@ module spi_flash #(
     endtask
 
     final
-        $display("spi_flash: %0d reads, %0d programs, %0d erases, %0d golden-region writes, %0d errors",
-                 reads, programs, erases, golden_writes, errors);
+        $display("spi_flash: %0d reads, %0d programs, %0d erases, %0d golden-region writes, %0d commands ignored while busy, %0d errors",
+                 reads, programs, erases, golden_writes, busy_commands, errors);
 
 endmodule

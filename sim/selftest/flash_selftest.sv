@@ -53,6 +53,14 @@ module flash_selftest;
 
         transfer('{8'h06}, 0, data);
         transfer('{8'hD8, 8'h42, 8'h00, 8'h00}, 0, data);
+
+        // A read while the erase runs is ignored and counted.
+        transfer('{8'h03, 8'h00, 8'h00, 8'h10}, 2, data);
+        if (data[0] != 8'hFF || data[1] != 8'hFF || flash.busy_commands != 1 || flash.errors != 0) begin
+            $display("FAIL read while busy %p, %0d commands ignored", data, flash.busy_commands);
+            failures++;
+        end else
+            $display("ok   read while busy ignored and counted");
         wait_idle();
         transfer('{8'h06}, 0, data);
         transfer('{8'h02, 8'h42, 8'h01, 8'h00, 8'hA5, 8'h5A, 8'h3C}, 0, data);

@@ -388,6 +388,9 @@ module tb_boot;
         if (fallbacks != 3)
             fail($sformatf("%0d fallbacks to the golden image, expected 3", fallbacks));
 
+        if (flash.busy_commands != 0)
+            fail($sformatf("%0d flash commands other than a status read reached the part while it was busy",
+                           flash.busy_commands));
         failures += host.errors + flash.errors;
         if (failures == 0)
             $display("PASS tb_boot boot");

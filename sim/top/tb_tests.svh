@@ -34,6 +34,9 @@
             "link_reset_held":  test_link_reset_held();
             "link_reset_later": test_link_reset_later();
             "segment_residues": test_segment_residues();
+            "engine_reset_retire": test_engine_reset_retire();
+            "link_reset_epoch": test_link_reset_epoch();
+            "flash_cut_erase":  test_flash_cut_erase();
             default:            $fatal(1, "unknown test %s", name);
         endcase
     endtask
@@ -1111,4 +1114,314 @@
         $display("tb_top: %0d of %0d last-frame token counts seen whole", residues.size(), FRAME_TOKENS);
         if (residues.size() != FRAME_TOKENS)
             fail($sformatf("only %0d of %0d last-frame token counts arrived whole", residues.size(), FRAME_TOKENS));
+    endtask
+
+    // ENGINE RESET AFTER THE LAST ACKNOWLEDGEMENT
+    // Small images decode one at a time, and each is followed by an engine
+    // reset of about 200 ns. The CONTROL write lands at a swept delay after
+    // the end of the credit message that acknowledges the image's last frame,
+    // where the done event and the release are on their way to the host port.
+    // Every image must end in the log, and the image counters must count the
+    // entries that ended done and aborted.
+    // The sweep runs from 150 to 400 ns in steps of 5 ns, which +reset_from=NS,
+    // +reset_to=NS and +reset_step=NS change. Resets much earlier come before
+    // the done event, as in retire_window, and resets much later after it has
+    // reached the log.
+    task automatic test_engine_reset_retire();
+        expected_image image;
+        logic [31:0] state;
+        logic [31:0] mask;
+        realtime start;
+        realtime latency;
+        int from_ns;
+        int to_ns;
+        int step_ns;
+        int round;
+        int ended [string];
+        realtime landings [$];
+
+        read_case_list("basic,single_symbol");
+        if (!$value$plusargs("reset_from=%d", from_ns))
+            from_ns = 150;
+        if (!$value$plusargs("reset_to=%d", to_ns))
+            to_ns = 400;
+        if (!$value$plusargs("reset_step=%d", step_ns))
+            step_ns = 5;
+        start_card();
+        latency = 60ns;
+        round = 0;
+
+        for (int delay = from_ns; delay <= to_ns; delay += step_ns) begin
+            logic [7:0] acknowledgement;
+            realtime    message_end;
+            realtime    queued;
+            realtime    landed;
+            realtime    released;
+            string      outcome;
+
+            send_image(listed[round % listed.size()].codestream, listed[round % listed.size()].tokens,
+                       $sformatf("%s, reset %0d ns after its acknowledgement", listed[round % listed.size()].name,
+                                 delay), 0, image);
+            round++;
+            host.wait_sent();
+            start = $realtime;
+            while (!board.complete(image) && $realtime - start < 1ms)
+                #100ns;
+            if (!board.complete(image)) begin
+                fail($sformatf("%s: %0d of %0d segments at the receiver after 1 ms", image.name, image.received,
+                               image.segments.size()));
+                break;
+            end
+
+            // The key goes first, so that only the CONTROL write is timed.
+            acknowledgement = receiver.expected_seq;
+            host.register_write(KEY, KEY_WORD);
+            host.wait_sent();
+            start = $realtime;
+            while (receiver.new_ack != acknowledgement && $realtime - start < 20us)
+                #10ns;
+            if (receiver.new_ack != acknowledgement) begin
+                fail($sformatf("%s: no credit message acknowledged frame %0d", image.name,
+                               8'(acknowledgement - 1)));
+                break;
+            end
+            message_end = receiver.new_ack_end;
+            if (message_end + delay * 1ns - latency > $realtime)
+                #(message_end + delay * 1ns - latency - $realtime);
+            queued = $realtime;
+            host.register_write(CONTROL, LINK_ENABLE | 32'h4);
+            landed = 0;
+`ifndef NETLIST
+            while (!dut.engine_soft_reset && $realtime - queued < 2us)
+                @(posedge bridge_clk);
+            landed = $realtime;
+            if (!dut.engine_soft_reset)
+                fail("CONTROL bit 2 not set 2 us after its write");
+`endif
+            latency = landed - queued;
+            landings.push_back(landed - message_end);
+            if (latency < 170ns)
+                #(170ns - latency);
+            write_protected(CONTROL, LINK_ENABLE);
+            released = 0;
+`ifndef NETLIST
+            while (dut.engine_soft_reset && $realtime - landed < 2us)
+                @(posedge bridge_clk);
+            released = $realtime;
+`endif
+            host.wait_sent();
+
+            wait_retired(image, 200us, state, mask);
+            outcome = log_state(state) == STATE_ABORTED ? "aborted"
+                    : log_state(state) == STATE_DONE ? (mask[14] ? "done, bit 14" : "done") : "open";
+            ended[outcome]++;
+            $display("tb_top: %s: CONTROL bit 2 set %0.1f ns after the message end for %0.1f ns, LOG_STATE %08x mask %04x",
+                     image.name, (landed - message_end) / 1ns, (released - landed) / 1ns, state, mask[15:0]);
+            if (log_state(state) < STATE_DONE || state[20])
+                fail($sformatf("%s: LOG_STATE %08x 200 us after the engine reset, the image never ended", image.name,
+                               state));
+            wait_sdram_ready();
+        end
+
+        landings.sort();
+        if (landings.size() == 0)
+            landings.push_back(0);
+        $display("tb_top: %0d rounds, CONTROL bit 2 set from %0.1f to %0.1f ns after the message end; %0d done, %0d done with bit 14, %0d aborted, %0d open",
+                 round, landings[0] / 1ns, landings[landings.size() - 1] / 1ns, ended["done"], ended["done, bit 14"],
+                 ended["aborted"], ended["open"]);
+        for (int i = 1; i < landings.size(); i++)
+            if (landings[i] - landings[i - 1] > 12ns)
+                fail($sformatf("no reset landed between %0.1f and %0.1f ns after the message end", landings[i - 1] / 1ns,
+                               landings[i] / 1ns));
+        expect_register(IMAGES_DECODED, "IMAGES_DECODED", ended["done"] + ended["done, bit 14"]);
+        expect_register(IMAGES_ABORTED, "IMAGES_ABORTED", ended["aborted"]);
+        check_no_open_segments("after the engine resets");
+    endtask
+
+    // QUICK LINK RESETS
+    // Once the receiver expects a sequence number other than 0, the link
+    // domain is reset 255, 256 and 257 times in turn (+link_resets=N for one
+    // count), about 0.16 us apart, far closer than one training, so no sync
+    // word goes out between two resets. A small image sent then must end done
+    // within the time the same image took before the resets plus the link's
+    // restart: a training of 1,024 words (6.83 us), the sync word and a credit
+    // loop of one message period, one message and its decoding (1.77 us), and
+    // once more after a credit timeout (8.0 us) for a first message lost,
+    // 25.2 us in all. An image that misses the bound is left as cut, and the
+    // next round goes on from the receiver's state.
+`ifndef NETLIST
+    int      link_resets_seen = 0;
+    realtime link_reset_first = 0;
+    realtime link_reset_last = 0;
+    longint  syncs_at_first_reset = 0;
+    longint  syncs_at_last_reset = 0;
+
+    always @(posedge dut.link_soft_reset) begin
+        if (link_resets_seen == 0) begin
+            link_reset_first = $realtime;
+            syncs_at_first_reset = receiver.syncs_seen;
+        end
+        link_reset_last = $realtime;
+        syncs_at_last_reset = receiver.syncs_seen;
+        link_resets_seen++;
+    end
+`endif
+
+    task automatic test_link_reset_epoch();
+        expected_image image;
+        logic [31:0] state;
+        logic [31:0] mask;
+        realtime start;
+        realtime earlier;
+        realtime bound;
+        longint  adopted;
+        int      counts [$];
+        int      count;
+        bit      carried;
+
+        read_case_list("single_symbol");
+        if ($value$plusargs("link_resets=%d", count))
+            counts.push_back(count);
+        else
+            counts = '{255, 256, 257};
+        start_card();
+        carried = 1;
+        earlier = 0;
+
+        foreach (counts[round]) begin
+            // An image before the resets, while the link carries them
+            for (int i = 0; carried && i < 4 && (i == 0 || receiver.expected_seq == 0); i++) begin
+                start = $realtime;
+                send_image(listed[0].codestream, listed[0].tokens,
+                           $sformatf("%s before %0d link resets", listed[0].name, counts[round]), 0, image);
+                host.wait_sent();
+                wait_retired(image, 1ms, state, mask);
+                earlier = $realtime - start;
+                check_log(image);
+            end
+            $display("tb_top: receiver expects %0d in epoch %0d; the last image before the resets took %0.1f us to show done",
+                     receiver.expected_seq, receiver.epoch, earlier / 1us);
+            if (receiver.expected_seq == 0)
+                fail("the receiver still expects sequence number 0");
+
+            // Resets as fast as the port takes the writes
+            adopted = receiver.syncs_adopted;
+`ifndef NETLIST
+            link_resets_seen = 0;
+`endif
+            for (int r = 0; r < counts[round]; r++) begin
+                write_protected(CONTROL, LINK_ENABLE | 32'h8);
+                write_protected(CONTROL, LINK_ENABLE);
+            end
+            host.wait_sent();
+            #2us;
+`ifndef NETLIST
+            $display("tb_top: %0d link resets from %0t to %0t, %0.3f us apart, %0d sync words between the first and the last",
+                     link_resets_seen, link_reset_first, link_reset_last,
+                     (link_reset_last - link_reset_first) / (link_resets_seen - 1) / 1us,
+                     syncs_at_last_reset - syncs_at_first_reset);
+            if (link_resets_seen != counts[round])
+                fail($sformatf("%0d link resets seen, %0d written", link_resets_seen, counts[round]));
+            if (syncs_at_last_reset != syncs_at_first_reset)
+                fail("a training ended between two of the link resets");
+`endif
+
+            start = $realtime;
+            bound = earlier + 25.2us;
+            send_image(listed[0].codestream, listed[0].tokens,
+                       $sformatf("%s after %0d link resets", listed[0].name, counts[round]), 0, image);
+            host.wait_sent();
+            wait_retired(image, bound, state, mask);
+            $display("tb_top: %s: LOG_STATE %08x mask %04x %0.1f us after the last reset, %0d of %0d segments; receiver epoch %0d expects %0d, %0d sync words adopted since the resets",
+                     image.name, state, mask[15:0], ($realtime - start) / 1us, image.received, image.segments.size(),
+                     receiver.epoch, receiver.expected_seq, receiver.syncs_adopted - adopted);
+            carried = log_state(state) == STATE_DONE && board.complete(image);
+            if (carried)
+                check_log(image);
+            else begin
+                fail($sformatf("%s: not done %0.1f us after the resets", image.name, bound / 1us));
+                image.lenient = 1;
+                board.close(image);
+            end
+        end
+    endtask
+
+    // FLASH WINDOW AFTER A CUT ERASE
+    // A sector erase of the upgrade slot is cut by a bridge-domain reset once
+    // the erase has reached the part and the window polls it, 6, 16 and 26 us
+    // after the FLASH_COMMAND write. A page read written as soon as the port
+    // takes words again must return the page's bytes, and no command but a
+    // status read may reach the part while it erases. The page lies in the
+    // golden region, which the flash model preloads.
+    task automatic test_flash_cut_erase();
+        logic [31:0] status;
+        logic [31:0] value;
+        realtime     start;
+        int          cuts [3] = '{6, 16, 26};
+        int          ignored;
+        int          wrong;
+        logic [23:0] page;
+
+        start_card();
+        page = 24'h12_3700;
+        foreach (cuts[c]) begin
+            ignored = flash.busy_commands;
+            host.register_write(FLASH_ADDRESS, 32'h41_0000 + 32'h1_0000 * c);
+            write_protected(FLASH_COMMAND, 3);
+            host.wait_sent();
+            #(cuts[c] * 1us);
+            if (!flash.busy)
+                fail($sformatf("no erase running at the part %0d us after its command", cuts[c]));
+
+            // Bridge reset, then the page read in the first words the port takes
+            write_protected(CONTROL, LINK_ENABLE | 32'h1);
+            host.wait_sent();
+`ifndef NETLIST
+            for (int i = 0; i < 1000 && !dut.bridge_reset; i++)
+                @(posedge bridge_clk);
+            if (!dut.bridge_reset)
+                fail("no bridge reset 1,000 cycles after the CONTROL write");
+`else
+            repeat (6) @(posedge bridge_clk);
+`endif
+            host.forget_replies();
+            host.register_write(FLASH_ADDRESS, 32'(page));
+            write_protected(FLASH_COMMAND, 1);
+            host.wait_sent();
+
+            start = $realtime;
+            do begin
+                #1us;
+                read_register(PORT_STATUS, value);
+            end while (value[7] && $realtime - start < 2ms);
+            read_register(FLASH_COMMAND, status);
+            $display("tb_top: erase cut %0d us after its command: page read done %0.1f us after the reset, FLASH_COMMAND %08x, part busy %0b",
+                     cuts[c], ($realtime - start) / 1us, status, flash.busy);
+            if (value[7])
+                fail("flash window still busy 2 ms after the page read");
+            if (status[2:0] != 0)
+                fail($sformatf("FLASH_COMMAND reads %08x after the page read", status));
+
+            wrong = 0;
+            for (int i = 0; i < 64; i++) begin
+                logic [31:0] expected;
+                for (int b = 0; b < 4; b++)
+                    expected[8 * b +: 8] = flash.memory[page + 4 * i + b];
+                read_register(FLASH_BUFFER + 12'(i), value);
+                if (value != expected) begin
+                    if (wrong == 0)
+                        fail($sformatf("FLASH_BUFFER word %0d reads %08x, the page holds %08x", i, value, expected));
+                    wrong++;
+                end
+            end
+            if (wrong > 0)
+                fail($sformatf("%0d of 64 FLASH_BUFFER words wrong after the erase cut at %0d us", wrong, cuts[c]));
+            if (flash.busy_commands != ignored)
+                fail($sformatf("%0d commands other than a status read reached the flash while it erased",
+                               flash.busy_commands - ignored));
+
+            start = $realtime;
+            while (flash.busy && $realtime - start < 1ms)
+                #5us;
+        end
     endtask

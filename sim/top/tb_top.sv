@@ -858,6 +858,9 @@ module tb_top #(
         if (!board.all_complete() || failures != 0 || board.errors != 0)
             report_status();
         board.final_check();
+        if (flash.busy_commands != 0)
+            fail($sformatf("%0d flash commands other than a status read reached the part while it was busy",
+                           flash.busy_commands));
         failures += board.errors + memory.errors + receiver.errors + host.errors + flash.errors;
         $display("tb_top: %0d segments and %0d tokens matched, %0d images", board.segments_matched,
                  board.tokens_matched, board.pending.size());
