@@ -149,12 +149,25 @@ $(SHORT_SEGMENTS)/sparse_p%.list: $(ROOT)/sim/top/make_sparse_upgrade.py
 SHORT_SEGMENT_TEST = rate:+select=sparse_p$(1):+cases=$(SHORT_SEGMENT_CASES):+list=sparse_p$(1).list:+min_tokens=340
 FULL_KNOWN := $(ROOT)/sim/top/full_known_failures.txt
 
+# ALL-ZERO IMAGES OF SHORT SEGMENTS
+# Three copies of each all-zero image of 128 group rows, in segments of 80,
+# 128, and 256 and 16 tokens, with the receiver freeing a frame every 100 ns.
+# The rate is taken between 20% and 80% of the tokens.
+ZERO_CASES    := build/short_zero
+ZERO_SEGMENTS := $(ROOT)/$(ZERO_CASES)
+ZERO_SIZES    := short80 short128 short256
+
+$(ZERO_SEGMENTS)/short80_p%.list: $(ROOT)/sim/top/make_short_segment_cases.py $(wildcard $(ROOT)/model/*.py)
+	python3 $< --out $(ZERO_SEGMENTS) --profile $*
+
+ZERO_TEST = rate:+select=$(1)_p$(2):+cases=$(ZERO_CASES):+list=$(1)_p$(2).list:+drain_ns=100:+middle_rate:+min_tokens=340
+
 # The reset sweep of the output path follows, so that each set reports even
 # when the other fails.
-sim-full: $(BUILD)/top/tb_top $(SHORT_SEGMENTS)/sparse_p0.list
+sim-full: $(BUILD)/top/tb_top $(SHORT_SEGMENTS)/sparse_p0.list $(ZERO_SEGMENTS)/short80_p0.list
 	test -f $(ROOT)/build/cases/cases.list || { echo "sim-full: run make cases first"; false; }
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/full $(FULL_KNOWN) $(FULL_TESTS) \
-		$(call SHORT_SEGMENT_TEST,0); \
+		$(call SHORT_SEGMENT_TEST,0) $(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),0)); \
 		rate=$$?; $(MAKE) -C $(ROOT)/sim sim-reset-sweep; sweep=$$?; exit $$((rate | sweep))
 
 # OUTPUT PATH RESET SWEEP
@@ -199,10 +212,11 @@ $(SMALL_UPGRADE)/small_p1.list: $(ROOT)/sim/top/make_small_upgrade.py
 FULL_UPGRADE_TESTS += rate:+select=small_p1:+cases=$(SMALL_CASES):+list=small_p1.list:+min_tokens=340
 
 sim-full-upgrade: $(BUILD)/top_upgrade/tb_top $(SMALL_UPGRADE)/small_p1.list $(SHORT_SEGMENTS)/sparse_p0.list \
-		$(SHORT_SEGMENTS)/sparse_p1.list
+		$(SHORT_SEGMENTS)/sparse_p1.list $(ZERO_SEGMENTS)/short80_p0.list $(ZERO_SEGMENTS)/short80_p1.list
 	test -f $(ROOT)/build/cases/upgrade.list || { echo "sim-full-upgrade: run make cases first"; false; }
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/full_upgrade $(FULL_KNOWN) \
-		$(FULL_UPGRADE_TESTS) $(call SHORT_SEGMENT_TEST,0) $(call SHORT_SEGMENT_TEST,1)
+		$(FULL_UPGRADE_TESTS) $(call SHORT_SEGMENT_TEST,0) $(call SHORT_SEGMENT_TEST,1) \
+		$(foreach profile,0 1,$(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),$(profile))))
 
 # FOUR-STATE RUN
 # Icarus reads a Verilog form of the RTL that Yosys writes before synthesis,

@@ -729,6 +729,9 @@
     // the first, since those arrive while the card decodes the one before.
     longint  rate_boundary [$];
     realtime rate_finished [$];
+    longint  middle_bounds [2];      // 20% and 80% of the tokens
+    longint  middle_tokens [2];
+    realtime middle_time [2];
 
     task automatic test_rate(input string selection);
         real     token_rate;
@@ -737,9 +740,14 @@
         real     target;
         int      copies;
         longint  words;
+        int      drain_ns;
+        bit      middle;
         read_case_list(selection);
         if (!$value$plusargs("copies=%d", copies))
             copies = 1;
+        if ($value$plusargs("drain_ns=%d", drain_ns))
+            receiver.drain_time = drain_ns * 1ns;
+        middle = $test$plusargs("middle_rate");
         host.read_stall_percent = 0;
         host.write_stall_percent = 0;
         read_between_percent = 0;
@@ -769,11 +777,41 @@
             end
         join_none
 
+        // +middle_rate takes the output rate between 20% and 80% of the tokens,
+        // which leaves out the first table load and the last image's tail.
         send_listed(copies);
+        if (middle) begin
+            longint total;
+            total = 0;
+            foreach (board.pending[i])
+                total += board.pending[i].token_count;
+            middle_bounds = '{total / 5, total * 4 / 5};
+            if (receiver.tokens_received > middle_bounds[0])
+                fail("more than 20% of the tokens arrived before the last image was sent");
+            fork
+                begin
+                    wait (receiver.tokens_received >= middle_bounds[0]);
+                    middle_tokens[0] = receiver.tokens_received;
+                    middle_time[0] = $realtime;
+                    wait (receiver.tokens_received >= middle_bounds[1]);
+                    middle_tokens[1] = receiver.tokens_received;
+                    middle_time[1] = $realtime;
+                end
+            join_none
+        end
         host.wait_sent(500ms);
         wait_images(500ms);
 
         token_rate = receiver.tokens_received / ((receiver.last_token_time - receiver.first_token_time) / 1s);
+        if (middle && middle_time[1] == 0)
+            fail("the receiver never reached 80% of the tokens");
+        else if (middle) begin
+            $display("RATE %s: %0.1f million tokens/s out from the first to the last token, receiver drain %0.0f ns",
+                     selection, token_rate / 1.0e6, receiver.drain_time / 1ns);
+            token_rate = (middle_tokens[1] - middle_tokens[0]) / ((middle_time[1] - middle_time[0]) / 1s);
+            $display("RATE %s: %0.1f million tokens/s out between %0d and %0d tokens", selection, token_rate / 1.0e6,
+                     middle_tokens[0], middle_tokens[1]);
+        end
         slowest = 0;
         for (int i = 1; i < rate_finished.size(); i++) begin
             input_rate = board.pending[i].bytes / ((rate_finished[i] - rate_finished[i - 1]) / 1s);
