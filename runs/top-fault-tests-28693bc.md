@@ -16,14 +16,14 @@ Every run uses `+verilator+seed+7`. The 607d89e runs are the testbench of 28693b
 | Test | 607d89e | Mended (3ce39b4) | Wall time |
 |---|---|---|---|
 | `engine_reset_retire` | fails: 6 of 51 images stay open (17 done, 28 aborted) | passes: 24 done, 27 aborted, 0 open | 80 s / 68 s |
-| `engine_reset_retire`, upgrade build | fails, the same log to the picosecond | not run | 79 s |
+| `engine_reset_retire`, upgrade build | fails, the same log to the picosecond | passes, the same log as the shipping build | 79 s / 65 s |
 | `link_reset_epoch` | fails after 256 resets, passes after 255 and 257 | passes all three | 8 s / 9 s |
 | `flash_cut_erase` | fails at all three cuts: 64 of 64 words `0xFFFFFFFF`, one command reached the busy part each time | passes all three | 11 s / 18 s |
-| `rate` short80, p0 / p1 | 317.1 / 317.4 M tokens/s | 343.7 / see below | 10 to 13 s |
-| `rate` short128, p0 / p1 | 333.1 / 333.1 | 349.2 / see below | |
-| `rate` short256, p0 / p1 | 335.4 / 335.5 | 351.4 / see below | |
+| `rate` short80, p0 / p1 | 317.1 / 317.4 M tokens/s | 343.7 / 342.6 | 10 to 13 s |
+| `rate` short128, p0 / p1 | 333.1 / 333.1 | 349.2 / 349.2 | |
+| `rate` short256, p0 / p1 | 335.4 / 335.5 | 351.4 / 351.8 | |
 
-The 607d89e rate figures are the same in the shipping and upgrade builds for profile 0. Every token matched the model in every rate run (92,160, 147,456 and 104,448 tokens for the three sizes).
+The profile-0 rate figures are the same in the shipping and upgrade builds, at 607d89e and on the mended RTL, and profile 1 runs in the upgrade build. Every token matched the model in every rate run (92,160, 147,456 and 104,448 tokens for the three sizes).
 
 Failing lines at 607d89e:
 
@@ -38,7 +38,7 @@ ERROR tb_top: 1 commands other than a status read reached the flash while it era
 ERROR tb_top: output rate 317.1 M tokens/s below 340.0
 ```
 
-The images that stayed open at 607d89e had their resets land 241 to 327 ns after the message end, all but one of them `basic`. Resets up to about 290 ns ended the others aborted, and later ones done. The mended runs:
+The images that stayed open at 607d89e had their resets land 241 to 327 ns after the message end, all but one of them `basic`. The other images ended aborted up to 307 ns and done from 297 ns, and every image ended done from 330 ns on. On the mended RTL the three `basic` images with resets at 241.5, 280.6 and 285.2 ns ended done where 607d89e lost the first two. The mended runs:
 
 ```
 tb_top: 51 rounds, CONTROL bit 2 set from 154.8 to 398.4 ns after the message end; 24 done, 0 done with bit 14, 27 aborted, 0 open
@@ -51,6 +51,6 @@ RATE short80_p0: 343.7 million tokens/s out between 18480 and 73760 tokens
 
 - The tests fail on this branch's own RTL, so `engine_reset_retire`, `link_reset_epoch` and `flash_cut_erase` are listed in `sim/top/known_failures.txt` and the six rate runs in `full_known_failures.txt`. Each passes on the mended RTL, where `run_tests.sh` then fails them as listed passes, so the entries must leave the lists where the mends are merged.
 - No image ended done with bit 14 in either sweep, so the case of a reset that cuts the release after the done event was not seen.
-- The upgrade build of `engine_reset_retire` gave the same results as the shipping build on these profile-0 images, and the sweep, set by the shipping run, covers both. It was not run on the mended RTL.
+- The upgrade build of `engine_reset_retire` gave the same results as the shipping build on these profile-0 images, at 607d89e and on the mended RTL, so the 225 ns upgrade window of the fault report was not seen apart from the shipping one. The sweep covers both figures.
 - `make -C sim boot` and `make -C sim selftest` passed with the new flash model on 607d89e only.
 - The full `sim-short`, `sim-full` and `sim-full-upgrade` targets were not run, only the entries named above.
