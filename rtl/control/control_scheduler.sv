@@ -155,10 +155,13 @@ module control_scheduler #(
     // BANKS AND SLOTS
     bank_t       bank_state  [4][2];
     logic [2:0]  bank_tag    [4][2];
-    logic [2:0]  bank_active [4][2];
+    logic [3:0]  bank_active [4][2];       // segments of the bank held by the engine's slots, up to 12
     logic [5:0]  slot_held   [4];
     logic [2:0]  slot_tag    [4][6];
     logic        slot_bank   [4][6];
+    logic [5:0]  slot_queued [4];           // the slot holds its next segment as well
+    logic [2:0]  queued_tag  [4][6];
+    logic        queued_bank [4][6];
 
     // DERIVED FLAGS
     logic [7:0] waiting;
@@ -244,15 +247,40 @@ module control_scheduler #(
     logic       pick_bank;
     logic [2:0] pick_tag;
 
+    // SLOT CHOICE
+    // Each engine's slot is chosen a cycle ahead from registers: the lowest
+    // free slot, or else the lowest slot with no next segment while no
+    // engine has a free slot and a bank to use. The pick moves to another
+    // engine after every issue, so the choice it reads for an engine is
+    // never older than that engine's last issue.
+    logic [2:0] choice_slot  [4];
+    logic [3:0] choice_found;
+    logic [3:0] free_usable;                // an engine has a free slot and a bank to use
+
+    always_ff @(posedge clock) begin
+        for (int e = 0; e < 4; e++) begin
+            logic [5:0] free_slots;
+            logic [5:0] open_slots;
+            logic       usable_bank;
+
+            free_slots  = ~(slot_held[e] | slot_busy[e]);
+            open_slots  = slot_held[e] & ~slot_queued[e];
+            usable_bank = (bank_state[e][0] == BANK_READY && has_staged[bank_tag[e][0]])
+                       || (bank_state[e][1] == BANK_READY && has_staged[bank_tag[e][1]]);
+            free_usable[e] <= free_slots != 6'd0 && usable_bank;
+
+            choice_slot[e] <= '0;
+            for (int s = 5; s >= 0; s--)
+                if (free_slots != 6'd0 ? free_slots[s] : open_slots[s])
+                    choice_slot[e] <= 3'(s);
+            choice_found[e] <= !reset && (free_slots != 6'd0 || (open_slots != 6'd0 && free_usable == 4'd0));
+        end
+    end
+
     always_comb begin
-        logic [5:0] free_slots;
         logic       usable [2];
 
-        free_slots = ~(slot_held[pick_engine] | slot_busy[pick_engine]);
-        pick_slot  = '0;
-        for (int s = 5; s >= 0; s--)
-            if (free_slots[s])
-                pick_slot = 3'(s);
+        pick_slot = choice_slot[pick_engine];
 
         for (int b = 0; b < 2; b++)
             usable[b] = bank_state[pick_engine][b] == BANK_READY && has_staged[bank_tag[pick_engine][b]];
@@ -262,7 +290,7 @@ module control_scheduler #(
         else
             pick_bank = usable[1];
         pick_tag   = bank_tag[pick_engine][pick_bank];
-        pick_found = free_slots != 6'd0 && (usable[0] || usable[1]);
+        pick_found = choice_found[pick_engine] && (usable[0] || usable[1]);
     end
 
     logic [24:0] issue_base;
@@ -652,7 +680,8 @@ module control_scheduler #(
             image_numbered <= '0;
             build_numbered <= 1'b0;
             for (int e = 0; e < 4; e++) begin
-                slot_held[e] <= '0;
+                slot_held[e]   <= '0;
+                slot_queued[e] <= '0;
                 for (int b = 0; b < 2; b++) begin
                     bank_state[e][b]  <= BANK_FREE;
                     bank_active[e][b] <= '0;
@@ -953,21 +982,45 @@ module control_scheduler #(
             end
 
             // slot and bank bookkeeping
-            if (issue_fire) begin
-                slot_held[issue_engine][issue_slot] <= 1'b1;
-                slot_tag[issue_engine][issue_slot]  <= issue_tag;
-                slot_bank[issue_engine][issue_slot] <= issue_bank;
+            // A slot keeps a current and a next record. An end moves the next
+            // record up, and an issue fills the current record if the slot
+            // has none after that end, the next record otherwise.
+            for (int e = 0; e < 4; e++)
+                for (int s = 0; s < 6; s++) begin
+                    logic ending;
+                    logic issuing;
+                    logic current;
+
+                    ending  = end_valid[1] && end_engine[1] == 2'(e) && end_slot[1] == 3'(s);
+                    issuing = issue_fire && issue_engine == 2'(e) && issue_slot == 3'(s);
+                    current = slot_held[e][s] && (!ending || slot_queued[e][s]);
+
+                    if (ending) begin
+                        slot_held[e][s]   <= slot_queued[e][s];
+                        slot_queued[e][s] <= 1'b0;
+                        slot_tag[e][s]    <= queued_tag[e][s];
+                        slot_bank[e][s]   <= queued_bank[e][s];
+                    end
+                    if (issuing && !current) begin
+                        slot_held[e][s] <= 1'b1;
+                        slot_tag[e][s]  <= issue_tag;
+                        slot_bank[e][s] <= issue_bank;
+                    end
+                    if (issuing && current) begin
+                        slot_queued[e][s] <= 1'b1;
+                        queued_tag[e][s]  <= issue_tag;
+                        queued_bank[e][s] <= issue_bank;
+                    end
+                end
+            if (issue_fire)
                 image_handed[issue_tag] <= image_handed[issue_tag] + 16'd1;
-            end
-            if (end_valid[1])
-                slot_held[end_engine[1]][end_slot[1]] <= 1'b0;
             for (int e = 0; e < 4; e++)
                 for (int b = 0; b < 2; b++) begin
                     bank_active[e][b] <= bank_active[e][b]
-                        + 3'(issue_fire && issue_engine == 2'(e) && issue_bank == 1'(b))
-                        - 3'(end_valid[1] && end_engine[1] == 2'(e) && end_bank == 1'(b));
+                        + 4'(issue_fire && issue_engine == 2'(e) && issue_bank == 1'(b))
+                        - 4'(end_valid[1] && end_engine[1] == 2'(e) && end_bank == 1'(b));
                     if (bank_state[e][b] == BANK_READY && !waiting_flag[bank_tag[e][b]]
-                        && bank_active[e][b] == 3'd0)
+                        && bank_active[e][b] == 4'd0)
                         bank_state[e][b] <= BANK_FREE;
                 end
 

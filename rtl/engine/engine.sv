@@ -99,8 +99,9 @@ module engine #(
 
     // ASSIGNMENT REGISTER SLICE
     // Two entries, so assign_ready is a register and the slice still takes a
-    // beat every cycle. The held entry goes to the loop once its slot is
-    // free, and an entry for a busy slot waits there.
+    // beat every cycle. The held entry moves to its slot's next register once
+    // that register is empty, and only waits here behind a third entry for
+    // one slot.
     typedef struct packed {
         logic [2:0]  slot;
         logic        bank;
@@ -117,18 +118,17 @@ module engine #(
     assignment_t incoming, held, spare;
     logic        held_valid, spare_valid;
     logic [5:0]  held_slot, spare_slot;     // one-hot copies of held.slot and spare.slot
+    logic        held_cut, spare_cut;       // a flush of the slot's FIFO was seen while the entry waited
     logic [5:0]  loop_free;
     logic [5:0]  loop_busy;
+    logic [5:0]  reader_flushing;
+    logic [5:0]  next_valid;
 
     assign incoming = {assign_slot, assign_bank, assign_tag, assign_segment, assign_gx, assign_gy,
                        assign_plane, assign_first_row, assign_rows, assign_columns};
 
-    // The slice decides from the loop's free register and its own one-hot
-    // slot, and the loop decides its accept from its own select of the same
-    // register. Each enable then starts at registers one hop away, and the
-    // one-hot form keeps synthesis from merging the two selects.
     wire assign_take = assign_valid && assign_ready;
-    wire held_stays  = held_valid && (loop_free & held_slot) == 6'd0;
+    wire held_stays  = held_valid && (next_valid & held_slot) != 6'd0;
 
     always_ff @(posedge clock or posedge port_reset) begin
         if (port_reset) begin
@@ -147,22 +147,95 @@ module engine #(
         if (!held_stays) begin
             held      <= spare_valid ? spare : incoming;
             held_slot <= spare_valid ? spare_slot : 6'd1 << assign_slot;
+            held_cut  <= spare_valid ? spare_cut || (reader_flushing & spare_slot) != 6'd0
+                                     : reader_flushing[assign_slot];
+        end else begin
+            held_cut  <= held_cut || (reader_flushing & held_slot) != 6'd0;
         end
         if (!spare_valid) begin
             spare      <= incoming;
             spare_slot <= 6'd1 << assign_slot;
+            spare_cut  <= reader_flushing[assign_slot];
+        end else begin
+            spare_cut  <= spare_cut || (reader_flushing & spare_slot) != 6'd0;
         end
+    end
+
+    // NEXT ASSIGNMENT PER SLOT
+    // Each slot keeps one entry for the segment after the one it decodes, so
+    // that its read and its first words are ready when the slot frees. A
+    // flush of the slot's FIFO while the entry waits has cancelled that read,
+    // so the entry starts cut and its segment ends aborted at once.
+    assignment_t next_entry [6];
+    logic [5:0]  next_cut;
+    assignment_t offer_next;
+    logic        offer_cut_next;
+
+    // OFFER TO THE LOOP
+    // The offer is chosen from registers a cycle ahead, among the next
+    // entries whose slot the loop's free register shows. A free bit falls
+    // only at an accept of its own slot or two cycles later at the reader's
+    // start, and the slot offered is left out of the next choice, so a slot
+    // still shows free when its offer reaches the loop.
+    assignment_t offer;
+    logic        offer_valid;
+    logic [5:0]  offer_slot;                // one-hot copy of offer.slot
+    logic        offer_cut;
+    logic [5:0]  start_cut;                 // with the loop's start of each reader
+
+    wire  [5:0]  offer_taken = offer_valid ? offer_slot & loop_free : 6'd0;
+    wire  [5:0]  candidates  = next_valid & loop_free & ~(offer_valid ? offer_slot : 6'd0);
+    wire  [5:0]  choice      = candidates & (~candidates + 6'd1);
+
+    always_ff @(posedge clock or posedge port_reset) begin
+        if (port_reset) begin
+            next_valid  <= '0;
+            offer_valid <= 1'b0;
+            start_cut   <= '0;
+        end else begin
+            next_valid  <= (next_valid & ~offer_taken) | (held_valid && !held_stays ? held_slot : 6'd0);
+            offer_valid <= candidates != 6'd0;
+            start_cut   <= (offer_cut || (reader_flushing & offer_slot) != 6'd0) ? offer_taken : 6'd0;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        for (int s = 0; s < 6; s++) begin
+            if (held_valid && !held_stays && held_slot[s]) begin
+                next_entry[s] <= held;
+                next_cut[s]   <= held_cut || reader_flushing[s];
+            end else begin
+                next_cut[s]   <= next_cut[s] || reader_flushing[s];
+            end
+        end
+    end
+
+    always_comb begin
+        offer_next     = '0;
+        offer_cut_next = 1'b0;
+        for (int s = 0; s < 6; s++)
+            if (choice[s]) begin
+                offer_next     = offer_next | next_entry[s];
+                offer_cut_next = offer_cut_next || next_cut[s] || reader_flushing[s];
+            end
+    end
+
+    always_ff @(posedge clock) begin
+        offer      <= offer_next;
+        offer_slot <= choice;
+        offer_cut  <= offer_cut_next;
     end
 
     // SLOT BUSY
     // A slot reads busy from two cycles after its assignment beat until its
     // done beat has moved and its reader has discarded the rest of the
-    // segment.
+    // segment, and stays busy while a next entry waits for it.
     always_ff @(posedge clock or posedge port_reset) begin
         if (port_reset)
             slot_busy <= '0;
         else
-            slot_busy <= loop_busy | (held_valid ? held_slot : 6'd0) | (spare_valid ? spare_slot : 6'd0);
+            slot_busy <= loop_busy | next_valid | (held_valid ? held_slot : 6'd0)
+                         | (spare_valid ? spare_slot : 6'd0);
     end
 
     // SLOT READERS
@@ -188,6 +261,7 @@ module engine #(
             .clock         (clock),
             .reset         (reader_reset[s]),
             .start         (reader_start[s]),
+            .start_cut     (start_cut[s]),
             .bits          (reader_bits[s]),
             .bits_ready    (reader_bits_ready[s]),
             .bits_left     (reader_bits_left[s]),
@@ -196,7 +270,8 @@ module engine #(
             .consume_count (reader_consume_count[s]),
             .finish        (reader_finish[s]),
             .idle          (reader_idle[s]),
-            .flushed       (reader_flushed[s])
+            .flushed       (reader_flushed[s]),
+            .flushing      (reader_flushing[s])
         );
     end
 
@@ -232,10 +307,10 @@ module engine #(
 
     engine_loop #(.UPGRADE_SLOT(UPGRADE_SLOT)) loop (
         .clock, .reset(loop_reset),
-        .assign_valid(held_valid), .assign_ready(), .assign_slot(held.slot),
-        .assign_bank(held.bank), .assign_tag(held.tag), .assign_segment(held.segment),
-        .assign_gx(held.gx), .assign_gy(held.gy), .assign_plane(held.plane),
-        .assign_first_row(held.first_row), .assign_rows(held.rows), .assign_columns(held.columns),
+        .assign_valid(offer_valid), .assign_ready(), .assign_slot(offer.slot),
+        .assign_bank(offer.bank), .assign_tag(offer.tag), .assign_segment(offer.segment),
+        .assign_gx(offer.gx), .assign_gy(offer.gy), .assign_plane(offer.plane),
+        .assign_first_row(offer.first_row), .assign_rows(offer.rows), .assign_columns(offer.columns),
         .slot_busy(loop_busy), .slot_free(loop_free),
         .done_valid, .done_ready, .done_slot, .done_bank, .done_tag, .done_result, .done_code,
         .map_address, .map_cluster, .alias_address, .alias_block, .alias_entry,

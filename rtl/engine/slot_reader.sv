@@ -12,6 +12,7 @@ module slot_reader (
     input  logic        clock,
     input  logic        reset,
     input  logic        start,
+    input  logic        start_cut,      // the segment's read was cancelled before its start
     output logic [32:0] bits,
     output logic        bits_ready,
     output logic [6:0]  bits_left,
@@ -20,7 +21,8 @@ module slot_reader (
     input  logic [5:0]  consume_count,
     input  logic        finish,
     output logic        idle,
-    output logic        flushed
+    output logic        flushed,
+    output logic        flushing
 );
 
     // FETCH FIFO
@@ -155,7 +157,7 @@ module slot_reader (
         if (start) begin
             active_next     = 1'b1;
             taken_last_next = 1'b0;
-            cut_next        = fifo_flushing;
+            cut_next        = fifo_flushing || start_cut;
         end else if (finish) begin
             active_next     = 1'b0;
             taken_last_next = 1'b0;
@@ -229,5 +231,6 @@ module slot_reader (
     assign bits_left  = early ? 7'd64 : {1'b0, low_bits} + (open ? {1'b0, head_end} : 7'd0);
     assign idle       = !occupied;
     assign flushed    = cut;
+    assign flushing   = fifo_flushing;
 
 endmodule

@@ -598,6 +598,18 @@ module tb_control;
     logic        slot_bank    [4][6];
     int          presenting   [4];      // slot whose end beat is on the port
     bit          slot_cut     [4][6];   // started before a link reset's ring flush
+    bit          slot_aborted [4][6];   // its read was cancelled while it was queued
+
+    // Each slot takes one more segment while it decodes, as the engine's next
+    // register does. The queued segment starts when the slot would go idle,
+    // and one queued across a memory abort ends aborted.
+    bit          queued       [4][6];
+    bit          queued_aborted [4][6];
+    int          queued_image   [4][6];
+    int          queued_segment [4][6];
+    int          queued_delay   [4][6];
+    logic [2:0]  queued_tag     [4][6];
+    logic        queued_bank    [4][6];
 
     logic [35:0] bank_table   [4][2][16384];
     int          bank_verified[4][2];   // image whose tables were checked, or -1
@@ -606,16 +618,20 @@ module tb_control;
     // Slot states change with blocking assignments inside the engine model,
     // so the ports see a registered copy to avoid a race with the DUT's flops.
     logic [3:0][5:0] slot_free;
+    logic [3:0][5:0] slot_open;             // decoding with no segment queued
 
     always @(posedge engine_clock) begin
         for (int e = 0; e < 4; e++)
-            for (int s = 0; s < 6; s++)
+            for (int s = 0; s < 6; s++) begin
                 slot_free[e][s] <= engine_reset || slot_phase[e][s] == SLOT_IDLE;
+                slot_open[e][s] <= !engine_reset && slot_phase[e][s] != SLOT_IDLE && !queued[e][s];
+            end
     end
 
     always_comb begin
         for (int e = 0; e < 4; e++) begin
-            assign_ready[e] = !engine_reset && assign_slot < 3'd6 && slot_free[e][assign_slot];
+            assign_ready[e] = !engine_reset && assign_slot < 3'd6
+                && (slot_free[e][assign_slot] || slot_open[e][assign_slot]);
             slot_busy[e]    = ~slot_free[e];
         end
     end
@@ -651,6 +667,8 @@ module tb_control;
     longint assign_cycles;
     int     assign_total;
     longint busy_slot_cycles;
+    int     queued_count;
+    int     queued_aborted_count;
     longint last_assign;
     longint max_gap;
     int     inversions;
@@ -664,8 +682,10 @@ module tb_control;
             for (int e = 0; e < 4; e++) begin
                 presenting[e]  <= -1;
                 done_valid[e]  <= 1'b0;
-                for (int s = 0; s < 6; s++)
+                for (int s = 0; s < 6; s++) begin
                     slot_phase[e][s] = SLOT_IDLE;
+                    queued[e][s]     = 1'b0;
+                end
                 for (int b = 0; b < 2; b++)
                     bank_verified[e][b] = -1;
             end
@@ -680,7 +700,8 @@ module tb_control;
             for (int e = 0; e < 4; e++)
                 if (table_write[e]) begin
                     for (int s = 0; s < 6; s++)
-                        if (slot_phase[e][s] inside {SLOT_DECODE, SLOT_DONE} && slot_bank[e][s] == table_bank[e])
+                        if ((slot_phase[e][s] inside {SLOT_DECODE, SLOT_DONE} && slot_bank[e][s] == table_bank[e])
+                            || (queued[e][s] && queued_bank[e][s] == table_bank[e]))
                             fail($sformatf("engine %0d bank %0d written while slot %0d holds a segment of it",
                                            e, table_bank[e], s));
                     bank_table[e][table_bank[e]][{table_select, table_address}] = table_data;
@@ -756,12 +777,27 @@ module tb_control;
                             else
                                 slot_phase[e][s] = SLOT_DONE;
                         SLOT_DISCARD:
-                            if (slot_delay[e][s] > 0)
+                            if (slot_delay[e][s] > 0) begin
                                 slot_delay[e][s]--;
-                            else
+                            end else if (queued[e][s]) begin
+                                slot_phase[e][s]   = SLOT_DECODE;
+                                slot_cut[e][s]     = 1'b0;
+                                slot_aborted[e][s] = queued_aborted[e][s];
+                                slot_image[e][s]   = queued_image[e][s];
+                                slot_segment[e][s] = queued_segment[e][s];
+                                slot_tag[e][s]     = queued_tag[e][s];
+                                slot_bank[e][s]    = queued_bank[e][s];
+                                slot_delay[e][s]   = queued_aborted[e][s] ? 3 : queued_delay[e][s];
+                                queued[e][s]       = 1'b0;
+                            end else begin
                                 slot_phase[e][s] = SLOT_IDLE;
+                            end
                         default: ;
                     endcase
+                    if (queued[e][s] && sdram_reset_engine[1] && !queued_aborted[e][s]) begin
+                        queued_aborted[e][s] = 1'b1;
+                        queued_aborted_count++;
+                    end
                 end
                 if (presenting[e] == -1 || (done_valid[e] && done_ready[e])) begin
                     for (int s = 0; s < 6; s++)
@@ -772,8 +808,10 @@ module tb_control;
                             done_slot[e]      <= 3'(s);
                             done_bank[e]      <= slot_bank[e][s];
                             done_tag[e]       <= slot_tag[e][s];
-                            done_result[e]    <= sdram_reset_engine[1] ? 2'd3 : segment_result[g];
-                            done_code[e]      <= sdram_reset_engine[1] ? 4'd14 : segment_code[g];
+                            done_result[e]    <= (sdram_reset_engine[1] || slot_aborted[e][s]) ? 2'd3
+                                                                                                : segment_result[g];
+                            done_code[e]      <= (sdram_reset_engine[1] || slot_aborted[e][s]) ? 4'd14
+                                                                                                : segment_code[g];
                             break;
                         end
                 end
@@ -852,13 +890,27 @@ module tb_control;
             end
         end
 
-        slot_phase[e][s]   = SLOT_DECODE;
-        slot_cut[e][s]     = 1'b0;
-        slot_image[e][s]   = image;
-        slot_segment[e][s] = next_index[image];
-        slot_tag[e][s]     = assign_tag;
-        slot_bank[e][s]    = assign_bank;
-        slot_delay[e][s]   = $urandom_range(20 + int'(segment_size[g]) * slow / 4, 2);
+        if (slot_phase[e][s] == SLOT_IDLE) begin
+            slot_phase[e][s]   = SLOT_DECODE;
+            slot_cut[e][s]     = 1'b0;
+            slot_aborted[e][s] = 1'b0;
+            slot_image[e][s]   = image;
+            slot_segment[e][s] = next_index[image];
+            slot_tag[e][s]     = assign_tag;
+            slot_bank[e][s]    = assign_bank;
+            slot_delay[e][s]   = $urandom_range(20 + int'(segment_size[g]) * slow / 4, 2);
+        end else begin
+            if (queued[e][s])
+                fail($sformatf("engine %0d slot %0d: a third segment while one is queued", e, s));
+            queued[e][s]         = 1'b1;
+            queued_aborted[e][s] = 1'b0;
+            queued_image[e][s]   = image;
+            queued_segment[e][s] = next_index[image];
+            queued_tag[e][s]     = assign_tag;
+            queued_bank[e][s]    = assign_bank;
+            queued_delay[e][s]   = $urandom_range(20 + int'(segment_size[g]) * slow / 4, 2);
+            queued_count++;
+        end
         next_index[image]++;
         assign_total++;
         if (last_assign != 0 && cycle - last_assign > max_gap)
@@ -996,7 +1048,8 @@ module tb_control;
         bit pending = dut.scheduler.end_count[tag] || dut.scheduler.end_mark[tag];
         for (int e = 0; e < 4; e++)
             for (int s = 0; s < 6; s++)
-                if (dut.scheduler.slot_held[e][s] && int'(dut.scheduler.slot_tag[e][s]) == tag)
+                if ((dut.scheduler.slot_held[e][s] && int'(dut.scheduler.slot_tag[e][s]) == tag)
+                        || (dut.scheduler.slot_queued[e][s] && int'(dut.scheduler.queued_tag[e][s]) == tag))
                     pending = 1'b1;
         return pending;
     endfunction
@@ -1107,7 +1160,8 @@ module tb_control;
                         automatic int image = tb_bank_image[e][b];
                         automatic bit used = next_index[image] < image_segments[image] && progress[image] == OPENED;
                         for (int s = 0; s < 6; s++)
-                            if (slot_phase[e][s] inside {SLOT_DECODE, SLOT_DONE} && slot_bank[e][s] == 1'(b))
+                            if ((slot_phase[e][s] inside {SLOT_DECODE, SLOT_DONE} && slot_bank[e][s] == 1'(b))
+                                || (queued[e][s] && queued_bank[e][s] == 1'(b)))
                                 used = 1'b1;
                         if (!used)
                             tb_bank_free(e, b);
@@ -1439,8 +1493,9 @@ module tb_control;
         $display("acknowledgements: %0d stray beats of unhanded segments, %0d fences answered", unhanded_count,
                  fence_count);
 
-        $display("assignments %0d, first 24 in %0d cycles, longest gap %0d, slot occupancy %0.1f%%, table loads %0d, longest %0d cycles",
-                 assign_total, fill_cycles, max_gap, 100.0 * busy_slot_cycles / (24.0 * cycle), loads, load_longest);
+        $display("assignments %0d (%0d queued, %0d of them aborted), first 24 in %0d cycles, longest gap %0d, slot occupancy %0.1f%%, table loads %0d, longest %0d cycles",
+                 assign_total, queued_count, queued_aborted_count, fill_cycles, max_gap,
+                 100.0 * busy_slot_cycles / (24.0 * cycle), loads, load_longest);
         begin
             int images_loaded = 0;
             int loads_most    = 0;

@@ -125,6 +125,7 @@ module engine_tb;
     int     done_rate = 70;
     int     assign_rate = 50;
     int     queue_rate = 0;          // percent of assignments made to a slot that still runs a segment
+    int     queue_reset = 0;         // the SDRAM reset may cancel the reads of queued assignments
     longint assign_waits = 0;        // cycles an assignment beat waited for assign_ready
     int     engine_resets = 0;
     int     link_resets = 0;
@@ -291,7 +292,8 @@ module engine_tb;
                     automatic int free = -1;
                     automatic int segment = -1;
                     automatic int first = $urandom % 6;
-                    automatic bit queue = chance(queue_rate) && !(sdram_reset_at >= 0 && cycle >= sdram_reset_at);
+                    automatic bit queue = chance(queue_rate)
+                        && (queue_reset || !(sdram_reset_at >= 0 && cycle >= sdram_reset_at));
                     for (int i = 0; i < 6; i++) begin
                         automatic int s = (first + i) % 6;
                         automatic int held = slot_tail[s] - slot_head[s];
@@ -350,16 +352,16 @@ module engine_tb;
             // A pending offer is withdrawn as the reset starts, as control
             // does. Taken later, it would start after the FIFO flush, and
             // its words would be a read request served before the drain.
-            // With queue_rate the reset also waits until no assignment
-            // waits behind a busy slot. Control never queues one, and the
-            // reset would cancel its words while the engine still starts it
-            // after the flush, so the slot would wait for them for ever.
+            // With queue_reset the reset goes in as soon as it is due, and
+            // then waits for a queued assignment to be held behind a busy
+            // slot, whose read the reset cancels. The engine must start that
+            // segment cut.
             if (sdram_reset_at >= 0 && sdram_reset_cycle < 0 && cycle >= sdram_reset_at) begin
                 automatic bit waiting = 1'b0;
                 for (int s = 0; s < 6; s++)
                     if (slot_tail[s] - slot_head[s] > 1)
                         waiting = 1'b1;
-                if (!waiting) begin
+                if (queue_reset ? waiting : !waiting) begin
                     sdram_reset_cycle = cycle;
                     draining     <= 1'b1;
                     assign_valid <= 1'b0;
@@ -858,6 +860,7 @@ module engine_tb;
         void'($value$plusargs("done_rate=%d", done_rate));
         void'($value$plusargs("assign_rate=%d", assign_rate));
         void'($value$plusargs("queue_rate=%d", queue_rate));
+        void'($value$plusargs("queue_reset=%d", queue_reset));
         void'($value$plusargs("late_write=%d", late_write));
         void'($value$plusargs("prefetch=%d", prefetch));
         void'($value$plusargs("purge=%d", purge));

@@ -23,6 +23,8 @@ runs=(
     "+seed=8 +link_reset_at=100000 +read_rate=60"
     "+seed=9 +sdram_reset_at=100000 +purge=1 +read_rate=20"
     "+seed=10 +sdram_reset_at=250000 +purge=1 +read_rate=5 +link_reset_at=260000"
+    "+seed=11 +queue_rate=70 +assign_rate=90 +sdram_reset_at=80000 +queue_reset=1 +purge=1"
+    "+seed=12 +queue_rate=70 +assign_rate=90 +done_rate=30 +engine_reset_at=70000"
 )
 for index in "${!runs[@]}"; do
     "$build/obj_engine/Vengine_tb" +stimulus="$build/cases/stimulus.txt" ${runs[$index]} \

@@ -54,6 +54,7 @@ module engine_io_ooc (
             .clock         (engine_clock),
             .reset         (engine_reset),
             .start         (start[s]),
+            .start_cut     (1'b0),
             .bits          (bits[s]),
             .bits_ready    (bits_ready[s]),
             .bits_left     (bits_left[s]),
@@ -62,7 +63,8 @@ module engine_io_ooc (
             .consume_count (consume_count[s]),
             .finish        (finish[s]),
             .idle          (idle[s]),
-            .flushed       (flushed[s])
+            .flushed       (flushed[s]),
+            .flushing      ()
         );
     end
 

@@ -34,6 +34,7 @@ module slot_reader_tb;
     logic [35:0] write_data = '0;
     logic [9:0]  write_free;
     logic        start = 0;
+    logic        start_cut = 0;
     logic [32:0] bits;
     logic        bits_ready;
     logic [6:0]  bits_left;
@@ -43,6 +44,7 @@ module slot_reader_tb;
     logic        finish = 0;
     logic        idle;
     logic        flushed;
+    logic        flushing;
 
     slot_reader dut (.*);
 

@@ -61,6 +61,7 @@ module reader_first_cycle;
     logic [35:0] write_data;
     logic [9:0]  write_free;
     logic        start;
+    logic        start_cut = 1'b0;
     logic [32:0] bits;
     logic        bits_ready;
     logic [6:0]  bits_left;
@@ -70,6 +71,7 @@ module reader_first_cycle;
     logic        finish = 0;
     logic        idle;
     logic        flushed;
+    logic        flushing;
 
     slot_reader dut (.*);
 
