@@ -39,9 +39,9 @@ def prepare(work, name, streams):
     return folder
 
 
-def simulate(binary, folder, test, seed, stall=20, slow=2):
+def simulate(binary, folder, test, seed, stall=20, slow=2, extra=()):
     done = subprocess.run([binary, f"+dir={folder}", f"+test={test}", f"+seed={seed}", f"+stall={stall}",
-                           f"+slow={slow}"],
+                           f"+slow={slow}", *extra],
                           capture_output=True, text=True, timeout=1800)
     with open(os.path.join(folder, f"{test}-{seed}.log"), "w") as handle:
         handle.write(done.stdout + done.stderr)
@@ -123,6 +123,18 @@ def main():
             for seed in range(1, arguments.seeds + 2):
                 passed, summary, errors = simulate(arguments.binary, folder, test, seed, slow=40)
                 results.append((f"reset_sequence {test} seed {seed}", passed, summary, errors))
+
+        # Slow slots, so that every slot holds a queued next segment when the reset comes. A
+        # memory abort must end the queued segments aborted, and the run must show that it did.
+        for test in ("engine_reset", "memory_reset"):
+            for seed in range(1, arguments.seeds + 1):
+                passed, summary, errors = simulate(arguments.binary, folder, test, seed, slow=600,
+                                                   extra=["+reset_queued"])
+                queued = re.search(r"\((\d+) queued, (\d+) of them aborted\)", summary)
+                if not queued or int(queued.group(1)) == 0 or (test == "memory_reset" and int(queued.group(2)) == 0):
+                    passed = False
+                    errors.append("ERROR no segment queued, or none aborted by the memory reset")
+                results.append((f"reset_sequence {test} queued seed {seed}", passed, summary, errors))
 
         # A codestream of fewer than 32 bytes is refused before any read, in the cycle that takes
         # its job, so it must be reported under its own tag and not the one parsed before it.

@@ -768,6 +768,10 @@ module tb_control;
                     presenting[e] <= -1;
                 end
                 for (int s = 0; s < 6; s++) begin
+                    if (queued[e][s] && sdram_reset_engine[1] && !queued_aborted[e][s]) begin
+                        queued_aborted[e][s] = 1'b1;
+                        queued_aborted_count++;
+                    end
                     case (slot_phase[e][s])
                         SLOT_DECODE:
                             if (sdram_reset_engine[1] && slot_delay[e][s] > 3)
@@ -794,10 +798,6 @@ module tb_control;
                             end
                         default: ;
                     endcase
-                    if (queued[e][s] && sdram_reset_engine[1] && !queued_aborted[e][s]) begin
-                        queued_aborted[e][s] = 1'b1;
-                        queued_aborted_count++;
-                    end
                 end
                 if (presenting[e] == -1 || (done_valid[e] && done_ready[e])) begin
                     for (int s = 0; s < 6; s++)
@@ -1387,6 +1387,16 @@ module tb_control;
         return 1'b1;
     endfunction
 
+    // Slots with a queued segment behind one that runs for a while yet
+    function automatic int queued_slots();
+        int count = 0;
+        for (int e = 0; e < 4; e++)
+            for (int s = 0; s < 6; s++)
+                if (queued[e][s] && slot_phase[e][s] == SLOT_DECODE && slot_delay[e][s] > 50)
+                    count++;
+        return count;
+    endfunction
+
     function automatic int busy_slots();
         int count = 0;
         for (int e = 0; e < 4; e++)
@@ -1400,6 +1410,7 @@ module tb_control;
         longint limit;
         bit     reset_done;
         int     reset_after;
+        bit     reset_queued;               // the reset waits for a queued segment
 
         memory_abort_request = 1'b0;
         engine_abort_ack     = 1'b0;
@@ -1428,10 +1439,12 @@ module tb_control;
 
         limit = 4000000;
         reset_after = $urandom_range(60, 20);
+        reset_queued = $test$plusargs("reset_queued");
         reset_done = test_name == "cases";
         while (!all_settled() && cycle < limit) begin
             @(posedge engine_clock);
             if (!reset_done && test_name == "link_reset" && assign_total >= reset_after && waiting_for_ack()
+                && (!reset_queued || queued_slots() != 0)
                 && unassigned_listed()) begin
                 $display("link_reset at cycle %0d with %0d busy slots", cycle, busy_slots());
                 link_reset_pulse();
@@ -1448,7 +1461,8 @@ module tb_control;
             if (!reset_done && test_name inside {"engine_reset", "engine_reset_load", "memory_reset"}
                 && assign_total >= reset_after && busy_slots() != 0
                 && (test_name != "engine_reset_load" || table_write != 4'd0)
-                && (test_name != "memory_reset" || waiting_for_ack())) begin
+                && (test_name != "memory_reset" || waiting_for_ack())
+                && (!reset_queued || queued_slots() != 0)) begin
                 $display("%s at cycle %0d with %0d busy slots and table writes %s", test_name, cycle,
                          busy_slots(), table_write != 4'd0 ? "running" : "idle");
                 if (busy_slots() == 0)
