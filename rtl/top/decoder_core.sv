@@ -5,6 +5,7 @@ module decoder_core #(
     // CLOCKS AND RESETS
     input  logic        bridge_clock,
     input  logic        bridge_reset,
+    input  logic        lights_reset,       // copy of bridge_reset beside the status pads
     input  logic        sdram_clock,
     input  logic        sdram_reset,
     input  logic        sdram_pad_reset,
@@ -299,7 +300,7 @@ module decoder_core #(
                          control_event_data[35:32] == 4'd3);
 
     status_lights lights (
-        .bridge_clock, .bridge_reset, .sdram_clock, .sdram_reset(sdram_side_reset),
+        .bridge_clock, .bridge_reset(lights_reset), .sdram_clock, .sdram_reset(sdram_side_reset),
         .engine_clock, .engine_reset(engine_side_reset), .link_clock, .link_reset,
         .sdram_error, .engine_error, .link_trained, .led
     );

@@ -79,9 +79,18 @@ module diskos_top #(
 
     // The bridge reset is synchronized at the left edge beside the board
     // reset, while the bridge logic and pads sit at the right edge, so the
-    // release crosses the die through two registered copies.
+    // release crosses the die through two registered copies. The last stage
+    // has three copies that release together: the core, the bridge pads at
+    // the right edge, and the lights and flash pads at the left and bottom.
+    // One copy for all of them was placed at one edge and missed the clock
+    // on its routing to the other.
+    logic bridge_pad_reset;
+    logic panel_reset;
+
     reset_copy bridge_reset_relay (.clock(bridge_clk), .reset_in(bridge_reset_synced), .reset_out(bridge_reset_relayed));
     reset_copy bridge_reset_copy (.clock(bridge_clk), .reset_in(bridge_reset_relayed), .reset_out(bridge_reset));
+    reset_copy bridge_pad_reset_copy (.clock(bridge_clk), .reset_in(bridge_reset_relayed), .reset_out(bridge_pad_reset));
+    reset_copy panel_reset_copy (.clock(bridge_clk), .reset_in(bridge_reset_relayed), .reset_out(panel_reset));
 
     // CORE
     logic [31:0] bridge_data_in;
@@ -119,7 +128,7 @@ module diskos_top #(
     logic [4:0]  led_d;
 
     decoder_core #(.UPGRADE_SLOT(UPGRADE_SLOT)) core (
-        .bridge_clock(bridge_clk), .bridge_reset, .sdram_clock, .sdram_reset, .sdram_pad_reset,
+        .bridge_clock(bridge_clk), .bridge_reset, .lights_reset(panel_reset), .sdram_clock, .sdram_reset, .sdram_pad_reset,
         .engine_clock, .engine_reset, .link_clock, .link_reset,
         .bridge_soft_reset, .sdram_soft_reset, .engine_soft_reset, .link_soft_reset,
         .bridge_data_in, .bridge_rxf_n(bridge_rxf_n_q), .bridge_txe_n(bridge_txe_n_q),
@@ -183,34 +192,34 @@ module diskos_top #(
 
     for (genvar i = 0; i < 32; i++) begin : bridge_data_pads
         pad_inout #(.DELAY_TAPS(BRIDGE_DELAY_TAPS)) bridge_data_pad (
-            .clock(bridge_clk), .reset(bridge_reset), .data_out(bridge_data_out[i]), .drive(bridge_data_oe),
+            .clock(bridge_clk), .reset(bridge_pad_reset), .data_out(bridge_data_out[i]), .drive(bridge_data_oe),
             .data_in(bridge_data_in[i]), .pad(bridge_data[i])
         );
     end
 
     for (genvar i = 0; i < 4; i++) begin : bridge_be_pads
         pad_inout #(.DELAY_TAPS(BRIDGE_DELAY_TAPS)) bridge_be_pad (
-            .clock(bridge_clk), .reset(bridge_reset), .data_out(bridge_be_out[i]), .drive(bridge_data_oe),
+            .clock(bridge_clk), .reset(bridge_pad_reset), .data_out(bridge_be_out[i]), .drive(bridge_data_oe),
             .data_in(), .pad(bridge_be[i])
         );
     end
 
-    pad_input #(.DELAY_TAPS(BRIDGE_DELAY_TAPS)) bridge_rxf_n_pad (.clock(bridge_clk), .reset(bridge_reset), .pad(bridge_rxf_n), .data(bridge_rxf_n_q));
-    pad_input #(.DELAY_TAPS(BRIDGE_DELAY_TAPS)) bridge_txe_n_pad (.clock(bridge_clk), .reset(bridge_reset), .pad(bridge_txe_n), .data(bridge_txe_n_q));
+    pad_input #(.DELAY_TAPS(BRIDGE_DELAY_TAPS)) bridge_rxf_n_pad (.clock(bridge_clk), .reset(bridge_pad_reset), .pad(bridge_rxf_n), .data(bridge_rxf_n_q));
+    pad_input #(.DELAY_TAPS(BRIDGE_DELAY_TAPS)) bridge_txe_n_pad (.clock(bridge_clk), .reset(bridge_pad_reset), .pad(bridge_txe_n), .data(bridge_txe_n_q));
 
-    pad_output #(.RESET_VALUE(1'b1)) bridge_rd_n_pad   (.clock(bridge_clk), .reset(bridge_reset), .data(bridge_rd_n_d),   .pad(bridge_rd_n));
-    pad_output #(.RESET_VALUE(1'b1)) bridge_wr_n_pad   (.clock(bridge_clk), .reset(bridge_reset), .data(bridge_wr_n_d),   .pad(bridge_wr_n));
-    pad_output #(.RESET_VALUE(1'b1)) bridge_oe_n_pad   (.clock(bridge_clk), .reset(bridge_reset), .data(bridge_oe_n_d),   .pad(bridge_oe_n));
-    pad_output #(.RESET_VALUE(1'b1)) bridge_siwu_n_pad (.clock(bridge_clk), .reset(bridge_reset), .data(bridge_siwu_n_d), .pad(bridge_siwu_n));
+    pad_output #(.RESET_VALUE(1'b1)) bridge_rd_n_pad   (.clock(bridge_clk), .reset(bridge_pad_reset), .data(bridge_rd_n_d),   .pad(bridge_rd_n));
+    pad_output #(.RESET_VALUE(1'b1)) bridge_wr_n_pad   (.clock(bridge_clk), .reset(bridge_pad_reset), .data(bridge_wr_n_d),   .pad(bridge_wr_n));
+    pad_output #(.RESET_VALUE(1'b1)) bridge_oe_n_pad   (.clock(bridge_clk), .reset(bridge_pad_reset), .data(bridge_oe_n_d),   .pad(bridge_oe_n));
+    pad_output #(.RESET_VALUE(1'b1)) bridge_siwu_n_pad (.clock(bridge_clk), .reset(bridge_pad_reset), .data(bridge_siwu_n_d), .pad(bridge_siwu_n));
 
     // The bridge supplies the clock of its own domain, so its reset pin must
     // stay high while that domain is in reset, or the clock could stop and
     // the domain never leave reset.
     pad_output #(.RESET_VALUE(1'b1)) bridge_reset_n_pad (
-        .clock(bridge_clk), .reset(bridge_reset), .data(bridge_reset_n_d), .pad(bridge_reset_n)
+        .clock(bridge_clk), .reset(bridge_pad_reset), .data(bridge_reset_n_d), .pad(bridge_reset_n)
     );
     pad_output #(.RESET_VALUE(1'b1)) bridge_wakeup_n_pad (
-        .clock(bridge_clk), .reset(bridge_reset), .data(bridge_wakeup_n_d), .pad(bridge_wakeup_n)
+        .clock(bridge_clk), .reset(bridge_pad_reset), .data(bridge_wakeup_n_d), .pad(bridge_wakeup_n)
     );
 
     // FLASH PADS
@@ -218,16 +227,16 @@ module diskos_top #(
     // USRMCLK reaches, so it cannot use an I/O register.
     USRMCLK flash_clock_out (.USRMCLKI(flash_clock), .USRMCLKTS(bridge_reset));
 
-    pad_output #(.RESET_VALUE(1'b1)) flash_cs_n_pad (.clock(bridge_clk), .reset(bridge_reset), .data(flash_cs_n_d), .pad(flash_cs_n));
-    pad_output flash_mosi_pad (.clock(bridge_clk), .reset(bridge_reset), .data(flash_mosi_d), .pad(flash_mosi));
-    pad_output flash_wp_n_pad (.clock(bridge_clk), .reset(bridge_reset), .data(flash_wp_n_d), .pad(flash_wp_n));
-    pad_input  flash_miso_pad (.clock(bridge_clk), .reset(bridge_reset), .pad(flash_miso), .data(flash_miso_q));
+    pad_output #(.RESET_VALUE(1'b1)) flash_cs_n_pad (.clock(bridge_clk), .reset(panel_reset), .data(flash_cs_n_d), .pad(flash_cs_n));
+    pad_output flash_mosi_pad (.clock(bridge_clk), .reset(panel_reset), .data(flash_mosi_d), .pad(flash_mosi));
+    pad_output flash_wp_n_pad (.clock(bridge_clk), .reset(panel_reset), .data(flash_wp_n_d), .pad(flash_wp_n));
+    pad_input  flash_miso_pad (.clock(bridge_clk), .reset(panel_reset), .pad(flash_miso), .data(flash_miso_q));
 
-    pad_open_drain program_n_pad (.clock(bridge_clk), .reset(bridge_reset), .pull_low(!reboot_n), .pad(program_n));
+    pad_open_drain program_n_pad (.clock(bridge_clk), .reset(panel_reset), .pull_low(!reboot_n), .pad(program_n));
 
     // STATUS PADS
     for (genvar i = 0; i < 5; i++) begin : led_pads
-        pad_output led_pad (.clock(bridge_clk), .reset(bridge_reset), .data(led_d[i]), .pad(led[i]));
+        pad_output led_pad (.clock(bridge_clk), .reset(panel_reset), .data(led_d[i]), .pad(led[i]));
     end
 
 endmodule
