@@ -132,11 +132,26 @@ PINS["anchors-control"] = [
 ]
 PIN_ORDER = (".tables.", ".loop.")
 
+# Each engine's table blocks (ten alias blocks, the map and the settings
+# memory) take the free sites nearest a point of their own quarter, and every
+# other block RAM and multiplier stays free. Left to the static placer, the
+# alias blocks of three engines were strung along row 46 across the middle of
+# the die, and router2 did not clear the overuse of their read buses.
+ENGINE_TABLES = [((19, 11, 62, 51), (44, 22)), ((63, 11, 124, 51), (96, 22)),
+                 ((19, 52, 62, 93), (44, 76)), ((63, 52, 124, 93), (96, 76))]
+LAYOUTS["fifos-tables"] = LAYOUTS["fifos"]
+PINS["fifos-tables"] = [
+    (f"tables{i}", [rectangle], point, [f"core.engines[{i}].engine.tables"])
+    for i, (rectangle, point) in enumerate(ENGINE_TABLES)
+]
+# layouts whose groups pin some hard blocks and leave the rest to the placer
+PARTIAL_PINS = {"fifos-tables"}
+
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
 SITE_TYPES = ("TRELLIS_COMB", "DP16KD", "MULT18X18D")
 HARD_TYPES = ("DP16KD", "MULT18X18D")
 MAX_LUT_FILL = 0.8
-DEFAULT_LAYOUT = "fifos"
+DEFAULT_LAYOUT = "fifos-tables"
 
 
 def inside(rectangle, x, y):
@@ -305,10 +320,10 @@ def pin(ctx, layout_name):
     members = {name: [] for name, _, _, _ in groups}
     for cell_name in sorted(hard_cells):
         _, name = match(prefixes, cell_name)
-        if name is None:
-            problems.append(f"hard block {cell_name} is in no group")
-        else:
+        if name is not None:
             members[name].append(cell_name)
+        elif layout_name not in PARTIAL_PINS:
+            problems.append(f"hard block {cell_name} is in no group")
 
     def rank(cell_name):
         order = [i for i, part in enumerate(PIN_ORDER) if part in cell_name]
@@ -404,7 +419,8 @@ def check_pins(cells, layout_name):
             continue
         _, name = match(prefixes, cell_name)
         if name is None:
-            problems.append(f"hard block {cell_name} is in no group")
+            if layout_name not in PARTIAL_PINS:
+                problems.append(f"hard block {cell_name} is in no group")
             continue
         location = BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
         if not location:
