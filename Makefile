@@ -104,11 +104,12 @@ pack: build/synth/diskos.json $(LPF)
 
 # The HeAP placer stalled in its first legalization with a region for every
 # unit, and the static placer's legalizer did not finish them either, so the
-# static placer runs with the link region alone. Each engine's table blocks
-# are pinned in its own quarter, because the static placer otherwise strings
-# them along one block RAM row and router2 does not converge on their buses.
+# static placer runs with the link region alone. Each engine's alias blocks
+# and settings memory are pinned in its own quarter, because the static
+# placer otherwise strings them along one block RAM row and router2 does not
+# converge on their buses.
 PLACER := static
-FLOORPLAN := fifos-tables
+FLOORPLAN := fifos-alias-settings
 # Each build has its own committed seed, because the two netlists place
 # differently. The upgrade build's runs pass theirs in as SEED.
 SEED ?= 4

@@ -132,26 +132,36 @@ PINS["anchors-control"] = [
 ]
 PIN_ORDER = (".tables.", ".loop.")
 
-# Each engine's table blocks (ten alias blocks, the map and the settings
-# memory) take the free sites nearest a point of their own quarter, and every
-# other block RAM and multiplier stays free. Left to the static placer, the
-# alias blocks of three engines were strung along row 46 across the middle of
-# the die, and router2 did not clear the overuse of their read buses.
+# ENGINE TABLE BLOCKS
+# Left to the static placer, the alias blocks of three engines were strung
+# along row 46 across the middle of the die, and router2 did not clear the
+# overuse of their read buses. These layouts pin table blocks of each engine
+# to the free sites nearest a point of its own quarter and leave every other
+# hard block free. The committed one pins the ten alias blocks and the
+# settings memory. The map memory stays free, because synthesis shares its
+# write logic between the four engines, and with the map memories pinned in
+# four quarters that logic was stretched across the die.
 ENGINE_TABLES = [((19, 11, 62, 51), (44, 22)), ((63, 11, 124, 51), (96, 22)),
                  ((19, 52, 62, 93), (44, 76)), ((63, 52, 124, 93), (96, 76))]
-LAYOUTS["fifos-tables"] = LAYOUTS["fifos"]
-PINS["fifos-tables"] = [
-    (f"tables{i}", [rectangle], point, [f"core.engines[{i}].engine.tables"])
-    for i, (rectangle, point) in enumerate(ENGINE_TABLES)
-]
+TABLE_BLOCKS = {
+    "fifos-tables": [""],
+    "fifos-alias": [".alias_blocks"],
+    "fifos-alias-settings": [".alias_blocks", ".settings_memory"],
+}
+for layout_name, blocks in TABLE_BLOCKS.items():
+    LAYOUTS[layout_name] = LAYOUTS["fifos"]
+    PINS[layout_name] = [
+        (f"tables{i}", [rectangle], point, [f"core.engines[{i}].engine.tables{block}" for block in blocks])
+        for i, (rectangle, point) in enumerate(ENGINE_TABLES)
+    ]
 # layouts whose groups pin some hard blocks and leave the rest to the placer
-PARTIAL_PINS = {"fifos-tables"}
+PARTIAL_PINS = set(TABLE_BLOCKS)
 
 LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
 SITE_TYPES = ("TRELLIS_COMB", "DP16KD", "MULT18X18D")
 HARD_TYPES = ("DP16KD", "MULT18X18D")
 MAX_LUT_FILL = 0.8
-DEFAULT_LAYOUT = "fifos-tables"
+DEFAULT_LAYOUT = "fifos-alias-settings"
 
 
 def inside(rectangle, x, y):

@@ -81,19 +81,20 @@ def test_missing_netlist_prefix_or_layout_fails(tmp_path):
 
 def engine_tables_cells():
     cells = {}
-    (x0, y0, x1, y1), = floorplan.LAYOUTS["fifos-tables"][0][1]
-    for prefix in floorplan.LAYOUTS["fifos-tables"][0][2]:
+    (x0, y0, x1, y1), = floorplan.LAYOUTS[floorplan.DEFAULT_LAYOUT][0][1]
+    for prefix in floorplan.LAYOUTS[floorplan.DEFAULT_LAYOUT][0][2]:
         cells[f"{prefix}.cell_TRELLIS_FF_Q"] = ("TRELLIS_FF", f"X{(x0 + x1) // 2}/Y{(y0 + y1) // 2}/SLICEA")
-    for prefix in floorplan.LAYOUTS["fifos-tables"][1][2]:
+    for prefix in floorplan.LAYOUTS[floorplan.DEFAULT_LAYOUT][1][2]:
         cells[f"{prefix}_data_TRELLIS_FF_Q"] = ("TRELLIS_FF", "X60/Y60/SLICEA")
-    for name, rectangles, (x, y), prefixes in floorplan.PINS["fifos-tables"]:
-        cells[f"{prefixes[0]}.alias_blocks[0].alias_memory.0.0"] = ("DP16KD", f"X{x}/Y{y}/DP16KD")
+    for name, rectangles, (x, y), prefixes in floorplan.PINS[floorplan.DEFAULT_LAYOUT]:
+        cells[f"{prefixes[0]}.alias_memory.0.0"] = ("DP16KD", f"X{x}/Y{y}/DP16KD")
     cells["core.engines[0].engine.loop.windows[0].window_memory.0.0"] = ("DP16KD", "X100/Y70/DP16KD")
+    cells["core.engines[0].engine.tables.map_memory.0.0"] = ("DP16KD", "X105/Y70/DP16KD")
     return cells
 
 
 def test_engine_tables_pinned_in_their_quarters_pass(tmp_path):
-    result = run(routed(tmp_path, engine_tables_cells()), "fifos-tables")
+    result = run(routed(tmp_path, engine_tables_cells()), floorplan.DEFAULT_LAYOUT)
     assert result.returncode == 0, result.stdout
 
 
@@ -101,7 +102,7 @@ def test_engine_table_block_in_another_quarter_fails(tmp_path):
     cells = engine_tables_cells()
     cells["core.engines[1].engine.tables.alias_blocks[0].alias_memory.0.0"] = ("DP16KD", "X71/Y46/DP16KD")
     cells["core.engines[3].engine.tables.alias_blocks[0].alias_memory.0.0"] = ("DP16KD", "X40/Y46/DP16KD")
-    result = run(routed(tmp_path, cells), "fifos-tables")
+    result = run(routed(tmp_path, cells), floorplan.DEFAULT_LAYOUT)
     assert result.returncode == 1
     assert ("hard block core.engines[3].engine.tables.alias_blocks[0].alias_memory.0.0 of tables3 lies outside "
             "its rectangles") in result.stdout
