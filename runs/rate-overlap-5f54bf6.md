@@ -76,5 +76,5 @@ The engine clock keeps the third of margin on all six runs, the worst now 122.88
 
 - A `link_reset` control run with slow slots and a queued segment fails the fence check (request raised with an engine's `output_pending` high for 102 cycles), and fails the same way with the RTL of 607d89e (241 cycles), so it was left out of `run_tests.py`.
 - `make -C sim/control faults` and the mutation runs were not rerun. No planted fault's text was changed.
-- The other full-length rate runs of both builds (`sim-full`, `sim-full-upgrade`) were not finished when this record was written.
+- The other full-length rate cases, shipping build only, testbench of 28693bc, against release 2.1 (README): even 358.2 (355.2), skewed 357.9 (353.1), LZ77 355.8 (352.7), sparse 354.7 (344.7), mixed 357.7 (351.9), small 355.5 (343.8) M tokens/s. `rate_dense` and `rate_alternating` (input rate) were not finished, and none of the upgrade build's other rate cases were run.
 - `sim/top/full_known_failures.txt` lists `rate_sparse_p0` and `rate_sparse_p1`, which now pass, so `sim-full` reports them as listed runs that pass until the lines are removed.
