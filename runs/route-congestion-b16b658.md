@@ -51,15 +51,16 @@ Figures in MHz from `report.json` after routing, misses in bold. Time is nextpnr
 | upgrade | 1 | fifos-alias-settings | yes | 0 | 149 | 13 | 91.86 | 177.87 | 119.76 | **93.41** |
 | shipping | 2 | fifos-alias-settings | yes | 0 | 110 | 11 | 101.77 | **148.74** | 127.06 | 116.13 |
 | shipping | 4 | fifos-alias-settings | yes | 0 | 157 | 13 | 94.03 | 175.25 | 110.74 | 118.62 |
+| shipping | 5 | fifos-alias-settings | yes | 0 | 104 | 13 | 91.30 | 160.26 | 109.37 | **94.73** |
 | upgrade | 2 | fifos-alias-settings | yes | 0 | 125 | 13 | **88.32** | 168.98 | 132.12 | 118.57 |
 
-Every pinned run routed, 17 of 17, in 84 to 270 iterations and 11 to 15 minutes. With the committed layout the shipping build closes every clock on the committed seed 4 and on seeds 1 and 3, and misses the link clock by 0.056 ns on seed 2. The upgrade build routes on seeds 1 and 2 but closes neither: seed 1 misses the bridge clock and seed 2 the engine clock, where the release closed all four of its seeds. Against the unpinned seed 4 at iteration 20 (63 overused wires), the pinned seeds 1 and 3 have 102 to 119 there, and 10 to 15 heat-map counts in the middle window where the unpinned seeds 1 and 3 had 1,631 and 1,949. nextpnr reports no hold violation on any routed run. On every routed run of `fifos-tables` and `fifos-alias-settings` the region check finds 0 of 6,323 link-region cells and 0 pinned blocks outside, the routed crossing check passes (1,063 endpoints in 264 groups, 0 problems) and the skew check gives 0.0 ps over 16 pairs.
+Every pinned run routed, 18 of 18, in 84 to 270 iterations and 11 to 15 minutes. With the committed layout the shipping build closes every clock on the committed seed 4 and on seeds 1 and 3, and misses the link clock by 0.056 ns on seed 2 and the bridge clock on seed 5. The upgrade build routes on seeds 1 and 2 but closes neither: seed 1 misses the bridge clock and seed 2 the engine clock, where the release closed all four of its seeds. Against the unpinned seed 4 at iteration 20 (63 overused wires), the pinned seeds 1 and 3 have 102 to 119 there, and 10 to 15 heat-map counts in the middle window where the unpinned seeds 1 and 3 had 1,631 and 1,949. nextpnr reports no hold violation on any routed run. On every routed run of `fifos-tables` and `fifos-alias-settings` the region check finds 0 of 6,323 link-region cells and 0 pinned blocks outside, the routed crossing check passes (1,063 endpoints in 264 groups, 0 problems) and the skew check gives 0.0 ps over 16 pairs.
 
 ## Misses that remain
 
 Each pinned layout moves the whole placement, so the seed-dependent paths of earlier records come back on other seeds. None of them is congestion.
 
-- Bridge clock on its reset: `bridge_reset_copy` drives 1,211 resets, from the LED and light registers at the left edge to the bridge pad registers at x 120 to 126. The placer's wire length does not move a driver inside its net's box, and on three runs the flop landed on the left, at (7,27), (21,26) and (17,20), 10.02 to 11.39 ns of routing from a bridge pad (upgrade seed 1 of `fifos-alias-settings`: `bridge_reset (17,20) -> (123,28)`, 10.02 ns). A separate registered copy for the bridge pads and `core.host.bridge`, placed beside the bridge pins, would remove the path. That is an RTL change in `diskos_top` and was not made here.
+- Bridge clock on its reset: `bridge_reset_copy` drives 1,211 resets, from the LED and light registers at the left edge to the bridge pad registers at x 120 to 126. The placer's wire length does not move a driver inside its net's box, and on four runs the flop landed on the left, at (7,27), (21,26), (17,20) and (12,20), 9.87 to 11.39 ns of routing from a bridge pad (upgrade seed 1 of `fifos-alias-settings`: `bridge_reset (17,20) -> (123,28)`, 10.02 ns). A separate registered copy for the bridge pads and `core.host.bridge`, placed beside the bridge pins, would remove the path. That is an RTL change in `diskos_top` and was not made here.
 - SDRAM clock on `core.sdram_unit_reset` (shipping seed 4 of `fifos-alias`, 9.58 ns of routing from (68,43)), the same kind of fan-out.
 - Engine clock on engine 1 of `fifos-alias`: one loop LUT placed at (28,17), 80 columns from its loop (seed 1), and `held` split from `assign_accept` by 35 columns (seed 3).
 - Engine clock on upgrade seed 2 of `fifos-alias-settings`: engine 3's `alias_held` into the multiplier through `frequency`, 1.83 ns logic and 9.49 ns routing. The multiplier is free and was placed at (74,58), 20 columns and 15 rows from the pinned blocks at x 91 to 100, and the first hop takes 2.86 ns over two tiles beside them. Pinning each engine's multipliers next to its alias blocks is the next step to try.
@@ -71,5 +72,5 @@ Each pinned layout moves the whole placement, so the seed-dependent paths of ear
 - The unpinned seeds 1 and 3 were stopped at iterations 125 and 26 to free cores. The release's runs of the same netlist show the time-out.
 - `fifos-alias` was stopped on shipping seeds 2 and 5 and upgrade seed 3, before routing, once the first three seeds had missed.
 - `make pnr` was run in full (timing, region, `ecppack`, crossings, skew, picture) on shipping seed 4 of `fifos-tables` only, and passed. The other checks were run by hand as listed above. The bitstream of the committed layout was not packed.
-- `make pnr-seeds` and `make pnr-seeds-upgrade` were not run as targets. Shipping seed 5 of the committed layout had not finished when this record was written. Upgrade seeds 3 and 4 of the committed layout were not run.
+- `make pnr-seeds` and `make pnr-seeds-upgrade` were not run as targets. Upgrade seeds 3 and 4 of the committed layout were not run.
 - With the committed layout the upgrade build misses a clock on both seeds run, so its sign-off (committed seed and one other closing every clock) is not met on what was run.
