@@ -144,14 +144,15 @@ PIN_ORDER = (".tables.", ".loop.")
 ENGINE_TABLES = [((19, 11, 62, 51), (44, 22)), ((63, 11, 124, 51), (96, 22)),
                  ((19, 52, 62, 93), (44, 76)), ((63, 52, 124, 93), (96, 76))]
 TABLE_BLOCKS = {
-    "fifos-tables": [""],
-    "fifos-alias": [".alias_blocks"],
-    "fifos-alias-settings": [".alias_blocks", ".settings_memory"],
+    "fifos-tables": ["tables"],
+    "fifos-alias": ["tables.alias_blocks"],
+    "fifos-alias-settings": ["tables.alias_blocks", "tables.settings_memory"],
+    "fifos-alias-multipliers": ["tables.alias_blocks", "tables.settings_memory", "loop.multiply_"],
 }
 for layout_name, blocks in TABLE_BLOCKS.items():
     LAYOUTS[layout_name] = LAYOUTS["fifos"]
     PINS[layout_name] = [
-        (f"tables{i}", [rectangle], point, [f"core.engines[{i}].engine.tables{block}" for block in blocks])
+        (f"tables{i}", [rectangle], point, [f"core.engines[{i}].engine.{block}" for block in blocks])
         for i, (rectangle, point) in enumerate(ENGINE_TABLES)
     ]
 # layouts whose groups pin some hard blocks and leave the rest to the placer
