@@ -147,7 +147,7 @@ TABLE_BLOCKS = {
     "fifos-tables": ["tables"],
     "fifos-alias": ["tables.alias_blocks"],
     "fifos-alias-settings": ["tables.alias_blocks", "tables.settings_memory"],
-    "fifos-alias-multipliers": ["tables.alias_blocks", "tables.settings_memory", "loop.multiply_"],
+    "fifos-alias-multipliers": ["tables.alias_blocks", "tables.settings_memory", "loop.multiply_high", "loop.multiply_low"],
 }
 for layout_name, blocks in TABLE_BLOCKS.items():
     LAYOUTS[layout_name] = LAYOUTS["fifos"]
