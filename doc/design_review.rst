@@ -1,7 +1,13 @@
 Design review
 =============
 
-Each row is a case that broke the plan, its severity, the fix and the test or run that covers it. Rows 1 to 17 come from readings of the plan before any RTL, rows 18 to 25 from the revised plan, and rows 26 to 33 from two later changes (short last frames, and an image done only after the link's acknowledgement). An open fix is listed in the known issues. Rate run figures are in the release record of c81682b.
+Each row is a case that broke the plan, its severity, the fix and the test or run that covers it. An open fix is listed in the known issues. The rows come from these readings:
+
+- rows 1 to 17 from the plan before any RTL, rows 18 to 25 from the revised plan, and rows 26 to 33 from two later changes (short last frames, and an image done only after the link's acknowledgement),
+- rows 34 to 40 from the interfaces changed for release 1.1: far-side reset refusal, the link-clock pipelining of the rings, framer and sender, and ``UPGRADE_SLOT`` (``runs/interface-review-7b49cdf.md``),
+- rows 41 to 45 from the field upgrade at 7b49cdf (``runs/review-upgrade-7b49cdf.md``),
+- rows 46 to 50 from the output path change (specification, Output path) through rates, depths, the frame FIFO crossing, resets and deadlock,
+- rows 51 to 54 from the changed interfaces of release 2.1 at b7664b9, each port worked under back-pressure, resets of one and two domains and a first-cycle access (``runs/review-output-path-b7664b9.md``). The cases checked there without a fault have no row.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +141,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 25
      - Refresh waits for the burst in progress and one granted ahead, 15.74 us against 15.625.
      - low
-     - None needed: the worst gap is 1,538 cycles.
+     - None needed: the worst gap is 1,537 cycles.
      - SDRAM test ``refresh`` (1,536 cycles), planted 1,550-cycle period
    * - 26
      - Beats counted with "equals": stale beats of a cut image reach an image that reuses its number, and it never retires.
@@ -177,21 +183,6 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - low
      - None. The budget is stated, and narrow images are a known issue.
      - Link testbench rates of 256- and 168-token segments
-
-Interfaces changed for release 1.1
-----------------------------------
-
-Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: far-side reset refusal, the link-clock pipelining of the rings, framer and sender, and ``UPGRADE_SLOT`` (``runs/interface-review-7b49cdf.md``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 32 7 30 27
-
-   * - #
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
    * - 34
      - An engine reset during a ring read run is followed by up to three reads, and a link reset leaves ``ring_room`` high for up to four engine edges.
      - medium
@@ -227,21 +218,6 @@ Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: f
      - medium
      - Flush levels are registers without reset that move only at edges in four-phase order. A write reset in the release waits for the echo to fall, and a read reset only raises the request.
      - ``make -C sim/crossing_proof check``, task ``any_resets`` (failed at step 32 before)
-
-Field upgrade
--------------
-
-Rows 41 to 45 come from a reading of the field upgrade at 7b49cdf (``runs/review-upgrade-7b49cdf.md``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 32 7 30 27
-
-   * - #
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
    * - 41
      - A sparse 24-group image coding 40 clusters waits 429 cycles for its first section word behind a table read and is 3.2 us short of 340 M tokens/s.
      - medium
@@ -267,21 +243,6 @@ Rows 41 to 45 come from a reading of the field upgrade at 7b49cdf (``runs/review
      - low
      - Three profile-1 codestreams with table errors.
      - ``profile1_table_errors``; top-level ``cases``
-
-Output path change
-------------------
-
-Rows 46 to 50 come from a reading of the output path change (specification, Output path) through rates, depths, the frame FIFO crossing, resets and deadlock.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 32 7 30 27
-
-   * - #
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
    * - 46
      - An engine-domain reset while segments of an image are open at the receiver. With no per-slot table in the link and frames of other segments still queued, nothing closes the segments that the receiver has begun.
      - high
@@ -307,21 +268,6 @@ Rows 46 to 50 come from a reading of the output path change (specification, Outp
      - low
      - 158 blocks (76%), about 49,000 LUTs, about 260 million tokens a second a mover, a copy wait of up to about 175 cycles, which a ring with 57 free entries covers.
      - Engine out-of-context synthesis at 97e78f1 (8,518 LUTs an engine); output path testbench ``reader-in-step`` runs
-
-Output path interfaces, release 2.1
------------------------------------
-
-Rows 51 to 54 come from a reading of the changed interfaces at b7664b9, with each port worked under back-pressure, resets of one and two domains and a first-cycle access (``runs/review-output-path-b7664b9.md``). The cases checked there without a fault have no row.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 32 7 30 27
-
-   * - #
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
    * - 51
      - The fence collects ``output_clear`` from the hold's first cycle, so an engine seen low then counts as clear whatever its write port holds, and the 64-cycle hold covers nothing. The fence holds only by about four cycles of retire path.
      - low

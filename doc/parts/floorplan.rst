@@ -14,7 +14,7 @@ Rows (y)       Block      Sites
 
 The pins fix the edges: the link pairs on the left in bank 6 (y 47 to 92), the SDRAM on the top between x 4 and 94, the bridge on the right between y 11 and 53, and the flash at the bottom left.
 
-The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``, static). The committed layout, ``fifos``, has one region, x 2 to 17 and y 24 to 93 (8,320 LUT4 sites and 21 DP16KD sites in rows 46, 70 and 82), for ``core.link``, ``phy``, ``clocks.link_reset`` and the four ``core.frame_fifos[e]`` without their carry stages. The rings and movers stay with their engines. In an out-of-context run of ``link_ooc`` with this region (seed 1, 18ebb11) it held 3,305 LUT4 cells (40%) and 18 block RAMs, and the link clock reached 200.92 MHz.
+The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``, static). The committed layout, ``fifos``, has one region, x 2 to 17 and y 24 to 93 (8,320 LUT4 sites and 21 DP16KD sites in rows 46, 70 and 82), for ``core.link``, ``phy``, ``clocks.link_reset`` and the four ``core.frame_fifos[e]`` without their carry stages. The rings and movers stay with their engines.
 
 Before placement the script prints each region's fill (``floorplan.txt``) and stops nextpnr when a prefix matches no cell, when a region holds fewer DP16KD or MULT18X18D sites than its cells need, when a region's cells fill more than 80% of its LUT4 sites, and when the layout named in ``FLOORPLAN`` does not exist. After routing it fails on any cell outside its region, a constrained cell without a placement, a region with no placed cell and a prefix that matches no cell.
 

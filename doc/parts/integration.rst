@@ -19,10 +19,10 @@ LED Meaning
 1   sdram domain heartbeat
 2   engine domain heartbeat
 3   link trained (credit messages are being accepted)
-4   an image was refused or aborted, or ended with an error, within the last 1.3 s
+4   within the last 2^27 cycles of its source domain (1.3 s or more), the host unit's event FIFO took a refused or aborted event of the SDRAM unit, or an aborted event or a done event with a non-zero mask of the control unit
 === ========
 
-The error light takes a refused or aborted event of the SDRAM unit, and an aborted event or a done event with a non-zero mask of the control unit, at the moment the host unit's event FIFO accepts it. Each source domain holds the light for 2^27 of its cycles.
+The port's own refusals and the entries that the log sweep aborts send no event, so they leave LED 4 dark.
 
 Resets
 ~~~~~~

@@ -3,8 +3,6 @@ Output path
 
 Tokens leave each engine through its six output rings, its frame mover and its frame FIFO. The rings and the mover run on the engine clock beside their engine. The frame FIFO crosses to the link domain, and the link reads whole frames from the four FIFOs. Every piece of per-slot state (ring addresses, frame records, segment identity, frame index, cut and abort state) is in the engine domain, and the link keeps no state per slot.
 
-We moved the per-slot state out of the link domain after release 2.0, whose 24 dual-clock rings put about 16,000 cells into the link region (``runs/pnr-sweep-cdc3139.md``). This section supersedes the release 2.0 rings' link side, the framer's per-ring context, the ring interface and its stale-status rules, whose text is kept as superseded design in ``runs/output-rings-superseded-4551104.md``.
-
 Rings
 ~~~~~
 

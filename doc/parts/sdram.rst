@@ -8,11 +8,11 @@ Controller
 
 The controller uses a burst length of 1 and issues one READ or WRITE command per data word, so a burst can have any length from 1 to 32 words. A burst never crosses a 128-byte boundary, so it stays in one row, and every burst opens its row and closes it again. The word address holds the column in bits 8:0, the bank in 10:9 and the row in 22:11.
 
-One burst of ``w`` words runs as ACTIVE, a wait of ``tRCD``, ``w`` READ or WRITE commands on consecutive cycles, PRECHARGE and a wait of ``tRP``. PRECHARGE waits for ``tRAS`` after ACTIVE, and after a write also for ``tWR`` after the last WRITE. The next ACTIVE also waits for ``tRC``. The first WRITE after a READ waits ``CL + 2`` cycles, so the two never drive the data pins at once. ``dqm`` is low except during initialization.
+One burst of ``w`` words runs as ACTIVE, ``w`` READ or WRITE commands on consecutive cycles from 3 cycles after it, PRECHARGE 1 cycle after the last READ or 2 after the last WRITE, and a wait of ``tRP``. PRECHARGE also waits for ``tRAS`` after ACTIVE, and the next ACTIVE for ``tRC``. The first WRITE after a READ waits ``CL + 2`` cycles, so the two never drive the data pins at once. ``dqm`` is low except during initialization.
 
 Initialization after configuration is 200 us of NOP with ``cke`` and ``dqm`` high, PRECHARGE of all banks, eight AUTO REFRESH commands and LOAD MODE REGISTER with burst length 1 and CAS latency ``CL``. The part is then refreshed once every 1,500 cycles (``REFRESH_INTERVAL``).
 
-A due refresh waits only for the burst in progress, and the burst granted ahead waits behind it. The longest wait is a 32-word write taken as the refresh comes due, whose REFRESH leaves 38 cycles after the ACTIVE, so the gap between refreshes is at most 1,538 cycles (15.38 us) against the 1,562 cycles (15.625 us) that 4,096 refreshes in 64 ms allow.
+A due refresh waits only for the burst in progress, and the burst granted ahead waits behind it. The longest wait is a 32-word write taken as the refresh comes due, whose REFRESH leaves 38 cycles after the ACTIVE, so the gap between refreshes is at most 1,537 cycles (15.37 us) against the 1,562 cycles (15.625 us) that 4,096 refreshes in 64 ms allow.
 
 Timing figures of the part, all assumed (a common -7 speed grade at 100 MHz), are parameters of ``sdram_controller``:
 
@@ -84,7 +84,7 @@ A burst counts as in flight until two cycles after its last word is written, so 
 
 Bursts are granted one at a time, one burst ahead of the controller. Readers are served round-robin from the one after the last grant. The host writer is granted when it asks and either two reader bursts have gone since its last grant or no reader asks. Refresh comes first whenever it is due.
 
-A full read burst takes 36 cycles (88.9%) and a full write burst 37 (86.5%). When every reader asks, a round of two reader bursts and one writer burst moves 384 bytes in 109 cycles (352 MB/s), of which the writer gets 117 MB/s against the 90 MB/s that the host needs, and the readers 235 MB/s against 90.
+From one ACTIVE to the next, a full read burst takes 37 cycles (86.5%) and a full write burst 38 (84.2%). When every reader asks, a round of two reader bursts and one writer burst moves 384 bytes in 112 cycles (343 MB/s), of which the writer gets 114 MB/s against the 90 MB/s that the host needs, and the readers 229 MB/s against 90.
 
 The ring sends stored (1), refused (2), aborted (3, payload ``0x4000``, bit 14 ``ABORTED``) and released (6) events to the host unit. Events wait for room in the host's event FIFO and are never dropped.
 

@@ -76,7 +76,7 @@ First cycle after reset
 
 At the top level the first access after an engine reset comes about 5,700 cycles after the release, so every crossing port is tested at unit level (``make -C sim first-cycle``), through the owning unit or the primitive with the instance's parameters. Each test holds one domain's reset, the other's or both at a random point of random traffic, releases them as the top level's synchronizers do, and offers a transfer in the first cycle after. It checks at every near edge that ready is low in the port's own reset and the cycle after and at most three near edges into the far side's reset, that a transfer offered in the first cycle is delivered intact once or held off, and that the port is usable again within its bound. The phase sweeps also check that ready changes only at a near edge or as the near reset asserts.
 
-``frame_fifo_phases`` resets each side of a full frame FIFO at each sixteenth of the other's period, writing and reading in the first cycle allowed, and every frame must be read whole and in order. ``frame_fifo_strict`` (ready refused from the first edge after a far reset), the ``frame_fifo_early`` and ``frame_fifo_head_timing`` runs (a read that the FIFO refuses) and ``reader_phase`` are listed known failures. The ``output_*`` runs reset the output path testbench in each phase and purge it from the first cycle after an engine reset, and ``output_engine_*`` leave out the link resets. Reset sequencing itself is not tested here. ``make -C sim/first_cycle planted`` and ``planted-phases`` build the tests on copies of ``rtl/`` with one fault each and pass only when every listed run of every fault fails. At 4475d67 the first caught 25 of 26 faults, with ``control_link_reset_unmarked`` a known miss.
+``frame_fifo_phases`` resets each side of a full frame FIFO at each sixteenth of the other's period, writing and reading in the first cycle allowed, and every frame must be read whole and in order. ``frame_fifo_strict`` (ready refused from the first edge after a far reset), the ``frame_fifo_early`` and ``frame_fifo_head_timing`` runs (a read that the FIFO refuses) and ``reader_phase`` are listed known failures. The ``output_*`` runs reset the output path testbench in each phase and purge it from the first cycle after an engine reset, and ``output_engine_*`` leave out the link resets. Reset sequencing itself is not tested here. ``make -C sim/first_cycle planted`` and ``planted-phases`` build the tests on copies of ``rtl/`` with one fault each and pass only when every listed run of every fault fails.
 
 Reset sweeps and bounded checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
