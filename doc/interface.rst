@@ -23,7 +23,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - The read is dropped and counted in ``REPLIES_DROPPED``.
      - Host port, Packets
    * - reply waiting while the host keeps writing
-     - The read burst ends once a reply has waited 64 read cycles, and the reply goes out.
+     - The read burst ends once a reply has waited 64 read cycles, and the reply goes out when ``txe_n`` is low.
      - Host port, Bridge interface
    * - register read behind a data packet that waits for FIFO room
      - The read is answered once the packet is forwarded, or dropped at the packet timeout.
@@ -82,18 +82,12 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - resend flag against new frames
      - A resend rewinds the send pointer once for each acknowledged number. New frames wait until the replayed ones have gone, so frames leave in sequence order.
      - Link, Transmitter rules
-   * - SDRAM-domain reset while the link is disabled and slots wait on full
-     - The rings are purged, so the slots end their segments, the
+   * - SDRAM-domain reset while the link is disabled and slots wait on full rings
+     - The rings are purged, so the slots end their segments, the abort finishes and its images are reported aborted without waiting for the link.
      - Decoder specification, Output path, Resets
-   * - rings
-     - abort finishes and its images are reported aborted without waiting for the link.
-     -
-   * - late beat of an image that left the list against a later image with its
-     - The number stays fenced until the link's fence answer, which
+   * - late beat of an image that left the list against a later image with its link image number
+     - The number stays fenced until the link's fence answer, which follows every beat of the earlier image, so the beat matches no listed image and is dropped.
      - Link, Number fence
-   * - link image number
-     - follows every beat of the earlier image, so the beat matches no listed image and is dropped.
-     -
    * - beat whose segment index the image has not handed out
      - The beat is dropped and not counted.
      - Link, Acknowledged segments

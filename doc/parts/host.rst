@@ -8,7 +8,7 @@ Bridge interface
 
 Every bridge signal passes an I/O register. ``be`` is driven ``1111`` and ignored on reads, and ``bridge_reset_n`` and ``bridge_wakeup_n`` are held high.
 
-- Reading. A word moves at an edge where ``rd_n`` and ``rxf_n`` are both low at the pins. The port drives ``oe_n`` low in the first cycle of a read and ``rd_n`` low from the second, keeps both low while ``rxf_n`` stays low, its buffer has room for eight more words and no reply has waited for more than 64 read cycles, then raises them together and waits two cycles for the words in flight.
+- Reading. A word moves at an edge where ``rd_n`` and ``rxf_n`` are both low at the pins. The port drives ``oe_n`` low in the first cycle of a read and ``rd_n`` low from the second, keeps both low while ``rxf_n`` stays low, its buffer has room for eight more words and no reply has waited for more than 64 read cycles, then raises them together and waits two cycles for the words in flight. While ``txe_n`` is high the reply waits, and reading goes on in bursts of at most 64 read cycles.
 - Writing. A word moves at an edge where ``wr_n`` and ``txe_n`` are both low at the pins. A reply starts with ``oe_n`` high for at least a cycle, drives each word with ``wr_n`` low for one cycle and keeps one word in flight, so a word takes five cycles. After the last word ``siwu_n`` pulses low for one cycle.
 
 Packets
@@ -35,21 +35,21 @@ Command Name           Payload  Payload words
 5       register read  1        register address (bits 11:0; bits 31:12 ignored)
 ======= ============== ======== =============
 
-A header with another command, non-zero bits 11:9 or a payload length that its command does not allow is a bad word, and so is any word where the port expects a header. Bad words are dropped and counted (``BAD_WORDS``), and the port keeps looking for a header. The only packet from card to host is the reply to a register read: a header with command 5 and length 2, then the register address (bits 11:0) and the data. Replies leave in the order of the reads. The reply buffer holds five replies, and a read that finds it full is dropped and counted (``REPLIES_DROPPED``).
+A header with another command, non-zero bits 11:9 or a payload length that its command does not allow is a bad word, and so is any word where the port expects a header. Bad words are dropped and counted (``BAD_WORDS``), and the port keeps looking for a header. The only packet from card to host is the reply to a register read: a header with command 5 and length 2, then the register address (bits 11:0, bits 31:12 zero) and the data. Replies leave in the order of the reads. The reply buffer holds five replies, the one being sent included, and a read that finds it full is dropped and counted (``REPLIES_DROPPED``). A reply whose data word alone is left to send no longer counts.
 
 Images
 ~~~~~~
 
 Every image start packet takes the next 16-bit host image number (``NEXT_IMAGE``), from 0 at configuration, wrapping at 65,536 and cleared by no reset. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. An image start while another image is being received aborts that image first. An image abort aborts the image being received and is ignored when none is.
 
-An image that the ring cannot hold is refused and its data words discarded at full rate. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. In every case the image's number is used and its log entry shows refused. The host should read ``FREE_SPACE`` before an image start. Bit 31 is set until the ring has taken every image start that the port has forwarded (both counts modulo 64 in the snapshot). After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles until a ring snapshot taken while the SDRAM side is ready arrives, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
+An image that the ring cannot hold is refused and its data words discarded at full rate. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. A start that the port refuses leaves no image being received, so the payload words of its data packets count as bad words. In every case the image's number is used and its log entry shows refused. The host should read ``FREE_SPACE`` before an image start. Bit 31 is set until the ring has taken every image start that the port has forwarded (both counts modulo 64 in the snapshot). After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles until a ring snapshot taken while the SDRAM side is ready arrives, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
 
-The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, then drops the packet and aborts its image. An incomplete packet with no word waiting for 100,000 cycles (1 ms) is cut off: its image is aborted, its log entry gets the timeout bit, and later words of the packet are bad words.
+The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, then drops the packet and aborts its image. An incomplete packet with no word waiting for 100,000 cycles (1 ms) is cut off, and later words of the packet are bad words. A cut data packet aborts its image, whose log entry gets the timeout bit. A cut register or start packet aborts no image and is only counted.
 
 Registers
 ~~~~~~~~~
 
-Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and writes to them are ignored. A write to a register marked "key" takes effect only when the register write packet just before it wrote ``0x4B45593A`` to ``KEY``, and any register write packet uses up the key. A protected write without the key is refused, counted (``PROTECTED_REFUSED``) and flagged in ``PORT_STATUS``.
+Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and writes to them are ignored. Bits that a register's fields do not name read 0. A write to a register marked "key" takes effect only when the register write packet just before it wrote ``0x4B45593A`` to ``KEY``, and any register write packet uses up the key. A protected write without the key is refused, counted (``PROTECTED_REFUSED``) and flagged in ``PORT_STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and
      - ``CONTROL``
      - RW key
      - 0x00000100
-     - 0 bridge reset, 1 sdram reset, 2 engine reset, 3 link reset, 8 link enable
+     - 0 bridge reset, 1 sdram reset, 2 engine reset, 3 link reset, 8 link enable (Link, Training and sync word)
    * - 0x003
      - ``KEY``
      - W
@@ -173,12 +173,12 @@ Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and
      - ``FLASH_COMMAND``
      - RW key
      - 0
-     - write: 1 read page, 2 program page, 3 erase sector; read: 0 busy, 1 refused, 2 timeout
+     - write: bits 1:0 select the command (0 none, 1 read page, 2 program page, 3 erase sector), bits 31:2 are ignored; read: 0 busy, 1 refused, 2 timeout
    * - 0x032
      - ``REBOOT``
      - W key
      - -
-     - write 1 to drive PROGRAMN low
+     - write 1 to drive PROGRAMN low, other values are ignored
    * - 0x100
      - ``FLASH_BUFFER``
      - RW
@@ -217,7 +217,7 @@ Bit   Meaning
 Status log
 ~~~~~~~~~~
 
-The log keeps the last 256 images, entry ``i`` holding image number ``i mod 256``. The port writes an entry at the image start packet and updates it from the status events of the SDRAM and control units. An event whose number does not match its entry's number is ignored.
+The log keeps the last 256 images, entry ``i`` holding image number ``i mod 256``. Entries read 0 (empty) after configuration. The port writes an entry at the image start packet and updates it from the status events of the SDRAM and control units. An event whose number does not match its entry's number is ignored.
 
 ===== ===== ========
 Bits  Width Field
@@ -229,7 +229,7 @@ Bits  Width Field
 21    1     the port aborted the image on a packet timeout
 ===== ===== ========
 
-``LOG_MASK`` bits 15:1 hold the error codes of the image as a mask (bit ``c`` for code ``c``), and bit 0 is always 0. State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``), and released sets bit 19 in any state. The image counters count changes of state, so an image counts once even when two units report it.
+``LOG_MASK`` bits 15:1 hold the error codes of the image as a mask (bit ``c`` for code ``c``), and bit 0 is always 0. State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``), and released sets bit 19 in any state. Bit 19 comes only from the ring's released event, which an image aborted while received or lost in an SDRAM-domain reset never gets. The image counters count changes of state, so an image counts once even when two units report it.
 
 Flash window
 ~~~~~~~~~~~~
@@ -271,8 +271,8 @@ The device loads the golden image at power-up. When the image at a boot address 
 Resets
 ~~~~~~
 
-A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse from flops that the reset itself does not clear.
+A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse from flops that the reset itself does not clear. The pulse starts 4 cycles after the write's last word moves at the pins, and the synchronizer and both reset copies assert the reset at once. Words that the port reads in those 4 cycles are lost without a count (a read gets no reply, a start packet is lost and its data words count as bad words), and more when words ahead of the write wait in the receive buffer. The host therefore sends the write only once its earlier packets have been taken (for example once a read sent before it has been answered), and sends nothing behind it until 5 cycles (50 ns) after its last word has moved.
 
 The bridge pins go idle and an unfinished reply is lost. The image being received is aborted, and the port's first word after the reset is an abort word that re-bases the start count. The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flushes finish, and events queued at the reset are lost, so a log entry may keep an older state. Registers and bridge counters return to their reset values, ``NEXT_IMAGE`` and the status log keep their contents, and the rest of a cut packet counts as bad words.
 
-``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part, and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted, in a sweep of the 256 entries that runs to its end even when the SDRAM side returns sooner. A step takes five bridge cycles, so the sweep ends about 13 us after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again, control has acknowledged the memory abort and the sweep has ended, so a start sent once bit 0 reads set is never refused for the loss.
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part, and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted, in a sweep of the 256 entries that runs to its end even when the SDRAM side returns sooner. A bridge-domain reset ends the sweep, and entries it has not reached keep their state. A step takes five bridge cycles, so the sweep ends about 13 us after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again, control has acknowledged the memory abort and the sweep has ended, so a start sent once bit 0 reads set is never refused for the loss.

@@ -80,7 +80,7 @@ CRC-32 has polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflectio
 Training and sync word
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The transmitter trains after every link-domain reset and whenever credit messages stop for the credit timeout: 1,024 training words (6.8 us), one sync word, then idle words until a credit message is accepted. In the training word the even data pairs send ``0011`` and the odd pairs ``1100``, the word ``0xAA_AAAA_A555_5555``.
+The transmitter trains after every link-domain reset and whenever credit messages stop for the credit timeout: 1,024 training words (6.8 us), one sync word, then idle words until a credit message is accepted. While ``link_enable`` is low the transmitter sends only idle words, and once it is set the link trains in the same way, with a sync word of the current epoch, a training that ``RETRAINS`` does not count. In the training word the even data pairs send ``0011`` and the odd pairs ``1100``, the word ``0xAA_AAAA_A555_5555``.
 
 ===== ===== ========
 Bits  Width Field
@@ -207,7 +207,7 @@ The answer leaves through the beat port behind every beat that it covers, so it 
 Module ports
 ~~~~~~~~~~~~
 
-``link_core`` holds all link logic in the link domain. Its ports are the four frame FIFOs' read sides (``frame_available``, ``frame_read``, ``frame_data``, ``frame_flushing``, one per engine), ``tx_word`` and ``tx_framing`` to ``link_phy``, ``credit_sample`` from it, the acknowledged-segment stream and ``fence_request`` of the unit interfaces, ``link_enable`` (a bridge-domain level, low holds the transmitter in training), and ``link_state`` (0 training, 1 waiting for a credit message, 2 running), ``link_trained``, ``link_epoch`` and ``link_counters`` (tokens sent in new frames, frames resent, retrains).
+``link_core`` holds all link logic in the link domain. Its ports are the four frame FIFOs' read sides (``frame_available``, ``frame_read``, ``frame_data``, ``frame_flushing``, one per engine), ``tx_word`` and ``tx_framing`` to ``link_phy``, ``credit_sample`` from it, the acknowledged-segment stream and ``fence_request`` of the unit interfaces, ``link_enable`` (a bridge-domain level), and ``link_state`` (0 training, 1 waiting for a credit message, 2 running), ``link_trained``, ``link_epoch`` and ``link_counters`` (tokens sent in new frames, frames resent, retrains).
 
 ``link_phy`` holds the I/O gearing (the 16 ODDRX2F, the credit input and its sampling register on ``link_clock``). Its ``phy_reset`` is the clock block's ``gearing_reset``, released with the link clock divider while the edge clock is stopped, and a link-domain reset does not reach it.
 
