@@ -222,7 +222,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - A sparse 24-group image coding 40 clusters waits 429 cycles for its first section word behind a table read and is 3.2 us short of 340 M tokens/s.
      - medium
      - The parse hold keeps the parser's reads behind a first load that has its banks (c6a172f). A later load of an image with a number can still wait for a table chunk.
-     - ``make -C sim/control upgrade-budget``: ``sparse_planes_p1`` meets its budget with 0.9 us to spare at c6a172f (3.2 us short before); top-level rate case ``small_p1``
+     - ``make -C sim/control upgrade-budget`` (``sparse_planes_p1``); top-level rate case ``small_p1``
    * - 42
      - No test puts both profiles into the two banks of one engine.
      - low
@@ -232,7 +232,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - ``profile1_rate_small`` never loads a 40-cluster section near 18,432 tokens.
      - low
      - The full-length case ``small_p1``: 32 images of 24 groups, each with all 40 clusters, 18,432 to about 19,100 tokens.
-     - ``sim-full-upgrade`` ``small_p1``, 344.5 M tokens/s at c6a172f
+     - ``sim-full-upgrade`` ``small_p1``
    * - 44
      - The growth limit is checked on whole modules, which hide the map write fold's +18.8%.
      - low

@@ -73,14 +73,14 @@ Bits  Field
 35    zero
 ===== ========
 
-Each FIFO exports ``write_free`` in the sdram domain, and a reader starts a burst of ``w`` words only while ``write_free`` is at least ``w`` plus the words of its bursts in flight.
+Each FIFO exports ``write_free`` in the sdram domain for the readers' burst rule (SDRAM, Readers and arbitration).
 
 Resets across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An engine-domain reset is carried to the SDRAM domain as a four-phase abort request (``engine_abort_request`` and ``engine_abort_ack``), raised by ``control`` from reset until acknowledged. ``sdram`` acknowledges once it has cancelled its readers, flushed the fetch FIFOs and released and reported aborted every image sent to the engine domain, and ``control`` sends no read request before the acknowledgement.
+An engine-domain reset is carried to the SDRAM domain as a four-phase abort request (``engine_abort_request`` and ``engine_abort_ack``), raised by ``control`` from reset until acknowledged (SDRAM, Resets). ``control`` sends no read request before the acknowledgement.
 
-An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request`` and ``memory_abort_ack``, raised by ``sdram``). ``control`` acknowledges once every active segment has ended aborted and its scheduler, image list, table builder and banks are clear, and reports the touched images aborted. ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The engine has no abort input of its own, because its slot readers report the flush of their FIFOs.
+An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request`` and ``memory_abort_ack``, raised by ``sdram``, acknowledged as Control, Status and resets gives). ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The engine has no abort input of its own, because its slot readers report the flush of their FIFOs.
 
 Control to engine (engine domain)
 ---------------------------------

@@ -47,7 +47,7 @@ Table builder
 
 The builder copies the section into a 2,048-word buffer, which keeps the tag of its image, and decodes it as the words land. It checks every rule of the entropy-code section in the model's order and stops at the first error. It writes the image settings and the cluster map first, then each cluster's settings and its 64 alias entries while the next cluster is read.
 
-The alias builder pairs one cluster in 65 cycles while the next is classified, and the port needs ``1 + C + 65 N`` writes for ``N`` clusters and ``C`` contexts. The job time ``B`` of a sparse 24-group section of 36 clusters is 2,789 cycles (31.0 us) from the first word, and of the longest section (3 planes, LZ77, 36 explicit 64-symbol distributions) 3,519 cycles (control unit's out-of-context run record, run 25).
+The alias builder pairs one cluster in 65 cycles while the next is classified, and the port needs ``1 + C + 65 N`` writes for ``N`` clusters and ``C`` contexts. The job time ``B`` of a sparse 24-group section of 36 clusters is 2,789 cycles (31.0 us) from the first word, and of the longest section (3 planes, LZ77, 36 explicit 64-symbol distributions) 3,519 cycles.
 
 With two banks per engine, the tables of image ``k + 2`` load while the engines decode image ``k + 1``. An image of ``T`` tokens keeps the engines busy at 340 M tokens/s when ``B + L + t <= T / 340 M``, where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 16,340`` tokens plus 340 tokens for every microsecond of ``L``, and for the longest section 19,100 tokens.
 

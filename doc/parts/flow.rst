@@ -1,7 +1,7 @@
 Implementation flow
 -------------------
 
-The flow is Verilator for lint, Yosys with ``read_slang`` and ``synth_ecp5`` for synthesis, nextpnr-ecp5 with the static placer and a floorplan for place and route, and ``ecppack``. Every step is a make target, and every result lands in ``build/``, which is not committed.
+The flow is Verilator for lint, Yosys with ``read_slang`` and ``synth_ecp5``, nextpnr-ecp5 with the static placer and a floorplan, and ``ecppack``. Every step is a make target, and every result lands in ``build/``, which is not committed.
 
 ``make ci`` runs ``lint`` (both configurations), ``test`` (``pytest`` over ``model/`` and ``tests/``), ``synth`` with the pin check, ``pack`` (nextpnr ``--pack-only``), ``sim-short`` and ``sim-short-upgrade`` (the model self-tests, the short top-level tests, the boot test and the first-cycle set), then ``ci-profile-mix`` and ``mutants``. ``make release`` runs ``flow/release.sh`` on a clean checkout: ``make -k -j4 ci`` and ``cases``, then side by side ``pnr-seeds`` followed by ``pnr-seeds-upgrade`` and ``flash``, ``sim-full``, ``sim-full-upgrade``, ``coverage``, ``sim-icarus``, ``sim-netlist`` and ``model``, with a summary of every step in ``build/release/summary.md``. ``make pnr`` places and routes the committed seed and runs the timing report, the region, crossing and skew checks, ``ecppack`` and the placement picture. ``make flash`` packs both builds' committed-seed routes with ``flow/pack_flash.py`` and reads the image back with ``flow/check_flash.py``.
 

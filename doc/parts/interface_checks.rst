@@ -1,7 +1,7 @@
 Interface checks
 ----------------
 
-Four internal interfaces are checked by checker modules in ``sim/checks``, bound to the RTL module, reading only its ports and written from the specification, because a port can keep its rule by chance of the stimulus:
+Four internal interfaces are checked by checker modules in ``sim/checks``, bound to the RTL module, reading only its ports and written from the specification:
 
 - ``engine_loop_checks`` (``engine_loop``): an assignment is accepted only for a slot whose reader is idle and whose previous done beat has moved, ``slot_busy`` covers a reader that is not idle and a slot owed a done beat, and every ``start`` follows one accepted assignment.
 - ``engine_port_checks`` (``engine``): ``slot_busy`` rises two cycles after an assignment beat and holds until two cycles after the done beat, and ``assign_ready`` and ``done_valid`` are low in reset and ``assign_ready`` for two cycles after it.

@@ -17,4 +17,4 @@ Link testbenches
 
 ``make -C sim/link test`` runs ``tb_link`` in 22 settings, among them engine-domain resets, purges, link resets and fences, with mover models feeding the four frame FIFOs, a line model with delay and bit errors and a receiver model. It checks every segment's frames and beats, and asserts in every cycle that ``send_seq`` stays inside ``[ack_seq, top_seq]``, that the replay buffer holds at most 16 frames from ``beat_seq``, that the framer never fills the slot being sent, that an expired acknowledgement timer has frames outstanding and that the gearbox insert position stays below 56 bits. The basic run's frames match ``model/link.py`` bit for bit. Its planted faults must fail, and the fence answered early is a listed known failure.
 
-``make -C sim/output_path test`` drives the loop side of all four engines' rings as the loop does, with each engine's rings and mover wired as in ``engine`` and each feeding its own ``frame_fifo``, read by ``link_core`` and the receiver model or by a reader model that reads as the framer does. It checks every frame against the segments written (kind, exact count, index, identity, result, error, tokens, zero payload past the last token), every FIFO entry against the entries written in order, the port rules of the frame FIFO and ``output_pending``, the reset frame and abort frames after each kind of reset, and the beats, and compares every run's frames bit for bit with ``model/link.py`` in ``check_frames.py``. Its runs cover every segment length residue mod 3 and mod 84, six slots cutting frames together, a full FIFO, slow receivers, line errors, rates, resets of each domain, purges, block RAM primitives and planted faults. Known failures are listed with the only errors they may show. ``make -C sim/engine_io output_path`` runs the rings and mover of one engine against a behavioural loop and a frame FIFO model, and checks every head and tokens entry, the frames of cut and purged segments, FIFO room, the first flushing cycle and ``output_pending``, with two purges in which every slot must end its segment within 3,000 cycles.
+``make -C sim/output_path test`` drives the rings of all four engines as the loop does, each engine's rings and mover feeding its own ``frame_fifo``, read by ``link_core`` and the receiver model or by a model of the framer's reads. It checks every frame against the segments written (kind, exact count, index, identity, result, error, tokens, zero payload past the last token), every FIFO entry in order, the port rules of the frame FIFO and ``output_pending``, the reset and abort frames after each kind of reset and the beats, and ``check_frames.py`` compares every run's frames bit for bit with ``model/link.py``. Its runs cover every segment length residue mod 3 and mod 84, six slots cutting frames together, a full FIFO, slow receivers, line errors, rates, resets of each domain, purges, block RAM primitives and planted faults. Known failures are listed with the only errors they may show. ``make -C sim/engine_io output_path`` runs one engine's rings and mover against a behavioural loop and frame FIFO, and checks every head and tokens entry, the frames of cut and purged segments, FIFO room, the first flushing cycle and ``output_pending``, with two purges in which every slot must end its segment within 3,000 cycles.

@@ -7,16 +7,7 @@ The model in ``model/`` is the executable form of the codestream format, in the 
 
 ``encode`` cuts each group plane into bands of whole block rows of at most ``max_segment_tokens`` (1,024 by default, 4,096 in the small committed cases) and sorts the table largest first, deterministically for any number of workers.
 
-================================================== ========
-Command                                            Result
-================================================== ========
-``python3 -m model decode CODESTREAM --out FILE``  expected-token file (``--workers N`` decodes segments in parallel, ``--upgrade`` accepts profile 1)
-``python3 -m model encode SPEC.json OUT``          codestream from a JSON description
-``python3 -m model gen-cases --out DIR [--large]`` case set, ``manifest.json``, ``cases.list`` and ``README`` in ``DIR``
-``python3 -m model check-manifest DIR``            recomputes every SHA-256 and exits with 1 on a mismatch or a missing file
-``python3 -m model tables CODESTREAM --out FILE``  table-port writes of the image's tables (``--upgrade`` accepts profile 1)
-``python3 -m model case-load DIR CASE...``         tokens, clusters and link words of generated cases
-================================================== ========
+``python3 -m model`` takes the commands ``decode CODESTREAM --out FILE`` (the expected-token file, ``--workers N`` in parallel, ``--upgrade`` for profile 1), ``encode SPEC.json OUT``, ``gen-cases --out DIR [--large]``, ``check-manifest DIR`` (exit 1 on a mismatch or a missing file), ``tables`` and ``case-load``, each described by ``--help``.
 
 ``make cases`` runs ``gen-cases --out build/cases --large`` and then ``check-manifest build/cases --manifest tests/cases/manifest.json --large``, which recomputes every SHA-256 and fails on a mismatch, a missing file or no file checked. ``MODEL_WORKERS`` (default 6) sets the processes used for the rate cases.
 
@@ -43,24 +34,24 @@ Case set
 
 The worst-case set has high-entropy groups, long LZ77 copies (one of 16,383 values), every cluster in use and images of 24 and 35 groups, and the corrupted set breaks every header field, section rule, table rule and segment-level check. The profile-1 cases were fixed before the upgrade image's RTL, with 40 clusters, the header limits and ``profile1_refused``, which the shipping image must refuse.
 
-The committed cases total about 2.8 MB. ``make cases`` makes the rate cases into ``build/cases``:
+The committed cases total about 2.8 MB. ``make cases`` makes the rate cases into ``build/cases``, with their sizes and tokens in the manifest:
 
-================ ====================================== ========== ========== ============
-Rate case        Contents                               Bytes      Tokens     Bits a token
-================ ====================================== ========== ========== ============
-rate_even        2048x2048, 2 planes, every group alike 1,853,892  7,580,041  1.957
-rate_skewed      8 images of 768x512, 3 planes, 4 of 24 381,028    1,741,308  1.751
-                 groups hold 90.2 to 90.4% of tokens
-rate_lz77        2048x2048, 61% of values copied        955,704    4,087,756  1.870
-rate_dense       2048x2048, 3 planes                    6,818,224  12,327,444 4.425
-rate_alternating 2240x2240 and 792x792, 3 planes, in    18,354,300 33,180,573 4.425
-                 the order 8.16, 1.02, 8.16, 1.02 MB
-rate_sparse      20 images of 1376x1008 and 1248x880, 3 83,280     1,164,960  0.572
-                 all-zero planes, added after the RTL
-rate_mixed       5 images of 768x512, 3 planes, a       395,688    1,663,438  1.903
-                 quarter dense, added after the RTL
-rate_small       64 images of 768x512, 3 sparse planes, 149,440    1,268,843  0.942
-                 added after the RTL
-================ ====================================== ========== ========== ============
+================ ====================================================== ============
+Rate case        Contents                                               Bits a token
+================ ====================================================== ============
+rate_even        2048x2048, 2 planes, every group alike                 1.957
+rate_skewed      8 images of 768x512, 3 planes, 4 of 24 groups hold     1.751
+                 90.2 to 90.4% of tokens
+rate_lz77        2048x2048, 61% of values copied                        1.870
+rate_dense       2048x2048, 3 planes                                    4.425
+rate_alternating 2240x2240 and 792x792, 3 planes, in the order 8.16,    4.425
+                 1.02, 8.16, 1.02 MB
+rate_sparse      20 images of 1376x1008 and 1248x880, 3 all-zero        0.572
+                 planes, added after the RTL
+rate_mixed       5 images of 768x512, 3 planes, a quarter dense, added  1.903
+                 after the RTL
+rate_small       64 images of 768x512, 3 sparse planes, added after the 0.942
+                 RTL
+================ ====================================================== ============
 
 ``rate_sparse`` alternates its two image sizes, and its group planes are 256 tokens (full), 192 (right edge), 224 (bottom edge) and 168 (corner group). The profile-1 rate cases (``profile1_rate_even``, ``_skewed``, ``_lz77``, ``_sparse``, ``_small`` and ``_dense``) have the same parameters under other seeds, with their tokens and link load in ``runs/cases-profile1-eea81dc.md``. ``small_p1`` (``sim/top/make_small_upgrade.py``, in ``sim-full-upgrade``) is 32 profile-1 images of 24 groups coded with all 40 clusters, of 18,432 to about 19,100 tokens, added after the RTL. ``hybrid_uint_split`` refuses values of 2^18 or more, and streams with such values come from the raw writer.

@@ -123,16 +123,16 @@ Resets
 
 Each side of a frame FIFO takes the other side's reset through its reset crossing, and a reset of either side flushes both sides.
 
-- **Engine-domain reset.** The rings, movers and FIFOs are flushed, so no frame that was unread at the reset is sent, except one whose reading ends within about four link cycles of the reset, ahead of the reset frame. A build is dropped when the framer sees its FIFO's ``read_flushing`` high between its head read and its publication, and its reads stop a cycle later, after the flush has cleared the read pointer. A rise of any ``read_flushing`` sets a pending reset frame and stops new takes, and the reset frame (Link, Frames) is published once no build is in flight, a slot is free and four link cycles have passed since the last rise. The four FIFOs of one engine-domain reset normally give one reset frame. A flush under way when a link-domain reset is released gives none, and when the two resets meet (an engine reset during a link reset's flush, or a link reset within about 30 link cycles after it) the new epoch stands in for the reset frame. Control reports every open image aborted and fences every link image number. ``output_pending`` is low after the reset, and ``ring_room`` is low while it is high.
+- **Engine-domain reset.** The rings, movers and FIFOs are flushed, so no frame that was unread at the reset is sent, except one whose reading ends within about four link cycles of the reset, ahead of the reset frame. A build is dropped when the framer sees its FIFO's ``read_flushing`` high between its head read and its publication, and its reads stop a cycle later, after the flush has cleared the read pointer. A rise of any ``read_flushing`` sets a pending reset frame and stops new takes, and the reset frame (Link, Frames) is published once no build is in flight, a slot is free and four link cycles have passed since the last rise. The four FIFOs of one engine-domain reset normally give one reset frame. A flush under way when a link-domain reset is released gives none, and when the two resets meet (an engine reset during a link reset's flush, or a link reset within about 30 link cycles after it) the new epoch stands in for the reset frame. ``output_pending`` is low after the reset, and ``ring_room`` is low while it is high.
 - **SDRAM purge.** ``ring_purge`` starts a flush of the rings, as above. Whole frames already in a FIFO are sent, and each abort frame gives its beat.
-- **Link-domain reset.** The FIFOs and the replay buffer are flushed and the epoch advances. The engine side flushes on the rise of ``frame_flushing``, and each cut segment ends with an abort frame in the new epoch. Control marks every listed image with a segment handed out as touched and retires it aborted once its segments have ended. Segments of a touched image that are handed out after the reset reach the receiver as new segments of the new epoch, and the host sees the image aborted.
+- **Link-domain reset.** The FIFOs and the replay buffer are flushed and the epoch advances. The engine side flushes on the rise of ``frame_flushing``, and each cut segment ends with an abort frame in the new epoch. Control's part is in Control, Link acknowledgements.
 
 No port accepts a transfer while the logic behind it is in reset. ``write_room`` is low while ``write_flushing`` is high, and ``read_frame`` is low while ``read_flushing`` is high. Writes that reach the FIFO while it flushes are dropped, and a frame whose entries were partly dropped is never published.
 
 Ports of the engine
 ~~~~~~~~~~~~~~~~~~~
 
-An engine drives its FIFO's write side and gives control one level, and ``link_clock`` and ``link_reset`` are no longer engine ports. ``link_core`` takes the four FIFOs' read sides (Link, Module ports), and ``decoder_core`` holds the FIFOs as ``frame_fifos[e].fifo``.
+An engine drives its FIFO's write side and gives control one level. ``link_core`` takes the four FIFOs' read sides (Link, Module ports), and ``decoder_core`` holds the FIFOs as ``frame_fifos[e].fifo``.
 
 ================== ===== ========= ========
 Port               Width Direction Meaning

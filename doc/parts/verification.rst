@@ -1,7 +1,7 @@
 Verification
 ------------
 
-Two independent checks stand beside the Python model. The format tests check the model against the format note, and the top-level testbench checks the card against the model's expected tokens. Neither is written from the code it checks. Commands are given from the repository's top folder, and simulations build under ``build/sim`` with Verilator (``--binary --timing -j 4 --timescale 1ps/1ps``).
+The format tests check the Python model against the format note, and the top-level testbench checks the card against the model's expected tokens. Neither is written from the code it checks. Commands are given from the repository's top folder, and simulations build under ``build/sim`` with Verilator (``--binary --timing -j 4 --timescale 1ps/1ps``).
 
 Besides ``make test`` (the format, model and flow tests) and the short top-level tests, the unit testbenches run by hand as ``make -C sim/<unit> test`` or ``run`` (``common``, ``host``, ``sdram``, ``control``, ``engine``, ``engine_io``, ``link``), with the first-cycle set (``make -C sim first-cycle``), the interface checks' plants (``make -C sim/checks plants``), the reset sweeps (``reset-sweep``), the flush-order check (``make -C sim/crossing_proof check``), ``make -C sim sim-sparse-upgrade`` and every ``faults`` or ``planted`` target. ``make ci`` and ``make release`` run the sets that the Implementation flow section lists. A known-failures file beside a test set lists each expected failure with its reason, and the run fails when a listed test passes.
 
@@ -81,4 +81,4 @@ At the top level the first access after an engine reset comes about 5,700 cycles
 Reset sweeps and bounded checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make -C sim/link reset-sweep`` runs the link testbench with the link reset in each of 32 link cycles in a row, and ``make -C sim/output_path reset-sweep`` 40 seeds with an engine-domain reset, a link-domain reset or a purge in turn, every fourth with the receiver's buffers held, nine of which also run in ``make -C sim/link test``. Zero-delay simulation samples every synchronized word whole, so ``make -C sim/crossing_proof check`` holds the crossings to their order with SymbiYosys, with resets and clocks free. ``flush_order`` (tasks ``any_resets`` and ``resets_apart``) lets the write side of ``flush_handshake`` clear a moved pointer only while the read side is busy, and ``fifo_order`` runs a two-word ``dc_fifo`` with a ``sync_bit`` whose bits may arrive a step apart, and requires every word read to be the next one written since the last flush. ``make -C sim/crossing_proof planted`` plants the order faults in both and a binary write pointer, each of which must fail a task.
+``make -C sim/link reset-sweep`` runs the link testbench with the link reset in each of 32 link cycles in a row, and ``make -C sim/output_path reset-sweep`` 40 seeds with an engine-domain reset, a link-domain reset or a purge in turn, every fourth with the receiver's buffers held. Zero-delay simulation samples every synchronized word whole, so ``make -C sim/crossing_proof check`` holds the crossings to their order with SymbiYosys, with resets and clocks free. ``flush_order`` (tasks ``any_resets`` and ``resets_apart``) lets the write side of ``flush_handshake`` clear a moved pointer only while the read side is busy, and ``fifo_order`` runs a two-word ``dc_fifo`` with a ``sync_bit`` whose bits may arrive a step apart, and requires every word read to be the next one written since the last flush. ``make -C sim/crossing_proof planted`` plants the order faults in both and a binary write pointer, each of which must fail a task.
