@@ -7,7 +7,8 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
 - rows 34 to 40 from the interfaces changed for release 1.1: far-side reset refusal, the link-clock pipelining of the rings, framer and sender, and ``UPGRADE_SLOT`` (``runs/interface-review-7b49cdf.md``),
 - rows 41 to 45 from the field upgrade at 7b49cdf (``runs/review-upgrade-7b49cdf.md``),
 - rows 46 to 50 from the output path change (specification, Output path) through rates, depths, the frame FIFO crossing, resets and deadlock,
-- rows 51 to 54 from the changed interfaces of release 2.1 at b7664b9, each port worked under back-pressure, resets of one and two domains and a first-cycle access (``runs/review-output-path-b7664b9.md``). The cases checked there without a fault have no row.
+- rows 51 to 54 from the changed interfaces of release 2.1 at b7664b9, each port worked under back-pressure, resets of one and two domains and a first-cycle access (``runs/review-output-path-b7664b9.md``). The cases checked there without a fault have no row,
+- rows 55 onwards from the interfaces changed after release 2.1, each case worked from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +289,13 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - low
      - The specification states that the epoch stands in, and the testbench should accept it.
      - ``make -C sim/review overlap``: 15 of 44 runs fail with that message alone, listed
+   * - 55
+     - An engine-domain reset just after control hands over an image's done event, once the ring has its release, flushes the control event FIFO. The ring reports the image only released, and its log entry stays opened.
+     - high
+     - The FIFO's write side takes the bridge-domain reset, and an intake register refuses control events from the engine-domain reset to the cycle after it. An event still waiting for room at the reset (full FIFO, bridge-side flush) is lost.
+     - ``make -C sim/host run``, engine resets 0 to 35 ns after a done event; host first-cycle runs; top-level ``engine_reset_retire``
+   * - 56
+     - A bridge-domain reset cuts an erase, the part goes on erasing, and the window sends the next page read at once. The part ignores it, ``FLASH_BUFFER`` reads ``0xFF`` with no flag, and a program would be dropped and reported done.
+     - medium
+     - Every command first polls until write-in-progress is clear, within the give-up time, and a part still busy then ends the command unsent with the timeout bit.
+     - ``make -C sim/host run`` erases cut at 6 and 26 us; ``flash-window``; top-level ``flash_cut_erase``

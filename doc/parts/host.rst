@@ -254,7 +254,7 @@ Command Name         Action
 3       erase sector write enable, 64 KB block erase at ``FLASH_ADDRESS``, wait until the flash is idle
 ======= ============ ========
 
-A program or erase outside the upgrade slot is refused. It sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4 and counts in ``FLASH_REFUSED``, and the flash sees nothing. A command written while the window is busy is ignored. The window polls the flash's status register while it programs or erases and gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set. The SPI clock is 12.5 MHz, in mode 0 with commands 0x03, 0x02, 0xD8, 0x06 and 0x05 and 3-byte addresses, and write protect is held high.
+A program or erase outside the upgrade slot is refused. It sets ``FLASH_COMMAND`` bit 1 and ``PORT_STATUS`` bit 4 and counts in ``FLASH_REFUSED``, and the flash sees nothing. The window polls the flash's status register before every command and while it programs or erases, so a command waits for an erase that a bridge-domain reset cut. A poll gives up after 2^28 cycles (2.7 s, above the 2 s that a 64 KB erase may take, assumed) with the timeout bit set, and a command whose first poll gives up is not sent. The SPI clock is 12.5 MHz, in mode 0 with commands 0x03, 0x02, 0xD8, 0x06 and 0x05 and 3-byte addresses, and write protect is held high.
 
 Writing 1 to ``REBOOT`` after the key drives PROGRAMN low and holds it. The device then loads the image at the boot address of the image that ran, and the host reads ``VERSION`` bit 16 to learn which one runs. Both images are packed with ECP5 multi-boot on (``ecppack --bootaddr``):
 
@@ -274,5 +274,7 @@ Resets
 A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse from flops that the reset itself does not clear. The pulse starts 4 cycles after the write's last word moves at the pins, later while words ahead of it wait in the receive buffer, and the synchronizer and both reset copies assert the reset at once. Words read until then are lost without a count (a read gets no reply, a start packet's data become bad words). The host therefore sends such a write only once the port has taken the packets before it (an answered read shows it), and nothing behind it for 50 ns.
 
 The bridge pins go idle and an unfinished reply is lost. The image being received is aborted, and the port's first word after the reset is an abort word that re-bases the start count. The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flushes finish, and events queued at the reset are lost, so a log entry may keep an older state. Registers and bridge counters return to their reset values, ``NEXT_IMAGE`` and the status log keep their contents, and the rest of a cut packet counts as bad words.
+
+An engine-domain reset leaves the control event FIFO alone, because its write side takes the bridge-domain reset. The port refuses control events from the reset until the first cycle after it.
 
 ``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part, and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted, in a sweep of the 256 entries that runs to its end even when the SDRAM side returns sooner. A bridge-domain reset ends the sweep, and entries it has not reached keep their state. A step takes five bridge cycles, so the sweep ends about 13 us after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again, control has acknowledged the memory abort and the sweep has ended, so a start sent once bit 0 reads set is never refused for the loss.

@@ -19,7 +19,7 @@ LED Meaning
 1   sdram domain heartbeat
 2   engine domain heartbeat
 3   link trained (credit messages are being accepted)
-4   within the last 2^27 cycles of its source domain (1.3 s or more), the host unit's event FIFO took a refused or aborted event of the SDRAM unit, or an aborted event or a done event with a non-zero mask of the control unit
+4   within the last 2^27 cycles of its source domain (1.3 s or more), the host unit took a refused or aborted event of the SDRAM unit, or an aborted event or a done event with a non-zero mask of the control unit
 === ========
 
 The port's own refusals and the entries that the log sweep aborts send no event, so they leave LED 4 dark.
