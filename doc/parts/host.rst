@@ -271,7 +271,7 @@ The device loads the golden image at power-up. When the image at a boot address 
 Resets
 ~~~~~~
 
-A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse from flops that the reset itself does not clear. The pulse starts 4 cycles after the write's last word moves at the pins, later while words ahead of it wait in the receive buffer, and the synchronizer and both reset copies assert the reset at once. Words read until then are lost without a count (a read gets no reply, a start packet's data become bad words). The host therefore sends such a write only once the port has taken the packets before it (an answered read shows it), and nothing behind it for 50 ns.
+A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse from flops that the reset itself does not clear. The pulse starts 5 cycles after the write's last word moves at the pins, later while words ahead of it wait in the receive buffer, and the synchronizer and both reset copies assert the reset at once. Words read until then are lost without a count (a read gets no reply, a start packet's data become bad words). The host therefore sends such a write only once the port has taken the packets before it (an answered read shows it), and nothing behind it for 60 ns.
 
 The bridge pins go idle and an unfinished reply is lost. The image being received is aborted, and the port's first word after the reset is an abort word that re-bases the start count. The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flushes finish, and events queued at the reset are lost, so a log entry may keep an older state. Registers and bridge counters return to their reset values, ``NEXT_IMAGE`` and the status log keep their contents, and the rest of a cut packet counts as bad words.
 
