@@ -180,9 +180,9 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - The interface specification states it.
      - Receiver model; sparse top-level tests
    * - 33
-     - Any 16 frames in a row must carry 39.1 tokens on average for 340 M tokens/s, so an all-zero image 8 pixels tall reaches about 139 M tokens/s.
+     - Any 16 frames in a row must carry 39.1 tokens on average for 340 M tokens/s, so the link holds an all-zero image 8 pixels tall to about 139 M tokens/s.
      - low
-     - None. The budget is stated, and narrow images are a known issue.
+     - None. The budget is stated. Such images leave at 113 M tokens/s, held by staging refills (Budgets, Link rate).
      - Link testbench rates of 256- and 168-token segments
    * - 34
      - An engine reset during a ring read run is followed by up to three reads, and a link reset leaves ``ring_room`` high for up to four engine edges.

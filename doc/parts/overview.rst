@@ -36,7 +36,9 @@ Link rate
 
 Fourteen lanes at 600 Mb/s carry 8.4 Gb/s, and 340 million tokens of 20 bits are 6.8 Gb/s (81%). A data frame of 32 words carries 84 tokens, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at the target. A segment's last frame holds the remaining 0 to 83 tokens in a header, ``ceil(20 n / 56)`` payload words and a tail. A plane of 256 all-zero blocks is then 32 + 32 + 32 + 4 = 100 words (384 million tokens a second), and a 168-token plane 32 + 32 + 2 = 66 words (382 million).
 
-The credit window sets a second bound when segments are very short. A slot of the receiver's buffer is held for about 276 link cycles (two credit message periods) in a window-limited run, so 16 frames must carry at least 2.267 x 276 / 16 = 39.1 tokens on average to reach 340 million tokens a second. All-zero images reach 348 to 384 million tokens a second at sizes from 136 x 16,384 to 2,048 x 2,048 pixels, but an image only 8 pixels tall has segments of 16 tokens and is held to about 139 million.
+The credit window sets a second bound when segments are very short. A slot of the receiver's buffer is held for about 276 link cycles (two credit message periods) in a window-limited run, so 16 frames must carry at least 2.267 x 276 / 16 = 39.1 tokens on average to reach 340 million tokens a second. For all-zero images the link's bound is 348 to 384 million tokens a second at sizes from 136 x 16,384 to 2,048 x 2,048 pixels, and about 139 million at 8 pixels tall (segments of 16 tokens).
+
+An all-zero image 8 pixels tall (8.47 bits a token, where the 340 M target does not apply) leaves at 113.5 million tokens a second (between 20% and 80% of its tokens), 120 MB/s of codestream, with credit to spare. The scheduler's refill of 32 staged segment entries waits in the control reader behind the parser's 768-byte table read of the next image, which waits in the SDRAM round robin behind the slots' one-word bursts, so the slots idle for about 3 us after every 32 segments (``runs/short-frames-607d89e.md``).
 
 SDRAM and fetch
 ~~~~~~~~~~~~~~~
