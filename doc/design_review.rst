@@ -6,7 +6,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
 - rows 1 to 17 from the plan before any RTL, rows 18 to 25 from the revised plan, and rows 26 to 33 from two later changes (short last frames, and an image done only after the link's acknowledgement),
 - rows 34 to 40 from the interfaces changed for release 1.1: far-side reset refusal, the link-clock pipelining of the rings, framer and sender, and ``UPGRADE_SLOT`` (``runs/interface-review-7b49cdf.md``),
 - rows 41 to 45 from the field upgrade at 7b49cdf (``runs/review-upgrade-7b49cdf.md``),
-- rows 46 to 50 from the output path change (specification, Output path) through rates, depths, the frame FIFO crossing, resets and deadlock,
+- rows 46 to 50 from the output path change, through rates, depths, the frame FIFO crossing, resets and deadlock,
 - rows 51 to 54 from the changed interfaces of release 2.1 at b7664b9, each port worked under back-pressure, resets of one and two domains and a first-cycle access (``runs/review-output-path-b7664b9.md``). The cases checked there without a fault have no row,
 - rows 55 onwards from the interfaces changed after release 2.1, each case worked from the RTL.
 
@@ -77,7 +77,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 12
      - An 85-entry dual-clock ring's pointer wraps from 84 to 0 and changes six Gray bits at once, so the link can read a wrong level.
      - high
-     - Rings of 64 entries at release 2.0. The output path makes the rings single-clock, so the 85 entries of the plan return.
+     - Rings of 64 entries at release 2.0, and single-clock rings of the plan's 85 entries in the output path.
      - Ring testbenches of release 2.0; superseded by the output path (rows 46 to 50)
    * - 13
      - A retrain with undelivered frames: a sync word with the next number frees them, one with the oldest duplicates delivered frames.
@@ -182,7 +182,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 33
      - Any 16 frames in a row must carry 39.1 tokens on average for 340 M tokens/s, so the link holds an all-zero image 8 pixels tall to about 139 M tokens/s.
      - low
-     - None. The budget is stated. Such images leave at 113 M tokens/s, held by staging refills (Budgets, Link rate).
+     - None. The budget is stated, and such images leave at 113 M tokens/s (Budgets, Link rate).
      - Link testbench rates of 256- and 168-token segments
    * - 34
      - An engine reset during a ring read run is followed by up to three reads, and a link reset leaves ``ring_room`` high for up to four engine edges.

@@ -122,7 +122,7 @@ Signal               Width Meaning
 ``assign_first_row`` 4
 ``assign_rows``      4     block rows minus one
 ``assign_columns``   4     block columns minus one
-``assign_size``      18    segment bytes minus one; driven by ``control`` but not an engine port, because the reader finds the end from the last-word flag
+``assign_size``      18    segment bytes minus one, not an engine port (the reader finds the end from the last-word flag)
 ==================== ===== ========
 
 ``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy[5:0]`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The timing of ``slot_busy`` and ``assign_ready`` is given in the specification (Engine, Boundary registers and reset).

@@ -22,7 +22,7 @@ LED Meaning
 4   within the last 2^27 cycles of its source domain (1.3 s or more), the host unit took a refused or aborted event of the SDRAM unit, or an aborted event or a done event with a non-zero mask of the control unit
 === ========
 
-The port's own refusals and the entries that the log sweep aborts send no event, so they leave LED 4 dark.
+The port's own refusals and the log sweep's aborts send no event and leave LED 4 dark.
 
 Resets
 ~~~~~~

@@ -195,7 +195,7 @@ Bits Field   Meaning
 Number fence
 ^^^^^^^^^^^^
 
-A link image number is 4 bits, so it comes round after 16 images. Control fences a number whose image may still owe beats, every number after an engine-domain reset and at start-up, and hands out no fenced number until the link has answered a fence request raised after the number was fenced (Control, Number fence). The request is a level, which the link synchronizes. The link answers in these steps:
+A link image number is 4 bits, so it comes round after 16 images, and control fences a number that may still owe beats (Control, Number fence). The fence request is a level, which the link synchronizes and answers in these steps:
 
 1. It marks each of the four frame FIFOs once it has been seen with ``read_frame`` low, so every frame that was whole in a FIFO at the request has been taken by a build.
 2. Once every FIFO is marked, it takes the count of builds in flight and waits until those builds have been published or dropped and any pending reset frame has been published.

@@ -15,7 +15,7 @@ engine  engine, 90 MHz  four engines of six slots: bit readers, loop, LZ77 windo
 link    link, 150 MHz   frame FIFO read sides, framing, CRC, replay, credits, training, 4:1 output gearing
 ======= =============== ========
 
-The design departs from the plan in eight places: segments of whole block rows in place of whole group planes, the encoder's cut at 1,024 tokens, the segment table rules, the link's epoch, refusal of images that the ring cannot hold, the acknowledged abort after an SDRAM-domain reset, short last frames, and an image reported done only after the link has acknowledged it. The design review gives the case behind each change.
+The design departs from the plan in eight places, each with its case in the design review: segments of whole block rows, the encoder's cut at 1,024 tokens, the segment table rules, the link's epoch, refusal of images that the ring cannot hold, the acknowledged abort after an SDRAM-domain reset, short last frames, and an image done only once the link has acknowledged it.
 
 Budgets
 -------
@@ -31,6 +31,8 @@ Four engines at 90 MHz give 360 million turns a second. To send 340 million toke
 
 One slot decodes at most 15 million tokens a second (90 MHz / 6), and an image holds a bank in every engine that decodes one of its segments until that segment ends. An image of 22,272 tokens with one dense plane of 16,384 tokens holds its banks for 1.1 ms unsplit (about 162 million tokens a second), and for 273 us with segments of 4,096 tokens (2 x 22,272 / 273 us = 163 million). The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
 
+The engines keep 340 M tokens/s on an image that meets the condition of Control, Table builder (``B + L + t <= T / 340 M``), such as one of 24 groups or more at the encoder's cut. Smaller images are held by table loads and segment time: 160 x 128 images of full blocks (two groups, 20,480 tokens in 1,024-token segments, 0.29 bits a token) leave at 307.5 M (shipping) and 302.1 M (upgrade, 40 clusters) (``runs/two-group-rate-607d89e.md``).
+
 Link rate
 ~~~~~~~~~
 
@@ -38,7 +40,7 @@ Fourteen lanes at 600 Mb/s carry 8.4 Gb/s, and 340 million tokens of 20 bits are
 
 The credit window sets a second bound when segments are very short. A slot of the receiver's buffer is held for about 276 link cycles (two credit message periods) in a window-limited run, so 16 frames must carry at least 2.267 x 276 / 16 = 39.1 tokens on average to reach 340 million tokens a second. For all-zero images the link's bound is 348 to 384 million tokens a second at sizes from 136 x 16,384 to 2,048 x 2,048 pixels, and about 139 million at 8 pixels tall (segments of 16 tokens).
 
-An all-zero image 8 pixels tall (8.47 bits a token, where the 340 M target does not apply) leaves at 113.5 million tokens a second (between 20% and 80% of its tokens), 120 MB/s of codestream, with credit to spare. The scheduler's refill of 32 staged segment entries waits in the control reader behind the parser's 768-byte table read of the next image, which waits in the SDRAM round robin behind the slots' one-word bursts, so the slots idle for about 3 us after every 32 segments (``runs/short-frames-607d89e.md``).
+An all-zero image 8 pixels tall (8.47 bits a token, outside the 340 M target) leaves at 113.5 million tokens a second, 120 MB/s of codestream, with credit to spare. The scheduler's 32-entry staging refill waits in the control reader behind the parser's 768-byte table read of the next image, which waits in the SDRAM round robin behind the slots' one-word bursts, so the slots idle for about 3 us after every 32 segments (``runs/short-frames-607d89e.md``).
 
 SDRAM and fetch
 ~~~~~~~~~~~~~~~
@@ -52,4 +54,4 @@ An image reserves ``ceil4(length)`` bytes at its start packet, and addresses wra
 Logic
 ~~~~~
 
-The plan's estimate is about 49,000 LUTs (59%), 158 block RAMs (76%) and 8 multipliers, with the output path in the engine domain. The figures of each build are in its run record.
+The plan's estimate is about 49,000 LUTs (59%), 158 block RAMs (76%) and 8 multipliers, with the output path in the engine domain. Each build's figures are in its run record.
