@@ -4,10 +4,10 @@ Design review
 Each row is a case that broke the plan, its severity, the fix and the test or run that covers it. An open fix is listed in the known issues. The rows come from these readings:
 
 - rows 1 to 17 from the plan before any RTL, rows 18 to 25 from the revised plan, and rows 26 to 33 from two later changes (short last frames, and an image done only after the link's acknowledgement),
-- rows 34 to 40 from the interfaces changed for release 1.1: far-side reset refusal, the link-clock pipelining of the rings, framer and sender, and ``UPGRADE_SLOT`` (``runs/interface-review-7b49cdf.md``),
+- rows 34 to 40 from the interfaces changed for release 1.1 (``runs/interface-review-7b49cdf.md``),
 - rows 41 to 45 from the field upgrade at 7b49cdf (``runs/review-upgrade-7b49cdf.md``),
-- rows 46 to 50 from the output path change, through rates, depths, the frame FIFO crossing, resets and deadlock,
-- rows 51 to 54 from the changed interfaces of release 2.1 at b7664b9, each port worked under back-pressure, resets of one and two domains and a first-cycle access (``runs/review-output-path-b7664b9.md``). The cases checked there without a fault have no row,
+- rows 46 to 50 from the output path change (rates, depths, the frame FIFO crossing, resets, deadlock),
+- rows 51 to 54 from the changed interfaces of release 2.1 at b7664b9 (``runs/review-output-path-b7664b9.md``), where cases without a fault have no row,
 - rows 55 onwards from the interfaces changed after release 2.1, each case worked from the RTL.
 
 .. list-table::
@@ -288,7 +288,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - An engine-domain reset during a link-domain reset's flush, or one followed by a link reset within about 30 link cycles, gives no reset frame. The new epoch ends every segment.
      - low
      - The specification states that the epoch stands in, and the testbench should accept it.
-     - ``make -C sim/review overlap``: 15 of 44 runs fail with that message alone, listed
+     - ``make -C sim/review overlap``: 14 of 44 runs fail with that message alone, and ``link-then-engine-14``, listed, passes
    * - 55
      - An engine-domain reset just after control hands over an image's done event, once the ring has its release, flushes the control event FIFO. The ring reports the image only released, and its log entry stays opened.
      - high
@@ -299,3 +299,8 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - medium
      - Every command first polls until write-in-progress is clear, within the give-up time, and a part still busy then ends the command unsent with the timeout bit.
      - ``make -C sim/host run`` erases cut at 6 and 26 us; ``flash-window``; top-level ``flash_cut_erase``
+   * - 57
+     - 256 link-domain resets with no training between them bring the epoch round to the receiver's while it expects 49, so it keeps 49 and the link retrains without end.
+     - high
+     - The epoch advances at a reset only if the transmitter has run in it.
+     - ``make model`` (``messages-quick-resets``, ``epoch-every-reset``); ``quick-link-resets`` of ``sim/link``; top-level ``link_reset_epoch``

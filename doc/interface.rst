@@ -38,7 +38,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - The first image is aborted, then the new one starts.
      - Host port, Images
    * - image start when the ring cannot hold it
-     - The image is refused. Its data words are taken and dropped, so later packets pass.
+     - The image is refused, and its data words are dropped at full rate.
      - Host port, Images
    * - image start while the SDRAM side is not ready or the log sweep runs
      - The image is refused. A start sent once ``PORT_STATUS`` bit 0 reads set is never refused for the loss.
@@ -101,5 +101,5 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - A purge lets the copy complete. A FIFO flush abandons it, and the segment gets an abort frame after the flush.
      - Decoder specification, Output path, Flushes
    * - two soft resets of one domain in a row
-     - Each reset runs its whole flush. The link's epoch advances at every link reset, so the receiver tells two quick resets apart.
+     - Each reset runs its whole flush. The link's epoch advances at a link reset only if the link has run in it, so no number of quick resets brings it round.
      - Link, Resets

@@ -22,7 +22,7 @@ Bits  Field
 31:0  data word (bytes in address order, byte 0 in bits 7:0); for an image start, bits 23:0 are the codestream length in bytes and bits 31:24 zero; for an image abort, bits 15:0 are the image number (``0xFFFF`` for none), and with bit 24 set the word is a re-base word whose bits 21:16 load the ring's count of image starts
 ===== ========
 
-An image start is followed by a second word of kind 1 with the host's 16-bit image number in bits 15:0. An image that the ring cannot hold is refused and its data words are accepted and discarded, so the FIFO never blocks behind a full ring.
+An image start is followed by a second word of kind 1 with the host's 16-bit image number in bits 15:0.
 
 ``sdram`` also gives ``host`` two sdram-domain levels, ``memory_ready`` (ring initialized and memory abort acknowledged) and ``ring_status`` (bits 25:0 free bytes, 31:26 image starts seen modulo 64). ``host`` gives the top level ``soft_reset`` (bridge, sdram, engine, link) and the link ``link_enable``, all bridge-domain levels.
 

@@ -229,7 +229,7 @@ Bits  Width Field
 21    1     the port aborted the image on a packet timeout
 ===== ===== ========
 
-``LOG_MASK`` bits 15:1 hold the error codes of the image as a mask (bit ``c`` for code ``c``), and bit 0 is always 0. State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``), and released sets bit 19 in any state. Bit 19 comes only from the ring's released event, which an image aborted while received or lost in an SDRAM-domain reset never gets. The image counters count changes of state, so an image counts once even when two units report it.
+``LOG_MASK`` bits 15:1 hold the error codes of the image as a mask (bit ``c`` for code ``c``), and bit 0 is always 0. State moves only forward. Stored, opened and done raise the state to their own value when it is lower. Refused, aborted and done are final, and a later final event only adds its mask bits. Aborted sets mask bit 14 (``ABORTED``). Bit 19 is set in any state by the ring's released event alone, which an image aborted while received or lost in an SDRAM-domain reset never gets. The image counters count changes of state, so an image counts once even when two units report it.
 
 Flash window
 ~~~~~~~~~~~~
@@ -277,4 +277,4 @@ The bridge pins go idle and an unfinished reply is lost. The image being receive
 
 An engine-domain reset leaves the control event FIFO alone, because its write side takes the bridge-domain reset. The port refuses control events from the reset until the first cycle after it.
 
-``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part, and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted, in a sweep of the 256 entries that runs to its end even when the SDRAM side returns sooner. A bridge-domain reset ends the sweep, and entries it has not reached keep their state. A step takes five bridge cycles, so the sweep ends about 13 us after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again, control has acknowledged the memory abort and the sweep has ended, so a start sent once bit 0 reads set is never refused for the loss.
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part, and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted, in a sweep of the 256 entries that runs to its end even when the SDRAM side returns sooner. A bridge-domain reset ends the sweep, and entries it has not reached keep their state. A step takes five bridge cycles, so the sweep ends about 13 us after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again, control has acknowledged the memory abort and the sweep has ended.

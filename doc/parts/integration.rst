@@ -3,7 +3,7 @@ Integration
 
 ``decoder_core`` holds one ``host_unit``, one ``sdram_unit``, one ``control_unit``, four ``engine`` instances, the four frame FIFOs (``frame_fifos[e].fifo``) and the link, and connects them as the unit interfaces give. It adds no logic of its own except the status lights and the reset copies. Per-slot arrays keep slot 0 in the low bits, so slot ``s`` of engine ``e`` is reader ``6e + s``.
 
-The host unit is built from ``host_bridge`` (bridge bus, 16-word receive buffer), ``host_packet`` (packets, timeout, replies), ``host_registers`` (register map, key, counters, status log), ``host_flash`` (SPI master) and three ``counter_snapshot`` instances, which bring ``ring_status`` (sdram), ``link_counters`` (link, three counters) and ``control_counters`` (engine) into the bridge domain through one ``handshake`` each. A snapshot is a consistent set from one source cycle, a source reset keeps the last one, and a destination reset clears it.
+The host unit is built from ``host_bridge`` (bridge bus, 16-word receive buffer), ``host_packet`` (packets, timeout, replies), ``host_registers`` (register map, key, counters, status log), ``host_flash`` (SPI master) and three ``counter_snapshot`` instances, which bring ``ring_status`` (sdram), ``link_counters`` (link, three counters) and ``control_counters`` (engine) into the bridge domain through one ``handshake`` each. A source reset keeps the last snapshot, and a destination reset clears it.
 
 Three differences from the unit interfaces remain. The control unit's ``assign_size`` is left unread, because ``engine`` has no such port. The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset. ``sdram_a`` is 12 bits from the unit to the pins.
 
@@ -19,7 +19,7 @@ LED Meaning
 1   sdram domain heartbeat
 2   engine domain heartbeat
 3   link trained (credit messages are being accepted)
-4   within the last 2^27 cycles of its source domain (1.3 s or more), the host unit took a refused or aborted event of the SDRAM unit, or an aborted event or a done event with a non-zero mask of the control unit
+4   the host unit took a refused or aborted event of the SDRAM unit, or an aborted event or a done event with a non-zero mask of the control unit, in the last 2^27 cycles of the source (1.3 s or more)
 === ========
 
 The port's own refusals and the log sweep's aborts send no event and leave LED 4 dark.

@@ -149,7 +149,7 @@ The receiver holds 16 frames. It keeps an expected sequence number, a resend fla
 Epoch
 ~~~~~
 
-The epoch is an 8-bit count of link-domain resets, incremented as the reset is released and not cleared by it. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch. After a configuration the receiver has lost the forwarded clock for milliseconds and adopts the first sync word whatever its epoch. A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number.
+The epoch is 8 bits, kept through a link-domain reset and advanced at its release only if the transmitter has run (``link_state`` 2) in it. No frame of an epoch is sent before that, so after any number of resets a receiver that holds the epoch expects sequence number 0. Two sync words either side of a reset can carry the same epoch. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch. After a configuration the receiver has lost the forwarded clock for milliseconds and adopts the first sync word whatever its epoch. A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number.
 
 =============== ============== ========
 Timeout         Link cycles    Reason
@@ -161,9 +161,9 @@ credit          1,200 (8.0 us) 8.7 message periods, so a retrain needs eight mes
 Resets
 ~~~~~~
 
-A link-domain reset flushes the replay buffer, the framer's state and the four frame FIFOs, and the engines flush their rings and cut their open segments (Output path, Resets). The epoch advances, so the receiver ends every incomplete segment of the previous epoch when it adopts the new sync word. The transmitter starts again at sequence number 0. After an engine-domain reset the link sends one reset frame behind every frame already published, and the receiver ends every open segment of its epoch at it.
+A link-domain reset flushes the replay buffer, the framer's state and the four frame FIFOs, and the engines flush their rings and cut their open segments (Output path, Resets). The receiver ends every incomplete segment of the previous epoch when it adopts the new sync word. The transmitter starts again at sequence number 0. After an engine-domain reset the link sends one reset frame behind every frame already published, and the receiver ends every open segment of its epoch at it.
 
-The credit receiver, the framer, the sender and the acknowledged-segment logic each take a registered copy of ``link_reset``, so all link-domain blocks but the epoch counter leave reset in the same cycle. The epoch counts on ``link_reset`` itself and has moved before the sender leaves reset.
+The credit receiver, the framer, the sender and the acknowledged-segment logic each take a registered copy of ``link_reset``, so all link-domain blocks but the epoch counter leave reset in the same cycle. The epoch is updated on ``link_reset`` itself before the sender leaves reset.
 
 Transmitter
 ~~~~~~~~~~~
@@ -214,4 +214,4 @@ Module ports
 Budgets
 ~~~~~~~
 
-The link rate and the credit window's bound on short segments are derived in the decoder specification (Budgets, Link rate). From the end of a frame to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message (0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight, which the receiver's 16 frames and the 16 replay slots cover. Short frames count as whole frames against both windows, and a slot is held from the start of its build until ``beat_seq`` passes it.
+The link rate and the credit window's bound are in the decoder specification (Budgets, Link rate). From the end of a frame to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message (0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight, which the receiver's 16 frames and the 16 replay slots cover. Short frames count as whole frames against both windows, and a slot is held from the start of its build until ``beat_seq`` passes it.

@@ -125,9 +125,9 @@ Each side of a frame FIFO takes the other side's reset through its reset crossin
 
 - **Engine-domain reset.** The rings, movers and FIFOs are flushed, so no frame that was unread at the reset is sent, except one whose reading ends within about four link cycles of the reset, ahead of the reset frame. A build is dropped when the framer sees its FIFO's ``read_flushing`` high between its head read and its publication, and its reads stop a cycle later, after the flush has cleared the read pointer. A rise of any ``read_flushing`` sets a pending reset frame and stops new takes, and the reset frame (Link, Frames) is published once no build is in flight, a slot is free and four link cycles have passed since the last rise. The four FIFOs of one engine-domain reset normally give one reset frame. A flush under way when a link-domain reset is released gives none, and when the two resets meet (an engine reset during a link reset's flush, or a link reset within about 30 link cycles after it) the new epoch stands in for the reset frame. ``output_pending`` is low after the reset, and ``ring_room`` is low while it is high.
 - **SDRAM purge.** ``ring_purge`` starts a flush of the rings, as above. Whole frames already in a FIFO are sent, and each abort frame gives its beat.
-- **Link-domain reset.** The FIFOs and the replay buffer are flushed and the epoch advances. The engine side flushes on the rise of ``frame_flushing``, and each cut segment ends with an abort frame in the new epoch. Control's part is in Control, Link acknowledgements.
+- **Link-domain reset.** The FIFOs and the replay buffer are flushed and the epoch may advance. The engine side flushes on the rise of ``frame_flushing``, and each cut segment ends with an abort frame in the new epoch. Control's part is in Control, Link acknowledgements.
 
-No port accepts a transfer while the logic behind it is in reset. ``write_room`` is low while ``write_flushing`` is high, and ``read_frame`` is low while ``read_flushing`` is high. Writes that reach the FIFO while it flushes are dropped, and a frame whose entries were partly dropped is never published.
+``write_room`` is low while ``write_flushing`` is high, and ``read_frame`` is low while ``read_flushing`` is high. Writes that reach the FIFO while it flushes are dropped, and a frame whose entries were partly dropped is never published.
 
 Ports of the engine
 ~~~~~~~~~~~~~~~~~~~

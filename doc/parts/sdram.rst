@@ -70,8 +70,6 @@ Data words go into a 512-word gather buffer. Words of consecutive images follow 
 - no image is part-way in, and the burst takes whatever the buffer holds up to that boundary,
 - the last word of the oldest image not yet written is in the buffer short of that boundary, and the burst runs to that word.
 
-The third case keeps a complete image from waiting for the next one while the host pauses.
-
 Readers and arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~
 

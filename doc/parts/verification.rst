@@ -69,7 +69,7 @@ Boot, four-state and netlist runs
 
 ``tb_boot`` holds both builds of ``diskos_top`` with a model of the configuration engine, which boots the golden image unless the image at the boot address has the preamble, the LFE5U-85F's IDCODE, a matching CRC16 and DONE. It reads ``VERSION`` bit 16 after power-up, after rebooting into a good upgrade image and back, and after a flipped bit, a wrong IDCODE and an erased slot, with exactly three fallbacks.
 
-``sim-icarus`` writes the elaborated design as Verilog after ``proc`` and runs it in Icarus 13, which checks every control output for unknowns from 20 us to 370 us after the board reset. ``+plant`` forces ``bridge_rd_n`` to X for 1 us and must fail. ``sim-netlist`` runs ``smoke`` on the synthesized netlist with Yosys's ``ecp5/cells_sim.v``. The model self-tests check the SDRAM, link receiver, flash and bridge models without the RTL, each with planted faults, among them ``link_selftest +skip_reset_frame``, whose reference transmitter leaves out the reset frame after an engine-domain reset.
+``sim-icarus`` writes the elaborated design as Verilog after ``proc`` and runs it in Icarus 13, which checks every control output for unknowns from 20 us to 370 us after the board reset. ``+plant`` forces ``bridge_rd_n`` to X for 1 us and must fail. ``sim-netlist`` runs ``smoke`` on the synthesized netlist with Yosys's ``ecp5/cells_sim.v``. The model self-tests check the SDRAM, link receiver, flash and bridge models without the RTL, each with planted faults (for example ``link_selftest +skip_reset_frame``, no reset frame after an engine-domain reset).
 
 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
