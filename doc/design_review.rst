@@ -292,13 +292,13 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 55
      - An engine-domain reset just after control hands over an image's done event, once the ring has its release, flushes the control event FIFO. The ring reports the image only released, and its log entry stays opened.
      - high
-     - The FIFO's write side takes the bridge-domain reset, and an intake register refuses control events from the engine-domain reset to the cycle after it. An event still waiting for room at the reset (full FIFO, bridge-side flush) is lost.
-     - ``make -C sim/host run``, engine resets 0 to 35 ns after a done event; host first-cycle runs; top-level ``engine_reset_retire``
+     - The FIFO's write side takes the bridge-domain reset, and an intake register refuses control events from the engine-domain reset to the cycle after it. Control sends the release only once the event has gone.
+     - ``make -C sim/host run``, host first-cycle runs and the control testbench's release check; top-level ``engine_reset_retire``
    * - 56
      - A bridge-domain reset cuts an erase, the part goes on erasing, and the window sends the next page read at once. The part ignores it, ``FLASH_BUFFER`` reads ``0xFF`` with no flag, and a program would be dropped and reported done.
      - medium
      - Every command first polls until write-in-progress is clear, within the give-up time, and a part still busy then ends the command unsent with the timeout bit.
-     - ``make -C sim/host run`` erases cut at 6 and 26 us; ``flash-window``; top-level ``flash_cut_erase``
+     - ``make -C sim/host run`` and ``flash-window``; top-level ``flash_cut_erase``
    * - 57
      - 256 link-domain resets with no training between them bring the epoch round to the receiver's while it expects 49, so it keeps 49 and the link retrains without end.
      - high

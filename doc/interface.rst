@@ -8,7 +8,7 @@ Interface specification
 Where requests meet
 -------------------
 
-Where two requests can meet on one address or resource, the outcome is fixed as below, or the order is stated to be free. Each row names the section that gives the rule.
+Where two requests can meet on one address or resource, the outcome is fixed as below, or the order is stated to be free.
 
 .. list-table::
    :header-rows: 1

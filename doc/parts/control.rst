@@ -101,7 +101,7 @@ Control raises ``fence_request`` only after ``FENCE_HOLD`` cycles and once each 
 Status and resets
 ~~~~~~~~~~~~~~~~~
 
-The retire event and the release are offered in the same cycle, and the tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle. ``control_counters`` counts the segment ends whose ``done_result`` is 1 or 2. It steps one cycle after the beat, wraps at 2^32 and is cleared by the engine-domain reset only. The host reads it as ``SEGMENT_ERRORS``.
+The release follows once the host port has taken the retire event, so an engine-domain reset between them leaves the ring to report the image aborted as well (two final events for one image). The tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle. ``control_counters`` counts the segment ends whose ``done_result`` is 1 or 2. It steps one cycle after the beat, wraps at 2^32 and is cleared by the engine-domain reset only. The host reads it as ``SEGMENT_ERRORS``.
 
 Control registers take ``engine_reset`` synchronously. The ``engine_abort_request`` flop is set asynchronously, so it is high from the first moment of the reset, and ``done_ready`` is forced low during the reset.
 

@@ -3,7 +3,7 @@ Clock crossings
 
 Every signal that passes between clock domains goes through one of the modules in ``rtl/common``. A Gray-coded pointer or a single level passes through ``sync_bit``, a word through a ``dc_fifo``, a ``handshake`` or a frame FIFO, and a reset is released through ``reset_sync``. Nothing else samples a signal of another clock, except the five unbounded start-up paths at the end of the bound table.
 
-``reset_sync`` asserts its output as soon as ``reset_in`` rises and releases it on the ``STAGES``-th rising clock edge after ``reset_in`` falls (two by default). The top level gives each domain one.
+``reset_sync`` asserts its output as soon as ``reset_in`` rises and releases it on the ``STAGES``-th rising clock edge after ``reset_in`` falls (two by default).
 
 No port of a ``dc_fifo`` or a ``handshake`` changes its ready output between two edges of its own clock because of the far side's reset. The far reset crosses as a level through a ``sync_bit`` (the FIFO's ``read_request``, the handshake's ``destination_reset_mark``), and ready falls at a near edge, so every flop of the user takes the same decision. Ready can still be high at up to four write edges after a read reset asserts, since the request may reach ``read_request_sync`` just after an edge, and at up to three source edges after a destination reset. A FIFO word taken then is kept by the write half and dropped by the flush that the request starts, and never read. A handshake word taken then is either completed by the acknowledge of the reset and lost, or delivered once after the release. The rule that no port accepts a transfer while the logic behind it is in reset holds, because the far half, which is in reset, never sees such a word. After the far reset falls, ``write_ready`` stays low until the flush is over on both sides, and ``source_ready`` for three source edges. The near side's own reset still lowers ready as it asserts.
 

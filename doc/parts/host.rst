@@ -42,7 +42,7 @@ Images
 
 Every image start packet takes the next 16-bit host image number (``NEXT_IMAGE``), from 0 at configuration, wrapping at 65,536 and cleared by no reset. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. An image start while another image is being received aborts that image first. An image abort aborts the image being received and is ignored when none is.
 
-An image that the ring cannot hold is refused and its data words discarded at full rate. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. A start that the port refuses leaves no image being received, so the payload words of its data packets count as bad words. In every case the image's number is used and its log entry shows refused. The host should read ``FREE_SPACE`` before an image start. Bit 31 is set until the ring has taken every image start that the port has forwarded (both counts modulo 64 in the snapshot). After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles until a ring snapshot taken while the SDRAM side is ready arrives, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
+An image that the ring cannot hold is refused and its data words discarded at full rate. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. A start that the port refuses leaves no image being received, so the payload words of its data packets count as bad words. In every case the image's number is used and its log entry shows refused. ``FREE_SPACE`` bit 31, which the host reads before an image start, is set until the ring has taken every image start that the port has forwarded (both counts modulo 64 in the snapshot). After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles until a ring snapshot taken while the SDRAM side is ready arrives, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
 
 The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, then drops the packet and aborts its image. An incomplete packet with no word waiting for 100,000 cycles (1 ms) is cut off, and later words of the packet are bad words. A cut data packet aborts its image, whose log entry gets the timeout bit. A cut register or start packet aborts no image and is only counted.
 
@@ -51,149 +51,37 @@ Registers
 
 Registers are 32 bits, addressed by word. Reads of unused addresses return 0 and writes to them are ignored. Bits that a register's fields do not name read 0. A write to a register marked "key" takes effect only when the register write packet just before it wrote ``0x4B45593A`` to ``KEY``, and any register write packet uses up the key. A protected write without the key is refused, counted (``PROTECTED_REFUSED``) and flagged in ``PORT_STATUS``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x000
-     - ``IDENT``
-     - R
-     - 0x534E4144
-     - ``DANS``
-   * - 0x001
-     - ``VERSION``
-     - R
-     - 0x00000201
-     - 15:8 major and 7:0 minor release, 16 upgrade slot build, 23:17 zero, 31:24 profile
-   * - 0x002
-     - ``CONTROL``
-     - RW key
-     - 0x00000100
-     - 0 bridge reset, 1 sdram reset, 2 engine reset, 3 link reset, 8 link enable (Link, Training and sync word)
-   * - 0x003
-     - ``KEY``
-     - W
-     - -
-     - write ``0x4B45593A`` to arm the key
-   * - 0x004
-     - ``PORT_STATUS``
-     - R
-     - 0
-     - see below; bits 3 to 6 clear when read
-   * - 0x005
-     - ``NEXT_IMAGE``
-     - R
-     - kept
-     - 15:0 number of the next image start
-   * - 0x006
-     - ``FREE_SPACE``
-     - R
-     - 0x80000000
-     - 25:0 free ring bytes (0 with 64 images held), 30 SDRAM side not ready, 31 stale
-   * - 0x010
-     - ``IMAGES_STARTED``
-     - R
-     - 0
-     - count of image start packets
-   * - 0x011
-     - ``IMAGES_STORED``
-     - R
-     - 0
-     - log entries that became stored
-   * - 0x012
-     - ``IMAGES_DECODED``
-     - R
-     - 0
-     - log entries that became done
-   * - 0x013
-     - ``IMAGES_REFUSED``
-     - R
-     - 0
-     - log entries that became refused
-   * - 0x014
-     - ``IMAGES_ABORTED``
-     - R
-     - 0
-     - log entries that became aborted
-   * - 0x015
-     - ``BAD_WORDS``
-     - R
-     - 0
-     - words dropped by the packet parser
-   * - 0x016
-     - ``PACKET_TIMEOUTS``
-     - R
-     - 0
-     - packets cut off by the timeout
-   * - 0x017
-     - ``PROTECTED_REFUSED``
-     - R
-     - 0
-     - protected writes without the key
-   * - 0x018
-     - ``FLASH_REFUSED``
-     - R
-     - 0
-     - flash commands refused for their address
-   * - 0x019
-     - ``REPLIES_DROPPED``
-     - R
-     - 0
-     - register reads with no reply room
-   * - 0x020
-     - ``TOKENS_SENT``
-     - R
-     - 0
-     - link counter 0
-   * - 0x021
-     - ``FRAMES_RESENT``
-     - R
-     - 0
-     - link counter 1
-   * - 0x022
-     - ``RETRAINS``
-     - R
-     - 0
-     - link counter 2
-   * - 0x023
-     - ``SEGMENT_ERRORS``
-     - R
-     - 0
-     - control counter 0
-   * - 0x030
-     - ``FLASH_ADDRESS``
-     - RW
-     - 0
-     - 23:0 flash byte address
-   * - 0x031
-     - ``FLASH_COMMAND``
-     - RW key
-     - 0
-     - write: bits 1:0 select the command (0 none, 1 read page, 2 program page, 3 erase sector), bits 31:2 are ignored; read: 0 busy, 1 refused, 2 timeout
-   * - 0x032
-     - ``REBOOT``
-     - W key
-     - -
-     - write 1 to drive PROGRAMN low, other values are ignored
-   * - 0x100
-     - ``FLASH_BUFFER``
-     - RW
-     - -
-     - 64 words, one flash page; byte 0 in 7:0
-   * - 0x400
-     - ``LOG_STATE``
-     - R
-     - -
-     - 256 entries at 0x400 + 2i, see below
-   * - 0x401
-     - ``LOG_MASK``
-     - R
-     - -
-     - 256 entries at 0x401 + 2i, error mask
+======= ===================== ====== ========== ======
+Address Name                  Access Reset      Fields
+======= ===================== ====== ========== ======
+0x000   ``IDENT``             R      0x534E4144 ``DANS``
+0x001   ``VERSION``           R      0x00000201 15:8 major and 7:0 minor release, 16 upgrade slot build, 23:17 zero, 31:24 profile
+0x002   ``CONTROL``           RW key 0x00000100 0 bridge reset, 1 sdram reset, 2 engine reset, 3 link reset, 8 link enable (Link, Training and sync word)
+0x003   ``KEY``               W      -          write ``0x4B45593A`` to arm the key
+0x004   ``PORT_STATUS``       R      0          see below; bits 3 to 6 clear when read
+0x005   ``NEXT_IMAGE``        R      kept       15:0 number of the next image start
+0x006   ``FREE_SPACE``        R      0x80000000 25:0 free ring bytes (0 with 64 images held), 30 SDRAM side not ready, 31 stale
+0x010   ``IMAGES_STARTED``    R      0          count of image start packets
+0x011   ``IMAGES_STORED``     R      0          log entries that became stored
+0x012   ``IMAGES_DECODED``    R      0          log entries that became done
+0x013   ``IMAGES_REFUSED``    R      0          log entries that became refused
+0x014   ``IMAGES_ABORTED``    R      0          log entries that became aborted
+0x015   ``BAD_WORDS``         R      0          words dropped by the packet parser
+0x016   ``PACKET_TIMEOUTS``   R      0          packets cut off by the timeout
+0x017   ``PROTECTED_REFUSED`` R      0          protected writes without the key
+0x018   ``FLASH_REFUSED``     R      0          flash commands refused for their address
+0x019   ``REPLIES_DROPPED``   R      0          register reads with no reply room
+0x020   ``TOKENS_SENT``       R      0          link counter 0
+0x021   ``FRAMES_RESENT``     R      0          link counter 1
+0x022   ``RETRAINS``          R      0          link counter 2
+0x023   ``SEGMENT_ERRORS``    R      0          control counter 0
+0x030   ``FLASH_ADDRESS``     RW     0          23:0 flash byte address
+0x031   ``FLASH_COMMAND``     RW key 0          write: bits 1:0 select the command (0 none, 1 read page, 2 program page, 3 erase sector), bits 31:2 are ignored; read: 0 busy, 1 refused, 2 timeout
+0x032   ``REBOOT``            W key  -          write 1 to drive PROGRAMN low, other values are ignored
+0x100   ``FLASH_BUFFER``      RW     -          64 words, one flash page; byte 0 in 7:0
+0x400   ``LOG_STATE``         R      -          256 entries at 0x400 + 2i, see below
+0x401   ``LOG_MASK``          R      -          256 entries at 0x401 + 2i, error mask
+======= ===================== ====== ========== ======
 
 ``VERSION`` reads ``0x00000201`` (release 2.1) in the shipping image. The upgrade build sets bit 16 and reads profile 1 in bits 31:24, so it reads ``0x01010201``. Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
 

@@ -22,7 +22,7 @@ LED Meaning
 4   the host unit took a refused or aborted event of the SDRAM unit, or an aborted event or a done event with a non-zero mask of the control unit, in the last 2^27 cycles of the source (1.3 s or more)
 === ========
 
-The port's own refusals and the log sweep's aborts send no event and leave LED 4 dark.
+The port's own refusals and the sweep's aborts send no event and leave LED 4 dark.
 
 Resets
 ~~~~~~

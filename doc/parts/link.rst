@@ -214,4 +214,4 @@ Module ports
 Budgets
 ~~~~~~~
 
-The link rate and the credit window's bound are in the decoder specification (Budgets, Link rate). From the end of a frame to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message (0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight, which the receiver's 16 frames and the 16 replay slots cover. Short frames count as whole frames against both windows, and a slot is held from the start of its build until ``beat_seq`` passes it.
+From the end of a frame to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message (0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight, which the receiver's 16 frames and the 16 replay slots cover. Short frames count as whole frames against both windows, and a slot is held from the start of its build until ``beat_seq`` passes it.

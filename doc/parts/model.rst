@@ -34,7 +34,7 @@ Case set
 
 The worst-case set has high-entropy groups, long LZ77 copies (one of 16,383 values), every cluster in use and images of 24 and 35 groups, and the corrupted set breaks every header field, section rule, table rule and segment-level check. The profile-1 cases were fixed before the upgrade image's RTL, with 40 clusters, the header limits and ``profile1_refused``, which the shipping image must refuse.
 
-The committed cases total about 2.8 MB. ``make cases`` makes the rate cases into ``build/cases``, with their sizes and tokens in the manifest:
+``make cases`` makes the rate cases into ``build/cases``, with their sizes and tokens in the manifest:
 
 ================ ====================================================== ============
 Rate case        Contents                                               Bits a token

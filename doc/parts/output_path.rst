@@ -6,7 +6,7 @@ Tokens leave each engine through its six output rings, its frame mover and its f
 Rings
 ~~~~~
 
-One 512x72 memory in two DP16KD holds an engine's six rings of 85 entries, ring ``r`` at addresses ``85 r`` to ``85 r + 84``, with a 9-bit write address that wraps inside the ring. It is read through the block's own address register, so an entry is out one cycle after its address. The packing and the write arbiter are those of release 2.0. Tokens go three to a tokens entry through a per-ring pack, an end mark first turns a partial pack into a tokens entry of one or two tokens (with zero in the unused places), and the arbiter serves starts, then tokens entries, then ends, each round-robin over the rings, so a ring's own entries leave in the order they arrived.
+One 512x72 memory in two DP16KD holds an engine's six rings of 85 entries, ring ``r`` at addresses ``85 r`` to ``85 r + 84``, with a 9-bit write address that wraps inside the ring. It is read through the block's own address register, so an entry is out one cycle after its address. Tokens go three to a tokens entry through a per-ring pack, an end mark first turns a partial pack into a tokens entry of one or two tokens (with zero in the unused places), and the arbiter serves starts, then tokens entries, then ends, each round-robin over the rings, so a ring's own entries leave in the order they arrived.
 
 ============ ====== ========
 Kind [71:70] Name   Fields

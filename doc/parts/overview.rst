@@ -45,7 +45,7 @@ An all-zero image 8 pixels tall (8.47 bits a token, outside the 340 M target) le
 SDRAM and fetch
 ~~~~~~~~~~~~~~~
 
-The part is 32 bits wide at 100 MHz, 400 MB/s at peak and 280 MB/s at the plan's 70% efficiency, against 90 MB/s written and 90 MB/s read. Reads are 128-byte bursts within one row, granted round-robin among the 24 slot readers and the control reader. The host writer is granted every third burst while it holds at least 128 bytes, at least 93 MB/s at 280 MB/s, where plain round-robin would give it one burst in 26 on dense images.
+The part is 32 bits wide at 100 MHz, 400 MB/s at peak and 280 MB/s at the plan's 70% efficiency, against 90 MB/s written and 90 MB/s read. Reads are 128-byte bursts within one row, granted round-robin among the 24 slot readers and the control reader. The host writer is granted every third burst while it holds at least 128 bytes, at least 93 MB/s at 280 MB/s.
 
 A slot uses at most 33 bits every sixth cycle, about 62 MB/s. A reader can wait behind 26 other bursts, about 10 us, in which it uses about 650 bytes, well inside its 2,048-byte FIFO with room for the burst in flight.
 

@@ -25,7 +25,7 @@ The design uses 130 ports on 147 balls. ``LVDS`` is the device's name for the 2.
 
 True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks, and the C/D pairs take LVDS inputs only. Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one, with the clock pair in the middle. The checker fails on any port placed on a complement ball.
 
-The pairs sit on balls of rows 47 to 92 of bank 6, and the credit pair (K6, K7) in bank 7 with its 100 ohm termination on chip. No bank 6 or bank 7 input uses a referenced standard, so the VREF balls are free as I/O. ``constraints/pins.csv`` gives every ball.
+The pairs sit on balls of rows 47 to 92 of bank 6, and the credit pair (K6, K7) in bank 7 with its 100 ohm termination on chip. No bank 6 or bank 7 input uses a referenced standard, so the VREF balls are free as I/O.
 
 Clocks
 ~~~~~~
