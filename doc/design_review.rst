@@ -288,7 +288,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - An engine-domain reset during a link-domain reset's flush, or one followed by a link reset within about 30 link cycles, gives no reset frame. The new epoch ends every segment.
      - low
      - The specification states that the epoch stands in, and the testbench should accept it.
-     - ``make -C sim/review overlap``: 14 of 44 runs fail with that message alone, and ``link-then-engine-14``, listed, passes
+     - ``make -C sim/review overlap``: 14 of 44 runs fail with that message alone, listed
    * - 55
      - An engine-domain reset just after control hands over an image's done event, once the ring has its release, flushes the control event FIFO. The ring reports the image only released, and its log entry stays opened.
      - high
