@@ -54,4 +54,4 @@ An image reserves ``ceil4(length)`` bytes at its start packet, and addresses wra
 Logic
 ~~~~~
 
-The plan's estimate is about 49,000 LUTs (59%), 158 block RAMs (76%) and 8 multipliers, with the output path in the engine domain. Each build's figures are in its run record.
+The plan's estimate is about 49,000 LUTs (59%), 158 block RAMs (76%) and 8 multipliers. Each build's figures are in its run record.

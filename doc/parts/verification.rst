@@ -12,7 +12,7 @@ Top-level testbench
 
 ``tb_top`` instantiates ``diskos_top`` with our models of the ECP5 primitives (``sim/primitives``) and drives it only through its pins, with a bridge host, an SDRAM model, a link receiver, an SPI flash and a scoreboard.
 
-- The oscillator drifts by up to 250 ppm and the bridge clock by up to 300 ppm, the host stalls at random, and the SDRAM and flash models check every command against the part's rules and assumed timing. The flash model ignores and counts every command but a status read while the part is busy, and every test and ``tb_boot`` fail on a count above 0.
+- The oscillator drifts by up to 250 ppm and the bridge clock by up to 300 ppm, the host stalls at random, and the SDRAM and flash models check every command against the part's rules and assumed timing. The flash model ignores and counts every command but a status read while the part is busy, and every test and ``tb_boot`` fail on a count above 0. A read may end at any bit.
 - The link receiver applies a board skew of up to 400 ps either side to each pair, keeps the receiver rules and can flip bits, drop or stop credit messages, hold acknowledgements and slow the freeing of frames. Frame indexes must run from 0 without a gap, and a segment ends with its last frame, an abort frame, a reset frame or a new epoch.
 - The scoreboard matches each received segment to its image by index and position. Each segment must match its tokens, result and error code exactly, except that segments of images touched by a reset or abort may end aborted with a prefix of their tokens. Every other image must show done in the status log with its mask, and one done without bit 14 must have every segment whole at the receiver.
 - A watchdog fails a run when nothing moves for 2 ms, a rate run for 10 ms.
@@ -47,11 +47,11 @@ A test is chosen with ``+test=NAME``:
    * - ``retire_window``
      - a reset of each domain while acknowledgements are held; every image must show aborted
    * - ``engine_reset_retire``
-     - small images, each followed by an engine-domain reset whose ``CONTROL`` write lands 150 to 400 ns after the credit message that acknowledges its last frame, in 5 ns steps; every image ends done, aborted or done with bit 14, and the counters count it
+     - small images, each followed by an engine-domain reset whose ``CONTROL`` write lands 150 to 400 ns after the credit message that acknowledges its last frame, in 5 ns steps; every image ends done, aborted or done with bit 14, counted
    * - ``link_reset_epoch``
-     - 255, 256 and 257 link-domain resets 0.16 us apart while the receiver expects a number other than 0; the next image shows done within its time before the resets plus 25.2 us
+     - 255, 256 and 257 link-domain resets 0.16 us apart while the receiver expects a number other than 0; the next image shows done within its time before the resets plus 25.2 us (two trainings and credit loops, 2 x 8.6 us, and a credit timeout)
    * - ``flash_cut_erase``
-     - an upgrade-slot erase cut by a bridge-domain reset 6, 16 and 26 us in, then a page read in the first words after it, which returns the page's bytes
+     - an upgrade-slot erase cut by a bridge-domain reset 6, 16 and 26 us in, then a page read right after it, which returns the page's bytes
    * - ``flash``
      - golden-region erase and program refused, upgrade-slot erase, program and read back
    * - ``rate``
