@@ -125,7 +125,7 @@ Signal               Width Meaning
 ``assign_size``      18    segment bytes minus one, not an engine port (the reader finds the end from the last-word flag)
 ==================== ===== ========
 
-``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy[5:0]`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The timing of ``slot_busy`` and ``assign_ready`` is given in the specification (Engine, Boundary registers and reset).
+``control`` issues the slot's read request in the same cycle as the assignment. It addresses a slot that ``slot_busy[5:0]`` shows free and that holds no segment of ours, or one that holds one, for its next segment (specification, Engine, Boundary registers and reset).
 
 Segment end
 ~~~~~~~~~~~

@@ -25,7 +25,7 @@ A reset of either side empties the FIFO on both sides through a four-phase hands
 3. The write side sees ``read_flush``, clears its pointer, and one cycle later drops ``write_flush``, once its own reset has ended and ``read_request`` is low.
 4. The read side sees ``write_flush`` fall and drops ``read_flush``. The write side sees that and takes words again.
 
-A read reset only raises ``read_request`` and never drops ``read_flush``, so the write side never sees an echo fall and rise again. If the read reset ends while the read side still sees ``write_flush``, the read side clears its pointer again and that flush serves both resets. Each side therefore takes an echo or a request only when it belongs to the flush in progress, and clears its pointer only while the other side ignores it. Neither pointer has an asynchronous reset. The read side may deliver words written before a write-side reset for one write period and three read periods after the reset asserts, and a read-side reset drops every word that the write side took before it and in the first four write edges of it. Each level takes at most three destination cycles to cross, and both sides take words again at most ``14 Tw + 10 Tr`` after the later reset release (``Tw`` and ``Tr`` the write and read periods), 251 ns at 100 and 90 MHz. The bound was derived before the new flush order, which the first-cycle runs check against it.
+A read reset only raises ``read_request`` and never drops ``read_flush``, so the write side never sees an echo fall and rise again. If the read reset ends while the read side still sees ``write_flush``, the read side clears its pointer again and that flush serves both resets. Neither pointer has an asynchronous reset. The read side may deliver words written before a write-side reset for one write period and three read periods after the reset asserts, and a read-side reset drops every word that the write side took before it and in the first four write edges of it. Each level takes at most three destination cycles to cross, and both sides take words again at most ``14 Tw + 10 Tr`` after the later reset release (``Tw`` and ``Tr`` the write and read periods), 251 ns at 100 and 90 MHz. The bound was derived before the new flush order, which the first-cycle runs check against it.
 
 The control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 21) are in distributed RAM, whose write-clock-to-read-data path nextpnr does not time. A word is written at least two read cycles before its pointer is seen.
 

@@ -24,9 +24,9 @@ A table write on the engine port in cycle ``p`` is visible to a read of the alia
 Segment start and end
 ~~~~~~~~~~~~~~~~~~~~~
 
-An assignment that the loop takes sets the slot's busy bit and its start-pending bit, and sends ``start`` to its reader. The slot's next stage 1 makes the initial turn. The end turn writes the end entry, sends ``finish`` and queues the done beat. The slot is free again once the done beat has moved and the reader reports ``idle``. The loop's busy view of a slot, which ``slot_busy`` reports, is the busy bit ORed with ``!idle``.
+An assignment reaches the loop two cycles after its beat for a free slot, and from a next register one cycle after the slot's ``free`` bit rises. An assignment that the loop takes sets the slot's busy bit and its start-pending bit, and sends ``start`` to its reader. The slot's next stage 1 makes the initial turn. The end turn writes the end entry, sends ``finish`` and queues the done beat. The slot is free again once the done beat has moved and the reader reports ``idle``. The loop's busy view of a slot, which ``slot_busy`` reports, is the busy bit ORed with ``!idle``.
 
-The loop takes an assignment only for a slot whose bit in the register ``free`` is set. ``free`` is loaded every cycle with the next busy bits and the readers' ``idle`` flags of the same cycle, so the ``idle`` it holds is one cycle old. This never opens a slot whose reader is busy. A reader's ``idle`` falls only at its ``start``, two cycles after the accept, while the accept's busy bit closes ``free`` from the next cycle, and the busy bit stays set until the done beat moves, well over two cycles after the accept.
+The loop takes an assignment only for a slot whose bit in the register ``free`` is set. ``free`` is loaded every cycle with the next busy bits and the readers' ``idle`` flags, so its ``idle`` is a cycle old. That never opens a busy reader's slot, because ``idle`` falls only at ``start``, two cycles after the accept, whose busy bit closes ``free`` from the next cycle until the done beat moves.
 
 The end turn's result is 0 with code 0 when ``x`` is ``0x00130000``, and 1 with code 13 otherwise, unless an error code was set: 3 for code 14 and 2 for codes 8 to 12. Done beats wait in a six-bit queue and leave lowest slot first, with their fields in registers beside ``done_valid``.
 
@@ -37,9 +37,10 @@ Boundary registers and reset
 
 Every engine-domain port is registered at the engine's edge.
 
-- The assignment enters a two-entry register slice. ``assign_ready`` is a register, high while the slice's second entry is free. An assignment for a busy slot waits in the slice, and a second beat behind it drops ``assign_ready``.
+- The assignment enters a two-entry register slice, and ``assign_ready`` is a register, high while its second entry is free. The held entry moves to its slot's next register (one per slot) once that is empty, and a third entry for one slot waits in the slice and drops ``assign_ready``. A register chosen a cycle ahead offers the loop the next entry of the lowest slot whose ``free`` bit is set, so no slot waits for a busy one.
+- A next entry whose reader's FIFO flushes while it waits is marked cut and starts with ``start_cut``, because the flush cancelled its read.
 - ``done_valid`` and the beat's fields are registers.
-- ``slot_busy`` is a register, the loop's busy view ORed with the slots of the entries in the slice. It rises two cycles after the assignment beat and falls two cycles after the done beat, once the reader is idle.
+- ``slot_busy`` is a register, the loop's busy view ORed with the slots of the entries in the slice and the next registers. It rises two cycles after the assignment beat and falls two cycles after the done beat, once the reader is idle and no next entry waits.
 - The table write port passes one register stage without a reset.
 
 The engine-domain reset enters through one register and then one kept copy for each block (the slice and busy register, the loop, the tables, the output path and each of the six readers). The copies assert with the reset input and release two cycles after it, so ``assign_ready`` rises in the third cycle, three cycles after the domain reset with the top level's registered copy. The loop resets only the phase and slot number of its stage registers, and the table write path has no reset, because a write in flight across a reset goes to a bank that control reloads before its next use.

@@ -31,7 +31,7 @@ Frame mover
 
 The mover keeps per slot the open segment's identity and its next frame index, and per ring a queue of two abort frames. For each ring it registers the next job from the ring's oldest record: an abort when one is queued and the FIFO has room, a skip when the frame was flushed or ends with a cut end entry (and, for a last frame, the abort queue has space), and otherwise a copy while the FIFO has room. Room is ``frame_room`` registered on entry with ``frame_flushing`` low. Jobs are taken round-robin over the rings, one at a time.
 
-A copy reads the frame's start entry, or its first tokens entry twice when it has none, then its tokens entries one a cycle, so it writes ``1 + ceil(n / 3)`` FIFO entries in as many cycles. The end entry is never read, because its fields are in the record. A skip or an abort takes one cycle, and the next job is loaded in the last read cycle of the one before. The first entry of a job becomes the head: the start entry's identity and index 0 when the frame has a start, otherwise the slot's kept identity and index, with kind 1 and the record's result and error for a last frame and kind 0 for a data frame. An abort head carries the queued identity and index, kind 2, no tokens, result 3 and error 0. The outputs ``frame_write``, ``frame_data`` and ``frame_end`` are registers three stages after the read address.
+A copy reads the frame's start entry, or its first tokens entry twice when it has none, then its tokens entries one a cycle, so it writes ``1 + ceil(n / 3)`` FIFO entries in as many cycles. A skip or an abort takes one cycle, and the next job is loaded in the last read cycle of the one before. The first entry of a job becomes the head: the start entry's identity and index 0 when the frame has a start, otherwise the slot's kept identity and index, with kind 1 and the record's result and error for a last frame and kind 0 for a data frame. An abort head carries the queued identity and index, kind 2, no tokens, result 3 and error 0. The outputs ``frame_write``, ``frame_data`` and ``frame_end`` are registers three stages after the read address.
 
 A job commits with its last entry. A copy sets the slot's identity to the head's and its index to the head's plus one, and releases the frame's entries to its ring. A skip releases the frame, takes a start's identity with index 0, and for a last frame queues an abort with the head's identity and index. An abort commit takes the abort off its queue. ``output_pending`` is a register, high from the cycle after any of these: a finished frame not yet committed, a queued abort, a job in the pipeline, a write in the output register. An end entry on its way through the write port (up to five cycles after the end mark) does not count, and control's 64-cycle ``FENCE_HOLD`` covers it.
 

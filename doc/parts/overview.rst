@@ -15,8 +15,6 @@ engine  engine, 90 MHz  four engines of six slots: bit readers, loop, LZ77 windo
 link    link, 150 MHz   frame FIFO read sides, framing, CRC, replay, credits, training, 4:1 output gearing
 ======= =============== ========
 
-The design departs from the plan in eight places, each with its case in the design review: segments of whole block rows, the encoder's cut at 1,024 tokens, the segment table rules, the link's epoch, refusal of images that the ring cannot hold, the acknowledged abort after an SDRAM-domain reset, short last frames, and an image done only once the link has acknowledged it.
-
 Budgets
 -------
 
@@ -26,7 +24,7 @@ Engine rate
 Four engines at 90 MHz give 360 million turns a second. To send 340 million tokens a second, at least 94.4% of turns must emit a token, so about 23 of the 24 slots must be busy on average.
 
 - LZ77 length and distance turns cost at most 2 in 66 turns (3.0%), because a copy is at least 64 values long.
-- Each segment costs one turn to load its initial state and a few turns of hand-over, under 0.5% on dense images with segments of up to 1,024 tokens.
+- Each segment costs its initial and end turns and at least one idle turn, under 0.5% on dense images in 1,024-token segments, since its read is taken while the slot still decodes.
 - Segment hand-over, table loads, fetch starvation and link back-pressure share the remaining 2.5%.
 
 One slot decodes at most 15 million tokens a second (90 MHz / 6), and an image holds a bank in every engine that decodes one of its segments until that segment ends. An image of 22,272 tokens with one dense plane of 16,384 tokens holds its banks for 1.1 ms unsplit (about 162 million tokens a second), and for 273 us with segments of 4,096 tokens (2 x 22,272 / 273 us = 163 million). The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.

@@ -71,7 +71,7 @@ I/O registers
 
 Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in a small module of its own with ``keep_hierarchy``, so that Yosys cannot merge registers that must go to several I/O cells.
 
-The I/O registers share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller needs them to park the part during an sdram-domain reset. In reset, and for the SDRAM pins after the park, the pins are idle:
+The I/O registers share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``, SDRAM, Resets). In reset, and for the SDRAM pins after the park, the pins are idle:
 
 =============================================== ========
 Pins                                            In reset

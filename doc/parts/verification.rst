@@ -57,16 +57,16 @@ A test is chosen with ``+test=NAME``:
    * - ``rate``
      - full-length rate runs: output from the receiver's tokens (``+min_tokens=340``), input while the card decodes the previous codestream (``+min_bytes=90``)
 
-The output path has four tests of its own, each checking that no segment stays open at the receiver, and each seen to fail on a wrong expectation (``+fault=link_reset_instead``, ``no_hold``, ``late_reset``, ``residue_gap``, ``frame_count``, ``late_abort_twice``):
+The output path has four tests of its own, each seen to fail on a wrong expectation (``+fault=link_reset_instead``, ``no_hold``, ``late_reset``, ``residue_gap``, ``frame_count``, ``late_abort_twice``):
 
-- ``engine_reset_open`` (review row 46) resets the engine domain with 8 segments open at a slow receiver, which must all end within 200 us in the same epoch, at least one at a reset frame.
-- ``link_reset_held`` (row 47) resets the link while a frame FIFO holds last frames of ended segments behind a full receiver, and the image must retire aborted.
-- ``link_reset_later`` (row 48) resets the link once 4 of 216 segments have arrived, and a later segment must arrive whole in the new epoch.
-- ``segment_residues`` (row 49) decodes two images with last frames of every token count from 0 to 83, the second with a slow receiver and lost credit messages.
+- ``engine_reset_open`` resets the engine domain with 8 segments open at a slow receiver, which must all end within 200 us in the same epoch, at least one at a reset frame.
+- ``link_reset_held`` resets the link while a frame FIFO holds last frames of ended segments behind a full receiver, and the image must retire aborted.
+- ``link_reset_later`` resets the link once 4 of 216 segments have arrived, and a later segment must arrive whole in the new epoch.
+- ``segment_residues`` decodes two images with last frames of every token count from 0 to 83, the second with a slow receiver and lost credit messages.
 
 ``make -C sim sim-reset-sweep``, which ``sim-full`` runs, repeats the four at other seeds and reset points (16 runs). Every top-level test also requires a whole segment to arrive in exactly ``n / 84 + 1`` frames (integer division) and no segment open at its end. A segment cut by a link reset may end twice, at the new epoch and then at its token-free abort frame, which the scoreboard counts as a late abort.
 
-``run_tests.sh`` counts a test as passed when the simulation exits normally and prints ``PASS tb_top NAME``. Each run uses ``+verilator+seed+7``.
+``run_tests.sh`` passes a test that exits normally and prints ``PASS tb_top NAME``. Each run uses ``+verilator+seed+7``.
 
 Each check of the top-level testbench has a switch that feeds it a bad input and must then fail: ``+plant``, ``+fault=unreceived``, ``segment_errors``, ``register``, ``no_hold``, ``no_reset``, ``idle_reset`` and ``+stall=10`` (``runs/history-verification.md``).
 
