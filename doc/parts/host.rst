@@ -83,7 +83,7 @@ Address Name                  Access Reset      Fields
 0x401   ``LOG_MASK``          R      -          256 entries at 0x401 + 2i, error mask
 ======= ===================== ====== ========== ======
 
-``VERSION`` reads ``0x00000201`` (release 2.1) in the shipping image. The upgrade build sets bit 16 and reads profile 1 in bits 31:24, so it reads ``0x01010201``. Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
+The upgrade build's ``VERSION`` has bit 16 and profile 1 set (``0x01010201``). Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
 
 ``PORT_STATUS``:
 

@@ -161,7 +161,7 @@ credit          1,200 (8.0 us) 8.7 message periods, so a retrain needs eight mes
 Resets
 ~~~~~~
 
-A link-domain reset flushes the replay buffer, the framer's state and the four frame FIFOs, and the engines flush their rings and cut their open segments (Output path, Resets). The receiver ends every incomplete segment of the previous epoch when it adopts the new sync word. The transmitter starts again at sequence number 0. After an engine-domain reset the link sends one reset frame behind every frame already published, and the receiver ends every open segment of its epoch at it.
+A link-domain reset flushes the replay buffer, the framer's state and the four frame FIFOs, and the engines flush their rings and cut their open segments (Output path, Resets). The receiver ends every incomplete segment of the previous epoch when it adopts the new sync word. The transmitter starts again at sequence number 0.
 
 The credit receiver, the framer, the sender and the acknowledged-segment logic each take a registered copy of ``link_reset``, so all link-domain blocks but the epoch counter leave reset in the same cycle. The epoch is updated on ``link_reset`` itself before the sender leaves reset.
 
@@ -202,7 +202,7 @@ A link image number is 4 bits, so it comes round after 16 images, and control fe
 3. It takes ``build_seq`` a cycle later and waits until ``beat_seq`` reaches it, so every beat of a frame built until then has been taken.
 4. It offers the answer on the beat port, with ``acked_fence`` set, and holds off a new run until the request falls.
 
-The answer leaves through the beat port behind every beat that it covers, so it reaches control after them through the same FIFO. A request that falls before step 4 ends the run, and so does a link-domain reset, after which the link starts again if the request is still high.
+A request that falls before step 4 ends the run, and so does a link-domain reset, after which the link starts again if the request is still high.
 
 Module ports
 ~~~~~~~~~~~~

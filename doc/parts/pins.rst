@@ -51,7 +51,7 @@ Edge clock start-up. A sequencer on ``board_clock`` keeps ``link_divider`` in re
 Resets
 ~~~~~~
 
-Every domain has its own active-high reset, asserted asynchronously and released by ``reset_sync`` (two flops) on the domain's own clock.
+Every domain has its own active-high reset from a ``reset_sync`` on its own clock.
 
 ========== ===========
 Reset      Asserted by

@@ -97,7 +97,7 @@ Restart of the part. After the release the controller gives NOP with ``cke`` hig
 
 Engine-domain reset. When ``engine_abort_request`` rises, the unit cancels every reader: their queues empty, a granted burst not yet started is dropped, and the words of read bursts already on the bus are not written to any FIFO. The ring then frees every sent image from the oldest, reporting each one aborted and released (or only released if control had already released it), keeps complete images that were not sent, and raises ``engine_abort_ack``. It takes no read request and sends no complete image while ``engine_abort_request`` is high, and drops the acknowledge when the request falls.
 
-Bridge-domain reset. The image FIFO flushes. The host port's first word after the reset is an image abort that also loads the start count, so the image being written is aborted as above.
+Bridge-domain reset. The image FIFO flushes, and the host port's abort word after it (Host port, Resets) aborts the image being written as above.
 
 Unit testbench
 ~~~~~~~~~~~~~~
