@@ -57,7 +57,7 @@ Address Name                  Access Reset      Fields
 0x000   ``IDENT``             R      0x534E4144 ``DANS``
 0x001   ``VERSION``           R      0x00000201 15:8 major and 7:0 minor release, 16 upgrade slot build, 23:17 zero, 31:24 profile
 0x002   ``CONTROL``           RW key 0x00000100 0 bridge reset, 1 sdram reset, 2 engine reset, 3 link reset, 8 link enable (Link, Training and sync word)
-0x003   ``KEY``               W      -          write ``0x4B45593A`` to arm the key
+0x003   ``KEY``               W      none       write ``0x4B45593A`` to arm the key
 0x004   ``PORT_STATUS``       R      0          see below; bits 3 to 6 clear when read
 0x005   ``NEXT_IMAGE``        R      kept       15:0 number of the next image start
 0x006   ``FREE_SPACE``        R      0x80000000 25:0 free ring bytes (0 with 64 images held), 30 SDRAM side not ready, 31 stale
@@ -77,10 +77,10 @@ Address Name                  Access Reset      Fields
 0x023   ``SEGMENT_ERRORS``    R      0          control counter 0
 0x030   ``FLASH_ADDRESS``     RW     0          23:0 flash byte address
 0x031   ``FLASH_COMMAND``     RW key 0          write: bits 1:0 select the command (0 none, 1 read page, 2 program page, 3 erase sector), bits 31:2 are ignored; read: 0 busy, 1 refused, 2 timeout
-0x032   ``REBOOT``            W key  -          write 1 to drive PROGRAMN low, other values are ignored
-0x100   ``FLASH_BUFFER``      RW     -          64 words, one flash page; byte 0 in 7:0
-0x400   ``LOG_STATE``         R      -          256 entries at 0x400 + 2i, see below
-0x401   ``LOG_MASK``          R      -          256 entries at 0x401 + 2i, error mask
+0x032   ``REBOOT``            W key  none       write 1 to drive PROGRAMN low, other values are ignored
+0x100   ``FLASH_BUFFER``      RW     none       64 words, one flash page; byte 0 in 7:0
+0x400   ``LOG_STATE``         R      none       256 entries at 0x400 + 2i, see below
+0x401   ``LOG_MASK``          R      none       256 entries at 0x401 + 2i, error mask
 ======= ===================== ====== ========== ======
 
 The upgrade build's ``VERSION`` has bit 16 and profile 1 set (``0x01010201``). Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
