@@ -3,7 +3,7 @@ Design review
 
 Each row is a case that broke the plan, its severity, the fix and the test or run that covers it. An open fix is listed in the known issues. The rows come from these readings:
 
-- rows 1 to 17 from the plan before any RTL, rows 18 to 25 from the revised plan, and rows 26 to 33 from two later changes (short last frames, and an image done only after the link's acknowledgement),
+- rows 1 to 17 from the plan before any RTL, rows 18 to 25 from the revised plan, and rows 26 to 33 from two later changes (short last frames, done after the link's acknowledgement),
 - rows 34 to 40 from the interfaces changed for release 1.1 (``runs/interface-review-7b49cdf.md``),
 - rows 41 to 45 from the field upgrade at 7b49cdf (``runs/review-upgrade-7b49cdf.md``),
 - rows 46 to 50 from the output path change (rates, depths, the frame FIFO crossing, resets, deadlock),

@@ -56,7 +56,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - The first final state stays and a later one only adds its mask bits. Each counter counts the change of state once.
      - Host port, Status log
    * - status event for an image that the log has dropped
-     - The event is ignored, because its number does not match the entry's.
+     - The event is ignored, since its number does not match.
      - Host port, Status log
    * - flash command while the window is busy
      - The command is ignored.

@@ -120,7 +120,7 @@ acknowledge ``memory_abort_ack`` high until the request falls
 
 A next segment whose read the reset cancelled starts cut in its engine and ends aborted, and the drain waits for it.
 
-The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs. ``ring_purge`` follows the synchronized request, so the output rings are purged for the whole abort (Output path, Resets), and a slot that faces a full ring with the link disabled gets its turns again and ends its segment. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it, and the host unit closes them as aborted.
+The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs. The output rings are purged for the whole abort (Output path, Resets), so a slot that faces a full ring with the link disabled gets its turns again and ends its segment. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it, and the host unit closes them as aborted.
 
 Link-domain reset. The acknowledged-segment FIFO is flushed from its write side, so beats in flight are lost, and ``acked_ready`` stays low until the flush is over. Listed images are marked touched as above. The rest of the unit runs on.
 

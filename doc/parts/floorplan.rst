@@ -18,4 +18,4 @@ The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``, static
 
 Before placement the script prints each region's fill (``floorplan.txt``) and stops nextpnr when a prefix matches no cell, when a region holds fewer DP16KD or MULT18X18D sites than its cells need, when a region's cells fill more than 80% of its LUT4 sites, and when the layout named in ``FLOORPLAN`` does not exist. After routing it fails on any cell outside its region, a constrained cell without a placement, a region with no placed cell and a prefix that matches no cell.
 
-``flow/region_restore.py`` moves the few cells that the placers leave just outside the region back before routing (Implementation flow). The checked rectangle is not widened, because that would hide the same fault in a real region. A unit that grows must be checked against the printed fill.
+The checked rectangle is not widened for the cells that ``flow/region_restore.py`` moves back (Implementation flow), because that would hide the same fault in a real region.

@@ -1,7 +1,7 @@
 Host port
 ---------
 
-The host port runs on the 100 MHz clock that the bridge drives, over the bridge's 32-bit 245-style synchronous FIFO interface.
+The host port runs on the bridge's own 100 MHz clock, over its 32-bit 245-style synchronous FIFO interface.
 
 Bridge interface
 ~~~~~~~~~~~~~~~~
@@ -83,7 +83,7 @@ Address Name                  Access Reset      Fields
 0x401   ``LOG_MASK``          R      none       256 entries at 0x401 + 2i, error mask
 ======= ===================== ====== ========== ======
 
-The upgrade build's ``VERSION`` has bit 16 and profile 1 set (``0x01010201``). Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, clear when that domain resets, and are a consistent set from one source cycle, about 20 cycles old.
+The upgrade build's ``VERSION`` has bit 16 and profile 1 set (``0x01010201``). Counters are 32 bits and wrap. The bridge counters clear at a bridge-domain reset. The snapshot counters show the source domain's own counters, about 20 cycles old, and clear when that domain resets.
 
 ``PORT_STATUS``:
 
@@ -154,7 +154,7 @@ Start    Contents      Boot address or jump target
 0xFFFF00 jump page     0x000000, the dual-boot jump to the golden image
 ======== ============= ===========================
 
-The device loads the golden image at power-up. When the image at a boot address has no preamble, is for another device or fails a CRC check, the device falls back to the golden image through the dual-boot jump in the last page, as described in Lattice's note *LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature* (TN1216). The jump page has the layout that ``ecpmulti`` writes, and the window cannot write it. This fallback is assumed from the device documentation and has not been seen on a device.
+The device loads the golden image at power-up. When the image at a boot address has no preamble, is for another device or fails a CRC check, the device falls back to the golden image through the dual-boot jump in the last page, as described in Lattice's note *LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual Boot and Multiple Boot Feature*. The jump page has the layout that ``ecpmulti`` writes, and the window cannot write it. This fallback is assumed from the device documentation and has not been seen on a device.
 
 Resets
 ~~~~~~

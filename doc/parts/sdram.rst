@@ -102,4 +102,4 @@ Bridge-domain reset. The image FIFO flushes, and the host port's abort word afte
 Unit testbench
 ~~~~~~~~~~~~~~
 
-``make -C sim/sdram run`` runs the unit against an SDRAM model that flags every violation of the timing figures above (the ``tRAS`` maximum included), a command to a bank in the wrong state, a missed refresh, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written, and requires PRECHARGE ALL first after every reset. Its tests cover ring fill and refusal, the gather case of review row 23, engine and SDRAM resets (495 resets of 1 to 30 cycles in ``reset_sweep``, and one held for 1 ms), slow readers, rates and refresh, and ``make -C sim/sdram planted`` passes only when three wrong controllers fail.
+``make -C sim/sdram run`` runs the unit against an SDRAM model that flags every violation of the timing figures above (the ``tRAS`` maximum included), a command to a bank in the wrong state, a missed refresh, a command with ``cke`` low or on the power-down exit edge, bus contention and any read of a word never written, and requires PRECHARGE ALL first after every reset. Its tests cover ring fill and refusal, the gather case of review row 23, engine and SDRAM resets (``reset_sweep``, 495 of 1 to 30 cycles, and one of 1 ms), slow readers, rates and refresh, and ``make -C sim/sdram planted`` passes only when three wrong controllers fail.

@@ -57,6 +57,8 @@ A test is chosen with ``+test=NAME``:
    * - ``rate``
      - full-length rate runs: output from the receiver's tokens (``+min_tokens=340``), input while the card decodes the previous codestream (``+min_bytes=90``)
 
+``sim-full`` and ``sim-full-upgrade`` also run three copies each of the all-zero images of 128 group rows of ``sim/top/make_short_segment_cases.py``: 40 x 16,384 and 64 x 16,384 pixels in three planes (segments of 80 and 128 tokens) and 136 x 16,384 in one (256 and 16), in profile 0 and, in the upgrade build, profile 1. The receiver frees a frame 100 ns after it lands (``+drain_ns=100``), and the rate is taken from 20% to 80% of the tokens (``+middle_rate``).
+
 The output path has four tests of its own, each seen to fail on a wrong expectation (``+fault=link_reset_instead``, ``no_hold``, ``late_reset``, ``residue_gap``, ``frame_count``, ``late_abort_twice``):
 
 - ``engine_reset_open`` resets the engine domain with 8 segments open at a slow receiver, which must all end within 200 us in the same epoch, at least one at a reset frame.
@@ -75,7 +77,7 @@ Boot, four-state and netlist runs
 
 ``tb_boot`` holds both builds of ``diskos_top`` with a model of the configuration engine, which boots the golden image unless the image at the boot address has the preamble, the LFE5U-85F's IDCODE, a matching CRC16 and DONE. It reads ``VERSION`` bit 16 after power-up, after rebooting into a good upgrade image and back, and after a flipped bit, a wrong IDCODE and an erased slot, with exactly three fallbacks.
 
-``sim-icarus`` writes the elaborated design as Verilog after ``proc`` and runs it in Icarus 13, which checks every control output for unknowns from 20 us to 370 us after the board reset. ``+plant`` forces ``bridge_rd_n`` to X for 1 us and must fail. ``sim-netlist`` runs ``smoke`` on the synthesized netlist with Yosys's ``ecp5/cells_sim.v``. The model self-tests check the SDRAM, link receiver, flash and bridge models without the RTL, each with planted faults (for example ``link_selftest +skip_reset_frame``, no reset frame after an engine-domain reset).
+``sim-icarus`` writes the elaborated design as Verilog after ``proc`` and runs it in Icarus 13, which checks every control output for unknowns from 20 us to 370 us after the board reset. ``+plant`` forces ``bridge_rd_n`` to X for 1 us and must fail. ``sim-netlist`` runs ``smoke`` on the synthesized netlist with Yosys's ``ecp5/cells_sim.v``. The model self-tests check the SDRAM, link receiver, flash and bridge models without the RTL, each with planted faults.
 
 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
