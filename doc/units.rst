@@ -3,12 +3,12 @@ Unit interfaces
 
 The boundaries between the RTL units let each unit be built and tested on its own. Units own their folders under ``rtl/``. A crossing FIFO is placed in the unit on its read side unless stated otherwise, and its write port is brought out on that unit's boundary with the writing domain's clock.
 
-Every stream uses a valid/ready handshake. A beat moves when both are high on a rising edge. The source holds the beat stable until it moves and never waits for ready before asserting valid. A sink may drop ready at any beat. No port accepts a transfer while the logic behind it is in reset (its ready is low).
+Every stream uses a valid/ready handshake. The source holds the beat stable until it moves and never waits for ready before asserting valid. A sink may drop ready at any beat. No port accepts a transfer while the logic behind it is in reset (its ready is low).
 
 Clock domains and library
 -------------------------
 
-The units run in the bridge (``host``), sdram (``sdram``), engine (``control``, ``engine``) and link (``link``) domains, each with its own reset ``<domain>_reset``. Every crossing uses a module of ``rtl/common`` (specification, Clock crossings).
+The units run in the bridge (``host``), sdram (``sdram``), engine (``control``, ``engine``) and link (``link``) domains, each with its own reset ``<domain>_reset``.
 
 Host to SDRAM: image data
 -------------------------
@@ -151,7 +151,7 @@ Signal            Width Domain Meaning
 Control to engines: ring purge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ring_purge`` is one engine-domain register in ``control`` that feeds every engine's ``output_rings``. It is high while ``control`` sees the memory abort request. The rings run one flush from its rise and cut every segment that starts while it is high.
+``ring_purge`` is one engine-domain register in ``control`` that feeds every engine's ``output_rings``. It is high while ``control`` sees the memory abort request (Output path, Flushes).
 
 Engine to link: frame FIFOs
 ---------------------------

@@ -47,7 +47,7 @@ The engine-domain reset enters through one register and then one kept copy for e
 
 An engine uses 26 block RAMs (ten alias, one map, one settings, six windows, six fetch FIFOs, two output ring blocks) and two MULT18X18D.
 
-Reader and ring timing. ``consume``, ``consume_count``, ``finish`` and ``start`` come from registers, so the reader sees a consume in the cycle after stage 6, which is the slot's stage 1. The rings must count a turn's entries in ``ring_room`` within four cycles of the loop's write, because stage 5 of the slot's next turn reads it.
+Ring timing. The rings must count a turn's entries in ``ring_room`` within four cycles of the loop's write, because stage 5 of the slot's next turn reads it.
 
 Throughput and verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

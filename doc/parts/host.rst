@@ -40,7 +40,7 @@ A header with another command, non-zero bits 11:9 or a payload length that its c
 Images
 ~~~~~~
 
-Every image start packet takes the next 16-bit host image number (``NEXT_IMAGE``), from 0 at configuration, wrapping at 65,536 and cleared by no reset. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. An image start while another image is being received aborts that image first. An image abort aborts the image being received and is ignored when none is.
+Every image start packet takes the next 16-bit host image number (``NEXT_IMAGE``), from 0 at configuration, wrapping at 65,536 and cleared by no reset. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. An image start while another image is being received aborts that image first. An image abort aborts the image being received, if any.
 
 An image that the ring cannot hold is refused and its data words discarded at full rate. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. A start that the port refuses leaves no image being received, so the payload words of its data packets count as bad words. In every case the image's number is used and its log entry shows refused. ``FREE_SPACE`` bit 31, which the host reads before an image start, is set until the ring has taken every image start that the port has forwarded (both counts modulo 64 in the snapshot). After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles until a ring snapshot taken while the SDRAM side is ready arrives, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
 
@@ -159,7 +159,7 @@ The device loads the golden image at power-up. When the image at a boot address 
 Resets
 ~~~~~~
 
-A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse from flops that the reset itself does not clear. The pulse starts 5 cycles after the write's last word moves at the pins, later while words ahead of it wait in the receive buffer, and the synchronizer and both reset copies assert the reset at once. Words read until then are lost without a count (a read gets no reply, a start packet's data become bad words). The host therefore sends such a write only once the port has taken the packets before it (an answered read shows it), and nothing behind it for 60 ns.
+A bridge-domain reset comes from the board or from ``CONTROL`` bit 0, which drives a 16-cycle pulse from flops that the reset itself does not clear. The pulse, and with it the reset, starts 5 cycles after the write's last word moves at the pins, later while words ahead of it wait in the receive buffer. Words read until then are lost without a count (a read gets no reply, a start packet's data become bad words), so the host sends such a write only once the port has taken the packets before it (an answered read shows it), and nothing behind it for 60 ns.
 
 The bridge pins go idle and an unfinished reply is lost. The image being received is aborted, and the port's first word after the reset is an abort word that re-bases the start count. The image FIFO, both event FIFOs and the three snapshots refuse transfers until their flushes finish, and events queued at the reset are lost, so a log entry may keep an older state. Registers and bridge counters return to their reset values, ``NEXT_IMAGE`` and the status log keep their contents, and the rest of a cut packet counts as bad words.
 

@@ -202,7 +202,7 @@ A link image number is 4 bits, so it comes round after 16 images, and control fe
 3. It takes ``build_seq`` a cycle later and waits until ``beat_seq`` reaches it, so every beat of a frame built until then has been taken.
 4. It offers the answer on the beat port, with ``acked_fence`` set, and holds off a new run until the request falls.
 
-A request that falls before step 4 ends the run, and so does a link-domain reset, after which a request still high starts a new one.
+A request that falls before step 4 ends the run, and so does a link-domain reset, after which a high request starts a new one.
 
 Module ports
 ~~~~~~~~~~~~

@@ -27,7 +27,7 @@ Four engines at 90 MHz give 360 million turns a second. To send 340 million toke
 - Each segment costs its initial and end turns and at least one idle turn, under 0.5% on dense images in 1,024-token segments, since its read is taken while the slot still decodes.
 - Segment hand-over, table loads, fetch starvation and link back-pressure share the remaining 2.5%.
 
-One slot decodes at most 15 million tokens a second (90 MHz / 6), and an image holds a bank in every engine that decodes one of its segments until that segment ends. An image of 22,272 tokens with one dense plane of 16,384 tokens holds its banks for 1.1 ms unsplit (about 162 million tokens a second), and for 273 us with segments of 4,096 tokens (2 x 22,272 / 273 us = 163 million). The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
+One slot decodes at most 15 million tokens a second (90 MHz / 6), and an image holds a bank in every engine that decodes one of its segments until that segment ends. An image of 22,272 tokens with one dense plane of 16,384 tokens holds its banks for 1.1 ms unsplit (about 162 million tokens a second). The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
 
 The engines keep 340 M tokens/s on an image that meets the condition of Control, Table builder (``B + L + t <= T / 340 M``), such as one of 24 groups or more at the encoder's cut. Smaller images are held by table loads and segment time: 160 x 128 images of full blocks (two groups, 20,480 tokens in 1,024-token segments, 0.29 bits a token) leave at 307.5 M (shipping) and 302.1 M (upgrade, 40 clusters) (``runs/two-group-rate-607d89e.md``).
 

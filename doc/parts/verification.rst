@@ -66,7 +66,7 @@ The output path has four tests of its own, each seen to fail on a wrong expectat
 - ``link_reset_later`` resets the link once 4 of 216 segments have arrived, and a later segment must arrive whole in the new epoch.
 - ``segment_residues`` decodes two images with last frames of every token count from 0 to 83, the second with a slow receiver and lost credit messages.
 
-``make -C sim sim-reset-sweep``, which ``sim-full`` runs, repeats the four at other seeds and reset points (16 runs). Every top-level test also requires a whole segment to arrive in exactly ``n / 84 + 1`` frames (integer division) and no segment open at its end. A segment cut by a link reset may end twice, at the new epoch and then at its token-free abort frame, which the scoreboard counts as a late abort.
+``make -C sim sim-reset-sweep`` (in ``sim-full``) repeats the four in 16 runs at other seeds and reset points. Every top-level test also requires a whole segment to arrive in exactly ``n / 84 + 1`` frames (integer division) and no segment open at its end. A segment cut by a link reset may end twice, at the new epoch and then at its token-free abort frame, which the scoreboard counts as a late abort.
 
 ``run_tests.sh`` passes a test that exits normally and prints ``PASS tb_top NAME``. Each run uses ``+verilator+seed+7``.
 
