@@ -8,7 +8,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
 - rows 41 to 45 from the field upgrade at 7b49cdf (``runs/review-upgrade-7b49cdf.md``),
 - rows 46 to 50 from the output path change (rates, depths, the frame FIFO crossing, resets, deadlock),
 - rows 51 to 54 from the changed interfaces of release 2.1 at b7664b9 (``runs/review-output-path-b7664b9.md``), where cases without a fault have no row,
-- rows 55 onwards from the interfaces changed after release 2.1, each case worked from the RTL.
+- rows 55 to 58 from the interfaces changed after release 2.1, worked from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +182,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 33
      - Any 16 frames in a row must carry 39.1 tokens on average for 340 M tokens/s, so the link holds an all-zero image 8 pixels tall to about 139 M tokens/s.
      - low
-     - None. The budget is stated, and such images leave at 113 M tokens/s (Budgets, Link rate).
+     - None. The budget is stated, and such images leave at 112 M tokens/s.
      - Link testbench rates of 256- and 168-token segments
    * - 34
      - An engine reset during a ring read run is followed by up to three reads, and a link reset leaves ``ring_room`` high for up to four engine edges.

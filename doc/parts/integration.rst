@@ -5,7 +5,7 @@ Integration
 
 The host unit is built from ``host_bridge`` (bridge bus, 16-word receive buffer), ``host_packet`` (packets, timeout, replies), ``host_registers`` (register map, key, counters, status log), ``host_flash`` (SPI master) and three ``counter_snapshot`` instances, which bring ``ring_status`` (sdram), ``link_counters`` (link, three counters) and ``control_counters`` (engine) into the bridge domain through one ``handshake`` each. A source reset keeps the last snapshot, and a destination reset clears it.
 
-Besides ``assign_size``, which no engine takes, two differences from the unit interfaces remain. The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset. ``sdram_a`` is 12 bits from the unit to the pins.
+Two differences from the unit interfaces remain besides the unused ``assign_size``. The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset. ``sdram_a`` is 12 bits from the unit to the pins.
 
 Status lights
 ~~~~~~~~~~~~~
