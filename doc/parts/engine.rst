@@ -52,6 +52,6 @@ Ring timing. The rings must count a turn's entries in ``ring_room`` within four 
 Throughput and verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop must take at least 0.99 of its turns on a dense segment without LZ77 while the output path is always ready and fetch always fed, so that four engines reach 340 M tokens/s with up to 3% of turns going to LZ77. ``make -C sim/engine rate`` measures it on ``dense_rows`` (96 segments of 1,024 tokens) and ``dense_bands`` (12 segments of 16,384 tokens) and fails below 0.99 tokens a turn (``+rate_floor=990``). The hand-over between segments costs at least three turns (end, idle and initial turn).
+The loop must take at least 0.99 of its turns on a dense segment without LZ77 while the output path is always ready and fetch always fed, so that four engines reach 340 M tokens/s with up to 3% of turns going to LZ77. ``make -C sim/engine rate`` measures it on ``dense_rows`` (96 segments of 1,024 tokens) and ``dense_bands`` (12 segments of 16,384 tokens) and fails below 0.99 tokens a turn (``+rate_floor=990``).
 
 ``make -C sim/engine test`` runs ``engine_loop_tb`` (the loop and its tables) and ``engine_tb`` (a whole engine) on stimulus from the model, covering every cluster count, hybrid-uint configuration, LZ77 distance limit and segment-level error and every committed case that passes the header and table checks, with resets of each domain in mid-traffic. Both check every token, entry and done beat, the table margin (failing with ``+late_write=1``) and that every turn that takes the reader's bits finds them unchanged, and two ``engine_tb`` runs hold ``ring_purge`` through an SDRAM reset's drain.

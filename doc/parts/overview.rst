@@ -29,12 +29,12 @@ Four engines at 90 MHz give 360 million turns a second. To send 340 million toke
 
 One slot decodes at most 15 million tokens a second (90 MHz / 6), and an image holds a bank in every engine that decodes one of its segments until that segment ends. An image of 22,272 tokens with one dense plane of 16,384 tokens holds its banks for 1.1 ms unsplit (about 162 million tokens a second). The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
 
-The engines keep 340 M tokens/s on an image that meets the condition of Control, Table builder (``B + L + t <= T / 340 M``), such as one of 24 groups or more at the encoder's cut. Smaller images are held by table loads and segment time: 160 x 128 images of full blocks (two groups, 20,480 tokens in 1,024-token segments, 0.29 bits a token) leave at 290.5 M (shipping) and 283.6 M (upgrade, 40 clusters), also because a segment queued in a busy slot keeps its bank longer (``runs/two-group-rate-40a7739.md``).
+The engines keep 340 M tokens/s on an image that meets the condition of Control, Table builder (``B + L + t <= T / 340 M``), such as one of 24 groups or more at the encoder's cut, short segments included: all-zero images in segments of 80 to 256 tokens leave at 342.6 to 351.8 M and sparse 24-group images in 256-token segments at 349.6 and 350.3 M (``runs/rate-overlap-5f54bf6.md``). Smaller images are held by table loads and segment time: 160 x 128 images of full blocks (two groups, 20,480 tokens in 1,024-token segments, 0.29 bits a token) leave at 290.5 M (shipping) and 283.6 M (upgrade, 40 clusters), also because a segment queued in a busy slot keeps its bank longer (``runs/two-group-rate-40a7739.md``).
 
 Link rate
 ~~~~~~~~~
 
-Fourteen lanes at 600 Mb/s carry 8.4 Gb/s, and 340 million tokens of 20 bits are 6.8 Gb/s (81%). A data frame of 32 words carries 84 tokens, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at the target. A segment's last frame holds the remaining 0 to 83 tokens in a header, ``ceil(20 n / 56)`` payload words and a tail. A plane of 256 all-zero blocks is then 32 + 32 + 32 + 4 = 100 words (384 million tokens a second), and a 168-token plane 32 + 32 + 2 = 66 words (382 million).
+Fourteen lanes at 600 Mb/s carry 8.4 Gb/s, and 340 million tokens of 20 bits are 6.8 Gb/s (81%). A data frame of 32 words carries 84 tokens, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at the target. With short last frames (Link, Frames), a plane of 256 all-zero blocks is 32 + 32 + 32 + 4 = 100 words (384 million tokens a second), and a 168-token plane 32 + 32 + 2 = 66 words (382 million).
 
 The credit window sets a second bound when segments are very short. A slot of the receiver's buffer is held for about 276 link cycles (two credit message periods) in a window-limited run, so 16 frames must carry at least 2.267 x 276 / 16 = 39.1 tokens on average to reach 340 million tokens a second. For all-zero images the link's bound is 348 to 384 million tokens a second at sizes from 136 x 16,384 to 2,048 x 2,048 pixels, and about 139 million at 8 pixels tall (segments of 16 tokens).
 

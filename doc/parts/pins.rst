@@ -21,7 +21,7 @@ Bank Side   VCCIO Standard Interface                                          Po
 8    config 3.3 V LVCMOS33 SPI flash (the clock leaves through USRMCLK)       4     4
 ==== ====== ===== ======== ================================================== ===== ========
 
-The design uses 130 ports on 147 balls. ``LVDS`` is the device's 2.5 V LVDS25. No bank mixes 2.5 V and 3.3 V standards. The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``. The SDRAM takes 56 pins: six control pins with the clock, two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the frozen pinout has no ``a[12]``.
+The design uses 130 ports on 147 balls. ``LVDS`` is the device's 2.5 V LVDS25. The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``. The SDRAM takes 56 pins: six control pins with the clock, two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the frozen pinout has no ``a[12]``.
 
 True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks, and the C/D pairs take LVDS inputs only. Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one, with the clock pair in the middle.
 

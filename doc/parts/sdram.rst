@@ -84,7 +84,7 @@ Bursts are granted one at a time, one burst ahead of the controller. Readers are
 
 From one ACTIVE to the next, a full read burst takes 37 cycles (86.5%) and a full write burst 38 (84.2%). When every reader asks, a round of two reader bursts and one writer burst moves 384 bytes in 112 cycles (343 MB/s), of which the writer gets 114 MB/s against the 90 MB/s that the host needs, and the readers 229 MB/s against 90.
 
-The ring sends stored (1), refused (2), aborted (3, payload ``0x4000``, bit 14 ``ABORTED``) and released (6) events to the host unit. Events wait for room in the host's event FIFO and are never dropped.
+The ring's aborted events carry payload ``0x4000`` (bit 14, ``ABORTED``). Events wait for room in the host's event FIFO and are never dropped.
 
 Resets
 ~~~~~~
