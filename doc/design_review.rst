@@ -297,7 +297,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 56
      - A bridge-domain reset cuts an erase, the part goes on erasing, and the window sends the next page read at once. The part ignores it, ``FLASH_BUFFER`` reads ``0xFF`` with no flag, and a program would be dropped and reported done.
      - medium
-     - Every command first polls until write-in-progress is clear, within the give-up time, and a part still busy then ends the command unsent with the timeout bit.
+     - Every command first polls until the part is idle, and a part still busy at the give-up time ends it unsent with the timeout bit.
      - ``make -C sim/host run`` and ``flash-window``; top-level ``flash_cut_erase``
    * - 57
      - 256 link-domain resets with no training between them bring the epoch round to the receiver's while it expects 49, so it keeps 49 and the link retrains without end.
