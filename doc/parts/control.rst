@@ -127,4 +127,4 @@ Link-domain reset. The acknowledged-segment FIFO is flushed from its write side,
 Verification
 ~~~~~~~~~~~~
 
-The unit testbench (``make -C sim/control test``, 98 runs) runs every committed case against behavioral SDRAM, engine and link sides with stray, late and cut beats, and checks the table writes, bank rule, assignment order, events, link image numbers and counters, and each reset in mid-traffic. ``make -C sim/control faults`` fails with two known misses of 16 planted faults (the intake in the retire lookup cycle, and the first load not held for an older ready image). No run brings a link image number round to a fenced number while a late beat of it is still to come, which the Murphi model ``link_images`` does.
+The unit testbench (``make -C sim/control test``, 102 runs) runs every committed case against behavioral SDRAM, engine and link sides with stray, late and cut beats, and checks the table writes, bank rule, assignment order, events, link image numbers and counters, and each reset in mid-traffic. ``make -C sim/control faults`` fails with two known misses of 16 planted faults (the intake in the retire lookup cycle, and the first load not held for an older ready image). No run brings a link image number round to a fenced number while a late beat of it is still to come, which the Murphi model ``link_images`` does.
