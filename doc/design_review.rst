@@ -1,7 +1,14 @@
 Design review
 =============
 
-Each row is a case that broke the plan, its severity, the fix and the test or run that covers it. Rows 1 to 17 come from readings of the plan before any RTL, rows 18 to 25 from the revised plan, and rows 26 to 33 from two later changes (short last frames, and an image done only after the link's acknowledgement). An open fix is listed in the known issues. Rate run figures are in the release record of c81682b.
+Each row is a case that broke the plan, its severity, the fix and the test or run that covers it. An open fix is listed in the known issues. The rows come from these readings:
+
+- rows 1 to 17 from the plan before any RTL, rows 18 to 25 from the revised plan, and rows 26 to 33 from two later changes (short last frames, done after the link's acknowledgement),
+- rows 34 to 40 from the interfaces changed for release 1.1 (``runs/interface-review-7b49cdf.md``),
+- rows 41 to 45 from the field upgrade at 7b49cdf (``runs/review-upgrade-7b49cdf.md``),
+- rows 46 to 50 from the output path change (rates, depths, the frame FIFO crossing, resets, deadlock),
+- rows 51 to 54 from the changed interfaces of release 2.1 at b7664b9 (``runs/review-output-path-b7664b9.md``), where cases without a fault have no row,
+- rows 55 to 58 from the interfaces changed after release 2.1, worked from the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +77,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 12
      - An 85-entry dual-clock ring's pointer wraps from 84 to 0 and changes six Gray bits at once, so the link can read a wrong level.
      - high
-     - Rings of 64 entries at release 2.0. The output path makes the rings single-clock, so the 85 entries of the plan return.
+     - Rings of 64 entries at release 2.0, and single-clock rings of the plan's 85 entries in the output path.
      - Ring testbenches of release 2.0; superseded by the output path (rows 46 to 50)
    * - 13
      - A retrain with undelivered frames: a sync word with the next number frees them, one with the oldest duplicates delivered frames.
@@ -135,7 +142,7 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 25
      - Refresh waits for the burst in progress and one granted ahead, 15.74 us against 15.625.
      - low
-     - None needed: the worst gap is 1,538 cycles.
+     - None needed: the worst gap is 1,537 cycles.
      - SDRAM test ``refresh`` (1,536 cycles), planted 1,550-cycle period
    * - 26
      - Beats counted with "equals": stale beats of a cut image reach an image that reuses its number, and it never retires.
@@ -173,25 +180,10 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - The interface specification states it.
      - Receiver model; sparse top-level tests
    * - 33
-     - Any 16 frames in a row must carry 39.1 tokens on average for 340 M tokens/s, so an all-zero image 8 pixels tall reaches about 139 M tokens/s.
+     - Any 16 frames in a row must carry 39.1 tokens on average for 340 M tokens/s, so the link holds an all-zero image 8 pixels tall to about 139 M tokens/s.
      - low
-     - None. The budget is stated, and narrow images are a known issue.
+     - None. The budget is stated, and such images leave at 112 M tokens/s.
      - Link testbench rates of 256- and 168-token segments
-
-Interfaces changed for release 1.1
-----------------------------------
-
-Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: far-side reset refusal, the link-clock pipelining of the rings, framer and sender, and ``UPGRADE_SLOT`` (``runs/interface-review-7b49cdf.md``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 32 7 30 27
-
-   * - #
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
    * - 34
      - An engine reset during a ring read run is followed by up to three reads, and a link reset leaves ``ring_room`` high for up to four engine edges.
      - medium
@@ -227,26 +219,11 @@ Rows 34 to 40 come from a reading of the interfaces changed since release 1.0: f
      - medium
      - Flush levels are registers without reset that move only at edges in four-phase order. A write reset in the release waits for the echo to fall, and a read reset only raises the request.
      - ``make -C sim/crossing_proof check``, task ``any_resets`` (failed at step 32 before)
-
-Field upgrade
--------------
-
-Rows 41 to 45 come from a reading of the field upgrade at 7b49cdf (``runs/review-upgrade-7b49cdf.md``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 32 7 30 27
-
-   * - #
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
    * - 41
      - A sparse 24-group image coding 40 clusters waits 429 cycles for its first section word behind a table read and is 3.2 us short of 340 M tokens/s.
      - medium
      - The parse hold keeps the parser's reads behind a first load that has its banks (c6a172f). A later load of an image with a number can still wait for a table chunk.
-     - ``make -C sim/control upgrade-budget``: ``sparse_planes_p1`` meets its budget with 0.9 us to spare at c6a172f (3.2 us short before); top-level rate case ``small_p1``
+     - ``make -C sim/control upgrade-budget`` (``sparse_planes_p1``); top-level rate case ``small_p1``
    * - 42
      - No test puts both profiles into the two banks of one engine.
      - low
@@ -256,7 +233,7 @@ Rows 41 to 45 come from a reading of the field upgrade at 7b49cdf (``runs/review
      - ``profile1_rate_small`` never loads a 40-cluster section near 18,432 tokens.
      - low
      - The full-length case ``small_p1``: 32 images of 24 groups, each with all 40 clusters, 18,432 to about 19,100 tokens.
-     - ``sim-full-upgrade`` ``small_p1``, 344.5 M tokens/s at c6a172f
+     - ``sim-full-upgrade`` ``small_p1``
    * - 44
      - The growth limit is checked on whole modules, which hide the map write fold's +18.8%.
      - low
@@ -267,21 +244,6 @@ Rows 41 to 45 come from a reading of the field upgrade at 7b49cdf (``runs/review
      - low
      - Three profile-1 codestreams with table errors.
      - ``profile1_table_errors``; top-level ``cases``
-
-Output path change
-------------------
-
-Rows 46 to 50 come from a reading of the output path change (specification, Output path) through rates, depths, the frame FIFO crossing, resets and deadlock.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 32 7 30 27
-
-   * - #
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
    * - 46
      - An engine-domain reset while segments of an image are open at the receiver. With no per-slot table in the link and frames of other segments still queued, nothing closes the segments that the receiver has begun.
      - high
@@ -307,21 +269,6 @@ Rows 46 to 50 come from a reading of the output path change (specification, Outp
      - low
      - 158 blocks (76%), about 49,000 LUTs, about 260 million tokens a second a mover, a copy wait of up to about 175 cycles, which a ring with 57 free entries covers.
      - Engine out-of-context synthesis at 97e78f1 (8,518 LUTs an engine); output path testbench ``reader-in-step`` runs
-
-Output path interfaces, release 2.1
------------------------------------
-
-Rows 51 to 54 come from a reading of the changed interfaces at b7664b9, with each port worked under back-pressure, resets of one and two domains and a first-cycle access (``runs/review-output-path-b7664b9.md``). The cases checked there without a fault have no row.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 32 7 30 27
-
-   * - #
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
    * - 51
      - The fence collects ``output_clear`` from the hold's first cycle, so an engine seen low then counts as clear whatever its write port holds, and the 64-cycle hold covers nothing. The fence holds only by about four cycles of retire path.
      - low
@@ -341,4 +288,24 @@ Rows 51 to 54 come from a reading of the changed interfaces at b7664b9, with eac
      - An engine-domain reset during a link-domain reset's flush, or one followed by a link reset within about 30 link cycles, gives no reset frame. The new epoch ends every segment.
      - low
      - The specification states that the epoch stands in, and the testbench should accept it.
-     - ``make -C sim/review overlap``: 15 of 44 runs fail with that message alone, listed
+     - ``make -C sim/review overlap``: 14 of 44 runs fail with that message alone, listed
+   * - 55
+     - An engine-domain reset just after control hands over an image's done event, once the ring has its release, flushes the control event FIFO. The ring reports the image only released, and its log entry stays opened.
+     - high
+     - The FIFO's write side takes the bridge-domain reset, and an intake register refuses control events from the engine-domain reset to the cycle after it. Control sends the release only once the event has gone.
+     - ``make -C sim/host run``, host first-cycle runs and the control testbench's release check; top-level ``engine_reset_retire``
+   * - 56
+     - A bridge-domain reset cuts an erase, the part goes on erasing, and the window sends the next page read at once. The part ignores it, ``FLASH_BUFFER`` reads ``0xFF`` with no flag, and a program would be dropped and reported done.
+     - medium
+     - Every command first polls until the part is idle, and a part still busy at the give-up time ends it unsent with the timeout bit.
+     - ``make -C sim/host run`` and ``flash-window``; top-level ``flash_cut_erase``
+   * - 57
+     - 256 link-domain resets with no training between them bring the epoch round to the receiver's while it expects 49, so it keeps 49 and the link retrains without end.
+     - high
+     - The epoch advances at a reset only if the transmitter has run in it.
+     - ``make model`` (``messages-quick-resets``, ``epoch-every-reset``); ``quick-link-resets`` of ``sim/link``; top-level ``link_reset_epoch``
+   * - 58
+     - An SDRAM-domain reset cancels the read of a next segment waiting in its slot, which then starts it and waits for words that never come, so the abort's drain never ends.
+     - high
+     - A next entry that sees its FIFO flush starts cut and ends aborted. A next segment still waits behind its slot's current one when another slot frees first (up to 68 us at the encoder's cut).
+     - ``engine_tb`` runs 11 and 12; control ``sparse_sequence``

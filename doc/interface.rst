@@ -8,7 +8,7 @@ Interface specification
 Where requests meet
 -------------------
 
-Where two requests can meet on one address or resource, the outcome is fixed as below, or the order is stated to be free. Each row names the section that gives the rule.
+Where two requests can meet on one address or resource, the outcome is fixed as below, or the order is stated to be free.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - The read is dropped and counted in ``REPLIES_DROPPED``.
      - Host port, Packets
    * - reply waiting while the host keeps writing
-     - The read burst ends once a reply has waited 64 read cycles, and the reply goes out.
+     - The read burst ends once a reply has waited 64 read cycles, and the reply goes out when ``txe_n`` is low.
      - Host port, Bridge interface
    * - register read behind a data packet that waits for FIFO room
      - The read is answered once the packet is forwarded, or dropped at the packet timeout.
@@ -38,7 +38,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - The first image is aborted, then the new one starts.
      - Host port, Images
    * - image start when the ring cannot hold it
-     - The image is refused. Its data words are taken and dropped, so later packets pass.
+     - The image is refused, and its data words are dropped at full rate.
      - Host port, Images
    * - image start while the SDRAM side is not ready or the log sweep runs
      - The image is refused. A start sent once ``PORT_STATUS`` bit 0 reads set is never refused for the loss.
@@ -56,7 +56,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - The first final state stays and a later one only adds its mask bits. Each counter counts the change of state once.
      - Host port, Status log
    * - status event for an image that the log has dropped
-     - The event is ignored, because its number does not match the entry's.
+     - The event is ignored, since its number does not match.
      - Host port, Status log
    * - flash command while the window is busy
      - The command is ignored.
@@ -82,18 +82,12 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - resend flag against new frames
      - A resend rewinds the send pointer once for each acknowledged number. New frames wait until the replayed ones have gone, so frames leave in sequence order.
      - Link, Transmitter rules
-   * - SDRAM-domain reset while the link is disabled and slots wait on full
-     - The rings are purged, so the slots end their segments, the
+   * - SDRAM-domain reset while the link is disabled and slots wait on full rings
+     - The rings are purged, so the slots end their segments, the abort finishes and its images are reported aborted without waiting for the link.
      - Decoder specification, Output path, Resets
-   * - rings
-     - abort finishes and its images are reported aborted without waiting for the link.
-     -
-   * - late beat of an image that left the list against a later image with its
-     - The number stays fenced until the link's fence answer, which
+   * - late beat of an image that left the list against a later image with its link image number
+     - The number stays fenced until the link's fence answer, which follows every beat of the earlier image, so the beat matches no listed image and is dropped.
      - Link, Number fence
-   * - link image number
-     - follows every beat of the earlier image, so the beat matches no listed image and is dropped.
-     -
    * - beat whose segment index the image has not handed out
      - The beat is dropped and not counted.
      - Link, Acknowledged segments
@@ -107,5 +101,5 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - A purge lets the copy complete. A FIFO flush abandons it, and the segment gets an abort frame after the flush.
      - Decoder specification, Output path, Flushes
    * - two soft resets of one domain in a row
-     - Each reset runs its whole flush. The link's epoch advances at every link reset, so the receiver tells two quick resets apart.
+     - Each reset runs its whole flush. The link's epoch advances at a link reset only if the link has run in it, so no number of quick resets brings it round.
      - Link, Resets

@@ -3,12 +3,12 @@ Unit interfaces
 
 The boundaries between the RTL units let each unit be built and tested on its own. Units own their folders under ``rtl/``. A crossing FIFO is placed in the unit on its read side unless stated otherwise, and its write port is brought out on that unit's boundary with the writing domain's clock.
 
-Every stream uses a valid/ready handshake. A beat moves when both are high on a rising edge. The source holds the beat stable until it moves and never waits for ready before asserting valid. A sink may drop ready at any beat. No port accepts a transfer while the logic behind it is in reset (its ready is low).
+Every stream uses a valid/ready handshake. The source holds the beat stable until it moves and never waits for ready before asserting valid. A sink may drop ready at any beat. No port accepts a transfer while the logic behind it is in reset (its ready is low).
 
 Clock domains and library
 -------------------------
 
-The units run in the bridge (``host``), sdram (``sdram``), engine (``control``, ``engine``) and link (``link``) domains, each with its own reset ``<domain>_reset``. Every crossing uses a module of ``rtl/common`` (specification, Clock crossings).
+The units run in the bridge (``host``), sdram (``sdram``), engine (``control``, ``engine``) and link (``link``) domains, each with its own reset ``<domain>_reset``.
 
 Host to SDRAM: image data
 -------------------------
@@ -22,7 +22,7 @@ Bits  Field
 31:0  data word (bytes in address order, byte 0 in bits 7:0); for an image start, bits 23:0 are the codestream length in bytes and bits 31:24 zero; for an image abort, bits 15:0 are the image number (``0xFFFF`` for none), and with bit 24 set the word is a re-base word whose bits 21:16 load the ring's count of image starts
 ===== ========
 
-An image start is followed by a second word of kind 1 with the host's 16-bit image number in bits 15:0. An image that the ring cannot hold is refused and its data words are accepted and discarded, so the FIFO never blocks behind a full ring.
+An image start is followed by a second word of kind 1 with the host's 16-bit image number in bits 15:0.
 
 ``sdram`` also gives ``host`` two sdram-domain levels, ``memory_ready`` (ring initialized and memory abort acknowledged) and ``ring_status`` (bits 25:0 free bytes, 31:26 image starts seen modulo 64). ``host`` gives the top level ``soft_reset`` (bridge, sdram, engine, link) and the link ``link_enable``, all bridge-domain levels.
 
@@ -73,14 +73,14 @@ Bits  Field
 35    zero
 ===== ========
 
-Each FIFO exports ``write_free`` in the sdram domain, and a reader starts a burst of ``w`` words only while ``write_free`` is at least ``w`` plus the words of its bursts in flight.
+Each FIFO exports ``write_free`` in the sdram domain for the readers' burst rule (SDRAM, Readers and arbitration).
 
 Resets across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An engine-domain reset is carried to the SDRAM domain as a four-phase abort request (``engine_abort_request`` and ``engine_abort_ack``), raised by ``control`` from reset until acknowledged. ``sdram`` acknowledges once it has cancelled its readers, flushed the fetch FIFOs and released and reported aborted every image sent to the engine domain, and ``control`` sends no read request before the acknowledgement.
+An engine-domain reset is carried to the SDRAM domain as a four-phase abort request (``engine_abort_request`` and ``engine_abort_ack``), raised by ``control`` from reset until acknowledged (SDRAM, Resets). ``control`` sends no read request before the acknowledgement.
 
-An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request`` and ``memory_abort_ack``, raised by ``sdram``). ``control`` acknowledges once every active segment has ended aborted and its scheduler, image list, table builder and banks are clear, and reports the touched images aborted. ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The engine has no abort input of its own, because its slot readers report the flush of their FIFOs.
+An SDRAM-domain reset is carried to the engine domain the same way (``memory_abort_request`` and ``memory_abort_ack``, raised by ``sdram``, acknowledged as Control, Status and resets gives). ``sdram`` accepts no host data and sends no complete image before the acknowledgement. The engine has no abort input of its own, because its slot readers report the flush of their FIFOs.
 
 Control to engine (engine domain)
 ---------------------------------
@@ -122,10 +122,10 @@ Signal               Width Meaning
 ``assign_first_row`` 4
 ``assign_rows``      4     block rows minus one
 ``assign_columns``   4     block columns minus one
-``assign_size``      18    segment bytes minus one; driven by ``control`` but not an engine port, because the reader finds the end from the last-word flag
+``assign_size``      18    segment bytes minus one, not an engine port (the reader finds the end from the last-word flag)
 ==================== ===== ========
 
-``control`` issues the slot's read request in the same cycle as the assignment and never addresses a slot that it holds or that ``slot_busy[5:0]`` shows busy. An assignment to a busy slot would wait in the engine until the slot is free. The timing of ``slot_busy`` and ``assign_ready`` is given in the specification (Engine, Boundary registers and reset).
+``control`` issues the slot's read request in the same cycle as the assignment. It addresses a slot that ``slot_busy[5:0]`` shows free and that holds no segment of ours, or one that holds one, for its next segment (specification, Engine, Boundary registers and reset).
 
 Segment end
 ~~~~~~~~~~~
@@ -151,7 +151,7 @@ Signal            Width Domain Meaning
 Control to engines: ring purge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ring_purge`` is one engine-domain register in ``control`` that feeds every engine's ``output_rings``. It is high while ``control`` sees the memory abort request. The rings run one flush from its rise and cut every segment that starts while it is high.
+``ring_purge`` is one engine-domain register in ``control`` that feeds every engine's ``output_rings``. It is high while ``control`` sees the memory abort request (Output path, Flushes).
 
 Engine to link: frame FIFOs
 ---------------------------

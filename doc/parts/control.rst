@@ -25,9 +25,9 @@ Staging and assignment
 
 The staging memory holds 64 entries per tag (512 x 65 bits). When an image has at most 32 staged entries and unread table entries left, a refill of up to 32 entries is requested, so a refill never overwrites an entry still to be handed out.
 
-The scheduler visits the engines in turn and picks the lowest free slot (not reported busy and holding no segment of ours) and a ready bank whose image has a staged entry, the older image first. The assignment and the slot's read request (reader ``6 x engine + slot``) move in the same cycle, and neither valid drops before its beat moves, except when a memory abort starts. An assignment takes seven cycles, nine times the rate of one every 64 cycles that 24 busy slots on small segments need, and a refill of 32 entries must land within the 2,048 cycles that 32 staged entries last at that rate.
+The scheduler keeps a current and a next record per slot and visits the engines in turn. A register per engine, formed a cycle ahead, names the lowest free slot (not reported busy, no record), or else, while no engine has a free slot and a usable bank, the lowest slot with a current record and no next. The pick takes that slot and a ready bank whose image has a staged entry, the older image first. An issue fills the current record, or the next if the current is taken, and an end moves the next record up. The assignment and the slot's read request (reader ``6 x engine + slot``) move in the same cycle, and neither valid drops before its beat moves, except when a memory abort starts. A next segment's read queues behind the current one, so its first words wait in the fetch FIFO. An assignment takes seven cycles, nine times the rate of one every 64 cycles that 24 busy slots on 256-token segments need, and a refill of 32 entries must land within the 2,048 cycles that 32 staged entries last at that rate.
 
-Segment ends are taken one a cycle, with ``done_ready`` passed from engine to engine, so an end waits at most three cycles. The scheduler uses the slot's own record of tag and bank. An end is counted two cycles after its beat, and the finished test, the retire's mask lookup and the abort drain rely on that timing.
+Segment ends are taken one a cycle, with ``done_ready`` passed from engine to engine, so an end waits at most three cycles. An end always belongs to the slot's current record. An end is counted two cycles after its beat, and the finished test, the retire's mask lookup and the abort drain rely on that timing.
 
 Table banks
 ~~~~~~~~~~~
@@ -47,7 +47,7 @@ Table builder
 
 The builder copies the section into a 2,048-word buffer, which keeps the tag of its image, and decodes it as the words land. It checks every rule of the entropy-code section in the model's order and stops at the first error. It writes the image settings and the cluster map first, then each cluster's settings and its 64 alias entries while the next cluster is read.
 
-The alias builder pairs one cluster in 65 cycles while the next is classified, and the port needs ``1 + C + 65 N`` writes for ``N`` clusters and ``C`` contexts. The job time ``B`` of a sparse 24-group section of 36 clusters is 2,789 cycles (31.0 us) from the first word, and of the longest section (3 planes, LZ77, 36 explicit 64-symbol distributions) 3,519 cycles (control unit's out-of-context run record, run 25).
+The alias builder pairs one cluster in 65 cycles while the next is classified, and the port needs ``1 + C + 65 N`` writes for ``N`` clusters and ``C`` contexts. The job time ``B`` of a sparse 24-group section of 36 clusters is 2,789 cycles (31.0 us) from the first word, and of the longest section (3 planes, LZ77, 36 explicit 64-symbol distributions) 3,519 cycles.
 
 With two banks per engine, the tables of image ``k + 2`` load while the engines decode image ``k + 1``. An image of ``T`` tokens keeps the engines busy at 340 M tokens/s when ``B + L + t <= T / 340 M``, where ``L`` is the first read's latency and a segment of ``m`` tokens takes ``t = 6 m / 90 MHz``. For the sparse section and 256-token segments (``t`` = 17.1 us) this gives ``T >= 16,340`` tokens plus 340 tokens for every microsecond of ``L``, and for the longest section 19,100 tokens.
 
@@ -101,7 +101,7 @@ Control raises ``fence_request`` only after ``FENCE_HOLD`` cycles and once each 
 Status and resets
 ~~~~~~~~~~~~~~~~~
 
-The retire event and the release are offered in the same cycle, and the tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle. ``control_counters`` counts the segment ends whose ``done_result`` is 1 or 2. It steps one cycle after the beat, wraps at 2^32 and is cleared by the engine-domain reset only. The host reads it as ``SEGMENT_ERRORS``.
+The release follows once the host port has taken the retire event, so an engine-domain reset between them leaves the ring to report the image aborted as well (two final events for one image). The tag is freed once the release has moved. An intake is not started while a retire is in its lookup or event cycle. ``control_counters`` counts the segment ends whose ``done_result`` is 1 or 2. It steps one cycle after the beat, wraps at 2^32 and is cleared by the engine-domain reset only. The host reads it as ``SEGMENT_ERRORS``.
 
 Control registers take ``engine_reset`` synchronously. The ``engine_abort_request`` flop is set asynchronously, so it is high from the first moment of the reset, and ``done_ready`` is forced low during the reset.
 
@@ -118,11 +118,13 @@ clear       image list, banks, staging counts and scheduler cleared
 acknowledge ``memory_abort_ack`` high until the request falls
 =========== ========
 
-The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs. ``ring_purge`` follows the synchronized request, so the output rings are purged for the whole abort (Output path, Resets), and a slot that faces a full ring with the link disabled gets its turns again and ends its segment. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it, and the host unit closes them as aborted.
+A next segment whose read the reset cancelled starts cut in its engine and ends aborted, and the drain waits for it.
+
+The engines end their segments on their own, because the SDRAM reset flushes their fetch FIFOs. The output rings are purged for the whole abort (Output path, Resets), so a slot that faces a full ring with the link disabled gets its turns again and ends its segment. Assignments stop as soon as the request is seen. One that moved in the two cycles before goes to a slot whose fetch FIFO is still flushing, so that slot ends as well. Images still in the complete-image FIFO are flushed with it, and the host unit closes them as aborted.
 
 Link-domain reset. The acknowledged-segment FIFO is flushed from its write side, so beats in flight are lost, and ``acked_ready`` stays low until the flush is over. Listed images are marked touched as above. The rest of the unit runs on.
 
 Verification
 ~~~~~~~~~~~~
 
-The unit testbench (``make -C sim/control test``, 98 runs) runs every committed case against behavioral SDRAM, engine and link sides with stray, late and cut beats, and checks the table writes, bank rule, assignment order, events, link image numbers and counters, and each reset in mid-traffic. ``make -C sim/control faults`` fails with two known misses of 16 planted faults (the intake in the retire lookup cycle, and the first load not held for an older ready image), listed in the known issues. No run brings a link image number round to a fenced number while a late beat of it is still to come, which the Murphi model ``link_images`` does.
+The unit testbench (``make -C sim/control test``, 102 runs) runs every committed case against behavioral SDRAM, engine and link sides with stray, late and cut beats, and checks the table writes, bank rule, assignment order, events, link image numbers and counters, and each reset in mid-traffic. ``make -C sim/control faults`` fails with two known misses of 16 planted faults (the intake in the retire lookup cycle, and the first load not held for an older ready image). No run brings a link image number round to a fenced number while a late beat of it is still to come, which the Murphi model ``link_images`` does.

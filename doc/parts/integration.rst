@@ -3,9 +3,9 @@ Integration
 
 ``decoder_core`` holds one ``host_unit``, one ``sdram_unit``, one ``control_unit``, four ``engine`` instances, the four frame FIFOs (``frame_fifos[e].fifo``) and the link, and connects them as the unit interfaces give. It adds no logic of its own except the status lights and the reset copies. Per-slot arrays keep slot 0 in the low bits, so slot ``s`` of engine ``e`` is reader ``6e + s``.
 
-The host unit is built from ``host_bridge`` (bridge bus, 16-word receive buffer), ``host_packet`` (packets, timeout, replies), ``host_registers`` (register map, key, counters, status log), ``host_flash`` (SPI master) and three ``counter_snapshot`` instances, which bring ``ring_status`` (sdram), ``link_counters`` (link, three counters) and ``control_counters`` (engine) into the bridge domain through one ``handshake`` each. A snapshot is a consistent set from one source cycle, a source reset keeps the last one, and a destination reset clears it.
+The host unit is built from ``host_bridge`` (bridge bus, 16-word receive buffer), ``host_packet`` (packets, timeout, replies), ``host_registers`` (register map, key, counters, status log), ``host_flash`` (SPI master) and three ``counter_snapshot`` instances, which bring ``ring_status`` (sdram), ``link_counters`` (link, three counters) and ``control_counters`` (engine) into the bridge domain through one ``handshake`` each. A source reset keeps the last snapshot, and a destination reset clears it.
 
-Three differences from the unit interfaces remain. The control unit's ``assign_size`` is left unread, because ``engine`` has no such port. The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset. ``sdram_a`` is 12 bits from the unit to the pins.
+Two differences from the unit interfaces remain besides the unused ``assign_size``. The host unit's ``flash_clock_tristate`` is left open, because the top level drives the USRMCLK tristate from the bridge-domain reset. ``sdram_a`` is 12 bits from the unit to the pins.
 
 Status lights
 ~~~~~~~~~~~~~
@@ -19,14 +19,14 @@ LED Meaning
 1   sdram domain heartbeat
 2   engine domain heartbeat
 3   link trained (credit messages are being accepted)
-4   an image was refused or aborted, or ended with an error, within the last 1.3 s
+4   the host unit took a refused or aborted event of the SDRAM unit, or an aborted event or a done event with a non-zero mask of the control unit, in the last 2^27 cycles of the source (1.3 s or more)
 === ========
 
-The error light takes a refused or aborted event of the SDRAM unit, and an aborted event or a done event with a non-zero mask of the control unit, at the moment the host unit's event FIFO accepts it. Each source domain holds the light for 2^27 of its cycles.
+The port's own refusals and the sweep's aborts send no event and leave LED 4 dark.
 
 Resets
 ~~~~~~
 
-The engine-domain reset reaches its logic through six registered copies (``reset_copy``): one for the control unit, one for each engine and one for the engine-domain parts of the host and SDRAM units and the status lights. The SDRAM-domain reset has six as well: one for the SDRAM unit, one for the fetch FIFO write sides of each engine and one for the SDRAM-domain parts of the host and control units and the status lights. The bridge-domain reset passes two registered copies from its synchronizer at the left to the bridge logic at the right. Each frame FIFO side has its own copy (``frame_fifos[e].write_reset_copy``, ``read_reset_copy``). Each copy asserts with its domain reset, releases one cycle after it and is placed beside its loads. The SDRAM pads keep the domain reset itself, so their registers leave reset one cycle before the unit.
+The engine-domain reset reaches its logic through six registered copies (``reset_copy``): one for the control unit, one for each engine and one for the engine-domain parts of the host and SDRAM units and the status lights. The SDRAM-domain reset has six as well: one for the SDRAM unit, one for the fetch FIFO write sides of each engine and one for the SDRAM-domain parts of the host and control units and the status lights. The bridge-domain reset passes a relay copy from its synchronizer at the left, then three released together, for the core, the bridge pads at the right, and the lights with the LED, flash and PROGRAMN pads. Each frame FIFO side has its own copy (``frame_fifos[e].write_reset_copy``, ``read_reset_copy``). Each copy asserts with its domain reset, releases one cycle after it and is placed beside its loads. The SDRAM pads keep the domain reset itself, so their registers leave reset one cycle before the unit.
 
 The control unit samples its copy synchronously, except for the flop of ``engine_abort_request``, which it sets asynchronously. The copy releases on the engine clock, so Verilator's ``SYNCASYNCNET`` is waived on ``control_reset``.

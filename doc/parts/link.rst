@@ -80,7 +80,7 @@ CRC-32 has polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no reflectio
 Training and sync word
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The transmitter trains after every link-domain reset and whenever credit messages stop for the credit timeout: 1,024 training words (6.8 us), one sync word, then idle words until a credit message is accepted. In the training word the even data pairs send ``0011`` and the odd pairs ``1100``, the word ``0xAA_AAAA_A555_5555``.
+The transmitter trains after every link-domain reset and whenever credit messages stop for the credit timeout: 1,024 training words (6.8 us), one sync word, then idle words until a credit message is accepted. While ``link_enable`` is low the transmitter sends only idle words, and once it is set the link trains in the same way, with a sync word of the current epoch, a training that ``RETRAINS`` does not count. In the training word the even data pairs send ``0011`` and the odd pairs ``1100``, the word ``0xAA_AAAA_A555_5555``.
 
 ===== ===== ========
 Bits  Width Field
@@ -149,7 +149,7 @@ The receiver holds 16 frames. It keeps an expected sequence number, a resend fla
 Epoch
 ~~~~~
 
-The epoch is an 8-bit count of link-domain resets, incremented as the reset is released and not cleared by it. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch. After a configuration the receiver has lost the forwarded clock for milliseconds and adopts the first sync word whatever its epoch. A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number.
+The epoch is 8 bits, kept through a link-domain reset and advanced at its release only if the transmitter has run (``link_state`` 2) in it. No frame of an epoch is sent before that, so after any number of resets a receiver that holds the epoch expects sequence number 0. Two sync words either side of a reset can carry the same epoch. Credit messages echo the receiver's epoch, and the transmitter ignores those of another epoch. After a configuration the receiver has lost the forwarded clock for milliseconds and adopts the first sync word whatever its epoch. A retrain on the credit timeout keeps the epoch, so the receiver keeps its expected number.
 
 =============== ============== ========
 Timeout         Link cycles    Reason
@@ -161,9 +161,9 @@ credit          1,200 (8.0 us) 8.7 message periods, so a retrain needs eight mes
 Resets
 ~~~~~~
 
-A link-domain reset flushes the replay buffer, the framer's state and the four frame FIFOs, and the engines flush their rings and cut their open segments (Output path, Resets). The epoch advances, so the receiver ends every incomplete segment of the previous epoch when it adopts the new sync word. The transmitter starts again at sequence number 0. After an engine-domain reset the link sends one reset frame behind every frame already published, and the receiver ends every open segment of its epoch at it.
+A link-domain reset flushes the replay buffer, the framer's state and the four frame FIFOs, and the engines flush their rings and cut their open segments (Output path, Resets). The receiver ends every incomplete segment of the previous epoch when it adopts the new sync word. The transmitter starts again at sequence number 0.
 
-The credit receiver, the framer, the sender and the acknowledged-segment logic each take a registered copy of ``link_reset``, so all link-domain blocks but the epoch counter leave reset in the same cycle. The epoch counts on ``link_reset`` itself and has moved before the sender leaves reset.
+The credit receiver, the framer, the sender and the acknowledged-segment logic each take a registered copy of ``link_reset``, so all link-domain blocks but the epoch counter leave reset in the same cycle. The epoch is updated on ``link_reset`` itself before the sender leaves reset.
 
 Transmitter
 ~~~~~~~~~~~
@@ -195,23 +195,23 @@ Bits Field   Meaning
 Number fence
 ^^^^^^^^^^^^
 
-A link image number is 4 bits, so it comes round after 16 images. Control fences a number whose image may still owe beats, every number after an engine-domain reset and at start-up, and hands out no fenced number until the link has answered a fence request raised after the number was fenced (Control, Number fence). The request is a level, which the link synchronizes. The link answers in these steps:
+A link image number is 4 bits, so it comes round after 16 images, and control fences a number that may still owe beats (Control, Number fence). The fence request is a level, which the link synchronizes and answers in these steps:
 
 1. It marks each of the four frame FIFOs once it has been seen with ``read_frame`` low, so every frame that was whole in a FIFO at the request has been taken by a build.
 2. Once every FIFO is marked, it takes the count of builds in flight and waits until those builds have been published or dropped and any pending reset frame has been published.
 3. It takes ``build_seq`` a cycle later and waits until ``beat_seq`` reaches it, so every beat of a frame built until then has been taken.
 4. It offers the answer on the beat port, with ``acked_fence`` set, and holds off a new run until the request falls.
 
-The answer leaves through the beat port behind every beat that it covers, so it reaches control after them through the same FIFO. A request that falls before step 4 ends the run, and so does a link-domain reset, after which the link starts again if the request is still high.
+A request that falls before step 4 ends the run, and so does a link-domain reset, after which a high request starts a new one.
 
 Module ports
 ~~~~~~~~~~~~
 
-``link_core`` holds all link logic in the link domain. Its ports are the four frame FIFOs' read sides (``frame_available``, ``frame_read``, ``frame_data``, ``frame_flushing``, one per engine), ``tx_word`` and ``tx_framing`` to ``link_phy``, ``credit_sample`` from it, the acknowledged-segment stream and ``fence_request`` of the unit interfaces, ``link_enable`` (a bridge-domain level, low holds the transmitter in training), and ``link_state`` (0 training, 1 waiting for a credit message, 2 running), ``link_trained``, ``link_epoch`` and ``link_counters`` (tokens sent in new frames, frames resent, retrains).
+``link_core`` holds all link logic in the link domain. Its ports are the four frame FIFOs' read sides (``frame_available``, ``frame_read``, ``frame_data``, ``frame_flushing``, one per engine), ``tx_word`` and ``tx_framing`` to ``link_phy``, ``credit_sample`` from it, the acknowledged-segment stream and ``fence_request`` of the unit interfaces, ``link_enable`` (a bridge-domain level), and ``link_state`` (0 training, 1 waiting for a credit message, 2 running), ``link_trained``, ``link_epoch`` and ``link_counters`` (tokens sent in new frames, frames resent, retrains).
 
 ``link_phy`` holds the I/O gearing (the 16 ODDRX2F, the credit input and its sampling register on ``link_clock``). Its ``phy_reset`` is the clock block's ``gearing_reset``, released with the link clock divider while the edge clock is stopped, and a link-domain reset does not reach it.
 
 Budgets
 ~~~~~~~
 
-The link rate and the credit window's bound on short segments are derived in the decoder specification (Budgets, Link rate). From the end of a frame to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message (0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight, which the receiver's 16 frames and the 16 replay slots cover. Short frames count as whole frames against both windows, and a slot is held from the start of its build until ``beat_seq`` passes it.
+From the end of a frame to its acknowledgement at the transmitter takes at most the receiver's CRC check and store (0.2 us, assumed), the wait for the next message (0.92 us), the message (0.8 us) and decoding (0.05 us), about 2.0 us. A full frame lasts 0.21 us, so full rate needs (2.0 + 0.21) / 0.21 = 11 frames in flight, which the receiver's 16 frames and the 16 replay slots cover. Short frames count as whole frames against both windows, and a slot is held from the start of its build until ``beat_seq`` passes it.

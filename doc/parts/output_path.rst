@@ -3,12 +3,10 @@ Output path
 
 Tokens leave each engine through its six output rings, its frame mover and its frame FIFO. The rings and the mover run on the engine clock beside their engine. The frame FIFO crosses to the link domain, and the link reads whole frames from the four FIFOs. Every piece of per-slot state (ring addresses, frame records, segment identity, frame index, cut and abort state) is in the engine domain, and the link keeps no state per slot.
 
-We moved the per-slot state out of the link domain after release 2.0, whose 24 dual-clock rings put about 16,000 cells into the link region (``runs/pnr-sweep-cdc3139.md``). This section supersedes the release 2.0 rings' link side, the framer's per-ring context, the ring interface and its stale-status rules, whose text is kept as superseded design in ``runs/output-rings-superseded-4551104.md``.
-
 Rings
 ~~~~~
 
-One 512x72 memory in two DP16KD holds an engine's six rings of 85 entries, ring ``r`` at addresses ``85 r`` to ``85 r + 84``, with a 9-bit write address that wraps inside the ring. It is read through the block's own address register, so an entry is out one cycle after its address. The packing and the write arbiter are those of release 2.0. Tokens go three to a tokens entry through a per-ring pack, an end mark first turns a partial pack into a tokens entry of one or two tokens (with zero in the unused places), and the arbiter serves starts, then tokens entries, then ends, each round-robin over the rings, so a ring's own entries leave in the order they arrived.
+One 512x72 memory in two DP16KD holds an engine's six rings of 85 entries, ring ``r`` at addresses ``85 r`` to ``85 r + 84``, with a 9-bit write address that wraps inside the ring. It is read through the block's own address register, so an entry is out one cycle after its address. Tokens go three to a tokens entry through a per-ring pack, an end mark first turns a partial pack into a tokens entry of one or two tokens (with zero in the unused places), and the arbiter serves starts, then tokens entries, then ends, each round-robin over the rings, so a ring's own entries leave in the order they arrived.
 
 ============ ====== ========
 Kind [71:70] Name   Fields
@@ -33,7 +31,7 @@ Frame mover
 
 The mover keeps per slot the open segment's identity and its next frame index, and per ring a queue of two abort frames. For each ring it registers the next job from the ring's oldest record: an abort when one is queued and the FIFO has room, a skip when the frame was flushed or ends with a cut end entry (and, for a last frame, the abort queue has space), and otherwise a copy while the FIFO has room. Room is ``frame_room`` registered on entry with ``frame_flushing`` low. Jobs are taken round-robin over the rings, one at a time.
 
-A copy reads the frame's start entry, or its first tokens entry twice when it has none, then its tokens entries one a cycle, so it writes ``1 + ceil(n / 3)`` FIFO entries in as many cycles. The end entry is never read, because its fields are in the record. A skip or an abort takes one cycle, and the next job is loaded in the last read cycle of the one before. The first entry of a job becomes the head: the start entry's identity and index 0 when the frame has a start, otherwise the slot's kept identity and index, with kind 1 and the record's result and error for a last frame and kind 0 for a data frame. An abort head carries the queued identity and index, kind 2, no tokens, result 3 and error 0. The outputs ``frame_write``, ``frame_data`` and ``frame_end`` are registers three stages after the read address.
+A copy reads the frame's start entry, or its first tokens entry twice when it has none, then its tokens entries one a cycle, so it writes ``1 + ceil(n / 3)`` FIFO entries in as many cycles. A skip or an abort takes one cycle, and the next job is loaded in the last read cycle of the one before. The first entry of a job becomes the head: the start entry's identity and index 0 when the frame has a start, otherwise the slot's kept identity and index, with kind 1 and the record's result and error for a last frame and kind 0 for a data frame. An abort head carries the queued identity and index, kind 2, no tokens, result 3 and error 0. The outputs ``frame_write``, ``frame_data`` and ``frame_end`` are registers three stages after the read address.
 
 A job commits with its last entry. A copy sets the slot's identity to the head's and its index to the head's plus one, and releases the frame's entries to its ring. A skip releases the frame, takes a start's identity with index 0, and for a last frame queues an abort with the head's identity and index. An abort commit takes the abort off its queue. ``output_pending`` is a register, high from the cycle after any of these: a finished frame not yet committed, a queued abort, a job in the pipeline, a write in the output register. An end entry on its way through the write port (up to five cycles after the end mark) does not count, and control's 64-cycle ``FENCE_HOLD`` covers it.
 
@@ -125,16 +123,16 @@ Resets
 
 Each side of a frame FIFO takes the other side's reset through its reset crossing, and a reset of either side flushes both sides.
 
-- **Engine-domain reset.** The rings, movers and FIFOs are flushed, so no frame that was unread at the reset is sent, except one whose reading ends within about four link cycles of the reset, ahead of the reset frame. A build is dropped when the framer sees its FIFO's ``read_flushing`` high between its head read and its publication, and its reads stop a cycle later, after the flush has cleared the read pointer. A rise of any ``read_flushing`` sets a pending reset frame and stops new takes, and the reset frame (Link, Frames) is published once no build is in flight, a slot is free and four link cycles have passed since the last rise. The four FIFOs of one engine-domain reset normally give one reset frame. A flush under way when a link-domain reset is released gives none, and when the two resets meet (an engine reset during a link reset's flush, or a link reset within about 30 link cycles after it) the new epoch stands in for the reset frame. Control reports every open image aborted and fences every link image number. ``output_pending`` is low after the reset, and ``ring_room`` is low while it is high.
+- **Engine-domain reset.** The rings, movers and FIFOs are flushed, so no frame that was unread at the reset is sent, except one whose reading ends within about four link cycles of the reset, ahead of the reset frame. A build is dropped when the framer sees its FIFO's ``read_flushing`` high between its head read and its publication, and its reads stop a cycle later, after the flush has cleared the read pointer. A rise of any ``read_flushing`` sets a pending reset frame and stops new takes, and the reset frame (Link, Frames) is published once no build is in flight, a slot is free and four link cycles have passed since the last rise. The four FIFOs of one engine-domain reset normally give one reset frame. A flush under way when a link-domain reset is released gives none, and when the two resets meet (an engine reset during a link reset's flush, or a link reset within about 30 link cycles after it) the new epoch stands in for the reset frame. ``output_pending`` is low after the reset, and ``ring_room`` is low while it is high.
 - **SDRAM purge.** ``ring_purge`` starts a flush of the rings, as above. Whole frames already in a FIFO are sent, and each abort frame gives its beat.
-- **Link-domain reset.** The FIFOs and the replay buffer are flushed and the epoch advances. The engine side flushes on the rise of ``frame_flushing``, and each cut segment ends with an abort frame in the new epoch. Control marks every listed image with a segment handed out as touched and retires it aborted once its segments have ended. Segments of a touched image that are handed out after the reset reach the receiver as new segments of the new epoch, and the host sees the image aborted.
+- **Link-domain reset.** The FIFOs and the replay buffer are flushed and the epoch may advance. The engine side flushes on the rise of ``frame_flushing``, and each cut segment ends with an abort frame in the new epoch. Control's part is in Control, Link acknowledgements.
 
-No port accepts a transfer while the logic behind it is in reset. ``write_room`` is low while ``write_flushing`` is high, and ``read_frame`` is low while ``read_flushing`` is high. Writes that reach the FIFO while it flushes are dropped, and a frame whose entries were partly dropped is never published.
+``write_room`` is low while ``write_flushing`` is high, and ``read_frame`` is low while ``read_flushing`` is high. Writes that reach the FIFO while it flushes are dropped, and a frame whose entries were partly dropped is never published.
 
 Ports of the engine
 ~~~~~~~~~~~~~~~~~~~
 
-An engine drives its FIFO's write side and gives control one level, and ``link_clock`` and ``link_reset`` are no longer engine ports. ``link_core`` takes the four FIFOs' read sides (Link, Module ports), and ``decoder_core`` holds the FIFOs as ``frame_fifos[e].fifo``.
+An engine drives its FIFO's write side and gives control one level. ``link_core`` takes the four FIFOs' read sides (Link, Module ports), and ``decoder_core`` holds the FIFOs as ``frame_fifos[e].fifo``.
 
 ================== ===== ========= ========
 Port               Width Direction Meaning

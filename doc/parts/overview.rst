@@ -15,8 +15,6 @@ engine  engine, 90 MHz  four engines of six slots: bit readers, loop, LZ77 windo
 link    link, 150 MHz   frame FIFO read sides, framing, CRC, replay, credits, training, 4:1 output gearing
 ======= =============== ========
 
-The design departs from the plan in eight places: segments of whole block rows in place of whole group planes, the encoder's cut at 1,024 tokens, the segment table rules, the link's epoch, refusal of images that the ring cannot hold, the acknowledged abort after an SDRAM-domain reset, short last frames, and an image reported done only after the link has acknowledged it. The design review gives the case behind each change.
-
 Budgets
 -------
 
@@ -26,22 +24,26 @@ Engine rate
 Four engines at 90 MHz give 360 million turns a second. To send 340 million tokens a second, at least 94.4% of turns must emit a token, so about 23 of the 24 slots must be busy on average.
 
 - LZ77 length and distance turns cost at most 2 in 66 turns (3.0%), because a copy is at least 64 values long.
-- Each segment costs one turn to load its initial state and a few turns of hand-over, under 0.5% on dense images with segments of up to 1,024 tokens.
+- Each segment costs its initial and end turns and at least one idle turn, under 0.5% on dense images in 1,024-token segments, since its read is taken while the slot still decodes.
 - Segment hand-over, table loads, fetch starvation and link back-pressure share the remaining 2.5%.
 
-One slot decodes at most 15 million tokens a second (90 MHz / 6), and an image holds a bank in every engine that decodes one of its segments until that segment ends. An image of 22,272 tokens with one dense plane of 16,384 tokens holds its banks for 1.1 ms unsplit (about 162 million tokens a second), and for 273 us with segments of 4,096 tokens (2 x 22,272 / 273 us = 163 million). The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
+One slot decodes at most 15 million tokens a second (90 MHz / 6), and an image holds a bank in every engine that decodes one of its segments until that segment ends. An image of 22,272 tokens with one dense plane of 16,384 tokens holds its banks for 1.1 ms unsplit (about 162 million tokens a second). The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
+
+The engines keep 340 M tokens/s on an image that meets the condition of Control, Table builder (``B + L + t <= T / 340 M``), such as one of 24 groups or more at the encoder's cut, short segments included: all-zero images in segments of 80 to 256 tokens leave at 342.6 to 351.8 M and sparse 24-group images in 256-token segments at 349.6 and 350.3 M (``runs/rate-overlap-5f54bf6.md``). Smaller images are held by table loads and segment time: 160 x 128 images of full blocks (two groups, 20,480 tokens in 1,024-token segments, 0.29 bits a token) leave at 290.5 M (shipping) and 283.6 M (upgrade, 40 clusters), also because a segment queued in a busy slot keeps its bank longer (``runs/two-group-rate-40a7739.md``).
 
 Link rate
 ~~~~~~~~~
 
-Fourteen lanes at 600 Mb/s carry 8.4 Gb/s, and 340 million tokens of 20 bits are 6.8 Gb/s (81%). A data frame of 32 words carries 84 tokens, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at the target. A segment's last frame holds the remaining 0 to 83 tokens in a header, ``ceil(20 n / 56)`` payload words and a tail. A plane of 256 all-zero blocks is then 32 + 32 + 32 + 4 = 100 words (384 million tokens a second), and a 168-token plane 32 + 32 + 2 = 66 words (382 million).
+Fourteen lanes at 600 Mb/s carry 8.4 Gb/s, and 340 million tokens of 20 bits are 6.8 Gb/s (81%). A data frame of 32 words carries 84 tokens, so the link carries up to 150 MHz / 32 x 84 = 393.75 million tokens a second and is 86% busy at the target. With short last frames (Link, Frames), a plane of 256 all-zero blocks is 32 + 32 + 32 + 4 = 100 words (384 million tokens a second), and a 168-token plane 32 + 32 + 2 = 66 words (382 million).
 
-The credit window sets a second bound when segments are very short. A slot of the receiver's buffer is held for about 276 link cycles (two credit message periods) in a window-limited run, so 16 frames must carry at least 2.267 x 276 / 16 = 39.1 tokens on average to reach 340 million tokens a second. All-zero images reach 348 to 384 million tokens a second at sizes from 136 x 16,384 to 2,048 x 2,048 pixels, but an image only 8 pixels tall has segments of 16 tokens and is held to about 139 million.
+The credit window sets a second bound when segments are very short. A slot of the receiver's buffer is held for about 276 link cycles (two credit message periods) in a window-limited run, so 16 frames must carry at least 2.267 x 276 / 16 = 39.1 tokens on average to reach 340 million tokens a second. For all-zero images the link's bound is 348 to 384 million tokens a second at sizes from 136 x 16,384 to 2,048 x 2,048 pixels, and about 139 million at 8 pixels tall (segments of 16 tokens).
+
+An all-zero image 8 pixels tall (8.47 bits a token, outside the 340 M target) leaves at 111.9 M tokens/s (20% to 80% of its tokens), 118 MB/s of codestream, with credit to spare. The scheduler's 32-entry staging refill waits in the control reader behind the parser's 768-byte table read of the next image, which waits in the SDRAM round robin behind the slots' one-word bursts, so the slots idle for about 3 us after every 32 segments (``runs/short-frames-40a7739.md``).
 
 SDRAM and fetch
 ~~~~~~~~~~~~~~~
 
-The part is 32 bits wide at 100 MHz, 400 MB/s at peak and 280 MB/s at the plan's 70% efficiency, against 90 MB/s written and 90 MB/s read. Reads are 128-byte bursts within one row, granted round-robin among the 24 slot readers and the control reader. The host writer is granted every third burst while it holds at least 128 bytes, which gives it at least 93 MB/s at 280 MB/s, where plain round-robin would give it one burst in 26 on dense images.
+The part is 32 bits wide at 100 MHz, 400 MB/s at peak and 280 MB/s at the plan's 70% efficiency, against 90 MB/s written and 90 MB/s read. Reads are 128-byte bursts within one row, granted round-robin among the 24 slot readers and the control reader. The host writer is granted every third burst while it holds at least 128 bytes, at least 93 MB/s at 280 MB/s.
 
 A slot uses at most 33 bits every sixth cycle, about 62 MB/s. A reader can wait behind 26 other bursts, about 10 us, in which it uses about 650 bytes, well inside its 2,048-byte FIFO with room for the burst in flight.
 
@@ -50,4 +52,4 @@ An image reserves ``ceil4(length)`` bytes at its start packet, and addresses wra
 Logic
 ~~~~~
 
-The plan's estimate is about 49,000 LUTs (59%), 158 block RAMs (76%) and 8 multipliers, with the output path in the engine domain. The figures of each build are in its run record.
+The plan's estimate is about 49,000 LUTs (59%), 158 block RAMs (76%) and 8 multipliers. Each build's figures are in its run record.

@@ -21,11 +21,11 @@ Bank Side   VCCIO Standard Interface                                          Po
 8    config 3.3 V LVCMOS33 SPI flash (the clock leaves through USRMCLK)       4     4
 ==== ====== ===== ======== ================================================== ===== ========
 
-The design uses 130 ports on 147 balls. ``LVDS`` is the device's name for the 2.5 V LVDS25 standard. No bank mixes 2.5 V and 3.3 V standards. The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``. The SDRAM takes 56 pins: six control pins with the clock, two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the frozen pinout has no ``a[12]``.
+The design uses 130 ports on 147 balls. ``LVDS`` is the device's 2.5 V LVDS25. The flash pins are user I/O after configuration, so the LPF sets ``MASTER_SPI_PORT=DISABLE`` and ``CONFIG_IOVOLTAGE=3.3``. The SDRAM takes 56 pins: six control pins with the clock, two bank pins, 12 address pins, four masks and 32 data pins. The part's 4,096 rows need ``a[11:0]`` only, and the frozen pinout has no ``a[12]``.
 
-True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks, and the C/D pairs take LVDS inputs only. Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one, with the clock pair in the middle. The checker fails on any port placed on a complement ball.
+True LVDS output drivers exist only on the A pin of the A/B pairs of the left and right banks, and the C/D pairs take LVDS inputs only. Bank 6 bonds exactly 16 A/B pairs in this package, so the 14 data pairs, the forwarded clock and the framing pair take every one, with the clock pair in the middle.
 
-The pairs sit on balls of rows 47 to 92 of bank 6, and the credit pair (K6, K7) in bank 7 with its 100 ohm termination on chip. No bank 6 or bank 7 input uses a referenced standard, so the VREF balls are free as I/O. ``constraints/pins.csv`` gives every ball.
+The pairs sit on balls of rows 47 to 92 of bank 6, and the credit pair (K6, K7) in bank 7 with its 100 ohm termination on chip. No bank 6 or bank 7 input uses a referenced standard, so the VREF balls are free as I/O.
 
 Clocks
 ~~~~~~
@@ -51,7 +51,7 @@ Edge clock start-up. A sequencer on ``board_clock`` keeps ``link_divider`` in re
 Resets
 ~~~~~~
 
-Every domain has its own active-high reset, asserted asynchronously and released by ``reset_sync`` (two flops) on the domain's own clock.
+Every domain has its own active-high reset from a ``reset_sync`` on its own clock.
 
 ========== ===========
 Reset      Asserted by
@@ -71,7 +71,7 @@ I/O registers
 
 Every SDRAM, bridge and flash signal passes one register in the I/O cell of its pin, in a small module of its own with ``keep_hierarchy``, so that Yosys cannot merge registers that must go to several I/O cells.
 
-The I/O registers share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``), because the controller needs them to park the part during an sdram-domain reset. In reset, and for the SDRAM pins after the park, the pins are idle:
+The I/O registers share the asynchronous reset of their domain, except those of the SDRAM pins, which are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``, SDRAM, Resets). In reset, and for the SDRAM pins after the park, the pins are idle:
 
 =============================================== ========
 Pins                                            In reset
