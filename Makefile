@@ -104,16 +104,17 @@ pack: build/synth/diskos.json $(LPF)
 
 # The HeAP placer stalled in its first legalization with a region for every
 # unit, and the static placer's legalizer did not finish them either, so the
-# static placer runs with the link region alone. Each engine's alias blocks
-# and settings memory are pinned in its own quarter, because the static
-# placer otherwise strings them along one block RAM row and router2 does not
-# converge on their buses.
+# static placer runs with the link region alone. Each engine's alias blocks,
+# settings memory and multipliers are pinned in its own quarter, because the
+# static placer otherwise strings the blocks along one block RAM row, where
+# router2 does not converge on their buses, and leaves multipliers far from
+# the tables that feed them.
 PLACER := static
-FLOORPLAN := fifos-alias-settings
+FLOORPLAN := fifos-alias-multipliers
 # Each build has its own committed seed, because the two netlists place
 # differently. The upgrade build's runs pass theirs in as SEED.
-SEED ?= 4
-UPGRADE_SEED ?= 1
+SEED ?= 1
+UPGRADE_SEED ?= 3
 SEEDS = $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4 5))
 
 # A run keeps nextpnr's exit status instead of stopping make, so that every

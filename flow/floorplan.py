@@ -137,8 +137,9 @@ PIN_ORDER = (".tables.", ".loop.")
 # along row 46 across the middle of the die, and router2 did not clear the
 # overuse of their read buses. These layouts pin table blocks of each engine
 # to the free sites nearest a point of its own quarter and leave every other
-# hard block free. The committed one pins the ten alias blocks and the
-# settings memory. The map memory stays free, because synthesis shares its
+# hard block free. The committed one pins the ten alias blocks, the
+# settings memory and the two multipliers, which otherwise landed up to 20
+# columns from the alias blocks that feed them. The map memory stays free, because synthesis shares its
 # write logic between the four engines, and with the map memories pinned in
 # four quarters that logic was stretched across the die.
 ENGINE_TABLES = [((19, 11, 62, 51), (44, 22)), ((63, 11, 124, 51), (96, 22)),
@@ -162,7 +163,7 @@ LOGIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X1
 SITE_TYPES = ("TRELLIS_COMB", "DP16KD", "MULT18X18D")
 HARD_TYPES = ("DP16KD", "MULT18X18D")
 MAX_LUT_FILL = 0.8
-DEFAULT_LAYOUT = "fifos-alias-settings"
+DEFAULT_LAYOUT = "fifos-alias-multipliers"
 
 
 def inside(rectangle, x, y):
