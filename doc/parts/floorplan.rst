@@ -14,9 +14,9 @@ Rows (y)       Block      Sites
 
 The pins fix the edges: the link pairs on the left in bank 6 (y 47 to 92), the SDRAM on the top between x 4 and 94, the bridge on the right between y 11 and 53, and the flash at the bottom left.
 
-The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``, static). The committed layout, ``fifos-alias-settings``, has one region, x 2 to 17 and y 24 to 93 (8,320 LUT4 sites and 21 DP16KD sites in rows 46, 70 and 82), for ``core.link``, ``phy``, ``clocks.link_reset`` and the four ``core.frame_fifos[e]`` without their carry stages. The rings and movers stay with their engines.
+The Makefile names the layout (``FLOORPLAN``) and the placer (``PLACER``, static). The committed layout, ``fifos-alias-multipliers``, has one region, x 2 to 17 and y 24 to 93 (8,320 LUT4 sites and 21 DP16KD sites in rows 46, 70 and 82), for ``core.link``, ``phy``, ``clocks.link_reset`` and the four ``core.frame_fifos[e]`` without their carry stages. The rings and movers stay with their engines.
 
-Each engine's ten alias blocks and settings memory (``core.engines[e].engine.tables``) are pinned before placement to the free DP16KD sites nearest a point of its quarter, and other hard blocks are placed freely:
+Each engine's ten alias blocks, settings memory and two multipliers (in ``core.engines[e].engine``) are pinned before placement to the free sites nearest a point of its quarter, and other hard blocks are placed freely:
 
 ====== ========= ======== ======
 Engine x         y        Point
@@ -27,7 +27,7 @@ Engine x         y        Point
 3      63 to 124 52 to 93 96, 76
 ====== ========= ======== ======
 
-Left free, the placer strung three engines' alias blocks on row 46, where router2 did not converge. The map memory stays free, since synthesis shares its write logic between the engines.
+Left free, the placer strung three engines' alias blocks on row 46, where router2 did not converge, and put multipliers up to 20 columns from them. The map memory stays free, since synthesis shares its write logic between the engines.
 
 Before placement the script prints each region's fill (``floorplan.txt``) and stops nextpnr when a prefix matches no cell, when a region holds fewer DP16KD or MULT18X18D sites than its cells need, when a region's cells fill more than 80% of its LUT4 sites, and when the layout named in ``FLOORPLAN`` does not exist. After routing it fails on any cell outside its region, a pinned block outside its quarter, a constrained cell without a placement, a region with no placed cell and a prefix that matches no cell.
 

@@ -33,7 +33,7 @@ abort (kind 2) 0       2
 reset (kind 3) 0       2
 ============== ======= ========
 
-A segment whose token count is a multiple of 84 ends with a last frame of zero tokens. A segment has at most 16,384 tokens, 196 frames, so the 8-bit frame index never wraps. Replay slots, credits and sequence numbers count frames.
+A segment whose token count is a multiple of 84 ends with a last frame of zero tokens. A segment has at most 16,384 tokens, 196 frames, so the 8-bit frame index never wraps.
 
 Header word (word 0) and tail word (word ``P + 1``):
 

@@ -37,6 +37,6 @@ The receiver's frames stop for 2.3 to 3.0 us after frames 128, 160, 192, 224, 25
 
 ## Not checked
 
-- Only seed 7. The main branch had not taken the integration yet when these runs were made, so they name 40a7739.
+- Only seed 7. The main branch had not taken the integration yet when these runs were made, so they name 40a7739. Main's 0c2d9cd has the same `rtl/`, `sim/` and `model/` (`git diff 40a7739 0c2d9cd -- rtl sim model` is empty), so the figures stand for it; it was not run itself.
 - The difference between the two methods (111.9 against 113.5 M) was not traced.
 - No change for the staging refill was tried.

@@ -33,4 +33,4 @@ Larger images gain from pre-assignment: the all-zero short-segment images and th
 ## Not checked
 
 - Only seed 7, and only this image family of small images. No change of the pick was tried.
-- The main branch had not taken the integration yet when these runs were made, so they name 40a7739.
+- The main branch had not taken the integration yet when these runs were made, so they name 40a7739. Main's 0c2d9cd has the same `rtl/`, `sim/` and `model/` (`git diff 40a7739 0c2d9cd -- rtl sim model` is empty), so the figures stand for it; it was not run itself.
