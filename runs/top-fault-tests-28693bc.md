@@ -52,5 +52,5 @@ RATE short80_p0: 343.7 million tokens/s out between 18480 and 73760 tokens
 - The tests fail on this branch's own RTL, so `engine_reset_retire`, `link_reset_epoch` and `flash_cut_erase` are listed in `sim/top/known_failures.txt` and the six rate runs in `full_known_failures.txt`. Each passes on the mended RTL, where `run_tests.sh` then fails them as listed passes, so the entries must leave the lists where the mends are merged.
 - No image ended done with bit 14 in either sweep, so the case of a reset that cuts the release after the done event was not seen.
 - The upgrade build of `engine_reset_retire` gave the same results as the shipping build on these profile-0 images, at 607d89e and on the mended RTL, so the 225 ns upgrade window of the fault report was not seen apart from the shipping one. The sweep covers both figures.
-- `make -C sim boot` and `make -C sim selftest` passed with the new flash model on 607d89e only.
-- The full `sim-short`, `sim-full` and `sim-full-upgrade` targets were not run, only the entries named above.
+- `make -C sim boot` and `make -C sim selftest` passed with the new flash model on 607d89e only. The 16 earlier entries of `SHORT_TESTS` also passed on 607d89e with the changed models, so the new checks raise no failure there.
+- On the mended RTL all 19 entries of `SHORT_TESTS` passed with this testbench (`run_tests.sh` with no known failures, two at once; `link_reset_later` and `segment_residues` once their generated cases were made). The `sim-short`, `sim-full` and `sim-full-upgrade` targets themselves were not run, so the first-cycle set, the upgrade build's short tests and the other full-length rate runs were not rerun here.
