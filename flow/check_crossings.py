@@ -61,6 +61,8 @@ SPECIFIED = [
     ("edge clock stop", "board", "<async>", "clocks.edge_stop", "clocks.edge_sync", "STOP", None),
     ("divider reset", "board", "<async>", "gearing_reset", "clocks.link_divider", "RST", None),
     ("gearing reset", "board", "link", "gearing_reset", "link_data_p[0]$tr_io$IOL", "LSR", None),
+    ("control event FIFO write reset", "bridge", "engine", "bridge_reset",
+     "core.host.control_event_fifo.write_reset_TRELLIS_FF_Q", "LSR", None),
     ("flash clock enable", "bridge", "<async>", "bridge_reset", "flash_clock_out", "PADDT", None),
     ("flash clock", "bridge", "<async>", "flash_clock", "flash_clock_out", "PADDO", None),
     ("credit pad", "<async>", "link", "credit_p$TRELLIS_IO_IN", "phy.credit_sample_TRELLIS_FF_Q", "DI", None),
