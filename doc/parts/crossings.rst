@@ -5,7 +5,7 @@ Every signal that passes between clock domains goes through one of the modules i
 
 ``reset_sync`` asserts its output as soon as ``reset_in`` rises and releases it on the ``STAGES``-th rising clock edge after ``reset_in`` falls (two by default).
 
-No port of a ``dc_fifo`` or a ``handshake`` changes its ready output between two edges of its own clock because of the far side's reset. The far reset crosses as a level through a ``sync_bit`` (the FIFO's ``read_request``, the handshake's ``destination_reset_mark``), and ready falls at a near edge, so every flop of the user takes the same decision. Ready can still be high at up to four write edges after a read reset asserts, since the request may reach ``read_request_sync`` just after an edge, and at up to three source edges after a destination reset. A FIFO word taken then is kept by the write half and dropped by the flush that the request starts, and never read. A handshake word taken then is either completed by the acknowledge of the reset and lost, or delivered once after the release. After the far reset falls, ``write_ready`` stays low until the flush is over on both sides, and ``source_ready`` for three source edges. The near side's own reset still lowers ready as it asserts.
+No port of a ``dc_fifo`` or a ``handshake`` changes its ready output between two edges of its own clock because of the far side's reset. The far reset crosses as a level through a ``sync_bit`` (the FIFO's ``read_request``, the handshake's ``destination_reset_mark``), and ready falls at a near edge, so every flop of the user takes the same decision. Ready can still be high at up to four write edges after a read reset asserts, since the request may reach ``read_request_sync`` just after an edge, and at up to three source edges after a destination reset. A FIFO word taken then is dropped unread by the flush that the request starts. A handshake word taken then is either completed by the acknowledge of the reset and lost, or delivered once after the release. After the far reset falls, ``write_ready`` stays low until the flush is over on both sides, and ``source_ready`` for three source edges. The near side's own reset still lowers ready as it asserts.
 
 ``flush_handshake`` is the same four-phase flush as a module of its own. It also starts a flush on ``write_purge`` without a reset, and gives each side the other side's reset through a three-stage ``reset_sync`` (``write_far_reset``, ``read_far_reset``), which asserts as the far reset asserts, without waiting for a near edge. Pointers take the flush levels alone.
 
@@ -25,7 +25,7 @@ A reset of either side empties the FIFO on both sides through a four-phase hands
 3. The write side sees ``read_flush``, clears its pointer, and one cycle later drops ``write_flush``, once its own reset has ended and ``read_request`` is low.
 4. The read side sees ``write_flush`` fall and drops ``read_flush``. The write side sees that and takes words again.
 
-A read reset only raises ``read_request`` and never drops ``read_flush``, so the write side never sees an echo fall and rise again. If the read reset ends while the read side still sees ``write_flush``, the read side clears its pointer again and that flush serves both resets. Neither pointer has an asynchronous reset. The read side may deliver words written before a write-side reset for one write period and three read periods after the reset asserts, and a read-side reset drops every word that the write side took before it and in the first four write edges of it. Each level takes at most three destination cycles to cross, and both sides take words again at most ``14 Tw + 10 Tr`` after the later reset release (``Tw`` and ``Tr`` the write and read periods), 251 ns at 100 and 90 MHz. The bound was derived before the new flush order, which the first-cycle runs check against it.
+A read reset only raises ``read_request`` and never drops ``read_flush``, so the write side never sees an echo fall and rise again. If the read reset ends while the read side still sees ``write_flush``, the read side clears its pointer again and that flush serves both resets. Neither pointer has an asynchronous reset. The read side may deliver words written before a write-side reset for one write period and three read periods after the reset asserts, and a read-side reset drops every word that the write side took before it and in the first four write edges of it. Each level takes at most three destination cycles to cross, and both sides take words again at most ``14 Tw + 10 Tr`` after the later reset release (``Tw`` and ``Tr`` the write and read periods), 251 ns at 100 and 90 MHz.
 
 The control unit's complete-image FIFO (16 x 64) and acknowledged-segment FIFO (16 x 21) are in distributed RAM, whose write-clock-to-read-data path nextpnr does not time. A word is written at least two read cycles before its pointer is seen.
 
@@ -145,6 +145,11 @@ A level crossing must reach the first synchronizer flop within one destination p
      - ODDRX2F of each link pad (LSR)
      - board to link
      - falls while ECLKSYNCB holds the edge clock stopped
+     - none
+   * - Event FIFO write reset
+     - ``control_event_fifo.write_reset``
+     - bridge to engine
+     - ``reset_sync``
      - none
    * - Flash clock enable
      - ``flash_clock_out`` (PADDT)
