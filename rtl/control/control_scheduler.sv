@@ -170,7 +170,13 @@ module control_scheduler #(
     logic [7:0] waiting_flag;               // registered copies for the scans
     logic [7:0] finished_flag;
     logic [7:0] unfetched_flag;
+    logic [7:0] few_flag;                   // fewer than QUEUE_SEGMENTS segments, some not handed out
     logic [2:0] age [8];
+
+    // Segments of an image with fewer than two a slot are not queued behind
+    // busy slots. Most of them would wait there while other slots free, and
+    // the image would keep its banks up to a segment time longer.
+    localparam logic [15:0] QUEUE_SEGMENTS = 16'd48;
 
     always_comb begin
         for (int t = 0; t < 8; t++) begin
@@ -196,6 +202,7 @@ module control_scheduler #(
             waiting_flag[t]   <= waiting[t];
             finished_flag[t]  <= finished[t];
             unfetched_flag[t] <= image_fetched[t] != image_segments[t];
+            few_flag[t]       <= waiting[t] && image_segments[t] < QUEUE_SEGMENTS;
         end
     end
 
@@ -250,9 +257,10 @@ module control_scheduler #(
     // SLOT CHOICE
     // Each engine's slot is chosen a cycle ahead from registers: the lowest
     // free slot, or else the lowest slot with no next segment while no
-    // engine has a free slot and a bank to use. The pick moves to another
-    // engine after every issue, so the choice it reads for an engine is
-    // never older than that engine's last issue.
+    // engine has a free slot and a bank to use and no ready bank of the
+    // engine holds a small image. The pick moves to another engine after
+    // every issue, so the choice it reads for an engine is never older than
+    // that engine's last issue.
     logic [2:0] choice_slot  [4];
     logic [3:0] choice_found;
     logic [3:0] free_usable;                // an engine has a free slot and a bank to use
@@ -262,18 +270,22 @@ module control_scheduler #(
             logic [5:0] free_slots;
             logic [5:0] open_slots;
             logic       usable_bank;
+            logic       small_bank;
 
             free_slots  = ~(slot_held[e] | slot_busy[e]);
             open_slots  = slot_held[e] & ~slot_queued[e];
             usable_bank = (bank_state[e][0] == BANK_READY && has_staged[bank_tag[e][0]])
                        || (bank_state[e][1] == BANK_READY && has_staged[bank_tag[e][1]]);
+            small_bank  = (bank_state[e][0] == BANK_READY && few_flag[bank_tag[e][0]])
+                       || (bank_state[e][1] == BANK_READY && few_flag[bank_tag[e][1]]);
             free_usable[e] <= free_slots != 6'd0 && usable_bank;
 
             choice_slot[e] <= '0;
             for (int s = 5; s >= 0; s--)
                 if (free_slots != 6'd0 ? free_slots[s] : open_slots[s])
                     choice_slot[e] <= 3'(s);
-            choice_found[e] <= !reset && (free_slots != 6'd0 || (open_slots != 6'd0 && free_usable == 4'd0));
+            choice_found[e] <= !reset && (free_slots != 6'd0
+                || (open_slots != 6'd0 && free_usable == 4'd0 && !small_bank));
         end
     end
 
