@@ -162,12 +162,27 @@ $(ZERO_SEGMENTS)/short80_p%.list: $(ROOT)/sim/top/make_short_segment_cases.py $(
 
 ZERO_TEST = rate:+select=$(1)_p$(2):+cases=$(ZERO_CASES):+list=$(1)_p$(2).list:+drain_ns=100:+middle_rate:+min_tokens=340
 
+# IMAGES OF FEWER THAN 24 GROUPS
+# Six 32 x 640 images of full blocks in 256-token segments with every cluster
+# of the profile, which meet the table builder's condition, and three images of
+# two to four groups at the encoder's 1,024-token cut. The generator writes all
+# four lists and fails when an image leaves its ranges.
+FEW_GROUP_CASES := build/few_group
+FEW_GROUP       := $(ROOT)/$(FEW_GROUP_CASES)
+
+$(FEW_GROUP)/narrow256_p0.list: $(ROOT)/sim/top/make_few_group_cases.py $(wildcard $(ROOT)/model/*.py)
+	python3 $< --out $(FEW_GROUP)
+
+FEW_GROUP_TEST = rate:+select=$(1):+cases=$(FEW_GROUP_CASES):+list=$(1).list:+drain_ns=100:+middle_rate:+min_tokens=340
+
 # The reset sweep of the output path follows, so that each set reports even
 # when the other fails.
-sim-full: $(BUILD)/top/tb_top $(SHORT_SEGMENTS)/sparse_p0.list $(ZERO_SEGMENTS)/short80_p0.list
+sim-full: $(BUILD)/top/tb_top $(SHORT_SEGMENTS)/sparse_p0.list $(ZERO_SEGMENTS)/short80_p0.list \
+		$(FEW_GROUP)/narrow256_p0.list
 	test -f $(ROOT)/build/cases/cases.list || { echo "sim-full: run make cases first"; false; }
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/full $(FULL_KNOWN) $(FULL_TESTS) \
-		$(call SHORT_SEGMENT_TEST,0) $(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),0)); \
+		$(call SHORT_SEGMENT_TEST,0) $(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),0)) \
+		$(call FEW_GROUP_TEST,narrow256_p0) $(call FEW_GROUP_TEST,fewgroup_p0); \
 		rate=$$?; $(MAKE) -C $(ROOT)/sim sim-reset-sweep; sweep=$$?; exit $$((rate | sweep))
 
 # OUTPUT PATH RESET SWEEP
@@ -212,11 +227,13 @@ $(SMALL_UPGRADE)/small_p1.list: $(ROOT)/sim/top/make_small_upgrade.py
 FULL_UPGRADE_TESTS += rate:+select=small_p1:+cases=$(SMALL_CASES):+list=small_p1.list:+min_tokens=340
 
 sim-full-upgrade: $(BUILD)/top_upgrade/tb_top $(SMALL_UPGRADE)/small_p1.list $(SHORT_SEGMENTS)/sparse_p0.list \
-		$(SHORT_SEGMENTS)/sparse_p1.list $(ZERO_SEGMENTS)/short80_p0.list $(ZERO_SEGMENTS)/short80_p1.list
+		$(SHORT_SEGMENTS)/sparse_p1.list $(ZERO_SEGMENTS)/short80_p0.list $(ZERO_SEGMENTS)/short80_p1.list \
+		$(FEW_GROUP)/narrow256_p0.list
 	test -f $(ROOT)/build/cases/upgrade.list || { echo "sim-full-upgrade: run make cases first"; false; }
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/full_upgrade $(FULL_KNOWN) \
 		$(FULL_UPGRADE_TESTS) $(call SHORT_SEGMENT_TEST,0) $(call SHORT_SEGMENT_TEST,1) \
-		$(foreach profile,0 1,$(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),$(profile))))
+		$(foreach profile,0 1,$(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),$(profile)))) \
+		$(call FEW_GROUP_TEST,narrow256_p1) $(call FEW_GROUP_TEST,fewgroup_mix)
 
 # FOUR-STATE RUN
 # Icarus reads a Verilog form of the RTL that Yosys writes before synthesis,

@@ -1,0 +1,168 @@
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
+
+from model.encoder import CoefficientImage, encode, zero_blocks  # noqa: E402
+from model.files import token_text  # noqa: E402
+from model.format import NONE, PROFILES, UPGRADE, context_count, decode  # noqa: E402
+from model.synthetic import image_tokens  # noqa: E402
+
+# NARROW IMAGES IN 256-TOKEN SEGMENTS
+# A segment is a band of whole block rows, so a 256-token segment of full
+# blocks needs a group four blocks wide. One plane of 32 x 640 pixels gives
+# 80 rows of 256 tokens in five groups. A wider image of two groups has at
+# most 32 block rows and cannot be cut this fine.
+NARROW_SIZE = (32, 640)
+NARROW_IMAGES = 6
+# Profile 1's map groups the contexts otherwise and spends about 0.015 more
+# bits a token on the same values, so it is given fewer zeros.
+NARROW_ZERO_SHARE = {0: 0.037, 1: 0.035}
+NARROW_LIMITS = {"tokens": (20480, 20480), "segments": (80, 80), "longest": (256, 256),
+                 "data_bits": (0.38, 0.42)}
+
+# FEW-GROUP IMAGES AT THE ENCODER'S CUT
+# Values are 0 with the share below, else 1 plus a geometric variable of the
+# given mean, which lands near 1.4 bits a token.
+FEW_GROUP_ZERO_SHARE = 0.72
+FEW_GROUP_MEAN = 0.2
+FEW_GROUP_LIMITS = {"tokens": (25088, 25600), "segments": (25, 28), "clusters": (33, 37),
+                    "bits": (1.35, 1.43)}
+FEW_GROUP_LISTS = {
+    "fewgroup_p0": ((224, 112, 0), (112, 224, 0), (160, 160, 0)),
+    "fewgroup_mix": ((224, 112, 0), (112, 224, 1), (176, 144, 0)),
+}
+# Profile 1 is coded with one cluster above profile 0's most, in the range of the list.
+FEW_GROUP_CLUSTERS = {0: 36, 1: 37}
+
+
+# IMAGES
+
+def full_blocks(width, height, seed, value):
+    """One plane whose blocks all end in a nonzero value, so every block is 64 tokens."""
+    rng = random.Random(seed)
+    blocks = zero_blocks(width, height, 1)
+    for group_row in blocks[0]:
+        for group in group_row:
+            for block_row in group:
+                for block in block_row:
+                    block[:] = [value(rng) for _ in range(63)]
+                    if not block[62]:
+                        block[62] = 1
+    return CoefficientImage(width, height, 1, blocks)
+
+
+def narrow_value(profile):
+    return lambda rng: 0 if rng.random() < NARROW_ZERO_SHARE[profile] else 1
+
+
+FEW_GROUP_SCALE = 1.0 / math.log(FEW_GROUP_MEAN / (1.0 + FEW_GROUP_MEAN))
+
+
+def few_group_value(rng):
+    if rng.random() < FEW_GROUP_ZERO_SHARE:
+        return 0
+    return 1 + int(math.log(1.0 - rng.random()) * FEW_GROUP_SCALE)
+
+
+# CHECKS
+
+def figures(image, data, decoded):
+    """Figures of one coded image, or a list of faults in its decoding."""
+    faults = []
+    if decoded.error or decoded.error_mask:
+        faults.append(f"decode error {decoded.error}, mask {decoded.error_mask:#06x}")
+    for segment in decoded.segments:
+        if segment.code != NONE:
+            faults.append(f"segment {segment.index} ends with code {segment.code}")
+        elif segment.tokens != image_tokens(image, segment.plane, segment.gx, segment.gy, segment.first_row,
+                                            segment.rows):
+            faults.append(f"segment {segment.index} tokens differ from the image")
+    tokens = decoded.token_count
+    return faults, {
+        "tokens": tokens,
+        "segments": len(decoded.segments),
+        "longest": max(len(segment.tokens) for segment in decoded.segments),
+        "clusters": decoded.header.clusters,
+        "bytes": len(data),
+        "bits": 8.0 * len(data) / tokens,
+        "data_bits": 8.0 * sum(segment.size for segment in decoded.segments) / tokens,
+    }
+
+
+def check(name, faults, found, limits):
+    for key, (low, high) in limits.items():
+        value = found[key]
+        if not low <= value <= high:
+            shown = f"{value:.3f}" if isinstance(value, float) else str(value)
+            faults.append(f"{key} {shown} outside {low} to {high}")
+    if faults:
+        raise SystemExit(f"{name}: " + "; ".join(faults))
+
+
+# OUTPUT
+
+def write_image(out, name, index, data, decoded):
+    folder = os.path.join(out, name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, f"{index}.bin"), "wb") as handle:
+        handle.write(data)
+    with open(os.path.join(folder, f"{index}.tok"), "w") as handle:
+        handle.write(token_text(decoded))
+    return f"{name} {index} {name}/{index}.bin {name}/{index}.tok {len(data)}"
+
+
+def write_list(out, name, lines):
+    with open(os.path.join(out, f"{name}.list"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def report(name, index, width, height, profile, found):
+    print(f"{name} {index}: {width}x{height} profile {profile}, {found['tokens']} tokens, "
+          f"{found['segments']} segments of up to {found['longest']} tokens, {found['clusters']} clusters, "
+          f"{found['bytes']} bytes, {found['bits']:.3f} bits a token ({found['data_bits']:.3f} in segment data)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="rate cases of images with fewer than 24 groups")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    # Narrow images, every cluster of the profile loaded
+    width, height = NARROW_SIZE
+    for profile in (0, 1):
+        name = f"narrow256_p{profile}"
+        clusters = PROFILES[profile].clusters
+        cluster_map = [context % clusters for context in range(context_count(1, profile))]
+        limits = dict(NARROW_LIMITS, clusters=(clusters, clusters))
+        lines = []
+        for index in range(NARROW_IMAGES):
+            image = full_blocks(width, height, f"narrow256:{index}", narrow_value(profile))
+            data = encode(image, profile=profile, max_segment_tokens=256, cluster_map=cluster_map)
+            decoded = decode(data, profiles=UPGRADE)
+            faults, found = figures(image, data, decoded)
+            check(f"{name} {index}", faults, found, limits)
+            report(name, index, width, height, profile, found)
+            lines.append(write_image(arguments.out, name, index, data, decoded))
+        write_list(arguments.out, name, lines)
+
+    # Few-group images at the encoder's 1,024-token cut
+    for name, images in FEW_GROUP_LISTS.items():
+        lines = []
+        for index, (width, height, profile) in enumerate(images):
+            image = full_blocks(width, height, f"fewgroup:{width}x{height}", few_group_value)
+            data = encode(image, profile=profile, clusters=FEW_GROUP_CLUSTERS[profile])
+            decoded = decode(data, profiles=UPGRADE)
+            faults, found = figures(image, data, decoded)
+            check(f"{name} {index}", faults, found, FEW_GROUP_LIMITS)
+            report(name, index, width, height, profile, found)
+            lines.append(write_image(arguments.out, name, index, data, decoded))
+        write_list(arguments.out, name, lines)
+
+
+if __name__ == "__main__":
+    main()
