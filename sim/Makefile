@@ -163,10 +163,15 @@ $(ZERO_SEGMENTS)/short80_p%.list: $(ROOT)/sim/top/make_short_segment_cases.py $(
 ZERO_TEST = rate:+select=$(1)_p$(2):+cases=$(ZERO_CASES):+list=$(1)_p$(2).list:+drain_ns=100:+middle_rate:+min_tokens=340
 
 # IMAGES OF FEWER THAN 24 GROUPS
-# Six 32 x 640 images of full blocks in 256-token segments with every cluster
-# of the profile, which meet the table builder's condition, and three images of
-# two to four groups at the encoder's 1,024-token cut. The generator writes all
-# four lists and fails when an image leaves its ranges.
+# Six images of full blocks with every cluster of the profile, cut at 256
+# tokens: 32 x 640 pixels (five groups, 80 segments of 256 tokens), which meet
+# the table builder's condition, and 160 x 128 (two groups, 16 segments of
+# 1,024 and 16 of 256 tokens), which do not. At the encoder's 1,024-token cut
+# follow three images of two to four groups, which do not meet it either, and
+# four 256 x 128 images in three planes (two groups), which do. The generator
+# also writes wide1_p0, the same size in one plane, which meets the condition
+# only while the first read takes less than about 0.5 us, and which no target
+# runs. It fails when an image leaves its ranges.
 FEW_GROUP_CASES := build/few_group
 FEW_GROUP       := $(ROOT)/$(FEW_GROUP_CASES)
 
@@ -182,7 +187,7 @@ sim-full: $(BUILD)/top/tb_top $(SHORT_SEGMENTS)/sparse_p0.list $(ZERO_SEGMENTS)/
 	test -f $(ROOT)/build/cases/cases.list || { echo "sim-full: run make cases first"; false; }
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/full $(FULL_KNOWN) $(FULL_TESTS) \
 		$(call SHORT_SEGMENT_TEST,0) $(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),0)) \
-		$(call FEW_GROUP_TEST,narrow256_p0) $(call FEW_GROUP_TEST,fewgroup_p0); \
+		$(foreach name,narrow256_p0 twogroup_p0 fewgroup_p0 wide3_p0,$(call FEW_GROUP_TEST,$(name))); \
 		rate=$$?; $(MAKE) -C $(ROOT)/sim sim-reset-sweep; sweep=$$?; exit $$((rate | sweep))
 
 # OUTPUT PATH RESET SWEEP
@@ -233,7 +238,7 @@ sim-full-upgrade: $(BUILD)/top_upgrade/tb_top $(SMALL_UPGRADE)/small_p1.list $(S
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/full_upgrade $(FULL_KNOWN) \
 		$(FULL_UPGRADE_TESTS) $(call SHORT_SEGMENT_TEST,0) $(call SHORT_SEGMENT_TEST,1) \
 		$(foreach profile,0 1,$(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),$(profile)))) \
-		$(call FEW_GROUP_TEST,narrow256_p1) $(call FEW_GROUP_TEST,fewgroup_mix)
+		$(foreach name,narrow256_p1 twogroup_p1 fewgroup_mix,$(call FEW_GROUP_TEST,$(name)))
 
 # FOUR-STATE RUN
 # Icarus reads a Verilog form of the RTL that Yosys writes before synthesis,

@@ -11,29 +11,38 @@ from model.files import token_text  # noqa: E402
 from model.format import NONE, PROFILES, UPGRADE, context_count, decode  # noqa: E402
 from model.synthetic import image_tokens  # noqa: E402
 
-# NARROW IMAGES IN 256-TOKEN SEGMENTS
+# IMAGES OF VALUES 0 AND 1 WITH EVERY CLUSTER
 # A segment is a band of whole block rows, so a 256-token segment of full
 # blocks needs a group four blocks wide. One plane of 32 x 640 pixels gives
-# 80 rows of 256 tokens in five groups. A wider image of two groups has at
-# most 32 block rows and cannot be cut this fine.
-NARROW_SIZE = (32, 640)
-NARROW_IMAGES = 6
-# Profile 1's map groups the contexts otherwise and spends about 0.015 more
-# bits a token on the same values, so it is given fewer zeros.
-NARROW_ZERO_SHARE = {0: 0.037, 1: 0.035}
-NARROW_LIMITS = {"tokens": (20480, 20480), "segments": (80, 80), "longest": (256, 256),
-                 "data_bits": (0.38, 0.42)}
+# 80 rows of 256 tokens in five groups. The 160 x 128 two-group image keeps
+# its first group's 1,024-token rows whole and gives 16 segments of each size.
+# Profile 1's map groups the contexts otherwise and spends more bits a token
+# on the same values, so it is given fewer zeros.
+BINARY_IMAGES = 6
+BINARY_SETS = {
+    "narrow256": {"size": (32, 640), "zero_share": {0: 0.037, 1: 0.035},
+                  "limits": {"tokens": (20480, 20480), "segments": (80, 80), "longest": (256, 256),
+                             "data_bits": (0.38, 0.42)}},
+    "twogroup": {"size": (160, 128), "zero_share": {0: 0.006, 1: 0.004},
+                 "limits": {"tokens": (20480, 20480), "segments": (32, 32), "longest": (1024, 1024),
+                            "bits": (0.38, 0.42)}},
+}
 
 # FEW-GROUP IMAGES AT THE ENCODER'S CUT
 # Values are 0 with the share below, else 1 plus a geometric variable of the
-# given mean, which lands near 1.4 bits a token.
+# given mean, which lands near 1.4 bits a token. Each image is width, height,
+# planes and profile.
 FEW_GROUP_ZERO_SHARE = 0.72
 FEW_GROUP_MEAN = 0.2
 FEW_GROUP_LIMITS = {"tokens": (25088, 25600), "segments": (25, 28), "clusters": (33, 37),
                     "bits": (1.35, 1.43)}
 FEW_GROUP_LISTS = {
-    "fewgroup_p0": ((224, 112, 0), (112, 224, 0), (160, 160, 0)),
-    "fewgroup_mix": ((224, 112, 0), (112, 224, 1), (176, 144, 0)),
+    "fewgroup_p0": (((224, 112, 1, 0), (112, 224, 1, 0), (160, 160, 1, 0)), FEW_GROUP_LIMITS),
+    "fewgroup_mix": (((224, 112, 1, 0), (112, 224, 1, 1), (176, 144, 1, 0)), FEW_GROUP_LIMITS),
+    "wide1_p0": (((256, 128, 1, 0),) * 6,
+                 {"tokens": (32768, 32768), "segments": (32, 32), "clusters": (36, 36), "bits": (1.30, 1.43)}),
+    "wide3_p0": (((256, 128, 3, 0),) * 4,
+                 {"tokens": (98304, 98304), "segments": (96, 96), "clusters": (36, 36), "bits": (1.25, 1.43)}),
 }
 # Profile 1 is coded with one cluster above profile 0's most, in the range of the list.
 FEW_GROUP_CLUSTERS = {0: 36, 1: 37}
@@ -41,22 +50,23 @@ FEW_GROUP_CLUSTERS = {0: 36, 1: 37}
 
 # IMAGES
 
-def full_blocks(width, height, seed, value):
-    """One plane whose blocks all end in a nonzero value, so every block is 64 tokens."""
+def full_blocks(width, height, planes, seed, value):
+    """Blocks that all end in a nonzero value, so every block is 64 tokens."""
     rng = random.Random(seed)
-    blocks = zero_blocks(width, height, 1)
-    for group_row in blocks[0]:
-        for group in group_row:
-            for block_row in group:
-                for block in block_row:
-                    block[:] = [value(rng) for _ in range(63)]
-                    if not block[62]:
-                        block[62] = 1
-    return CoefficientImage(width, height, 1, blocks)
+    blocks = zero_blocks(width, height, planes)
+    for plane in blocks:
+        for group_row in plane:
+            for group in group_row:
+                for block_row in group:
+                    for block in block_row:
+                        block[:] = [value(rng) for _ in range(63)]
+                        if not block[62]:
+                            block[62] = 1
+    return CoefficientImage(width, height, planes, blocks)
 
 
-def narrow_value(profile):
-    return lambda rng: 0 if rng.random() < NARROW_ZERO_SHARE[profile] else 1
+def binary_value(zero_share):
+    return lambda rng: 0 if rng.random() < zero_share else 1
 
 
 FEW_GROUP_SCALE = 1.0 / math.log(FEW_GROUP_MEAN / (1.0 + FEW_GROUP_MEAN))
@@ -71,7 +81,7 @@ def few_group_value(rng):
 # CHECKS
 
 def figures(image, data, decoded):
-    """Figures of one coded image, or a list of faults in its decoding."""
+    """Figures of one coded image, and a list of faults in its decoding."""
     faults = []
     if decoded.error or decoded.error_mask:
         faults.append(f"decode error {decoded.error}, mask {decoded.error_mask:#06x}")
@@ -120,10 +130,11 @@ def write_list(out, name, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def report(name, index, width, height, profile, found):
-    print(f"{name} {index}: {width}x{height} profile {profile}, {found['tokens']} tokens, "
-          f"{found['segments']} segments of up to {found['longest']} tokens, {found['clusters']} clusters, "
-          f"{found['bytes']} bytes, {found['bits']:.3f} bits a token ({found['data_bits']:.3f} in segment data)")
+def report(name, index, image, profile, found):
+    print(f"{name} {index}: {image.width}x{image.height}, planes {image.planes}, profile {profile}, "
+          f"{found['tokens']} tokens, {found['segments']} segments of up to {found['longest']} tokens, "
+          f"{found['clusters']} clusters, {found['bytes']} bytes, {found['bits']:.3f} bits a token "
+          f"({found['data_bits']:.3f} in segment data)")
 
 
 def main():
@@ -132,34 +143,36 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
-    # Narrow images, every cluster of the profile loaded
-    width, height = NARROW_SIZE
-    for profile in (0, 1):
-        name = f"narrow256_p{profile}"
-        clusters = PROFILES[profile].clusters
-        cluster_map = [context % clusters for context in range(context_count(1, profile))]
-        limits = dict(NARROW_LIMITS, clusters=(clusters, clusters))
-        lines = []
-        for index in range(NARROW_IMAGES):
-            image = full_blocks(width, height, f"narrow256:{index}", narrow_value(profile))
-            data = encode(image, profile=profile, max_segment_tokens=256, cluster_map=cluster_map)
-            decoded = decode(data, profiles=UPGRADE)
-            faults, found = figures(image, data, decoded)
-            check(f"{name} {index}", faults, found, limits)
-            report(name, index, width, height, profile, found)
-            lines.append(write_image(arguments.out, name, index, data, decoded))
-        write_list(arguments.out, name, lines)
+    # Values 0 and 1, every cluster of the profile loaded
+    for set_name, settings in BINARY_SETS.items():
+        width, height = settings["size"]
+        for profile in (0, 1):
+            name = f"{set_name}_p{profile}"
+            clusters = PROFILES[profile].clusters
+            cluster_map = [context % clusters for context in range(context_count(1, profile))]
+            limits = dict(settings["limits"], clusters=(clusters, clusters))
+            value = binary_value(settings["zero_share"][profile])
+            lines = []
+            for index in range(BINARY_IMAGES):
+                image = full_blocks(width, height, 1, f"{set_name}:{index}", value)
+                data = encode(image, profile=profile, max_segment_tokens=256, cluster_map=cluster_map)
+                decoded = decode(data, profiles=UPGRADE)
+                faults, found = figures(image, data, decoded)
+                check(f"{name} {index}", faults, found, limits)
+                report(name, index, image, profile, found)
+                lines.append(write_image(arguments.out, name, index, data, decoded))
+            write_list(arguments.out, name, lines)
 
     # Few-group images at the encoder's 1,024-token cut
-    for name, images in FEW_GROUP_LISTS.items():
+    for name, (images, limits) in FEW_GROUP_LISTS.items():
         lines = []
-        for index, (width, height, profile) in enumerate(images):
-            image = full_blocks(width, height, f"fewgroup:{width}x{height}", few_group_value)
+        for index, (width, height, planes, profile) in enumerate(images):
+            image = full_blocks(width, height, planes, f"{name}:{width}x{height}:{index}", few_group_value)
             data = encode(image, profile=profile, clusters=FEW_GROUP_CLUSTERS[profile])
             decoded = decode(data, profiles=UPGRADE)
             faults, found = figures(image, data, decoded)
-            check(f"{name} {index}", faults, found, FEW_GROUP_LIMITS)
-            report(name, index, width, height, profile, found)
+            check(f"{name} {index}", faults, found, limits)
+            report(name, index, image, profile, found)
             lines.append(write_image(arguments.out, name, index, data, decoded))
         write_list(arguments.out, name, lines)
 
