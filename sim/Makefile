@@ -162,12 +162,32 @@ $(ZERO_SEGMENTS)/short80_p%.list: $(ROOT)/sim/top/make_short_segment_cases.py $(
 
 ZERO_TEST = rate:+select=$(1)_p$(2):+cases=$(ZERO_CASES):+list=$(1)_p$(2).list:+drain_ns=100:+middle_rate:+min_tokens=340
 
+# IMAGES OF FEWER THAN 24 GROUPS
+# Six images of full blocks with every cluster of the profile, cut at 256
+# tokens: 32 x 640 pixels (five groups, 80 segments of 256 tokens), which meet
+# the table builder's condition, and 160 x 128 (two groups, 16 segments of
+# 1,024 and 16 of 256 tokens), which do not. At the encoder's 1,024-token cut
+# follow three images of two to four groups, which do not meet it either, and
+# four 256 x 128 images in three planes (two groups), which do. The generator
+# also writes wide1_p0, the same size in one plane, which meets the condition
+# only while the first read takes less than about 0.5 us, and which no target
+# runs. It fails when an image leaves its ranges.
+FEW_GROUP_CASES := build/few_group
+FEW_GROUP       := $(ROOT)/$(FEW_GROUP_CASES)
+
+$(FEW_GROUP)/narrow256_p0.list: $(ROOT)/sim/top/make_few_group_cases.py $(wildcard $(ROOT)/model/*.py)
+	python3 $< --out $(FEW_GROUP)
+
+FEW_GROUP_TEST = rate:+select=$(1):+cases=$(FEW_GROUP_CASES):+list=$(1).list:+drain_ns=100:+middle_rate:+min_tokens=340
+
 # The reset sweep of the output path follows, so that each set reports even
 # when the other fails.
-sim-full: $(BUILD)/top/tb_top $(SHORT_SEGMENTS)/sparse_p0.list $(ZERO_SEGMENTS)/short80_p0.list
+sim-full: $(BUILD)/top/tb_top $(SHORT_SEGMENTS)/sparse_p0.list $(ZERO_SEGMENTS)/short80_p0.list \
+		$(FEW_GROUP)/narrow256_p0.list
 	test -f $(ROOT)/build/cases/cases.list || { echo "sim-full: run make cases first"; false; }
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/full $(FULL_KNOWN) $(FULL_TESTS) \
-		$(call SHORT_SEGMENT_TEST,0) $(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),0)); \
+		$(call SHORT_SEGMENT_TEST,0) $(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),0)) \
+		$(foreach name,narrow256_p0 twogroup_p0 fewgroup_p0 wide3_p0,$(call FEW_GROUP_TEST,$(name))); \
 		rate=$$?; $(MAKE) -C $(ROOT)/sim sim-reset-sweep; sweep=$$?; exit $$((rate | sweep))
 
 # OUTPUT PATH RESET SWEEP
@@ -212,11 +232,13 @@ $(SMALL_UPGRADE)/small_p1.list: $(ROOT)/sim/top/make_small_upgrade.py
 FULL_UPGRADE_TESTS += rate:+select=small_p1:+cases=$(SMALL_CASES):+list=small_p1.list:+min_tokens=340
 
 sim-full-upgrade: $(BUILD)/top_upgrade/tb_top $(SMALL_UPGRADE)/small_p1.list $(SHORT_SEGMENTS)/sparse_p0.list \
-		$(SHORT_SEGMENTS)/sparse_p1.list $(ZERO_SEGMENTS)/short80_p0.list $(ZERO_SEGMENTS)/short80_p1.list
+		$(SHORT_SEGMENTS)/sparse_p1.list $(ZERO_SEGMENTS)/short80_p0.list $(ZERO_SEGMENTS)/short80_p1.list \
+		$(FEW_GROUP)/narrow256_p0.list
 	test -f $(ROOT)/build/cases/upgrade.list || { echo "sim-full-upgrade: run make cases first"; false; }
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/full_upgrade $(FULL_KNOWN) \
 		$(FULL_UPGRADE_TESTS) $(call SHORT_SEGMENT_TEST,0) $(call SHORT_SEGMENT_TEST,1) \
-		$(foreach profile,0 1,$(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),$(profile))))
+		$(foreach profile,0 1,$(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),$(profile)))) \
+		$(foreach name,narrow256_p1 twogroup_p1 fewgroup_mix,$(call FEW_GROUP_TEST,$(name)))
 
 # FOUR-STATE RUN
 # Icarus reads a Verilog form of the RTL that Yosys writes before synthesis,
