@@ -307,5 +307,5 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
    * - 58
      - An SDRAM-domain reset cancels the read of a next segment waiting in its slot, which then starts it and waits for words that never come, so the abort's drain never ends.
      - high
-     - A next entry that sees its FIFO flush starts cut and ends aborted. A next segment still waits behind its slot's current one when another slot frees first (up to 68 us at the encoder's cut).
-     - ``engine_tb`` runs 11 and 12; control ``sparse_sequence``
+     - A next entry that sees its FIFO flush starts cut and ends aborted. Images of fewer than 48 segments are not queued, because a next segment waits for its own slot.
+     - ``engine_tb`` runs 11 and 12; control ``sparse_sequence``; rate runs ``twogroup`` and ``fewgroup``

@@ -5,7 +5,7 @@ Every signal that passes between clock domains goes through one of the modules i
 
 ``reset_sync`` asserts its output as soon as ``reset_in`` rises and releases it on the ``STAGES``-th rising clock edge after ``reset_in`` falls (two by default).
 
-No port of a ``dc_fifo`` or a ``handshake`` changes its ready output between two edges of its own clock because of the far side's reset. The far reset crosses as a level through a ``sync_bit`` (the FIFO's ``read_request``, the handshake's ``destination_reset_mark``), and ready falls at a near edge, so every flop of the user takes the same decision. Ready can still be high at up to four write edges after a read reset asserts, since the request may reach ``read_request_sync`` just after an edge, and at up to three source edges after a destination reset. A FIFO word taken then is dropped unread by the flush that the request starts. A handshake word taken then is either completed by the acknowledge of the reset and lost, or delivered once after the release. After the far reset falls, ``write_ready`` stays low until the flush is over on both sides, and ``source_ready`` for three source edges. The near side's own reset still lowers ready as it asserts.
+No port of a ``dc_fifo`` or a ``handshake`` changes its ready output between two edges of its own clock because of the far side's reset. The far reset crosses as a level through a ``sync_bit`` (the FIFO's ``read_request``, the handshake's ``destination_reset_mark``), and ready falls at a near edge, so every flop of the user takes the same decision. Ready can still be high at up to four write edges after a read reset asserts, and at up to three source edges after a destination reset. A FIFO word taken then is dropped unread by the flush that the request starts. A handshake word taken then is either completed by the acknowledge of the reset and lost, or delivered once after the release. After the far reset falls, ``write_ready`` stays low until the flush is over on both sides, and ``source_ready`` for three source edges. The near side's own reset still lowers ready as it asserts.
 
 ``flush_handshake`` is the same four-phase flush as a module of its own. It also starts a flush on ``write_purge`` without a reset, and gives each side the other side's reset through a three-stage ``reset_sync`` (``write_far_reset``, ``read_far_reset``), which asserts as the far reset asserts, without waiting for a near edge. Pointers take the flush levels alone.
 

@@ -42,7 +42,7 @@ Images
 
 Every image start packet takes the next 16-bit host image number (``NEXT_IMAGE``), from 0 at configuration, wrapping at 65,536 and cleared by no reset. An image expects ``ceil4(length) / 4`` data words after its start packet, in any number of image data packets, with register accesses between them. Data words beyond the image's length, and data packets with no image being received, are bad words. An image start while another image is being received aborts that image first. An image abort aborts the image being received, if any.
 
-An image that the ring cannot hold is refused and its data words discarded at full rate. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. A start that the port refuses leaves no image being received, so the payload words of its data packets count as bad words. In every case the image's number is used and its log entry shows refused. ``FREE_SPACE`` bit 31, which the host reads before an image start, is set until the ring has taken every image start that the port has forwarded (both counts modulo 64 in the snapshot). After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles until a ring snapshot taken while the SDRAM side is ready arrives, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
+An image that the ring cannot hold is refused and its data words discarded at full rate. The port itself refuses an image whose length is 0 or above 8,388,608 bytes, or that starts while the SDRAM side is not ready. A start that the port refuses leaves no image being received, so the payload words of its data packets count as bad words. In every case the image's number is used and its log entry shows refused. ``FREE_SPACE`` bit 31, which the host reads before an image start, is set until the ring has taken every image start that the port has forwarded. After a bridge-domain reset, and after the SDRAM side returns, the port holds image starts for about 40 cycles until a ring snapshot taken while the SDRAM side is ready arrives, sets its count to that snapshot's count plus 32 and sends it in a re-base word, which the ring loads after every start ahead of it.
 
 The port forwards an image data packet only once the image FIFO (512 words) has room for all its words. It waits for room for at most the packet timeout, then drops the packet and aborts its image. An incomplete packet with no word waiting for 100,000 cycles (1 ms) is cut off, and later words of the packet are bad words. A cut data packet aborts its image, whose log entry gets the timeout bit. A cut register or start packet aborts no image and is only counted.
 
@@ -165,4 +165,4 @@ The bridge pins go idle and an unfinished reply is lost. The image being receive
 
 An engine-domain reset leaves the control event FIFO alone, because its write side takes the bridge-domain reset. The port refuses control events from the reset until the first cycle after it.
 
-``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part, and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted, in a sweep of the 256 entries that runs to its end even when the SDRAM side returns sooner. A bridge-domain reset ends the sweep, and entries it has not reached keep their state. A step takes five bridge cycles, so the sweep ends about 13 us after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again, control has acknowledged the memory abort and the sweep has ended.
+``CONTROL`` bit 1 holds the sdram domain in reset for as long as it is set. The SDRAM unit parks the part, and the ring is lost with its images. ``PORT_STATUS`` bit 0 falls within a few cycles. While it is low the port forwards no image words, aborts the image being received, refuses new images and marks every open log entry aborted, in a sweep of all 256 entries. A bridge-domain reset ends the sweep, and entries it has not reached keep their state. A step takes five bridge cycles, so the sweep ends about 13 us after the loss. ``PORT_STATUS`` bit 0 and ``FREE_SPACE`` bit 30 read not ready, and image starts are refused, until the part is initialized again, control has acknowledged the memory abort and the sweep has ended.

@@ -7,7 +7,7 @@ The model in ``model/`` is the executable form of the codestream format, in the 
 
 ``encode`` cuts each group plane into bands of whole block rows of at most ``max_segment_tokens`` (1,024 by default, 4,096 in the small committed cases) and sorts the table largest first, deterministically for any number of workers.
 
-``python3 -m model`` takes the commands ``decode CODESTREAM --out FILE`` (the expected-token file, ``--workers N`` in parallel, ``--upgrade`` for profile 1), ``encode SPEC.json OUT``, ``gen-cases --out DIR [--large]``, ``check-manifest DIR`` (exit 1 on a mismatch or a missing file), ``tables`` and ``case-load``, each described by ``--help``.
+``python3 -m model`` takes the commands ``decode CODESTREAM --out FILE`` (the expected-token file, ``--workers N`` in parallel, ``--upgrade`` for profile 1), ``encode SPEC.json OUT``, ``gen-cases --out DIR [--large]``, ``check-manifest DIR`` (exit 1 on a mismatch or a missing file), ``tables`` and ``case-load``.
 
 ``make cases`` runs ``gen-cases --out build/cases --large`` and then ``check-manifest build/cases --manifest tests/cases/manifest.json --large``, which recomputes every SHA-256 and fails on a mismatch, a missing file or no file checked. ``MODEL_WORKERS`` (default 6) sets the processes used for the rate cases.
 

@@ -57,7 +57,9 @@ A test is chosen with ``+test=NAME``:
    * - ``rate``
      - full-length rate runs: output from the receiver's tokens (``+min_tokens=340``), input while the card decodes the previous codestream (``+min_bytes=90``)
 
-``sim-full`` and ``sim-full-upgrade`` also run three copies each of the all-zero images of 128 group rows of ``sim/top/make_short_segment_cases.py``: 40 x 16,384 and 64 x 16,384 pixels in three planes (segments of 80 and 128 tokens) and 136 x 16,384 in one (256 and 16), in profile 0 and, in the upgrade build, profile 1. The receiver frees a frame 100 ns after it lands (``+drain_ns=100``), and the rate is taken from 20% to 80% of the tokens (``+middle_rate``).
+``sim-full`` and ``sim-full-upgrade`` also run three copies each of the all-zero images of 128 group rows of ``sim/top/make_short_segment_cases.py``: 40 x 16,384 and 64 x 16,384 pixels in three planes (segments of 80 and 128 tokens) and 136 x 16,384 in one (256 and 16), in profile 0 and, in the upgrade build, 1. The receiver frees a frame 100 ns after it lands (``+drain_ns=100``), and the rate is taken from 20% to 80% of the tokens (``+middle_rate``).
+
+They also run the few-group images of ``sim/top/make_few_group_cases.py`` (32 x 640, 160 x 128, two to four groups at the 1,024-token cut and, shipping only, 256 x 128 in three planes).
 
 The output path has four tests of its own, each seen to fail on a wrong expectation (``+fault=link_reset_instead``, ``no_hold``, ``late_reset``, ``residue_gap``, ``frame_count``, ``late_abort_twice``):
 
