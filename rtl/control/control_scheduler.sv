@@ -276,8 +276,11 @@ module control_scheduler #(
             open_slots  = slot_held[e] & ~slot_queued[e];
             usable_bank = (bank_state[e][0] == BANK_READY && has_staged[bank_tag[e][0]])
                        || (bank_state[e][1] == BANK_READY && has_staged[bank_tag[e][1]]);
-            small_bank  = (bank_state[e][0] == BANK_READY && few_flag[bank_tag[e][0]])
-                       || (bank_state[e][1] == BANK_READY && few_flag[bank_tag[e][1]]);
+            // A loading bank counts as well. The pick sees a bank turn ready
+            // at once but this choice a cycle later, and in that cycle it
+            // would queue a small image's segment behind a busy slot.
+            small_bank  = (bank_state[e][0] != BANK_FREE && few_flag[bank_tag[e][0]])
+                       || (bank_state[e][1] != BANK_FREE && few_flag[bank_tag[e][1]]);
             free_usable[e] <= free_slots != 6'd0 && usable_bank;
 
             choice_slot[e] <= '0;
