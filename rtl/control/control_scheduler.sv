@@ -257,12 +257,24 @@ module control_scheduler #(
     // SLOT CHOICE
     // Each engine's slot is chosen a cycle ahead from registers: the lowest
     // free slot, or else the lowest slot with no next segment while no
-    // engine has a free slot and a bank to use and no ready bank of the
-    // engine holds a small image. The pick moves to another engine after
-    // every issue, so the choice it reads for an engine is never older than
-    // that engine's last issue.
+    // engine has a free slot and a bank to use. The pick moves to another
+    // engine after every issue, so the choice it reads for an engine is
+    // never older than that engine's last issue.
+    //
+    // The choice is kept for each bank: a slot with a current record is not
+    // chosen for a bank that holds a small image with segments left. The
+    // pick reads the entry of the bank it takes, so a small image in the
+    // engine's other bank does not bar an older large image. A bank's entry
+    // follows its tag from the start of its load, so it is right when the
+    // bank turns ready, and falls at most a cycle late.
+    //
+    // Which bank holds the older image is registered too. A bank's tag only
+    // changes when its load starts, and the order of two tags in use does
+    // not change as later images take tags, so the register is exact in
+    // every cycle that both banks are ready.
     logic [2:0] choice_slot  [4];
-    logic [3:0] choice_found;
+    logic [1:0] choice_ok    [4];           // the choice may take bank b's image
+    logic [3:0] older_bank;                 // bank 1 holds the older image
     logic [3:0] free_usable;                // an engine has a free slot and a bank to use
 
     always_ff @(posedge clock) begin
@@ -270,25 +282,23 @@ module control_scheduler #(
             logic [5:0] free_slots;
             logic [5:0] open_slots;
             logic       usable_bank;
-            logic       small_bank;
+            logic       found;
 
             free_slots  = ~(slot_held[e] | slot_busy[e]);
             open_slots  = slot_held[e] & ~slot_queued[e];
             usable_bank = (bank_state[e][0] == BANK_READY && has_staged[bank_tag[e][0]])
                        || (bank_state[e][1] == BANK_READY && has_staged[bank_tag[e][1]]);
-            // A loading bank counts as well. The pick sees a bank turn ready
-            // at once but this choice a cycle later, and in that cycle it
-            // would queue a small image's segment behind a busy slot.
-            small_bank  = (bank_state[e][0] != BANK_FREE && few_flag[bank_tag[e][0]])
-                       || (bank_state[e][1] != BANK_FREE && few_flag[bank_tag[e][1]]);
+            found       = !reset && (free_slots != 6'd0 || (open_slots != 6'd0 && free_usable == 4'd0));
             free_usable[e] <= free_slots != 6'd0 && usable_bank;
+            older_bank[e]  <= age[bank_tag[e][1]] < age[bank_tag[e][0]];
+            for (int b = 0; b < 2; b++)
+                choice_ok[e][b] <= found && (free_slots != 6'd0
+                    || !(bank_state[e][b] != BANK_FREE && few_flag[bank_tag[e][b]]));
 
             choice_slot[e] <= '0;
             for (int s = 5; s >= 0; s--)
                 if (free_slots != 6'd0 ? free_slots[s] : open_slots[s])
                     choice_slot[e] <= 3'(s);
-            choice_found[e] <= !reset && (free_slots != 6'd0
-                || (open_slots != 6'd0 && free_usable == 4'd0 && !small_bank));
         end
     end
 
@@ -301,11 +311,11 @@ module control_scheduler #(
             usable[b] = bank_state[pick_engine][b] == BANK_READY && has_staged[bank_tag[pick_engine][b]];
 
         if (usable[0] && usable[1])
-            pick_bank = age[bank_tag[pick_engine][1]] < age[bank_tag[pick_engine][0]];
+            pick_bank = older_bank[pick_engine];
         else
             pick_bank = usable[1];
         pick_tag   = bank_tag[pick_engine][pick_bank];
-        pick_found = choice_found[pick_engine] && (usable[0] || usable[1]);
+        pick_found = usable[pick_bank] && choice_ok[pick_engine][pick_bank];
     end
 
     logic [24:0] issue_base;
