@@ -171,7 +171,9 @@ ZERO_TEST = rate:+select=$(1)_p$(2):+cases=$(ZERO_CASES):+list=$(1)_p$(2).list:+
 # four 256 x 128 images in three planes (two groups), which do. The generator
 # also writes wide1_p0, the same size in one plane, which meets the condition
 # only while the first read takes less than about 0.5 us, and which no target
-# runs. It fails when an image leaves its ranges.
+# runs. Last come six images that alternate a large all-zero image of
+# 128-token segments with a 47-segment image cut at 256 tokens, each of which
+# meets the condition. It fails when an image leaves its ranges.
 FEW_GROUP_CASES := build/few_group
 FEW_GROUP       := $(ROOT)/$(FEW_GROUP_CASES)
 
@@ -187,7 +189,7 @@ sim-full: $(BUILD)/top/tb_top $(SHORT_SEGMENTS)/sparse_p0.list $(ZERO_SEGMENTS)/
 	test -f $(ROOT)/build/cases/cases.list || { echo "sim-full: run make cases first"; false; }
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top/tb_top $(BUILD)/full $(FULL_KNOWN) $(FULL_TESTS) \
 		$(call SHORT_SEGMENT_TEST,0) $(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),0)) \
-		$(foreach name,narrow256_p0 twogroup_p0 fewgroup_p0 wide3_p0,$(call FEW_GROUP_TEST,$(name))); \
+		$(foreach name,narrow256_p0 twogroup_p0 fewgroup_p0 wide3_p0 alternate_p0,$(call FEW_GROUP_TEST,$(name))); \
 		rate=$$?; $(MAKE) -C $(ROOT)/sim sim-reset-sweep; sweep=$$?; exit $$((rate | sweep))
 
 # OUTPUT PATH RESET SWEEP
@@ -238,7 +240,7 @@ sim-full-upgrade: $(BUILD)/top_upgrade/tb_top $(SMALL_UPGRADE)/small_p1.list $(S
 	cd $(ROOT) && sim/top/run_tests.sh $(BUILD)/top_upgrade/tb_top $(BUILD)/full_upgrade $(FULL_KNOWN) \
 		$(FULL_UPGRADE_TESTS) $(call SHORT_SEGMENT_TEST,0) $(call SHORT_SEGMENT_TEST,1) \
 		$(foreach profile,0 1,$(foreach size,$(ZERO_SIZES),$(call ZERO_TEST,$(size),$(profile)))) \
-		$(foreach name,narrow256_p1 twogroup_p1 fewgroup_mix,$(call FEW_GROUP_TEST,$(name)))
+		$(foreach name,narrow256_p1 twogroup_p1 fewgroup_mix alternate_p1,$(call FEW_GROUP_TEST,$(name)))
 
 # FOUR-STATE RUN
 # Icarus reads a Verilog form of the RTL that Yosys writes before synthesis,

@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 
 from model.encoder import CoefficientImage, encode, zero_blocks  # noqa: E402
 from model.files import token_text  # noqa: E402
-from model.format import NONE, PROFILES, UPGRADE, context_count, decode  # noqa: E402
+from model.format import GROUP_END_STATE, NONE, PROFILES, UPGRADE, context_count, decode  # noqa: E402
 from model.synthetic import image_tokens  # noqa: E402
 
 # IMAGES OF VALUES 0 AND 1 WITH EVERY CLUSTER
@@ -17,7 +17,8 @@ from model.synthetic import image_tokens  # noqa: E402
 # 80 rows of 256 tokens in five groups. The 160 x 128 two-group image keeps
 # its first group's 1,024-token rows whole and gives 16 segments of each size.
 # Profile 1's map groups the contexts otherwise and spends more bits a token
-# on the same values, so it is given fewer zeros.
+# on the same values, so it is given fewer zeros. twogroup1024 is the
+# 160 x 128 image at the encoder's cut (20 segments of 1,024 tokens).
 BINARY_IMAGES = 6
 BINARY_SETS = {
     "narrow256": {"size": (32, 640), "zero_share": {0: 0.037, 1: 0.035},
@@ -26,6 +27,10 @@ BINARY_SETS = {
     "twogroup": {"size": (160, 128), "zero_share": {0: 0.006, 1: 0.004},
                  "limits": {"tokens": (20480, 20480), "segments": (32, 32), "longest": (1024, 1024),
                             "bits": (0.38, 0.42)}},
+    # the same image at the encoder's 1,024-token cut, which no target runs
+    "twogroup1024": {"size": (160, 128), "zero_share": {0: 0.006, 1: 0.004}, "cut": 1024,
+                     "limits": {"tokens": (20480, 20480), "segments": (20, 20), "longest": (1024, 1024),
+                                "bits": (0.28, 0.36)}},
 }
 
 # FEW-GROUP IMAGES AT THE ENCODER'S CUT
@@ -46,6 +51,24 @@ FEW_GROUP_LISTS = {
 }
 # Profile 1 is coded with one cluster above profile 0's most, in the range of the list.
 FEW_GROUP_CLUSTERS = {0: 36, 1: 37}
+
+# A LARGE SHORT-SEGMENT IMAGE BESIDE A SMALL ONE
+# Six images back to back, alternating an all-zero image of 64 x 16,384
+# pixels in three planes (one cluster, 384 segments of 128 tokens, the
+# short128 case) and a 32 x 376 image of full blocks of values 0 and 1 in
+# four clusters, cut at 256 tokens (47 segments of 256 tokens). Each meets
+# the table builder's condition alone. The large image must keep the queue
+# while the small one waits in the engine's other bank. In alternate_p1 the
+# small images are coded in profile 1.
+ALTERNATE_IMAGES = 6
+ALTERNATE_LARGE = (64, 16384, 3)
+ALTERNATE_SMALL = (32, 376)
+ALTERNATE_SMALL_ZERO_SHARE = 0.2
+ALTERNATE_LIMITS = {
+    "large": {"tokens": (49152, 49152), "segments": (384, 384), "longest": (128, 128), "clusters": (1, 1)},
+    "small": {"tokens": (12032, 12032), "segments": (47, 47), "longest": (256, 256), "clusters": (4, 4),
+              "data_bits": (0.80, 0.90)},
+}
 
 
 # IMAGES
@@ -137,6 +160,33 @@ def report(name, index, image, profile, found):
           f"({found['data_bits']:.3f} in segment data)")
 
 
+def alternate_images(out, profile):
+    name = f"alternate_p{profile}"
+    width, height, planes = ALTERNATE_LARGE
+    large = CoefficientImage(width, height, planes, zero_blocks(width, height, planes))
+    large_data = encode(large, clusters=1, max_segment_tokens=16384, profile=0)
+    large_decoded = decode(large_data, profiles=UPGRADE)
+    faults, large_found = figures(large, large_data, large_decoded)
+    if any(segment.size != 4 or int.from_bytes(large_data[segment.offset:segment.offset + 4], "little")
+           != GROUP_END_STATE for segment in large_decoded.segments):
+        faults.append("a segment other than its 4-byte state")
+    check(f"{name} large", faults, large_found, ALTERNATE_LIMITS["large"])
+    lines = []
+    for index in range(ALTERNATE_IMAGES):
+        if index % 2 == 0:
+            image, data, decoded, found, image_profile = large, large_data, large_decoded, large_found, 0
+        else:
+            image = full_blocks(*ALTERNATE_SMALL, 1, f"{name}:{index}", binary_value(ALTERNATE_SMALL_ZERO_SHARE))
+            image_profile = profile
+            data = encode(image, clusters=4, max_segment_tokens=256, profile=profile)
+            decoded = decode(data, profiles=UPGRADE)
+            faults, found = figures(image, data, decoded)
+            check(f"{name} {index}", faults, found, ALTERNATE_LIMITS["small"])
+        report(name, index, image, image_profile, found)
+        lines.append(write_image(out, name, index, data, decoded))
+    write_list(out, name, lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description="rate cases of images with fewer than 24 groups")
     parser.add_argument("--out", required=True)
@@ -155,7 +205,8 @@ def main():
             lines = []
             for index in range(BINARY_IMAGES):
                 image = full_blocks(width, height, 1, f"{set_name}:{index}", value)
-                data = encode(image, profile=profile, max_segment_tokens=256, cluster_map=cluster_map)
+                data = encode(image, profile=profile, max_segment_tokens=settings.get("cut", 256),
+                              cluster_map=cluster_map)
                 decoded = decode(data, profiles=UPGRADE)
                 faults, found = figures(image, data, decoded)
                 check(f"{name} {index}", faults, found, limits)
@@ -175,6 +226,10 @@ def main():
             report(name, index, image, profile, found)
             lines.append(write_image(arguments.out, name, index, data, decoded))
         write_list(arguments.out, name, lines)
+
+    # Large short-segment images alternating with small ones
+    for profile in (0, 1):
+        alternate_images(arguments.out, profile)
 
 
 if __name__ == "__main__":
