@@ -137,14 +137,32 @@ module engine_loop #(
 
     // SEGMENT REGISTERS
     logic        segment_bank      [6];
+    logic [1:0]  segment_plane     [6];
+    logic [3:0]  segment_rows      [6];
+    logic [3:0]  segment_columns   [6];
+
+    // Fields that only the start mark and the done beat read are taken a
+    // cycle after the accept, from a copy of the assignment. The accept then
+    // reaches only the decode side, not the mark logic, which is placed
+    // towards the rings. The start mark leaves stage 6 at least six cycles
+    // after the accept.
+    logic [5:0]  late_take;
+    logic [2:0]  late_tag;
+    logic [15:0] late_segment;
+    logic [6:0]  late_gx;
+    logic [6:0]  late_gy;
+    logic [1:0]  late_plane;
+    logic [3:0]  late_first_row;
+    logic [3:0]  late_rows;
+    logic [3:0]  late_columns;
     logic [2:0]  segment_tag       [6];
     logic [15:0] segment_index     [6];
     logic [6:0]  segment_gx        [6];
     logic [6:0]  segment_gy        [6];
-    logic [1:0]  segment_plane     [6];
     logic [3:0]  segment_first_row [6];
-    logic [3:0]  segment_rows      [6];
-    logic [3:0]  segment_columns   [6];
+    logic [1:0]  mark_plane        [6];
+    logic [3:0]  mark_rows         [6];
+    logic [3:0]  mark_columns      [6];
 
     logic [5:0]  busy;
     logic [5:0]  start_pending;
@@ -168,16 +186,40 @@ module engine_loop #(
 
     always_ff @(posedge clock) begin
         if (assign_accept) begin
-            segment_bank[assign_slot]      <= assign_bank;
-            segment_tag[assign_slot]       <= assign_tag;
-            segment_index[assign_slot]     <= assign_segment;
-            segment_gx[assign_slot]        <= assign_gx;
-            segment_gy[assign_slot]        <= assign_gy;
-            segment_plane[assign_slot]     <= assign_plane;
-            segment_first_row[assign_slot] <= assign_first_row;
-            segment_rows[assign_slot]      <= assign_rows;
-            segment_columns[assign_slot]   <= assign_columns;
+            segment_bank[assign_slot]    <= assign_bank;
+            segment_plane[assign_slot]   <= assign_plane;
+            segment_rows[assign_slot]    <= assign_rows;
+            segment_columns[assign_slot] <= assign_columns;
         end
+    end
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            late_take <= 6'd0;
+        else
+            late_take <= assign_accept ? 6'd1 << assign_slot : 6'd0;
+    end
+
+    always_ff @(posedge clock) begin
+        late_tag       <= assign_tag;
+        late_segment   <= assign_segment;
+        late_gx        <= assign_gx;
+        late_gy        <= assign_gy;
+        late_plane     <= assign_plane;
+        late_first_row <= assign_first_row;
+        late_rows      <= assign_rows;
+        late_columns   <= assign_columns;
+        for (int s = 0; s < 6; s++)
+            if (late_take[s]) begin
+                segment_tag[s]       <= late_tag;
+                segment_index[s]     <= late_segment;
+                segment_gx[s]        <= late_gx;
+                segment_gy[s]        <= late_gy;
+                segment_first_row[s] <= late_first_row;
+                mark_plane[s]        <= late_plane;
+                mark_rows[s]         <= late_rows;
+                mark_columns[s]      <= late_columns;
+            end
     end
 
     // IMAGE SETTINGS PER BANK
@@ -714,8 +756,8 @@ module engine_loop #(
         mark_valid_next  = start_mark6 || final_take6;
         mark_kind_next   = final_turn6 ? 2'd2 : 2'd1;
         mark_data_next   = final_turn6 ? {42'd0, final_code, final_result}
-                                       : {segment_columns[state6.slot], segment_rows[state6.slot],
-                                          segment_first_row[state6.slot], segment_plane[state6.slot],
+                                       : {mark_columns[state6.slot], mark_rows[state6.slot],
+                                          segment_first_row[state6.slot], mark_plane[state6.slot],
                                           segment_gy[state6.slot], segment_gx[state6.slot],
                                           segment_index[state6.slot], link_image[info6.bank]};
         start_taken      = start_mark6;
