@@ -27,6 +27,6 @@ The port's own refusals and the sweep's aborts send no event and leave LED 4 dar
 Resets
 ~~~~~~
 
-The engine-domain reset reaches its logic through six registered copies (``reset_copy``): one for the control unit, one for each engine and one for the engine-domain parts of the host and SDRAM units and the status lights. The SDRAM-domain reset has six as well: one for the SDRAM unit, one for the fetch FIFO write sides of each engine and one for the SDRAM-domain parts of the host and control units and the status lights. The bridge-domain reset passes a relay copy from its synchronizer at the left, then three released together, for the core, the bridge pads at the right, and the lights with the LED, flash and PROGRAMN pads. Each frame FIFO side has its own copy (``frame_fifos[e].write_reset_copy``, ``read_reset_copy``). Each copy asserts with its domain reset, releases one cycle after it and is placed beside its loads. The SDRAM pads keep the domain reset itself, so their registers leave reset one cycle before the unit.
+The engine-domain reset reaches its logic through six registered copies (``reset_copy``): one for the control unit, one for each engine and one for the engine-domain parts of the host and SDRAM units and the status lights. The SDRAM-domain reset has nine: four inside the SDRAM unit (its crossings, the ring, the readers with the fetch registers, and the controller), one for the fetch FIFO write sides of each engine and one for the SDRAM-domain parts of the host and control units and the status lights. The bridge-domain reset passes a relay copy from its synchronizer at the left, then three released together, for the core, the bridge pads at the right, and the lights with the LED, flash and PROGRAMN pads. Each frame FIFO side has its own copy (``frame_fifos[e].write_reset_copy``, ``read_reset_copy``). Each copy asserts with its domain reset, releases one cycle after it and is placed beside its loads. The SDRAM pads keep the domain reset itself, so their registers leave reset one cycle before the unit.
 
 The control unit samples its copy synchronously, except for the flop of ``engine_abort_request``, which it sets asynchronously. The copy releases on the engine clock, so Verilator's ``SYNCASYNCNET`` is waived on ``control_reset``.

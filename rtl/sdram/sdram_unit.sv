@@ -78,6 +78,24 @@ module sdram_unit #(
     input  logic [31:0]     sdram_dq_in
 );
 
+    // RESET COPIES
+    // The ring and controller sit along the pins and the readers and fetch
+    // registers spread towards the engines, so each block takes its reset
+    // from a copy of its own, placed beside it.
+    logic crossing_reset;
+    logic ring_reset;
+    logic readers_reset;
+    // The controller's pin registers sample their reset synchronously, which
+    // is safe because the copy releases on the sdram clock.
+    /* verilator lint_off SYNCASYNCNET */
+    logic controller_reset;
+    /* verilator lint_on SYNCASYNCNET */
+
+    reset_copy crossing_reset_copy (.clock(sdram_clock), .reset_in(sdram_reset), .reset_out(crossing_reset));
+    reset_copy ring_reset_copy (.clock(sdram_clock), .reset_in(sdram_reset), .reset_out(ring_reset));
+    reset_copy readers_reset_copy (.clock(sdram_clock), .reset_in(sdram_reset), .reset_out(readers_reset));
+    reset_copy controller_reset_copy (.clock(sdram_clock), .reset_in(sdram_reset), .reset_out(controller_reset));
+
     // CROSSINGS
     logic        image_valid;
     logic        image_ready;
@@ -92,7 +110,7 @@ module sdram_unit #(
         .write_free(image_write_free),
         .write_flushing(),
         .read_clock(sdram_clock),
-        .read_reset(sdram_reset),
+        .read_reset(crossing_reset),
         .read_valid(image_valid),
         .read_ready(image_ready),
         .read_data(image_data),
@@ -114,7 +132,7 @@ module sdram_unit #(
         .write_free(),
         .write_flushing(),
         .read_clock(sdram_clock),
-        .read_reset(sdram_reset),
+        .read_reset(crossing_reset),
         .read_valid(queue_request_valid),
         .read_ready(queue_request_ready),
         .read_data(queue_request_data),
@@ -134,7 +152,7 @@ module sdram_unit #(
         .source_ready(release_ready),
         .source_data(release_base),
         .destination_clock(sdram_clock),
-        .destination_reset(sdram_reset),
+        .destination_reset(crossing_reset),
         .destination_valid(ring_release_valid),
         .destination_ready(ring_release_ready),
         .destination_data(ring_release_base)
@@ -165,7 +183,7 @@ module sdram_unit #(
 
     sdram_ring ring (
         .clock(sdram_clock),
-        .reset(sdram_reset),
+        .reset(ring_reset),
         .fifo_valid(image_valid),
         .fifo_ready(image_ready),
         .fifo_data(image_data),
@@ -212,7 +230,7 @@ module sdram_unit #(
     // the readers' own copy of it.
     sdram_readers #(.LANDING_DELAY(4)) readers (
         .clock(sdram_clock),
-        .reset(sdram_reset),
+        .reset(readers_reset),
         .request_valid(queue_request_valid),
         .request_ready(queue_request_ready),
         .request_data(queue_request_data),
@@ -249,7 +267,7 @@ module sdram_unit #(
         .REFRESH_INTERVAL(REFRESH_INTERVAL)
     ) controller (
         .clock(sdram_clock),
-        .reset(sdram_reset),
+        .reset(controller_reset),
         .pad_reset(sdram_pad_reset),
         .burst_valid(burst_valid),
         .burst_ready(burst_ready),
@@ -296,8 +314,8 @@ module sdram_unit #(
     logic [24:0]             write_valid;
     logic [GROUPS-1:0][35:0] write_word;
 
-    always_ff @(posedge sdram_clock or posedge sdram_reset) begin
-        if (sdram_reset)
+    always_ff @(posedge sdram_clock or posedge readers_reset) begin
+        if (readers_reset)
             fetch_valid <= '0;
         else
             for (int r = 0; r < 25; r++)

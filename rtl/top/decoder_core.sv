@@ -82,11 +82,10 @@ module decoder_core #(
         reset_copy copy (.clock(engine_clock), .reset_in(engine_reset), .reset_out(engine_unit_reset[e]));
     end
 
-    logic       sdram_unit_reset;
+    // The SDRAM unit makes copies of its own, one for each of its blocks.
     logic [3:0] sdram_engine_reset;         // fetch FIFO write sides of each engine
     logic       sdram_side_reset;           // host, control and light logic of the SDRAM domain
 
-    reset_copy sdram_unit_reset_copy (.clock(sdram_clock), .reset_in(sdram_reset), .reset_out(sdram_unit_reset));
     reset_copy sdram_side_reset_copy (.clock(sdram_clock), .reset_in(sdram_reset), .reset_out(sdram_side_reset));
 
     for (genvar e = 0; e < 4; e++) begin : sdram_reset_copies
@@ -156,7 +155,7 @@ module decoder_core #(
     logic [24*10-1:0]    slot_write_free;
 
     sdram_unit sdram (
-        .sdram_clock, .sdram_reset(sdram_unit_reset), .sdram_pad_reset,
+        .sdram_clock, .sdram_reset, .sdram_pad_reset,
         .bridge_clock, .bridge_reset,
         .image_write_valid, .image_write_ready, .image_write_data, .image_write_free,
         .event_valid(sdram_event_valid), .event_ready(sdram_event_ready), .event_data(sdram_event_data),
