@@ -1,8 +1,12 @@
 ROOT    := $(abspath ../..)
-BUILD   := $(ROOT)/build/control
 CASES   ?= $(ROOT)/tests/cases
-SOURCES := $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/dc_fifo.sv $(ROOT)/rtl/top/reset_copy.sv \
-           $(wildcard $(ROOT)/rtl/control/*.sv) tb_control.sv
+
+# RTL_ROOT may point at an exported copy of a commit, with BUILD set apart so
+# that its binary does not replace the one of the working tree.
+RTL_ROOT ?= $(ROOT)/rtl
+BUILD    ?= $(ROOT)/build/control
+SOURCES  := $(RTL_ROOT)/common/reset_sync.sv $(RTL_ROOT)/common/sync_bit.sv $(RTL_ROOT)/common/dc_fifo.sv \
+            $(RTL_ROOT)/top/reset_copy.sv $(wildcard $(RTL_ROOT)/control/*.sv) tb_control.sv
 
 $(BUILD)/obj/Vtb_control: $(SOURCES) waivers.vlt
 	mkdir -p $(BUILD)
@@ -15,7 +19,11 @@ build: $(BUILD)/obj/Vtb_control
 test: build
 	python3 run_tests.py --binary $(BUILD)/obj/Vtb_control --cases $(CASES) --work $(BUILD)/runs
 
-.PHONY: build test
+# the queue rule's own runs, which test also makes
+queue: build
+	python3 run_tests.py --binary $(BUILD)/obj/Vtb_control --cases $(CASES) --work $(BUILD)/runs --queue
+
+.PHONY: build test queue
 
 faults:
 	python3 plant_faults.py --runs $(BUILD)/runs --work $(BUILD)/faults

@@ -64,6 +64,26 @@ def simulate(binary, folder, test, seed, stall=20, slow=2, extra=()):
     return passed, text, errors
 
 
+# A large image of short segments, then a small image that loads into every
+# engine's other bank while the large one is still handed out. The slots are
+# slow, so all 24 stay busy and the large image's segments queue behind them.
+QUEUE_SEQUENCE = ["back_to_back", "groups_35"]
+
+
+def queue_runs(arguments):
+    streams = [stream for name in QUEUE_SEQUENCE for stream in case_streams(arguments.cases, name)]
+    folder = prepare(arguments.work, "queue_beside_small", streams)
+    results = []
+    for seed in range(1, arguments.seeds + 1):
+        passed, summary, errors = simulate(arguments.binary, folder, "cases", seed, slow=2000)
+        beside = re.search(r", (\d+) queued beside a small image \((\d+) loaded\),", summary)
+        if not beside or int(beside.group(2)) == 0:
+            passed = False
+            errors.append("ERROR no segment of the large image queued while the small image waits in the other bank")
+        results.append((f"queue_beside_small seed {seed}", passed, summary, errors))
+    return results
+
+
 def masks(folder):
     found = set()
     with open(os.path.join(folder, "images.txt")) as handle:
@@ -99,6 +119,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--seeds", type=int, default=2)
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--queue", action="store_true", help="only the queue rule's runs")
     arguments = parser.parse_args()
 
     if not os.path.exists(os.path.join(arguments.cases, "manifest.json")):
@@ -107,7 +128,7 @@ def main():
 
     results = []
     covered = set()
-    names = arguments.only or small_cases(arguments.cases)
+    names = [] if arguments.queue else arguments.only or small_cases(arguments.cases)
     for name in names:
         folder = prepare(arguments.work, name, case_streams(arguments.cases, name))
         for seed in range(1, arguments.seeds + 1):
@@ -116,7 +137,9 @@ def main():
             if passed:
                 covered |= masks(folder)
 
-    if not arguments.only:
+    if arguments.queue:
+        results += queue_runs(arguments)
+    elif not arguments.only:
         streams = [stream for name in RESET_SEQUENCE for stream in case_streams(arguments.cases, name)]
         folder = prepare(arguments.work, "reset_sequence", streams)
         for test in ("cases", "engine_reset", "engine_reset_load", "memory_reset", "link_reset", "link_pause"):
@@ -169,6 +192,8 @@ def main():
         passed, summary, errors = simulate(arguments.binary, folder, "cases", 1, stall=0, slow=4000)
         results.append(("fill 24 slots, no stalls", passed, summary, errors))
 
+        results += queue_runs(arguments)
+
         # the comparison must reject a table that differs from the model in one bit
         bad = corrupt_tables(os.path.join(arguments.work, "basic"), os.path.join(arguments.work, "planted"))
         passed, summary, errors = simulate(arguments.binary, bad, "cases", 1)
@@ -183,7 +208,7 @@ def main():
                 print(f"      {error}")
 
     failures = sum(1 for _, passed, *_ in results if not passed)
-    if not arguments.only:
+    if not arguments.only and not arguments.queue:
         missing = sorted(set(IMAGE_ERRORS) - covered)
         print("image error codes checked: " + ", ".join(IMAGE_ERRORS[code] for code in sorted(set(IMAGE_ERRORS) & covered)))
         if missing:

@@ -890,6 +890,8 @@ module tb_control;
             end
         end
 
+        queue_rule(e, s, image);
+
         if (slot_phase[e][s] == SLOT_IDLE) begin
             slot_phase[e][s]   = SLOT_DECODE;
             slot_cut[e][s]     = 1'b0;
@@ -1111,6 +1113,7 @@ module tb_control;
     int       tb_bank_image [4][2];
     int       tb_last_image [4][2];     // image of the bank before it was freed
     longint   tb_free_since [4][2];
+    longint   tb_taken_at   [4][2];     // cycle its load started
 
     bit       job_active;
     bit       job_load;
@@ -1134,6 +1137,7 @@ module tb_control;
                 tb_bank_image[e][b] = -1;
                 tb_last_image[e][b] = -1;
                 tb_free_since[e][b] = 0;
+                tb_taken_at[e][b]   = 0;
             end
         for (int i = 0; i < MAX_IMAGES; i++)
             loads_of_image[i] = 0;
@@ -1240,6 +1244,7 @@ module tb_control;
                                                    job_image, e, job_bank[e], tb_bank_image[e][job_bank[e]]));
                                 tb_bank_state[e][job_bank[e]] = TB_LOADING;
                                 tb_bank_image[e][job_bank[e]] = job_image;
+                                tb_taken_at[e][job_bank[e]]   = cycle;
                             end
                         end
                     end
@@ -1249,6 +1254,54 @@ module tb_control;
             end
         end
     end
+
+    // QUEUE RULE
+    // A slot with a current record is taken only for an image of 48 segments
+    // or more. Both views of the slot count: the scheduler's record at the
+    // issue, and the engine model's slot, which may still be ending a
+    // segment whose record has already gone.
+    localparam int         QUEUE_SEGMENTS = 48;
+    localparam logic [2:0] ASSIGN_PICK    = 3'd0;
+
+    longint pick_at;                    // last cycle the pick found a slot and bank
+    int     small_queued;
+    int     queued_beside_small;
+    int     queued_beside_ready;        // the small image's tables loaded
+
+    always @(posedge engine_clock)
+        if (dut.scheduler.assign_state == ASSIGN_PICK && dut.scheduler.pick_found
+            && !dut.scheduler.aborting && dut.scheduler.enable)
+            pick_at = cycle;
+
+    // The other bank counts only if its load started at least three cycles
+    // before the pick. Its bank state turns a cycle after the start and the
+    // slot choice that the pick reads is a cycle older, so a pick closer to
+    // the start may still see the bank free. One cycle is kept in hand.
+    function automatic void queue_rule(int e, int s, int image);
+        bit ending = dut.scheduler.end_valid[1] && int'(dut.scheduler.end_engine[1]) == e
+            && int'(dut.scheduler.end_slot[1]) == s;
+        bit record = dut.scheduler.slot_held[e][s] && (!ending || dut.scheduler.slot_queued[e][s]);
+        int other  = int'(!assign_bank);
+        int beside = tb_bank_image[e][other];
+
+        if (!record && slot_phase[e][s] == SLOT_IDLE)
+            return;
+        if (image_segments[image] < QUEUE_SEGMENTS) begin
+            small_queued++;
+            if (record)
+                fail($sformatf("engine %0d slot %0d: image %0d of %0d segments queued behind a current record",
+                               e, s, image, image_segments[image]));
+            else
+                fail($sformatf("engine %0d slot %0d: image %0d of %0d segments queued behind a segment still ending",
+                               e, s, image, image_segments[image]));
+        end else if (tb_bank_state[e][other] != TB_FREE && beside >= 0 && beside != image
+                     && image_segments[beside] < QUEUE_SEGMENTS && next_index[beside] < image_segments[beside]
+                     && pick_at - tb_taken_at[e][other] >= 3) begin
+            queued_beside_small++;
+            if (tb_bank_state[e][other] == TB_READY)
+                queued_beside_ready++;
+        end
+    endfunction
 
     // RESET SEQUENCES
     // Engine abort: the SDRAM side answers the request after a delay, and
@@ -1509,8 +1562,8 @@ module tb_control;
         $display("acknowledgements: %0d stray beats of unhanded segments, %0d fences answered", unhanded_count,
                  fence_count);
 
-        $display("assignments %0d (%0d queued, %0d of them aborted), first 24 in %0d cycles, longest gap %0d, slot occupancy %0.1f%%, table loads %0d, longest %0d cycles",
-                 assign_total, queued_count, queued_aborted_count, fill_cycles, max_gap,
+        $display("assignments %0d (%0d queued, %0d of them aborted), %0d queued beside a small image (%0d loaded), %0d small queued, first 24 in %0d cycles, longest gap %0d, slot occupancy %0.1f%%, table loads %0d, longest %0d cycles",
+                 assign_total, queued_count, queued_aborted_count, queued_beside_small, queued_beside_ready, small_queued, fill_cycles, max_gap,
                  100.0 * busy_slot_cycles / (24.0 * cycle), loads, load_longest);
         begin
             int images_loaded = 0;
