@@ -1,14 +1,7 @@
 Design review
 =============
 
-Each row is a case that broke the plan, its severity, the fix and the test or run that covers it. An open fix is listed in the known issues. The rows come from these readings:
-
-- rows 1 to 17 from the plan before any RTL, rows 18 to 25 from the revised plan, and rows 26 to 33 from two later changes (short last frames, done after the link's acknowledgement),
-- rows 34 to 40 from the interfaces changed for release 1.1 (``runs/interface-review-7b49cdf.md``),
-- rows 41 to 45 from the field upgrade at 7b49cdf (``runs/review-upgrade-7b49cdf.md``),
-- rows 46 to 50 from the output path change (rates, depths, the frame FIFO crossing, resets, deadlock),
-- rows 51 to 54 from the changed interfaces of release 2.1 at b7664b9 (``runs/review-output-path-b7664b9.md``), where cases without a fault have no row,
-- rows 55 to 58 from the interfaces changed after release 2.1, worked from the RTL.
+Each row is a case that broke the plan, its severity, the fix and the test or run that covers it. An open fix is listed in the known issues. Rows 1 to 25 come from the plan and its revision, rows 26 to 33 from two later changes (short last frames, done after the link's acknowledgement), and rows 34 to 58 from the interfaces changed for each later release (``runs/interface-review-7b49cdf.md``, ``runs/review-upgrade-7b49cdf.md``, ``runs/review-output-path-b7664b9.md``).
 
 .. list-table::
    :header-rows: 1
@@ -308,4 +301,4 @@ Each row is a case that broke the plan, its severity, the fix and the test or ru
      - An SDRAM-domain reset cancels the read of a next segment waiting in its slot, which then starts it and waits for words that never come, so the abort's drain never ends.
      - high
      - A next entry that sees its FIFO flush starts cut and ends aborted. Images of fewer than 48 segments are not queued, because a next segment waits for its own slot.
-     - ``engine_tb`` runs 11 and 12; control ``sparse_sequence``; rate runs ``twogroup`` and ``fewgroup``
+     - ``engine_tb`` runs 11 and 12; control ``sparse_sequence`` and ``queue_beside_small``; rate runs ``twogroup``, ``fewgroup`` and ``alternate``

@@ -25,7 +25,7 @@ Staging and assignment
 
 The staging memory holds 64 entries per tag (512 x 65 bits). When an image has at most 32 staged entries and unread table entries left, a refill of up to 32 entries is requested, so a refill never overwrites an entry still to be handed out.
 
-The scheduler keeps a current and a next record per slot and visits the engines in turn. A register per engine, formed a cycle ahead, names the lowest free slot (not reported busy, no record), or else, while no engine has a free slot and a usable bank, the lowest slot with a current record and no next. It is barred while a ready or loading bank of the engine holds an image of fewer than 48 segments with segments left to hand out, which would otherwise keep its banks up to a segment time longer. The pick takes that slot and a ready bank whose image has a staged entry, the older image first. An issue fills the current record, or the next if the current is taken, and an end moves the next record up. The assignment and the slot's read request (reader ``6 x engine + slot``) move in the same cycle, and neither valid drops before its beat moves, except when a memory abort starts. A next segment's read queues behind the current one, so its first words wait in the fetch FIFO. An assignment takes seven cycles, nine times the rate of one every 64 cycles that 24 busy slots on 256-token segments need, and a refill of 32 entries must land within the 2,048 cycles that 32 staged entries last at that rate.
+The scheduler keeps a current and a next record per slot and visits the engines in turn. A register per engine, formed a cycle ahead, names the lowest free slot (not reported busy, no record), or else, while no engine has a free slot and a usable bank, the lowest slot with a current record and no next. The pick takes that slot and a ready bank whose image has a staged entry, the older image first, but a slot with a current record only for an image of 48 segments or more, because a small image would hold its banks longer while its segments wait there. The register keeps this bar per bank, from the bank's tag while it loads, so a small image in the other bank does not bar an older large one. An issue fills the current record, or the next if the current is taken, and an end moves the next record up. The assignment and the slot's read request (reader ``6 x engine + slot``) move in the same cycle, and neither valid drops before its beat moves, except when a memory abort starts. A next segment's read queues behind the current one, so its first words wait in the fetch FIFO. An assignment takes seven cycles, nine times the rate of one every 64 cycles that 24 busy slots on 256-token segments need, and a refill of 32 entries must land within the 2,048 cycles that 32 staged entries last at that rate.
 
 Segment ends are taken one a cycle, with ``done_ready`` passed from engine to engine, so an end waits at most three cycles. An end always belongs to the slot's current record. An end is counted two cycles after its beat, and the finished test, the retire's mask lookup and the abort drain rely on that timing.
 

@@ -29,7 +29,7 @@ Four engines at 90 MHz give 360 million turns a second. To send 340 million toke
 
 One slot decodes at most 15 million tokens a second (90 MHz / 6), and an image holds a bank in every engine that decodes one of its segments until that segment ends. An image of 22,272 tokens with one dense plane of 16,384 tokens holds its banks for 1.1 ms unsplit (about 162 million tokens a second). The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
 
-The engines keep 340 M tokens/s on an image that meets the condition of Control, Table builder (``B + L + t <= T / 340 M``), such as one of 24 groups or more at the encoder's cut, short segments included: all-zero images in segments of 80 to 256 tokens leave at 342.6 to 351.8 M and sparse 24-group images in 256-token segments at 349.6 and 350.3 M. Images of fewer than 48 segments are not queued (Control, Staging and assignment), so 160 x 128 images cut at 256 tokens (1,024-token rows) and few-group images at the 1,024-token cut, both outside the condition, leave at 348.5 and 340.9 M (shipping) and 354.2 and 340.8 M (upgrade) (``runs/few-group-queue-e082b28.md``).
+The engines keep 340 M tokens/s on an image that meets the condition of Control, Table builder (``B + L + t <= T / 340 M``), such as one of 24 groups or more at the encoder's cut, short segments included. All-zero images in segments of 80 to 256 tokens leave at 342.6 to 351.8 M, sparse 24-group images in 256-token segments at 349.6 and 350.3 M, and 128-token all-zero images alternating with 47-segment images at 348.9 and 349.3 M. Images of fewer than 48 segments are not queued (Control, Staging and assignment). Outside the condition, 160 x 128 images cut at 256 tokens leave at 348.5 and 354.2 M, and few-group images of about 25,000 tokens at 1.4 bits a token at the 1,024-token cut at 340.9 (shipping) and 340.8 M (upgrade). Other images outside the condition can be slower: 160 x 128 two-group images at the 1,024-token cut leave at 297.7 and 294.8 M (``runs/queue-bar-c933f8c.md``).
 
 Link rate
 ~~~~~~~~~
@@ -38,7 +38,7 @@ Fourteen lanes at 600 Mb/s carry 8.4 Gb/s, and 340 million tokens of 20 bits are
 
 The credit window sets a second bound when segments are very short. A slot of the receiver's buffer is held for about 276 link cycles (two credit message periods) in a window-limited run, so 16 frames must carry at least 2.267 x 276 / 16 = 39.1 tokens on average to reach 340 million tokens a second. For all-zero images the link's bound is 348 to 384 million tokens a second at sizes from 136 x 16,384 to 2,048 x 2,048 pixels, and about 139 million at 8 pixels tall (segments of 16 tokens).
 
-An all-zero image 8 pixels tall (8.47 bits a token, outside the target) leaves at 111.9 M tokens/s (20% to 80% of its tokens) with credit to spare, because each 32-entry staging refill waits behind the parser's 768-byte table read of the next image, so the slots idle for about 3 us every 32 segments (``runs/short-frames-40a7739.md``).
+An all-zero image 8 pixels tall (8.47 bits a token, outside the target) leaves at 111.9 M tokens/s, because each 32-entry staging refill waits behind the parser's 768-byte table read of the next image, so the slots idle for about 3 us every 32 segments (``runs/short-frames-40a7739.md``).
 
 SDRAM and fetch
 ~~~~~~~~~~~~~~~

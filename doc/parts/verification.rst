@@ -49,7 +49,7 @@ A test is chosen with ``+test=NAME``:
    * - ``engine_reset_retire``
      - small images, each followed by an engine-domain reset whose ``CONTROL`` write lands 150 to 400 ns after the credit message that acknowledges its last frame, in 5 ns steps; every image ends done, aborted or done with bit 14, counted
    * - ``link_reset_epoch``
-     - 255, 256 and 257 link-domain resets 0.16 us apart while the receiver expects a number other than 0; the next image shows done within its time before the resets plus 25.2 us (two trainings and credit loops, 2 x 8.6 us, and a credit timeout)
+     - 255, 256 and 257 link-domain resets 0.16 us apart while the receiver expects a number other than 0; the next image shows done within its time before the resets plus 25.2 us (two trainings with credit loops, 2 x 8.6 us, and a credit timeout)
    * - ``flash_cut_erase``
      - an upgrade-slot erase cut by a bridge-domain reset 6, 16 and 26 us in, then a page read right after it, which returns the page's bytes
    * - ``flash``
@@ -59,7 +59,7 @@ A test is chosen with ``+test=NAME``:
 
 ``sim-full`` and ``sim-full-upgrade`` also run three copies each of the all-zero images of 128 group rows of ``sim/top/make_short_segment_cases.py``: 40 x 16,384 and 64 x 16,384 pixels in three planes (segments of 80 and 128 tokens) and 136 x 16,384 in one (256 and 16), in profile 0 and, in the upgrade build, 1. The receiver frees a frame 100 ns after it lands (``+drain_ns=100``), and the rate is taken from 20% to 80% of the tokens (``+middle_rate``).
 
-They also run the few-group images of ``sim/top/make_few_group_cases.py`` (32 x 640, 160 x 128, two to four groups at the 1,024-token cut and, shipping only, 256 x 128 in three planes).
+They also run the few-group images of ``sim/top/make_few_group_cases.py`` (32 x 640, 160 x 128, three one-plane images of two to four groups at the 1,024-token cut and, shipping only, 256 x 128 in three planes) and ``alternate``, which alternates the 64 x 16,384 all-zero image with a 32 x 376 image of 47 segments.
 
 The output path has four tests of its own, each seen to fail on a wrong expectation (``+fault=link_reset_instead``, ``no_hold``, ``late_reset``, ``residue_gap``, ``frame_count``, ``late_abort_twice``):
 
