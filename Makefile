@@ -113,7 +113,7 @@ PLACER := static
 FLOORPLAN := fifos-alias-multipliers
 # Each build has its own committed seed, because the two netlists place
 # differently. The upgrade build's runs pass theirs in as SEED.
-SEED ?= 3
+SEED ?= 5
 UPGRADE_SEED ?= 3
 SEEDS = $(SEED) $(wordlist 1,3,$(filter-out $(SEED),1 2 3 4 5))
 

@@ -9,7 +9,7 @@ The flow is Verilator for lint, Yosys with ``read_slang`` and ``synth_ecp5``, ne
 
 Lint waives ``MULTITOP`` (units are linted before ``decoder_core`` instantiates them) and ``PINCONNECTEMPTY`` (unused outputs of ECP5 primitives), and covers both configurations of ``diskos_top``. ``flow/lint/ecp5_stubs.sv`` gives Verilator the ECP5 port lists. Synthesis runs with ``-nowidelut`` and ``read_slang --keep-hierarchy``, because by default ``read_slang`` flattens the design and drops the ``keep_hierarchy`` of the pad modules.
 
-nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py``, ``--pre-route flow/region_restore.py`` and ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run that has not routed within ``PNR_TIMEOUT`` (80 minutes) is stopped. Each build has its committed seed in the Makefile, ``SEED`` (3) and ``UPGRADE_SEED`` (3), and its other three seeds are the first three of 1 to 5 besides it. ``region_restore.py`` moves every region cell that the placer's refinement left outside its region to the nearest free slice inside, with the flop that a moved LUT feeds, because nextpnr 0.11.1's swap tests the region of the cell it moves but not that of the cell it displaces. It does not move cells of carry chains or RAM mode, and lists any left.
+nextpnr runs with ``--placer static``, ``--router router2``, ``--threads 1``, ``--pre-place flow/floorplan.py``, ``--pre-route flow/region_restore.py`` and ``--detailed-timing-report``, and never with ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run that has not routed within ``PNR_TIMEOUT`` (80 minutes) is stopped. Each build has its committed seed in the Makefile, ``SEED`` (5) and ``UPGRADE_SEED`` (3), and its other three seeds are the first three of 1 to 5 besides it. ``region_restore.py`` moves every region cell that the placer's refinement left outside its region to the nearest free slice inside, with the flop that a moved LUT feeds, because nextpnr 0.11.1's swap tests the region of the cell it moves but not that of the cell it displaces. It does not move cells of carry chains or RAM mode, and lists any left.
 
 ``make pnr-seeds`` judges the seeds by this rule, as ``flow/timing_report.py --summary`` applies it. It fails when the committed seed misses any clock or shows a hold violation, when none of the other three seeds closes every clock, or when any of the four runs has no post-route timing section (a run stopped by the time-out). A missed seed besides those does not fail the step. It then runs ``make pnr`` on the committed seed, whose timing, region, crossing and skew checks and bitstream each fail the step on their own. The other seeds' region, crossing and skew checks are not run.
 

@@ -29,7 +29,7 @@ Four engines at 90 MHz give 360 million turns a second. To send 340 million toke
 
 One slot decodes at most 15 million tokens a second (90 MHz / 6), and an image holds a bank in every engine that decodes one of its segments until that segment ends. An image of 22,272 tokens with one dense plane of 16,384 tokens holds its banks for 1.1 ms unsplit (about 162 million tokens a second). The encoder therefore cuts segments at 1,024 tokens, one block row of full blocks, so a bank is held for about 68 us and the limit rises to about 650 million tokens a second.
 
-The engines keep 340 M tokens/s on an image that meets the condition of Control, Table builder (``B + L + t <= T / 340 M``), such as one of 24 groups or more at the encoder's cut, short segments included. All-zero images in segments of 80 to 256 tokens leave at 342.6 to 351.8 M, sparse 24-group images in 256-token segments at 349.6 and 350.3 M, and 128-token all-zero images alternating with 47-segment images at 348.9 and 349.3 M. Images of fewer than 48 segments are not queued (Control, Staging and assignment). Outside the condition, 160 x 128 images cut at 256 tokens leave at 348.5 and 354.2 M, and few-group images of about 25,000 tokens at 1.4 bits a token at the 1,024-token cut at 340.9 (shipping) and 340.8 M (upgrade). Other images outside the condition can be slower: 160 x 128 two-group images at the 1,024-token cut leave at 297.7 and 294.8 M (``runs/queue-bar-c933f8c.md``).
+The engines keep 340 M tokens/s on an image that meets the condition of Control, Table builder (``B + L + t <= T / 340 M``), such as one of 24 groups or more at the encoder's cut, short segments included. All-zero images in segments of 80 to 256 tokens leave at 342.6 to 351.8 M, sparse 24-group images in 256-token segments at 349.6 and 350.3 M, and 128-token all-zero images alternating with 47-segment images at 348.9 and 349.3 M. Images of fewer than 48 segments are not queued (Control, Staging and assignment). Outside the condition, 160 x 128 images cut at 256 tokens leave at 348.5 and 354.2 M, and few-group images of about 25,000 tokens at 1.4 bits a token at the 1,024-token cut at 340.9 (shipping) and 340.8 M (upgrade). Other images outside the condition can be slower: 160 x 128 two-group images at the 1,024-token cut leave at 297.7 and 294.8 M (``runs/queue-bar-464ab55.md``).
 
 Link rate
 ~~~~~~~~~

@@ -91,9 +91,9 @@ Resets
 
 SDRAM-domain reset. The ring, its records and the readers' queues clear, and the fetch FIFOs, the image FIFO and the request FIFO flush through their own handshakes. The unit raises ``memory_abort_request`` from the reset until it sees ``memory_abort_ack``, and ``memory_ready`` stays low until then and until initialization is done. Until then it takes no host data and sends no complete image. Control and the host port report the lost images.
 
-Parking the part. The part is not reset with the unit. The controller's pin registers take the domain reset as a synchronous input, and the top level's SDRAM pad registers are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``). While ``sdram_reset`` is high the controller gives DESELECT with ``cke`` high for ``tRC`` + 1 cycles (8), so that a command cut by the reset gets its ``tRAS``, ``tWR`` or ``tRFC``, then PRECHARGE ALL and ``tRP``, then DESELECT with ``cke`` low for as long as the reset lasts. Every bank is closed 13 cycles after the reset reaches the unit, so no row outlives the ``tRAS`` maximum. Before the first initialization the park skips the PRECHARGE. A lost PLL lock stops the part's clock and resets the pad registers at once, so an open row then stays open until the lock returns. The pads leave reset on DESELECT, and the PRECHARGE ALL never falls on the power-down exit edge.
+Parking the part. The part is not reset with the unit. The controller's pin registers take the domain reset as a synchronous input, and the top level's SDRAM pad registers are reset only while the SDRAM PLL is out of lock (``sdram_pad_reset``). While ``sdram_reset`` is high the controller gives DESELECT with ``cke`` high for ``tRC`` + 1 cycles (8), so that a command cut by the reset gets its ``tRAS``, ``tWR`` or ``tRFC``, then PRECHARGE ALL and ``tRP``, then DESELECT with ``cke`` low for as long as the reset lasts. Every bank is closed 13 cycles after the reset reaches the unit, so no row outlives the ``tRAS`` maximum. Before the first initialization it skips the PRECHARGE. A lost PLL lock stops the part's clock and resets the pad registers at once, so an open row then stays open until the lock returns. The pads leave reset on DESELECT, and the PRECHARGE ALL never falls on the power-down exit edge.
 
-Restart of the part. After the release the controller gives NOP with ``cke`` high for ``tRAS``, PRECHARGE ALL (8 cycles after the release), eight AUTO REFRESH commands and LOAD MODE REGISTER, and bursts can start about 0.7 us after the release. The 200 us wait runs only after configuration (flop ``part_initialized``, no reset).
+Restart of the part. After the release the controller gives NOP with ``cke`` high for ``tRAS``, PRECHARGE ALL (8 cycles after its copy's release), eight AUTO REFRESH commands and LOAD MODE REGISTER, and bursts can start about 0.7 us after the release. The 200 us wait runs only after configuration (flop ``part_initialized``, no reset).
 
 Engine-domain reset. When ``engine_abort_request`` rises, the unit cancels every reader: their queues empty, a granted burst not yet started is dropped, and the words of read bursts already on the bus are not written to any FIFO. The ring then frees every sent image from the oldest, reporting each one aborted and released (or only released if control had already released it), keeps complete images that were not sent, and raises ``engine_abort_ack``. It takes no read request and sends no complete image while ``engine_abort_request`` is high, and drops the acknowledge when the request falls.
 

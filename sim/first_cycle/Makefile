@@ -65,7 +65,8 @@ control_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.s
 
 # The SDRAM model of the unit's own testbench is read in place.
 sdram_ARGS  := sdram_first_cycle
-sdram_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/dc_fifo.sv common/handshake.sv) \
+sdram_FILES := $(addprefix $(RTL_ROOT)/,common/reset_sync.sv common/sync_bit.sv common/dc_fifo.sv common/handshake.sv \
+                 top/reset_copy.sv) \
                $(sort $(wildcard $(RTL_ROOT)/sdram/*.sv)) $(ROOT)/sim/sdram/sdram_model.sv $(HERE)/sdram_first_cycle.sv
 
 credit_ARGS  := credit_first_cycle

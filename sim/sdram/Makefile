@@ -9,7 +9,7 @@ COMMON  := $(BUILD)/common
 COMMON_NAMES := $(notdir $(shell cd $(ROOT) && git ls-tree --name-only HEAD rtl/common/ | grep '\.sv$$'))
 SOURCES := $(addprefix $(COMMON)/,$(COMMON_NAMES)) \
            $(ROOT)/rtl/sdram/sdram_controller.sv $(ROOT)/rtl/sdram/sdram_readers.sv \
-           $(ROOT)/rtl/sdram/sdram_ring.sv $(ROOT)/rtl/sdram/sdram_unit.sv \
+           $(ROOT)/rtl/sdram/sdram_ring.sv $(ROOT)/rtl/sdram/sdram_unit.sv $(ROOT)/rtl/top/reset_copy.sv \
            sdram_model.sv sdram_unit_tb.sv
 
 $(COMMON)/%.sv: FORCE

@@ -8,7 +8,7 @@ mkdir -p "$OUT"
 
 yosys -q -l "$OUT/synth.log" -p "
 read_slang $ROOT/rtl/common/*.sv $ROOT/rtl/sdram/sdram_controller.sv $ROOT/rtl/sdram/sdram_readers.sv \
-    $ROOT/rtl/sdram/sdram_ring.sv $ROOT/rtl/sdram/sdram_unit.sv --top sdram_unit
+    $ROOT/rtl/sdram/sdram_ring.sv $ROOT/rtl/sdram/sdram_unit.sv $ROOT/rtl/top/reset_copy.sv --top sdram_unit
 synth_ecp5 -nowidelut -top sdram_unit -json $OUT/sdram.json
 tee -o $OUT/stat.txt stat"
 

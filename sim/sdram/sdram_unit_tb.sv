@@ -198,9 +198,10 @@ module sdram_unit_tb #(
 
     // RESTART CHECK
     // After every sdram-domain reset but the first, the first command at the
-    // pins must be PRECHARGE ALL, within RESTART_LIMIT cycles of the release.
-    // A reset that comes before that command ends the count.
-    localparam int RESTART_LIMIT = 8;
+    // pins must be PRECHARGE ALL, within RESTART_LIMIT cycles of the release:
+    // eight after the controller's reset copy releases, a cycle after the
+    // unit's input. A reset that comes before that command ends the count.
+    localparam int RESTART_LIMIT = 9;
 
     int  sdram_resets = 0;
     int  restart_cycles = -1;
